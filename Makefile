@@ -14,8 +14,10 @@ FULL_TARGETS :=
 include $(sort $(wildcard mk/*.mk))
 
 .PHONY: test model full clean
-test: $(TEST_TARGETS)
-	@echo "make test: all targets passed ($(words $(TEST_TARGETS)) targets)"
+CHECK_JOBS ?= 4
+
+test:
+	tools/run_checks.sh $(CHECK_JOBS) $(TEST_TARGETS)
 
 model: $(MODEL_TARGETS)
 

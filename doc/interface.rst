@@ -213,3 +213,4 @@ The registers of each domain are listed in the sections below.
 
 .. include:: interface/ports.rst
 .. include:: interface/registers.rst
+.. include:: interface/host.rst

@@ -11,7 +11,8 @@ The card computes QR-MMSE weights per resource block from uplink pilots, detects
 .. include:: spec/detector.rst
 .. include:: spec/precoder.rst
 .. include:: spec/calibration.rst
-.. include:: spec/links.rst
+.. include:: spec/rx_links.rst
+.. include:: spec/tx_links.rst
 .. include:: spec/timing.rst
 .. include:: spec/host.rst
 .. include:: spec/faults.rst
