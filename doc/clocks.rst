@@ -1,0 +1,112 @@
+Clocks and resets
+-----------------
+
+Every clock of the card follows from the 30.72 MHz reference, except the Ethernet receive clock from the PHY and the system clock from the local oscillator. Two PLLs make the core clocks. The LVDS links run their gearboxes on edge clocks at 245.76 MHz and their logic on the edge clocks divided by two. Pins and edge clock lines are given in the pin and bank plan, and the ports of the clock module in the interface note.
+
+Clocks
+~~~~~~
+
+==============  ==========  ===================================================  ==================================================
+Clock           MHz         Source                                               Logic
+==============  ==========  ===================================================  ==================================================
+``ref_clk``     30.72       reference pin W25, global network                    frame counter that catches the trigger
+``tx_eclk``     245.76      PLL A CLKOP, bridge, ECLKSYNCB (banks 2 and 3)       TX gearboxes
+``tx_eclk90``   245.76      PLL A CLKOS, ECLKSYNCB (bank 2)                      forwarded clock gearboxes
+``lane_clk``    122.88      CLKDIVF of ``tx_eclk``                               frame timing, radio TX link, user up link
+``core_clk``    92.16       PLL A CLKOS2                                         estimator, detector, precoder, correction, capture
+``qr_clk``      76.8        PLL B CLKOP                                          QR engine
+``rx_eclk``     245.76      radio forwarded clock, PCLKT6_0, ECLKSYNCB (bank 6)  radio RX gearboxes
+``rx_sclk``     122.88      CLKDIVF of ``rx_eclk``                               radio RX link, deskew, antenna alignment
+``dn_eclk``     245.76      L2 forwarded clock, PCLKT6_1, ECLKSYNCB (bank 6)     user down gearboxes
+``dn_sclk``     122.88      CLKDIVF of ``dn_eclk``                               user down link
+``eth_rx_clk``  125         PHY RXC, PCLKT1_0                                    RGMII receive
+``sys_clk``     125         oscillator, PCLKT0_0                                 Ethernet transmit, host protocol, registers,
+                                                                                 fault monitor, start-up sequences
+==============  ==========  ===================================================  ==================================================
+
+The PLL settings are:
+
+======  ==========================  ========  =========  =======  ===================================
+PLL     Site                        CLKI_DIV  CLKFB_DIV  VCO MHz  Outputs
+======  ==========================  ========  =========  =======  ===================================
+A       LRC, dedicated input        1         8          737.28   CLKOP /3, CLKOS /3 at 90 degrees,
+                                                                  CLKOS2 /8
+B       any, input from the global  2         5          768      CLKOP /10
+        network
+======  ==========================  ========  =========  =======  ===================================
+
+Both PLLs take their feedback from CLKOP. PLL A must be a right-side PLL, because only the right PLLs and right PCLK pins reach the right edge clocks. Its CLKOS is delayed by 6/8 of a VCO cycle (``CLKOS_FPHASE`` 6), which is 1.017 ns or a quarter of the 245.76 MHz period. The forwarded clocks are made from this copy, so their edges fall half a bit after the data transitions. 76.8 MHz is not an integer fraction of 737.28 MHz, so the QR clock has its own PLL. In the I/O ring run (runs/io-ring-1) nextpnr placed PLL B at the URC site.
+
+The x2 gearboxes need their divider and every gearbox of an interface to leave reset on the same edge clock cycle. A start-up sequence on ``sys_clk`` does this for each of the three interfaces (TX, radio RX, user down). It stops the edge clock at its ECLKSYNCB, resets the CLKDIVF and the gearboxes, releases the reset while the clock is stopped and then restarts the clock. Each step lasts 9 ``sys_clk`` cycles. The TX sequence waits for PLL A lock. The RX sequences cannot see whether the far end is sending a clock, so they run after every board reset and after every reset request of their domain.
+
+Resets
+~~~~~~
+
+Each domain has one reset, asserted asynchronously and released on the third rising edge of its own clock. The reset synchronizers power up asserted, so a domain whose clock is not running yet still starts in reset. A reset request bit on ``sys_clk`` (``domain_rst_req``) resets one domain alone. The host writes it in the ``sys_clk`` registers.
+
+============  ================================================  ==================================================
+Domain        Reset sources                                     Reset of this domain alone
+============  ================================================  ==================================================
+ref_clk       board reset, request                              The frame counter restarts and re-syncs at the
+                                                                next trigger. The PLLs keep running, because they
+                                                                take the reference before any logic.
+lane_clk      board reset, request, PLL A unlocked, TX          The TX start-up sequence runs again, so
+              start-up sequence not done                        ``lane_clk`` and the TX pins stop for about
+                                                                0.3 us. The radio and the L2 lose lock and
+                                                                retrain. Frame timing reloads from the ref_clk
+                                                                frame counter.
+core_clk      board reset, request, PLL A unlocked              Samples of the slot in progress are lost. The
+                                                                TX link sends zeros in their positions and later
+                                                                samples keep their indices. The weight readers
+                                                                accept the next published set.
+qr_clk        board reset, request, PLL B unlocked              The set in progress is dropped and never
+                                                                published. Readers keep the set they have.
+rx_sclk       board reset, request, RX start-up sequence        The radio RX gearboxes restart, the link retrains
+              not done                                          and realigns from the block and slot indices.
+dn_sclk       board reset, request, user down start-up          As rx_sclk, for the user down link. Indices
+              sequence not done                                 missing at their positions become zero symbols.
+eth_rx_clk    board reset, request                              Frames being received are lost.
+sys_clk       board reset                                       Everything, because every other reset and the
+                                                                start-up sequences are held with it.
+============  ================================================  ==================================================
+
+A port never accepts a transfer while the logic behind it is in reset. Every crossing resets both of its sides when either domain is reset, so a FIFO whose other side is in reset shows full to its writer and empty to its reader.
+
+Crossings
+~~~~~~~~~
+
+We treat every crossing as asynchronous, including the mesochronous ones between ``rx_sclk``, ``dn_sclk`` and ``lane_clk``, so the design does not depend on how nextpnr relates clocks. Streams cross in gray-coded FIFOs, events and register values in toggle or four-phase handshakes. In every case both sides are reset together.
+
+==================  ==================  ======================================  ================================
+From                To                  Contents                                Method
+==================  ==================  ======================================  ================================
+rx_sclk             core_clk            aligned antenna samples                 gray FIFO
+dn_sclk             core_clk            QAM indices                             gray FIFO
+core_clk            lane_clk            TX samples, soft symbols                gray FIFO
+core_clk            qr_clk              channel store bank handoff              handshake, set number and bank
+qr_clk              core_clk            weight set publication                  handshake, set number and bank
+ref_clk             lane_clk            frame counter load                      handshake
+eth_rx_clk          sys_clk             received RGMII bytes                    gray FIFO
+sys_clk             every domain        register accesses, reset requests       four-phase handshake with time-out
+sys_clk             lane_clk            hard mute                               asynchronous assert
+==================  ==================  ======================================  ================================
+
+The channel and weight stores are dual-port EBRs with one port in each domain, and only the handoff crosses. nextpnr 0.11 does not time paths between clocks. It reports the longest routed delay for each pair of domains, and no false-path constraint is used. The bound on every crossing is taken from those routed delays. In the I/O ring run the largest was 4.82 ns (``lane_clk`` to ``rx_sclk``, a gray pointer synchronizer of the stand-in core), and every synchronizer has two flip-flops in its destination domain. The figures of the complete design replace these once the units are wired in.
+
+Fault monitor
+~~~~~~~~~~~~~
+
+A clock that stops cannot report its own loss, because the logic it clocks stops with it. The fault monitor therefore runs on ``sys_clk`` and watches ``ref_clk``, ``rx_sclk``, ``dn_sclk``, ``lane_clk``, ``core_clk`` and ``qr_clk``. Each watched clock toggles a flip-flop every 8 of its cycles, with no reset, so the flip-flop runs while its domain is in reset. The monitor synchronizes the toggle into ``sys_clk`` and counts its edges over a window of 1,024 ``sys_clk`` cycles (8.192 us), during which a clock of f MHz gives f x 1.024 edges:
+
+==============  ======  ==============
+Clock           MHz     Edges a window
+==============  ======  ==============
+``ref_clk``     30.72   31.5
+``lane_clk``    122.88  125.8
+``rx_sclk``     122.88  125.8
+``dn_sclk``     122.88  125.8
+``core_clk``    92.16   94.4
+``qr_clk``      76.8    78.6
+==============  ======  ==============
+
+A count outside 90% to 110% of its nominal value marks the clock as failed. The toggle rate is at most 7.68 MHz, well below the 62.5 MHz that ``sys_clk`` can sample. A stopped clock is seen within two windows (16.4 us), which leaves 55 us of the 71.4 us allowed for muting. PLL lock is sampled as a separate source. ``eth_rx_clk`` is not watched, because a lost PHY clock only stops the host port, which the host sees itself.

@@ -1,0 +1,71 @@
+# TOP LEVEL, PINS AND FULL-SIZE FLOW
+TOP_BUILD := $(BUILD)/top
+TOP_FILES := $(shell cat rtl/files.f)
+TOP_SIM_FILES := rtl/sim/ecp5_sim.sv $(TOP_FILES)
+TOP_SEEDS ?= 1 2 3 4
+TOP_MOVED_PORT := user_up_clk
+TOP_MOVED_SITE := P21
+
+.PHONY: pincheck synth-pack top-lint io-ring-sim top-smoke top-full
+
+# PIN PLAN
+# The moved copy must fail, or the check is not comparing pins.
+pincheck:
+	mkdir -p $(TOP_BUILD)/pincheck
+	$(PYTHON) tools/pincheck.py constraints/mimo.lpf doc/pins.rst
+	$(PYTHON) -m pytest -q -p no:cacheprovider tools/test_pincheck.py
+	sed 's/LOCATE COMP "$(TOP_MOVED_PORT)" SITE "[A-Z0-9]*"/LOCATE COMP "$(TOP_MOVED_PORT)" SITE "$(TOP_MOVED_SITE)"/' \
+		constraints/mimo.lpf > $(TOP_BUILD)/pincheck/moved.lpf
+	! cmp -s constraints/mimo.lpf $(TOP_BUILD)/pincheck/moved.lpf
+	if $(PYTHON) tools/pincheck.py $(TOP_BUILD)/pincheck/moved.lpf doc/pins.rst; then \
+		echo "pincheck: the copy with $(TOP_MOVED_PORT) moved to $(TOP_MOVED_SITE) passed"; exit 1; \
+	else echo "pincheck: the moved copy failed as it must"; fi
+
+# LINT AND SIMULATION OF THE I/O RING
+top-lint:
+	verilator --lint-only -Wall --timing $(TOP_SIM_FILES) --top-module mimo_top
+	mkdir -p $(TOP_BUILD)/lint
+	iverilog -g2012 -o $(TOP_BUILD)/lint/mimo_top.vvp $(TOP_SIM_FILES)
+
+io-ring-sim:
+	mkdir -p $(TOP_BUILD)/io-ring-sim
+	verilator --binary --timing -Wno-ZERODLY -j 3 --top-module tb_io_ring \
+		--Mdir $(TOP_BUILD)/io-ring-sim/obj $(TOP_SIM_FILES) rtl/sim/tb_io_ring.sv \
+		-o tb_io_ring > $(TOP_BUILD)/io-ring-sim/build.log 2>&1
+	$(TOP_BUILD)/io-ring-sim/obj/tb_io_ring | tee $(TOP_BUILD)/io-ring-sim/verilator.log
+	grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(TOP_BUILD)/io-ring-sim/verilator.log | tail -1 | grep -q ' 0 failed'
+	iverilog -g2012 -s tb_io_ring -o $(TOP_BUILD)/io-ring-sim/tb_io_ring.vvp \
+		$(TOP_SIM_FILES) rtl/sim/tb_io_ring.sv
+	vvp -n $(TOP_BUILD)/io-ring-sim/tb_io_ring.vvp | tee $(TOP_BUILD)/io-ring-sim/icarus.log
+	grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(TOP_BUILD)/io-ring-sim/icarus.log | tail -1 | grep -q ' 0 failed'
+
+# Four-state run of the whole top level, so it runs in Icarus only.
+top-smoke:
+	mkdir -p $(TOP_BUILD)/smoke
+	iverilog -g2012 -s tb_mimo_top -o $(TOP_BUILD)/smoke/tb_mimo_top.vvp \
+		$(TOP_SIM_FILES) rtl/sim/tb_mimo_top.sv
+	vvp -n $(TOP_BUILD)/smoke/tb_mimo_top.vvp | tee $(TOP_BUILD)/smoke/icarus.log
+	grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(TOP_BUILD)/smoke/icarus.log | tail -1 | grep -q ' 0 failed'
+
+# SYNTHESIS AND PACKING
+synth-pack:
+	flow/synth_top.sh $(TOP_BUILD)/ci
+	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --pack-only \
+		--lpf constraints/mimo.lpf --json $(TOP_BUILD)/ci/mimo_top.json \
+		-l $(TOP_BUILD)/ci/pack.log -q
+
+# FULL-SIZE RUN
+# Seeds run three at a time, and every seed is reported even if one fails.
+top-full:
+	flow/synth_top.sh $(TOP_BUILD)/full
+	for seed in $(TOP_SEEDS); do mkdir -p $(TOP_BUILD)/full/seed$$seed; \
+		ln -sf ../mimo_top.json $(TOP_BUILD)/full/seed$$seed/mimo_top.json; done
+	printf '%s\n' $(TOP_SEEDS) | xargs -P 3 -I{} sh -c \
+		'flow/pnr_top.sh $(TOP_BUILD)/full/seed{} {} > $(TOP_BUILD)/full/seed{}/run.out 2>&1; echo $$? > $(TOP_BUILD)/full/seed{}/rc'
+	status=0; for seed in $(TOP_SEEDS); do \
+		echo "seed $$seed: exit $$(cat $(TOP_BUILD)/full/seed$$seed/rc)"; \
+		grep -E '^clock ' $(TOP_BUILD)/full/seed$$seed/run.out || true; \
+		[ "$$(cat $(TOP_BUILD)/full/seed$$seed/rc)" = 0 ] || status=1; done; exit $$status
+
+TEST_TARGETS += pincheck synth-pack top-lint io-ring-sim top-smoke
+FULL_TARGETS += top-full
