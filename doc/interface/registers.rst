@@ -1,0 +1,194 @@
+Registers
+---------
+
+Addresses are word addresses. Access is RW (read and write), RO (read only, writes ignored), W1C (write 1 to clear) or WO (write only, reads 0). A reset of a domain returns its own registers to the values below and touches no other domain's registers. Counters wrap and have no clear. Bits not listed read 0.
+
+sys_clk
+~~~~~~~
+
+==========  ==================  ======  ======  ============  ==========================================
+Address     Name                Bits    Access  Reset         Meaning
+==========  ==================  ======  ======  ============  ==========================================
+0x0000      ``ID``              31:0    RO      0x4D494D4F    card identity ("MIMO")
+0x0001      ``VERSION``         31:0    RO      0x00010000    register map version 1.0
+0x0002      ``SCRATCH``         31:0    RW      0             no function
+0x0004      ``FAULT_LIVE``      13:0    RO      0x1FFF        hard-mute sources now active, see below
+\           \                   14      RO      1             ``HARD_MUTE``, the fault monitor's output
+\           \                   16      RO      0             ``SOFT_MUTE`` from core_clk
+\           \                   19:17   RO      0             soft-mute sources: 17 coefficients
+                                                              invalid, 18 no weight set, 19 host mute
+0x0005      ``FAULT_STICKY``    13:0    W1C     0             sources seen active since the last clear
+\           \                   19:17   W1C     0             soft-mute sources seen active
+0x0006      ``MUTE_CTRL``       0       RW      0             ``FORCE_HARD``, a hard-mute source
+\           \                   1       RW      0             ``HOST_MUTE``, a soft-mute source
+0x0007      ``DOMAIN_RESET``    6:0     RW      0             hold a domain in reset: 0 ref_clk,
+                                                              1 lane_clk, 2 core_clk, 3 qr_clk,
+                                                              4 rx_sclk, 5 dn_sclk, 6 eth_rx_clk
+0x0008      ``MAC_HI``          15:0    RW      0x024D        MAC address bits 47:32
+0x0009      ``MAC_LO``          31:0    RW      0x49520001    MAC address bits 31:0
+0x000A      ``IP_ADDR``         31:0    RW      0xC0A80A02    IPv4 address, 192.168.10.2
+0x000B      ``UDP_PORT``        15:0    RO      50000         register port
+0x0010      ``RX_FRAMES``       31:0    RO      0             frames received with a good FCS
+0x0011      ``RX_FCS_ERRORS``   31:0    RO      0             frames with a bad FCS or cut short
+0x0012      ``REQUESTS``        31:0    RO      0             requests executed
+0x0013      ``REQ_DROPPED``     31:0    RO      0             requests dropped while two were held
+0x0014      ``TIMEOUTS``        31:0    RO      0             replies with status ``TIMEOUT``
+0x0015      ``ABORTS``          31:0    RO      0             replies with status ``ABORTED``
+0x0016      ``ARP_REPLIES``     31:0    RO      0             ARP replies sent
+0x0020+i    ``CLK_COUNT``\ i    9:0     RO      0             toggles of clock i in the last window
+0x0028      ``CLK_WINDOW``      31:0    RO      2048          window length in sys_clk cycles
+==========  ==================  ======  ======  ============  ==========================================
+
+``FAULT_LIVE`` bits 13:0:
+
+======  ================================================  ===========  ============
+Bit     Source                                            Nominal      Limit
+======  ================================================  ===========  ============
+0       ``ref_clk`` toggles below the limit               62.9         47
+1       ``rx_sclk`` toggles below the limit               251.7        188
+2       ``dn_sclk`` toggles below the limit               251.7        188
+3       ``lane_clk`` toggles below the limit              251.7        188
+4       ``core_clk`` toggles below the limit              188.7        141
+5       ``qr_clk`` toggles below the limit                157.3        117
+6       ``tx_eclk`` toggles below the limit               503.3        377
+7       ``tx_eclk90`` toggles below the limit             503.3        377
+8       PLL A not locked
+9       PLL B not locked
+10      frame trigger missing
+11      radio RX link not locked
+12      far end (radio receiver) not locked
+13      ``FORCE_HARD`` set
+======  ================================================  ===========  ============
+
+Every source reads active out of reset until its synchronizer has filled and the first window has ended, about 16.4 us. The sticky flags therefore need one clear after start-up.
+
+core_clk
+~~~~~~~~
+
+==========  =================  ======  ======  ============  =========================================
+Address     Name               Bits    Access  Reset         Meaning
+==========  =================  ======  ======  ============  =========================================
+0x1000      ``SCHED0``         31:0    RW      0x801AA801    slot types of slots 0 to 15, slot s in
+                                                             bits 2s+1:2s; staged until ``SCHED1``
+0x1001      ``SCHED1``         7:0     RW      0xAA          slot types of slots 16 to 19; a write
+                                                             applies both words
+0x1004      ``CAP_CTRL``       0       RW      0             ``SOURCE``: 0 sample stream ``smp``,
+                                                             1 TX stream ``tx``
+\           \                  8:4     RW      0             ``SLOT`` to capture
+\           \                  14:12   RW      0             ``SYMBOL`` to capture
+\           \                  23:16   RW      0             ``SKIP``: occurrences of the slot and
+                                                             symbol to pass before capturing
+0x1005      ``CAP_CMD``        0       WO      0             ``ARM``: latch ``CAP_CTRL`` and wait
+\           \                  1       WO      0             ``CANCEL``: stop and go idle
+0x1006      ``CAP_STATUS``     0       RO      0             ``ARMED``
+\           \                  1       RO      0             ``WRITING``
+\           \                  2       RO      0             ``DONE``
+\           \                  28:16   RO      0             ``WORDS``: stream words stored (6,400
+                                                             for a whole symbol)
+0x1008      ``CAL_CMD``        0       WO      0             request a calibration slot
+0x1009      ``CAL_STATUS``     0       RO      0             coefficients valid
+\           \                  1       RO      0             calibration pending
+\           \                  2       RO      0             detector weight set valid
+\           \                  3       RO      0             precoder weight set valid
+\           \                  4       RO      1             soft mute
+0x1010      ``SMP_WORDS``      31:0    RO      0             ``smp`` words
+0x1011      ``TX_WORDS``       31:0    RO      0             ``tx`` words
+0x1012      ``SOFT_VECTORS``   31:0    RO      0             ``soft`` vectors
+0x1013      ``QAM_VECTORS``    31:0    RO      0             ``qam`` vectors
+0x1014      ``READER_ERRORS``  31:0    RO      0             weight-reader requests refused
+0x10000+n   ``CAPTURE``\ n     23:0    RO      none          sample n of the captured symbol,
+                                                             n = 16 x subcarrier + antenna
+==========  =================  ======  ======  ============  =========================================
+
+The reset schedule is ``sched_type[39:0] = 0xAA_801A_A801``: slots 0 and 10 are pilot slots (type 1), slots 1 to 4 and 11 to 14 uplink (type 0), and slots 5 to 9 and 15 to 19 downlink (type 2). The capture memory holds 19,200 samples at 0x10000 to 0x14AFF. Its contents are not cleared by reset, and a write to it ends ``BAD_ADDR``.
+
+qr_clk
+~~~~~~
+
+==========  ================  ======  ======  ============  ==========================================
+Address     Name              Bits    Access  Reset         Meaning
+==========  ================  ======  ======  ============  ==========================================
+0x2000      ``QR_MODE``       1:0     RW      0             0 MMSE, 1 ZF, 2 conjugate
+0x2001      ``SIGMA2``        17:0    RW      295           regularizer sigma_e^2 (30 dB at the
+                                                            nominal receive gain)
+0x2002      ``GAIN``          17:0    RW      75527         weight gain
+0x2004      ``SET_COUNT``     31:0    RO      0             weight sets completed
+0x2005      ``SET_CYCLES``    31:0    RO      0             qr_clk cycles from start to done of the
+                                                            last set
+0x2006      ``QR_STATUS``     0       RO      0             set in progress
+==========  ================  ======  ======  ============  ==========================================
+
+The formats of ``SIGMA2`` and ``GAIN`` and the derivation of their reset values are in the QR engine's section of the specification.
+
+lane_clk
+~~~~~~~~
+
+==========  ==================  ======  ======  ==========  ==========================================
+Address     Name                Bits    Access  Reset       Meaning
+==========  ==================  ======  ======  ==========  ==========================================
+0x3000      ``L_TX``            15:0    RW      9830        TX link lead in lane_clk cycles (80 us)
+0x3004      ``TRIG_STATUS``     0       RO      unit        frame counter synced to the trigger
+\           \                   1       RO      unit        trigger missing seen
+\           \                   2       RO      unit        frame timing valid
+\           \                   3       RO      unit        slot event overrun (sticky in the unit)
+0x3005      ``TRIG_COUNTS``     31:0    RO      unit        {tx_jumps, realigns, trig_misses,
+                                                            trig_resyncs}, 8 bits each
+0x3008      ``TX_STATUS``       0       RO      unit        TX link training
+\           \                   1       RO      unit        TX payload muted
+0x3009      ``TX_LATE``         15:0    RO      unit        late words dropped
+0x300A      ``TX_MISSING``      15:0    RO      unit        words sent as zero
+0x300B      ``TX_STRAY``        15:0    RO      unit        words that fit no position
+0x3010      ``UP_STATUS``       0       RO      unit        user up link training
+\           \                   1       RO      unit        window open
+\           \                   12:8    RO      unit        slot of the open window
+0x3011      ``UP_WINDOWS``      15:0    RO      unit        windows sent
+0x3012      ``UP_LATE``         15:0    RO      unit        soft-symbol vectors too late
+0x3013      ``UP_MISSING``      15:0    RO      unit        soft-symbol vectors sent as zero
+==========  ==================  ======  ======  ==========  ==========================================
+
+The status bits and counters of the lane_clk, rx_sclk and dn_sclk blocks are the owning units' outputs, read without a register of their own, so their reset values (marked unit) are given with the units.
+
+rx_sclk
+~~~~~~~
+
+==========  ==================  ======  ======  ==========  ==========================================
+Address     Name                Bits    Access  Reset       Meaning
+==========  ==================  ======  ======  ==========  ==========================================
+0x4000      ``RX_STATUS``       0       RO      unit        ``LOCK``, our receiver locked
+\           \                   1       RO      unit        far end reports ``LOCK``
+\           \                   2       RO      unit        far-end ``LOCK`` in 64 headers in a row
+\           \                   3       RO      unit        far end sends ``TRAIN``
+\           \                   4       RO      unit        far end sends ``MUTE``
+\           \                   9:8     RO      unit        ``EPOCH`` from the radio
+\           \                   15:12   RO      unit        training state
+0x4001      ``RX_POSITION``     11:0    RO      unit        block index of the last header
+\           \                   20:16   RO      unit        slot index of the last header
+0x4002      ``RX_CRC_ERRORS``   15:0    RO      unit        headers with a CRC error
+0x4003      ``RX_LOCK_LOSSES``  15:0    RO      unit        losses of lock
+0x4004      ``RX_FIFO_DROPS``   15:0    RO      unit        words refused by the core FIFO
+0x4010+l    ``RX_LANE``\ l      6:0     RO      0           DELAYF tap of lane l (0 to 13)
+\           \                   9:8     RO      unit        bit slip
+\           \                   13:12   RO      unit        word delay
+\           \                   16      RO      unit        tap search reached the end
+==========  ==================  ======  ======  ==========  ==========================================
+
+dn_sclk
+~~~~~~~
+
+==========  ==================  ======  ======  ==========  ==========================================
+Address     Name                Bits    Access  Reset       Meaning
+==========  ==================  ======  ======  ==========  ==========================================
+0x5000      ``DN_STATUS``       0       RO      unit        our user-down receiver locked
+\           \                   1       RO      unit        L2 reports ``LOCK``
+\           \                   2       RO      unit        L2 ``LOCK`` in 64 headers in a row
+\           \                   3       RO      unit        L2 sends training
+\           \                   4       RO      unit        window open
+\           \                   8:5     RO      unit        training state
+0x5001      ``DN_MISSING``      15:0    RO      unit        blocks of indices lost and sent as zero
+0x5002      ``DN_PARITY``       15:0    RO      unit        blocks with a parity error
+0x5003      ``DN_WINDOWS``      15:0    RO      unit        windows received
+0x5004      ``DN_WINDOWS_CUT``  15:0    RO      unit        windows cut short
+0x5005      ``DN_LOCK_LOSSES``  15:0    RO      unit        losses of lock
+0x5006      ``DN_FIFO_DROPS``   15:0    RO      unit        words refused by the core FIFO
+0x5010+l    ``DN_LANE``\ l      16:0    RO      0           as ``RX_LANE``, lanes 0 and 1
+==========  ==================  ======  ======  ==========  ==========================================

@@ -1,0 +1,140 @@
+Host port, registers, faults and capture
+-----------------------------------------
+
+The site controller talks to the card over Gigabit Ethernet. Frames arrive on ``eth_rx_clk`` from the PHY and are checked there, then cross to ``sys_clk``, where requests are parsed and executed and replies are built and sent. Every register lives in the clock domain of the unit it belongs to, and each access crosses into that domain through its own handshake. The fault monitor also runs on ``sys_clk`` and drives the hard mute. The symbol capture runs on ``core_clk`` and is read by burst reads. The datagram format and the register tables are in the interface note.
+
+Ethernet
+~~~~~~~~
+
+- ``eth_rx`` takes the ``IDDRX1F`` outputs of ``rgmii_io``. A byte is ``{rx_nibble_fall, rx_nibble_rise}``, RX_DV is ``rx_ctl_rise`` and RX_ER is ``rx_ctl_rise xor rx_ctl_fall``. After the preamble and SFD every byte goes through the CRC-32 and into a 16-entry ``async_fifo`` as ``{last, good, byte}``. The last byte of a frame carries the verdict: FCS residue 0xDEBB20E3, no RX_ER, at least 64 bytes and no byte refused by a full FIFO.
+- ``host_parse`` reads one byte a cycle, so the FIFO only absorbs the frequency offset of the two 125 MHz clocks (200 ppm is 0.3 bytes in a 1,518-byte frame). It checks the headers on the fly and hands a request or an ARP request on at the frame's end, only if the verdict is good.
+- ``host_exec`` runs one request and holds one more. Read data goes into a 256 x 32 reply buffer (one EBR), so the reply length is known before its first byte is sent.
+- ``eth_tx`` sends the ARP reply or the UDP reply: seven preamble bytes, SFD, the frame padded to 60 bytes, the FCS and a 12-byte gap. Its nibbles go to the ``ODDRX1F`` cells, the low nibble on the rising edge. The IPv4 header checksum is summed and folded over eleven cycles before the preamble starts.
+
+A burst read of 256 capture words takes about 8,000 ``sys_clk`` cycles in the host port testbench, including the request and the 1,078-byte reply, so a whole symbol of 75 bursts is read in about 4.8 ms (600,817 cycles measured).
+
+Register transport
+~~~~~~~~~~~~~~~~~~
+
+An access to the sys_clk registers is a one-cycle bus access. An access to any other domain goes through ``reg_link_host`` on sys_clk and ``reg_link_target`` in the owning domain, which is built into that domain's register block. The pair uses a toggle handshake with bundled data, plus a ready level and a hold level for the shared reset:
+
+==================  ======  =============  =====================================================
+Signal              Width   Driven on      Meaning
+==================  ======  =============  =====================================================
+``link_req``        1       sys_clk        request toggle
+``link_we``         1       sys_clk        write, constant while a toggle is in flight
+``link_addr``       17      sys_clk        word address, constant while a toggle is in flight
+``link_wdata``      32      sys_clk        write data, constant while a toggle is in flight
+``link_hold``       1       sys_clk        resets the target end asynchronously
+``link_ack``        1       far domain     acknowledge toggle, copy of the last request seen
+``link_ready``      1       far domain     the target end is out of reset and has seen a hold
+``link_status``     2       far domain     0 OK, 1 BAD_ADDR, 2 BUSY, constant after the toggle
+``link_rdata``      32      far domain     read data, constant after the toggle
+==================  ======  =============  =====================================================
+
+The far end samples ``link_req`` through two flip-flops and then takes the bundled fields, which have been constant for at least one sys_clk cycle and two of its own clock edges. It answers on its register bus, stores the result and then toggles ``link_ack``. The host samples ``link_ack`` through three flip-flops and ``link_ready`` through two.
+
+Both ends reset together. Every reset of either domain takes the pair through a hold:
+
+- A reset of the far domain clears the target's state and its ``link_ready`` asynchronously. The host sees ``link_ready`` fall, ends a pending access with ``ABORTED``, clears its request toggle and drives ``link_hold`` for 16 cycles. The target leaves reset not ready and becomes ready only after it has seen that hold, so it never meets a request toggle that was raised before its reset.
+- A reset of sys_clk sets ``link_hold`` asynchronously, which resets the target end even if its clock has stopped. The far domain's registers keep their values.
+- An access that gets no acknowledge within 4,096 sys_clk cycles ends with ``TIMEOUT``, and the host then drives a hold. The hold clears the pending toggle at the target asynchronously, so a domain whose clock comes back later never executes the timed-out access.
+- The host launches an access only while the link is up. An access that finds the far domain in reset waits for it and ends with ``TIMEOUT`` if it is still down after 4,096 cycles in all, with no effect.
+
+The acknowledge has one synchronizer stage more than the ready level. A far-end reset clears both at once, so the host sees the ready level fall no later than the cleared toggle and never takes a cleared toggle for an acknowledge.
+
+A plain toggle handshake, whose ends reset only with their own domains, repeats the last access after a reset of the far domain alone whenever the host has made an odd number of accesses since the pair was last reset together. The far end's copy returns to 0 while the host's toggle rests at 1, and the far end takes the difference for a new request. After an even number nothing happens, so a test with one count can pass by parity. The directed test ``tests/host/tb_link_reset.sv`` therefore runs every case at three and at four accesses, with the last access a write to the capture arm address, and also builds a plain toggle variant (``PAIR_RESET = 0``, used only there) to show that the cases fail without the shared reset:
+
+=======================================================  ===================  =============
+Case                                                     Shared reset         Plain toggle
+=======================================================  ===================  =============
+core_clk reset at idle, 3 accesses                       pass                 fails (repeat)
+core_clk reset at idle, 4 accesses                       pass                 passes
+core_clk reset before the far end sees the request       ``ABORTED``, pass    fails
+core_clk reset after the far strobe, before the ack      ``ABORTED``, pass    fails
+write in the first sys_clk cycle after core_clk reset    pass                 fails (3)
+sys_clk reset at idle, read in its first cycle after     pass                 fails (3)
+sys_clk reset in mid-access                              pass                 pass
+core_clk stopped, access, clock back                     ``TIMEOUT``, pass    fails
+core_clk held in reset longer than the timeout           ``TIMEOUT``, pass    fails
+Totals (``make host-link-reset``)                        82 passed, 0 failed  65 passed, 17 failed
+=======================================================  ===================  =============
+
+Per-domain resets
+~~~~~~~~~~~~~~~~~
+
+=============  ==================================================================================
+Reset alone    Effect on the host port, registers and capture
+=============  ==================================================================================
+sys_clk        The request in progress and the waiting one are lost without a reply. The FIFO
+               from eth_rx_clk is emptied, every handshake is held, the sys registers return to
+               their reset values (including the MAC and IP address) and the hard mute is set.
+               The other domains' registers keep their values.
+eth_rx_clk     The FIFO is emptied on both sides and the parser drops its partial frame. The MAC
+               waits for the end of a frame that was already running, and a frame that starts
+               in the first cycle after the reset is received. Requests already parsed are
+               executed and answered.
+core_clk       Core registers return to reset values, including the schedule. A pending core
+               access ends ``ABORTED`` and the next one waits until the pair is up again. The
+               capture stops and its control returns to idle, and the memory keeps its contents.
+qr_clk         QR registers return to reset values. A pending access ends ``ABORTED``.
+lane_clk       ``L_TX`` returns to 9,830. A pending access ends ``ABORTED``.
+rx_sclk        A pending access ends ``ABORTED``. The RX link lock drops, which sets the hard
+               mute through the monitor.
+dn_sclk        A pending access ends ``ABORTED``.
+ref_clk        No register lives here. The frame timing raises trigger missing or loses sync,
+               as given in the timing section.
+=============  ==================================================================================
+
+The directed handshake test covers the core_clk and sys_clk rows, and the host port testbench covers eth_rx_clk (a reset 30 bytes into a request, the next request in the first cycle after it, and only that one answered). The other rows were not run.
+
+A domain in reset accepts no access, because its target end is held not ready until the reset ends and a hold has been seen, which takes at most about 150 sys_clk cycles (one 128-cycle wait, one 16-cycle hold and the synchronizers) after the domain leaves reset. An access that starts in the first cycle after a reset ends waits for that and then completes.
+
+Faults and mute
+~~~~~~~~~~~~~~~
+
+Every monitored clock drives a free-running 4-bit counter (``clock_toggle``), whose top bit toggles every eight cycles. The fault monitor samples the eight toggles through two flip-flops and counts their changes over a window of 2,048 sys_clk cycles (16.384 us). A clock is short when its count in a window falls below three quarters of nominal. The counters are not reset with their domains, so a domain reset alone never looks like a stopped clock.
+
+The hard mute is the OR of the clock shortfalls, PLL A and PLL B lock, trigger missing (a ``ref_clk`` level from the frame timing), RX link lock and far-end lock (``rx_sclk`` levels) and ``FORCE_HARD``, registered once on sys_clk. The level sources pass through two flip-flops. ``hard_mute`` is set by the sys_clk reset.
+
+- Path. ``hard_mute`` is a sys_clk flip-flop. The TX link ORs it with its own reset into the asynchronous reset of its payload flip-flops, as its section specifies, so no lane_clk edge lies on the path, and the payload is zero within the routing delay even with lane_clk stopped.
+- Bound for a stopped clock. The count of the window in which a clock stops may still pass, so the window after it is the first that fails. The mute is set at most two windows plus three cycles after the clock stops: 32.8 us. The fault testbench stopped each of the eight clocks at three phases of the window and measured at most 20.5 us.
+- Bound for a level source. Three sys_clk cycles (24 ns) after the level changes. Trigger missing rises 2.1 us after the trigger's expected time, so the mute follows within 2.2 us. The testbench measured below 100 ns for a PLL unlock.
+- Both bounds are inside one symbol (71.4 us).
+- Release. ``hard_mute`` falls one cycle after the last source reads clear. A clock clears at the end of its first full window at or above the limit. The TX link lifts its payload mute at the next TX slot start after its synchronized copy falls, so the mute always lifts at a slot boundary. From the moment the last source clears, that takes at most 16.4 us plus one slot.
+
+The soft mute (``mute_soft``, core_clk) is the OR of invalid reciprocity coefficients, no active precoder weight set and ``HOST_MUTE``, which is synchronized from sys_clk. It is set by the core_clk reset. The correction unit has its own inputs for coefficient validity and the weight set and takes ``host_mute_core``, the synchronized host source, for the third. The combined ``soft_mute`` and its three sources are reported in ``FAULT_LIVE`` and ``CAL_STATUS``.
+
+A stopped ``sys_clk`` freezes the monitor with ``hard_mute`` at its last value. Nothing watches sys_clk itself.
+
+Symbol capture
+~~~~~~~~~~~~~~
+
+The capture stores one symbol of one stream, 19,200 samples of 24 bits, which is 460,800 bits, exactly the capacity of 25 EBRs of 18,432 bits. The streams deliver three samples (72 bits) a cycle, and an EBR takes at most 36 bits a cycle on its write port, so every word needs two EBRs at once. We split each stream word ``w`` (0 to 6,399) into a low half (bits 35:0) and a high half (bits 71:36) and place them in one 12,800 x 36 space:
+
+- low half of word ``w`` at half-word ``w``, high half at ``w + 6,400``;
+- half-word ``h`` lives in bank ``h div 512`` at address ``h mod 512``, with 25 banks of 512 x 36 in pseudo-dual-port mode.
+
+6,400 is 12.5 banks, so the two halves of a word always fall in different banks, and bank 12 holds the last 256 low halves and the first 256 high halves. Only bank 12 needs a multiplexer on its ports. The word of a stream position is ``w = (index - 1200 x 16 x symbol) / 3``, computed exactly as a product with 0xAAB modulo 2^13, the inverse of 3. A read of sample ``n`` takes ``n mod 3`` from the base-4 digit sum of ``n``, then the word from the same product. The EBR output takes 5 ns after the clock, because the synthesis does not use the EBR's own output register, so each bank's output goes straight into a fabric register. That register is cleared when the bank is not selected, and the low and high halves are then ORs of 13 banks each. A read takes six core_clk cycles.
+
+Control:
+
+- ``ARM`` latches source, slot, symbol and ``SKIP`` and clears ``DONE``. The capture starts on the first word that enters the chosen slot and symbol, so a symbol already under way when the capture is armed is not taken. The first ``SKIP`` entries are passed over, one a frame.
+- While writing, every word of the symbol is stored at its own position, so a missing word leaves the old content and never shifts the others. ``WORDS`` counts the stored words.
+- The capture ends at the symbol's last word (offset 19,197) or at the first word outside the symbol, whichever comes first.
+- Reads while writing end with ``BUSY``. The memory has no collision logic, so a read that meets a write of the same word in the same cycle returns undefined data, and that read is always flagged ``BUSY``.
+
+Timing and size
+~~~~~~~~~~~~~~~
+
+Out-of-context runs at a third above the clocks, seed 1 (OOC run runs/host-ooc-1). Seed 2 gave 136.00 MHz for sys_clk and 143.18 MHz for the capture. The cross-domain paths of the handshakes and the FIFO are not constrained in these runs.
+
+=================  ==============  ===================  ======  =====  ====  ====
+Top                Target          Fmax                 LUT4    FF     EBR   MULT
+=================  ==============  ===================  ======  =====  ====  ====
+``host_port``      167 MHz         sys_clk 137.91,      3,404   2,894  1     0
+                                   eth_rx_clk 185.98
+``capture``        123 MHz         141.62               975     1,468  25    0
+=================  ==============  ===================  ======  =====  ====  ====
+
+The capture meets its target. The host port misses 167 MHz on sys_clk. Its best attempt reached 143.39 MHz, and the remaining paths are routing between parser, execution and transmitter (about 70% of the delay). It meets the 125 MHz of sys_clk itself by 10%. The register blocks of the other domains were not run out of context.

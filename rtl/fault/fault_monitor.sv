@@ -1,0 +1,81 @@
+// Clock activity and lock monitor that drives the hard mute.
+module fault_monitor #(
+    parameter int CLOCKS = 8,
+    parameter int WINDOW = 2048,
+    // Least toggle count a window, three quarters of nominal, in the order ref_clk,
+    // rx_sclk, dn_sclk, lane_clk, core_clk, qr_clk, tx_eclk, tx_eclk90.
+    parameter logic [10*CLOCKS-1:0] MIN_COUNT = {10'd377, 10'd377, 10'd117, 10'd141,
+                                                 10'd188, 10'd188, 10'd188, 10'd47}
+) (
+    input  logic                  clk,
+    input  logic                  rst,
+
+    input  logic [CLOCKS-1:0]     clock_toggle,   // asynchronous
+    input  logic                  pll_a_lock,     // asynchronous
+    input  logic                  pll_b_lock,
+    input  logic                  trig_missing,   // ref_clk level
+    input  logic                  rx_lock,        // rx_sclk levels
+    input  logic                  rx_far_lock,
+    input  logic                  force_mute,     // sys_clk
+
+    output logic [10*CLOCKS-1:0]  clock_count,    // toggles in the last window
+    output logic [CLOCKS+5:0]     fault_live,
+    output logic                  hard_mute
+);
+
+  localparam int WINDOW_BITS = $clog2(WINDOW);
+
+  // LEVEL SOURCES
+  logic [4:0] level_sync;
+
+  sync_bit #(.WIDTH(5)) u_levels (
+      .clk(clk), .rst(rst),
+      .d({rx_far_lock, rx_lock, ~trig_missing, pll_b_lock, pll_a_lock}),
+      .q(level_sync)
+  );
+
+  // EDGE COUNTERS
+  logic [CLOCKS-1:0]       toggle_sync, toggle_last, clock_short;
+  logic [10*CLOCKS-1:0]    running;
+  logic [WINDOW_BITS-1:0]  window_count;
+  logic                    window_end;
+
+  sync_bit #(.WIDTH(CLOCKS)) u_toggles (
+      .clk(clk), .rst(rst), .d(clock_toggle), .q(toggle_sync)
+  );
+
+  assign window_end = window_count == WINDOW_BITS'(WINDOW - 1);
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      window_count <= '0;
+      toggle_last  <= '0;
+      running      <= '0;
+      clock_count  <= '0;
+      clock_short  <= '1;
+    end else begin
+      window_count <= window_count + 1'b1;
+      toggle_last  <= toggle_sync;
+      for (int i = 0; i < CLOCKS; i++) begin
+        if (window_end) begin
+          clock_count[10*i +: 10] <= running[10*i +: 10];
+          clock_short[i]          <= running[10*i +: 10] < MIN_COUNT[10*i +: 10];
+          running[10*i +: 10]     <= {9'd0, toggle_sync[i] ^ toggle_last[i]};
+        end else if (toggle_sync[i] ^ toggle_last[i] && running[10*i +: 10] != 10'h3FF) begin
+          running[10*i +: 10] <= running[10*i +: 10] + 10'd1;
+        end
+      end
+    end
+  end
+
+  // HARD MUTE
+  // hard_mute is a register, so the asynchronous set that it drives in the TX link
+  // never sees a glitch from the OR of the sources.
+  assign fault_live = {force_mute, ~level_sync, clock_short};
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) hard_mute <= 1'b1;
+    else hard_mute <= |fault_live;
+  end
+
+endmodule

@@ -1,0 +1,272 @@
+// Receive parser on sys_clk for ARP requests and register requests over UDP.
+module host_parse #(
+    parameter logic [15:0] UDP_PORT = 16'd50000
+) (
+    input  logic        clk,
+    input  logic        rst,
+    input  logic        flush,          // receive domain in reset
+
+    input  logic [47:0] mac_addr,
+    input  logic [31:0] ip_addr,
+
+    // FIFO entry {last, good, byte}
+    input  logic        byte_valid,
+    input  logic [9:0]  byte_data,
+
+    output logic        arp_valid,      // pulse
+    output logic [47:0] arp_mac,
+    output logic [31:0] arp_ip,
+
+    output logic        req_valid,      // pulse
+    output logic [47:0] req_mac,
+    output logic [31:0] req_ip,
+    output logic [15:0] req_port,
+    output logic [15:0] req_seq,
+    output logic [7:0]  req_opcode,
+    output logic [31:0] req_addr,
+    output logic [15:0] req_count,
+    output logic [31:0] req_wdata,
+
+    output logic        frame_ok,       // pulse per frame with a good CRC
+    output logic        frame_bad       // pulse per frame with a bad CRC or a drop
+);
+
+  // BYTE FIELDS
+  logic [7:0]  data;
+  logic        last, good;
+  logic [10:0] index;                   // saturates at 2047
+
+  assign data = byte_data[7:0];
+  assign good = byte_data[8];
+  assign last = byte_data[9];
+
+  // Each check clears its flag on a mismatch and the flags are judged at the frame end.
+  logic        dst_mine, dst_broadcast, arp_ok, ip_ok, udp_ok;
+  logic [15:0] ether_type;
+  logic [15:0] udp_length, ip_length;
+  logic [19:0] sum;
+  logic [7:0]  prev;
+  logic [47:0] src_mac;
+  logic [31:0] src_ip, target_ip;
+
+  // IP HEADER CHECKSUM
+  logic [16:0] fold1;
+  logic [15:0] fold2;
+
+  logic [16:0] fold1_held;
+
+  assign fold1 = {1'b0, sum[15:0]} + {13'd0, sum[19:16]};
+  assign fold2 = fold1_held[15:0] + {15'd0, fold1_held[16]};
+
+  // HEADER VERDICTS
+  // The header fields settle by byte 42, long before the frame ends, so these compares
+  // are registered to keep them out of the frame-end decision.
+  logic checksum_ok, lengths_ok, is_arp, is_ipv4, arp_ready, request_ready;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      fold1_held    <= '0;
+      checksum_ok   <= 1'b0;
+      lengths_ok    <= 1'b0;
+      is_arp        <= 1'b0;
+      is_ipv4       <= 1'b0;
+      arp_ready     <= 1'b0;
+      request_ready <= 1'b0;
+    end else begin
+      fold1_held    <= fold1;
+      checksum_ok   <= fold2 == 16'hFFFF;
+      lengths_ok    <= ip_length >= 16'd44 && udp_length >= 16'd24;
+      is_arp        <= ether_type == 16'h0806;
+      is_ipv4       <= ether_type == 16'h0800;
+
+      // every field behind these has arrived some bytes before the earliest frame end
+      arp_ready     <= is_arp && arp_ok && (dst_mine || dst_broadcast) && target_ip == ip_addr;
+      request_ready <= is_ipv4 && ip_ok && udp_ok && dst_mine && checksum_ok && lengths_ok;
+    end
+  end
+
+  // OWN ADDRESS BYTES
+  // Selected by a case on the low index bits, which avoids index arithmetic in the path.
+  logic [7:0] mac_byte, ip_byte;
+
+  always_comb begin
+    case (index[2:0])
+      3'd0:    mac_byte = mac_addr[47:40];
+      3'd1:    mac_byte = mac_addr[39:32];
+      3'd2:    mac_byte = mac_addr[31:24];
+      3'd3:    mac_byte = mac_addr[23:16];
+      3'd4:    mac_byte = mac_addr[15:8];
+      default: mac_byte = mac_addr[7:0];
+    endcase
+    case (index[1:0])
+      2'd2:    ip_byte = ip_addr[31:24];    // byte 30
+      2'd3:    ip_byte = ip_addr[23:16];
+      2'd0:    ip_byte = ip_addr[15:8];
+      default: ip_byte = ip_addr[7:0];
+    endcase
+  end
+
+  // BYTE POSITION FLAGS
+  // The position decode of the next byte is registered with the index, so the checks
+  // below see flags, not index compares.
+  localparam int P_MAC = 0, P_SRC = 1, P_TYPE = 2, P_SHA = 3, P_SPA = 4, P_TPA = 5;
+  localparam int P_SUM = 6, P_SRC_IP = 7, P_DST_IP = 8, P_IP_LEN = 9, P_SPORT = 10;
+  localparam int P_DPORT_HI = 11, P_DPORT_LO = 12, P_UDP_LEN = 13, P_SEQ = 14, P_OP = 15;
+  localparam int P_ADDR = 16, P_COUNT = 17, P_DATA = 18, P_ARP_END = 19, P_REQ_END = 20;
+  localparam int P_14 = 21, P_15 = 22, P_16 = 23, P_17 = 24, P_18 = 25, P_19 = 26;
+  localparam int P_20 = 27, P_21 = 28, P_23 = 29;
+
+  function automatic logic [29:0] position(input logic [10:0] i);
+    logic [29:0] p;
+    p = '0;
+    p[P_MAC]      = i < 11'd6;
+    p[P_SRC]      = i >= 11'd6 && i < 11'd12;
+    p[P_TYPE]     = i == 11'd12 || i == 11'd13;
+    p[P_SHA]      = i >= 11'd22 && i < 11'd28;
+    p[P_SPA]      = i >= 11'd28 && i < 11'd32;
+    p[P_TPA]      = i >= 11'd38 && i < 11'd42;
+    p[P_SUM]      = i >= 11'd14 && i < 11'd34 && i[0];
+    p[P_SRC_IP]   = i >= 11'd26 && i < 11'd30;
+    p[P_DST_IP]   = i >= 11'd30 && i < 11'd34;
+    p[P_IP_LEN]   = i == 11'd16 || i == 11'd17;
+    p[P_SPORT]    = i == 11'd34 || i == 11'd35;
+    p[P_DPORT_HI] = i == 11'd36;
+    p[P_DPORT_LO] = i == 11'd37;
+    p[P_UDP_LEN]  = i == 11'd38 || i == 11'd39;
+    p[P_SEQ]      = i == 11'd42 || i == 11'd43;
+    p[P_OP]       = i == 11'd44;
+    p[P_ADDR]     = i >= 11'd46 && i < 11'd50;
+    p[P_COUNT]    = i == 11'd50 || i == 11'd51;
+    p[P_DATA]     = i >= 11'd54 && i < 11'd58;
+    p[P_ARP_END]  = i >= 11'd45;
+    p[P_REQ_END]  = i >= 11'd61;
+    p[P_14]       = i == 11'd14;
+    p[P_15]       = i == 11'd15;
+    p[P_16]       = i == 11'd16;
+    p[P_17]       = i == 11'd17;
+    p[P_18]       = i == 11'd18;
+    p[P_19]       = i == 11'd19;
+    p[P_20]       = i == 11'd20;
+    p[P_21]       = i == 11'd21;
+    p[P_23]       = i == 11'd23;
+    return p;
+  endfunction
+
+  logic [29:0] at;
+  logic [10:0] index_next;
+
+  assign index_next = index == '1 ? index : index + 11'd1;
+
+  // PARSE
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      index         <= '0;
+      at            <= position(11'd0);
+      dst_mine      <= 1'b1;
+      dst_broadcast <= 1'b1;
+      arp_ok        <= 1'b1;
+      ip_ok         <= 1'b1;
+      udp_ok        <= 1'b1;
+      ether_type    <= '0;
+      udp_length    <= '0;
+      ip_length     <= '0;
+      arp_mac       <= '0;
+      arp_ip        <= '0;
+      sum           <= '0;
+      prev          <= '0;
+      src_mac       <= '0;
+      src_ip        <= '0;
+      target_ip     <= '0;
+      req_port      <= '0;
+      req_seq       <= '0;
+      req_opcode    <= '0;
+      req_addr      <= '0;
+      req_count     <= '0;
+      req_wdata     <= '0;
+      arp_valid     <= 1'b0;
+      req_valid     <= 1'b0;
+      frame_ok      <= 1'b0;
+      frame_bad     <= 1'b0;
+    end else begin
+      arp_valid <= 1'b0;
+      req_valid <= 1'b0;
+      frame_ok  <= 1'b0;
+      frame_bad <= 1'b0;
+
+      if (flush) begin
+        index         <= '0;
+        at            <= position(11'd0);
+        dst_mine      <= 1'b1;
+        dst_broadcast <= 1'b1;
+        arp_ok        <= 1'b1;
+        ip_ok         <= 1'b1;
+        udp_ok        <= 1'b1;
+        sum           <= '0;
+      end else if (byte_valid) begin
+        prev  <= data;
+        index <= index_next;
+        at    <= position(index_next);
+
+        // ETHERNET
+        if (at[P_MAC]) begin
+          if (data != mac_byte) dst_mine <= 1'b0;
+          if (data != 8'hFF) dst_broadcast <= 1'b0;
+        end
+        if (at[P_SRC]) src_mac <= {src_mac[39:0], data};
+        if (at[P_TYPE]) ether_type <= {ether_type[7:0], data};
+
+        // ARP
+        if ((at[P_14] || at[P_17] || at[P_20]) && data != 8'h00) arp_ok <= 1'b0;
+        if ((at[P_15] || at[P_21]) && data != 8'h01) arp_ok <= 1'b0;
+        if (at[P_16] && data != 8'h08) arp_ok <= 1'b0;
+        if (at[P_18] && data != 8'h06) arp_ok <= 1'b0;
+        if (at[P_19] && data != 8'h04) arp_ok <= 1'b0;
+        if (at[P_SHA]) arp_mac <= {arp_mac[39:0], data};
+        if (at[P_SPA]) arp_ip <= {arp_ip[23:0], data};
+        if (at[P_TPA]) target_ip <= {target_ip[23:0], data};
+
+        // IPV4
+        if (at[P_SUM]) sum <= sum + {4'd0, prev, data};
+        if (at[P_14] && data != 8'h45) ip_ok <= 1'b0;
+        if (at[P_20] && data[5:0] != 6'd0) ip_ok <= 1'b0;
+        if (at[P_21] && data != 8'h00) ip_ok <= 1'b0;
+        if (at[P_23] && data != 8'h11) ip_ok <= 1'b0;
+        if (at[P_IP_LEN]) ip_length <= {ip_length[7:0], data};
+        if (at[P_SRC_IP]) src_ip <= {src_ip[23:0], data};
+        if (at[P_DST_IP] && data != ip_byte) ip_ok <= 1'b0;
+
+        // UDP AND REQUEST
+        if (at[P_SPORT]) req_port <= {req_port[7:0], data};
+        if (at[P_DPORT_HI] && data != UDP_PORT[15:8]) udp_ok <= 1'b0;
+        if (at[P_DPORT_LO] && data != UDP_PORT[7:0]) udp_ok <= 1'b0;
+        if (at[P_UDP_LEN]) udp_length <= {udp_length[7:0], data};
+        if (at[P_SEQ]) req_seq <= {req_seq[7:0], data};
+        if (at[P_OP]) req_opcode <= data;
+        if (at[P_ADDR]) req_addr <= {req_addr[23:0], data};
+        if (at[P_COUNT]) req_count <= {req_count[7:0], data};
+        if (at[P_DATA]) req_wdata <= {req_wdata[23:0], data};
+
+        // FRAME END
+        // A frame must reach its last request byte (index 57) and carry the FCS after it.
+        if (last) begin
+          index         <= '0;
+          at            <= position(11'd0);
+          dst_mine      <= 1'b1;
+          dst_broadcast <= 1'b1;
+          arp_ok        <= 1'b1;
+          ip_ok         <= 1'b1;
+          udp_ok        <= 1'b1;
+          sum           <= '0;
+          frame_ok      <= good;
+          frame_bad     <= !good;
+          arp_valid <= good && arp_ready && at[P_ARP_END];
+          req_valid <= good && request_ready && at[P_REQ_END];
+        end
+      end
+    end
+  end
+
+  assign req_mac = src_mac;
+  assign req_ip  = src_ip;
+
+endmodule
