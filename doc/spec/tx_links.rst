@@ -1,0 +1,185 @@
+Transmit links
+--------------
+
+Both transmit links run on ``lane_clk`` and send the link block of the interface note, one block every 16 cycles, four bits a lane a cycle to ``lvds_tx_lane`` (``d[3]`` first). The radio TX link takes its block timing from the TX counter of frame timing. The user up link has its own free-running block counter, because the L2 takes its timing from the window start. Both links fill the payload by position, so a sample or soft symbol that is missing or late never moves the ones after it.
+
+Radio TX link
+~~~~~~~~~~~~~
+
+Block k of TX slot s carries samples 35k to 35k + 34 of slot s. The header is built at the block boundary from frame timing and the link state:
+
+==========  ====================================================================
+Field       Source
+==========  ====================================================================
+BLOCK       ``tx_cycle[15:4]``
+SLOT        ``tx_slot``
+TRAIN       set unless our RX link is locked and the radio has reported LOCK in
+            64 consecutive headers (``rx_lock`` and ``far_lock_stable`` of the
+            RX link, synchronized)
+LOCK        ``rx_lock``
+MUTE        the payload of this block is zeroed: hard mute, its hold until a slot
+            start, or TX timing not valid
+EPOCH       0
+CAL         ``2'b01`` in a slot of type 3
+CRC         CRC-4 over F[23:0] (``tx_crc4``)
+==========  ====================================================================
+
+The header, the mute decision and the CRC of a block are prepared in three register stages during the block before it. The first block after the TX counter moves (a realignment or a new ``l_tx``) therefore carries a header made for the old count, and the radio relocks there. The header of block k is on ``lane_d`` while ``tx_cycle`` is 16k + 2, and payload nibble j (lane bits 59 - 4j to 56 - 4j) one cycle later plus j, so the link lags its timing by two ``lane_clk`` cycles plus the fixed latency of the gearbox. While TRAIN is set every payload nibble is ``4'hC``.
+
+Fill path
+^^^^^^^^^
+
+- The ``tx`` stream enters an ``async_fifo`` of 1,024 words of 95 bits (slot, index, three samples), 6 EBRs. A write refused because the FIFO is full or in reset is counted in ``fifo_drops`` on ``core_clk``.
+- The EBR output is registered before any logic. The next stage checks each word against the block being filled and drops it as late when it lies behind that block or in the slot before, and as stray when it is 4,096 or more samples ahead of the block (across the slot boundary too) or two or more slots ahead. A run of late words therefore costs no fill cycles.
+- The words that pass wait in a 16-word queue in distributed RAM and two head registers. The FIFO is read only while the queue has room for every word in flight, so its read enable depends on registers alone.
+- The fill of block k starts at the boundary of block k - 1. It walks the words from index 35k - (35k mod 3), 12 words, or 13 when 35k mod 3 is 2. The result of comparing the head with the expected index is registered. The four possible results for the next cycle, and at a boundary the result for the new block's first word, are prepared in parallel, so a word is taken every cycle. A head that arrives into an empty head register costs one cycle to compare.
+- For each expected word, a head at that index is taken, and a head further on (or in the next slot) leaves zeros in the word's place. A head behind it is dropped as late and the same index is checked again. The last word of a block stays in the queue when it also holds samples of the next block.
+- A gearbox aligns the words to the block, because words start on multiples of three samples and blocks on multiples of 35. Its shift (0, 2 or 1 samples carried to the next step) is fixed for the block by 35k mod 3. It writes twelve three-sample steps, through one register stage, into the shadow registers, which are cleared at every boundary and then loaded into the payload registers.
+
+The fill takes words in the 14 cycles after the boundary, for at most 13 words, so one late word at the head in a block costs nothing. A longer run of late words at the head, which the entry check does not catch when the boundary passes them in the queue, leaves the rest of that block zero. The cases a testbench can check are:
+
+========================================================  ====================================
+Sample n of slot s (in a word of three)                   Result
+========================================================  ====================================
+written to the FIFO by ``tx_cycle`` 16(k - 2)             sent in block k = n div 35
+not written                                               zero, counted in ``missing_words``
+written after the fill of block k has passed its index    dropped, counted in ``late_words``
+4,096 or more samples ahead, or two or more slots ahead   dropped, counted in ``stray_words``
+========================================================  ====================================
+
+The fill of block k starts at ``tx_cycle`` 16(k - 1) + 1. A word more than 1,024 words ahead of the fill finds the FIFO full and is counted in ``fifo_drops``. Counts are per word and per block. A word that straddles two blocks counts in each, and ``missing_words`` counts only in slots of type 2 and 3, because nothing is sent in uplink slots. A word written between ``tx_cycle`` 16(k - 2) and the moment the fill reaches its index may go either way, because the FIFO shows a word three to five cycles after its write and the pipeline behind it adds six.
+
+Mute
+^^^^
+
+Hard mute zeroes the payload registers directly. The path is:
+
+- ``hard_mute`` is the fault monitor's output, a ``sys_clk`` flip-flop, active high. In the link it is ORed with ``lane_rst`` and drives the asynchronous reset of the 840 payload flip-flops (60 a lane). Nothing else lies on the path, so the payload goes to zero within the routing delay, with or without ``lane_clk``.
+- The header and the training pattern do not pass through these flip-flops, so the headers keep running. The lane output register takes the zero payload on the next edge, and the gearbox holds at most one further cycle, so the pins carry a zero payload within three ``lane_clk`` cycles (24 ns) while the clock runs. If ``lane_clk`` stops, the pins stop too.
+- A synchronized copy of ``hard_mute`` (``sync_bit``, reset value 1) loads every block as zero and sets MUTE. The link lifts mute only at a TX slot start (block 0) once the copy is low, and never while TX timing is invalid.
+- The release of the asynchronous reset is not synchronized. It is safe because the synchronized copy keeps the load data at zero for two more edges, so every payload flip-flop sees D equal to its reset value when the reset lets go.
+
+The fault monitor owns the sources and the one-symbol limit. On this path the delay is a few nanoseconds, which we have not measured in a routed design.
+
+User up link
+~~~~~~~~~~~~
+
+The up link sends idle blocks (TYPE 0, zero payload) until a window opens. A window is 3,840 blocks for one slot, with a spare block (TYPE 1, SPARE set, slot index in payload bits 4:0) at every k mod 8 = 7. Block 0 has TYPE 2 and the other data blocks TYPE 1. Data block k carries group g = 7 (k div 8) + k mod 8, soft symbols 15g to 15g + 14, which come from vectors 5g/2 (rounded down) to that plus 2. An odd group starts with the upper half of its first vector, and an even group leaves the upper half of its third vector to the next group. LOCK is the synchronized lock of our user down receiver.
+
+Window start
+^^^^^^^^^^^^
+
+A window opens a fixed delay after the first vector of a new slot reaches the head of the link's queue. A slot is new if it lies one to nine slots after the last one seen. The link then counts 256 cycles. At the next block boundary at which no window is running, or the running one ends, that slot becomes the fill target, and the block is sent 16 cycles later. Classifying the head takes two cycles and the timer's end one more, so the window's first header is on ``lane_d`` 277 to 292 ``lane_clk`` cycles (2.25 to 2.38 us) after the first vector reached the head. A debug simulation, which is not kept in the repository, measured 285. Back-to-back uplink slots give back-to-back windows.
+
+The delay must cover the time by which any later vector of the slot can arrive later, relative to the first one, than its block needs it:
+
+=========================================================  =========  =====
+Step                                                       lane_clk   us
+=========================================================  =========  =====
+RX blocks and detector groups, worst vector of a slot      32         0.26
+Detector processing jitter, one group of 16 core_clk (a)   21         0.17
+Soft FIFO pointer crossing, up to five edges               5          0.04
+Output register, head registers and two compare stages     5          0.04
+Fill during the block before, from its third cycle         18         0.15
+Total                                                      81         0.66
+=========================================================  =========  =====
+
+The first row is the largest difference over the 8,400 vectors of a slot between the time a vector is complete on the RX link (end of the RX block holding its last sample, rounded to its group of three) and the start of the up-link block holding its first symbol, both taken from the first vector. (a) is assumed for the detector. With 256 cycles the margin is at least 175 cycles (1.42 us). The soft FIFO holds 512 vectors (30 us), far more than the 35 vectors of the delay.
+
+Fill
+^^^^
+
+- The ``soft`` stream enters an ``async_fifo`` of 512 words of 115 bits (4 EBRs). The EBR output is registered, and two head registers follow. The FIFO is read only when every word in flight has a place.
+- A data block takes its three vectors at most one every other cycle, from the third cycle after the boundary. The position check of the head takes two register stages and is used only if neither the head nor the expected vector changed while it was made. While the head is empty the link waits until cycle 9 of the block and then sends the vectors still due as zeros.
+- A vector at its position is taken, a missing one leaves zeros and counts in ``missing_vectors``, and one behind its position is dropped and counts in ``late_vectors``. Outside a fill, a head vector of a slot that is neither the open window's nor the pending one, nor a new slot, is dropped as late.
+- While TRAIN is wanted (our down receiver unlocked, or LOCK from the L2 not yet seen in 64 consecutive down headers, counted here per up block) every block goes out as TYPE 3 with the training pattern. Windows keep their timing, and their blocks are lost.
+
+The interface note gives ``soft_vec`` 13 bits, which cannot hold vectors 8,192 to 8,399. ``up_tx`` takes a ``VEC_WIDTH`` parameter, 14 by default, and stores 14 bits in its FIFO.
+
+What the links expect of their sources
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The precoder starts a slot's samples at ``pre_slot_start`` at the earliest and stays within 1,024 words (11.4 us) of the TX fill. With the 5.21 us lead this leaves about 6 us for a down-link window that opens early.
+- The detector sends all 8,400 vectors of every uplink slot in order, including symbol 0 of a pilot slot, whatever it holds. The window is timed from the first vector that reaches the link. A detector that began a pilot slot at vector 1,200 would start the window 1,200 vectors (71 us) late relative to the data, and the soft FIFO would overflow.
+- Both streams keep the slot and position of every word exact. A word more than one slot away from the fill is dropped.
+
+Reset of lane_clk alone
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- Both FIFOs reset on both sides and their words are lost. ``core_clk`` writes are refused (counted in ``fifo_drops``) until the reset ends.
+- ``lane_d`` of both links is zero during the reset. The radio and the L2 lose lock, so both links come back in training.
+- The radio TX payload is cleared and MUTE is set. Frame timing reloads at the next mark and the TX counter at the next air slot start (at most 0.625 ms), and mute lifts at the first TX slot start after that once ``hard_mute`` is clear. Until frame timing is valid the headers carry the free-running counter, while the payload is zero and MUTE is set.
+- The up link closes any window and forgets the last slot seen. Its next window opens for the first slot whose vectors reach the queue after the reset.
+
+A ``core_clk`` reset alone resets the same FIFOs. The radio TX link keeps sending blocks and fills the lost positions with zeros, and later samples keep their indices. The up link sends zeros for the vectors lost and opens the next window as usual.
+
+Ports
+~~~~~
+
+``tx_link`` (parameter ``FIFO_DEPTH``, 1,024):
+
+====================  =====  ===  ==========  ===================================================
+Signal                Width  Dir  Clock       Meaning
+====================  =====  ===  ==========  ===================================================
+``tx_valid``          1      in   core_clk    ``tx`` stream, as in the interface note
+``tx_data``           72     in   core_clk
+``tx_index``          18     in   core_clk
+``tx_slot``           5      in   core_clk
+``tx_type``           2      in   core_clk    not used, CAL comes from the schedule
+``fifo_drops``        16     out  core_clk    writes refused
+``timing_valid``      1      in   lane_clk    ``tx_valid`` of frame timing
+``timing_slot``       5      in   lane_clk    ``tx_slot``
+``timing_cycle``      16     in   lane_clk    ``tx_cycle``
+``timing_type``       2      in   lane_clk    ``tx_type``
+``timing_first``      1      in   lane_clk    ``tx_first``, first cycle of a block
+``next_type``         2      in   lane_clk    ``tx_next_type`` of frame timing
+``hard_mute``         1      in   async       from the fault monitor
+``rx_lock``           1      in   rx_sclk     RX link locked
+``far_lock_stable``   1      in   rx_sclk     radio's LOCK seen in 64 consecutive headers
+``lane_d``            56     out  lane_clk    lane l in bits 4l+3:4l
+``training``          1      out  lane_clk    TRAIN of the current block
+``muted``             1      out  lane_clk    MUTE of the current block
+``late_words``        16     out  lane_clk    words dropped as late
+``missing_words``     16     out  lane_clk    word positions sent as zero (types 2 and 3)
+``stray_words``       16     out  lane_clk    words dropped as too far ahead
+====================  =====  ===  ==========  ===================================================
+
+``up_tx`` (parameters ``FIFO_DEPTH``, 512, ``WINDOW_DELAY``, 256, ``VEC_WIDTH``, 14):
+
+====================  =====  ===  ==========  ===================================================
+Signal                Width  Dir  Clock       Meaning
+====================  =====  ===  ==========  ===================================================
+``soft_*``                   in   core_clk    ``soft`` stream, ``soft_vec`` ``VEC_WIDTH`` bits
+``fifo_drops``        16     out  core_clk    writes refused
+``dn_lock``           1      in   dn_sclk     our user down receiver locked
+``far_lock``          1      in   dn_sclk     LOCK in the L2's down header
+``lane_d``            16     out  lane_clk    lane l in bits 4l+3:4l
+``training``          1      out  lane_clk    TRAIN wanted
+``window_open``       1      out  lane_clk    the current block belongs to a window
+``window_slot``       5      out  lane_clk    its slot
+``windows``           16     out  lane_clk    windows opened
+``late_vectors``      16     out  lane_clk    vectors dropped as late
+``missing_vectors``   16     out  lane_clk    vector positions sent as zero
+====================  =====  ===  ==========  ===================================================
+
+All counters wrap. The ``lane_clk`` counters and flags of both links and of frame timing, and ``l_tx``, belong in the ``lane_clk`` block of the register map. ``fifo_drops`` of both links belongs in the ``core_clk`` block.
+
+Size and timing
+~~~~~~~~~~~~~~~
+
+Out-of-context results from OOC run runs/tx-ooc-1, targets a third above each clock (``lane_clk`` 164 MHz, ``core_clk`` 123 MHz):
+
+==========  ======  =====  ===  ==================  =================
+Unit        LUT4    DFF    EBR  lane_clk, 3 seeds   core_clk, worst
+==========  ======  =====  ===  ==================  =================
+tx_link     2,210   2,919  6    145.1 to 156.0 MHz  184.5 MHz
+up_tx       1,078   1,264  4    152.8 to 160.4 MHz  170.7 MHz
+qam_map     48      49     0    no internal path    no internal path
+==========  ======  =====  ===  ==================  =================
+
+Both links miss the 164 MHz target on every seed and run at least 18% above 122.88 MHz. The run record gives the causes. The requirements' estimate for the two radio links with deskew and alignment is 3,600 LUTs and 16 EBRs, and the transmit side alone takes 2,210 LUT4s (nextpnr's count, carry and distributed-RAM cells included) and 6 EBRs. The payload shift registers alone need a load-or-shift multiplexer on each of their 840 bits, one LUT each. The user up link and the mapper take 1,126 LUT4s and 4 EBRs of the 2,600 LUTs and 6 EBRs estimated for both user links.
+
+QAM mapper
+~~~~~~~~~~
+
+``qam_map`` (``core_clk``, parameter ``USERS``, 6) registers, for each user u, index bits 8u+7:8u into 5-bit signed levels ``level_i`` and ``level_q`` (bits 5u+4:5u), with ``out_valid`` one cycle after ``in_valid``. It implements the interface note's mapping, 2 gray2bin(x[7:4]) - 15 for I and the same of x[3:0] for Q.

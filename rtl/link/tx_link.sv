@@ -1,0 +1,578 @@
+// Radio transmit link: 14 lanes, payload filled by slot position, hard mute on the payload registers.
+module tx_link #(
+    parameter int FIFO_DEPTH = 1024
+) (
+    // TX STREAM ON CORE_CLK
+    input  logic         core_clk,
+    input  logic         core_rst,
+    input  logic         tx_valid,
+    input  logic [71:0]  tx_data,
+    input  logic [17:0]  tx_index,
+    input  logic [4:0]   tx_slot,
+    input  logic [1:0]   tx_type,
+    output logic [15:0]  fifo_drops,        // core_clk
+
+    // FRAME TIMING ON LANE_CLK
+    input  logic         lane_clk,
+    input  logic         lane_rst,
+    input  logic         timing_valid,
+    input  logic [4:0]   timing_slot,
+    input  logic [15:0]  timing_cycle,
+    input  logic [1:0]   timing_type,
+    input  logic         timing_first,      // first cycle of a block
+    input  logic [1:0]   next_type,         // type of the following slot
+
+    // LINK STATE
+    input  logic         hard_mute,         // asynchronous, from sys_clk
+    input  logic         rx_lock,           // rx_sclk levels
+    input  logic         far_lock_stable,
+
+    // LANES
+    output logic [55:0]  lane_d,            // lane l in bits 4l+3:4l, bit 3 first
+
+    // STATUS ON LANE_CLK
+    output logic         training,
+    output logic         muted,
+    output logic [15:0]  late_words,
+    output logic [15:0]  missing_words,
+    output logic [15:0]  stray_words
+);
+
+  localparam int LANES        = 14;
+  localparam int WORD         = 95;        // slot, index, three samples
+  localparam int QUEUED       = 87;        // slot and index, low bits only, three samples
+  localparam int SLOT_SAMPLES = 134400;
+  localparam int BLOCKS       = 3840;
+  localparam int WINDOW       = 4096;      // furthest accepted lead, in samples
+  localparam int STEPS        = 12;        // three-sample steps a block
+
+  localparam logic signed [18:0] REACH_OFFSET = 19'(WINDOW - SLOT_SAMPLES);
+
+  function automatic logic [4:0] slot_inc(input logic [4:0] slot);
+    return slot == 5'd19 ? 5'd0 : slot + 5'd1;
+  endfunction
+
+  function automatic logic [4:0] slot_ahead(input logic [4:0] slot, input logic [4:0] base);
+    return slot >= base ? slot - base : slot + 5'd20 - base;
+  endfunction
+
+  // 35 b mod 3, looked up from the sum of the base-4 digits of b
+  function automatic logic [63:0] offset_table();
+    logic [63:0] table_bits;
+    for (int digits = 0; digits < 32; digits++)
+      table_bits[2*digits +: 2] = 2'((2 * digits) % 3);
+    return table_bits;
+  endfunction
+
+  localparam logic [63:0] OFFSETS = offset_table();
+
+  // CORE_CLK SIDE
+  logic             fifo_drop, fifo_read, fifo_empty, fifo_valid;
+  logic [WORD-1:0]  fifo_data;
+
+  // The stream's slot type is not needed here: CAL comes from the schedule.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [1:0]        unused_type;
+  logic              unused_full;
+  logic [$clog2(FIFO_DEPTH):0] unused_wr_level, unused_rd_level;
+  /* verilator lint_on UNUSEDSIGNAL */
+  assign unused_type = tx_type;
+
+  async_fifo #(
+      .WIDTH(WORD),
+      .DEPTH(FIFO_DEPTH)
+  ) u_fifo (
+      .wr_clk  (core_clk),
+      .wr_rst  (core_rst),
+      .wr_en   (tx_valid),
+      .wr_data ({tx_slot, tx_index, tx_data}),
+      .wr_full (unused_full),
+      .wr_drop (fifo_drop),
+      .wr_level(unused_wr_level),
+      .rd_clk  (lane_clk),
+      .rd_rst  (lane_rst),
+      .rd_en   (fifo_read),
+      .rd_empty(fifo_empty),
+      .rd_valid(fifo_valid),
+      .rd_data (fifo_data),
+      .rd_level(unused_rd_level)
+  );
+
+  always_ff @(posedge core_clk or posedge core_rst) begin
+    if (core_rst) fifo_drops <= '0;
+    else if (fifo_drop) fifo_drops <= fifo_drops + 16'd1;
+  end
+
+  // BLOCK TIMING
+  // load is high in the first cycle of each block, and the boundary is its
+  // end. The fill for block k+1 runs while block k is sent, and its position
+  // is computed from the block that timing showed five cycles earlier, plus two.
+  logic [3:0]  cycle;
+  logic [11:0] block;
+  logic        load;
+
+  assign cycle = timing_cycle[3:0];
+  assign block = timing_cycle[15:4];
+  assign load  = timing_first;
+
+  // Five register stages, none of them timing-critical: every value is stable
+  // for the 16 cycles of a block and is taken at the next block boundary.
+  logic [11:0] ahead_block;
+  logic [4:0]  ahead_digits, next_fill_slot, next_slot_after;
+  logic [19:0] next_behind;
+  logic [17:0] ahead_partial, ahead_base, next_first, next_window;
+  logic [12:0] next_first_plus3;
+  logic signed [18:0] next_reach;
+  logic [1:0]  ahead_offset, next_offset;
+  logic [4:0]  ahead_wrapped;
+  logic        ahead_wraps;
+  logic [4:0]  slot_stage [4];
+
+  assign ahead_wraps = block >= 12'(BLOCKS - 2);
+
+  always_ff @(posedge lane_clk) begin
+    // stage 1
+    ahead_block   <= ahead_wraps ? block - 12'(BLOCKS - 2) : block + 12'd2;
+    slot_stage[0] <= ahead_wraps ? slot_inc(timing_slot) : timing_slot;
+    ahead_wrapped <= {ahead_wrapped[3:0], ahead_wraps};
+
+    // stage 2
+    ahead_partial <= 18'({ahead_block, 5'b0}) + 18'({ahead_block, 1'b0});
+    ahead_digits  <= 5'(ahead_block[1:0]) + 5'(ahead_block[3:2]) + 5'(ahead_block[5:4])
+                   + 5'(ahead_block[7:6]) + 5'(ahead_block[9:8]) + 5'(ahead_block[11:10]);
+    slot_stage[1] <= slot_stage[0];
+
+    // stage 3
+    ahead_base    <= ahead_partial + 18'(ahead_block);
+    ahead_offset  <= OFFSETS[2*ahead_digits +: 2];
+    slot_stage[2] <= slot_stage[1];
+
+    // stage 4
+    next_first    <= ahead_base - 18'(ahead_offset);
+    next_offset   <= ahead_offset;
+    slot_stage[3] <= slot_stage[2];
+
+    // stage 5
+    next_first_plus3 <= next_first[12:0] + 13'd3;
+    next_window      <= next_first + 18'(WINDOW);
+    next_reach       <= $signed({1'b0, next_first}) + REACH_OFFSET;
+    next_fill_slot   <= slot_stage[3];
+    next_slot_after  <= slot_inc(slot_stage[3]);
+    for (int slot = 0; slot < 20; slot++)
+      next_behind[slot] <= slot_ahead(5'(slot), slot_stage[3]) >= 5'd10;
+  end
+
+  // FILL STATE
+  logic        fill_active, fill_first, fill_counts, fill_straddle;
+  logic [4:0]  fill_slot, fill_slot_after;
+  logic [19:0] fill_behind;               // slots behind the fill
+  logic [12:0] fill_next, fill_next_plus3;
+  logic [17:0] floor_index, floor_window;
+  logic signed [18:0] floor_reach;       // next-slot indices below this are accepted
+  logic [1:0]  fill_offset;
+  logic [3:0]  words_left;
+
+  // FIFO OUTPUT PIPELINE
+  // The EBR output goes straight into a register. The two stages after it
+  // drop words behind the block being filled or too far ahead of it, so a run
+  // of late words costs no fill cycles.
+  logic              p1_valid, p2_valid, p3_valid, p3_late, p3_stray, queue_write;
+  logic [WORD-1:0]   p1_word;
+  logic [QUEUED-1:0] p2_word, p3_word;
+  logic [4:0]        p1_slot;
+  logic [17:0]       p1_index;
+  logic              p2_same, p2_next, p2_behind, p2_below, p2_beyond, p2_out_of_reach;
+
+  assign p1_slot     = p1_word[94:90];
+  assign p1_index    = p1_word[89:72];
+
+  always_ff @(posedge lane_clk or posedge lane_rst) begin
+    if (lane_rst) begin
+      p1_valid <= 1'b0;
+      p2_valid <= 1'b0;
+      p3_valid <= 1'b0;
+      p3_late  <= 1'b0;
+      p3_stray <= 1'b0;
+    end else begin
+      p1_valid <= fifo_valid;
+      p2_valid <= p1_valid;
+      p3_valid <= p2_valid;
+      p3_late  <= p2_behind || (p2_same && p2_below);
+      p3_stray <= !p2_same && !p2_next && !p2_behind || (p2_same && p2_beyond)
+                  || (p2_next && p2_out_of_reach);
+    end
+  end
+
+  always_ff @(posedge lane_clk) begin
+    p1_word         <= fifo_data;
+    p2_word         <= {p1_word[91:90], p1_word[84:0]};
+    p3_word         <= p2_word;
+    p2_same         <= p1_slot == fill_slot;
+    p2_next         <= p1_slot == fill_slot_after;
+    p2_behind       <= fill_behind[p1_slot];
+    p2_below        <= p1_index < floor_index;
+    p2_beyond       <= p1_index >= floor_window;
+    p2_out_of_reach <= $signed({1'b0, p1_index}) >= floor_reach;
+  end
+
+  assign queue_write = p3_valid && !p3_late && !p3_stray;
+
+  // WORD QUEUE
+  // Sixteen words in distributed RAM, read into two head registers. The FIFO
+  // is read only while the queue has room for every word in flight, and the
+  // read enable comes from flip-flops because the FIFO's own empty logic
+  // follows it in the same cycle.
+  logic [QUEUED-1:0] queue [16];
+  logic [4:0]      queue_write_at, queue_read_at;   // one bit above the address
+  logic [4:0]      queue_count;
+  logic            queue_read, queue_empty;
+
+  logic [QUEUED-1:0] head, second;
+  logic            head_valid, second_valid, pop;
+  logic [5:0]      in_flight;
+  logic            fifo_room;
+
+  // queue_count and fifo_room are each a cycle old, so the limit leaves room
+  // for one write and one read that they do not count yet.
+  assign in_flight = 6'(queue_count) + 6'(fifo_valid) + 6'(p1_valid) + 6'(p2_valid) + 6'(p3_valid)
+                     + 6'(fifo_read);
+  assign fifo_read = !fifo_empty && fifo_room;
+
+  always_ff @(posedge lane_clk or posedge lane_rst) begin
+    if (lane_rst) begin
+      queue_count <= '0;
+      fifo_room   <= 1'b0;
+    end else begin
+      queue_count <= queue_write_at - queue_read_at;
+      fifo_room   <= in_flight <= 6'd11;
+    end
+  end
+
+  always_ff @(posedge lane_clk) begin
+    if (queue_write) queue[queue_write_at[3:0]] <= p3_word;
+  end
+
+  assign queue_empty = queue_write_at == queue_read_at;
+  assign queue_read  = !queue_empty && (pop || !head_valid || !second_valid);
+
+  always_ff @(posedge lane_clk or posedge lane_rst) begin
+    if (lane_rst) begin
+      queue_write_at <= '0;
+      queue_read_at  <= '0;
+      head_valid     <= 1'b0;
+      second_valid   <= 1'b0;
+    end else begin
+      if (queue_write) queue_write_at <= queue_write_at + 5'd1;
+      if (queue_read) queue_read_at <= queue_read_at + 5'd1;
+
+      if (pop) begin
+        head_valid   <= second_valid || !queue_empty;
+        second_valid <= second_valid && !queue_empty;
+      end else if (!head_valid) begin
+        head_valid   <= !queue_empty;
+      end else if (!second_valid) begin
+        second_valid <= !queue_empty;
+      end
+    end
+  end
+
+  always_ff @(posedge lane_clk) begin
+    if (pop) begin
+      head <= second_valid ? second : queue[queue_read_at[3:0]];
+      if (second_valid) second <= queue[queue_read_at[3:0]];
+    end else if (!head_valid) begin
+      head <= queue[queue_read_at[3:0]];
+    end else if (!second_valid) begin
+      second <= queue[queue_read_at[3:0]];
+    end
+  end
+
+  // POSITION CHECK
+  // The head's comparison is registered. The outcomes for every possible next
+  // head are prepared each cycle and one is kept, so a word is taken every
+  // cycle. Comparing only slot mod 4 and index mod 8,192 is exact, because the
+  // entry check keeps queued words within 4,096 samples or one slot of the fill.
+  // The result is {late, at the position}.
+  function automatic logic [1:0] compare(input logic [1:0] word_slot, input logic [12:0] word_index,
+                                         input logic [1:0] slot, input logic [12:0] index);
+    logic same, behind, negative;
+    same     = word_slot == slot;
+    behind   = word_slot == slot - 2'd1;
+    negative = 1'(13'(word_index - index) >> 12);   // sign of the modulo-8,192 distance
+    return {behind || (same && negative), same && word_index == index};
+  endfunction
+
+  logic [1:0] head_now, head_on, second_now, second_on, head_new, head_check;
+  logic       check_late, check_match;
+  logic       check_valid, emit, emit_data, head_from_queue;
+
+  assign {check_late, check_match} = head_check;
+
+  assign head_now   = compare(head[86:85], head[84:72], fill_slot[1:0], fill_next);
+  assign head_on    = compare(head[86:85], head[84:72], fill_slot[1:0], fill_next_plus3);
+  assign second_now = compare(second[86:85], second[84:72], fill_slot[1:0], fill_next);
+  assign second_on  = compare(second[86:85], second[84:72], fill_slot[1:0], fill_next_plus3);
+  assign head_new   = compare(head[86:85], head[84:72], next_fill_slot[1:0], next_first[12:0]);
+
+  always_comb begin
+    emit      = fill_active && !load && (!head_valid || (check_valid && !check_late));
+    emit_data = head_valid && check_match;
+    pop       = fill_active && !load && head_valid && check_valid
+                && (check_late || (check_match && !(fill_straddle && words_left == 4'd1)));
+    head_from_queue = pop ? !second_valid : !head_valid;
+  end
+
+  always_ff @(posedge lane_clk or posedge lane_rst) begin
+    if (lane_rst) begin
+      check_valid <= 1'b0;
+      head_check  <= '0;
+    end else begin
+      check_valid <= !head_from_queue;
+      if (load) head_check <= head_new;
+      else if (pop) head_check <= emit ? second_on : second_now;
+      else head_check <= emit ? head_on : head_now;
+    end
+  end
+
+  // counter events, registered to keep the counters off the fill path
+  logic late_entry, late_head, stray_entry, missing_word;
+
+  always_ff @(posedge lane_clk or posedge lane_rst) begin
+    if (lane_rst) begin
+      late_entry   <= 1'b0;
+      late_head    <= 1'b0;
+      stray_entry  <= 1'b0;
+      missing_word <= 1'b0;
+    end else begin
+      late_entry   <= p3_valid && p3_late;
+      late_head    <= pop && check_late;
+      stray_entry  <= p3_valid && p3_stray;
+      missing_word <= emit && !emit_data && fill_counts;
+    end
+  end
+
+  always_ff @(posedge lane_clk or posedge lane_rst) begin
+    if (lane_rst) begin
+      fill_active      <= 1'b0;
+      fill_first       <= 1'b0;
+      fill_counts      <= 1'b0;
+      fill_straddle    <= 1'b0;
+      fill_slot        <= '0;
+      fill_slot_after  <= 5'd1;
+      fill_behind      <= 20'hFFC00;
+      fill_next        <= '0;
+      fill_next_plus3  <= 13'd3;
+      floor_index      <= '0;
+      floor_window     <= 18'(WINDOW);
+      floor_reach      <= REACH_OFFSET;
+      fill_offset      <= '0;
+      words_left       <= '0;
+      late_words       <= '0;
+      missing_words    <= '0;
+      stray_words      <= '0;
+    end else begin
+      late_words    <= late_words + 16'(late_entry) + 16'(late_head);
+      stray_words   <= stray_words + 16'(stray_entry);
+      missing_words <= missing_words + 16'(missing_word);
+
+      if (load) begin
+        fill_active      <= 1'b1;
+        fill_first       <= 1'b1;
+        fill_slot        <= next_fill_slot;
+        fill_slot_after  <= next_slot_after;
+        fill_behind      <= next_behind;
+        fill_next        <= next_first[12:0];
+        fill_next_plus3  <= next_first_plus3;
+        floor_index      <= next_first;
+        floor_window     <= next_window;
+        floor_reach      <= next_reach;
+        fill_offset      <= next_offset;
+        fill_straddle    <= next_offset != 2'd1;
+        words_left       <= next_offset == 2'd2 ? 4'd13 : 4'd12;
+        fill_counts      <= (ahead_wrapped[4] ? next_type : timing_type) >= 2'd2 && timing_valid;
+      end else if (emit) begin
+        fill_first      <= 1'b0;
+        fill_next       <= fill_next_plus3;
+        fill_next_plus3 <= fill_next_plus3 + 13'd3;
+        words_left      <= words_left - 4'd1;
+        if (words_left == 4'd1) fill_active <= 1'b0;
+      end
+    end
+  end
+
+  // GEARBOX
+  // Words start on multiples of three samples and blocks on multiples of 35,
+  // so each word leaves 0, 2 or 1 samples for the next step, fixed for the
+  // whole block by 35k mod 3 (0, 1 or 2). The first word of a block only fills
+  // the residue when it starts before the block.
+  logic [71:0] incoming, step_data;
+  logic [47:0] residue, residue_next;
+  logic [3:0]  step;
+  logic        flush, step_write, word_in;
+
+  assign word_in    = emit || flush;
+  assign incoming   = head_valid && check_match && !flush ? head[71:0] : '0;
+  assign step_write = word_in && !(emit && fill_first && fill_offset != 2'd0);
+
+  always_comb begin
+    case (fill_offset)
+      2'd1: begin
+        step_data    = {incoming[23:0], residue};
+        residue_next = incoming[71:24];
+      end
+      2'd2: begin
+        step_data    = {incoming[47:0], residue[23:0]};
+        residue_next = {24'd0, incoming[71:48]};
+      end
+      default: begin
+        step_data    = incoming;
+        residue_next = residue;
+      end
+    endcase
+  end
+
+  always_ff @(posedge lane_clk or posedge lane_rst) begin
+    if (lane_rst) begin
+      step  <= '0;
+      flush <= 1'b0;
+    end else if (load) begin
+      step  <= '0;
+      flush <= 1'b0;
+    end else begin
+      flush <= emit && words_left == 4'd1 && fill_offset == 2'd1;
+      if (step_write && step < 4'(STEPS)) step <= step + 4'd1;
+    end
+  end
+
+  always_ff @(posedge lane_clk) begin
+    if (word_in) residue <= residue_next;
+  end
+
+  // SHADOW BLOCK
+  logic [71:0]  shadow [STEPS];
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [863:0] shadow_flat;              // the last sample of step 11 is not sent
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // one register stage between the gearbox and the shadow block
+  logic [71:0]      write_data;
+  logic [STEPS-1:0] write_group;
+
+  always_ff @(posedge lane_clk or posedge lane_rst) begin
+    if (lane_rst) write_group <= '0;
+    else for (int g = 0; g < STEPS; g++) write_group[g] <= !load && step_write && step == 4'(g);
+  end
+
+  always_ff @(posedge lane_clk) begin
+    write_data <= step_data;
+    for (int g = 0; g < STEPS; g++) begin
+      if (load) shadow[g] <= '0;
+      else if (write_group[g]) shadow[g] <= write_data;
+    end
+  end
+
+  always_comb begin
+    for (int g = 0; g < STEPS; g++) shadow_flat[72*g +: 72] = shadow[g];
+  end
+
+  // LINK STATE
+  logic mute_sync, rx_lock_sync, far_lock_sync, mute_hold;
+
+  sync_bit #(.RESET_VALUE(1'b1)) u_mute (
+      .clk(lane_clk), .rst(lane_rst), .d(hard_mute), .q(mute_sync)
+  );
+  sync_bit u_rx_lock (.clk(lane_clk), .rst(lane_rst), .d(rx_lock), .q(rx_lock_sync));
+  sync_bit u_far_lock (.clk(lane_clk), .rst(lane_rst), .d(far_lock_stable), .q(far_lock_sync));
+
+  // HEADER
+  // The next block's header, its mute decision and its CRC are prepared in
+  // three register stages during the block before it, and taken at the
+  // boundary. Mute lifts only at a slot start.
+  logic [11:0] next_block;
+  logic [4:0]  next_slot;
+  logic [1:0]  next_block_type;
+  logic        next_slot_start, next_valid, next_hold, next_muted, next_train, next_lock;
+  logic [3:0]  next_cal_epoch;
+  logic [18:0] next_rest;
+  logic [3:0]  next_crc;
+  logic [27:0] next_header, header;
+
+  always_ff @(posedge lane_clk) begin
+    // stage 1
+    next_block      <= block == 12'(BLOCKS - 1) ? '0 : block + 12'd1;
+    next_slot       <= block == 12'(BLOCKS - 1) ? slot_inc(timing_slot) : timing_slot;
+    next_block_type <= block == 12'(BLOCKS - 1) ? next_type : timing_type;
+    next_slot_start <= block == 12'(BLOCKS - 1);
+    next_valid      <= timing_valid;
+    next_train      <= !(rx_lock_sync && far_lock_sync);
+    next_lock       <= rx_lock_sync;
+
+    // stage 2
+    next_hold      <= next_slot_start ? mute_sync : mute_hold || mute_sync;
+    next_muted     <= (next_slot_start ? mute_sync : mute_hold || mute_sync) || !next_valid;
+    next_cal_epoch <= {next_block_type == 2'd3 ? 2'b01 : 2'b00, 2'b00};   // CAL, EPOCH
+    next_rest      <= {next_lock, next_train, next_slot, next_block};
+  end
+
+  logic [23:0] muted_field;
+
+  assign muted_field = {next_cal_epoch, next_muted, next_rest};
+
+  tx_crc4 u_crc (.data(muted_field), .crc(next_crc));
+
+  always_ff @(posedge lane_clk) begin
+    // stage 3
+    next_header <= {next_crc, muted_field};
+  end
+
+  always_ff @(posedge lane_clk or posedge lane_rst) begin
+    if (lane_rst) begin
+      header      <= '0;
+      mute_hold   <= 1'b1;
+      muted       <= 1'b1;
+      training    <= 1'b1;
+    end else if (load) begin
+      header      <= next_header;
+      mute_hold   <= next_hold;
+      muted       <= next_header[19];
+      training    <= next_header[17];
+    end
+  end
+
+  // PAYLOAD REGISTERS
+  // Hard mute clears these flip-flops through their asynchronous reset, so the
+  // payload goes to zero even when lane_clk has stopped. The release is not
+  // synchronized: mute_sync keeps every load at zero for two more edges, so D
+  // equals the reset value when the reset lets go.
+  logic        payload_clear;
+  logic [59:0] lane_payload [LANES];
+
+  assign payload_clear = hard_mute || lane_rst;
+
+  always_ff @(posedge lane_clk or posedge payload_clear) begin
+    if (payload_clear) begin
+      for (int l = 0; l < LANES; l++) lane_payload[l] <= '0;
+    end else if (load) begin
+      for (int l = 0; l < LANES; l++)
+        lane_payload[l] <= next_header[19] ? '0 : shadow_flat[60*l +: 60];
+    end else if (cycle != 4'd1) begin
+      for (int l = 0; l < LANES; l++) lane_payload[l] <= {lane_payload[l][55:0], 4'd0};
+    end
+  end
+
+  // LANE OUTPUT
+  // The header leaves in the cycle after the load and payload nibble j in the
+  // cycle after that plus j, so a block reaches lane_d two cycles after timing.
+  always_ff @(posedge lane_clk or posedge lane_rst) begin
+    if (lane_rst) begin
+      lane_d <= '0;
+    end else begin
+      for (int l = 0; l < LANES; l++) begin
+        if (cycle == 4'd1) lane_d[4*l +: 4] <= {2'b10, header[2*l +: 2]};
+        else if (training) lane_d[4*l +: 4] <= 4'hC;
+        else lane_d[4*l +: 4] <= lane_payload[l][59:56];
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,462 @@
+// User up link: soft symbols in typed blocks, one window of 3,840 blocks a detected slot.
+module up_tx #(
+    parameter int FIFO_DEPTH   = 512,
+    parameter int WINDOW_DELAY = 256,    // lane_clk cycles from a slot's first vector
+    parameter int VEC_WIDTH    = 14      // vector 8,399 needs 14 bits
+) (
+    // SOFT STREAM ON CORE_CLK
+    input  logic         core_clk,
+    input  logic         core_rst,
+    input  logic         soft_valid,
+    input  logic [95:0]  soft_data,
+    input  logic [VEC_WIDTH-1:0] soft_vec,
+    input  logic [4:0]   soft_slot,
+    output logic [15:0]  fifo_drops,        // core_clk
+
+    // LINK STATE
+    input  logic         lane_clk,
+    input  logic         lane_rst,
+    input  logic         dn_lock,           // dn_sclk levels: our down receiver,
+    input  logic         far_lock,          // and LOCK from the L2 in the down header
+
+    // LANES
+    output logic [15:0]  lane_d,            // lane l in bits 4l+3:4l, bit 3 first
+
+    // STATUS ON LANE_CLK
+    output logic         training,
+    output logic         window_open,
+    output logic [4:0]   window_slot,
+    output logic [15:0]  windows,
+    output logic [15:0]  late_vectors,
+    output logic [15:0]  missing_vectors
+);
+
+  localparam int WORD       = 115;        // slot, vector, six soft symbols
+  localparam int BLOCKS     = 3840;
+  localparam int LOCK_RUN   = 64;
+  localparam int VECTORS    = 8400;
+
+  function automatic logic [4:0] slot_ahead(input logic [4:0] slot, input logic [4:0] base);
+    return slot >= base ? slot - base : slot + 5'd20 - base;
+  endfunction
+
+  // CORE_CLK SIDE
+  logic             fifo_drop, fifo_read, fifo_empty, fifo_valid;
+  logic [WORD-1:0]  fifo_data;
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic              unused_full;
+  logic [$clog2(FIFO_DEPTH):0] unused_wr_level, unused_rd_level;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  async_fifo #(
+      .WIDTH(WORD),
+      .DEPTH(FIFO_DEPTH)
+  ) u_fifo (
+      .wr_clk  (core_clk),
+      .wr_rst  (core_rst),
+      .wr_en   (soft_valid),
+      .wr_data ({soft_slot, 14'(soft_vec), soft_data}),
+      .wr_full (unused_full),
+      .wr_drop (fifo_drop),
+      .wr_level(unused_wr_level),
+      .rd_clk  (lane_clk),
+      .rd_rst  (lane_rst),
+      .rd_en   (fifo_read),
+      .rd_empty(fifo_empty),
+      .rd_valid(fifo_valid),
+      .rd_data (fifo_data),
+      .rd_level(unused_rd_level)
+  );
+
+  always_ff @(posedge core_clk or posedge core_rst) begin
+    if (core_rst) fifo_drops <= '0;
+    else if (fifo_drop) fifo_drops <= fifo_drops + 16'd1;
+  end
+
+  // HEAD QUEUE
+  // The EBR output goes straight into a register and then into two head
+  // registers. The FIFO is read only when every word in flight has a place,
+  // which is enough for three vectors a block.
+  logic [WORD-1:0] p1_word, head, second;
+  logic            p1_valid, head_valid, second_valid, pop;
+
+  logic fifo_room;
+
+  // fifo_room is one cycle old, so it counts the read it may have allowed
+  assign fifo_read = !fifo_empty && fifo_room;
+
+  always_ff @(posedge lane_clk or posedge lane_rst) begin
+    if (lane_rst) fifo_room <= 1'b0;
+    else fifo_room <= 3'(head_valid) + 3'(second_valid) + 3'(fifo_valid) + 3'(p1_valid)
+                      + 3'(fifo_read) <= 3'd1;
+  end
+
+  always_ff @(posedge lane_clk or posedge lane_rst) begin
+    if (lane_rst) begin
+      p1_valid     <= 1'b0;
+      head_valid   <= 1'b0;
+      second_valid <= 1'b0;
+    end else begin
+      p1_valid <= fifo_valid;
+      if (pop) begin
+        head_valid   <= second_valid || p1_valid;
+        second_valid <= second_valid && p1_valid;
+      end else if (!head_valid) begin
+        head_valid   <= p1_valid;
+      end else if (!second_valid) begin
+        second_valid <= p1_valid;
+      end
+    end
+  end
+
+  always_ff @(posedge lane_clk) begin
+    p1_word <= fifo_data;
+    if (pop) begin
+      head <= second_valid ? second : p1_word;
+      if (second_valid) second <= p1_word;
+    end else if (!head_valid) begin
+      head <= p1_word;
+    end else if (!second_valid) begin
+      second <= p1_word;
+    end
+  end
+
+  logic [4:0]  head_slot;
+  logic [13:0] head_vec;
+  logic [95:0] head_data;
+
+  assign {head_slot, head_vec, head_data} = head;
+
+  // BLOCK CYCLE
+  logic [3:0] cycle;
+  logic       load;          // first cycle of a block
+
+  always_ff @(posedge lane_clk or posedge lane_rst) begin
+    if (lane_rst) begin
+      cycle <= '0;
+      load  <= 1'b1;
+    end else begin
+      cycle <= cycle + 4'd1;
+      load  <= cycle == 4'd15;
+    end
+  end
+
+  // WINDOW START
+  // A window opens WINDOW_DELAY cycles after the first vector of a new slot
+  // is at the head of the queue, at the next block boundary and never before
+  // the previous window has ended.
+  logic        pending, have_last;
+  logic [4:0]  pending_slot, last_slot;
+  logic [8:0]  pending_timer;
+  logic        pending_ready;
+
+  logic        fill_open, fill_active, fill_last, window_goes_on, window_starts;
+  logic [11:0] fill_block;
+  logic [4:0]  fill_slot;
+
+  // The head is classified in one cycle and acted on in the next, and only
+  // if nothing it depends on changed in between. new_slots lists the slots one
+  // to nine after the last one seen and lags it by a cycle.
+  logic        class_valid, class_new, class_keep, take_new, take_new_before;
+  logic [19:0] new_slots;
+
+  always_ff @(posedge lane_clk or posedge lane_rst) begin
+    if (lane_rst) begin
+      class_valid     <= 1'b0;
+      class_new       <= 1'b0;
+      class_keep      <= 1'b0;
+      take_new_before <= 1'b0;
+      new_slots       <= '1;
+    end else begin
+      for (int slot = 0; slot < 20; slot++)
+        new_slots[slot] <= !have_last || (slot_ahead(5'(slot), last_slot) != 5'd0
+                                          && slot_ahead(5'(slot), last_slot) < 5'd10);
+      take_new_before <= take_new;
+      class_valid <= head_valid && !pop && !load && !take_new && !take_new_before;
+      class_new   <= !pending && new_slots[head_slot];
+      class_keep  <= (fill_open && head_slot == fill_slot) || (pending && head_slot == pending_slot);
+    end
+  end
+
+  assign take_new      = class_valid && class_new;
+
+  always_ff @(posedge lane_clk or posedge lane_rst) begin
+    if (lane_rst) begin
+      pending       <= 1'b0;
+      pending_ready <= 1'b0;
+      pending_slot  <= '0;
+      pending_timer <= '0;
+      have_last     <= 1'b0;
+      last_slot     <= '0;
+    end else begin
+      pending_ready <= pending && pending_timer == '0 && !(load && window_starts);
+      if (take_new) begin
+        pending       <= 1'b1;
+        pending_slot  <= head_slot;
+        pending_timer <= 9'(WINDOW_DELAY - 1);
+        have_last     <= 1'b1;
+        last_slot     <= head_slot;
+      end else if (pending && pending_timer != '0) begin
+        pending_timer <= pending_timer - 9'd1;
+      end
+      if (load && window_starts) pending <= 1'b0;
+    end
+  end
+
+  // FILL TARGET
+  // The block being filled is sent after the next boundary.
+  logic [12:0] group;           // data group of the block being filled
+  logic [13:0] first_vector;
+  logic        data_block, odd_group;
+
+  assign window_goes_on = fill_open && !fill_last;
+  assign window_starts  = !window_goes_on && pending_ready;
+
+  always_ff @(posedge lane_clk or posedge lane_rst) begin
+    if (lane_rst) begin
+      fill_open    <= 1'b0;
+      fill_last    <= 1'b0;
+      fill_block   <= '0;
+      fill_slot    <= '0;
+      group        <= '0;
+      first_vector <= '0;
+      windows      <= '0;
+    end else if (load) begin
+      fill_open  <= window_goes_on || window_starts;
+      fill_block <= window_goes_on ? fill_block + 12'd1 : '0;
+      fill_last  <= window_goes_on && fill_block == 12'(BLOCKS - 2);
+      if (window_starts) begin
+        fill_slot <= pending_slot;
+        windows   <= windows + 16'd1;
+      end
+      // group 7 (k div 8) + k mod 8 advances on every block but the spare one
+      if (!window_goes_on) group <= '0;
+      else if (fill_block[2:0] != 3'd7) group <= group + 13'd1;
+    end else begin
+      first_vector <= 14'({group, 1'b0}) + 14'(group[12:1]);   // floor(5 g / 2)
+    end
+  end
+
+  assign data_block = fill_open && fill_block[2:0] != 3'd7;
+  assign odd_group  = group[0];
+
+  // VECTOR SEQUENCER
+  // Three vectors a data block, at most one every other cycle. The position
+  // check of the head takes two register stages and is used only if neither
+  // the head nor the expected vector changed while it was made. The fill
+  // starts two cycles after the boundary, once first_vector has settled.
+  logic [13:0] expect_vec;
+  logic [1:0]  taken;
+  logic        phase, fill_started, fill_start;
+  logic        same_slot, slot_behind;
+  logic        check_valid, check_match, check_late, stale;
+  logic        raw_valid, raw_same, raw_behind, raw_equal, raw_less;
+  logic        emit, emit_data;
+
+  assign fill_start    = !load && !fill_started && cycle == 4'd2;
+  // Slot mod 4 is enough here: 20 slots are a multiple of 4, and a vector two
+  // or more slots old is dropped between fills.
+  assign same_slot     = head_slot[1:0] == fill_slot[1:0];
+  assign slot_behind   = head_slot[1:0] == fill_slot[1:0] - 2'd1;
+  assign stale         = class_valid && !class_keep && !class_new;
+
+  always_comb begin
+    // an empty head is waited for until there is just time to send zeros
+    emit      = fill_active && phase && (head_valid ? check_valid && !check_late : cycle >= 4'd9);
+    emit_data = head_valid && check_match;
+    if (fill_active) begin
+      // the third vector of an even group is shared with the next group
+      pop = phase && head_valid && check_valid
+            && (check_late || (check_match && !(taken == 2'd2 && !odd_group)));
+    end else begin
+      pop = !load && stale;
+    end
+  end
+
+  always_ff @(posedge lane_clk or posedge lane_rst) begin
+    if (lane_rst) begin
+      raw_valid   <= 1'b0;
+      raw_same    <= 1'b0;
+      raw_behind  <= 1'b0;
+      raw_equal   <= 1'b0;
+      raw_less    <= 1'b0;
+      check_valid <= 1'b0;
+      check_match <= 1'b0;
+      check_late  <= 1'b0;
+    end else begin
+      raw_valid   <= head_valid && !pop && !emit && !load && !fill_start;
+      raw_same    <= same_slot;
+      raw_behind  <= slot_behind;
+      raw_equal   <= head_vec == expect_vec;
+      raw_less    <= head_vec < expect_vec;
+      check_valid <= raw_valid && !pop && !emit && !load && !fill_start;
+      check_match <= raw_same && raw_equal;
+      check_late  <= raw_behind || (raw_same && raw_less);
+    end
+  end
+
+  // counter events, registered to keep the counters off the fill path
+  logic missing_event, late_event;
+
+  always_ff @(posedge lane_clk or posedge lane_rst) begin
+    if (lane_rst) begin
+      missing_event <= 1'b0;
+      late_event    <= 1'b0;
+    end else begin
+      missing_event <= emit && !emit_data;
+      late_event    <= pop && (fill_active ? check_late : stale);
+    end
+  end
+
+  always_ff @(posedge lane_clk or posedge lane_rst) begin
+    if (lane_rst) begin
+      fill_active     <= 1'b0;
+      fill_started    <= 1'b0;
+      expect_vec      <= '0;
+      taken           <= '0;
+      phase           <= 1'b0;
+      late_vectors    <= '0;
+      missing_vectors <= '0;
+    end else if (load) begin
+      fill_active  <= 1'b0;
+      fill_started <= 1'b0;
+      taken        <= '0;
+      phase        <= 1'b0;
+    end else begin
+      if (fill_start) begin
+        fill_started <= 1'b1;
+        fill_active  <= data_block && first_vector < 14'(VECTORS);
+        expect_vec   <= first_vector;
+        phase        <= 1'b1;
+      end else if (fill_active) begin
+        if (emit) begin
+          phase      <= 1'b0;
+          expect_vec <= expect_vec + 14'd1;
+          taken      <= taken + 2'd1;
+          if (taken == 2'd2) fill_active <= 1'b0;
+        end else if (!phase) begin
+          phase <= 1'b1;
+        end
+      end
+      missing_vectors <= missing_vectors + 16'(missing_event);
+      late_vectors    <= late_vectors + 16'(late_event);
+    end
+  end
+
+  // HALF-VECTOR WRITES
+  // An odd group starts with the upper half of its first vector.
+  logic        vec_valid, half;
+  logic [95:0] vec_data;
+  logic [2:0]  half_position;
+  logic [47:0] shadow [5];
+
+  always_ff @(posedge lane_clk or posedge lane_rst) begin
+    if (lane_rst) begin
+      vec_valid     <= 1'b0;
+      half          <= 1'b0;
+      half_position <= '0;
+    end else if (load) begin
+      vec_valid     <= 1'b0;
+      half          <= 1'b0;
+      half_position <= '0;
+    end else begin
+      if (emit) begin
+        vec_valid <= 1'b1;
+        half      <= 1'b0;
+        if (taken == 2'd0) half_position <= odd_group ? 3'd7 : 3'd0;
+      end else if (vec_valid) begin
+        half <= !half;
+        if (half) vec_valid <= 1'b0;
+      end
+      if (vec_valid) half_position <= half_position + 3'd1;
+    end
+  end
+
+  always_ff @(posedge lane_clk) begin
+    if (emit) vec_data <= emit_data ? head_data : '0;
+  end
+
+  always_ff @(posedge lane_clk) begin
+    for (int p = 0; p < 5; p++) begin
+      if (load) shadow[p] <= '0;
+      else if (vec_valid && half_position == 3'(p)) shadow[p] <= half ? vec_data[95:48] : vec_data[47:0];
+    end
+  end
+
+  // LINK STATE
+  logic dn_lock_sync, far_lock_sync;
+  logic [6:0] lock_run;
+
+  sync_bit u_dn_lock (.clk(lane_clk), .rst(lane_rst), .d(dn_lock), .q(dn_lock_sync));
+  sync_bit u_far_lock (.clk(lane_clk), .rst(lane_rst), .d(far_lock), .q(far_lock_sync));
+
+  always_ff @(posedge lane_clk or posedge lane_rst) begin
+    if (lane_rst) begin
+      lock_run <= '0;
+      training <= 1'b1;
+    end else if (load) begin
+      if (!far_lock_sync) lock_run <= '0;
+      else if (lock_run != 7'(LOCK_RUN)) lock_run <= lock_run + 7'd1;
+      training <= !(dn_lock_sync && far_lock_sync && lock_run >= 7'(LOCK_RUN - 1));
+    end
+  end
+
+  // HEADER AND PAYLOAD
+  logic [1:0]   block_type;
+  logic         spare;
+  logic [3:0]   field, field_crc;
+  logic [7:0]   header;
+  logic [239:0] payload;
+  logic [59:0]  lane_payload [4];
+
+  always_comb begin
+    spare = fill_open && fill_block[2:0] == 3'd7;
+    if (!fill_open) block_type = 2'd0;
+    else if (fill_block == '0) block_type = 2'd2;
+    else block_type = 2'd1;
+    for (int p = 0; p < 5; p++) payload[48*p +: 48] = shadow[p];
+    if (spare) payload = {235'd0, fill_slot};
+  end
+
+  assign field = {spare && !training, dn_lock_sync, training ? 2'd3 : block_type};
+
+  tx_crc4 #(.WIDTH(4)) u_crc (.data(field), .crc(field_crc));
+
+  always_ff @(posedge lane_clk or posedge lane_rst) begin
+    if (lane_rst) begin
+      header      <= '0;
+      window_open <= 1'b0;
+      window_slot <= '0;
+      for (int l = 0; l < 4; l++) lane_payload[l] <= '0;
+    end else if (load) begin
+      header      <= {field_crc, field};
+      window_open <= fill_open;
+      window_slot <= fill_slot;
+      for (int l = 0; l < 4; l++) lane_payload[l] <= payload[60*l +: 60];
+    end else if (cycle != 4'd1) begin
+      for (int l = 0; l < 4; l++) lane_payload[l] <= {lane_payload[l][55:0], 4'd0};
+    end
+  end
+
+  // LANE OUTPUT
+  logic train_block;
+
+  always_ff @(posedge lane_clk or posedge lane_rst) begin
+    if (lane_rst) train_block <= 1'b1;
+    else if (load) train_block <= training;
+  end
+
+  always_ff @(posedge lane_clk or posedge lane_rst) begin
+    if (lane_rst) begin
+      lane_d <= '0;
+    end else begin
+      for (int l = 0; l < 4; l++) begin
+        if (cycle == 4'd1) lane_d[4*l +: 4] <= {2'b10, header[2*l +: 2]};
+        else if (train_block) lane_d[4*l +: 4] <= 4'hC;
+        else lane_d[4*l +: 4] <= lane_payload[l][59:56];
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,270 @@
+// Air and TX link slot timing on lane_clk, loaded from the reference frame counter.
+module frame_lane #(
+    parameter int SLOT_CYCLES = 61440,   // lane_clk cycles a slot
+    parameter int SLOTS       = 20,
+    parameter int MARK_CYCLES = 15360,   // lane_clk cycles between reference marks
+    parameter int PRE_LEAD    = 640,     // precoder lead before the TX link slot start
+    parameter int FREEZE_LEAD = 256,     // pre_freeze before pre_slot_start
+    parameter int PILOT_END   = 8832,    // symbol 0 on air, 2,208 samples
+    parameter int WEIGHT_BAR  = 39552    // pilot end plus 0.25 ms
+) (
+    input  logic        lane_clk,
+    input  logic        lane_rst,
+    input  logic        pll_a_lock,      // asynchronous
+
+    // MARKS FROM REF_CLK
+    input  logic        mark_toggle,     // already synchronized
+    input  logic [6:0]  mark_index,      // held by the source, sampled after the toggle
+    input  logic        mark_synced,
+
+    // SETTINGS
+    input  logic [15:0] l_tx,            // TX link lead in lane_clk cycles
+    input  logic [39:0] sched_type,      // lane_clk copy of the schedule
+
+    // AIR TIMING
+    output logic        frame_valid,
+    output logic [4:0]  air_slot,
+    output logic [15:0] air_cycle,
+    output logic [2:0]  air_symbol,
+    output logic [1:0]  air_type,
+    output logic        air_slot_start,
+    output logic        air_symbol_start,
+    output logic        pilot_end,
+    output logic        weight_deadline,
+
+    // TX LINK TIMING
+    output logic        tx_valid,
+    output logic [4:0]  tx_slot,
+    output logic [15:0] tx_cycle,
+    output logic [1:0]  tx_type,
+    output logic        tx_first,        // tx_cycle is the first cycle of a block
+
+    // PRECODER EVENTS
+    output logic        pre_freeze,
+    output logic        pre_slot_start,
+    output logic [4:0]  pre_slot,
+    output logic [1:0]  pre_type,
+
+    // STATUS
+    output logic [7:0]  realigns,
+    output logic [7:0]  tx_jumps
+);
+
+  localparam int CHECK_OFFSET  = 3;   // mark toggle to the compare cycle
+  localparam int LOAD_OFFSET   = 6;   // mark toggle to the load edge
+  localparam logic signed [15:0] TOLERANCE = 16'sd2;
+  localparam int SYMBOL_CYCLES = 8768;
+
+  localparam logic [15:0] SLOT_LAST = 16'(SLOT_CYCLES - 1);
+  localparam logic [15:0] PRE_AT    = 16'(SLOT_CYCLES - PRE_LEAD);
+  localparam logic [15:0] FREEZE_AT = 16'(SLOT_CYCLES - PRE_LEAD - FREEZE_LEAD);
+
+  function automatic logic [4:0] slot_inc(input logic [4:0] slot);
+    return slot == 5'(SLOTS - 1) ? 5'd0 : slot + 5'd1;
+  endfunction
+
+  function automatic logic [15:0] mark_base(input logic [1:0] quarter);
+    case (quarter)
+      2'd0:    return 16'd0;
+      2'd1:    return 16'(MARK_CYCLES);
+      2'd2:    return 16'(2 * MARK_CYCLES);
+      default: return 16'(3 * MARK_CYCLES);
+    endcase
+  endfunction
+
+  function automatic logic [1:0] type_of(input logic [39:0] sched, input logic [4:0] slot);
+    return sched[2*slot +: 2];
+  endfunction
+
+  // PLL LOCK
+  logic lock_sync;
+
+  sync_bit u_lock (.clk(lane_clk), .rst(lane_rst), .d(pll_a_lock), .q(lock_sync));
+
+  // MARK CAPTURE
+  logic        toggle_prev, mark_seen, check_valid, check_slot_ok, check_synced;
+  logic [6:0]  captured_index, check_index;
+  logic [15:0] check_diff;
+  logic        in_tolerance, do_load;
+  logic [6:0]  load_index;
+
+  always_ff @(posedge lane_clk or posedge lane_rst) begin
+    if (lane_rst) begin
+      toggle_prev    <= 1'b0;
+      mark_seen      <= 1'b0;
+      captured_index <= '0;
+      check_valid    <= 1'b0;
+      check_index    <= '0;
+      check_diff     <= '0;
+      check_slot_ok  <= 1'b0;
+      check_synced   <= 1'b0;
+    end else begin
+      toggle_prev <= mark_toggle;
+      mark_seen   <= mark_toggle ^ toggle_prev;
+      if (mark_toggle ^ toggle_prev) begin
+        captured_index <= mark_index;
+        check_synced   <= mark_synced;
+      end
+
+      check_valid   <= mark_seen;
+      check_index   <= captured_index;
+      check_diff    <= air_cycle - mark_base(captured_index[1:0]) - 16'(CHECK_OFFSET);
+      check_slot_ok <= air_slot == 5'(captured_index >> 2);
+    end
+  end
+
+  assign in_tolerance = $signed(check_diff) >= -TOLERANCE && $signed(check_diff) <= TOLERANCE;
+
+  always_ff @(posedge lane_clk or posedge lane_rst) begin
+    if (lane_rst) begin
+      do_load    <= 1'b0;
+      load_index <= '0;
+    end else begin
+      do_load    <= check_valid && check_synced && lock_sync
+                    && !(frame_valid && check_slot_ok && in_tolerance);
+      load_index <= check_index;
+    end
+  end
+
+  // AIR COUNTERS
+  logic [15:0] symbol_end;    // last cycle of the current symbol
+  logic        air_wrap;      // air_cycle is the last of the slot
+
+  always_ff @(posedge lane_clk or posedge lane_rst) begin
+    if (lane_rst) begin
+      frame_valid <= 1'b0;
+      air_slot    <= '0;
+      air_cycle   <= '0;
+      air_symbol  <= '0;
+      symbol_end  <= 16'(PILOT_END - 1);
+      air_type    <= '0;
+      air_wrap    <= 1'b0;
+      realigns    <= '0;
+    end else begin
+      air_wrap <= !do_load && !air_wrap && air_cycle == SLOT_LAST - 16'd1;
+
+      if (!lock_sync || (check_valid && !check_synced)) frame_valid <= 1'b0;
+      else if (do_load) frame_valid <= 1'b1;
+
+      if (do_load) begin
+        realigns  <= realigns + 8'd1;
+        air_slot  <= 5'(load_index >> 2);
+        air_cycle <= mark_base(load_index[1:0]) + 16'(LOAD_OFFSET);
+        air_type  <= type_of(sched_type, 5'(load_index >> 2));
+        case (load_index[1:0])
+          2'd0:    begin air_symbol <= 3'd0; symbol_end <= 16'(PILOT_END - 1); end
+          2'd1:    begin air_symbol <= 3'd1; symbol_end <= 16'(PILOT_END + SYMBOL_CYCLES - 1); end
+          2'd2:    begin air_symbol <= 3'd3; symbol_end <= 16'(PILOT_END + 3 * SYMBOL_CYCLES - 1); end
+          default: begin air_symbol <= 3'd5; symbol_end <= 16'(PILOT_END + 5 * SYMBOL_CYCLES - 1); end
+        endcase
+      end else if (air_wrap) begin
+        air_cycle  <= '0;
+        air_slot   <= slot_inc(air_slot);
+        air_type   <= type_of(sched_type, slot_inc(air_slot));
+        air_symbol <= '0;
+        symbol_end <= 16'(PILOT_END - 1);
+      end else begin
+        air_cycle <= air_cycle + 16'd1;
+        if (air_cycle == symbol_end) begin
+          air_symbol <= air_symbol + 3'd1;
+          symbol_end <= symbol_end + 16'(SYMBOL_CYCLES);
+        end
+      end
+    end
+  end
+
+  // AIR EVENTS
+  // Registered one cycle ahead, so each pulse is high while air_cycle holds its position.
+  always_ff @(posedge lane_clk or posedge lane_rst) begin
+    if (lane_rst) begin
+      air_slot_start   <= 1'b0;
+      air_symbol_start <= 1'b0;
+      pilot_end        <= 1'b0;
+      weight_deadline  <= 1'b0;
+    end else begin
+      air_slot_start   <= frame_valid && !do_load && air_wrap;
+      air_symbol_start <= frame_valid && !do_load && (air_wrap || air_cycle == symbol_end);
+      pilot_end        <= frame_valid && !do_load && air_type == 2'd1
+                          && air_cycle == 16'(PILOT_END - 1);
+      weight_deadline  <= frame_valid && !do_load && air_type == 2'd1
+                          && air_cycle == 16'(WEIGHT_BAR - 1);
+    end
+  end
+
+  // TX LINK COUNTERS
+  // The TX link runs l_tx ahead of air time and is re-phased at every air slot
+  // start, so a new l_tx or a realignment takes effect there.
+  logic [15:0] l_tx_limited, expect_cycle;
+  logic [4:0]  expect_slot;
+  logic        tx_wrap, tx_load, tx_jump;
+
+  always_ff @(posedge lane_clk or posedge lane_rst) begin
+    if (lane_rst) begin
+      l_tx_limited <= '0;
+      expect_cycle <= SLOT_LAST;
+      expect_slot  <= '0;
+    end else begin
+      l_tx_limited <= l_tx > SLOT_LAST ? SLOT_LAST : l_tx;
+      expect_cycle <= l_tx_limited == '0 ? SLOT_LAST : l_tx_limited - 16'd1;
+      expect_slot  <= l_tx_limited == '0 ? air_slot : slot_inc(air_slot);
+    end
+  end
+
+  assign tx_load = frame_valid && !do_load && air_wrap;
+  assign tx_jump = tx_cycle != expect_cycle || tx_slot != expect_slot;
+
+  always_ff @(posedge lane_clk or posedge lane_rst) begin
+    if (lane_rst) begin
+      tx_valid <= 1'b0;
+      tx_slot  <= '0;
+      tx_cycle <= '0;
+      tx_type  <= '0;
+      tx_wrap  <= 1'b0;
+      tx_first <= 1'b0;
+      tx_jumps <= '0;
+    end else begin
+      if (!frame_valid || do_load) tx_valid <= 1'b0;
+      else if (tx_load) tx_valid <= 1'b1;
+
+      if (tx_load && tx_jump) begin
+        tx_slot  <= slot_inc(air_slot);
+        tx_cycle <= l_tx_limited;
+        tx_type  <= type_of(sched_type, slot_inc(air_slot));
+        tx_wrap  <= l_tx_limited == SLOT_LAST;
+        tx_first <= l_tx_limited[3:0] == 4'd0;
+        tx_jumps <= tx_jumps + 8'd1;
+      end else if (tx_wrap) begin
+        tx_cycle <= '0;
+        tx_slot  <= slot_inc(tx_slot);
+        tx_type  <= pre_type;
+        tx_wrap  <= 1'b0;
+        tx_first <= 1'b1;
+      end else begin
+        tx_cycle <= tx_cycle + 16'd1;
+        tx_wrap  <= tx_cycle == SLOT_LAST - 16'd1;
+        tx_first <= tx_cycle[3:0] == 4'd15;
+      end
+    end
+  end
+
+  // PRECODER EVENTS
+  // Slot and type change one cycle before pre_freeze and hold until the next
+  // one, so the core_clk side samples them on either event. The TX link takes
+  // the same type at its slot start.
+  always_ff @(posedge lane_clk or posedge lane_rst) begin
+    if (lane_rst) begin
+      pre_freeze     <= 1'b0;
+      pre_slot_start <= 1'b0;
+      pre_slot       <= '0;
+      pre_type       <= '0;
+    end else begin
+      pre_freeze     <= tx_valid && tx_cycle == FREEZE_AT - 16'd1;
+      pre_slot_start <= tx_valid && tx_cycle == PRE_AT - 16'd1;
+      if (tx_cycle == FREEZE_AT - 16'd2) begin
+        pre_slot <= slot_inc(tx_slot);
+        pre_type <= type_of(sched_type, slot_inc(tx_slot));
+      end
+    end
+  end
+
+endmodule
