@@ -126,16 +126,16 @@ Signal          Width  Meaning
 ``*_type``      2      slot type from the schedule (see Register map)
 ==============  =====  ================================================================
 
-Soft-symbol stream (``soft``, core_clk, detector to user up link)
+Soft-symbol stream (``soft``, core_clk, detector to user up link). The detector emits all 8,400 vectors of every uplink slot in order. In a pilot slot the vectors of symbol 0 carry zero soft symbols, so that the up-link window keeps its fixed rate from the slot's first vector.
 
 ==============  =====  ================================================================
 ``soft_valid``  1      vector valid
 ``soft_data``   96     six soft symbols; user u in bits 16u+15:16u as ``{I[7:0], Q[7:0]}``
-``soft_vec``    13     symbol * 1200 + subcarrier (0 to 8399)
+``soft_vec``    14     symbol * 1200 + subcarrier (0 to 8399)
 ``soft_slot``   5      slot index
 ==============  =====  ================================================================
 
-QAM stream (``qam``, core_clk, user down link to precoder): ``qam_valid``, ``qam_data[47:0]`` with user u's index in bits 8u+7:8u, ``qam_vec[12:0]`` and ``qam_slot[4:0]``, as for the soft-symbol stream. Missing indices arrive as index ``8'h00`` with ``qam_valid`` set, so the precoder sees every vector of a window exactly once.
+QAM stream (``qam``, core_clk, user down link to precoder): ``qam_valid``, ``qam_data[47:0]`` with user u's index in bits 8u+7:8u, ``qam_vec[13:0]`` and ``qam_slot[4:0]``, as for the soft-symbol stream. Missing indices arrive as index ``8'h00`` with ``qam_valid`` set, so the precoder sees every vector of a window exactly once.
 
 Stores
 ------
