@@ -1,0 +1,245 @@
+Receive links
+-------------
+
+The radio RX link (14 lanes on ``rx_sclk``) and the user down link (2 lanes on ``dn_sclk``) share one lane design. Every lane has a ``lane_rx`` above its ``lvds_rx_lane`` wrapper, and each link has one ``lane_train`` sequencer that drives all of its lanes through training, centring, alignment and lock. ``rx_link`` then checks the header field F, cuts the payload into antenna samples and crosses them to ``core_clk``. ``dn_rx`` checks field D, places QAM indices by block count from the window start and buffers them, and ``dn_rx_release`` hands them to the precoder at the precoder's own slot start and rate.
+
+Lane logic
+~~~~~~~~~~
+
+Each lane holds only what must be per lane: a three-nibble history of ``q``, the training-header detector, the header phase, a tap counter, an error flag for the tap being measured, a slip counter and the word delay. The sequencer keeps the eye statistics of all lanes in a 16-entry distributed RAM and visits one lane a cycle, so the adders and comparators exist once per link.
+
+* Header detect. A nibble whose two upper bits are the sync ``10`` and that follows fifteen ``4'hC`` nibbles is a training header. Only the correct bit offset produces it, because every other offset turns ``1100`` into ``1001``, ``0011`` or ``0110``. A plain search for ``10`` would lock at offset one, where every payload nibble reads ``1001``.
+* Phase. A lane records the value of the link's free-running block cycle (0 to 15) at its header. It is found when the same phase is seen in two successive blocks.
+* Slip. While any lane is unfound the sequencer issues ``ctl_slip`` every 64 cycles. An unfound lane answers with one ``alignwd`` pulse and ignores headers for the next 8 cycles, which covers the 4 invalid cycles of the wrapper. Four slips try every bit offset.
+* Word delay. After alignment every lane delays its nibbles by 0, 1 or 2 cycles so that all headers appear in one cycle. The output nibble is registered.
+
+Lock procedure
+~~~~~~~~~~~~~~
+
+``lane_train`` runs the steps below after reset and after every loss of lock. The far end sends training blocks while our LOCK bit is clear.
+
+============  ==============================================================  ==================
+Step          Action                                                          Cycles, at most
+============  ==============================================================  ==================
+LOAD          ``delay_loadn`` low on every lane (tap 0), clear hunt results   16
+COARSE        hunt with slips at taps 0, 16, ... 112 until every lane has a   3,072
+              header phase; all eight taps failing restarts at LOAD
+SWEEP         taps 0 to 127 on all lanes together, 8 settle cycles and        70,300
+              32 blocks measured at each tap, then 29 cycles of eye update
+CENTRE        tap 0, then one move per lane every 16 cycles while the tap     2,064
+              is below that lane's centre
+ALIGN         hunt with slips at the centre tap                               1,024
+DESKEW        common header phase and per-lane word delay                     20
+LOCKING       64 consecutive blocks with a good sync on every lane            1,024
+LOCKED        LOCK set; monitored for loss of lock
+============  ==============================================================  ==================
+
+The whole procedure takes about 77,500 cycles (0.63 ms at 122.88 MHz), so a link that returns realigns well within one frame even after several failed attempts. A failure in DESKEW or LOCKING returns to ALIGN, and the fourth such failure, a lane with no eye, or an ALIGN time-out returns to LOAD.
+
+Loss of lock is four blocks with a bad sync on any lane within a window of 64 blocks. LOCK then clears at once, ``lock_lost`` pulses, the lock-loss counter counts and the sequencer starts again at LOAD. A link whose lanes die completely drops lock 4 blocks (0.52 us) after the last good header. A stopped ``rx_sclk`` or ``dn_sclk`` freezes this logic, and only the clock monitor on ``sys_clk`` can see it.
+
+Eye centring
+~~~~~~~~~~~~
+
+The training payload changes every two bits and repeats every nibble, so with a sampling point inside the eye each payload nibble equals the one before it. At every tap each lane counts a mismatch between neighbouring nibbles as an error. The comparisons that touch the header nibble or its neighbours (block offsets 15, 0, 1 and 2 from the lane's phase) are skipped, since the sweep moves the data by up to two bits against the phase found in COARSE. That leaves 12 comparisons a block and 384 at every tap.
+
+A tap is good when it shows no error. For every lane the sequencer tracks the current run of good taps and the longest run, and the centre is the start of the longest run plus half its length. A lane whose longest run is shorter than 16 taps (0.4 ns at the assumed 25 ps a tap) has no usable eye and the link restarts. The 128 taps cover 3.2 ns, more than the 2.03 ns bit period, so every lane sees at least one whole eye. Where two runs tie, the later one is taken.
+
+The tap is not tracked after lock. Drift of the eye with temperature is therefore not followed until the next loss of lock.
+
+Skew budget
+~~~~~~~~~~~
+
+The specification allows two bit periods (4.07 ns) of lane-to-lane skew. The coarse part is taken by bit slip and word delay, because it exceeds the DELAYF range.
+
+==========================================  ============  ====================
+Contribution                                Bits          Taken by
+==========================================  ============  ====================
+lane-to-lane skew at the pins               up to 2.0     slip and word delay
+difference of centre taps between lanes     up to 1.6     slip and word delay
+gearbox boundary after slips (modulo 4)     up to 1 word  word delay
+==========================================  ============  ====================
+
+The first two add to less than one 4-bit word, so after slip alignment the headers of all lanes fall in at most two neighbouring cycles, and the modulo-4 rotation of the gearbox can spread them by one more. The word delay covers 0 to 2 cycles. DESKEW takes lane 0 as the reference, reads every lane's phase as a signed offset from it (so phases 15 and 0 are neighbours), takes the latest lane as the common phase and gives every other lane the difference as its word delay. A lane that would need more than 2 fails DESKEW.
+
+Radio link
+~~~~~~~~~~
+
+Header and block acceptance
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Field F is gathered from the field bits of all 14 lanes in the header cycle. CRC-4 (x^4 + x + 1, initial value 0) is computed over F[23:0] from bit 23 down, each bit XORed into the register's top bit, and is compared with F[27:24]. A block is good when the link is locked, the sync is good on every lane in its own header and in the header that follows it, the CRC matches, BLOCK is below 3,840 and SLOT below 20. The second sync is required because the payload itself has no check, and a lane that fails inside a block shows up at the next header. Training blocks (TRAIN set) are checked but carry no samples.
+
+Status is taken only from good blocks:
+
+===================  ======  ===================================================================
+Signal (rx_sclk)     Width   Meaning
+===================  ======  ===================================================================
+``rx_lock``          1       our receiver is locked; the radio TX header sends it as LOCK
+``far_lock``         1       LOCK of the last good header; cleared while ``rx_lock`` is clear
+``far_lock_stable``  1       LOCK seen in 64 consecutive good headers; ends our TRAIN
+``far_train``        1       TRAIN of the last good header
+``far_mute``         1       MUTE of the last good header, set after reset
+``rf_epoch``         2       EPOCH of the last good header
+``rf_relock``        1       pulse when EPOCH changes, and at the first good header after reset
+``cal_echo``         2       CAL of the last good header
+``last_slot``        5       SLOT of the last good header
+``last_block``       12      BLOCK of the last good header
+``crc_errors``       16      locked blocks with good syncs whose CRC or indices fail, saturating
+``lock_losses``      16      losses of lock, saturating
+``fifo_drops``       16      words refused by the crossing FIFO, saturating
+``train_step``       4       one-hot: eye search (LOAD to CENTRE), aligning (ALIGN to DESKEW),
+                             LOCKING, LOCKED
+``lane_tap``         7/lane  DELAYF tap of each lane
+``lane_slip``        2/lane  ``alignwd`` pulses modulo 4
+``lane_word_delay``  2/lane  word delay of each lane
+``lane_at_end``      1/lane  ``delay_cflag`` was seen since the last load
+===================  ======  ===================================================================
+
+``rf_relock`` also pulses at the first good header after a reset of ``rx_sclk``, because an EPOCH change during the reset would otherwise go unseen. ``core_rf_relock`` is the same event crossed to ``core_clk``.
+
+Antenna alignment
+^^^^^^^^^^^^^^^^^
+
+All positions come from the header. Block k of slot s carries samples n = 35k + j (j = 0 to 34), sample j in payload bits 24j+23:24j. A word of the sample stream holds samples n, n+1 and n+2 with n a multiple of 3. Since 35k mod 3 = 2k mod 3, a block starts r = 2k mod 3 samples into a word, and r samples of the word come from the previous block.
+
+* The payload is captured in 14 lane shift registers and copied at the next header into an 840-bit register, which then shifts out one 72-bit group of three samples a cycle for 12 cycles. The last group holds samples 33 and 34 only.
+* A two-sample queue joins the groups into words that start at multiples of 3. Blocks with r = 0 give 11 words and keep 2 samples, r = 1 and r = 2 give 12 words.
+* Every word is tagged with its own n and the block's slot. Its type is read from ``sched_type`` on ``core_clk``.
+
+A block that is not good is skipped. Its samples are missing, and missing samples are never emitted as zeros. A word is written only if all three of its samples came from good blocks that follow each other (block k+1 after block k in one slot, or block 0 of slot s+1 after block 3839 of slot s). So a lost block removes its own 11 or 12 words and the word that it shares with the next block, and every other word keeps its index. Consumers see a gap in ``smp_index``.
+
+Rates. The link delivers 35 samples in 16 ``rx_sclk`` cycles, 268.8 M samples/s, or 89.6 M words/s. The FIFO is read whenever it is not empty, one word per ``core_clk`` cycle (92.16 M words/s, 276.5 M samples/s). A block writes at most 12 words in 12 consecutive cycles. With the pointer-crossing delay the FIFO then holds about 8 of its 32 words before the reader catches up, and it empties before the next block. ``smp_valid`` therefore follows the link with gaps and never stalls.
+
+User down link
+~~~~~~~~~~~~~~
+
+Windows and placement
+^^^^^^^^^^^^^^^^^^^^^
+
+Field D is TYPE from lane 0 and ``{PARITY, LOCK}`` from lane 1. A block is good when the link is locked, the syncs of its own and the following header are good and the even parity holds. A good block of TYPE 2 opens a window at k = 0. Every later block counts, good or not, so a lost block keeps its place. The window closes after k = 3839, at a good block of TYPE 0 or 3, or when lock is lost. A new window start inside an open window restarts it at k = 0 and counts as a cut window.
+
+Data blocks (k mod 8 not 7) give group g = 7 (k div 8) + (k mod 8) and indices m = 15g to 15g+14. A data block that is not good gives 15 zero indices and counts in ``lost_blocks``. Groups with even g start a vector, so an even group gives two vectors and holds users 0 to 2 of a third, and the next data block completes it. The window's slot index is taken from its first good spare block (k = 7, then 15, and so on) in payload bits 4:0. Vectors are numbered from 0 at the window start and written with a one-bit window tag into the crossing FIFO.
+
+Buffer and release
+^^^^^^^^^^^^^^^^^^
+
+The precoder consumes a slot's 8,400 vectors in order, starting at its own slot start (``pre_slot_start`` with ``pre_slot``, on ``core_clk``). We take its rate to be three vectors every 16 ``core_clk`` cycles (17.28 M vectors/s), the same as the detector. ``dn_rx_release`` emits exactly that cadence in every downlink slot (type 2 in ``sched_type``), so the precoder sees every vector once, at fixed times. At each release tick the vector of the claimed window with the expected number is emitted. If it has not arrived, zeros are emitted in its place and ``missing_vectors`` counts. A vector that arrives after its tick is dropped and ``late_vectors`` counts. The window is claimed at ``pre_slot_start`` by its slot index; if neither buffered window carries that slot, the slot is released as zeros and ``unmatched_slots`` counts. Entries of the previous window still ahead of the claimed one are dropped. A window that no release claims (a wrong slot index, or a window for a slot that is not a downlink slot) stays in the buffer until the next claim drops it, and it can fill the buffer meanwhile, so the L2 must send windows only for downlink slots.
+
+The link delivers 8,400 vectors in 3,840 blocks (500 us, 16.8 M vectors/s on average), and the release takes 486.1 us, so the release gains on the link. The window must open early enough that vector v has arrived by its tick, and late enough that the buffer holds everything that arrives before it is taken.
+
+* Vector v is complete when its last index arrives, at most about (v/17.5) x 8 blocks x 130.2 ns after the window start, plus one block for the spare blocks and the pipeline. Its tick is lead + v/17.28 M. The margin shrinks all through the slot and is smallest at v = 8,399, which needs a lead of 500 - 486.1 = 13.9 us plus about 0.5 us of granularity and latency: **at least 14.5 us** before the precoder's slot start.
+* At the precoder's slot start the buffer holds lead x 16.8 M vectors, and from then on it drains. With 512 entries the lead must stay **below 30 us**, with a few entries spare for the block bursts.
+* The precoder's slot start is about 5 us before the TX link's slot start, so the L2 must open the window for slot s between 19.5 us and 35 us before the TX link's start of slot s. A window opened outside this range loses vectors at its end (too late) or at the FIFO (too early). Both are counted.
+
+The buffer is the crossing FIFO itself, 512 entries of 63 bits in 2 EBRs. No whole-slot buffer is needed as long as the precoder consumes at about the link's rate. A precoder that took a slot in a burst at one vector a cycle would need the L2 to lead by about 409 us, and then a buffer of about 6,900 vectors (roughly 24 EBRs), so the rate above is part of the contract.
+
+Status on ``dn_sclk``: ``dn_lock``, ``far_lock`` and ``far_lock_stable`` (the L2's up-link receiver, for our user-up TRAIN), ``far_train``, ``window_open``, and saturating 16-bit counters ``parity_errors``, ``lost_blocks``, ``windows``, ``windows_cut``, ``lock_losses`` and ``fifo_drops``, with the lane status as for the radio link. On ``core_clk``: ``missing_vectors``, ``late_vectors`` and ``unmatched_slots``.
+
+``qam_vec`` has the 13 bits of the interface note, which cannot hold vectors 8,192 to 8,399. The vector counters are 14 bits wide inside, and ``qam_vec`` carries the low 13 bits until the interface gives it a 14th bit.
+
+Unit ports
+~~~~~~~~~~
+
+Both units connect to their lane wrappers through per-lane vectors, lane l in bits ``4l+3:4l`` of ``lane_q`` and in bit l of ``lane_alignwd``, ``lane_delay_loadn``, ``lane_delay_move``, ``lane_delay_direction`` and ``lane_delay_cflag``. Every lane has its own delay controls, because each lane is centred on its own eye. All of them leave flip-flops. The streams and status are listed in the sections above. The remaining ports are:
+
+==================  ======  =========  ==========================================================
+Port                Width   Clock      Meaning
+==================  ======  =========  ==========================================================
+``rx_sclk``         1       --         radio RX divided clock, with ``rx_rst``
+``dn_sclk``         1       --         user down divided clock, with ``dn_rst``
+``core_clk``        1       --         core clock, with ``core_rst``
+``sched_type``      40      core_clk   slot types, two bits a slot (both units)
+``pre_slot_start``  1       core_clk   dn_rx: the precoder's slot boundary, one cycle
+``pre_slot``        5       core_clk   dn_rx: slot that starts with ``pre_slot_start``
+``core_rf_relock``  1       core_clk   rx_link: ``rf_relock`` crossed to core_clk
+==================  ======  =========  ==========================================================
+
+``pre_slot_start`` and ``pre_slot`` are not in the interface note. The release needs them, because the QAM stream has no other way to learn when the precoder starts a slot.
+
+Clock crossings
+~~~~~~~~~~~~~~~
+
+===========  ============  ===========================  ==================================
+From         To            Content                      Method
+===========  ============  ===========================  ==================================
+``rx_sclk``  ``core_clk``  sample words, index, slot    ``async_fifo`` 95 bits x 32
+``rx_sclk``  ``core_clk``  EPOCH change                 ``pulse_sync``
+``dn_sclk``  ``core_clk``  vectors, number, window tag  ``async_fifo`` 63 bits x 512 (EBR)
+``dn_sclk``  ``core_clk``  slot index of both windows   ``sync_bit``, 12 bits (see below)
+===========  ============  ===========================  ==================================
+
+The slot table changes once a window, at k = 7, and is read at ``pre_slot_start``, at least 13 us later within the lead range above. Its bits are synchronized separately. The status outputs are levels and counters on the link clocks. Their readers synchronize them (``rx_lock`` and ``far_lock_stable`` into ``lane_clk`` for the TX header, the lock bits into ``sys_clk`` for mute), and the counters are read through the register handshake of the owning domain.
+
+Resets
+~~~~~~
+
+``rx_rst``, ``dn_rst`` and ``core_rst`` are asserted asynchronously, as every domain reset of the card. Each crossing takes the resets of both its sides.
+
+* ``rx_sclk`` alone. Lanes, sequencer, counters and the write side of the sample FIFO reset, and the read side is held in reset as well, so the words in flight are lost and ``smp_valid`` stays low. Our LOCK clears, the radio goes back to training, and the link retrains from tap 0 in about 0.63 ms. Samples resume at the first good block after lock, at the positions in its header, with ``rf_relock`` pulsing once.
+* ``dn_sclk`` alone. The down link retrains in the same way, and the open window and the buffered vectors are lost. The release on ``core_clk`` keeps its cadence and emits zeros for the vectors that no longer arrive, so the precoder still sees every vector of the slot.
+* ``core_clk`` alone. The read sides and the release reset, and the write sides of both FIFOs are held, so the links stay locked but no word or vector is accepted. Refused writes while held are not counted. Samples resume with the first word written after the reset, at its own index. The release restarts at the next ``pre_slot_start``.
+
+After the last of the two resets is released, ``wr_full`` falls at the third write-clock edge, and a write is accepted from that cycle on. ``rd_empty`` falls once the first word has crossed, at least three read-clock edges after it was written.
+
+Clock-crossing modules
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every clock crossing in the card is built from three modules in ``rtl/common``. Their resets are asserted asynchronously and released synchronously inside the module, so a reset reaches a side whose clock has stopped. A crossing with two sides takes both resets. Either one holds both sides in reset, and each side leaves reset two of its own clock edges after the last of the two resets is released.
+
+``async_fifo`` (parameters ``WIDTH``, default 72, and ``DEPTH``, a power of two of at least 2, default 16; ``A = log2(DEPTH)``):
+
+==============  =========  ===  ===========================================================
+Signal          Width      Dir  Meaning
+==============  =========  ===  ===========================================================
+``wr_clk``      1          in   write clock
+``wr_rst``      1          in   write-side reset, active high
+``wr_en``       1          in   write ``wr_data`` unless ``wr_full``
+``wr_data``     WIDTH      in   word
+``wr_full``     1          out  no write is accepted; set during reset
+``wr_drop``     1          out  a write was refused in the previous cycle (not during reset)
+``wr_level``    A+1        out  words held, as seen by the write side (may read high)
+``rd_clk``      1          in   read clock
+``rd_rst``      1          in   read-side reset, active high
+``rd_en``       1          in   read one word unless ``rd_empty``
+``rd_empty``    1          out  no word to read; set during reset
+``rd_valid``    1          out  ``rd_data`` holds the word read in the previous cycle
+``rd_data``     WIDTH      out  word, registered
+``rd_level``    A+1        out  words held, as seen by the read side (may read low)
+==============  =========  ===  ===========================================================
+
+Pointers cross as Gray code through two flip-flops and are converted to binary in one further register, so full and empty are seen three to four cycles late and are always conservative. A word written is readable after at most five read-clock edges. Words in the FIFO when either side is reset are lost. A ``DEPTH`` that is not a power of two stops elaboration.
+
+``sync_bit`` (parameters ``WIDTH``, default 1, and ``RESET_VALUE``, default 0) is a two-flip-flop synchronizer with ports ``clk``, ``rst``, ``d[WIDTH-1:0]`` and ``q[WIDTH-1:0]``. Its bits are synchronized independently, so a vector must change at most one bit at a time (a Gray code or independent levels) or be stable when it is read.
+
+``pulse_sync`` carries single-cycle events:
+
+==============  =====  ===  ==============================================================
+Signal          Width  Dir  Meaning
+==============  =====  ===  ==============================================================
+``src_clk``     1      in   source clock
+``src_rst``     1      in   source reset, active high
+``src_pulse``   1      in   event; ignored while ``src_busy``
+``src_busy``    1      out  previous event not yet acknowledged, or in reset
+``dst_clk``     1      in   destination clock
+``dst_rst``     1      in   destination reset, active high
+``dst_pulse``   1      out  one-cycle event
+==============  =====  ===  ==============================================================
+
+An event toggles a source flip-flop, the destination marks each change with one ``dst_pulse``, and the toggle returns to the source as the acknowledge. ``src_busy`` therefore lasts about three destination and three source cycles. An event in flight when either side is reset is lost.
+
+The Gray pointers and the toggles are the only multi-bit or event paths between domains. Their routed delay must stay below one period of the faster of the two clocks so that a Gray code never presents two changed bits at once.
+
+Resources and timing
+~~~~~~~~~~~~~~~~~~~~
+
+The figures below come from the out-of-context run runs/rx-ooc-1 (attempt 6, seed 1 of three, link clocks constrained to 164 MHz and core_clk to 123 MHz).
+
+=========  ============  ==========  ======  ====================  ====================
+Unit       TRELLIS_COMB  TRELLIS_FF  DP16KD  link clock (MHz)      core_clk (MHz)
+=========  ============  ==========  ======  ====================  ====================
+rx_link    3,325         3,162       0       153.6 (target 164)    200.5 (target 123)
+dn_rx      1,493         1,185       2       171.0 (target 164)    140.3 (target 123)
+=========  ============  ==========  ======  ====================  ====================
+
+The down link meets both targets on seeds 1 and 2 and misses dn_sclk on seed 3 (158.5 MHz). The radio link misses rx_sclk on all three seeds (146 to 158 MHz). It clears the card's own 122.88 MHz, but without the margin that the target asks for. Its worst path is the step restart condition of ``lane_train``, which must be formed a cycle ahead from its registered terms. The radio receive link alone uses about 3,300 LUTs against 1,800 for one direction in the resource estimate. The payload register that turns lane order into sample order costs about 840 LUTs of load-or-shift multiplexers, and the 14 lanes about 1,080.

@@ -1,0 +1,121 @@
+// Dual-clock FIFO with gray-coded pointers and a reset shared by both sides.
+module async_fifo #(
+    parameter int WIDTH = 72,
+    parameter int DEPTH = 16,
+    localparam int ADDR = $clog2(DEPTH)
+) (
+    input  logic             wr_clk,
+    input  logic             wr_rst,      // asynchronous assert
+    input  logic             wr_en,
+    input  logic [WIDTH-1:0] wr_data,
+    output logic             wr_full,
+    output logic             wr_drop,     // write refused, one cycle later
+    output logic [ADDR:0]    wr_level,
+
+    input  logic             rd_clk,
+    input  logic             rd_rst,      // asynchronous assert
+    input  logic             rd_en,
+    output logic             rd_empty,
+    output logic             rd_valid,
+    output logic [WIDTH-1:0] rd_data,
+    output logic [ADDR:0]    rd_level
+);
+
+  function automatic logic [ADDR:0] to_gray(input logic [ADDR:0] value);
+    return value ^ (value >> 1);
+  endfunction
+
+  function automatic logic [ADDR:0] from_gray(input logic [ADDR:0] value);
+    logic [ADDR:0] result;
+    result[ADDR] = value[ADDR];
+    for (int i = ADDR - 1; i >= 0; i--) result[i] = result[i+1] ^ value[i];
+    return result;
+  endfunction
+
+  if (DEPTH < 2 || DEPTH != 1 << ADDR) begin : g_depth_check
+    $error("async_fifo: DEPTH must be a power of two");
+  end
+
+  // SHARED RESET
+  // Either reset holds both sides, and the assertion is asynchronous so that a side
+  // whose clock has stopped still drops its pointer. Release is synchronous per side.
+  logic wr_reset, rd_reset;
+
+  sync_bit #(.RESET_VALUE(1'b1)) u_wr_reset (
+      .clk(wr_clk), .rst(wr_rst | rd_rst), .d(1'b0), .q(wr_reset)
+  );
+  sync_bit #(.RESET_VALUE(1'b1)) u_rd_reset (
+      .clk(rd_clk), .rst(wr_rst | rd_rst), .d(1'b0), .q(rd_reset)
+  );
+
+  // STORAGE
+  logic [WIDTH-1:0] mem [DEPTH];
+  logic [ADDR:0]    wr_bin, wr_gray, rd_bin, rd_gray;
+  logic             wr_accept, rd_fire;
+
+  always_ff @(posedge wr_clk) begin
+    if (wr_accept) mem[wr_bin[ADDR-1:0]] <= wr_data;
+  end
+
+  always_ff @(posedge rd_clk) begin
+    if (rd_fire) rd_data <= mem[rd_bin[ADDR-1:0]];
+  end
+
+  // WRITE SIDE
+  logic [ADDR:0] wr_bin_next, rd_gray_sync, rd_bin_sync;
+
+  assign wr_accept   = wr_en && !wr_full;
+  assign wr_bin_next = wr_bin + {{ADDR{1'b0}}, wr_accept};
+
+  sync_bit #(.WIDTH(ADDR + 1)) u_rd_gray (
+      .clk(wr_clk), .rst(wr_reset), .d(rd_gray), .q(rd_gray_sync)
+  );
+
+  always_ff @(posedge wr_clk or posedge wr_reset) begin
+    if (wr_reset) begin
+      wr_bin      <= '0;
+      wr_gray     <= '0;
+      rd_bin_sync <= '0;
+      wr_full     <= 1'b1;
+      wr_drop     <= 1'b0;
+      wr_level    <= '0;
+    end else begin
+      wr_bin      <= wr_bin_next;
+      wr_gray     <= to_gray(wr_bin_next);
+      rd_bin_sync <= from_gray(rd_gray_sync);
+      wr_full     <= wr_bin_next[ADDR] != rd_bin_sync[ADDR]
+                     && wr_bin_next[ADDR-1:0] == rd_bin_sync[ADDR-1:0];
+      wr_drop     <= wr_en && !wr_accept;
+      wr_level    <= wr_bin_next - rd_bin_sync;
+    end
+  end
+
+  // READ SIDE
+  logic [ADDR:0] rd_bin_next, wr_gray_sync, wr_bin_sync;
+
+  assign rd_fire     = rd_en && !rd_empty;
+  assign rd_bin_next = rd_bin + {{ADDR{1'b0}}, rd_fire};
+
+  sync_bit #(.WIDTH(ADDR + 1)) u_wr_gray (
+      .clk(rd_clk), .rst(rd_reset), .d(wr_gray), .q(wr_gray_sync)
+  );
+
+  always_ff @(posedge rd_clk or posedge rd_reset) begin
+    if (rd_reset) begin
+      rd_bin      <= '0;
+      rd_gray     <= '0;
+      wr_bin_sync <= '0;
+      rd_empty    <= 1'b1;
+      rd_valid    <= 1'b0;
+      rd_level    <= '0;
+    end else begin
+      rd_bin      <= rd_bin_next;
+      rd_gray     <= to_gray(rd_bin_next);
+      wr_bin_sync <= from_gray(wr_gray_sync);
+      rd_empty    <= wr_bin_sync == rd_bin_next;
+      rd_valid    <= rd_fire;
+      rd_level    <= wr_bin_sync - rd_bin_next;
+    end
+  end
+
+endmodule

@@ -1,0 +1,24 @@
+// Two-flop synchronizer for levels that change one bit at a time.
+module sync_bit #(
+    parameter int   WIDTH       = 1,
+    parameter logic RESET_VALUE = 1'b0
+) (
+    input  logic             clk,
+    input  logic             rst,    // asynchronous assert
+    input  logic [WIDTH-1:0] d,
+    output logic [WIDTH-1:0] q
+);
+
+  (* async_reg = "true" *) logic [WIDTH-1:0] meta;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      meta <= {WIDTH{RESET_VALUE}};
+      q    <= {WIDTH{RESET_VALUE}};
+    end else begin
+      meta <= d;
+      q    <= meta;
+    end
+  end
+
+endmodule

@@ -1,0 +1,138 @@
+// Release of buffered QAM vectors to the precoder at its own slot start and rate.
+module dn_rx_release #(
+    parameter int VECTORS = 8400,
+    parameter int RATE    = 3,    // vectors every PERIOD cycles
+    parameter int PERIOD  = 16
+) (
+    input  logic        clk,
+    input  logic        rst,
+    input  logic [39:0] sched_type,
+    input  logic        pre_slot_start,
+    input  logic [4:0]  pre_slot,
+    input  logic [11:0] slot_table,      // {known, slot} of window 1, then window 0
+
+    // BUFFER
+    input  logic        fifo_empty,
+    output logic        fifo_read,
+    input  logic        fifo_valid,
+    input  logic [62:0] fifo_data,       // {window, vector, indices}
+
+    // QAM STREAM
+    output logic        qam_valid,
+    output logic [47:0] qam_data,
+    output logic [12:0] qam_vec,
+    output logic [4:0]  qam_slot,
+    output logic [15:0] missing_vectors,
+    output logic [15:0] late_vectors,
+    output logic [15:0] unmatched_slots
+);
+
+  localparam logic [1:0] TYPE_DOWNLINK = 2'd2;
+
+  // HEAD OF BUFFER
+  logic        head_valid, head_window;
+  logic [13:0] head_vector;
+  logic [47:0] head_data;
+  logic        head_pop, read_pending;
+
+  // Reads wait for an empty head, which keeps the pop decision off the FIFO pointer path.
+  // One entry every three cycles is still faster than the release.
+  assign fifo_read = !fifo_empty && !read_pending && !head_valid;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      head_valid   <= 1'b0;
+      head_window  <= 1'b0;
+      head_vector  <= '0;
+      head_data    <= '0;
+      read_pending <= 1'b0;
+    end else begin
+      read_pending <= fifo_read;
+      if (fifo_valid) begin
+        head_valid  <= 1'b1;
+        head_window <= fifo_data[62];
+        head_vector <= fifo_data[61:48];
+        head_data   <= fifo_data[47:0];
+      end else if (head_pop) begin
+        head_valid <= 1'b0;
+      end
+    end
+  end
+
+  // RELEASE TICKS
+  logic [4:0] credit;
+  logic       tick;
+
+  assign tick = credit >= 5'(PERIOD - RATE);
+
+  // SLOT CLAIM
+  // A release takes the window whose slot index matches its own slot. Entries of
+  // the other window still ahead of its first entry are old and are dropped.
+  logic        active, claimed, claimed_window, flushing;
+  logic [13:0] next_vector;
+  logic        match0, match1;
+
+  assign match0 = slot_table[5] && slot_table[4:0] == pre_slot;
+  assign match1 = slot_table[11] && slot_table[10:6] == pre_slot;
+
+  logic head_ours, head_late, head_now;
+
+  assign head_ours = head_valid && claimed && head_window == claimed_window;
+  assign head_late = head_ours && !flushing && head_vector < next_vector;
+  assign head_now  = head_ours && !flushing && head_vector == next_vector;
+
+  always_comb begin
+    head_pop = 1'b0;
+    if (head_valid) begin
+      if (flushing && claimed && !head_ours) head_pop = 1'b1;
+      else if (head_late) head_pop = 1'b1;
+      else if (!active && head_ours) head_pop = 1'b1;
+      else if (active && tick && head_now) head_pop = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      credit          <= '0;
+      active          <= 1'b0;
+      claimed         <= 1'b0;
+      claimed_window  <= 1'b0;
+      flushing        <= 1'b0;
+      next_vector     <= '0;
+      qam_valid       <= 1'b0;
+      qam_data        <= '0;
+      qam_vec         <= '0;
+      qam_slot        <= '0;
+      missing_vectors <= '0;
+      late_vectors    <= '0;
+      unmatched_slots <= '0;
+    end else begin
+      qam_valid <= 1'b0;
+      credit    <= tick ? credit + 5'(RATE) - 5'(PERIOD) : credit + 5'(RATE);
+
+      if (head_ours) flushing <= 1'b0;
+      if (head_late && late_vectors != 16'hFFFF) late_vectors <= late_vectors + 16'd1;
+
+      if (pre_slot_start) begin
+        active      <= sched_type[2*pre_slot +: 2] == TYPE_DOWNLINK;
+        next_vector <= '0;
+        credit      <= '0;
+        qam_slot    <= pre_slot;
+        claimed     <= match0 || match1;
+        claimed_window <= match1 && !match0;
+        flushing    <= 1'b1;
+        if (sched_type[2*pre_slot +: 2] == TYPE_DOWNLINK && !(match0 || match1)
+            && unmatched_slots != 16'hFFFF)
+          unmatched_slots <= unmatched_slots + 16'd1;
+      end else if (active && tick) begin
+        qam_valid   <= 1'b1;
+        qam_vec     <= next_vector[12:0];
+        qam_data    <= head_now ? head_data : '0;
+        next_vector <= next_vector + 14'd1;
+        if (next_vector == 14'(VECTORS - 1)) active <= 1'b0;
+        if (!head_now && missing_vectors != 16'hFFFF) missing_vectors <= missing_vectors + 16'd1;
+      end
+    end
+  end
+
+endmodule
