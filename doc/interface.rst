@@ -102,7 +102,7 @@ Bits       Name      Meaning
 3          PARITY    even parity over D[2:0]
 =========  ========  ==============================================================
 
-Down-link data payload: QAM index ``m = 15g + j`` in ``P[8j+7:8j]``. Indices are placed by block count from the window start, so a block lost to a parity error or a dropped lane becomes 15 zero symbols and every later index keeps its place. A window's slot index is taken from its first spare block (k = 7). The L2 must open the window for downlink slot s at least the precoder lead ahead of that slot's TX link start; the lead is given in the specification.
+Down-link data payload: QAM index ``m = 15g + j`` in ``P[8j+7:8j]``. Indices are placed by block count from the window start, so a block lost to a parity error or a dropped lane becomes 15 zero symbols and every later index keeps its place. A window's slot index is taken from its first spare block (k = 7). The card releases a window's vectors to the precoder at three vectors every 16 core_clk cycles from the precoder's slot start, through a 512-vector buffer, so the L2 must open the window for downlink slot s between 19.5 us and 35 us before the TX link's start of slot s. The receive-link section derives the range. A window opened outside it loses vectors, which are counted.
 
 QAM index
 ~~~~~~~~~
