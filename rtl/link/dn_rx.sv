@@ -40,7 +40,7 @@ module dn_rx #(
     input  logic [4:0]           pre_slot,
     output logic                 qam_valid,
     output logic [47:0]          qam_data,
-    output logic [12:0]          qam_vec,           // low 13 bits; 8192 to 8399 wrap
+    output logic [13:0]          qam_vec,
     output logic [4:0]           qam_slot,
     output logic [15:0]          missing_vectors,
     output logic [15:0]          late_vectors,

@@ -20,7 +20,7 @@ module dn_rx_release #(
     // QAM STREAM
     output logic        qam_valid,
     output logic [47:0] qam_data,
-    output logic [12:0] qam_vec,
+    output logic [13:0] qam_vec,
     output logic [4:0]  qam_slot,
     output logic [15:0] missing_vectors,
     output logic [15:0] late_vectors,
@@ -126,7 +126,7 @@ module dn_rx_release #(
           unmatched_slots <= unmatched_slots + 16'd1;
       end else if (active && tick) begin
         qam_valid   <= 1'b1;
-        qam_vec     <= next_vector[12:0];
+        qam_vec     <= next_vector[13:0];
         qam_data    <= head_now ? head_data : '0;
         next_vector <= next_vector + 14'd1;
         if (next_vector == 14'(VECTORS - 1)) active <= 1'b0;
