@@ -1,0 +1,57 @@
+Faults, mute and recovery
+-------------------------
+
+The radio transmits whatever the card gives it, so the card must zero its downlink output whenever it cannot stand behind it. Two mutes do this. The hard mute zeroes every TX payload bit at the TX link while the headers keep running, and the soft mute zeroes downlink data in the correction while calibration pilots pass. The mechanisms are in the host-port, calibration, handoff and TX-link sections. This section collects the rules that join them and the times they must meet.
+
+Hard mute
+~~~~~~~~~
+
+===============================  =========================  ===========================
+Source                           Detected by                Worst detection time
+===============================  =========================  ===========================
+Stopped or slow clock            sys_clk edge counters      2 windows, 32.8 us
+PLL A or PLL B unlocked          lock level, 2 flops        3 sys_clk cycles, 24 ns
+Missing frame trigger            ref_clk frame counter      2.08 us after its time
+RX link lock lost                rx_sclk, 4 bad syncs       0.52 us
+Far-end lock lost                RX header ``LOCK``         one block and 3 sys_clk
+Host force                       sys register               3 sys_clk cycles
+===============================  =========================  ===========================
+
+The hard mute asserts asynchronously at the TX link's payload registers, so it acts even when lane_clk has stopped or drifts. Every source stays within the one-symbol limit of 71.4 us. The worst measured latency in the fault testbench was 20.5 us, for a clock stopped at the worst phase of the counting window. Loss of the reference stops ref_clk and unlocks PLL A, and a stopped radio clock is seen by the edge counters, so each of the three losses that the requirements name (reference, trigger, radio link) has at least one source.
+
+The hard mute lifts at the first TX slot start after every source reads clear. A clock reads clear at the end of its first full counting window at or above its limit, so the release takes at most 16.4 us plus one slot after the last source clears. Nothing watches sys_clk itself, so a stopped sys_clk leaves the hard mute at its last value.
+
+Soft mute
+~~~~~~~~~
+
+The soft mute is the OR of invalid reciprocity coefficients, no active precoder weight set, and the host's mute bit. It zeroes the data part of the correction's output, so a calibration slot still sends its pilots. Muting the pilots as well would deadlock, because the coefficients could never become valid again.
+
+RF relock and loss of the reference
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A synthesizer relock in the radio changes its transmit and receive factors, and loss of the reference makes the radio relock. The weights contain the inverse receive factors (1/r_a) of the pilot they came from, and the coefficients contain r_a/t_a. Both are therefore wrong after either event, and so is any pilot, set or calibration in progress. On an ``EPOCH`` change in the RX header or a loss of the reference the card
+
+- marks the coefficient table invalid and drops a completed or frozen table,
+- drops the active weight set of both readers, the newest and the frozen set, any set whose pilot started before the event, and a pilot in progress,
+- aborts a calibration capture in progress.
+
+Downlink data resumes only when the weights and the coefficients were both measured after the event. A set that the QR engine completes after the event from an older pilot is discarded. The directed tests are listed in the calibration and handoff sections.
+
+Recovery
+~~~~~~~~
+
+Recovery needs no host action. After the reference returns:
+
+#. The ref_clk frame counter re-syncs at the first trigger, whether PLL A is locked or not.
+#. Lane_clk timing loads from the counter at the first mark after PLL A locks, at most 125 us later.
+#. Each link retrains. The radio RX link locked in 0.60 ms in the link's debug simulation.
+#. The hard mute lifts at the next TX slot boundary, at most 0.5 ms after the last source clears.
+
+The requirement is that the card realigns within one frame (10 ms) of the link's return. The steps after the link's return take under 1.3 ms by the figures above, so the bar holds with margin. The figures for training are from simulation with the radio model, not from a radio.
+
+Downlink data then waits for a calibration and a new set. The first downlink slot after the event becomes a calibration slot, and the new table is valid from the next precoder slot start. The next pilot slot gives a set within 0.25 ms of the pilot's end on air, and it applies from the next slot. Data therefore resumes at the first downlink slot that starts after both. With the reset schedule (pilots in slots 0 and 10, downlink in slots 5 to 9 and 15 to 19) the worst case is a hard mute that lifts at the start of slot 1 or 11. Slot 5 or 15 calibrates, slot 10 or 0 brings the set, and data resumes at slot 15 or 5, 7.0 ms after the hard mute lifts. For any schedule the wait is at most the longest gap between pilot slots plus the gap from a pilot slot to its second downlink slot after it, because the first downlink slot after a pilot may be the one that calibrates.
+
+Register access during faults
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A register access to a domain in reset or with a stopped clock ends with ``TIMEOUT`` after 4,096 sys_clk cycles and has no effect, even when the clock returns later. An access that a reset of its domain interrupts ends with ``ABORTED``. The host-port section gives the handshake.
