@@ -1,0 +1,122 @@
+// Two banks of channel estimates, written in pairs on core_clk and read on qr_clk.
+module chan_store (
+    input  logic        core_clk,
+    input  logic        core_rst,
+    input  logic        qr_clk,
+    input  logic        qr_rst,
+
+    // ESTIMATOR WRITES (core_clk)
+    input  logic [1:0]  wr_valid,    // even word, odd word
+    input  logic        wr_bank,
+    input  logic [12:0] wr_pair,     // address div 2
+    input  logic [33:0] wr_data_even,
+    input  logic [33:0] wr_data_odd,
+
+    // QR ENGINE READS (qr_clk)
+    input  logic        rd_bank,
+    input  logic        ch_rd_en,
+    input  logic [13:0] ch_rd_addr,
+    output logic [33:0] ch_rd_data
+);
+
+  localparam int EBRS = 19;
+
+  // ADDRESS MAP
+  // Even words fill EBRs 0 to 9 in order. Odd words fill EBRs 10 to 18, except every
+  // sixteenth pair, whose odd word goes to rows 192 and up of EBR 9. This spreads the
+  // 192 words that do not fit in nine EBRs over the whole set, so a pair never meets
+  // itself in EBR 9 more than once every 16 pairs.
+  function automatic logic [13:0] map_odd(input logic [12:0] pair);
+    logic [12:0] packed_index;
+    if (pair[3:0] == 4'hF) return {5'd9, 9'd192 + pair[12:4]};
+    packed_index = pair - {4'd0, pair[12:4]};
+    return {5'd10 + {1'b0, packed_index[12:9]}, packed_index[8:0]};
+  endfunction
+
+  function automatic logic [13:0] map_even(input logic [12:0] pair);
+    return {1'b0, pair[12:9], pair[8:0]};
+  endfunction
+
+  // WRITE DECODE
+  logic [13:0] wr_even_loc, wr_odd_loc;
+
+  assign wr_even_loc = map_even(wr_pair);
+  assign wr_odd_loc  = map_odd(wr_pair);
+
+  // READ DECODE
+  logic [13:0] rd_loc;
+  logic        rd_go;
+
+  assign rd_loc = ch_rd_addr[0] ? map_odd(ch_rd_addr[13:1]) : map_even(ch_rd_addr[13:1]);
+  assign rd_go  = ch_rd_en && !qr_rst;
+
+  // BANKS
+  logic [2*EBRS*36-1:0] rd_words;
+
+  for (genvar b = 0; b < 2; b++) begin : g_bank
+    for (genvar e = 0; e < EBRS; e++) begin : g_ebr
+      logic [35:0] mem [512];
+      logic [35:0] q;
+      logic        we, re;
+      logic [8:0]  wrow;
+      logic [33:0] wdata;
+
+      // EBRs 0 to 8 only ever take even words and 10 to 18 only odd ones
+      logic even_hit, odd_hit;
+
+      assign even_hit = e <= 9 && wr_valid[0] && wr_even_loc[13:9] == e[4:0];
+      assign odd_hit  = e >= 9 && wr_valid[1] && wr_odd_loc[13:9] == e[4:0];
+
+      always_comb begin
+        we    = !core_rst && wr_bank == b[0] && (even_hit || odd_hit);
+        wrow  = wr_even_loc[8:0];
+        wdata = wr_data_even;
+        if (e >= 10 || (e == 9 && !even_hit)) begin
+          wrow  = wr_odd_loc[8:0];
+          wdata = wr_data_odd;
+        end
+      end
+
+      assign re = rd_go && rd_bank == b[0] && rd_loc[13:9] == e[4:0];
+
+      always_ff @(posedge core_clk) begin
+        if (we) mem[wrow] <= {2'b00, wdata};
+      end
+
+      // Unread EBRs give zero, so the output is a plain OR of all 38.
+      always_ff @(posedge qr_clk) begin
+        if (re) q <= mem[rd_loc[8:0]];
+        else q <= '0;
+      end
+
+      assign rd_words[(b*EBRS+e)*36 +: 36] = q;
+    end
+  end
+
+  // OUTPUT
+  // An EBR without output register needs 5 ns from clock to data at speed 7, so only one
+  // LUT of the OR fits before a register. The last OR of ten groups is left to the
+  // engine's input register, which keeps the two-cycle latency.
+  localparam int GROUPS = (2 * EBRS + 3) / 4;
+
+  logic [33:0] group_or [GROUPS];
+
+  always_ff @(posedge qr_clk or posedge qr_rst) begin
+    if (qr_rst) begin
+      for (int g = 0; g < GROUPS; g++) group_or[g] <= '0;
+    end else begin
+      for (int g = 0; g < GROUPS; g++) begin
+        logic [33:0] merged;
+        merged = '0;
+        for (int i = 0; i < 2 * EBRS; i++) if (i / 4 == g) merged |= rd_words[i*36 +: 34];
+        group_or[g] <= merged;
+      end
+    end
+  end
+
+  always_comb begin
+    ch_rd_data = '0;
+    for (int g = 0; g < GROUPS; g++) ch_rd_data |= group_or[g];
+  end
+
+endmodule

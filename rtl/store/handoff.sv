@@ -1,0 +1,400 @@
+// Ownership of the channel and weight banks between estimator, QR engine and readers.
+module handoff (
+    input  logic       core_clk,
+    input  logic       core_rst,
+    input  logic       qr_clk,
+    input  logic       qr_rst,
+
+    // ESTIMATOR (core_clk)
+    output logic       est_bank,
+    input  logic       est_start,
+    input  logic       est_done,
+    input  logic       est_drop,
+    input  logic       wset_invalidate,
+
+    // READERS (core_clk)
+    input  logic       det_slot_start,
+    input  logic       pre_slot_start,
+    input  logic       pre_freeze,
+    input  logic       det_load_busy,     // block loads in flight, from the weight store
+    input  logic       det_load_bank,
+    input  logic       pre_load_busy,
+    input  logic       pre_load_bank,
+    output logic       det_valid_next,    // reader state after this cycle, for the load latch
+    output logic       det_bank_next,
+    output logic       pre_valid_next,
+    output logic       pre_bank_next,
+    output logic       det_set_valid,
+    output logic [3:0] det_set_num,
+    output logic       pre_set_valid,
+    output logic [3:0] pre_set_num,
+    output logic       frozen_valid,
+    output logic       frozen_bank,
+    output logic       frozen_next_valid, // freeze result in this cycle
+    output logic       frozen_next_bank,
+    output logic [3:0] newest_num,
+    output logic       newest_valid,
+    output logic [15:0] sets_published,
+    output logic [15:0] sets_discarded,
+
+    // QR SIDE (qr_clk)
+    output logic       qr_start,
+    input  logic       qr_done,           // engine done
+    input  logic       qr_set_ready,      // last block scaled in the weight store
+    output logic       qr_ch_bank,
+    output logic       qr_w_bank,
+    output logic       qr_w_grant,
+    output logic [3:0] qr_set_num
+);
+
+  localparam logic [1:0] CH_FREE = 2'd0, CH_WRITING = 2'd1, CH_FULL = 2'd2, CH_READING = 2'd3;
+
+  // CROSSING RESETS
+  // Either reset holds both ends of both crossings. Each side learns that the other was
+  // reset through two more flops, because the reset chain output asserts asynchronously.
+  logic link_core, link_qr, qr_down, core_down;
+
+  sync_bit #(.RESET_VALUE(1'b1)) u_link_core (
+      .clk(core_clk), .rst(core_rst | qr_rst), .d(1'b0), .q(link_core)
+  );
+  sync_bit #(.RESET_VALUE(1'b1)) u_qr_down (
+      .clk(core_clk), .rst(core_rst), .d(link_core), .q(qr_down)
+  );
+  sync_bit #(.RESET_VALUE(1'b1)) u_link_qr (
+      .clk(qr_clk), .rst(core_rst | qr_rst), .d(1'b0), .q(link_qr)
+  );
+  sync_bit #(.RESET_VALUE(1'b1)) u_core_down (
+      .clk(qr_clk), .rst(qr_rst), .d(link_qr), .q(core_down)
+  );
+
+  // GO AND DONE EVENTS
+  logic       go_send, go_busy, go_pulse;
+  logic       done_send, done_busy, done_pulse;
+  logic       go_ch, go_w;
+  logic [3:0] go_num;
+
+  pulse_sync u_go (
+      .src_clk(core_clk), .src_rst(core_rst | qr_rst), .src_pulse(go_send), .src_busy(go_busy),
+      .dst_clk(qr_clk), .dst_rst(core_rst | qr_rst), .dst_pulse(go_pulse)
+  );
+
+  pulse_sync u_done (
+      .src_clk(qr_clk), .src_rst(core_rst | qr_rst), .src_pulse(done_send), .src_busy(done_busy),
+      .dst_clk(core_clk), .dst_rst(core_rst | qr_rst), .dst_pulse(done_pulse)
+  );
+
+  // CORE TABLES
+  logic [1:0][1:0] ch_state;
+  logic       busy, stale;
+  logic       job_c, job_w;
+  logic [3:0] job_n;
+  logic       newest_bank;
+  logic [3:0] last_num;
+  logic       det_valid, det_hold, det_bank;
+  logic       pre_valid, pre_hold, pre_bank;
+  logic [3:0] det_num, pre_num;
+  logic [3:0] frozen_num;
+
+  logic [1:0][1:0] n_ch_state;
+  logic       n_busy, n_stale, n_job_c, n_job_w;
+  logic [3:0] n_job_n;
+  logic       n_newest_valid, n_newest_bank;
+  logic [3:0] n_newest_num, n_last_num;
+  logic       n_det_valid, n_det_hold, n_det_bank;
+  logic       n_pre_valid, n_pre_hold, n_pre_bank;
+  logic [3:0] n_det_num, n_pre_num;
+  logic       n_frozen_valid, n_frozen_bank;
+  logic [3:0] n_frozen_num;
+  logic       n_go_send, publish, discard;
+  logic       est_found, est_target;
+
+  // Bank for the next pilot, decoded from the table before any update of this cycle. A
+  // pilot in progress is given up before a complete set that still waits for the engine.
+  always_comb begin
+    est_found  = 1'b0;
+    est_target = 1'b0;
+    for (int c = 0; c < 2; c++)
+      if (!est_found && ch_state[c] == CH_FREE) begin est_target = c[0]; est_found = 1'b1; end
+    for (int c = 0; c < 2; c++)
+      if (!est_found && ch_state[c] == CH_WRITING) begin est_target = c[0]; est_found = 1'b1; end
+    for (int c = 0; c < 2; c++)
+      if (!est_found && ch_state[c] == CH_FULL) begin est_target = c[0]; est_found = 1'b1; end
+  end
+
+  assign est_bank = est_target;
+
+  // The update runs in one cycle, in this order: link and done, estimator, relock,
+  // readers, go. Later steps see earlier results of the same cycle, as in the model.
+  always_comb begin
+    logic target, wfound, w;
+
+    n_ch_state     = ch_state;
+    n_busy         = busy;
+    n_stale        = stale;
+    n_job_c        = job_c;
+    n_job_w        = job_w;
+    n_job_n        = job_n;
+    n_newest_valid = newest_valid;
+    n_newest_bank  = newest_bank;
+    n_newest_num   = newest_num;
+    n_last_num     = last_num;
+    n_det_valid    = det_valid;
+    n_det_hold     = det_hold;
+    n_det_bank     = det_bank;
+    n_det_num      = det_num;
+    n_pre_valid    = pre_valid;
+    n_pre_hold     = pre_hold;
+    n_pre_bank     = pre_bank;
+    n_pre_num      = pre_num;
+    n_frozen_valid = frozen_valid;
+    n_frozen_bank  = frozen_bank;
+    n_frozen_num   = frozen_num;
+    n_go_send      = 1'b0;
+    publish        = 1'b0;
+    discard        = 1'b0;
+    target         = est_target;
+    wfound         = 1'b0;
+    w              = 1'b0;
+
+    // link down or done
+    if (qr_down) begin
+      if (busy) begin
+        n_ch_state[job_c] = (stale || ch_state[!job_c] == CH_FULL) ? CH_FREE : CH_FULL;
+        n_busy  = 1'b0;
+        n_stale = 1'b0;
+        discard = 1'b1;
+      end
+    end else if (done_pulse && busy) begin
+      if (!stale) begin
+        n_newest_valid = 1'b1;
+        n_newest_num   = job_n;
+        n_newest_bank  = job_w;
+        n_last_num     = job_n;
+        publish        = 1'b1;
+      end else begin
+        discard = 1'b1;
+      end
+      n_ch_state[job_c] = CH_FREE;
+      n_busy  = 1'b0;
+      n_stale = 1'b0;
+    end
+
+    // estimator
+    if (est_start) begin
+      for (int c = 0; c < 2; c++) if (n_ch_state[c] == CH_WRITING) n_ch_state[c] = CH_FREE;
+      n_ch_state[target] = CH_WRITING;
+    end else if (est_done) begin
+      for (int c = 0; c < 2; c++)
+        if (n_ch_state[c] == CH_WRITING) begin
+          if (n_ch_state[1-c] == CH_FULL) n_ch_state[1-c] = CH_FREE;
+          n_ch_state[c] = CH_FULL;
+        end
+    end else if (est_drop) begin
+      for (int c = 0; c < 2; c++) if (n_ch_state[c] == CH_WRITING) n_ch_state[c] = CH_FREE;
+    end
+
+    // relock
+    if (wset_invalidate) begin
+      for (int c = 0; c < 2; c++)
+        if (n_ch_state[c] == CH_FULL || n_ch_state[c] == CH_WRITING) n_ch_state[c] = CH_FREE;
+      if (n_busy) n_stale = 1'b1;
+      n_newest_valid = 1'b0;
+      n_det_valid    = 1'b0;
+      n_pre_valid    = 1'b0;
+      n_frozen_valid = 1'b0;
+    end
+
+    // detector boundary
+    if (det_slot_start) begin
+      if (n_newest_valid && (!n_det_valid || n_newest_num == n_det_num + 4'd1)) begin
+        n_det_valid = 1'b1;
+        n_det_hold  = 1'b1;
+        n_det_bank  = n_newest_bank;
+        n_det_num   = n_newest_num;
+      end else if (!n_det_valid) begin
+        n_det_hold = 1'b0;
+      end
+    end
+
+    // precoder freeze and boundary
+    if (pre_freeze) begin
+      n_frozen_valid = n_newest_valid && (!n_pre_valid || n_newest_num == n_pre_num + 4'd1);
+      n_frozen_bank  = n_newest_bank;
+      n_frozen_num   = n_newest_num;
+    end else if (pre_slot_start) begin
+      if (n_frozen_valid) begin
+        n_pre_valid    = 1'b1;
+        n_pre_hold     = 1'b1;
+        n_pre_bank     = n_frozen_bank;
+        n_pre_num      = n_frozen_num;
+        n_frozen_valid = 1'b0;
+      end else if (!n_pre_valid) begin
+        n_pre_hold = 1'b0;
+      end
+    end
+
+    // go, with the load flags of the store as registered
+    if (!n_busy && !qr_down && !go_busy
+        && (n_ch_state[0] == CH_FULL || n_ch_state[1] == CH_FULL)) begin
+      for (int b = 0; b < 2; b++)
+        if (!wfound
+            && !(n_det_hold && n_det_bank == b[0]) && !(n_pre_hold && n_pre_bank == b[0])
+            && !(n_frozen_valid && n_frozen_bank == b[0])
+            && !(n_newest_valid && n_newest_bank == b[0])
+            && !(det_load_busy && det_load_bank == b[0])
+            && !(pre_load_busy && pre_load_bank == b[0])) begin
+          w = b[0];
+          wfound = 1'b1;
+        end
+      if (wfound) begin
+        n_job_c   = (n_ch_state[0] == CH_FULL) ? 1'b0 : 1'b1;
+        n_job_w   = w;
+        n_job_n   = n_last_num + 4'd1;
+        n_busy    = 1'b1;
+        n_stale   = 1'b0;
+        n_ch_state[n_job_c] = CH_READING;
+        n_go_send = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk or posedge core_rst) begin
+    if (core_rst) begin
+      ch_state       <= {CH_FREE, CH_FREE};
+      busy           <= 1'b0;
+      stale          <= 1'b0;
+      job_c          <= 1'b0;
+      job_w          <= 1'b0;
+      job_n          <= '0;
+      newest_valid   <= 1'b0;
+      newest_bank    <= 1'b0;
+      newest_num     <= '0;
+      last_num       <= '0;
+      det_valid      <= 1'b0;
+      det_hold       <= 1'b0;
+      det_bank       <= 1'b0;
+      det_num        <= '0;
+      pre_valid      <= 1'b0;
+      pre_hold       <= 1'b0;
+      pre_bank       <= 1'b0;
+      pre_num        <= '0;
+      frozen_valid   <= 1'b0;
+      frozen_bank    <= 1'b0;
+      frozen_num     <= '0;
+      sets_published <= '0;
+      sets_discarded <= '0;
+    end else begin
+      ch_state       <= n_ch_state;
+      busy           <= n_busy;
+      stale          <= n_stale;
+      job_c          <= n_job_c;
+      job_w          <= n_job_w;
+      job_n          <= n_job_n;
+      newest_valid   <= n_newest_valid;
+      newest_bank    <= n_newest_bank;
+      newest_num     <= n_newest_num;
+      last_num       <= n_last_num;
+      det_valid      <= n_det_valid;
+      det_hold       <= n_det_hold;
+      det_bank       <= n_det_bank;
+      det_num        <= n_det_num;
+      pre_valid      <= n_pre_valid;
+      pre_hold       <= n_pre_hold;
+      pre_bank       <= n_pre_bank;
+      pre_num        <= n_pre_num;
+      frozen_valid   <= n_frozen_valid;
+      frozen_bank    <= n_frozen_bank;
+      frozen_num     <= n_frozen_num;
+      sets_published <= sets_published + {15'd0, publish};
+      sets_discarded <= sets_discarded + {15'd0, discard};
+    end
+  end
+
+  assign go_send = n_go_send;
+  assign go_ch   = job_c;
+  assign go_w    = job_w;
+  assign go_num  = job_n;
+
+  assign det_valid_next    = n_det_valid;
+  assign det_bank_next     = n_det_bank;
+  assign pre_valid_next    = n_pre_valid;
+  assign pre_bank_next     = n_pre_bank;
+  assign det_set_valid     = det_valid;
+  assign det_set_num       = det_num;
+  assign pre_set_valid     = pre_valid;
+  assign pre_set_num       = pre_num;
+  assign frozen_next_valid = n_frozen_valid;
+  assign frozen_next_bank  = n_frozen_bank;
+
+  // QR SIDE
+  typedef enum logic [2:0] { Q_IDLE, Q_RUN, Q_SEND, Q_ORPHAN, Q_ORPHAN_GO } q_state_t;
+  q_state_t   qs;
+  logic       q_c, q_w;
+  logic [3:0] q_n;
+  logic       engine_active;
+
+  // Job fields cross as quasi-static levels, held by the core until the done returns.
+  (* async_reg = "true" *) logic go_ch_q, go_w_q;
+  (* async_reg = "true" *) logic [3:0] go_num_q;
+
+  always_ff @(posedge qr_clk) begin
+    go_ch_q  <= go_ch;
+    go_w_q   <= go_w;
+    go_num_q <= go_num;
+  end
+
+  always_ff @(posedge qr_clk or posedge qr_rst) begin
+    if (qr_rst) begin
+      qs            <= Q_IDLE;
+      q_c           <= 1'b0;
+      q_w           <= 1'b0;
+      q_n           <= '0;
+      qr_start      <= 1'b0;
+      engine_active <= 1'b0;
+    end else begin
+      qr_start <= 1'b0;
+      if (qr_start) engine_active <= 1'b1;
+      else if (qr_done) engine_active <= 1'b0;
+
+      // link down first, so that a go in the same cycle belongs to the new link
+      if (core_down) begin
+        case (qs)
+          Q_RUN, Q_ORPHAN_GO: qs <= Q_ORPHAN;
+          Q_SEND:             qs <= Q_IDLE;
+          default: ;
+        endcase
+      end
+
+      if (go_pulse) begin
+        q_c <= go_ch_q;
+        q_w <= go_w_q;
+        q_n <= go_num_q;
+        if (qs == Q_IDLE || (core_down && qs == Q_SEND)) begin
+          qs       <= Q_RUN;
+          qr_start <= 1'b1;
+        end else begin
+          qs <= Q_ORPHAN_GO;
+        end
+      end else if (!core_down) begin
+        case (qs)
+          Q_RUN: if (qr_set_ready) qs <= Q_SEND;
+          Q_ORPHAN: if (!engine_active && !qr_start) qs <= Q_IDLE;
+          Q_ORPHAN_GO:
+            if (!engine_active && !qr_start) begin
+              qs       <= Q_RUN;
+              qr_start <= 1'b1;
+            end
+          Q_SEND: if (!done_busy) qs <= Q_IDLE;
+          default: ;
+        endcase
+      end
+    end
+  end
+
+  assign done_send  = (qs == Q_SEND) && !done_busy && !core_down && !go_pulse;
+  assign qr_ch_bank = q_c;
+  assign qr_w_bank  = q_w;
+  assign qr_w_grant = (qs == Q_RUN);
+  assign qr_set_num = q_n;
+
+endmodule

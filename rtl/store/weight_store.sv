@@ -1,0 +1,743 @@
+// Two banks of weights, written by the QR engine and loaded into both readers' caches.
+module weight_store (
+    input  logic         qr_clk,
+    input  logic         qr_rst,
+    input  logic         core_clk,
+    input  logic         core_rst,
+
+    // QR ENGINE (qr_clk)
+    input  logic         w_valid,
+    input  logic [13:0]  w_addr,
+    input  logic [33:0]  w_data,
+    input  logic         qr_start,
+    input  logic         qr_done,
+    input  logic         qr_w_grant,
+    input  logic         qr_w_bank,
+    output logic         qr_set_ready,
+
+    // HANDOFF (core_clk)
+    input  logic         det_valid_next,
+    input  logic         det_bank_next,
+    input  logic         pre_valid_next,
+    input  logic         pre_bank_next,
+    input  logic         pre_freeze,
+    input  logic         frozen_valid,
+    input  logic         frozen_bank,
+    output logic         det_load_busy,
+    output logic         det_load_bank,
+    output logic         pre_load_busy,
+    output logic         pre_load_bank,
+
+    // DETECTOR
+    input  logic         det_req,
+    input  logic [6:0]   det_block,
+    output logic [1:0]   det_ld_valid,
+    output logic [6:0]   det_ld_addr0,
+    output logic [6:0]   det_ld_addr1,
+    output logic [33:0]  det_ld_data0,
+    output logic [33:0]  det_ld_data1,
+    output logic         det_ld_done,
+
+    // PRECODER
+    input  logic         pre_req,
+    input  logic [6:0]   pre_block,
+    output logic [1:0]   pre_ld_valid,
+    output logic [6:0]   pre_ld_addr0,
+    output logic [6:0]   pre_ld_addr1,
+    output logic [33:0]  pre_ld_data0,
+    output logic [33:0]  pre_ld_data1,
+    output logic [3:0]   pre_ld_exp,
+    output logic         pre_ld_done,
+    output logic         pre_next_set_valid,
+    output logic [511:0] pre_next_bound,
+
+    output logic [15:0]  det_req_errors,
+    output logic [15:0]  pre_req_errors
+);
+
+  localparam int EBRS = 19;
+
+  // WRITE SIDE (qr_clk)
+
+  // ADDRESS MAP
+  // Word A lives in EBR A mod 19, row A div 19, so the 96 words of a block run across
+  // every EBR and a load reads up to four neighbours at once. 55189 / 2^20 is above
+  // 1/19 by less than 1/9600 of a unit, so the product gives A div 19 exactly.
+  logic        v1, v2, v3;
+  logic [13:0] a1, a2;
+  logic [33:0] d1, d2;
+  logic        bank1, bank2;
+  logic [8:0]  row2;
+  logic [6:0]  blk2;
+  logic        bank3;
+  logic [4:0]  ebr3;
+  logic [8:0]  row3;
+  logic [33:0] d3;
+  logic [8:0]  row1;
+  logic [6:0]  blk1;
+
+  assign row1 = 9'((30'(a1) * 30'd55189) >> 20);
+  // 171 = 128 + 32 + 8 + 2 + 1, in LUTs to keep the multipliers for the detector
+  assign blk1 = 7'(({a1[13:5], 7'd0} + {2'd0, a1[13:5], 5'd0} + {4'd0, a1[13:5], 3'd0}
+                   + {6'd0, a1[13:5], 1'b0} + {7'd0, a1[13:5]}) >> 9);
+
+  always_ff @(posedge qr_clk or posedge qr_rst) begin
+    if (qr_rst) begin
+      v1    <= 1'b0;
+      a1    <= '0;
+      d1    <= '0;
+      bank1 <= 1'b0;
+      v2    <= 1'b0;
+      a2    <= '0;
+      d2    <= '0;
+      bank2 <= 1'b0;
+      row2  <= '0;
+      blk2  <= '0;
+    end else begin
+      v1    <= w_valid && qr_w_grant && !qr_start;
+      a1    <= w_addr;
+      d1    <= w_data;
+      bank1 <= qr_w_bank;
+      v2    <= v1 && !qr_start;
+      a2    <= a1;
+      d2    <= d1;
+      bank2 <= bank1;
+      row2  <= row1;
+      blk2  <= blk1;
+    end
+  end
+
+  logic [4:0] ebr2;
+  logic [6:0] offset2;
+  logic [13:0] row_times_19, blk_times_96;
+
+  assign row_times_19 = {1'b0, row2, 4'd0} + {4'd0, row2, 1'b0} + {5'd0, row2};
+  assign blk_times_96 = {1'b0, blk2, 6'd0} + {2'd0, blk2, 5'd0};
+  assign ebr2    = 5'(a2 - row_times_19);
+  assign offset2 = 7'(a2 - blk_times_96);
+
+  // BLOCK EXPONENT
+  // Blocks must arrive whole: the 96 words of a block before any word of the next.
+  logic [16:0] block_or;
+  logic [6:0]  block_count;
+  logic [1:0]  fill_buffer;
+  logic [16:0] word_or;
+  logic [2:0]  block_exp;
+
+  function automatic logic [16:0] magnitude(input logic [16:0] x);
+    return x[16] ? 17'(-x) : x;
+  endfunction
+
+  // For -65536 the negation wraps to bit 16 alone, which still reads as 2^16.
+  assign word_or = block_or | magnitude(d2[33:17]) | magnitude(d2[16:0]);
+
+  always_comb begin
+    block_exp = 3'd0;
+    for (int i = 11; i <= 16; i++) if (word_or[i]) block_exp = 3'(i - 10);
+  end
+
+  logic       block_end;
+  assign block_end = v2 && block_count == 7'd95;
+
+  // STAGING AND PASS QUEUE
+  // The scale pass needs e_b before it can round any word, so every block is kept in
+  // one of four staging buffers and read again once its exponent is known.
+  logic [33:0] staging [512];
+  logic [1:0]  queue_head, queue_tail;
+  logic [2:0]  queue_fill;
+  logic [2:0]  queue_exp [4];
+  logic        queue_bank [4];
+  logic        first_block;
+
+  always_ff @(posedge qr_clk) begin
+    if (v2) staging[{fill_buffer, offset2}] <= d2;
+  end
+
+  // exponent table, read by the precoder loads on core_clk
+  logic [3:0] exp_table [256];   // {bank, block}
+
+  always_ff @(posedge qr_clk) begin
+    if (block_end) exp_table[{bank2, blk2}] <= {1'b0, block_exp};
+  end
+
+  // PASS
+  logic        pass_active;
+  logic [1:0]  pass_buffer;
+  logic [2:0]  pass_exp;
+  logic        pass_bank, pass_first;
+  logic [3:0]  pass_antenna;
+  logic [2:0]  pass_user;
+  logic        pass_take;
+
+  logic pass_end;
+
+  assign pass_end  = pass_active && pass_user == 3'd5 && pass_antenna == 4'd15;
+  assign pass_take = (!pass_active || pass_end) && queue_fill != '0;
+
+  always_ff @(posedge qr_clk or posedge qr_rst) begin
+    if (qr_rst) begin
+      block_or     <= '0;
+      block_count  <= '0;
+      fill_buffer  <= '0;
+      queue_head   <= '0;
+      queue_tail   <= '0;
+      queue_fill   <= '0;
+      first_block  <= 1'b1;
+      pass_active  <= 1'b0;
+      pass_buffer  <= '0;
+      pass_exp     <= '0;
+      pass_bank    <= 1'b0;
+      pass_first   <= 1'b0;
+      pass_antenna <= '0;
+      pass_user    <= '0;
+      for (int i = 0; i < 4; i++) begin
+        queue_exp[i]  <= '0;
+        queue_bank[i] <= 1'b0;
+      end
+    end else if (qr_start) begin
+      block_or    <= '0;
+      block_count <= '0;
+      fill_buffer <= '0;
+      queue_head  <= '0;
+      queue_tail  <= '0;
+      queue_fill  <= '0;
+      first_block <= 1'b1;
+      pass_active <= 1'b0;
+    end else begin
+      if (v2) begin
+        block_or    <= block_end ? '0 : word_or;
+        block_count <= block_end ? '0 : block_count + 7'd1;
+      end
+      if (block_end) begin
+        queue_exp[queue_tail]  <= block_exp;
+        queue_bank[queue_tail] <= bank2;
+        queue_tail  <= queue_tail + 2'd1;
+        fill_buffer <= fill_buffer + 2'd1;
+      end
+      queue_fill <= queue_fill + {2'd0, block_end} - {2'd0, pass_take};
+
+      if (pass_take) begin
+        pass_active  <= 1'b1;
+        pass_buffer  <= queue_head;
+        pass_exp     <= queue_exp[queue_head];
+        pass_bank    <= queue_bank[queue_head];
+        pass_first   <= first_block;
+        pass_antenna <= '0;
+        pass_user    <= '0;
+        queue_head   <= queue_head + 2'd1;
+        first_block  <= 1'b0;
+      end else if (pass_active) begin
+        if (pass_user == 3'd5) begin
+          pass_user    <= '0;
+          pass_antenna <= pass_antenna + 4'd1;
+          if (pass_end) pass_active <= 1'b0;
+        end else begin
+          pass_user <= pass_user + 3'd1;
+        end
+      end
+    end
+  end
+
+  // the rounding term 2^(e-1) for e > 0, added a stage ahead of the shift
+  function automatic logic signed [17:0] round_up(input logic signed [16:0] w, input logic [2:0] e);
+    if (e == 3'd0) return 18'(w);
+    return 18'(w) + (18'sd1 <<< (e - 3'd1));
+  endfunction
+
+  // For e = 0 every weight of the block is already within 12 bits.
+  function automatic logic signed [11:0] mantissa(input logic signed [17:0] rounded, input logic [2:0] e);
+    logic signed [17:0] shifted;
+    shifted = rounded >>> e;
+    if (shifted > 18'sd2047) return 12'sd2047;
+    if (shifted < -18'sd2048) return -12'sd2048;
+    return shifted[11:0];
+  endfunction
+
+  // max(|mI|, |mQ|) + ceil(min(|mI|, |mQ|) / 2), which never undershoots |m|
+  function automatic logic [11:0] weight_mag(input logic [11:0] mag_i, input logic [11:0] mag_q);
+    logic [11:0] larger, smaller;
+    larger  = (mag_i > mag_q) ? mag_i : mag_q;
+    smaller = (mag_i > mag_q) ? mag_q : mag_i;
+    return larger + ((smaller + 12'd1) >> 1);
+  endfunction
+
+  // pass pipeline: staging read, register, rounding, mantissa, absolute values,
+  // magnitude, sum over users, shift
+  localparam int STAGES = 8;
+
+  logic [STAGES-1:0] t_valid;
+  logic        t_last [STAGES], t_first [STAGES], t_bank [STAGES];
+  logic [2:0]  t_exp [STAGES], t_user [STAGES];
+  logic [3:0]  t_antenna [STAGES];
+  logic [33:0] staged, word;
+  logic signed [17:0] round_i, round_q;
+  logic signed [11:0] mant_i, mant_q;
+  logic [11:0] abs_i, abs_q, mag;
+  logic [14:0] user_sum;
+  logic [31:0] scaled;
+
+  always_ff @(posedge qr_clk) begin
+    staged <= staging[{pass_buffer, pass_user, pass_antenna}];
+  end
+
+  always_ff @(posedge qr_clk or posedge qr_rst) begin
+    if (qr_rst) begin
+      for (int i = 0; i < STAGES; i++) begin
+        t_valid[i]   <= 1'b0;
+        t_last[i]    <= 1'b0;
+        t_first[i]   <= 1'b0;
+        t_bank[i]    <= 1'b0;
+        t_exp[i]     <= '0;
+        t_user[i]    <= '0;
+        t_antenna[i] <= '0;
+      end
+      word     <= '0;
+      round_i  <= '0;
+      round_q  <= '0;
+      mant_i   <= '0;
+      mant_q   <= '0;
+      abs_i    <= '0;
+      abs_q    <= '0;
+      mag      <= '0;
+      user_sum <= '0;
+      scaled   <= '0;
+    end else begin
+      t_valid[0]   <= pass_active && !qr_start;
+      t_last[0]    <= pass_user == 3'd5;
+      t_first[0]   <= pass_first;
+      t_bank[0]    <= pass_bank;
+      t_exp[0]     <= pass_exp;
+      t_user[0]    <= pass_user;
+      t_antenna[0] <= pass_antenna;
+      for (int i = 1; i < STAGES; i++) begin
+        t_valid[i]   <= t_valid[i-1] && !qr_start;
+        t_last[i]    <= t_last[i-1];
+        t_first[i]   <= t_first[i-1];
+        t_bank[i]    <= t_bank[i-1];
+        t_exp[i]     <= t_exp[i-1];
+        t_user[i]    <= t_user[i-1];
+        t_antenna[i] <= t_antenna[i-1];
+      end
+
+      word   <= staged;
+      round_i <= round_up(word[33:17], t_exp[1]);
+      round_q <= round_up(word[16:0], t_exp[1]);
+      mant_i  <= mantissa(round_i, t_exp[2]);
+      mant_q  <= mantissa(round_q, t_exp[2]);
+      abs_i   <= mant_i[11] ? 12'(-mant_i) : mant_i;
+      abs_q   <= mant_q[11] ? 12'(-mant_q) : mant_q;
+      mag     <= weight_mag(abs_i, abs_q);
+      if (t_valid[5]) user_sum <= (t_user[5] == 3'd0 ? 15'd0 : user_sum) + {3'd0, mag};
+      scaled  <= 32'(user_sum) << t_exp[6];
+    end
+  end
+
+  // BOUNDS
+  logic [31:0] bound_work [16];
+  logic [31:0] bound_table [32];   // {bank, antenna}
+  logic [31:0] merged;
+  logic        bound_write;
+  logic [3:0]  bound_antenna;
+
+  assign bound_write   = t_valid[7] && t_last[7];
+  assign bound_antenna = t_antenna[7];
+  assign merged = (t_first[7] || scaled > bound_work[bound_antenna]) ? scaled : bound_work[bound_antenna];
+
+  always_ff @(posedge qr_clk) begin
+    if (bound_write) begin
+      bound_work[bound_antenna] <= merged;
+      bound_table[{t_bank[7], bound_antenna}] <= merged;
+    end
+  end
+
+  // SET READY
+  logic done_seen;
+
+  always_ff @(posedge qr_clk or posedge qr_rst) begin
+    if (qr_rst) begin
+      done_seen    <= 1'b0;
+      qr_set_ready <= 1'b0;
+    end else begin
+      qr_set_ready <= 1'b0;
+      if (qr_start) begin
+        done_seen <= 1'b0;
+      end else if (qr_done && qr_w_grant) begin
+        // An engine that finishes an orphaned job after a core_clk reset has no grant,
+        // and its done must not complete the next job.
+        done_seen <= 1'b1;
+      end else if (done_seen && !v1 && !v2 && !v3 && queue_fill == '0 && !pass_active
+                   && t_valid == '0) begin
+        done_seen    <= 1'b0;
+        qr_set_ready <= 1'b1;
+      end
+    end
+  end
+
+  // BANKS
+  logic [8:0]  rd_row;
+  logic        rd_bank, rd_any;
+  logic [EBRS-1:0] rd_mask;
+  logic [2*EBRS*36-1:0] rd_words;
+
+  // one more register ahead of the 38 write enables
+  always_ff @(posedge qr_clk or posedge qr_rst) begin
+    if (qr_rst) begin
+      v3    <= 1'b0;
+      bank3 <= 1'b0;
+      ebr3  <= '0;
+      row3  <= '0;
+      d3    <= '0;
+    end else begin
+      v3    <= v2;
+      bank3 <= bank2;
+      ebr3  <= ebr2;
+      row3  <= row2;
+      d3    <= d2;
+    end
+  end
+
+  for (genvar b = 0; b < 2; b++) begin : g_bank
+    for (genvar e = 0; e < EBRS; e++) begin : g_ebr
+      logic [35:0] mem [512];
+      logic [35:0] q;
+      logic        we, re;
+
+      assign we = v3 && bank3 == b[0] && ebr3 == e[4:0];
+      assign re = rd_any && rd_bank == b[0] && rd_mask[e];
+
+      always_ff @(posedge qr_clk) begin
+        if (we) mem[row3] <= {2'b00, d3};
+      end
+
+      // Unread EBRs give zero, so each lane is a plain OR.
+      always_ff @(posedge core_clk) begin
+        if (re) q <= mem[rd_row];
+        else q <= '0;
+      end
+
+      assign rd_words[(b*EBRS+e)*36 +: 36] = q;
+    end
+  end
+
+  // LANES
+  // EBR x feeds lane x mod 4. A read never wraps past EBR 18, so the up to four words
+  // of one read sit in four different lanes. An EBR without output register needs 5 ns
+  // from clock to data, so the OR is registered after one LUT, in groups of up to four
+  // EBRs of one bank and lane.
+  localparam int GROUPS_PER_LANE = 2;
+
+  logic [33:0] group_or [2][4][GROUPS_PER_LANE];
+  logic [33:0] lane [4];
+
+  always_ff @(posedge core_clk or posedge core_rst) begin
+    if (core_rst) begin
+      for (int b = 0; b < 2; b++)
+        for (int l = 0; l < 4; l++)
+          for (int g = 0; g < GROUPS_PER_LANE; g++) group_or[b][l][g] <= '0;
+    end else begin
+      for (int b = 0; b < 2; b++)
+        for (int l = 0; l < 4; l++)
+          for (int g = 0; g < GROUPS_PER_LANE; g++) begin
+            logic [33:0] group_word;
+            group_word = '0;
+            for (int k = 0; k < 8; k++)
+              if (k / 4 == g && l + 4 * k < EBRS) group_word |= rd_words[(b*EBRS + l + 4*k)*36 +: 34];
+            group_or[b][l][g] <= group_word;
+          end
+    end
+  end
+
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      lane[l] = '0;
+      for (int b = 0; b < 2; b++)
+        for (int g = 0; g < GROUPS_PER_LANE; g++) lane[l] |= group_or[b][l][g];
+    end
+  end
+
+  // READ SIDE (core_clk)
+  // The detector reads in even cycles and the precoder in odd ones, up to four words
+  // each time, and each gets them two a cycle, three and four cycles after its read.
+  logic phase;
+
+  always_ff @(posedge core_clk or posedge core_rst) begin
+    if (core_rst) phase <= 1'b0;
+    else phase <= !phase;
+  end
+
+  // Each reader plans its next read in the cycle between its own read cycles, so the
+  // EBR enables and rows come straight from registers.
+  logic [EBRS-1:0] plan_mask [2];
+  logic [8:0]      plan_row [2];
+  logic            plan_bank [2];
+  logic            plan_valid [2];
+
+  assign rd_row  = plan_row[phase];
+  assign rd_bank = plan_bank[phase];
+  assign rd_mask = plan_mask[phase];
+  assign rd_any  = plan_valid[phase];
+
+  for (genvar r = 0; r < 2; r++) begin : g_reader
+    logic        req, valid_next, bank_next;
+    logic [6:0]  block;
+    logic        busy, bank;
+    logic [4:0]  ebr;
+    logic [8:0]  row;
+    logic [6:0]  pos, remain;
+    // the detector takes no exponent, so its copy stays zero and unconnected
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [3:0]  exponent;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic [15:0] errors;
+    logic        tail_busy;   // words of the last load still on their way out
+
+    if (r == 0) begin : g_det
+      assign req        = det_req;
+      assign block      = det_block;
+      assign valid_next = det_valid_next;
+      assign bank_next  = det_bank_next;
+    end else begin : g_pre
+      assign req        = pre_req;
+      assign block      = pre_block;
+      assign valid_next = pre_valid_next;
+      assign bank_next  = pre_bank_next;
+    end
+
+    // block b starts at word 96b = 19 (5b + b div 19) + b mod 19
+    logic [2:0] block_div19;
+    logic [4:0] block_mod19;
+    logic [8:0] start_row;
+
+    always_comb begin
+      block_div19 = '0;
+      for (int k = 1; k <= 5; k++) if (block >= 7'(19 * k)) block_div19 = 3'(k);
+      block_mod19 = 5'(block - 7'({block_div19, 4'd0} + {3'd0, block_div19, 1'b0} + {4'd0, block_div19}));
+      start_row   = {block, 2'd0} + {2'd0, block} + {6'd0, block_div19};
+    end
+
+    logic [2:0] limit, take, plan_take;
+    logic       my_slot, plan_last, plan_wrap;
+    logic [1:0] plan_first;
+    logic [6:0] plan_pos;
+
+    // at most four words, up to EBR 18, and not past the block
+    always_comb begin
+      limit = (ebr >= 5'd15) ? 3'(5'd19 - ebr) : 3'd4;
+      take  = (remain < 7'(limit)) ? remain[2:0] : limit;
+    end
+
+    always_ff @(posedge core_clk or posedge core_rst) begin
+      if (core_rst) begin
+        plan_valid[r] <= 1'b0;
+        plan_mask[r]  <= '0;
+        plan_row[r]   <= '0;
+        plan_bank[r]  <= 1'b0;
+        plan_take     <= '0;
+        plan_last     <= 1'b0;
+        plan_wrap     <= 1'b0;
+        plan_first    <= '0;
+        plan_pos      <= '0;
+      end else begin
+        plan_valid[r] <= busy;
+        plan_row[r]   <= row;
+        plan_bank[r]  <= bank;
+        plan_take     <= take;
+        plan_last     <= remain <= 7'(limit);
+        plan_wrap     <= remain >= 7'(limit) && ebr >= 5'd15;
+        plan_first    <= ebr[1:0];
+        plan_pos      <= pos;
+        for (int e = 0; e < EBRS; e++) begin
+          logic [4:0] step;
+          step = 5'(e) - ebr;
+          plan_mask[r][e] <= e[4:0] >= ebr && step < 5'd4 && (remain >= 7'd4 || 7'(step) < remain);
+        end
+      end
+    end
+
+    assign my_slot = plan_valid[r] && phase == r[0];
+
+    always_ff @(posedge core_clk or posedge core_rst) begin
+      if (core_rst) begin
+        busy     <= 1'b0;
+        bank     <= 1'b0;
+        ebr      <= '0;
+        row      <= '0;
+        pos      <= '0;
+        remain   <= '0;
+        exponent <= '0;
+        errors   <= '0;
+      end else begin
+        if (req) begin
+          if (busy || tail_busy || !valid_next) begin
+            errors <= errors + 16'd1;
+          end else begin
+            busy     <= 1'b1;
+            bank     <= bank_next;
+            ebr      <= block_mod19;
+            row      <= start_row;
+            pos      <= '0;
+            remain   <= 7'd96;
+            exponent <= (r == 1) ? exp_table[{bank_next, block}] : 4'd0;
+          end
+        end
+
+        if (my_slot) begin
+          pos    <= pos + 7'(plan_take);
+          remain <= remain - 7'(plan_take);
+          if (plan_last) busy <= 1'b0;
+          if (plan_wrap) begin
+            ebr <= '0;
+            row <= row + 9'd1;
+          end else begin
+            ebr <= ebr + 5'(plan_take);
+          end
+        end
+      end
+    end
+
+    // delivery: lanes 0 and 1 two cycles after the EBR read, lanes 2 and 3 one later
+    logic       early_valid, early_last;
+    logic [1:0] early_first;
+    logic [2:0] early_count;
+    logic [6:0] early_pos;
+    logic       meta_valid, meta_last;
+    logic [1:0] meta_first;
+    logic [2:0] meta_count;
+    logic [6:0] meta_pos;
+    logic [3:0] lane_hit;
+    logic [6:0] lane_addr [4];
+
+    always_ff @(posedge core_clk or posedge core_rst) begin
+      if (core_rst) begin
+        early_valid <= 1'b0;
+        early_last  <= 1'b0;
+        early_first <= '0;
+        early_count <= '0;
+        early_pos   <= '0;
+        meta_valid  <= 1'b0;
+        meta_last   <= 1'b0;
+        meta_first  <= '0;
+        meta_count  <= '0;
+        meta_pos    <= '0;
+      end else begin
+        early_valid <= my_slot;
+        early_last  <= my_slot && plan_last;
+        early_first <= plan_first;
+        early_count <= plan_take;
+        early_pos   <= plan_pos;
+        meta_valid  <= early_valid;
+        meta_last   <= early_last;
+        meta_first  <= early_first;
+        meta_count  <= early_count;
+        meta_pos    <= early_pos;
+      end
+    end
+
+    always_comb begin
+      for (int l = 0; l < 4; l++) begin
+        logic [1:0] step;
+        step = 2'(l) - meta_first;
+        lane_hit[l]  = meta_valid && {1'b0, step} < meta_count;
+        lane_addr[l] = meta_pos + {5'd0, step};
+      end
+    end
+
+    logic [1:0]  out_valid, hold_valid;
+    logic [6:0]  out_addr [2], hold_addr [2];
+    logic [33:0] out_data [2], hold_data [2];
+    logic        out_done, hold_done;
+
+    always_ff @(posedge core_clk or posedge core_rst) begin
+      if (core_rst) begin
+        out_valid  <= '0;
+        hold_valid <= '0;
+        out_done   <= 1'b0;
+        hold_done  <= 1'b0;
+        for (int k = 0; k < 2; k++) begin
+          out_addr[k]  <= '0;
+          out_data[k]  <= '0;
+          hold_addr[k] <= '0;
+          hold_data[k] <= '0;
+        end
+      end else begin
+        hold_valid <= lane_hit[3:2];
+        hold_done  <= meta_last && lane_hit[3:2] != '0;
+        for (int k = 0; k < 2; k++) begin
+          hold_addr[k] <= lane_addr[k+2];
+          hold_data[k] <= lane[k+2];
+        end
+        if (meta_valid) begin
+          out_valid <= lane_hit[1:0];
+          out_done  <= meta_last && lane_hit[3:2] == '0;
+          for (int k = 0; k < 2; k++) begin
+            out_addr[k] <= lane_addr[k];
+            out_data[k] <= lane[k];
+          end
+        end else begin
+          out_valid <= hold_valid;
+          out_done  <= hold_done;
+          for (int k = 0; k < 2; k++) begin
+            out_addr[k] <= hold_addr[k];
+            out_data[k] <= hold_data[k];
+          end
+        end
+      end
+    end
+
+    assign tail_busy = early_valid || meta_valid || hold_valid != '0 || (out_valid != '0 && !out_done);
+
+    if (r == 0) begin : g_det_out
+      assign det_ld_valid   = out_valid;
+      assign det_ld_addr0   = out_addr[0];
+      assign det_ld_addr1   = out_addr[1];
+      assign det_ld_data0   = out_data[0];
+      assign det_ld_data1   = out_data[1];
+      assign det_ld_done    = out_done;
+      assign det_load_busy  = busy || early_valid || meta_valid || hold_valid != '0 || out_valid != '0;
+      assign det_load_bank  = bank;
+      assign det_req_errors = errors;
+    end else begin : g_pre_out
+      assign pre_ld_valid   = out_valid;
+      assign pre_ld_addr0   = out_addr[0];
+      assign pre_ld_addr1   = out_addr[1];
+      assign pre_ld_data0   = out_data[0];
+      assign pre_ld_data1   = out_data[1];
+      assign pre_ld_exp     = exponent;
+      assign pre_ld_done    = out_done;
+      assign pre_load_busy  = busy || early_valid || meta_valid || hold_valid != '0 || out_valid != '0;
+      assign pre_load_bank  = bank;
+      assign pre_req_errors = errors;
+    end
+  end
+
+  // BOUND OF THE FROZEN SET (core_clk)
+  // The 16 bounds are copied one a cycle after the freeze strobe, so they are valid
+  // from the 17th cycle after it until the next freeze.
+  logic       copying, copied;
+  logic [3:0] copy_index;
+
+  always_ff @(posedge core_clk or posedge core_rst) begin
+    if (core_rst) begin
+      copying        <= 1'b0;
+      copied         <= 1'b0;
+      copy_index     <= '0;
+      pre_next_bound <= '0;
+    end else begin
+      if (pre_freeze) begin
+        copying    <= 1'b1;
+        copied     <= 1'b0;
+        copy_index <= '0;
+      end else if (copying) begin
+        pre_next_bound[32*copy_index +: 32] <= bound_table[{frozen_bank, copy_index}];
+        copy_index <= copy_index + 4'd1;
+        if (copy_index == 4'd15) begin
+          copying <= 1'b0;
+          copied  <= 1'b1;
+        end
+      end
+    end
+  end
+
+  assign pre_next_set_valid = copied && frozen_valid;
+
+endmodule
