@@ -1,0 +1,107 @@
+Reciprocity calibration
+-----------------------
+
+The card measures its own relative reciprocity coefficients against antenna 0, the reference. In a calibration slot the reference sends a known pilot that the other 15 antennas receive, then the other antennas send in turn and the reference receives. For antenna a and block b ::
+
+    b_a = h(ref to a) / h(a to ref) = (t_ref r_a c) / (t_a r_ref c) = (t_ref / r_ref) (r_a / t_a)
+
+where c is the reciprocal air path between the two antennas and r, t are the card's receive and transmit factors. The common factor cancels in the precoder, so ``b_ref = 1`` and the correction multiplies antenna a by ``b_a``. The radio's behaviour in a calibration slot (which antennas transmit or receive in each symbol) is commanded by the ``CAL`` field of the TX header.
+
+Slot pattern and pilots
+~~~~~~~~~~~~~~~~~~~~~~~
+
+==========  ====================================================  ==============================
+Symbol      Sender on subcarrier k                                Receivers
+==========  ====================================================  ==============================
+0           antenna 0 on every subcarrier                         antennas 1 to 15
+1 to 5      antenna ``3 (symbol - 1) + (k mod 3) + 1``            antenna 0
+6           none                                                  none
+==========  ====================================================  ==============================
+
+Every antenna other than the reference therefore sends on 400 subcarriers, four in each block. The pilot on subcarrier k is ``1024 (sI + j sQ)``, where ``sI`` and ``sQ`` are the signs of the uplink pilot sequence of the estimator section (bits 2k and 2k + 1 of the PRBS, restarted at subcarrier 0 of every symbol). The amplitude is 6 dB below full scale on each part. All other TX samples of the slot are zero. The correction generates these words, and they pass soft mute because a table can only be measured while data is muted.
+
+Measurement
+~~~~~~~~~~~
+
+The calibration unit captures the slot's samples from the ``smp`` stream. It correlates each used sample with its pilot, ``y conj(s) = (yI sI + yQ sQ) + j (yQ sI - yI sQ)``, and sums per block:
+
+- ``h1[b, a]``: symbol 0 at antenna a over the 12 subcarriers of block b (reference to a),
+- ``h2[b, a]``: the reference's sample over the four subcarriers that antenna a sends on in block b (a to reference).
+
+A correlated sample lies in -4096 to 4096 (14 bits). The parts of ``h1`` are at most 12 x 4096 = 49,152 in magnitude and those of ``h2`` at most 16,384, and both are held in 17 bits. Since ``h1`` sums 12 terms and ``h2`` four, ``b = (h1 / 12) / (h2 / 4) = h1 / (3 h2)``. With ``N = h1 conj(h2)`` and ``D = |h2|^2`` each part of the Q3.9 coefficient is ::
+
+    b = sign(N) min(2047, floor((1024 |N| + 3 D) / (6 D)))
+
+that is ``512 N / (3 D)`` rounded half away from zero and clamped to 12 bits. One multiplier forms the six products of N and D in six cycles, and two restoring dividers give twelve quotient bits, the top one marking an overflow that clamps to 2047. The unit needs about 14 cycles an antenna, 42 for the three antennas that complete in each block of symbols 1 to 5, against at least 64 cycles a block at the input. ``D = 0`` marks the capture as failed.
+
+Symbol 0's sums are kept in a 2,048 x 34-bit store until the matching ``h2`` arrives. They are collected in 16 sums that rotate by three places a word, so the three antennas of a word are always at the head of the rotation.
+
+Table and bounds
+~~~~~~~~~~~~~~~~
+
+The table holds two buffers of ``{block, antenna}`` entries of ``{bI[11:0], bQ[11:0]}``. The correction reads the active buffer and a calibration writes the other. A capture sets antenna 0 of every block to 512 and keeps, for every antenna, ``B_a = max over blocks of mag(b)`` with the magnitude rule of the global scale.
+
+Two buffers of 1,600 entries of 24 bits are 76,800 bits, more than the four EBRs (73,728 bits) that the plan gives calibration and correction, so the table alone takes six EBRs (4,096 x 24) and the ``h1`` store four.
+
+Validity and swaps
+~~~~~~~~~~~~~~~~~~
+
+The coefficients are invalid after reset, after loss of the reference (``ref_lost``) and after an RF relock (``rf_relock``, from the ``EPOCH`` field of the RX header). The rules:
+
+- At ``pre_freeze`` the unit chooses the table for the coming slot. If a completed capture waits, that buffer and its bounds are frozen and the buffers swap at ``pre_slot_start``. Otherwise the active buffer stays, with ``freeze_valid`` equal to the table's validity. ``freeze_done`` starts the scale 20 cycles later, once the store's bounds are valid.
+- A scheduled calibration slot (type 3) is always a calibration slot. A downlink slot (type 2) becomes one when no valid table would be in use and no calibration is outstanding. The unit then captures the RX samples of that slot index.
+- A capture starts only at the slot's first word (index 0) and needs every later word in order. A gap, a missing first word or ``D = 0`` fails it, and the next downlink slot is converted again.
+- A capture does not start between ``pre_freeze`` and ``pre_slot_start`` of a swap. A capture that starts while a completed table waits for its swap replaces that table, which is then no longer offered at ``pre_freeze``.
+
+Relock rule
+~~~~~~~~~~~
+
+An RF relock or a loss of the reference changes the radio's transmit and receive phases, so anything measured before it is wrong afterwards. On either event the unit
+
+- marks the active table invalid at once (``cal_valid`` falls and the correction zeroes data in the current slot),
+- drops a completed capture that waits for its swap, and a frozen swap,
+- aborts a capture in progress,
+- pulses ``wset_invalidate`` to the weight store, which drops the active set and any set whose pilot started before the pulse, and to the estimator, which drops a pilot in progress.
+
+Downlink data therefore resumes only when both the weights and the coefficients were measured after the relock. The first downlink slot after the relock becomes a calibration slot, the table becomes valid at the following ``pre_slot_start``, and data flows from the first slot that also has a set from a pilot received after the relock. The model (class ``Reciprocity`` in the calibration model) follows the same rule.
+
+Ports
+~~~~~
+
+=====================  =====  ===  ==========================================================
+Signal                 Width  Dir  Meaning
+=====================  =====  ===  ==========================================================
+``smp_valid``          1      in   sample stream (data, index, slot)
+``pre_freeze``         1      in   from frame timing
+``pre_slot_start``     1      in   from frame timing
+``pre_slot``           5      in   slot that is frozen and then starts
+``pre_type``           2      in   its scheduled type
+``rf_relock``          1      in   pulse, core_clk, from the RX link
+``ref_lost``           1      in   pulse, core_clk, from the fault monitor
+``freeze_done``        1      out  pulse 20 cycles after ``pre_freeze``, starts the scale
+``freeze_cal``         1      out  the coming slot is a calibration slot
+``freeze_valid``       1      out  the frozen table is valid
+``freeze_buffer``      1      out  table buffer of the coming slot
+``coef_bound``         192    out  ``B_a`` of the frozen table, antenna a in bits 12a+11:12a
+``tab_addr``           12     in   correction's read address ``{buffer, block, antenna}``
+``tab_data``           24     out  entry, one cycle later
+``wset_invalidate``    1      out  pulse on a relock or a loss of the reference
+``cal_valid``          1      out  the active table is valid
+``cal_capturing``      1      out  a capture is in progress
+``cal_failed``         1      out  pulse, a capture ended without a table
+=====================  =====  ===  ==========================================================
+
+Measured figures
+~~~~~~~~~~~~~~~~
+
+The out-of-context run ``runs/mac-ooc-1`` gives 123.5 MHz at a 123 MHz target with 3,478 LUT4, 10 DP16KD and one MULT18X18D. A debug testbench (not part of the repository) ran four sets of radio factors through the model's radio loop. Each run cut a first calibration slot with a relock halfway and then captured a whole one, and every table entry and bound equalled the model's. The first of these runs to use a second seed found two overflows, both fixed: a correlated sample can reach 4096, which needs 14 bits, and ``h2`` can reach 16,384.
+
+Directed cases for the unit bench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Relock between a pilot and its set's completion. A pilot slot is received, ``rf_relock`` pulses before the QR engine publishes the set, the set completes: the store must not apply it, data stays muted, the next downlink slot is a calibration slot, and data resumes only after the following pilot's set.
+- Relock in the middle of a capture: no table, ``cal_failed`` stays low, the next downlink slot calibrates again.
+- Relock between ``pre_freeze`` and ``pre_slot_start`` of a swap: the swap does not happen.
+- A capture whose slot has a gap in its indices: ``cal_failed``.
+- A reference path that is cut for one antenna (``h2 = 0``): ``cal_failed``.
+- Table contents after a capture equal the model's ``coefficients`` of the same RX samples, and ``coef_bound`` equals its bounds.

@@ -1,0 +1,102 @@
+Detector
+--------
+
+The detector applies each block's 6 x 16 weights to the sample stream of every uplink slot and sends six soft symbols per subcarrier to the user up link. It works on groups of three subcarriers of one block. A group holds 48 samples, exactly 16 words of the ``smp`` stream, and the 18 complex MACs take it in 16 core_clk cycles: in cycle k each MAC multiplies antenna k of its subcarrier by its user's weight for antenna k. Every MAC is three MULT18X18D, so the array uses 54 multipliers. Each multiplier holds its operands and its product in its own input and output registers (``mac_mult``), so a product comes two cycles after its operands.
+
+Rates
+~~~~~
+
+====================================  ==============================================
+Quantity                              Value
+====================================  ==============================================
+Capacity                              3 vectors / 16 cycles x 92.16 MHz = 17.28 M/s
+Demand                                16.8 M vectors/s, 2.8% below capacity
+Stream words a slot                   134,400 / 3 = 44,800 in 46,080 cycles
+Average cycles a block at the input   64 words x 46,080 / 44,800 = 65.83
+====================================  ==============================================
+
+The processor takes a new group in the cycle that follows the last antenna of the previous one, so it never runs slower than 16 cycles a group.
+
+Slots and symbols
+~~~~~~~~~~~~~~~~~
+
+The detector takes words whose ``smp_type`` is 0 (uplink) or 1 (uplink with pilot). In a type 1 slot symbol 0 is the pilot and is not detected, which leaves 6,000 vectors. Words of type 2 and 3 are not detected, but their slot still passes through the reader's slot boundary below.
+
+A word with sample index n lies in group ``g = n div 48`` (vectors 3g to 3g + 2) at word ``(n mod 48) / 3``. The group's block is ``b = (g mod 400) div 4`` and its symbol is ``g div 400``. The RTL takes ``g`` as ``floor(10923 (n div 16) / 2^15)``, which equals ``(n div 16) div 3`` for every vector below 8,400.
+
+Arithmetic
+~~~~~~~~~~
+
+For user u of a vector the detector forms the exact complex sum over the 16 antennas ::
+
+    acc = sum_a W[u, a] y[a]
+
+with 17-bit weights and 12-bit samples, and rounds each part to 8 bits::
+
+    soft_I = sat8(floor((acc_I + 2^15) / 2^16)),   soft_Q likewise
+
+where sat8 clamps to -128 to 127. Each complex product uses three multipliers on the pre-added operands ::
+
+    k1 = yI (WI + WQ),  k2 = WI (yQ - yI),  k3 = WQ (yI + yQ)
+    re = k1 - k3,       im = k1 + k2
+
+The pre-added weight lies in -131,072 to 131,070 and fits the 18-bit port because W has 17 bits. The pre-added samples have 13 bits. Every product is at most 2^28 in magnitude, and the sum of 16 products of either part at most 2^32, so three 34-bit accumulators (one per product) hold every case exactly. The k1 accumulator starts at 2^15, which carries the rounding half into both parts. The combined parts are then shifted by 16 and clamped.
+
+Worked extreme: ``W = -65536 - 65536j`` on all antennas and ``y = -2048 - 2048j`` give ``acc_Q = 16 x 2 x 65536 x 2048 = 2^32`` and ``acc_I = 0``, so the soft symbol is ``0 + 127j``.
+
+Sample ring
+~~~~~~~~~~~
+
+Samples wait in three block RAMs of 256 x 24 bits. Word w of group g writes sample j of the word into bank j at address ``{g[3:0], w}``, so the ring holds 16 groups. Antenna k of subcarrier sc of the group is sample ``16 sc + k``, which is in bank ``(sc + k) mod 3`` at word ``(16 sc + k) div 3``. In each cycle the three subcarriers fall in three different banks, so every bank has one read a cycle. The ring needs 18 kbit, so it sits in 3 EBRs. In the first placement Yosys had put it in LUT RAM, 512 TRELLIS_DPR16X4 together with the weight cache.
+
+Weight loading
+~~~~~~~~~~~~~~
+
+Every group entry in a 16-entry queue is tagged with a cache buffer as soon as its first word arrives. When a group needs a block that is not the last one loaded, the loader asks the weight store for it (``det_req``, ``det_block``) into the other buffer, once no queued group still uses that buffer. It asks in the cycle in which the previous load's ``det_ld_done`` arrives, so the turnaround is one cycle. A group starts only when its buffer's load has ended.
+
+The cache has two copies, one per load lane, of six user RAMs of 32 x 34 bits (two buffers of 16 antennas), and a flag per entry that marks which lane wrote it last. Both load words of a cycle can therefore address the same user.
+
+Requirement on the store. The input gives a new block every 65.83 cycles on average, and loads cannot overlap. The time from ``det_req`` to ``det_ld_done`` must therefore stay at or below 63 cycles on average over a slot, which leaves one cycle of turnaround and a margin of 1.8 cycles a block. At exactly 1.5 words a cycle a load takes 64 cycles plus the store's latency, which is too slow: in our debug run with 64 cycles and a latency of one the queue overflowed within the first slot. The ring's 16 groups absorb the first load of a slot (up to 4 groups behind) and jitter, but not a steady shortfall. The weight store's section gives at most 58 cycles, which meets the requirement.
+
+Slot boundary
+~~~~~~~~~~~~~
+
+The first word of every slot, of any type, puts a slot-start entry in the queue. When the loader reaches it, and the previous slot's last load has ended, it pulses ``det_slot_start``. With the detector keeping up this is within 70 cycles of the first word. The store switches the reader's set at that pulse, so no block of the old slot is ever loaded from the new set. The loader samples ``det_set_valid`` three cycles after the pulse. If no set is valid the slot's groups run with zero weights and every soft symbol is 0.
+
+Output
+~~~~~~
+
+The three vectors of a group leave on consecutive cycles, in vector order, after the group's last accumulation. ``soft_vec`` is the vector index ``symbol * 1200 + subcarrier``. The interface gives it 13 bits, which cannot hold vectors 8,192 to 8,399, so the detector sends the low 13 bits and the field should be widened to 14.
+
+Ports
+~~~~~
+
+=====================  =====  ===  ==========================================================
+Signal                 Width  Dir  Meaning
+=====================  =====  ===  ==========================================================
+``smp_*``              -      in   sample stream, core_clk
+``det_slot_start``     1      out  reader slot boundary, see above
+``det_set_valid``      1      in   a set is active for the detector
+``det_req``            1      out  pulse, load ``det_block``
+``det_block``          7      out  block number
+``det_ld_*``           -      in   load words, as in the weight reader ports
+``soft_*``             -      out  soft-symbol stream
+``det_overrun``        1      out  pulse, a group was dropped because the queue was full
+=====================  =====  ===  ==========================================================
+
+A reset clears the queue, the loader and the output, and ignores the stream until it ends.
+
+Measured figures
+~~~~~~~~~~~~~~~~
+
+The out-of-context run ``runs/mac-ooc-1`` (seed 1, 123 MHz) gives 124.1 MHz with 9,800 LUT4, 5,203 flip-flops, 3 DP16KD and 54 MULT18X18D, against the plan's 10,000 LUT4 and 54 MULTs for the MAC array. A debug testbench (not part of the repository) compared a full uplink slot at 35 words in 36 and a pilot slot against ``detect`` of the model: 8,880 and 1,440 vectors, no difference.
+
+Directed cases for the unit bench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Weights and samples at the extremes above, with both signs.
+- A type 1 slot whose symbol 0 is present: no soft symbols for vectors 0 to 1,199.
+- A full uplink slot at 35 valid words in 36 with the store at 63 cycles a load: no ``det_overrun``.
+- The same with 66 cycles a load: ``det_overrun`` must appear, since the load rate is then below demand.
+- Two load words of one cycle on the same user, and load words on lane 1 alone.
+- ``det_set_valid`` low at a slot start: all soft symbols 0.

@@ -1,0 +1,203 @@
+Precoder, correction and global scale
+-------------------------------------
+
+The downlink path turns the six users' QAM indices of every subcarrier into 16 antenna samples. The precoder forms ``s = W^T x`` from 12-bit weight mantissas, the correction multiplies each antenna by ``c b_a 2^e_b`` and rounds to the 12-bit TX format, and the global scale c keeps every antenna inside full scale for the whole slot. Like the detector, the precoder works on groups of three subcarriers of one block, one antenna of all three a cycle, so a group takes 16 core_clk cycles. It runs beside the detector with its own arithmetic, because the two paths overlap at every uplink-to-downlink switch.
+
+Precoding convention
+~~~~~~~~~~~~~~~~~~~~
+
+The precoder uses the plain transpose of the detection weights, ::
+
+    s_a = sum_u W[u, a] x_u
+
+and not the Hermitian transpose that the requirement names. The requirement's wording is kept as the intent (precode with the weights that detect), and the arithmetic below shows why only the transpose meets it.
+
+- The uplink channel is ``H_ul = D_r H D_p`` (card receive factors, air channel, user transmit factors), and the detector computes ``W = (H_ul^H H_ul + n I)^-1 H_ul^H``, so ``W H_ul`` is close to the identity.
+- By reciprocity the downlink channel is ``G = D_q H^T D_t``: the air channel transposes, and per-user and per-antenna factors multiply it. No such factor can conjugate an entry of H.
+- With ``b_a = r_a / t_a`` (relative to the reference antenna) the corrected precoder ``D_b W^T`` gives ``G D_b W^T = (1 / b_ref) D_q (W H_ul D_p^-1)^T``, which is diagonal up to the MMSE residue. Every user receives only its own symbol.
+- With ``W^H`` the product is ``D_q H^T D_r conj(W)``, which is not diagonal, and each user receives a mix of all six.
+
+We recomputed the effect with the model's ``downlink_sinr`` (run record ``runs/precoder-sinr-1``): 4,000 draws of 16 x 6 i.i.d. Rayleigh channels at 30 dB, radio factors of random phase and ±1 dB amplitude, MMSE weights, total power one per user.
+
+=========  ==================  ===================
+Precoder   Median user SINR    10th percentile
+=========  ==================  ===================
+W^T        +40.0 dB            +38.6 dB
+W^H        -6.0 dB             -14.7 dB
+=========  ==================  ===================
+
+The references use the same form. "Argos: Practical Many-Antenna Base Stations" (section 2.1) precodes with ``H* (H^T H*)^-1``, which is ``W^T`` for the zero-forcing detector ``W = (H^H H)^-1 H^H``. "Serving 22 Users in Real-Time with a 128-Antenna Massive MIMO Testbed" (section II) calls the precoder the conjugate of the decoder, which is again ``W^T`` in our notation. The model's tests check the convention with random radio factors, so a conjugation error fails them.
+
+Weight mantissas
+~~~~~~~~~~~~~~~~
+
+The precoder works on 12-bit mantissas with one exponent a block::
+
+    e_b = the smallest e >= 0 with |W_I| < 2^(11+e) and |W_Q| < 2^(11+e) for every weight of block b
+    m = sat12(floor((W + 2^(e-1)) / 2^e))    for e_b > 0,    m = W for e_b = 0
+
+so ``e_b`` is at most 6. The weight store computes ``e_b`` as the set is written and holds it on ``pre_ld_exp`` from the cycle after ``pre_req`` to the end of the load, while the load words carry the full 17-bit weights. The precoder rounds each word to its mantissa on the way into the cache, one cycle after it arrives, and marks the buffer ready one cycle after ``pre_ld_done``.
+
+Input and slot alignment
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+QAM vectors enter a FIFO of 512 vectors (two block RAMs). A vector tagged with slot s leaves the FIFO only after ``pre_slot_start`` has made s the active slot and the slot's type is downlink (2). A vector of the slot after the active one waits. A vector of any other slot is dropped and counted on ``pre_dropped``.
+
+This sets the window timing that the L2 must keep. A window lasts exactly one slot, so the precoder can only meet both of these if the window starts early:
+
+- every block of slot s must be loaded from slot s's set, which the store switches in at ``pre_slot_start(s)``,
+- the last load of slot s must end before ``pre_slot_start(s + 1)``.
+
+The window of slot s must therefore open between 1 us and 30 us before ``pre_slot_start(s)``. The lower bound covers the last block's load (64 cycles) and the pipeline. The upper bound is the FIFO (512 vectors x 5.49 cycles = 2,810 cycles = 30.5 us). Frame timing puts ``pre_slot_start`` 5.2 us (640 lane_clk cycles) before the TX link's slot start, so the precoder lead towards the L2 is 6.2 us to 35 us before the TX slot start. The backlog of an early window drains at the 2.8% spare rate, for example 2 us of lead in about 70 us.
+
+Because ``qam_vec`` has 13 bits, the precoder recovers vectors 8,192 to 8,399 from the wrap of ``qam_vec`` within a slot. The user down link sends a missing index as ``8'h00``, which is the point -15 - 15j and not a zero symbol. The precoder cannot tell the two apart, so a missing index is transmitted as that corner point.
+
+Groups and weight loads
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Two group slots take turns. A vector goes through the QAM mapper (``qam_map``) into the open group, and the group closes with its third vector or when a vector of another group arrives. Whether a vector joins the open group is decided as it enters the FIFO, by comparing its slot and place with the vector before it. A dropped vector of a foreign slot between two vectors of one group therefore splits that group in two, and both halves are sent with the missing vectors as zeros. Each group records its place (symbol, block, quarter of the block) and which of its three vectors arrived. Vectors that did not arrive are sent as zero samples by the correction.
+
+Blocks follow one another in each symbol, so the loader fetches block b + 1 into the idle cache buffer while block b runs, and fetches the block of a waiting group first if neither buffer holds it. Cache tags carry the slot, so groups of the previous slot keep their block after the set switches. The loader stops after block 99 of symbol 6 and waits three cycles after ``pre_slot_start`` before it samples ``pre_set_valid``. Without a valid set the groups run with zero mantissas and the correction mutes them. The load time requirement is the detector's: at most 63 cycles from ``pre_req`` to ``pre_ld_done``.
+
+Products
+~~~~~~~~
+
+Each cycle forms 18 complex products ``m x`` with 12-bit mantissas and odd levels up to 15, and sums them over the six users for three subcarriers. Levels are ``L = 2 g - 15`` with the Gray-decoded axis value ``g`` in 0 to 15, so for subcarriers 1 and 2 ::
+
+    re = 2 sum_u (mI gI - mQ gQ) - 15 sum_u (mI - mQ)
+    im = 2 sum_u (mI gQ + mQ gI) - 15 sum_u (mI + mQ)
+
+Every ``m g`` is four gated shifts of the mantissa, summed in carry chains, and the two correction terms are shared by the three subcarriers. The plain shift-and-add version of all 18 products took 12,343 LUT4s, above the plan's limit of 10,000, so part of it runs on multipliers:
+
+- subcarrier 0: three multipliers a user, ``k1 = xI (mI + mQ)``, ``k2 = mI (xQ - xI)``, ``k3 = mQ (xI + xQ)``, 18 MULTs,
+- users 0 and 1 of subcarrier 1: the same form on ``g`` in place of x, so the results join the gated sums unchanged, 6 MULTs.
+
+These multipliers, like the detector's, use the MULT18X18D input and output registers (``mac_mult``), because a multiplier between two fabric registers took 10.1 ns with its routing.
+
+The sums are exact. ``|s_I|, |s_Q| <= 6 x 2 x 2048 x 15 = 368,640``, so s has 20 bits.
+
+The precoder hands the correction one antenna of the three subcarriers a cycle, with the group's place, slot, block exponent and present mask.
+
+Correction
+~~~~~~~~~~
+
+The correction computes for every antenna a of block b ::
+
+    t_a = c b_a s_a 2^e_b
+
+and rounds it once to the 12-bit TX format. The formats are:
+
+=====================  ===================================================================
+Value                  Format
+=====================  ===================================================================
+b                      12-bit I and Q in Q3.9 (1.0 is 512), from the coefficient table
+c                      ``c = c_m 2^-z``, mantissa c_m in [2^16, 2^17), exponent z in 10 to 56
+cb                     ``sat18(round(c_m b 2^(e_b + 19 - z)))``, 18-bit I and Q
+s'                     s if ``|s_I|`` and ``|s_Q|`` are below 2^17, else ``floor((s + 2) / 4)``, k = 2
+t                      ``sat12(floor((cb s' 2^k + 2^18) / 2^19))``, I and Q
+=====================  ===================================================================
+
+Rounding of cb is ``floor(v / 2^d + 1/2)`` for a right shift d > 0 and exact for d <= 0. ``c_m b`` takes two multipliers and ``cb s'`` four a subcarrier, 14 MULTs in all (the plan had 12 with c folded into b, but a table scaled by c would have to be rewritten at every freeze). Reducing s by 4 keeps it inside the 18-bit port, and its rounding error is at most 2 in 2^17.
+
+The correction writes each subcarrier's samples into three banks of LUT RAM in the order of the detector's ring (bank ``(sc + k) mod 3``, word ``(16 sc + k) div 3``) and reads whole words in slot position order. A group leaves as 16 consecutive ``tx`` words with ``tx_index = 48 g + 3 w`` and ``tx_type`` 2. It holds two sets of slot parameters, so sums of the previous slot that are still in flight keep their own scale, table buffer and mute.
+
+Soft mute zeroes the data samples of a slot whose frozen table is not valid, whose weights are zero (no valid set), or while ``host_mute`` or a drop of ``cal_valid`` is present. Calibration pilots are generated here too and pass soft mute, as the calibration section describes. The pilot words of a calibration slot are paced at 35 of every 36 cycles from ``pre_slot_start``, which is the TX link's average rate (44,800 words in 46,080 cycles), and data words have priority over them.
+
+Global scale
+~~~~~~~~~~~~
+
+Before each downlink slot, at ``pre_freeze`` (2.08 us before ``pre_slot_start``), the weight set and the coefficient table for the slot are frozen, and c is computed from exactly that pair:
+
+- the store supplies ``S_a``, the max over the set's blocks of ``sum_u mag(m[u, a]) 2^e_b``, 32 bits unsigned,
+- calibration supplies ``B_a``, the max over the table's blocks of ``mag(b_a)``,
+- ``mag(v) = max(|vI|, |vQ|) + ceil(min(|vI|, |vQ|) / 2)``, which is never below ``|v|``.
+
+For any levels, ``|b s 2^e| <= B_a 15 sqrt(2) S_a``, because ``|x_u| <= 15 sqrt(2)``. With ``A = 22`` (``15 sqrt(2) = 21.21`` rounded up) and ``P = max_a S_a B_a`` the scale is ::
+
+    c = floor(2047 2^z / (A P)) 2^-z
+
+with the smallest z that gives a 17-bit mantissa. Every antenna then stays at ``2047 x 21.21 / 22 = 1,974`` or below in magnitude before rounding. The 3.7% margin between 21.21 and 22 covers the rounding of cb and s', so the final clamp to 2047 cannot act unless a block's ``|cb|`` is below about 20, that is a block whose weights are 2^6 times below the slot's largest and whose antenna is also near the bound. The model counts clamped components.
+
+A single part can come closest to full scale when every mantissa lies at -45 degrees, where the magnitude rule is loosest (``mag / |m| = 1.06``), and every level at +45 degrees. The model's directed case does exactly this and reaches ``2047 x 15 sqrt(2) / (1.06 x 22) = 1,861`` on the I part. This also shows why a smaller A would not be caught by random data: A = 20 still stays below 2047 in that case, and only the check that A is at least ``15 sqrt(2)`` rejects it.
+
+The store's bounds of the frozen set are valid from the 17th cycle after ``pre_freeze``, so calibration starts the scale 20 cycles after it. When the store freezes no new set (``pre_next_set_valid`` low) the precoder keeps its set, and the scale keeps that set's bounds from its own freeze and recomputes c with the coefficient bounds of the coming table. The RTL then computes c in about 90 cycles, well inside the 192 cycles between ``pre_freeze`` and ``pre_slot_start``: 32 cycles for the 16 products ``S_a B_a`` on one multiplier (two 16-bit halves of ``S_a``), up to 50 to normalize ``D = 22 P`` to ``D_n`` in [2^49, 2^50) by ``lz`` left shifts, and 18 for the restoring division ``Q = floor(2047 2^56 / D_n)``. The mantissa is Q with ``z = 56 - lz`` if Q is below 2^17, else ``Q / 2`` with ``z = 55 - lz``. P = 0 gives c = 0. Weights, table and scale switch together at ``pre_slot_start``.
+
+Ports
+~~~~~
+
+Precoder ``mac_precoder``:
+
+=====================  =====  ===  ==========================================================
+Signal                 Width  Dir  Meaning
+=====================  =====  ===  ==========================================================
+``qam_*``              -      in   QAM stream
+``pre_slot_start``     1      in   from frame timing; also the reader's slot boundary
+``pre_slot``           5      in   slot that starts, valid with ``pre_slot_start``
+``pre_type``           2      in   its scheduled type
+``pre_set_valid``      1      in   a set is active for the precoder
+``pre_req``            1      out  pulse, load ``pre_block``
+``pre_block``          7      out  block number
+``pre_ld_*``           -      in   load words and ``pre_ld_exp``
+``sum_valid``          1      out  one antenna of three subcarriers
+``sum_antenna``        4      out  antenna k
+``sum_data``           120    out  subcarrier j in bits 40j+39:40j as ``{I[19:0], Q[19:0]}``
+``sum_group``          12     out  group g, vectors 3g to 3g + 2
+``sum_present``        3      out  vector j of the group arrived
+``sum_slot``           5      out  slot index
+``sum_block``          7      out  block
+``sum_exp``            3      out  e_b of the block
+``sum_zero``           1      out  no valid set; the sums are zero
+``pre_dropped``        1      out  pulse, a vector outside the active slot was dropped
+``pre_overflow``       1      out  pulse, the FIFO was full
+=====================  =====  ===  ==========================================================
+
+Correction ``mac_correction``:
+
+=====================  =====  ===  ==========================================================
+Signal                 Width  Dir  Meaning
+=====================  =====  ===  ==========================================================
+``sum_*``              -      in   from the precoder
+``pre_slot_start``     1      in   takes the frozen parameters below
+``pre_slot``           5      in   slot that starts
+``pre_type``           2      in   its scheduled type
+``freeze_cal``         1      in   from calibration: the slot carries calibration pilots
+``freeze_valid``       1      in   from calibration: the frozen table is valid
+``freeze_buffer``      1      in   from calibration: table buffer of the slot
+``scale_mantissa``     17     in   from ``mac_scale``
+``scale_exponent``     6      in   from ``mac_scale``
+``host_mute``          1      in   level, zeroes downlink data
+``cal_valid``          1      in   level, low zeroes downlink data at once
+``tab_addr``           12     out  ``{buffer, block, antenna}``
+``tab_data``           24     in   ``{bI, bQ}``, one cycle after ``tab_addr``
+``tx_*``               -      out  tx stream
+``tx_muted``           1      out  data of the current slot are zeroed
+``tx_clipped``         1      out  pulse, a present output component was clamped
+=====================  =====  ===  ==========================================================
+
+Scale ``mac_scale``: ``start`` (pulse, from calibration's ``freeze_done``), ``bound_valid`` (the store's ``pre_next_set_valid``), ``weight_bound[511:0]`` (``S_a`` in bits 32a+31:32a, the store's ``pre_next_bound``), ``coef_bound[191:0]`` (``B_a`` in bits 12a+11:12a), ``done``, ``mantissa[16:0]``, ``exponent[5:0]``.
+
+Measured figures
+~~~~~~~~~~~~~~~~
+
+Out-of-context runs ``runs/mac-ooc-1`` (seed 1, 123 MHz):
+
+=================  ==========  ======  ======  ==========  ============================
+Unit               Fmax (MHz)  LUT4    DP16KD  MULT18X18D  Plan
+=================  ==========  ======  ======  ==========  ============================
+mac_precoder       130.0       9,747   2       24          about 9,000 LUT4, no MULT
+mac_correction     131.1       2,424   0       14          12 MULT with calibration
+=================  ==========  ======  ======  ==========  ============================
+
+``mac_scale`` (one MULT18X18D) was not placed alone. With the detector's 54, the QR engine's 40 and the store's 4, the card uses 54 + 24 + 14 + 1 + 1 + 40 + 4 = 138 of 156 multipliers, which leaves 18 free against the 10 that must stay free. The precoder's FIFO adds two EBRs to the detector's three, one more than the four that the plan gives both.
+
+Debug testbenches (not part of the repository) compared the RTL with the model: the precoder's sums for a full downlink slot of 8,400 vectors, the correction's TX words for 360 vectors, the scale for 200 random bound sets, and a calibration slot's 44,800 pilot words, with no difference. The unit benches that the test plan calls for are not written yet.
+
+Directed cases for the unit benches
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Mantissas ``-2048 - 2048j`` with levels ``-15 + 15j``: ``s = 368,640`` on every antenna, and s' then takes the reduced path.
+- A window that opens 40 vectors before ``pre_slot_start``, and one whose vectors arrive for a slot that is neither active nor next (dropped).
+- A full slot of 8,400 vectors, including vectors 8,192 to 8,399.
+- Worst-case levels that align every user's product on one antenna: no ``tx_clipped``.
+- ``pre_set_valid`` low: zero data words, and pilots still sent in a calibration slot.
+- ``S_a`` all zero: c = 0.

@@ -1,0 +1,698 @@
+// Reciprocity calibration: measures b_a = h(ref to a) / h(a to ref) per block and keeps the table.
+module mac_calibration (
+  input  logic          clk,
+  input  logic          rst,
+
+  // SAMPLE STREAM
+  input  logic          smp_valid,
+  input  logic [71:0]   smp_data,
+  input  logic [17:0]   smp_index,
+  input  logic [4:0]    smp_slot,
+
+  // FRAME TIMING
+  input  logic          pre_freeze,
+  input  logic          pre_slot_start,
+  input  logic [4:0]    pre_slot,
+  input  logic [1:0]    pre_type,
+
+  // FAULTS
+  input  logic          rf_relock,        // pulse, synthesizer relock reported in the RX header
+  input  logic          ref_lost,         // pulse, loss of the reference
+
+  // FROZEN PAIR, stable from freeze_done to the next pre_freeze
+  output logic          freeze_done,      // pulse 20 cycles after pre_freeze, starts the scale
+  output logic          freeze_cal,
+  output logic          freeze_valid,
+  output logic          freeze_buffer,
+  output logic [191:0]  coef_bound,       // B_a of the frozen table
+
+  // TABLE READ (correction)
+  input  logic [11:0]   tab_addr,
+  output logic [23:0]   tab_data,
+
+  // WEIGHT STORE AND STATUS
+  output logic          wset_invalidate,  // pulse
+  output logic          cal_valid,        // the active table holds coefficients measured after the last relock
+  output logic          cal_capturing,
+  output logic          cal_failed        // pulse, a capture ended without a table
+);
+
+  // COEFFICIENT TABLE
+  // Two buffers of {block, antenna}; the active one is read by the correction, the other is
+  // written by a calibration.
+  logic [23:0] table_mem [4096];
+  logic        table_we;
+  logic [11:0] table_waddr;
+  logic [23:0] table_wdata;
+
+  always_ff @(posedge clk) begin
+    if (table_we) table_mem[table_waddr] <= table_wdata;
+    tab_data <= table_mem[tab_addr];
+  end
+
+  // STATE
+  logic        active_buffer, table_valid, shadow_ready, swap_pending, outstanding;
+  logic [4:0]  target_slot;
+  logic [12:0] bound_active [16];
+  logic [12:0] bound_shadow [16];
+  logic        fault;
+  logic [4:0]  freeze_wait;
+  logic        capture_ok, capture_end;
+  logic        capture_start_pulse;
+
+  assign fault     = rf_relock || ref_lost;
+  assign cal_valid = table_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      active_buffer   <= 1'b0;
+      table_valid     <= 1'b0;
+      shadow_ready    <= 1'b0;
+      swap_pending    <= 1'b0;
+      outstanding     <= 1'b0;
+      freeze_done     <= 1'b0;
+      freeze_wait     <= '0;
+      freeze_cal      <= 1'b0;
+      freeze_valid    <= 1'b0;
+      freeze_buffer   <= 1'b0;
+      wset_invalidate <= 1'b0;
+      cal_failed      <= 1'b0;
+    end else begin
+      freeze_done     <= 1'b0;
+      wset_invalidate <= 1'b0;
+      cal_failed      <= 1'b0;
+
+      // a new capture overwrites the waiting table, so that table is given up when it starts
+      if (capture_start_pulse) shadow_ready <= 1'b0;
+      if (capture_end) begin
+        outstanding <= 1'b0;
+        if (capture_ok) shadow_ready <= 1'b1;
+        else cal_failed <= 1'b1;
+      end
+
+      if (pre_freeze) begin
+        logic valid_next;
+        valid_next    = shadow_ready || table_valid;
+        swap_pending  <= shadow_ready;
+        freeze_buffer <= shadow_ready ? !active_buffer : active_buffer;
+        freeze_valid  <= valid_next;
+        for (int a = 0; a < 16; a++) begin
+          coef_bound[12*a +: 12] <= 12'(shadow_ready ? bound_shadow[a] : bound_active[a]);
+        end
+        // a downlink slot becomes a calibration slot while no valid table is in sight
+        if (pre_type == 2'd3 || (pre_type == 2'd2 && !valid_next && !outstanding)) begin
+          freeze_cal  <= 1'b1;
+          outstanding <= 1'b1;
+          target_slot <= pre_slot;
+        end else begin
+          freeze_cal <= 1'b0;
+        end
+        freeze_wait <= 5'd20;
+      end else if (freeze_wait != '0) begin
+        // the store's bounds of the frozen set are valid from the 17th cycle
+        freeze_wait <= freeze_wait - 5'd1;
+        freeze_done <= freeze_wait == 5'd1;
+      end
+
+      if (pre_slot_start && swap_pending) begin
+        active_buffer <= !active_buffer;
+        table_valid   <= 1'b1;
+        shadow_ready  <= 1'b0;
+        swap_pending  <= 1'b0;
+        for (int a = 0; a < 16; a++) bound_active[a] <= bound_shadow[a];
+      end
+
+      // a relock drops the table, the weights and anything measured before it
+      if (fault) begin
+        table_valid     <= 1'b0;
+        shadow_ready    <= 1'b0;
+        swap_pending    <= 1'b0;
+        outstanding     <= 1'b0;
+        freeze_valid    <= 1'b0;
+        wset_invalidate <= 1'b1;
+      end
+    end
+  end
+
+  // CAPTURE
+  // Symbol 0: the reference sends on every subcarrier and antennas 1 to 15 receive.
+  // Symbols 1 to 5: antenna 3 (symbol - 1) + (subcarrier mod 3) + 1 sends and the reference
+  // receives. The capture needs every word of the slot in order, and fails on a gap.
+  logic        in_valid, in_first;
+  logic [71:0] in_data;
+  logic [17:0] in_index;
+  logic        capturing;
+  logic [17:0] expect_index;
+  logic [2:0]  symbol;
+  logic [10:0] subcarrier;
+  logic [3:0]  sub12;
+  logic [6:0]  block;
+  logic [3:0]  antenna;                   // antenna of the word's first sample
+  logic [14:0] lfsr;
+  logic [1:0]  sign_now, sign_next;
+  logic        capture_fail;
+
+  function automatic logic [16:0] lfsr_two(input logic [14:0] state);
+    logic [14:0] s;
+    logic        b0, b1;
+    s  = state;
+    b0 = s[14];
+    s  = {s[13:0], s[14] ^ s[13]};
+    b1 = s[14];
+    s  = {s[13:0], s[14] ^ s[13]};
+    return {b0, b1, s};
+  endfunction
+
+  assign cal_capturing = capturing;
+
+  always_ff @(posedge clk) begin
+    in_valid <= smp_valid && !rst && outstanding && smp_slot == target_slot && !fault;
+    in_first <= smp_index == '0;
+    in_data  <= smp_data;
+    in_index <= smp_index;
+  end
+
+  // word fields, one cycle after the input
+  logic        word_valid;
+  logic [71:0] word_data;
+  logic [2:0]  word_symbol;
+  logic [3:0]  word_antenna;
+  logic [3:0]  word_sub12;
+  logic [6:0]  word_block;
+  logic [1:0]  word_sign [3];
+  logic        start_fail;
+  logic [6:0]  word_block_prev;
+
+  assign capture_start_pulse = in_valid && !capturing && in_first && !swap_pending && !capture_end;
+
+  always_ff @(posedge clk) begin
+    word_data <= in_data;
+    if (rst || fault) begin
+      capturing    <= 1'b0;
+      capture_fail <= 1'b0;
+      word_valid   <= 1'b0;
+      start_fail   <= 1'b0;
+    end else begin
+      word_valid <= 1'b0;
+      start_fail <= 1'b0;
+      if (in_valid && outstanding && !capturing && !capture_end) begin
+        logic [16:0] first, second;
+        first  = lfsr_two(15'h7FFF);
+        second = lfsr_two(first[14:0]);
+        // a capture starts only on the slot's first word and while no swap is waiting
+        if (!in_first || swap_pending) begin
+          start_fail <= 1'b1;
+        end else begin
+          capturing       <= 1'b1;
+          capture_fail    <= 1'b0;
+          expect_index    <= 18'd3;
+          symbol          <= '0;
+          subcarrier      <= '0;
+          sub12           <= '0;
+          block           <= '0;
+          antenna         <= 4'd3;
+          sign_now        <= first[16:15];
+          sign_next       <= second[16:15];
+          lfsr            <= second[14:0];
+          word_valid      <= 1'b1;
+          word_symbol     <= '0;
+          word_antenna    <= '0;
+          word_sub12      <= '0;
+          word_block      <= '0;
+          for (int j = 0; j < 3; j++) word_sign[j] <= first[16:15];
+        end
+      end else if (in_valid && capturing && symbol <= 3'd5) begin
+        logic [4:0] after;
+        if (in_index != expect_index) capture_fail <= 1'b1;
+        expect_index <= expect_index + 18'd3;
+        word_valid   <= 1'b1;
+        word_symbol  <= symbol;
+        word_antenna <= antenna;
+        word_sub12   <= sub12;
+        word_block   <= block;
+        for (int j = 0; j < 3; j++) begin
+          word_sign[j] <= (5'(antenna) + 5'(j) >= 5'd16) ? sign_next : sign_now;
+        end
+        after   = 5'(antenna) + 5'd3;
+        antenna <= after[3:0];
+        if (after[4]) begin
+          sub12 <= (sub12 == 4'd11) ? 4'd0 : sub12 + 4'd1;
+          if (sub12 == 4'd11) block <= (block == 7'd99) ? 7'd0 : block + 7'd1;
+          if (subcarrier == 11'd1199) begin
+            logic [16:0] first, second;
+            first      = lfsr_two(15'h7FFF);
+            second     = lfsr_two(first[14:0]);
+            subcarrier <= '0;
+            sign_now   <= first[16:15];
+            sign_next  <= second[16:15];
+            lfsr       <= second[14:0];
+            symbol     <= symbol + 3'd1;
+          end else begin
+            logic [16:0] step;
+            step       = lfsr_two(lfsr);
+            subcarrier <= subcarrier + 11'd1;
+            sign_now   <= sign_next;
+            sign_next  <= step[16:15];
+            lfsr       <= step[14:0];
+          end
+        end
+      end
+      if (capture_end) capturing <= 1'b0;
+    end
+  end
+
+  // CORRELATION
+  // y conj(p) for p = sI + j sQ with signs +-1: I = yI sI + yQ sQ, Q = yQ sI - yI sQ
+  logic signed [13:0] corr_i [3], corr_q [3];   // -4096 to 4096
+  always_comb begin
+    for (int j = 0; j < 3; j++) begin
+      logic signed [13:0] yi, yq, ni, nq;
+      yi = 14'(signed'(word_data[24*j + 12 +: 12]));
+      yq = 14'(signed'(word_data[24*j +: 12]));
+      ni = word_sign[j][1] ? -yi : yi;    // yI sI
+      nq = word_sign[j][1] ? -yq : yq;    // yQ sI
+      corr_i[j] = ni + (word_sign[j][0] ? -yq : yq);
+      corr_q[j] = nq - (word_sign[j][0] ? -yi : yi);
+    end
+  end
+
+  // registered products and word fields
+  logic               cw_valid;
+  logic [2:0]         cw_symbol;
+  logic [3:0]         cw_antenna, cw_sub12;
+  logic [6:0]         cw_block;
+  logic signed [13:0] cw_i [3], cw_q [3];
+
+  always_ff @(posedge clk) begin
+    cw_valid   <= word_valid && !rst && !fault;
+    cw_symbol  <= word_symbol;
+    cw_antenna <= word_antenna;
+    cw_sub12   <= word_sub12;
+    cw_block   <= word_block;
+    for (int j = 0; j < 3; j++) begin
+      cw_i[j] <= corr_i[j];
+      cw_q[j] <= corr_q[j];
+    end
+  end
+
+  always_ff @(posedge clk) if (cw_valid) word_block_prev <= cw_block;
+
+  // REFERENCE TO ANTENNA SUMS (symbol 0)
+  // Sixteen sums rotate by three places a word, so the word's three antennas are always at
+  // the head. After a block's last word, entry a holds antenna a.
+  logic signed [16:0] rot_i [16], rot_q [16];
+  logic signed [16:0] held_i [16], held_q [16];
+  logic               drain_run;
+  logic [3:0]         drain_antenna;
+  logic [6:0]         drain_block;
+  logic               block_done0;
+
+  always_ff @(posedge clk) begin
+    if (rst || fault) begin
+      drain_run   <= 1'b0;
+      block_done0 <= 1'b0;
+    end else begin
+      block_done0 <= cw_valid && cw_symbol == 3'd0 && cw_sub12 == 4'd11 && cw_antenna == 4'd13;
+      if (cw_valid && cw_symbol == 3'd0) begin
+        for (int i = 0; i < 13; i++) begin
+          rot_i[i] <= rot_i[i + 3];
+          rot_q[i] <= rot_q[i + 3];
+        end
+        for (int j = 0; j < 3; j++) begin
+          logic restart;
+          restart = cw_sub12 == 4'd0 && 5'(cw_antenna) + 5'(j) < 5'd16;
+          rot_i[13 + j] <= (restart ? 17'sd0 : rot_i[j]) + 17'(cw_i[j]);
+          rot_q[13 + j] <= (restart ? 17'sd0 : rot_q[j]) + 17'(cw_q[j]);
+        end
+      end
+      if (block_done0) begin
+        for (int i = 0; i < 16; i++) begin
+          held_i[i] <= rot_i[i];
+          held_q[i] <= rot_q[i];
+        end
+        drain_run     <= 1'b1;
+        drain_antenna <= '0;
+        drain_block   <= word_block_prev;
+      end else if (drain_run) begin
+        drain_antenna <= drain_antenna + 4'd1;
+        if (drain_antenna == 4'd15) drain_run <= 1'b0;
+      end
+    end
+  end
+
+
+  // H1 store, {block, antenna}
+  logic [33:0] h1_mem [2048];
+  logic [10:0] h1_raddr;
+  logic [33:0] h1_q;
+  always_ff @(posedge clk) begin
+    if (drain_run) h1_mem[{drain_block, drain_antenna}] <= {held_i[drain_antenna], held_q[drain_antenna]};
+    h1_q <= h1_mem[h1_raddr];
+  end
+
+  // ANTENNA TO REFERENCE SUMS (symbols 1 to 5)
+  // The reference's sample is in lane 0, 1 or 2 when the word starts at antenna 0, 15 or 14.
+  logic signed [16:0] h2_i [3], h2_q [3];   // up to 4 x 4096 = 16,384
+  logic               queue_push;
+  logic [6:0]         push_block;
+  logic [2:0]         push_symbol;
+
+  // the reference's sample, its subcarrier within the block and its comb, registered
+  logic               rf_valid;
+  logic [1:0]         rf_comb;
+  logic [3:0]         rf_sub12;
+  logic [6:0]         rf_block;
+  logic [2:0]         rf_symbol;
+  logic signed [13:0] rf_i, rf_q;
+
+  always_ff @(posedge clk) begin
+    logic       has_ref, next_sub;
+    logic [1:0] lane;
+    logic [3:0] lane_sub12;
+    has_ref    = cw_antenna == 4'd0 || cw_antenna == 4'd15 || cw_antenna == 4'd14;
+    lane       = (cw_antenna == 4'd0) ? 2'd0 : (cw_antenna == 4'd15) ? 2'd1 : 2'd2;
+    next_sub   = cw_antenna != 4'd0;
+    lane_sub12 = next_sub ? ((cw_sub12 == 4'd11) ? 4'd0 : cw_sub12 + 4'd1) : cw_sub12;
+    rf_valid   <= cw_valid && cw_symbol != 3'd0 && has_ref && !rst && !fault;
+    rf_sub12   <= lane_sub12;
+    rf_block   <= (next_sub && cw_sub12 == 4'd11) ? ((cw_block == 7'd99) ? 7'd0 : cw_block + 7'd1)
+                : cw_block;
+    rf_symbol  <= cw_symbol;
+    rf_comb    <= (lane_sub12 == 4'd0 || lane_sub12 == 4'd3 || lane_sub12 == 4'd6 || lane_sub12 == 4'd9) ? 2'd0
+                : (lane_sub12 == 4'd1 || lane_sub12 == 4'd4 || lane_sub12 == 4'd7 || lane_sub12 == 4'd10) ? 2'd1
+                : 2'd2;
+    rf_i       <= cw_i[lane];
+    rf_q       <= cw_q[lane];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || fault) begin
+      queue_push <= 1'b0;
+    end else begin
+      queue_push <= 1'b0;
+      if (rf_valid) begin
+        h2_i[rf_comb] <= ((rf_sub12 < 4'd3) ? 17'sd0 : h2_i[rf_comb]) + 17'(rf_i);
+        h2_q[rf_comb] <= ((rf_sub12 < 4'd3) ? 17'sd0 : h2_q[rf_comb]) + 17'(rf_q);
+        if (rf_sub12 == 4'd11) begin
+          queue_push  <= 1'b1;
+          push_block  <= rf_block;
+          push_symbol <= rf_symbol;
+        end
+      end
+    end
+  end
+
+  // BLOCK QUEUE, three antennas of one block an entry
+  localparam int QUEUE_BITS = 7 + 3 + 6 * 17;
+  logic [QUEUE_BITS-1:0] queue [4];
+  logic [2:0]            queue_wp, queue_rp;
+  logic                  queue_overrun;
+
+  always_ff @(posedge clk) begin
+    if (rst || fault || !capturing) begin
+      queue_wp      <= '0;
+      queue_overrun <= 1'b0;
+    end else if (queue_push) begin
+      if ((queue_wp - queue_rp) == 3'd4) queue_overrun <= 1'b1;
+      else begin
+        queue[queue_wp[1:0]] <= {push_block, push_symbol, h2_i[0], h2_q[0], h2_i[1], h2_q[1],
+                                 h2_i[2], h2_q[2]};
+        queue_wp <= queue_wp + 3'd1;
+      end
+    end
+  end
+
+  // PRODUCTS ON ONE MULTIPLIER
+  // N = h1 conj(h2) and D = |h2|^2 in six products
+  typedef enum logic [1:0] {P_IDLE, P_READ, P_MULTIPLY, P_HAND} product_state_t;
+  product_state_t pstate;
+
+  logic [QUEUE_BITS-1:0] entry;
+  logic [1:0]            comb_now;
+  logic [3:0]            pcount;
+  logic signed [16:0]    a_i, a_q;
+  logic signed [16:0]    d_i, d_q;
+  logic signed [17:0]    mul_x, mul_y;
+  logic signed [33:0]    mul_p;
+  logic                  mul_on;
+  logic [2:0]            mul_tag, prod_tag;
+  logic                  prod_on;
+  logic signed [33:0]    n_i, n_q;
+  logic [32:0]           d_sum;
+
+  logic        hand_valid;               // handoff to the divider
+  logic signed [33:0] hand_n_i, hand_n_q;
+  logic [32:0] hand_d;
+  logic [10:0] hand_addr;
+  logic        div_busy;
+
+  logic [6:0]  entry_block;
+  logic [2:0]  entry_symbol;
+  logic [3:0]  entry_antenna;
+  assign entry_block   = entry[QUEUE_BITS-1 -: 7];
+  assign entry_symbol  = entry[QUEUE_BITS-8 -: 3];
+  // antenna 3 (symbol - 1) + comb + 1
+  always_comb begin
+    case (entry_symbol)
+      3'd1:    entry_antenna = 4'd1 + 4'(comb_now);
+      3'd2:    entry_antenna = 4'd4 + 4'(comb_now);
+      3'd3:    entry_antenna = 4'd7 + 4'(comb_now);
+      3'd4:    entry_antenna = 4'd10 + 4'(comb_now);
+      default: entry_antenna = 4'd13 + 4'(comb_now);
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    mul_p    <= 34'(mul_x * mul_y);
+    prod_on  <= mul_on;
+    prod_tag <= mul_tag;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || fault) begin
+      pstate     <= P_IDLE;
+      queue_rp   <= '0;
+      mul_on     <= 1'b0;
+      hand_valid <= 1'b0;
+    end else begin
+      mul_on <= 1'b0;
+      if (hand_valid && !div_busy) hand_valid <= 1'b0;
+      case (pstate)
+        P_IDLE: if (queue_rp != queue_wp) begin
+          entry    <= queue[queue_rp[1:0]];
+          queue_rp <= queue_rp + 3'd1;
+          comb_now <= '0;
+          pstate   <= P_READ;
+          pcount   <= '0;
+        end
+        P_READ: begin
+          // h1 is read with the address below and arrives two cycles later
+          logic [16:0] hi, hq;
+          case (comb_now)
+            2'd0:    begin hi = entry[101:85]; hq = entry[84:68]; end
+            2'd1:    begin hi = entry[67:51];  hq = entry[50:34]; end
+            default: begin hi = entry[33:17];  hq = entry[16:0];  end
+          endcase
+          d_i    <= hi;
+          d_q    <= hq;
+          pcount <= pcount + 4'd1;
+          if (pcount == 4'd1) begin
+            a_i    <= h1_q[33:17];
+            a_q    <= h1_q[16:0];
+            pcount <= '0;
+            pstate <= P_MULTIPLY;
+          end
+        end
+        P_MULTIPLY: begin
+          pcount <= pcount + 4'd1;
+          if (pcount < 4'd6) begin
+            mul_on  <= 1'b1;
+            mul_tag <= 3'(pcount);
+            case (pcount)
+              4'd0:    begin mul_x <= 18'(a_i); mul_y <= 18'(d_i); end
+              4'd1:    begin mul_x <= 18'(a_q); mul_y <= 18'(d_q); end
+              4'd2:    begin mul_x <= 18'(a_q); mul_y <= 18'(d_i); end
+              4'd3:    begin mul_x <= 18'(a_i); mul_y <= 18'(d_q); end
+              4'd4:    begin mul_x <= 18'(d_i); mul_y <= 18'(d_i); end
+              default: begin mul_x <= 18'(d_q); mul_y <= 18'(d_q); end
+            endcase
+          end
+          if (pcount == 4'd8) pstate <= P_HAND;
+        end
+        P_HAND: if (!hand_valid) begin
+          hand_valid <= 1'b1;
+          hand_n_i   <= n_i;
+          hand_n_q   <= n_q;
+          hand_d     <= d_sum;
+          hand_addr  <= {entry_block, entry_antenna};
+          if (comb_now == 2'd2) begin
+            pstate <= P_IDLE;
+          end else begin
+            comb_now <= comb_now + 2'd1;
+            pcount   <= '0;
+            pstate   <= P_READ;
+          end
+        end
+        default: pstate <= P_IDLE;
+      endcase
+
+      if (prod_on) begin
+        case (prod_tag)
+          3'd0: n_i <= 34'(mul_p);
+          3'd1: n_i <= n_i + 34'(mul_p);
+          3'd2: n_q <= 34'(mul_p);
+          3'd3: n_q <= n_q - 34'(mul_p);
+          3'd4: d_sum <= 33'(mul_p);
+          default: d_sum <= d_sum + 33'(mul_p);
+        endcase
+      end
+    end
+  end
+
+  assign h1_raddr = {entry_block, entry_antenna};
+
+  // DIVISION
+  // b = sign(N) min(2047, floor((1024 |N| + 3 D) / (6 D))) for I and Q, twelve quotient
+  // bits; the top one marks an overflow
+  logic        div_run;
+  logic [3:0]  div_step;
+  logic [46:0] rem_i, rem_q;
+  logic [46:0] part;                       // divisor shifted to the current quotient bit
+  logic [11:0] quo_i, quo_q;               // bit 11 set means the quotient is 2048 or more
+  logic        neg_i, neg_q, zero_d;
+  logic [10:0] div_addr;
+  logic        div_fail;
+  logic        write_now;
+
+  assign div_busy = div_run || write_now;
+
+  function automatic logic [33:0] magnitude34(input logic signed [33:0] value);
+    return value[33] ? 34'(-value) : 34'(value);
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (rst || fault || (!capturing && !div_run && !write_now)) begin
+      div_run   <= 1'b0;
+      write_now <= 1'b0;
+      div_fail  <= 1'b0;
+    end else begin
+      write_now <= 1'b0;
+      if (hand_valid && !div_busy) begin
+        logic [46:0] num_i, num_q;
+        logic [34:0] den;
+        den     = (35'(hand_d) << 2) + (35'(hand_d) << 1);
+        num_i   = (47'(magnitude34(hand_n_i)) << 10) + (47'(hand_d) << 1) + 47'(hand_d);
+        num_q   = (47'(magnitude34(hand_n_q)) << 10) + (47'(hand_d) << 1) + 47'(hand_d);
+        rem_i   <= num_i;
+        rem_q   <= num_q;
+        part    <= 47'(den) << 11;
+        neg_i   <= hand_n_i[33];
+        neg_q   <= hand_n_q[33];
+        zero_d  <= hand_d == '0;
+        div_addr <= hand_addr;
+        quo_i   <= '0;
+        quo_q   <= '0;
+        div_step <= 4'd11;
+        div_run <= 1'b1;
+      end else if (div_run) begin
+        // the borrow of one subtraction decides each bit, on the carry chain
+        logic [47:0] diff_i, diff_q;
+        diff_i = {1'b0, rem_i} - {1'b0, part};
+        diff_q = {1'b0, rem_q} - {1'b0, part};
+        part <= part >> 1;
+        if (!diff_i[47]) rem_i <= diff_i[46:0];
+        if (!diff_q[47]) rem_q <= diff_q[46:0];
+        quo_i <= {quo_i[10:0], !diff_i[47]};
+        quo_q <= {quo_q[10:0], !diff_q[47]};
+        div_step <= div_step - 4'd1;
+        if (div_step == 4'd0) begin
+          div_run   <= 1'b0;
+          write_now <= 1'b1;
+        end
+      end
+      if (write_now && zero_d) div_fail <= 1'b1;
+    end
+  end
+
+  // The result is written two cycles after the division ends, with its magnitude bound taken
+  // from the unsigned quotients.
+  logic        result_valid;
+  logic [11:0] b_i, b_q;
+  logic [12:0] b_mag;
+  logic [10:0] b_addr;
+
+  logic        clamp_valid;
+  logic [10:0] clamp_i, clamp_q;
+  logic        clamp_neg_i, clamp_neg_q;
+  logic [10:0] clamp_addr;
+
+  always_ff @(posedge clk) begin
+    clamp_valid <= write_now && capturing && !rst && !fault;
+    clamp_i     <= zero_d ? 11'd0 : quo_i[11] ? 11'd2047 : quo_i[10:0];
+    clamp_q     <= zero_d ? 11'd0 : quo_q[11] ? 11'd2047 : quo_q[10:0];
+    clamp_neg_i <= neg_i;
+    clamp_neg_q <= neg_q;
+    clamp_addr  <= div_addr;
+  end
+
+  always_ff @(posedge clk) begin
+    logic [10:0] high, low;
+    high = (clamp_i > clamp_q) ? clamp_i : clamp_q;
+    low  = (clamp_i > clamp_q) ? clamp_q : clamp_i;
+    result_valid <= clamp_valid && capturing && !rst && !fault;
+    b_i    <= clamp_neg_i ? -12'(clamp_i) : 12'(clamp_i);
+    b_q    <= clamp_neg_q ? -12'(clamp_q) : 12'(clamp_q);
+    b_mag  <= 13'(high) + 13'((12'(low) + 12'd1) >> 1);
+    b_addr <= clamp_addr;
+  end
+
+  // TABLE WRITE AND BOUNDS
+  // Antenna 0 gets 1.0 (512 in Q3.9) while symbol 0 drains; the others as they are divided.
+  always_comb begin
+    table_we    = 1'b0;
+    table_waddr = {!active_buffer, b_addr};
+    table_wdata = {b_i, b_q};
+    if (result_valid && capturing) begin
+      table_we = 1'b1;
+    end else if (drain_run && drain_antenna == 4'd0 && capturing) begin
+      table_we    = 1'b1;
+      table_waddr = {!active_buffer, drain_block, 4'd0};
+      table_wdata = {12'd512, 12'd0};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (capture_start_pulse) begin
+      for (int a = 0; a < 16; a++) bound_shadow[a] <= (a == 0) ? 13'd512 : 13'd0;
+    end else if (result_valid && capturing) begin
+      // one comparator an antenna, so no entry is selected before the compare
+      for (int a = 0; a < 16; a++) begin
+        if (b_addr[3:0] == 4'(a) && b_mag > bound_shadow[a]) bound_shadow[a] <= b_mag;
+      end
+    end
+  end
+
+
+  // END OF CAPTURE
+  // Done when symbol 5 has been taken in and the queue, products and divider are empty. The
+  // end is registered, so it is seen one cycle after these conditions.
+  logic finish, finish_ok;
+  always_ff @(posedge clk) begin
+    capture_end <= finish && !capture_end && !rst && !fault;
+    capture_ok  <= finish_ok;
+  end
+
+  always_comb begin
+    finish    = 1'b0;
+    finish_ok = 1'b0;
+    if (start_fail) begin
+      finish = 1'b1;
+    end else if (capturing && symbol == 3'd6 && !word_valid && !cw_valid && !rf_valid && !queue_push && queue_rp == queue_wp
+                 && pstate == P_IDLE && !hand_valid && !div_busy && !clamp_valid && !result_valid
+                 && !drain_run) begin
+      finish    = 1'b1;
+      finish_ok = !capture_fail && !div_fail && !queue_overrun;
+    end
+  end
+
+endmodule

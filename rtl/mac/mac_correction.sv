@@ -1,0 +1,528 @@
+// Downlink correction: t = c b s 2^e rounded to 12 bits, reordered into slot position order.
+module mac_correction (
+  input  logic          clk,
+  input  logic          rst,
+
+  // PRECODED SUMS
+  input  logic          sum_valid,
+  input  logic [3:0]    sum_antenna,
+  input  logic [119:0]  sum_data,
+  input  logic [11:0]   sum_group,
+  input  logic [2:0]    sum_present,
+  input  logic [4:0]    sum_slot,
+  input  logic [6:0]    sum_block,
+  input  logic [2:0]    sum_exp,
+  input  logic          sum_zero,
+
+  // SLOT PARAMETERS, frozen at pre_freeze and taken at pre_slot_start
+  input  logic          pre_slot_start,
+  input  logic [4:0]    pre_slot,
+  input  logic [1:0]    pre_type,
+  input  logic          freeze_cal,       // the coming slot carries calibration pilots
+  input  logic          freeze_valid,     // the frozen table holds valid coefficients
+  input  logic          freeze_buffer,    // table buffer of the coming slot
+  input  logic [16:0]   scale_mantissa,
+  input  logic [5:0]    scale_exponent,
+  input  logic          host_mute,
+  input  logic          cal_valid,        // low from a relock until the next valid table
+
+  // COEFFICIENT TABLE
+  output logic [11:0]   tab_addr,         // {buffer, block, antenna}
+  input  logic [23:0]   tab_data,         // {bI[11:0], bQ[11:0]}, one cycle after tab_addr
+
+  // TX STREAM
+  output logic          tx_valid,
+  output logic [71:0]   tx_data,
+  output logic [17:0]   tx_index,
+  output logic [4:0]    tx_slot,
+  output logic [1:0]    tx_type,
+
+  // STATUS
+  output logic          tx_muted,         // downlink data of the current slot is zeroed
+  output logic          tx_clipped        // pulse, an output component was saturated
+);
+
+  // SLOT PARAMETERS
+  // Two sets, so sums of the previous slot that are still in flight keep their own.
+  logic        set_used [2];
+  logic [4:0]  set_slot [2];
+  logic        set_cal [2];
+  logic        set_mute [2];
+  logic        set_buffer [2];
+  logic [16:0] set_mantissa [2];
+  logic [5:0]  set_exponent [2];
+  logic        newest;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      set_used[0] <= 1'b0;
+      set_used[1] <= 1'b0;
+      newest      <= 1'b0;
+    end else if (pre_slot_start) begin
+      set_used[!newest]     <= pre_type == 2'd2 || freeze_cal;
+      set_slot[!newest]     <= pre_slot;
+      set_cal[!newest]      <= freeze_cal;
+      set_mute[!newest]     <= !freeze_valid;
+      set_buffer[!newest]   <= freeze_buffer;
+      set_mantissa[!newest] <= scale_mantissa;
+      set_exponent[!newest] <= scale_exponent;
+      newest                <= !newest;
+    end
+  end
+
+  assign tx_muted = !set_used[newest] || set_mute[newest] || host_mute || !cal_valid;
+
+  logic sel, sel_hit;
+  assign sel     = set_used[newest] && set_slot[newest] == sum_slot ? newest : !newest;
+  assign sel_hit = set_used[sel] && set_slot[sel] == sum_slot && !set_cal[sel];
+
+  // STAGE 1: TABLE READ
+  logic               s1_valid, s1_first, s1_mute;
+  logic [3:0]         s1_antenna;
+  logic [119:0]       s1_data;
+  logic [11:0]        s1_group;
+  logic [2:0]         s1_present;
+  logic [4:0]         s1_slot;
+  logic [16:0]        s1_mantissa;
+  logic signed [6:0]  s1_shift;
+
+  assign tab_addr = {set_buffer[sel], sum_block, sum_antenna};
+
+  always_ff @(posedge clk) begin
+    s1_valid    <= sum_valid && sel_hit && !rst;
+    s1_first    <= sum_antenna == 4'd0;
+    s1_antenna  <= sum_antenna;
+    s1_data     <= sum_data;
+    s1_group    <= sum_group;
+    s1_present  <= sum_present;
+    s1_slot     <= sum_slot;
+    s1_mute     <= sum_zero || set_mute[sel] || host_mute || !cal_valid;
+    s1_mantissa <= set_mantissa[sel];
+    // cb = round(c_m b 2^-(z - 19 - e)); shifted by z - 19 - e + 15 from b c_m 2^15
+    s1_shift    <= 7'(set_exponent[sel]) - 7'd4 - 7'(sum_exp);
+  end
+
+  // STAGE 2: c_m b ON TWO MULTIPLIERS
+  logic               s2_valid, s2_first, s2_mute;
+  logic [3:0]         s2_antenna;
+  logic [119:0]       s2_data;
+  logic [11:0]        s2_group;
+  logic [2:0]         s2_present;
+  logic [4:0]         s2_slot;
+  logic [5:0]         s2_shift;
+  logic signed [29:0] s2_cb_i, s2_cb_q;
+
+  always_ff @(posedge clk) begin
+    s2_valid   <= s1_valid && !rst;
+    s2_first   <= s1_first;
+    s2_antenna <= s1_antenna;
+    s2_data    <= s1_data;
+    s2_group   <= s1_group;
+    s2_present <= s1_present;
+    s2_slot    <= s1_slot;
+    s2_mute    <= s1_mute;
+    s2_shift   <= (s1_shift < 0) ? 6'd0 : 6'(s1_shift);
+    s2_cb_i    <= 30'(signed'({1'b0, s1_mantissa}) * signed'(tab_data[23:12]));
+    s2_cb_q    <= 30'(signed'({1'b0, s1_mantissa}) * signed'(tab_data[11:0]));
+  end
+
+  // STAGE 3: ROUNDING HALF
+  logic               s3_valid, s3_first, s3_mute;
+  logic [3:0]         s3_antenna;
+  logic [119:0]       s3_data;
+  logic [11:0]        s3_group;
+  logic [2:0]         s3_present;
+  logic [4:0]         s3_slot;
+  logic [5:0]         s3_shift;
+  logic signed [45:0] s3_cb_i, s3_cb_q;
+
+  always_ff @(posedge clk) begin
+    logic signed [45:0] half;
+    half = (s2_shift == 6'd0) ? 46'sd0 : 46'sd1 <<< (s2_shift - 6'd1);
+    s3_valid   <= s2_valid && !rst;
+    s3_first   <= s2_first;
+    s3_antenna <= s2_antenna;
+    s3_data    <= s2_data;
+    s3_group   <= s2_group;
+    s3_present <= s2_present;
+    s3_slot    <= s2_slot;
+    s3_mute    <= s2_mute;
+    s3_shift   <= s2_shift;
+    s3_cb_i    <= (46'(s2_cb_i) <<< 15) + half;
+    s3_cb_q    <= (46'(s2_cb_q) <<< 15) + half;
+  end
+
+  // STAGE 4: SHIFT
+  logic               sh_valid, sh_first, sh_mute;
+  logic [3:0]         sh_antenna;
+  logic [119:0]       sh_data;
+  logic [11:0]        sh_group;
+  logic [2:0]         sh_present;
+  logic [4:0]         sh_slot;
+  logic signed [45:0] sh_cb_i, sh_cb_q;
+
+  always_ff @(posedge clk) begin
+    sh_valid   <= s3_valid && !rst;
+    sh_first   <= s3_first;
+    sh_antenna <= s3_antenna;
+    sh_data    <= s3_data;
+    sh_group   <= s3_group;
+    sh_present <= s3_present;
+    sh_slot    <= s3_slot;
+    sh_mute    <= s3_mute;
+    sh_cb_i    <= s3_cb_i >>> s3_shift;
+    sh_cb_q    <= s3_cb_q >>> s3_shift;
+  end
+
+  // STAGE 5: SATURATE, REDUCE THE SUMS
+  function automatic logic signed [17:0] sat18(input logic signed [45:0] value);
+    if (value > 46'sd131071)       return 18'sd131071;
+    else if (value < -46'sd131072) return -18'sd131072;
+    else                           return 18'(value);
+  endfunction
+
+  logic               s4_valid, s4_first, s4_mute;
+  logic [3:0]         s4_antenna;
+  logic [11:0]        s4_group;
+  logic [2:0]         s4_present;
+  logic [4:0]         s4_slot;
+  logic signed [17:0] s4_cb_i, s4_cb_q;
+  logic signed [17:0] s4_r_i [3], s4_r_q [3];
+  logic [2:0]         s4_reduced;
+
+  always_ff @(posedge clk) begin
+    s4_valid   <= sh_valid && !rst;
+    s4_first   <= sh_first;
+    s4_antenna <= sh_antenna;
+    s4_group   <= sh_group;
+    s4_present <= sh_present;
+    s4_slot    <= sh_slot;
+    s4_mute    <= sh_mute;
+    s4_cb_i    <= sat18(sh_cb_i);
+    s4_cb_q    <= sat18(sh_cb_q);
+    for (int sc = 0; sc < 3; sc++) begin
+      // s is reduced by 4 when a part reaches 2^17, and the product is shifted back later
+      logic signed [19:0] si, sq;
+      logic               reduced;
+      si = sh_data[40*sc + 20 +: 20];
+      sq = sh_data[40*sc +: 20];
+      reduced = si >= 20'sd131072 || si <= -20'sd131072 || sq >= 20'sd131072 || sq <= -20'sd131072;
+      s4_reduced[sc] <= reduced;
+      s4_r_i[sc]   <= reduced ? 18'((si + 20'sd2) >>> 2) : 18'(si);
+      s4_r_q[sc]   <= reduced ? 18'((sq + 20'sd2) >>> 2) : 18'(sq);
+    end
+  end
+
+  // STAGE 6: cb s' ON TWELVE MULTIPLIERS
+  logic               s5_valid, s5_first, s5_mute;
+  logic [3:0]         s5_antenna;
+  logic [11:0]        s5_group;
+  logic [2:0]         s5_present;
+  logic [4:0]         s5_slot;
+  logic [2:0]         s5_reduced;
+  logic signed [35:0] p_ii [3], p_qq [3], p_iq [3], p_qi [3];
+
+  always_ff @(posedge clk) begin
+    s5_valid   <= s4_valid && !rst;
+    s5_first   <= s4_first;
+    s5_antenna <= s4_antenna;
+    s5_group   <= s4_group;
+    s5_present <= s4_present;
+    s5_slot    <= s4_slot;
+    s5_mute    <= s4_mute;
+    s5_reduced   <= s4_reduced;
+    for (int sc = 0; sc < 3; sc++) begin
+      p_ii[sc] <= s4_cb_i * s4_r_i[sc];
+      p_qq[sc] <= s4_cb_q * s4_r_q[sc];
+      p_iq[sc] <= s4_cb_i * s4_r_q[sc];
+      p_qi[sc] <= s4_cb_q * s4_r_i[sc];
+    end
+  end
+
+  // STAGE 7: ROUND TO 12 BITS
+  // returns {clipped, value}
+  function automatic logic [12:0] round12(input logic signed [38:0] value);
+    logic signed [38:0] top;
+    top = (value + 39'sd262144) >>> 19;
+    if (top > 39'sd2047)       return {1'b1, 12'h7FF};
+    else if (top < -39'sd2048) return {1'b1, 12'h800};
+    else                       return {1'b0, top[11:0]};
+  endfunction
+
+  // complex sums first, rounding in the next cycle
+  logic               sp_valid, sp_first, sp_mute;
+  logic [3:0]         sp_antenna;
+  logic [11:0]        sp_group;
+  logic [2:0]         sp_present;
+  logic [4:0]         sp_slot;
+  logic signed [38:0] sp_i [3], sp_q [3];   // already shifted back by 4 for a reduced s
+
+  always_ff @(posedge clk) begin
+    sp_valid   <= s5_valid && !rst;
+    sp_first   <= s5_first;
+    sp_antenna <= s5_antenna;
+    sp_group   <= s5_group;
+    sp_present <= s5_present;
+    sp_slot    <= s5_slot;
+    sp_mute    <= s5_mute;
+    for (int sc = 0; sc < 3; sc++) begin
+      logic signed [38:0] sum_i, sum_q;
+      sum_i = 39'(p_ii[sc]) - 39'(p_qq[sc]);
+      sum_q = 39'(p_iq[sc]) + 39'(p_qi[sc]);
+      sp_i[sc] <= s5_reduced[sc] ? sum_i <<< 2 : sum_i;
+      sp_q[sc] <= s5_reduced[sc] ? sum_q <<< 2 : sum_q;
+    end
+  end
+
+  logic               s6_valid, s6_first;
+  logic [3:0]         s6_antenna;
+  logic [11:0]        s6_group;
+  logic [4:0]         s6_slot;
+  logic [23:0]        s6_t [3];
+  logic [2:0]         s6_clip;
+  logic               s6_clipped;
+
+  always_ff @(posedge clk) begin
+    s6_valid   <= sp_valid && !rst;
+    s6_first   <= sp_first;
+    s6_antenna <= sp_antenna;
+    s6_group   <= sp_group;
+    s6_slot    <= sp_slot;
+    for (int sc = 0; sc < 3; sc++) begin
+      logic [12:0] ti, tq;
+      ti = round12(sp_i[sc]);
+      tq = round12(sp_q[sc]);
+      s6_clip[sc] <= sp_valid && !sp_mute && sp_present[sc] && (ti[12] || tq[12]);
+      s6_t[sc] <= (sp_mute || !sp_present[sc]) ? 24'd0 : {ti[11:0], tq[11:0]};
+    end
+    s6_clipped <= |s6_clip;
+  end
+
+  assign tx_clipped = s6_clipped;
+
+  // REORDER
+  // Antenna k of subcarrier sc is sample 16 sc + k of the group: bank (sc + k) mod 3, word
+  // (16 sc + k) / 3. Two groups alternate in each bank.
+  function automatic logic [11:0] bank_words(input logic [3:0] k);
+    case (k)
+      4'd0:  return {4'd10, 4'd5, 4'd0};
+      4'd1:  return {4'd5, 4'd0, 4'd11};
+      4'd2:  return {4'd0, 4'd11, 4'd6};
+      4'd3:  return {4'd11, 4'd6, 4'd1};
+      4'd4:  return {4'd6, 4'd1, 4'd12};
+      4'd5:  return {4'd1, 4'd12, 4'd7};
+      4'd6:  return {4'd12, 4'd7, 4'd2};
+      4'd7:  return {4'd7, 4'd2, 4'd13};
+      4'd8:  return {4'd2, 4'd13, 4'd8};
+      4'd9:  return {4'd13, 4'd8, 4'd3};
+      4'd10: return {4'd8, 4'd3, 4'd14};
+      4'd11: return {4'd3, 4'd14, 4'd9};
+      4'd12: return {4'd14, 4'd9, 4'd4};
+      4'd13: return {4'd9, 4'd4, 4'd15};
+      4'd14: return {4'd4, 4'd15, 4'd10};
+      4'd15: return {4'd15, 4'd10, 4'd5};
+      default: return '0;
+    endcase
+  endfunction
+
+  function automatic logic [1:0] mod3(input logic [3:0] k);
+    case (k)
+      4'd0, 4'd3, 4'd6, 4'd9, 4'd12, 4'd15: return 2'd0;
+      4'd1, 4'd4, 4'd7, 4'd10, 4'd13:       return 2'd1;
+      default:                              return 2'd2;
+    endcase
+  endfunction
+
+  logic        write_half, read_half;
+  logic [11:0] words;
+  logic [1:0]  rotation;
+  assign words    = bank_words(s6_antenna);
+  assign rotation = mod3(s6_antenna);
+
+  logic [11:0] group_of [2];
+  logic [4:0]  slot_of [2];
+  logic [1:0]  groups_ready;
+  logic        emitting;
+  logic [3:0]  word;
+  logic [23:0] bank_q [3];
+
+  for (genvar j = 0; j < 3; j++) begin : g_bank
+    logic [23:0] bank [32];
+    logic [23:0] value;
+    // bank j takes subcarrier (j - k) mod 3
+    always_comb begin
+      case ({2'(j), rotation})
+        {2'd0, 2'd0}, {2'd1, 2'd1}, {2'd2, 2'd2}: value = s6_t[0];
+        {2'd1, 2'd0}, {2'd2, 2'd1}, {2'd0, 2'd2}: value = s6_t[1];
+        default:                                  value = s6_t[2];
+      endcase
+    end
+    always_ff @(posedge clk) begin
+      if (s6_valid) bank[{write_half, words[4*j +: 4]}] <= value;
+    end
+    assign bank_q[j] = bank[{read_half, word}];
+  end
+
+  // EMIT
+  // Pilot words of a calibration slot are paced at 35 of every 36 cycles, the TX link's
+  // average rate. Data words go first.
+  logic        pilot_run;
+  logic [5:0]  pace;
+  logic [17:0] pilot_index;
+  logic [4:0]  pilot_slot;
+  logic [71:0] pilot_data;
+  logic        pilot_take;
+
+  assign pilot_take = pilot_run && pace != 6'd35 && !emitting && !groups_ready[read_half];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_half   <= 1'b0;
+      read_half    <= 1'b0;
+      groups_ready <= '0;
+      emitting     <= 1'b0;
+      word         <= '0;
+      tx_valid     <= 1'b0;
+    end else begin
+      tx_valid <= 1'b0;
+      if (s6_valid && s6_first) begin
+        group_of[write_half] <= s6_group;
+        slot_of[write_half]  <= s6_slot;
+      end
+      if (s6_valid && s6_antenna == 4'd15) begin
+        groups_ready[write_half] <= 1'b1;
+        write_half <= !write_half;
+      end
+
+      // a group is sent in 16 cycles, and the next follows without a gap
+      if (emitting || groups_ready[read_half]) begin
+        tx_valid <= 1'b1;
+        tx_data  <= {bank_q[2], bank_q[1], bank_q[0]};
+        tx_index <= (18'(group_of[read_half]) << 5) + (18'(group_of[read_half]) << 4)
+                  + (18'(word) << 1) + 18'(word);
+        tx_slot  <= slot_of[read_half];
+        tx_type  <= 2'd2;
+        word     <= word + 4'd1;
+        emitting <= 1'b1;
+        if (word == 4'd15) begin
+          emitting <= groups_ready[!read_half];
+          groups_ready[read_half] <= 1'b0;
+          read_half <= !read_half;
+        end
+      end else if (pilot_take) begin
+        tx_valid <= 1'b1;
+        tx_data  <= pilot_data;
+        tx_index <= pilot_index;
+        tx_slot  <= pilot_slot;
+        tx_type  <= 2'd3;
+      end
+    end
+  end
+
+  // PILOTS
+  // Symbol 0: antenna 0 on every subcarrier. Symbols 1 to 5: antenna 3 (symbol - 1) +
+  // (subcarrier mod 3) + 1. The sign pair of subcarrier k is bits 2k and 2k + 1 of the
+  // uplink pilot sequence, restarted every symbol. The register holds the next 15 bits.
+  logic [14:0] lfsr;
+  logic [1:0]  sign_now, sign_next;       // subcarrier of the word's first sample and the next
+  logic [2:0]  pilot_symbol;
+  logic [10:0] pilot_subcarrier;
+  logic [1:0]  pilot_comb;                // subcarrier mod 3
+  logic [3:0]  pilot_antenna;             // antenna of the word's first sample
+
+  function automatic logic [16:0] lfsr_two(input logic [14:0] state);
+    logic [14:0] s;
+    logic        b0, b1;
+    s  = state;
+    b0 = s[14];
+    s  = {s[13:0], s[14] ^ s[13]};
+    b1 = s[14];
+    s  = {s[13:0], s[14] ^ s[13]};
+    return {b0, b1, s};
+  endfunction
+
+  function automatic logic [3:0] sender(input logic [2:0] symbol, input logic [1:0] comb);
+    case (symbol)
+      3'd0:    return 4'd0;
+      3'd1:    return 4'd1 + 4'(comb);
+      3'd2:    return 4'd4 + 4'(comb);
+      3'd3:    return 4'd7 + 4'(comb);
+      3'd4:    return 4'd10 + 4'(comb);
+      3'd5:    return 4'd13 + 4'(comb);
+      default: return 4'd15;               // symbol 6 is silent, no match below
+    endcase
+  endfunction
+
+  always_comb begin
+    for (int j = 0; j < 3; j++) begin
+      logic [4:0]  antenna_j;
+      logic        next_sub;
+      logic [1:0]  comb_j, sign_j;
+      logic [3:0]  who;
+      antenna_j = 5'(pilot_antenna) + 5'(j);
+      next_sub  = antenna_j[4];
+      comb_j    = next_sub ? ((pilot_comb == 2'd2) ? 2'd0 : pilot_comb + 2'd1) : pilot_comb;
+      sign_j    = next_sub ? sign_next : sign_now;
+      who       = sender(pilot_symbol, comb_j);
+      if (pilot_symbol != 3'd6 && who == antenna_j[3:0])
+        pilot_data[24*j +: 24] = {sign_j[1] ? 12'hC00 : 12'h400, sign_j[0] ? 12'hC00 : 12'h400};
+      else
+        pilot_data[24*j +: 24] = '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pilot_run <= 1'b0;
+      pace      <= '0;
+    end else begin
+      if (pre_slot_start && freeze_cal) begin
+        logic [16:0] first, second;
+        first            = lfsr_two(15'h7FFF);
+        second           = lfsr_two(first[14:0]);
+        pilot_run        <= 1'b1;
+        pace             <= '0;
+        pilot_slot       <= pre_slot;
+        pilot_index      <= '0;
+        pilot_symbol     <= '0;
+        pilot_subcarrier <= '0;
+        pilot_comb       <= '0;
+        pilot_antenna    <= '0;
+        sign_now         <= first[16:15];
+        sign_next        <= second[16:15];
+        lfsr             <= second[14:0];
+      end else if (pilot_run) begin
+        pace <= (pace == 6'd35) ? 6'd0 : pace + 6'd1;
+        if (pilot_take) begin
+          logic [4:0] antenna_after;
+          antenna_after = 5'(pilot_antenna) + 5'd3;
+          pilot_index   <= pilot_index + 18'd3;
+          pilot_antenna <= antenna_after[3:0];
+          if (antenna_after[4]) begin
+            if (pilot_subcarrier == 11'd1199) begin
+              logic [16:0] first, second;
+              first            = lfsr_two(15'h7FFF);
+              second           = lfsr_two(first[14:0]);
+              pilot_subcarrier <= '0;
+              pilot_comb       <= '0;
+              sign_now         <= first[16:15];
+              sign_next        <= second[16:15];
+              lfsr             <= second[14:0];
+              if (pilot_symbol == 3'd6) pilot_run <= 1'b0;
+              pilot_symbol <= pilot_symbol + 3'd1;
+            end else begin
+              logic [16:0] step;
+              step             = lfsr_two(lfsr);
+              pilot_subcarrier <= pilot_subcarrier + 11'd1;
+              pilot_comb       <= (pilot_comb == 2'd2) ? 2'd0 : pilot_comb + 2'd1;
+              sign_now         <= sign_next;
+              sign_next        <= step[16:15];
+              lfsr             <= step[14:0];
+            end
+          end
+        end
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,690 @@
+// Uplink detector: 18 complex MACs apply each block's weights to three subcarriers at a time.
+module mac_detector (
+  input  logic         clk,
+  input  logic         rst,
+
+  // SAMPLE STREAM
+  input  logic         smp_valid,
+  input  logic [71:0]  smp_data,
+  input  logic [17:0]  smp_index,
+  input  logic [4:0]   smp_slot,
+  input  logic [1:0]   smp_type,
+
+  // WEIGHT READER
+  output logic         det_slot_start,
+  input  logic         det_set_valid,
+  output logic         det_req,
+  output logic [6:0]   det_block,
+  input  logic [1:0]   det_ld_valid,
+  input  logic [6:0]   det_ld_addr0,
+  input  logic [6:0]   det_ld_addr1,
+  input  logic [33:0]  det_ld_data0,
+  input  logic [33:0]  det_ld_data1,
+  input  logic         det_ld_done,
+
+  // SOFT-SYMBOL STREAM
+  output logic         soft_valid,
+  output logic [95:0]  soft_data,
+  output logic [12:0]  soft_vec,
+  output logic [4:0]   soft_slot,
+
+  // STATUS
+  output logic         det_overrun       // pulse, a group was dropped
+);
+
+  // INPUT REGISTERS
+  logic        in_valid;
+  logic [71:0] in_data;
+  logic [17:0] in_index;
+  logic [4:0]  in_slot;
+  logic [1:0]  in_type;
+
+  always_ff @(posedge clk) begin
+    in_valid <= smp_valid && !rst;
+    in_data  <= smp_data;
+    in_index <= smp_index;
+    in_slot  <= smp_slot;
+    in_type  <= smp_type;
+  end
+
+  // POSITION
+  // g = floor(vector / 3) = floor(10923 vector / 2^15), exact for vectors below 8,400, with
+  // 10923 = 85 * 128 + 43 taken over two cycles
+  logic [13:0] vector;
+  assign vector = in_index[17:4];
+
+  logic        pt_valid;
+  logic [71:0] pt_data;
+  logic [5:0]  pt_index;
+  logic [4:0]  pt_slot;
+  logic [1:0]  pt_type;
+  logic [20:0] pt_high, pt_low;
+
+  always_ff @(posedge clk) begin
+    pt_valid <= in_valid && !rst;
+    pt_data  <= in_data;
+    pt_index <= in_index[5:0];
+    pt_slot  <= in_slot;
+    pt_type  <= in_type;
+    pt_high  <= (21'(vector) << 6) + (21'(vector) << 4) + (21'(vector) << 2) + 21'(vector);
+    pt_low   <= (21'(vector) << 5) + (21'(vector) << 3) + (21'(vector) << 1) + 21'(vector);
+  end
+
+  logic [28:0] third;
+  assign third = (29'(pt_high) << 7) + 29'(pt_low);
+
+  logic        ps_valid;
+  logic [71:0] ps_data;
+  logic [5:0]  ps_index;
+  logic [11:0] ps_group;
+  logic [4:0]  ps_slot;
+  logic [1:0]  ps_type;
+
+  always_ff @(posedge clk) begin
+    ps_valid <= pt_valid && !rst;
+    ps_data  <= pt_data;
+    ps_index <= pt_index;
+    ps_group <= 12'(third >> 15);
+    ps_slot  <= pt_slot;
+    ps_type  <= pt_type;
+  end
+
+  logic [5:0] group_offset, word_offset;
+  logic [9:0] word_times;                   // 11 w' / 32 = w' / 3 for w' up to 45
+  logic [3:0] ps_word;
+  logic [9:0] ps_quad;
+  logic [6:0] ps_block;
+  logic       ps_detect;
+
+  assign group_offset = {ps_group[0], 5'd0} + {ps_group[1:0], 4'd0};
+  assign word_offset  = ps_index[5:0] - group_offset;
+  assign word_times   = (10'(word_offset) << 3) + (10'(word_offset) << 1) + 10'(word_offset);
+  assign ps_word      = 4'(word_times >> 5);
+  assign ps_quad      = 10'(ps_group[11:2]);
+  assign ps_detect    = ps_type == 2'd0 || (ps_type == 2'd1 && ps_group >= 12'd400);
+
+  always_comb begin
+    if      (ps_quad >= 10'd600) ps_block = 7'(ps_quad - 10'd600);
+    else if (ps_quad >= 10'd500) ps_block = 7'(ps_quad - 10'd500);
+    else if (ps_quad >= 10'd400) ps_block = 7'(ps_quad - 10'd400);
+    else if (ps_quad >= 10'd300) ps_block = 7'(ps_quad - 10'd300);
+    else if (ps_quad >= 10'd200) ps_block = 7'(ps_quad - 10'd200);
+    else if (ps_quad >= 10'd100) ps_block = 7'(ps_quad - 10'd100);
+    else                         ps_block = 7'(ps_quad);
+  end
+
+  // registered word fields, so the queue logic starts from flip-flops
+  logic        pw_valid, pw_detect;
+  logic [71:0] pw_data;
+  logic [11:0] pw_group;
+  logic [4:0]  pw_slot;
+  logic [3:0]  pw_word;
+  logic [6:0]  pw_block;
+
+  always_ff @(posedge clk) begin
+    pw_valid  <= ps_valid && !rst;
+    pw_detect <= ps_detect;
+    pw_data   <= ps_data;
+    pw_group  <= ps_group;
+    pw_slot   <= ps_slot;
+    pw_word   <= ps_word;
+    pw_block  <= ps_block;
+  end
+
+  // GROUP QUEUE
+  // One entry per slot start and per group of three subcarriers. The loader walks the queue
+  // ahead of the processor and tags each group with the cache buffer that holds its block.
+  localparam int DEPTH = 16;
+
+  logic        q_start [DEPTH];
+  logic        q_group [DEPTH];
+  logic [11:0] q_index [DEPTH];
+  logic [6:0]  q_block [DEPTH];
+  logic [4:0]  q_slot  [DEPTH];
+  logic        q_buffer [DEPTH];
+  logic        q_zero  [DEPTH];
+  logic [DEPTH-1:0] q_complete;
+
+  logic [4:0] write_ptr, load_ptr, proc_ptr;
+  logic       queue_full;
+  assign queue_full = (write_ptr - proc_ptr) == 5'(DEPTH);
+
+  logic        open;
+  logic [11:0] open_group;
+  logic [3:0]  open_entry;
+  logic        slot_seen;
+  logic [4:0]  last_slot;
+
+  logic new_slot, new_group, push;
+  assign new_slot  = pw_valid && (!slot_seen || pw_slot != last_slot);
+  assign new_group = pw_valid && pw_detect && (!open || pw_group != open_group || new_slot);
+  assign push      = (new_slot || new_group) && !queue_full;
+
+  logic ring_write;
+  assign ring_write = pw_valid && pw_detect && (open && !new_group || new_group && push);
+
+  logic proc_done_pulse;
+  logic [3:0] proc_done_entry;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_ptr   <= '0;
+      open        <= 1'b0;
+      slot_seen   <= 1'b0;
+      q_complete  <= '0;
+      det_overrun <= 1'b0;
+    end else begin
+      det_overrun <= (new_slot || new_group) && queue_full;
+      if (pw_valid) begin
+        slot_seen <= 1'b1;
+        last_slot <= pw_slot;
+      end
+
+      // close the open group on a new group or slot, or after its last word
+      if (open && (new_group || new_slot)) q_complete[open_entry] <= 1'b1;
+      if (new_slot || new_group) open <= 1'b0;
+
+      if (push) begin
+        q_start[write_ptr[3:0]]    <= new_slot;
+        q_group[write_ptr[3:0]]    <= new_group;
+        q_index[write_ptr[3:0]]    <= pw_group;
+        q_block[write_ptr[3:0]]    <= pw_block;
+        q_slot[write_ptr[3:0]]     <= pw_slot;
+        q_complete[write_ptr[3:0]] <= new_group && pw_word == 4'd15;
+        write_ptr <= write_ptr + 5'd1;
+        if (new_group && pw_word != 4'd15) begin
+          open       <= 1'b1;
+          open_group <= pw_group;
+          open_entry <= write_ptr[3:0];
+        end
+      end else if (open && !new_group && !new_slot && pw_valid && pw_detect && pw_word == 4'd15) begin
+        q_complete[open_entry] <= 1'b1;
+        open <= 1'b0;
+      end
+
+      if (proc_done_pulse) q_complete[proc_done_entry] <= 1'b0;
+    end
+  end
+
+  // SAMPLE RING
+  // Bank j holds sample j of every word; 16 groups of 16 words each
+  logic [7:0]  ring_waddr;
+  logic [7:0]  ring_raddr [3];
+  logic [71:0] ring_q;                      // bank j in bits 24j+23:24j
+  assign ring_waddr = {pw_group[3:0], pw_word};
+
+  for (genvar j = 0; j < 3; j++) begin : g_bank
+    logic [23:0] bank [256];
+    always_ff @(posedge clk) begin
+      if (ring_write) bank[ring_waddr] <= pw_data[24*j +: 24];
+      ring_q[24*j +: 24] <= bank[ring_raddr[j]];
+    end
+  end
+
+  // LOADER
+  // The loader tags every group with a cache buffer as soon as it is queued, and asks for the
+  // next block in the cycle that the previous load ends, so the store's transfer time is the
+  // only cost per block.
+  typedef enum logic [1:0] {L_SCAN, L_SETTLE} loader_state_t;
+  loader_state_t lstate;
+
+  logic       last_buffer, have_block, slot_zero, loading, start_taken;
+  logic [6:0] last_block;
+  logic [1:0] ready;
+  logic [5:0] users_of [2];
+  logic [1:0] settle;
+  logic       release_pulse, release_buffer;
+  logic       load_free;
+
+  logic [3:0] lentry;
+  assign lentry    = load_ptr[3:0];
+  assign load_free = !loading || det_ld_done;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lstate         <= L_SCAN;
+      load_ptr       <= '0;
+      det_slot_start <= 1'b0;
+      det_req        <= 1'b0;
+      det_block      <= '0;
+      last_buffer    <= 1'b0;
+      last_block     <= '0;
+      have_block     <= 1'b0;
+      slot_zero      <= 1'b1;
+      loading        <= 1'b0;
+      ready          <= '0;
+      settle         <= '0;
+      start_taken    <= 1'b0;
+      users_of[0]    <= '0;
+      users_of[1]    <= '0;
+    end else begin
+      logic [1:0] add;
+      add = '0;
+      det_slot_start <= 1'b0;
+      det_req        <= 1'b0;
+      if (det_ld_done && loading) begin
+        loading <= 1'b0;
+        ready[last_buffer] <= 1'b1;
+      end
+
+      case (lstate)
+        L_SCAN: if (load_ptr != write_ptr) begin
+          if (q_start[lentry] && !start_taken) begin
+            // the set switches here, after every load of the previous slot has ended
+            if (load_free) begin
+              det_slot_start <= 1'b1;
+              start_taken    <= 1'b1;
+              have_block     <= 1'b0;
+              settle         <= 2'd3;
+              lstate         <= L_SETTLE;
+            end
+          end else if (!q_group[lentry]) begin
+            load_ptr    <= load_ptr + 5'd1;
+            start_taken <= 1'b0;
+          end else if (slot_zero) begin
+            q_zero[lentry]   <= 1'b1;
+            q_buffer[lentry] <= last_buffer;
+            load_ptr         <= load_ptr + 5'd1;
+            start_taken      <= 1'b0;
+          end else if (have_block && q_block[lentry] == last_block) begin
+            q_zero[lentry]   <= 1'b0;
+            q_buffer[lentry] <= last_buffer;
+            add[last_buffer] = 1'b1;
+            load_ptr         <= load_ptr + 5'd1;
+            start_taken      <= 1'b0;
+          end else if (load_free && users_of[!last_buffer] == '0) begin
+            det_req          <= 1'b1;
+            det_block        <= q_block[lentry];
+            loading          <= 1'b1;
+            ready[!last_buffer] <= 1'b0;
+            last_buffer      <= !last_buffer;
+            last_block       <= q_block[lentry];
+            have_block       <= 1'b1;
+            q_zero[lentry]   <= 1'b0;
+            q_buffer[lentry] <= !last_buffer;
+            add[!last_buffer] = 1'b1;
+            load_ptr         <= load_ptr + 5'd1;
+            start_taken      <= 1'b0;
+          end
+        end
+        L_SETTLE: begin
+          settle <= settle - 2'd1;
+          if (settle == 2'd1) begin
+            slot_zero <= !det_set_valid;
+            lstate    <= L_SCAN;
+          end
+        end
+        default: lstate <= L_SCAN;
+      endcase
+
+      for (int b = 0; b < 2; b++) begin
+        users_of[b] <= users_of[b] + 6'(add[b]) - 6'(release_pulse && release_buffer == 1'(b));
+      end
+    end
+  end
+
+  // WEIGHT CACHE
+  logic         read_buffer;
+  logic [3:0]   read_antenna;
+  logic [203:0] cache_q0, cache_q1;
+  logic [5:0]   cache_lane1;
+
+  mac_weight_cache #(.WIDTH(34)) u_cache (
+    .clk          (clk),
+    .rst          (rst),
+    .load_buffer  (last_buffer),
+    .ld_valid     (loading ? det_ld_valid : 2'b00),
+    .ld_addr0     (det_ld_addr0),
+    .ld_addr1     (det_ld_addr1),
+    .ld_data0     (det_ld_data0),
+    .ld_data1     (det_ld_data1),
+    .read_buffer  (read_buffer),
+    .read_antenna (read_antenna),
+    .read_data0   (cache_q0),
+    .read_data1   (cache_q1),
+    .read_lane1   (cache_lane1)
+  );
+
+  // PROCESSOR
+  // A group runs for 16 cycles, antenna k in cycle k, all three subcarriers and six users.
+  logic       running;
+  logic [3:0] antenna;
+  logic [3:0] pentry;
+  assign pentry = proc_ptr[3:0];
+
+  logic       issue_valid, issue_first, issue_last, issue_zero;
+  logic [1:0] issue_rot;
+  logic [11:0] issue_group;
+  logic [4:0]  issue_slot;
+
+  // Word address of antenna k in each bank: subcarrier sc = (bank - k) mod 3 sits at
+  // position 16 sc + k of the group, word (16 sc + k) / 3.
+  function automatic logic [11:0] ring_words(input logic [3:0] k);
+    case (k)
+      4'd0: return {4'd10, 4'd5, 4'd0};
+      4'd1: return {4'd5, 4'd0, 4'd11};
+      4'd2: return {4'd0, 4'd11, 4'd6};
+      4'd3: return {4'd11, 4'd6, 4'd1};
+      4'd4: return {4'd6, 4'd1, 4'd12};
+      4'd5: return {4'd1, 4'd12, 4'd7};
+      4'd6: return {4'd12, 4'd7, 4'd2};
+      4'd7: return {4'd7, 4'd2, 4'd13};
+      4'd8: return {4'd2, 4'd13, 4'd8};
+      4'd9: return {4'd13, 4'd8, 4'd3};
+      4'd10: return {4'd8, 4'd3, 4'd14};
+      4'd11: return {4'd3, 4'd14, 4'd9};
+      4'd12: return {4'd14, 4'd9, 4'd4};
+      4'd13: return {4'd9, 4'd4, 4'd15};
+      4'd14: return {4'd4, 4'd15, 4'd10};
+      4'd15: return {4'd15, 4'd10, 4'd5};
+      default: return '0;
+    endcase
+  endfunction
+
+  function automatic logic [1:0] mod3(input logic [3:0] k);
+    case (k)
+      4'd0, 4'd3, 4'd6, 4'd9, 4'd12, 4'd15: return 2'd0;
+      4'd1, 4'd4, 4'd7, 4'd10, 4'd13:       return 2'd1;
+      default:                              return 2'd2;
+    endcase
+  endfunction
+
+  // The next group's readiness is registered a cycle ahead, so the start decision starts
+  // from flip-flops. A group's fields are taken when it starts and held while it runs.
+  logic [4:0] next_ptr;
+  logic [3:0] nentry;
+  logic       head_ready, follow_ready, pointer_moved;
+  assign next_ptr = proc_ptr + 5'd1;
+  assign nentry   = next_ptr[3:0];
+
+  always_ff @(posedge clk) begin
+    head_ready   <= proc_ptr != load_ptr && q_group[pentry] && q_complete[pentry]
+                 && (q_zero[pentry] || ready[q_buffer[pentry]]);
+    follow_ready <= next_ptr != load_ptr && q_group[nentry] && q_complete[nentry]
+                 && (q_zero[nentry] || ready[q_buffer[nentry]]);
+  end
+
+  logic        run_buffer, run_zero;
+  logic [11:0] run_group;
+  logic [4:0]  run_slot;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      proc_ptr        <= '0;
+      running         <= 1'b0;
+      antenna         <= '0;
+      issue_valid     <= 1'b0;
+      proc_done_pulse <= 1'b0;
+      release_pulse   <= 1'b0;
+      pointer_moved   <= 1'b1;
+    end else begin
+      logic start;
+      issue_valid     <= 1'b0;
+      proc_done_pulse <= 1'b0;
+      release_pulse   <= 1'b0;
+      pointer_moved   <= 1'b0;
+      start = 1'b0;
+      if (!running) begin
+        if (proc_ptr != load_ptr && !q_group[pentry]) begin
+          proc_ptr      <= next_ptr;
+          pointer_moved <= 1'b1;
+        end else if (head_ready && !pointer_moved) begin
+          start = 1'b1;
+        end
+      end else begin
+        issue_valid <= 1'b1;
+        issue_first <= antenna == 4'd0;
+        issue_last  <= antenna == 4'd15;
+        issue_zero  <= run_zero;
+        issue_rot   <= mod3(antenna);
+        issue_group <= run_group;
+        issue_slot  <= run_slot;
+        antenna     <= antenna + 4'd1;
+        if (antenna == 4'd15) begin
+          running         <= 1'b0;
+          proc_ptr        <= next_ptr;
+          pointer_moved   <= 1'b1;
+          proc_done_pulse <= 1'b1;
+          proc_done_entry <= pentry;
+          release_pulse   <= !run_zero;
+          release_buffer  <= run_buffer;
+          start = follow_ready;
+        end
+      end
+      if (start) begin
+        // the entry is proc_ptr when idle, or the next one after the last antenna
+        logic [3:0] entry;
+        entry      = running ? nentry : pentry;
+        running    <= 1'b1;
+        antenna    <= 4'd0;
+        run_buffer <= q_buffer[entry];
+        run_zero   <= q_zero[entry];
+        run_group  <= q_index[entry];
+        run_slot   <= q_slot[entry];
+      end
+    end
+  end
+
+  // The RAMs are read one cycle after the issue, from the issue registers, so their
+  // addresses do not depend on the start decision.
+  logic       issue_buffer;
+  logic [3:0] issue_antenna;
+
+  always_ff @(posedge clk) begin
+    issue_buffer  <= run_buffer;
+    issue_antenna <= antenna;
+  end
+
+  assign read_buffer  = issue_buffer;
+  assign read_antenna = issue_antenna;
+  logic [11:0] words;
+  assign words = ring_words(issue_antenna);
+  for (genvar j = 0; j < 3; j++) begin : g_raddr
+    assign ring_raddr[j] = {issue_group[3:0], words[4*j +: 4]};
+  end
+
+  logic        ram_valid, ram_first, ram_last, ram_zero;
+  logic [1:0]  ram_rot;
+  logic [11:0] ram_group;
+  logic [4:0]  ram_slot;
+
+  always_ff @(posedge clk) begin
+    ram_valid <= issue_valid && !rst;
+    ram_first <= issue_first;
+    ram_last  <= issue_last;
+    ram_zero  <= issue_zero;
+    ram_rot   <= issue_rot;
+    ram_group <= issue_group;
+    ram_slot  <= issue_slot;
+  end
+
+  // RAM OUTPUT REGISTERS
+  // The block RAM's clock-to-output delay is 4.9 ns, so its data and the cache's go into
+  // plain registers before any selection.
+  logic         rq_valid, rq_first, rq_last, rq_zero;
+  logic [1:0]   rq_rot;
+  logic [11:0]  rq_group;
+  logic [4:0]   rq_slot;
+  logic [71:0]  rq_ring;
+  logic [203:0] rq_w0, rq_w1;
+  logic [5:0]   rq_lane1;
+
+  always_ff @(posedge clk) begin
+    rq_valid <= ram_valid && !rst;
+    rq_first <= ram_first;
+    rq_last  <= ram_last;
+    rq_zero  <= ram_zero;
+    rq_rot   <= ram_rot;
+    rq_group <= ram_group;
+    rq_slot  <= ram_slot;
+    rq_ring  <= ring_q;
+    rq_w0    <= cache_q0;
+    rq_w1    <= cache_q1;
+    rq_lane1 <= cache_lane1;
+  end
+
+  // RAM OUTPUTS
+  // Subcarriers and lanes are selected here, one stage before the pre-adders.
+  logic        rd_valid, rd_first, rd_last;
+  logic [11:0] rd_group;
+  logic [4:0]  rd_slot;
+  logic [23:0] rd_sample [3];
+  logic [33:0] rd_weight [6];
+
+  always_ff @(posedge clk) begin
+    rd_valid <= rq_valid && !rst;
+    rd_first <= rq_first;
+    rd_last  <= rq_last;
+    rd_group <= rq_group;
+    rd_slot  <= rq_slot;
+    // subcarrier sc is in bank (sc + k) mod 3
+    case (rq_rot)
+      2'd0:    begin rd_sample[0] <= rq_ring[23:0];  rd_sample[1] <= rq_ring[47:24]; rd_sample[2] <= rq_ring[71:48]; end
+      2'd1:    begin rd_sample[0] <= rq_ring[47:24]; rd_sample[1] <= rq_ring[71:48]; rd_sample[2] <= rq_ring[23:0];  end
+      default: begin rd_sample[0] <= rq_ring[71:48]; rd_sample[1] <= rq_ring[23:0];  rd_sample[2] <= rq_ring[47:24]; end
+    endcase
+    for (int u = 0; u < 6; u++) begin
+      rd_weight[u] <= rq_zero ? 34'd0 : rq_lane1[u] ? rq_w1[34*u +: 34] : rq_w0[34*u +: 34];
+    end
+  end
+
+  // OPERANDS
+  // The pre-added operands go straight into the multipliers' input registers.
+  logic              op_valid, op_first, op_last;
+  logic [11:0]       op_group;
+  logic [4:0]        op_slot;
+  logic signed [11:0] y_i [3];
+  logic signed [12:0] y_d [3], y_s [3];
+  logic signed [16:0] w_i [6], w_q [6];
+  logic signed [17:0] w_s [6];
+
+  always_comb begin
+    for (int sc = 0; sc < 3; sc++) begin
+      y_i[sc] = rd_sample[sc][23:12];
+      y_d[sc] = 13'(signed'(rd_sample[sc][11:0])) - 13'(signed'(rd_sample[sc][23:12]));
+      y_s[sc] = 13'(signed'(rd_sample[sc][23:12])) + 13'(signed'(rd_sample[sc][11:0]));
+    end
+    for (int u = 0; u < 6; u++) begin
+      w_i[u] = rd_weight[u][33:17];
+      w_q[u] = rd_weight[u][16:0];
+      w_s[u] = 18'(signed'(rd_weight[u][33:17])) + 18'(signed'(rd_weight[u][16:0]));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    op_valid <= rd_valid && !rst;
+    op_first <= rd_first;
+    op_last  <= rd_last;
+    op_group <= rd_group;
+    op_slot  <= rd_slot;
+  end
+
+  // PRODUCTS
+  // Three multipliers a MAC: k1 = yI (wI + wQ), k2 = wI (yQ - yI), k3 = wQ (yI + yQ).
+  // The pre-added weight fits 18 bits because W is 17-bit. Products come two cycles after
+  // the operands.
+  logic               mul_valid, mul_first, mul_last;
+  logic [11:0]        mul_group;
+  logic [4:0]         mul_slot;
+  logic signed [29:0] k1 [18], k2 [18], k3 [18];
+
+  always_ff @(posedge clk) begin
+    mul_valid <= op_valid && !rst;
+    mul_first <= op_first;
+    mul_last  <= op_last;
+    mul_group <= op_group;
+    mul_slot  <= op_slot;
+  end
+
+  for (genvar sc = 0; sc < 3; sc++) begin : g_sub
+    for (genvar u = 0; u < 6; u++) begin : g_user
+      /* verilator lint_off UNUSEDSIGNAL */
+      logic signed [35:0] p1, p2, p3;     // the products have at most 30 significant bits
+      /* verilator lint_on UNUSEDSIGNAL */
+      mac_mult u_k1 (.clk(clk), .a(18'(y_i[sc])), .b(w_s[u]),       .p(p1));
+      mac_mult u_k2 (.clk(clk), .a(18'(w_i[u])),  .b(18'(y_d[sc])), .p(p2));
+      mac_mult u_k3 (.clk(clk), .a(18'(w_q[u])),  .b(18'(y_s[sc])), .p(p3));
+      assign k1[6*sc + u] = 30'(p1);
+      assign k2[6*sc + u] = 30'(p2);
+      assign k3[6*sc + u] = 30'(p3);
+    end
+  end
+
+  // ACCUMULATORS
+  // acc1 starts at 2^15, the rounding half of the soft output, and carries it into both parts.
+  logic               acc_done;
+  logic [11:0]        acc_group;
+  logic [4:0]         acc_slot;
+  logic signed [33:0] acc1 [18], acc2 [18], acc3 [18];
+
+  always_ff @(posedge clk) begin
+    acc_done <= mul_valid && mul_last && !rst;
+    if (mul_valid && mul_last) begin
+      acc_group <= mul_group;
+      acc_slot  <= mul_slot;
+    end
+    for (int i = 0; i < 18; i++) begin
+      if (mul_valid) begin
+        acc1[i] <= (mul_first ? 34'sd32768 : acc1[i]) + 34'(k1[i]);
+        acc2[i] <= (mul_first ? 34'sd0 : acc2[i]) + 34'(k2[i]);
+        acc3[i] <= (mul_first ? 34'sd0 : acc3[i]) + 34'(k3[i]);
+      end
+    end
+  end
+
+  // COMBINE
+  logic               sum_done;
+  logic [11:0]        sum_group;
+  logic [4:0]         sum_slot;
+  logic signed [33:0] sum_i [18], sum_q [18];
+
+  always_ff @(posedge clk) begin
+    sum_done <= acc_done && !rst;
+    if (acc_done) begin
+      sum_group <= acc_group;
+      sum_slot  <= acc_slot;
+      for (int i = 0; i < 18; i++) begin
+        sum_i[i] <= acc1[i] - acc3[i];
+        sum_q[i] <= acc1[i] + acc2[i];
+      end
+    end
+  end
+
+  // SOFT OUTPUT
+  function automatic logic [7:0] soft_round(input logic signed [17:0] top);
+    if (top > 18'sd127)       return 8'h7F;
+    else if (top < -18'sd128) return 8'h80;
+    else                      return top[7:0];
+  endfunction
+
+  logic [95:0] hold [3];
+  logic [1:0]  out_count;
+  logic [12:0] out_base;
+  logic [4:0]  out_slot;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      soft_valid <= 1'b0;
+      out_count  <= '0;
+    end else begin
+      soft_valid <= 1'b0;
+      if (sum_done) begin
+        for (int sc = 0; sc < 3; sc++) begin
+          for (int u = 0; u < 6; u++) begin
+            hold[sc][16*u +: 16] <= {soft_round(sum_i[6*sc + u][33:16]), soft_round(sum_q[6*sc + u][33:16])};
+          end
+        end
+        out_base  <= (13'(sum_group) << 1) + 13'(sum_group);
+        out_slot  <= sum_slot;
+        out_count <= 2'd3;
+      end else if (out_count != 2'd0) begin
+        soft_valid <= 1'b1;
+        soft_data  <= hold[3 - int'(out_count)];
+        soft_vec   <= out_base + 13'(3 - int'(out_count));
+        soft_slot  <= out_slot;
+        out_count  <= out_count - 2'd1;
+      end
+    end
+  end
+
+endmodule

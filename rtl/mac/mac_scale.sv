@@ -1,0 +1,148 @@
+// Global downlink scale c = floor(2047 2^z / (22 max_a S_a B_a)) with a 17-bit mantissa.
+module mac_scale (
+  input  logic          clk,
+  input  logic          rst,
+
+  input  logic          start,            // pulse, bounds stable from here to done
+  input  logic          bound_valid,      // weight_bound belongs to a newly frozen set
+  input  logic [511:0]  weight_bound,     // S_a, antenna a in bits 32a+31:32a, unsigned
+  input  logic [191:0]  coef_bound,       // B_a, antenna a in bits 12a+11:12a, unsigned
+
+  output logic          done,             // pulse
+  output logic [16:0]   mantissa,         // 0 when every bound is 0
+  output logic [5:0]    exponent
+);
+
+  typedef enum logic [2:0] {IDLE, MULTIPLY, NORMALIZE, DIVIDE, FINISH} state_t;
+  state_t state;
+
+  // When no new set is frozen the precoder keeps its set, so the bounds of the last frozen
+  // set are kept with it.
+  logic [511:0] held_bound;
+
+  always_ff @(posedge clk) begin
+    if (rst) held_bound <= '0;
+    else if (start && bound_valid) held_bound <= weight_bound;
+  end
+
+  // MULTIPLY
+  // S_a B_a as two 16-bit halves of S_a on one multiplier, two cycles an antenna.
+  logic [5:0]         step;
+  logic [3:0]         antenna;
+  logic               half;
+  logic signed [17:0] mul_a, mul_b;
+  logic signed [35:0] mul_p;
+  logic               mul_valid, mul_half, prod_valid, prod_half;
+  logic [27:0]        low_part;
+  logic [43:0]        peak;
+
+  always_ff @(posedge clk) begin
+    mul_p      <= mul_a * mul_b;
+    prod_valid <= mul_valid;
+    prod_half  <= mul_half;
+  end
+
+  // NORMALIZE AND DIVIDE
+  logic [49:0] divisor;
+  logic [5:0]  leading;
+  logic [50:0] remainder;
+  logic [17:0] quotient;
+  logic [4:0]  bit_count;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state     <= IDLE;
+      done      <= 1'b0;
+      mantissa  <= '0;
+      exponent  <= '0;
+      mul_valid <= 1'b0;
+    end else begin
+      done      <= 1'b0;
+      mul_valid <= 1'b0;
+      case (state)
+        IDLE: if (start) begin
+          state   <= MULTIPLY;
+          step    <= '0;
+          antenna <= '0;
+          half    <= 1'b0;
+          peak    <= '0;
+        end
+
+        MULTIPLY: begin
+          if (step < 6'd32) begin
+            logic [31:0] bound;
+            bound     = held_bound[32*antenna +: 32];
+            mul_a     <= 18'(half ? bound[31:16] : bound[15:0]);
+            mul_b     <= 18'(coef_bound[12*antenna +: 12]);
+            mul_valid <= 1'b1;
+            mul_half  <= half;
+            half      <= !half;
+            if (half) antenna <= antenna + 4'd1;
+          end
+          step <= step + 6'd1;
+          if (prod_valid) begin
+            if (!prod_half) begin
+              low_part <= 28'(mul_p);
+            end else begin
+              logic [43:0] product;
+              product = (44'(mul_p) << 16) + 44'(low_part);
+              if (product > peak) peak <= product;
+            end
+          end
+          if (step == 6'd35) begin
+            // divisor 22 P, normalized below
+            divisor <= (50'(peak) << 4) + (50'(peak) << 2) + (50'(peak) << 1);
+            leading <= '0;
+            if (peak == '0) state <= FINISH;
+            else state <= NORMALIZE;
+          end
+        end
+
+        NORMALIZE: begin
+          if (divisor[49]) begin
+            remainder <= 51'(2047) << 38;
+            quotient  <= '0;
+            bit_count <= '0;
+            state     <= DIVIDE;
+          end else begin
+            divisor <= divisor << 1;
+            leading <= leading + 6'd1;
+          end
+        end
+
+        DIVIDE: begin
+          // restoring division, Q = floor(2047 2^56 / divisor) over 18 quotient bits
+          logic [50:0] shifted;
+          shifted = remainder << 1;
+          if (shifted >= 51'(divisor)) begin
+            remainder <= shifted - 51'(divisor);
+            quotient  <= {quotient[16:0], 1'b1};
+          end else begin
+            remainder <= shifted;
+            quotient  <= {quotient[16:0], 1'b0};
+          end
+          bit_count <= bit_count + 5'd1;
+          if (bit_count == 5'd17) state <= FINISH;
+        end
+
+        FINISH: begin
+          if (divisor == '0) begin
+            mantissa <= '0;
+            exponent <= '0;
+          end else if (quotient[17]) begin
+            mantissa <= quotient[17:1];
+            exponent <= 6'd55 - leading;
+          end else begin
+            mantissa <= quotient[16:0];
+            exponent <= 6'd56 - leading;
+          end
+          done  <= 1'b1;
+          state <= IDLE;
+        end
+
+        default: state <= IDLE;
+      endcase
+    end
+  end
+
+endmodule
