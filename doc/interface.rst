@@ -165,7 +165,7 @@ Signal                Width  Dir  Meaning
 ``busy``, ``done``    1      out  set in progress; pulse when the last word of the set is written
 ====================  =====  ===  ===========================================================
 
-The channel store drives ``ch_rd_data`` from the bank the handoff gave the QR engine; the weight store writes ``w_*`` into the bank it gave the engine. Bank selection, set numbers and resets are the handoff protocol's and are specified with it.
+The channel store drives ``ch_rd_data`` from the bank the handoff gave the QR engine; the weight store writes ``w_*`` into the bank it gave the engine. Bank selection, set numbers and resets are the handoff protocol's and are specified with it. The engine writes all 96 words of a block before the first word of the next block, and it registers ``ch_rd_data`` before any logic, because the store's last OR stage reaches the port unregistered.
 
 Weight readers (core_clk)
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -188,6 +188,16 @@ Signal              Width  Dir  Meaning (one set per reader; r = det or pre)
 ==================  =====  ===  ==============================================================
 
 A request made before the previous block's ``r_ld_done`` is an error that the store counts and ignores.
+
+- The words are full 17-bit weights. The precoder rounds them to its 12-bit mantissas with ``r_ld_exp`` (0 to 6) by the rule of the precoder section.
+- A block load takes at most 58 cycles from ``r_req`` to ``r_ld_done``. The detector needs it within 63 cycles to keep its rate.
+- ``r_set_valid`` comes from the handoff controller.
+- A reader raises ``r_slot_start`` before it requests block 0 of its new slot, because a request before the boundary loads the old set.
+
+Scale and freeze
+~~~~~~~~~~~~~~~~
+
+At ``pre_freeze`` the weight store freezes the precoder's next set and the calibration unit its next table. The store puts the set's antenna bounds on ``pre_next_bound`` (16 x 32 bits) with ``pre_next_set_valid`` in the 17th core_clk cycle after ``pre_freeze``, and calibration gives ``coef_bound`` (16 x 12 bits) with ``freeze_valid`` one cycle after it. The scale unit starts 20 cycles after ``pre_freeze`` and must finish before ``pre_slot_start``, so ``pre_freeze`` must lead ``pre_slot_start`` by more than the scale's latency. Frame timing gives 256 lane_clk cycles (2.08 us).
 
 Register map
 ------------
