@@ -35,7 +35,7 @@ In every seed routing is 60 to 70% of the path. The engine spreads over 40% of t
 - -r is registered with the column broadcast's source, one cycle before the multiplier.
 - The column shift is registered before the shift table and the exponent registers are written. The shift is still in place when the first word of the column leaves the 18-cycle load delay.
 
-Both passed `make qr-smoke` (six sets). A run 6 on these fixes was started on seeds 1 and 3. Its figures, if any, are in the specification's results table.
+Both passed `make qr-smoke` (six sets) and went into run 6 (`runs/qr-ooc-6`).
 
 ## Not checked
 
