@@ -14,7 +14,7 @@ FULL_TARGETS :=
 include $(sort $(wildcard mk/*.mk))
 
 .PHONY: test model full clean
-CHECK_JOBS ?= 4
+CHECK_JOBS ?= 5
 
 test:
 	tools/run_checks.sh $(CHECK_JOBS) $(TEST_TARGETS)

@@ -178,6 +178,16 @@ def checks_for(path):
     return targets
 
 
+def baseline_passed(folder, targets):
+    """Targets must have passed on the clean tree, or a failure proves nothing."""
+    bad = []
+    for target in targets:
+        path = os.path.join(folder, target + ".status")
+        if not os.path.exists(path) or open(path).read().split()[0] != "0":
+            bad.append(target)
+    return bad
+
+
 def run(args):
     rows = [r for r in read_table() if r["status"] == "active"]
     if not rows:
@@ -212,6 +222,11 @@ def run(args):
             print("MISS  %s: no checks listed for %s" % (row["id"], row["file"]))
             missed += 1
             continue
+        unproven = baseline_passed(args.baseline, targets)
+        if unproven:
+            print("MISS  %s: %s did not pass on the clean tree" % (row["id"], " ".join(unproven)))
+            missed += 1
+            continue
         log = os.path.join(base, row["id"] + ".log")
         with open(log, "w") as f:
             rc = subprocess.run(["make", "--no-print-directory", "-k"] + targets, cwd=tree,
@@ -234,6 +249,7 @@ def main():
     d.add_argument("--seed", type=int, required=True)
     r = sub.add_parser("run")
     r.add_argument("--timeout", type=int, default=900)
+    r.add_argument("--baseline", required=True, help="status folder of the clean run (build/checks)")
     args = parser.parse_args()
     sys.exit(draw(args) if args.cmd == "draw" else run(args))
 

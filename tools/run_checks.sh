@@ -24,13 +24,25 @@ fi
 
 printf '%s\n' "$@" | xargs -P "$jobs" -I{} bash -c 'run_one "$@"' _ {} "$logdir"
 
-passed=0; failed=0
+# Listed misses are known failures that stay in the run; one that starts passing fails the run
+# until it is taken off the list.
+misses=tests/known_misses.txt
+listed() { [ -f "$misses" ] && grep -Eq "^$1:" "$misses"; }
+
+passed=0; failed=0; missed=0
 for target in "$@"; do
   if [ ! -f "$logdir/$target.status" ]; then
     echo "FAIL  $target (no status)"; failed=$((failed + 1)); continue
   fi
   read -r rc secs <"$logdir/$target.status"
-  if [ "$rc" -eq 0 ]; then
+  if listed "$target"; then
+    if [ "$rc" -eq 0 ]; then
+      echo "FAIL  $target passed but is listed in $misses"; failed=$((failed + 1))
+    else
+      echo "MISS  $target (listed: $(grep -E "^$target:" "$misses" | cut -d: -f2- | sed 's/^ *//'))"
+      missed=$((missed + 1))
+    fi
+  elif [ "$rc" -eq 0 ]; then
     echo "PASS  $target (${secs} s)"; passed=$((passed + 1))
   else
     echo "FAIL  $target (exit $rc, ${secs} s), last lines of $logdir/$target.log:"
@@ -38,5 +50,6 @@ for target in "$@"; do
     failed=$((failed + 1))
   fi
 done
+[ "$missed" -eq 0 ] || echo "listed misses still failing: $missed (see $misses)"
 echo "checks: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
