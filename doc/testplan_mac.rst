@@ -1,0 +1,111 @@
+MAC unit testbenches
+====================
+
+Four Verilator testbenches in tests/mac drive the detector, the downlink path (precoder, correction and global scale together), the global scale alone and the calibration unit at their ports, and compare what comes out with the reference model bit for bit. Each one prints a line per check and ends with ``N passed, M failed``. The generator (tests/mac/mac_vectors.py) draws every case from the model's own functions with fixed seeds: channels and radio factors from ``channel``, weights from the pilot estimate and ``qr_weights_blocks``, soft symbols from ``detect``, TX samples from ``compress``, ``precode``, ``slot_scale`` and ``correct``, and tables from ``calibration.coefficients``. It writes the cases into the build folder at every run. Only the scale runs are committed (tests/cases/mac/scale_runs.txt), and ``mac-tb-cases`` fails if the generator no longer reproduces them.
+
+Both weight readers see a stand-in for the weight store (``mac_store_model``). It switches the reader's set only at the reader's own slot boundary, latches the set in the cycle of the request, counts a request made during a load or without a set, and delivers a block in one of three ways:
+
+- ``ebr``: the read schedule of the weight store section, a read of up to four words every second cycle (even cycles for the detector, odd for the precoder), stopping at EBR 18, lanes 0 and 1 three cycles and lanes 2 and 3 four cycles after the read. Loads took at most 57 cycles.
+- ``pace``: ``ld_done`` a fixed number of cycles after the request, the 96 words spread evenly over the cycles between.
+- ``pairs``: two words of one user in each cycle, and every third cycle one word on port 1 alone (60 cycles).
+
+Sample streams enter at the links' average rate, 35 valid words in 36 cycles, and QAM vectors at three every 16 cycles from ``pre_slot_start``, as the interface note gives for the down-link release.
+
+Runs
+----
+
+Results are from run mac-tb-1, ``make mac-tb-cases mac-tb-scale mac-tb-calibration mac-tb-detector mac-tb-downlink``, on the files below. Together the five targets took 246 s on one to three cores of a loaded machine.
+
+===============================  ==================
+File                             SHA-256 (first 16)
+===============================  ==================
+rtl/mac/mac_calibration.sv       0c11dbdcaf2ff1ed
+rtl/mac/mac_correction.sv        eb517071859b4f08
+rtl/mac/mac_detector.sv          56e2680209e458a9
+rtl/mac/mac_mult.sv              eb3997b45d53bff0
+rtl/mac/mac_precoder.sv          c209fd81c045c33c
+rtl/mac/mac_scale.sv             2d2d71cefd889ff0
+rtl/mac/mac_weight_cache.sv      7b168327a2e60d54
+rtl/link/qam_map.sv              073d18afafa0822d
+model/mimo/detector.py           f8553d60b87dde15
+model/mimo/precoder.py           3b1f6cd733d10b24
+model/mimo/scale.py              c340405fef5f9013
+model/mimo/calibration.py        7f7553b4049a2018
+===============================  ==================
+
+=====================  ================================================================================  ============  =========
+Case                   What it checks                                                                    Result        Run
+=====================  ================================================================================  ============  =========
+detector slots         uplink slot on set 0, pilot slot on set 1 (switch at the boundary, symbol 0 as    pass          mac-tb-1
+                       zero soft symbols), a downlink slot that is not detected, an uplink slot without
+                       a set (all zero); every one of 25,200 vectors in order with its 14-bit index,
+                       one ``det_slot_start`` a slot within 70 cycles of the first word, no overrun,
+                       store at its real schedule
+detector extreme       17-bit corner weights and 12-bit corner samples of both signs, the worked         pass          mac-tb-1
+                       extreme (0 + 127j), 94,407 saturated components, and pairs of full-scale
+                       samples that cancel to a few LSB so the products run at their extremes while
+                       the soft symbols stay below 17; two words of one user a cycle, port 1 alone
+detector reset         core_clk reset for 40 cycles in mid-slot with the stream running, then a reset    pass          mac-tb-1
+                       that ends in the cycle before the next slot's first word; that slot complete
+detector load 63       full slot, every load 63 cycles (the detector's requirement): no overrun          pass          mac-tb-1
+detector load 65       full slot at 1.5 words a cycle and one cycle of latency                           **fail**      mac-tb-1
+detector load 66       ``det_overrun`` must appear; vectors that are still sent must be right            **fail**      mac-tb-1
+downlink               seven downlink slots and two after a reset: W^T x for 8,400 vectors a slot, sums  **fail**      mac-tb-1
+                       and TX words bit for bit, block exponents 0 to 6, tx positions once each and in
+                       order, the -2048 - 2048j mantissa with -15 + 15j levels (reduced sum), a
+                       40-vector early window and a dropped vector of a foreign slot, host mute, a
+                       frozen table that is not valid, ``cal_valid`` falling in mid-slot, a converted
+                       calibration slot without a set (44,800 pilot words, data muted), a data slot
+                       without a set, ``tx_muted``
+scale pair             the scale from exactly the frozen pair: a set with a larger bound and a new       pass          mac-tb-1
+                       table at the same boundary, then a slot without a new set whose bound input
+                       moves; worst-case levels (15 + 15j, signs aligned to b m on one antenna a
+                       subcarrier) reach 1,861 with no clamp and no ``tx_clipped``
+scale                  211 bound sets against ``slot_scale``: zero bounds (c = 0), the largest           pass          mac-tb-1
+                       bounds, one antenna, 200 random sets, held bounds with moving inputs; done
+                       within 172 cycles (longest 101), result held until the next start
+calibration            start-up conversion, tables of four captures equal to ``coefficients``            **fail**      mac-tb-1
+                       (1,600 entries each) with their bounds, swap at ``pre_slot_start``, old buffer
+                       kept, scheduled slots, relock with a valid table, relock in mid-capture,
+                       relock between freeze and swap, a gap, a cut reference path (h2 = 0), a
+                       truncated stream, a core_clk reset in mid-capture and a freeze in the first
+                       cycle after a reset
+=====================  ================================================================================  ============  =========
+
+Listed misses
+-------------
+
+- **Detector load 65.** At 1.5 words a cycle the load takes 65 cycles, above the 63 that the detector section requires. The queue overflows (33,864 ``det_overrun`` pulses), the first wrong vector is 1,824, the first missing one 1,992, and 6,228 vectors are not sent. The detector section predicts this. The interface note promises only 1.5 words a cycle on average, so the contract and the detector disagree. The weight store section gives at most 58 cycles, which passes. We keep the case until the interface note states the load time that the readers need.
+- **Detector load 66, data after an overrun.** A dropped group should leave the others intact, but 59 of the 1,392 vectors that were sent differ from the model. The first is slot 1 vector 1,296 (``cf3228a90cdc5ef01435253c``, model ``e6787cc7e8b72ae6382a2536``). Vectors 1,296 to 1,329 are wrong on subcarrier 0 of each group only, and from 1,332 to 1,391, the last one sent, most vectors are wrong. The first three wrong vectors equal neither the model with another block's weights nor the model with another subcarrier's samples. The specification says the group is dropped, so the RTL is wrong here.
+- **Downlink, tx_muted without a set.** In slot 14 the table is valid but no weight set is active, so every sum arrives with ``sum_zero`` and every data word is zero, as soft mute requires. ``tx_muted`` stays low 2,000 cycles into the slot, although the correction section lists a slot without a valid set among the soft-mute sources. The data are right, so this is a status miss of the correction.
+- **Calibration, truncated stream.** The RX stream of scheduled calibration slot 1 stops at word 30,000, and scheduled calibration slot 2 follows. The capture of slot 1 should fail at slot 2's first word, because the calibration section fails a capture on any gap, and slot 2 should then be captured. The RTL raises ``cal_failed`` only at slot 2 sample index 25,371, 8,457 words into the slot, and never starts a capture of slot 2. At the next freeze it offers no new table (``freeze_buffer`` equal to the active buffer, bounds of the old table), so the checks ``cal.freeze_buffer``, ``cal.bound`` and ``cal.table`` fail.
+
+Unclear in the specification
+----------------------------
+
+- ``cal_valid`` low "zeroes downlink data at once" gives no latency. The correction still sent 26 data words, the last 32 cycles after ``cal_valid`` fell, so the testbench accepts either value for 48 cycles and requires zero after.
+- The detector section says a reset "ignores the stream until it ends". The RTL sends nothing more of the slot in which the reset came (3,735 vectors of slot 1, then the next slot complete), so the interface's rule that every vector of an uplink slot is sent does not hold around a reset. The testbench accepts any prefix of that slot.
+- What the precoder does with vectors that arrive after a reset and before the next ``pre_slot_start`` is not specified, so ``pre_dropped`` is counted only before the first reset.
+- The type of the calibration pilot words on ``tx_type`` is not specified and is not checked.
+- The scale's exponent for c = 0 is not specified, so only the mantissa is compared there.
+- The detector section still gives 13-bit ``soft_vec`` and 6,000 vectors in a pilot slot (it is 7,200 data vectors), and the precoder section a window from 1 us to 30 us before ``pre_slot_start``. The testbenches follow the interface note.
+
+Planted faults
+--------------
+
+Every check was seen to fail on a bad input. The faults are plusargs (``+fault=NAME``), and each target runs its list after the clean runs (tests/mac/faults_*.txt). A fault passes when the bench exits non-zero and every named check fails. All 48 did in mac-tb-1. Most downlink fault runs stop 100 us after their first failure, which keeps the target near two and a half minutes.
+
+- Detector: a weight bit flipped on the load port (``det.data``, also with an overrun), the 100th and the last vector hidden (``det.missing``, ``det.complete``), a vector given slot 30 (``det.unexpected``), bit 13 of ``soft_vec`` set (``det.vec_width``), a changed soft symbol after the reset (``det.reset_data``), one ``det_slot_start`` not counted, a store that stays busy three cycles after ``ld_done`` (``store.requests``), a 70-cycle store (``det.no_overrun``), a 63-cycle store where an overrun is required (``det.overrun_seen``) and ``det_slot_start`` seen 100 cycles late (``det.slot_start_time``).
+- Downlink: conjugated weights, that is W^H (``pre.sum``, ``tx.data``), an output LSB changed, a bit in a zero sum, a present bit cleared, a sum word sent to group 4,000, a TX word hidden, moved back, given slot 31, type 1 or a repeated index, a pilot bit flipped, ``host_mute`` never driven (``tx.host_mute``, ``tx.muted``), ``freeze_valid`` forced high, ``cal_valid`` held high at the correction, the scale exponent lowered by one (``tx.no_clip``), the foreign vector not sent, 600 extra vectors before a slot start (``pre.no_overflow``), a scale start left out, the bound of another set (``scale.pair``), a busy store and a changed word after the reset.
+- Scale: an expected mantissa off by one, a start left out (``scale.done``, ``scale.latency``), non-zero bounds where zero was expected, and a second start during the hold.
+- Calibration: one RX word changed (``cal.table``), an expected bound changed, relocks not driven (``cal.relock_invalid``, ``cal.wset_invalidate``, ``cal.valid``), the slot tag moved by one (``cal.capturing``), ``cal_capturing`` inverted in an uplink slot, ``freeze_done`` seen a cycle late, type 0 in place of 2 (``cal.freeze_cal``), a cut reference path in the first capture (``cal.freeze_valid``, ``cal.failed``), the expected buffer inverted, a second ``pre_freeze`` before the slot start (``cal.freeze_hold``) and a stream cut at word 30,000 (``cal.capture_end``).
+
+We also built a copy of ``mac_mult`` that drops bit 17 of both operands, as a pre-add that needs 19 bits would. It passed the detector slots case and failed the extreme case with 8,077 of 8,400 vectors wrong. A changed line of the committed scale runs made ``mac-tb-cases`` fail.
+
+Not covered
+-----------
+
+- The weight store and the handoff. The stand-in follows their reader rules, but the relock case (a set completed after ``wset_invalidate`` must not be applied) needs the store and is left to the top-level testbench. The calibration testbench checks the unit's part: ``wset_invalidate`` pulses once, ``cal_valid`` falls, the frozen swap is dropped and the next downlink slot calibrates.
+- Power-up state. The benches start from zero registers only.
+- Inputs driven between clock edges. Under Verilator 5.046 ``mac_scale`` missed a ``start`` pulse that a testbench process raised a nanosecond after one edge and dropped after the next, while Icarus took it. The unit's ``start`` logic is a plain clocked state machine, so we take this for a scheduling effect of the simulator, and every testbench drives its inputs at the clock edge.
+- The up-link window after a detector reset and the TX FIFO after a correction reset, which belong to the links.

@@ -1,0 +1,254 @@
+`timescale 1ns / 1ps
+
+module tb_calibration;
+
+  `include "mac_check.svh"
+
+  logic clk = 1'b0;
+  logic rst = 1'b1;
+  always #5.425 clk = ~clk;                     // core_clk, 92.16 MHz
+
+  // DUT
+  logic          smp_valid = 1'b0;
+  logic [71:0]   smp_data = '0;
+  logic [17:0]   smp_index = '0;
+  logic [4:0]    smp_slot = '0;
+  logic          pre_freeze = 1'b0, pre_slot_start = 1'b0;
+  logic [4:0]    pre_slot = '0;
+  logic [1:0]    pre_type = '0;
+  logic          rf_relock = 1'b0, ref_lost = 1'b0;
+  logic          freeze_done, freeze_cal, freeze_valid, freeze_buffer;
+  logic [191:0]  coef_bound;
+  logic [11:0]   tab_addr = '0;
+  logic [23:0]   tab_data;
+  logic          wset_invalidate, cal_valid, cal_capturing, cal_failed;
+
+  mac_calibration dut (
+    .clk(clk), .rst(rst),
+    .smp_valid(smp_valid), .smp_data(smp_data), .smp_index(smp_index), .smp_slot(smp_slot),
+    .pre_freeze(pre_freeze), .pre_slot_start(pre_slot_start), .pre_slot(pre_slot),
+    .pre_type(pre_type), .rf_relock(rf_relock), .ref_lost(ref_lost),
+    .freeze_done(freeze_done), .freeze_cal(freeze_cal), .freeze_valid(freeze_valid),
+    .freeze_buffer(freeze_buffer), .coef_bound(coef_bound),
+    .tab_addr(tab_addr), .tab_data(tab_data),
+    .wset_invalidate(wset_invalidate), .cal_valid(cal_valid), .cal_capturing(cal_capturing),
+    .cal_failed(cal_failed)
+  );
+
+  // MODEL DATA
+  localparam int WORDS = 44800;
+  logic [71:0]   rx_words [5 * WORDS];
+  logic [23:0]   tables [4 * 1600];
+  logic [191:0]  bounds [4];
+
+  initial begin
+    $readmemh(case_file("rx.hex"), rx_words);
+    $readmemh(case_file("tables.hex"), tables);
+    $readmemh(case_file("bounds.hex"), bounds);
+    if (fault("bound")) bounds[1] ^= 192'h1;
+    if (fault("rx")) rx_words[100] ^= 72'h100;
+  end
+
+  // EVENT COUNTERS
+  int invalidates = 0, failures = 0, cycle = 0;
+
+  logic capturing_before = 1'b0;
+  always @(posedge clk) begin
+    if ($test$plusargs("trace") && (cal_capturing != capturing_before || cal_failed || pre_freeze || pre_slot_start))
+      $display("cycle %0d: cal_capturing %0b cal_failed %0b pre_freeze %0b pre_slot_start %0b smp_index %0d smp_slot %0d",
+               cycle, cal_capturing, cal_failed, pre_freeze, pre_slot_start, smp_index, smp_slot);
+    capturing_before <= cal_capturing;
+    cycle <= cycle + 1;
+    if (!rst) begin
+      if (wset_invalidate) invalidates++;
+      if (cal_failed) failures++;
+    end
+  end
+
+  // HELPERS
+  bit relocked = 1'b0;                          // a relock since the last pre_freeze
+
+  task automatic relock(input bit lost);
+    int count_before;
+    count_before = invalidates;
+    relocked = 1'b1;
+    if (lost) ref_lost <= !fault("no_relock");
+    else rf_relock <= !fault("no_relock");
+    @(posedge clk);
+    rf_relock <= 1'b0;
+    ref_lost <= 1'b0;
+    repeat (2) @(posedge clk);
+    check("cal.relock_invalid", !cal_valid, "cal_valid still high two cycles after the relock");
+    repeat (6) @(posedge clk);
+    check("cal.wset_invalidate", invalidates == count_before + 1,
+          $sformatf("%0d wset_invalidate pulses for one %s", invalidates - count_before,
+                    lost ? "ref_lost" : "rf_relock"));
+  endtask
+
+  // 35 words in 36 cycles, with an optional gap and a relock at a word
+  task automatic feed_slot(input int rx_id, input logic [4:0] slot, input int gap, input int relock_at,
+                        input bit capture, input int stop = WORDS, input int reset_at = -1);
+    for (int w = 0; w < WORDS; w++) begin
+      if (w == stop || (fault("short_stream") && w == 30000)) break;
+      if (w == relock_at) begin
+        smp_valid <= 1'b0;
+        relock(1'b0);
+      end
+      if (w == reset_at)
+        fork
+          begin
+            rst <= 1'b1;
+            repeat (40) @(posedge clk);
+            rst <= 1'b0;
+          end
+        join_none
+      if (w == 1000)
+        check(capture ? "cal.capturing" : "cal.ignores_other_slots",
+              (cal_capturing ^ (fault("capturing_flag") && !capture)) == capture,
+              $sformatf("slot %0d: cal_capturing %0b at word 1000", slot, cal_capturing));
+      smp_valid <= w != gap;
+      smp_index <= 18'(3 * w);
+      smp_slot <= slot + 5'(fault("slot_tag"));
+      smp_data <= rx_words[(fault("rx_cut") && rx_id == 0 ? 4 : rx_id) * WORDS + w];
+      @(posedge clk);
+      if (w % 35 == 34) begin
+        smp_valid <= 1'b0;
+        @(posedge clk);
+      end
+    end
+    smp_valid <= 1'b0;
+  endtask
+
+  // STIMULUS
+  int   script_fd;
+  bit   active_buffer = 1'b0;
+  bit   frozen_valid = 1'b0;
+  int   freeze_cycle = 0, done_cycle = 0;
+  logic [3:0] frozen_flags;
+  logic [191:0] frozen_bound;
+  int   failures_seen = 0;
+
+  initial begin
+    script_fd = open_case("script.txt");
+    repeat (8) @(posedge clk);
+    rst <= 1'b0;
+    repeat (4) @(posedge clk);
+    while (!stop_early() && next_op(script_fd)) begin
+      case (script_op)
+        "F": begin
+          pre_slot <= arg_a[4:0];
+          pre_type <= fault("type") && arg_b == 2 ? 2'd0 : arg_b[1:0];
+          pre_freeze <= 1'b1;
+          relocked = 1'b0;
+          @(posedge clk);
+          pre_freeze <= 1'b0;
+          freeze_cycle = cycle;
+          done_cycle = 0;
+          for (int k = 0; k < 40 && done_cycle == 0; k++) begin
+            @(posedge clk);
+            if (freeze_done) done_cycle = cycle;
+          end
+          if (fault("freeze_done")) done_cycle++;
+          check("cal.freeze_done", done_cycle - freeze_cycle == 20,
+                $sformatf("freeze_done %0d cycles after pre_freeze", done_cycle - freeze_cycle));
+          @(posedge clk);
+          frozen_flags = {freeze_cal, freeze_valid, freeze_buffer, 1'b0};
+          frozen_bound = coef_bound;
+          repeat (50) @(posedge clk);
+          if (fault("double_freeze")) begin
+            pre_type <= 2'd1;
+            pre_freeze <= 1'b1;
+            @(posedge clk);
+            pre_freeze <= 1'b0;
+          end
+          repeat (100) @(posedge clk);
+        end
+        "C": begin
+          logic want_buffer;
+          check("cal.freeze_cal", freeze_cal == arg_a[0],
+                $sformatf("slot %0d type %0d: freeze_cal %0b", pre_slot, pre_type, freeze_cal));
+          check("cal.freeze_valid", freeze_valid == arg_b[0],
+                $sformatf("slot %0d: freeze_valid %0b", pre_slot, freeze_valid));
+          frozen_valid = freeze_valid;
+          if (arg_c != 32'hffff) begin
+            want_buffer = (arg_c == 2 ? !active_buffer : active_buffer) ^ fault("buffer");
+            check("cal.freeze_buffer", freeze_buffer == want_buffer,
+                  $sformatf("slot %0d: freeze_buffer %0b, active %0b", pre_slot, freeze_buffer,
+                            active_buffer));
+          end
+          if (arg_d != 128'hffff)
+            check("cal.bound", coef_bound == bounds[arg_d[1:0]],
+                  $sformatf("slot %0d: coef_bound %h, expected %h", pre_slot, coef_bound,
+                            bounds[arg_d[1:0]]));
+        end
+        "P": begin
+          // a relock drops the frozen swap, so the frozen outputs may fall
+          if (!relocked)
+            check("cal.freeze_hold", {freeze_cal, freeze_valid, freeze_buffer, 1'b0} == frozen_flags
+                  && coef_bound == frozen_bound, "frozen outputs moved before pre_slot_start");
+          pre_slot_start <= 1'b1;
+          @(posedge clk);
+          pre_slot_start <= 1'b0;
+          if (frozen_valid && !relocked) active_buffer = freeze_buffer;
+          repeat (4) @(posedge clk);
+        end
+        "W": feed_slot(arg_a, arg_b[4:0], arg_c == 32'hffff || arg_c[31] ? -1 : int'(arg_c),
+                       arg_d == 128'hffff || arg_d[31] ? -1 : int'(arg_d[31:0]), 1'b1,
+                       arg_c[31] ? int'(arg_c[30:0]) : WORDS,
+                       arg_d != 128'hffff && arg_d[31] ? int'(arg_d[30:0]) : -1);
+        "R": begin
+          // the next operation comes in the first cycle after the reset
+          smp_valid <= 1'b0;
+          rst <= 1'b1;
+          repeat (arg_a) @(posedge clk);
+          rst <= 1'b0;
+        end
+        "U": feed_slot(arg_a, arg_b[4:0], -1, -1, 1'b0);
+        "A": begin
+          repeat (arg_a) @(posedge clk);
+          check("cal.capture_end", !cal_capturing, "cal_capturing still high after the slot");
+        end
+        "K": begin
+          check("cal.failed", (failures - failures_seen) == arg_a,
+                $sformatf("%0d cal_failed pulses, expected %0d", failures - failures_seen, arg_a));
+          failures_seen = failures;
+        end
+        "L": relock(arg_a[0]);
+        "I": repeat (arg_a) @(posedge clk);
+        "V": check("cal.valid", cal_valid == arg_a[0], $sformatf("cal_valid %0b", cal_valid));
+        "T": begin
+          int id, wrong;
+          bit buffer;
+          id = arg_a;
+          buffer = arg_b[0] ? !active_buffer : active_buffer;
+          wrong = 0;
+          // the entry is read one cycle after its address
+          for (int e = 0; e < 1600; e++) begin
+            tab_addr <= {buffer, 7'(e / 16), 4'(e % 16)};
+            @(posedge clk);
+            @(posedge clk);
+            if (tab_data != tables[id * 1600 + e]) begin
+              if (wrong < 4)
+                $display("table %0d entry block %0d antenna %0d: %h, expected %h", id, e / 16,
+                         e % 16, tab_data, tables[id * 1600 + e]);
+              wrong++;
+            end
+          end
+          check("cal.table", wrong == 0,
+                $sformatf("%0d of 1600 entries differ in buffer %0d (table %0d)", wrong, buffer, id));
+        end
+        "E": ;
+        default: check("script", 1'b0, script_op);
+      endcase
+    end
+    repeat (100) @(posedge clk);
+    finish_checks();
+  end
+
+  initial begin
+    #200ms;
+    check("timeout", 1'b0, "bench did not finish");
+    finish_checks();
+  end
+
+endmodule
