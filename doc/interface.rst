@@ -135,7 +135,7 @@ Soft-symbol stream (``soft``, core_clk, detector to user up link). The detector 
 ``soft_slot``   5      slot index
 ==============  =====  ================================================================
 
-QAM stream (``qam``, core_clk, user down link to precoder): ``qam_valid``, ``qam_data[47:0]`` with user u's index in bits 8u+7:8u, ``qam_vec[13:0]`` and ``qam_slot[4:0]``, as for the soft-symbol stream. Missing indices arrive as index ``8'h00`` with ``qam_valid`` set, so the precoder sees every vector of a window exactly once.
+QAM stream (``qam``, core_clk, user down link to precoder): ``qam_valid``, ``qam_data[47:0]`` with user u's index in bits 8u+7:8u, ``qam_zero[5:0]``, ``qam_vec[13:0]`` and ``qam_slot[4:0]``, as for the soft-symbol stream. Bit u of ``qam_zero`` marks user u's symbol as a zero symbol (x_u = 0), and the precoder then ignores that user's index. Every index is valid, because ``8'h00`` is the point -15 - 15j, so a missing index is sent as a zero symbol with ``qam_valid`` set. The precoder therefore sees every vector of a window exactly once.
 
 Stores
 ------

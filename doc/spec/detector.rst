@@ -20,7 +20,7 @@ The processor takes a new group in the cycle that follows the last antenna of th
 Slots and symbols
 ~~~~~~~~~~~~~~~~~
 
-The detector takes words whose ``smp_type`` is 0 (uplink) or 1 (uplink with pilot). In a type 1 slot symbol 0 is the pilot and is not detected, which leaves 6,000 vectors. Words of type 2 and 3 are not detected, but their slot still passes through the reader's slot boundary below.
+The detector takes words whose ``smp_type`` is 0 (uplink) or 1 (uplink with pilot) and emits all 8,400 vectors of such a slot, in order. In a type 1 slot symbol 0 is the pilot. Its 400 groups still pass through the queue and the processor in their place, but with zero weights, so vectors 0 to 1,199 leave as zero soft symbols at the same rate and time as in a type 0 slot. The user up link opens its window from the first vector of a slot, and with this rule every uplink slot starts at vector 0 and runs at the sample rate. Words of type 2 and 3 are not detected, but their slot still passes through the reader's slot boundary below.
 
 A word with sample index n lies in group ``g = n div 48`` (vectors 3g to 3g + 2) at word ``(n mod 48) / 3``. The group's block is ``b = (g mod 400) div 4`` and its symbol is ``g div 400``. The RTL takes ``g`` as ``floor(10923 (n div 16) / 2^15)``, which equals ``(n div 16) div 3`` for every vector below 8,400.
 
@@ -52,7 +52,7 @@ Samples wait in three block RAMs of 256 x 24 bits. Word w of group g writes samp
 Weight loading
 ~~~~~~~~~~~~~~
 
-Every group entry in a 16-entry queue is tagged with a cache buffer as soon as its first word arrives. When a group needs a block that is not the last one loaded, the loader asks the weight store for it (``det_req``, ``det_block``) into the other buffer, once no queued group still uses that buffer. It asks in the cycle in which the previous load's ``det_ld_done`` arrives, so the turnaround is one cycle. A group starts only when its buffer's load has ended.
+Every group entry in a 16-entry queue is tagged with a cache buffer as soon as its first word arrives. A pilot group is marked in the queue, and the loader flags it zero as it does every group of a slot without a weight set, so it never requests a block for it. When a group needs a block that is not the last one loaded, the loader asks the weight store for it (``det_req``, ``det_block``) into the other buffer, once no queued group still uses that buffer. It asks in the cycle in which the previous load's ``det_ld_done`` arrives, so the turnaround is one cycle. A group starts only when its buffer's load has ended.
 
 The cache has two copies, one per load lane, of six user RAMs of 32 x 34 bits (two buffers of 16 antennas), and a flag per entry that marks which lane wrote it last. Both load words of a cycle can therefore address the same user.
 
@@ -66,7 +66,7 @@ The first word of every slot, of any type, puts a slot-start entry in the queue.
 Output
 ~~~~~~
 
-The three vectors of a group leave on consecutive cycles, in vector order, after the group's last accumulation. ``soft_vec`` is the vector index ``symbol * 1200 + subcarrier``. The interface gives it 13 bits, which cannot hold vectors 8,192 to 8,399, so the detector sends the low 13 bits and the field should be widened to 14.
+The three vectors of a group leave on consecutive cycles, in vector order, after the group's last accumulation. ``soft_vec`` is the 14-bit vector index ``symbol * 1200 + subcarrier`` (0 to 8,399).
 
 Ports
 ~~~~~
@@ -89,13 +89,17 @@ A reset clears the queue, the loader and the output, and ignores the stream unti
 Measured figures
 ~~~~~~~~~~~~~~~~
 
-The out-of-context run ``runs/mac-ooc-1`` (seed 1, 123 MHz) gives 124.1 MHz with 9,800 LUT4, 5,203 flip-flops, 3 DP16KD and 54 MULT18X18D, against the plan's 10,000 LUT4 and 54 MULTs for the MAC array. A debug testbench (not part of the repository) compared a full uplink slot at 35 words in 36 and a pilot slot against ``detect`` of the model: 8,880 and 1,440 vectors, no difference.
+The out-of-context run ``runs/mac-ooc-1`` (seed 1, 123 MHz) gave 124.1 MHz with 9,800 LUT4, 5,203 flip-flops, 3 DP16KD and 54 MULT18X18D, against the plan's 10,000 LUT4 and 54 MULTs for the MAC array. After the pilot-slot change the same command on seed 1 gave 126.0 MHz with 9,810 LUT4, 5,207 flip-flops, 3 DP16KD and 54 MULT18X18D. That rerun is not yet recorded under ``runs/``.
+
+The first placements of the change missed 123 MHz (110 to 116 MHz) on the path from ``loading`` through the load-valid gate into the cache's write flags. That logic had not changed, and in those placements ``loading`` sat beside the loader, 20 to 40 tiles from the cache. The gate now uses ``cache_open``, a copy of ``loading`` with the same set and clear, so the placer can keep it beside the cache. The margin on seed 1 is 2.4%, and other seeds were not run.
+
+A debug testbench (not part of the repository) compared an uplink slot, a pilot slot and a slot without a weight set, 25,200 vectors at 35 words in 36, against ``detect`` of the model with no difference. It counted 8,400 vectors in the pilot slot, in order from vector 0, the first 1,200 of them zero.
 
 Directed cases for the unit bench
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - Weights and samples at the extremes above, with both signs.
-- A type 1 slot whose symbol 0 is present: no soft symbols for vectors 0 to 1,199.
+- A type 1 slot: 8,400 vectors in order from vector 0, with zero soft symbols for vectors 0 to 1,199 and no load for them.
 - A full uplink slot at 35 valid words in 36 with the store at 63 cycles a load: no ``det_overrun``.
 - The same with 66 cycles a load: ``det_overrun`` must appear, since the load rate is then below demand.
 - Two load words of one cycle on the same user, and load words on lane 1 alone.

@@ -41,7 +41,7 @@ so ``e_b`` is at most 6. The weight store computes ``e_b`` as the set is written
 Input and slot alignment
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-QAM vectors enter a FIFO of 512 vectors (two block RAMs). A vector tagged with slot s leaves the FIFO only after ``pre_slot_start`` has made s the active slot and the slot's type is downlink (2). A vector of the slot after the active one waits. A vector of any other slot is dropped and counted on ``pre_dropped``.
+QAM vectors enter a FIFO of 512 vectors (three block RAMs). A vector tagged with slot s leaves the FIFO only after ``pre_slot_start`` has made s the active slot and the slot's type is downlink (2). A vector of the slot after the active one waits. A vector of any other slot is dropped and counted on ``pre_dropped``.
 
 This sets the window timing that the L2 must keep. A window lasts exactly one slot, so the precoder can only meet both of these if the window starts early:
 
@@ -50,7 +50,7 @@ This sets the window timing that the L2 must keep. A window lasts exactly one sl
 
 The window of slot s must therefore open between 1 us and 30 us before ``pre_slot_start(s)``. The lower bound covers the last block's load (64 cycles) and the pipeline. The upper bound is the FIFO (512 vectors x 5.49 cycles = 2,810 cycles = 30.5 us). Frame timing puts ``pre_slot_start`` 5.2 us (640 lane_clk cycles) before the TX link's slot start, so the precoder lead towards the L2 is 6.2 us to 35 us before the TX slot start. The backlog of an early window drains at the 2.8% spare rate, for example 2 us of lead in about 70 us.
 
-Because ``qam_vec`` has 13 bits, the precoder recovers vectors 8,192 to 8,399 from the wrap of ``qam_vec`` within a slot. The user down link sends a missing index as ``8'h00``, which is the point -15 - 15j and not a zero symbol. The precoder cannot tell the two apart, so a missing index is transmitted as that corner point.
+``qam_vec`` carries the full vector index, 0 to 8,399. The zero flags ``qam_zero`` travel with the indices through the FIFO, whose 74-bit words no longer fit two block RAMs. A flagged user is taken as x_u = 0 whatever its index, so a symbol lost on the user down link adds nothing to any antenna.
 
 Groups and weight loads
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -67,12 +67,14 @@ Each cycle forms 18 complex products ``m x`` with 12-bit mantissas and odd level
     re = 2 sum_u (mI gI - mQ gQ) - 15 sum_u (mI - mQ)
     im = 2 sum_u (mI gQ + mQ gI) - 15 sum_u (mI + mQ)
 
-Every ``m g`` is four gated shifts of the mantissa, summed in carry chains, and the two correction terms are shared by the three subcarriers. The plain shift-and-add version of all 18 products took 12,343 LUT4s, above the plan's limit of 10,000, so part of it runs on multipliers:
+Every ``m g`` is four gated shifts of the mantissa, summed in carry chains, and the two correction terms are formed once for each of subcarriers 1 and 2. The plain shift-and-add version of all 18 products took 12,343 LUT4s, above the plan's limit of 10,000, so part of it runs on multipliers:
 
 - subcarrier 0: three multipliers a user, ``k1 = xI (mI + mQ)``, ``k2 = mI (xQ - xI)``, ``k3 = mQ (xI + xQ)``, 18 MULTs,
 - users 0 and 1 of subcarrier 1: the same form on ``g`` in place of x, so the results join the gated sums unchanged, 6 MULTs.
 
 These multipliers, like the detector's, use the MULT18X18D input and output registers (``mac_mult``), because a multiplier between two fabric registers took 10.1 ns with its routing.
+
+A zero symbol has no Gray value, since ``2 g - 15`` is odd. A flagged user therefore gets g = 0, which clears its gated shifts and its subcarrier 1 products, and its mantissa is left out of that subcarrier's correction sums ``sum_u (mI - mQ)`` and ``sum_u (mI + mQ)``. On subcarrier 0 its levels are set to 0 before the multipliers. Each user's contribution to ``s`` is then exactly ``m x_u = 0``.
 
 The sums are exact. ``|s_I|, |s_Q| <= 6 x 2 x 2048 x 15 = 368,640``, so s has 20 bits.
 
@@ -130,7 +132,7 @@ Precoder ``mac_precoder``:
 =====================  =====  ===  ==========================================================
 Signal                 Width  Dir  Meaning
 =====================  =====  ===  ==========================================================
-``qam_*``              -      in   QAM stream
+``qam_*``              -      in   QAM stream, including ``qam_zero[5:0]``
 ``pre_slot_start``     1      in   from frame timing; also the reader's slot boundary
 ``pre_slot``           5      in   slot that starts, valid with ``pre_slot_start``
 ``pre_type``           2      in   its scheduled type
@@ -179,18 +181,20 @@ Scale ``mac_scale``: ``start`` (pulse, from calibration's ``freeze_done``), ``bo
 Measured figures
 ~~~~~~~~~~~~~~~~
 
-Out-of-context runs ``runs/mac-ooc-1`` (seed 1, 123 MHz):
+Out-of-context runs on seed 1 at 123 MHz. The correction's figures are those of ``runs/mac-ooc-1``. The precoder was placed again with the same command after the zero flags were added. That rerun is not yet recorded under ``runs/``, and ``runs/mac-ooc-1`` gave 130.0 MHz, 9,747 LUT4 and 2 DP16KD before the change.
 
 =================  ==========  ======  ======  ==========  ============================
 Unit               Fmax (MHz)  LUT4    DP16KD  MULT18X18D  Plan
 =================  ==========  ======  ======  ==========  ============================
-mac_precoder       130.0       9,747   2       24          about 9,000 LUT4, no MULT
+mac_precoder       126.1       10,042  3       24          about 9,000 LUT4, no MULT
 mac_correction     131.1       2,424   0       14          12 MULT with calibration
 =================  ==========  ======  ======  ==========  ============================
 
-``mac_scale`` (one MULT18X18D) was not placed alone. With the detector's 54, the QR engine's 40 and the store's 4, the card uses 54 + 24 + 14 + 1 + 1 + 40 + 4 = 138 of 156 multipliers, which leaves 18 free against the 10 that must stay free. The precoder's FIFO adds two EBRs to the detector's three, one more than the four that the plan gives both.
+The zero flags added about 300 LUT4, most of them in the second pair of correction sums, and one EBR for the wider FIFO.
 
-Debug testbenches (not part of the repository) compared the RTL with the model: the precoder's sums for a full downlink slot of 8,400 vectors, the correction's TX words for 360 vectors, the scale for 200 random bound sets, and a calibration slot's 44,800 pilot words, with no difference. The unit benches that the test plan calls for are not written yet.
+``mac_scale`` (one MULT18X18D) was not placed alone. With the detector's 54, the QR engine's 40 and the store's 4, the card uses 54 + 24 + 14 + 1 + 1 + 40 + 4 = 138 of 156 multipliers, which leaves 18 free against the 10 that must stay free. The precoder's FIFO adds three EBRs to the detector's three, two more than the four that the plan gives both.
+
+Debug testbenches (not part of the repository) compared the RTL with the model: the precoder's sums for a full downlink slot of 8,400 vectors, again after the zero flags were added with 138 flagged symbols in 25 vectors, the correction's TX words for 360 vectors, the scale for 200 random bound sets, and a calibration slot's 44,800 pilot words, with no difference. The unit benches that the test plan calls for are not written yet.
 
 Directed cases for the unit benches
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -198,6 +202,7 @@ Directed cases for the unit benches
 - Mantissas ``-2048 - 2048j`` with levels ``-15 + 15j``: ``s = 368,640`` on every antenna, and s' then takes the reduced path.
 - A window that opens 40 vectors before ``pre_slot_start``, and one whose vectors arrive for a slot that is neither active nor next (dropped).
 - A full slot of 8,400 vectors, including vectors 8,192 to 8,399.
+- Zero flags in the patterns of the down link: all six users of a vector, users 0 to 2 and users 3 to 5, on each subcarrier of a group, with ``8'h00`` in unflagged vectors. The sums must equal ``precode`` with x_u = 0 for every flagged user.
 - Worst-case levels that align every user's product on one antenna: no ``tx_clipped``.
 - ``pre_set_valid`` low: zero data words, and pilots still sent in a calibration slot.
 - ``S_a`` all zero: c = 0.

@@ -119,12 +119,12 @@ Windows and placement
 
 Field D is TYPE from lane 0 and ``{PARITY, LOCK}`` from lane 1. A block is good when the link is locked, the syncs of its own and the following header are good and the even parity holds. A good block of TYPE 2 opens a window at k = 0. Every later block counts, good or not, so a lost block keeps its place. The window closes after k = 3839, at a good block of TYPE 0 or 3, or when lock is lost. A new window start inside an open window restarts it at k = 0 and counts as a cut window.
 
-Data blocks (k mod 8 not 7) give group g = 7 (k div 8) + (k mod 8) and indices m = 15g to 15g+14. A data block that is not good gives 15 zero indices and counts in ``lost_blocks``. Groups with even g start a vector, so an even group gives two vectors and holds users 0 to 2 of a third, and the next data block completes it. The window's slot index is taken from its first good spare block (k = 7, then 15, and so on) in payload bits 4:0. Vectors are numbered from 0 at the window start and written with a one-bit window tag into the crossing FIFO.
+Data blocks (k mod 8 not 7) give group g = 7 (k div 8) + (k mod 8) and indices m = 15g to 15g+14. A data block that is not good counts in ``lost_blocks`` and gives 15 zero symbols. Its indices are set to 0 and its users are marked in ``qam_zero``, because index 0 is itself a QAM point. Groups with even g start a vector, so an even group gives two vectors and holds users 0 to 2 of a third, and the next data block completes it. The window's slot index is taken from its first good spare block (k = 7, then 15, and so on) in payload bits 4:0. Vectors are numbered from 0 at the window start and written with a one-bit window tag into the crossing FIFO. A lost block marks all six users of two vectors and one half (users 0 to 2 or 3 to 5) of a third, so the FIFO carries one zero flag for each half of a vector, and ``dn_rx_release`` widens them to the six bits of ``qam_zero``.
 
 Buffer and release
 ^^^^^^^^^^^^^^^^^^
 
-The precoder consumes a slot's 8,400 vectors in order, starting at its own slot start (``pre_slot_start`` with ``pre_slot``, on ``core_clk``). We take its rate to be three vectors every 16 ``core_clk`` cycles (17.28 M vectors/s), the same as the detector. ``dn_rx_release`` emits exactly that cadence in every downlink slot (type 2 in ``sched_type``), so the precoder sees every vector once, at fixed times. At each release tick the vector of the claimed window with the expected number is emitted. If it has not arrived, zeros are emitted in its place and ``missing_vectors`` counts. A vector that arrives after its tick is dropped and ``late_vectors`` counts. The window is claimed at ``pre_slot_start`` by its slot index; if neither buffered window carries that slot, the slot is released as zeros and ``unmatched_slots`` counts. Entries of the previous window still ahead of the claimed one are dropped. A window that no release claims (a wrong slot index, or a window for a slot that is not a downlink slot) stays in the buffer until the next claim drops it, and it can fill the buffer meanwhile, so the L2 must send windows only for downlink slots.
+The precoder consumes a slot's 8,400 vectors in order, starting at its own slot start (``pre_slot_start`` with ``pre_slot``, on ``core_clk``). We take its rate to be three vectors every 16 ``core_clk`` cycles (17.28 M vectors/s), the same as the detector. ``dn_rx_release`` emits exactly that cadence in every downlink slot (type 2 in ``sched_type``), so the precoder sees every vector once, at fixed times. At each release tick the vector of the claimed window with the expected number is emitted. If it has not arrived, it is emitted with all six ``qam_zero`` bits set and zero indices, and ``missing_vectors`` counts. A vector that arrives after its tick is dropped and ``late_vectors`` counts. The window is claimed at ``pre_slot_start`` by its slot index; if neither buffered window carries that slot, the slot is released as zero symbols and ``unmatched_slots`` counts. Entries of the previous window still ahead of the claimed one are dropped. A window that no release claims (a wrong slot index, or a window for a slot that is not a downlink slot) stays in the buffer until the next claim drops it, and it can fill the buffer meanwhile, so the L2 must send windows only for downlink slots.
 
 The link delivers 8,400 vectors in 3,840 blocks (500 us, 16.8 M vectors/s on average), and the release takes 486.1 us, so the release gains on the link. The window must open early enough that vector v has arrived by its tick, and late enough that the buffer holds everything that arrives before it is taken.
 
@@ -132,11 +132,9 @@ The link delivers 8,400 vectors in 3,840 blocks (500 us, 16.8 M vectors/s on ave
 * At the precoder's slot start the buffer holds lead x 16.8 M vectors, and from then on it drains. With 512 entries the lead must stay **below 30 us**, with a few entries spare for the block bursts.
 * The precoder's slot start is about 5 us before the TX link's slot start, so the L2 must open the window for slot s between 19.5 us and 35 us before the TX link's start of slot s. A window opened outside this range loses vectors at its end (too late) or at the FIFO (too early). Both are counted.
 
-The buffer is the crossing FIFO itself, 512 entries of 63 bits in 2 EBRs. No whole-slot buffer is needed as long as the precoder consumes at about the link's rate. A precoder that took a slot in a burst at one vector a cycle would need the L2 to lead by about 409 us, and then a buffer of about 6,900 vectors (roughly 24 EBRs), so the rate above is part of the contract.
+The buffer is the crossing FIFO itself, 512 entries of 65 bits in 2 EBRs (72 bits wide in their 512-word mode). No whole-slot buffer is needed as long as the precoder consumes at about the link's rate. A precoder that took a slot in a burst at one vector a cycle would need the L2 to lead by about 409 us, and then a buffer of about 6,900 vectors (roughly 24 EBRs), so the rate above is part of the contract.
 
 Status on ``dn_sclk``: ``dn_lock``, ``far_lock`` and ``far_lock_stable`` (the L2's up-link receiver, for our user-up TRAIN), ``far_train``, ``window_open``, and saturating 16-bit counters ``parity_errors``, ``lost_blocks``, ``windows``, ``windows_cut``, ``lock_losses`` and ``fifo_drops``, with the lane status as for the radio link. On ``core_clk``: ``missing_vectors``, ``late_vectors`` and ``unmatched_slots``.
-
-``qam_vec`` has the 13 bits of the interface note, which cannot hold vectors 8,192 to 8,399. The vector counters are 14 bits wide inside, and ``qam_vec`` carries the low 13 bits until the interface gives it a 14th bit.
 
 Unit ports
 ~~~~~~~~~~
@@ -165,7 +163,7 @@ From         To            Content                      Method
 ===========  ============  ===========================  ==================================
 ``rx_sclk``  ``core_clk``  sample words, index, slot    ``async_fifo`` 95 bits x 32
 ``rx_sclk``  ``core_clk``  EPOCH change                 ``pulse_sync``
-``dn_sclk``  ``core_clk``  vectors, number, window tag  ``async_fifo`` 63 bits x 512 (EBR)
+``dn_sclk``  ``core_clk``  vectors, number, window tag  ``async_fifo`` 65 bits x 512 (EBR)
 ``dn_sclk``  ``core_clk``  slot index of both windows   ``sync_bit``, 12 bits (see below)
 ===========  ============  ===========================  ==================================
 
@@ -177,7 +175,7 @@ Resets
 ``rx_rst``, ``dn_rst`` and ``core_rst`` are asserted asynchronously, as every domain reset of the card. Each crossing takes the resets of both its sides.
 
 * ``rx_sclk`` alone. Lanes, sequencer, counters and the write side of the sample FIFO reset, and the read side is held in reset as well, so the words in flight are lost and ``smp_valid`` stays low. Our LOCK clears, the radio goes back to training, and the link retrains from tap 0 in about 0.63 ms. Samples resume at the first good block after lock, at the positions in its header, with ``rf_relock`` pulsing once.
-* ``dn_sclk`` alone. The down link retrains in the same way, and the open window and the buffered vectors are lost. The release on ``core_clk`` keeps its cadence and emits zeros for the vectors that no longer arrive, so the precoder still sees every vector of the slot.
+* ``dn_sclk`` alone. The down link retrains in the same way, and the open window and the buffered vectors are lost. The release on ``core_clk`` keeps its cadence and emits zero symbols for the vectors that no longer arrive, so the precoder still sees every vector of the slot.
 * ``core_clk`` alone. The read sides and the release reset, and the write sides of both FIFOs are held, so the links stay locked but no word or vector is accepted. Refused writes while held are not counted. Samples resume with the first word written after the reset, at its own index. The release restarts at the next ``pre_slot_start``.
 
 After the last of the two resets is released, ``wr_full`` falls at the third write-clock edge, and a write is accepted from that cycle on. ``rd_empty`` falls once the first word has crossed, at least three read-clock edges after it was written.
@@ -233,13 +231,13 @@ The Gray pointers and the toggles are the only multi-bit or event paths between 
 Resources and timing
 ~~~~~~~~~~~~~~~~~~~~
 
-The figures below come from the out-of-context run runs/rx-ooc-1 (attempt 6, seed 1 of three, link clocks constrained to 164 MHz and core_clk to 123 MHz).
+The figures below come from the out-of-context run runs/rx-ooc-1 (attempt 6, seed 1 of three, link clocks constrained to 164 MHz and core_clk to 123 MHz). The dn_rx row is a rerun of ``make rx_link_ooc_down`` on seed 1 after the zero flags were added, not yet recorded under ``runs/``. Before the change runs/rx-ooc-1 gave 1,493 TRELLIS_COMB, 1,185 TRELLIS_FF, 171.0 MHz on dn_sclk and 140.3 MHz on core_clk.
 
 =========  ============  ==========  ======  ====================  ====================
 Unit       TRELLIS_COMB  TRELLIS_FF  DP16KD  link clock (MHz)      core_clk (MHz)
 =========  ============  ==========  ======  ====================  ====================
 rx_link    3,325         3,162       0       153.6 (target 164)    200.5 (target 123)
-dn_rx      1,493         1,185       2       171.0 (target 164)    140.3 (target 123)
+dn_rx      1,505         1,194       2       167.7 (target 164)    159.2 (target 123)
 =========  ============  ==========  ======  ====================  ====================
 
-The down link meets both targets on seeds 1 and 2 and misses dn_sclk on seed 3 (158.5 MHz). The radio link misses rx_sclk on all three seeds (146 to 158 MHz). It clears the card's own 122.88 MHz, but without the margin that the target asks for. Its worst path is the step restart condition of ``lane_train``, which must be formed a cycle ahead from its registered terms. The radio receive link alone uses about 3,300 LUTs against 1,800 for one direction in the resource estimate. The payload register that turns lane order into sample order costs about 840 LUTs of load-or-shift multiplexers, and the 14 lanes about 1,080.
+The down link met both targets on seeds 1 and 2 of runs/rx-ooc-1 and missed dn_sclk on seed 3 (158.5 MHz). Its worst dn_sclk path is also in ``lane_train``, so it moves with the placement. Three earlier placements of the zero-flag change gave 155.2 to 157.0 MHz on dn_sclk. The version above carries the flags as two half-vector bits and keeps them out of the reset. Seeds 2 and 3 were not rerun. The radio link misses rx_sclk on all three seeds (146 to 158 MHz). It clears the card's own 122.88 MHz, but without the margin that the target asks for. Its worst path is the step restart condition of ``lane_train``, which must be formed a cycle ahead from its registered terms. The radio receive link alone uses about 3,300 LUTs against 1,800 for one direction in the resource estimate. The payload register that turns lane order into sample order costs about 840 LUTs of load-or-shift multiplexers, and the 14 lanes about 1,080.

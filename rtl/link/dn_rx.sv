@@ -40,6 +40,7 @@ module dn_rx #(
     input  logic [4:0]           pre_slot,
     output logic                 qam_valid,
     output logic [47:0]          qam_data,
+    output logic [5:0]           qam_zero,
     output logic [13:0]          qam_vec,
     output logic [4:0]           qam_slot,
     output logic [15:0]          missing_vectors,
@@ -248,10 +249,12 @@ module dn_rx #(
   // its third vector waiting for the next data block.
   logic [119:0] indices;
   logic [23:0]  half_vector;
+  logic         indices_lost, half_lost;
   logic         odd_group;
   logic [1:0]   emit_count;
   logic         vector_valid;
   logic [47:0]  vector_data;
+  logic [1:0]   vector_zero;  // users 3 to 5, users 0 to 2
   logic [13:0]  vector_index;   // 0 to 8399 needs 14 bits
 
   always_ff @(posedge dn_sclk or posedge dn_rst) begin
@@ -266,8 +269,8 @@ module dn_rx #(
     end else begin
       vector_valid <= 1'b0;
       if (data_block) begin
-        indices    <= data_good ? payload : '0;
-        emit_count <= 2'd3;
+        indices      <= data_good ? payload : '0;
+        emit_count   <= 2'd3;
         if (block_count == 12'd1) begin
           odd_group    <= 1'b0;
           vector_index <= '0;
@@ -291,17 +294,28 @@ module dn_rx #(
     end
   end
 
+  // The flags need no reset, because each is written before it is read.
+  always_ff @(posedge dn_sclk) begin
+    if (data_block) begin
+      indices_lost <= !data_good;
+    end else if (emit_count != 2'd0) begin
+      if (emit_count == 2'd3 && odd_group) vector_zero <= {indices_lost, half_lost};
+      else if (emit_count == 2'd1 && !odd_group) half_lost <= indices_lost;
+      else vector_zero <= {2{indices_lost}};
+    end
+  end
+
   // CROSSING TO CORE_CLK
   logic        fifo_empty, fifo_read, fifo_valid, fifo_drop;
-  logic [62:0] fifo_out;
+  logic [64:0] fifo_out;
   logic [11:0] slot_table, slot_table_core;
 
   /* verilator lint_off PINCONNECTEMPTY */
-  async_fifo #(.WIDTH(63), .DEPTH(FIFO_DEPTH)) u_fifo (
+  async_fifo #(.WIDTH(65), .DEPTH(FIFO_DEPTH)) u_fifo (
       .wr_clk  (dn_sclk),
       .wr_rst  (dn_rst),
       .wr_en   (vector_valid),
-      .wr_data ({window_seq, vector_index, vector_data}),
+      .wr_data ({window_seq, vector_index, vector_zero, vector_data}),
       .wr_full (),
       .wr_drop (fifo_drop),
       .wr_level(),
@@ -341,6 +355,7 @@ module dn_rx #(
       .fifo_data      (fifo_out),
       .qam_valid      (qam_valid),
       .qam_data       (qam_data),
+      .qam_zero       (qam_zero),
       .qam_vec        (qam_vec),
       .qam_slot       (qam_slot),
       .missing_vectors(missing_vectors),

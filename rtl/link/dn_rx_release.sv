@@ -15,11 +15,12 @@ module dn_rx_release #(
     input  logic        fifo_empty,
     output logic        fifo_read,
     input  logic        fifo_valid,
-    input  logic [62:0] fifo_data,       // {window, vector, indices}
+    input  logic [64:0] fifo_data,       // {window, vector, zero halves, indices}
 
     // QAM STREAM
     output logic        qam_valid,
     output logic [47:0] qam_data,
+    output logic [5:0]  qam_zero,        // user u sends a zero symbol
     output logic [13:0] qam_vec,
     output logic [4:0]  qam_slot,
     output logic [15:0] missing_vectors,
@@ -33,6 +34,7 @@ module dn_rx_release #(
   logic        head_valid, head_window;
   logic [13:0] head_vector;
   logic [47:0] head_data;
+  logic [5:0]  head_zero;
   logic        head_pop, read_pending;
 
   // Reads wait for an empty head, which keeps the pop decision off the FIFO pointer path.
@@ -45,13 +47,15 @@ module dn_rx_release #(
       head_window  <= 1'b0;
       head_vector  <= '0;
       head_data    <= '0;
+      head_zero    <= '0;
       read_pending <= 1'b0;
     end else begin
       read_pending <= fifo_read;
       if (fifo_valid) begin
         head_valid  <= 1'b1;
-        head_window <= fifo_data[62];
-        head_vector <= fifo_data[61:48];
+        head_window <= fifo_data[64];
+        head_vector <= fifo_data[63:50];
+        head_zero   <= {{3{fifo_data[49]}}, {3{fifo_data[48]}}};
         head_data   <= fifo_data[47:0];
       end else if (head_pop) begin
         head_valid <= 1'b0;
@@ -101,6 +105,7 @@ module dn_rx_release #(
       next_vector     <= '0;
       qam_valid       <= 1'b0;
       qam_data        <= '0;
+      qam_zero        <= '0;
       qam_vec         <= '0;
       qam_slot        <= '0;
       missing_vectors <= '0;
@@ -128,6 +133,7 @@ module dn_rx_release #(
         qam_valid   <= 1'b1;
         qam_vec     <= next_vector[13:0];
         qam_data    <= head_now ? head_data : '0;
+        qam_zero    <= head_now ? head_zero : '1;
         next_vector <= next_vector + 14'd1;
         if (next_vector == 14'(VECTORS - 1)) active <= 1'b0;
         if (!head_now && missing_vectors != 16'hFFFF) missing_vectors <= missing_vectors + 16'd1;

@@ -25,7 +25,7 @@ module mac_detector (
   // SOFT-SYMBOL STREAM
   output logic         soft_valid,
   output logic [95:0]  soft_data,
-  output logic [12:0]  soft_vec,
+  output logic [13:0]  soft_vec,
   output logic [4:0]   soft_slot,
 
   // STATUS
@@ -94,14 +94,15 @@ module mac_detector (
   logic [3:0] ps_word;
   logic [9:0] ps_quad;
   logic [6:0] ps_block;
-  logic       ps_detect;
+  logic       ps_detect, ps_pilot;
 
   assign group_offset = {ps_group[0], 5'd0} + {ps_group[1:0], 4'd0};
   assign word_offset  = ps_index[5:0] - group_offset;
   assign word_times   = (10'(word_offset) << 3) + (10'(word_offset) << 1) + 10'(word_offset);
   assign ps_word      = 4'(word_times >> 5);
   assign ps_quad      = 10'(ps_group[11:2]);
-  assign ps_detect    = ps_type == 2'd0 || (ps_type == 2'd1 && ps_group >= 12'd400);
+  assign ps_detect    = ps_type == 2'd0 || ps_type == 2'd1;
+  assign ps_pilot     = ps_type == 2'd1 && ps_group < 12'd400;
 
   always_comb begin
     if      (ps_quad >= 10'd600) ps_block = 7'(ps_quad - 10'd600);
@@ -114,7 +115,7 @@ module mac_detector (
   end
 
   // registered word fields, so the queue logic starts from flip-flops
-  logic        pw_valid, pw_detect;
+  logic        pw_valid, pw_detect, pw_pilot;
   logic [71:0] pw_data;
   logic [11:0] pw_group;
   logic [4:0]  pw_slot;
@@ -124,6 +125,7 @@ module mac_detector (
   always_ff @(posedge clk) begin
     pw_valid  <= ps_valid && !rst;
     pw_detect <= ps_detect;
+    pw_pilot  <= ps_pilot;
     pw_data   <= ps_data;
     pw_group  <= ps_group;
     pw_slot   <= ps_slot;
@@ -134,6 +136,7 @@ module mac_detector (
   // GROUP QUEUE
   // One entry per slot start and per group of three subcarriers. The loader walks the queue
   // ahead of the processor and tags each group with the cache buffer that holds its block.
+  // Pilot groups (symbol 0 of a type 1 slot) run with zero weights and load no block.
   localparam int DEPTH = 16;
 
   logic        q_start [DEPTH];
@@ -143,6 +146,7 @@ module mac_detector (
   logic [4:0]  q_slot  [DEPTH];
   logic        q_buffer [DEPTH];
   logic        q_zero  [DEPTH];
+  logic        q_pilot [DEPTH];
   logic [DEPTH-1:0] q_complete;
 
   logic [4:0] write_ptr, load_ptr, proc_ptr;
@@ -190,6 +194,7 @@ module mac_detector (
         q_index[write_ptr[3:0]]    <= pw_group;
         q_block[write_ptr[3:0]]    <= pw_block;
         q_slot[write_ptr[3:0]]     <= pw_slot;
+        q_pilot[write_ptr[3:0]]    <= pw_pilot;
         q_complete[write_ptr[3:0]] <= new_group && pw_word == 4'd15;
         write_ptr <= write_ptr + 5'd1;
         if (new_group && pw_word != 4'd15) begin
@@ -229,6 +234,7 @@ module mac_detector (
   loader_state_t lstate;
 
   logic       last_buffer, have_block, slot_zero, loading, start_taken;
+  logic       cache_open;                  // copy of loading beside the cache's write enables
   logic [6:0] last_block;
   logic [1:0] ready;
   logic [5:0] users_of [2];
@@ -252,6 +258,7 @@ module mac_detector (
       have_block     <= 1'b0;
       slot_zero      <= 1'b1;
       loading        <= 1'b0;
+      cache_open     <= 1'b0;
       ready          <= '0;
       settle         <= '0;
       start_taken    <= 1'b0;
@@ -262,6 +269,7 @@ module mac_detector (
       add = '0;
       det_slot_start <= 1'b0;
       det_req        <= 1'b0;
+      if (det_ld_done && cache_open) cache_open <= 1'b0;
       if (det_ld_done && loading) begin
         loading <= 1'b0;
         ready[last_buffer] <= 1'b1;
@@ -281,7 +289,7 @@ module mac_detector (
           end else if (!q_group[lentry]) begin
             load_ptr    <= load_ptr + 5'd1;
             start_taken <= 1'b0;
-          end else if (slot_zero) begin
+          end else if (slot_zero || q_pilot[lentry]) begin
             q_zero[lentry]   <= 1'b1;
             q_buffer[lentry] <= last_buffer;
             load_ptr         <= load_ptr + 5'd1;
@@ -296,6 +304,7 @@ module mac_detector (
             det_req          <= 1'b1;
             det_block        <= q_block[lentry];
             loading          <= 1'b1;
+            cache_open       <= 1'b1;
             ready[!last_buffer] <= 1'b0;
             last_buffer      <= !last_buffer;
             last_block       <= q_block[lentry];
@@ -333,7 +342,7 @@ module mac_detector (
     .clk          (clk),
     .rst          (rst),
     .load_buffer  (last_buffer),
-    .ld_valid     (loading ? det_ld_valid : 2'b00),
+    .ld_valid     (cache_open ? det_ld_valid : 2'b00),
     .ld_addr0     (det_ld_addr0),
     .ld_addr1     (det_ld_addr1),
     .ld_data0     (det_ld_data0),
@@ -659,7 +668,7 @@ module mac_detector (
 
   logic [95:0] hold [3];
   logic [1:0]  out_count;
-  logic [12:0] out_base;
+  logic [13:0] out_base;
   logic [4:0]  out_slot;
 
   always_ff @(posedge clk) begin
@@ -674,13 +683,13 @@ module mac_detector (
             hold[sc][16*u +: 16] <= {soft_round(sum_i[6*sc + u][33:16]), soft_round(sum_q[6*sc + u][33:16])};
           end
         end
-        out_base  <= (13'(sum_group) << 1) + 13'(sum_group);
+        out_base  <= (14'(sum_group) << 1) + 14'(sum_group);
         out_slot  <= sum_slot;
         out_count <= 2'd3;
       end else if (out_count != 2'd0) begin
         soft_valid <= 1'b1;
         soft_data  <= hold[3 - int'(out_count)];
-        soft_vec   <= out_base + 13'(3 - int'(out_count));
+        soft_vec   <= out_base + 14'(3 - int'(out_count));
         soft_slot  <= out_slot;
         out_count  <= out_count - 2'd1;
       end

@@ -10,7 +10,8 @@ module mac_precoder (
   // QAM STREAM
   input  logic          qam_valid,
   input  logic [47:0]   qam_data,
-  input  logic [12:0]   qam_vec,
+  input  logic [5:0]    qam_zero,         // user u sends a zero symbol
+  input  logic [13:0]   qam_vec,
   input  logic [4:0]    qam_slot,
 
   // FRAME TIMING
@@ -77,39 +78,25 @@ module mac_precoder (
   end
 
   // INPUT POSITION
-  // qam_vec has 13 bits, so vectors 8,192 to 8,399 are recovered from the wrap within a slot.
-  logic        in_valid, in_high;
+  logic        in_valid;
   logic [47:0] in_data;
-  logic [12:0] in_vec, last_vec;
-  logic [4:0]  in_slot, last_slot;
-  logic        seen;
+  logic [5:0]  in_zero;
+  logic [13:0] in_vec;
+  logic [4:0]  in_slot;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      in_valid <= 1'b0;
-      seen     <= 1'b0;
-      in_high  <= 1'b0;
-    end else begin
-      in_valid <= qam_valid;
-      if (qam_valid) begin
-        seen      <= 1'b1;
-        last_vec  <= qam_vec;
-        last_slot <= qam_slot;
-        in_high   <= seen && qam_slot == last_slot && (in_high || qam_vec < last_vec);
-      end
-    end
-    in_data <= qam_data;
-    in_vec  <= qam_vec;
-    in_slot <= qam_slot;
+    in_valid <= qam_valid && !rst;
+    in_data  <= qam_data;
+    in_zero  <= qam_zero;
+    in_vec   <= qam_vec;
+    in_slot  <= qam_slot;
   end
 
   // group = floor(vector / 3) = floor(10923 vector / 2^15), exact below 8,400, with
   // 10923 = 85 * 128 + 43 taken over two cycles
-  logic [13:0] full_vec;
-  assign full_vec = {in_high, in_vec};
-
   logic        pt_valid, gr_valid;
   logic [47:0] pt_data, gr_data;
+  logic [5:0]  pt_zero, gr_zero;
   logic [13:0] pt_vec, gr_vec;
   logic [4:0]  pt_slot, gr_slot;
   logic [20:0] pt_high, pt_low;
@@ -119,13 +106,15 @@ module mac_precoder (
     logic [28:0] third;
     pt_valid <= in_valid && !rst;
     pt_data  <= in_data;
-    pt_vec   <= full_vec;
+    pt_zero  <= in_zero;
+    pt_vec   <= in_vec;
     pt_slot  <= in_slot;
-    pt_high  <= (21'(full_vec) << 6) + (21'(full_vec) << 4) + (21'(full_vec) << 2) + 21'(full_vec);
-    pt_low   <= (21'(full_vec) << 5) + (21'(full_vec) << 3) + (21'(full_vec) << 1) + 21'(full_vec);
+    pt_high  <= (21'(in_vec) << 6) + (21'(in_vec) << 4) + (21'(in_vec) << 2) + 21'(in_vec);
+    pt_low   <= (21'(in_vec) << 5) + (21'(in_vec) << 3) + (21'(in_vec) << 1) + 21'(in_vec);
     third    = (29'(pt_high) << 7) + 29'(pt_low);
     gr_valid <= pt_valid && !rst;
     gr_data  <= pt_data;
+    gr_zero  <= pt_zero;
     gr_vec   <= pt_vec;
     gr_slot  <= pt_slot;
     gr_group <= 12'(third >> 15);
@@ -141,6 +130,7 @@ module mac_precoder (
   // place = {symbol, block, quarter of the block}, so later stages need no division
   logic        pl_valid, pl_same;
   logic [47:0] pl_data;
+  logic [5:0]  pl_zero;
   logic [11:0] pl_place;
   logic [1:0]  pl_sub;
   logic [4:0]  pl_slot;
@@ -151,6 +141,7 @@ module mac_precoder (
     quad = 10'(in_group[11:2]);
     pl_valid <= gr_valid && !rst;
     pl_data  <= gr_data;
+    pl_zero  <= gr_zero;
     pl_sub   <= in_sub;
     pl_slot  <= gr_slot;
     if      (quad >= 10'd600) pl_place <= {3'd6, 7'(quad - 10'd600), in_group[1:0]};
@@ -173,7 +164,7 @@ module mac_precoder (
     else if (pl_valid) pl_last <= {pl_slot, pl_place};
   end
 
-  localparam int FIFO_BITS = 1 + 48 + 12 + 2 + 5;
+  localparam int FIFO_BITS = 1 + 48 + 6 + 12 + 2 + 5;
   logic [FIFO_BITS-1:0] fifo [512];
   logic [9:0]  fifo_wp, fifo_rp;
   logic        fifo_empty, fifo_full, fifo_pop, fifo_read;
@@ -182,7 +173,7 @@ module mac_precoder (
   assign fifo_full  = (fifo_wp - fifo_rp) == 10'd512;
 
   always_ff @(posedge clk) begin
-    if (pl_valid && !fifo_full) fifo[fifo_wp[8:0]] <= {pl_same, pl_data, pl_place, pl_sub, pl_slot};
+    if (pl_valid && !fifo_full) fifo[fifo_wp[8:0]] <= {pl_same, pl_data, pl_zero, pl_place, pl_sub, pl_slot};
     if (fifo_read) fifo_q <= fifo[fifo_rp[8:0]];
   end
 
@@ -190,6 +181,7 @@ module mac_precoder (
   // clock-to-output delay leaves no time for logic.
   logic        q_valid, head_valid, head_load, head_same;
   logic [47:0] head_data;
+  logic [5:0]  head_zero;
   logic [11:0] head_place;
   logic [1:0]  head_sub;
   logic [4:0]  head_slot;
@@ -215,7 +207,7 @@ module mac_precoder (
       end
       if (head_load) begin
         head_valid <= 1'b1;
-        {head_same, head_data, head_place, head_sub, head_slot} <= fifo_q;
+        {head_same, head_data, head_zero, head_place, head_sub, head_slot} <= fifo_q;
       end else if (fifo_pop) begin
         head_valid <= 1'b0;
       end
@@ -225,6 +217,7 @@ module mac_precoder (
   // RELEASE AND ASSEMBLY
   // Two group slots alternate; a vector enters the open slot of its group.
   logic [7:0]  x_level [2][3][6];          // {gI, gQ} of user u, gray-decoded
+  logic        x_zero [2][3][6];           // zero symbol
   logic        slot_full [2];              // complete and waiting or running
   logic [11:0] slot_place [2];
   logic [4:0]  slot_slot [2];
@@ -258,6 +251,7 @@ module mac_precoder (
 
   logic       map_fill, map_close;
   logic [1:0] map_sub;
+  logic [5:0] map_zero;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -281,6 +275,7 @@ module mac_precoder (
         end
         map_fill  <= target;
         map_sub   <= head_sub;
+        map_zero  <= head_zero;
         map_close <= head_sub == 2'd2;
         if (head_sub == 2'd2) begin
           // the group closes once its last vector is mapped, and the next takes the other slot
@@ -302,6 +297,7 @@ module mac_precoder (
         // g = (level + 15) / 2, so level = 2 g - 15
         x_level[map_fill][map_sub][u] <= {4'((map_i[5*u +: 5] + 5'd15) >> 1),
                                           4'((map_q[5*u +: 5] + 5'd15) >> 1)};
+        x_zero[map_fill][map_sub][u]  <= map_zero[u];
       end
     end
   end
@@ -458,6 +454,9 @@ module mac_precoder (
   logic [7:0]  x_work [3][6];
   logic [7:0]  x_early [3][6];
   logic [7:0]  x_late [3][6];             // x_work two cycles later, in step with the mantissas
+  logic        zero_work [3][6];
+  logic        zero_early [3][6];
+  logic signed [4:0] level0_i [6], level0_q [6];   // subcarrier 0 levels, in step with x_early
   logic signed [4:0] x0_i [6];
   logic signed [5:0] x0_diff [6], x0_sum [6];
   logic signed [5:0] x1_i [2], x1_diff [2], x1_sum [2];
@@ -497,7 +496,10 @@ module mac_precoder (
         run_present     <= slot_present[head_slot_index];
         run_zero        <= set_zero;
         for (int sc = 0; sc < 3; sc++)
-          for (int u = 0; u < 6; u++) x_work[sc][u] <= x_level[head_slot_index][sc][u];
+          for (int u = 0; u < 6; u++) begin
+            x_work[sc][u]    <= x_level[head_slot_index][sc][u];
+            zero_work[sc][u] <= x_zero[head_slot_index][sc][u];
+          end
         release_slot    <= 1'b1;
         release_index   <= head_slot_index;
         head_slot_index <= !head_slot_index;
@@ -513,16 +515,21 @@ module mac_precoder (
   logic [3:0]        op_antenna;
   logic signed [11:0] m_i [6], m_q [6];
   logic signed [12:0] m_nq [6];
-  logic signed [12:0] m_s [6], m_d [6];
+  logic signed [12:0] m_s [2][6], m_d [2][6];   // subcarriers 1 and 2, zero for a zero symbol
   logic signed [11:0] word_i [6], word_q [6];
   logic signed [12:0] word_s [6];
 
   always_ff @(posedge clk) begin
     for (int sc = 0; sc < 3; sc++) begin
       for (int u = 0; u < 6; u++) begin
-        x_early[sc][u] <= x_work[sc][u];
-        x_late[sc][u]  <= x_early[sc][u];
+        x_early[sc][u]    <= zero_work[sc][u] ? 8'd0 : x_work[sc][u];
+        x_late[sc][u]     <= x_early[sc][u];
+        zero_early[sc][u] <= zero_work[sc][u];
       end
+    end
+    for (int u = 0; u < 6; u++) begin
+      level0_i[u] <= zero_work[0][u] ? 5'sd0 : 5'({x_work[0][u][7:4], 1'b1}) - 5'sd16;
+      level0_q[u] <= zero_work[0][u] ? 5'sd0 : 5'({x_work[0][u][3:0], 1'b1}) - 5'sd16;
     end
     op_valid   <= issue_valid && !rst;
     op_first   <= issue_first;
@@ -531,8 +538,11 @@ module mac_precoder (
       m_i[u]  <= word_i[u];
       m_q[u]  <= word_q[u];
       m_nq[u] <= -13'(word_q[u]);
-      m_d[u]  <= 13'(word_i[u]) - 13'(word_q[u]);
-      m_s[u]  <= word_s[u];
+      // a zero symbol leaves its user out of the correction terms of its subcarrier
+      for (int j = 0; j < 2; j++) begin
+        m_d[j][u] <= zero_early[j+1][u] ? 13'sd0 : 13'(word_i[u]) - 13'(word_q[u]);
+        m_s[j][u] <= zero_early[j+1][u] ? 13'sd0 : word_s[u];
+      end
     end
   end
 
@@ -540,16 +550,13 @@ module mac_precoder (
   always_comb begin
     for (int u = 0; u < 6; u++) begin
       logic [23:0] word;
-      logic signed [4:0] li, lq;
       word      = run_zero ? 24'd0 : cache_lane1[u] ? cache_q1[24*u +: 24] : cache_q0[24*u +: 24];
       word_i[u] = word[23:12];
       word_q[u] = word[11:0];
       word_s[u] = 13'(signed'(word[23:12])) + 13'(signed'(word[11:0]));
-      li        = 5'({x_early[0][u][7:4], 1'b1}) - 5'd16;
-      lq        = 5'({x_early[0][u][3:0], 1'b1}) - 5'd16;
-      x0_i[u]    = li;
-      x0_diff[u] = 6'(lq) - 6'(li);
-      x0_sum[u]  = 6'(li) + 6'(lq);
+      x0_i[u]    = level0_i[u];
+      x0_diff[u] = 6'(level0_q[u]) - 6'(level0_i[u]);
+      x0_sum[u]  = 6'(level0_i[u]) + 6'(level0_q[u]);
     end
     for (int u = 0; u < 2; u++) begin
       logic signed [5:0] gi, gq;
@@ -568,6 +575,8 @@ module mac_precoder (
   // k1 = xI (mI + mQ), k2 = mI (xQ - xI), k3 = mQ (xI + xQ), to keep the LUT count down.
   // Users 0 and 1 of subcarrier 1 also use three multipliers each, on g in place of x, so
   // their results enter the gated sums unchanged.
+  // A zero symbol cannot be written as 2 g - 15, so it is carried as g = 0, left out of its
+  // subcarrier's correction sums, and taken as level 0 on subcarrier 0.
   function automatic logic signed [15:0] gate(input logic signed [12:0] value, input logic bit_on,
                                               input int shift);
     return bit_on ? 16'(value) <<< shift : 16'sd0;
@@ -576,7 +585,7 @@ module mac_precoder (
   logic               ps_valid, ps_first;
   logic [3:0]         ps_antenna;
   logic signed [17:0] part_re [3][12], part_im [3][12];
-  logic signed [16:0] k_re_pre, k_im_pre;
+  logic signed [16:0] k_re_pre [2], k_im_pre [2];
   logic signed [17:0] k1 [6], k2 [6], k3 [6];
   logic signed [17:0] g1 [2], g2 [2], g3 [2];
 
@@ -622,15 +631,19 @@ module mac_precoder (
         end
       end
     end
-    k_re_pre <= (17'(m_d[0]) + 17'(m_d[1])) + (17'(m_d[2]) + 17'(m_d[3])) + (17'(m_d[4]) + 17'(m_d[5]));
-    k_im_pre <= (17'(m_s[0]) + 17'(m_s[1])) + (17'(m_s[2]) + 17'(m_s[3])) + (17'(m_s[4]) + 17'(m_s[5]));
+    for (int j = 0; j < 2; j++) begin
+      k_re_pre[j] <= (17'(m_d[j][0]) + 17'(m_d[j][1])) + (17'(m_d[j][2]) + 17'(m_d[j][3]))
+                   + (17'(m_d[j][4]) + 17'(m_d[j][5]));
+      k_im_pre[j] <= (17'(m_s[j][0]) + 17'(m_s[j][1])) + (17'(m_s[j][2]) + 17'(m_s[j][3]))
+                   + (17'(m_s[j][4]) + 17'(m_s[j][5]));
+    end
   end
 
   // SECOND SUMS
   logic               ss_valid, ss_first;
   logic [3:0]         ss_antenna;
   logic signed [19:0] mid_re [3][3], mid_im [3][3];
-  logic signed [21:0] k_re, k_im;
+  logic signed [21:0] k_re [2], k_im [2];
 
   always_ff @(posedge clk) begin
     ss_valid   <= ps_valid && !rst;
@@ -650,8 +663,10 @@ module mac_precoder (
                        + 20'(part_im[sc][4*j+2]) + 20'(part_im[sc][4*j+3]);
       end
     end
-    k_re <= (22'(k_re_pre) <<< 4) - 22'(k_re_pre);
-    k_im <= (22'(k_im_pre) <<< 4) - 22'(k_im_pre);
+    for (int j = 0; j < 2; j++) begin
+      k_re[j] <= (22'(k_re_pre[j]) <<< 4) - 22'(k_re_pre[j]);
+      k_im[j] <= (22'(k_im_pre[j]) <<< 4) - 22'(k_im_pre[j]);
+    end
   end
 
   // FINAL SUMS
@@ -671,8 +686,8 @@ module mac_precoder (
                            20'(22'(mid_im[0][0]) + 22'(mid_im[0][1]) + 22'(mid_im[0][2]))};
         for (int sc = 1; sc < 3; sc++) begin
           sum_data[40*sc +: 40] <= {
-            20'(((22'(mid_re[sc][0]) + 22'(mid_re[sc][1]) + 22'(mid_re[sc][2])) <<< 1) - k_re),
-            20'(((22'(mid_im[sc][0]) + 22'(mid_im[sc][1]) + 22'(mid_im[sc][2])) <<< 1) - k_im)};
+            20'(((22'(mid_re[sc][0]) + 22'(mid_re[sc][1]) + 22'(mid_re[sc][2])) <<< 1) - k_re[sc-1]),
+            20'(((22'(mid_im[sc][0]) + 22'(mid_im[sc][1]) + 22'(mid_im[sc][2])) <<< 1) - k_im[sc-1])};
         end
         if (ss_first) begin
           sum_group   <= (12'(out_place[11:9]) << 8) + (12'(out_place[11:9]) << 7)
