@@ -183,7 +183,7 @@ Signal              Width  Dir  Meaning (one set per reader; r = det or pre)
 ``r_ld_valid``      2      out  word 0 and word 1 valid this cycle
 ``r_ld_addr0/1``    7      out  ``user * 16 + antenna`` of each word
 ``r_ld_data0/1``    34     out  weight words
-``r_ld_exp``        4      out  block exponent, valid with the last word (precoder only)
+``r_ld_exp``        4      out  block exponent, valid from the cycle after ``r_req`` to ``r_ld_done``
 ``r_ld_done``       1      out  pulse with the last word of the block
 ==================  =====  ===  ==============================================================
 

@@ -56,7 +56,7 @@ The pilot is dropped, and no channel set comes out of it, in each of these cases
 - the core_clk domain is reset while the pilot is in progress,
 - ``wset_invalidate`` is asserted while the pilot is in progress.
 
-A word with type 1 and index 0 that breaks the sequence drops the pilot in progress and starts a new one at once. A pilot whose last word has arrived but whose estimates are still being written counts as in progress until ``est_done``, so a new start or a relock in that time drops it. When ``wset_invalidate`` is asserted in the cycle in which the word of index 0 is decoded, no pilot starts. Words of symbols 1 to 6 and of other slot types are ignored. A dropped pilot leaves the bank it had partly written free again, and the bank's contents are then undefined. The estimator counts completed and dropped pilots.
+A word with type 1 and index 0 that breaks the sequence drops the pilot in progress and starts a new one at once. A pilot whose last word has arrived but whose estimates are still being written counts as in progress until ``est_done``, so a new start or a relock in that time drops it. When ``wset_invalidate`` is asserted in the cycle after the word of index 0 is on the stream (the cycle in which the estimator decodes it), no pilot starts. A relock in the word's own cycle lets the pilot start, and the pilot is then dropped only if the relock is still asserted in a later cycle of it. Words of symbols 1 to 6 and of other slot types are ignored. A dropped pilot leaves the bank it had partly written free again, and the bank's contents are then undefined. The estimator counts completed and dropped pilots.
 
 We drop the whole set rather than mark single missing samples, because a set with a gap would give the QR engine a wrong channel for one block without any sign of it, while a dropped pilot only keeps the previous weights for another pilot period.
 

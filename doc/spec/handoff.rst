@@ -206,7 +206,7 @@ The weight store computes the precoder's block exponents and the antenna bounds 
 - mag(m) = max(``|mI|``, ``|mQ|``) + ceil(min(``|mI|``, ``|mQ|``) / 2), which is never below ``|m|``.
 - S_a = max over b of (sum over u of mag(m[u, a, b])) x 2^(e_b), 16 unsigned 32-bit values a set.
 
-e_b needs the whole block before any word can be rounded, so every block is kept in one of four staging buffers in one extra EBR and read again once its exponent is known, six users of one antenna at a time. This requires the engine to write the 96 words of a block, in any order, before the first word of the next block. At one word a cycle the pass keeps pace with the writes, and ``qr_set_ready`` follows the engine's ``done`` by 108 qr_clk cycles (measured with one set written at full rate in random block order). The exponents, checked on every load, and the 16 bounds matched a Python implementation of these rules exactly in that simulation.
+e_b needs the whole block before any word can be rounded, so every block is kept in one of four staging buffers in one extra EBR and read again once its exponent is known, six users of one antenna at a time. This requires the engine to write the 96 words of a block, in any order, before the first word of the next block. At one word a cycle the pass keeps pace with the writes, and ``qr_set_ready`` follows the engine's ``done`` by 108 qr_clk cycles (measured with one set written at full rate in random block order; the store bench measured 109 edges with blocks in address order). The exponents, checked on every load, and the 16 bounds matched a Python implementation of these rules exactly in that simulation.
 
 ``pre_next_bound[32a+31:32a]`` is S_a of the frozen set. The bounds are copied one antenna a cycle after ``pre_freeze``, so ``pre_next_bound`` and ``pre_next_set_valid`` are valid from the 17th cycle after the cycle of ``pre_freeze``. ``pre_next_set_valid`` falls when the precoder applies the frozen set at ``pre_slot_start``, or at a relock, and ``pre_next_bound`` holds its value until the next freeze. The freeze must therefore come at least 17 cycles before ``pre_slot_start``.
 
@@ -273,8 +273,8 @@ Decisions and counterexamples
 Each counterexample below is a directed test for the unit testbench. The first five came from the models, the sixth from writing the RTL against them and the seventh from a simulation of the RTL.
 
 1. **Precoder freezes an older set.** The precoder has no set. It freezes set 1, set 2 completes in the other bank before ``pre_slot_start``, and the precoder applies set 1 although set 2 is newest. Our first order check (a reader takes only the newest set) failed here. The freeze rule is what we want, so the check became: numbers only grow, a reader with a set takes only its number plus one, and the detector takes only the newest. *Test:* precoder without a set, freeze with set 1 published, publish set 2, precoder boundary. The precoder must apply set 1 and the bounds of set 1, and apply set 2 at the next freeze and boundary.
-2. **A reader without a set falls behind.** After a relock the detector has no set and releases its bank at its next boundary. Without a bank it holds nothing back, and the engine publishes more sets than a modular "is newer" test can tell apart. We therefore let a reader without a set take the newest set without comparing numbers. *Test:* relock, then no detector boundary while 17 sets are published (the 4-bit number wraps), then a boundary. The detector must apply the newest set.
-3. **Crossing released while the other side is in reset.** Our first register model released the core end of the crossing when core_clk ran, although qr_clk was still in reset, and the core sent a go into a QR side in reset. The shared reset of ``pulse_sync`` holds both ends while either reset is asserted, and the model now does the same. *Test:* hold qr_clk in reset for 1,000 core_clk cycles while two pilots complete. There must be no ``qr_start`` while it is held, exactly one after release, and one published set from the newer pilot.
+2. **A reader without a set falls behind.** After a relock the detector has no set and releases its bank at its next boundary. Without a bank it holds nothing back, and the engine publishes more sets than a modular "is newer" test can tell apart. We therefore let a reader without a set take the newest set without comparing numbers. *Test:* relock, one detector and one precoder boundary right after it (so that neither reader still holds a bank), then no detector boundary while 17 sets are published (the 4-bit number wraps), then a boundary. The detector must apply the newest set. Without the two boundaries after the relock the engine stalls after one set, because the detector keeps its old bank until its next boundary.
+3. **Crossing released while the other side is in reset.** Our first register model released the core end of the crossing when core_clk ran, although qr_clk was still in reset, and the core sent a go into a QR side in reset. The shared reset of ``pulse_sync`` holds both ends while either reset is asserted, and the model now does the same. *Test:* hold qr_clk in reset while two pilots complete (a pilot takes at least 6,400 core_clk cycles, so about 14,000 cycles). There must be no ``qr_start`` while it is held, exactly one after release, and one published set from the newer pilot.
 4. **Core reset while the engine runs.** After a core_clk reset in mid-set, the next pilot is written into the channel bank that the orphaned engine still reads, in the cycles before the QR side sees ``core_down``. Nothing that job computes can be published, the grant drops when ``core_down`` is seen, and the QR side waits for the engine's ``done`` before it starts again, so we allow it and the ownership check exempts only that orphaned job. *Test:* core_clk reset at block 40 of a set, a pilot right after the release. No ``w_valid`` may be accepted after ``core_down``, the next ``qr_start`` must follow the orphaned engine's ``done``, and the next set must be bit-exact.
 5. **Relock during a block load.** A detector load is in flight when ``wset_invalidate`` arrives. The load must finish from an unchanged bank, so the reader keeps its bank held until its next boundary although ``r_set_valid`` falls. *Test:* relock in the middle of a detector load. The load's words must be those of the old set, and no weight write may reach that bank before the detector's next boundary.
 6. **Estimator bank on a restart.** Our first decode of ``est_bank`` looked for a FREE and then a FULL bank. When a pilot restarts (a word of index 0 in the middle of a pilot) while the engine reads the other bank, it found none, although the controller then took the WRITING bank, so the estimator would have written the wrong bank. Both the decode and the model now use FREE, WRITING, FULL. *Test:* restart a pilot while the engine reads the other bank. ``est_bank`` must equal the bank of the dropped pilot, and the engine's reads must stay unchanged.
