@@ -47,7 +47,7 @@ Worked extreme: ``W = -65536 - 65536j`` on all antennas and ``y = -2048 - 2048j`
 Sample ring
 ~~~~~~~~~~~
 
-Samples wait in three block RAMs of 256 x 24 bits. Word w of group g writes sample j of the word into bank j at address ``{g[3:0], w}``, so the ring holds 16 groups. Antenna k of subcarrier sc of the group is sample ``16 sc + k``, which is in bank ``(sc + k) mod 3`` at word ``(16 sc + k) div 3``. In each cycle the three subcarriers fall in three different banks, so every bank has one read a cycle. The ring needs 18 kbit, so it sits in 3 EBRs. In the first placement Yosys had put it in LUT RAM, 512 TRELLIS_DPR16X4 together with the weight cache.
+Samples wait in three block RAMs of 256 x 24 bits. Word w of the group in queue entry e writes sample j of the word into bank j at address ``{e, w}``, so the ring holds the 16 entries of the queue below. The ring is addressed by entry and not by group number, because a dropped group leaves a gap in the group numbers. With group addressing a group could then overwrite the words of a group 16 numbers earlier that is still waiting. Antenna k of subcarrier sc of the group is sample ``16 sc + k``, which is in bank ``(sc + k) mod 3`` at word ``(16 sc + k) div 3``. In each cycle the three subcarriers fall in three different banks, so every bank has one read a cycle. The ring needs 18 kbit, so it sits in 3 EBRs. In the first placement Yosys had put it in LUT RAM, 512 TRELLIS_DPR16X4 together with the weight cache.
 
 Weight loading
 ~~~~~~~~~~~~~~
@@ -61,7 +61,7 @@ Requirement on the store. The input gives a new block every 65.83 cycles on aver
 Slot boundary
 ~~~~~~~~~~~~~
 
-The first word of every slot, of any type, puts a slot-start entry in the queue. When the loader reaches it, and the previous slot's last load has ended, it pulses ``det_slot_start``. With the detector keeping up this is within 70 cycles of the first word. The store switches the reader's set at that pulse, so no block of the old slot is ever loaded from the new set. The loader samples ``det_set_valid`` three cycles after the pulse. If no set is valid the slot's groups run with zero weights and every soft symbol is 0.
+The first word of every slot, of any type, puts a slot-start entry in the queue. If the queue is full, the start goes in with the first later word of the slot that finds room, so a slot start is never lost. When the loader reaches it, and the previous slot's last load has ended, it pulses ``det_slot_start``. With the detector keeping up this is within 70 cycles of the first word. The store switches the reader's set at that pulse, so no block of the old slot is ever loaded from the new set. The loader samples ``det_set_valid`` three cycles after the pulse. If no set is valid the slot's groups run with zero weights and every soft symbol is 0.
 
 Output
 ~~~~~~
@@ -84,7 +84,17 @@ Signal                 Width  Dir  Meaning
 ``det_overrun``        1      out  pulse, a group was dropped because the queue was full
 =====================  =====  ===  ==========================================================
 
-A reset clears the queue, the loader and the output, and ignores the stream until it ends.
+Overrun
+~~~~~~~
+
+The queue fills only when loads are slower than the requirement above. A group is queued at its word 0, and if the queue is full in that cycle the whole group is dropped. None of its words enters the ring, ``det_overrun`` pulses once, and its three vectors are never sent. Every later group keeps its own vector index, so each vector that is sent is right and in its place. The user up link sends the missing soft symbols as zero and counts them. A group whose word 0 is missing from the stream is dropped in the same way, without a ``det_overrun`` pulse.
+
+Dropping groups does not relieve a slow store, because the other groups of a block still need its load. Under a steady shortfall the queue stays full and a quarter or more of the groups are lost. In the unit testbench (``make mac-tb-detector``, one uplink slot of 2,800 groups at 35 words in 36) a 65-cycle store dropped 712 groups and a 66-cycle store 1,089. Every missing vector belonged to a counted group, and every vector sent matched the model. The four-slot case at 66 cycles, run from a debug copy of the testbench, kept every slot start, dropped 1,756 groups and sent no wrong vector. Dropping whole blocks would lose far less. We have not built it, because the weight store's bound of 58 cycles keeps the detector out of this case.
+
+Reset
+~~~~~
+
+A core_clk reset clears the queue, the loader and the output. The detector then ignores the sample stream until the first word of a slot (sample index 0). A reset in mid-slot therefore ends that slot's output, and the vectors of the slot that had not left before the reset are never sent. This is an exception to the interface's rule that the detector emits every vector of an uplink slot. The up link fills the gap with zero soft symbols and counts them. Resuming inside the slot would need a second ``det_slot_start`` in mid-slot, and after a core_clk reset the weight readers restart without a set in any case (handoff section, crossing and resets). A reset that ends before the next slot's first word loses nothing of that slot. If a slot's first word is missing after a reset, the detector waits for the slot after it.
 
 Measured figures
 ~~~~~~~~~~~~~~~~
@@ -92,6 +102,8 @@ Measured figures
 The out-of-context run ``runs/mac-ooc-1`` (seed 1, 123 MHz) gave 124.1 MHz with 9,800 LUT4, 5,203 flip-flops, 3 DP16KD and 54 MULT18X18D, against the plan's 10,000 LUT4 and 54 MULTs for the MAC array. After the pilot-slot change the same command on seed 1 gave 126.0 MHz with 9,810 LUT4, 5,207 flip-flops, 3 DP16KD and 54 MULT18X18D. That rerun is not yet recorded under ``runs/``.
 
 The first placements of the change missed 123 MHz (110 to 116 MHz) on the path from ``loading`` through the load-valid gate into the cache's write flags. That logic had not changed, and in those placements ``loading`` sat beside the loader, 20 to 40 tiles from the cache. The gate now uses ``cache_open``, a copy of ``loading`` with the same set and clear, so the placer can keep it beside the cache. The margin on seed 1 is 2.4%, and other seeds were not run.
+
+After the overrun and reset changes the same command on seed 1 gave 128.2 MHz with 9,766 LUT4, 5,206 flip-flops, 3 DP16KD and 54 MULT18X18D, a margin of 4.2%. The critical path now runs from ``pw_slot`` through the slot compare and ``push`` into the queue's write enables (7.80 ns), where it had run from the queue into the processor's start (7.94 ns). This run is not yet recorded under ``runs/`` either, and other seeds were not run.
 
 A debug testbench (not part of the repository) compared an uplink slot, a pilot slot and a slot without a weight set, 25,200 vectors at 35 words in 36, against ``detect`` of the model with no difference. It counted 8,400 vectors in the pilot slot, in order from vector 0, the first 1,200 of them zero.
 
@@ -101,6 +113,8 @@ Directed cases for the unit bench
 - Weights and samples at the extremes above, with both signs.
 - A type 1 slot: 8,400 vectors in order from vector 0, with zero soft symbols for vectors 0 to 1,199 and no load for them.
 - A full uplink slot at 35 valid words in 36 with the store at 63 cycles a load: no ``det_overrun``.
-- The same with 66 cycles a load: ``det_overrun`` must appear, since the load rate is then below demand.
+- The same with 66 cycles a load: ``det_overrun`` must appear, since the load rate is then below demand. Every vector sent must match the model, and the vectors not sent must number exactly three for each ``det_overrun`` pulse.
+- Several slots at 66 cycles a load: one ``det_slot_start`` a slot, and no wrong vector in any slot.
+- A reset of 40 cycles in mid-slot with the stream running: no vector of that slot after the reset, no ``det_slot_start`` until the next slot, which must be complete.
 - Two load words of one cycle on the same user, and load words on lane 1 alone.
 - ``det_set_valid`` low at a slot start: all soft symbols 0.

@@ -53,7 +53,7 @@ module mac_detector (
   logic [13:0] vector;
   assign vector = in_index[17:4];
 
-  logic        pt_valid;
+  logic        pt_valid, pt_first;
   logic [71:0] pt_data;
   logic [5:0]  pt_index;
   logic [4:0]  pt_slot;
@@ -62,6 +62,7 @@ module mac_detector (
 
   always_ff @(posedge clk) begin
     pt_valid <= in_valid && !rst;
+    pt_first <= in_index == '0;
     pt_data  <= in_data;
     pt_index <= in_index[5:0];
     pt_slot  <= in_slot;
@@ -73,7 +74,7 @@ module mac_detector (
   logic [28:0] third;
   assign third = (29'(pt_high) << 7) + 29'(pt_low);
 
-  logic        ps_valid;
+  logic        ps_valid, ps_first;
   logic [71:0] ps_data;
   logic [5:0]  ps_index;
   logic [11:0] ps_group;
@@ -82,6 +83,7 @@ module mac_detector (
 
   always_ff @(posedge clk) begin
     ps_valid <= pt_valid && !rst;
+    ps_first <= pt_first;
     ps_data  <= pt_data;
     ps_index <= pt_index;
     ps_group <= 12'(third >> 15);
@@ -114,6 +116,15 @@ module mac_detector (
     else                         ps_block = 7'(ps_quad);
   end
 
+  // After a reset the rest of the slot is ignored, because a slot picked up in mid-stream
+  // would start without its boundary. Words pass again from the next slot's first word.
+  logic synced;
+
+  always_ff @(posedge clk) begin
+    if (rst)                       synced <= 1'b0;
+    else if (ps_valid && ps_first) synced <= 1'b1;
+  end
+
   // registered word fields, so the queue logic starts from flip-flops
   logic        pw_valid, pw_detect, pw_pilot;
   logic [71:0] pw_data;
@@ -123,7 +134,7 @@ module mac_detector (
   logic [6:0]  pw_block;
 
   always_ff @(posedge clk) begin
-    pw_valid  <= ps_valid && !rst;
+    pw_valid  <= ps_valid && !rst && (synced || ps_first);
     pw_detect <= ps_detect;
     pw_pilot  <= ps_pilot;
     pw_data   <= ps_data;
@@ -137,6 +148,8 @@ module mac_detector (
   // One entry per slot start and per group of three subcarriers. The loader walks the queue
   // ahead of the processor and tags each group with the cache buffer that holds its block.
   // Pilot groups (symbol 0 of a type 1 slot) run with zero weights and load no block.
+  // A group is queued only at its word 0, so a group refused on a full queue loses all its
+  // words and never runs on stale ring data.
   localparam int DEPTH = 16;
 
   logic        q_start [DEPTH];
@@ -154,18 +167,17 @@ module mac_detector (
   assign queue_full = (write_ptr - proc_ptr) == 5'(DEPTH);
 
   logic        open;
-  logic [11:0] open_group;
   logic [3:0]  open_entry;
   logic        slot_seen;
   logic [4:0]  last_slot;
 
   logic new_slot, new_group, push;
   assign new_slot  = pw_valid && (!slot_seen || pw_slot != last_slot);
-  assign new_group = pw_valid && pw_detect && (!open || pw_group != open_group || new_slot);
+  assign new_group = pw_valid && pw_detect && pw_word == 4'd0;
   assign push      = (new_slot || new_group) && !queue_full;
 
   logic ring_write;
-  assign ring_write = pw_valid && pw_detect && (open && !new_group || new_group && push);
+  assign ring_write = pw_valid && pw_detect && (new_group ? push : open && !new_slot);
 
   logic proc_done_pulse;
   logic [3:0] proc_done_entry;
@@ -178,8 +190,10 @@ module mac_detector (
       q_complete  <= '0;
       det_overrun <= 1'b0;
     end else begin
-      det_overrun <= (new_slot || new_group) && queue_full;
-      if (pw_valid) begin
+      det_overrun <= new_group && queue_full;
+
+      // a refused slot start is retried with the next word
+      if (new_slot && push) begin
         slot_seen <= 1'b1;
         last_slot <= pw_slot;
       end
@@ -195,14 +209,13 @@ module mac_detector (
         q_block[write_ptr[3:0]]    <= pw_block;
         q_slot[write_ptr[3:0]]     <= pw_slot;
         q_pilot[write_ptr[3:0]]    <= pw_pilot;
-        q_complete[write_ptr[3:0]] <= new_group && pw_word == 4'd15;
+        q_complete[write_ptr[3:0]] <= 1'b0;
         write_ptr <= write_ptr + 5'd1;
-        if (new_group && pw_word != 4'd15) begin
+        if (new_group) begin
           open       <= 1'b1;
-          open_group <= pw_group;
           open_entry <= write_ptr[3:0];
         end
-      end else if (open && !new_group && !new_slot && pw_valid && pw_detect && pw_word == 4'd15) begin
+      end else if (open && !new_slot && pw_valid && pw_detect && pw_word == 4'd15) begin
         q_complete[open_entry] <= 1'b1;
         open <= 1'b0;
       end
@@ -212,11 +225,12 @@ module mac_detector (
   end
 
   // SAMPLE RING
-  // Bank j holds sample j of every word; 16 groups of 16 words each
+  // Bank j holds sample j of every word, 16 words for each queue entry. The ring is addressed
+  // by entry and not by group number, because a dropped group leaves a gap in the numbers.
   logic [7:0]  ring_waddr;
   logic [7:0]  ring_raddr [3];
   logic [71:0] ring_q;                      // bank j in bits 24j+23:24j
-  assign ring_waddr = {pw_group[3:0], pw_word};
+  assign ring_waddr = {pw_word == 4'd0 ? write_ptr[3:0] : open_entry, pw_word};
 
   for (genvar j = 0; j < 3; j++) begin : g_bank
     logic [23:0] bank [256];
@@ -414,6 +428,7 @@ module mac_detector (
   end
 
   logic        run_buffer, run_zero;
+  logic [3:0]  run_entry;
   logic [11:0] run_group;
   logic [4:0]  run_slot;
 
@@ -466,6 +481,7 @@ module mac_detector (
         entry      = running ? nentry : pentry;
         running    <= 1'b1;
         antenna    <= 4'd0;
+        run_entry  <= entry;
         run_buffer <= q_buffer[entry];
         run_zero   <= q_zero[entry];
         run_group  <= q_index[entry];
@@ -477,10 +493,12 @@ module mac_detector (
   // The RAMs are read one cycle after the issue, from the issue registers, so their
   // addresses do not depend on the start decision.
   logic       issue_buffer;
+  logic [3:0] issue_entry;
   logic [3:0] issue_antenna;
 
   always_ff @(posedge clk) begin
     issue_buffer  <= run_buffer;
+    issue_entry   <= run_entry;
     issue_antenna <= antenna;
   end
 
@@ -489,7 +507,7 @@ module mac_detector (
   logic [11:0] words;
   assign words = ring_words(issue_antenna);
   for (genvar j = 0; j < 3; j++) begin : g_raddr
-    assign ring_raddr[j] = {issue_group[3:0], words[4*j +: 4]};
+    assign ring_raddr[j] = {issue_entry, words[4*j +: 4]};
   end
 
   logic        ram_valid, ram_first, ram_last, ram_zero;
