@@ -1,0 +1,194 @@
+Transmit links and frame timing testbenches
+===========================================
+
+Four Verilator testbenches in tests/tx drive the radio TX link, the user up link, the QAM mapper and frame timing through their ports only. Every expectation is derived from the interface note and the transmit link and frame timing sections of the specification, never from the RTL. Each testbench ends with one line per check, ``PASS`` or ``FAIL`` with the number of evaluations, and a last line ``N passed, M failed`` that counts checks. A check that was never evaluated counts as failed. ``make tx-tb`` builds and runs all four, and ``make tx-tb-faults`` (part of ``make full``) runs every planted fault and the RTL mutants.
+
+Stimulus values make misplacement visible. A radio sample carries its own index n and a six-bit tag of its slot, so a non-zero sample names its antenna and subcarrier. A soft symbol is its index m masked by a slot tag above 50,399, so it is never zero. The QAM levels come from ``index_to_levels`` of the reference model, written to tests/cases/tx/qam_levels.hex by tests/tx/qam_cases.py, and CI checks that the committed table matches the generator.
+
+Resets are asserted between clock edges and released just after a rising edge, as the reset synchronizers do. Each reset is applied alone, in mid-traffic, with a transfer in the first cycle after it ends.
+
+Cases
+-----
+
+Results are from ``make tx-tb`` and ``make tx-tb-faults`` on the files below.
+
+==========================  ==================
+File                        SHA-256 (first 16)
+==========================  ==================
+rtl/link/tx_link.sv         4f808ef4da5536ab
+rtl/link/tx_crc4.sv         4186075d84305261
+rtl/link/up_tx.sv           769150107b91f319
+rtl/link/qam_map.sv         073d18afafa0822d
+rtl/timing/frame_ref.sv     771b9ff68c6b10d7
+rtl/timing/frame_lane.sv    af8f7c1a77221610
+rtl/timing/frame_timing.sv  68a195e19a3721a4
+rtl/common/async_fifo.sv    f498cde5c264c570
+model/mimo/qam.py           f0cd5987502793fd
+==========================  ==================
+
+QAM mapper (``tb_qam_map``, 5 checks, all pass):
+
+=====================  ===============================================================  ======  ===========
+Check                  What it checks                                                   Result  Run
+=====================  ===============================================================  ======  ===========
+qam.levels             every user's I and Q level against the model, 1,710 symbols      pass    tx-tb-qam_map
+qam.all_indices        each of the 256 indices reached every user                       pass    tx-tb-qam_map
+qam.valid              ``out_valid`` one cycle after ``in_valid``                       pass    tx-tb-qam_map
+qam.reset              ``out_valid`` low during a reset in mid-traffic                  pass    tx-tb-qam_map
+qam.after_reset        an index in the first cycle after the reset is mapped            pass    tx-tb-qam_map
+=====================  ===============================================================  ======  ===========
+
+Radio TX link (``tb_tx_link``, 28 checks, 25 pass). The testbench plays frame timing with a free-running TX counter, starts in slot 19 and runs seven slots: slot 0 downlink with missing and stray words and a hard mute, slot 1 calibration with a 1 us stall and a 1 us core_clk reset, slot 2 uplink, slot 3 downlink with a 1 us lane_clk reset, then two slots after it. Header fields are checked on every block, payload samples on every unmuted block.
+
+=====================  ===============================================================  ======  ===========
+Check                  What it checks                                                   Result  Run
+=====================  ===============================================================  ======  ===========
+tx.sync                sync ``2'b10`` on all 14 lanes, header while ``tx_cycle`` is     pass    tx-tb-tx_link
+                       16k + 2
+tx.block, tx.slot      BLOCK and SLOT from the TX counter                               pass    tx-tb-tx_link
+tx.epoch, tx.cal       EPOCH 0, CAL ``2'b01`` only in the slot of type 3                pass    tx-tb-tx_link
+tx.crc                 CRC-4 over F[23:0], x^4 + x + 1, computed in the testbench       pass    tx-tb-tx_link
+tx.train, tx.lock      TRAIN until ``rx_lock`` and ``far_lock_stable``, LOCK from       pass    tx-tb-tx_link
+                       ``rx_lock``, three blocks of settling after a change
+tx.train_pattern       payload ``60'hCCC_CCCC_CCCC_CCCC`` on every lane while TRAIN     pass    tx-tb-tx_link
+tx.mute, tx.mute_zero  MUTE held from any source until block 0 after it clears,         pass    tx-tb-tx_link
+                       payload zero under MUTE
+tx.hard_mute_async     hard mute raised between edges, payload nibbles zero from the    pass    tx-tb-tx_link
+                       first edge after it while the headers run on
+tx.payload             sample 35k + j in P[24j+23:24j], lane l in P[60l+59:60l]         pass    tx-tb-tx_link
+tx.missing_zero        a word never written is sent as zero                             pass    tx-tb-tx_link
+tx.either              words written inside the spec's either-way window                pass    tx-tb-tx_link
+tx.index_kept          every non-zero sample after the stall and both resets holds      pass    tx-tb-tx_link
+                       its own antenna and subcarrier (TX underflow, design review)
+tx.uplink_zero         zero payload in the uplink slot                                  pass    tx-tb-tx_link
+tx.missing_count       ``missing_words`` against the zero word positions of each        miss    tx-tb-tx_link
+                       segment, per word and block
+tx.late_count          ``late_words`` against the words written after their block       miss    tx-tb-tx_link
+                       had passed, per word and block
+tx.stray_count         one word two slots ahead and one 6,000 samples ahead             pass    tx-tb-tx_link
+tx.core_reset_first    each of the first eight writes after the core_clk reset is       miss    tx-tb-tx_link
+                       sent or counted in ``fifo_drops``
+tx.lane_reset_zero     ``lane_d`` zero during the lane_clk reset                        pass    tx-tb-tx_link
+tx.lane_reset_drops    writes during the lane_clk reset counted in ``fifo_drops``       pass    tx-tb-tx_link
+tx.after_lane_reset    the block starting in the first cycle after the reset is empty   pass    tx-tb-tx_link
+                       or correct
+tx.status_pins,        ``training`` and ``muted`` outputs equal to the block's TRAIN    pass    tx-tb-tx_link
+tx.muted_pin           and MUTE
+tx.count_exact,        bookkeeping: no undecided word in an unobserved block, more      pass    tx-tb-tx_link
+tx.blocks_seen         than 15,000 unmuted blocks checked
+=====================  ===============================================================  ======  ===========
+
+User up link (``tb_up_tx``, 29 checks, 24 pass). The detector is modelled as writing vector v of a slot one data block ahead of the block that needs it, with up to 120 cycles of spread. Slots 0 to 3, 5 to 7 and 9 are uplink. Slot 0's window is lost to training, slot 1 has missing vectors, slot 2 a 1 us core_clk reset, slot 5 opens from an empty queue and has a 3 us stall, slot 6 a 1 us lane_clk reset.
+
+=========================  ===========================================================  ======  ===========
+Check                      What it checks                                               Result  Run
+=========================  ===========================================================  ======  ===========
+up.sync, up.crc, up.lock   sync bits, CRC-4 over U[3:0], LOCK from ``dn_lock``          pass    tx-tb-up_tx
+up.type, up.spare          TYPE 2 at k = 0, TYPE 1 elsewhere, SPARE at k mod 8 = 7      pass    tx-tb-up_tx
+up.spare_payload           slot index in P[4:0] of a spare block, zeros elsewhere       pass    tx-tb-up_tx
+up.symbols                 data block k carries m = 15g + j, where                      pass    tx-tb-up_tx
+                           g = 7 (k div 8) + k mod 8, symbol j in P[16j+15:16j]
+up.missing_zero,           a vector never written, or written after its block, is       pass    tx-tb-up_tx
+up.either, up.index_kept   zero, every non-zero symbol holds its own index
+up.idle                    TYPE 0 and zero payload outside windows                      pass    tx-tb-up_tx
+up.window_length,          3,840 blocks a window, windows in slot order, the            pass    tx-tb-up_tx
+up.window_order,           ``windows`` counter and ``window_open``/``window_slot``
+up.windows_count,
+up.window_pins
+up.window_start            first header 277 to 300 cycles after the first vector is     pass    tx-tb-up_tx
+                           written, from an empty queue (293 and 294 seen)
+up.back_to_back            back-to-back uplink slots give back-to-back windows          miss    tx-tb-up_tx
+up.train_pattern,          TYPE 3 with the training pattern while TRAIN is wanted,      pass    tx-tb-up_tx
+up.train_wanted,           released 64 to 70 blocks after far-end LOCK, ``training``
+up.train_release,          output
+up.training_pin
+up.missing_count           ``missing_vectors`` against zero vectors (either count of    miss    tx-tb-up_tx
+                           a split vector accepted)
+up.late_count              ``late_vectors`` against vectors written but not sent        miss    tx-tb-up_tx
+up.in_time_after_late      vectors written in time behind a run of late ones            miss    tx-tb-up_tx
+up.core_reset_first        first write after the core_clk reset sent or counted         pass    tx-tb-up_tx
+up.lane_reset_zero         ``lane_d`` zero during the lane_clk reset                    pass    tx-tb-up_tx
+up.next_slot_after_reset   slot 7, whose vectors all come after the reset, gets a       miss    tx-tb-up_tx
+                           clean window
+up.after_lane_reset        slot 9, after a downlink slot, gets one clean window         pass    tx-tb-up_tx
+up.blocks_seen             more than 30,000 blocks checked                              pass    tx-tb-up_tx
+=========================  ===========================================================  ======  ===========
+
+Frame timing (``tb_frame_timing``, 32 checks, 30 pass). ref_clk and lane_clk are locked 1 to 4, lane_clk edges half a cycle after ref_clk edges, over 35 ms with triggers at four phases.
+
+===========================  =========================================================  ======  ================
+Check                        What it checks                                             Result  Run
+===========================  =========================================================  ======  ================
+ft.air_position              air counter within one cycle of the count from T, the      pass    tx-tb-frame_timing
+                             same offset for the whole alignment (seen: +1)
+ft.first_load, ft.synced,    load at the first mark after T, ``tx_valid`` at the next   pass    tx-tb-frame_timing
+ft.tx_valid_rise             air slot start
+ft.symbol, ft.symbol_start   symbol 0 of 8,832 cycles, symbols 1 to 6 of 8,768, the     pass    tx-tb-frame_timing
+                             start pulses
+ft.tx_position, ft.tx_first  TX counter ``l_tx`` ahead of the air counter, block        pass    tx-tb-frame_timing
+                             boundary every 16 cycles
+ft.l_tx                      65,000 taken as 61,439, the TX counter moves at the next   pass    tx-tb-frame_timing
+                             air slot start, ``tx_jumps`` counts it
+ft.air_type, ft.tx_type,     slot types from the schedule at their sampling points      pass    tx-tb-frame_timing
+ft.next_type
+ft.pilot_end,                pulses at air cycles 8,832 and 39,552 of type 1 slots and  pass    tx-tb-frame_timing
+ft.weight_deadline           nowhere else
+ft.schedule_update           slot 12 made a pilot slot in mid-frame gets its pulse      pass    tx-tb-frame_timing
+ft.pre_freeze_time,          events 896 and 640 cycles before the TX slot start plus    pass    tx-tb-frame_timing
+ft.pre_slot_start_time,      2 to 5 core_clk cycles (seen 7.259 and 5.176 us), slot
+ft.pre_slot                  and type of the slot that follows
+ft.trig_missing              trigger skipped, ``trig_missing`` 63 to 66 ref_clk cycles  pass    tx-tb-frame_timing
+                             after the expected T
+ft.trig_missing_2us1         ``trig_missing`` within the spec's 2.1 us                  miss    tx-tb-frame_timing
+ft.trig_misses,              counters and status after the next mark, cleared by the    pass    tx-tb-frame_timing
+ft.trig_missing_clear,       next trigger, a trigger 777 cycles late reloads once
+ft.resync
+ft.lane_reset_valid,         lane_clk reset alone, released just before a mark and      pass    tx-tb-frame_timing
+ft.lane_reset_load           twice in mid-mark, load within 125 us plus 8 cycles
+ft.air_position_after_reset  the air counter is right whenever ``frame_valid`` is high  miss    tx-tb-frame_timing
+                             in the 130 us after a lane_clk reset
+ft.core_reset,               core_clk reset alone: no reload, a schedule write in the   pass    tx-tb-frame_timing
+ft.core_reset_first,         first cycle after it reaches slot 16, no overrun before
+ft.event_overrun
+ft.ref_reset_load            ref_clk reset alone with the trigger high in the first     pass    tx-tb-frame_timing
+                             cycle after it, aligned to that trigger
+ft.realign_after_loss        reference lost for 2 ms, PLL A unlocked, trigger at a new  pass    tx-tb-frame_timing
+                             phase 300 us before lock: load 74.9 us after PLL A lock,
+                             aligned to that first trigger (design review)
+ft.events_seen               at least 40 TX slot starts with both events checked        pass    tx-tb-frame_timing
+===========================  =========================================================  ======  ================
+
+Misses
+------
+
+- **tx.missing_count, tx.late_count.** After the 1 us stall the payload shows 1,391 zero word positions (1,318 words), all written after their block. ``missing_words`` rose by 1,200 and ``late_words`` by 1,283. The port table defines ``missing_words`` as word positions sent as zero and the fill path says counts are per word and per block. The shortfall is in the blocks where the fill runs out of cycles behind a run of late words, whose remaining positions are zero but not counted.
+- **tx.core_reset_first.** Of the first eight writes after the core_clk reset, three are not sent and ``fifo_drops`` rises by one. Two writes are accepted and lost without a count, and their positions count as missing. The clock and reset plan says a port never accepts a transfer while the logic behind it is in reset.
+- **up.back_to_back.** Every window after a back-to-back uplink slot starts 15 blocks after the previous one ends, and the delay from the slot's first vector grows by 240 cycles a slot (481, 722, 962 cycles). The first vector of a slot reaches the head of the queue only when the previous window has taken its last vector, so the window delay is added once per slot. The specification says back-to-back uplink slots give back-to-back windows.
+- **up.in_time_after_late, up.missing_count, up.late_count.** After the 3 us stall about 30 vectors written 17 or more cycles before their fill are sent as zero while the link drops the late vectors ahead of them. ``missing_vectors`` rose by 43 and ``late_vectors`` by 45, against 62 vectors sent as zero, all of them written. The up link section gives no rule for this case.
+- **up.next_slot_after_reset.** After a lane_clk reset in mid-window, the rest of that slot opens a window of its own, as the specification describes. It runs 3,840 blocks, so slot 7's window opens 29,953 cycles after slot 7's first vector, 10,729 writes are refused and slot 7 is sent as 43,080 zero symbols. Slot 9, after a downlink slot, is clean.
+- **ft.trig_missing_2us1.** ``trig_missing`` rises 65 ref_clk cycles (2.116 us) after the expected trigger. The specification says it is raised within 2.1 us.
+- **ft.air_position_after_reset.** A lane_clk reset released in mid-mark, when the mark toggle is high, raises ``frame_valid`` 53 ns after the release with the air counter 7,373 cycles behind. The next mark corrects it 65 us later. With the toggle low the load waits for the next mark. The frame timing section says the air counter reloads at the next mark.
+
+Where the specification is silent
+---------------------------------
+
+- The TX link's ``lane_d`` for the first block after a lane_clk reset is not given. We accept an empty block or a correct one.
+- Whether counters keep their value through a lane_clk reset is not given. No counter is compared across one.
+- The up link has no deadline for a vector, unlike the TX link's table. We take a vector written one block before the fill of the block before its own as due, and a vector written after its block started as late.
+- Whether a vector split over two blocks counts once or in each block is not given. ``missing_vectors`` was compared with both, and the RTL counts each block.
+- The training pattern under hard mute is not zeroed, as the mute path describes. The testbench expects the pattern.
+- "4,096 or more samples ahead" does not say of which point at which time. The stray word is placed 6,000 samples ahead of the block being sent when it is written.
+
+Planted faults
+--------------
+
+Every check was seen to fail on a bad input. The testbenches take ``+fault=NAME``, which corrupts what the monitor sees of one block or cycle (a header bit, a payload bit, a swapped sample or lane, an output pin), changes the stimulus against what the monitor expects (a skipped trigger or word, a missing PLL lock, a stray request dropped), or shortens the scenario's time-out. tests/tx/run_faults.sh runs each fault and requires its check to fail more often than in a clean run of the same length. Of 97 planted faults, 95 raised their check's failures. The other two aim at tx.core_reset_first and ft.trig_missing_2us1, which fail on every evaluation of the clean run already. Five RTL mutants in copies (mapper level offset, CRC polynomial, window delay 200, precoder lead 600, pilot end 8,833) are built by tests/tx/run_mutants.sh, and each failed its check. CI runs 15 of the faults. The other checks that fail on the RTL have no fault of their own. The time-out guards are evaluated only when they fire and were seen to fail under a shortened limit.
+
+Not checked
+-----------
+
+- A TX counter that jumps while the TX link runs, and the broken first block the specification allows there.
+- Hard mute while lane_clk is stopped.
+- The schedule crossing with core_clk held in reset across a slot event, so ``event_overrun`` was only checked to stay low.
+- The up link's write in the first cycle after the lane_clk reset. It falls in the rest of slot 6, whose window is lost anyway.
+- Four-state behaviour after reset (Icarus) and line coverage.
