@@ -7,7 +7,7 @@ MAC_TB_DOWNLINK_RTL := rtl/mac/mac_mult.sv rtl/mac/mac_weight_cache.sv rtl/mac/m
 	rtl/mac/mac_correction.sv rtl/mac/mac_scale.sv rtl/link/qam_map.sv
 MAC_TB_DETECTOR_CASES := det_slots det_extreme det_reset det_rate
 
-.PHONY: mac-tb-detector mac-tb-downlink mac-tb-scale mac-tb-calibration mac-tb-cases
+.PHONY: mac-tb-detector-overload mac-tb-detector mac-tb-downlink mac-tb-scale mac-tb-calibration mac-tb-cases
 
 # Each target makes every run of its list and then every planted fault, and fails on any miss.
 mac-tb-detector:
@@ -24,6 +24,17 @@ mac-tb-detector:
 	tests/mac/run_faults.sh $(MAC_TB_BUILD)/detector/obj/tb_detector $(MAC_TB_BUILD)/detector/cases \
 		$(MAC_TB_BUILD)/detector/faults tests/mac/faults_detector.txt || status=1; \
 	exit $$status
+
+# Loads slower than the store's 58-cycle bound, kept apart so that the runs inside the
+# contract are judged on their own.
+mac-tb-detector-overload:
+	rm -rf $(MAC_TB_BUILD)/overload && mkdir -p $(MAC_TB_BUILD)/overload/cases
+	$(MAC_TB_VECTORS) detector --case det_rate --out $(MAC_TB_BUILD)/overload/cases/det_rate
+	$(MAC_TB_SIM) --top-module tb_detector --Mdir $(MAC_TB_BUILD)/overload/obj $(MAC_TB_DETECTOR_RTL) \
+		tests/mac/mac_store_model.sv tests/mac/tb_detector.sv -o tb_detector \
+		> $(MAC_TB_BUILD)/overload/build.log 2>&1 || { tail -n 30 $(MAC_TB_BUILD)/overload/build.log; exit 1; }
+	tests/mac/run_benches.sh $(MAC_TB_BUILD)/overload/obj/tb_detector $(MAC_TB_BUILD)/overload/cases \
+		$(MAC_TB_BUILD)/overload/runs tests/mac/runs_detector_overload.txt
 
 mac-tb-downlink:
 	rm -rf $(MAC_TB_BUILD)/downlink && mkdir -p $(MAC_TB_BUILD)/downlink/cases
@@ -72,4 +83,4 @@ mac-tb-cases:
 	$(MAC_TB_VECTORS) cases --out $(MAC_TB_BUILD)/cases
 	diff -r tests/cases/mac $(MAC_TB_BUILD)/cases
 
-TEST_TARGETS += mac-tb-detector mac-tb-downlink mac-tb-scale mac-tb-calibration mac-tb-cases
+TEST_TARGETS += mac-tb-detector mac-tb-detector-overload mac-tb-downlink mac-tb-scale mac-tb-calibration mac-tb-cases
