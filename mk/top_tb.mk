@@ -1,0 +1,134 @@
+# TOP-LEVEL TESTBENCH
+TOP_TB_BUILD := $(BUILD)/top_tb
+TOP_TB_VFLAGS := --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY
+TOP_TB_MODELS := tests/top/tb_link_pkg.sv tests/top/lane_source.sv tests/top/lane_monitor.sv \
+	tests/top/radio_model.sv tests/top/l2_model.sv
+TOP_TB_TOP_FILES := rtl/sim/ecp5_sim.sv $(shell cat rtl/files.f) $(TOP_TB_MODELS) \
+	tests/top/ref_source.sv tests/top/rgmii_host.sv tests/top/tb_top.sv
+TOP_TB_RX_FILES := rtl/sim/ecp5_sim.sv rtl/common/sync_bit.sv rtl/common/async_fifo.sv \
+	rtl/common/pulse_sync.sv rtl/top/reset_sync.sv rtl/top/gear_sync.sv rtl/top/lvds_rx_lane.sv \
+	rtl/link/lane_rx.sv rtl/link/lane_train.sv rtl/link/rx_link.sv $(TOP_TB_MODELS) tests/top/tb_rx_link.sv
+TOP_TB_SUMMARY = grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(1) | tail -1 | grep -q ' 0 failed$$'
+
+.PHONY: top-tb-models top-tb-rx-link top-tb-links top-tb-host top-tb-check top-tb top-tb-full top-tb-faults \
+	top-tb-faults-top
+
+# MODELS IN LOOPBACK
+top-tb-models:
+	mkdir -p $(TOP_TB_BUILD)/models
+	$(PYTHON) tests/top/scenario.py tests/cases/top/loopback.cfg $(TOP_TB_BUILD)/models/scenario
+	verilator $(TOP_TB_VFLAGS) --top-module tb_models --Mdir $(TOP_TB_BUILD)/models/obj \
+		$(TOP_TB_MODELS) tests/top/tb_models.sv -o tb_models > $(TOP_TB_BUILD)/models/build.log 2>&1
+	cd $(TOP_TB_BUILD)/models && ./obj/tb_models +scenario=scenario +out=. | tee sim.log
+	$(call TOP_TB_SUMMARY,$(TOP_TB_BUILD)/models/sim.log)
+
+# RX LINK AND ANTENNA ALIGNMENT WITH TWO BIT PERIODS OF SKEW
+top-tb-rx-link:
+	mkdir -p $(TOP_TB_BUILD)/rx_link
+	$(PYTHON) tests/top/scenario.py tests/cases/top/rx_link.cfg $(TOP_TB_BUILD)/rx_link/scenario
+	verilator $(TOP_TB_VFLAGS) --top-module tb_rx_link --Mdir $(TOP_TB_BUILD)/rx_link/obj \
+		$(TOP_TB_RX_FILES) -o tb_rx_link > $(TOP_TB_BUILD)/rx_link/build.log 2>&1
+	cd $(TOP_TB_BUILD)/rx_link && ./obj/tb_rx_link +scenario=scenario +out=. | tee sim.log
+	$(call TOP_TB_SUMMARY,$(TOP_TB_BUILD)/rx_link/sim.log)
+
+# CLOCKS, FRAME TIMING AND THE FOUR LINKS WITH STAND-IN CORE STREAMS
+TOP_TB_LINK_FILES := rtl/sim/ecp5_sim.sv rtl/common/sync_bit.sv rtl/common/async_fifo.sv \
+	rtl/common/pulse_sync.sv rtl/top/reset_sync.sv rtl/top/gear_sync.sv rtl/top/clocks.sv \
+	rtl/top/lvds_rx_lane.sv rtl/top/lvds_tx_lane.sv rtl/top/lvds_tx_clock.sv $(wildcard rtl/link/*.sv) \
+	$(wildcard rtl/timing/*.sv) $(TOP_TB_MODELS) tests/top/ref_source.sv tests/top/tb_links.sv
+
+top-tb-links:
+	mkdir -p $(TOP_TB_BUILD)/links
+	$(PYTHON) tests/top/scenario.py tests/cases/top/links.cfg $(TOP_TB_BUILD)/links/scenario
+	verilator $(TOP_TB_VFLAGS) --top-module tb_links --Mdir $(TOP_TB_BUILD)/links/obj \
+		$(TOP_TB_LINK_FILES) -o tb_links > $(TOP_TB_BUILD)/links/build.log 2>&1
+	cd $(TOP_TB_BUILD)/links && ./obj/tb_links +scenario=scenario +out=. | grep -v 'lane_source' | tee sim.log
+	$(call TOP_TB_SUMMARY,$(TOP_TB_BUILD)/links/sim.log)
+
+# RGMII HOST DRIVER AGAINST THE HOST PORT
+TOP_TB_HOST_FILES := rtl/sim/ecp5_sim.sv rtl/common/sync_bit.sv rtl/common/async_fifo.sv \
+	rtl/common/pulse_sync.sv rtl/top/rgmii_io.sv $(wildcard rtl/host/*.sv) rtl/regs/regs_sys.sv \
+	rtl/regs/reg_counter.sv $(wildcard rtl/fault/*.sv) tests/top/rgmii_host.sv tests/top/tb_host_driver.sv
+
+top-tb-host:
+	mkdir -p $(TOP_TB_BUILD)/host
+	verilator $(TOP_TB_VFLAGS) --top-module tb_host_driver --Mdir $(TOP_TB_BUILD)/host/obj \
+		$(TOP_TB_HOST_FILES) -o tb_host_driver > $(TOP_TB_BUILD)/host/build.log 2>&1
+	$(TOP_TB_BUILD)/host/obj/tb_host_driver | tee $(TOP_TB_BUILD)/host/sim.log
+	$(call TOP_TB_SUMMARY,$(TOP_TB_BUILD)/host/sim.log)
+
+# CHECKER AGAINST MODEL-MADE RUNS
+top-tb-check:
+	$(PYTHON) -m pytest -q -p no:cacheprovider tests/top/test_check.py
+
+# WHOLE CARD, SHORT RUN
+# The bench always reaches $$finish; the checker adds its own count and decides.
+top-tb:
+	mkdir -p $(TOP_TB_BUILD)/short/run
+	rm -f $(TOP_TB_BUILD)/short/run/*
+	$(PYTHON) tests/top/scenario.py tests/cases/top/short.cfg $(TOP_TB_BUILD)/short/scenario
+	verilator $(TOP_TB_VFLAGS) --top-module tb_top --Mdir $(TOP_TB_BUILD)/short/obj \
+		$(TOP_TB_TOP_FILES) -o tb_top > $(TOP_TB_BUILD)/short/build.log 2>&1 \
+		|| { tail -20 $(TOP_TB_BUILD)/short/build.log; echo "0 passed, 1 failed"; exit 1; }
+	cd $(TOP_TB_BUILD)/short && ./obj/tb_top +scenario=scenario +out=run +slots=6 > run/sim.log 2>&1 || true
+	grep -v 'lane_source' $(TOP_TB_BUILD)/short/run/sim.log | tail -40
+	$(PYTHON) tests/top/check.py tests/cases/top/short.cfg $(TOP_TB_BUILD)/short/run \
+		--log $(TOP_TB_BUILD)/short/run/sim.log
+
+# WHOLE CARD, LONG RUN WITH EVERY DOMAIN RESET
+top-tb-full:
+	mkdir -p $(TOP_TB_BUILD)/full/run
+	rm -f $(TOP_TB_BUILD)/full/run/*
+	$(PYTHON) tests/top/scenario.py tests/cases/top/full.cfg $(TOP_TB_BUILD)/full/scenario
+	verilator $(TOP_TB_VFLAGS) --top-module tb_top --Mdir $(TOP_TB_BUILD)/full/obj \
+		$(TOP_TB_TOP_FILES) -o tb_top > $(TOP_TB_BUILD)/full/build.log 2>&1 \
+		|| { tail -20 $(TOP_TB_BUILD)/full/build.log; echo "0 passed, 1 failed"; exit 1; }
+	cd $(TOP_TB_BUILD)/full && ./obj/tb_top +scenario=scenario +out=run +slots=20 \
+		+crc_slot=6 +late_slot=9 +qr_clk_reset_slot=7 +eth_rx_clk_reset_slot=3 \
+		+core_clk_reset_slot=11 +lane_clk_reset_slot=14 +rx_sclk_reset_slot=16 \
+		+dn_sclk_reset_slot=17 +ref_clk_reset_slot=19 +radio_stop_slot=12 > run/sim.log 2>&1 || true
+	grep -v 'lane_source' $(TOP_TB_BUILD)/full/run/sim.log | tail -60
+	$(PYTHON) tests/top/check.py tests/cases/top/full.cfg $(TOP_TB_BUILD)/full/run \
+		--log $(TOP_TB_BUILD)/full/run/sim.log
+
+# PLANTED FAULTS
+# Each copy of a bench carries one fault by a define and must fail.
+top-tb-faults:
+	mkdir -p $(TOP_TB_BUILD)/faults
+	$(PYTHON) tests/top/scenario.py tests/cases/top/loopback.cfg $(TOP_TB_BUILD)/faults/scenario
+	$(PYTHON) tests/top/scenario.py tests/cases/top/rx_link.cfg $(TOP_TB_BUILD)/faults/scenario_rx
+	status=0; for fault in LOOPBACK_SAMPLE LOOPBACK_CRC LOOPBACK_SPARE LOOPBACK_INDEX LOOPBACK_LATE; do \
+	  verilator $(TOP_TB_VFLAGS) +define+TB_FAULT_$$fault --top-module tb_models \
+	    --Mdir $(TOP_TB_BUILD)/faults/obj_$$fault $(TOP_TB_MODELS) tests/top/tb_models.sv -o tb \
+	    > $(TOP_TB_BUILD)/faults/build_$$fault.log 2>&1 || status=1; \
+	  (cd $(TOP_TB_BUILD)/faults && ./obj_$$fault/tb +scenario=scenario +out=. > $$fault.log 2>&1); \
+	  if $(call TOP_TB_SUMMARY,$(TOP_TB_BUILD)/faults/$$fault.log); then \
+	    echo "top-tb-faults: $$fault passed"; status=1; else echo "top-tb-faults: $$fault failed as it must"; fi; \
+	done; \
+	verilator $(TOP_TB_VFLAGS) +define+TB_FAULT_RX_OFFSET --top-module tb_rx_link \
+	  --Mdir $(TOP_TB_BUILD)/faults/obj_rx $(TOP_TB_RX_FILES) -o tb > $(TOP_TB_BUILD)/faults/build_rx.log 2>&1 || status=1; \
+	(cd $(TOP_TB_BUILD)/faults && ./obj_rx/tb +scenario=scenario_rx +out=. > RX_OFFSET.log 2>&1); \
+	if grep -q 'samples differ from those sent' $(TOP_TB_BUILD)/faults/RX_OFFSET.log; then \
+	  echo "top-tb-faults: RX_OFFSET failed as it must"; else echo "top-tb-faults: RX_OFFSET passed"; status=1; fi; \
+	verilator $(TOP_TB_VFLAGS) +define+TB_FAULT_HOST_VALUE --top-module tb_host_driver \
+	  --Mdir $(TOP_TB_BUILD)/faults/obj_host $(TOP_TB_HOST_FILES) -o tb > $(TOP_TB_BUILD)/faults/build_host.log 2>&1 || status=1; \
+	$(TOP_TB_BUILD)/faults/obj_host/tb > $(TOP_TB_BUILD)/faults/HOST_VALUE.log 2>&1; \
+	if $(call TOP_TB_SUMMARY,$(TOP_TB_BUILD)/faults/HOST_VALUE.log); then \
+	  echo "top-tb-faults: HOST_VALUE passed"; status=1; else echo "top-tb-faults: HOST_VALUE failed as it must"; fi; \
+	exit $$status
+
+# The whole-card bench with a wrong weight bar, a radio L_tx one block off, a counter
+# step expected at the switch and a wrong sigma^2 reset value: each check must fail.
+top-tb-faults-top:
+	mkdir -p $(TOP_TB_BUILD)/faults_top/run
+	rm -f $(TOP_TB_BUILD)/faults_top/run/*
+	$(PYTHON) tests/top/scenario.py tests/cases/top/short.cfg $(TOP_TB_BUILD)/faults_top/scenario
+	verilator $(TOP_TB_VFLAGS) +define+TB_FAULT_TOP --top-module tb_top --Mdir $(TOP_TB_BUILD)/faults_top/obj \
+		$(TOP_TB_TOP_FILES) -o tb_top > $(TOP_TB_BUILD)/faults_top/build.log 2>&1
+	cd $(TOP_TB_BUILD)/faults_top && ./obj/tb_top +scenario=scenario +out=run +slots=6 > run/sim.log 2>&1 || true
+	status=0; for what in 'weight set complete' 'off their slot position' 'across the switch' 'qr_clk reset: read after'; do \
+	  if grep -q "^FAIL.*$$what" $(TOP_TB_BUILD)/faults_top/run/sim.log; then echo "top-tb-faults-top: '$$what' failed as it must"; \
+	  else echo "top-tb-faults-top: '$$what' did not fail"; status=1; fi; done; exit $$status
+
+TEST_TARGETS += top-tb-models top-tb-rx-link top-tb-links top-tb-host top-tb-check top-tb
+FULL_TARGETS += top-tb-full

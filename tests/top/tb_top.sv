@@ -1,0 +1,530 @@
+`timescale 1ps / 1fs
+
+module tb_top;
+
+  import tb_link_pkg::*;
+
+  localparam real TRIG_PS   = 9216.0 * REF_PS;          // 300 us, on a falling reference edge
+  localparam real L_RX_PS   = 80.0e6;
+  localparam real L_TX_PS   = 80.0e6;
+  localparam real MAX_SKEW  = 2.0 * BIT_PS;              // 4.07 ns
+  `ifdef TB_FAULT_TOP
+  localparam real WEIGHT_BAR_PS = 1.0e6;
+  localparam real RADIO_L_TX_PS = 80.0e6 + 130208.333;
+  `else
+  localparam real WEIGHT_BAR_PS = 250.0e6;
+  localparam real RADIO_L_TX_PS = 80.0e6;
+  `endif
+
+  localparam logic [7:0] ST_OK = 8'd0, ST_TIMEOUT = 8'd1, ST_NONE = 8'hFF;
+
+  // CHECKS
+  int passed = 0, failed = 0;
+  int events_fd;
+
+  task automatic check(input bit condition, input string what);
+    if (condition) passed++;
+    else begin
+      failed++;
+      $display("FAIL %s", what);
+    end
+  endtask
+
+  function automatic real air_start(input int global_slot);
+    return TRIG_PS + real'(global_slot) * SLOT_PS;
+  endfunction
+
+  task automatic wait_until(input real when);
+    if (when > $realtime) #(when - $realtime);
+  endtask
+
+  // BOARD
+  logic osc_clk = 1'b0, board_rst_n = 1'b0;
+  logic ref_clk_in, frame_trig;
+
+  always #(4000.0) osc_clk = !osc_clk;
+
+  ref_source #(.TRIG_PS(TRIG_PS)) u_ref (.ref_clk_in(ref_clk_in), .frame_trig(frame_trig));
+
+  // RADIO
+  logic        radio_rx_clk, radio_tx_clk;
+  logic [13:0] radio_rx_data, radio_tx_data;
+
+  radio_model #(
+      .TRIG_PS    (TRIG_PS),
+      .L_RX_PS    (L_RX_PS),
+      .L_TX_PS    (RADIO_L_TX_PS),
+      .MAX_SKEW_PS(MAX_SKEW)
+  ) u_radio (
+      .radio_rx_clk (radio_rx_clk),
+      .radio_rx_data(radio_rx_data),
+      .radio_tx_clk (radio_tx_clk),
+      .radio_tx_data(radio_tx_data),
+      .card_lock    (1'b0)
+  );
+
+  // L2
+  logic       user_dn_clk, user_up_clk;
+  logic [1:0] user_dn_data;
+  logic [3:0] user_up_data;
+
+  l2_model #(
+      .TRIG_PS    (TRIG_PS),
+      .L_TX_PS    (L_TX_PS),
+      .DN_LEAD_PS (8.0e6),
+      .L_RX_PS    (L_RX_PS),
+      .MAX_SKEW_PS(MAX_SKEW)
+  ) u_l2 (
+      .user_dn_clk (user_dn_clk),
+      .user_dn_data(user_dn_data),
+      .user_up_clk (user_up_clk),
+      .user_up_data(user_up_data),
+      .card_lock   (1'b0)
+  );
+
+  // HOST
+  logic       rgmii_rxc, rgmii_rx_ctl, rgmii_txc, rgmii_tx_ctl, mdc, phy_rst_n;
+  logic [3:0] rgmii_rxd, rgmii_txd, led;
+  wire        mdio;
+
+  pullup (mdio);
+
+  rgmii_host u_host (
+      .rgmii_rxc   (rgmii_rxc),
+      .rgmii_rx_ctl(rgmii_rx_ctl),
+      .rgmii_rxd   (rgmii_rxd),
+      .rgmii_txc   (rgmii_txc),
+      .rgmii_tx_ctl(rgmii_tx_ctl),
+      .rgmii_txd   (rgmii_txd)
+  );
+
+  // CARD
+  mimo_top u_top (
+      .ref_clk_in   (ref_clk_in),
+      .frame_trig   (frame_trig),
+      .radio_rx_clk (radio_rx_clk),
+      .radio_rx_data(radio_rx_data),
+      .user_dn_clk  (user_dn_clk),
+      .user_dn_data (user_dn_data),
+      .radio_tx_clk (radio_tx_clk),
+      .radio_tx_data(radio_tx_data),
+      .user_up_clk  (user_up_clk),
+      .user_up_data (user_up_data),
+      .rgmii_rxc    (rgmii_rxc),
+      .rgmii_rx_ctl (rgmii_rx_ctl),
+      .rgmii_rxd    (rgmii_rxd),
+      .rgmii_txc    (rgmii_txc),
+      .rgmii_tx_ctl (rgmii_tx_ctl),
+      .rgmii_txd    (rgmii_txd),
+      .mdc          (mdc),
+      .mdio         (mdio),
+      .phy_rst_n    (phy_rst_n),
+      .osc_clk      (osc_clk),
+      .board_rst_n  (board_rst_n),
+      .led          (led)
+  );
+
+  // REGISTER ACCESS
+  task automatic read_check(input logic [31:0] addr, input logic [31:0] expected, input logic [31:0] mask,
+                            input string what);
+    logic [7:0]  status;
+    logic [31:0] value;
+    u_host.reg_read(addr, status, value);
+    check(status == ST_OK && (value & mask) == (expected & mask),
+          $sformatf("%s: read %h status %0d value %h, expected %h", what, addr, status, value, expected));
+  endtask
+
+  task automatic read_value(input logic [31:0] addr, output logic [31:0] value, output bit ok);
+    logic [7:0] status;
+    u_host.reg_read(addr, status, value);
+    ok = status == ST_OK;
+  endtask
+
+  // A qr_clk reset during the set must drop it. A link that stops or retrains in
+  // the slot or the one before may lose the pilot, and then either outcome is taken.
+  localparam int SET_NONE = 0, SET_DUE = 1, SET_EITHER = 2;
+
+  function automatic int set_expected(input int slot);
+    if (reset_slot[3] == slot) return SET_NONE;
+    foreach (reset_slot[d])
+      if (d != 3 && d != 6 && reset_slot[d] >= 0 && (reset_slot[d] == slot || reset_slot[d] == slot - 1))
+        return SET_EITHER;
+    if (stop_slot >= 0 && (stop_slot == slot || stop_slot == slot - 1)) return SET_EITHER;
+    return SET_DUE;
+  endfunction
+
+  // SET-COMPLETE TIME
+  // The QR set counter is polled from the pilot's end on air, so a time is an
+  // upper bound by one poll (about 2.5 us). A reset of qr_clk clears the counter,
+  // so any rise from the last value read counts as a new set.
+  task automatic measure_set(input int pilot_slot, input int expect_set);
+    logic [31:0] count_before, count_now, count_last;
+    bit          ok;
+    real         pilot_end, done;
+    pilot_end = air_start(pilot_slot) + PILOT_END_PS;
+    wait_until(pilot_end - 5.0e6);
+    ok = 0;
+    while (!ok && $realtime < pilot_end) read_value(32'h2004, count_before, ok);
+    done = -1.0;
+    count_last = count_before;
+    while (ok && done < 0.0 && $realtime < pilot_end + 1.5 * WEIGHT_BAR_PS) begin
+      bit polled;
+      // a pause between polls lets the other processes reach the host port
+      #(1.0e6);
+      read_value(32'h2004, count_now, polled);
+      if (polled && count_now > count_last) done = $realtime;
+      if (polled) count_last = count_now;
+    end
+    if (expect_set == SET_EITHER) begin
+      $display("tb_top: pilot slot %0d next to a link interruption, set %s", pilot_slot,
+               done > 0.0 ? "complete" : "not seen");
+      if (done > 0.0) $fdisplay(events_fd, "set %0d %0.0f %0.0f", pilot_slot, pilot_end, done);
+      else $fdisplay(events_fd, "noset %0d", pilot_slot);
+    end else if (expect_set == SET_DUE) begin
+      check(ok && done > 0.0 && done - pilot_end <= WEIGHT_BAR_PS,
+            $sformatf("pilot slot %0d: weight set complete %0.1f us after the pilot's end on air (bar 250 us)",
+                      pilot_slot, done > 0.0 ? (done - pilot_end) / 1.0e6 : -1.0));
+      $fdisplay(events_fd, "set %0d %0.0f %0.0f", pilot_slot, pilot_end, done);
+    end else begin
+      check(ok && done < 0.0, $sformatf("pilot slot %0d: no weight set after the QR reset%s", pilot_slot,
+                                        done > 0.0 ? $sformatf(", but one came %0.1f us after the pilot's end",
+                                                               (done - pilot_end) / 1.0e6) : ""));
+      if (done > 0.0) $fdisplay(events_fd, "set %0d %0.0f %0.0f", pilot_slot, pilot_end, done);
+      else $fdisplay(events_fd, "noset %0d", pilot_slot);
+    end
+    $fflush(events_fd);
+  endtask
+
+  // DOMAIN RESET IN TRAFFIC
+  // The reset is requested through DOMAIN_RESET. A read while the domain is held
+  // must end with TIMEOUT. The release is a write followed at once by a read of
+  // the domain, which the card executes in the cycles after the write, so the
+  // read meets the domain as its reset ends. That read may end OK with the reset
+  // value or with TIMEOUT, and the read after it must be OK.
+  task automatic domain_reset(input int bit_index, input string name, input logic [31:0] addr,
+                              input logic [31:0] expected, input real hold_ps);
+    logic [7:0]  status, write_status;
+    logic [31:0] value;
+    real         start;
+    if (bit_index == 6) begin
+      eth_reset(hold_ps);
+      return;
+    end
+    u_host.reg_write(32'h0007, 32'(1 << bit_index), status);
+    start = $realtime;
+    check(status == ST_OK, $sformatf("%s reset requested: status %0d", name, status));
+    $fdisplay(events_fd, "reset %s %0.0f %0.0f", name, start, start + hold_ps + 10.0e6);
+    $fflush(events_fd);
+    if (bit_index != 0) begin
+      u_host.reg_read(addr, status, value);
+      check(status == ST_TIMEOUT, $sformatf("%s held in reset: read %h status %0d", name, addr, status));
+    end
+    wait_until(start + hold_ps);
+    u_host.write_then_read(32'h0007, 32'd0, addr, write_status, status, value);
+    check(write_status == ST_OK && (status == ST_TIMEOUT || (status == ST_OK && value == expected)),
+          $sformatf("%s reset released: release status %0d, read straight after status %0d value %h", name,
+                    write_status, status, value));
+    u_host.reg_read(addr, status, value);
+    check(status == ST_OK && value == expected,
+          $sformatf("%s reset: read after the reset, status %0d value %h, expected %h", name, status, value,
+                    expected));
+  endtask
+
+  // ETHERNET RECEIVE RESET
+  // DOMAIN_RESET bit 6 cannot be cleared by the host, since the clearing request
+  // would arrive through the domain held in reset. The reset is therefore made
+  // by forcing the domain's reset synchronizer chain, which the next clock edges
+  // shift out as a real release would.
+  task automatic eth_reset(input real hold_ps);
+    logic [7:0]  status;
+    logic [31:0] value;
+    real         start;
+    start = $realtime;
+    $fdisplay(events_fd, "reset eth_rx_clk %0.0f %0.0f", start, start + hold_ps);
+    $fflush(events_fd);
+    force u_top.u_clocks.u_eth_rx_rst.chain = '1;
+    u_host.reply_limit = 2000;
+    #(hold_ps / 4.0);
+    u_host.reg_read(32'h0000, status, value);
+    check(status == ST_NONE, $sformatf("eth_rx_clk held in reset: request lost, status %0d", status));
+    u_host.reply_limit = 100000;
+    wait_until(start + hold_ps);
+    release u_top.u_clocks.u_eth_rx_rst.chain;
+    u_host.reg_read(32'h0000, status, value);
+    check(status == ST_OK && value == 32'h4D49_4D4F,
+          $sformatf("eth_rx_clk reset: first request after the reset, status %0d value %h", status, value));
+  endtask
+
+  // RADIO LINK STOP
+  // Waits poll every 100 ns rather than fork, which keeps the task simple.
+  task automatic radio_stop(input int slot);
+    logic [7:0]  status;
+    logic [31:0] value;
+    int          muted_before, data_before;
+    real         stop_time, mute_time, return_time;
+    wait_until(air_start(slot) + 100.0e6);
+    stop_time = $realtime;
+    $fdisplay(events_fd, "reset radio_stop %0.0f %0.0f", stop_time, stop_time + 100.0e6);
+    $fflush(events_fd);
+    muted_before = u_radio.tx_muted_blocks;
+    u_radio.send_enable = 0;
+    while (u_radio.tx_muted_blocks <= muted_before && $realtime < stop_time + 90.0e6) #(100.0e3);
+    mute_time = $realtime;
+    check(mute_time - stop_time <= 71.4e6,
+          $sformatf("radio link stopped: TX muted after %0.1f us (limit 71.4 us)", (mute_time - stop_time) / 1.0e6));
+    u_host.reg_read(32'h4000, status, value);
+    check(status == ST_TIMEOUT, $sformatf("RX register read with rx_sclk stopped: status %0d", status));
+    wait_until(stop_time + 100.0e6);
+    u_radio.send_enable = 1;
+    return_time = $realtime;
+    data_before = u_radio.tx_data_blocks - u_radio.tx_muted_blocks;
+    while (u_radio.tx_data_blocks - u_radio.tx_muted_blocks <= data_before && $realtime < return_time + FRAME_PS)
+      #(100.0e3);
+    check($realtime - return_time < FRAME_PS,
+          $sformatf("radio link back: unmuted TX blocks again %0.1f us after the link returned (limit one frame)",
+                    ($realtime - return_time) / 1.0e6));
+  endtask
+
+  // COUNTERS
+  localparam int COUNTERS = 8;
+  localparam logic [31:0] COUNTER_ADDR [COUNTERS] = '{
+      32'h3009, 32'h300A, 32'h3012, 32'h3013, 32'h4004, 32'h5006, 32'h4003, 32'h5005};
+  localparam string COUNTER_NAME [COUNTERS] = '{
+      "TX late words", "TX missing words", "up late vectors", "up missing vectors",
+      "RX FIFO drops", "down FIFO drops", "RX lock losses", "down lock losses"};
+
+  task automatic read_counters(output logic [31:0] values [COUNTERS], output bit ok);
+    bit one;
+    ok = 1;
+    for (int i = 0; i < COUNTERS; i++) begin
+      read_value(COUNTER_ADDR[i], values[i], one);
+      values[i] = values[i] & 32'hFFFF;
+      ok &= one;
+    end
+  endtask
+
+  // SCENARIO
+  string       scenario_dir, out_dir;
+  int          run_slots, crc_slot, late_slot, switch_slot, stop_slot;
+  logic [39:0] schedule;
+  int          slot_type [SLOTS];
+  int          reset_slot [7];
+  localparam string DOMAIN_NAME [7] = '{"ref_clk", "lane_clk", "core_clk", "qr_clk", "rx_sclk", "dn_sclk",
+                                        "eth_rx_clk"};
+  localparam logic [31:0] DOMAIN_ADDR [7] = '{32'h3000, 32'h3000, 32'h1000, 32'h2001, 32'h4002, 32'h5002,
+                                              32'h0000};
+  localparam logic [31:0] DOMAIN_VALUE [7] = '{32'd9830, 32'd9830, 32'h801A_A801,
+                                               `ifdef TB_FAULT_TOP 32'd296 `else 32'd295 `endif,
+                                               32'd0, 32'd0, 32'h4D49_4D4F};
+  bit          link_reset;
+  localparam int AT_END = 99;                 // after the last counters are read
+
+  initial begin
+    int fd;
+    if (!$value$plusargs("scenario=%s", scenario_dir)) scenario_dir = ".";
+    if (!$value$plusargs("out=%s", out_dir)) out_dir = ".";
+    if (!$value$plusargs("slots=%d", run_slots)) run_slots = 6;
+    events_fd = $fopen({out_dir, "/events.txt"}, "w");
+    if (!$value$plusargs("crc_slot=%d", crc_slot)) crc_slot = 3;
+    if (!$value$plusargs("late_slot=%d", late_slot)) late_slot = 5;
+    if (!$value$plusargs("radio_stop_slot=%d", stop_slot)) stop_slot = -1;
+    if (!$value$plusargs("ref_clk_reset_slot=%d", reset_slot[0])) reset_slot[0] = -1;
+    if (!$value$plusargs("lane_clk_reset_slot=%d", reset_slot[1])) reset_slot[1] = -1;
+    if (!$value$plusargs("core_clk_reset_slot=%d", reset_slot[2])) reset_slot[2] = -1;
+    if (!$value$plusargs("qr_clk_reset_slot=%d", reset_slot[3])) reset_slot[3] = 3;
+    if (!$value$plusargs("rx_sclk_reset_slot=%d", reset_slot[4])) reset_slot[4] = -1;
+    if (!$value$plusargs("dn_sclk_reset_slot=%d", reset_slot[5])) reset_slot[5] = -1;
+    if (!$value$plusargs("eth_rx_clk_reset_slot=%d", reset_slot[6])) reset_slot[6] = AT_END;
+    for (int d = 0; d < 7; d++) $fdisplay(events_fd, "plan %s %0d", DOMAIN_NAME[d], reset_slot[d]);
+    link_reset = 0;
+    foreach (reset_slot[d]) if (reset_slot[d] >= 0 && d != 3 && d != 6) link_reset = 1;
+    if (stop_slot >= 0) link_reset = 1;
+
+    fd = $fopen({scenario_dir, "/schedule.txt"}, "r");
+    if (fd == 0 || $fscanf(fd, "%h", schedule) != 1) begin
+      $display("FAIL no schedule in %s", scenario_dir);
+      schedule = 40'hAA_801A_A801;
+      failed++;
+    end
+    for (int s = 0; s < SLOTS; s++) slot_type[s] = int'(schedule[2*s +: 2]);
+    switch_slot = -1;
+    for (int s = run_slots - 1; s >= 2; s--) if (slot_type[s] == 2 && slot_type[s - 1] < 2) switch_slot = s;
+    $fdisplay(events_fd, "trigger %0.0f", TRIG_PS);
+    $fdisplay(events_fd, "slots %0d", run_slots);
+    $fdisplay(events_fd, "late %0d", late_slot);
+    $fdisplay(events_fd, "crc %0d", crc_slot);
+
+    // faults that the checker reads back from the models' own logs
+    u_radio.error_first = longint'(crc_slot * BLOCKS + 500);
+    u_radio.error_count = 4;
+    u_radio.error_lane  = 5;
+    if (late_slot >= 0) begin
+      u_l2.late_ps[late_slot] = 12.0e6;
+      u_l2.error_slot         = late_slot;
+      u_l2.error_k            = 1000;
+      u_l2.error_count        = 3;
+    end
+  end
+
+  // TRAFFIC
+  // Each activity runs in its own process from the moment the links are up,
+  // and the host port serves them one access at a time.
+  event traffic;
+  bit   sets_done = 0, switch_done = 0, stop_done = 0, resets_done = 0;
+
+  initial begin
+    @(traffic);
+    for (int s = 1; s < run_slots; s++)
+      if (slot_type[s] == 1) measure_set(s, set_expected(s));
+    sets_done = 1;
+  end
+
+  // no FIFO overflow or underrun across the switch from uplink into downlink
+  initial begin
+    logic [31:0] first [COUNTERS], second [COUNTERS];
+    bit          first_ok, second_ok;
+    @(traffic);
+    if (switch_slot > 0) begin
+      wait_until(air_start(switch_slot) - L_TX_PS - 20.0e6);
+      read_counters(first, first_ok);
+      first_ok &= $realtime < air_start(switch_slot) - L_TX_PS;
+      wait_until(air_start(switch_slot + 1) - L_TX_PS + 15.0e6);
+      read_counters(second, second_ok);
+      second_ok &= $realtime < air_start(switch_slot + 1) - L_TX_PS + 60.0e6;
+      check(first_ok && second_ok, "counters read around the uplink-to-downlink switch, each within 40 us");
+      for (int i = 0; i < COUNTERS; i++)
+        check(second[i] == first[i] `ifdef TB_FAULT_TOP + 32'd1 `endif, $sformatf("%s across the switch into slot %0d: %0d", COUNTER_NAME[i],
+                                               switch_slot, second[i] - first[i]));
+    end else begin
+      check(0, "no uplink-to-downlink switch in the run");
+    end
+    switch_done = 1;
+  end
+
+  // the radio stops its link clock for 20 us
+  initial begin
+    @(traffic);
+    if (stop_slot >= 0 && stop_slot < run_slots) radio_stop(stop_slot);
+    stop_done = 1;
+  end
+
+  // one domain reset at a time, each in the middle of its slot or of the QR set
+  initial begin
+    logic [7:0] status;
+    @(traffic);
+    for (int s = 0; s < run_slots; s++)
+      for (int d = 0; d < 7; d++)
+        if (reset_slot[d] == s) begin
+          wait_until(air_start(s) + (slot_type[s] == 1 && d == 3 ? PILOT_END_PS + 60.0e6 : 200.0e6));
+          domain_reset(d, DOMAIN_NAME[d], DOMAIN_ADDR[d], DOMAIN_VALUE[d], 5.0e6);
+          if (d == 2) begin
+            // the schedule returns to its reset value with core_clk
+            u_host.reg_write(32'h1000, schedule[31:0], status);
+            u_host.reg_write(32'h1001, {24'd0, schedule[39:32]}, status);
+            check(status == ST_OK, "schedule written again after the core_clk reset");
+          end
+        end
+    resets_done = 1;
+  end
+
+  realtime lock_time;
+  real     end_ps;
+  int      radio_losses;
+
+  initial begin
+    logic [7:0]  status;
+    logic [31:0] last [COUNTERS];
+    bit          ok;
+    int          windows_expected;
+
+    end_ps = air_start(run_slots) + 30.0e6;
+    #(1.0e6);
+    board_rst_n = 1'b1;
+
+    // START-UP
+    #(15.0e6);
+    read_check(32'h0000, 32'h4D49_4D4F, '1, "identity over the host port");
+    u_host.reg_write(32'h1000, schedule[31:0], status);
+    check(status == ST_OK, "schedule low word written");
+    u_host.reg_write(32'h1001, {24'd0, schedule[39:32]}, status);
+    check(status == ST_OK, "schedule high word written");
+    read_check(32'h1000, schedule[31:0], '1, "schedule read back");
+    read_check(32'h3000, 32'd9830, 32'hFFFF, "L_tx register at 80 us");
+
+    // LINKS
+    fork
+      wait (u_radio.training == 0 && u_radio.tx_data_blocks > 0 && u_l2.training == 0);
+      wait_until(TRIG_PS + 1.2e9);
+    join_any
+    disable fork;
+    lock_time = $realtime;
+    check(u_radio.training == 0, $sformatf("card reports radio RX lock by %0.0f us", $realtime / 1.0e6));
+    check(u_radio.tx_data_blocks > 0, "card TX link left training");
+    check(u_l2.training == 0, "card reports user-down lock");
+    check(lock_time < air_start(1) + L_RX_PS, "links up before RX slot 1 starts");
+    $fdisplay(events_fd, "lock %0.0f", lock_time);
+    $fflush(events_fd);
+    if (u_radio.training || u_radio.tx_data_blocks == 0 || u_l2.training) begin
+      $display("tb_top: links not up, the run stops here");
+      $display("%0d passed, %0d failed", passed, failed);
+      $finish;
+    end
+    // the card's TX block boundary moves once at the first air slot start, and the
+    // radio relocks there, so lock losses count from here
+    wait_until(air_start(1) + 20.0e6);
+    radio_losses = u_radio.tx_lock_losses;
+    read_check(32'h0004, 32'd0, 32'h7FFF, "no hard-mute source once the links are up");
+
+    // TRAFFIC
+    -> traffic;
+    wait (sets_done && switch_done && stop_done && resets_done);
+
+    // END
+    wait_until(end_ps);
+    read_counters(last, ok);
+    check(ok, "final counters read");
+    if (run_slots > crc_slot && reset_slot[4] < 0)
+      read_check(32'h4002, 32'd4, 32'hFFFF, "RX CRC errors counted");
+    if (run_slots > late_slot && late_slot >= 0 && reset_slot[5] < 0)
+      read_check(32'h5002, 32'd3, 32'hFFFF, "down-link parity errors counted");
+    if (!link_reset) begin
+      check(last[6] == 0 && last[7] == 0, $sformatf("lock losses %0d RX, %0d down", last[6], last[7]));
+      check(u_radio.tx_lock_losses == radio_losses && u_l2.up_lock_losses == 0,
+            $sformatf("radio and L2 receivers kept lock after slot 1 began (%0d and %0d losses)",
+                      u_radio.tx_lock_losses - radio_losses, u_l2.up_lock_losses));
+      check(u_radio.tx_bad_headers == 0, $sformatf("TX headers with a CRC error %0d", u_radio.tx_bad_headers));
+      check(u_l2.up_bad_headers == 0 && u_l2.up_cut_windows == 0,
+            $sformatf("up-link blocks: %0d bad headers, %0d cut windows", u_l2.up_bad_headers,
+                      u_l2.up_cut_windows));
+    end
+    check(u_radio.tx_position_errors == 0,
+          $sformatf("TX blocks off their slot position %0d", u_radio.tx_position_errors));
+    // a lane_clk reset restarts the TX divider, which may then run one edge clock cycle off
+    check(u_radio.tx_offset_max - u_radio.tx_offset_min < (link_reset ? 4500.0 : 1000.0),
+          $sformatf("TX block timing against air minus L_tx: %0.1f to %0.1f ns", u_radio.tx_offset_min / 1.0e3,
+                    u_radio.tx_offset_max / 1.0e3));
+    check(u_radio.tx_mute_errors == 0, $sformatf("muted TX blocks with payload %0d", u_radio.tx_mute_errors));
+    check(u_radio.tx_epoch_errors == 0, "EPOCH zero in every TX header");
+    check(u_l2.up_type_errors == 0 && u_l2.up_spare_errors == 0,
+          $sformatf("up-link blocks: %0d type, %0d spare errors", u_l2.up_type_errors, u_l2.up_spare_errors));
+    windows_expected = 0;
+    for (int s = 1; s < run_slots - 1; s++) if (slot_type[s] < 2) windows_expected++;
+    check(u_l2.up_windows >= windows_expected,
+          $sformatf("up-link windows %0d, uplink slots from slot 1 %0d", u_l2.up_windows, windows_expected));
+    check(u_host.fcs_errors == 0 && u_host.bad_replies == 0, "host replies well formed");
+    if (reset_slot[6] == AT_END) domain_reset(6, DOMAIN_NAME[6], DOMAIN_ADDR[6], DOMAIN_VALUE[6], 5.0e6);
+
+    $display("tb_top: TX offset %0.1f ns, lock at %0.1f us", u_radio.tx_offset_min / 1.0e3, lock_time / 1.0e6);
+    $display("%0d passed, %0d failed", passed, failed);
+    $fflush();
+    $finish;
+  end
+
+  initial begin
+    #(60.0e9);
+    $display("FAIL time-out");
+    $display("%0d passed, %0d failed", passed, failed + 1);
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,124 @@
+import subprocess
+import sys
+from pathlib import Path
+
+import numpy as np
+import pytest
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+import scenario                                                    # noqa: E402
+
+HERE = Path(__file__).resolve().parent
+CONFIG = HERE.parents[1] / 'tests' / 'cases' / 'top' / 'short.cfg'
+TRIGGER = 300.0e6
+SLOT = 500.0e6
+
+
+def pack_soft(values):
+    real = np.asarray(values.real, dtype=np.int64) & 0xFF
+    imag = np.asarray(values.imag, dtype=np.int64) & 0xFF
+    return (real << 8) | imag
+
+
+@pytest.fixture(scope='module')
+def model():
+    config = scenario.read_config(CONFIG)
+    truth = scenario.draw(config)
+    weights = scenario.weights_from_pilot(truth['rx'][1], 'mmse')
+    soft = pack_soft(scenario.soft_symbols(weights, truth['rx'][3]).reshape(-1))
+    table, bound, _ = scenario.coefficient_table(truth['cal'])
+    keep = np.ones(scenario.VECTORS * scenario.USERS, dtype=bool)
+    lost = list(range(15 * 875, 15 * 878))           # blocks k = 1000 to 1002
+    keep[lost] = False
+    tx = scenario.tx_samples_masked(weights, table, bound, truth['dn'][4], keep)
+    tx = tx.reshape(scenario.VECTORS, scenario.ANTENNAS)
+    tx[:40] = 0                                        # late window
+    return dict(soft=soft, tx=scenario.pack_samples(tx.reshape(-1)),
+                cal=scenario.pack_samples(scenario.calibration_tx()))
+
+
+def write_run(run, model, soft=None, tx=None, cal=None, log='12 passed, 0 failed', late=4):
+    run.mkdir(parents=True, exist_ok=True)
+    pilot_end = TRIGGER + SLOT + 71.875e6
+    (run / 'events.txt').write_text(
+        f'trigger {TRIGGER:.0f}\nslots 5\nlate {late}\ncrc 3\nlock 700000000\n'
+        f'set 1 {pilot_end:.0f} {pilot_end + 180.0e6:.0f}\nreset eth_rx_clk 1300000000 1303000000\n')
+    (run / 'rx_errors.txt').write_text(''.join(f'0 3 {500 + k} 0\n' for k in range(4)))
+    (run / 'dn_errors.txt').write_text(''.join(f'1 4 {1000 + k} 0\n' for k in range(3)))
+    (run / 'up_windows.txt').write_text(f'0 3 3 3840 0 1 {TRIGGER + 3 * SLOT + 100.0e6:.0f}\n')
+    words = model['soft'] if soft is None else soft
+    (run / 'up_w000.hex').write_text(''.join(f'{w:04x}\n' for w in words))
+    (run / 'tx_slots.txt').write_text('0 2 3840 0 5000 1\n0 4 3840 0 100000 0\n')
+    words = model['cal'] if cal is None else cal
+    (run / 'tx_f0_s02.hex').write_text(''.join(f'{w:06x}\n' for w in words))
+    words = model['tx'] if tx is None else tx
+    (run / 'tx_f0_s04.hex').write_text(''.join(f'{w:06x}\n' for w in words))
+    (run / 'sim.log').write_text(log + '\n')
+
+
+def run_check(run):
+    result = subprocess.run([sys.executable, str(HERE / 'check.py'), str(CONFIG), str(run),
+                             '--log', str(run / 'sim.log')], capture_output=True, text=True)
+    return result.returncode, result.stdout
+
+
+def test_model_run_passes(tmp_path, model):
+    write_run(tmp_path, model)
+    code, out = run_check(tmp_path)
+    assert code == 0, out
+    assert out.splitlines()[-1].endswith(' 0 failed')
+
+
+def test_soft_symbol_error_fails(tmp_path, model):
+    soft = model['soft'].copy()
+    soft[12345] ^= 1
+    write_run(tmp_path, model, soft=soft)
+    assert run_check(tmp_path)[0] != 0
+
+
+def test_tx_sample_error_fails(tmp_path, model):
+    tx = model['tx'].copy()
+    tx[99999] ^= 1 << 12
+    write_run(tmp_path, model, tx=tx)
+    assert run_check(tmp_path)[0] != 0
+
+
+def test_tx_offset_by_one_sample_fails(tmp_path, model):
+    write_run(tmp_path, model, tx=np.roll(model['tx'], 1))
+    assert run_check(tmp_path)[0] != 0
+
+
+def test_calibration_pilot_error_fails(tmp_path, model):
+    cal = model['cal'].copy()
+    cal[0] = 0
+    write_run(tmp_path, model, cal=cal)
+    assert run_check(tmp_path)[0] != 0
+
+
+def test_lost_indices_as_index_zero_fail(tmp_path, model):
+    config = scenario.read_config(CONFIG)
+    truth = scenario.draw(config)
+    weights = scenario.weights_from_pilot(truth['rx'][1], 'mmse')
+    table, bound, _ = scenario.coefficient_table(truth['cal'])
+    indices = truth['dn'][4].copy()
+    indices[15 * 875:15 * 878] = 0
+    tx = scenario.tx_samples(weights, table, bound, indices).reshape(scenario.VECTORS, scenario.ANTENNAS)
+    tx[:40] = 0
+    write_run(tmp_path, model, tx=scenario.pack_samples(tx.reshape(-1)))
+    assert run_check(tmp_path)[0] != 0
+
+
+def test_zero_prefix_without_late_window_fails(tmp_path, model):
+    write_run(tmp_path, model, late=-1)
+    assert run_check(tmp_path)[0] != 0
+
+
+def test_bench_failure_fails(tmp_path, model):
+    write_run(tmp_path, model, log='11 passed, 1 failed')
+    assert run_check(tmp_path)[0] != 0
+
+
+def test_missing_summary_fails(tmp_path, model):
+    write_run(tmp_path, model, log='%Error: crashed')
+    assert run_check(tmp_path)[0] != 0
