@@ -59,8 +59,10 @@ core_clk      board reset, request, PLL A unlocked              Samples of the s
                                                                 TX link sends zeros in their positions and later
                                                                 samples keep their indices. The weight readers
                                                                 accept the next published set.
-qr_clk        board reset, request, PLL B unlocked              The set in progress is dropped and never
-                                                                published. Readers keep the set they have.
+qr_clk        board reset, request, PLL B unlocked              The half-written set is never published.
+                                                                The handoff retries the same pilot when the
+                                                                domain returns, and publishes that complete
+                                                                set. Readers keep the set they have until then.
 rx_sclk       board reset, request, RX start-up sequence        The radio RX gearboxes restart, the link retrains
               not done                                          and realigns from the block and slot indices.
 dn_sclk       board reset, request, user down start-up          As rx_sclk, for the user down link. Indices
@@ -96,17 +98,4 @@ The channel and weight stores are dual-port EBRs with one port in each domain, a
 Fault monitor
 ~~~~~~~~~~~~~
 
-A clock that stops cannot report its own loss, because the logic it clocks stops with it. The fault monitor therefore runs on ``sys_clk`` and watches ``ref_clk``, ``rx_sclk``, ``dn_sclk``, ``lane_clk``, ``core_clk`` and ``qr_clk``. Each watched clock toggles a flip-flop every 8 of its cycles, with no reset, so the flip-flop runs while its domain is in reset. The monitor synchronizes the toggle into ``sys_clk`` and counts its edges over a window of 1,024 ``sys_clk`` cycles (8.192 us), during which a clock of f MHz gives f x 1.024 edges:
-
-==============  ======  ==============
-Clock           MHz     Edges a window
-==============  ======  ==============
-``ref_clk``     30.72   31.5
-``lane_clk``    122.88  125.8
-``rx_sclk``     122.88  125.8
-``dn_sclk``     122.88  125.8
-``core_clk``    92.16   94.4
-``qr_clk``      76.8    78.6
-==============  ======  ==============
-
-A count outside 90% to 110% of its nominal value marks the clock as failed. The toggle rate is at most 7.68 MHz, well below the 62.5 MHz that ``sys_clk`` can sample. A stopped clock is seen within two windows (16.4 us), which leaves 55 us of the 71.4 us allowed for muting. PLL lock is sampled as a separate source. ``eth_rx_clk`` is not watched, because a lost PHY clock only stops the host port, which the host sees itself.
+A clock that stops cannot report its own loss, because the logic it clocks stops with it. The fault monitor therefore runs on ``sys_clk`` and counts the edges of every incoming and PLL clock that can clock fabric (``ref_clk``, ``rx_sclk``, ``dn_sclk``, ``lane_clk``, ``core_clk``, ``qr_clk`` and ``eth_rx_clk``). The edge clocks ``tx_eclk`` and ``tx_eclk90`` cannot clock fabric; ``lane_clk``, divided from ``tx_eclk``, and PLL A's lock stand for them. Each watched clock drives a counter that is not reset with its domain, so a domain reset alone never looks like a stopped clock. The window, the threshold and the detection bound are given in the host-port section of the specification (a stopped clock mutes within 32.8 us, well inside one symbol).
