@@ -98,4 +98,4 @@ The channel and weight stores are dual-port EBRs with one port in each domain, a
 Fault monitor
 ~~~~~~~~~~~~~
 
-A clock that stops cannot report its own loss, because the logic it clocks stops with it. The fault monitor therefore runs on ``sys_clk`` and counts the edges of every incoming and PLL clock that can clock fabric (``ref_clk``, ``rx_sclk``, ``dn_sclk``, ``lane_clk``, ``core_clk``, ``qr_clk`` and ``eth_rx_clk``). The edge clocks ``tx_eclk`` and ``tx_eclk90`` cannot clock fabric; ``lane_clk``, divided from ``tx_eclk``, and PLL A's lock stand for them. Each watched clock drives a counter that is not reset with its domain, so a domain reset alone never looks like a stopped clock. The window, the threshold and the detection bound are given in the host-port section of the specification (a stopped clock mutes within 32.8 us, well inside one symbol).
+A clock that stops cannot report its own loss, because the logic it clocks stops with it. The fault monitor therefore runs on ``sys_clk`` and counts the edges of every incoming and PLL clock that can clock fabric (``ref_clk``, ``rx_sclk``, ``dn_sclk``, ``lane_clk``, ``core_clk``, ``qr_clk`` and ``eth_rx_clk``). The edge clocks ``tx_eclk`` and ``tx_eclk90`` cannot clock fabric, so ``lane_clk`` (divided from ``tx_eclk``) and PLL A's lock stand for them. Each watched clock drives a counter that is not reset with its domain, so a domain reset alone never looks like a stopped clock. The window, the threshold and the detection bound are given in the host-port section of the specification (a stopped clock mutes within 32.8 us, well inside one symbol).
