@@ -51,6 +51,8 @@ The coefficients are invalid after reset, after loss of the reference (``ref_los
 - At ``pre_freeze`` the unit chooses the table for the coming slot. If a completed capture waits, that buffer and its bounds are frozen and the buffers swap at ``pre_slot_start``. Otherwise the active buffer stays, with ``freeze_valid`` equal to the table's validity. ``freeze_done`` starts the scale 20 cycles later, once the store's bounds are valid.
 - A scheduled calibration slot (type 3) is always a calibration slot. A downlink slot (type 2) becomes one when no valid table would be in use and no calibration is outstanding. The unit then captures the RX samples of that slot index.
 - A capture starts only at the slot's first word (index 0) and needs every later word in order. A gap, a missing first word or ``D = 0`` fails it, and the next downlink slot is converted again.
+- A gap is a word whose index is not the next one, or a word of another slot while the capture still needs words of symbols 0 to 5. The capture is cut at that word and the results in flight are dropped. ``cal_failed`` pulses three cycles after the word is on the ``smp`` input. A stream that stops in mid-slot is therefore failed by the next slot's first word at the latest, and that word starts the next capture if its slot is to be captured.
+- A calibration slot frozen while a capture still runs keeps its own request. The running capture takes the remaining words of its own slot, and the new slot is captured after it.
 - A capture does not start between ``pre_freeze`` and ``pre_slot_start`` of a swap. A capture that starts while a completed table waits for its swap replaces that table, which is then no longer offered at ``pre_freeze``.
 
 Relock rule
@@ -94,7 +96,7 @@ Signal                 Width  Dir  Meaning
 Measured figures
 ~~~~~~~~~~~~~~~~
 
-The out-of-context run ``runs/mac-ooc-1`` gives 123.5 MHz at a 123 MHz target with 3,478 LUT4, 10 DP16KD and one MULT18X18D. A debug testbench (not part of the repository) ran four sets of radio factors through the model's radio loop. Each run cut a first calibration slot with a relock halfway and then captured a whole one, and every table entry and bound equalled the model's. The first of these runs to use a second seed found two overflows, both fixed: a correlated sample can reach 4096, which needs 14 bits, and ``h2`` can reach 16,384.
+The out-of-context run ``runs/mac-ooc-1`` gives 123.5 MHz at a 123 MHz target with 3,478 LUT4, 10 DP16KD and one MULT18X18D. After the gap handling was added we placed the unit again with the same command on seed 1 and got 124.1 MHz with 3,488 LUT4, 10 DP16KD and one MULT18X18D. That rerun is not yet recorded under ``runs/``. Two earlier tries missed the target: 119.5 MHz with the slot compare inside the start decision, which is now registered at the input, and 122.2 MHz on the bound path, where the magnitude rule now takes the order of the two parts from the quotients one cycle earlier. A debug testbench (not part of the repository) ran four sets of radio factors through the model's radio loop. Each run cut a first calibration slot with a relock halfway and then captured a whole one, and every table entry and bound equalled the model's. The first of these runs to use a second seed found two overflows, both fixed: a correlated sample can reach 4096, which needs 14 bits, and ``h2`` can reach 16,384.
 
 Directed cases for the unit bench
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -103,5 +105,6 @@ Directed cases for the unit bench
 - Relock in the middle of a capture: no table, ``cal_failed`` stays low, the next downlink slot calibrates again.
 - Relock between ``pre_freeze`` and ``pre_slot_start`` of a swap: the swap does not happen.
 - A capture whose slot has a gap in its indices: ``cal_failed``.
+- A stream that stops at word 30,000 of a scheduled calibration slot, followed by a second one: ``cal_failed`` at the second slot's first word, and the second slot is captured.
 - A reference path that is cut for one antenna (``h2 = 0``): ``cal_failed``.
 - Table contents after a capture equal the model's ``coefficients`` of the same RX samples, and ``coef_bound`` equals its bounds.

@@ -59,6 +59,9 @@ module mac_calibration (
   logic [4:0]  freeze_wait;
   logic        capture_ok, capture_end;
   logic        capture_start_pulse;
+  logic        capturing;
+  logic [4:0]  capture_slot;              // slot of the running capture
+  logic        capture_cut;               // the running capture was cut by a gap
 
   assign fault     = rf_relock || ref_lost;
   assign cal_valid = table_valid;
@@ -84,10 +87,15 @@ module mac_calibration (
 
       // a new capture overwrites the waiting table, so that table is given up when it starts
       if (capture_start_pulse) shadow_ready <= 1'b0;
+      // a calibration slot frozen during the capture keeps its own request
       if (capture_end) begin
-        outstanding <= 1'b0;
+        if (capture_slot == target_slot) outstanding <= 1'b0;
         if (capture_ok) shadow_ready <= 1'b1;
         else cal_failed <= 1'b1;
+      end
+      if (capture_cut) begin
+        cal_failed <= 1'b1;
+        if (!capturing && capture_slot == target_slot) outstanding <= 1'b0;
       end
 
       if (pre_freeze) begin
@@ -138,10 +146,11 @@ module mac_calibration (
   // Symbol 0: the reference sends on every subcarrier and antennas 1 to 15 receive.
   // Symbols 1 to 5: antenna 3 (symbol - 1) + (subcarrier mod 3) + 1 sends and the reference
   // receives. The capture needs every word of the slot in order, and fails on a gap.
-  logic        in_valid, in_first;
+  logic        in_valid, in_first, in_word;
+  logic        in_same, in_follows;       // same slot as the capture, as the word ahead
   logic [71:0] in_data;
   logic [17:0] in_index;
-  logic        capturing;
+  logic [4:0]  in_slot;
   logic [17:0] expect_index;
   logic [2:0]  symbol;
   logic [10:0] subcarrier;
@@ -150,7 +159,6 @@ module mac_calibration (
   logic [3:0]  antenna;                   // antenna of the word's first sample
   logic [14:0] lfsr;
   logic [1:0]  sign_now, sign_next;
-  logic        capture_fail;
 
   function automatic logic [16:0] lfsr_two(input logic [14:0] state);
     logic [14:0] s;
@@ -166,10 +174,14 @@ module mac_calibration (
   assign cal_capturing = capturing;
 
   always_ff @(posedge clk) begin
-    in_valid <= smp_valid && !rst && outstanding && smp_slot == target_slot && !fault;
-    in_first <= smp_index == '0;
-    in_data  <= smp_data;
-    in_index <= smp_index;
+    in_valid   <= smp_valid && !rst && outstanding && smp_slot == target_slot && !fault;
+    in_word    <= smp_valid && !rst && !fault;
+    in_same    <= smp_slot == capture_slot;
+    in_follows <= smp_slot == in_slot;
+    in_slot    <= smp_slot;
+    in_first   <= smp_index == '0;
+    in_data    <= smp_data;
+    in_index   <= smp_index;
   end
 
   // word fields, one cycle after the input
@@ -183,28 +195,42 @@ module mac_calibration (
   logic        start_fail;
   logic [6:0]  word_block_prev;
 
-  assign capture_start_pulse = in_valid && !capturing && in_first && !swap_pending && !capture_end;
+  // A gap cuts the capture at once. A word of another slot while the capture still takes
+  // words is a gap, and that word can start the next capture in the same cycle. The slot
+  // compares are registered, so in the cycle after a start the word is compared with the one
+  // that started the capture.
+  logic started, own, moved, start_now;
+  assign own       = in_word && (started ? in_follows : in_same);
+  assign moved     = in_word && capturing && symbol <= 3'd5 && !own;
+  assign start_now = in_valid && outstanding && (!capturing || moved) && !capture_end
+                   && !capture_cut;
+
+  assign capture_start_pulse = start_now && in_first && !swap_pending;
 
   always_ff @(posedge clk) begin
     word_data <= in_data;
     if (rst || fault) begin
       capturing    <= 1'b0;
-      capture_fail <= 1'b0;
+      capture_cut  <= 1'b0;
+      started      <= 1'b0;
       word_valid   <= 1'b0;
       start_fail   <= 1'b0;
     end else begin
-      word_valid <= 1'b0;
-      start_fail <= 1'b0;
-      if (in_valid && outstanding && !capturing && !capture_end) begin
+      word_valid  <= 1'b0;
+      start_fail  <= 1'b0;
+      capture_cut <= moved;
+      started     <= start_now;
+      if (moved) capturing <= 1'b0;
+      if (start_now) begin
         logic [16:0] first, second;
         first  = lfsr_two(15'h7FFF);
         second = lfsr_two(first[14:0]);
+        capture_slot <= in_slot;
         // a capture starts only on the slot's first word and while no swap is waiting
         if (!in_first || swap_pending) begin
           start_fail <= 1'b1;
         end else begin
           capturing       <= 1'b1;
-          capture_fail    <= 1'b0;
           expect_index    <= 18'd3;
           symbol          <= '0;
           subcarrier      <= '0;
@@ -221,9 +247,12 @@ module mac_calibration (
           word_block      <= '0;
           for (int j = 0; j < 3; j++) word_sign[j] <= first[16:15];
         end
-      end else if (in_valid && capturing && symbol <= 3'd5) begin
+      end else if (own && capturing && symbol <= 3'd5) begin
         logic [4:0] after;
-        if (in_index != expect_index) capture_fail <= 1'b1;
+        if (in_index != expect_index) begin
+          capturing   <= 1'b0;
+          capture_cut <= 1'b1;
+        end
         expect_index <= expect_index + 18'd3;
         word_valid   <= 1'b1;
         word_symbol  <= symbol;
@@ -307,8 +336,10 @@ module mac_calibration (
   logic [6:0]         drain_block;
   logic               block_done0;
 
+  // A cut clears the stages behind the word fields, which hold the cut capture's last words
+  // while the next capture's first word is in the word fields.
   always_ff @(posedge clk) begin
-    if (rst || fault) begin
+    if (rst || fault || capture_cut) begin
       drain_run   <= 1'b0;
       block_done0 <= 1'b0;
     end else begin
@@ -373,7 +404,7 @@ module mac_calibration (
     lane       = (cw_antenna == 4'd0) ? 2'd0 : (cw_antenna == 4'd15) ? 2'd1 : 2'd2;
     next_sub   = cw_antenna != 4'd0;
     lane_sub12 = next_sub ? ((cw_sub12 == 4'd11) ? 4'd0 : cw_sub12 + 4'd1) : cw_sub12;
-    rf_valid   <= cw_valid && cw_symbol != 3'd0 && has_ref && !rst && !fault;
+    rf_valid   <= cw_valid && cw_symbol != 3'd0 && has_ref && !rst && !fault && !capture_cut;
     rf_sub12   <= lane_sub12;
     rf_block   <= (next_sub && cw_sub12 == 4'd11) ? ((cw_block == 7'd99) ? 7'd0 : cw_block + 7'd1)
                 : cw_block;
@@ -386,7 +417,7 @@ module mac_calibration (
   end
 
   always_ff @(posedge clk) begin
-    if (rst || fault) begin
+    if (rst || fault || capture_cut) begin
       queue_push <= 1'b0;
     end else begin
       queue_push <= 1'b0;
@@ -409,7 +440,7 @@ module mac_calibration (
   logic                  queue_overrun;
 
   always_ff @(posedge clk) begin
-    if (rst || fault || !capturing) begin
+    if (rst || fault || capture_cut || !capturing) begin
       queue_wp      <= '0;
       queue_overrun <= 1'b0;
     end else if (queue_push) begin
@@ -469,7 +500,7 @@ module mac_calibration (
   end
 
   always_ff @(posedge clk) begin
-    if (rst || fault) begin
+    if (rst || fault || capture_cut) begin
       pstate     <= P_IDLE;
       queue_rp   <= '0;
       mul_on     <= 1'b0;
@@ -571,7 +602,7 @@ module mac_calibration (
   endfunction
 
   always_ff @(posedge clk) begin
-    if (rst || fault || (!capturing && !div_run && !write_now)) begin
+    if (rst || fault || capture_cut || (!capturing && !div_run && !write_now)) begin
       div_run   <= 1'b0;
       write_now <= 1'b0;
       div_fail  <= 1'b0;
@@ -623,13 +654,16 @@ module mac_calibration (
 
   logic        clamp_valid;
   logic [10:0] clamp_i, clamp_q;
+  logic        clamp_i_high;              // clamp_i is the larger part
   logic        clamp_neg_i, clamp_neg_q;
   logic [10:0] clamp_addr;
 
   always_ff @(posedge clk) begin
-    clamp_valid <= write_now && capturing && !rst && !fault;
+    clamp_valid <= write_now && capturing && !rst && !fault && !capture_cut;
     clamp_i     <= zero_d ? 11'd0 : quo_i[11] ? 11'd2047 : quo_i[10:0];
     clamp_q     <= zero_d ? 11'd0 : quo_q[11] ? 11'd2047 : quo_q[10:0];
+    // compared before the clamp, which only reorders parts that clamp to the same value
+    clamp_i_high <= quo_i > quo_q;
     clamp_neg_i <= neg_i;
     clamp_neg_q <= neg_q;
     clamp_addr  <= div_addr;
@@ -637,9 +671,9 @@ module mac_calibration (
 
   always_ff @(posedge clk) begin
     logic [10:0] high, low;
-    high = (clamp_i > clamp_q) ? clamp_i : clamp_q;
-    low  = (clamp_i > clamp_q) ? clamp_q : clamp_i;
-    result_valid <= clamp_valid && capturing && !rst && !fault;
+    high = clamp_i_high ? clamp_i : clamp_q;
+    low  = clamp_i_high ? clamp_q : clamp_i;
+    result_valid <= clamp_valid && capturing && !rst && !fault && !capture_cut;
     b_i    <= clamp_neg_i ? -12'(clamp_i) : 12'(clamp_i);
     b_q    <= clamp_neg_q ? -12'(clamp_q) : 12'(clamp_q);
     b_mag  <= 13'(high) + 13'((12'(low) + 12'd1) >> 1);
@@ -662,7 +696,7 @@ module mac_calibration (
   end
 
   always_ff @(posedge clk) begin
-    if (capture_start_pulse) begin
+    if (capture_start_pulse || capture_cut) begin
       for (int a = 0; a < 16; a++) bound_shadow[a] <= (a == 0) ? 13'd512 : 13'd0;
     end else if (result_valid && capturing) begin
       // one comparator an antenna, so no entry is selected before the compare
@@ -691,7 +725,7 @@ module mac_calibration (
                  && pstate == P_IDLE && !hand_valid && !div_busy && !clamp_valid && !result_valid
                  && !drain_run) begin
       finish    = 1'b1;
-      finish_ok = !capture_fail && !div_fail && !queue_overrun;
+      finish_ok = !div_fail && !queue_overrun;
     end
   end
 

@@ -48,33 +48,41 @@ module mac_correction (
   logic [4:0]  set_slot [2];
   logic        set_cal [2];
   logic        set_mute [2];
+  logic        set_zero [2];          // sums of the set came without weights
   logic        set_buffer [2];
   logic [16:0] set_mantissa [2];
   logic [5:0]  set_exponent [2];
   logic        newest;
+  logic        sel, sel_hit;
 
+  assign sel     = set_used[newest] && set_slot[newest] == sum_slot ? newest : !newest;
+  assign sel_hit = set_used[sel] && set_slot[sel] == sum_slot && !set_cal[sel];
+
+  // The precoder reports a missing weight set only through sum_zero, so the set's flag rises
+  // with the slot's first sum, before any word of the slot leaves.
   always_ff @(posedge clk) begin
     if (rst) begin
       set_used[0] <= 1'b0;
       set_used[1] <= 1'b0;
       newest      <= 1'b0;
-    end else if (pre_slot_start) begin
-      set_used[!newest]     <= pre_type == 2'd2 || freeze_cal;
-      set_slot[!newest]     <= pre_slot;
-      set_cal[!newest]      <= freeze_cal;
-      set_mute[!newest]     <= !freeze_valid;
-      set_buffer[!newest]   <= freeze_buffer;
-      set_mantissa[!newest] <= scale_mantissa;
-      set_exponent[!newest] <= scale_exponent;
-      newest                <= !newest;
+    end else begin
+      if (sum_valid && sum_zero && sel_hit) set_zero[sel] <= 1'b1;
+      if (pre_slot_start) begin
+        set_used[!newest]     <= pre_type == 2'd2 || freeze_cal;
+        set_slot[!newest]     <= pre_slot;
+        set_cal[!newest]      <= freeze_cal;
+        set_mute[!newest]     <= !freeze_valid;
+        set_zero[!newest]     <= 1'b0;
+        set_buffer[!newest]   <= freeze_buffer;
+        set_mantissa[!newest] <= scale_mantissa;
+        set_exponent[!newest] <= scale_exponent;
+        newest                <= !newest;
+      end
     end
   end
 
-  assign tx_muted = !set_used[newest] || set_mute[newest] || host_mute || !cal_valid;
-
-  logic sel, sel_hit;
-  assign sel     = set_used[newest] && set_slot[newest] == sum_slot ? newest : !newest;
-  assign sel_hit = set_used[sel] && set_slot[sel] == sum_slot && !set_cal[sel];
+  assign tx_muted = !set_used[newest] || set_mute[newest] || set_zero[newest] || host_mute
+                  || !cal_valid;
 
   // STAGE 1: TABLE READ
   logic               s1_valid, s1_first, s1_mute;
