@@ -14,7 +14,7 @@ Sample streams enter at the links' average rate, 35 valid words in 36 cycles, an
 Runs
 ----
 
-Results are from run mac-tb-1, ``make mac-tb-cases mac-tb-scale mac-tb-calibration mac-tb-detector mac-tb-downlink``, on the files below. Together the five targets took 246 s on one to three cores of a loaded machine.
+Results are from run mac-tb-1 and, where marked, from the CI run ci-1 (runs/ci-1) after the design fixes. mac-tb-1 ran ``make mac-tb-cases mac-tb-scale mac-tb-calibration mac-tb-detector mac-tb-downlink``, on the files below. Together the five targets took 246 s on one to three cores of a loaded machine.
 
 ===============================  ==================
 File                             SHA-256 (first 16)
@@ -48,15 +48,15 @@ detector extreme       17-bit corner weights and 12-bit corner samples of both s
 detector reset         core_clk reset for 40 cycles in mid-slot with the stream running, then a reset    pass          mac-tb-1
                        that ends in the cycle before the next slot's first word; that slot complete
 detector load 63       full slot, every load 63 cycles (the detector's requirement): no overrun          pass          mac-tb-1
-detector load 65       full slot at 1.5 words a cycle and one cycle of latency                           **fail**      mac-tb-1
-detector load 66       ``det_overrun`` must appear; vectors that are still sent must be right            **fail**      mac-tb-1
-downlink               seven downlink slots and two after a reset: W^T x for 8,400 vectors a slot, sums  **fail**      mac-tb-1
+detector load 65       full slot at 1.5 words a cycle and one cycle of latency                           **fail**      ci-1
+detector load 66       ``det_overrun`` must appear; vectors that are still sent must be right            **fail**      ci-1
+downlink               seven downlink slots and two after a reset: W^T x for 8,400 vectors a slot, sums
                        and TX words bit for bit, block exponents 0 to 6, tx positions once each and in
                        order, the -2048 - 2048j mantissa with -15 + 15j levels (reduced sum), a
                        40-vector early window and a dropped vector of a foreign slot, host mute, a
                        frozen table that is not valid, ``cal_valid`` falling in mid-slot, a converted
                        calibration slot without a set (44,800 pilot words, data muted), a data slot
-                       without a set, ``tx_muted``
+                       without a set, ``tx_muted``                                                       pass          ci-1
 scale pair             the scale from exactly the frozen pair: a set with a larger bound and a new       pass          mac-tb-1
                        table at the same boundary, then a slot without a new set whose bound input
                        moves; worst-case levels (15 + 15j, signs aligned to b m on one antenna a
@@ -64,7 +64,7 @@ scale pair             the scale from exactly the frozen pair: a set with a larg
 scale                  211 bound sets against ``slot_scale``: zero bounds (c = 0), the largest           pass          mac-tb-1
                        bounds, one antenna, 200 random sets, held bounds with moving inputs; done
                        within 172 cycles (longest 101), result held until the next start
-calibration            start-up conversion, tables of four captures equal to ``coefficients``            **fail**      mac-tb-1
+calibration            start-up conversion, tables of four captures equal to ``coefficients``            pass          ci-1
                        (1,600 entries each) with their bounds, swap at ``pre_slot_start``, old buffer
                        kept, scheduled slots, relock with a valid table, relock in mid-capture,
                        relock between freeze and swap, a gap, a cut reference path (h2 = 0), a
@@ -75,10 +75,12 @@ calibration            start-up conversion, tables of four captures equal to ``c
 Listed misses
 -------------
 
-- **Detector load 65.** At 1.5 words a cycle the load takes 65 cycles, above the 63 that the detector section requires. The queue overflows (33,864 ``det_overrun`` pulses), the first wrong vector is 1,824, the first missing one 1,992, and 6,228 vectors are not sent. The detector section predicts this. The interface note promises only 1.5 words a cycle on average, so the contract and the detector disagree. The weight store section gives at most 58 cycles, which passes. We keep the case until the interface note states the load time that the readers need.
-- **Detector load 66, data after an overrun.** A dropped group should leave the others intact, but 59 of the 1,392 vectors that were sent differ from the model. The first is slot 1 vector 1,296 (``cf3228a90cdc5ef01435253c``, model ``e6787cc7e8b72ae6382a2536``). Vectors 1,296 to 1,329 are wrong on subcarrier 0 of each group only, and from 1,332 to 1,391, the last one sent, most vectors are wrong. The first three wrong vectors equal neither the model with another block's weights nor the model with another subcarrier's samples. The specification says the group is dropped, so the RTL is wrong here.
-- **Downlink, tx_muted without a set.** In slot 14 the table is valid but no weight set is active, so every sum arrives with ``sum_zero`` and every data word is zero, as soft mute requires. ``tx_muted`` stays low 2,000 cycles into the slot, although the correction section lists a slot without a valid set among the soft-mute sources. The data are right, so this is a status miss of the correction.
-- **Calibration, truncated stream.** The RX stream of scheduled calibration slot 1 stops at word 30,000, and scheduled calibration slot 2 follows. The capture of slot 1 should fail at slot 2's first word, because the calibration section fails a capture on any gap, and slot 2 should then be captured. The RTL raises ``cal_failed`` only at slot 2 sample index 25,371, 8,457 words into the slot, and never starts a capture of slot 2. At the next freeze it offers no new table (``freeze_buffer`` equal to the active buffer, bounds of the old table), so the checks ``cal.freeze_buffer``, ``cal.bound`` and ``cal.table`` fail.
+The two load cases run in their own target, ``mac-tb-detector-overload``, which is listed in tests/known_misses.txt.
+
+- **Detector load 65.** At 1.5 words a cycle and one cycle of latency the load takes 65 cycles, above the 63 that the detector section requires and the 58 that the interface note now bounds a load by. In mac-tb-1 the queue overflowed and 245 vectors were wrong. With the detector's overrun rule (a refused group is dropped whole and counted) no sent vector is wrong in ci-1, and the case fails on ``det.missing``, ``det.complete`` and ``det.no_overrun``: 2,136 vectors, exactly 712 counted groups, are not sent. The case is outside the contract, and we keep it as a listed miss rather than change its expectation.
+- **Detector load 66, data after an overrun.** In mac-tb-1, 59 of the 1,392 vectors sent differed from the model (first slot 1 vector 1,296, ``cf3228a90cdc5ef01435253c`` against ``e6787cc7e8b72ae6382a2536``), and the detector then deadlocked. The detector was fixed (groups queued only at word 0, ring addressed by queue entry, slot starts retried), and in ci-1 every sent vector matches. The run still fails ``det.missing``, which the bench applies even with ``+expect_overrun``: the missing vectors are exactly three times the ``det_overrun`` pulses.
+
+Two misses of mac-tb-1 were design faults and are fixed: ``tx_muted`` stayed low in a slot without a weight set (the correction now flags such a slot), and a truncated calibration stream failed one slot late and kept the next scheduled calibration slot from being captured (a capture is now cut at the gap). Both cases pass in ci-1.
 
 Unclear in the specification
 ----------------------------
