@@ -23,7 +23,7 @@ Reference counter
 The trigger is sampled on ``ref_clk`` through two flip-flops, and its rising edge defines the frame. We call T the first ``ref_clk`` edge that samples the trigger high. The count is held as a mark index (0 to 79) and a cycle within the mark (0 to 3,839), so that a mark needs no comparison against a multiple of 3,840. At T + 2 edges the counter holds 2, so the count at any edge E equals E - T.
 
 - Every trigger reloads the counter. A trigger that finds the counter anywhere other than its expected position is a re-sync and is counted (``trig_resyncs``). The first trigger after a ``ref_clk`` reset sets ``synced``.
-- The trigger is missing if none has come by cycle 64 of mark 0 (2.08 us after its expected time). ``trig_missing`` then rises, ``trig_misses`` counts, and the next trigger clears it. ``trig_missing`` is a level on ``ref_clk`` and one of the hard-mute sources of the fault monitor. It is raised within 2.1 us, well inside the one-symbol limit.
+- The trigger is missing if none has come by cycle 63 of mark 0. ``trig_missing`` is then high from cycle 64 (64 ``ref_clk`` cycles or 2.08 us after the expected trigger), ``trig_misses`` counts, and the next trigger clears it. The decision is registered, so it is made one cycle before the flag must be high. ``trig_missing`` is a level on ``ref_clk`` and one of the hard-mute sources of the fault monitor. It is raised within 2.1 us, well inside the one-symbol limit.
 - At the end of every mark the counter toggles ``mark_toggle`` and, on the same edge, updates the mark fields: the new mark index, ``synced``, ``trig_missing`` and the two 8-bit counters. The fields then hold for 3,840 cycles. A trigger that re-phases the counter leaves them alone, so they never change while lane_clk may be sampling them.
 
 Because the counter runs on the reference, it re-syncs at the first trigger after the reference returns, whether PLL A is locked or not.
@@ -32,6 +32,8 @@ Loading lane_clk timing
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Only ``mark_toggle`` is synchronized into ``lane_clk`` (``sync_bit``). The mark fields are sampled on the edge after the synchronized toggle changes, three ``lane_clk`` edges after the toggle itself, by which time they have been stable for at least two ``lane_clk`` cycles. One cycle later the air counter is compared with the position that the mark implies, 15,360 i + 3 for mark i, and in the cycle after that the load is decided. A load puts mark i's position plus 6 into the air counter.
+
+After a ``lane_clk`` reset the synchronized toggle restarts low, while the source may have been left high by the last mark. A change of the toggle is therefore taken only from the third edge after the reset, when the synchronizer first shows the source and the previous value has been copied from it. A mark whose toggle changed before the reset ended is never taken, because its position lies up to a whole mark in the past. The first load after a ``lane_clk`` reset comes at the next mark, and ``frame_valid`` is never high with an air counter loaded from a stale mark.
 
 - The air counter is loaded when it is invalid, or when it is off by more than two ``lane_clk`` cycles, so the one-cycle uncertainty of the synchronizer never causes a reload. ``realigns`` counts the loads.
 - ``frame_valid`` rises with a load. It falls while PLL A is unlocked (``pll_a_lock`` through a synchronizer) and on a mark that carries ``synced`` low.

@@ -29,14 +29,14 @@ The header, the mute decision and the CRC of a block are prepared in three regis
 Fill path
 ^^^^^^^^^
 
-- The ``tx`` stream enters an ``async_fifo`` of 1,024 words of 95 bits (slot, index, three samples), 6 EBRs. A write refused because the FIFO is full or in reset is counted in ``fifo_drops`` on ``core_clk``.
+- The ``tx`` stream enters an ``async_fifo`` of 1,024 words of 95 bits (slot, index, three samples), 6 EBRs. A write refused because the FIFO is full or in reset is counted in ``fifo_drops`` on ``core_clk``. The count is taken from the FIFO's full flag, which is high from the start of either reset until the FIFO's own synchronizer releases its write side, so every write after ``core_rst`` falls is either accepted or counted. Writes while ``core_rst`` is high are not counted, because the counter is held in reset with it.
 - The EBR output is registered before any logic. The next stage checks each word against the block being filled and drops it as late when it lies behind that block or in the slot before, and as stray when it is 4,096 or more samples ahead of the block (across the slot boundary too) or two or more slots ahead. A run of late words therefore costs no fill cycles.
 - The words that pass wait in a 16-word queue in distributed RAM and two head registers. The FIFO is read only while the queue has room for every word in flight, so its read enable depends on registers alone.
 - The fill of block k starts at the boundary of block k - 1. It walks the words from index 35k - (35k mod 3), 12 words, or 13 when 35k mod 3 is 2. The result of comparing the head with the expected index is registered. The four possible results for the next cycle, and at a boundary the result for the new block's first word, are prepared in parallel, so a word is taken every cycle. A head that arrives into an empty head register costs one cycle to compare.
 - For each expected word, a head at that index is taken, and a head further on (or in the next slot) leaves zeros in the word's place. A head behind it is dropped as late and the same index is checked again. The last word of a block stays in the queue when it also holds samples of the next block.
 - A gearbox aligns the words to the block, because words start on multiples of three samples and blocks on multiples of 35. Its shift (0, 2 or 1 samples carried to the next step) is fixed for the block by 35k mod 3. It writes twelve three-sample steps, through one register stage, into the shadow registers, which are cleared at every boundary and then loaded into the payload registers.
 
-The fill takes words in the 14 cycles after the boundary, for at most 13 words, so one late word at the head in a block costs nothing. A longer run of late words at the head, which the entry check does not catch when the boundary passes them in the queue, leaves the rest of that block zero. The cases a testbench can check are:
+The fill takes words in the 14 cycles after the boundary, for at most 13 words, so one late word at the head in a block costs nothing. The last three-sample step must reach the shadow registers in cycle 15, so a word is taken in cycle 14 at the latest, or in cycle 13 when it is the last word of a block with 35k mod 3 = 1, whose flush step follows it. Word positions the fill has not reached by then are sent as zero. A longer run of late words at the head, which the entry check does not catch when the boundary passes them in the queue, leaves the rest of that block zero. The cases a testbench can check are:
 
 ========================================================  ====================================
 Sample n of slot s (in a word of three)                   Result
@@ -47,7 +47,12 @@ written after the fill of block k has passed its index    dropped, counted in ``
 4,096 or more samples ahead, or two or more slots ahead   dropped, counted in ``stray_words``
 ========================================================  ====================================
 
-The fill of block k starts at ``tx_cycle`` 16(k - 1) + 1. A word more than 1,024 words ahead of the fill finds the FIFO full and is counted in ``fifo_drops``. Counts are per word and per block. A word that straddles two blocks counts in each, and ``missing_words`` counts only in slots of type 2 and 3, because nothing is sent in uplink slots. A word written between ``tx_cycle`` 16(k - 2) and the moment the fill reaches its index may go either way, because the FIFO shows a word three to five cycles after its write and the pipeline behind it adds six.
+The fill of block k starts at ``tx_cycle`` 16(k - 1) + 1. A word more than 1,024 words ahead of the fill finds the FIFO full and is counted in ``fifo_drops``. Counts are per word and per block. A word that straddles two blocks (index mod 35 of 33 or 34) counts in each, and ``missing_words`` counts only in slots of type 2 and 3, because nothing is sent in uplink slots. The counts follow from that rule:
+
+- ``missing_words`` counts every word position sent as zero, whether the fill emitted it as zero or did not reach it by its last cycle.
+- ``late_words`` counts the positions a word missed because it was written after the fill had passed them. A word dropped as late counts once for each block it belongs to, and a straddling word that missed the end of one block but is taken at the start of the next counts once. The link classifies the index of each word in two register stages behind the EBR output, using 4,096 = 1 and 64 = -6 (mod 35).
+
+A word written between ``tx_cycle`` 16(k - 2) and the moment the fill reaches its index may go either way, because the FIFO shows a word three to five cycles after its write and the pipeline behind it adds six.
 
 Mute
 ^^^^
@@ -69,7 +74,11 @@ The up link sends idle blocks (TYPE 0, zero payload) until a window opens. A win
 Window start
 ^^^^^^^^^^^^
 
-A window opens a fixed delay after the first vector of a new slot reaches the head of the link's queue. A slot is new if it lies one to nine slots after the last one seen. The link then counts 256 cycles. At the next block boundary at which no window is running, or the running one ends, that slot becomes the fill target, and the block is sent 16 cycles later. Classifying the head takes two cycles and the timer's end one more, so the window's first header is on ``lane_d`` 277 to 292 ``lane_clk`` cycles (2.25 to 2.38 us) after the first vector reached the head. A debug simulation, which is not kept in the repository, measured 285. Back-to-back uplink slots give back-to-back windows.
+A window opens a fixed delay after vector 0 of a new slot reaches the head of the link's queue. A slot is new if it lies one to nine slots after the last one seen. The link then counts 256 cycles. At the next block boundary at which no window is running, or the running one ends, that slot becomes the fill target, and the block is sent 16 cycles later. Classifying the head takes two cycles and the timer's end one more, so the window's first header is on ``lane_d`` 277 to 292 ``lane_clk`` cycles (2.25 to 2.38 us) after the first vector reached the head. A debug simulation, which is not kept in the repository, measured 285.
+
+Back-to-back uplink slots give back-to-back windows. Vector 0 of the second slot waits in the queue behind the last vectors of the open window, so timing it from the head would add the delay once a slot. A slot that directly follows the open window's slot therefore becomes pending without the delay and opens at the boundary where the open window ends. Its vectors keep the margin of the open window, because a window lasts exactly one slot.
+
+A slot whose vector 0 never reaches the head, because a reset or a full FIFO lost it, gets no window, and its vectors are dropped as late. Opening a window from a later vector would place every vector of the slot behind its position, and the queue would then hold up the next slot as well.
 
 The delay must cover the time by which any later vector of the slot can arrive later, relative to the first one, than its block needs it:
 
@@ -90,8 +99,10 @@ Fill
 ^^^^
 
 - The ``soft`` stream enters an ``async_fifo`` of 512 words of 115 bits (4 EBRs). The EBR output is registered, and two head registers follow. The FIFO is read only when every word in flight has a place.
-- A data block takes its three vectors at most one every other cycle, from the third cycle after the boundary. The position check of the head takes two register stages and is used only if neither the head nor the expected vector changed while it was made. While the head is empty the link waits until cycle 9 of the block and then sends the vectors still due as zeros.
+- A data block takes its three vectors at most one every other cycle, from the third cycle after the boundary. The position check of the head takes two register stages and is used only if neither the head nor the expected vector changed while it was made. While the head is empty the link waits until cycle 9 of the block and then sends the vectors still due as zeros. A vector is taken in cycle 13 at the latest, so that its second half reaches the shadow registers before the boundary. Late vectors are still dropped in cycles 14 and 15.
 - A vector at its position is taken, a missing one leaves zeros and counts in ``missing_vectors``, and one behind its position is dropped and counts in ``late_vectors``. Outside a fill, a head vector of a slot that is neither the open window's nor the pending one, nor a new slot, is dropped as late.
+- ``missing_vectors`` counts per block, so a vector split over two blocks counts in each block where its part is zero. The vectors of a data block not taken by cycle 13 count there too. ``late_vectors`` counts each dropped vector once. A split vector whose first part was sent as zero and whose second part is sent is counted as missing only.
+- Late vectors are dropped at the head, at most one every other cycle and only while a fill runs, because the up link has no entry check like the radio TX link's. A vector is sent if it is written to the FIFO at least 16 ``lane_clk`` cycles before the fill of its first block starts and no late vector is ahead of it. Behind a run of late vectors, vectors written in time are sent as zero and dropped as late until the run has drained. A detector stall longer than the 1.42 us margin therefore costs more than the vectors it delays. In the unit testbench a 3 us stall with a producer that then writes one vector a ``core_clk`` cycle lost about 31 vectors this way, behind about 33 late ones.
 - While TRAIN is wanted (our down receiver unlocked, or LOCK from the L2 not yet seen in 64 consecutive down headers, counted here per up block) every block goes out as TYPE 3 with the training pattern. Windows keep their timing, and their blocks are lost.
 
 The interface note gives ``soft_vec`` 13 bits, which cannot hold vectors 8,192 to 8,399. ``up_tx`` takes a ``VEC_WIDTH`` parameter, 14 by default, and stores 14 bits in its FIFO.
@@ -100,7 +111,7 @@ What the links expect of their sources
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The precoder starts a slot's samples at ``pre_slot_start`` at the earliest and stays within 1,024 words (11.4 us) of the TX fill. With the 5.21 us lead this leaves about 6 us for a down-link window that opens early.
-- The detector sends all 8,400 vectors of every uplink slot in order, including symbol 0 of a pilot slot, whatever it holds. The window is timed from the first vector that reaches the link. A detector that began a pilot slot at vector 1,200 would start the window 1,200 vectors (71 us) late relative to the data, and the soft FIFO would overflow.
+- The detector sends all 8,400 vectors of every uplink slot in order, including symbol 0 of a pilot slot, whatever it holds. The window is timed from vector 0 when it reaches the link. A detector that began a pilot slot at vector 1,200 would get no window for that slot.
 - Both streams keep the slot and position of every word exact. A word more than one slot away from the fill is dropped.
 
 Reset of lane_clk alone
@@ -109,7 +120,7 @@ Reset of lane_clk alone
 - Both FIFOs reset on both sides and their words are lost. ``core_clk`` writes are refused (counted in ``fifo_drops``) until the reset ends.
 - ``lane_d`` of both links is zero during the reset. The radio and the L2 lose lock, so both links come back in training.
 - The radio TX payload is cleared and MUTE is set. Frame timing reloads at the next mark and the TX counter at the next air slot start (at most 0.625 ms), and mute lifts at the first TX slot start after that once ``hard_mute`` is clear. Until frame timing is valid the headers carry the free-running counter, while the payload is zero and MUTE is set.
-- The up link closes any window and forgets the last slot seen. Its next window opens for the first slot whose vectors reach the queue after the reset.
+- The up link closes any window and forgets the last slot seen. Its next window opens for the first slot whose vector 0 reaches the queue after the reset. The rest of a slot cut by the reset is dropped as late.
 
 A ``core_clk`` reset alone resets the same FIFOs. The radio TX link keeps sending blocks and fills the lost positions with zeros, and later samples keep their indices. The up link sends zeros for the vectors lost and opens the next window as usual.
 

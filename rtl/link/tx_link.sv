@@ -40,7 +40,7 @@ module tx_link #(
 
   localparam int LANES        = 14;
   localparam int WORD         = 95;        // slot, index, three samples
-  localparam int QUEUED       = 87;        // slot and index, low bits only, three samples
+  localparam int QUEUED       = 88;        // straddle flag, slot and index low bits, three samples
   localparam int SLOT_SAMPLES = 134400;
   localparam int BLOCKS       = 3840;
   localparam int WINDOW       = 4096;      // furthest accepted lead, in samples
@@ -66,14 +66,26 @@ module tx_link #(
 
   localparam logic [63:0] OFFSETS = offset_table();
 
+  // A word straddles two blocks when its index mod 35 is 33 or 34. The index
+  // is reduced in two register stages with 4,096 = 1 and 64 = -6 (mod 35) to a
+  // residue from 1 to 448. The residue is compared with each straddling value
+  // rather than looked up in a table, which synthesis would turn into a ROM
+  // and move the residue register behind it.
+  function automatic logic straddles(input logic [8:0] residue);
+    logic hit = 1'b0;
+    for (int k = 0; k < 13; k++)
+      hit |= residue == 9'(35 * k + 33) || residue == 9'(35 * k + 34);
+    return hit;
+  endfunction
+
   // CORE_CLK SIDE
-  logic             fifo_drop, fifo_read, fifo_empty, fifo_valid;
+  logic             fifo_full, fifo_refused, fifo_read, fifo_empty, fifo_valid;
   logic [WORD-1:0]  fifo_data;
 
   // The stream's slot type is not needed here: CAL comes from the schedule.
   /* verilator lint_off UNUSEDSIGNAL */
   logic [1:0]        unused_type;
-  logic              unused_full;
+  logic              unused_drop;
   logic [$clog2(FIFO_DEPTH):0] unused_wr_level, unused_rd_level;
   /* verilator lint_on UNUSEDSIGNAL */
   assign unused_type = tx_type;
@@ -86,8 +98,8 @@ module tx_link #(
       .wr_rst  (core_rst),
       .wr_en   (tx_valid),
       .wr_data ({tx_slot, tx_index, tx_data}),
-      .wr_full (unused_full),
-      .wr_drop (fifo_drop),
+      .wr_full (fifo_full),
+      .wr_drop (unused_drop),
       .wr_level(unused_wr_level),
       .rd_clk  (lane_clk),
       .rd_rst  (lane_rst),
@@ -98,9 +110,17 @@ module tx_link #(
       .rd_level(unused_rd_level)
   );
 
+  // Refused writes are counted from the full flag, which the FIFO holds high
+  // through its own reset while its wr_drop stays low. lane_rst raises the
+  // flag asynchronously, so the event is registered once before the counter.
   always_ff @(posedge core_clk or posedge core_rst) begin
-    if (core_rst) fifo_drops <= '0;
-    else if (fifo_drop) fifo_drops <= fifo_drops + 16'd1;
+    if (core_rst) begin
+      fifo_refused <= 1'b0;
+      fifo_drops   <= '0;
+    end else begin
+      fifo_refused <= tx_valid && fifo_full;
+      if (fifo_refused) fifo_drops <= fifo_drops + 16'd1;
+    end
   end
 
   // BLOCK TIMING
@@ -176,9 +196,11 @@ module tx_link #(
   // The EBR output goes straight into a register. The two stages after it
   // drop words behind the block being filled or too far ahead of it, so a run
   // of late words costs no fill cycles.
-  logic              p1_valid, p2_valid, p3_valid, p3_late, p3_stray, queue_write;
+  logic              p1_valid, p2_valid, p3_valid, p3_late, p3_stray, p3_straddle, queue_write;
   logic [WORD-1:0]   p1_word;
-  logic [QUEUED-1:0] p2_word, p3_word;
+  logic [QUEUED-2:0] p2_word, p3_word;
+  logic [12:0]       p2_sum;
+  logic [8:0]        p3_residue;
   logic [4:0]        p1_slot;
   logic [17:0]       p1_index;
   logic              p2_same, p2_next, p2_behind, p2_below, p2_beyond, p2_out_of_reach;
@@ -207,6 +229,8 @@ module tx_link #(
     p1_word         <= fifo_data;
     p2_word         <= {p1_word[91:90], p1_word[84:0]};
     p3_word         <= p2_word;
+    p2_sum          <= 13'(p1_index[11:0]) + 13'(p1_index[17:12]);
+    p3_residue      <= 9'(10'(p2_sum[5:0]) + 10'd385 - 10'({p2_sum[12:6], 2'b0}) - 10'({p2_sum[12:6], 1'b0}));
     p2_same         <= p1_slot == fill_slot;
     p2_next         <= p1_slot == fill_slot_after;
     p2_behind       <= fill_behind[p1_slot];
@@ -216,6 +240,7 @@ module tx_link #(
   end
 
   assign queue_write = p3_valid && !p3_late && !p3_stray;
+  assign p3_straddle = straddles(p3_residue);
 
   // WORD QUEUE
   // Sixteen words in distributed RAM, read into two head registers. The FIFO
@@ -249,7 +274,7 @@ module tx_link #(
   end
 
   always_ff @(posedge lane_clk) begin
-    if (queue_write) queue[queue_write_at[3:0]] <= p3_word;
+    if (queue_write) queue[queue_write_at[3:0]] <= {p3_straddle, p3_word};
   end
 
   assign queue_empty = queue_write_at == queue_read_at;
@@ -334,20 +359,30 @@ module tx_link #(
     end
   end
 
-  // counter events, registered to keep the counters off the fill path
-  logic late_entry, late_head, stray_entry, missing_word;
+  // COUNTER EVENTS
+  // Registered to keep the counters off the fill path. A late word counts once
+  // for each block it belongs to. A straddling word that missed the end of one
+  // block but is taken at the start of the next counts as late once.
+  logic [1:0] late_entry, late_head;
+  logic       late_carried, stray_entry, missing_word;
+  logic       last_zero, straddle_missed;
+  logic [3:0] missing_rest;             // words a fill did not reach by its boundary
 
   always_ff @(posedge lane_clk or posedge lane_rst) begin
     if (lane_rst) begin
-      late_entry   <= 1'b0;
-      late_head    <= 1'b0;
+      late_entry   <= '0;
+      late_head    <= '0;
+      late_carried <= 1'b0;
       stray_entry  <= 1'b0;
       missing_word <= 1'b0;
+      missing_rest <= '0;
     end else begin
-      late_entry   <= p3_valid && p3_late;
-      late_head    <= pop && check_late;
+      late_entry   <= p3_valid && p3_late ? 2'd1 + 2'(p3_straddle) : 2'd0;
+      late_head    <= pop && check_late ? 2'd1 + 2'(head[87]) : 2'd0;
+      late_carried <= emit && emit_data && fill_first && straddle_missed;
       stray_entry  <= p3_valid && p3_stray;
       missing_word <= emit && !emit_data && fill_counts;
+      missing_rest <= load && fill_counts ? words_left : '0;
     end
   end
 
@@ -355,6 +390,8 @@ module tx_link #(
     if (lane_rst) begin
       fill_active      <= 1'b0;
       fill_first       <= 1'b0;
+      last_zero        <= 1'b0;
+      straddle_missed  <= 1'b0;
       fill_counts      <= 1'b0;
       fill_straddle    <= 1'b0;
       fill_slot        <= '0;
@@ -371,13 +408,15 @@ module tx_link #(
       missing_words    <= '0;
       stray_words      <= '0;
     end else begin
-      late_words    <= late_words + 16'(late_entry) + 16'(late_head);
+      late_words    <= late_words + 16'(late_entry) + 16'(late_head) + 16'(late_carried);
       stray_words   <= stray_words + 16'(stray_entry);
-      missing_words <= missing_words + 16'(missing_word);
+      missing_words <= missing_words + 16'(missing_word) + 16'(missing_rest);
 
       if (load) begin
         fill_active      <= 1'b1;
         fill_first       <= 1'b1;
+        last_zero        <= 1'b0;
+        straddle_missed  <= fill_straddle && (words_left != '0 || last_zero);
         fill_slot        <= next_fill_slot;
         fill_slot_after  <= next_slot_after;
         fill_behind      <= next_behind;
@@ -390,12 +429,24 @@ module tx_link #(
         fill_straddle    <= next_offset != 2'd1;
         words_left       <= next_offset == 2'd2 ? 4'd13 : 4'd12;
         fill_counts      <= (ahead_wrapped[4] ? next_type : timing_type) >= 2'd2 && timing_valid;
-      end else if (emit) begin
-        fill_first      <= 1'b0;
-        fill_next       <= fill_next_plus3;
-        fill_next_plus3 <= fill_next_plus3 + 13'd3;
-        words_left      <= words_left - 4'd1;
-        if (words_left == 4'd1) fill_active <= 1'b0;
+      end else begin
+        if (emit) begin
+          fill_first      <= 1'b0;
+          fill_next       <= fill_next_plus3;
+          fill_next_plus3 <= fill_next_plus3 + 13'd3;
+          words_left      <= words_left - 4'd1;
+          if (words_left == 4'd1) begin
+            fill_active <= 1'b0;
+            last_zero   <= !emit_data;
+          end
+        end
+
+        // The last step must reach the shadow block in cycle 15, so the fill
+        // stops after cycle 14, or after cycle 13 when only a flushed word is
+        // left. The words it leaves are counted at the boundary.
+        if (cycle == 4'd14
+            || (cycle == 4'd13 && fill_offset == 2'd1 && words_left == (emit ? 4'd2 : 4'd1)))
+          fill_active <= 1'b0;
       end
     end
   end

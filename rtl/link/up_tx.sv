@@ -41,11 +41,11 @@ module up_tx #(
   endfunction
 
   // CORE_CLK SIDE
-  logic             fifo_drop, fifo_read, fifo_empty, fifo_valid;
+  logic             fifo_full, fifo_refused, fifo_read, fifo_empty, fifo_valid;
   logic [WORD-1:0]  fifo_data;
 
   /* verilator lint_off UNUSEDSIGNAL */
-  logic              unused_full;
+  logic              unused_drop;
   logic [$clog2(FIFO_DEPTH):0] unused_wr_level, unused_rd_level;
   /* verilator lint_on UNUSEDSIGNAL */
 
@@ -57,8 +57,8 @@ module up_tx #(
       .wr_rst  (core_rst),
       .wr_en   (soft_valid),
       .wr_data ({soft_slot, 14'(soft_vec), soft_data}),
-      .wr_full (unused_full),
-      .wr_drop (fifo_drop),
+      .wr_full (fifo_full),
+      .wr_drop (unused_drop),
       .wr_level(unused_wr_level),
       .rd_clk  (lane_clk),
       .rd_rst  (lane_rst),
@@ -69,9 +69,17 @@ module up_tx #(
       .rd_level(unused_rd_level)
   );
 
+  // Refused writes are counted from the full flag, which the FIFO holds high
+  // through its own reset while its wr_drop stays low. lane_rst raises the
+  // flag asynchronously, so the event is registered once before the counter.
   always_ff @(posedge core_clk or posedge core_rst) begin
-    if (core_rst) fifo_drops <= '0;
-    else if (fifo_drop) fifo_drops <= fifo_drops + 16'd1;
+    if (core_rst) begin
+      fifo_refused <= 1'b0;
+      fifo_drops   <= '0;
+    end else begin
+      fifo_refused <= soft_valid && fifo_full;
+      if (fifo_refused) fifo_drops <= fifo_drops + 16'd1;
+    end
   end
 
   // HEAD QUEUE
@@ -143,9 +151,11 @@ module up_tx #(
   end
 
   // WINDOW START
-  // A window opens WINDOW_DELAY cycles after the first vector of a new slot
-  // is at the head of the queue, at the next block boundary and never before
-  // the previous window has ended.
+  // A window opens WINDOW_DELAY cycles after vector 0 of a new slot is at the
+  // head of the queue, at the next block boundary and never before the
+  // previous window has ended. A slot that directly follows the open window's
+  // slot has no delay and opens as that window ends, because its vectors
+  // queue behind the open window's and would otherwise add the delay again.
   logic        pending, have_last;
   logic [4:0]  pending_slot, last_slot;
   logic [8:0]  pending_timer;
@@ -158,7 +168,7 @@ module up_tx #(
   // The head is classified in one cycle and acted on in the next, and only
   // if nothing it depends on changed in between. new_slots lists the slots one
   // to nine after the last one seen and lags it by a cycle.
-  logic        class_valid, class_new, class_keep, take_new, take_new_before;
+  logic        class_valid, class_new, class_keep, class_follows, take_new, take_new_before;
   logic [19:0] new_slots;
 
   always_ff @(posedge lane_clk or posedge lane_rst) begin
@@ -166,6 +176,7 @@ module up_tx #(
       class_valid     <= 1'b0;
       class_new       <= 1'b0;
       class_keep      <= 1'b0;
+      class_follows   <= 1'b0;
       take_new_before <= 1'b0;
       new_slots       <= '1;
     end else begin
@@ -174,7 +185,8 @@ module up_tx #(
                                           && slot_ahead(5'(slot), last_slot) < 5'd10);
       take_new_before <= take_new;
       class_valid <= head_valid && !pop && !load && !take_new && !take_new_before;
-      class_new   <= !pending && new_slots[head_slot];
+      class_new   <= !pending && new_slots[head_slot] && head_vec == '0;
+      class_follows <= fill_open && slot_ahead(head_slot, fill_slot) == 5'd1;
       class_keep  <= (fill_open && head_slot == fill_slot) || (pending && head_slot == pending_slot);
     end
   end
@@ -194,7 +206,7 @@ module up_tx #(
       if (take_new) begin
         pending       <= 1'b1;
         pending_slot  <= head_slot;
-        pending_timer <= 9'(WINDOW_DELAY - 1);
+        pending_timer <= class_follows ? '0 : 9'(WINDOW_DELAY - 1);
         have_last     <= 1'b1;
         last_slot     <= head_slot;
       end else if (pending && pending_timer != '0) begin
@@ -248,7 +260,7 @@ module up_tx #(
   // starts two cycles after the boundary, once first_vector has settled.
   logic [13:0] expect_vec;
   logic [1:0]  taken;
-  logic        phase, fill_started, fill_start;
+  logic        phase, fill_started, fill_start, fill_closed;
   logic        same_slot, slot_behind;
   logic        check_valid, check_match, check_late, stale;
   logic        raw_valid, raw_same, raw_behind, raw_equal, raw_less;
@@ -261,14 +273,18 @@ module up_tx #(
   assign slot_behind   = head_slot[1:0] == fill_slot[1:0] - 2'd1;
   assign stale         = class_valid && !class_keep && !class_new;
 
+  // A vector taken after cycle 13 would reach the shadow block after the
+  // boundary, so nothing is taken from cycle 14. Late vectors are still
+  // dropped, and the vectors not taken are counted at the boundary.
   always_comb begin
     // an empty head is waited for until there is just time to send zeros
-    emit      = fill_active && phase && (head_valid ? check_valid && !check_late : cycle >= 4'd9);
+    emit      = fill_active && phase && !fill_closed
+                && (head_valid ? check_valid && !check_late : cycle >= 4'd9);
     emit_data = head_valid && check_match;
     if (fill_active) begin
       // the third vector of an even group is shared with the next group
       pop = phase && head_valid && check_valid
-            && (check_late || (check_match && !(taken == 2'd2 && !odd_group)));
+            && (check_late || (check_match && !fill_closed && !(taken == 2'd2 && !odd_group)));
     end else begin
       pop = !load && stale;
     end
@@ -297,14 +313,17 @@ module up_tx #(
   end
 
   // counter events, registered to keep the counters off the fill path
-  logic missing_event, late_event;
+  logic       missing_event, late_event, fill_due;
+  logic [1:0] missing_rest;             // vectors a fill did not reach by cycle 13
 
   always_ff @(posedge lane_clk or posedge lane_rst) begin
     if (lane_rst) begin
       missing_event <= 1'b0;
+      missing_rest  <= '0;
       late_event    <= 1'b0;
     end else begin
       missing_event <= emit && !emit_data;
+      missing_rest  <= load && fill_due ? 2'd3 - taken : '0;
       late_event    <= pop && (fill_active ? check_late : stale);
     end
   end
@@ -313,6 +332,8 @@ module up_tx #(
     if (lane_rst) begin
       fill_active     <= 1'b0;
       fill_started    <= 1'b0;
+      fill_closed     <= 1'b0;
+      fill_due        <= 1'b0;
       expect_vec      <= '0;
       taken           <= '0;
       phase           <= 1'b0;
@@ -321,12 +342,15 @@ module up_tx #(
     end else if (load) begin
       fill_active  <= 1'b0;
       fill_started <= 1'b0;
+      fill_closed  <= 1'b0;
+      fill_due     <= 1'b0;
       taken        <= '0;
       phase        <= 1'b0;
     end else begin
       if (fill_start) begin
         fill_started <= 1'b1;
         fill_active  <= data_block && first_vector < 14'(VECTORS);
+        fill_due     <= data_block && first_vector < 14'(VECTORS);
         expect_vec   <= first_vector;
         phase        <= 1'b1;
       end else if (fill_active) begin
@@ -339,7 +363,10 @@ module up_tx #(
           phase <= 1'b1;
         end
       end
-      missing_vectors <= missing_vectors + 16'(missing_event);
+
+      fill_closed <= cycle == 4'd13 || fill_closed;
+
+      missing_vectors <= missing_vectors + 16'(missing_event) + 16'(missing_rest);
       late_vectors    <= late_vectors + 16'(late_event);
     end
   end

@@ -82,7 +82,11 @@ module frame_lane #(
   sync_bit u_lock (.clk(lane_clk), .rst(lane_rst), .d(pll_a_lock), .q(lock_sync));
 
   // MARK CAPTURE
+  // A toggle change is taken only from the third edge after reset, once the
+  // synchronizer shows the source. A toggle left high by a mark before the
+  // reset would otherwise load the air counter from a stale mark.
   logic        toggle_prev, mark_seen, check_valid, check_slot_ok, check_synced;
+  logic [2:0]  toggle_ready;
   logic [6:0]  captured_index, check_index;
   logic [15:0] check_diff;
   logic        in_tolerance, do_load;
@@ -91,6 +95,7 @@ module frame_lane #(
   always_ff @(posedge lane_clk or posedge lane_rst) begin
     if (lane_rst) begin
       toggle_prev    <= 1'b0;
+      toggle_ready   <= '0;
       mark_seen      <= 1'b0;
       captured_index <= '0;
       check_valid    <= 1'b0;
@@ -99,8 +104,9 @@ module frame_lane #(
       check_slot_ok  <= 1'b0;
       check_synced   <= 1'b0;
     end else begin
-      toggle_prev <= mark_toggle;
-      mark_seen   <= mark_toggle ^ toggle_prev;
+      toggle_prev  <= mark_toggle;
+      toggle_ready <= {toggle_ready[1:0], 1'b1};
+      mark_seen    <= toggle_ready[2] && (mark_toggle ^ toggle_prev);
       if (mark_toggle ^ toggle_prev) begin
         captured_index <= mark_index;
         check_synced   <= mark_synced;

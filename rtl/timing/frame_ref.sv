@@ -79,7 +79,8 @@ module frame_ref #(
       end
 
       // missing trigger
-      if (!trig_rise && synced && index == '0 && mark_cycle == 12'(MISS_WINDOW)) begin
+      // Decided one cycle early, so the flag is high from cycle MISS_WINDOW itself.
+      if (!trig_rise && synced && index == '0 && mark_cycle == 12'(MISS_WINDOW - 1)) begin
         if (!seen) begin
           trig_missing <= 1'b1;
           misses       <= misses + 8'd1;
