@@ -19,62 +19,62 @@ First review
      - Precoding with W^H on a reciprocal downlink G = D_q H^T D_t gives the users H^T H (H^H H + sigma^2 I)^-1 x. On 16 x 6 Rayleigh channels at 30 dB the median SINR is about -6 dB against about +40 dB with W^T.
      - critical
      - The precoder uses W^T, the form of "Argos: Practical Many-Antenna Base Stations" (section 2.1) and of the Bristol testbed paper (section II). The precoder section records the arithmetic against the requirement's wording.
-     - COVER_1
+     - Model test ``test_system.py`` (the W^H run fails the downlink bar, runs/evm-1), runs/precoder-sinr-1 (+40.0 dB against -6.0 dB) and ``mac-tb-downlink`` (a W^H fault fails the sums). The top-level downlink comparison exists in ``top-tb`` but fails on the design (see the README).
    * - 2
      - The radio stops its forwarded clock. Link lock freezes at "locked", nothing mutes, and a register read of the RX domain never completes.
      - critical
      - sys_clk counts edges of every incoming and PLL clock, a shortfall is a hard-mute source, and every register access times out with an error status.
-     - COVER_2
+     - ``host-fault-tb`` (each clock stopped at three phases of the window, mute within 20.5 us), ``host-link-reset`` (an access to a stopped domain ends with TIMEOUT and never executes later) and ``top-tb`` (radio clock stopped, TX muted about 7 us later).
    * - 3
      - After the reference returns the radio's synthesizers relock with new phases, and precoding with the old coefficients (or none, at start-up) beams at random. Muting until calibrated deadlocks, because mute also zeroes the calibration pilot.
      - critical
      - Invalid coefficients are a soft-mute source, which passes calibration pilots. They are invalid at start-up and after reference loss or an RF relock, and the card runs its own calibration slot.
-     - COVER_3
+     - ``mac-tb-calibration`` (start-up conversion, relock with a valid table, relock in mid-capture and between freeze and swap) and ``mac-model``. The top-level test of reference loss and return with new radio phases is not built yet.
    * - 4
      - An uplink slot without a pilot followed by a downlink slot has detector and precoder on one weight bank. They need 12 words a cycle from 19 EBRs with one core_clk port each.
      - major
      - Each reader has its own double-buffered 96-word block cache, loaded at 1.5 words a cycle.
-     - COVER_4
+     - ``store-tb-handoff`` (both readers load 100 blocks from one bank at once, longest load 57 cycles) and ``mac-tb-detector`` (63-cycle loads at full rate). The top-level uplink-to-downlink switch runs in ``top-tb``, but its downlink check fails on the design.
    * - 5
      - Timed from the last pilot sample on the link, the 0.25 ms bar could not be met, because the radio sends symbol 0 only after receiving all of it.
      - major
      - The bar is timed from the pilot's end on air (slot start + 71.875 us) by frame timing. With L_rx up to 80 us the QR set must fit in 156 us.
-     - COVER_5
+     - ``top-tb`` measures the set-complete time from the pilot's end on air with L_rx = 80 us (225.8 us against 250 us, runs/top-tb-1). Frame timing's ``weight_deadline`` pulse is checked in ``tx-tb-frame_timing``.
    * - 6
      - With P blocks in flight a set takes ceil(100/P) P T_b cycles. P = 24 and T_b = 160 give 19,200 cycles (250 us) before any handoff.
      - major
      - The set with its rounding must fit in 12,000 qr_clk cycles. The QR section derives P, T_b and the set time.
-     - COVER_6
+     - ``qr-tb`` measures every full set from start to done (11,036 qr_clk cycles in every mode against 12,000). The QR section derives P = 6 and T_b = 104.
    * - 7
      - Reference and trigger return together, the first trigger arrives while PLL A relocks and lane_clk timing misses it, and mute lifts 10.55 ms later, past one frame.
      - major
      - A ref_clk frame counter catches the first trigger and loads lane_clk timing when PLL A locks.
-     - COVER_7
+     - ``tx-tb-frame_timing`` (reference loss and return while PLL A relocks, the first trigger caught and lane timing loaded 74.9 us after PLL A lock). The top-level test is not built yet.
    * - 8
      - A qr_clk reset alone in the middle of set k+1 returns its set-complete toggle to 0, and core_clk takes the edge as a new set of 40 new and 60 stale blocks.
      - major
      - A set is published as a set number and a bank tag that a reset of either side clears, readers accept sets only in sequence, and both sides of every crossing reset together. Model-checked before the RTL.
-     - COVER_8
+     - ``make model`` (Murphi message and register models with a reset of each side, runs/store-model-1), ``store-tb-handoff`` (a qr_clk reset at block 40 publishes no mix, and the seven counterexamples) and ``qr-tb`` (resets at the edges of a set never raise done).
    * - 9
      - L2 data 1 us late, or a 1 us core_clk reset, makes the TX link send about 269 samples it does not have, and every later sample leaves late, moving antenna and subcarrier indices for good.
      - major
      - Every stage carries or derives its slot position. The TX link fills each position from frame timing, sends zero for a missing sample and drops a late one. Down-link indices are placed by position.
-     - COVER_9
+     - ``tx-tb-tx_link`` (after a 1 us stall and a 1 us core_clk reset every later sample keeps its antenna and subcarrier index, and zeros and late words are counted). The top-level late-L2 case is in ``top-tb``.
    * - 10
      - One conj(w) x product with 18-bit weights costs about 714 LUT4s in LUTs, and 18 units about 12,900.
      - major
      - 12-bit precoder weights with a per-block exponent, and multipliers for part of the precoder above 10,000 LUTs, keeping 10 MULTs free.
-     - COVER_10
+     - runs/mac-ooc-1 (12,343 LUT4 in pure LUT arithmetic, 9,747 after moving part onto 24 MULTs, with 135 of 156 MULTs used in runs/full-1). The downlink bar of runs/evm-1 confirms the 12-bit width (0.02 dB against a 0.1 dB bar).
    * - 11
      - A three-multiplier complex product pre-adds one operand, and two 18-bit parts need 19 bits, which MULT18X18D cannot take.
      - minor
      - 17-bit I and Q for channel estimates, QR operands and weights.
-     - COVER_11
+     - ``mac-tb-detector`` extreme case (a copy of the multiplier with 17-bit operands failed it on 8,077 of 8,400 vectors) and ``qr-tb`` extreme operands at -65,536 and 65,535.
    * - 12
      - Right-side edge clocks can only be driven by the URC or LRC PLL or right-side PCLK pins, and the URC PLL input is one of the 20 output pairs.
      - minor
      - The reference enters on LRC_GPLL0T_IN (W25 with W24) and PLL A is the LRC PLL.
-     - COVER_12
+     - runs/io-ring-1 (PLL A placed at the LRC site on its dedicated input, every clock met on four seeds) and ``pincheck`` against the frozen table of the pin and bank plan.
 
 Second review
 -------------
@@ -92,14 +92,14 @@ Second review
      - A pilot in slot 0 gives weights that contain 1/r_a. An RF relock in slot 2 changes the factors, slot 3 calibrates against the new factors, and soft mute lifts on the old weight set, so every antenna carries an error of r_a'/r_a. A set still being computed from the old pilot completes after the relock and is just as wrong.
      - critical
      - A relock or a loss of the reference invalidates the coefficients and the active weight set, and drops any pilot, set or calibration in progress. Downlink data resumes only when weights and coefficients were both measured after the relock.
-     - COVER_S1
+     - ``mac-tb-calibration`` (relock with a valid table, in mid-capture, between freeze and swap), ``store-tb-handoff`` (relock during a block load, and stale jobs discarded) and ``mac-model`` (relock invalidation in the model). The top-level test with an RF epoch change is not built yet.
    * - S2
      - The active set has a peak bound of 1 and the next set 3, and a new coefficient table is pending. If the scale is computed for the new table with the old set, the new set drives an antenna to three times full scale. If it is computed when the set is written, it uses the old coefficients.
      - critical
      - At ``pre_freeze`` before each downlink slot the weight set and the coefficient table are frozen, the scale is computed from exactly that pair, and all three switch together at ``pre_slot_start``.
-     - COVER_S2
+     - ``mac-tb-scale`` (a set with a larger bound and a new table at the same boundary, worst-case symbols reaching 1,861 of 2,047), ``store-tb-handoff`` (the precoder freeze counterexample) and the Murphi models, which check the freeze rule.
    * - S3
      - After an odd number of host accesses to core_clk registers the request toggle rests at 1. A core_clk reset alone returns the stored copy to 0, and the last write (a capture start) is replayed when reset ends. With an even count nothing happens, so a reset test can pass by parity.
      - major
      - Both ends of every register handshake are reset when either domain is reset, and an access that the reset interrupts returns an error status.
-     - COVER_S3
+     - ``host-link-reset`` runs every case at three and four accesses with the last access a capture-arm write. It passes 82 checks with the shared reset, and the plain toggle variant fails 17, including the three-access replay.
