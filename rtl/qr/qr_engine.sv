@@ -237,7 +237,7 @@ module qr_engine (
   // EXPONENTS AND FRESH COLUMNS
   // f is the exponent of a column's lower rows against its upper rows. A fresh lower
   // column has never been updated and reads as gain x e_col.
-  logic signed [11:0] col_exp [0:5][0:5];
+  (* ram_style = "distributed" *) logic signed [11:0] col_exp [0:63];   // slot, column
   logic               fresh [0:5][0:5];
 
   // READ ADDRESSES
@@ -265,7 +265,11 @@ module qr_engine (
   logic [4:0]         init_step;
 
   // LANES
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [33:0]        up_rd2_q [0:7];
+  logic [33:0]        lo_src_q [0:2];
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [33:0]        up_src_q [0:7];
   logic [33:0]        lo_rd2_q [0:2];
   logic signed [34:0] up_p_re [0:7];
   logic signed [34:0] up_p_im [0:7];
@@ -339,7 +343,7 @@ module qr_engine (
   for (genvar l = 0; l < 8; l++) begin : g_up
     qr_lane #(.LOWER(1'b0), .INDEX(l), .OUT_ADDR(5), .OUT_WIDTH(24)) u_lane (
         .clk(clk), .rst(rst),
-        .rd1_addr(up_rd1), .rd2_addr(up_rd2), .rd2_q(up_rd2_q[l]),
+        .rd1_addr(up_rd1), .rd2_addr(up_rd2), .rd2_q(up_rd2_q[l]), .src_q(up_src_q[l]),
         .sel_conj(sel_conj_up), .sel_bcast(sel_bcast), .sel_fresh_x(1'b0),
         .sel_fresh_y(1'b0), .sel_col_x(sel_col_x), .sel_col_y(sel_col_y),
         .sel_phi(sel_phi), .gain_m(gain_m),
@@ -358,7 +362,7 @@ module qr_engine (
   for (genvar l = 0; l < 3; l++) begin : g_lo
     qr_lane #(.LOWER(1'b1), .INDEX(l), .OUT_ADDR(6), .OUT_WIDTH(24)) u_lane (
         .clk(clk), .rst(rst),
-        .rd1_addr(lo_rd1), .rd2_addr(lo_rd2), .rd2_q(lo_rd2_q[l]),
+        .rd1_addr(lo_rd1), .rd2_addr(lo_rd2), .rd2_q(lo_rd2_q[l]), .src_q(lo_src_q[l]),
         .sel_conj(sel_conj_lo), .sel_bcast(sel_bcast), .sel_fresh_x(sel_fresh_x),
         .sel_fresh_y(sel_fresh_y), .sel_col_x(sel_col_x), .sel_col_y(sel_col_y),
         .sel_phi(sel_phi), .gain_m(gain_m),
@@ -452,11 +456,11 @@ module qr_engine (
   assign pair_beat = pipe[15];
 
   // The set constants borrow the first kappa multiplier before any dot product arrives.
-  logic signed [16:0] kmul_a, init_a;
-  logic [16:0]        kmul_b, init_b;
-  logic               init_mul;
-  assign kmul_a = init_mul ? init_a : k3_m_re;
-  assign kmul_b = init_mul ? init_b : kappa_m;
+  // Their operands are loaded into the multiplier's own input registers a cycle ahead.
+  logic [16:0]        kmul_b;
+  logic               init_load;
+  logic signed [16:0] init_a;
+  logic [16:0]        init_b;
 
   always_ff @(posedge clk) begin
     // K1: pair sum of the two phases
@@ -466,8 +470,8 @@ module qr_engine (
     k1_up_im <= up_im_l3 + up_im_l3_prev;
     k1_lo_re <= lo_l3 + lo_l3_prev;
     k1_lo_im <= lo_im_l3 + lo_im_l3_prev;
-    k1_fsum  <= col_exp[`B_SLOT(pair_beat)][`B_K(pair_beat)]
-              + col_exp[`B_SLOT(pair_beat)][`B_J(pair_beat)];
+    k1_fsum  <= col_exp[{`B_SLOT(pair_beat), `B_K(pair_beat)}]
+              + col_exp[{`B_SLOT(pair_beat), `B_J(pair_beat)}];
 
     // K2: tops
     k2_valid  <= k1_valid;
@@ -483,7 +487,8 @@ module qr_engine (
     // K3: lower sum to a float
     k3_valid  <= k2_valid;
     k3_tag    <= k2_tag;
-    k3_m_re   <= norm17(52'(k2_lo_re), k2_top_lo);
+    k3_m_re   <= init_load ? init_a : norm17(52'(k2_lo_re), k2_top_lo);
+    kmul_b    <= init_load ? init_b : kappa_m;
     k3_m_im   <= norm17(52'(k2_lo_im), k2_top_lo);
     k3_e      <= 12'(k2_top_lo) - 12'sd16 + kappa_e + k2_fsum;
     k3_zero   <= (k2_top_lo == 6'd0) || (kappa_m == 17'd0);
@@ -494,7 +499,7 @@ module qr_engine (
     // K4: times kappa
     k4_valid  <= k3_valid;
     k4_tag    <= k3_tag;
-    k4_p_re   <= kmul_a * $signed({1'b0, kmul_b});
+    k4_p_re   <= k3_m_re * $signed({1'b0, kmul_b});
     k4_p_im   <= k3_m_im * $signed({1'b0, kappa_m});
     k4_e      <= k3_e;
     k4_zero   <= k3_zero;
@@ -612,8 +617,10 @@ module qr_engine (
   logic signed [35:0] q5_r;
   logic [16:0]        recip_value;
   logic signed [11:0] recip_exp;
-  logic [16:0]        recip_m [0:5][0:5];      // per slot and column
-  logic signed [11:0] recip_e [0:5][0:5];
+  // Both register files are addressed by {slot, column}. Yosys maps a two-index array
+  // with several read ports to about six times as many RAM cells.
+  (* ram_style = "distributed" *) logic [16:0]        recip_m [0:63];
+  (* ram_style = "distributed" *) logic signed [11:0] recip_e [0:63];
 
   always_comb begin
     if (q5_zero) begin
@@ -692,8 +699,8 @@ module qr_engine (
     rq_m     <= recip_value;
     rq_e     <= recip_exp;
     if (q5_valid && !q5_init) begin
-      recip_m[q5_tag[5:3]][q5_tag[2:0]] <= recip_value;
-      recip_e[q5_tag[5:3]][q5_tag[2:0]] <= recip_exp;
+      recip_m[q5_tag] <= recip_value;
+      recip_e[q5_tag] <= recip_exp;
     end
   end
 
@@ -702,27 +709,47 @@ module qr_engine (
   // scalars of a weight operation. The schedule keeps updates out of the slots whose g
   // would meet a weight operation.
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [CW-1:0] g_read_beat, g_mul_beat, row_src_beat, col_src_beat;
+  logic [CW-1:0] g_mul_beat, row_src_beat, col_src_beat;
   /* verilator lint_on UNUSEDSIGNAL */
   logic signed [16:0] gs_re, gs_im;
   logic [16:0]        gs_r;
   logic signed [11:0] gs_sum_e;
 
-  assign g_read_beat  = pipe[1];
   assign g_mul_beat   = pipe[2];
   assign row_src_beat = pipe[5];
   assign col_src_beat = pipe[6];
 
+  // The three operand sets of the multiplier are cleared when unused, so that its input is
+  // an OR of flip-flops and not a priority select. A row and a column scalar never meet,
+  // because their sources are read in opposite phases.
+  logic row_take, col_take;
+
+  assign row_take = `B_W(row_src_beat) && !`B_PHI(row_src_beat) && `B_ROW(row_src_beat);
+  assign col_take = `B_W(col_src_beat) && !`B_PHI(col_src_beat);
+
+  // Both read addresses are decoded from the beat a cycle ahead, so the distributed RAMs
+  // read from flip-flops.
+  logic [6:0] g_dot_addr;
+  logic [5:0] g_recip_addr;
+
   always_ff @(posedge clk) begin
-    {gs_re, gs_im} <= dot_store[7'({`B_SLOT(g_read_beat), 4'b0000})
-                                + 7'(pair_index(`B_K(g_read_beat), `B_J(g_read_beat)))][45:12];
-    gs_r    <= recip_m[`B_SLOT(g_read_beat)][`B_K(g_read_beat)];
-    gs_sum_e <= dot_store[7'({`B_SLOT(g_read_beat), 4'b0000})
-                          + 7'(pair_index(`B_K(g_read_beat), `B_J(g_read_beat)))][11:0]
-              + recip_e[`B_SLOT(g_read_beat)][`B_K(g_read_beat)];
+    g_dot_addr   <= {`B_SLOT(pipe[0]), pair_index(`B_K(pipe[0]), `B_J(pipe[0]))};
+    g_recip_addr <= {`B_SLOT(pipe[0]), `B_K(pipe[0])};
   end
 
-  // broadcast sources, registered after the lanes' block RAM outputs
+  always_ff @(posedge clk) begin
+    if (row_take || col_take) begin
+      {gs_re, gs_im, gs_r, gs_sum_e} <= '0;
+    end else begin
+      {gs_re, gs_im} <= dot_store[g_dot_addr][45:12];
+      gs_r     <= recip_m[g_recip_addr];
+      gs_sum_e <= dot_store[g_dot_addr][11:0] + recip_e[g_recip_addr];
+    end
+  end
+
+  // broadcast sources
+  // The row source is the lower lanes' block RAM output, the column source the antenna
+  // lanes' first operand register, which holds the same word one cycle later.
   logic signed [16:0] row_src_re, row_src_im, col_src_re, col_src_im;
   logic [16:0]        row_r, col_r;
   logic signed [17:0] col_r_neg;
@@ -735,18 +762,26 @@ module qr_engine (
     if (fresh[`B_WSLOT(row_src_beat)][`B_WK(row_src_beat)]) begin
       row_word = (`B_WU(row_src_beat) == `B_WK(row_src_beat)) ? {gain_m, 17'd0} : '0;
     end
-    row_go     <= `B_W(row_src_beat) && !`B_PHI(row_src_beat) && `B_ROW(row_src_beat);
-    row_src_re <= row_word[33:17];
-    row_src_im <= row_word[16:0];
-    row_r      <= recip_m[`B_WSLOT(row_src_beat)][`B_WK(row_src_beat)];
-    row_v      <= col_exp[`B_WSLOT(row_src_beat)][`B_WK(row_src_beat)]
-                + recip_e[`B_WSLOT(row_src_beat)][`B_WK(row_src_beat)] + 12'sd15;
-    col_go     <= `B_W(col_src_beat) && !`B_PHI(col_src_beat);
-    col_src_re <= up_rd2_q[col_src_beat[25:23]][33:17];
-    col_src_im <= up_rd2_q[col_src_beat[25:23]][16:0];
-    col_r      <= recip_m[`B_WSLOT(col_src_beat)][5];
-    col_r_neg  <= -$signed({1'b0, recip_m[`B_WSLOT(col_src_beat)][5]});
-    col_v      <= col_exp[`B_WSLOT(col_src_beat)][5] + recip_e[`B_WSLOT(col_src_beat)][5] + 12'sd15;
+    row_go <= row_take;
+    if (row_take) begin
+      row_src_re <= row_word[33:17];
+      row_src_im <= row_word[16:0];
+      row_r      <= recip_m[{`B_WSLOT(row_src_beat), `B_WK(row_src_beat)}];
+      row_v      <= col_exp[{`B_WSLOT(row_src_beat), `B_WK(row_src_beat)}]
+                  + recip_e[{`B_WSLOT(row_src_beat), `B_WK(row_src_beat)}] + 12'sd15;
+    end else begin
+      {row_src_re, row_src_im, row_r, row_v} <= '0;
+    end
+    col_go <= col_take;
+    if (col_take) begin
+      col_src_re <= up_src_q[col_src_beat[25:23]][33:17];
+      col_src_im <= up_src_q[col_src_beat[25:23]][16:0];
+      col_r_neg  <= -$signed({1'b0, recip_m[{`B_WSLOT(col_src_beat), 3'd5}]});
+      col_r      <= recip_m[{`B_WSLOT(col_src_beat), 3'd5}];
+      col_v      <= col_exp[{`B_WSLOT(col_src_beat), 3'd5}] + recip_e[{`B_WSLOT(col_src_beat), 3'd5}] + 12'sd15;
+    end else begin
+      {col_src_re, col_src_im, col_r_neg, col_r, col_v} <= '0;
+    end
   end
 
   logic signed [16:0] mul_a_re, mul_a_im;
@@ -757,33 +792,21 @@ module qr_engine (
   logic signed [11:0] mul_e, mul_e_q;
 
   always_comb begin
-    mul_use  = 2'd0;
-    mul_a_re = gs_re;
-    mul_a_im = gs_im;
-    mul_b    = gs_r;
-    mul_e    = gs_sum_e;
-    if (row_go) begin
-      mul_use  = 2'd2;
-      mul_a_re = row_src_re;
-      mul_a_im = row_src_im;
-      mul_b    = row_r;
-      mul_e    = row_v;
-    end else if (col_go) begin
-      mul_use  = 2'd3;
-      mul_a_re = col_src_re;
-      mul_a_im = col_src_im;
-      mul_b    = col_r;
-      mul_e    = col_v;
-    end else if (`B_DU(g_mul_beat) && `B_UPD(g_mul_beat) && !`B_PHI(g_mul_beat)) begin
-      mul_use  = 2'd1;
-    end
+    mul_use = 2'd0;
+    if (row_go) mul_use = 2'd2;
+    else if (col_go) mul_use = 2'd3;
+    else if (`B_DU(g_mul_beat) && `B_UPD(g_mul_beat) && !`B_PHI(g_mul_beat)) mul_use = 2'd1;
+    mul_a_re = row_src_re | col_src_re | gs_re;
+    mul_a_im = row_src_im | col_src_im | gs_im;
+    mul_b    = row_r | col_r | gs_r;
+    mul_e    = row_v | col_v | gs_sum_e;
   end
 
   logic [5:0] bcast_right;
 
   // conj(U_5[a]) r multiplies the imaginary part by -r, which fits the 18-bit port.
   assign mul_b_re = $signed({1'b0, mul_b});
-  assign mul_b_im = (mul_use == 2'd3) ? col_r_neg : $signed({1'b0, mul_b});
+  assign mul_b_im = $signed({1'b0, row_r | gs_r}) | col_r_neg;
 
   always_ff @(posedge clk) begin
     bcast_right  <= (mul_e > 12'sd18) ? 6'd0 : (mul_e < -12'sd34) ? 6'd52 : 6'(12'sd18 - mul_e);
@@ -824,19 +847,25 @@ module qr_engine (
   end
 
   // broadcast scalars
-  // floor(x 2^v) saturates exactly when bits 52 to 16 of (x << 18) >> (18 - v) differ,
-  // also for v above 18, where the shift is 0 and any nonzero x is out of range.
-  logic signed [52:0] bcast_wide_re, bcast_wide_im;
+  // floor(x 2^(18 - r)) is bits 16 to 0 of (x << 18) >> r. It saturates exactly when the
+  // one's complement magnitude of x reaches 2^(r - 2), and for r below 2 when x is nonzero.
+  // The check runs beside the shift instead of on its upper bits, so the stage stays shallow.
+  logic signed [16:0] bcast_low_re, bcast_low_im;
+  logic [34:0]        bcast_mask;                // bits r - 2 and up
+  logic               bcast_small, sat_re, sat_im;
   logic signed [16:0] bcast_re, bcast_im;
   logic signed [16:0] row_c_re, row_c_im, row_c2_re, row_c2_im, col_b_re, col_b_im;
 
   always_comb begin
-    bcast_wide_re = (53'(mul_p_re) <<< 18) >>> bcast_right;
-    bcast_wide_im = (53'(mul_im_fixed) <<< 18) >>> bcast_right;
-    bcast_re = bcast_wide_re[16:0];
-    bcast_im = bcast_wide_im[16:0];
-    if (bcast_wide_re[52:16] != {37{bcast_wide_re[52]}}) bcast_re = bcast_wide_re[52] ? -17'sd65536 : 17'sd65535;
-    if (bcast_wide_im[52:16] != {37{bcast_wide_im[52]}}) bcast_im = bcast_wide_im[52] ? -17'sd65536 : 17'sd65535;
+    for (int i = 0; i < 35; i++) bcast_mask[i] = (7'(i) + 7'd2 >= {1'b0, bcast_right});
+    bcast_small = (bcast_right < 6'd2);
+    sat_re = ((mul_p_re ^ {35{mul_p_re[34]}}) & bcast_mask) != '0 || (mul_p_re[34] && bcast_small);
+    sat_im = ((mul_im_fixed ^ {35{mul_im_fixed[34]}}) & bcast_mask) != '0
+             || (mul_im_fixed[34] && bcast_small);
+    bcast_low_re = 17'((53'(mul_p_re) <<< 18) >>> bcast_right);
+    bcast_low_im = 17'((53'(mul_im_fixed) <<< 18) >>> bcast_right);
+    bcast_re = sat_re ? (mul_p_re[34] ? -17'sd65536 : 17'sd65535) : bcast_low_re;
+    bcast_im = sat_im ? (mul_im_fixed[34] ? -17'sd65536 : 17'sd65535) : bcast_low_im;
   end
 
   always_ff @(posedge clk) begin
@@ -876,8 +905,8 @@ module qr_engine (
   logic signed [11:0] e2_amt_up, e2_amt_lo, e2_grid_up, e2_grid_lo;
 
   always_ff @(posedge clk) begin
-    e0_fj  <= col_exp[`B_SLOT(pipe[4])][`B_J(pipe[4])];
-    e0_fjk <= col_exp[`B_SLOT(pipe[4])][`B_J(pipe[4])] - col_exp[`B_SLOT(pipe[4])][`B_K(pipe[4])];
+    e0_fj  <= col_exp[{`B_SLOT(pipe[4]), `B_J(pipe[4])}];
+    e0_fjk <= col_exp[{`B_SLOT(pipe[4]), `B_J(pipe[4])}] - col_exp[{`B_SLOT(pipe[4]), `B_K(pipe[4])}];
 
     e1_delta   <= e0_fjk - g_e;
     e1_fj      <= e0_fj;
@@ -1074,22 +1103,45 @@ module qr_engine (
   logic signed [11:0] f_new;
   assign f_new = gd_lo[GD-1] + 12'(lo_norm) - gd_up[GD-1] - 12'(up_norm);   // the 16s cancel
 
+  // An update writes its exponent in phase 1 only. The load's write is held one cycle,
+  // into phase 0, so the two never meet and the exponents take one write port in
+  // distributed RAM. The load's exponent is still written long before its words.
+  logic               exp_upd, exp_load;
+  logic [2:0]         exp_load_slot, exp_load_col, exp_slot, exp_col;
+  logic signed [11:0] exp_load_value, exp_value;
+
   always_ff @(posedge clk) begin
-    if (col_end_q) begin
-      col_exp[load_slot_q][col_end_col_q] <= gain_e + 12'sd8 + 12'(col_shift_q);
-      fresh[load_slot_q][col_end_col_q]   <= 1'b1;
+    if (rst) exp_load <= 1'b0;
+    else exp_load <= col_end_q;
+    exp_load_slot  <= load_slot_q;
+    exp_load_col   <= col_end_col_q;
+    exp_load_value <= gain_e + 12'sd8 + 12'(col_shift_q);
+  end
+
+  always_comb begin
+    exp_upd = `B_DU(exp_beat) && `B_UPD(exp_beat) && `B_PHI(exp_beat) && !conj_mode;
+    if (exp_upd) begin
+      exp_slot  = `B_SLOT(exp_beat);
+      exp_col   = `B_J(exp_beat);
+      exp_value = f_new;
+    end else begin
+      exp_slot  = exp_load_slot;
+      exp_col   = exp_load_col;
+      exp_value = exp_load_value;
     end
-    if (`B_DU(exp_beat) && `B_UPD(exp_beat) && `B_PHI(exp_beat) && !conj_mode) begin
-      col_exp[`B_SLOT(exp_beat)][`B_J(exp_beat)] <= f_new;
-      fresh[`B_SLOT(exp_beat)][`B_J(exp_beat)]   <= 1'b0;
-    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (exp_load || exp_upd) col_exp[{exp_slot, exp_col}] <= exp_value;
+    if (col_end_q) fresh[load_slot_q][col_end_col_q] <= 1'b1;
+    if (exp_upd) fresh[`B_SLOT(exp_beat)][`B_J(exp_beat)] <= 1'b0;
   end
 
   // SET CONSTANTS
   // gain to a 17-bit mantissa, 1/gain through the reciprocal unit, then
   // kappa = sigma^2 / (gain 2^8)^2 with two real products.
   logic signed [11:0] sigma_e;
-  logic signed [16:0] inv_m, inv2_m, sigma_m;
+  logic signed [16:0] inv2_m, sigma_m;
   logic signed [11:0] inv_e, inv2_e;
   logic signed [35:0] init_p;
   logic [5:0]         init_top;
@@ -1109,11 +1161,16 @@ module qr_engine (
     end
   end
 
-  always_comb begin
-    init_mul = (init_step == 5'd10) || (init_step == 5'd13);
-    init_a   = (init_step == 5'd10) ? inv_m : sigma_m;
-    init_b   = (init_step == 5'd10) ? inv_m : inv2_m;
+  // 1/gain squared at step 10, sigma^2 times that at step 14
+  logic init_first;
+
+  always_ff @(posedge clk) begin
+    init_load  <= (init_step == 5'd8) || (init_step == 5'd12);
+    init_first <= (init_step == 5'd8);
   end
+
+  assign init_a = init_first ? rq_m : sigma_m;
+  assign init_b = init_first ? rq_m : inv2_m;
 
   always_ff @(posedge clk) begin : init_seq
     logic [5:0] top;
@@ -1138,24 +1195,21 @@ module qr_engine (
           sigma_e <= (top == 6'd0) ? EZERO : 12'(top) - 12'sd16;
         end
       end
-      5'd9: begin
-        inv_m <= rq_m;
-        inv_e <= rq_e;
-      end
+      5'd9: inv_e <= rq_e;
       5'd11: init_top <= bitlen(52'(k4_p_re));
       5'd12: begin
         inv2_m <= (init_top == 6'd0) ? '0 : norm17(52'(init_p), init_top);
         inv2_e <= (init_top == 6'd0) ? EZERO : (inv_e <<< 1) + 12'(init_top) - 12'sd16;
       end
-      5'd14: init_top <= bitlen(52'(k4_p_re));
-      5'd15: begin
+      5'd15: init_top <= bitlen(52'(k4_p_re));
+      5'd16: begin
         kappa_m <= (init_top == 6'd0) ? '0 : norm17(52'(init_p), init_top);
         kappa_e <= (init_top == 6'd0) ? EZERO
                  : sigma_e + inv2_e - 12'sd16 + 12'(init_top) - 12'sd16;
       end
       default: ;
     endcase
-    if (init_step == 5'd11 || init_step == 5'd14) init_p <= 36'(k4_p_re);
+    if (init_step == 5'd11 || init_step == 5'd15) init_p <= 36'(k4_p_re);
   end
 
   // OUTPUT
@@ -1163,11 +1217,11 @@ module qr_engine (
   logic [6:0]  out_count;
   logic [6:0]  out_block;
   logic        out_par;
-  logic        o1_valid;
-  logic [2:0]  o1_u;
-  logic [3:0]  o1_a;
-  logic [6:0]  o1_block;
-  logic        o1_last, o3_last;
+  logic        o0_valid, o1_valid;
+  logic [2:0]  o0_u, o1_u;
+  logic [3:0]  o0_a, o1_a;
+  logic [6:0]  o0_block, o1_block;
+  logic        o0_last, o1_last, o3_last;
   logic signed [24:0] o3_re, o3_im;
   logic        o3_valid;
   logic [13:0] o3_addr;
@@ -1175,6 +1229,8 @@ module qr_engine (
   always_ff @(posedge clk) begin
     if (rst) begin
       out_active <= 1'b0;
+      o0_valid   <= 1'b0;
+      o0_last    <= 1'b0;
       o1_valid   <= 1'b0;
       o1_last    <= 1'b0;
       o3_valid   <= 1'b0;
@@ -1182,7 +1238,7 @@ module qr_engine (
       w_valid    <= 1'b0;
       done       <= 1'b0;
     end else begin
-      if (running && cyc == 7'd16 && period >= 7'(W_AGE + 1)
+      if (running && cyc == 7'd15 && period >= 7'(W_AGE + 1)
           && period - 7'(W_AGE + 1) < 7'(BLOCKS)) begin
         out_active <= 1'b1;
         out_count  <= '0;
@@ -1193,12 +1249,17 @@ module qr_engine (
         if (out_count == 7'd95) out_active <= 1'b0;
       end
 
-      // read both partial sums
-      o1_valid <= out_active;
-      o1_u     <= 3'(out_count[6:4]);
-      o1_a     <= out_count[3:0];
-      o1_block <= out_block;
-      o1_last  <= out_active && out_count == 7'd95 && out_block == 7'(BLOCKS - 1);
+      // read both partial sums, two cycles in the lanes
+      o0_valid <= out_active;
+      o0_u     <= 3'(out_count[6:4]);
+      o0_a     <= out_count[3:0];
+      o0_block <= out_block;
+      o0_last  <= out_active && out_count == 7'd95 && out_block == 7'(BLOCKS - 1);
+      o1_valid <= o0_valid;
+      o1_u     <= o0_u;
+      o1_a     <= o0_a;
+      o1_block <= o0_block;
+      o1_last  <= o0_last;
 
       // sum
       o3_valid <= o1_valid;
@@ -1233,6 +1294,7 @@ module qr_engine (
   // A load word that finds its queue full is lost, which the schedule must never allow.
   always @(posedge clk) begin
     if (!rst && (up_overflow != '0 || lo_overflow != '0)) $error("qr_engine: load queue overflow");
+    if (!rst && exp_load && exp_upd) $error("qr_engine: exponent write collision");
   end
 `endif
 

@@ -13,7 +13,8 @@ module qr_lane #(
     // READ (beat cycle c)
     input  logic [6:0]             rd1_addr,
     input  logic [6:0]             rd2_addr,
-    output logic [33:0]            rd2_q,        // c+1, broadcast source
+    output logic [33:0]            rd2_q,        // c+1, row broadcast source
+    output logic [33:0]            src_q,        // c+2, column broadcast source
 
     // OPERAND SELECT (c+4, registered here for c+5)
     input  logic                   sel_conj,
@@ -90,9 +91,12 @@ module qr_lane #(
     end
   end
 
+  assign src_q = y_d[0];
+
   // LOCAL CONTROL
   // Every control input arrives one cycle early and is registered here, so that no shared
-  // register fans out to all eleven lanes' datapaths.
+  // register fans out to all eleven lanes' datapaths. The keep attribute stops Yosys from
+  // merging the eleven equal copies back into one.
   logic       conj_q, bcast_q, fresh_x_q, fresh_y_q, phi_q;
   logic [2:0] col_x_q, col_y_q;
   logic       dom_a_q;
@@ -105,7 +109,7 @@ module qr_lane #(
   logic       store_q;
   logic [OUT_ADDR-1:0] waddr_q;
 
-  always_ff @(posedge clk) begin
+  (* keep *) always_ff @(posedge clk) begin
     conj_q    <= sel_conj;
     bcast_q   <= sel_bcast;
     fresh_x_q <= sel_fresh_x;
@@ -124,7 +128,7 @@ module qr_lane #(
     waddr_q   <= w_addr;
   end
 
-  always_ff @(posedge clk) begin
+  (* keep *) always_ff @(posedge clk) begin
     if (rst) wr_q <= 1'b0;
     else wr_q <= upd_wr;
   end
@@ -211,27 +215,33 @@ module qr_lane #(
   end
 
   // LOAD QUEUE
-  // Loaded words wait here for a cycle without an update write.
+  // Loaded words wait here for a cycle without an update write. A ring in distributed RAM
+  // costs far fewer LUTs than a shift register with an indexed write.
   localparam int QUEUE = 4;
-  logic [40:0] queue [0:QUEUE-1];
+  (* ram_style = "distributed" *) logic [40:0] queue [0:QUEUE-1];
+  logic [1:0]  queue_wr, queue_rd;
   logic [2:0]  queue_count;
   logic [40:0] head;
   logic [2:0]  head_col;
   logic        head_go;
 
-  assign head     = queue[0];
+  assign head     = queue[queue_rd];
   assign head_col = head[3:1];
   assign head_go  = (queue_count != 0) && !wr_q;
 
   always_ff @(posedge clk) begin
+    if (ld_valid) queue[queue_wr] <= {ld_data, ld_slot, ld_col, ld_phi};
+  end
+
+  always_ff @(posedge clk) begin
     if (rst) begin
+      queue_wr    <= '0;
+      queue_rd    <= '0;
       queue_count <= '0;
       ld_overflow <= 1'b0;
     end else begin
-      if (head_go) begin
-        for (int i = 0; i < QUEUE - 1; i++) queue[i] <= queue[i+1];
-      end
-      if (ld_valid) queue[2'(queue_count - {2'b00, head_go})] <= {ld_data, ld_slot, ld_col, ld_phi};
+      if (ld_valid) queue_wr <= queue_wr + 2'd1;
+      if (head_go) queue_rd <= queue_rd + 2'd1;
       queue_count <= queue_count + {2'b00, ld_valid} - {2'b00, head_go};
       if (ld_valid && !head_go && queue_count == 3'(QUEUE)) ld_overflow <= 1'b1;
     end
@@ -250,13 +260,19 @@ module qr_lane #(
   end
 
   // WEIGHT TERMS
+  // The partial sums sit in block RAM, read with an output register, so out_q follows
+  // out_addr by two cycles.
   logic signed [OUT_WIDTH-1:0] term_re, term_im;
-  logic [2*OUT_WIDTH-1:0]      out_mem [0:(1 << OUT_ADDR) - 1];
+  (* ram_style = "block" *) logic [2*OUT_WIDTH-1:0] out_mem [0:(1 << OUT_ADDR) - 1];
+  logic [2*OUT_WIDTH-1:0]      out_rd;
 
   assign term_re = OUT_WIDTH'(p_re >>> TERM_SHIFT);
   assign term_im = OUT_WIDTH'(p_im >>> TERM_SHIFT);
 
-  always_ff @(posedge clk) out_q <= out_mem[out_addr];
+  always_ff @(posedge clk) begin
+    out_rd <= out_mem[out_addr];
+    out_q  <= out_rd;
+  end
 
   if (!LOWER) begin : g_rows
     logic signed [OUT_WIDTH-1:0] acc_re [0:1];
