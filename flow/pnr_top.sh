@@ -6,7 +6,9 @@ out=$1; seed=$2
 test -f "$out/mimo_top.json"
 
 # PLACE AND ROUTE
-nextpnr-ecp5 --85k --package CABGA554 --speed 7 --placer static \
+# router1 routed 30 to 40 arcs a second on the whole card and would have taken
+# hours (runs/full-1), so the card is routed with router2.
+nextpnr-ecp5 --85k --package CABGA554 --speed 7 --placer static --router router2 \
   --lpf "${LPF:-constraints/mimo.lpf}" --seed "$seed" \
   --json "$out/mimo_top.json" --textcfg "$out/mimo_top.config" \
   --report "$out/report.json" --placed-svg "$out/placed.svg" -l "$out/pnr.log" -q

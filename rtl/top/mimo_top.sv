@@ -41,7 +41,13 @@ module mimo_top (
   logic ref_clk, tx_eclk, tx_eclk90, lane_clk, core_clk, qr_clk;
   logic rx_eclk, rx_sclk, dn_eclk, dn_sclk, eth_rx_clk, sys_clk;
   logic pll_a_lock, pll_b_lock;
-  logic ref_rst, lane_rst, core_rst, qr_rst, rx_rst, dn_rst, eth_rx_rst, sys_rst;
+  logic ref_rst, lane_rst, core_rst, rx_rst, dn_rst, eth_rx_rst, sys_rst;
+
+  // The QR engine resets synchronously and the stores asynchronously. qr_rst holds
+  // for three qr_clk edges after its sources clear, so both kinds see it.
+  /* verilator lint_off SYNCASYNCNET */
+  logic qr_rst;
+  /* verilator lint_on SYNCASYNCNET */
   logic tx_gear_rst, rx_gear_rst, dn_gear_rst;
   logic [6:0] domain_rst_req;
 
@@ -80,12 +86,10 @@ module mimo_top (
       .dn_gear_rst   (dn_gear_rst)
   );
 
-  assign domain_rst_req = '0;
-
   // RADIO RX LANES
   logic [55:0] rx_q;
   logic [13:0] rx_cflag, rx_alignwd;
-  logic        rx_delay_loadn, rx_delay_move, rx_delay_direction;
+  logic [13:0] rx_delay_loadn, rx_delay_move, rx_delay_direction;
 
   for (genvar lane = 0; lane < 14; lane++) begin : g_rx
     lvds_rx_lane u_lane (
@@ -94,9 +98,9 @@ module mimo_top (
         .sclk           (rx_sclk),
         .gear_rst       (rx_gear_rst),
         .alignwd        (rx_alignwd[lane]),
-        .delay_loadn    (rx_delay_loadn),
-        .delay_move     (rx_delay_move),
-        .delay_direction(rx_delay_direction),
+        .delay_loadn    (rx_delay_loadn[lane]),
+        .delay_move     (rx_delay_move[lane]),
+        .delay_direction(rx_delay_direction[lane]),
         .delay_cflag    (rx_cflag[lane]),
         .q              (rx_q[4*lane +: 4])
     );
@@ -105,7 +109,7 @@ module mimo_top (
   // USER DOWN LANES
   logic [7:0] dn_q;
   logic [1:0] dn_cflag, dn_alignwd;
-  logic       dn_delay_loadn, dn_delay_move, dn_delay_direction;
+  logic [1:0] dn_delay_loadn, dn_delay_move, dn_delay_direction;
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_dn
     lvds_rx_lane u_lane (
@@ -114,9 +118,9 @@ module mimo_top (
         .sclk           (dn_sclk),
         .gear_rst       (dn_gear_rst),
         .alignwd        (dn_alignwd[lane]),
-        .delay_loadn    (dn_delay_loadn),
-        .delay_move     (dn_delay_move),
-        .delay_direction(dn_delay_direction),
+        .delay_loadn    (dn_delay_loadn[lane]),
+        .delay_move     (dn_delay_move[lane]),
+        .delay_direction(dn_delay_direction[lane]),
         .delay_cflag    (dn_cflag[lane]),
         .q              (dn_q[4*lane +: 4])
     );
@@ -186,7 +190,7 @@ module mimo_top (
   assign mdio_in = mdio;
 
   // CORE
-  standin_core u_core (
+  mimo_core u_core (
       .ref_clk           (ref_clk),
       .ref_rst           (ref_rst),
       .lane_clk          (lane_clk),
@@ -205,6 +209,7 @@ module mimo_top (
       .sys_rst           (sys_rst),
       .pll_a_lock        (pll_a_lock),
       .pll_b_lock        (pll_b_lock),
+      .domain_rst_req    (domain_rst_req),
       .rx_q              (rx_q),
       .rx_cflag          (rx_cflag),
       .rx_alignwd        (rx_alignwd),
