@@ -52,7 +52,7 @@ module tb_links;
       .radio_tx_clk(radio_tx_clk), .radio_tx_data(radio_tx_data), .card_lock(1'b0)
   );
 
-  l2_model #(.TRIG_PS(TRIG_PS), .L_TX_PS(L_TX_PS), .DN_LEAD_PS(8.0e6), .L_RX_PS(L_RX_PS),
+  l2_model #(.TRIG_PS(TRIG_PS), .L_TX_PS(L_TX_PS), .DN_LEAD_PS(25.0e6), .L_RX_PS(L_RX_PS),
              .MAX_SKEW_PS(MAX_SKEW)) u_l2 (
       .user_dn_clk(user_dn_clk), .user_dn_data(user_dn_data),
       .user_up_clk(user_up_clk), .user_up_data(user_up_data), .card_lock(1'b0)
@@ -168,7 +168,7 @@ module tb_links;
   logic [13:0] soft_vec = '0;
   logic [4:0]  soft_slot = '0, qam_slot;
   logic [47:0] qam_data;
-  logic [12:0] qam_vec;
+  logic [13:0] qam_vec;
   logic [15:0] dn_parity, dn_lost, dn_missing, dn_late, up_late, up_missing, up_fifo_drops, dn_fifo_drops;
 
   dn_rx u_dn_rx (

@@ -71,7 +71,7 @@ module tb_top;
   l2_model #(
       .TRIG_PS    (TRIG_PS),
       .L_TX_PS    (L_TX_PS),
-      .DN_LEAD_PS (8.0e6),
+      .DN_LEAD_PS (25.0e6),
       .L_RX_PS    (L_RX_PS),
       .MAX_SKEW_PS(MAX_SKEW)
   ) u_l2 (
