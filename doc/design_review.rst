@@ -39,7 +39,7 @@ First review
      - Timed from the last pilot sample on the link, the 0.25 ms bar could not be met, because the radio sends symbol 0 only after receiving all of it.
      - major
      - The bar is timed from the pilot's end on air (slot start + 71.875 us) by frame timing. With L_rx up to 80 us the QR set must fit in 156 us.
-     - ``top-tb`` measures the set-complete time from the pilot's end on air with L_rx = 80 us (225.8 us against 250 us, runs/top-tb-1). Frame timing's ``weight_deadline`` pulse is checked in ``tx-tb-frame_timing``.
+     - ``top-tb`` measures the set-complete time from the pilot's end on air with L_rx = 80 us (225.1 us against 250 us, runs/top-tb-1). Frame timing's ``weight_deadline`` pulse is checked in ``tx-tb-frame_timing``.
    * - 6
      - With P blocks in flight a set takes ceil(100/P) P T_b cycles. P = 24 and T_b = 160 give 19,200 cycles (250 us) before any handoff.
      - major

@@ -133,7 +133,7 @@ What the short run shows:
 
 - The links lock at 609.7 us, with the radio's lanes skewed 0 to 4,069 ps and wandering 1.5 ns.
 - Every soft symbol of uplink slot 3 equals the model's detector output on the weights of pilot slot 1 (50,340 symbols, 60 more left out around the 4 corrupted headers), so the estimator, QR engine, weight store and detector are bit-exact through the pins.
-- The weight set of pilot slot 1 was complete 225.8 us after the pilot's end on air, against the 250 us bar, with L_rx = 80 us.
+- The weight set of pilot slot 1 was complete 225.8 us (225.1 us in runs/top-tb-1) after the pilot's end on air, against the 250 us bar, with L_rx = 80 us.
 - The calibration slot's TX samples equal the model's pilots.
 - The TX headers sit 47.7 ns after the radio's air timing minus L_tx, and stayed within 1 ns.
 
