@@ -49,11 +49,11 @@ for kind, (used, limit) in device.items():
     failed += not ok
     print(f"resource {kind}: {used} of {limit} ({100 * used / limit:.0f}%) {'PASS' if ok else 'FAIL'}")
 
-# Files that hold only combinational helpers or the I/O cells have no flip-flops of their own.
+# Files that hold only combinational helpers, I/O cells or instances have no flip-flops of their own.
 combinational = {"rtl/link/tx_crc4.sv", "rtl/host/eth_crc32.sv", "rtl/qr/qr_schedule.sv",
                  "rtl/qr/qr_rsqrt_table.sv", "rtl/mac/mac_mult.sv", "rtl/top/clocks.sv",
                  "rtl/top/lvds_rx_lane.sv", "rtl/top/lvds_tx_lane.sv", "rtl/top/lvds_tx_clock.sv",
-                 "rtl/top/rgmii_io.sv", "rtl/top/mimo_top.sv"}
+                 "rtl/top/rgmii_io.sv", "rtl/top/mimo_top.sv", "rtl/link/lane_front.sv"}
 for line in open(sys.argv[2]):
     source = line.strip()
     if not source or source in combinational:

@@ -1,6 +1,6 @@
 RX_LINK_BUILD  := $(BUILD)/rx_link
 RX_LINK_COMMON := rtl/common/sync_bit.sv rtl/common/pulse_sync.sv rtl/common/async_fifo.sv
-RX_LINK_LANES  := rtl/link/lane_rx.sv rtl/link/lane_train.sv
+RX_LINK_LANES  := rtl/link/lane_rx.sv rtl/link/lane_train.sv rtl/link/lane_front.sv
 RX_LINK_RADIO  := $(RX_LINK_COMMON) $(RX_LINK_LANES) rtl/link/rx_link.sv
 RX_LINK_DOWN   := $(RX_LINK_COMMON) $(RX_LINK_LANES) rtl/link/dn_rx_release.sv rtl/link/dn_rx.sv
 RX_LINK_SEED   ?= 1

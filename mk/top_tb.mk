@@ -7,7 +7,7 @@ TOP_TB_TOP_FILES := rtl/sim/ecp5_sim.sv $(shell cat rtl/files.f) $(TOP_TB_MODELS
 	tests/top/ref_source.sv tests/top/rgmii_host.sv tests/top/tb_top.sv
 TOP_TB_RX_FILES := rtl/sim/ecp5_sim.sv rtl/common/sync_bit.sv rtl/common/async_fifo.sv \
 	rtl/common/pulse_sync.sv rtl/top/reset_sync.sv rtl/top/gear_sync.sv rtl/top/lvds_rx_lane.sv \
-	rtl/link/lane_rx.sv rtl/link/lane_train.sv rtl/link/rx_link.sv $(TOP_TB_MODELS) tests/top/tb_rx_link.sv
+	rtl/link/lane_rx.sv rtl/link/lane_train.sv rtl/link/lane_front.sv rtl/link/rx_link.sv $(TOP_TB_MODELS) tests/top/tb_rx_link.sv
 TOP_TB_SUMMARY = grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(1) | tail -1 | grep -q ' 0 failed$$'
 
 .PHONY: top-tb-models top-tb-rx-link top-tb-links top-tb-host top-tb-check top-tb top-tb-full top-tb-faults \

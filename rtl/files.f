@@ -14,6 +14,7 @@ rtl/timing/frame_timing.sv
 rtl/link/tx_crc4.sv
 rtl/link/lane_rx.sv
 rtl/link/lane_train.sv
+rtl/link/lane_front.sv
 rtl/link/rx_link.sv
 rtl/link/dn_rx_release.sv
 rtl/link/dn_rx.sv

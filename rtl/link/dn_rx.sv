@@ -49,67 +49,27 @@ module dn_rx #(
 );
 
   // LANES
-  logic [3:0]         cycle, align_phase;
-  logic               ctl_load, ctl_clear_hunt, ctl_hunt, ctl_slip;
-  logic               ctl_measure, ctl_tap_done, ctl_skew;
-  logic [LANES-1:0]   ctl_move, lane_found, lane_tap_error, lane_skew_ok;
-  logic [4*LANES-1:0] lane_phase, lane_nibble;
+  logic [4*LANES-1:0] lane_nibble;
   logic               header, lock_lost;
 
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    lane_rx u_lane (
-        .clk            (dn_sclk),
-        .rst            (dn_rst),
-        .rx_q           (lane_q[4*lane +: 4]),
-        .alignwd        (lane_alignwd[lane]),
-        .delay_loadn    (lane_delay_loadn[lane]),
-        .delay_move     (lane_delay_move[lane]),
-        .delay_direction(lane_delay_direction[lane]),
-        .delay_cflag    (lane_delay_cflag[lane]),
-        .cycle          (cycle),
-        .ctl_load       (ctl_load),
-        .ctl_move       (ctl_move[lane]),
-        .ctl_clear_hunt (ctl_clear_hunt),
-        .ctl_hunt       (ctl_hunt),
-        .ctl_slip       (ctl_slip),
-        .ctl_measure    (ctl_measure),
-        .ctl_tap_done   (ctl_tap_done),
-        .ctl_skew       (ctl_skew),
-        .align_phase    (align_phase),
-        .found          (lane_found[lane]),
-        .phase          (lane_phase[4*lane +: 4]),
-        .tap_error      (lane_tap_error[lane]),
-        .skew_ok        (lane_skew_ok[lane]),
-        .at_end         (lane_at_end[lane]),
-        .tap            (lane_tap[7*lane +: 7]),
-        .slip           (lane_slip[2*lane +: 2]),
-        .word_delay     (lane_word_delay[2*lane +: 2]),
-        .nibble         (lane_nibble[4*lane +: 4])
-    );
-  end
-
-  lane_train #(.LANES(LANES)) u_train (
-      .clk           (dn_sclk),
-      .rst           (dn_rst),
-      .cycle         (cycle),
-      .ctl_load      (ctl_load),
-      .ctl_move      (ctl_move),
-      .ctl_clear_hunt(ctl_clear_hunt),
-      .ctl_hunt      (ctl_hunt),
-      .ctl_slip      (ctl_slip),
-      .ctl_measure   (ctl_measure),
-      .ctl_tap_done  (ctl_tap_done),
-      .ctl_skew      (ctl_skew),
-      .align_phase   (align_phase),
-      .lane_found    (lane_found),
-      .lane_phase    (lane_phase),
-      .lane_tap_error(lane_tap_error),
-      .lane_skew_ok  (lane_skew_ok),
-      .lane_nibble   (lane_nibble),
-      .header        (header),
-      .lock          (dn_lock),
-      .lock_lost     (lock_lost),
-      .step_code     (train_step)
+  lane_front #(.LANES(LANES)) u_front (
+      .clk                 (dn_sclk),
+      .rst                 (dn_rst),
+      .lane_q              (lane_q),
+      .lane_alignwd        (lane_alignwd),
+      .lane_delay_loadn    (lane_delay_loadn),
+      .lane_delay_move     (lane_delay_move),
+      .lane_delay_direction(lane_delay_direction),
+      .lane_delay_cflag    (lane_delay_cflag),
+      .lane_nibble         (lane_nibble),
+      .header              (header),
+      .lock                (dn_lock),
+      .lock_lost           (lock_lost),
+      .train_step          (train_step),
+      .lane_tap            (lane_tap),
+      .lane_slip           (lane_slip),
+      .lane_word_delay     (lane_word_delay),
+      .lane_at_end         (lane_at_end)
   );
 
   // BLOCK CAPTURE
