@@ -79,21 +79,68 @@ Crossings
 
 We treat every crossing as asynchronous, including the mesochronous ones between ``rx_sclk``, ``dn_sclk`` and ``lane_clk``, so the design does not depend on how nextpnr relates clocks. Streams cross in gray-coded FIFOs, events and register values in toggle or four-phase handshakes. In every case both sides are reset together.
 
-==================  ==================  ======================================  ================================
+==================  ==================  ======================================  ====================================
 From                To                  Contents                                Method
-==================  ==================  ======================================  ================================
+==================  ==================  ======================================  ====================================
 rx_sclk             core_clk            aligned antenna samples                 gray FIFO
+rx_sclk             core_clk            relock event                            toggle
 dn_sclk             core_clk            QAM indices                             gray FIFO
+dn_sclk             core_clk            window slot table                       synchronizer per bit, static while
+                                                                                read
 core_clk            lane_clk            TX samples, soft symbols                gray FIFO
+core_clk            lane_clk            slot schedule                           toggle and held bus
+lane_clk            core_clk            precoder freeze and slot start          toggle and held bus (slot, type)
 core_clk            qr_clk              channel store bank handoff              handshake, set number and bank
 qr_clk              core_clk            weight set publication                  handshake, set number and bank
-ref_clk             lane_clk            frame counter load                      handshake
+qr_clk              core_clk            exponent and bound tables               LUT RAM read from a published bank
+ref_clk             lane_clk            frame counter load                      toggle and held bus (mark fields)
+ref_clk             core_clk, sys_clk   trigger missing                         synchronizer
+rx_sclk, dn_sclk    lane_clk            receiver and far-end lock               synchronizer
 eth_rx_clk          sys_clk             received RGMII bytes                    gray FIFO
-sys_clk             every domain        register accesses, reset requests       four-phase handshake with time-out
-sys_clk             lane_clk            hard mute                               asynchronous assert
-==================  ==================  ======================================  ================================
+sys_clk             every domain        register accesses                       four-phase handshake with time-out
+sys_clk             core_clk            host mute                               synchronizer
+sys_clk             every domain        reset requests, PLL lock                reset synchronizer
+either side         the other side      reset of a crossing                     reset synchronizer
+every domain        sys_clk             clock toggles, lock and mute levels     synchronizer
+sys_clk             lane_clk            hard mute                               asynchronous clear and synchronizer
+sys_clk             lane_clk, rx_sclk,  gearbox resets, edge clock stops        changed while the edge clock is
+                    dn_sclk                                                     stopped
+==================  ==================  ======================================  ====================================
 
-The channel and weight stores are dual-port EBRs with one port in each domain, and only the handoff crosses. nextpnr 0.11 does not time paths between clocks. It reports the longest routed delay for each pair of domains, and no false-path constraint is used. The bound on every crossing is taken from those routed delays. In the I/O ring run the largest was 4.82 ns (``lane_clk`` to ``rx_sclk``, a gray pointer synchronizer of the stand-in core), and every synchronizer has two flip-flops in its destination domain. The figures of the complete design replace these once the units are wired in.
+The channel and weight stores are dual-port EBRs with one port in each domain, so their contents never cross in the fabric and only the handoff does. The exponent and bound tables of the weight store are LUT RAM, written on ``qr_clk`` and read on ``core_clk`` only from a bank that the handoff has published.
+
+nextpnr 0.11 does not time paths between clocks, and its false-path constraint has no effect. Every full-size run therefore checks the crossings after routing. ``flow/pnr_top.sh`` runs ``flow/crossings.py`` in nextpnr (``--post-route``), which follows every path from a flip-flop, LUT RAM, EBR or gearbox output on one clock, through any LUTs, to a flip-flop, RAM or gearbox input on another clock. Each endpoint is given one of the kinds below. Its delay is the clock-to-out of the source, the routed delay of every net on the longest path, the LUT delays on it and the setup time of the sink, at the worst corner of the speed-grade 7 figures that nextpnr itself uses (the Trellis database). The periods come from the ``FREQUENCY`` statements of the constraints file.
+
+===============  ==========================================================  ==========================
+Kind             Recognised by                                               Bound
+===============  ==========================================================  ==========================
+sync             first flop of a synchronizer, fed straight from the source  destination period
+                 or through a LUT with one input, with no clock enable and
+                 only flops of its own clock behind it
+sync bus         two or more such flops under one register name, from one    period of the faster clock
+                 source clock
+reset sync       asynchronous reset of a chain of flops fed by a constant    destination period
+async clear      asynchronous reset from ``hard_mute``                       destination period
+held             every source is a register or LUT RAM that the checker      destination period
+                 lists as held by its handshake
+gearbox reset    reset of an IDDRX2F or ODDRX2F                              source period
+clock control    edge clock stop, divider or PLL reset                       listed, not bounded
+unrecognised     anything else                                               fails the run
+===============  ==========================================================  ==========================
+
+The bits of a synchronized bus may be taken in different destination cycles. Each bit must arrive within one period of the faster clock, so that two successive values of a gray code cannot overtake each other on the way. A held register is named in the checker by its RTL file and by its own name or that of its data input. If Yosys renames it beyond recognition, its crossings turn up as unrecognised and fail, never the other way round.
+
+The script writes ``crossings.csv`` next to ``report.json``, one row for each endpoint and source clock, with the kind, the delay split into clock-to-out, routing, logic and setup, the bound, the margin and the source and sink cells with their RTL files. ``crossings.txt`` lists every failure and the worst endpoint of each pair of clocks, and its last line ends in PASS or FAIL. It ends in FAIL on an unrecognised crossing, a crossing over its bound, a cell type that the script does not model, a clock without a frequency, a clock statement it cannot read or an error of its own, and ``flow/pnr_top.sh`` then stops before the bitstream.
+
+No full-size run has been made with the checker yet, so the routed bounds of the card are still open. On the unrouted netlist of ``make synth-pack`` it recognised all 2,382 crossing endpoints of the card (``make crossings-card``). The routed out-of-context runs of ``tx_link`` and ``host_port`` (``make crossings-ooc``, seed 1) gave worst crossings of 1.30 ns against 8.14 ns and 1.13 ns against 8.00 ns. ``make crossings-selftest`` routes a small design with a FIFO, an event, a register link and their resets between two clocks, and requires the check to fail on a crossing without a synchronizer, a 2 GHz destination clock, a clock left out of the list, a ``PERIOD`` statement and a missing timing database.
+
+The check does not cover:
+
+- hold and minimum delays, which nextpnr 0.11 does not report either
+- the skew between the bits of a bus, which is bounded only through the latest arrival of each bit
+- whether a held source really holds, which the handshake testbenches show
+- the clock-control inputs, which are listed without a bound
+- the window slot table of the user down link, which is bounded like a gray pointer although its safety rests on it being static while the release reads it
 
 Fault monitor
 ~~~~~~~~~~~~~

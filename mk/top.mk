@@ -3,6 +3,7 @@ TOP_BUILD := $(BUILD)/top
 TOP_FILES := $(shell cat rtl/files.f)
 TOP_SIM_FILES := rtl/sim/ecp5_sim.sv $(TOP_FILES)
 TOP_SEEDS ?= 1 2 3 4
+TOP_JOBS ?= 4
 TOP_MOVED_PORT := user_up_clk
 TOP_MOVED_SITE := P21
 
@@ -53,18 +54,19 @@ synth-pack:
 	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --pack-only \
 		--lpf constraints/mimo.lpf --json $(TOP_BUILD)/ci/mimo_top.json \
 		-l $(TOP_BUILD)/ci/pack.log -q
+	$(MAKE) --no-print-directory crossings-card CROSS_CARD_JSON=$(TOP_BUILD)/ci/mimo_top.json
 
 # FULL-SIZE RUN
-# Seeds run three at a time, and every seed is reported even if one fails.
+# Seeds run side by side, and every seed is reported even if one fails.
 top-full:
 	flow/synth_top.sh $(TOP_BUILD)/full
 	for seed in $(TOP_SEEDS); do mkdir -p $(TOP_BUILD)/full/seed$$seed; \
 		ln -sf ../mimo_top.json $(TOP_BUILD)/full/seed$$seed/mimo_top.json; done
-	printf '%s\n' $(TOP_SEEDS) | xargs -P 3 -I{} sh -c \
+	printf '%s\n' $(TOP_SEEDS) | xargs -P $(TOP_JOBS) -I{} sh -c \
 		'flow/pnr_top.sh $(TOP_BUILD)/full/seed{} {} > $(TOP_BUILD)/full/seed{}/run.out 2>&1; echo $$? > $(TOP_BUILD)/full/seed{}/rc'
 	status=0; for seed in $(TOP_SEEDS); do \
 		echo "seed $$seed: exit $$(cat $(TOP_BUILD)/full/seed$$seed/rc)"; \
-		grep -E '^clock ' $(TOP_BUILD)/full/seed$$seed/run.out || true; \
+		grep -E '^(clock |crossings)' $(TOP_BUILD)/full/seed$$seed/run.out || true; \
 		[ "$$(cat $(TOP_BUILD)/full/seed$$seed/rc)" = 0 ] || status=1; done; exit $$status
 
 TEST_TARGETS += pincheck synth-pack top-lint io-ring-sim top-smoke
