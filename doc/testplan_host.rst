@@ -1,0 +1,144 @@
+Host port testbench from the specification
+==========================================
+
+The testbench ``tb_host_spec`` (tests/host_spec) drives ``host_port`` through ``rgmii_io`` at the RGMII pins, as the site controller's PHY would, and plays the five register blocks behind its handshakes. Every expectation comes from the host protocol, register map and port tables of the interface note, the clock and reset plan and the register transport of the host-port section of the specification. The testbench was written without reading the host port's RTL beyond its port list, and it shares no file with the designer's benches in tests/host. It ends with one line per check, ``PASS`` or ``FAIL`` with the number of evaluations, and a last line ``N passed, M failed`` that counts checks. ``make host-spec-tb`` builds and runs it in CI, and ``make host-spec-faults`` (part of ``make full``) builds it on copies of the RTL with planted faults.
+
+Set-up
+------
+
+The clocks run at the card's frequencies, each with its own phase: sys_clk 125 MHz, core_clk 92.16 MHz, qr_clk 76.8 MHz, lane_clk, rx_sclk and dn_sclk 122.88 MHz and ref_clk 30.72 MHz. RXC runs 100 ppm slow against sys_clk for most of the run and 100 ppm fast for the last 150 random requests. Each reset is asserted at once and released on the third rising edge of its own clock, as the clock module does, and ``domain_rst_req`` feeds the resets of its domains. A reset request of lane_clk, rx_sclk or dn_sclk also stops that clock for 0.3 us, as the start-up sequence of its gearboxes does. The fault monitor gets 4-bit toggle counters of every clock in ``FAULT_LIVE`` bit order, with the TX edge clocks made at twice lane_clk.
+
+The PHY model sends preamble, SFD, frame and FCS as DDR nibbles, low nibble and RX_DV on the rising edge, with RXC 2 ns after the data (RGMII-ID). It samples the card's nibbles on both edges of TXC and collects whole frames. Frames are built and parsed by the testbench's own Ethernet, IPv4, UDP and ARP code, from four hosts with different MAC, IP and UDP port.
+
+Each stand-in register block holds its domain's registers with their reset values and access types, and returns a value made from the address for every unit-owned register and capture sample, so a word read from the wrong place shows. Its target end follows the register transport:
+
+- ``link_req`` passes two flip-flops, then the bundled fields are taken and the access is answered one cycle later, or six cycles later for a capture read, together with the ``link_ack`` toggle.
+- A domain reset clears the target end and the registers asynchronously. ``link_hold`` clears only the target end, and the end becomes ready after its first hold out of reset.
+- A bench control adds cycles before the answer, and another makes capture reads answer ``BUSY``.
+
+Every access that takes effect at a far end is logged. A reply's words must match the logged accesses in order, one access per word, and a reply that leaves the card idle must leave the log empty. An access that a TIMEOUT reply names must never reach the log, even after its clock returns, and an ABORTED one may reach it once.
+
+Cases
+-----
+
+Results are from ``make host-spec-tb`` (seed 7, 2.02 ms simulated, 880 replies) and ``make host-spec-faults`` on the host-port RTL of commit 4b22bf1. The same binary passed with seeds 1 to 4.
+
+Every frame from the card is checked for seven preamble bytes and SFD, no TX_ER, at least 64 bytes, its FCS and at least 12 idle bytes before it. Every UDP reply is checked for the requester's MAC, IP and port, the card's current address as source and port 50,000, a good IPv4 header checksum, protocol 17, no fragment bits, a zero UDP checksum, SEQ, OPCODE and ADDR echoed, reserved bytes zero and a length that matches ``COUNT``.
+
+The testbench has 116 checks, and all pass.
+
+==========================  ===============================================================================
+Checks                      What they check
+==========================  ===============================================================================
+reply.*, ip.header,         the fields above on every reply, status and words against the sys_clk model and
+udp.checksum_zero,          the access log, replies in the order of their requests
+eth.*, link.exactly_once,
+link.no_stray_access
+link.bundled                the fields a far end takes equal those of the last request toggle
+link.hold_length            every hold the host raises outside a sys_clk reset lasts at least 16 cycles
+link.ready_after_reset      ``link_ready`` within 160 sys_clk cycles of the end of a domain reset (at most
+                            145 seen)
+start.links_up,             every domain answers after start-up, reset values of the sys_clk registers, RW
+sys.reset_values,           registers written with their complement and restored, read-only writes ignored,
+sys.masks                   unused bits of ``MAC_HI`` and ``DOMAIN_RESET``
+fault.*                     ``FAULT_LIVE`` clear with every source good, ``CLK_COUNT``\ i within 2 of
+                            nominal, ``FORCE_HARD`` and ``HOST_MUTE`` to ``hard_mute`` and ``host_mute``,
+                            W1C of ``FAULT_STICKY``, a flag whose source is active at its clearing write
+                            stays set, soft-mute inputs in ``FAULT_LIVE`` and ``FAULT_STICKY``
+rx.*                        no reply to a bad FCS, RX_ER, a frame cut short, a 46-byte frame, another MAC,
+                            broadcast IPv4, another IP, another UDP port, IP options, MF or a fragment
+                            offset, protocol 6, a bad header checksum, another ethertype or a 15-byte
+                            datagram in a padded frame. A reply despite DF, a non-zero UDP checksum,
+                            non-zero reserved bytes, trailing bytes and a 1,462-byte frame. Two requests at
+                            the 12-byte gap. ``RX_FRAMES``, ``RX_FCS_ERRORS`` and ``REQUESTS`` counts
+arp.*                       replies to a broadcast and a unicast request with every field, none for another
+                            IP, operation 2 or another MAC, ``ARP_REPLIES``, a reply while a request times
+                            out, and one or two of three requests answered during a 1,078-byte reply (one
+                            seen)
+req.*                       opcodes 0, 4, 5, 128 and 255 end ``BAD_OPCODE``, ``COUNT`` 0, 257 and 65,535
+                            end ``BAD_COUNT``, 21 unmapped addresses end ``BAD_ADDR`` with no far access
+                            (including 0x21000 and 0x80001000, which alias core registers in the low 17
+                            bits), a capture write ends ``BAD_ADDR``, a read ignores ``COUNT``, a write
+                            replies with ``COUNT`` 0, bursts stop at the first missing register with its
+                            words, 256-word bursts at both ends of the capture memory, ``BUSY`` with all
+                            words during a capture
+far.*                       RW registers of every domain at their reset values, then written and read back
+queue.*                     a request that times out, one that waits and a third that is dropped without a
+                            reply and counted in ``REQ_DROPPED``
+timeout.*                   for each domain, an access with its clock stopped and one held in reset by
+                            ``DOMAIN_RESET`` end ``TIMEOUT`` 4,096 to 4,696 cycles after the request (4,130
+                            and 4,131 seen), no effect when the clock returns or the reset ends, a capture
+                            burst whose clock stops after 20 words ends ``TIMEOUT`` with 20 words,
+                            ``TIMEOUTS``
+reset.*                     each ``DOMAIN_RESET`` bit reaches ``domain_rst_req``, the access right behind
+                            the releasing write waits and completes, registers return to reset values, an
+                            access during a 2,000-cycle reset waits and completes
+abort.*                     for each domain, a reset after the far end took a write and a reset half a cycle
+                            after the request toggle end ``ABORTED``, nothing is repeated afterwards, a
+                            capture burst reset during its 51st read ends ``ABORTED`` with 50 words,
+                            ``ABORTS``
+replay.*                    for each domain, 3, 4 and 1 accesses (the last a write) and then a reset of
+                            that domain alone, and 3 writes to every domain before a sys_clk reset alone.
+                            No access may follow the reset
+first_cycle.*               for each domain, nine requests timed to be ready from 5.0 cycles before to 3.4
+                            cycles after the domain's reset ends complete once, and a write among them is
+                            kept
+sys_reset.*                 a sys_clk reset alone loses the executing and the waiting request without a
+                            reply or a repeated access, sets ``hard_mute``, returns ``SCRATCH`` and
+                            ``IP_ADDR`` to reset values, keeps ``L_TX``, and answers requests that start
+                            0, 1 and 2 RXC cycles after it at the reset address
+eth_reset.*                 an eth_rx_clk reset 30 bytes into a request, held to the end of the gap, with
+                            one request executing and one waiting: both answered, the cut one dropped, the
+                            one starting in the first cycle after the reset answered. Requests 0 to 3
+                            cycles after a reset at idle answered, and a reset that ends inside a frame
+                            drops only that frame
+addr.*                      a new ``IP_ADDR`` answers the write from the new address, drops requests to the
+                            old one and answers ARP for the new one only, likewise ``MAC_LO`` and
+                            ``MAC_HI``
+traffic.*                   40 or more random requests around four resets of one domain alone, for each
+                            domain, at least two of them ending ``ABORTED``, with every other domain's
+                            accesses exact and nothing repeated after the resets
+==========================  ===============================================================================
+
+Random traffic covers about 500 requests with up to two outstanding, a random host each, reads, writes and bursts of up to 12 words (96 in the capture memory) at addresses in every domain, the gaps between them and outside the map, and bad opcodes and counts. The run's replies were 518 ``OK``, 12 ``TIMEOUT``, 310 ``BAD_ADDR``, 26 ``BAD_OPCODE``, 23 ``ABORTED``, 15 ``BAD_COUNT`` and 1 ``BUSY``.
+
+Where the specification is silent
+---------------------------------
+
+- The interface note's port tables do not list ``host_port`` or the handshake signals. We took the handshake from the register transport in the host-port section and the port list from the module. The order of ``clock_toggle`` is not given, and we used the bit order of ``FAULT_LIVE``.
+- The clock and reset plan has the fault monitor watch eth_rx_clk and lets lane_clk stand for the TX edge clocks, while ``FAULT_LIVE`` has bits for ``tx_eclk`` and ``tx_eclk90`` and none for eth_rx_clk. We followed the register map.
+- The interface note has the host port drive MDC, MDIO and the PHY reset, but ``host_port`` has no such ports.
+- "One more request can wait while one executes" does not say whether sending the reply is part of executing. A request that arrived while the previous reply was still being sent, with one request waiting, was dropped, so we took the reply as part of the execution.
+- Whether a frame with RX_ER or a good frame under 64 bytes counts in ``RX_FCS_ERRORS`` or ``RX_FRAMES`` is not given. The RTL counted both in ``RX_FCS_ERRORS``, and no check depends on it.
+- Where a dropped ARP request is counted is not given, and no check depends on it.
+- ``BUSY`` is defined for burst reads, and a single read of the capture memory during a capture is not.
+- Whether a frame that is received while an address change waits to execute uses the old or the new address is not given. It was not tested.
+- Setting ``DOMAIN_RESET`` bit 6 holds eth_rx_clk in reset, so no later request can clear it. It was not tested.
+- The ready time after a domain reset is "about 150 cycles". We checked 160.
+- The IPv4 version field is not named among the receive checks, and no check sends another version.
+
+Planted faults
+--------------
+
+tests/host_spec/run_faults.sh copies the RTL to build/host_spec/faults, plants each fault of tests/host_spec/faults.txt with sed, builds the testbench on the copy and requires a non-zero exit, a failing summary and a failure of the named check. The patterns were confirmed by match counts only, so the testbench stays independent of the RTL text. All six were caught.
+
+==================  ===========================================================  ====================  ======================
+Fault               Planted change                                               Check                 Summary
+==================  ===========================================================  ====================  ======================
+toggle_not_cleared  the host never clears its request toggle                     replay.domain_reset   105 passed, 11 failed
+no_hold             ``PAIR_RESET`` 0, so the host sends no hold                  start.links_up        74 passed, 39 failed
+aborted_code        link result code of ``ABORTED`` 5                            abort.after_take      106 passed, 10 failed
+reply_port          reply sent to the request's port xor 4                       reply.destination     115 passed, 1 failed
+short_timeout       ``TIMEOUT`` 2,048                                            timeout.latency       115 passed, 1 failed
+arp_type            ARP reply ethertype 0x0807                                   arp.broadcast         110 passed, 6 failed
+==================  ===========================================================  ====================  ======================
+
+Not checked
+-----------
+
+- The domain register blocks (``regs_core`` and the others) and ``reg_link_target`` are replaced by the stand-ins, so their side of the handshake is checked only by the designer's tests.
+- Counter wrap at 2^32, the fault monitor's timing bounds and a stopped clock in ``FAULT_LIVE``.
+- The capture, schedule and QR register rules, which belong to their units.
+- A ref_clk reset, which touches no register of the host port.
+- A sys_clk clock that stops, and frames longer than 1,518 bytes.
+- Four-state behaviour after reset (Icarus) and line coverage.
