@@ -39,51 +39,51 @@ The whole case list runs twice, once from registers that start at zero and once 
 Cases
 -----
 
-Results are from run qr-tb-1: ``make qr-tb`` and ``make qr-tb-full`` on the engine and model files below. Where the two runs of the case list differ, the result reads zero start / random start.
+Results are from run qr-tb-2: ``make qr-tb`` and ``make qr-tb-full`` on the engine and model files below, after the engine's datapath was narrowed (``runs/qr-ooc-10``). Run qr-tb-1 had passed the same cases on an earlier engine. Where the two runs of the case list differ, the result reads zero start / random start.
 
 ========================  ==================
 File                      SHA-256 (first 16)
 ========================  ==================
-rtl/qr/qr_cmul.sv         30484ec0c4de3f9d
-rtl/qr/qr_engine.sv       a3c00f56f3db8cd3
-rtl/qr/qr_lane.sv         ebcb76362b3389f2
+rtl/qr/qr_cmul.sv         f4a19b612d55ec02
+rtl/qr/qr_engine.sv       92aa758cfde2d061
+rtl/qr/qr_lane.sv         49d39356f04a26c9
 rtl/qr/qr_rsqrt_table.sv  e8f1d87020cbab5c
 rtl/qr/qr_schedule.sv     227ced746148cd8c
-model/mimo/qr.py          fbd3a222587648e8
+model/mimo/qr.py          cba0ba4e453d8923
 ========================  ==================
 
 ==============================================  ========================================================  =======  =======
 Case                                            Checks                                                    Result   Run
 ==============================================  ========================================================  =======  =======
-nominal_mmse                                    MMSE, sigma2 295, gain 75,527                             pass     qr-tb-1
-nominal_zf                                      ZF with its internal sigma2 of 2^-8                       pass     qr-tb-1
-nominal_conjugate                               conjugate mode                                            pass     qr-tb-1
-nominal_mode3                                   mode 3 gives the MMSE words                               pass     qr-tb-1
-back_mmse, back_conjugate, back_zf, back_mode3  four sets, each started in the cycle after the previous   pass     qr-tb-1
+nominal_mmse                                    MMSE, sigma2 295, gain 75,527                             pass     qr-tb-2
+nominal_zf                                      ZF with its internal sigma2 of 2^-8                       pass     qr-tb-2
+nominal_conjugate                               conjugate mode                                            pass     qr-tb-2
+nominal_mode3                                   mode 3 gives the MMSE words                               pass     qr-tb-2
+back_mmse, back_conjugate, back_zf, back_mode3  four sets, each started in the cycle after the previous   pass     qr-tb-2
                                                 ``done``, with other channels and sigma2 each time
-busy_start                                      ``start`` pulses with random ``mode``, ``sigma2`` and     pass     qr-tb-1
+busy_start                                      ``start`` pulses with random ``mode``, ``sigma2`` and     pass     qr-tb-2
                                                 ``gain`` in cycles 1, 2 and 5,000 of a set and in its
                                                 ``done`` cycle, all ignored
-back_after_busy_start                           a set started in the cycle after that ``done``            pass     qr-tb-1
-stress_mmse, stress_zf, stress_conjugate        ill-conditioned and extreme blocks in every mode          pass     qr-tb-1
-stress_mmse_sigma0, _sigma1, _sigma_max         sigma2 of 0, 1 and 262,143 in MMSE                        pass     qr-tb-1
-stress_zf_sigma_max                             ZF ignores the register                                   pass     qr-tb-1
-stress_conjugate_sigma0, _sigma_max             sigma2 of 0 and 262,143 in conjugate mode, and the rank   pass     qr-tb-1
+back_after_busy_start                           a set started in the cycle after that ``done``            pass     qr-tb-2
+stress_mmse, stress_zf, stress_conjugate        ill-conditioned and extreme blocks in every mode          pass     qr-tb-2
+stress_mmse_sigma0, _sigma1, _sigma_max         sigma2 of 0, 1 and 262,143 in MMSE                        pass     qr-tb-2
+stress_zf_sigma_max                             ZF ignores the register                                   pass     qr-tb-2
+stress_conjugate_sigma0, _sigma_max             sigma2 of 0 and 262,143 in conjugate mode, and the rank   pass     qr-tb-2
                                                 rule for zero columns
-stress_mode3_sigma0                             mode 3 with sigma2 0                                      pass     qr-tb-1
-stress_mmse_gain_max, _gain_one                 gain 262,143 and 1                                        pass     qr-tb-1
-nominal_mmse_gain_even, _gain_zero              gain 75,526 (the model gives the same words as for        pass     qr-tb-1
+stress_mode3_sigma0                             mode 3 with sigma2 0                                      pass     qr-tb-2
+stress_mmse_gain_max, _gain_one                 gain 262,143 and 1                                        pass     qr-tb-2
+nominal_mmse_gain_even, _gain_zero              gain 75,526 (the model gives the same words as for        pass     qr-tb-2
                                                 75,527) and gain 0
-reset_early                                     reset 2 cycles after ``start``                            pass     qr-tb-1
-after_reset_zf                                  ``start`` in the first cycle after the reset ends         pass     qr-tb-1
-reset_middle                                    reset 5,000 cycles after ``start``                        pass     qr-tb-1
-after_reset_conjugate                           ``start`` in the first cycle after the reset ends         pass     qr-tb-1
-reset_late                                      reset 2 cycles before the previous set's ``done`` cycle   pass     qr-tb-1
-idle_after_reset                                20 idle cycles after a reset, then a set                  pass     qr-tb-1
-reset_last_cycle                                reset 1 cycle before the previous set's ``done`` cycle    pass     qr-tb-1
-after_late_reset                                ``start`` in the first cycle after that reset ends        pass     qr-tb-1
-reset_in_idle                                   reset while idle, ``start`` in the first cycle after it   pass     qr-tb-1
-tail                                            50 idle cycles after the last set (``quiet`` only)        pass     qr-tb-1
+reset_early                                     reset 2 cycles after ``start``                            pass     qr-tb-2
+after_reset_zf                                  ``start`` in the first cycle after the reset ends         pass     qr-tb-2
+reset_middle                                    reset 5,000 cycles after ``start``                        pass     qr-tb-2
+after_reset_conjugate                           ``start`` in the first cycle after the reset ends         pass     qr-tb-2
+reset_late                                      reset 2 cycles before the previous set's ``done`` cycle   pass     qr-tb-2
+idle_after_reset                                20 idle cycles after a reset, then a set                  pass     qr-tb-2
+reset_last_cycle                                reset 1 cycle before the previous set's ``done`` cycle    pass     qr-tb-2
+after_late_reset                                ``start`` in the first cycle after that reset ends        pass     qr-tb-2
+reset_in_idle                                   reset while idle, ``start`` in the first cycle after it   pass     qr-tb-2
+tail                                            50 idle cycles after the last set (``quiet`` only)        pass     qr-tb-2
 ==============================================  ========================================================  =======  =======
 
 The last lines of the two runs were ``257 passed, 0 failed`` and ``257 passed, 0 failed``. ``make qr-tb-full`` adds ten more estimator sets in every mode with random sigma2, resets at six points of a set and at each of the last seven cycles before ``done``, each followed by a ``start`` in the first cycle after the reset. It ended with ``503 passed, 0 failed``, and with the same count from random start with seeds 1, 3, 4 and 5.

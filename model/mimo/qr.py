@@ -13,6 +13,9 @@ BROADCAST_SHIFT = 15                # a broadcast weight scalar carries 2^15 per
 TERM_SHIFT = BROADCAST_SHIFT - TERM_FRACTION
 EXP_LIMIT = 2000                    # exponents of the RTL are 12-bit signed
 RSQRT_INDEX_SHIFT = 9
+PRODUCT_TOP = 34                    # bound of a lane product g x, 2^34
+UPDATE_GRID = 25                    # bits of the update grid, sign included
+DOT_GRID = 24                       # bits of the combine grid below the larger top plus one
 
 
 def _rsqrt_tables():
@@ -133,17 +136,21 @@ def _dot(upper_k, upper_j, lower_k, lower_j, f_sum, kappa):
         tops.append(b_p + p_e)
     if not tops:
         return 0, 0, ZERO_EXP
-    grid = max(tops) + 1 - 40
-    x_re = _align(up[0], 0, grid) + (_align(p_re, p_e, grid) if b_p else 0)
-    x_im = _align(up[1], 0, grid) + (_align(p_im, p_e, grid) if b_p else 0)
+    grid = max(tops) + 1 - DOT_GRID
+    x_re = (_align(up[0], 0, grid) if b_up else 0) + (_align(p_re, p_e, grid) if b_p else 0)
+    x_im = (_align(up[1], 0, grid) if b_up else 0) + (_align(p_im, p_e, grid) if b_p else 0)
     return _float(x_re, x_im, grid)
 
 
 def _update(a, a_e, x, x_e, g):
-    """a 2^a_e - g x 2^x_e on a 37-bit grid, renormalized; returns values and their exponent."""
+    """a 2^a_e - g x 2^x_e on the update grid, renormalized; returns values and their exponent."""
     g_re, g_im, g_e = g
-    top = max(MANTISSA_TOP + a_e, 34 + g_e + x_e) + 1
-    grid = top - 36
+    # Where a has the larger bound, g is shifted right first, so that g x needs no shift.
+    pre = a_e - x_e - g_e - (PRODUCT_TOP - MANTISSA_TOP)
+    if pre > 0:
+        g_re, g_im, g_e = g_re >> pre, g_im >> pre, g_e + pre
+    top = max(MANTISSA_TOP + a_e, PRODUCT_TOP + g_e + x_e) + 1
+    grid = top - (UPDATE_GRID - 1)
     out = []
     for av, xv in zip(a, x):
         p = _cmul((g_re, g_im), xv)
@@ -286,11 +293,13 @@ def _v_dot(uk, uj, lk, lj, f_sum, kappa_m, kappa_e):
     b_p = _v_top(p_re, p_im)
     top_up = np.where(b_up > 0, b_up, -10**6)
     top_p = np.where(b_p > 0, b_p + p_e, -10**6)
-    grid = np.maximum(top_up, top_p) + 1 - 40
-    has_p = b_p > 0
-    x_re = _v_shift(up_re, -grid) + np.where(has_p, _v_shift(p_re, p_e - grid), 0)
-    x_im = _v_shift(up_im, -grid) + np.where(has_p, _v_shift(p_im, p_e - grid), 0)
-    none = (b_up == 0) & ~has_p
+    grid = np.maximum(top_up, top_p) + 1 - DOT_GRID
+    has_up, has_p = b_up > 0, b_p > 0
+    x_re = (np.where(has_up, _v_shift(up_re, -grid), 0)
+            + np.where(has_p, _v_shift(p_re, p_e - grid), 0))
+    x_im = (np.where(has_up, _v_shift(up_im, -grid), 0)
+            + np.where(has_p, _v_shift(p_im, p_e - grid), 0))
+    none = ~has_up & ~has_p
     re, im, e = _v_float(x_re, x_im, grid)
     return np.where(none, 0, re), np.where(none, 0, im), np.where(none, ZERO_EXP, e)
 
@@ -298,8 +307,10 @@ def _v_dot(uk, uj, lk, lj, f_sum, kappa_m, kappa_e):
 def _v_update(a, a_e, x, x_e, g):
     (ar, ai), (xr, xi) = a, x
     g_re, g_im, g_e = g
-    top = np.maximum(MANTISSA_TOP + a_e, 34 + g_e + x_e) + 1
-    grid = top - 36
+    pre = np.maximum(a_e - x_e - g_e - (PRODUCT_TOP - MANTISSA_TOP), 0)
+    g_re, g_im, g_e = _v_shift(g_re, -pre), _v_shift(g_im, -pre), g_e + pre
+    top = np.maximum(MANTISSA_TOP + a_e, PRODUCT_TOP + g_e + x_e) + 1
+    grid = top - (UPDATE_GRID - 1)
     pr = g_re[:, None] * xr - g_im[:, None] * xi
     pi = g_re[:, None] * xi + g_im[:, None] * xr
     sa = (a_e - grid)[:, None]

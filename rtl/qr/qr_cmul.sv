@@ -13,13 +13,15 @@ module qr_cmul (
 );
 
   // PRE-ADD
-  // Each pre-added factor is 18 bits, so every product fits one MULT18X18D.
+  // Each pre-added factor is 18 bits, so every product fits one MULT18X18D. A sign choice,
+  // here and in the post-add, inverts one operand and carries in a one, so that it takes
+  // one carry chain instead of two.
   logic signed [17:0] x_sum, y_diff, y_sum;
   logic signed [16:0] x_re_q, x_im_q, y_re_q;
   logic               conj_q;
 
   always_ff @(posedge clk) begin
-    x_sum  <= conj_x ? x_re - x_im : x_re + x_im;
+    x_sum  <= 18'(x_re) + 18'($signed(x_im ^ {17{conj_x}})) + 18'(conj_x);
     y_diff <= y_im - y_re;
     y_sum  <= y_re + y_im;
     x_re_q <= x_re;
@@ -42,7 +44,7 @@ module qr_cmul (
   // POST-ADD
   // The sums are exact products of 17-bit values, so 35 bits hold them.
   always_ff @(posedge clk) begin
-    p_re <= conj_m ? m1 + m3 : m1 - m3;
+    p_re <= m1 + $signed(m3 ^ {35{!conj_m}}) + 35'(!conj_m);
     p_im <= m1 + m2;
   end
 

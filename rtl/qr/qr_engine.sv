@@ -53,12 +53,41 @@ module qr_engine (
     return value ^ {52{value[51]}};
   endfunction
 
-  // value x 2^(16 - top) for a value whose top bit is below bit 52 - 16
+  // value x 2^(16 - top), floored. Both normalizers shift by the widest step first and keep
+  // only the bits that the later steps can still reach, which Yosys does not do by itself.
   function automatic logic signed [16:0] norm17(input logic signed [51:0] value,
                                                 input logic [5:0] top);
-    logic signed [67:0] wide;
-    wide = 68'(value) <<< 16;
-    return 17'(wide >>> top);
+    logic signed [67:0] s0;
+    logic signed [47:0] s1;
+    logic signed [31:0] s2;
+    logic signed [23:0] s3;
+    logic signed [19:0] s4;
+    logic signed [17:0] s5;
+    s0 = {value, 16'b0};
+    s1 = top[5] ? 48'(s0 >>> 32) : 48'(s0);
+    s2 = top[4] ? 32'(s1 >>> 16) : 32'(s1);
+    s3 = top[3] ? 24'(s2 >>> 8) : 24'(s2);
+    s4 = top[2] ? 20'(s3 >>> 4) : 20'(s3);
+    s5 = top[1] ? 18'(s4 >>> 2) : 18'(s4);
+    return top[0] ? 17'(s5 >>> 1) : 17'(s5);
+  endfunction
+
+  // value x 2^(23 - top), floored, for a 39-bit value
+  function automatic logic signed [23:0] norm24(input logic signed [38:0] value,
+                                                input logic [5:0] top);
+    logic signed [61:0] s0;
+    logic signed [54:0] s1;
+    logic signed [39:0] s2;
+    logic signed [31:0] s3;
+    logic signed [27:0] s4;
+    logic signed [25:0] s5;
+    s0 = {value, 23'b0};
+    s1 = top[5] ? 55'(s0 >>> 32) : 55'(s0);
+    s2 = top[4] ? 40'(s1 >>> 16) : 40'(s1);
+    s3 = top[3] ? 32'(s2 >>> 8) : 32'(s2);
+    s4 = top[2] ? 28'(s3 >>> 4) : 28'(s3);
+    s5 = top[1] ? 26'(s4 >>> 2) : 26'(s4);
+    return top[0] ? 24'(s5 >>> 1) : 24'(s5);
   endfunction
 
   function automatic logic [6:0] word_addr(input logic [2:0] slot, input logic [2:0] col,
@@ -240,6 +269,27 @@ module qr_engine (
   (* ram_style = "distributed" *) logic signed [11:0] col_exp [0:63];   // slot, column
   logic               fresh [0:5][0:5];
 
+  // Two read ports serve both the update alignment and the dot-product combine. The
+  // alignment reads at the issue of phase 0 and holds through phase 1. The combine takes
+  // f_k + f_j a cycle before its phase-1 beat reaches K1, which always falls in the other
+  // phase.
+  logic               ex_dot;
+  logic [5:0]         ex_addr_k, ex_addr_j;
+  logic signed [11:0] ex_fk, ex_fj;
+
+  always_comb begin
+    ex_dot = `B_PHI(pipe[4]);
+    if (ex_dot) begin
+      ex_addr_k = {`B_SLOT(pipe[14]), `B_K(pipe[14])};
+      ex_addr_j = {`B_SLOT(pipe[14]), `B_J(pipe[14])};
+    end else begin
+      ex_addr_k = {`B_SLOT(pipe[4]), `B_K(pipe[4])};
+      ex_addr_j = {`B_SLOT(pipe[4]), `B_J(pipe[4])};
+    end
+    ex_fk = col_exp[ex_addr_k];
+    ex_fj = col_exp[ex_addr_j];
+  end
+
   // READ ADDRESSES
   logic [6:0] up_rd1, up_rd2, lo_rd1, lo_rd2;
 
@@ -275,17 +325,16 @@ module qr_engine (
   logic signed [34:0] up_p_im [0:7];
   logic signed [34:0] lo_p_re [0:2];
   logic signed [34:0] lo_p_im [0:2];
-  logic [36:0]        up_mag [0:7];
-  logic [36:0]        lo_mag [0:2];
+  logic [24:0]        up_mag [0:7];
+  logic [24:0]        lo_mag [0:2];
   logic [47:0]        up_out_q [0:7];
   logic [47:0]        lo_out_q [0:2];
   logic [7:0]         up_overflow;
   logic [2:0]         lo_overflow;
 
   logic signed [16:0] up_bcast_re, up_bcast_im, lo_bcast_re, lo_bcast_im;
-  logic               up_dom_a, lo_dom_a;
-  logic [5:0]         up_right, lo_right;
-  logic [5:0]         up_norm, lo_norm;
+  logic [4:0]         up_right, lo_right;
+  logic [4:0]         up_norm, lo_norm;
   logic               upd_wr;
   logic [6:0]         upd_addr;
   logic [4:0]         row_store_addr, out_up_addr;
@@ -295,6 +344,9 @@ module qr_engine (
   logic [33:0]        ld_data;
   logic [2:0]         ld_lane, ld_col;
   logic               ld_phi;
+  logic [6:0]         ld_addr;
+  logic [7:0]         up_out_en;
+  logic [2:0]         lo_out_en;
 
   // operand select controls
   /* verilator lint_off UNUSEDSIGNAL */
@@ -349,13 +401,13 @@ module qr_engine (
         .sel_phi(sel_phi), .gain_m(gain_m),
         .bcast_re(up_bcast_re), .bcast_im(up_bcast_im),
         .p_re(up_p_re[l]), .p_im(up_p_im[l]),
-        .upd_dom_a(up_dom_a), .upd_right(up_right), .upd_mag(up_mag[l]),
+        .upd_right(up_right), .upd_mag(up_mag[l]),
         .upd_norm(up_norm), .upd_wr(upd_wr), .upd_addr(upd_addr),
         .w_acc(row_acc), .w_first(row_first), .w_store(row_store),
-        .w_phi(`B_PHI(acc_beat)), .w_addr(row_store_addr),
-        .out_addr(out_up_addr), .out_q(up_out_q[l]),
-        .ld_valid(ld_valid && ld_lane == 3'(l)), .ld_data(ld_data), .ld_slot(pslot_load),
-        .ld_col(ld_col), .ld_phi(ld_phi), .ld_overflow(up_overflow[l])
+        .w_addr(row_store_addr),
+        .out_addr(out_up_addr), .out_en(up_out_en[l]), .out_q(up_out_q[l]),
+        .ld_valid(ld_valid && ld_lane == 3'(l)), .ld_data(ld_data), .ld_addr(ld_addr),
+        .ld_overflow(up_overflow[l])
     );
   end
 
@@ -368,13 +420,12 @@ module qr_engine (
         .sel_phi(sel_phi), .gain_m(gain_m),
         .bcast_re(lo_bcast_re), .bcast_im(lo_bcast_im),
         .p_re(lo_p_re[l]), .p_im(lo_p_im[l]),
-        .upd_dom_a(lo_dom_a), .upd_right(lo_right), .upd_mag(lo_mag[l]),
+        .upd_right(lo_right), .upd_mag(lo_mag[l]),
         .upd_norm(lo_norm), .upd_wr(upd_wr), .upd_addr(upd_addr),
         .w_acc(1'b0), .w_first(1'b0), .w_store(col_store),
-        .w_phi(`B_PHI(acc_beat)), .w_addr(col_store_addr),
-        .out_addr(out_lo_addr), .out_q(lo_out_q[l]),
-        .ld_valid(1'b0), .ld_data('0), .ld_slot('0), .ld_col('0), .ld_phi(1'b0),
-        .ld_overflow(lo_overflow[l])
+        .w_addr(col_store_addr),
+        .out_addr(out_lo_addr), .out_en(lo_out_en[l]), .out_q(lo_out_q[l]),
+        .ld_valid(1'b0), .ld_data('0), .ld_addr('0), .ld_overflow(lo_overflow[l])
     );
   end
 
@@ -431,21 +482,21 @@ module qr_engine (
   logic signed [11:0] k3_e;
   logic               k3_zero;
   logic [5:0]         k3_top_up, k4_top_up;
-  logic signed [38:0] k3_up_re, k3_up_im, k4_up_re, k4_up_im, k5_up_re, k5_up_im;
-  logic signed [34:0] k4_p_re, k4_p_im, k5_p_re, k5_p_im;
-  logic signed [11:0] k4_e;
+  logic signed [23:0] k3_up_re, k3_up_im, k4_up_re, k4_up_im, k5_up_re, k5_up_im;
+  logic signed [34:0] k4_p_re, k4_p_im;
+  logic signed [23:0] k5_p_re, k5_p_im;
+  logic signed [11:0] k4_e, k4_du;
   logic               k4_zero, k5_has_p, k5_has_up;
-  logic signed [11:0] k5_tp;
-  logic [5:0]         k5_top_up, k5_top_p;
+  logic signed [11:0] k5_d, k5_nd, k5_grid_up, k5_grid_p;
   logic               k7a_valid, k7a_none;
   logic [8:0]         k7a_tag;
   logic signed [11:0] k7a_grid;
-  logic signed [51:0] k7a_big_re, k7a_big_im, k7a_small_re, k7a_small_im;
-  logic signed [51:0] k6_big_re, k6_big_im, k6_small_re, k6_small_im;
-  logic [5:0]         k6_shift;
+  logic signed [23:0] k7a_big_re, k7a_big_im, k7a_small_re, k7a_small_im;
+  logic signed [23:0] k6_big_re, k6_big_im, k6_small_re, k6_small_im;
+  logic [4:0]         k6_shift;
   logic signed [11:0] k6_grid, k7_grid, k8_grid;
   logic               k6_none, k7_none, k8_none;
-  logic signed [51:0] k7_x_re, k7_x_im, k8_x_re, k8_x_im;
+  logic signed [24:0] k7_x_re, k7_x_im, k8_x_re, k8_x_im;
   logic [5:0]         k8_top;
   logic signed [16:0] s_re, s_im;
   logic signed [11:0] s_e;
@@ -462,6 +513,11 @@ module qr_engine (
   logic signed [16:0] init_a;
   logic [16:0]        init_b;
 
+  logic [34:30] k4_mag;
+  logic         p_high;
+  assign k4_mag = (k4_p_re[34:30] ^ {5{k4_p_re[34]}}) | (k4_p_im[34:30] ^ {5{k4_p_im[34]}});
+  assign p_high = k4_mag[31];
+
   always_ff @(posedge clk) begin
     // K1: pair sum of the two phases
     k1_valid <= `B_DU(pair_beat) & ~`B_UPD(pair_beat) & `B_PHI(pair_beat);
@@ -470,8 +526,7 @@ module qr_engine (
     k1_up_im <= up_im_l3 + up_im_l3_prev;
     k1_lo_re <= lo_l3 + lo_l3_prev;
     k1_lo_im <= lo_im_l3 + lo_im_l3_prev;
-    k1_fsum  <= col_exp[{`B_SLOT(pair_beat), `B_K(pair_beat)}]
-              + col_exp[{`B_SLOT(pair_beat), `B_J(pair_beat)}];
+    if (ex_dot) k1_fsum <= ex_fk + ex_fj;
 
     // K2: tops
     k2_valid  <= k1_valid;
@@ -493,8 +548,8 @@ module qr_engine (
     k3_e      <= 12'(k2_top_lo) - 12'sd16 + kappa_e + k2_fsum;
     k3_zero   <= (k2_top_lo == 6'd0) || (kappa_m == 17'd0);
     k3_top_up <= k2_top_up;
-    k3_up_re  <= k2_up_re;
-    k3_up_im  <= k2_up_im;
+    k3_up_re  <= norm24(k2_up_re, k2_top_up);
+    k3_up_im  <= norm24(k2_up_im, k2_top_up);
 
     // K4: times kappa
     k4_valid  <= k3_valid;
@@ -502,47 +557,41 @@ module qr_engine (
     k4_p_re   <= k3_m_re * $signed({1'b0, kmul_b});
     k4_p_im   <= k3_m_im * $signed({1'b0, kappa_m});
     k4_e      <= k3_e;
+    k4_du     <= k3_e - 12'(k3_top_up) + 12'sd31;
     k4_zero   <= k3_zero;
     k4_top_up <= k3_top_up;
     k4_up_re  <= k3_up_re;
     k4_up_im  <= k3_up_im;
 
-    // K5: top of the product
-    k5_valid  <= k4_valid;
-    k5_tag    <= k4_tag;
-    k5_has_p  <= !k4_zero;
-    k5_top_p  <= bitlen(mag52(52'(k4_p_re)) | mag52(52'(k4_p_im)));
-    k5_tp     <= 12'(bitlen(mag52(52'(k4_p_re)) | mag52(52'(k4_p_im)))) + k4_e;
-    k5_has_up <= (k4_top_up != 6'd0);
-    k5_top_up <= k4_top_up;
-    k5_p_re   <= k4_p_re;
-    k5_p_im   <= k4_p_im;
-    k5_up_re  <= k4_up_re;
-    k5_up_im  <= k4_up_im;
+    // K5: the product to 24 bits. Both factors are normalized, so its top bit is 30 or 31.
+    k5_valid   <= k4_valid;
+    k5_tag     <= k4_tag;
+    k5_has_p   <= !k4_zero;
+    k5_has_up  <= (k4_top_up != 6'd0);
+    k5_p_re    <= p_high ? 24'(k4_p_re >>> 9) : 24'(k4_p_re >>> 8);
+    k5_p_im    <= p_high ? 24'(k4_p_im >>> 9) : 24'(k4_p_im >>> 8);
+    k5_d       <= k4_du + 12'(p_high);
+    k5_nd      <= ~k4_du + 12'(!p_high);
+    k5_grid_up <= 12'(k4_top_up) - 12'sd23;
+    k5_grid_p  <= k4_e + 12'sd31 - 12'sd23 + 12'(p_high);
+    k5_up_re   <= k4_up_re;
+    k5_up_im   <= k4_up_im;
 
-    // K6: both terms with their top bit at bit 39, on a grid 40 bits below the larger top
+    // K6: the larger term sets the grid, 24 bits below its top plus one
     begin : k6_stage
-      logic signed [11:0] top, gap, top_up;
-      logic               up_big;
-      logic signed [51:0] up_re, up_im, p_re, p_im;
-      top_up = 12'(k5_top_up);
-      top = k5_has_up ? top_up : -12'sd1024;
-      if (k5_has_p && k5_tp > top) top = k5_tp;
-      up_big = k5_has_up && !(k5_has_p && k5_tp > top_up);
-      up_re = 52'(k5_up_re) <<< (6'd39 - k5_top_up);
-      up_im = 52'(k5_up_im) <<< (6'd39 - k5_top_up);
-      p_re  = k5_has_p ? 52'(k5_p_re) <<< (6'd39 - k5_top_p) : '0;
-      p_im  = k5_has_p ? 52'(k5_p_im) <<< (6'd39 - k5_top_p) : '0;
-      gap   = up_big ? top_up - k5_tp : k5_tp - top_up;
+      logic up_big;
+      logic signed [11:0] gap;
+      up_big = k5_has_up && !(k5_has_p && !k5_d[11] && k5_d != '0);
+      gap    = up_big ? k5_nd : k5_d;
       k6_valid    <= k5_valid;
       k6_tag      <= k5_tag;
       k6_none     <= !k5_has_up && !k5_has_p;
-      k6_grid     <= top + 12'sd1 - 12'sd40;
-      k6_big_re   <= up_big ? up_re : p_re;
-      k6_big_im   <= up_big ? up_im : p_im;
-      k6_small_re <= up_big ? p_re : (k5_has_up ? up_re : '0);
-      k6_small_im <= up_big ? p_im : (k5_has_up ? up_im : '0);
-      k6_shift    <= (gap > 12'sd41) ? 6'd41 : 6'(gap);
+      k6_grid     <= up_big ? k5_grid_up : k5_grid_p;
+      k6_big_re   <= up_big ? k5_up_re : k5_p_re;
+      k6_big_im   <= up_big ? k5_up_im : k5_p_im;
+      k6_small_re <= up_big ? (k5_has_p ? k5_p_re : '0) : (k5_has_up ? k5_up_re : '0);
+      k6_small_im <= up_big ? (k5_has_p ? k5_p_im : '0) : (k5_has_up ? k5_up_im : '0);
+      k6_shift    <= (gap[11:5] != '0) ? 5'd31 : gap[4:0];
     end
 
     // K7: alignment of the smaller term, then the sum, K8: top of the sum
@@ -559,8 +608,8 @@ module qr_engine (
     k7_tag   <= k7a_tag;
     k7_none  <= k7a_none;
     k7_grid  <= k7a_grid;
-    k7_x_re  <= k7a_big_re + k7a_small_re;
-    k7_x_im  <= k7a_big_im + k7a_small_im;
+    k7_x_re  <= 25'(k7a_big_re) + 25'(k7a_small_re);
+    k7_x_im  <= 25'(k7a_big_im) + 25'(k7a_small_im);
 
     k8_valid <= k7_valid;
     k8_tag   <= k7_tag;
@@ -568,7 +617,7 @@ module qr_engine (
     k8_grid  <= k7_grid;
     k8_x_re  <= k7_x_re;
     k8_x_im  <= k7_x_im;
-    k8_top   <= bitlen(mag52(k7_x_re) | mag52(k7_x_im));
+    k8_top   <= bitlen(mag52(52'(k7_x_re)) | mag52(52'(k7_x_im)));
 
     // K9: mantissa
     s_valid <= k8_valid;
@@ -578,16 +627,22 @@ module qr_engine (
       s_im <= '0;
       s_e  <= EZERO;
     end else begin
-      s_re <= norm17(k8_x_re, k8_top);
-      s_im <= norm17(k8_x_im, k8_top);
+      s_re <= norm17(52'(k8_x_re), k8_top);
+      s_im <= norm17(52'(k8_x_im), k8_top);
       s_e  <= k8_grid + 12'(k8_top) - 12'sd16;
     end
   end
 
   // DOT STORE
-  // Distributed RAM, so that its read is a flip-flop in front of the shared multiplier and
-  // not a block RAM output.
-  (* ram_style = "distributed" *) logic [45:0] dot_store [0:95];
+  // Block RAM, read at the address of the beat a cycle ahead. Its output goes to the
+  // flip-flops in front of the shared multiplier, never to the multiplier itself, and the
+  // exponent of s joins g after the product, which keeps an adder off the RAM output.
+  // An update can read its s in the cycle that s is written, which the RAM does not return,
+  // so that word is passed around it.
+  (* ram_style = "block" *) logic [45:0] dot_store [0:95];
+  logic [45:0] dot_q, dot_word, dot_written;
+  logic [6:0]  dot_rd_addr;
+  logic        dot_pass;
   logic        s_is_norm;
   logic [6:0]  s_store_addr;
 
@@ -597,6 +652,16 @@ module qr_engine (
   always_ff @(posedge clk) begin
     if (s_valid && !s_is_norm) dot_store[s_store_addr] <= {s_re, s_im, s_e};
   end
+
+  assign dot_rd_addr = {`B_SLOT(pipe[0]), pair_index(`B_K(pipe[0]), `B_J(pipe[0]))};
+
+  always_ff @(posedge clk) begin
+    dot_q       <= dot_store[dot_rd_addr];
+    dot_pass    <= s_valid && !s_is_norm && s_store_addr == dot_rd_addr;
+    dot_written <= {s_re, s_im, s_e};
+  end
+
+  assign dot_word = dot_pass ? dot_written : dot_q;
 
   // RECIPROCAL
   // y0 from the table, one Newton step for 1/sqrt(x), and 1/d = y1^2.
@@ -712,49 +777,49 @@ module qr_engine (
   logic [CW-1:0] g_mul_beat, row_src_beat, col_src_beat;
   /* verilator lint_on UNUSEDSIGNAL */
   logic signed [16:0] gs_re, gs_im;
-  logic [16:0]        gs_r;
-  logic signed [11:0] gs_sum_e;
+  logic signed [11:0] gs_e, gs_e_q;
 
   assign g_mul_beat   = pipe[2];
   assign row_src_beat = pipe[5];
   assign col_src_beat = pipe[6];
 
-  // The three operand sets of the multiplier are cleared when unused, so that its input is
-  // an OR of flip-flops and not a priority select. A row and a column scalar never meet,
+  // The three sources of the multiplier's first factor are cleared when unused, so that its
+  // input is an OR of flip-flops and not a priority select. A row and a column scalar never meet,
   // because their sources are read in opposite phases.
-  logic row_take, col_take;
+  logic row_take, col_take, row_next, col_next;
 
   assign row_take = `B_W(row_src_beat) && !`B_PHI(row_src_beat) && `B_ROW(row_src_beat);
   assign col_take = `B_W(col_src_beat) && !`B_PHI(col_src_beat);
+  assign row_next = `B_W(pipe[4]) && !`B_PHI(pipe[4]) && `B_ROW(pipe[4]);
+  assign col_next = `B_W(pipe[5]) && !`B_PHI(pipe[5]);
 
-  // Both read addresses are decoded from the beat a cycle ahead, so the distributed RAMs
-  // read from flip-flops.
-  logic [6:0] g_dot_addr;
-  logic [5:0] g_recip_addr;
+  // The read address is decoded from the beats a cycle ahead, so the distributed RAMs read
+  // from flip-flops. The reciprocals and exponents have one read address for g and both
+  // broadcast scalars. A weight source and a g read never fall in the same cycle, because
+  // updates stay out of slots 0 and 1.
+  logic [5:0]         rf_addr;
+  logic [16:0]        rf_m;
+  logic signed [11:0] rf_e, rf_f;
 
   always_ff @(posedge clk) begin
-    g_dot_addr   <= {`B_SLOT(pipe[0]), pair_index(`B_K(pipe[0]), `B_J(pipe[0]))};
-    g_recip_addr <= {`B_SLOT(pipe[0]), `B_K(pipe[0])};
+    if (row_next) rf_addr <= {`B_WSLOT(pipe[4]), `B_WK(pipe[4])};
+    else if (col_next) rf_addr <= {`B_WSLOT(pipe[5]), 3'd5};
+    else rf_addr <= {`B_SLOT(pipe[0]), `B_K(pipe[0])};
   end
 
-  always_ff @(posedge clk) begin
-    if (row_take || col_take) begin
-      {gs_re, gs_im, gs_r, gs_sum_e} <= '0;
-    end else begin
-      {gs_re, gs_im} <= dot_store[g_dot_addr][45:12];
-      gs_r     <= recip_m[g_recip_addr];
-      gs_sum_e <= dot_store[g_dot_addr][11:0] + recip_e[g_recip_addr];
-    end
-  end
+  assign rf_m = recip_m[rf_addr];
+  assign rf_e = recip_e[rf_addr];
+  assign rf_f = col_exp[rf_addr];
 
   // broadcast sources
   // The row source is the lower lanes' block RAM output, the column source the antenna
   // lanes' first operand register, which holds the same word one cycle later.
   logic signed [16:0] row_src_re, row_src_im, col_src_re, col_src_im;
-  logic [16:0]        row_r, col_r;
-  logic signed [17:0] col_r_neg;
-  logic signed [11:0] row_v, col_v;
   logic               row_go, col_go;
+  logic signed [16:0] mul_a_re, mul_a_im;
+  logic [16:0]        mul_r;
+  logic signed [17:0] mul_r_im;
+  logic signed [11:0] mul_e, mul_e_q;
 
   always_ff @(posedge clk) begin
     logic [33:0] row_word;
@@ -763,33 +828,24 @@ module qr_engine (
       row_word = (`B_WU(row_src_beat) == `B_WK(row_src_beat)) ? {gain_m, 17'd0} : '0;
     end
     row_go <= row_take;
-    if (row_take) begin
-      row_src_re <= row_word[33:17];
-      row_src_im <= row_word[16:0];
-      row_r      <= recip_m[{`B_WSLOT(row_src_beat), `B_WK(row_src_beat)}];
-      row_v      <= col_exp[{`B_WSLOT(row_src_beat), `B_WK(row_src_beat)}]
-                  + recip_e[{`B_WSLOT(row_src_beat), `B_WK(row_src_beat)}] + 12'sd15;
-    end else begin
-      {row_src_re, row_src_im, row_r, row_v} <= '0;
-    end
     col_go <= col_take;
-    if (col_take) begin
-      col_src_re <= up_src_q[col_src_beat[25:23]][33:17];
-      col_src_im <= up_src_q[col_src_beat[25:23]][16:0];
-      col_r_neg  <= -$signed({1'b0, recip_m[{`B_WSLOT(col_src_beat), 3'd5}]});
-      col_r      <= recip_m[{`B_WSLOT(col_src_beat), 3'd5}];
-      col_v      <= col_exp[{`B_WSLOT(col_src_beat), 3'd5}] + recip_e[{`B_WSLOT(col_src_beat), 3'd5}] + 12'sd15;
-    end else begin
-      {col_src_re, col_src_im, col_r_neg, col_r, col_v} <= '0;
-    end
+    if (row_take) {row_src_re, row_src_im} <= row_word;
+    else {row_src_re, row_src_im} <= '0;
+    if (col_take) {col_src_re, col_src_im} <= up_src_q[col_src_beat[25:23]];
+    else {col_src_re, col_src_im} <= '0;
+    if (row_take || col_take) {gs_re, gs_im} <= '0;
+    else {gs_re, gs_im} <= dot_word[45:12];
+    gs_e <= dot_word[11:0];
+
+    // conj(U_5[a]) r multiplies the imaginary part by -r, which fits the 18-bit port.
+    mul_r    <= rf_m;
+    mul_r_im <= col_take ? -$signed({1'b0, rf_m}) : $signed({1'b0, rf_m});
+    mul_e    <= (row_take || col_take) ? rf_e + rf_f + 12'sd15 : rf_e;
   end
 
-  logic signed [16:0] mul_a_re, mul_a_im;
-  logic [16:0]        mul_b;
   logic signed [17:0] mul_b_re, mul_b_im;
   logic signed [34:0] mul_p_re, mul_p_im;
   logic [1:0]         mul_use, mul_use_q;       // 1 g, 2 row scalar, 3 column scalar
-  logic signed [11:0] mul_e, mul_e_q;
 
   always_comb begin
     mul_use = 2'd0;
@@ -798,15 +854,12 @@ module qr_engine (
     else if (`B_DU(g_mul_beat) && `B_UPD(g_mul_beat) && !`B_PHI(g_mul_beat)) mul_use = 2'd1;
     mul_a_re = row_src_re | col_src_re | gs_re;
     mul_a_im = row_src_im | col_src_im | gs_im;
-    mul_b    = row_r | col_r | gs_r;
-    mul_e    = row_v | col_v | gs_sum_e;
   end
 
   logic [5:0] bcast_right;
 
-  // conj(U_5[a]) r multiplies the imaginary part by -r, which fits the 18-bit port.
-  assign mul_b_re = $signed({1'b0, mul_b});
-  assign mul_b_im = $signed({1'b0, row_r | gs_r}) | col_r_neg;
+  assign mul_b_re = $signed({1'b0, mul_r});
+  assign mul_b_im = mul_r_im;
 
   always_ff @(posedge clk) begin
     bcast_right  <= (mul_e > 12'sd18) ? 6'd0 : (mul_e < -12'sd34) ? 6'd52 : 6'(12'sd18 - mul_e);
@@ -814,35 +867,46 @@ module qr_engine (
     mul_p_im     <= mul_a_im * mul_b_im;
     mul_use_q    <= mul_use;
     mul_e_q      <= mul_e;
+    gs_e_q       <= gs_e;
   end
 
   logic signed [34:0] mul_im_fixed;
   assign mul_im_fixed = mul_p_im;
 
   // g normalize
-  logic [5:0]         g_top;
-  logic               g_use;
+  // s and 1/d are both normalized, and the table keeps 1/d between 16,383 and 65,532, so a
+  // nonzero s r has its top bit at 28, 29, 30 or 31 and g needs only a four-way select.
+  logic [34:0]        g_mag;
+  logic [1:0]         g_sel;                     // top - 29
+  logic               g_zero, g_use;
   logic signed [34:0] g_p_re, g_p_im;
   logic signed [11:0] g_pe;
   logic signed [16:0] g_re, g_im;
   logic signed [11:0] g_e;
 
+  assign g_mag = (mul_p_re ^ {35{mul_p_re[34]}}) | (mul_im_fixed ^ {35{mul_im_fixed[34]}});
+
   always_ff @(posedge clk) begin
-    g_top  <= bitlen(mag52(52'(mul_p_re)) | mag52(52'(mul_im_fixed)));
+    g_sel  <= g_mag[31] ? 2'd3 : g_mag[30] ? 2'd2 : g_mag[29] ? 2'd1 : 2'd0;
+    g_zero <= (g_mag == '0);
     g_p_re <= mul_p_re;
     g_p_im <= mul_im_fixed;
-    g_pe   <= mul_e_q;
+    g_pe   <= mul_e_q + gs_e_q;
     g_use  <= (mul_use_q == 2'd1);
     if (!g_use) begin
       // hold g for both phases of its update
-    end else if (g_top == 6'd0) begin
+    end else if (g_zero) begin
       g_re <= '0;
       g_im <= '0;
       g_e  <= EZERO;
     end else begin
-      g_re <= norm17(52'(g_p_re), g_top);
-      g_im <= norm17(52'(g_p_im), g_top);
-      g_e  <= g_pe + 12'(g_top) - 12'sd16;
+      case (g_sel)
+        2'd0: begin g_re <= 17'(g_p_re >>> 13); g_im <= 17'(g_p_im >>> 13); end
+        2'd1: begin g_re <= 17'(g_p_re >>> 14); g_im <= 17'(g_p_im >>> 14); end
+        2'd2: begin g_re <= 17'(g_p_re >>> 15); g_im <= 17'(g_p_im >>> 15); end
+        default: begin g_re <= 17'(g_p_re >>> 16); g_im <= 17'(g_p_im >>> 16); end
+      endcase
+      g_e <= g_pe + 12'sd13 + 12'(g_sel);
     end
   end
 
@@ -862,8 +926,8 @@ module qr_engine (
     sat_re = ((mul_p_re ^ {35{mul_p_re[34]}}) & bcast_mask) != '0 || (mul_p_re[34] && bcast_small);
     sat_im = ((mul_im_fixed ^ {35{mul_im_fixed[34]}}) & bcast_mask) != '0
              || (mul_im_fixed[34] && bcast_small);
-    bcast_low_re = 17'((53'(mul_p_re) <<< 18) >>> bcast_right);
-    bcast_low_im = 17'((53'(mul_im_fixed) <<< 18) >>> bcast_right);
+    bcast_low_re = norm17(52'(mul_p_re) <<< 2, bcast_right);
+    bcast_low_im = norm17(52'(mul_im_fixed) <<< 2, bcast_right);
     bcast_re = sat_re ? (mul_p_re[34] ? -17'sd65536 : 17'sd65535) : bcast_low_re;
     bcast_im = sat_im ? (mul_im_fixed[34] ? -17'sd65536 : 17'sd65535) : bcast_low_im;
   end
@@ -882,65 +946,70 @@ module qr_engine (
   end
 
   // UPDATE ALIGNMENT
-  // Whichever of a and g x has the larger bound sits at a fixed position and the other
-  // is shifted to it: a at << 19 or g x at << 1 on a 37-bit grid.
-  logic signed [16:0] g_d_re [0:3];
-  logic signed [16:0] g_d_im [0:3];
+  // On the 25-bit grid a sits at << 7 and g x at >> 11. Where a has the larger bound, g is
+  // shifted right here before the broadcast; otherwise each lane shifts its a.
+  logic signed [16:0] g_d_re [0:2];
+  logic signed [16:0] g_d_im [0:2];
   logic               e1_dom_up;
   logic signed [11:0] e1_amt_up, e1_grid_up;
 
   always_ff @(posedge clk) begin
     g_d_re[0] <= g_re;
     g_d_im[0] <= g_im;
-    for (int i = 1; i < 4; i++) begin
+    for (int i = 1; i < 3; i++) begin
       g_d_re[i] <= g_d_re[i-1];
       g_d_im[i] <= g_d_im[i-1];
     end
   end
 
-  // With delta = f_j - f_k - e_g, a dominates the lower rows when delta >= 18, and the moved
-  // operand shifts right by |delta - 18|. The upper rows are the same with f_j = f_k = 0.
+  // With delta = f_j - f_k - e_g, a dominates the lower rows when delta >= 18, and g or a
+  // shifts right by |delta - 18|. The upper rows are the same with f_j = f_k = 0.
   logic signed [11:0] e0_fjk, e0_fj, e1_delta, e1_fj;
   logic               e2_dom_up, e2_dom_lo;
   logic signed [11:0] e2_amt_up, e2_amt_lo, e2_grid_up, e2_grid_lo;
 
   always_ff @(posedge clk) begin
-    e0_fj  <= col_exp[{`B_SLOT(pipe[4]), `B_J(pipe[4])}];
-    e0_fjk <= col_exp[{`B_SLOT(pipe[4]), `B_J(pipe[4])}] - col_exp[{`B_SLOT(pipe[4]), `B_K(pipe[4])}];
+    if (!ex_dot) begin
+      e0_fj  <= ex_fj;
+      e0_fjk <= ex_fj - ex_fk;
+    end
 
     e1_delta   <= e0_fjk - g_e;
     e1_fj      <= e0_fj;
     e1_dom_up  <= (g_e <= -12'sd18);
     e1_amt_up  <= (g_e <= -12'sd18) ? -12'sd18 - g_e : 12'sd18 + g_e;
-    e1_grid_up <= (g_e <= -12'sd18) ? -12'sd19 : g_e - 12'sd1;
+    e1_grid_up <= (g_e <= -12'sd18) ? -12'sd7 : g_e + 12'sd11;
 
     e2_dom_up  <= e1_dom_up;
     e2_amt_up  <= e1_amt_up;
     e2_grid_up <= e1_grid_up;
     e2_dom_lo  <= (e1_delta >= 12'sd18);
     e2_amt_lo  <= (e1_delta >= 12'sd18) ? e1_delta - 12'sd18 : 12'sd18 - e1_delta;
-    e2_grid_lo <= (e1_delta >= 12'sd18) ? e1_fj - 12'sd19 : e1_fj - e1_delta - 12'sd1;
+    e2_grid_lo <= (e1_delta >= 12'sd18) ? e1_fj - 12'sd7 : e1_fj - e1_delta + 12'sd11;
   end
 
+  // The amounts are never negative, and a shift of 31 leaves only the sign of g or of a.
+  function automatic logic [4:0] clamp31(input logic signed [11:0] value);
+    return (value[11:5] != '0) ? 5'd31 : value[4:0];
+  endfunction
+
   localparam int ED = 4;
-  logic               ed_dom_up [0:ED-1];
-  logic               ed_dom_lo [0:ED-1];
-  logic signed [11:0] ed_amt_up [0:ED-1];
-  logic signed [11:0] ed_amt_lo [0:ED-1];
+  logic [4:0]         ed_right_up [0:ED-1];
+  logic [4:0]         ed_right_lo [0:ED-1];
+  logic [4:0]         g_shift_up, g_shift_lo;
+  logic signed [16:0] g_up_re, g_up_im, g_lo_re, g_lo_im;
   localparam int GD = 11;
   logic signed [11:0] gd_up [0:GD-1];
   logic signed [11:0] gd_lo [0:GD-1];
 
   always_ff @(posedge clk) begin
-    ed_dom_up[0] <= e2_dom_up;
-    ed_dom_lo[0] <= e2_dom_lo;
-    ed_amt_up[0] <= e2_amt_up;
-    ed_amt_lo[0] <= e2_amt_lo;
+    ed_right_up[0] <= e2_dom_up ? 5'd0 : clamp31(e2_amt_up);
+    ed_right_lo[0] <= e2_dom_lo ? 5'd0 : clamp31(e2_amt_lo);
+    g_shift_up     <= e2_dom_up ? clamp31(e2_amt_up) : 5'd0;
+    g_shift_lo     <= e2_dom_lo ? clamp31(e2_amt_lo) : 5'd0;
     for (int i = 1; i < ED; i++) begin
-      ed_dom_up[i] <= ed_dom_up[i-1];
-      ed_dom_lo[i] <= ed_dom_lo[i-1];
-      ed_amt_up[i] <= ed_amt_up[i-1];
-      ed_amt_lo[i] <= ed_amt_lo[i-1];
+      ed_right_up[i] <= ed_right_up[i-1];
+      ed_right_lo[i] <= ed_right_lo[i-1];
     end
     gd_up[0] <= e2_grid_up;
     gd_lo[0] <= e2_grid_lo;
@@ -948,19 +1017,21 @@ module qr_engine (
       gd_up[i] <= gd_up[i-1];
       gd_lo[i] <= gd_lo[i-1];
     end
+    g_up_re <= g_d_re[2] >>> g_shift_up;
+    g_up_im <= g_d_im[2] >>> g_shift_up;
+    g_lo_re <= g_d_re[2] >>> g_shift_lo;
+    g_lo_im <= g_d_im[2] >>> g_shift_lo;
   end
 
-  assign up_dom_a  = ed_dom_up[ED-1];
-  assign lo_dom_a  = ed_dom_lo[ED-1];
-  assign up_right = (ed_amt_up[ED-1] > 12'sd40) ? 6'd40 : 6'(ed_amt_up[ED-1]);
-  assign lo_right = (ed_amt_lo[ED-1] > 12'sd40) ? 6'd40 : 6'(ed_amt_lo[ED-1]);
+  assign up_right = ed_right_up[ED-1];
+  assign lo_right = ed_right_lo[ED-1];
 
   always_comb begin
     if (`B_UPD(sel_beat) && `B_DU(sel_beat)) begin
-      up_bcast_re = g_d_re[3];
-      up_bcast_im = g_d_im[3];
-      lo_bcast_re = g_d_re[3];
-      lo_bcast_im = g_d_im[3];
+      up_bcast_re = g_up_re;
+      up_bcast_im = g_up_im;
+      lo_bcast_re = g_lo_re;
+      lo_bcast_im = g_lo_im;
     end else begin
       up_bcast_re = row_c2_re;
       up_bcast_im = row_c2_im;
@@ -970,7 +1041,7 @@ module qr_engine (
   end
 
   // UPDATE NORMALIZE
-  logic [36:0]        up_or, lo_or, up_or_prev, lo_or_prev;
+  logic [24:0]        up_or, lo_or, up_or_prev, lo_or_prev;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [CW-1:0]      norm_beat, write_beat, exp_beat;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -980,7 +1051,7 @@ module qr_engine (
   assign exp_beat   = pipe[17];
 
   always_ff @(posedge clk) begin : or_stage
-    logic [36:0] up_acc, lo_acc;
+    logic [24:0] up_acc, lo_acc;
     up_acc = '0;
     lo_acc = '0;
     for (int i = 0; i < 8; i++) up_acc |= up_mag[i];
@@ -997,8 +1068,8 @@ module qr_engine (
 
   always_ff @(posedge clk) begin
     if (`B_DU(norm_beat) && `B_UPD(norm_beat) && `B_PHI(norm_beat)) begin
-      up_norm <= (up_top == 6'd0) ? 6'd16 : up_top;
-      lo_norm <= (lo_top == 6'd0) ? 6'd16 : lo_top;
+      up_norm <= (up_top == 6'd0) ? 5'd16 : up_top[4:0];
+      lo_norm <= (lo_top == 6'd0) ? 5'd16 : lo_top[4:0];
     end
   end
 
@@ -1095,6 +1166,7 @@ module qr_engine (
   assign pslot_load = out_tag[9:7];
   assign ld_col     = out_tag[6:4];
   assign ld_phi     = out_tag[3];
+  assign ld_addr    = word_addr(pslot_load, ld_col, ld_phi);
   assign ld_lane    = out_tag[2:0];
   assign ld_data    = {17'($signed(delay_data[LOAD_DELAY-1][33:17]) <<< out_shift),
                        17'($signed(delay_data[LOAD_DELAY-1][16:0]) <<< out_shift)};
@@ -1268,8 +1340,10 @@ module qr_engine (
                 + 14'({o1_u, 4'b0000}) + 14'(o1_a);
       begin : sum_stage
         logic [47:0] low, up;
-        low = lo_out_q[o1_u[2:1]];
-        up  = (o1_u == 3'd5) ? '0 : up_out_q[o1_a[3:1]];
+        low = '0;
+        up  = '0;
+        for (int i = 0; i < 3; i++) low |= lo_out_q[i];
+        for (int i = 0; i < 8; i++) up |= up_out_q[i];
         o3_re <= 25'($signed(up[47:24])) + 25'($signed(low[47:24]));
         o3_im <= 25'($signed(up[23:0])) + 25'($signed(low[23:0]));
       end
@@ -1284,6 +1358,12 @@ module qr_engine (
 
   assign last_word = done;
 
+  // Only the lanes that hold the word being read pass it on.
+  always_comb begin
+    for (int i = 0; i < 8; i++) up_out_en[i] = (o0_a[3:1] == 3'(i)) && (o0_u != 3'd5);
+    for (int i = 0; i < 3; i++) lo_out_en[i] = (o0_u[2:1] == 2'(i));
+  end
+
   always_comb begin
     out_up_addr = 5'({out_par, 3'b000}) + 5'({out_par, 1'b0})
                 + 5'({out_count[6:4], 1'b0}) + 5'(out_count[0]);
@@ -1295,6 +1375,10 @@ module qr_engine (
   always @(posedge clk) begin
     if (!rst && (up_overflow != '0 || lo_overflow != '0)) $error("qr_engine: load queue overflow");
     if (!rst && exp_load && exp_upd) $error("qr_engine: exponent write collision");
+    if (!rst && mul_use_q == 2'd1 && g_mag != '0 && (g_mag[34:32] != '0 || g_mag[31:28] == '0))
+      $error("qr_engine: g product top bit outside 28 to 31");
+    if (!rst && k4_valid && !k4_zero && (k4_mag[34:32] != '0 || k4_mag[31:30] == '0))
+      $error("qr_engine: kappa product top bit outside 30 and 31");
   end
 `endif
 

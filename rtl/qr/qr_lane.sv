@@ -33,10 +33,9 @@ module qr_lane #(
     output logic signed [34:0]     p_im,
 
     // UPDATE
-    input  logic                   upd_dom_a,    // c+7
-    input  logic [5:0]             upd_right,    // c+7, right shift of the moved operand
-    output logic [36:0]            upd_mag,      // c+11
-    input  logic [5:0]             upd_norm,     // c+14, right shift of (R << 16)
+    input  logic [4:0]             upd_right,    // c+7, right shift of a
+    output logic [24:0]            upd_mag,      // c+11
+    input  logic [4:0]             upd_norm,     // c+14, right shift of (R << 16)
     input  logic                   upd_wr,       // c+15
     input  logic [6:0]             upd_addr,     // c+15
 
@@ -46,18 +45,16 @@ module qr_lane #(
     input  logic                   w_acc,        // c+7, row operation accumulate
     input  logic                   w_first,      // c+7
     input  logic                   w_store,      // c+8 row store, c+7 column store
-    input  logic                   w_phi,        // c+7
     /* verilator lint_on UNUSEDSIGNAL */
     input  logic [OUT_ADDR-1:0]    w_addr,
     input  logic [OUT_ADDR-1:0]    out_addr,
+    input  logic                   out_en,       // one cycle after out_addr
     output logic [2*OUT_WIDTH-1:0] out_q,
 
     // LOAD
     input  logic                   ld_valid,
     input  logic [33:0]            ld_data,
-    input  logic [2:0]             ld_slot,
-    input  logic [2:0]             ld_col,
-    input  logic                   ld_phi,
+    input  logic [6:0]             ld_addr,
     output logic                   ld_overflow
 );
 
@@ -99,12 +96,11 @@ module qr_lane #(
   // merging the eleven equal copies back into one.
   logic       conj_q, bcast_q, fresh_x_q, fresh_y_q, phi_q;
   logic [2:0] col_x_q, col_y_q;
-  logic       dom_a_q;
-  logic [5:0] right_q, norm_q;
+  logic [4:0] right_q, norm_q;
   logic       wr_q;
   logic [6:0] wr_addr_q;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic       acc_q, first_q, wphi_q;             // row lanes only
+  logic       acc_q, first_q;                     // row lanes only
   /* verilator lint_on UNUSEDSIGNAL */
   logic       store_q;
   logic [OUT_ADDR-1:0] waddr_q;
@@ -117,14 +113,12 @@ module qr_lane #(
     phi_q     <= sel_phi;
     col_x_q   <= sel_col_x;
     col_y_q   <= sel_col_y;
-    dom_a_q   <= upd_dom_a;
     right_q   <= upd_right;
     norm_q    <= upd_norm;
     wr_addr_q <= upd_addr;
     acc_q     <= w_acc;
     first_q   <= w_first;
     store_q   <= w_store;
-    wphi_q    <= w_phi;
     waddr_q   <= w_addr;
   end
 
@@ -163,14 +157,14 @@ module qr_lane #(
   );
 
   // UPDATE
-  // The operand with the smaller bound moves to the other one, whose position is fixed:
-  // a sits at << 19 or g x at << 1, and the other is placed there and shifted right.
+  // g x sits at >> 11 and a at << 7. Where g x has the larger bound, a is shifted right
+  // onto it; otherwise the engine has already shifted g.
   logic signed [16:0] a_dly_re [0:2];
   logic signed [16:0] a_dly_im [0:2];
-  logic signed [36:0] al_a_re, al_a_im, al_p_re, al_p_im;
-  logic signed [36:0] diff_re, diff_im;
-  logic signed [36:0] hold_re [0:4];
-  logic signed [36:0] hold_im [0:4];
+  logic signed [24:0] al_a_re, al_a_im, al_p_re, al_p_im;
+  logic signed [24:0] diff_re, diff_im;
+  logic signed [24:0] hold_re [0:4];
+  logic signed [24:0] hold_im [0:4];
 
   always_ff @(posedge clk) begin
     a_dly_re[0] <= a_re;
@@ -181,25 +175,14 @@ module qr_lane #(
     end
   end
 
-  logic signed [36:0] fix_a_re, fix_a_im, fix_p_re, fix_p_im, moved_re, moved_im;
-
-  always_comb begin
-    fix_a_re = 37'(a_dly_re[2]) <<< 19;
-    fix_a_im = 37'(a_dly_im[2]) <<< 19;
-    fix_p_re = 37'(p_re) <<< 1;
-    fix_p_im = 37'(p_im) <<< 1;
-    moved_re = (dom_a_q ? fix_p_re : fix_a_re) >>> right_q;
-    moved_im = (dom_a_q ? fix_p_im : fix_a_im) >>> right_q;
-  end
-
   always_ff @(posedge clk) begin
-    al_a_re <= dom_a_q ? fix_a_re : moved_re;
-    al_a_im <= dom_a_q ? fix_a_im : moved_im;
-    al_p_re <= dom_a_q ? moved_re : fix_p_re;
-    al_p_im <= dom_a_q ? moved_im : fix_p_im;
+    al_a_re <= (25'(a_dly_re[2]) <<< 7) >>> right_q;
+    al_a_im <= (25'(a_dly_im[2]) <<< 7) >>> right_q;
+    al_p_re <= 25'(p_re >>> 11);
+    al_p_im <= 25'(p_im >>> 11);
     diff_re <= al_a_re - al_p_re;
     diff_im <= al_a_im - al_p_im;
-    upd_mag <= (diff_re ^ {37{diff_re[36]}}) | (diff_im ^ {37{diff_im[36]}});
+    upd_mag <= (diff_re ^ {25{diff_re[24]}}) | (diff_im ^ {25{diff_im[24]}});
     hold_re[0] <= diff_re;
     hold_im[0] <= diff_im;
     for (int i = 1; i < 5; i++) begin
@@ -208,10 +191,27 @@ module qr_lane #(
     end
   end
 
+  // bits 16 to 0 of (value << 16) >> n, widest step first, so that every step keeps only
+  // the bits that the later ones can still reach
+  function automatic logic [16:0] normalize(input logic signed [24:0] value,
+                                            input logic [4:0] n);
+    logic signed [40:0] s0;
+    logic signed [31:0] s1;
+    logic signed [23:0] s2;
+    logic signed [19:0] s3;
+    logic signed [17:0] s4;
+    s0 = {value, 16'b0};
+    s1 = n[4] ? 32'(s0 >>> 16) : 32'(s0);
+    s2 = n[3] ? 24'(s1 >>> 8) : 24'(s1);
+    s3 = n[2] ? 20'(s2 >>> 4) : 20'(s2);
+    s4 = n[1] ? 18'(s3 >>> 2) : 18'(s3);
+    return n[0] ? 17'(s4 >>> 1) : 17'(s4);
+  endfunction
+
   logic [33:0] upd_data;
 
   always_ff @(posedge clk) begin
-    upd_data <= {17'((53'(hold_re[4]) <<< 16) >>> norm_q), 17'((53'(hold_im[4]) <<< 16) >>> norm_q)};
+    upd_data <= {normalize(hold_re[4], norm_q), normalize(hold_im[4], norm_q)};
   end
 
   // LOAD QUEUE
@@ -222,15 +222,13 @@ module qr_lane #(
   logic [1:0]  queue_wr, queue_rd;
   logic [2:0]  queue_count;
   logic [40:0] head;
-  logic [2:0]  head_col;
   logic        head_go;
 
   assign head     = queue[queue_rd];
-  assign head_col = head[3:1];
   assign head_go  = (queue_count != 0) && !wr_q;
 
   always_ff @(posedge clk) begin
-    if (ld_valid) queue[queue_wr] <= {ld_data, ld_slot, ld_col, ld_phi};
+    if (ld_valid) queue[queue_wr] <= {ld_data, ld_addr};
   end
 
   always_ff @(posedge clk) begin
@@ -254,14 +252,15 @@ module qr_lane #(
       mem_wr_addr = wr_addr_q;
       mem_wr_data = upd_data;
     end else begin
-      mem_wr_addr = 7'({head[6:4], 3'b000}) + 7'({head[6:4], 2'b00}) + 7'({head_col, 1'b0}) + 7'(head[0]);
+      mem_wr_addr = head[6:0];
       mem_wr_data = head[40:7];
     end
   end
 
   // WEIGHT TERMS
   // The partial sums sit in block RAM, read with an output register, so out_q follows
-  // out_addr by two cycles.
+  // out_addr by two cycles. A lane that is not read gives zero, so the engine can OR the
+  // lanes together instead of selecting one.
   logic signed [OUT_WIDTH-1:0] term_re, term_im;
   (* ram_style = "block" *) logic [2*OUT_WIDTH-1:0] out_mem [0:(1 << OUT_ADDR) - 1];
   logic [2*OUT_WIDTH-1:0]      out_rd;
@@ -271,21 +270,22 @@ module qr_lane #(
 
   always_ff @(posedge clk) begin
     out_rd <= out_mem[out_addr];
-    out_q  <= out_rd;
+    out_q  <= out_en ? out_rd : '0;
   end
 
   if (!LOWER) begin : g_rows
+    // The phases alternate, so the sum of the other phase is always one register back.
     logic signed [OUT_WIDTH-1:0] acc_re [0:1];
     logic signed [OUT_WIDTH-1:0] acc_im [0:1];
-    logic                        acc_phi;
 
     always_ff @(posedge clk) begin
-      acc_phi <= wphi_q;
       if (acc_q) begin
-        acc_re[wphi_q] <= first_q ? term_re : acc_re[wphi_q] + term_re;
-        acc_im[wphi_q] <= first_q ? term_im : acc_im[wphi_q] + term_im;
+        acc_re[0] <= first_q ? term_re : acc_re[1] + term_re;
+        acc_im[0] <= first_q ? term_im : acc_im[1] + term_im;
+        acc_re[1] <= acc_re[0];
+        acc_im[1] <= acc_im[0];
       end
-      if (store_q) out_mem[waddr_q] <= {acc_re[acc_phi], acc_im[acc_phi]};
+      if (store_q) out_mem[waddr_q] <= {acc_re[0], acc_im[0]};
     end
   end else begin : g_columns
     always_ff @(posedge clk) begin

@@ -185,6 +185,32 @@ def test_reciprocal_unit():
             assert abs(value * m * 2.0**e - 1) < 2**-12
 
 
+def test_reciprocal_range():
+    # The engine normalizes g = s r with a four-way select, which needs every nonzero
+    # reciprocal mantissa in [2^14 - 1, 2^16).
+    m = np.repeat(np.arange(2**15, 2**16), 2)
+    e = np.tile([0, 1], 2**15)
+    r, _ = qr.v_rsqrt_reciprocal(m, e)
+    assert r.min() >= 2**14 - 1 and r.max() < 2**16
+
+
+def test_dot_drops_upper_sum_without_top():
+    # An upper sum of -1 has no top bit, and the engine leaves it out like a zero sum.
+    kappa = (2**15, -20)
+    lower_k = [(2**15, 0)] + [(0, 0)] * 5
+    lower_j = [(3 * 2**13, 2**12)] + [(0, 0)] * 5
+    with_sum = qr._dot([(1, 0)], [(-1, 0)], lower_k, lower_j, 0, kappa)
+    without = qr._dot([(0, 0)], [(0, 0)], lower_k, lower_j, 0, kappa)
+    assert with_sum == without
+
+    def column(values):
+        return tuple(np.array([[v[i] for v in values]], dtype=np.int64) for i in (0, 1))
+
+    vector = qr._v_dot(column([(1, 0)]), column([(-1, 0)]), column(lower_k), column(lower_j),
+                       np.zeros(1, dtype=np.int64), *kappa)
+    assert tuple(int(v[0]) for v in vector) == without
+
+
 def test_schedule_meets_dependencies():
     time = qr.schedule(iterations=200)
     slots = [(t % qr.PERIOD) // 2 for t in time.values()]
