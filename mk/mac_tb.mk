@@ -5,7 +5,7 @@ MAC_TB_VECTORS := $(PYTHON) tests/mac/mac_vectors.py
 MAC_TB_DETECTOR_RTL := rtl/mac/mac_mult.sv rtl/mac/mac_weight_cache.sv rtl/mac/mac_detector.sv
 MAC_TB_DOWNLINK_RTL := rtl/mac/mac_mult.sv rtl/mac/mac_weight_cache.sv rtl/mac/mac_precoder.sv \
 	rtl/mac/mac_correction.sv rtl/mac/mac_scale.sv rtl/link/qam_map.sv
-MAC_TB_DETECTOR_CASES := det_slots det_extreme det_reset det_rate
+MAC_TB_DETECTOR_CASES := det_slots det_extreme det_reset det_rate det_gap
 
 .PHONY: mac-tb-detector-overload mac-tb-detector mac-tb-downlink mac-tb-scale mac-tb-calibration mac-tb-cases
 

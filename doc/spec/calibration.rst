@@ -50,6 +50,7 @@ The coefficients are invalid after reset, after loss of the reference (``ref_los
 
 - At ``pre_freeze`` the unit chooses the table for the coming slot. If a completed capture waits, that buffer and its bounds are frozen and the buffers swap at ``pre_slot_start``. Otherwise the active buffer stays, with ``freeze_valid`` equal to the table's validity. ``freeze_done`` starts the scale 20 cycles later, once the store's bounds are valid.
 - A scheduled calibration slot (type 3) is always a calibration slot. A downlink slot (type 2) becomes one when no valid table would be in use and no calibration is outstanding. The unit then captures the RX samples of that slot index.
+- ``freeze_cal`` is set at ``pre_freeze`` for either kind of calibration slot and holds until the next ``pre_freeze``. The correction takes it at ``pre_slot_start`` and sends pilots, and the radio TX link takes it in the last block before the slot and sets ``CAL`` in every header of the slot (transmit-link section). The radio therefore runs its calibration pattern in a converted slot as in a scheduled one, which the start-up calibration and the calibration after a relock need.
 - A capture starts only at the slot's first word (index 0) and needs every later word in order. A gap, a missing first word or ``D = 0`` fails it, and the next downlink slot is converted again.
 - A gap is a word whose index is not the next one, or a word of another slot while the capture still needs words of symbols 0 to 5. The capture is cut at that word and the results in flight are dropped. ``cal_failed`` pulses three cycles after the word is on the ``smp`` input. A stream that stops in mid-slot is therefore failed by the next slot's first word at the latest, and that word starts the next capture if its slot is to be captured.
 - A calibration slot frozen while a capture still runs keeps its own request. The running capture takes the remaining words of its own slot, and the new slot is captured after it.
@@ -81,7 +82,8 @@ Signal                 Width  Dir  Meaning
 ``rf_relock``          1      in   pulse, core_clk, from the RX link
 ``ref_lost``           1      in   pulse, core_clk, from the fault monitor
 ``freeze_done``        1      out  pulse 20 cycles after ``pre_freeze``, starts the scale
-``freeze_cal``         1      out  the coming slot is a calibration slot
+``freeze_cal``         1      out  the coming slot is a calibration slot, to the correction
+                                   and the radio TX link
 ``freeze_valid``       1      out  the frozen table is valid
 ``freeze_buffer``      1      out  table buffer of the coming slot
 ``coef_bound``         192    out  ``B_a`` of the frozen table, antenna a in bits 12a+11:12a

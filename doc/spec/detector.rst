@@ -91,6 +91,13 @@ The queue fills only when loads are slower than the requirement above. A group i
 
 Dropping groups does not relieve a slow store, because the other groups of a block still need its load. Under a steady shortfall the queue stays full and a quarter or more of the groups are lost. In the unit testbench (``make mac-tb-detector``, one uplink slot of 2,800 groups at 35 words in 36) a 65-cycle store dropped 712 groups and a 66-cycle store 1,089. Every missing vector belonged to a counted group, and every vector sent matched the model. The four-slot case at 66 cycles, run from a debug copy of the testbench, kept every slot start, dropped 1,756 groups and sent no wrong vector. Dropping whole blocks would lose far less. We have not built it, because the weight store's bound of 58 cycles keeps the detector out of this case.
 
+Missing words
+~~~~~~~~~~~~~
+
+Words go missing from the stream when an RX block fails its CRC. The receive link never emits a missing sample as zero, so the detector sees a gap in ``smp_index``. A group is sent only if all 16 of its words arrive, each straight after the one before. A group whose word 0 is missing is never queued, as above. A group that misses a later word is queued at its word 0 and runs in its turn, with the ring still holding an older group's samples in the missing word's place. It is therefore marked broken, and none of its three vectors is sent. The detector tells a gap from the stream alone: a word whose index is not three above that of the last valid word, or whose slot differs, ends the open group without its last word, and the word itself is dropped, since its own word 0 has gone by. The up link sends the soft symbols of a dropped group as zero and counts them, so every vector that is sent was computed from its own samples.
+
+A lost RX block drops the two or three groups that hold its words. Four lost blocks 500 to 503 of a slot, for example, drop groups 364 to 367 (vectors 1,092 to 1,103), of which vectors 1,093 to 1,102 have a missing sample.
+
 Reset
 ~~~~~
 
@@ -105,6 +112,8 @@ The first placements of the change missed 123 MHz (110 to 116 MHz) on the path f
 
 After the overrun and reset changes the same command on seed 1 gave 128.2 MHz with 9,766 LUT4, 5,206 flip-flops, 3 DP16KD and 54 MULT18X18D, a margin of 4.2%. The critical path now runs from ``pw_slot`` through the slot compare and ``push`` into the queue's write enables (7.80 ns), where it had run from the queue into the processor's start (7.94 ns). This run is not yet recorded under ``runs/`` either, and other seeds were not run.
 
+After the missing-word change the same command on seed 1 gave 135.4 MHz with 9,898 LUT4, 5,297 flip-flops, 3 DP16KD and 54 MULT18X18D. A first version, which cleared the broken flag at every push, gave 119.9 MHz on the path from ``pw_slot`` through ``push`` into that flag. The flag is now cleared when its group is done. The critical path runs from ``write_ptr`` through the queue-full compare and ``push`` into the queue's write enables. Neither run is recorded under ``runs/``, and other seeds were not run.
+
 A debug testbench (not part of the repository) compared an uplink slot, a pilot slot and a slot without a weight set, 25,200 vectors at 35 words in 36, against ``detect`` of the model with no difference. It counted 8,400 vectors in the pilot slot, in order from vector 0, the first 1,200 of them zero.
 
 Directed cases for the unit bench
@@ -118,3 +127,4 @@ Directed cases for the unit bench
 - A reset of 40 cycles in mid-slot with the stream running: no vector of that slot after the reset, no ``det_slot_start`` until the next slot, which must be complete.
 - Two load words of one cycle on the same user, and load words on lane 1 alone.
 - ``det_set_valid`` low at a slot start: all soft symbols 0.
+- A stream with four lost RX blocks, a word missing in mid-group, the last word of a group together with the first word of the next, and a first word alone: no vector of a group with a missing word is sent, and every other vector matches the model.

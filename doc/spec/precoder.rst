@@ -41,16 +41,34 @@ so ``e_b`` is at most 6. The weight store computes ``e_b`` as the set is written
 Input and slot alignment
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-QAM vectors enter a FIFO of 512 vectors (three block RAMs). A vector tagged with slot s leaves the FIFO only after ``pre_slot_start`` has made s the active slot and the slot's type is downlink (2). A vector of the slot after the active one waits. A vector of any other slot is dropped and counted on ``pre_dropped``.
+QAM vectors enter a FIFO of 512 vectors (three block RAMs). A vector tagged with slot s leaves the FIFO only after ``pre_slot_start`` has made s the active slot and the slot's type is downlink (2). A vector of the slot after the active one waits. A vector of any other slot is dropped and counted on ``pre_dropped``. The head's slot compares take a register stage, so a vector leaves the head at most every other cycle, well above the release's three vectors in 16 cycles.
 
-This sets the window timing that the L2 must keep. A window lasts exactly one slot, so the precoder can only meet both of these if the window starts early:
-
-- every block of slot s must be loaded from slot s's set, which the store switches in at ``pre_slot_start(s)``,
-- the last load of slot s must end before ``pre_slot_start(s + 1)``.
-
-The window of slot s must therefore open between 1 us and 30 us before ``pre_slot_start(s)``. The lower bound covers the last block's load (64 cycles) and the pipeline. The upper bound is the FIFO (512 vectors x 5.49 cycles = 2,810 cycles = 30.5 us). Frame timing puts ``pre_slot_start`` 5.2 us (640 lane_clk cycles) before the TX link's slot start, so the precoder lead towards the L2 is 6.2 us to 35 us before the TX slot start. The backlog of an early window drains at the 2.8% spare rate, for example 2 us of lead in about 70 us.
+Vectors reach the precoder only through the down link's release, which starts a slot's window at ``pre_slot_start`` and hands on three vectors every 16 cycles (17.28 M vectors/s). The window timing that the L2 must keep follows from the release and is derived in the receive-link section. Every block of slot s is loaded from slot s's set, which the store switches in at ``pre_slot_start(s)``, and the pace below ends the slot's last load before ``pre_slot_start(s + 1)``.
 
 ``qam_vec`` carries the full vector index, 0 to 8,399. The zero flags ``qam_zero`` travel with the indices through the FIFO, whose 74-bit words no longer fit two block RAMs. A flagged user is taken as x_u = 0 whatever its index, so a symbol lost on the user down link adds nothing to any antenna.
+
+Pace
+~~~~
+
+The precoder passes on the TX link's rate and not the release's. Group g of the active slot starts no earlier than ``16 (g + g div 35)`` cycles after ``pre_slot_start``, that is 35 groups in every 36 periods of 16 cycles, or 44,800 TX words in 46,080 cycles, which is the TX link's rate of 16.8 M vectors/s. A group waits in the FIFO and its group slot until then. Groups of an earlier slot are not held.
+
+==============================================  ==============================================
+Quantity                                        Value
+==============================================  ==============================================
+Release of a slot                               2,800 groups x 16 = 44,800 cycles (486.1 us)
+TX link's fill of a slot                        46,080 cycles (500 us)
+Output lead over the TX fill without the pace   480 cycles (5.21 us) at the slot start, growing
+                                                by 1,280 cycles (13.9 us) to 19.1 us at its end
+TX FIFO                                         1,024 words, 11.4 us
+Output lead with the pace                       456 to 484 cycles (4.9 to 5.3 us) from a group's
+                                                start to the fill of its first block, under 470
+                                                TX words
+Largest backlog in the FIFO                     about 240 vectors, at the end of the release
+Last group's start                              2,878 x 16 = 46,048 cycles, 32 before the next
+                                                ``pre_slot_start``
+==============================================  ==============================================
+
+Without the pace the TX FIFO fills in mid-slot and from then on refuses one word in 36. The top-level testbench showed this as 4,388 missing TX words in the first downlink slot (run record ``runs/top-tb-1``), and a debug run of it, not kept in the repository, saw the first refusal 267 us into that slot. The last group's vectors leave the FIFO when the group two ahead of it starts, at cycle 46,016, so no vector of a slot is still in the FIFO when the next ``pre_slot_start`` changes the active slot.
 
 Groups and weight loads
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -196,6 +214,8 @@ mac_correction     131.1       2,424   0       14          12 MULT with calibrat
 
 The zero flags added about 300 LUT4, most of them in the second pair of correction sums, and one EBR for the wider FIFO.
 
+After the pace was added the precoder gave 118.5 MHz on seed 1, on the path from ``head_slot`` through the slot compares, ``fifo_pop`` and ``head_load`` into the head registers' enables. The pace does not touch that path, but it moved the placement. With the head's slot compares registered the same command gave 128.2 MHz with 10,081 LUT4, 3,889 flip-flops, 3 DP16KD and 24 MULT18X18D, and the critical path now runs through the gated shifts (``m_i`` into ``part_re``). Neither run is recorded under ``runs/``, and other seeds were not run.
+
 The correction was placed again with the same command after ``tx_muted`` was made to follow a missing set, and gave 127.5 MHz with 2,464 LUT4 and 14 MULT18X18D. The critical path moved to the rounding of t, which the change does not touch. That rerun is not recorded under ``runs/`` either.
 
 ``mac_scale`` (one MULT18X18D) was not placed alone. With the detector's 54, the QR engine's 40 and the store's 4, the card uses 54 + 24 + 14 + 1 + 1 + 40 + 4 = 138 of 156 multipliers, which leaves 18 free against the 10 that must stay free. The precoder's FIFO adds three EBRs to the detector's three, two more than the four that the plan gives both.
@@ -212,3 +232,4 @@ Directed cases for the unit benches
 - Worst-case levels that align every user's product on one antenna: no ``tx_clipped``.
 - ``pre_set_valid`` low: zero data words with ``tx_muted`` high, and pilots still sent in a calibration slot.
 - ``S_a`` all zero: c = 0.
+- The pace: the first sum of group g leaves between ``16 (g + g div 35)`` and 160 cycles more after ``pre_slot_start``, in every slot.

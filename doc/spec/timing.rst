@@ -169,6 +169,8 @@ core_clk    lane_clk    schedule                                        ``pulse_
 lane_clk    core_clk    ``pre_freeze``, ``pre_slot_start``              ``pulse_sync``, slot and type
                                                                         held for a slot
 core_clk    lane_clk    TX samples, soft symbols                        ``async_fifo``
+core_clk    lane_clk    ``freeze_cal`` for the TX header's CAL          ``sync_bit``, level held for
+                                                                        a slot from ``pre_freeze``
 rx_sclk     lane_clk    ``rx_lock``, ``far_lock_stable``                ``sync_bit``
 dn_sclk     lane_clk    down receiver lock, LOCK from the L2            ``sync_bit``
 async       lane_clk    ``pll_a_lock``                                  ``sync_bit``

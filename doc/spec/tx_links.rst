@@ -20,7 +20,9 @@ LOCK        ``rx_lock``
 MUTE        the payload of this block is zeroed: hard mute, its hold until a slot
             start, or TX timing not valid
 EPOCH       0
-CAL         ``2'b01`` in a slot of type 3
+CAL         ``2'b01`` in a slot of type 3, and in a downlink slot that calibration
+            converts (``freeze_cal``, synchronized and taken in the last block
+            before the slot)
 CRC         CRC-4 over F[23:0] (``tx_crc4``)
 ==========  ====================================================================
 
@@ -110,7 +112,7 @@ The interface note gives ``soft_vec`` 13 bits, which cannot hold vectors 8,192 t
 What the links expect of their sources
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- The precoder starts a slot's samples at ``pre_slot_start`` at the earliest and stays within 1,024 words (11.4 us) of the TX fill. With the 5.21 us lead this leaves about 6 us for a down-link window that opens early.
+- The precoder starts a slot's samples at ``pre_slot_start`` at the earliest and stays within 1,024 words (11.4 us) of the TX fill. It paces its groups at this link's rate (precoder section), so its words run about 5 us ahead of the fill, under 470 words, however early the down-link window opens.
 - The detector sends all 8,400 vectors of every uplink slot in order, including symbol 0 of a pilot slot, whatever it holds. The window is timed from vector 0 when it reaches the link. A detector that began a pilot slot at vector 1,200 would get no window for that slot.
 - Both streams keep the slot and position of every word exact. A word more than one slot away from the fill is dropped.
 
@@ -122,7 +124,7 @@ Reset of lane_clk alone
 - The radio TX payload is cleared and MUTE is set. Frame timing reloads at the next mark and the TX counter at the next air slot start (at most 0.625 ms), and mute lifts at the first TX slot start after that once ``hard_mute`` is clear. Until frame timing is valid the headers carry the free-running counter, while the payload is zero and MUTE is set.
 - The up link closes any window and forgets the last slot seen. Its next window opens for the first slot whose vector 0 reaches the queue after the reset. The rest of a slot cut by the reset is dropped as late.
 
-A ``core_clk`` reset alone resets the same FIFOs. The radio TX link keeps sending blocks and fills the lost positions with zeros, and later samples keep their indices. The up link sends zeros for the vectors lost and opens the next window as usual.
+A ``core_clk`` reset alone resets the same FIFOs. The radio TX link keeps sending blocks and fills the lost positions with zeros, and later samples keep their indices. The up link sends zeros for the vectors lost and opens the next window as usual. The reset also clears ``freeze_cal``, so a converted slot whose freeze came before the reset is sent without ``CAL``. The correction, reset with it, sends no pilots in that slot either.
 
 Ports
 ~~~~~
@@ -136,7 +138,8 @@ Signal                Width  Dir  Clock       Meaning
 ``tx_data``           72     in   core_clk
 ``tx_index``          18     in   core_clk
 ``tx_slot``           5      in   core_clk
-``tx_type``           2      in   core_clk    not used, CAL comes from the schedule
+``tx_type``           2      in   core_clk    not used
+``freeze_cal``        1      in   core_clk    calibration's level for the slot frozen last
 ``fifo_drops``        16     out  core_clk    writes refused
 ``timing_valid``      1      in   lane_clk    ``tx_valid`` of frame timing
 ``timing_slot``       5      in   lane_clk    ``tx_slot``

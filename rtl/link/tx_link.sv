@@ -10,6 +10,7 @@ module tx_link #(
     input  logic [17:0]  tx_index,
     input  logic [4:0]   tx_slot,
     input  logic [1:0]   tx_type,
+    input  logic         freeze_cal,        // the frozen slot carries calibration pilots, a level
     output logic [15:0]  fifo_drops,        // core_clk
 
     // FRAME TIMING ON LANE_CLK
@@ -82,7 +83,7 @@ module tx_link #(
   logic             fifo_full, fifo_refused, fifo_read, fifo_empty, fifo_valid;
   logic [WORD-1:0]  fifo_data;
 
-  // The stream's slot type is not needed here: CAL comes from the schedule.
+  // The stream's slot type is not needed here: CAL comes from the schedule and freeze_cal.
   /* verilator lint_off UNUSEDSIGNAL */
   logic [1:0]        unused_type;
   logic              unused_drop;
@@ -527,13 +528,18 @@ module tx_link #(
   end
 
   // LINK STATE
-  logic mute_sync, rx_lock_sync, far_lock_sync, mute_hold;
+  logic mute_sync, rx_lock_sync, far_lock_sync, mute_hold, cal_sync;
 
   sync_bit #(.RESET_VALUE(1'b1)) u_mute (
       .clk(lane_clk), .rst(lane_rst), .d(hard_mute), .q(mute_sync)
   );
   sync_bit u_rx_lock (.clk(lane_clk), .rst(lane_rst), .d(rx_lock), .q(rx_lock_sync));
   sync_bit u_far_lock (.clk(lane_clk), .rst(lane_rst), .d(far_lock_stable), .q(far_lock_sync));
+
+  // freeze_cal changes about 890 lane_clk cycles before the slot it belongs to and then holds
+  // for a slot, so one synchronizer is enough. It is taken in the last block before the slot
+  // and held in slot_cal for the rest of the slot's headers.
+  sync_bit u_cal (.clk(lane_clk), .rst(lane_rst), .d(freeze_cal), .q(cal_sync));
 
   // HEADER
   // The next block's header, its mute decision and its CRC are prepared in
@@ -543,6 +549,7 @@ module tx_link #(
   logic [4:0]  next_slot;
   logic [1:0]  next_block_type;
   logic        next_slot_start, next_valid, next_hold, next_muted, next_train, next_lock;
+  logic        next_cal, slot_cal;
   logic [3:0]  next_cal_epoch;
   logic [18:0] next_rest;
   logic [3:0]  next_crc;
@@ -554,6 +561,7 @@ module tx_link #(
     next_slot       <= block == 12'(BLOCKS - 1) ? slot_inc(timing_slot) : timing_slot;
     next_block_type <= block == 12'(BLOCKS - 1) ? next_type : timing_type;
     next_slot_start <= block == 12'(BLOCKS - 1);
+    next_cal        <= block == 12'(BLOCKS - 1) ? cal_sync : slot_cal;
     next_valid      <= timing_valid;
     next_train      <= !(rx_lock_sync && far_lock_sync);
     next_lock       <= rx_lock_sync;
@@ -561,7 +569,7 @@ module tx_link #(
     // stage 2
     next_hold      <= next_slot_start ? mute_sync : mute_hold || mute_sync;
     next_muted     <= (next_slot_start ? mute_sync : mute_hold || mute_sync) || !next_valid;
-    next_cal_epoch <= {next_block_type == 2'd3 ? 2'b01 : 2'b00, 2'b00};   // CAL, EPOCH
+    next_cal_epoch <= {next_block_type == 2'd3 || next_cal ? 2'b01 : 2'b00, 2'b00};   // CAL, EPOCH
     next_rest      <= {next_lock, next_train, next_slot, next_block};
   end
 
@@ -582,11 +590,13 @@ module tx_link #(
       mute_hold   <= 1'b1;
       muted       <= 1'b1;
       training    <= 1'b1;
+      slot_cal    <= 1'b0;
     end else if (load) begin
       header      <= next_header;
       mute_hold   <= next_hold;
       muted       <= next_header[19];
       training    <= next_header[17];
+      slot_cal    <= next_cal;
     end
   end
 

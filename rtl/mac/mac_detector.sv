@@ -56,6 +56,7 @@ module mac_detector (
   logic        pt_valid, pt_first;
   logic [71:0] pt_data;
   logic [5:0]  pt_index;
+  logic [17:0] pt_full;
   logic [4:0]  pt_slot;
   logic [1:0]  pt_type;
   logic [20:0] pt_high, pt_low;
@@ -65,6 +66,7 @@ module mac_detector (
     pt_first <= in_index == '0;
     pt_data  <= in_data;
     pt_index <= in_index[5:0];
+    pt_full  <= in_index;
     pt_slot  <= in_slot;
     pt_type  <= in_type;
     pt_high  <= (21'(vector) << 6) + (21'(vector) << 4) + (21'(vector) << 2) + 21'(vector);
@@ -77,6 +79,7 @@ module mac_detector (
   logic        ps_valid, ps_first;
   logic [71:0] ps_data;
   logic [5:0]  ps_index;
+  logic [17:0] ps_full;
   logic [11:0] ps_group;
   logic [4:0]  ps_slot;
   logic [1:0]  ps_type;
@@ -86,6 +89,7 @@ module mac_detector (
     ps_first <= pt_first;
     ps_data  <= pt_data;
     ps_index <= pt_index;
+    ps_full  <= pt_full;
     ps_group <= 12'(third >> 15);
     ps_slot  <= pt_slot;
     ps_type  <= pt_type;
@@ -126,22 +130,33 @@ module mac_detector (
   end
 
   // registered word fields, so the queue logic starts from flip-flops
-  logic        pw_valid, pw_detect, pw_pilot;
+  logic        pw_valid, pw_detect, pw_pilot, pw_follows;
   logic [71:0] pw_data;
   logic [11:0] pw_group;
   logic [4:0]  pw_slot;
   logic [3:0]  pw_word;
   logic [6:0]  pw_block;
+  logic [17:0] pw_after, follow_index;     // index of the word after the last one
+  logic [4:0]  follow_slot;
 
+  // pw_follows: the word comes straight after the last valid word of the stream, so no word
+  // of its group is missing between them
   always_ff @(posedge clk) begin
-    pw_valid  <= ps_valid && !rst && (synced || ps_first);
-    pw_detect <= ps_detect;
-    pw_pilot  <= ps_pilot;
-    pw_data   <= ps_data;
-    pw_group  <= ps_group;
-    pw_slot   <= ps_slot;
-    pw_word   <= ps_word;
-    pw_block  <= ps_block;
+    pw_valid   <= ps_valid && !rst && (synced || ps_first);
+    pw_detect  <= ps_detect;
+    pw_pilot   <= ps_pilot;
+    pw_data    <= ps_data;
+    pw_group   <= ps_group;
+    pw_slot    <= ps_slot;
+    pw_word    <= ps_word;
+    pw_block   <= ps_block;
+    pw_after   <= ps_full + 18'd3;
+    pw_follows <= pw_valid ? ps_full == pw_after && ps_slot == pw_slot
+                           : ps_full == follow_index && ps_slot == follow_slot;
+    if (pw_valid) begin
+      follow_index <= pw_after;
+      follow_slot  <= pw_slot;
+    end
   end
 
   // GROUP QUEUE
@@ -149,7 +164,8 @@ module mac_detector (
   // ahead of the processor and tags each group with the cache buffer that holds its block.
   // Pilot groups (symbol 0 of a type 1 slot) run with zero weights and load no block.
   // A group is queued only at its word 0, so a group refused on a full queue loses all its
-  // words and never runs on stale ring data.
+  // words and never runs on stale ring data. A group that misses a later word still runs,
+  // on stale ring data for that word, and is marked broken so that its vectors are not sent.
   localparam int DEPTH = 16;
 
   logic        q_start [DEPTH];
@@ -161,6 +177,7 @@ module mac_detector (
   logic        q_zero  [DEPTH];
   logic        q_pilot [DEPTH];
   logic [DEPTH-1:0] q_complete;
+  logic [DEPTH-1:0] q_broken;               // a word of the group is missing
 
   logic [4:0] write_ptr, load_ptr, proc_ptr;
   logic       queue_full;
@@ -171,13 +188,15 @@ module mac_detector (
   logic        slot_seen;
   logic [4:0]  last_slot;
 
-  logic new_slot, new_group, push;
+  logic new_slot, new_group, push, member, cut;
   assign new_slot  = pw_valid && (!slot_seen || pw_slot != last_slot);
   assign new_group = pw_valid && pw_detect && pw_word == 4'd0;
   assign push      = (new_slot || new_group) && !queue_full;
+  assign member    = open && pw_valid && pw_detect && pw_follows && pw_word != 4'd0;
+  assign cut       = open && pw_valid && !member;
 
   logic ring_write;
-  assign ring_write = pw_valid && pw_detect && (new_group ? push : open && !new_slot);
+  assign ring_write = new_group ? push : member;
 
   logic proc_done_pulse;
   logic [3:0] proc_done_entry;
@@ -188,6 +207,7 @@ module mac_detector (
       open        <= 1'b0;
       slot_seen   <= 1'b0;
       q_complete  <= '0;
+      q_broken    <= '0;
       det_overrun <= 1'b0;
     end else begin
       det_overrun <= new_group && queue_full;
@@ -198,9 +218,12 @@ module mac_detector (
         last_slot <= pw_slot;
       end
 
-      // close the open group on a new group or slot, or after its last word
-      if (open && (new_group || new_slot)) q_complete[open_entry] <= 1'b1;
-      if (new_slot || new_group) open <= 1'b0;
+      // close the open group after its last word; any other word ends it without that word
+      if (cut) begin
+        q_complete[open_entry] <= 1'b1;
+        q_broken[open_entry]   <= 1'b1;
+        open <= 1'b0;
+      end
 
       if (push) begin
         q_start[write_ptr[3:0]]    <= new_slot;
@@ -215,12 +238,16 @@ module mac_detector (
           open       <= 1'b1;
           open_entry <= write_ptr[3:0];
         end
-      end else if (open && !new_slot && pw_valid && pw_detect && pw_word == 4'd15) begin
+      end else if (member && pw_word == 4'd15) begin
         q_complete[open_entry] <= 1'b1;
         open <= 1'b0;
       end
 
-      if (proc_done_pulse) q_complete[proc_done_entry] <= 1'b0;
+      // the flags are cleared as the entry is done, so a push never has to write them
+      if (proc_done_pulse) begin
+        q_complete[proc_done_entry] <= 1'b0;
+        q_broken[proc_done_entry]   <= 1'b0;
+      end
     end
   end
 
@@ -375,7 +402,7 @@ module mac_detector (
   logic [3:0] pentry;
   assign pentry = proc_ptr[3:0];
 
-  logic       issue_valid, issue_first, issue_last, issue_zero;
+  logic       issue_valid, issue_first, issue_last, issue_zero, issue_broken;
   logic [1:0] issue_rot;
   logic [11:0] issue_group;
   logic [4:0]  issue_slot;
@@ -427,7 +454,7 @@ module mac_detector (
                  && (q_zero[nentry] || ready[q_buffer[nentry]]);
   end
 
-  logic        run_buffer, run_zero;
+  logic        run_buffer, run_zero, run_broken;
   logic [3:0]  run_entry;
   logic [11:0] run_group;
   logic [4:0]  run_slot;
@@ -460,6 +487,7 @@ module mac_detector (
         issue_first <= antenna == 4'd0;
         issue_last  <= antenna == 4'd15;
         issue_zero  <= run_zero;
+        issue_broken <= run_broken;
         issue_rot   <= mod3(antenna);
         issue_group <= run_group;
         issue_slot  <= run_slot;
@@ -484,6 +512,7 @@ module mac_detector (
         run_entry  <= entry;
         run_buffer <= q_buffer[entry];
         run_zero   <= q_zero[entry];
+        run_broken <= q_broken[entry];
         run_group  <= q_index[entry];
         run_slot   <= q_slot[entry];
       end
@@ -510,7 +539,7 @@ module mac_detector (
     assign ring_raddr[j] = {issue_entry, words[4*j +: 4]};
   end
 
-  logic        ram_valid, ram_first, ram_last, ram_zero;
+  logic        ram_valid, ram_first, ram_last, ram_zero, ram_broken;
   logic [1:0]  ram_rot;
   logic [11:0] ram_group;
   logic [4:0]  ram_slot;
@@ -520,6 +549,7 @@ module mac_detector (
     ram_first <= issue_first;
     ram_last  <= issue_last;
     ram_zero  <= issue_zero;
+    ram_broken <= issue_broken;
     ram_rot   <= issue_rot;
     ram_group <= issue_group;
     ram_slot  <= issue_slot;
@@ -528,7 +558,7 @@ module mac_detector (
   // RAM OUTPUT REGISTERS
   // The block RAM's clock-to-output delay is 4.9 ns, so its data and the cache's go into
   // plain registers before any selection.
-  logic         rq_valid, rq_first, rq_last, rq_zero;
+  logic         rq_valid, rq_first, rq_last, rq_zero, rq_broken;
   logic [1:0]   rq_rot;
   logic [11:0]  rq_group;
   logic [4:0]   rq_slot;
@@ -541,6 +571,7 @@ module mac_detector (
     rq_first <= ram_first;
     rq_last  <= ram_last;
     rq_zero  <= ram_zero;
+    rq_broken <= ram_broken;
     rq_rot   <= ram_rot;
     rq_group <= ram_group;
     rq_slot  <= ram_slot;
@@ -552,7 +583,7 @@ module mac_detector (
 
   // RAM OUTPUTS
   // Subcarriers and lanes are selected here, one stage before the pre-adders.
-  logic        rd_valid, rd_first, rd_last;
+  logic        rd_valid, rd_first, rd_last, rd_broken;
   logic [11:0] rd_group;
   logic [4:0]  rd_slot;
   logic [23:0] rd_sample [3];
@@ -562,6 +593,7 @@ module mac_detector (
     rd_valid <= rq_valid && !rst;
     rd_first <= rq_first;
     rd_last  <= rq_last;
+    rd_broken <= rq_broken;
     rd_group <= rq_group;
     rd_slot  <= rq_slot;
     // subcarrier sc is in bank (sc + k) mod 3
@@ -577,7 +609,7 @@ module mac_detector (
 
   // OPERANDS
   // The pre-added operands go straight into the multipliers' input registers.
-  logic              op_valid, op_first, op_last;
+  logic              op_valid, op_first, op_last, op_broken;
   logic [11:0]       op_group;
   logic [4:0]        op_slot;
   logic signed [11:0] y_i [3];
@@ -602,6 +634,7 @@ module mac_detector (
     op_valid <= rd_valid && !rst;
     op_first <= rd_first;
     op_last  <= rd_last;
+    op_broken <= rd_broken;
     op_group <= rd_group;
     op_slot  <= rd_slot;
   end
@@ -610,7 +643,7 @@ module mac_detector (
   // Three multipliers a MAC: k1 = yI (wI + wQ), k2 = wI (yQ - yI), k3 = wQ (yI + yQ).
   // The pre-added weight fits 18 bits because W is 17-bit. Products come two cycles after
   // the operands.
-  logic               mul_valid, mul_first, mul_last;
+  logic               mul_valid, mul_first, mul_last, mul_broken;
   logic [11:0]        mul_group;
   logic [4:0]         mul_slot;
   logic signed [29:0] k1 [18], k2 [18], k3 [18];
@@ -619,6 +652,7 @@ module mac_detector (
     mul_valid <= op_valid && !rst;
     mul_first <= op_first;
     mul_last  <= op_last;
+    mul_broken <= op_broken;
     mul_group <= op_group;
     mul_slot  <= op_slot;
   end
@@ -639,7 +673,7 @@ module mac_detector (
 
   // ACCUMULATORS
   // acc1 starts at 2^15, the rounding half of the soft output, and carries it into both parts.
-  logic               acc_done;
+  logic               acc_done, acc_broken;
   logic [11:0]        acc_group;
   logic [4:0]         acc_slot;
   logic signed [33:0] acc1 [18], acc2 [18], acc3 [18];
@@ -647,8 +681,9 @@ module mac_detector (
   always_ff @(posedge clk) begin
     acc_done <= mul_valid && mul_last && !rst;
     if (mul_valid && mul_last) begin
-      acc_group <= mul_group;
-      acc_slot  <= mul_slot;
+      acc_group  <= mul_group;
+      acc_slot   <= mul_slot;
+      acc_broken <= mul_broken;
     end
     for (int i = 0; i < 18; i++) begin
       if (mul_valid) begin
@@ -660,7 +695,7 @@ module mac_detector (
   end
 
   // COMBINE
-  logic               sum_done;
+  logic               sum_done, sum_broken;
   logic [11:0]        sum_group;
   logic [4:0]         sum_slot;
   logic signed [33:0] sum_i [18], sum_q [18];
@@ -668,8 +703,9 @@ module mac_detector (
   always_ff @(posedge clk) begin
     sum_done <= acc_done && !rst;
     if (acc_done) begin
-      sum_group <= acc_group;
-      sum_slot  <= acc_slot;
+      sum_group  <= acc_group;
+      sum_slot   <= acc_slot;
+      sum_broken <= acc_broken;
       for (int i = 0; i < 18; i++) begin
         sum_i[i] <= acc1[i] - acc3[i];
         sum_q[i] <= acc1[i] + acc2[i];
@@ -703,7 +739,7 @@ module mac_detector (
         end
         out_base  <= (14'(sum_group) << 1) + 14'(sum_group);
         out_slot  <= sum_slot;
-        out_count <= 2'd3;
+        out_count <= sum_broken ? 2'd0 : 2'd3;
       end else if (out_count != 2'd0) begin
         soft_valid <= 1'b1;
         soft_data  <= hold[3 - int'(out_count)];

@@ -225,10 +225,27 @@ module mac_precoder (
   logic        fill, open;
   logic        release_slot, release_index;
 
+  // The head's slot compares are registered, so the pop decision and the RAM read behind it
+  // start from flip-flops. A head therefore waits one cycle after it is loaded, while its
+  // compares catch up, and a vector leaves the head at most every other cycle, still far
+  // above the release's rate.
+  logic       head_in_active, head_in_following, head_fresh, data_next;
+  logic [4:0] active_next, following_next;    // the values of the next cycle
+
+  assign active_next    = pre_slot_start ? pre_slot : active_slot;
+  assign following_next = pre_slot_start ? ((pre_slot == 5'd19) ? 5'd0 : pre_slot + 5'd1) : following_slot;
+  assign data_next      = pre_slot_start ? pre_type == 2'd2 : active_data;
+
+  always_ff @(posedge clk) begin
+    head_fresh        <= head_load;
+    head_in_active    <= head_slot == active_next && data_next;
+    head_in_following <= head_slot == following_next;
+  end
+
   logic head_active, head_wait, head_take, switch_needed;
   logic dropped;
-  assign head_active   = head_valid && head_slot == active_slot && active_data;
-  assign head_wait     = head_valid && head_slot == following_slot;
+  assign head_active   = head_valid && !head_fresh && head_in_active;
+  assign head_wait     = head_valid && (head_fresh || head_in_following);
   assign switch_needed = !open || !head_same;
   assign head_take     = head_active && (!switch_needed || !slot_full[open ? !fill : fill]);
   assign fifo_pop      = head_valid && (head_take || (!head_active && !head_wait));
@@ -445,10 +462,48 @@ module mac_precoder (
     .read_lane1   (cache_lane1)
   );
 
+  // PACE
+  // Group g of the active slot starts no earlier than 16 (g + g div 35) cycles after
+  // pre_slot_start, the TX link's rate of 35 words in 36 cycles. The release feeds the FIFO
+  // 2.8% faster, and passing that rate on would put the TX FIFO 13.9 us ahead by the end of
+  // the slot, beyond its 1,024 words. Groups of an earlier slot are not held.
+  logic [3:0]  pace_cycle;
+  logic [5:0]  pace_period;
+  logic [11:0] pace_place;                 // first place not yet allowed
+  logic        pace_ok;
+
+  function automatic logic [11:0] place_inc(input logic [11:0] place);
+    if (place[1:0] != 2'd3)       return {place[11:2], place[1:0] + 2'd1};
+    else if (place[8:2] != 7'd99) return {place[11:9], place[8:2] + 7'd1, 2'd0};
+    else                          return {place[11:9] + 3'd1, 9'd0};
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pace_cycle  <= '0;
+      pace_period <= '0;
+      pace_place  <= '0;
+      pace_ok     <= 1'b0;
+    end else begin
+      if (pre_slot_start) begin
+        pace_cycle  <= '0;
+        pace_period <= '0;
+        pace_place  <= 12'd1;
+      end else begin
+        pace_cycle <= pace_cycle + 4'd1;
+        if (pace_cycle == 4'd15) begin
+          pace_period <= pace_period == 6'd35 ? 6'd0 : pace_period + 6'd1;
+          if (pace_period != 6'd34 && pace_place[11:9] != 3'd7) pace_place <= place_inc(pace_place);
+        end
+      end
+      pace_ok <= slot_slot[head_slot_index] != active_slot || slot_place[head_slot_index] < pace_place;
+    end
+  end
+
   // PROCESSOR
   logic       can_start, hit_buffer;
   assign hit_buffer = need_hit1;
-  assign can_start  = slot_full[head_slot_index]
+  assign can_start  = slot_full[head_slot_index] && pace_ok
                    && (set_zero || ((need_hit0 && ready[0]) || (need_hit1 && ready[1])));
 
   logic [7:0]  x_work [3][6];

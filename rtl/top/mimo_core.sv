@@ -641,6 +641,7 @@ module mimo_core (
       .tx_index       (tx_index),
       .tx_slot        (tx_slot),
       .tx_type        (tx_type),
+      .freeze_cal     (freeze_cal),
       .fifo_drops     (),
       .lane_clk       (lane_clk),
       .lane_rst       (lane_rst),

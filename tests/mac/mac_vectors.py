@@ -54,9 +54,10 @@ def write_lines(path, lines):
 class Script:
     """Bench script, one operation a line: a letter and four hex fields.
 
-    W sample word, Q QAM vector, I idle cycles, S set taken at the next boundary, F freeze,
-    P slot start, M host mute and cal_valid, r reset beside the stream, R reset that holds the
-    stream, and the calibration bench's checks C, V, K, T, A, L and U.
+    W sample word, w sample word withheld from the stream, Q QAM vector, I idle cycles, S set
+    taken at the next boundary, F freeze, P slot start, M host mute and cal_valid, r reset beside
+    the stream, R reset that holds the stream, and the calibration bench's checks C, V, K, T, A,
+    L and U.
     """
 
     def __init__(self):
@@ -69,12 +70,12 @@ class Script:
         if cycles > 0:
             self.op('I', cycles)
 
-    def stream(self, words, slot, slot_type, reset_at=None, reset_cycles=0):
+    def stream(self, words, slot, slot_type, reset_at=None, reset_cycles=0, withheld=()):
         """Words at 35 valid in 36 cycles, the links' average rate."""
         for w, word in enumerate(words):
             if reset_at is not None and w == reset_at:
                 self.op('r', reset_cycles)
-            self.op('W', 3 * w, slot, slot_type, word)
+            self.op('w' if w in withheld else 'W', 3 * w, slot, slot_type, word)
             if w % 35 == 34:
                 self.idle(1)
 
@@ -157,7 +158,8 @@ def extreme_samples(rng):
     return y
 
 
-def expect_lines(slot, soft, optional_from=None, zero_symbol0=False, all_zero=False):
+def expect_lines(slot, soft, optional_from=None, zero_symbol0=False, all_zero=False, absent=()):
+    """Flag 1: may be missing, and right or zero if sent. Flag 2: must not be sent."""
     lines = []
     for v in range(VECTORS):
         data = soft[v // SUBCARRIERS, v % SUBCARRIERS]
@@ -167,8 +169,22 @@ def expect_lines(slot, soft, optional_from=None, zero_symbol0=False, all_zero=Fa
         for u, p in enumerate(pack_complex(data, 8)):
             word |= p << (16 * u)
         flag = 1 if optional_from is not None and v >= optional_from else 0
+        if v in absent:
+            flag = 2
         lines.append(f'{slot:x} {v:x} {word:x} {flag:x}')
     return lines
+
+
+def lost_block_words(block):
+    """Stream words of an RX block whose CRC failed: its own and the ones it shares."""
+    first = 35 * block
+    return set(range(first // 3, (first + 34) // 3 + 1))
+
+
+def vectors_dropped(withheld):
+    """Vectors of the groups that miss a word, which the detector drops whole."""
+    lost = {3 * w // 48 for w in withheld}
+    return {v for v in range(VECTORS) if v // 3 in lost}
 
 
 def detector_case(out, name, seed):
@@ -213,6 +229,16 @@ def detector_case(out, name, seed):
             expect += expect_lines(1, soft_symbols(w0, y1))
             expect += expect_lines(2, soft_symbols(w1, y2), zero_symbol0=True)
             expect += expect_lines(11, soft_symbols(w0, y4), all_zero=True)
+        elif name == 'det_gap':
+            # four RX blocks lost as in a CRC burst, one word in mid-group, the last word of a
+            # group with the first of the next, and a first word alone
+            withheld = set()
+            for block in range(500, 504):
+                withheld |= lost_block_words(block)
+            withheld |= {16 * 1000 + 7, 16 * 2000 + 15, 16 * 2001, 16 * 2500}
+            script.op('S', 0)
+            script.stream(stream_words(y1), 1, 0, withheld=withheld)
+            expect += expect_lines(1, soft_symbols(w0, y1), absent=vectors_dropped(withheld))
         elif name == 'det_reset':
             # reset in mid-slot, then a reset that ends one cycle before the next slot
             mid = 20000
@@ -378,7 +404,8 @@ def precoder_case(out, seed):
                 else:
                     script.idle(1)
             script.idle(13)
-        script.idle(period - 16 * (VECTORS // 3) - freeze_lead - 2)
+        # pre_slot_start comes every 46,080 cycles, also after a window that opened early
+        script.idle(period - 16 * (VECTORS // 3 - start // 3) - freeze_lead - 2)
         if set_id is None:
             return index
         t, s, clipped = model_tx(index, set_id, table_id, slot_scale)
@@ -419,11 +446,11 @@ def precoder_case(out, seed):
     _, t, s, _ = emit_slot(8, 'random', 1, 1, scale_1, 2,
                            dict(flags=0b0110, bounds=2, scale=scale_1), mute=(1, 1), muted=1)
     add_expect(8, t, s, flags=1)
-    # slot 9: converted to a calibration slot, no set: pilots only
-    script.op('M', 0, 1)
+    # slot 9: converted to a calibration slot, no set: pilots only; host mute lifts after its
+    # pre_slot_start, because the precoder's pace keeps slot 8's last groups until then
     emit_slot(9, 'random', None, 0, None, 3,
               dict(flags=0b0001, bounds=3, scale=scale.slot_scale(bounds_s[1], bound_a)),
-              muted=1)
+              mute=(0, 1), muted=1)
     pilots = calibration.transmit_slot()
     for n0, data in tx_words(pilots).items():
         tx_expect.append(f'{9:x} {n0:x} {data:x} 2')
@@ -432,16 +459,20 @@ def precoder_case(out, seed):
                            dict(flags=0b1010, bounds=0, scale=scale_0),
                            mute=(0, 1), middle=(1400, ('M', 0, 0)))
     add_expect(10, t, s, flags=4)
-    # slot 11: a valid set but no valid table frozen: data muted
+    # slot 11: a valid set but no valid table frozen: data muted; cal_valid returns after
+    # slot 10's last paced groups have left
     _, t, s, _ = emit_slot(11, 'random', 0, 0, scale_0, 0,
-                           dict(flags=0b1000, bounds=0, scale=scale_0), mute=(0, 1), muted=1)
+                           dict(flags=0b1000, bounds=0, scale=scale_0), middle=(100, ('M', 0, 1)),
+                           muted=1)
     add_expect(11, t, s, flags=3)
     # slot 12: core_clk reset in mid-slot while the window runs; what follows in the slot is
     # optional, but a sent word must be right or zero
     _, t, s, _ = emit_slot(12, 'random', 0, 0, scale_0, 0,
                            dict(flags=0b1010, bounds=0, scale=scale_0),
                            middle=(1000, ('r', 40)))
-    add_expect(12, t, s, optional_from=1000 - 40)
+    # the pace holds group g until 16 (g + g div 35) cycles after the slot start, so the
+    # groups up to 28 behind the stream are still waiting when the reset comes
+    add_expect(12, t, s, optional_from=1000 - 40 - 1000 // 35)
     # slot 13: its freeze in the first cycle after a reset, then a full slot
     script.op('R', 30)
     _, t, s, _ = emit_slot(13, 'random', 0, 0, scale_0, 0,

@@ -56,6 +56,7 @@ module tb_detector;
     logic [13:0] vec;
     logic [95:0] data;
     bit          optional;
+    bit          absent;                      // a group with a missing word, never sent
   } soft_t;
 
   soft_t expected [$];
@@ -78,6 +79,7 @@ module tb_detector;
       e.vec = vec[13:0];
       e.data = data;
       e.optional = flag[0];
+      e.absent = flag[1];
       expected.push_back(e);
     end
     $fclose(fd);
@@ -95,6 +97,7 @@ module tb_detector;
   int  raw_outputs = 0;
   int  optional_seen = 0;
   int  optional_zero = 0;
+  bit  sent [int];
 
   function automatic bit same_place(input soft_t e, input logic [4:0] slot, input logic [13:0] vec);
     return e.slot == slot && e.vec == vec;
@@ -129,10 +132,11 @@ module tb_detector;
         if (fault("extra") && emitted == 200) got_slot = 5'd30;
         if (fault("vec_width") && got_vec < 8192) got_vec[13] = 1'b1;
         emitted++;
-        // optional entries may be skipped, required ones may not
+        // optional and absent entries may be skipped, required ones may not
         k = next_expected;
         while (k < expected.size() && !same_place(expected[k], got_slot, got_vec)
-               && !same_low(expected[k], got_slot, got_vec) && expected[k].optional) k++;
+               && !same_low(expected[k], got_slot, got_vec)
+               && (expected[k].optional || expected[k].absent)) k++;
         if (!(k < expected.size() && (same_place(expected[k], got_slot, got_vec)
                                       || same_low(expected[k], got_slot, got_vec)))) begin
           int found = -1;
@@ -148,7 +152,7 @@ module tb_detector;
           end else begin
             int skipped = 0, first = -1;
             for (int j = next_expected; j < found; j++)
-              if (!expected[j].optional) begin
+              if (!expected[j].optional && !expected[j].absent) begin
                 skipped++;
                 if (first < 0) first = j;
               end
@@ -159,9 +163,13 @@ module tb_detector;
           end
         end
         if (k >= 0) begin
+          sent[k] = 1'b1;
           check("det.vec_width", expected[k].vec == got_vec,
                 $sformatf("got_vec %0d for vector %0d", got_vec, expected[k].vec));
-          if (expected[k].optional) begin
+          if (expected[k].absent) begin
+            check("det.gap", 1'b0, $sformatf("slot %0d vector %0d sent, but its group misses a word",
+                                             got_slot, expected[k].vec));
+          end else if (expected[k].optional) begin
             optional_seen++;
             if (got == '0) optional_zero++;
             if (fault("reset_data")) got = got ^ 96'h1;
@@ -204,6 +212,15 @@ module tb_detector;
           smp_data <= arg_d[71:0];
           @(posedge clk);
         end
+        "w": begin
+          // a word lost on the link keeps its cycle, so the stream keeps its rate
+          smp_valid <= fault("gap_fill");
+          smp_index <= arg_a[17:0];
+          smp_slot <= arg_b[4:0];
+          smp_type <= arg_c[1:0];
+          smp_data <= arg_d[71:0];
+          @(posedge clk);
+        end
         "I": begin
           smp_valid <= 1'b0;
           repeat (arg_a) @(posedge clk);
@@ -238,8 +255,10 @@ module tb_detector;
       check("det.overrun_seen", overruns > 0, "no det_overrun with the slow store");
     end else begin
       int missing = 0;
-      for (int k = next_expected; k < expected.size(); k++) if (!expected[k].optional) missing++;
+      for (int k = next_expected; k < expected.size(); k++)
+        if (!expected[k].optional && !expected[k].absent) missing++;
       check("det.complete", missing == 0, $sformatf("%0d vectors not emitted at the end", missing));
+      foreach (expected[k]) if (expected[k].absent && !sent.exists(k)) check("det.gap", 1'b1, "");
       check("det.no_overrun", overruns == 0, $sformatf("%0d det_overrun pulses", overruns));
     end
     check("det.slot_start", slot_starts == slots_sent,

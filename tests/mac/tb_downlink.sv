@@ -158,6 +158,29 @@ module tb_downlink;
     $display("%0d expected sums, %0d expected words", sum_expected.num(), tx_expected.num());
   end
 
+  // PACE MONITOR
+  // The first sum of group g of a slot leaves between 16 (g + g div 35) and 160 cycles more
+  // after the slot's pre_slot_start, the TX link's rate of 35 groups in 36 periods of 16.
+  localparam int PACE_SLACK = 160;
+  int cycle = 0, slot_start_cycle = -1;
+  logic [4:0] pace_slot;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (rst) slot_start_cycle = -1;
+    else if (pre_slot_start) begin
+      slot_start_cycle = cycle + (fault("pace") ? 40 : 0);
+      pace_slot = pre_slot;
+    end
+    if (!rst && sum_valid && sum_antenna == 4'd0 && slot_start_cycle >= 0 && sum_slot == pace_slot) begin
+      int earliest;
+      earliest = slot_start_cycle + 16 * (int'(sum_group) + int'(sum_group) / 35);
+      check("pre.pace", cycle >= earliest && cycle <= earliest + PACE_SLACK,
+            $sformatf("slot %0d group %0d: first sum %0d cycles after pre_slot_start, paced at %0d",
+                      sum_slot, sum_group, cycle - slot_start_cycle, earliest - slot_start_cycle));
+    end
+  end
+
   // SUM MONITOR
   int zero_sums = 0;
   int sum_words = 0;

@@ -14,6 +14,9 @@ SLOT_PS = 500.0e6
 L_RX_PS = 80.0e6
 L_TX_PS = 80.0e6
 PRECODER_LEAD_PS = 640 * 1.0e6 / 122.88
+DOWN_BLOCK_PS = 16 * 1.0e6 / 122.88
+RELEASE_PS = 16 * 1.0e6 / 92.16 / 3          # the release emits three vectors every 16 core_clk cycles
+LATE_EDGE = 200                             # vectors, two down-link blocks at the release's 2.8% gain
 SUMMARY = re.compile(r'^(\d+) passed, (\d+) failed$')
 
 
@@ -109,15 +112,19 @@ def disturbed(events, start, end):
 # UPLINK
 
 def lost_vectors(rx_errors, slot):
-    """Vectors with a sample in a three-sample word that touches a corrupted block."""
+    """Vectors of the detector groups that miss a word of a corrupted block.
+
+    The RX link drops every word that touches the block, and the detector drops a group of
+    three vectors (16 words) whole when any of its words is missing.
+    """
     vectors = set()
     for frame, err_slot, block, training in rx_errors:
         if int(err_slot) != slot or int(training):
             continue
         first = 35 * int(block)
         for word in range(first // 3, (first + 34) // 3 + 1):
-            for n in range(3 * word, 3 * word + 3):
-                vectors.add(n // ANTENNAS)
+            group = word // 16
+            vectors.update(range(3 * group, 3 * group + 3))
     return vectors
 
 
@@ -159,14 +166,36 @@ def check_uplink(tally, config, truth, events, run, weights):
         tally.check(wrong == 0, f'{name}: soft symbols bit-exact with the model on weights of pilot slot '
                                 f'{pilot}, {wrong} of {np.count_nonzero(symbol_mask)} differ')
         if lost:
-            zero = np.count_nonzero((got == 0) & ~symbol_mask)
-            print(f'INFO {name}: {len(lost)} vectors touch a corrupted RX header, {zero} of their '
-                  f'{USERS * len(lost)} soft symbols are zero')
+            zero = np.count_nonzero((got == 0) & ~symbol_mask & known)
+            tally.check(zero == USERS * len(lost),
+                        f'{name}: {len(lost)} vectors in groups with a word of a corrupted RX header, '
+                        f'{zero} of their {USERS * len(lost)} soft symbols sent as zero')
         checked += 1
     tally.check(checked > 0, f'uplink windows compared bit-exact: {checked}')
 
 
 # DOWNLINK
+
+def late_window_range(window_start, tx_start):
+    """First vector that a late window loses, for a down-link latency of 1 us and of 0.
+
+    The release emits vector v about (v + 1) RELEASE_PS after the precoder's slot start and
+    drops it if it has not arrived by then. The vector is complete at the end of the down-link
+    block that holds its last index. The release gains on the link, so a window that opens
+    too late loses its vectors from this point to the end of the slot.
+    """
+    vector = np.arange(VECTORS)
+    group = (USERS * vector + USERS - 1) // 15
+    block = 8 * (group // 7) + group % 7
+    arrival = window_start + (block + 1) * DOWN_BLOCK_PS
+    tick = tx_start - PRECODER_LEAD_PS + (vector + 1) * RELEASE_PS
+
+    def first(latency):
+        late = arrival + latency > tick
+        return int(np.argmax(late)) if late.any() else VECTORS
+
+    return first(1.0e6), first(0.0)
+
 
 def missing_symbols(dn_errors, global_slot):
     symbols = set()
@@ -181,6 +210,8 @@ def missing_symbols(dn_errors, global_slot):
 def check_downlink(tally, config, truth, events, run, weights):
     slots = read_table(run / 'tx_slots.txt')
     dn_errors = read_table(run / 'dn_errors.txt')
+    window_start = {int(frame) * SLOTS + int(slot): float(start)
+                    for frame, slot, first, start in read_table(run / 'dn_windows.txt')}
     cal_end = None
     table = None
     checked_data = 0
@@ -194,14 +225,18 @@ def check_downlink(tally, config, truth, events, run, weights):
         tx_start = air_start(events, global_slot) - L_TX_PS
         if cal:
             seen_cal += 1
+            cal_end = air_start(events, global_slot + 1) + L_RX_PS
+            table, bound, valid = scenario.coefficient_table(truth['cal'])
+            # a converted slot next to a reset or a link stop is cut by it, like a data slot
+            if disturbed(events, tx_start - SLOT_PS, tx_start + SLOT_PS):
+                print(f'INFO {name}: calibration slot overlaps a domain reset, not compared')
+                continue
             words, known = read_hex(path, 6)
             got = scenario.unpack_samples(words)
             expected = scenario.calibration_tx()
             wrong = np.count_nonzero((got != expected) & known)
             tally.check(blocks == 3840 and wrong == 0,
                         f'{name}: calibration pilots bit-exact, {blocks} blocks, {wrong} samples differ')
-            cal_end = air_start(events, global_slot + 1) + L_RX_PS
-            table, bound, valid = scenario.coefficient_table(truth['cal'])
             tally.check(valid, f'{name}: coefficient table of the played response is valid')
             continue
         if code != 'D' or slot not in truth['dn']:
@@ -247,20 +282,22 @@ def check_downlink(tally, config, truth, events, run, weights):
         as_index0 = indices.copy()
         as_index0[list(lost)] = 0
         index0 = scenario.tx_samples(weights[pilot], table, bound, as_index0).reshape(VECTORS, ANTENNAS)
-        all_index0 = scenario.tx_samples(weights[pilot], table, bound, np.zeros_like(indices))
-        all_index0 = all_index0.reshape(VECTORS, ANTENNAS)
 
-        # a late window leaves a run of vectors at the start of the slot without indices
+        # A late window loses the vectors that arrive after their release tick, from some
+        # vector to the end of the slot, with a ragged edge. They are sent as zero symbols.
         prefix = 0
         while prefix < VECTORS and not match[prefix] and zero[prefix]:
             prefix += 1
-        prefix_index0 = 0
-        while prefix_index0 < VECTORS and np.all(got[prefix_index0] == all_index0[prefix_index0]):
-            prefix_index0 += 1
         late = global_slot == events['late']
-        wrong = np.count_nonzero(~match[prefix:] & known[prefix:])
+        bad = ~match & known
+        first_lost = int(np.argmax(bad)) if bad.any() else VECTORS
+        last_match = int(np.nonzero(match)[0].max()) if match.any() else -1
+        lost_late = np.zeros(VECTORS, dtype=bool)
+        if late:
+            lost_late[first_lost:] = zero[first_lost:]
+        wrong = np.count_nonzero(bad & ~lost_late)
         tally.check(wrong == 0, f'{name}: TX samples bit-exact with the model on weights of pilot slot '
-                                f'{pilot}, {wrong} of {VECTORS - prefix} vectors differ')
+                                f'{pilot}, {wrong} of {VECTORS - np.count_nonzero(lost_late)} vectors differ')
         tally.check(known.all(), f'{name}: every TX block received')
         if lost:
             same = np.count_nonzero(match & parity_vectors)
@@ -271,9 +308,11 @@ def check_downlink(tally, config, truth, events, run, weights):
                 print(f'INFO {name}: {as0} of {np.count_nonzero(parity_vectors)} vectors with lost indices '
                       f'match index 8\'h00 in their place')
         if late:
-            tally.check(prefix > 0, f'{name}: late window, the first {prefix} vectors sent as zero symbols')
-            if prefix == 0 and prefix_index0 > 0:
-                print(f'INFO {name}: the first {prefix_index0} vectors match index 8\'h00 on every user')
+            low, high = late_window_range(window_start.get(global_slot, 0.0), tx_start)
+            edge = max(0, last_match - first_lost + 1)
+            tally.check(first_lost < VECTORS and low <= first_lost <= high and edge <= LATE_EDGE,
+                        f'{name}: late window, vectors from {first_lost} on sent as zero symbols '
+                        f'(expected from {low} to {high}), edge of {edge} vectors (limit {LATE_EDGE})')
         else:
             tally.check(prefix == 0, f'{name}: no zero vectors at the slot start ({prefix})')
         checked_data += 1

@@ -153,7 +153,7 @@ module tb_links;
 
   tx_link u_tx_link (
       .core_clk(core_clk), .core_rst(core_rst), .tx_valid(tx_valid), .tx_data(tx_data), .tx_index(tx_index),
-      .tx_slot(tx_slot), .tx_type(2'd2), .fifo_drops(tx_fifo_drops),
+      .tx_slot(tx_slot), .tx_type(2'd2), .freeze_cal(1'b0), .fifo_drops(tx_fifo_drops),
       .lane_clk(lane_clk), .lane_rst(lane_rst), .timing_valid(tx_valid_t), .timing_slot(tx_slot_t),
       .timing_cycle(tx_cycle), .timing_type(tx_type_t), .timing_first(tx_first),
       .next_type(SCHEDULE[2 * (tx_slot_t == 5'd19 ? 0 : int'(tx_slot_t) + 1) +: 2]),

@@ -140,12 +140,14 @@ module tb_top;
     ok = status == ST_OK;
   endtask
 
-  // A qr_clk reset during the set must drop it. A link that stops or retrains in
-  // the slot or the one before may lose the pilot, and then either outcome is taken.
-  localparam int SET_NONE = 0, SET_DUE = 1, SET_EITHER = 2;
+  // A qr_clk reset during the set drops the half-written set, and the handoff retries the
+  // same pilot when the domain returns, so a set must still come, later than the bar allows.
+  // A link that stops or retrains in the slot or the one before may lose the pilot, and then
+  // either outcome is taken.
+  localparam int SET_RETRY = 0, SET_DUE = 1, SET_EITHER = 2;
 
   function automatic int set_expected(input int slot);
-    if (reset_slot[3] == slot) return SET_NONE;
+    if (reset_slot[3] == slot) return SET_RETRY;
     foreach (reset_slot[d])
       if (d != 3 && d != 6 && reset_slot[d] >= 0 && (reset_slot[d] == slot || reset_slot[d] == slot - 1))
         return SET_EITHER;
@@ -186,9 +188,9 @@ module tb_top;
                       pilot_slot, done > 0.0 ? (done - pilot_end) / 1.0e6 : -1.0));
       $fdisplay(events_fd, "set %0d %0.0f %0.0f", pilot_slot, pilot_end, done);
     end else begin
-      check(ok && done < 0.0, $sformatf("pilot slot %0d: no weight set after the QR reset%s", pilot_slot,
-                                        done > 0.0 ? $sformatf(", but one came %0.1f us after the pilot's end",
-                                                               (done - pilot_end) / 1.0e6) : ""));
+      check(ok && done > 0.0, $sformatf("pilot slot %0d: weight set retried after the qr_clk reset, complete %0.1f us after the pilot's end (polled to %0.0f us)",
+                                        pilot_slot, done > 0.0 ? (done - pilot_end) / 1.0e6 : -1.0,
+                                        1.5 * WEIGHT_BAR_PS / 1.0e6));
       if (done > 0.0) $fdisplay(events_fd, "set %0d %0.0f %0.0f", pilot_slot, pilot_end, done);
       else $fdisplay(events_fd, "noset %0d", pilot_slot);
     end
@@ -305,7 +307,7 @@ module tb_top;
 
   // SCENARIO
   string       scenario_dir, out_dir;
-  int          run_slots, crc_slot, late_slot, switch_slot, stop_slot;
+  int          run_slots, crc_slot, late_slot, stop_slot;
   logic [39:0] schedule;
   int          slot_type [SLOTS];
   int          reset_slot [7];
@@ -347,8 +349,6 @@ module tb_top;
       failed++;
     end
     for (int s = 0; s < SLOTS; s++) slot_type[s] = int'(schedule[2*s +: 2]);
-    switch_slot = -1;
-    for (int s = run_slots - 1; s >= 2; s--) if (slot_type[s] == 2 && slot_type[s - 1] < 2) switch_slot = s;
     $fdisplay(events_fd, "trigger %0.0f", TRIG_PS);
     $fdisplay(events_fd, "slots %0d", run_slots);
     $fdisplay(events_fd, "late %0d", late_slot);
@@ -379,25 +379,39 @@ module tb_top;
     sets_done = 1;
   end
 
-  // no FIFO overflow or underrun across the switch from uplink into downlink
+  // A switch is checked when no data-path domain is reset and the radio link does not stop
+  // in its slot or either neighbour.
+  function automatic bit quiet_around(input int slot);
+    for (int s = slot - 1; s <= slot + 1; s++) begin
+      foreach (reset_slot[d]) if (d != 3 && d != 6 && reset_slot[d] == s) return 0;
+      if (stop_slot == s) return 0;
+    end
+    return 1;
+  endfunction
+
+  // no FIFO overflow or underrun across each switch from uplink into downlink
   initial begin
     logic [31:0] first [COUNTERS], second [COUNTERS];
     bit          first_ok, second_ok;
+    int          switches;
     @(traffic);
-    if (switch_slot > 0) begin
-      wait_until(air_start(switch_slot) - L_TX_PS - 20.0e6);
+    switches = 0;
+    for (int s = 2; s < run_slots; s++) begin
+      if (!(slot_type[s] == 2 && slot_type[s - 1] < 2 && quiet_around(s))) continue;
+      switches++;
+      wait_until(air_start(s) - L_TX_PS - 20.0e6);
       read_counters(first, first_ok);
-      first_ok &= $realtime < air_start(switch_slot) - L_TX_PS;
-      wait_until(air_start(switch_slot + 1) - L_TX_PS + 15.0e6);
+      first_ok &= $realtime < air_start(s) - L_TX_PS;
+      wait_until(air_start(s + 1) - L_TX_PS + 15.0e6);
       read_counters(second, second_ok);
-      second_ok &= $realtime < air_start(switch_slot + 1) - L_TX_PS + 60.0e6;
-      check(first_ok && second_ok, "counters read around the uplink-to-downlink switch, each within 40 us");
+      second_ok &= $realtime < air_start(s + 1) - L_TX_PS + 60.0e6;
+      check(first_ok && second_ok,
+            $sformatf("counters read around the uplink-to-downlink switch into slot %0d, each within 40 us", s));
       for (int i = 0; i < COUNTERS; i++)
         check(second[i] == first[i] `ifdef TB_FAULT_TOP + 32'd1 `endif, $sformatf("%s across the switch into slot %0d: %0d", COUNTER_NAME[i],
-                                               switch_slot, second[i] - first[i]));
-    end else begin
-      check(0, "no uplink-to-downlink switch in the run");
+                                               s, second[i] - first[i]));
     end
+    check(switches > 0, "an uplink-to-downlink switch checked in the run");
     switch_done = 1;
   end
 
@@ -512,6 +526,11 @@ module tb_top;
     check(u_l2.up_windows >= windows_expected,
           $sformatf("up-link windows %0d, uplink slots from slot 1 %0d", u_l2.up_windows, windows_expected));
     check(u_host.fcs_errors == 0 && u_host.bad_replies == 0, "host replies well formed");
+    // These counters have no register yet, so they are read from the design.
+    if (reset_slot[1] < 0 && reset_slot[2] < 0)
+      check(u_top.u_core.u_tx_link.fifo_drops == 0 && u_top.u_core.u_up_tx.fifo_drops == 0,
+            $sformatf("TX FIFO refused %0d words, up-link FIFO %0d vectors", u_top.u_core.u_tx_link.fifo_drops,
+                      u_top.u_core.u_up_tx.fifo_drops));
     if (reset_slot[6] == AT_END) domain_reset(6, DOMAIN_NAME[6], DOMAIN_ADDR[6], DOMAIN_VALUE[6], 5.0e6);
 
     $display("tb_top: TX offset %0.1f ns, lock at %0.1f us", u_radio.tx_offset_min / 1.0e3, lock_time / 1.0e6);

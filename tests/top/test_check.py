@@ -7,12 +7,16 @@ import pytest
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
+import check                                                       # noqa: E402
 import scenario                                                    # noqa: E402
 
 HERE = Path(__file__).resolve().parent
 CONFIG = HERE.parents[1] / 'tests' / 'cases' / 'top' / 'short.cfg'
 TRIGGER = 300.0e6
 SLOT = 500.0e6
+TX_START = TRIGGER + 4 * SLOT - 80.0e6              # TX link start of slot 4
+WINDOW_START = TX_START - 13.0e6                    # a window 12 us later than the L2's 25 us
+LOST_GROUPS = range(364, 368)                       # RX blocks 500 to 503 of slot 3
 
 
 def pack_soft(values):
@@ -26,16 +30,20 @@ def model():
     config = scenario.read_config(CONFIG)
     truth = scenario.draw(config)
     weights = scenario.weights_from_pilot(truth['rx'][1], 'mmse')
-    soft = pack_soft(scenario.soft_symbols(weights, truth['rx'][3]).reshape(-1))
+    soft = scenario.soft_symbols(weights, truth['rx'][3])
+    for group in LOST_GROUPS:
+        soft[3 * group:3 * group + 3] = 0
     table, bound, _ = scenario.coefficient_table(truth['cal'])
     keep = np.ones(scenario.VECTORS * scenario.USERS, dtype=bool)
     lost = list(range(15 * 875, 15 * 878))           # blocks k = 1000 to 1002
     keep[lost] = False
     tx = scenario.tx_samples_masked(weights, table, bound, truth['dn'][4], keep)
     tx = tx.reshape(scenario.VECTORS, scenario.ANTENNAS)
-    tx[:40] = 0                                        # late window
-    return dict(soft=soft, tx=scenario.pack_samples(tx.reshape(-1)),
-                cal=scenario.pack_samples(scenario.calibration_tx()))
+    low, high = check.late_window_range(WINDOW_START, TX_START)
+    tx[(low + high) // 2:] = 0                         # late window
+    return dict(soft=pack_soft(soft.reshape(-1)), tx=scenario.pack_samples(tx.reshape(-1)),
+                cal=scenario.pack_samples(scenario.calibration_tx()), late_from=(low + high) // 2,
+                weights=weights, table=table, bound=bound, truth=truth)
 
 
 def write_run(run, model, soft=None, tx=None, cal=None, log='12 passed, 0 failed', late=4):
@@ -47,6 +55,7 @@ def write_run(run, model, soft=None, tx=None, cal=None, log='12 passed, 0 failed
     (run / 'rx_errors.txt').write_text(''.join(f'0 3 {500 + k} 0\n' for k in range(4)))
     (run / 'dn_errors.txt').write_text(''.join(f'1 4 {1000 + k} 0\n' for k in range(3)))
     (run / 'up_windows.txt').write_text(f'0 3 3 3840 0 1 {TRIGGER + 3 * SLOT + 100.0e6:.0f}\n')
+    (run / 'dn_windows.txt').write_text(f'0 4 16000 {WINDOW_START:.0f}\n')
     words = model['soft'] if soft is None else soft
     (run / 'up_w000.hex').write_text(''.join(f'{w:04x}\n' for w in words))
     (run / 'tx_slots.txt').write_text('0 2 3840 0 5000 1\n0 4 3840 0 100000 0\n')
@@ -97,21 +106,53 @@ def test_calibration_pilot_error_fails(tmp_path, model):
 
 
 def test_lost_indices_as_index_zero_fail(tmp_path, model):
-    config = scenario.read_config(CONFIG)
-    truth = scenario.draw(config)
-    weights = scenario.weights_from_pilot(truth['rx'][1], 'mmse')
-    table, bound, _ = scenario.coefficient_table(truth['cal'])
-    indices = truth['dn'][4].copy()
+    indices = model['truth']['dn'][4].copy()
     indices[15 * 875:15 * 878] = 0
-    tx = scenario.tx_samples(weights, table, bound, indices).reshape(scenario.VECTORS, scenario.ANTENNAS)
-    tx[:40] = 0
+    tx = scenario.tx_samples(model['weights'], model['table'], model['bound'], indices)
+    tx = tx.reshape(scenario.VECTORS, scenario.ANTENNAS)
+    tx[model['late_from']:] = 0
     write_run(tmp_path, model, tx=scenario.pack_samples(tx.reshape(-1)))
     assert run_check(tmp_path)[0] != 0
 
 
-def test_zero_prefix_without_late_window_fails(tmp_path, model):
+def test_zero_suffix_without_late_window_fails(tmp_path, model):
     write_run(tmp_path, model, late=-1)
     assert run_check(tmp_path)[0] != 0
+
+
+def test_late_window_losing_its_first_vectors_fails(tmp_path, model):
+    samples = scenario.unpack_samples(model['tx']).reshape(scenario.VECTORS, scenario.ANTENNAS)
+    full = scenario.unpack_samples(write_full_tx(model)).reshape(scenario.VECTORS, scenario.ANTENNAS)
+    samples[model['late_from']:] = full[model['late_from']:]
+    samples[:40] = 0
+    write_run(tmp_path, model, tx=scenario.pack_samples(samples.reshape(-1)))
+    assert run_check(tmp_path)[0] != 0
+
+
+def test_late_window_losing_too_early_fails(tmp_path, model):
+    samples = scenario.unpack_samples(model['tx']).reshape(scenario.VECTORS, scenario.ANTENNAS)
+    samples[1000:] = 0
+    write_run(tmp_path, model, tx=scenario.pack_samples(samples.reshape(-1)))
+    assert run_check(tmp_path)[0] != 0
+
+
+def test_soft_symbols_of_a_dropped_group_fail(tmp_path, model):
+    config = scenario.read_config(CONFIG)
+    truth = scenario.draw(config)
+    soft = model['soft'].copy()
+    full = pack_soft(scenario.soft_symbols(model['weights'], truth['rx'][3]).reshape(-1))
+    first = 6 * 3 * LOST_GROUPS[0]
+    soft[first:first + 6] = full[first:first + 6]     # vector 1092 has all its samples
+    write_run(tmp_path, model, soft=soft)
+    assert run_check(tmp_path)[0] != 0
+
+
+def write_full_tx(model):
+    keep = np.ones(scenario.VECTORS * scenario.USERS, dtype=bool)
+    keep[15 * 875:15 * 878] = False
+    tx = scenario.tx_samples_masked(model['weights'], model['table'], model['bound'],
+                                    model['truth']['dn'][4], keep)
+    return scenario.pack_samples(tx)
 
 
 def test_bench_failure_fails(tmp_path, model):

@@ -33,6 +33,7 @@ module tb_tx_link;
   logic [1:0]  timing_type = '0;
   logic        timing_first = 1'b0;
   logic [1:0]  next_type = '0;
+  logic        freeze_cal = 1'b0;
   logic        hard_mute = 1'b0;
   logic        rx_lock = 1'b0, far_lock_stable = 1'b0;
   logic [55:0] lane_d;
@@ -42,7 +43,7 @@ module tb_tx_link;
   tx_link dut (
       .core_clk(core_clk), .core_rst(core_rst),
       .tx_valid(tx_valid), .tx_data(tx_data), .tx_index(tx_index), .tx_slot(tx_slot),
-      .tx_type(2'd2), .fifo_drops(fifo_drops),
+      .tx_type(2'd2), .freeze_cal(freeze_cal), .fifo_drops(fifo_drops),
       .lane_clk(lane_clk), .lane_rst(lane_rst),
       .timing_valid(timing_valid), .timing_slot(timing_slot), .timing_cycle(timing_cycle),
       .timing_type(timing_type), .timing_first(timing_first), .next_type(next_type),
@@ -53,6 +54,9 @@ module tb_tx_link;
 
   // SCHEDULE AND SAMPLE VALUES
   // Slot 1 is a calibration slot and slot 2 an uplink slot, every other slot is downlink.
+  // The calibration unit converts the downlink slot of sequence 6 into a calibration slot.
+  localparam int CONVERTED_SEQ = 6;
+
   function automatic logic [1:0] slot_type(input int slot);
     if (slot == 1) return 2'd3;
     if (slot == 2) return 2'd0;
@@ -98,6 +102,18 @@ module tb_tx_link;
     timing_type  = slot_type(seq_slot(now_seq));
     next_type    = now_cycle >= SLOT_CYCLES - 897 ? slot_type(seq_slot(now_seq + 1)) : timing_type;
     timing_valid = valid_wanted && !lane_rst;
+  end
+
+  // FREEZE_CAL
+  // As the calibration unit drives it: set from the freeze of a calibration slot, scheduled
+  // or converted, 896 lane_clk cycles before its start, to the next freeze, and cleared by
+  // core_rst.
+  always @(posedge core_clk) begin
+    int frozen;
+    frozen = now_cycle >= SLOT_CYCLES - 896 ? now_seq + 1 : now_seq;
+    #200;
+    freeze_cal = !core_rst && (slot_type(seq_slot(frozen)) == 2'd3
+                               || (frozen == CONVERTED_SEQ && !fault("no_convert")));
   end
 
   // PRODUCER RECORD
@@ -311,7 +327,7 @@ module tb_tx_link;
     check("tx.block", field[11:0] == 12'(block_index), $sformatf("%s: BLOCK %0d", where, field[11:0]));
     check("tx.slot", field[16:12] == 5'(slot), $sformatf("%s: SLOT %0d", where, field[16:12]));
     check("tx.epoch", field[21:20] == 2'b00, $sformatf("%s: EPOCH %0d", where, field[21:20]));
-    want_cal = slot_type(slot) == 2'd3;
+    want_cal = slot_type(slot) == 2'd3 || block_seq == CONVERTED_SEQ;
     check("tx.cal", field[23:22] == (want_cal ? 2'b01 : 2'b00), $sformatf("%s: CAL %b", where, field[23:22]));
     check("tx.crc", field[27:24] == crc4(field[23:0]), $sformatf("%s: CRC %h, want %h", where, field[27:24], crc4(field[23:0])));
     want_train = !(rx_lock && far_lock_stable);
