@@ -89,6 +89,7 @@ dn_sclk             core_clk            window slot table                       
                                                                                 read
 core_clk            lane_clk            TX samples, soft symbols                gray FIFO
 core_clk            lane_clk            slot schedule                           toggle and held bus
+core_clk            lane_clk            calibration conversion (freeze_cal)     synchronizer, held for the slot
 lane_clk            core_clk            precoder freeze and slot start          toggle and held bus (slot, type)
 core_clk            qr_clk              channel store bank handoff              handshake, set number and bank
 qr_clk              core_clk            weight set publication                  handshake, set number and bank
