@@ -27,7 +27,7 @@ TX_TB_FULL_FAULTS_tx_link := sync:tx.sync:2 block:tx.block:2 slot:tx.slot:2 trai
 	first_write:tx.core_reset_first:3 lane_reset_zero:tx.lane_reset_zero lane_reset_drops:tx.lane_reset_drops after_lane_reset:tx.after_lane_reset \
 	blocks_seen:tx.blocks_seen timeout:tx.timeout producer_skip:tx.payload
 TX_TB_FULL_FAULTS_up_tx := sync:up.sync:6 lock:up.lock:6 spare:up.spare:6 window_pins:up.window_pins:6 \
-	training_pin:up.training_pin:6 spare_payload:up.spare_payload:6 idle:up.idle:1 train_pattern:up.train_pattern:0 \
+	training_pin:up.training_pin:6 spare_payload:up.spare_payload:6 idle:up.idle:6 train_pattern:up.train_pattern:0 \
 	window_length:up.window_length:6 window_order:up.window_order:3 payload:up.symbols:3 group:up.index_kept:3 \
 	either:up.either:3 far_early:up.train_wanted:1 far_early:up.train_release:1 count:up.missing_count:1 \
 	late:up.late_count:1 first_write:up.core_reset_first:2 start_delay:up.window_start:5 \
@@ -47,6 +47,8 @@ TX_TB_FULL_FAULTS_frame_timing := air_position:ft.air_position:25 symbol:ft.symb
 TX_TB_MUTANTS := "qam_map:qam.levels:rtl/link/qam_map.sv:s/- 5'd16/- 5'd14/" \
 	"tx_link:tx.crc:rtl/link/tx_crc4.sv:s/4'b0011 : 4'b0000/4'b0101 : 4'b0000/" \
 	"up_tx:up.window_start:rtl/link/up_tx.sv:s/WINDOW_DELAY = 256/WINDOW_DELAY = 200/" \
+	"up_tx:up.in_time_after_late:rtl/link/up_tx.sv:s/= p2_valid && !p2_late/= p2_valid/" \
+	"up_tx:up.late_count:rtl/link/up_tx.sv:s/ + 16'(late_carried)//" \
 	"frame_timing:ft.pre_slot_start_time:rtl/timing/frame_timing.sv:s/PRE_LEAD    = 640/PRE_LEAD    = 600/" \
 	"frame_timing:ft.pilot_end:rtl/timing/frame_lane.sv:s/PILOT_END   = 8832/PILOT_END   = 8833/"
 

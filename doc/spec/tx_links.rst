@@ -90,21 +90,24 @@ Step                                                       lane_clk   us
 RX blocks and detector groups, worst vector of a slot      32         0.26
 Detector processing jitter, one group of 16 core_clk (a)   21         0.17
 Soft FIFO pointer crossing, up to five edges               5          0.04
-Output register, head registers and two compare stages     5          0.04
+Output and entry registers, queue, head, two compares      7          0.06
 Fill during the block before, from its third cycle         18         0.15
-Total                                                      81         0.66
+Total                                                      83         0.68
 =========================================================  =========  =====
 
-The first row is the largest difference over the 8,400 vectors of a slot between the time a vector is complete on the RX link (end of the RX block holding its last sample, rounded to its group of three) and the start of the up-link block holding its first symbol, both taken from the first vector. (a) is assumed for the detector. With 256 cycles the margin is at least 175 cycles (1.42 us). The soft FIFO holds 512 vectors (30 us), far more than the 35 vectors of the delay.
+The first row is the largest difference over the 8,400 vectors of a slot between the time a vector is complete on the RX link (end of the RX block holding its last sample, rounded to its group of three) and the start of the up-link block holding its first symbol, both taken from the first vector. (a) is assumed for the detector. With 256 cycles the margin is at least 173 cycles (1.41 us). The soft FIFO holds 512 vectors (30 us), far more than the 35 vectors of the delay.
 
 Fill
 ^^^^
 
-- The ``soft`` stream enters an ``async_fifo`` of 512 words of 115 bits (4 EBRs). The EBR output is registered, and two head registers follow. The FIFO is read only when every word in flight has a place.
+- The ``soft`` stream enters an ``async_fifo`` of 512 words of 115 bits (4 EBRs). The EBR output is registered before any logic.
+- The next stage checks each vector against the open window and drops it as late when it lies below the floor, the lowest vector a fill can still take, or belongs to the slot before the window's. The floor is the first vector of the block being filled and then follows the fill, but stays on the third vector of an even group until the next group has taken it. The check drops one vector a cycle, so a run of late vectors costs no fill cycles and never holds back the vectors behind it.
+- The vectors that pass wait in a 16-word queue in distributed RAM and two head registers. The FIFO is read only while the queue has room for every word in flight, so its read enable depends on registers alone.
 - A data block takes its three vectors at most one every other cycle, from the third cycle after the boundary. The position check of the head takes two register stages and is used only if neither the head nor the expected vector changed while it was made. While the head is empty the link waits until cycle 9 of the block and then sends the vectors still due as zeros. A vector is taken in cycle 13 at the latest, so that its second half reaches the shadow registers before the boundary. Late vectors are still dropped in cycles 14 and 15.
 - A vector at its position is taken, a missing one leaves zeros and counts in ``missing_vectors``, and one behind its position is dropped and counts in ``late_vectors``. Outside a fill, a head vector of a slot that is neither the open window's nor the pending one, nor a new slot, is dropped as late.
-- ``missing_vectors`` counts per block, so a vector split over two blocks counts in each block where its part is zero. The vectors of a data block not taken by cycle 13 count there too. ``late_vectors`` counts each dropped vector once. A split vector whose first part was sent as zero and whose second part is sent is counted as missing only.
-- Late vectors are dropped at the head, at most one every other cycle and only while a fill runs, because the up link has no entry check like the radio TX link's. A vector is sent if it is written to the FIFO at least 16 ``lane_clk`` cycles before the fill of its first block starts and no late vector is ahead of it. Behind a run of late vectors, vectors written in time are sent as zero and dropped as late until the run has drained. A detector stall longer than the 1.42 us margin therefore costs more than the vectors it delays. In the unit testbench a 3 us stall with a producer that then writes one vector a ``core_clk`` cycle lost about 31 vectors this way, behind about 33 late ones.
+- ``missing_vectors`` counts per block, so a vector split over two blocks counts in each block where its part is zero. The vectors of a data block not taken by cycle 13 count there too.
+- ``late_vectors`` counts once every vector that was written but missed at least one of its positions. That is a vector dropped as late, at the entry check or at the head, and a split vector whose lower half was sent as zero and whose upper half is sent by the next data block. The split case counts as late because the vector reached the link after the fill had passed its first position. This is the radio TX link's rule for straddling words, and it lets a testbench take the count from the payload alone, as the written vectors that show a zero part.
+- A vector is sent if it is written to the FIFO at least 16 ``lane_clk`` cycles before the fill of its first block starts, whatever was late ahead of it. A vector that the fill passes while it is already in the queue is dropped at the head, at most one every other cycle and only while a fill runs. In the unit testbench (``make tx-tb-up_tx``) a 3 us stall with a producer that then writes one vector a ``core_clk`` cycle left 30 vectors late, 29 dropped at the entry check and one split vector, and every vector written in time after the stall was sent.
 - While TRAIN is wanted (our down receiver unlocked, or LOCK from the L2 not yet seen in 64 consecutive down headers, counted here per up block) every block goes out as TYPE 3 with the training pattern. Windows keep their timing, and their blocks are lost.
 
 The interface note gives ``soft_vec`` 13 bits, which cannot hold vectors 8,192 to 8,399. ``up_tx`` takes a ``VEC_WIDTH`` parameter, 14 by default, and stores 14 bits in its FIFO.

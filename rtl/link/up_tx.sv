@@ -82,51 +82,109 @@ module up_tx #(
     end
   end
 
-  // HEAD QUEUE
-  // The EBR output goes straight into a register and then into two head
-  // registers. The FIFO is read only when every word in flight has a place,
-  // which is enough for three vectors a block.
-  logic [WORD-1:0] p1_word, head, second;
-  logic            p1_valid, head_valid, second_valid, pop;
+  // ENTRY CHECK
+  // The EBR output goes straight into a register. The stage after it drops
+  // vectors of the open window that the fill has already passed, and vectors
+  // of the slot before it, so a run of late vectors costs no fill cycles.
+  logic [WORD-1:0] p1_word, p2_word;
+  logic            p1_valid, p2_valid, p2_same, p2_below, p2_behind, p2_late, queue_write;
+  logic [4:0]      p1_slot;
+  logic [13:0]     p1_vec;
+  logic [13:0]     floor_vec;        // lowest vector of the open window a fill can still use
+  logic [4:0]      slot_before;      // the slot before the open window's
 
-  logic fifo_room;
+  logic            fill_open;
+  logic [4:0]      fill_slot;
 
-  // fifo_room is one cycle old, so it counts the read it may have allowed
-  assign fifo_read = !fifo_empty && fifo_room;
-
-  always_ff @(posedge lane_clk or posedge lane_rst) begin
-    if (lane_rst) fifo_room <= 1'b0;
-    else fifo_room <= 3'(head_valid) + 3'(second_valid) + 3'(fifo_valid) + 3'(p1_valid)
-                      + 3'(fifo_read) <= 3'd1;
-  end
+  assign p1_slot = p1_word[WORD-1 -: 5];
+  assign p1_vec  = p1_word[WORD-6 -: 14];
 
   always_ff @(posedge lane_clk or posedge lane_rst) begin
     if (lane_rst) begin
-      p1_valid     <= 1'b0;
-      head_valid   <= 1'b0;
-      second_valid <= 1'b0;
+      p1_valid <= 1'b0;
+      p2_valid <= 1'b0;
     end else begin
       p1_valid <= fifo_valid;
+      p2_valid <= p1_valid;
+    end
+  end
+
+  always_ff @(posedge lane_clk) begin
+    p1_word   <= fifo_data;
+    p2_word   <= p1_word;
+    p2_same   <= fill_open && p1_slot == fill_slot;
+    p2_below  <= p1_vec < floor_vec;
+    p2_behind <= fill_open && p1_slot == slot_before;
+  end
+
+  assign p2_late     = p2_behind || (p2_same && p2_below);
+  assign queue_write = p2_valid && !p2_late;
+
+  // VECTOR QUEUE
+  // Sixteen words in distributed RAM, read into two head registers. The FIFO
+  // is read only while the queue has room for every word in flight, and the
+  // read enable comes from flip-flops because the FIFO's empty logic follows
+  // it in the same cycle.
+  logic [WORD-1:0] queue [16];
+  logic [4:0]      queue_write_at, queue_read_at, queue_count;   // one bit above the address
+  logic            queue_read, queue_empty;
+  logic [5:0]      in_flight;
+  logic            fifo_room;
+
+  logic [WORD-1:0] head, second;
+  logic            head_valid, second_valid, pop;
+
+  // queue_count and fifo_room are each a cycle old, so the limit leaves room
+  // for one write and one read that they do not count yet.
+  assign in_flight = 6'(queue_count) + 6'(fifo_valid) + 6'(p1_valid) + 6'(p2_valid) + 6'(fifo_read);
+  assign fifo_read = !fifo_empty && fifo_room;
+
+  always_ff @(posedge lane_clk or posedge lane_rst) begin
+    if (lane_rst) begin
+      queue_count <= '0;
+      fifo_room   <= 1'b0;
+    end else begin
+      queue_count <= queue_write_at - queue_read_at;
+      fifo_room   <= in_flight <= 6'd12;
+    end
+  end
+
+  always_ff @(posedge lane_clk) begin
+    if (queue_write) queue[queue_write_at[3:0]] <= p2_word;
+  end
+
+  assign queue_empty = queue_write_at == queue_read_at;
+  assign queue_read  = !queue_empty && (pop || !head_valid || !second_valid);
+
+  always_ff @(posedge lane_clk or posedge lane_rst) begin
+    if (lane_rst) begin
+      queue_write_at <= '0;
+      queue_read_at  <= '0;
+      head_valid     <= 1'b0;
+      second_valid   <= 1'b0;
+    end else begin
+      if (queue_write) queue_write_at <= queue_write_at + 5'd1;
+      if (queue_read) queue_read_at <= queue_read_at + 5'd1;
+
       if (pop) begin
-        head_valid   <= second_valid || p1_valid;
-        second_valid <= second_valid && p1_valid;
+        head_valid   <= second_valid || !queue_empty;
+        second_valid <= second_valid && !queue_empty;
       end else if (!head_valid) begin
-        head_valid   <= p1_valid;
+        head_valid   <= !queue_empty;
       end else if (!second_valid) begin
-        second_valid <= p1_valid;
+        second_valid <= !queue_empty;
       end
     end
   end
 
   always_ff @(posedge lane_clk) begin
-    p1_word <= fifo_data;
     if (pop) begin
-      head <= second_valid ? second : p1_word;
-      if (second_valid) second <= p1_word;
+      head <= second_valid ? second : queue[queue_read_at[3:0]];
+      if (second_valid) second <= queue[queue_read_at[3:0]];
     end else if (!head_valid) begin
-      head <= p1_word;
+      head <= queue[queue_read_at[3:0]];
     end else if (!second_valid) begin
-      second <= p1_word;
+      second <= queue[queue_read_at[3:0]];
     end
   end
 
@@ -161,9 +219,8 @@ module up_tx #(
   logic [8:0]  pending_timer;
   logic        pending_ready;
 
-  logic        fill_open, fill_active, fill_last, window_goes_on, window_starts;
+  logic        fill_active, fill_last, window_goes_on, window_starts;
   logic [11:0] fill_block;
-  logic [4:0]  fill_slot;
 
   // The head is classified in one cycle and acted on in the next, and only
   // if nothing it depends on changed in between. new_slots lists the slots one
@@ -231,6 +288,7 @@ module up_tx #(
       fill_last    <= 1'b0;
       fill_block   <= '0;
       fill_slot    <= '0;
+      slot_before  <= 5'd19;
       group        <= '0;
       first_vector <= '0;
       windows      <= '0;
@@ -239,8 +297,9 @@ module up_tx #(
       fill_block <= window_goes_on ? fill_block + 12'd1 : '0;
       fill_last  <= window_goes_on && fill_block == 12'(BLOCKS - 2);
       if (window_starts) begin
-        fill_slot <= pending_slot;
-        windows   <= windows + 16'd1;
+        fill_slot   <= pending_slot;
+        slot_before <= pending_slot == '0 ? 5'd19 : pending_slot - 5'd1;
+        windows     <= windows + 16'd1;
       end
       // group 7 (k div 8) + k mod 8 advances on every block but the spare one
       if (!window_goes_on) group <= '0;
@@ -312,20 +371,48 @@ module up_tx #(
     end
   end
 
-  // counter events, registered to keep the counters off the fill path
-  logic       missing_event, late_event, fill_due;
+  // COUNTER EVENTS
+  // Registered to keep the counters off the fill path. A late vector counts
+  // once. A split vector whose lower half went out as zero and whose upper
+  // half is sent by the next data block counts as late there.
+  logic       missing_event, late_entry, late_head, late_carried, fill_due;
+  logic       third_zero, split_missed;
   logic [1:0] missing_rest;             // vectors a fill did not reach by cycle 13
 
   always_ff @(posedge lane_clk or posedge lane_rst) begin
     if (lane_rst) begin
       missing_event <= 1'b0;
       missing_rest  <= '0;
-      late_event    <= 1'b0;
+      late_entry    <= 1'b0;
+      late_head     <= 1'b0;
+      late_carried  <= 1'b0;
     end else begin
       missing_event <= emit && !emit_data;
       missing_rest  <= load && fill_due ? 2'd3 - taken : '0;
-      late_event    <= pop && (fill_active ? check_late : stale);
+      late_entry    <= p2_valid && p2_late;
+      late_head     <= pop && (fill_active ? check_late : stale);
+      late_carried  <= emit && emit_data && taken == 2'd0 && split_missed;
     end
+  end
+
+  always_ff @(posedge lane_clk or posedge lane_rst) begin
+    if (lane_rst) begin
+      late_vectors    <= '0;
+      missing_vectors <= '0;
+    end else begin
+      missing_vectors <= missing_vectors + 16'(missing_event) + 16'(missing_rest);
+      late_vectors    <= late_vectors + 16'(late_entry) + 16'(late_head) + 16'(late_carried);
+    end
+  end
+
+  // FLOOR
+  // No fill takes a vector below the floor again. The floor stops on the third
+  // vector of an even group, because the next group starts with that vector.
+  always_ff @(posedge lane_clk or posedge lane_rst) begin
+    if (lane_rst) floor_vec <= '0;
+    else if (load && !window_goes_on) floor_vec <= '0;
+    else if (fill_start) floor_vec <= first_vector;
+    else if (emit && !(taken == 2'd2 && !odd_group)) floor_vec <= expect_vec + 14'd1;
   end
 
   always_ff @(posedge lane_clk or posedge lane_rst) begin
@@ -337,8 +424,8 @@ module up_tx #(
       expect_vec      <= '0;
       taken           <= '0;
       phase           <= 1'b0;
-      late_vectors    <= '0;
-      missing_vectors <= '0;
+      third_zero      <= 1'b0;
+      split_missed    <= 1'b0;
     end else if (load) begin
       fill_active  <= 1'b0;
       fill_started <= 1'b0;
@@ -346,6 +433,8 @@ module up_tx #(
       fill_due     <= 1'b0;
       taken        <= '0;
       phase        <= 1'b0;
+      if (fill_due) split_missed <= !odd_group && (taken != 2'd3 || third_zero);
+      else if (!window_goes_on) split_missed <= 1'b0;
     end else begin
       if (fill_start) begin
         fill_started <= 1'b1;
@@ -358,16 +447,16 @@ module up_tx #(
           phase      <= 1'b0;
           expect_vec <= expect_vec + 14'd1;
           taken      <= taken + 2'd1;
-          if (taken == 2'd2) fill_active <= 1'b0;
+          if (taken == 2'd2) begin
+            fill_active <= 1'b0;
+            third_zero  <= !emit_data;
+          end
         end else if (!phase) begin
           phase <= 1'b1;
         end
       end
 
       fill_closed <= cycle == 4'd13 || fill_closed;
-
-      missing_vectors <= missing_vectors + 16'(missing_event) + 16'(missing_rest);
-      late_vectors    <= late_vectors + 16'(late_event);
     end
   end
 

@@ -435,14 +435,15 @@ module tb_up_tx;
     @(negedge lane_clk);
   endtask
 
-  // window start against the first vector of its slot
+  // window start against the first vector of its slot, which reaches the head of the
+  // queue 8 to 10 cycles after its write
   task automatic check_start(input int q);
     longint delay;
     wait (win_slot >= q);
     delay = win_start[q] - write_time[q][0];
     if (fault("start_delay") && q == 5) delay = 400;
     $display("window of slot %0d: first header %0d lane_clk cycles after the first vector was written", q, delay);
-    check("up.window_start", delay >= 277 && delay <= 292 + 8,
+    check("up.window_start", delay >= 277 && delay <= 292 + 10,
           $sformatf("slot %0d: first header %0d cycles after the first vector", q, delay));
   endtask
 
