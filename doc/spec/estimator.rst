@@ -70,7 +70,7 @@ Signal                 Width  Dir  Meaning
 ``wset_invalidate``    1      in   RF relock from calibration; drops a pilot in progress
 ``est_bank``           1      in   channel bank for the next pilot, from the handoff
 ``est_start``          1      out  pulse for the word of index 0; the handoff marks the bank
-``est_done``           1      out  pulse in the cycle after the last store write of the pilot
+``est_done``           1      out  pulse two cycles after the last store write of the pilot
 ``est_drop``           1      out  pulse when a pilot in progress is dropped
 ``wr_valid``           2      out  even word, odd word valid
 ``wr_bank``            1      out  channel bank
@@ -80,7 +80,7 @@ Signal                 Width  Dir  Meaning
 ``est_drops``          16     out  dropped pilots, wraps
 =====================  =====  ===  ==========================================================
 
-``est_start`` and ``est_drop`` are high in the cycle after the stream word that causes them, ``est_done`` as given under Timing, and the handoff acts on each in the cycle in which it is high (on ``est_start`` together with ``est_bank``).
+``est_start`` and ``est_drop`` are high in the second cycle after the stream word that causes them, ``est_done`` as given under Timing, and the handoff acts on each in the cycle in which it is high (on ``est_start`` together with ``est_bank``). The three come from flip-flops, a cycle after the estimator decodes them, so that the handoff's table update starts at registers. The estimator takes ``est_bank`` in the cycle of ``est_start``, and its first store write comes after the first half block of 32 words.
 
 The channel store takes two estimates a cycle, one at an even and one at an odd address, into two different block RAMs. The estimator therefore keeps a queue of 16 words for each of the three stream lanes and writes the estimates two a cycle in address order. Every sixteenth pair of blocks 96 to 99 has both words in one block RAM (see the channel store), and the estimator writes that pair over two cycles.
 
@@ -95,7 +95,7 @@ Event                                                  core_clk edge
 last word (index 19197) taken from the stream          0
 last three estimates enter the write queues            4
 last estimates written into the channel store          25
-channel set complete (``est_done`` taken by handoff)   26
+channel set complete (``est_done`` taken by handoff)   27
 =====================================================  ============================
 
 Edge 0 is the core_clk edge at which ``smp_valid`` is high with index 19197. The write queues set the drain, and the figures are those for a stream that is valid in every cycle, which is the worst case; gaps in the stream only shorten the queues. We measured them in a simulation of the estimator and the channel store with one random pilot symbol, which also read back all 9,600 words and found them equal to the rules above. At 92.16 MHz the drain is 0.28 us.

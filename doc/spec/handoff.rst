@@ -120,20 +120,26 @@ exponents, bounds (qr to core)    data      written with their bank, read only f
 Order of one controller cycle
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The controller updates all its tables in one cycle, in a fixed order, and each step sees the results of the steps before it. Requests that arrive in the same cycle therefore have the outcomes below.
+The controller updates all its tables in one cycle, in a fixed order, and each step sees the results of the steps before it. The go decision comes first and reads only flops, so it is not in series with the other steps. Requests that arrive in the same cycle therefore have the outcomes below.
 
 =====  ===============================  ==========================================================
 Step   Inputs                           Note
 =====  ===============================  ==========================================================
-1      ``qr_down``, done                abort before publication; a done with ``qr_down`` is lost
-2      estimator start, done or drop    ``est_bank`` is decoded from the tables before step 1
-3      ``wset_invalidate``              a set published in step 1 is cleared again
-4      detector boundary                sees a set published in step 1 of the same cycle
-5      freeze or precoder boundary      the two are never in one cycle
-6      go                               sees every result above, but the load flags of the store
-                                        one cycle late, which is safe because a load starts on a
-                                        bank that its reader already holds
+1      go                               decided from the tables and the reader state as they
+                                        were before the cycle, and from a registered copy of
+                                        the load flags of the store
+2      ``qr_down``, done                act only on a job started before the cycle, so never on
+                                        the job of step 1; a done with ``qr_down`` is lost
+3      estimator start, done or drop    ``est_bank`` is decoded from the tables before step 1
+4      ``wset_invalidate``              a set published in step 2 is cleared again, and a job
+                                        started in step 1 is marked stale at once
+5      detector boundary                sees a set published in step 2 of the same cycle
+6      freeze or precoder boundary      the two are never in one cycle
 =====  ===============================  ==========================================================
+
+A go therefore comes in the cycle after the event that allows it, such as the done of the previous job or a reader boundary that releases a weight bank. The bank it picks stays safe in that cycle, because a reader can only take the newest or the frozen bank, and both are held already. The load flags reach the go two cycles after ``r_req``. Until then the load's bank is held by the reader itself, because a load starts on the bank that the reader holds after the boundary of its cycle. A pilot that completes in the cycle of a go waits as FULL for the next job, and the go takes the older pilot.
+
+The RTL applies the go after steps 2 to 4 in its code, with the stale mark and the READING state that step 1 would have given, so that the go decision stays out of the chain of the other steps. The result is the same as in the table.
 
 Ports
 ~~~~~
@@ -235,7 +241,7 @@ Models
 We model-checked the protocol in Murphi before writing the RTL, with two models in ``model/murphi``. Both have two channel banks, two weight banks, two blocks a set (the least that can be half written), one detector and one precoder with its freeze, the estimator's three events, the relock, and a reset of each domain alone at any time. ``make model`` runs them and fails unless each one passes.
 
 - The message model (``handoff_msg.m``) sends go and done as messages. A message that a state does not expect is an error. A reset flushes both channels and tells the other side at once.
-- The register model (``handoff_pipe.m``) has every flop of the controller, the two ``pulse_sync`` crossings with their toggles and acknowledges, the reset chains and the ``qr_down`` and ``core_down`` flops, and the QR side. A core_clk or qr_clk edge updates all flops of its domain from their values before the edge, in the order of the RTL, and the two clocks tick in any order. The detector's block load is in the model, with the one-cycle-old load flag.
+- The register model (``handoff_pipe.m``) has every flop of the controller, the two ``pulse_sync`` crossings with their toggles and acknowledges, the reset chains and the ``qr_down`` and ``core_down`` flops, and the QR side. A core_clk or qr_clk edge updates all flops of its domain from their values before the edge, in the order of the RTL, and the two clocks tick in any order. It decodes ``est_bank`` from the channel table before the edge, as the RTL does. The detector's block load is in the model, and the go decision sees the copy of its load flag that the handoff registers one cycle after the store.
 
 Each model checks:
 
@@ -250,12 +256,12 @@ Results
 ================================  ==============  ===========  ======================
 Model                             States          Time         Result
 ================================  ==============  ===========  ======================
-message                           4,178,604       39 s         pass, liveness proved
-register, 2 blocks, 1 input       7,444,386       202 s        pass
-register, 1 block, 2 inputs       3,962,378       233 s        pass
+message                           4,178,604       29 s         pass, liveness proved
+register, 2 blocks, 1 input       11,093,462      237 s        pass
+register, 1 block, 2 inputs       6,422,756       286 s        pass
 ================================  ==============  ===========  ======================
 
-Times are on three threads of this machine (run record runs/store-model-1). The register model did not finish within five minutes with two blocks a set and any pair of core inputs in one cycle, so it runs in two cut-down forms. With two blocks a set, at most one of the core inputs (estimator event, detector boundary, precoder event, relock, load request or end) fires in a cycle, while done, ``qr_down`` and every crossing event still meet them in any cycle. With one block a set, any two core inputs meet in one cycle, but a half-written set cannot occur. The register model does not prove progress, which only the message model does.
+Times are on three threads of this machine (``make model``, the default ``MODEL_THREADS=3``). The copy of the load flag in the go decision grew the register model by about half, and the one-block form now takes 286 s of the 300 s that ``model/murphi/run.sh`` allows a model. A slower or busier machine can make it time out, which fails ``make model``. The register model did not finish within five minutes with two blocks a set and any pair of core inputs in one cycle, so it runs in two cut-down forms. With two blocks a set, at most one of the core inputs (estimator event, detector boundary, precoder event, relock, load request or end) fires in a cycle, while done, ``qr_down`` and every crossing event still meet them in any cycle. With one block a set, any two core inputs meet in one cycle, but a half-written set cannot occur. The register model does not prove progress, which only the message model does.
 
 What the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~

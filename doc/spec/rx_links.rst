@@ -241,3 +241,16 @@ dn_rx      1,505         1,194       2       167.7 (target 164)    159.2 (target
 =========  ============  ==========  ======  ====================  ====================
 
 The down link met both targets on seeds 1 and 2 of runs/rx-ooc-1 and missed dn_sclk on seed 3 (158.5 MHz). Its worst dn_sclk path is also in ``lane_train``, so it moves with the placement. Three earlier placements of the zero-flag change gave 155.2 to 157.0 MHz on dn_sclk. The version above carries the flags as two half-vector bits and keeps them out of the reset. Seeds 2 and 3 were not rerun. The radio link misses rx_sclk on all three seeds (146 to 158 MHz). It clears the card's own 122.88 MHz, but without the margin that the target asks for. Its worst path is the step restart condition of ``lane_train``, which must be formed a cycle ahead from its registered terms. The radio receive link alone uses about 3,300 LUTs against 1,800 for one direction in the resource estimate. The payload register that turns lane order into sample order costs about 840 LUTs of load-or-shift multiplexers, and the 14 lanes about 1,080.
+
+We then changed how the sequencer writes its state. A transition clears its own state bit and sets the next one, so each bit depends only on its own state and the states that lead to it, and the check for an empty state vector (after an upset) is registered, which restarts training one cycle later. Both units were placed and routed again on seeds 1 to 3, with the previous sequencer on the same tool build for comparison, because the figures above did not reproduce on it (seed 1 of the radio link gave 161.1 MHz on rx_sclk). Seed 1 of the new version is ``make rx_link_ooc_radio`` and ``make rx_link_ooc_down``, and the other runs used the same Yosys and nextpnr commands with another seed.
+
+=========  ========  ==========  ======  ======  ======  ============
+Unit       Clock     Sequencer   Seed 1  Seed 2  Seed 3  TRELLIS_COMB
+=========  ========  ==========  ======  ======  ======  ============
+rx_link    rx_sclk   previous    161.1   152.8   150.3   3,321
+rx_link    rx_sclk   new         168.0   168.0   165.8   3,296
+dn_rx      dn_sclk   previous    155.9   160.5   157.4   1,504
+dn_rx      dn_sclk   new         149.0   163.5   173.3   1,471
+=========  ========  ==========  ======  ======  ======  ============
+
+Figures in MHz against the 164 MHz target. The radio link now meets rx_sclk on every seed, and on seed 1 its worst path is no longer in ``lane_train``. core_clk passes on every run (138 to 207 MHz). The down link still misses dn_sclk on two seeds, with its worst path in ``lane_train`` on seed 1 (six LUT levels from a centring register, 1.7 ns logic and 5.0 ns routing), and it spreads by 24 MHz between seeds.

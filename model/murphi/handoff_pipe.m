@@ -70,6 +70,7 @@ var
   pre:         reader_t;
   frozen:      set_t;
   det_load:    load_t;
+  det_load_seen: load_t;  -- copy of the store load flag in the handoff
 
   -- QR_CLK FLOPS
   link_q_meta: boolean;   -- crossing reset, qr end
@@ -157,6 +158,7 @@ begin
   clear_reader(pre);
   clear_set(frozen);
   clear_load(det_load);
+  clear_load(det_load_seen);
 end;
 
 procedure reset_qr_flops();
@@ -258,8 +260,8 @@ end;
 
 -- CORE_CLK EDGE
 -- One edge computes every core flop from the values before the edge, in the order of
--- the RTL: link and done, estimator, relock, readers, then the go decision, so later
--- steps see the results of earlier ones in the same cycle.
+-- the RTL: go, link and done, estimator, relock, readers. The go decision reads only the
+-- flops before the edge, and later steps see the results of earlier ones in the same cycle.
 
 ruleset est_in: est_in_t; det_slot: boolean; pre_in: pre_in_t; relock: boolean;
         load_in: load_in_t do
@@ -276,12 +278,15 @@ var
   n_done_meta, n_done_sync, n_done_seen: boolean;
   done_pulse, go_busy: boolean;
   t, other: bank_t;
-  found, wfound: boolean;
+  found, wfound, was_busy: boolean;
   w: bank_t;
+  ch_before: array [bank_t] of ch_state_t;
   load_before: load_t;
 begin
-  -- the go decision sees the load flags of the store one cycle late, as registered
+  ch_before := ch;
+  was_busy := busy;
   load_before := det_load;
+
   -- crossing flops
   done_pulse := done_sync != done_seen;
   go_busy := link_c | go_toggle != go_ack;
@@ -305,9 +310,33 @@ begin
     n_go_toggle := false;
   end;
 
-  -- link down or done
+  -- go, on the flops before the edge, with the copy of the load flag in the handoff
+  if !busy & !qr_down & !go_busy & (ch[0] = CH_FULL | ch[1] = CH_FULL) then
+    wfound := false;
+    for b: bank_t do
+      if !wfound & !((det.hold & det.bank = b) | (pre.hold & pre.bank = b)
+                     | (frozen.valid & frozen.bank = b) | (newest.valid & newest.bank = b)
+#ifndef BUG_IGNORE_LOAD
+                     | (det_load_seen.busy & det_load_seen.bank = b)
+#endif
+                     ) then
+        w := b; wfound := true;
+      end;
+    end;
+    if wfound then
+      if ch[0] = CH_FULL then job_c := 0; else job_c := 1; end;
+      job_w := w;
+      job_n := !last_num;
+      busy := true;
+      stale := false;
+      ch[job_c] := CH_READING;
+      n_go_toggle := !go_toggle;
+    end;
+  end;
+
+  -- link down or done, of a job started before this edge
   if qr_down then
-    if busy then
+    if was_busy then
       other := 1 - job_c;
 #ifdef BUG_ABORT_KEEPS_STALE
       if ch[other] = CH_FULL then
@@ -323,7 +352,7 @@ begin
       undefine job_c; undefine job_w; undefine job_n;
     end;
   elsif done_pulse then
-    if !busy then error "done that the core does not expect"; end;
+    if !was_busy then error "done that the core does not expect"; end;
     assert done_n = job_n "done for another set";
     if !stale then
       assert job_n = !last_num "set published out of sequence";
@@ -342,14 +371,14 @@ begin
   -- estimator; est_bank is decoded from the flops before this edge
   found := false;
   for c: bank_t do
-    if !found & ch[c] = CH_FREE then t := c; found := true; end;
+    if !found & ch_before[c] = CH_FREE then t := c; found := true; end;
   end;
   for c: bank_t do
-    if !found & ch[c] = CH_WRITING then t := c; found := true; end;
+    if !found & ch_before[c] = CH_WRITING then t := c; found := true; end;
   end;
 #ifndef BUG_PILOT_OVER_READING
   for c: bank_t do
-    if !found & ch[c] = CH_FULL then t := c; found := true; end;
+    if !found & ch_before[c] = CH_FULL then t := c; found := true; end;
   end;
 #else
   for c: bank_t do
@@ -431,28 +460,10 @@ begin
     clear_load(det_load);
   endswitch;
 
-  -- go decision
-  if !busy & !qr_down & !go_busy & (ch[0] = CH_FULL | ch[1] = CH_FULL) then
-    wfound := false;
-    for b: bank_t do
-      if !wfound & !((det.hold & det.bank = b) | (pre.hold & pre.bank = b)
-                     | (frozen.valid & frozen.bank = b) | (newest.valid & newest.bank = b)
-#ifndef BUG_IGNORE_LOAD
-                     | (load_before.busy & load_before.bank = b)
-#endif
-                     ) then
-        w := b; wfound := true;
-      end;
-    end;
-    if wfound then
-      if ch[0] = CH_FULL then job_c := 0; else job_c := 1; end;
-      job_w := w;
-      job_n := !last_num;
-      busy := true;
-      stale := false;
-      ch[job_c] := CH_READING;
-      n_go_toggle := !go_toggle;
-    end;
+  if load_before.busy then
+    det_load_seen := load_before;
+  else
+    clear_load(det_load_seen);
   end;
 
   link_c_meta := n_link_c_meta;

@@ -50,6 +50,15 @@ module capture (
            + (value << 1) + value;
   endfunction
 
+  // -r / 3 modulo 2^13, so that div3_exact(a - r) = div3_exact(a) + minus_third(r)
+  function automatic logic [12:0] minus_third(input logic [1:0] r);
+    case (r)
+      2'd1:    return 13'h1555;
+      2'd2:    return 13'h0AAA;
+      default: return 13'h0000;
+    endcase
+  endfunction
+
   function automatic logic [17:0] symbol_base(input logic [2:0] symbol);
     case (symbol)
       3'd0:    return 18'd0;
@@ -202,43 +211,50 @@ module capture (
 
   // READ ADDRESS
   logic        rd_step1, rd_step2, rd_step3, rd_step4;
-  logic [12:0] rd_multiple;            // modulo 2^13
+  logic [12:0] rd_low;                 // address modulo 2^13
   logic [1:0]  rd_lane1, rd_lane2, rd_lane3, rd_lane4;
   logic [12:0] rd_word;
   logic        rd_busy1, rd_busy2, rd_busy3, rd_busy4;
-  logic [4:0]  digit_sum;
-  logic [15:0] rd_addr_wide;
   logic [1:0]  rd_mod3;
+  logic [1:0]  digit [8], pair [4], quad [2];
 
-  // 4 is 1 modulo 3, so the address modulo 3 is its base-4 digit sum modulo 3
-  assign rd_addr_wide = {1'b0, rd_addr};
+  function automatic logic [1:0] add_mod3(input logic [1:0] a, input logic [1:0] b);
+    logic [2:0] sum;
+    sum = 3'(a) + 3'(b);
+    return (sum >= 3'd3) ? 2'(sum - 3'd3) : sum[1:0];
+  endfunction
 
+  // 4 is 1 modulo 3, so the address modulo 3 is its base-4 digit sum modulo 3. The digits
+  // are reduced in a tree of residues, three LUTs deep. The residue is taken off in the next
+  // stage, as one more term of the division.
   always_comb begin
-    digit_sum = '0;
-    for (int i = 0; i < 8; i++) digit_sum = digit_sum + 5'(rd_addr_wide[2*i +: 2]);
+    for (int i = 0; i < 7; i++) digit[i] = rd_addr[2*i +: 2];
+    digit[7] = {1'b0, rd_addr[14]};
+    for (int i = 0; i < 4; i++) pair[i] = add_mod3(digit[2*i], digit[2*i+1]);
+    for (int i = 0; i < 2; i++) quad[i] = add_mod3(pair[2*i], pair[2*i+1]);
   end
 
-  assign rd_mod3 = 2'(digit_sum % 5'd3);
+  assign rd_mod3 = add_mod3(quad[0], quad[1]);
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      rd_step1    <= 1'b0;
-      rd_step2    <= 1'b0;
-      rd_multiple <= '0;
-      rd_lane1    <= '0;
-      rd_lane2    <= '0;
-      rd_word     <= '0;
-      rd_busy1    <= 1'b0;
-      rd_busy2    <= 1'b0;
+      rd_step1 <= 1'b0;
+      rd_step2 <= 1'b0;
+      rd_low   <= '0;
+      rd_lane1 <= '0;
+      rd_lane2 <= '0;
+      rd_word  <= '0;
+      rd_busy1 <= 1'b0;
+      rd_busy2 <= 1'b0;
     end else begin
-      rd_step1    <= rd_req;
-      rd_multiple <= rd_addr[12:0] - 13'(rd_mod3);
-      rd_lane1    <= rd_mod3;
-      rd_busy1    <= state == C_WRITING;
-      rd_step2    <= rd_step1;
-      rd_word     <= div3_exact(rd_multiple);
-      rd_lane2    <= rd_lane1;
-      rd_busy2    <= rd_busy1;
+      rd_step1 <= rd_req;
+      rd_low   <= rd_addr[12:0];
+      rd_lane1 <= rd_mod3;
+      rd_busy1 <= state == C_WRITING;
+      rd_step2 <= rd_step1;
+      rd_word  <= div3_exact(rd_low) + minus_third(rd_lane1);
+      rd_lane2 <= rd_lane1;
+      rd_busy2 <= rd_busy1;
     end
   end
 

@@ -34,46 +34,48 @@ module estimator (
   // INPUT REGISTER
   // The index compares are made on the way in, against the expected index for each of
   // the three things that can happen to the word ahead: taken, starting a pilot, or not.
-  logic        in_valid;
+  // The slot is compared there too, against the pilot slot that the word will see.
+  logic        in_valid, in_pilot;
   logic [71:0] in_data;
   logic [4:0]  in_slot;
-  logic [1:0]  in_type;
-  logic        in_zero, in_last, in_match, in_match_next, in_match_start;
-  logic        took, started;
-  logic [17:0] expect_index;
+  logic        in_zero, in_last, in_match, in_match_next, in_match_start, in_slot_match;
+  logic        took, started, starting;
+  logic [4:0]  pilot_slot;
+  logic [17:0] expect_index, expect_after;   // expect_after = expect_index + 3
 
   always_ff @(posedge core_clk or posedge core_rst) begin
     if (core_rst) begin
       in_valid       <= 1'b0;
+      in_pilot       <= 1'b0;
       in_data        <= '0;
       in_slot        <= '0;
-      in_type        <= '0;
       in_zero        <= 1'b0;
       in_last        <= 1'b0;
       in_match       <= 1'b0;
       in_match_next  <= 1'b0;
       in_match_start <= 1'b0;
+      in_slot_match  <= 1'b0;
     end else begin
       in_valid       <= smp_valid;
+      in_pilot       <= smp_valid && smp_type == 2'd1;
       in_data        <= smp_data;
       in_slot        <= smp_slot;
-      in_type        <= smp_type;
       in_zero        <= smp_index == '0;
       in_last        <= smp_index == LAST_INDEX;
       in_match       <= smp_index == expect_index;
-      in_match_next  <= smp_index == expect_index + 18'd3;
+      in_match_next  <= smp_index == expect_after;
       in_match_start <= smp_index == 18'd3;
+      in_slot_match  <= smp_slot == (starting ? in_slot : pilot_slot);
     end
   end
 
   // SEQUENCE
   logic        active, finishing, bank;
-  logic [4:0]  pilot_slot;
-  logic        is_first, is_next, index_ok, take, starting, dropping;
+  logic        is_first, is_next, index_ok, take, dropping;
 
   assign index_ok = started ? in_match_start : took ? in_match_next : in_match;
-  assign is_first = in_valid && in_type == 2'd1 && in_zero;
-  assign is_next  = active && in_valid && in_type == 2'd1 && index_ok && in_slot == pilot_slot;
+  assign is_first = in_pilot && in_zero;
+  assign is_next  = active && in_pilot && index_ok && in_slot_match;
   assign starting = is_first && !wset_invalidate;
   assign take     = starting || (is_next && !wset_invalidate);
   assign dropping = (active && (wset_invalidate || is_first || (in_valid && !is_next)))
@@ -108,6 +110,7 @@ module estimator (
       active       <= 1'b0;
       bank         <= 1'b0;
       expect_index <= '0;
+      expect_after <= 18'd3;
       pilot_slot   <= '0;
       half         <= 1'b0;
       word         <= '0;
@@ -115,7 +118,8 @@ module estimator (
       prbs         <= '1;
     end else begin
       if (take) begin
-        expect_index <= expect_index + 18'd3;
+        expect_index <= expect_after;
+        expect_after <= expect_after + 18'd3;
         sample       <= sample_next[3:0];
         if (sample_next[4]) prbs <= prbs_step2(prbs);
         if (word == 5'd31) begin
@@ -126,11 +130,13 @@ module estimator (
         end
       end
 
+      if (est_start) bank <= est_bank;
+
       if (starting) begin
         active       <= 1'b1;
-        bank         <= est_bank;
         pilot_slot   <= in_slot;
         expect_index <= 18'd3;
+        expect_after <= 18'd6;
         half         <= 1'b0;
         word         <= 5'd1;
         sample       <= 4'd3;
@@ -218,6 +224,7 @@ module estimator (
   // order, so each stream lane gets its own queue and the drain takes the heads in turn.
   logic [3:0]  wr_ptr [3], rd_ptr [3];
   logic [4:0]  fill [3];
+  logic [2:0]  ready;           // fill[k] != 0, kept beside the counts
   logic [29:0] head [3];
   logic [13:0] drain_addr;
   logic [1:0]  lane0, lane1;
@@ -268,8 +275,8 @@ module estimator (
   assign pair_clash = drain_pair[12:9] == 4'd9 && drain_pair[3:0] == 4'hF;
   // A pop in the cycle of a flush still writes an old word to the old bank, which is
   // harmless because a new pilot writes every address again.
-  assign pop0 = fill[lane0] != '0;
-  assign pop1 = pop0 && !drain_addr[0] && !pair_clash && fill[lane1] != '0;
+  assign pop0 = ready[lane0];
+  assign pop1 = pop0 && !drain_addr[0] && !pair_clash && ready[lane1];
 
   function automatic logic [33:0] store_word(input logic [29:0] entry);
     return {{2{entry[29]}}, entry[29:15], {2{entry[14]}}, entry[14:0]};
@@ -282,6 +289,7 @@ module estimator (
         rd_ptr[k] <= '0;
         fill[k]   <= '0;
       end
+      ready        <= '0;
       drain_addr   <= '0;
       lane0        <= '0;
       wr_valid     <= '0;
@@ -299,6 +307,7 @@ module estimator (
           rd_ptr[k] <= '0;
           fill[k]   <= '0;
         end
+        ready      <= '0;
         drain_addr <= '0;
         lane0      <= '0;
       end else begin
@@ -308,7 +317,9 @@ module estimator (
           pop  = (pop0 && lane0 == k[1:0]) || (pop1 && lane1 == k[1:0]);
           if (push) wr_ptr[k] <= wr_ptr[k] + 4'd1;
           if (pop) rd_ptr[k] <= rd_ptr[k] + 4'd1;
-          fill[k] <= fill[k] + {4'd0, push} - {4'd0, pop};
+          if (push && !pop) fill[k] <= fill[k] + 5'd1;
+          if (pop && !push) fill[k] <= fill[k] - 5'd1;
+          ready[k] <= push || fill[k] > 5'd1 || (ready[k] && !pop);
         end
 
         if (pop0) begin
@@ -329,25 +340,30 @@ module estimator (
   end
 
   // COMPLETION
-  // The handoff acts on start, done and drop in the cycle they are decoded, together
-  // with est_bank, so these three are not registered.
-  logic drained;
+  // Start, done and drop reach the handoff registered, a cycle after they are decoded, so
+  // that the handoff's table update starts at flops. The handoff gives est_bank in the cycle
+  // in which it sees the start, and the bank is taken then.
+  logic drained, done;
 
-  assign drained   = fill[0] == '0 && fill[1] == '0 && fill[2] == '0 && !s_valid && !p_valid
-                     && !c_valid;
-  assign est_start = starting;
-  assign est_drop  = dropping;
-  assign est_done  = finishing && !dropping && drained && wr_valid == '0;
+  assign drained = fill[0] == '0 && fill[1] == '0 && fill[2] == '0 && !s_valid && !p_valid
+                   && !c_valid;
+  assign done    = finishing && !dropping && drained && wr_valid == '0;
 
   always_ff @(posedge core_clk or posedge core_rst) begin
     if (core_rst) begin
       finishing  <= 1'b0;
+      est_start  <= 1'b0;
+      est_done   <= 1'b0;
+      est_drop   <= 1'b0;
       est_pilots <= '0;
       est_drops  <= '0;
     end else begin
-      if (dropping || est_done) finishing <= 1'b0;
+      if (dropping || done) finishing <= 1'b0;
       else if (s_last) finishing <= 1'b1;
-      est_pilots <= est_pilots + {15'd0, est_done};
+      est_start  <= starting;
+      est_done   <= done;
+      est_drop   <= dropping;
+      est_pilots <= est_pilots + {15'd0, done};
       est_drops  <= est_drops + {15'd0, dropping};
     end
   end

@@ -86,73 +86,66 @@ module host_parse #(
   end
 
   // OWN ADDRESS BYTES
-  // Selected by a case on the low index bits, which avoids index arithmetic in the path.
-  logic [7:0] mac_byte, ip_byte;
+  // The byte is compared with every byte of the own addresses at once, and a position
+  // flag of each byte picks the result, so no index decode is in the compare path.
+  logic [5:0] mac_differs;
+  logic [3:0] ip_differs;
 
   always_comb begin
-    case (index[2:0])
-      3'd0:    mac_byte = mac_addr[47:40];
-      3'd1:    mac_byte = mac_addr[39:32];
-      3'd2:    mac_byte = mac_addr[31:24];
-      3'd3:    mac_byte = mac_addr[23:16];
-      3'd4:    mac_byte = mac_addr[15:8];
-      default: mac_byte = mac_addr[7:0];
-    endcase
-    case (index[1:0])
-      2'd2:    ip_byte = ip_addr[31:24];    // byte 30
-      2'd3:    ip_byte = ip_addr[23:16];
-      2'd0:    ip_byte = ip_addr[15:8];
-      default: ip_byte = ip_addr[7:0];
-    endcase
+    for (int j = 0; j < 6; j++) mac_differs[j] = data != mac_addr[47 - 8*j -: 8];
+    for (int j = 0; j < 4; j++) ip_differs[j] = data != ip_addr[31 - 8*j -: 8];
   end
 
   // BYTE POSITION FLAGS
   // The position decode of the next byte is registered with the index, so the checks
-  // below see flags, not index compares.
+  // below see flags, not index compares. The decode takes the current index and a lead of
+  // one, which moves every constant down by one instead of adding to the index. Nothing
+  // tells 2047 from 2048 apart, so the saturated index needs no case of its own.
   localparam int P_MAC = 0, P_SRC = 1, P_TYPE = 2, P_SHA = 3, P_SPA = 4, P_TPA = 5;
-  localparam int P_SUM = 6, P_SRC_IP = 7, P_DST_IP = 8, P_IP_LEN = 9, P_SPORT = 10;
+  localparam int P_SUM = 6, P_SRC_IP = 7, P_IP_LEN = 9, P_SPORT = 10;
   localparam int P_DPORT_HI = 11, P_DPORT_LO = 12, P_UDP_LEN = 13, P_SEQ = 14, P_OP = 15;
   localparam int P_ADDR = 16, P_COUNT = 17, P_DATA = 18, P_ARP_END = 19, P_REQ_END = 20;
   localparam int P_14 = 21, P_15 = 22, P_16 = 23, P_17 = 24, P_18 = 25, P_19 = 26;
-  localparam int P_20 = 27, P_21 = 28, P_23 = 29;
+  localparam int P_20 = 27, P_21 = 28, P_23 = 29, P_MAC_BYTE = 30, P_IP_BYTE = 36;
 
-  function automatic logic [29:0] position(input logic [10:0] i);
-    logic [29:0] p;
+  function automatic logic [39:0] position(input logic [10:0] i, input int lead);
+    logic [39:0] p;
     p = '0;
-    p[P_MAC]      = i < 11'd6;
-    p[P_SRC]      = i >= 11'd6 && i < 11'd12;
-    p[P_TYPE]     = i == 11'd12 || i == 11'd13;
-    p[P_SHA]      = i >= 11'd22 && i < 11'd28;
-    p[P_SPA]      = i >= 11'd28 && i < 11'd32;
-    p[P_TPA]      = i >= 11'd38 && i < 11'd42;
-    p[P_SUM]      = i >= 11'd14 && i < 11'd34 && i[0];
-    p[P_SRC_IP]   = i >= 11'd26 && i < 11'd30;
-    p[P_DST_IP]   = i >= 11'd30 && i < 11'd34;
-    p[P_IP_LEN]   = i == 11'd16 || i == 11'd17;
-    p[P_SPORT]    = i == 11'd34 || i == 11'd35;
-    p[P_DPORT_HI] = i == 11'd36;
-    p[P_DPORT_LO] = i == 11'd37;
-    p[P_UDP_LEN]  = i == 11'd38 || i == 11'd39;
-    p[P_SEQ]      = i == 11'd42 || i == 11'd43;
-    p[P_OP]       = i == 11'd44;
-    p[P_ADDR]     = i >= 11'd46 && i < 11'd50;
-    p[P_COUNT]    = i == 11'd50 || i == 11'd51;
-    p[P_DATA]     = i >= 11'd54 && i < 11'd58;
-    p[P_ARP_END]  = i >= 11'd45;
-    p[P_REQ_END]  = i >= 11'd61;
-    p[P_14]       = i == 11'd14;
-    p[P_15]       = i == 11'd15;
-    p[P_16]       = i == 11'd16;
-    p[P_17]       = i == 11'd17;
-    p[P_18]       = i == 11'd18;
-    p[P_19]       = i == 11'd19;
-    p[P_20]       = i == 11'd20;
-    p[P_21]       = i == 11'd21;
-    p[P_23]       = i == 11'd23;
+    p[P_MAC]      = i < 11'(6 - lead);
+    p[P_SRC]      = i >= 11'(6 - lead) && i < 11'(12 - lead);
+    p[P_TYPE]     = i == 11'(12 - lead) || i == 11'(13 - lead);
+    p[P_SHA]      = i >= 11'(22 - lead) && i < 11'(28 - lead);
+    p[P_SPA]      = i >= 11'(28 - lead) && i < 11'(32 - lead);
+    p[P_TPA]      = i >= 11'(38 - lead) && i < 11'(42 - lead);
+    p[P_SUM]      = i >= 11'(14 - lead) && i < 11'(34 - lead) && (i[0] ^ lead[0]);
+    p[P_SRC_IP]   = i >= 11'(26 - lead) && i < 11'(30 - lead);
+    p[P_IP_LEN]   = i == 11'(16 - lead) || i == 11'(17 - lead);
+    p[P_SPORT]    = i == 11'(34 - lead) || i == 11'(35 - lead);
+    p[P_DPORT_HI] = i == 11'(36 - lead);
+    p[P_DPORT_LO] = i == 11'(37 - lead);
+    p[P_UDP_LEN]  = i == 11'(38 - lead) || i == 11'(39 - lead);
+    p[P_SEQ]      = i == 11'(42 - lead) || i == 11'(43 - lead);
+    p[P_OP]       = i == 11'(44 - lead);
+    p[P_ADDR]     = i >= 11'(46 - lead) && i < 11'(50 - lead);
+    p[P_COUNT]    = i == 11'(50 - lead) || i == 11'(51 - lead);
+    p[P_DATA]     = i >= 11'(54 - lead) && i < 11'(58 - lead);
+    p[P_ARP_END]  = i >= 11'(45 - lead);
+    p[P_REQ_END]  = i >= 11'(61 - lead);
+    p[P_14]       = i == 11'(14 - lead);
+    p[P_15]       = i == 11'(15 - lead);
+    p[P_16]       = i == 11'(16 - lead);
+    p[P_17]       = i == 11'(17 - lead);
+    p[P_18]       = i == 11'(18 - lead);
+    p[P_19]       = i == 11'(19 - lead);
+    p[P_20]       = i == 11'(20 - lead);
+    p[P_21]       = i == 11'(21 - lead);
+    p[P_23]       = i == 11'(23 - lead);
+    for (int j = 0; j < 6; j++) p[P_MAC_BYTE + j] = j >= lead && i == 11'(j - lead);
+    for (int j = 0; j < 4; j++) p[P_IP_BYTE + j] = i == 11'(30 + j - lead);
     return p;
   endfunction
 
-  logic [29:0] at;
+  logic [39:0] at;
   logic [10:0] index_next;
 
   assign index_next = index == '1 ? index : index + 11'd1;
@@ -161,7 +154,7 @@ module host_parse #(
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       index         <= '0;
-      at            <= position(11'd0);
+      at            <= position(11'd0, 0);
       dst_mine      <= 1'b1;
       dst_broadcast <= 1'b1;
       arp_ok        <= 1'b1;
@@ -195,7 +188,7 @@ module host_parse #(
 
       if (flush) begin
         index         <= '0;
-        at            <= position(11'd0);
+        at            <= position(11'd0, 0);
         dst_mine      <= 1'b1;
         dst_broadcast <= 1'b1;
         arp_ok        <= 1'b1;
@@ -205,13 +198,11 @@ module host_parse #(
       end else if (byte_valid) begin
         prev  <= data;
         index <= index_next;
-        at    <= position(index_next);
+        at    <= position(index, 1);
 
         // ETHERNET
-        if (at[P_MAC]) begin
-          if (data != mac_byte) dst_mine <= 1'b0;
-          if (data != 8'hFF) dst_broadcast <= 1'b0;
-        end
+        if ((at[P_MAC_BYTE +: 6] & mac_differs) != '0) dst_mine <= 1'b0;
+        if (at[P_MAC] && data != 8'hFF) dst_broadcast <= 1'b0;
         if (at[P_SRC]) src_mac <= {src_mac[39:0], data};
         if (at[P_TYPE]) ether_type <= {ether_type[7:0], data};
 
@@ -233,7 +224,7 @@ module host_parse #(
         if (at[P_23] && data != 8'h11) ip_ok <= 1'b0;
         if (at[P_IP_LEN]) ip_length <= {ip_length[7:0], data};
         if (at[P_SRC_IP]) src_ip <= {src_ip[23:0], data};
-        if (at[P_DST_IP] && data != ip_byte) ip_ok <= 1'b0;
+        if ((at[P_IP_BYTE +: 4] & ip_differs) != '0) ip_ok <= 1'b0;
 
         // UDP AND REQUEST
         if (at[P_SPORT]) req_port <= {req_port[7:0], data};
@@ -250,7 +241,7 @@ module host_parse #(
         // A frame must reach its last request byte (index 57) and carry the FCS after it.
         if (last) begin
           index         <= '0;
-          at            <= position(11'd0);
+          at            <= position(11'd0, 0);
           dst_mine      <= 1'b1;
           dst_broadcast <= 1'b1;
           arp_ok        <= 1'b1;

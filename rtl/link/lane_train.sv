@@ -35,13 +35,16 @@ module lane_train #(
 );
 
   // STATES
-  // One-hot, so that the next-state logic stays shallow at the link clock.
+  // One-hot, so that the next-state logic stays shallow at the link clock. A transition
+  // clears its own bit and sets the next one, so a bit depends only on its own state and
+  // the states that lead to it.
   localparam int STATES = 14;
   localparam int S_LOAD = 0, S_COARSE = 1, S_COARSE_MOVE = 2, S_SWEEP_LOAD = 3, S_SETTLE = 4;
   localparam int S_MEASURE = 5, S_SCAN = 6, S_CENTRE = 7, S_CENTRE_MOVE = 8, S_ALIGN = 9;
   localparam int S_DESKEW = 10, S_SKEW_CHECK = 11, S_LOCKING = 12, S_LOCKED = 13;
 
   logic [STATES-1:0] state;
+  logic              state_lost;
 
   function automatic logic [STATES-1:0] one_hot(input int index);
     return STATES'(1) << index;
@@ -314,21 +317,21 @@ module lane_train #(
             ctl_clear_hunt <= 1'b1;
           end
           if (t_15) begin
-            state <= one_hot(S_COARSE);
+            {state[S_LOAD], state[S_COARSE]} <= 2'b01;
           end
         end
 
         // block phase of each lane at coarse taps 16 apart
         if (state[S_COARSE]) begin
           if (all_found && t_after2) begin
-            state     <= one_hot(S_SWEEP_LOAD);
+            {state[S_COARSE], state[S_SWEEP_LOAD]} <= 2'b01;
           end else if (t_255) begin
             step  <= '0;
             if (coarse_index == 3'd7) begin
-              state <= one_hot(S_LOAD);
+              {state[S_COARSE], state[S_LOAD]} <= 2'b01;
             end else begin
               coarse_index <= coarse_index + 3'd1;
-              state        <= one_hot(S_COARSE_MOVE);
+              {state[S_COARSE], state[S_COARSE_MOVE]} <= 2'b01;
             end
           end
         end
@@ -338,7 +341,7 @@ module lane_train #(
             moves <= '1;
             step     <= step + 7'd1;
             if (step_is_15) begin
-              state <= one_hot(S_COARSE);
+              {state[S_COARSE_MOVE], state[S_COARSE]} <= 2'b01;
             end
           end
         end
@@ -348,13 +351,13 @@ module lane_train #(
           sweep_tap <= '0;
           if (t_zero) ctl_load <= 1'b1;
           if (t_31) begin
-            state <= one_hot(S_SETTLE);
+            {state[S_SWEEP_LOAD], state[S_SETTLE]} <= 2'b01;
           end
         end
 
         if (state[S_SETTLE]) begin
           if (t_7) begin
-            state       <= one_hot(S_MEASURE);
+            {state[S_SETTLE], state[S_MEASURE]} <= 2'b01;
             ctl_measure <= 1'b1;
           end
         end
@@ -362,7 +365,7 @@ module lane_train #(
         if (state[S_MEASURE]) begin
           if (t_measure_off) ctl_measure <= 1'b0;
           if (t_measure_end) begin
-            state <= one_hot(S_SCAN);
+            {state[S_MEASURE], state[S_SCAN]} <= 2'b01;
           end
         end
 
@@ -370,9 +373,9 @@ module lane_train #(
           if (t_scan_end) begin
             ctl_tap_done <= 1'b1;
             if (sweep_tap == 7'd127) begin
-              state <= one_hot(S_CENTRE);
+              {state[S_SCAN], state[S_CENTRE]} <= 2'b01;
             end else begin
-              state     <= one_hot(S_SETTLE);
+              {state[S_SCAN], state[S_SETTLE]} <= 2'b01;
               moves     <= '1;
               sweep_tap <= sweep_tap + 7'd1;
             end
@@ -384,19 +387,19 @@ module lane_train #(
           step      <= '0;
           if (t_zero) ctl_load <= 1'b1;
           if (t_15) begin
-            state <= one_hot(S_CENTRE_MOVE);
+            {state[S_CENTRE], state[S_CENTRE_MOVE]} <= 2'b01;
           end
         end
 
         if (state[S_CENTRE_MOVE]) begin
           if (move_check && move_wanted) moves[move_lane] <= 1'b1;
           if (centre_check && step_zero && eye_short) begin
-            state <= one_hot(S_LOAD);
+            {state[S_CENTRE_MOVE], state[S_LOAD]} <= 2'b01;
           end
           if (t_sixteenth) begin
             step <= step + 7'd1;
             if (step_is_127) begin
-              state          <= one_hot(S_ALIGN);
+              {state[S_CENTRE_MOVE], state[S_ALIGN]} <= 2'b01;
               ctl_clear_hunt <= 1'b1;
             end
           end
@@ -405,10 +408,10 @@ module lane_train #(
         // bit slip and block phase at the centre tap
         if (state[S_ALIGN]) begin
           if (all_found && t_after2) begin
-            state         <= one_hot(S_DESKEW);
+            {state[S_ALIGN], state[S_DESKEW]} <= 2'b01;
             latest_offset <= '0;
           end else if (t_last) begin
-            state <= one_hot(S_LOAD);
+            {state[S_ALIGN], state[S_LOAD]} <= 2'b01;
           end
         end
 
@@ -417,7 +420,7 @@ module lane_train #(
           if (scan_lane != 5'd0 && $signed(scan_offset) > $signed(latest_offset))
             latest_offset <= scan_offset;
           if (t_deskew_end) begin
-            state <= one_hot(S_SKEW_CHECK);
+            {state[S_DESKEW], state[S_SKEW_CHECK]} <= 2'b01;
           end
         end
 
@@ -430,10 +433,10 @@ module lane_train #(
             blocks    <= '0;
             bad_syncs <= '0;
             if (all_skew_ok) begin
-              state <= one_hot(S_LOCKING);
+              {state[S_SKEW_CHECK], state[S_LOCKING]} <= 2'b01;
             end else begin
-              if (align_tries == 3'd3) state <= one_hot(S_LOAD);
-              else state <= one_hot(S_ALIGN);
+              if (align_tries == 3'd3) {state[S_SKEW_CHECK], state[S_LOAD]} <= 2'b01;
+              else {state[S_SKEW_CHECK], state[S_ALIGN]} <= 2'b01;
               align_tries    <= align_tries + 3'd1;
               ctl_clear_hunt <= 1'b1;
             end
@@ -443,12 +446,12 @@ module lane_train #(
         if (state[S_LOCKING]) begin
           if (sync_check) begin
             if (!sync_good) begin
-              if (align_tries == 3'd3) state <= one_hot(S_LOAD);
-              else state <= one_hot(S_ALIGN);
+              if (align_tries == 3'd3) {state[S_LOCKING], state[S_LOAD]} <= 2'b01;
+              else {state[S_LOCKING], state[S_ALIGN]} <= 2'b01;
               align_tries    <= align_tries + 3'd1;
               ctl_clear_hunt <= 1'b1;
             end else if (blocks == 7'(LOCK_BLOCKS - 1)) begin
-              state  <= one_hot(S_LOCKED);
+              {state[S_LOCKING], state[S_LOCKED]} <= 2'b01;
               lock   <= 1'b1;
               blocks <= '0;
             end else begin
@@ -465,7 +468,7 @@ module lane_train #(
             if (!sync_good) begin
               bad_syncs <= bad_syncs + 2'd1;
               if (bad_syncs == 2'd3) begin
-                state     <= one_hot(S_LOAD);
+                {state[S_LOCKED], state[S_LOAD]} <= 2'b01;
                 lock      <= 1'b0;
                 lock_lost <= 1'b1;
               end
@@ -473,8 +476,16 @@ module lane_train #(
           end
         end
 
-        if (state == '0) state <= one_hot(S_LOAD);
+        // An upset that clears every state bit restarts training. The check is registered,
+        // so the restart comes a cycle later, when the vector is still empty, and only the
+        // S_LOAD bit needs setting.
+        if (state_lost) state[S_LOAD] <= 1'b1;
     end
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) state_lost <= 1'b0;
+    else state_lost <= state == '0;
   end
 
 endmodule

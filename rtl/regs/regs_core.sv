@@ -76,14 +76,58 @@ module regs_core #(
   reg_counter u_qam    (.clk, .rst, .event_in(qam_valid),    .count(qam_count));
   reg_counter u_reader (.clk, .rst, .event_in(reader_error), .count(reader_count));
 
+  // READ SELECT
+  // The host holds the address from before its request toggle, so the address decode is
+  // registered here. That takes the crossing out of the read path and leaves the read word
+  // an AND-OR of one-hot flags.
+  localparam int R_SCHED0 = 0, R_SCHED1 = 1, R_CAPTURE = 2, R_ARM = 3, R_CAP_STATUS = 4;
+  localparam int R_CAL = 5, R_STATUS = 6, R_SMP = 7, R_TX = 8, R_SOFT = 9, R_QAM = 10;
+  localparam int R_READER = 11, REGISTERS = 12;
+  // register r answers at OFFSETS[12r+11:12r]
+  localparam logic [12*REGISTERS-1:0] OFFSETS = {
+      12'h014, 12'h013, 12'h012, 12'h011, 12'h010, 12'h009, 12'h008, 12'h006, 12'h005, 12'h004,
+      12'h001, 12'h000};
+
+  logic [REGISTERS-1:0] select;
+  logic                 capture_read, capture_in_range;
+  logic [14:0]          capture_addr;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      select           <= '0;
+      capture_read     <= 1'b0;
+      capture_in_range <= 1'b0;
+      capture_addr     <= '0;
+    end else begin
+      for (int r = 0; r < REGISTERS; r++) select[r] <= bus_addr[11:0] == OFFSETS[12*r +: 12];
+      capture_read     <= bus_addr[16];
+      capture_in_range <= bus_addr[15:0] < 16'(CAPTURE_WORDS);
+      capture_addr     <= bus_addr[14:0];
+    end
+  end
+
+  logic [31:0] read_word;
+
+  always_comb begin
+    read_word = '0;
+    if (select[R_SCHED0]) read_word |= sched_type[31:0];
+    if (select[R_SCHED1]) read_word |= {24'd0, sched_type[39:32]};
+    if (select[R_CAPTURE])
+      read_word |= {8'd0, cap_frame, 1'b0, cap_symbol, 3'd0, cap_slot, 3'd0, cap_source};
+    if (select[R_CAP_STATUS]) read_word |= {3'd0, cap_words, 13'd0, cap_done, cap_writing, cap_armed};
+    if (select[R_STATUS])
+      read_word |= {27'd0, soft_mute, pre_set_valid, det_set_valid, cal_pending, coef_valid};
+    if (select[R_SMP]) read_word |= smp_count;
+    if (select[R_TX]) read_word |= tx_count;
+    if (select[R_SOFT]) read_word |= soft_count;
+    if (select[R_QAM]) read_word |= qam_count;
+    if (select[R_READER]) read_word |= reader_count;
+  end
+
   // REGISTER ACCESS
   // SCHED0 is staged and both words of the schedule change together on the SCHED1
   // write, so the frame timing never sees half a schedule.
   logic [31:0] sched_low;
-  logic        capture_read, capture_in_range;
-
-  assign capture_read     = bus_addr[16];
-  assign capture_in_range = bus_addr[15:0] < 16'(CAPTURE_WORDS);
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -115,7 +159,7 @@ module regs_core #(
           bus_rdata  <= '0;
         end else begin
           cap_rd_req  <= 1'b1;
-          cap_rd_addr <= bus_addr[14:0];
+          cap_rd_addr <= capture_addr;
         end
       end
 
@@ -127,42 +171,23 @@ module regs_core #(
 
       if (bus_req && !capture_read) begin
         bus_ack    <= 1'b1;
-        bus_status <= 2'd0;
-        bus_rdata  <= '0;
-        case (bus_addr[11:0])
-          12'h000: begin
-            bus_rdata <= sched_type[31:0];
-            if (bus_we) sched_low <= bus_wdata;
+        bus_status <= (select == '0) ? 2'd1 : 2'd0;
+        bus_rdata  <= read_word;
+        if (bus_we) begin
+          if (select[R_SCHED0]) sched_low <= bus_wdata;
+          if (select[R_SCHED1]) sched_type <= {bus_wdata[7:0], sched_low};
+          if (select[R_CAPTURE]) begin
+            cap_source <= bus_wdata[0];
+            cap_slot   <= bus_wdata[8:4];
+            cap_symbol <= bus_wdata[14:12];
+            cap_frame  <= bus_wdata[23:16];
           end
-          12'h001: begin
-            bus_rdata[7:0] <= sched_type[39:32];
-            if (bus_we) sched_type <= {bus_wdata[7:0], sched_low};
+          if (select[R_ARM]) begin
+            cap_arm    <= bus_wdata[0];
+            cap_cancel <= bus_wdata[1];
           end
-          12'h004: begin
-            bus_rdata <= {8'd0, cap_frame, 1'b0, cap_symbol, 3'd0, cap_slot, 3'd0, cap_source};
-            if (bus_we) begin
-              cap_source <= bus_wdata[0];
-              cap_slot   <= bus_wdata[8:4];
-              cap_symbol <= bus_wdata[14:12];
-              cap_frame  <= bus_wdata[23:16];
-            end
-          end
-          12'h005: begin
-            if (bus_we) begin
-              cap_arm    <= bus_wdata[0];
-              cap_cancel <= bus_wdata[1];
-            end
-          end
-          12'h006: bus_rdata <= {3'd0, cap_words, 13'd0, cap_done, cap_writing, cap_armed};
-          12'h008: if (bus_we) cal_request <= bus_wdata[0];
-          12'h009: bus_rdata[4:0] <= {soft_mute, pre_set_valid, det_set_valid, cal_pending, coef_valid};
-          12'h010: bus_rdata <= smp_count;
-          12'h011: bus_rdata <= tx_count;
-          12'h012: bus_rdata <= soft_count;
-          12'h013: bus_rdata <= qam_count;
-          12'h014: bus_rdata <= reader_count;
-          default: bus_status <= 2'd1;
-        endcase
+          if (select[R_CAL]) cal_request <= bus_wdata[0];
+        end
       end
     end
   end

@@ -59,6 +59,42 @@ module regs_lane #(
       .bus_req, .bus_we, .bus_addr, .bus_wdata, .bus_ack, .bus_status, .bus_rdata
   );
 
+  // READ SELECT
+  // The host holds the address from before its request toggle, so the address decode is
+  // registered here. That takes the crossing out of the read path and leaves the read word
+  // an AND-OR of one-hot flags.
+  localparam int R_L_TX = 0, R_TRIG = 1, R_TRIG_COUNTS = 2, R_TX = 3, R_TX_LATE = 4;
+  localparam int R_TX_MISSING = 5, R_TX_STRAY = 6, R_UP = 7, R_UP_WINDOWS = 8, R_UP_LATE = 9;
+  localparam int R_UP_MISSING = 10, REGISTERS = 11;
+  // register r answers at OFFSETS[12r+11:12r]
+  localparam logic [12*REGISTERS-1:0] OFFSETS = {
+      12'h013, 12'h012, 12'h011, 12'h010, 12'h00B, 12'h00A, 12'h009, 12'h008, 12'h005, 12'h004,
+      12'h000};
+
+  logic [REGISTERS-1:0] select;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) select <= '0;
+    else for (int r = 0; r < REGISTERS; r++) select[r] <= bus_addr[11:0] == OFFSETS[12*r +: 12];
+  end
+
+  logic [31:0] read_word;
+
+  always_comb begin
+    read_word = '0;
+    if (select[R_L_TX]) read_word |= {16'd0, l_tx};
+    if (select[R_TRIG]) read_word |= {28'd0, event_overrun, frame_valid, trig_missing_seen, trig_synced};
+    if (select[R_TRIG_COUNTS]) read_word |= {tx_jumps, realigns, trig_misses, trig_resyncs};
+    if (select[R_TX]) read_word |= {30'd0, tx_muted, tx_training};
+    if (select[R_TX_LATE]) read_word |= {16'd0, tx_late_words};
+    if (select[R_TX_MISSING]) read_word |= {16'd0, tx_missing_words};
+    if (select[R_TX_STRAY]) read_word |= {16'd0, tx_stray_words};
+    if (select[R_UP]) read_word |= {19'd0, up_window_slot, 6'd0, up_window_open, up_training};
+    if (select[R_UP_WINDOWS]) read_word |= {16'd0, up_windows};
+    if (select[R_UP_LATE]) read_word |= {16'd0, up_late_vectors};
+    if (select[R_UP_MISSING]) read_word |= {16'd0, up_missing_vectors};
+  end
+
   // REGISTER ACCESS
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -69,25 +105,9 @@ module regs_lane #(
     end else begin
       bus_ack <= bus_req;
       if (bus_req) begin
-        bus_status <= 2'd0;
-        bus_rdata  <= '0;
-        case (bus_addr[11:0])
-          12'h000: begin
-            bus_rdata[15:0] <= l_tx;
-            if (bus_we) l_tx <= bus_wdata[15:0];
-          end
-          12'h004: bus_rdata[3:0] <= {event_overrun, frame_valid, trig_missing_seen, trig_synced};
-          12'h005: bus_rdata <= {tx_jumps, realigns, trig_misses, trig_resyncs};
-          12'h008: bus_rdata[1:0] <= {tx_muted, tx_training};
-          12'h009: bus_rdata[15:0] <= tx_late_words;
-          12'h00A: bus_rdata[15:0] <= tx_missing_words;
-          12'h00B: bus_rdata[15:0] <= tx_stray_words;
-          12'h010: bus_rdata[12:0] <= {up_window_slot, 6'd0, up_window_open, up_training};
-          12'h011: bus_rdata[15:0] <= up_windows;
-          12'h012: bus_rdata[15:0] <= up_late_vectors;
-          12'h013: bus_rdata[15:0] <= up_missing_vectors;
-          default: bus_status <= 2'd1;
-        endcase
+        bus_status <= (select == '0) ? 2'd1 : 2'd0;
+        bus_rdata  <= read_word;
+        if (bus_we && select[R_L_TX]) l_tx <= bus_wdata[15:0];
       end
     end
   end

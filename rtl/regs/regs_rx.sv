@@ -52,13 +52,40 @@ module regs_rx #(
       .bus_req, .bus_we, .bus_addr, .bus_wdata, .bus_ack, .bus_status, .bus_rdata
   );
 
-  // LANE WORDS
-  logic [3:0]  lane;
-  logic [31:0] lane_word;
+  // READ SELECT
+  // The host holds the address from before its request toggle, so the address decode is
+  // registered here. That takes the crossing out of the read path and leaves the read word
+  // an AND-OR of one-hot flags, one a register and one a lane.
+  localparam int REGISTERS = 5;
 
-  assign lane      = bus_addr[3:0];
-  assign lane_word = {15'd0, lane_at_end[lane], 2'd0, lane_word_delay[2*lane +: 2],
-                      2'd0, lane_slip[2*lane +: 2], 1'b0, lane_tap[7*lane +: 7]};
+  logic [REGISTERS-1:0] select;
+  logic [LANES-1:0]     lane_select;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      select      <= '0;
+      lane_select <= '0;
+    end else begin
+      for (int r = 0; r < REGISTERS; r++) select[r] <= bus_addr[11:0] == 12'(r);
+      for (int l = 0; l < LANES; l++) lane_select[l] <= bus_addr[11:0] == 12'(16 + l);
+    end
+  end
+
+  logic [31:0] read_word;
+
+  always_comb begin
+    read_word = '0;
+    if (select[0]) read_word |= {16'd0, train_state, 2'd0, rf_epoch, 3'd0, far_mute, far_train, far_lock_stable, far_lock,
+                           rx_lock};
+    if (select[1]) read_word |= {11'd0, last_slot, 4'd0, last_block};
+    if (select[2]) read_word |= {16'd0, crc_errors};
+    if (select[3]) read_word |= {16'd0, lock_losses};
+    if (select[4]) read_word |= {16'd0, fifo_drops};
+    for (int l = 0; l < LANES; l++)
+      if (lane_select[l])
+        read_word |= {15'd0, lane_at_end[l], 2'd0, lane_word_delay[2*l +: 2], 2'd0,
+                      lane_slip[2*l +: 2], 1'b0, lane_tap[7*l +: 7]};
+  end
 
   // REGISTER ACCESS
   always_ff @(posedge clk or posedge rst) begin
@@ -69,21 +96,8 @@ module regs_rx #(
     end else begin
       bus_ack <= bus_req;
       if (bus_req) begin
-        bus_status <= 2'd0;
-        bus_rdata  <= '0;
-        if (bus_addr[11:4] == 8'h01 && 32'(lane) < LANES) begin
-          bus_rdata <= lane_word;
-        end else begin
-          case (bus_addr[11:0])
-            12'h000: bus_rdata[15:0] <= {train_state, 2'd0, rf_epoch, 3'd0, far_mute, far_train,
-                                         far_lock_stable, far_lock, rx_lock};
-            12'h001: bus_rdata[20:0] <= {last_slot, 4'd0, last_block};
-            12'h002: bus_rdata[15:0] <= crc_errors;
-            12'h003: bus_rdata[15:0] <= lock_losses;
-            12'h004: bus_rdata[15:0] <= fifo_drops;
-            default: bus_status <= 2'd1;
-          endcase
-        end
+        bus_status <= (select == '0 && lane_select == '0) ? 2'd1 : 2'd0;
+        bus_rdata  <= read_word;
       end
     end
   end

@@ -105,7 +105,7 @@ module handoff (
   logic [3:0] n_det_num, n_pre_num;
   logic       n_frozen_valid, n_frozen_bank;
   logic [3:0] n_frozen_num;
-  logic       n_go_send, publish, discard;
+  logic       publish, discard;
   logic       est_found, est_target;
 
   // Bank for the next pilot, decoded from the table before any update of this cycle. A
@@ -123,10 +123,60 @@ module handoff (
 
   assign est_bank = est_target;
 
-  // The update runs in one cycle, in this order: link and done, estimator, relock,
-  // readers, go. Later steps see earlier results of the same cycle, as in the model.
+  // LOAD FLAGS
+  // The store's load flags are an OR of its pipeline flops, so the go decision takes a
+  // registered copy. A new load keeps its bank held through the reader state until the
+  // copy has caught up, because it starts on the reader's own bank or the newest one.
+  logic det_load_seen, det_load_seen_bank, pre_load_seen, pre_load_seen_bank;
+
+  always_ff @(posedge core_clk or posedge core_rst) begin
+    if (core_rst) begin
+      det_load_seen      <= 1'b0;
+      det_load_seen_bank <= 1'b0;
+      pre_load_seen      <= 1'b0;
+      pre_load_seen_bank <= 1'b0;
+    end else begin
+      det_load_seen      <= det_load_busy;
+      det_load_seen_bank <= det_load_bank;
+      pre_load_seen      <= pre_load_busy;
+      pre_load_seen_bank <= pre_load_bank;
+    end
+  end
+
+  // GO
+  // The go decision reads only flops, so it comes first in the cycle and the steps after it
+  // see the job it starts. A bank that a reader takes in this cycle is the newest or the
+  // frozen bank, which are held already, so the choice stays safe.
+  logic [1:0] held;
+  logic       go_fire, pick_ch, pick_w;
+
   always_comb begin
-    logic target, wfound, w;
+    for (int b = 0; b < 2; b++)
+      held[b] = (det_hold && det_bank == b[0]) || (pre_hold && pre_bank == b[0])
+             || (frozen_valid && frozen_bank == b[0]) || (newest_valid && newest_bank == b[0])
+             || (det_load_seen && det_load_seen_bank == b[0])
+             || (pre_load_seen && pre_load_seen_bank == b[0]);
+    pick_ch = ch_state[0] != CH_FULL;
+    pick_w  = held[0];
+    go_fire = !busy && !qr_down && !go_busy && !(held[0] && held[1])
+           && (ch_state[0] == CH_FULL || ch_state[1] == CH_FULL);
+  end
+
+  // NUMBER CHECKS
+  // A reader with a set takes only its number plus one. Both possible newest numbers are
+  // compared, the one in the table and the one a done of this cycle publishes, so that the
+  // compare runs beside the done step instead of after it.
+  logic det_next_table, det_next_job, pre_next_table, pre_next_job;
+
+  assign det_next_table = newest_num == det_num + 4'd1;
+  assign det_next_job   = job_n == det_num + 4'd1;
+  assign pre_next_table = newest_num == pre_num + 4'd1;
+  assign pre_next_job   = job_n == pre_num + 4'd1;
+
+  // The update runs in one cycle, in this order: go, link and done, estimator, relock,
+  // readers. Later steps see earlier results of the same cycle, as in the model.
+  always_comb begin
+    logic target;
 
     n_ch_state     = ch_state;
     n_busy         = busy;
@@ -149,14 +199,11 @@ module handoff (
     n_frozen_valid = frozen_valid;
     n_frozen_bank  = frozen_bank;
     n_frozen_num   = frozen_num;
-    n_go_send      = 1'b0;
     publish        = 1'b0;
     discard        = 1'b0;
     target         = est_target;
-    wfound         = 1'b0;
-    w              = 1'b0;
 
-    // link down or done
+    // link down or done, of a job started before this cycle
     if (qr_down) begin
       if (busy) begin
         n_ch_state[job_c] = (stale || ch_state[!job_c] == CH_FULL) ? CH_FREE : CH_FULL;
@@ -204,9 +251,22 @@ module handoff (
       n_frozen_valid = 1'b0;
     end
 
+    // go, written after the relock but equal to taking it first. The steps above can only
+    // free the picked FULL bank, which they would leave alone as READING, and a job started
+    // in a relock cycle is stale at once. A pilot start on the picked bank, which the tables
+    // never allow, is the one case that would differ, so it is left out.
+    if (go_fire) begin
+      n_job_c = pick_ch;
+      n_job_w = pick_w;
+      n_job_n = last_num + 4'd1;
+      n_busy  = 1'b1;
+      n_stale = wset_invalidate;
+      if (!(est_start && target == pick_ch)) n_ch_state[pick_ch] = CH_READING;
+    end
+
     // detector boundary
     if (det_slot_start) begin
-      if (n_newest_valid && (!n_det_valid || n_newest_num == n_det_num + 4'd1)) begin
+      if (n_newest_valid && (!n_det_valid || (publish ? det_next_job : det_next_table))) begin
         n_det_valid = 1'b1;
         n_det_hold  = 1'b1;
         n_det_bank  = n_newest_bank;
@@ -218,7 +278,7 @@ module handoff (
 
     // precoder freeze and boundary
     if (pre_freeze) begin
-      n_frozen_valid = n_newest_valid && (!n_pre_valid || n_newest_num == n_pre_num + 4'd1);
+      n_frozen_valid = n_newest_valid && (!n_pre_valid || (publish ? pre_next_job : pre_next_table));
       n_frozen_bank  = n_newest_bank;
       n_frozen_num   = n_newest_num;
     end else if (pre_slot_start) begin
@@ -230,30 +290,6 @@ module handoff (
         n_frozen_valid = 1'b0;
       end else if (!n_pre_valid) begin
         n_pre_hold = 1'b0;
-      end
-    end
-
-    // go, with the load flags of the store as registered
-    if (!n_busy && !qr_down && !go_busy
-        && (n_ch_state[0] == CH_FULL || n_ch_state[1] == CH_FULL)) begin
-      for (int b = 0; b < 2; b++)
-        if (!wfound
-            && !(n_det_hold && n_det_bank == b[0]) && !(n_pre_hold && n_pre_bank == b[0])
-            && !(n_frozen_valid && n_frozen_bank == b[0])
-            && !(n_newest_valid && n_newest_bank == b[0])
-            && !(det_load_busy && det_load_bank == b[0])
-            && !(pre_load_busy && pre_load_bank == b[0])) begin
-          w = b[0];
-          wfound = 1'b1;
-        end
-      if (wfound) begin
-        n_job_c   = (n_ch_state[0] == CH_FULL) ? 1'b0 : 1'b1;
-        n_job_w   = w;
-        n_job_n   = n_last_num + 4'd1;
-        n_busy    = 1'b1;
-        n_stale   = 1'b0;
-        n_ch_state[n_job_c] = CH_READING;
-        n_go_send = 1'b1;
       end
     end
   end
@@ -310,12 +346,15 @@ module handoff (
     end
   end
 
-  assign go_send = n_go_send;
+  assign go_send = go_fire;
   assign go_ch   = job_c;
   assign go_w    = job_w;
   assign go_num  = job_n;
 
-  assign det_valid_next    = n_det_valid;
+  // Equal to n_det_valid: at a boundary the detector either takes the newest set or keeps a
+  // valid one, so the number check drops out and the store's load latch does not wait for it.
+  assign det_valid_next    = (det_valid || (det_slot_start && (newest_valid || publish)))
+                             && !wset_invalidate;
   assign det_bank_next     = n_det_bank;
   assign pre_valid_next    = n_pre_valid;
   assign pre_bank_next     = n_pre_bank;

@@ -198,7 +198,7 @@ module tb_est;
     clear_log();
     est_bank <= bank[0];
     play(pilot, 0, STREAM - 1, 3, 1, gap);
-    wait_done(name, gap == 0 ? 26 : -1);
+    wait_done(name, gap == 0 ? 27 : -1);
     check({name, ".start"}, start_count == 1 && drop_count == 0 && !fault("start"),
           $sformatf("%0d starts, %0d drops", start_count, drop_count));
     check_cover(name, bank);
@@ -265,10 +265,10 @@ module tb_est;
       repeat (2) core_tick();
       check("restart.drop", drop_count == 1 && start_count == 1 && drop_edge == start_edge
             && !fault("drop"),
-            $sformatf("%0d drops, %0d starts in the cycle after the word", drop_count, start_count));
+            $sformatf("%0d drops and %0d starts, in one cycle", drop_count, start_count));
       clear_log();
       play(NOMINAL_B, 1, STREAM - 1, 8, 1, 0);
-      wait_done("restart", 26);
+      wait_done("restart", 27);
       read_bank("restart", 1, NOMINAL_B);
       check("restart.count", est_drops == drops_before + 1 && est_pilots == pilots_before + 1
             && !fault("count"),
@@ -280,7 +280,7 @@ module tb_est;
       play(NOMINAL_A, 0, 5000, 9, 1, 0);
       est_bank <= 1'b1;
       play(EXTREME_RANDOM, 0, STREAM - 1, 9, 1, 0);
-      wait_done("restart_other_bank", 26);
+      wait_done("restart_other_bank", 27);
       read_bank("restart_other_bank", 1, EXTREME_RANDOM);
     end
 
@@ -354,7 +354,7 @@ module tb_est;
       #1 core_rst = 1'b0;
       est_bank <= 1'b0;
       play(EXTREME_SUM, 0, STREAM - 1, 13, 1, 0);
-      wait_done("core_reset", 26);
+      wait_done("core_reset", 27);
       check_cover("core_reset", 0);
       read_bank("core_reset", 0, EXTREME_SUM);
       check("core_reset.count", est_pilots == 1 && est_drops == 0 && start_count == 1,
