@@ -1,0 +1,87 @@
+# Full-size run 3
+
+Run 3 is the first full-size run of the card after the QR engine was narrowed (runs/qr-ooc-10). We ran `make top-full` on a clean worktree of commit 642fa5c: `flow/synth_top.sh`, then `flow/pnr_top.sh` on seeds 1 to 4 side by side (nextpnr-ecp5 0.11.1, `--85k --package CABGA554 --speed 7 --placer static --router router2 --lpf constraints/mimo.lpf`, no allow-fail or allow-unconstrained option, the crossing check as the post-route script). Commit 642fa5c does not yet have the precoder pacing, the detector's missing-word rule, the up-link entry check or the shallower handoff and register logic, which came later the same day. None of them changes the size of the card by more than a few hundred LUT4.
+
+## Resources
+
+The card now fits with room to spare.
+
+| Resource | Run 2 (runs/full-2) | Run 3 | Device |
+|---|---|---|---|
+| LUT4 (nextpnr count) | 79,476 | 63,957 (76%) | 83,640 |
+| TRELLIS_COMB | 83,521 | 67,976 (81%) | 83,640 |
+| TRELLIS_FF | 56,955 | 53,156 (63%) | 83,640 |
+| DP16KD | 153 | 178 (85%) | 208 |
+| MULT18X18D | 135 | 135 (86%) | 156 |
+| TRELLIS_IO | 61 | 61 | 365 |
+
+Every seed placed in about 15 minutes. The legalised wirelength fell from 1.69 M (run 2) to 0.96 M on seed 1.
+
+![placement, seed 4](placed.png)
+
+Each square is one tile of seed 4, its red level the share of its logic sites in use. Blue squares hold a used block RAM or multiplier (`flow/placement_png.py` on nextpnr's `placed.svg`).
+
+## Placer estimates
+
+Before routing, in MHz:
+
+| Clock | Required | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| ref_clk_in | 30.72 | 146.0 | 117.9 | 152.3 | 155.6 |
+| osc_clk (sys_clk) | 125 | 65.2 FAIL | 78.5 FAIL | 77.3 FAIL | 81.3 FAIL |
+| rgmii_rxc (eth_rx_clk) | 125 | 229.9 | 186.7 | 230.0 | 139.1 |
+| lane_clk | 122.88 | 73.6 FAIL | 85.8 FAIL | 83.1 FAIL | 80.7 FAIL |
+| rx_sclk | 122.88 | 108.5 FAIL | 137.0 | 109.6 FAIL | 138.4 |
+| dn_sclk | 122.88 | 129.5 | 145.0 | 78.5 FAIL | 145.0 |
+| core_clk | 92.16 | 40.0 FAIL | 39.8 FAIL | 53.0 FAIL | 49.9 FAIL |
+| qr_clk | 76.8 | 56.1 FAIL | 57.2 FAIL | 61.3 FAIL | 76.4 FAIL |
+
+## Routing
+
+router2 did not converge on any seed. Its overuse fell for four to eight iterations and then rose again:
+
+```
+seed 1  Info:     iter=6 wires=1522122 overused=58320 overuse=60986 archfail=NA
+seed 2  Info:     iter=6 wires=1513598 overused=56601 overuse=59259 archfail=NA
+seed 3  Info:     iter=7 wires=1549324 overused=63038 overuse=65767 archfail=NA
+seed 4  Info:     iter=8 wires=1477530 overused=26836 overuse=27330 archfail=NA
+seed 4  Info:     iter=15 wires=1539566 overused=37095 overuse=37850 archfail=NA
+```
+
+Seeds 1 to 3 were stopped after the iterations above so that their cores could run the diagnosis below. SEED4_FINAL
+
+We routed seed 4 again with `--router2-heatmap` to see where the overuse lies. The placement was the same, and the heatmaps of iterations 1 to 5 show congestion spread over the whole die, with streaks along the block RAM and multiplier rows, not a few hot spots. By iteration 5 most overused wires are general interconnect (V02, H06, H02, H01) and the tile input wires. The nets with the most overuse are control nets that reach every MAC of the detector, whose 54 multipliers sit in every multiplier row of the die, and the reset and constant nets:
+
+```
+$PACKER_GND_NET,268
+u_core.u_detector.mul_first,235
+core_rst,189
+qr_rst,171
+u_core.u_detector.mul_valid,137
+u_core.timing_first,103
+u_core.u_detector.issue_antenna[0],101
+```
+
+`mul_first` and `mul_valid` each reach about 1,800 LUT and flip-flop inputs of the accumulators, `core_rst` 4,400 flip-flop resets and `timing_first` 1,800 inputs of the TX link. These nets are short only if every MAC has its own registered copy, as the QR lanes have had since qr-ooc-9.
+
+If the overuse came from crowded tiles, a lower placement density would relieve it. We placed seed 1 once more with the HeAP placer at a density limit of 0.7 (`--placer heap --placer-heap-beta 0.7`, otherwise the same command). It placed in 24 minutes with much the same estimates (core_clk 49.0, qr_clk 73.0, lane_clk 95.8, osc_clk 77.2 MHz) and routed no better than the static placement of seed 4:
+
+```
+heap 0.7  Info:     iter=5 wires=1504056 overused=57351 overuse=59987 archfail=NA
+static 4  Info:     iter=5 wires=1446740 overused=32773 overuse=33527 archfail=NA
+```
+
+It was stopped after iteration 5. Density is therefore not the cause, and the long control nets are the first suspect.
+
+## Cause and next steps
+
+The card no longer overfills the device, but its wiring demand is too high for the fabric at this placement. We expect these to help, in order:
+
+- A registered copy of each detector control signal (`mul_first`, `mul_valid`, `acc_done`, the read addresses) for every MAC and cache, so that each copy stays beside its multipliers.
+- The same for `timing_first` in the TX link and for the other nets above a few hundred loads, and no reset on datapath registers that do not need one, which shrinks the reset nets.
+- Shallower logic on core_clk, lane_clk and sys_clk. The placer's core_clk estimate of 40 to 53 MHz is about half the clock, and the LUT mapper relaxes every path to the card's deepest one (11.5 levels in the QR engine), so the deepest paths must come down first.
+
+## Not checked
+
+- Routed Fmax, hold time, the routed crossing table and the bitstream: routing did not finish.
+- The later RTL of the same day, which a run 4 should take.
