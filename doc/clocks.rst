@@ -87,6 +87,7 @@ rx_sclk             core_clk            relock event                            
 dn_sclk             core_clk            QAM indices                             gray FIFO
 dn_sclk             core_clk            window slot table                       synchronizer per bit, static while
                                                                                 read
+dn_sclk             core_clk            window being written                    synchronizer
 core_clk            lane_clk            TX samples, soft symbols                gray FIFO
 core_clk            lane_clk            slot schedule                           toggle and held bus
 core_clk            lane_clk            calibration conversion (freeze_cal)     synchronizer, held for the slot

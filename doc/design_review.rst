@@ -19,22 +19,22 @@ First review
      - Precoding with W^H on a reciprocal downlink G = D_q H^T D_t gives the users H^T H (H^H H + sigma^2 I)^-1 x. On 16 x 6 Rayleigh channels at 30 dB the median SINR is about -6 dB against about +40 dB with W^T.
      - critical
      - The precoder uses W^T, the form of "Argos: Practical Many-Antenna Base Stations" (section 2.1) and of the Bristol testbed paper (section II). The precoder section records the arithmetic against the requirement's wording.
-     - Model test ``test_system.py`` (the W^H run fails the downlink bar, runs/evm-1), runs/precoder-sinr-1 (+40.0 dB against -6.0 dB) and ``mac-tb-downlink`` (a W^H fault fails the sums). The top-level downlink comparison exists in ``top-tb`` but fails on the design (see the README).
+     - Model test ``test_system.py`` (the W^H run fails the downlink bar, runs/evm-1), runs/precoder-sinr-1 (+40.0 dB against -6.0 dB) and ``mac-tb-downlink`` (a W^H fault fails the sums). ``top-tb`` compares every downlink slot with the model bit-exact through the pins (runs/top-tb-3).
    * - 2
      - The radio stops its forwarded clock. Link lock freezes at "locked", nothing mutes, and a register read of the RX domain never completes.
      - critical
      - sys_clk counts edges of every incoming and PLL clock, a shortfall is a hard-mute source, and every register access times out with an error status.
-     - ``host-fault-tb`` (each clock stopped at three phases of the window, mute within 20.5 us), ``host-link-reset`` (an access to a stopped domain ends with TIMEOUT and never executes later) and ``top-tb`` (radio clock stopped, TX muted about 7 us later).
+     - ``host-fault-tb`` (each clock stopped at three phases of the window, mute within 20.5 us), ``host-link-reset`` (an access to a stopped domain ends with TIMEOUT and never executes later) ``top-tb-full`` (radio clock stopped, TX muted about 7 us later) and ``top-tb-ref`` (reference stopped, ``HARD_MUTE`` read 31 us later, the last nonzero TX vector 0.1 us after the loss).
    * - 3
      - After the reference returns the radio's synthesizers relock with new phases, and precoding with the old coefficients (or none, at start-up) beams at random. Muting until calibrated deadlocks, because mute also zeroes the calibration pilot.
      - critical
      - Invalid coefficients are a soft-mute source, which passes calibration pilots. They are invalid at start-up and after reference loss or an RF relock, and the card runs its own calibration slot.
-     - ``mac-tb-calibration`` (start-up conversion, relock with a valid table, relock in mid-capture and between freeze and swap) and ``mac-model``. The top-level test of reference loss and return with new radio phases is not built yet.
+     - ``mac-tb-calibration`` (start-up conversion, relock with a valid table, relock in mid-capture and between freeze and swap) and ``mac-model``. ``top-tb-ref`` stops the reference for 399 us and brings it back with new radio factors and no ``EPOCH`` change. No downlink sample is sent until a calibration and a set measured after the return, and the first slot with both is bit-exact with the model (runs/top-tb-3). The bench compares samples with the model rather than EVM at the users.
    * - 4
      - An uplink slot without a pilot followed by a downlink slot has detector and precoder on one weight bank. They need 12 words a cycle from 19 EBRs with one core_clk port each.
      - major
      - Each reader has its own double-buffered 96-word block cache, loaded at 1.5 words a cycle.
-     - ``store-tb-handoff`` (both readers load 100 blocks from one bank at once, longest load 57 cycles) and ``mac-tb-detector`` (63-cycle loads at full rate). The top-level uplink-to-downlink switch runs in ``top-tb``, but its downlink check fails on the design.
+     - ``store-tb-handoff`` (both readers load 100 blocks from one bank at once, longest load 57 cycles) and ``mac-tb-detector`` (63-cycle loads at full rate). ``top-tb`` checks the FIFO and link counters across every uplink-to-downlink switch and the downlink slots after it bit-exact.
    * - 5
      - Timed from the last pilot sample on the link, the 0.25 ms bar could not be met, because the radio sends symbol 0 only after receiving all of it.
      - major
@@ -49,7 +49,7 @@ First review
      - Reference and trigger return together, the first trigger arrives while PLL A relocks and lane_clk timing misses it, and mute lifts 10.55 ms later, past one frame.
      - major
      - A ref_clk frame counter catches the first trigger and loads lane_clk timing when PLL A locks.
-     - ``tx-tb-frame_timing`` (reference loss and return while PLL A relocks, the first trigger caught and lane timing loaded 74.9 us after PLL A lock). The top-level test is not built yet.
+     - ``tx-tb-frame_timing`` (reference loss and return while PLL A relocks, the first trigger caught and lane timing loaded 74.9 us after PLL A lock) and ``top-tb-ref`` (the reference back 1 us before a trigger, lane timing loaded 125 us after that trigger, TX unmuted 921 us after the return, runs/top-tb-3).
    * - 8
      - A qr_clk reset alone in the middle of set k+1 returns its set-complete toggle to 0, and core_clk takes the edge as a new set of 40 new and 60 stale blocks.
      - major
@@ -92,7 +92,7 @@ Second review
      - A pilot in slot 0 gives weights that contain 1/r_a. An RF relock in slot 2 changes the factors, slot 3 calibrates against the new factors, and soft mute lifts on the old weight set, so every antenna carries an error of r_a'/r_a. A set still being computed from the old pilot completes after the relock and is just as wrong.
      - critical
      - A relock or a loss of the reference invalidates the coefficients and the active weight set, and drops any pilot, set or calibration in progress. Downlink data resumes only when weights and coefficients were both measured after the relock.
-     - ``mac-tb-calibration`` (relock with a valid table, in mid-capture, between freeze and swap), ``store-tb-handoff`` (relock during a block load, and stale jobs discarded) and ``mac-model`` (relock invalidation in the model). The top-level test with an RF epoch change is not built yet.
+     - ``mac-tb-calibration`` (relock with a valid table, in mid-capture, between freeze and swap), ``store-tb-handoff`` (relock during a block load, and stale jobs discarded) and ``mac-model`` (relock invalidation in the model). ``top-tb`` changes the radio factors with ``EPOCH`` 40 us into a downlink slot: the last nonzero TX vector left 5.5 us later, the next downlink slot calibrated, and data resumed bit-exact on the next set and table (runs/top-tb-3).
    * - S2
      - The active set has a peak bound of 1 and the next set 3, and a new coefficient table is pending. If the scale is computed for the new table with the old set, the new set drives an antenna to three times full scale. If it is computed when the set is written, it uses the old coefficients.
      - critical

@@ -10,8 +10,13 @@ TOP_TB_RX_FILES := rtl/sim/ecp5_sim.sv rtl/common/sync_bit.sv rtl/common/async_f
 	rtl/link/lane_rx.sv rtl/link/lane_train.sv rtl/link/lane_front.sv rtl/link/rx_link.sv $(TOP_TB_MODELS) tests/top/tb_rx_link.sv
 TOP_TB_SUMMARY = grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(1) | tail -1 | grep -q ' 0 failed$$'
 
-.PHONY: top-tb-models top-tb-rx-link top-tb-links top-tb-host top-tb-check top-tb top-tb-full top-tb-faults \
-	top-tb-faults-top
+# The CI benches run frames of four full-length slots, so that a run sees several frames.
+TOP_TB_FRAME := +define+TB_SLOTS=4
+TOP_TB_SHORT_ARGS := +slots=12 +crc_slot=10 +qr_clk_reset_slot=6 +late_slot=5 +relock_slot=7
+TOP_TB_REF_ARGS := +slots=14 +crc_slot=10 +qr_clk_reset_slot=-1 +late_slot=-1 +ref_stop_slot=7
+
+.PHONY: top-tb-models top-tb-rx-link top-tb-links top-tb-host top-tb-check top-tb top-tb-ref top-tb-full \
+	top-tb-faults top-tb-faults-top
 
 # MODELS IN LOOPBACK
 top-tb-models:
@@ -61,19 +66,35 @@ top-tb-host:
 top-tb-check:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests/top/test_check.py
 
-# WHOLE CARD, SHORT RUN
-# The bench always reaches $$finish; the checker adds its own count and decides.
+# WHOLE CARD, SHORT FRAMES
+# Three frames of four slots with link errors, a late window, a qr_clk reset and an RF
+# relock. The bench always reaches $$finish; the checker adds its own count and decides.
 top-tb:
 	mkdir -p $(TOP_TB_BUILD)/short/run
 	rm -f $(TOP_TB_BUILD)/short/run/*
-	$(PYTHON) tests/top/scenario.py tests/cases/top/short.cfg $(TOP_TB_BUILD)/short/scenario
-	verilator $(TOP_TB_VFLAGS) --top-module tb_top --Mdir $(TOP_TB_BUILD)/short/obj \
+	$(PYTHON) tests/top/scenario.py tests/cases/top/frames.cfg $(TOP_TB_BUILD)/short/scenario
+	verilator $(TOP_TB_VFLAGS) $(TOP_TB_FRAME) --top-module tb_top --Mdir $(TOP_TB_BUILD)/short/obj \
 		$(TOP_TB_TOP_FILES) -o tb_top > $(TOP_TB_BUILD)/short/build.log 2>&1 \
 		|| { tail -20 $(TOP_TB_BUILD)/short/build.log; echo "0 passed, 1 failed"; exit 1; }
-	cd $(TOP_TB_BUILD)/short && ./obj/tb_top +scenario=scenario +out=run +slots=6 > run/sim.log 2>&1 || true
+	cd $(TOP_TB_BUILD)/short && ./obj/tb_top +scenario=scenario +out=run $(TOP_TB_SHORT_ARGS) \
+		> run/sim.log 2>&1 || true
 	grep -v 'lane_source' $(TOP_TB_BUILD)/short/run/sim.log | tail -40
-	$(PYTHON) tests/top/check.py tests/cases/top/short.cfg $(TOP_TB_BUILD)/short/run \
+	$(PYTHON) tests/top/check.py tests/cases/top/frames.cfg $(TOP_TB_BUILD)/short/run \
 		--log $(TOP_TB_BUILD)/short/run/sim.log
+
+# WHOLE CARD, LOSS AND RETURN OF THE REFERENCE
+top-tb-ref:
+	mkdir -p $(TOP_TB_BUILD)/ref/run
+	rm -f $(TOP_TB_BUILD)/ref/run/*
+	$(PYTHON) tests/top/scenario.py tests/cases/top/ref.cfg $(TOP_TB_BUILD)/ref/scenario
+	verilator $(TOP_TB_VFLAGS) $(TOP_TB_FRAME) --top-module tb_top --Mdir $(TOP_TB_BUILD)/ref/obj \
+		$(TOP_TB_TOP_FILES) -o tb_top > $(TOP_TB_BUILD)/ref/build.log 2>&1 \
+		|| { tail -20 $(TOP_TB_BUILD)/ref/build.log; echo "0 passed, 1 failed"; exit 1; }
+	cd $(TOP_TB_BUILD)/ref && ./obj/tb_top +scenario=scenario +out=run $(TOP_TB_REF_ARGS) \
+		> run/sim.log 2>&1 || true
+	grep -v 'lane_source' $(TOP_TB_BUILD)/ref/run/sim.log | tail -40
+	$(PYTHON) tests/top/check.py tests/cases/top/ref.cfg $(TOP_TB_BUILD)/ref/run \
+		--log $(TOP_TB_BUILD)/ref/run/sim.log
 
 # WHOLE CARD, LONG RUN WITH EVERY DOMAIN RESET
 top-tb-full:
@@ -118,17 +139,33 @@ top-tb-faults:
 	exit $$status
 
 # The whole-card bench with a wrong weight bar, a radio L_tx one block off, a counter
-# step expected at the switch and a wrong sigma^2 reset value: each check must fail.
-top-tb-faults-top:
-	mkdir -p $(TOP_TB_BUILD)/faults_top/run
-	rm -f $(TOP_TB_BUILD)/faults_top/run/*
-	$(PYTHON) tests/top/scenario.py tests/cases/top/short.cfg $(TOP_TB_BUILD)/faults_top/scenario
-	verilator $(TOP_TB_VFLAGS) +define+TB_FAULT_TOP --top-module tb_top --Mdir $(TOP_TB_BUILD)/faults_top/obj \
-		$(TOP_TB_TOP_FILES) -o tb_top > $(TOP_TB_BUILD)/faults_top/build.log 2>&1
-	cd $(TOP_TB_BUILD)/faults_top && ./obj/tb_top +scenario=scenario +out=run +slots=6 > run/sim.log 2>&1 || true
-	status=0; for what in 'weight set complete' 'off their slot position' 'across the switch' 'qr_clk reset: read after'; do \
-	  if grep -q "^FAIL.*$$what" $(TOP_TB_BUILD)/faults_top/run/sim.log; then echo "top-tb-faults-top: '$$what' failed as it must"; \
-	  else echo "top-tb-faults-top: '$$what' did not fail"; status=1; fi; done; exit $$status
+# step expected at the switch and a wrong sigma^2 reset value; a relock that the radio does
+# not report in EPOCH; and, for the loss of the reference, a one-microsecond mute limit, a
+# 10 us realignment limit and the loss recorded 100 us early. Each named check must fail.
+TOP_TB_FAULT_RUNS := TOP:frames:short RELOCK:frames:short REF:ref:ref
 
-TEST_TARGETS += top-tb-models top-tb-rx-link top-tb-links top-tb-host top-tb-check top-tb
+top-tb-faults-top:
+	mkdir -p $(TOP_TB_BUILD)/faults_top
+	for run in $(TOP_TB_FAULT_RUNS); do \
+	  IFS=: read fault cfg args <<< "$$run"; dir=$(TOP_TB_BUILD)/faults_top/$$fault; \
+	  mkdir -p $$dir/run && rm -f $$dir/run/*; \
+	  $(PYTHON) tests/top/scenario.py tests/cases/top/$$cfg.cfg $$dir/scenario || exit 1; \
+	  verilator $(TOP_TB_VFLAGS) $(TOP_TB_FRAME) +define+TB_FAULT_$$fault --top-module tb_top --Mdir $$dir/obj \
+	    $(TOP_TB_TOP_FILES) -o tb_top > $$dir/build.log 2>&1 || { tail -20 $$dir/build.log; exit 1; }; \
+	done
+	for run in $(TOP_TB_FAULT_RUNS); do \
+	  IFS=: read fault cfg args <<< "$$run"; dir=$(TOP_TB_BUILD)/faults_top/$$fault; \
+	  if [ $$args = short ]; then plus="$(TOP_TB_SHORT_ARGS)"; else plus="$(TOP_TB_REF_ARGS)"; fi; \
+	  ( cd $$dir && ./obj/tb_top +scenario=scenario +out=run $$plus > run/sim.log 2>&1; \
+	    $(PYTHON) $(CURDIR)/tests/top/check.py $(CURDIR)/tests/cases/top/$$cfg.cfg run --log run/sim.log \
+	      > run/check.log 2>&1 ) & \
+	done; wait
+	status=0; while IFS='|' read fault what; do \
+	  if cat $(TOP_TB_BUILD)/faults_top/$$fault/run/sim.log $(TOP_TB_BUILD)/faults_top/$$fault/run/check.log \
+	    | grep -q "^FAIL.*$$what"; then \
+	    echo "top-tb-faults-top: $$fault '$$what' failed as it must"; \
+	  else echo "top-tb-faults-top: $$fault '$$what' did not fail"; status=1; fi; \
+	done < tests/top/planted.txt; exit $$status
+
+TEST_TARGETS += top-tb-models top-tb-rx-link top-tb-links top-tb-host top-tb-check top-tb top-tb-ref
 FULL_TARGETS += top-tb-full

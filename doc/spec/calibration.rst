@@ -68,6 +68,8 @@ An RF relock or a loss of the reference changes the radio's transmit and receive
 
 Downlink data therefore resumes only when both the weights and the coefficients were measured after the relock. The first downlink slot after the relock becomes a calibration slot, the table becomes valid at the following ``pre_slot_start``, and data flows from the first slot that also has a set from a pilot received after the relock. The model (class ``Reciprocity`` in the calibration model) follows the same rule.
 
+Because the response of a calibration slot is complete only L_rx after the slot ends on air, the table is never ready for the downlink slot straight after it, whose ``pre_freeze`` comes about L_tx before that slot. Data resumes at the second downlink slot after the calibration slot at the earliest. The top-level benches show the whole sequence through the pins, a relock with new radio factors in ``top-tb`` and a loss of the reference in ``top-tb-ref``.
+
 Ports
 ~~~~~
 

@@ -37,6 +37,26 @@ A synthesizer relock in the radio changes its transmit and receive factors, and 
 
 Downlink data resumes only when the weights and the coefficients were both measured after the event. A set that the QR engine completes after the event from an older pilot is discarded. The directed tests are listed in the calibration and handoff sections.
 
+An ``EPOCH`` change usually comes in the middle of a slot. The weight store then refuses every block load of the dropped set, so the precoder and the detector give up a load they are waiting for and send the rest of the slot as zeros, the precoder as zero sums and the detector as zero soft symbols. The TX link still gets every word of the slot. The correction zeroes the data as well, because the coefficients are invalid from the same cycle. Words that were already queued towards the TX link still go out.
+
+A loss of the reference stops ``ref_clk`` and unlocks both PLLs. ``lane_clk``, ``core_clk`` and ``qr_clk`` stop, and their domains are held in reset until the PLLs lock again, which drops the table, the weights and any pilot, set or calibration in progress with everything else in those domains. The frame counter on ``ref_clk`` is not reset. It stops with the reference and runs again off its old phase until the first trigger re-phases it.
+
+The top-level benches measured (``make top-tb`` and ``make top-tb-ref``, frames of 4 slots, runs/top-tb-3):
+
+============================================  ==========================================
+Event                                         Result
+============================================  ==========================================
+``EPOCH`` change 40 us into a downlink slot   last nonzero TX vector 5.5 us after it,
+                                              later vectors zero, data again bit-exact
+                                              in the first downlink slot with a new
+                                              table and a new set
+Reference stopped for 399 us in a downlink    ``HARD_MUTE`` read back 31 us after the
+slot                                          loss, last nonzero TX vector 0.1 us after
+                                              it, TX unmuted 921 us after the return,
+                                              data again bit-exact in the slot whose TX
+                                              link starts 2.4 ms after the return
+============================================  ==========================================
+
 Recovery
 ~~~~~~~~
 
@@ -48,6 +68,10 @@ Recovery needs no host action. After the reference returns:
 #. The hard mute lifts at the next TX slot boundary, at most 0.5 ms after the last source clears.
 
 The requirement is that the card realigns within one frame (10 ms) of the link's return. The steps after the link's return take under 1.3 ms by the figures above, so the bar holds with margin. The figures for training are from simulation with the radio model, not from a radio.
+
+The reset of the ``core_clk``, ``lane_clk`` and ``qr_clk`` domains also returns their registers to the reset values, among them the schedule, ``L_TX`` and the QR mode, sigma^2 and gain. Recovery without host action therefore holds for the reset settings. A host that has written other values must write them again after the loss, which ``FAULT_STICKY`` (PLL A unlocked) shows. The top-level test writes the schedule again.
+
+A downlink window that the L2 sends while frame timing is not yet valid is never released. The down-link release drops its vectors as soon as the next window opens, so that they do not fill the buffer ahead of that window. The first TX block after a ``lane_clk`` reset carries ``MUTE`` and ``TRAIN``, because it goes out before any header is loaded.
 
 Downlink data then waits for a calibration and a new set. The first downlink slot after the event becomes a calibration slot, and the new table is valid from the next precoder slot start. The next pilot slot gives a set within 0.25 ms of the pilot's end on air, and it applies from the next slot. Data therefore resumes at the first downlink slot that starts after both. With the reset schedule (pilots in slots 0 and 10, downlink in slots 5 to 9 and 15 to 19) the worst case is a hard mute that lifts at the start of slot 1 or 11. Slot 5 or 15 calibrates, slot 10 or 0 brings the set, and data resumes at slot 15 or 5, 7.0 ms after the hard mute lifts. For any schedule the wait is at most the longest gap between pilot slots plus the gap from a pilot slot to its second downlink slot after it, because the first downlink slot after a pilot may be the one that calibrates.
 

@@ -17,6 +17,15 @@ Air symbols 1 to 6     8,768 lane_clk       2,192 samples, 71.354 us
 
 Symbol s > 0 starts at air cycle 8,832 + 8,768 (s - 1), so the starts are 0, 8,832, 17,600, 26,368, 35,136, 43,904 and 52,672, and the seven symbols fill the slot exactly.
 
+Short frames
+~~~~~~~~~~~~
+
+The card is built with frames of 20 slots. For simulation ``mimo_top`` and ``mimo_core`` take a parameter ``SLOTS`` from 4 to 20, and a frame is then ``SLOTS`` full-length slots, numbered 0 to ``SLOTS`` - 1. The radio sends its trigger every ``SLOTS`` x 0.5 ms, the reference counter counts 4 ``SLOTS`` marks, and slot ``SLOTS`` - 1 is followed by slot 0. Slots and symbols keep their length, the schedule register keeps its 40 bits and only slots 0 to ``SLOTS`` - 1 of it are used. Every rule of this section holds with 10 ms read as one frame.
+
+Every unit that counts slots must take the parameter. ``frame_timing`` (``frame_ref`` and ``frame_lane``), ``tx_link``, ``dn_rx`` (the slot index of a window) and ``mac_precoder`` (the slot that follows) do. ``up_tx`` does not yet and opens no window after the first short frame, as the top-level test plan records under open failures. The TX link's entry check takes the slots of the second half of the frame after the fill as behind it and the next one as ahead, which needs at least 4 slots. Its queued words carry a two-bit count of fill slots in place of the slot's low bits, since slot mod 4 does not step by one across the end of a frame of 6 slots.
+
+A unit must not keep anything keyed by slot number into the next frame, because the same number comes back after ``SLOTS`` slots. The precoder therefore drops a weight block cached for a slot number when that slot starts again. This also holds in frames of 20 slots with a single downlink slot.
+
 Reference counter
 ~~~~~~~~~~~~~~~~~
 
@@ -115,7 +124,7 @@ In OOC run runs/tx-ooc-1 ``frame_timing`` took 557 LUT4s and 375 flip-flops and 
 Ports
 ~~~~~
 
-``frame_timing`` has the parameters ``PRE_LEAD`` (640) and ``FREEZE_LEAD`` (256), in ``lane_clk`` cycles.
+``frame_timing`` has the parameters ``SLOTS`` (20), ``PRE_LEAD`` (640) and ``FREEZE_LEAD`` (256), the last two in ``lane_clk`` cycles.
 
 =====================  =====  ===  ==========  ===================================================
 Signal                 Width  Dir  Clock       Meaning

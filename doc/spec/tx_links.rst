@@ -26,7 +26,7 @@ CAL         ``2'b01`` in a slot of type 3, and in a downlink slot that calibrati
 CRC         CRC-4 over F[23:0] (``tx_crc4``)
 ==========  ====================================================================
 
-The header, the mute decision and the CRC of a block are prepared in three register stages during the block before it. The first block after the TX counter moves (a realignment or a new ``l_tx``) therefore carries a header made for the old count, and the radio relocks there. The header of block k is on ``lane_d`` while ``tx_cycle`` is 16k + 2, and payload nibble j (lane bits 59 - 4j to 56 - 4j) one cycle later plus j, so the link lags its timing by two ``lane_clk`` cycles plus the fixed latency of the gearbox. While TRAIN is set every payload nibble is ``4'hC``.
+The header, the mute decision and the CRC of a block are prepared in three register stages during the block before it. The first block after the TX counter moves (a realignment or a new ``l_tx``) therefore carries a header made for the old count, and the radio relocks there. The header of block k is on ``lane_d`` while ``tx_cycle`` is 16k + 2, and payload nibble j (lane bits 59 - 4j to 56 - 4j) one cycle later plus j, so the link lags its timing by two ``lane_clk`` cycles plus the fixed latency of the gearbox. While TRAIN is set every payload nibble is ``4'hC``. The first block after a reset leaves before any header has been prepared, so it carries a fixed header with MUTE and TRAIN set and its CRC. An all-zero header would pass its CRC and read as an unmuted block 0.
 
 Fill path
 ^^^^^^^^^

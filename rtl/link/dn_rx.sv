@@ -1,7 +1,8 @@
 // User down receive link: 2 lanes, header field D, QAM index windows and release to the precoder.
 module dn_rx #(
     parameter int LANES      = 2,
-    parameter int FIFO_DEPTH = 512
+    parameter int FIFO_DEPTH = 512,
+    parameter int SLOTS      = 20         // slots a frame
 ) (
     input  logic                 dn_sclk,
     input  logic                 dn_rst,
@@ -165,7 +166,7 @@ module dn_rx #(
             block_count <= block_count + 12'd1;
             if (block_count == 12'd3839) window_open <= 1'b0;
             if (block_count[2:0] == 3'd7) begin
-              if (block_ok && !window_slot_known[window_seq] && payload[4:0] < 5'd20) begin
+              if (block_ok && !window_slot_known[window_seq] && payload[4:0] < 5'(SLOTS)) begin
                 window_slot[window_seq]       <= payload[4:0];
                 window_slot_known[window_seq] <= 1'b1;
               end
@@ -302,6 +303,10 @@ module dn_rx #(
       .clk(core_clk), .rst(core_rst), .d(slot_table), .q(slot_table_core)
   );
 
+  logic window_core;
+
+  sync_bit u_window (.clk(core_clk), .rst(core_rst), .d(window_seq), .q(window_core));
+
   dn_rx_release u_release (
       .clk            (core_clk),
       .rst            (core_rst),
@@ -309,6 +314,7 @@ module dn_rx #(
       .pre_slot_start (pre_slot_start),
       .pre_slot       (pre_slot),
       .slot_table     (slot_table_core),
+      .writer_window  (window_core),
       .fifo_empty     (fifo_empty),
       .fifo_read      (fifo_read),
       .fifo_valid     (fifo_valid),

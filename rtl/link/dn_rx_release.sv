@@ -10,6 +10,7 @@ module dn_rx_release #(
     input  logic        pre_slot_start,
     input  logic [4:0]  pre_slot,
     input  logic [11:0] slot_table,      // {known, slot} of window 1, then window 0
+    input  logic        writer_window,   // window the link is filling
 
     // BUFFER
     input  logic        fifo_empty,
@@ -85,10 +86,23 @@ module dn_rx_release #(
   assign head_late = head_ours && !flushing && head_vector < next_vector;
   assign head_now  = head_ours && !flushing && head_vector == next_vector;
 
+  // An entry of the window before the one being filled is no longer wanted unless its
+  // release runs. A window that no release claimed, one that came before frame timing
+  // was valid, is dropped this way as soon as the next window opens, so that it does not
+  // fill the buffer ahead of that window's vectors. writer_window crosses in two stages,
+  // and the first entry of a new window is written at least two dn_sclk cycles after it
+  // changes and then needs four register stages to reach the head, so the head never
+  // holds a window newer than writer_window.
+  logic head_stale;
+
+  assign head_stale = head_valid && head_window != writer_window
+                      && !(active && claimed && claimed_window == head_window);
+
   always_comb begin
     head_pop = 1'b0;
     if (head_valid) begin
       if (flushing && claimed && !head_ours) head_pop = 1'b1;
+      else if (head_stale) head_pop = 1'b1;
       else if (head_late) head_pop = 1'b1;
       else if (!active && head_ours) head_pop = 1'b1;
       else if (active && tick && head_now) head_pop = 1'b1;

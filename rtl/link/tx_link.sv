@@ -1,6 +1,7 @@
 // Radio transmit link: 14 lanes, payload filled by slot position, hard mute on the payload registers.
 module tx_link #(
-    parameter int FIFO_DEPTH = 1024
+    parameter int FIFO_DEPTH = 1024,
+    parameter int SLOTS      = 20         // slots a frame, 4 to 20
 ) (
     // TX STREAM ON CORE_CLK
     input  logic         core_clk,
@@ -41,7 +42,7 @@ module tx_link #(
 
   localparam int LANES        = 14;
   localparam int WORD         = 95;        // slot, index, three samples
-  localparam int QUEUED       = 88;        // straddle flag, slot and index low bits, three samples
+  localparam int QUEUED       = 88;        // straddle flag, slot tag, index low bits, three samples
   localparam int SLOT_SAMPLES = 134400;
   localparam int BLOCKS       = 3840;
   localparam int WINDOW       = 4096;      // furthest accepted lead, in samples
@@ -49,12 +50,25 @@ module tx_link #(
 
   localparam logic signed [18:0] REACH_OFFSET = 19'(WINDOW - SLOT_SAMPLES);
 
+  // The first block after a reset goes out before any header is loaded. It carries MUTE and
+  // TRAIN with their CRC, since an all-zero header passes its CRC as an unmuted block 0.
+  localparam logic [27:0] RESET_HEADER = 28'h90A_0000;
+
   function automatic logic [4:0] slot_inc(input logic [4:0] slot);
-    return slot == 5'd19 ? 5'd0 : slot + 5'd1;
+    return slot == 5'(SLOTS - 1) ? 5'd0 : slot + 5'd1;
   endfunction
 
   function automatic logic [4:0] slot_ahead(input logic [4:0] slot, input logic [4:0] base);
-    return slot >= base ? slot - base : slot + 5'd20 - base;
+    return slot >= base ? slot - base : slot + 5'(SLOTS) - base;
+  endfunction
+
+  // Slots of the second half of the frame after base are behind it. Slot numbers of
+  // SLOTS and above never come from the core and are left out.
+  function automatic logic [19:0] behind_of(input logic [4:0] base);
+    logic [19:0] behind;
+    for (int slot = 0; slot < 20; slot++)
+      behind[slot] = slot < SLOTS && slot_ahead(5'(slot), base) >= 5'(SLOTS / 2);
+    return behind;
   endfunction
 
   // 35 b mod 3, looked up from the sum of the base-4 digits of b
@@ -140,6 +154,9 @@ module tx_link #(
   // for the 16 cycles of a block and is taken at the next block boundary.
   logic [11:0] ahead_block;
   logic [4:0]  ahead_digits, next_fill_slot, next_slot_after;
+  logic [1:0]  next_tag;
+  logic [4:0]  fill_slot, fill_slot_after;
+  logic [1:0]  fill_tag;                  // counts fill slots modulo 4
   logic [19:0] next_behind;
   logic [17:0] ahead_partial, ahead_base, next_first, next_window;
   logic [12:0] next_first_plus3;
@@ -179,13 +196,12 @@ module tx_link #(
     next_reach       <= $signed({1'b0, next_first}) + REACH_OFFSET;
     next_fill_slot   <= slot_stage[3];
     next_slot_after  <= slot_inc(slot_stage[3]);
-    for (int slot = 0; slot < 20; slot++)
-      next_behind[slot] <= slot_ahead(5'(slot), slot_stage[3]) >= 5'd10;
+    next_behind      <= behind_of(slot_stage[3]);
+    next_tag         <= slot_stage[3] == fill_slot ? fill_tag : fill_tag + 2'd1;
   end
 
   // FILL STATE
   logic        fill_active, fill_first, fill_counts, fill_straddle;
-  logic [4:0]  fill_slot, fill_slot_after;
   logic [19:0] fill_behind;               // slots behind the fill
   logic [12:0] fill_next, fill_next_plus3;
   logic [17:0] floor_index, floor_window;
@@ -199,9 +215,11 @@ module tx_link #(
   // of late words costs no fill cycles.
   logic              p1_valid, p2_valid, p3_valid, p3_late, p3_stray, p3_straddle, queue_write;
   logic [WORD-1:0]   p1_word;
-  logic [QUEUED-2:0] p2_word, p3_word;
+  logic [84:0]       p2_word;              // index low bits and samples
+  logic [QUEUED-2:0] p3_word;
   logic [12:0]       p2_sum;
   logic [8:0]        p3_residue;
+  logic [1:0]        p2_tag;
   logic [4:0]        p1_slot;
   logic [17:0]       p1_index;
   logic              p2_same, p2_next, p2_behind, p2_below, p2_beyond, p2_out_of_reach;
@@ -228,11 +246,12 @@ module tx_link #(
 
   always_ff @(posedge lane_clk) begin
     p1_word         <= fifo_data;
-    p2_word         <= {p1_word[91:90], p1_word[84:0]};
-    p3_word         <= p2_word;
+    p2_word         <= p1_word[84:0];
+    p3_word         <= {p2_same ? p2_tag : p2_tag + 2'd1, p2_word};
     p2_sum          <= 13'(p1_index[11:0]) + 13'(p1_index[17:12]);
     p3_residue      <= 9'(10'(p2_sum[5:0]) + 10'd385 - 10'({p2_sum[12:6], 2'b0}) - 10'({p2_sum[12:6], 1'b0}));
     p2_same         <= p1_slot == fill_slot;
+    p2_tag          <= fill_tag;
     p2_next         <= p1_slot == fill_slot_after;
     p2_behind       <= fill_behind[p1_slot];
     p2_below        <= p1_index < floor_index;
@@ -316,14 +335,16 @@ module tx_link #(
   // POSITION CHECK
   // The head's comparison is registered. The outcomes for every possible next
   // head are prepared each cycle and one is kept, so a word is taken every
-  // cycle. Comparing only slot mod 4 and index mod 8,192 is exact, because the
-  // entry check keeps queued words within 4,096 samples or one slot of the fill.
+  // cycle. A queued word carries a two-bit tag that counts fill slots in place
+  // of its slot, since slot mod 4 does not step by one at the end of a frame of
+  // 6 slots. Comparing only tag and index mod 8,192 is exact, because the entry
+  // check keeps queued words within 4,096 samples or one slot of the fill.
   // The result is {late, at the position}.
-  function automatic logic [1:0] compare(input logic [1:0] word_slot, input logic [12:0] word_index,
-                                         input logic [1:0] slot, input logic [12:0] index);
+  function automatic logic [1:0] compare(input logic [1:0] word_tag, input logic [12:0] word_index,
+                                         input logic [1:0] tag, input logic [12:0] index);
     logic same, behind, negative;
-    same     = word_slot == slot;
-    behind   = word_slot == slot - 2'd1;
+    same     = word_tag == tag;
+    behind   = word_tag == tag - 2'd1;
     negative = 1'(13'(word_index - index) >> 12);   // sign of the modulo-8,192 distance
     return {behind || (same && negative), same && word_index == index};
   endfunction
@@ -334,11 +355,11 @@ module tx_link #(
 
   assign {check_late, check_match} = head_check;
 
-  assign head_now   = compare(head[86:85], head[84:72], fill_slot[1:0], fill_next);
-  assign head_on    = compare(head[86:85], head[84:72], fill_slot[1:0], fill_next_plus3);
-  assign second_now = compare(second[86:85], second[84:72], fill_slot[1:0], fill_next);
-  assign second_on  = compare(second[86:85], second[84:72], fill_slot[1:0], fill_next_plus3);
-  assign head_new   = compare(head[86:85], head[84:72], next_fill_slot[1:0], next_first[12:0]);
+  assign head_now   = compare(head[86:85], head[84:72], fill_tag, fill_next);
+  assign head_on    = compare(head[86:85], head[84:72], fill_tag, fill_next_plus3);
+  assign second_now = compare(second[86:85], second[84:72], fill_tag, fill_next);
+  assign second_on  = compare(second[86:85], second[84:72], fill_tag, fill_next_plus3);
+  assign head_new   = compare(head[86:85], head[84:72], next_tag, next_first[12:0]);
 
   always_comb begin
     emit      = fill_active && !load && (!head_valid || (check_valid && !check_late));
@@ -397,7 +418,8 @@ module tx_link #(
       fill_straddle    <= 1'b0;
       fill_slot        <= '0;
       fill_slot_after  <= 5'd1;
-      fill_behind      <= 20'hFFC00;
+      fill_tag         <= '0;
+      fill_behind      <= behind_of(5'd0);
       fill_next        <= '0;
       fill_next_plus3  <= 13'd3;
       floor_index      <= '0;
@@ -420,6 +442,7 @@ module tx_link #(
         straddle_missed  <= fill_straddle && (words_left != '0 || last_zero);
         fill_slot        <= next_fill_slot;
         fill_slot_after  <= next_slot_after;
+        fill_tag         <= next_tag;
         fill_behind      <= next_behind;
         fill_next        <= next_first[12:0];
         fill_next_plus3  <= next_first_plus3;
@@ -586,7 +609,7 @@ module tx_link #(
 
   always_ff @(posedge lane_clk or posedge lane_rst) begin
     if (lane_rst) begin
-      header      <= '0;
+      header      <= RESET_HEADER;
       mute_hold   <= 1'b1;
       muted       <= 1'b1;
       training    <= 1'b1;

@@ -2,7 +2,8 @@
 module up_tx #(
     parameter int FIFO_DEPTH   = 512,
     parameter int WINDOW_DELAY = 256,    // lane_clk cycles from a slot's first vector
-    parameter int VEC_WIDTH    = 14      // vector 8,399 needs 14 bits
+    parameter int VEC_WIDTH    = 14,     // vector 8,399 needs 14 bits
+    parameter int SLOTS        = 20      // slots a frame
 ) (
     // SOFT STREAM ON CORE_CLK
     input  logic         core_clk,
@@ -37,7 +38,7 @@ module up_tx #(
   localparam int VECTORS    = 8400;
 
   function automatic logic [4:0] slot_ahead(input logic [4:0] slot, input logic [4:0] base);
-    return slot >= base ? slot - base : slot + 5'd20 - base;
+    return slot >= base ? slot - base : slot + 5'(SLOTS) - base;
   endfunction
 
   // CORE_CLK SIDE
@@ -239,7 +240,7 @@ module up_tx #(
     end else begin
       for (int slot = 0; slot < 20; slot++)
         new_slots[slot] <= !have_last || (slot_ahead(5'(slot), last_slot) != 5'd0
-                                          && slot_ahead(5'(slot), last_slot) < 5'd10);
+                                          && slot_ahead(5'(slot), last_slot) < 5'(SLOTS < 20 ? SLOTS : 10));
       take_new_before <= take_new;
       class_valid <= head_valid && !pop && !load && !take_new && !take_new_before;
       class_new   <= !pending && new_slots[head_slot] && head_vec == '0;
@@ -288,7 +289,7 @@ module up_tx #(
       fill_last    <= 1'b0;
       fill_block   <= '0;
       fill_slot    <= '0;
-      slot_before  <= 5'd19;
+      slot_before  <= 5'(SLOTS - 1);
       group        <= '0;
       first_vector <= '0;
       windows      <= '0;
@@ -298,7 +299,7 @@ module up_tx #(
       fill_last  <= window_goes_on && fill_block == 12'(BLOCKS - 2);
       if (window_starts) begin
         fill_slot   <= pending_slot;
-        slot_before <= pending_slot == '0 ? 5'd19 : pending_slot - 5'd1;
+        slot_before <= pending_slot == '0 ? 5'(SLOTS - 1) : pending_slot - 5'd1;
         windows     <= windows + 16'd1;
       end
       // group 7 (k div 8) + k mod 8 advances on every block but the spare one

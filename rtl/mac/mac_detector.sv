@@ -287,6 +287,13 @@ module mac_detector (
   assign lentry    = load_ptr[3:0];
   assign load_free = !loading || det_ld_done;
 
+  // A relock drops the set in mid-slot, and the store refuses a request made after that and
+  // never ends it. The load is given up and every queued group is sent as zeros, so only
+  // the running group still holds a buffer. No group starts in that cycle.
+  logic set_dropped;
+  logic running, run_buffer, run_zero, run_broken;
+  assign set_dropped = lstate == L_SCAN && !slot_zero && !det_set_valid;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       lstate         <= L_SCAN;
@@ -316,7 +323,13 @@ module mac_detector (
         ready[last_buffer] <= 1'b1;
       end
 
-      case (lstate)
+      if (set_dropped) begin
+        loading    <= 1'b0;
+        cache_open <= 1'b0;
+        slot_zero  <= 1'b1;
+        have_block <= 1'b0;
+        for (int e = 0; e < DEPTH; e++) q_zero[e] <= 1'b1;
+      end else case (lstate)
         L_SCAN: if (load_ptr != write_ptr) begin
           if (q_start[lentry] && !start_taken) begin
             // the set switches here, after every load of the previous slot has ended
@@ -368,7 +381,10 @@ module mac_detector (
       endcase
 
       for (int b = 0; b < 2; b++) begin
-        users_of[b] <= users_of[b] + 6'(add[b]) - 6'(release_pulse && release_buffer == 1'(b));
+        if (set_dropped)
+          users_of[b] <= 6'(running && !run_zero && run_buffer == 1'(b));
+        else
+          users_of[b] <= users_of[b] + 6'(add[b]) - 6'(release_pulse && release_buffer == 1'(b));
       end
     end
   end
@@ -397,7 +413,6 @@ module mac_detector (
 
   // PROCESSOR
   // A group runs for 16 cycles, antenna k in cycle k, all three subcarriers and six users.
-  logic       running;
   logic [3:0] antenna;
   logic [3:0] pentry;
   assign pentry = proc_ptr[3:0];
@@ -454,7 +469,6 @@ module mac_detector (
                  && (q_zero[nentry] || ready[q_buffer[nentry]]);
   end
 
-  logic        run_buffer, run_zero, run_broken;
   logic [3:0]  run_entry;
   logic [11:0] run_group;
   logic [4:0]  run_slot;
@@ -503,7 +517,7 @@ module mac_detector (
           start = follow_ready;
         end
       end
-      if (start) begin
+      if (start && !set_dropped) begin
         // the entry is proc_ptr when idle, or the next one after the last antenna
         logic [3:0] entry;
         entry      = running ? nentry : pentry;

@@ -1,5 +1,7 @@
 // Downlink precoder: s = W^T x for three subcarriers at a time, on multipliers and shift-and-add LUTs.
-module mac_precoder (
+module mac_precoder #(
+  parameter int SLOTS = 20                // slots a frame
+) (
   input  logic          clk,
   // The QAM mapper clears its valid with this reset asynchronously, the rest of the unit
   // synchronously. Both act while core_rst is held.
@@ -67,12 +69,14 @@ module mac_precoder (
     end else begin
       if (pre_slot_start) begin
         active_slot    <= pre_slot;
-        following_slot <= (pre_slot == 5'd19) ? 5'd0 : pre_slot + 5'd1;
+        following_slot <= (pre_slot == 5'(SLOTS - 1)) ? 5'd0 : pre_slot + 5'd1;
         active_data <= pre_type == 2'd2;
         settle      <= 2'd3;
       end else if (settle != 2'd0) begin
         settle <= settle - 2'd1;
         if (settle == 2'd1) set_zero <= !pre_set_valid;
+      end else if (!pre_set_valid) begin
+        set_zero <= 1'b1;
       end
     end
   end
@@ -233,7 +237,7 @@ module mac_precoder (
   logic [4:0] active_next, following_next;    // the values of the next cycle
 
   assign active_next    = pre_slot_start ? pre_slot : active_slot;
-  assign following_next = pre_slot_start ? ((pre_slot == 5'd19) ? 5'd0 : pre_slot + 5'd1) : following_slot;
+  assign following_next = pre_slot_start ? ((pre_slot == 5'(SLOTS - 1)) ? 5'd0 : pre_slot + 5'd1) : following_slot;
   assign data_next      = pre_slot_start ? pre_type == 2'd2 : active_data;
 
   always_ff @(posedge clk) begin
@@ -370,6 +374,11 @@ module mac_precoder (
   logic spare;                             // buffer that may be overwritten
   assign spare = running ? !run_buffer : !newest;
 
+  // A relock drops the set in mid-slot, and the store refuses a request made after that and
+  // never ends it. The load is given up, and the rest of the slot runs as zero sums.
+  logic set_dropped;
+  assign set_dropped = !pre_set_valid && settle == 2'd0 && !pre_slot_start;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       pre_req     <= 1'b0;
@@ -388,8 +397,16 @@ module mac_precoder (
       // The buffer is ready once the last compressed word is written, one cycle later, unless
       // the done cycle already started a new load into the same buffer.
       if (mant_done && !(loading && load_target == mant_target)) ready[mant_target] <= 1'b1;
-      // tags carry the slot, so groups of the previous slot keep their blocks after the switch
-      if (load_free && !set_zero && settle == 2'd0 && !pre_slot_start) begin
+      // A block cached for this slot number can only be left from a frame before, a prefetch
+      // after the last block, so it is dropped when the slot starts again.
+      if (pre_slot_start)
+        for (int b = 0; b < 2; b++) if (tag_slot[b] == pre_slot) tag_valid[b] <= 1'b0;
+      if (set_dropped) begin
+        loading   <= 1'b0;
+        tag_valid <= '0;
+        ready     <= '0;
+      end else if (load_free && !set_zero && settle == 2'd0 && !pre_slot_start) begin
+        // tags carry the slot, so groups of the previous slot keep their blocks after the switch
         if (need_valid && !need_hit0 && !need_hit1) begin
           pre_req               <= 1'b1;
           pre_block             <= need_block;

@@ -1,5 +1,6 @@
 // Frame timing: reference counter, lane_clk slot timing and the precoder's slot events.
 module frame_timing #(
+    parameter int SLOTS       = 20,    // slots a frame, 2 to 20
     parameter int PRE_LEAD    = 640,
     parameter int FREEZE_LEAD = 256
 ) (
@@ -57,7 +58,9 @@ module frame_timing #(
   logic [6:0] mark_index;
   logic [7:0] mark_resyncs, mark_misses;
 
-  frame_ref u_ref (
+  frame_ref #(
+      .MARKS(4 * SLOTS)
+  ) u_ref (
       .ref_clk     (ref_clk),
       .ref_rst     (ref_rst),
       .frame_trig  (frame_trig),
@@ -134,6 +137,7 @@ module frame_timing #(
   logic [1:0] lane_pre_type;
 
   frame_lane #(
+      .SLOTS      (SLOTS),
       .PRE_LEAD   (PRE_LEAD),
       .FREEZE_LEAD(FREEZE_LEAD)
   ) u_lane (

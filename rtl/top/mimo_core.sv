@@ -1,5 +1,7 @@
 // Units of the card and the wiring between them, inside the I/O ring.
-module mimo_core (
+module mimo_core #(
+    parameter int SLOTS = 20             // slots a frame, fewer only in simulation
+) (
     // CLOCKS AND RESETS
     input  logic         ref_clk,
     input  logic         ref_rst,
@@ -81,7 +83,9 @@ module mimo_core (
   logic [4:0]  pre_slot;
   logic [1:0]  pre_type;
 
-  frame_timing u_timing (
+  frame_timing #(
+      .SLOTS(SLOTS)
+  ) u_timing (
       .ref_clk          (ref_clk),
       .ref_rst          (ref_rst),
       .frame_trig       (frame_trig),
@@ -190,7 +194,9 @@ module mimo_core (
   logic [13:0] qam_vec;
   logic [4:0]  qam_slot;
 
-  dn_rx u_dn_rx (
+  dn_rx #(
+      .SLOTS(SLOTS)
+  ) u_dn_rx (
       .dn_sclk             (dn_sclk),
       .dn_rst              (dn_rst),
       .lane_q              (dn_q),
@@ -471,7 +477,9 @@ module mimo_core (
   logic [4:0]   sum_slot;
   logic [6:0]   sum_block;
 
-  mac_precoder u_precoder (
+  mac_precoder #(
+      .SLOTS(SLOTS)
+  ) u_precoder (
       .clk           (core_clk),
       .rst           (core_rst),
       .qam_valid     (qam_valid),
@@ -633,7 +641,9 @@ module mimo_core (
   logic        tx_training, tx_muted;
   logic [15:0] tx_late_words, tx_missing_words, tx_stray_words;
 
-  tx_link u_tx_link (
+  tx_link #(
+      .SLOTS(SLOTS)
+  ) u_tx_link (
       .core_clk       (core_clk),
       .core_rst       (core_rst),
       .tx_valid       (tx_valid),
@@ -667,7 +677,7 @@ module mimo_core (
   logic [4:0]  up_window_slot;
   logic [15:0] up_windows, up_late_vectors, up_missing_vectors;
 
-  up_tx u_up_tx (
+  up_tx #(.SLOTS(SLOTS)) u_up_tx (
       .core_clk       (core_clk),
       .core_rst       (core_rst),
       .soft_valid     (soft_valid),

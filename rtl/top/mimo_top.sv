@@ -1,5 +1,7 @@
 // Top level of the massive MIMO baseband card.
-module mimo_top (
+module mimo_top #(
+    parameter int SLOTS = 20             // slots a frame, fewer only in simulation
+) (
     // REFERENCE
     input  logic        ref_clk_in,
     input  logic        frame_trig,
@@ -190,7 +192,9 @@ module mimo_top (
   assign mdio_in = mdio;
 
   // CORE
-  mimo_core u_core (
+  mimo_core #(
+      .SLOTS(SLOTS)
+  ) u_core (
       .ref_clk           (ref_clk),
       .ref_rst           (ref_rst),
       .lane_clk          (lane_clk),

@@ -15,6 +15,9 @@ L_RX_PS = 80.0e6
 L_TX_PS = 80.0e6
 PRECODER_LEAD_PS = 640 * 1.0e6 / 122.88
 DOWN_BLOCK_PS = 16 * 1.0e6 / 122.88
+TX_BLOCK_PS = 16 * 1.0e6 / 122.88
+MUTE_LIMIT_PS = 2192 * 1.0e6 / 30.72           # one symbol, 71.4 us
+RELOCK_EDGE_PS = 10.0e6                          # detector queue and pipeline around a relock
 RELEASE_PS = 16 * 1.0e6 / 92.16 / 3          # the release emits three vectors every 16 core_clk cycles
 LATE_EDGE = 200                             # vectors, two down-link blocks at the release's 2.8% gain
 SUMMARY = re.compile(r'^(\d+) passed, (\d+) failed$')
@@ -37,7 +40,7 @@ class Tally:
 # RUN RECORDS
 
 def read_events(run):
-    events = {'set': {}, 'noset': set(), 'reset': [], 'late': -1, 'crc': -1}
+    events = {'set': {}, 'noset': set(), 'reset': [], 'fault': [], 'late': -1, 'crc': -1, 'frame': SLOTS}
     path = run / 'events.txt'
     if not path.exists():
         return None
@@ -53,9 +56,11 @@ def read_events(run):
             events['noset'].add(int(part[1]))
         elif part[0] == 'reset':
             events['reset'].append((part[1], float(part[2]), float(part[3])))
+        elif part[0] == 'fault':
+            events['fault'].append((part[1], float(part[2]), float(part[3])))
         elif part[0] in ('trigger', 'lock'):
             events[part[0]] = float(part[1])
-        elif part[0] in ('slots', 'late', 'crc'):
+        elif part[0] in ('slots', 'late', 'crc', 'frame'):
             events[part[0]] = int(part[1])
     return events
 
@@ -78,48 +83,102 @@ def read_table(path):
     return [line.split() for line in path.read_text().splitlines() if line.strip()]
 
 
+def read_rx_slots(run):
+    """Factor sets at the first and the last block of every RX slot the radio played, and
+    whether the slot carried the calibration response."""
+    return {int(global_slot): (int(first), int(last), bool(int(cal)))
+            for global_slot, first, last, cal in read_table(run / 'rx_slots.txt')}
+
+
+def factor_set(played, global_slot):
+    """Factor set of a slot, None for a slot with a relock inside or one not played."""
+    first, last, _ = played.get(global_slot, (None, None, False))
+    return first if first == last else None
+
+
 # TIMELINE
 
 def air_start(events, slot):
     return events['trigger'] + slot * SLOT_PS
 
 
+def rx_start(events, slot):
+    return air_start(events, slot) + L_RX_PS
+
+
+def cleared_by(events, boundary):
+    """Latest core_clk reset and latest fault (relock, loss of the reference) before boundary."""
+    reset = max([first for name, first, last in events['reset']
+                 if name == 'core_clk' and first < boundary], default=None)
+    fault = max([first for name, first, last in events['fault'] if first < boundary], default=None)
+    return reset, fault
+
+
 def active_pilot(events, slot, boundary):
     """The latest pilot slot before `slot` whose set was complete at the reader's boundary.
 
     A core_clk reset empties the weight readers, so a set published before it is not used.
+    A relock or a loss of the reference drops every set whose pilot started before it.
     """
-    cleared = max([first for name, first, last in events['reset']
-                   if name == 'core_clk' and first < boundary], default=None)
+    reset, fault = cleared_by(events, boundary)
     best = None
     for pilot, done in events['set'].items():
-        if pilot < slot and done < boundary and (cleared is None or done > cleared):
-            if best is None or pilot > best:
-                best = pilot
+        if not (pilot < slot and done < boundary):
+            continue
+        if reset is not None and done <= reset:
+            continue
+        if fault is not None and rx_start(events, pilot) <= fault:
+            continue
+        if best is None or pilot > best:
+            best = pilot
+    return best
+
+
+def active_table(events, played, boundary):
+    """The latest calibration slot whose response was complete 5 us before boundary and
+    was measured after the last core_clk reset and the last fault, or None."""
+    reset, fault = cleared_by(events, boundary)
+    best = None
+    for global_slot, (first, last, cal) in played.items():
+        if not cal or first != last:
+            continue
+        if rx_start(events, global_slot + 1) >= boundary - 5.0e6:
+            continue
+        if reset is not None and rx_start(events, global_slot) <= reset:
+            continue
+        if fault is not None and rx_start(events, global_slot) <= fault:
+            continue
+        if best is None or global_slot > best:
+            best = global_slot
     return best
 
 
 def disturbed(events, start, end):
-    """A reset of a data-path domain overlapping [start, end) leaves the slot unchecked.
+    """A reset of a data-path domain or a loss of the reference overlapping [start, end)
+    leaves the slot unchecked. A loss lasts until the links are back.
 
     A qr_clk reset only drops the set in progress, which the set events show, and an
-    eth_rx_clk reset touches the host port alone.
+    eth_rx_clk reset touches the host port alone. A relock stops no link.
     """
-    return [name for name, first, last in events['reset']
-            if name not in ('eth_rx_clk', 'qr_clk') and first < end and last + 20.0e6 > start]
+    resets = [name for name, first, last in events['reset']
+              if name not in ('eth_rx_clk', 'qr_clk') and first < end and last + 20.0e6 > start]
+    # a slot that starts once the links are back is not disturbed by the loss
+    losses = [name for name, first, last in events['fault']
+              if name != 'relock' and first < end and last + 20.0e6 > start + SLOT_PS]
+    return resets + losses
 
 
 # UPLINK
 
-def lost_vectors(rx_errors, slot):
+def lost_vectors(rx_errors, frame, global_slot):
     """Vectors of the detector groups that miss a word of a corrupted block.
 
     The RX link drops every word that touches the block, and the detector drops a group of
     three vectors (16 words) whole when any of its words is missing.
     """
     vectors = set()
-    for frame, err_slot, block, training in rx_errors:
-        if int(err_slot) != slot or int(training):
+    for err_frame, err_slot, block, training in rx_errors:
+        if int(err_frame) * frame + int(err_slot) != global_slot or int(training):
             continue
         first = 35 * int(block)
         for word in range(first // 3, (first + 34) // 3 + 1):
@@ -128,7 +187,8 @@ def lost_vectors(rx_errors, slot):
     return vectors
 
 
-def check_uplink(tally, config, truth, events, run, weights):
+def check_uplink(tally, config, truth, events, run, weights, played):
+    frame = events['frame']
     windows = read_table(run / 'up_windows.txt')
     rx_errors = read_table(run / 'rx_errors.txt')
     checked = 0
@@ -136,31 +196,49 @@ def check_uplink(tally, config, truth, events, run, weights):
         index, global_slot, slot = int(index), int(global_slot), int(slot)
         code = config['schedule'][slot]
         name = f'up window {index} (slot {global_slot})'
-        tally.check(global_slot % SLOTS == slot, f'{name}: spare-block slot index {slot} matches its time')
-        if global_slot < 1 or slot not in truth['rx'] or code not in 'UP':
+        tally.check(global_slot % frame == slot, f'{name}: spare-block slot index {slot} matches its time')
+        first_set = played.get(global_slot, (None, None, False))[0]
+        if global_slot < 1 or slot not in truth['rx'][0] or code not in 'UP' or first_set is None:
             print(f'INFO {name}: slot type {code}, no played samples, not compared')
             continue
-        boundary = air_start(events, global_slot) + L_RX_PS
+        boundary = rx_start(events, global_slot)
         start_ps, end_ps = boundary, boundary + SLOT_PS
         if disturbed(events, start_ps - SLOT_PS, end_ps):
-            print(f'INFO {name}: slot overlaps a domain reset, not compared')
+            print(f'INFO {name}: slot overlaps a domain reset or a loss of the reference, not compared')
             continue
+        relock = [first for _, first, _ in events['fault'] if start_ps <= first < end_ps]
         pilot = active_pilot(events, global_slot, boundary)
+        if pilot is not None and pilot not in weights:
+            tally.check(False, f'{name}: pilot slot {pilot} has no model weights, its slot was not played whole')
+            continue
         if pilot is None:
             words, known = read_hex(run / f'up_w{index:03d}.hex', 4)
             tally.check(np.all(words[known] == 0),
                         f'{name}: no weight set before the slot, every soft symbol zero')
             continue
-        expected = scenario.soft_symbols(weights[pilot], truth['rx'][slot])
+        expected = scenario.soft_symbols(weights[pilot], truth['rx'][first_set][slot])
         if code == 'P':
             expected[:scenario.SUBCARRIERS] = 0            # the pilot symbol is not detected
         expected = expected.reshape(-1)
         words, known = read_hex(run / f'up_w{index:03d}.hex', 4)
         got = scenario.unpack_soft(words)
         tally.check(known.all(), f'{name}: every up-link block received')
-        lost = lost_vectors(rx_errors, slot)
+        lost = lost_vectors(rx_errors, frame, global_slot)
         mask = np.ones(VECTORS, dtype=bool)
         mask[list(lost)] = False
+        if relock:
+            # the detector drops its set at the relock, so the vectors received before it
+            # are the model's and those after it zero, with an edge of RELOCK_EDGE_PS each way
+            times = np.repeat(vector_times(boundary), USERS)
+            before = times < relock[0] - RELOCK_EDGE_PS
+            after = times >= relock[0] + RELOCK_EDGE_PS
+            wrong = np.count_nonzero((got != expected) & np.repeat(mask, USERS) & known & before)
+            late = np.count_nonzero((got != 0) & known & after)
+            tally.check(wrong == 0 and late == 0 and before.any(),
+                        f'{name}: relock at {relock[0] / 1.0e6:.1f} us in the slot, {wrong} soft symbols '
+                        f'before it differ from the model, {late} after it not zero')
+            checked += 1
+            continue
         symbol_mask = np.repeat(mask, USERS)
         wrong = np.count_nonzero((got != expected) & symbol_mask & known)
         tally.check(wrong == 0, f'{name}: soft symbols bit-exact with the model on weights of pilot slot '
@@ -207,26 +285,58 @@ def missing_symbols(dn_errors, global_slot):
     return symbols
 
 
-def check_downlink(tally, config, truth, events, run, weights):
+def vector_times(tx_start):
+    """Start of the TX block that carries the last sample of each vector."""
+    last_sample = ANTENNAS * np.arange(VECTORS) + ANTENNAS - 1
+    return tx_start + (last_sample // 35) * TX_BLOCK_PS
+
+
+def check_fault_slot(tally, name, got, known, expected, tx_start, fault):
+    """A data slot with a relock or a loss of the reference in it: the vectors sent before the
+    fault are the model's, and no sample is sent later than one symbol after it."""
+    kind, first, _ = fault
+    times = vector_times(tx_start)
+    known_vectors = known.all(axis=1)
+    nonzero = np.any(got != 0, axis=1) & known.any(axis=1)
+    after = times >= first + MUTE_LIMIT_PS
+    late_data = np.count_nonzero(nonzero & after)
+    last_data = times[nonzero].max() if nonzero.any() else tx_start
+    tally.check(late_data == 0,
+                f'{name}: {kind} at {first / 1.0e6:.1f} us, last nonzero vector sent '
+                f'{(last_data - first) / 1.0e6:.1f} us after it (limit {MUTE_LIMIT_PS / 1.0e6:.1f} us), '
+                f'{late_data} vectors later')
+    if expected is not None:
+        # the block on the lanes at the fault is cut by it
+        before = (times + TX_BLOCK_PS <= first) & known_vectors
+        wrong = np.count_nonzero(before & ~np.all(got == expected, axis=1))
+        tally.check(before.any() and wrong == 0,
+                    f'{name}: {np.count_nonzero(before)} vectors before the {kind} bit-exact with the model, '
+                    f'{wrong} differ')
+
+
+def check_downlink(tally, config, truth, events, run, weights, played):
+    frame = events['frame']
     slots = read_table(run / 'tx_slots.txt')
     dn_errors = read_table(run / 'dn_errors.txt')
-    window_start = {int(frame) * SLOTS + int(slot): float(start)
-                    for frame, slot, first, start in read_table(run / 'dn_windows.txt')}
-    cal_end = None
-    table = None
+    window_start = {int(w_frame) * frame + int(slot): float(start)
+                    for w_frame, slot, first, start in read_table(run / 'dn_windows.txt')}
+    tables = {}
     checked_data = 0
     seen_cal = 0
-    for frame, slot, blocks, muted, nonzero, cal in slots:
-        frame, slot, blocks, muted, nonzero, cal = map(int, (frame, slot, blocks, muted, nonzero, cal))
-        global_slot = frame * SLOTS + slot
+    resumed = {start: None for _, start, _ in events['fault']}
+    for tx_frame, slot, blocks, muted, nonzero, cal in slots:
+        tx_frame, slot, blocks, muted, nonzero, cal = map(int, (tx_frame, slot, blocks, muted, nonzero, cal))
+        global_slot = tx_frame * frame + slot
         code = config['schedule'][slot]
         name = f'TX slot {global_slot} ({code})'
-        path = run / f'tx_f{frame}_s{slot:02d}.hex'
+        path = run / f'tx_f{tx_frame}_s{slot:02d}.hex'
         tx_start = air_start(events, global_slot) - L_TX_PS
         if cal:
             seen_cal += 1
-            cal_end = air_start(events, global_slot + 1) + L_RX_PS
-            table, bound, valid = scenario.coefficient_table(truth['cal'])
+            cal_set = factor_set(played, global_slot)
+            if cal_set is not None:
+                valid = scenario.coefficient_table(truth['cal'][cal_set])[2]
+                tally.check(valid, f'{name}: coefficient table of the played response is valid')
             # a converted slot next to a reset or a link stop is cut by it, like a data slot
             if disturbed(events, tx_start - SLOT_PS, tx_start + SLOT_PS):
                 print(f'INFO {name}: calibration slot overlaps a domain reset, not compared')
@@ -237,43 +347,65 @@ def check_downlink(tally, config, truth, events, run, weights):
             wrong = np.count_nonzero((got != expected) & known)
             tally.check(blocks == 3840 and wrong == 0,
                         f'{name}: calibration pilots bit-exact, {blocks} blocks, {wrong} samples differ')
-            tally.check(valid, f'{name}: coefficient table of the played response is valid')
             continue
         if code != 'D' or slot not in truth['dn']:
             continue
         if global_slot >= events['slots']:
             continue
-        if disturbed(events, tx_start - SLOT_PS, tx_start + SLOT_PS):
-            print(f'INFO {name}: slot overlaps a domain reset, not compared')
-            continue
         boundary = tx_start - PRECODER_LEAD_PS
         pilot = active_pilot(events, global_slot, boundary)
-        table_ready = cal_end is not None and cal_end < boundary - 5.0e6
-        if pilot is None or not table_ready:
-            tally.check(nonzero == 0, f'{name}: muted without weights or coefficients, {nonzero} nonzero')
+        cal_slot = active_table(events, played, boundary)
+        inside = [fault for fault in events['fault'] if tx_start <= fault[1] < tx_start + SLOT_PS]
+        after_fault = cleared_by(events, boundary)[1] is not None
+
+        # after a relock or a loss of the reference nothing is sent on older weights or
+        # coefficients, whatever else disturbs the slot
+        if (pilot is None or cal_slot is None) and not inside and (after_fault or
+                                                                   not disturbed(events, tx_start - SLOT_PS,
+                                                                                 tx_start + SLOT_PS)):
+            what = 'weights' if pilot is None else 'coefficients'
+            if after_fault:
+                what += ' measured after the fault'
+            tally.check(nonzero == 0, f'{name}: muted without {what}, {nonzero} nonzero')
             continue
+        if disturbed(events, tx_start - SLOT_PS, tx_start + SLOT_PS) and not inside:
+            print(f'INFO {name}: slot overlaps a domain reset or a loss of the reference, not compared')
+            continue
+        expected = None
+        if pilot is not None and pilot not in weights:
+            tally.check(False, f'{name}: pilot slot {pilot} has no model weights, its slot was not played whole')
+            continue
+        if pilot is not None and cal_slot is not None:
+            if cal_slot not in tables:
+                tables[cal_slot] = scenario.coefficient_table(truth['cal'][played[cal_slot][0]])
+            table, bound, _ = tables[cal_slot]
+            indices = truth['dn'][slot].copy()
+            full = scenario.tx_samples(weights[pilot], table, bound, indices).reshape(VECTORS, ANTENNAS)
+
+            # symbols lost to parity errors become zero symbols, so the vectors holding them
+            # are compared with those levels at zero
+            lost = missing_symbols(dn_errors, global_slot)
+            levels_zero = np.ones(VECTORS * USERS, dtype=bool)
+            levels_zero[list(lost)] = False
+            parity = scenario.tx_samples_masked(weights[pilot], table, bound, indices, levels_zero)
+            parity = parity.reshape(VECTORS, ANTENNAS)
+            parity_vectors = np.zeros(VECTORS, dtype=bool)
+            parity_vectors[[m // USERS for m in lost]] = True
+            expected = np.where(parity_vectors[:, None], parity, full)
         if not path.exists():
-            tally.check(False, f'{name}: downlink data expected with weights of pilot slot {pilot}, '
-                               f'but the slot was all zero')
+            if inside:
+                tally.check(expected is None, f'{name}: no TX data before the {inside[0][0]} in the slot')
+            else:
+                tally.check(False, f'{name}: downlink data expected with weights of pilot slot {pilot}, '
+                                   f'but the slot was all zero')
             continue
         words, known = read_hex(path, 6)
         got = scenario.unpack_samples(words).reshape(VECTORS, ANTENNAS)
-        known = known.reshape(VECTORS, ANTENNAS).all(axis=1)
-        indices = truth['dn'][slot].copy()
-        bound = scenario.coefficient_table(truth['cal'])[1]
-        full = scenario.tx_samples(weights[pilot], table, bound, indices).reshape(VECTORS, ANTENNAS)
-
-        # symbols lost to parity errors become zero symbols, so the vectors holding them
-        # are compared with those levels at zero
-        lost = missing_symbols(dn_errors, global_slot)
-        levels_zero = np.ones(VECTORS * USERS, dtype=bool)
-        levels_zero[list(lost)] = False
-        parity = scenario.tx_samples_masked(weights[pilot], table, bound, indices, levels_zero)
-        parity = parity.reshape(VECTORS, ANTENNAS)
-        parity_vectors = np.zeros(VECTORS, dtype=bool)
-        parity_vectors[[m // USERS for m in lost]] = True
-
-        expected = np.where(parity_vectors[:, None], parity, full)
+        known_samples = known.reshape(VECTORS, ANTENNAS)
+        if inside:
+            check_fault_slot(tally, name, got, known_samples, expected, tx_start, inside[0])
+            continue
+        known = known_samples.all(axis=1)
         match = np.all(got == expected, axis=1) & known
         zero = np.all(got == 0, axis=1) & known
 
@@ -297,7 +429,8 @@ def check_downlink(tally, config, truth, events, run, weights):
             lost_late[first_lost:] = zero[first_lost:]
         wrong = np.count_nonzero(bad & ~lost_late)
         tally.check(wrong == 0, f'{name}: TX samples bit-exact with the model on weights of pilot slot '
-                                f'{pilot}, {wrong} of {VECTORS - np.count_nonzero(lost_late)} vectors differ')
+                                f'{pilot} and the table of slot {cal_slot}, '
+                                f'{wrong} of {VECTORS - np.count_nonzero(lost_late)} vectors differ')
         tally.check(known.all(), f'{name}: every TX block received')
         if lost:
             same = np.count_nonzero(match & parity_vectors)
@@ -315,9 +448,16 @@ def check_downlink(tally, config, truth, events, run, weights):
                         f'(expected from {low} to {high}), edge of {edge} vectors (limit {LATE_EDGE})')
         else:
             tally.check(prefix == 0, f'{name}: no zero vectors at the slot start ({prefix})')
+        for start in resumed:
+            if resumed[start] is None and start < boundary and wrong == 0:
+                resumed[start] = global_slot
         checked_data += 1
     tally.check(seen_cal > 0, f'calibration slots seen on the TX link: {seen_cal}')
     tally.check(checked_data > 0, f'downlink slots compared bit-exact: {checked_data}')
+    for name, start, _ in events['fault']:
+        tally.check(resumed[start] is not None,
+                    f'downlink data after the {name} at {start / 1.0e6:.1f} us resumed bit-exact in slot '
+                    f'{resumed[start]}')
 
 
 # MAIN
@@ -349,10 +489,15 @@ def main():
     else:
         config = scenario.read_config(args.config)
         truth = scenario.draw(config)
-        weights = {pilot: scenario.weights_from_pilot(truth['rx'][pilot], config['mode'])
-                   for pilot in events['set'] if pilot % SLOTS in truth['rx']}
-        check_uplink(tally, config, truth, events, run, weights)
-        check_downlink(tally, config, truth, events, run, weights)
+        played = read_rx_slots(run)
+        weights = {}
+        for pilot in events['set']:
+            pilot_set = factor_set(played, pilot)
+            if pilot_set is not None and pilot % events['frame'] in truth['rx'][pilot_set]:
+                weights[pilot] = scenario.weights_from_pilot(truth['rx'][pilot_set][pilot % events['frame']],
+                                                             config['mode'])
+        check_uplink(tally, config, truth, events, run, weights, played)
+        check_downlink(tally, config, truth, events, run, weights, played)
 
     print(f'{tally.passed} passed, {tally.failed} failed')
     sys.exit(0 if tally.failed == 0 else 1)

@@ -50,7 +50,7 @@ module l2_model #(
   end
 
   // CONTROL FROM THE TESTBENCH
-  real    late_ps [SLOTS] = '{default: 0.0};   // extra delay of a slot's window
+  real    late_ps [SLOTS * FRAMES] = '{default: 0.0};   // extra delay of a global slot's window
   longint error_first = -1;               // down-link block of the first corrupted header
   int     error_count = 0;
   int     error_slot = -1;                 // or blocks error_k on of the window of this global slot
@@ -116,7 +116,7 @@ module l2_model #(
     previous_end = -1;
     for (int g = 0; g < SLOTS * FRAMES; g++) begin
       if (!slot_loaded[g % SLOTS]) continue;
-      start = TRIG_PS + real'(g) * SLOT_PS - L_TX_PS - DN_LEAD_PS + late_ps[g % SLOTS];
+      start = TRIG_PS + real'(g) * SLOT_PS - L_TX_PS - DN_LEAD_PS + late_ps[g];
       first = longint'($ceil((start - ORIGIN_PS) / BLOCK_PS));
       if (first < previous_end) first = previous_end;
       window_first[windows]   = first;
@@ -211,22 +211,31 @@ module l2_model #(
   // WINDOWS OF SOFT SYMBOLS
   int          up_bad_headers = 0, up_type_errors = 0, up_spare_errors = 0, up_cut_windows = 0;
   int          up_windows = 0, up_training_blocks = 0;
+  int          up_lost_windows = 0;      // windows whose start went out as a training block
   bit          window_open = 0;
   int          window_k;
   int          window_slot;
   realtime     window_time;
   int          window_bad;
+  int          window_spare_errors;
   logic [15:0] soft_symbols [SYMBOLS_UP];
   bit          soft_seen [BLOCKS];
   int          fd_up;
 
   initial fd_up = $fopen({out_dir, "/up_windows.txt"}, "w");
 
-  task automatic close_window(input bit complete, input bit at_end = 0);
+  // A lane_clk reset cuts the block on the lanes, whose header has gone out while the rest
+  // of its payload is lost, and the payload has no check. Spare-block errors of a window cut
+  // by a loss of lock are therefore dropped with the window.
+  task automatic close_window(input bit complete, input bit at_end = 0, input bit lock_lost = 0);
     int     fd;
     longint global_slot;
     if (!window_open) return;
     window_open = 0;
+    if (lock_lost && window_spare_errors > 0)
+      $display("l2_model: %0d spare-block errors of a window cut by a loss of lock at %0t", window_spare_errors,
+               $realtime);
+    else up_spare_errors += window_spare_errors;
     if (!complete && !at_end) begin
       up_cut_windows++;
       $display("l2_model: window cut after %0d blocks at %0t", window_k + 1, $realtime);
@@ -247,7 +256,10 @@ module l2_model #(
     up_windows++;
   endtask
 
+  // The up link keeps a window's timing while it trains and sends the window's blocks as
+  // training blocks, so a window that began during training arrives without its start.
   bit orphan_blocks = 0;
+  bit after_training = 0;
   int losses_seen = 0;
 
   always @(up_blocks) if (up_blocks > 0) begin
@@ -258,7 +270,7 @@ module l2_model #(
     if (up_lock_losses != losses_seen) begin
       losses_seen   = up_lock_losses;
       orphan_blocks = 1;
-      close_window(0);
+      close_window(0, 0, 1);
     end
 
     kind  = up_field[1:0];
@@ -275,32 +287,52 @@ module l2_model #(
       case (kind)
         2'd3: begin
           up_training_blocks++;
+          after_training = 1;
           close_window(0);
         end
-        2'd0: close_window(0);
+        2'd0: begin
+          after_training = 0;
+          close_window(0);
+        end
         2'd2: begin
-          orphan_blocks = 0;
+          orphan_blocks  = 0;
+          after_training = 0;
           close_window(0);
           window_open = 1;
           window_k    = 0;
           window_bad  = 0;
+          window_spare_errors = 0;
           window_slot = -1;
           window_time = up_time;
           foreach (soft_seen[i]) soft_seen[i] = 0;
         end
         default: begin
           // after a loss of lock the blocks of a window already running are not ours to count
-          if (!window_open && !orphan_blocks) up_type_errors++;
-          else if (window_open) window_k++;
+          if (!window_open && !orphan_blocks && after_training) begin
+            up_lost_windows++;
+            orphan_blocks = 1;
+            $display("l2_model: window without its start after training at %0t", up_time);
+          end else if (!window_open && !orphan_blocks) begin
+            up_type_errors++;
+            if (up_type_errors <= 3 || up_type_errors % 500 == 0)
+              $display("l2_model: data block outside a window at %0t (%0d so far)", up_time, up_type_errors);
+          end else if (window_open) window_k++;
         end
       endcase
 
       if (window_open) begin
-        if (spare != (window_k % 8 == SPARE)) up_spare_errors++;
+        if (spare != (window_k % 8 == SPARE)) begin
+          window_spare_errors++;
+          $display("l2_model: spare flag %0d in block %0d of a window at %0t", spare, window_k, up_time);
+        end
         if (window_k % 8 == SPARE) begin
-          if (kind != 2'd1 || up_payload[239:5] != '0) up_spare_errors++;
+          if (kind != 2'd1 || up_payload[239:5] != '0) window_spare_errors++;
           if (window_slot < 0) window_slot = int'(up_payload[4:0]);
-          else if (window_slot != int'(up_payload[4:0])) up_spare_errors++;
+          else if (window_slot != int'(up_payload[4:0])) begin
+            window_spare_errors++;
+            $display("l2_model: spare block %0d carries slot %0d in a window of slot %0d at %0t", window_k,
+                     up_payload[4:0], window_slot, up_time);
+          end
         end else begin
           group = 7 * (window_k / 8) + window_k % 8;
           for (int j = 0; j < 15; j++) soft_symbols[15 * group + j] = up_payload[16*j +: 16];

@@ -24,10 +24,13 @@ module radio_model #(
   localparam real    ORIGIN_PS   = TRIG_PS + L_RX_PS;
   localparam longint FIRST_BLOCK = -longint'($floor((ORIGIN_PS - START_PS) / BLOCK_PS));
   localparam int     CAL_SLOT    = SLOTS;       // memory page of the calibration response
+  localparam int     PAGES       = SLOTS + 1;   // pages of one set of radio factors
+  localparam int     FACTOR_SETS = 2;
 
   // SCENARIO
-  logic [23:0] samples [(SLOTS + 1) * SAMPLES];
-  bit          page_loaded [SLOTS + 1];
+  // Set f of the transmit and receive factors has pages f PAGES to f PAGES + SLOTS.
+  logic [23:0] samples [FACTOR_SETS * PAGES * SAMPLES];
+  bit          page_loaded [FACTOR_SETS * PAGES];
   string       scenario_dir, out_dir;
 
   function automatic bit file_exists(input string name);
@@ -42,10 +45,12 @@ module radio_model #(
     string name;
     if (!$value$plusargs("scenario=%s", scenario_dir)) scenario_dir = "";
     if (!$value$plusargs("out=%s", out_dir)) out_dir = ".";
-    for (int page = 0; page <= SLOTS; page++) begin
+    for (int page = 0; page < FACTOR_SETS * PAGES; page++) begin
+      string prefix;
+      prefix = page < PAGES ? "rx" : $sformatf("rx_f%0d", page / PAGES);
       page_loaded[page] = 0;
-      name = page == CAL_SLOT ? $sformatf("%s/rx_cal.hex", scenario_dir)
-                              : $sformatf("%s/rx_s%02d.hex", scenario_dir, page);
+      name = page % PAGES == CAL_SLOT ? $sformatf("%s/%s_cal.hex", scenario_dir, prefix)
+                                      : $sformatf("%s/%s_s%02d.hex", scenario_dir, prefix, page % PAGES);
       if (scenario_dir != "" && file_exists(name)) begin
         $readmemh(name, samples, page * SAMPLES, page * SAMPLES + SAMPLES - 1);
         page_loaded[page] = 1;
@@ -54,7 +59,10 @@ module radio_model #(
   end
 
   // CONTROL FROM THE TESTBENCH
+  // A synthesizer relock changes factors. EPOCH reports it, unless the relock
+  // came with a loss of the reference that the card sees itself.
   logic [1:0] epoch = 2'd0;
+  int         factors = 0;
   bit         mute  = 0;
   int         error_lane = 0;
   longint     error_first = -1;        // global RX block of the first corrupted header
@@ -66,10 +74,12 @@ module radio_model #(
   int  card_lock_run = 0;
   bit  cal_applied [longint];          // global slot number, from CAL in TX headers
   int  rx_errors_sent = 0;
-  int  rx_fd_errors;
+  int  rx_fd_errors, rx_fd_slots;
+  int  slot_factors = -1;              // factors at the first block of the slot being sent
 
   initial begin
     rx_fd_errors = $fopen({out_dir, "/rx_errors.txt"}, "w");
+    rx_fd_slots  = $fopen({out_dir, "/rx_slots.txt"}, "w");
   end
 
   // TX LINK RECEIVER
@@ -108,8 +118,9 @@ module radio_model #(
   assign radio_rx_data = send_enable ? source_data : '0;
 
   function automatic logic [23:0] sample_of(input longint global_slot, input int slot, input int n);
-    if (cal_applied.exists(global_slot) && page_loaded[CAL_SLOT]) return samples[CAL_SLOT * SAMPLES + n];
-    if (page_loaded[slot]) return samples[slot * SAMPLES + n];
+    int page;
+    page = factors * PAGES + (cal_applied.exists(global_slot) ? CAL_SLOT : slot);
+    if (page_loaded[page]) return samples[page * SAMPLES + n];
     return '0;
   endfunction
 
@@ -125,6 +136,13 @@ module radio_model #(
     block       = block_of(block_number);
     global_slot = (block_number + 64'(BLOCKS * SLOTS) * 1000) / BLOCKS - 64'(SLOTS) * 1000;
     cal         = cal_applied.exists(global_slot) ? 2'b01 : 2'b00;
+
+    // each slot's factors at its first and last block, and whether it carried the response
+    if (block == 0) slot_factors = factors;
+    if (block == BLOCKS - 1 && slot_factors >= 0) begin
+      $fdisplay(rx_fd_slots, "%0d %0d %0d %0d", global_slot, slot_factors, factors, cal != 2'b00);
+      $fflush(rx_fd_slots);
+    end
 
     // training ends after 64 blocks of far-end lock and restarts when it is lost
     lock_now = LOCK_INPUT ? card_lock : tx_locked && card_lock_tx;

@@ -11,7 +11,7 @@ from mimo.formats import ANTENNAS, USERS, G_RX                                  
 from mimo.pilots import block_pilots                                            # noqa: E402
 from mimo.qam import index_to_levels, random_indices                            # noqa: E402
 
-SLOTS = 20
+SLOTS = 20                      # slots of a full-length frame
 SYMBOLS = 7
 SUBCARRIERS = 1200
 BLOCKS = 100
@@ -23,19 +23,23 @@ TYPE_CODES = {'U': 0, 'P': 1, 'D': 2, 'C': 3}
 # CONFIGURATION
 
 def read_config(path):
-    config = {'seed': 1, 'mode': 'mmse', 'kind': 'top', 'frames': 1, 'slots': SLOTS}
+    """Run settings. `frame` is the slots a frame, `slots` the slots that are drawn and
+    `factor_sets` the sets of radio factors, one more for each relock in the run."""
+    config = {'seed': 1, 'mode': 'mmse', 'kind': 'top', 'frames': 1, 'slots': SLOTS, 'frame': SLOTS,
+              'factor_sets': 1}
     for line in Path(path).read_text().splitlines():
         line = line.split('#', 1)[0].strip()
         if not line:
             continue
         key, value = line.split(None, 1)
         config[key] = value.strip()
-    config['seed'] = int(config['seed'])
-    config['frames'] = int(config['frames'])
-    config['slots'] = int(config['slots'])
+    for key in ('seed', 'frames', 'slots', 'frame', 'factor_sets'):
+        config[key] = int(config[key])
+    if not 4 <= config['frame'] <= SLOTS:
+        raise ValueError('a frame has 4 to 20 slots')
     schedule = config['schedule'].split()
-    if len(schedule) != SLOTS or any(code not in TYPE_CODES for code in schedule):
-        raise ValueError('schedule needs 20 slot types out of U P D C')
+    if len(schedule) != config['frame'] or any(code not in TYPE_CODES for code in schedule):
+        raise ValueError(f'schedule needs {config["frame"]} slot types out of U P D C')
     config['schedule'] = schedule
     return config
 
@@ -92,15 +96,35 @@ def levels_to_block_order(levels):
 
 # SCENARIO
 
+def uplink_slot(rng, h, factors, code):
+    levels = index_to_levels(random_indices(rng, (BLOCKS, USERS, SYMBOLS * 12)))
+    x = levels / np.sqrt(170.0)
+    if code == 'P':
+        x[:, :, :12] = block_pilots(BLOCKS) / np.sqrt(2.0)
+    received = channel.uplink_samples(rng, h, factors, x)
+    quantized, _ = channel.radio_quantize(received)
+    return pack_samples(block_to_slot_order(quantized).reshape(-1))
+
+
+def calibration_response(rng, coupling, factors):
+    cal_rx = channel.calibration_samples(rng, coupling, factors, calibration.transmit_slot(), G_RX)
+    cal_quantized, _ = channel.radio_quantize(cal_rx)
+    return pack_samples(cal_quantized.reshape(-1))
+
+
 def draw(config):
-    """Every random draw of a run, in a fixed order so that the checker can repeat it."""
+    """Every random draw of a run, in a fixed order so that the checker can repeat it.
+
+    truth['rx'][f][slot] and truth['cal'][f] are the RX samples that the radio plays with
+    factor set f. Every frame repeats the samples and indices of its slot index.
+    """
     rng = np.random.default_rng(config['seed'])
-    schedule = config['schedule']
-    truth = {'rx': {}, 'dn': {}}
+    schedule = config['schedule'][:config['slots']]
+    truth = {'rx': [{}], 'dn': {}, 'cal': [], 'factors': []}
     if config['kind'] == 'loopback':
-        for slot, code in enumerate(schedule[:config['slots']]):
+        for slot, code in enumerate(schedule):
             if code in 'UP':
-                truth['rx'][slot] = rng.integers(0, 1 << 24, SAMPLES)
+                truth['rx'][0][slot] = rng.integers(0, 1 << 24, SAMPLES)
             if code == 'D':
                 truth['dn'][slot] = rng.integers(0, 256, VECTORS * USERS)
         return truth
@@ -108,22 +132,22 @@ def draw(config):
     factors = channel.draw_factors(rng)
     h = channel.draw_channel(rng, BLOCKS)
     truth['h'] = h
-    truth['factors'] = factors
-    for slot, code in enumerate(schedule[:config['slots']]):
+    truth['factors'].append(factors)
+    for slot, code in enumerate(schedule):
         if code in 'UP':
-            levels = index_to_levels(random_indices(rng, (BLOCKS, USERS, SYMBOLS * 12)))
-            x = levels / np.sqrt(170.0)
-            if code == 'P':
-                x[:, :, :12] = block_pilots(BLOCKS) / np.sqrt(2.0)
-            received = channel.uplink_samples(rng, h, factors, x)
-            quantized, _ = channel.radio_quantize(received)
-            truth['rx'][slot] = pack_samples(block_to_slot_order(quantized).reshape(-1))
+            truth['rx'][0][slot] = uplink_slot(rng, h, factors, code)
         if code == 'D':
             truth['dn'][slot] = random_indices(rng, VECTORS * USERS)
     coupling = channel.draw_coupling(rng, calibration.BLOCKS)
-    cal_rx = channel.calibration_samples(rng, coupling, factors, calibration.transmit_slot(), G_RX)
-    cal_quantized, _ = channel.radio_quantize(cal_rx)
-    truth['cal'] = pack_samples(cal_quantized.reshape(-1))
+    truth['cal'].append(calibration_response(rng, coupling, factors))
+
+    # every relock draws new transmit and receive factors for the same air channel
+    for _ in range(1, config['factor_sets']):
+        factors = channel.draw_factors(rng)
+        truth['factors'].append(factors)
+        truth['rx'].append({slot: uplink_slot(rng, h, factors, code)
+                            for slot, code in enumerate(schedule) if code in 'UP'})
+        truth['cal'].append(calibration_response(rng, coupling, factors))
     return truth
 
 
@@ -138,12 +162,15 @@ def generate(config_path, out_dir):
     out.mkdir(parents=True, exist_ok=True)
     for stale in list(out.glob('rx_*.hex')) + list(out.glob('dn_*.hex')):
         stale.unlink()
-    for slot, words in truth['rx'].items():
-        write_hex(out / f'rx_s{slot:02d}.hex', words, 6)
+    for factor_set, pages in enumerate(truth['rx']):
+        prefix = 'rx' if factor_set == 0 else f'rx_f{factor_set}'
+        for slot, words in pages.items():
+            write_hex(out / f'{prefix}_s{slot:02d}.hex', words, 6)
     for slot, words in truth['dn'].items():
         write_hex(out / f'dn_s{slot:02d}.hex', words, 2)
-    if 'cal' in truth:
-        write_hex(out / 'rx_cal.hex', truth['cal'], 6)
+    for factor_set, words in enumerate(truth['cal']):
+        prefix = 'rx' if factor_set == 0 else f'rx_f{factor_set}'
+        write_hex(out / f'{prefix}_cal.hex', words, 6)
     (out / 'schedule.txt').write_text(f'{schedule_word(config["schedule"]):010x}\n')
 
 

@@ -5,11 +5,16 @@ package tb_link_pkg;
   // RATES
   localparam real BIT_PS    = 1.0e6 / 491.52;       // 2,034.505 ps
   localparam real BLOCK_PS  = 64.0 * BIT_PS;        // 130.208 ns
+  // A bench built with TB_SLOTS runs short frames of that many full-length slots.
+  `ifdef TB_SLOTS
+  localparam int  SLOTS     = `TB_SLOTS;
+  `else
+  localparam int  SLOTS     = 20;
+  `endif
   localparam real SLOT_PS   = 500.0e6;
-  localparam real FRAME_PS  = 20.0 * SLOT_PS;
+  localparam real FRAME_PS  = real'(SLOTS) * SLOT_PS;
   localparam real REF_PS    = 1.0e6 / 30.72;
   localparam int  BLOCKS    = 3840;
-  localparam int  SLOTS     = 20;
   localparam int  SAMPLES   = 134400;
   localparam int  SYMBOLS_UP = 50400;               // user symbols a window
   localparam real PILOT_END_PS = 2208.0 * REF_PS;   // 71.875 us

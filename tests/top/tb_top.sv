@@ -8,6 +8,13 @@ module tb_top;
   localparam real L_RX_PS   = 80.0e6;
   localparam real L_TX_PS   = 80.0e6;
   localparam real MAX_SKEW  = 2.0 * BIT_PS;              // 4.07 ns
+  `ifdef TB_FAULT_REF
+  localparam real MUTE_LIMIT_PS    = 1.0e6;
+  localparam real REALIGN_LIMIT_PS = 10.0e6;
+  `else
+  localparam real MUTE_LIMIT_PS    = 71.4e6;              // one symbol
+  localparam real REALIGN_LIMIT_PS = 10.0e9;              // one full-length frame
+  `endif
   `ifdef TB_FAULT_TOP
   localparam real WEIGHT_BAR_PS = 1.0e6;
   localparam real RADIO_L_TX_PS = 80.0e6 + 130208.333;
@@ -73,6 +80,7 @@ module tb_top;
       .L_TX_PS    (L_TX_PS),
       .DN_LEAD_PS (25.0e6),
       .L_RX_PS    (L_RX_PS),
+      .FRAMES     (40 / SLOTS),
       .MAX_SKEW_PS(MAX_SKEW)
   ) u_l2 (
       .user_dn_clk (user_dn_clk),
@@ -99,7 +107,9 @@ module tb_top;
   );
 
   // CARD
-  mimo_top u_top (
+  mimo_top #(
+      .SLOTS(SLOTS)
+  ) u_top (
       .ref_clk_in   (ref_clk_in),
       .frame_trig   (frame_trig),
       .radio_rx_clk (radio_rx_clk),
@@ -152,6 +162,8 @@ module tb_top;
       if (d != 3 && d != 6 && reset_slot[d] >= 0 && (reset_slot[d] == slot || reset_slot[d] == slot - 1))
         return SET_EITHER;
     if (stop_slot >= 0 && (stop_slot == slot || stop_slot == slot - 1)) return SET_EITHER;
+    if (relock_slot >= 0 && (relock_slot == slot || relock_slot == slot - 1)) return SET_EITHER;
+    if (ref_stop_slot >= 0 && slot >= ref_stop_slot && slot <= ref_return_slot + 1) return SET_EITHER;
     return SET_DUE;
   endfunction
 
@@ -272,8 +284,9 @@ module tb_top;
     u_radio.send_enable = 0;
     while (u_radio.tx_muted_blocks <= muted_before && $realtime < stop_time + 90.0e6) #(100.0e3);
     mute_time = $realtime;
-    check(mute_time - stop_time <= 71.4e6,
-          $sformatf("radio link stopped: TX muted after %0.1f us (limit 71.4 us)", (mute_time - stop_time) / 1.0e6));
+    check(mute_time - stop_time <= MUTE_LIMIT_PS,
+          $sformatf("radio link stopped: TX muted after %0.1f us (limit %0.1f us)", (mute_time - stop_time) / 1.0e6,
+                    MUTE_LIMIT_PS / 1.0e6));
     u_host.reg_read(32'h4000, status, value);
     check(status == ST_TIMEOUT, $sformatf("RX register read with rx_sclk stopped: status %0d", status));
     wait_until(stop_time + 100.0e6);
@@ -285,6 +298,86 @@ module tb_top;
     check($realtime - return_time < FRAME_PS,
           $sformatf("radio link back: unmuted TX blocks again %0.1f us after the link returned (limit one frame)",
                     ($realtime - return_time) / 1.0e6));
+  endtask
+
+  // RF RELOCK
+  // The radio's synthesizers relock 40 us into the air slot, while the TX link sends the
+  // slot and the RX link the end of the slot before. The factors change with EPOCH in the
+  // same RX block.
+  task automatic relock(input int slot);
+    real relock_time;
+    wait_until(air_start(slot) + 40.0e6);
+    relock_time = $realtime;
+    u_radio.factors = 1;
+    `ifndef TB_FAULT_RELOCK
+    u_radio.epoch = 2'd1;
+    `endif
+    $fdisplay(events_fd, "fault relock %0.0f %0.0f", relock_time, relock_time);
+    $fflush(events_fd);
+  endtask
+
+  // LOSS OF THE REFERENCE
+  // The reference and the trigger stop 100 us into the slot, and the radio's link with them,
+  // since the radio runs from the same reference. Both return 1 us before the next trigger is
+  // due, so the first trigger comes while PLL A relocks, and the radio comes back with new
+  // factors. EPOCH does not change, so only the card's own view of the loss can invalidate
+  // what it measured before.
+  task automatic reference_loss(input int slot);
+    logic [7:0]  status;
+    logic [31:0] value;
+    real         stop_time, return_time, read_done, unmuted_time, up_time;
+    int          data_before;
+    wait_until(air_start(slot) + 100.0e6);
+    stop_time = $realtime;
+    u_ref.ref_enable   = 0;
+    u_ref.trig_enable  = 0;
+    u_radio.send_enable = 0;
+
+    wait_until(stop_time + 30.0e6);
+    u_host.reg_read(32'h0004, status, value);
+    read_done = $realtime;
+    $display("tb_top: FAULT_LIVE %h read %0.1f us after the loss of the reference", value,
+             (read_done - stop_time) / 1.0e6);
+    check(status == ST_OK && value[14] && value[8] && read_done - stop_time <= MUTE_LIMIT_PS,
+          $sformatf("reference lost: FAULT_LIVE %h read %0.1f us after the loss (limit %0.1f us), HARD_MUTE and PLL A unlocked set",
+                    value, (read_done - stop_time) / 1.0e6, MUTE_LIMIT_PS / 1.0e6));
+
+    return_time = air_start(ref_return_slot + 1) - 1.0e6;
+    wait_until(return_time);
+    u_ref.ref_enable  = 1;
+    u_ref.trig_enable = 1;
+    u_radio.factors   = 1;
+    #(10.0e6);
+    u_radio.send_enable = 1;
+
+    // PLL A's loss of lock reset core_clk and with it the schedule register, which the
+    // host writes again, as after a core_clk reset
+    status = ST_TIMEOUT;
+    for (int tries = 0; tries < 10 && status != ST_OK; tries++) begin
+      #(5.0e6);
+      u_host.reg_write(32'h1000, schedule[31:0], status);
+    end
+    u_host.reg_write(32'h1001, {24'd0, schedule[39:32]}, status);
+    check(status == ST_OK, $sformatf("schedule written again %0.1f us after the reference returned",
+                                     ($realtime - return_time) / 1.0e6));
+
+    // realigned when the radio takes an unmuted TX block at its position again
+    data_before = u_radio.tx_data_blocks - u_radio.tx_muted_blocks;
+    while (u_radio.tx_data_blocks - u_radio.tx_muted_blocks <= data_before && $realtime < return_time + 10.0e9)
+      #(100.0e3);
+    unmuted_time = $realtime;
+    check(unmuted_time - return_time < REALIGN_LIMIT_PS,
+          $sformatf("reference back: unmuted TX blocks %0.1f us after its return (limit %0.0f us)",
+                    (unmuted_time - return_time) / 1.0e6, REALIGN_LIMIT_PS / 1.0e6));
+    while (!(u_radio.training == 0 && u_l2.training == 0) && $realtime < return_time + 10.0e9) #(100.0e3);
+    up_time = $realtime;
+    $display("tb_top: reference lost at %0.1f us, back at %0.1f us, TX unmuted at %0.1f us, links up at %0.1f us",
+             stop_time / 1.0e6, return_time / 1.0e6, unmuted_time / 1.0e6, up_time / 1.0e6);
+    `ifdef TB_FAULT_REF
+    stop_time = stop_time - 100.0e6;
+    `endif
+    $fdisplay(events_fd, "fault ref_loss %0.0f %0.0f", stop_time, up_time);
+    $fflush(events_fd);
   endtask
 
   // COUNTERS
@@ -307,7 +400,7 @@ module tb_top;
 
   // SCENARIO
   string       scenario_dir, out_dir;
-  int          run_slots, crc_slot, late_slot, stop_slot;
+  int          run_slots, crc_slot, late_slot, stop_slot, relock_slot, ref_stop_slot, ref_return_slot;
   logic [39:0] schedule;
   int          slot_type [SLOTS];
   int          reset_slot [7];
@@ -330,6 +423,9 @@ module tb_top;
     if (!$value$plusargs("crc_slot=%d", crc_slot)) crc_slot = 3;
     if (!$value$plusargs("late_slot=%d", late_slot)) late_slot = 5;
     if (!$value$plusargs("radio_stop_slot=%d", stop_slot)) stop_slot = -1;
+    if (!$value$plusargs("relock_slot=%d", relock_slot)) relock_slot = -1;
+    if (!$value$plusargs("ref_stop_slot=%d", ref_stop_slot)) ref_stop_slot = -1;
+    ref_return_slot = ref_stop_slot < 0 ? -1 : ref_stop_slot + SLOTS - ref_stop_slot % SLOTS - 1;
     if (!$value$plusargs("ref_clk_reset_slot=%d", reset_slot[0])) reset_slot[0] = -1;
     if (!$value$plusargs("lane_clk_reset_slot=%d", reset_slot[1])) reset_slot[1] = -1;
     if (!$value$plusargs("core_clk_reset_slot=%d", reset_slot[2])) reset_slot[2] = -1;
@@ -340,7 +436,7 @@ module tb_top;
     for (int d = 0; d < 7; d++) $fdisplay(events_fd, "plan %s %0d", DOMAIN_NAME[d], reset_slot[d]);
     link_reset = 0;
     foreach (reset_slot[d]) if (reset_slot[d] >= 0 && d != 3 && d != 6) link_reset = 1;
-    if (stop_slot >= 0) link_reset = 1;
+    if (stop_slot >= 0 || ref_stop_slot >= 0) link_reset = 1;
 
     fd = $fopen({scenario_dir, "/schedule.txt"}, "r");
     if (fd == 0 || $fscanf(fd, "%h", schedule) != 1) begin
@@ -350,6 +446,7 @@ module tb_top;
     end
     for (int s = 0; s < SLOTS; s++) slot_type[s] = int'(schedule[2*s +: 2]);
     $fdisplay(events_fd, "trigger %0.0f", TRIG_PS);
+    $fdisplay(events_fd, "frame %0d", SLOTS);
     $fdisplay(events_fd, "slots %0d", run_slots);
     $fdisplay(events_fd, "late %0d", late_slot);
     $fdisplay(events_fd, "crc %0d", crc_slot);
@@ -375,7 +472,7 @@ module tb_top;
   initial begin
     @(traffic);
     for (int s = 1; s < run_slots; s++)
-      if (slot_type[s] == 1) measure_set(s, set_expected(s));
+      if (slot_type[s % SLOTS] == 1) measure_set(s, set_expected(s));
     sets_done = 1;
   end
 
@@ -385,6 +482,7 @@ module tb_top;
     for (int s = slot - 1; s <= slot + 1; s++) begin
       foreach (reset_slot[d]) if (d != 3 && d != 6 && reset_slot[d] == s) return 0;
       if (stop_slot == s) return 0;
+      if (ref_stop_slot >= 0 && s >= ref_stop_slot && s <= ref_return_slot + 2) return 0;
     end
     return 1;
   endfunction
@@ -397,7 +495,7 @@ module tb_top;
     @(traffic);
     switches = 0;
     for (int s = 2; s < run_slots; s++) begin
-      if (!(slot_type[s] == 2 && slot_type[s - 1] < 2 && quiet_around(s))) continue;
+      if (!(slot_type[s % SLOTS] == 2 && slot_type[(s - 1) % SLOTS] < 2 && quiet_around(s))) continue;
       switches++;
       wait_until(air_start(s) - L_TX_PS - 20.0e6);
       read_counters(first, first_ok);
@@ -415,10 +513,12 @@ module tb_top;
     switch_done = 1;
   end
 
-  // the radio stops its link clock for 20 us
+  // the radio stops its link clock for 100 us, relocks or loses its reference
   initial begin
     @(traffic);
     if (stop_slot >= 0 && stop_slot < run_slots) radio_stop(stop_slot);
+    if (relock_slot >= 0 && relock_slot < run_slots) relock(relock_slot);
+    if (ref_stop_slot >= 0 && ref_stop_slot < run_slots) reference_loss(ref_stop_slot);
     stop_done = 1;
   end
 
@@ -429,7 +529,7 @@ module tb_top;
     for (int s = 0; s < run_slots; s++)
       for (int d = 0; d < 7; d++)
         if (reset_slot[d] == s) begin
-          wait_until(air_start(s) + (slot_type[s] == 1 && d == 3 ? PILOT_END_PS + 60.0e6 : 200.0e6));
+          wait_until(air_start(s) + (slot_type[s % SLOTS] == 1 && d == 3 ? PILOT_END_PS + 60.0e6 : 200.0e6));
           domain_reset(d, DOMAIN_NAME[d], DOMAIN_ADDR[d], DOMAIN_VALUE[d], 5.0e6);
           if (d == 2) begin
             // the schedule returns to its reset value with core_clk
@@ -521,13 +621,18 @@ module tb_top;
     check(u_radio.tx_epoch_errors == 0, "EPOCH zero in every TX header");
     check(u_l2.up_type_errors == 0 && u_l2.up_spare_errors == 0,
           $sformatf("up-link blocks: %0d type, %0d spare errors", u_l2.up_type_errors, u_l2.up_spare_errors));
+    // A window whose start block fell in the up link's training is lost with its start, and
+    // the L2 counts it from its remaining blocks. Windows while the reference is lost are not sent.
     windows_expected = 0;
-    for (int s = 1; s < run_slots - 1; s++) if (slot_type[s] < 2) windows_expected++;
-    check(u_l2.up_windows >= windows_expected,
-          $sformatf("up-link windows %0d, uplink slots from slot 1 %0d", u_l2.up_windows, windows_expected));
+    for (int s = 1; s < run_slots - 1; s++)
+      if (slot_type[s % SLOTS] < 2 && !(ref_stop_slot >= 0 && s >= ref_stop_slot && s <= ref_return_slot + 1))
+        windows_expected++;
+    check(u_l2.up_windows + u_l2.up_lost_windows >= windows_expected,
+          $sformatf("up-link windows %0d, %0d more lost to training, uplink slots from slot 1 %0d",
+                    u_l2.up_windows, u_l2.up_lost_windows, windows_expected));
     check(u_host.fcs_errors == 0 && u_host.bad_replies == 0, "host replies well formed");
     // These counters have no register yet, so they are read from the design.
-    if (reset_slot[1] < 0 && reset_slot[2] < 0)
+    if (reset_slot[1] < 0 && reset_slot[2] < 0 && ref_stop_slot < 0)
       check(u_top.u_core.u_tx_link.fifo_drops == 0 && u_top.u_core.u_up_tx.fifo_drops == 0,
             $sformatf("TX FIFO refused %0d words, up-link FIFO %0d vectors", u_top.u_core.u_tx_link.fifo_drops,
                       u_top.u_core.u_up_tx.fifo_drops));

@@ -29,11 +29,11 @@ def pack_soft(values):
 def model():
     config = scenario.read_config(CONFIG)
     truth = scenario.draw(config)
-    weights = scenario.weights_from_pilot(truth['rx'][1], 'mmse')
-    soft = scenario.soft_symbols(weights, truth['rx'][3])
+    weights = scenario.weights_from_pilot(truth['rx'][0][1], 'mmse')
+    soft = scenario.soft_symbols(weights, truth['rx'][0][3])
     for group in LOST_GROUPS:
         soft[3 * group:3 * group + 3] = 0
-    table, bound, _ = scenario.coefficient_table(truth['cal'])
+    table, bound, _ = scenario.coefficient_table(truth['cal'][0])
     keep = np.ones(scenario.VECTORS * scenario.USERS, dtype=bool)
     lost = list(range(15 * 875, 15 * 878))           # blocks k = 1000 to 1002
     keep[lost] = False
@@ -53,6 +53,7 @@ def write_run(run, model, soft=None, tx=None, cal=None, log='12 passed, 0 failed
         f'trigger {TRIGGER:.0f}\nslots 5\nlate {late}\ncrc 3\nlock 700000000\n'
         f'set 1 {pilot_end:.0f} {pilot_end + 180.0e6:.0f}\nreset eth_rx_clk 1300000000 1303000000\n')
     (run / 'rx_errors.txt').write_text(''.join(f'0 3 {500 + k} 0\n' for k in range(4)))
+    (run / 'rx_slots.txt').write_text(''.join(f'{slot} 0 0 {int(slot == 2)}\n' for slot in range(6)))
     (run / 'dn_errors.txt').write_text(''.join(f'1 4 {1000 + k} 0\n' for k in range(3)))
     (run / 'up_windows.txt').write_text(f'0 3 3 3840 0 1 {TRIGGER + 3 * SLOT + 100.0e6:.0f}\n')
     (run / 'dn_windows.txt').write_text(f'0 4 16000 {WINDOW_START:.0f}\n')
@@ -140,7 +141,7 @@ def test_soft_symbols_of_a_dropped_group_fail(tmp_path, model):
     config = scenario.read_config(CONFIG)
     truth = scenario.draw(config)
     soft = model['soft'].copy()
-    full = pack_soft(scenario.soft_symbols(model['weights'], truth['rx'][3]).reshape(-1))
+    full = pack_soft(scenario.soft_symbols(model['weights'], truth['rx'][0][3]).reshape(-1))
     first = 6 * 3 * LOST_GROUPS[0]
     soft[first:first + 6] = full[first:first + 6]     # vector 1092 has all its samples
     write_run(tmp_path, model, soft=soft)

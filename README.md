@@ -27,40 +27,47 @@ Production image of a 16-antenna, six-user TDD massive MIMO baseband card on one
 
 ## Status
 
-Figures below come from the runs named beside them. Each run record names the commit or RTL it ran on. The README was last brought up to date at the commit that added runs/top-tb-1.
+Figures below come from the runs named beside them. Each run record names the commit or RTL it ran on. The README was last brought up to date at the commit that added runs/full-3.
 
 | Target | Bar | Best figure | Run | State |
 |---|---|---|---|---|
-| Uplink EVM, MMSE at 30 dB, fixed point against float64 | within 0.5 dB, every user, 2,000 blocks or more | 0.18 to 0.19 dB over 10,000 blocks | runs/evm-1 | met |
-| Downlink EVM after precoding, correction and scale | within 0.1 dB (the specification's bar) | 0.02 dB; the W^H run fails by 41 to 48 dB | runs/evm-1 | met |
-| QR set time with interleave rounding | 12,000 qr_clk cycles | 11,036 cycles in every mode | `qr-tb` | met |
-| Weights in place after the pilot's end on air | 0.25 ms | 225.1 us with L_rx = 80 us | runs/top-tb-1 | met in simulation |
-| Bank handoff model-checked before the RTL | ownership, data, order, deadlock | three models pass, seven planted faults caught | runs/store-model-1 | met |
+| Uplink EVM, MMSE at 30 dB, fixed point against float64 | within 0.5 dB, every user, 2,000 blocks or more | 0.18 to 0.19 dB over 10,000 blocks | runs/evm-2 | met |
+| Downlink EVM after precoding, correction and scale | within 0.1 dB (the specification's bar) | 0.02 to 0.03 dB; the W^H run fails by 41 to 48 dB (runs/evm-1) | runs/evm-2 | met |
+| QR set time with interleave rounding | 12,000 qr_clk cycles | 11,035 cycles in every mode | `qr-smoke`, runs/qr-ooc-10 | met |
+| Weights in place after the pilot's end on air | 0.25 ms | 225.1 us with L_rx = 80 us | runs/top-tb-2 | met in simulation |
+| Whole-card bench, uplink and downlink bit-exact through the pins | every check, short frames, stalls, late L2 data, link errors, resets | 109 passed, 0 failed in three frames of four slots with an RF relock; 109 passed, 0 failed in the 20-slot run with every domain reset | runs/top-tb-3 | met |
+| Loss of the reference and of the radio's RF lock | downlink zero within one symbol, realigned within one frame of the return | TX zero 0.1 us after the loss and 5.5 us after a relock, unmuted 921 us after the return, bit-exact again after a new calibration and pilot | runs/top-tb-3 | met, with the register limit below |
+| Bank handoff model-checked before the RTL | ownership, data, order, deadlock | three models pass, seven planted faults caught, after the go-first change | doc/spec/handoff.rst, runs/store-model-1 | met |
 | Pin and bank plan frozen, I/O ring placed | every port on its pin and standard | routed on seeds 1-4, every clock met | runs/io-ring-1 | met |
-| QR engine out of context | 102 MHz | 86.4 MHz on the committed seed, 95.8 MHz best seed | runs/qr-ooc-9 | missed |
-| core_clk units out of context | 123 MHz | detector 128.2, precoder 126.1, correction 127.5, calibration 124.1 MHz | runs/mac-ooc-1 and the unit sections | met on seed 1 |
-| Link units out of context (lane_clk, rx_sclk) | 164 MHz | tx_link 150.5, up_tx 158.6, rx_link 157.8 MHz | runs/tx-ooc-1, runs/rx-ooc-1 | missed |
+| QR engine out of context | 102 MHz | 103.39 MHz on the committed seed, 95.99 and 98.81 MHz on seeds 2 and 3 | runs/qr-ooc-10 | met on seed 1 |
+| QR engine size | plan 16,000 LUT4, 10 EBR, 40 MULT | 18,114 LUT4 positions, 47 DP16KD, 40 MULT18X18D | runs/qr-ooc-10 | over the estimate |
+| core_clk units out of context | 123 MHz | detector 135.4, precoder 128.2, correction 127.5, calibration 124.1 MHz on seed 1 | runs/mac-ooc-1 and the detector and precoder sections | met on seed 1 |
+| Link units out of context (lane_clk, rx_sclk, dn_sclk) | 164 MHz | rx_link 168.0/168.0/165.8 MHz; up_tx 162.7/162.5/155.7 MHz; tx_link 150.5 MHz; dn_rx 149.0/163.5/173.3 MHz | runs/rx-ooc-1, runs/tx-ooc-1, the receive and transmit link sections | rx_link met, others missed |
 | Host port out of context (sys_clk) | 167 MHz | 143.4 MHz | runs/host-ooc-1 | missed |
-| Precoder LUT cost | about 9,000, multipliers above 10,000 | 10,042 LUT4 with 24 MULTs | detector and precoder sections | over |
-| Whole card at full size | every clock, hold, four seeds | does not fit: 95% LUT4, 99.96% slice halves, routing did not finish | runs/full-1 | missed |
-| Line coverage of the top-level bench | 90% | not measured | none | open |
+| Whole card at full size | every clock, hold, four seeds | fits (63,957 LUT4, 76%), placed on four seeds; router2 did not converge | runs/full-3 | missed |
+| Line coverage of the top-level bench | 90% | 94.4% of 5,968 lines | doc/coverage.rst | met |
+| Smoke test on the synthesized netlist | passes | port trace identical to the RTL over 1 ms | doc/coverage.rst | met |
+| Four-state run after reset | no unknown control output | 12 passed, 0 failed; fails on a register without reset | `top-smoke`, `top-smoke-x` | met |
+| Clock crossings listed and bounded after routing | every crossing | all 2,382 endpoints recognised unrouted; routed bounds only on unit runs | doc/clocks.rst | open at full size |
+| External interface timing budgets | every interface | written, every figure assumed | doc/io_timing.rst | written |
 
 
 ## Known issues
 
 Each item is also in the specification or run record that it names.
 
-- **The card does not fit the device at full size.** Synthesis gives about 80,000 LUT4 (95%) against the plan's 56,000, and the static placer could not spread the slices (runs/full-1). The QR engine is the main cause: 29,344 LUT4 after runs 7-9 against the plan's 16,000, mostly barrel shifters of its block-floating arithmetic. The precoder, calibration, links and host port are each somewhat over their estimates. A smaller QR datapath is the next step. No full-size Fmax, hold or bitstream figure exists yet.
-- **QR engine misses its 102 MHz out-of-context target** after nine runs and more than three distinct, well-founded fixes. Best committed-seed figure 90.69 MHz (run 8), committed RTL 86.39 MHz on seed 1 and 95.79 MHz on seed 2 (runs/qr-ooc-9). Routing is 55 to 70% of each critical path. Every seed passes the real qr_clk (76.8 MHz).
-- **QR engine uses 45 DP16KD** against the plan's 10, which brings the card to about 182 of 208.
-- **Link and host units miss their out-of-context targets** (a third above their clocks) while clearing their real clocks by 18% or more: tx_link 150.5 MHz, up_tx 158.6 MHz, rx_link 157.8 MHz against 164 MHz, host port 143.4 MHz against 167 MHz.
-- **Top-level downlink comparison fails.** The uplink is bit-exact through the pins apart from six soft symbols next to corrupted RX headers, but 4,388 TX words go missing across the uplink-to-downlink switch and the TX samples of downlink slots 4 and 5 differ from the model (``top-tb``, a listed miss, runs/top-tb-1). The cause is not found yet.
-- **Card-initiated calibration is not told to the radio.** A downlink slot that calibration converts into a calibration slot is not marked ``CAL`` in the TX header, because the TX link takes ``CAL`` from the schedule only. The host's calibration request register has no input on the calibration unit, and several unit counters (TX and up-link FIFO drops, down-link missing and late vectors, clipping) have no register yet. The host port has no MDIO master.
-- **Listed failing checks** (tests/known_misses.txt, still run by CI): ``top-tb`` as above, the detector's over-bound load cases (outside the interface's 58-cycle load bound), and two up-link cases (vectors queued behind late ones, and the late count of split vectors).
-- **Whole-design synthesis takes about 10 minutes** of the CI run (runs/ci-1), above the plan for that step.
-- **Not built yet:** top-level tests of reference loss and return and of an RF epoch change, short frames with fewer slots (frame timing has no slots-per-frame parameter, so the bench runs the first slots of a full frame), line coverage, the gate-level smoke test on the synthesized netlist, routed cross-domain delay bounds, external interface timing budgets, the SINR report of the next release.
-- **nextpnr 0.11 does not report hold time** and does not time paths between clocks. No hold figure is claimed.
-- **Simulation models of the ECP5 I/O primitives are our own reading** of their behaviour (IDDRX2F bit order, ALIGNWD slip, DELAYF tap of 25 ps, assumed) and were not checked against silicon.
+- **The whole card does not route.** After the QR engine was narrowed the card synthesizes to 63,957 LUT4 positions (76%) and 178 DP16KD and places on every seed, but router2 stalls at 27,000 to 63,000 overused wires after 6 to 14 iterations (runs/full-3). The congestion is spread over the die, and the most congested nets are control nets that fan out to every MAC of the detector (``mul_first``, ``mul_valid``, ``issue_antenna``), the reset nets and ``timing_first``. The placer's estimates miss core_clk by about half (40 to 53 MHz against 92.16 MHz), and lane_clk, sys_clk and qr_clk also miss. No routed Fmax, hold figure or bitstream of the card exists yet.
+- **Synthesis relaxes every path to the card's deepest one.** The LUT mapper recovers area on all paths that are shorter than the card's critical path (11.5 levels in the QR engine), so units that are 5 to 8 levels deep alone reach 8 to 9 levels in the card. The deepest paths must come down together, or the mapper be given a delay target.
+- **The QR engine is over its estimates**: 18,114 LUT4 positions against 16,000 and 47 DP16KD against 10, which brings the card to 178 of 208 block RAMs. Seeds 2 and 3 of its out-of-context run miss 102 MHz.
+- **Link and host units miss their out-of-context targets** (a third above their clocks) while clearing their real clocks: tx_link 150.5 MHz, up_tx 155.7 to 162.7 MHz, dn_rx on two seeds of three, host port 143.4 MHz against 164 and 167 MHz.
+- **A loss of the reference resets the register values of core_clk, lane_clk and qr_clk** (schedule, ``L_TX``, QR settings), so the card recovers without host action only to its reset configuration. The bench writes the schedule again after the return (runs/top-tb-3, faults section of the specification).
+- **A relock less than about 1 us before a slot switch** can still leave a weight load of the precoder or detector waiting for good. Both give up a load once the set is dropped, but the case at the switch is not covered (runs/top-tb-3).
+- **Counters without registers and a missing PHY management port.** The TX and up-link FIFO drops, the down-link missing and late vectors and clipping have no register, and the host's calibration request register has no input on the calibration unit. The host port has no MDIO master. Writing bit 6 of ``DOMAIN_RESET`` holds eth_rx_clk in reset with no way to release it except a board reset.
+- **Gaps in the interface note found by the host port's independent bench** (doc/testplan_host.rst): no port table for ``host_port`` and its handshakes, no bit order of the clock-activity inputs, ``FAULT_LIVE`` names the TX edge clocks where the clock plan names eth_rx_clk, and it is not said whether a request that arrives while a reply is being sent is dropped (it is) or where RX_ER frames and short frames are counted.
+- **Listed failing check** (tests/known_misses.txt, still run by CI): the detector's over-bound load cases, whose weight loads of 65 and 66 cycles lie outside the interface's 58-cycle bound.
+- **Model checking is close to its time limit.** The one-block register model takes 286 s of the 300 s that a model is allowed (doc/spec/handoff.rst).
+- **Not built yet:** the SINR report of the next release.
+- **nextpnr 0.11 does not report hold time.** No hold figure is claimed.
+- **Simulation models of the ECP5 I/O primitives are our own reading** of their behaviour (IDDRX2F bit order, ALIGNWD slip, DELAYF tap of 25 ps, assumed) and were not checked against silicon. The gate-level smoke test uses a multiplier model of our own, because Yosys has none.
 - **Nothing watches sys_clk itself**, so a stopped sys_clk leaves the hard mute at its last value.
-- **Independent benches** were written for every unit except the radio RX link (covered by the top-level receive-link bench) and the host port, whose bench was written by its designer.
-
+- **Independent benches** exist for every unit except the radio RX link, which is covered by the top-level receive-link bench.

@@ -45,10 +45,10 @@ seed 1  Info:     iter=6 wires=1522122 overused=58320 overuse=60986 archfail=NA
 seed 2  Info:     iter=6 wires=1513598 overused=56601 overuse=59259 archfail=NA
 seed 3  Info:     iter=7 wires=1549324 overused=63038 overuse=65767 archfail=NA
 seed 4  Info:     iter=8 wires=1477530 overused=26836 overuse=27330 archfail=NA
-seed 4  Info:     iter=15 wires=1539566 overused=37095 overuse=37850 archfail=NA
+seed 4  Info:     iter=17 wires=1562134 overused=45176 overuse=46309 archfail=NA
 ```
 
-Seeds 1 to 3 were stopped after the iterations above so that their cores could run the diagnosis below. SEED4_FINAL
+Seeds 1 to 3 were stopped after the iterations above so that their cores could run the diagnosis below. Seed 4 ran for 17 iterations, about 100 minutes of routing, and was stopped when its overuse had risen for nine iterations in a row. The later iterations took up to ten minutes each.
 
 We routed seed 4 again with `--router2-heatmap` to see where the overuse lies. The placement was the same, and the heatmaps of iterations 1 to 5 show congestion spread over the whole die, with streaks along the block RAM and multiplier rows, not a few hot spots. By iteration 5 most overused wires are general interconnect (V02, H06, H02, H01) and the tile input wires. The nets with the most overuse are control nets that reach every MAC of the detector, whose 54 multipliers sit in every multiplier row of the die, and the reset and constant nets:
 
