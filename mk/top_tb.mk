@@ -67,34 +67,29 @@ top-tb-check:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests/top/test_check.py
 
 # WHOLE CARD, SHORT FRAMES
-# Three frames of four slots with link errors, a late window, a qr_clk reset and an RF
-# relock. The bench always reaches $$finish; the checker adds its own count and decides.
-top-tb:
-	mkdir -p $(TOP_TB_BUILD)/short/run
-	rm -f $(TOP_TB_BUILD)/short/run/*
-	$(PYTHON) tests/top/scenario.py tests/cases/top/frames.cfg $(TOP_TB_BUILD)/short/scenario
-	verilator $(TOP_TB_VFLAGS) $(TOP_TB_FRAME) --top-module tb_top --Mdir $(TOP_TB_BUILD)/short/obj \
-		$(TOP_TB_TOP_FILES) -o tb_top > $(TOP_TB_BUILD)/short/build.log 2>&1 \
-		|| { tail -20 $(TOP_TB_BUILD)/short/build.log; echo "0 passed, 1 failed"; exit 1; }
-	cd $(TOP_TB_BUILD)/short && ./obj/tb_top +scenario=scenario +out=run $(TOP_TB_SHORT_ARGS) \
+# The bench always reaches $$finish; the checker adds its own count and decides.
+# Arguments: build folder, scenario in tests/cases/top, bench arguments.
+define TOP_TB_RUN
+	mkdir -p $(TOP_TB_BUILD)/$(1)/run
+	rm -f $(TOP_TB_BUILD)/$(1)/run/*
+	$(PYTHON) tests/top/scenario.py tests/cases/top/$(2).cfg $(TOP_TB_BUILD)/$(1)/scenario
+	verilator $(TOP_TB_VFLAGS) $(TOP_TB_FRAME) --top-module tb_top --Mdir $(TOP_TB_BUILD)/$(1)/obj \
+		$(TOP_TB_TOP_FILES) -o tb_top > $(TOP_TB_BUILD)/$(1)/build.log 2>&1 \
+		|| { tail -20 $(TOP_TB_BUILD)/$(1)/build.log; echo "0 passed, 1 failed"; exit 1; }
+	cd $(TOP_TB_BUILD)/$(1) && ./obj/tb_top +scenario=scenario +out=run $(3) \
 		> run/sim.log 2>&1 || true
-	grep -v 'lane_source' $(TOP_TB_BUILD)/short/run/sim.log | tail -40
-	$(PYTHON) tests/top/check.py tests/cases/top/frames.cfg $(TOP_TB_BUILD)/short/run \
-		--log $(TOP_TB_BUILD)/short/run/sim.log
+	grep -v 'lane_source' $(TOP_TB_BUILD)/$(1)/run/sim.log | tail -40
+	$(PYTHON) tests/top/check.py tests/cases/top/$(2).cfg $(TOP_TB_BUILD)/$(1)/run \
+		--log $(TOP_TB_BUILD)/$(1)/run/sim.log
+endef
+
+# Three frames of four slots with link errors, a late window, a qr_clk reset and an RF relock.
+top-tb:
+	$(call TOP_TB_RUN,short,frames,$(TOP_TB_SHORT_ARGS))
 
 # WHOLE CARD, LOSS AND RETURN OF THE REFERENCE
 top-tb-ref:
-	mkdir -p $(TOP_TB_BUILD)/ref/run
-	rm -f $(TOP_TB_BUILD)/ref/run/*
-	$(PYTHON) tests/top/scenario.py tests/cases/top/ref.cfg $(TOP_TB_BUILD)/ref/scenario
-	verilator $(TOP_TB_VFLAGS) $(TOP_TB_FRAME) --top-module tb_top --Mdir $(TOP_TB_BUILD)/ref/obj \
-		$(TOP_TB_TOP_FILES) -o tb_top > $(TOP_TB_BUILD)/ref/build.log 2>&1 \
-		|| { tail -20 $(TOP_TB_BUILD)/ref/build.log; echo "0 passed, 1 failed"; exit 1; }
-	cd $(TOP_TB_BUILD)/ref && ./obj/tb_top +scenario=scenario +out=run $(TOP_TB_REF_ARGS) \
-		> run/sim.log 2>&1 || true
-	grep -v 'lane_source' $(TOP_TB_BUILD)/ref/run/sim.log | tail -40
-	$(PYTHON) tests/top/check.py tests/cases/top/ref.cfg $(TOP_TB_BUILD)/ref/run \
-		--log $(TOP_TB_BUILD)/ref/run/sim.log
+	$(call TOP_TB_RUN,ref,ref,$(TOP_TB_REF_ARGS))
 
 # WHOLE CARD, LONG RUN WITH EVERY DOMAIN RESET
 top-tb-full:
