@@ -103,3 +103,13 @@ Second review
      - major
      - Both ends of every register handshake are reset when either domain is reset, and an access that the reset interrupts returns an error status.
      - ``host-link-reset`` runs every case at three and four accesses with the last access a capture-arm write. It passes 82 checks with the shared reset, and the plain toggle variant fails 17, including the three-access replay.
+
+Changes since the reviews
+-------------------------
+
+Four later changes alter the design that was reviewed. None of them has had a review of its own yet, and each is covered only by the checks named here.
+
+- The QR engine's update grid went from 37 to 25 bits and its dot-product combine from 40 to 24 bits, and g is shifted before the product where a_j has the larger bound. The model changed with the RTL, the precision table of the QR section was measured again and the EVM bars still hold (``qr-model-test``, ``qr-tb``, runs/evm-2).
+- The handoff takes its go decision first in its cycle, from flip-flops and a registered copy of the store's load flags, so a job starts one cycle after the event that allows it. The register model follows the new order and all three models pass with their planted faults (handoff section).
+- The precoder paces its groups to the TX link's rate instead of the release's, and the detector drops a group with a missing word (``pre.pace``, ``det_gap``, runs/top-tb-2).
+- Frames can have fewer than 20 slots in simulation (``SLOTS``), and the TX link and up link compare slots modulo the frame length (``top-tb``, runs/top-tb-3).

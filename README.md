@@ -44,6 +44,7 @@ Figures below come from the runs named beside them. Each run record names the co
 | QR engine out of context | 102 MHz | 103.39 MHz on the committed seed, 95.99 and 98.81 MHz on seeds 2 and 3 | runs/qr-ooc-10 | met on seed 1 |
 | QR engine size | plan 16,000 LUT4, 10 EBR, 40 MULT | 18,114 LUT4 positions, 47 DP16KD, 40 MULT18X18D | runs/qr-ooc-10 | over the estimate |
 | core_clk units out of context | 123 MHz | precoder 125.22, correction 127.47, calibration 124.12 MHz (runs/mac-ooc-2); detector 135.4 MHz (detector section, not recorded under runs/) on seed 1 | runs/mac-ooc-2 | met on seed 1 |
+| Precoder LUT cost | about 9,000 LUT4, part onto multipliers above 10,000 | 10,128 LUT4 with 24 MULT18X18D | runs/mac-ooc-2 | over |
 | Link units out of context (lane_clk, rx_sclk, dn_sclk) | 164 MHz | rx_link 168.0/168.0/165.8 MHz; up_tx 162.7/162.5/155.7 MHz; tx_link 150.5 MHz; dn_rx 149.0/163.5/173.3 MHz | runs/rx-ooc-1, runs/tx-ooc-1, the receive and transmit link sections | rx_link met, others missed |
 | Host port out of context (sys_clk) | 167 MHz | 143.4 MHz | runs/host-ooc-1 | missed |
 | Whole card at full size | every clock, hold, four seeds | fits (63,957 LUT4, 76%), placed on four seeds; router2 did not converge | runs/full-3 | missed |
