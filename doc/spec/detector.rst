@@ -116,6 +116,8 @@ After the overrun and reset changes the same command on seed 1 gave 128.2 MHz wi
 
 After the missing-word change the same command on seed 1 gave 135.4 MHz with 9,898 LUT4, 5,297 flip-flops, 3 DP16KD and 54 MULT18X18D. A first version, which cleared the broken flag at every push, gave 119.9 MHz on the path from ``pw_slot`` through ``push`` into that flag. The flag is now cleared when its group is done. The critical path runs from ``write_ptr`` through the queue-full compare and ``push`` into the queue's write enables. Neither run is recorded under ``runs/``, and other seeds were not run.
 
+After the relock give-up the same command gave 117.70, 117.40 and 106.34 MHz on seeds 1 to 3 (commit a35db6b, runs/full-3), which misses 123 MHz on every seed. The critical paths run from the group queue (``q_group``, ``cache_open``) through the start and load decisions.
+
 A debug testbench (not part of the repository) compared an uplink slot, a pilot slot and a slot without a weight set, 25,200 vectors at 35 words in 36, against ``detect`` of the model with no difference. It counted 8,400 vectors in the pilot slot, in order from vector 0, the first 1,200 of them zero.
 
 Directed cases for the unit bench

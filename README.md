@@ -43,7 +43,7 @@ Figures below come from the runs named beside them. Each run record names the co
 | Pin and bank plan frozen, I/O ring placed | every port on its pin and standard | routed on seeds 1-4, every clock met | runs/io-ring-1 | met |
 | QR engine out of context | 102 MHz | 103.39 MHz on the committed seed, 95.99 and 98.81 MHz on seeds 2 and 3 | runs/qr-ooc-10 | met on seed 1 |
 | QR engine size | plan 16,000 LUT4, 10 EBR, 40 MULT | 18,114 LUT4 positions, 47 DP16KD, 40 MULT18X18D | runs/qr-ooc-10 | over the estimate |
-| core_clk units out of context | 123 MHz | precoder 125.22, correction 127.47, calibration 124.12 MHz (runs/mac-ooc-2); detector 135.4 MHz (detector section, not recorded under runs/) on seed 1 | runs/mac-ooc-2 | met on seed 1 |
+| core_clk units out of context | 123 MHz | precoder 125.22, correction 127.47, calibration 124.12 MHz on seed 1 (runs/mac-ooc-2); detector 117.70, 117.40 and 106.34 MHz on seeds 1 to 3 (runs/full-3, congestion section) | runs/mac-ooc-2, runs/full-3 | detector missed, others met on seed 1 |
 | Precoder LUT cost | about 9,000 LUT4, part onto multipliers above 10,000 | 10,128 LUT4 with 24 MULT18X18D | runs/mac-ooc-2 | over |
 | Link units out of context (lane_clk, rx_sclk, dn_sclk) | 164 MHz | rx_link 168.0/168.0/165.8 MHz; up_tx 162.7/162.5/155.7 MHz; tx_link 150.5 MHz; dn_rx 149.0/163.5/173.3 MHz | runs/rx-ooc-1, runs/tx-ooc-1, the receive and transmit link sections | rx_link met, others missed |
 | Host port out of context (sys_clk) | 167 MHz | 143.4 MHz | runs/host-ooc-1 | missed |
@@ -51,7 +51,7 @@ Figures below come from the runs named beside them. Each run record names the co
 | Line coverage of the top-level bench | 90% | 94.4% of 5,968 lines | doc/coverage.rst | met |
 | Smoke test on the synthesized netlist | passes | port trace identical to the RTL over 1 ms | doc/coverage.rst | met |
 | Four-state run after reset | no unknown control output | 12 passed, 0 failed; fails on a register without reset | `top-smoke`, `top-smoke-x` | met |
-| Clock crossings listed and bounded after routing | every crossing | all 2,382 endpoints recognised unrouted; routed bounds only on unit runs | doc/clocks.rst | open at full size |
+| Clock crossings listed and bounded after routing | every crossing | all 2,330 endpoints recognised unrouted (runs/ci-2, `synth-pack`); routed bounds only on unit runs | doc/clocks.rst | open at full size |
 | External interface timing budgets | every interface | written, every figure assumed | doc/io_timing.rst | written |
 
 
@@ -62,6 +62,7 @@ Each item is also in the specification or run record that it names.
 - **The whole card does not route.** After the QR engine was narrowed the card synthesizes to 63,957 LUT4 positions (76%) and 178 DP16KD and places on every seed, but router2 stalls at 27,000 to 63,000 overused wires after 6 to 14 iterations (runs/full-3). The congestion is spread over the die, and the most congested nets are control nets that fan out to every MAC of the detector (``mul_first``, ``mul_valid``, ``issue_antenna``), the reset nets and ``timing_first``. The placer's estimates miss core_clk by about half (40 to 53 MHz against 92.16 MHz), and lane_clk, sys_clk and qr_clk also miss. No routed Fmax, hold figure or bitstream of the card exists yet.
 - **Synthesis relaxes every path to the card's deepest one.** The LUT mapper recovers area on all paths that are shorter than the card's critical path (11.5 levels in the QR engine), so units that are 5 to 8 levels deep alone reach 8 to 9 levels in the card. The deepest paths must come down together, or the mapper be given a delay target.
 - **The QR engine is over its estimates**: 18,114 LUT4 positions against 16,000 and 47 DP16KD against 10, which brings the card to 178 of 208 block RAMs. Seeds 2 and 3 of its out-of-context run miss 102 MHz.
+- **The detector misses 123 MHz out of context** on all three seeds since the relock give-up and the missing-word rule (117.70, 117.40 and 106.34 MHz), on its group queue and loader start logic (runs/full-3). The 135.4 MHz in the detector section comes from an earlier tree.
 - **Link and host units miss their out-of-context targets** (a third above their clocks) while clearing their real clocks: tx_link 150.5 MHz, up_tx 155.7 to 162.7 MHz, dn_rx on two seeds of three, host port 143.4 MHz against 164 and 167 MHz.
 - **A loss of the reference resets the register values of core_clk, lane_clk and qr_clk** (schedule, ``L_TX``, QR settings), so the card recovers without host action only to its reset configuration. The bench writes the schedule again after the return (runs/top-tb-3, faults section of the specification).
 - **A relock less than about 1 us before a slot switch** can still leave a weight load of the precoder or detector waiting for good. Both give up a load once the set is dropped, but the case at the switch is not covered (runs/top-tb-3).

@@ -85,3 +85,65 @@ The card no longer overfills the device, but its wiring demand is too high for t
 
 - Routed Fmax, hold time, the routed crossing table and the bitstream: routing did not finish.
 - The later RTL of the same day, which a run 4 should take.
+
+## Congestion fix
+
+We gave the widest detector and TX link control nets a registered copy for each group of their loads, on the tree of commit a35db6b with the change uncommitted. Every copy is loaded from the same source one stage earlier than the shared register it replaces, so the cycle timing is unchanged, and carries the keep attribute so that Yosys does not merge the copies again.
+
+- Each of the 18 detector MACs has its own `mac_valid`, `mac_first` and `mac_done` in place of the shared `mul_valid`, `mul_first` and `acc_done`.
+- Each user's weight cache RAMs take their own `read_buffer` and `read_antenna` registers. The detector builds one cache instance per user and uses that user's outputs, and Yosys removes the rest of every instance.
+- Each user's weight select has its own copy of the zero flag (`rq_zero` before).
+- Each of the 14 TX lanes loads its payload with its own copy of the mute bit (`next_header[19]` before).
+
+`timing_first` is unchanged. It is a register in the frame timing (`tx_first` of `frame_lane`), and the TX link has no signal one cycle ahead of it, so exact copies must be made in the frame timing itself. In this netlist it still reaches 1,853 loads, about 840 of them the synchronous clear of the shadow block.
+
+`flow/synth_top.sh build/congest/card` gave 64,388 LUT4 (77%), 53,636 flip-flops, 178 DP16KD and 135 MULT18X18D. The netlist holds all 18 copies of each MAC control (102 or 103 loads each, 36 to 55 for `mac_done`), six cache address sets (49 to 53 loads a bit), six zero flags (34 loads) and 14 mute copies (60 loads).
+
+### Detector out of context
+
+`flow/ooc.sh mac_detector 123` with the files of `make mac-ooc`, in MHz. The figure of 135.4 MHz in the detector specification came from an earlier tree, so the detector of commit a35db6b was run as well.
+
+| Seed | a35db6b | With copies |
+|---|---|---|
+| 1 | 117.70 | 109.06 |
+| 2 | 117.40 | 121.94 |
+| 3 | 106.34 | 118.75 |
+
+Neither version meets 123 MHz on any of the three seeds. Every critical path runs from the group queue (`q_group`, `cache_open`) through the start and load decisions, logic that the change does not touch. On seed 1 it ends at the reset of the antenna counter, which now also loads the six cache address registers. The copies add 81 flip-flops and 14 LUT4 (5,378 and 4,709).
+
+### Partial routing of seed 4
+
+We placed the new netlist on seed 4 with the command of `flow/pnr_top.sh` plus `--router2-heatmap build/congest/hm/hm` and stopped nextpnr after router2 iteration 5. This is a partial routing run. It does not show whether the card routes, and it gives no routed Fmax. The netlist differs from run 3 (commit 642fa5c) in the later RTL as well as in the copies, so the placement is not the same.
+
+To separate the copies from the later RTL, we also synthesized and placed commit a35db6b without the change in the same way (build/congest/basecard, stopped after iteration 5).
+
+| router2 iteration | Run 3 seed 4 | a35db6b | With copies |
+|---|---|---|---|
+| 1 | 105,063 | 108,121 | 111,224 |
+| 2 | not recorded | 74,606 | 76,193 |
+| 3 | not recorded | 56,381 | 58,116 |
+| 4 | 39,625 | 46,262 | 48,573 |
+| 5 | 32,773 | 41,592 | 44,072 |
+
+The figures are router2's `overused=` count. On the same tree the copies raise it by 6% at iteration 5, so on this seed they do not relieve the routing. Most of the rise from run 3 comes with the later RTL.
+
+Per-net congestion at iteration 5 (`hm_congestion_by_net_5.csv`). For a set of copies the table gives the number of copies with any overuse, their sum and the largest single copy.
+
+| Net | Run 3 | a35db6b | With copies |
+|---|---|---|---|
+| `$PACKER_GND_NET` | 268 | 160 | 260 |
+| `u_detector.mul_first` | 235 | 181 | 18 copies: sum 196, largest 25 |
+| `core_rst` | 189 | 293 | 334 |
+| `qr_rst` | 171 | 260 | 184 |
+| `u_detector.mul_valid` | 137 | 125 | 16 copies: sum 90, largest 18 |
+| `u_core.timing_first` | 103 | 26 | 216 |
+| `u_detector.issue_antenna[0]` to `[3]` | 101, ?, 85, 77 | 51, 98, 90, 47 | 22, 17, 19, 18 (ring address only) |
+| cache read address and buffer | (above) | above, and `issue_buffer` 73 | 26 nets: sum 476, largest 50 |
+| `u_detector.rq_zero` | 81 | 65 | 6 copies: sum 47, largest 13 |
+| `u_tx_link.next_header_LUT4_C_Z[2]` | 79 | 68 | 14 copies: sum 264, largest 33 |
+| `u_detector.acc_done` | 54 | 81 | 14 copies: sum 42, largest 7 |
+| `det_ld_addr0`, `det_ld_addr1` (8 bits) | up to 56 | sum 444, largest 67 | sum 411, largest 72 |
+
+No detector net is among the 20 most congested nets any more, and no copy exceeds 50. The placement moved the overuse elsewhere, though, and `timing_first` rose from 26 to 216 on the same tree. The top of the list is now `core_rst`, the constants, `timing_first`, `qr_rst`, `lane_rst` and the antenna counters of `mac_scale` and `mac_precoder`. The cache address and mute copies carry more overuse in sum than the single nets they replace, because each copy still spans its own group of loads. Only seed 4 was placed, and the runs were not routed to the end.
+
+The copies were not committed, since they raised the overuse on the same tree and made the detector's own seed 1 slower. The detector of a35db6b itself misses 123 MHz out of context on all three seeds (117.70, 117.40 and 106.34 MHz), on the group queue and loader start logic that the relock give-up and the missing-word rule added to, and the figure of 135.4 MHz in the detector section is out of date.
