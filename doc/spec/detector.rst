@@ -108,15 +108,16 @@ A relock drops the weight set in mid-slot, and the store then refuses a load req
 Measured figures
 ~~~~~~~~~~~~~~~~
 
-The out-of-context run ``runs/mac-ooc-1`` (seed 1, 123 MHz) gave 124.1 MHz with 9,800 LUT4, 5,203 flip-flops, 3 DP16KD and 54 MULT18X18D, against the plan's 10,000 LUT4 and 54 MULTs for the MAC array. After the pilot-slot change the same command on seed 1 gave 126.0 MHz with 9,810 LUT4, 5,207 flip-flops, 3 DP16KD and 54 MULT18X18D. That rerun is not yet recorded under ``runs/``.
+The out-of-context run ``runs/mac-ooc-3`` (``flow/ooc.sh`` at 123 MHz with the files of ``make mac-ooc``) gave 128.29, 132.31 and 130.68 MHz on seeds 1 to 3, with 10,050 LUT4, 5,364 flip-flops, 3 DP16KD and 54 MULT18X18D. The plan gives the MAC array 10,000 LUT4 and 54 MULTs, so the detector is 50 LUT4 over. nextpnr's LUT4 count includes the 1,350 LUTs taken by 225 LUT RAM cells and the 3,878 of 1,939 carry cells, which leaves 4,822 plain LUT4.
 
-The first placements of the change missed 123 MHz (110 to 116 MHz) on the path from ``loading`` through the load-valid gate into the cache's write flags. That logic had not changed, and in those placements ``loading`` sat beside the loader, 20 to 40 tiles from the cache. The gate now uses ``cache_open``, a copy of ``loading`` with the same set and clear, so the placer can keep it beside the cache. The margin on seed 1 is 2.4%, and other seeds were not run.
+Four rules keep the queue and the loader off the critical path:
 
-After the overrun and reset changes the same command on seed 1 gave 128.2 MHz with 9,766 LUT4, 5,206 flip-flops, 3 DP16KD and 54 MULT18X18D, a margin of 4.2%. The critical path now runs from ``pw_slot`` through the slot compare and ``push`` into the queue's write enables (7.80 ns), where it had run from the queue into the processor's start (7.94 ns). This run is not yet recorded under ``runs/`` either, and other seeds were not run.
+- The loader's decision starts from registers. The queue entry at the load pointer and the one after it are read a cycle ahead, each with a valid flag and its block compared with the last block as it will be, and the loader uses the one that it stepped to. An empty entry takes the word being queued. The two reads go to separate registers, because Yosys merges two LUT RAM read ports whose outputs meet in a select, and the step decision then lands in front of the read address.
+- An idle group starts from ``head_ready`` alone. An entry that is ready and has not just moved is a group behind the loader, so the step over slot-start entries never applies to it.
+- The complete and broken flags of an entry are cleared when its group is done, so a push never writes them. A version that cleared the broken flag at every push gave 119.9 MHz on seed 1.
+- The cache's load-valid gate uses ``cache_open``, a copy of ``loading`` with the same set and clear, so the placer can keep it beside the cache. With ``loading`` itself, 20 to 40 tiles away beside the loader, the first placements missed 123 MHz on that gate.
 
-After the missing-word change the same command on seed 1 gave 135.4 MHz with 9,898 LUT4, 5,297 flip-flops, 3 DP16KD and 54 MULT18X18D. A first version, which cleared the broken flag at every push, gave 119.9 MHz on the path from ``pw_slot`` through ``push`` into that flag. The flag is now cleared when its group is done. The critical path runs from ``write_ptr`` through the queue-full compare and ``push`` into the queue's write enables. Neither run is recorded under ``runs/``, and other seeds were not run.
-
-After the relock give-up the same command gave 117.70, 117.40 and 106.34 MHz on seeds 1 to 3 (commit a35db6b, runs/full-3), which misses 123 MHz on every seed. The critical paths run from the group queue (``q_group``, ``cache_open``) through the start and load decisions.
+Earlier trees gave 124.1 MHz on seed 1 (``runs/mac-ooc-1``), and then 126.0, 128.2 and 135.4 MHz on seed 1 after the pilot-slot, the overrun and reset, and the missing-word changes. Those three runs are not recorded under ``runs/``. After the relock give-up the detector missed 123 MHz on all three seeds (117.70, 117.40 and 106.34 MHz, commit a35db6b in ``runs/full-3``), on paths from the group queue through the load and start decisions. The first two rules above removed those paths.
 
 A debug testbench (not part of the repository) compared an uplink slot, a pilot slot and a slot without a weight set, 25,200 vectors at 35 words in 36, against ``detect`` of the model with no difference. It counted 8,400 vectors in the pilot slot, in order from vector 0, the first 1,200 of them zero.
 

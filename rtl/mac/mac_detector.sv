@@ -181,7 +181,7 @@ module mac_detector (
 
   logic [4:0] write_ptr, load_ptr, proc_ptr;
   logic       queue_full;
-  assign queue_full = (write_ptr - proc_ptr) == 5'(DEPTH);
+  assign queue_full = write_ptr == {!proc_ptr[4], proc_ptr[3:0]};   // 16 apart
 
   logic        open;
   logic [3:0]  open_entry;
@@ -271,9 +271,7 @@ module mac_detector (
   // The loader tags every group with a cache buffer as soon as it is queued, and asks for the
   // next block in the cycle that the previous load ends, so the store's transfer time is the
   // only cost per block.
-  typedef enum logic [1:0] {L_SCAN, L_SETTLE} loader_state_t;
-  loader_state_t lstate;
-
+  logic       settling;
   logic       last_buffer, have_block, slot_zero, loading, start_taken;
   logic       cache_open;                  // copy of loading beside the cache's write enables
   logic [6:0] last_block;
@@ -284,6 +282,7 @@ module mac_detector (
   logic       load_free;
 
   logic [3:0] lentry;
+  logic [4:0] load_next;
   assign lentry    = load_ptr[3:0];
   assign load_free = !loading || det_ld_done;
 
@@ -292,12 +291,76 @@ module mac_detector (
   // the running group still holds a buffer. No group starts in that cycle.
   logic set_dropped;
   logic running, run_buffer, run_zero, run_broken;
-  assign set_dropped = lstate == L_SCAN && !slot_zero && !det_set_valid;
+  assign set_dropped = !settling && !slot_zero && !det_set_valid;
+
+  // LOADER ENTRY
+  // The loader's entry and the one after it are registered a cycle ahead, and the loader
+  // uses the one that it stepped to. An entry that is still empty takes the word being
+  // queued. The block compares are made ahead against the last block as it will be.
+  logic       stay_empty, step_empty;
+  logic [6:0] stay_read, step_read;
+  logic       stay_valid, stay_start, stay_group, stay_pilot, stay_match;
+  logic       step_valid, step_start, step_group, step_pilot, step_match;
+  logic [6:0] stay_block, step_block;
+  logic       stepped;
+  logic       head_valid, head_start, head_group, head_pilot, head_match;
+  logic [6:0] head_block;
+  logic       load_step, fetch;
+
+  assign stay_empty = write_ptr == load_ptr;
+  assign step_empty = write_ptr == load_next;
+  assign stay_read  = stay_empty ? pw_block : q_block[lentry];
+  assign step_read  = step_empty ? pw_block : q_block[load_next[3:0]];
+
+  always_ff @(posedge clk) begin
+    stay_start <= stay_empty ? new_slot  : q_start[lentry];
+    stay_group <= stay_empty ? new_group : q_group[lentry];
+    stay_pilot <= stay_empty ? pw_pilot  : q_pilot[lentry];
+    stay_block <= stay_read;
+    stay_match <= stay_read == last_block;
+    step_start <= step_empty ? new_slot  : q_start[load_next[3:0]];
+    step_group <= step_empty ? new_group : q_group[load_next[3:0]];
+    step_pilot <= step_empty ? pw_pilot  : q_pilot[load_next[3:0]];
+    step_block <= step_read;
+    step_match <= fetch ? step_read == head_block : step_read == last_block;
+    stepped    <= load_step;
+  end
+
+  // valid flags in place of a pointer compare
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stay_valid <= 1'b0;
+      step_valid <= 1'b0;
+    end else begin
+      stay_valid <= !stay_empty || push;
+      step_valid <= !step_empty || push;
+    end
+  end
+
+  assign head_valid = stepped ? step_valid : stay_valid;
+  assign head_start = stepped ? step_start : stay_start;
+  assign head_group = stepped ? step_group : stay_group;
+  assign head_pilot = stepped ? step_pilot : stay_pilot;
+  assign head_block = stepped ? step_block : stay_block;
+  assign head_match = stepped ? step_match : stay_match;
+
+  // LOADER DECISION
+  logic scan, at_start, slot_switch, zero_group, reuse;
+  assign scan        = !settling && !set_dropped && head_valid;
+  assign at_start    = head_start && !start_taken;
+  assign slot_switch = scan && at_start && load_free;
+  assign zero_group  = scan && !at_start && head_group && (slot_zero || head_pilot);
+  assign reuse       = scan && !at_start && head_group && !slot_zero && !head_pilot
+                    && have_block && head_match;
+  assign fetch       = scan && !at_start && head_group && !slot_zero && !head_pilot
+                    && !(have_block && head_match) && load_free && users_of[!last_buffer] == '0;
+  assign load_step   = (scan && !at_start && !head_group) || zero_group || reuse || fetch;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      lstate         <= L_SCAN;
+      settling       <= 1'b0;
       load_ptr       <= '0;
+      load_next      <= 5'd1;
       det_slot_start <= 1'b0;
       det_req        <= 1'b0;
       det_block      <= '0;
@@ -316,7 +379,7 @@ module mac_detector (
       logic [1:0] add;
       add = '0;
       det_slot_start <= 1'b0;
-      det_req        <= 1'b0;
+      det_req        <= fetch;
       if (det_ld_done && cache_open) cache_open <= 1'b0;
       if (det_ld_done && loading) begin
         loading <= 1'b0;
@@ -329,56 +392,46 @@ module mac_detector (
         slot_zero  <= 1'b1;
         have_block <= 1'b0;
         for (int e = 0; e < DEPTH; e++) q_zero[e] <= 1'b1;
-      end else case (lstate)
-        L_SCAN: if (load_ptr != write_ptr) begin
-          if (q_start[lentry] && !start_taken) begin
-            // the set switches here, after every load of the previous slot has ended
-            if (load_free) begin
-              det_slot_start <= 1'b1;
-              start_taken    <= 1'b1;
-              have_block     <= 1'b0;
-              settle         <= 2'd3;
-              lstate         <= L_SETTLE;
-            end
-          end else if (!q_group[lentry]) begin
-            load_ptr    <= load_ptr + 5'd1;
-            start_taken <= 1'b0;
-          end else if (slot_zero || q_pilot[lentry]) begin
-            q_zero[lentry]   <= 1'b1;
-            q_buffer[lentry] <= last_buffer;
-            load_ptr         <= load_ptr + 5'd1;
-            start_taken      <= 1'b0;
-          end else if (have_block && q_block[lentry] == last_block) begin
-            q_zero[lentry]   <= 1'b0;
-            q_buffer[lentry] <= last_buffer;
-            add[last_buffer] = 1'b1;
-            load_ptr         <= load_ptr + 5'd1;
-            start_taken      <= 1'b0;
-          end else if (load_free && users_of[!last_buffer] == '0) begin
-            det_req          <= 1'b1;
-            det_block        <= q_block[lentry];
-            loading          <= 1'b1;
-            cache_open       <= 1'b1;
-            ready[!last_buffer] <= 1'b0;
-            last_buffer      <= !last_buffer;
-            last_block       <= q_block[lentry];
-            have_block       <= 1'b1;
-            q_zero[lentry]   <= 1'b0;
-            q_buffer[lentry] <= !last_buffer;
-            add[!last_buffer] = 1'b1;
-            load_ptr         <= load_ptr + 5'd1;
-            start_taken      <= 1'b0;
-          end
+      end else if (settling) begin
+        settle <= settle - 2'd1;
+        if (settle == 2'd1) begin
+          slot_zero <= !det_set_valid;
+          settling  <= 1'b0;
         end
-        L_SETTLE: begin
-          settle <= settle - 2'd1;
-          if (settle == 2'd1) begin
-            slot_zero <= !det_set_valid;
-            lstate    <= L_SCAN;
-          end
-        end
-        default: lstate <= L_SCAN;
-      endcase
+      end
+
+      // the set switches here, after every load of the previous slot has ended
+      if (slot_switch) begin
+        det_slot_start <= 1'b1;
+        start_taken    <= 1'b1;
+        have_block     <= 1'b0;
+        settle         <= 2'd3;
+        settling       <= 1'b1;
+      end
+
+      if (load_step) begin
+        load_ptr    <= load_next;
+        load_next   <= load_next + 5'd1;
+        start_taken <= 1'b0;
+      end
+
+      if (zero_group || reuse || fetch) begin
+        q_zero[lentry]   <= zero_group;
+        q_buffer[lentry] <= fetch ? !last_buffer : last_buffer;
+      end
+
+      if (reuse) add[last_buffer] = 1'b1;
+
+      if (fetch) begin
+        det_block           <= head_block;
+        loading             <= 1'b1;
+        cache_open          <= 1'b1;
+        ready[!last_buffer] <= 1'b0;
+        last_buffer         <= !last_buffer;
+        last_block          <= head_block;
+        have_block          <= 1'b1;
+        add[!last_buffer]   = 1'b1;
+      end
 
       for (int b = 0; b < 2; b++) begin
         if (set_dropped)
@@ -469,6 +522,16 @@ module mac_detector (
                  && (q_zero[nentry] || ready[q_buffer[nentry]]);
   end
 
+  // The group flag of the entry is taken a cycle ahead as well. An entry behind the loader
+  // was written at least two cycles before, so neither copy can be stale.
+  logic stay_proc_group, step_proc_group, proc_group;
+  assign proc_group = pointer_moved ? step_proc_group : stay_proc_group;
+
+  always_ff @(posedge clk) begin
+    stay_proc_group <= q_group[pentry];
+    step_proc_group <= q_group[nentry];
+  end
+
   logic [3:0]  run_entry;
   logic [11:0] run_group;
   logic [4:0]  run_slot;
@@ -490,12 +553,13 @@ module mac_detector (
       pointer_moved   <= 1'b0;
       start = 1'b0;
       if (!running) begin
-        if (proc_ptr != load_ptr && !q_group[pentry]) begin
+        if (proc_ptr != load_ptr && !proc_group) begin
           proc_ptr      <= next_ptr;
           pointer_moved <= 1'b1;
-        end else if (head_ready && !pointer_moved) begin
-          start = 1'b1;
         end
+        // A ready entry that has not just moved is a group behind the loader, so it is never
+        // stepped over above. The start therefore needs neither the compare nor the flag.
+        start = head_ready && !pointer_moved;
       end else begin
         issue_valid <= 1'b1;
         issue_first <= antenna == 4'd0;
