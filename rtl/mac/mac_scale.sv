@@ -34,7 +34,8 @@ module mac_scale (
   logic signed [35:0] mul_p;
   logic               mul_valid, mul_half, prod_valid, prod_half;
   logic [27:0]        low_part;
-  logic [43:0]        peak;
+  logic [43:0]        product, peak;
+  logic               product_valid;
 
   always_ff @(posedge clk) begin
     mul_p      <= mul_a * mul_b;
@@ -57,8 +58,9 @@ module mac_scale (
       exponent  <= '0;
       mul_valid <= 1'b0;
     end else begin
-      done      <= 1'b0;
-      mul_valid <= 1'b0;
+      done          <= 1'b0;
+      mul_valid     <= 1'b0;
+      product_valid <= 1'b0;
       case (state)
         IDLE: if (start) begin
           state   <= MULTIPLY;
@@ -80,15 +82,16 @@ module mac_scale (
             if (half) antenna <= antenna + 4'd1;
           end
           step <= step + 6'd1;
+          // The sum and the compare take a cycle each. The last compare ends at step 34.
           if (prod_valid) begin
             if (!prod_half) begin
               low_part <= 28'(mul_p);
             end else begin
-              logic [43:0] product;
-              product = (44'(mul_p) << 16) + 44'(low_part);
-              if (product > peak) peak <= product;
+              product       <= (44'(mul_p) << 16) + 44'(low_part);
+              product_valid <= 1'b1;
             end
           end
+          if (product_valid && product > peak) peak <= product;
           if (step == 6'd35) begin
             // divisor 22 P, normalized below
             divisor <= (50'(peak) << 4) + (50'(peak) << 2) + (50'(peak) << 1);
