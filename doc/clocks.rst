@@ -42,7 +42,7 @@ The x2 gearboxes need their divider and every gearbox of an interface to leave r
 Resets
 ~~~~~~
 
-Each domain has one reset, asserted asynchronously and released on the third rising edge of its own clock. The reset synchronizers power up asserted, so a domain whose clock is not running yet still starts in reset. A reset request bit on ``sys_clk`` (``domain_rst_req``) resets one domain alone. The host writes it in the ``sys_clk`` registers.
+Each domain has one reset, asserted asynchronously and released on the third rising edge of its own clock, and three of them have a second one for their register settings. The reset synchronizers power up asserted, so a domain whose clock is not running yet still starts in reset. A reset request bit on ``sys_clk`` (``domain_rst_req``) resets one domain alone. The host writes it in the ``sys_clk`` registers.
 
 ============  ================================================  ==================================================
 Domain        Reset sources                                     Reset of this domain alone
@@ -71,6 +71,8 @@ eth_rx_clk    board reset, request                              Frames being rec
 sys_clk       board reset                                       Everything, because every other reset and the
                                                                 start-up sequences are held with it.
 ============  ================================================  ==================================================
+
+The host's RW register settings of ``lane_clk``, ``core_clk`` and ``qr_clk`` have a second reset (``lane_config_rst``, ``core_config_rst``, ``qr_config_rst``). It uses the same synchronizer on the same clock, but its sources are only the board reset and the request. The settings therefore keep their values while a lost PLL lock or an unfinished TX start-up sequence holds the domain in reset, and a board reset or a request still clears them. Its sources are a subset of those of the domain reset, so it is never released after it. No setting is written while the domain is in reset, because the register handshake, which makes the write strobe, stays on the domain reset. The faults section of the specification lists the registers kept.
 
 A port never accepts a transfer while the logic behind it is in reset. Every crossing resets both of its sides when either domain is reset, so a FIFO whose other side is in reset shows full to its writer and empty to its reader.
 
@@ -147,4 +149,4 @@ The check does not cover:
 Fault monitor
 ~~~~~~~~~~~~~
 
-A clock that stops cannot report its own loss, because the logic it clocks stops with it. The fault monitor therefore runs on ``sys_clk`` and counts the edges of every incoming and PLL clock that can clock fabric (``ref_clk``, ``rx_sclk``, ``dn_sclk``, ``lane_clk``, ``core_clk``, ``qr_clk`` and ``eth_rx_clk``). The edge clocks ``tx_eclk`` and ``tx_eclk90`` cannot clock fabric, so ``lane_clk`` (divided from ``tx_eclk``) and PLL A's lock stand for them. Each watched clock drives a counter that is not reset with its domain, so a domain reset alone never looks like a stopped clock. The window, the threshold and the detection bound are given in the host-port section of the specification (a stopped clock mutes within 32.8 us, well inside one symbol).
+A clock that stops cannot report its own loss, because the logic it clocks stops with it. The fault monitor therefore runs on ``sys_clk`` and counts the edges of every clock of the radio path that can clock fabric (``ref_clk``, ``rx_sclk``, ``dn_sclk``, ``lane_clk``, ``core_clk`` and ``qr_clk``). The edge clocks ``tx_eclk`` and ``tx_eclk90`` cannot clock fabric, so a counter on ``lane_clk`` (divided from ``tx_eclk``) that runs at the edge clock's rate and PLL A's lock stand for them. ``FAULT_LIVE`` gives them bits 6 and 7, and bit 7 is a copy of bit 6. ``eth_rx_clk`` is not watched, because its loss does not call for a mute. Each watched clock drives a counter that is not reset with its domain, so a domain reset alone never looks like a stopped clock. The window, the threshold and the detection bound are given in the host-port section of the specification (a stopped clock mutes within 32.8 us, well inside one symbol).

@@ -56,7 +56,7 @@ Slot   Type  Purpose
 13     D     data again, bit-exact with the set of slot 12 and the table of slot 11
 =====  ====  ===================================================================================
 
-The loss of the reference resets the ``core_clk``, ``lane_clk`` and ``qr_clk`` domains through the PLLs, and with them the schedule register, so the bench writes the schedule again after the return. That is the only host action, and it does not take part in the realignment.
+The loss of the reference resets the ``core_clk``, ``lane_clk`` and ``qr_clk`` domains through the PLLs, but not their host settings. Before the loss the bench writes a capture setting and ``QR_MODE`` = 3 on top of its own schedule, and after the return it reads the schedule, the capture setting and ``QR_MODE`` back without writing anything. The card realigns with no host action.
 
 The long run (``make top-tb-full``, 20-slot frames) plays the 20 slots of one frame: corrupted headers in slot 6, a ``qr_clk`` reset during the set of pilot slot 7, a late window in slot 9, ``core_clk`` in slot 11, the radio's link clock stopped for 100 us in slot 12, ``lane_clk`` in 14, ``rx_sclk`` in 16, ``dn_sclk`` in 17 and ``ref_clk`` in 19, and ``eth_rx_clk`` in slot 3.
 
@@ -110,7 +110,7 @@ domain reset        a read while the domain is held gives ``TIMEOUT``, the read 
 
 The bench ends every run with ``$finish`` and its own count. ``check.py`` adds that count to its own and prints the last line, ``N passed, M failed``, and its exit status decides the make target.
 
-Domain resets go through the ``DOMAIN_RESET`` register (0x0007), held for 5 us. The release is a write of 0 followed in the next frame by a read of the domain, and the card executes that read straight after the write, so it meets the domain in the cycles after its reset ends. It is not aimed at one chosen cycle. ``ref_clk`` has no register block, so its reset is followed by a ``lane_clk`` read. ``eth_rx_clk`` cannot be released through ``DOMAIN_RESET``, because the clearing request would arrive through the domain that is held, so the bench forces the domain's reset synchronizer chain (``u_top.u_clocks.u_eth_rx_rst.chain``) and lets the clock shift it out.
+Domain resets go through the ``DOMAIN_RESET`` register (0x0007), held for 5 us. The release is a write of 0 followed in the next frame by a read of the domain, and the card executes that read straight after the write, so it meets the domain in the cycles after its reset ends. It is not aimed at one chosen cycle. ``ref_clk`` has no register block, so its reset is followed by a ``lane_clk`` read. ``eth_rx_clk`` is not held through ``DOMAIN_RESET`` (its bit only pulses the reset for 64 ``sys_clk`` cycles), so the bench forces the domain's reset synchronizer chain (``u_top.u_clocks.u_eth_rx_rst.chain``) and lets the clock shift it out.
 
 We first forced ``u_top.domain_rst_req`` instead. In Verilator the forced value stayed on that net after the release, because its driver (a register of ``regs_sys``) is written only by the host, so the domain stayed in reset. We replaced that method, and no result in this plan comes from it.
 

@@ -21,11 +21,11 @@ Every access that takes effect at a far end is logged. A reply's words must matc
 Cases
 -----
 
-Results are from ``make host-spec-tb`` (seed 7, 2.02 ms simulated, 880 replies) and ``make host-spec-faults`` on the host-port RTL of commit 4b22bf1. The same binary passed with seeds 1 to 4.
+Results are from ``make host-spec-tb`` (seed 7, 2.02 ms simulated) and ``make host-spec-faults`` on the host-port RTL with the self-clearing ``ETH_RX_RESET`` bit, the revision after commit 3e35967. The same binary passed with seeds 1 to 4. The two ``eth_reset.register_*`` checks were added with that RTL change, and the other checks date from the bench's first version, which was written from the documents alone.
 
 Every frame from the card is checked for seven preamble bytes and SFD, no TX_ER, at least 64 bytes, its FCS and at least 12 idle bytes before it. Every UDP reply is checked for the requester's MAC, IP and port, the card's current address as source and port 50,000, a good IPv4 header checksum, protocol 17, no fragment bits, a zero UDP checksum, SEQ, OPCODE and ADDR echoed, reserved bytes zero and a length that matches ``COUNT``.
 
-The testbench has 116 checks, and all pass.
+The testbench has 118 checks, and all pass.
 
 ==========================  ===============================================================================
 Checks                      What they check
@@ -91,7 +91,9 @@ eth_reset.*                 an eth_rx_clk reset 30 bytes into a request, held to
                             one request executing and one waiting: both answered, the cut one dropped, the
                             one starting in the first cycle after the reset answered. Requests 0 to 3
                             cycles after a reset at idle answered, and a reset that ends inside a frame
-                            drops only that frame
+                            drops only that frame. A write of ``DOMAIN_RESET`` bit 6 answered, a request
+                            pulse of 64 sys_clk cycles that ends with eth_rx_clk out of reset before the
+                            reply has been sent, and the next request answered with the bit read as 0
 addr.*                      a new ``IP_ADDR`` answers the write from the new address, drops requests to the
                             old one and answers ARP for the new one only, likewise ``MAC_LO`` and
                             ``MAC_HI``
@@ -100,38 +102,43 @@ traffic.*                   40 or more random requests around four resets of one
                             accesses exact and nothing repeated after the resets
 ==========================  ===============================================================================
 
-Random traffic covers about 500 requests with up to two outstanding, a random host each, reads, writes and bursts of up to 12 words (96 in the capture memory) at addresses in every domain, the gaps between them and outside the map, and bad opcodes and counts. The run's replies were 518 ``OK``, 12 ``TIMEOUT``, 310 ``BAD_ADDR``, 26 ``BAD_OPCODE``, 23 ``ABORTED``, 15 ``BAD_COUNT`` and 1 ``BUSY``.
+Random traffic covers about 500 requests with up to two outstanding, a random host each, reads, writes and bursts of up to 12 words (96 in the capture memory) at addresses in every domain, the gaps between them and outside the map, and bad opcodes and counts. The run's replies were 520 ``OK``, 12 ``TIMEOUT``, 310 ``BAD_ADDR``, 26 ``BAD_OPCODE``, 23 ``ABORTED``, 15 ``BAD_COUNT`` and 1 ``BUSY``.
 
 Where the specification is silent
 ---------------------------------
 
-- The interface note's port tables do not list ``host_port`` or the handshake signals. We took the handshake from the register transport in the host-port section and the port list from the module. The order of ``clock_toggle`` is not given, and we used the bit order of ``FAULT_LIVE``.
-- The clock and reset plan has the fault monitor watch eth_rx_clk and lets lane_clk stand for the TX edge clocks, while ``FAULT_LIVE`` has bits for ``tx_eclk`` and ``tx_eclk90`` and none for eth_rx_clk. We followed the register map.
-- The interface note has the host port drive MDC, MDIO and the PHY reset, but ``host_port`` has no such ports.
-- "One more request can wait while one executes" does not say whether sending the reply is part of executing. A request that arrived while the previous reply was still being sent, with one request waiting, was dropped, so we took the reply as part of the execution.
-- Whether a frame with RX_ER or a good frame under 64 bytes counts in ``RX_FCS_ERRORS`` or ``RX_FRAMES`` is not given. The RTL counted both in ``RX_FCS_ERRORS``, and no check depends on it.
-- Where a dropped ARP request is counted is not given, and no check depends on it.
+The bench first found these gaps, which the interface note now closes. The note agrees with what the bench had assumed, except for ``DOMAIN_RESET`` bit 6, which the RTL changed:
+
+- the port table of ``host_port`` and its handshakes, and the bit order of ``clock_toggle``, which is that of ``FAULT_LIVE``
+- the clock and reset plan had the fault monitor watch eth_rx_clk, while ``FAULT_LIVE`` and the RTL watch the TX edge clocks through ``lane_clk`` (bit 7 a copy of bit 6) and not eth_rx_clk
+- MDC, MDIO and the PHY reset, which are not ports of ``host_port``
+- a request executes until its reply has been sent, so one that arrives during a reply, with one waiting, is dropped
+- RX_ER frames and good frames under 64 bytes count in ``RX_FCS_ERRORS``, and dropped ARP requests count nowhere
+- ``DOMAIN_RESET`` bit 6 held eth_rx_clk in reset with no way for a request to clear it. It is now a 64-cycle pulse that clears itself, and the bench's register model takes bits 5:0 only
+
+These are still open:
+
 - ``BUSY`` is defined for burst reads, and a single read of the capture memory during a capture is not.
 - Whether a frame that is received while an address change waits to execute uses the old or the new address is not given. It was not tested.
-- Setting ``DOMAIN_RESET`` bit 6 holds eth_rx_clk in reset, so no later request can clear it. It was not tested.
 - The ready time after a domain reset is "about 150 cycles". We checked 160.
 - The IPv4 version field is not named among the receive checks, and no check sends another version.
 
 Planted faults
 --------------
 
-tests/host_spec/run_faults.sh copies the RTL to build/host_spec/faults, plants each fault of tests/host_spec/faults.txt with sed, builds the testbench on the copy and requires a non-zero exit, a failing summary and a failure of the named check. The patterns were confirmed by match counts only, so the testbench stays independent of the RTL text. All six were caught.
+tests/host_spec/run_faults.sh copies the RTL to build/host_spec/faults, plants each fault of tests/host_spec/faults.txt with sed, builds the testbench on the copy and requires a non-zero exit, a failing summary and a failure of the named check. The first six patterns were confirmed by match counts only, so the testbench stays independent of the RTL text. The seventh was written with the RTL change it plants against. All seven were caught.
 
-==================  ===========================================================  ====================  ======================
-Fault               Planted change                                               Check                 Summary
-==================  ===========================================================  ====================  ======================
-toggle_not_cleared  the host never clears its request toggle                     replay.domain_reset   105 passed, 11 failed
-no_hold             ``PAIR_RESET`` 0, so the host sends no hold                  start.links_up        74 passed, 39 failed
-aborted_code        link result code of ``ABORTED`` 5                            abort.after_take      106 passed, 10 failed
-reply_port          reply sent to the request's port xor 4                       reply.destination     115 passed, 1 failed
-short_timeout       ``TIMEOUT`` 2,048                                            timeout.latency       115 passed, 1 failed
-arp_type            ARP reply ethertype 0x0807                                   arp.broadcast         110 passed, 6 failed
-==================  ===========================================================  ====================  ======================
+==================  ===========================================================  ==========================  ======================
+Fault               Planted change                                               Check                       Summary
+==================  ===========================================================  ==========================  ======================
+toggle_not_cleared  the host never clears its request toggle                     replay.domain_reset         107 passed, 11 failed
+no_hold             ``PAIR_RESET`` 0, so the host sends no hold                  start.links_up              76 passed, 39 failed
+aborted_code        link result code of ``ABORTED`` 5                            abort.after_take            111 passed, 7 failed
+reply_port          reply sent to the request's port xor 4                       reply.destination           117 passed, 1 failed
+short_timeout       ``TIMEOUT`` 2,048                                            timeout.latency             117 passed, 1 failed
+arp_type            ARP reply ethertype 0x0807                                   arp.broadcast               112 passed, 6 failed
+eth_pulse_stuck     ``DOMAIN_RESET`` bit 6 never clears itself                   eth_reset.register_pulse    105 passed, 9 failed
+==================  ===========================================================  ==========================  ======================
 
 Not checked
 -----------

@@ -68,10 +68,29 @@ A burst read stops at the first word that ends with ``TIMEOUT``, ``BAD_ADDR`` or
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
 
-- Requests are executed one at a time in their order of arrival. One more request can wait while one executes. A request that arrives while one is waiting is dropped without a reply and counted in ``REQ_DROPPED``. ARP requests have their own one-deep wait and are dropped the same way.
+- Requests are executed one at a time in their order of arrival. A request arrives when the last byte of its frame has been checked, and it executes until its reply and the 12-byte gap after it have been sent. One more request can wait while one executes. A request that arrives while one is waiting is dropped without a reply and counted in ``REQ_DROPPED``. A request that arrives while a reply is being sent is therefore kept only if none is waiting. The one-deep wait is a choice of the design, and a host that pipelines more than two requests must expect drops.
+- ARP requests have their own one-deep wait, which holds a request until its reply has been sent. ARP requests that arrive meanwhile are dropped and counted nowhere. A waiting ARP reply is sent before the next register reply, never in the middle of one.
 - A host write and a unit's own update of the same register meet only on the sticky fault flags (``FAULT_STICKY``). A source that is active in the cycle of the clearing write keeps its flag set.
 - Counters run freely and wrap at 2^32. They have no clear, so a host read never meets a reset of a counter. The host takes differences.
 - A burst read of the capture memory while a capture writes returns ``BUSY``. A read between arm and trigger, or after done, returns the stored symbol unchanged.
 - A write of ``CAP_CMD`` with ARM set while a capture is armed or writing restarts it from the new trigger. The words already written stay in the memory and are overwritten by the new capture.
 - ``SCHED0`` is staged and takes effect together with ``SCHED1``, so the 40 schedule bits change in one core_clk cycle. A write of ``SCHED1`` alone applies the staged ``SCHED0``, which is the current low word unless it was written since.
 - QR mode, sigma^2 and gain are latched by the engine at the start of a set, so a write during a set applies to the next one.
+
+Receive counters
+~~~~~~~~~~~~~~~~
+
+A frame is counted once at its end, whatever its addresses, in ``RX_FRAMES`` or ``RX_FCS_ERRORS``, except in the cases of the last three rows below. The verdict comes from the receive MAC before any header is looked at, so a frame for another address or with a bad IPv4 header still counts in ``RX_FRAMES``. Counting RX_ER frames and short frames as errors is a choice of the design.
+
+=====================================================================  ==================
+Frame                                                                  Counted in
+=====================================================================  ==================
+good FCS, no RX_ER, at least 64 bytes from destination MAC to FCS      ``RX_FRAMES``
+bad FCS                                                                ``RX_FCS_ERRORS``
+RX_ER in any byte after the SFD                                        ``RX_FCS_ERRORS``
+fewer than 64 bytes, even with a good FCS                              ``RX_FCS_ERRORS``
+a byte refused by the full receive FIFO                                ``RX_FCS_ERRORS``
+no 0x55 before the SFD, or another byte inside the preamble            not counted
+running when eth_rx_clk leaves reset, or cut by an eth_rx_clk reset    not counted
+SFD with no byte after it                                              not counted
+=====================================================================  ==================

@@ -56,12 +56,15 @@ Port                Dir  Meaning
 ``pll_b_lock``      out  PLL B locked, asynchronous
 ``*_rst``           out  one reset per domain (``ref_rst``, ``lane_rst``, ``core_rst``, ``qr_rst``,
                          ``rx_rst``, ``dn_rst``, ``eth_rx_rst``, ``sys_rst``), active high
+``*_config_rst``    out  reset of the host settings of ``lane_clk``, ``core_clk`` and ``qr_clk``
+                         (``lane_config_rst``, ``core_config_rst``, ``qr_config_rst``), from the
+                         board reset and the domain's ``DOMAIN_RESET`` bit only, active high
 ``tx_gear_rst``     out  reset of the TX gearboxes and the ``lane_clk`` divider
 ``rx_gear_rst``     out  reset of the radio RX gearboxes and the ``rx_sclk`` divider
 ``dn_gear_rst``     out  reset of the user down gearboxes and the ``dn_sclk`` divider
 ``domain_rst_req``  in   7 bits on ``sys_clk``, a set bit holds one domain in reset (bit 0
                          ref_clk, 1 lane_clk, 2 core_clk, 3 qr_clk, 4 rx_sclk, 5 dn_sclk,
-                         6 eth_rx_clk)
+                         6 eth_rx_clk, which ``regs_sys`` sets for 64 cycles only)
 ==================  ===  ===============================================================
 
 Every ``*_rst`` is asserted asynchronously and released on the third rising edge of its own clock after its sources clear. It is asserted at power-up, also while its clock is not yet running. The ``*_gear_rst`` outputs come from a start-up sequence on ``sys_clk``, which stops the edge clock, releases the divider and the gearboxes together and then restarts the edge clock, so that every gearbox of an interface starts on the same edge clock cycle. They connect only to the ``gear_rst`` port of the lane wrappers. A unit that needs the reset of another domain, for example for one side of a FIFO, makes it with its own ``reset_sync``:
@@ -168,4 +171,88 @@ The four outputs of a receive cycle change together on the rising edge of ``eth_
 
 TXC is made by an ODDRX1F with the pattern 1, 0 on ``sys_clk`` and then a DELAYG of 80 taps, about 2.0 ns at the assumed 25 ps a tap, so the PHY sees TXC in the middle of the data eye without its own transmit delay. The PHY's receive delay must be enabled (RGMII-ID receive timing), so RXC arrives at the pin about 2 ns after the data changes. RXD and RX_CTL pass a DELAYG whose tap count is the parameter ``RX_DELAY_TAPS`` (0 by default), which trims the data against the insertion delay of the RXC clock tree. Both delays are assumed figures of the RGMII timing budget.
 
-MDC, MDIO and the PHY reset are plain pins driven by the host port on ``sys_clk``. ``mdio`` is a tristate pin with a board pull-up. The host port drives ``mdio_out`` while ``mdio_oe`` is high and reads ``mdio_in``.
+MDC, MDIO and the PHY reset are plain pins on ``sys_clk``. ``mdio`` is a tristate pin with a board pull-up, driven from ``mdio_out`` while ``mdio_oe`` is high and read on ``mdio_in``. The host port has no management master, so ``mimo_core`` holds MDC low and leaves MDIO undriven, and ``phy_rst_n`` follows ``sys_rst``.
+
+Host port ``host_port``
+-----------------------
+
+The host port contains the receive MAC on ``eth_rx_clk`` and, on ``sys_clk``, the request parser and execution, the reply transmitter, the sys_clk registers, the fault monitor and the host ends of the five register handshakes. The datagrams are given in the host protocol below and the handshake sequence in the register transport of the host-port section of the specification.
+
+=====================  ========  ===  ==========  =========================================================
+Port                   Width     Dir  Clock       Meaning
+=====================  ========  ===  ==========  =========================================================
+``sys_clk``            1         in               125 MHz
+``sys_rst``            1         in   sys_clk     reset of everything but the receive MAC
+``eth_rx_clk``         1         in               receive clock
+``eth_rx_rst``         1         in   eth_rx_clk  reset of the receive MAC and its FIFO
+``rx_*``               4+4+1+1   in   eth_rx_clk  nibbles and control bits from ``rgmii_io``, same names
+``tx_*``               4+4+1+1   out  sys_clk     nibbles and control bits to ``rgmii_io``, same names
+``link_req``           5         out  sys_clk     request toggle
+``link_we``            5         out  sys_clk     write
+``link_addr``          5 x 17    out  sys_clk     word address, bits 16:0 of the request's ``ADDR``
+``link_wdata``         5 x 32    out  sys_clk     write data
+``link_hold``          5         out  sys_clk     resets the target end of the handshake
+``link_ack``           5         in   domain d    acknowledge toggle
+``link_ready``         5         in   domain d    target end ready
+``link_status``        5 x 2     in   domain d    0 OK, 1 BAD_ADDR, 2 BUSY
+``link_rdata``         5 x 32    in   domain d    read data
+``clock_toggle``       8         in   none        activity of the watched clocks, see below
+``pll_a_lock``         1         in   none        PLL A locked
+``pll_b_lock``         1         in   none        PLL B locked
+``trig_missing``       1         in   ref_clk     frame trigger missing, a level
+``rx_lock``            1         in   rx_sclk     radio RX link locked, a level
+``rx_far_lock``        1         in   rx_sclk     far end reports ``LOCK``, a level
+``soft_mute``          1         in   core_clk    soft mute of ``mute_soft``
+``soft_sources``       3         in   core_clk    0 coefficients invalid, 1 no weight set, 2 host mute
+``hard_mute``          1         out  sys_clk     hard mute, a flip-flop, set by ``sys_rst``
+``host_mute``          1         out  sys_clk     ``HOST_MUTE`` of ``MUTE_CTRL``
+``domain_rst_req``     7         out  sys_clk     ``DOMAIN_RESET`` bits 6:0, to the clock module
+=====================  ========  ===  ==========  =========================================================
+
+The fault and mute inputs pass two flip-flops on ``sys_clk``, and the handshake inputs are synchronized as the register transport gives. The parameters are ``UDP_PORT`` (50,000), ``TIMEOUT`` (4,096 sys_clk cycles), ``CLOCKS`` (8, the width of ``clock_toggle``) and ``PAIR_RESET`` (1). ``PAIR_RESET`` 0 gives the plain toggle handshake of the directed reset test and is never built into the card.
+
+Handshake d uses bit d of the one-bit ports and bits w(d+1)-1:wd of a port of width w. ``link_hold``, ``link_req`` and the bundled fields go to the register block of the domain, and its answer comes back on the same index:
+
+=====  ==========  ==============================  ===============
+d      Domain      Addresses                       Register block
+=====  ==========  ==============================  ===============
+0      core_clk    0x1000-0x1FFF, 0x10000-0x1FFFF  ``regs_core``
+1      qr_clk      0x2000-0x2FFF                   ``regs_qr``
+2      lane_clk    0x3000-0x3FFF                   ``regs_lane``
+3      rx_sclk     0x4000-0x4FFF                   ``regs_rx``
+4      dn_sclk     0x5000-0x5FFF                   ``regs_dn``
+=====  ==========  ==============================  ===============
+
+``clock_toggle`` bit i feeds ``FAULT_LIVE`` bit i and ``CLK_COUNT``\ i. Each bit is the top bit of a counter that has no reset and runs whenever its clock does. ``clock_toggle`` changes every 8 cycles of its clock. ``edge_clock_toggle`` changes every 4 cycles of ``lane_clk``, which is the rate that a ``clock_toggle`` on ``tx_eclk`` would have:
+
+=====  ==============  ===========================================================
+Bit    Clock           Made by
+=====  ==============  ===========================================================
+0      ``ref_clk``     ``clock_toggle`` on ``ref_clk``
+1      ``rx_sclk``     ``clock_toggle`` on ``rx_sclk``
+2      ``dn_sclk``     ``clock_toggle`` on ``dn_sclk``
+3      ``lane_clk``    ``clock_toggle`` on ``lane_clk``
+4      ``core_clk``    ``clock_toggle`` on ``core_clk``
+5      ``qr_clk``      ``clock_toggle`` on ``qr_clk``
+6      ``tx_eclk``     ``edge_clock_toggle`` on ``lane_clk``
+7      ``tx_eclk90``   copy of bit 6
+=====  ==============  ===========================================================
+
+Register bus
+~~~~~~~~~~~~
+
+The target end ``reg_link_target`` sits in each domain's register block and drives a register bus on that domain's clock. The block must answer every ``bus_req`` with exactly one ``bus_ack``, well inside the host's time-out of 4,096 sys_clk cycles.
+
+===============  =====  ===  ==================================================================
+Port             Width  Dir  Meaning
+===============  =====  ===  ==================================================================
+``bus_req``      1      out  one-cycle strobe, one per access
+``bus_we``       1      out  write, constant for the whole access
+``bus_addr``     17     out  word address, constant for the whole access
+``bus_wdata``    32     out  write data, constant for the whole access
+``bus_ack``      1      in   one-cycle strobe, one or more cycles after ``bus_req``
+``bus_status``   2      in   0 OK, 1 BAD_ADDR, 2 BUSY, taken with ``bus_ack``
+``bus_rdata``    32     in   read data, taken with ``bus_ack`` and ignored for a write
+===============  =====  ===  ==================================================================
+
+The link-side ports of ``reg_link_target`` are those of ``host_port`` for one index, with the directions reversed.

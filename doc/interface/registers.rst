@@ -1,7 +1,7 @@
 Registers
 ---------
 
-Addresses are word addresses. Access is RW (read and write), RO (read only, writes ignored), W1C (write 1 to clear) or WO (write only, reads 0). A reset of a domain returns its own registers to the values below and touches no other domain's registers. Counters wrap and have no clear. Bits not listed read 0.
+Addresses are word addresses. Access is RW (read and write), RO (read only, writes ignored), W1C (write 1 to clear) or WO (write only, reads 0). A reset of a domain by the board reset or its ``DOMAIN_RESET`` bit returns its own registers to the values below and touches no other domain's registers. A loss of PLL lock resets ``lane_clk``, ``core_clk`` and ``qr_clk`` as well, but their RW registers keep their values through it. Counters wrap and have no clear. Bits not listed read 0.
 
 sys_clk
 ~~~~~~~
@@ -21,17 +21,20 @@ Address     Name                Bits    Access  Reset         Meaning
 \           \                   19:17   W1C     0             soft-mute sources seen active
 0x0006      ``MUTE_CTRL``       0       RW      0             ``FORCE_HARD``, a hard-mute source
 \           \                   1       RW      0             ``HOST_MUTE``, a soft-mute source
-0x0007      ``DOMAIN_RESET``    6:0     RW      0             hold a domain in reset: 0 ref_clk,
+0x0007      ``DOMAIN_RESET``    5:0     RW      0             hold a domain in reset: 0 ref_clk,
                                                               1 lane_clk, 2 core_clk, 3 qr_clk,
-                                                              4 rx_sclk, 5 dn_sclk, 6 eth_rx_clk
+                                                              4 rx_sclk, 5 dn_sclk
+\           \                   6       RW      0             ``ETH_RX_RESET``: a 1 resets eth_rx_clk
+                                                              for 64 sys_clk cycles (512 ns), then
+                                                              the bit clears itself
 0x0008      ``MAC_HI``          15:0    RW      0x024D        MAC address bits 47:32
 0x0009      ``MAC_LO``          31:0    RW      0x49520001    MAC address bits 31:0
 0x000A      ``IP_ADDR``         31:0    RW      0xC0A80A02    IPv4 address, 192.168.10.2
 0x000B      ``UDP_PORT``        15:0    RO      50000         register port
-0x0010      ``RX_FRAMES``       31:0    RO      0             frames received with a good FCS
-0x0011      ``RX_FCS_ERRORS``   31:0    RO      0             frames with a bad FCS or cut short
+0x0010      ``RX_FRAMES``       31:0    RO      0             frames that passed the receive checks
+0x0011      ``RX_FCS_ERRORS``   31:0    RO      0             frames that failed them
 0x0012      ``REQUESTS``        31:0    RO      0             requests executed
-0x0013      ``REQ_DROPPED``     31:0    RO      0             requests dropped while two were held
+0x0013      ``REQ_DROPPED``     31:0    RO      0             requests dropped because one was waiting
 0x0014      ``TIMEOUTS``        31:0    RO      0             replies with status ``TIMEOUT``
 0x0015      ``ABORTS``          31:0    RO      0             replies with status ``ABORTED``
 0x0016      ``ARP_REPLIES``     31:0    RO      0             ARP replies sent
@@ -50,8 +53,9 @@ Bit     Source                                            Nominal      Limit
 3       ``lane_clk`` toggles below the limit              251.7        188
 4       ``core_clk`` toggles below the limit              188.7        141
 5       ``qr_clk`` toggles below the limit                157.3        117
-6       ``tx_eclk`` toggles below the limit               503.3        377
-7       ``tx_eclk90`` toggles below the limit             503.3        377
+6       ``tx_eclk`` toggles below the limit, seen on      503.3        377
+        ``lane_clk``
+7       copy of bit 6 (``tx_eclk90``)                     503.3        377
 8       PLL A not locked
 9       PLL B not locked
 10      frame trigger missing
@@ -61,6 +65,10 @@ Bit     Source                                            Nominal      Limit
 ======  ================================================  ===========  ============
 
 Every source reads active out of reset until its synchronizer has filled and the first window has ended, about 16.4 us. The sticky flags therefore need one clear after start-up.
+
+``FAULT_LIVE`` bit i and ``CLK_COUNT``\ i (i = 0 to 7) both come from input i of ``clock_toggle`` at the host port. The nominal count is the number of toggles in one 2,048-cycle window. An edge clock cannot clock fabric, so bit 6 counts ``lane_clk`` through a toggle at the rate of ``tx_eclk``. ``lane_clk`` is divided from ``tx_eclk`` and stops with it. ``tx_eclk90`` has no fabric copy, and bit 7 repeats bit 6 to keep the register layout. A failure of PLL A, which makes both edge clocks, shows in bit 8. ``eth_rx_clk`` and ``sys_clk`` are not watched.
+
+``ETH_RX_RESET`` clears itself because the host's own requests arrive on eth_rx_clk, so a reset held by the register could never be released by a later request. The domain leaves reset on the third eth_rx_clk edge after the pulse, which is before the last byte of the reply to the write has been sent, and a request sent after that reply is received normally. A frame being received during the pulse is lost. A write with bit 6 set restarts the pulse, and a write with bit 6 clear leaves a running pulse alone. The bit reads 1 while the pulse lasts. The length is our choice (parameter ``ETH_RESET`` of ``regs_sys``), kept short so that the reset is over before the reply to the write.
 
 core_clk
 ~~~~~~~~

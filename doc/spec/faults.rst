@@ -39,7 +39,7 @@ Downlink data resumes only when the weights and the coefficients were both measu
 
 An ``EPOCH`` change usually comes in the middle of a slot. The weight store then refuses every block load of the dropped set, so the precoder and the detector give up a load they are waiting for and send the rest of the slot as zeros, the precoder as zero sums and the detector as zero soft symbols. The TX link still gets every word of the slot. The correction zeroes the data as well, because the coefficients are invalid from the same cycle. Words that were already queued towards the TX link still go out.
 
-A loss of the reference stops ``ref_clk`` and unlocks both PLLs. ``lane_clk``, ``core_clk`` and ``qr_clk`` stop, and their domains are held in reset until the PLLs lock again, which drops the table, the weights and any pilot, set or calibration in progress with everything else in those domains. The frame counter on ``ref_clk`` is not reset. It stops with the reference and runs again off its old phase until the first trigger re-phases it.
+A loss of the reference stops ``ref_clk`` and unlocks both PLLs. ``lane_clk``, ``core_clk`` and ``qr_clk`` stop, and their domains are held in reset until the PLLs lock again, which drops the table, the weights and any pilot, set or calibration in progress with everything else in those domains. Only the host's register settings survive, as given under Recovery. The frame counter on ``ref_clk`` is not reset. It stops with the reference and runs again off its old phase until the first trigger re-phases it.
 
 The top-level benches measured (``make top-tb`` and ``make top-tb-ref``, frames of 4 slots, runs/top-tb-3):
 
@@ -69,7 +69,20 @@ Recovery needs no host action. After the reference returns:
 
 The requirement is that the card realigns within one frame (10 ms) of the link's return. The steps after the link's return take under 1.3 ms by the figures above, so the bar holds with margin. The figures for training are from simulation with the radio model, not from a radio.
 
-The reset of the ``core_clk``, ``lane_clk`` and ``qr_clk`` domains also returns their registers to the reset values, among them the schedule, ``L_TX`` and the QR mode, sigma^2 and gain. Recovery without host action therefore holds for the reset settings. A host that has written other values must write them again after the loss, which ``FAULT_STICKY`` (PLL A unlocked) shows. The top-level test writes the schedule again.
+The card comes back with the settings the host wrote. The RW registers of ``core_clk``, ``lane_clk`` and ``qr_clk`` have a reset of their own, whose sources are the board reset and the domain's ``DOMAIN_RESET`` bit only, so the loss of PLL lock does not reach them. What a loss of the reference keeps and clears:
+
+==========  ============================================  ==================================================
+Domain      Kept                                          Cleared
+==========  ============================================  ==================================================
+core_clk    ``SCHED0`` and ``SCHED1``, with a staged      counters, ``CAP_STATUS``, ``CAL_STATUS``, the
+            ``SCHED0`` word, and ``CAP_CTRL``             capture control (an armed capture is dropped)
+lane_clk    ``L_TX``                                      status and counters
+qr_clk      ``QR_MODE``, ``SIGMA2``, ``GAIN``             ``SET_COUNT``, ``SET_CYCLES``
+==========  ============================================  ==================================================
+
+The register handshake, the commands ``CAP_CMD`` and ``CAL_CMD`` and every datapath and state register stay on the domain reset, so the handshake's two ends are still reset together and no access is replayed after the return. The ``rx_sclk`` and ``dn_sclk`` blocks hold only read-only registers. A board reset or a ``DOMAIN_RESET`` of one of the three domains still returns its settings to their reset values, and the host must then write them again.
+
+The whole-card bench for this case (``make top-tb-ref``) writes the scenario's schedule at start-up and ``CAP_CTRL`` and ``QR_MODE`` before the loss. ``QR_MODE`` is set to 3, which runs as MMSE, so the model's weights still apply. The bench writes nothing after the return. It reads the four registers back once both domains answer again and then checks the data bit-exact as in the table above. With the lock sources put back into the settings' reset, in a copy of the clock module, the four read-backs fail and so does the data after the return. ``make top-tb`` writes ``QR_MODE`` before its ``qr_clk`` request and reads it back as 0 after it, and ``make top-tb-full`` reads the reset schedule after its ``core_clk`` request.
 
 A downlink window that the L2 sends while frame timing is not yet valid is never released. The down-link release drops its vectors as soon as the next window opens, so that they do not fill the buffer ahead of that window. The first TX block after a ``lane_clk`` reset carries ``MUTE`` and ``TRAIN``, because it goes out before any header is loaded.
 
@@ -78,4 +91,4 @@ Downlink data then waits for a calibration and a new set. The first downlink slo
 Register access during faults
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A register access to a domain in reset or with a stopped clock ends with ``TIMEOUT`` after 4,096 sys_clk cycles and has no effect, even when the clock returns later. An access that a reset of its domain interrupts ends with ``ABORTED``. The host-port section gives the handshake.
+A register access to a domain in reset or with a stopped clock ends with ``TIMEOUT`` after 4,096 sys_clk cycles and has no effect, even when the clock returns later. An access that a reset of its domain interrupts ends with ``ABORTED``. The host-port section gives the handshake. A write to a setting that a loss of PLL lock interrupts can leave the register with some bits old and some new, because the domain reset clears the write strobe asynchronously while the setting itself stays out of reset. The host must write such a register again after an ``ABORTED`` write. While the domain is in reset the settings only reload their own values, so the irregular clock of a PLL losing lock should not change them. The benches' PLL model stops its outputs as soon as lock drops, so this has not been simulated.

@@ -5,6 +5,7 @@ module regs_core #(
 ) (
     input  logic        clk,
     input  logic        rst,
+    input  logic        config_rst,      // host settings, without the lock sources
 
     // HANDSHAKE
     input  logic        link_req,
@@ -124,20 +125,38 @@ module regs_core #(
     if (select[R_READER]) read_word |= reader_count;
   end
 
-  // REGISTER ACCESS
+  // HOST SETTINGS
+  // These leave reset with the board or DOMAIN_RESET only, so they keep what the host
+  // wrote while a loss of PLL lock holds the domain in reset. bus_req is low for the
+  // whole domain reset, so no write lands here then.
   // SCHED0 is staged and both words of the schedule change together on the SCHED1
   // write, so the frame timing never sees half a schedule.
   logic [31:0] sched_low;
 
+  always_ff @(posedge clk or posedge config_rst) begin
+    if (config_rst) begin
+      sched_type <= SCHED_RESET;
+      sched_low  <= SCHED_RESET[31:0];
+      cap_source <= 1'b0;
+      cap_slot   <= '0;
+      cap_symbol <= '0;
+      cap_frame  <= '0;
+    end else if (bus_req && bus_we && !capture_read) begin
+      if (select[R_SCHED0]) sched_low <= bus_wdata;
+      if (select[R_SCHED1]) sched_type <= {bus_wdata[7:0], sched_low};
+      if (select[R_CAPTURE]) begin
+        cap_source <= bus_wdata[0];
+        cap_slot   <= bus_wdata[8:4];
+        cap_symbol <= bus_wdata[14:12];
+        cap_frame  <= bus_wdata[23:16];
+      end
+    end
+  end
+
+  // REGISTER ACCESS
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      sched_type  <= SCHED_RESET;
-      sched_low   <= SCHED_RESET[31:0];
       cal_request <= 1'b0;
-      cap_source  <= 1'b0;
-      cap_slot    <= '0;
-      cap_symbol  <= '0;
-      cap_frame   <= '0;
       cap_arm     <= 1'b0;
       cap_cancel  <= 1'b0;
       cap_rd_req  <= 1'b0;
@@ -174,14 +193,6 @@ module regs_core #(
         bus_status <= (select == '0) ? 2'd1 : 2'd0;
         bus_rdata  <= read_word;
         if (bus_we) begin
-          if (select[R_SCHED0]) sched_low <= bus_wdata;
-          if (select[R_SCHED1]) sched_type <= {bus_wdata[7:0], sched_low};
-          if (select[R_CAPTURE]) begin
-            cap_source <= bus_wdata[0];
-            cap_slot   <= bus_wdata[8:4];
-            cap_symbol <= bus_wdata[14:12];
-            cap_frame  <= bus_wdata[23:16];
-          end
           if (select[R_ARM]) begin
             cap_arm    <= bus_wdata[0];
             cap_cancel <= bus_wdata[1];

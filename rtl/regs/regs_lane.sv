@@ -5,6 +5,7 @@ module regs_lane #(
 ) (
     input  logic        clk,
     input  logic        rst,
+    input  logic        config_rst,      // L_TX, without the lock sources
 
     // HANDSHAKE
     input  logic        link_req,
@@ -95,10 +96,17 @@ module regs_lane #(
     if (select[R_UP_MISSING]) read_word |= {16'd0, up_missing_vectors};
   end
 
+  // HOST SETTING
+  // L_TX keeps what the host wrote while a loss of PLL A lock holds the domain in reset.
+  // bus_req is low for the whole domain reset, so no write lands here then.
+  always_ff @(posedge clk or posedge config_rst) begin
+    if (config_rst) l_tx <= L_TX_RESET;
+    else if (bus_req && bus_we && select[R_L_TX]) l_tx <= bus_wdata[15:0];
+  end
+
   // REGISTER ACCESS
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      l_tx       <= L_TX_RESET;
       bus_ack    <= 1'b0;
       bus_status <= 2'd0;
       bus_rdata  <= '0;
@@ -107,7 +115,6 @@ module regs_lane #(
       if (bus_req) begin
         bus_status <= (select == '0) ? 2'd1 : 2'd0;
         bus_rdata  <= read_word;
-        if (bus_we && select[R_L_TX]) l_tx <= bus_wdata[15:0];
       end
     end
   end

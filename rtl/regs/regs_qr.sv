@@ -6,6 +6,7 @@ module regs_qr #(
 ) (
     input  logic        clk,
     input  logic        rst,
+    input  logic        config_rst,      // settings, without the lock sources
 
     // HANDSHAKE
     input  logic        link_req,
@@ -60,12 +61,27 @@ module regs_qr #(
     end
   end
 
+  // SETTINGS
+  // These keep what the host wrote while a loss of PLL B lock holds the domain in reset.
+  // bus_req is low for the whole domain reset, so no write lands here then.
+  always_ff @(posedge clk or posedge config_rst) begin
+    if (config_rst) begin
+      qr_mode   <= 2'd0;
+      qr_sigma2 <= SIGMA2_RESET;
+      qr_gain   <= GAIN_RESET;
+    end else if (bus_req && bus_we) begin
+      case (bus_addr[11:0])
+        12'h000: qr_mode <= bus_wdata[1:0];
+        12'h001: qr_sigma2 <= bus_wdata[17:0];
+        12'h002: qr_gain <= bus_wdata[17:0];
+        default: ;
+      endcase
+    end
+  end
+
   // REGISTER ACCESS
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      qr_mode    <= 2'd0;
-      qr_sigma2  <= SIGMA2_RESET;
-      qr_gain    <= GAIN_RESET;
       bus_ack    <= 1'b0;
       bus_status <= 2'd0;
       bus_rdata  <= '0;
@@ -75,18 +91,9 @@ module regs_qr #(
         bus_status <= 2'd0;
         bus_rdata  <= '0;
         case (bus_addr[11:0])
-          12'h000: begin
-            bus_rdata[1:0] <= qr_mode;
-            if (bus_we) qr_mode <= bus_wdata[1:0];
-          end
-          12'h001: begin
-            bus_rdata[17:0] <= qr_sigma2;
-            if (bus_we) qr_sigma2 <= bus_wdata[17:0];
-          end
-          12'h002: begin
-            bus_rdata[17:0] <= qr_gain;
-            if (bus_we) qr_gain <= bus_wdata[17:0];
-          end
+          12'h000: bus_rdata[1:0] <= qr_mode;
+          12'h001: bus_rdata[17:0] <= qr_sigma2;
+          12'h002: bus_rdata[17:0] <= qr_gain;
           12'h004: bus_rdata <= set_count;
           12'h005: bus_rdata <= last_cycles;
           12'h006: bus_rdata[0] <= qr_busy;

@@ -6,7 +6,8 @@ module regs_sys #(
     parameter logic [31:0] IP_RESET    = 32'hC0A8_0A02,    // 192.168.10.2
     parameter logic [15:0] UDP_PORT    = 16'd50000,
     parameter int          CLOCKS      = 8,
-    parameter int          WINDOW      = 2048
+    parameter int          WINDOW      = 2048,
+    parameter int          ETH_RESET   = 64       // sys_clk cycles of the eth_rx_clk reset pulse
 ) (
     input  logic                  clk,
     input  logic                  rst,
@@ -72,6 +73,11 @@ module regs_sys #(
   assign live_word     = {12'd0, soft_sync[3:1], soft_sync[0], 1'b0, hard_mute, 14'(fault_live)};
   assign sticky_word   = sticky;
 
+  // ETH_RX_CLK RESET PULSE
+  // The host's own requests arrive on eth_rx_clk, so a held reset of that domain could
+  // never be cleared. Bit 6 therefore runs for ETH_RESET cycles and clears itself.
+  logic [$clog2(ETH_RESET)-1:0] eth_reset_count;
+
   // REGISTER ACCESS
   // Reads take two cycles. The first picks a word in each group of 16 addresses, the
   // second picks the group, which keeps either step within a sys_clk cycle.
@@ -91,6 +97,7 @@ module regs_sys #(
       force_mute     <= 1'b0;
       host_mute      <= 1'b0;
       domain_rst_req <= '0;
+      eth_reset_count <= '0;
       sticky         <= '0;
       scratch        <= '0;
       read_step      <= 1'b0;
@@ -106,6 +113,11 @@ module regs_sys #(
       read_step <= bus_req;
       bus_ack   <= read_step;
       sticky    <= sticky | (sticky_events & 32'h000E_3FFF);
+
+      if (domain_rst_req[6]) begin
+        eth_reset_count <= eth_reset_count + 1'b1;
+        if (eth_reset_count == ($clog2(ETH_RESET))'(ETH_RESET - 1)) domain_rst_req[6] <= 1'b0;
+      end
 
       // FIRST STEP AND WRITES
       if (bus_req) begin
@@ -161,7 +173,13 @@ module regs_sys #(
             12'h002: scratch <= bus_wdata;
             12'h005: sticky <= (sticky & ~bus_wdata) | (sticky_events & 32'h000E_3FFF);
             12'h006: {host_mute, force_mute} <= bus_wdata[1:0];
-            12'h007: domain_rst_req <= bus_wdata[6:0];
+            12'h007: begin
+              domain_rst_req[5:0] <= bus_wdata[5:0];
+              if (bus_wdata[6]) begin
+                domain_rst_req[6] <= 1'b1;
+                eth_reset_count   <= '0;
+              end
+            end
             12'h008: mac_addr[47:32] <= bus_wdata[15:0];
             12'h009: mac_addr[31:0] <= bus_wdata;
             12'h00A: ip_addr <= bus_wdata;

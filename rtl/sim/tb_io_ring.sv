@@ -27,7 +27,8 @@ module tb_io_ring;
       .osc_clk, .board_rst_n, .ref_clk, .tx_eclk, .tx_eclk90, .lane_clk, .core_clk, .qr_clk,
       .rx_eclk, .rx_sclk, .dn_eclk, .dn_sclk, .eth_rx_clk, .sys_clk, .pll_a_lock, .pll_b_lock,
       .domain_rst_req, .ref_rst, .lane_rst, .core_rst, .qr_rst, .rx_rst, .dn_rst, .eth_rx_rst,
-      .sys_rst, .tx_gear_rst, .rx_gear_rst, .dn_gear_rst
+      .sys_rst, .tx_gear_rst, .rx_gear_rst, .dn_gear_rst,
+      .lane_config_rst(), .core_config_rst(), .qr_config_rst()
   );
 
   // LOOPBACK LANE

@@ -30,6 +30,9 @@ module clocks (
     output logic       lane_rst,
     output logic       core_rst,
     output logic       qr_rst,
+    output logic       lane_config_rst,  // host settings of lane, core and qr
+    output logic       core_config_rst,
+    output logic       qr_config_rst,
     output logic       rx_rst,
     output logic       dn_rst,
     output logic       eth_rx_rst,
@@ -271,6 +274,20 @@ module clocks (
   );
   reset_sync u_eth_rx_rst (
       .clk(eth_rx_clk), .arst(board_rst || domain_rst_req[6]), .rst(eth_rx_rst)
+  );
+
+  // HOST SETTING RESETS
+  // The register values of the PLL domains leave out the lock and start-up sources, so
+  // they keep what the host wrote through a loss of the reference. Their release never
+  // comes after that of the domain reset on the same clock.
+  reset_sync u_lane_config_rst (
+      .clk(lane_clk), .arst(board_rst || domain_rst_req[1]), .rst(lane_config_rst)
+  );
+  reset_sync u_core_config_rst (
+      .clk(core_clk), .arst(board_rst || domain_rst_req[2]), .rst(core_config_rst)
+  );
+  reset_sync u_qr_config_rst (
+      .clk(qr_clk), .arst(board_rst || domain_rst_req[3]), .rst(qr_config_rst)
   );
 
 endmodule

@@ -11,6 +11,9 @@ module mimo_core #(
     input  logic         core_rst,
     input  logic         qr_clk,
     input  logic         qr_rst,
+    input  logic         lane_config_rst,    // host settings only
+    input  logic         core_config_rst,
+    input  logic         qr_config_rst,
     input  logic         rx_sclk,
     input  logic         rx_rst,
     input  logic         dn_sclk,
@@ -798,6 +801,7 @@ module mimo_core #(
   regs_core u_regs_core (
       .clk          (core_clk),
       .rst          (core_rst),
+      .config_rst   (core_config_rst),
       .link_req     (link_req[0]),
       .link_we      (link_we[0]),
       .link_addr    (link_addr[16:0]),
@@ -839,6 +843,7 @@ module mimo_core #(
   regs_qr u_regs_qr (
       .clk        (qr_clk),
       .rst        (qr_rst),
+      .config_rst (qr_config_rst),
       .link_req   (link_req[1]),
       .link_we    (link_we[1]),
       .link_addr  (link_addr[33:17]),
@@ -859,6 +864,7 @@ module mimo_core #(
   regs_lane u_regs_lane (
       .clk               (lane_clk),
       .rst               (lane_rst),
+      .config_rst        (lane_config_rst),
       .link_req          (link_req[2]),
       .link_we           (link_we[2]),
       .link_addr         (link_addr[50:34]),

@@ -50,6 +50,7 @@ module mimo_top #(
   /* verilator lint_off SYNCASYNCNET */
   logic qr_rst;
   /* verilator lint_on SYNCASYNCNET */
+  logic lane_config_rst, core_config_rst, qr_config_rst;
   logic tx_gear_rst, rx_gear_rst, dn_gear_rst;
   logic [6:0] domain_rst_req;
 
@@ -79,6 +80,9 @@ module mimo_top #(
       .lane_rst      (lane_rst),
       .core_rst      (core_rst),
       .qr_rst        (qr_rst),
+      .lane_config_rst(lane_config_rst),
+      .core_config_rst(core_config_rst),
+      .qr_config_rst (qr_config_rst),
       .rx_rst        (rx_rst),
       .dn_rst        (dn_rst),
       .eth_rx_rst    (eth_rx_rst),
@@ -203,6 +207,9 @@ module mimo_top #(
       .core_rst          (core_rst),
       .qr_clk            (qr_clk),
       .qr_rst            (qr_rst),
+      .lane_config_rst   (lane_config_rst),
+      .core_config_rst   (core_config_rst),
+      .qr_config_rst     (qr_config_rst),
       .rx_sclk           (rx_sclk),
       .rx_rst            (rx_rst),
       .dn_sclk           (dn_sclk),

@@ -21,12 +21,24 @@ module tb_host_port;
 
   // CLOCKS AND RESETS
   logic sys_clk = 0, eth_clk = 0, core_clk = 0, qr_clk = 0;
-  logic sys_rst = 1, eth_rst = 1, core_rst = 1, qr_rst = 1;
+  logic sys_rst = 1, eth_hold = 1, core_rst = 1, qr_rst = 1;
+  logic eth_rst;
 
   always #(SYS_PERIOD / 2) sys_clk = ~sys_clk;
   always #(ETH_PERIOD / 2) eth_clk = ~eth_clk;
   always #(CORE_PERIOD / 2) core_clk = ~core_clk;
   always #(QR_PERIOD / 2) qr_clk = ~qr_clk;
+
+  // The eth_rx_clk reset request of DOMAIN_RESET passes a three-flop synchronizer, as in
+  // the clock module. eth_hold is the bench's own direct reset.
+  logic [6:0] domain_rst_req;
+  logic [2:0] eth_request_sync = '1;
+
+  always @(posedge eth_clk or posedge domain_rst_req[6])
+    if (domain_rst_req[6]) eth_request_sync <= '1;
+    else eth_request_sync <= {eth_request_sync[1:0], 1'b0};
+
+  assign eth_rst = eth_hold || eth_request_sync[2];
 
   // DUT
   logic [3:0]  rx_rise = 0, rx_fall = 0, tx_rise, tx_fall;
@@ -36,7 +48,6 @@ module tb_host_port;
   logic [159:0] link_wdata, link_rdata;
   logic [9:0]  link_status;
   logic        hard_mute, host_mute;
-  logic [6:0]  domain_rst_req;
 
   host_port u_dut (
       .sys_clk, .sys_rst, .eth_rx_clk(eth_clk), .eth_rx_rst(eth_rst),
@@ -66,7 +77,7 @@ module tb_host_port;
 
   /* verilator lint_off PINCONNECTEMPTY */
   regs_core u_core (
-      .clk(core_clk), .rst(core_rst),
+      .clk(core_clk), .rst(core_rst), .config_rst(core_rst),
       .link_req(link_req[0]), .link_we(link_we[0]), .link_addr(link_addr[16:0]),
       .link_wdata(link_wdata[31:0]), .link_hold(link_hold[0]), .link_ack(link_ack[0]),
       .link_ready(link_ready[0]), .link_status(link_status[1:0]), .link_rdata(link_rdata[31:0]),
@@ -89,7 +100,7 @@ module tb_host_port;
   );
 
   regs_qr u_qr (
-      .clk(qr_clk), .rst(qr_rst),
+      .clk(qr_clk), .rst(qr_rst), .config_rst(qr_rst),
       .link_req(link_req[1]), .link_we(link_we[1]), .link_addr(link_addr[33:17]),
       .link_wdata(link_wdata[63:32]), .link_hold(link_hold[1]), .link_ack(link_ack[1]),
       .link_ready(link_ready[1]), .link_status(link_status[3:2]), .link_rdata(link_rdata[63:32]),
@@ -105,6 +116,18 @@ module tb_host_port;
 
   // CHECKS
   int passed = 0, failed = 0;
+
+  // length of each eth_rx_clk reset request in sys_clk cycles
+  int eth_pulses = 0, eth_pulse_cycles = 0, eth_pulse_run = 0;
+
+  always @(posedge sys_clk) begin
+    if (domain_rst_req[6]) eth_pulse_run++;
+    else if (eth_pulse_run != 0) begin
+      eth_pulses++;
+      eth_pulse_cycles = eth_pulse_run;
+      eth_pulse_run    = 0;
+    end
+  end
 
   task automatic check(input bit ok, input string what);
     if (ok) passed++;
@@ -328,7 +351,7 @@ module tb_host_port;
 
     repeat (20) @(posedge sys_clk);
     sys_rst = 0;
-    eth_rst = 0;
+    eth_hold = 0;
     core_rst = 0;
     qr_rst = 0;
     repeat (500) @(posedge sys_clk);
@@ -390,9 +413,9 @@ module tb_host_port;
       int replies_before;
       replies_before = replies.size();
       send_cut_frame(request_frame(16'h0AAA, 8'd1, 32'h0, 16'd1, 32'd0), 30);
-      eth_rst = 1'b1;
+      eth_hold = 1'b1;
       repeat (8) @(posedge eth_clk);
-      #1 eth_rst = 1'b0;
+      #1 eth_hold = 1'b0;
       send_frame(request_frame(16'h0BBB, 8'd1, 32'h0001, 16'd1, 32'd0));
       wait_reply(f);
       check(f.size() >= 58 && {f[42], f[43]} == 16'h0BBB && f[45] == ST_OK
@@ -400,6 +423,25 @@ module tb_host_port;
             "request in the first cycle after an eth_rx_clk reset is answered");
       wait_reply(f, 3000);
       check(f.size() == 0 && replies.size() == 0, "the frame cut by the reset gets no reply");
+    end
+
+    // ETH_RX_CLK RESET BY REGISTER
+    // Bit 6 must clear itself, or no later request could reach the card. Bit 0 rides
+    // along to show that the other bits still hold.
+    begin
+      request(8'd2, 32'h0007, 16'd1, 32'h41, status, words);
+      check(status == ST_OK && !eth_rst && domain_rst_req == 7'h01,
+            $sformatf("DOMAIN_RESET 0x41 answered after the eth_rx_clk pulse: status %0d, request %07b",
+                      status, domain_rst_req));
+      check(eth_pulses == 1 && eth_pulse_cycles == 64,
+            $sformatf("eth_rx_clk reset request lasts 64 sys_clk cycles: %0d pulses, last %0d cycles",
+                      eth_pulses, eth_pulse_cycles));
+      request(8'd1, 32'h0007, 16'd1, 32'd0, status, words);
+      check(status == ST_OK && words.size() == 1 && words[0] == 32'h01,
+            $sformatf("request after the eth_rx_clk pulse answered, DOMAIN_RESET reads %h",
+                      words.size() ? words[0] : 32'hX));
+      request(8'd2, 32'h0007, 16'd1, 32'd0, status, words);
+      check(status == ST_OK && domain_rst_req == 7'h00, "DOMAIN_RESET cleared");
     end
 
     // CAPTURE

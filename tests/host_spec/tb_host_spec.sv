@@ -71,6 +71,18 @@ module tb_host_spec;
     end
   end
 
+  // length of each eth_rx_clk reset request in sys_clk cycles
+  int eth_request_pulses = 0, eth_request_cycles = 0, eth_request_run = 0;
+
+  always @(posedge sys_clk) begin
+    if (domain_rst_req[6]) eth_request_run++;
+    else if (eth_request_run != 0) begin
+      eth_request_pulses++;
+      eth_request_cycles = eth_request_run;
+      eth_request_run    = 0;
+    end
+  end
+
   // RGMII
   logic       rgmii_rxc, rgmii_rx_ctl, rgmii_txc, rgmii_tx_ctl;
   logic [3:0] rgmii_rxd, rgmii_txd;
@@ -326,7 +338,7 @@ module tb_host_spec;
     case (address)
       SCRATCH:      sys_model[SCRATCH] = data;
       MUTE_CTRL:    sys_model[MUTE_CTRL] = data & 32'h3;
-      DOMAIN_RESET: sys_model[DOMAIN_RESET] = data & 32'h7F;
+      DOMAIN_RESET: sys_model[DOMAIN_RESET] = data & 32'h3F;
       MAC_HI:       sys_model[MAC_HI] = data & 32'hFFFF;
       MAC_LO:       sys_model[MAC_LO] = data;
       IP_ADDR:      sys_model[IP_ADDR] = data;
@@ -1635,6 +1647,25 @@ module tb_host_spec;
       send_request(q);
       finish_request(c);
       check("eth_reset.mid_frame", c != null && c.r.seq == q.seq, "request after a cut frame");
+    end
+
+    // DOMAIN_RESET bit 6 is a pulse of 64 sys_clk cycles. The domain must be out of reset
+    // before the reply to the write has ended, so the next request is answered.
+    begin
+      int pulses_before = eth_request_pulses;
+      transact(8'd2, DOMAIN_RESET, 0, 32'h40, c);
+      check("eth_reset.register_pulse", c != null && c.r.status == OK &&
+                                        eth_request_pulses == pulses_before + 1 &&
+                                        eth_request_cycles == 64 && !eth_rx_rst,
+            $sformatf("reply %s, %0d pulses of %0d cycles, eth_rx_rst %0b at the reply's end",
+                      c == null ? "missing" : "seen", eth_request_pulses - pulses_before,
+                      eth_request_cycles, eth_rx_rst));
+      transact(8'd1, DOMAIN_RESET, 0, 0, c);
+      check("eth_reset.register_then_access", c != null && c.r.status == OK && c.words.size() == 1 &&
+                                              c.words[0] == 32'h0,
+            c == null ? "no reply to the read after the pulse" :
+                        $sformatf("status %0d, DOMAIN_RESET reads %08h", c.r.status,
+                                  c.words.size() ? c.words[0] : 32'hDEAD_DEAD));
     end
   endtask
 

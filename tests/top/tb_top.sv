@@ -245,10 +245,9 @@ module tb_top;
   endtask
 
   // ETHERNET RECEIVE RESET
-  // DOMAIN_RESET bit 6 cannot be cleared by the host, since the clearing request
-  // would arrive through the domain held in reset. The reset is therefore made
-  // by forcing the domain's reset synchronizer chain, which the next clock edges
-  // shift out as a real release would.
+  // DOMAIN_RESET bit 6 only pulses the reset for 64 sys_clk cycles, so a reset of
+  // chosen length is made by forcing the domain's reset synchronizer chain, which
+  // the next clock edges shift out as a real release would.
   task automatic eth_reset(input real hold_ps);
     logic [7:0]  status;
     logic [31:0] value;
@@ -322,11 +321,32 @@ module tb_top;
   // due, so the first trigger comes while PLL A relocks, and the radio comes back with new
   // factors. EPOCH does not change, so only the card's own view of the loss can invalidate
   // what it measured before.
+  // The host settings of core_clk and qr_clk are written before the loss and never after it.
+  // QR_MODE 3 runs as MMSE, so the model's weights stay valid with it.
+  localparam logic [31:0] CAP_CTRL_SETTING = 32'h0005_3021;    // skip 5, symbol 3, slot 2, TX
+  localparam logic [31:0] QR_MODE_SETTING = 32'd3;
+
+  task automatic settings_check(input string when);
+    read_check(32'h1000, schedule[31:0], '1, {"schedule low word ", when});
+    read_check(32'h1001, {24'd0, schedule[39:32]}, '1, {"schedule high word ", when});
+    read_check(32'h1004, CAP_CTRL_SETTING, '1, {"CAP_CTRL ", when});
+    read_check(32'h2000, QR_MODE_SETTING, '1, {"QR_MODE ", when});
+  endtask
+
   task automatic reference_loss(input int slot);
     logic [7:0]  status;
     logic [31:0] value;
     real         stop_time, return_time, read_done, unmuted_time, up_time;
     int          data_before;
+
+    // HOST SETTINGS
+    check(schedule != 40'hAA_801A_A801, "the scenario's schedule differs from the reset schedule");
+    u_host.reg_write(32'h1004, CAP_CTRL_SETTING, status);
+    check(status == ST_OK, "CAP_CTRL written");
+    u_host.reg_write(32'h2000, QR_MODE_SETTING, status);
+    check(status == ST_OK, "QR_MODE written");
+    settings_check("before the loss of the reference");
+
     wait_until(air_start(slot) + 100.0e6);
     stop_time = $realtime;
     u_ref.ref_enable   = 0;
@@ -341,6 +361,10 @@ module tb_top;
     check(status == ST_OK && value[14] && value[8] && read_done - stop_time <= MUTE_LIMIT_PS,
           $sformatf("reference lost: FAULT_LIVE %h read %0.1f us after the loss (limit %0.1f us), HARD_MUTE and PLL A unlocked set",
                     value, (read_done - stop_time) / 1.0e6, MUTE_LIMIT_PS / 1.0e6));
+    u_host.reg_read(32'h1000, status, value);
+    check(status == ST_TIMEOUT, $sformatf("core_clk registers out of reach during the loss: status %0d", status));
+    u_host.reg_read(32'h2000, status, value);
+    check(status == ST_TIMEOUT, $sformatf("qr_clk registers out of reach during the loss: status %0d", status));
 
     return_time = air_start(ref_return_slot + 1) - 1.0e6;
     wait_until(return_time);
@@ -350,16 +374,16 @@ module tb_top;
     #(10.0e6);
     u_radio.send_enable = 1;
 
-    // PLL A's loss of lock reset core_clk and with it the schedule register, which the
-    // host writes again, as after a core_clk reset
+    // the settings are read back once both PLL domains answer again
     status = ST_TIMEOUT;
     for (int tries = 0; tries < 10 && status != ST_OK; tries++) begin
       #(5.0e6);
-      u_host.reg_write(32'h1000, schedule[31:0], status);
+      u_host.reg_read(32'h2004, status, value);
+      if (status == ST_OK) u_host.reg_read(32'h1006, status, value);
     end
-    u_host.reg_write(32'h1001, {24'd0, schedule[39:32]}, status);
-    check(status == ST_OK, $sformatf("schedule written again %0.1f us after the reference returned",
+    check(status == ST_OK, $sformatf("core_clk and qr_clk registers answer %0.1f us after the reference returned",
                                      ($realtime - return_time) / 1.0e6));
+    settings_check("kept through the loss of the reference");
 
     // realigned when the radio takes an unmuted TX block at its position again
     data_before = u_radio.tx_data_blocks - u_radio.tx_muted_blocks;
@@ -530,7 +554,13 @@ module tb_top;
       for (int d = 0; d < 7; d++)
         if (reset_slot[d] == s) begin
           wait_until(air_start(s) + (slot_type[s % SLOTS] == 1 && d == 3 ? PILOT_END_PS + 60.0e6 : 200.0e6));
+          // a request clears the host settings that a loss of lock keeps
+          if (d == 3) begin
+            u_host.reg_write(32'h2000, QR_MODE_SETTING, status);
+            check(status == ST_OK, "QR_MODE written before the qr_clk reset");
+          end
           domain_reset(d, DOMAIN_NAME[d], DOMAIN_ADDR[d], DOMAIN_VALUE[d], 5.0e6);
+          if (d == 3) read_check(32'h2000, 32'd0, '1, "QR_MODE back at its reset value after the qr_clk reset");
           if (d == 2) begin
             // the schedule returns to its reset value with core_clk
             u_host.reg_write(32'h1000, schedule[31:0], status);
