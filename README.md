@@ -43,8 +43,8 @@ Figures below come from the runs named beside them. Each run record names the co
 | Pin and bank plan frozen, I/O ring placed | every port on its pin and standard | routed on seeds 1-4, every clock met | runs/io-ring-1 | met |
 | QR engine out of context | 102 MHz | 103.39 MHz on the committed seed, 95.99 and 98.81 MHz on seeds 2 and 3 | runs/qr-ooc-10 | met on seed 1 |
 | QR engine size | plan 16,000 LUT4, 10 EBR, 40 MULT | 18,114 LUT4 positions, 47 DP16KD, 40 MULT18X18D | runs/qr-ooc-10 | over the estimate |
-| core_clk units out of context | 123 MHz | precoder 125.22, correction 127.47, calibration 124.12 MHz on seed 1 (runs/mac-ooc-2); detector 117.70, 117.40 and 106.34 MHz on seeds 1 to 3 (runs/full-3, congestion section) | runs/mac-ooc-2, runs/full-3 | detector missed, others met on seed 1 |
-| Precoder LUT cost | about 9,000 LUT4, part onto multipliers above 10,000 | 10,128 LUT4 with 24 MULT18X18D | runs/mac-ooc-2 | over |
+| core_clk units and QR engine out of context | 123 MHz (core_clk), 102 MHz (qr_clk) | every unit met on seed 1 by `make units-ooc`: detector 128.29, precoder 125.22, correction 127.47, calibration 124.12, global scale 138.93, estimator 143.78, weight store 125.33/122.12, channel store 131.58, handoff 186.22/246.97, capture 149.23, QR engine 103.39 MHz; detector 132.31 and 130.68 MHz on seeds 2 and 3 (runs/mac-ooc-3) | runs/units-ooc-1 | met on seed 1 |
+| Precoder LUT cost | about 9,000 LUT4, part onto multipliers above 10,000 | 10,128 LUT4 with 24 MULT18X18D | runs/units-ooc-1 | over |
 | Link units out of context (lane_clk, rx_sclk, dn_sclk) | 164 MHz | rx_link 168.0/168.0/165.8 MHz; up_tx 162.7/162.5/155.7 MHz; tx_link 150.5 MHz; dn_rx 149.0/163.5/173.3 MHz | runs/rx-ooc-1, runs/tx-ooc-1, the receive and transmit link sections | rx_link met, others missed |
 | Host port out of context (sys_clk) | 167 MHz | 143.4 MHz | runs/host-ooc-1 | missed |
 | Whole card at full size | every clock, hold, four seeds | fits (63,957 LUT4, 76%), placed on four seeds; router2 did not converge | runs/full-3 | missed |
@@ -62,16 +62,15 @@ Each item is also in the specification or run record that it names.
 - **The whole card does not route.** After the QR engine was narrowed the card synthesizes to 63,957 LUT4 positions (76%) and 178 DP16KD and places on every seed, but router2 stalls at 27,000 to 63,000 overused wires after 6 to 14 iterations (runs/full-3). The congestion is spread over the die, and the most congested nets are control nets that fan out to every MAC of the detector (``mul_first``, ``mul_valid``, ``issue_antenna``), the reset nets and ``timing_first``. The placer's estimates miss core_clk by about half (40 to 53 MHz against 92.16 MHz), and lane_clk, sys_clk and qr_clk also miss. No routed Fmax, hold figure or bitstream of the card exists yet.
 - **Synthesis relaxes every path to the card's deepest one.** The LUT mapper recovers area on all paths that are shorter than the card's critical path (11.5 levels in the QR engine), so units that are 5 to 8 levels deep alone reach 8 to 9 levels in the card. The deepest paths must come down together, or the mapper be given a delay target.
 - **The QR engine is over its estimates**: 18,114 LUT4 positions against 16,000 and 47 DP16KD against 10, which brings the card to 178 of 208 block RAMs. Seeds 2 and 3 of its out-of-context run miss 102 MHz.
-- **The detector misses 123 MHz out of context** on all three seeds since the relock give-up and the missing-word rule (117.70, 117.40 and 106.34 MHz), on its group queue and loader start logic (runs/full-3). The 135.4 MHz in the detector section comes from an earlier tree.
 - **Link and host units miss their out-of-context targets** (a third above their clocks) while clearing their real clocks: tx_link 150.5 MHz, up_tx 155.7 to 162.7 MHz, dn_rx on two seeds of three, host port 143.4 MHz against 164 and 167 MHz.
-- **A loss of the reference resets the register values of core_clk, lane_clk and qr_clk** (schedule, ``L_TX``, QR settings), so the card recovers without host action only to its reset configuration. The bench writes the schedule again after the return (runs/top-tb-3, faults section of the specification).
+- **Host settings across a loss of the reference** are kept (schedule, capture setting, ``L_TX``, QR mode, sigma2 and gain) and read back unchanged in `top-tb-ref`, but a settings write that a lock loss interrupts ends ABORTED and can leave a mix of old and new bits, and the bench's PLL model stops its outputs cleanly, so a glitching PLL output is untested (faults section of the specification).
 - **A relock less than about 1 us before a slot switch** can still leave a weight load of the precoder or detector waiting for good. Both give up a load once the set is dropped, but the case at the switch is not covered (runs/top-tb-3).
 - **Counters without registers and a missing PHY management port.** The TX and up-link FIFO drops, the down-link missing and late vectors and clipping have no register, and the host's calibration request register has no input on the calibration unit. The host port has no MDIO master. Writing bit 6 of ``DOMAIN_RESET`` holds eth_rx_clk in reset with no way to release it except a board reset.
-- **Gaps in the interface note found by the host port's independent bench** (doc/testplan_host.rst): no port table for ``host_port`` and its handshakes, no bit order of the clock-activity inputs, ``FAULT_LIVE`` names the TX edge clocks where the clock plan names eth_rx_clk, and it is not said whether a request that arrives while a reply is being sent is dropped (it is) or where RX_ER frames and short frames are counted.
+- **Gaps left in the interface note** (doc/testplan_host.rst): a single read of the capture memory during a capture, which address a frame uses while an address change waits, the ready time after a domain reset ("about 150 cycles", 160 checked) and the IPv4 version check. A frame received during the 512 ns ``ETH_RX_RESET`` pulse is lost.
 - **Listed failing check** (tests/known_misses.txt, still run by CI): the detector's over-bound load cases, whose weight loads of 65 and 66 cycles lie outside the interface's 58-cycle bound.
 - **Model checking is close to its time limit.** The one-block register model takes 286 s of the 300 s that a model is allowed (doc/spec/handoff.rst).
 - **Not built yet:** the SINR report of the next release.
-- **nextpnr 0.11 does not report hold time.** No hold figure is claimed.
+- **No hold figure.** No full-size run has routed, and whether nextpnr 0.11 checks hold time on the ECP5 was not established: its binary carries a hold-violation report, which none of our runs has printed.
 - **Simulation models of the ECP5 I/O primitives are our own reading** of their behaviour (IDDRX2F bit order, ALIGNWD slip, DELAYF tap of 25 ps, assumed) and were not checked against silicon. The gate-level smoke test uses a multiplier model of our own, because Yosys has none.
 - **Nothing watches sys_clk itself**, so a stopped sys_clk leaves the hard mute at its last value.
 - **Independent benches** exist for every unit except the radio RX link, which is covered by the top-level receive-link bench.
