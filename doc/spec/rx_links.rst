@@ -206,7 +206,7 @@ Signal          Width      Dir  Meaning
 ``rd_level``    A+1        out  words held, as seen by the read side (may read low)
 ==============  =========  ===  ===========================================================
 
-Pointers cross as Gray code through two flip-flops and are converted to binary in one further register, so full and empty are seen three to four cycles late and are always conservative. A word written is readable after at most five read-clock edges. Words in the FIFO when either side is reset are lost. A ``DEPTH`` that is not a power of two stops elaboration.
+Pointers cross as Gray code through two flip-flops and pass one further register, where they are also converted to binary for the levels, so full and empty are seen three to four cycles late and are always conservative. Each side keeps its own pointer's successor and compares both with the other side's Gray pointer, so the enable only selects one of two finished flags. A word written is readable after at most five read-clock edges. Words in the FIFO when either side is reset are lost. A ``DEPTH`` that is not a power of two stops elaboration.
 
 ``sync_bit`` (parameters ``WIDTH``, default 1, and ``RESET_VALUE``, default 0) is a two-flip-flop synchronizer with ports ``clk``, ``rst``, ``d[WIDTH-1:0]`` and ``q[WIDTH-1:0]``. Its bits are synchronized independently, so a vector must change at most one bit at a time (a Gray code or independent levels) or be stable when it is read.
 
@@ -254,3 +254,18 @@ dn_rx      dn_sclk   new         149.0   163.5   173.3   1,471
 =========  ========  ==========  ======  ======  ======  ============
 
 Figures in MHz against the 164 MHz target. The radio link now meets rx_sclk on every seed, and on seed 1 its worst path is no longer in ``lane_train``. core_clk passes on every run (138 to 207 MHz). The down link still misses dn_sclk on two seeds, with its worst path in ``lane_train`` on seed 1 (six LUT levels from a centring register, 1.7 ns logic and 5.0 ns routing), and it spreads by 24 MHz between seeds.
+
+Two more changes followed (OOC run runs/tx-ooc-2, ``make rx_link_ooc_down`` and ``make rx_link_ooc_radio`` on seeds 1 to 3, with the unchanged RTL placed again on the same tool build for comparison). The dual-clock FIFO keeps each pointer's successor and selects its full or empty flag from two compares made ahead, on Gray codes, because the down link's worst ``dn_sclk`` path had been the FIFO's write pointer and full flag. That change alone gave 179.9, 178.3 and 174.2 MHz for ``dn_rx``, but the radio link dropped to 163.4 MHz on seed 1 with its worst path in the step-timer restart of ``lane_train``, six LUTs from the sync check. The sequencer now takes a bad sync for that restart from one flip-flop, the registered sync check and result combined.
+
+=========  ========  ======  ======  ======  ======  ============
+Unit       Clock     RTL     Seed 1  Seed 2  Seed 3  LUT4
+=========  ========  ======  ======  ======  ======  ============
+dn_rx      dn_sclk   before  169.9   162.2   164.1   1,357
+dn_rx      dn_sclk   after   188.4   189.1   186.6   1,389
+dn_rx      core_clk  after   160.2   165.5   162.8
+rx_link    rx_sclk   before  168.0   168.0   165.8   3,150
+rx_link    rx_sclk   after   176.5   171.3   181.3   3,158
+rx_link    core_clk  after   237.2   213.9   234.9
+=========  ========  ======  ======  ======  ======  ============
+
+Figures in MHz against targets of 164 MHz for the link clocks and 123 MHz for ``core_clk``. Both receive units now meet every target on every seed. Their worst paths are five or six LUTs deep (5.3 to 5.8 ns), in the block capture of ``dn_rx``, the sequencer of ``lane_train`` and the payload read-out of ``rx_link``.

@@ -52,7 +52,7 @@ written after the fill of block k has passed its index    dropped, counted in ``
 The fill of block k starts at ``tx_cycle`` 16(k - 1) + 1. A word more than 1,024 words ahead of the fill finds the FIFO full and is counted in ``fifo_drops``. Counts are per word and per block. A word that straddles two blocks (index mod 35 of 33 or 34) counts in each, and ``missing_words`` counts only in slots of type 2 and 3, because nothing is sent in uplink slots. The counts follow from that rule:
 
 - ``missing_words`` counts every word position sent as zero, whether the fill emitted it as zero or did not reach it by its last cycle.
-- ``late_words`` counts the positions a word missed because it was written after the fill had passed them. A word dropped as late counts once for each block it belongs to, and a straddling word that missed the end of one block but is taken at the start of the next counts once. The link classifies the index of each word in two register stages behind the EBR output, using 4,096 = 1 and 64 = -6 (mod 35).
+- ``late_words`` counts the positions a word missed because it was written after the fill had passed them. A word dropped as late counts once for each block it belongs to, and a straddling word that missed the end of one block but is taken at the start of the next counts once. The link classifies the index of each word in two register stages behind the EBR output, as a residue mod 5 from the sum of its hex digits and a residue mod 7 from the sum of its octal digits.
 
 A word written between ``tx_cycle`` 16(k - 2) and the moment the fill reaches its index may go either way, because the FIFO shows a word three to five cycles after its write and the pipeline behind it adds six.
 
@@ -184,17 +184,19 @@ All counters wrap. The ``lane_clk`` counters and flags of both links and of fram
 Size and timing
 ~~~~~~~~~~~~~~~
 
-Out-of-context results from OOC run runs/tx-ooc-1, targets a third above each clock (``lane_clk`` 164 MHz, ``core_clk`` 123 MHz):
+Out-of-context results from OOC run runs/tx-ooc-2 on seeds 1 to 3, targets a third above each clock (``lane_clk`` 164 MHz, ``core_clk`` 123 MHz). The ``qam_map`` row is from runs/tx-ooc-1.
 
 ==========  ======  =====  ===  ==================  =================
 Unit        LUT4    DFF    EBR  lane_clk, 3 seeds   core_clk, worst
 ==========  ======  =====  ===  ==================  =================
-tx_link     2,210   2,919  6    145.1 to 156.0 MHz  184.5 MHz
-up_tx       1,078   1,264  4    152.8 to 160.4 MHz  170.7 MHz
+tx_link     2,355   3,008  6    153.2 to 156.2 MHz  213.1 MHz
+up_tx       1,308   1,476  4    156.9 to 162.8 MHz  240.1 MHz
 qam_map     48      49     0    no internal path    no internal path
 ==========  ======  =====  ===  ==================  =================
 
-Both links miss the 164 MHz target on every seed and run at least 18% above 122.88 MHz. The run record gives the causes. The requirements' estimate for the two radio links with deskew and alignment is 3,600 LUTs and 16 EBRs, and the transmit side alone takes 2,210 LUT4s (nextpnr's count, carry and distributed-RAM cells included) and 6 EBRs. The payload shift registers alone need a load-or-shift multiplexer on each of their 840 bits, one LUT each. The user up link and the mapper take 1,126 LUT4s and 4 EBRs of the 2,600 LUTs and 6 EBRs estimated for both user links.
+Both links miss the 164 MHz target on every seed and run at least 24% above 122.88 MHz. The FIFO's block RAM is read without its output register, and its 5.05 ns clock-to-output leaves about 1 ns of routing to the first register in a 6.10 ns period. That path alone limits ``up_tx`` on seed 1 and was the worst path of ``tx_link`` in intermediate placements of the same change (6.2 to 6.3 ns), so logic changes alone cannot bring either link reliably to 164 MHz. The other worst paths are the head comparison of ``tx_link`` and the pop decision of ``up_tx``. The run record gives the details.
+
+The requirements' estimate for the two radio links with deskew and alignment is 3,600 LUTs and 16 EBRs, and the transmit side alone takes 2,355 LUT4s (nextpnr's count, carry and distributed-RAM cells included) and 6 EBRs. The payload shift registers alone need a load-or-shift multiplexer on each of their 840 bits, one LUT each. The user up link and the mapper take 1,356 LUT4s and 4 EBRs of the 2,600 LUTs and 6 EBRs estimated for both user links.
 
 QAM mapper
 ~~~~~~~~~~

@@ -61,11 +61,18 @@ module async_fifo #(
     if (rd_fire) rd_data <= mem[rd_bin[ADDR-1:0]];
   end
 
-  // WRITE SIDE
-  logic [ADDR:0] wr_bin_next, rd_gray_sync, rd_bin_sync;
+  // Each side keeps its pointer and the pointer's successor in binary and Gray
+  // code and compares both with the other side's pointer, so the enable only
+  // selects between two finished results. The flags compare Gray codes, which
+  // keeps the Gray-to-binary conversion off their path. A full FIFO differs
+  // from the read pointer in the two top Gray bits.
+  localparam logic [ADDR:0] FULL_MASK = (ADDR + 1)'(3) << (ADDR - 1);
 
-  assign wr_accept   = wr_en && !wr_full;
-  assign wr_bin_next = wr_bin + {{ADDR{1'b0}}, wr_accept};
+  // WRITE SIDE
+  logic [ADDR:0] wr_bin_plus1, wr_gray_plus1, rd_gray_sync, rd_bin_sync;
+  logic [ADDR:0] rd_gray_held;   // rd_gray_sync a cycle later, in step with rd_bin_sync
+
+  assign wr_accept = wr_en && !wr_full;
 
   sync_bit #(.WIDTH(ADDR + 1)) u_rd_gray (
       .clk(wr_clk), .rst(wr_reset), .d(rd_gray), .q(rd_gray_sync)
@@ -73,28 +80,36 @@ module async_fifo #(
 
   always_ff @(posedge wr_clk or posedge wr_reset) begin
     if (wr_reset) begin
-      wr_bin      <= '0;
-      wr_gray     <= '0;
-      rd_bin_sync <= '0;
-      wr_full     <= 1'b1;
-      wr_drop     <= 1'b0;
-      wr_level    <= '0;
+      wr_bin        <= '0;
+      wr_gray       <= '0;
+      wr_bin_plus1  <= (ADDR + 1)'(1);
+      wr_gray_plus1 <= to_gray((ADDR + 1)'(1));
+      rd_gray_held  <= '0;
+      rd_bin_sync   <= '0;
+      wr_full       <= 1'b1;
+      wr_drop       <= 1'b0;
+      wr_level      <= '0;
     end else begin
-      wr_bin      <= wr_bin_next;
-      wr_gray     <= to_gray(wr_bin_next);
-      rd_bin_sync <= from_gray(rd_gray_sync);
-      wr_full     <= wr_bin_next[ADDR] != rd_bin_sync[ADDR]
-                     && wr_bin_next[ADDR-1:0] == rd_bin_sync[ADDR-1:0];
-      wr_drop     <= wr_en && !wr_accept;
-      wr_level    <= wr_bin_next - rd_bin_sync;
+      if (wr_accept) begin
+        wr_bin        <= wr_bin_plus1;
+        wr_gray       <= wr_gray_plus1;
+        wr_bin_plus1  <= wr_bin_plus1 + 1'b1;
+        wr_gray_plus1 <= to_gray(wr_bin_plus1 + 1'b1);
+      end
+      rd_gray_held <= rd_gray_sync;
+      rd_bin_sync  <= from_gray(rd_gray_sync);
+      wr_full      <= wr_accept ? wr_gray_plus1 == (rd_gray_held ^ FULL_MASK)
+                                : wr_gray == (rd_gray_held ^ FULL_MASK);
+      wr_drop      <= wr_en && !wr_accept;
+      wr_level     <= wr_accept ? wr_bin_plus1 - rd_bin_sync : wr_bin - rd_bin_sync;
     end
   end
 
   // READ SIDE
-  logic [ADDR:0] rd_bin_next, wr_gray_sync, wr_bin_sync;
+  logic [ADDR:0] rd_bin_plus1, rd_gray_plus1, wr_gray_sync, wr_bin_sync;
+  logic [ADDR:0] wr_gray_held;   // wr_gray_sync a cycle later, in step with wr_bin_sync
 
-  assign rd_fire     = rd_en && !rd_empty;
-  assign rd_bin_next = rd_bin + {{ADDR{1'b0}}, rd_fire};
+  assign rd_fire = rd_en && !rd_empty;
 
   sync_bit #(.WIDTH(ADDR + 1)) u_wr_gray (
       .clk(rd_clk), .rst(rd_reset), .d(wr_gray), .q(wr_gray_sync)
@@ -102,19 +117,27 @@ module async_fifo #(
 
   always_ff @(posedge rd_clk or posedge rd_reset) begin
     if (rd_reset) begin
-      rd_bin      <= '0;
-      rd_gray     <= '0;
-      wr_bin_sync <= '0;
-      rd_empty    <= 1'b1;
-      rd_valid    <= 1'b0;
-      rd_level    <= '0;
+      rd_bin        <= '0;
+      rd_gray       <= '0;
+      rd_bin_plus1  <= (ADDR + 1)'(1);
+      rd_gray_plus1 <= to_gray((ADDR + 1)'(1));
+      wr_gray_held  <= '0;
+      wr_bin_sync   <= '0;
+      rd_empty      <= 1'b1;
+      rd_valid      <= 1'b0;
+      rd_level      <= '0;
     end else begin
-      rd_bin      <= rd_bin_next;
-      rd_gray     <= to_gray(rd_bin_next);
-      wr_bin_sync <= from_gray(wr_gray_sync);
-      rd_empty    <= wr_bin_sync == rd_bin_next;
-      rd_valid    <= rd_fire;
-      rd_level    <= wr_bin_sync - rd_bin_next;
+      if (rd_fire) begin
+        rd_bin        <= rd_bin_plus1;
+        rd_gray       <= rd_gray_plus1;
+        rd_bin_plus1  <= rd_bin_plus1 + 1'b1;
+        rd_gray_plus1 <= to_gray(rd_bin_plus1 + 1'b1);
+      end
+      wr_gray_held <= wr_gray_sync;
+      wr_bin_sync  <= from_gray(wr_gray_sync);
+      rd_empty     <= rd_fire ? wr_gray_held == rd_gray_plus1 : wr_gray_held == rd_gray;
+      rd_valid     <= rd_fire;
+      rd_level     <= rd_fire ? wr_bin_sync - rd_bin_plus1 : wr_bin_sync - rd_bin;
     end
   end
 

@@ -64,19 +64,27 @@ module lane_train #(
   // SYNC CHECK
   // Lane nibbles leave a register one cycle after the header phase, and the sync
   // result is registered once more before the sequencer uses it.
-  logic sync_good, sync_check;
+  logic sync_good, sync_check, sync_bad;
+  logic sync_all;
 
+  always_comb begin
+    sync_all = 1'b1;
+    for (int lane = 0; lane < LANES; lane++)
+      if (lane_nibble[4*lane+3 -: 2] != 2'b10) sync_all = 1'b0;
+  end
+
+  // sync_bad is sync_check && !sync_good as one flip-flop, for the step timer restart
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       header     <= 1'b0;
       sync_check <= 1'b0;
       sync_good  <= 1'b0;
+      sync_bad   <= 1'b0;
     end else begin
       header     <= cycle == align_phase;
       sync_check <= header;
-      sync_good  <= 1'b1;
-      for (int lane = 0; lane < LANES; lane++)
-        if (lane_nibble[4*lane+3 -: 2] != 2'b10) sync_good <= 1'b0;
+      sync_good  <= sync_all;
+      sync_bad   <= header && !sync_all;
     end
   end
 
@@ -234,8 +242,8 @@ module lane_train #(
       || (state[S_ALIGN] && ((all_found && t_after2) || t_last))
       || (state[S_DESKEW] && t_deskew_end)
       || (state[S_SKEW_CHECK] && t_3)
-      || (state[S_LOCKING] && sync_check && !sync_good)
-      || (state[S_LOCKED] && sync_check && !sync_good && bad_syncs == 2'd3);
+      || (state[S_LOCKING] && sync_bad)
+      || (state[S_LOCKED] && sync_bad && bad_syncs == 2'd3);
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin

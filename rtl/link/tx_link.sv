@@ -81,17 +81,19 @@ module tx_link #(
 
   localparam logic [63:0] OFFSETS = offset_table();
 
-  // A word straddles two blocks when its index mod 35 is 33 or 34. The index
-  // is reduced in two register stages with 4,096 = 1 and 64 = -6 (mod 35) to a
-  // residue from 1 to 448. The residue is compared with each straddling value
-  // rather than looked up in a table, which synthesis would turn into a ROM
-  // and move the residue register behind it.
-  function automatic logic straddles(input logic [8:0] residue);
-    logic hit = 1'b0;
-    for (int k = 0; k < 13; k++)
-      hit |= residue == 9'(35 * k + 33) || residue == 9'(35 * k + 34);
-    return hit;
+  // A word straddles two blocks when its index mod 35 is 33 or 34, that is
+  // when it is 3 mod 5 and 5 mod 7 or 4 mod 5 and 6 mod 7. With 16 = 1 (mod 5)
+  // and 8 = 1 (mod 7) the index is first reduced to the sums of its hex and
+  // octal digits, and each sum then to its residue through a small table, so
+  // no stage holds more than a 6-input function.
+  function automatic logic [191:0] residue_table(input int modulus);
+    logic [191:0] table_bits;
+    for (int sum = 0; sum < 64; sum++) table_bits[3*sum +: 3] = 3'(sum % modulus);
+    return table_bits;
   endfunction
+
+  localparam logic [191:0] MOD5 = residue_table(5);
+  localparam logic [191:0] MOD7 = residue_table(7);
 
   // CORE_CLK SIDE
   logic             fifo_full, fifo_refused, fifo_read, fifo_empty, fifo_valid;
@@ -217,8 +219,8 @@ module tx_link #(
   logic [WORD-1:0]   p1_word;
   logic [84:0]       p2_word;              // index low bits and samples
   logic [QUEUED-2:0] p3_word;
-  logic [12:0]       p2_sum;
-  logic [8:0]        p3_residue;
+  logic [5:0]        p2_hex_sum, p2_octal_sum;
+  logic [2:0]        p3_mod5, p3_mod7;
   logic [1:0]        p2_tag;
   logic [4:0]        p1_slot;
   logic [17:0]       p1_index;
@@ -248,8 +250,12 @@ module tx_link #(
     p1_word         <= fifo_data;
     p2_word         <= p1_word[84:0];
     p3_word         <= {p2_same ? p2_tag : p2_tag + 2'd1, p2_word};
-    p2_sum          <= 13'(p1_index[11:0]) + 13'(p1_index[17:12]);
-    p3_residue      <= 9'(10'(p2_sum[5:0]) + 10'd385 - 10'({p2_sum[12:6], 2'b0}) - 10'({p2_sum[12:6], 1'b0}));
+    p2_hex_sum      <= 6'(p1_index[3:0]) + 6'(p1_index[7:4]) + 6'(p1_index[11:8])
+                       + 6'(p1_index[15:12]) + 6'(p1_index[17:16]);
+    p2_octal_sum    <= 6'(p1_index[2:0]) + 6'(p1_index[5:3]) + 6'(p1_index[8:6])
+                       + 6'(p1_index[11:9]) + 6'(p1_index[14:12]) + 6'(p1_index[17:15]);
+    p3_mod5         <= MOD5[3*p2_hex_sum +: 3];
+    p3_mod7         <= MOD7[3*p2_octal_sum +: 3];
     p2_same         <= p1_slot == fill_slot;
     p2_tag          <= fill_tag;
     p2_next         <= p1_slot == fill_slot_after;
@@ -260,7 +266,7 @@ module tx_link #(
   end
 
   assign queue_write = p3_valid && !p3_late && !p3_stray;
-  assign p3_straddle = straddles(p3_residue);
+  assign p3_straddle = (p3_mod5 == 3'd3 && p3_mod7 == 3'd5) || (p3_mod5 == 3'd4 && p3_mod7 == 3'd6);
 
   // WORD QUEUE
   // Sixteen words in distributed RAM, read into two head registers. The FIFO
@@ -268,36 +274,44 @@ module tx_link #(
   // read enable comes from flip-flops because the FIFO's own empty logic
   // follows it in the same cycle.
   logic [QUEUED-1:0] queue [16];
-  logic [4:0]      queue_write_at, queue_read_at;   // one bit above the address
-  logic [4:0]      queue_count;
+  logic [3:0]      queue_write_at, queue_read_at;
   logic            queue_read, queue_empty;
 
   logic [QUEUED-1:0] head, second;
   logic            head_valid, second_valid, pop;
-  logic [5:0]      in_flight;
+  logic [15:0]     queue_at_most;                   // bit c: at most c words queued a cycle ago
+  logic            queue_written, queue_taken;
+  logic [2:0]      pipe_words;
   logic            fifo_room;
 
-  // queue_count and fifo_room are each a cycle old, so the limit leaves room
-  // for one write and one read that they do not count yet.
-  assign in_flight = 6'(queue_count) + 6'(fifo_valid) + 6'(p1_valid) + 6'(p2_valid) + 6'(p3_valid)
-                     + 6'(fifo_read);
-  assign fifo_read = !fifo_empty && fifo_room;
+  // The room test is queue count + words in the pipeline + fifo_read <= 11,
+  // with the queue count a cycle old, so the limit leaves room for one write
+  // and one read that it does not count yet. That count is kept as a
+  // thermometer shifted by the registered queue events, so neither an adder
+  // nor the pop decision sits in front of the read enable.
+  assign pipe_words  = 3'(fifo_valid) + 3'(p1_valid) + 3'(p2_valid) + 3'(p3_valid);
+  assign fifo_read   = !fifo_empty && fifo_room;
+  assign queue_empty = !queue_written && (queue_taken ? queue_at_most[1] : queue_at_most[0]);
 
   always_ff @(posedge lane_clk or posedge lane_rst) begin
     if (lane_rst) begin
-      queue_count <= '0;
-      fifo_room   <= 1'b0;
+      queue_written <= 1'b0;
+      queue_taken   <= 1'b0;
+      queue_at_most <= '1;
+      fifo_room     <= 1'b0;
     end else begin
-      queue_count <= queue_write_at - queue_read_at;
-      fifo_room   <= in_flight <= 6'd11;
+      queue_written <= queue_write;
+      queue_taken   <= queue_read;
+      if (queue_written && !queue_taken) queue_at_most <= {queue_at_most[14:0], 1'b0};
+      else if (queue_taken && !queue_written) queue_at_most <= {1'b1, queue_at_most[15:1]};
+      fifo_room <= fifo_read ? queue_at_most[4'd10 - 4'(pipe_words)] : queue_at_most[4'd11 - 4'(pipe_words)];
     end
   end
 
   always_ff @(posedge lane_clk) begin
-    if (queue_write) queue[queue_write_at[3:0]] <= {p3_straddle, p3_word};
+    if (queue_write) queue[queue_write_at] <= {p3_straddle, p3_word};
   end
 
-  assign queue_empty = queue_write_at == queue_read_at;
   assign queue_read  = !queue_empty && (pop || !head_valid || !second_valid);
 
   always_ff @(posedge lane_clk or posedge lane_rst) begin
@@ -307,8 +321,8 @@ module tx_link #(
       head_valid     <= 1'b0;
       second_valid   <= 1'b0;
     end else begin
-      if (queue_write) queue_write_at <= queue_write_at + 5'd1;
-      if (queue_read) queue_read_at <= queue_read_at + 5'd1;
+      if (queue_write) queue_write_at <= queue_write_at + 4'd1;
+      if (queue_read) queue_read_at <= queue_read_at + 4'd1;
 
       if (pop) begin
         head_valid   <= second_valid || !queue_empty;
@@ -323,12 +337,12 @@ module tx_link #(
 
   always_ff @(posedge lane_clk) begin
     if (pop) begin
-      head <= second_valid ? second : queue[queue_read_at[3:0]];
-      if (second_valid) second <= queue[queue_read_at[3:0]];
+      head <= second_valid ? second : queue[queue_read_at];
+      if (second_valid) second <= queue[queue_read_at];
     end else if (!head_valid) begin
-      head <= queue[queue_read_at[3:0]];
+      head <= queue[queue_read_at];
     end else if (!second_valid) begin
-      second <= queue[queue_read_at[3:0]];
+      second <= queue[queue_read_at];
     end
   end
 
@@ -350,6 +364,7 @@ module tx_link #(
   endfunction
 
   logic [1:0] head_now, head_on, second_now, second_on, head_new, head_check;
+  logic       hold_last;              // one word left and it straddles, a cycle ahead
   logic       check_late, check_match;
   logic       check_valid, emit, emit_data, head_from_queue;
 
@@ -365,7 +380,7 @@ module tx_link #(
     emit      = fill_active && !load && (!head_valid || (check_valid && !check_late));
     emit_data = head_valid && check_match;
     pop       = fill_active && !load && head_valid && check_valid
-                && (check_late || (check_match && !(fill_straddle && words_left == 4'd1)));
+                && (check_late || (check_match && !hold_last));
     head_from_queue = pop ? !second_valid : !head_valid;
   end
 
@@ -416,6 +431,7 @@ module tx_link #(
       straddle_missed  <= 1'b0;
       fill_counts      <= 1'b0;
       fill_straddle    <= 1'b0;
+      hold_last        <= 1'b0;
       fill_slot        <= '0;
       fill_slot_after  <= 5'd1;
       fill_tag         <= '0;
@@ -451,9 +467,11 @@ module tx_link #(
         floor_reach      <= next_reach;
         fill_offset      <= next_offset;
         fill_straddle    <= next_offset != 2'd1;
+        hold_last        <= 1'b0;
         words_left       <= next_offset == 2'd2 ? 4'd13 : 4'd12;
         fill_counts      <= (ahead_wrapped[4] ? next_type : timing_type) >= 2'd2 && timing_valid;
       end else begin
+        hold_last <= fill_straddle && words_left == (emit ? 4'd2 : 4'd1);
         if (emit) begin
           fill_first      <= 1'b0;
           fill_next       <= fill_next_plus3;

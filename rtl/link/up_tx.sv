@@ -41,6 +41,19 @@ module up_tx #(
     return slot >= base ? slot - base : slot + 5'(SLOTS) - base;
   endfunction
 
+  // Slots one to nine after each possible last slot. The table keeps 20 slot
+  // subtractions out of the new_slots path.
+  function automatic logic [639:0] new_slot_table();
+    logic [639:0] table_bits;
+    for (int base = 0; base < 32; base++)
+      for (int slot = 0; slot < 20; slot++)
+        table_bits[20*base + slot] = slot_ahead(5'(slot), 5'(base)) != 5'd0
+                                     && slot_ahead(5'(slot), 5'(base)) < 5'(SLOTS < 20 ? SLOTS : 10);
+    return table_bits;
+  endfunction
+
+  localparam logic [639:0] NEW_SLOTS = new_slot_table();
+
   // CORE_CLK SIDE
   logic             fifo_full, fifo_refused, fifo_read, fifo_empty, fifo_valid;
   logic [WORD-1:0]  fifo_data;
@@ -127,34 +140,44 @@ module up_tx #(
   // read enable comes from flip-flops because the FIFO's empty logic follows
   // it in the same cycle.
   logic [WORD-1:0] queue [16];
-  logic [4:0]      queue_write_at, queue_read_at, queue_count;   // one bit above the address
+  logic [3:0]      queue_write_at, queue_read_at;
   logic            queue_read, queue_empty;
-  logic [5:0]      in_flight;
+  logic [15:0]     queue_at_most;                   // bit c: at most c words queued a cycle ago
+  logic            queue_written, queue_taken;
+  logic [2:0]      pipe_words;
   logic            fifo_room;
 
   logic [WORD-1:0] head, second;
   logic            head_valid, second_valid, pop;
 
-  // queue_count and fifo_room are each a cycle old, so the limit leaves room
-  // for one write and one read that they do not count yet.
-  assign in_flight = 6'(queue_count) + 6'(fifo_valid) + 6'(p1_valid) + 6'(p2_valid) + 6'(fifo_read);
-  assign fifo_read = !fifo_empty && fifo_room;
+  // The room test is queue count + words in the pipeline + fifo_read <= 12,
+  // with the queue count a cycle old, so the limit leaves room for one write
+  // and one read that it does not count yet. That count is kept as a
+  // thermometer shifted by the registered queue events, so neither an adder
+  // nor the pop decision sits in front of the read enable.
+  assign pipe_words  = 3'(fifo_valid) + 3'(p1_valid) + 3'(p2_valid);
+  assign fifo_read   = !fifo_empty && fifo_room;
+  assign queue_empty = !queue_written && (queue_taken ? queue_at_most[1] : queue_at_most[0]);
 
   always_ff @(posedge lane_clk or posedge lane_rst) begin
     if (lane_rst) begin
-      queue_count <= '0;
-      fifo_room   <= 1'b0;
+      queue_written <= 1'b0;
+      queue_taken   <= 1'b0;
+      queue_at_most <= '1;
+      fifo_room     <= 1'b0;
     end else begin
-      queue_count <= queue_write_at - queue_read_at;
-      fifo_room   <= in_flight <= 6'd12;
+      queue_written <= queue_write;
+      queue_taken   <= queue_read;
+      if (queue_written && !queue_taken) queue_at_most <= {queue_at_most[14:0], 1'b0};
+      else if (queue_taken && !queue_written) queue_at_most <= {1'b1, queue_at_most[15:1]};
+      fifo_room <= fifo_read ? queue_at_most[4'd11 - 4'(pipe_words)] : queue_at_most[4'd12 - 4'(pipe_words)];
     end
   end
 
   always_ff @(posedge lane_clk) begin
-    if (queue_write) queue[queue_write_at[3:0]] <= p2_word;
+    if (queue_write) queue[queue_write_at] <= p2_word;
   end
 
-  assign queue_empty = queue_write_at == queue_read_at;
   assign queue_read  = !queue_empty && (pop || !head_valid || !second_valid);
 
   always_ff @(posedge lane_clk or posedge lane_rst) begin
@@ -164,8 +187,8 @@ module up_tx #(
       head_valid     <= 1'b0;
       second_valid   <= 1'b0;
     end else begin
-      if (queue_write) queue_write_at <= queue_write_at + 5'd1;
-      if (queue_read) queue_read_at <= queue_read_at + 5'd1;
+      if (queue_write) queue_write_at <= queue_write_at + 4'd1;
+      if (queue_read) queue_read_at <= queue_read_at + 4'd1;
 
       if (pop) begin
         head_valid   <= second_valid || !queue_empty;
@@ -180,12 +203,12 @@ module up_tx #(
 
   always_ff @(posedge lane_clk) begin
     if (pop) begin
-      head <= second_valid ? second : queue[queue_read_at[3:0]];
-      if (second_valid) second <= queue[queue_read_at[3:0]];
+      head <= second_valid ? second : queue[queue_read_at];
+      if (second_valid) second <= queue[queue_read_at];
     end else if (!head_valid) begin
-      head <= queue[queue_read_at[3:0]];
+      head <= queue[queue_read_at];
     end else if (!second_valid) begin
-      second <= queue[queue_read_at[3:0]];
+      second <= queue[queue_read_at];
     end
   end
 
@@ -198,14 +221,17 @@ module up_tx #(
   // BLOCK CYCLE
   logic [3:0] cycle;
   logic       load;          // first cycle of a block
+  logic       wait_over;     // cycle 9 or later
 
   always_ff @(posedge lane_clk or posedge lane_rst) begin
     if (lane_rst) begin
-      cycle <= '0;
-      load  <= 1'b1;
+      cycle     <= '0;
+      load      <= 1'b1;
+      wait_over <= 1'b0;
     end else begin
-      cycle <= cycle + 4'd1;
-      load  <= cycle == 4'd15;
+      cycle     <= cycle + 4'd1;
+      load      <= cycle == 4'd15;
+      wait_over <= cycle >= 4'd8 && cycle != 4'd15;
     end
   end
 
@@ -238,9 +264,7 @@ module up_tx #(
       take_new_before <= 1'b0;
       new_slots       <= '1;
     end else begin
-      for (int slot = 0; slot < 20; slot++)
-        new_slots[slot] <= !have_last || (slot_ahead(5'(slot), last_slot) != 5'd0
-                                          && slot_ahead(5'(slot), last_slot) < 5'(SLOTS < 20 ? SLOTS : 10));
+      new_slots <= have_last ? NEW_SLOTS[20*last_slot +: 20] : '1;
       take_new_before <= take_new;
       class_valid <= head_valid && !pop && !load && !take_new && !take_new_before;
       class_new   <= !pending && new_slots[head_slot] && head_vec == '0;
@@ -339,7 +363,7 @@ module up_tx #(
   always_comb begin
     // an empty head is waited for until there is just time to send zeros
     emit      = fill_active && phase && !fill_closed
-                && (head_valid ? check_valid && !check_late : cycle >= 4'd9);
+                && (head_valid ? check_valid && !check_late : wait_over);
     emit_data = head_valid && check_match;
     if (fill_active) begin
       // the third vector of an even group is shared with the next group
