@@ -11,7 +11,7 @@ Ethernet
 - ``host_exec`` runs one request and holds one more. Read data goes into a 256 x 32 reply buffer (one EBR), so the reply length is known before its first byte is sent.
 - ``eth_tx`` sends the ARP reply or the UDP reply: seven preamble bytes, SFD, the frame padded to 60 bytes, the FCS and a 12-byte gap. Its nibbles go to the ``ODDRX1F`` cells, the low nibble on the rising edge. The IPv4 header checksum is summed and folded over eleven cycles before the preamble starts.
 
-A burst read of 256 capture words takes about 8,000 ``sys_clk`` cycles in the host port testbench, including the request and the 1,078-byte reply, so a whole symbol of 75 bursts is read in about 4.8 ms (600,817 cycles measured).
+A burst read of 256 capture words takes about 8,000 ``sys_clk`` cycles in the host port testbench, including the request and the 1,078-byte reply, so a whole symbol of 75 bursts is read in about 4.8 ms (601,031 cycles measured).
 
 Register transport
 ~~~~~~~~~~~~~~~~~~
@@ -127,14 +127,15 @@ Control:
 Timing and size
 ~~~~~~~~~~~~~~~
 
-Out-of-context runs at a third above the clocks, seed 1 (OOC run runs/host-ooc-1). Seed 2 gave 136.00 MHz for sys_clk and 143.18 MHz for the capture. The cross-domain paths of the handshakes and the FIFO are not constrained in these runs.
+Out-of-context runs at a third above the clocks. The host port was placed on seeds 1 to 3 (OOC run runs/host-ooc-2) and the capture on seed 1 (OOC run runs/host-ooc-1, where seed 2 gave 143.18 MHz). The cross-domain paths of the handshakes and the FIFO are not constrained in these runs.
 
-=================  ==============  ===================  ======  =====  ====  ====
-Top                Target          Fmax                 LUT4    FF     EBR   MULT
-=================  ==============  ===================  ======  =====  ====  ====
-``host_port``      167 MHz         sys_clk 137.91,      3,404   2,894  1     0
-                                   eth_rx_clk 185.98
-``capture``        123 MHz         141.62               975     1,468  25    0
-=================  ==============  ===================  ======  =====  ====  ====
+=================  ==============  ===========================  ======  =====  ====  ====
+Top                Target          Fmax, seeds 1, 2, 3          LUT4    FF     EBR   MULT
+=================  ==============  ===========================  ======  =====  ====  ====
+``host_port``      167 MHz         sys_clk 165.02, 166.78,      3,279   3,156  1     0
+                                   167.03, eth_rx_clk 230.63,
+                                   227.84, 223.91
+``capture``        123 MHz         141.62                       975     1,468  25    0
+=================  ==============  ===========================  ======  =====  ====  ====
 
-The capture meets its target. The host port misses 167 MHz on sys_clk. Its best attempt reached 143.39 MHz, and the remaining paths are routing between parser, execution and transmitter (about 70% of the delay). It meets the 125 MHz of sys_clk itself by 10%. The register blocks of the other domains were not run out of context.
+The capture meets its target. The host port misses 167 MHz on sys_clk by 1.2% and 0.1% on seeds 1 and 2 and meets it on seed 3. Every seed stops on the reply buffer, whose EBR gives its data 5.05 ns after the clock without its own output register, which Yosys does not infer. The logic in front of and behind it is at most five LUTs deep. sys_clk itself (125 MHz) is met by 32%. The register blocks of the other domains were not run out of context.

@@ -25,7 +25,7 @@ module eth_tx #(
     input  logic [31:0] reply_addr,
     input  logic [8:0]  reply_words,
     output logic        reply_done,
-    output logic [7:0]  buf_rd_addr,
+    output logic [7:0]  buf_rd_addr,     // registered
     input  logic [31:0] buf_rd_data,
 
     // RGMII
@@ -48,11 +48,12 @@ module eth_tx #(
   // FRAME STATE
   typedef enum logic [2:0] {T_IDLE, T_SUM, T_PREAMBLE, T_DATA, T_FCS, T_GAP} state_t;
 
-  state_t      state;
+  state_t      state, state_next;
   logic        is_arp;
-  logic [10:0] index, length, data_end;
+  logic [10:0] length, data_end;
   logic [3:0]  step;
-  logic [31:0] crc, crc_next;
+  logic [31:0] crc, crc_shifted, crc_next, byte_term, byte_term_next;
+  logic [23:0] fcs;
   logic [7:0]  frame_byte, tx_byte;
   logic        tx_en;
   logic        reply_taken;
@@ -61,6 +62,7 @@ module eth_tx #(
   logic [15:0] ip_length, udp_length, checksum;
   logic [19:0] sum;
   logic [15:0] sum_term, sum_next;
+  logic [7:0]  term_pick;               // one-hot, the term of this checksum step
   logic [16:0] fold1, fold_held;
 
   assign fold1 = {1'b0, sum[15:0]} + {13'd0, sum[19:16]};
@@ -78,31 +80,30 @@ module eth_tx #(
   end
 
   always_comb begin
-    case (step)
-      4'd0:    sum_term = 16'h4500;
-      4'd1:    sum_term = ip_length;
-      4'd2:    sum_term = 16'h4000;
-      4'd3:    sum_term = 16'h4011;
-      4'd4:    sum_term = ip_addr[31:16];
-      4'd5:    sum_term = ip_addr[15:0];
-      4'd6:    sum_term = reply_ip[31:16];
-      4'd7:    sum_term = reply_ip[15:0];
-      default: sum_term = 16'd0;
-    endcase
+    sum_term = '0;
+    if (term_pick[0]) sum_term = sum_term | 16'h4500;
+    if (term_pick[1]) sum_term = sum_term | ip_length;
+    if (term_pick[2]) sum_term = sum_term | 16'h4000;
+    if (term_pick[3]) sum_term = sum_term | 16'h4011;
+    if (term_pick[4]) sum_term = sum_term | ip_addr[31:16];
+    if (term_pick[5]) sum_term = sum_term | ip_addr[15:0];
+    if (term_pick[6]) sum_term = sum_term | reply_ip[31:16];
+    if (term_pick[7]) sum_term = sum_term | reply_ip[15:0];
   end
 
   // FRAME BYTES
-  // The header is read eight bytes at a time. The group and the byte-class flags are
-  // registered one byte ahead, so the output multiplexer has registered selects only.
-  // The reply buffer has two cycles of read latency and is addressed two bytes ahead.
-  logic [8*HEADER-1:0]      udp_header;
-  logic [8*42-1:0]          arp_header;
-  logic [8*64-1:0]          header;
-  logic [63:0]              group;
-  logic [10:0]              ahead;          // index of the byte after this one
-  logic                     in_data, past_end;
-  logic [1:0]               data_lane;
-  logic [7:0]               header_byte, data_byte;
+  // The header is read eight bytes at a time into a shift register, and the reply words
+  // into a four-byte one, so the byte sent next is always the top byte of either.
+  // The group is picked two bytes ahead with a one-hot select per frame type, and the
+  // reply buffer, with two cycles of read latency, is addressed three bytes ahead.
+  logic [8*HEADER-1:0] udp_header;
+  logic [8*42-1:0]     arp_header;
+  logic [8*64-1:0]     udp_groups, arp_groups;
+  logic [63:0]         group, group_next, header_shift;
+  logic [7:0]          udp_pick, arp_pick;
+  logic [31:0]         data_shift;
+  logic [10:0]         ahead;           // index of the byte after this one
+  logic                group_load, data_load, in_data, past_end, last_byte;
 
   assign udp_header = {reply_mac, mac_addr, 16'h0800, 16'h4500, ip_length, 16'h0000,
                        16'h4000, 16'h4011, checksum, ip_addr, reply_ip, UDP_PORT, reply_port,
@@ -110,83 +111,116 @@ module eth_tx #(
                        7'd0, reply_words, 16'h0000};
   assign arp_header = {arp_mac_held, mac_addr, 16'h0806, 16'h0001, 16'h0800, 16'h0604,
                        16'h0002, mac_addr, ip_addr, arp_mac_held, arp_ip_held};
-  assign header     = is_arp ? {arp_header, 176'd0} : {udp_header, 80'd0};
+  assign udp_groups = {udp_header, 80'd0};
+  assign arp_groups = {arp_header, 176'd0};
 
-  assign data_lane   = 2'(index - 11'(HEADER));
-  assign buf_rd_addr = 8'((index + 11'd2 - 11'(HEADER)) >> 2);
+  always_comb begin
+    group_next = '0;
+    for (int k = 0; k < 8; k++) begin
+      if (udp_pick[k]) group_next = group_next | udp_groups[511 - 64*k -: 64];
+      if (arp_pick[k]) group_next = group_next | arp_groups[511 - 64*k -: 64];
+    end
+  end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      group    <= '0;
-      in_data  <= 1'b0;
-      past_end <= 1'b0;
+      group        <= '0;
+      header_shift <= '0;
+      data_shift   <= '0;
+      data_load    <= 1'b0;
+      buf_rd_addr  <= '0;
+      in_data      <= 1'b0;
+      past_end     <= 1'b0;
+      last_byte    <= 1'b0;
     end else begin
-      case (ahead[5:3])
-        3'd0:    group <= header[511:448];
-        3'd1:    group <= header[447:384];
-        3'd2:    group <= header[383:320];
-        3'd3:    group <= header[319:256];
-        3'd4:    group <= header[255:192];
-        3'd5:    group <= header[191:128];
-        3'd6:    group <= header[127:64];
-        default: group <= header[63:0];
-      endcase
-      in_data  <= !is_arp && ahead >= 11'(HEADER);
-      past_end <= ahead >= length;
+      group        <= group_next;
+      header_shift <= group_load ? group : {header_shift[55:0], 8'h00};
+      data_shift   <= data_load ? buf_rd_data : {data_shift[23:0], 8'h00};
+      data_load    <= ahead[1:0] == 2'(HEADER - 1);   // the next byte starts a reply word
+      buf_rd_addr  <= 8'((ahead + 11'd3 - 11'(HEADER)) >> 2);
+      in_data      <= !is_arp && ahead >= 11'(HEADER);
+      past_end     <= ahead >= length;
+      last_byte    <= ahead == data_end;
     end
   end
 
   always_comb begin
-    case (index[2:0])
-      3'd0:    header_byte = group[63:56];
-      3'd1:    header_byte = group[55:48];
-      3'd2:    header_byte = group[47:40];
-      3'd3:    header_byte = group[39:32];
-      3'd4:    header_byte = group[31:24];
-      3'd5:    header_byte = group[23:16];
-      3'd6:    header_byte = group[15:8];
-      default: header_byte = group[7:0];
-    endcase
-    case (data_lane)
-      2'd0:    data_byte = buf_rd_data[31:24];
-      2'd1:    data_byte = buf_rd_data[23:16];
-      2'd2:    data_byte = buf_rd_data[15:8];
-      default: data_byte = buf_rd_data[7:0];
-    endcase
     if (past_end) frame_byte = 8'h00;
-    else if (in_data) frame_byte = data_byte;
-    else frame_byte = header_byte;
+    else if (in_data) frame_byte = data_shift[31:24];
+    else frame_byte = header_shift[63:56];
   end
 
-  eth_crc32 u_crc (.crc_in(crc), .data(tx_byte), .crc_out(crc_next));
+  // The CRC step is linear, so the byte's own term is computed from frame_byte and
+  // registered with tx_byte, and only the shift of the CRC register is left for the cycle
+  // in which the byte is added.
+  eth_crc32 u_crc_byte  (.crc_in(32'd0), .data(frame_byte), .crc_out(byte_term_next));
+  eth_crc32 u_crc_shift (.crc_in(crc), .data(8'd0), .crc_out(crc_shifted));
+
+  assign crc_next = crc_shifted ^ byte_term;
 
   // SEQUENCE
+  always_comb begin
+    state_next = state;
+    case (state)
+      T_IDLE: begin
+        if (arp_pending) state_next = T_PREAMBLE;
+        else if (reply_valid && !reply_taken) state_next = T_SUM;
+      end
+      T_SUM:      if (step == 4'd10) state_next = T_PREAMBLE;
+      T_PREAMBLE: if (step == 4'd7) state_next = T_DATA;
+      T_DATA:     if (last_byte) state_next = T_FCS;
+      T_FCS:      if (step == 4'd3) state_next = T_GAP;
+      default:    if (step == 4'(GAP - 1)) state_next = T_IDLE;
+    endcase
+  end
+
+  // Copies of the state and the preamble step, registered with it, so the output byte
+  // and the CRC select on single flip-flops.
+  logic send_preamble, send_sfd, send_data, send_fcs, first_byte, fcs_first;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      state        <= T_IDLE;
-      is_arp       <= 1'b0;
-      index        <= '0;
-      ahead        <= '0;
-      length       <= '0;
-      data_end     <= '0;
-      step         <= '0;
-      sum          <= '0;
-      sum_next     <= '0;
-      fold_held    <= '0;
-      checksum     <= '0;
-      crc          <= '1;
-      tx_byte      <= '0;
-      tx_en        <= 1'b0;
-      arp_pending  <= 1'b0;
-      arp_mac_held <= '0;
-      arp_ip_held  <= '0;
-      arp_sent     <= 1'b0;
-      reply_done   <= 1'b0;
-      reply_taken  <= 1'b0;
+      state         <= T_IDLE;
+      send_preamble <= 1'b0;
+      send_sfd      <= 1'b0;
+      send_data     <= 1'b0;
+      send_fcs      <= 1'b0;
+      first_byte    <= 1'b0;
+      fcs_first     <= 1'b0;
+      is_arp        <= 1'b0;
+      udp_pick      <= '0;
+      arp_pick      <= '0;
+      ahead         <= '0;
+      group_load    <= 1'b0;
+      length        <= '0;
+      data_end      <= '0;
+      step          <= '0;
+      sum           <= '0;
+      sum_next      <= '0;
+      term_pick     <= '0;
+      fold_held     <= '0;
+      checksum      <= '0;
+      crc           <= '1;
+      byte_term     <= '0;
+      fcs           <= '0;
+      tx_byte       <= '0;
+      tx_en         <= 1'b0;
+      arp_pending   <= 1'b0;
+      arp_mac_held  <= '0;
+      arp_ip_held   <= '0;
+      arp_sent      <= 1'b0;
+      reply_done    <= 1'b0;
+      reply_taken   <= 1'b0;
     end else begin
-      arp_sent   <= 1'b0;
-      reply_done <= 1'b0;
+      arp_sent      <= 1'b0;
+      reply_done    <= 1'b0;
+      state         <= state_next;
+      send_preamble <= state_next == T_PREAMBLE;
+      send_data     <= state_next == T_DATA;
+      send_fcs      <= state_next == T_FCS;
+      send_sfd      <= state == T_PREAMBLE && step == 4'd6;
+      first_byte    <= state == T_PREAMBLE && step == 4'd7;
+      fcs_first     <= state == T_DATA && last_byte;
 
       // a reply is sent once and the next one starts after reply_valid has dropped
       if (!reply_valid) reply_taken <= 1'b0;
@@ -197,80 +231,83 @@ module eth_tx #(
         arp_ip_held  <= arp_ip;
       end
 
+      // output byte, with the CRC one byte behind it
+      byte_term <= byte_term_next;
+      if (send_preamble) crc <= '1;
+      else if (send_data && !first_byte) crc <= crc_next;
+
+      if (send_preamble) begin
+        tx_byte <= {send_sfd, 7'h55};
+      end else if (send_data) begin
+        tx_byte <= frame_byte;
+      end else if (fcs_first) begin
+        tx_byte <= ~crc_next[7:0];
+        fcs     <= ~crc_next[31:8];
+      end else if (send_fcs) begin
+        tx_byte <= fcs[7:0];
+        fcs     <= {8'h00, fcs[23:8]};
+      end
+
       case (state)
         T_IDLE: begin
           tx_en    <= 1'b0;
-          step     <= '0;
-          sum      <= '0;
-          sum_next <= '0;
+          step      <= '0;
+          sum       <= '0;
+          sum_next  <= '0;
+          term_pick <= 8'd1;
           if (arp_pending) begin
             is_arp <= 1'b1;
             length <= 11'd42;
-            state  <= T_PREAMBLE;
           end else if (reply_valid && !reply_taken) begin
             is_arp      <= 1'b0;
             reply_taken <= 1'b1;
-            length <= 11'(HEADER) + {reply_words, 2'b00};
-            state  <= T_SUM;
+            length      <= 11'(HEADER) + {reply_words, 2'b00};
           end
         end
 
         // The term is registered before it is added, so the sum runs one step behind,
         // and the end-around carry is folded in two registered steps.
         T_SUM: begin
-          step     <= step + 4'd1;
-          sum_next <= sum_term;
+          step      <= step + 4'd1;
+          term_pick <= term_pick << 1;
+          sum_next  <= sum_term;
           sum      <= sum + {4'd0, sum_next};
           if (step == 4'd9) fold_held <= fold1;
           if (step == 4'd10) begin
             checksum <= ~(fold_held[15:0] + {15'd0, fold_held[16]});
             step     <= '0;
-            state    <= T_PREAMBLE;
           end
         end
 
         T_PREAMBLE: begin
-          data_end <= length < 11'(MIN_DATA) ? 11'(MIN_DATA - 1) : length - 11'd1;
-          tx_en    <= 1'b1;
-          tx_byte  <= step == 4'd7 ? 8'hD5 : 8'h55;
-          step     <= step + 4'd1;
-          index    <= '0;
-          ahead    <= step == 4'd7 ? 11'd1 : 11'd0;
-          crc      <= '1;
-          if (step == 4'd7) state <= T_DATA;
+          data_end   <= length < 11'(MIN_DATA) ? 11'(MIN_DATA - 1) : length - 11'd1;
+          tx_en      <= 1'b1;
+          step       <= step + 4'd1;
+          ahead      <= step == 4'd7 ? 11'd1 : 11'd0;
+          udp_pick   <= {7'd0, !is_arp};
+          arp_pick   <= {7'd0, is_arp};
+          group_load <= step != 4'd7;
         end
 
         T_DATA: begin
-          // the CRC runs one byte behind the output register
-          tx_byte <= frame_byte;
-          index   <= index + 11'd1;
-          ahead   <= ahead + 11'd1;
-          if (index != '0) crc <= crc_next;
-          if (index == data_end) begin
-            state <= T_FCS;
-            step  <= '0;
+          ahead      <= ahead + 11'd1;
+          group_load <= ahead[2:0] == 3'd7;
+          if (ahead[2:0] == 3'd6) begin
+            udp_pick <= {udp_pick[6:0], udp_pick[7]};
+            arp_pick <= {arp_pick[6:0], arp_pick[7]};
           end
+          if (last_byte) step <= '0;
         end
 
         T_FCS: begin
           step <= step + 4'd1;
-          if (step == 4'd0) begin
-            crc     <= crc_next;
-            tx_byte <= ~crc_next[7:0];
-          end else begin
-            tx_byte <= ~crc[8*step[1:0] +: 8];
-          end
-          if (step == 4'd3) begin
-            state <= T_GAP;
-            step  <= '0;
-          end
+          if (step == 4'd3) step <= '0;
         end
 
         default: begin
           tx_en <= 1'b0;
           step  <= step + 4'd1;
           if (step == 4'(GAP - 1)) begin
-            state <= T_IDLE;
             if (is_arp) begin
               arp_pending <= 1'b0;
               arp_sent    <= 1'b1;

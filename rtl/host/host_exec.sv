@@ -18,11 +18,11 @@ module host_exec #(
     output logic        req_drop,
 
     // ACCESS
-    output logic        acc_start,
+    output logic [5:0]  acc_start,      // one strobe for each target, indexed as acc_select
     output logic        acc_we,
     output logic [16:0] acc_addr,
     output logic [31:0] acc_wdata,
-    output logic [2:0]  acc_domain,
+    output logic [5:0]  acc_select,     // one-hot, 0 sys and d + 1 handshake d
     input  logic        acc_done,
     input  logic [2:0]  acc_status,
     input  logic [31:0] acc_rdata,
@@ -97,8 +97,8 @@ module host_exec #(
   logic [7:0]  buf_wr_addr;
   logic [31:0] buf_wr_data;
 
-  // The second read register is the block RAM's output register. Its 5 ns
-  // clock-to-output without it does not fit a sys_clk cycle with the byte multiplexer.
+  // Two read cycles, so that the block RAM's 5 ns clock-to-output has a cycle of its own
+  // before the byte multiplexer. Yosys does not use the RAM's output register for this.
   logic [31:0] buf_rd_word;
 
   always_ff @(posedge clk) begin
@@ -108,9 +108,9 @@ module host_exec #(
   end
 
   // ACTIVE REQUEST
-  // The count checks are made when the request is taken, so E_CHECK only selects.
+  // The opcode and count checks are made when the request is taken, so E_CHECK only selects.
   logic [31:0] active_wdata;
-  logic        count_bad;
+  logic        count_bad, op_single, op_burst, op_write;
   logic [8:0]  burst_last;
 
   always_ff @(posedge clk) begin
@@ -123,6 +123,9 @@ module host_exec #(
       reply_addr        <= wait_addr;
       active_wdata      <= wait_wdata;
       count_bad         <= wait_count == 16'd0 || wait_count > 16'(MAX_BURST);
+      op_single         <= wait_opcode == OP_READ || wait_opcode == OP_WRITE;
+      op_burst          <= wait_opcode == OP_BURST;
+      op_write          <= wait_opcode == OP_WRITE;
       burst_last        <= 9'(wait_count - 16'd1);
     end
   end
@@ -135,11 +138,11 @@ module host_exec #(
   logic [31:0] word_addr;
   logic        any_busy;
   logic [2:0]  domain;
-  logic        domain_ok;
+  logic        domain_ok, last_now;
 
   assign take = state == E_IDLE && wait_full;
 
-  logic [2:0] domain_q;
+  logic [5:0] select_q;
   logic       domain_ok_q;
 
   always_comb begin
@@ -153,11 +156,13 @@ module host_exec #(
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      domain_q    <= '0;
+      select_q    <= '0;
       domain_ok_q <= 1'b0;
+      last_now    <= 1'b0;
     end else begin
-      domain_q    <= domain;
+      select_q    <= 6'(1) << domain;
       domain_ok_q <= domain_ok;
+      last_now    <= done_words == last_word;
     end
   end
 
@@ -171,11 +176,11 @@ module host_exec #(
       done_words   <= '0;
       word_addr    <= '0;
       any_busy     <= 1'b0;
-      acc_start    <= 1'b0;
+      acc_start    <= '0;
       acc_we       <= 1'b0;
       acc_addr     <= '0;
       acc_wdata    <= '0;
-      acc_domain   <= '0;
+      acc_select   <= '0;
       buf_write    <= 1'b0;
       buf_wr_addr  <= '0;
       buf_wr_data  <= '0;
@@ -183,7 +188,7 @@ module host_exec #(
       ev_timeout   <= 1'b0;
       ev_aborted   <= 1'b0;
     end else begin
-      acc_start  <= 1'b0;
+      acc_start  <= '0;
       buf_write  <= 1'b0;
       ev_request <= 1'b0;
       ev_timeout <= 1'b0;
@@ -203,22 +208,18 @@ module host_exec #(
         E_CHECK: begin
           state        <= E_ACCESS;
           reply_status <= {5'd0, ST_OK};
-          case (reply_opcode)
-            OP_READ, OP_WRITE: begin
-              last_word <= 9'd0;
-            end
-            OP_BURST: begin
-              last_word <= burst_last;
-              if (count_bad) begin
-                reply_status <= {5'd0, ST_BADCOUNT};
-                state        <= E_REPLY;
-              end
-            end
-            default: begin
-              reply_status <= {5'd0, ST_BADOP};
+          if (op_single) begin
+            last_word <= 9'd0;
+          end else if (op_burst) begin
+            last_word <= burst_last;
+            if (count_bad) begin
+              reply_status <= {5'd0, ST_BADCOUNT};
               state        <= E_REPLY;
             end
-          endcase
+          end else begin
+            reply_status <= {5'd0, ST_BADOP};
+            state        <= E_REPLY;
+          end
         end
 
         E_ACCESS: begin
@@ -226,11 +227,11 @@ module host_exec #(
             reply_status <= {5'd0, ST_BADADDR};
             state        <= E_REPLY;
           end else begin
-            acc_start  <= 1'b1;
-            acc_we     <= reply_opcode == OP_WRITE;
+            acc_start  <= select_q;
+            acc_we     <= op_write;
             acc_addr   <= word_addr[16:0];
             acc_wdata  <= active_wdata;
-            acc_domain <= domain_q;
+            acc_select <= select_q;
             state      <= E_WAIT;
           end
         end
@@ -239,13 +240,13 @@ module host_exec #(
           if (acc_done) begin
             if (acc_status == ST_OK || acc_status == ST_BUSY) begin
               if (acc_status == ST_BUSY) any_busy <= 1'b1;
-              buf_write   <= reply_opcode != OP_WRITE;
+              buf_write   <= !op_write;
               buf_wr_addr <= done_words[7:0];
               buf_wr_data <= acc_rdata;
               done_words  <= done_words + 9'd1;
               word_addr   <= word_addr + 32'd1;
-              state       <= state_t'(done_words == last_word ? E_REPLY : E_NEXT);
-              if (done_words == last_word && (acc_status == ST_BUSY || any_busy))
+              state       <= state_t'(last_now ? E_REPLY : E_NEXT);
+              if (last_now && (acc_status == ST_BUSY || any_busy))
                 reply_status <= {5'd0, ST_BUSY};
             end else begin
               reply_status <= {5'd0, acc_status};
@@ -256,11 +257,11 @@ module host_exec #(
           end
         end
 
-        // the decode of the next word's address is registered in this cycle
+        // the decode of the next word's address and its last-word compare are registered here
         E_NEXT: state <= E_ACCESS;
 
         default: begin
-          reply_words <= reply_opcode == OP_WRITE ? 9'd0 : done_words;
+          reply_words <= op_write ? 9'd0 : done_words;
           reply_valid <= 1'b1;
           if (reply_valid && reply_done) begin
             reply_valid <= 1'b0;

@@ -31,14 +31,59 @@ module host_parse #(
     output logic        frame_bad       // pulse per frame with a bad CRC or a drop
 );
 
-  // BYTE FIELDS
-  logic [7:0]  data;
-  logic        last, good;
-  logic [10:0] index;                   // saturates at 2047
+  // INPUT STAGE
+  // Each byte is registered once with its compares against the constants and the own
+  // addresses, so the checks below start from flip-flops.
+  logic [7:0] data;
+  logic       valid, last, good, flushed;
+  logic [5:0] mac_differs;
+  logic [3:0] ip_differs;
+  logic       is_00, is_01, is_04, is_06, is_08, is_11, is_45, is_ff, flags_clear;
+  logic       port_high, port_low;
 
-  assign data = byte_data[7:0];
-  assign good = byte_data[8];
-  assign last = byte_data[9];
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      data        <= '0;
+      valid       <= 1'b0;
+      last        <= 1'b0;
+      good        <= 1'b0;
+      flushed     <= 1'b1;
+      mac_differs <= '0;
+      ip_differs  <= '0;
+      is_00       <= 1'b0;
+      is_01       <= 1'b0;
+      is_04       <= 1'b0;
+      is_06       <= 1'b0;
+      is_08       <= 1'b0;
+      is_11       <= 1'b0;
+      is_45       <= 1'b0;
+      is_ff       <= 1'b0;
+      flags_clear <= 1'b0;
+      port_high   <= 1'b0;
+      port_low    <= 1'b0;
+    end else begin
+      data        <= byte_data[7:0];
+      valid       <= byte_valid;
+      last        <= byte_data[9];
+      good        <= byte_data[8];
+      flushed     <= flush;
+      for (int j = 0; j < 6; j++) mac_differs[j] <= byte_data[7:0] != mac_addr[47 - 8*j -: 8];
+      for (int j = 0; j < 4; j++) ip_differs[j] <= byte_data[7:0] != ip_addr[31 - 8*j -: 8];
+      is_00       <= byte_data[7:0] == 8'h00;
+      is_01       <= byte_data[7:0] == 8'h01;
+      is_04       <= byte_data[7:0] == 8'h04;
+      is_06       <= byte_data[7:0] == 8'h06;
+      is_08       <= byte_data[7:0] == 8'h08;
+      is_11       <= byte_data[7:0] == 8'h11;
+      is_45       <= byte_data[7:0] == 8'h45;
+      is_ff       <= byte_data[7:0] == 8'hFF;
+      flags_clear <= byte_data[5:0] == 6'd0;
+      port_high   <= byte_data[7:0] == UDP_PORT[15:8];
+      port_low    <= byte_data[7:0] == UDP_PORT[7:0];
+    end
+  end
+
+  logic [5:0] index;                    // saturates at 63, past every field
 
   // Each check clears its flag on a mismatch and the flags are judged at the frame end.
   logic        dst_mine, dst_broadcast, arp_ok, ip_ok, udp_ok;
@@ -50,18 +95,17 @@ module host_parse #(
   logic [31:0] src_ip, target_ip;
 
   // IP HEADER CHECKSUM
+  // The second fold adds a single carry, so its result is 0xFFFF exactly when the low
+  // half is 0xFFFF without a carry or 0xFFFE with one.
   logic [16:0] fold1;
-  logic [15:0] fold2;
-
   logic [16:0] fold1_held;
 
   assign fold1 = {1'b0, sum[15:0]} + {13'd0, sum[19:16]};
-  assign fold2 = fold1_held[15:0] + {15'd0, fold1_held[16]};
 
   // HEADER VERDICTS
   // The header fields settle by byte 42, long before the frame ends, so these compares
   // are registered to keep them out of the frame-end decision.
-  logic checksum_ok, lengths_ok, is_arp, is_ipv4, arp_ready, request_ready;
+  logic checksum_ok, lengths_ok, is_arp, is_ipv4, target_mine, arp_ready, request_ready;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -70,37 +114,28 @@ module host_parse #(
       lengths_ok    <= 1'b0;
       is_arp        <= 1'b0;
       is_ipv4       <= 1'b0;
+      target_mine   <= 1'b0;
       arp_ready     <= 1'b0;
       request_ready <= 1'b0;
     end else begin
       fold1_held    <= fold1;
-      checksum_ok   <= fold2 == 16'hFFFF;
+      checksum_ok   <= fold1_held[15:0] == (fold1_held[16] ? 16'hFFFE : 16'hFFFF);
       lengths_ok    <= ip_length >= 16'd44 && udp_length >= 16'd24;
       is_arp        <= ether_type == 16'h0806;
       is_ipv4       <= ether_type == 16'h0800;
+      target_mine   <= target_ip == ip_addr;
 
       // every field behind these has arrived some bytes before the earliest frame end
-      arp_ready     <= is_arp && arp_ok && (dst_mine || dst_broadcast) && target_ip == ip_addr;
+      arp_ready     <= is_arp && arp_ok && (dst_mine || dst_broadcast) && target_mine;
       request_ready <= is_ipv4 && ip_ok && udp_ok && dst_mine && checksum_ok && lengths_ok;
     end
-  end
-
-  // OWN ADDRESS BYTES
-  // The byte is compared with every byte of the own addresses at once, and a position
-  // flag of each byte picks the result, so no index decode is in the compare path.
-  logic [5:0] mac_differs;
-  logic [3:0] ip_differs;
-
-  always_comb begin
-    for (int j = 0; j < 6; j++) mac_differs[j] = data != mac_addr[47 - 8*j -: 8];
-    for (int j = 0; j < 4; j++) ip_differs[j] = data != ip_addr[31 - 8*j -: 8];
   end
 
   // BYTE POSITION FLAGS
   // The position decode of the next byte is registered with the index, so the checks
   // below see flags, not index compares. The decode takes the current index and a lead of
   // one, which moves every constant down by one instead of adding to the index. Nothing
-  // tells 2047 from 2048 apart, so the saturated index needs no case of its own.
+  // tells 63 from 64 apart, so the saturated index needs no case of its own.
   localparam int P_MAC = 0, P_SRC = 1, P_TYPE = 2, P_SHA = 3, P_SPA = 4, P_TPA = 5;
   localparam int P_SUM = 6, P_SRC_IP = 7, P_IP_LEN = 9, P_SPORT = 10;
   localparam int P_DPORT_HI = 11, P_DPORT_LO = 12, P_UDP_LEN = 13, P_SEQ = 14, P_OP = 15;
@@ -108,53 +143,53 @@ module host_parse #(
   localparam int P_14 = 21, P_15 = 22, P_16 = 23, P_17 = 24, P_18 = 25, P_19 = 26;
   localparam int P_20 = 27, P_21 = 28, P_23 = 29, P_MAC_BYTE = 30, P_IP_BYTE = 36;
 
-  function automatic logic [39:0] position(input logic [10:0] i, input int lead);
+  function automatic logic [39:0] position(input logic [5:0] i, input int lead);
     logic [39:0] p;
     p = '0;
-    p[P_MAC]      = i < 11'(6 - lead);
-    p[P_SRC]      = i >= 11'(6 - lead) && i < 11'(12 - lead);
-    p[P_TYPE]     = i == 11'(12 - lead) || i == 11'(13 - lead);
-    p[P_SHA]      = i >= 11'(22 - lead) && i < 11'(28 - lead);
-    p[P_SPA]      = i >= 11'(28 - lead) && i < 11'(32 - lead);
-    p[P_TPA]      = i >= 11'(38 - lead) && i < 11'(42 - lead);
-    p[P_SUM]      = i >= 11'(14 - lead) && i < 11'(34 - lead) && (i[0] ^ lead[0]);
-    p[P_SRC_IP]   = i >= 11'(26 - lead) && i < 11'(30 - lead);
-    p[P_IP_LEN]   = i == 11'(16 - lead) || i == 11'(17 - lead);
-    p[P_SPORT]    = i == 11'(34 - lead) || i == 11'(35 - lead);
-    p[P_DPORT_HI] = i == 11'(36 - lead);
-    p[P_DPORT_LO] = i == 11'(37 - lead);
-    p[P_UDP_LEN]  = i == 11'(38 - lead) || i == 11'(39 - lead);
-    p[P_SEQ]      = i == 11'(42 - lead) || i == 11'(43 - lead);
-    p[P_OP]       = i == 11'(44 - lead);
-    p[P_ADDR]     = i >= 11'(46 - lead) && i < 11'(50 - lead);
-    p[P_COUNT]    = i == 11'(50 - lead) || i == 11'(51 - lead);
-    p[P_DATA]     = i >= 11'(54 - lead) && i < 11'(58 - lead);
-    p[P_ARP_END]  = i >= 11'(45 - lead);
-    p[P_REQ_END]  = i >= 11'(61 - lead);
-    p[P_14]       = i == 11'(14 - lead);
-    p[P_15]       = i == 11'(15 - lead);
-    p[P_16]       = i == 11'(16 - lead);
-    p[P_17]       = i == 11'(17 - lead);
-    p[P_18]       = i == 11'(18 - lead);
-    p[P_19]       = i == 11'(19 - lead);
-    p[P_20]       = i == 11'(20 - lead);
-    p[P_21]       = i == 11'(21 - lead);
-    p[P_23]       = i == 11'(23 - lead);
-    for (int j = 0; j < 6; j++) p[P_MAC_BYTE + j] = j >= lead && i == 11'(j - lead);
-    for (int j = 0; j < 4; j++) p[P_IP_BYTE + j] = i == 11'(30 + j - lead);
+    p[P_MAC]      = i < 6'(6 - lead);
+    p[P_SRC]      = i >= 6'(6 - lead) && i < 6'(12 - lead);
+    p[P_TYPE]     = i == 6'(12 - lead) || i == 6'(13 - lead);
+    p[P_SHA]      = i >= 6'(22 - lead) && i < 6'(28 - lead);
+    p[P_SPA]      = i >= 6'(28 - lead) && i < 6'(32 - lead);
+    p[P_TPA]      = i >= 6'(38 - lead) && i < 6'(42 - lead);
+    p[P_SUM]      = i >= 6'(14 - lead) && i < 6'(34 - lead) && (i[0] ^ lead[0]);
+    p[P_SRC_IP]   = i >= 6'(26 - lead) && i < 6'(30 - lead);
+    p[P_IP_LEN]   = i == 6'(16 - lead) || i == 6'(17 - lead);
+    p[P_SPORT]    = i == 6'(34 - lead) || i == 6'(35 - lead);
+    p[P_DPORT_HI] = i == 6'(36 - lead);
+    p[P_DPORT_LO] = i == 6'(37 - lead);
+    p[P_UDP_LEN]  = i == 6'(38 - lead) || i == 6'(39 - lead);
+    p[P_SEQ]      = i == 6'(42 - lead) || i == 6'(43 - lead);
+    p[P_OP]       = i == 6'(44 - lead);
+    p[P_ADDR]     = i >= 6'(46 - lead) && i < 6'(50 - lead);
+    p[P_COUNT]    = i == 6'(50 - lead) || i == 6'(51 - lead);
+    p[P_DATA]     = i >= 6'(54 - lead) && i < 6'(58 - lead);
+    p[P_ARP_END]  = i >= 6'(45 - lead);
+    p[P_REQ_END]  = i >= 6'(61 - lead);
+    p[P_14]       = i == 6'(14 - lead);
+    p[P_15]       = i == 6'(15 - lead);
+    p[P_16]       = i == 6'(16 - lead);
+    p[P_17]       = i == 6'(17 - lead);
+    p[P_18]       = i == 6'(18 - lead);
+    p[P_19]       = i == 6'(19 - lead);
+    p[P_20]       = i == 6'(20 - lead);
+    p[P_21]       = i == 6'(21 - lead);
+    p[P_23]       = i == 6'(23 - lead);
+    for (int j = 0; j < 6; j++) p[P_MAC_BYTE + j] = j >= lead && i == 6'(j - lead);
+    for (int j = 0; j < 4; j++) p[P_IP_BYTE + j] = i == 6'(30 + j - lead);
     return p;
   endfunction
 
   logic [39:0] at;
-  logic [10:0] index_next;
+  logic [5:0]  index_next;
 
-  assign index_next = index == '1 ? index : index + 11'd1;
+  assign index_next = index == '1 ? index : index + 6'd1;
 
   // PARSE
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       index         <= '0;
-      at            <= position(11'd0, 0);
+      at            <= position(6'd0, 0);
       dst_mine      <= 1'b1;
       dst_broadcast <= 1'b1;
       arp_ok        <= 1'b1;
@@ -186,50 +221,50 @@ module host_parse #(
       frame_ok  <= 1'b0;
       frame_bad <= 1'b0;
 
-      if (flush) begin
+      if (flushed) begin
         index         <= '0;
-        at            <= position(11'd0, 0);
+        at            <= position(6'd0, 0);
         dst_mine      <= 1'b1;
         dst_broadcast <= 1'b1;
         arp_ok        <= 1'b1;
         ip_ok         <= 1'b1;
         udp_ok        <= 1'b1;
         sum           <= '0;
-      end else if (byte_valid) begin
+      end else if (valid) begin
         prev  <= data;
         index <= index_next;
         at    <= position(index, 1);
 
         // ETHERNET
         if ((at[P_MAC_BYTE +: 6] & mac_differs) != '0) dst_mine <= 1'b0;
-        if (at[P_MAC] && data != 8'hFF) dst_broadcast <= 1'b0;
+        if (at[P_MAC] && !is_ff) dst_broadcast <= 1'b0;
         if (at[P_SRC]) src_mac <= {src_mac[39:0], data};
         if (at[P_TYPE]) ether_type <= {ether_type[7:0], data};
 
         // ARP
-        if ((at[P_14] || at[P_17] || at[P_20]) && data != 8'h00) arp_ok <= 1'b0;
-        if ((at[P_15] || at[P_21]) && data != 8'h01) arp_ok <= 1'b0;
-        if (at[P_16] && data != 8'h08) arp_ok <= 1'b0;
-        if (at[P_18] && data != 8'h06) arp_ok <= 1'b0;
-        if (at[P_19] && data != 8'h04) arp_ok <= 1'b0;
+        if ((at[P_14] || at[P_17] || at[P_20]) && !is_00) arp_ok <= 1'b0;
+        if ((at[P_15] || at[P_21]) && !is_01) arp_ok <= 1'b0;
+        if (at[P_16] && !is_08) arp_ok <= 1'b0;
+        if (at[P_18] && !is_06) arp_ok <= 1'b0;
+        if (at[P_19] && !is_04) arp_ok <= 1'b0;
         if (at[P_SHA]) arp_mac <= {arp_mac[39:0], data};
         if (at[P_SPA]) arp_ip <= {arp_ip[23:0], data};
         if (at[P_TPA]) target_ip <= {target_ip[23:0], data};
 
         // IPV4
         if (at[P_SUM]) sum <= sum + {4'd0, prev, data};
-        if (at[P_14] && data != 8'h45) ip_ok <= 1'b0;
-        if (at[P_20] && data[5:0] != 6'd0) ip_ok <= 1'b0;
-        if (at[P_21] && data != 8'h00) ip_ok <= 1'b0;
-        if (at[P_23] && data != 8'h11) ip_ok <= 1'b0;
+        if (at[P_14] && !is_45) ip_ok <= 1'b0;
+        if (at[P_20] && !flags_clear) ip_ok <= 1'b0;
+        if (at[P_21] && !is_00) ip_ok <= 1'b0;
+        if (at[P_23] && !is_11) ip_ok <= 1'b0;
         if (at[P_IP_LEN]) ip_length <= {ip_length[7:0], data};
         if (at[P_SRC_IP]) src_ip <= {src_ip[23:0], data};
         if ((at[P_IP_BYTE +: 4] & ip_differs) != '0) ip_ok <= 1'b0;
 
         // UDP AND REQUEST
         if (at[P_SPORT]) req_port <= {req_port[7:0], data};
-        if (at[P_DPORT_HI] && data != UDP_PORT[15:8]) udp_ok <= 1'b0;
-        if (at[P_DPORT_LO] && data != UDP_PORT[7:0]) udp_ok <= 1'b0;
+        if (at[P_DPORT_HI] && !port_high) udp_ok <= 1'b0;
+        if (at[P_DPORT_LO] && !port_low) udp_ok <= 1'b0;
         if (at[P_UDP_LEN]) udp_length <= {udp_length[7:0], data};
         if (at[P_SEQ]) req_seq <= {req_seq[7:0], data};
         if (at[P_OP]) req_opcode <= data;
@@ -241,7 +276,7 @@ module host_parse #(
         // A frame must reach its last request byte (index 57) and carry the FCS after it.
         if (last) begin
           index         <= '0;
-          at            <= position(11'd0, 0);
+          at            <= position(6'd0, 0);
           dst_mine      <= 1'b1;
           dst_broadcast <= 1'b1;
           arp_ok        <= 1'b1;

@@ -90,10 +90,11 @@ module host_port #(
   );
 
   // EXECUTION
-  logic        req_drop, acc_start, acc_we, acc_done, reply_valid, reply_done;
+  logic        req_drop, acc_we, acc_done, reply_valid, reply_done;
   logic [16:0] acc_addr;
   logic [31:0] acc_wdata, acc_rdata, reply_ip, reply_addr, buf_rd_data;
-  logic [2:0]  acc_domain, acc_status;
+  logic [2:0]  acc_status;
+  logic [5:0]  acc_select, acc_start;
   logic [47:0] reply_mac;
   logic [15:0] reply_port, reply_seq;
   logic [7:0]  reply_opcode, reply_status, buf_rd_addr;
@@ -104,7 +105,7 @@ module host_port #(
       .clk(sys_clk), .rst(sys_rst),
       .req_valid, .req_mac, .req_ip, .req_port, .req_seq, .req_opcode, .req_addr,
       .req_count, .req_wdata, .req_drop,
-      .acc_start, .acc_we, .acc_addr, .acc_wdata, .acc_domain,
+      .acc_start, .acc_we, .acc_addr, .acc_wdata, .acc_select,
       .acc_done, .acc_status, .acc_rdata,
       .reply_valid, .reply_mac, .reply_ip, .reply_port, .reply_seq, .reply_opcode,
       .reply_status, .reply_addr, .reply_words, .reply_done, .buf_rd_addr, .buf_rd_data,
@@ -130,7 +131,7 @@ module host_port #(
     /* verilator lint_off PINCONNECTEMPTY */
     reg_link_host #(.TIMEOUT(TIMEOUT), .PAIR_RESET(PAIR_RESET)) u_link (
         .clk(sys_clk), .rst(sys_rst),
-        .start(acc_start && acc_domain == 3'(d + 1)), .we(acc_we), .addr(acc_addr),
+        .start(acc_start[d + 1]), .we(acc_we), .addr(acc_addr),
         .wdata(acc_wdata), .busy(), .done(link_done[d]), .status(link_result[3*d +: 3]),
         .rdata(link_value[32*d +: 32]),
         .link_req(link_req[d]), .link_we(link_we[d]), .link_addr(link_addr[17*d +: 17]),
@@ -150,7 +151,7 @@ module host_port #(
 
   regs_sys #(.UDP_PORT(UDP_PORT), .CLOCKS(CLOCKS)) u_regs (
       .clk(sys_clk), .rst(sys_rst),
-      .bus_req(acc_start && acc_domain == 3'd0), .bus_we(acc_we), .bus_addr(acc_addr),
+      .bus_req(acc_start[0]), .bus_we(acc_we), .bus_addr(acc_addr),
       .bus_wdata(acc_wdata), .bus_ack(sys_ack), .bus_status(sys_status), .bus_rdata(sys_rdata),
       .mac_addr, .ip_addr, .force_mute, .host_mute, .domain_rst_req,
       .fault_live, .clock_count, .hard_mute, .soft_mute, .soft_sources,
@@ -159,23 +160,29 @@ module host_port #(
   );
 
   // ACCESS RESULT
-  // Registered once, which keeps the domain multiplexer out of the execution state.
+  // Registered once, which keeps the domain multiplexer out of the execution state. The
+  // select is one-hot, so the multiplexer is an AND-OR of the six answers.
+  logic [2:0]  result_mux;
+  logic [31:0] value_mux;
+
+  always_comb begin
+    result_mux = acc_select[0] ? (sys_status == 2'd0 ? ST_OK : ST_BADADDR) : ST_OK;
+    value_mux  = acc_select[0] ? sys_rdata : '0;
+    for (int d = 0; d < 5; d++) begin
+      result_mux = result_mux | (acc_select[d + 1] ? link_result[3*d +: 3] : 3'd0);
+      value_mux  = value_mux | (acc_select[d + 1] ? link_value[32*d +: 32] : 32'd0);
+    end
+  end
+
   always_ff @(posedge sys_clk or posedge sys_rst) begin
     if (sys_rst) begin
       acc_done   <= 1'b0;
       acc_status <= ST_OK;
       acc_rdata  <= '0;
     end else begin
-      acc_done   <= sys_ack;
-      acc_status <= sys_status == 2'd0 ? ST_OK : ST_BADADDR;
-      acc_rdata  <= sys_rdata;
-      for (int d = 0; d < 5; d++) begin
-        if (acc_domain == 3'(d + 1)) begin
-          acc_done   <= link_done[d];
-          acc_status <= link_result[3*d +: 3];
-          acc_rdata  <= link_value[32*d +: 32];
-        end
-      end
+      acc_done   <= |(acc_select & {link_done, sys_ack});
+      acc_status <= result_mux;
+      acc_rdata  <= value_mux;
     end
   end
 

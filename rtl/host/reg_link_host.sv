@@ -104,15 +104,15 @@ module reg_link_host #(
 
   access_state_t state;
   logic [$clog2(TIMEOUT)-1:0] timer;
-  logic timer_end;
+  logic timer_end;                      // timer is at TIMEOUT - 1, registered a cycle ahead
 
-  assign timer_end = timer == ($clog2(TIMEOUT))'(TIMEOUT - 1);
-  assign busy      = state != A_IDLE;
+  assign busy = state != A_IDLE;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       state      <= A_IDLE;
       timer      <= '0;
+      timer_end  <= 1'b0;
       link_req   <= 1'b0;
       done       <= 1'b0;
       status     <= ST_OK;
@@ -125,12 +125,14 @@ module reg_link_host #(
 
       case (state)
         A_IDLE: begin
-          timer <= '0;
+          timer     <= '0;
+          timer_end <= 1'b0;
           if (start) state <= A_WAIT;
         end
 
         A_WAIT: begin
-          timer <= timer + 1'b1;
+          timer     <= timer + 1'b1;
+          timer_end <= timer == ($clog2(TIMEOUT))'(TIMEOUT - 2);
           if (link_up && !force_hold) begin
             link_req <= ~link_req;
             state    <= A_PEND;
@@ -142,7 +144,8 @@ module reg_link_host #(
         end
 
         default: begin
-          timer <= timer + 1'b1;
+          timer     <= timer + 1'b1;
+          timer_end <= timer == ($clog2(TIMEOUT))'(TIMEOUT - 2);
           if (PAIR_RESET && !link_up) begin
             state  <= A_IDLE;
             done   <= 1'b1;
