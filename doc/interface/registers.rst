@@ -1,7 +1,7 @@
 Registers
 ---------
 
-Addresses are word addresses. Access is RW (read and write), RO (read only, writes ignored), W1C (write 1 to clear) or WO (write only, reads 0). A reset of a domain by the board reset or its ``DOMAIN_RESET`` bit returns its own registers to the values below and touches no other domain's registers. A loss of PLL lock resets ``lane_clk``, ``core_clk`` and ``qr_clk`` as well, but their RW registers keep their values through it. Counters wrap and have no clear. Bits not listed read 0.
+Addresses are word addresses. Access is RW (read and write), RO (read only, writes ignored), W1C (write 1 to clear) or WO (write only, reads 0). A reset of a domain by the board reset or its ``DOMAIN_RESET`` bit returns its own registers to the values below and touches no other domain's registers. A loss of PLL lock resets ``lane_clk``, ``core_clk`` and ``qr_clk`` as well, but their RW registers keep their values through it. Counters have no clear. Some hold at their largest value, as given with each block below, and the others wrap. Bits not listed read 0.
 
 sys_clk
 ~~~~~~~
@@ -73,42 +73,69 @@ Every source reads active out of reset until its synchronizer has filled and the
 core_clk
 ~~~~~~~~
 
-==========  =================  ======  ======  ============  =========================================
-Address     Name               Bits    Access  Reset         Meaning
-==========  =================  ======  ======  ============  =========================================
-0x1000      ``SCHED0``         31:0    RW      0x801AA801    slot types of slots 0 to 15, slot s in
-                                                             bits 2s+1:2s; staged until ``SCHED1``
-0x1001      ``SCHED1``         7:0     RW      0xAA          slot types of slots 16 to 19; a write
-                                                             applies both words
-0x1004      ``CAP_CTRL``       0       RW      0             ``SOURCE``: 0 sample stream ``smp``,
-                                                             1 TX stream ``tx``
-\           \                  8:4     RW      0             ``SLOT`` to capture
-\           \                  14:12   RW      0             ``SYMBOL`` to capture
-\           \                  23:16   RW      0             ``SKIP``: occurrences of the slot and
-                                                             symbol to pass before capturing
-0x1005      ``CAP_CMD``        0       WO      0             ``ARM``: latch ``CAP_CTRL`` and wait
-\           \                  1       WO      0             ``CANCEL``: stop and go idle
-0x1006      ``CAP_STATUS``     0       RO      0             ``ARMED``
-\           \                  1       RO      0             ``WRITING``
-\           \                  2       RO      0             ``DONE``
-\           \                  28:16   RO      0             ``WORDS``: stream words stored (6,400
-                                                             for a whole symbol)
-0x1008      ``CAL_CMD``        0       WO      0             request a calibration slot
-0x1009      ``CAL_STATUS``     0       RO      0             coefficients valid
-\           \                  1       RO      0             calibration pending
-\           \                  2       RO      0             detector weight set valid
-\           \                  3       RO      0             precoder weight set valid
-\           \                  4       RO      1             soft mute
-0x1010      ``SMP_WORDS``      31:0    RO      0             ``smp`` words
-0x1011      ``TX_WORDS``       31:0    RO      0             ``tx`` words
-0x1012      ``SOFT_VECTORS``   31:0    RO      0             ``soft`` vectors
-0x1013      ``QAM_VECTORS``    31:0    RO      0             ``qam`` vectors
-0x1014      ``READER_ERRORS``  31:0    RO      0             weight-reader requests refused
-0x10000+n   ``CAPTURE``\ n     23:0    RO      none          sample n of the captured symbol,
-                                                             n = 16 x subcarrier + antenna
-==========  =================  ======  ======  ============  =========================================
+==========  ==================  ======  ======  ============  =========================================
+Address     Name                Bits    Access  Reset         Meaning
+==========  ==================  ======  ======  ============  =========================================
+0x1000      ``SCHED0``          31:0    RW      0x801AA801    slot types of slots 0 to 15, slot s in
+                                                              bits 2s+1:2s; staged until ``SCHED1``
+0x1001      ``SCHED1``          7:0     RW      0xAA          slot types of slots 16 to 19; a write
+                                                              applies both words
+0x1004      ``CAP_CTRL``        0       RW      0             ``SOURCE``: 0 sample stream ``smp``,
+                                                              1 TX stream ``tx``
+\           \                   8:4     RW      0             ``SLOT`` to capture
+\           \                   14:12   RW      0             ``SYMBOL`` to capture
+\           \                   23:16   RW      0             ``SKIP``: occurrences of the slot and
+                                                              symbol to pass before capturing
+0x1005      ``CAP_CMD``         0       WO      0             ``ARM``: latch ``CAP_CTRL`` and wait
+\           \                   1       WO      0             ``CANCEL``: stop and go idle
+0x1006      ``CAP_STATUS``      0       RO      0             ``ARMED``
+\           \                   1       RO      0             ``WRITING``
+\           \                   2       RO      0             ``DONE``
+\           \                   28:16   RO      0             ``WORDS``: stream words stored (6,400
+                                                              for a whole symbol)
+0x1008      ``CAL_CMD``         0       WO      0             request a calibration slot
+0x1009      ``CAL_STATUS``      0       RO      0             coefficients valid
+\           \                   1       RO      0             calibration pending
+\           \                   2       RO      0             detector weight set valid
+\           \                   3       RO      0             precoder weight set valid
+\           \                   4       RO      1             soft mute
+0x1010      ``SMP_WORDS``       31:0    RO      0             ``smp`` words
+0x1011      ``TX_WORDS``        31:0    RO      0             ``tx`` words
+0x1012      ``SOFT_VECTORS``    31:0    RO      0             ``soft`` vectors
+0x1013      ``QAM_VECTORS``     31:0    RO      0             ``qam`` vectors
+0x1014      ``READER_ERRORS``   31:0    RO      0             weight-reader requests refused
+0x1018      ``EST_PILOTS``      15:0    RO      0             pilots estimated
+0x1019      ``EST_DROPS``       15:0    RO      0             pilots dropped without a channel set
+0x101A      ``SETS_PUBLISHED``  15:0    RO      0             weight sets published
+0x101B      ``SETS_DISCARDED``  15:0    RO      0             weight sets discarded (stale or cut
+                                                              short by a qr_clk reset)
+0x1020      ``DET_OVERRUNS``    31:0    RO      0             groups dropped by the detector because
+                                                              its queue was full
+0x1021      ``PRE_DROPPED``     31:0    RO      0             ``qam`` vectors dropped by the precoder
+                                                              outside the active slot
+0x1022      ``PRE_OVERFLOWS``   31:0    RO      0             ``qam`` vectors that met a full precoder
+                                                              input FIFO
+0x1023      ``TX_CLIPPED``      31:0    RO      0             ``tx`` words with a clamped component
+0x1024      ``CAL_FAILURES``    31:0    RO      0             calibration captures that ended without
+                                                              a table
+0x1028      ``TX_FIFO_DROPS``   15:0    RO      0             ``tx`` words refused by the TX link FIFO
+0x1029      ``UP_FIFO_DROPS``   15:0    RO      0             ``soft`` vectors refused by the user up
+                                                              link FIFO
+0x102A      ``QAM_MISSING``     15:0    RO      0             ``qam`` vectors released as zero because
+                                                              they had not arrived
+0x102B      ``QAM_LATE``        15:0    RO      0             down-link vectors dropped because they
+                                                              arrived after their release
+0x102C      ``QAM_UNMATCHED``   15:0    RO      0             downlink slots without a window,
+                                                              released as zero
+0x10000+n   ``CAPTURE``\ n      23:0    RO      none          sample n of the captured symbol,
+                                                              n = 16 x subcarrier + antenna
+==========  ==================  ======  ======  ============  =========================================
 
 The reset schedule is ``sched_type[39:0] = 0xAA_801A_A801``: slots 0 and 10 are pilot slots (type 1), slots 1 to 4 and 11 to 14 uplink (type 0), and slots 5 to 9 and 15 to 19 downlink (type 2). The capture memory holds 19,200 samples at 0x10000 to 0x14AFF. Its contents are not cleared by reset, and a write to it ends ``BAD_ADDR``.
+
+A 1 written to ``CAL_CMD`` makes the next downlink slot a calibration slot even while the coefficients are valid. The request waits while a calibration is outstanding, a scheduled calibration slot frozen before it takes it, and two requests before that slot give one calibration. The rule is given under Validity and swaps in the Reciprocity calibration section of the specification.
+
+The 32-bit counters count pulses of the units in the register block. The 16-bit counters from 0x1018 are kept by the units themselves and only read here. ``QAM_MISSING``, ``QAM_LATE`` and ``QAM_UNMATCHED`` hold at 0xFFFF, and every other counter of the block wraps.
 
 qr_clk
 ~~~~~~
@@ -154,7 +181,7 @@ Address     Name                Bits    Access  Reset       Meaning
 0x3013      ``UP_MISSING``      15:0    RO      unit        soft-symbol vectors sent as zero
 ==========  ==================  ======  ======  ==========  ==========================================
 
-The status bits and counters of the lane_clk, rx_sclk and dn_sclk blocks are the owning units' outputs, read without a register of their own, so their reset values (marked unit) are given with the units.
+The status bits and counters of the lane_clk, rx_sclk and dn_sclk blocks are the owning units' outputs, read without a register of their own, so their reset values (marked unit) are given with the units. ``RX_RELOCKS`` is counted in the rx_sclk block itself and wraps like the lane_clk counters. The other rx_sclk and dn_sclk counters hold at 0xFFFF.
 
 rx_sclk
 ~~~~~~~
@@ -174,6 +201,8 @@ Address     Name                Bits    Access  Reset       Meaning
 0x4002      ``RX_CRC_ERRORS``   15:0    RO      unit        headers with a CRC error
 0x4003      ``RX_LOCK_LOSSES``  15:0    RO      unit        losses of lock
 0x4004      ``RX_FIFO_DROPS``   15:0    RO      unit        words refused by the core FIFO
+0x4005      ``RX_RELOCKS``      15:0    RO      0           ``EPOCH`` changes, counting the first
+                                                            header after a reset of rx_sclk
 0x4010+l    ``RX_LANE``\ l      6:0     RO      0           DELAYF tap of lane l (0 to 13)
 \           \                   9:8     RO      unit        bit slip
 \           \                   13:12   RO      unit        word delay

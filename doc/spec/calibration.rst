@@ -49,7 +49,8 @@ Validity and swaps
 The coefficients are invalid after reset, after loss of the reference (``ref_lost``) and after an RF relock (``rf_relock``, from the ``EPOCH`` field of the RX header). The rules:
 
 - At ``pre_freeze`` the unit chooses the table for the coming slot. If a completed capture waits, that buffer and its bounds are frozen and the buffers swap at ``pre_slot_start``. Otherwise the active buffer stays, with ``freeze_valid`` equal to the table's validity. ``freeze_done`` starts the scale 20 cycles later, once the store's bounds are valid.
-- A scheduled calibration slot (type 3) is always a calibration slot. A downlink slot (type 2) becomes one when no valid table would be in use and no calibration is outstanding. The unit then captures the RX samples of that slot index.
+- A scheduled calibration slot (type 3) is always a calibration slot. A downlink slot (type 2) becomes one when no calibration is outstanding and either no valid table would be in use or the host has asked for a calibration. The unit then captures the RX samples of that slot index.
+- The host asks with ``CAL_CMD``, which pulses ``cal_request``. The request is held until a slot is frozen as a calibration slot of either kind, and that slot clears it. A request in the cycle of ``pre_freeze`` is held for the next freeze. The table in use stays valid, so only the converted slot loses its downlink data, and the new table takes over at a later ``pre_slot_start`` as after any capture.
 - ``freeze_cal`` is set at ``pre_freeze`` for either kind of calibration slot and holds until the next ``pre_freeze``. The correction takes it at ``pre_slot_start`` and sends pilots, and the radio TX link takes it in the last block before the slot and sets ``CAL`` in every header of the slot (transmit-link section). The radio therefore runs its calibration pattern in a converted slot as in a scheduled one, which the start-up calibration and the calibration after a relock need.
 - A capture starts only at the slot's first word (index 0) and needs every later word in order. A gap, a missing first word or ``D = 0`` fails it, and the next downlink slot is converted again.
 - A gap is a word whose index is not the next one, or a word of another slot while the capture still needs words of symbols 0 to 5. The capture is cut at that word and the results in flight are dropped. ``cal_failed`` pulses three cycles after the word is on the ``smp`` input. A stream that stops in mid-slot is therefore failed by the next slot's first word at the latest, and that word starts the next capture if its slot is to be captured.
@@ -66,7 +67,7 @@ An RF relock or a loss of the reference changes the radio's transmit and receive
 - aborts a capture in progress,
 - pulses ``wset_invalidate`` to the weight store, which drops the active set and any set whose pilot started before the pulse, and to the estimator, which drops a pilot in progress.
 
-Downlink data therefore resumes only when both the weights and the coefficients were measured after the relock. The first downlink slot after the relock becomes a calibration slot, the table becomes valid at the following ``pre_slot_start``, and data flows from the first slot that also has a set from a pilot received after the relock. The model (class ``Reciprocity`` in the calibration model) follows the same rule.
+Downlink data therefore resumes only when both the weights and the coefficients were measured after the relock. The first downlink slot after the relock becomes a calibration slot, the table becomes valid at the following ``pre_slot_start``, and data flows from the first slot that also has a set from a pilot received after the relock. The model (class ``Reciprocity`` in the calibration model) follows the same rule, and its ``request`` method gives the host's request.
 
 Because the response of a calibration slot is complete only L_rx after the slot ends on air, the table is never ready for the downlink slot straight after it, whose ``pre_freeze`` comes about L_tx before that slot. Data resumes at the second downlink slot after the calibration slot at the earliest. The top-level benches show the whole sequence through the pins, a relock with new radio factors in ``top-tb`` and a loss of the reference in ``top-tb-ref``.
 
@@ -83,6 +84,7 @@ Signal                 Width  Dir  Meaning
 ``pre_type``           2      in   its scheduled type
 ``rf_relock``          1      in   pulse, core_clk, from the RX link
 ``ref_lost``           1      in   pulse, core_clk, from the fault monitor
+``cal_request``        1      in   pulse, core_clk, ``CAL_CMD`` written by the host
 ``freeze_done``        1      out  pulse 20 cycles after ``pre_freeze``, starts the scale
 ``freeze_cal``         1      out  the coming slot is a calibration slot, to the correction
                                    and the radio TX link
@@ -102,6 +104,8 @@ Measured figures
 
 The out-of-context run ``runs/mac-ooc-1`` gives 123.5 MHz at a 123 MHz target with 3,478 LUT4, 10 DP16KD and one MULT18X18D. After the gap handling was added we placed the unit again with the same command on seed 1 and got 124.1 MHz with 3,488 LUT4, 10 DP16KD and one MULT18X18D. That rerun is not yet recorded under ``runs/``. Two earlier tries missed the target: 119.5 MHz with the slot compare inside the start decision, which is now registered at the input, and 122.2 MHz on the bound path, where the magnitude rule now takes the order of the two parts from the quotients one cycle earlier. A debug testbench (not part of the repository) ran four sets of radio factors through the model's radio loop. Each run cut a first calibration slot with a relock halfway and then captured a whole one, and every table entry and bound equalled the model's. The first of these runs to use a second seed found two overflows, both fixed: a correlated sample can reach 4096, which needs 14 bits, and ``h2`` can reach 16,384.
 
+The host request was placed with the same command (``flow/ooc.sh mac_calibration 123``, as in ``make mac-ooc``) and reached 121.97 MHz on seed 1 and 115.65 MHz on seed 2. The tree before it gave 122.40 MHz on seed 2. The worst path on seed 1 ran from ``hand_n_q`` through the magnitude and the dividend sum into ``rem_q``, so the magnitudes of N and 3 D are now formed in the handoff cycle. The unit then reached 144.20 MHz on seed 1 and 134.50 MHz on seed 2, with 3,382 LUT4, 3,183 flip-flops, 10 DP16KD and one MULT18X18D. These runs are not recorded under ``runs/``.
+
 Directed cases for the unit bench
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -112,3 +116,5 @@ Directed cases for the unit bench
 - A stream that stops at word 30,000 of a scheduled calibration slot, followed by a second one: ``cal_failed`` at the second slot's first word, and the second slot is captured.
 - A reference path that is cut for one antenna (``h2 = 0``): ``cal_failed``.
 - Table contents after a capture equal the model's ``coefficients`` of the same RX samples, and ``coef_bound`` equals its bounds.
+- A host request while the table is valid. A pilot slot frozen next stays a pilot slot, the following downlink slot is a calibration slot with ``freeze_valid`` high, the table of its capture is swapped in at the downlink slot after it, and no further slot is converted.
+- A host request made while a scheduled calibration is outstanding. The next downlink slot is not converted, and the first downlink slot after that capture has ended is.

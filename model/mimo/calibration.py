@@ -120,6 +120,7 @@ class Reciprocity:
         self.shadow_ready = False
         self.capturing = False
         self.calibration_outstanding = False
+        self.host_request = False
         self.weights_valid = False
         self.set_pending = False
         self.frozen_swap = False
@@ -127,14 +128,20 @@ class Reciprocity:
         self.invalidations = 0
 
     # calibration
+    def request(self):
+        """CAL_CMD: the next downlink slot without an outstanding calibration is converted."""
+        self.host_request = True
+
     def slot_type(self, scheduled):
         """Type of the next TX slot at pre_slot_start: a downlink slot becomes a calibration
-        slot while the table is invalid and no calibration is outstanding."""
-        if scheduled == 2 and not self.table_valid and not self.calibration_outstanding:
-            self.calibration_outstanding = True
-            return 3
+        slot while the table is invalid or the host has asked for one, and no calibration is
+        outstanding. Either kind of calibration slot takes the host's request."""
+        wanted = not self.table_valid or self.host_request
+        if scheduled == 2 and wanted and not self.calibration_outstanding:
+            scheduled = 3
         if scheduled == 3:
             self.calibration_outstanding = True
+            self.host_request = False
         return scheduled
 
     def capture_start(self):

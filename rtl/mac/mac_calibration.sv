@@ -19,6 +19,9 @@ module mac_calibration (
   input  logic          rf_relock,        // pulse, synthesizer relock reported in the RX header
   input  logic          ref_lost,         // pulse, loss of the reference
 
+  // HOST
+  input  logic          cal_request,      // pulse, CAL_CMD written
+
   // FROZEN PAIR, stable from freeze_done to the next pre_freeze
   output logic          freeze_done,      // pulse 20 cycles after pre_freeze, starts the scale
   output logic          freeze_cal,
@@ -52,6 +55,7 @@ module mac_calibration (
 
   // STATE
   logic        active_buffer, table_valid, shadow_ready, swap_pending, outstanding;
+  logic        host_request;              // a CAL_CMD waits for a downlink slot
   logic [4:0]  target_slot;
   logic [12:0] bound_active [16];
   logic [12:0] bound_shadow [16];
@@ -73,6 +77,7 @@ module mac_calibration (
       shadow_ready    <= 1'b0;
       swap_pending    <= 1'b0;
       outstanding     <= 1'b0;
+      host_request    <= 1'b0;
       freeze_done     <= 1'b0;
       freeze_wait     <= '0;
       freeze_cal      <= 1'b0;
@@ -107,11 +112,13 @@ module mac_calibration (
         for (int a = 0; a < 16; a++) begin
           coef_bound[12*a +: 12] <= 12'(shadow_ready ? bound_shadow[a] : bound_active[a]);
         end
-        // a downlink slot becomes a calibration slot while no valid table is in sight
-        if (pre_type == 2'd3 || (pre_type == 2'd2 && !valid_next && !outstanding)) begin
-          freeze_cal  <= 1'b1;
-          outstanding <= 1'b1;
-          target_slot <= pre_slot;
+        // a downlink slot becomes a calibration slot while no valid table is in sight or
+        // the host asks for one
+        if (pre_type == 2'd3 || (pre_type == 2'd2 && (!valid_next || host_request) && !outstanding)) begin
+          freeze_cal   <= 1'b1;
+          outstanding  <= 1'b1;
+          target_slot  <= pre_slot;
+          host_request <= 1'b0;
         end else begin
           freeze_cal <= 1'b0;
         end
@@ -129,6 +136,9 @@ module mac_calibration (
         swap_pending  <= 1'b0;
         for (int a = 0; a < 16; a++) bound_active[a] <= bound_shadow[a];
       end
+
+      // a request in the cycle of pre_freeze waits for the next slot
+      if (cal_request) host_request <= 1'b1;
 
       // a relock drops the table, the weights and anything measured before it
       if (fault) begin
@@ -471,11 +481,18 @@ module mac_calibration (
   logic signed [33:0]    n_i, n_q;
   logic [32:0]           d_sum;
 
+  // The magnitudes of N and 3 D are formed at the handoff, which leaves one add for the
+  // divider's first cycle. With both in that cycle the unit reached 121.97 MHz on seed 1.
   logic        hand_valid;               // handoff to the divider
-  logic signed [33:0] hand_n_i, hand_n_q;
-  logic [32:0] hand_d;
+  logic [33:0] hand_mag_i, hand_mag_q;
+  logic        hand_neg_i, hand_neg_q;
+  logic [34:0] hand_d3;
   logic [10:0] hand_addr;
   logic        div_busy;
+
+  function automatic logic [33:0] magnitude34(input logic signed [33:0] value);
+    return value[33] ? 34'(-value) : 34'(value);
+  endfunction
 
   logic [6:0]  entry_block;
   logic [2:0]  entry_symbol;
@@ -552,9 +569,11 @@ module mac_calibration (
         end
         P_HAND: if (!hand_valid) begin
           hand_valid <= 1'b1;
-          hand_n_i   <= n_i;
-          hand_n_q   <= n_q;
-          hand_d     <= d_sum;
+          hand_mag_i <= magnitude34(n_i);
+          hand_mag_q <= magnitude34(n_q);
+          hand_neg_i <= n_i[33];
+          hand_neg_q <= n_q[33];
+          hand_d3    <= (35'(d_sum) << 1) + 35'(d_sum);
           hand_addr  <= {entry_block, entry_antenna};
           if (comb_now == 2'd2) begin
             pstate <= P_IDLE;
@@ -597,10 +616,6 @@ module mac_calibration (
 
   assign div_busy = div_run || write_now;
 
-  function automatic logic [33:0] magnitude34(input logic signed [33:0] value);
-    return value[33] ? 34'(-value) : 34'(value);
-  endfunction
-
   always_ff @(posedge clk) begin
     if (rst || fault || capture_cut || (!capturing && !div_run && !write_now)) begin
       div_run   <= 1'b0;
@@ -611,15 +626,15 @@ module mac_calibration (
       if (hand_valid && !div_busy) begin
         logic [46:0] num_i, num_q;
         logic [34:0] den;
-        den     = (35'(hand_d) << 2) + (35'(hand_d) << 1);
-        num_i   = (47'(magnitude34(hand_n_i)) << 10) + (47'(hand_d) << 1) + 47'(hand_d);
-        num_q   = (47'(magnitude34(hand_n_q)) << 10) + (47'(hand_d) << 1) + 47'(hand_d);
+        den     = hand_d3 << 1;
+        num_i   = (47'(hand_mag_i) << 10) + 47'(hand_d3);
+        num_q   = (47'(hand_mag_q) << 10) + 47'(hand_d3);
         rem_i   <= num_i;
         rem_q   <= num_q;
         part    <= 47'(den) << 11;
-        neg_i   <= hand_n_i[33];
-        neg_q   <= hand_n_q[33];
-        zero_d  <= hand_d == '0;
+        neg_i   <= hand_neg_i;
+        neg_q   <= hand_neg_q;
+        zero_d  <= hand_d3 == '0;
         div_addr <= hand_addr;
         quo_i   <= '0;
         quo_q   <= '0;

@@ -51,7 +51,23 @@ module regs_core #(
     input  logic        tx_valid,
     input  logic        soft_valid,
     input  logic        qam_valid,
-    input  logic        reader_error
+    input  logic        reader_error,
+
+    // UNIT EVENTS
+    input  logic        det_overrun,     // pulses
+    input  logic        pre_dropped,
+    input  logic        pre_overflow,
+    input  logic        tx_clipped,
+    input  logic        cal_failed,
+    input  logic [15:0] est_pilots,      // counts kept by the units
+    input  logic [15:0] est_drops,
+    input  logic [15:0] sets_published,
+    input  logic [15:0] sets_discarded,
+    input  logic [15:0] tx_fifo_drops,
+    input  logic [15:0] up_fifo_drops,
+    input  logic [15:0] dn_missing_vectors,
+    input  logic [15:0] dn_late_vectors,
+    input  logic [15:0] dn_unmatched_slots
 );
 
   localparam int CAPTURE_WORDS = 19200;
@@ -77,15 +93,29 @@ module regs_core #(
   reg_counter u_qam    (.clk, .rst, .event_in(qam_valid),    .count(qam_count));
   reg_counter u_reader (.clk, .rst, .event_in(reader_error), .count(reader_count));
 
+  logic [31:0] overrun_count, dropped_count, overflow_count, clipped_count, failed_count;
+
+  reg_counter u_overrun  (.clk, .rst, .event_in(det_overrun),  .count(overrun_count));
+  reg_counter u_dropped  (.clk, .rst, .event_in(pre_dropped),  .count(dropped_count));
+  reg_counter u_overflow (.clk, .rst, .event_in(pre_overflow), .count(overflow_count));
+  reg_counter u_clipped  (.clk, .rst, .event_in(tx_clipped),   .count(clipped_count));
+  reg_counter u_failed   (.clk, .rst, .event_in(cal_failed),   .count(failed_count));
+
   // READ SELECT
   // The host holds the address from before its request toggle, so the address decode is
   // registered here. That takes the crossing out of the read path and leaves the read word
   // an AND-OR of one-hot flags.
   localparam int R_SCHED0 = 0, R_SCHED1 = 1, R_CAPTURE = 2, R_ARM = 3, R_CAP_STATUS = 4;
   localparam int R_CAL = 5, R_STATUS = 6, R_SMP = 7, R_TX = 8, R_SOFT = 9, R_QAM = 10;
-  localparam int R_READER = 11, REGISTERS = 12;
+  localparam int R_READER = 11, R_EST_PILOTS = 12, R_EST_DROPS = 13, R_SETS_PUBLISHED = 14;
+  localparam int R_SETS_DISCARDED = 15, R_DET_OVERRUNS = 16, R_PRE_DROPPED = 17;
+  localparam int R_PRE_OVERFLOWS = 18, R_TX_CLIPPED = 19, R_CAL_FAILURES = 20;
+  localparam int R_TX_FIFO_DROPS = 21, R_UP_FIFO_DROPS = 22, R_QAM_MISSING = 23, R_QAM_LATE = 24;
+  localparam int R_QAM_UNMATCHED = 25, REGISTERS = 26;
   // register r answers at OFFSETS[12r+11:12r]
   localparam logic [12*REGISTERS-1:0] OFFSETS = {
+      12'h02C, 12'h02B, 12'h02A, 12'h029, 12'h028, 12'h024, 12'h023, 12'h022, 12'h021, 12'h020,
+      12'h01B, 12'h01A, 12'h019, 12'h018,
       12'h014, 12'h013, 12'h012, 12'h011, 12'h010, 12'h009, 12'h008, 12'h006, 12'h005, 12'h004,
       12'h001, 12'h000};
 
@@ -123,6 +153,20 @@ module regs_core #(
     if (select[R_SOFT]) read_word |= soft_count;
     if (select[R_QAM]) read_word |= qam_count;
     if (select[R_READER]) read_word |= reader_count;
+    if (select[R_EST_PILOTS]) read_word |= {16'd0, est_pilots};
+    if (select[R_EST_DROPS]) read_word |= {16'd0, est_drops};
+    if (select[R_SETS_PUBLISHED]) read_word |= {16'd0, sets_published};
+    if (select[R_SETS_DISCARDED]) read_word |= {16'd0, sets_discarded};
+    if (select[R_DET_OVERRUNS]) read_word |= overrun_count;
+    if (select[R_PRE_DROPPED]) read_word |= dropped_count;
+    if (select[R_PRE_OVERFLOWS]) read_word |= overflow_count;
+    if (select[R_TX_CLIPPED]) read_word |= clipped_count;
+    if (select[R_CAL_FAILURES]) read_word |= failed_count;
+    if (select[R_TX_FIFO_DROPS]) read_word |= {16'd0, tx_fifo_drops};
+    if (select[R_UP_FIFO_DROPS]) read_word |= {16'd0, up_fifo_drops};
+    if (select[R_QAM_MISSING]) read_word |= {16'd0, dn_missing_vectors};
+    if (select[R_QAM_LATE]) read_word |= {16'd0, dn_late_vectors};
+    if (select[R_QAM_UNMATCHED]) read_word |= {16'd0, dn_unmatched_slots};
   end
 
   // HOST SETTINGS

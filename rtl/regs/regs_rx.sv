@@ -30,6 +30,7 @@ module regs_rx #(
     input  logic [15:0]        crc_errors,
     input  logic [15:0]        lock_losses,
     input  logic [15:0]        fifo_drops,
+    input  logic               rf_relock,       // pulse
     input  logic [7*LANES-1:0] lane_tap,
     input  logic [2*LANES-1:0] lane_slip,
     input  logic [2*LANES-1:0] lane_word_delay,
@@ -52,11 +53,16 @@ module regs_rx #(
       .bus_req, .bus_we, .bus_addr, .bus_wdata, .bus_ack, .bus_status, .bus_rdata
   );
 
+  // COUNTER
+  logic [15:0] relock_count;
+
+  reg_counter #(.WIDTH(16)) u_relock (.clk, .rst, .event_in(rf_relock), .count(relock_count));
+
   // READ SELECT
   // The host holds the address from before its request toggle, so the address decode is
   // registered here. That takes the crossing out of the read path and leaves the read word
   // an AND-OR of one-hot flags, one a register and one a lane.
-  localparam int REGISTERS = 5;
+  localparam int REGISTERS = 6;
 
   logic [REGISTERS-1:0] select;
   logic [LANES-1:0]     lane_select;
@@ -81,6 +87,7 @@ module regs_rx #(
     if (select[2]) read_word |= {16'd0, crc_errors};
     if (select[3]) read_word |= {16'd0, lock_losses};
     if (select[4]) read_word |= {16'd0, fifo_drops};
+    if (select[5]) read_word |= {16'd0, relock_count};
     for (int l = 0; l < LANES; l++)
       if (lane_select[l])
         read_word |= {15'd0, lane_at_end[l], 2'd0, lane_word_delay[2*l +: 2], 2'd0,

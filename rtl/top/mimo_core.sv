@@ -143,7 +143,7 @@ module mimo_core #(
   logic [17:0] smp_index;
   logic [4:0]  smp_slot;
   logic [1:0]  smp_type;
-  logic        rf_relock;
+  logic        rf_relock, rx_relock;
 
   rx_link u_rx_link (
       .rx_sclk             (rx_sclk),
@@ -160,7 +160,7 @@ module mimo_core #(
       .far_train           (rx_far_train),
       .far_mute            (rx_far_mute),
       .rf_epoch            (rx_epoch),
-      .rf_relock           (),
+      .rf_relock           (rx_relock),
       .cal_echo            (),
       .last_slot           (rx_last_slot),
       .last_block          (rx_last_block),
@@ -196,6 +196,7 @@ module mimo_core #(
   logic [5:0]  qam_zero;
   logic [13:0] qam_vec;
   logic [4:0]  qam_slot;
+  logic [15:0] dn_missing_vectors, dn_late_vectors, dn_unmatched_slots;
 
   dn_rx #(
       .SLOTS(SLOTS)
@@ -234,9 +235,9 @@ module mimo_core #(
       .qam_zero            (qam_zero),
       .qam_vec             (qam_vec),
       .qam_slot            (qam_slot),
-      .missing_vectors     (),
-      .late_vectors        (),
-      .unmatched_slots     ()
+      .missing_vectors     (dn_missing_vectors),
+      .late_vectors        (dn_late_vectors),
+      .unmatched_slots     (dn_unmatched_slots)
   );
 
   // ESTIMATOR AND CHANNEL STORE
@@ -246,6 +247,7 @@ module mimo_core #(
   logic        ch_wr_bank;
   logic [12:0] ch_wr_pair;
   logic [33:0] ch_wr_data_even, ch_wr_data_odd;
+  logic [15:0] est_pilots, est_drops;
 
   estimator u_estimator (
       .core_clk       (core_clk),
@@ -265,8 +267,8 @@ module mimo_core #(
       .wr_pair        (ch_wr_pair),
       .wr_data_even   (ch_wr_data_even),
       .wr_data_odd    (ch_wr_data_odd),
-      .est_pilots     (),
-      .est_drops      ()
+      .est_pilots     (est_pilots),
+      .est_drops      (est_drops)
   );
 
   logic        qr_ch_bank, ch_rd_en;
@@ -295,6 +297,7 @@ module mimo_core #(
   logic       det_valid_next, det_bank_next, pre_valid_next, pre_bank_next;
   logic       det_set_valid, pre_set_valid, frozen_valid, frozen_bank;
   logic       qr_start, qr_done, qr_busy, qr_set_ready, qr_w_bank, qr_w_grant;
+  logic [15:0] sets_published, sets_discarded;
 
   handoff u_handoff (
       .core_clk         (core_clk),
@@ -327,8 +330,8 @@ module mimo_core #(
       .frozen_next_bank (),
       .newest_num       (),
       .newest_valid     (),
-      .sets_published   (),
-      .sets_discarded   (),
+      .sets_published   (sets_published),
+      .sets_discarded   (sets_discarded),
       .qr_start         (qr_start),
       .qr_done          (qr_done),
       .qr_set_ready     (qr_set_ready),
@@ -445,6 +448,7 @@ module mimo_core #(
   logic [95:0] soft_data;
   logic [13:0] soft_vec;
   logic [4:0]  soft_slot;
+  logic        det_overrun;
 
   mac_detector u_detector (
       .clk           (core_clk),
@@ -468,7 +472,7 @@ module mimo_core #(
       .soft_data     (soft_data),
       .soft_vec      (soft_vec),
       .soft_slot     (soft_slot),
-      .det_overrun   ()
+      .det_overrun   (det_overrun)
   );
 
   // PRECODER
@@ -479,6 +483,7 @@ module mimo_core #(
   logic [2:0]   sum_present, sum_exp;
   logic [4:0]   sum_slot;
   logic [6:0]   sum_block;
+  logic         pre_dropped, pre_overflow;
 
   mac_precoder #(
       .SLOTS(SLOTS)
@@ -512,8 +517,8 @@ module mimo_core #(
       .sum_block     (sum_block),
       .sum_exp       (sum_exp),
       .sum_zero      (sum_zero),
-      .pre_dropped   (),
-      .pre_overflow  ()
+      .pre_dropped   (pre_dropped),
+      .pre_overflow  (pre_overflow)
   );
 
   // CALIBRATION
@@ -540,7 +545,7 @@ module mimo_core #(
   logic [191:0] coef_bound;
   logic [11:0]  tab_addr;
   logic [23:0]  tab_data;
-  logic         cal_valid, cal_capturing;
+  logic         cal_valid, cal_capturing, cal_request, cal_failed;
 
   mac_calibration u_calibration (
       .clk            (core_clk),
@@ -555,6 +560,7 @@ module mimo_core #(
       .pre_type       (pre_type),
       .rf_relock      (rf_relock),
       .ref_lost       (ref_lost),
+      .cal_request    (cal_request),
       .freeze_done    (freeze_done),
       .freeze_cal     (freeze_cal),
       .freeze_valid   (freeze_valid),
@@ -565,7 +571,7 @@ module mimo_core #(
       .wset_invalidate(wset_invalidate),
       .cal_valid      (cal_valid),
       .cal_capturing  (cal_capturing),
-      .cal_failed     ()
+      .cal_failed     (cal_failed)
   );
 
   // GLOBAL SCALE
@@ -605,6 +611,7 @@ module mimo_core #(
   logic [17:0] tx_index;
   logic [4:0]  tx_slot;
   logic [1:0]  tx_type;
+  logic        tx_clipped;
 
   mac_correction u_correction (
       .clk           (core_clk),
@@ -636,13 +643,13 @@ module mimo_core #(
       .tx_slot       (tx_slot),
       .tx_type       (tx_type),
       .tx_muted      (),
-      .tx_clipped    ()
+      .tx_clipped    (tx_clipped)
   );
 
   // RADIO TX LINK
   logic        hard_mute;
   logic        tx_training, tx_muted;
-  logic [15:0] tx_late_words, tx_missing_words, tx_stray_words;
+  logic [15:0] tx_late_words, tx_missing_words, tx_stray_words, tx_fifo_drops;
 
   tx_link #(
       .SLOTS(SLOTS)
@@ -655,7 +662,7 @@ module mimo_core #(
       .tx_slot        (tx_slot),
       .tx_type        (tx_type),
       .freeze_cal     (freeze_cal),
-      .fifo_drops     (),
+      .fifo_drops     (tx_fifo_drops),
       .lane_clk       (lane_clk),
       .lane_rst       (lane_rst),
       .timing_valid   (timing_valid),
@@ -678,7 +685,7 @@ module mimo_core #(
   // USER UP LINK
   logic        up_training, up_window_open;
   logic [4:0]  up_window_slot;
-  logic [15:0] up_windows, up_late_vectors, up_missing_vectors;
+  logic [15:0] up_windows, up_late_vectors, up_missing_vectors, up_fifo_drops;
 
   up_tx #(.SLOTS(SLOTS)) u_up_tx (
       .core_clk       (core_clk),
@@ -687,7 +694,7 @@ module mimo_core #(
       .soft_data      (soft_data),
       .soft_vec       (soft_vec),
       .soft_slot      (soft_slot),
-      .fifo_drops     (),
+      .fifo_drops     (up_fifo_drops),
       .lane_clk       (lane_clk),
       .lane_rst       (lane_rst),
       .dn_lock        (dn_lock),
@@ -799,45 +806,59 @@ module mimo_core #(
 
   // REGISTER BLOCKS
   regs_core u_regs_core (
-      .clk          (core_clk),
-      .rst          (core_rst),
-      .config_rst   (core_config_rst),
-      .link_req     (link_req[0]),
-      .link_we      (link_we[0]),
-      .link_addr    (link_addr[16:0]),
-      .link_wdata   (link_wdata[31:0]),
-      .link_hold    (link_hold[0]),
-      .link_ack     (link_ack[0]),
-      .link_ready   (link_ready[0]),
-      .link_status  (link_status[1:0]),
-      .link_rdata   (link_rdata[31:0]),
-      .sched_type   (sched_type),
-      .cal_request  (),
-      .cal_pending  (cal_capturing),
-      .coef_valid   (cal_valid),
-      .det_set_valid(det_set_valid),
-      .pre_set_valid(pre_set_valid),
-      .soft_mute    (soft_mute),
-      .cap_source   (cap_source),
-      .cap_slot     (cap_slot),
-      .cap_symbol   (cap_symbol),
-      .cap_frame    (cap_frame),
-      .cap_arm      (cap_arm),
-      .cap_cancel   (cap_cancel),
-      .cap_armed    (cap_armed),
-      .cap_writing  (cap_writing),
-      .cap_done     (cap_done),
-      .cap_words    (cap_words),
-      .cap_rd_req   (cap_rd_req),
-      .cap_rd_addr  (cap_rd_addr),
-      .cap_rd_ack   (cap_rd_ack),
-      .cap_rd_data  (cap_rd_data),
-      .cap_rd_busy  (cap_rd_busy),
-      .smp_valid    (smp_valid),
-      .tx_valid     (tx_valid),
-      .soft_valid   (soft_valid),
-      .qam_valid    (qam_valid),
-      .reader_error (reader_error)
+      .clk                (core_clk),
+      .rst                (core_rst),
+      .config_rst         (core_config_rst),
+      .link_req           (link_req[0]),
+      .link_we            (link_we[0]),
+      .link_addr          (link_addr[16:0]),
+      .link_wdata         (link_wdata[31:0]),
+      .link_hold          (link_hold[0]),
+      .link_ack           (link_ack[0]),
+      .link_ready         (link_ready[0]),
+      .link_status        (link_status[1:0]),
+      .link_rdata         (link_rdata[31:0]),
+      .sched_type         (sched_type),
+      .cal_request        (cal_request),
+      .cal_pending        (cal_capturing),
+      .coef_valid         (cal_valid),
+      .det_set_valid      (det_set_valid),
+      .pre_set_valid      (pre_set_valid),
+      .soft_mute          (soft_mute),
+      .cap_source         (cap_source),
+      .cap_slot           (cap_slot),
+      .cap_symbol         (cap_symbol),
+      .cap_frame          (cap_frame),
+      .cap_arm            (cap_arm),
+      .cap_cancel         (cap_cancel),
+      .cap_armed          (cap_armed),
+      .cap_writing        (cap_writing),
+      .cap_done           (cap_done),
+      .cap_words          (cap_words),
+      .cap_rd_req         (cap_rd_req),
+      .cap_rd_addr        (cap_rd_addr),
+      .cap_rd_ack         (cap_rd_ack),
+      .cap_rd_data        (cap_rd_data),
+      .cap_rd_busy        (cap_rd_busy),
+      .smp_valid          (smp_valid),
+      .tx_valid           (tx_valid),
+      .soft_valid         (soft_valid),
+      .qam_valid          (qam_valid),
+      .reader_error       (reader_error),
+      .det_overrun        (det_overrun),
+      .pre_dropped        (pre_dropped),
+      .pre_overflow       (pre_overflow),
+      .tx_clipped         (tx_clipped),
+      .cal_failed         (cal_failed),
+      .est_pilots         (est_pilots),
+      .est_drops          (est_drops),
+      .sets_published     (sets_published),
+      .sets_discarded     (sets_discarded),
+      .tx_fifo_drops      (tx_fifo_drops),
+      .up_fifo_drops      (up_fifo_drops),
+      .dn_missing_vectors (dn_missing_vectors),
+      .dn_late_vectors    (dn_late_vectors),
+      .dn_unmatched_slots (dn_unmatched_slots)
   );
 
   regs_qr u_regs_qr (
@@ -920,6 +941,7 @@ module mimo_core #(
       .crc_errors     (rx_crc_errors),
       .lock_losses    (rx_lock_losses),
       .fifo_drops     (rx_fifo_drops),
+      .rf_relock      (rx_relock),
       .lane_tap       (rx_lane_tap),
       .lane_slip      (rx_lane_slip),
       .lane_word_delay(rx_lane_word_delay),

@@ -56,8 +56,8 @@ class Script:
 
     W sample word, w sample word withheld from the stream, Q QAM vector, I idle cycles, S set
     taken at the next boundary, F freeze, P slot start, M host mute and cal_valid, r reset beside
-    the stream, R reset that holds the stream, and the calibration bench's checks C, V, K, T, A,
-    L and U.
+    the stream, R reset that holds the stream, H host calibration request, and the calibration
+    bench's checks C, V, K, T, A, L and U.
     """
 
     def __init__(self):
@@ -602,6 +602,16 @@ def calibration_case(out, seed):
         s.op('A', 4000)
         s.op('K', failed)
 
+    def calibrate_valid(slot, rx_id):
+        """A downlink slot converted on a host request while the table is valid."""
+        s.op('F', slot, 2)
+        s.op('C', 1, 1, 0, none)
+        s.op('P', slot, 2)
+        s.op('W', rx_id, slot, none, none)
+        s.op('A', 4000)
+        s.op('K', 0)
+        s.op('V', 1)
+
     def swap(slot, table_id):
         s.op('F', slot, 2)
         s.op('C', 0, 1, 2, table_id)
@@ -687,6 +697,38 @@ def calibration_case(out, seed):
     s.op('P', 6, 2)
     s.op('V', 1)
     s.op('T', 1, 0)
+    # a host request: a pilot slot is left alone, the next downlink slot calibrates while the
+    # table stays valid, and the request is then used up
+    s.op('H')
+    s.op('F', 7, 1)
+    s.op('C', 0, 1, 0, none)
+    s.op('P', 7, 1)
+    s.op('U', 3, 7)
+    calibrate_valid(8, 3)
+    swap(9, 3)
+    s.op('F', 10, 2)
+    s.op('C', 0, 1, 0, 3)
+    s.op('P', 10, 2)
+    # a request during an outstanding scheduled calibration waits until that one has ended
+    s.op('F', 11, 3)
+    s.op('C', 1, 1, 0, 3)
+    s.op('P', 11, 3)
+    s.op('H')
+    s.op('F', 12, 2)
+    s.op('C', 0, 1, 0, 3)
+    s.op('P', 12, 2)
+    s.op('W', 0, 11, none, none)
+    s.op('A', 4000)
+    s.op('K', 0)
+    s.op('F', 13, 2)
+    s.op('C', 1, 1, 2, 0)
+    s.op('P', 13, 2)
+    s.op('V', 1)
+    s.op('T', 0, 0)
+    s.op('W', 1, 13, none, none)
+    s.op('A', 4000)
+    s.op('K', 0)
+    swap(14, 1)
     write_lines(out / 'script.txt', s.lines + ['E 0 0 0 0'])
 
 

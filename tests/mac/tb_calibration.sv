@@ -17,6 +17,7 @@ module tb_calibration;
   logic [4:0]    pre_slot = '0;
   logic [1:0]    pre_type = '0;
   logic          rf_relock = 1'b0, ref_lost = 1'b0;
+  logic          cal_request = 1'b0;
   logic          freeze_done, freeze_cal, freeze_valid, freeze_buffer;
   logic [191:0]  coef_bound;
   logic [11:0]   tab_addr = '0;
@@ -27,7 +28,7 @@ module tb_calibration;
     .clk(clk), .rst(rst),
     .smp_valid(smp_valid), .smp_data(smp_data), .smp_index(smp_index), .smp_slot(smp_slot),
     .pre_freeze(pre_freeze), .pre_slot_start(pre_slot_start), .pre_slot(pre_slot),
-    .pre_type(pre_type), .rf_relock(rf_relock), .ref_lost(ref_lost),
+    .pre_type(pre_type), .rf_relock(rf_relock), .ref_lost(ref_lost), .cal_request(cal_request),
     .freeze_done(freeze_done), .freeze_cal(freeze_cal), .freeze_valid(freeze_valid),
     .freeze_buffer(freeze_buffer), .coef_bound(coef_bound),
     .tab_addr(tab_addr), .tab_data(tab_data),
@@ -212,6 +213,12 @@ module tb_calibration;
           check("cal.failed", (failures - failures_seen) == arg_a,
                 $sformatf("%0d cal_failed pulses, expected %0d", failures - failures_seen, arg_a));
           failures_seen = failures;
+        end
+        "H": begin
+          cal_request <= !fault("no_request");
+          @(posedge clk);
+          cal_request <= 1'b0;
+          repeat (4) @(posedge clk);
         end
         "L": relock(arg_a[0]);
         "I": repeat (arg_a) @(posedge clk);
