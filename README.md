@@ -29,7 +29,7 @@ Production image of a 16-antenna, six-user TDD massive MIMO baseband card on one
 
 ## Status
 
-Figures below come from the runs named beside them. Each run record names the commit or RTL it ran on. The README was last brought up to date at the commit that added runs/full-3.
+Figures below come from the runs named beside them. Each run record names the commit or RTL it ran on. The README was last brought up to date at the commit that added runs/full-4.
 
 | Target | Bar | Best figure | Run | State |
 |---|---|---|---|---|
@@ -45,8 +45,8 @@ Figures below come from the runs named beside them. Each run record names the co
 | QR engine size | plan 16,000 LUT4, 10 EBR, 40 MULT | 18,114 LUT4 positions, 47 DP16KD, 40 MULT18X18D | runs/qr-ooc-10 | over the estimate |
 | core_clk units and QR engine out of context | 123 MHz (core_clk), 102 MHz (qr_clk) | every unit met on seed 1 by `make units-ooc`: detector 128.29, precoder 125.22, correction 127.47, calibration 124.12, global scale 138.93, estimator 143.78, weight store 125.33/122.12, channel store 131.58, handoff 186.22/246.97, capture 149.23, QR engine 103.39 MHz; detector 132.31 and 130.68 MHz on seeds 2 and 3 (runs/mac-ooc-3) | runs/units-ooc-1 | met on seed 1 |
 | Precoder LUT cost | about 9,000 LUT4, part onto multipliers above 10,000 | 10,128 LUT4 with 24 MULT18X18D | runs/units-ooc-1 | over |
-| Link units out of context (lane_clk, rx_sclk, dn_sclk) | 164 MHz | rx_link 168.0/168.0/165.8 MHz; up_tx 162.7/162.5/155.7 MHz; tx_link 150.5 MHz; dn_rx 149.0/163.5/173.3 MHz | runs/rx-ooc-1, runs/tx-ooc-1, the receive and transmit link sections | rx_link met, others missed |
-| Host port out of context (sys_clk) | 167 MHz | 143.4 MHz | runs/host-ooc-1 | missed |
+| Link units out of context (lane_clk, rx_sclk, dn_sclk) | 164 MHz | rx_link 176.52/171.32/181.26 MHz, dn_rx 188.39/189.11/186.57 MHz; tx_link 156.20/155.26/153.19 MHz, up_tx 162.81/157.26/156.89 MHz on seeds 1 to 3 | runs/tx-ooc-2 | rx_link and dn_rx met, tx_link and up_tx missed |
+| Host port out of context (sys_clk) | 167 MHz | 165.02/166.78/167.03 MHz on seeds 1 to 3 | runs/host-ooc-2 | missed on seeds 1 and 2 by 1.2% and 0.1% |
 | Whole card at full size | every clock, hold, four seeds | fits (63,957 LUT4, 76%), placed on four seeds; router2 did not converge | runs/full-3 | missed |
 | Line coverage of the top-level bench | 90% | 94.4% of 5,968 lines | doc/coverage.rst | met |
 | Smoke test on the synthesized netlist | passes | port trace identical to the RTL over 1 ms | doc/coverage.rst | met |
@@ -62,10 +62,10 @@ Each item is also in the specification or run record that it names.
 - **The whole card does not route.** After the QR engine was narrowed the card synthesizes to 63,957 LUT4 positions (76%) and 178 DP16KD and places on every seed, but router2 stalls at 27,000 to 63,000 overused wires after 6 to 14 iterations (runs/full-3). The congestion is spread over the die, and the most congested nets are control nets that fan out to every MAC of the detector (``mul_first``, ``mul_valid``, ``issue_antenna``), the reset nets and ``timing_first``. The placer's estimates miss core_clk by about half (40 to 53 MHz against 92.16 MHz), and lane_clk, sys_clk and qr_clk also miss. No routed Fmax, hold figure or bitstream of the card exists yet.
 - **Synthesis relaxes every path to the card's deepest one.** The LUT mapper recovers area on all paths that are shorter than the card's critical path (11.5 levels in the QR engine), so units that are 5 to 8 levels deep alone reach 8 to 9 levels in the card. The deepest paths must come down together, or the mapper be given a delay target.
 - **The QR engine is over its estimates**: 18,114 LUT4 positions against 16,000 and 47 DP16KD against 10, which brings the card to 178 of 208 block RAMs. Seeds 2 and 3 of its out-of-context run miss 102 MHz.
-- **Link and host units miss their out-of-context targets** (a third above their clocks) while clearing their real clocks: tx_link 150.5 MHz, up_tx 155.7 to 162.7 MHz, dn_rx on two seeds of three, host port 143.4 MHz against 164 and 167 MHz.
+- **The transmit links and the host port miss their out-of-context targets** (a third above their clocks) while clearing their real clocks: tx_link 153.19 to 156.20 MHz and up_tx 156.89 to 162.81 MHz against 164 MHz, host port 165.02 and 166.78 MHz against 167 MHz on seeds 1 and 2 (runs/tx-ooc-2, runs/host-ooc-2). Their worst paths end at a FIFO or reply-buffer block RAM read without the RAM's own output register (5.05 ns clock-to-output), which Yosys does not infer. Using it needs an instantiated DP16KD that the benches also simulate.
 - **Host settings across a loss of the reference** are kept (schedule, capture setting, ``L_TX``, QR mode, sigma2 and gain) and read back unchanged in `top-tb-ref`, but a settings write that a lock loss interrupts ends ABORTED and can leave a mix of old and new bits, and the bench's PLL model stops its outputs cleanly, so a glitching PLL output is untested (faults section of the specification).
 - **A relock less than about 1 us before a slot switch** can still leave a weight load of the precoder or detector waiting for good. Both give up a load once the set is dropped, but the case at the switch is not covered (runs/top-tb-3).
-- **Counters without registers and a missing PHY management port.** The TX and up-link FIFO drops, the down-link missing and late vectors and clipping have no register, and the host's calibration request register has no input on the calibration unit. The host port has no MDIO master. Writing bit 6 of ``DOMAIN_RESET`` holds eth_rx_clk in reset with no way to release it except a board reset.
+- **No PHY management port.** The host port has no MDIO master (MDC is held low, MDIO undriven). The event counters of the units and the host's calibration request now have registers (0x1018 to 0x102C, 0x4005, ``CAL_CMD``), but no committed bench reads the new counters from the real register blocks, and ``VERSION`` still reads 1.0.
 - **Gaps left in the interface note** (doc/testplan_host.rst): a single read of the capture memory during a capture, which address a frame uses while an address change waits, the ready time after a domain reset ("about 150 cycles", 160 checked) and the IPv4 version check. A frame received during the 512 ns ``ETH_RX_RESET`` pulse is lost.
 - **Listed failing check** (tests/known_misses.txt, still run by CI): the detector's over-bound load cases, whose weight loads of 65 and 66 cycles lie outside the interface's 58-cycle bound.
 - **Model checking is close to its time limit.** The one-block register model takes 286 s of the 300 s that a model is allowed (doc/spec/handoff.rst).
