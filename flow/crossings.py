@@ -203,6 +203,23 @@ class Netlist:
             if alias != name:
                 self.aliases.setdefault(name, []).append(alias)
 
+        # A placement written by nextpnr and read back keeps one name a net, so the other
+        # names of each bit are taken from the synthesized netlist when it is named.
+        if os.environ.get("CROSSINGS_NETLIST"):
+            design = json.load(open(os.environ["CROSSINGS_NETLIST"]))
+            top = next(module for module in design["modules"].values()
+                       if module.get("attributes", {}).get("top"))
+            by_bit = {}
+            for net_name, net in top["netnames"].items():
+                bits = net["bits"]
+                for index, bit in enumerate(bits):
+                    bit_name = net_name if len(bits) == 1 else f"{net_name}[{index}]"
+                    by_bit.setdefault(bit, []).append(bit_name)
+            for names in by_bit.values():
+                for name in names:
+                    known = self.aliases.setdefault(name, [])
+                    known += [other for other in names if other != name and other not in known]
+
     def constant(self, net):
         if net is None:
             return True
@@ -291,7 +308,11 @@ class Netlist:
             clocks = {ports[f"CLK{i}"].name: ports[f"CLK{i}"] for i in range(4) if ports.get(f"CLK{i}") is not None}
             inputs = [port for port in used if re.match(r"^(A|B|C)\d+$|^SIGNED|^SOURCE", port)]
             outputs = [port for port in used if re.match(r"^P\d+$", port)]
-            if not clocks:
+            registered = {stage: params.get(f"REG_{stage}_CLK", "NONE") != "NONE"
+                          for stage in ("INPUTA", "INPUTB", "PIPELINE", "OUTPUT")}
+            # A multiplier without registers is combinational, even where the packer has
+            # tied its clock pin to the clock of the other multiplier of its block.
+            if not clocks or not any(registered.values()):
                 delay = timing.largest("MULT18X18D:REGS=NONE")
                 for output in outputs:
                     self.arcs[(name, output)] = [(port, delay) for port in inputs]
@@ -301,8 +322,6 @@ class Netlist:
             # Every input and output is taken as registered on the one clock, which
             # places them in the right domain. Paths through the multiplier are not timed.
             clock = list(clocks.values())[0]
-            registered = {stage: params.get(f"REG_{stage}_CLK", "NONE") != "NONE"
-                          for stage in ("INPUTA", "INPUTB", "PIPELINE", "OUTPUT")}
             regs = "ALL" if registered["INPUTA"] and registered["OUTPUT"] else \
                 "OUTPUT" if registered["OUTPUT"] else "PIPELINE" if registered["PIPELINE"] else "INPUT"
             key = f"MULT18X18D:REGS={regs}"

@@ -5,23 +5,47 @@ cd "$(dirname "$0")/.."
 out=$1; seed=$2
 test -f "$out/mimo_top.json"
 
-# PLACE AND ROUTE
-# router1 routed 30 to 40 arcs a second on the whole card and would have taken
-# hours (runs/full-1), so the card is routed with router2.
+# PLACE
+# The placement is written out and routed in a second run, so that a router or its
+# settings can be tried again on the same placement.
+rm -f "$out/crossings.txt" "$out/mimo_top.config" "$out/placed.json"
+nextpnr-ecp5 --85k --package CABGA554 --speed 7 --placer static \
+  --lpf "${LPF:-constraints/mimo.lpf}" --seed "$seed" \
+  --json "$out/mimo_top.json" --no-route --write "$out/placed.json" \
+  --placed-svg "$out/placed.svg" -l "$out/place.log" -q
+
+# ROUTE
+# router2 does not converge on the whole card (runs/full-3, runs/full-4), so router1 is
+# the default. A router named in the placed JSON's settings overrides the command line,
+# so it is set there.
+router=${ROUTER:-router1}
+python3 - "$out/placed.json" "$router" <<'PY2'
+import json, sys
+design = json.load(open(sys.argv[1]))
+for module in design["modules"].values():
+    if "settings" in module:
+        module["settings"]["router"] = sys.argv[2]
+json.dump(design, open(sys.argv[1], "w"))
+PY2
+
 # A clock that misses its frequency makes nextpnr exit 1 after writing every output,
 # so its status is kept and the checks below still run.
-rm -f "$out/crossings.txt" "$out/mimo_top.config"
+# The placed JSON keeps one name a net, so the crossing check reads the other names from
+# the synthesized netlist.
+# nextpnr 0.11 does not apply the constraint file's clock frequencies to a design read
+# back after placement, so the routing runs at its default 12 MHz target and is not
+# timing-driven. The clock check below judges the routed Fmax against the real clocks.
 status=0
-nextpnr-ecp5 --85k --package CABGA554 --speed 7 --placer static --router router2 \
-  --lpf "${LPF:-constraints/mimo.lpf}" --seed "$seed" \
-  --json "$out/mimo_top.json" --textcfg "$out/mimo_top.config" \
-  --report "$out/report.json" --placed-svg "$out/placed.svg" -l "$out/pnr.log" -q \
-  --post-route flow/crossings.py || status=1
+CROSSINGS_NETLIST="$out/mimo_top.json" \
+nextpnr-ecp5 --85k --package CABGA554 --speed 7 --router "$router" \
+  --lpf "${LPF:-constraints/mimo.lpf}" --json "$out/placed.json" --no-pack --no-place \
+  --textcfg "$out/mimo_top.config" --report "$out/report.json" -l "$out/pnr.log" -q \
+  --write "$out/routed.json" --post-route flow/crossings.py || status=1
 test -f "$out/mimo_top.config"
 
 # CLOCK CHECK
-# nextpnr 0.11 can end normally while a clock with only a derived constraint
-# fails, so every clock is judged from the report here.
+# Every clock is judged from the report against its required frequency, because the
+# routing step's own constraint is nextpnr's default (above).
 python3 - "$out/report.json" <<'PY' || status=1
 import json, sys
 required = {
@@ -34,10 +58,10 @@ for clock, mhz in required.items():
     entry = [v for k, v in fmax.items() if k.replace("$glbnet$", "").split("$")[0] == clock]
     if not entry:
         print(f"clock {clock}: missing from the report"); failed += 1; continue
-    achieved, constraint = entry[0]["achieved"], entry[0]["constraint"]
-    ok = constraint >= mhz * 0.999 and achieved >= constraint
+    achieved = entry[0]["achieved"]
+    ok = achieved >= mhz
     failed += not ok
-    print(f"clock {clock}: {achieved:.2f} MHz at {constraint:.2f} MHz {'PASS' if ok else 'FAIL'}")
+    print(f"clock {clock}: {achieved:.2f} MHz against {mhz:.2f} MHz {'PASS' if ok else 'FAIL'}")
 for clock in fmax:
     if clock.replace("$glbnet$", "").split("$")[0] not in required:
         print(f"clock {clock}: not in the required list"); failed += 1

@@ -22,7 +22,7 @@ Production image of a 16-antenna, six-user TDD massive MIMO baseband card on one
 | `make test` | lint, model tests, unit benches, top-level benches, whole-design synthesis and packing. This is what `.ci/run` calls, followed by the planted-fault run | about 10 minutes on 15 cores (runs/ci-2) |
 | `make model` | the Murphi models of the bank handoff and their planted faults (rumur from apt, C compiled with `-O2 -mcx16`) | about 10 minutes |
 | `make full` | full-size place and route on four seeds with ecppack, the long bench variants and the out-of-context runs | hours |
-| `make top-full` | the full-size run alone: synthesis, then place, route, clock and crossing checks and ecppack on four seeds side by side | hours |
+| `make top-full` | the full-size run alone: synthesis, then placement, routing of the written placement with router1, clock and crossing checks and ecppack on four seeds side by side | more than three hours; seeds 1 to 3 may not finish (runs/full-4) |
 | `make coverage`, `make gate-smoke` | line coverage of the whole-card bench, and the smoke bench on the synthesized netlist (both part of `make full`) | 4 and 14 minutes |
 
 `bash .ci/run` installs what the checks use (pytest) and checks that the tools are on the path: Yosys with `read_slang`, nextpnr-ecp5, ecppack, Verilator, Icarus and Python with NumPy.
@@ -47,11 +47,11 @@ Figures below come from the runs named beside them. Each run record names the co
 | Precoder LUT cost | about 9,000 LUT4, part onto multipliers above 10,000 | 10,128 LUT4 with 24 MULT18X18D | runs/units-ooc-1 | over |
 | Link units out of context (lane_clk, rx_sclk, dn_sclk) | 164 MHz | rx_link 176.52/171.32/181.26 MHz, dn_rx 188.39/189.11/186.57 MHz; tx_link 156.20/155.26/153.19 MHz, up_tx 162.81/157.26/156.89 MHz on seeds 1 to 3 | runs/tx-ooc-2 | rx_link and dn_rx met, tx_link and up_tx missed |
 | Host port out of context (sys_clk) | 167 MHz | 165.02/166.78/167.03 MHz on seeds 1 to 3 | runs/host-ooc-2 | missed on seeds 1 and 2 by 1.2% and 0.1% |
-| Whole card at full size | every clock, hold, four seeds | fits (63,957 LUT4, 76%), placed on four seeds; router2 did not converge | runs/full-3 | missed |
+| Whole card at full size | every clock, hold, four seeds | routed on seed 4 with router1 (routing not timing-driven): qr_clk 85.70, rx_sclk 125.23, dn_sclk 146.91, eth_rx_clk 203.29, ref_clk 188.57 MHz met; core_clk 59.36 against 92.16, sys_clk 115.43 against 125, lane_clk 122.71 against 122.88 MHz missed; bitstream packs; seeds 1 to 3 slowed to minutes per thousand arcs and were stopped; no hold figure | runs/full-4 | missed |
 | Line coverage of the top-level bench | 90% | 94.4% of 5,968 lines | doc/coverage.rst | met |
 | Smoke test on the synthesized netlist | passes | port trace identical to the RTL over 1 ms | doc/coverage.rst | met |
 | Four-state run after reset | no unknown control output | 12 passed, 0 failed; fails on a register without reset | `top-smoke`, `top-smoke-x` | met |
-| Clock crossings listed and bounded after routing | every crossing | all 2,330 endpoints recognised unrouted (runs/ci-2, `synth-pack`); routed bounds only on unit runs | doc/clocks.rst | open at full size |
+| Clock crossings listed and bounded after routing | every crossing | routed seed 4: 1,487 endpoints recognised and within bound, 866 not recognised by the checker (fixed since; 0 of 2,330 unrecognised on the same placement unrouted) | runs/full-4 | open at full size |
 | External interface timing budgets | every interface | written, every figure assumed | doc/io_timing.rst | written |
 
 
@@ -59,7 +59,7 @@ Figures below come from the runs named beside them. Each run record names the co
 
 Each item is also in the specification or run record that it names.
 
-- **The whole card does not route.** After the QR engine was narrowed the card synthesizes to 63,957 LUT4 positions (76%) and 178 DP16KD and places on every seed, but router2 stalls at 27,000 to 63,000 overused wires after 6 to 14 iterations (runs/full-3). The congestion is spread over the die, and the most congested nets are control nets that fan out to every MAC of the detector (``mul_first``, ``mul_valid``, ``issue_antenna``), the reset nets and ``timing_first``. The placer's estimates miss core_clk by about half (40 to 53 MHz against 92.16 MHz), and lane_clk, sys_clk and qr_clk also miss. No routed Fmax, hold figure or bitstream of the card exists yet.
+- **The whole card misses core_clk, sys_clk and lane_clk at full size, and routes on one seed only.** router2 never converges (about 30,000 overused wires at best, with three quarters of the short wires in use). router1 routed seed 4 in 199 minutes only with the routing not timing-driven, and slowed to minutes per thousand arcs on seeds 1 to 3 and on seed 4 with the real frequencies, where it was stopped (runs/full-4). core_clk reaches 59.36 MHz: the calibration's coefficient table, read from block RAM without its output register, feeds the correction's table select and combinational multiplier in one cycle across half the die. sys_clk (115.43 MHz) and lane_clk (122.71 MHz) miss on long routes. The card needs fewer or shorter connections before it can route with timing. No hold figure exists.
 - **Synthesis relaxes every path to the card's deepest one.** The LUT mapper recovers area on all paths that are shorter than the card's critical path (11.5 levels in the QR engine), so units that are 5 to 8 levels deep alone reach 8 to 9 levels in the card. The deepest paths must come down together, or the mapper be given a delay target.
 - **The QR engine is over its estimates**: 18,114 LUT4 positions against 16,000 and 47 DP16KD against 10, which brings the card to 178 of 208 block RAMs. Seeds 2 and 3 of its out-of-context run miss 102 MHz.
 - **The transmit links and the host port miss their out-of-context targets** (a third above their clocks) while clearing their real clocks: tx_link 153.19 to 156.20 MHz and up_tx 156.89 to 162.81 MHz against 164 MHz, host port 165.02 and 166.78 MHz against 167 MHz on seeds 1 and 2 (runs/tx-ooc-2, runs/host-ooc-2). Their worst paths end at a FIFO or reply-buffer block RAM read without the RAM's own output register (5.05 ns clock-to-output), which Yosys does not infer. Using it needs an instantiated DP16KD that the benches also simulate.
