@@ -125,7 +125,7 @@ The correction writes each subcarrier's samples into three banks of LUT RAM in t
 
 Soft mute zeroes the data samples of a slot whose frozen table is not valid, whose weights are zero (no valid set), or while ``host_mute`` or a drop of ``cal_valid`` is present. ``tx_muted`` is the OR of the same sources for the current slot. The correction has no port for the weight set and learns of a missing set from ``sum_zero``, so that source raises ``tx_muted`` in the cycle after the slot's first sum, before any data word of the slot leaves, and holds it until the next ``pre_slot_start``.
 
-``host_mute`` and ``cal_valid`` act on ``tx_muted`` at once and on each sum as it enters the correction, so words already in the pipeline are sent as computed. A group's words leave 10 to 25 cycles after its last sum, and the precoder sends the 16 sums of a group in consecutive cycles. Every data word that leaves 35 or more cycles after ``cal_valid`` falls or ``host_mute`` rises is therefore zero. In run mac-tb-1 of the unit testbench the last unmuted word left 32 cycles after the fall.
+``host_mute`` and ``cal_valid`` act on ``tx_muted`` at once and on each sum as it enters the correction, so words already in the pipeline are sent as computed. A group's words leave 11 to 26 cycles after its last sum, and the precoder sends the 16 sums of a group in consecutive cycles. Every data word that leaves 36 or more cycles after ``cal_valid`` falls or ``host_mute`` rises is therefore zero. In run mac-tb-1 of the unit testbench, one register stage earlier, the last unmuted word left 32 cycles after the fall. The stage since added registers the coefficient table's word on its way from the calibration unit's block RAM into the c_m b multipliers, because that path set the card's core_clk limit in runs/full-4.
 
 Calibration pilots are generated here too and pass soft mute, as the calibration section describes. The pilot words of a calibration slot are paced at 35 of every 36 cycles from ``pre_slot_start``, which is the TX link's average rate (44,800 words in 46,080 cycles), and data words have priority over them.
 

@@ -110,6 +110,33 @@ module mac_correction (
     s1_shift    <= 7'(set_exponent[sel]) - 7'd4 - 7'(sum_exp);
   end
 
+  // STAGE 1B: TABLE WORD
+  // The table word comes from a block RAM of the calibration unit, which sits apart from
+  // the multipliers, so it is registered before them.
+  logic               t_valid, t_first, t_mute;
+  logic [3:0]         t_antenna;
+  logic [119:0]       t_data;
+  logic [11:0]        t_group;
+  logic [2:0]         t_present;
+  logic [4:0]         t_slot;
+  logic [16:0]        t_mantissa;
+  logic signed [6:0]  t_shift;
+  logic [23:0]        t_table;
+
+  always_ff @(posedge clk) begin
+    t_valid    <= s1_valid && !rst;
+    t_first    <= s1_first;
+    t_antenna  <= s1_antenna;
+    t_data     <= s1_data;
+    t_group    <= s1_group;
+    t_present  <= s1_present;
+    t_slot     <= s1_slot;
+    t_mute     <= s1_mute;
+    t_mantissa <= s1_mantissa;
+    t_shift    <= s1_shift;
+    t_table    <= tab_data;
+  end
+
   // STAGE 2: c_m b ON TWO MULTIPLIERS
   logic               s2_valid, s2_first, s2_mute;
   logic [3:0]         s2_antenna;
@@ -121,17 +148,17 @@ module mac_correction (
   logic signed [29:0] s2_cb_i, s2_cb_q;
 
   always_ff @(posedge clk) begin
-    s2_valid   <= s1_valid && !rst;
-    s2_first   <= s1_first;
-    s2_antenna <= s1_antenna;
-    s2_data    <= s1_data;
-    s2_group   <= s1_group;
-    s2_present <= s1_present;
-    s2_slot    <= s1_slot;
-    s2_mute    <= s1_mute;
-    s2_shift   <= (s1_shift < 0) ? 6'd0 : 6'(s1_shift);
-    s2_cb_i    <= 30'(signed'({1'b0, s1_mantissa}) * signed'(tab_data[23:12]));
-    s2_cb_q    <= 30'(signed'({1'b0, s1_mantissa}) * signed'(tab_data[11:0]));
+    s2_valid   <= t_valid && !rst;
+    s2_first   <= t_first;
+    s2_antenna <= t_antenna;
+    s2_data    <= t_data;
+    s2_group   <= t_group;
+    s2_present <= t_present;
+    s2_slot    <= t_slot;
+    s2_mute    <= t_mute;
+    s2_shift   <= (t_shift < 0) ? 6'd0 : 6'(t_shift);
+    s2_cb_i    <= 30'(signed'({1'b0, t_mantissa}) * signed'(t_table[23:12]));
+    s2_cb_q    <= 30'(signed'({1'b0, t_mantissa}) * signed'(t_table[11:0]));
   end
 
   // STAGE 3: ROUNDING HALF
