@@ -59,7 +59,7 @@ Figures below come from the runs named beside them. Each run record names the co
 
 Each item is also in the specification or run record that it names.
 
-- **The whole card misses core_clk, sys_clk and lane_clk at full size, and routes on one seed only.** router2 never converges (about 30,000 overused wires at best, with three quarters of the short wires in use). router1 routed seed 4 in 199 minutes only with the routing not timing-driven, and slowed to minutes per thousand arcs on seeds 1 to 3 and on seed 4 with the real frequencies, where it was stopped (runs/full-4). core_clk reaches 59.36 MHz: the calibration's coefficient table, read from block RAM without its output register, feeds the correction's table select and combinational multiplier in one cycle across half the die. sys_clk (115.43 MHz) and lane_clk (122.71 MHz) miss on long routes. The card needs fewer or shorter connections before it can route with timing. No hold figure exists.
+- **The whole card misses core_clk, sys_clk and lane_clk at full size, and routes on one seed only.** router2 never converges (about 30,000 overused wires at best, with three quarters of the short wires in use). router1 routed seed 4 in 199 minutes only with the routing not timing-driven, and slowed to minutes per thousand arcs on seeds 1 to 3 and on seed 4 with the real frequencies, where it was stopped (runs/full-4). core_clk reaches 59.36 MHz: the calibration's coefficient table, read from block RAM without its output register, feeds the correction's table select and combinational multiplier in one cycle across half the die. The correction now registers the table word first (commit dc63f9f), which has not been placed at full size yet. sys_clk (115.43 MHz) and lane_clk (122.71 MHz) miss on long routes. The card needs fewer or shorter connections before it can route with timing. No hold figure exists.
 - **Synthesis relaxes every path to the card's deepest one.** The LUT mapper recovers area on all paths that are shorter than the card's critical path (11.5 levels in the QR engine), so units that are 5 to 8 levels deep alone reach 8 to 9 levels in the card. The deepest paths must come down together, or the mapper be given a delay target.
 - **The QR engine is over its estimates**: 18,114 LUT4 positions against 16,000 and 47 DP16KD against 10, which brings the card to 178 of 208 block RAMs. Seeds 2 and 3 of its out-of-context run miss 102 MHz.
 - **The transmit links and the host port miss their out-of-context targets** (a third above their clocks) while clearing their real clocks: tx_link 153.19 to 156.20 MHz and up_tx 156.89 to 162.81 MHz against 164 MHz, host port 165.02 and 166.78 MHz against 167 MHz on seeds 1 and 2 (runs/tx-ooc-2, runs/host-ooc-2). Their worst paths end at a FIFO or reply-buffer block RAM read without the RAM's own output register (5.05 ns clock-to-output), which Yosys does not infer. Using it needs an instantiated DP16KD that the benches also simulate.
