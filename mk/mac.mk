@@ -5,7 +5,7 @@ MAC_RTL := rtl/mac/mac_mult.sv rtl/mac/mac_weight_cache.sv rtl/mac/mac_detector.
 	rtl/mac/mac_calibration.sv rtl/link/qam_map.sv
 MAC_TOPS := mac_detector mac_precoder mac_correction mac_scale mac_calibration
 
-.PHONY: mac-model mac-lint mac-ooc
+.PHONY: mac-model mac-lint mac-ooc mac-sat-proof
 
 mac-model:
 	mkdir -p $(MAC_BUILD)
@@ -34,8 +34,20 @@ mac-ooc:
 		rtl/mac/mac_weight_cache.sv rtl/mac/mac_detector.sv
 	flow/ooc.sh mac_precoder 123 $(MAC_BUILD)/ooc/precoder 1 $(MAC_CELLS) rtl/mac/mac_mult.sv \
 		rtl/mac/mac_weight_cache.sv rtl/mac/mac_precoder.sv rtl/link/qam_map.sv
-	flow/ooc.sh mac_correction 123 $(MAC_BUILD)/ooc/correction 1 rtl/mac/mac_correction.sv
+	flow/ooc.sh mac_correction 123 $(MAC_BUILD)/ooc/correction 1 $(MAC_CELLS) rtl/mac/mac_mult.sv \
+		rtl/mac/mac_correction.sv
 	flow/ooc.sh mac_calibration 123 $(MAC_BUILD)/ooc/calibration 1 rtl/mac/mac_calibration.sv
 
-TEST_TARGETS += mac-model mac-lint
+# The correction's saturation rewrite, proven for all inputs; a wrong bound must fail.
+mac-sat-proof:
+	mkdir -p $(MAC_BUILD)/sat-proof
+	yosys -q -l $(MAC_BUILD)/sat-proof/good.log -p "read_slang tests/mac/sat_equivalence.sv --top sat_equivalence; \
+		proc; flatten; opt; sat -prove ok 1 -verify"
+	grep -q 'SAT proof finished - no model found: SUCCESS!' $(MAC_BUILD)/sat-proof/good.log
+	if yosys -q -l $(MAC_BUILD)/sat-proof/bad.log -p "read_slang -D BAD_BOUND tests/mac/sat_equivalence.sv \
+		--top sat_equivalence; proc; flatten; opt; sat -prove ok 1 -verify"; then \
+		echo "mac-sat-proof: the wrong bound was proven"; exit 1; \
+	else echo "mac-sat-proof: the wrong bound failed as it must"; fi
+
+TEST_TARGETS += mac-model mac-lint mac-sat-proof
 FULL_TARGETS += mac-ooc

@@ -190,40 +190,62 @@ module mac_correction (
   // STAGE 4: SHIFT
   logic               sh_valid, sh_first, sh_mute;
   logic [3:0]         sh_antenna;
-  logic [119:0]       sh_data;
   logic [11:0]        sh_group;
   logic [2:0]         sh_present;
   logic [4:0]         sh_slot;
-  logic signed [45:0] sh_cb_i, sh_cb_q;
+  logic signed [17:0] sh_cb_i, sh_cb_q;   // low bits of the shifted value
+  logic               sh_over_i, sh_over_q, sh_under_i, sh_under_q;
+  logic signed [17:0] sh_r_i [3], sh_r_q [3];
+  logic [2:0]         sh_reduced;
 
   always_ff @(posedge clk) begin
+    for (int sc = 0; sc < 3; sc++) begin
+      // s is reduced by 4 when a part reaches 2^17, and the product is shifted back later
+      logic signed [19:0] si, sq;
+      logic               reduced;
+      si = s3_data[40*sc + 20 +: 20];
+      sq = s3_data[40*sc +: 20];
+      reduced = si >= 20'sd131072 || si <= -20'sd131072 || sq >= 20'sd131072 || sq <= -20'sd131072;
+      sh_reduced[sc] <= reduced;
+      sh_r_i[sc]     <= reduced ? 18'((si + 20'sd2) >>> 2) : 18'(si);
+      sh_r_q[sc]     <= reduced ? 18'((sq + 20'sd2) >>> 2) : 18'(sq);
+    end
     sh_valid   <= s3_valid && !rst;
     sh_first   <= s3_first;
     sh_antenna <= s3_antenna;
-    sh_data    <= s3_data;
     sh_group   <= s3_group;
     sh_present <= s3_present;
     sh_slot    <= s3_slot;
     sh_mute    <= s3_mute;
-    sh_cb_i    <= s3_cb_i >>> s3_shift;
-    sh_cb_q    <= s3_cb_q >>> s3_shift;
+    sh_cb_i    <= 18'(s3_cb_i >>> s3_shift);
+    sh_cb_q    <= 18'(s3_cb_q >>> s3_shift);
+    // Saturation of the shifted value, decided beside the shift: x >>> s is above
+    // 2^17 - 1 exactly when x >= 2^17 2^s, and below -2^17 exactly when x < -2^17 2^s.
+    // A shift of 29 or more leaves every 46-bit x inside the 18-bit range.
+    sh_over_i  <= s3_shift < 6'd29 && 48'(s3_cb_i) >= (48'sd131072 <<< s3_shift);
+    sh_over_q  <= s3_shift < 6'd29 && 48'(s3_cb_q) >= (48'sd131072 <<< s3_shift);
+    sh_under_i <= s3_shift < 6'd29 && 48'(s3_cb_i) < -(48'sd131072 <<< s3_shift);
+    sh_under_q <= s3_shift < 6'd29 && 48'(s3_cb_q) < -(48'sd131072 <<< s3_shift);
   end
 
   // STAGE 5: SATURATE, REDUCE THE SUMS
-  function automatic logic signed [17:0] sat18(input logic signed [45:0] value);
-    if (value > 46'sd131071)       return 18'sd131071;
-    else if (value < -46'sd131072) return -18'sd131072;
-    else                           return 18'(value);
-  endfunction
-
   logic               s4_valid, s4_first, s4_mute;
   logic [3:0]         s4_antenna;
   logic [11:0]        s4_group;
   logic [2:0]         s4_present;
   logic [4:0]         s4_slot;
-  logic signed [17:0] s4_cb_i, s4_cb_q;
-  logic signed [17:0] s4_r_i [3], s4_r_q [3];
   logic [2:0]         s4_reduced;
+
+  // The multiplier operands go straight into the input registers of the twelve
+  // MULT18X18D (mac_mult), which stand in for the stage 5 operand registers, and the
+  // products come out of the multipliers' own output registers in stage 6. So neither
+  // the route to a multiplier nor the one from it is in series with the multiplier.
+  logic signed [17:0] op_cb_i, op_cb_q;
+
+  always_comb begin
+    op_cb_i = sh_over_i ? 18'sd131071 : sh_under_i ? -18'sd131072 : sh_cb_i;
+    op_cb_q = sh_over_q ? 18'sd131071 : sh_under_q ? -18'sd131072 : sh_cb_q;
+  end
 
   always_ff @(posedge clk) begin
     s4_valid   <= sh_valid && !rst;
@@ -233,19 +255,7 @@ module mac_correction (
     s4_present <= sh_present;
     s4_slot    <= sh_slot;
     s4_mute    <= sh_mute;
-    s4_cb_i    <= sat18(sh_cb_i);
-    s4_cb_q    <= sat18(sh_cb_q);
-    for (int sc = 0; sc < 3; sc++) begin
-      // s is reduced by 4 when a part reaches 2^17, and the product is shifted back later
-      logic signed [19:0] si, sq;
-      logic               reduced;
-      si = sh_data[40*sc + 20 +: 20];
-      sq = sh_data[40*sc +: 20];
-      reduced = si >= 20'sd131072 || si <= -20'sd131072 || sq >= 20'sd131072 || sq <= -20'sd131072;
-      s4_reduced[sc] <= reduced;
-      s4_r_i[sc]   <= reduced ? 18'((si + 20'sd2) >>> 2) : 18'(si);
-      s4_r_q[sc]   <= reduced ? 18'((sq + 20'sd2) >>> 2) : 18'(sq);
-    end
+    s4_reduced <= sh_reduced;
   end
 
   // STAGE 6: cb s' ON TWELVE MULTIPLIERS
@@ -266,12 +276,13 @@ module mac_correction (
     s5_slot    <= s4_slot;
     s5_mute    <= s4_mute;
     s5_reduced   <= s4_reduced;
-    for (int sc = 0; sc < 3; sc++) begin
-      p_ii[sc] <= s4_cb_i * s4_r_i[sc];
-      p_qq[sc] <= s4_cb_q * s4_r_q[sc];
-      p_iq[sc] <= s4_cb_i * s4_r_q[sc];
-      p_qi[sc] <= s4_cb_q * s4_r_i[sc];
-    end
+  end
+
+  for (genvar sc = 0; sc < 3; sc++) begin : g_cbs
+    mac_mult u_ii (.clk, .a(op_cb_i), .b(sh_r_i[sc]), .p(p_ii[sc]));
+    mac_mult u_qq (.clk, .a(op_cb_q), .b(sh_r_q[sc]), .p(p_qq[sc]));
+    mac_mult u_iq (.clk, .a(op_cb_i), .b(sh_r_q[sc]), .p(p_iq[sc]));
+    mac_mult u_qi (.clk, .a(op_cb_q), .b(sh_r_i[sc]), .p(p_qi[sc]));
   end
 
   // STAGE 7: ROUND TO 12 BITS

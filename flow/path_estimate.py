@@ -1,0 +1,64 @@
+# nextpnr --run script: the worst register-to-register paths of every clock of a placed
+# or routed design, for finding the paths to fix before the design is routed.
+#
+# usage: nextpnr-ecp5 ... --json placed.json --no-pack --no-place --no-route -l DIR/log \
+#            --run flow/path_estimate.py        (writes DIR/paths.txt)
+#
+# Net delays are nextpnr's own (getNetinfoRouteDelay: the routed delay of a routed net,
+# the placer's estimate otherwise) and cell delays come from the Trellis speed-grade
+# database through the timing graph of flow/crossings.py, so clock-to-out, setup and
+# logic match nextpnr's path reports. Paths through a registered multiplier are not
+# timed, as in the crossing check. Only paths whose source and sink share a clock are
+# listed. An estimate, not a sign-off figure: nextpnr's own analysis after routing is.
+import os
+import sys
+
+sys.path.insert(0, os.path.join(os.getcwd(), "flow"))
+import crossings as cx  # noqa: E402
+
+WORST = int(os.environ.get("PATHS_WORST", "12"))
+
+options = cx.command_line()
+out_dir = cx.output_dir(options)
+periods, _ = cx.clock_periods(options)
+timing = cx.CellTiming(options.get("--speed", ["6"])[0])
+netlist = cx.Netlist(ctx, timing, True)
+analysis = cx.Analysis(netlist)
+if netlist.unparsed:
+    raise SystemExit("path_estimate: unparsed cells: " + "; ".join(netlist.unparsed[:5]))
+
+by_clock = {}
+for (cell, pin), (clock_net, setup) in netlist.sinks.items():
+    net = netlist.ports[cell][pin]
+    if net is None or net.driver.cell is None:
+        continue
+    clock = analysis.clock(clock_net)
+    arrival = analysis.arrival(net).get(clock)
+    if arrival is None:
+        continue
+    route = netlist.route.get((net.name, cell, pin), 0.0)
+    total = arrival.total + route + (setup or 0.0)
+    by_clock.setdefault(clock, []).append(
+        (total, arrival.levels, arrival.route + route, arrival.logic, arrival.source, f"{cell}.{pin}"))
+
+lines = []
+for clock in sorted(by_clock):
+    rows = sorted(by_clock[clock], reverse=True)
+    period = periods.get(clock)
+    target = f"{1000.0 / period:.2f} MHz required" if period else "no required frequency"
+    lines.append(f"clock {clock}: {len(rows)} endpoints, worst {rows[0][0]:.2f} ns = "
+                 f"{1000.0 / rows[0][0]:.2f} MHz, {target}")
+    seen = set()
+    shown = 0
+    for total, levels, route, logic, source, sink in rows:
+        key = (source.rsplit(".", 1)[0][:60], sink.rsplit(".", 1)[0][:60])
+        if key in seen:
+            continue
+        seen.add(key)
+        lines.append(f"  {total:6.2f} ns  {levels:2d} levels  route {route:5.2f}  logic {logic:5.2f}  {source} -> {sink}")
+        shown += 1
+        if shown == WORST:
+            break
+with open(os.path.join(out_dir, "paths.txt"), "w") as handle:
+    handle.write("\n".join(lines) + "\n")
+print("\n".join(lines))
