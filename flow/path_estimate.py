@@ -11,6 +11,7 @@
 # timed, as in the crossing check. Only paths whose source and sink share a clock are
 # listed. An estimate, not a sign-off figure: nextpnr's own analysis after routing is.
 import os
+import re
 import sys
 
 sys.path.insert(0, os.path.join(os.getcwd(), "flow"))
@@ -41,6 +42,16 @@ for (cell, pin), (clock_net, setup) in netlist.sinks.items():
     by_clock.setdefault(clock, []).append(
         (total, arrival.levels, arrival.route + route, arrival.logic, arrival.source, f"{cell}.{pin}"))
 
+def register(pin):
+    """The RTL register of a cell pin: the cell name up to its first mapped-cell suffix."""
+    return re.split(r"_(?:TRELLIS|LUT4|CCU2C|MULT18X18D|DP16KD)", pin.rsplit(".", 1)[0])[0]
+
+
+def unit(pin):
+    parts = pin.split(".")
+    return ".".join(parts[:2]) if parts[0] == "u_core" and len(parts) > 2 else parts[0].split("_TRELLIS")[0]
+
+
 lines = []
 for clock in sorted(by_clock):
     rows = sorted(by_clock[clock], reverse=True)
@@ -51,7 +62,7 @@ for clock in sorted(by_clock):
     seen = set()
     shown = 0
     for total, levels, route, logic, source, sink in rows:
-        key = (source.rsplit(".", 1)[0][:60], sink.rsplit(".", 1)[0][:60])
+        key = (register(source), register(sink))
         if key in seen:
             continue
         seen.add(key)
@@ -59,6 +70,14 @@ for clock in sorted(by_clock):
         shown += 1
         if shown == WORST:
             break
+    if period:
+        over = {}
+        for total, _, _, _, source, sink in rows:
+            if total > period:
+                pair = (unit(source), unit(sink))
+                over[pair] = over.get(pair, 0) + 1
+        for (source_unit, sink_unit), count in sorted(over.items(), key=lambda item: -item[1])[:WORST]:
+            lines.append(f"  over {1000.0 / period:.2f} MHz: {count:6d} endpoints  {source_unit} -> {sink_unit}")
 with open(os.path.join(out_dir, "paths.txt"), "w") as handle:
     handle.write("\n".join(lines) + "\n")
 print("\n".join(lines))

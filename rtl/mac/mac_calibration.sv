@@ -67,7 +67,9 @@ module mac_calibration (
   logic [4:0]  capture_slot;              // slot of the running capture
   logic        capture_cut;               // the running capture was cut by a gap
 
-  assign fault     = rf_relock || ref_lost;
+  // Registered here, one cycle after the relock or the loss of the reference, because
+  // fault clears most of this unit and its sources sit in the RX link and the top level.
+  always_ff @(posedge clk) fault <= !rst && (rf_relock || ref_lost);
   assign cal_valid = table_valid;
 
   always_ff @(posedge clk) begin

@@ -157,9 +157,23 @@ module mac_correction (
     s2_slot    <= t_slot;
     s2_mute    <= t_mute;
     s2_shift   <= (t_shift < 0) ? 6'd0 : 6'(t_shift);
-    s2_cb_i    <= 30'(signed'({1'b0, t_mantissa}) * signed'(t_table[23:12]));
-    s2_cb_q    <= 30'(signed'({1'b0, t_mantissa}) * signed'(t_table[11:0]));
   end
+
+  // The products leave from the multipliers' output registers, so the route to the
+  // rounding stage is not in series with the multiplier.
+  // The product of a 17-bit magnitude and a 12-bit signed part fits 30 bits; the top six
+  // bits repeat the sign.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic signed [35:0] cb_i_full, cb_q_full;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  mac_mult #(.INPUT_REGS(1'b0)) u_cb_i (
+      .clk, .a(18'({1'b0, t_mantissa})), .b(18'(signed'(t_table[23:12]))), .p(cb_i_full));
+  mac_mult #(.INPUT_REGS(1'b0)) u_cb_q (
+      .clk, .a(18'({1'b0, t_mantissa})), .b(18'(signed'(t_table[11:0]))), .p(cb_q_full));
+
+  assign s2_cb_i = 30'(cb_i_full);
+  assign s2_cb_q = 30'(cb_q_full);
 
   // STAGE 3: ROUNDING HALF
   logic               s3_valid, s3_first, s3_mute;
@@ -224,8 +238,8 @@ module mac_correction (
     // A shift of 29 or more leaves every 46-bit x inside the 18-bit range.
     sh_over_i  <= s3_shift < 6'd29 && 48'(s3_cb_i) >= (48'sd131072 <<< s3_shift);
     sh_over_q  <= s3_shift < 6'd29 && 48'(s3_cb_q) >= (48'sd131072 <<< s3_shift);
-    sh_under_i <= s3_shift < 6'd29 && 48'(s3_cb_i) < -(48'sd131072 <<< s3_shift);
-    sh_under_q <= s3_shift < 6'd29 && 48'(s3_cb_q) < -(48'sd131072 <<< s3_shift);
+    sh_under_i <= s3_shift < 6'd29 && 48'(s3_cb_i) < (-48'sd131072 <<< s3_shift);
+    sh_under_q <= s3_shift < 6'd29 && 48'(s3_cb_q) < (-48'sd131072 <<< s3_shift);
   end
 
   // STAGE 5: SATURATE, REDUCE THE SUMS

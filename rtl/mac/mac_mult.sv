@@ -1,17 +1,20 @@
-// Signed 18 x 18 product on one MULT18X18D with its input and output registers.
-module mac_mult (
+// Signed 18 x 18 product on one MULT18X18D with its output register and, with
+// INPUT_REGS = 1, its input registers.
+module mac_mult #(
+  parameter bit INPUT_REGS = 1'b1
+) (
   input  logic               clk,
   input  logic signed [17:0] a,
   input  logic signed [17:0] b,
-  output logic signed [35:0] p           // two cycles after a and b
+  output logic signed [35:0] p           // two cycles after a and b, one without input registers
 );
 
 `ifdef SYNTHESIS
   // The DSP's own registers hold the operands and the product, so the multiplier's delay is
   // not in series with routing on either side.
   MULT18X18D #(
-    .REG_INPUTA_CLK ("CLK0"),
-    .REG_INPUTB_CLK ("CLK0"),
+    .REG_INPUTA_CLK (INPUT_REGS ? "CLK0" : "NONE"),
+    .REG_INPUTB_CLK (INPUT_REGS ? "CLK0" : "NONE"),
     .REG_OUTPUT_CLK ("CLK0"),
     .GSR            ("DISABLED"),
     .RESETMODE      ("SYNC")
@@ -33,11 +36,16 @@ module mac_mult (
   );
 `else
   logic signed [17:0] a_q, b_q;
-  always_ff @(posedge clk) begin
-    a_q <= a;
-    b_q <= b;
-    p   <= a_q * b_q;
+  if (INPUT_REGS) begin : g_input_regs
+    always_ff @(posedge clk) begin
+      a_q <= a;
+      b_q <= b;
+    end
+  end else begin : g_no_input_regs
+    assign a_q = a;
+    assign b_q = b;
   end
+  always_ff @(posedge clk) p <= a_q * b_q;
 `endif
 
 endmodule

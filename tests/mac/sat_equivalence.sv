@@ -22,7 +22,7 @@ module sat_equivalence (input logic signed [45:0] x, input logic [5:0] s, output
 `else
     over   = s < 6'd29 && 48'(x) >= (48'sd131072 <<< s);
 `endif
-    under  = s < 6'd29 && 48'(x) < -(48'sd131072 <<< s);
+    under  = s < 6'd29 && 48'(x) < (-48'sd131072 <<< s);
     sat_new  = over ? 18'sd131071 : under ? -18'sd131072 : low;
     ok     = sat_old == sat_new;
   end
