@@ -18,6 +18,7 @@ sys.path.insert(0, os.path.join(os.getcwd(), "flow"))
 import crossings as cx  # noqa: E402
 
 WORST = int(os.environ.get("PATHS_WORST", "12"))
+TRACE = int(os.environ.get("PATHS_TRACE", "0"))    # worst paths a clock traced cell by cell
 
 options = cx.command_line()
 out_dir = cx.output_dir(options)
@@ -42,14 +43,49 @@ for (cell, pin), (clock_net, setup) in netlist.sinks.items():
     by_clock.setdefault(clock, []).append(
         (total, arrival.levels, arrival.route + route, arrival.logic, arrival.source, f"{cell}.{pin}"))
 
+def location(cell_name):
+    bel = ctx.cells[cell_name].bel
+    return str(bel).split("/")[0:2] if bel is not None else ["?", "?"]
+
+
+def trace(clock, net):
+    """The worst path into net, driver by driver, as (pin, arrival, location) lines."""
+    steps = []
+    for _ in range(400):
+        cell = net.driver.cell
+        arrival = analysis.memo.get(net.name, {}).get(clock)
+        if cell is None or arrival is None:
+            break
+        x, y = location(cell.name)
+        steps.append(f"      {arrival.total:6.2f}  {cell.name}.{net.driver.port} ({x},{y})")
+        arcs = netlist.arcs.get((cell.name, net.driver.port), [])
+        best = None
+        for pin, delay in arcs:
+            source = netlist.ports[cell.name].get(pin)
+            if source is None:
+                continue
+            before = analysis.memo.get(source.name, {}).get(clock)
+            if before is None:
+                continue
+            total = before.total + netlist.route.get((source.name, cell.name, pin), 0.0) + delay
+            if best is None or total > best[0]:
+                best = (total, source)
+        if best is None:
+            break
+        net = best[1]
+    return list(reversed(steps))
+
+
 def register(pin):
     """The RTL register of a cell pin: the cell name up to its first mapped-cell suffix."""
     return re.split(r"_(?:TRELLIS|LUT4|CCU2C|MULT18X18D|DP16KD)", pin.rsplit(".", 1)[0])[0]
 
 
 def unit(pin):
-    parts = pin.split(".")
-    return ".".join(parts[:2]) if parts[0] == "u_core" and len(parts) > 2 else parts[0].split("_TRELLIS")[0]
+    """The RTL file of a cell, from its source attribute: Yosys names many flip-flops after
+    a net of another unit, so the cell name is not a reliable guide."""
+    cell = pin.rsplit(".", 1)[0]
+    return netlist.files.get(cell) or cell.split("_TRELLIS")[0]
 
 
 lines = []
@@ -66,7 +102,13 @@ for clock in sorted(by_clock):
         if key in seen:
             continue
         seen.add(key)
-        lines.append(f"  {total:6.2f} ns  {levels:2d} levels  route {route:5.2f}  logic {logic:5.2f}  {source} -> {sink}")
+        lines.append(f"  {total:6.2f} ns  {levels:2d} levels  route {route:5.2f}  logic {logic:5.2f}  {source} -> {sink}"
+                     f"  [{unit(source)} -> {unit(sink)}]")
+        if shown < TRACE:
+            cell, pin = sink.rsplit(".", 1)
+            lines += trace(clock, netlist.ports[cell][pin])
+            x, y = location(cell)
+            lines.append(f"      {total:6.2f}  {sink} ({x},{y})")
         shown += 1
         if shown == WORST:
             break

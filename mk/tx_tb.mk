@@ -108,3 +108,19 @@ tx-tb-cases:
 
 TEST_TARGETS += $(TX_TB_TARGETS)
 FULL_TARGETS += tx-tb-faults
+
+# The release's hold check on pre_slot must stop a run in which pre_slot changes at the
+# slot start, and stay quiet otherwise.
+release-hold-selftest:
+	mkdir -p $(TX_TB_BUILD)/release_hold
+	iverilog -g2012 -s tb_release_hold -o $(TX_TB_BUILD)/release_hold/tb.vvp \
+		rtl/link/dn_rx_release.sv tests/tx/tb_release_hold.sv
+	vvp -n $(TX_TB_BUILD)/release_hold/tb.vvp | tee $(TX_TB_BUILD)/release_hold/good.log
+	grep -q 'ended without the check' $(TX_TB_BUILD)/release_hold/good.log
+	! vvp -n $(TX_TB_BUILD)/release_hold/tb.vvp +late > $(TX_TB_BUILD)/release_hold/late.log 2>&1 \
+		|| grep -q 'FATAL' $(TX_TB_BUILD)/release_hold/late.log
+	grep -q 'pre_slot changed in the cycle before the slot start' $(TX_TB_BUILD)/release_hold/late.log
+	! grep -q 'ended without the check' $(TX_TB_BUILD)/release_hold/late.log
+	echo "release-hold-selftest: the late slot index stopped the run as it must"
+
+TEST_TARGETS += release-hold-selftest

@@ -77,8 +77,37 @@ module dn_rx_release #(
   logic [13:0] next_vector;
   logic        match0, match1;
 
-  assign match0 = slot_table[5] && slot_table[4:0] == pre_slot;
-  assign match1 = slot_table[11] && slot_table[10:6] == pre_slot;
+  // The slot start takes these decisions from registers, because pre_slot comes from the
+  // frame timing across the die. pre_slot is set at the freeze event, several cycles
+  // before the slot start, so the copy equals it when the slot start comes; the check
+  // below stops any simulation in which it does not. A slot table or schedule that
+  // changes in the cycle before the slot start is seen one cycle later, like a table
+  // that arrives a cycle later through its synchronizer.
+  logic [4:0] pre_slot_q;
+  logic       downlink_q;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      pre_slot_q <= '0;
+      downlink_q <= 1'b0;
+      match0     <= 1'b0;
+      match1     <= 1'b0;
+    end else begin
+      pre_slot_q <= pre_slot;
+      downlink_q <= sched_type[2*pre_slot +: 2] == TYPE_DOWNLINK;
+      match0     <= slot_table[5] && slot_table[4:0] == pre_slot;
+      match1     <= slot_table[11] && slot_table[10:6] == pre_slot;
+    end
+  end
+
+`ifndef SYNTHESIS
+  /* verilator lint_off SYNCASYNCNET */
+  always @(posedge clk) begin
+    if (!rst && pre_slot_start && pre_slot != pre_slot_q)
+      $fatal(1, "dn_rx_release: pre_slot changed in the cycle before the slot start");
+  end
+  /* verilator lint_on SYNCASYNCNET */
+`endif
 
   logic head_ours, head_late, head_now;
 
@@ -133,14 +162,14 @@ module dn_rx_release #(
       if (head_late && late_vectors != 16'hFFFF) late_vectors <= late_vectors + 16'd1;
 
       if (pre_slot_start) begin
-        active      <= sched_type[2*pre_slot +: 2] == TYPE_DOWNLINK;
+        active      <= downlink_q;
         next_vector <= '0;
         credit      <= '0;
-        qam_slot    <= pre_slot;
+        qam_slot    <= pre_slot_q;
         claimed     <= match0 || match1;
         claimed_window <= match1 && !match0;
         flushing    <= 1'b1;
-        if (sched_type[2*pre_slot +: 2] == TYPE_DOWNLINK && !(match0 || match1)
+        if (downlink_q && !(match0 || match1)
             && unmatched_slots != 16'hFFFF)
           unmatched_slots <= unmatched_slots + 16'd1;
       end else if (active && tick) begin
