@@ -136,11 +136,11 @@ The bits of a synchronized bus may be taken in different destination cycles. Eac
 
 The script writes ``crossings.csv`` next to ``report.json``, one row for each endpoint and source clock, with the kind, the delay split into clock-to-out, routing, logic and setup, the bound, the margin and the source and sink cells with their RTL files. ``crossings.txt`` lists every failure and the worst endpoint of each pair of clocks, and its last line ends in PASS or FAIL. It ends in FAIL on an unrecognised crossing, a crossing over its bound, a cell type that the script does not model, a clock without a frequency, a clock statement it cannot read or an error of its own, and ``flow/pnr_top.sh`` then packs the bitstream and exits with an error.
 
-No full-size run has been made with the checker yet, so the routed bounds of the card are still open. On the unrouted netlist of ``make synth-pack`` it recognised all 2,382 crossing endpoints of the card (``make crossings-card``). The routed out-of-context runs of ``tx_link`` and ``host_port`` (``make crossings-ooc``, seed 1) gave worst crossings of 1.30 ns against 8.14 ns and 1.13 ns against 8.00 ns. ``make crossings-selftest`` routes a small design with a FIFO, an event, a register link and their resets between two clocks, and requires the check to fail on a crossing without a synchronizer, a 2 GHz destination clock, a clock left out of the list, a ``PERIOD`` statement and a missing timing database.
+The routed bounds of the card come from the full-size runs (runs/full-4 on, ``flow/pnr_top.sh`` runs the check after routing). On the unrouted netlist of ``make synth-pack`` it recognised all 2,382 crossing endpoints of the card (``make crossings-card``). The routed out-of-context runs of ``tx_link`` and ``host_port`` (``make crossings-ooc``, seed 1) gave worst crossings of 1.30 ns against 8.14 ns and 1.13 ns against 8.00 ns. ``make crossings-selftest`` routes a small design with a FIFO, an event, a register link and their resets between two clocks, and requires the check to fail on a crossing without a synchronizer, a 2 GHz destination clock, a clock left out of the list, a ``PERIOD`` statement and a missing timing database.
 
 The check does not cover:
 
-- hold and minimum delays, which nextpnr 0.11 does not report either
+- hold and minimum delays across clocks; within one clock nextpnr's own minimum-delay analysis covers them after routing (below)
 - the skew between the bits of a bus, which is bounded only through the latest arrival of each bit
 - whether a held source really holds, which the handshake testbenches show
 - the clock-control inputs, which are listed without a bound
@@ -150,3 +150,18 @@ Fault monitor
 ~~~~~~~~~~~~~
 
 A clock that stops cannot report its own loss, because the logic it clocks stops with it. The fault monitor therefore runs on ``sys_clk`` and counts the edges of every clock of the radio path that can clock fabric (``ref_clk``, ``rx_sclk``, ``dn_sclk``, ``lane_clk``, ``core_clk`` and ``qr_clk``). The edge clocks ``tx_eclk`` and ``tx_eclk90`` cannot clock fabric, so a counter on ``lane_clk`` (divided from ``tx_eclk``) that runs at the edge clock's rate and PLL A's lock stand for them. ``FAULT_LIVE`` gives them bits 6 and 7, and bit 7 is a copy of bit 6. ``eth_rx_clk`` is not watched, because its loss does not call for a mute. Each watched clock drives a counter that is not reset with its domain, so a domain reset alone never looks like a stopped clock. The window, the threshold and the detection bound are given in the host-port section of the specification (a stopped clock mutes within 32.8 us, well inside one symbol).
+
+Timing of the whole card
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make top-full`` (``flow/pnr_top.sh``) places the synthesized card with nextpnr-ecp5 (``--85k --package CABGA554 --speed 7``), writes the placement to JSON and routes it in a second nextpnr run, so that the same placement can be routed again (``PLACED``) with another router or setting. The placer is chosen with ``PLACER`` (``static`` by default, ``heap``).
+
+nextpnr 0.11 does not apply the constraint file's ``FREQUENCY`` lines to the promoted clock nets of a design read back from JSON: without help the routing runs at its default 12 MHz target and is not timing-driven (runs/full-4). ``flow/route_clocks.py`` runs before routing and constrains every net of each fabric clock of ``flow/card_clocks.py`` (the eight clocks of the table above that clock fabric) to its frequency, scaled by ``ROUTE_CLOCK_SCALE`` (1.0 by default). It fails if a clock has no net. ``ROUTE_TIMING=0`` leaves the constraints out, as runs/full-4 routed.
+
+After routing, three checks judge the card, and a failure of any of them fails the run after the bitstream is packed:
+
+- ``flow/clock_check.py`` compares the achieved Fmax of every clock in nextpnr's report with the required frequency, whatever target the routing had. A clock missing from the report, or one that is not in the table, fails.
+- ``flow/hold_check.py`` counts the hold (minimum-delay) violations of nextpnr's analysis after routing. nextpnr 0.11 checks hold with clock skew on the ECP5 and prints each violating path, but prints nothing about hold when there is none and gives no worst hold slack, so the figure is a count of violating paths. A log without ``Routing complete.`` and a final Fmax line fails. ``make hold-selftest`` routes a 256-stage shift register twice: on the global clock network it has no violation; with the clock left in the fabric (``--no-promote-globals``) the skew between neighbouring stages exceeds their data delay, nextpnr reports violations and the check must fail.
+- ``flow/crossings.py``, the crossing check above, with the routed delays.
+
+``flow/path_estimate.py`` lists the worst register-to-register paths of each clock of a placed card, before it is routed, so that a change can be judged from a placement (about 15 minutes) instead of a routing (hours). It runs inside nextpnr (``--no-pack --no-place --no-route --run``), takes each net delay from nextpnr (``getNetinfoRouteDelay``, the placer's estimate on an unrouted net) and each cell delay from the timing graph of the crossing check, and reproduces the placer's own Fmax figure of each clock. It also counts, for each pair of RTL files, the endpoints over the clock period, and ``PATHS_TRACE`` traces the worst paths cell by cell with their tile coordinates. Paths through a registered multiplier are not timed. Its figures are estimates: on the placement of runs/full-4 the routed Fmax of the clocks was 1.05 to 1.3 times the estimate, because the estimate of a long net is about twice its routed delay.
