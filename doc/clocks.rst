@@ -164,4 +164,4 @@ After routing, three checks judge the card, and a failure of any of them fails t
 - ``flow/hold_check.py`` counts the hold (minimum-delay) violations of nextpnr's analysis after routing. nextpnr 0.11 checks hold with clock skew on the ECP5 and prints each violating path, but prints nothing about hold when there is none and gives no worst hold slack, so the figure is a count of violating paths. A log without ``Routing complete.`` and a final Fmax line fails. ``make hold-selftest`` routes a 256-stage shift register twice: on the global clock network it has no violation; with the clock left in the fabric (``--no-promote-globals``) the skew between neighbouring stages exceeds their data delay, nextpnr reports violations and the check must fail.
 - ``flow/crossings.py``, the crossing check above, with the routed delays.
 
-``flow/path_estimate.py`` lists the worst register-to-register paths of each clock of a placed card, before it is routed, so that a change can be judged from a placement (about 15 minutes) instead of a routing (hours). It runs inside nextpnr (``--no-pack --no-place --no-route --run``), takes each net delay from nextpnr (``getNetinfoRouteDelay``, the placer's estimate on an unrouted net) and each cell delay from the timing graph of the crossing check, and reproduces the placer's own Fmax figure of each clock. It also counts, for each pair of RTL files, the endpoints over the clock period, and ``PATHS_TRACE`` traces the worst paths cell by cell with their tile coordinates. Paths through a registered multiplier are not timed. Its figures are estimates: on the placement of runs/full-4 the routed Fmax of the clocks was 1.05 to 1.3 times the estimate, because the estimate of a long net is about twice its routed delay.
+``flow/path_estimate.py`` lists the worst register-to-register paths of each clock of a placed card, before it is routed, so that a change can be judged from a placement (about 15 minutes) instead of a routing (hours). It runs inside nextpnr (``--no-pack --no-place --no-route --run``), takes each net delay from nextpnr (``getNetinfoRouteDelay``, the placer's estimate on an unrouted net) and each cell delay from the timing graph of the crossing check, and reproduces the placer's own Fmax figure of each clock. It also counts, for each pair of RTL files, the endpoints over the clock period, and ``PATHS_TRACE`` traces the worst paths cell by cell with their tile coordinates. Paths through a registered multiplier are not timed. Its figures are estimates: on the seed 4 placement of runs/full-4 the routed Fmax of each clock (routing not timing-driven) was 0.99 to 1.26 times the placer's estimate, the largest ratios on the clocks whose worst paths cross the die.
