@@ -120,6 +120,28 @@ for clock in sorted(by_clock):
                 over[pair] = over.get(pair, 0) + 1
         for (source_unit, sink_unit), count in sorted(over.items(), key=lambda item: -item[1])[:WORST]:
             lines.append(f"  over {1000.0 / period:.2f} MHz: {count:6d} endpoints  {source_unit} -> {sink_unit}")
+# SPREAD OF EACH UNIT
+# Cells of each RTL file: the mean Manhattan distance in tiles from their centroid, and
+# the width and height that hold the middle 80% of them in x and in y. A file with several
+# instances (a FIFO, a synchronizer) is spread by its instances, not by its placement.
+places = {}
+for cell_name in netlist.cells:
+    file = netlist.files.get(cell_name)
+    bel = ctx.cells[cell_name].bel
+    if not file or bel is None:
+        continue
+    x, y = (int(part[1:]) for part in str(bel).split("/")[0:2])
+    places.setdefault(file, []).append((x, y))
+lines.append("spread: cells, mean distance from the centroid, 80% width x height (tiles)")
+for file, points in sorted(places.items(), key=lambda item: -len(item[1])):
+    if len(points) < 50:
+        continue
+    xs, ys = sorted(p[0] for p in points), sorted(p[1] for p in points)
+    cx, cy = sum(xs) / len(xs), sum(ys) / len(ys)
+    mean = sum(abs(x - cx) + abs(y - cy) for x, y in points) / len(points)
+    lo, hi = len(xs) // 10, len(xs) - 1 - len(xs) // 10
+    lines.append(f"  {file:32s} {len(points):6d} cells  {mean:5.1f}  {xs[hi] - xs[lo]:3d} x {ys[hi] - ys[lo]:3d}")
+
 with open(os.path.join(out_dir, "paths.txt"), "w") as handle:
     handle.write("\n".join(lines) + "\n")
 print("\n".join(lines))
