@@ -22,7 +22,8 @@ Production image of a 16-antenna, six-user TDD massive MIMO baseband card on one
 | `make test` | lint, model tests, unit benches, top-level benches, whole-design synthesis and packing. This is what `.ci/run` calls, followed by the planted-fault run | about 10 minutes on 15 cores (runs/ci-2) |
 | `make model` | the Murphi models of the bank handoff and their planted faults (rumur from apt, C compiled with `-O2 -mcx16`) | about 10 minutes |
 | `make full` | full-size place and route on four seeds with ecppack, the long bench variants and the out-of-context runs | hours |
-| `make top-full` | the full-size run alone: synthesis, then placement, routing of the written placement with router1, clock and crossing checks and ecppack on four seeds side by side | more than three hours; seeds 1 to 3 may not finish (runs/full-4) |
+| `make top-full` | the full-size run alone: synthesis, then placement (`PLACER=static` or `heap`), timing-driven routing of the written placement with router1 (`ROUTE_TIMING=0` for routing without timing, `PLACED=` to route an earlier placement), clock, hold and crossing checks and ecppack on four seeds side by side (`TOP_SEEDS`) | three to four hours a seed; some seeds do not finish (runs/full-4) |
+| `nextpnr-ecp5 --85k --package CABGA554 --speed 7 --lpf constraints/mimo.lpf --json PLACED.json --no-pack --no-place --no-route -l DIR/log --run flow/path_estimate.py` | worst paths of each clock, endpoints over the clock by pair of RTL files and the spread of each unit, estimated on a placement before it is routed (doc/clocks.rst) | about a minute |
 | `make coverage`, `make gate-smoke` | line coverage of the whole-card bench, and the smoke bench on the synthesized netlist (both part of `make full`) | 4 and 14 minutes |
 
 `bash .ci/run` installs what the checks use (pytest) and checks that the tools are on the path: Yosys with `read_slang`, nextpnr-ecp5, ecppack, Verilator, Icarus and Python with NumPy.
