@@ -121,6 +121,8 @@ t                      ``sat12(floor((cb s' 2^k + 2^18) / 2^19))``, I and Q
 
 Rounding of cb is ``floor(v / 2^d + 1/2)`` for a right shift d > 0 and exact for d <= 0. ``c_m b`` takes two multipliers and ``cb s'`` four a subcarrier, 14 MULTs in all (the plan had 12 with c folded into b, but a table scaled by c would have to be rewritten at every freeze). Reducing s by 4 keeps it inside the 18-bit port, and its rounding error is at most 2 in 2^17.
 
+All 14 multipliers of the correction use the MULT18X18D's own output register, and the 12 of ``cb s'`` its input registers too (``mac_mult``), so no route to or from a multiplier is in series with it. The operands of ``cb s'`` are therefore decided a stage ahead: ``s'`` and its reduction flag are formed from the sums in the shift stage, and the saturation of cb to 18 bits is decided beside the shift, as ``x >= 2^17 2^d`` and ``x < -2^17 2^d`` on the unshifted value x, which ``mac-sat-proof`` proves equal to saturating ``x >>> d`` for every 46-bit x and shift d. The latency of the correction is unchanged.
+
 The correction writes each subcarrier's samples into three banks of LUT RAM in the order of the detector's ring (bank ``(sc + k) mod 3``, word ``(16 sc + k) div 3``) and reads whole words in slot position order. A group leaves as 16 consecutive ``tx`` words with ``tx_index = 48 g + 3 w`` and ``tx_type`` 2. It holds two sets of slot parameters, so sums of the previous slot that are still in flight keep their own scale, table buffer and mute.
 
 Soft mute zeroes the data samples of a slot whose frozen table is not valid, whose weights are zero (no valid set), or while ``host_mute`` or a drop of ``cal_valid`` is present. ``tx_muted`` is the OR of the same sources for the current slot. The correction has no port for the weight set and learns of a missing set from ``sum_zero``, so that source raises ``tx_muted`` in the cycle after the slot's first sum, before any data word of the slot leaves, and holds it until the next ``pre_slot_start``.
