@@ -60,7 +60,7 @@ The coefficients are invalid after reset, after loss of the reference (``ref_los
 Relock rule
 ~~~~~~~~~~~
 
-An RF relock or a loss of the reference changes the radio's transmit and receive phases, so anything measured before it is wrong afterwards. On either event the unit
+An RF relock or a loss of the reference changes the radio's transmit and receive phases, so anything measured before it is wrong afterwards. The unit registers the two events once on arrival, because they come from the RX link and the top level and clear most of the unit, so it acts one cycle after the event. On either event the unit
 
 - marks the active table invalid at once (``cal_valid`` falls and the correction zeroes data in the current slot),
 - drops a completed capture that waits for its swap, and a frozen swap,
