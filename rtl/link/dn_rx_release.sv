@@ -78,7 +78,7 @@ module dn_rx_release #(
   logic        match0, match1;
 
   // The slot start takes these decisions from registers, because pre_slot comes from the
-  // frame timing across the die. pre_slot is set at the freeze event, several cycles
+  // frame timing across the die. pre_slot is set at the freeze event, about 192 cycles
   // before the slot start, so the copy equals it when the slot start comes; the check
   // below stops any simulation in which it does not. A slot table or schedule that
   // changes in the cycle before the slot start is seen one cycle later, like a table
