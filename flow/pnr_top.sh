@@ -9,11 +9,11 @@ test -f "$out/mimo_top.json"
 # The placement is written out and routed in a second run, so that a router or its
 # settings can be tried again on the same placement. With PLACED set, the placement of
 # an earlier run is routed again into OUTDIR. PLACER picks nextpnr's placer (static by
-# default, heap the other).
+# default, heap the other) and PLACER_ARGS adds placer options.
 rm -f "$out/crossings.txt" "$out/mimo_top.config" "$out/route.json"
 if [ -z "${PLACED:-}" ]; then
   rm -f "$out/placed.json"
-  nextpnr-ecp5 --85k --package CABGA554 --speed 7 --placer "${PLACER:-static}" \
+  nextpnr-ecp5 --85k --package CABGA554 --speed 7 --placer "${PLACER:-static}" ${PLACER_ARGS:-} \
     --lpf "${LPF:-constraints/mimo.lpf}" --seed "$seed" \
     --json "$out/mimo_top.json" --no-route --write "$out/placed.json" \
     --placed-svg "$out/placed.svg" -l "$out/place.log" -q

@@ -1,15 +1,16 @@
 # Placements of the whole card and their path estimates
 
-Run 4 routed one seed of the card, with the routing not timing-driven, and left core_clk, sys_clk and lane_clk missing. This record holds the placements made since, compared on the placer's own Fmax estimate and on `flow/path_estimate.py`, before any of them was routed. Their routings are in runs/full-5 and runs/full-6.
+Run 4 routed one seed of the card, with the routing not timing-driven, and left core_clk, sys_clk and lane_clk missing. This record holds the twelve placements made since, compared on the placer's own Fmax estimate and on `flow/path_estimate.py`, before any of them was routed. Their routings are in runs/full-5 and runs/full-6.
 
-All placements: nextpnr-ecp5 0.11.1, `--85k --package CABGA554 --speed 7 --lpf constraints/mimo.lpf`, through `flow/pnr_top.sh` (`make top-full`) except heap-1, which was started by hand with the same options and `--placer heap`. Synthesis by `flow/synth_top.sh`.
+All placements: nextpnr-ecp5 0.11.1, `--85k --package CABGA554 --speed 7 --lpf constraints/mimo.lpf`, through `flow/pnr_top.sh` (`make top-full`) except heap-1, heap-tw40 and heap-tw100, which were started by hand with the same options, `--placer heap` and the timing weight named below (`PLACER_ARGS` now passes such options through `make top-full`). Synthesis by `flow/synth_top.sh`.
 
 | Placement | RTL commit | Netlist (LUT4 / FF / DP16KD / MULT) | Placer | Seeds |
 |---|---|---|---|---|
 | A | dc63f9f (checked out at 03ecb0a) | 64,853 / 54,624 / 178 / 135 | static | 1 to 4 |
 | B | abff01c | 64,960 / 53,987 / 178 / 135 | static | 1 to 3 |
 | heap-1 | abff01c (netlist of B) | as B | heap | 1 |
-| C | f834fa2 (checked out at e4418be) | not kept | heap | 1, 2 |
+| C | f834fa2 (checked out at e4418be) | 64,967 / 53,936 / 178 / 135 | heap | 1, 2 |
+| heap-tw40, heap-tw100 | f834fa2 (netlist of C) | as C | heap, `--placer-heap-timingweight 40` and `100` (nextpnr's default is 10) | 1 |
 
 Static placement took about 13 minutes a seed (549 s of it simulated-annealing refinement on A seed 1), heap about 17 minutes (338 s HeAP and 532 s refinement on heap-1).
 
@@ -27,6 +28,8 @@ Static placement took about 13 minutes a seed (549 s of it simulated-annealing r
 | heap-1 | 40.94 | 104.84 | 103.19 | 71.23 | 130.45 | 170.53 | 197.82 | 226.45 |
 | C seed 1 | 49.71 | 85.78 | 87.76 | 73.22 | 126.41 | 170.53 | 191.83 | 233.97 |
 | C seed 2 | 48.51 | 70.30 | 82.82 | 65.40 | 117.94 | 182.45 | 233.97 | 246.31 |
+| heap-tw40 | 48.01 | 94.86 | 75.52 | 79.19 | 157.38 | 159.18 | 233.97 | 264.83 |
+| heap-tw100 | 52.88 | 98.84 | 92.36 | 94.06 | 148.30 | 143.02 | 259.88 | 259.88 |
 
 The seed moves every clock by 20 to 50%, more than any change between A, B and C. On run 4's seed 4 placement the routed Fmax (routing not timing-driven) was 0.99 to 1.26 times these estimates.
 
@@ -72,6 +75,8 @@ The placement fills the die evenly (placed.png, B seed 1: each square one tile, 
 
 - B: the correction's `cb s'` multipliers on their own registers (its stage-6 path of A seed 1, 16.24 ns, is gone from B).
 - C: the correction's `c_m b` multipliers on their output registers, the calibration's fault registered, the user down release's slot decisions registered. On C seeds 1 and 2 the worst core_clk path is still `rtl/timing/frame_timing.sv -> rtl/link/dn_rx_release.sv` (20.12 and 20.61 ns), now with 2 levels of logic and 19.2 to 19.7 ns of estimated routing, because the release sits far from the frame timing; the largest group over the period is the calibration unit's reset (`rtl/top/reset_sync.sv -> rtl/mac/mac_calibration.sv`, 376 and 641 endpoints). A local copy of that reset was tried and taken out again: the calibration bench requires the unit to take an operation in the first cycle after its reset.
+
+A timing weight of 100, on one seed only, gave the best qr_clk estimate of all twelve placements (94.06 MHz, above its clock), and sys_clk and lane_clk within 6 and 11% of the best (heap-1). Its worst core_clk path is still the frame timing to the user down release (18.91 ns, 18.03 ns of it routing); the next ones are at 14.8 ns and below (the global scale's multiplier, the release's own slot logic, the detector's weight cache).
 
 No placement reaches an estimate from which all clocks could be expected to meet after routing. Registering each control signal where it enters a unit, a local copy of each domain reset in the larger units, and a floorplan that keeps each unit together are the changes that the estimates point to; none is made yet.
 
