@@ -71,7 +71,7 @@ rtl/mac/mac_precoder.sv            1467 cells   25.1   56 x  29
 rtl/host/host_exec.sv               661 cells   27.8   33 x  57
 ```
 
-The placement fills the die evenly (placed.png, B seed 1: each square one tile, its red level the share of its logic sites in use, blue squares used block RAMs and multipliers), so each unit is spread over a large part of it, and a control signal that leaves one unit, or drives many enables and clears in its own, crosses a third to a half of the die. The paths that fail are of that kind: a few levels of logic (1 to 10) and 10 to 20 ns of estimated routing. What was done about them between A, B and C, and what it changed:
+The placements fill the die evenly (runs/full-6 shows static B seed 1; placed.png here shows heap C seed 1: each square one tile, its red level the share of its logic sites in use, blue squares used block RAMs and multipliers), so each unit is spread over a large part of it, and a control signal that leaves one unit, or drives many enables and clears in its own, crosses a third to a half of the die. The paths that fail are of that kind: a few levels of logic (1 to 10) and 10 to 20 ns of estimated routing. What was done about them between A, B and C, and what it changed:
 
 - B: the correction's `cb s'` multipliers on their own registers (its stage-6 path of A seed 1, 16.24 ns, is gone from B).
 - C: the correction's `c_m b` multipliers on their output registers, the calibration's fault registered, the user down release's slot decisions registered. On C seeds 1 and 2 the worst core_clk path is still `rtl/timing/frame_timing.sv -> rtl/link/dn_rx_release.sv` (20.12 and 20.61 ns), now with 2 levels of logic and 19.2 to 19.7 ns of estimated routing, because the release sits far from the frame timing; the largest group over the period is the calibration unit's reset (`rtl/top/reset_sync.sv -> rtl/mac/mac_calibration.sv`, 376 and 641 endpoints). A local copy of that reset was tried and taken out again: the calibration bench requires the unit to take an operation in the first cycle after its reset.
@@ -80,4 +80,4 @@ A timing weight of 100, on one seed only, gave the best qr_clk estimate of all t
 
 No placement reaches an estimate from which all clocks could be expected to meet after routing. Registering each control signal where it enters a unit, a local copy of each domain reset in the larger units, and a floorplan that keeps each unit together are the changes that the estimates point to; none is made yet.
 
-![placement, B seed 1](placed.png)
+![placement, C seed 1 (heap)](placed.png)
