@@ -16,4 +16,4 @@ Info: 	              DP16KD:       0/    208     0%
 Info: 	          MULT18X18D:      14/    156     8%
 ```
 
-Before the change the unit reached 127.47 MHz on seed 1 (runs/units-ooc-1) and 126.73 MHz with the registered table word alone. Along the way, deciding saturation beside the shift with a negated bound (`x < -(2^17 << s)`) put a negation and a compare in series and fell to 121.45, then 123.62 MHz; writing the lower bound as the shifted constant `-2^17 << s` removed the negation.
+Before the change the unit reached 127.47 MHz on seed 1 (runs/units-ooc-1) and 126.73 MHz with the registered table word alone. The steps in between, each on seed 1 and not kept as records: saturating after the shift limited the unit to 121.45 MHz (a carry-chain compare in series with the route to the multipliers); deciding saturation beside the shift with a negated lower bound, `x < -(2^17 << s)`, gave 127.94 MHz (commit abff01c, whose message gives the placer's 129.07), and 123.62 MHz once the `c_m b` multipliers moved onto their output registers, when the negation and the compare in series became the worst path; writing the lower bound as the shifted constant `-2^17 << s` removed the negation.
