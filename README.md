@@ -22,7 +22,7 @@ Production image of a 16-antenna, six-user TDD massive MIMO baseband card on one
 | `make test` | lint, model tests, unit benches, top-level benches, whole-design synthesis and packing. This is what `.ci/run` calls, followed by the planted-fault run | about 10 minutes on 15 cores (runs/ci-2) |
 | `make model` | the Murphi models of the bank handoff and their planted faults (rumur from apt, C compiled with `-O2 -mcx16`) | about 10 minutes |
 | `make full` | full-size place and route on four seeds with ecppack, the long bench variants and the out-of-context runs | hours |
-| `make top-full` | the full-size run alone: synthesis, then placement (`PLACER=static` or `heap`), timing-driven routing of the written placement with router1 (`ROUTE_TIMING=0` for routing without timing, `PLACED=` to route an earlier placement), clock, hold and crossing checks and ecppack on four seeds side by side (`TOP_SEEDS`) | three to four hours a seed; some seeds do not finish (runs/full-4) |
+| `make top-full` | the full-size run alone: synthesis, then placement (`PLACER=static` or `heap`), timing-driven routing of the written placement with router1 (`ROUTE_TIMING=0` for routing without timing, `PLACED=` to route an earlier placement), clock, hold and crossing checks and ecppack on four seeds side by side (`TOP_SEEDS`) | three to four hours a seed when it finishes; most seeds have not finished (runs/full-4 to full-6) |
 | `nextpnr-ecp5 --85k --package CABGA554 --speed 7 --lpf constraints/mimo.lpf --json PLACED.json --no-pack --no-place --no-route -l DIR/log --run flow/path_estimate.py` | worst paths of each clock, endpoints over the clock by pair of RTL files and the spread of each unit, estimated on a placement before it is routed (doc/clocks.rst) | about a minute |
 | `make coverage`, `make gate-smoke` | line coverage of the whole-card bench, and the smoke bench on the synthesized netlist (both part of `make full`) | 4 and 14 minutes |
 
@@ -30,7 +30,7 @@ Production image of a 16-antenna, six-user TDD massive MIMO baseband card on one
 
 ## Status
 
-Figures below come from the runs named beside them. Each run record names the commit or RTL it ran on. The README was last brought up to date at the commit that added runs/full-4.
+Figures below come from the runs named beside them. Each run record names the commit or RTL it ran on. The README was last brought up to date at the commit that added runs/full-6.
 
 | Target | Bar | Best figure | Run | State |
 |---|---|---|---|---|
@@ -44,11 +44,11 @@ Figures below come from the runs named beside them. Each run record names the co
 | Pin and bank plan frozen, I/O ring placed | every port on its pin and standard | routed on seeds 1-4, every clock met | runs/io-ring-1 | met |
 | QR engine out of context | 102 MHz | 103.39 MHz on the committed seed, 95.99 and 98.81 MHz on seeds 2 and 3 | runs/qr-ooc-10 | met on seed 1 |
 | QR engine size | plan 16,000 LUT4, 10 EBR, 40 MULT | 18,114 LUT4 positions, 47 DP16KD, 40 MULT18X18D | runs/qr-ooc-10 | over the estimate |
-| core_clk units and QR engine out of context | 123 MHz (core_clk), 102 MHz (qr_clk) | every unit met on seed 1 by `make units-ooc`: detector 128.29, precoder 125.22, correction 127.47, calibration 124.12, global scale 138.93, estimator 143.78, weight store 125.33/122.12, channel store 131.58, handoff 186.22/246.97, capture 149.23, QR engine 103.39 MHz; detector 132.31 and 130.68 MHz on seeds 2 and 3 (runs/mac-ooc-3) | runs/units-ooc-1 | met on seed 1 |
+| core_clk units and QR engine out of context | 123 MHz (core_clk), 102 MHz (qr_clk) | every unit met on seed 1 by `make units-ooc`: detector 128.29, precoder 125.22, correction 127.47 (133.98, 125.88 and 127.21 MHz on seeds 1 to 3 after its multiplier change, runs/mac-ooc-4), calibration 124.12, global scale 138.93, estimator 143.78, weight store 125.33/122.12, channel store 131.58, handoff 186.22/246.97, capture 149.23, QR engine 103.39 MHz; detector 132.31 and 130.68 MHz on seeds 2 and 3 (runs/mac-ooc-3) | runs/units-ooc-1 | met on seed 1 |
 | Precoder LUT cost | about 9,000 LUT4, part onto multipliers above 10,000 | 10,128 LUT4 with 24 MULT18X18D | runs/units-ooc-1 | over |
 | Link units out of context (lane_clk, rx_sclk, dn_sclk) | 164 MHz | rx_link 176.52/171.32/181.26 MHz, dn_rx 188.39/189.11/186.57 MHz; tx_link 156.20/155.26/153.19 MHz, up_tx 162.81/157.26/156.89 MHz on seeds 1 to 3 | runs/tx-ooc-2 | rx_link and dn_rx met, tx_link and up_tx missed |
 | Host port out of context (sys_clk) | 167 MHz | 165.02/166.78/167.03 MHz on seeds 1 to 3 | runs/host-ooc-2 | missed on seeds 1 and 2 by 1.2% and 0.1% |
-| Whole card at full size | every clock, hold, four seeds | routed on seed 4 with router1 (routing not timing-driven): qr_clk 85.70, rx_sclk 125.23, dn_sclk 146.91, eth_rx_clk 203.29, ref_clk 188.57 MHz met; core_clk 59.36 against 92.16, sys_clk 115.43 against 125, lane_clk 122.71 against 122.88 MHz missed; bitstream packs; seeds 1 to 3 slowed to minutes per thousand arcs and were stopped; no hold figure | runs/full-4 | missed |
+| Whole card at full size | every clock, hold, four seeds | routed once, on run 4's seed 4 with router1 and the routing not timing-driven (RTL before dc63f9f): qr_clk 85.70, rx_sclk 125.23, dn_sclk 146.91, eth_rx_clk 203.29, ref_clk 188.57 MHz met; core_clk 59.36 against 92.16, sys_clk 115.43 against 125, lane_clk 122.71 against 122.88 MHz missed; bitstream packs. No routing of the current RTL has finished: the closest, run 6's seed 1 (timing-driven), had 21,409 of 308,482 arcs left when stopped after 229 minutes of routing (runs/full-5, runs/full-6). Placer estimates of core_clk are 41 to 62 MHz on all 12 placements since (runs/place-1). No hold count of a routed card | runs/full-4 to full-6, runs/place-1 | missed |
 | Line coverage of the top-level bench | 90% | 94.4% of 5,968 lines | doc/coverage.rst | met |
 | Smoke test on the synthesized netlist | passes | port trace identical to the RTL over 1 ms | doc/coverage.rst | met |
 | Four-state run after reset | no unknown control output | 12 passed, 0 failed; fails on a register without reset | `top-smoke`, `top-smoke-x` | met |
@@ -60,7 +60,7 @@ Figures below come from the runs named beside them. Each run record names the co
 
 Each item is also in the specification or run record that it names.
 
-- **The whole card misses core_clk, sys_clk and lane_clk at full size, and routes on one seed only.** router2 never converges (about 30,000 overused wires at best, with three quarters of the short wires in use). router1 routed seed 4 in 199 minutes only with the routing not timing-driven, and slowed to minutes per thousand arcs on seeds 1 to 3 and on seed 4 with the real frequencies, where it was stopped (runs/full-4). core_clk reaches 59.36 MHz: the calibration's coefficient table, read from block RAM without its output register, feeds the correction's table select and combinational multiplier in one cycle across half the die. The correction now registers the table word first (commit dc63f9f), which has not been placed at full size yet. sys_clk (115.43 MHz) and lane_clk (122.71 MHz) miss on long routes. The card needs fewer or shorter connections before it can route with timing. No hold figure exists.
+- **The whole card misses core_clk, sys_clk and lane_clk at full size, and no routing of the current RTL has finished.** The only routed card (runs/full-4, seed 4, routing not timing-driven) gave core_clk 59.36, sys_clk 115.43 and lane_clk 122.71 MHz. The routing is now timing-driven (`flow/route_clocks.py` restores the clock constraints that nextpnr 0.11 drops on a placement read back from JSON) and keeps pace with plain routing on the same placement (runs/full-5), but router1 has not finished any of the 15 routings started since on nine placements: the closest, run 6's seed 1, had 21,409 of 308,482 arcs left after 229 minutes, and was gaining about 160 arcs a minute when it was stopped. How fast router1 converges depends mostly on the placement. The path estimate of every placement (runs/place-1) puts core_clk at 41 to 62 MHz, sys_clk at 61 to 105 MHz and lane_clk at 72 to 103 MHz, against a routed-to-estimate ratio of 0.99 to 1.26 on run 4. The failing paths are control signals with 1 to 10 levels of logic and 10 to 20 ns of estimated routing, because the placer fills the die evenly and spreads each unit over a large part of it (the weight store's middle 80% spans 91 x 41 of about 126 x 95 tiles). Three such paths were changed (the correction's multipliers, the calibration's fault, the user down release's slot decisions); the next are the frame timing to the user down release, the calibration unit's reset fan-out, the handoff to the weight store and the host's command execution to the register blocks. Registering each control signal where it enters a unit, local reset copies where an interface allows the extra cycle, a floorplan that keeps each unit together, and fewer connections in the QR engine, detector and precoder (over half the card's input pins) are what the estimates point to.
 - **Synthesis relaxes every path to the card's deepest one.** The LUT mapper recovers area on all paths that are shorter than the card's critical path (11.5 levels in the QR engine), so units that are 5 to 8 levels deep alone reach 8 to 9 levels in the card. The deepest paths must come down together, or the mapper be given a delay target.
 - **The QR engine is over its estimates**: 18,114 LUT4 positions against 16,000 and 47 DP16KD against 10, which brings the card to 178 of 208 block RAMs. Seeds 2 and 3 of its out-of-context run miss 102 MHz.
 - **The transmit links and the host port miss their out-of-context targets** (a third above their clocks) while clearing their real clocks: tx_link 153.19 to 156.20 MHz and up_tx 156.89 to 162.81 MHz against 164 MHz, host port 165.02 and 166.78 MHz against 167 MHz on seeds 1 and 2 (runs/tx-ooc-2, runs/host-ooc-2). Their worst paths end at a FIFO or reply-buffer block RAM read without the RAM's own output register (5.05 ns clock-to-output), which Yosys does not infer. Using it needs an instantiated DP16KD that the benches also simulate.
@@ -71,7 +71,7 @@ Each item is also in the specification or run record that it names.
 - **Listed failing check** (tests/known_misses.txt, still run by CI): the detector's over-bound load cases, whose weight loads of 65 and 66 cycles lie outside the interface's 58-cycle bound.
 - **Model checking is close to its time limit.** The one-block register model takes 286 s of the 300 s that a model is allowed (doc/spec/handoff.rst).
 - **Not built yet:** the SINR report of the next release.
-- **No hold figure.** No full-size run has routed, and whether nextpnr 0.11 checks hold time on the ECP5 was not established: its binary carries a hold-violation report, which none of our runs has printed.
+- **No hold count of a routed card.** nextpnr 0.11 does check hold with clock skew on the ECP5 (it reports violations on a shift register clocked through the fabric), and `flow/hold_check.py` counts them after every routing of `make top-full` and fails on any (`make hold-selftest` sees it fail). It gives a count of violating paths, not a worst hold slack, and covers paths within a clock only. No routing of the current RTL has finished to give the card's count, and run 4's routing did not run the check (its log printed no violation).
 - **Simulation models of the ECP5 I/O primitives are our own reading** of their behaviour (IDDRX2F bit order, ALIGNWD slip, DELAYF tap of 25 ps, assumed) and were not checked against silicon. The gate-level smoke test uses a multiplier model of our own, because Yosys has none.
 - **Nothing watches sys_clk itself**, so a stopped sys_clk leaves the hard mute at its last value.
 - **Independent benches** exist for every unit except the radio RX link, which is covered by the top-level receive-link bench.
