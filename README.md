@@ -61,6 +61,7 @@ Figures below come from the runs named beside them. Each run record names the co
 Each item is also in the specification or run record that it names.
 
 - **The whole card misses core_clk, sys_clk and lane_clk at full size, and no routing of the current RTL has finished.** The only routed card (runs/full-4, seed 4, routing not timing-driven) gave core_clk 59.36, sys_clk 115.43 and lane_clk 122.71 MHz. The routing is now timing-driven (`flow/route_clocks.py` restores the clock constraints that nextpnr 0.11 drops on a placement read back from JSON) and keeps pace with plain routing on the same placement (runs/full-5), but router1 has not finished any of the 15 routings started since on nine placements: the closest, run 6's seed 1, had 21,409 of 308,482 arcs left after 229 minutes, and was gaining about 160 arcs a minute when it was stopped. How fast router1 converges depends mostly on the placement. The path estimate of every placement (runs/place-1) puts core_clk at 41 to 62 MHz, sys_clk at 61 to 105 MHz and lane_clk at 72 to 103 MHz, against a routed-to-estimate ratio of 0.99 to 1.26 on run 4. The failing paths are control signals with 1 to 10 levels of logic and 10 to 20 ns of estimated routing, because the placer fills the die evenly and spreads each unit over a large part of it (the weight store's middle 80% spans 91 x 41 of about 126 x 95 tiles). Three such paths were changed (the correction's multipliers, the calibration's fault, the user down release's slot decisions); the next are the frame timing to the user down release, the calibration unit's reset fan-out, the handoff to the weight store and the host's command execution to the register blocks. Registering each control signal where it enters a unit, local reset copies where an interface allows the extra cycle, a floorplan that keeps each unit together, and fewer connections in the QR engine, detector and precoder (over half the card's input pins) are what the estimates point to.
+- **Placements are compared on single seeds.** The placer's estimates move 20 to 50% between seeds of one netlist (runs/place-1), more than any change compared there, so each change's effect on the estimates is seen on one or a few seeds only. A local copy of the calibration unit's reset, one of the fan-outs the estimates name, cannot be made without changing its interface: its bench requires it to take an operation in the first cycle after its reset.
 - **Synthesis relaxes every path to the card's deepest one.** The LUT mapper recovers area on all paths that are shorter than the card's critical path (11.5 levels in the QR engine), so units that are 5 to 8 levels deep alone reach 8 to 9 levels in the card. The deepest paths must come down together, or the mapper be given a delay target.
 - **The QR engine is over its estimates**: 18,114 LUT4 positions against 16,000 and 47 DP16KD against 10, which brings the card to 178 of 208 block RAMs. Seeds 2 and 3 of its out-of-context run miss 102 MHz.
 - **The transmit links and the host port miss their out-of-context targets** (a third above their clocks) while clearing their real clocks: tx_link 153.19 to 156.20 MHz and up_tx 156.89 to 162.81 MHz against 164 MHz, host port 165.02 and 166.78 MHz against 167 MHz on seeds 1 and 2 (runs/tx-ooc-2, runs/host-ooc-2). Their worst paths end at a FIFO or reply-buffer block RAM read without the RAM's own output register (5.05 ns clock-to-output), which Yosys does not infer. Using it needs an instantiated DP16KD that the benches also simulate.
