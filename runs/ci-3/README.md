@@ -13,4 +13,4 @@ mutants: 3 passed, 0 failed
 ci: finished in 683 s
 ```
 
-The longest targets were `synth-pack` (442 s), `top-tb-ref` (432 s) and `top-tb` (399 s). Against run 2 (runs/ci-2, 44 passing targets) three targets are new, each with a bad input it must fail on: `hold-selftest` (a shift register clocked through the fabric must fail the hold check, and a log cut before routing must too), `mac-sat-proof` (the correction's saturation rewrite proven for all inputs, and a wrong bound must fail the proof) and `release-hold-selftest` (the user down release's check must stop a run in which `pre_slot` changes at the slot start). Earlier clean-clone runs of this session passed on 03ecb0a (44 targets, 9 min 6 s) and on 032e945 (47 targets, 9 min 46 s).
+The longest targets were `synth-pack` (442 s), `top-tb-ref` (432 s) and `top-tb` (399 s). Against run 2 (runs/ci-2, 44 passing targets) three targets are new, each with a bad input it must fail on: `hold-selftest` (a shift register clocked through the fabric must fail the hold check, and a log cut before routing must too), `mac-sat-proof` (the correction's saturation rewrite proven for all inputs, and a wrong bound must fail the proof) and `release-hold-selftest` (the user down release's check must stop a run in which `pre_slot` changes at the slot start). Earlier clean-clone runs the same day passed on 03ecb0a (44 targets, 9 min 6 s) and on 032e945 (47 targets, 9 min 46 s).
