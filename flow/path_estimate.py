@@ -44,8 +44,14 @@ for (cell, pin), (clock_net, setup) in netlist.sinks.items():
         (total, arrival.levels, arrival.route + route, arrival.logic, arrival.source, f"{cell}.{pin}"))
 
 def location(cell_name):
+    """The tile (x, y) of a placed cell, or None for a cell without a bel."""
     bel = ctx.cells[cell_name].bel
-    return str(bel).split("/")[0:2] if bel is not None else ["?", "?"]
+    return tuple(int(part[1:]) for part in str(bel).split("/")[0:2]) if bel is not None else None
+
+
+def tile(cell_name):
+    place = location(cell_name)
+    return f"(X{place[0]},Y{place[1]})" if place else "(?,?)"
 
 
 def trace(clock, net):
@@ -56,8 +62,7 @@ def trace(clock, net):
         arrival = analysis.memo.get(net.name, {}).get(clock)
         if cell is None or arrival is None:
             break
-        x, y = location(cell.name)
-        steps.append(f"      {arrival.total:6.2f}  {cell.name}.{net.driver.port} ({x},{y})")
+        steps.append(f"      {arrival.total:6.2f}  {cell.name}.{net.driver.port} {tile(cell.name)}")
         arcs = netlist.arcs.get((cell.name, net.driver.port), [])
         best = None
         for pin, delay in arcs:
@@ -107,8 +112,7 @@ for clock in sorted(by_clock):
         if shown < TRACE:
             cell, pin = sink.rsplit(".", 1)
             lines += trace(clock, netlist.ports[cell][pin])
-            x, y = location(cell)
-            lines.append(f"      {total:6.2f}  {sink} ({x},{y})")
+            lines.append(f"      {total:6.2f}  {sink} {tile(cell)}")
         shown += 1
         if shown == WORST:
             break
@@ -127,18 +131,16 @@ for clock in sorted(by_clock):
 places = {}
 for cell_name in netlist.cells:
     file = netlist.files.get(cell_name)
-    bel = ctx.cells[cell_name].bel
-    if not file or bel is None:
-        continue
-    x, y = (int(part[1:]) for part in str(bel).split("/")[0:2])
-    places.setdefault(file, []).append((x, y))
+    place = location(cell_name)
+    if file and place:
+        places.setdefault(file, []).append(place)
 lines.append("spread: cells, mean distance from the centroid, 80% width x height (tiles)")
 for file, points in sorted(places.items(), key=lambda item: -len(item[1])):
     if len(points) < 50:
         continue
     xs, ys = sorted(p[0] for p in points), sorted(p[1] for p in points)
-    cx, cy = sum(xs) / len(xs), sum(ys) / len(ys)
-    mean = sum(abs(x - cx) + abs(y - cy) for x, y in points) / len(points)
+    centre_x, centre_y = sum(xs) / len(xs), sum(ys) / len(ys)
+    mean = sum(abs(x - centre_x) + abs(y - centre_y) for x, y in points) / len(points)
     lo, hi = len(xs) // 10, len(xs) - 1 - len(xs) // 10
     lines.append(f"  {file:32s} {len(points):6d} cells  {mean:5.1f}  {xs[hi] - xs[lo]:3d} x {ys[hi] - ys[lo]:3d}")
 
