@@ -124,6 +124,20 @@ for clock in sorted(by_clock):
                 over[pair] = over.get(pair, 0) + 1
         for (source_unit, sink_unit), count in sorted(over.items(), key=lambda item: -item[1])[:WORST]:
             lines.append(f"  over {1000.0 / period:.2f} MHz: {count:6d} endpoints  {source_unit} -> {sink_unit}")
+        # How far the endpoints lie beyond the period, and in which instance of the core
+        # they end (the cell name up to its second level), to tell a few bad paths from a
+        # placement that misses everywhere.
+        bands = [1.0, 1.1, 1.25, 1.5, 2.0]
+        counts = [sum(1 for row in rows if row[0] > period * band) for band in bands]
+        lines.append("  endpoints beyond " + ", ".join(
+            f"{band:.2f}x the period: {count}" for band, count in zip(bands, counts)))
+        by_instance = {}
+        for total, _, _, _, _, sink in rows:
+            if total > period:
+                instance = ".".join(sink.split(".")[:2])
+                by_instance[instance] = by_instance.get(instance, 0) + 1
+        lines.append("  over the period by instance: " + ", ".join(
+            f"{name} {count}" for name, count in sorted(by_instance.items(), key=lambda item: -item[1])[:WORST]))
 # SPREAD OF EACH UNIT
 # Cells of each RTL file: the mean Manhattan distance in tiles from their centroid, and
 # the width and height that hold the middle 80% of them in x and in y. A file with several
