@@ -36,7 +36,8 @@ mac-ooc:
 		rtl/mac/mac_weight_cache.sv rtl/mac/mac_precoder.sv rtl/link/qam_map.sv
 	flow/ooc.sh mac_correction 123 $(MAC_BUILD)/ooc/correction 1 $(MAC_CELLS) rtl/mac/mac_mult.sv \
 		rtl/mac/mac_correction.sv
-	flow/ooc.sh mac_calibration 123 $(MAC_BUILD)/ooc/calibration 1 rtl/mac/mac_calibration.sv
+	flow/ooc.sh mac_calibration 123 $(MAC_BUILD)/ooc/calibration 1 $(MAC_CELLS) rtl/mac/mac_mult.sv \
+		rtl/mac/mac_calibration.sv
 
 # The correction's saturation rewrite, proven for all inputs; a wrong bound must fail.
 mac-sat-proof:

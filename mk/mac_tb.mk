@@ -66,7 +66,7 @@ mac-tb-calibration:
 	rm -rf $(MAC_TB_BUILD)/calibration && mkdir -p $(MAC_TB_BUILD)/calibration/cases
 	$(MAC_TB_VECTORS) calibration --out $(MAC_TB_BUILD)/calibration/cases/cal
 	$(MAC_TB_SIM) --top-module tb_calibration --Mdir $(MAC_TB_BUILD)/calibration/obj \
-		rtl/mac/mac_calibration.sv tests/mac/tb_calibration.sv -o tb_calibration \
+		rtl/mac/mac_mult.sv rtl/mac/mac_calibration.sv tests/mac/tb_calibration.sv -o tb_calibration \
 		> $(MAC_TB_BUILD)/calibration/build.log 2>&1 || { tail -n 30 $(MAC_TB_BUILD)/calibration/build.log; exit 1; }
 	status=0; \
 	tests/mac/run_benches.sh $(MAC_TB_BUILD)/calibration/obj/tb_calibration \

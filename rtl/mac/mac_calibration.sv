@@ -72,6 +72,15 @@ module mac_calibration (
   always_ff @(posedge clk) fault <= !rst && (rf_relock || ref_lost);
   assign cal_valid = table_valid;
 
+  // a downlink slot becomes a calibration slot while no valid table is in sight or the host
+  // asks for one
+  logic calibrate_next;
+  assign calibrate_next = pre_type == 2'd3
+                       || (pre_type == 2'd2 && (!(shadow_ready || table_valid) || host_request)
+                           && !outstanding);
+
+  always_ff @(posedge clk) if (pre_freeze && calibrate_next) target_slot <= pre_slot;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       active_buffer   <= 1'b0;
@@ -111,15 +120,13 @@ module mac_calibration (
         swap_pending  <= shadow_ready;
         freeze_buffer <= shadow_ready ? !active_buffer : active_buffer;
         freeze_valid  <= valid_next;
+        // coef_bound and bound_active hold through a reset, because both reach the port
         for (int a = 0; a < 16; a++) begin
           coef_bound[12*a +: 12] <= 12'(shadow_ready ? bound_shadow[a] : bound_active[a]);
         end
-        // a downlink slot becomes a calibration slot while no valid table is in sight or
-        // the host asks for one
-        if (pre_type == 2'd3 || (pre_type == 2'd2 && (!valid_next || host_request) && !outstanding)) begin
+        if (calibrate_next) begin
           freeze_cal   <= 1'b1;
           outstanding  <= 1'b1;
-          target_slot  <= pre_slot;
           host_request <= 1'b0;
         end else begin
           freeze_cal <= 1'b0;
@@ -219,8 +226,18 @@ module mac_calibration (
 
   assign capture_start_pulse = start_now && in_first && !swap_pending;
 
+  // The same start without the cut term loads the registers that only a started capture
+  // reads. A cut leaves no capture running and no table waiting, so loading them then is
+  // harmless.
+  logic start_first;
+  assign start_first = in_valid && outstanding && (!capturing || moved) && !capture_end && in_first
+                     && !swap_pending;
+
+  logic take_word;                        // the capture's next word, in order or not
+  assign take_word = !start_now && own && capturing && symbol <= 3'd5;
+
+  // capture control
   always_ff @(posedge clk) begin
-    word_data <= in_data;
     if (rst || fault) begin
       capturing    <= 1'b0;
       capture_cut  <= 1'b0;
@@ -233,72 +250,80 @@ module mac_calibration (
       capture_cut <= moved;
       started     <= start_now;
       if (moved) capturing <= 1'b0;
+      // a capture starts only on the slot's first word and while no swap is waiting
       if (start_now) begin
-        logic [16:0] first, second;
-        first  = lfsr_two(15'h7FFF);
-        second = lfsr_two(first[14:0]);
-        capture_slot <= in_slot;
-        // a capture starts only on the slot's first word and while no swap is waiting
         if (!in_first || swap_pending) begin
           start_fail <= 1'b1;
         end else begin
-          capturing       <= 1'b1;
-          expect_index    <= 18'd3;
-          symbol          <= '0;
-          subcarrier      <= '0;
-          sub12           <= '0;
-          block           <= '0;
-          antenna         <= 4'd3;
-          sign_now        <= first[16:15];
-          sign_next       <= second[16:15];
-          lfsr            <= second[14:0];
-          word_valid      <= 1'b1;
-          word_symbol     <= '0;
-          word_antenna    <= '0;
-          word_sub12      <= '0;
-          word_block      <= '0;
-          for (int j = 0; j < 3; j++) word_sign[j] <= first[16:15];
+          capturing  <= 1'b1;
+          word_valid <= 1'b1;
         end
-      end else if (own && capturing && symbol <= 3'd5) begin
-        logic [4:0] after;
+      end else if (take_word) begin
         if (in_index != expect_index) begin
           capturing   <= 1'b0;
           capture_cut <= 1'b1;
         end
-        expect_index <= expect_index + 18'd3;
-        word_valid   <= 1'b1;
-        word_symbol  <= symbol;
-        word_antenna <= antenna;
-        word_sub12   <= sub12;
-        word_block   <= block;
-        for (int j = 0; j < 3; j++) begin
-          word_sign[j] <= (5'(antenna) + 5'(j) >= 5'd16) ? sign_next : sign_now;
-        end
-        after   = 5'(antenna) + 5'd3;
-        antenna <= after[3:0];
-        if (after[4]) begin
-          sub12 <= (sub12 == 4'd11) ? 4'd0 : sub12 + 4'd1;
-          if (sub12 == 4'd11) block <= (block == 7'd99) ? 7'd0 : block + 7'd1;
-          if (subcarrier == 11'd1199) begin
-            logic [16:0] first, second;
-            first      = lfsr_two(15'h7FFF);
-            second     = lfsr_two(first[14:0]);
-            subcarrier <= '0;
-            sign_now   <= first[16:15];
-            sign_next  <= second[16:15];
-            lfsr       <= second[14:0];
-            symbol     <= symbol + 3'd1;
-          end else begin
-            logic [16:0] step;
-            step       = lfsr_two(lfsr);
-            subcarrier <= subcarrier + 11'd1;
-            sign_now   <= sign_next;
-            sign_next  <= step[16:15];
-            lfsr       <= step[14:0];
-          end
-        end
+        word_valid <= 1'b1;
       end
       if (capture_end) capturing <= 1'b0;
+    end
+  end
+
+  // position and pilot of the capture
+  always_ff @(posedge clk) begin
+    word_data <= in_data;
+    if (start_now) capture_slot <= in_slot;
+    if (start_first) begin
+      logic [16:0] first, second;
+      first  = lfsr_two(15'h7FFF);
+      second = lfsr_two(first[14:0]);
+      expect_index    <= 18'd3;
+      symbol          <= '0;
+      subcarrier      <= '0;
+      sub12           <= '0;
+      block           <= '0;
+      antenna         <= 4'd3;
+      sign_now        <= first[16:15];
+      sign_next       <= second[16:15];
+      lfsr            <= second[14:0];
+      word_symbol     <= '0;
+      word_antenna    <= '0;
+      word_sub12      <= '0;
+      word_block      <= '0;
+      for (int j = 0; j < 3; j++) word_sign[j] <= first[16:15];
+    end else if (take_word) begin
+      logic [4:0] after;
+      expect_index <= expect_index + 18'd3;
+      word_symbol  <= symbol;
+      word_antenna <= antenna;
+      word_sub12   <= sub12;
+      word_block   <= block;
+      for (int j = 0; j < 3; j++) begin
+        word_sign[j] <= (5'(antenna) + 5'(j) >= 5'd16) ? sign_next : sign_now;
+      end
+      after   = 5'(antenna) + 5'd3;
+      antenna <= after[3:0];
+      if (after[4]) begin
+        sub12 <= (sub12 == 4'd11) ? 4'd0 : sub12 + 4'd1;
+        if (sub12 == 4'd11) block <= (block == 7'd99) ? 7'd0 : block + 7'd1;
+        if (subcarrier == 11'd1199) begin
+          logic [16:0] first, second;
+          first      = lfsr_two(15'h7FFF);
+          second     = lfsr_two(first[14:0]);
+          subcarrier <= '0;
+          sign_now   <= first[16:15];
+          sign_next  <= second[16:15];
+          lfsr       <= second[14:0];
+          symbol     <= symbol + 3'd1;
+        end else begin
+          logic [16:0] step;
+          step       = lfsr_two(lfsr);
+          subcarrier <= subcarrier + 11'd1;
+          sign_now   <= sign_next;
+          sign_next  <= step[16:15];
+          lfsr       <= step[14:0];
+        end
+      end
     end
   end
 
@@ -356,30 +381,35 @@ module mac_calibration (
       block_done0 <= 1'b0;
     end else begin
       block_done0 <= cw_valid && cw_symbol == 3'd0 && cw_sub12 == 4'd11 && cw_antenna == 4'd13;
-      if (cw_valid && cw_symbol == 3'd0) begin
-        for (int i = 0; i < 13; i++) begin
-          rot_i[i] <= rot_i[i + 3];
-          rot_q[i] <= rot_q[i + 3];
-        end
-        for (int j = 0; j < 3; j++) begin
-          logic restart;
-          restart = cw_sub12 == 4'd0 && 5'(cw_antenna) + 5'(j) < 5'd16;
-          rot_i[13 + j] <= (restart ? 17'sd0 : rot_i[j]) + 17'(cw_i[j]);
-          rot_q[13 + j] <= (restart ? 17'sd0 : rot_q[j]) + 17'(cw_q[j]);
-        end
+      if (block_done0) drain_run <= 1'b1;
+      else if (drain_run && drain_antenna == 4'd15) drain_run <= 1'b0;
+    end
+  end
+
+  // Every block restarts its sixteen sums in its first sixteen samples, so a word taken in
+  // the cycle of a clear is overwritten before the sums are held.
+  always_ff @(posedge clk) begin
+    if (cw_valid && cw_symbol == 3'd0) begin
+      for (int i = 0; i < 13; i++) begin
+        rot_i[i] <= rot_i[i + 3];
+        rot_q[i] <= rot_q[i + 3];
       end
-      if (block_done0) begin
-        for (int i = 0; i < 16; i++) begin
-          held_i[i] <= rot_i[i];
-          held_q[i] <= rot_q[i];
-        end
-        drain_run     <= 1'b1;
-        drain_antenna <= '0;
-        drain_block   <= word_block_prev;
-      end else if (drain_run) begin
-        drain_antenna <= drain_antenna + 4'd1;
-        if (drain_antenna == 4'd15) drain_run <= 1'b0;
+      for (int j = 0; j < 3; j++) begin
+        logic restart;
+        restart = cw_sub12 == 4'd0 && 5'(cw_antenna) + 5'(j) < 5'd16;
+        rot_i[13 + j] <= (restart ? 17'sd0 : rot_i[j]) + 17'(cw_i[j]);
+        rot_q[13 + j] <= (restart ? 17'sd0 : rot_q[j]) + 17'(cw_q[j]);
       end
+    end
+    if (block_done0) begin
+      for (int i = 0; i < 16; i++) begin
+        held_i[i] <= rot_i[i];
+        held_q[i] <= rot_q[i];
+      end
+      drain_antenna <= '0;
+      drain_block   <= word_block_prev;
+    end else if (drain_run) begin
+      drain_antenna <= drain_antenna + 4'd1;
     end
   end
 
@@ -429,18 +459,18 @@ module mac_calibration (
   end
 
   always_ff @(posedge clk) begin
-    if (rst || fault || capture_cut) begin
-      queue_push <= 1'b0;
-    end else begin
-      queue_push <= 1'b0;
-      if (rf_valid) begin
-        h2_i[rf_comb] <= ((rf_sub12 < 4'd3) ? 17'sd0 : h2_i[rf_comb]) + 17'(rf_i);
-        h2_q[rf_comb] <= ((rf_sub12 < 4'd3) ? 17'sd0 : h2_q[rf_comb]) + 17'(rf_q);
-        if (rf_sub12 == 4'd11) begin
-          queue_push  <= 1'b1;
-          push_block  <= rf_block;
-          push_symbol <= rf_symbol;
-        end
+    if (rst || fault || capture_cut) queue_push <= 1'b0;
+    else queue_push <= rf_valid && rf_sub12 == 4'd11;
+  end
+
+  // each comb restarts its sums at the block's first three subcarriers
+  always_ff @(posedge clk) begin
+    if (rf_valid) begin
+      h2_i[rf_comb] <= ((rf_sub12 < 4'd3) ? 17'sd0 : h2_i[rf_comb]) + 17'(rf_i);
+      h2_q[rf_comb] <= ((rf_sub12 < 4'd3) ? 17'sd0 : h2_q[rf_comb]) + 17'(rf_q);
+      if (rf_sub12 == 4'd11) begin
+        push_block  <= rf_block;
+        push_symbol <= rf_symbol;
       end
     end
   end
@@ -451,18 +481,25 @@ module mac_calibration (
   logic [2:0]            queue_wp, queue_rp;
   logic                  queue_overrun;
 
+  logic queue_full;
+  assign queue_full = (queue_wp - queue_rp) == 3'd4;
+
   always_ff @(posedge clk) begin
     if (rst || fault || capture_cut || !capturing) begin
       queue_wp      <= '0;
       queue_overrun <= 1'b0;
     end else if (queue_push) begin
-      if ((queue_wp - queue_rp) == 3'd4) queue_overrun <= 1'b1;
-      else begin
-        queue[queue_wp[1:0]] <= {push_block, push_symbol, h2_i[0], h2_q[0], h2_i[1], h2_q[1],
-                                 h2_i[2], h2_q[2]};
-        queue_wp <= queue_wp + 3'd1;
-      end
+      if (queue_full) queue_overrun <= 1'b1;
+      else queue_wp <= queue_wp + 3'd1;
     end
+  end
+
+  // A push is seen in a clear only just after a reset, relock or cut, which leaves both
+  // pointers at zero, so the entry it writes is written again before it is read.
+  always_ff @(posedge clk) begin
+    if (queue_push && !queue_full)
+      queue[queue_wp[1:0]] <= {push_block, push_symbol, h2_i[0], h2_q[0], h2_i[1], h2_q[1],
+                               h2_i[2], h2_q[2]};
   end
 
   // PRODUCTS ON ONE MULTIPLIER
@@ -512,12 +549,23 @@ module mac_calibration (
     endcase
   end
 
+  // The product takes the MULT18X18D's input and output registers, one cycle more than
+  // before, which the count to P_HAND already leaves free.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic signed [35:0] mul_full;          // 34 bits hold every product
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic               mul_on_q;
+  logic [2:0]         mul_tag_q;
+  mac_mult u_mult (.clk, .a(mul_x), .b(mul_y), .p(mul_full));
+  assign mul_p = 34'(mul_full);
   always_ff @(posedge clk) begin
-    mul_p    <= 34'(mul_x * mul_y);
-    prod_on  <= mul_on;
-    prod_tag <= mul_tag;
+    mul_on_q  <= mul_on;
+    mul_tag_q <= mul_tag;
+    prod_on   <= mul_on_q;
+    prod_tag  <= mul_tag_q;
   end
 
+  // product control
   always_ff @(posedge clk) begin
     if (rst || fault || capture_cut) begin
       pstate     <= P_IDLE;
@@ -529,75 +577,89 @@ module mac_calibration (
       if (hand_valid && !div_busy) hand_valid <= 1'b0;
       case (pstate)
         P_IDLE: if (queue_rp != queue_wp) begin
-          entry    <= queue[queue_rp[1:0]];
           queue_rp <= queue_rp + 3'd1;
-          comb_now <= '0;
           pstate   <= P_READ;
-          pcount   <= '0;
         end
-        P_READ: begin
-          // h1 is read with the address below and arrives two cycles later
-          logic [16:0] hi, hq;
-          case (comb_now)
-            2'd0:    begin hi = entry[101:85]; hq = entry[84:68]; end
-            2'd1:    begin hi = entry[67:51];  hq = entry[50:34]; end
-            default: begin hi = entry[33:17];  hq = entry[16:0];  end
-          endcase
-          d_i    <= hi;
-          d_q    <= hq;
-          pcount <= pcount + 4'd1;
-          if (pcount == 4'd1) begin
-            a_i    <= h1_q[33:17];
-            a_q    <= h1_q[16:0];
-            pcount <= '0;
-            pstate <= P_MULTIPLY;
-          end
-        end
+        P_READ: if (pcount == 4'd1) pstate <= P_MULTIPLY;
         P_MULTIPLY: begin
-          pcount <= pcount + 4'd1;
-          if (pcount < 4'd6) begin
-            mul_on  <= 1'b1;
-            mul_tag <= 3'(pcount);
-            case (pcount)
-              4'd0:    begin mul_x <= 18'(a_i); mul_y <= 18'(d_i); end
-              4'd1:    begin mul_x <= 18'(a_q); mul_y <= 18'(d_q); end
-              4'd2:    begin mul_x <= 18'(a_q); mul_y <= 18'(d_i); end
-              4'd3:    begin mul_x <= 18'(a_i); mul_y <= 18'(d_q); end
-              4'd4:    begin mul_x <= 18'(d_i); mul_y <= 18'(d_i); end
-              default: begin mul_x <= 18'(d_q); mul_y <= 18'(d_q); end
-            endcase
-          end
+          if (pcount < 4'd6) mul_on <= 1'b1;
           if (pcount == 4'd8) pstate <= P_HAND;
         end
         P_HAND: if (!hand_valid) begin
           hand_valid <= 1'b1;
-          hand_mag_i <= magnitude34(n_i);
-          hand_mag_q <= magnitude34(n_q);
-          hand_neg_i <= n_i[33];
-          hand_neg_q <= n_q[33];
-          hand_d3    <= (35'(d_sum) << 1) + 35'(d_sum);
-          hand_addr  <= {entry_block, entry_antenna};
-          if (comb_now == 2'd2) begin
-            pstate <= P_IDLE;
-          end else begin
-            comb_now <= comb_now + 2'd1;
-            pcount   <= '0;
-            pstate   <= P_READ;
-          end
+          if (comb_now == 2'd2) pstate <= P_IDLE;
+          else pstate <= P_READ;
         end
         default: pstate <= P_IDLE;
       endcase
+    end
+  end
 
-      if (prod_on) begin
-        case (prod_tag)
-          3'd0: n_i <= 34'(mul_p);
-          3'd1: n_i <= n_i + 34'(mul_p);
-          3'd2: n_q <= 34'(mul_p);
-          3'd3: n_q <= n_q - 34'(mul_p);
-          3'd4: d_sum <= 33'(mul_p);
-          default: d_sum <= d_sum + 33'(mul_p);
-        endcase
+  // Operands, sums and handoff. A clear returns the state to P_IDLE, which loads the entry,
+  // comb and count again before they are read.
+  always_ff @(posedge clk) begin
+    case (pstate)
+      P_IDLE: if (queue_rp != queue_wp) begin
+        entry    <= queue[queue_rp[1:0]];
+        comb_now <= '0;
+        pcount   <= '0;
       end
+      P_READ: begin
+        // h1 is read with the address below and arrives two cycles later
+        logic [16:0] hi, hq;
+        case (comb_now)
+          2'd0:    begin hi = entry[101:85]; hq = entry[84:68]; end
+          2'd1:    begin hi = entry[67:51];  hq = entry[50:34]; end
+          default: begin hi = entry[33:17];  hq = entry[16:0];  end
+        endcase
+        d_i    <= hi;
+        d_q    <= hq;
+        pcount <= pcount + 4'd1;
+        if (pcount == 4'd1) begin
+          a_i    <= h1_q[33:17];
+          a_q    <= h1_q[16:0];
+          pcount <= '0;
+        end
+      end
+      P_MULTIPLY: begin
+        pcount <= pcount + 4'd1;
+        if (pcount < 4'd6) begin
+          mul_tag <= 3'(pcount);
+          case (pcount)
+            4'd0:    begin mul_x <= 18'(a_i); mul_y <= 18'(d_i); end
+            4'd1:    begin mul_x <= 18'(a_q); mul_y <= 18'(d_q); end
+            4'd2:    begin mul_x <= 18'(a_q); mul_y <= 18'(d_i); end
+            4'd3:    begin mul_x <= 18'(a_i); mul_y <= 18'(d_q); end
+            4'd4:    begin mul_x <= 18'(d_i); mul_y <= 18'(d_i); end
+            default: begin mul_x <= 18'(d_q); mul_y <= 18'(d_q); end
+          endcase
+        end
+      end
+      P_HAND: if (!hand_valid) begin
+        hand_mag_i <= magnitude34(n_i);
+        hand_mag_q <= magnitude34(n_q);
+        hand_neg_i <= n_i[33];
+        hand_neg_q <= n_q[33];
+        hand_d3    <= (35'(d_sum) << 1) + 35'(d_sum);
+        hand_addr  <= {entry_block, entry_antenna};
+        if (comb_now != 2'd2) begin
+          comb_now <= comb_now + 2'd1;
+          pcount   <= '0;
+        end
+      end
+      default: ;
+    endcase
+
+    // products 0, 2 and 4 start the three sums
+    if (prod_on) begin
+      case (prod_tag)
+        3'd0: n_i <= 34'(mul_p);
+        3'd1: n_i <= n_i + 34'(mul_p);
+        3'd2: n_q <= 34'(mul_p);
+        3'd3: n_q <= n_q - 34'(mul_p);
+        3'd4: d_sum <= 33'(mul_p);
+        default: d_sum <= d_sum + 33'(mul_p);
+      endcase
     end
   end
 
@@ -626,39 +688,45 @@ module mac_calibration (
     end else begin
       write_now <= 1'b0;
       if (hand_valid && !div_busy) begin
-        logic [46:0] num_i, num_q;
-        logic [34:0] den;
-        den     = hand_d3 << 1;
-        num_i   = (47'(hand_mag_i) << 10) + 47'(hand_d3);
-        num_q   = (47'(hand_mag_q) << 10) + 47'(hand_d3);
-        rem_i   <= num_i;
-        rem_q   <= num_q;
-        part    <= 47'(den) << 11;
-        neg_i   <= hand_neg_i;
-        neg_q   <= hand_neg_q;
-        zero_d  <= hand_d3 == '0;
-        div_addr <= hand_addr;
-        quo_i   <= '0;
-        quo_q   <= '0;
-        div_step <= 4'd11;
         div_run <= 1'b1;
-      end else if (div_run) begin
-        // the borrow of one subtraction decides each bit, on the carry chain
-        logic [47:0] diff_i, diff_q;
-        diff_i = {1'b0, rem_i} - {1'b0, part};
-        diff_q = {1'b0, rem_q} - {1'b0, part};
-        part <= part >> 1;
-        if (!diff_i[47]) rem_i <= diff_i[46:0];
-        if (!diff_q[47]) rem_q <= diff_q[46:0];
-        quo_i <= {quo_i[10:0], !diff_i[47]};
-        quo_q <= {quo_q[10:0], !diff_q[47]};
-        div_step <= div_step - 4'd1;
-        if (div_step == 4'd0) begin
-          div_run   <= 1'b0;
-          write_now <= 1'b1;
-        end
+      end else if (div_run && div_step == 4'd0) begin
+        div_run   <= 1'b0;
+        write_now <= 1'b1;
       end
       if (write_now && zero_d) div_fail <= 1'b1;
+    end
+  end
+
+  // A division runs only without a clear from its start to write_now, so its operands may
+  // also move in the cycle of a clear.
+  always_ff @(posedge clk) begin
+    if (hand_valid && !div_busy) begin
+      logic [46:0] num_i, num_q;
+      logic [34:0] den;
+      den      = hand_d3 << 1;
+      num_i    = (47'(hand_mag_i) << 10) + 47'(hand_d3);
+      num_q    = (47'(hand_mag_q) << 10) + 47'(hand_d3);
+      rem_i    <= num_i;
+      rem_q    <= num_q;
+      part     <= 47'(den) << 11;
+      neg_i    <= hand_neg_i;
+      neg_q    <= hand_neg_q;
+      zero_d   <= hand_d3 == '0;
+      div_addr <= hand_addr;
+      quo_i    <= '0;
+      quo_q    <= '0;
+      div_step <= 4'd11;
+    end else if (div_run) begin
+      // the borrow of one subtraction decides each bit, on the carry chain
+      logic [47:0] diff_i, diff_q;
+      diff_i = {1'b0, rem_i} - {1'b0, part};
+      diff_q = {1'b0, rem_q} - {1'b0, part};
+      part <= part >> 1;
+      if (!diff_i[47]) rem_i <= diff_i[46:0];
+      if (!diff_q[47]) rem_q <= diff_q[46:0];
+      quo_i    <= {quo_i[10:0], !diff_i[47]};
+      quo_q    <= {quo_q[10:0], !diff_q[47]};
+      div_step <= div_step - 4'd1;
     end
   end
 
@@ -713,7 +781,7 @@ module mac_calibration (
   end
 
   always_ff @(posedge clk) begin
-    if (capture_start_pulse || capture_cut) begin
+    if (start_first) begin
       for (int a = 0; a < 16; a++) bound_shadow[a] <= (a == 0) ? 13'd512 : 13'd0;
     end else if (result_valid && capturing) begin
       // one comparator an antenna, so no entry is selected before the compare
