@@ -21,6 +21,13 @@ if [ -z "${PLACED:-}" ]; then
 fi
 test -f "$PLACED"
 
+# PATH ESTIMATE
+# The worst paths and spread of the placement, before the hours of routing.
+nextpnr-ecp5 --85k --package CABGA554 --speed 7 --lpf "${LPF:-constraints/mimo.lpf}" \
+  --json "$PLACED" --no-pack --no-place --no-route -l "$out/estimate.log" -q \
+  --run flow/path_estimate.py > /dev/null
+grep -E '^clock |beyond' "$out/paths.txt"
+
 # ROUTE
 # router2 does not converge on the whole card (runs/full-3, runs/full-4), so router1 is
 # the default. A router named in the placed JSON's settings overrides the command line,

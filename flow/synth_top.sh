@@ -13,13 +13,19 @@ if [ $# -lt 2 ]; then
   cells=$(yosys-config --datdir)/ecp5/cells_bb.v
   test -f "$cells"
 
+  # Registered copies of one signal (named *_copy) are marked keep, or Yosys merges
+  # them back into one flip-flop.
   yosys -q -l "$out/synth.log" -p "
     read_slang -D SYNTHESIS --empty-blackboxes -v $cells -f rtl/files.f --top mimo_top
+    setattr -set keep 1 w:*_copy %ci1 c:* %i
     synth_ecp5 -nowidelut -top mimo_top -json $json
     tee -q -o $out/stat.txt stat
   "
   grep -E "^ +[0-9]+ +(LUT4|TRELLIS_FF|CCU2C|TRELLIS_DPR16X4|DP16KD|MULT18X18D|EHXPLLL|IDDRX2F|ODDRX2F)$" "$out/stat.txt"
 fi
+
+# REGISTER COPIES
+python3 flow/copy_check.py "$json" mimo_top $(cat rtl/files.f)
 
 # RESOURCES AND UNITS
 # A unit whose outputs are not wired is removed whole, so every unit file must

@@ -424,6 +424,27 @@ module mimo_core #(
       .pre_req_errors    (pre_req_errors)
   );
 
+  // CORE RESET COPIES
+  // Each unit with a synchronous reset takes its own registered copy of core_rst, which is
+  // placed beside the unit, so the reset does not cross the die to reach its registers.
+  // These units enter and leave reset one core_clk cycle after the rest of the domain.
+  // The flow keeps the copies apart (flow/synth_top.sh).
+  /* verilator lint_off PROCASSINIT */
+  logic detector_rst_copy    = 1'b1;
+  logic precoder_rst_copy    = 1'b1;
+  logic calibration_rst_copy = 1'b1;
+  logic scale_rst_copy       = 1'b1;
+  logic correction_rst_copy  = 1'b1;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge core_clk) begin
+    detector_rst_copy    <= core_rst;
+    precoder_rst_copy    <= core_rst;
+    calibration_rst_copy <= core_rst;
+    scale_rst_copy       <= core_rst;
+    correction_rst_copy  <= core_rst;
+  end
+
   // The store counts refused requests and the register block counts events, so a
   // change of either count is passed on as one event. Two refusals in one cycle
   // count once.
@@ -452,7 +473,7 @@ module mimo_core #(
 
   mac_detector u_detector (
       .clk           (core_clk),
-      .rst           (core_rst),
+      .rst           (detector_rst_copy),
       .smp_valid     (smp_valid),
       .smp_data      (smp_data),
       .smp_index     (smp_index),
@@ -489,7 +510,7 @@ module mimo_core #(
       .SLOTS(SLOTS)
   ) u_precoder (
       .clk           (core_clk),
-      .rst           (core_rst),
+      .rst           (precoder_rst_copy),
       .qam_valid     (qam_valid),
       .qam_data      (qam_data),
       .qam_zero      (qam_zero),
@@ -549,7 +570,7 @@ module mimo_core #(
 
   mac_calibration u_calibration (
       .clk            (core_clk),
-      .rst            (core_rst),
+      .rst            (calibration_rst_copy),
       .smp_valid      (smp_valid),
       .smp_data       (smp_data),
       .smp_index      (smp_index),
@@ -580,7 +601,7 @@ module mimo_core #(
 
   mac_scale u_scale (
       .clk         (core_clk),
-      .rst         (core_rst),
+      .rst         (scale_rst_copy),
       .start       (freeze_done),
       .bound_valid (pre_next_set_valid),
       .weight_bound(pre_next_bound),
@@ -615,7 +636,7 @@ module mimo_core #(
 
   mac_correction u_correction (
       .clk           (core_clk),
-      .rst           (core_rst),
+      .rst           (correction_rst_copy),
       .sum_valid     (sum_valid),
       .sum_antenna   (sum_antenna),
       .sum_data      (sum_data),

@@ -1,0 +1,21 @@
+// Two registered copies of one reset, each clearing its own output register.
+module copy_pair (
+    input  logic       clk,
+    input  logic       rst,
+    input  logic [1:0] d,
+    output logic [1:0] q
+);
+
+  logic left_rst_copy, right_rst_copy;
+
+  always_ff @(posedge clk) begin
+    left_rst_copy  <= rst;
+    right_rst_copy <= rst;
+  end
+
+  always_ff @(posedge clk) begin
+    q[0] <= left_rst_copy ? 1'b0 : d[0];
+    q[1] <= right_rst_copy ? 1'b0 : d[1];
+  end
+
+endmodule
