@@ -43,12 +43,14 @@ module mimo_top #(
   logic ref_clk, tx_eclk, tx_eclk90, lane_clk, core_clk, qr_clk;
   logic rx_eclk, rx_sclk, dn_eclk, dn_sclk, eth_rx_clk, sys_clk;
   logic pll_a_lock, pll_b_lock;
-  logic ref_rst, lane_rst, core_rst, rx_rst, dn_rst, eth_rx_rst, sys_rst;
+  logic ref_rst, lane_rst, rx_rst, dn_rst, eth_rx_rst, sys_rst;
 
   // The QR engine resets synchronously and the stores asynchronously. qr_rst holds
-  // for three qr_clk edges after its sources clear, so both kinds see it.
+  // for three qr_clk edges after its sources clear, so both kinds see it. core_rst
+  // clears the core_clk units with asynchronous resets and is registered into the copies
+  // that the units with synchronous resets take.
   /* verilator lint_off SYNCASYNCNET */
-  logic qr_rst;
+  logic qr_rst, core_rst;
   /* verilator lint_on SYNCASYNCNET */
   logic lane_config_rst, core_config_rst, qr_config_rst;
   logic tx_gear_rst, rx_gear_rst, dn_gear_rst;
