@@ -121,6 +121,10 @@ release-hold-selftest:
 		|| grep -q 'FATAL' $(TX_TB_BUILD)/release_hold/late.log
 	grep -q 'pre_slot changed in the cycle before the slot start' $(TX_TB_BUILD)/release_hold/late.log
 	! grep -q 'ended without the check' $(TX_TB_BUILD)/release_hold/late.log
-	echo "release-hold-selftest: the late slot index stopped the run as it must"
+	! vvp -n $(TX_TB_BUILD)/release_hold/tb.vvp +early > $(TX_TB_BUILD)/release_hold/early.log 2>&1 \
+		|| grep -q 'FATAL' $(TX_TB_BUILD)/release_hold/early.log
+	grep -q 'pre_slot changed two cycles before the slot start' $(TX_TB_BUILD)/release_hold/early.log
+	! grep -q 'ended without the check' $(TX_TB_BUILD)/release_hold/early.log
+	echo "release-hold-selftest: the late and the early slot index stopped the run as they must"
 
 TEST_TARGETS += release-hold-selftest

@@ -70,7 +70,7 @@ After the relock no reader can apply a set computed from a pilot received before
 Crossing and resets
 ~~~~~~~~~~~~~~~~~~~
 
-Two events cross between the domains, each in a ``pulse_sync``: go (core to QR) and done (QR to core). The job fields (channel bank, weight bank, set number) are held by the controller from go until the job ends, and the QR side samples them when the go pulse arrives, at least two qr_clk edges after they settled.
+Two events cross between the domains, each in a ``pulse_sync``: go (core to QR) and done (QR to core). The job fields (channel bank, weight bank, set number) follow the controller's next choice while no job runs and no go event is in flight. They are held from go until the job has ended and the go event is acknowledged, and the QR side samples them when the go pulse arrives, at least two qr_clk edges after they settled.
 
 Either reset holds both ends of both crossings, asynchronously, and releases each end on its own clock. Each side also learns that the other side was reset, through two more flops (``qr_down`` on core_clk, ``core_down`` on qr_clk), because the reset chain's output asserts asynchronously.
 

@@ -108,7 +108,7 @@ Fill
 - ``missing_vectors`` counts per block, so a vector split over two blocks counts in each block where its part is zero. The vectors of a data block not taken by cycle 13 count there too.
 - ``late_vectors`` counts once every vector that was written but missed at least one of its positions. That is a vector dropped as late, at the entry check or at the head, and a split vector whose lower half was sent as zero and whose upper half is sent by the next data block. The split case counts as late because the vector reached the link after the fill had passed its first position. This is the radio TX link's rule for straddling words, and it lets a testbench take the count from the payload alone, as the written vectors that show a zero part.
 - A vector is sent if it is written to the FIFO at least 16 ``lane_clk`` cycles before the fill of its first block starts, whatever was late ahead of it. A vector that the fill passes while it is already in the queue is dropped at the head, at most one every other cycle and only while a fill runs. In the unit testbench (``make tx-tb-up_tx``) a 3 us stall with a producer that then writes one vector a ``core_clk`` cycle left 30 vectors late, 29 dropped at the entry check and one split vector, and every vector written in time after the stall was sent.
-- While TRAIN is wanted (our down receiver unlocked, or LOCK from the L2 not yet seen in 64 consecutive down headers, counted here per up block) every block goes out as TYPE 3 with the training pattern. Windows keep their timing, and their blocks are lost.
+- While TRAIN is wanted (our down receiver unlocked, or LOCK from the L2 not yet seen in 64 consecutive down headers, counted here per up block) every block goes out as TYPE 3 with the training pattern. Windows keep their timing, and their blocks are lost. LOCK from the L2 passes a two-flop synchronizer and one more flip-flop before the count, which is taken at each block boundary.
 
 The interface note gives ``soft_vec`` 13 bits, which cannot hold vectors 8,192 to 8,399. ``up_tx`` takes a ``VEC_WIDTH`` parameter, 14 by default, and stores 14 bits in its FIFO.
 

@@ -87,16 +87,16 @@ module capture (
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       sel_valid <= 1'b0;
-      sel_data  <= '0;
       sel_index <= '0;
       sel_slot  <= '0;
     end else begin
       sel_valid <= source ? tx_valid : smp_valid;
-      sel_data  <= source ? tx_data : smp_data;
       sel_index <= source ? tx_index : smp_index;
       sel_slot  <= source ? tx_slot : smp_slot;
     end
   end
+
+  always_ff @(posedge clk) sel_data <= source ? tx_data : smp_data;
 
   // SYMBOL WINDOW
   logic        in_valid, in_symbol;
@@ -107,16 +107,16 @@ module capture (
     if (rst) begin
       in_valid  <= 1'b0;
       in_symbol <= 1'b0;
-      in_data   <= '0;
       in_offset <= '0;
     end else begin
       in_valid  <= sel_valid;
       in_symbol <= sel_slot == slot && sel_index >= base
                    && sel_index < base + 18'(SYMBOL_SAMPLES);
-      in_data   <= sel_data;
       in_offset <= 15'(sel_index - base);
     end
   end
+
+  always_ff @(posedge clk) in_data <= sel_data;
 
   // CONTROL
   typedef enum logic [1:0] {C_IDLE, C_ARMED, C_WRITING, C_DONE} state_t;
@@ -196,17 +196,18 @@ module capture (
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       word_offset <= '0;
-      word_data   <= '0;
       wr_valid    <= 1'b0;
       wr_word     <= '0;
-      wr_data     <= '0;
     end else begin
       word_offset <= in_offset[12:0];
-      word_data   <= in_data;
       wr_valid    <= write_word;
       wr_word     <= div3_exact(word_offset);
-      wr_data     <= word_data;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    word_data <= in_data;
+    wr_data   <= word_data;
   end
 
   // READ ADDRESS
@@ -259,15 +260,19 @@ module capture (
   end
 
   // BANKS
-  logic [13:0] wr_high, rd_high;
-  logic [4:0]  wr_bank_low, wr_bank_high, rd_bank_low, rd_bank_high;
+  logic [13:0] rd_high;
+  logic [4:0]  wr_bank_low, rd_bank_low, rd_bank_high;
   logic [35:0] bank_data [BANKS];
   logic        low_in_split;            // the low half came from the shared bank
 
-  assign wr_high      = high_half(wr_word);
+  // 6400 is twelve and a half banks, so the high half sits 12 banks above the low half,
+  // or 13 when bit 8 is set, at the row with bit 8 inverted. The write side decodes this
+  // directly, which keeps the adder off the block RAM enables.
+  logic [8:0] wr_high_row;
+
+  assign wr_high_row  = {~wr_word[8], wr_word[7:0]};
   assign rd_high      = high_half(rd_word);
   assign wr_bank_low  = 5'(wr_word[12:9]);
-  assign wr_bank_high = wr_high[13:9];
   assign rd_bank_low  = 5'(rd_word[12:9]);
   assign rd_bank_high = rd_high[13:9];
 
@@ -278,7 +283,8 @@ module capture (
     logic [35:0] write_data;
 
     assign write_low   = b <= SPLIT && wr_bank_low == 5'(b);
-    assign write_high  = b >= SPLIT && wr_bank_high == 5'(b);
+    assign write_high  = b >= SPLIT && (wr_word[8] ? 5'(wr_word[12:9]) == 5'(b - 13)
+                                                   : 5'(wr_word[12:9]) == 5'(b - 12));
     assign read_low    = b <= SPLIT && rd_bank_low == 5'(b);
     assign read_high   = b >= SPLIT && rd_bank_high == 5'(b);
     assign write       = wr_valid && (write_low || write_high);
@@ -290,11 +296,11 @@ module capture (
       assign write_data = wr_data[35:0];
       assign read_addr  = rd_word[8:0];
     end else if (b > SPLIT) begin : g_high
-      assign write_addr = wr_high[8:0];
+      assign write_addr = wr_high_row;
       assign write_data = wr_data[71:36];
       assign read_addr  = rd_high[8:0];
     end else begin : g_split
-      assign write_addr = write_low ? wr_word[8:0] : wr_high[8:0];
+      assign write_addr = write_low ? wr_word[8:0] : wr_high_row;
       assign write_data = write_low ? wr_data[35:0] : wr_data[71:36];
       assign read_addr  = read_low ? rd_word[8:0] : rd_high[8:0];
     end

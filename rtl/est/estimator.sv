@@ -47,7 +47,6 @@ module estimator (
     if (core_rst) begin
       in_valid       <= 1'b0;
       in_pilot       <= 1'b0;
-      in_data        <= '0;
       in_slot        <= '0;
       in_zero        <= 1'b0;
       in_last        <= 1'b0;
@@ -58,7 +57,6 @@ module estimator (
     end else begin
       in_valid       <= smp_valid;
       in_pilot       <= smp_valid && smp_type == 2'd1;
-      in_data        <= smp_data;
       in_slot        <= smp_slot;
       in_zero        <= smp_index == '0;
       in_last        <= smp_index == LAST_INDEX;
@@ -68,6 +66,8 @@ module estimator (
       in_slot_match  <= smp_slot == (starting ? in_slot : pilot_slot);
     end
   end
+
+  always_ff @(posedge core_clk) in_data <= smp_data;
 
   // SEQUENCE
   logic        active, finishing, bank;
@@ -164,13 +164,11 @@ module estimator (
       c_word  <= '0;
       c_i     <= '0;
       c_q     <= '0;
-      c_data  <= '0;
     end else begin
       c_valid <= take;
       c_half  <= starting ? 1'b0 : half;
       c_word  <= starting ? 5'd0 : word;
       c_last  <= take && in_last;
-      c_data  <= in_data;
       for (int k = 0; k < 3; k++) begin
         logic [3:0] r;
         logic [3:0] s;
@@ -184,6 +182,8 @@ module estimator (
     end
   end
 
+  always_ff @(posedge core_clk) c_data <= in_data;
+
   // PRODUCTS
   logic              p_valid, p_half, p_last;
   logic [4:0]        p_word;
@@ -195,22 +195,21 @@ module estimator (
       p_half  <= 1'b0;
       p_last  <= 1'b0;
       p_word  <= '0;
-      for (int k = 0; k < 3; k++) begin
-        p_i[k] <= '0;
-        p_q[k] <= '0;
-      end
     end else begin
       p_valid <= c_valid && !dropping;
       p_half  <= c_half;
       p_word  <= c_word;
       p_last  <= c_last && !dropping;
-      for (int k = 0; k < 3; k++) begin
-        logic signed [13:0] y_i, y_q;
-        y_i = 14'(signed'(c_data[24*k+12 +: 12]));
-        y_q = 14'(signed'(c_data[24*k +: 12]));
-        p_i[k] <= (c_i[k] ? -y_i : y_i) + (c_q[k] ? -y_q : y_q);
-        p_q[k] <= (c_i[k] ? -y_q : y_q) + (c_q[k] ? y_i : -y_i);
-      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    for (int k = 0; k < 3; k++) begin
+      logic signed [13:0] y_i, y_q;
+      y_i = 14'(signed'(c_data[24*k+12 +: 12]));
+      y_q = 14'(signed'(c_data[24*k +: 12]));
+      p_i[k] <= (c_i[k] ? -y_i : y_i) + (c_q[k] ? -y_q : y_q);
+      p_q[k] <= (c_i[k] ? -y_q : y_q) + (c_q[k] ? y_i : -y_i);
     end
   end
 
@@ -241,8 +240,10 @@ module estimator (
 
     assign first_word[k] = products[p_word];
 
+    // A write in a flush cycle lands behind the cleared pointers and is never read, so
+    // the flush is left out of the write enable.
     always_ff @(posedge core_clk) begin
-      if (s_valid && !flush) queue[wr_ptr[k]] <= {s_i[k], s_q[k]};
+      if (s_valid) queue[wr_ptr[k]] <= {s_i[k], s_q[k]};
     end
 
     assign head[k] = queue[rd_ptr[k]];
@@ -252,17 +253,16 @@ module estimator (
     if (core_rst) begin
       s_valid <= 1'b0;
       s_last  <= 1'b0;
-      for (int k = 0; k < 3; k++) begin
-        s_i[k] <= '0;
-        s_q[k] <= '0;
-      end
     end else begin
       s_valid <= p_valid && p_half && !dropping;
       s_last  <= p_last && !dropping;
-      for (int k = 0; k < 3; k++) begin
-        s_i[k] <= 15'(p_i[k]) + 15'(signed'(first_word[k][27:14]));
-        s_q[k] <= 15'(p_q[k]) + 15'(signed'(first_word[k][13:0]));
-      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    for (int k = 0; k < 3; k++) begin
+      s_i[k] <= 15'(p_i[k]) + 15'(signed'(first_word[k][27:14]));
+      s_q[k] <= 15'(p_q[k]) + 15'(signed'(first_word[k][13:0]));
     end
   end
 
@@ -294,9 +294,6 @@ module estimator (
       lane0        <= '0;
       wr_valid     <= '0;
       wr_bank      <= 1'b0;
-      wr_pair      <= '0;
-      wr_data_even <= '0;
-      wr_data_odd  <= '0;
     end else begin
       wr_valid <= '0;
       wr_bank  <= bank;
@@ -323,18 +320,28 @@ module estimator (
         end
 
         if (pop0) begin
-          wr_pair <= drain_pair;
-          if (drain_addr[0]) begin
-            wr_valid    <= 2'b10;
-            wr_data_odd <= store_word(head[lane0]);
-          end else begin
-            wr_valid     <= {pop1, 1'b1};
-            wr_data_even <= store_word(head[lane0]);
-            wr_data_odd  <= store_word(head[lane1]);
-          end
+          wr_valid   <= drain_addr[0] ? 2'b10 : {pop1, 1'b1};
           drain_addr <= drain_addr + (pop1 ? 14'd2 : 14'd1);
           lane0      <= pop1 ? (lane0 == 2'd0 ? 2'd2 : lane0 - 2'd1) : lane1;
         end
+      end
+    end
+  end
+
+  // The store takes the words only with wr_valid, which stays clear after a flush, so
+  // the words and their address are loaded on every pop without the flush term.
+  always_ff @(posedge core_clk or posedge core_rst) begin
+    if (core_rst) wr_pair <= '0;
+    else if (pop0) wr_pair <= drain_pair;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (pop0) begin
+      if (drain_addr[0]) begin
+        wr_data_odd <= store_word(head[lane0]);
+      end else begin
+        wr_data_even <= store_word(head[lane0]);
+        wr_data_odd  <= store_word(head[lane1]);
       end
     end
   end
@@ -363,8 +370,8 @@ module estimator (
       est_start  <= starting;
       est_done   <= done;
       est_drop   <= dropping;
-      est_pilots <= est_pilots + {15'd0, done};
-      est_drops  <= est_drops + {15'd0, dropping};
+      if (done) est_pilots <= est_pilots + 16'd1;
+      if (dropping) est_drops <= est_drops + 16'd1;
     end
   end
 

@@ -195,22 +195,7 @@ module host_parse #(
       arp_ok        <= 1'b1;
       ip_ok         <= 1'b1;
       udp_ok        <= 1'b1;
-      ether_type    <= '0;
-      udp_length    <= '0;
-      ip_length     <= '0;
-      arp_mac       <= '0;
-      arp_ip        <= '0;
       sum           <= '0;
-      prev          <= '0;
-      src_mac       <= '0;
-      src_ip        <= '0;
-      target_ip     <= '0;
-      req_port      <= '0;
-      req_seq       <= '0;
-      req_opcode    <= '0;
-      req_addr      <= '0;
-      req_count     <= '0;
-      req_wdata     <= '0;
       arp_valid     <= 1'b0;
       req_valid     <= 1'b0;
       frame_ok      <= 1'b0;
@@ -231,15 +216,12 @@ module host_parse #(
         udp_ok        <= 1'b1;
         sum           <= '0;
       end else if (valid) begin
-        prev  <= data;
         index <= index_next;
         at    <= position(index, 1);
 
         // ETHERNET
         if ((at[P_MAC_BYTE +: 6] & mac_differs) != '0) dst_mine <= 1'b0;
         if (at[P_MAC] && !is_ff) dst_broadcast <= 1'b0;
-        if (at[P_SRC]) src_mac <= {src_mac[39:0], data};
-        if (at[P_TYPE]) ether_type <= {ether_type[7:0], data};
 
         // ARP
         if ((at[P_14] || at[P_17] || at[P_20]) && !is_00) arp_ok <= 1'b0;
@@ -247,9 +229,6 @@ module host_parse #(
         if (at[P_16] && !is_08) arp_ok <= 1'b0;
         if (at[P_18] && !is_06) arp_ok <= 1'b0;
         if (at[P_19] && !is_04) arp_ok <= 1'b0;
-        if (at[P_SHA]) arp_mac <= {arp_mac[39:0], data};
-        if (at[P_SPA]) arp_ip <= {arp_ip[23:0], data};
-        if (at[P_TPA]) target_ip <= {target_ip[23:0], data};
 
         // IPV4
         if (at[P_SUM]) sum <= sum + {4'd0, prev, data};
@@ -257,20 +236,11 @@ module host_parse #(
         if (at[P_20] && !flags_clear) ip_ok <= 1'b0;
         if (at[P_21] && !is_00) ip_ok <= 1'b0;
         if (at[P_23] && !is_11) ip_ok <= 1'b0;
-        if (at[P_IP_LEN]) ip_length <= {ip_length[7:0], data};
-        if (at[P_SRC_IP]) src_ip <= {src_ip[23:0], data};
         if ((at[P_IP_BYTE +: 4] & ip_differs) != '0) ip_ok <= 1'b0;
 
         // UDP AND REQUEST
-        if (at[P_SPORT]) req_port <= {req_port[7:0], data};
         if (at[P_DPORT_HI] && !port_high) udp_ok <= 1'b0;
         if (at[P_DPORT_LO] && !port_low) udp_ok <= 1'b0;
-        if (at[P_UDP_LEN]) udp_length <= {udp_length[7:0], data};
-        if (at[P_SEQ]) req_seq <= {req_seq[7:0], data};
-        if (at[P_OP]) req_opcode <= data;
-        if (at[P_ADDR]) req_addr <= {req_addr[23:0], data};
-        if (at[P_COUNT]) req_count <= {req_count[7:0], data};
-        if (at[P_DATA]) req_wdata <= {req_wdata[23:0], data};
 
         // FRAME END
         // A frame must reach its last request byte (index 57) and carry the FCS after it.
@@ -289,6 +259,29 @@ module host_parse #(
           req_valid <= good && request_ready && at[P_REQ_END];
         end
       end
+    end
+  end
+
+  // FIELDS
+  // A flush restarts the frame at byte 0, and every field is shifted in again before a
+  // frame end uses it, so the fields follow the byte stream without the flush or a reset.
+  always_ff @(posedge clk) begin
+    if (valid) begin
+      prev <= data;
+      if (at[P_SRC]) src_mac <= {src_mac[39:0], data};
+      if (at[P_TYPE]) ether_type <= {ether_type[7:0], data};
+      if (at[P_SHA]) arp_mac <= {arp_mac[39:0], data};
+      if (at[P_SPA]) arp_ip <= {arp_ip[23:0], data};
+      if (at[P_TPA]) target_ip <= {target_ip[23:0], data};
+      if (at[P_IP_LEN]) ip_length <= {ip_length[7:0], data};
+      if (at[P_SRC_IP]) src_ip <= {src_ip[23:0], data};
+      if (at[P_SPORT]) req_port <= {req_port[7:0], data};
+      if (at[P_UDP_LEN]) udp_length <= {udp_length[7:0], data};
+      if (at[P_SEQ]) req_seq <= {req_seq[7:0], data};
+      if (at[P_OP]) req_opcode <= data;
+      if (at[P_ADDR]) req_addr <= {req_addr[23:0], data};
+      if (at[P_COUNT]) req_count <= {req_count[7:0], data};
+      if (at[P_DATA]) req_wdata <= {req_wdata[23:0], data};
     end
   end
 

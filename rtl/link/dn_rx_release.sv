@@ -45,22 +45,21 @@ module dn_rx_release #(
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       head_valid   <= 1'b0;
-      head_window  <= 1'b0;
-      head_vector  <= '0;
-      head_data    <= '0;
-      head_zero    <= '0;
       read_pending <= 1'b0;
     end else begin
       read_pending <= fifo_read;
-      if (fifo_valid) begin
-        head_valid  <= 1'b1;
-        head_window <= fifo_data[64];
-        head_vector <= fifo_data[63:50];
-        head_zero   <= {{3{fifo_data[49]}}, {3{fifo_data[48]}}};
-        head_data   <= fifo_data[47:0];
-      end else if (head_pop) begin
-        head_valid <= 1'b0;
-      end
+      if (fifo_valid) head_valid <= 1'b1;
+      else if (head_pop) head_valid <= 1'b0;
+    end
+  end
+
+  // every use of the head fields is qualified by head_valid
+  always_ff @(posedge clk) begin
+    if (fifo_valid) begin
+      head_window <= fifo_data[64];
+      head_vector <= fifo_data[63:50];
+      head_zero   <= {{3{fifo_data[49]}}, {3{fifo_data[48]}}};
+      head_data   <= fifo_data[47:0];
     end
   end
 
@@ -78,11 +77,12 @@ module dn_rx_release #(
   logic        match0, match1;
 
   // The slot start takes these decisions from registers, because pre_slot comes from the
-  // frame timing across the die. pre_slot is set at the freeze event, about 192 cycles
-  // before the slot start, so the copy equals it when the slot start comes; the check
-  // below stops any simulation in which it does not. A slot table or schedule that
-  // changes in the cycle before the slot start is seen one cycle later, like a table
-  // that arrives a cycle later through its synchronizer.
+  // frame timing across the die. pre_slot is registered on entry and the decisions are
+  // decoded from that copy. pre_slot is set at the freeze event, about 192 cycles before
+  // the slot start, so both stages equal it when the slot start comes; the checks below
+  // stop any simulation in which they do not. A slot table or schedule that changes in
+  // the cycle before the slot start is seen one cycle later, like a table that arrives a
+  // cycle later through its synchronizer.
   logic [4:0] pre_slot_q;
   logic       downlink_q;
 
@@ -94,17 +94,22 @@ module dn_rx_release #(
       match1     <= 1'b0;
     end else begin
       pre_slot_q <= pre_slot;
-      downlink_q <= sched_type[2*pre_slot +: 2] == TYPE_DOWNLINK;
-      match0     <= slot_table[5] && slot_table[4:0] == pre_slot;
-      match1     <= slot_table[11] && slot_table[10:6] == pre_slot;
+      downlink_q <= sched_type[2*pre_slot_q +: 2] == TYPE_DOWNLINK;
+      match0     <= slot_table[5] && slot_table[4:0] == pre_slot_q;
+      match1     <= slot_table[11] && slot_table[10:6] == pre_slot_q;
     end
   end
 
 `ifndef SYNTHESIS
+  logic [4:0] pre_slot_q2;
+
   /* verilator lint_off SYNCASYNCNET */
   always @(posedge clk) begin
+    pre_slot_q2 <= pre_slot_q;
     if (!rst && pre_slot_start && pre_slot != pre_slot_q)
       $fatal(1, "dn_rx_release: pre_slot changed in the cycle before the slot start");
+    if (!rst && pre_slot_start && pre_slot_q != pre_slot_q2)
+      $fatal(1, "dn_rx_release: pre_slot changed two cycles before the slot start");
   end
   /* verilator lint_on SYNCASYNCNET */
 `endif
@@ -147,9 +152,6 @@ module dn_rx_release #(
       flushing        <= 1'b0;
       next_vector     <= '0;
       qam_valid       <= 1'b0;
-      qam_data        <= '0;
-      qam_zero        <= '0;
-      qam_vec         <= '0;
       qam_slot        <= '0;
       missing_vectors <= '0;
       late_vectors    <= '0;
@@ -174,13 +176,21 @@ module dn_rx_release #(
           unmatched_slots <= unmatched_slots + 16'd1;
       end else if (active && tick) begin
         qam_valid   <= 1'b1;
-        qam_vec     <= next_vector[13:0];
-        qam_data    <= head_now ? head_data : '0;
-        qam_zero    <= head_now ? head_zero : '1;
         next_vector <= next_vector + 14'd1;
         if (next_vector == 14'(VECTORS - 1)) active <= 1'b0;
         if (!head_now && missing_vectors != 16'hFFFF) missing_vectors <= missing_vectors + 16'd1;
       end
+    end
+  end
+
+  // The vector fields are read only with qam_valid. They load on every tick of a release,
+  // also in a slot start cycle that sends nothing, so the slot start stays out of their
+  // enables.
+  always_ff @(posedge clk) begin
+    if (active && tick) begin
+      qam_vec  <= next_vector;
+      qam_data <= head_now ? head_data : '0;
+      qam_zero <= head_now ? head_zero : '1;
     end
   end
 

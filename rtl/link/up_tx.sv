@@ -526,20 +526,28 @@ module up_tx #(
   end
 
   // LINK STATE
-  logic dn_lock_sync, far_lock_sync;
+  logic dn_lock_sync, far_lock_sync, far_lock_near;
   logic [6:0] lock_run;
 
   sync_bit u_dn_lock (.clk(lane_clk), .rst(lane_rst), .d(dn_lock), .q(dn_lock_sync));
   sync_bit u_far_lock (.clk(lane_clk), .rst(lane_rst), .d(far_lock), .q(far_lock_sync));
+
+  // The synchronizer output is registered once more beside the lock count, which the card
+  // places far from it. The count samples the lock once a block, so the extra cycle only
+  // moves a change that lands in the last cycle before a boundary to the next block.
+  always_ff @(posedge lane_clk or posedge lane_rst) begin
+    if (lane_rst) far_lock_near <= 1'b0;
+    else far_lock_near <= far_lock_sync;
+  end
 
   always_ff @(posedge lane_clk or posedge lane_rst) begin
     if (lane_rst) begin
       lock_run <= '0;
       training <= 1'b1;
     end else if (load) begin
-      if (!far_lock_sync) lock_run <= '0;
+      if (!far_lock_near) lock_run <= '0;
       else if (lock_run != 7'(LOCK_RUN)) lock_run <= lock_run + 7'd1;
-      training <= !(dn_lock_sync && far_lock_sync && lock_run >= 7'(LOCK_RUN - 1));
+      training <= !(dn_lock_sync && far_lock_near && lock_run >= 7'(LOCK_RUN - 1));
     end
   end
 

@@ -1,7 +1,9 @@
 // Two banks of channel estimates, written in pairs on core_clk and read on qr_clk.
 module chan_store (
     input  logic        core_clk,
-    input  logic        core_rst,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  logic        core_rst,    // writes are gated by wr_valid alone
+    /* verilator lint_on UNUSEDSIGNAL */
     input  logic        qr_clk,
     input  logic        qr_rst,
 
@@ -67,8 +69,9 @@ module chan_store (
       assign even_hit = e <= 9 && wr_valid[0] && wr_even_loc[13:9] == e[4:0];
       assign odd_hit  = e >= 9 && wr_valid[1] && wr_odd_loc[13:9] == e[4:0];
 
+      // wr_valid comes from a flop of the same reset, so the reset is not in the write enable
       always_comb begin
-        we    = !core_rst && wr_bank == b[0] && (even_hit || odd_hit);
+        we    = wr_bank == b[0] && (even_hit || odd_hit);
         wrow  = wr_even_loc[8:0];
         wdata = wr_data_even;
         if (e >= 10 || (e == 9 && !even_hit)) begin

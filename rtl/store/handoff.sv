@@ -256,12 +256,18 @@ module handoff (
     // in a relock cycle is stale at once. A pilot start on the picked bank, which the tables
     // never allow, is the one case that would differ, so it is left out.
     if (go_fire) begin
-      n_job_c = pick_ch;
-      n_job_w = pick_w;
-      n_job_n = last_num + 4'd1;
       n_busy  = 1'b1;
       n_stale = wset_invalidate;
       if (!(est_start && target == pick_ch)) n_ch_state[pick_ch] = CH_READING;
+    end
+
+    // The job fields are read only while busy, and by the QR side only at the go event.
+    // They follow the pick whenever no job or go event is under way, so that their
+    // enable does not wait for the go decision.
+    if (!busy && !go_busy) begin
+      n_job_c = pick_ch;
+      n_job_w = pick_w;
+      n_job_n = last_num + 4'd1;
     end
 
     // detector boundary
@@ -341,8 +347,8 @@ module handoff (
       frozen_valid   <= n_frozen_valid;
       frozen_bank    <= n_frozen_bank;
       frozen_num     <= n_frozen_num;
-      sets_published <= sets_published + {15'd0, publish};
-      sets_discarded <= sets_discarded + {15'd0, discard};
+      if (publish) sets_published <= sets_published + 16'd1;
+      if (discard) sets_discarded <= sets_discarded + 16'd1;
     end
   end
 

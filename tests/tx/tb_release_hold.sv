@@ -1,7 +1,8 @@
-// Self-test of the check in dn_rx_release that pre_slot holds for the cycle before the
-// slot start, which lets the release take its slot decisions from registers. Written for
-// this project. With +late the slot index changes in the cycle of the slot start, and
-// the run must stop with the check's fatal error; without it the run must end normally.
+// Self-test of the checks in dn_rx_release that pre_slot holds for the two cycles before
+// the slot start, which lets the release take its slot decisions from registers. Written
+// for this project. With +late the slot index changes in the cycle of the slot start and
+// with +early one cycle before it, and either run must stop with a check's fatal error;
+// without them the run must end normally.
 module tb_release_hold;
   logic clk = 1'b0, rst = 1'b1, pre_slot_start = 1'b0;
   logic [4:0] pre_slot = 5'd3;
@@ -26,6 +27,8 @@ module tb_release_hold;
     repeat (4) @(posedge clk);
     rst <= 1'b0;
     repeat (4) @(posedge clk);
+    if ($test$plusargs("early")) pre_slot <= 5'd4;
+    @(posedge clk);
     if ($test$plusargs("late")) pre_slot <= 5'd4;
     pre_slot_start <= 1'b1;
     @(posedge clk);
