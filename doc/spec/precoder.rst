@@ -36,7 +36,7 @@ The precoder works on 12-bit mantissas with one exponent a block::
     e_b = the smallest e >= 0 with |W_I| < 2^(11+e) and |W_Q| < 2^(11+e) for every weight of block b
     m = sat12(floor((W + 2^(e-1)) / 2^e))    for e_b > 0,    m = W for e_b = 0
 
-so ``e_b`` is at most 6. The weight store computes ``e_b`` as the set is written and holds it on ``pre_ld_exp`` from the cycle after ``pre_req`` to the end of the load, while the load words carry the full 17-bit weights. The precoder rounds each word to its mantissa on the way into the cache, one cycle after it arrives, and marks the buffer ready one cycle after ``pre_ld_done``.
+so ``e_b`` is at most 6. The weight store computes ``e_b`` as the set is written and holds it on ``pre_ld_exp`` from the cycle after ``pre_req`` to the end of the load, while the load words carry the full 17-bit weights. The precoder rounds each word to its mantissa on the way into the cache, one cycle after it arrives, and marks the buffer ready one cycle after ``pre_ld_done``. It registers ``pre_ld_exp`` before the rounding, which needs the first load word two or more cycles after ``pre_req``. The store sends it five or more cycles after the request.
 
 Input and slot alignment
 ~~~~~~~~~~~~~~~~~~~~~~~~

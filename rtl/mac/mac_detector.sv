@@ -660,12 +660,15 @@ module mac_detector (
   end
 
   // RAM OUTPUTS
-  // Subcarriers and lanes are selected here, one stage before the pre-adders.
+  // Subcarriers and lanes are selected and pre-added here, so the multipliers' input
+  // registers take their operands straight from flip-flops.
   logic        rd_valid, rd_first, rd_last, rd_broken;
   logic [11:0] rd_group;
   logic [4:0]  rd_slot;
-  logic [23:0] rd_sample [3];
-  logic [33:0] rd_weight [6];
+  logic signed [11:0] y_i [3];
+  logic signed [12:0] y_d [3], y_s [3];
+  logic signed [16:0] w_i [6], w_q [6];
+  logic signed [17:0] w_s [6];
 
   always_ff @(posedge clk) begin
     rd_valid <= rq_valid && !rst;
@@ -674,39 +677,36 @@ module mac_detector (
     rd_broken <= rq_broken;
     rd_group <= rq_group;
     rd_slot  <= rq_slot;
+  end
+
+  always_ff @(posedge clk) begin
+    logic [23:0] sample [3];
+    logic [33:0] weight;
+
     // subcarrier sc is in bank (sc + k) mod 3
     case (rq_rot)
-      2'd0:    begin rd_sample[0] <= rq_ring[23:0];  rd_sample[1] <= rq_ring[47:24]; rd_sample[2] <= rq_ring[71:48]; end
-      2'd1:    begin rd_sample[0] <= rq_ring[47:24]; rd_sample[1] <= rq_ring[71:48]; rd_sample[2] <= rq_ring[23:0];  end
-      default: begin rd_sample[0] <= rq_ring[71:48]; rd_sample[1] <= rq_ring[23:0];  rd_sample[2] <= rq_ring[47:24]; end
+      2'd0:    begin sample[0] = rq_ring[23:0];  sample[1] = rq_ring[47:24]; sample[2] = rq_ring[71:48]; end
+      2'd1:    begin sample[0] = rq_ring[47:24]; sample[1] = rq_ring[71:48]; sample[2] = rq_ring[23:0];  end
+      default: begin sample[0] = rq_ring[71:48]; sample[1] = rq_ring[23:0];  sample[2] = rq_ring[47:24]; end
     endcase
+    for (int sc = 0; sc < 3; sc++) begin
+      y_i[sc] <= sample[sc][23:12];
+      y_d[sc] <= 13'(signed'(sample[sc][11:0])) - 13'(signed'(sample[sc][23:12]));
+      y_s[sc] <= 13'(signed'(sample[sc][23:12])) + 13'(signed'(sample[sc][11:0]));
+    end
+
     for (int u = 0; u < 6; u++) begin
-      rd_weight[u] <= rq_zero ? 34'd0 : rq_lane1[u] ? rq_w1[34*u +: 34] : rq_w0[34*u +: 34];
+      weight = rq_zero ? 34'd0 : rq_lane1[u] ? rq_w1[34*u +: 34] : rq_w0[34*u +: 34];
+      w_i[u] <= weight[33:17];
+      w_q[u] <= weight[16:0];
+      w_s[u] <= 18'(signed'(weight[33:17])) + 18'(signed'(weight[16:0]));
     end
   end
 
   // OPERANDS
-  // The pre-added operands go straight into the multipliers' input registers.
   logic              op_valid, op_first, op_last, op_broken;
   logic [11:0]       op_group;
   logic [4:0]        op_slot;
-  logic signed [11:0] y_i [3];
-  logic signed [12:0] y_d [3], y_s [3];
-  logic signed [16:0] w_i [6], w_q [6];
-  logic signed [17:0] w_s [6];
-
-  always_comb begin
-    for (int sc = 0; sc < 3; sc++) begin
-      y_i[sc] = rd_sample[sc][23:12];
-      y_d[sc] = 13'(signed'(rd_sample[sc][11:0])) - 13'(signed'(rd_sample[sc][23:12]));
-      y_s[sc] = 13'(signed'(rd_sample[sc][23:12])) + 13'(signed'(rd_sample[sc][11:0]));
-    end
-    for (int u = 0; u < 6; u++) begin
-      w_i[u] = rd_weight[u][33:17];
-      w_q[u] = rd_weight[u][16:0];
-      w_s[u] = 18'(signed'(rd_weight[u][33:17])) + 18'(signed'(rd_weight[u][16:0]));
-    end
-  end
 
   always_ff @(posedge clk) begin
     op_valid <= rd_valid && !rst;

@@ -438,13 +438,23 @@ module mac_precoder #(
   // Load words are rounded to 12-bit mantissas on their way into the cache, with the block
   // exponent that the store holds from the cycle after the request:
   // m = sat12(floor((W + 2^(e-1)) / 2^e)) for e > 0, m = W for e = 0.
-  function automatic logic [11:0] mantissa(input logic signed [16:0] w, input logic [2:0] e);
-    logic signed [17:0] sum, shifted;
-    sum     = (e == 3'd0) ? 18'(w) : 18'(w) + (18'sd1 <<< (e - 3'd1));
-    shifted = sum >>> e;
-    if (shifted > 18'sd2047)       return 12'h7FF;
-    else if (shifted < -18'sd2048) return 12'h800;
-    else                           return shifted[11:0];
+  // The exponent and its rounding term are registered here, because the store's first load
+  // word comes five or more cycles after pre_req.
+  logic [2:0]         load_exp;
+  logic signed [17:0] load_round;
+
+  always_ff @(posedge clk) begin
+    load_exp   <= pre_ld_exp[2:0];
+    load_round <= (pre_ld_exp[2:0] == 3'd0) ? 18'sd0 : 18'sd1 <<< (pre_ld_exp[2:0] - 3'd1);
+  end
+
+  function automatic logic [11:0] mantissa(input logic signed [16:0] w);
+    logic signed [17:0] shifted;
+    shifted = (18'(w) + load_round) >>> load_exp;
+    // out of the 12-bit range when bits 16 to 11 differ from the sign, tested without a compare
+    if (!shifted[17] && shifted[16:11] != 6'h00)     return 12'h7FF;
+    else if (shifted[17] && shifted[16:11] != 6'h3F) return 12'h800;
+    else                                             return shifted[11:0];
   endfunction
 
   always_ff @(posedge clk) begin
@@ -453,15 +463,16 @@ module mac_precoder #(
     mant_target <= load_target;
     mant_addr0  <= pre_ld_addr0;
     mant_addr1  <= pre_ld_addr1;
-    mant_data0  <= {mantissa(pre_ld_data0[33:17], pre_ld_exp[2:0]), mantissa(pre_ld_data0[16:0], pre_ld_exp[2:0])};
-    mant_data1  <= {mantissa(pre_ld_data1[33:17], pre_ld_exp[2:0]), mantissa(pre_ld_data1[16:0], pre_ld_exp[2:0])};
+    mant_data0  <= {mantissa(pre_ld_data0[33:17]), mantissa(pre_ld_data0[16:0])};
+    mant_data1  <= {mantissa(pre_ld_data1[33:17]), mantissa(pre_ld_data1[16:0])};
   end
 
   // WEIGHT CACHE
   logic [143:0] cache_q0, cache_q1;
   logic [5:0]   cache_lane1;
-  logic [3:0]   antenna;
+  logic [3:0]   antenna, fetch_antenna;
   logic         group_buffer;
+  (* keep *) logic fetch_buffer;          // one LUT, so its sources do not fan out to every cache RAM
 
   mac_weight_cache #(.WIDTH(24)) u_cache (
     .clk          (clk),
@@ -472,8 +483,8 @@ module mac_precoder #(
     .ld_addr1     (mant_addr1),
     .ld_data0     (mant_data0),
     .ld_data1     (mant_data1),
-    .read_buffer  (group_buffer),
-    .read_antenna (antenna),
+    .read_buffer  (fetch_buffer),
+    .read_antenna (fetch_antenna),
     .read_data0   (cache_q0),
     .read_data1   (cache_q1),
     .read_lane1   (cache_lane1)
@@ -523,10 +534,8 @@ module mac_precoder #(
   assign can_start  = slot_full[head_slot_index] && pace_ok
                    && (set_zero || ((need_hit0 && ready[0]) || (need_hit1 && ready[1])));
 
-  logic [7:0]  x_work [3][6];
   logic [7:0]  x_early [3][6];
-  logic [7:0]  x_late [3][6];             // x_work two cycles later, in step with the mantissas
-  logic        zero_work [3][6];
+  logic [7:0]  x_late [3][6];             // x_early a cycle later, in step with the mantissas
   logic        zero_early [3][6];
   logic signed [4:0] level0_i [6], level0_q [6];   // subcarrier 0 levels, in step with x_early
   logic signed [4:0] x0_i [6];
@@ -535,43 +544,53 @@ module mac_precoder #(
   logic [11:0] run_place;
   logic [4:0]  run_slot;
   logic [2:0]  run_present;
-  logic        run_zero;
+  logic        fetch_first, word_zero;
 
   logic        issue_valid, issue_first;
   logic [3:0]  issue_antenna;
 
+  // The cache is read a cycle ahead of the antenna count, from fetch_antenna, so its words are
+  // registered once more before the multipliers. In a cycle where a group may start, the read
+  // takes antenna 0 of the head group's buffer, and it is used only if the group starts.
   always_ff @(posedge clk) begin
     if (rst) begin
       running         <= 1'b0;
       antenna         <= '0;
+      fetch_antenna   <= '0;
+      fetch_first     <= 1'b1;
+      word_zero       <= 1'b1;
       head_slot_index <= 1'b0;
       issue_valid     <= 1'b0;
       release_slot    <= 1'b0;
     end else begin
-      issue_valid  <= 1'b0;
-      release_slot <= 1'b0;
+      issue_valid   <= 1'b0;
+      release_slot  <= 1'b0;
+      fetch_antenna <= '0;
+      fetch_first   <= 1'b1;
+      word_zero     <= fetch_first ? set_zero : word_zero;
       if (running) begin
         issue_valid   <= 1'b1;
         issue_first   <= antenna == 4'd0;
         issue_antenna <= antenna;
         antenna       <= antenna + 4'd1;
-        if (antenna == 4'd15) running <= 1'b0;
+        if (antenna == 4'd15) begin
+          running <= 1'b0;
+        end else begin
+          fetch_antenna <= fetch_antenna + 4'd1;
+          fetch_first   <= antenna == 4'd14;
+        end
       end
       // the next group starts in the cycle of the last antenna, so groups follow without a gap
       if ((!running || antenna == 4'd15) && can_start) begin
         running         <= 1'b1;
         antenna         <= 4'd0;
+        fetch_antenna   <= 4'd1;
+        fetch_first     <= 1'b0;
         run_buffer      <= hit_buffer;
         group_buffer    <= hit_buffer;
         run_place       <= slot_place[head_slot_index];
         run_slot        <= slot_slot[head_slot_index];
         run_present     <= slot_present[head_slot_index];
-        run_zero        <= set_zero;
-        for (int sc = 0; sc < 3; sc++)
-          for (int u = 0; u < 6; u++) begin
-            x_work[sc][u]    <= x_level[head_slot_index][sc][u];
-            zero_work[sc][u] <= x_zero[head_slot_index][sc][u];
-          end
         release_slot    <= 1'b1;
         release_index   <= head_slot_index;
         head_slot_index <= !head_slot_index;
@@ -579,8 +598,25 @@ module mac_precoder #(
     end
   end
 
-  // The slot is released when its x values are copied, so the next group can fill it while
-  // this one runs.
+  assign fetch_buffer = fetch_first ? hit_buffer : group_buffer;
+
+  // The x values are copied a cycle after the start, when release_slot frees the group slot.
+  // The slot's first new vector is written two cycles later, so the copy is still whole.
+  always_ff @(posedge clk) begin
+    if (release_slot) begin
+      for (int sc = 0; sc < 3; sc++)
+        for (int u = 0; u < 6; u++) begin
+          x_early[sc][u]    <= x_zero[release_index][sc][u] ? 8'd0 : x_level[release_index][sc][u];
+          zero_early[sc][u] <= x_zero[release_index][sc][u];
+        end
+      for (int u = 0; u < 6; u++) begin
+        logic [7:0] level;
+        level = x_level[release_index][0][u];
+        level0_i[u] <= x_zero[release_index][0][u] ? 5'sd0 : 5'({level[7:4], 1'b1}) - 5'sd16;
+        level0_q[u] <= x_zero[release_index][0][u] ? 5'sd0 : 5'({level[3:0], 1'b1}) - 5'sd16;
+      end
+    end
+  end
 
   // OPERANDS
   logic              op_valid, op_first;
@@ -591,18 +627,20 @@ module mac_precoder #(
   logic signed [11:0] word_i [6], word_q [6];
   logic signed [12:0] word_s [6];
 
+  // cache words, zero for a group without weights
   always_ff @(posedge clk) begin
-    for (int sc = 0; sc < 3; sc++) begin
-      for (int u = 0; u < 6; u++) begin
-        x_early[sc][u]    <= zero_work[sc][u] ? 8'd0 : x_work[sc][u];
-        x_late[sc][u]     <= x_early[sc][u];
-        zero_early[sc][u] <= zero_work[sc][u];
-      end
-    end
     for (int u = 0; u < 6; u++) begin
-      level0_i[u] <= zero_work[0][u] ? 5'sd0 : 5'({x_work[0][u][7:4], 1'b1}) - 5'sd16;
-      level0_q[u] <= zero_work[0][u] ? 5'sd0 : 5'({x_work[0][u][3:0], 1'b1}) - 5'sd16;
+      logic [23:0] word;
+      word      = word_zero ? 24'd0 : cache_lane1[u] ? cache_q1[24*u +: 24] : cache_q0[24*u +: 24];
+      word_i[u] <= word[23:12];
+      word_q[u] <= word[11:0];
+      word_s[u] <= 13'(signed'(word[23:12])) + 13'(signed'(word[11:0]));
     end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int sc = 0; sc < 3; sc++)
+      for (int u = 0; u < 6; u++) x_late[sc][u] <= x_early[sc][u];
     op_valid   <= issue_valid && !rst;
     op_first   <= issue_first;
     op_antenna <= issue_antenna;
@@ -621,11 +659,6 @@ module mac_precoder #(
   // multiplier operands, registered inside the multipliers in step with m_i and x_late
   always_comb begin
     for (int u = 0; u < 6; u++) begin
-      logic [23:0] word;
-      word      = run_zero ? 24'd0 : cache_lane1[u] ? cache_q1[24*u +: 24] : cache_q0[24*u +: 24];
-      word_i[u] = word[23:12];
-      word_q[u] = word[11:0];
-      word_s[u] = 13'(signed'(word[23:12])) + 13'(signed'(word[11:0]));
       x0_i[u]    = level0_i[u];
       x0_diff[u] = 6'(level0_q[u]) - 6'(level0_i[u]);
       x0_sum[u]  = 6'(level0_i[u]) + 6'(level0_q[u]);
@@ -780,7 +813,7 @@ module mac_precoder #(
       out_place   <= run_place;
       out_slot    <= run_slot;
       out_present <= run_present;
-      out_zero    <= run_zero;
+      out_zero    <= word_zero;
     end
   end
 

@@ -477,6 +477,21 @@ module weight_store (
   assign rd_mask = plan_mask[phase];
   assign rd_any  = plan_valid[phase];
 
+  // START OF A BLOCK
+  // Block b starts at word 96b = 19 (5b + b div 19) + b mod 19. Start row and EBR come from
+  // a constant table of the 128 block numbers, a few LUT levels where the arithmetic took 21.
+  function automatic logic [128*14-1:0] block_starts();
+    logic [128*14-1:0] table_bits;
+    for (int b = 0; b < 128; b++) begin
+      int div19;
+      div19 = (b / 19 > 5) ? 5 : b / 19;
+      table_bits[14*b +: 14] = {9'(5 * b + div19), 5'(b - 19 * div19)};
+    end
+    return table_bits;
+  endfunction
+
+  localparam logic [128*14-1:0] BLOCK_START = block_starts();
+
   for (genvar r = 0; r < 2; r++) begin : g_reader
     logic        req, valid_next, bank_next;
     logic [6:0]  block;
@@ -503,17 +518,10 @@ module weight_store (
       assign bank_next  = pre_bank_next;
     end
 
-    // block b starts at word 96b = 19 (5b + b div 19) + b mod 19
-    logic [2:0] block_div19;
     logic [4:0] block_mod19;
     logic [8:0] start_row;
 
-    always_comb begin
-      block_div19 = '0;
-      for (int k = 1; k <= 5; k++) if (block >= 7'(19 * k)) block_div19 = 3'(k);
-      block_mod19 = 5'(block - 7'({block_div19, 4'd0} + {3'd0, block_div19, 1'b0} + {4'd0, block_div19}));
-      start_row   = {block, 2'd0} + {2'd0, block} + {6'd0, block_div19};
-    end
+    assign {start_row, block_mod19} = BLOCK_START[14*block +: 14];
 
     logic [2:0] limit, take, plan_take;
     logic       my_slot, plan_last, plan_wrap;
@@ -573,12 +581,18 @@ module weight_store (
           end else begin
             busy     <= 1'b1;
             bank     <= bank_next;
-            ebr      <= block_mod19;
-            row      <= start_row;
-            pos      <= '0;
-            remain   <= 7'd96;
             exponent <= (r == 1) ? exp_table[{bank_next, block}] : 4'd0;
           end
+        end
+
+        // Position fields are loaded for every request that finds the reader idle, also one
+        // that the set refuses, so valid_next stays out of their enables. Nothing reads them
+        // until busy is set.
+        if (req && !busy && !tail_busy) begin
+          ebr    <= block_mod19;
+          row    <= start_row;
+          pos    <= '0;
+          remain <= 7'd96;
         end
 
         if (my_slot) begin
