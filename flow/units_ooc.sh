@@ -19,7 +19,7 @@ run mac_detector 123 $cells rtl/mac/mac_mult.sv rtl/mac/mac_weight_cache.sv rtl/
 run mac_precoder 123 $cells rtl/mac/mac_mult.sv rtl/mac/mac_weight_cache.sv rtl/mac/mac_precoder.sv rtl/link/qam_map.sv &
 run mac_correction 123 $cells rtl/mac/mac_mult.sv rtl/mac/mac_correction.sv &
 run mac_calibration 123 $cells rtl/mac/mac_mult.sv rtl/mac/mac_calibration.sv &
-run mac_scale 123 rtl/mac/mac_scale.sv &
+run mac_scale 123 $cells rtl/mac/mac_mult.sv rtl/mac/mac_scale.sv &
 run estimator 123 rtl/est/estimator.sv &
 run chan_store 123 $cells rtl/store/chan_store.sv &
 run weight_store 123 $cells rtl/store/weight_store.sv &

@@ -52,7 +52,7 @@ mac-tb-downlink:
 # The scale runs are committed, so this bench needs no generator.
 mac-tb-scale:
 	rm -rf $(MAC_TB_BUILD)/scale && mkdir -p $(MAC_TB_BUILD)/scale
-	$(MAC_TB_SIM) --top-module tb_scale --Mdir $(MAC_TB_BUILD)/scale/obj rtl/mac/mac_scale.sv \
+	$(MAC_TB_SIM) --top-module tb_scale --Mdir $(MAC_TB_BUILD)/scale/obj rtl/mac/mac_mult.sv rtl/mac/mac_scale.sv \
 		tests/mac/tb_scale.sv -o tb_scale \
 		> $(MAC_TB_BUILD)/scale/build.log 2>&1 || { tail -n 30 $(MAC_TB_BUILD)/scale/build.log; exit 1; }
 	status=0; \

@@ -37,8 +37,18 @@ module mac_scale (
   logic [43:0]        product, peak;
   logic               product_valid;
 
+  // The operands go straight into the multiplier's input registers, which stand where the
+  // operand registers stood, so the product keeps its cycle.
+  always_comb begin
+    logic [31:0] bound;
+    bound = held_bound[32*antenna +: 32];
+    mul_a = 18'(half ? bound[31:16] : bound[15:0]);
+    mul_b = 18'(coef_bound[12*antenna +: 12]);
+  end
+
+  mac_mult u_mult (.clk, .a(mul_a), .b(mul_b), .p(mul_p));
+
   always_ff @(posedge clk) begin
-    mul_p      <= mul_a * mul_b;
     prod_valid <= mul_valid;
     prod_half  <= mul_half;
   end
@@ -72,10 +82,6 @@ module mac_scale (
 
         MULTIPLY: begin
           if (step < 6'd32) begin
-            logic [31:0] bound;
-            bound     = held_bound[32*antenna +: 32];
-            mul_a     <= 18'(half ? bound[31:16] : bound[15:0]);
-            mul_b     <= 18'(coef_bound[12*antenna +: 12]);
             mul_valid <= 1'b1;
             mul_half  <= half;
             half      <= !half;
