@@ -70,8 +70,8 @@ tx.core_reset_first    each of the first eight writes after the core_clk reset i
                        sent or counted in ``fifo_drops``
 tx.lane_reset_zero     ``lane_d`` zero during the lane_clk reset                        pass    tx-tb-tx_link
 tx.lane_reset_drops    writes during the lane_clk reset counted in ``fifo_drops``       pass    tx-tb-tx_link
-tx.after_lane_reset    the block starting in the first cycle after the reset is empty   pass    tx-tb-tx_link
-                       or correct
+tx.after_lane_reset    the block starting in the second cycle after the reset, the      pass    tx-tb-tx_link
+                       earliest the frame timing allows, is empty or correct
 tx.status_pins,        ``training`` and ``muted`` outputs equal to the block's TRAIN    pass    tx-tb-tx_link
 tx.muted_pin           and MUTE
 tx.count_exact,        bookkeeping: no undecided word in an unobserved block, more      pass    tx-tb-tx_link

@@ -57,6 +57,7 @@ The air counter gives ``air_slot``, ``air_cycle`` (0 to 61,439), ``air_symbol`` 
 
 - ``l_tx`` is a ``lane_clk`` register in ``lane_clk`` cycles, 9,830 for the specification's largest radio lead of 80 us. Values above 61,439 are taken as 61,439.
 - At every air slot start the TX counter is checked against ``tx_slot = air slot``, ``tx_cycle = l_tx``, and set to it if different. A new ``l_tx`` or a realignment therefore moves the TX link's block boundary only at an air slot start, and ``tx_jumps`` counts each move. The radio sees a broken block there and relocks, which is acceptable because the card is muted when it realigns. ``l_tx`` should only be changed while muted.
+- ``tx_first_early`` is the value that ``tx_first`` takes at the next edge, so it is high one cycle before every block start. It is low while ``lane_rst`` is high. The radio TX link registers it on entry under ``lane_rst``, and its copies then equal ``tx_first`` in every cycle. This keeps the block start, which loads about 4,000 of the link's flip-flops, off a single net from frame timing.
 - ``tx_valid`` rises at the first air slot start after a load, so the TX link and the slot events follow at most 0.5 ms after the air counter.
 
 Schedule
@@ -84,6 +85,8 @@ Event (core_clk)    Time on the TX link              Use
 ``pre_slot[4:0]``   with ``pre_freeze``              slot that follows
 ``pre_type[1:0]``   with ``pre_freeze``              its type
 ==================  ===============================  ==============================================
+
+``pre_slot_start_early`` is the slot start crossing's output ahead of the register that drives ``pre_slot_start``, so it is high exactly one ``core_clk`` cycle before it and is low while ``core_rst`` is high. The user down link's release registers it on entry under ``core_rst``, which gives its control registers a local copy that is high in the same cycle as ``pre_slot_start``. The precoder, the weight store, calibration, the scale and the correction take ``pre_slot_start`` itself.
 
 In the same simulation ``pre_slot_start`` reached ``core_clk`` 5.165 to 5.175 us before the TX slot start and ``pre_freeze`` 7.25 us before it. ``event_overrun`` is a sticky flag for an event that met a busy crossing, which only happens while ``core_clk`` is held in reset.
 
@@ -126,42 +129,44 @@ Ports
 
 ``frame_timing`` has the parameters ``SLOTS`` (20), ``PRE_LEAD`` (640) and ``FREEZE_LEAD`` (256), the last two in ``lane_clk`` cycles.
 
-=====================  =====  ===  ==========  ===================================================
-Signal                 Width  Dir  Clock       Meaning
-=====================  =====  ===  ==========  ===================================================
-``frame_trig``         1      in   ref_clk     frame trigger, rising edge
-``trig_missing``       1      out  ref_clk     no trigger at its expected time, hard-mute source
-``pll_a_lock``         1      in   async       PLL A locked
-``l_tx``               16     in   lane_clk    TX link lead register
-``frame_valid``        1      out  lane_clk    air counter loaded from the reference
-``air_slot``           5      out  lane_clk    air slot
-``air_cycle``          16     out  lane_clk    cycle in the air slot, 0 to 61,439
-``air_symbol``         3      out  lane_clk    air symbol
-``air_type``           2      out  lane_clk    type of the air slot
-``air_slot_start``     1      out  lane_clk    pulse while ``air_cycle`` is 0
-``air_symbol_start``   1      out  lane_clk    pulse at each symbol start
-``pilot_end``          1      out  lane_clk    pulse at air cycle 8,832 of a pilot slot
-``weight_deadline``    1      out  lane_clk    pulse at air cycle 39,552 of a pilot slot
-``tx_valid``           1      out  lane_clk    TX counter valid
-``tx_slot``            5      out  lane_clk    TX link slot
-``tx_cycle``           16     out  lane_clk    cycle in the TX slot, block in bits 15:4
-``tx_type``            2      out  lane_clk    type of the TX slot
-``tx_first``           1      out  lane_clk    ``tx_cycle`` is the first cycle of a block
-``tx_next_type``       2      out  lane_clk    type of the next TX slot, set one cycle before
-                                               its ``pre_freeze``
-``trig_synced``        1      out  lane_clk    reference counter synced (from the last mark)
-``trig_missing_seen``  1      out  lane_clk    ``trig_missing`` at the last mark
-``trig_resyncs``       8      out  lane_clk    re-syncs, from the last mark
-``trig_misses``        8      out  lane_clk    missing triggers, from the last mark
-``realigns``           8      out  lane_clk    loads of the air counter
-``tx_jumps``           8      out  lane_clk    moves of the TX block boundary
-``event_overrun``      1      out  lane_clk    sticky, an event was lost
-``sched_type``         40     in   core_clk    schedule register
-``pre_freeze``         1      out  core_clk    event
-``pre_slot_start``     1      out  core_clk    event
-``pre_slot``           5      out  core_clk    slot of the events
-``pre_type``           2      out  core_clk    its type
-=====================  =====  ===  ==========  ===================================================
+========================  =====  ===  ==========  ===================================================
+Signal                    Width  Dir  Clock       Meaning
+========================  =====  ===  ==========  ===================================================
+``frame_trig``            1      in   ref_clk     frame trigger, rising edge
+``trig_missing``          1      out  ref_clk     no trigger at its expected time, hard-mute source
+``pll_a_lock``            1      in   async       PLL A locked
+``l_tx``                  16     in   lane_clk    TX link lead register
+``frame_valid``           1      out  lane_clk    air counter loaded from the reference
+``air_slot``              5      out  lane_clk    air slot
+``air_cycle``             16     out  lane_clk    cycle in the air slot, 0 to 61,439
+``air_symbol``            3      out  lane_clk    air symbol
+``air_type``              2      out  lane_clk    type of the air slot
+``air_slot_start``        1      out  lane_clk    pulse while ``air_cycle`` is 0
+``air_symbol_start``      1      out  lane_clk    pulse at each symbol start
+``pilot_end``             1      out  lane_clk    pulse at air cycle 8,832 of a pilot slot
+``weight_deadline``       1      out  lane_clk    pulse at air cycle 39,552 of a pilot slot
+``tx_valid``              1      out  lane_clk    TX counter valid
+``tx_slot``               5      out  lane_clk    TX link slot
+``tx_cycle``              16     out  lane_clk    cycle in the TX slot, block in bits 15:4
+``tx_type``               2      out  lane_clk    type of the TX slot
+``tx_first``              1      out  lane_clk    ``tx_cycle`` is the first cycle of a block
+``tx_first_early``        1      out  lane_clk    ``tx_first`` one cycle ahead, for the radio TX link
+``tx_next_type``          2      out  lane_clk    type of the next TX slot, set one cycle before
+                                                  its ``pre_freeze``
+``trig_synced``           1      out  lane_clk    reference counter synced (from the last mark)
+``trig_missing_seen``     1      out  lane_clk    ``trig_missing`` at the last mark
+``trig_resyncs``          8      out  lane_clk    re-syncs, from the last mark
+``trig_misses``           8      out  lane_clk    missing triggers, from the last mark
+``realigns``              8      out  lane_clk    loads of the air counter
+``tx_jumps``              8      out  lane_clk    moves of the TX block boundary
+``event_overrun``         1      out  lane_clk    sticky, an event was lost
+``sched_type``            40     in   core_clk    schedule register
+``pre_freeze``            1      out  core_clk    event
+``pre_slot_start``        1      out  core_clk    event
+``pre_slot_start_early``  1      out  core_clk    ``pre_slot_start`` one cycle ahead, for the release
+``pre_slot``              5      out  core_clk    slot of the events
+``pre_type``              2      out  core_clk    its type
+========================  =====  ===  ==========  ===================================================
 
 Crossings
 ~~~~~~~~~

@@ -28,6 +28,23 @@ CRC         CRC-4 over F[23:0] (``tx_crc4``)
 
 The header, the mute decision and the CRC of a block are prepared in three register stages during the block before it. The first block after the TX counter moves (a realignment or a new ``l_tx``) therefore carries a header made for the old count, and the radio relocks there. The header of block k is on ``lane_d`` while ``tx_cycle`` is 16k + 2, and payload nibble j (lane bits 59 - 4j to 56 - 4j) one cycle later plus j, so the link lags its timing by two ``lane_clk`` cycles plus the fixed latency of the gearbox. While TRAIN is set every payload nibble is ``4'hC``. The first block after a reset leaves before any header has been prepared, so it carries a fixed header with MUTE and TRAIN set and its CRC. An all-zero header would pass its CRC and read as an unmuted block 0.
 
+The block start loads about 950 flip-flops of the link directly and about 3,000 more through logic, most of them the shadow and payload registers of the 14 lanes. Frame timing therefore sends it one cycle early (``timing_first_early``, its ``tx_first_early``), and the link registers it on entry, under ``lane_rst``, into one copy for each group of loads below. Every copy is high in exactly the cycle in which frame timing's ``tx_first`` is high, resets included, so the link's ports behave as they did with ``tx_first``. The earliest block start after a ``lane_rst`` is the second cycle after it, as with ``tx_first``, which is a register on the same reset.
+
+=====================  ==========================================================
+Copy                   Loads
+=====================  ==========================================================
+``load_control_copy``  fill state, position check, gearbox, counter events, header
+``load_shadow0_copy``  shadow steps 0 to 3 (288 flip-flops)
+``load_shadow1_copy``  shadow steps 4 to 7
+``load_shadow2_copy``  shadow steps 8 to 11
+``load_lanes0_copy``   payload registers of lanes 0 to 3 (240 flip-flops)
+``load_lanes1_copy``   lanes 4 to 7
+``load_lanes2_copy``   lanes 8 to 10 (180 flip-flops)
+``load_lanes3_copy``   lanes 11 to 13
+=====================  ==========================================================
+
+Synthesis marks every register named ``*_copy`` keep, so the copies are not merged back into one flip-flop, and the synthesis check fails on a copy that is missing or merged.
+
 Fill path
 ^^^^^^^^^
 
@@ -134,32 +151,33 @@ Ports
 
 ``tx_link`` (parameter ``FIFO_DEPTH``, 1,024):
 
-====================  =====  ===  ==========  ===================================================
-Signal                Width  Dir  Clock       Meaning
-====================  =====  ===  ==========  ===================================================
-``tx_valid``          1      in   core_clk    ``tx`` stream, as in the interface note
-``tx_data``           72     in   core_clk
-``tx_index``          18     in   core_clk
-``tx_slot``           5      in   core_clk
-``tx_type``           2      in   core_clk    not used
-``freeze_cal``        1      in   core_clk    calibration's level for the slot frozen last
-``fifo_drops``        16     out  core_clk    writes refused
-``timing_valid``      1      in   lane_clk    ``tx_valid`` of frame timing
-``timing_slot``       5      in   lane_clk    ``tx_slot``
-``timing_cycle``      16     in   lane_clk    ``tx_cycle``
-``timing_type``       2      in   lane_clk    ``tx_type``
-``timing_first``      1      in   lane_clk    ``tx_first``, first cycle of a block
-``next_type``         2      in   lane_clk    ``tx_next_type`` of frame timing
-``hard_mute``         1      in   async       from the fault monitor
-``rx_lock``           1      in   rx_sclk     RX link locked
-``far_lock_stable``   1      in   rx_sclk     radio's LOCK seen in 64 consecutive headers
-``lane_d``            56     out  lane_clk    lane l in bits 4l+3:4l
-``training``          1      out  lane_clk    TRAIN of the current block
-``muted``             1      out  lane_clk    MUTE of the current block
-``late_words``        16     out  lane_clk    words dropped as late
-``missing_words``     16     out  lane_clk    word positions sent as zero (types 2 and 3)
-``stray_words``       16     out  lane_clk    words dropped as too far ahead
-====================  =====  ===  ==========  ===================================================
+======================  =====  ===  ==========  ===================================================
+Signal                  Width  Dir  Clock       Meaning
+======================  =====  ===  ==========  ===================================================
+``tx_valid``            1      in   core_clk    ``tx`` stream, as in the interface note
+``tx_data``             72     in   core_clk
+``tx_index``            18     in   core_clk
+``tx_slot``             5      in   core_clk
+``tx_type``             2      in   core_clk    not used
+``freeze_cal``          1      in   core_clk    calibration's level for the slot frozen last
+``fifo_drops``          16     out  core_clk    writes refused
+``timing_valid``        1      in   lane_clk    ``tx_valid`` of frame timing
+``timing_slot``         5      in   lane_clk    ``tx_slot``
+``timing_cycle``        16     in   lane_clk    ``tx_cycle``
+``timing_type``         2      in   lane_clk    ``tx_type``
+``timing_first_early``  1      in   lane_clk    ``tx_first_early``, first cycle of a block one
+                                                cycle ahead, registered on entry
+``next_type``           2      in   lane_clk    ``tx_next_type`` of frame timing
+``hard_mute``           1      in   async       from the fault monitor
+``rx_lock``             1      in   rx_sclk     RX link locked
+``far_lock_stable``     1      in   rx_sclk     radio's LOCK seen in 64 consecutive headers
+``lane_d``              56     out  lane_clk    lane l in bits 4l+3:4l
+``training``            1      out  lane_clk    TRAIN of the current block
+``muted``               1      out  lane_clk    MUTE of the current block
+``late_words``          16     out  lane_clk    words dropped as late
+``missing_words``       16     out  lane_clk    word positions sent as zero (types 2 and 3)
+``stray_words``         16     out  lane_clk    words dropped as too far ahead
+======================  =====  ===  ==========  ===================================================
 
 ``up_tx`` (parameters ``FIFO_DEPTH``, 512, ``WINDOW_DELAY``, 256, ``VEC_WIDTH``, 14):
 

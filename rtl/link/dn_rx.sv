@@ -37,7 +37,7 @@ module dn_rx #(
     input  logic                 core_clk,
     input  logic                 core_rst,
     input  logic [39:0]          sched_type,
-    input  logic                 pre_slot_start,
+    input  logic                 pre_slot_start_early,   // pre_slot_start one cycle ahead
     input  logic [4:0]           pre_slot,
     output logic                 qam_valid,
     output logic [47:0]          qam_data,
@@ -311,7 +311,7 @@ module dn_rx #(
       .clk            (core_clk),
       .rst            (core_rst),
       .sched_type     (sched_type),
-      .pre_slot_start (pre_slot_start),
+      .pre_slot_start_early(pre_slot_start_early),
       .pre_slot       (pre_slot),
       .slot_table     (slot_table_core),
       .writer_window  (window_core),

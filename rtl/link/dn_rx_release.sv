@@ -7,7 +7,7 @@ module dn_rx_release #(
     input  logic        clk,
     input  logic        rst,
     input  logic [39:0] sched_type,
-    input  logic        pre_slot_start,
+    input  logic        pre_slot_start_early,   // the precoder's slot start one cycle ahead
     input  logic [4:0]  pre_slot,
     input  logic [11:0] slot_table,      // {known, slot} of window 1, then window 0
     input  logic        writer_window,   // window the link is filling
@@ -69,6 +69,17 @@ module dn_rx_release #(
 
   assign tick = credit >= 5'(PERIOD - RATE);
 
+  // SLOT START
+  // The slot start comes one cycle ahead from the frame timing and is registered here, so
+  // the release's counters and state are enabled from a local flip-flop. pre_slot_start_q
+  // is high in the same cycle as the frame timing's pre_slot_start.
+  logic pre_slot_start_q;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) pre_slot_start_q <= 1'b0;
+    else pre_slot_start_q <= pre_slot_start_early;
+  end
+
   // SLOT CLAIM
   // A release takes the window whose slot index matches its own slot. Entries of
   // the other window still ahead of its first entry are old and are dropped.
@@ -106,9 +117,9 @@ module dn_rx_release #(
   /* verilator lint_off SYNCASYNCNET */
   always @(posedge clk) begin
     pre_slot_q2 <= pre_slot_q;
-    if (!rst && pre_slot_start && pre_slot != pre_slot_q)
+    if (!rst && pre_slot_start_q && pre_slot != pre_slot_q)
       $fatal(1, "dn_rx_release: pre_slot changed in the cycle before the slot start");
-    if (!rst && pre_slot_start && pre_slot_q != pre_slot_q2)
+    if (!rst && pre_slot_start_q && pre_slot_q != pre_slot_q2)
       $fatal(1, "dn_rx_release: pre_slot changed two cycles before the slot start");
   end
   /* verilator lint_on SYNCASYNCNET */
@@ -163,7 +174,7 @@ module dn_rx_release #(
       if (head_ours) flushing <= 1'b0;
       if (head_late && late_vectors != 16'hFFFF) late_vectors <= late_vectors + 16'd1;
 
-      if (pre_slot_start) begin
+      if (pre_slot_start_q) begin
         active      <= downlink_q;
         next_vector <= '0;
         credit      <= '0;

@@ -21,7 +21,7 @@ module tx_link #(
     input  logic [4:0]   timing_slot,
     input  logic [15:0]  timing_cycle,
     input  logic [1:0]   timing_type,
-    input  logic         timing_first,      // first cycle of a block
+    input  logic         timing_first_early, // first cycle of a block, one cycle ahead
     input  logic [1:0]   next_type,         // type of the following slot
 
     // LINK STATE
@@ -150,7 +150,42 @@ module tx_link #(
 
   assign cycle = timing_cycle[3:0];
   assign block = timing_cycle[15:4];
-  assign load  = timing_first;
+
+  // LOAD COPIES
+  // The block start comes one cycle ahead from the frame timing and is registered here
+  // in one copy for each group of its loads, so no single net reaches the whole link.
+  // The copies are high in the same cycle as the frame timing's tx_first. Their nets are
+  // marked keep as well, because the LUT mapper renames the output of a flip-flop with an
+  // asynchronous reset, and the synthesis check would then not find the copies.
+  (* keep *) logic load_control_copy;                             // fill, check, gearbox, header
+  (* keep *) logic load_shadow0_copy, load_shadow1_copy;          // shadow steps 0-3, 4-7
+  (* keep *) logic load_shadow2_copy;                             // shadow steps 8-11
+  (* keep *) logic load_lanes0_copy, load_lanes1_copy;            // payload lanes 0-3, 4-7
+  (* keep *) logic load_lanes2_copy, load_lanes3_copy;            // payload lanes 8-10, 11-13
+
+  always_ff @(posedge lane_clk or posedge lane_rst) begin
+    if (lane_rst) begin
+      load_control_copy <= 1'b0;
+      load_shadow0_copy <= 1'b0;
+      load_shadow1_copy <= 1'b0;
+      load_shadow2_copy <= 1'b0;
+      load_lanes0_copy  <= 1'b0;
+      load_lanes1_copy  <= 1'b0;
+      load_lanes2_copy  <= 1'b0;
+      load_lanes3_copy  <= 1'b0;
+    end else begin
+      load_control_copy <= timing_first_early;
+      load_shadow0_copy <= timing_first_early;
+      load_shadow1_copy <= timing_first_early;
+      load_shadow2_copy <= timing_first_early;
+      load_lanes0_copy  <= timing_first_early;
+      load_lanes1_copy  <= timing_first_early;
+      load_lanes2_copy  <= timing_first_early;
+      load_lanes3_copy  <= timing_first_early;
+    end
+  end
+
+  assign load = load_control_copy;
 
   // Five register stages, none of them timing-critical: every value is stable
   // for the 16 cycles of a block and is taken at the next block boundary.
@@ -549,7 +584,9 @@ module tx_link #(
 
   // one register stage between the gearbox and the shadow block
   logic [71:0]      write_data;
-  logic [STEPS-1:0] write_group;
+  logic [STEPS-1:0] write_group, load_step;
+
+  assign load_step = {{4{load_shadow2_copy}}, {4{load_shadow1_copy}}, {4{load_shadow0_copy}}};
 
   always_ff @(posedge lane_clk or posedge lane_rst) begin
     if (lane_rst) write_group <= '0;
@@ -559,7 +596,7 @@ module tx_link #(
   always_ff @(posedge lane_clk) begin
     write_data <= step_data;
     for (int g = 0; g < STEPS; g++) begin
-      if (load) shadow[g] <= '0;
+      if (load_step[g]) shadow[g] <= '0;
       else if (write_group[g]) shadow[g] <= write_data;
     end
   end
@@ -646,19 +683,22 @@ module tx_link #(
   // payload goes to zero even when lane_clk has stopped. The release is not
   // synchronized: mute_sync keeps every load at zero for two more edges, so D
   // equals the reset value when the reset lets go.
-  logic        payload_clear;
-  logic [59:0] lane_payload [LANES];
+  logic             payload_clear;
+  logic [59:0]      lane_payload [LANES];
+  logic [LANES-1:0] load_lane;
 
   assign payload_clear = hard_mute || lane_rst;
+  assign load_lane     = {{3{load_lanes3_copy}}, {3{load_lanes2_copy}},
+                          {4{load_lanes1_copy}}, {4{load_lanes0_copy}}};
 
   always_ff @(posedge lane_clk or posedge payload_clear) begin
     if (payload_clear) begin
       for (int l = 0; l < LANES; l++) lane_payload[l] <= '0;
-    end else if (load) begin
-      for (int l = 0; l < LANES; l++)
-        lane_payload[l] <= next_header[19] ? '0 : shadow_flat[60*l +: 60];
-    end else if (cycle != 4'd1) begin
-      for (int l = 0; l < LANES; l++) lane_payload[l] <= {lane_payload[l][55:0], 4'd0};
+    end else begin
+      for (int l = 0; l < LANES; l++) begin
+        if (load_lane[l]) lane_payload[l] <= next_header[19] ? '0 : shadow_flat[60*l +: 60];
+        else if (cycle != 4'd1) lane_payload[l] <= {lane_payload[l][55:0], 4'd0};
+      end
     end
   end
 

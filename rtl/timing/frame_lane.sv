@@ -38,6 +38,7 @@ module frame_lane #(
     output logic [15:0] tx_cycle,
     output logic [1:0]  tx_type,
     output logic        tx_first,        // tx_cycle is the first cycle of a block
+    output logic        tx_first_early,  // tx_first one cycle ahead
 
     // PRECODER EVENTS
     output logic        pre_freeze,
@@ -219,6 +220,10 @@ module frame_lane #(
   assign tx_load = frame_valid && !do_load && air_wrap;
   assign tx_jump = tx_cycle != expect_cycle || tx_slot != expect_slot;
 
+  // The TX link registers tx_first_early on entry in place of taking tx_first across the die.
+  assign tx_first_early = tx_load && tx_jump ? l_tx_limited[3:0] == 4'd0
+                                             : tx_wrap || tx_cycle[3:0] == 4'd15;
+
   always_ff @(posedge lane_clk or posedge lane_rst) begin
     if (lane_rst) begin
       tx_valid <= 1'b0;
@@ -232,23 +237,22 @@ module frame_lane #(
       if (!frame_valid || do_load) tx_valid <= 1'b0;
       else if (tx_load) tx_valid <= 1'b1;
 
+      tx_first <= tx_first_early;
+
       if (tx_load && tx_jump) begin
         tx_slot  <= slot_inc(air_slot);
         tx_cycle <= l_tx_limited;
         tx_type  <= type_of(sched_type, slot_inc(air_slot));
         tx_wrap  <= l_tx_limited == SLOT_LAST;
-        tx_first <= l_tx_limited[3:0] == 4'd0;
         tx_jumps <= tx_jumps + 8'd1;
       end else if (tx_wrap) begin
         tx_cycle <= '0;
         tx_slot  <= slot_inc(tx_slot);
         tx_type  <= pre_type;
         tx_wrap  <= 1'b0;
-        tx_first <= 1'b1;
       end else begin
         tx_cycle <= tx_cycle + 16'd1;
         tx_wrap  <= tx_cycle == SLOT_LAST - 16'd1;
-        tx_first <= tx_cycle[3:0] == 4'd15;
       end
     end
   end

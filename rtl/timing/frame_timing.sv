@@ -31,6 +31,7 @@ module frame_timing #(
     output logic [15:0] tx_cycle,
     output logic [1:0]  tx_type,
     output logic        tx_first,
+    output logic        tx_first_early,    // tx_first one cycle ahead
     output logic [1:0]  tx_next_type,      // type of the next TX slot, from its pre_freeze
 
     output logic        trig_synced,       // lane_clk copies, refreshed every mark
@@ -47,6 +48,7 @@ module frame_timing #(
     input  logic [39:0] sched_type,        // schedule register
     output logic        pre_freeze,
     output logic        pre_slot_start,
+    output logic        pre_slot_start_early,  // pre_slot_start one cycle ahead
     output logic [4:0]  pre_slot,
     output logic [1:0]  pre_type
 );
@@ -163,6 +165,7 @@ module frame_timing #(
       .tx_cycle        (tx_cycle),
       .tx_type         (tx_type),
       .tx_first        (tx_first),
+      .tx_first_early  (tx_first_early),
       .pre_freeze      (lane_freeze),
       .pre_slot_start  (lane_slot_start),
       .pre_slot        (lane_pre_slot),
@@ -200,6 +203,10 @@ module frame_timing #(
     if (lane_rst) event_overrun <= 1'b0;
     else if ((lane_freeze && freeze_busy) || (lane_slot_start && start_busy)) event_overrun <= 1'b1;
   end
+
+  // The down-link release registers the crossing's pulse itself, because pre_slot_start
+  // reaches its control registers from across the die.
+  assign pre_slot_start_early = start_core;
 
   // lane_pre_slot and lane_pre_type hold from one cycle before the freeze
   // event until the next slot's freeze, 61,440 lane_clk cycles later

@@ -76,13 +76,13 @@ module mimo_core #(
   logic [39:0] sched_type;
   logic [15:0] l_tx;
   logic        trig_missing, frame_valid;
-  logic        timing_valid, timing_first;
+  logic        timing_valid, timing_first_early;
   logic [4:0]  timing_slot;
   logic [15:0] timing_cycle;
   logic [1:0]  timing_type, next_type;
   logic        trig_synced, trig_missing_seen, event_overrun;
   logic [7:0]  trig_resyncs, trig_misses, realigns, tx_jumps;
-  logic        pre_freeze, pre_slot_start;
+  logic        pre_freeze, pre_slot_start, pre_slot_start_early;
   logic [4:0]  pre_slot;
   logic [1:0]  pre_type;
 
@@ -110,7 +110,8 @@ module mimo_core #(
       .tx_slot          (timing_slot),
       .tx_cycle         (timing_cycle),
       .tx_type          (timing_type),
-      .tx_first         (timing_first),
+      .tx_first         (),
+      .tx_first_early   (timing_first_early),
       .tx_next_type     (next_type),
       .trig_synced      (trig_synced),
       .trig_missing_seen(trig_missing_seen),
@@ -124,6 +125,7 @@ module mimo_core #(
       .sched_type       (sched_type),
       .pre_freeze       (pre_freeze),
       .pre_slot_start   (pre_slot_start),
+      .pre_slot_start_early(pre_slot_start_early),
       .pre_slot         (pre_slot),
       .pre_type         (pre_type)
   );
@@ -228,7 +230,7 @@ module mimo_core #(
       .core_clk            (core_clk),
       .core_rst            (core_rst),
       .sched_type          (sched_type),
-      .pre_slot_start      (pre_slot_start),
+      .pre_slot_start_early(pre_slot_start_early),
       .pre_slot            (pre_slot),
       .qam_valid           (qam_valid),
       .qam_data            (qam_data),
@@ -690,7 +692,7 @@ module mimo_core #(
       .timing_slot    (timing_slot),
       .timing_cycle   (timing_cycle),
       .timing_type    (timing_type),
-      .timing_first   (timing_first),
+      .timing_first_early(timing_first_early),
       .next_type      (next_type),
       .hard_mute      (hard_mute),
       .rx_lock        (rx_lock),

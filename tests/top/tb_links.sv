@@ -109,7 +109,8 @@ module tb_links;
   lvds_tx_clock u_up_clock (.pad(user_up_clk), .eclk(tx_eclk90), .sclk(lane_clk), .gear_rst(tx_gear_rst));
 
   // FRAME TIMING
-  logic        frame_valid, tx_valid_t, tx_first, pre_freeze, pre_slot_start, trig_missing;
+  logic        frame_valid, tx_valid_t, tx_first_early, pre_freeze, pre_slot_start, pre_slot_start_early;
+  logic        trig_missing;
   logic [4:0]  tx_slot_t, pre_slot;
   logic [15:0] tx_cycle;
   logic [1:0]  tx_type_t, pre_type;
@@ -120,10 +121,12 @@ module tb_links;
       .lane_clk(lane_clk), .lane_rst(lane_rst), .pll_a_lock(pll_a_lock), .l_tx(16'd9830),
       .frame_valid(frame_valid), .air_slot(), .air_cycle(), .air_symbol(), .air_type(), .air_slot_start(),
       .air_symbol_start(), .pilot_end(), .weight_deadline(),
-      .tx_valid(tx_valid_t), .tx_slot(tx_slot_t), .tx_cycle(tx_cycle), .tx_type(tx_type_t), .tx_first(tx_first),
+      .tx_valid(tx_valid_t), .tx_slot(tx_slot_t), .tx_cycle(tx_cycle), .tx_type(tx_type_t), .tx_first(),
+      .tx_first_early(tx_first_early),
       .trig_synced(), .trig_missing_seen(), .trig_resyncs(), .trig_misses(), .realigns(), .tx_jumps(),
       .event_overrun(), .core_clk(core_clk), .core_rst(core_rst), .sched_type(SCHEDULE),
-      .pre_freeze(pre_freeze), .pre_slot_start(pre_slot_start), .pre_slot(pre_slot), .pre_type(pre_type)
+      .pre_freeze(pre_freeze), .pre_slot_start(pre_slot_start), .pre_slot_start_early(pre_slot_start_early),
+      .pre_slot(pre_slot), .pre_type(pre_type)
   );
 
   // RADIO LINKS
@@ -155,7 +158,7 @@ module tb_links;
       .core_clk(core_clk), .core_rst(core_rst), .tx_valid(tx_valid), .tx_data(tx_data), .tx_index(tx_index),
       .tx_slot(tx_slot), .tx_type(2'd2), .freeze_cal(1'b0), .fifo_drops(tx_fifo_drops),
       .lane_clk(lane_clk), .lane_rst(lane_rst), .timing_valid(tx_valid_t), .timing_slot(tx_slot_t),
-      .timing_cycle(tx_cycle), .timing_type(tx_type_t), .timing_first(tx_first),
+      .timing_cycle(tx_cycle), .timing_type(tx_type_t), .timing_first_early(tx_first_early),
       .next_type(SCHEDULE[2 * (tx_slot_t == 5'd19 ? 0 : int'(tx_slot_t) + 1) +: 2]),
       .hard_mute(1'b0), .rx_lock(rx_lock), .far_lock_stable(far_lock_stable),
       .lane_d(tx_d), .training(tx_training), .muted(tx_muted),
@@ -177,8 +180,9 @@ module tb_links;
       .lane_delay_direction(dn_direction), .lane_delay_cflag(dn_cflag),
       .dn_lock(dn_lock), .far_lock(dn_far_lock), .parity_errors(dn_parity), .lost_blocks(dn_lost),
       .fifo_drops(dn_fifo_drops),
-      .core_clk(core_clk), .core_rst(core_rst), .sched_type(SCHEDULE), .pre_slot_start(pre_slot_start),
-      .pre_slot(pre_slot), .qam_valid(qam_valid), .qam_data(qam_data), .qam_vec(qam_vec), .qam_slot(qam_slot),
+      .core_clk(core_clk), .core_rst(core_rst), .sched_type(SCHEDULE),
+      .pre_slot_start_early(pre_slot_start_early), .pre_slot(pre_slot),
+      .qam_valid(qam_valid), .qam_data(qam_data), .qam_vec(qam_vec), .qam_slot(qam_slot),
       .missing_vectors(dn_missing), .late_vectors(dn_late)
   );
 

@@ -48,6 +48,7 @@ module tb_frame_timing;
   logic [2:0]  air_symbol;
   logic [1:0]  air_type, tx_type, tx_next_type, pre_type;
   logic        tx_valid, tx_first, trig_synced, trig_missing_seen, event_overrun, pre_freeze, pre_slot_start;
+  logic        tx_first_early, pre_slot_start_early;
   logic [7:0]  trig_resyncs, trig_misses, realigns, tx_jumps;
 
   frame_timing dut (
@@ -57,11 +58,12 @@ module tb_frame_timing;
       .air_type(air_type), .air_slot_start(air_slot_start), .air_symbol_start(air_symbol_start),
       .pilot_end(pilot_end), .weight_deadline(weight_deadline),
       .tx_valid(tx_valid), .tx_slot(tx_slot), .tx_cycle(tx_cycle), .tx_type(tx_type), .tx_first(tx_first),
-      .tx_next_type(tx_next_type), .trig_synced(trig_synced), .trig_missing_seen(trig_missing_seen),
+      .tx_first_early(tx_first_early), .tx_next_type(tx_next_type), .trig_synced(trig_synced), .trig_missing_seen(trig_missing_seen),
       .trig_resyncs(trig_resyncs), .trig_misses(trig_misses), .realigns(realigns), .tx_jumps(tx_jumps),
       .event_overrun(event_overrun),
       .core_clk(core_clk), .core_rst(core_rst), .sched_type(sched_type),
-      .pre_freeze(pre_freeze), .pre_slot_start(pre_slot_start), .pre_slot(pre_slot), .pre_type(pre_type)
+      .pre_freeze(pre_freeze), .pre_slot_start(pre_slot_start), .pre_slot_start_early(pre_slot_start_early),
+      .pre_slot(pre_slot), .pre_type(pre_type)
   );
 
   // NUMEROLOGY
@@ -259,6 +261,30 @@ module tb_frame_timing;
     end
     if (!core_rst && pre_slot_start) start_time = $time - CORE_PERIOD / 2;
   end
+
+  // EARLY PULSES
+  // Each early pulse is registered as its consumer does, on the reset of its clock, and the
+  // copy must equal the pulse it replaces in every cycle, resets included.
+  logic tx_first_registered, pre_slot_start_registered;
+
+  always @(posedge lane_clk or posedge lane_rst) begin
+    if (lane_rst) tx_first_registered <= 1'b0;
+    else tx_first_registered <= tx_first_early;
+  end
+
+  always @(posedge core_clk or posedge core_rst) begin
+    if (core_rst) pre_slot_start_registered <= 1'b0;
+    else pre_slot_start_registered <= pre_slot_start_early;
+  end
+
+  always @(negedge lane_clk)
+    `FAST_CHECK(14, "ft.tx_first_early", tx_first_registered == tx_first && !(fault("tx_first_early") && lane_edge == 1500000),
+                $sformatf("tx_first %b, registered tx_first_early %b", tx_first, tx_first_registered))
+
+  always @(negedge core_clk)
+    `FAST_CHECK(15, "ft.pre_slot_start_early",
+                pre_slot_start_registered == pre_slot_start && !(fault("pre_slot_start_early") && pre_slot_start),
+                $sformatf("pre_slot_start %b, registered pre_slot_start_early %b", pre_slot_start, pre_slot_start_registered))
 
   // TRIGGER MISSING
   longint missing_rise = -1, missing_fall = -1;

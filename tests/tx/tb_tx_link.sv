@@ -31,7 +31,7 @@ module tb_tx_link;
   logic [4:0]  timing_slot = '0;
   logic [15:0] timing_cycle = '0;
   logic [1:0]  timing_type = '0;
-  logic        timing_first = 1'b0;
+  logic        timing_first_early = 1'b0;
   logic [1:0]  next_type = '0;
   logic        freeze_cal = 1'b0;
   logic        hard_mute = 1'b0;
@@ -46,7 +46,7 @@ module tb_tx_link;
       .tx_type(2'd2), .freeze_cal(freeze_cal), .fifo_drops(fifo_drops),
       .lane_clk(lane_clk), .lane_rst(lane_rst),
       .timing_valid(timing_valid), .timing_slot(timing_slot), .timing_cycle(timing_cycle),
-      .timing_type(timing_type), .timing_first(timing_first), .next_type(next_type),
+      .timing_type(timing_type), .timing_first_early(timing_first_early), .next_type(next_type),
       .hard_mute(hard_mute), .rx_lock(rx_lock), .far_lock_stable(far_lock_stable),
       .lane_d(lane_d), .training(training), .muted(muted),
       .late_words(late_words), .missing_words(missing_words), .stray_words(stray_words)
@@ -98,7 +98,7 @@ module tb_tx_link;
     #100;
     timing_slot  = 5'(seq_slot(now_seq));
     timing_cycle = 16'(now_cycle);
-    timing_first = now_cycle % 16 == 0;
+    timing_first_early = now_cycle % 16 == 15;   // the next cycle starts a block
     timing_type  = slot_type(seq_slot(now_seq));
     next_type    = now_cycle >= SLOT_CYCLES - 897 ? slot_type(seq_slot(now_seq + 1)) : timing_type;
     timing_valid = valid_wanted && !lane_rst;
@@ -593,8 +593,9 @@ module tb_tx_link;
       maybe_lost[5][w] = 1'b1;
     end
     #1000000;
-    // release so that the first cycle after the reset starts a block
-    wait (now_cycle % 16 == 15);
+    // Release so that the second cycle after the reset starts a block. That is the first
+    // block start the link can take, because it registers the early pulse under lane_rst.
+    wait (now_cycle % 16 == 14);
     @(posedge lane_clk);
     #50;
     lane_rst = 1'b0;
