@@ -26,11 +26,13 @@ def main(argv):
         if cell["type"] == "TRELLIS_FF":
             flop_outputs.update(bit for bit in cell["connections"]["Q"] if isinstance(bit, int))
 
+    # Every bit of a vector copy counts, since equal bits of one register merge as well.
     found = {}
     for name, net in module["netnames"].items():
         short = name.rsplit(".", 1)[-1]
         if short in expected:
-            found.setdefault(short, []).append(net["bits"][0])
+            found.setdefault(short, []).extend(
+                ((short, index), bit) for index, bit in enumerate(net["bits"]))
 
     failed = 0
     owners = {}
@@ -40,15 +42,17 @@ def main(argv):
             print(f"copy_check: {short} not in the netlist FAIL")
             failed += 1
             continue
-        for bit in bits:
+        # The same register can carry several names, so a bit is owned by a name and index.
+        for owner, bit in bits:
             if bit not in flop_outputs:
-                print(f"copy_check: {short} is not driven by a flip-flop FAIL")
+                print(f"copy_check: {owner[0]}[{owner[1]}] is not driven by a flip-flop FAIL")
                 failed += 1
-            elif bit in owners and owners[bit] != short:
-                print(f"copy_check: {short} merged with {owners[bit]} FAIL")
+            elif bit in owners and owners[bit] != owner:
+                print(f"copy_check: {owner[0]}[{owner[1]}] merged with "
+                      f"{owners[bit][0]}[{owners[bit][1]}] FAIL")
                 failed += 1
-            owners.setdefault(bit, short)
-    print(f"copy_check: {len(expected)} copies, {len(set(owners))} separate flip-flops "
+            owners.setdefault(bit, owner)
+    print(f"copy_check: {len(expected)} copies, {len(owners)} separate flip-flops "
           + ("FAIL" if failed else "PASS"))
     return 1 if failed else 0
 
