@@ -158,6 +158,29 @@ for file, points in sorted(places.items(), key=lambda item: -len(item[1])):
     lo, hi = len(xs) // 10, len(xs) - 1 - len(xs) // 10
     lines.append(f"  {file:32s} {len(points):6d} cells  {mean:5.1f}  {xs[hi] - xs[lo]:3d} x {ys[hi] - ys[lo]:3d}")
 
+# FLOORPLAN
+# Where each instance of the core landed: the centroid of its cells and the box that holds
+# the middle 80% of them in x and in y, with its block RAMs and multipliers.
+instances = {}
+for cell_name in netlist.cells:
+    place = location(cell_name)
+    parts = cell_name.split(".")
+    if place and parts[0] == "u_core" and len(parts) > 2:
+        entry = instances.setdefault(parts[1], {"points": [], "ebr": 0, "mult": 0})
+        entry["points"].append(place)
+        kind = ctx.cells[cell_name].type
+        entry["ebr"] += kind == "DP16KD"
+        entry["mult"] += kind == "MULT18X18D"
+lines.append("floorplan: instance, cells, centroid, 80% box x0-x1 y0-y1, DP16KD, MULT18X18D")
+for name, entry in sorted(instances.items(), key=lambda item: -len(item[1]["points"])):
+    points = entry["points"]
+    if len(points) < 50:
+        continue
+    xs, ys = sorted(p[0] for p in points), sorted(p[1] for p in points)
+    lo, hi = len(xs) // 10, len(xs) - 1 - len(xs) // 10
+    lines.append(f"  {name:18s} {len(points):6d}  ({sum(xs) / len(xs):5.1f},{sum(ys) / len(ys):5.1f})"
+                 f"  x {xs[lo]:3d}-{xs[hi]:3d}  y {ys[lo]:3d}-{ys[hi]:3d}  {entry['ebr']:3d} {entry['mult']:3d}")
+
 with open(os.path.join(out_dir, "paths.txt"), "w") as handle:
     handle.write("\n".join(lines) + "\n")
 print("\n".join(lines))
