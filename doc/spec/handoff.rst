@@ -216,6 +216,8 @@ e_b needs the whole block before any word can be rounded, so every block is kept
 
 ``pre_next_bound[32a+31:32a]`` is S_a of the frozen set. The bounds are copied one antenna a cycle after ``pre_freeze``, so ``pre_next_bound`` and ``pre_next_set_valid`` are valid from the 17th cycle after the cycle of ``pre_freeze``. ``pre_next_set_valid`` falls when the precoder applies the frozen set at ``pre_slot_start``, or at a relock, and ``pre_next_bound`` holds its value until the next freeze. The freeze must therefore come at least 17 cycles before ``pre_slot_start``.
 
+The load words, their addresses and ``pre_next_bound`` have no reset and are defined only while their valids are high. After a core_clk reset ``pre_next_bound`` keeps the old bounds until the next copy, and ``r_ld_addr`` and ``r_ld_data`` can differ from zero during the reset and for two cycles after it.
+
 Besides the QR engine's ``w_*`` ports and the weight-reader ports of the interface note, the weight store has these ports.
 
 ==========================  =====  ======  ====================================================

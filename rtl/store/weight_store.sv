@@ -83,28 +83,23 @@ module weight_store (
 
   always_ff @(posedge qr_clk or posedge qr_rst) begin
     if (qr_rst) begin
-      v1    <= 1'b0;
-      a1    <= '0;
-      d1    <= '0;
-      bank1 <= 1'b0;
-      v2    <= 1'b0;
-      a2    <= '0;
-      d2    <= '0;
-      bank2 <= 1'b0;
-      row2  <= '0;
-      blk2  <= '0;
+      v1 <= 1'b0;
+      v2 <= 1'b0;
     end else begin
-      v1    <= w_valid && qr_w_grant && !qr_start;
-      a1    <= w_addr;
-      d1    <= w_data;
-      bank1 <= qr_w_bank;
-      v2    <= v1 && !qr_start;
-      a2    <= a1;
-      d2    <= d1;
-      bank2 <= bank1;
-      row2  <= row1;
-      blk2  <= blk1;
+      v1 <= w_valid && qr_w_grant && !qr_start;
+      v2 <= v1 && !qr_start;
     end
+  end
+
+  always_ff @(posedge qr_clk) begin
+    a1    <= w_addr;
+    d1    <= w_data;
+    bank1 <= qr_w_bank;
+    a2    <= a1;
+    d2    <= d1;
+    bank2 <= bank1;
+    row2  <= row1;
+    blk2  <= blk1;
   end
 
   logic [4:0] ebr2;
@@ -184,16 +179,8 @@ module weight_store (
       queue_fill   <= '0;
       first_block  <= 1'b1;
       pass_active  <= 1'b0;
-      pass_buffer  <= '0;
-      pass_exp     <= '0;
-      pass_bank    <= 1'b0;
-      pass_first   <= 1'b0;
       pass_antenna <= '0;
       pass_user    <= '0;
-      for (int i = 0; i < 4; i++) begin
-        queue_exp[i]  <= '0;
-        queue_bank[i] <= 1'b0;
-      end
     end else if (qr_start) begin
       block_or    <= '0;
       block_count <= '0;
@@ -209,8 +196,6 @@ module weight_store (
         block_count <= block_end ? '0 : block_count + 7'd1;
       end
       if (block_end) begin
-        queue_exp[queue_tail]  <= block_exp;
-        queue_bank[queue_tail] <= bank2;
         queue_tail  <= queue_tail + 2'd1;
         fill_buffer <= fill_buffer + 2'd1;
       end
@@ -218,10 +203,6 @@ module weight_store (
 
       if (pass_take) begin
         pass_active  <= 1'b1;
-        pass_buffer  <= queue_head;
-        pass_exp     <= queue_exp[queue_head];
-        pass_bank    <= queue_bank[queue_head];
-        pass_first   <= first_block;
         pass_antenna <= '0;
         pass_user    <= '0;
         queue_head   <= queue_head + 2'd1;
@@ -235,6 +216,20 @@ module weight_store (
           pass_user <= pass_user + 3'd1;
         end
       end
+    end
+  end
+
+  // queue entries and pass fields, read only behind queue_fill and pass_active
+  always_ff @(posedge qr_clk) begin
+    if (block_end && !qr_start) begin
+      queue_exp[queue_tail]  <= block_exp;
+      queue_bank[queue_tail] <= bank2;
+    end
+    if (pass_take && !qr_start) begin
+      pass_buffer <= queue_head;
+      pass_exp    <= queue_exp[queue_head];
+      pass_bank   <= queue_bank[queue_head];
+      pass_first  <= first_block;
     end
   end
 
@@ -282,54 +277,40 @@ module weight_store (
 
   always_ff @(posedge qr_clk or posedge qr_rst) begin
     if (qr_rst) begin
-      for (int i = 0; i < STAGES; i++) begin
-        t_valid[i]   <= 1'b0;
-        t_last[i]    <= 1'b0;
-        t_first[i]   <= 1'b0;
-        t_bank[i]    <= 1'b0;
-        t_exp[i]     <= '0;
-        t_user[i]    <= '0;
-        t_antenna[i] <= '0;
-      end
-      word     <= '0;
-      round_i  <= '0;
-      round_q  <= '0;
-      mant_i   <= '0;
-      mant_q   <= '0;
-      abs_i    <= '0;
-      abs_q    <= '0;
-      mag      <= '0;
-      user_sum <= '0;
-      scaled   <= '0;
+      t_valid <= '0;
     end else begin
-      t_valid[0]   <= pass_active && !qr_start;
-      t_last[0]    <= pass_user == 3'd5;
-      t_first[0]   <= pass_first;
-      t_bank[0]    <= pass_bank;
-      t_exp[0]     <= pass_exp;
-      t_user[0]    <= pass_user;
-      t_antenna[0] <= pass_antenna;
-      for (int i = 1; i < STAGES; i++) begin
-        t_valid[i]   <= t_valid[i-1] && !qr_start;
-        t_last[i]    <= t_last[i-1];
-        t_first[i]   <= t_first[i-1];
-        t_bank[i]    <= t_bank[i-1];
-        t_exp[i]     <= t_exp[i-1];
-        t_user[i]    <= t_user[i-1];
-        t_antenna[i] <= t_antenna[i-1];
-      end
-
-      word   <= staged;
-      round_i <= round_up(word[33:17], t_exp[1]);
-      round_q <= round_up(word[16:0], t_exp[1]);
-      mant_i  <= mantissa(round_i, t_exp[2]);
-      mant_q  <= mantissa(round_q, t_exp[2]);
-      abs_i   <= mant_i[11] ? 12'(-mant_i) : mant_i;
-      abs_q   <= mant_q[11] ? 12'(-mant_q) : mant_q;
-      mag     <= weight_mag(abs_i, abs_q);
-      if (t_valid[5]) user_sum <= (t_user[5] == 3'd0 ? 15'd0 : user_sum) + {3'd0, mag};
-      scaled  <= 32'(user_sum) << t_exp[6];
+      t_valid[0] <= pass_active && !qr_start;
+      for (int i = 1; i < STAGES; i++) t_valid[i] <= t_valid[i-1] && !qr_start;
     end
+  end
+
+  // The sum starts again at user 0 of every antenna, so it needs no reset either.
+  always_ff @(posedge qr_clk) begin
+    t_last[0]    <= pass_user == 3'd5;
+    t_first[0]   <= pass_first;
+    t_bank[0]    <= pass_bank;
+    t_exp[0]     <= pass_exp;
+    t_user[0]    <= pass_user;
+    t_antenna[0] <= pass_antenna;
+    for (int i = 1; i < STAGES; i++) begin
+      t_last[i]    <= t_last[i-1];
+      t_first[i]   <= t_first[i-1];
+      t_bank[i]    <= t_bank[i-1];
+      t_exp[i]     <= t_exp[i-1];
+      t_user[i]    <= t_user[i-1];
+      t_antenna[i] <= t_antenna[i-1];
+    end
+
+    word    <= staged;
+    round_i <= round_up(word[33:17], t_exp[1]);
+    round_q <= round_up(word[16:0], t_exp[1]);
+    mant_i  <= mantissa(round_i, t_exp[2]);
+    mant_q  <= mantissa(round_q, t_exp[2]);
+    abs_i   <= mant_i[11] ? 12'(-mant_i) : mant_i;
+    abs_q   <= mant_q[11] ? 12'(-mant_q) : mant_q;
+    mag     <= weight_mag(abs_i, abs_q);
+    if (t_valid[5]) user_sum <= (t_user[5] == 3'd0 ? 15'd0 : user_sum) + {3'd0, mag};
+    scaled  <= 32'(user_sum) << t_exp[6];
   end
 
   // BOUNDS
@@ -381,19 +362,15 @@ module weight_store (
 
   // one more register ahead of the 38 write enables
   always_ff @(posedge qr_clk or posedge qr_rst) begin
-    if (qr_rst) begin
-      v3    <= 1'b0;
-      bank3 <= 1'b0;
-      ebr3  <= '0;
-      row3  <= '0;
-      d3    <= '0;
-    end else begin
-      v3    <= v2;
-      bank3 <= bank2;
-      ebr3  <= ebr2;
-      row3  <= row2;
-      d3    <= d2;
-    end
+    if (qr_rst) v3 <= 1'b0;
+    else v3 <= v2;
+  end
+
+  always_ff @(posedge qr_clk) begin
+    bank3 <= bank2;
+    ebr3  <= ebr2;
+    row3  <= row2;
+    d3    <= d2;
   end
 
   for (genvar b = 0; b < 2; b++) begin : g_bank
@@ -429,22 +406,18 @@ module weight_store (
   logic [33:0] group_or [2][4][GROUPS_PER_LANE];
   logic [33:0] lane [4];
 
-  always_ff @(posedge core_clk or posedge core_rst) begin
-    if (core_rst) begin
-      for (int b = 0; b < 2; b++)
-        for (int l = 0; l < 4; l++)
-          for (int g = 0; g < GROUPS_PER_LANE; g++) group_or[b][l][g] <= '0;
-    end else begin
-      for (int b = 0; b < 2; b++)
-        for (int l = 0; l < 4; l++)
-          for (int g = 0; g < GROUPS_PER_LANE; g++) begin
-            logic [33:0] group_word;
-            group_word = '0;
-            for (int k = 0; k < 8; k++)
-              if (k / 4 == g && l + 4 * k < EBRS) group_word |= rd_words[(b*EBRS + l + 4*k)*36 +: 34];
-            group_or[b][l][g] <= group_word;
-          end
-    end
+  // No reset, because the EBR outputs are zero while no read is planned, which holds
+  // through every reset, and the group registers are loaded again in every cycle.
+  always_ff @(posedge core_clk) begin
+    for (int b = 0; b < 2; b++)
+      for (int l = 0; l < 4; l++)
+        for (int g = 0; g < GROUPS_PER_LANE; g++) begin
+          logic [33:0] group_word;
+          group_word = '0;
+          for (int k = 0; k < 8; k++)
+            if (k / 4 == g && l + 4 * k < EBRS) group_word |= rd_words[(b*EBRS + l + 4*k)*36 +: 34];
+          group_or[b][l][g] <= group_word;
+        end
   end
 
   always_comb begin
@@ -499,11 +472,15 @@ module weight_store (
     logic [4:0]  ebr;
     logic [8:0]  row;
     logic [6:0]  pos, remain;
+    logic        busy_stored, bank_stored;
+    logic [4:0]  ebr_stored;
+    logic [8:0]  row_stored;
+    logic [6:0]  pos_stored, remain_stored;
     // the detector takes no exponent, so its copy stays zero and unconnected
     /* verilator lint_off UNUSEDSIGNAL */
     logic [3:0]  exponent;
     /* verilator lint_on UNUSEDSIGNAL */
-    logic [15:0] errors;
+    logic [15:0] errors, errors_stored, errors_plus_one;
     logic        tail_busy;   // words of the last load still on their way out
 
     if (r == 0) begin : g_det
@@ -518,10 +495,49 @@ module weight_store (
       assign bank_next  = pre_bank_next;
     end
 
+    // REQUEST ON ENTRY
+    // The request and the handoff's reader state are registered as they enter, and the
+    // reader's fields are seen through them one cycle later. Every output keeps the timing
+    // it had with the fields loaded at the request, and neither the handoff's next-state
+    // logic nor the block number reaches an enable or a row register of the reader.
+    logic       req_seen, start_seen, valid_seen, bank_seen;
+    logic [6:0] block_seen;
+    logic       accept, refuse;
+
+    always_ff @(posedge core_clk or posedge core_rst) begin
+      if (core_rst) begin
+        req_seen   <= 1'b0;
+        start_seen <= 1'b0;
+        valid_seen <= 1'b0;
+      end else begin
+        req_seen   <= req;
+        start_seen <= req && !busy && !tail_busy;
+        valid_seen <= valid_next;
+      end
+    end
+
+    always_ff @(posedge core_clk) begin
+      block_seen <= block;
+      bank_seen  <= bank_next;
+    end
+
+    assign accept = start_seen && valid_seen;
+    assign refuse = req_seen && !accept;
+
     logic [4:0] block_mod19;
     logic [8:0] start_row;
 
-    assign {start_row, block_mod19} = BLOCK_START[14*block +: 14];
+    assign {start_row, block_mod19} = BLOCK_START[14*block_seen +: 14];
+
+    // A request that finds the reader idle loads the position fields, also one that the
+    // set refuses. Nothing reads them until busy is set.
+    assign busy   = busy_stored || accept;
+    assign bank   = accept ? bank_seen : bank_stored;
+    assign ebr    = start_seen ? block_mod19 : ebr_stored;
+    assign row    = start_seen ? start_row : row_stored;
+    assign pos    = start_seen ? 7'd0 : pos_stored;
+    assign remain = start_seen ? 7'd96 : remain_stored;
+    assign errors = refuse ? errors_plus_one : errors_stored;
 
     logic [2:0] limit, take, plan_take;
     logic       my_slot, plan_last, plan_wrap;
@@ -537,9 +553,6 @@ module weight_store (
     always_ff @(posedge core_clk or posedge core_rst) begin
       if (core_rst) begin
         plan_valid[r] <= 1'b0;
-        plan_mask[r]  <= '0;
-        plan_row[r]   <= '0;
-        plan_bank[r]  <= 1'b0;
         plan_take     <= '0;
         plan_last     <= 1'b0;
         plan_wrap     <= 1'b0;
@@ -547,63 +560,68 @@ module weight_store (
         plan_pos      <= '0;
       end else begin
         plan_valid[r] <= busy;
-        plan_row[r]   <= row;
-        plan_bank[r]  <= bank;
         plan_take     <= take;
         plan_last     <= remain <= 7'(limit);
         plan_wrap     <= remain >= 7'(limit) && ebr >= 5'd15;
         plan_first    <= ebr[1:0];
         plan_pos      <= pos;
-        for (int e = 0; e < EBRS; e++) begin
-          logic [4:0] step;
-          step = 5'(e) - ebr;
-          plan_mask[r][e] <= e[4:0] >= ebr && step < 5'd4 && (remain >= 7'd4 || 7'(step) < remain);
-        end
+      end
+    end
+
+    // read address and EBR enables, used only behind plan_valid
+    always_ff @(posedge core_clk) begin
+      plan_row[r]  <= row;
+      plan_bank[r] <= bank;
+      for (int e = 0; e < EBRS; e++) begin
+        logic [4:0] step;
+        step = 5'(e) - ebr;
+        plan_mask[r][e] <= e[4:0] >= ebr && step < 5'd4 && (remain >= 7'd4 || 7'(step) < remain);
       end
     end
 
     assign my_slot = plan_valid[r] && phase == r[0];
 
+    // No read slot falls in the cycle after a request that found the reader idle, so a
+    // read steps the stored fields.
     always_ff @(posedge core_clk or posedge core_rst) begin
       if (core_rst) begin
-        busy     <= 1'b0;
-        bank     <= 1'b0;
-        ebr      <= '0;
-        row      <= '0;
-        pos      <= '0;
-        remain   <= '0;
-        exponent <= '0;
-        errors   <= '0;
+        busy_stored     <= 1'b0;
+        bank_stored     <= 1'b0;
+        ebr_stored      <= '0;
+        row_stored      <= '0;
+        pos_stored      <= '0;
+        remain_stored   <= '0;
+        errors_stored   <= '0;
+        errors_plus_one <= 16'd1;
+        exponent        <= '0;
       end else begin
-        if (req) begin
-          if (busy || tail_busy || !valid_next) begin
-            errors <= errors + 16'd1;
-          end else begin
-            busy     <= 1'b1;
-            bank     <= bank_next;
-            exponent <= (r == 1) ? exp_table[{bank_next, block}] : 4'd0;
-          end
+        busy_stored   <= busy;
+        bank_stored   <= bank;
+        ebr_stored    <= ebr;
+        row_stored    <= row;
+        pos_stored    <= pos;
+        remain_stored <= remain;
+
+        if (refuse) begin
+          errors_stored   <= errors_plus_one;
+          errors_plus_one <= errors_plus_one + 16'd1;
         end
 
-        // Position fields are loaded for every request that finds the reader idle, also one
-        // that the set refuses, so valid_next stays out of their enables. Nothing reads them
-        // until busy is set.
-        if (req && !busy && !tail_busy) begin
-          ebr    <= block_mod19;
-          row    <= start_row;
-          pos    <= '0;
-          remain <= 7'd96;
-        end
+        // The exponent is taken at the request itself, because r_ld_exp must hold it
+        // from the next cycle on and a select behind its register would lengthen the
+        // precoder's rounding path.
+        if (req && !busy && !tail_busy && valid_next)
+          exponent <= (r == 1) ? exp_table[{bank_next, block}] : 4'd0;
 
         if (my_slot) begin
-          pos    <= pos + 7'(plan_take);
-          remain <= remain - 7'(plan_take);
-          if (plan_last) busy <= 1'b0;
+          pos_stored    <= pos_stored + 7'(plan_take);
+          remain_stored <= remain_stored - 7'(plan_take);
+          if (plan_last) busy_stored <= 1'b0;
           if (plan_wrap) begin
-            ebr <= '0;
-            row <= row + 9'd1;
+            ebr_stored <= '0;
+            row_stored <= row_stored + 9'd1;
           end else begin
-            ebr <= ebr + 5'(plan_take);
+            ebr_stored <= ebr_stored + 5'(plan_take);
           end
         end
       end
@@ -667,34 +685,27 @@ module weight_store (
         hold_valid <= '0;
         out_done   <= 1'b0;
         hold_done  <= 1'b0;
-        for (int k = 0; k < 2; k++) begin
-          out_addr[k]  <= '0;
-          out_data[k]  <= '0;
-          hold_addr[k] <= '0;
-          hold_data[k] <= '0;
-        end
       end else begin
         hold_valid <= lane_hit[3:2];
         hold_done  <= meta_last && lane_hit[3:2] != '0;
-        for (int k = 0; k < 2; k++) begin
-          hold_addr[k] <= lane_addr[k+2];
-          hold_data[k] <= lane[k+2];
-        end
         if (meta_valid) begin
           out_valid <= lane_hit[1:0];
           out_done  <= meta_last && lane_hit[3:2] == '0;
-          for (int k = 0; k < 2; k++) begin
-            out_addr[k] <= lane_addr[k];
-            out_data[k] <= lane[k];
-          end
         end else begin
           out_valid <= hold_valid;
           out_done  <= hold_done;
-          for (int k = 0; k < 2; k++) begin
-            out_addr[k] <= hold_addr[k];
-            out_data[k] <= hold_data[k];
-          end
         end
+      end
+    end
+
+    // Load words and addresses have no reset. They are read only behind r_ld_valid, and
+    // differ from zero only while it is low, in a reset and up to two cycles after it.
+    always_ff @(posedge core_clk) begin
+      for (int k = 0; k < 2; k++) begin
+        hold_addr[k] <= lane_addr[k+2];
+        hold_data[k] <= lane[k+2];
+        out_addr[k]  <= meta_valid ? lane_addr[k] : hold_addr[k];
+        out_data[k]  <= meta_valid ? lane[k] : hold_data[k];
       end
     end
 
@@ -726,32 +737,36 @@ module weight_store (
 
   // BOUND OF THE FROZEN SET (core_clk)
   // The 16 bounds are copied one a cycle after the freeze strobe, so they are valid
-  // from the 17th cycle after it until the next freeze.
-  logic       copying, copied;
-  logic [3:0] copy_index;
+  // from the 17th cycle after it until the next freeze. The strobe is registered on
+  // entry and copies antenna 0 in the cycle after it, as the copy would have started.
+  logic       freeze_seen, copying, copied, copy_active;
+  logic [3:0] copy_index, copy_antenna;
+
+  assign copy_active  = freeze_seen || copying;
+  assign copy_antenna = freeze_seen ? 4'd0 : copy_index;
 
   always_ff @(posedge core_clk or posedge core_rst) begin
     if (core_rst) begin
-      copying        <= 1'b0;
-      copied         <= 1'b0;
-      copy_index     <= '0;
-      pre_next_bound <= '0;
+      freeze_seen <= 1'b0;
+      copying     <= 1'b0;
+      copied      <= 1'b0;
+      copy_index  <= '0;
     end else begin
-      if (pre_freeze) begin
-        copying    <= 1'b1;
-        copied     <= 1'b0;
-        copy_index <= '0;
-      end else if (copying) begin
-        pre_next_bound[32*copy_index +: 32] <= bound_table[{frozen_bank, copy_index}];
-        copy_index <= copy_index + 4'd1;
-        if (copy_index == 4'd15) begin
-          copying <= 1'b0;
-          copied  <= 1'b1;
-        end
+      freeze_seen <= pre_freeze;
+      if (copy_active) begin
+        copy_index <= copy_antenna + 4'd1;
+        copying    <= copy_antenna != 4'd15;
+        copied     <= copy_antenna == 4'd15;
       end
     end
   end
 
-  assign pre_next_set_valid = copied && frozen_valid;
+  // No reset on the bounds, which count only with pre_next_set_valid. A freeze during a
+  // copy lets the copy write one more antenna before it starts again, also while invalid.
+  always_ff @(posedge core_clk) begin
+    if (copy_active) pre_next_bound[32*copy_antenna +: 32] <= bound_table[{frozen_bank, copy_antenna}];
+  end
+
+  assign pre_next_set_valid = copied && !freeze_seen && frozen_valid;
 
 endmodule
