@@ -66,6 +66,8 @@ model/mimo/precoder.py      3b1f6cd733d10b24
 model/mimo/scale.py         c340405fef5f9013
 ==========================  ==================
 
+All four RTL files above changed after that run, when resets and clears were taken off their data registers. On commit 04ff7ec the same benches gave the same counts (``tb_handoff`` 232 passed, 0 failed from zero and from random start values, ``tb_est`` 63 passed, 0 failed, every planted fault and mutant caught).
+
 Estimator and channel store (``tb_est``):
 
 ====================  ==================================================================  ======  ==========
