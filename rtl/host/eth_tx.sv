@@ -69,14 +69,9 @@ module eth_tx #(
 
   // reply_words is valid with reply_valid and the lengths are first used two cycles
   // later, in the second checksum step
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      udp_length <= '0;
-      ip_length  <= '0;
-    end else begin
-      udp_length <= 16'd20 + {5'd0, reply_words, 2'b00};
-      ip_length  <= 16'd40 + {5'd0, reply_words, 2'b00};
-    end
+  always_ff @(posedge clk) begin
+    udp_length <= 16'd20 + {5'd0, reply_words, 2'b00};
+    ip_length  <= 16'd40 + {5'd0, reply_words, 2'b00};
   end
 
   always_comb begin
@@ -95,7 +90,7 @@ module eth_tx #(
   // The header is read eight bytes at a time into a shift register, and the reply words
   // into a four-byte one, so the byte sent next is always the top byte of either.
   // The group is picked two bytes ahead with a one-hot select per frame type, and the
-  // reply buffer, with two cycles of read latency, is addressed three bytes ahead.
+  // reply buffer, with three cycles of read latency, is addressed four bytes ahead.
   logic [8*HEADER-1:0] udp_header;
   logic [8*42-1:0]     arp_header;
   logic [8*64-1:0]     udp_groups, arp_groups;
@@ -124,24 +119,23 @@ module eth_tx #(
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      group        <= '0;
-      header_shift <= '0;
-      data_shift   <= '0;
-      data_load    <= 1'b0;
-      buf_rd_addr  <= '0;
-      in_data      <= 1'b0;
-      past_end     <= 1'b0;
-      last_byte    <= 1'b0;
+      data_load <= 1'b0;
+      in_data   <= 1'b0;
+      past_end  <= 1'b0;
+      last_byte <= 1'b0;
     end else begin
-      group        <= group_next;
-      header_shift <= group_load ? group : {header_shift[55:0], 8'h00};
-      data_shift   <= data_load ? buf_rd_data : {data_shift[23:0], 8'h00};
-      data_load    <= ahead[1:0] == 2'(HEADER - 1);   // the next byte starts a reply word
-      buf_rd_addr  <= 8'((ahead + 11'd3 - 11'(HEADER)) >> 2);
-      in_data      <= !is_arp && ahead >= 11'(HEADER);
-      past_end     <= ahead >= length;
-      last_byte    <= ahead == data_end;
+      data_load <= ahead[1:0] == 2'(HEADER - 1);   // the next byte starts a reply word
+      in_data   <= !is_arp && ahead >= 11'(HEADER);
+      past_end  <= ahead >= length;
+      last_byte <= ahead == data_end;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    group        <= group_next;
+    header_shift <= group_load ? group : {header_shift[55:0], 8'h00};
+    data_shift   <= data_load ? buf_rd_data : {data_shift[23:0], 8'h00};
+    buf_rd_addr  <= 8'((ahead + 11'd4 - 11'(HEADER)) >> 2);
   end
 
   always_comb begin
@@ -195,19 +189,10 @@ module eth_tx #(
       length        <= '0;
       data_end      <= '0;
       step          <= '0;
-      sum           <= '0;
-      sum_next      <= '0;
       term_pick     <= '0;
-      fold_held     <= '0;
-      checksum      <= '0;
-      crc           <= '1;
-      byte_term     <= '0;
-      fcs           <= '0;
       tx_byte       <= '0;
       tx_en         <= 1'b0;
       arp_pending   <= 1'b0;
-      arp_mac_held  <= '0;
-      arp_ip_held   <= '0;
       arp_sent      <= 1'b0;
       reply_done    <= 1'b0;
       reply_taken   <= 1'b0;
@@ -225,35 +210,18 @@ module eth_tx #(
       // a reply is sent once and the next one starts after reply_valid has dropped
       if (!reply_valid) reply_taken <= 1'b0;
 
-      if (arp_valid && !arp_pending) begin
-        arp_pending  <= 1'b1;
-        arp_mac_held <= arp_mac;
-        arp_ip_held  <= arp_ip;
-      end
+      if (arp_valid && !arp_pending) arp_pending <= 1'b1;
 
-      // output byte, with the CRC one byte behind it
-      byte_term <= byte_term_next;
-      if (send_preamble) crc <= '1;
-      else if (send_data && !first_byte) crc <= crc_next;
-
-      if (send_preamble) begin
-        tx_byte <= {send_sfd, 7'h55};
-      end else if (send_data) begin
-        tx_byte <= frame_byte;
-      end else if (fcs_first) begin
-        tx_byte <= ~crc_next[7:0];
-        fcs     <= ~crc_next[31:8];
-      end else if (send_fcs) begin
-        tx_byte <= fcs[7:0];
-        fcs     <= {8'h00, fcs[23:8]};
-      end
+      // output byte
+      if (send_preamble) tx_byte <= {send_sfd, 7'h55};
+      else if (send_data) tx_byte <= frame_byte;
+      else if (fcs_first) tx_byte <= ~crc_next[7:0];
+      else if (send_fcs) tx_byte <= fcs[7:0];
 
       case (state)
         T_IDLE: begin
-          tx_en    <= 1'b0;
+          tx_en     <= 1'b0;
           step      <= '0;
-          sum       <= '0;
-          sum_next  <= '0;
           term_pick <= 8'd1;
           if (arp_pending) begin
             is_arp <= 1'b1;
@@ -265,18 +233,10 @@ module eth_tx #(
           end
         end
 
-        // The term is registered before it is added, so the sum runs one step behind,
-        // and the end-around carry is folded in two registered steps.
         T_SUM: begin
           step      <= step + 4'd1;
           term_pick <= term_pick << 1;
-          sum_next  <= sum_term;
-          sum      <= sum + {4'd0, sum_next};
-          if (step == 4'd9) fold_held <= fold1;
-          if (step == 4'd10) begin
-            checksum <= ~(fold_held[15:0] + {15'd0, fold_held[16]});
-            step     <= '0;
-          end
+          if (step == 4'd10) step <= '0;
         end
 
         T_PREAMBLE: begin
@@ -317,6 +277,36 @@ module eth_tx #(
           end
         end
       endcase
+    end
+  end
+
+  // HELD FIELDS, CHECKSUM AND CRC
+  always_ff @(posedge clk) begin
+    if (arp_valid && !arp_pending) begin
+      arp_mac_held <= arp_mac;
+      arp_ip_held  <= arp_ip;
+    end
+
+    // The term is registered before it is added, so the sum runs one step behind,
+    // and the end-around carry is folded in two registered steps.
+    if (state == T_IDLE) begin
+      sum      <= '0;
+      sum_next <= '0;
+    end else if (state == T_SUM) begin
+      sum_next <= sum_term;
+      sum      <= sum + {4'd0, sum_next};
+      if (step == 4'd9) fold_held <= fold1;
+      if (step == 4'd10) checksum <= ~(fold_held[15:0] + {15'd0, fold_held[16]});
+    end
+
+    // CRC one byte behind the output byte
+    byte_term <= byte_term_next;
+    if (send_preamble) crc <= '1;
+    else if (send_data && !first_byte) crc <= crc_next;
+
+    if (!send_preamble && !send_data) begin
+      if (fcs_first) fcs <= ~crc_next[31:8];
+      else if (send_fcs) fcs <= {8'h00, fcs[23:8]};
     end
   end
 

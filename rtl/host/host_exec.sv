@@ -23,6 +23,9 @@ module host_exec #(
     output logic [16:0] acc_addr,
     output logic [31:0] acc_wdata,
     output logic [5:0]  acc_select,     // one-hot, 0 sys and d + 1 handshake d
+    output logic        sys_next,       // acc_start[0] follows in the next cycle
+    output logic        next_we,
+    output logic [16:0] next_addr,
     input  logic        acc_done,
     input  logic [2:0]  acc_status,
     input  logic [31:0] acc_rdata,
@@ -97,14 +100,16 @@ module host_exec #(
   logic [7:0]  buf_wr_addr;
   logic [31:0] buf_wr_data;
 
-  // Two read cycles, so that the block RAM's 5 ns clock-to-output has a cycle of its own
-  // before the byte multiplexer. Yosys does not use the RAM's output register for this.
-  logic [31:0] buf_rd_word;
+  // Three read cycles. The register behind the block RAM feeds only the next one, so it
+  // can be placed beside the RAM and take the RAM's 5 ns clock-to-output alone. Yosys does
+  // not use the RAM's output register for this.
+  logic [31:0] buf_rd_word, buf_rd_near;
 
   always_ff @(posedge clk) begin
     if (buf_write) reply_buffer[buf_wr_addr] <= buf_wr_data;
     buf_rd_word <= reply_buffer[buf_rd_addr];
-    buf_rd_data <= buf_rd_word;
+    buf_rd_near <= buf_rd_word;
+    buf_rd_data <= buf_rd_near;
   end
 
   // ACTIVE REQUEST
@@ -178,12 +183,8 @@ module host_exec #(
       any_busy     <= 1'b0;
       acc_start    <= '0;
       acc_we       <= 1'b0;
-      acc_addr     <= '0;
-      acc_wdata    <= '0;
       acc_select   <= '0;
       buf_write    <= 1'b0;
-      buf_wr_addr  <= '0;
-      buf_wr_data  <= '0;
       ev_request   <= 1'b0;
       ev_timeout   <= 1'b0;
       ev_aborted   <= 1'b0;
@@ -229,8 +230,6 @@ module host_exec #(
           end else begin
             acc_start  <= select_q;
             acc_we     <= op_write;
-            acc_addr   <= word_addr[16:0];
-            acc_wdata  <= active_wdata;
             acc_select <= select_q;
             state      <= E_WAIT;
           end
@@ -241,8 +240,6 @@ module host_exec #(
             if (acc_status == ST_OK || acc_status == ST_BUSY) begin
               if (acc_status == ST_BUSY) any_busy <= 1'b1;
               buf_write   <= !op_write;
-              buf_wr_addr <= done_words[7:0];
-              buf_wr_data <= acc_rdata;
               done_words  <= done_words + 9'd1;
               word_addr   <= word_addr + 32'd1;
               state       <= state_t'(last_now ? E_REPLY : E_NEXT);
@@ -271,5 +268,22 @@ module host_exec #(
       endcase
     end
   end
+
+  // ACCESS AND BUFFER DATA
+  always_ff @(posedge clk) begin
+    if (state == E_ACCESS && domain_ok_q) begin
+      acc_addr  <= word_addr[16:0];
+      acc_wdata <= active_wdata;
+    end
+    if (state == E_WAIT && acc_done) begin
+      buf_wr_addr <= done_words[7:0];
+      buf_wr_data <= acc_rdata;
+    end
+  end
+
+  // The sys registers decode the address of the next access a cycle ahead.
+  assign sys_next  = state == E_ACCESS && domain_ok_q && select_q[0];
+  assign next_we   = op_write;
+  assign next_addr = word_addr[16:0];
 
 endmodule

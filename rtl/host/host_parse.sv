@@ -43,44 +43,34 @@ module host_parse #(
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      data        <= '0;
-      valid       <= 1'b0;
-      last        <= 1'b0;
-      good        <= 1'b0;
-      flushed     <= 1'b1;
-      mac_differs <= '0;
-      ip_differs  <= '0;
-      is_00       <= 1'b0;
-      is_01       <= 1'b0;
-      is_04       <= 1'b0;
-      is_06       <= 1'b0;
-      is_08       <= 1'b0;
-      is_11       <= 1'b0;
-      is_45       <= 1'b0;
-      is_ff       <= 1'b0;
-      flags_clear <= 1'b0;
-      port_high   <= 1'b0;
-      port_low    <= 1'b0;
+      valid   <= 1'b0;
+      last    <= 1'b0;
+      good    <= 1'b0;
+      flushed <= 1'b1;
     end else begin
-      data        <= byte_data[7:0];
-      valid       <= byte_valid;
-      last        <= byte_data[9];
-      good        <= byte_data[8];
-      flushed     <= flush;
-      for (int j = 0; j < 6; j++) mac_differs[j] <= byte_data[7:0] != mac_addr[47 - 8*j -: 8];
-      for (int j = 0; j < 4; j++) ip_differs[j] <= byte_data[7:0] != ip_addr[31 - 8*j -: 8];
-      is_00       <= byte_data[7:0] == 8'h00;
-      is_01       <= byte_data[7:0] == 8'h01;
-      is_04       <= byte_data[7:0] == 8'h04;
-      is_06       <= byte_data[7:0] == 8'h06;
-      is_08       <= byte_data[7:0] == 8'h08;
-      is_11       <= byte_data[7:0] == 8'h11;
-      is_45       <= byte_data[7:0] == 8'h45;
-      is_ff       <= byte_data[7:0] == 8'hFF;
-      flags_clear <= byte_data[5:0] == 6'd0;
-      port_high   <= byte_data[7:0] == UDP_PORT[15:8];
-      port_low    <= byte_data[7:0] == UDP_PORT[7:0];
+      valid   <= byte_valid;
+      last    <= byte_data[9];
+      good    <= byte_data[8];
+      flushed <= flush;
     end
+  end
+
+  // the byte and its compares are used only with valid
+  always_ff @(posedge clk) begin
+    data        <= byte_data[7:0];
+    for (int j = 0; j < 6; j++) mac_differs[j] <= byte_data[7:0] != mac_addr[47 - 8*j -: 8];
+    for (int j = 0; j < 4; j++) ip_differs[j] <= byte_data[7:0] != ip_addr[31 - 8*j -: 8];
+    is_00       <= byte_data[7:0] == 8'h00;
+    is_01       <= byte_data[7:0] == 8'h01;
+    is_04       <= byte_data[7:0] == 8'h04;
+    is_06       <= byte_data[7:0] == 8'h06;
+    is_08       <= byte_data[7:0] == 8'h08;
+    is_11       <= byte_data[7:0] == 8'h11;
+    is_45       <= byte_data[7:0] == 8'h45;
+    is_ff       <= byte_data[7:0] == 8'hFF;
+    flags_clear <= byte_data[5:0] == 6'd0;
+    port_high   <= byte_data[7:0] == UDP_PORT[15:8];
+    port_low    <= byte_data[7:0] == UDP_PORT[7:0];
   end
 
   logic [5:0] index;                    // saturates at 63, past every field

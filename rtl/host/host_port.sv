@@ -90,8 +90,8 @@ module host_port #(
   );
 
   // EXECUTION
-  logic        req_drop, acc_we, acc_done, reply_valid, reply_done;
-  logic [16:0] acc_addr;
+  logic        req_drop, acc_we, acc_done, reply_valid, reply_done, sys_next, next_we;
+  logic [16:0] acc_addr, next_addr;
   logic [31:0] acc_wdata, acc_rdata, reply_ip, reply_addr, buf_rd_data;
   logic [2:0]  acc_status;
   logic [5:0]  acc_select, acc_start;
@@ -106,6 +106,7 @@ module host_port #(
       .req_valid, .req_mac, .req_ip, .req_port, .req_seq, .req_opcode, .req_addr,
       .req_count, .req_wdata, .req_drop,
       .acc_start, .acc_we, .acc_addr, .acc_wdata, .acc_select,
+      .sys_next, .next_we, .next_addr,
       .acc_done, .acc_status, .acc_rdata,
       .reply_valid, .reply_mac, .reply_ip, .reply_port, .reply_seq, .reply_opcode,
       .reply_status, .reply_addr, .reply_words, .reply_done, .buf_rd_addr, .buf_rd_data,
@@ -151,8 +152,9 @@ module host_port #(
 
   regs_sys #(.UDP_PORT(UDP_PORT), .CLOCKS(CLOCKS)) u_regs (
       .clk(sys_clk), .rst(sys_rst),
-      .bus_req(acc_start[0]), .bus_we(acc_we), .bus_addr(acc_addr),
-      .bus_wdata(acc_wdata), .bus_ack(sys_ack), .bus_status(sys_status), .bus_rdata(sys_rdata),
+      .bus_next(sys_next), .bus_next_we(next_we), .bus_next_addr(next_addr),
+      .bus_req(acc_start[0]), .bus_wdata(acc_wdata),
+      .bus_ack(sys_ack), .bus_status(sys_status), .bus_rdata(sys_rdata),
       .mac_addr, .ip_addr, .force_mute, .host_mute, .domain_rst_req,
       .fault_live, .clock_count, .hard_mute, .soft_mute, .soft_sources,
       .rx_frame(frame_ok), .rx_crc_error(frame_bad), .request(ev_request),
@@ -178,13 +180,13 @@ module host_port #(
     if (sys_rst) begin
       acc_done   <= 1'b0;
       acc_status <= ST_OK;
-      acc_rdata  <= '0;
     end else begin
       acc_done   <= |(acc_select & {link_done, sys_ack});
       acc_status <= result_mux;
-      acc_rdata  <= value_mux;
     end
   end
+
+  always_ff @(posedge sys_clk) acc_rdata <= value_mux;
 
   // FAULT MONITOR
   fault_monitor #(.CLOCKS(CLOCKS)) u_faults (

@@ -13,9 +13,11 @@ module regs_sys #(
     input  logic                  rst,
 
     // BUS
+    // The write enable and the address come one cycle ahead of bus_req, with bus_next.
+    input  logic                  bus_next,       // bus_req follows in the next cycle
+    input  logic                  bus_next_we,
+    input  logic [16:0]           bus_next_addr,
     input  logic                  bus_req,
-    input  logic                  bus_we,
-    input  logic [16:0]           bus_addr,
     input  logic [31:0]           bus_wdata,
     output logic                  bus_ack,
     output logic [1:0]            bus_status,
@@ -78,17 +80,66 @@ module regs_sys #(
   // never be cleared. Bit 6 therefore runs for ETH_RESET cycles and clears itself.
   logic [$clog2(ETH_RESET)-1:0] eth_reset_count;
 
-  // REGISTER ACCESS
-  // Reads take two cycles. The first picks a word in each group of 16 addresses, the
-  // second picks the group, which keeps either step within a sys_clk cycle.
-  logic [11:0] offset;
-  logic [2:0]  clock_index;
-  logic        read_step, read_bad;
-  logic [1:0]  read_group;
-  logic [31:0] group_config, group_count, group_clock;
+  // ADDRESS DECODE
+  // The address is decoded in the cycle before bus_req, so each register is written
+  // through one registered strobe and no path from the address crosses the die. Writes
+  // land and reads return in the same cycles as with a decode on bus_req.
+  localparam int W_SCRATCH = 0, W_STICKY = 1, W_MUTE = 2, W_DOMAIN = 3, W_MAC_HIGH = 4;
+  localparam int W_MAC_LOW = 5, W_IP = 6;
 
-  assign offset      = bus_addr[11:0];
-  assign clock_index = bus_addr[2:0];
+  logic [11:0] next_offset;
+  logic [2:0]  next_clock;
+  logic        next_local;
+  logic [6:0]  write_hit;                // one strobe per writable register, with bus_req
+  logic [3:0]  read_word;                // the word within a group of 16
+  logic [1:0]  read_group;
+  logic        read_bad;
+
+  assign next_offset = bus_next_addr[11:0];
+  assign next_clock  = bus_next_addr[2:0];
+  assign next_local  = bus_next_addr[16:12] == 5'd0;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      write_hit  <= '0;
+      read_word  <= '0;
+      read_group <= '0;
+      read_bad   <= 1'b0;
+    end else begin
+      write_hit <= '0;
+      if (bus_next) begin
+        read_word  <= next_offset[3:0];
+        read_group <= next_offset[5:4];
+
+        case (next_offset)
+          12'h000, 12'h001, 12'h002, 12'h004, 12'h005, 12'h006, 12'h007, 12'h008, 12'h009,
+          12'h00A, 12'h00B, 12'h010, 12'h011, 12'h012, 12'h013, 12'h014, 12'h015, 12'h016,
+          12'h028:
+            read_bad <= !next_local;
+          12'h020, 12'h021, 12'h022, 12'h023, 12'h024, 12'h025, 12'h026, 12'h027:
+            read_bad <= !next_local || 32'(next_clock) >= CLOCKS;
+          default:
+            read_bad <= 1'b1;
+        endcase
+
+        if (bus_next_we && next_local) begin
+          case (next_offset)
+            12'h002: write_hit[W_SCRATCH]  <= 1'b1;
+            12'h005: write_hit[W_STICKY]   <= 1'b1;
+            12'h006: write_hit[W_MUTE]     <= 1'b1;
+            12'h007: write_hit[W_DOMAIN]   <= 1'b1;
+            12'h008: write_hit[W_MAC_HIGH] <= 1'b1;
+            12'h009: write_hit[W_MAC_LOW]  <= 1'b1;
+            12'h00A: write_hit[W_IP]       <= 1'b1;
+            default: ;
+          endcase
+        end
+      end
+    end
+  end
+
+  // REGISTERS
+  logic read_step;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -101,14 +152,8 @@ module regs_sys #(
       sticky         <= '0;
       scratch        <= '0;
       read_step      <= 1'b0;
-      read_bad       <= 1'b0;
-      read_group     <= '0;
-      group_config   <= '0;
-      group_count    <= '0;
-      group_clock    <= '0;
       bus_ack        <= 1'b0;
       bus_status     <= 2'd0;
-      bus_rdata      <= '0;
     end else begin
       read_step <= bus_req;
       bus_ack   <= read_step;
@@ -119,84 +164,73 @@ module regs_sys #(
         if (eth_reset_count == ($clog2(ETH_RESET))'(ETH_RESET - 1)) domain_rst_req[6] <= 1'b0;
       end
 
-      // FIRST STEP AND WRITES
-      if (bus_req) begin
-        read_group   <= offset[5:4];
-        group_config <= '0;
-        group_count  <= '0;
-        group_clock  <= '0;
-
-        case (offset[3:0])
-          4'h0: group_config <= ID;
-          4'h1: group_config <= VERSION;
-          4'h2: group_config <= scratch;
-          4'h4: group_config <= live_word;
-          4'h5: group_config <= sticky_word;
-          4'h6: group_config[1:0] <= {host_mute, force_mute};
-          4'h7: group_config[6:0] <= domain_rst_req;
-          4'h8: group_config[15:0] <= mac_addr[47:32];
-          4'h9: group_config <= mac_addr[31:0];
-          4'hA: group_config <= ip_addr;
-          4'hB: group_config[15:0] <= UDP_PORT;
-          default: ;
-        endcase
-
-        case (offset[3:0])
-          4'h0:    group_count <= frame_count;
-          4'h1:    group_count <= crc_count;
-          4'h2:    group_count <= request_count;
-          4'h3:    group_count <= drop_count;
-          4'h4:    group_count <= timeout_count;
-          4'h5:    group_count <= abort_count;
-          4'h6:    group_count <= arp_count;
-          default: ;
-        endcase
-
-        if (offset[3] == 1'b0 && 32'(clock_index) < CLOCKS)
-          group_clock[9:0] <= clock_count[10*clock_index +: 10];
-        else if (offset[3:0] == 4'h8)
-          group_clock <= 32'(WINDOW);
-
-        case (offset)
-          12'h000, 12'h001, 12'h002, 12'h004, 12'h005, 12'h006, 12'h007, 12'h008, 12'h009,
-          12'h00A, 12'h00B, 12'h010, 12'h011, 12'h012, 12'h013, 12'h014, 12'h015, 12'h016,
-          12'h028:
-            read_bad <= bus_addr[16:12] != 5'd0;
-          12'h020, 12'h021, 12'h022, 12'h023, 12'h024, 12'h025, 12'h026, 12'h027:
-            read_bad <= bus_addr[16:12] != 5'd0 || 32'(clock_index) >= CLOCKS;
-          default:
-            read_bad <= 1'b1;
-        endcase
-
-        if (bus_we && bus_addr[16:12] == 5'd0) begin
-          case (offset)
-            12'h002: scratch <= bus_wdata;
-            12'h005: sticky <= (sticky & ~bus_wdata) | (sticky_events & 32'h000E_3FFF);
-            12'h006: {host_mute, force_mute} <= bus_wdata[1:0];
-            12'h007: begin
-              domain_rst_req[5:0] <= bus_wdata[5:0];
-              if (bus_wdata[6]) begin
-                domain_rst_req[6] <= 1'b1;
-                eth_reset_count   <= '0;
-              end
-            end
-            12'h008: mac_addr[47:32] <= bus_wdata[15:0];
-            12'h009: mac_addr[31:0] <= bus_wdata;
-            12'h00A: ip_addr <= bus_wdata;
-            default: ;
-          endcase
+      if (write_hit[W_SCRATCH]) scratch <= bus_wdata;
+      if (write_hit[W_STICKY]) sticky <= (sticky & ~bus_wdata) | (sticky_events & 32'h000E_3FFF);
+      if (write_hit[W_MUTE]) {host_mute, force_mute} <= bus_wdata[1:0];
+      if (write_hit[W_DOMAIN]) begin
+        domain_rst_req[5:0] <= bus_wdata[5:0];
+        if (bus_wdata[6]) begin
+          domain_rst_req[6] <= 1'b1;
+          eth_reset_count   <= '0;
         end
       end
+      if (write_hit[W_MAC_HIGH]) mac_addr[47:32] <= bus_wdata[15:0];
+      if (write_hit[W_MAC_LOW]) mac_addr[31:0] <= bus_wdata;
+      if (write_hit[W_IP]) ip_addr <= bus_wdata;
 
-      // SECOND STEP
-      if (read_step) begin
-        bus_status <= read_bad ? 2'd1 : 2'd0;
-        case (read_group)
-          2'd0:    bus_rdata <= read_bad ? '0 : group_config;
-          2'd1:    bus_rdata <= read_bad ? '0 : group_count;
-          default: bus_rdata <= read_bad ? '0 : group_clock;
-        endcase
-      end
+      if (read_step) bus_status <= read_bad ? 2'd1 : 2'd0;
+    end
+  end
+
+  // READ DATA
+  // Reads take two cycles. The first picks a word in each group of 16 addresses, the
+  // second picks the group.
+  logic [31:0] group_config, group_count, group_clock;
+
+  always_ff @(posedge clk) begin
+    if (bus_req) begin
+      group_config <= '0;
+      group_count  <= '0;
+      group_clock  <= '0;
+
+      case (read_word)
+        4'h0: group_config <= ID;
+        4'h1: group_config <= VERSION;
+        4'h2: group_config <= scratch;
+        4'h4: group_config <= live_word;
+        4'h5: group_config <= sticky_word;
+        4'h6: group_config[1:0] <= {host_mute, force_mute};
+        4'h7: group_config[6:0] <= domain_rst_req;
+        4'h8: group_config[15:0] <= mac_addr[47:32];
+        4'h9: group_config <= mac_addr[31:0];
+        4'hA: group_config <= ip_addr;
+        4'hB: group_config[15:0] <= UDP_PORT;
+        default: ;
+      endcase
+
+      case (read_word)
+        4'h0:    group_count <= frame_count;
+        4'h1:    group_count <= crc_count;
+        4'h2:    group_count <= request_count;
+        4'h3:    group_count <= drop_count;
+        4'h4:    group_count <= timeout_count;
+        4'h5:    group_count <= abort_count;
+        4'h6:    group_count <= arp_count;
+        default: ;
+      endcase
+
+      if (read_word[3] == 1'b0 && 32'(read_word[2:0]) < CLOCKS)
+        group_clock[9:0] <= clock_count[10*read_word[2:0] +: 10];
+      else if (read_word == 4'h8)
+        group_clock <= 32'(WINDOW);
+    end
+
+    if (read_step) begin
+      case (read_group)
+        2'd0:    bus_rdata <= read_bad ? '0 : group_config;
+        2'd1:    bus_rdata <= read_bad ? '0 : group_count;
+        default: bus_rdata <= read_bad ? '0 : group_clock;
+      endcase
     end
   end
 
