@@ -103,7 +103,7 @@ Antenna alignment
 
 All positions come from the header. Block k of slot s carries samples n = 35k + j (j = 0 to 34), sample j in payload bits 24j+23:24j. A word of the sample stream holds samples n, n+1 and n+2 with n a multiple of 3. Since 35k mod 3 = 2k mod 3, a block starts r = 2k mod 3 samples into a word, and r samples of the word come from the previous block.
 
-* The payload is captured in 14 lane shift registers and copied at the next header into an 840-bit register, which then shifts out one 72-bit group of three samples a cycle for 12 cycles. The last group holds samples 33 and 34 only.
+* The payload is captured in 14 lane shift registers and copied after the next header into an 840-bit register, which then shifts out one 72-bit group of three samples a cycle for 12 cycles. The last group holds samples 33 and 34 only. The copy is made one cycle after the header by seven registered strobes, one for each pair of lanes, so no single strobe reaches all 840 bits, and the first group is taken from the lane words of the header cycle, which a 56-bit spill register keeps for that cycle.
 * A two-sample queue joins the groups into words that start at multiples of 3. Blocks with r = 0 give 11 words and keep 2 samples, r = 1 and r = 2 give 12 words.
 * Every word is tagged with its own n and the block's slot. Its type is read from ``sched_type`` on ``core_clk``.
 

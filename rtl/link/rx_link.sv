@@ -47,6 +47,7 @@ module rx_link #(
 );
 
   localparam int PAYLOAD = 60 * LANES;
+  localparam int GROUPS  = (LANES + 1) / 2;    // payload groups of two lanes
 
   // LANES
   logic [4*LANES-1:0] lane_nibble;
@@ -76,7 +77,7 @@ module rx_link #(
   // Lane words shift in most significant nibble first, so after the last nibble each
   // register holds payload bits 59:0 of its lane. A block is taken only between two
   // good syncs, because the payload itself carries no check.
-  logic [PAYLOAD-1:0] lane_words, payload;
+  logic [PAYLOAD-1:0] lane_words, payload, payload_shifted;
   logic [2*LANES-1:0] field_bits, field;
   logic               field_sync, block_sync;
   logic               sync_now;
@@ -87,9 +88,21 @@ module rx_link #(
       if (lane_nibble[4*lane+3 -: 2] != 2'b10) sync_now = 1'b0;
   end
 
+  // Each lane also keeps the nibble that left its word a cycle ago, so the words of the
+  // header cycle are still whole one cycle later.
+  logic [4*LANES-1:0] lane_spill;
+  logic [PAYLOAD-1:0] header_words;
+
   always_ff @(posedge rx_sclk) begin
-    for (int lane = 0; lane < LANES; lane++)
+    for (int lane = 0; lane < LANES; lane++) begin
       lane_words[60*lane +: 60] <= {lane_words[60*lane +: 56], lane_nibble[4*lane +: 4]};
+      lane_spill[4*lane +: 4]   <= lane_words[60*lane+56 +: 4];
+    end
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++)
+      header_words[60*lane +: 60] = {lane_spill[4*lane +: 4], lane_words[60*lane+4 +: 56]};
   end
 
   // READOUT
@@ -97,9 +110,42 @@ module rx_link #(
   logic        reading;
   logic        block_loaded, block_checked;   // header pipeline steps
 
-  always_ff @(posedge rx_sclk) begin
-    if (header) payload <= lane_words;
-    else if (reading) payload <= payload >> 72;
+  // PAYLOAD REGISTER
+  // The load and shift strobes are registered once per group of two lanes, so that neither
+  // header nor reading drives all 840 bits. The load therefore comes a cycle after the
+  // header, from header_words, and in that cycle triple is taken from header_words. A shift
+  // that falls in the same cycle is owed: ahead is set and triple is read 72 bits higher
+  // until the next load.
+  logic [GROUPS-1:0] load_copy, shift_copy;
+  logic              triple_load_copy, ahead;
+  logic              reading_next;
+
+  assign reading_next = block_checked || (readout != 4'd0 && readout != 4'd12);
+
+  always_ff @(posedge rx_sclk or posedge rx_rst) begin
+    if (rx_rst) begin
+      load_copy        <= '0;
+      shift_copy       <= '0;
+      triple_load_copy <= 1'b0;
+      ahead            <= 1'b0;
+    end else begin
+      load_copy        <= {GROUPS{header}};
+      shift_copy       <= {GROUPS{reading_next}};
+      triple_load_copy <= header;
+      if (triple_load_copy) ahead <= reading;
+    end
+  end
+
+  assign payload_shifted = payload >> 72;
+
+  for (genvar group = 0; group < GROUPS; group++) begin : g_payload
+    localparam int LOW   = 120 * group;
+    localparam int WIDTH = (LOW + 120 > PAYLOAD) ? PAYLOAD - LOW : 120;
+
+    always_ff @(posedge rx_sclk) begin
+      if (load_copy[group]) payload[LOW +: WIDTH] <= header_words[LOW +: WIDTH];
+      else if (shift_copy[group]) payload[LOW +: WIDTH] <= payload_shifted[LOW +: WIDTH];
+    end
   end
 
   always_ff @(posedge rx_sclk or posedge rx_rst) begin
@@ -282,7 +328,7 @@ module rx_link #(
   logic [17:0] word_index;
   logic        first_triple, last_triple;
 
-  assign triple = payload[71:0];
+  assign triple = triple_load_copy ? header_words[71:0] : ahead ? payload[143:72] : payload[71:0];
 
   assign word = queued == 2'd0 ? triple
               : queued == 2'd1 ? {triple[47:0], queue0}
@@ -305,7 +351,7 @@ module rx_link #(
       if (block_checked) readout <= 4'd1;
       else if (readout == 4'd12) readout <= 4'd0;
       else if (readout != 4'd0) readout <= readout + 4'd1;
-      reading      <= block_checked || (readout != 4'd0 && readout != 4'd12);
+      reading      <= reading_next;
       first_triple <= block_checked;
       last_triple  <= readout == 4'd11;
 
