@@ -148,9 +148,6 @@ module qr_engine (
       if (start && !busy) begin
         running  <= 1'b1;
         busy     <= 1'b1;
-        mode_q   <= mode;
-        sigma2_q <= sigma2;
-        gain_q   <= gain;
         cyc      <= '0;
         period   <= '0;
         pslot    <= '0;
@@ -165,6 +162,15 @@ module qr_engine (
         end
       end
       if (last_word) busy <= 1'b0;
+    end
+  end
+
+  // Taken again at every start, and read only while running.
+  always_ff @(posedge clk) begin
+    if (start && !busy) begin
+      mode_q   <= mode;
+      sigma2_q <= sigma2;
+      gain_q   <= gain;
     end
   end
 
@@ -252,12 +258,17 @@ module qr_engine (
     end
   end
 
+  // Only the three flags that start work are reset. Every other field is read under one
+  // of them, or feeds data registers alone.
   always_ff @(posedge clk) begin
+    pipe[0] <= beat;
+    for (int i = 1; i < PIPE; i++) pipe[i] <= pipe[i-1];
     if (rst) begin
-      for (int i = 0; i < PIPE; i++) pipe[i] <= '0;
-    end else begin
-      pipe[0] <= beat;
-      for (int i = 1; i < PIPE; i++) pipe[i] <= pipe[i-1];
+      for (int i = 0; i < PIPE; i++) begin
+        `B_DU(pipe[i])  <= 1'b0;
+        `B_UPD(pipe[i]) <= 1'b0;
+        `B_W(pipe[i])   <= 1'b0;
+      end
     end
   end
 
@@ -1108,20 +1119,24 @@ module qr_engine (
                     + 14'({load_count[2:0], load_count[3]});
       end
       ldp_valid[0] <= load_active;
-      ldp_index[0] <= load_count[3:0];
-      ldp_col[0]   <= load_count[6:4];
-      for (int i = 1; i < 3; i++) begin
-        ldp_valid[i] <= ldp_valid[i-1];
-        ldp_index[i] <= ldp_index[i-1];
-        ldp_col[i]   <= ldp_col[i-1];
-      end
+      for (int i = 1; i < 3; i++) ldp_valid[i] <= ldp_valid[i-1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ldp_index[0] <= load_count[3:0];
+    ldp_col[0]   <= load_count[6:4];
+    for (int i = 1; i < 3; i++) begin
+      ldp_index[i] <= ldp_index[i-1];
+      ldp_col[i]   <= ldp_col[i-1];
     end
   end
 
   // Words wait 18 cycles for their column's largest part, then take the column's shift.
   localparam int LOAD_DELAY = 18;
   logic [33:0] delay_data [0:LOAD_DELAY-1];
-  logic [10:0] delay_tag [0:LOAD_DELAY-1];      // valid, slot, column, index
+  logic        delay_valid [0:LOAD_DELAY-1];
+  logic [9:0]  delay_tag [0:LOAD_DELAY-1];       // slot, column, index
   logic [16:0] col_or;
   logic        col_end;
   logic [2:0]  col_end_col;
@@ -1134,18 +1149,23 @@ module qr_engine (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      for (int i = 0; i < LOAD_DELAY; i++) delay_tag[i] <= '0;
+      for (int i = 0; i < LOAD_DELAY; i++) delay_valid[i] <= 1'b0;
       col_end <= 1'b0;
     end else begin
-      delay_data[0] <= ch_rd_data;
-      delay_tag[0]  <= {ldp_valid[2], load_slot_q, ldp_col[2], ldp_index[2]};
-      for (int i = 1; i < LOAD_DELAY; i++) begin
-        delay_data[i] <= delay_data[i-1];
-        delay_tag[i]  <= delay_tag[i-1];
-      end
-      col_end     <= ldp_valid[2] && ldp_index[2] == 4'd15;
-      col_end_col <= ldp_col[2];
+      delay_valid[0] <= ldp_valid[2];
+      for (int i = 1; i < LOAD_DELAY; i++) delay_valid[i] <= delay_valid[i-1];
+      col_end <= ldp_valid[2] && ldp_index[2] == 4'd15;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    delay_data[0] <= ch_rd_data;
+    delay_tag[0]  <= {load_slot_q, ldp_col[2], ldp_index[2]};
+    for (int i = 1; i < LOAD_DELAY; i++) begin
+      delay_data[i] <= delay_data[i-1];
+      delay_tag[i]  <= delay_tag[i-1];
+    end
+    col_end_col <= ldp_col[2];
   end
 
   always_ff @(posedge clk) begin
@@ -1160,7 +1180,7 @@ module qr_engine (
   end
 
   assign col_shift  = (bitlen(52'(col_or)) == 6'd0) ? 5'd0 : 5'(6'd16 - bitlen(52'(col_or)));
-  assign out_tag    = delay_tag[LOAD_DELAY-1];
+  assign out_tag    = {delay_valid[LOAD_DELAY-1], delay_tag[LOAD_DELAY-1]};
   assign out_shift  = shift_table[out_tag[6:4]];
   assign ld_valid   = out_tag[10];
   assign pslot_load = out_tag[9:7];
@@ -1298,6 +1318,8 @@ module qr_engine (
   logic        o3_valid;
   logic [13:0] o3_addr;
 
+  // The data of this path keeps the reset in its enable, because w_addr and w_data show
+  // it while w_valid is low, also in the cycles after a reset.
   always_ff @(posedge clk) begin
     if (rst) begin
       out_active <= 1'b0;
