@@ -115,9 +115,12 @@ module rx_link #(
   // header nor reading drives all 840 bits. The load therefore comes a cycle after the
   // header, from header_words, and in that cycle triple is taken from header_words. A shift
   // that falls in the same cycle is owed: ahead is set and triple is read 72 bits higher
-  // until the next load.
-  logic [GROUPS-1:0] load_copy, shift_copy;
-  logic              triple_load_copy, ahead;
+  // until the next load. The copies' nets are marked keep, because the LUT mapper renames
+  // the outputs of flip-flops with an asynchronous reset and the synthesis check would then
+  // not find them.
+  (* keep *) logic [GROUPS-1:0] load_copy, shift_copy;
+  (* keep *) logic              triple_load_copy;
+  logic                         ahead;
   logic              reading_next;
 
   assign reading_next = block_checked || (readout != 4'd0 && readout != 4'd12);
