@@ -160,13 +160,29 @@ for file, points in sorted(places.items(), key=lambda item: -len(item[1])):
 
 # FLOORPLAN
 # Where each instance of the core landed: the centroid of its cells and the box that holds
-# the middle 80% of them in x and in y, with its block RAMs and multipliers.
+# the middle 80% of them in x and in y, with its block RAMs and multipliers. Yosys names
+# many cells after a net of another unit, so a cell goes to the instance of its RTL file
+# where only one instance uses that file, and by its name otherwise.
+OWNER = {"rtl/qr/": "u_qr", "rtl/mac/mac_detector.sv": "u_detector",
+         "rtl/mac/mac_precoder.sv": "u_precoder", "rtl/mac/mac_calibration.sv": "u_calibration",
+         "rtl/mac/mac_correction.sv": "u_correction", "rtl/mac/mac_scale.sv": "u_scale",
+         "rtl/link/rx_link.sv": "u_rx_link", "rtl/link/tx_link.sv": "u_tx_link",
+         "rtl/link/up_tx.sv": "u_up_tx", "rtl/link/dn_rx": "u_dn_rx",
+         "rtl/store/weight_store.sv": "u_weight_store", "rtl/store/chan_store.sv": "u_chan_store",
+         "rtl/store/handoff.sv": "u_handoff", "rtl/est/": "u_estimator", "rtl/capture/": "u_capture",
+         "rtl/host/": "u_host", "rtl/timing/": "u_timing", "rtl/regs/regs_core.sv": "u_regs_core",
+         "rtl/regs/regs_qr.sv": "u_regs_qr", "rtl/regs/regs_lane.sv": "u_regs_lane",
+         "rtl/regs/regs_rx.sv": "u_regs_rx", "rtl/regs/regs_dn.sv": "u_regs_dn"}
 instances = {}
 for cell_name in netlist.cells:
     place = location(cell_name)
     parts = cell_name.split(".")
-    if place and parts[0] == "u_core" and len(parts) > 2:
-        entry = instances.setdefault(parts[1], {"points": [], "ebr": 0, "mult": 0})
+    file = netlist.files.get(cell_name) or ""
+    owner = next((name for prefix, name in OWNER.items() if file.startswith(prefix)), None)
+    if owner is None and parts[0] == "u_core" and len(parts) > 2:
+        owner = parts[1]
+    if place and owner:
+        entry = instances.setdefault(owner, {"points": [], "ebr": 0, "mult": 0})
         entry["points"].append(place)
         kind = ctx.cells[cell_name].type
         entry["ebr"] += kind == "DP16KD"
