@@ -184,7 +184,7 @@ Here c = j - j div 16 numbers the odd words that stay in EBRs 10 to 18.
 
 Even words fill EBRs 0 to 9 (EBR 9 up to row 191), and odd words EBRs 10 to 18. Nine EBRs hold only 4,608 of the 4,800 odd words, so one odd word in every 16 goes to rows 192 to 491 of EBR 9. This spreads the overflow over the whole set instead of the last four blocks, so the two words of a pair meet in EBR 9 only for every sixteenth pair of blocks 96 to 99 (12 pairs a set), which the estimator writes over two cycles. All 9,600 addresses map to different locations (checked by enumeration).
 
-The QR engine's read decodes the address in the cycle of ``ch_rd_en`` and the EBR registers it at the next edge. Every EBR that is not read gives zero, so the output is an OR of the 38 EBR outputs. An EBR without output register takes 5 ns from clock to data at speed 7, so only one LUT level (groups of four EBRs) fits before the register at the second edge, and ``ch_rd_data`` is the OR of the ten group registers, valid two cycles after ``ch_rd_en``. The engine must register ``ch_rd_data`` before any other logic, because that last OR (two LUT levels) is in its input path. Reads during a qr_clk reset give zero.
+The QR engine's read decodes the address in the cycle of ``ch_rd_en`` and the EBR registers it at the next edge. Every EBR that is not read gives zero, so the output is an OR of the 38 EBR outputs. An EBR without output register takes 5 ns from clock to data at speed 7, so only one LUT level (groups of four EBRs) fits before the register at the second edge, and ``ch_rd_data`` is the OR of the ten group registers, valid two cycles after ``ch_rd_en``. The engine must register ``ch_rd_data`` before any other logic, because that last OR (two LUT levels) is in its input path. The group registers are cleared by the qr_clk reset, so ``ch_rd_data`` is zero while it is asserted. The reset is not in the read enable, which also drives the output reset of every EBR, because it would reach all 38 EBRs across the die. The engine clears ``ch_rd_en`` at the first edge of its own reset, so a read can only be started at that edge, and its word is never taken because the engine's load valids are cleared by the same reset.
 
 Weight store
 ~~~~~~~~~~~~

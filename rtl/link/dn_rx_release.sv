@@ -125,9 +125,26 @@ module dn_rx_release #(
   /* verilator lint_on SYNCASYNCNET */
 `endif
 
+  // HEAD WINDOW
+  // Whether the head belongs to the claimed window is registered from the values that the
+  // head window and the claim take at the end of this cycle. It is read only behind
+  // head_valid, which a FIFO read sets together with it. The vector compares stay on the
+  // head register, because a compare of fifo_data would follow the EBR's 5 ns output.
+  logic head_window_next, claimed_next, claimed_window_next, advance, window_ours;
+
+  assign head_window_next    = fifo_valid ? fifo_data[64] : head_window;
+  assign claimed_next        = pre_slot_start_q ? match0 || match1 : claimed;
+  assign claimed_window_next = pre_slot_start_q ? match1 && !match0 : claimed_window;
+  assign advance             = active && tick;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) window_ours <= 1'b0;
+    else window_ours <= claimed_next && head_window_next == claimed_window_next;
+  end
+
   logic head_ours, head_late, head_now;
 
-  assign head_ours = head_valid && claimed && head_window == claimed_window;
+  assign head_ours = head_valid && window_ours;
   assign head_late = head_ours && !flushing && head_vector < next_vector;
   assign head_now  = head_ours && !flushing && head_vector == next_vector;
 
@@ -140,8 +157,7 @@ module dn_rx_release #(
   // holds a window newer than writer_window.
   logic head_stale;
 
-  assign head_stale = head_valid && head_window != writer_window
-                      && !(active && claimed && claimed_window == head_window);
+  assign head_stale = head_valid && head_window != writer_window && !(active && window_ours);
 
   always_comb begin
     head_pop = 1'b0;
@@ -150,7 +166,7 @@ module dn_rx_release #(
       else if (head_stale) head_pop = 1'b1;
       else if (head_late) head_pop = 1'b1;
       else if (!active && head_ours) head_pop = 1'b1;
-      else if (active && tick && head_now) head_pop = 1'b1;
+      else if (advance && head_now) head_pop = 1'b1;
     end
   end
 
@@ -185,7 +201,7 @@ module dn_rx_release #(
         if (downlink_q && !(match0 || match1)
             && unmatched_slots != 16'hFFFF)
           unmatched_slots <= unmatched_slots + 16'd1;
-      end else if (active && tick) begin
+      end else if (advance) begin
         qam_valid   <= 1'b1;
         next_vector <= next_vector + 14'd1;
         if (next_vector == 14'(VECTORS - 1)) active <= 1'b0;
@@ -198,7 +214,7 @@ module dn_rx_release #(
   // also in a slot start cycle that sends nothing, so the slot start stays out of their
   // enables.
   always_ff @(posedge clk) begin
-    if (active && tick) begin
+    if (advance) begin
       qam_vec  <= next_vector;
       qam_data <= head_now ? head_data : '0;
       qam_zero <= head_now ? head_zero : '1;

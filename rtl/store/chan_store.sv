@@ -46,11 +46,12 @@ module chan_store (
   assign wr_odd_loc  = map_odd(wr_pair);
 
   // READ DECODE
+  // qr_rst is kept out of the read enable, which is also the EBR output reset (RSTB). The
+  // engine clears ch_rd_en with the same reset, so only the first reset edge can still read
+  // a word, and the group registers below hold zero for as long as qr_rst is high.
   logic [13:0] rd_loc;
-  logic        rd_go;
 
   assign rd_loc = ch_rd_addr[0] ? map_odd(ch_rd_addr[13:1]) : map_even(ch_rd_addr[13:1]);
-  assign rd_go  = ch_rd_en && !qr_rst;
 
   // BANKS
   logic [2*EBRS*36-1:0] rd_words;
@@ -80,7 +81,7 @@ module chan_store (
         end
       end
 
-      assign re = rd_go && rd_bank == b[0] && rd_loc[13:9] == e[4:0];
+      assign re = ch_rd_en && rd_bank == b[0] && rd_loc[13:9] == e[4:0];
 
       always_ff @(posedge core_clk) begin
         if (we) mem[wrow] <= {2'b00, wdata};
