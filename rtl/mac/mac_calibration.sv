@@ -59,6 +59,9 @@ module mac_calibration (
   logic [4:0]  target_slot;
   logic [12:0] bound_active [16];
   logic [12:0] bound_shadow [16];
+  logic [12:0] bound_now [16];            // bound_shadow after a pending clear
+  (* keep *) logic [3:0] bound_clear_copy;  // antennas 4c to 4c + 3
+  logic [15:0] bound_hit;                 // result_valid for antenna a
   logic        fault;
   logic [4:0]  freeze_wait;
   logic        capture_ok, capture_end;
@@ -122,7 +125,7 @@ module mac_calibration (
         freeze_valid  <= valid_next;
         // coef_bound and bound_active hold through a reset, because both reach the port
         for (int a = 0; a < 16; a++) begin
-          coef_bound[12*a +: 12] <= 12'(shadow_ready ? bound_shadow[a] : bound_active[a]);
+          coef_bound[12*a +: 12] <= 12'(shadow_ready ? bound_now[a] : bound_active[a]);
         end
         if (calibrate_next) begin
           freeze_cal   <= 1'b1;
@@ -143,7 +146,11 @@ module mac_calibration (
         table_valid   <= 1'b1;
         shadow_ready  <= 1'b0;
         swap_pending  <= 1'b0;
-        for (int a = 0; a < 16; a++) bound_active[a] <= bound_shadow[a];
+        // a pending clear is written as a reset, which maps onto the flip-flops' LSR
+        for (int a = 0; a < 16; a++) begin
+          if (bound_clear_copy[a / 4]) bound_active[a] <= (a == 0) ? 13'd512 : 13'd0;
+          else bound_active[a] <= bound_shadow[a];
+        end
       end
 
       // a request in the cycle of pre_freeze waits for the next slot
@@ -677,17 +684,36 @@ module mac_calibration (
   logic [10:0] div_addr;
   logic        div_fail;
   logic        write_now;
+  logic        div_clear, div_load;
+  logic        div_load_next, div_run_next;
+  // The copies' nets are marked keep, because the LUT mapper renames the copies' outputs
+  // and the synthesis check would then not find them.
+  (* keep *) logic [3:0] div_load_copy, div_run_copy;  // rem_i, rem_q, part, quotients and step
 
-  assign div_busy = div_run || write_now;
+  assign div_busy  = div_run || write_now;
+  assign div_clear = rst || fault || capture_cut || (!capturing && !div_run && !write_now);
+  assign div_load  = hand_valid && !div_busy;
+
+  // Load and shift enables of the next cycle, from the next hand_valid, div_run and
+  // write_now. Each group of the data registers takes its own registered copy, because a
+  // single enable reached every bit of the divider.
+  assign div_load_next = !(rst || fault || capture_cut) && !div_run
+                       && (hand_valid ? write_now : pstate == P_HAND);
+  assign div_run_next  = !div_clear && (div_load || (div_run && div_step != 4'd0));
 
   always_ff @(posedge clk) begin
-    if (rst || fault || capture_cut || (!capturing && !div_run && !write_now)) begin
+    div_load_copy <= {4{div_load_next}};
+    div_run_copy  <= {4{div_run_next}};
+  end
+
+  always_ff @(posedge clk) begin
+    if (div_clear) begin
       div_run   <= 1'b0;
       write_now <= 1'b0;
       div_fail  <= 1'b0;
     end else begin
       write_now <= 1'b0;
-      if (hand_valid && !div_busy) begin
+      if (div_load) begin
         div_run <= 1'b1;
       end else if (div_run && div_step == 4'd0) begin
         div_run   <= 1'b0;
@@ -700,30 +726,40 @@ module mac_calibration (
   // A division runs only without a clear from its start to write_now, so its operands may
   // also move in the cycle of a clear.
   always_ff @(posedge clk) begin
-    if (hand_valid && !div_busy) begin
-      logic [46:0] num_i, num_q;
-      logic [34:0] den;
-      den      = hand_d3 << 1;
-      num_i    = (47'(hand_mag_i) << 10) + 47'(hand_d3);
-      num_q    = (47'(hand_mag_q) << 10) + 47'(hand_d3);
-      rem_i    <= num_i;
-      rem_q    <= num_q;
-      part     <= 47'(den) << 11;
-      neg_i    <= hand_neg_i;
-      neg_q    <= hand_neg_q;
+    logic [46:0] num_i, num_q;
+    logic [34:0] den;
+    logic [47:0] diff_i, diff_q;
+    den    = hand_d3 << 1;
+    num_i  = (47'(hand_mag_i) << 10) + 47'(hand_d3);
+    num_q  = (47'(hand_mag_q) << 10) + 47'(hand_d3);
+    // the borrow of one subtraction decides each bit, on the carry chain
+    diff_i = {1'b0, rem_i} - {1'b0, part};
+    diff_q = {1'b0, rem_q} - {1'b0, part};
+
+    if (div_load_copy[0]) begin
+      rem_i <= num_i;
+      neg_i <= hand_neg_i;
+    end else if (div_run_copy[0] && !diff_i[47]) begin
+      rem_i <= diff_i[46:0];
+    end
+
+    if (div_load_copy[1]) begin
+      rem_q <= num_q;
+      neg_q <= hand_neg_q;
+    end else if (div_run_copy[1] && !diff_q[47]) begin
+      rem_q <= diff_q[46:0];
+    end
+
+    if (div_load_copy[2]) part <= 47'(den) << 11;
+    else if (div_run_copy[2]) part <= part >> 1;
+
+    if (div_load_copy[3]) begin
       zero_d   <= hand_d3 == '0;
       div_addr <= hand_addr;
       quo_i    <= '0;
       quo_q    <= '0;
       div_step <= 4'd11;
-    end else if (div_run) begin
-      // the borrow of one subtraction decides each bit, on the carry chain
-      logic [47:0] diff_i, diff_q;
-      diff_i = {1'b0, rem_i} - {1'b0, part};
-      diff_q = {1'b0, rem_q} - {1'b0, part};
-      part <= part >> 1;
-      if (!diff_i[47]) rem_i <= diff_i[46:0];
-      if (!diff_q[47]) rem_q <= diff_q[46:0];
+    end else if (div_run_copy[3]) begin
       quo_i    <= {quo_i[10:0], !diff_i[47]};
       quo_q    <= {quo_q[10:0], !diff_q[47]};
       div_step <= div_step - 4'd1;
@@ -780,14 +816,32 @@ module mac_calibration (
     end
   end
 
+  // The start of a capture clears the bounds one cycle late, from four registered copies of
+  // start_first. Until then bound_now reads the cleared values, so every reader sees the
+  // bounds of the cycle after the start. The result's antenna is decoded a cycle ahead.
   always_ff @(posedge clk) begin
-    if (start_first) begin
-      for (int a = 0; a < 16; a++) bound_shadow[a] <= (a == 0) ? 13'd512 : 13'd0;
-    end else if (result_valid && capturing) begin
-      // one comparator an antenna, so no entry is selected before the compare
-      for (int a = 0; a < 16; a++) begin
-        if (b_addr[3:0] == 4'(a) && b_mag > bound_shadow[a]) bound_shadow[a] <= b_mag;
-      end
+    bound_clear_copy <= {4{start_first}};
+    for (int a = 0; a < 16; a++) begin
+      bound_hit[a] <= clamp_valid && capturing && !rst && !fault && !capture_cut
+                   && clamp_addr[3:0] == 4'(a);
+    end
+  end
+
+  always_comb begin
+    for (int a = 0; a < 16; a++) begin
+      bound_now[a] = bound_clear_copy[a / 4] ? ((a == 0) ? 13'd512 : 13'd0) : bound_shadow[a];
+    end
+  end
+
+  // one comparator an antenna, so no entry is selected before the compare
+  always_ff @(posedge clk) begin
+    for (int a = 0; a < 16; a++) begin
+      logic [12:0] cleared;
+      logic        above;
+      cleared = (a == 0) ? 13'd512 : 13'd0;
+      above   = bound_clear_copy[a / 4] ? b_mag > cleared : b_mag > bound_shadow[a];
+      if (bound_hit[a] && capturing && above) bound_shadow[a] <= b_mag;
+      else if (bound_clear_copy[a / 4]) bound_shadow[a] <= cleared;
     end
   end
 
