@@ -442,6 +442,25 @@ module mac_detector (
     end
   end
 
+  // CACHE LOAD
+  // The store's words reach the cache a cycle late, gated by cache_open on the way in, so the
+  // flag enables start from the valid registers and not from the gate. The cache is read no
+  // earlier than three cycles after the last word of a load.
+  logic [1:0]  cache_valid;
+  logic        cache_buffer;
+  logic [6:0]  cache_addr0, cache_addr1;
+  logic [33:0] cache_data0, cache_data1;
+
+  always_ff @(posedge clk) begin
+    if (rst) cache_valid <= '0;
+    else     cache_valid <= cache_open ? det_ld_valid : 2'b00;
+    cache_buffer <= last_buffer;
+    cache_addr0  <= det_ld_addr0;
+    cache_addr1  <= det_ld_addr1;
+    cache_data0  <= det_ld_data0;
+    cache_data1  <= det_ld_data1;
+  end
+
   // WEIGHT CACHE
   logic         read_buffer;
   logic [3:0]   read_antenna;
@@ -451,12 +470,12 @@ module mac_detector (
   mac_weight_cache #(.WIDTH(34)) u_cache (
     .clk          (clk),
     .rst          (rst),
-    .load_buffer  (last_buffer),
-    .ld_valid     (cache_open ? det_ld_valid : 2'b00),
-    .ld_addr0     (det_ld_addr0),
-    .ld_addr1     (det_ld_addr1),
-    .ld_data0     (det_ld_data0),
-    .ld_data1     (det_ld_data1),
+    .load_buffer  (cache_buffer),
+    .ld_valid     (cache_valid),
+    .ld_addr0     (cache_addr0),
+    .ld_addr1     (cache_addr1),
+    .ld_data0     (cache_data0),
+    .ld_data1     (cache_data1),
     .read_buffer  (read_buffer),
     .read_antenna (read_antenna),
     .read_data0   (cache_q0),

@@ -16,19 +16,9 @@ module mac_scale (
   typedef enum logic [2:0] {IDLE, MULTIPLY, NORMALIZE, DIVIDE, FINISH} state_t;
   state_t state;
 
-  // When no new set is frozen the precoder keeps its set, so the bounds of the last frozen
-  // set are kept with it.
-  logic [511:0] held_bound;
-
-  always_ff @(posedge clk) begin
-    if (rst) held_bound <= '0;
-    else if (start && bound_valid) held_bound <= weight_bound;
-  end
-
   // MULTIPLY
   // S_a B_a as two 16-bit halves of S_a on one multiplier, two cycles an antenna.
   logic [5:0]         step;
-  logic [3:0]         antenna;
   logic               half;
   logic signed [17:0] mul_a, mul_b;
   logic signed [35:0] mul_p;
@@ -37,14 +27,54 @@ module mac_scale (
   logic [43:0]        product, peak;
   logic               product_valid;
 
+  // OPERAND ROTATION
+  // The bounds turn by one operand in every multiplier step, so the operands always come
+  // from the lowest bits and no selection by antenna stands in front of the multiplier.
+  // The 32 steps turn the weight bounds by exactly 512 bits, which puts them back in order
+  // for the next start. When no new set is frozen the precoder keeps its set, so the bounds
+  // of the last frozen set are kept with it.
+  logic [511:0] held_bound, bound_turned;
+  logic [191:0] held_coef, coef_turned;    // B_a, copied at the start
+  (* keep *) logic [7:0] bound_turn_copy;  // multiplier steps, one copy per 64 bits
+  (* keep *) logic [2:0] coef_turn_copy;   // second step of each antenna
+
+  assign bound_turned = {held_bound[15:0], held_bound[511:16]};
+  assign coef_turned  = {held_coef[11:0], held_coef[191:12]};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bound_turn_copy <= '0;
+      coef_turn_copy  <= '0;
+    end else begin
+      bound_turn_copy <= {8{(state == IDLE && start) || (state == MULTIPLY && step < 6'd31)}};
+      coef_turn_copy  <= {3{state == MULTIPLY && step < 6'd31 && !half}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      held_bound <= '0;
+    end else if (start && bound_valid) begin
+      held_bound <= weight_bound;
+    end else begin
+      for (int g = 0; g < 8; g++)
+        if (bound_turn_copy[g]) held_bound[64*g +: 64] <= bound_turned[64*g +: 64];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      held_coef <= coef_bound;
+    end else begin
+      for (int g = 0; g < 3; g++)
+        if (coef_turn_copy[g]) held_coef[64*g +: 64] <= coef_turned[64*g +: 64];
+    end
+  end
+
   // The operands go straight into the multiplier's input registers, which stand where the
   // operand registers stood, so the product keeps its cycle.
-  always_comb begin
-    logic [31:0] bound;
-    bound = held_bound[32*antenna +: 32];
-    mul_a = 18'(half ? bound[31:16] : bound[15:0]);
-    mul_b = 18'(coef_bound[12*antenna +: 12]);
-  end
+  assign mul_a = 18'(held_bound[15:0]);
+  assign mul_b = 18'(held_coef[11:0]);
 
   mac_mult u_mult (.clk, .a(mul_a), .b(mul_b), .p(mul_p));
 
@@ -73,11 +103,10 @@ module mac_scale (
       product_valid <= 1'b0;
       case (state)
         IDLE: if (start) begin
-          state   <= MULTIPLY;
-          step    <= '0;
-          antenna <= '0;
-          half    <= 1'b0;
-          peak    <= '0;
+          state <= MULTIPLY;
+          step  <= '0;
+          half  <= 1'b0;
+          peak  <= '0;
         end
 
         MULTIPLY: begin
@@ -85,7 +114,6 @@ module mac_scale (
             mul_valid <= 1'b1;
             mul_half  <= half;
             half      <= !half;
-            if (half) antenna <= antenna + 4'd1;
           end
           step <= step + 6'd1;
           // The sum and the compare take a cycle each. The last compare ends at step 34.
