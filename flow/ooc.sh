@@ -5,7 +5,10 @@ set -euo pipefail
 top=$1; freq=$2; out=$3; seed=$4; shift 4
 mkdir -p "$out"
 
-yosys -l "$out/synth.log" -q -p "read_slang -D SYNTHESIS $*; synth_ecp5 -nowidelut -top $top -json $out/$top.json; tee -o $out/stat.txt stat"
+# Register copies are split and kept as in the card's synthesis (flow/synth_top.sh).
+yosys -l "$out/synth.log" -q -p "read_slang -D SYNTHESIS $*; \
+  splitcells w:*_copy %ci1 c:* %i; setattr -set keep 1 w:*_copy %ci1 c:* %i; \
+  synth_ecp5 -nowidelut -top $top -json $out/$top.json; tee -o $out/stat.txt stat"
 
 nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static \
   --seed "$seed" --freq "$freq" --json "$out/$top.json" \
