@@ -37,7 +37,7 @@ B       any, input from the global  2         5          768      CLKOP /10
 
 Both PLLs take their feedback from CLKOP. PLL A must be a right-side PLL, because only the right PLLs and right PCLK pins reach the right edge clocks. Its CLKOS is delayed by 6/8 of a VCO cycle (``CLKOS_FPHASE`` 6), which is 1.017 ns or a quarter of the 245.76 MHz period. The forwarded clocks are made from this copy, so their edges fall half a bit after the data transitions. 76.8 MHz is not an integer fraction of 737.28 MHz, so the QR clock has its own PLL. In the I/O ring run (runs/io-ring-1) nextpnr placed PLL B at the URC site.
 
-The x2 gearboxes need their divider and every gearbox of an interface to leave reset on the same edge clock cycle. A start-up sequence on ``sys_clk`` does this for each of the three interfaces (TX, radio RX, user down). It stops the edge clock at its ECLKSYNCB, resets the CLKDIVF and the gearboxes, releases the reset while the clock is stopped and then restarts the clock. Each step lasts 9 ``sys_clk`` cycles. The TX sequence waits for PLL A lock. The RX sequences cannot see whether the far end is sending a clock, so they run after every board reset and after every reset request of their domain.
+The x2 gearboxes need their divider and every gearbox of an interface to leave reset on the same edge clock cycle. A start-up sequence on ``sys_clk`` does this for each of the three interfaces (TX, radio RX, user down). It stops the edge clock at its ECLKSYNCB, resets the CLKDIVF and the gearboxes, releases the reset while the clock is stopped and then restarts the clock. Each step lasts 9 ``sys_clk`` cycles. The sequence registers its hold (the reset request, and for TX the lock) beside itself first, so it starts one cycle after the request. The TX sequence waits for PLL A lock. The RX sequences cannot see whether the far end is sending a clock, so they run after every board reset and after every reset request of their domain.
 
 Resets
 ~~~~~~
@@ -74,7 +74,7 @@ sys_clk       board reset                                       Everything, beca
 
 The host's RW register settings of ``lane_clk``, ``core_clk`` and ``qr_clk`` have a second reset (``lane_config_rst``, ``core_config_rst``, ``qr_config_rst``). It uses the same synchronizer on the same clock, but its sources are only the board reset and the request. The settings therefore keep their values while a lost PLL lock or an unfinished TX start-up sequence holds the domain in reset, and a board reset or a request still clears them. Its sources are a subset of those of the domain reset, so it is never released after it. No setting is written while the domain is in reset, because the register handshake, which makes the write strobe, stays on the domain reset. The faults section of the specification lists the registers kept.
 
-The units of ``core_clk`` with synchronous resets (detector, precoder, calibration, global scale and correction) do not take ``core_rst`` itself. Each takes its own registered copy, which the placer puts beside the unit, so the reset does not cross the die to reach their registers. These five units therefore enter and leave reset one ``core_clk`` cycle after the rest of the domain. The units with asynchronous clears keep ``core_rst``, because they must clear while the clock is stopped. Yosys would merge the copies, so the synthesis script splits every register named ``*_copy`` to single bits and marks it keep, and ``flow/copy_check.py`` fails a netlist in which two copies share a flip-flop. The TX link's block start and the user down release's slot start are copied in the same way (see the frame timing and link sections of the specification).
+The units of ``core_clk`` with synchronous resets (detector, precoder, calibration, global scale and correction) do not take ``core_rst`` itself. Each takes its own registered copy, which the placer puts beside the unit, so the reset does not cross the die to reach their registers. These five units therefore enter and leave reset one ``core_clk`` cycle after the rest of the domain. The units with asynchronous clears keep ``core_rst``, because they must clear while the clock is stopped. The lock synchronizers of the radio TX link and the user up link have no reset, because the card places them beside the receive links, far from ``lane_rst``. Each link masks their outputs for two ``lane_clk`` edges after its reset, so they read exactly as cleared synchronizers would. Yosys would merge the copies, so the synthesis script splits every register named ``*_copy`` to single bits and marks it keep, and ``flow/copy_check.py`` fails a netlist in which two copies share a flip-flop. The TX link's block start and the user down release's slot start are copied in the same way (see the frame timing and link sections of the specification).
 
 A port never accepts a transfer while the logic behind it is in reset. Every crossing resets both of its sides when either domain is reset, so a FIFO whose other side is in reset shows full to its writer and empty to its reader.
 

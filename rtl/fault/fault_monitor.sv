@@ -68,14 +68,30 @@ module fault_monitor #(
     end
   end
 
+  // LEVEL COPIES
+  // The synchronized levels are registered once more, beside the mute and beside the
+  // register block, because the card places the synchronizer far from both.
+  (* keep *) logic [4:0] level_mute_copy;
+  (* keep *) logic [4:0] level_live_copy;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      level_mute_copy <= '0;
+      level_live_copy <= '0;
+    end else begin
+      level_mute_copy <= level_sync;
+      level_live_copy <= level_sync;
+    end
+  end
+
   // HARD MUTE
   // hard_mute is a register, so the asynchronous set that it drives in the TX link
   // never sees a glitch from the OR of the sources.
-  assign fault_live = {force_mute, ~level_sync, clock_short};
+  assign fault_live = {force_mute, ~level_live_copy, clock_short};
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) hard_mute <= 1'b1;
-    else hard_mute <= |fault_live;
+    else hard_mute <= force_mute || !(&level_mute_copy) || |clock_short;
   end
 
 endmodule

@@ -611,8 +611,26 @@ module tx_link #(
   sync_bit #(.RESET_VALUE(1'b1)) u_mute (
       .clk(lane_clk), .rst(lane_rst), .d(hard_mute), .q(mute_sync)
   );
-  sync_bit u_rx_lock (.clk(lane_clk), .rst(lane_rst), .d(rx_lock), .q(rx_lock_sync));
-  sync_bit u_far_lock (.clk(lane_clk), .rst(lane_rst), .d(far_lock_stable), .q(far_lock_sync));
+  // The card places the lock synchronizers beside the receive link, far from lane_rst, so
+  // they have no reset. Their outputs read low until the second edge after lane_rst, as a
+  // cleared synchronizer would.
+  logic rx_lock_free, far_lock_free;
+  logic [1:0] lock_settle;
+
+  sync_bit #(.CLEAR(1'b0)) u_rx_lock (
+      .clk(lane_clk), .rst(lane_rst), .d(rx_lock), .q(rx_lock_free)
+  );
+  sync_bit #(.CLEAR(1'b0)) u_far_lock (
+      .clk(lane_clk), .rst(lane_rst), .d(far_lock_stable), .q(far_lock_free)
+  );
+
+  always_ff @(posedge lane_clk or posedge lane_rst) begin
+    if (lane_rst) lock_settle <= '0;
+    else lock_settle <= {lock_settle[0], 1'b1};
+  end
+
+  assign rx_lock_sync  = rx_lock_free && lock_settle[1];
+  assign far_lock_sync = far_lock_free && lock_settle[1];
 
   // freeze_cal changes about 890 lane_clk cycles before the slot it belongs to and then holds
   // for a slot, so one synchronizer is enough. It is taken in the last block before the slot

@@ -23,12 +23,20 @@ module gear_sync #(
 
   state_t                  state;
   logic   [COUNT_BITS-1:0] count;
+  logic                    hold_near;
+
+  // The hold comes from the register blocks across the die and is registered here first,
+  // so the sequence and its outputs follow it one clk cycle later.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) hold_near <= 1'b1;
+    else hold_near <= hold;
+  end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       state <= STOPPING;
       count <= '0;
-    end else if (hold) begin
+    end else if (hold_near) begin
       state <= STOPPING;
       count <= '0;
     end else if (state != RUNNING) begin
@@ -49,9 +57,9 @@ module gear_sync #(
       gear_rst  <= 1'b1;
       ready     <= 1'b0;
     end else begin
-      eclk_stop <= hold || (state != RUNNING);
-      gear_rst  <= hold || (state == STOPPING) || (state == RESETTING);
-      ready     <= !hold && (state == RUNNING);
+      eclk_stop <= hold_near || (state != RUNNING);
+      gear_rst  <= hold_near || (state == STOPPING) || (state == RESETTING);
+      ready     <= !hold_near && (state == RUNNING);
     end
   end
 
