@@ -1,0 +1,35 @@
+Floorplan
+=========
+
+The card fills 78% of the LUT4 sites, 65% of the flip-flops, 86% of the block RAMs and 87% of the multipliers of the LFE5U-85F. Only the pins are constrained. Each unit is placed by nextpnr (HeAP with a timing weight of 100, see the clock and reset plan), and this note records where the units land and why no unit is held to a region.
+
+Die
+---
+
+The fabric is 126 columns by 95 rows of tiles. Every logic tile holds four slices, so eight LUT4 and eight flip-flops. Block RAMs and multipliers sit in rows that run across the whole width, 52 sites to a row:
+
+================  ==========================  =====  ==========================================
+Resource          Rows (y)                    Sites  Main users
+================  ==========================  =====  ==========================================
+MULT18X18D        10, 34, 58                  156    detector 54, QR engine 40, precoder 24,
+                                                     correction 14, calibration, scale, store
+DP16KD            22, 46, 70, 82              208    QR engine 47, weight store 39, channel
+                                                     store 38, capture 25, calibration 10
+================  ==========================  =====  ==========================================
+
+The pins fix the ends of both paths. Radio RX and user down enter in bank 6 on the lower left, radio TX leaves in bank 3 on the lower right and bank 2 on the upper right with user up, and the Ethernet PHY sits in bank 1 at the top (pin and bank plan).
+
+Placement of the units
+----------------------
+
+The table gives, for the placement with the best path estimate so far (seed 4 of the F netlist in runs/place-2), the cells of each unit, their centroid, the box that holds the middle 80% of them in x and in y, and the unit's block RAMs and multipliers (``flow/path_estimate.py``, which ``flow/pnr_top.sh`` runs after every placement). x grows to the right and y downwards. A cell counts to the unit of its RTL file where only one unit uses the file and to the unit in its name otherwise, so shared files such as the multiplier wrapper and the synchronizers fall to whichever unit Yosys named them after.
+
+.. include:: ../runs/place-2/floorplan.txt
+   :literal:
+
+The uplink runs from the receive link on the lower left through the estimator and the channel store at the bottom into the QR engine on the left, whose results the weight store in the middle hands to the detector on the upper right and the user up link in the top right corner. The downlink runs from the user down link on the upper left through the precoder in the middle and the correction and scale on the lower right to the TX link on the right edge. The calibration, the capture and the channel store share the two lower block RAM rows, and the weight store's readers span 62 to 103 in x and most of the height, because its 39 block RAMs lie in more than one row.
+
+Why no regions
+--------------
+
+A unit that needs many block RAMs or multipliers must take them from the shared rows, so its logic follows them across the die. The weight store's 39 block RAMs, for example, take most of a row's 52 sites, and the calibration's ten share the bottom rows with the capture and the channel store. Full-width bands, one a unit, were tried on an earlier netlist with ``ctx.createRectangularRegion`` and ``ctx.constrainCellToRegion`` (runs/full-4). The static placer did not finish its strict legalisation in 15 minutes and HeAP could not legalise a carry chain whose cells the packer had made without a unit name. We therefore bring the paths that cross a unit to registers instead (the clock and reset plan lists the reset copies), and judge each change on a placement with the path estimate.

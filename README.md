@@ -6,7 +6,7 @@ Production image of a 16-antenna, six-user TDD massive MIMO baseband card on one
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification (`specification.rst` and `spec/`), interface note, pin and bank plan, clock and reset plan, design review, test plans |
+| `doc/` | specification (`specification.rst` and `spec/`), interface note, pin and bank plan, clock and reset plan, floorplan, design review, test plans |
 | `rtl/` | SystemVerilog of every unit; `rtl/top` holds the top level, clocks and I/O wrappers, `rtl/sim` the simulation models of the ECP5 primitives |
 | `model/` | NumPy reference model, bit-exact with the RTL (`model/mimo`), and the Murphi models of the bank handoff (`model/murphi`) |
 | `tests/` | unit and top-level testbenches, generated test inputs in `tests/cases`, the list of known failing checks |
