@@ -42,12 +42,12 @@ Figures below come from the runs named beside them. Each run record names the co
 | Loss of the reference and of the radio's RF lock | downlink zero within one symbol, realigned within one frame of the return | TX zero 0.1 us after the loss and 5.5 us after a relock, unmuted 921 us after the return, bit-exact again after a new calibration and pilot | runs/top-tb-3 | met, with the register limit below |
 | Bank handoff model-checked before the RTL | ownership, data, order, deadlock | three models pass, seven planted faults caught, after the go-first change | doc/spec/handoff.rst, runs/store-model-1 | met |
 | Pin and bank plan frozen, I/O ring placed | every port on its pin and standard | routed on seeds 1-4, every clock met | runs/io-ring-1 | met |
-| QR engine out of context | 102 MHz | 103.39 MHz on the committed seed, 95.99 and 98.81 MHz on seeds 2 and 3 | runs/qr-ooc-10 | met on seed 1 |
-| QR engine size | plan 16,000 LUT4, 10 EBR, 40 MULT | 18,114 LUT4 positions, 47 DP16KD, 40 MULT18X18D | runs/qr-ooc-10 | over the estimate |
-| core_clk units and QR engine out of context | 123 MHz (core_clk), 102 MHz (qr_clk) | every unit met on seed 1 by `make units-ooc`: detector 128.29, precoder 125.22, correction 127.47 (133.98, 125.88 and 127.21 MHz on seeds 1 to 3 after its multiplier change, runs/mac-ooc-4), calibration 124.12, global scale 138.93, estimator 143.78, weight store 125.33/122.12, channel store 131.58, handoff 186.22/246.97, capture 149.23, QR engine 103.39 MHz; detector 132.31 and 130.68 MHz on seeds 2 and 3 (runs/mac-ooc-3) | runs/units-ooc-1 | met on seed 1 |
-| Precoder LUT cost | about 9,000 LUT4, part onto multipliers above 10,000 | 10,128 LUT4 with 24 MULT18X18D | runs/units-ooc-1 | over |
-| Link units out of context (lane_clk, rx_sclk, dn_sclk) | 164 MHz | rx_link 176.52/171.32/181.26 MHz, dn_rx 188.39/189.11/186.57 MHz; tx_link 156.20/155.26/153.19 MHz, up_tx 162.81/157.26/156.89 MHz on seeds 1 to 3 | runs/tx-ooc-2 | rx_link and dn_rx met, tx_link and up_tx missed |
-| Host port out of context (sys_clk) | 167 MHz | 165.02/166.78/167.03 MHz on seeds 1 to 3 | runs/host-ooc-2 | missed on seeds 1 and 2 by 1.2% and 0.1% |
+| QR engine out of context | 102 MHz | 99.69 MHz on the committed seed after its reset change (runs/units-ooc-2); 103.39, 95.99 and 98.81 MHz on seeds 1 to 3 before it (runs/qr-ooc-10) | runs/units-ooc-2 | missed by 2.3% on seed 1 |
+| QR engine size | plan 16,000 LUT4, 10 EBR, 40 MULT | 18,120 LUT4 positions, 47 DP16KD, 40 MULT18X18D | runs/units-ooc-2 | over the estimate |
+| core_clk units and QR engine out of context | 123 MHz (core_clk), 102 MHz (qr_clk) | every core_clk unit met on seed 1 by `make units-ooc`: detector 129.55, precoder 132.12, correction 133.98, calibration 144.84, global scale 137.06, estimator 158.25, weight store 129.02/125.72, channel store 131.80, handoff 179.50/261.99, capture 145.24 MHz; QR engine 99.69 MHz | runs/units-ooc-2 | met on seed 1 except the QR engine |
+| Precoder LUT cost | about 9,000 LUT4, part onto multipliers above 10,000 | 9,998 LUT4 with 24 MULT18X18D | runs/units-ooc-2 | over |
+| Link units out of context (lane_clk, rx_sclk, dn_sclk) | 164 MHz | rx_link 172.65 MHz, dn_rx 180.77 MHz; tx_link 157.33 MHz, up_tx 160.98 MHz on seed 1 (runs/units-ooc-2); seeds 1 to 3 before the reset changes in runs/tx-ooc-2 | runs/units-ooc-2 | rx_link and dn_rx met, tx_link and up_tx missed |
+| Host port out of context (sys_clk) | 167 MHz | 167.20 MHz on seed 1 after the registered write strobes and the third reply-buffer stage | runs/units-ooc-2 | met on seed 1 |
 | Whole card at full size | every clock, hold, four seeds | routed once, on run 4's seed 4 with router1 and the routing not timing-driven (RTL before dc63f9f): qr_clk 85.70, rx_sclk 125.23, dn_sclk 146.91, eth_rx_clk 203.29, ref_clk 188.57 MHz met; core_clk 59.36 against 92.16, sys_clk 115.43 against 125, lane_clk 122.71 against 122.88 MHz missed; bitstream packs. No routing of the current RTL has finished: the closest, run 6's seed 1 (timing-driven), had 21,409 of 308,482 arcs left when stopped after 229 minutes of routing (runs/full-5, runs/full-6). Placer estimates of core_clk are 41 to 62 MHz on all 12 placements since (runs/place-1). No hold count of a routed card | runs/full-4 to full-6, runs/place-1 | missed |
 | Line coverage of the top-level bench | 90% | 94.4% of 5,968 lines | doc/coverage.rst | met |
 | Smoke test on the synthesized netlist | passes | port trace identical to the RTL over 1 ms | doc/coverage.rst | met |
