@@ -61,10 +61,10 @@ Figures below come from the runs named beside them. Each run record names the co
 Each item is also in the specification or run record that it names.
 
 - **The whole card misses core_clk, sys_clk and lane_clk at full size, and no routing of the current RTL has finished.** The only routed card (runs/full-4, seed 4, routing not timing-driven) gave core_clk 59.36, sys_clk 115.43 and lane_clk 122.71 MHz. The routing is now timing-driven (`flow/route_clocks.py` restores the clock constraints that nextpnr 0.11 drops on a placement read back from JSON) and keeps pace with plain routing on the same placement (runs/full-5), but router1 has not finished any of the 15 routings started since on nine placements: the closest, run 6's seed 1, had 21,409 of 308,482 arcs left after 229 minutes, and was gaining about 160 arcs a minute when it was stopped. How fast router1 converges depends mostly on the placement. The path estimate of every placement (runs/place-1) puts core_clk at 41 to 62 MHz, sys_clk at 61 to 105 MHz and lane_clk at 72 to 103 MHz, against a routed-to-estimate ratio of 0.99 to 1.26 on run 4. The failing paths are control signals with 1 to 10 levels of logic and 10 to 20 ns of estimated routing, because the placer fills the die evenly and spreads each unit over a large part of it (the weight store's middle 80% spans 91 x 41 of about 126 x 95 tiles). Three such paths were changed (the correction's multipliers, the calibration's fault, the user down release's slot decisions); the next are the frame timing to the user down release, the calibration unit's reset fan-out, the handoff to the weight store and the host's command execution to the register blocks. Registering each control signal where it enters a unit, local reset copies where an interface allows the extra cycle, a floorplan that keeps each unit together, and fewer connections in the QR engine, detector and precoder (over half the card's input pins) are what the estimates point to.
-- **Placements are compared on single seeds.** The placer's estimates move 20 to 50% between seeds of one netlist (runs/place-1), more than any change compared there, so each change's effect on the estimates is seen on one or a few seeds only. A local copy of the calibration unit's reset, one of the fan-outs the estimates name, cannot be made without changing its interface: its bench requires it to take an operation in the first cycle after its reset.
+- **Changes are judged on a few seeds and in batches.** The placer's estimates move 20 to 50% between seeds of one netlist (runs/place-1) and by up to 13% on core_clk and a factor of ten in endpoints over between the HeAP seeds of one netlist (runs/place-2). The netlists of runs/place-2 each carry many changes at once, so no single change's effect on the card is measured. After the last changes, single long routes of 0 to 1 logic level decide the worst paths of each seed (a domain reset or a FIFO block RAM placed far from its unit), and which ones differs from seed to seed.
 - **Synthesis relaxes every path to the card's deepest one.** The LUT mapper recovers area on all paths that are shorter than the card's critical path (11.5 levels in the QR engine), so units that are 5 to 8 levels deep alone reach 8 to 9 levels in the card. The deepest paths must come down together, or the mapper be given a delay target.
-- **The QR engine is over its estimates**: 18,114 LUT4 positions against 16,000 and 47 DP16KD against 10, which brings the card to 178 of 208 block RAMs. Seeds 2 and 3 of its out-of-context run miss 102 MHz.
-- **The transmit links and the host port miss their out-of-context targets** (a third above their clocks) while clearing their real clocks: tx_link 153.19 to 156.20 MHz and up_tx 156.89 to 162.81 MHz against 164 MHz, host port 165.02 and 166.78 MHz against 167 MHz on seeds 1 and 2 (runs/tx-ooc-2, runs/host-ooc-2). Their worst paths end at a FIFO or reply-buffer block RAM read without the RAM's own output register (5.05 ns clock-to-output), which Yosys does not infer. Using it needs an instantiated DP16KD that the benches also simulate.
+- **The QR engine is over its estimates and misses its out-of-context target**: 18,120 LUT4 positions against 16,000 and 47 DP16KD against 10, which brings the card to 178 of 208 block RAMs. Alone it reaches 99.69 MHz on seed 1 against 102 MHz since its reset was taken off most data registers (103.39 MHz before; the change gave 92.62 and 97.93 MHz on seeds 2 and 3, against 95.99 and 98.81), with the worst path unchanged in the broadcast-scalar saturate and normalize logic (runs/units-ooc-2). It clears the card's 76.8 MHz by 30%.
+- **The transmit links miss their out-of-context targets** (a third above their clocks) while clearing their real clock: tx_link 157.33 MHz and up_tx 160.98 MHz against 164 MHz on seed 1 (runs/units-ooc-2). The host port now meets 167 MHz on seed 1 (167.20 MHz) with a third read stage behind its reply buffer. Their worst paths end at a FIFO or reply-buffer block RAM read without the RAM's own output register (5.05 ns clock-to-output), which Yosys does not infer. Using it needs an instantiated DP16KD that the benches also simulate.
 - **Host settings across a loss of the reference** are kept (schedule, capture setting, ``L_TX``, QR mode, sigma2 and gain) and read back unchanged in `top-tb-ref`, but a settings write that a lock loss interrupts ends ABORTED and can leave a mix of old and new bits, and the bench's PLL model stops its outputs cleanly, so a glitching PLL output is untested (faults section of the specification).
 - **A relock less than about 1 us before a slot switch** can still leave a weight load of the precoder or detector waiting for good. Both give up a load once the set is dropped, but the case at the switch is not covered (runs/top-tb-3).
 - **No PHY management port.** The host port has no MDIO master (MDC is held low, MDIO undriven). The event counters of the units and the host's calibration request now have registers (0x1018 to 0x102C, 0x4005, ``CAL_CMD``), but no committed bench reads the new counters from the real register blocks, and ``VERSION`` still reads 1.0.
@@ -73,6 +73,8 @@ Each item is also in the specification or run record that it names.
 - **Model checking is close to its time limit.** The one-block register model takes 286 s of the 300 s that a model is allowed (doc/spec/handoff.rst).
 - **Not built yet:** the SINR report of the next release.
 - **No hold count of a routed card.** nextpnr 0.11 does check hold with clock skew on the ECP5 (it reports violations on a shift register clocked through the fabric), and `flow/hold_check.py` counts them after every routing of `make top-full` and fails on any (`make hold-selftest` sees it fail). It gives a count of violating paths, not a worst hold slack, and covers paths within a clock only. No routing of the current RTL has finished to give the card's count, and run 4's routing did not run the check (its log printed no violation).
+- **Behaviour seen while the resets were reworked and kept as it was.** A word of another slot that cuts a calibration capture and starts the next one in the same cycle lets a result still in flight land in the new table and count in its bounds. After a normal capture end the calibration's queue read pointer is not reset, so its product engine works through up to seven stale entries while idle (nothing is written, because the divider is blocked). The handoff's outputs ``frozen_next_valid``, ``frozen_next_bank``, ``newest_num`` and ``newest_valid`` are not connected in the core. Yosys merges the PLL lock synchronizers of the clock module with the fault monitor's level synchronizer. None of these is covered by a bench that fails on it.
+- **Units of core_clk leave reset in two groups.** The detector, precoder, calibration, global scale and correction take a registered copy of core_rst and leave reset one cycle after the units with asynchronous clears (clock and reset plan). Every bench passes with it, but no bench checks an exchange between the two groups in the first cycle after a reset.
 - **Simulation models of the ECP5 I/O primitives are our own reading** of their behaviour (IDDRX2F bit order, ALIGNWD slip, DELAYF tap of 25 ps, assumed) and were not checked against silicon. The gate-level smoke test uses a multiplier model of our own, because Yosys has none.
 - **Nothing watches sys_clk itself**, so a stopped sys_clk leaves the hard mute at its last value.
 - **Independent benches** exist for every unit except the radio RX link, which is covered by the top-level receive-link bench.
