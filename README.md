@@ -22,7 +22,7 @@ Production image of a 16-antenna, six-user TDD massive MIMO baseband card on one
 | `make test` | lint, model tests, unit benches, top-level benches, whole-design synthesis and packing. This is what `.ci/run` calls, followed by the planted-fault run | about 11 minutes on 15 cores (runs/ci-3) |
 | `make model` | the Murphi models of the bank handoff and their planted faults (rumur from apt, C compiled with `-O2 -mcx16`) | about 10 minutes |
 | `make full` | full-size place and route on four seeds with ecppack, the long bench variants and the out-of-context runs | hours |
-| `make top-full` | the full-size run alone: synthesis, then placement (`PLACER=static` or `heap`), timing-driven routing of the written placement with router1 (`ROUTE_TIMING=0` for routing without timing, `PLACED=` to route an earlier placement), clock, hold and crossing checks and ecppack on four seeds side by side (`TOP_SEEDS`) | three to four hours a seed when it finishes; most seeds have not finished (runs/full-4 to full-6) |
+| `make top-full` | the full-size run alone: synthesis, then placement (HeAP with a timing weight of 100 by default, `PLACER=static` for the static placer, `PLACER_ARGS` for other options) and its path estimate, timing-driven routing of the written placement with router1 (`ROUTE_TIMING=0` for routing without timing, `PLACED=` to route an earlier placement), clock, hold and crossing checks and ecppack on four seeds side by side (`TOP_SEEDS`) | three to four hours a seed when it finishes; most seeds have not finished (runs/full-4 to full-6) |
 | `nextpnr-ecp5 --85k --package CABGA554 --speed 7 --lpf constraints/mimo.lpf --json PLACED.json --no-pack --no-place --no-route -l DIR/log --run flow/path_estimate.py` | worst paths of each clock, endpoints over the clock by pair of RTL files and the spread of each unit, estimated on a placement before it is routed (doc/clocks.rst) | about a minute |
 | `make coverage`, `make gate-smoke` | line coverage of the whole-card bench, and the smoke bench on the synthesized netlist (both part of `make full`) | 4 and 14 minutes |
 
