@@ -86,7 +86,7 @@ Event (core_clk)    Time on the TX link              Use
 ``pre_type[1:0]``   with ``pre_freeze``              its type
 ==================  ===============================  ==============================================
 
-``pre_slot_start_early`` is the slot start crossing's output ahead of the register that drives ``pre_slot_start``, so it is high exactly one ``core_clk`` cycle before it and is low while ``core_rst`` is high. The user down link's release registers it on entry under ``core_rst``, which gives its control registers a local copy that is high in the same cycle as ``pre_slot_start``. The precoder, the weight store, calibration, the scale and the correction take ``pre_slot_start`` itself.
+``pre_slot_start_early`` is the slot start crossing's output ahead of the register that drives ``pre_slot_start``, so it is high exactly one ``core_clk`` cycle before it and is low while ``core_rst`` is high. The user down link's release registers it on entry under ``core_rst``, which gives its control registers a local copy that is high in the same cycle as ``pre_slot_start``. The precoder, the handoff, calibration and the correction take ``pre_slot_start`` itself.
 
 In the same simulation ``pre_slot_start`` reached ``core_clk`` 5.165 to 5.175 us before the TX slot start and ``pre_freeze`` 7.25 us before it. ``event_overrun`` is a sticky flag for an event that met a busy crossing, which only happens while ``core_clk`` is held in reset.
 

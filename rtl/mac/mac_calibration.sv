@@ -818,11 +818,13 @@ module mac_calibration (
 
   // The start of a capture clears the bounds one cycle late, from four registered copies of
   // start_first. Until then bound_now reads the cleared values, so every reader sees the
-  // bounds of the cycle after the start. The result's antenna is decoded a cycle ahead.
+  // bounds of the cycle after the start. The result's antenna is decoded a cycle ahead. A
+  // result that lands in the cycle after a cut is kept out of the bounds, because the cut
+  // clears them then, also when a word of another slot starts the next capture.
   always_ff @(posedge clk) begin
     bound_clear_copy <= {4{start_first}};
     for (int a = 0; a < 16; a++) begin
-      bound_hit[a] <= clamp_valid && capturing && !rst && !fault && !capture_cut
+      bound_hit[a] <= clamp_valid && capturing && !rst && !fault && !capture_cut && !moved
                    && clamp_addr[3:0] == 4'(a);
     end
   end
