@@ -9,11 +9,12 @@ test -f "$out/mimo_top.json"
 # The placement is written out and routed in a second run, so that a router or its
 # settings can be tried again on the same placement. With PLACED set, the placement of
 # an earlier run is routed again into OUTDIR. PLACER picks nextpnr's placer and
-# PLACER_ARGS its options. HeAP with a timing weight of 100 (when PLACER_ARGS is unset) is
-# the default, because on the same netlist its placements leave far fewer core_clk
-# endpoints over the period than the static placer's (runs/place-2).
+# PLACER_ARGS its options. The static placer is the default, because its placements of the
+# card route in under three hours while no HeAP placement has finished routing
+# (runs/full-7). HeAP gets a timing weight of 100 when PLACER_ARGS is unset, which leaves
+# far fewer core_clk endpoints over the period in the path estimate (runs/place-2).
 rm -f "$out/crossings.txt" "$out/mimo_top.config" "$out/route.json"
-placer=${PLACER:-heap}
+placer=${PLACER:-static}
 placer_args=${PLACER_ARGS-}
 [ -z "${PLACER_ARGS+set}" ] && [ "$placer" = heap ] && placer_args="--placer-heap-timingweight 100"
 if [ -z "${PLACED:-}" ]; then

@@ -22,7 +22,7 @@ Production image of a 16-antenna, six-user TDD massive MIMO baseband card on one
 | `make test` | lint, model tests, unit benches, top-level benches, whole-design synthesis and packing. This is what `.ci/run` calls, followed by the planted-fault run | about 11 minutes on 15 cores (runs/ci-3) |
 | `make model` | the Murphi models of the bank handoff and their planted faults (rumur from apt, C compiled with `-O2 -mcx16`) | about 10 minutes |
 | `make full` | full-size place and route on four seeds with ecppack, the long bench variants and the out-of-context runs | hours |
-| `make top-full` | the full-size run alone: synthesis, then placement (HeAP with a timing weight of 100 by default, `PLACER=static` for the static placer, `PLACER_ARGS` for other options) and its path estimate, timing-driven routing of the written placement with router1 (`ROUTE_TIMING=0` for routing without timing, `PLACED=` to route an earlier placement), clock, hold and crossing checks and ecppack on four seeds side by side (`TOP_SEEDS`) | three to four hours a seed when it finishes; most seeds have not finished (runs/full-4 to full-6) |
+| `make top-full` | the full-size run alone: synthesis, then placement (the static placer by default, `PLACER=heap` for HeAP with a timing weight of 100, `PLACER_ARGS` for other options) and its path estimate, timing-driven routing of the written placement with router1 (`ROUTE_TIMING=0` for routing without timing, `PLACED=` to route an earlier placement), clock, hold and crossing checks and ecppack on four seeds side by side (`TOP_SEEDS`) | three to four hours a seed: three static placements routed in 160 to 236 minutes, while no HeAP placement finished routing (runs/full-7) |
 | `nextpnr-ecp5 --85k --package CABGA554 --speed 7 --lpf constraints/mimo.lpf --json PLACED.json --no-pack --no-place --no-route -l DIR/log --run flow/path_estimate.py` | worst paths of each clock, endpoints over the clock by pair of RTL files and the spread of each unit, estimated on a placement before it is routed (doc/clocks.rst) | about a minute |
 | `make coverage`, `make gate-smoke` | line coverage of the whole-card bench, and the smoke bench on the synthesized netlist (both part of `make full`) | 4 and 14 minutes |
 
@@ -30,7 +30,7 @@ Production image of a 16-antenna, six-user TDD massive MIMO baseband card on one
 
 ## Status
 
-Figures below come from the runs named beside them. Each run record names the commit or RTL it ran on. The README was last brought up to date at the commit that added runs/full-6.
+Figures below come from the runs named beside them. Each run record names the commit or RTL it ran on. The README was last brought up to date at the commit that added runs/full-7.
 
 | Target | Bar | Best figure | Run | State |
 |---|---|---|---|---|
@@ -48,11 +48,11 @@ Figures below come from the runs named beside them. Each run record names the co
 | Precoder LUT cost | about 9,000 LUT4, part onto multipliers above 10,000 | 9,998 LUT4 with 24 MULT18X18D | runs/units-ooc-2 | over |
 | Link units out of context (lane_clk, rx_sclk, dn_sclk) | 164 MHz | rx_link 172.65 MHz, dn_rx 180.77 MHz; tx_link 157.33 MHz, up_tx 160.98 MHz on seed 1 (runs/units-ooc-2); seeds 1 to 3 before the reset changes in runs/tx-ooc-2 | runs/units-ooc-2 | rx_link and dn_rx met, tx_link and up_tx missed |
 | Host port out of context (sys_clk) | 167 MHz | 167.20 MHz on seed 1 after the registered write strobes and the third reply-buffer stage | runs/units-ooc-2 | met on seed 1 |
-| Whole card at full size | every clock, hold, four seeds | routed once, on run 4's seed 4 with router1 and the routing not timing-driven (RTL before dc63f9f): qr_clk 85.70, rx_sclk 125.23, dn_sclk 146.91, eth_rx_clk 203.29, ref_clk 188.57 MHz met; core_clk 59.36 against 92.16, sys_clk 115.43 against 125, lane_clk 122.71 against 122.88 MHz missed; bitstream packs. No routing of the current RTL has finished: the closest, run 6's seed 1 (timing-driven), had 21,409 of 308,482 arcs left when stopped after 229 minutes of routing (runs/full-5, runs/full-6). Placer estimates of core_clk are 41 to 62 MHz on all 12 placements since (runs/place-1). No hold count of a routed card | runs/full-4 to full-6, runs/place-1 | missed |
+| Whole card at full size | every clock, hold, four seeds | three timing-driven routings finished (router1, static placer). Best, F static seed 2 (RTL of 1ced747): lane_clk 125.45, qr_clk 84.77, rx_sclk 136.52, dn_sclk 136.91, rgmii_rxc 211.15, ref_clk 211.64 MHz met; core_clk 78.50 against 92.16 and sys_clk 118.65 against 125 MHz missed; 0 hold violations; every crossing within its bound; bitstream packs. F static seed 1: core_clk 78.22, sys_clk 117.26, lane_clk 119.67 MHz; I static seed 4: core_clk 66.02, sys_clk 94.60 MHz. The G netlist (27a4162, CI's RTL but for the calibration fix of 1ebef1f) has no finished routing | runs/full-7, runs/place-2 | missed |
 | Line coverage of the top-level bench | 90% | 94.4% of 5,968 lines | doc/coverage.rst | met |
 | Smoke test on the synthesized netlist | passes | port trace identical to the RTL over 1 ms | doc/coverage.rst | met |
 | Four-state run after reset | no unknown control output | 12 passed, 0 failed; fails on a register without reset | `top-smoke`, `top-smoke-x` | met |
-| Clock crossings listed and bounded after routing | every crossing | routed seed 4: 1,487 endpoints recognised and within bound, 866 not recognised by the checker (fixed since; 0 of 2,330 unrecognised on the same placement unrouted) | runs/full-4 | open at full size |
+| Clock crossings listed and bounded after routing | every crossing | routed F static seed 2 and I static seed 4: every endpoint recognised and within its bound; F static seed 1: 2 of 2,355 over, the hard mute into the asynchronous clear of two TX link data registers, 8.15 ns against 8.14 ns | runs/full-7 | met on two routings of three, not on CI's RTL |
 | External interface timing budgets | every interface | written, every figure assumed | doc/io_timing.rst | written |
 
 
@@ -60,7 +60,7 @@ Figures below come from the runs named beside them. Each run record names the co
 
 Each item is also in the specification or run record that it names.
 
-- **The whole card misses core_clk, sys_clk and lane_clk at full size, and no routing of the current RTL has finished.** The only routed card (runs/full-4, seed 4, routing not timing-driven) gave core_clk 59.36, sys_clk 115.43 and lane_clk 122.71 MHz. The routing is now timing-driven (`flow/route_clocks.py` restores the clock constraints that nextpnr 0.11 drops on a placement read back from JSON) and keeps pace with plain routing on the same placement (runs/full-5), but router1 has not finished any of the 15 routings started since on nine placements: the closest, run 6's seed 1, had 21,409 of 308,482 arcs left after 229 minutes, and was gaining about 160 arcs a minute when it was stopped. How fast router1 converges depends mostly on the placement. The path estimate of every placement (runs/place-1) puts core_clk at 41 to 62 MHz, sys_clk at 61 to 105 MHz and lane_clk at 72 to 103 MHz, against a routed-to-estimate ratio of 0.99 to 1.26 on run 4. The failing paths are control signals with 1 to 10 levels of logic and 10 to 20 ns of estimated routing, because the placer fills the die evenly and spreads each unit over a large part of it (the weight store's middle 80% spans 91 x 41 of about 126 x 95 tiles). Three such paths were changed (the correction's multipliers, the calibration's fault, the user down release's slot decisions); the next are the frame timing to the user down release, the calibration unit's reset fan-out, the handoff to the weight store and the host's command execution to the register blocks. Registering each control signal where it enters a unit, local reset copies where an interface allows the extra cycle, a floorplan that keeps each unit together, and fewer connections in the QR engine, detector and precoder (over half the card's input pins) are what the estimates point to.
+- **The whole card misses core_clk and sys_clk at full size.** Three timing-driven routings finished (runs/full-7). The best, F static seed 2 on the RTL of 1ced747, gives core_clk 78.50 against 92.16 MHz and sys_clk 118.65 against 125 MHz and meets every other clock; F static seed 1 also missed lane_clk (119.67 MHz). The reset and fan-out rework since run 6 (register copies beside their users, registered control signals at unit boundaries, resets split from data paths) raised the placement estimates of core_clk from 41 to 62 MHz (runs/place-1) to 59 to 75 MHz (runs/place-2), and routed core_clk from 59.36 (run 4) to 78.50 MHz. The routed Fmax is 1.02 to 1.42 times the path estimate. The worst routed paths are still control paths with few logic levels and long routes: the handoff's next-set valid through the weight store reader's refusal into the 16-bit compare of the detector's refused-request count (12.78 ns, 10.45 ns of it routing), the calibration's symbol counter (10.26 ns of routing), the TX link's `next_tag` carry chain on lane_clk, and on sys_clk the fault monitor's level synchronizer, which Yosys merges with the PLL lock synchronizers of the clock module. The RTL that CI checks (G netlist plus one calibration fix) has no finished routing: its static placements estimated core_clk at 37.83 and 42.64 MHz and its HeAP placements route too slowly. HeAP placements estimate better but none of ten finished routing, so the static placer is the default.
 - **Changes are judged on a few seeds and in batches.** The placer's estimates move 20 to 50% between seeds of one netlist (runs/place-1) and by up to 13% on core_clk and a factor of ten in endpoints over between the HeAP seeds of one netlist (runs/place-2). The netlists of runs/place-2 each carry many changes at once, so no single change's effect on the card is measured. After the last changes, single long routes of 0 to 1 logic level decide the worst paths of each seed (a domain reset or a FIFO block RAM placed far from its unit), and which ones differs from seed to seed.
 - **Synthesis relaxes every path to the card's deepest one.** The LUT mapper recovers area on all paths that are shorter than the card's critical path (11.5 levels in the QR engine), so units that are 5 to 8 levels deep alone reach 8 to 9 levels in the card. The deepest paths must come down together, or the mapper be given a delay target.
 - **The QR engine is over its estimates and misses its out-of-context target**: 18,120 LUT4 positions against 16,000 and 47 DP16KD against 10, which brings the card to 178 of 208 block RAMs. Alone it reaches 99.69 MHz on seed 1 against 102 MHz since its reset was taken off most data registers (103.39 MHz before; the change gave 92.62 and 97.93 MHz on seeds 2 and 3, against 95.99 and 98.81), with the worst path unchanged in the broadcast-scalar saturate and normalize logic (runs/units-ooc-2). It clears the card's 76.8 MHz by 30%.
@@ -72,7 +72,7 @@ Each item is also in the specification or run record that it names.
 - **Listed failing check** (tests/known_misses.txt, still run by CI): the detector's over-bound load cases, whose weight loads of 65 and 66 cycles lie outside the interface's 58-cycle bound.
 - **Model checking is close to its time limit.** The one-block register model takes 286 s of the 300 s that a model is allowed (doc/spec/handoff.rst).
 - **Not built yet:** the SINR report of the next release.
-- **No hold count of a routed card.** nextpnr 0.11 does check hold with clock skew on the ECP5 (it reports violations on a shift register clocked through the fabric), and `flow/hold_check.py` counts them after every routing of `make top-full` and fails on any (`make hold-selftest` sees it fail). It gives a count of violating paths, not a worst hold slack, and covers paths within a clock only. No routing of the current RTL has finished to give the card's count, and run 4's routing did not run the check (its log printed no violation).
+- **Hold is counted, not measured as a slack.** nextpnr 0.11 checks hold with clock skew on the ECP5 (it reports violations on a shift register clocked through the fabric), and `flow/hold_check.py` counts them after every routing of `make top-full` and fails on any (`make hold-selftest` sees it fail). The three routings of runs/full-7 had 0 violations. The check gives a count of violating paths, not a worst hold slack, and covers paths within a clock only.
 - **The slot start reaches the user down release from a second register.** The release registers ``pre_slot_start_early``, the combinational output of the slot start crossing, beside itself, while the frame timing registers the same signal into ``pre_slot_start`` for the other units. Both sample one signal on one clock, but a reset of the crossing alone (a host request for a ``lane_clk`` reset) clears its two flip-flops asynchronously, and a glitch near a ``core_clk`` edge could then be seen by one register and not the other, so the release could start or miss a slot that the precoder and the calibration do not. Registering the crossing's pulse inside the synchronizer would remove it at the cost of a cycle for every user. No simulation can show it.
 - **Behaviour seen while the resets were reworked and kept as it was.** A word of another slot that cuts a calibration capture and starts the next one in the same cycle lets a result still in flight land in the new table (its bounds leave it out, as before the rework). After a normal capture end the calibration's queue read pointer is not reset, so its product engine works through up to seven stale entries while idle (nothing is written, because the divider is blocked). The handoff's outputs ``frozen_next_valid``, ``frozen_next_bank``, ``newest_num`` and ``newest_valid`` are not connected in the core. Yosys merges the PLL lock synchronizers of the clock module with the fault monitor's level synchronizer. None of these is covered by a bench that fails on it.
 - **Units of core_clk leave reset in two groups.** The detector, precoder, calibration, global scale and correction take a registered copy of core_rst and leave reset one cycle after the units with asynchronous clears (clock and reset plan). Every bench passes with it, but no bench checks an exchange between the two groups in the first cycle after a reset.

@@ -47,7 +47,7 @@ Over the same period core_rst went from 4,719 flip-flops reached directly and 5,
 
 ## Result
 
-On the F netlist the four HeAP seeds leave 60 to 657 core_clk endpoints over the period, against 1,382 and 2,365 for the static placer, and its six placements estimate core_clk at 58.88 to 74.68 MHz, where those of runs/place-1 ranged from 41 to 62 MHz. The static placer did worse on the later G netlist (37.83 and 42.64 MHz). No placement reaches 92.16 MHz: the highest core_clk estimate is 75.30 MHz (P HeAP seed 1) and the fewest endpoints over are F HeAP seed 4's 60, at 69.86 MHz. Its worst paths are the user down release's head vector compare (7 levels, 12 ns of routing), the global scale's operand selection in front of the multiplier and the release's registered slot start, and on lane_clk the lane reset reaching the synchronizers of the user up link and the TX link at opposite ends of the right edge (0 levels, 10.3 ns of routing). On the F netlist the static placer's placements still estimated lane_clk best (94.99 to 96.81 MHz); on G the HeAP seed 4 placement has the best lane_clk and sys_clk estimates of all (108.28 and 107.11 MHz), while G's core_clk estimates (62.90 to 69.27 MHz on HeAP) are no better than F's. On G the worst paths of each seed are mostly single long routes of 0 to 1 logic level, such as the radio RX reset placed far from the receive link (HeAP seed 3: 1,281 rx_sclk endpoints over) or a FIFO block RAM of the user up link placed far from it. `flow/pnr_top.sh` now places with HeAP and a timing weight of 100 by default.
+On the F netlist the four HeAP seeds leave 60 to 657 core_clk endpoints over the period, against 1,382 and 2,365 for the static placer, and its six placements estimate core_clk at 58.88 to 74.68 MHz, where those of runs/place-1 ranged from 41 to 62 MHz. The static placer did worse on the later G netlist (37.83 and 42.64 MHz). No placement reaches 92.16 MHz: the highest core_clk estimate is 75.30 MHz (P HeAP seed 1) and the fewest endpoints over are F HeAP seed 4's 60, at 69.86 MHz. Its worst paths are the user down release's head vector compare (7 levels, 12 ns of routing), the global scale's operand selection in front of the multiplier and the release's registered slot start, and on lane_clk the lane reset reaching the synchronizers of the user up link and the TX link at opposite ends of the right edge (0 levels, 10.3 ns of routing). On the F netlist the static placer's placements still estimated lane_clk best (94.99 to 96.81 MHz); on G the HeAP seed 4 placement has the best lane_clk and sys_clk estimates of all (108.28 and 107.11 MHz), while G's core_clk estimates (62.90 to 69.27 MHz on HeAP) are no better than F's. On G the worst paths of each seed are mostly single long routes of 0 to 1 logic level, such as the radio RX reset placed far from the receive link (HeAP seed 3: 1,281 rx_sclk endpoints over) or a FIFO block RAM of the user up link placed far from it. HeAP placements route much more slowly than static ones (runs/full-7), so `flow/pnr_top.sh` keeps the static placer as its default and gives HeAP a timing weight of 100 when it is chosen.
 
 The estimates move between seeds by up to 13% on core_clk and by a factor of ten in endpoints over, so each netlist is compared on several seeds here, but the I, P and F netlists differ in many changes at once and are not separated change by change.
 
