@@ -449,20 +449,26 @@ module mimo_core #(
 
   // The store counts refused requests and the register block counts events, so a
   // change of either count is passed on as one event. Two refusals in one cycle
-  // count once.
+  // count once. The counts are registered before the compare, which keeps the
+  // store's refusal logic off the compare's path; the event comes a cycle later.
+  logic [15:0] det_req_errors_q, pre_req_errors_q;
   logic [15:0] det_req_errors_last, pre_req_errors_last;
   logic        reader_error;
 
   always_ff @(posedge core_clk or posedge core_rst) begin
     if (core_rst) begin
+      det_req_errors_q    <= '0;
+      pre_req_errors_q    <= '0;
       det_req_errors_last <= '0;
       pre_req_errors_last <= '0;
       reader_error        <= 1'b0;
     end else begin
-      det_req_errors_last <= det_req_errors;
-      pre_req_errors_last <= pre_req_errors;
-      reader_error        <= det_req_errors != det_req_errors_last
-                             || pre_req_errors != pre_req_errors_last;
+      det_req_errors_q    <= det_req_errors;
+      pre_req_errors_q    <= pre_req_errors;
+      det_req_errors_last <= det_req_errors_q;
+      pre_req_errors_last <= pre_req_errors_q;
+      reader_error        <= det_req_errors_q != det_req_errors_last
+                             || pre_req_errors_q != pre_req_errors_last;
     end
   end
 
