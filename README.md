@@ -30,7 +30,7 @@ Production image of a 16-antenna, six-user TDD massive MIMO baseband card on one
 
 ## Status
 
-Figures below come from the runs named beside them. Each run record names the commit or RTL it ran on. The README was last brought up to date at the commit that added runs/full-7.
+Figures below come from the runs named beside them. Each run record names the commit or RTL it ran on. The README was last brought up to date at the commit that added runs/full-8.
 
 | Target | Bar | Best figure | Run | State |
 |---|---|---|---|---|
@@ -48,11 +48,11 @@ Figures below come from the runs named beside them. Each run record names the co
 | Precoder LUT cost | about 9,000 LUT4, part onto multipliers above 10,000 | 9,998 LUT4 with 24 MULT18X18D | runs/units-ooc-2 | over |
 | Link units out of context (lane_clk, rx_sclk, dn_sclk) | 164 MHz | rx_link 172.65 MHz, dn_rx 180.77 MHz; tx_link 157.33 MHz, up_tx 160.98 MHz on seed 1 (runs/units-ooc-2); seeds 1 to 3 before the reset changes in runs/tx-ooc-2 | runs/units-ooc-2 | rx_link and dn_rx met, tx_link and up_tx missed |
 | Host port out of context (sys_clk) | 167 MHz | 167.20 MHz on seed 1 after the registered write strobes and the third reply-buffer stage | runs/units-ooc-2 | met on seed 1 |
-| Whole card at full size | every clock, hold, four seeds | three timing-driven routings finished (router1, static placer). Best, F static seed 2 (RTL of 1ced747): lane_clk 125.45, qr_clk 84.77, rx_sclk 136.52, dn_sclk 136.91, rgmii_rxc 211.15, ref_clk 211.64 MHz met; core_clk 78.50 against 92.16 and sys_clk 118.65 against 125 MHz missed; 0 hold violations; every crossing within its bound; bitstream packs. F static seed 1: core_clk 78.22, sys_clk 117.26, lane_clk 119.67 MHz; I static seed 4: core_clk 66.02, sys_clk 94.60 MHz. The G netlist (27a4162, CI's RTL but for the calibration fix of 1ebef1f) has no finished routing | runs/full-7, runs/place-2 | missed |
+| Whole card at full size | every clock, hold, four seeds | best routing, runs/full-8 seed 7 on commit d5a4411 (CI's RTL): sys_clk 131.86, qr_clk 86.27, rx_sclk 135.41, dn_sclk 133.44, rgmii_rxc 227.27, ref_clk 151.52 MHz met; core_clk 83.35 against 92.16 and lane_clk 120.89 against 122.88 MHz missed; 0 hold violations; 89 crossings over bound (hard mute into lane_clk clears); bitstream packs. One of eight seeds finished routing. Earlier: runs/full-7 F static seed 2 (1ced747) core_clk 78.50, sys_clk 118.65, lane_clk 125.45 MHz | runs/full-8, runs/full-7 | missed |
 | Line coverage of the top-level bench | 90% | 94.4% of 5,968 lines | doc/coverage.rst | met |
 | Smoke test on the synthesized netlist | passes | port trace identical to the RTL over 1 ms | doc/coverage.rst | met |
 | Four-state run after reset | no unknown control output | 12 passed, 0 failed; fails on a register without reset | `top-smoke`, `top-smoke-x` | met |
-| Clock crossings listed and bounded after routing | every crossing | routed F static seed 2 and I static seed 4: every endpoint recognised and within its bound; F static seed 1: 2 of 2,355 over, the hard mute into the asynchronous clear of two TX link data registers, 8.15 ns against 8.14 ns | runs/full-7 | met on two routings of three, not on CI's RTL |
+| Clock crossings listed and bounded after routing | every crossing | runs/full-8 seed 7 (d5a4411): 89 of 2,355 over, all the hard mute (sys_clk) into asynchronous clears on lane_clk, 8.32 to 8.60 ns against 8.14 ns; runs/full-7: all within bound on two routings of 1ced747 and fe0b34c | runs/full-8, runs/full-7 | missed on CI's RTL |
 | External interface timing budgets | every interface | written, every figure assumed | doc/io_timing.rst | written |
 
 
@@ -60,7 +60,8 @@ Figures below come from the runs named beside them. Each run record names the co
 
 Each item is also in the specification or run record that it names.
 
-- **The whole card misses core_clk and sys_clk at full size.** Three timing-driven routings finished (runs/full-7). The best, F static seed 2 on the RTL of 1ced747, gives core_clk 78.50 against 92.16 MHz and sys_clk 118.65 against 125 MHz and meets every other clock; F static seed 1 also missed lane_clk (119.67 MHz). The reset and fan-out rework since run 6 (register copies beside their users, registered control signals at unit boundaries, resets split from data paths) raised the placement estimates of core_clk from 41 to 62 MHz (runs/place-1) to 59 to 75 MHz (runs/place-2), and routed core_clk from 59.36 (run 4) to 78.50 MHz. The routed Fmax is 1.02 to 1.42 times the path estimate. The worst routed paths are still control paths with few logic levels and long routes: the handoff's next-set valid through the weight store reader's refusal into the 16-bit compare of the detector's refused-request count (12.78 ns, 10.45 ns of it routing), the calibration's symbol counter (10.26 ns of routing), the TX link's `next_tag` carry chain on lane_clk, and on sys_clk the fault monitor's level synchronizer, which Yosys merges with the PLL lock synchronizers of the clock module. The RTL that CI checks (G netlist plus one calibration fix) has no finished routing: its static placements estimated core_clk at 37.83 and 42.64 MHz and its HeAP placements route too slowly. HeAP placements estimate better but none of ten finished routing, so the static placer is the default.
+- **The whole card misses core_clk and lane_clk at full size.** The best routing of CI's RTL (runs/full-8, seed 7 of commit d5a4411) gives core_clk 83.35 against 92.16 MHz and lane_clk 120.89 against 122.88 MHz and meets every other clock, sys_clk included (131.86 MHz); lane_clk has met on two earlier routings (runs/full-7). Its worst core_clk path is the calibration's bound magnitude into the compare with `bound_shadow` and that register's clock enable (12.00 ns, two routes of 3.6 to 3.9 ns across the die); on lane_clk it is the frame timing's early TX first-sample logic into the TX link. Only one of eight seeds finished routing within about 4.6 hours; router1 needs 2.7 to 4 hours on the placements that finish. The routed Fmax was 1.02 to 1.57 times the placement's path estimate (runs/full-7, runs/full-8), so the estimate ranks placements only roughly. The next changes the estimates point to: copies of the weight store's read phase and plan registers for each EBR group (a first version failed the synthesis copy check, since Yosys merged the bank copies), the calibration's bound compare, the lane reset fan-out into the TX link (870 lane_clk endpoints over on one estimate), and the system reset into the host port's register links.
+- **The hard mute misses its crossing bound on the best routing.** On runs/full-8 seed 7, 89 asynchronous clears on lane_clk (the TX link's payload registers and frame timing registers) are reached from the sys_clk hard mute in 8.32 to 8.60 ns against the 8.14 ns bound. A registered copy of the mute on lane_clk beside the payload registers would bound it by one lane_clk period.
 - **Changes are judged on a few seeds and in batches.** The placer's estimates move 20 to 50% between seeds of one netlist (runs/place-1) and by up to 13% on core_clk and a factor of ten in endpoints over between the HeAP seeds of one netlist (runs/place-2). The netlists of runs/place-2 each carry many changes at once, so no single change's effect on the card is measured. After the last changes, single long routes of 0 to 1 logic level decide the worst paths of each seed (a domain reset or a FIFO block RAM placed far from its unit), and which ones differs from seed to seed.
 - **Synthesis relaxes every path to the card's deepest one.** The LUT mapper recovers area on all paths that are shorter than the card's critical path (11.5 levels in the QR engine), so units that are 5 to 8 levels deep alone reach 8 to 9 levels in the card. The deepest paths must come down together, or the mapper be given a delay target.
 - **The QR engine is over its estimates and misses its out-of-context target**: 18,120 LUT4 positions against 16,000 and 47 DP16KD against 10, which brings the card to 178 of 208 block RAMs. Alone it reaches 99.69 MHz on seed 1 against 102 MHz since its reset was taken off most data registers (103.39 MHz before; the change gave 92.62 and 97.93 MHz on seeds 2 and 3, against 95.99 and 98.81), with the worst path unchanged in the broadcast-scalar saturate and normalize logic (runs/units-ooc-2). It clears the card's 76.8 MHz by 30%.
