@@ -60,8 +60,8 @@ Figures below come from the runs named beside them. Each run record names the co
 
 Each item is also in the specification or run record that it names.
 
-- **The whole card misses core_clk and lane_clk at full size.** The best routing of CI's RTL (runs/full-8, seed 7 of commit d5a4411) gives core_clk 83.35 against 92.16 MHz and lane_clk 120.89 against 122.88 MHz and meets every other clock, sys_clk included (131.86 MHz); lane_clk has met on two earlier routings (runs/full-7). Its worst core_clk path is the calibration's bound magnitude into the compare with `bound_shadow` and that register's clock enable (12.00 ns, two routes of 3.6 to 3.9 ns across the die); on lane_clk it is the frame timing's early TX first-sample logic into the TX link. Only one of eight seeds finished routing within about 4.6 hours; router1 needs 2.7 to 4 hours on the placements that finish. The routed Fmax was 1.02 to 1.57 times the placement's path estimate (runs/full-7, runs/full-8), so the estimate ranks placements only roughly. The next changes the estimates point to: copies of the weight store's read phase and plan registers for each EBR group (a first version failed the synthesis copy check, since Yosys merged the bank copies), the calibration's bound compare, the lane reset fan-out into the TX link (870 lane_clk endpoints over on one estimate), and the system reset into the host port's register links.
-- **The hard mute misses its crossing bound on the best routing.** On runs/full-8 seed 7, 89 asynchronous clears on lane_clk (the TX link's payload registers and frame timing registers) are reached from the sys_clk hard mute in 8.32 to 8.60 ns against the 8.14 ns bound. A registered copy of the mute on lane_clk beside the payload registers would bound it by one lane_clk period.
+- **The whole card misses core_clk and lane_clk at full size.** The best routing of CI's RTL (runs/full-8, seed 7 of commit d5a4411) gives core_clk 83.35 against 92.16 MHz and lane_clk 120.89 against 122.88 MHz and meets every other clock, sys_clk included (131.86 MHz); lane_clk has met on two earlier routings (runs/full-7). Its worst core_clk path is the calibration's bound magnitude into the compare with `bound_shadow` and that register's clock enable (12.00 ns, two routes of 3.6 to 3.9 ns across the die); on lane_clk it is the frame timing's early TX first-sample logic into the TX link. Only one of eight seeds finished routing, in 277 minutes; two others were stopped unfinished after about 6.4 hours. On the placements that finish, router1 has needed 160 to 277 minutes (runs/full-7, runs/full-8). The routed Fmax was 1.02 to 1.57 times the placement's path estimate (runs/full-7, runs/full-8), so the estimate ranks placements only roughly. The next changes the estimates point to: copies of the weight store's read phase and plan registers for each EBR group (a first version failed the synthesis copy check, since Yosys merged the bank copies), the calibration's bound compare, the lane reset fan-out into the TX link (870 lane_clk endpoints over on one estimate), and the system reset into the host port's register links.
+- **The hard mute misses its crossing bound on the best routing.** On runs/full-8 seed 7, 89 asynchronous clears on lane_clk (the TX link's payload registers and frame timing registers) are reached from the sys_clk hard mute in 8.32 to 8.60 ns against the 8.14 ns bound. A registered copy of the mute on lane_clk beside the payload registers is the change to try; it was not written.
 - **Changes are judged on a few seeds and in batches.** The placer's estimates move 20 to 50% between seeds of one netlist (runs/place-1) and by up to 13% on core_clk and a factor of ten in endpoints over between the HeAP seeds of one netlist (runs/place-2). The netlists of runs/place-2 each carry many changes at once, so no single change's effect on the card is measured. After the last changes, single long routes of 0 to 1 logic level decide the worst paths of each seed (a domain reset or a FIFO block RAM placed far from its unit), and which ones differs from seed to seed.
 - **Synthesis relaxes every path to the card's deepest one.** The LUT mapper recovers area on all paths that are shorter than the card's critical path (11.5 levels in the QR engine), so units that are 5 to 8 levels deep alone reach 8 to 9 levels in the card. The deepest paths must come down together, or the mapper be given a delay target.
 - **The QR engine is over its estimates and misses its out-of-context target**: 18,120 LUT4 positions against 16,000 and 47 DP16KD against 10, which brings the card to 178 of 208 block RAMs. Alone it reaches 99.69 MHz on seed 1 against 102 MHz since its reset was taken off most data registers (103.39 MHz before; the change gave 92.62 and 97.93 MHz on seeds 2 and 3, against 95.99 and 98.81), with the worst path unchanged in the broadcast-scalar saturate and normalize logic (runs/units-ooc-2). It clears the card's 76.8 MHz by 30%.
