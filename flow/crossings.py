@@ -37,7 +37,8 @@ LUT_RAM = re.compile(r"^(.*)\.(\w+)\.\d+\.\d+\$DPRAM_COMB\d$")
 # Asynchronous clears released without a synchronizer, because the data input already
 # equals the reset value for two destination cycles when the clear lets go.
 ASYNC_CLEARS = [
-    ("rtl/fault/fault_monitor.sv", r"hard_mute", "hard mute, payload loads held at zero by the synchronized mute"),
+    ("rtl/fault/fault_monitor.sv", r"hard_mute(_lanes)?|unmute_copy",
+     "hard mute and its lane copies, payload loads held at zero by the synchronized mute"),
 ]
 
 DATA_PINS = ("M", "DI")

@@ -2,6 +2,7 @@
 module fault_monitor #(
     parameter int CLOCKS = 8,
     parameter int WINDOW = 2048,
+    parameter int MUTE_COPIES = 14,   // one for each TX lane
     // Least toggle count a window, three quarters of nominal, in the order ref_clk,
     // rx_sclk, dn_sclk, lane_clk, core_clk, qr_clk, tx_eclk, tx_eclk90.
     parameter logic [10*CLOCKS-1:0] MIN_COUNT = {10'd377, 10'd377, 10'd117, 10'd141,
@@ -20,7 +21,8 @@ module fault_monitor #(
 
     output logic [10*CLOCKS-1:0]  clock_count,    // toggles in the last window
     output logic [CLOCKS+5:0]     fault_live,
-    output logic                  hard_mute
+    output logic                  hard_mute,
+    output logic [MUTE_COPIES-1:0] hard_mute_lanes  // copies of hard_mute, one a TX lane
 );
 
   localparam int WINDOW_BITS = $clog2(WINDOW);
@@ -89,9 +91,28 @@ module fault_monitor #(
   // never sees a glitch from the OR of the sources.
   assign fault_live = {force_mute, ~level_live_copy, clock_short};
 
+  // Each TX lane's payload registers are cleared by a copy of their own, so that no one
+  // register drives the clears of all 14 lanes across the card. The copies hold the
+  // inverted mute, and each has an inverter of its own: Yosys splits a vector of copies
+  // only where its bits feed different cells, and the inverter joins the lane's OR with
+  // its reset in the TX link.
+  logic                   mute_next;
+  (* keep *) logic [MUTE_COPIES-1:0] unmute_copy;
+
+  assign mute_next = force_mute || !(&level_mute_copy) || |clock_short;
+
+  for (genvar i = 0; i < MUTE_COPIES; i++) begin : g_mute_lane
+    assign hard_mute_lanes[i] = !unmute_copy[i];
+  end
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) hard_mute <= 1'b1;
-    else hard_mute <= force_mute || !(&level_mute_copy) || |clock_short;
+    else hard_mute <= mute_next;
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) unmute_copy <= '0;
+    else unmute_copy <= {MUTE_COPIES{!mute_next}};
   end
 
 endmodule

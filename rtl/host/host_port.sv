@@ -41,6 +41,7 @@ module host_port #(
     input  logic                  soft_mute,
     input  logic [2:0]            soft_sources,
     output logic                  hard_mute,
+    output logic [13:0]           hard_mute_lanes,  // copies of hard_mute, one a TX lane
     output logic                  host_mute,
     output logic [6:0]            domain_rst_req
 );
@@ -192,7 +193,7 @@ module host_port #(
   fault_monitor #(.CLOCKS(CLOCKS)) u_faults (
       .clk(sys_clk), .rst(sys_rst),
       .clock_toggle, .pll_a_lock, .pll_b_lock, .trig_missing, .rx_lock, .rx_far_lock,
-      .force_mute, .clock_count, .fault_live, .hard_mute
+      .force_mute, .clock_count, .fault_live, .hard_mute, .hard_mute_lanes
   );
 
 endmodule

@@ -26,6 +26,7 @@ module tx_link #(
 
     // LINK STATE
     input  logic         hard_mute,         // asynchronous, from sys_clk
+    input  logic [13:0]  hard_mute_lanes,   // copies of hard_mute, one a lane
     input  logic         rx_lock,           // rx_sclk levels
     input  logic         far_lock_stable,
 
@@ -698,26 +699,31 @@ module tx_link #(
 
   // PAYLOAD REGISTERS
   // Hard mute clears these flip-flops through their asynchronous reset, so the
-  // payload goes to zero even when lane_clk has stopped. The release is not
-  // synchronized: mute_sync keeps every load at zero for two more edges, so D
-  // equals the reset value when the reset lets go.
-  logic             payload_clear;
+  // payload goes to zero even when lane_clk has stopped. Each lane is cleared by
+  // its own copy of the hard mute register. The release is not synchronized:
+  // mute_sync keeps every load at zero for two more edges, so D equals the reset
+  // value when the reset lets go.
+  logic [LANES-1:0] payload_clear;
   logic [59:0]      lane_payload [LANES];
   logic [LANES-1:0] load_lane;
 
-  assign payload_clear = hard_mute || lane_rst;
+  assign payload_clear = hard_mute_lanes | {LANES{lane_rst}};
   assign load_lane     = {{3{load_lanes3_copy}}, {3{load_lanes2_copy}},
                           {4{load_lanes1_copy}}, {4{load_lanes0_copy}}};
 
-  always_ff @(posedge lane_clk or posedge payload_clear) begin
-    if (payload_clear) begin
-      for (int l = 0; l < LANES; l++) lane_payload[l] <= '0;
-    end else begin
-      for (int l = 0; l < LANES; l++) begin
-        if (load_lane[l]) lane_payload[l] <= next_header[19] ? '0 : shadow_flat[60*l +: 60];
-        else if (cycle != 4'd1) lane_payload[l] <= {lane_payload[l][55:0], 4'd0};
+  for (genvar l = 0; l < LANES; l++) begin : g_payload
+    logic [59:0] payload;
+
+    always_ff @(posedge lane_clk or posedge payload_clear[l]) begin
+      if (payload_clear[l]) begin
+        payload <= '0;
+      end else begin
+        if (load_lane[l]) payload <= next_header[19] ? '0 : shadow_flat[60*l +: 60];
+        else if (cycle != 4'd1) payload <= {payload[55:0], 4'd0};
       end
     end
+
+    assign lane_payload[l] = payload;
   end
 
   // LANE OUTPUT

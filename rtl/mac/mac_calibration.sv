@@ -67,6 +67,8 @@ module mac_calibration (
   logic        capture_ok, capture_end;
   logic        capture_start_pulse;
   logic        capturing;
+  logic        capturing_next;
+  logic [3:0]  capturing_copy;            // antennas 4c to 4c + 3, for the bound compare
   logic [4:0]  capture_slot;              // slot of the running capture
   logic        capture_cut;               // the running capture was cut by a gap
 
@@ -244,9 +246,29 @@ module mac_calibration (
   assign take_word = !start_now && own && capturing && symbol <= 3'd5;
 
   // capture control
+  // The capture state is decided once and loaded into capturing and its four copies.
+  always_comb begin
+    capturing_next = capturing;
+    if (rst || fault) begin
+      capturing_next = 1'b0;
+    end else begin
+      if (moved) capturing_next = 1'b0;
+      if (start_now) begin
+        if (in_first && !swap_pending) capturing_next = 1'b1;
+      end else if (take_word && in_index != expect_index) begin
+        capturing_next = 1'b0;
+      end
+      if (capture_end) capturing_next = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    capturing      <= capturing_next;
+    capturing_copy <= {4{capturing_next}};
+  end
+
   always_ff @(posedge clk) begin
     if (rst || fault) begin
-      capturing    <= 1'b0;
       capture_cut  <= 1'b0;
       started      <= 1'b0;
       word_valid   <= 1'b0;
@@ -256,23 +278,19 @@ module mac_calibration (
       start_fail  <= 1'b0;
       capture_cut <= moved;
       started     <= start_now;
-      if (moved) capturing <= 1'b0;
       // a capture starts only on the slot's first word and while no swap is waiting
       if (start_now) begin
         if (!in_first || swap_pending) begin
           start_fail <= 1'b1;
         end else begin
-          capturing  <= 1'b1;
           word_valid <= 1'b1;
         end
       end else if (take_word) begin
         if (in_index != expect_index) begin
-          capturing   <= 1'b0;
           capture_cut <= 1'b1;
         end
         word_valid <= 1'b1;
       end
-      if (capture_end) capturing <= 1'b0;
     end
   end
 
@@ -770,7 +788,8 @@ module mac_calibration (
   // from the unsigned quotients.
   logic        result_valid;
   logic [11:0] b_i, b_q;
-  logic [12:0] b_mag;
+  // At most 2047 + 1024, so 12 bits; the bounds keep a 13th that stays zero.
+  logic [3:0][11:0] b_mag_copy;           // antennas 4c to 4c + 3, for the bound compare
   logic [10:0] b_addr;
 
   logic        clamp_valid;
@@ -797,7 +816,7 @@ module mac_calibration (
     result_valid <= clamp_valid && capturing && !rst && !fault && !capture_cut;
     b_i    <= clamp_neg_i ? -12'(clamp_i) : 12'(clamp_i);
     b_q    <= clamp_neg_q ? -12'(clamp_q) : 12'(clamp_q);
-    b_mag  <= 13'(high) + 13'((12'(low) + 12'd1) >> 1);
+    for (int c = 0; c < 4; c++) b_mag_copy[c] <= 12'(high) + ((12'(low) + 12'd1) >> 1);
     b_addr <= clamp_addr;
   end
 
@@ -835,14 +854,16 @@ module mac_calibration (
     end
   end
 
-  // one comparator an antenna, so no entry is selected before the compare
+  // One comparator an antenna, so no entry is selected before the compare. Each group of
+  // four antennas compares with its own copies of b_mag and capturing.
   always_ff @(posedge clk) begin
     for (int a = 0; a < 16; a++) begin
       logic [12:0] cleared;
       logic        above;
       cleared = (a == 0) ? 13'd512 : 13'd0;
-      above   = bound_clear_copy[a / 4] ? b_mag > cleared : b_mag > bound_shadow[a];
-      if (bound_hit[a] && capturing && above) bound_shadow[a] <= b_mag;
+      above   = bound_clear_copy[a / 4] ? {1'b0, b_mag_copy[a / 4]} > cleared
+                                          : {1'b0, b_mag_copy[a / 4]} > bound_shadow[a];
+      if (bound_hit[a] && capturing_copy[a / 4] && above) bound_shadow[a] <= {1'b0, b_mag_copy[a / 4]};
       else if (bound_clear_copy[a / 4]) bound_shadow[a] <= cleared;
     end
   end

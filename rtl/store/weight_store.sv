@@ -355,9 +355,11 @@ module weight_store (
   end
 
   // BANKS
-  logic [8:0]  rd_row;
-  logic        rd_bank, rd_any;
-  logic [EBRS-1:0] rd_mask;
+  // Each bank and lane (EBR e of bank b is in group 4b + e mod 4) has its own copy of the
+  // read phase and its own read row select, so no register drives all 38 block RAMs.
+  localparam int RD_GROUPS = 8;
+  logic [8:0]  rd_row [RD_GROUPS];
+  logic [2*EBRS-1:0] rd_en;
   logic [2*EBRS*36-1:0] rd_words;
 
   // one more register ahead of the 38 write enables
@@ -380,7 +382,7 @@ module weight_store (
       logic        we, re;
 
       assign we = v3 && bank3 == b[0] && ebr3 == e[4:0];
-      assign re = rd_any && rd_bank == b[0] && rd_mask[e];
+      assign re = rd_en[b*EBRS+e];
 
       always_ff @(posedge qr_clk) begin
         if (we) mem[row3] <= {2'b00, d3};
@@ -388,7 +390,7 @@ module weight_store (
 
       // Unread EBRs give zero, so each lane is a plain OR.
       always_ff @(posedge core_clk) begin
-        if (re) q <= mem[rd_row];
+        if (re) q <= mem[rd_row[4*b + e%4]];
         else q <= '0;
       end
 
@@ -431,24 +433,35 @@ module weight_store (
   // READ SIDE (core_clk)
   // The detector reads in even cycles and the precoder in odd ones, up to four words
   // each time, and each gets them two a cycle, three and four cycles after its read.
+  // The phase has one copy for the readers' slots and one for each group of block RAMs,
+  // all toggling from the same reset.
   logic phase;
+  (* keep *) logic [RD_GROUPS-1:0] phase_copy;
 
   always_ff @(posedge core_clk or posedge core_rst) begin
-    if (core_rst) phase <= 1'b0;
-    else phase <= !phase;
+    if (core_rst) begin
+      phase      <= 1'b0;
+      phase_copy <= '0;
+    end else begin
+      phase      <= !phase;
+      phase_copy <= ~phase_copy;
+    end
   end
 
-  // Each reader plans its next read in the cycle between its own read cycles, so the
-  // EBR enables and rows come straight from registers.
-  logic [EBRS-1:0] plan_mask [2];
-  logic [8:0]      plan_row [2];
-  logic            plan_bank [2];
-  logic            plan_valid [2];
+  // Each reader plans its next read in the cycle between its own read cycles, with one
+  // enable for each block RAM of either bank, so a block RAM's enable is one LUT behind
+  // two registers and its row one LUT behind the readers' row registers.
+  logic [2*EBRS-1:0] plan_en [2];
+  logic [8:0]        plan_row [2];
+  logic              plan_valid [2];
 
-  assign rd_row  = plan_row[phase];
-  assign rd_bank = plan_bank[phase];
-  assign rd_mask = plan_mask[phase];
-  assign rd_any  = plan_valid[phase];
+  for (genvar g = 0; g < RD_GROUPS; g++) begin : g_rd_row
+    assign rd_row[g] = phase_copy[g] ? plan_row[1] : plan_row[0];
+  end
+
+  for (genvar i = 0; i < 2*EBRS; i++) begin : g_rd_en
+    assign rd_en[i] = phase_copy[4*(i/EBRS) + (i%EBRS)%4] ? plan_en[1][i] : plan_en[0][i];
+  end
 
   // START OF A BLOCK
   // Block b starts at word 96b = 19 (5b + b div 19) + b mod 19. Start row and EBR come from
@@ -553,6 +566,7 @@ module weight_store (
     always_ff @(posedge core_clk or posedge core_rst) begin
       if (core_rst) begin
         plan_valid[r] <= 1'b0;
+        plan_en[r]    <= '0;
         plan_take     <= '0;
         plan_last     <= 1'b0;
         plan_wrap     <= 1'b0;
@@ -560,6 +574,14 @@ module weight_store (
         plan_pos      <= '0;
       end else begin
         plan_valid[r] <= busy;
+        for (int e = 0; e < EBRS; e++) begin
+          logic [4:0] step;
+          logic       hit;
+          step = 5'(e) - ebr;
+          hit  = busy && e[4:0] >= ebr && step < 5'd4 && (remain >= 7'd4 || 7'(step) < remain);
+          plan_en[r][e]        <= hit && !bank;
+          plan_en[r][EBRS + e] <= hit && bank;
+        end
         plan_take     <= take;
         plan_last     <= remain <= 7'(limit);
         plan_wrap     <= remain >= 7'(limit) && ebr >= 5'd15;
@@ -568,15 +590,9 @@ module weight_store (
       end
     end
 
-    // read address and EBR enables, used only behind plan_valid
+    // read address, used only behind an enable
     always_ff @(posedge core_clk) begin
-      plan_row[r]  <= row;
-      plan_bank[r] <= bank;
-      for (int e = 0; e < EBRS; e++) begin
-        logic [4:0] step;
-        step = 5'(e) - ebr;
-        plan_mask[r][e] <= e[4:0] >= ebr && step < 5'd4 && (remain >= 7'd4 || 7'(step) < remain);
-      end
+      plan_row[r] <= row;
     end
 
     assign my_slot = plan_valid[r] && phase == r[0];

@@ -201,57 +201,82 @@ module frame_lane #(
   // TX LINK COUNTERS
   // The TX link runs l_tx ahead of air time and is re-phased at every air slot
   // start, so a new l_tx or a realignment takes effect there.
-  logic [15:0] l_tx_limited, expect_cycle;
-  logic [4:0]  expect_slot;
+  logic [15:0] l_tx_limited, expect_cycle_next;
+  logic [4:0]  expect_slot_next;
   logic        tx_wrap, tx_load, tx_jump;
+  logic        l_tx_block_start;            // l_tx_limited[3:0] == 0
+
+  assign expect_cycle_next = l_tx_limited == '0 ? SLOT_LAST : l_tx_limited - 16'd1;
+  assign expect_slot_next  = l_tx_limited == '0 ? air_slot : slot_inc(air_slot);
 
   always_ff @(posedge lane_clk or posedge lane_rst) begin
     if (lane_rst) begin
-      l_tx_limited <= '0;
-      expect_cycle <= SLOT_LAST;
-      expect_slot  <= '0;
+      l_tx_limited     <= '0;
+      l_tx_block_start <= 1'b1;
     end else begin
-      l_tx_limited <= l_tx > SLOT_LAST ? SLOT_LAST : l_tx;
-      expect_cycle <= l_tx_limited == '0 ? SLOT_LAST : l_tx_limited - 16'd1;
-      expect_slot  <= l_tx_limited == '0 ? air_slot : slot_inc(air_slot);
+      l_tx_limited     <= l_tx > SLOT_LAST ? SLOT_LAST : l_tx;
+      l_tx_block_start <= (l_tx > SLOT_LAST ? SLOT_LAST[3:0] : l_tx[3:0]) == 4'd0;
     end
   end
 
+  // tx_jump and the block position of tx_cycle are registered from the next values of
+  // the counters, so tx_first_early is two LUTs behind registers. The expected position
+  // is where the counters stand one air slot start after a load with the l_tx now in
+  // force. tx_on_expect equals tx_cycle == expect_cycle && tx_slot == expect_slot of the
+  // registered expect_cycle_next and expect_slot_next, and tx_block_end equals
+  // tx_cycle[3:0] == 15, in every cycle.
+  logic [15:0] tx_cycle_next;
+  logic [4:0]  tx_slot_next;
+  logic        tx_on_expect, tx_block_end;
+
   assign tx_load = frame_valid && !do_load && air_wrap;
-  assign tx_jump = tx_cycle != expect_cycle || tx_slot != expect_slot;
+  assign tx_jump = !tx_on_expect;
 
   // The TX link registers tx_first_early on entry in place of taking tx_first across the die.
-  assign tx_first_early = tx_load && tx_jump ? l_tx_limited[3:0] == 4'd0
-                                             : tx_wrap || tx_cycle[3:0] == 4'd15;
+  assign tx_first_early = tx_load && tx_jump ? l_tx_block_start : tx_wrap || tx_block_end;
+
+  always_comb begin
+    if (tx_load && tx_jump) begin
+      tx_cycle_next = l_tx_limited;
+      tx_slot_next  = slot_inc(air_slot);
+    end else if (tx_wrap) begin
+      tx_cycle_next = '0;
+      tx_slot_next  = slot_inc(tx_slot);
+    end else begin
+      tx_cycle_next = tx_cycle + 16'd1;
+      tx_slot_next  = tx_slot;
+    end
+  end
 
   always_ff @(posedge lane_clk or posedge lane_rst) begin
     if (lane_rst) begin
-      tx_valid <= 1'b0;
-      tx_slot  <= '0;
-      tx_cycle <= '0;
-      tx_type  <= '0;
-      tx_wrap  <= 1'b0;
-      tx_first <= 1'b0;
-      tx_jumps <= '0;
+      tx_valid     <= 1'b0;
+      tx_slot      <= '0;
+      tx_cycle     <= '0;
+      tx_type      <= '0;
+      tx_wrap      <= 1'b0;
+      tx_first     <= 1'b0;
+      tx_jumps     <= '0;
+      tx_on_expect <= 1'b0;         // tx_cycle 0 against expect_cycle SLOT_LAST
+      tx_block_end <= 1'b0;
     end else begin
       if (!frame_valid || do_load) tx_valid <= 1'b0;
       else if (tx_load) tx_valid <= 1'b1;
 
-      tx_first <= tx_first_early;
+      tx_first     <= tx_first_early;
+      tx_cycle     <= tx_cycle_next;
+      tx_slot      <= tx_slot_next;
+      tx_on_expect <= tx_cycle_next == expect_cycle_next && tx_slot_next == expect_slot_next;
+      tx_block_end <= tx_cycle_next[3:0] == 4'd15;
 
       if (tx_load && tx_jump) begin
-        tx_slot  <= slot_inc(air_slot);
-        tx_cycle <= l_tx_limited;
         tx_type  <= type_of(sched_type, slot_inc(air_slot));
         tx_wrap  <= l_tx_limited == SLOT_LAST;
         tx_jumps <= tx_jumps + 8'd1;
       end else if (tx_wrap) begin
-        tx_cycle <= '0;
-        tx_slot  <= slot_inc(tx_slot);
         tx_type  <= pre_type;
         tx_wrap  <= 1'b0;
       end else begin
-        tx_cycle <= tx_cycle + 16'd1;
         tx_wrap  <= tx_cycle == SLOT_LAST - 16'd1;
       end
     end

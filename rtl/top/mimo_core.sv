@@ -677,6 +677,7 @@ module mimo_core #(
 
   // RADIO TX LINK
   logic        hard_mute;
+  logic [13:0] hard_mute_lanes;
   logic        tx_training, tx_muted;
   logic [15:0] tx_late_words, tx_missing_words, tx_stray_words, tx_fifo_drops;
 
@@ -701,6 +702,7 @@ module mimo_core #(
       .timing_first_early(timing_first_early),
       .next_type      (next_type),
       .hard_mute      (hard_mute),
+      .hard_mute_lanes(hard_mute_lanes),
       .rx_lock        (rx_lock),
       .far_lock_stable(rx_far_lock_stable),
       .lane_d         (tx_d),
@@ -814,6 +816,7 @@ module mimo_core #(
       .soft_mute     (soft_mute),
       .soft_sources  (soft_sources),
       .hard_mute     (hard_mute),
+      .hard_mute_lanes(hard_mute_lanes),
       .host_mute     (host_mute),
       .domain_rst_req(domain_rst_req)
   );

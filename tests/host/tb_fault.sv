@@ -34,6 +34,7 @@ module tb_fault;
   logic       pll_a_lock = 1, pll_b_lock = 1, trig_missing = 0, rx_lock = 1, rx_far_lock = 1;
   logic       force_mute = 0;
   logic       hard_mute, tx_mute, slot_start;
+  logic [13:0] hard_mute_lanes;
   logic [79:0] clock_count;
   logic [13:0] fault_live;
 
@@ -43,8 +44,16 @@ module tb_fault;
 
   fault_monitor u_monitor (
       .clk(sys_clk), .rst(sys_rst), .clock_toggle(toggles), .pll_a_lock, .pll_b_lock,
-      .trig_missing, .rx_lock, .rx_far_lock, .force_mute, .clock_count, .fault_live, .hard_mute
+      .trig_missing, .rx_lock, .rx_far_lock, .force_mute, .clock_count, .fault_live, .hard_mute,
+      .hard_mute_lanes
   );
+
+  // Every lane copy of the hard mute must equal it at every sys_clk edge and in reset.
+  int lane_copy_mismatches = 0;
+  always @(posedge sys_clk or posedge sys_rst) begin
+    #1;
+    if (hard_mute_lanes != {14{hard_mute}}) lane_copy_mismatches++;
+  end
 
   // TX LINK MUTE MODEL
   // The TX link clears its payload asynchronously on hard_mute and lifts the mute at a
@@ -153,6 +162,8 @@ module tb_fault;
     wait_unmuted("force cleared");
 
     check(bad_releases == 0, $sformatf("every release on a slot start (%0d not)", bad_releases));
+    check(lane_copy_mismatches == 0,
+          $sformatf("lane copies of the hard mute equal it (%0d edges not)", lane_copy_mismatches));
     $display("%0d passed, %0d failed", passed, failed);
     $fflush();
     exit(failed == 0 ? 0 : 1);

@@ -160,7 +160,7 @@ module tb_links;
       .lane_clk(lane_clk), .lane_rst(lane_rst), .timing_valid(tx_valid_t), .timing_slot(tx_slot_t),
       .timing_cycle(tx_cycle), .timing_type(tx_type_t), .timing_first_early(tx_first_early),
       .next_type(SCHEDULE[2 * (tx_slot_t == 5'd19 ? 0 : int'(tx_slot_t) + 1) +: 2]),
-      .hard_mute(1'b0), .rx_lock(rx_lock), .far_lock_stable(far_lock_stable),
+      .hard_mute(1'b0), .hard_mute_lanes(14'd0), .rx_lock(rx_lock), .far_lock_stable(far_lock_stable),
       .lane_d(tx_d), .training(tx_training), .muted(tx_muted),
       .late_words(tx_late), .missing_words(tx_missing), .stray_words(tx_stray)
   );
