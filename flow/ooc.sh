@@ -7,7 +7,7 @@ mkdir -p "$out"
 
 # Register copies are split and kept as in the card's synthesis (flow/synth_top.sh).
 yosys -l "$out/synth.log" -q -p "read_slang -D SYNTHESIS $*; \
-  splitcells w:*_copy %ci1 c:* %i; setattr -set keep 1 w:*_copy %ci1 c:* %i; \
+  simplemap w:*_copy %ci1 c:* %i; setattr -set keep 1 w:*_copy %ci1 c:* %i; \
   synth_ecp5 -nowidelut -top $top -json $out/$top.json; tee -o $out/stat.txt stat"
 
 nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static \

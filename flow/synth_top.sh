@@ -13,11 +13,13 @@ if [ $# -lt 2 ]; then
   cells=$(yosys-config --datdir)/ecp5/cells_bb.v
   test -f "$cells"
 
-  # Registered copies of one signal (named *_copy) are split to single bits and marked
-  # keep, or Yosys merges them back into one flip-flop.
+  # Registered copies of one signal (named *_copy) are mapped to single-bit flip-flops
+  # and marked keep, or Yosys merges them back into one flip-flop. simplemap splits every
+  # bit, also of a vector that leaves its module whole, where splitcells splits only
+  # bits that feed different cells.
   yosys -q -l "$out/synth.log" -p "
     read_slang -D SYNTHESIS --empty-blackboxes -v $cells -f rtl/files.f --top mimo_top
-    splitcells w:*_copy %ci1 c:* %i
+    simplemap w:*_copy %ci1 c:* %i
     setattr -set keep 1 w:*_copy %ci1 c:* %i
     synth_ecp5 -nowidelut -top mimo_top -json $json
     tee -q -o $out/stat.txt stat

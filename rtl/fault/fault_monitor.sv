@@ -22,7 +22,7 @@ module fault_monitor #(
     output logic [10*CLOCKS-1:0]  clock_count,    // toggles in the last window
     output logic [CLOCKS+5:0]     fault_live,
     output logic                  hard_mute,
-    output logic [MUTE_COPIES-1:0] hard_mute_lanes  // copies of hard_mute, one a TX lane
+    output logic [MUTE_COPIES-1:0] hard_mute_lanes  // hard_mute a cycle later, one a TX lane
 );
 
   localparam int WINDOW_BITS = $clog2(WINDOW);
@@ -92,18 +92,16 @@ module fault_monitor #(
   assign fault_live = {force_mute, ~level_live_copy, clock_short};
 
   // Each TX lane's payload registers are cleared by a copy of their own, so that no one
-  // register drives the clears of all 14 lanes across the card. The copies hold the
-  // inverted mute, and each has an inverter of its own: Yosys splits a vector of copies
-  // only where its bits feed different cells, and the inverter joins the lane's OR with
-  // its reset in the TX link.
+  // register drives the clears of all 14 lanes across the card. The copies are loaded from
+  // hard_mute, a cycle after it, so that the route from this unit to the TX lanes has no
+  // logic in front of it. The copies hold the inverted mute, whose inverter joins the
+  // lane's OR with its reset in the TX link.
   logic                   mute_next;
   (* keep *) logic [MUTE_COPIES-1:0] unmute_copy;
 
   assign mute_next = force_mute || !(&level_mute_copy) || |clock_short;
 
-  for (genvar i = 0; i < MUTE_COPIES; i++) begin : g_mute_lane
-    assign hard_mute_lanes[i] = !unmute_copy[i];
-  end
+  assign hard_mute_lanes = ~unmute_copy;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) hard_mute <= 1'b1;
@@ -112,7 +110,7 @@ module fault_monitor #(
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) unmute_copy <= '0;
-    else unmute_copy <= {MUTE_COPIES{!mute_next}};
+    else unmute_copy <= {MUTE_COPIES{!hard_mute}};
   end
 
 endmodule

@@ -71,13 +71,13 @@ module dn_rx_release #(
 
   // SLOT START
   // The slot start comes one cycle ahead from the frame timing and is registered here, so
-  // the release's counters and state are enabled from a local flip-flop. pre_slot_start_q
+  // the release's counters and state are enabled from a local flip-flop. pre_slot_start_copy
   // is high in the same cycle as the frame timing's pre_slot_start.
-  logic pre_slot_start_q;
+  logic pre_slot_start_copy;
 
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) pre_slot_start_q <= 1'b0;
-    else pre_slot_start_q <= pre_slot_start_early;
+    if (rst) pre_slot_start_copy <= 1'b0;
+    else pre_slot_start_copy <= pre_slot_start_early;
   end
 
   // SLOT CLAIM
@@ -117,9 +117,9 @@ module dn_rx_release #(
   /* verilator lint_off SYNCASYNCNET */
   always @(posedge clk) begin
     pre_slot_q2 <= pre_slot_q;
-    if (!rst && pre_slot_start_q && pre_slot != pre_slot_q)
+    if (!rst && pre_slot_start_copy && pre_slot != pre_slot_q)
       $fatal(1, "dn_rx_release: pre_slot changed in the cycle before the slot start");
-    if (!rst && pre_slot_start_q && pre_slot_q != pre_slot_q2)
+    if (!rst && pre_slot_start_copy && pre_slot_q != pre_slot_q2)
       $fatal(1, "dn_rx_release: pre_slot changed two cycles before the slot start");
   end
   /* verilator lint_on SYNCASYNCNET */
@@ -133,8 +133,8 @@ module dn_rx_release #(
   logic head_window_next, claimed_next, claimed_window_next, advance, window_ours;
 
   assign head_window_next    = fifo_valid ? fifo_data[64] : head_window;
-  assign claimed_next        = pre_slot_start_q ? match0 || match1 : claimed;
-  assign claimed_window_next = pre_slot_start_q ? match1 && !match0 : claimed_window;
+  assign claimed_next        = pre_slot_start_copy ? match0 || match1 : claimed;
+  assign claimed_window_next = pre_slot_start_copy ? match1 && !match0 : claimed_window;
   assign advance             = active && tick;
 
   always_ff @(posedge clk or posedge rst) begin
@@ -190,7 +190,7 @@ module dn_rx_release #(
       if (head_ours) flushing <= 1'b0;
       if (head_late && late_vectors != 16'hFFFF) late_vectors <= late_vectors + 16'd1;
 
-      if (pre_slot_start_q) begin
+      if (pre_slot_start_copy) begin
         active      <= downlink_q;
         next_vector <= '0;
         credit      <= '0;

@@ -17,6 +17,7 @@ module tx_link #(
     // FRAME TIMING ON LANE_CLK
     input  logic         lane_clk,
     input  logic         lane_rst,
+    input  logic [3:0]   lane_rst_groups,   // copies of lane_rst for lanes 0-3, 4-7, 8-10, 11-13
     input  logic         timing_valid,
     input  logic [4:0]   timing_slot,
     input  logic [15:0]  timing_cycle,
@@ -25,8 +26,7 @@ module tx_link #(
     input  logic [1:0]   next_type,         // type of the following slot
 
     // LINK STATE
-    input  logic         hard_mute,         // asynchronous, from sys_clk
-    input  logic [13:0]  hard_mute_lanes,   // copies of hard_mute, one a lane
+    input  logic [13:0]  hard_mute_lanes,   // asynchronous, copies of the hard mute from sys_clk, one a lane
     input  logic         rx_lock,           // rx_sclk levels
     input  logic         far_lock_stable,
 
@@ -609,8 +609,9 @@ module tx_link #(
   // LINK STATE
   logic mute_sync, rx_lock_sync, far_lock_sync, mute_hold, cal_sync;
 
+  // The mute is taken from lane 0's copy, so it changes with the payload clears.
   sync_bit #(.RESET_VALUE(1'b1)) u_mute (
-      .clk(lane_clk), .rst(lane_rst), .d(hard_mute), .q(mute_sync)
+      .clk(lane_clk), .rst(lane_rst), .d(hard_mute_lanes[0]), .q(mute_sync)
   );
   // The card places the lock synchronizers beside the receive link, far from lane_rst, so
   // they have no reset. Their outputs read low until the second edge after lane_rst, as a
@@ -704,10 +705,13 @@ module tx_link #(
   // mute_sync keeps every load at zero for two more edges, so D equals the reset
   // value when the reset lets go.
   logic [LANES-1:0] payload_clear;
+  logic [LANES-1:0] lane_rst_lane;         // lane_rst from the lane's group copy
   logic [59:0]      lane_payload [LANES];
   logic [LANES-1:0] load_lane;
 
-  assign payload_clear = hard_mute_lanes | {LANES{lane_rst}};
+  assign lane_rst_lane = {{3{lane_rst_groups[3]}}, {3{lane_rst_groups[2]}},
+                          {4{lane_rst_groups[1]}}, {4{lane_rst_groups[0]}}};
+  assign payload_clear = hard_mute_lanes | lane_rst_lane;
   assign load_lane     = {{3{load_lanes3_copy}}, {3{load_lanes2_copy}},
                           {4{load_lanes1_copy}}, {4{load_lanes0_copy}}};
 
@@ -729,16 +733,17 @@ module tx_link #(
   // LANE OUTPUT
   // The header leaves in the cycle after the load and payload nibble j in the
   // cycle after that plus j, so a block reaches lane_d two cycles after timing.
-  always_ff @(posedge lane_clk or posedge lane_rst) begin
-    if (lane_rst) begin
-      lane_d <= '0;
-    end else begin
-      for (int l = 0; l < LANES; l++) begin
-        if (cycle == 4'd1) lane_d[4*l +: 4] <= {2'b10, header[2*l +: 2]};
-        else if (training) lane_d[4*l +: 4] <= 4'hC;
-        else lane_d[4*l +: 4] <= lane_payload[l][59:56];
-      end
+  for (genvar l = 0; l < LANES; l++) begin : g_lane_out
+    logic [3:0] nibble;
+
+    always_ff @(posedge lane_clk or posedge lane_rst_lane[l]) begin
+      if (lane_rst_lane[l]) nibble <= '0;
+      else if (cycle == 4'd1) nibble <= {2'b10, header[2*l +: 2]};
+      else if (training) nibble <= 4'hC;
+      else nibble <= lane_payload[l][59:56];
     end
+
+    assign lane_d[4*l +: 4] = nibble;
   end
 
 endmodule

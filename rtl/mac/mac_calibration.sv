@@ -67,8 +67,7 @@ module mac_calibration (
   logic        capture_ok, capture_end;
   logic        capture_start_pulse;
   logic        capturing;
-  logic        capturing_next;
-  logic [3:0]  capturing_copy;            // antennas 4c to 4c + 3, for the bound compare
+  logic        capturing_next;            // capturing in the next cycle
   logic [4:0]  capture_slot;              // slot of the running capture
   logic        capture_cut;               // the running capture was cut by a gap
 
@@ -246,7 +245,7 @@ module mac_calibration (
   assign take_word = !start_now && own && capturing && symbol <= 3'd5;
 
   // capture control
-  // The capture state is decided once and loaded into capturing and its four copies.
+  // The next capture state is also taken into the bound hits below.
   always_comb begin
     capturing_next = capturing;
     if (rst || fault) begin
@@ -263,8 +262,7 @@ module mac_calibration (
   end
 
   always_ff @(posedge clk) begin
-    capturing      <= capturing_next;
-    capturing_copy <= {4{capturing_next}};
+    capturing <= capturing_next;
   end
 
   always_ff @(posedge clk) begin
@@ -843,8 +841,10 @@ module mac_calibration (
   always_ff @(posedge clk) begin
     bound_clear_copy <= {4{start_first}};
     for (int a = 0; a < 16; a++) begin
-      bound_hit[a] <= clamp_valid && capturing && !rst && !fault && !capture_cut && !moved
-                   && clamp_addr[3:0] == 4'(a);
+      // capturing_next stands for capturing in the cycle of the hit, where the update
+      // took it, so a capture that ends in that cycle still drops the result
+      bound_hit[a] <= clamp_valid && capturing && capturing_next && !rst && !fault && !capture_cut
+                   && !moved && clamp_addr[3:0] == 4'(a);
     end
   end
 
@@ -855,7 +855,7 @@ module mac_calibration (
   end
 
   // One comparator an antenna, so no entry is selected before the compare. Each group of
-  // four antennas compares with its own copies of b_mag and capturing.
+  // four antennas compares with its own copy of b_mag.
   always_ff @(posedge clk) begin
     for (int a = 0; a < 16; a++) begin
       logic [12:0] cleared;
@@ -863,7 +863,7 @@ module mac_calibration (
       cleared = (a == 0) ? 13'd512 : 13'd0;
       above   = bound_clear_copy[a / 4] ? {1'b0, b_mag_copy[a / 4]} > cleared
                                           : {1'b0, b_mag_copy[a / 4]} > bound_shadow[a];
-      if (bound_hit[a] && capturing_copy[a / 4] && above) bound_shadow[a] <= {1'b0, b_mag_copy[a / 4]};
+      if (bound_hit[a] && above) bound_shadow[a] <= {1'b0, b_mag_copy[a / 4]};
       else if (bound_clear_copy[a / 4]) bound_shadow[a] <= cleared;
     end
   end

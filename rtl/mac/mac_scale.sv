@@ -3,7 +3,7 @@ module mac_scale (
   input  logic          clk,
   input  logic          rst,
 
-  input  logic          start,            // pulse, bounds stable from here to done
+  input  logic          start,            // pulse, bounds stable from here to done, taken a cycle later
   input  logic          bound_valid,      // weight_bound belongs to a newly frozen set
   input  logic [511:0]  weight_bound,     // S_a, antenna a in bits 32a+31:32a, unsigned
   input  logic [191:0]  coef_bound,       // B_a, antenna a in bits 12a+11:12a, unsigned
@@ -24,7 +24,8 @@ module mac_scale (
   logic signed [35:0] mul_p;
   logic               mul_valid, mul_half, prod_valid, prod_half;
   logic [27:0]        low_part;
-  logic [43:0]        product, peak;
+  logic [43:0]        product, peak, candidate;
+  logic               above_peak;         // candidate is a product above the peak
   logic               product_valid;
 
   // OPERAND ROTATION
@@ -38,6 +39,26 @@ module mac_scale (
   (* keep *) logic [7:0] bound_turn_copy;  // multiplier steps, one copy per 64 bits
   (* keep *) logic [2:0] coef_turn_copy;   // second step of each antenna
 
+  // START ON ENTRY
+  // start and bound_valid are registered as they enter, with one copy of each load for
+  // every 64 bits of the bounds, so neither input net reaches the 704 bound registers.
+  // The unit runs from start_seen, one cycle after start, while the bounds still hold.
+  logic       start_seen;
+  (* keep *) logic [7:0] bound_load_copy;  // start && bound_valid, one copy per 64 bits
+  (* keep *) logic [2:0] coef_load_copy;   // start, one copy per 64 bits
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      start_seen      <= 1'b0;
+      bound_load_copy <= '0;
+      coef_load_copy  <= '0;
+    end else begin
+      start_seen      <= start;
+      bound_load_copy <= {8{start && bound_valid}};
+      coef_load_copy  <= {3{start}};
+    end
+  end
+
   assign bound_turned = {held_bound[15:0], held_bound[511:16]};
   assign coef_turned  = {held_coef[11:0], held_coef[191:12]};
 
@@ -46,28 +67,23 @@ module mac_scale (
       bound_turn_copy <= '0;
       coef_turn_copy  <= '0;
     end else begin
-      bound_turn_copy <= {8{(state == IDLE && start) || (state == MULTIPLY && step < 6'd31)}};
+      bound_turn_copy <= {8{(state == IDLE && start_seen) || (state == MULTIPLY && step < 6'd31)}};
       coef_turn_copy  <= {3{state == MULTIPLY && step < 6'd31 && !half}};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      held_bound <= '0;
-    end else if (start && bound_valid) begin
-      held_bound <= weight_bound;
-    end else begin
-      for (int g = 0; g < 8; g++)
-        if (bound_turn_copy[g]) held_bound[64*g +: 64] <= bound_turned[64*g +: 64];
+    for (int g = 0; g < 8; g++) begin
+      if (rst) held_bound[64*g +: 64] <= '0;
+      else if (bound_load_copy[g]) held_bound[64*g +: 64] <= weight_bound[64*g +: 64];
+      else if (bound_turn_copy[g]) held_bound[64*g +: 64] <= bound_turned[64*g +: 64];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (start) begin
-      held_coef <= coef_bound;
-    end else begin
-      for (int g = 0; g < 3; g++)
-        if (coef_turn_copy[g]) held_coef[64*g +: 64] <= coef_turned[64*g +: 64];
+    for (int g = 0; g < 3; g++) begin
+      if (coef_load_copy[g]) held_coef[64*g +: 64] <= coef_bound[64*g +: 64];
+      else if (coef_turn_copy[g]) held_coef[64*g +: 64] <= coef_turned[64*g +: 64];
     end
   end
 
@@ -87,6 +103,8 @@ module mac_scale (
   logic [49:0] divisor;
   logic [5:0]  leading;
   logic [50:0] remainder;
+  logic [51:0] trial;                       // (remainder << 1) - divisor, sign on top
+  logic        div_phase;
   logic [17:0] quotient;
   logic [4:0]  bit_count;
 
@@ -97,16 +115,18 @@ module mac_scale (
       mantissa  <= '0;
       exponent  <= '0;
       mul_valid <= 1'b0;
+      above_peak <= 1'b0;
     end else begin
       done          <= 1'b0;
       mul_valid     <= 1'b0;
       product_valid <= 1'b0;
       case (state)
-        IDLE: if (start) begin
+        IDLE: if (start_seen) begin
           state <= MULTIPLY;
           step  <= '0;
           half  <= 1'b0;
           peak  <= '0;
+          above_peak <= 1'b0;
         end
 
         MULTIPLY: begin
@@ -116,7 +136,9 @@ module mac_scale (
             half      <= !half;
           end
           step <= step + 6'd1;
-          // The sum and the compare take a cycle each. The last compare ends at step 34.
+          // The sum, the compare and the update of the peak take a cycle each, and products
+          // come every second cycle, so a compare always sees the peak of the products
+          // before it. The last update ends at step 35.
           if (prod_valid) begin
             if (!prod_half) begin
               low_part <= 28'(mul_p);
@@ -125,8 +147,10 @@ module mac_scale (
               product_valid <= 1'b1;
             end
           end
-          if (product_valid && product > peak) peak <= product;
-          if (step == 6'd35) begin
+          above_peak <= product_valid && product > peak;
+          candidate  <= product;
+          if (above_peak) peak <= candidate;
+          if (step == 6'd36) begin
             // divisor 22 P, normalized below
             divisor <= (50'(peak) << 4) + (50'(peak) << 2) + (50'(peak) << 1);
             leading <= '0;
@@ -140,6 +164,7 @@ module mac_scale (
             remainder <= 51'(2047) << 38;
             quotient  <= '0;
             bit_count <= '0;
+            div_phase <= 1'b0;
             state     <= DIVIDE;
           end else begin
             divisor <= divisor << 1;
@@ -148,18 +173,22 @@ module mac_scale (
         end
 
         DIVIDE: begin
-          // restoring division, Q = floor(2047 2^56 / divisor) over 18 quotient bits
-          logic [50:0] shifted;
-          shifted = remainder << 1;
-          if (shifted >= 51'(divisor)) begin
-            remainder <= shifted - 51'(divisor);
-            quotient  <= {quotient[16:0], 1'b1};
+          // restoring division, Q = floor(2047 2^56 / divisor) over 18 quotient bits, two
+          // cycles a bit: the trial difference is registered, then chosen by its sign
+          div_phase <= !div_phase;
+          if (!div_phase) begin
+            trial <= {1'b0, remainder << 1} - 52'(divisor);
           end else begin
-            remainder <= shifted;
-            quotient  <= {quotient[16:0], 1'b0};
+            if (!trial[51]) begin
+              remainder <= trial[50:0];
+              quotient  <= {quotient[16:0], 1'b1};
+            end else begin
+              remainder <= remainder << 1;
+              quotient  <= {quotient[16:0], 1'b0};
+            end
+            bit_count <= bit_count + 5'd1;
+            if (bit_count == 5'd17) state <= FINISH;
           end
-          bit_count <= bit_count + 5'd1;
-          if (bit_count == 5'd17) state <= FINISH;
         end
 
         FINISH: begin

@@ -777,10 +777,12 @@ module weight_store (
     end
   end
 
-  // No reset on the bounds, which count only with pre_next_set_valid. A freeze during a
-  // copy lets the copy write one more antenna before it starts again, also while invalid.
+  // No reset on the bounds, which count only with pre_next_set_valid. The copy shifts each
+  // antenna's bound in at the top, so the table output reaches one 32-bit register and the
+  // sixteenth shift leaves antenna a in bits 32a+31:32a. A freeze during a copy lets the
+  // copy shift once more before it starts again, and the next sixteen shifts fill the set.
   always_ff @(posedge core_clk) begin
-    if (copy_active) pre_next_bound[32*copy_antenna +: 32] <= bound_table[{frozen_bank, copy_antenna}];
+    if (copy_active) pre_next_bound <= {bound_table[{frozen_bank, copy_antenna}], pre_next_bound[511:32]};
   end
 
   assign pre_next_set_valid = copied && !freeze_seen && frozen_valid;

@@ -7,6 +7,7 @@ module mimo_core #(
     input  logic         ref_rst,
     input  logic         lane_clk,
     input  logic         lane_rst,
+    input  logic [3:0]   lane_rst_tx,       // copies of lane_rst for the TX link's lane groups
     input  logic         core_clk,
     input  logic         core_rst,
     input  logic         qr_clk,
@@ -82,9 +83,19 @@ module mimo_core #(
   logic [1:0]  timing_type, next_type;
   logic        trig_synced, trig_missing_seen, event_overrun;
   logic [7:0]  trig_resyncs, trig_misses, realigns, tx_jumps;
-  logic        pre_freeze, pre_slot_start, pre_slot_start_early;
+  logic        pre_freeze, pre_slot_start_early;
   logic [4:0]  pre_slot;
   logic [1:0]  pre_type;
+
+  // The handoff, precoder, calibration and correction take copies of pre_slot_start,
+  // registered from the same one-cycle-ahead pulse with the same reset, so each is high
+  // in the same cycle as pre_slot_start and the placer can put each beside its unit.
+  (* keep *) logic [3:0] pre_slot_start_copy;
+
+  always_ff @(posedge core_clk or posedge core_rst) begin
+    if (core_rst) pre_slot_start_copy <= '0;
+    else pre_slot_start_copy <= {4{pre_slot_start_early}};
+  end
 
   frame_timing #(
       .SLOTS(SLOTS)
@@ -124,7 +135,7 @@ module mimo_core #(
       .core_rst         (core_rst),
       .sched_type       (sched_type),
       .pre_freeze       (pre_freeze),
-      .pre_slot_start   (pre_slot_start),
+      .pre_slot_start   (),                 // taken as the copies above
       .pre_slot_start_early(pre_slot_start_early),
       .pre_slot         (pre_slot),
       .pre_type         (pre_type)
@@ -312,7 +323,7 @@ module mimo_core #(
       .est_drop         (est_drop),
       .wset_invalidate  (wset_invalidate),
       .det_slot_start   (det_slot_start),
-      .pre_slot_start   (pre_slot_start),
+      .pre_slot_start   (pre_slot_start_copy[0]),
       .pre_freeze       (pre_freeze),
       .det_load_busy    (det_load_busy),
       .det_load_bank    (det_load_bank),
@@ -524,7 +535,7 @@ module mimo_core #(
       .qam_zero      (qam_zero),
       .qam_vec       (qam_vec),
       .qam_slot      (qam_slot),
-      .pre_slot_start(pre_slot_start),
+      .pre_slot_start(pre_slot_start_copy[1]),
       .pre_slot      (pre_slot),
       .pre_type      (pre_type),
       .pre_set_valid (pre_set_valid),
@@ -584,7 +595,7 @@ module mimo_core #(
       .smp_index      (smp_index),
       .smp_slot       (smp_slot),
       .pre_freeze     (pre_freeze),
-      .pre_slot_start (pre_slot_start),
+      .pre_slot_start (pre_slot_start_copy[2]),
       .pre_slot       (pre_slot),
       .pre_type       (pre_type),
       .rf_relock      (rf_relock),
@@ -654,7 +665,7 @@ module mimo_core #(
       .sum_block     (sum_block),
       .sum_exp       (sum_exp),
       .sum_zero      (sum_zero),
-      .pre_slot_start(pre_slot_start),
+      .pre_slot_start(pre_slot_start_copy[3]),
       .pre_slot      (pre_slot),
       .pre_type      (pre_type),
       .freeze_cal    (freeze_cal),
@@ -695,13 +706,13 @@ module mimo_core #(
       .fifo_drops     (tx_fifo_drops),
       .lane_clk       (lane_clk),
       .lane_rst       (lane_rst),
+      .lane_rst_groups(lane_rst_tx),
       .timing_valid   (timing_valid),
       .timing_slot    (timing_slot),
       .timing_cycle   (timing_cycle),
       .timing_type    (timing_type),
       .timing_first_early(timing_first_early),
       .next_type      (next_type),
-      .hard_mute      (hard_mute),
       .hard_mute_lanes(hard_mute_lanes),
       .rx_lock        (rx_lock),
       .far_lock_stable(rx_far_lock_stable),

@@ -1,23 +1,36 @@
-// Reset synchronizer: asserts at once, releases on the clock.
+// Reset synchronizer: asserts at once, releases on the clock. With COPIES above one the
+// last stage is built that many times, so that the reset reaches distant registers from
+// flip-flops of its own; every copy asserts and releases in the same cycle as rst[0].
 module reset_sync #(
-    parameter int STAGES = 3
+    parameter int STAGES = 3,
+    parameter int COPIES = 1
 ) (
-    input  logic clk,
-    input  logic arst,   // active high, any clock
-    output logic rst
+    input  logic              clk,
+    input  logic              arst,   // active high, any clock
+    output logic [COPIES-1:0] rst
 );
 
   // The chain powers up asserted, so a domain whose clock is not running yet
   // still starts in reset.
   /* verilator lint_off PROCASSINIT */
-  (* async_reg = "true" *) logic [STAGES-1:0] chain = '1;
+  (* async_reg = "true" *) logic [STAGES-2:0] chain = '1;
+  // Some domains take their reset both as an asynchronous clear and into synchronous
+  // copies (see the top level), so the last stage is flopped both ways.
+  /* verilator lint_off SYNCASYNCNET */
+  (* keep *) logic [COPIES-1:0] last_copy = '1;
+  /* verilator lint_on SYNCASYNCNET */
   /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge clk or posedge arst) begin
-    if (arst) chain <= '1;
-    else chain <= {chain[STAGES-2:0], 1'b0};
+    if (arst) begin
+      chain     <= '1;
+      last_copy <= '1;
+    end else begin
+      chain     <= {chain[STAGES-3:0], 1'b0};
+      last_copy <= {COPIES{chain[STAGES-2]}};
+    end
   end
 
-  assign rst = chain[STAGES-1];
+  assign rst = last_copy;
 
 endmodule

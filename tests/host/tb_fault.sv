@@ -48,11 +48,14 @@ module tb_fault;
       .hard_mute_lanes
   );
 
-  // Every lane copy of the hard mute must equal it at every sys_clk edge and in reset.
+  // Every lane copy of the hard mute must equal it one sys_clk cycle later, and be set
+  // in reset.
   int lane_copy_mismatches = 0;
+  logic hard_mute_last = 1'b1;
   always @(posedge sys_clk or posedge sys_rst) begin
     #1;
-    if (hard_mute_lanes != {14{hard_mute}}) lane_copy_mismatches++;
+    if (sys_rst ? hard_mute_lanes != '1 : hard_mute_lanes != {14{hard_mute_last}}) lane_copy_mismatches++;
+    hard_mute_last = hard_mute;
   end
 
   // TX LINK MUTE MODEL
@@ -163,7 +166,7 @@ module tb_fault;
 
     check(bad_releases == 0, $sformatf("every release on a slot start (%0d not)", bad_releases));
     check(lane_copy_mismatches == 0,
-          $sformatf("lane copies of the hard mute equal it (%0d edges not)", lane_copy_mismatches));
+          $sformatf("lane copies of the hard mute follow it a cycle later (%0d edges not)", lane_copy_mismatches));
     $display("%0d passed, %0d failed", passed, failed);
     $fflush();
     exit(failed == 0 ? 0 : 1);
