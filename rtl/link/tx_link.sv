@@ -17,7 +17,7 @@ module tx_link #(
     // FRAME TIMING ON LANE_CLK
     input  logic         lane_clk,
     input  logic         lane_rst,
-    input  logic [3:0]   lane_rst_groups,   // copies of lane_rst for lanes 0-3, 4-7, 8-10, 11-13
+    input  logic [13:0]  lane_rst_lanes,    // copies of lane_rst, one a lane
     input  logic         timing_valid,
     input  logic [4:0]   timing_slot,
     input  logic [15:0]  timing_cycle,
@@ -705,12 +705,11 @@ module tx_link #(
   // mute_sync keeps every load at zero for two more edges, so D equals the reset
   // value when the reset lets go.
   logic [LANES-1:0] payload_clear;
-  logic [LANES-1:0] lane_rst_lane;         // lane_rst from the lane's group copy
+  logic [LANES-1:0] lane_rst_lane;         // lane_rst from the lane's own copy
   logic [59:0]      lane_payload [LANES];
   logic [LANES-1:0] load_lane;
 
-  assign lane_rst_lane = {{3{lane_rst_groups[3]}}, {3{lane_rst_groups[2]}},
-                          {4{lane_rst_groups[1]}}, {4{lane_rst_groups[0]}}};
+  assign lane_rst_lane = lane_rst_lanes;
   assign payload_clear = hard_mute_lanes | lane_rst_lane;
   assign load_lane     = {{3{load_lanes3_copy}}, {3{load_lanes2_copy}},
                           {4{load_lanes1_copy}}, {4{load_lanes0_copy}}};

@@ -18,7 +18,7 @@ module tb_io_ring;
   logic rx_eclk, rx_sclk, dn_eclk, dn_sclk, eth_rx_clk, sys_clk;
   logic pll_a_lock, pll_b_lock;
   logic ref_rst, lane_rst, core_rst, qr_rst, rx_rst, dn_rst, eth_rx_rst, sys_rst;
-  logic [3:0] lane_rst_tx;
+  logic [13:0] lane_rst_tx;
   logic tx_gear_rst, rx_gear_rst, dn_gear_rst;
   logic [6:0] domain_rst_req = '0;
   logic forwarded_clk, wire_data;
@@ -37,7 +37,7 @@ module tb_io_ring;
   always @(posedge lane_clk or lane_rst or lane_rst_tx) begin
     #0.1;
     lane_copy_samples++;
-    if (lane_rst_tx != {4{lane_rst}}) lane_copy_mismatches++;
+    if (lane_rst_tx != {14{lane_rst}}) lane_copy_mismatches++;
   end
 
   // LOOPBACK LANE

@@ -225,9 +225,17 @@ module frame_lane #(
   // force. tx_on_expect equals tx_cycle == expect_cycle && tx_slot == expect_slot of the
   // registered expect_cycle_next and expect_slot_next, and tx_block_end equals
   // tx_cycle[3:0] == 15, in every cycle.
-  logic [15:0] tx_cycle_next;
+  logic [15:0] tx_cycle_next, tx_cycle_step;
   logic [4:0]  tx_slot_next;
   logic        tx_on_expect, tx_block_end;
+  logic        on_jump, on_wrap, on_step;   // tx_on_expect after each branch of the counters
+
+  // Each branch's match is formed from data registers alone, and the branch conditions
+  // choose among them last, so the load and wrap terms stay two LUTs from the register.
+  assign tx_cycle_step = tx_cycle + 16'd1;
+  assign on_jump = l_tx_limited == expect_cycle_next && slot_inc(air_slot) == expect_slot_next;
+  assign on_wrap = expect_cycle_next == '0 && slot_inc(tx_slot) == expect_slot_next;
+  assign on_step = tx_cycle_step == expect_cycle_next && tx_slot == expect_slot_next;
 
   assign tx_load = frame_valid && !do_load && air_wrap;
   assign tx_jump = !tx_on_expect;
@@ -243,7 +251,7 @@ module frame_lane #(
       tx_cycle_next = '0;
       tx_slot_next  = slot_inc(tx_slot);
     end else begin
-      tx_cycle_next = tx_cycle + 16'd1;
+      tx_cycle_next = tx_cycle_step;
       tx_slot_next  = tx_slot;
     end
   end
@@ -266,7 +274,7 @@ module frame_lane #(
       tx_first     <= tx_first_early;
       tx_cycle     <= tx_cycle_next;
       tx_slot      <= tx_slot_next;
-      tx_on_expect <= tx_cycle_next == expect_cycle_next && tx_slot_next == expect_slot_next;
+      tx_on_expect <= tx_load && tx_jump ? on_jump : tx_wrap ? on_wrap : on_step;
       tx_block_end <= tx_cycle_next[3:0] == 4'd15;
 
       if (tx_load && tx_jump) begin

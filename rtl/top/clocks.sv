@@ -28,7 +28,7 @@ module clocks (
     input  logic [6:0] domain_rst_req,   // sys_clk; ref, lane, core, qr, rx, dn, eth_rx
     output logic       ref_rst,
     output logic       lane_rst,
-    output logic [3:0] lane_rst_tx,      // copies of lane_rst for the TX link's lane groups
+    output logic [13:0] lane_rst_tx,     // copies of lane_rst for the TX link's lanes
     output logic       core_rst,
     output logic       qr_rst,
     output logic       lane_config_rst,  // host settings of lane, core and qr
@@ -258,7 +258,7 @@ module clocks (
   reset_sync u_ref_rst (
       .clk(ref_clk), .arst(board_rst || domain_rst_req[0]), .rst(ref_rst)
   );
-  reset_sync #(.COPIES(5)) u_lane_rst (
+  reset_sync #(.COPIES(15)) u_lane_rst (
       .clk(lane_clk), .arst(board_rst || domain_rst_req[1] || !tx_ready), .rst({lane_rst_tx, lane_rst})
   );
   reset_sync u_core_rst (

@@ -7,7 +7,7 @@ module mimo_core #(
     input  logic         ref_rst,
     input  logic         lane_clk,
     input  logic         lane_rst,
-    input  logic [3:0]   lane_rst_tx,       // copies of lane_rst for the TX link's lane groups
+    input  logic [13:0]  lane_rst_tx,       // copies of lane_rst for the TX link's lanes
     input  logic         core_clk,
     input  logic         core_rst,
     input  logic         qr_clk,
@@ -706,7 +706,7 @@ module mimo_core #(
       .fifo_drops     (tx_fifo_drops),
       .lane_clk       (lane_clk),
       .lane_rst       (lane_rst),
-      .lane_rst_groups(lane_rst_tx),
+      .lane_rst_lanes (lane_rst_tx),
       .timing_valid   (timing_valid),
       .timing_slot    (timing_slot),
       .timing_cycle   (timing_cycle),

@@ -44,7 +44,7 @@ module mimo_top #(
   logic rx_eclk, rx_sclk, dn_eclk, dn_sclk, eth_rx_clk, sys_clk;
   logic pll_a_lock, pll_b_lock;
   logic ref_rst, lane_rst, rx_rst, dn_rst, eth_rx_rst, sys_rst;
-  logic [3:0] lane_rst_tx;
+  logic [13:0] lane_rst_tx;
 
   // The QR engine resets synchronously and the stores asynchronously. qr_rst holds
   // for three qr_clk edges after its sources clear, so both kinds see it. core_rst

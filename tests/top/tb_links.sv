@@ -62,7 +62,7 @@ module tb_links;
   logic ref_clk, tx_eclk, tx_eclk90, lane_clk, core_clk, qr_clk, rx_eclk, rx_sclk, dn_eclk, dn_sclk;
   logic eth_rx_clk, sys_clk, pll_a_lock, pll_b_lock;
   logic ref_rst, lane_rst, core_rst, qr_rst, rx_rst, dn_rst, eth_rx_rst, sys_rst;
-  logic [3:0] lane_rst_tx;
+  logic [13:0] lane_rst_tx;
   logic tx_gear_rst, rx_gear_rst, dn_gear_rst;
 
   clocks u_clocks (
@@ -161,7 +161,7 @@ module tb_links;
       .lane_clk(lane_clk), .lane_rst(lane_rst), .timing_valid(tx_valid_t), .timing_slot(tx_slot_t),
       .timing_cycle(tx_cycle), .timing_type(tx_type_t), .timing_first_early(tx_first_early),
       .next_type(SCHEDULE[2 * (tx_slot_t == 5'd19 ? 0 : int'(tx_slot_t) + 1) +: 2]),
-      .lane_rst_groups(lane_rst_tx), .hard_mute_lanes(14'd0), .rx_lock(rx_lock), .far_lock_stable(far_lock_stable),
+      .lane_rst_lanes(lane_rst_tx), .hard_mute_lanes(14'd0), .rx_lock(rx_lock), .far_lock_stable(far_lock_stable),
       .lane_d(tx_d), .training(tx_training), .muted(tx_muted),
       .late_words(tx_late), .missing_words(tx_missing), .stray_words(tx_stray)
   );
