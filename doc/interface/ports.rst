@@ -56,6 +56,8 @@ Port                Dir  Meaning
 ``pll_b_lock``      out  PLL B locked, asynchronous
 ``*_rst``           out  one reset per domain (``ref_rst``, ``lane_rst``, ``core_rst``, ``qr_rst``,
                          ``rx_rst``, ``dn_rst``, ``eth_rx_rst``, ``sys_rst``), active high
+``lane_rst_tx``     out  14 copies of ``lane_rst`` from flip-flops of their own, one a TX lane,
+                         asserted and released with it
 ``*_config_rst``    out  reset of the host settings of ``lane_clk``, ``core_clk`` and ``qr_clk``
                          (``lane_config_rst``, ``core_config_rst``, ``qr_config_rst``), from the
                          board reset and the domain's ``DOMAIN_RESET`` bit only, active high
@@ -205,6 +207,7 @@ Port                   Width     Dir  Clock       Meaning
 ``soft_mute``          1         in   core_clk    soft mute of ``mute_soft``
 ``soft_sources``       3         in   core_clk    0 coefficients invalid, 1 no weight set, 2 host mute
 ``hard_mute``          1         out  sys_clk     hard mute, a flip-flop, set by ``sys_rst``
+``hard_mute_lanes``    14        out  sys_clk     ``hard_mute`` one cycle later, one flip-flop a TX lane, set by ``sys_rst``
 ``host_mute``          1         out  sys_clk     ``HOST_MUTE`` of ``MUTE_CTRL``
 ``domain_rst_req``     7         out  sys_clk     ``DOMAIN_RESET`` bits 6:0, to the clock module
 =====================  ========  ===  ==========  =========================================================

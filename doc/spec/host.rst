@@ -97,7 +97,7 @@ Every monitored clock drives a free-running 4-bit counter (``clock_toggle``), wh
 
 The hard mute is the OR of the clock shortfalls, PLL A and PLL B lock, trigger missing (a ``ref_clk`` level from the frame timing), RX link lock and far-end lock (``rx_sclk`` levels) and ``FORCE_HARD``, registered once on sys_clk. The level sources pass through two flip-flops and one more register beside the mute and beside the register block. ``hard_mute`` is set by the sys_clk reset.
 
-- Path. ``hard_mute`` is a sys_clk flip-flop. The TX link ORs it with its own reset into the asynchronous reset of its payload flip-flops, as its section specifies, so no lane_clk edge lies on the path, and the payload is zero within the routing delay even with lane_clk stopped.
+- Path. ``hard_mute`` is a sys_clk flip-flop, copied into one more sys_clk flip-flop for each of the 14 TX lanes a cycle later. The TX link ORs each lane's copy with its own reset into the asynchronous reset of that lane's payload flip-flops, as its section specifies, so no lane_clk edge lies on the path, and the payload is zero within one sys_clk cycle and the routing delay even with lane_clk stopped.
 - Bound for a stopped clock. The count of the window in which a clock stops may still pass, so the window after it is the first that fails. The mute is set at most two windows plus three cycles after the clock stops: 32.8 us. The fault testbench stopped each of the eight clocks at three phases of the window and measured at most 20.5 us.
 - Bound for a level source. Four sys_clk cycles (32 ns) after the level changes. Trigger missing rises 2.1 us after the trigger's expected time, so the mute follows within 2.2 us. The testbench measured below 100 ns for a PLL unlock.
 - Both bounds are inside one symbol (71.4 us).

@@ -188,7 +188,7 @@ core_clk    lane_clk    ``freeze_cal`` for the TX header's CAL          ``sync_b
 rx_sclk     lane_clk    ``rx_lock``, ``far_lock_stable``                ``sync_bit``
 dn_sclk     lane_clk    down receiver lock, LOCK from the L2            ``sync_bit``
 async       lane_clk    ``pll_a_lock``                                  ``sync_bit``
-sys_clk     lane_clk    ``hard_mute``                                   asynchronous reset of the
+sys_clk     lane_clk    ``hard_mute`` (its 14 lane copies)              asynchronous reset of the
                                                                         payload registers and ``sync_bit``
 ==========  ==========  ==============================================  ===============================
 

@@ -78,9 +78,9 @@ Mute
 
 Hard mute zeroes the payload registers directly. The path is:
 
-- ``hard_mute`` is the fault monitor's output, a ``sys_clk`` flip-flop, active high. In the link it is ORed with ``lane_rst`` and drives the asynchronous reset of the 840 payload flip-flops (60 a lane). Nothing else lies on the path, so the payload goes to zero within the routing delay, with or without ``lane_clk``.
+- ``hard_mute_lanes`` are 14 ``sys_clk`` flip-flops of the fault monitor, active high, each loaded from ``hard_mute`` one ``sys_clk`` cycle after it. In the link lane l's copy is ORed with lane l's copy of ``lane_rst`` and drives the asynchronous reset of that lane's 60 payload flip-flops; the lane's copy of ``lane_rst`` also clears its four output flip-flops. Nothing else lies on the path, so the payload goes to zero within the routing delay, with or without ``lane_clk``.
 - The header and the training pattern do not pass through these flip-flops, so the headers keep running. The lane output register takes the zero payload on the next edge, and the gearbox holds at most one further cycle, so the pins carry a zero payload within three ``lane_clk`` cycles (24 ns) while the clock runs. If ``lane_clk`` stops, the pins stop too.
-- A synchronized copy of ``hard_mute`` (``sync_bit``, reset value 1) loads every block as zero and sets MUTE. The link lifts mute only at a TX slot start (block 0) once the copy is low, and never while TX timing is invalid.
+- A synchronized copy of lane 0's mute (``sync_bit``, reset value 1) loads every block as zero and sets MUTE. The link lifts mute only at a TX slot start (block 0) once the copy is low, and never while TX timing is invalid.
 - The release of the asynchronous reset is not synchronized. It is safe because the synchronized copy keeps the load data at zero for two more edges, so every payload flip-flop sees D equal to its reset value when the reset lets go.
 
 The fault monitor owns the sources and the one-symbol limit. On this path the delay is a few nanoseconds, which we have not measured in a routed design.
@@ -168,9 +168,10 @@ Signal                  Width  Dir  Clock       Meaning
 ``timing_first_early``  1      in   lane_clk    ``tx_first_early``, first cycle of a block one
                                                 cycle ahead, registered on entry
 ``next_type``           2      in   lane_clk    ``tx_next_type`` of frame timing
-``hard_mute``           1      in   async       from the fault monitor
+``hard_mute_lanes``     14     in   async       the fault monitor's copies of the hard mute, one a lane
 ``rx_lock``             1      in   rx_sclk     RX link locked
 ``far_lock_stable``     1      in   rx_sclk     radio's LOCK seen in 64 consecutive headers
+``lane_rst_lanes``      14     in   lane_clk    copies of ``lane_rst``, one a lane, from the clock module
 ``lane_d``              56     out  lane_clk    lane l in bits 4l+3:4l
 ``training``            1      out  lane_clk    TRAIN of the current block
 ``muted``               1      out  lane_clk    MUTE of the current block
