@@ -19,10 +19,10 @@ Production image of a 16-antenna, six-user TDD massive MIMO baseband card on one
 
 | Command | What it runs | Time |
 |---|---|---|
-| `make test` | lint, model tests, unit benches, top-level benches, whole-design synthesis and packing. This is what `.ci/run` calls, followed by the planted-fault run | about 11 minutes on 15 cores (runs/ci-3) |
+| `make test` | lint, model tests, unit benches, top-level benches, whole-design synthesis and packing. This is what `.ci/run` calls, followed by the planted-fault run | about 11 minutes on 15 cores (runs/ci-5), 19 minutes beside 13 routings (runs/ci-6) |
 | `make model` | the Murphi models of the bank handoff and their planted faults (rumur from apt, C compiled with `-O2 -mcx16`) | about 10 minutes |
 | `make full` | full-size place and route on four seeds with ecppack, the long bench variants and the out-of-context runs | hours |
-| `make top-full` | the full-size run alone: synthesis, then placement (the static placer by default, `PLACER=heap` for HeAP with a timing weight of 100, `PLACER_ARGS` for other options) and its path estimate, timing-driven routing of the written placement with router1 (`ROUTE_TIMING=0` for routing without timing, `PLACED=` to route an earlier placement), clock, hold and crossing checks and ecppack on four seeds side by side (`TOP_SEEDS`) | three to four hours a seed: three static placements routed in 160 to 236 minutes, while no HeAP placement finished routing (runs/full-7) |
+| `make top-full` | the full-size run alone: synthesis, then placement (the static placer by default, `PLACER=heap` for HeAP with a timing weight of 100, `PLACER_ARGS` for other options) and its path estimate, timing-driven routing of the written placement with router1 (`ROUTE_TIMING=0` for routing without timing, `PLACED=` to route an earlier placement), clock, hold and crossing checks and ecppack on four seeds side by side (`TOP_SEEDS`) | three to five hours a seed: static placements that finished routed in 160 to 277 minutes, many seeds do not finish in six hours, and no HeAP placement finished routing (runs/full-7 to runs/full-9) |
 | `nextpnr-ecp5 --85k --package CABGA554 --speed 7 --lpf constraints/mimo.lpf --json PLACED.json --no-pack --no-place --no-route -l DIR/log --run flow/path_estimate.py` | worst paths of each clock, endpoints over the clock by pair of RTL files and the spread of each unit, estimated on a placement before it is routed (doc/clocks.rst) | about a minute |
 | `make coverage`, `make gate-smoke` | line coverage of the whole-card bench, and the smoke bench on the synthesized netlist (both part of `make full`) | 4 and 14 minutes |
 
@@ -30,7 +30,7 @@ Production image of a 16-antenna, six-user TDD massive MIMO baseband card on one
 
 ## Status
 
-Figures below come from the runs named beside them. Each run record names the commit or RTL it ran on. The README was last brought up to date at the commit that added runs/full-8.
+Figures below come from the runs named beside them. Each run record names the commit or RTL it ran on. The README was last brought up to date at the commit that added runs/full-9. CI's RTL is commit 9909d4f (runs/ci-6); none of its placements finished routing, so its full-size figures are open.
 
 | Target | Bar | Best figure | Run | State |
 |---|---|---|---|---|
@@ -44,15 +44,15 @@ Figures below come from the runs named beside them. Each run record names the co
 | Pin and bank plan frozen, I/O ring placed | every port on its pin and standard | routed on seeds 1-4, every clock met | runs/io-ring-1 | met |
 | QR engine out of context | 102 MHz | 99.69 MHz on the committed seed after its reset change (runs/units-ooc-2); 103.39, 95.99 and 98.81 MHz on seeds 1 to 3 before it (runs/qr-ooc-10) | runs/units-ooc-2 | missed by 2.3% on seed 1 |
 | QR engine size | plan 16,000 LUT4, 10 EBR, 40 MULT | 18,120 LUT4 positions, 47 DP16KD, 40 MULT18X18D | runs/units-ooc-2 | over the estimate |
-| core_clk units and QR engine out of context | 123 MHz (core_clk), 102 MHz (qr_clk) | every core_clk unit met on seed 1 by `make units-ooc`: detector 129.55, precoder 132.12, correction 133.98, calibration 144.84, global scale 137.06, estimator 158.25, weight store 129.02/125.72, channel store 131.80, handoff 179.50/261.99, capture 145.24 MHz; QR engine 99.69 MHz | runs/units-ooc-2 | met on seed 1 except the QR engine |
+| core_clk units and QR engine out of context | 123 MHz (core_clk), 102 MHz (qr_clk) | every core_clk unit met on seed 1 by `make units-ooc`: detector 129.55, precoder 132.12, correction 133.98, calibration 144.84, global scale 137.06, estimator 158.25, weight store 129.02/125.72, channel store 131.80, handoff 179.50/261.99, capture 145.24 MHz; QR engine 99.69 MHz | runs/units-ooc-2 | met on seed 1 except the QR engine, on the RTL before commit 432f253; the weight store, calibration and global scale were changed since and not run again alone |
 | Precoder LUT cost | about 9,000 LUT4, part onto multipliers above 10,000 | 9,998 LUT4 with 24 MULT18X18D | runs/units-ooc-2 | over |
-| Link units out of context (lane_clk, rx_sclk, dn_sclk) | 164 MHz | rx_link 172.65 MHz, dn_rx 180.77 MHz; tx_link 157.33 MHz, up_tx 160.98 MHz on seed 1 (runs/units-ooc-2); seeds 1 to 3 before the reset changes in runs/tx-ooc-2 | runs/units-ooc-2 | rx_link and dn_rx met, tx_link and up_tx missed |
+| Link units out of context (lane_clk, rx_sclk, dn_sclk) | 164 MHz | rx_link 172.65 MHz, dn_rx 180.77 MHz; tx_link 157.33 MHz, up_tx 160.98 MHz on seed 1 (runs/units-ooc-2); seeds 1 to 3 before the reset changes in runs/tx-ooc-2 | runs/units-ooc-2 | rx_link and dn_rx met, tx_link and up_tx missed, on the RTL before commit 432f253; the TX link was changed since and not run again alone |
 | Host port out of context (sys_clk) | 167 MHz | 167.20 MHz on seed 1 after the registered write strobes and the third reply-buffer stage | runs/units-ooc-2 | met on seed 1 |
-| Whole card at full size | every clock, hold, four seeds | best routing, runs/full-8 seed 7 on commit d5a4411 (CI's RTL): sys_clk 131.86, qr_clk 86.27, rx_sclk 135.41, dn_sclk 133.44, rgmii_rxc 227.27, ref_clk 151.52 MHz met; core_clk 83.35 against 92.16 and lane_clk 120.89 against 122.88 MHz missed; 0 hold violations; 89 crossings over bound (hard mute into lane_clk clears); bitstream packs. One of eight seeds finished routing. Earlier: runs/full-7 F static seed 2 (1ced747) core_clk 78.50, sys_clk 118.65, lane_clk 125.45 MHz | runs/full-8, runs/full-7 | missed |
+| Whole card at full size | every clock, hold, four seeds | best core_clk routing, runs/full-8 seed 7 on commit d5a4411: sys_clk 131.86, qr_clk 86.27, rx_sclk 135.41, dn_sclk 133.44, rgmii_rxc 227.27, ref_clk 151.52 MHz met; core_clk 83.35 against 92.16 and lane_clk 120.89 against 122.88 MHz missed; 0 hold violations; 89 crossings over bound. runs/full-9 K seed 4 on commit 432f253: core_clk 70.03, lane_clk 111.58 and sys_clk 121.85 MHz missed, qr_clk 95.26, rx_sclk 132.71, dn_sclk 156.64 MHz met, 0 hold violations, every crossing within bound; runs/full-9 M seed 1 on commit 2657356: core_clk 66.97, lane_clk 110.53, sys_clk 118.99 MHz missed, qr_clk 77.56 MHz met, 0 hold violations, every crossing within bound. Earlier: runs/full-7 F static seed 2 (1ced747) lane_clk 125.45 MHz met | runs/full-9, runs/full-8, runs/full-7 | missed |
 | Line coverage of the top-level bench | 90% | 94.4% of 5,968 lines | doc/coverage.rst | met |
 | Smoke test on the synthesized netlist | passes | port trace identical to the RTL over 1 ms | doc/coverage.rst | met |
 | Four-state run after reset | no unknown control output | 12 passed, 0 failed; fails on a register without reset | `top-smoke`, `top-smoke-x` | met |
-| Clock crossings listed and bounded after routing | every crossing | runs/full-8 seed 7 (d5a4411): 89 of 2,355 over, all the hard mute (sys_clk) into asynchronous clears on lane_clk, 8.32 to 8.60 ns against 8.14 ns; runs/full-7: all within bound on two routings of 1ced747 and fe0b34c | runs/full-8, runs/full-7 | missed on CI's RTL |
+| Clock crossings listed and bounded after routing | every crossing | runs/full-9 K seed 4 (432f253, one hard-mute copy a TX lane) and M seed 1 (2657356): all 2,355 and 1,879 within bound; runs/full-8 seed 7 (d5a4411): 89 over, the single hard mute into lane_clk clears, 8.32 to 8.60 ns against 8.14 ns | runs/full-9, runs/full-8 | met on the routings of 432f253 and 2657356; CI's RTL not routed |
 | External interface timing budgets | every interface | written, every figure assumed | doc/io_timing.rst | written |
 
 
@@ -60,8 +60,8 @@ Figures below come from the runs named beside them. Each run record names the co
 
 Each item is also in the specification or run record that it names.
 
-- **The whole card misses core_clk and lane_clk at full size.** The best routing of CI's RTL (runs/full-8, seed 7 of commit d5a4411) gives core_clk 83.35 against 92.16 MHz and lane_clk 120.89 against 122.88 MHz and meets every other clock, sys_clk included (131.86 MHz); lane_clk has met on two earlier routings (runs/full-7). Its worst core_clk path is the calibration's bound magnitude into the compare with `bound_shadow` and that register's clock enable (12.00 ns, two routes of 3.6 to 3.9 ns across the die); on lane_clk it is the frame timing's early TX first-sample logic into the TX link. Only one of eight seeds finished routing, in 277 minutes; two others were stopped unfinished after about 6.4 hours. On the placements that finish, router1 has needed 160 to 277 minutes (runs/full-7, runs/full-8). The routed Fmax was 1.02 to 1.57 times the placement's path estimate (runs/full-7, runs/full-8), so the estimate ranks placements only roughly. The next changes the estimates point to: copies of the weight store's read phase and plan registers for each EBR group (a first version failed the synthesis copy check, since Yosys merged the bank copies), the calibration's bound compare, the lane reset fan-out into the TX link (870 lane_clk endpoints over on one estimate), and the system reset into the host port's register links.
-- **The hard mute misses its crossing bound on the best routing.** On runs/full-8 seed 7, 89 asynchronous clears on lane_clk (the TX link's payload registers and frame timing registers) are reached from the sys_clk hard mute in 8.32 to 8.60 ns against the 8.14 ns bound. A registered copy of the mute on lane_clk beside the payload registers is the change to try; it was not written.
+- **The whole card misses core_clk and lane_clk at full size.** The best core_clk routing is still runs/full-8 seed 7 (commit d5a4411): core_clk 83.35 against 92.16 MHz and lane_clk 120.89 against 122.88 MHz, with every other clock met. The one routing of netlist K (runs/full-9, commit 432f253) gave core_clk 70.03, lane_clk 111.58 and sys_clk 121.85 MHz; its worst core_clk path is the global scale's single-cycle division step (14.28 ns with two 4 ns routes), which commit 2657356 replaced by two cycles a bit, and its worst lane_clk path the frame timing's TX counter compare, which commit 9909d4f moved behind the branch select. The routing of netlist M (runs/full-9, commit 2657356) no longer has the division on top but gave core_clk 66.97 and lane_clk 110.53 MHz (its worst lane_clk path the user up link's FIFO block RAM read over a 4.19 ns route): its worst core_clk path is the calibration's next capture state (`capturing_next`, eight LUT levels) carried across the die into `bound_hit`, which that commit made take it, and that change is the first to undo or replace. CI's RTL (commit 9909d4f) has no finished routing. The path estimates of the later netlists put the calibration's bound registers on top: `bound_shadow` and `bound_active` sit 14 to 20 ns of estimated routing from the control that drives their enables and clears (`bound_hit` from the capture state, the clear copies, `swap_pending`), probably because their outputs feed the global scale elsewhere on the die (the placement was not examined for the cause). Keeping the 16 bounds in a LUT RAM, updated and read one antenna at a time (the scale already takes them one a step), would remove both the spread and the fan-out; it was not written. Routing takes 160 to 277 minutes where it finishes, and most seeds do not finish within six hours (runs/full-7 to runs/full-9); the routed Fmax was 1.02 to 1.57 times the placement's path estimate, so the estimate ranks placements only roughly.
+- **The hard mute's crossing bound has been met on two routings only.** With one `sys_clk` copy of the mute a TX lane (commit 432f253), all 840 payload clears were within the 8.14 ns bound on runs/full-9 K seed 4, where the single mute register of runs/full-8 had 89 over; with the copies loaded from `hard_mute` a cycle later (commit 2657356) they were within bound on M seed 1 as well. CI's RTL was not routed.
 - **Changes are judged on a few seeds and in batches.** The placer's estimates move 20 to 50% between seeds of one netlist (runs/place-1) and by up to 13% on core_clk and a factor of ten in endpoints over between the HeAP seeds of one netlist (runs/place-2). The netlists of runs/place-2 each carry many changes at once, so no single change's effect on the card is measured. After the last changes, single long routes of 0 to 1 logic level decide the worst paths of each seed (a domain reset or a FIFO block RAM placed far from its unit), and which ones differs from seed to seed.
 - **Synthesis relaxes every path to the card's deepest one.** The LUT mapper recovers area on all paths that are shorter than the card's critical path (11.5 levels in the QR engine), so units that are 5 to 8 levels deep alone reach 8 to 9 levels in the card. The deepest paths must come down together, or the mapper be given a delay target.
 - **The QR engine is over its estimates and misses its out-of-context target**: 18,120 LUT4 positions against 16,000 and 47 DP16KD against 10, which brings the card to 178 of 208 block RAMs. Alone it reaches 99.69 MHz on seed 1 against 102 MHz since its reset was taken off most data registers (103.39 MHz before; the change gave 92.62 and 97.93 MHz on seeds 2 and 3, against 95.99 and 98.81), with the worst path unchanged in the broadcast-scalar saturate and normalize logic (runs/units-ooc-2). It clears the card's 76.8 MHz by 30%.
