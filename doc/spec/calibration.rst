@@ -53,7 +53,7 @@ The coefficients are invalid after reset, after loss of the reference (``ref_los
 - The host asks with ``CAL_CMD``, which pulses ``cal_request``. The request is held until a slot is frozen as a calibration slot of either kind, and that slot clears it. A request in the cycle of ``pre_freeze`` is held for the next freeze. The table in use stays valid, so only the converted slot loses its downlink data, and the new table takes over at a later ``pre_slot_start`` as after any capture.
 - ``freeze_cal`` is set at ``pre_freeze`` for either kind of calibration slot and holds until the next ``pre_freeze``. The correction takes it at ``pre_slot_start`` and sends pilots, and the radio TX link takes it in the last block before the slot and sets ``CAL`` in every header of the slot (transmit-link section). The radio therefore runs its calibration pattern in a converted slot as in a scheduled one, which the start-up calibration and the calibration after a relock need.
 - A capture starts only at the slot's first word (index 0) and needs every later word in order. A gap, a missing first word or ``D = 0`` fails it, and the next downlink slot is converted again.
-- A gap is a word whose index is not the next one, or a word of another slot while the capture still needs words of symbols 0 to 5. The capture is cut at that word and the results in flight are dropped. ``cal_failed`` pulses three cycles after the word is on the ``smp`` input. A stream that stops in mid-slot is therefore failed by the next slot's first word at the latest, and that word starts the next capture if its slot is to be captured.
+- A gap is a word whose index is not the next one, or a word of another slot while the capture still needs words of symbols 0 to 5. The capture is cut at that word and the results in flight are dropped. A result that lands in the cycle of an index gap may still raise the running bound of its antenna, which nothing reads before the next capture clears the bounds at its start. ``cal_failed`` pulses three cycles after the word is on the ``smp`` input. A stream that stops in mid-slot is therefore failed by the next slot's first word at the latest, and that word starts the next capture if its slot is to be captured.
 - A calibration slot frozen while a capture still runs keeps its own request. The running capture takes the remaining words of its own slot, and the new slot is captured after it.
 - A capture does not start between ``pre_freeze`` and ``pre_slot_start`` of a swap. A capture that starts while a completed table waits for its swap replaces that table, which is then no longer offered at ``pre_freeze``.
 

@@ -245,7 +245,7 @@ module mac_calibration (
   assign take_word = !start_now && own && capturing && symbol <= 3'd5;
 
   // capture control
-  // The next capture state is also taken into the bound hits below.
+  // The next capture state, decided once.
   always_comb begin
     capturing_next = capturing;
     if (rst || fault) begin
@@ -841,9 +841,13 @@ module mac_calibration (
   always_ff @(posedge clk) begin
     bound_clear_copy <= {4{start_first}};
     for (int a = 0; a < 16; a++) begin
-      // capturing_next stands for capturing in the cycle of the hit, where the update
-      // took it, so a capture that ends in that cycle still drops the result
-      bound_hit[a] <= clamp_valid && capturing && capturing_next && !rst && !fault && !capture_cut
+      // capture_end keeps a result out that lands as a completed capture ends, whose
+      // bounds are published. A result that lands as an index mismatch cuts the capture
+      // may still update a bound: nothing reads the bounds of a cut capture (it never sets
+      // shadow_ready, so neither coef_bound nor a swap takes them), and the next capture
+      // clears them at its start, which comes no earlier than the cycle of that update.
+      // The deep next-state logic of the capture therefore stays off this register.
+      bound_hit[a] <= clamp_valid && capturing && !capture_end && !rst && !fault && !capture_cut
                    && !moved && clamp_addr[3:0] == 4'(a);
     end
   end
