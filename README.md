@@ -30,7 +30,7 @@ Production image of a 16-antenna, six-user TDD massive MIMO baseband card on one
 
 ## Status
 
-Figures below come from the runs named beside them. Each run record names the commit or RTL it ran on. The README was last brought up to date at the commit that added runs/full-9. CI's RTL is commit 9909d4f (runs/ci-6); none of its placements finished routing, so its full-size figures are open.
+Figures below come from the runs named beside them. Each run record names the commit or RTL it ran on. The README was last brought up to date at the commit that added runs/full-9. CI ran clean on commit 9909d4f (runs/ci-6). The RTL now in the tree is commit c2d1fe9, whose checks passed in a local `make test` (48 passed, one listed miss) and planted-fault run; no placement of 9909d4f finished routing and c2d1fe9 was not placed, so the current RTL's full-size figures are open.
 
 | Target | Bar | Best figure | Run | State |
 |---|---|---|---|---|
@@ -52,7 +52,7 @@ Figures below come from the runs named beside them. Each run record names the co
 | Line coverage of the top-level bench | 90% | 94.4% of 5,968 lines | doc/coverage.rst | met |
 | Smoke test on the synthesized netlist | passes | port trace identical to the RTL over 1 ms | doc/coverage.rst | met |
 | Four-state run after reset | no unknown control output | 12 passed, 0 failed; fails on a register without reset | `top-smoke`, `top-smoke-x` | met |
-| Clock crossings listed and bounded after routing | every crossing | runs/full-9 K seed 4 (432f253, one hard-mute copy a TX lane) and M seed 1 (2657356): all 2,355 and 1,879 within bound; runs/full-8 seed 7 (d5a4411): 89 over, the single hard mute into lane_clk clears, 8.32 to 8.60 ns against 8.14 ns | runs/full-9, runs/full-8 | met on the routings of 432f253 and 2657356; CI's RTL not routed |
+| Clock crossings listed and bounded after routing | every crossing | runs/full-9 K seed 4 (432f253, one hard-mute copy a TX lane) and M seed 1 (2657356): all 2,355 and 1,879 within bound; runs/full-8 seed 7 (d5a4411): 89 over, the single hard mute into lane_clk clears, 8.32 to 8.60 ns against 8.14 ns | runs/full-9, runs/full-8 | met on the routings of 432f253 and 2657356; the current RTL not routed |
 | External interface timing budgets | every interface | written, every figure assumed | doc/io_timing.rst | written |
 
 
@@ -60,8 +60,8 @@ Figures below come from the runs named beside them. Each run record names the co
 
 Each item is also in the specification or run record that it names.
 
-- **The whole card misses core_clk and lane_clk at full size.** The best core_clk routing is still runs/full-8 seed 7 (commit d5a4411): core_clk 83.35 against 92.16 MHz and lane_clk 120.89 against 122.88 MHz, with every other clock met. The one routing of netlist K (runs/full-9, commit 432f253) gave core_clk 70.03, lane_clk 111.58 and sys_clk 121.85 MHz; its worst core_clk path is the global scale's single-cycle division step (14.28 ns with two 4 ns routes), which commit 2657356 replaced by two cycles a bit, and its worst lane_clk path the frame timing's TX counter compare, which commit 9909d4f moved behind the branch select. The routing of netlist M (runs/full-9, commit 2657356) no longer has the division on top but gave core_clk 66.97 and lane_clk 110.53 MHz (its worst lane_clk path the user up link's FIFO block RAM read over a 4.19 ns route): its worst core_clk path is the calibration's next capture state (`capturing_next`, eight LUT levels) carried across the die into `bound_hit`, which that commit made take it, and that change is the first to undo or replace. CI's RTL (commit 9909d4f) has no finished routing. The path estimates of the later netlists put the calibration's bound registers on top: `bound_shadow` and `bound_active` sit 14 to 20 ns of estimated routing from the control that drives their enables and clears (`bound_hit` from the capture state, the clear copies, `swap_pending`), probably because their outputs feed the global scale elsewhere on the die (the placement was not examined for the cause). Keeping the 16 bounds in a LUT RAM, updated and read one antenna at a time (the scale already takes them one a step), would remove both the spread and the fan-out; it was not written. Routing takes 160 to 277 minutes where it finishes, and most seeds do not finish within six hours (runs/full-7 to runs/full-9); the routed Fmax was 1.02 to 1.57 times the placement's path estimate, so the estimate ranks placements only roughly.
-- **The hard mute's crossing bound has been met on two routings only.** With one `sys_clk` copy of the mute a TX lane (commit 432f253), all 840 payload clears were within the 8.14 ns bound on runs/full-9 K seed 4, where the single mute register of runs/full-8 had 89 over; with the copies loaded from `hard_mute` a cycle later (commit 2657356) they were within bound on M seed 1 as well. CI's RTL was not routed.
+- **The whole card misses core_clk and lane_clk at full size.** The best core_clk routing is still runs/full-8 seed 7 (commit d5a4411): core_clk 83.35 against 92.16 MHz and lane_clk 120.89 against 122.88 MHz, with every other clock met. The one routing of netlist K (runs/full-9, commit 432f253) gave core_clk 70.03, lane_clk 111.58 and sys_clk 121.85 MHz; its worst core_clk path is the global scale's single-cycle division step (14.28 ns with two 4 ns routes), which commit 2657356 replaced by two cycles a bit, and its worst lane_clk path the frame timing's TX counter compare, which commit 9909d4f moved behind the branch select. The routing of netlist M (runs/full-9, commit 2657356) no longer has the division on top but gave core_clk 66.97 and lane_clk 110.53 MHz (its worst lane_clk path the user up link's FIFO block RAM read over a 4.19 ns route): its worst core_clk path is the calibration's next capture state (`capturing_next`, eight LUT levels) carried across the die into `bound_hit`, which that commit made take it. Commit c2d1fe9 takes the next state off `bound_hit` again, with its benches passing; it was not placed or routed. The path estimates of the later netlists put the calibration's bound registers on top: `bound_shadow` and `bound_active` sit 14 to 20 ns of estimated routing from the control that drives their enables and clears (`bound_hit` from the capture state, the clear copies, `swap_pending`), probably because their outputs feed the global scale elsewhere on the die (the placement was not examined for the cause). Keeping the 16 bounds in a LUT RAM, updated and read one antenna at a time (the scale already takes them one a step), would remove both the spread and the fan-out; it was not written. Routing takes 160 to 277 minutes where it finishes, and most seeds do not finish within six hours (runs/full-7 to runs/full-9); the routed Fmax was 1.02 to 1.57 times the placement's path estimate, so the estimate ranks placements only roughly.
+- **The hard mute's crossing bound has been met on two routings only.** With one `sys_clk` copy of the mute a TX lane (commit 432f253), all 840 payload clears were within the 8.14 ns bound on runs/full-9 K seed 4, where the single mute register of runs/full-8 had 89 over; with the copies loaded from `hard_mute` a cycle later (commit 2657356) they were within bound on M seed 1 as well. The current RTL was not routed.
 - **Changes are judged on a few seeds and in batches.** The placer's estimates move 20 to 50% between seeds of one netlist (runs/place-1) and by up to 13% on core_clk and a factor of ten in endpoints over between the HeAP seeds of one netlist (runs/place-2). The netlists of runs/place-2 each carry many changes at once, so no single change's effect on the card is measured. After the last changes, single long routes of 0 to 1 logic level decide the worst paths of each seed (a domain reset or a FIFO block RAM placed far from its unit), and which ones differs from seed to seed.
 - **Synthesis relaxes every path to the card's deepest one.** The LUT mapper recovers area on all paths that are shorter than the card's critical path (11.5 levels in the QR engine), so units that are 5 to 8 levels deep alone reach 8 to 9 levels in the card. The deepest paths must come down together, or the mapper be given a delay target.
 - **The QR engine is over its estimates and misses its out-of-context target**: 18,120 LUT4 positions against 16,000 and 47 DP16KD against 10, which brings the card to 178 of 208 block RAMs. Alone it reaches 99.69 MHz on seed 1 against 102 MHz since its reset was taken off most data registers (103.39 MHz before; the change gave 92.62 and 97.93 MHz on seeds 2 and 3, against 95.99 and 98.81), with the worst path unchanged in the broadcast-scalar saturate and normalize logic (runs/units-ooc-2). It clears the card's 76.8 MHz by 30%.

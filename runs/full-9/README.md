@@ -87,7 +87,7 @@ Utilisation after packing: 68,962 of 83,640 TRELLIS_COMB (82%), 54,552 TRELLIS_F
 
 Worst routed paths:
 
-- core_clk, 14.93 ns: the calibration's capture state. `in_index` through the eight LUT levels of `capturing_next` at (70,81), then a 4.10 ns route to (56,19) and two more LUTs into `bound_hit`, which commit 2657356 made take `capturing_next`. The bound registers sit at the other end of the die from the capture control, so folding the next capture state into the bound hits put that distance behind eight levels of logic; in netlist K the same signal reached the `capturing_copy` registers instead. This change made the worst path worse, and it is the first to undo or replace.
+- core_clk, 14.93 ns: the calibration's capture state. `in_index` through the eight LUT levels of `capturing_next` at (70,81), then a 4.10 ns route to (56,19) and two more LUTs into `bound_hit`, which commit 2657356 made take `capturing_next`. The bound registers sit at the other end of the die from the capture control, so folding the next capture state into the bound hits put that distance behind eight levels of logic; in netlist K the same signal reached the `capturing_copy` registers instead. This change made the worst path worse; commit c2d1fe9 takes the next state off `bound_hit` again (not placed or routed).
 - lane_clk, 9.05 ns: the user up link's FIFO block RAM output (4.85 ns clock to output, no output register) over a 4.19 ns route from (31,22) to the link's register at (107,20).
 - sys_clk, 8.40 ns: the fault monitor's window end into the clock-edge counters' enables, with a 4.06 ns route.
 
