@@ -19,7 +19,7 @@ Production image of a 16-antenna, six-user TDD massive MIMO baseband card on one
 
 | Command | What it runs | Time |
 |---|---|---|
-| `make test` | lint, model tests, unit benches, top-level benches, whole-design synthesis and packing. This is what `.ci/run` calls, followed by the planted-fault run | about 11 minutes on 15 cores (runs/ci-5), 19 minutes beside 13 routings (runs/ci-6) |
+| `make test` | lint, model tests, unit benches, top-level benches, whole-design synthesis and packing. This is what `.ci/run` calls, followed by the planted-fault run | about 10 minutes on 15 cores (runs/ci-7), 19 minutes beside 13 routings (runs/ci-6) |
 | `make model` | the Murphi models of the bank handoff and their planted faults (rumur from apt, C compiled with `-O2 -mcx16`) | about 10 minutes |
 | `make full` | full-size place and route on four seeds with ecppack, the long bench variants and the out-of-context runs | hours |
 | `make top-full` | the full-size run alone: synthesis, then placement (the static placer by default, `PLACER=heap` for HeAP with a timing weight of 100, `PLACER_ARGS` for other options) and its path estimate, timing-driven routing of the written placement with router1 (`ROUTE_TIMING=0` for routing without timing, `PLACED=` to route an earlier placement), clock, hold and crossing checks and ecppack on four seeds side by side (`TOP_SEEDS`) | three to five hours a seed: static placements that finished routed in 160 to 277 minutes, many seeds do not finish in six hours, and no HeAP placement finished routing (runs/full-7 to runs/full-9) |
@@ -30,7 +30,7 @@ Production image of a 16-antenna, six-user TDD massive MIMO baseband card on one
 
 ## Status
 
-Figures below come from the runs named beside them. Each run record names the commit or RTL it ran on. The README was last brought up to date at the commit that added runs/full-9. CI ran clean on commit 9909d4f (runs/ci-6). The RTL now in the tree is commit c2d1fe9, whose checks passed in a local `make test` (48 passed, one listed miss) and planted-fault run; no placement of 9909d4f finished routing and c2d1fe9 was not placed, so the current RTL's full-size figures are open.
+Figures below come from the runs named beside them. Each run record names the commit or RTL it ran on. The README was last brought up to date at the commit that added runs/full-9. CI ran clean on a fresh clone of commit 287971a, whose RTL is that of commit c2d1fe9 (runs/ci-7). No placement of 9909d4f finished routing and c2d1fe9 was not placed, so the current RTL's full-size figures are open.
 
 | Target | Bar | Best figure | Run | State |
 |---|---|---|---|---|
