@@ -32,7 +32,7 @@ Estimated Fmax (MHz) and core_clk and lane_clk endpoints over their period, from
 | N 2 | 45.00 | 1,621 | 80.82 | 519 | 96.29 | 58.18 | stopped at 9,281 s, 21,059 arcs left |
 | N 3 | 57.19 | 857 | 90.64 | 427 | 80.26 | 72.79 | stopped at 5,013 s, 95,103 arcs left |
 
-Times are the router's own clock at its last report. Seeds were stopped in three rounds (after about 50, 150 and 185 minutes of K's routing) to leave the machine to the routings that were furthest on, so that they could finish within the session. N seed 2 was stopped so that this record could be written; it had routed about 100 arcs a minute over its last 15 minutes.
+Times are the router's own clock at its last report. Seeds were stopped in three rounds (after about 50, 150 and 185 minutes of K's routing) to leave the machine to the routings that were furthest on, so that they could finish in the time available for this run. N seed 2 was stopped so that this record could be written; it had routed about 100 arcs a minute over its last 15 minutes.
 
 The core_clk endpoints over the period fell from 1,775 to 3,743 on the eight K placements to 757 to 1,621 on the seven M and N placements. The worst estimated paths moved:
 
@@ -98,5 +98,5 @@ No placement of netlist N (commit 9909d4f, CI's RTL in runs/ci-6) finished routi
 
 ## Not done
 
-- Only the seeds named above finished routing; the others were stopped unfinished to let those finish within the session.
+- Only the seeds named above finished routing; the others were stopped unfinished to let those finish in the time available for this run.
 - The out-of-context runs of the changed units (weight store, calibration, global scale, fault monitor, TX link, frame timing) were not repeated, so runs/units-ooc-2 still gives their figures before these changes.
