@@ -5,9 +5,9 @@ set -euo pipefail
 top=$1; freq=$2; out=$3; seed=$4; shift 4
 mkdir -p "$out"
 
-# Register copies are split and kept as in the card's synthesis (flow/synth_top.sh).
+# Register copies are kept apart as in the card's synthesis (flow/copy_keep.ys).
 yosys -l "$out/synth.log" -q -p "read_slang -D SYNTHESIS $*; \
-  simplemap w:*_copy %ci1 c:* %i; setattr -set keep 1 w:*_copy %ci1 c:* %i; \
+  script flow/copy_keep.ys; \
   synth_ecp5 -nowidelut -top $top -json $out/$top.json; tee -o $out/stat.txt stat"
 
 nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static \

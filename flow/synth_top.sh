@@ -13,14 +13,10 @@ if [ $# -lt 2 ]; then
   cells=$(yosys-config --datdir)/ecp5/cells_bb.v
   test -f "$cells"
 
-  # Registered copies of one signal (named *_copy) are mapped to single-bit flip-flops
-  # and marked keep, or Yosys merges them back into one flip-flop. simplemap splits every
-  # bit, also of a vector that leaves its module whole, where splitcells splits only
-  # bits that feed different cells.
+  # Register copies are kept apart by flow/copy_keep.ys.
   yosys -q -l "$out/synth.log" -p "
     read_slang -D SYNTHESIS --empty-blackboxes -v $cells -f rtl/files.f --top mimo_top
-    simplemap w:*_copy %ci1 c:* %i
-    setattr -set keep 1 w:*_copy %ci1 c:* %i
+    script flow/copy_keep.ys
     synth_ecp5 -nowidelut -top mimo_top -json $json
     tee -q -o $out/stat.txt stat
   "

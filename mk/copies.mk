@@ -2,7 +2,7 @@
 # The check must pass on the netlist whose copies are marked keep and fail on the one
 # synthesized without the mark, where Yosys merges them.
 COPY_BUILD := $(BUILD)/copies
-COPY_KEEP := simplemap w:*_copy %ci1 c:* %i; setattr -set keep 1 w:*_copy %ci1 c:* %i
+COPY_KEEP := script flow/copy_keep.ys
 
 .PHONY: copy-check-selftest
 

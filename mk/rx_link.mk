@@ -45,7 +45,7 @@ rx_link_ooc: rx_link_ooc_radio rx_link_ooc_down
 rx_link_ooc_radio:
 	@mkdir -p $(RX_LINK_BUILD)/ooc_rx
 	printf 'ctx.addClock("rx_sclk", 164)\nctx.addClock("core_clk", 123)\n' > $(RX_LINK_BUILD)/ooc_rx/clocks.py
-	yosys -q -l $(RX_LINK_BUILD)/ooc_rx/synth.log -p "read_slang -D SYNTHESIS $(RX_LINK_RADIO); simplemap w:*_copy %ci1 c:* %i; setattr -set keep 1 w:*_copy %ci1 c:* %i; synth_ecp5 -nowidelut -top rx_link -json $(RX_LINK_BUILD)/ooc_rx/rx_link.json"
+	yosys -q -l $(RX_LINK_BUILD)/ooc_rx/synth.log -p "read_slang -D SYNTHESIS $(RX_LINK_RADIO); script flow/copy_keep.ys; synth_ecp5 -nowidelut -top rx_link -json $(RX_LINK_BUILD)/ooc_rx/rx_link.json"
 	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static --seed $(RX_LINK_SEED) \
 	  --pre-pack $(RX_LINK_BUILD)/ooc_rx/clocks.py --json $(RX_LINK_BUILD)/ooc_rx/rx_link.json \
 	  --report $(RX_LINK_BUILD)/ooc_rx/report.json --placed-svg $(RX_LINK_BUILD)/ooc_rx/placed.svg \
@@ -54,7 +54,7 @@ rx_link_ooc_radio:
 rx_link_ooc_down:
 	@mkdir -p $(RX_LINK_BUILD)/ooc_dn
 	printf 'ctx.addClock("dn_sclk", 164)\nctx.addClock("core_clk", 123)\n' > $(RX_LINK_BUILD)/ooc_dn/clocks.py
-	yosys -q -l $(RX_LINK_BUILD)/ooc_dn/synth.log -p "read_slang -D SYNTHESIS $(RX_LINK_DOWN); simplemap w:*_copy %ci1 c:* %i; setattr -set keep 1 w:*_copy %ci1 c:* %i; synth_ecp5 -nowidelut -top dn_rx -json $(RX_LINK_BUILD)/ooc_dn/dn_rx.json"
+	yosys -q -l $(RX_LINK_BUILD)/ooc_dn/synth.log -p "read_slang -D SYNTHESIS $(RX_LINK_DOWN); script flow/copy_keep.ys; synth_ecp5 -nowidelut -top dn_rx -json $(RX_LINK_BUILD)/ooc_dn/dn_rx.json"
 	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static --seed $(RX_LINK_SEED) \
 	  --pre-pack $(RX_LINK_BUILD)/ooc_dn/clocks.py --json $(RX_LINK_BUILD)/ooc_dn/dn_rx.json \
 	  --report $(RX_LINK_BUILD)/ooc_dn/report.json --placed-svg $(RX_LINK_BUILD)/ooc_dn/placed.svg \

@@ -49,7 +49,7 @@ tx-ooc-%:
 	  echo "ctx.addClock(\"$${clock%%:*}\", $${clock##*:})" >> $(TX_BUILD)/ooc/$*/clocks.py; \
 	done
 	yosys -q -l $(TX_BUILD)/ooc/$*/synth.log \
-	  -p "read_slang -D SYNTHESIS $(TX_RTL); simplemap w:*_copy %ci1 c:* %i; setattr -set keep 1 w:*_copy %ci1 c:* %i; synth_ecp5 -nowidelut -top $* -json $(TX_BUILD)/ooc/$*/$*.json; tee -q -o $(TX_BUILD)/ooc/$*/stat.txt stat"
+	  -p "read_slang -D SYNTHESIS $(TX_RTL); script flow/copy_keep.ys; synth_ecp5 -nowidelut -top $* -json $(TX_BUILD)/ooc/$*/$*.json; tee -q -o $(TX_BUILD)/ooc/$*/stat.txt stat"
 	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static \
 	  --seed $(TX_OOC_SEED) --pre-pack $(TX_BUILD)/ooc/$*/clocks.py \
 	  --json $(TX_BUILD)/ooc/$*/$*.json --report $(TX_BUILD)/ooc/$*/report.json \

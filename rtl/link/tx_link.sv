@@ -705,12 +705,10 @@ module tx_link #(
   // mute_sync keeps every load at zero for two more edges, so D equals the reset
   // value when the reset lets go.
   logic [LANES-1:0] payload_clear;
-  logic [LANES-1:0] lane_rst_lane;         // lane_rst from the lane's own copy
   logic [59:0]      lane_payload [LANES];
   logic [LANES-1:0] load_lane;
 
-  assign lane_rst_lane = lane_rst_lanes;
-  assign payload_clear = hard_mute_lanes | lane_rst_lane;
+  assign payload_clear = hard_mute_lanes | lane_rst_lanes;
   assign load_lane     = {{3{load_lanes3_copy}}, {3{load_lanes2_copy}},
                           {4{load_lanes1_copy}}, {4{load_lanes0_copy}}};
 
@@ -735,8 +733,8 @@ module tx_link #(
   for (genvar l = 0; l < LANES; l++) begin : g_lane_out
     logic [3:0] nibble;
 
-    always_ff @(posedge lane_clk or posedge lane_rst_lane[l]) begin
-      if (lane_rst_lane[l]) nibble <= '0;
+    always_ff @(posedge lane_clk or posedge lane_rst_lanes[l]) begin
+      if (lane_rst_lanes[l]) nibble <= '0;
       else if (cycle == 4'd1) nibble <= {2'b10, header[2*l +: 2]};
       else if (training) nibble <= 4'hC;
       else nibble <= lane_payload[l][59:56];

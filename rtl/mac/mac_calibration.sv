@@ -67,7 +67,6 @@ module mac_calibration (
   logic        capture_ok, capture_end;
   logic        capture_start_pulse;
   logic        capturing;
-  logic        capturing_next;            // capturing in the next cycle
   logic [4:0]  capture_slot;              // slot of the running capture
   logic        capture_cut;               // the running capture was cut by a gap
 
@@ -245,28 +244,9 @@ module mac_calibration (
   assign take_word = !start_now && own && capturing && symbol <= 3'd5;
 
   // capture control
-  // The next capture state, decided once.
-  always_comb begin
-    capturing_next = capturing;
-    if (rst || fault) begin
-      capturing_next = 1'b0;
-    end else begin
-      if (moved) capturing_next = 1'b0;
-      if (start_now) begin
-        if (in_first && !swap_pending) capturing_next = 1'b1;
-      end else if (take_word && in_index != expect_index) begin
-        capturing_next = 1'b0;
-      end
-      if (capture_end) capturing_next = 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    capturing <= capturing_next;
-  end
-
   always_ff @(posedge clk) begin
     if (rst || fault) begin
+      capturing    <= 1'b0;
       capture_cut  <= 1'b0;
       started      <= 1'b0;
       word_valid   <= 1'b0;
@@ -276,19 +256,23 @@ module mac_calibration (
       start_fail  <= 1'b0;
       capture_cut <= moved;
       started     <= start_now;
+      if (moved) capturing <= 1'b0;
       // a capture starts only on the slot's first word and while no swap is waiting
       if (start_now) begin
         if (!in_first || swap_pending) begin
           start_fail <= 1'b1;
         end else begin
+          capturing  <= 1'b1;
           word_valid <= 1'b1;
         end
       end else if (take_word) begin
         if (in_index != expect_index) begin
+          capturing   <= 1'b0;
           capture_cut <= 1'b1;
         end
         word_valid <= 1'b1;
       end
+      if (capture_end) capturing <= 1'b0;
     end
   end
 

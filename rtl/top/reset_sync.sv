@@ -26,7 +26,7 @@ module reset_sync #(
       chain     <= '1;
       last_copy <= '1;
     end else begin
-      chain     <= {chain[STAGES-3:0], 1'b0};
+      chain     <= chain << 1;
       last_copy <= {COPIES{chain[STAGES-2]}};
     end
   end
