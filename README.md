@@ -30,7 +30,7 @@ Production image of a 16-antenna, six-user TDD massive MIMO baseband card on one
 
 ## Status
 
-Figures below come from the runs named beside them. Each run record names the commit or RTL it ran on. The README was last brought up to date at the commit that added runs/full-9. CI ran clean on a fresh clone of commit 287971a, whose RTL is that of commit c2d1fe9 (runs/ci-7). No placement of 9909d4f finished routing and c2d1fe9 was not placed, so the current RTL's full-size figures are open.
+Figures below come from the runs named beside them. Each run record names the commit or RTL it ran on. The README was last brought up to date at the commit that added runs/full-9. CI ran clean on a fresh clone of commit 287971a, whose RTL is that of commit c2d1fe9 (runs/ci-7); commit d51a1e7 then restructured the RTL and flow without changing behaviour, and passed a local `make test` and planted-fault run. No placement of 9909d4f finished routing and c2d1fe9 was not placed, so the current RTL's full-size figures are open.
 
 | Target | Bar | Best figure | Run | State |
 |---|---|---|---|---|
