@@ -61,7 +61,7 @@ Requirement on the store. The input gives a new block every 65.83 cycles on aver
 Slot boundary
 ~~~~~~~~~~~~~
 
-The first word of every slot, of any type, puts a slot-start entry in the queue. If the queue is full, the start goes in with the first later word of the slot that finds room, so a slot start is never lost. When the loader reaches it, and the previous slot's last load has ended, it pulses ``det_slot_start``. With the detector keeping up this is within 70 cycles of the first word. The store switches the reader's set at that pulse, so no block of the old slot is ever loaded from the new set. The loader samples ``det_set_valid`` three cycles after the pulse. If no set is valid the slot's groups run with zero weights and every soft symbol is 0.
+The first word of every slot, of any type, puts a slot-start entry in the queue. If the queue is full, the start goes in with the first later word of the slot that finds room, so a slot start is never lost. When the loader reaches it, and the previous slot's last load has ended, it pulses ``det_slot_start``. With the detector keeping up this is within 70 cycles of the first word. The store switches the reader's set at that pulse, so no block of the old slot is ever loaded from the new set. The loader samples ``det_set_valid`` three cycles after the pulse. It registers the input before its decision logic, because the handoff drives it from next-state logic, so it waits one cycle longer after the pulse than it did without the register, and it sees a set dropped in mid-slot one cycle after the input falls. If no set is valid the slot's groups run with zero weights and every soft symbol is 0.
 
 Output
 ~~~~~~

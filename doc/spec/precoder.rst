@@ -121,13 +121,15 @@ t                      ``sat12(floor((cb s' 2^k + 2^18) / 2^19))``, I and Q
 
 Rounding of cb is ``floor(v / 2^d + 1/2)`` for a right shift d > 0 and exact for d <= 0. ``c_m b`` takes two multipliers and ``cb s'`` four a subcarrier, 14 MULTs in all (the plan had 12 with c folded into b, but a table scaled by c would have to be rewritten at every freeze). Reducing s by 4 keeps it inside the 18-bit port, and its rounding error is at most 2 in 2^17.
 
-All 14 multipliers of the correction use the MULT18X18D's own output register, and the 12 of ``cb s'`` its input registers too (``mac_mult``), so no route to or from a multiplier is in series with it. The operands of ``cb s'`` are therefore decided a stage ahead: ``s'`` and its reduction flag are formed from the sums in the shift stage, and the saturation of cb to 18 bits is decided beside the shift, as ``x >= 2^17 2^d`` and ``x < -2^17 2^d`` on the unshifted value x, which ``mac-sat-proof`` proves equal to saturating ``x >>> d`` for every 46-bit x and shift d. The latency of the correction is unchanged.
+All 14 multipliers of the correction use the MULT18X18D's own output register, and the 12 of ``cb s'`` its input registers too (``mac_mult``), so no route to or from a multiplier is in series with it. The operands of ``cb s'`` are therefore decided a stage ahead: the shift of cb takes a stage of its own, and in the stage after it ``s'`` and its reduction flag are formed from the sums and the saturation of cb to 18 bits is read from the top bits of the shifted value y (positive with a bit set from bit 17 up, or negative with a bit clear from bit 17 up), which ``mac-sat-proof`` proves equal to ``sat18(y)`` for every 46-bit x and shift d. The rounding half of the shift is formed a stage ahead of its sum, and the rounding of t to 12 bits takes two stages, the sum with 2^18 in the first and the saturation in the second.
+
+The sums of the precoder are registered as they enter, before the set selection and the coefficient table's address, because the route from the precoder to the set selection limited core_clk on seed 1 of netlist M (runs/full-9). With the two stages above, the correction's latency is three cycles longer than it was on that run.
 
 The correction writes each subcarrier's samples into three banks of LUT RAM in the order of the detector's ring (bank ``(sc + k) mod 3``, word ``(16 sc + k) div 3``) and reads whole words in slot position order. A group leaves as 16 consecutive ``tx`` words with ``tx_index = 48 g + 3 w`` and ``tx_type`` 2. It holds two sets of slot parameters, so sums of the previous slot that are still in flight keep their own scale, table buffer and mute.
 
-Soft mute zeroes the data samples of a slot whose frozen table is not valid, whose weights are zero (no valid set), or while ``host_mute`` or a drop of ``cal_valid`` is present. ``tx_muted`` is the OR of the same sources for the current slot. The correction has no port for the weight set and learns of a missing set from ``sum_zero``, so that source raises ``tx_muted`` in the cycle after the slot's first sum, before any data word of the slot leaves, and holds it until the next ``pre_slot_start``.
+Soft mute zeroes the data samples of a slot whose frozen table is not valid, whose weights are zero (no valid set), or while ``host_mute`` or a drop of ``cal_valid`` is present. ``tx_muted`` is the OR of the same sources for the current slot. The correction has no port for the weight set and learns of a missing set from ``sum_zero``, so that source raises ``tx_muted`` two cycles after the slot's first sum enters (one for the entry register), before any data word of the slot leaves, and holds it until the next ``pre_slot_start``.
 
-``host_mute`` and ``cal_valid`` act on ``tx_muted`` at once and on each sum as it enters the correction, so words already in the pipeline are sent as computed. A group's words leave 11 to 26 cycles after its last sum, and the precoder sends the 16 sums of a group in consecutive cycles. Every data word that leaves 36 or more cycles after ``cal_valid`` falls or ``host_mute`` rises is therefore zero. In run mac-tb-1 of the unit testbench, one register stage earlier, the last unmuted word left 32 cycles after the fall. The stage since added registers the coefficient table's word on its way from the calibration unit's block RAM into the c_m b multipliers, because that path set the card's core_clk limit in runs/full-4.
+``host_mute`` and ``cal_valid`` act on ``tx_muted`` at once and on each sum as it leaves the entry register, so words already in the pipeline are sent as computed. A group's words leave 14 to 29 cycles after its last sum reaches the correction's port, and the precoder sends the 16 sums of a group in consecutive cycles. Every data word that leaves 38 or more cycles after ``cal_valid`` falls or ``host_mute`` rises is therefore zero: the two stages added after the mute is taken (the shift and the rounding) move this figure from 36 to 38, and the entry register moves the mute's sampling and the words' departure alike. In run mac-tb-1 of the unit testbench, four register stages earlier, the last unmuted word left 32 cycles after the fall. The stage added after that run registers the coefficient table's word on its way from the calibration unit's block RAM into the c_m b multipliers, because that path set the card's core_clk limit in runs/full-4.
 
 Calibration pilots are generated here too and pass soft mute, as the calibration section describes. The pilot words of a calibration slot are paced at 35 of every 36 cycles from ``pre_slot_start``, which is the TX link's average rate (44,800 words in 46,080 cycles), and data words have priority over them.
 

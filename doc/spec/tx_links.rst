@@ -117,7 +117,7 @@ The first row is the largest difference over the 8,400 vectors of a slot between
 Fill
 ^^^^
 
-- The ``soft`` stream enters an ``async_fifo`` of 512 words of 115 bits (4 EBRs). The EBR output is registered before any logic.
+- The ``soft`` stream enters an ``async_fifo`` of 512 words of 115 bits (4 EBRs). The EBR output passes two registers before any logic, so that a block RAM placed far from the link has a register at each end of its route.
 - The next stage checks each vector against the open window and drops it as late when it lies below the floor, the lowest vector a fill can still take, or belongs to the slot before the window's. The floor is the first vector of the block being filled and then follows the fill, but stays on the third vector of an even group until the next group has taken it. The check drops one vector a cycle, so a run of late vectors costs no fill cycles and never holds back the vectors behind it.
 - The vectors that pass wait in a 16-word queue in distributed RAM and two head registers. The FIFO is read only while the queue has room for every word in flight, so its read enable depends on registers alone.
 - A data block takes its three vectors at most one every other cycle, from the third cycle after the boundary. The position check of the head takes two register stages and is used only if neither the head nor the expected vector changed while it was made. While the head is empty the link waits until cycle 9 of the block and then sends the vectors still due as zeros. A vector is taken in cycle 13 at the latest, so that its second half reaches the shadow registers before the boundary. Late vectors are still dropped in cycles 14 and 15.

@@ -40,26 +40,28 @@ module fault_monitor #(
   logic [CLOCKS-1:0]       toggle_sync, toggle_last, clock_short;
   logic [10*CLOCKS-1:0]    running;
   logic [WINDOW_BITS-1:0]  window_count;
-  logic                    window_end;
+  // The window's last cycle, registered from the cycle before it, one copy for each
+  // counter, so that the compare and one net across the card stay off the counters' enables.
+  (* keep *) logic [CLOCKS-1:0] window_end_copy;
 
   sync_bit #(.WIDTH(CLOCKS)) u_toggles (
       .clk(clk), .rst(rst), .d(clock_toggle), .q(toggle_sync)
   );
 
-  assign window_end = window_count == WINDOW_BITS'(WINDOW - 1);
-
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       window_count <= '0;
+      window_end_copy <= '0;
       toggle_last  <= '0;
       running      <= '0;
       clock_count  <= '0;
       clock_short  <= '1;
     end else begin
       window_count <= window_count + 1'b1;
+      window_end_copy <= {CLOCKS{window_count == WINDOW_BITS'(WINDOW - 2)}};
       toggle_last  <= toggle_sync;
       for (int i = 0; i < CLOCKS; i++) begin
-        if (window_end) begin
+        if (window_end_copy[i]) begin
           clock_count[10*i +: 10] <= running[10*i +: 10];
           clock_short[i]          <= running[10*i +: 10] < MIN_COUNT[10*i +: 10];
           running[10*i +: 10]     <= {9'd0, toggle_sync[i] ^ toggle_last[i]};

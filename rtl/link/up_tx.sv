@@ -97,10 +97,14 @@ module up_tx #(
   end
 
   // ENTRY CHECK
-  // The EBR output goes straight into a register. The stage after it drops
-  // vectors of the open window that the fill has already passed, and vectors
-  // of the slot before it, so a run of late vectors costs no fill cycles.
-  logic [WORD-1:0] p1_word, p2_word;
+  // The EBR output goes straight into a register, p0, and from there into a
+  // second one, p1, so that the route from a block RAM that the card places
+  // far from this logic has a register of its own at each end. The stage
+  // after p1 drops vectors of the open window that the fill has already
+  // passed, and vectors of the slot before it, so a run of late vectors costs
+  // no fill cycles.
+  logic [WORD-1:0] p0_word, p1_word, p2_word;
+  logic            p0_valid;
   logic            p1_valid, p2_valid, p2_same, p2_below, p2_behind, p2_late, queue_write;
   logic [4:0]      p1_slot;
   logic [13:0]     p1_vec;
@@ -115,16 +119,19 @@ module up_tx #(
 
   always_ff @(posedge lane_clk or posedge lane_rst) begin
     if (lane_rst) begin
+      p0_valid <= 1'b0;
       p1_valid <= 1'b0;
       p2_valid <= 1'b0;
     end else begin
-      p1_valid <= fifo_valid;
+      p0_valid <= fifo_valid;
+      p1_valid <= p0_valid;
       p2_valid <= p1_valid;
     end
   end
 
   always_ff @(posedge lane_clk) begin
-    p1_word   <= fifo_data;
+    p0_word   <= fifo_data;
+    p1_word   <= p0_word;
     p2_word   <= p1_word;
     p2_same   <= fill_open && p1_slot == fill_slot;
     p2_below  <= p1_vec < floor_vec;
@@ -155,7 +162,7 @@ module up_tx #(
   // and one read that it does not count yet. That count is kept as a
   // thermometer shifted by the registered queue events, so neither an adder
   // nor the pop decision sits in front of the read enable.
-  assign pipe_words  = 3'(fifo_valid) + 3'(p1_valid) + 3'(p2_valid);
+  assign pipe_words  = 3'(fifo_valid) + 3'(p0_valid) + 3'(p1_valid) + 3'(p2_valid);
   assign fifo_read   = !fifo_empty && fifo_room;
   assign queue_empty = !queue_written && (queue_taken ? queue_at_most[1] : queue_at_most[0]);
 

@@ -60,6 +60,10 @@ module mac_calibration (
   logic [12:0] bound_active [16];
   logic [12:0] bound_shadow [16];
   logic [12:0] bound_now [16];            // bound_shadow after a pending clear
+  logic [12:0] bound_now_q [16];          // bound_now a cycle later
+  logic        shadow_ready_q;            // shadow_ready a cycle later
+  (* keep *) logic [3:0] swap_copy;       // the swap a cycle later, antennas 4c to 4c + 3
+  (* keep *) logic [2:0] freeze_copy;     // pre_freeze a cycle later, six antennas each
   (* keep *) logic [3:0] bound_clear_copy;  // antennas 4c to 4c + 3
   logic [15:0] bound_hit;                 // result_valid for antenna a
   logic        fault;
@@ -123,10 +127,6 @@ module mac_calibration (
         swap_pending  <= shadow_ready;
         freeze_buffer <= shadow_ready ? !active_buffer : active_buffer;
         freeze_valid  <= valid_next;
-        // coef_bound and bound_active hold through a reset, because both reach the port
-        for (int a = 0; a < 16; a++) begin
-          coef_bound[12*a +: 12] <= 12'(shadow_ready ? bound_now[a] : bound_active[a]);
-        end
         if (calibrate_next) begin
           freeze_cal   <= 1'b1;
           outstanding  <= 1'b1;
@@ -146,11 +146,6 @@ module mac_calibration (
         table_valid   <= 1'b1;
         shadow_ready  <= 1'b0;
         swap_pending  <= 1'b0;
-        // a pending clear is written as a reset, which maps onto the flip-flops' LSR
-        for (int a = 0; a < 16; a++) begin
-          if (bound_clear_copy[a / 4]) bound_active[a] <= (a == 0) ? 13'd512 : 13'd0;
-          else bound_active[a] <= bound_shadow[a];
-        end
       end
 
       // a request in the cycle of pre_freeze waits for the next slot
@@ -165,6 +160,27 @@ module mac_calibration (
         freeze_valid    <= 1'b0;
         wset_invalidate <= 1'b1;
       end
+    end
+  end
+
+  // BOUNDS OF THE FROZEN PAIR
+  // The swap and the freeze move the bounds one cycle after the frame timing's pulse, from
+  // registered copies of the pulses and of the bounds, so neither pulse drives the 400
+  // bound registers. bound_active and coef_bound take exactly the values that they would
+  // take in the cycle of the pulse, one cycle later: bound_now_q and shadow_ready_q are
+  // bound_now and shadow_ready of that cycle, and bound_active is read only through
+  // coef_bound, whose load trails the swap's by the same cycle. coef_bound is read from
+  // freeze_done on, 20 cycles after pre_freeze. Both hold through a reset, because both
+  // reach the port.
+  always_ff @(posedge clk) begin
+    swap_copy      <= {4{!rst && pre_slot_start && swap_pending}};
+    freeze_copy    <= {3{!rst && pre_freeze}};
+    shadow_ready_q <= shadow_ready;
+    for (int a = 0; a < 16; a++) begin
+      bound_now_q[a] <= bound_now[a];
+      if (swap_copy[a / 4]) bound_active[a] <= bound_now_q[a];
+      if (freeze_copy[a / 6])
+        coef_bound[12*a +: 12] <= 12'(shadow_ready_q ? bound_now_q[a] : bound_active[a]);
     end
   end
 
@@ -819,9 +835,12 @@ module mac_calibration (
 
   // The start of a capture clears the bounds one cycle late, from four registered copies of
   // start_first. Until then bound_now reads the cleared values, so every reader sees the
-  // bounds of the cycle after the start. The result's antenna is decoded a cycle ahead. A
-  // result that lands in the cycle after a cut is kept out of the bounds, because the cut
-  // clears them then, also when a word of another slot starts the next capture.
+  // bounds of the cycle after the start. The result's antenna is decoded a cycle ahead.
+  // A result whose bound_hit comes in the cycle of a clear belongs to the capture before
+  // it: start_first is true while a capture runs only when a word of another slot cuts
+  // that capture and starts the next (moved). The clear therefore takes priority over the
+  // hit in the bound update below, which keeps that result out of the new capture's
+  // bounds without taking moved, and the capture state behind it, into bound_hit.
   always_ff @(posedge clk) begin
     bound_clear_copy <= {4{start_first}};
     for (int a = 0; a < 16; a++) begin
@@ -832,7 +851,7 @@ module mac_calibration (
       // clears them at its start, which comes no earlier than the cycle of that update.
       // The deep next-state logic of the capture therefore stays off this register.
       bound_hit[a] <= clamp_valid && capturing && !capture_end && !rst && !fault && !capture_cut
-                   && !moved && clamp_addr[3:0] == 4'(a);
+                   && clamp_addr[3:0] == 4'(a);
     end
   end
 
@@ -843,16 +862,13 @@ module mac_calibration (
   end
 
   // One comparator an antenna, so no entry is selected before the compare. Each group of
-  // four antennas compares with its own copy of b_mag.
+  // four antennas compares with its own copy of b_mag. The clear is written first, as a
+  // synchronous set or reset of the flip-flops.
   always_ff @(posedge clk) begin
     for (int a = 0; a < 16; a++) begin
-      logic [12:0] cleared;
-      logic        above;
-      cleared = (a == 0) ? 13'd512 : 13'd0;
-      above   = bound_clear_copy[a / 4] ? {1'b0, b_mag_copy[a / 4]} > cleared
-                                          : {1'b0, b_mag_copy[a / 4]} > bound_shadow[a];
-      if (bound_hit[a] && above) bound_shadow[a] <= {1'b0, b_mag_copy[a / 4]};
-      else if (bound_clear_copy[a / 4]) bound_shadow[a] <= cleared;
+      if (bound_clear_copy[a / 4]) bound_shadow[a] <= (a == 0) ? 13'd512 : 13'd0;
+      else if (bound_hit[a] && {1'b0, b_mag_copy[a / 4]} > bound_shadow[a])
+        bound_shadow[a] <= {1'b0, b_mag_copy[a / 4]};
     end
   end
 

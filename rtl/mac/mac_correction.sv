@@ -42,6 +42,31 @@ module mac_correction (
   output logic          tx_clipped        // pulse, an output component was saturated
 );
 
+  // ENTRY
+  // The precoder's sums are registered as they enter, so the route from the precoder is
+  // not in series with the set selection and the table address.
+  logic          e_valid;
+  logic [3:0]    e_antenna;
+  logic [119:0]  e_data;
+  logic [11:0]   e_group;
+  logic [2:0]    e_present;
+  logic [4:0]    e_slot;
+  logic [6:0]    e_block;
+  logic [2:0]    e_exp;
+  logic          e_zero;
+
+  always_ff @(posedge clk) begin
+    e_valid   <= sum_valid && !rst;
+    e_antenna <= sum_antenna;
+    e_data    <= sum_data;
+    e_group   <= sum_group;
+    e_present <= sum_present;
+    e_slot    <= sum_slot;
+    e_block   <= sum_block;
+    e_exp     <= sum_exp;
+    e_zero    <= sum_zero;
+  end
+
   // SLOT PARAMETERS
   // Two sets, so sums of the previous slot that are still in flight keep their own.
   logic        set_used [2];
@@ -55,8 +80,8 @@ module mac_correction (
   logic        newest;
   logic        sel, sel_hit;
 
-  assign sel     = set_used[newest] && set_slot[newest] == sum_slot ? newest : !newest;
-  assign sel_hit = set_used[sel] && set_slot[sel] == sum_slot && !set_cal[sel];
+  assign sel     = set_used[newest] && set_slot[newest] == e_slot ? newest : !newest;
+  assign sel_hit = set_used[sel] && set_slot[sel] == e_slot && !set_cal[sel];
 
   // The precoder reports a missing weight set only through sum_zero, so the set's flag rises
   // with the slot's first sum, before any word of the slot leaves.
@@ -66,7 +91,7 @@ module mac_correction (
       set_used[1] <= 1'b0;
       newest      <= 1'b0;
     end else begin
-      if (sum_valid && sum_zero && sel_hit) set_zero[sel] <= 1'b1;
+      if (e_valid && e_zero && sel_hit) set_zero[sel] <= 1'b1;
       if (pre_slot_start) begin
         set_used[!newest]     <= pre_type == 2'd2 || freeze_cal;
         set_slot[!newest]     <= pre_slot;
@@ -94,20 +119,20 @@ module mac_correction (
   logic [16:0]        s1_mantissa;
   logic signed [6:0]  s1_shift;
 
-  assign tab_addr = {set_buffer[sel], sum_block, sum_antenna};
+  assign tab_addr = {set_buffer[sel], e_block, e_antenna};
 
   always_ff @(posedge clk) begin
-    s1_valid    <= sum_valid && sel_hit && !rst;
-    s1_first    <= sum_antenna == 4'd0;
-    s1_antenna  <= sum_antenna;
-    s1_data     <= sum_data;
-    s1_group    <= sum_group;
-    s1_present  <= sum_present;
-    s1_slot     <= sum_slot;
-    s1_mute     <= sum_zero || set_mute[sel] || host_mute || !cal_valid;
+    s1_valid    <= e_valid && sel_hit && !rst;
+    s1_first    <= e_antenna == 4'd0;
+    s1_antenna  <= e_antenna;
+    s1_data     <= e_data;
+    s1_group    <= e_group;
+    s1_present  <= e_present;
+    s1_slot     <= e_slot;
+    s1_mute     <= e_zero || set_mute[sel] || host_mute || !cal_valid;
     s1_mantissa <= set_mantissa[sel];
     // cb = round(c_m b 2^-(z - 19 - e)); shifted by z - 19 - e + 15 from b c_m 2^15
-    s1_shift    <= 7'(set_exponent[sel]) - 7'd4 - 7'(sum_exp);
+    s1_shift    <= 7'(set_exponent[sel]) - 7'd4 - 7'(e_exp);
   end
 
   // STAGE 1B: TABLE WORD
@@ -145,6 +170,7 @@ module mac_correction (
   logic [2:0]         s2_present;
   logic [4:0]         s2_slot;
   logic [5:0]         s2_shift;
+  logic signed [45:0] s2_half;            // rounding half of the shift, 0 for no shift
   logic signed [29:0] s2_cb_i, s2_cb_q;
 
   always_ff @(posedge clk) begin
@@ -157,6 +183,7 @@ module mac_correction (
     s2_slot    <= t_slot;
     s2_mute    <= t_mute;
     s2_shift   <= (t_shift < 0) ? 6'd0 : 6'(t_shift);
+    s2_half    <= (t_shift <= 0) ? 46'sd0 : 46'sd1 <<< (6'(t_shift) - 6'd1);
   end
 
   // The products leave from the multipliers' output registers, so the route to the
@@ -186,8 +213,6 @@ module mac_correction (
   logic signed [45:0] s3_cb_i, s3_cb_q;
 
   always_ff @(posedge clk) begin
-    logic signed [45:0] half;
-    half = (s2_shift == 6'd0) ? 46'sd0 : 46'sd1 <<< (s2_shift - 6'd1);
     s3_valid   <= s2_valid && !rst;
     s3_first   <= s2_first;
     s3_antenna <= s2_antenna;
@@ -197,11 +222,35 @@ module mac_correction (
     s3_slot    <= s2_slot;
     s3_mute    <= s2_mute;
     s3_shift   <= s2_shift;
-    s3_cb_i    <= (46'(s2_cb_i) <<< 15) + half;
-    s3_cb_q    <= (46'(s2_cb_q) <<< 15) + half;
+    s3_cb_i    <= (46'(s2_cb_i) <<< 15) + s2_half;
+    s3_cb_q    <= (46'(s2_cb_q) <<< 15) + s2_half;
   end
 
-  // STAGE 4: SHIFT
+  // STAGE 4A: SHIFT
+  // The whole shifted value is registered, and the saturation is read from its top bits in
+  // the next stage.
+  logic               b_valid, b_first, b_mute;
+  logic [3:0]         b_antenna;
+  logic [119:0]       b_data;
+  logic [11:0]        b_group;
+  logic [2:0]         b_present;
+  logic [4:0]         b_slot;
+  logic signed [45:0] b_cb_i, b_cb_q;
+
+  always_ff @(posedge clk) begin
+    b_valid   <= s3_valid && !rst;
+    b_first   <= s3_first;
+    b_antenna <= s3_antenna;
+    b_data    <= s3_data;
+    b_group   <= s3_group;
+    b_present <= s3_present;
+    b_slot    <= s3_slot;
+    b_mute    <= s3_mute;
+    b_cb_i    <= s3_cb_i >>> s3_shift;
+    b_cb_q    <= s3_cb_q >>> s3_shift;
+  end
+
+  // STAGE 4B: SATURATION
   logic               sh_valid, sh_first, sh_mute;
   logic [3:0]         sh_antenna;
   logic [11:0]        sh_group;
@@ -217,29 +266,28 @@ module mac_correction (
       // s is reduced by 4 when a part reaches 2^17, and the product is shifted back later
       logic signed [19:0] si, sq;
       logic               reduced;
-      si = s3_data[40*sc + 20 +: 20];
-      sq = s3_data[40*sc +: 20];
+      si = b_data[40*sc + 20 +: 20];
+      sq = b_data[40*sc +: 20];
       reduced = si >= 20'sd131072 || si <= -20'sd131072 || sq >= 20'sd131072 || sq <= -20'sd131072;
       sh_reduced[sc] <= reduced;
       sh_r_i[sc]     <= reduced ? 18'((si + 20'sd2) >>> 2) : 18'(si);
       sh_r_q[sc]     <= reduced ? 18'((sq + 20'sd2) >>> 2) : 18'(sq);
     end
-    sh_valid   <= s3_valid && !rst;
-    sh_first   <= s3_first;
-    sh_antenna <= s3_antenna;
-    sh_group   <= s3_group;
-    sh_present <= s3_present;
-    sh_slot    <= s3_slot;
-    sh_mute    <= s3_mute;
-    sh_cb_i    <= 18'(s3_cb_i >>> s3_shift);
-    sh_cb_q    <= 18'(s3_cb_q >>> s3_shift);
-    // Saturation of the shifted value, decided beside the shift: x >>> s is above
-    // 2^17 - 1 exactly when x >= 2^17 2^s, and below -2^17 exactly when x < -2^17 2^s.
-    // A shift of 29 or more leaves every 46-bit x inside the 18-bit range.
-    sh_over_i  <= s3_shift < 6'd29 && 48'(s3_cb_i) >= (48'sd131072 <<< s3_shift);
-    sh_over_q  <= s3_shift < 6'd29 && 48'(s3_cb_q) >= (48'sd131072 <<< s3_shift);
-    sh_under_i <= s3_shift < 6'd29 && 48'(s3_cb_i) < (-48'sd131072 <<< s3_shift);
-    sh_under_q <= s3_shift < 6'd29 && 48'(s3_cb_q) < (-48'sd131072 <<< s3_shift);
+    sh_valid   <= b_valid && !rst;
+    sh_first   <= b_first;
+    sh_antenna <= b_antenna;
+    sh_group   <= b_group;
+    sh_present <= b_present;
+    sh_slot    <= b_slot;
+    sh_mute    <= b_mute;
+    sh_cb_i    <= 18'(b_cb_i);
+    sh_cb_q    <= 18'(b_cb_q);
+    // Saturation of the shifted value: above 2^17 - 1 when it is positive with a bit set
+    // from bit 17 up, below -2^17 when it is negative with a bit clear from bit 17 up.
+    sh_over_i  <= !b_cb_i[45] && b_cb_i[44:17] != '0;
+    sh_over_q  <= !b_cb_q[45] && b_cb_q[44:17] != '0;
+    sh_under_i <= b_cb_i[45] && b_cb_i[44:17] != '1;
+    sh_under_q <= b_cb_q[45] && b_cb_q[44:17] != '1;
   end
 
   // STAGE 5: SATURATE, REDUCE THE SUMS
@@ -300,12 +348,19 @@ module mac_correction (
   end
 
   // STAGE 7: ROUND TO 12 BITS
-  // returns {clipped, value}
-  function automatic logic [12:0] round12(input logic signed [38:0] value);
-    logic signed [38:0] top;
+  // The rounded value (value + 2^18) >>> 19 takes one cycle and its saturation to 12 bits
+  // the next. round12 returns {clipped, value}.
+  function automatic logic signed [19:0] round_top(input logic signed [38:0] value);
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic signed [38:0] top;              // the sign repeats from bit 19 up
+    /* verilator lint_on UNUSEDSIGNAL */
     top = (value + 39'sd262144) >>> 19;
-    if (top > 39'sd2047)       return {1'b1, 12'h7FF};
-    else if (top < -39'sd2048) return {1'b1, 12'h800};
+    return top[19:0];
+  endfunction
+
+  function automatic logic [12:0] round12(input logic signed [19:0] top);
+    if (top > 20'sd2047)       return {1'b1, 12'h7FF};
+    else if (top < -20'sd2048) return {1'b1, 12'h800};
     else                       return {1'b0, top[11:0]};
   endfunction
 
@@ -334,6 +389,27 @@ module mac_correction (
     end
   end
 
+  logic               rd_valid, rd_first, rd_mute;
+  logic [3:0]         rd_antenna;
+  logic [11:0]        rd_group;
+  logic [2:0]         rd_present;
+  logic [4:0]         rd_slot;
+  logic signed [19:0] rd_i [3], rd_q [3];
+
+  always_ff @(posedge clk) begin
+    rd_valid   <= sp_valid && !rst;
+    rd_first   <= sp_first;
+    rd_antenna <= sp_antenna;
+    rd_group   <= sp_group;
+    rd_present <= sp_present;
+    rd_slot    <= sp_slot;
+    rd_mute    <= sp_mute;
+    for (int sc = 0; sc < 3; sc++) begin
+      rd_i[sc] <= round_top(sp_i[sc]);
+      rd_q[sc] <= round_top(sp_q[sc]);
+    end
+  end
+
   logic               s6_valid, s6_first;
   logic [3:0]         s6_antenna;
   logic [11:0]        s6_group;
@@ -343,17 +419,17 @@ module mac_correction (
   logic               s6_clipped;
 
   always_ff @(posedge clk) begin
-    s6_valid   <= sp_valid && !rst;
-    s6_first   <= sp_first;
-    s6_antenna <= sp_antenna;
-    s6_group   <= sp_group;
-    s6_slot    <= sp_slot;
+    s6_valid   <= rd_valid && !rst;
+    s6_first   <= rd_first;
+    s6_antenna <= rd_antenna;
+    s6_group   <= rd_group;
+    s6_slot    <= rd_slot;
     for (int sc = 0; sc < 3; sc++) begin
       logic [12:0] ti, tq;
-      ti = round12(sp_i[sc]);
-      tq = round12(sp_q[sc]);
-      s6_clip[sc] <= sp_valid && !sp_mute && sp_present[sc] && (ti[12] || tq[12]);
-      s6_t[sc] <= (sp_mute || !sp_present[sc]) ? 24'd0 : {ti[11:0], tq[11:0]};
+      ti = round12(rd_i[sc]);
+      tq = round12(rd_q[sc]);
+      s6_clip[sc] <= rd_valid && !rd_mute && rd_present[sc] && (ti[12] || tq[12]);
+      s6_t[sc] <= (rd_mute || !rd_present[sc]) ? 24'd0 : {ti[11:0], tq[11:0]};
     end
     s6_clipped <= |s6_clip;
   end

@@ -277,7 +277,11 @@ module mac_detector (
   logic [6:0] last_block;
   logic [1:0] ready;
   logic [5:0] users_of [2];
-  logic [1:0] settle;
+  logic [2:0] settle;
+  // det_set_valid comes from the handoff's next-state logic, so it is registered here
+  // before the loader's decision. The settle count is one longer than the store needs, so
+  // that the loader still takes the input of the third cycle after det_slot_start.
+  logic       set_valid_seen;
   logic       release_pulse, release_buffer;
   logic       load_free;
 
@@ -291,7 +295,7 @@ module mac_detector (
   // the running group still holds a buffer. No group starts in that cycle.
   logic set_dropped;
   logic running, run_buffer, run_zero, run_broken;
-  assign set_dropped = !settling && !slot_zero && !det_set_valid;
+  assign set_dropped = !settling && !slot_zero && !set_valid_seen;
 
   // LOADER ENTRY
   // The loader's entry and the one after it are registered a cycle ahead, and the loader
@@ -356,6 +360,8 @@ module mac_detector (
                     && !(have_block && head_match) && load_free && users_of[!last_buffer] == '0;
   assign load_step   = (scan && !at_start && !head_group) || zero_group || reuse || fetch;
 
+  always_ff @(posedge clk) set_valid_seen <= det_set_valid;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       settling       <= 1'b0;
@@ -393,9 +399,9 @@ module mac_detector (
         have_block <= 1'b0;
         for (int e = 0; e < DEPTH; e++) q_zero[e] <= 1'b1;
       end else if (settling) begin
-        settle <= settle - 2'd1;
-        if (settle == 2'd1) begin
-          slot_zero <= !det_set_valid;
+        settle <= settle - 3'd1;
+        if (settle == 3'd1) begin
+          slot_zero <= !set_valid_seen;
           settling  <= 1'b0;
         end
       end
@@ -405,7 +411,7 @@ module mac_detector (
         det_slot_start <= 1'b1;
         start_taken    <= 1'b1;
         have_block     <= 1'b0;
-        settle         <= 2'd3;
+        settle         <= 3'd4;
         settling       <= 1'b1;
       end
 

@@ -514,8 +514,9 @@ module weight_store (
     // it had with the fields loaded at the request, and neither the handoff's next-state
     // logic nor the block number reaches an enable or a row register of the reader.
     logic       req_seen, start_seen, valid_seen, bank_seen;
-    logic [6:0] block_seen;
     logic       accept, refuse;
+    logic [4:0] block_mod19;
+    logic [8:0] start_row;
 
     always_ff @(posedge core_clk or posedge core_rst) begin
       if (core_rst) begin
@@ -529,18 +530,15 @@ module weight_store (
       end
     end
 
+    // The block's start row and EBR are looked up before the entry register, so the table
+    // is not in series with the read enables' plan.
     always_ff @(posedge core_clk) begin
-      block_seen <= block;
+      {start_row, block_mod19} <= BLOCK_START[14*block +: 14];
       bank_seen  <= bank_next;
     end
 
     assign accept = start_seen && valid_seen;
     assign refuse = req_seen && !accept;
-
-    logic [4:0] block_mod19;
-    logic [8:0] start_row;
-
-    assign {start_row, block_mod19} = BLOCK_START[14*block_seen +: 14];
 
     // A request that finds the reader idle loads the position fields, also one that the
     // set refuses. Nothing reads them until busy is set.
