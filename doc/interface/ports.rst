@@ -207,7 +207,7 @@ Port                   Width     Dir  Clock       Meaning
 ``soft_mute``          1         in   core_clk    soft mute of ``mute_soft``
 ``soft_sources``       3         in   core_clk    0 coefficients invalid, 1 no weight set, 2 host mute
 ``hard_mute``          1         out  sys_clk     hard mute, a flip-flop, set by ``sys_rst``
-``hard_mute_lanes``    14        out  sys_clk     ``hard_mute`` one cycle later, one flip-flop a TX lane, set by ``sys_rst``
+``hard_mute_lanes``    14        out  sys_clk     ``hard_mute`` two cycles later, one flip-flop a TX lane, set by ``sys_rst``
 ``host_mute``          1         out  sys_clk     ``HOST_MUTE`` of ``MUTE_CTRL``
 ``domain_rst_req``     7         out  sys_clk     ``DOMAIN_RESET`` bits 6:0, to the clock module
 =====================  ========  ===  ==========  =========================================================

@@ -78,7 +78,7 @@ Mute
 
 Hard mute zeroes the payload registers directly. The path is:
 
-- ``hard_mute_lanes`` are 14 ``sys_clk`` flip-flops of the fault monitor, active high, each loaded from ``hard_mute`` one ``sys_clk`` cycle after it. In the link lane l's copy is ORed with lane l's copy of ``lane_rst`` and drives the asynchronous reset of that lane's 60 payload flip-flops; the lane's copy of ``lane_rst`` also clears its four output flip-flops. Nothing else lies on the path, so the payload goes to zero within the routing delay, with or without ``lane_clk``.
+- ``hard_mute_lanes`` are 14 ``sys_clk`` flip-flops of the fault monitor, active high, each loaded from ``hard_mute`` two ``sys_clk`` cycles after it, through one of two relay registers (``mute_relay_copy``, one for lanes 0 to 6 and one for lanes 7 to 13), so that the route across the card has a register halfway. In the link lane l's copy is ORed with lane l's copy of ``lane_rst`` and drives the asynchronous reset of that lane's 60 payload flip-flops; the lane's copy of ``lane_rst`` also clears its four output flip-flops. Nothing else lies on the path, so the payload goes to zero within the routing delay, with or without ``lane_clk``.
 - The header and the training pattern do not pass through these flip-flops, so the headers keep running. The lane output register takes the zero payload on the next edge, and the gearbox holds at most one further cycle, so the pins carry a zero payload within three ``lane_clk`` cycles (24 ns) while the clock runs. If ``lane_clk`` stops, the pins stop too.
 - A synchronized copy of lane 0's mute (``sync_bit``, reset value 1) loads every block as zero and sets MUTE. The link lifts mute only at a TX slot start (block 0) once the copy is low, and never while TX timing is invalid.
 - The release of the asynchronous reset is not synchronized. It is safe because the synchronized copy keeps the load data at zero for two more edges, so every payload flip-flop sees D equal to its reset value when the reset lets go.

@@ -22,7 +22,7 @@ module fault_monitor #(
     output logic [10*CLOCKS-1:0]  clock_count,    // toggles in the last window
     output logic [CLOCKS+5:0]     fault_live,
     output logic                  hard_mute,
-    output logic [MUTE_COPIES-1:0] hard_mute_lanes  // hard_mute a cycle later, one a TX lane
+    output logic [MUTE_COPIES-1:0] hard_mute_lanes  // hard_mute two cycles later, one a TX lane
 );
 
   localparam int WINDOW_BITS = $clog2(WINDOW);
@@ -94,11 +94,13 @@ module fault_monitor #(
   assign fault_live = {force_mute, ~level_live_copy, clock_short};
 
   // Each TX lane's payload registers are cleared by a copy of their own, so that no one
-  // register drives the clears of all 14 lanes across the card. The copies are loaded from
-  // hard_mute, a cycle after it, so that the route from this unit to the TX lanes has no
+  // register drives the clears of all 14 lanes across the card. The copies are loaded
+  // two cycles after hard_mute, through two relay registers, one for each half of the
+  // lanes, so that the route from this unit to the TX lanes has a register halfway and no
   // logic in front of it. The copies hold the inverted mute, whose inverter joins the
   // lane's OR with its reset in the TX link.
   logic                   mute_next;
+  (* keep *) logic [1:0]  mute_relay_copy;
   (* keep *) logic [MUTE_COPIES-1:0] unmute_copy;
 
   assign mute_next = force_mute || !(&level_mute_copy) || |clock_short;
@@ -111,8 +113,14 @@ module fault_monitor #(
   end
 
   always_ff @(posedge clk or posedge rst) begin
+    if (rst) mute_relay_copy <= '1;
+    else mute_relay_copy <= {2{hard_mute}};
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
     if (rst) unmute_copy <= '0;
-    else unmute_copy <= {MUTE_COPIES{!hard_mute}};
+    else
+      for (int l = 0; l < MUTE_COPIES; l++) unmute_copy[l] <= !mute_relay_copy[2 * l / MUTE_COPIES];
   end
 
 endmodule

@@ -60,10 +60,21 @@ module host_port #(
   );
 
   /* verilator lint_off PINCONNECTEMPTY */
+  // RESET COPIES
+  // The port's blocks take sys_rst from flip-flops of their own, which assert with it and
+  // release one cycle after it, all in the same cycle, so that no one register drives the
+  // resets of the whole port across the card.
+  (* keep *) logic [11:0] rst_copy;  // FIFO, parser, executor, TX, five links, registers, access, faults
+
+  always_ff @(posedge sys_clk or posedge sys_rst) begin
+    if (sys_rst) rst_copy <= '1;
+    else rst_copy <= '0;
+  end
+
   async_fifo #(.WIDTH(10), .DEPTH(16)) u_fifo (
       .wr_clk(eth_rx_clk), .wr_rst(eth_rx_rst), .wr_en(fifo_write), .wr_data(fifo_wdata),
       .wr_full(fifo_full), .wr_drop(), .wr_level(),
-      .rd_clk(sys_clk), .rd_rst(sys_rst), .rd_en(!fifo_empty), .rd_empty(fifo_empty),
+      .rd_clk(sys_clk), .rd_rst(rst_copy[0]), .rd_en(!fifo_empty), .rd_empty(fifo_empty),
       .rd_valid(fifo_valid), .rd_data(fifo_rdata), .rd_level()
   );
   /* verilator lint_on PINCONNECTEMPTY */
@@ -81,7 +92,7 @@ module host_port #(
   logic        arp_valid, req_valid, frame_ok, frame_bad;
 
   host_parse #(.UDP_PORT(UDP_PORT)) u_parse (
-      .clk(sys_clk), .rst(sys_rst), .flush(rx_flush),
+      .clk(sys_clk), .rst(rst_copy[1]), .flush(rx_flush),
       .mac_addr, .ip_addr,
       .byte_valid(fifo_valid), .byte_data(fifo_rdata),
       .arp_valid, .arp_mac, .arp_ip,
@@ -103,7 +114,7 @@ module host_port #(
   logic        ev_request, ev_timeout, ev_aborted, arp_sent;
 
   host_exec u_exec (
-      .clk(sys_clk), .rst(sys_rst),
+      .clk(sys_clk), .rst(rst_copy[2]),
       .req_valid, .req_mac, .req_ip, .req_port, .req_seq, .req_opcode, .req_addr,
       .req_count, .req_wdata, .req_drop,
       .acc_start, .acc_we, .acc_addr, .acc_wdata, .acc_select,
@@ -116,7 +127,7 @@ module host_port #(
 
   // TRANSMIT
   eth_tx #(.UDP_PORT(UDP_PORT)) u_tx (
-      .clk(sys_clk), .rst(sys_rst),
+      .clk(sys_clk), .rst(rst_copy[3]),
       .mac_addr, .ip_addr,
       .arp_valid, .arp_mac, .arp_ip, .arp_sent,
       .reply_valid, .reply_mac, .reply_ip, .reply_port, .reply_seq, .reply_opcode,
@@ -132,7 +143,7 @@ module host_port #(
   for (genvar d = 0; d < 5; d++) begin : g_link
     /* verilator lint_off PINCONNECTEMPTY */
     reg_link_host #(.TIMEOUT(TIMEOUT), .PAIR_RESET(PAIR_RESET)) u_link (
-        .clk(sys_clk), .rst(sys_rst),
+        .clk(sys_clk), .rst(rst_copy[4 + d]),
         .start(acc_start[d + 1]), .we(acc_we), .addr(acc_addr),
         .wdata(acc_wdata), .busy(), .done(link_done[d]), .status(link_result[3*d +: 3]),
         .rdata(link_value[32*d +: 32]),
@@ -152,7 +163,7 @@ module host_port #(
   logic [10*CLOCKS-1:0] clock_count;
 
   regs_sys #(.UDP_PORT(UDP_PORT), .CLOCKS(CLOCKS)) u_regs (
-      .clk(sys_clk), .rst(sys_rst),
+      .clk(sys_clk), .rst(rst_copy[9]),
       .bus_next(sys_next), .bus_next_we(next_we), .bus_next_addr(next_addr),
       .bus_req(acc_start[0]), .bus_wdata(acc_wdata),
       .bus_ack(sys_ack), .bus_status(sys_status), .bus_rdata(sys_rdata),
@@ -177,8 +188,8 @@ module host_port #(
     end
   end
 
-  always_ff @(posedge sys_clk or posedge sys_rst) begin
-    if (sys_rst) begin
+  always_ff @(posedge sys_clk or posedge rst_copy[10]) begin
+    if (rst_copy[10]) begin
       acc_done   <= 1'b0;
       acc_status <= ST_OK;
     end else begin
@@ -191,7 +202,7 @@ module host_port #(
 
   // FAULT MONITOR
   fault_monitor #(.CLOCKS(CLOCKS)) u_faults (
-      .clk(sys_clk), .rst(sys_rst),
+      .clk(sys_clk), .rst(rst_copy[11]),
       .clock_toggle, .pll_a_lock, .pll_b_lock, .trig_missing, .rx_lock, .rx_far_lock,
       .force_mute, .clock_count, .fault_live, .hard_mute, .hard_mute_lanes
   );

@@ -76,7 +76,14 @@ module mac_calibration (
 
   // Registered here, one cycle after the relock or the loss of the reference, because
   // fault clears most of this unit and its sources sit in the RX link and the top level.
-  always_ff @(posedge clk) fault <= !rst && (rf_relock || ref_lost);
+  // Three copies, registered with it, clear the correlation and queue, the products and
+  // divider, and the results and bounds, so that no one register reaches all of them.
+  (* keep *) logic [2:0] fault_copy;
+
+  always_ff @(posedge clk) begin
+    fault      <= !rst && (rf_relock || ref_lost);
+    fault_copy <= {3{!rst && (rf_relock || ref_lost)}};
+  end
   assign cal_valid = table_valid;
 
   // a downlink slot becomes a calibration slot while no valid table is in sight or the host
@@ -373,7 +380,7 @@ module mac_calibration (
   logic signed [13:0] cw_i [3], cw_q [3];
 
   always_ff @(posedge clk) begin
-    cw_valid   <= word_valid && !rst && !fault;
+    cw_valid   <= word_valid && !rst && !fault_copy[0];
     cw_symbol  <= word_symbol;
     cw_antenna <= word_antenna;
     cw_sub12   <= word_sub12;
@@ -399,7 +406,7 @@ module mac_calibration (
   // A cut clears the stages behind the word fields, which hold the cut capture's last words
   // while the next capture's first word is in the word fields.
   always_ff @(posedge clk) begin
-    if (rst || fault || capture_cut) begin
+    if (rst || fault_copy[0] || capture_cut) begin
       drain_run   <= 1'b0;
       block_done0 <= 1'b0;
     end else begin
@@ -469,7 +476,7 @@ module mac_calibration (
     lane       = (cw_antenna == 4'd0) ? 2'd0 : (cw_antenna == 4'd15) ? 2'd1 : 2'd2;
     next_sub   = cw_antenna != 4'd0;
     lane_sub12 = next_sub ? ((cw_sub12 == 4'd11) ? 4'd0 : cw_sub12 + 4'd1) : cw_sub12;
-    rf_valid   <= cw_valid && cw_symbol != 3'd0 && has_ref && !rst && !fault && !capture_cut;
+    rf_valid   <= cw_valid && cw_symbol != 3'd0 && has_ref && !rst && !fault_copy[0] && !capture_cut;
     rf_sub12   <= lane_sub12;
     rf_block   <= (next_sub && cw_sub12 == 4'd11) ? ((cw_block == 7'd99) ? 7'd0 : cw_block + 7'd1)
                 : cw_block;
@@ -482,7 +489,7 @@ module mac_calibration (
   end
 
   always_ff @(posedge clk) begin
-    if (rst || fault || capture_cut) queue_push <= 1'b0;
+    if (rst || fault_copy[0] || capture_cut) queue_push <= 1'b0;
     else queue_push <= rf_valid && rf_sub12 == 4'd11;
   end
 
@@ -508,7 +515,7 @@ module mac_calibration (
   assign queue_full = (queue_wp - queue_rp) == 3'd4;
 
   always_ff @(posedge clk) begin
-    if (rst || fault || capture_cut || !capturing) begin
+    if (rst || fault_copy[0] || capture_cut || !capturing) begin
       queue_wp      <= '0;
       queue_overrun <= 1'b0;
     end else if (queue_push) begin
@@ -590,7 +597,7 @@ module mac_calibration (
 
   // product control
   always_ff @(posedge clk) begin
-    if (rst || fault || capture_cut) begin
+    if (rst || fault_copy[1] || capture_cut) begin
       pstate     <= P_IDLE;
       queue_rp   <= '0;
       mul_on     <= 1'b0;
@@ -707,13 +714,13 @@ module mac_calibration (
   (* keep *) logic [3:0] div_load_copy, div_run_copy;  // rem_i, rem_q, part, quotients and step
 
   assign div_busy  = div_run || write_now;
-  assign div_clear = rst || fault || capture_cut || (!capturing && !div_run && !write_now);
+  assign div_clear = rst || fault_copy[1] || capture_cut || (!capturing && !div_run && !write_now);
   assign div_load  = hand_valid && !div_busy;
 
   // Load and shift enables of the next cycle, from the next hand_valid, div_run and
   // write_now. Each group of the data registers takes its own registered copy, because a
   // single enable reached every bit of the divider.
-  assign div_load_next = !(rst || fault || capture_cut) && !div_run
+  assign div_load_next = !(rst || fault_copy[1] || capture_cut) && !div_run
                        && (hand_valid ? write_now : pstate == P_HAND);
   assign div_run_next  = !div_clear && (div_load || (div_run && div_step != 4'd0));
 
@@ -797,7 +804,7 @@ module mac_calibration (
   logic [10:0] clamp_addr;
 
   always_ff @(posedge clk) begin
-    clamp_valid <= write_now && capturing && !rst && !fault && !capture_cut;
+    clamp_valid <= write_now && capturing && !rst && !fault_copy[2] && !capture_cut;
     clamp_i     <= zero_d ? 11'd0 : quo_i[11] ? 11'd2047 : quo_i[10:0];
     clamp_q     <= zero_d ? 11'd0 : quo_q[11] ? 11'd2047 : quo_q[10:0];
     // compared before the clamp, which only reorders parts that clamp to the same value
@@ -811,7 +818,7 @@ module mac_calibration (
     logic [10:0] high, low;
     high = clamp_i_high ? clamp_i : clamp_q;
     low  = clamp_i_high ? clamp_q : clamp_i;
-    result_valid <= clamp_valid && capturing && !rst && !fault && !capture_cut;
+    result_valid <= clamp_valid && capturing && !rst && !fault_copy[2] && !capture_cut;
     b_i    <= clamp_neg_i ? -12'(clamp_i) : 12'(clamp_i);
     b_q    <= clamp_neg_q ? -12'(clamp_q) : 12'(clamp_q);
     for (int c = 0; c < 4; c++) b_mag_copy[c] <= 12'(high) + ((12'(low) + 12'd1) >> 1);
@@ -850,7 +857,7 @@ module mac_calibration (
       // shadow_ready, so neither coef_bound nor a swap takes them), and the next capture
       // clears them at its start, which comes no earlier than the cycle of that update.
       // The deep next-state logic of the capture therefore stays off this register.
-      bound_hit[a] <= clamp_valid && capturing && !capture_end && !rst && !fault && !capture_cut
+      bound_hit[a] <= clamp_valid && capturing && !capture_end && !rst && !fault_copy[2] && !capture_cut
                    && clamp_addr[3:0] == 4'(a);
     end
   end
@@ -862,15 +869,34 @@ module mac_calibration (
   end
 
   // One comparator an antenna, so no entry is selected before the compare. Each group of
-  // four antennas compares with its own copy of b_mag. The clear is written first, as a
-  // synchronous set or reset of the flip-flops.
+  // four antennas compares with its own copy of b_mag. The compare is registered and the
+  // bound written a cycle later, so neither the compare nor its route is in series with the
+  // bound's enable. The clear is written first, as a synchronous set or reset of the
+  // flip-flops, and drops a hit of its own cycle or of the cycle before, which both belong
+  // to the capture before it. Results come from one divider, at most one in 12 cycles, so
+  // an antenna's bound never changes between its compare and its write; a simulation check
+  // below watches for two hits in a row. The written bounds are read only from shadow_ready
+  // on, which the last result's write precedes by a cycle.
+  logic [15:0]      hit_q;                // bound_hit a cycle later, unless a clear came
+  logic [15:0]      above_q;              // b_mag above the bound, a cycle later
+  logic [3:0][11:0] mag_q;                // b_mag_copy a cycle later
+
   always_ff @(posedge clk) begin
+    mag_q <= b_mag_copy;
     for (int a = 0; a < 16; a++) begin
+      hit_q[a]   <= bound_hit[a] && !bound_clear_copy[a / 4];
+      above_q[a] <= {1'b0, b_mag_copy[a / 4]} > bound_shadow[a];
       if (bound_clear_copy[a / 4]) bound_shadow[a] <= (a == 0) ? 13'd512 : 13'd0;
-      else if (bound_hit[a] && {1'b0, b_mag_copy[a / 4]} > bound_shadow[a])
-        bound_shadow[a] <= {1'b0, b_mag_copy[a / 4]};
+      else if (hit_q[a] && above_q[a]) bound_shadow[a] <= {1'b0, mag_q[a / 4]};
     end
   end
+
+`ifndef SYNTHESIS
+  always @(posedge clk) begin
+    if ((hit_q & bound_hit) != '0)
+      $error("mac_calibration: two bound hits of one antenna in consecutive cycles");
+  end
+`endif
 
 
   // END OF CAPTURE

@@ -72,9 +72,18 @@ module mac_scale (
     end
   end
 
+  // The 512 weight bound registers are cleared by copies of rst, one for every 64 bits, one
+  // cycle after rst, so that the reset net of the unit does not reach all of them. A copy is
+  // high only in a cycle after rst, when the load and turn copies, which rst clears, are
+  // low, so a clear never meets a load or a turn, and nothing reads the bounds before
+  // start_seen.
+  (* keep *) logic [7:0] bound_rst_copy;
+
+  always_ff @(posedge clk) bound_rst_copy <= {8{rst}};
+
   always_ff @(posedge clk) begin
     for (int g = 0; g < 8; g++) begin
-      if (rst) held_bound[64*g +: 64] <= '0;
+      if (bound_rst_copy[g]) held_bound[64*g +: 64] <= '0;
       else if (bound_load_copy[g]) held_bound[64*g +: 64] <= weight_bound[64*g +: 64];
       else if (bound_turn_copy[g]) held_bound[64*g +: 64] <= bound_turned[64*g +: 64];
     end

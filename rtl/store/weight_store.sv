@@ -517,6 +517,7 @@ module weight_store (
     logic       accept, refuse;
     logic [4:0] block_mod19;
     logic [8:0] start_row;
+    logic [EBRS-1:0] start_onehot;        // block_mod19 one-hot
 
     always_ff @(posedge core_clk or posedge core_rst) begin
       if (core_rst) begin
@@ -533,7 +534,10 @@ module weight_store (
     // The block's start row and EBR are looked up before the entry register, so the table
     // is not in series with the read enables' plan.
     always_ff @(posedge core_clk) begin
-      {start_row, block_mod19} <= BLOCK_START[14*block +: 14];
+      logic [13:0] start;
+      start = BLOCK_START[14*block +: 14];
+      {start_row, block_mod19} <= start;
+      start_onehot <= EBRS'(1) << start[4:0];
       bank_seen  <= bank_next;
     end
 
@@ -542,6 +546,17 @@ module weight_store (
 
     // A request that finds the reader idle loads the position fields, also one that the
     // set refuses. Nothing reads them until busy is set.
+    // ONE-HOT POSITION
+    // The read enables are planned from a one-hot copy of the EBR and a thermometer copy of
+    // the words left (bit k: at least k + 1), kept beside the binary fields, so that each
+    // enable is two LUTs behind registers. An EBR never passes 18 and a read never wraps
+    // inside a plan, so the copies are exact; a simulation check below compares them.
+    logic [EBRS-1:0] ebr_onehot, ebr_onehot_stored;
+    logic [3:0]      remain_ge, remain_ge_stored;
+
+    assign ebr_onehot = start_seen ? start_onehot : ebr_onehot_stored;
+    assign remain_ge  = start_seen ? 4'b1111 : remain_ge_stored;
+
     assign busy   = busy_stored || accept;
     assign bank   = accept ? bank_seen : bank_stored;
     assign ebr    = start_seen ? block_mod19 : ebr_stored;
@@ -572,11 +587,14 @@ module weight_store (
         plan_pos      <= '0;
       end else begin
         plan_valid[r] <= busy;
+        // EBR e is read when it lies step = e - ebr (0 to 3) after the first and
+        // step < remain
         for (int e = 0; e < EBRS; e++) begin
-          logic [4:0] step;
-          logic       hit;
-          step = 5'(e) - ebr;
-          hit  = busy && e[4:0] >= ebr && step < 5'd4 && (remain >= 7'd4 || 7'(step) < remain);
+          logic hit;
+          hit = 1'b0;
+          for (int step = 0; step < 4; step++)
+            if (e >= step) hit |= ebr_onehot[e - step] && remain_ge[step];
+          hit = hit && busy;
           plan_en[r][e]        <= hit && !bank;
           plan_en[r][EBRS + e] <= hit && bank;
         end
@@ -602,6 +620,8 @@ module weight_store (
         busy_stored     <= 1'b0;
         bank_stored     <= 1'b0;
         ebr_stored      <= '0;
+        ebr_onehot_stored <= EBRS'(1);
+        remain_ge_stored  <= '0;
         row_stored      <= '0;
         pos_stored      <= '0;
         remain_stored   <= '0;
@@ -615,6 +635,8 @@ module weight_store (
         row_stored    <= row;
         pos_stored    <= pos;
         remain_stored <= remain;
+        ebr_onehot_stored <= ebr_onehot;
+        remain_ge_stored  <= remain_ge;
 
         if (refuse) begin
           errors_stored   <= errors_plus_one;
@@ -628,18 +650,42 @@ module weight_store (
           exponent <= (r == 1) ? exp_table[{bank_next, block}] : 4'd0;
 
         if (my_slot) begin
+          logic [6:0] remain_after;
+          remain_after  = remain_stored - 7'(plan_take);
           pos_stored    <= pos_stored + 7'(plan_take);
-          remain_stored <= remain_stored - 7'(plan_take);
+          remain_stored <= remain_after;
+          for (int k = 0; k < 4; k++) remain_ge_stored[k] <= remain_after >= 7'(k + 1);
           if (plan_last) busy_stored <= 1'b0;
           if (plan_wrap) begin
             ebr_stored <= '0;
+            ebr_onehot_stored <= EBRS'(1);
             row_stored <= row_stored + 9'd1;
           end else begin
             ebr_stored <= ebr_stored + 5'(plan_take);
+            ebr_onehot_stored <= ebr_onehot_stored << plan_take;
           end
         end
       end
     end
+
+`ifndef SYNTHESIS
+    // The one-hot and thermometer copies must plan the same reads as the binary fields:
+    // EBR e, step = e - ebr from 0 to 3, and step < remain.
+    always @(posedge core_clk) begin
+      if (!core_rst && busy) begin
+        for (int e = 0; e < EBRS; e++) begin
+          logic old_hit, new_hit;
+          old_hit = e >= int'(ebr) && e - int'(ebr) < 4 && e - int'(ebr) < int'(remain);
+          new_hit = 1'b0;
+          for (int step = 0; step < 4; step++)
+            if (e >= step) new_hit |= ebr_onehot[e - step] && remain_ge[step];
+          if (old_hit != new_hit)
+            $error("weight_store: reader %0d plans EBR %0d from its one-hot copy as %0d, from ebr %0d and remain %0d as %0d",
+                   r, e, new_hit, ebr, remain, old_hit);
+        end
+      end
+    end
+`endif
 
     // delivery: lanes 0 and 1 two cycles after the EBR read, lanes 2 and 3 one later
     logic       early_valid, early_last;

@@ -48,13 +48,14 @@ module tb_fault;
       .hard_mute_lanes
   );
 
-  // Every lane copy of the hard mute must equal it one sys_clk cycle later, and be set
+  // Every lane copy of the hard mute must equal it two sys_clk cycles later, and be set
   // in reset.
   int lane_copy_mismatches = 0;
-  logic hard_mute_last = 1'b1;
+  logic hard_mute_last = 1'b1, hard_mute_before = 1'b1;
   always @(posedge sys_clk or posedge sys_rst) begin
     #1;
-    if (sys_rst ? hard_mute_lanes != '1 : hard_mute_lanes != {14{hard_mute_last}}) lane_copy_mismatches++;
+    if (sys_rst ? hard_mute_lanes != '1 : hard_mute_lanes != {14{hard_mute_before}}) lane_copy_mismatches++;
+    hard_mute_before = sys_rst ? 1'b1 : hard_mute_last;
     hard_mute_last = hard_mute;
   end
 
