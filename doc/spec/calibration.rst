@@ -48,7 +48,7 @@ Validity and swaps
 
 The coefficients are invalid after reset, after loss of the reference (``ref_lost``) and after an RF relock (``rf_relock``, from the ``EPOCH`` field of the RX header). The rules:
 
-- At ``pre_freeze`` the unit chooses the table for the coming slot. If a completed capture waits, that buffer and its bounds are frozen and the buffers swap at ``pre_slot_start``. Otherwise the active buffer stays, with ``freeze_valid`` equal to the table's validity. ``freeze_done`` starts the scale 20 cycles later, once the store's bounds are valid. The frozen bounds reach ``coef_bound`` one cycle after ``pre_freeze``, and the swap moves the waiting bounds into the active ones one cycle after ``pre_slot_start``, both from registered copies of the pulse and of the bounds, so neither pulse from frame timing drives the bound registers. Both take exactly the values of the pulse's cycle, and nothing reads ``coef_bound`` before ``freeze_done``.
+- At ``pre_freeze`` the unit chooses the table for the coming slot. If a completed capture waits, that buffer and its bounds are frozen and the buffers swap at ``pre_slot_start``. Otherwise the active buffer stays, with ``freeze_valid`` equal to the table's validity. ``freeze_done`` starts the scale 20 cycles later, once the store's bounds are valid. The frozen bounds reach ``coef_bound`` one cycle after ``pre_freeze``, and the swap moves the waiting bounds into the active ones one cycle after ``pre_slot_start``, both from registered copies of the pulse and of the bounds, so neither pulse from frame timing drives the bound registers. Both take exactly the values of the pulse's cycle, and nothing reads ``coef_bound`` before ``freeze_done``. A capture that starts in the cycle of ``pre_freeze`` while a completed capture waits is a known gap: the start gives up the waiting table, but the freeze of the same cycle still sets the swap, so the swap takes the buffer that the new capture is writing. No bench reaches this case.
 - A scheduled calibration slot (type 3) is always a calibration slot. A downlink slot (type 2) becomes one when no calibration is outstanding and either no valid table would be in use or the host has asked for a calibration. The unit then captures the RX samples of that slot index.
 - The host asks with ``CAL_CMD``, which pulses ``cal_request``. The request is held until a slot is frozen as a calibration slot of either kind, and that slot clears it. A request in the cycle of ``pre_freeze`` is held for the next freeze. The table in use stays valid, so only the converted slot loses its downlink data, and the new table takes over at a later ``pre_slot_start`` as after any capture.
 - ``freeze_cal`` is set at ``pre_freeze`` for either kind of calibration slot and holds until the next ``pre_freeze``. The correction takes it at ``pre_slot_start`` and sends pilots, and the radio TX link takes it in the last block before the slot and sets ``CAL`` in every header of the slot (transmit-link section). The radio therefore runs its calibration pattern in a converted slot as in a scheduled one, which the start-up calibration and the calibration after a relock need.

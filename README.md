@@ -19,7 +19,7 @@ Production image of a 16-antenna, six-user TDD massive MIMO baseband card on one
 
 | Command | What it runs | Time |
 |---|---|---|
-| `make test` | lint, model tests, unit benches, top-level benches, whole-design synthesis and packing. This is what `.ci/run` calls, followed by the planted-fault run | about 10 minutes on 15 cores (runs/ci-7), 19 minutes beside 13 routings (runs/ci-6) |
+| `make test` | lint, model tests, unit benches, top-level benches, whole-design synthesis and packing. This is what `.ci/run` calls, followed by the planted-fault run | about 10 minutes on 15 cores (runs/ci-7), 14 minutes beside 13 routings (runs/ci-8) |
 | `make model` | the Murphi models of the bank handoff and their planted faults (rumur from apt, C compiled with `-O2 -mcx16`) | about 10 minutes |
 | `make full` | full-size place and route on four seeds with ecppack, the long bench variants and the out-of-context runs | hours |
 | `make top-full` | the full-size run alone: synthesis, then placement (the static placer by default, `PLACER=heap` for HeAP with a timing weight of 100, `PLACER_ARGS` for other options) and its path estimate, timing-driven routing of the written placement with router1 (`ROUTE_TIMING=0` for routing without timing, `PLACED=` to route an earlier placement), clock, hold and crossing checks and ecppack on four seeds side by side (`TOP_SEEDS`) | three to five hours a seed: static placements that finished routed in 160 to 277 minutes, many seeds do not finish in six hours, and no HeAP placement finished routing (runs/full-7 to runs/full-9) |
@@ -30,7 +30,7 @@ Production image of a 16-antenna, six-user TDD massive MIMO baseband card on one
 
 ## Status
 
-Figures below come from the runs named beside them. Each run record names the commit or RTL it ran on. The README was last brought up to date at the commit that added runs/full-9. CI ran clean on a fresh clone of commit 287971a, whose RTL is that of commit c2d1fe9 (runs/ci-7); commit d51a1e7 then restructured the RTL and flow without changing behaviour, and passed a local `make test` and planted-fault run. No placement of 9909d4f finished routing and c2d1fe9 was not placed, so the current RTL's full-size figures are open.
+Figures below come from the runs named beside them. Each run record names the commit or RTL it ran on. The README was last brought up to date at the commit that added runs/full-10. CI ran clean on a fresh clone of commit 714df83, the current RTL (runs/ci-8). The only full-size routing of this round is of the RTL before it (commit c2d1fe9, runs/full-10 P seed 1); no placement of the current RTL (714df83) or of 11c3d65 finished routing, so the current RTL's full-size figures are open.
 
 | Target | Bar | Best figure | Run | State |
 |---|---|---|---|---|
@@ -44,15 +44,15 @@ Figures below come from the runs named beside them. Each run record names the co
 | Pin and bank plan frozen, I/O ring placed | every port on its pin and standard | routed on seeds 1-4, every clock met | runs/io-ring-1 | met |
 | QR engine out of context | 102 MHz | 99.69 MHz on the committed seed after its reset change (runs/units-ooc-2); 103.39, 95.99 and 98.81 MHz on seeds 1 to 3 before it (runs/qr-ooc-10) | runs/units-ooc-2 | missed by 2.3% on seed 1 |
 | QR engine size | plan 16,000 LUT4, 10 EBR, 40 MULT | 18,120 LUT4 positions, 47 DP16KD, 40 MULT18X18D | runs/units-ooc-2 | over the estimate |
-| core_clk units and QR engine out of context | 123 MHz (core_clk), 102 MHz (qr_clk) | every core_clk unit met on seed 1 by `make units-ooc`: detector 129.55, precoder 132.12, correction 133.98, calibration 144.84, global scale 137.06, estimator 158.25, weight store 129.02/125.72, channel store 131.80, handoff 179.50/261.99, capture 145.24 MHz; QR engine 99.69 MHz | runs/units-ooc-2 | met on seed 1 except the QR engine, on the RTL before commit 432f253; the weight store, calibration and global scale were changed since and not run again alone |
+| core_clk units and QR engine out of context | 123 MHz (core_clk), 102 MHz (qr_clk) | on the current RTL, seed 1 (runs/units-ooc-3): detector 141.42, correction 134.35, calibration 140.79, global scale 174.55, weight store 125.03/123.24 MHz; on the RTL before commit 432f253, seed 1 (runs/units-ooc-2): precoder 132.12, estimator 158.25, channel store 131.80, handoff 179.50/261.99, capture 145.24 MHz; QR engine 99.69 MHz | runs/units-ooc-3, runs/units-ooc-2 | met on seed 1 except the QR engine; the precoder, estimator, channel store, handoff and capture were not run again alone |
 | Precoder LUT cost | about 9,000 LUT4, part onto multipliers above 10,000 | 9,998 LUT4 with 24 MULT18X18D | runs/units-ooc-2 | over |
-| Link units out of context (lane_clk, rx_sclk, dn_sclk) | 164 MHz | rx_link 172.65 MHz, dn_rx 180.77 MHz; tx_link 157.33 MHz, up_tx 160.98 MHz on seed 1 (runs/units-ooc-2); seeds 1 to 3 before the reset changes in runs/tx-ooc-2 | runs/units-ooc-2 | rx_link and dn_rx met, tx_link and up_tx missed, on the RTL before commit 432f253; the TX link was changed since and not run again alone |
-| Host port out of context (sys_clk) | 167 MHz | 167.20 MHz on seed 1 after the registered write strobes and the third reply-buffer stage | runs/units-ooc-2 | met on seed 1 |
-| Whole card at full size | every clock, hold, four seeds | best core_clk routing, runs/full-8 seed 7 on commit d5a4411: sys_clk 131.86, qr_clk 86.27, rx_sclk 135.41, dn_sclk 133.44, rgmii_rxc 227.27, ref_clk 151.52 MHz met; core_clk 83.35 against 92.16 and lane_clk 120.89 against 122.88 MHz missed; 0 hold violations; 89 crossings over bound. runs/full-9 K seed 4 on commit 432f253: core_clk 70.03, lane_clk 111.58 and sys_clk 121.85 MHz missed, qr_clk 95.26, rx_sclk 132.71, dn_sclk 156.64 MHz met, 0 hold violations, every crossing within bound; runs/full-9 M seed 1 on commit 2657356: core_clk 66.97, lane_clk 110.53, sys_clk 118.99 MHz missed, qr_clk 77.56 MHz met, 0 hold violations, every crossing within bound. Earlier: runs/full-7 F static seed 2 (1ced747) lane_clk 125.45 MHz met | runs/full-9, runs/full-8, runs/full-7 | missed |
+| Link units out of context (lane_clk, rx_sclk, dn_sclk) | 164 MHz | rx_link 172.65 MHz, dn_rx 180.77 MHz, tx_link 157.33 MHz on seed 1 (runs/units-ooc-2); up_tx 162.73, 151.68 and 158.50 MHz on seeds 1 to 3 on the current RTL (runs/units-ooc-3) | runs/units-ooc-3, runs/units-ooc-2 | rx_link and dn_rx met, tx_link and up_tx missed; tx_link not run again since commit 432f253 |
+| Host port out of context (sys_clk) | 167 MHz | on the current RTL 163.29, 167.95 and 167.48 MHz on seeds 1 to 3; the RTL before its reset copies (d38c8bd) 167.67, 167.06 and 167.11 MHz | runs/units-ooc-3 | met on seeds 2 and 3, missed on seed 1 |
+| Whole card at full size | every clock, hold, four seeds | runs/full-10 P seed 1 on the RTL of commit c2d1fe9: core_clk 76.53 against 92.16 and lane_clk 106.43 against 122.88 MHz missed; sys_clk 134.43, qr_clk 88.26, rx_sclk 135.19, dn_sclk 138.91, rgmii_rxc 127.28, ref_clk 207.68 MHz met; 0 hold violations; every crossing within bound. Best core_clk routing, runs/full-8 seed 7 on commit d5a4411: sys_clk 131.86, qr_clk 86.27, rx_sclk 135.41, dn_sclk 133.44, rgmii_rxc 227.27, ref_clk 151.52 MHz met; core_clk 83.35 against 92.16 and lane_clk 120.89 against 122.88 MHz missed; 0 hold violations; 89 crossings over bound. runs/full-9 K seed 4 on commit 432f253: core_clk 70.03, lane_clk 111.58 and sys_clk 121.85 MHz missed, qr_clk 95.26, rx_sclk 132.71, dn_sclk 156.64 MHz met, 0 hold violations, every crossing within bound; runs/full-9 M seed 1 on commit 2657356: core_clk 66.97, lane_clk 110.53, sys_clk 118.99 MHz missed, qr_clk 77.56 MHz met, 0 hold violations, every crossing within bound. Earlier: runs/full-7 F static seed 2 (1ced747) lane_clk 125.45 MHz met | runs/full-10, runs/full-9, runs/full-8, runs/full-7 | missed; no routing of the current RTL |
 | Line coverage of the top-level bench | 90% | 94.4% of 5,968 lines | doc/coverage.rst | met |
 | Smoke test on the synthesized netlist | passes | port trace identical to the RTL over 1 ms | doc/coverage.rst | met |
 | Four-state run after reset | no unknown control output | 12 passed, 0 failed; fails on a register without reset | `top-smoke`, `top-smoke-x` | met |
-| Clock crossings listed and bounded after routing | every crossing | runs/full-9 K seed 4 (432f253, one hard-mute copy a TX lane) and M seed 1 (2657356): all 2,355 and 1,879 within bound; runs/full-8 seed 7 (d5a4411): 89 over, the single hard mute into lane_clk clears, 8.32 to 8.60 ns against 8.14 ns | runs/full-9, runs/full-8 | met on the routings of 432f253 and 2657356; the current RTL not routed |
+| Clock crossings listed and bounded after routing | every crossing | runs/full-10 P seed 1 (RTL of c2d1fe9): all 1,889 within bound; runs/full-9 K seed 4 (432f253, one hard-mute copy a TX lane) and M seed 1 (2657356): all 2,355 and 1,879 within bound; runs/full-8 seed 7 (d5a4411): 89 over, the single hard mute into lane_clk clears, 8.32 to 8.60 ns against 8.14 ns | runs/full-10, runs/full-9, runs/full-8 | met on the routings of 432f253, 2657356 and c2d1fe9; the current RTL not routed |
 | External interface timing budgets | every interface | written, every figure assumed | doc/io_timing.rst | written |
 
 
@@ -60,12 +60,13 @@ Figures below come from the runs named beside them. Each run record names the co
 
 Each item is also in the specification or run record that it names.
 
-- **The whole card misses core_clk and lane_clk at full size.** The best core_clk routing is still runs/full-8 seed 7 (commit d5a4411): core_clk 83.35 against 92.16 MHz and lane_clk 120.89 against 122.88 MHz, with every other clock met. The one routing of netlist K (runs/full-9, commit 432f253) gave core_clk 70.03, lane_clk 111.58 and sys_clk 121.85 MHz; its worst core_clk path is the global scale's single-cycle division step (14.28 ns with two 4 ns routes), which commit 2657356 replaced by two cycles a bit, and its worst lane_clk path the frame timing's TX counter compare, which commit 9909d4f moved behind the branch select. The routing of netlist M (runs/full-9, commit 2657356) no longer has the division on top but gave core_clk 66.97 and lane_clk 110.53 MHz (its worst lane_clk path the user up link's FIFO block RAM read over a 4.19 ns route): its worst core_clk path is the calibration's next capture state (`capturing_next`, eight LUT levels) carried across the die into `bound_hit`, which that commit made take it. Commit c2d1fe9 takes the next state off `bound_hit` again, with its benches passing; it was not placed or routed. The path estimates of the later netlists put the calibration's bound registers on top: `bound_shadow` and `bound_active` sit 14 to 20 ns of estimated routing from the control that drives their enables and clears (`bound_hit` from the capture state, the clear copies, `swap_pending`), probably because their outputs feed the global scale elsewhere on the die (the placement was not examined for the cause). Keeping the 16 bounds in a LUT RAM, updated and read one antenna at a time (the scale already takes them one a step), would remove both the spread and the fan-out; it was not written. Routing takes 160 to 277 minutes where it finishes, and most seeds do not finish within six hours (runs/full-7 to runs/full-9); the routed Fmax was 1.02 to 1.57 times the placement's path estimate, so the estimate ranks placements only roughly.
-- **The hard mute's crossing bound has been met on two routings only.** With one `sys_clk` copy of the mute a TX lane (commit 432f253), all 840 payload clears were within the 8.14 ns bound on runs/full-9 K seed 4, where the single mute register of runs/full-8 had 89 over; with the copies loaded from `hard_mute` a cycle later (commit 2657356) they were within bound on M seed 1 as well. The current RTL was not routed.
+- **The whole card misses core_clk and lane_clk at full size.** The best core_clk routing is still runs/full-8 seed 7 (commit d5a4411): core_clk 83.35 against 92.16 MHz and lane_clk 120.89 against 122.88 MHz, with every other clock met. The newest routing, runs/full-10 P seed 1 on the RTL of commit c2d1fe9, gave core_clk 76.53 and lane_clk 106.43 MHz with every other clock met, sys_clk included. Read again with the path estimate on the routed netlist, it had only 18 core_clk endpoints over the period, all in the correction: its rounding to 12 bits (13.12 ns, a 5.45 ns route into a 39-bit carry chain) and its set selection into `s1_shift` (11.11 ns, 13 levels); the next paths, in the detector and precoder, were within the period. Commit 11c3d65 rounds in two stages and registers the precoder's sums on entry, but the set selection path from the correction's own set registers remains; it was not changed. On lane_clk the frame timing's TX type logic (`pre_type` into `tx_valid`, 9.42 ns) and the TX link's straddle logic (8.73 ns) were over. No placement of commits 11c3d65 or 714df83 finished routing (runs/full-10): with 15 routings side by side the router went about half as fast as in runs/full-9, and their path estimates vary between seeds (36.76 to 72.20 MHz on core_clk) more than between netlists. On those estimates the units with the most endpoints over the period are the calibration's bounds, the global scale (whose 512-bit weight bounds and 192-bit coefficient bounds are taken in parallel, so its cells stretch across the die towards the weight store), the detector's weight cache flags, the capture's block RAM reads and the estimator. Taking both sets of bounds one antenna a step, as the scale consumes them, would remove the scale's and the calibration's spread; it was not written. Routing takes 156 to 277 minutes where it finishes, and most seeds do not finish within six hours (runs/full-7 to runs/full-10); the routed Fmax was 1.02 to 1.57 times the placement's path estimate.
+- **The hard mute's crossing bound has been met on three routings.** With one `sys_clk` copy of the mute a TX lane (commit 432f253), all 840 payload clears were within the 8.14 ns bound on runs/full-9 K seed 4 and M seed 1 and on runs/full-10 P seed 1, where the single mute register of runs/full-8 had 89 over. The current RTL loads the lane copies through two relay copies (commit 714df83), which was not routed.
 - **Changes are judged on a few seeds and in batches.** The placer's estimates move 20 to 50% between seeds of one netlist (runs/place-1) and by up to 13% on core_clk and a factor of ten in endpoints over between the HeAP seeds of one netlist (runs/place-2). The netlists of runs/place-2 each carry many changes at once, so no single change's effect on the card is measured. After the last changes, single long routes of 0 to 1 logic level decide the worst paths of each seed (a domain reset or a FIFO block RAM placed far from its unit), and which ones differs from seed to seed.
 - **Synthesis relaxes every path to the card's deepest one.** The LUT mapper recovers area on all paths that are shorter than the card's critical path (11.5 levels in the QR engine), so units that are 5 to 8 levels deep alone reach 8 to 9 levels in the card. The deepest paths must come down together, or the mapper be given a delay target.
 - **The QR engine is over its estimates and misses its out-of-context target**: 18,120 LUT4 positions against 16,000 and 47 DP16KD against 10, which brings the card to 178 of 208 block RAMs. Alone it reaches 99.69 MHz on seed 1 against 102 MHz since its reset was taken off most data registers (103.39 MHz before; the change gave 92.62 and 97.93 MHz on seeds 2 and 3, against 95.99 and 98.81), with the worst path unchanged in the broadcast-scalar saturate and normalize logic (runs/units-ooc-2). It clears the card's 76.8 MHz by 30%.
-- **The transmit links miss their out-of-context targets** (a third above their clocks) while clearing their real clock: tx_link 157.33 MHz and up_tx 160.98 MHz against 164 MHz on seed 1 (runs/units-ooc-2). The host port now meets 167 MHz on seed 1 (167.20 MHz) with a third read stage behind its reply buffer. Their worst paths end at a FIFO or reply-buffer block RAM read without the RAM's own output register (5.05 ns clock-to-output), which Yosys does not infer. Using it needs an instantiated DP16KD that the benches also simulate.
+- **The transmit links miss their out-of-context targets** (a third above their clocks) while clearing their real clock: tx_link 157.33 MHz on seed 1 (runs/units-ooc-2), up_tx 162.73, 151.68 and 158.50 MHz on seeds 1 to 3 against 164 MHz (runs/units-ooc-3). The user up link's FIFO block RAM read now has a register at each end of its route, and its worst path is the entry check's slot compare into the queue read. The host port meets 167 MHz on seeds 2 and 3 (167.95, 167.48) and misses on seed 1 (163.29, a system-register path), where the RTL before its reset copies met all three seeds (runs/units-ooc-3). The TX link's worst paths end at a FIFO block RAM read without the RAM's own output register (5.05 ns clock-to-output), which Yosys does not infer; see the next item.
+- **The block RAM's output register is not used, and the two tools disagree on a 36-bit read.** The Trellis timing database gives 0.78 to 0.84 ns from clock to output with the output register against 4.80 to 5.05 ns without. The black-box file that the flow gives `read_slang` (cells_bb.v of Yosys's ECP5 library) declares PDPW16KD but not DP16KD, and nextpnr turns a PDPW16KD into a DP16KD with its outputs 0 to 17 on DOB and 18 to 35 on DOA (seen in the placed netlist of a one-RAM test design, not committed), while Yosys maps every 36-bit memory it infers (all of this design's) with outputs 0 to 17 on DOA. Both cannot be right for the silicon. The design uses Yosys's mapping throughout and no PDPW16KD was committed; the gate-level smoke test cannot show the difference, because DP16KD is a black box there, and no silicon was read (clock and reset plan).
 - **Host settings across a loss of the reference** are kept (schedule, capture setting, ``L_TX``, QR mode, sigma2 and gain) and read back unchanged in `top-tb-ref`, but a settings write that a lock loss interrupts ends ABORTED and can leave a mix of old and new bits, and the bench's PLL model stops its outputs cleanly, so a glitching PLL output is untested (faults section of the specification).
 - **A relock less than about 1 us before a slot switch** can still leave a weight load of the precoder or detector waiting for good. Both give up a load once the set is dropped, but the case at the switch is not covered (runs/top-tb-3).
 - **No PHY management port.** The host port has no MDIO master (MDC is held low, MDIO undriven). The event counters of the units and the host's calibration request now have registers (0x1018 to 0x102C, 0x4005, ``CAL_CMD``), but no committed bench reads the new counters from the real register blocks, and ``VERSION`` still reads 1.0.
@@ -76,6 +77,7 @@ Each item is also in the specification or run record that it names.
 - **Hold is counted, not measured as a slack.** nextpnr 0.11 checks hold with clock skew on the ECP5 (it reports violations on a shift register clocked through the fabric), and `flow/hold_check.py` counts them after every routing of `make top-full` and fails on any (`make hold-selftest` sees it fail). The three routings of runs/full-7 had 0 violations. The check gives a count of violating paths, not a worst hold slack, and covers paths within a clock only.
 - **The slot start reaches five units from registers of their own.** The user down release, the handoff, the precoder, the calibration and the correction each register ``pre_slot_start_early``, the combinational output of the slot start crossing, beside themselves (clock and reset plan); before commit 2657356 Yosys merged the release's register with the frame timing's ``pre_slot_start``, which the other four units took. All sample one signal on one clock, but a reset of the crossing alone (a host request for a ``lane_clk`` reset) clears its two flip-flops asynchronously, and a glitch near a ``core_clk`` edge could then be seen by some of these registers and not by others, so the units could disagree on one slot start. Registering the crossing's pulse inside the synchronizer would remove it at the cost of a cycle for every user. No simulation can show it.
 - **Behaviour seen while the resets were reworked and kept as it was.** A word of another slot that cuts a calibration capture and starts the next one in the same cycle lets a result still in flight land in the new table (its bounds leave it out, as before the rework). After a normal capture end the calibration's queue read pointer is not reset, so its product engine works through up to seven stale entries while idle (nothing is written, because the divider is blocked). The handoff's outputs ``frozen_next_valid``, ``frozen_next_bank``, ``newest_num`` and ``newest_valid`` are not connected in the core. Yosys merges the PLL lock synchronizers of the clock module with the fault monitor's level synchronizer. None of these is covered by a bench that fails on it.
+- **A calibration capture that starts in the cycle of a freeze** while a completed capture waits for its swap still freezes the waiting table: the start clears `shadow_ready` in the same cycle that `pre_freeze` copies it into `swap_pending`, so the swap takes the buffer that the new capture is writing. Found by reading `mac_calibration.sv`; no bench reaches it and it was not changed (calibration section of the specification).
 - **Units of core_clk leave reset in two groups.** The detector, precoder, calibration, global scale and correction take a registered copy of core_rst and leave reset one cycle after the units with asynchronous clears (clock and reset plan). Every bench passes with it, but no bench checks an exchange between the two groups in the first cycle after a reset.
 - **Simulation models of the ECP5 I/O primitives are our own reading** of their behaviour (IDDRX2F bit order, ALIGNWD slip, DELAYF tap of 25 ps, assumed) and were not checked against silicon. The gate-level smoke test uses a multiplier model of our own, because Yosys has none.
 - **Nothing watches sys_clk itself**, so a stopped sys_clk leaves the hard mute at its last value.
