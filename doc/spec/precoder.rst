@@ -123,7 +123,7 @@ Rounding of cb is ``floor(v / 2^d + 1/2)`` for a right shift d > 0 and exact for
 
 All 14 multipliers of the correction use the MULT18X18D's own output register, and the 12 of ``cb s'`` its input registers too (``mac_mult``), so no route to or from a multiplier is in series with it. The operands of ``cb s'`` are therefore decided a stage ahead: the shift of cb takes a stage of its own, and in the stage after it ``s'`` and its reduction flag are formed from the sums and the saturation of cb to 18 bits is read from the top bits of the shifted value y (positive with a bit set from bit 17 up, or negative with a bit clear from bit 17 up), which ``mac-sat-proof`` proves equal to ``sat18(y)`` for every 46-bit x and shift d. The rounding half of the shift is formed a stage ahead of its sum, and the rounding of t to 12 bits takes two stages, the sum with 2^18 in the first and the saturation in the second.
 
-The sums of the precoder are registered as they enter, before the set selection and the coefficient table's address, because the route from the precoder to the set selection limited core_clk on seed 1 of netlist M (runs/full-9). With the two stages above, the correction's latency is three cycles longer than it was on that run.
+The sums of the precoder are registered as they enter, before the set selection and the coefficient table's address, because the route from the precoder to the set selection limited core_clk on seed 1 of netlist M (runs/full-9). With the two stages above, the correction's latency is three cycles longer than it was on that run. Both sets of slot parameters are compared with the sum's slot and their shifts formed side by side, so the set selection is the last step before the stage 1 registers; on runs/full-10 P seed 1 the selection ahead of the subtraction took 13 levels from ``set_slot`` into ``s1_shift`` (11.11 ns).
 
 The correction writes each subcarrier's samples into three banks of LUT RAM in the order of the detector's ring (bank ``(sc + k) mod 3``, word ``(16 sc + k) div 3``) and reads whole words in slot position order. A group leaves as 16 consecutive ``tx`` words with ``tx_index = 48 g + 3 w`` and ``tx_type`` 2. It holds two sets of slot parameters, so sums of the previous slot that are still in flight keep their own scale, table buffer and mute.
 

@@ -80,8 +80,22 @@ module mac_correction (
   logic        newest;
   logic        sel, sel_hit;
 
+  // Both sets are compared with the sum's slot, and their hits and shifts are formed side by
+  // side, so the selection is the last step before the stage 1 registers (the card's
+  // routing of the RTL before this gave 13 levels from set_slot into s1_shift, runs/full-10).
+  logic [1:0]        set_hit;
+  logic signed [6:0] set_shift [2];
+
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      set_hit[k]   = set_used[k] && set_slot[k] == e_slot && !set_cal[k];
+      // cb = round(c_m b 2^-(z - 19 - e)); shifted by z - 19 - e + 15 from b c_m 2^15
+      set_shift[k] = 7'(set_exponent[k]) - 7'd4 - 7'(e_exp);
+    end
+  end
+
   assign sel     = set_used[newest] && set_slot[newest] == e_slot ? newest : !newest;
-  assign sel_hit = set_used[sel] && set_slot[sel] == e_slot && !set_cal[sel];
+  assign sel_hit = set_hit[sel];
 
   // The precoder reports a missing weight set only through sum_zero, so the set's flag rises
   // with the slot's first sum, before any word of the slot leaves.
@@ -131,8 +145,7 @@ module mac_correction (
     s1_slot     <= e_slot;
     s1_mute     <= e_zero || set_mute[sel] || host_mute || !cal_valid;
     s1_mantissa <= set_mantissa[sel];
-    // cb = round(c_m b 2^-(z - 19 - e)); shifted by z - 19 - e + 15 from b c_m 2^15
-    s1_shift    <= 7'(set_exponent[sel]) - 7'd4 - 7'(e_exp);
+    s1_shift    <= set_shift[sel];
   end
 
   // STAGE 1B: TABLE WORD
