@@ -30,7 +30,7 @@ Production image of a 16-antenna, six-user TDD massive MIMO baseband card on one
 
 ## Status
 
-Figures below come from the runs named beside them. Each run record names the commit or RTL it ran on. The README was last brought up to date at the commit that added runs/full-10. CI ran clean on a fresh clone of commit 714df83, the current RTL (runs/ci-8). The only full-size routing of this round is of the RTL before it (commit c2d1fe9, runs/full-10 P seed 1); no placement of the current RTL (714df83) or of 11c3d65 finished routing, so the current RTL's full-size figures are open.
+Figures below come from the runs named beside them. Each run record names the commit or RTL it ran on. The README was last brought up to date at commit c78579c, after runs/full-10. CI ran clean on a fresh clone of commit c78579c, the current RTL (runs/ci-9), and of 714df83 (runs/ci-8). The only full-size routing of this round is of the RTL before them (commit c2d1fe9, runs/full-10 P seed 1); no placement of 11c3d65 or 714df83 finished routing and c78579c, which changes only the correction's set selection, was not placed, so the current RTL's full-size figures are open.
 
 | Target | Bar | Best figure | Run | State |
 |---|---|---|---|---|
@@ -60,7 +60,7 @@ Figures below come from the runs named beside them. Each run record names the co
 
 Each item is also in the specification or run record that it names.
 
-- **The whole card misses core_clk and lane_clk at full size.** The best core_clk routing is still runs/full-8 seed 7 (commit d5a4411): core_clk 83.35 against 92.16 MHz and lane_clk 120.89 against 122.88 MHz, with every other clock met. The newest routing, runs/full-10 P seed 1 on the RTL of commit c2d1fe9, gave core_clk 76.53 and lane_clk 106.43 MHz with every other clock met, sys_clk included. Read again with the path estimate on the routed netlist, it had only 18 core_clk endpoints over the period, all in the correction: its rounding to 12 bits (13.12 ns, a 5.45 ns route into a 39-bit carry chain) and its set selection into `s1_shift` (11.11 ns, 13 levels); the next paths, in the detector and precoder, were within the period. Commit 11c3d65 rounds in two stages and registers the precoder's sums on entry, and the commit after runs/full-10 forms both sets' hits and shifts before the set selection; neither was placed or routed. On lane_clk the frame timing's TX type logic (`pre_type` into `tx_valid`, 9.42 ns) and the TX link's straddle logic (8.73 ns) were over. No placement of commits 11c3d65 or 714df83 finished routing (runs/full-10): with 15 routings side by side the router went about half as fast as in runs/full-9, and their path estimates vary between seeds (36.76 to 72.20 MHz on core_clk) more than between netlists. On those estimates the units with the most endpoints over the period are the calibration's bounds, the global scale (whose 512-bit weight bounds and 192-bit coefficient bounds are taken in parallel, so its cells stretch across the die towards the weight store), the detector's weight cache flags, the capture's block RAM reads and the estimator. Taking both sets of bounds one antenna a step, as the scale consumes them, would remove the scale's and the calibration's spread; it was not written. Routing takes 156 to 277 minutes where it finishes, and most seeds do not finish within six hours (runs/full-7 to runs/full-10); the routed Fmax was 1.02 to 1.57 times the placement's path estimate.
+- **The whole card misses core_clk and lane_clk at full size.** The best core_clk routing is still runs/full-8 seed 7 (commit d5a4411): core_clk 83.35 against 92.16 MHz and lane_clk 120.89 against 122.88 MHz, with every other clock met. The newest routing, runs/full-10 P seed 1 on the RTL of commit c2d1fe9, gave core_clk 76.53 and lane_clk 106.43 MHz with every other clock met, sys_clk included. Read again with the path estimate on the routed netlist, it had only 18 core_clk endpoints over the period, all in the correction: its rounding to 12 bits (13.12 ns, a 5.45 ns route into a 39-bit carry chain) and its set selection into `s1_shift` (11.11 ns, 13 levels); the next paths, in the detector and precoder, were within the period. Commit 11c3d65 rounds in two stages and registers the precoder's sums on entry, and commit c78579c forms both sets' hits and shifts before the set selection; neither was placed or routed. On lane_clk the frame timing's TX type logic (`pre_type` into `tx_valid`, 9.42 ns) and the TX link's straddle logic (8.73 ns) were over. No placement of commits 11c3d65 or 714df83 finished routing (runs/full-10): with 15 routings side by side the router went about half as fast as in runs/full-9, and their path estimates vary between seeds (36.76 to 72.20 MHz on core_clk) more than between netlists. On those estimates the units with the most endpoints over the period are the calibration's bounds, the global scale (whose 512-bit weight bounds and 192-bit coefficient bounds are taken in parallel, so its cells stretch across the die towards the weight store), the detector's weight cache flags, the capture's block RAM reads and the estimator. Taking both sets of bounds one antenna a step, as the scale consumes them, would remove the scale's and the calibration's spread; it was not written. Routing takes 156 to 277 minutes where it finishes, and most seeds do not finish within six hours (runs/full-7 to runs/full-10); the routed Fmax was 1.02 to 1.57 times the placement's path estimate.
 - **The hard mute's crossing bound has been met on three routings.** With one `sys_clk` copy of the mute a TX lane (commit 432f253), all 840 payload clears were within the 8.14 ns bound on runs/full-9 K seed 4 and M seed 1 and on runs/full-10 P seed 1, where the single mute register of runs/full-8 had 89 over. The current RTL loads the lane copies through two relay copies (commit 714df83), which was not routed.
 - **Changes are judged on a few seeds and in batches.** The placer's estimates move 20 to 50% between seeds of one netlist (runs/place-1) and by up to 13% on core_clk and a factor of ten in endpoints over between the HeAP seeds of one netlist (runs/place-2). The netlists of runs/place-2 each carry many changes at once, so no single change's effect on the card is measured. After the last changes, single long routes of 0 to 1 logic level decide the worst paths of each seed (a domain reset or a FIFO block RAM placed far from its unit), and which ones differs from seed to seed.
 - **Synthesis relaxes every path to the card's deepest one.** The LUT mapper recovers area on all paths that are shorter than the card's critical path (11.5 levels in the QR engine), so units that are 5 to 8 levels deep alone reach 8 to 9 levels in the card. The deepest paths must come down together, or the mapper be given a delay target.

@@ -78,5 +78,5 @@ Each square is one tile, its red level the share of its logic sites in use; blue
 
 ## Not done
 
-- No placement of the current RTL (Q or R) finished routing, so the effect of the two rounds on the routed card is not measured. The rounding and entry changes of Q address the two worst core_clk paths of P seed 1 and the set selection path remains.
+- No placement of Q or R finished routing, so the effect of the two rounds on the routed card is not measured. The rounding and entry changes of Q address the worst core_clk path of P seed 1; commit c78579c, after this run, forms both sets' hits and shifts ahead of the correction's set selection for the second, and was not placed.
 - The out-of-context runs of the changed units are in runs/units-ooc-3.
