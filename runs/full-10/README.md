@@ -25,15 +25,15 @@ Estimated Fmax (MHz) and core_clk and lane_clk endpoints over their period, from
 | Q 1 | 36.76 | 961 | 81.32 | 1,526 | 67.88 | 63.71 | stopped at 113 s, 266,439 arcs left |
 | Q 2 | 50.21 | 1,171 | 79.38 | 1,153 | 94.22 | 57.10 | stopped at 30 s, 289,828 arcs left |
 | Q 3 | 48.07 | 2,282 | 74.65 | 1,249 | 78.91 | 49.93 | stopped at 309 s, 244,168 arcs left |
-| Q 4 | 54.34 | 848 | 79.94 | 615 | 88.91 | 59.16 | routing, 61,926 arcs left at 12,087 s |
+| Q 4 | 54.34 | 848 | 79.94 | 615 | 88.91 | 59.16 | stopped at 14,729 s, 49,467 arcs left |
 | Q 5 | 66.98 | 306 | 86.23 | 307 | 81.18 | 67.80 | stopped at 6,798 s, 183,408 arcs left |
-| Q 6 | 62.10 | 677 | 89.03 | 425 | 90.67 | 64.16 | routing, 89,495 arcs left at 12,071 s |
+| Q 6 | 62.10 | 677 | 89.03 | 425 | 90.67 | 64.16 | stopped at 14,720 s, 80,070 arcs left |
 | Q 7 | 69.73 | 262 | 86.72 | 635 | 83.59 | 52.66 | stopped at 6,654 s, 171,250 arcs left |
 | Q 8 | 50.66 | 996 | 66.35 | 1,883 | 70.25 | 51.93 | stopped at 142 s, 286,411 arcs left |
-| Q 9 | 59.63 | 663 | 59.38 | 2,655 | 95.12 | 57.69 | routing, 79,505 arcs left at 12,144 s |
+| Q 9 | 59.63 | 663 | 59.38 | 2,655 | 95.12 | 57.69 | stopped at 14,781 s, 70,778 arcs left |
 | Q 10 | 42.55 | 1,409 | 74.81 | 818 | 75.56 | 73.01 | stopped at 163 s, 272,264 arcs left |
 | R 1 | 50.43 | 2,102 | 64.19 | 2,445 | 75.13 | 67.34 | stopped at 70 s, 284,049 arcs left |
-| R 2 | 59.87 | 354 | 73.98 | 2,877 | 74.76 | 50.60 | routing, 128,332 arcs left at 10,433 s |
+| R 2 | 59.87 | 354 | 73.98 | 2,877 | 74.76 | 50.60 | stopped at 12,957 s, 126,100 arcs left |
 | R 3 | 58.67 | 1,036 | 74.75 | 1,600 | 98.85 | 55.65 | stopped at 4,911 s, 168,072 arcs left |
 | R 4 | 72.20 | 439 | 71.28 | 795 | 83.10 | 43.59 | stopped at 6,375 s, 160,619 arcs left |
 | R 5 | 64.59 | 993 | 69.98 | 1,952 | 97.48 | 51.65 | stopped at 5,068 s, 176,099 arcs left |
@@ -43,7 +43,7 @@ Estimated Fmax (MHz) and core_clk and lane_clk endpoints over their period, from
 | R 9 | 67.30 | 113 | 75.09 | 1,515 | 88.35 | 69.47 | stopped at 4,269 s, 218,678 arcs left |
 | R 10 | 65.12 | 216 | 73.58 | 1,600 | 94.90 | 54.58 | stopped at 4,075 s, 206,842 arcs left |
 
-Times are the router's own clock at its last report. Seeds were stopped in rounds: after their estimate where core_clk or lane_clk was far behind the others, and then, 60 to 130 minutes into routing, where the rate of routed arcs left no chance of finishing before this record had to be written. With 15 routings side by side the routers went about half as fast as the two that finished in runs/full-9 (M seed 1 had 189,007 arcs left after 932 s and R seed 2 139,142 after 6,568 s), so no placement of Q or R finished. The placements of R seeds 4 and 9 (the best core_clk estimate, 72.20 MHz, and the fewest core_clk endpoints over the period, 113) are kept outside the repository for routing again with `PLACED=`; they are not needed to rebuild anything.
+Times are the router's own clock at its last report. Seeds were stopped in rounds: after their estimate where core_clk or lane_clk was far behind the others, then, 60 to 130 minutes into routing, where the rate of routed arcs left no chance of finishing before this record had to be written, and the last four when it was written. With 15 routings side by side the routers went about half as fast as the two that finished in runs/full-9 (M seed 1 had 189,007 arcs left after 932 s and R seed 2 139,142 after 6,568 s), so no placement of Q or R finished. The placements of R seeds 4 and 9 (the best core_clk estimate, 72.20 MHz, and the fewest core_clk endpoints over the period, 113) are kept outside the repository for routing again with `PLACED=`; they are not needed to rebuild anything.
 
 The estimates of Q and R are not better than P's as a set: the best core_clk estimate moved from 67.42 (P) to 69.73 (Q) and 72.20 MHz (R), but the spread between seeds of one netlist (36.76 to 69.73 MHz on Q) is larger than any change. The units with the most endpoints over the period moved between seeds: on the Q placements the calibration (up to 465), the detector's weight cache flags (up to 406), the global scale, whose 512-bit weight bounds span the die (the middle 80% of its cells span 111 tiles in x on R seed 4), the capture's block RAM reads and the estimator. lane_clk endpoints over the period rose from 307 to 2,655 on Q to 795 to 2,877 on R, on R seed 2 mostly from the user up link's entry logic into its half-vector registers (1,021) and the lane_rst copies into the TX link (1,150); the other seeds were not read for it and the cause was not examined.
 
