@@ -83,18 +83,19 @@ module mac_correction (
   // Both sets are compared with the sum's slot, and their hits and shifts are formed side by
   // side, so the selection is the last step before the stage 1 registers (the card's
   // routing of the RTL before this gave 13 levels from set_slot into s1_shift, runs/full-10).
-  logic [1:0]        set_hit;
+  logic [1:0]        set_match, set_hit;
   logic signed [6:0] set_shift [2];
 
   always_comb begin
     for (int k = 0; k < 2; k++) begin
-      set_hit[k]   = set_used[k] && set_slot[k] == e_slot && !set_cal[k];
+      set_match[k] = set_used[k] && set_slot[k] == e_slot;
+      set_hit[k]   = set_match[k] && !set_cal[k];
       // cb = round(c_m b 2^-(z - 19 - e)); shifted by z - 19 - e + 15 from b c_m 2^15
       set_shift[k] = 7'(set_exponent[k]) - 7'd4 - 7'(e_exp);
     end
   end
 
-  assign sel     = set_used[newest] && set_slot[newest] == e_slot ? newest : !newest;
+  assign sel     = set_match[newest] ? newest : !newest;
   assign sel_hit = set_hit[sel];
 
   // The precoder reports a missing weight set only through sum_zero, so the set's flag rises

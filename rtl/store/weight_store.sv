@@ -546,17 +546,6 @@ module weight_store (
 
     // A request that finds the reader idle loads the position fields, also one that the
     // set refuses. Nothing reads them until busy is set.
-    // ONE-HOT POSITION
-    // The read enables are planned from a one-hot copy of the EBR and a thermometer copy of
-    // the words left (bit k: at least k + 1), kept beside the binary fields, so that each
-    // enable is two LUTs behind registers. An EBR never passes 18 and a read never wraps
-    // inside a plan, so the copies are exact; a simulation check below compares them.
-    logic [EBRS-1:0] ebr_onehot, ebr_onehot_stored;
-    logic [3:0]      remain_ge, remain_ge_stored;
-
-    assign ebr_onehot = start_seen ? start_onehot : ebr_onehot_stored;
-    assign remain_ge  = start_seen ? 4'b1111 : remain_ge_stored;
-
     assign busy   = busy_stored || accept;
     assign bank   = accept ? bank_seen : bank_stored;
     assign ebr    = start_seen ? block_mod19 : ebr_stored;
@@ -564,6 +553,28 @@ module weight_store (
     assign pos    = start_seen ? 7'd0 : pos_stored;
     assign remain = start_seen ? 7'd96 : remain_stored;
     assign errors = refuse ? errors_plus_one : errors_stored;
+
+    // ONE-HOT POSITION
+    // The read enables are planned from a one-hot copy of the EBR and a thermometer copy of
+    // the words left (bit k: at least k + 1), kept beside the binary fields, so that each
+    // enable is two LUTs behind registers. An EBR never passes 18 and a read never wraps
+    // inside a plan, so the copies are exact; a simulation check below compares them.
+    // EBR e is read when it lies step = e - ebr (0 to 3) after the first and step < remain.
+    logic [EBRS-1:0] ebr_onehot, ebr_onehot_stored;
+    logic [3:0]      remain_ge, remain_ge_stored;
+
+    assign ebr_onehot = start_seen ? start_onehot : ebr_onehot_stored;
+    assign remain_ge  = start_seen ? 4'b1111 : remain_ge_stored;
+
+    logic [EBRS-1:0] plan_hit;
+
+    always_comb begin
+      for (int e = 0; e < EBRS; e++) begin
+        plan_hit[e] = 1'b0;
+        for (int step = 0; step < 4; step++)
+          if (e >= step) plan_hit[e] |= ebr_onehot[e - step] && remain_ge[step];
+      end
+    end
 
     logic [2:0] limit, take, plan_take;
     logic       my_slot, plan_last, plan_wrap;
@@ -587,16 +598,9 @@ module weight_store (
         plan_pos      <= '0;
       end else begin
         plan_valid[r] <= busy;
-        // EBR e is read when it lies step = e - ebr (0 to 3) after the first and
-        // step < remain
         for (int e = 0; e < EBRS; e++) begin
-          logic hit;
-          hit = 1'b0;
-          for (int step = 0; step < 4; step++)
-            if (e >= step) hit |= ebr_onehot[e - step] && remain_ge[step];
-          hit = hit && busy;
-          plan_en[r][e]        <= hit && !bank;
-          plan_en[r][EBRS + e] <= hit && bank;
+          plan_en[r][e]        <= busy && plan_hit[e] && !bank;
+          plan_en[r][EBRS + e] <= busy && plan_hit[e] && bank;
         end
         plan_take     <= take;
         plan_last     <= remain <= 7'(limit);
@@ -674,14 +678,11 @@ module weight_store (
     always @(posedge core_clk) begin
       if (!core_rst && busy) begin
         for (int e = 0; e < EBRS; e++) begin
-          logic old_hit, new_hit;
-          old_hit = e >= int'(ebr) && e - int'(ebr) < 4 && e - int'(ebr) < int'(remain);
-          new_hit = 1'b0;
-          for (int step = 0; step < 4; step++)
-            if (e >= step) new_hit |= ebr_onehot[e - step] && remain_ge[step];
-          if (old_hit != new_hit)
+          logic binary_hit;
+          binary_hit = e >= int'(ebr) && e - int'(ebr) < 4 && e - int'(ebr) < int'(remain);
+          if (binary_hit != plan_hit[e])
             $error("weight_store: reader %0d plans EBR %0d from its one-hot copy as %0d, from ebr %0d and remain %0d as %0d",
-                   r, e, new_hit, ebr, remain, old_hit);
+                   r, e, plan_hit[e], ebr, remain, binary_hit);
         end
       end
     end
