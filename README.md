@@ -30,7 +30,7 @@ Production image of a 16-antenna, six-user TDD massive MIMO baseband card on one
 
 ## Status
 
-Figures below come from the runs named beside them. Each run record names the commit or RTL it ran on. The README was last brought up to date at commit c78579c, after runs/full-10. CI ran clean on a fresh clone of commit c78579c, the current RTL (runs/ci-9), and of 714df83 (runs/ci-8). The only full-size routing of this round is of the RTL before them (commit c2d1fe9, runs/full-10 P seed 1); no placement of 11c3d65 or 714df83 finished routing and c78579c, which changes only the correction's set selection, was not placed, so the current RTL's full-size figures are open.
+Figures below come from the runs named beside them. Each run record names the commit or RTL it ran on. The README was last brought up to date at commit c78579c, after runs/full-10. CI ran clean on a fresh clone of commit c78579c (runs/ci-9) and of 714df83 (runs/ci-8); commit 9fea0f4 then restructured the weight store's read plan and the correction's set selection without changing behaviour, and passed a local `make test`. The only full-size routing of this round is of the RTL before them (commit c2d1fe9, runs/full-10 P seed 1); no placement of 11c3d65 or 714df83 finished routing and c78579c, which changes only the correction's set selection, was not placed, so the current RTL's full-size figures are open.
 
 | Target | Bar | Best figure | Run | State |
 |---|---|---|---|---|
