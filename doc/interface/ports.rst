@@ -56,8 +56,11 @@ Port                Dir  Meaning
 ``pll_b_lock``      out  PLL B locked, asynchronous
 ``*_rst``           out  one reset per domain (``ref_rst``, ``lane_rst``, ``core_rst``, ``qr_rst``,
                          ``rx_rst``, ``dn_rst``, ``eth_rx_rst``, ``sys_rst``), active high
-``lane_rst_tx``     out  14 copies of ``lane_rst`` from flip-flops of their own, one a TX lane,
-                         asserted and released with it
+``lane_rst_tx``     out  14 copies of ``lane_rst`` from flip-flops of their own, one a TX lane's
+                         payload, asserted and released with it
+``lane_rst_out``    out  14 more copies, one a TX lane's output register
+``lane_rst_unit``   out  three more copies: the TX link's control, the user up link and the lane
+                         registers
 ``*_config_rst``    out  reset of the host settings of ``lane_clk``, ``core_clk`` and ``qr_clk``
                          (``lane_config_rst``, ``core_config_rst``, ``qr_config_rst``), from the
                          board reset and the domain's ``DOMAIN_RESET`` bit only, active high

@@ -74,30 +74,31 @@ Because the response of a calibration slot is complete only L_rx after the slot 
 Ports
 ~~~~~
 
-=====================  =====  ===  ==========================================================
-Signal                 Width  Dir  Meaning
-=====================  =====  ===  ==========================================================
-``smp_valid``          1      in   sample stream (data, index, slot)
-``pre_freeze``         1      in   from frame timing
-``pre_slot_start``     1      in   from frame timing
-``pre_slot``           5      in   slot that is frozen and then starts
-``pre_type``           2      in   its scheduled type
-``rf_relock``          1      in   pulse, core_clk, from the RX link
-``ref_lost``           1      in   pulse, core_clk, from the fault monitor
-``cal_request``        1      in   pulse, core_clk, ``CAL_CMD`` written by the host
-``freeze_done``        1      out  pulse 20 cycles after ``pre_freeze``, starts the scale
-``freeze_cal``         1      out  the coming slot is a calibration slot, to the correction
-                                   and the radio TX link
-``freeze_valid``       1      out  the frozen table is valid
-``freeze_buffer``      1      out  table buffer of the coming slot
-``coef_bound``         192    out  ``B_a`` of the frozen table, antenna a in bits 12a+11:12a
-``tab_addr``           12     in   correction's read address ``{buffer, block, antenna}``
-``tab_data``           24     out  entry, one cycle later
-``wset_invalidate``    1      out  pulse on a relock or a loss of the reference
-``cal_valid``          1      out  the active table is valid
-``cal_capturing``      1      out  a capture is in progress
-``cal_failed``         1      out  pulse, a capture ended without a table
-=====================  =====  ===  ==========================================================
+=========================  =====  ===  ==========================================================
+Signal                     Width  Dir  Meaning
+=========================  =====  ===  ==========================================================
+``smp_valid``              1      in   sample stream (data, index, slot)
+``pre_freeze``             1      in   from frame timing
+``pre_slot_start``         1      in   from frame timing
+``pre_slot``               5      in   slot that is frozen and then starts
+``pre_type``               2      in   its scheduled type
+``rf_relock``              1      in   pulse, core_clk, from the RX link
+``ref_lost``               1      in   pulse, core_clk, from the fault monitor
+``cal_request``            1      in   pulse, core_clk, ``CAL_CMD`` written by the host
+``freeze_done``            1      out  pulse 20 cycles after ``pre_freeze``, starts the scale
+``freeze_cal``             1      out  the coming slot is a calibration slot, to the correction
+                                       and the radio TX link
+``freeze_valid``           1      out  the frozen table is valid
+``freeze_buffer``          1      out  table buffer of the coming slot
+``coef_bound``             192    out  ``B_a`` of the frozen table, antenna a in bits 12a+11:12a
+``tab_addr``               12     in   correction's read address ``{buffer, block, antenna}``
+``tab_data``               24     out  entry, one cycle later
+``wset_invalidate``        1      out  pulse on a relock or a loss of the reference
+``wset_invalidate_copy``   1      out  the same pulse from a flip-flop of its own, for the estimator
+``cal_valid``              1      out  the active table is valid
+``cal_capturing``          1      out  a capture is in progress
+``cal_failed``             1      out  pulse, a capture ended without a table
+=========================  =====  ===  ==========================================================
 
 Measured figures
 ~~~~~~~~~~~~~~~~

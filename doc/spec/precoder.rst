@@ -150,7 +150,7 @@ with the smallest z that gives a 17-bit mantissa. Every antenna then stays at ``
 
 A single part can come closest to full scale when every mantissa lies at -45 degrees, where the magnitude rule is loosest (``mag / |m| = 1.06``), and every level at +45 degrees. The model's directed case does exactly this and reaches ``2047 x 15 sqrt(2) / (1.06 x 22) = 1,861`` on the I part. This also shows why a smaller A would not be caught by random data: A = 20 still stays below 2047 in that case, and only the check that A is at least ``15 sqrt(2)`` rejects it.
 
-The store's bounds of the frozen set are valid from the 17th cycle after ``pre_freeze``, so calibration starts the scale 20 cycles after it. When the store freezes no new set (``pre_next_set_valid`` low) the precoder keeps its set, and the scale keeps that set's bounds from its own freeze and recomputes c with the coefficient bounds of the coming table. The RTL takes the start and the bounds one cycle after ``freeze_done`` and then computes c in at most 121 cycles from the start in the unit bench (``mac-tb-scale``), inside the 172 cycles that remain before ``pre_slot_start``: 32 cycles for the 16 products ``S_a B_a`` on one multiplier (two 16-bit halves of ``S_a``), up to 50 to normalize ``D = 22 P`` to ``D_n`` in [2^49, 2^50) by ``lz`` left shifts, and 36 for the restoring division ``Q = floor(2047 2^56 / D_n)``, two cycles a quotient bit. The mantissa is Q with ``z = 56 - lz`` if Q is below 2^17, else ``Q / 2`` with ``z = 55 - lz``. P = 0 gives c = 0. Weights, table and scale switch together at ``pre_slot_start``.
+The store's bounds of the frozen set are valid from the 17th cycle after ``pre_freeze``, so calibration starts the scale 20 cycles after it. When the store freezes no new set (``pre_next_set_valid`` low) the precoder keeps its set, and the scale keeps that set's bounds from its own freeze and recomputes c with the coefficient bounds of the coming table. The RTL takes the start and the bounds one cycle after ``freeze_done`` and then computes c in at most 122 cycles from the start in the unit bench (``mac-tb-scale``), inside the 172 cycles that remain before ``pre_slot_start``: 32 cycles for the 16 products ``S_a B_a`` on one multiplier (two 16-bit halves of ``S_a``), up to 50 to normalize ``D = 22 P`` to ``D_n`` in [2^49, 2^50) by ``lz`` left shifts, and 36 for the restoring division ``Q = floor(2047 2^56 / D_n)``, two cycles a quotient bit. The mantissa is Q with ``z = 56 - lz`` if Q is below 2^17, else ``Q / 2`` with ``z = 55 - lz``. P = 0 gives c = 0. Weights, table and scale switch together at ``pre_slot_start``.
 
 Ports
 ~~~~~

@@ -171,7 +171,8 @@ Signal                  Width  Dir  Clock       Meaning
 ``hard_mute_lanes``     14     in   async       the fault monitor's copies of the hard mute, one a lane
 ``rx_lock``             1      in   rx_sclk     RX link locked
 ``far_lock_stable``     1      in   rx_sclk     radio's LOCK seen in 64 consecutive headers
-``lane_rst_lanes``      14     in   lane_clk    copies of ``lane_rst``, one a lane, from the clock module
+``lane_rst_lanes``      14     in   lane_clk    copies of ``lane_rst``, one a lane, for its payload registers
+``lane_rst_out``        14     in   lane_clk    copies of ``lane_rst``, one a lane, for its output register
 ``lane_d``              56     out  lane_clk    lane l in bits 4l+3:4l
 ``training``            1      out  lane_clk    TRAIN of the current block
 ``muted``               1      out  lane_clk    MUTE of the current block

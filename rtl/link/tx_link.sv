@@ -17,7 +17,8 @@ module tx_link #(
     // FRAME TIMING ON LANE_CLK
     input  logic         lane_clk,
     input  logic         lane_rst,
-    input  logic [13:0]  lane_rst_lanes,    // copies of lane_rst, one a lane
+    input  logic [13:0]  lane_rst_lanes,    // copies of lane_rst, one a lane, for the payload
+    input  logic [13:0]  lane_rst_out,      // copies of lane_rst, one a lane, for the lane output
     input  logic         timing_valid,
     input  logic [4:0]   timing_slot,
     input  logic [15:0]  timing_cycle,
@@ -733,8 +734,8 @@ module tx_link #(
   for (genvar l = 0; l < LANES; l++) begin : g_lane_out
     logic [3:0] nibble;
 
-    always_ff @(posedge lane_clk or posedge lane_rst_lanes[l]) begin
-      if (lane_rst_lanes[l]) nibble <= '0;
+    always_ff @(posedge lane_clk or posedge lane_rst_out[l]) begin
+      if (lane_rst_out[l]) nibble <= '0;
       else if (cycle == 4'd1) nibble <= {2'b10, header[2*l +: 2]};
       else if (training) nibble <= 4'hC;
       else nibble <= lane_payload[l][59:56];

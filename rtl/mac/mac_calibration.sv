@@ -35,6 +35,7 @@ module mac_calibration (
 
   // WEIGHT STORE AND STATUS
   output logic          wset_invalidate,  // pulse
+  output logic          wset_invalidate_copy, // the same pulse from a flip-flop of its own, for the estimator
   output logic          cal_valid,        // the active table holds coefficients measured after the last relock
   output logic          cal_capturing,
   output logic          cal_failed        // pulse, a capture ended without a table
@@ -84,6 +85,11 @@ module mac_calibration (
     fault      <= !rst && (rf_relock || ref_lost);
     fault_copy <= {3{!rst && (rf_relock || ref_lost)}};
   end
+
+  // wset_invalidate is high exactly in the cycle after fault (the register block below).
+  // The estimator gates every take with it, so it gets a copy that the placer can put
+  // beside the estimator.
+  always_ff @(posedge clk) wset_invalidate_copy <= !rst && fault;
   assign cal_valid = table_valid;
 
   // a downlink slot becomes a calibration slot while no valid table is in sight or the host

@@ -117,88 +117,48 @@ module mac_scale (
   logic [17:0] quotient;
   logic [4:0]  bit_count;
 
+  // The control registers below take the reset; the data registers after them do not,
+  // so the reset and the state decode reach no enable or clear of the 300 data bits.
+  // Every data register is loaded before it is read in each run: step, half and
+  // first_product at the start, the product path from the multiplier, peak from the first
+  // product on (no clear), part and divisor at steps 36 and 37, and the divider's registers
+  // when the normalization ends.
+  logic [49:0] part;                        // 16 P + 4 P, the first half of 22 P
+  logic        peak_zero, first_product;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      state     <= IDLE;
-      done      <= 1'b0;
-      mantissa  <= '0;
-      exponent  <= '0;
-      mul_valid <= 1'b0;
+      state      <= IDLE;
+      done       <= 1'b0;
+      mantissa   <= '0;
+      exponent   <= '0;
+      mul_valid  <= 1'b0;
       above_peak <= 1'b0;
     end else begin
-      done          <= 1'b0;
-      mul_valid     <= 1'b0;
-      product_valid <= 1'b0;
+      done      <= 1'b0;
+      mul_valid <= 1'b0;
       case (state)
         IDLE: if (start_seen) begin
-          state <= MULTIPLY;
-          step  <= '0;
-          half  <= 1'b0;
-          peak  <= '0;
+          state      <= MULTIPLY;
           above_peak <= 1'b0;
         end
 
         MULTIPLY: begin
-          if (step < 6'd32) begin
-            mul_valid <= 1'b1;
-            mul_half  <= half;
-            half      <= !half;
-          end
-          step <= step + 6'd1;
-          // The sum, the compare and the update of the peak take a cycle each, and products
-          // come every second cycle, so a compare always sees the peak of the products
-          // before it. The last update ends at step 35.
-          if (prod_valid) begin
-            if (!prod_half) begin
-              low_part <= 28'(mul_p);
-            end else begin
-              product       <= (44'(mul_p) << 16) + 44'(low_part);
-              product_valid <= 1'b1;
-            end
-          end
-          above_peak <= product_valid && product > peak;
-          candidate  <= product;
-          if (above_peak) peak <= candidate;
-          if (step == 6'd36) begin
-            // divisor 22 P, normalized below
-            divisor <= (50'(peak) << 4) + (50'(peak) << 2) + (50'(peak) << 1);
-            leading <= '0;
-            if (peak == '0) state <= FINISH;
+          if (step < 6'd32) mul_valid <= 1'b1;
+          // The sum, the compare and the update of the peak take a cycle each, and
+          // products come every second cycle, so a compare always sees the peak of the
+          // products before it. The first product is taken as it is, so the peak needs
+          // no clear. The last update ends at step 35.
+          above_peak <= product_valid && (first_product || product > peak);
+          if (step == 6'd37) begin
+            if (peak_zero) state <= FINISH;
             else state <= NORMALIZE;
           end
         end
 
-        NORMALIZE: begin
-          if (divisor[49]) begin
-            remainder <= 51'(2047) << 38;
-            quotient  <= '0;
-            bit_count <= '0;
-            div_phase <= 1'b0;
-            state     <= DIVIDE;
-          end else begin
-            divisor <= divisor << 1;
-            leading <= leading + 6'd1;
-          end
-        end
+        NORMALIZE: if (divisor[49]) state <= DIVIDE;
 
-        DIVIDE: begin
-          // restoring division, Q = floor(2047 2^56 / divisor) over 18 quotient bits, two
-          // cycles a bit: the trial difference is registered, then chosen by its sign
-          div_phase <= !div_phase;
-          if (!div_phase) begin
-            trial <= {1'b0, remainder << 1} - 52'(divisor);
-          end else begin
-            if (!trial[51]) begin
-              remainder <= trial[50:0];
-              quotient  <= {quotient[16:0], 1'b1};
-            end else begin
-              remainder <= remainder << 1;
-              quotient  <= {quotient[16:0], 1'b0};
-            end
-            bit_count <= bit_count + 5'd1;
-            if (bit_count == 5'd17) state <= FINISH;
-          end
-        end
+        DIVIDE: if (div_phase && bit_count == 5'd17) state <= FINISH;
 
         FINISH: begin
           if (divisor == '0) begin
@@ -218,6 +178,77 @@ module mac_scale (
         default: state <= IDLE;
       endcase
     end
+  end
+
+  always_ff @(posedge clk) begin
+    product_valid <= 1'b0;
+    case (state)
+      IDLE: if (start_seen) begin
+        step          <= '0;
+        half          <= 1'b0;
+        first_product <= 1'b1;
+      end
+
+      MULTIPLY: begin
+        if (step < 6'd32) begin
+          mul_half <= half;
+          half     <= !half;
+        end
+        step <= step + 6'd1;
+        if (prod_valid) begin
+          if (!prod_half) begin
+            low_part <= 28'(mul_p);
+          end else begin
+            product       <= (44'(mul_p) << 16) + 44'(low_part);
+            product_valid <= 1'b1;
+          end
+        end
+        candidate <= product;
+        if (product_valid) first_product <= 1'b0;
+        if (above_peak) peak <= candidate;
+        // divisor 22 P in two additions, normalized below
+        if (step == 6'd36) begin
+          part      <= (50'(peak) << 4) + (50'(peak) << 2);
+          peak_zero <= peak == '0;
+        end
+        if (step == 6'd37) begin
+          divisor <= part + (50'(peak) << 1);
+          leading <= '0;
+        end
+      end
+
+      NORMALIZE: begin
+        if (divisor[49]) begin
+          remainder <= 51'(2047) << 38;
+          quotient  <= '0;
+          bit_count <= '0;
+          div_phase <= 1'b0;
+        end else begin
+          divisor <= divisor << 1;
+          leading <= leading + 6'd1;
+        end
+      end
+
+      DIVIDE: begin
+        // restoring division, Q = floor(2047 2^56 / divisor) over 18 quotient bits, two
+        // cycles a bit: the trial difference is registered, then chosen by its sign
+        div_phase <= !div_phase;
+        if (!div_phase) begin
+          trial <= {1'b0, remainder << 1} - 52'(divisor);
+        end else begin
+          if (!trial[51]) begin
+            remainder <= trial[50:0];
+            quotient  <= {quotient[16:0], 1'b1};
+          end else begin
+            remainder <= remainder << 1;
+            quotient  <= {quotient[16:0], 1'b0};
+          end
+          bit_count <= bit_count + 5'd1;
+        end
+      end
+
+      default: ;
+    endcase
   end
 
 endmodule

@@ -28,7 +28,9 @@ module clocks (
     input  logic [6:0] domain_rst_req,   // sys_clk; ref, lane, core, qr, rx, dn, eth_rx
     output logic       ref_rst,
     output logic       lane_rst,
-    output logic [13:0] lane_rst_tx,     // copies of lane_rst for the TX link's lanes
+    output logic [13:0] lane_rst_tx,     // copies of lane_rst for the TX link's payload, one a lane
+    output logic [13:0] lane_rst_out,    // copies of lane_rst for the TX link's lane outputs
+    output logic [2:0]  lane_rst_unit,   // copies of lane_rst: TX link control, user up link, lane registers
     output logic       core_rst,
     output logic       qr_rst,
     output logic       lane_config_rst,  // host settings of lane, core and qr
@@ -258,8 +260,12 @@ module clocks (
   reset_sync u_ref_rst (
       .clk(ref_clk), .arst(board_rst || domain_rst_req[0]), .rst(ref_rst)
   );
-  reset_sync #(.COPIES(15)) u_lane_rst (
-      .clk(lane_clk), .arst(board_rst || domain_rst_req[1] || !tx_ready), .rst({lane_rst_tx, lane_rst})
+  // lane_rst has copies for the larger units and for each TX lane's payload and output
+  // registers, which lie apart: the payload beside the link's shadow block, the output
+  // beside its pin. All 32 assert and release in the same cycle.
+  reset_sync #(.COPIES(32)) u_lane_rst (
+      .clk(lane_clk), .arst(board_rst || domain_rst_req[1] || !tx_ready),
+      .rst({lane_rst_unit, lane_rst_out, lane_rst_tx, lane_rst})
   );
   reset_sync u_core_rst (
       .clk(core_clk), .arst(board_rst || domain_rst_req[2] || !pll_a_locked), .rst(core_rst)

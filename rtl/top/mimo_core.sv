@@ -7,7 +7,9 @@ module mimo_core #(
     input  logic         ref_rst,
     input  logic         lane_clk,
     input  logic         lane_rst,
-    input  logic [13:0]  lane_rst_tx,       // copies of lane_rst for the TX link's lanes
+    input  logic [13:0]  lane_rst_tx,       // copies of lane_rst for the TX link's payload, one a lane
+    input  logic [13:0]  lane_rst_out,      // copies of lane_rst for the TX link's lane outputs
+    input  logic [2:0]   lane_rst_unit,     // copies of lane_rst: TX link control, user up link, lane registers
     input  logic         core_clk,
     input  logic         core_rst,
     input  logic         qr_clk,
@@ -254,7 +256,7 @@ module mimo_core #(
   );
 
   // ESTIMATOR AND CHANNEL STORE
-  logic        wset_invalidate;
+  logic        wset_invalidate, wset_invalidate_copy;
   logic        est_bank, est_start, est_done, est_drop;
   logic [1:0]  ch_wr_valid;
   logic        ch_wr_bank;
@@ -270,7 +272,7 @@ module mimo_core #(
       .smp_index      (smp_index),
       .smp_slot       (smp_slot),
       .smp_type       (smp_type),
-      .wset_invalidate(wset_invalidate),
+      .wset_invalidate(wset_invalidate_copy),
       .est_bank       (est_bank),
       .est_start      (est_start),
       .est_done       (est_done),
@@ -609,6 +611,7 @@ module mimo_core #(
       .tab_addr       (tab_addr),
       .tab_data       (tab_data),
       .wset_invalidate(wset_invalidate),
+      .wset_invalidate_copy(wset_invalidate_copy),
       .cal_valid      (cal_valid),
       .cal_capturing  (cal_capturing),
       .cal_failed     (cal_failed)
@@ -705,8 +708,9 @@ module mimo_core #(
       .freeze_cal     (freeze_cal),
       .fifo_drops     (tx_fifo_drops),
       .lane_clk       (lane_clk),
-      .lane_rst       (lane_rst),
+      .lane_rst       (lane_rst_unit[0]),
       .lane_rst_lanes (lane_rst_tx),
+      .lane_rst_out   (lane_rst_out),
       .timing_valid   (timing_valid),
       .timing_slot    (timing_slot),
       .timing_cycle   (timing_cycle),
@@ -738,7 +742,7 @@ module mimo_core #(
       .soft_slot      (soft_slot),
       .fifo_drops     (up_fifo_drops),
       .lane_clk       (lane_clk),
-      .lane_rst       (lane_rst),
+      .lane_rst       (lane_rst_unit[1]),
       .dn_lock        (dn_lock),
       .far_lock       (dn_far_lock),
       .lane_d         (up_d),
@@ -927,7 +931,7 @@ module mimo_core #(
 
   regs_lane u_regs_lane (
       .clk               (lane_clk),
-      .rst               (lane_rst),
+      .rst               (lane_rst_unit[2]),
       .config_rst        (lane_config_rst),
       .link_req          (link_req[2]),
       .link_we           (link_we[2]),

@@ -44,7 +44,8 @@ module mimo_top #(
   logic rx_eclk, rx_sclk, dn_eclk, dn_sclk, eth_rx_clk, sys_clk;
   logic pll_a_lock, pll_b_lock;
   logic ref_rst, lane_rst, rx_rst, dn_rst, eth_rx_rst, sys_rst;
-  logic [13:0] lane_rst_tx;
+  logic [13:0] lane_rst_tx, lane_rst_out;
+  logic [2:0]  lane_rst_unit;
 
   // The QR engine resets synchronously and the stores asynchronously. qr_rst holds
   // for three qr_clk edges after its sources clear, so both kinds see it. core_rst
@@ -82,6 +83,8 @@ module mimo_top #(
       .ref_rst       (ref_rst),
       .lane_rst      (lane_rst),
       .lane_rst_tx   (lane_rst_tx),
+      .lane_rst_out  (lane_rst_out),
+      .lane_rst_unit (lane_rst_unit),
       .core_rst      (core_rst),
       .qr_rst        (qr_rst),
       .lane_config_rst(lane_config_rst),
@@ -208,6 +211,8 @@ module mimo_top #(
       .lane_clk          (lane_clk),
       .lane_rst          (lane_rst),
       .lane_rst_tx       (lane_rst_tx),
+      .lane_rst_out      (lane_rst_out),
+      .lane_rst_unit     (lane_rst_unit),
       .core_clk          (core_clk),
       .core_rst          (core_rst),
       .qr_clk            (qr_clk),

@@ -22,7 +22,7 @@ module tb_calibration;
   logic [191:0]  coef_bound;
   logic [11:0]   tab_addr = '0;
   logic [23:0]   tab_data;
-  logic          wset_invalidate, cal_valid, cal_capturing, cal_failed;
+  logic          wset_invalidate, wset_invalidate_copy, cal_valid, cal_capturing, cal_failed;
 
   mac_calibration dut (
     .clk(clk), .rst(rst),
@@ -32,7 +32,7 @@ module tb_calibration;
     .freeze_done(freeze_done), .freeze_cal(freeze_cal), .freeze_valid(freeze_valid),
     .freeze_buffer(freeze_buffer), .coef_bound(coef_bound),
     .tab_addr(tab_addr), .tab_data(tab_data),
-    .wset_invalidate(wset_invalidate), .cal_valid(cal_valid), .cal_capturing(cal_capturing),
+    .wset_invalidate(wset_invalidate), .wset_invalidate_copy(wset_invalidate_copy), .cal_valid(cal_valid), .cal_capturing(cal_capturing),
     .cal_failed(cal_failed)
   );
 
@@ -52,6 +52,19 @@ module tb_calibration;
 
   // EVENT COUNTERS
   int invalidates = 0, failures = 0, cycle = 0;
+
+  // The estimator's copy of wset_invalidate must equal it in every cycle. The planted
+  // fault "invalidate_copy" reads the copy a cycle late, as a copy loaded from
+  // wset_invalidate itself would be.
+  int copy_mismatches = 0;
+  logic copy_late = 1'b0, copy_seen;
+  bit   plant_copy_late;
+  initial plant_copy_late = fault("invalidate_copy");
+  assign copy_seen = plant_copy_late ? copy_late : wset_invalidate_copy;
+  always @(posedge clk) begin
+    copy_late <= wset_invalidate_copy;
+    if (copy_seen !== wset_invalidate) copy_mismatches++;
+  end
 
   logic capturing_before = 1'b0;
   always @(posedge clk) begin
@@ -84,6 +97,8 @@ module tb_calibration;
     check("cal.wset_invalidate", invalidates == count_before + 1,
           $sformatf("%0d wset_invalidate pulses for one %s", invalidates - count_before,
                     lost ? "ref_lost" : "rf_relock"));
+    check("cal.wset_invalidate_copy", copy_mismatches == 0,
+          $sformatf("the estimator's copy differed from wset_invalidate in %0d cycles", copy_mismatches));
   endtask
 
   // 35 words in 36 cycles, with an optional gap and a relock at a word

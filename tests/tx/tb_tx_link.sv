@@ -47,7 +47,7 @@ module tb_tx_link;
       .lane_clk(lane_clk), .lane_rst(lane_rst),
       .timing_valid(timing_valid), .timing_slot(timing_slot), .timing_cycle(timing_cycle),
       .timing_type(timing_type), .timing_first_early(timing_first_early), .next_type(next_type),
-      .lane_rst_lanes({14{lane_rst}}), .hard_mute_lanes({14{hard_mute}}), .rx_lock(rx_lock), .far_lock_stable(far_lock_stable),
+      .lane_rst_lanes({14{lane_rst}}), .lane_rst_out({14{lane_rst}}), .hard_mute_lanes({14{hard_mute}}), .rx_lock(rx_lock), .far_lock_stable(far_lock_stable),
       .lane_d(lane_d), .training(training), .muted(muted),
       .late_words(late_words), .missing_words(missing_words), .stray_words(stray_words)
   );
