@@ -17,9 +17,13 @@ rm -f "$out/crossings.txt" "$out/mimo_top.config" "$out/route.json"
 placer=${PLACER:-static}
 placer_args=${PLACER_ARGS-}
 [ -z "${PLACER_ARGS+set}" ] && [ "$placer" = heap ] && placer_args="--placer-heap-timingweight 100"
+# The link FIFOs' block RAMs are bound beside their pins first (flow/place_lock.py);
+# LOCK=0 leaves every block RAM to the placer.
+lock=(--pre-place flow/place_lock.py)
+[ "${LOCK:-1}" = 0 ] && lock=()
 if [ -z "${PLACED:-}" ]; then
   rm -f "$out/placed.json"
-  nextpnr-ecp5 --85k --package CABGA554 --speed 7 --placer "$placer" $placer_args \
+  nextpnr-ecp5 --85k --package CABGA554 --speed 7 --placer "$placer" $placer_args "${lock[@]}" \
     --lpf "${LPF:-constraints/mimo.lpf}" --seed "$seed" \
     --json "$out/mimo_top.json" --no-route --write "$out/placed.json" \
     --placed-svg "$out/placed.svg" -l "$out/place.log" -q

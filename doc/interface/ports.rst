@@ -61,6 +61,8 @@ Port                Dir  Meaning
 ``lane_rst_out``    out  14 more copies, one a TX lane's output register
 ``lane_rst_unit``   out  three more copies: the TX link's control, the user up link and the lane
                          registers
+``rx_rst_front``    out  15 copies of ``rx_rst``: one a radio RX lane and one for its training
+``dn_rst_front``    out  3 copies of ``dn_rst``: one a user down lane and one for its training
 ``*_config_rst``    out  reset of the host settings of ``lane_clk``, ``core_clk`` and ``qr_clk``
                          (``lane_config_rst``, ``core_config_rst``, ``qr_config_rst``), from the
                          board reset and the domain's ``DOMAIN_RESET`` bit only, active high
@@ -79,8 +81,10 @@ Port            Width  Dir  Meaning
 ==============  =====  ===  =============================================================
 ``clk``         1      in   clock of the reset's destination
 ``arst``        1      in   asynchronous reset source, active high (the OR of the sources)
-``rst``         1      out  reset on ``clk``, asserted at once, released after ``STAGES`` edges
+``rst``         var    out  reset on ``clk``, one bit a copy, asserted at once, released after
+                            ``STAGES`` edges
 ``STAGES``      param       synchronizer length, default 3
+``COPIES``      param       flip-flops of the last stage, each a copy of the reset, default 1
 ==============  =====  ===  =============================================================
 
 Radio and user link lanes

@@ -146,6 +146,8 @@ Port                      Width   Clock      Meaning
 ========================  ======  =========  ==========================================================
 ``rx_sclk``               1       --         radio RX divided clock, with ``rx_rst``
 ``dn_sclk``               1       --         user down divided clock, with ``dn_rst``
+``rx_rst_front``          15      rx_sclk    copies of ``rx_rst``, one a lane, the last for training
+``dn_rst_front``          3       dn_sclk    copies of ``dn_rst``, one a lane, the last for training
 ``core_clk``              1       --         core clock, with ``core_rst``
 ``sched_type``            40      core_clk   slot types, two bits a slot (both units)
 ``pre_slot_start_early``  1       core_clk   dn_rx: the precoder's slot boundary one cycle ahead
@@ -172,7 +174,7 @@ The slot table changes once a window, at k = 7, and is read at ``pre_slot_start`
 Resets
 ~~~~~~
 
-``rx_rst``, ``dn_rst`` and ``core_rst`` are asserted asynchronously, as every domain reset of the card. Each crossing takes the resets of both its sides.
+``rx_rst``, ``dn_rst`` and ``core_rst`` are asserted asynchronously, as every domain reset of the card. Each crossing takes the resets of both its sides. The lanes and the training sequencer of each link take their own copies of the link's reset (``rx_rst_front``, ``dn_rst_front``), which the clock module builds in the same synchronizer, so they assert and release in the same cycle as ``rx_rst`` and ``dn_rst``. The lanes lie along the left edge, and a single flip-flop could not reach all of them within a period.
 
 * ``rx_sclk`` alone. Lanes, sequencer, counters and the write side of the sample FIFO reset, and the read side is held in reset as well, so the words in flight are lost and ``smp_valid`` stays low. Our LOCK clears, the radio goes back to training, and the link retrains from tap 0 in about 0.63 ms. Samples resume at the first good block after lock, at the positions in its header, with ``rf_relock`` pulsing once.
 * ``dn_sclk`` alone. The down link retrains in the same way, and the open window and the buffered vectors are lost. The release on ``core_clk`` keeps its cadence and emits zero symbols for the vectors that no longer arrive, so the precoder still sees every vector of the slot.

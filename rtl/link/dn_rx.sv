@@ -6,6 +6,7 @@ module dn_rx #(
 ) (
     input  logic                 dn_sclk,
     input  logic                 dn_rst,
+    input  logic [LANES:0]       dn_rst_front,   // copies of dn_rst for the lane front
 
     // LANE WRAPPERS
     input  logic [4*LANES-1:0]   lane_q,
@@ -55,7 +56,7 @@ module dn_rx #(
 
   lane_front #(.LANES(LANES)) u_front (
       .clk                 (dn_sclk),
-      .rst                 (dn_rst),
+      .rst                 (dn_rst_front),
       .lane_q              (lane_q),
       .lane_alignwd        (lane_alignwd),
       .lane_delay_loadn    (lane_delay_loadn),

@@ -3,7 +3,7 @@ module lane_front #(
     parameter int LANES = 14
 ) (
     input  logic                 clk,
-    input  logic                 rst,
+    input  logic [LANES:0]       rst,      // copies of the domain reset, one a lane, the last for training
 
     // LANE WRAPPERS
     input  logic [4*LANES-1:0]   lane_q,
@@ -36,7 +36,7 @@ module lane_front #(
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     lane_rx u_lane (
         .clk            (clk),
-        .rst            (rst),
+        .rst            (rst[lane]),
         .rx_q           (lane_q[4*lane +: 4]),
         .alignwd        (lane_alignwd[lane]),
         .delay_loadn    (lane_delay_loadn[lane]),
@@ -67,7 +67,7 @@ module lane_front #(
 
   lane_train #(.LANES(LANES)) u_train (
       .clk           (clk),
-      .rst           (rst),
+      .rst           (rst[LANES]),
       .cycle         (cycle),
       .ctl_load      (ctl_load),
       .ctl_move      (ctl_move),

@@ -5,6 +5,7 @@ module rx_link #(
 ) (
     input  logic                 rx_sclk,
     input  logic                 rx_rst,
+    input  logic [LANES:0]       rx_rst_front,   // copies of rx_rst for the lane front
 
     // LANE WRAPPERS
     input  logic [4*LANES-1:0]   lane_q,
@@ -55,7 +56,7 @@ module rx_link #(
 
   lane_front #(.LANES(LANES)) u_front (
       .clk                 (rx_sclk),
-      .rst                 (rx_rst),
+      .rst                 (rx_rst_front),
       .lane_q              (lane_q),
       .lane_alignwd        (lane_alignwd),
       .lane_delay_loadn    (lane_delay_loadn),

@@ -20,6 +20,8 @@ module tb_io_ring;
   logic ref_rst, lane_rst, core_rst, qr_rst, rx_rst, dn_rst, eth_rx_rst, sys_rst;
   logic [13:0] lane_rst_tx, lane_rst_out;
   logic [2:0]  lane_rst_unit;
+  logic [14:0] rx_rst_front;
+  logic [2:0]  dn_rst_front;
   logic tx_gear_rst, rx_gear_rst, dn_gear_rst;
   logic [6:0] domain_rst_req = '0;
   logic forwarded_clk, wire_data;
@@ -28,7 +30,7 @@ module tb_io_ring;
       .ref_clk_in, .radio_rx_clk(forwarded_clk), .user_dn_clk(forwarded_clk), .rgmii_rxc,
       .osc_clk, .board_rst_n, .ref_clk, .tx_eclk, .tx_eclk90, .lane_clk, .core_clk, .qr_clk,
       .rx_eclk, .rx_sclk, .dn_eclk, .dn_sclk, .eth_rx_clk, .sys_clk, .pll_a_lock, .pll_b_lock,
-      .domain_rst_req, .ref_rst, .lane_rst, .lane_rst_tx, .lane_rst_out, .lane_rst_unit, .core_rst, .qr_rst, .rx_rst, .dn_rst, .eth_rx_rst,
+      .domain_rst_req, .ref_rst, .lane_rst, .lane_rst_tx, .lane_rst_out, .lane_rst_unit, .core_rst, .qr_rst, .rx_rst, .rx_rst_front, .dn_rst, .dn_rst_front, .eth_rx_rst,
       .sys_rst, .tx_gear_rst, .rx_gear_rst, .dn_gear_rst,
       .lane_config_rst(), .core_config_rst(), .qr_config_rst()
   );
@@ -40,6 +42,18 @@ module tb_io_ring;
     lane_copy_samples++;
     if (lane_rst_tx != {14{lane_rst}} || lane_rst_out != {14{lane_rst}} || lane_rst_unit != {3{lane_rst}})
       lane_copy_mismatches++;
+  end
+
+  always @(posedge rx_sclk or rx_rst or rx_rst_front) begin
+    #0.1;
+    lane_copy_samples++;
+    if (rx_rst_front != {15{rx_rst}}) lane_copy_mismatches++;
+  end
+
+  always @(posedge dn_sclk or dn_rst or dn_rst_front) begin
+    #0.1;
+    lane_copy_samples++;
+    if (dn_rst_front != {3{dn_rst}}) lane_copy_mismatches++;
   end
 
   // LOOPBACK LANE
@@ -232,7 +246,7 @@ module tb_io_ring;
     wait (!lane_rst && !core_rst && !qr_rst);
     `MEASURE(lane_clk, 1.0e6 / 122.88, "lane_clk after relock")
     check(lane_copy_mismatches == 0 && lane_copy_samples > 0,
-          $sformatf("lane reset copies equal lane_rst (%0d of %0d samples not)",
+          $sformatf("reset copies equal lane_rst, rx_rst and dn_rst (%0d of %0d samples not)",
                     lane_copy_mismatches, lane_copy_samples));
 
     $display("%0d passed, %0d failed", passed, failed);

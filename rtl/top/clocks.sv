@@ -37,7 +37,9 @@ module clocks (
     output logic       core_config_rst,
     output logic       qr_config_rst,
     output logic       rx_rst,
+    output logic [14:0] rx_rst_front,    // copies of rx_rst for the RX lanes and their training
     output logic       dn_rst,
+    output logic [2:0]  dn_rst_front,    // copies of dn_rst for the user down lanes and their training
     output logic       eth_rx_rst,
     output logic       sys_rst,
     output logic       tx_gear_rst,
@@ -273,11 +275,13 @@ module clocks (
   reset_sync u_qr_rst (
       .clk(qr_clk), .arst(board_rst || domain_rst_req[3] || !pll_b_locked), .rst(qr_rst)
   );
-  reset_sync u_rx_rst (
-      .clk(rx_sclk), .arst(board_rst || domain_rst_req[4] || !rx_ready), .rst(rx_rst)
+  // The receive links' lanes and training sequencers take copies, all released with
+  // rx_rst and dn_rst, because the lanes span the left side of the die.
+  reset_sync #(.COPIES(16)) u_rx_rst (
+      .clk(rx_sclk), .arst(board_rst || domain_rst_req[4] || !rx_ready), .rst({rx_rst_front, rx_rst})
   );
-  reset_sync u_dn_rst (
-      .clk(dn_sclk), .arst(board_rst || domain_rst_req[5] || !dn_ready), .rst(dn_rst)
+  reset_sync #(.COPIES(4)) u_dn_rst (
+      .clk(dn_sclk), .arst(board_rst || domain_rst_req[5] || !dn_ready), .rst({dn_rst_front, dn_rst})
   );
   reset_sync u_eth_rx_rst (
       .clk(eth_rx_clk), .arst(board_rst || domain_rst_req[6]), .rst(eth_rx_rst)

@@ -19,8 +19,10 @@ module mimo_core #(
     input  logic         qr_config_rst,
     input  logic         rx_sclk,
     input  logic         rx_rst,
+    input  logic [14:0]  rx_rst_front,      // copies of rx_rst for the RX lanes and training
     input  logic         dn_sclk,
     input  logic         dn_rst,
+    input  logic [2:0]   dn_rst_front,      // copies of dn_rst for the user down lanes and training
     input  logic         eth_rx_clk,
     input  logic         eth_rx_rst,
     input  logic         sys_clk,
@@ -163,6 +165,7 @@ module mimo_core #(
   rx_link u_rx_link (
       .rx_sclk             (rx_sclk),
       .rx_rst              (rx_rst),
+      .rx_rst_front        (rx_rst_front),
       .lane_q              (rx_q),
       .lane_alignwd        (rx_alignwd),
       .lane_delay_loadn    (rx_delay_loadn),
@@ -218,6 +221,7 @@ module mimo_core #(
   ) u_dn_rx (
       .dn_sclk             (dn_sclk),
       .dn_rst              (dn_rst),
+      .dn_rst_front        (dn_rst_front),
       .lane_q              (dn_q),
       .lane_alignwd        (dn_alignwd),
       .lane_delay_loadn    (dn_delay_loadn),

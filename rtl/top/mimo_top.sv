@@ -46,6 +46,8 @@ module mimo_top #(
   logic ref_rst, lane_rst, rx_rst, dn_rst, eth_rx_rst, sys_rst;
   logic [13:0] lane_rst_tx, lane_rst_out;
   logic [2:0]  lane_rst_unit;
+  logic [14:0] rx_rst_front;
+  logic [2:0]  dn_rst_front;
 
   // The QR engine resets synchronously and the stores asynchronously. qr_rst holds
   // for three qr_clk edges after its sources clear, so both kinds see it. core_rst
@@ -91,7 +93,9 @@ module mimo_top #(
       .core_config_rst(core_config_rst),
       .qr_config_rst (qr_config_rst),
       .rx_rst        (rx_rst),
+      .rx_rst_front  (rx_rst_front),
       .dn_rst        (dn_rst),
+      .dn_rst_front  (dn_rst_front),
       .eth_rx_rst    (eth_rx_rst),
       .sys_rst       (sys_rst),
       .tx_gear_rst   (tx_gear_rst),
@@ -222,8 +226,10 @@ module mimo_top #(
       .qr_config_rst     (qr_config_rst),
       .rx_sclk           (rx_sclk),
       .rx_rst            (rx_rst),
+      .rx_rst_front      (rx_rst_front),
       .dn_sclk           (dn_sclk),
       .dn_rst            (dn_rst),
+      .dn_rst_front      (dn_rst_front),
       .eth_rx_clk        (eth_rx_clk),
       .eth_rx_rst        (eth_rx_rst),
       .sys_clk           (sys_clk),

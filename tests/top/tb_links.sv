@@ -64,6 +64,8 @@ module tb_links;
   logic ref_rst, lane_rst, core_rst, qr_rst, rx_rst, dn_rst, eth_rx_rst, sys_rst;
   logic [13:0] lane_rst_tx, lane_rst_out;
   logic [2:0]  lane_rst_unit;
+  logic [14:0] rx_rst_front;
+  logic [2:0]  dn_rst_front;
   logic tx_gear_rst, rx_gear_rst, dn_gear_rst;
 
   clocks u_clocks (
@@ -74,6 +76,7 @@ module tb_links;
       .dn_sclk(dn_sclk), .eth_rx_clk(eth_rx_clk), .sys_clk(sys_clk), .pll_a_lock(pll_a_lock),
       .pll_b_lock(pll_b_lock), .domain_rst_req(7'd0), .ref_rst(ref_rst), .lane_rst(lane_rst), .lane_rst_tx(lane_rst_tx),
       .lane_rst_out(lane_rst_out), .lane_rst_unit(lane_rst_unit),
+      .rx_rst_front(rx_rst_front), .dn_rst_front(dn_rst_front),
       .core_rst(core_rst), .qr_rst(qr_rst), .rx_rst(rx_rst), .dn_rst(dn_rst), .eth_rx_rst(eth_rx_rst),
       .sys_rst(sys_rst), .tx_gear_rst(tx_gear_rst), .rx_gear_rst(rx_gear_rst), .dn_gear_rst(dn_gear_rst)
   );
@@ -141,7 +144,7 @@ module tb_links;
   logic [15:0] rx_crc_errors, rx_fifo_drops;
 
   rx_link u_rx_link (
-      .rx_sclk(rx_sclk), .rx_rst(rx_rst),
+      .rx_sclk(rx_sclk), .rx_rst(rx_rst), .rx_rst_front(rx_rst_front),
       .lane_q(rx_q), .lane_alignwd(rx_alignwd), .lane_delay_loadn(rx_loadn), .lane_delay_move(rx_move),
       .lane_delay_direction(rx_direction), .lane_delay_cflag(rx_cflag),
       .rx_lock(rx_lock), .far_lock_stable(far_lock_stable), .cal_echo(cal_echo),
@@ -178,7 +181,7 @@ module tb_links;
   logic [15:0] dn_parity, dn_lost, dn_missing, dn_late, up_late, up_missing, up_fifo_drops, dn_fifo_drops;
 
   dn_rx u_dn_rx (
-      .dn_sclk(dn_sclk), .dn_rst(dn_rst),
+      .dn_sclk(dn_sclk), .dn_rst(dn_rst), .dn_rst_front(dn_rst_front),
       .lane_q(dn_q), .lane_alignwd(dn_alignwd), .lane_delay_loadn(dn_loadn), .lane_delay_move(dn_move),
       .lane_delay_direction(dn_direction), .lane_delay_cflag(dn_cflag),
       .dn_lock(dn_lock), .far_lock(dn_far_lock), .parity_errors(dn_parity), .lost_blocks(dn_lost),

@@ -92,7 +92,7 @@ module tb_rx_link;
 
   // Status outputs that the bench does not read are left open.
   rx_link u_dut (
-      .rx_sclk(rx_sclk), .rx_rst(rx_rst),
+      .rx_sclk(rx_sclk), .rx_rst(rx_rst), .rx_rst_front({15{rx_rst}}),
       .lane_q(lane_q), .lane_alignwd(alignwd), .lane_delay_loadn(loadn), .lane_delay_move(move),
       .lane_delay_direction(direction), .lane_delay_cflag(cflag),
       .rx_lock(rx_lock), .rf_epoch(rf_epoch), .crc_errors(crc_errors), .lock_losses(lock_losses),
