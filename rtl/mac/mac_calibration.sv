@@ -27,7 +27,10 @@ module mac_calibration (
   output logic          freeze_cal,
   output logic          freeze_valid,
   output logic          freeze_buffer,
-  output logic [191:0]  coef_bound,       // B_a of the frozen table
+
+  // BOUND READ (scale)
+  input  logic [3:0]    coef_antenna,
+  output logic [11:0]   coef_read,        // B_a of the frozen table, a cycle after coef_antenna
 
   // TABLE READ (correction)
   input  logic [11:0]   tab_addr,
@@ -62,6 +65,7 @@ module mac_calibration (
   logic [12:0] bound_shadow [16];
   logic [12:0] bound_now [16];            // bound_shadow after a pending clear
   logic [12:0] bound_now_q [16];          // bound_now a cycle later
+  logic [191:0] coef_bound;               // B_a of the frozen table, antenna a in bits 12a+11:12a
   logic        shadow_ready_q;            // shadow_ready a cycle later
   (* keep *) logic [3:0] swap_copy;       // the swap a cycle later, antennas 4c to 4c + 3
   (* keep *) logic [2:0] freeze_copy;     // pre_freeze a cycle later, six antennas each
@@ -182,9 +186,9 @@ module mac_calibration (
   // bound registers. bound_active and coef_bound take exactly the values that they would
   // take in the cycle of the pulse, one cycle later: bound_now_q and shadow_ready_q are
   // bound_now and shadow_ready of that cycle, and bound_active is read only through
-  // coef_bound, whose load trails the swap's by the same cycle. coef_bound is read from
-  // freeze_done on, 20 cycles after pre_freeze. Both hold through a reset, because both
-  // reach the port.
+  // coef_bound, whose load trails the swap's by the same cycle. The scale reads coef_bound
+  // from freeze_done on, 20 cycles after pre_freeze. Both hold through a reset, because both
+  // reach the read port.
   always_ff @(posedge clk) begin
     swap_copy      <= {4{!rst && pre_slot_start && swap_pending}};
     freeze_copy    <= {3{!rst && pre_freeze}};
@@ -196,6 +200,8 @@ module mac_calibration (
         coef_bound[12*a +: 12] <= 12'(shadow_ready_q ? bound_now_q[a] : bound_active[a]);
     end
   end
+
+  always_ff @(posedge clk) coef_read <= coef_bound[12*coef_antenna +: 12];
 
   // CAPTURE
   // Symbol 0: the reference sends on every subcarrier and antennas 1 to 15 receive.

@@ -3,10 +3,17 @@ module mac_scale (
   input  logic          clk,
   input  logic          rst,
 
-  input  logic          start,            // pulse, bounds stable from here to done, taken a cycle later
-  input  logic          bound_valid,      // weight_bound belongs to a newly frozen set
-  input  logic [511:0]  weight_bound,     // S_a, antenna a in bits 32a+31:32a, unsigned
-  input  logic [191:0]  coef_bound,       // B_a, antenna a in bits 12a+11:12a, unsigned
+  input  logic          start,            // pulse, taken a cycle later
+  input  logic          bound_valid,      // the last streamed set belongs to a newly frozen set
+
+  // BOUND STREAM (weight store)
+  input  logic          bound_write,
+  input  logic [3:0]    bound_antenna,
+  input  logic [31:0]   bound_data,       // S_a, unsigned
+
+  // COEFFICIENT BOUND READ (calibration)
+  output logic [3:0]    coef_antenna,
+  input  logic [11:0]   coef_read,        // B_a, unsigned, a cycle after coef_antenna
 
   output logic          done,             // pulse
   output logic [16:0]   mantissa,         // 0 when every bound is 0
@@ -17,9 +24,10 @@ module mac_scale (
   state_t state;
 
   // MULTIPLY
-  // S_a B_a as two 16-bit halves of S_a on one multiplier, two cycles an antenna.
+  // S_a B_a as two 16-bit halves of S_a on one multiplier, two cycles an antenna. The
+  // operands are fetched two steps ahead, so products start at step 2.
   logic [5:0]         step;
-  logic               half;
+  logic [4:0]         read_step, coef_step;  // antenna and half of the operand being fetched
   logic signed [17:0] mul_a, mul_b;
   logic signed [35:0] mul_p;
   logic               mul_valid, mul_half, prod_valid, prod_half;
@@ -28,78 +36,76 @@ module mac_scale (
   logic               above_peak;         // candidate is a product above the peak
   logic               product_valid;
 
-  // OPERAND ROTATION
-  // The bounds turn by one operand in every multiplier step, so the operands always come
-  // from the lowest bits and no selection by antenna stands in front of the multiplier.
-  // The 32 steps turn the weight bounds by exactly 512 bits, which puts them back in order
-  // for the next start. When no new set is frozen the precoder keeps its set, so the bounds
-  // of the last frozen set are kept with it.
-  logic [511:0] held_bound, bound_turned;
-  logic [191:0] held_coef, coef_turned;    // B_a, copied at the start
-  (* keep *) logic [7:0] bound_turn_copy;  // multiplier steps, one copy per 64 bits
-  (* keep *) logic [2:0] coef_turn_copy;   // second step of each antenna
-
   // START ON ENTRY
-  // start and bound_valid are registered as they enter, with one copy of each load for
-  // every 64 bits of the bounds, so neither input net reaches the 704 bound registers.
-  // The unit runs from start_seen, one cycle after start, while the bounds still hold.
-  logic       start_seen;
-  (* keep *) logic [7:0] bound_load_copy;  // start && bound_valid, one copy per 64 bits
-  (* keep *) logic [2:0] coef_load_copy;   // start, one copy per 64 bits
+  logic start_seen, valid_seen;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      start_seen      <= 1'b0;
-      bound_load_copy <= '0;
-      coef_load_copy  <= '0;
+      start_seen <= 1'b0;
+      valid_seen <= 1'b0;
     end else begin
-      start_seen      <= start;
-      bound_load_copy <= {8{start && bound_valid}};
-      coef_load_copy  <= {3{start}};
+      start_seen <= start;
+      valid_seen <= bound_valid;
     end
   end
 
-  assign bound_turned = {held_bound[15:0], held_bound[511:16]};
-  assign coef_turned  = {held_coef[11:0], held_coef[191:12]};
+  // BOUND RAM
+  // Two banks of 16 bounds in LUT RAM. The stream always writes the bank that is not held,
+  // and a start with bound_valid makes that bank the held one. When no new set is frozen
+  // the precoder keeps its set, so the held bank, with the bounds of the last frozen set,
+  // stays as it is.
+  //
+  // The stream can therefore never write the bank that a computation reads. The held bank
+  // changes only at a start, which comes 20 cycles after pre_freeze, while the last word of
+  // that freeze's stream is written in the 19th cycle, and the computation ends within 124
+  // cycles of the start, inside the 172 cycles left before pre_slot_start. The next stream
+  // comes with the next freeze and writes the other bank.
+  //
+  // held_bank has no reset, like the RAM that it points into, so a reset between a stream
+  // and its start keeps the streamed bank. A reset sets held_zero instead, and the
+  // operands read as zero until the next set is taken, as the cleared bound registers did.
+  logic [31:0] bound_ram [32];            // {bank, antenna}
+  logic [31:0] bound_word;
+  logic        stream_write;
+  logic [3:0]  stream_antenna;
+  logic [31:0] stream_data;
+  logic        held_zero;
+  /* verilator lint_off PROCASSINIT */
+  logic        held_bank = 1'b0;
+  /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      bound_turn_copy <= '0;
-      coef_turn_copy  <= '0;
-    end else begin
-      bound_turn_copy <= {8{(state == IDLE && start_seen) || (state == MULTIPLY && step < 6'd31)}};
-      coef_turn_copy  <= {3{state == MULTIPLY && step < 6'd31 && !half}};
-    end
+    stream_write   <= bound_write;
+    stream_antenna <= bound_antenna;
+    stream_data    <= bound_data;
+    if (state == IDLE && start_seen && valid_seen) held_bank <= !held_bank;
   end
 
-  // The 512 weight bound registers are cleared by copies of rst, one for every 64 bits, one
-  // cycle after rst, so that the reset net of the unit does not reach all of them. A copy is
-  // high only in a cycle after rst, when the load and turn copies, which rst clears, are
-  // low, so a clear never meets a load or a turn, and nothing reads the bounds before
-  // start_seen.
-  (* keep *) logic [7:0] bound_rst_copy;
-
-  always_ff @(posedge clk) bound_rst_copy <= {8{rst}};
+  always_ff @(posedge clk) if (stream_write) bound_ram[{!held_bank, stream_antenna}] <= stream_data;
 
   always_ff @(posedge clk) begin
-    for (int g = 0; g < 8; g++) begin
-      if (bound_rst_copy[g]) held_bound[64*g +: 64] <= '0;
-      else if (bound_load_copy[g]) held_bound[64*g +: 64] <= weight_bound[64*g +: 64];
-      else if (bound_turn_copy[g]) held_bound[64*g +: 64] <= bound_turned[64*g +: 64];
-    end
+    if (rst) held_zero <= 1'b1;
+    else if (state == IDLE && start_seen && valid_seen) held_zero <= 1'b0;
   end
+
+  // OPERANDS
+  // Both operands come from registers into the multiplier's input registers, so neither
+  // the RAM read nor the route from the calibration is in series with the multiplier.
+  logic [15:0] bound_half;
+  logic [11:0] coef_seen;
+
+  assign bound_word   = bound_ram[{held_bank, read_step[4:1]}];
+  assign coef_antenna = coef_step[4:1];
 
   always_ff @(posedge clk) begin
-    for (int g = 0; g < 3; g++) begin
-      if (coef_load_copy[g]) held_coef[64*g +: 64] <= coef_bound[64*g +: 64];
-      else if (coef_turn_copy[g]) held_coef[64*g +: 64] <= coef_turned[64*g +: 64];
-    end
+    if (held_zero) bound_half <= '0;
+    else if (read_step[0]) bound_half <= bound_word[31:16];
+    else bound_half <= bound_word[15:0];
+    coef_seen <= coef_read;
   end
 
-  // The operands go straight into the multiplier's input registers, which stand where the
-  // operand registers stood, so the product keeps its cycle.
-  assign mul_a = 18'(held_bound[15:0]);
-  assign mul_b = 18'(held_coef[11:0]);
+  assign mul_a = 18'(bound_half);
+  assign mul_b = 18'(coef_seen);
 
   mac_mult u_mult (.clk, .a(mul_a), .b(mul_b), .p(mul_p));
 
@@ -119,9 +125,9 @@ module mac_scale (
 
   // The control registers below take the reset; the data registers after them do not,
   // so the reset and the state decode reach no enable or clear of the 300 data bits.
-  // Every data register is loaded before it is read in each run: step, half and
+  // Every data register is loaded before it is read in each run: the step counters and
   // first_product at the start, the product path from the multiplier, peak from the first
-  // product on (no clear), part and divisor at steps 36 and 37, and the divider's registers
+  // product on (no clear), part and divisor at steps 38 and 39, and the divider's registers
   // when the normalization ends.
   logic [49:0] part;                        // 16 P + 4 P, the first half of 22 P
   logic        peak_zero, first_product;
@@ -144,13 +150,13 @@ module mac_scale (
         end
 
         MULTIPLY: begin
-          if (step < 6'd32) mul_valid <= 1'b1;
+          if (step >= 6'd2 && step < 6'd34) mul_valid <= 1'b1;
           // The sum, the compare and the update of the peak take a cycle each, and
           // products come every second cycle, so a compare always sees the peak of the
           // products before it. The first product is taken as it is, so the peak needs
-          // no clear. The last update ends at step 35.
+          // no clear. The last update ends at step 37.
           above_peak <= product_valid && (first_product || product > peak);
-          if (step == 6'd37) begin
+          if (step == 6'd39) begin
             if (peak_zero) state <= FINISH;
             else state <= NORMALIZE;
           end
@@ -185,16 +191,18 @@ module mac_scale (
     case (state)
       IDLE: if (start_seen) begin
         step          <= '0;
-        half          <= 1'b0;
+        read_step     <= '0;
+        coef_step     <= '0;
         first_product <= 1'b1;
       end
 
       MULTIPLY: begin
-        if (step < 6'd32) begin
-          mul_half <= half;
-          half     <= !half;
-        end
-        step <= step + 6'd1;
+        // B_a takes a cycle through the calibration and one on entry, S_a one through the
+        // operand register, so the coefficient is fetched a step before the bound
+        if (step != 6'd0) read_step <= read_step + 5'd1;
+        coef_step <= coef_step + 5'd1;
+        mul_half  <= step[0];
+        step      <= step + 6'd1;
         if (prod_valid) begin
           if (!prod_half) begin
             low_part <= 28'(mul_p);
@@ -207,11 +215,11 @@ module mac_scale (
         if (product_valid) first_product <= 1'b0;
         if (above_peak) peak <= candidate;
         // divisor 22 P in two additions, normalized below
-        if (step == 6'd36) begin
+        if (step == 6'd38) begin
           part      <= (50'(peak) << 4) + (50'(peak) << 2);
           peak_zero <= peak == '0;
         end
-        if (step == 6'd37) begin
+        if (step == 6'd39) begin
           divisor <= part + (50'(peak) << 1);
           leading <= '0;
         end

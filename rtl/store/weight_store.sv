@@ -49,7 +49,9 @@ module weight_store (
     output logic [3:0]   pre_ld_exp,
     output logic         pre_ld_done,
     output logic         pre_next_set_valid,
-    output logic [511:0] pre_next_bound,
+    output logic         pre_bound_write,      // one S_a a cycle after pre_freeze, to the scale
+    output logic [3:0]   pre_bound_antenna,
+    output logic [31:0]  pre_bound_data,
 
     output logic [15:0]  det_req_errors,
     output logic [15:0]  pre_req_errors
@@ -797,10 +799,10 @@ module weight_store (
   end
 
   // BOUND OF THE FROZEN SET (core_clk)
-  // The 16 bounds are copied one a cycle after the freeze strobe, so they are valid
-  // from the 17th cycle after it until the next freeze. The strobe is registered on
-  // entry and copies antenna 0 in the cycle after it, as the copy would have started.
-  logic       freeze_seen, copying, copied, copy_active;
+  // The 16 bounds are sent to the scale one a cycle after the freeze strobe, from output
+  // registers. The strobe is registered on entry and reads antenna 0 in the cycle after it.
+  // A freeze during a copy sends the current antenna once more and starts again at 0.
+  logic       freeze_seen, copying, copied, sent, copy_active;
   logic [3:0] copy_index, copy_antenna;
 
   assign copy_active  = freeze_seen || copying;
@@ -808,12 +810,16 @@ module weight_store (
 
   always_ff @(posedge core_clk or posedge core_rst) begin
     if (core_rst) begin
-      freeze_seen <= 1'b0;
-      copying     <= 1'b0;
-      copied      <= 1'b0;
-      copy_index  <= '0;
+      freeze_seen     <= 1'b0;
+      copying         <= 1'b0;
+      copied          <= 1'b0;
+      sent            <= 1'b0;
+      copy_index      <= '0;
+      pre_bound_write <= 1'b0;
     end else begin
-      freeze_seen <= pre_freeze;
+      freeze_seen     <= pre_freeze;
+      pre_bound_write <= copy_active;
+      sent            <= copied && !freeze_seen;
       if (copy_active) begin
         copy_index <= copy_antenna + 4'd1;
         copying    <= copy_antenna != 4'd15;
@@ -822,14 +828,21 @@ module weight_store (
     end
   end
 
-  // No reset on the bounds, which count only with pre_next_set_valid. The copy shifts each
-  // antenna's bound in at the top, so the table output reaches one 32-bit register and the
-  // sixteenth shift leaves antenna a in bits 32a+31:32a. A freeze during a copy lets the
-  // copy shift once more before it starts again, and the next sixteen shifts fill the set.
+  // No reset on the stream words, which count only with pre_bound_write.
   always_ff @(posedge core_clk) begin
-    if (copy_active) pre_next_bound <= {bound_table[{frozen_bank, copy_antenna}], pre_next_bound[511:32]};
+    pre_bound_antenna <= copy_antenna;
+    pre_bound_data    <= bound_table[{frozen_bank, copy_antenna}];
   end
 
-  assign pre_next_set_valid = copied && !freeze_seen && frozen_valid;
+  // The scale registers each word on entry and writes its RAM a cycle later, so the valid
+  // trails the last word by two cycles and rises in the 19th cycle after pre_freeze.
+  logic written;
+
+  always_ff @(posedge core_clk or posedge core_rst) begin
+    if (core_rst) written <= 1'b0;
+    else written <= sent && !freeze_seen;
+  end
+
+  assign pre_next_set_valid = written && !freeze_seen && frozen_valid;
 
 endmodule

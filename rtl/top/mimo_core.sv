@@ -389,7 +389,9 @@ module mimo_core #(
   logic [3:0]   pre_ld_exp;
   logic         det_ld_done, pre_ld_done;
   logic         pre_next_set_valid;
-  logic [511:0] pre_next_bound;
+  logic         pre_bound_write;
+  logic [3:0]   pre_bound_antenna;
+  logic [31:0]  pre_bound_data;
   logic [15:0]  det_req_errors, pre_req_errors;
 
   weight_store u_weight_store (
@@ -434,7 +436,9 @@ module mimo_core #(
       .pre_ld_exp        (pre_ld_exp),
       .pre_ld_done       (pre_ld_done),
       .pre_next_set_valid(pre_next_set_valid),
-      .pre_next_bound    (pre_next_bound),
+      .pre_bound_write   (pre_bound_write),
+      .pre_bound_antenna (pre_bound_antenna),
+      .pre_bound_data    (pre_bound_data),
       .det_req_errors    (det_req_errors),
       .pre_req_errors    (pre_req_errors)
   );
@@ -584,7 +588,8 @@ module mimo_core #(
   end
 
   logic         freeze_done, freeze_cal, freeze_valid, freeze_buffer;
-  logic [191:0] coef_bound;
+  logic [3:0]   coef_antenna;
+  logic [11:0]  coef_read;
   logic [11:0]  tab_addr;
   logic [23:0]  tab_data;
   logic         cal_valid, cal_capturing, cal_request, cal_failed;
@@ -607,7 +612,8 @@ module mimo_core #(
       .freeze_cal     (freeze_cal),
       .freeze_valid   (freeze_valid),
       .freeze_buffer  (freeze_buffer),
-      .coef_bound     (coef_bound),
+      .coef_antenna   (coef_antenna),
+      .coef_read      (coef_read),
       .tab_addr       (tab_addr),
       .tab_data       (tab_data),
       .wset_invalidate(wset_invalidate),
@@ -622,15 +628,18 @@ module mimo_core #(
   logic [5:0]  scale_exponent;
 
   mac_scale u_scale (
-      .clk         (core_clk),
-      .rst         (scale_rst_copy),
-      .start       (freeze_done),
-      .bound_valid (pre_next_set_valid),
-      .weight_bound(pre_next_bound),
-      .coef_bound  (coef_bound),
-      .done        (),
-      .mantissa    (scale_mantissa),
-      .exponent    (scale_exponent)
+      .clk          (core_clk),
+      .rst          (scale_rst_copy),
+      .start        (freeze_done),
+      .bound_valid  (pre_next_set_valid),
+      .bound_write  (pre_bound_write),
+      .bound_antenna(pre_bound_antenna),
+      .bound_data   (pre_bound_data),
+      .coef_antenna (coef_antenna),
+      .coef_read    (coef_read),
+      .done         (),
+      .mantissa     (scale_mantissa),
+      .exponent     (scale_exponent)
   );
 
   // SOFT MUTE

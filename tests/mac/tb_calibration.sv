@@ -19,7 +19,8 @@ module tb_calibration;
   logic          rf_relock = 1'b0, ref_lost = 1'b0;
   logic          cal_request = 1'b0;
   logic          freeze_done, freeze_cal, freeze_valid, freeze_buffer;
-  logic [191:0]  coef_bound;
+  logic [3:0]    coef_antenna = '0;
+  logic [11:0]   coef_read;
   logic [11:0]   tab_addr = '0;
   logic [23:0]   tab_data;
   logic          wset_invalidate, wset_invalidate_copy, cal_valid, cal_capturing, cal_failed;
@@ -30,11 +31,27 @@ module tb_calibration;
     .pre_freeze(pre_freeze), .pre_slot_start(pre_slot_start), .pre_slot(pre_slot),
     .pre_type(pre_type), .rf_relock(rf_relock), .ref_lost(ref_lost), .cal_request(cal_request),
     .freeze_done(freeze_done), .freeze_cal(freeze_cal), .freeze_valid(freeze_valid),
-    .freeze_buffer(freeze_buffer), .coef_bound(coef_bound),
+    .freeze_buffer(freeze_buffer), .coef_antenna(coef_antenna), .coef_read(coef_read),
     .tab_addr(tab_addr), .tab_data(tab_data),
     .wset_invalidate(wset_invalidate), .wset_invalidate_copy(wset_invalidate_copy), .cal_valid(cal_valid), .cal_capturing(cal_capturing),
     .cal_failed(cal_failed)
   );
+
+  // BOUND READ
+  // The bench reads one antenna a cycle through the port, in a loop, and keeps what it
+  // read in coef_bound, so coef_bound trails the unit's frozen bounds by at most 18
+  // cycles. The planted fault "coef_late" takes each answer a cycle late, as from a port
+  // with two register stages.
+  logic [191:0]  coef_bound = '0;
+  logic [3:0]    coef_last;
+  logic [11:0]   coef_late_read;
+
+  always @(posedge clk) begin
+    coef_antenna   <= coef_antenna + 4'd1;
+    coef_last      <= coef_antenna;
+    coef_late_read <= coef_read;
+    coef_bound[12*coef_last +: 12] <= fault("coef_late") ? coef_late_read : coef_read;
+  end
 
   // MODEL DATA
   localparam int WORDS = 44800;

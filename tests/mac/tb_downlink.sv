@@ -68,14 +68,35 @@ module tb_downlink;
   logic          scale_start = 1'b0, bound_valid = 1'b0, scale_done;
   logic [511:0]  weight_bound = '0;
   logic [191:0]  coef_bound = '0;
+  logic          bound_write = 1'b0;
+  logic [3:0]    bound_antenna = '0;
+  logic [31:0]   bound_data = '0;
+  logic [3:0]    coef_antenna;
+  logic [11:0]   coef_read;
   logic [16:0]   scale_mantissa;
   logic [5:0]    scale_exponent;
 
   mac_scale scale (
     .clk(clk), .rst(rst), .start(scale_start), .bound_valid(bound_valid),
-    .weight_bound(weight_bound), .coef_bound(coef_bound), .done(scale_done),
+    .bound_write(bound_write), .bound_antenna(bound_antenna), .bound_data(bound_data),
+    .coef_antenna(coef_antenna), .coef_read(coef_read), .done(scale_done),
     .mantissa(scale_mantissa), .exponent(scale_exponent)
   );
+
+  // The calibration's read port answers from coef_bound a cycle after the address, and the
+  // store streams weight_bound one antenna a cycle after a freeze.
+  always @(posedge clk) coef_read <= coef_bound[12*coef_antenna +: 12];
+
+  task automatic stream_bounds();
+    for (int a = 0; a < 16; a++) begin
+      @(posedge clk);
+      bound_write   <= 1'b1;
+      bound_antenna <= 4'(a);
+      bound_data    <= weight_bound[32*a +: 32];
+    end
+    @(posedge clk);
+    bound_write <= 1'b0;
+  endtask
 
   // CORRECTION AND TABLE
   logic          freeze_cal = 1'b0, freeze_valid = 1'b0, freeze_buffer = 1'b0;
@@ -371,6 +392,7 @@ module tb_downlink;
           coef_bound <= bound_b[arg_d[1:0]];
           if (fault("pair")) weight_bound <= bound_s[2];
           fork
+            stream_bounds();
             begin
               repeat (20) @(posedge clk);
               scale_start <= !(fault("no_start") && freezes == 3);

@@ -9,16 +9,42 @@ module tb_scale;
   always #5.425 clk = ~clk;
 
   logic          start = 1'b0, bound_valid = 1'b0, done;
-  logic [511:0]  weight_bound = '0;
+  logic          bound_write = 1'b0;
+  logic [3:0]    bound_antenna = '0;
+  logic [31:0]   bound_data = '0;
+  logic [3:0]    coef_antenna;
+  logic [11:0]   coef_read, coef_early;
   logic [191:0]  coef_bound = '0;
   logic [16:0]   mantissa;
   logic [5:0]    exponent;
 
   mac_scale dut (
     .clk(clk), .rst(rst), .start(start), .bound_valid(bound_valid),
-    .weight_bound(weight_bound), .coef_bound(coef_bound), .done(done),
+    .bound_write(bound_write), .bound_antenna(bound_antenna), .bound_data(bound_data),
+    .coef_antenna(coef_antenna), .coef_read(coef_read), .done(done),
     .mantissa(mantissa), .exponent(exponent)
   );
+
+  // CALIBRATION READ PORT
+  // B_a of the 192-bit vector a cycle after the address, as the calibration answers. The
+  // planted fault "coef_late" answers a cycle later.
+  always @(posedge clk) begin
+    coef_early <= coef_bound[12*coef_antenna +: 12];
+    coef_read  <= fault("coef_late") ? coef_early : coef_bound[12*coef_antenna +: 12];
+  end
+
+  // BOUND STREAM
+  // One antenna a cycle from antenna 0, as the weight store sends them after a freeze. The
+  // planted fault "stream_shift" sends antenna a + 1's bound with address a.
+  task automatic stream(input logic [511:0] bounds);
+    for (int a = 0; a < 16; a++) begin
+      bound_write   <= 1'b1;
+      bound_antenna <= 4'(a);
+      bound_data    <= bounds[32 * ((a + int'(fault("stream_shift"))) % 16) +: 32];
+      @(posedge clk);
+    end
+    bound_write <= 1'b0;
+  endtask
 
   // RUNS
   // One freeze a line: bound_valid, S_a, B_a and the model's mantissa and exponent.
@@ -44,14 +70,19 @@ module tb_scale;
       end
       if (fault("mantissa")) want_m ^= 32'h1;
       if (fault("zero") && want_m == 0) ws = {16{32'd1000}};
-      bound_valid <= valid[0];
-      weight_bound <= ws;
+      // A line without bound_valid streams a decoy, which the scale must not take. The
+      // start comes three cycles after the last word, as the calibration's freeze_done does.
       coef_bound <= cs;
+      stream(ws);
+      repeat (3) @(posedge clk);
+      bound_valid <= valid[0];
       start <= !(fault("start_missing") && runs == 5);
       @(posedge clk);
       start <= 1'b0;
-      // the store moves its bound output after the start when no set was frozen
-      if (!valid[0]) weight_bound <= ~ws;
+      // a stream during the computation writes the other bank
+      fork
+        stream(~ws);
+      join_none
       seen = 1'b0;
       while (!seen && wait_cycles < 400) begin
         @(posedge clk);
@@ -69,8 +100,8 @@ module tb_scale;
       if (want_m == 0) check("scale.zero", mantissa == 0, $sformatf("run %0d: c = %0d", runs, mantissa));
       // the result holds until the next start
       if (fault("restart") && runs == 9) begin
+        stream(~ws);
         bound_valid <= 1'b1;
-        weight_bound <= ~ws;
         start <= 1'b1;
         @(posedge clk);
         start <= 1'b0;

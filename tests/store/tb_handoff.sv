@@ -90,7 +90,9 @@ module tb_handoff;
   logic [3:0]   pre_ld_exp;
   logic         det_ld_done, pre_ld_done;
   logic         pre_next_set_valid;
-  logic [511:0] pre_next_bound;
+  logic         pre_bound_write;
+  logic [3:0]   pre_bound_antenna;
+  logic [31:0]  pre_bound_data;
   logic [15:0]  det_req_errors, pre_req_errors;
 
   weight_store u_weight_store (
@@ -100,8 +102,47 @@ module tb_handoff;
       .pre_load_busy, .pre_load_bank, .det_req, .det_block, .det_ld_valid, .det_ld_addr0,
       .det_ld_addr1, .det_ld_data0, .det_ld_data1, .det_ld_done, .pre_req, .pre_block,
       .pre_ld_valid, .pre_ld_addr0, .pre_ld_addr1, .pre_ld_data0, .pre_ld_data1, .pre_ld_exp,
-      .pre_ld_done, .pre_next_set_valid, .pre_next_bound, .det_req_errors, .pre_req_errors
+      .pre_ld_done, .pre_next_set_valid, .pre_bound_write, .pre_bound_antenna, .pre_bound_data, .det_req_errors,
+      .pre_req_errors
   );
+
+  // SCALE STAND-IN
+  // The scale registers each stream word on entry and writes it into its bank a cycle
+  // later. pre_next_bound is that bank, and streamed marks the antennas written since the
+  // last freeze. The planted fault "stream_late" writes a cycle later still, as if the
+  // store raised pre_next_set_valid a cycle early, and "stream_shift" writes the bound of
+  // antenna a + 1 at address a.
+  logic         entry_write = 1'b0, late_write = 1'b0;
+  logic [3:0]   entry_antenna, late_antenna;
+  logic [31:0]  entry_data, late_data;
+  logic [511:0] pre_next_bound;
+  logic [15:0]  streamed = '0;
+
+  always @(posedge core_clk) begin
+    logic       write;
+    logic [3:0] antenna;
+    entry_write   <= pre_bound_write;
+    entry_antenna <= pre_bound_antenna;
+    entry_data    <= pre_bound_data;
+    late_write    <= entry_write;
+    late_antenna  <= entry_antenna;
+    late_data     <= entry_data;
+    write   = fault("stream_late") ? late_write : entry_write;
+    antenna = fault("stream_late") ? late_antenna : entry_antenna;
+    if (fault("stream_shift")) antenna -= 4'd1;
+    if (write) begin
+      pre_next_bound[32 * antenna +: 32] <= fault("stream_late") ? late_data : entry_data;
+      streamed[antenna] <= 1'b1;
+    end
+    if (pre_freeze) streamed <= '0;
+  end
+
+  // The scale may take the set once pre_next_set_valid is high, so all 16 words must be in.
+  always @(posedge core_clk)
+    if (!core_rst && pre_next_set_valid)
+      check("stream.complete", &streamed,
+            $sformatf("pre_next_set_valid high with antennas %b written since the freeze",
+                      streamed));
 
   // PORT FAULT WIRING
   // Each define breaks one connection at a unit's port, for the mutant runs.
@@ -391,11 +432,11 @@ module tb_handoff;
     load_blocks(name, reader, 37, 40, want, total);
   endtask
 
-  // bounds 17 cycles after the freeze
+  // bounds 19 cycles after the freeze, in the scale stand-in
   task automatic freeze_and_check(input string name, input int want);
     int bad = 0;
     pulse_freeze();
-    core_tick(16);
+    core_tick(18);
     if (want < 0) begin
       check({name, ".freeze"}, !pre_next_set_valid && !fault("freeze"),
             "pre_next_set_valid set although nothing should be frozen");
@@ -409,7 +450,7 @@ module tb_handoff;
         end
       end
       check({name, ".freeze"}, pre_next_set_valid && !fault("freeze"),
-            "pre_next_set_valid low 17 cycles after the freeze");
+            "pre_next_set_valid low 19 cycles after the freeze");
       check({name, ".bounds"}, bad == 0,
             $sformatf("%0d of 16 bounds differ from the model's S_a of pilot %0d, S_0 %0d, expected %0d",
                       bad, want, pre_next_bound[31:0], bounds[want * 16]));
