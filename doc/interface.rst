@@ -197,7 +197,7 @@ A request made before the previous block's ``r_ld_done`` is an error that the st
 Scale and freeze
 ~~~~~~~~~~~~~~~~
 
-At ``pre_freeze`` the weight store freezes the precoder's next set and the calibration unit its next table. The store puts the set's antenna bounds on ``pre_next_bound`` (16 x 32 bits) with ``pre_next_set_valid`` in the 17th core_clk cycle after ``pre_freeze``, and calibration gives ``coef_bound`` (16 x 12 bits) with ``freeze_valid`` one cycle after it. The scale unit starts 20 cycles after ``pre_freeze`` and must finish before ``pre_slot_start``, so ``pre_freeze`` must lead ``pre_slot_start`` by more than the scale's latency. Frame timing gives 256 lane_clk cycles (2.08 us).
+At ``pre_freeze`` the weight store freezes the precoder's next set and the calibration unit its next table. The store then streams the set's 16 antenna bounds (32 bits each) into the scale, one a cycle on ``pre_bound_write``, ``pre_bound_antenna`` and ``pre_bound_data``, and raises ``pre_next_set_valid`` in the 19th core_clk cycle after ``pre_freeze``, when the last bound is in the scale's RAM. Calibration holds the table's 16 bounds (12 bits each) from one cycle after ``pre_freeze`` and answers the scale's ``coef_antenna`` on ``coef_read`` one cycle later. The scale unit starts 20 cycles after ``pre_freeze`` and must finish before ``pre_slot_start``, so ``pre_freeze`` must lead ``pre_slot_start`` by more than the scale's latency. Frame timing gives 256 lane_clk cycles (2.08 us).
 
 Register map
 ------------

@@ -9,6 +9,8 @@ Both weight readers see a stand-in for the weight store (``mac_store_model``). I
 - ``pace``: ``ld_done`` a fixed number of cycles after the request, the 96 words spread evenly over the cycles between.
 - ``pairs``: two words of one user in each cycle, and every third cycle one word on port 1 alone (60 cycles).
 
+The scale takes its bounds from testbench adapters. The downlink and scale testbenches stream ``S_a`` from their 512-bit bound vector into the scale, one antenna a cycle, as the weight store does after a freeze, and answer ``coef_antenna`` from their 192-bit ``B_a`` vector a cycle later, as calibration does. The scale testbench streams each run's bounds before its start, a decoy when ``bound_valid`` is low, and the complement of the bounds during the computation, which must land in the other bank. After its runs it resets the scale, streams a decoy and starts it without a set, which must give c = 0 (``scale.reset_zero``) although the RAM still holds the last set's bounds. The calibration testbench reads ``coef_read`` for one antenna a cycle in a loop and checks the bounds that it collects.
+
 Sample streams enter at the links' average rate, 35 valid words in 36 cycles, and QAM vectors at three every 16 cycles from ``pre_slot_start``, as the interface note gives for the down-link release.
 
 Runs
@@ -72,6 +74,22 @@ calibration            start-up conversion, tables of four captures equal to ``c
                        cycle after a reset
 =====================  ================================================================================  ============  =========
 
+Global scale on streamed bounds
+-------------------------------
+
+When the scale's bounds moved from two wide inputs to the store's stream and calibration's read port, we ran ``make mac-lint mac-tb-scale mac-tb-downlink mac-tb-calibration``. The results:
+
+=====================  ==========================================================================
+Target                 Result
+=====================  ==========================================================================
+mac-tb-scale           6 passed, 0 failed; 211 runs, longest 124 cycles from start to done
+mac-tb-downlink        23 passed, 0 failed
+mac-tb-calibration     15 passed, 0 failed
+planted faults         every fault of the three lists failed its checks
+=====================  ==========================================================================
+
+The latency grows from 122 to 124 cycles because the first operands are fetched two cycles ahead of the first product. Two copies of the scale with a fault in the RTL were also run against the scale testbench, and neither passed. With the stream writing the held bank, ``scale.value`` failed on all 211 runs. Without the zero flag that a reset sets, ``scale.reset_zero`` failed with c = 125,614.
+
 Listed misses
 -------------
 
@@ -95,12 +113,12 @@ Unclear in the specification
 Planted faults
 --------------
 
-Every check was seen to fail on a bad input. The faults are plusargs (``+fault=NAME``), and each target runs its list after the clean runs (tests/mac/faults_*.txt). A fault passes when the bench exits non-zero and every named check fails. All 48 did in mac-tb-1. Most downlink fault runs stop 100 us after their first failure, which keeps the target near two and a half minutes.
+Every check was seen to fail on a bad input. The faults are plusargs (``+fault=NAME``), and each target runs its list after the clean runs (tests/mac/faults_*.txt). A fault passes when the bench exits non-zero and every named check fails. All 48 did in mac-tb-1. The lists now hold 56, and all of them failed as they must in the last run of the detector, downlink, scale and calibration targets. Most downlink fault runs stop 100 us after their first failure, which keeps the target near two and a half minutes.
 
 - Detector: a weight bit flipped on the load port (``det.data``, also with an overrun), the 100th and the last vector hidden (``det.missing``, ``det.complete``), a vector given slot 30 (``det.unexpected``), bit 13 of ``soft_vec`` set (``det.vec_width``), a changed soft symbol after the reset (``det.reset_data``), one ``det_slot_start`` not counted, a store that stays busy three cycles after ``ld_done`` (``store.requests``), a 70-cycle store (``det.no_overrun``), a 63-cycle store where an overrun is required (``det.overrun_seen``) and ``det_slot_start`` seen 100 cycles late (``det.slot_start_time``).
 - Downlink: conjugated weights, that is W^H (``pre.sum``, ``tx.data``), an output LSB changed, a bit in a zero sum, a present bit cleared, a sum word sent to group 4,000, a TX word hidden, moved back, given slot 31, type 1 or a repeated index, a pilot bit flipped, ``host_mute`` never driven (``tx.host_mute``, ``tx.muted``), ``freeze_valid`` forced high, ``cal_valid`` held high at the correction, the scale exponent lowered by one (``tx.no_clip``), the foreign vector not sent, 600 extra vectors before a slot start (``pre.no_overflow``), a scale start left out, the bound of another set (``scale.pair``), a busy store and a changed word after the reset.
-- Scale: an expected mantissa off by one, a start left out (``scale.done``, ``scale.latency``), non-zero bounds where zero was expected, and a second start during the hold.
-- Calibration: one RX word changed (``cal.table``), an expected bound changed, relocks not driven (``cal.relock_invalid``, ``cal.wset_invalidate``, ``cal.valid``), the estimator's copy of ``wset_invalidate`` read a cycle late (``cal.wset_invalidate_copy``), the slot tag moved by one (``cal.capturing``), ``cal_capturing`` inverted in an uplink slot, ``freeze_done`` seen a cycle late, type 0 in place of 2 (``cal.freeze_cal``), a cut reference path in the first capture (``cal.freeze_valid``, ``cal.failed``), the expected buffer inverted, a second ``pre_freeze`` before the slot start (``cal.freeze_hold``) and a stream cut at word 30,000 (``cal.capture_end``).
+- Scale: an expected mantissa off by one, a start left out (``scale.done``, ``scale.latency``), non-zero bounds where zero was expected, a second start during the hold, the bound of antenna a + 1 streamed with address a (``stream_shift``, ``scale.value``), the coefficient port answering a cycle late (``coef_late``, ``scale.value``) and the reset left out before a start without a set (``no_reset``, ``scale.reset_zero``).
+- Calibration: one RX word changed (``cal.table``), an expected bound changed, relocks not driven (``cal.relock_invalid``, ``cal.wset_invalidate``, ``cal.valid``), the estimator's copy of ``wset_invalidate`` read a cycle late (``cal.wset_invalidate_copy``), ``coef_read`` taken a cycle late (``coef_late``, ``cal.bound``), the slot tag moved by one (``cal.capturing``), ``cal_capturing`` inverted in an uplink slot, ``freeze_done`` seen a cycle late, type 0 in place of 2 (``cal.freeze_cal``), a cut reference path in the first capture (``cal.freeze_valid``, ``cal.failed``), the expected buffer inverted, a second ``pre_freeze`` before the slot start (``cal.freeze_hold``) and a stream cut at word 30,000 (``cal.capture_end``).
 
 We also built a copy of ``mac_mult`` that drops bit 17 of both operands, as a pre-add that needs 19 bits would. It passed the detector slots case and failed the extreme case with 8,077 of 8,400 vectors wrong. A changed line of the committed scale runs made ``mac-tb-cases`` fail.
 

@@ -4,14 +4,14 @@ Store and estimator testbenches
 Two unit testbenches in tests/store drive the pilot estimator, the channel store, the weight store and the bank handoff at their real ports and compare what comes out with the reference model, word for word. Python (``store_vectors.py``) makes every input and expected value from the model at each run: the pilot symbol of a slot from the model's channel, radio factors, noise and 12-bit quantizer, the store words from ``estimator.py``, the weights from ``qr_weights_blocks``, and the exponents, mantissas and antenna bounds S_a from ``compress`` and ``weight_bound``. The pilot table with a digest of each pilot's estimates and weights is committed in tests/cases/store, and ``make store-tb-est`` fails if the generator no longer reproduces it.
 
 - ``tb_est`` puts the estimator in front of the channel store. Pilots enter on the ``smp`` stream at core_clk (92.16 MHz), a monitor logs every store write by bank and address, and the bench reads all 9,600 words of the bank back through ``ch_rd_*`` at qr_clk (76.8 MHz).
-- ``tb_handoff`` connects the estimator, both stores and the handoff as the core does, with a behavioural engine (``qr_standin.sv``) in place of the QR engine. The stand-in follows the engine's ports and control: it takes ``start`` only while idle, reads block b in period b (104 cycles) with the antennas in the order 0, 2, ..., 14, 1, ..., 15, and writes the block's 96 weights user-major in period b + 6, one a cycle, with ``done`` on the last word 11,035 edges after ``start``. It recognises the pilot from the first word it reads, checks every later word against that pilot's estimates, and writes that pilot's model weights. The bench plays both weight readers as the detector and the precoder do, with ``r_slot_start``, ``pre_freeze`` 192 cycles before ``pre_slot_start``, and each request in the cycle of the previous ``r_ld_done``.
+- ``tb_handoff`` connects the estimator, both stores and the handoff as the core does, with a behavioural engine (``qr_standin.sv``) in place of the QR engine. The stand-in follows the engine's ports and control: it takes ``start`` only while idle, reads block b in period b (104 cycles) with the antennas in the order 0, 2, ..., 14, 1, ..., 15, and writes the block's 96 weights user-major in period b + 6, one a cycle, with ``done`` on the last word 11,035 edges after ``start``. It recognises the pilot from the first word it reads, checks every later word against that pilot's estimates, and writes that pilot's model weights. The bench plays both weight readers as the detector and the precoder do, with ``r_slot_start``, ``pre_freeze`` 192 cycles before ``pre_slot_start``, and each request in the cycle of the previous ``r_ld_done``. A scale stand-in takes the store's bound stream as the global scale does. It registers each word on entry and writes it into a 512-bit bank a cycle later.
 
 Stimulus changes 1 ns after a clock edge. A reset is asserted between edges and released just after an edge of its own clock, as the reset synchronizers do.
 
 Checks
 ------
 
-A check is named ``case.check``. It passes when it ran at least once and never failed. Every test case of ``tb_handoff`` also runs ``ready_order`` and ``start_idle``.
+A check is named ``case.check``. It passes when it ran at least once and never failed. Every test case of ``tb_handoff`` also runs ``ready_order``, ``start_idle`` and ``stream_complete``.
 
 ================  ================================================================================
 Check             Passes when
@@ -35,8 +35,10 @@ rate              100 blocks into both readers at once, with turnaround, take at
                   (1.5 words a cycle)
 req_errors        ``r_req_errors`` did not move
 det/pre_set       ``r_set_valid`` and ``r_set_num`` name the expected set (none where stated)
-freeze, bounds    ``pre_next_set_valid`` as expected and all 16 ``pre_next_bound`` equal the model's S_a
-                  of the frozen set, 17 cycles after ``pre_freeze``
+freeze, bounds    ``pre_next_set_valid`` as expected and all 16 bounds in the scale stand-in equal the
+                  model's S_a of the frozen set, 19 cycles after ``pre_freeze``
+stream_complete   ``pre_next_set_valid`` is never high before the bounds of all 16 antennas have reached
+                  the scale stand-in's bank since the last ``pre_freeze``
 published         ``sets_published`` reaches the expected count
 job_pilot         the stand-in computed its set from the expected pilot
 engine_reads      every channel word the engine read equals the pilot it started on
@@ -156,6 +158,8 @@ Planted faults
 --------------
 
 Every check was seen to fail on a bad input. The faults are plusargs (``+fault=NAME``) that corrupt what a check expects or observes, for example bit 0 of one expected word, one expected exponent or bound, the expected set number or count, or a load time limit. Make runs each after the clean run, on the one case named, and the fault counts only if its check passed in the clean run and fails under it. All 10 faults of ``tb_est`` and 32 of ``tb_handoff`` failed their check in store-tb-2. The lists are in mk/store_tb.mk.
+
+Two faults were added when the bounds became a stream to the scale. ``stream_late`` writes each word into the scale stand-in a cycle later, as if the store raised ``pre_next_set_valid`` a cycle early, and fails ``sets.stream_complete``. ``stream_shift`` writes the bound of antenna a + 1 at address a and fails ``sets.bounds``. The clean run of that tree gave ``tb_handoff`` 246 passed, 0 failed from zero and from random start values, and all 34 faults of ``tb_handoff`` failed their check. A copy of the weight store that raised ``pre_next_set_valid`` a cycle early failed ``sets.stream_complete`` in the sets case.
 
 ``make store-tb-mutants`` (outside CI, four builds of about a minute) breaks one connection at a unit's port by a define, so the RTL stays as it is:
 

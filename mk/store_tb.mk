@@ -30,7 +30,7 @@ STORE_TB_HANDOFF_FAULTS := sets:words:sets_one_bank.det_words \
 	ce6:est_bank:ce6_restart.est_bank qr_reset:discarded:qr_reset_block40.discarded \
 	stall:wait:stall.wait stall:go:stall.go freeze:cleared:freeze_relock.cleared \
 	relock:nothing:relock_pilots.nothing core_reset_load:first_request:core_reset_load.first_request \
-	sets:stream_late:stream.complete sets:stream_shift:sets.bounds
+	sets:stream_late:sets.stream_complete sets:stream_shift:sets.bounds
 
 # Faults planted at the units' ports by a define, each DEFINE:TEST:CHECK. A port-level
 # fault needs no change of the RTL and shows that the checks see a broken design.

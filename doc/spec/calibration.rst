@@ -48,7 +48,7 @@ Validity and swaps
 
 The coefficients are invalid after reset, after loss of the reference (``ref_lost``) and after an RF relock (``rf_relock``, from the ``EPOCH`` field of the RX header). The rules:
 
-- At ``pre_freeze`` the unit chooses the table for the coming slot. If a completed capture waits, that buffer and its bounds are frozen and the buffers swap at ``pre_slot_start``. Otherwise the active buffer stays, with ``freeze_valid`` equal to the table's validity. ``freeze_done`` starts the scale 20 cycles later, once the store's bounds are valid. The frozen bounds reach ``coef_bound`` one cycle after ``pre_freeze``, and the swap moves the waiting bounds into the active ones one cycle after ``pre_slot_start``, both from registered copies of the pulse and of the bounds, so neither pulse from frame timing drives the bound registers. Both take exactly the values of the pulse's cycle, and nothing reads ``coef_bound`` before ``freeze_done``. A capture that starts in the cycle of ``pre_freeze`` while a completed capture waits is a known gap: the start gives up the waiting table, but the freeze of the same cycle still sets the swap, so the swap takes the buffer that the new capture is writing. No bench reaches this case.
+- At ``pre_freeze`` the unit chooses the table for the coming slot. If a completed capture waits, that buffer and its bounds are frozen and the buffers swap at ``pre_slot_start``. Otherwise the active buffer stays, with ``freeze_valid`` equal to the table's validity. ``freeze_done`` starts the scale 20 cycles later, once the store's bounds are valid. The frozen bounds reach ``coef_bound``, the register behind the scale's read port, one cycle after ``pre_freeze``, and the swap moves the waiting bounds into the active ones one cycle after ``pre_slot_start``, both from registered copies of the pulse and of the bounds, so neither pulse from frame timing drives the bound registers. Both take exactly the values of the pulse's cycle, and nothing reads ``coef_bound`` before ``freeze_done``. A capture that starts in the cycle of ``pre_freeze`` while a completed capture waits is a known gap: the start gives up the waiting table, but the freeze of the same cycle still sets the swap, so the swap takes the buffer that the new capture is writing. No bench reaches this case.
 - A scheduled calibration slot (type 3) is always a calibration slot. A downlink slot (type 2) becomes one when no calibration is outstanding and either no valid table would be in use or the host has asked for a calibration. The unit then captures the RX samples of that slot index.
 - The host asks with ``CAL_CMD``, which pulses ``cal_request``. The request is held until a slot is frozen as a calibration slot of either kind, and that slot clears it. A request in the cycle of ``pre_freeze`` is held for the next freeze. The table in use stays valid, so only the converted slot loses its downlink data, and the new table takes over at a later ``pre_slot_start`` as after any capture.
 - ``freeze_cal`` is set at ``pre_freeze`` for either kind of calibration slot and holds until the next ``pre_freeze``. The correction takes it at ``pre_slot_start`` and sends pilots, and the radio TX link takes it in the last block before the slot and sets ``CAL`` in every header of the slot (transmit-link section). The radio therefore runs its calibration pattern in a converted slot as in a scheduled one, which the start-up calibration and the calibration after a relock need.
@@ -90,7 +90,8 @@ Signal                     Width  Dir  Meaning
                                        and the radio TX link
 ``freeze_valid``           1      out  the frozen table is valid
 ``freeze_buffer``          1      out  table buffer of the coming slot
-``coef_bound``             192    out  ``B_a`` of the frozen table, antenna a in bits 12a+11:12a
+``coef_antenna``           4      in   the scale's read address, antenna a
+``coef_read``              12     out  ``B_a`` of the frozen table, one cycle after ``coef_antenna``
 ``tab_addr``               12     in   correction's read address ``{buffer, block, antenna}``
 ``tab_data``               24     out  entry, one cycle later
 ``wset_invalidate``        1      out  pulse on a relock or a loss of the reference
@@ -116,6 +117,6 @@ Directed cases for the unit bench
 - A capture whose slot has a gap in its indices: ``cal_failed``.
 - A stream that stops at word 30,000 of a scheduled calibration slot, followed by a second one: ``cal_failed`` at the second slot's first word, and the second slot is captured.
 - A reference path that is cut for one antenna (``h2 = 0``): ``cal_failed``.
-- Table contents after a capture equal the model's ``coefficients`` of the same RX samples, and ``coef_bound`` equals its bounds.
+- Table contents after a capture equal the model's ``coefficients`` of the same RX samples, and the bounds read through ``coef_read`` equal its bounds.
 - A host request while the table is valid. A pilot slot frozen next stays a pilot slot, the following downlink slot is a calibration slot with ``freeze_valid`` high, the table of its capture is swapped in at the downlink slot after it, and no further slot is converted.
 - A host request made while a scheduled calibration is outstanding. The next downlink slot is not converted, and the first downlink slot after that capture has ended is.

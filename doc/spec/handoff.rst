@@ -53,7 +53,7 @@ Precoder freeze
 
 At ``pre_freeze``, a fixed time before ``pre_slot_start``, the store freezes the set that the precoder will switch to. This is the newest published set if the precoder would accept it, else none. At ``pre_slot_start`` the precoder switches to the frozen set, or keeps its set when none was frozen. A set that completes between the freeze and the slot start waits for the next boundary, even though it is newer, so the scale unit and the precoder always agree on the set. The frozen bank is held from the freeze to the slot start. A relock clears the frozen set.
 
-The scale unit gets the frozen set's bounds on ``pre_next_bound`` (see the weight store). ``pre_next_set_valid`` is low when nothing was frozen, or after a relock.
+The store streams the frozen set's bounds to the scale unit after the freeze (see the weight store). ``pre_next_set_valid`` is low when nothing was frozen, or after a relock.
 
 RF relock
 ~~~~~~~~~
@@ -214,9 +214,9 @@ The weight store computes the precoder's block exponents and the antenna bounds 
 
 e_b needs the whole block before any word can be rounded, so every block is kept in one of four staging buffers in one extra EBR and read again once its exponent is known, six users of one antenna at a time. This requires the engine to write the 96 words of a block, in any order, before the first word of the next block. At one word a cycle the pass keeps pace with the writes, and ``qr_set_ready`` follows the engine's ``done`` by 108 qr_clk cycles (measured with one set written at full rate in random block order; the store bench measured 109 edges with blocks in address order). The exponents, checked on every load, and the 16 bounds matched a Python implementation of these rules exactly in that simulation.
 
-``pre_next_bound[32a+31:32a]`` is S_a of the frozen set. The bounds are copied one antenna a cycle after ``pre_freeze``, so ``pre_next_bound`` and ``pre_next_set_valid`` are valid from the 17th cycle after the cycle of ``pre_freeze``. ``pre_next_set_valid`` falls when the precoder applies the frozen set at ``pre_slot_start``, or at a relock, and ``pre_next_bound`` holds its value until the next freeze. The freeze must therefore come at least 17 cycles before ``pre_slot_start``.
+After ``pre_freeze`` the store sends S_a of the frozen set to the scale, one antenna a cycle from antenna 0, on ``pre_bound_write``, ``pre_bound_antenna`` and ``pre_bound_data``. The words leave from registers in the 2nd to the 17th cycle after the cycle of ``pre_freeze``. It sends them whether or not a set was frozen, and the scale writes them into its bank that is not held. The scale registers each word on entry and writes it into its RAM one cycle later, so ``pre_next_set_valid`` rises two cycles after the last word, in the 19th cycle after ``pre_freeze``, and never before the last word is written. A freeze during a stream restarts it at antenna 0. ``pre_next_set_valid`` falls when the precoder applies the frozen set at ``pre_slot_start``, or at a relock. The freeze must therefore come at least 19 cycles before ``pre_slot_start``.
 
-The load words, their addresses and ``pre_next_bound`` have no reset and are defined only while their valids are high. After a core_clk reset ``pre_next_bound`` keeps the old bounds until the next copy, and ``r_ld_addr`` and ``r_ld_data`` can differ from zero during the reset and for two cycles after it.
+The load words, their addresses and the stream words have no reset and are defined only while their valids are high. After a core_clk reset ``r_ld_addr`` and ``r_ld_data`` can differ from zero during the reset and for two cycles after it.
 
 Besides the QR engine's ``w_*`` ports and the weight-reader ports of the interface note, the weight store has these ports.
 
@@ -233,7 +233,9 @@ Signal                      Width  Clock   Meaning
 ``det/pre_load_busy``       1      core    a load is in flight, to the handoff
 ``det/pre_load_bank``       1      core    bank of that load, to the handoff
 ``pre_next_set_valid``      1      core    bounds of the frozen set are valid
-``pre_next_bound``          512    core    S_a of antenna a in bits 32a+31:32a
+``pre_bound_write``         1      core    a bound is sent in this cycle
+``pre_bound_antenna``       4      core    antenna a of the bound
+``pre_bound_data``          32     core    S_a of the frozen set, unsigned
 ``det/pre_req_errors``      16     core    requests counted and ignored, wraps
 ==========================  =====  ======  ====================================================
 

@@ -150,7 +150,18 @@ with the smallest z that gives a 17-bit mantissa. Every antenna then stays at ``
 
 A single part can come closest to full scale when every mantissa lies at -45 degrees, where the magnitude rule is loosest (``mag / |m| = 1.06``), and every level at +45 degrees. The model's directed case does exactly this and reaches ``2047 x 15 sqrt(2) / (1.06 x 22) = 1,861`` on the I part. This also shows why a smaller A would not be caught by random data: A = 20 still stays below 2047 in that case, and only the check that A is at least ``15 sqrt(2)`` rejects it.
 
-The store's bounds of the frozen set are valid from the 17th cycle after ``pre_freeze``, so calibration starts the scale 20 cycles after it. When the store freezes no new set (``pre_next_set_valid`` low) the precoder keeps its set, and the scale keeps that set's bounds from its own freeze and recomputes c with the coefficient bounds of the coming table. The RTL takes the start and the bounds one cycle after ``freeze_done`` and then computes c in at most 122 cycles from the start in the unit bench (``mac-tb-scale``), inside the 172 cycles that remain before ``pre_slot_start``: 32 cycles for the 16 products ``S_a B_a`` on one multiplier (two 16-bit halves of ``S_a``), up to 50 to normalize ``D = 22 P`` to ``D_n`` in [2^49, 2^50) by ``lz`` left shifts, and 36 for the restoring division ``Q = floor(2047 2^56 / D_n)``, two cycles a quotient bit. The mantissa is Q with ``z = 56 - lz`` if Q is below 2^17, else ``Q / 2`` with ``z = 55 - lz``. P = 0 gives c = 0. Weights, table and scale switch together at ``pre_slot_start``.
+The store sends the bounds of the frozen set to the scale one antenna a cycle after ``pre_freeze``, and they are in the scale's RAM from the 19th cycle after it, so calibration starts the scale 20 cycles after ``pre_freeze``. The scale keeps ``S_a`` in LUT RAM of two banks of 16 words (32 bits each). The stream always writes the bank that is not held, and a start with ``bound_valid`` high makes that bank the held one. When the store freezes no new set (``pre_next_set_valid`` low) the precoder keeps its set, and the scale keeps that set's bounds from its own freeze and recomputes c with the coefficient bounds of the coming table. ``B_a`` stays in calibration, and the scale reads it one antenna at a time through calibration's read port.
+
+A stream never writes the bank that a computation reads. The held bank changes only at a start, after the last word of that freeze's stream is in the RAM, and the computation ends before ``pre_slot_start``. The next stream comes with the next freeze and writes the other bank.
+
+The RTL takes the start one cycle after ``freeze_done`` and then computes c in at most 124 cycles from the start in the unit testbench (``mac-tb-scale``), inside the 172 cycles that remain before ``pre_slot_start``:
+
+- 2 cycles to fetch the first operands, because ``B_a`` passes calibration's read register and the scale's entry register,
+- 32 cycles for the 16 products ``S_a B_a`` on one multiplier (two 16-bit halves of ``S_a``),
+- up to 50 cycles to normalize ``D = 22 P`` to ``D_n`` in [2^49, 2^50) by ``lz`` left shifts,
+- 36 cycles for the restoring division ``Q = floor(2047 2^56 / D_n)``, two cycles a quotient bit.
+
+The mantissa is Q with ``z = 56 - lz`` if Q is below 2^17, else ``Q / 2`` with ``z = 55 - lz``. P = 0 gives c = 0, and so does a start with ``bound_valid`` low after a reset of the scale, before any set was taken. Weights, table and scale switch together at ``pre_slot_start``.
 
 Ports
 ~~~~~
@@ -204,7 +215,22 @@ Signal                 Width  Dir  Meaning
 ``tx_clipped``         1      out  pulse, a present output component was clamped
 =====================  =====  ===  ==========================================================
 
-Scale ``mac_scale``: ``start`` (pulse, from calibration's ``freeze_done``), ``bound_valid`` (the store's ``pre_next_set_valid``), ``weight_bound[511:0]`` (``S_a`` in bits 32a+31:32a, the store's ``pre_next_bound``), ``coef_bound[191:0]`` (``B_a`` in bits 12a+11:12a), ``done``, ``mantissa[16:0]``, ``exponent[5:0]``.
+Scale ``mac_scale``:
+
+=====================  =====  ===  ==========================================================
+Signal                 Width  Dir  Meaning
+=====================  =====  ===  ==========================================================
+``start``              1      in   pulse, from calibration's ``freeze_done``
+``bound_valid``        1      in   the store's ``pre_next_set_valid``, sampled with ``start``
+``bound_write``        1      in   the store's ``pre_bound_write``, one ``S_a`` a cycle
+``bound_antenna``      4      in   the store's ``pre_bound_antenna``
+``bound_data``         32     in   the store's ``pre_bound_data``, ``S_a`` unsigned
+``coef_antenna``       4      out  to calibration, antenna whose ``B_a`` is read
+``coef_read``          12     in   from calibration, ``B_a`` a cycle after ``coef_antenna``
+``done``               1      out  pulse, a new c is on the outputs
+``mantissa``           17     out  0 when every bound is 0
+``exponent``           6      out  z
+=====================  =====  ===  ==========================================================
 
 Measured figures
 ~~~~~~~~~~~~~~~~

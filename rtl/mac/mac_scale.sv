@@ -56,14 +56,14 @@ module mac_scale (
   // stays as it is.
   //
   // The stream can therefore never write the bank that a computation reads. The held bank
-  // changes only at a start, which comes 20 cycles after pre_freeze, while the last word of
-  // that freeze's stream is written in the 19th cycle, and the computation ends within 124
-  // cycles of the start, inside the 172 cycles left before pre_slot_start. The next stream
-  // comes with the next freeze and writes the other bank.
+  // changes only at a start, 20 cycles after pre_freeze, and the last word of that freeze's
+  // stream is in the RAM from the 19th cycle. The computation ends within 124 cycles of the
+  // start, inside the 172 cycles left before pre_slot_start, and the next stream comes with
+  // the next freeze and writes the other bank.
   //
   // held_bank has no reset, like the RAM that it points into, so a reset between a stream
-  // and its start keeps the streamed bank. A reset sets held_zero instead, and the
-  // operands read as zero until the next set is taken, as the cleared bound registers did.
+  // and its start keeps the streamed bank. A reset sets held_zero instead, which reads the
+  // bounds as zero until a set is taken, so a start without a set after a reset gives c = 0.
   logic [31:0] bound_ram [32];            // {bank, antenna}
   logic [31:0] bound_word;
   logic        stream_write;

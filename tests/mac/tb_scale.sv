@@ -109,6 +109,32 @@ module tb_scale;
       repeat (200) @(posedge clk);
       check("scale.hold", mantissa == want_m[16:0], $sformatf("run %0d: mantissa moved", runs));
     end
+
+    // RESET
+    // The RAM keeps the last set's bounds through a reset, but a start without a set after
+    // the reset must give c = 0. The planted fault "no_reset" leaves the reset out.
+    begin
+      int wait_cycles = 0;
+      bit seen = 1'b0;
+      rst <= !fault("no_reset");
+      repeat (4) @(posedge clk);
+      rst <= 1'b0;
+      repeat (4) @(posedge clk);
+      stream({16{32'd1000}});
+      repeat (3) @(posedge clk);
+      bound_valid <= 1'b0;
+      start <= 1'b1;
+      @(posedge clk);
+      start <= 1'b0;
+      while (!seen && wait_cycles < 400) begin
+        @(posedge clk);
+        seen = done;
+        wait_cycles++;
+      end
+      check("scale.reset_zero", seen && mantissa == 0,
+            $sformatf("start without a set after a reset: done %0b, c = %0d", seen, mantissa));
+    end
+
     $display("%0d runs, longest %0d cycles from start to done", runs, longest);
     finish_checks();
   end

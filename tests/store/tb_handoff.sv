@@ -138,11 +138,10 @@ module tb_handoff;
   end
 
   // The scale may take the set once pre_next_set_valid is high, so all 16 words must be in.
+  int stream_early = 0;
+
   always @(posedge core_clk)
-    if (!core_rst && pre_next_set_valid)
-      check("stream.complete", &streamed,
-            $sformatf("pre_next_set_valid high with antennas %b written since the freeze",
-                      streamed));
+    if (!core_rst && pre_next_set_valid && !(&streamed)) stream_early++;
 
   // PORT FAULT WIRING
   // Each define breaks one connection at a unit's port, for the mutant runs.
@@ -478,6 +477,7 @@ module tb_handoff;
     accepted = '{0, 0};
     ready_count = 0;
     ready_early = 0;
+    stream_early = 0;
     engine_dones = 0;
     job_pilot.delete();
     u_qr.starts_while_busy = 0;
@@ -489,6 +489,9 @@ module tb_handoff;
           $sformatf("%0d qr_set_ready before the last write of the current job", ready_early));
     check({name, ".start_idle"}, u_qr.starts_while_busy == 0 && !fault("start_idle"),
           $sformatf("%0d qr_start pulses while the engine was busy", u_qr.starts_while_busy));
+    check({name, ".stream_complete"}, stream_early == 0,
+          $sformatf("%0d cycles of pre_next_set_valid before all 16 bounds reached the scale",
+                    stream_early));
   endfunction
 
   // first write of a block
