@@ -801,7 +801,7 @@ module weight_store (
   // BOUND OF THE FROZEN SET (core_clk)
   // The 16 bounds are sent to the scale one a cycle after the freeze strobe, from output
   // registers. The strobe is registered on entry and reads antenna 0 in the cycle after it.
-  // A freeze during a copy sends the current antenna once more and starts again at 0.
+  // A freeze during a copy starts it again at antenna 0.
   logic       freeze_seen, copying, copied, sent, copy_active;
   logic [3:0] copy_index, copy_antenna;
 
@@ -830,8 +830,10 @@ module weight_store (
 
   // No reset on the stream words, which count only with pre_bound_write.
   always_ff @(posedge core_clk) begin
-    pre_bound_antenna <= copy_antenna;
-    pre_bound_data    <= bound_table[{frozen_bank, copy_antenna}];
+    if (copy_active) begin
+      pre_bound_antenna <= copy_antenna;
+      pre_bound_data    <= bound_table[{frozen_bank, copy_antenna}];
+    end
   end
 
   // The scale registers each word on entry and writes its RAM a cycle later, so the valid
