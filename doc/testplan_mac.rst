@@ -88,7 +88,7 @@ mac-tb-calibration     15 passed, 0 failed
 planted faults         every fault of the three lists failed its checks
 =====================  ==========================================================================
 
-The latency grows from 122 to 124 cycles because the first operands are fetched two cycles ahead of the first product. Two copies of the scale with a fault in the RTL were also run against the scale testbench, and neither passed. With the stream writing the held bank, ``scale.value`` failed on all 211 runs. Without the zero flag that a reset sets, ``scale.reset_zero`` failed with c = 125,614.
+A full ``make test`` on the same tree passed 48 checks, counting the listed miss of ``mac-tb-detector-overload``, which still fails as listed. The latency grows from 122 to 124 cycles because the first operands are fetched two cycles ahead of the first product. Two copies of the scale with a fault in the RTL were also run against the scale testbench, and neither passed. With the stream writing the held bank, ``scale.value`` failed on all 211 runs. Without the zero flag that a reset sets, ``scale.reset_zero`` failed with c = 125,614.
 
 Listed misses
 -------------

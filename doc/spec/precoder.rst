@@ -250,7 +250,28 @@ After the pace was added the precoder gave 118.5 MHz on seed 1, on the path from
 
 The correction was placed again with the same command after ``tx_muted`` was made to follow a missing set, and gave 127.5 MHz with 2,464 LUT4 and 14 MULT18X18D. The critical path moved to the rounding of t, which the change does not touch. That rerun is not recorded under ``runs/`` either.
 
-``mac_scale`` (one MULT18X18D) was not placed alone. With the detector's 54, the QR engine's 40 and the store's 4, the card uses 54 + 24 + 14 + 1 + 1 + 40 + 4 = 138 of 156 multipliers, which leaves 18 free against the 10 that must stay free. The precoder's FIFO adds three EBRs to the detector's three, two more than the four that the plan gives both.
+``mac_scale`` was placed alone with the same command (``flow/ooc.sh mac_scale 123``, seed 1), once with its bounds in flip-flops and once with them in LUT RAM. The cell counts are those of Yosys.
+
+=======================  ==========  ====  =====  ==========  ===============
+Bounds                   Fmax (MHz)  LUT4  CCU2C  TRELLIS_FF  TRELLIS_DPR16X4
+=======================  ==========  ====  =====  ==========  ===============
+704 flip-flops           171.5       946   124    1,163       0
+two LUT RAM banks        186.1       281   129    507         16
+=======================  ==========  ====  =====  ==========  ===============
+
+The critical path of the second run is the peak compare into ``above_peak``. A unit placed alone has no neighbours, so neither run shows the routes across the die that the card's placements gave the bound registers. Neither run is recorded under ``runs/``.
+
+The card's synthesis (``make synth-pack``) changed as follows when the bounds moved.
+
+=================  ===============  =============
+Cell               Bound registers  LUT RAM banks
+=================  ===============  =============
+LUT4               44,214           43,712
+TRELLIS_FF         55,781           54,664
+TRELLIS_DPR16X4    827              843
+=================  ===============  =============
+
+The scale uses one MULT18X18D. With the detector's 54, the QR engine's 40 and the store's 4, the card uses 54 + 24 + 14 + 1 + 1 + 40 + 4 = 138 of 156 multipliers, which leaves 18 free against the 10 that must stay free. The precoder's FIFO adds three EBRs to the detector's three, two more than the four that the plan gives both.
 
 Debug testbenches (not part of the repository) compared the RTL with the model: the precoder's sums for a full downlink slot of 8,400 vectors, again after the zero flags were added with 138 flagged symbols in 25 vectors, the correction's TX words for 360 vectors, the scale for 200 random bound sets, and a calibration slot's 44,800 pilot words, with no difference. The unit benches that the test plan calls for are not written yet.
 
