@@ -158,7 +158,7 @@ A clock that stops cannot report its own loss, because the logic it clocks stops
 Timing of the whole card
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make top-full`` (``flow/pnr_top.sh``) places the synthesized card with nextpnr-ecp5 (``--85k --package CABGA554 --speed 7``), writes the placement to JSON and routes it in a second nextpnr run, so that the same placement can be routed again (``PLACED``) with another router or setting. The placer is chosen with ``PLACER`` and its options with ``PLACER_ARGS``. The static placer is the default. HeAP with a timing weight of 100 (``PLACER=heap``, which adds ``--placer-heap-timingweight 100`` when ``PLACER_ARGS`` is unset) gives better estimates: on one netlist its four seeds left 60 to 657 core_clk endpoints over the period, against 1,382 and 2,365 for two seeds of the static placer (runs/place-2). Its placements route much more slowly, though, and none of the ten started finished, while two static placements of that netlist routed in under three hours (runs/full-7).
+``make top-full`` (``flow/pnr_top.sh``) places the synthesized card with nextpnr-ecp5 (``--85k --package CABGA554 --speed 7``), writes the placement to JSON and routes it in a second nextpnr run, so that the same placement can be routed again (``PLACED``) with another router or setting. The placer is chosen with ``PLACER`` and its options with ``PLACER_ARGS``. The static placer is the default. HeAP with a timing weight of 100 (``PLACER=heap``, which adds ``--placer-heap-timingweight 100`` when ``PLACER_ARGS`` is unset) gives better estimates: on one netlist its four seeds left 60 to 657 core_clk endpoints over the period, against 1,382 and 2,365 for two seeds of the static placer (runs/place-2). Its placements route much more slowly, though, and none of the ten started finished, while two static placements of that netlist routed in under three hours (runs/full-7). Before placement, ``flow/place_lock.py`` binds the block RAMs of the two transmit FIFOs beside their pins (floorplan); ``LOCK=0`` leaves them to the placer.
 
 nextpnr 0.11 does not apply the constraint file's ``FREQUENCY`` lines to the promoted clock nets of a design read back from JSON: without help the routing runs at its default 12 MHz target and is not timing-driven (runs/full-4). ``flow/route_clocks.py`` runs before routing and constrains every net of each fabric clock of ``flow/card_clocks.py`` (the eight clocks of the table above that clock fabric) to its frequency, scaled by ``ROUTE_CLOCK_SCALE`` (1.0 by default). It fails if a clock has no net. ``ROUTE_TIMING=0`` leaves the constraints out, as runs/full-4 routed.
 

@@ -1,7 +1,7 @@
 Floorplan
 =========
 
-The card fills 78% of the LUT4 sites, 65% of the flip-flops, 86% of the block RAMs and 87% of the multipliers of the LFE5U-85F. Only the pins are constrained. Each unit is placed by nextpnr (HeAP with a timing weight of 100, see the clock and reset plan), and this note records where the units land and why no unit is held to a region.
+The card fills 77% of the LUT4 sites, 65% of the flip-flops, 86% of the block RAMs and 87% of the multipliers of the LFE5U-85F (synthesis of commit 1876806). The pins and the block RAMs of the two transmit FIFOs are fixed, and nextpnr's static placer places everything else. This note records where the units land, why no unit is held to a region, and which RAMs are locked.
 
 Die
 ---
@@ -33,3 +33,17 @@ Why no regions
 --------------
 
 A unit that needs many block RAMs or multipliers must take them from the shared rows, so its logic follows them across the die. The weight store's 39 block RAMs, for example, take most of a row's 52 sites, and the calibration's ten share the bottom rows with the capture and the channel store. Full-width bands, one a unit, were tried on an earlier netlist with ``ctx.createRectangularRegion`` and ``ctx.constrainCellToRegion`` (runs/full-4). The static placer did not finish its strict legalisation in 15 minutes and HeAP could not legalise a carry chain whose cells the packer had made without a unit name. We therefore bring the paths that cross a unit to registers instead (the clock and reset plan lists the reset copies), and judge each change on a placement with the path estimate.
+
+Locked block RAMs
+-----------------
+
+Only the FIFOs of the two transmit links are held in place. Their lane_clk logic must sit between the FIFO's read port and the pins, and the placer otherwise takes any free site: on seed 1 of the netlist of commit ff06116 it put the user up link's four FIFO RAMs at x = 4, 84, 96 and 118, and the link had 517 lane_clk endpoints over the period in the path estimate (runs/full-11). ``flow/place_lock.py``, which ``flow/pnr_top.sh`` runs before placement, binds each FIFO's RAMs to the free sites nearest a point beside its pins:
+
+=====================  ========  ===============  ==============================
+FIFO                   RAMs      Pins (x, y)      Target (x, y)
+=====================  ========  ===============  ==============================
+user up link           4         126, 11 to 35    126, 22 (row 22, x 114 to 120)
+radio TX link          6         126, 38 to 92    126, 70 (row 70, x 109 to 120)
+=====================  ========  ===============  ==============================
+
+With the same netlist and seed the user up link then had 5 endpoints over the period. The other units keep their RAMs free, for the reasons above. The RX links have no block RAM FIFO of their own, and the user down link's two RAMs were left free, because its read side feeds the precoder in the middle of the die.
