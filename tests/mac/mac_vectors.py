@@ -56,8 +56,9 @@ class Script:
 
     W sample word, w sample word withheld from the stream, Q QAM vector, I idle cycles, S set
     taken at the next boundary, F freeze, P slot start, M host mute and cal_valid, r reset beside
-    the stream, R reset that holds the stream, H host calibration request, and the calibration
-    bench's checks C, V, K, T, A, L and U.
+    the stream, R reset that holds the stream, H host calibration request, G freeze and slot
+    start made at a word of the next stream, and the calibration bench's checks C, V, K, T, A, L
+    and U.
     """
 
     def __init__(self):
@@ -729,6 +730,25 @@ def calibration_case(out, seed):
     s.op('A', 4000)
     s.op('K', 0)
     swap(14, 1)
+    # A completed capture waits while the next calibration is outstanding: slot 16 is frozen as
+    # a scheduled calibration slot in the middle of slot 15's capture. Slot 16's capture then
+    # starts in the cycle of slot 17's freeze, which must keep the active table, and the new
+    # table is swapped in at slot 18.
+    s.op('F', 15, 3)
+    s.op('C', 1, 1, 0, 1)
+    s.op('P', 15, 3)
+    s.op('G', 16, 3, 20000, 1)
+    s.op('W', 2, 15, none, none)
+    s.op('A', 4000)
+    s.op('K', 0)
+    s.op('C', 1, 1, 0, 1)
+    s.op('G', 17, 2, 0, 1)
+    s.op('W', 0, 16, none, none)
+    s.op('A', 4000)
+    s.op('K', 0)
+    s.op('C', 0, 1, 0, 1)
+    swap(18, 0)
+    s.op('T', 1, 1)
     write_lines(out / 'script.txt', s.lines + ['E 0 0 0 0'])
 
 

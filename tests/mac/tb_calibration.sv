@@ -118,6 +118,19 @@ module tb_calibration;
           $sformatf("the estimator's copy differed from wset_invalidate in %0d cycles", copy_mismatches));
   endtask
 
+  // FREEZE INSIDE A STREAM
+  // The G operation arms a freeze for the next stream. It is made in the cycle in which the
+  // armed word is in the capture's input registers, which for word 0 is the cycle in which
+  // the capture starts. The planted fault "freeze_late" makes it a cycle later.
+  bit         armed = 1'b0;
+  int         armed_word;
+  logic [4:0] armed_slot;
+  logic [1:0] armed_type;
+  int         armed_bound;
+  int         starts_in_freeze = 0;
+
+  always @(posedge clk) if (!rst && pre_freeze && dut.capture_start_pulse) starts_in_freeze++;
+
   // 35 words in 36 cycles, with an optional gap and a relock at a word
   task automatic feed_slot(input int rx_id, input logic [4:0] slot, input int gap, input int relock_at,
                         input bit capture, input int stop = WORDS, input int reset_at = -1);
@@ -144,6 +157,12 @@ module tb_calibration;
       smp_slot <= slot + 5'(fault("slot_tag"));
       smp_data <= rx_words[(fault("rx_cut") && rx_id == 0 ? 4 : rx_id) * WORDS + w];
       @(posedge clk);
+      if (armed && w == armed_word) begin
+        armed = 1'b0;
+        fork
+          freeze_in_stream();
+        join_none
+      end
       if (w % 35 == 34) begin
         smp_valid <= 1'b0;
         @(posedge clk);
@@ -161,6 +180,76 @@ module tb_calibration;
   logic [191:0] frozen_bound;
   int   failures_seen = 0;
 
+  task automatic freeze(input logic [4:0] slot, input logic [1:0] slot_type);
+    pre_slot <= slot;
+    pre_type <= fault("type") && slot_type == 2 ? 2'd0 : slot_type;
+    pre_freeze <= 1'b1;
+    relocked = 1'b0;
+    @(posedge clk);
+    pre_freeze <= 1'b0;
+    freeze_cycle = cycle;
+    done_cycle = 0;
+    for (int k = 0; k < 40 && done_cycle == 0; k++) begin
+      @(posedge clk);
+      if (freeze_done) done_cycle = cycle;
+    end
+    if (fault("freeze_done")) done_cycle++;
+    check("cal.freeze_done", done_cycle - freeze_cycle == 20,
+          $sformatf("freeze_done %0d cycles after pre_freeze", done_cycle - freeze_cycle));
+    @(posedge clk);
+    frozen_flags = {freeze_cal, freeze_valid, freeze_buffer, 1'b0};
+    frozen_bound = coef_bound;
+    repeat (50) @(posedge clk);
+    if (fault("double_freeze")) begin
+      pre_type <= 2'd1;
+      pre_freeze <= 1'b1;
+      @(posedge clk);
+      pre_freeze <= 1'b0;
+    end
+    repeat (100) @(posedge clk);
+  endtask
+
+  task automatic slot_start();
+    // a relock drops the frozen swap, so the frozen outputs may fall
+    if (!relocked)
+      check("cal.freeze_hold", {freeze_cal, freeze_valid, freeze_buffer, 1'b0} == frozen_flags
+            && coef_bound == frozen_bound, "frozen outputs moved before pre_slot_start");
+    pre_slot_start <= 1'b1;
+    @(posedge clk);
+    pre_slot_start <= 1'b0;
+    if (frozen_valid && !relocked) active_buffer = freeze_buffer;
+    repeat (4) @(posedge clk);
+  endtask
+
+  // A freeze while a capture runs or starts has no waiting table to take, so it keeps the
+  // active buffer, its validity and its bounds, and the slot start swaps nothing.
+  task automatic freeze_in_stream();
+    bit buffer_before, valid_before;
+    int starts_before;
+    buffer_before = active_buffer;
+    valid_before = cal_valid;
+    starts_before = starts_in_freeze;
+    if (fault("freeze_late")) @(posedge clk);
+    freeze(armed_slot, armed_type);
+    if (armed_word == 0)
+      check("cal.start_in_freeze", starts_in_freeze == starts_before + 1,
+            "no capture started in the cycle of pre_freeze");
+    check("cal.freeze_start", freeze_buffer == buffer_before && freeze_valid == valid_before
+          && !dut.swap_pending && cal_capturing,
+          $sformatf("slot %0d: freeze_buffer %0b freeze_valid %0b swap_pending %0b cal_capturing %0b, active %0b valid %0b",
+                    armed_slot, freeze_buffer, freeze_valid, dut.swap_pending, cal_capturing,
+                    buffer_before, valid_before));
+    if (armed_bound >= 0)
+      check("cal.freeze_start", coef_bound == bounds[armed_bound],
+            $sformatf("slot %0d: coef_bound %h, expected %h", armed_slot, coef_bound,
+                      bounds[armed_bound]));
+    frozen_valid = freeze_valid;
+    slot_start();
+    check("cal.freeze_start", cal_valid == valid_before && active_buffer == buffer_before
+          && cal_capturing, $sformatf("slot %0d: cal_valid %0b cal_capturing %0b after the slot start",
+                                      armed_slot, cal_valid, cal_capturing));
+  endtask
+
   initial begin
     script_fd = open_case("script.txt");
     repeat (8) @(posedge clk);
@@ -168,34 +257,7 @@ module tb_calibration;
     repeat (4) @(posedge clk);
     while (!stop_early() && next_op(script_fd)) begin
       case (script_op)
-        "F": begin
-          pre_slot <= arg_a[4:0];
-          pre_type <= fault("type") && arg_b == 2 ? 2'd0 : arg_b[1:0];
-          pre_freeze <= 1'b1;
-          relocked = 1'b0;
-          @(posedge clk);
-          pre_freeze <= 1'b0;
-          freeze_cycle = cycle;
-          done_cycle = 0;
-          for (int k = 0; k < 40 && done_cycle == 0; k++) begin
-            @(posedge clk);
-            if (freeze_done) done_cycle = cycle;
-          end
-          if (fault("freeze_done")) done_cycle++;
-          check("cal.freeze_done", done_cycle - freeze_cycle == 20,
-                $sformatf("freeze_done %0d cycles after pre_freeze", done_cycle - freeze_cycle));
-          @(posedge clk);
-          frozen_flags = {freeze_cal, freeze_valid, freeze_buffer, 1'b0};
-          frozen_bound = coef_bound;
-          repeat (50) @(posedge clk);
-          if (fault("double_freeze")) begin
-            pre_type <= 2'd1;
-            pre_freeze <= 1'b1;
-            @(posedge clk);
-            pre_freeze <= 1'b0;
-          end
-          repeat (100) @(posedge clk);
-        end
+        "F": freeze(arg_a[4:0], arg_b[1:0]);
         "C": begin
           logic want_buffer;
           check("cal.freeze_cal", freeze_cal == arg_a[0],
@@ -214,21 +276,18 @@ module tb_calibration;
                   $sformatf("slot %0d: coef_bound %h, expected %h", pre_slot, coef_bound,
                             bounds[arg_d[1:0]]));
         end
-        "P": begin
-          // a relock drops the frozen swap, so the frozen outputs may fall
-          if (!relocked)
-            check("cal.freeze_hold", {freeze_cal, freeze_valid, freeze_buffer, 1'b0} == frozen_flags
-                  && coef_bound == frozen_bound, "frozen outputs moved before pre_slot_start");
-          pre_slot_start <= 1'b1;
-          @(posedge clk);
-          pre_slot_start <= 1'b0;
-          if (frozen_valid && !relocked) active_buffer = freeze_buffer;
-          repeat (4) @(posedge clk);
-        end
+        "P": slot_start();
         "W": feed_slot(arg_a, arg_b[4:0], arg_c == 32'hffff || arg_c[31] ? -1 : int'(arg_c),
                        arg_d == 128'hffff || arg_d[31] ? -1 : int'(arg_d[31:0]), 1'b1,
                        arg_c[31] ? int'(arg_c[30:0]) : WORDS,
                        arg_d != 128'hffff && arg_d[31] ? int'(arg_d[30:0]) : -1);
+        "G": begin
+          armed = 1'b1;
+          armed_slot = arg_a[4:0];
+          armed_type = arg_b[1:0];
+          armed_word = int'(arg_c);
+          armed_bound = arg_d == 128'hffff ? -1 : int'(arg_d[1:0]);
+        end
         "R": begin
           // the next operation comes in the first cycle after the reset
           smp_valid <= 1'b0;
