@@ -66,7 +66,8 @@ module mac_calibration (
   logic [12:0] bound_now [16];            // bound_shadow after a pending clear
   logic [12:0] bound_now_q [16];          // bound_now a cycle later
   logic [191:0] coef_bound;               // B_a of the frozen table, antenna a in bits 12a+11:12a
-  logic        shadow_ready_q;            // shadow_ready a cycle later
+  logic        shadow_offered;            // shadow_ready unless a capture starts now
+  logic        shadow_ready_q;            // shadow_offered a cycle later
   (* keep *) logic [3:0] swap_copy;       // the swap a cycle later, antennas 4c to 4c + 3
   (* keep *) logic [2:0] freeze_copy;     // pre_freeze a cycle later, six antennas each
   (* keep *) logic [3:0] bound_clear_copy;  // antennas 4c to 4c + 3
@@ -105,6 +106,10 @@ module mac_calibration (
 
   always_ff @(posedge clk) if (pre_freeze && calibrate_next) target_slot <= pre_slot;
 
+  // A capture that starts in the cycle of pre_freeze overwrites the waiting buffer, so the
+  // freeze of that cycle must keep the active table.
+  assign shadow_offered = shadow_ready && !capture_start_pulse;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       active_buffer   <= 1'b0;
@@ -140,9 +145,9 @@ module mac_calibration (
 
       if (pre_freeze) begin
         logic valid_next;
-        valid_next    = shadow_ready || table_valid;
-        swap_pending  <= shadow_ready;
-        freeze_buffer <= shadow_ready ? !active_buffer : active_buffer;
+        valid_next    = shadow_offered || table_valid;
+        swap_pending  <= shadow_offered;
+        freeze_buffer <= shadow_offered ? !active_buffer : active_buffer;
         freeze_valid  <= valid_next;
         if (calibrate_next) begin
           freeze_cal   <= 1'b1;
@@ -185,14 +190,14 @@ module mac_calibration (
   // registered copies of the pulses and of the bounds, so neither pulse drives the 400
   // bound registers. bound_active and coef_bound take exactly the values that they would
   // take in the cycle of the pulse, one cycle later: bound_now_q and shadow_ready_q are
-  // bound_now and shadow_ready of that cycle, and bound_active is read only through
+  // bound_now and shadow_offered of that cycle, and bound_active is read only through
   // coef_bound, whose load trails the swap's by the same cycle. The scale reads coef_bound
   // from freeze_done on, 20 cycles after pre_freeze. Both hold through a reset, because both
   // reach the read port.
   always_ff @(posedge clk) begin
     swap_copy      <= {4{!rst && pre_slot_start && swap_pending}};
     freeze_copy    <= {3{!rst && pre_freeze}};
-    shadow_ready_q <= shadow_ready;
+    shadow_ready_q <= shadow_offered;
     for (int a = 0; a < 16; a++) begin
       bound_now_q[a] <= bound_now[a];
       if (swap_copy[a / 4]) bound_active[a] <= bound_now_q[a];

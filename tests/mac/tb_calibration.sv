@@ -121,7 +121,9 @@ module tb_calibration;
   // FREEZE INSIDE A STREAM
   // The G operation arms a freeze for the next stream. It is made in the cycle in which the
   // armed word is in the capture's input registers, which for word 0 is the cycle in which
-  // the capture starts. The planted fault "freeze_late" makes it a cycle later.
+  // the capture starts. The planted fault "freeze_late" moves it a cycle later. The planted
+  // fault "freeze_early" moves it a cycle earlier, while the completed table still waits, so
+  // the freeze takes that table and the start is refused.
   bit         armed = 1'b0;
   int         armed_word;
   logic [4:0] armed_slot;
@@ -152,17 +154,13 @@ module tb_calibration;
         check(capture ? "cal.capturing" : "cal.ignores_other_slots",
               (cal_capturing ^ (fault("capturing_flag") && !capture)) == capture,
               $sformatf("slot %0d: cal_capturing %0b at word 1000", slot, cal_capturing));
+      if (armed && w == armed_word && fault("freeze_early")) start_armed_freeze();
       smp_valid <= w != gap;
       smp_index <= 18'(3 * w);
       smp_slot <= slot + 5'(fault("slot_tag"));
       smp_data <= rx_words[(fault("rx_cut") && rx_id == 0 ? 4 : rx_id) * WORDS + w];
       @(posedge clk);
-      if (armed && w == armed_word) begin
-        armed = 1'b0;
-        fork
-          freeze_in_stream();
-        join_none
-      end
+      if (armed && w == armed_word) start_armed_freeze();
       if (w % 35 == 34) begin
         smp_valid <= 1'b0;
         @(posedge clk);
@@ -248,6 +246,13 @@ module tb_calibration;
     check("cal.freeze_start", cal_valid == valid_before && active_buffer == buffer_before
           && cal_capturing, $sformatf("slot %0d: cal_valid %0b cal_capturing %0b after the slot start",
                                       armed_slot, cal_valid, cal_capturing));
+  endtask
+
+  task automatic start_armed_freeze();
+    armed = 1'b0;
+    fork
+      freeze_in_stream();
+    join_none
   endtask
 
   initial begin
