@@ -72,6 +72,11 @@ calibration            start-up conversion, tables of four captures equal to ``c
                        relock between freeze and swap, a gap, a cut reference path (h2 = 0), a
                        truncated stream, a core_clk reset in mid-capture and a freeze in the first
                        cycle after a reset
+calibration freeze     a capture that starts in the cycle of ``pre_freeze`` while a completed table      pass          see below
+start                  waits: the freeze keeps the active buffer, its validity and bounds, nothing is
+                       swapped at the slot start, the capture completes without ``cal_failed`` and its
+                       table is swapped in at the next freeze (``cal.freeze_start``), and the start
+                       falls in the freeze's cycle (``cal.start_in_freeze``)
 =====================  ================================================================================  ============  =========
 
 Global scale on streamed bounds
@@ -89,6 +94,13 @@ planted faults         every fault of the three lists failed its checks
 =====================  ==========================================================================
 
 A full ``make test`` on the same tree passed 48 checks, counting the listed miss of ``mac-tb-detector-overload``, which still fails as listed. The latency grows from 122 to 124 cycles because the first operands are fetched two cycles ahead of the first product. Two copies of the scale with a fault in the RTL were also run against the scale testbench, and neither passed. With the stream writing the held bank, ``scale.value`` failed on all 211 runs. Without the zero flag that a reset sets, ``scale.reset_zero`` failed with c = 125,614.
+
+Capture start in the cycle of a freeze
+--------------------------------------
+
+A capture that started in the cycle of ``pre_freeze`` while a completed table waited used to withdraw that table too late. The freeze of the same cycle still set the swap, and the slot start then swapped in the buffer that the new capture was writing. We added the case above to the calibration testbench before changing the unit. Its script freezes the next scheduled calibration slot in the middle of a capture, so that a table waits while a calibration is outstanding, and then freezes a downlink slot in the cycle in which that calibration's capture starts. The testbench makes both freezes and slot starts from inside the stream (script operation ``G``).
+
+On the unit before the change the case failed with ``FAIL cal.freeze_start at 10516194000: slot 17: freeze_buffer 1 freeze_valid 1 swap_pending 1 cal_capturing 1, active 0 valid 1``, and the bench ended with 14 passed, 3 failed (``cal.freeze_start``, ``cal.bound``, ``cal.table``). With the change ``mac-tb-calibration`` gives 17 passed, 0 failed, and its 16 planted faults fail as they must. We also ran the bench once on a copy of the unit in which the start does not withdraw the table from the freeze (``shadow_offered`` equal to ``shadow_ready``), and it failed in the same way as the unit before the change.
 
 Listed misses
 -------------
@@ -113,12 +125,12 @@ Unclear in the specification
 Planted faults
 --------------
 
-Every check was seen to fail on a bad input. The faults are plusargs (``+fault=NAME``), and each target runs its list after the clean runs (tests/mac/faults_*.txt). A fault passes when the bench exits non-zero and every named check fails. All 48 did in mac-tb-1. The lists now hold 56, and all of them failed as they must in the last run of the detector, downlink, scale and calibration targets. Most downlink fault runs stop 100 us after their first failure, which keeps the target near two and a half minutes.
+Every check was seen to fail on a bad input. The faults are plusargs (``+fault=NAME``), and each target runs its list after the clean runs (tests/mac/faults_*.txt). A fault passes when the bench exits non-zero and every named check fails. All 48 did in mac-tb-1. The lists now hold 58, and all of them failed as they must in the last run of the detector, downlink, scale and calibration targets. Most downlink fault runs stop 100 us after their first failure, which keeps the target near two and a half minutes.
 
 - Detector: a weight bit flipped on the load port (``det.data``, also with an overrun), the 100th and the last vector hidden (``det.missing``, ``det.complete``), a vector given slot 30 (``det.unexpected``), bit 13 of ``soft_vec`` set (``det.vec_width``), a changed soft symbol after the reset (``det.reset_data``), one ``det_slot_start`` not counted, a store that stays busy three cycles after ``ld_done`` (``store.requests``), a 70-cycle store (``det.no_overrun``), a 63-cycle store where an overrun is required (``det.overrun_seen``) and ``det_slot_start`` seen 100 cycles late (``det.slot_start_time``).
 - Downlink: conjugated weights, that is W^H (``pre.sum``, ``tx.data``), an output LSB changed, a bit in a zero sum, a present bit cleared, a sum word sent to group 4,000, a TX word hidden, moved back, given slot 31, type 1 or a repeated index, a pilot bit flipped, ``host_mute`` never driven (``tx.host_mute``, ``tx.muted``), ``freeze_valid`` forced high, ``cal_valid`` held high at the correction, the scale exponent lowered by one (``tx.no_clip``), the foreign vector not sent, 600 extra vectors before a slot start (``pre.no_overflow``), a scale start left out, the bound of another set (``scale.pair``), a busy store and a changed word after the reset.
 - Scale: an expected mantissa off by one, a start left out (``scale.done``, ``scale.latency``), non-zero bounds where zero was expected, a second start during the hold, the bound of antenna a + 1 streamed with address a (``stream_shift``, ``scale.value``), the coefficient port answering a cycle late (``coef_late``, ``scale.value``) and the reset left out before a start without a set (``no_reset``, ``scale.reset_zero``).
-- Calibration: one RX word changed (``cal.table``), an expected bound changed, relocks not driven (``cal.relock_invalid``, ``cal.wset_invalidate``, ``cal.valid``), the estimator's copy of ``wset_invalidate`` read a cycle late (``cal.wset_invalidate_copy``), ``coef_read`` taken a cycle late (``coef_late``, ``cal.bound``), the slot tag moved by one (``cal.capturing``), ``cal_capturing`` inverted in an uplink slot, ``freeze_done`` seen a cycle late, type 0 in place of 2 (``cal.freeze_cal``), a cut reference path in the first capture (``cal.freeze_valid``, ``cal.failed``), the expected buffer inverted, a second ``pre_freeze`` before the slot start (``cal.freeze_hold``) and a stream cut at word 30,000 (``cal.capture_end``).
+- Calibration: one RX word changed (``cal.table``), an expected bound changed, relocks not driven (``cal.relock_invalid``, ``cal.wset_invalidate``, ``cal.valid``), the estimator's copy of ``wset_invalidate`` read a cycle late (``cal.wset_invalidate_copy``), ``coef_read`` taken a cycle late (``coef_late``, ``cal.bound``), the slot tag moved by one (``cal.capturing``), ``cal_capturing`` inverted in an uplink slot, ``freeze_done`` seen a cycle late, type 0 in place of 2 (``cal.freeze_cal``), a cut reference path in the first capture (``cal.freeze_valid``, ``cal.failed``), the expected buffer inverted, a second ``pre_freeze`` before the slot start (``cal.freeze_hold``), a stream cut at word 30,000 (``cal.capture_end``), and the freeze of the start case made a cycle early, where it still finds the table waiting and takes it (``freeze_early``, ``cal.freeze_start``, ``cal.start_in_freeze``), or a cycle late (``freeze_late``, ``cal.start_in_freeze``).
 
 We also built a copy of ``mac_mult`` that drops bit 17 of both operands, as a pre-add that needs 19 bits would. It passed the detector slots case and failed the extreme case with 8,077 of 8,400 vectors wrong. A changed line of the committed scale runs made ``mac-tb-cases`` fail.
 

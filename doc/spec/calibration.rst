@@ -48,14 +48,14 @@ Validity and swaps
 
 The coefficients are invalid after reset, after loss of the reference (``ref_lost``) and after an RF relock (``rf_relock``, from the ``EPOCH`` field of the RX header). The rules:
 
-- At ``pre_freeze`` the unit chooses the table for the coming slot. If a completed capture waits, that buffer and its bounds are frozen and the buffers swap at ``pre_slot_start``. Otherwise the active buffer stays, with ``freeze_valid`` equal to the table's validity. ``freeze_done`` starts the scale 20 cycles later, once the store's bounds are valid. The frozen bounds reach ``coef_bound``, the register behind the scale's read port, one cycle after ``pre_freeze``, and the swap moves the waiting bounds into the active ones one cycle after ``pre_slot_start``, both from registered copies of the pulse and of the bounds, so neither pulse from frame timing drives the bound registers. Both take exactly the values of the pulse's cycle, and nothing reads ``coef_bound`` before ``freeze_done``. A capture that starts in the cycle of ``pre_freeze`` while a completed capture waits is a known gap: the start gives up the waiting table, but the freeze of the same cycle still sets the swap, so the swap takes the buffer that the new capture is writing. No bench reaches this case.
+- At ``pre_freeze`` the unit chooses the table for the coming slot. If a completed capture waits, that buffer and its bounds are frozen and the buffers swap at ``pre_slot_start``. Otherwise the active buffer stays, with ``freeze_valid`` equal to the table's validity. ``freeze_done`` starts the scale 20 cycles later, once the store's bounds are valid. The frozen bounds reach ``coef_bound``, the register behind the scale's read port, one cycle after ``pre_freeze``, and the swap moves the waiting bounds into the active ones one cycle after ``pre_slot_start``, both from registered copies of the pulse and of the bounds, so neither pulse from frame timing drives the bound registers. Both take exactly the values of the pulse's cycle, and nothing reads ``coef_bound`` before ``freeze_done``.
 - A scheduled calibration slot (type 3) is always a calibration slot. A downlink slot (type 2) becomes one when no calibration is outstanding and either no valid table would be in use or the host has asked for a calibration. The unit then captures the RX samples of that slot index.
 - The host asks with ``CAL_CMD``, which pulses ``cal_request``. The request is held until a slot is frozen as a calibration slot of either kind, and that slot clears it. A request in the cycle of ``pre_freeze`` is held for the next freeze. The table in use stays valid, so only the converted slot loses its downlink data, and the new table takes over at a later ``pre_slot_start`` as after any capture.
 - ``freeze_cal`` is set at ``pre_freeze`` for either kind of calibration slot and holds until the next ``pre_freeze``. The correction takes it at ``pre_slot_start`` and sends pilots, and the radio TX link takes it in the last block before the slot and sets ``CAL`` in every header of the slot (transmit-link section). The radio therefore runs its calibration pattern in a converted slot as in a scheduled one, which the start-up calibration and the calibration after a relock need.
 - A capture starts only at the slot's first word (index 0) and needs every later word in order. A gap, a missing first word or ``D = 0`` fails it, and the next downlink slot is converted again.
 - A gap is a word whose index is not the next one, or a word of another slot while the capture still needs words of symbols 0 to 5. The capture is cut at that word and the results in flight are dropped. A result that lands in the cycle of an index gap may still raise the running bound of its antenna, which nothing reads before the next capture clears the bounds at its start. ``cal_failed`` pulses three cycles after the word is on the ``smp`` input. A stream that stops in mid-slot is therefore failed by the next slot's first word at the latest, and that word starts the next capture if its slot is to be captured.
 - A calibration slot frozen while a capture still runs keeps its own request. The running capture takes the remaining words of its own slot, and the new slot is captured after it.
-- A capture does not start between ``pre_freeze`` and ``pre_slot_start`` of a swap. A capture that starts while a completed table waits for its swap replaces that table, which is then no longer offered at ``pre_freeze``.
+- A capture does not start between ``pre_freeze`` and ``pre_slot_start`` of a swap. A capture that starts while a completed table waits for its swap replaces that table, which is then no longer offered at ``pre_freeze``. This includes a start in the cycle of ``pre_freeze`` itself. That freeze keeps the active buffer with its validity and bounds and sets no swap, the capture runs on, and its table waits for a later freeze as after any capture. A completed table is therefore never swapped in while a capture writes its buffer.
 
 Relock rule
 ~~~~~~~~~~~
@@ -108,6 +108,8 @@ The out-of-context run ``runs/mac-ooc-1`` gives 123.5 MHz at a 123 MHz target wi
 
 The host request was placed with the same command (``flow/ooc.sh mac_calibration 123``, as in ``make mac-ooc``) and reached 121.97 MHz on seed 1 and 115.65 MHz on seed 2. The tree before it gave 122.40 MHz on seed 2. The worst path on seed 1 ran from ``hand_n_q`` through the magnitude and the dividend sum into ``rem_q``, so the magnitudes of N and 3 D are now formed in the handoff cycle. The unit then reached 144.20 MHz on seed 1 and 134.50 MHz on seed 2, with 3,382 LUT4, 3,183 flip-flops, 10 DP16KD and one MULT18X18D. These runs are not recorded under ``runs/``.
 
+When a capture start in the cycle of ``pre_freeze`` began to withdraw the waiting table from that freeze, we placed the unit again with the same command on seed 1. It reached 156.45 MHz after routing with 3,575 LUT4, 3,513 flip-flops, 10 DP16KD and one MULT18X18D. The tree before the change gave 153.37 MHz and 3,580 LUT4 in the same session. The worst path of both lies in the correlation (``word_data`` into ``cw_i`` before the change, ``cw_sub12`` into ``rf_valid`` after it). These runs are not recorded under ``runs/`` either.
+
 Directed cases for the unit bench
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -120,3 +122,4 @@ Directed cases for the unit bench
 - Table contents after a capture equal the model's ``coefficients`` of the same RX samples, and the bounds read through ``coef_read`` equal its bounds.
 - A host request while the table is valid. A pilot slot frozen next stays a pilot slot, the following downlink slot is a calibration slot with ``freeze_valid`` high, the table of its capture is swapped in at the downlink slot after it, and no further slot is converted.
 - A host request made while a scheduled calibration is outstanding. The next downlink slot is not converted, and the first downlink slot after that capture has ended is.
+- A capture that starts in the cycle of ``pre_freeze`` while a completed table waits. The waiting table comes from a capture during which the next calibration slot was frozen, and the freeze and slot start fall inside the new capture. The new capture must complete without ``cal_failed``, and its table must be swapped in at the next downlink slot.

@@ -244,8 +244,9 @@ module tb_calibration;
     frozen_valid = freeze_valid;
     slot_start();
     check("cal.freeze_start", cal_valid == valid_before && active_buffer == buffer_before
-          && cal_capturing, $sformatf("slot %0d: cal_valid %0b cal_capturing %0b after the slot start",
-                                      armed_slot, cal_valid, cal_capturing));
+          && cal_capturing,
+          $sformatf("slot %0d: after the slot start cal_valid %0b active %0b cal_capturing %0b",
+                    armed_slot, cal_valid, active_buffer, cal_capturing));
   endtask
 
   task automatic start_armed_freeze();
