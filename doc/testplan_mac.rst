@@ -100,7 +100,7 @@ Capture start in the cycle of a freeze
 
 A capture that started in the cycle of ``pre_freeze`` while a completed table waited used to withdraw that table too late. The freeze of the same cycle still set the swap, and the slot start then swapped in the buffer that the new capture was writing. We added the case above to the calibration testbench before changing the unit. Its script freezes the next scheduled calibration slot in the middle of a capture, so that a table waits while a calibration is outstanding, and then freezes a downlink slot in the cycle in which that calibration's capture starts. The testbench makes both freezes and slot starts from inside the stream (script operation ``G``).
 
-On the unit before the change the case failed with ``FAIL cal.freeze_start at 10516194000: slot 17: freeze_buffer 1 freeze_valid 1 swap_pending 1 cal_capturing 1, active 0 valid 1``, and the bench ended with 14 passed, 3 failed (``cal.freeze_start``, ``cal.bound``, ``cal.table``). With the change ``mac-tb-calibration`` gives 17 passed, 0 failed, and its 16 planted faults fail as they must. We also ran the bench once on a copy of the unit in which the start does not withdraw the table from the freeze (``shadow_offered`` equal to ``shadow_ready``), and it failed in the same way as the unit before the change.
+On the unit before the change the case failed with ``FAIL cal.freeze_start at 10516194000: slot 17: freeze_buffer 1 freeze_valid 1 swap_pending 1 cal_capturing 1, active 0 valid 1``, and the bench ended with 14 passed, 3 failed (``cal.freeze_start``, ``cal.bound``, ``cal.table``). With the change ``mac-tb-calibration`` gives 17 passed, 0 failed, and its 16 planted faults fail as they must. We also ran the bench once on a copy of the unit in which the start does not withdraw the table from the freeze (``shadow_offered`` equal to ``shadow_ready``), and it failed in the same way as the unit before the change. On the changed tree ``make mac-lint mac-tb-calibration mac-tb-downlink top-lint top-smoke`` passed (downlink 23 passed, 0 failed, smoke 12 passed, 0 failed), and a full ``make test`` passed 48 checks in 14 min 24 s, with the listed miss of ``mac-tb-detector-overload`` still failing as listed.
 
 Listed misses
 -------------
