@@ -1,0 +1,16 @@
+# CI run 11
+
+`bash .ci/run` on a fresh clone of commit 3b5fdaf, the merge of the calibration's freeze-cycle fix, with an empty build folder and an empty `HOME` (`env -i PATH=$PATH HOME=`), beside six full-size routings (runs/full-11) and a bench run of another tree. `make test` ran 49 check targets (one a listed miss), five at a time, in 736 s, and the planted-fault run followed. The whole run took 13 min 47 s.
+
+```
+MISS  mac-tb-detector-overload (listed: weight loads of 65 and 66 cycles exceed the store's 58-cycle bound; ...)
+checks: 48 passed, 0 failed
+ci: make test finished in 736 s
+CAUGHT 1: constraints/mimo.lpf:94 pin_moved by pincheck
+CAUGHT 2: rtl/qr/qr_cmul.sv:47 minus_to_plus by qr-lint qr-smoke qr-tb
+CAUGHT 3: rtl/regs/regs_core.sv:219 lor_to_land by host-lint host-port-tb host-link-reset
+mutants: 3 passed, 0 failed
+ci: finished in 827 s
+```
+
+Since runs/ci-10 the calibration's freeze-cycle fix with its bench case and two planted faults (commit 3b5fdaf) and the floorplan note changed.
