@@ -269,8 +269,8 @@ module mac_detector (
 
   // LOADER
   // The loader tags every group with a cache buffer as soon as it is queued, and asks for the
-  // next block in the cycle that the previous load ends, so the store's transfer time is the
-  // only cost per block.
+  // next block in the cycle after the previous load's done, so a block costs the store's
+  // transfer time and two cycles.
   logic       settling;
   logic       last_buffer, have_block, slot_zero, loading, start_taken;
   logic       cache_open;                  // copy of loading beside the cache's write enables
@@ -283,12 +283,19 @@ module mac_detector (
   // that the loader still takes the input of the third cycle after det_slot_start.
   logic       set_valid_seen;
   logic       release_pulse, release_buffer;
-  logic       load_free;
+  logic       ld_done_seen, load_free;
+
+  // det_ld_done is registered on entry, so neither the route from the store nor the store's
+  // output logic is in series with the request decision and the store's reader behind it.
+  always_ff @(posedge clk) begin
+    if (rst) ld_done_seen <= 1'b0;
+    else     ld_done_seen <= det_ld_done;
+  end
 
   logic [3:0] lentry;
   logic [4:0] load_next;
   assign lentry    = load_ptr[3:0];
-  assign load_free = !loading || det_ld_done;
+  assign load_free = !loading || ld_done_seen;
 
   // A relock drops the set in mid-slot, and the store refuses a request made after that and
   // never ends it. The load is given up and every queued group is sent as zeros, so only
@@ -386,8 +393,8 @@ module mac_detector (
       add = '0;
       det_slot_start <= 1'b0;
       det_req        <= fetch;
-      if (det_ld_done && cache_open) cache_open <= 1'b0;
-      if (det_ld_done && loading) begin
+      if (ld_done_seen && cache_open) cache_open <= 1'b0;
+      if (ld_done_seen && loading) begin
         loading <= 1'b0;
         ready[last_buffer] <= 1'b1;
       end
@@ -451,7 +458,7 @@ module mac_detector (
   // CACHE LOAD
   // The store's words reach the cache a cycle late, gated by cache_open on the way in, so the
   // flag enables start from the valid registers and not from the gate. The cache is read no
-  // earlier than three cycles after the last word of a load.
+  // earlier than four cycles after the last word of a load.
   logic [1:0]  cache_valid;
   logic        cache_buffer;
   logic [6:0]  cache_addr0, cache_addr1;
@@ -537,14 +544,20 @@ module mac_detector (
   logic [4:0] next_ptr;
   logic [3:0] nentry;
   logic       head_ready, follow_ready, pointer_moved;
+  logic [1:0] ready_soon;                   // ready, or its load ends in this cycle
   assign next_ptr = proc_ptr + 5'd1;
   assign nentry   = next_ptr[3:0];
 
+  // The start registers take a buffer as ready in the cycle in which its load ends, a cycle
+  // before its flag is set. Waiting for the flag would start the first group of every block a
+  // cycle later, and a 63-cycle load would then fall behind the input.
+  assign ready_soon = ready | ({last_buffer, !last_buffer} & {2{ld_done_seen && loading}});
+
   always_ff @(posedge clk) begin
     head_ready   <= proc_ptr != load_ptr && q_group[pentry] && q_complete[pentry]
-                 && (q_zero[pentry] || ready[q_buffer[pentry]]);
+                 && (q_zero[pentry] || ready_soon[q_buffer[pentry]]);
     follow_ready <= next_ptr != load_ptr && q_group[nentry] && q_complete[nentry]
-                 && (q_zero[nentry] || ready[q_buffer[nentry]]);
+                 && (q_zero[nentry] || ready_soon[q_buffer[nentry]]);
   end
 
   // The group flag of the entry is taken a cycle ahead as well. An entry behind the loader

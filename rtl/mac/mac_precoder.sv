@@ -337,8 +337,20 @@ module mac_precoder #(
   logic [1:0]  mant_valid;
   logic [6:0]  mant_addr0, mant_addr1;
   logic [23:0] mant_data0, mant_data1;
-  logic        mant_done, mant_target;
+  logic        mant_target;
+  logic [2:0]  load_exp;
+  logic       ld_done_seen, load_end;
   logic       load_free;
+
+  // pre_ld_done is registered on entry, so neither the route from the store nor the store's
+  // output logic is in series with the request decision. The next request can therefore
+  // come two cycles after the done at the earliest.
+  always_ff @(posedge clk) begin
+    if (rst) ld_done_seen <= 1'b0;
+    else     ld_done_seen <= pre_ld_done;
+  end
+
+  assign load_end = loading && ld_done_seen;
 
   // The head group's needs and the tag comparisons are registered, and the loader waits one
   // cycle after each request or group start so it never acts on comparisons older than a
@@ -369,7 +381,7 @@ module mac_precoder #(
   end
 
   // block_after lags a tag change by one cycle more than the other comparisons
-  assign load_free = (!loading || pre_ld_done) && !hold && !hold_more && !pre_req && !release_slot;
+  assign load_free = (!loading || ld_done_seen) && !hold && !hold_more && !pre_req && !release_slot;
 
   logic spare;                             // buffer that may be overwritten
   assign spare = running ? !run_buffer : !newest;
@@ -390,13 +402,15 @@ module mac_precoder #(
       load_target <= 1'b0;
     end else begin
       pre_req <= 1'b0;
-      if (loading && pre_ld_done) begin
-        loading <= 1'b0;
-        tag_exp[load_target] <= pre_ld_exp[2:0];
+
+      // The last compressed word is written at the end of this cycle, so the buffer is ready
+      // from the next. A request below into the same buffer clears it again.
+      if (load_end) begin
+        loading              <= 1'b0;
+        tag_exp[load_target] <= load_exp;
+        ready[load_target]   <= 1'b1;
       end
-      // The buffer is ready once the last compressed word is written, one cycle later, unless
-      // the done cycle already started a new load into the same buffer.
-      if (mant_done && !(loading && load_target == mant_target)) ready[mant_target] <= 1'b1;
+
       // A block cached for this slot number can only be left from a frame before, a prefetch
       // after the last block, so it is dropped when the slot starts again.
       if (pre_slot_start)
@@ -439,8 +453,8 @@ module mac_precoder #(
   // exponent that the store holds from the cycle after the request:
   // m = sat12(floor((W + 2^(e-1)) / 2^e)) for e > 0, m = W for e = 0.
   // The exponent and its rounding term are registered here, because the store's first load
-  // word comes five or more cycles after pre_req.
-  logic [2:0]         load_exp;
+  // word comes five or more cycles after pre_req. The registered exponent of the done cycle
+  // is also the one that load_end takes into the tag.
   logic signed [17:0] load_round;
 
   always_ff @(posedge clk) begin
@@ -459,7 +473,6 @@ module mac_precoder #(
 
   always_ff @(posedge clk) begin
     mant_valid  <= (loading && !rst) ? pre_ld_valid : 2'b00;
-    mant_done   <= loading && pre_ld_done && !rst;
     mant_target <= load_target;
     mant_addr0  <= pre_ld_addr0;
     mant_addr1  <= pre_ld_addr1;

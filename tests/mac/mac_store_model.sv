@@ -144,7 +144,7 @@ module mac_store_model #(
           end
         end
       end
-      if (cycle == done_cycle + ($test$plusargs("fault=store_busy") ? 3 : 0)) begin
+      if (cycle == done_cycle + ($test$plusargs("fault=store_busy") ? 4 : 0)) begin
         busy = 1'b0;
       end
       if (cycle == done_cycle) begin

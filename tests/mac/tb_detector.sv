@@ -42,12 +42,17 @@ module tb_detector;
   assign det_ld_data0 = fault("weight") ? store_data0 ^ 34'h1_0000_0000 : store_data0;
   assign det_ld_data1 = store_data1;
 
+  // A planted second register on the done, one cycle more than the detector's budget.
+  logic store_done, store_done_late = 1'b0;
+  always @(posedge clk) store_done_late <= store_done;
+  assign det_ld_done = fault("done_late") ? store_done_late : store_done;
+
   mac_store_model #(.ODD(1'b0)) store (
     .clk(clk), .rst(rst), .slot_start(det_slot_start), .pending(pending),
     .set_valid(det_set_valid), .req(det_req), .block(det_block),
     .ld_valid(det_ld_valid), .ld_addr0(det_ld_addr0), .ld_addr1(det_ld_addr1),
     .ld_data0(store_data0), .ld_data1(store_data1), .ld_exp(unused_exp),
-    .ld_done(det_ld_done), .req_errors(req_errors), .loads(loads), .longest(longest)
+    .ld_done(store_done), .req_errors(req_errors), .loads(loads), .longest(longest)
   );
 
   // EXPECTED SOFT SYMBOLS
