@@ -102,13 +102,46 @@ A capture that started in the cycle of ``pre_freeze`` while a completed table wa
 
 On the unit before the change the case failed with ``FAIL cal.freeze_start at 10516194000: slot 17: freeze_buffer 1 freeze_valid 1 swap_pending 1 cal_capturing 1, active 0 valid 1``, and the bench ended with 14 passed, 3 failed (``cal.freeze_start``, ``cal.bound``, ``cal.table``). With the change ``mac-tb-calibration`` gives 17 passed, 0 failed, and its 16 planted faults fail as they must. We also ran the bench once on a copy of the unit in which the start does not withdraw the table from the freeze (``shadow_offered`` equal to ``shadow_ready``), and it failed in the same way as the unit before the change. On the changed tree ``make mac-lint mac-tb-calibration mac-tb-downlink top-lint top-smoke`` passed (downlink 23 passed, 0 failed, smoke 12 passed, 0 failed), and a full ``make test`` passed 48 checks in 14 min 24 s, with the listed miss of ``mac-tb-detector-overload`` still failing as listed.
 
+Load done on entry
+------------------
+
+The detector and the precoder now take the weight store's load done through an entry register, and each asks for its next block in the cycle after that register. We ran the detector's rate case at 63 to 66 cycles a load on three versions of the detector built from the same bench.
+
+=========================================  ==========  ==========  ==========  ==========
+Detector                                   63 cycles   64 cycles   65 cycles   66 cycles
+=========================================  ==========  ==========  ==========  ==========
+done from the store                        no overrun  318         710         1,033
+done registered, start on the ready flag   318         not run     not run     not run
+done registered, start on the early ready  no overrun  448         934         1,446
+=========================================  ==========  ==========  ==========  ==========
+
+The figures are groups not sent, each one counted by ``det_overrun``. The second version delays the first group of every block by a cycle and breaks the 63-cycle requirement, which is why the start registers take a buffer as ready in the cycle in which its load ends. The committed RTL is the third version.
+
+The store stand-in's ``store_busy`` fault stayed busy three cycles after ``ld_done``. The readers now request in the third cycle after it, which the stand-in takes, so ``store.requests`` no longer failed on the detector, and the fault now holds the store busy four cycles. The new fault ``done_late`` passes the done through one more register, as a second entry register would, and fails ``det.no_overrun`` with 448 ``det_overrun`` pulses and ``det.missing`` at 63 cycles a load.
+
+The downlink testbench with the ``pace`` store passes at 58 cycles a load on the precoder before and after the change, and fails on both from 59 cycles on. At 59 and 60 cycles ``tx.data`` and ``tx.host_mute`` fail on the last group of slots 7 and 8, and from 61 cycles on ``pre.pace``, ``tx.complete`` and others fail as well. The precoder therefore meets the store's 58 cycles but not the 63 cycles that its section takes from the detector. The committed runs use the ``ebr`` store.
+
+On the changed tree we ran ``make mac-lint mac-tb-detector mac-tb-detector-overload mac-tb-downlink top-lint top-smoke`` and then ``make test``.
+
+============================  ==========================================================================
+Target                        Result
+============================  ==========================================================================
+mac-lint, top-lint            pass
+mac-tb-detector               slots 7, extreme 7, reset 8, load63 7 and gap 8 passed, 0 failed each; its
+                              14 planted faults failed as they must
+mac-tb-detector-overload      fails as listed, load65 6 passed, 2 failed and load66 5 passed, 1 failed
+mac-tb-downlink               23 passed, 0 failed; its 22 planted faults failed as they must
+top-smoke                     12 passed, 0 failed
+make test                     48 passed, 0 failed in 14 min 16 s, with the listed miss still failing
+============================  ==========================================================================
+
 Listed misses
 -------------
 
 The two load cases run in their own target, ``mac-tb-detector-overload``, which is listed in tests/known_misses.txt.
 
-- **Detector load 65.** At 1.5 words a cycle and one cycle of latency the load takes 65 cycles, above the 63 that the detector section requires and the 58 that the interface note now bounds a load by. In mac-tb-1 the queue overflowed and 245 vectors were wrong. With the detector's overrun rule (a refused group is dropped whole and counted) no sent vector is wrong in ci-1, and the case fails on ``det.missing``, ``det.complete`` and ``det.no_overrun``: 2,136 vectors, exactly 712 counted groups, are not sent. The case is outside the contract, and we keep it as a listed miss rather than change its expectation.
-- **Detector load 66, data after an overrun.** In mac-tb-1, 59 of the 1,392 vectors sent differed from the model (first slot 1 vector 1,296, ``cf3228a90cdc5ef01435253c`` against ``e6787cc7e8b72ae6382a2536``), and the detector then deadlocked. The detector was fixed (groups queued only at word 0, ring addressed by queue entry, slot starts retried), and in ci-1 every sent vector matches. The run still fails ``det.missing``, which the bench applies even with ``+expect_overrun``: the missing vectors are exactly three times the ``det_overrun`` pulses.
+- **Detector load 65.** At 1.5 words a cycle and one cycle of latency the load takes 65 cycles, above the 63 that the detector section requires and the 58 that the interface note now bounds a load by. In mac-tb-1 the queue overflowed and 245 vectors were wrong. With the detector's overrun rule (a refused group is dropped whole and counted) no sent vector is wrong in ci-1, and the case failed on ``det.missing``, ``det.complete`` and ``det.no_overrun``: 2,136 vectors, exactly 712 counted groups, were not sent. With the load done registered on entry 2,802 vectors, exactly 934 counted groups, are not sent. The last group of the slot is now sent, so the case fails on ``det.missing`` and ``det.no_overrun`` alone. The case is outside the contract, and we keep it as a listed miss rather than change its expectation.
+- **Detector load 66, data after an overrun.** In mac-tb-1, 59 of the 1,392 vectors sent differed from the model (first slot 1 vector 1,296, ``cf3228a90cdc5ef01435253c`` against ``e6787cc7e8b72ae6382a2536``), and the detector then deadlocked. The detector was fixed (groups queued only at word 0, ring addressed by queue entry, slot starts retried), and in ci-1 every sent vector matches. The run still fails ``det.missing``, which the bench applies even with ``+expect_overrun``: the missing vectors are exactly three times the ``det_overrun`` pulses. With the load done registered on entry 4,338 vectors are not sent, against 3,099 on the tree before.
 
 Two misses of mac-tb-1 were design faults and are fixed: ``tx_muted`` stayed low in a slot without a weight set (the correction now flags such a slot), and a truncated calibration stream failed one slot late and kept the next scheduled calibration slot from being captured (a capture is now cut at the gap). Both cases pass in ci-1.
 
@@ -125,10 +158,10 @@ Unclear in the specification
 Planted faults
 --------------
 
-Every check was seen to fail on a bad input. The faults are plusargs (``+fault=NAME``), and each target runs its list after the clean runs (tests/mac/faults_*.txt). A fault passes when the bench exits non-zero and every named check fails. All 48 did in mac-tb-1. The lists now hold 58, and all of them failed as they must in the last run of the detector, downlink, scale and calibration targets. Most downlink fault runs stop 100 us after their first failure, which keeps the target near two and a half minutes.
+Every check was seen to fail on a bad input. The faults are plusargs (``+fault=NAME``), and each target runs its list after the clean runs (tests/mac/faults_*.txt). A fault passes when the bench exits non-zero and every named check fails. All 48 did in mac-tb-1. The lists now hold 59, and all of them failed as they must in the last run of the detector, downlink, scale and calibration targets. Most downlink fault runs stop 100 us after their first failure, which keeps the target near two and a half minutes.
 
-- Detector: a weight bit flipped on the load port (``det.data``, also with an overrun), the 100th and the last vector hidden (``det.missing``, ``det.complete``), a vector given slot 30 (``det.unexpected``), bit 13 of ``soft_vec`` set (``det.vec_width``), a changed soft symbol after the reset (``det.reset_data``), one ``det_slot_start`` not counted, a store that stays busy three cycles after ``ld_done`` (``store.requests``), a 70-cycle store (``det.no_overrun``), a 63-cycle store where an overrun is required (``det.overrun_seen``) and ``det_slot_start`` seen 100 cycles late (``det.slot_start_time``).
-- Downlink: conjugated weights, that is W^H (``pre.sum``, ``tx.data``), an output LSB changed, a bit in a zero sum, a present bit cleared, a sum word sent to group 4,000, a TX word hidden, moved back, given slot 31, type 1 or a repeated index, a pilot bit flipped, ``host_mute`` never driven (``tx.host_mute``, ``tx.muted``), ``freeze_valid`` forced high, ``cal_valid`` held high at the correction, the scale exponent lowered by one (``tx.no_clip``), the foreign vector not sent, 600 extra vectors before a slot start (``pre.no_overflow``), a scale start left out, the bound of another set (``scale.pair``), a busy store and a changed word after the reset.
+- Detector: a weight bit flipped on the load port (``det.data``, also with an overrun), the 100th and the last vector hidden (``det.missing``, ``det.complete``), a vector given slot 30 (``det.unexpected``), bit 13 of ``soft_vec`` set (``det.vec_width``), a changed soft symbol after the reset (``det.reset_data``), one ``det_slot_start`` not counted, a store that stays busy four cycles after ``ld_done``, one past the detector's first request (``store.requests``), the store's ``ld_done`` delayed by one more register (``done_late``, ``det.no_overrun``, ``det.missing``), a 70-cycle store (``det.no_overrun``), a 63-cycle store where an overrun is required (``det.overrun_seen``) and ``det_slot_start`` seen 100 cycles late (``det.slot_start_time``).
+- Downlink: conjugated weights, that is W^H (``pre.sum``, ``tx.data``), an output LSB changed, a bit in a zero sum, a present bit cleared, a sum word sent to group 4,000, a TX word hidden, moved back, given slot 31, type 1 or a repeated index, a pilot bit flipped, ``host_mute`` never driven (``tx.host_mute``, ``tx.muted``), ``freeze_valid`` forced high, ``cal_valid`` held high at the correction, the scale exponent lowered by one (``tx.no_clip``), the foreign vector not sent, 600 extra vectors before a slot start (``pre.no_overflow``), a scale start left out, the bound of another set (``scale.pair``), a store busy four cycles after ``ld_done`` and a changed word after the reset.
 - Scale: an expected mantissa off by one, a start left out (``scale.done``, ``scale.latency``), non-zero bounds where zero was expected, a second start during the hold, the bound of antenna a + 1 streamed with address a (``stream_shift``, ``scale.value``), the coefficient port answering a cycle late (``coef_late``, ``scale.value``) and the reset left out before a start without a set (``no_reset``, ``scale.reset_zero``).
 - Calibration: one RX word changed (``cal.table``), an expected bound changed, relocks not driven (``cal.relock_invalid``, ``cal.wset_invalidate``, ``cal.valid``), the estimator's copy of ``wset_invalidate`` read a cycle late (``cal.wset_invalidate_copy``), ``coef_read`` taken a cycle late (``coef_late``, ``cal.bound``), the slot tag moved by one (``cal.capturing``), ``cal_capturing`` inverted in an uplink slot, ``freeze_done`` seen a cycle late, type 0 in place of 2 (``cal.freeze_cal``), a cut reference path in the first capture (``cal.freeze_valid``, ``cal.failed``), the expected buffer inverted, a second ``pre_freeze`` before the slot start (``cal.freeze_hold``), a stream cut at word 30,000 (``cal.capture_end``), and the freeze of the start case made a cycle early, where it still finds the table waiting and takes it (``freeze_early``, ``cal.freeze_start``, ``cal.start_in_freeze``), or a cycle late (``freeze_late``, ``cal.start_in_freeze``).
 

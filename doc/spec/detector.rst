@@ -52,11 +52,11 @@ Samples wait in three block RAMs of 256 x 24 bits. Word w of the group in queue 
 Weight loading
 ~~~~~~~~~~~~~~
 
-Every group entry in a 16-entry queue is tagged with a cache buffer as soon as its first word arrives. A pilot group is marked in the queue, and the loader flags it zero as it does every group of a slot without a weight set, so it never requests a block for it. When a group needs a block that is not the last one loaded, the loader asks the weight store for it (``det_req``, ``det_block``) into the other buffer, once no queued group still uses that buffer. It asks in the cycle in which the previous load's ``det_ld_done`` arrives, so the turnaround is one cycle. A group starts only when its buffer's load has ended.
+Every group entry in a 16-entry queue is tagged with a cache buffer as soon as its first word arrives. A pilot group is marked in the queue, and the loader flags it zero as it does every group of a slot without a weight set, so it never requests a block for it. When a group needs a block that is not the last one loaded, the loader asks the weight store for it (``det_req``, ``det_block``) into the other buffer, once no queued group still uses that buffer. The loader takes ``det_ld_done`` through an entry register (``ld_done_seen``) and asks in the cycle after the done, so the turnaround is two cycles. A group starts only when its buffer's load has ended. The start registers count a buffer as ready from the entry register, in the cycle before its ready flag is set, so the first group of a block starts as early as it would with the done taken straight from the store.
 
 The cache has two copies, one per load lane, of six user RAMs of 32 x 34 bits (two buffers of 16 antennas), and a flag per entry that marks which lane wrote it last. Both load words of a cycle can therefore address the same user.
 
-Requirement on the store. The input gives a new block every 65.83 cycles on average, and loads cannot overlap. The time from ``det_req`` to ``det_ld_done`` must therefore stay at or below 63 cycles on average over a slot, which leaves one cycle of turnaround and a margin of 1.8 cycles a block. At exactly 1.5 words a cycle a load takes 64 cycles plus the store's latency, which is too slow: in our debug run with 64 cycles and a latency of one the queue overflowed within the first slot. The ring's 16 groups absorb the first load of a slot (up to 4 groups behind) and jitter, but not a steady shortfall. The weight store's section gives at most 58 cycles, which meets the requirement.
+Requirement on the store. The input gives a new block every 65.83 cycles on average, and loads cannot overlap. The time from ``det_req`` to ``det_ld_done`` must therefore stay at or below 63 cycles on average over a slot, which leaves two cycles of turnaround and a margin of 0.8 cycles a block. At exactly 1.5 words a cycle a load takes 64 cycles plus the store's latency, which is too slow: in our debug run with 64 cycles and a latency of one the queue overflowed within the first slot. The ring's 16 groups absorb the first load of a slot (up to 4 groups behind) and jitter, but not a steady shortfall. The weight store's section gives at most 58 cycles, which meets the requirement with 5.8 cycles a block to spare. In the unit testbench a 63-cycle store keeps up and a 64-cycle store does not, both with the registered done and without it. A version whose start registers waited for the ready flag dropped 318 groups with a 63-cycle store, which would have broken the requirement.
 
 Slot boundary
 ~~~~~~~~~~~~~
@@ -89,7 +89,7 @@ Overrun
 
 The queue fills only when loads are slower than the requirement above. A group is queued at its word 0, and if the queue is full in that cycle the whole group is dropped. None of its words enters the ring, ``det_overrun`` pulses once, and its three vectors are never sent. Every later group keeps its own vector index, so each vector that is sent is right and in its place. The user up link sends the missing soft symbols as zero and counts them. A group whose word 0 is missing from the stream is dropped in the same way, without a ``det_overrun`` pulse.
 
-Dropping groups does not relieve a slow store, because the other groups of a block still need its load. Under a steady shortfall the queue stays full and a quarter or more of the groups are lost. In the unit testbench (``make mac-tb-detector``, one uplink slot of 2,800 groups at 35 words in 36) a 65-cycle store dropped 712 groups and a 66-cycle store 1,089. Every missing vector belonged to a counted group, and every vector sent matched the model. The four-slot case at 66 cycles, run from a debug copy of the testbench, kept every slot start, dropped 1,756 groups and sent no wrong vector. Dropping whole blocks would lose far less. We have not built it, because the weight store's bound of 58 cycles keeps the detector out of this case.
+Dropping groups does not relieve a slow store, because the other groups of a block still need its load. Under a steady shortfall the queue stays full and a quarter or more of the groups are lost. In the unit testbench (``make mac-tb-detector``, one uplink slot of 2,800 groups at 35 words in 36) a 65-cycle store dropped 934 groups and a 66-cycle store 1,446. Every missing vector belonged to a counted group, and every vector sent matched the model. The second cycle of turnaround costs these runs more groups. With the done taken straight from the store the same runs dropped 710 and 1,033 groups on the tree before the change, where this section gave 712 and 1,089 from an earlier run. The four-slot case at 66 cycles, run from a debug copy of the testbench before the done was registered, kept every slot start, dropped 1,756 groups and sent no wrong vector. It was not run again. Dropping whole blocks would lose far less. We have not built it, because the weight store's bound of 58 cycles keeps the detector out of this case.
 
 Missing words
 ~~~~~~~~~~~~~
@@ -110,12 +110,26 @@ Measured figures
 
 The out-of-context run ``runs/mac-ooc-3`` (``flow/ooc.sh`` at 123 MHz with the files of ``make mac-ooc``) gave 128.29, 132.31 and 130.68 MHz on seeds 1 to 3, with 10,050 LUT4, 5,364 flip-flops, 3 DP16KD and 54 MULT18X18D. The plan gives the MAC array 10,000 LUT4 and 54 MULTs, so the detector is 50 LUT4 over. nextpnr's LUT4 count includes the 1,350 LUTs taken by 225 LUT RAM cells and the 3,878 of 1,939 carry cells, which leaves 4,822 plain LUT4.
 
-Four rules keep the queue and the loader off the critical path:
+Five rules keep the queue and the loader off the critical path:
 
 - The loader's decision starts from registers. The queue entry at the load pointer and the one after it are read a cycle ahead, each with a valid flag and its block compared with the last block as it will be, and the loader uses the one that it stepped to. An empty entry takes the word being queued. The two reads go to separate registers, because Yosys merges two LUT RAM read ports whose outputs meet in a select, and the step decision then lands in front of the read address.
 - An idle group starts from ``head_ready`` alone. An entry that is ready and has not just moved is a group behind the loader, so the step over slot-start entries never applies to it.
 - The complete and broken flags of an entry are cleared when its group is done, so a push never writes them. A version that cleared the broken flag at every push gave 119.9 MHz on seed 1.
 - The cache's load-valid gate uses ``cache_open``, a copy of ``loading`` with the same set and clear, so the placer can keep it beside the cache. With ``loading`` itself, 20 to 40 tiles away beside the loader, the first placements missed 123 MHz on that gate.
+- ``det_ld_done`` drives only its entry register. On the best card placements the worst core_clk path ran from the store's done register through ``load_free`` and seven LUT levels into the store's reader (13.20 ns estimated), with the route from the store in series. ``loading``, ``cache_open`` and the ready flag now follow the registered done.
+
+The detector was placed alone again with the same command on seed 1 after the done was registered on entry. The run is not recorded under ``runs/``.
+
+=====================  ==========  ======  ===========  ======================================
+Done                   Fmax (MHz)  LUT4    Flip-flops   Worst path
+=====================  ==========  ======  ===========  ======================================
+from the store         141.42      10,051  5,601        ``settling`` into the enable of
+                                                        ``q_buffer``, 7.07 ns, 7 LUT levels
+registered on entry    141.04      10,047  5,602        ``write_ptr`` into the enable of
+                                                        ``q_pilot``, 7.09 ns, 6 LUT levels
+=====================  ==========  ======  ===========  ======================================
+
+A unit placed alone has no store beside it, so neither run shows the route that the change takes out of the request decision. In the netlist before the change ``det_ld_done`` fed four LUTs, and after it one flip-flop.
 
 Earlier trees gave 124.1 MHz on seed 1 (``runs/mac-ooc-1``), and then 126.0, 128.2 and 135.4 MHz on seed 1 after the pilot-slot, the overrun and reset, and the missing-word changes. Those three runs are not recorded under ``runs/``. After the relock give-up the detector missed 123 MHz on all three seeds (117.70, 117.40 and 106.34 MHz, commit a35db6b in ``runs/full-3``), on paths from the group queue through the load and start decisions. The first two rules above removed those paths.
 

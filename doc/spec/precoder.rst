@@ -38,6 +38,8 @@ The precoder works on 12-bit mantissas with one exponent a block::
 
 so ``e_b`` is at most 6. The weight store computes ``e_b`` as the set is written and holds it on ``pre_ld_exp`` from the cycle after ``pre_req`` to the end of the load, while the load words carry the full 17-bit weights. The precoder rounds each word to its mantissa on the way into the cache, one cycle after it arrives, and marks the buffer ready one cycle after ``pre_ld_done``. It registers ``pre_ld_exp`` before the rounding, which needs the first load word two or more cycles after ``pre_req``. The store sends it five or more cycles after the request.
 
+``pre_ld_done`` is registered on entry (``ld_done_seen``), because on the best card placements the route from the store's done register and the nine LUT levels behind it into ``pre_req`` and ``pre_block`` were the worst core_clk paths (13.69 ns estimated against 10.85 ns). The load ends in the cycle after the done. In that cycle the last mantissa is written, the buffer's tag takes the registered exponent of the done cycle, and the next request can be decided, so ``pre_req`` comes two cycles after ``pre_ld_done`` at the earliest.
+
 Input and slot alignment
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -75,7 +77,7 @@ Groups and weight loads
 
 Two group slots take turns. A vector goes through the QAM mapper (``qam_map``) into the open group, and the group closes with its third vector or when a vector of another group arrives. Whether a vector joins the open group is decided as it enters the FIFO, by comparing its slot and place with the vector before it. A dropped vector of a foreign slot between two vectors of one group therefore splits that group in two, and both halves are sent with the missing vectors as zeros. Each group records its place (symbol, block, quarter of the block) and which of its three vectors arrived. Vectors that did not arrive are sent as zero samples by the correction.
 
-Blocks follow one another in each symbol, so the loader fetches block b + 1 into the idle cache buffer while block b runs, and fetches the block of a waiting group first if neither buffer holds it. Cache tags carry the slot, so groups of the previous slot keep their block after the set switches. The loader stops after block 99 of symbol 6 and waits three cycles after ``pre_slot_start`` before it samples ``pre_set_valid``. Without a valid set the groups run with zero mantissas and the correction mutes them. Each group takes the zero decision with its own early cache read, so when the set becomes valid or is dropped between two groups that run back to back, every antenna of the first group follows the first group's decision. The load time requirement is the detector's: at most 63 cycles from ``pre_req`` to ``pre_ld_done``.
+Blocks follow one another in each symbol, so the loader fetches block b + 1 into the idle cache buffer while block b runs, and fetches the block of a waiting group first if neither buffer holds it. Cache tags carry the slot, so groups of the previous slot keep their block after the set switches. The loader stops after block 99 of symbol 6 and waits three cycles after ``pre_slot_start`` before it samples ``pre_set_valid``. Without a valid set the groups run with zero mantissas and the correction mutes them. Each group takes the zero decision with its own early cache read, so when the set becomes valid or is dropped between two groups that run back to back, every antenna of the first group follows the first group's decision. The load time requirement is the detector's: at most 63 cycles from ``pre_req`` to ``pre_ld_done``. With the store's 58 cycles and the two cycles of turnaround a block costs 60 cycles, against 65.83 at the pace.
 
 A block cached for a slot number can only be left from an earlier frame, a prefetch after the slot's last block, so it is dropped when that slot starts again and a block of an older set is never used. A relock drops the set in mid-slot, and the store then refuses a load request and never ends it. The precoder gives up the load, drops its cached blocks and runs the rest of the slot with zero mantissas, which the correction mutes.
 
@@ -249,6 +251,17 @@ The zero flags added about 300 LUT4, most of them in the second pair of correcti
 After the pace was added the precoder gave 118.5 MHz on seed 1, on the path from ``head_slot`` through the slot compares, ``fifo_pop`` and ``head_load`` into the head registers' enables. The pace does not touch that path, but it moved the placement. With the head's slot compares registered the same command gave 128.2 MHz with 10,081 LUT4, 3,889 flip-flops, 3 DP16KD and 24 MULT18X18D, and the critical path now runs through the gated shifts (``m_i`` into ``part_re``). Neither run is recorded under ``runs/``, and other seeds were not run.
 
 The correction was placed again with the same command after ``tx_muted`` was made to follow a missing set, and gave 127.5 MHz with 2,464 LUT4 and 14 MULT18X18D. The critical path moved to the rounding of t, which the change does not touch. That rerun is not recorded under ``runs/`` either.
+
+The precoder was placed alone again on seed 1 before and after ``pre_ld_done`` was registered on entry. The worst path of both runs is the rounding of a load word (``load_round`` into ``mant_data0``), and neither run is recorded under ``runs/``.
+
+=====================  ==========  =====  ==========  =============
+Done                   Fmax (MHz)  LUT4   Flip-flops  Worst path
+=====================  ==========  =====  ==========  =============
+from the store         132.12      9,998  3,965       7.57 ns
+registered on entry    133.89      9,988  3,965       7.47 ns
+=====================  ==========  =====  ==========  =============
+
+The unit alone has no store beside it, so these runs cannot show the route from the store. After the change ``pre_ld_done`` drives one flip-flop in the netlist, where it fed three LUTs before.
 
 ``mac_scale`` was placed alone with the same command (``flow/ooc.sh mac_scale 123``, seed 1), once with its bounds in flip-flops and once with them in LUT RAM. The cell counts are those of Yosys.
 
