@@ -116,7 +116,7 @@ Five rules keep the queue and the loader off the critical path:
 - An idle group starts from ``head_ready`` alone. An entry that is ready and has not just moved is a group behind the loader, so the step over slot-start entries never applies to it.
 - The complete and broken flags of an entry are cleared when its group is done, so a push never writes them. A version that cleared the broken flag at every push gave 119.9 MHz on seed 1.
 - The cache's load-valid gate uses ``cache_open``, a copy of ``loading`` with the same set and clear, so the placer can keep it beside the cache. With ``loading`` itself, 20 to 40 tiles away beside the loader, the first placements missed 123 MHz on that gate.
-- ``det_ld_done`` drives only its entry register. On the best card placements the worst core_clk path ran from the store's done register through ``load_free`` and seven LUT levels into the store's reader (13.20 ns estimated), with the route from the store in series. ``loading``, ``cache_open`` and the ready flag now follow the registered done.
+- ``det_ld_done`` drives only its entry register. On the best card placements of runs/full-11 (V seed 4) the worst core_clk path ran from the store's done register through ``load_free`` and seven LUT levels into the store's reader (13.20 ns estimated), with the route from the store in series. ``loading``, ``cache_open`` and the ready flag now follow the registered done.
 
 The detector was placed alone again with the same command on seed 1 after the done was registered on entry. The run is not recorded under ``runs/``.
 

@@ -38,7 +38,7 @@ The precoder works on 12-bit mantissas with one exponent a block::
 
 so ``e_b`` is at most 6. The weight store computes ``e_b`` as the set is written and holds it on ``pre_ld_exp`` from the cycle after ``pre_req`` to the end of the load, while the load words carry the full 17-bit weights. The precoder rounds each word to its mantissa on the way into the cache, one cycle after it arrives, and marks the buffer ready one cycle after ``pre_ld_done``. It registers ``pre_ld_exp`` before the rounding, which needs the first load word two or more cycles after ``pre_req``. The store sends it five or more cycles after the request.
 
-``pre_ld_done`` is registered on entry (``ld_done_seen``), because on the best card placements the route from the store's done register and the nine LUT levels behind it into ``pre_req`` and ``pre_block`` were the worst core_clk paths (13.69 ns estimated against 10.85 ns). The load ends in the cycle after the done. In that cycle the last mantissa is written, the buffer's tag takes the registered exponent of the done cycle, and the next request can be decided, so ``pre_req`` comes two cycles after ``pre_ld_done`` at the earliest.
+``pre_ld_done`` is registered on entry (``ld_done_seen``), because on the best card placements of runs/full-11 (V seed 4) the route from the store's done register and the nine LUT levels behind it into ``pre_req`` and ``pre_block`` were the worst core_clk paths (13.69 ns estimated against 10.85 ns). The load ends in the cycle after the done. In that cycle the last mantissa is written, the buffer's tag takes the registered exponent of the done cycle, and the next request can be decided, so ``pre_req`` comes two cycles after ``pre_ld_done`` at the earliest.
 
 Input and slot alignment
 ~~~~~~~~~~~~~~~~~~~~~~~~
