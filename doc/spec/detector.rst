@@ -118,7 +118,7 @@ Five rules keep the queue and the loader off the critical path:
 - The cache's load-valid gate uses ``cache_open``, a copy of ``loading`` with the same set and clear, so the placer can keep it beside the cache. With ``loading`` itself, 20 to 40 tiles away beside the loader, the first placements missed 123 MHz on that gate.
 - ``det_ld_done`` drives only its entry register. On the best card placements of runs/full-11 (V seed 4) the worst core_clk path ran from the store's done register through ``load_free`` and seven LUT levels into the store's reader (13.20 ns estimated), with the route from the store in series. ``loading``, ``cache_open`` and the ready flag now follow the registered done.
 
-The detector was placed alone again with the same command on seed 1 after the done was registered on entry. The run is not recorded under ``runs/``.
+The detector was placed alone again with the same command on seed 1 after the done was registered on entry (runs/units-ooc-4).
 
 =====================  ==========  ======  ===========  ======================================
 Done                   Fmax (MHz)  LUT4    Flip-flops   Worst path
