@@ -252,7 +252,7 @@ After the pace was added the precoder gave 118.5 MHz on seed 1, on the path from
 
 The correction was placed again with the same command after ``tx_muted`` was made to follow a missing set, and gave 127.5 MHz with 2,464 LUT4 and 14 MULT18X18D. The critical path moved to the rounding of t, which the change does not touch. That rerun is not recorded under ``runs/`` either.
 
-The precoder was placed alone again on seed 1 before and after ``pre_ld_done`` was registered on entry. The worst path of both runs is the rounding of a load word (``load_round`` into ``mant_data0``), recorded in runs/units-ooc-4.
+The precoder was placed alone again on seed 1 before and after ``pre_ld_done`` was registered on entry (runs/units-ooc-4). The worst path of both runs is the rounding of a load word (``load_round`` into ``mant_data0``).
 
 =====================  ==========  =====  ==========  =============
 Done                   Fmax (MHz)  LUT4   Flip-flops  Worst path
