@@ -44,7 +44,7 @@ Figures below come from the runs named beside them. Each run record names the co
 | Pin and bank plan frozen, I/O ring placed | every port on its pin and standard | routed on seeds 1-4, every clock met | runs/io-ring-1 | met |
 | QR engine out of context | 102 MHz | 99.69 MHz on the committed seed after its reset change (runs/units-ooc-2); 103.39, 95.99 and 98.81 MHz on seeds 1 to 3 before it (runs/qr-ooc-10) | runs/units-ooc-2 | missed by 2.3% on seed 1 |
 | QR engine size | plan 16,000 LUT4, 10 EBR, 40 MULT | 18,120 LUT4 positions, 47 DP16KD, 40 MULT18X18D | runs/units-ooc-2 | over the estimate |
-| core_clk units and QR engine out of context | 123 MHz (core_clk), 102 MHz (qr_clk) | on the current RTL, seed 1 (runs/units-ooc-3): detector 141.42, correction 134.35, calibration 140.79, global scale 174.55, weight store 125.03/123.24 MHz; on the RTL before commit 432f253, seed 1 (runs/units-ooc-2): precoder 132.12, estimator 158.25, channel store 131.80, handoff 179.50/261.99, capture 145.24 MHz; QR engine 99.69 MHz | runs/units-ooc-3, runs/units-ooc-2 | met on seed 1 except the QR engine; the precoder, estimator, channel store, handoff and capture were not run again alone |
+| core_clk units and QR engine out of context | 123 MHz (core_clk), 102 MHz (qr_clk) | seed 1: global scale 186.05 (streamed bounds), calibration 156.45 (freeze-cycle fix), precoder 133.89 and detector 141.04 MHz (registered load-done), all on the RTL as merged (runs/units-ooc-4); correction 134.35 and weight store 125.03/123.24 MHz (runs/units-ooc-3); estimator 158.25, channel store 131.80, handoff 179.50/261.99, capture 145.24 MHz on the RTL before commit 432f253 (runs/units-ooc-2); QR engine 99.69 MHz | runs/units-ooc-4, runs/units-ooc-3, runs/units-ooc-2 | met on seed 1 except the QR engine; the estimator, channel store, handoff and capture were not run again alone |
 | Precoder LUT cost | about 9,000 LUT4, part onto multipliers above 10,000 | 9,998 LUT4 with 24 MULT18X18D | runs/units-ooc-2 | over |
 | Link units out of context (lane_clk, rx_sclk, dn_sclk) | 164 MHz | rx_link 172.65 MHz, dn_rx 180.77 MHz, tx_link 157.33 MHz on seed 1 (runs/units-ooc-2); up_tx 162.73, 151.68 and 158.50 MHz on seeds 1 to 3 on the current RTL (runs/units-ooc-3) | runs/units-ooc-3, runs/units-ooc-2 | rx_link and dn_rx met, tx_link and up_tx missed; tx_link not run again since commit 432f253 |
 | Host port out of context (sys_clk) | 167 MHz | on the current RTL 163.29, 167.95 and 167.48 MHz on seeds 1 to 3; the RTL before its reset copies (d38c8bd) 167.67, 167.06 and 167.11 MHz | runs/units-ooc-3 | met on seeds 2 and 3, missed on seed 1 |
@@ -71,6 +71,7 @@ Each item is also in the specification or run record that it names.
 - **A relock less than about 1 us before a slot switch** can still leave a weight load of the precoder or detector waiting for good. Both give up a load once the set is dropped, but the case at the switch is not covered (runs/top-tb-3).
 - **No PHY management port.** The host port has no MDIO master (MDC is held low, MDIO undriven). The event counters of the units and the host's calibration request now have registers (0x1018 to 0x102C, 0x4005, ``CAL_CMD``), but no committed bench reads the new counters from the real register blocks, and ``VERSION`` still reads 1.0.
 - **Gaps left in the interface note** (doc/testplan_host.rst): a single read of the capture memory during a capture, which address a frame uses while an address change waits, the ready time after a domain reset ("about 150 cycles", 160 checked) and the IPv4 version check. A frame received during the 512 ns ``ETH_RX_RESET`` pulse is lost.
+- **The precoder keeps up with weight loads of 58 cycles but not more.** Its specification takes the detector's 63-cycle load requirement, but the downlink bench with a paced store passes at 58 cycles and fails from 59 (`tx.data` and `tx.host_mute` on the last group of slots 7 and 8, and from 61 cycles also `pre.pace` and `tx.complete`), before and after the load-done was registered on entry (MAC test plan). The weight store's own bound is 58 cycles, so the precoder meets it with no margin.
 - **Listed failing check** (tests/known_misses.txt, still run by CI): the detector's over-bound load cases, whose weight loads of 65 and 66 cycles lie outside the interface's 58-cycle bound.
 - **Model checking is close to its time limit.** The one-block register model takes 286 s of the 300 s that a model is allowed (doc/spec/handoff.rst).
 - **Not built yet:** the SINR report of the next release.
