@@ -6,6 +6,11 @@
 # The placer would otherwise take any free site, and on some seeds it spread the user up
 # link's four FIFO RAMs from x = 4 to x = 118, so that the link's lane_clk logic stretched
 # from the far side of the die to its pins at the right edge (runs/full-11).
+import os
+import sys
+
+sys.path.insert(0, os.path.join(os.getcwd(), "flow"))
+import crossings as cx  # noqa: E402
 
 # FIFO RAMS AND TARGET TILES
 # The user up link's lanes leave at x = 126, y = 11 to 35, the radio TX link's at y = 38
@@ -16,37 +21,15 @@ GROUPS = [
 ]
 
 
-def every_cell():
-    result = []
-    iterator = iter(ctx.cells)
-    while True:
-        try:
-            entry = next(iterator)
-        except StopIteration:
-            return result
-        result.append((entry.first, entry.second) if hasattr(entry, "first") else entry)
-
-
 def distance(loc, target):
     return abs(loc.x - target[0]) + abs(loc.y - target[1])
 
 
-def every(sequence):
-    # pybind ranges cannot be iterated inside comprehensions
-    result = []
-    iterator = iter(sequence)
-    while True:
-        try:
-            result.append(next(iterator))
-        except StopIteration:
-            return result
-
-
-free = [bel for bel in every(ctx.getBels()) if str(ctx.getBelType(bel)) == "DP16KD" and ctx.checkBelAvail(bel)]
+free = [bel for bel in cx.items(ctx.getBels()) if str(ctx.getBelType(bel)) == "DP16KD" and ctx.checkBelAvail(bel)]
 bound = []
 
 for prefix, target in GROUPS:
-    cells = sorted(name for name, cell in every_cell() if name.startswith(prefix) and str(cell.type) == "DP16KD")
+    cells = sorted(name for name, cell in cx.items(ctx.cells) if name.startswith(prefix) and str(cell.type) == "DP16KD")
     if not cells:
         raise SystemExit("place_lock: no block RAM named %s*" % prefix)
     free.sort(key=lambda bel: (distance(ctx.getBelLocation(bel), target), str(bel)))
