@@ -283,7 +283,7 @@ module mac_detector (
   // that the loader still takes the input of the third cycle after det_slot_start.
   logic       set_valid_seen;
   logic       release_pulse, release_buffer;
-  logic       ld_done_seen, load_free;
+  logic       ld_done_seen, load_end, load_free;
 
   // det_ld_done is registered on entry, so neither the route from the store nor the store's
   // output logic is in series with the request decision and the store's reader behind it.
@@ -295,6 +295,7 @@ module mac_detector (
   logic [3:0] lentry;
   logic [4:0] load_next;
   assign lentry    = load_ptr[3:0];
+  assign load_end  = loading && ld_done_seen;
   assign load_free = !loading || ld_done_seen;
 
   // A relock drops the set in mid-slot, and the store refuses a request made after that and
@@ -394,7 +395,7 @@ module mac_detector (
       det_slot_start <= 1'b0;
       det_req        <= fetch;
       if (ld_done_seen && cache_open) cache_open <= 1'b0;
-      if (ld_done_seen && loading) begin
+      if (load_end) begin
         loading <= 1'b0;
         ready[last_buffer] <= 1'b1;
       end
@@ -551,7 +552,7 @@ module mac_detector (
   // The start registers take a buffer as ready in the cycle in which its load ends, a cycle
   // before its flag is set. Waiting for the flag would start the first group of every block a
   // cycle later, and a 63-cycle load would then fall behind the input.
-  assign ready_soon = ready | ({last_buffer, !last_buffer} & {2{ld_done_seen && loading}});
+  assign ready_soon = ready | ({last_buffer, !last_buffer} & {2{load_end}});
 
   always_ff @(posedge clk) begin
     head_ready   <= proc_ptr != load_ptr && q_group[pentry] && q_complete[pentry]

@@ -27,7 +27,7 @@ module mac_scale (
   // S_a B_a as two 16-bit halves of S_a on one multiplier, two cycles an antenna. The
   // operands are fetched two steps ahead, so products start at step 2.
   logic [5:0]         step;
-  logic [4:0]         read_step, coef_step;  // antenna and half of the operand being fetched
+  logic [4:0]         read_step;          // antenna and half of the bound being fetched
   logic signed [17:0] mul_a, mul_b;
   logic signed [35:0] mul_p;
   logic               mul_valid, mul_half, prod_valid, prod_half;
@@ -69,23 +69,25 @@ module mac_scale (
   logic        stream_write;
   logic [3:0]  stream_antenna;
   logic [31:0] stream_data;
-  logic        held_zero;
+  logic        held_zero, take_set;
   /* verilator lint_off PROCASSINIT */
   logic        held_bank = 1'b0;
   /* verilator lint_on PROCASSINIT */
+
+  assign take_set = state == IDLE && start_seen && valid_seen;
 
   always_ff @(posedge clk) begin
     stream_write   <= bound_write;
     stream_antenna <= bound_antenna;
     stream_data    <= bound_data;
-    if (state == IDLE && start_seen && valid_seen) held_bank <= !held_bank;
+    if (take_set) held_bank <= !held_bank;
   end
 
   always_ff @(posedge clk) if (stream_write) bound_ram[{!held_bank, stream_antenna}] <= stream_data;
 
   always_ff @(posedge clk) begin
     if (rst) held_zero <= 1'b1;
-    else if (state == IDLE && start_seen && valid_seen) held_zero <= 1'b0;
+    else if (take_set) held_zero <= 1'b0;
   end
 
   // OPERANDS
@@ -95,7 +97,7 @@ module mac_scale (
   logic [11:0] coef_seen;
 
   assign bound_word   = bound_ram[{held_bank, read_step[4:1]}];
-  assign coef_antenna = coef_step[4:1];
+  assign coef_antenna = step[4:1];
 
   always_ff @(posedge clk) begin
     if (held_zero) bound_half <= '0;
@@ -192,7 +194,6 @@ module mac_scale (
       IDLE: if (start_seen) begin
         step          <= '0;
         read_step     <= '0;
-        coef_step     <= '0;
         first_product <= 1'b1;
       end
 
@@ -200,7 +201,6 @@ module mac_scale (
         // B_a takes a cycle through the calibration and one on entry, S_a one through the
         // operand register, so the coefficient is fetched a step before the bound
         if (step != 6'd0) read_step <= read_step + 5'd1;
-        coef_step <= coef_step + 5'd1;
         mul_half  <= step[0];
         step      <= step + 6'd1;
         if (prod_valid) begin

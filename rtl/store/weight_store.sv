@@ -802,7 +802,7 @@ module weight_store (
   // The 16 bounds are sent to the scale one a cycle after the freeze strobe, from output
   // registers. The strobe is registered on entry and reads antenna 0 in the cycle after it.
   // A freeze during a copy starts it again at antenna 0.
-  logic       freeze_seen, copying, copied, sent, copy_active;
+  logic       freeze_seen, copying, copied, sent, written, copy_active;
   logic [3:0] copy_index, copy_antenna;
 
   assign copy_active  = freeze_seen || copying;
@@ -814,12 +814,14 @@ module weight_store (
       copying         <= 1'b0;
       copied          <= 1'b0;
       sent            <= 1'b0;
+      written         <= 1'b0;
       copy_index      <= '0;
       pre_bound_write <= 1'b0;
     end else begin
       freeze_seen     <= pre_freeze;
       pre_bound_write <= copy_active;
       sent            <= copied && !freeze_seen;
+      written         <= sent && !freeze_seen;
       if (copy_active) begin
         copy_index <= copy_antenna + 4'd1;
         copying    <= copy_antenna != 4'd15;
@@ -837,14 +839,8 @@ module weight_store (
   end
 
   // The scale registers each word on entry and writes its RAM a cycle later, so the valid
-  // trails the last word by two cycles and rises in the 19th cycle after pre_freeze.
-  logic written;
-
-  always_ff @(posedge core_clk or posedge core_rst) begin
-    if (core_rst) written <= 1'b0;
-    else written <= sent && !freeze_seen;
-  end
-
+  // trails the last word by two cycles (sent, written) and rises in the 19th cycle after
+  // pre_freeze.
   assign pre_next_set_valid = written && !freeze_seen && frozen_valid;
 
 endmodule
