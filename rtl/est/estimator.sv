@@ -240,8 +240,8 @@ module estimator (
 
     assign first_word[k] = products[p_word];
 
-    // A write in a flush cycle lands behind the cleared pointers and is never read, so
-    // the flush is left out of the write enable.
+    // A write in a flush cycle or the cycle before lands behind the cleared pointers and
+    // is never read, so the flush is left out of the write enable.
     always_ff @(posedge core_clk) begin
       if (s_valid) queue[wr_ptr[k]] <= {s_i[k], s_q[k]};
     end
@@ -266,15 +266,25 @@ module estimator (
     end
   end
 
-  assign flush      = dropping || starting;
+  // The queues are cleared a cycle after a drop or start is decoded. The decode sits with
+  // the input registers and the queues with the channel store's write port, and the route
+  // between them then takes a cycle of its own. No word of the dropped or started pilot is
+  // pushed in the cycle after the decode, because s_valid is cleared by the drop and a
+  // new pilot's first push comes three cycles after its start.
+  always_ff @(posedge core_clk or posedge core_rst) begin
+    if (core_rst) flush <= 1'b0;
+    else flush <= dropping || starting;
+  end
+
   assign drain_pair = drain_addr[13:1];
   assign lane1      = (lane0 == 2'd2) ? 2'd0 : lane0 + 2'd1;
 
   // Both words of the pair land in EBR 9 of the channel store every sixteenth pair of the
   // last four blocks, so the pair is split over two cycles.
   assign pair_clash = drain_pair[12:9] == 4'd9 && drain_pair[3:0] == 4'hF;
-  // A pop in the cycle of a flush still writes an old word to the old bank, which is
-  // harmless because a new pilot writes every address again.
+  // A pop in the cycle of a drop or start, or in the flush cycle after it, still writes an
+  // old word to the old bank (wr_bank follows bank, which takes the new bank at the end of
+  // the flush cycle), which is harmless because a new pilot writes every address again.
   assign pop0 = ready[lane0];
   assign pop1 = pop0 && !drain_addr[0] && !pair_clash && ready[lane1];
 
@@ -370,8 +380,11 @@ module estimator (
       est_start  <= starting;
       est_done   <= done;
       est_drop   <= dropping;
-      if (done) est_pilots <= est_pilots + 16'd1;
-      if (dropping) est_drops <= est_drops + 16'd1;
+      // The counters take the registered pulses, a cycle after the decode, so that the
+      // decode's route to the register block's side of the die ends at est_done and
+      // est_drop, not at sixteen count enables each.
+      if (est_done) est_pilots <= est_pilots + 16'd1;
+      if (est_drop) est_drops <= est_drops + 16'd1;
     end
   end
 

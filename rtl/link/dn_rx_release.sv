@@ -143,6 +143,7 @@ module dn_rx_release #(
   end
 
   logic head_ours, head_late, head_now;
+  logic late_event, missing_event, unmatched_event;
 
   assign head_ours = head_valid && window_ours;
   assign head_late = head_ours && !flushing && head_vector < next_vector;
@@ -188,7 +189,9 @@ module dn_rx_release #(
       credit    <= tick ? credit + 5'(RATE) - 5'(PERIOD) : credit + 5'(RATE);
 
       if (head_ours) flushing <= 1'b0;
-      if (head_late && late_vectors != 16'hFFFF) late_vectors <= late_vectors + 16'd1;
+      if (late_event && late_vectors != 16'hFFFF) late_vectors <= late_vectors + 16'd1;
+      if (missing_event && missing_vectors != 16'hFFFF) missing_vectors <= missing_vectors + 16'd1;
+      if (unmatched_event && unmatched_slots != 16'hFFFF) unmatched_slots <= unmatched_slots + 16'd1;
 
       if (pre_slot_start_copy) begin
         active      <= downlink_q;
@@ -198,15 +201,27 @@ module dn_rx_release #(
         claimed     <= match0 || match1;
         claimed_window <= match1 && !match0;
         flushing    <= 1'b1;
-        if (downlink_q && !(match0 || match1)
-            && unmatched_slots != 16'hFFFF)
-          unmatched_slots <= unmatched_slots + 16'd1;
       end else if (advance) begin
         qam_valid   <= 1'b1;
         next_vector <= next_vector + 14'd1;
         if (next_vector == 14'(VECTORS - 1)) active <= 1'b0;
-        if (!head_now && missing_vectors != 16'hFFFF) missing_vectors <= missing_vectors + 16'd1;
       end
+    end
+  end
+
+  // EVENT COUNTS
+  // The counters count registered event pulses, a cycle after the events, so that the
+  // release's decode (the credit compare, the head compares) ends at three flip-flops
+  // here and not at the count enables, which sit beside the register block.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      late_event      <= 1'b0;
+      missing_event   <= 1'b0;
+      unmatched_event <= 1'b0;
+    end else begin
+      late_event      <= head_late;
+      missing_event   <= !pre_slot_start_copy && advance && !head_now;
+      unmatched_event <= pre_slot_start_copy && downlink_q && !(match0 || match1);
     end
   end
 

@@ -309,9 +309,15 @@ module tx_link #(
   // Sixteen words in distributed RAM, read into two head registers. The FIFO
   // is read only while the queue has room for every word in flight, and the
   // read enable comes from flip-flops because the FIFO's own empty logic
-  // follows it in the same cycle.
-  logic [QUEUED-1:0] queue [16];
-  logic [3:0]      queue_write_at, queue_read_at;
+  // follows it in the same cycle. The queue is four RAMs of 22 bits side by side, each
+  // read through its own copy of the read pointer: with one pointer for all 22 RAM slices
+  // the placer left up to 12 ns of route between the pointer and the slices beside the
+  // head registers (path estimates of the card).
+  localparam int QUEUE_PARTS = 4;
+  localparam int PART_BITS   = QUEUED / QUEUE_PARTS;
+  logic [QUEUED-1:0] queue_in, queue_word;          // the word written, the word at the read pointer
+  logic [3:0]      queue_write_at;
+  (* keep *) logic [4*QUEUE_PARTS-1:0] queue_read_at_copy;
   logic            queue_read, queue_empty;
 
   logic [QUEUED-1:0] head, second;
@@ -345,8 +351,16 @@ module tx_link #(
     end
   end
 
-  always_ff @(posedge lane_clk) begin
-    if (queue_write) queue[queue_write_at] <= {p3_straddle, p3_word};
+  assign queue_in = {p3_straddle, p3_word};
+
+  for (genvar q = 0; q < QUEUE_PARTS; q++) begin : g_queue
+    logic [PART_BITS-1:0] part [16];
+
+    always_ff @(posedge lane_clk) begin
+      if (queue_write) part[queue_write_at] <= queue_in[PART_BITS*q +: PART_BITS];
+    end
+
+    assign queue_word[PART_BITS*q +: PART_BITS] = part[queue_read_at_copy[4*q +: 4]];
   end
 
   assign queue_read  = !queue_empty && (pop || !head_valid || !second_valid);
@@ -354,12 +368,14 @@ module tx_link #(
   always_ff @(posedge lane_clk or posedge lane_rst) begin
     if (lane_rst) begin
       queue_write_at <= '0;
-      queue_read_at  <= '0;
+      queue_read_at_copy <= '0;
       head_valid     <= 1'b0;
       second_valid   <= 1'b0;
     end else begin
       if (queue_write) queue_write_at <= queue_write_at + 4'd1;
-      if (queue_read) queue_read_at <= queue_read_at + 4'd1;
+      if (queue_read)
+        for (int q = 0; q < QUEUE_PARTS; q++)
+          queue_read_at_copy[4*q +: 4] <= queue_read_at_copy[4*q +: 4] + 4'd1;
 
       if (pop) begin
         head_valid   <= second_valid || !queue_empty;
@@ -374,12 +390,12 @@ module tx_link #(
 
   always_ff @(posedge lane_clk) begin
     if (pop) begin
-      head <= second_valid ? second : queue[queue_read_at];
-      if (second_valid) second <= queue[queue_read_at];
+      head <= second_valid ? second : queue_word;
+      if (second_valid) second <= queue_word;
     end else if (!head_valid) begin
-      head <= queue[queue_read_at];
+      head <= queue_word;
     end else if (!second_valid) begin
-      second <= queue[queue_read_at];
+      second <= queue_word;
     end
   end
 

@@ -480,6 +480,24 @@ module weight_store (
 
   localparam logic [128*14-1:0] BLOCK_START = block_starts();
 
+  // The one-hot EBR of a block start is decoded from the block number by compares, not
+  // by a shift of the looked-up EBR. With the shift, Yosys (memory_dff) could not take the
+  // lookup's output registers into the table's read port and took the requester's block
+  // register instead, and memory_map then rebuilt the table in front of that register: the
+  // requester's next-state logic, the route across the die and the table fell in one
+  // core_clk cycle (seen in the synthesized card, where copies of the block register had
+  // the detector's fetch logic in their D cone). A second table for the one-hot went to a
+  // block RAM. With the compares every use of the table is a plain register, and the
+  // requester's block register stays in front of the table.
+  function automatic logic [EBRS-1:0] block_onehot(input logic [6:0] block);
+    logic [EBRS-1:0] onehot;
+    for (int e = 0; e < EBRS; e++) begin
+      onehot[e] = 1'b0;
+      for (int k = 0; k < 6; k++) onehot[e] |= block == 7'(e + 19 * k);
+    end
+    return onehot;
+  endfunction
+
   for (genvar r = 0; r < 2; r++) begin : g_reader
     logic        req, valid_next, bank_next;
     logic [6:0]  block;
@@ -539,7 +557,7 @@ module weight_store (
       logic [13:0] start;
       start = BLOCK_START[14*block +: 14];
       {start_row, block_mod19} <= start;
-      start_onehot <= EBRS'(1) << start[4:0];
+      start_onehot <= block_onehot(block);
       bank_seen  <= bank_next;
     end
 

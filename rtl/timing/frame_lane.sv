@@ -73,6 +73,16 @@ module frame_lane #(
     endcase
   endfunction
 
+  // air_cycle lies within TOLERANCE of the compare cycle of a mark of this quarter: two
+  // compares against constants of the register's value, each one carry chain.
+  function automatic logic near_mark(input logic [15:0] cycle, input logic [1:0] quarter);
+    logic signed [18:0] at, low, high;
+    at   = 19'(cycle);
+    low  = 19'(mark_base(quarter)) + 19'(CHECK_OFFSET) - 19'(TOLERANCE);
+    high = 19'(mark_base(quarter)) + 19'(CHECK_OFFSET) + 19'(TOLERANCE);
+    return at >= low && at <= high;
+  endfunction
+
   function automatic logic [1:0] type_of(input logic [39:0] sched, input logic [4:0] slot);
     return sched[2*slot +: 2];
   endfunction
@@ -89,7 +99,7 @@ module frame_lane #(
   logic        toggle_prev, mark_seen, check_valid, check_slot_ok, check_synced;
   logic [2:0]  toggle_ready;
   logic [6:0]  captured_index, check_index;
-  logic [15:0] check_diff;
+  logic        check_near;
   logic        in_tolerance, do_load;
   logic [6:0]  load_index;
 
@@ -101,7 +111,7 @@ module frame_lane #(
       captured_index <= '0;
       check_valid    <= 1'b0;
       check_index    <= '0;
-      check_diff     <= '0;
+      check_near     <= 1'b0;
       check_slot_ok  <= 1'b0;
       check_synced   <= 1'b0;
     end else begin
@@ -115,12 +125,29 @@ module frame_lane #(
 
       check_valid   <= mark_seen;
       check_index   <= captured_index;
-      check_diff    <= air_cycle - mark_base(captured_index[1:0]) - 16'(CHECK_OFFSET);
+      check_near    <= near_mark(air_cycle, captured_index[1:0]);
       check_slot_ok <= air_slot == 5'(captured_index >> 2);
     end
   end
 
-  assign in_tolerance = $signed(check_diff) >= -TOLERANCE && $signed(check_diff) <= TOLERANCE;
+  assign in_tolerance = check_near;
+
+`ifndef SYNTHESIS
+  // The two compares stand for the modulo-65,536 distance air_cycle - mark - CHECK_OFFSET
+  // within +-TOLERANCE, which a subtraction and a signed compare after it formed until the
+  // compare's carry chains followed the subtraction's in one lane_clk cycle (10 levels).
+  // They agree while no distance wraps; this check compares them in every cycle.
+  logic [15:0] check_diff;
+
+  /* verilator lint_off SYNCASYNCNET */
+  always @(posedge lane_clk) begin
+    check_diff <= air_cycle - mark_base(captured_index[1:0]) - 16'(CHECK_OFFSET);
+    if (!lane_rst && check_valid
+        && check_near != ($signed(check_diff) >= -TOLERANCE && $signed(check_diff) <= TOLERANCE))
+      $fatal(1, "frame_lane: the mark tolerance compares disagree with the distance");
+  end
+  /* verilator lint_on SYNCASYNCNET */
+`endif
 
   always_ff @(posedge lane_clk or posedge lane_rst) begin
     if (lane_rst) begin
@@ -201,21 +228,34 @@ module frame_lane #(
   // TX LINK COUNTERS
   // The TX link runs l_tx ahead of air time and is re-phased at every air slot
   // start, so a new l_tx or a realignment takes effect there.
-  logic [15:0] l_tx_limited, expect_cycle_next;
+  logic [15:0] l_tx_clamped, l_tx_limited, expect_cycle_next, expect_cycle_before;
   logic [4:0]  expect_slot_next;
   logic        tx_wrap, tx_load, tx_jump;
+  logic        l_tx_zero;                   // l_tx_limited == 0
   logic        l_tx_block_start;            // l_tx_limited[3:0] == 0
 
-  assign expect_cycle_next = l_tx_limited == '0 ? SLOT_LAST : l_tx_limited - 16'd1;
-  assign expect_slot_next  = l_tx_limited == '0 ? air_slot : slot_inc(air_slot);
+  // l_tx is clamped in one register stage and its derived values are registered from the
+  // clamped value in the next, beside l_tx_limited, so that they agree with it in every
+  // cycle and no subtraction sits in front of the counters' compares. expect_cycle_before
+  // is expect_cycle_next - 1 modulo 65,536, which on_step compares with tx_cycle in place
+  // of tx_cycle + 1 with expect_cycle_next (two carry chains and a compare in one cycle).
+  assign expect_slot_next = l_tx_zero ? air_slot : slot_inc(air_slot);
 
   always_ff @(posedge lane_clk or posedge lane_rst) begin
     if (lane_rst) begin
-      l_tx_limited     <= '0;
-      l_tx_block_start <= 1'b1;
+      l_tx_clamped        <= '0;
+      l_tx_limited        <= '0;
+      l_tx_zero           <= 1'b1;
+      expect_cycle_next   <= SLOT_LAST;
+      expect_cycle_before <= SLOT_LAST - 16'd1;
+      l_tx_block_start    <= 1'b1;
     end else begin
-      l_tx_limited     <= l_tx > SLOT_LAST ? SLOT_LAST : l_tx;
-      l_tx_block_start <= (l_tx > SLOT_LAST ? SLOT_LAST[3:0] : l_tx[3:0]) == 4'd0;
+      l_tx_clamped        <= l_tx > SLOT_LAST ? SLOT_LAST : l_tx;
+      l_tx_limited        <= l_tx_clamped;
+      l_tx_zero           <= l_tx_clamped == '0;
+      expect_cycle_next   <= l_tx_clamped == '0 ? SLOT_LAST : l_tx_clamped - 16'd1;
+      expect_cycle_before <= l_tx_clamped == '0 ? SLOT_LAST - 16'd1 : l_tx_clamped - 16'd2;
+      l_tx_block_start    <= l_tx_clamped[3:0] == 4'd0;
     end
   end
 
@@ -235,7 +275,15 @@ module frame_lane #(
   assign tx_cycle_step = tx_cycle + 16'd1;
   assign on_jump = l_tx_limited == expect_cycle_next && slot_inc(air_slot) == expect_slot_next;
   assign on_wrap = expect_cycle_next == '0 && slot_inc(tx_slot) == expect_slot_next;
-  assign on_step = tx_cycle_step == expect_cycle_next && tx_slot == expect_slot_next;
+  assign on_step = tx_cycle == expect_cycle_before && tx_slot == expect_slot_next;
+
+`ifndef SYNTHESIS
+  /* verilator lint_off SYNCASYNCNET */
+  always @(posedge lane_clk)
+    if (!lane_rst && on_step != (tx_cycle_step == expect_cycle_next && tx_slot == expect_slot_next))
+      $fatal(1, "frame_lane: on_step disagrees with tx_cycle + 1 == expect_cycle_next");
+  /* verilator lint_on SYNCASYNCNET */
+`endif
 
   assign tx_load = frame_valid && !do_load && air_wrap;
   assign tx_jump = !tx_on_expect;
