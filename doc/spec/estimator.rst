@@ -84,7 +84,7 @@ Signal                 Width  Dir  Meaning
 
 The channel store takes two estimates a cycle, one at an even and one at an odd address, into two different block RAMs. The estimator therefore keeps a queue of 16 words for each of the three stream lanes and writes the estimates two a cycle in address order. Every sixteenth pair of blocks 96 to 99 has both words in one block RAM (see the channel store), and the estimator writes that pair over two cycles.
 
-``wr_pair`` and ``wr_data_even/odd`` are valid only with their ``wr_valid`` bit. They have no reset and may change in a cycle in which a dropped or restarted pilot clears the queues while ``wr_valid`` stays low. The channel store writes on ``wr_valid`` alone, without a term for ``core_rst``, so ``wr_valid`` must be low while core_clk is in reset, as it is here.
+``wr_pair`` and ``wr_data_even/odd`` are valid only with their ``wr_valid`` bit. They have no reset and may change in a cycle in which a dropped or restarted pilot clears the queues while ``wr_valid`` stays low. The queues are cleared in the cycle after the estimator decodes the drop or start, so that the decode, next to the input registers, and the queues, next to the channel store, have a cycle of route between them. A pop in the decode cycle still writes up to two old words, in the cycle of ``est_drop``, to the bank of the dropped pilot, whose contents a drop leaves undefined anyway; a new pilot's first push comes three cycles after its start and its first write after the first half block. ``est_pilots`` and ``est_drops`` count ``est_done`` and ``est_drop``, a cycle after them. The channel store writes on ``wr_valid`` alone, without a term for ``core_rst``, so ``wr_valid`` must be low while core_clk is in reset, as it is here.
 
 Timing
 ~~~~~~
