@@ -490,8 +490,8 @@ module mac_detector (
     .ld_addr1     (cache_addr1),
     .ld_data0     (cache_data0),
     .ld_data1     (cache_data1),
-    .read_buffer  (read_buffer),
-    .read_antenna (read_antenna),
+    .read_buffer  ({6{read_buffer}}),
+    .read_antenna ({6{read_antenna}}),
     .read_data0   (cache_q0),
     .read_data1   (cache_q1),
     .read_lane1   (cache_lane1)

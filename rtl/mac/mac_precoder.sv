@@ -358,7 +358,11 @@ module mac_precoder #(
   logic [6:0] need_block, next_block;
   logic [4:0] need_slot;
   logic       need_valid, need_hit0, need_hit1, next_hit, last_of_slot, hold, hold_more;
+  logic       need_hit1_next;              // also read by the cache's address copies
   logic [6:0] block_after;
+
+  assign need_hit1_next = tag_valid[1] && tag_block[1] == slot_place[head_slot_index][8:2]
+                       && tag_slot[1] == slot_slot[head_slot_index];
 
   always_ff @(posedge clk) begin
     logic [6:0] block_now, block_next;
@@ -371,7 +375,7 @@ module mac_precoder #(
     need_block   <= block_now;
     need_slot    <= slot_now;
     need_hit0    <= tag_valid[0] && tag_block[0] == block_now && tag_slot[0] == slot_now;
-    need_hit1    <= tag_valid[1] && tag_block[1] == block_now && tag_slot[1] == slot_now;
+    need_hit1    <= need_hit1_next;
     next_block   <= block_next;
     next_hit     <= (tag_valid[0] && tag_block[0] == block_next && tag_slot[0] == tag_slot[newest])
                  || (tag_valid[1] && tag_block[1] == block_next && tag_slot[1] == tag_slot[newest]);
@@ -481,11 +485,15 @@ module mac_precoder #(
   end
 
   // WEIGHT CACHE
+  // The read address reaches 144 RAM slices and 192 lane flags, so each user reads through
+  // a registered copy of its own. The copies take the next values of the processor's fetch
+  // registers, and the read keeps its cycle.
   logic [143:0] cache_q0, cache_q1;
   logic [5:0]   cache_lane1;
   logic [3:0]   antenna, fetch_antenna;
   logic         group_buffer;
-  (* keep *) logic fetch_buffer;          // one LUT, so its sources do not fan out to every cache RAM
+  (* keep *) logic [5:0]  read_buffer_copy;
+  (* keep *) logic [23:0] read_antenna_copy;   // user u in bits 4u+3:4u
 
   mac_weight_cache #(.WIDTH(24)) u_cache (
     .clk          (clk),
@@ -496,8 +504,8 @@ module mac_precoder #(
     .ld_addr1     (mant_addr1),
     .ld_data0     (mant_data0),
     .ld_data1     (mant_data1),
-    .read_buffer  (fetch_buffer),
-    .read_antenna (fetch_antenna),
+    .read_buffer  (read_buffer_copy),
+    .read_antenna (read_antenna_copy),
     .read_data0   (cache_q0),
     .read_data1   (cache_q1),
     .read_lane1   (cache_lane1)
@@ -562,15 +570,56 @@ module mac_precoder #(
   logic        issue_valid, issue_first;
   logic [3:0]  issue_antenna;
 
+  // the next group starts in the cycle of the last antenna, so groups follow without a gap
+  logic        group_start;
+  assign group_start = (!running || antenna == 4'd15) && can_start;
+
   // The cache is read a cycle ahead of the antenna count, from fetch_antenna, so its words are
   // registered once more before the multipliers. In a cycle where a group may start, the read
   // takes antenna 0 of the head group's buffer, and it is used only if the group starts.
+  logic       fetch_first_next, group_buffer_next, read_buffer_next;
+  logic [3:0] fetch_antenna_next;
+
+  always_comb begin
+    fetch_antenna_next = '0;
+    fetch_first_next   = 1'b1;
+    group_buffer_next  = group_buffer;
+    if (!rst && group_start) begin
+      fetch_antenna_next = 4'd1;
+      fetch_first_next   = 1'b0;
+      group_buffer_next  = hit_buffer;
+    end else if (!rst && running && antenna != 4'd15) begin
+      fetch_antenna_next = fetch_antenna + 4'd1;
+      fetch_first_next   = antenna == 4'd14;
+    end
+  end
+
+  assign read_buffer_next = fetch_first_next ? need_hit1_next : group_buffer_next;
+
+  always_ff @(posedge clk) begin
+    fetch_antenna     <= fetch_antenna_next;
+    fetch_first       <= fetch_first_next;
+    group_buffer      <= group_buffer_next;
+    read_buffer_copy  <= {6{read_buffer_next}};
+    read_antenna_copy <= {6{fetch_antenna_next}};
+  end
+
+`ifndef SYNTHESIS
+  // Every user's copy must hold the address that the fetch registers give in the same cycle.
+  always @(posedge clk) begin
+    for (int u = 0; u < 6; u++) begin
+      if (!rst && read_buffer_copy[u] != (fetch_first ? hit_buffer : group_buffer))
+        $fatal(1, "mac_precoder: read_buffer_copy[%0d] differs from the fetch buffer", u);
+      if (!rst && read_antenna_copy[4*u +: 4] != fetch_antenna)
+        $fatal(1, "mac_precoder: read_antenna_copy[%0d] differs from fetch_antenna", u);
+    end
+  end
+`endif
+
   always_ff @(posedge clk) begin
     if (rst) begin
       running         <= 1'b0;
       antenna         <= '0;
-      fetch_antenna   <= '0;
-      fetch_first     <= 1'b1;
       word_zero       <= 1'b1;
       head_slot_index <= 1'b0;
       issue_valid     <= 1'b0;
@@ -578,29 +627,18 @@ module mac_precoder #(
     end else begin
       issue_valid   <= 1'b0;
       release_slot  <= 1'b0;
-      fetch_antenna <= '0;
-      fetch_first   <= 1'b1;
       word_zero     <= fetch_first ? set_zero : word_zero;
       if (running) begin
         issue_valid   <= 1'b1;
         issue_first   <= antenna == 4'd0;
         issue_antenna <= antenna;
         antenna       <= antenna + 4'd1;
-        if (antenna == 4'd15) begin
-          running <= 1'b0;
-        end else begin
-          fetch_antenna <= fetch_antenna + 4'd1;
-          fetch_first   <= antenna == 4'd14;
-        end
+        if (antenna == 4'd15) running <= 1'b0;
       end
-      // the next group starts in the cycle of the last antenna, so groups follow without a gap
-      if ((!running || antenna == 4'd15) && can_start) begin
+      if (group_start) begin
         running         <= 1'b1;
         antenna         <= 4'd0;
-        fetch_antenna   <= 4'd1;
-        fetch_first     <= 1'b0;
         run_buffer      <= hit_buffer;
-        group_buffer    <= hit_buffer;
         run_place       <= slot_place[head_slot_index];
         run_slot        <= slot_slot[head_slot_index];
         run_present     <= slot_present[head_slot_index];
@@ -610,8 +648,6 @@ module mac_precoder #(
       end
     end
   end
-
-  assign fetch_buffer = fetch_first ? hit_buffer : group_buffer;
 
   // The x values are copied a cycle after the start, when release_slot frees the group slot.
   // The slot's first new vector is written two cycles later, so the copy is still whole.

@@ -14,8 +14,10 @@ module mac_weight_cache #(
   input  logic [WIDTH-1:0]     ld_data1,
 
   // READ
-  input  logic                 read_buffer,
-  input  logic [3:0]           read_antenna,
+  // User u reads at {read_buffer[u], read_antenna[4u+3:4u]}, so a reader can give each user
+  // its own copy of the address.
+  input  logic [5:0]           read_buffer,
+  input  logic [23:0]          read_antenna,
   // One cycle after the address, user u's word is read_lane1[u] ? read_data1 : read_data0,
   // in bits WIDTH*u +: WIDTH. The reader makes that choice, so the RAM read ends at a register.
   output logic [6*WIDTH-1:0]   read_data0,
@@ -23,13 +25,15 @@ module mac_weight_cache #(
   output logic [5:0]           read_lane1
 );
 
-  // The two load words may hit the same user in one cycle, so each word lane writes its own
-  // copy and a flag per entry remembers which copy holds the newest word.
-  logic [15:0] from_lane1 [2][6];
-
   for (genvar u = 0; u < 6; u++) begin : g_user
     logic [WIDTH-1:0] lane0 [32];
     logic [WIDTH-1:0] lane1 [32];
+
+    // The two load words may hit the same user in one cycle, so each word lane writes its own
+    // copy and a flag per entry remembers which copy holds the newest word. The flags are one
+    // vector and not an array: Yosys would take an array as a memory, pull the users' address
+    // registers into its read ports and merge the six reads into one.
+    logic [31:0] from_lane1;              // entry {buffer, antenna}
 
     wire write0 = ld_valid[0] && ld_addr0[6:4] == 3'(u);
     wire write1 = ld_valid[1] && ld_addr1[6:4] == 3'(u);
@@ -41,18 +45,17 @@ module mac_weight_cache #(
 
     always_ff @(posedge clk) begin
       if (rst) begin
-        from_lane1[0][u] <= '0;
-        from_lane1[1][u] <= '0;
+        from_lane1 <= '0;
       end else begin
-        if (write0) from_lane1[load_buffer][u][ld_addr0[3:0]] <= 1'b0;
-        if (write1) from_lane1[load_buffer][u][ld_addr1[3:0]] <= 1'b1;
+        if (write0) from_lane1[{load_buffer, ld_addr0[3:0]}] <= 1'b0;
+        if (write1) from_lane1[{load_buffer, ld_addr1[3:0]}] <= 1'b1;
       end
     end
 
     always_ff @(posedge clk) begin
-      read_data0[WIDTH*u +: WIDTH] <= lane0[{read_buffer, read_antenna}];
-      read_data1[WIDTH*u +: WIDTH] <= lane1[{read_buffer, read_antenna}];
-      read_lane1[u]                <= from_lane1[read_buffer][u][read_antenna];
+      read_data0[WIDTH*u +: WIDTH] <= lane0[{read_buffer[u], read_antenna[4*u +: 4]}];
+      read_data1[WIDTH*u +: WIDTH] <= lane1[{read_buffer[u], read_antenna[4*u +: 4]}];
+      read_lane1[u]                <= from_lane1[{read_buffer[u], read_antenna[4*u +: 4]}];
     end
   end
 
