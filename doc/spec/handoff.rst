@@ -191,7 +191,7 @@ Weight store
 
 Each bank is 19 EBRs of 512 x 36, written on qr_clk and read on core_clk. Word A lives in EBR A mod 19, row A div 19 (rows 0 to 505). The write side computes A div 19 as (A x 55189) div 2^20, exact for every address below 9,600. Because 96 = 5 x 19 + 1, block b starts in EBR b mod 19, row 5b + b div 19, and its 96 words run through every EBR.
 
-Both readers load from the weight store at once, from one bank or from two. We share the read ports in time: the detector reads in even core_clk cycles and the precoder in odd ones. A read takes up to four consecutive words of a block, stops at EBR 18 so that it never wraps, and stops at the end of the block. EBR x drives lane x mod 4, and four consecutive EBRs without a wrap always fall in four different lanes, so each lane is the OR of ten zeroed EBR outputs (eight for lane 3) and needs no select. For timing the OR is registered after its first LUT level, in groups of up to four EBRs. The reader gets lanes 0 and 1 three cycles after its read and lanes 2 and 3 four cycles after it, with each word's ``user * 16 + antenna`` on ``r_ld_addr``. Each reader plans its next read in the cycle between its own read cycles, so the EBR enables and rows come from registers. The plan of each EBR's enable reads a one-hot copy of the read's first EBR and a thermometer copy of the words left, kept beside the binary fields, so each enable is two LUT levels behind registers; the block's start row and EBR are looked up from its number before the reader's entry register. A simulation check in the store compares every planned enable with the binary fields in every cycle in which the reader is busy, in every bench that includes the store. The reads of block 0 (rows, EBRs) are:
+Both readers load from the weight store at once, from one bank or from two. We share the read ports in time: the detector reads in even core_clk cycles and the precoder in odd ones. A read takes up to four consecutive words of a block, stops at EBR 18 so that it never wraps, and stops at the end of the block. EBR x drives lane x mod 4, and four consecutive EBRs without a wrap always fall in four different lanes, so each lane is the OR of ten zeroed EBR outputs (eight for lane 3) and needs no select. For timing the OR is registered after its first LUT level, in groups of up to four EBRs. The reader gets lanes 0 and 1 three cycles after its read and lanes 2 and 3 four cycles after it, with each word's ``user * 16 + antenna`` on ``r_ld_addr``. Each reader plans its next read in the cycle between its own read cycles, so the EBR enables and rows come from registers. The plan of each EBR's enable reads a one-hot copy of the read's first EBR and a thermometer copy of the words left, kept beside the binary fields, so each enable is two LUT levels behind registers; the block's start row and EBR are looked up from its number before the reader's entry register. The read's word count and its last and wrap flags come from the same copies, with the thermometer carrying a fifth bit (five or more words left), so they have no compare or carry chain behind the block start registers. A simulation check in the store compares every planned enable with the binary fields in every cycle in which the reader is busy, and a second one compares the thermometer, the word count and both flags with the binary fields in every cycle, in every bench that includes the store. The reads of block 0 (rows, EBRs) are:
 
 ==========  ======  ======  ======  ======  ======  ======  ======  =====
 Read        1       2       3       4       5       6       7       ...

@@ -581,10 +581,10 @@ module weight_store (
     // inside a plan, so the copies are exact; a simulation check below compares them.
     // EBR e is read when it lies step = e - ebr (0 to 3) after the first and step < remain.
     logic [EBRS-1:0] ebr_onehot, ebr_onehot_stored;
-    logic [3:0]      remain_ge, remain_ge_stored;
+    logic [4:0]      remain_ge, remain_ge_stored;
 
     assign ebr_onehot = start_seen ? start_onehot : ebr_onehot_stored;
-    assign remain_ge  = start_seen ? 4'b1111 : remain_ge_stored;
+    assign remain_ge  = start_seen ? 5'b11111 : remain_ge_stored;
 
     logic [EBRS-1:0] plan_hit;
 
@@ -596,16 +596,25 @@ module weight_store (
       end
     end
 
-    logic [2:0] limit, take, plan_take;
+    // READ LENGTH
+    // A read takes at most four words, up to EBR 18, and not past the block: the limit is
+    // 19 - ebr from EBR 15 on and 4 below it. Limit and take are thermometers read off the
+    // one-hot EBR and the words left, so no compare or carry chain of the binary fields
+    // lies between the block start registers and the plan.
+    logic [3:0] limit_ge, take_ge;        // bit k: at least k + 1
+    logic       ebr_high;                 // ebr >= 15
+    logic [2:0] take, plan_take;
+    logic       last, wrap;
     logic       my_slot, plan_last, plan_wrap;
     logic [1:0] plan_first;
     logic [6:0] plan_pos;
 
-    // at most four words, up to EBR 18, and not past the block
-    always_comb begin
-      limit = (ebr >= 5'd15) ? 3'(5'd19 - ebr) : 3'd4;
-      take  = (remain < 7'(limit)) ? remain[2:0] : limit;
-    end
+    assign ebr_high = |ebr_onehot[18:15];
+    assign limit_ge = {!(|ebr_onehot[18:16]), !(|ebr_onehot[18:17]), !ebr_onehot[18], 1'b1};
+    assign take_ge  = limit_ge & remain_ge[3:0];
+    assign take     = take_ge[3] ? 3'd4 : {1'b0, take_ge[1], take_ge[0] ^ take_ge[1] ^ take_ge[2]};
+    assign last     = (remain_ge[4:1] & ~{1'b0, limit_ge[3:1]}) == '0;
+    assign wrap     = ebr_high && (limit_ge & ~remain_ge[3:0]) == '0;
 
     always_ff @(posedge core_clk or posedge core_rst) begin
       if (core_rst) begin
@@ -623,8 +632,8 @@ module weight_store (
           plan_en[r][EBRS + e] <= busy && plan_hit[e] && bank;
         end
         plan_take     <= take;
-        plan_last     <= remain <= 7'(limit);
-        plan_wrap     <= remain >= 7'(limit) && ebr >= 5'd15;
+        plan_last     <= last;
+        plan_wrap     <= wrap;
         plan_first    <= ebr[1:0];
         plan_pos      <= pos;
       end
@@ -678,7 +687,7 @@ module weight_store (
           remain_after  = remain_stored - 7'(plan_take);
           pos_stored    <= pos_stored + 7'(plan_take);
           remain_stored <= remain_after;
-          for (int k = 0; k < 4; k++) remain_ge_stored[k] <= remain_after >= 7'(k + 1);
+          for (int k = 0; k < 5; k++) remain_ge_stored[k] <= remain_after >= 7'(k + 1);
           if (plan_last) busy_stored <= 1'b0;
           if (plan_wrap) begin
             ebr_stored <= '0;
@@ -704,6 +713,28 @@ module weight_store (
             $error("weight_store: reader %0d plans EBR %0d from its one-hot copy as %0d, from ebr %0d and remain %0d as %0d",
                    r, e, plan_hit[e], ebr, remain, binary_hit);
         end
+      end
+    end
+
+    // The thermometers and the read length taken from them must match the binary fields
+    // in every cycle, also while the reader is idle.
+    always @(posedge core_clk) begin
+      if (!core_rst) begin
+        logic [2:0] binary_limit, binary_take;
+        logic       binary_last, binary_wrap;
+        binary_limit = (ebr >= 5'd15) ? 3'(5'd19 - ebr) : 3'd4;
+        binary_take  = (remain < 7'(binary_limit)) ? remain[2:0] : binary_limit;
+        binary_last  = remain <= 7'(binary_limit);
+        binary_wrap  = remain >= 7'(binary_limit) && ebr >= 5'd15;
+        for (int k = 0; k < 5; k++)
+          if (remain_ge[k] != (remain >= 7'(k + 1)))
+            $fatal(1, "weight_store: reader %0d has remain_ge[%0d] %0d with remain %0d", r, k, remain_ge[k], remain);
+        for (int k = 0; k < 4; k++)
+          if (limit_ge[k] != (binary_limit >= 3'(k + 1)))
+            $fatal(1, "weight_store: reader %0d has limit_ge[%0d] %0d with ebr %0d", r, k, limit_ge[k], ebr);
+        if (ebr_high != (ebr >= 5'd15) || take != binary_take || last != binary_last || wrap != binary_wrap)
+          $fatal(1, "weight_store: reader %0d plans take %0d, last %0d, wrap %0d from its copies and %0d, %0d, %0d from ebr %0d and remain %0d",
+                 r, take, last, wrap, binary_take, binary_last, binary_wrap, ebr, remain);
       end
     end
 `endif
