@@ -715,10 +715,21 @@ module mac_calibration (
   // DIVISION
   // b = sign(N) min(2047, floor((1024 |N| + 3 D) / (6 D))) for I and Q, twelve quotient
   // bits; the top one marks an overflow
+  //
+  // The remainder shifts left past a fixed divisor of 6 D / 2. Step k (div_step) subtracts
+  // 6 D << k, whose k + 1 low bits are zero, and leaves the remainder below 6 D << k, so
+  // the remainder's bits k + 1 and up stay below twice the divisor and 35 bits hold them.
+  // Only the dividend of step 11 can break that bound, and then the quotient is 4096 or
+  // more and every bit is one. A kept remainder that needs bit 34 is seen only then, and
+  // sets over_i or over_q, which give the ones once the shift has dropped that bit.
   logic        div_run;
   logic [3:0]  div_step;
-  logic [46:0] rem_i, rem_q;
-  logic [46:0] part;                       // divisor shifted to the current quotient bit
+  logic [34:0] rem_i, rem_q;               // remainder bits k + 35 to k + 1 in step k
+  logic [10:0] low_i, low_q;               // dividend bits below the remainder, bit k on top
+  logic [33:0] divisor;                    // 6 D / 2 (3 D is below 2^31)
+  logic [35:0] trial_i, trial_q;           // bit 35 is the borrow
+  logic [34:0] kept_i, kept_q;             // remainder bits k + 35 to k + 1 after step k
+  logic        over_i, over_q;             // set only if the quotient is 4096 or more
   logic [11:0] quo_i, quo_q;               // bit 11 set means the quotient is 2048 or more
   logic        neg_i, neg_q, zero_d;
   logic [10:0] div_addr;
@@ -728,7 +739,7 @@ module mac_calibration (
   logic        div_load_next, div_run_next;
   // The copies' nets are marked keep, because the LUT mapper renames the copies' outputs
   // and the synthesis check would then not find them.
-  (* keep *) logic [3:0] div_load_copy, div_run_copy;  // rem_i, rem_q, part, quotients and step
+  (* keep *) logic [3:0] div_load_copy, div_run_copy;  // rem_i, rem_q, divisor, quotients and step
 
   assign div_busy  = div_run || write_now;
   assign div_clear = rst || fault_copy[1] || capture_cut || (!capturing && !div_run && !write_now);
@@ -763,35 +774,47 @@ module mac_calibration (
     end
   end
 
+  // the borrow of one subtraction decides each bit, on the carry chain
+  assign trial_i = {1'b0, rem_i} - {2'b0, divisor};
+  assign trial_q = {1'b0, rem_q} - {2'b0, divisor};
+  assign kept_i  = trial_i[35] ? rem_i : trial_i[34:0];
+  assign kept_q  = trial_q[35] ? rem_q : trial_q[34:0];
+
   // A division runs only without a clear from its start to write_now, so its operands may
-  // also move in the cycle of a clear.
+  // also move in the cycle of a clear. The borrow selects the remainder's data rather than
+  // its enable, which the registered copies drive.
   always_ff @(posedge clk) begin
-    logic [46:0] num_i, num_q;
-    logic [34:0] den;
-    logic [47:0] diff_i, diff_q;
-    den    = hand_d3 << 1;
-    num_i  = (47'(hand_mag_i) << 10) + 47'(hand_d3);
-    num_q  = (47'(hand_mag_q) << 10) + 47'(hand_d3);
-    // the borrow of one subtraction decides each bit, on the carry chain
-    diff_i = {1'b0, rem_i} - {1'b0, part};
-    diff_q = {1'b0, rem_q} - {1'b0, part};
+    // the dividend's bit 0 meets only the zero low bit of 6 D, so half of it is loaded
+    logic [45:0] half_i, half_q;
+    half_i = (46'(hand_mag_i) << 9) + 46'(hand_d3 >> 1);
+    half_q = (46'(hand_mag_q) << 9) + 46'(hand_d3 >> 1);
 
     if (div_load_copy[0]) begin
-      rem_i <= num_i;
+      rem_i <= half_i[45:11];
+      low_i <= half_i[10:0];
       neg_i <= hand_neg_i;
-    end else if (div_run_copy[0] && !diff_i[47]) begin
-      rem_i <= diff_i[46:0];
+    end else if (div_run_copy[0]) begin
+      rem_i <= {kept_i[33:0], low_i[10]};
+      low_i <= low_i << 1;
     end
 
     if (div_load_copy[1]) begin
-      rem_q <= num_q;
+      rem_q <= half_q[45:11];
+      low_q <= half_q[10:0];
       neg_q <= hand_neg_q;
-    end else if (div_run_copy[1] && !diff_q[47]) begin
-      rem_q <= diff_q[46:0];
+    end else if (div_run_copy[1]) begin
+      rem_q <= {kept_q[33:0], low_q[10]};
+      low_q <= low_q << 1;
     end
 
-    if (div_load_copy[2]) part <= 47'(den) << 11;
-    else if (div_run_copy[2]) part <= part >> 1;
+    if (div_load_copy[2]) begin
+      divisor <= hand_d3[33:0];
+      over_i  <= 1'b0;
+      over_q  <= 1'b0;
+    end else if (div_run_copy[2]) begin
+      over_i <= over_i || kept_i[34];
+      over_q <= over_q || kept_q[34];
+    end
 
     if (div_load_copy[3]) begin
       zero_d   <= hand_d3 == '0;
@@ -800,11 +823,45 @@ module mac_calibration (
       quo_q    <= '0;
       div_step <= 4'd11;
     end else if (div_run_copy[3]) begin
-      quo_i    <= {quo_i[10:0], !diff_i[47]};
-      quo_q    <= {quo_q[10:0], !diff_q[47]};
+      quo_i    <= {quo_i[10:0], over_i || !trial_i[35]};
+      quo_q    <= {quo_q[10:0], over_q || !trial_q[35]};
       div_step <= div_step - 4'd1;
     end
   end
+
+`ifndef SYNTHESIS
+  // The 47-bit division with the divisor shifting right runs beside the narrowed one. The
+  // quotients must agree after every step, and so must the remainder until over_i or
+  // over_q is set.
+  logic [46:0] check_rem_i, check_rem_q, check_part;
+  logic [11:0] check_quo_i, check_quo_q;
+
+  always @(posedge clk) begin
+    logic [34:0] den;
+    logic [47:0] diff_i, diff_q;
+    den    = hand_d3 << 1;
+    diff_i = {1'b0, check_rem_i} - {1'b0, check_part};
+    diff_q = {1'b0, check_rem_q} - {1'b0, check_part};
+    if ((div_run_copy[0] || write_now) && (quo_i != check_quo_i || quo_q != check_quo_q))
+      $fatal(1, "mac_calibration: a quotient differs from the 47-bit division's");
+    if (div_load_copy[0]) begin
+      check_rem_i <= (47'(hand_mag_i) << 10) + 47'(hand_d3);
+      check_rem_q <= (47'(hand_mag_q) << 10) + 47'(hand_d3);
+      check_part  <= 47'(den) << 11;
+      check_quo_i <= '0;
+      check_quo_q <= '0;
+    end else if (div_run_copy[0]) begin
+      if ((!over_i && rem_i != check_rem_i[6'(div_step) + 6'd35 -: 35])
+          || (!over_q && rem_q != check_rem_q[6'(div_step) + 6'd35 -: 35]))
+        $fatal(1, "mac_calibration: the remainder differs from the 47-bit division's");
+      if (!diff_i[47]) check_rem_i <= diff_i[46:0];
+      if (!diff_q[47]) check_rem_q <= diff_q[46:0];
+      check_part  <= check_part >> 1;
+      check_quo_i <= {check_quo_i[10:0], !diff_i[47]};
+      check_quo_q <= {check_quo_q[10:0], !diff_q[47]};
+    end
+  end
+`endif
 
   // The result is written two cycles after the division ends, with its magnitude bound taken
   // from the unsigned quotients.
