@@ -22,7 +22,7 @@ Production image of a 16-antenna, six-user TDD massive MIMO baseband card on one
 | `make test` | lint, model tests, unit benches, top-level benches, whole-design synthesis and packing. This is what `.ci/run` calls, followed by the planted-fault run | about 10 minutes on 15 cores (runs/ci-7), 14 minutes beside 13 routings (runs/ci-8) |
 | `make model` | the Murphi models of the bank handoff and their planted faults (rumur from apt, C compiled with `-O2 -mcx16`) | about 10 minutes |
 | `make full` | full-size place and route on four seeds with ecppack, the long bench variants and the out-of-context runs | hours |
-| `make top-full` | the full-size run alone: synthesis, then placement (the static placer by default, `PLACER=heap` for HeAP with a timing weight of 100, `PLACER_ARGS` for other options) and its path estimate, the transmit FIFOs' block RAMs bound beside their pins before placement (`LOCK=0` to leave them free), timing-driven routing of the written placement with router1 (`ROUTE_TIMING=0` for routing without timing, `PLACED=` to route an earlier placement), clock, hold and crossing checks and ecppack on four seeds side by side (`TOP_SEEDS`) | three to five hours a seed: static placements that finished routed in 160 to 277 minutes, many seeds do not finish in six hours, and no HeAP placement finished routing (runs/full-7 to runs/full-9) |
+| `make top-full` | the full-size run alone: synthesis, then placement (the static placer by default, `PLACER=heap` for HeAP with a timing weight of 100, `PLACER_ARGS` for other options) and its path estimate, the transmit FIFOs' block RAMs bound beside their pins before placement (`LOCK=0` to leave them free), timing-driven routing of the written placement with router1 (`ROUTE_TIMING=0` for routing without timing, `PLACED=` to route an earlier placement), clock, hold and crossing checks and ecppack on four seeds side by side (`TOP_SEEDS`) | three to five hours a seed: static placements that finished routed in 156 to 277 minutes (233 minutes for runs/full-12 Z seed 2), many seeds do not finish in six hours, and no HeAP placement finished routing (runs/full-7 to runs/full-12) |
 | `nextpnr-ecp5 --85k --package CABGA554 --speed 7 --lpf constraints/mimo.lpf --json PLACED.json --no-pack --no-place --no-route -l DIR/log --run flow/path_estimate.py` | worst paths of each clock, endpoints over the clock by pair of RTL files and the spread of each unit, estimated on a placement before it is routed (doc/clocks.rst) | about a minute |
 | `make coverage`, `make gate-smoke` | line coverage of the whole-card bench, and the smoke bench on the synthesized netlist (both part of `make full`) | 4 and 14 minutes |
 
@@ -30,7 +30,7 @@ Production image of a 16-antenna, six-user TDD massive MIMO baseband card on one
 
 ## Status
 
-Figures below come from the runs named beside them. Each run record names the commit or RTL it ran on. The README was last brought up to date at commit 7235421, after runs/full-11. CI ran clean on a fresh clone of commit c0bfbd3 (runs/ci-12), whose RTL is the current RTL; the commits after it change only run records and documents. The only full-size routing of the last two rounds is of the RTL of commit c2d1fe9 (runs/full-10 P seed 1). runs/full-11 placed the RTL of f04f8e0, ff06116, 01b67d1 and 1876806 on 28 placements and the current RTL (9d539cd) on three, and no routing finished, so the current RTL's full-size figures are open.
+Figures below come from the runs named beside them. Each run record names the commit or RTL it ran on. The README was last brought up to date after runs/full-12 and runs/ci-13. CI ran clean on a fresh clone of commit 8fb4d7a (runs/ci-13), whose RTL is the current RTL. The full-size figures are those of runs/full-12 Z seed 2, the RTL of commit 92ec8f1, the first routing of the card that meets core_clk; it misses lane_clk, rx_sclk and dn_sclk by 0.6 to 1.9%. The RTL merged after it (commits 5ae44a5, de6cac3 and 039b453: the precoder's weight cache address copies, the weight store's read plan and the calibration's division) has not been routed at full size.
 
 | Target | Bar | Best figure | Run | State |
 |---|---|---|---|---|
@@ -44,15 +44,15 @@ Figures below come from the runs named beside them. Each run record names the co
 | Pin and bank plan frozen, I/O ring placed | every port on its pin and standard | routed on seeds 1-4, every clock met | runs/io-ring-1 | met |
 | QR engine out of context | 102 MHz | 99.69 MHz on the committed seed after its reset change (runs/units-ooc-2); 103.39, 95.99 and 98.81 MHz on seeds 1 to 3 before it (runs/qr-ooc-10) | runs/units-ooc-2 | missed by 2.3% on seed 1 |
 | QR engine size | plan 16,000 LUT4, 10 EBR, 40 MULT | 18,120 LUT4 positions, 47 DP16KD, 40 MULT18X18D | runs/units-ooc-2 | over the estimate |
-| core_clk units and QR engine out of context | 123 MHz (core_clk), 102 MHz (qr_clk) | seed 1: global scale 186.05 (streamed bounds), calibration 156.45 (freeze-cycle fix), precoder 133.89 and detector 141.04 MHz (registered load-done), all on the RTL as merged (runs/units-ooc-4); correction 134.35 and weight store 125.03/123.24 MHz (runs/units-ooc-3); estimator 158.25, channel store 131.80, handoff 179.50/261.99, capture 145.24 MHz on the RTL before commit 432f253 (runs/units-ooc-2); QR engine 99.69 MHz | runs/units-ooc-4, runs/units-ooc-3, runs/units-ooc-2 | met on seed 1 except the QR engine; the estimator, channel store, handoff and capture were not run again alone |
+| core_clk units and QR engine out of context | 123 MHz (core_clk), 102 MHz (qr_clk) | seed 1: weight store 142.23 (read plan from the one-hot fields, 127.29 before), precoder 135.74 (weight cache address copies), calibration 156.54 (narrow division) on the current RTL (runs/units-ooc-5); global scale 186.05 (streamed bounds), calibration 156.45 (freeze-cycle fix), precoder 133.89 and detector 141.04 MHz (registered load-done), all on the RTL as merged (runs/units-ooc-4); correction 134.35 and weight store 125.03/123.24 MHz (runs/units-ooc-3); estimator 158.25, channel store 131.80, handoff 179.50/261.99, capture 145.24 MHz on the RTL before commit 432f253 (runs/units-ooc-2); QR engine 99.69 MHz | runs/units-ooc-5, runs/units-ooc-4, runs/units-ooc-3, runs/units-ooc-2 | met on seed 1 except the QR engine; the estimator, channel store, handoff and capture were not run again alone |
 | Precoder LUT cost | about 9,000 LUT4, part onto multipliers above 10,000 | 9,998 LUT4 with 24 MULT18X18D | runs/units-ooc-2 | over |
 | Link units out of context (lane_clk, rx_sclk, dn_sclk) | 164 MHz | rx_link 172.65 MHz, dn_rx 180.77 MHz, tx_link 157.33 MHz on seed 1 (runs/units-ooc-2); up_tx 162.73, 151.68 and 158.50 MHz on seeds 1 to 3 on the current RTL (runs/units-ooc-3) | runs/units-ooc-3, runs/units-ooc-2 | rx_link and dn_rx met, tx_link and up_tx missed; tx_link not run again since commit 432f253 |
 | Host port out of context (sys_clk) | 167 MHz | on the current RTL 163.29, 167.95 and 167.48 MHz on seeds 1 to 3; the RTL before its reset copies (d38c8bd) 167.67, 167.06 and 167.11 MHz | runs/units-ooc-3 | met on seeds 2 and 3, missed on seed 1 |
-| Whole card at full size | every clock, hold, four seeds | runs/full-10 P seed 1 on the RTL of commit c2d1fe9: core_clk 76.53 against 92.16 and lane_clk 106.43 against 122.88 MHz missed; sys_clk 134.43, qr_clk 88.26, rx_sclk 135.19, dn_sclk 138.91, rgmii_rxc 127.28, ref_clk 207.68 MHz met; 0 hold violations; every crossing within bound. Best core_clk routing, runs/full-8 seed 7 on commit d5a4411: sys_clk 131.86, qr_clk 86.27, rx_sclk 135.41, dn_sclk 133.44, rgmii_rxc 227.27, ref_clk 151.52 MHz met; core_clk 83.35 against 92.16 and lane_clk 120.89 against 122.88 MHz missed; 0 hold violations; 89 crossings over bound. runs/full-9 K seed 4 on commit 432f253: core_clk 70.03, lane_clk 111.58 and sys_clk 121.85 MHz missed, qr_clk 95.26, rx_sclk 132.71, dn_sclk 156.64 MHz met, 0 hold violations, every crossing within bound; runs/full-9 M seed 1 on commit 2657356: core_clk 66.97, lane_clk 110.53, sys_clk 118.99 MHz missed, qr_clk 77.56 MHz met, 0 hold violations, every crossing within bound. Earlier: runs/full-7 F static seed 2 (1ced747) lane_clk 125.45 MHz met | runs/full-10, runs/full-9, runs/full-8, runs/full-7; runs/full-11 (placements only) | missed; no routing of the current RTL. runs/full-11: no routing finished; the best path estimates are U seed 7 (commit 01b67d1: core_clk 73.39, lane_clk 99.65, osc_clk 128.63, qr_clk 72.95 MHz) and V seed 4 (1876806: 73.04, 93.69, 94.22, 71.47 MHz), and U seed 7's routing stopped at 50,991 arcs left after 9,395 s |
+| Whole card at full size | every clock, hold, four seeds | runs/full-12 Z seed 2 on the RTL of commit 92ec8f1: core_clk 98.03 against 92.16, qr_clk 86.21, sys_clk 140.35, rgmii_rxc 191.46, ref_clk 211.73 MHz met; lane_clk 122.13 against 122.88, rx_sclk 120.60 and dn_sclk 120.89 against 122.88 MHz missed, on one or two endpoints each (the frame timing's expected TX position, receive lane 0's alignment, the user down link's window slot enable); 0 hold violations; every crossing within bound; the bitstream packs. No other seed of that netlist routed. Earlier: runs/full-10 P seed 1 (RTL of c2d1fe9) core_clk 76.53 and lane_clk 106.43 MHz missed, the other clocks met; runs/full-8 seed 7 (d5a4411) core_clk 83.35 and lane_clk 120.89 MHz missed; runs/full-7 F static seed 2 (1ced747) lane_clk 125.45 MHz met | runs/full-12, runs/full-10, runs/full-8, runs/full-7 | missed by 0.6 to 1.9% on three link clocks, on one seed; the current RTL not routed |
 | Line coverage of the top-level bench | 90% | 94.4% of 5,968 lines | doc/coverage.rst | met |
 | Smoke test on the synthesized netlist | passes | port trace identical to the RTL over 1 ms | doc/coverage.rst | met |
 | Four-state run after reset | no unknown control output | 12 passed, 0 failed; fails on a register without reset | `top-smoke`, `top-smoke-x` | met |
-| Clock crossings listed and bounded after routing | every crossing | runs/full-10 P seed 1 (RTL of c2d1fe9): all 1,889 within bound; runs/full-9 K seed 4 (432f253, one hard-mute copy a TX lane) and M seed 1 (2657356): all 2,355 and 1,879 within bound; runs/full-8 seed 7 (d5a4411): 89 over, the single hard mute into lane_clk clears, 8.32 to 8.60 ns against 8.14 ns | runs/full-10, runs/full-9, runs/full-8 | met on the routings of 432f253, 2657356 and c2d1fe9; the current RTL not routed |
+| Clock crossings listed and bounded after routing | every crossing | runs/full-12 Z seed 2 (RTL of 92ec8f1): all 1,933 within bound; runs/full-10 P seed 1 (RTL of c2d1fe9): all 1,889 within bound; runs/full-9 K seed 4 (432f253, one hard-mute copy a TX lane) and M seed 1 (2657356): all 2,355 and 1,879 within bound; runs/full-8 seed 7 (d5a4411): 89 over, the single hard mute into lane_clk clears, 8.32 to 8.60 ns against 8.14 ns | runs/full-12, runs/full-10, runs/full-9, runs/full-8 | met on the routings of 432f253, 2657356 and c2d1fe9; the current RTL not routed |
 | External interface timing budgets | every interface | written, every figure assumed | doc/io_timing.rst | written |
 
 
@@ -60,8 +60,8 @@ Figures below come from the runs named beside them. Each run record names the co
 
 Each item is also in the specification or run record that it names.
 
-- **The whole card misses core_clk and lane_clk at full size, and the current RTL has not been routed.** The best core_clk routing is still runs/full-8 seed 7 (commit d5a4411): core_clk 83.35 against 92.16 MHz and lane_clk 120.89 against 122.88 MHz, with every other clock met. The newest routing, runs/full-10 P seed 1 on the RTL of commit c2d1fe9, gave core_clk 76.53 and lane_clk 106.43 MHz with every other clock met; read again with the path estimate, its 18 core_clk endpoints over the period were all in the correction, which commits 11c3d65 and c78579c changed. runs/full-11 then worked from the path estimates of 28 placements. Register clears from single reset flip-flops (`lane_rst`, `rx_rst`) with 9 to 12 ns routes were the largest group of lane_clk and rx_sclk endpoints over the period, and the placer spread the user up link's FIFO block RAMs across the die. Per-unit and per-lane reset copies (commits ff06116, 01b67d1), the FIFO lock of `flow/place_lock.py` and the global scale's streamed bounds (1876806) took those out of the worst paths, and U seed 7 and V seed 4 gave the best core_clk estimates so far (73.39 and 73.04 MHz). No routing finished: U seed 7 stayed near 51,000 arcs left from 7,709 s to 9,395 s, router2 diverged on the same placement, and the others were stopped to leave it the machine. The worst core_clk paths left on those placements are the load requests of the precoder and detector into the weight store's readers (9 levels, 13.2 to 13.7 ns estimated), which the store's start-row lookup before its entry register puts in one cycle with the route; commit 9cff50c registers the load-done on entry, which W placed but did not route. On lane_clk the TX link keeps 241 to 365 endpoints over the period on the best placements (queue read and shadow registers). The spread between seeds of one netlist (44.56 to 73.04 MHz on core_clk for V) is still larger than any change. Routing takes 156 to 277 minutes where it finishes, and most seeds do not finish within six hours (runs/full-7 to runs/full-11); the routed Fmax was 1.02 to 1.57 times the placement's path estimate.
-- **The hard mute's crossing bound has been met on three routings.** With one `sys_clk` copy of the mute a TX lane (commit 432f253), all 840 payload clears were within the 8.14 ns bound on runs/full-9 K seed 4 and M seed 1 and on runs/full-10 P seed 1, where the single mute register of runs/full-8 had 89 over. The current RTL loads the lane copies through two relay copies (commit 714df83), which no routing has reached (runs/full-10, runs/full-11).
+- **The whole card misses three link clocks at full size by 0.6 to 1.9%, on one routed seed, and the current RTL has not been routed.** runs/full-12 Z seed 2 (RTL of commit 92ec8f1) is the first routing that meets core_clk (98.03 against 92.16 MHz) and every other fabric clock but three: lane_clk 122.13, rx_sclk 120.60 and dn_sclk 120.89 against 122.88 MHz, each on one or two endpoints (the frame timing's slot increment and compare into the TX counters' expected-position flag, 8 levels with 6.27 ns of routing; receive lane 0's alignment through the radio RX link's sync decision, 10 levels; the user down link's data block decode into the `window_slot` enable, 6.56 ns of routing). The change that made core_clk was found in the synthesized netlist: Yosys turned the weight store's start table into a ROM and, because the one-hot EBR was a shift of the lookup, merged the requester's block register into its read port and rebuilt the table in front of it, so the detector's next-state logic, the route across the die and the table fell in one cycle; a one-hot decoded by compares keeps the register in front of the table (commit 92ec8f1). The release rule needs every clock on the committed seed and one of three others; only one of the Z placements routed, the others were stopped for time. Routing still takes about four hours where it finishes (13,960 s for Z seed 2) and slows to about 120 arcs a minute near the end; most seeds do not finish in a session (runs/full-7 to runs/full-12). On lane_clk the per-lane copies of `lane_rst` stay clustered near their synchronizer, up to 10 ns from the TX output registers, and the TX link's queue RAM slices up to 9.6 ns of route from the pointer copies on the routed seed's placement. Removing the output registers' reset was tried and broke the TX link's check that `lane_d` is zero during `lane_rst`, so it was not kept. The placer's estimates move 20 to 50% between seeds of one netlist, more than most changes (runs/place-1, runs/full-11, runs/full-12).
+- **The hard mute's crossing bound has been met on four routings.** With one `sys_clk` copy of the mute a TX lane (commit 432f253), all 840 payload clears were within the 8.14 ns bound on runs/full-9 K seed 4 and M seed 1 and on runs/full-10 P seed 1, where the single mute register of runs/full-8 had 89 over. With the lane copies loaded through two relay copies (commit 714df83), all 840 were within it on runs/full-12 Z seed 2, the only routing of that RTL so far.
 - **Changes are judged on a few seeds and in batches.** The placer's estimates move 20 to 50% between seeds of one netlist (runs/place-1) and by up to 13% on core_clk and a factor of ten in endpoints over between the HeAP seeds of one netlist (runs/place-2). The netlists of runs/place-2 each carry many changes at once, so no single change's effect on the card is measured. After the last changes, single long routes of 0 to 1 logic level decide the worst paths of each seed (a domain reset or a FIFO block RAM placed far from its unit), and which ones differs from seed to seed.
 - **Synthesis relaxes every path to the card's deepest one.** The LUT mapper recovers area on all paths that are shorter than the card's critical path (11.5 levels in the QR engine), so units that are 5 to 8 levels deep alone reach 8 to 9 levels in the card. The deepest paths must come down together, or the mapper be given a delay target.
 - **The QR engine is over its estimates and misses its out-of-context target**: 18,120 LUT4 positions against 16,000 and 47 DP16KD against 10, which brings the card to 178 of 208 block RAMs. Alone it reaches 99.69 MHz on seed 1 against 102 MHz since its reset was taken off most data registers (103.39 MHz before; the change gave 92.62 and 97.93 MHz on seeds 2 and 3, against 95.99 and 98.81), with the worst path unchanged in the broadcast-scalar saturate and normalize logic (runs/units-ooc-2). It clears the card's 76.8 MHz by 30%.
@@ -83,3 +83,4 @@ Each item is also in the specification or run record that it names.
 - **Simulation models of the ECP5 I/O primitives are our own reading** of their behaviour (IDDRX2F bit order, ALIGNWD slip, DELAYF tap of 25 ps, assumed) and were not checked against silicon. The gate-level smoke test uses a multiplier model of our own, because Yosys has none.
 - **Nothing watches sys_clk itself**, so a stopped sys_clk leaves the hard mute at its last value.
 - **Independent benches** exist for every unit except the radio RX link, which is covered by the top-level receive-link bench.
+- **Gaps in the checks added with the last timing changes.** The frame timing's mark tolerance check compares the two forms in every cycle, but the frame timing bench never presents a mark at a distance of three cycles, so a tolerance bound one cycle too wide was not caught (a planted error at the other bound was). The bench of the calibration never reaches the division's overflow flags; their logic was compared with the old division on 877,813 operand pairs in a model outside the repository, not in a bench. The weight store's one-hot copies are exact for blocks 0 to 113 only, and its check would stop a simulation on any request for blocks 114 to 127, which neither requester makes (they ask for 0 to 99). The precoder's weight cache address copies take their inputs through 7 levels (7.29 ns in the unit alone), one more than before, which no full-size placement has shown yet (runs/units-ooc-5).
