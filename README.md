@@ -30,7 +30,7 @@ Production image of a 16-antenna, six-user TDD massive MIMO baseband card on one
 
 ## Status
 
-Figures below come from the runs named beside them. Each run record names the commit or RTL it ran on. The README was last brought up to date after runs/full-12 and runs/ci-13. CI ran clean on a fresh clone of commit 8fb4d7a (runs/ci-13), whose RTL is the current RTL. The full-size figures are those of runs/full-12 Z seed 2, the RTL of commit 92ec8f1, the first routing of the card that meets core_clk; it misses lane_clk, rx_sclk and dn_sclk by 0.6 to 1.9%. The RTL merged after it (commits 5ae44a5, de6cac3 and 039b453: the precoder's weight cache address copies, the weight store's read plan and the calibration's division) has not been routed at full size.
+Figures below come from the runs named beside them. Each run record names the commit or RTL it ran on. The README was last brought up to date after runs/full-12 and runs/ci-13. CI ran clean on a fresh clone of commit 8fb4d7a (runs/ci-13), whose RTL is the current RTL, and again on 9b993d9 (runs/ci-14). The full-size figures are those of runs/full-12 Z seed 2, the RTL of commit 92ec8f1, the first routing of the card that meets core_clk; it misses lane_clk, rx_sclk and dn_sclk by 0.6 to 1.9%. The RTL merged after it (commits 5ae44a5, de6cac3 and 039b453: the precoder's weight cache address copies, the weight store's read plan and the calibration's division) has not been routed at full size.
 
 | Target | Bar | Best figure | Run | State |
 |---|---|---|---|---|
