@@ -60,7 +60,7 @@ Figures below come from the runs named beside them. Each run record names the co
 
 Each item is also in the specification or run record that it names.
 
-- **The whole card misses three link clocks at full size by 0.6 to 1.9%, on one routed seed, and the current RTL has not been routed.** runs/full-12 Z seed 2 (RTL of commit 92ec8f1) is the first routing that meets core_clk (98.03 against 92.16 MHz) and every other fabric clock but three: lane_clk 122.13, rx_sclk 120.60 and dn_sclk 120.89 against 122.88 MHz, each on one or two endpoints (the frame timing's slot increment and compare into the TX counters' expected-position flag, 8 levels with 6.27 ns of routing; receive lane 0's alignment through the radio RX link's sync decision, 10 levels; the user down link's data block decode into the `window_slot` enable, 6.56 ns of routing). The change that made core_clk was found in the synthesized netlist: Yosys turned the weight store's start table into a ROM and, because the one-hot EBR was a shift of the lookup, merged the requester's block register into its read port and rebuilt the table in front of it, so the detector's next-state logic, the route across the die and the table fell in one cycle; a one-hot decoded by compares keeps the register in front of the table (commit 92ec8f1). The release rule needs every clock on the committed seed and one of three others; only one of the Z placements routed, the others were stopped for time. Routing still takes about four hours where it finishes (13,960 s for Z seed 2) and slows to about 120 arcs a minute near the end; most seeds do not finish in a session (runs/full-7 to runs/full-12). On lane_clk the per-lane copies of `lane_rst` stay clustered near their synchronizer, up to 10 ns from the TX output registers, and the TX link's queue RAM slices up to 9.6 ns of route from the pointer copies on the routed seed's placement. Removing the output registers' reset was tried and broke the TX link's check that `lane_d` is zero during `lane_rst`, so it was not kept. The placer's estimates move 20 to 50% between seeds of one netlist, more than most changes (runs/place-1, runs/full-11, runs/full-12).
+- **The whole card misses three link clocks at full size by 0.6 to 1.9%, on one routed seed, and the current RTL has not been routed.** runs/full-12 Z seed 2 (RTL of commit 92ec8f1) is the first routing that meets core_clk (98.03 against 92.16 MHz) and every other fabric clock but three: lane_clk 122.13, rx_sclk 120.60 and dn_sclk 120.89 against 122.88 MHz, each on one or two endpoints (the frame timing's slot increment and compare into the TX counters' expected-position flag, 8 levels with 6.27 ns of routing; receive lane 0's alignment through the radio RX link's sync decision, 10 levels; the user down link's data block decode into the `window_slot` enable, 6.56 ns of routing). The change that made core_clk was found in the synthesized netlist: Yosys turned the weight store's start table into a ROM and, because the one-hot EBR was a shift of the lookup, merged the requester's block register into its read port and rebuilt the table in front of it, so the detector's next-state logic, the route across the die and the table fell in one cycle; a one-hot decoded by compares keeps the register in front of the table (commit 92ec8f1). The release rule needs every clock on the committed seed and one of three others; only one of the Z placements routed, the others were stopped for time. Routing still takes about four hours where it finishes (13,960 s for Z seed 2) and slows to about 120 arcs a minute near the end; most seeds do not finish in a session (runs/full-7 to runs/full-12). On lane_clk the per-lane copies of `lane_rst` stay clustered near their synchronizer, up to 10 ns from the TX output registers, and the TX link's queue RAM slices up to 9.6 ns of route from the pointer copies on the routed seed's placement. Removing the output registers' reset was tried and broke the TX link's check that `lane_d` is zero during `lane_rst`, so it was not kept. The current RTL (netlist AB of runs/full-12) was placed on four seeds and not routed; its estimates (core_clk 66.67 to 74.81, lane_clk 77.67 to 85.70 MHz) are within the spread of Z's, with more `lane_rst` endpoints over the period in the TX link (193 to 560). The placer's estimates move 20 to 50% between seeds of one netlist, more than most changes (runs/place-1, runs/full-11, runs/full-12).
 - **The hard mute's crossing bound has been met on four routings.** With one `sys_clk` copy of the mute a TX lane (commit 432f253), all 840 payload clears were within the 8.14 ns bound on runs/full-9 K seed 4 and M seed 1 and on runs/full-10 P seed 1, where the single mute register of runs/full-8 had 89 over. With the lane copies loaded through two relay copies (commit 714df83), all 840 were within it on runs/full-12 Z seed 2, the only routing of that RTL so far.
 - **Changes are judged on a few seeds and in batches.** The placer's estimates move 20 to 50% between seeds of one netlist (runs/place-1) and by up to 13% on core_clk and a factor of ten in endpoints over between the HeAP seeds of one netlist (runs/place-2). The netlists of runs/place-2 each carry many changes at once, so no single change's effect on the card is measured. After the last changes, single long routes of 0 to 1 logic level decide the worst paths of each seed (a domain reset or a FIFO block RAM placed far from its unit), and which ones differs from seed to seed.
 - **Synthesis relaxes every path to the card's deepest one.** The LUT mapper recovers area on all paths that are shorter than the card's critical path (11.5 levels in the QR engine), so units that are 5 to 8 levels deep alone reach 8 to 9 levels in the card. The deepest paths must come down together, or the mapper be given a delay target.

@@ -46,7 +46,7 @@ Arcs left (of about 308,000) by routing time:
 | Z 4 | 161,649 | 125,980 | 100,632 | 82,179 | 68,601 |  | 62,527 at 10,251 s |
 | Z 5 | 166,505 | 149,393 |  |  |  |  | 149,361 at 4,246 s |
 
-AA 1 was still routing when this record was written.
+AA 1 was still routing when this record was written, with about 52,000 arcs left.
 
 ## Routed: Z seed 2
 
@@ -85,6 +85,19 @@ Each square is one tile, its red level the share of its logic sites in use; blue
 - **core_clk on Z.** What is left over the period is spread: the calibration's division (94 endpoints on Z seed 1, 12.5 ns, changed after this run in 039b453), the weight store's read plan (13.01 ns on Z seed 2, changed in de6cac3), the detector's multiplier outputs into its accumulators, the precoder's weight cache address (Z seed 1, changed in 5ae44a5), the capture banks' block RAM reads and the global scale's step into its peak clear.
 - **lane_clk.** The TX link's queue read no longer leads every list, but its RAM slices still sit up to 9.6 ns of route from the pointer copies on Z seed 2. The per-lane copies of `lane_rst` stay clustered near their synchronizer, up to 10 ns from the output registers beside the pins: their shared input net and asynchronous preset probably pull them together, which was not tested. Taking the reset off the output registers was tried and failed the TX link's `tx.lane_reset_zero` check (141 of 142 samples not zero during `lane_rst`), and was not kept.
 - **Routing time.** Z seed 2 slowed from about 1,900 arcs a minute in its second half hour to about 120 a minute near 21,500 arcs left (9,594 to 10,200 s), as U seed 7 of runs/full-11 slowed near 51,000, and then routed the last 21,400 arcs at about 340 a minute after Z seeds 1 and 4 were stopped at 10,335 s. Whether stopping them is what sped it up was not tested. router2 with its alternate weights and 6 threads on the same placement came down to 40,730 overused wires in 14 iterations in 10 minutes and was stopped, as on earlier netlists.
+
+## AB: the current RTL, placed only
+
+After the record above, the RTL with all three merged changes (commit bbfbb5f, RTL of 7a5fad3: 64,428 LUT4 positions, 54,725 flip-flops, 36 copies in 264 flip-flops, 178 DP16KD) was placed on seeds 1 to 4 with the FIFO lock. Its routings were stopped after their estimates, because none could finish in the session:
+
+| Seed | core_clk | over | lane_clk | over | rx_sclk | dn_sclk | osc_clk | qr_clk | Routing |
+|---|---|---|---|---|---|---|---|---|---|
+| AB 1 | 74.81 | 221 | 82.69 | 760 | 149.97 | 132.26 | 86.68 | 65.21 | placed; routing stopped after its estimate |
+| AB 2 | 71.76 | 116 | 82.69 | 670 | 112.30 | 79.80 | 100.97 | 77.18 | placed; routing stopped after its estimate |
+| AB 3 | 66.67 | 277 | 77.67 | 546 | 143.76 | 124.42 | 95.49 | 70.77 | placed; routing stopped after its estimate |
+| AB 4 | 71.79 | 163 | 85.70 | 350 | 138.29 | 115.19 | 94.85 | 60.27 | placed; routing stopped after its estimate |
+
+The estimates are within the spread of Z's. The worst core_clk paths now start at the frame timing's `pre_freeze` and end at the weight store's exponent register (12.3 to 12.9 ns of route on seeds 1 and 2), at the capture banks' block RAM reads and, on seed 4, at the detector's `ring_raddr` into its weight cache's `read_lane1`: the cache now takes one address a user, and the detector gives all six the same address, so its lane-flag select is the one that 5ae44a5 took apart for the precoder. On lane_clk the `lane_rst` copies of the TX lanes had 193 to 560 endpoints over the period, against 135 on Z seed 1. Four seeds of one netlist do not show whether either is a change or the spread.
 
 ## Not done
 
