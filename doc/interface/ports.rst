@@ -85,6 +85,8 @@ Port            Width  Dir  Meaning
                             ``STAGES`` edges
 ``STAGES``      param       synchronizer length, default 3
 ``COPIES``      param       flip-flops of the last stage, each a copy of the reset, default 1
+``CARRY``       param       1 puts a flip-flop of its own before each copy, which releases
+                            one edge later, default 0
 ==============  =====  ===  =============================================================
 
 Radio and user link lanes

@@ -162,6 +162,7 @@ Signal                    Width  Dir  Clock       Meaning
 ``event_overrun``         1      out  lane_clk    sticky, an event was lost
 ``sched_type``            40     in   core_clk    schedule register
 ``pre_freeze``            1      out  core_clk    event
+``pre_freeze_early``      1      out  core_clk    ``pre_freeze`` one cycle ahead, for the copies
 ``pre_slot_start``        1      out  core_clk    event
 ``pre_slot_start_early``  1      out  core_clk    ``pre_slot_start`` one cycle ahead, for the release
 ``pre_slot``              5      out  core_clk    slot of the events

@@ -79,6 +79,10 @@ module dn_rx #(
   logic [3:0]          field_next, field;
   logic                sync_next, block_sync, block_loaded;
   logic                sync_now;
+  logic                field_parity_ok, field_start, field_end;   // of field, loaded with it
+  logic                payload_slot_ok;                           // payload[4:0] < SLOTS
+
+  localparam logic [1:0] TYPE_IDLE = 2'd0, TYPE_START = 2'd2, TYPE_TRAIN = 2'd3;
 
   // A block is taken only between two good syncs, because the payload carries no check.
   assign sync_now = lane_nibble[3:2] == 2'b10 && lane_nibble[7:6] == 2'b10;
@@ -86,23 +90,32 @@ module dn_rx #(
   always_ff @(posedge dn_sclk) begin
     for (int lane = 0; lane < LANES; lane++)
       lane_words[60*lane +: 60] <= {lane_words[60*lane +: 56], lane_nibble[4*lane +: 4]};
-    if (header) payload <= lane_words;
+    if (header) begin
+      payload         <= lane_words;
+      payload_slot_ok <= lane_words[4:0] < 5'(SLOTS);
+    end
   end
 
   always_ff @(posedge dn_sclk or posedge dn_rst) begin
     if (dn_rst) begin
-      field_next   <= '0;
-      sync_next    <= 1'b0;
-      field        <= '0;
-      block_sync   <= 1'b0;
-      block_loaded <= 1'b0;
+      field_next      <= '0;
+      sync_next       <= 1'b0;
+      field           <= '0;
+      field_parity_ok <= 1'b1;
+      field_start     <= 1'b0;
+      field_end       <= 1'b1;
+      block_sync      <= 1'b0;
+      block_loaded    <= 1'b0;
     end else begin
       block_loaded <= header;
       if (header) begin
-        field_next <= {lane_nibble[5:4], lane_nibble[1:0]};
-        sync_next  <= sync_now;
-        field      <= field_next;
-        block_sync <= sync_next && sync_now;
+        field_next      <= {lane_nibble[5:4], lane_nibble[1:0]};
+        sync_next       <= sync_now;
+        field           <= field_next;
+        field_parity_ok <= field_next[3] == ^field_next[2:0];
+        field_start     <= field_next[1:0] == TYPE_START;
+        field_end       <= field_next[1:0] == TYPE_IDLE || field_next[1:0] == TYPE_TRAIN;
+        block_sync      <= sync_next && sync_now;
       end
     end
   end
@@ -113,16 +126,29 @@ module dn_rx #(
   logic        block_ok, parity_ok;
   logic [1:0]  block_type;
   logic [11:0] block_count;
+  logic        count_first, count_eighth;   // block_count == 1, block_count[2:0] == 7
   logic        window_seq;
   logic [4:0]  window_slot [2];
   logic [1:0]  window_slot_known;
   logic [5:0]  far_lock_run;
 
-  localparam logic [1:0] TYPE_IDLE = 2'd0, TYPE_START = 2'd2, TYPE_TRAIN = 2'd3;
-
-  assign parity_ok  = field[3] == ^field[2:0];
+  // The field's parity and type and the block count's positions are registered with them,
+  // so the window slot's enable is three LUTs from its flip-flops.
+  assign parity_ok  = field_parity_ok;
   assign block_ok   = dn_lock && block_sync && parity_ok;
   assign block_type = field[1:0];
+
+`ifndef SYNTHESIS
+  /* verilator lint_off SYNCASYNCNET */
+  always @(posedge dn_sclk)
+    if (!dn_rst && block_loaded
+        && (field_parity_ok != (field[3] == ^field[2:0]) || field_start != (block_type == TYPE_START)
+            || field_end != (block_type == TYPE_IDLE || block_type == TYPE_TRAIN)
+            || payload_slot_ok != (payload[4:0] < 5'(SLOTS)) || count_first != (block_count == 12'd1)
+            || count_eighth != (block_count[2:0] == 3'd7)))
+      $fatal(1, "dn_rx: a registered field or count flag disagrees with its register");
+  /* verilator lint_on SYNCASYNCNET */
+`endif
 
   // data blocks of the window, in order
   logic       data_block, data_good;
@@ -131,6 +157,8 @@ module dn_rx #(
     if (dn_rst) begin
       window_open       <= 1'b0;
       block_count       <= '0;
+      count_first       <= 1'b0;
+      count_eighth      <= 1'b0;
       window_seq        <= 1'b0;
       window_slot[0]    <= '0;
       window_slot[1]    <= '0;
@@ -150,24 +178,28 @@ module dn_rx #(
       data_block <= 1'b0;
 
       if (block_loaded) begin
-        if (block_ok && block_type == TYPE_START) begin
+        if (block_ok && field_start) begin
           if (window_open && windows_cut != 16'hFFFF) windows_cut <= windows_cut + 16'd1;
           if (windows != 16'hFFFF) windows <= windows + 16'd1;
           window_open                    <= 1'b1;
           block_count                    <= 12'd1;
+          count_first                    <= 1'b1;
+          count_eighth                   <= 1'b0;
           window_seq                     <= !window_seq;
           window_slot_known[!window_seq] <= 1'b0;
           data_block                     <= 1'b1;
           data_good                      <= 1'b1;
         end else if (window_open) begin
-          if (block_ok && (block_type == TYPE_IDLE || block_type == TYPE_TRAIN)) begin
+          if (block_ok && field_end) begin
             window_open <= 1'b0;
             if (windows_cut != 16'hFFFF) windows_cut <= windows_cut + 16'd1;
           end else begin
-            block_count <= block_count + 12'd1;
+            block_count  <= block_count + 12'd1;
+            count_first  <= 1'b0;
+            count_eighth <= block_count[2:0] == 3'd6;
             if (block_count == 12'd3839) window_open <= 1'b0;
-            if (block_count[2:0] == 3'd7) begin
-              if (block_ok && !window_slot_known[window_seq] && payload[4:0] < 5'(SLOTS)) begin
+            if (count_eighth) begin
+              if (block_ok && !window_slot_known[window_seq] && payload_slot_ok) begin
                 window_slot[window_seq]       <= payload[4:0];
                 window_slot_known[window_seq] <= 1'b1;
               end
@@ -233,7 +265,7 @@ module dn_rx #(
       if (data_block) begin
         indices      <= data_good ? payload : '0;
         emit_count   <= 2'd3;
-        if (block_count == 12'd1) begin
+        if (count_first) begin
           odd_group    <= 1'b0;
           vector_index <= '0;
         end

@@ -535,12 +535,13 @@ module up_tx #(
   // LINK STATE
   logic dn_lock_sync, far_lock_sync, far_lock_near;
   logic dn_lock_free, far_lock_free;
-  logic [1:0] lock_settle;
+  logic [1:0] dn_lock_carry, far_lock_carry;
+  logic [3:0] lock_settle;
   logic [6:0] lock_run;
 
   // The card places the synchronizers beside the down link, far from lane_rst, so they
-  // have no reset. Their outputs read low until the second edge after lane_rst, as a
-  // cleared synchronizer would.
+  // have no reset. Each output is carried across the die by two more flip-flops without
+  // reset, and reads low until the fourth edge after lane_rst, as a cleared chain would.
   sync_bit #(.CLEAR(1'b0)) u_dn_lock (
       .clk(lane_clk), .rst(lane_rst), .d(dn_lock), .q(dn_lock_free)
   );
@@ -548,13 +549,18 @@ module up_tx #(
       .clk(lane_clk), .rst(lane_rst), .d(far_lock), .q(far_lock_free)
   );
 
-  always_ff @(posedge lane_clk or posedge lane_rst) begin
-    if (lane_rst) lock_settle <= '0;
-    else lock_settle <= {lock_settle[0], 1'b1};
+  always_ff @(posedge lane_clk) begin
+    dn_lock_carry  <= {dn_lock_carry[0], dn_lock_free};
+    far_lock_carry <= {far_lock_carry[0], far_lock_free};
   end
 
-  assign dn_lock_sync  = dn_lock_free && lock_settle[1];
-  assign far_lock_sync = far_lock_free && lock_settle[1];
+  always_ff @(posedge lane_clk or posedge lane_rst) begin
+    if (lane_rst) lock_settle <= '0;
+    else lock_settle <= {lock_settle[2:0], 1'b1};
+  end
+
+  assign dn_lock_sync  = dn_lock_carry[1] && lock_settle[3];
+  assign far_lock_sync = far_lock_carry[1] && lock_settle[3];
 
   // The synchronizer output is registered once more beside the lock count, which the card
   // places far from it. The count samples the lock once a block, so the extra cycle only

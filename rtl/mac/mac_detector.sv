@@ -476,8 +476,10 @@ module mac_detector (
   end
 
   // WEIGHT CACHE
-  logic         read_buffer;
-  logic [3:0]   read_antenna;
+  // Each user's cache lane takes its own copy of the read address, registered beside the
+  // ring RAMs' address, so neither drives the other's loads across the array.
+  (* keep *) logic [5:0]  read_buffer_copy;
+  (* keep *) logic [23:0] read_antenna_copy;   // user u in bits 4u+3:4u
   logic [203:0] cache_q0, cache_q1;
   logic [5:0]   cache_lane1;
 
@@ -490,8 +492,8 @@ module mac_detector (
     .ld_addr1     (cache_addr1),
     .ld_data0     (cache_data0),
     .ld_data1     (cache_data1),
-    .read_buffer  ({6{read_buffer}}),
-    .read_antenna ({6{read_antenna}}),
+    .read_buffer  (read_buffer_copy),
+    .read_antenna (read_antenna_copy),
     .read_data0   (cache_q0),
     .read_data1   (cache_q1),
     .read_lane1   (cache_lane1)
@@ -643,13 +645,18 @@ module mac_detector (
   logic [3:0] issue_antenna;
 
   always_ff @(posedge clk) begin
-    issue_buffer  <= run_buffer;
-    issue_entry   <= run_entry;
-    issue_antenna <= antenna;
+    issue_buffer      <= run_buffer;
+    issue_entry       <= run_entry;
+    issue_antenna     <= antenna;
+    read_buffer_copy  <= {6{run_buffer}};
+    read_antenna_copy <= {6{antenna}};
   end
 
-  assign read_buffer  = issue_buffer;
-  assign read_antenna = issue_antenna;
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (!rst && (read_buffer_copy != {6{issue_buffer}} || read_antenna_copy != {6{issue_antenna}}))
+      $fatal(1, "mac_detector: a cache read address copy differs from the issue registers");
+`endif
   logic [11:0] words;
   assign words = ring_words(issue_antenna);
   for (genvar j = 0; j < 3; j++) begin : g_raddr

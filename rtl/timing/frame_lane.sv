@@ -163,17 +163,19 @@ module frame_lane #(
   // AIR COUNTERS
   logic [15:0] symbol_end;    // last cycle of the current symbol
   logic        air_wrap;      // air_cycle is the last of the slot
+  logic [4:0]  air_slot_after;  // slot_inc(air_slot)
 
   always_ff @(posedge lane_clk or posedge lane_rst) begin
     if (lane_rst) begin
       frame_valid <= 1'b0;
-      air_slot    <= '0;
-      air_cycle   <= '0;
-      air_symbol  <= '0;
-      symbol_end  <= 16'(PILOT_END - 1);
-      air_type    <= '0;
-      air_wrap    <= 1'b0;
-      realigns    <= '0;
+      air_slot       <= '0;
+      air_slot_after <= 5'd1;
+      air_cycle      <= '0;
+      air_symbol     <= '0;
+      symbol_end     <= 16'(PILOT_END - 1);
+      air_type       <= '0;
+      air_wrap       <= 1'b0;
+      realigns       <= '0;
     end else begin
       air_wrap <= !do_load && !air_wrap && air_cycle == SLOT_LAST - 16'd1;
 
@@ -181,10 +183,11 @@ module frame_lane #(
       else if (do_load) frame_valid <= 1'b1;
 
       if (do_load) begin
-        realigns  <= realigns + 8'd1;
-        air_slot  <= 5'(load_index >> 2);
-        air_cycle <= mark_base(load_index[1:0]) + 16'(LOAD_OFFSET);
-        air_type  <= type_of(sched_type, 5'(load_index >> 2));
+        realigns       <= realigns + 8'd1;
+        air_slot       <= 5'(load_index >> 2);
+        air_slot_after <= slot_inc(5'(load_index >> 2));
+        air_cycle      <= mark_base(load_index[1:0]) + 16'(LOAD_OFFSET);
+        air_type       <= type_of(sched_type, 5'(load_index >> 2));
         case (load_index[1:0])
           2'd0:    begin air_symbol <= 3'd0; symbol_end <= 16'(PILOT_END - 1); end
           2'd1:    begin air_symbol <= 3'd1; symbol_end <= 16'(PILOT_END + SYMBOL_CYCLES - 1); end
@@ -192,11 +195,12 @@ module frame_lane #(
           default: begin air_symbol <= 3'd5; symbol_end <= 16'(PILOT_END + 5 * SYMBOL_CYCLES - 1); end
         endcase
       end else if (air_wrap) begin
-        air_cycle  <= '0;
-        air_slot   <= slot_inc(air_slot);
-        air_type   <= type_of(sched_type, slot_inc(air_slot));
-        air_symbol <= '0;
-        symbol_end <= 16'(PILOT_END - 1);
+        air_cycle      <= '0;
+        air_slot       <= air_slot_after;
+        air_slot_after <= slot_inc(air_slot_after);
+        air_type       <= type_of(sched_type, air_slot_after);
+        air_symbol     <= '0;
+        symbol_end     <= 16'(PILOT_END - 1);
       end else begin
         air_cycle <= air_cycle + 16'd1;
         if (air_cycle == symbol_end) begin
@@ -232,6 +236,7 @@ module frame_lane #(
   logic [4:0]  expect_slot_next;
   logic        tx_wrap, tx_load, tx_jump;
   logic        l_tx_zero;                   // l_tx_limited == 0
+  logic        expect_cycle_zero;           // expect_cycle_next == 0
   logic        l_tx_block_start;            // l_tx_limited[3:0] == 0
 
   // l_tx is clamped in one register stage and its derived values are registered from the
@@ -239,7 +244,7 @@ module frame_lane #(
   // cycle and no subtraction sits in front of the counters' compares. expect_cycle_before
   // is expect_cycle_next - 1 modulo 65,536, which on_step compares with tx_cycle in place
   // of tx_cycle + 1 with expect_cycle_next (two carry chains and a compare in one cycle).
-  assign expect_slot_next = l_tx_zero ? air_slot : slot_inc(air_slot);
+  assign expect_slot_next = l_tx_zero ? air_slot : air_slot_after;
 
   always_ff @(posedge lane_clk or posedge lane_rst) begin
     if (lane_rst) begin
@@ -248,6 +253,7 @@ module frame_lane #(
       l_tx_zero           <= 1'b1;
       expect_cycle_next   <= SLOT_LAST;
       expect_cycle_before <= SLOT_LAST - 16'd1;
+      expect_cycle_zero   <= 1'b0;
       l_tx_block_start    <= 1'b1;
     end else begin
       l_tx_clamped        <= l_tx > SLOT_LAST ? SLOT_LAST : l_tx;
@@ -255,6 +261,7 @@ module frame_lane #(
       l_tx_zero           <= l_tx_clamped == '0;
       expect_cycle_next   <= l_tx_clamped == '0 ? SLOT_LAST : l_tx_clamped - 16'd1;
       expect_cycle_before <= l_tx_clamped == '0 ? SLOT_LAST - 16'd1 : l_tx_clamped - 16'd2;
+      expect_cycle_zero   <= l_tx_clamped == 16'd1;
       l_tx_block_start    <= l_tx_clamped[3:0] == 4'd0;
     end
   end
@@ -266,15 +273,17 @@ module frame_lane #(
   // registered expect_cycle_next and expect_slot_next, and tx_block_end equals
   // tx_cycle[3:0] == 15, in every cycle.
   logic [15:0] tx_cycle_next, tx_cycle_step;
-  logic [4:0]  tx_slot_next;
+  logic [4:0]  tx_slot_next, tx_slot_after, tx_slot_after_next;
   logic        tx_on_expect, tx_block_end;
   logic        on_jump, on_wrap, on_step;   // tx_on_expect after each branch of the counters
 
   // Each branch's match is formed from data registers alone, and the branch conditions
   // choose among them last, so the load and wrap terms stay two LUTs from the register.
+  // The slot after air_slot and after tx_slot is kept in registers of its own, so no
+  // increment sits in front of the slot compares or the schedule reads.
   assign tx_cycle_step = tx_cycle + 16'd1;
-  assign on_jump = l_tx_limited == expect_cycle_next && slot_inc(air_slot) == expect_slot_next;
-  assign on_wrap = expect_cycle_next == '0 && slot_inc(tx_slot) == expect_slot_next;
+  assign on_jump = l_tx_limited == expect_cycle_next && air_slot_after == expect_slot_next;
+  assign on_wrap = expect_cycle_zero && tx_slot_after == expect_slot_next;
   assign on_step = tx_cycle == expect_cycle_before && tx_slot == expect_slot_next;
 
 `ifndef SYNTHESIS
@@ -282,6 +291,9 @@ module frame_lane #(
   always @(posedge lane_clk)
     if (!lane_rst && on_step != (tx_cycle_step == expect_cycle_next && tx_slot == expect_slot_next))
       $fatal(1, "frame_lane: on_step disagrees with tx_cycle + 1 == expect_cycle_next");
+    else if (!lane_rst && (air_slot_after != slot_inc(air_slot) || tx_slot_after != slot_inc(tx_slot)
+                           || expect_cycle_zero != (expect_cycle_next == '0)))
+      $fatal(1, "frame_lane: a registered slot or cycle flag disagrees with its counter");
   /* verilator lint_on SYNCASYNCNET */
 `endif
 
@@ -293,22 +305,26 @@ module frame_lane #(
 
   always_comb begin
     if (tx_load && tx_jump) begin
-      tx_cycle_next = l_tx_limited;
-      tx_slot_next  = slot_inc(air_slot);
+      tx_cycle_next      = l_tx_limited;
+      tx_slot_next       = air_slot_after;
+      tx_slot_after_next = slot_inc(air_slot_after);
     end else if (tx_wrap) begin
-      tx_cycle_next = '0;
-      tx_slot_next  = slot_inc(tx_slot);
+      tx_cycle_next      = '0;
+      tx_slot_next       = tx_slot_after;
+      tx_slot_after_next = slot_inc(tx_slot_after);
     end else begin
-      tx_cycle_next = tx_cycle_step;
-      tx_slot_next  = tx_slot;
+      tx_cycle_next      = tx_cycle_step;
+      tx_slot_next       = tx_slot;
+      tx_slot_after_next = tx_slot_after;
     end
   end
 
   always_ff @(posedge lane_clk or posedge lane_rst) begin
     if (lane_rst) begin
-      tx_valid     <= 1'b0;
-      tx_slot      <= '0;
-      tx_cycle     <= '0;
+      tx_valid      <= 1'b0;
+      tx_slot       <= '0;
+      tx_slot_after <= 5'd1;
+      tx_cycle      <= '0;
       tx_type      <= '0;
       tx_wrap      <= 1'b0;
       tx_first     <= 1'b0;
@@ -321,12 +337,13 @@ module frame_lane #(
 
       tx_first     <= tx_first_early;
       tx_cycle     <= tx_cycle_next;
-      tx_slot      <= tx_slot_next;
+      tx_slot       <= tx_slot_next;
+      tx_slot_after <= tx_slot_after_next;
       tx_on_expect <= tx_load && tx_jump ? on_jump : tx_wrap ? on_wrap : on_step;
       tx_block_end <= tx_cycle_next[3:0] == 4'd15;
 
       if (tx_load && tx_jump) begin
-        tx_type  <= type_of(sched_type, slot_inc(air_slot));
+        tx_type  <= type_of(sched_type, air_slot_after);
         tx_wrap  <= l_tx_limited == SLOT_LAST;
         tx_jumps <= tx_jumps + 8'd1;
       end else if (tx_wrap) begin
@@ -352,8 +369,8 @@ module frame_lane #(
       pre_freeze     <= tx_valid && tx_cycle == FREEZE_AT - 16'd1;
       pre_slot_start <= tx_valid && tx_cycle == PRE_AT - 16'd1;
       if (tx_cycle == FREEZE_AT - 16'd2) begin
-        pre_slot <= slot_inc(tx_slot);
-        pre_type <= type_of(sched_type, slot_inc(tx_slot));
+        pre_slot <= tx_slot_after;
+        pre_type <= type_of(sched_type, tx_slot_after);
       end
     end
   end

@@ -47,6 +47,7 @@ module frame_timing #(
     input  logic        core_rst,
     input  logic [39:0] sched_type,        // schedule register
     output logic        pre_freeze,
+    output logic        pre_freeze_early,      // pre_freeze one cycle ahead
     output logic        pre_slot_start,
     output logic        pre_slot_start_early,  // pre_slot_start one cycle ahead
     output logic [4:0]  pre_slot,
@@ -207,6 +208,7 @@ module frame_timing #(
   // The down-link release registers the crossing's pulse itself, because pre_slot_start
   // reaches its control registers from across the die.
   assign pre_slot_start_early = start_core;
+  assign pre_freeze_early     = freeze_core;
 
   // lane_pre_slot and lane_pre_type hold from one cycle before the freeze
   // event until the next slot's freeze, 61,440 lane_clk cycles later

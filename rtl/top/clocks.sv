@@ -264,8 +264,9 @@ module clocks (
   );
   // lane_rst has copies for the larger units and for each TX lane's payload and output
   // registers, which lie apart: the payload beside the link's shadow block, the output
-  // beside its pin. All 32 assert and release in the same cycle.
-  reset_sync #(.COPIES(32)) u_lane_rst (
+  // beside its pin. All 32 assert and release in the same cycle, each through a carry
+  // stage of its own, because the placer kept the copies near the chain.
+  reset_sync #(.COPIES(32), .CARRY(1'b1)) u_lane_rst (
       .clk(lane_clk), .arst(board_rst || domain_rst_req[1] || !tx_ready),
       .rst({lane_rst_unit, lane_rst_out, lane_rst_tx, lane_rst})
   );

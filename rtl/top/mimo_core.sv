@@ -87,18 +87,25 @@ module mimo_core #(
   logic [1:0]  timing_type, next_type;
   logic        trig_synced, trig_missing_seen, event_overrun;
   logic [7:0]  trig_resyncs, trig_misses, realigns, tx_jumps;
-  logic        pre_freeze, pre_slot_start_early;
+  logic        pre_freeze_early, pre_slot_start_early;
   logic [4:0]  pre_slot;
   logic [1:0]  pre_type;
 
   // The handoff, precoder, calibration and correction take copies of pre_slot_start,
   // registered from the same one-cycle-ahead pulse with the same reset, so each is high
   // in the same cycle as pre_slot_start and the placer can put each beside its unit.
+  // pre_freeze is copied the same way for the handoff, weight store and calibration.
   (* keep *) logic [3:0] pre_slot_start_copy;
+  (* keep *) logic [2:0] pre_freeze_copy;
 
   always_ff @(posedge core_clk or posedge core_rst) begin
-    if (core_rst) pre_slot_start_copy <= '0;
-    else pre_slot_start_copy <= {4{pre_slot_start_early}};
+    if (core_rst) begin
+      pre_slot_start_copy <= '0;
+      pre_freeze_copy     <= '0;
+    end else begin
+      pre_slot_start_copy <= {4{pre_slot_start_early}};
+      pre_freeze_copy     <= {3{pre_freeze_early}};
+    end
   end
 
   frame_timing #(
@@ -138,8 +145,9 @@ module mimo_core #(
       .core_clk         (core_clk),
       .core_rst         (core_rst),
       .sched_type       (sched_type),
-      .pre_freeze       (pre_freeze),
-      .pre_slot_start   (),                 // taken as the copies above
+      .pre_freeze       (),                 // taken as the copies above
+      .pre_freeze_early (pre_freeze_early),
+      .pre_slot_start   (),
       .pre_slot_start_early(pre_slot_start_early),
       .pre_slot         (pre_slot),
       .pre_type         (pre_type)
@@ -330,7 +338,7 @@ module mimo_core #(
       .wset_invalidate  (wset_invalidate),
       .det_slot_start   (det_slot_start),
       .pre_slot_start   (pre_slot_start_copy[0]),
-      .pre_freeze       (pre_freeze),
+      .pre_freeze       (pre_freeze_copy[0]),
       .det_load_busy    (det_load_busy),
       .det_load_bank    (det_load_bank),
       .pre_load_busy    (pre_load_busy),
@@ -415,7 +423,7 @@ module mimo_core #(
       .det_bank_next     (det_bank_next),
       .pre_valid_next    (pre_valid_next),
       .pre_bank_next     (pre_bank_next),
-      .pre_freeze        (pre_freeze),
+      .pre_freeze        (pre_freeze_copy[1]),
       .frozen_valid      (frozen_valid),
       .frozen_bank       (frozen_bank),
       .det_load_busy     (det_load_busy),
@@ -605,7 +613,7 @@ module mimo_core #(
       .smp_data       (smp_data),
       .smp_index      (smp_index),
       .smp_slot       (smp_slot),
-      .pre_freeze     (pre_freeze),
+      .pre_freeze     (pre_freeze_copy[2]),
       .pre_slot_start (pre_slot_start_copy[2]),
       .pre_slot       (pre_slot),
       .pre_type       (pre_type),

@@ -3,7 +3,8 @@
 // flip-flops of its own; every copy asserts and releases in the same cycle as rst[0].
 module reset_sync #(
     parameter int STAGES = 3,
-    parameter int COPIES = 1
+    parameter int COPIES = 1,
+    parameter bit CARRY  = 1'b0    // one more stage in each copy, for copies far apart
 ) (
     input  logic              clk,
     input  logic              arst,   // active high, any clock
@@ -21,14 +22,33 @@ module reset_sync #(
   /* verilator lint_on SYNCASYNCNET */
   /* verilator lint_on PROCASSINIT */
 
+  logic [COPIES-1:0] copy_source;
+
   always_ff @(posedge clk or posedge arst) begin
     if (arst) begin
       chain     <= '1;
       last_copy <= '1;
     end else begin
       chain     <= chain << 1;
-      last_copy <= {COPIES{chain[STAGES-2]}};
+      last_copy <= copy_source;
     end
+  end
+
+  // The carry stage gives each copy a flip-flop between the chain and its own last stage,
+  // so the placer can spread a copy's way across the die over two cycles.
+  if (CARRY) begin : g_carry
+    /* verilator lint_off PROCASSINIT */
+    (* keep *) logic [COPIES-1:0] carry_copy = '1;
+    /* verilator lint_on PROCASSINIT */
+
+    always_ff @(posedge clk or posedge arst) begin
+      if (arst) carry_copy <= '1;
+      else carry_copy <= {COPIES{chain[STAGES-2]}};
+    end
+
+    assign copy_source = carry_copy;
+  end else begin : g_direct
+    assign copy_source = {COPIES{chain[STAGES-2]}};
   end
 
   assign rst = last_copy;
