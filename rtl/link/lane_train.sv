@@ -156,7 +156,7 @@ module lane_train #(
   // Read, add, compare and move take one cycle each, so lane 13 moves in the first
   // cycles of the next 16-cycle step. The last step moves no lane.
   logic [6:0] step, step_read;
-  logic       step_is_15, step_is_127, step_zero;
+  logic       step_is_15, step_is_127;
   logic       centre_check, sum_check, eye_short, move_check, move_wanted;
   logic [3:0] centre_lane, sum_lane, move_lane;
 
@@ -173,7 +173,6 @@ module lane_train #(
       step_read    <= '0;
       step_is_15   <= 1'b0;
       step_is_127  <= 1'b0;
-      step_zero    <= 1'b1;
       centre_check <= 1'b0;
       eye_short    <= 1'b0;
       move_check   <= 1'b0;
@@ -197,7 +196,6 @@ module lane_train #(
       step_read    <= step;
       step_is_15   <= step == 7'd15;
       step_is_127  <= step == 7'd127;
-      step_zero    <= step == 7'd0;
     end
   end
 
@@ -206,6 +204,7 @@ module lane_train #(
   logic [6:0] blocks;
   logic [2:0] align_tries;
   logic [1:0] bad_syncs;
+  logic       bad_three;   // bad_syncs == 3
   logic       hunting, all_found, all_skew_ok;
 
   assign hunting = state[S_COARSE] || state[S_ALIGN];
@@ -225,10 +224,66 @@ module lane_train #(
   // Every step restarts the timer. The compares are registered a cycle ahead from the
   // restart condition, which keeps the step decisions two or three LUTs deep.
   logic timer_clear;
-  logic t_zero, t_after2, t_3, t_7, t_15, t_31, t_255, t_measure_off, t_measure_end, t_last;
+  logic t_zero, t_3, t_7, t_15, t_31, t_255, t_measure_off, t_measure_end, t_last;
   logic t_eighth, t_sixteenth, t_scan_end, t_deskew_end;
 
-  assign timer_clear =
+  // RESTART TERMS A CYCLE AHEAD
+  // Each flag is a state bit and its timer compare, registered from the same compare that
+  // sets the t_* flag. That holds because a state bit changes only on a restart, with two
+  // exceptions: S_LOCKING to S_LOCKED, whose terms stay direct, and the S_LOAD set after a
+  // lost state, which end_short takes from state_lost.
+  logic end_short, end_scan, end_long, end_move, found_wait, short_check;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      end_short   <= 1'b0;
+      end_scan    <= 1'b0;
+      end_long    <= 1'b0;
+      end_move    <= 1'b0;
+      found_wait  <= 1'b0;
+      short_check <= 1'b0;
+    end else begin
+      end_short   <= !timer_clear
+                     && (((state[S_LOAD] || state_lost || state[S_CENTRE]) && timer == 10'd14)
+                         || (state[S_SETTLE] && timer == 10'd6)
+                         || (state[S_SKEW_CHECK] && timer == 10'd2));
+      end_scan    <= !timer_clear
+                     && ((state[S_SWEEP_LOAD] && timer == 10'd30)
+                         || (state[S_SCAN] && timer == 10'(2 * LANES - 1))
+                         || (state[S_DESKEW] && timer == 10'(LANES - 1)));
+      end_long    <= !timer_clear
+                     && ((state[S_MEASURE] && timer == 10'(16 * MEASURE_BLOCKS - 2))
+                         || (state[S_COARSE] && timer == 10'd254)
+                         || (state[S_ALIGN] && timer == 10'd1022));
+      end_move    <= !timer_clear
+                     && ((state[S_COARSE_MOVE] && timer[2:0] == 3'd6 && step == 7'd15)
+                         || (state[S_CENTRE_MOVE] && timer[3:0] == 4'd14 && step == 7'd127));
+      found_wait  <= !timer_clear && timer >= 10'd2 && (state[S_COARSE] || state[S_ALIGN]);
+      short_check <= !timer_clear && state[S_CENTRE_MOVE] && scan_lane < 5'(LANES)
+                     && step == 7'd0;
+    end
+  end
+
+  assign timer_clear = end_short || end_scan || end_long || end_move
+                       || (found_wait && all_found) || (short_check && eye_short)
+                       || (sync_bad && (state[S_LOCKING]
+                                        || (state[S_LOCKED] && bad_three)));
+
+`ifndef SYNTHESIS
+  // Each flag must equal its form from the state bits and t_* flags in every cycle.
+  logic t_after2, step_zero, timer_clear_direct;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      t_after2  <= 1'b0;
+      step_zero <= 1'b1;
+    end else begin
+      t_after2  <= !timer_clear && timer >= 10'd2;
+      step_zero <= step == 7'd0;
+    end
+  end
+
+  assign timer_clear_direct =
       (state[S_LOAD] && t_15)
       || (state[S_COARSE] && ((all_found && t_after2) || t_255))
       || (state[S_COARSE_MOVE] && t_eighth && step_is_15)
@@ -245,10 +300,36 @@ module lane_train #(
       || (state[S_LOCKING] && sync_bad)
       || (state[S_LOCKED] && sync_bad && bad_syncs == 2'd3);
 
+  always @(posedge clk or posedge rst) begin
+    if (!rst) begin
+      if (end_short != (((state[S_LOAD] || state[S_CENTRE]) && t_15)
+                        || (state[S_SETTLE] && t_7) || (state[S_SKEW_CHECK] && t_3)))
+        $fatal(1, "lane_train: end_short differs from its direct form in state %b", state);
+      if (end_scan != ((state[S_SWEEP_LOAD] && t_31) || (state[S_SCAN] && t_scan_end)
+                       || (state[S_DESKEW] && t_deskew_end)))
+        $fatal(1, "lane_train: end_scan differs from its direct form in state %b", state);
+      if (end_long != ((state[S_MEASURE] && t_measure_end) || (state[S_COARSE] && t_255)
+                       || (state[S_ALIGN] && t_last)))
+        $fatal(1, "lane_train: end_long differs from its direct form in state %b", state);
+      if (end_move != ((state[S_COARSE_MOVE] && t_eighth && step_is_15)
+                       || (state[S_CENTRE_MOVE] && t_sixteenth && step_is_127)))
+        $fatal(1, "lane_train: end_move differs from its direct form in state %b", state);
+      if (found_wait != ((state[S_COARSE] || state[S_ALIGN]) && t_after2))
+        $fatal(1, "lane_train: found_wait differs from its direct form in state %b", state);
+      if (short_check != (state[S_CENTRE_MOVE] && centre_check && step_zero))
+        $fatal(1, "lane_train: short_check differs from its direct form in state %b", state);
+      if (bad_three != (bad_syncs == 2'd3))
+        $fatal(1, "lane_train: bad_three differs from bad_syncs %0d", bad_syncs);
+      if (timer_clear != timer_clear_direct)
+        $fatal(1, "lane_train: timer_clear %b differs from its direct form %b in state %b",
+               timer_clear, timer_clear_direct, state);
+    end
+  end
+`endif
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       t_zero        <= 1'b1;
-      t_after2      <= 1'b0;
       t_3           <= 1'b0;
       t_7           <= 1'b0;
       t_15          <= 1'b0;
@@ -263,7 +344,6 @@ module lane_train #(
       t_deskew_end  <= 1'b0;
     end else begin
       t_zero        <= timer_clear || timer == 10'd1023;
-      t_after2      <= !timer_clear && timer >= 10'd2;
       t_3           <= !timer_clear && timer == 10'd2;
       t_7           <= !timer_clear && timer == 10'd6;
       t_15          <= !timer_clear && timer == 10'd14;
@@ -289,6 +369,7 @@ module lane_train #(
       blocks         <= '0;
       align_tries    <= '0;
       bad_syncs      <= '0;
+      bad_three      <= 1'b0;
       latest_offset  <= '0;
       align_phase    <= '0;
       lock           <= 1'b0;
@@ -331,7 +412,7 @@ module lane_train #(
 
         // block phase of each lane at coarse taps 16 apart
         if (state[S_COARSE]) begin
-          if (all_found && t_after2) begin
+          if (all_found && found_wait) begin
             {state[S_COARSE], state[S_SWEEP_LOAD]} <= 2'b01;
           end else if (t_255) begin
             step  <= '0;
@@ -401,7 +482,7 @@ module lane_train #(
 
         if (state[S_CENTRE_MOVE]) begin
           if (move_check && move_wanted) moves[move_lane] <= 1'b1;
-          if (centre_check && step_zero && eye_short) begin
+          if (short_check && eye_short) begin
             {state[S_CENTRE_MOVE], state[S_LOAD]} <= 2'b01;
           end
           if (t_sixteenth) begin
@@ -415,7 +496,7 @@ module lane_train #(
 
         // bit slip and block phase at the centre tap
         if (state[S_ALIGN]) begin
-          if (all_found && t_after2) begin
+          if (all_found && found_wait) begin
             {state[S_ALIGN], state[S_DESKEW]} <= 2'b01;
             latest_offset <= '0;
           end else if (t_last) begin
@@ -440,6 +521,7 @@ module lane_train #(
           if (t_3) begin
             blocks    <= '0;
             bad_syncs <= '0;
+            bad_three <= 1'b0;
             if (all_skew_ok) begin
               {state[S_SKEW_CHECK], state[S_LOCKING]} <= 2'b01;
             end else begin
@@ -472,9 +554,13 @@ module lane_train #(
         if (state[S_LOCKED]) begin
           if (sync_check) begin
             blocks <= blocks + 7'd1;
-            if (blocks[5:0] == 6'd63) bad_syncs <= '0;
+            if (blocks[5:0] == 6'd63) begin
+              bad_syncs <= '0;
+              bad_three <= 1'b0;
+            end
             if (!sync_good) begin
               bad_syncs <= bad_syncs + 2'd1;
+              bad_three <= bad_syncs == 2'd2;
               if (bad_syncs == 2'd3) begin
                 {state[S_LOCKED], state[S_LOAD]} <= 2'b01;
                 lock      <= 1'b0;
