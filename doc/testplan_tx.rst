@@ -114,7 +114,7 @@ up.after_lane_reset        slot 9, after a downlink slot, gets one clean window 
 up.blocks_seen             more than 30,000 blocks checked                              pass    tx-tb-up_tx
 =========================  ===========================================================  ======  ===========
 
-Frame timing (``tb_frame_timing``, 32 checks, 30 pass). ref_clk and lane_clk are locked 1 to 4, lane_clk edges half a cycle after ref_clk edges, over 35 ms with triggers at four phases.
+Frame timing (``tb_frame_timing``, 37 checks, all pass). ref_clk and lane_clk are locked 1 to 4, lane_clk edges half a cycle after ref_clk edges, over 35 ms with triggers at four phases. A trigger moves the marks in steps of four lane_clk cycles, so after the late trigger lane_clk drops or adds whole cycles in mid-mark, on the same grid, and the next mark comes at a distance of -2, +2, -3 or +3 cycles from the air counter.
 
 ===========================  =========================================================  ======  ================
 Check                        What it checks                                             Result  Run
@@ -143,6 +143,12 @@ ft.trig_missing_2us1         ``trig_missing`` within the spec's 2.1 us          
 ft.trig_misses,              counters and status after the next mark, cleared by the    pass    tx-tb-frame_timing
 ft.trig_missing_clear,       next trigger, a trigger 777 cycles late reloads once
 ft.resync
+ft.lane_slip                 a lane_clk slip in mid-mark moves the air counter by       pass    tx-tb-frame_timing
+                             exactly as many cycles against the count from T
+ft.mark_distance_2           marks at distances -2 and +2 (+2 is two cycles late): no   pass    tx-tb-frame_timing
+                             reload, the air counter keeps its offset
+ft.mark_distance_3           marks at distances -3 and +3: one reload each, the air     pass    tx-tb-frame_timing
+                             counter back at the offset of its alignment
 ft.lane_reset_valid,         lane_clk reset alone, released just before a mark and      pass    tx-tb-frame_timing
 ft.lane_reset_load           twice in mid-mark, load within 125 us plus 8 cycles
 ft.air_position_after_reset  the air counter is right whenever ``frame_valid`` is high  miss    tx-tb-frame_timing
@@ -182,7 +188,7 @@ Where the specification is silent
 Planted faults
 --------------
 
-Every check was seen to fail on a bad input. The testbenches take ``+fault=NAME``, which corrupts what the monitor sees of one block or cycle (a header bit, a payload bit, a swapped sample or lane, an output pin), changes the stimulus against what the monitor expects (a skipped trigger or word, a missing PLL lock, a stray request dropped), or shortens the scenario's time-out. tests/tx/run_faults.sh runs each fault and requires its check to fail more often than in a clean run of the same length. Of 97 planted faults, 95 raised their check's failures. The other two aim at tx.core_reset_first and ft.trig_missing_2us1, which fail on every evaluation of the clean run already. Five RTL mutants in copies (mapper level offset, CRC polynomial, window delay 200, precoder lead 600, pilot end 8,833) are built by tests/tx/run_mutants.sh, and each failed its check. CI runs 15 of the faults. The other checks that fail on the RTL have no fault of their own. The time-out guards are evaluated only when they fire and were seen to fail under a shortened limit.
+Every check was seen to fail on a bad input. The testbenches take ``+fault=NAME``, which corrupts what the monitor sees of one block or cycle (a header bit, a payload bit, a swapped sample or lane, an output pin), changes the stimulus against what the monitor expects (a skipped trigger or word, a missing PLL lock, a stray request dropped), or shortens the scenario's time-out. tests/tx/run_faults.sh runs each fault and requires its check to fail more often than in a clean run of the same length. Of 97 planted faults, 95 raised their check's failures. The other two aim at tx.core_reset_first and ft.trig_missing_2us1, which fail on every evaluation of the clean run already. Five RTL mutants in copies (mapper level offset, CRC polynomial, window delay 200, precoder lead 600, pilot end 8,833) are built by tests/tx/run_mutants.sh, and each failed its check. CI runs 15 of the faults. The other checks that fail on the RTL have no fault of their own. The time-out guards are evaluated only when they fire and were seen to fail under a shortened limit. In the fault ``mark_distance`` the marks meant for a distance of 3 come at 2, as a tolerance one cycle too wide would keep them, and the RTL mutant ``TOLERANCE`` = 3 lets both pass without a reload. Each fails ft.mark_distance_3 on both marks, and CI runs the fault.
 
 Not checked
 -----------

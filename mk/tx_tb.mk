@@ -17,7 +17,7 @@ TX_TB_FAULTS_qam_map := table:qam.levels levels:qam.levels valid:qam.valid reset
 TX_TB_FAULTS_tx_link := crc:tx.crc:2 mute_zero:tx.mute_zero:1 late:tx.late_count:1 no_convert:tx.cal
 TX_TB_FAULTS_up_tx := crc:up.crc:6 type:up.type:6 missing_zero:up.missing_zero:1
 TX_TB_FAULTS_frame_timing := pilot_end:ft.pilot_end:25 pre_slot_start:ft.pre_slot_start_time:25 \
-	trig_missing:ft.trig_missing:25
+	trig_missing:ft.trig_missing:25 mark_distance:ft.mark_distance_3:25
 
 TX_TB_FULL_FAULTS_tx_link := sync:tx.sync:2 block:tx.block:2 slot:tx.slot:2 train:tx.train:2 lock:tx.lock:2 \
 	mute:tx.mute:2 epoch:tx.epoch:2 cal:tx.cal:2 lane_order:tx.payload:2 status_pins:tx.status_pins:2 \
@@ -50,7 +50,8 @@ TX_TB_MUTANTS := "qam_map:qam.levels:rtl/link/qam_map.sv:s/- 5'd16/- 5'd14/" \
 	"up_tx:up.in_time_after_late:rtl/link/up_tx.sv:s/= p2_valid && !p2_late/= p2_valid/" \
 	"up_tx:up.late_count:rtl/link/up_tx.sv:s/ + 16'(late_carried)//" \
 	"frame_timing:ft.pre_slot_start_time:rtl/timing/frame_timing.sv:s/PRE_LEAD    = 640/PRE_LEAD    = 600/" \
-	"frame_timing:ft.pilot_end:rtl/timing/frame_lane.sv:s/PILOT_END   = 8832/PILOT_END   = 8833/"
+	"frame_timing:ft.pilot_end:rtl/timing/frame_lane.sv:s/PILOT_END   = 8832/PILOT_END   = 8833/" \
+	"frame_timing:ft.mark_distance_3:rtl/timing/frame_lane.sv:s/TOLERANCE = 16'sd2/TOLERANCE = 16'sd3/"
 
 TX_TB_TARGETS := $(foreach bench,$(TX_TB_BENCHES),tx-tb-$(bench))
 TX_TB_BUILDS := $(foreach bench,$(TX_TB_BENCHES),tx-tb-build-$(bench))

@@ -21,6 +21,11 @@ module tb_frame_timing;
   logic ref_clk = 1'b0, lane_clk = 1'b0, core_clk = 1'b0;
   bit   ref_running = 1'b1;
 
+  // A lane_clk slip drops or adds whole cycles and leaves the edges on the same grid, so
+  // the air counter moves against the reference by exactly that many cycles.
+  int lane_slip_request = 0;    // cycles still to add (positive) or drop (negative)
+  int lane_slipped = 0;         // edges gained on the reference grid
+
   initial forever begin
     #(REF_PERIOD / 2);
     if (ref_running) ref_clk = ~ref_clk;
@@ -29,10 +34,25 @@ module tb_frame_timing;
   initial begin
     #(LANE_OFFSET);
     forever begin
-      lane_clk = 1'b1;
-      #(LANE_PERIOD / 2);
-      lane_clk = 1'b0;
-      #(LANE_PERIOD / 2);
+      if (lane_slip_request < 0) begin
+        lane_slip_request++;
+        lane_slipped--;
+        #(LANE_PERIOD);
+      end else if (lane_slip_request > 0) begin
+        lane_slip_request--;
+        lane_slipped++;
+        repeat (2) begin
+          lane_clk = 1'b1;
+          #(LANE_PERIOD / 4);
+          lane_clk = 1'b0;
+          #(LANE_PERIOD / 2 - LANE_PERIOD / 4);
+        end
+      end else begin
+        lane_clk = 1'b1;
+        #(LANE_PERIOD / 2);
+        lane_clk = 1'b0;
+        #(LANE_PERIOD / 2);
+      end
     end
   end
   always #(CORE_PERIOD / 2) core_clk = ~core_clk;
@@ -102,10 +122,11 @@ module tb_frame_timing;
 
   always @(posedge lane_clk) lane_edge++;
 
+  // Counted on the reference grid, so a lane_clk slip shows as an offset of the air counter.
   function automatic longint lane_edges_after(input longint t, input longint now_edge);
     longint first = (t - LANE_OFFSET) / LANE_PERIOD + 1;   // first lane edge strictly after t
     if (LANE_OFFSET + first * LANE_PERIOD <= t) first++;
-    return now_edge - first;
+    return now_edge - lane_slipped - first;
   endfunction
 
   function automatic int frame_offset(input longint t, input int position);
@@ -154,7 +175,7 @@ module tb_frame_timing;
       // position against the trigger
       begin
         int off = frame_offset(t_align, position);
-        bool_check_position(off, position);
+        if (!slip_window) bool_check_position(off, position);
       end
 
       // symbols and starts
@@ -230,6 +251,7 @@ module tb_frame_timing;
   int     align_offset = 99;
   longint lane_released = -1000000000;
   longint align_of = -2;
+  bit     slip_window = 1'b0;           // the mark distance cases check the position themselves
 
   task automatic bool_check_position(input int off, input int position);
     int off_previous = t_previous >= 0 ? frame_offset(t_previous, position) : 99;
@@ -322,6 +344,71 @@ module tb_frame_timing;
     pll_a_lock = 1'b1;
   endtask
 
+  // MARK DISTANCE
+  // Distance is the air counter at the compare minus the position the mark implies, so a
+  // positive distance is a mark that comes late. A trigger moves in steps of four lane_clk
+  // cycles, so each case slips lane_clk in mid-mark and the next mark decides.
+  task automatic air_offset(output int off);
+    @(negedge lane_clk);
+    off = frame_offset(t_align, int'(air_slot) * SLOT_CYCLES + int'(air_cycle));
+  endtask
+
+  task automatic slip_lane(input int cycles);
+    lane_slip_request = cycles;
+    wait (lane_slip_request == 0);
+    repeat (2) @(posedge lane_clk);
+  endtask
+
+  task automatic mark_distance(input int distance);
+    int         applied, off_before, off_slipped, off_after, left, index;
+    bit         kept;
+    longint     mark;
+    logic [7:0] realigns_start;
+
+    // a distance of 3 presented as 2 is what a bound one cycle too wide would keep
+    applied = distance;
+    if (fault("mark_distance") && (distance == 3 || distance == -3)) applied = distance / 3 * 2;
+
+    // slip in mid-mark
+    wait_until(next_mark() + 20 * US);
+    slip_window = 1'b1;
+    air_offset(off_before);
+    realigns_start = realigns;
+    slip_lane(applied);
+    air_offset(off_slipped);
+    check("ft.lane_slip", align_of == t_align && off_before == align_offset && off_slipped == off_before + applied,
+          $sformatf("air counter %0d cycles from the trigger's count before a slip of %0d, %0d after, alignment %0d",
+                    off_before, applied, off_slipped, align_offset));
+
+    // next mark decides
+    mark = next_mark();
+    index = int'(((mark - t_align) / (3840 * REF_PERIOD)) % 80);
+    wait_until(mark + 5 * US);
+    air_offset(off_after);
+    kept = distance >= -2 && distance <= 2;
+    if (kept)
+      check("ft.mark_distance_2", frame_valid && realigns == realigns_start && off_after == off_slipped,
+            $sformatf("mark %0d at distance %0d: realigns +%0d, air counter %0d cycles from the trigger's count, want %0d",
+                      index, distance, realigns - realigns_start, off_after, off_slipped));
+    else
+      check("ft.mark_distance_3", frame_valid && realigns == realigns_start + 8'd1 && off_after == align_offset,
+            $sformatf("mark %0d at distance %0d: realigns +%0d, air counter %0d cycles from the trigger's count, want %0d",
+                      index, distance, realigns - realigns_start, off_after, align_offset));
+    $display("mark distance %0d at mark %0d (slot %0d, quarter %0d): realigns +%0d, air counter %0d cycles from the first edge after T",
+             distance, index, index / 4, index % 4, realigns - realigns_start, off_after);
+
+    // back on the reference
+    wait_until(mark + 20 * US);
+    left = off_after - align_offset;
+    if (left != 0) begin
+      slip_lane(-left);
+      air_offset(off_after);
+      check("ft.lane_slip", off_after == align_offset,
+            $sformatf("air counter %0d cycles from the trigger's count after a slip of %0d back", off_after, -left));
+    end
+    slip_window = 1'b0;
+  endtask
+
   task automatic wait_frame_valid(input string what, input longint limit);
     longint from = $time;
     while (!frame_valid && $time < limit) @(negedge lane_clk);
@@ -402,6 +489,12 @@ module tb_frame_timing;
     wait_until(t_align + 300 * US);
     check("ft.resync", trig_resyncs == count_before + 8'd1 && realigns == realigns_before + 8'd1,
           $sformatf("trig_resyncs +%0d, realigns +%0d", trig_resyncs - count_before, realigns - realigns_before));
+
+    // MARK DISTANCE: kept within two lane_clk cycles, reloaded at three
+    mark_distance(-2);
+    mark_distance(2);
+    mark_distance(-3);
+    mark_distance(3);
 
     // LANE_CLK RESET ALONE
     // Released just before a mark, then twice in mid-mark one mark apart, so that the
