@@ -77,6 +77,12 @@ start                  waits: the freeze keeps the active buffer, its validity a
                        swapped at the slot start, the capture completes without ``cal_failed`` and its
                        table is swapped in at the next freeze (``cal.freeze_start``), and the start
                        falls in the freeze's cycle (``cal.start_in_freeze``)
+calibration out of     a sixth capture whose 30 directed responses put the factor out of range on        pass          not recorded
+range                  either part and in either sign (2048, 2047.5, 4053, 4096 and up to 1,048,064
+                       before the clamp): each entry is the model's, 2047 of the right sign on that
+                       part, with its bound and no ``cal_failed`` (``cal.saturation``); no response in
+                       the specified ranges sets the divider's ``over_i`` or ``over_q``, which stay
+                       unreached
 =====================  ================================================================================  ============  =========
 
 Global scale on streamed bounds
@@ -158,12 +164,12 @@ Unclear in the specification
 Planted faults
 --------------
 
-Every check was seen to fail on a bad input. The faults are plusargs (``+fault=NAME``), and each target runs its list after the clean runs (tests/mac/faults_*.txt). A fault passes when the bench exits non-zero and every named check fails. All 48 did in mac-tb-1. The lists now hold 59, and all of them failed as they must in the last run of the detector, downlink, scale and calibration targets. Most downlink fault runs stop 100 us after their first failure, which keeps the target near two and a half minutes.
+Every check was seen to fail on a bad input. The faults are plusargs (``+fault=NAME``), and each target runs its list after the clean runs (tests/mac/faults_*.txt). A fault passes when the bench exits non-zero and every named check fails. All 48 did in mac-tb-1. The lists now hold 60, and all of them failed as they must in the last run of the detector, downlink, scale and calibration targets. Most downlink fault runs stop 100 us after their first failure, which keeps the target near two and a half minutes.
 
 - Detector: a weight bit flipped on the load port (``det.data``, also with an overrun), the 100th and the last vector hidden (``det.missing``, ``det.complete``), a vector given slot 30 (``det.unexpected``), bit 13 of ``soft_vec`` set (``det.vec_width``), a changed soft symbol after the reset (``det.reset_data``), one ``det_slot_start`` not counted, a store that stays busy four cycles after ``ld_done``, one past the detector's first request (``store.requests``), the store's ``ld_done`` delayed by one more register (``done_late``, ``det.no_overrun``, ``det.missing``), a 70-cycle store (``det.no_overrun``), a 63-cycle store where an overrun is required (``det.overrun_seen``) and ``det_slot_start`` seen 100 cycles late (``det.slot_start_time``).
 - Downlink: conjugated weights, that is W^H (``pre.sum``, ``tx.data``), an output LSB changed, a bit in a zero sum, a present bit cleared, a sum word sent to group 4,000, a TX word hidden, moved back, given slot 31, type 1 or a repeated index, a pilot bit flipped, ``host_mute`` never driven (``tx.host_mute``, ``tx.muted``), ``freeze_valid`` forced high, ``cal_valid`` held high at the correction, the scale exponent lowered by one (``tx.no_clip``), the foreign vector not sent, 600 extra vectors before a slot start (``pre.no_overflow``), a scale start left out, the bound of another set (``scale.pair``), a store busy four cycles after ``ld_done`` and a changed word after the reset.
 - Scale: an expected mantissa off by one, a start left out (``scale.done``, ``scale.latency``), non-zero bounds where zero was expected, a second start during the hold, the bound of antenna a + 1 streamed with address a (``stream_shift``, ``scale.value``), the coefficient port answering a cycle late (``coef_late``, ``scale.value``) and the reset left out before a start without a set (``no_reset``, ``scale.reset_zero``).
-- Calibration: one RX word changed (``cal.table``), an expected bound changed, relocks not driven (``cal.relock_invalid``, ``cal.wset_invalidate``, ``cal.valid``), the estimator's copy of ``wset_invalidate`` read a cycle late (``cal.wset_invalidate_copy``), ``coef_read`` taken a cycle late (``coef_late``, ``cal.bound``), the slot tag moved by one (``cal.capturing``), ``cal_capturing`` inverted in an uplink slot, ``freeze_done`` seen a cycle late, type 0 in place of 2 (``cal.freeze_cal``), a cut reference path in the first capture (``cal.freeze_valid``, ``cal.failed``), the expected buffer inverted, a second ``pre_freeze`` before the slot start (``cal.freeze_hold``), a stream cut at word 30,000 (``cal.capture_end``), and the freeze of the start case made a cycle early, where it still finds the table waiting and takes it (``freeze_early``, ``cal.freeze_start``, ``cal.start_in_freeze``), or a cycle late (``freeze_late``, ``cal.start_in_freeze``).
+- Calibration: one RX word changed (``cal.table``), an expected bound changed, relocks not driven (``cal.relock_invalid``, ``cal.wset_invalidate``, ``cal.valid``), the estimator's copy of ``wset_invalidate`` read a cycle late (``cal.wset_invalidate_copy``), ``coef_read`` taken a cycle late (``coef_late``, ``cal.bound``), the slot tag moved by one (``cal.capturing``), ``cal_capturing`` inverted in an uplink slot, ``freeze_done`` seen a cycle late, type 0 in place of 2 (``cal.freeze_cal``), a cut reference path in the first capture (``cal.freeze_valid``, ``cal.failed``), the expected buffer inverted, a second ``pre_freeze`` before the slot start (``cal.freeze_hold``), a stream cut at word 30,000 (``cal.capture_end``), and the freeze of the start case made a cycle early, where it still finds the table waiting and takes it (``freeze_early``, ``cal.freeze_start``, ``cal.start_in_freeze``), or a cycle late (``freeze_late``, ``cal.start_in_freeze``), and the out-of-range entries expected without the clamp (``no_saturation``, ``cal.saturation``).
 
 We also built a copy of ``mac_mult`` that drops bit 17 of both operands, as a pre-add that needs 19 bits would. It passed the detector slots case and failed the extreme case with 8,077 of 8,400 vectors wrong. A changed line of the committed scale runs made ``mac-tb-cases`` fail.
 

@@ -57,8 +57,8 @@ class Script:
     W sample word, w sample word withheld from the stream, Q QAM vector, I idle cycles, S set
     taken at the next boundary, F freeze, P slot start, M host mute and cal_valid, r reset beside
     the stream, R reset that holds the stream, H host calibration request, G freeze and slot
-    start made at a word of the next stream, and the calibration bench's checks C, V, K, T, A, L
-    and U.
+    start made at a word of the next stream, and the calibration bench's checks C, V, K, T, O, A,
+    L and U.
     """
 
     def __init__(self):
@@ -566,6 +566,69 @@ def extreme_calibration(rng):
     return rx
 
 
+# Responses of the out-of-range case, (h1, h2) with even parts: each part of b = 512 h1 / (3 h2)
+# far beyond 2047, at 2048, at 2047, at 2047.5 and 2047.33 (rounding), at 4096 and 4053, both
+# parts out, one part out beside one in range, and the largest N for a given D.
+FULL_H1 = 12 * 4094
+OUT_OF_RANGE = [
+    (FULL_H1, 8), (-FULL_H1, 8), (FULL_H1 * 1j, 8), (-FULL_H1 * 1j, 8),
+    (96, 8), (-96, 8), (96j, 8), (-96j, 8),
+    (12282, 1024), (-12282, 1024), (12282j, 1024), (-12282j, 1024),
+    (24570, 2048), (-24570j, 2048), (24568, 2048), (-24568j, 2048),
+    (192, 8), (-192j, 8), (190, 8), (-190j, 8),
+    (24552 + 24552j, 8), (24552 - 24552j, 8), (-24552 + 24552j, 8), (-24552 - 24552j, 8),
+    (96 + 20j, 8), (20 - 96j, 8),
+    (FULL_H1, 1024), (-FULL_H1 * 1j, 1024),
+    (30000 + 9000j, 700 - 500j), (-4000 + 36000j, -300 + 2200j),
+]
+
+
+def even_parts(total, count):
+    """count even integers that sum to the even integer total, as equal as possible."""
+    base, extra = divmod(int(total) // 2, count)
+    return np.array([2 * (base + (k < extra)) for k in range(count)])
+
+
+def place_correlations(rx, symbol, subcarriers, antenna, total):
+    """Samples whose correlations with the pilots sum to total over the subcarriers."""
+    signs = calibration.pilot_signs()[subcarriers]
+    c_i = even_parts(total.real, len(subcarriers))
+    c_q = even_parts(total.imag, len(subcarriers))
+    s_i, s_q = signs.real.astype(int), signs.imag.astype(int)
+    y_i = (c_i * s_i - c_q * s_q) // 2
+    y_q = (c_i * s_q + c_q * s_i) // 2
+    assert np.all((y_i >= -2048) & (y_i <= 2047) & (y_q >= -2048) & (y_q <= 2047))
+    rx[symbol, subcarriers, antenna] = y_i + 1j * y_q
+
+
+def out_of_range_calibration(rng):
+    """A captured slot whose responses give the factors of OUT_OF_RANGE.
+
+    Entry k lies in block 7k mod 100 on antenna k mod 15 + 1, over a response of the radio
+    model. Returns the samples and a list of (entry, h1, h2).
+    """
+    rx = table_from_rx(rng)
+    placed = []
+    for k, (h1, h2) in enumerate(OUT_OF_RANGE):
+        block, antenna = 7 * k % BLOCKS, k % 15 + 1
+        block_subcarriers = np.arange(12 * block, 12 * block + 12)
+        sent = block_subcarriers[block_subcarriers % 3 == (antenna - 1) % 3]
+        place_correlations(rx, 0, block_subcarriers, antenna, complex(h1))
+        place_correlations(rx, (antenna - 1) // 3 + 1, sent, 0, complex(h2))
+        placed.append((16 * block + antenna, complex(h1), complex(h2)))
+    return rx, placed
+
+
+def spec_factor(h1, h2):
+    """Parts of b before the clamp, sign(N) floor((1024 |N| + 3 D) / (6 D))."""
+    a_i, a_q, d_i, d_q = int(h1.real), int(h1.imag), int(h2.real), int(h2.imag)
+    d = d_i * d_i + d_q * d_q
+    parts = []
+    for n in (a_i * d_i + a_q * d_q, a_q * d_i - a_i * d_q):
+        parts.append((1 if n > 0 else -1) * ((1024 * abs(n) + 3 * d) // (6 * d)))
+    return parts
+
+
 def calibration_case(out, seed):
     rng = np.random.default_rng(seed)
     rx = [table_from_rx(rng), table_from_rx(rng, loss_db=9.0)]
@@ -576,16 +639,34 @@ def calibration_case(out, seed):
     # antenna 7 sends on subcarriers k mod 3 = 0 of symbol 3; zero the reference there in block 40
     cut[3, 480:492:3, 0] = 0
     rx.append(cut)
+    out_of_range, placed = out_of_range_calibration(rng)
+    rx.append(out_of_range)
     expected = [calibration.coefficients(r) for r in rx]
     print('calibration captures valid:', [e[2] for e in expected])
-    assert [e[2] for e in expected] == [True, True, True, True, False]
+    assert [e[2] for e in expected] == [True, True, True, True, False, True]
+
+    # out-of-range entries against the formula
+    saturated = []
+    for entry, h1, h2 in placed:
+        raw_i, raw_q = spec_factor(h1, h2)
+        b_i, b_q = split_int(expected[5][0].ravel()[entry:entry + 1])
+        assert (int(b_i[0]), int(b_q[0])) == tuple(int(np.sign(r)) * min(abs(r), 2047)
+                                                   for r in (raw_i, raw_q))
+        saturated.append((entry, raw_i, raw_q))
+
+    # each part out in both signs, at both edges of the range and far beyond it
+    for part in (1, 2):
+        values = [e[part] for e in saturated]
+        assert any(v > 2047 for v in values) and any(v < -2047 for v in values)
+        assert 2047 in map(abs, values) and 2048 in map(abs, values)
+        assert any(2048 < abs(v) < 4096 for v in values) and max(map(abs, values)) > 4096
 
     lines = []
     for r in rx:
         lines += [f'{w:x}' for w in stream_words(r)]
     write_lines(out / 'rx.hex', lines)
     table_lines, bound_lines = [], []
-    for b, bound, _ in expected[:4]:
+    for b, bound, _ in expected:
         table_lines += [f'{v:06x}' for v in pack_complex(b, 12)]
         bound_lines.append(f'{sum(int(v) << (12 * a) for a, v in enumerate(bound)):x}')
     write_lines(out / 'tables.hex', table_lines)
@@ -749,6 +830,14 @@ def calibration_case(out, seed):
     s.op('C', 0, 1, 0, 1)
     swap(18, 0)
     s.op('T', 1, 1)
+    # factors out of range on either part and in either sign: a host request converts slot
+    # 19, its table (5) is swapped in at slot 20, and each entry is read on its own
+    s.op('H')
+    calibrate_valid(19, 5)
+    swap(20, 5)
+    for entry, raw_i, raw_q in saturated:
+        s.op('O', entry, 0, pack_complex(expected[5][0].ravel()[entry:entry + 1], 12)[0],
+             (twos(raw_i, 24) << 24) | twos(raw_q, 24))
     write_lines(out / 'script.txt', s.lines + ['E 0 0 0 0'])
 
 

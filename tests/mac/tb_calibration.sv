@@ -55,9 +55,9 @@ module tb_calibration;
 
   // MODEL DATA
   localparam int WORDS = 44800;
-  logic [71:0]   rx_words [5 * WORDS];
-  logic [23:0]   tables [4 * 1600];
-  logic [191:0]  bounds [4];
+  logic [71:0]   rx_words [6 * WORDS];
+  logic [23:0]   tables [6 * 1600];
+  logic [191:0]  bounds [6];
 
   initial begin
     $readmemh(case_file("rx.hex"), rx_words);
@@ -278,9 +278,9 @@ module tb_calibration;
                             active_buffer));
           end
           if (arg_d != 128'hffff)
-            check("cal.bound", coef_bound == bounds[arg_d[1:0]],
+            check("cal.bound", coef_bound == bounds[arg_d[2:0]],
                   $sformatf("slot %0d: coef_bound %h, expected %h", pre_slot, coef_bound,
-                            bounds[arg_d[1:0]]));
+                            bounds[arg_d[2:0]]));
         end
         "P": slot_start();
         "W": feed_slot(arg_a, arg_b[4:0], arg_c == 32'hffff || arg_c[31] ? -1 : int'(arg_c),
@@ -292,7 +292,7 @@ module tb_calibration;
           armed_slot = arg_a[4:0];
           armed_type = arg_b[1:0];
           armed_word = int'(arg_c);
-          armed_bound = arg_d == 128'hffff ? -1 : int'(arg_d[1:0]);
+          armed_bound = arg_d == 128'hffff ? -1 : int'(arg_d[2:0]);
         end
         "R": begin
           // the next operation comes in the first cycle after the reset
@@ -340,6 +340,26 @@ module tb_calibration;
           end
           check("cal.table", wrong == 0,
                 $sformatf("%0d of 1600 entries differ in buffer %0d (table %0d)", wrong, buffer, id));
+        end
+        "O": begin
+          // One entry whose factor is out of range on a part: the model's entry in arg_c, the
+          // parts before the clamp in arg_d (24 bits each). The planted fault "no_saturation"
+          // expects those parts cut to 12 bits, as a unit without the clamp would write them.
+          logic signed [23:0] raw_i, raw_q;
+          logic [23:0] want;
+          bit buffer;
+          raw_i = arg_d[47:24];
+          raw_q = arg_d[23:0];
+          want = fault("no_saturation") ? {raw_i[11:0], raw_q[11:0]} : arg_c[23:0];
+          buffer = arg_b[0] ? !active_buffer : active_buffer;
+
+          // entry one cycle after its address
+          tab_addr <= {buffer, 7'(arg_a / 16), 4'(arg_a % 16)};
+          @(posedge clk);
+          @(posedge clk);
+          check("cal.saturation", tab_data == want,
+                $sformatf("block %0d antenna %0d: entry %h, expected %h (%0d and %0d before the clamp)",
+                          arg_a / 16, arg_a % 16, tab_data, want, raw_i, raw_q));
         end
         "E": ;
         default: check("script", 1'b0, script_op);
