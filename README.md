@@ -83,4 +83,4 @@ Each item is also in the specification or run record that it names.
 - **Simulation models of the ECP5 I/O primitives are our own reading** of their behaviour (IDDRX2F bit order, ALIGNWD slip, DELAYF tap of 25 ps, assumed) and were not checked against silicon. The gate-level smoke test uses a multiplier model of our own, because Yosys has none.
 - **Nothing watches sys_clk itself**, so a stopped sys_clk leaves the hard mute at its last value.
 - **Independent benches** exist for every unit except the radio RX link, which is covered by the top-level receive-link bench.
-- **Gaps in the checks added with the last timing changes.** The bench of the calibration never reaches the division's overflow flags; their logic was compared with the old division on 877,813 operand pairs in a model outside the repository, not in a bench. The weight store's one-hot copies are exact for blocks 0 to 113 only, and its check would stop a simulation on any request for blocks 114 to 127, which neither requester makes (they ask for 0 to 99). The precoder's weight cache address copies take their inputs through 7 levels (7.29 ns in the unit alone), one more than before, which no full-size placement has shown yet (runs/units-ooc-5).
+- **Gaps in the checks added with the last timing changes.** The calibration division's overflow flags (`over_i`, `over_q`) cannot be set by any response within the specified sample ranges, because the largest remainder kept is about 0.75 of 2^34, so no bench reaches them and a copy of the unit with both flags held at zero passes its bench. Their logic was compared with the old division only in a model outside the repository. The bench does drive factors out of range on either part and sign and checks the clamp (`cal.saturation`). The weight store's one-hot copies are exact for blocks 0 to 113 only, and its check would stop a simulation on any request for blocks 114 to 127, which neither requester makes (they ask for 0 to 99). The precoder's weight cache address copies take their inputs through 7 levels (7.29 ns in the unit alone), one more than before, which no full-size placement has shown yet (runs/units-ooc-5).
