@@ -14,6 +14,10 @@ count() {
   echo "$line" | awk '{ failed = ($NF == "failed") ? $(NF-1) : 0; print $3, failed }'
 }
 
+# The shortened clean runs are kept by the bench binary's hash, so a rebuilt bench never
+# compares against the run of an older one.
+bench_hash=$(sha256sum "$bench" | cut -c1-12)
+
 status=0
 for entry in "$@"; do
   IFS=: read -r fault check until <<<"$entry"
@@ -21,7 +25,7 @@ for entry in "$@"; do
   args=("+fault=$fault")
   if [ -n "$until" ]; then
     args+=("+until=$until")
-    reference="$out/clean-until-$until.log"
+    reference="$out/clean-until-$until-$bench_hash.log"
     [ -f "$reference" ] || timeout 300 "$bench" "+until=$until" >"$reference" 2>&1
   fi
   log="$out/$fault-$check.log"
