@@ -16,74 +16,83 @@ Sample streams enter at the links' average rate, 35 valid words in 36 cycles, an
 Runs
 ----
 
-Results are from run mac-tb-1 and, where marked, from the CI run ci-1 (runs/ci-1) after the design fixes. mac-tb-1 ran ``make mac-tb-cases mac-tb-scale mac-tb-calibration mac-tb-detector mac-tb-downlink``, on the files below. Together the five targets took 246 s on one to three cores of a loaded machine.
+Results are from ``make mac-tb-cases mac-tb-scale mac-tb-calibration mac-tb-detector mac-tb-downlink mac-tb-detector-overload``, run on the tree of commit 671ac56fdfa4fc4ab339234244c99bb4e39cc303, whose RTL and model files have the hashes below. Together the six targets took 118 s, one after the other. ``mac-tb-cases`` reproduced the committed scale runs.
 
 ===============================  ==================
 File                             SHA-256 (first 16)
 ===============================  ==================
-rtl/mac/mac_calibration.sv       0c11dbdcaf2ff1ed
-rtl/mac/mac_correction.sv        eb517071859b4f08
-rtl/mac/mac_detector.sv          56e2680209e458a9
-rtl/mac/mac_mult.sv              eb3997b45d53bff0
-rtl/mac/mac_precoder.sv          c209fd81c045c33c
-rtl/mac/mac_scale.sv             2d2d71cefd889ff0
-rtl/mac/mac_weight_cache.sv      7b168327a2e60d54
+rtl/mac/mac_calibration.sv       98f202c84a2c8552
+rtl/mac/mac_correction.sv        cf22c5e06e6be16f
+rtl/mac/mac_detector.sv          c95d4334f0bda152
+rtl/mac/mac_mult.sv              758e17cda4f84a6a
+rtl/mac/mac_precoder.sv          bdf8311cdd7bc1c1
+rtl/mac/mac_scale.sv             4c55b1c1880bd7c4
+rtl/mac/mac_weight_cache.sv      13767a06ceca5456
 rtl/link/qam_map.sv              073d18afafa0822d
 model/mimo/detector.py           f8553d60b87dde15
 model/mimo/precoder.py           3b1f6cd733d10b24
 model/mimo/scale.py              c340405fef5f9013
-model/mimo/calibration.py        7f7553b4049a2018
+model/mimo/calibration.py        ace572cf3c1eb73b
+model/mimo/channel.py            f90ba8386df989f8
+model/mimo/qr.py                 cba0ba4e453d8923
+model/mimo/estimator.py          7dccdb9c51372fc8
+model/mimo/formats.py            bc8b6d2dce110722
+model/mimo/pilots.py             1599ebac9254cc50
+model/mimo/qam.py                f0cd5987502793fd
 ===============================  ==================
 
-=====================  ================================================================================  ============  =========
+=====================  ================================================================================  ============  =========================
 Case                   What it checks                                                                    Result        Run
-=====================  ================================================================================  ============  =========
-detector slots         uplink slot on set 0, pilot slot on set 1 (switch at the boundary, symbol 0 as    pass          mac-tb-1
+=====================  ================================================================================  ============  =========================
+detector slots         uplink slot on set 0, pilot slot on set 1 (switch at the boundary, symbol 0 as    pass          mac-tb-detector
                        zero soft symbols), a downlink slot that is not detected, an uplink slot without
                        a set (all zero); every one of 25,200 vectors in order with its 14-bit index,
                        one ``det_slot_start`` a slot within 70 cycles of the first word, no overrun,
                        store at its real schedule
-detector extreme       17-bit corner weights and 12-bit corner samples of both signs, the worked         pass          mac-tb-1
+detector extreme       17-bit corner weights and 12-bit corner samples of both signs, the worked         pass          mac-tb-detector
                        extreme (0 + 127j), 94,407 saturated components, and pairs of full-scale
                        samples that cancel to a few LSB so the products run at their extremes while
                        the soft symbols stay below 17; two words of one user a cycle, port 1 alone
-detector reset         core_clk reset for 40 cycles in mid-slot with the stream running, then a reset    pass          mac-tb-1
+detector reset         core_clk reset for 40 cycles in mid-slot with the stream running, then a reset    pass          mac-tb-detector
                        that ends in the cycle before the next slot's first word; that slot complete
-detector load 63       full slot, every load 63 cycles (the detector's requirement): no overrun          pass          mac-tb-1
-detector load 65       full slot at 1.5 words a cycle and one cycle of latency                           **fail**      ci-1
-detector load 66       ``det_overrun`` must appear; vectors that are still sent must be right            **fail**      ci-1
+detector load 63       full slot, every load 63 cycles (the detector's requirement): no overrun          pass          mac-tb-detector
+detector gap           four RX blocks lost as in a CRC burst, one word in mid-group, the last word of a  pass          mac-tb-detector
+                       group with the first of the next, and a first word alone: each group that misses
+                       a word is dropped whole (24 vectors), the other 8,376 vectors are sent and right
+detector load 65       full slot at 1.5 words a cycle and one cycle of latency                           **fail**      mac-tb-detector-overload
+detector load 66       ``det_overrun`` must appear; vectors that are still sent must be right            **fail**      mac-tb-detector-overload
 downlink               seven downlink slots and two after a reset: W^T x for 8,400 vectors a slot, sums
                        and TX words bit for bit, block exponents 0 to 6, tx positions once each and in
                        order, the -2048 - 2048j mantissa with -15 + 15j levels (reduced sum), a
                        40-vector early window and a dropped vector of a foreign slot, host mute, a
                        frozen table that is not valid, ``cal_valid`` falling in mid-slot, a converted
                        calibration slot without a set (44,800 pilot words, data muted), a data slot
-                       without a set, ``tx_muted``                                                       pass          ci-1
-scale pair             the scale from exactly the frozen pair: a set with a larger bound and a new       pass          mac-tb-1
+                       without a set, ``tx_muted``                                                       pass          mac-tb-downlink
+scale pair             the scale from exactly the frozen pair: a set with a larger bound and a new       pass          mac-tb-downlink
                        table at the same boundary, then a slot without a new set whose bound input
                        moves; worst-case levels (15 + 15j, signs aligned to b m on one antenna a
                        subcarrier) reach 1,861 with no clamp and no ``tx_clipped``
-scale                  211 bound sets against ``slot_scale``: zero bounds (c = 0), the largest           pass          mac-tb-1
+scale                  211 bound sets against ``slot_scale``: zero bounds (c = 0), the largest           pass          mac-tb-scale
                        bounds, one antenna, 200 random sets, held bounds with moving inputs; done
-                       within 172 cycles (longest 101), result held until the next start
-calibration            start-up conversion, tables of four captures equal to ``coefficients``            pass          ci-1
+                       within 172 cycles (longest 124), result held until the next start
+calibration            start-up conversion, tables of four captures equal to ``coefficients``            pass          mac-tb-calibration
                        (1,600 entries each) with their bounds, swap at ``pre_slot_start``, old buffer
                        kept, scheduled slots, relock with a valid table, relock in mid-capture,
                        relock between freeze and swap, a gap, a cut reference path (h2 = 0), a
                        truncated stream, a core_clk reset in mid-capture and a freeze in the first
                        cycle after a reset
-calibration freeze     a capture that starts in the cycle of ``pre_freeze`` while a completed table      pass          see below
+calibration freeze     a capture that starts in the cycle of ``pre_freeze`` while a completed table      pass          mac-tb-calibration
 start                  waits: the freeze keeps the active buffer, its validity and bounds, nothing is
                        swapped at the slot start, the capture completes without ``cal_failed`` and its
                        table is swapped in at the next freeze (``cal.freeze_start``), and the start
                        falls in the freeze's cycle (``cal.start_in_freeze``)
-calibration out of     a sixth capture whose 30 directed responses put the factor out of range on        pass          not recorded
+calibration out of     a sixth capture whose 30 directed responses put the factor out of range on        pass          mac-tb-calibration
 range                  either part and in either sign (2048, 2047.5, 4053, 4096 and up to 1,048,064
                        before the clamp): each entry is the model's, 2047 of the right sign on that
                        part, with its bound and no ``cal_failed`` (``cal.saturation``); no response in
                        the specified ranges sets the divider's ``over_i`` or ``over_q``, which stay
                        unreached
-=====================  ================================================================================  ============  =========
+=====================  ================================================================================  ============  =========================
 
 Global scale on streamed bounds
 -------------------------------
@@ -146,10 +155,10 @@ Listed misses
 
 The two load cases run in their own target, ``mac-tb-detector-overload``, which is listed in tests/known_misses.txt.
 
-- **Detector load 65.** At 1.5 words a cycle and one cycle of latency the load takes 65 cycles, above the 63 that the detector section requires and the 58 that the interface note now bounds a load by. In mac-tb-1 the queue overflowed and 245 vectors were wrong. With the detector's overrun rule (a refused group is dropped whole and counted) no sent vector is wrong in ci-1, and the case failed on ``det.missing``, ``det.complete`` and ``det.no_overrun``: 2,136 vectors, exactly 712 counted groups, were not sent. With the load done registered on entry 2,802 vectors, exactly 934 counted groups, are not sent. The last group of the slot is now sent, so the case fails on ``det.missing`` and ``det.no_overrun`` alone. The case is outside the contract, and we keep it as a listed miss rather than change its expectation.
-- **Detector load 66, data after an overrun.** In mac-tb-1, 59 of the 1,392 vectors sent differed from the model (first slot 1 vector 1,296, ``cf3228a90cdc5ef01435253c`` against ``e6787cc7e8b72ae6382a2536``), and the detector then deadlocked. The detector was fixed (groups queued only at word 0, ring addressed by queue entry, slot starts retried), and in ci-1 every sent vector matches. The run still fails ``det.missing``, which the bench applies even with ``+expect_overrun``: the missing vectors are exactly three times the ``det_overrun`` pulses. With the load done registered on entry 4,338 vectors are not sent, against 3,099 on the tree before.
+- **Detector load 65.** At 1.5 words a cycle and one cycle of latency the load takes 65 cycles, above the 63 that the detector section requires and the 58 that the interface note now bounds a load by. In mac-tb-1 the queue overflowed and 245 vectors were wrong. With the detector's overrun rule (a refused group is dropped whole and counted) no sent vector is wrong in ci-1, and the case failed on ``det.missing``, ``det.complete`` and ``det.no_overrun``: 2,136 vectors, exactly 712 counted groups, were not sent. With the load done registered on entry 2,802 vectors, exactly 934 counted groups, are not sent. The last group of the slot is now sent, so the case fails on ``det.missing`` and ``det.no_overrun`` alone. The case is outside the contract, and we keep it as a listed miss rather than change its expectation. In the run on 671ac56 the case ended ``6 passed, 2 failed``, with 5,598 of 8,400 vectors sent and 934 ``det_overrun`` pulses.
+- **Detector load 66, data after an overrun.** In mac-tb-1, 59 of the 1,392 vectors sent differed from the model (first slot 1 vector 1,296, ``cf3228a90cdc5ef01435253c`` against ``e6787cc7e8b72ae6382a2536``), and the detector then deadlocked. The detector was fixed (groups queued only at word 0, ring addressed by queue entry, slot starts retried), and in ci-1 every sent vector matches. The run still fails ``det.missing``, which the bench applies even with ``+expect_overrun``: the missing vectors are exactly three times the ``det_overrun`` pulses. With the load done registered on entry 4,338 vectors are not sent, against 3,099 on the tree before. In the run on 671ac56 the case ended ``5 passed, 1 failed``, on ``det.missing`` alone, with 4,062 of 8,400 vectors sent and ``det.data_after_overrun`` passing on all of them.
 
-Two misses of mac-tb-1 were design faults and are fixed: ``tx_muted`` stayed low in a slot without a weight set (the correction now flags such a slot), and a truncated calibration stream failed one slot late and kept the next scheduled calibration slot from being captured (a capture is now cut at the gap). Both cases pass in ci-1.
+Two misses of mac-tb-1 were design faults and are fixed: ``tx_muted`` stayed low in a slot without a weight set (the correction now flags such a slot), and a truncated calibration stream failed one slot late and kept the next scheduled calibration slot from being captured (a capture is now cut at the gap). Both cases pass in ci-1 and in the run on 671ac56.
 
 Unclear in the specification
 ----------------------------
@@ -164,9 +173,9 @@ Unclear in the specification
 Planted faults
 --------------
 
-Every check was seen to fail on a bad input. The faults are plusargs (``+fault=NAME``), and each target runs its list after the clean runs (tests/mac/faults_*.txt). A fault passes when the bench exits non-zero and every named check fails. All 48 did in mac-tb-1. The lists now hold 60, and all of them failed as they must in the last run of the detector, downlink, scale and calibration targets. Most downlink fault runs stop 100 us after their first failure, which keeps the target near two and a half minutes.
+Every check was seen to fail on a bad input. The faults are plusargs (``+fault=NAME``), and each target runs its list after the clean runs (tests/mac/faults_*.txt). A fault passes when the bench exits non-zero and every named check fails. All 48 did in mac-tb-1. The lists now hold 60 (detector 14, downlink 22, scale 7, calibration 17), and all 60 failed as they must in the run on 671ac56. Most downlink fault runs stop 100 us after their first failure, and the downlink target took 57 s in that run.
 
-- Detector: a weight bit flipped on the load port (``det.data``, also with an overrun), the 100th and the last vector hidden (``det.missing``, ``det.complete``), a vector given slot 30 (``det.unexpected``), bit 13 of ``soft_vec`` set (``det.vec_width``), a changed soft symbol after the reset (``det.reset_data``), one ``det_slot_start`` not counted, a store that stays busy four cycles after ``ld_done``, one past the detector's first request (``store.requests``), the store's ``ld_done`` delayed by one more register (``done_late``, ``det.no_overrun``, ``det.missing``), a 70-cycle store (``det.no_overrun``), a 63-cycle store where an overrun is required (``det.overrun_seen``) and ``det_slot_start`` seen 100 cycles late (``det.slot_start_time``).
+- Detector: a weight bit flipped on the load port (``det.data``, also with an overrun), the 100th and the last vector hidden (``det.missing``, ``det.complete``), a vector given slot 30 (``det.unexpected``), bit 13 of ``soft_vec`` set (``det.vec_width``), a changed soft symbol after the reset (``det.reset_data``), one ``det_slot_start`` not counted, a store that stays busy four cycles after ``ld_done``, one past the detector's first request (``store.requests``), the store's ``ld_done`` delayed by one more register (``done_late``, ``det.no_overrun``, ``det.missing``), a 70-cycle store (``det.no_overrun``), a 63-cycle store where an overrun is required (``det.overrun_seen``), ``det_slot_start`` seen 100 cycles late (``det.slot_start_time``) and the withheld words of the gap case driven as valid (``gap_fill``, ``det.gap``).
 - Downlink: conjugated weights, that is W^H (``pre.sum``, ``tx.data``), an output LSB changed, a bit in a zero sum, a present bit cleared, a sum word sent to group 4,000, a TX word hidden, moved back, given slot 31, type 1 or a repeated index, a pilot bit flipped, ``host_mute`` never driven (``tx.host_mute``, ``tx.muted``), ``freeze_valid`` forced high, ``cal_valid`` held high at the correction, the scale exponent lowered by one (``tx.no_clip``), the foreign vector not sent, 600 extra vectors before a slot start (``pre.no_overflow``), a scale start left out, the bound of another set (``scale.pair``), a store busy four cycles after ``ld_done`` and a changed word after the reset.
 - Scale: an expected mantissa off by one, a start left out (``scale.done``, ``scale.latency``), non-zero bounds where zero was expected, a second start during the hold, the bound of antenna a + 1 streamed with address a (``stream_shift``, ``scale.value``), the coefficient port answering a cycle late (``coef_late``, ``scale.value``) and the reset left out before a start without a set (``no_reset``, ``scale.reset_zero``).
 - Calibration: one RX word changed (``cal.table``), an expected bound changed, relocks not driven (``cal.relock_invalid``, ``cal.wset_invalidate``, ``cal.valid``), the estimator's copy of ``wset_invalidate`` read a cycle late (``cal.wset_invalidate_copy``), ``coef_read`` taken a cycle late (``coef_late``, ``cal.bound``), the slot tag moved by one (``cal.capturing``), ``cal_capturing`` inverted in an uplink slot, ``freeze_done`` seen a cycle late, type 0 in place of 2 (``cal.freeze_cal``), a cut reference path in the first capture (``cal.freeze_valid``, ``cal.failed``), the expected buffer inverted, a second ``pre_freeze`` before the slot start (``cal.freeze_hold``), a stream cut at word 30,000 (``cal.capture_end``), and the freeze of the start case made a cycle early, where it still finds the table waiting and takes it (``freeze_early``, ``cal.freeze_start``, ``cal.start_in_freeze``), or a cycle late (``freeze_late``, ``cal.start_in_freeze``), and the out-of-range entries expected without the clamp (``no_saturation``, ``cal.saturation``).

@@ -39,54 +39,58 @@ The whole case list runs twice, once from registers that start at zero and once 
 Cases
 -----
 
-Results are from run qr-tb-2: ``make qr-tb`` and ``make qr-tb-full`` on the engine and model files below, after the engine's datapath was narrowed (``runs/qr-ooc-10``). Run qr-tb-1 had passed the same cases on an earlier engine. Where the two runs of the case list differ, the result reads zero start / random start.
+Results are from ``make qr-tb``, ``make qr-tb-selftest`` and ``make qr-tb-full``, run on the tree of commit 671ac56fdfa4fc4ab339234244c99bb4e39cc303, whose engine and model files have the hashes below. Runs qr-tb-1 and qr-tb-2 had passed the same cases on earlier engines. Where the two runs of the case list differ, the result reads zero start / random start.
 
 ========================  ==================
 File                      SHA-256 (first 16)
 ========================  ==================
 rtl/qr/qr_cmul.sv         f4a19b612d55ec02
-rtl/qr/qr_engine.sv       92aa758cfde2d061
+rtl/qr/qr_engine.sv       76260b12fe15c37f
 rtl/qr/qr_lane.sv         49d39356f04a26c9
 rtl/qr/qr_rsqrt_table.sv  e8f1d87020cbab5c
 rtl/qr/qr_schedule.sv     227ced746148cd8c
 model/mimo/qr.py          cba0ba4e453d8923
+model/mimo/channel.py     f90ba8386df989f8
+model/mimo/estimator.py   7dccdb9c51372fc8
+model/mimo/pilots.py      1599ebac9254cc50
+model/mimo/formats.py     bc8b6d2dce110722
 ========================  ==================
 
 ==============================================  ========================================================  =======  =======
 Case                                            Checks                                                    Result   Run
 ==============================================  ========================================================  =======  =======
-nominal_mmse                                    MMSE, sigma2 295, gain 75,527                             pass     qr-tb-2
-nominal_zf                                      ZF with its internal sigma2 of 2^-8                       pass     qr-tb-2
-nominal_conjugate                               conjugate mode                                            pass     qr-tb-2
-nominal_mode3                                   mode 3 gives the MMSE words                               pass     qr-tb-2
-back_mmse, back_conjugate, back_zf, back_mode3  four sets, each started in the cycle after the previous   pass     qr-tb-2
+nominal_mmse                                    MMSE, sigma2 295, gain 75,527                             pass     qr-tb
+nominal_zf                                      ZF with its internal sigma2 of 2^-8                       pass     qr-tb
+nominal_conjugate                               conjugate mode                                            pass     qr-tb
+nominal_mode3                                   mode 3 gives the MMSE words                               pass     qr-tb
+back_mmse, back_conjugate, back_zf, back_mode3  four sets, each started in the cycle after the previous   pass     qr-tb
                                                 ``done``, with other channels and sigma2 each time
-busy_start                                      ``start`` pulses with random ``mode``, ``sigma2`` and     pass     qr-tb-2
+busy_start                                      ``start`` pulses with random ``mode``, ``sigma2`` and     pass     qr-tb
                                                 ``gain`` in cycles 1, 2 and 5,000 of a set and in its
                                                 ``done`` cycle, all ignored
-back_after_busy_start                           a set started in the cycle after that ``done``            pass     qr-tb-2
-stress_mmse, stress_zf, stress_conjugate        ill-conditioned and extreme blocks in every mode          pass     qr-tb-2
-stress_mmse_sigma0, _sigma1, _sigma_max         sigma2 of 0, 1 and 262,143 in MMSE                        pass     qr-tb-2
-stress_zf_sigma_max                             ZF ignores the register                                   pass     qr-tb-2
-stress_conjugate_sigma0, _sigma_max             sigma2 of 0 and 262,143 in conjugate mode, and the rank   pass     qr-tb-2
+back_after_busy_start                           a set started in the cycle after that ``done``            pass     qr-tb
+stress_mmse, stress_zf, stress_conjugate        ill-conditioned and extreme blocks in every mode          pass     qr-tb
+stress_mmse_sigma0, _sigma1, _sigma_max         sigma2 of 0, 1 and 262,143 in MMSE                        pass     qr-tb
+stress_zf_sigma_max                             ZF ignores the register                                   pass     qr-tb
+stress_conjugate_sigma0, _sigma_max             sigma2 of 0 and 262,143 in conjugate mode, and the rank   pass     qr-tb
                                                 rule for zero columns
-stress_mode3_sigma0                             mode 3 with sigma2 0                                      pass     qr-tb-2
-stress_mmse_gain_max, _gain_one                 gain 262,143 and 1                                        pass     qr-tb-2
-nominal_mmse_gain_even, _gain_zero              gain 75,526 (the model gives the same words as for        pass     qr-tb-2
+stress_mode3_sigma0                             mode 3 with sigma2 0                                      pass     qr-tb
+stress_mmse_gain_max, _gain_one                 gain 262,143 and 1                                        pass     qr-tb
+nominal_mmse_gain_even, _gain_zero              gain 75,526 (the model gives the same words as for        pass     qr-tb
                                                 75,527) and gain 0
-reset_early                                     reset 2 cycles after ``start``                            pass     qr-tb-2
-after_reset_zf                                  ``start`` in the first cycle after the reset ends         pass     qr-tb-2
-reset_middle                                    reset 5,000 cycles after ``start``                        pass     qr-tb-2
-after_reset_conjugate                           ``start`` in the first cycle after the reset ends         pass     qr-tb-2
-reset_late                                      reset 2 cycles before the previous set's ``done`` cycle   pass     qr-tb-2
-idle_after_reset                                20 idle cycles after a reset, then a set                  pass     qr-tb-2
-reset_last_cycle                                reset 1 cycle before the previous set's ``done`` cycle    pass     qr-tb-2
-after_late_reset                                ``start`` in the first cycle after that reset ends        pass     qr-tb-2
-reset_in_idle                                   reset while idle, ``start`` in the first cycle after it   pass     qr-tb-2
-tail                                            50 idle cycles after the last set (``quiet`` only)        pass     qr-tb-2
+reset_early                                     reset 2 cycles after ``start``                            pass     qr-tb
+after_reset_zf                                  ``start`` in the first cycle after the reset ends         pass     qr-tb
+reset_middle                                    reset 5,000 cycles after ``start``                        pass     qr-tb
+after_reset_conjugate                           ``start`` in the first cycle after the reset ends         pass     qr-tb
+reset_late                                      reset 2 cycles before the previous set's ``done`` cycle   pass     qr-tb
+idle_after_reset                                20 idle cycles after a reset, then a set                  pass     qr-tb
+reset_last_cycle                                reset 1 cycle before the previous set's ``done`` cycle    pass     qr-tb
+after_late_reset                                ``start`` in the first cycle after that reset ends        pass     qr-tb
+reset_in_idle                                   reset while idle, ``start`` in the first cycle after it   pass     qr-tb
+tail                                            50 idle cycles after the last set (``quiet`` only)        pass     qr-tb
 ==============================================  ========================================================  =======  =======
 
-The last lines of the two runs were ``257 passed, 0 failed`` and ``257 passed, 0 failed``. ``make qr-tb-full`` adds ten more estimator sets in every mode with random sigma2, resets at six points of a set and at each of the last seven cycles before ``done``, each followed by a ``start`` in the first cycle after the reset. It ended with ``503 passed, 0 failed``, and with the same count from random start with seeds 1, 3, 4 and 5.
+The last lines of the two runs of ``make qr-tb`` were ``257 passed, 0 failed`` and ``257 passed, 0 failed``, and its four engine faults failed their checks. ``make qr-tb-full`` adds ten more estimator sets in every mode with random sigma2, resets at six points of a set and at each of the last seven cycles before ``done``, each followed by a ``start`` in the first cycle after the reset. It ended with ``503 passed, 0 failed``, and with the same count from random start with seeds 1, 3, 4 and 5.
 
 Every set took the same time, 11,036 cycles, in every mode. The testbench prints the longest set of each mode:
 
@@ -104,7 +108,7 @@ At 76.8 MHz 11,036 cycles are 143.7 us, 964 cycles inside the limit of 12,000.
 Planted faults
 --------------
 
-Every check was seen to fail on a bad input. The faults are plusargs of the testbench (``+fault=NAME``), and make runs them after the clean run. A fault passes only if the named check fails under it and passed in the clean run. Faults in the engine's data path need the RTL and run in ``qr-tb``. Faults in the monitors run in ``qr-tb-selftest`` against a stand-in (tests/qr/qr_replay.sv) that reads every channel word through the port and writes the model's words, because the monitors do not depend on the arithmetic.
+Every check was seen to fail on a bad input. The faults are plusargs of the testbench (``+fault=NAME``), and make runs them after the clean run. A fault passes only if the named check fails under it and passed in the clean run. Faults in the engine's data path need the RTL and run in ``qr-tb``. Faults in the monitors run in ``qr-tb-selftest`` against a stand-in (tests/qr/qr_replay.sv) that reads every channel word through the port and writes the model's words, because the monitors do not depend on the arithmetic. In the run on 671ac56 the replay bench ended ``257 passed, 0 failed``, the 4 faults of ``qr-tb`` and the 15 of ``qr-tb-selftest`` all failed their checks, and the regenerated channel sets equalled the committed ones.
 
 ===========  ===========================================================  ======  ==============
 Fault        Bad input                                                    Check   Target

@@ -53,92 +53,95 @@ The checks specific to one case are listed with the case.
 Cases
 -----
 
-Results are from run store-tb-2: ``make store-tb-est store-tb-handoff store-tb-mutants`` on the files below. Each bench runs twice, once from registers that start at zero and once with every register at a random value before the first reset (Verilator ``--x-initial unique``, seed 2). ``tb_est`` ended with ``63 passed, 0 failed`` in both runs and ``tb_handoff`` with ``232 passed, 0 failed`` in both. From an empty build folder the two CI targets, with their planted faults, took 2 min 52 s one after the other.
+Results are from ``make store-tb-est`` and ``make store-tb-handoff`` and from the mutant builds of ``store-tb-mutants``, run on the tree of commit 671ac56fdfa4fc4ab339234244c99bb4e39cc303, whose RTL and model files have the hashes below. Each bench runs twice, once from registers that start at zero and once with every register at a random value before the first reset (Verilator ``--x-initial unique``, seed 2). ``tb_est`` ended with ``63 passed, 0 failed`` in both runs and ``tb_handoff`` with ``246 passed, 0 failed`` in both. From an empty build folder the two CI targets, with their planted faults, took 20 s and 53 s.
 
 ==========================  ==================
 File                        SHA-256 (first 16)
 ==========================  ==================
-rtl/est/estimator.sv        230cd74d2eda9104
-rtl/store/chan_store.sv     3918d6bfdaaff61e
-rtl/store/handoff.sv        ab0f26c1825283df
-rtl/store/weight_store.sv   5559260ae1c25a66
+rtl/est/estimator.sv        0c95f0722c098c38
+rtl/store/chan_store.sv     722b04f10dfc94d6
+rtl/store/handoff.sv        3f05542f0c71445f
+rtl/store/weight_store.sv   90e644b98c816a18
+rtl/common/pulse_sync.sv    98f9e9a0239eeba1
+rtl/common/sync_bit.sv      7925631039a6c77c
 model/mimo/estimator.py     7dccdb9c51372fc8
-model/mimo/qr.py            fbd3a222587648e8
+model/mimo/qr.py            cba0ba4e453d8923
 model/mimo/precoder.py      3b1f6cd733d10b24
 model/mimo/scale.py         c340405fef5f9013
+model/mimo/channel.py       f90ba8386df989f8
+model/mimo/formats.py       bc8b6d2dce110722
+model/mimo/pilots.py        1599ebac9254cc50
 ==========================  ==================
-
-All four RTL files above changed after that run, when resets and clears were taken off their data registers. On commit 04ff7ec the same benches gave the same counts (``tb_handoff`` 232 passed, 0 failed from zero and from random start values, ``tb_est`` 63 passed, 0 failed, every planted fault and mutant caught).
 
 Estimator and channel store (``tb_est``):
 
-====================  ==================================================================  ======  ==========
+====================  ==================================================================  ======  ============
 Case                  What it checks                                                      Result  Run
-====================  ==================================================================  ======  ==========
-nominal               Rayleigh pilot at 30 dB, full-rate stream, bank 0                   pass    store-tb-2
-gaps                  another pilot with 30% idle cycles, bank 1                          pass    store-tb-2
-extreme_sum           samples of -2048 and 2047 chosen against the pilot signs, so the    pass    store-tb-2
+====================  ==================================================================  ======  ============
+nominal               Rayleigh pilot at 30 dB, full-rate stream, bank 0                   pass    store-tb-est
+gaps                  another pilot with 30% idle cycles, bank 1                          pass    store-tb-est
+extreme_sum           samples of -2048 and 2047 chosen against the pilot signs, so the    pass    store-tb-est
                       15-bit sums reach -8,192 and 8,192
-extreme_random        samples of -2048 and 2047 at random                                 pass    store-tb-2
-other_slots           symbol 0 of uplink, downlink and calibration slots, a pilot slot    pass    store-tb-2
+extreme_random        samples of -2048 and 2047 at random                                 pass    store-tb-est
+other_slots           symbol 0 of uplink, downlink and calibration slots, a pilot slot    pass    store-tb-est
                       entered at word 1, and symbols 1 and 2 after a whole pilot write
                       nothing (``quiet``)
-restart               word 0 in the middle of a pilot, same bank and other bank           pass    store-tb-2
-breaks                a skipped word, another slot, another type and a relock each drop   pass    store-tb-2
+restart               word 0 in the middle of a pilot, same bank and other bank           pass    store-tb-est
+breaks                a skipped word, another slot, another type and a relock each drop   pass    store-tb-est
                       a pilot, and the next pilot is whole
-relock_at_decode      relock in the cycle after word 0 is on the stream: no pilot         pass    store-tb-2
-relock_with_word0     relock in the cycle of word 0: the pilot is whole or absent         pass    store-tb-2
-core_reset            core_clk reset at word 3,001, word 0 of the next pilot in the       pass    store-tb-2
+relock_at_decode      relock in the cycle after word 0 is on the stream: no pilot         pass    store-tb-est
+relock_with_word0     relock in the cycle of word 0: the pilot is whole or absent         pass    store-tb-est
+core_reset            core_clk reset at word 3,001, word 0 of the next pilot in the       pass    store-tb-est
                       first cycle after the reset
-qr_reset              reads in a qr_clk reset, and a read in the first cycle after it     pass    store-tb-2
-====================  ==================================================================  ======  ==========
+qr_reset              reads in a qr_clk reset, and a read in the first cycle after it     pass    store-tb-est
+====================  ==================================================================  ======  ============
 
 Weight store and handoff (``tb_handoff``). Sets A to D are model weights of four Rayleigh pilots. The edge set pairs a pilot with weights made to walk the exponent rule (e_b of 0 to 6, peaks at 2^(11+e) - 1, -2^(11+e), halves, all-zero blocks, -65,536 and 65,535, mantissas that saturate at 2047), because the engine's weights for nominal channels only reach e_b of 2 and 3.
 
-========================  =======================================================================  ======  ==========
+========================  =======================================================================  ======  ================
 Case                      What it checks                                                           Result  Run
-========================  =======================================================================  ======  ==========
-sets                      set A published, detector and precoder switch at their boundaries, S_a   pass    store-tb-2
+========================  =======================================================================  ======  ================
+sets                      set A published, detector and precoder switch at their boundaries, S_a   pass    store-tb-handoff
                           at the freeze; both readers load all 100 blocks from one bank at once
                           (5,658 cycles, longest load 57); a detector boundary during the next
                           job keeps set 1 (``switch_incomplete``); loads before the boundary
                           still give set A; readers on two banks at once; the edge set's
                           exponents and bounds
-ce1_freeze_older          counterexample 1: the precoder freezes set 1, set 2 completes before     pass    store-tb-2
+ce1_freeze_older          counterexample 1: the precoder freezes set 1, set 2 completes before     pass    store-tb-handoff
                           its boundary, it applies set 1 with the bounds of set 1
                           (``bounds_held``), then set 2 at the next freeze and boundary
-ce2_wrap                  counterexample 2: relock (``r_set_valid`` low in the next cycle), 17     pass    store-tb-2
+ce2_wrap                  counterexample 2: relock (``r_set_valid`` low in the next cycle), 17     pass    store-tb-handoff
                           sets published without a detector boundary, then a boundary applies
                           the newest (number 2 after the wrap)
-ce3_qr_reset_hold         counterexample 3: qr_clk reset held while two pilots complete; no        pass    store-tb-2
+ce3_qr_reset_hold         counterexample 3: qr_clk reset held while two pilots complete; no        pass    store-tb-handoff
                           ``qr_start`` in reset, one after, set from the newer pilot
-ce4_core_reset            counterexample 4: core_clk reset at block 40, next pilot's word 0 in     pass    store-tb-2
+ce4_core_reset            counterexample 4: core_clk reset at block 40, next pilot's word 0 in     pass    store-tb-handoff
                           the first cycle after; grant low 4 qr_clk edges after the reset, no
                           write accepted up to the next start, which follows the orphan's
                           ``done``; next set bit-exact in all 100 blocks
-ce5_relock_load           counterexample 5: relock 20 cycles into a detector load; the load        pass    store-tb-2
+ce5_relock_load           counterexample 5: relock 20 cycles into a detector load; the load        pass    store-tb-handoff
                           gives set A, the next job stalls while the detector holds its bank,
                           and no write reaches that bank before the detector's boundary
-ce6_restart               counterexample 6: a pilot restarts while the engine reads the other      pass    store-tb-2
+ce6_restart               counterexample 6: a pilot restarts while the engine reads the other      pass    store-tb-handoff
                           bank; ``est_bank`` repeats the dropped pilot's bank, the engine's reads
                           stay equal to its pilot, the restarted pilot gives the next set
-ce7_orphan_done           counterexample 7: as ce4, the new pilot 1,000 cycles after the release,  pass    store-tb-2
+ce7_orphan_done           counterexample 7: as ce4, the new pilot 1,000 cycles after the release,  pass    store-tb-handoff
                           so it waits as FULL for the orphan's ``done``; ``ready_order`` and a
                           bit-exact set
-ce7_late                  as ce7 with the reset at block 80 and the pilot in the first cycle       pass    store-tb-2
-qr_reset_block40          design review finding 8: qr_clk reset at block 40 of set k + 1 for 300   pass    store-tb-2
+ce7_late                  as ce7 with the reset at block 80 and the pilot in the first cycle       pass    store-tb-handoff
+qr_reset_block40          design review finding 8: qr_clk reset at block 40 of set k + 1 for 300   pass    store-tb-handoff
                           cycles while set k is applied; both readers keep set k and load it
                           during the reset, ``sets_discarded`` is 1, the retry publishes set
                           k + 1 whole (all blocks, bounds)
-stall                     detector and precoder on set k, set k + 1 newest, a new pilot: no start  pass    store-tb-2
+stall                     detector and precoder on set k, set k + 1 newest, a new pilot: no start  pass    store-tb-handoff
                           until the precoder's boundary, one start after it
-freeze                    a freeze with nothing new keeps the precoder's set; a relock after a     pass    store-tb-2
+freeze                    a freeze with nothing new keeps the precoder's set; a relock after a     pass    store-tb-handoff
                           freeze clears ``pre_next_set_valid`` and the precoder applies nothing
-relock_pilots             relock with a job running, a pilot FULL and a pilot in progress:         pass    store-tb-2
+relock_pilots             relock with a job running, a pilot FULL and a pilot in progress:         pass    store-tb-handoff
                           nothing published, one discard, next set from the first pilot after
-core_reset_load           core_clk reset during loads of both readers; a request in the first      pass    store-tb-2
+core_reset_load           core_clk reset during loads of both readers; a request in the first      pass    store-tb-handoff
                           cycle after it is refused and counted; set numbers restart at 1
-========================  =======================================================================  ======  ==========
+========================  =======================================================================  ======  ================
 
 ``qr_set_ready`` came 109 qr_clk edges after the edge that takes ``done`` in every set, 11,144 cycles in all against 12,000.
 
@@ -157,17 +160,17 @@ Where the specification is silent or ambiguous
 Planted faults
 --------------
 
-Every check was seen to fail on a bad input. The faults are plusargs (``+fault=NAME``) that corrupt what a check expects or observes, for example bit 0 of one expected word, one expected exponent or bound, the expected set number or count, or a load time limit. Make runs each after the clean run, on the one case named, and the fault counts only if its check passed in the clean run and fails under it. All 10 faults of ``tb_est`` and 32 of ``tb_handoff`` failed their check in store-tb-2. The lists are in mk/store_tb.mk.
+Every check was seen to fail on a bad input. The faults are plusargs (``+fault=NAME``) that corrupt what a check expects or observes, for example bit 0 of one expected word, one expected exponent or bound, the expected set number or count, or a load time limit. Make runs each after the clean run, on the one case named, and the fault counts only if its check passed in the clean run and fails under it. All 10 faults of ``tb_est`` and all 34 of ``tb_handoff`` failed their check in this run. The lists are in mk/store_tb.mk.
 
 Two faults were added when the bounds became a stream to the scale. ``stream_late`` writes each word into the scale stand-in a cycle later, as if the store raised ``pre_next_set_valid`` a cycle early, and fails ``sets.stream_complete``. ``stream_shift`` writes the bound of antenna a + 1 at address a and fails ``sets.bounds``. The clean run of that tree gave ``tb_handoff`` 246 passed, 0 failed from zero and from random start values, and all 34 faults of ``tb_handoff`` failed their check. A copy of the weight store that raised ``pre_next_set_valid`` a cycle early failed ``sets.stream_complete`` in the sets case.
 
-``make store-tb-mutants`` (outside CI, four builds of about a minute) breaks one connection at a unit's port by a define, so the RTL stays as it is:
+``make store-tb-mutants`` (outside CI, four builds of about a minute) breaks one connection at a unit's port by a define, so the RTL stays as it is. The disk of this machine was too full for the target to keep its four builds, so its loop was run with the same commands one define at a time, against the vectors of ``store-tb-handoff``, and each build was removed after its run. Every mutant failed its named check.
 
 =========================  ===============================================================  ==================================================
-Define                     Fault                                                            Failed in store-tb-2
+Define                     Fault                                                            Failed in this run
 =========================  ===============================================================  ==================================================
-``EST_BANK_FIXED``         the estimator writes bank 0 whatever ``est_bank`` says           ce6_restart ``engine_reads``, ``job_pilot``,
-                                                                                            ``det_words``
+``EST_BANK_FIXED``         the estimator writes bank 0 whatever ``est_bank`` says           ce6_restart ``engine_reads``, ``det_words``,
+                                                                                            ce6_restart_next ``job_pilot``
 ``HANDOFF_NO_QR_RESET``    the handoff does not see the qr_clk reset                        qr_reset_block40 ``published`` and 9 more
 ``DET_BOUNDARY_EARLY``     the detector boundary also fires when a set is published         sets_before ``det_set``, switch_before_boundary
                                                                                             ``det_words``

@@ -10,20 +10,23 @@ Resets are asserted between clock edges and released just after a rising edge, a
 Cases
 -----
 
-Results are from ``make tx-tb`` and ``make tx-tb-faults`` on the files below.
+Results are from ``make tx-tb`` and ``make tx-tb-faults``, run on the tree of commit 671ac56fdfa4fc4ab339234244c99bb4e39cc303, whose RTL and model files have the hashes below.
 
 ==========================  ==================
 File                        SHA-256 (first 16)
 ==========================  ==================
-rtl/link/tx_link.sv         4f808ef4da5536ab
+rtl/link/tx_link.sv         43bff8071573896c
 rtl/link/tx_crc4.sv         4186075d84305261
-rtl/link/up_tx.sv           769150107b91f319
+rtl/link/up_tx.sv           dc3044a73eeff654
 rtl/link/qam_map.sv         073d18afafa0822d
-rtl/timing/frame_ref.sv     771b9ff68c6b10d7
-rtl/timing/frame_lane.sv    af8f7c1a77221610
-rtl/timing/frame_timing.sv  68a195e19a3721a4
-rtl/common/async_fifo.sv    f498cde5c264c570
+rtl/timing/frame_ref.sv     6b32c34de3551497
+rtl/timing/frame_lane.sv    605c0b62ae66430f
+rtl/timing/frame_timing.sv  303ac4a9f7e1bfd5
+rtl/common/async_fifo.sv    6f1246f686e85ec4
+rtl/common/sync_bit.sv      7925631039a6c77c
+rtl/common/pulse_sync.sv    98f9e9a0239eeba1
 model/mimo/qam.py           f0cd5987502793fd
+model/mimo/formats.py       bc8b6d2dce110722
 ==========================  ==================
 
 QAM mapper (``tb_qam_map``, 5 checks, all pass):
@@ -38,7 +41,7 @@ qam.reset              ``out_valid`` low during a reset in mid-traffic          
 qam.after_reset        an index in the first cycle after the reset is mapped            pass    tx-tb-qam_map
 =====================  ===============================================================  ======  ===========
 
-Radio TX link (``tb_tx_link``, 28 checks, 25 pass). The testbench plays frame timing with a free-running TX counter, starts in slot 19 and runs seven slots: slot 0 downlink with missing and stray words and a hard mute, slot 1 calibration with a 1 us stall and a 1 us core_clk reset, slot 2 uplink, slot 3 downlink with a 1 us lane_clk reset, then two slots after it. Header fields are checked on every block, payload samples on every unmuted block.
+Radio TX link (``tb_tx_link``, 28 checks, all pass). The testbench plays frame timing with a free-running TX counter, starts in slot 19 and runs seven slots: slot 0 downlink with missing and stray words and a hard mute, slot 1 calibration with a 1 us stall and a 1 us core_clk reset, slot 2 uplink, slot 3 downlink with a 1 us lane_clk reset, then two slots after it. Header fields are checked on every block, payload samples on every unmuted block.
 
 =====================  ===============================================================  ======  ===========
 Check                  What it checks                                                   Result  Run
@@ -61,12 +64,12 @@ tx.either              words written inside the spec's either-way window        
 tx.index_kept          every non-zero sample after the stall and both resets holds      pass    tx-tb-tx_link
                        its own antenna and subcarrier (TX underflow, design review)
 tx.uplink_zero         zero payload in the uplink slot                                  pass    tx-tb-tx_link
-tx.missing_count       ``missing_words`` against the zero word positions of each        miss    tx-tb-tx_link
+tx.missing_count       ``missing_words`` against the zero word positions of each        pass    tx-tb-tx_link
                        segment, per word and block
-tx.late_count          ``late_words`` against the words written after their block       miss    tx-tb-tx_link
+tx.late_count          ``late_words`` against the words written after their block       pass    tx-tb-tx_link
                        had passed, per word and block
 tx.stray_count         one word two slots ahead and one 6,000 samples ahead             pass    tx-tb-tx_link
-tx.core_reset_first    each of the first eight writes after the core_clk reset is       miss    tx-tb-tx_link
+tx.core_reset_first    each of the first eight writes after the core_clk reset is       pass    tx-tb-tx_link
                        sent or counted in ``fifo_drops``
 tx.lane_reset_zero     ``lane_d`` zero during the lane_clk reset                        pass    tx-tb-tx_link
 tx.lane_reset_drops    writes during the lane_clk reset counted in ``fifo_drops``       pass    tx-tb-tx_link
@@ -78,7 +81,7 @@ tx.count_exact,        bookkeeping: no undecided word in an unobserved block, mo
 tx.blocks_seen         than 15,000 unmuted blocks checked
 =====================  ===============================================================  ======  ===========
 
-User up link (``tb_up_tx``, 29 checks, 24 pass). The detector is modelled as writing vector v of a slot one data block ahead of the block that needs it, with up to 120 cycles of spread. Slots 0 to 3, 5 to 7 and 9 are uplink. Slot 0's window is lost to training, slot 1 has missing vectors, slot 2 a 1 us core_clk reset, slot 5 opens from an empty queue and has a 3 us stall, slot 6 a 1 us lane_clk reset.
+User up link (``tb_up_tx``, 29 checks, all pass). The detector is modelled as writing vector v of a slot one data block ahead of the block that needs it, with up to 120 cycles of spread. Slots 0 to 3, 5 to 7 and 9 are uplink. Slot 0's window is lost to training, slot 1 has missing vectors, slot 2 a 1 us core_clk reset, slot 5 opens from an empty queue and has a 3 us stall, slot 6 a 1 us lane_clk reset.
 
 =========================  ===========================================================  ======  ===========
 Check                      What it checks                                               Result  Run
@@ -97,18 +100,18 @@ up.windows_count,
 up.window_pins
 up.window_start            first header 277 to 300 cycles after the first vector is     pass    tx-tb-up_tx
                            written, from an empty queue (293 and 294 seen)
-up.back_to_back            back-to-back uplink slots give back-to-back windows          miss    tx-tb-up_tx
+up.back_to_back            back-to-back uplink slots give back-to-back windows          pass    tx-tb-up_tx
 up.train_pattern,          TYPE 3 with the training pattern while TRAIN is wanted,      pass    tx-tb-up_tx
 up.train_wanted,           released 64 to 70 blocks after far-end LOCK, ``training``
 up.train_release,          output
 up.training_pin
-up.missing_count           ``missing_vectors`` against zero vectors (either count of    miss    tx-tb-up_tx
+up.missing_count           ``missing_vectors`` against zero vectors (either count of    pass    tx-tb-up_tx
                            a split vector accepted)
-up.late_count              ``late_vectors`` against vectors written but not sent        miss    tx-tb-up_tx
-up.in_time_after_late      vectors written in time behind a run of late ones            miss    tx-tb-up_tx
+up.late_count              ``late_vectors`` against vectors written but not sent        pass    tx-tb-up_tx
+up.in_time_after_late      vectors written in time behind a run of late ones            pass    tx-tb-up_tx
 up.core_reset_first        first write after the core_clk reset sent or counted         pass    tx-tb-up_tx
 up.lane_reset_zero         ``lane_d`` zero during the lane_clk reset                    pass    tx-tb-up_tx
-up.next_slot_after_reset   slot 7, whose vectors all come after the reset, gets a       miss    tx-tb-up_tx
+up.next_slot_after_reset   slot 7, whose vectors all come after the reset, gets a       pass    tx-tb-up_tx
                            clean window
 up.after_lane_reset        slot 9, after a downlink slot, gets one clean window         pass    tx-tb-up_tx
 up.blocks_seen             more than 30,000 blocks checked                              pass    tx-tb-up_tx
@@ -127,6 +130,9 @@ ft.symbol, ft.symbol_start   symbol 0 of 8,832 cycles, symbols 1 to 6 of 8,768, 
                              start pulses
 ft.tx_position, ft.tx_first  TX counter ``l_tx`` ahead of the air counter, block        pass    tx-tb-frame_timing
                              boundary every 16 cycles
+ft.tx_first_early,           ``tx_first_early`` and ``pre_slot_start_early``, each      pass    tx-tb-frame_timing
+ft.pre_slot_start_early      registered as its consumer does, equal ``tx_first`` and
+                             ``pre_slot_start`` in every cycle
 ft.l_tx                      65,000 taken as 61,439, the TX counter moves at the next   pass    tx-tb-frame_timing
                              air slot start, ``tx_jumps`` counts it
 ft.air_type, ft.tx_type,     slot types from the schedule at their sampling points      pass    tx-tb-frame_timing
@@ -139,7 +145,7 @@ ft.pre_slot_start_time,      2 to 5 core_clk cycles (seen 7.259 and 5.176 us), s
 ft.pre_slot                  and type of the slot that follows
 ft.trig_missing              trigger skipped, ``trig_missing`` 63 to 66 ref_clk cycles  pass    tx-tb-frame_timing
                              after the expected T
-ft.trig_missing_2us1         ``trig_missing`` within the spec's 2.1 us                  miss    tx-tb-frame_timing
+ft.trig_missing_2us1         ``trig_missing`` within the spec's 2.1 us                  pass    tx-tb-frame_timing
 ft.trig_misses,              counters and status after the next mark, cleared by the    pass    tx-tb-frame_timing
 ft.trig_missing_clear,       next trigger, a trigger 777 cycles late reloads once
 ft.resync
@@ -151,7 +157,7 @@ ft.mark_distance_3           marks at distances -3 and +3: one reload each, the 
                              counter back at the offset of its alignment
 ft.lane_reset_valid,         lane_clk reset alone, released just before a mark and      pass    tx-tb-frame_timing
 ft.lane_reset_load           twice in mid-mark, load within 125 us plus 8 cycles
-ft.air_position_after_reset  the air counter is right whenever ``frame_valid`` is high  miss    tx-tb-frame_timing
+ft.air_position_after_reset  the air counter is right whenever ``frame_valid`` is high  pass    tx-tb-frame_timing
                              in the 130 us after a lane_clk reset
 ft.core_reset,               core_clk reset alone: no reload, a schedule write in the   pass    tx-tb-frame_timing
 ft.core_reset_first,         first cycle after it reaches slot 16, no overrun before
@@ -159,7 +165,7 @@ ft.event_overrun
 ft.ref_reset_load            ref_clk reset alone with the trigger high in the first     pass    tx-tb-frame_timing
                              cycle after it, aligned to that trigger
 ft.realign_after_loss        reference lost for 2 ms, PLL A unlocked, trigger at a new  pass    tx-tb-frame_timing
-                             phase 300 us before lock: load 74.9 us after PLL A lock,
+                             phase 300 us before lock: load 74.8 us after PLL A lock,
                              aligned to that first trigger (design review)
 ft.events_seen               at least 40 TX slot starts with both events checked        pass    tx-tb-frame_timing
 ===========================  =========================================================  ======  ================
@@ -167,13 +173,26 @@ ft.events_seen               at least 40 TX slot starts with both events checked
 Misses
 ------
 
-- **tx.missing_count, tx.late_count.** After the 1 us stall the payload shows 1,391 zero word positions (1,318 words), all written after their block. ``missing_words`` rose by 1,200 and ``late_words`` by 1,283. The port table defines ``missing_words`` as word positions sent as zero and the fill path says counts are per word and per block. The shortfall is in the blocks where the fill runs out of cycles behind a run of late words, whose remaining positions are zero but not counted.
-- **tx.core_reset_first.** Of the first eight writes after the core_clk reset, three are not sent and ``fifo_drops`` rises by one. Two writes are accepted and lost without a count, and their positions count as missing. The clock and reset plan says a port never accepts a transfer while the logic behind it is in reset.
-- **up.back_to_back.** Every window after a back-to-back uplink slot starts 15 blocks after the previous one ends, and the delay from the slot's first vector grows by 240 cycles a slot (481, 722, 962 cycles). The first vector of a slot reaches the head of the queue only when the previous window has taken its last vector, so the window delay is added once per slot. The specification says back-to-back uplink slots give back-to-back windows.
-- **up.in_time_after_late, up.missing_count, up.late_count.** After the 3 us stall about 30 vectors written 17 or more cycles before their fill are sent as zero while the link drops the late vectors ahead of them. ``missing_vectors`` rose by 43 and ``late_vectors`` by 45, against 62 vectors sent as zero, all of them written. The up link section gives no rule for this case.
-- **up.next_slot_after_reset.** After a lane_clk reset in mid-window, the rest of that slot opens a window of its own, as the specification describes. It runs 3,840 blocks, so slot 7's window opens 29,953 cycles after slot 7's first vector, 10,729 writes are refused and slot 7 is sent as 43,080 zero symbols. Slot 9, after a downlink slot, is clean.
-- **ft.trig_missing_2us1.** ``trig_missing`` rises 65 ref_clk cycles (2.116 us) after the expected trigger. The specification says it is raised within 2.1 us.
-- **ft.air_position_after_reset.** A lane_clk reset released in mid-mark, when the mark toggle is high, raises ``frame_valid`` 53 ns after the release with the air counter 7,373 cycles behind. The next mark corrects it 65 us later. With the toggle low the load waits for the next mark. The frame timing section says the air counter reloads at the next mark.
+No check failed in this run. The ten checks that earlier versions of this plan listed as misses all pass on this tree. The bench prints the figures behind them, and this run gave the following.
+
+==============================  ================================================================================
+Check                           Seen in this run
+==============================  ================================================================================
+tx.missing_count,               After the 1 us stall ``missing_words`` and ``late_words`` both rose by 1,383,
+tx.late_count                   as the payload showed.
+tx.core_reset_first             Of the first eight writes after the core_clk reset, five were sent and three
+                                were sent as zero, and ``fifo_drops`` rose by three.
+up.back_to_back                 The windows of the back-to-back slots 1, 2 and 3 opened 241, 242 and 242
+                                cycles after each slot's first vector.
+up.missing_count,               After the 3 us stall ``missing_vectors`` rose by 36 (30 zero vectors in 36
+up.late_count,                  parts) and ``late_vectors`` by 30, all 30 of them written late.
+up.in_time_after_late
+up.next_slot_after_reset        Slot 7, after the lane_clk reset in slot 6, opened its window 289 cycles after
+                                its first vector.
+ft.trig_missing_2us1            ``trig_missing`` rose 2.083 us after the expected trigger.
+ft.air_position_after_reset     After a release in mid-mark, with either toggle, ``frame_valid`` rose
+                                65.043 us after the release, at the next mark.
+==============================  ================================================================================
 
 Where the specification is silent
 ---------------------------------
@@ -188,7 +207,26 @@ Where the specification is silent
 Planted faults
 --------------
 
-Every check was seen to fail on a bad input. The testbenches take ``+fault=NAME``, which corrupts what the monitor sees of one block or cycle (a header bit, a payload bit, a swapped sample or lane, an output pin), changes the stimulus against what the monitor expects (a skipped trigger or word, a missing PLL lock, a stray request dropped), or shortens the scenario's time-out. tests/tx/run_faults.sh runs each fault and requires its check to fail more often than in a clean run of the same length. Of 97 planted faults, 95 raised their check's failures. The other two aim at tx.core_reset_first and ft.trig_missing_2us1, which fail on every evaluation of the clean run already. Five RTL mutants in copies (mapper level offset, CRC polynomial, window delay 200, precoder lead 600, pilot end 8,833) are built by tests/tx/run_mutants.sh, and each failed its check. CI runs 15 of the faults. The other checks that fail on the RTL have no fault of their own. The time-out guards are evaluated only when they fire and were seen to fail under a shortened limit. In the fault ``mark_distance`` the marks meant for a distance of 3 come at 2, as a tolerance one cycle too wide would keep them, and the RTL mutant ``TOLERANCE`` = 3 lets both pass without a reload. Each fails ft.mark_distance_3 on both marks, and CI runs the fault.
+Every check that a fault or mutant aims at was seen to fail on a bad input. The testbenches take ``+fault=NAME``, which corrupts what the monitor sees of one block or cycle (a header bit, a payload bit, a swapped sample or lane, an output pin), changes the stimulus against what the monitor expects (a skipped trigger or word, a missing PLL lock, a stray request dropped), or shortens the scenario's time-out. tests/tx/run_faults.sh runs each fault and requires its check to fail more often than in a clean run of the same length. CI runs 17 faults in ``make tx-tb``, and ``make tx-tb-faults`` runs the other 82 (``far_early`` counts twice, as it aims at two checks). All 99 raised their check's failures in this run.
+
+Eight RTL mutants in copies (mapper level offset, CRC polynomial, window delay 200, late vectors queued as if in time, late count without the carried vectors, precoder lead 600, pilot end 8,833, mark tolerance 3) are built by tests/tx/run_mutants.sh, and each failed its check. In ``make tx-tb-faults`` the mapper mutant ran and failed ``qam.levels``, and the other seven did not build because the disk was full. Those seven were then run with tests/tx/run_mutants.sh one at a time, with each build removed after its run.
+
+==================================  ========================  ===========================
+Mutant                              Check                     Bench result
+==================================  ========================  ===========================
+``- 5'd16`` made ``- 5'd14``        qam.levels                3 passed, 2 failed
+CRC polynomial ``4'b0101``          tx.crc                    27 passed, 1 failed
+``WINDOW_DELAY`` = 200              up.window_start           28 passed, 1 failed
+late vectors queued                 up.in_time_after_late     27 passed, 2 failed
+no ``late_carried`` in the count    up.late_count             28 passed, 1 failed
+``PRE_LEAD`` = 600                  ft.pre_slot_start_time    35 passed, 2 failed
+``PILOT_END`` = 8833                ft.pilot_end              34 passed, 3 failed
+``TOLERANCE`` = 3                   ft.mark_distance_3        36 passed, 1 failed
+==================================  ========================  ===========================
+
+The time-out guards are evaluated only when they fire and were seen to fail under a shortened limit. In the fault ``mark_distance`` the marks meant for a distance of 3 come at 2, as a tolerance one cycle too wide would keep them, and the RTL mutant ``TOLERANCE`` = 3 lets both pass without a reload. The fault failed ft.mark_distance_3 on both marks, the mutant failed the same check, and CI runs the fault.
+
+Seven checks have no fault or mutant in either list: up.back_to_back, up.next_slot_after_reset, ft.lane_slip, ft.mark_distance_2, ft.air_position_after_reset, ft.tx_first_early and ft.pre_slot_start_early. The benches do have the faults ``back_to_back``, ``tx_first_early`` and ``pre_slot_start_early`` for three of them, but no list names them, so they did not run.
 
 Not checked
 -----------
