@@ -226,7 +226,7 @@ no ``late_carried`` in the count    up.late_count             28 passed, 1 faile
 
 The time-out guards are evaluated only when they fire and were seen to fail under a shortened limit. In the fault ``mark_distance`` the marks meant for a distance of 3 come at 2, as a tolerance one cycle too wide would keep them, and the RTL mutant ``TOLERANCE`` = 3 lets both pass without a reload. The fault failed ft.mark_distance_3 on both marks, the mutant failed the same check, and CI runs the fault.
 
-Seven checks have no fault or mutant in either list: up.back_to_back, up.next_slot_after_reset, ft.lane_slip, ft.mark_distance_2, ft.air_position_after_reset, ft.tx_first_early and ft.pre_slot_start_early. The benches do have the faults ``back_to_back``, ``tx_first_early`` and ``pre_slot_start_early`` for three of them, but no list names them, so they did not run.
+Four checks have no fault or mutant in either list: up.next_slot_after_reset, ft.lane_slip, ft.mark_distance_2 and ft.air_position_after_reset. The bench faults ``back_to_back``, ``tx_first_early`` and ``pre_slot_start_early`` were added to the ``make full`` lists after the run above. Run alone through ``tests/tx/run_faults.sh`` on the benches of that tree, each failed its check (up.back_to_back 3 failures, ft.tx_first_early 1, ft.pre_slot_start_early 41, none clean).
 
 Not checked
 -----------

@@ -32,7 +32,7 @@ TX_TB_FULL_FAULTS_up_tx := sync:up.sync:6 lock:up.lock:6 spare:up.spare:6 window
 	either:up.either:3 far_early:up.train_wanted:1 far_early:up.train_release:1 count:up.missing_count:1 \
 	late:up.late_count:1 first_write:up.core_reset_first:2 start_delay:up.window_start:5 \
 	windows_count:up.windows_count lane_reset_zero:up.lane_reset_zero after_lane_reset:up.after_lane_reset \
-	blocks_seen:up.blocks_seen timeout:up.timeout producer_skip:up.symbols
+	blocks_seen:up.blocks_seen timeout:up.timeout producer_skip:up.symbols back_to_back:up.back_to_back:6
 TX_TB_FULL_FAULTS_frame_timing := air_position:ft.air_position:25 symbol:ft.symbol:25 \
 	symbol_start:ft.symbol_start:25 air_type:ft.air_type:25 weight_deadline:ft.weight_deadline:25 \
 	tx_position:ft.tx_position:25 tx_first:ft.tx_first:25 tx_type:ft.tx_type:25 next_type:ft.next_type:25 \
@@ -41,7 +41,8 @@ TX_TB_FULL_FAULTS_frame_timing := air_position:ft.air_position:25 symbol:ft.symb
 	synced:ft.synced:25 tx_valid_rise:ft.tx_valid_rise:25 lane_reset_valid:ft.lane_reset_valid \
 	lane_reset_load:ft.lane_reset_load core_reset:ft.core_reset core_reset_first:ft.core_reset_first \
 	event_overrun:ft.event_overrun ref_reset_load:ft.ref_reset_load realign_after_loss:ft.realign_after_loss \
-	events_seen:ft.events_seen timeout:ft.timeout schedule_update:ft.schedule_update:25 trig_missing:ft.trig_missing_2us1:25
+	events_seen:ft.events_seen timeout:ft.timeout schedule_update:ft.schedule_update:25 trig_missing:ft.trig_missing_2us1:25 \
+	tx_first_early:ft.tx_first_early:25 pre_slot_start_early:ft.pre_slot_start_early:25
 
 # RTL mutants, each BENCH:CHECK:FILE:SED applied to a copy of FILE
 TX_TB_MUTANTS := "qam_map:qam.levels:rtl/link/qam_map.sv:s/- 5'd16/- 5'd14/" \
