@@ -1,0 +1,14 @@
+# CI run 15
+
+`bash .ci/run` on a fresh clone of commit 671ac56 (the RTL of netlist AD in runs/full-13 with the new frame timing and calibration bench cases), with an empty build folder and an empty `HOME` (`env -i PATH=$PATH HOME=`), beside three full-size routings (runs/full-13). `make test` ran 49 check targets (one a listed miss), five at a time, in 666 s, and the planted-fault run followed. The whole run took 11 min 50 s.
+
+```
+MISS  mac-tb-detector-overload (listed: weight loads of 65 and 66 cycles exceed the store's 58-cycle bound; ...)
+checks: 48 passed, 0 failed
+ci: make test finished in 666 s
+CAUGHT 1: constraints/mimo.lpf:94 pin_moved by pincheck
+CAUGHT 2: rtl/qr/qr_cmul.sv:47 minus_to_plus by qr-lint qr-smoke qr-tb
+CAUGHT 3: rtl/regs/regs_core.sv:219 lor_to_land by host-lint host-port-tb host-link-reset
+mutants: 3 passed, 0 failed
+ci: finished in 709 s
+```
