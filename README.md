@@ -30,7 +30,7 @@ Production image of a 16-antenna, six-user TDD massive MIMO baseband card on one
 
 ## Status
 
-Figures below come from the runs named beside them. Each run record names the commit or RTL it ran on. The README was last brought up to date after runs/full-12 and runs/ci-13. CI ran clean on a fresh clone of commit 8fb4d7a (runs/ci-13), whose RTL is the current RTL, and again on 9b993d9 (runs/ci-14). The full-size figures are those of runs/full-12 Z seed 2, the RTL of commit 92ec8f1, the first routing of the card that meets core_clk; it misses lane_clk, rx_sclk and dn_sclk by 0.6 to 1.9%. The RTL merged after it (commits 5ae44a5, de6cac3 and 039b453: the precoder's weight cache address copies, the weight store's read plan and the calibration's division) has not been routed at full size.
+Figures below come from the runs named beside them. Each run record names the commit or RTL it ran on. The README was last brought up to date after runs/full-13 and runs/ci-15. CI ran clean on a fresh clone of commit 671ac56 (runs/ci-15), whose RTL is the current RTL. The full-size figures are those of runs/full-13 AC seed 6, the RTL of commit 65d5c4c, the first routing of the card that meets every clock, with 0 hold violations and every crossing within bound. The current RTL adds one change to it (bb772bc, the training sequencer's step timer); its netlist (AD) was still routing on one seed when this README was written.
 
 | Target | Bar | Best figure | Run | State |
 |---|---|---|---|---|
@@ -46,13 +46,13 @@ Figures below come from the runs named beside them. Each run record names the co
 | QR engine size | plan 16,000 LUT4, 10 EBR, 40 MULT | 18,120 LUT4 positions, 47 DP16KD, 40 MULT18X18D | runs/units-ooc-2 | over the estimate |
 | core_clk units and QR engine out of context | 123 MHz (core_clk), 102 MHz (qr_clk) | seed 1: weight store 142.23 (read plan from the one-hot fields, 127.29 before), precoder 135.74 (weight cache address copies), calibration 156.54 (narrow division) on the current RTL (runs/units-ooc-5); global scale 186.05 (streamed bounds), calibration 156.45 (freeze-cycle fix), precoder 133.89 and detector 141.04 MHz (registered load-done), all on the RTL as merged (runs/units-ooc-4); correction 134.35 and weight store 125.03/123.24 MHz (runs/units-ooc-3); estimator 158.25, channel store 131.80, handoff 179.50/261.99, capture 145.24 MHz on the RTL before commit 432f253 (runs/units-ooc-2); QR engine 99.69 MHz | runs/units-ooc-5, runs/units-ooc-4, runs/units-ooc-3, runs/units-ooc-2 | met on seed 1 except the QR engine; the estimator, channel store, handoff and capture were not run again alone |
 | Precoder LUT cost | about 9,000 LUT4, part onto multipliers above 10,000 | 9,998 LUT4 with 24 MULT18X18D | runs/units-ooc-2 | over |
-| Link units out of context (lane_clk, rx_sclk, dn_sclk) | 164 MHz | rx_link 172.65 MHz, dn_rx 180.77 MHz, tx_link 157.33 MHz on seed 1 (runs/units-ooc-2); up_tx 162.73, 151.68 and 158.50 MHz on seeds 1 to 3 on the current RTL (runs/units-ooc-3) | runs/units-ooc-3, runs/units-ooc-2 | rx_link and dn_rx met, tx_link and up_tx missed; tx_link not run again since commit 432f253 |
+| Link units out of context (lane_clk, rx_sclk, dn_sclk) | 164 MHz | seed 1 on the RTL of 9531767: frame timing 183.86, rx_link 164.91, dn_rx 190.37, up_tx 162.58, tx_link 162.52 MHz (runs/units-ooc-6); up_tx 151.68 and 158.50 MHz on seeds 2 and 3 of an earlier RTL (runs/units-ooc-3) | runs/units-ooc-6, runs/units-ooc-3 | frame timing, rx_link and dn_rx met; tx_link and up_tx missed by 0.9%, both at a FIFO block RAM read |
 | Host port out of context (sys_clk) | 167 MHz | on the current RTL 163.29, 167.95 and 167.48 MHz on seeds 1 to 3; the RTL before its reset copies (d38c8bd) 167.67, 167.06 and 167.11 MHz | runs/units-ooc-3 | met on seeds 2 and 3, missed on seed 1 |
-| Whole card at full size | every clock, hold, four seeds | runs/full-12 Z seed 2 on the RTL of commit 92ec8f1: core_clk 98.03 against 92.16, qr_clk 86.21, sys_clk 140.35, rgmii_rxc 191.46, ref_clk 211.73 MHz met; lane_clk 122.13 against 122.88, rx_sclk 120.60 and dn_sclk 120.89 against 122.88 MHz missed, on one or two endpoints each (the frame timing's expected TX position, receive lane 0's alignment, the user down link's window slot enable); 0 hold violations; every crossing within bound; the bitstream packs. No other seed of that netlist routed. Earlier: runs/full-10 P seed 1 (RTL of c2d1fe9) core_clk 76.53 and lane_clk 106.43 MHz missed, the other clocks met; runs/full-8 seed 7 (d5a4411) core_clk 83.35 and lane_clk 120.89 MHz missed; runs/full-7 F static seed 2 (1ced747) lane_clk 125.45 MHz met | runs/full-12, runs/full-10, runs/full-8, runs/full-7 | missed by 0.6 to 1.9% on three link clocks, on one seed; the current RTL not routed |
+| Whole card at full size | every clock, hold, four seeds | runs/full-13 AC seed 6 on the RTL of commit 65d5c4c, routed in 123 minutes: core_clk 99.19 against 92.16, qr_clk 93.34 against 76.80, lane_clk 126.57, rx_sclk 139.53 and dn_sclk 144.43 against 122.88, sys_clk 154.49 against 125, rgmii_rxc 216.31, ref_clk 207.13 MHz, all met; 0 hold violations; all 1,965 crossings within bound; the bitstream packs. AC seed 4 and AD seed 5 (the current RTL) were still routing when this README was written. Earlier: runs/full-12 Z seed 2 (92ec8f1) missed lane_clk, rx_sclk and dn_sclk by 0.6 to 1.9% | runs/full-13, runs/full-12 | met on one seed of the RTL before the current one; the release rule (the committed seed and one of three others) not met |
 | Line coverage of the top-level bench | 90% | 94.4% of 5,968 lines | doc/coverage.rst | met |
 | Smoke test on the synthesized netlist | passes | port trace identical to the RTL over 1 ms | doc/coverage.rst | met |
 | Four-state run after reset | no unknown control output | 12 passed, 0 failed; fails on a register without reset | `top-smoke`, `top-smoke-x` | met |
-| Clock crossings listed and bounded after routing | every crossing | runs/full-12 Z seed 2 (RTL of 92ec8f1): all 1,933 within bound; runs/full-10 P seed 1 (RTL of c2d1fe9): all 1,889 within bound; runs/full-9 K seed 4 (432f253, one hard-mute copy a TX lane) and M seed 1 (2657356): all 2,355 and 1,879 within bound; runs/full-8 seed 7 (d5a4411): 89 over, the single hard mute into lane_clk clears, 8.32 to 8.60 ns against 8.14 ns | runs/full-12, runs/full-10, runs/full-9, runs/full-8 | met on the routings of 432f253, 2657356 and c2d1fe9; the current RTL not routed |
+| Clock crossings listed and bounded after routing | every crossing | runs/full-13 AC seed 6 (RTL of 65d5c4c): all 1,965 within bound, the closest 6.88 of 8.14 ns; runs/full-12 Z seed 2 (RTL of 92ec8f1): all 1,933 within bound; runs/full-10 P seed 1 (RTL of c2d1fe9): all 1,889 within bound; runs/full-9 K seed 4 (432f253, one hard-mute copy a TX lane) and M seed 1 (2657356): all 2,355 and 1,879 within bound; runs/full-8 seed 7 (d5a4411): 89 over, the single hard mute into lane_clk clears, 8.32 to 8.60 ns against 8.14 ns | runs/full-13, runs/full-12, runs/full-10, runs/full-9, runs/full-8 | met on the routings of 432f253, 2657356, c2d1fe9, 92ec8f1 and 65d5c4c |
 | External interface timing budgets | every interface | written, every figure assumed | doc/io_timing.rst | written |
 
 
@@ -60,7 +60,7 @@ Figures below come from the runs named beside them. Each run record names the co
 
 Each item is also in the specification or run record that it names.
 
-- **The whole card misses three link clocks at full size by 0.6 to 1.9%, on one routed seed, and the current RTL has not been routed.** runs/full-12 Z seed 2 (RTL of commit 92ec8f1) is the first routing that meets core_clk (98.03 against 92.16 MHz) and every other fabric clock but three: lane_clk 122.13, rx_sclk 120.60 and dn_sclk 120.89 against 122.88 MHz, each on one or two endpoints (the frame timing's slot increment and compare into the TX counters' expected-position flag, 8 levels with 6.27 ns of routing; receive lane 0's alignment through the radio RX link's sync decision, 10 levels; the user down link's data block decode into the `window_slot` enable, 6.56 ns of routing). The change that made core_clk was found in the synthesized netlist: Yosys turned the weight store's start table into a ROM and, because the one-hot EBR was a shift of the lookup, merged the requester's block register into its read port and rebuilt the table in front of it, so the detector's next-state logic, the route across the die and the table fell in one cycle; a one-hot decoded by compares keeps the register in front of the table (commit 92ec8f1). The release rule needs every clock on the committed seed and one of three others; only one of the Z placements routed, the others were stopped for time. Routing still takes about four hours where it finishes (13,960 s for Z seed 2) and slows to about 120 arcs a minute near the end; most seeds do not finish in a session (runs/full-7 to runs/full-12). On lane_clk the per-lane copies of `lane_rst` stay clustered near their synchronizer, up to 10 ns from the TX output registers, and the TX link's queue RAM slices up to 9.6 ns of route from the pointer copies on the routed seed's placement. Removing the output registers' reset was tried and broke the TX link's check that `lane_d` is zero during `lane_rst`, so it was not kept. The current RTL (netlist AB of runs/full-12) was placed on four seeds and not routed; its estimates (core_clk 66.67 to 74.81, lane_clk 77.67 to 85.70 MHz) are within the spread of Z's, with more `lane_rst` endpoints over the period in the TX link (193 to 560). The placer's estimates move 20 to 50% between seeds of one netlist, more than most changes (runs/place-1, runs/full-11, runs/full-12).
+- **The release rule for full-size timing is not met.** runs/full-13 AC seed 6 (RTL of commit 65d5c4c) is the first routing of the card that meets every clock, with 0 hold violations and all crossings within bound (core_clk 99.19 against 92.16, lane_clk 126.57 against 122.88 MHz), but it is one seed, its RTL is one change behind the current RTL, and `make top-full` commits seeds 1 to 4, of which none of that netlist was routed. The release needs every clock on the committed seed and one of three others. The current RTL (netlist AD) was placed on ten seeds and one was routing when this README was written. The link clocks that runs/full-12 Z seed 2 missed were mended by registering the next slot in the frame timing, the training sequencer's restart terms and the user down link's field flags a cycle ahead, and by spreading the lock synchronizers and `lane_rst` copies over more flip-flops (commits 65d5c4c and bb772bc). The placer's estimates still move 20 to 40% between seeds of one netlist (AC core_clk 62.33 to 78.60 MHz over six seeds), so most seeds are not worth routing, and a routing takes two to four hours (123 minutes for AC seed 6, 233 for Z seed 2). The estimate's worst paths on the current netlists are a FIFO block RAM read into the TX link's queue head, the remaining `lane_rst` copies into the TX lanes, the weight store's block RAM outputs into its OR tree, and on some seeds the fault monitor's reset into its level synchronizers across the die (sys_clk estimate 85.62 MHz on AD seed 5).
 - **The hard mute's crossing bound has been met on four routings.** With one `sys_clk` copy of the mute a TX lane (commit 432f253), all 840 payload clears were within the 8.14 ns bound on runs/full-9 K seed 4 and M seed 1 and on runs/full-10 P seed 1, where the single mute register of runs/full-8 had 89 over. With the lane copies loaded through two relay copies (commit 714df83), all 840 were within it on runs/full-12 Z seed 2, the only routing of that RTL so far.
 - **Changes are judged on a few seeds and in batches.** The placer's estimates move 20 to 50% between seeds of one netlist (runs/place-1) and by up to 13% on core_clk and a factor of ten in endpoints over between the HeAP seeds of one netlist (runs/place-2). The netlists of runs/place-2 each carry many changes at once, so no single change's effect on the card is measured. After the last changes, single long routes of 0 to 1 logic level decide the worst paths of each seed (a domain reset or a FIFO block RAM placed far from its unit), and which ones differs from seed to seed.
 - **Synthesis relaxes every path to the card's deepest one.** The LUT mapper recovers area on all paths that are shorter than the card's critical path (11.5 levels in the QR engine), so units that are 5 to 8 levels deep alone reach 8 to 9 levels in the card. The deepest paths must come down together, or the mapper be given a delay target.
