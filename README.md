@@ -30,7 +30,7 @@ Production image of a 16-antenna, six-user TDD massive MIMO baseband card on one
 
 ## Status
 
-Figures below come from the runs named beside them. Each run record names the commit or RTL it ran on. The README was last brought up to date after runs/full-13 and runs/ci-15. CI ran clean on a fresh clone of commit 671ac56 (runs/ci-15), whose RTL is the current RTL. The full-size figures are those of runs/full-13 AC seed 6, the RTL of commit 65d5c4c, the first routing of the card that meets every clock, with 0 hold violations and every crossing within bound. The current RTL adds one change to it (bb772bc, the training sequencer's step timer); its netlist (AD) was still routing on one seed when this README was written.
+Figures below come from the runs named beside them. Each run record names the commit or RTL it ran on. The README was last brought up to date after runs/full-13 and runs/ci-16. CI ran clean on a fresh clone of commit 671ac56 (runs/ci-15), whose RTL is the current RTL, and again on a78e4be (runs/ci-16). The full-size figures are those of runs/full-13 AC seed 6, the RTL of commit 65d5c4c, the first routing of the card that meets every clock, with 0 hold violations and every crossing within bound. The current RTL adds one change to it (bb772bc, the training sequencer's step timer); its netlist (AD) was still routing on one seed when this README was written.
 
 | Target | Bar | Best figure | Run | State |
 |---|---|---|---|---|
