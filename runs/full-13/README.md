@@ -66,7 +66,7 @@ Info: 	              DP16KD:     178/    208    85%
 Info: 	          MULT18X18D:     135/    156    86%
 ```
 
-ecppack packed the bitstream (1,874,654 bytes). The worst path of each clock after routing:
+ecppack packed the bitstream (1,874,654 bytes). `placed-AC6.png` is the placement (`flow/placement_png.py`), and `floorplan.txt` the floorplan section that `flow/path_estimate.py` wrote for it, which the floorplan note includes. The worst path of each clock after routing:
 
 | Clock | Fmax (MHz) | Worst path | Logic / route (ns) |
 |---|---|---|---|
