@@ -22,7 +22,7 @@ Production image of a 16-antenna, six-user TDD massive MIMO baseband card on one
 | `make test` | lint, model tests, unit benches, top-level benches, whole-design synthesis and packing. This is what `.ci/run` calls, followed by the planted-fault run | about 10 minutes on 15 cores (runs/ci-7), 14 minutes beside 13 routings (runs/ci-8) |
 | `make model` | the Murphi models of the bank handoff and their planted faults (rumur from apt, C compiled with `-O2 -mcx16`) | about 10 minutes |
 | `make full` | full-size place and route on four seeds with ecppack, the long bench variants and the out-of-context runs | hours |
-| `make top-full` | the full-size run alone: synthesis, then placement (the static placer by default, `PLACER=heap` for HeAP with a timing weight of 100, `PLACER_ARGS` for other options) and its path estimate, the transmit FIFOs' block RAMs bound beside their pins before placement (`LOCK=0` to leave them free), timing-driven routing of the written placement with router1 (`ROUTE_TIMING=0` for routing without timing, `PLACED=` to route an earlier placement), clock, hold and crossing checks and ecppack on four seeds side by side (`TOP_SEEDS`) | three to five hours a seed: static placements that finished routed in 156 to 277 minutes (233 minutes for runs/full-12 Z seed 2), many seeds do not finish in six hours, and no HeAP placement finished routing (runs/full-7 to runs/full-12) |
+| `make top-full` | the full-size run alone: synthesis, then placement (the static placer by default, `PLACER=heap` for HeAP with a timing weight of 100, `PLACER_ARGS` for other options) and its path estimate, the transmit FIFOs' block RAMs bound beside their pins before placement (`LOCK=0` to leave them free), timing-driven routing of the written placement with router1 (`ROUTE_TIMING=0` for routing without timing, `PLACED=` to route an earlier placement), clock, hold and crossing checks and ecppack on four seeds side by side (`TOP_SEEDS`) | two to five hours a seed: static placements that finished routed in 123 to 277 minutes (123, 214 and 233 minutes in runs/full-13), many seeds do not finish in six hours, and no HeAP placement finished routing (runs/full-7 to runs/full-13) |
 | `nextpnr-ecp5 --85k --package CABGA554 --speed 7 --lpf constraints/mimo.lpf --json PLACED.json --no-pack --no-place --no-route -l DIR/log --run flow/path_estimate.py` | worst paths of each clock, endpoints over the clock by pair of RTL files and the spread of each unit, estimated on a placement before it is routed (doc/clocks.rst) | about a minute |
 | `make coverage`, `make gate-smoke` | line coverage of the whole-card bench, and the smoke bench on the synthesized netlist (both part of `make full`) | 4 and 14 minutes |
 
@@ -30,7 +30,7 @@ Production image of a 16-antenna, six-user TDD massive MIMO baseband card on one
 
 ## Status
 
-Figures below come from the runs named beside them. Each run record names the commit or RTL it ran on. The README was last brought up to date after runs/full-13 and runs/ci-16. CI ran clean on a fresh clone of commit 671ac56 (runs/ci-15), whose RTL is the current RTL, and again on a78e4be (runs/ci-16). The full-size figures are those of runs/full-13 AC seed 6, the RTL of commit 65d5c4c, the first routing of the card that meets every clock, with 0 hold violations and every crossing within bound. The current RTL adds one change to it (bb772bc, the training sequencer's step timer); its netlist (AD) was still routing on one seed when this README was written.
+Figures below come from the runs named beside them. Each run record names the commit or RTL it ran on. The README was last brought up to date after runs/full-13 and runs/ci-16. CI ran clean on a fresh clone of commit 671ac56 (runs/ci-15), whose RTL is the current RTL, and again on a78e4be (runs/ci-16). The full-size figures are those of runs/full-13 AD seed 5, the current RTL (commit bb772bc), which meets every clock with 0 hold violations and every crossing within bound. AC seed 6 of the same run (RTL of 65d5c4c, one change before) was the first routing to meet every clock. The release rule is not met, because seed 5 is not one of the committed seeds and no second seed of the current RTL was routed.
 
 | Target | Bar | Best figure | Run | State |
 |---|---|---|---|---|
@@ -48,11 +48,11 @@ Figures below come from the runs named beside them. Each run record names the co
 | Precoder LUT cost | about 9,000 LUT4, part onto multipliers above 10,000 | 9,998 LUT4 with 24 MULT18X18D | runs/units-ooc-2 | over |
 | Link units out of context (lane_clk, rx_sclk, dn_sclk) | 164 MHz | seed 1 on the RTL of 9531767: frame timing 183.86, rx_link 164.91, dn_rx 190.37, up_tx 162.58, tx_link 162.52 MHz (runs/units-ooc-6); up_tx 151.68 and 158.50 MHz on seeds 2 and 3 of an earlier RTL (runs/units-ooc-3) | runs/units-ooc-6, runs/units-ooc-3 | frame timing, rx_link and dn_rx met; tx_link and up_tx missed by 0.9%, both at a FIFO block RAM read |
 | Host port out of context (sys_clk) | 167 MHz | on the current RTL 163.29, 167.95 and 167.48 MHz on seeds 1 to 3; the RTL before its reset copies (d38c8bd) 167.67, 167.06 and 167.11 MHz | runs/units-ooc-3 | met on seeds 2 and 3, missed on seed 1 |
-| Whole card at full size | every clock, hold, four seeds | runs/full-13 AC seed 6 on the RTL of commit 65d5c4c, routed in 123 minutes: core_clk 99.19 against 92.16, qr_clk 93.34 against 76.80, lane_clk 126.57, rx_sclk 139.53 and dn_sclk 144.43 against 122.88, sys_clk 154.49 against 125, rgmii_rxc 216.31, ref_clk 207.13 MHz, all met; 0 hold violations; all 1,965 crossings within bound; the bitstream packs. AC seed 4 and AD seed 5 (the current RTL) were still routing when this README was written. Earlier: runs/full-12 Z seed 2 (92ec8f1) missed lane_clk, rx_sclk and dn_sclk by 0.6 to 1.9% | runs/full-13, runs/full-12 | met on one seed of the RTL before the current one; the release rule (the committed seed and one of three others) not met |
+| Whole card at full size | every clock, hold, four seeds | runs/full-13 AD seed 5 on the current RTL (bb772bc), routed in 214 minutes: core_clk 99.17 against 92.16, qr_clk 92.95 against 76.80, lane_clk 128.82, rx_sclk 137.99 and dn_sclk 154.13 against 122.88, sys_clk 132.91 against 125, rgmii_rxc 189.14, ref_clk 203.33 MHz, all met; 0 hold violations; all 1,965 crossings within bound; the bitstream packs. On the RTL of 65d5c4c (one change before): AC seed 6 met every clock (core_clk 99.19, lane_clk 126.57 MHz), AC seed 4 missed lane_clk at 121.97 MHz. Earlier: runs/full-12 Z seed 2 (92ec8f1) missed lane_clk, rx_sclk and dn_sclk by 0.6 to 1.9% | runs/full-13, runs/full-12 | met on one seed of the current RTL, seed 5; the release rule (the committed seed and one of three others) not met |
 | Line coverage of the top-level bench | 90% | 94.4% of 5,968 lines | doc/coverage.rst | met |
 | Smoke test on the synthesized netlist | passes | port trace identical to the RTL over 1 ms | doc/coverage.rst | met |
 | Four-state run after reset | no unknown control output | 12 passed, 0 failed; fails on a register without reset | `top-smoke`, `top-smoke-x` | met |
-| Clock crossings listed and bounded after routing | every crossing | runs/full-13 AC seed 6 (RTL of 65d5c4c): all 1,965 within bound, the closest 6.88 of 8.14 ns; runs/full-12 Z seed 2 (RTL of 92ec8f1): all 1,933 within bound; runs/full-10 P seed 1 (RTL of c2d1fe9): all 1,889 within bound; runs/full-9 K seed 4 (432f253, one hard-mute copy a TX lane) and M seed 1 (2657356): all 2,355 and 1,879 within bound; runs/full-8 seed 7 (d5a4411): 89 over, the single hard mute into lane_clk clears, 8.32 to 8.60 ns against 8.14 ns | runs/full-13, runs/full-12, runs/full-10, runs/full-9, runs/full-8 | met on the routings of 432f253, 2657356, c2d1fe9, 92ec8f1 and 65d5c4c |
+| Clock crossings listed and bounded after routing | every crossing | runs/full-13 AD seed 5 (current RTL) and AC seeds 6 and 4 (65d5c4c): all 1,965 within bound on each; runs/full-12 Z seed 2 (RTL of 92ec8f1): all 1,933 within bound; runs/full-10 P seed 1 (RTL of c2d1fe9): all 1,889 within bound; runs/full-9 K seed 4 (432f253, one hard-mute copy a TX lane) and M seed 1 (2657356): all 2,355 and 1,879 within bound; runs/full-8 seed 7 (d5a4411): 89 over, the single hard mute into lane_clk clears, 8.32 to 8.60 ns against 8.14 ns | runs/full-13, runs/full-12, runs/full-10, runs/full-9, runs/full-8 | met on every routing since 432f253, the current RTL included |
 | External interface timing budgets | every interface | written, every figure assumed | doc/io_timing.rst | written |
 
 
@@ -60,7 +60,7 @@ Figures below come from the runs named beside them. Each run record names the co
 
 Each item is also in the specification or run record that it names.
 
-- **The release rule for full-size timing is not met.** runs/full-13 AC seed 6 (RTL of commit 65d5c4c) is the first routing of the card that meets every clock, with 0 hold violations and all crossings within bound (core_clk 99.19 against 92.16, lane_clk 126.57 against 122.88 MHz), but it is one seed, its RTL is one change behind the current RTL, and `make top-full` commits seeds 1 to 4, of which none of that netlist was routed. The release needs every clock on the committed seed and one of three others. The current RTL (netlist AD) was placed on ten seeds and one was routing when this README was written. The link clocks that runs/full-12 Z seed 2 missed were mended by registering the next slot in the frame timing, the training sequencer's restart terms and the user down link's field flags a cycle ahead, and by spreading the lock synchronizers and `lane_rst` copies over more flip-flops (commits 65d5c4c and bb772bc). The placer's estimates still move 20 to 40% between seeds of one netlist (AC core_clk 62.33 to 78.60 MHz over six seeds), so most seeds are not worth routing, and a routing takes two to four hours (123 minutes for AC seed 6, 233 for Z seed 2). The estimate's worst paths on the current netlists are a FIFO block RAM read into the TX link's queue head, the remaining `lane_rst` copies into the TX lanes, the weight store's block RAM outputs into its OR tree, and on some seeds the fault monitor's reset into its level synchronizers across the die (sys_clk estimate 85.62 MHz on AD seed 5).
+- **The release rule for full-size timing is not met.** runs/full-13 AD seed 5 meets every clock on the current RTL (commit bb772bc), with 0 hold violations and all crossings within bound (core_clk 99.17 against 92.16, lane_clk 128.82 against 122.88 MHz), and AC seed 6 did the same on the RTL one change before. But the release needs every clock on the committed seed and one of three others: `make top-full` commits seeds 1 to 4, AD seeds 1 to 4 were placed and not routed (their estimates were below seed 5's), and only one seed of the current RTL was routed. AC seed 4 missed lane_clk by 0.7% (121.97 MHz, inside the user up link's header CRC logic, 6.49 ns of route). The link clocks that runs/full-12 Z seed 2 missed were mended by registering the next slot in the frame timing, the training sequencer's restart terms and the user down link's field flags a cycle ahead, and by spreading the lock synchronizers and `lane_rst` copies over more flip-flops (commits 65d5c4c and bb772bc). The placer's estimates still move 20 to 40% between seeds of one netlist (AC core_clk 62.33 to 78.60 MHz over six seeds), so most seeds are not worth routing, and a routing takes two to four hours (123 minutes for AC seed 6, 233 for Z seed 2). The estimate's worst paths on the current netlists are a FIFO block RAM read into the TX link's queue head, the remaining `lane_rst` copies into the TX lanes, the weight store's block RAM outputs into its OR tree, and on some seeds the fault monitor's reset into its level synchronizers across the die (sys_clk estimate 85.62 MHz on AD seed 5).
 - **The hard mute's crossing bound has been met on four routings.** With one `sys_clk` copy of the mute a TX lane (commit 432f253), all 840 payload clears were within the 8.14 ns bound on runs/full-9 K seed 4 and M seed 1 and on runs/full-10 P seed 1, where the single mute register of runs/full-8 had 89 over. With the lane copies loaded through two relay copies (commit 714df83), all 840 were within it on runs/full-12 Z seed 2, the only routing of that RTL so far.
 - **Changes are judged on a few seeds and in batches.** The placer's estimates move 20 to 50% between seeds of one netlist (runs/place-1) and by up to 13% on core_clk and a factor of ten in endpoints over between the HeAP seeds of one netlist (runs/place-2). The netlists of runs/place-2 each carry many changes at once, so no single change's effect on the card is measured. After the last changes, single long routes of 0 to 1 logic level decide the worst paths of each seed (a domain reset or a FIFO block RAM placed far from its unit), and which ones differs from seed to seed.
 - **Synthesis relaxes every path to the card's deepest one.** The LUT mapper recovers area on all paths that are shorter than the card's critical path (11.5 levels in the QR engine), so units that are 5 to 8 levels deep alone reach 8 to 9 levels in the card. The deepest paths must come down together, or the mapper be given a delay target.
