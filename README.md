@@ -61,7 +61,7 @@ Figures below come from the runs named beside them. Each run record names the co
 Each item is also in the specification or run record that it names.
 
 - **The release rule for full-size timing is not met.** runs/full-13 AD seed 5 meets every clock on the current RTL (commit bb772bc), with 0 hold violations and all crossings within bound (core_clk 99.17 against 92.16, lane_clk 128.82 against 122.88 MHz), and AC seed 6 did the same on the RTL one change before. But the release needs every clock on the committed seed and one of three others: `make top-full` commits seeds 1 to 4, AD seeds 1 to 4 were placed and not routed (their estimates were below seed 5's), and only one seed of the current RTL was routed. AC seed 4 missed lane_clk by 0.7% (121.97 MHz, inside the user up link's header CRC logic, 6.49 ns of route). The link clocks that runs/full-12 Z seed 2 missed were mended by registering the next slot in the frame timing, the training sequencer's restart terms and the user down link's field flags a cycle ahead, and by spreading the lock synchronizers and `lane_rst` copies over more flip-flops (commits 65d5c4c and bb772bc). The placer's estimates still move 20 to 40% between seeds of one netlist (AC core_clk 62.33 to 78.60 MHz over six seeds), so most seeds are not worth routing, and a routing takes two to four hours (123 minutes for AC seed 6, 233 for Z seed 2). The estimate's worst paths on the current netlists are a FIFO block RAM read into the TX link's queue head, the remaining `lane_rst` copies into the TX lanes, the weight store's block RAM outputs into its OR tree, and on some seeds the fault monitor's reset into its level synchronizers across the die (sys_clk estimate 85.62 MHz on AD seed 5).
-- **The hard mute's crossing bound has been met on four routings.** With one `sys_clk` copy of the mute a TX lane (commit 432f253), all 840 payload clears were within the 8.14 ns bound on runs/full-9 K seed 4 and M seed 1 and on runs/full-10 P seed 1, where the single mute register of runs/full-8 had 89 over. With the lane copies loaded through two relay copies (commit 714df83), all 840 were within it on runs/full-12 Z seed 2, the only routing of that RTL so far.
+- **The hard mute's crossing bound has been met on every routing since commit 432f253.** With one `sys_clk` copy of the mute a TX lane (commit 432f253), all 840 payload clears were within the 8.14 ns bound on runs/full-9 K seed 4 and M seed 1 and on runs/full-10 P seed 1, where the single mute register of runs/full-8 had 89 over. With the lane copies loaded through two relay copies (commit 714df83), all 840 were within it on runs/full-12 Z seed 2 and on the three routings of runs/full-13 (worst 6.15 ns on AD seed 5).
 - **Changes are judged on a few seeds and in batches.** The placer's estimates move 20 to 50% between seeds of one netlist (runs/place-1) and by up to 13% on core_clk and a factor of ten in endpoints over between the HeAP seeds of one netlist (runs/place-2). The netlists of runs/place-2 each carry many changes at once, so no single change's effect on the card is measured. After the last changes, single long routes of 0 to 1 logic level decide the worst paths of each seed (a domain reset or a FIFO block RAM placed far from its unit), and which ones differs from seed to seed.
 - **Synthesis relaxes every path to the card's deepest one.** The LUT mapper recovers area on all paths that are shorter than the card's critical path (11.5 levels in the QR engine), so units that are 5 to 8 levels deep alone reach 8 to 9 levels in the card. The deepest paths must come down together, or the mapper be given a delay target.
 - **The QR engine is over its estimates and misses its out-of-context target**: 18,120 LUT4 positions against 16,000 and 47 DP16KD against 10, which brings the card to 178 of 208 block RAMs. Alone it reaches 99.69 MHz on seed 1 against 102 MHz since its reset was taken off most data registers (103.39 MHz before; the change gave 92.62 and 97.93 MHz on seeds 2 and 3, against 95.99 and 98.81), with the worst path unchanged in the broadcast-scalar saturate and normalize logic (runs/units-ooc-2). It clears the card's 76.8 MHz by 30%.
