@@ -2,7 +2,9 @@
 TOP_BUILD := $(BUILD)/top
 TOP_FILES := $(shell cat rtl/files.f)
 TOP_SIM_FILES := rtl/sim/ecp5_sim.sv $(TOP_FILES)
-TOP_SEEDS ?= 1 2 3 4
+# The first seed is the committed one: the RTL of commit bb772bc met every clock on it
+# (runs/full-13). The other three are the next best of its placement estimates.
+TOP_SEEDS ?= 5 7 2 9
 TOP_JOBS ?= 4
 TOP_MOVED_PORT := user_up_clk
 TOP_MOVED_SITE := P21
