@@ -22,12 +22,12 @@ The pins fix the ends of both paths. Radio RX and user down enter in bank 6 on t
 Placement of the units
 ----------------------
 
-The table gives, for the first placement of the card that met every clock after routing (seed 5 of the AD netlist in runs/full-13, the RTL of commit bb772bc), the cells of each unit, their centroid, the box that holds the middle 80% of them in x and in y, and the unit's block RAMs and multipliers (``flow/path_estimate.py``, which ``flow/pnr_top.sh`` runs after every placement). x grows to the right and y downwards. A cell counts to the unit of its RTL file where only one unit uses the file and to the unit in its name otherwise, so shared files such as the multiplier wrapper and the synchronizers fall to whichever unit Yosys named them after.
+The table gives, for the placement of the current RTL that met every clock after routing (seed 5 of the AD netlist in runs/full-13, the RTL of commit bb772bc), the cells of each unit, their centroid, the box that holds the middle 80% of them in x and in y, and the unit's block RAMs and multipliers (``flow/path_estimate.py``, which ``flow/pnr_top.sh`` runs after every placement). x grows to the right and y downwards. A cell counts to the unit of its RTL file where only one unit uses the file and to the unit in its name otherwise, so shared files such as the multiplier wrapper and the synchronizers fall to whichever unit Yosys named them after.
 
 .. include:: ../runs/full-13/floorplan.txt
    :literal:
 
-The uplink enters with the receive link along the bottom left (x 5 to 44) and reaches the channel store beside it and the estimator, which spreads along the lower rows towards the capture (x 19 to 91). The QR engine fills the left half from y 11 to 60, and the weight store along the top rows (x 14 to 96) hands its sets to the detector above the middle and to the user up link in the top right corner. The downlink runs from the user down link on the left through the precoder in the lower middle and the correction on the lower right to the TX link on the right edge, with the frame timing beside it. The calibration and the scale sit on the right between the detector and the TX link. The weight store's 39 block RAMs take most of the top rows, so its readers span most of the width. Seed 6 of the AC netlist in the same run, which also met every clock, has the same arrangement. The placement of runs/place-2 F seed 4, which this table replaces, had the precoder in the middle and the detector on the upper right, so the arrangement of the large units still changes from seed to seed.
+The uplink enters with the receive link along the bottom left (x 5 to 44) and reaches the channel store beside it and the estimator, which spreads along the lower rows towards the capture (x 19 to 91). The QR engine fills the left half from y 11 to 60, and the weight store along the top rows (x 14 to 96) hands its sets to the detector above the middle and to the user up link in the top right corner. The downlink runs from the user down link on the left through the precoder in the lower middle and the correction on the lower right to the TX link on the right edge, with the frame timing beside it. The calibration and the scale sit on the right between the detector and the TX link. The weight store's 39 block RAMs take most of the top rows, so its readers span most of the width. Seed 6 of the AC netlist in the same run, the first routing of the card to meet every clock, has the same arrangement. The placement of runs/place-2 F seed 4, which this table replaces, had the precoder in the middle and the detector on the upper right, so the arrangement of the large units still changes from seed to seed.
 
 Why no regions
 --------------
