@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
 # usage: flow/pnr_top.sh OUTDIR SEED
+# PLACE_ONLY=1 stops after the path estimate.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 out=$1; seed=$2
@@ -37,6 +38,7 @@ nextpnr-ecp5 --85k --package CABGA554 --speed 7 --lpf "${LPF:-constraints/mimo.l
   --json "$PLACED" --no-pack --no-place --no-route -l "$out/estimate.log" -q \
   --run flow/path_estimate.py > /dev/null
 grep -E '^clock |beyond' "$out/paths.txt"
+[ "${PLACE_ONLY:-0}" = 1 ] && exit 0
 
 # ROUTE
 # router2 does not converge on the whole card (runs/full-3, runs/full-4), so router1 is

@@ -9,7 +9,7 @@ TOP_JOBS ?= 4
 TOP_MOVED_PORT := user_up_clk
 TOP_MOVED_SITE := P21
 
-.PHONY: pincheck synth-pack top-lint io-ring-sim top-smoke top-full
+.PHONY: pincheck synth-pack top-lint io-ring-sim top-smoke top-full top-place
 
 # PIN PLAN
 # The moved copy must fail, or the check is not comparing pins.
@@ -70,6 +70,20 @@ top-full:
 		echo "seed $$seed: exit $$(cat $(TOP_BUILD)/full/seed$$seed/rc)"; \
 		grep -E '^(clock |crossings)' $(TOP_BUILD)/full/seed$$seed/run.out || true; \
 		[ "$$(cat $(TOP_BUILD)/full/seed$$seed/rc)" = 0 ] || status=1; done; exit $$status
+
+# PLACEMENT AND PATH ESTIMATE ALONE
+# A quick look at a netlist before its routings: the same synthesis and placement as
+# top-full, stopped after the path estimate.
+top-place:
+	flow/synth_top.sh $(TOP_BUILD)/place
+	for seed in $(TOP_SEEDS); do mkdir -p $(TOP_BUILD)/place/seed$$seed; \
+		ln -sf ../mimo_top.json $(TOP_BUILD)/place/seed$$seed/mimo_top.json; done
+	printf '%s\n' $(TOP_SEEDS) | xargs -P $(TOP_JOBS) -I{} sh -c \
+		'PLACE_ONLY=1 flow/pnr_top.sh $(TOP_BUILD)/place/seed{} {} > $(TOP_BUILD)/place/seed{}/run.out 2>&1; echo $$? > $(TOP_BUILD)/place/seed{}/rc'
+	status=0; for seed in $(TOP_SEEDS); do \
+		echo "seed $$seed: exit $$(cat $(TOP_BUILD)/place/seed$$seed/rc)"; \
+		grep -E '^clock ' $(TOP_BUILD)/place/seed$$seed/run.out || true; \
+		[ "$$(cat $(TOP_BUILD)/place/seed$$seed/rc)" = 0 ] || status=1; done; exit $$status
 
 TEST_TARGETS += pincheck synth-pack top-lint io-ring-sim top-smoke
 FULL_TARGETS += top-full
