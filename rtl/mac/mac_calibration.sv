@@ -612,9 +612,9 @@ module mac_calibration (
     prod_tag  <= mul_tag_q;
   end
 
-  // product control
+  // product control; the read pointer returns to zero with the write pointer after a capture
   always_ff @(posedge clk) begin
-    if (rst || fault_copy[1] || capture_cut) begin
+    if (rst || fault_copy[1] || capture_cut || !capturing) begin
       pstate     <= P_IDLE;
       queue_rp   <= '0;
       mul_on     <= 1'b0;
@@ -720,16 +720,18 @@ module mac_calibration (
   // 6 D << k, whose k + 1 low bits are zero, and leaves the remainder below 6 D << k, so
   // the remainder's bits k + 1 and up stay below twice the divisor and 35 bits hold them.
   // Only the dividend of step 11 can break that bound, and then the quotient is 4096 or
-  // more and every bit is one. A kept remainder that needs bit 34 is seen only then, and
-  // sets over_i or over_q, which give the ones once the shift has dropped that bit.
+  // more. The shift drops bit 34 of the kept remainder. That bit can only be set after a
+  // top quotient bit of one, which clamps the part to 2047 whatever the lower bits are,
+  // and with |h1| up to 49,152 the kept remainder stays below 0.76 of 2^34 anyway.
   logic        div_run;
   logic [3:0]  div_step;
   logic [34:0] rem_i, rem_q;               // remainder bits k + 35 to k + 1 in step k
   logic [10:0] low_i, low_q;               // dividend bits below the remainder, bit k on top
   logic [33:0] divisor;                    // 6 D / 2 (3 D is below 2^31)
-  logic [35:0] trial_i, trial_q;           // bit 35 is the borrow
-  logic [34:0] kept_i, kept_q;             // remainder bits k + 35 to k + 1 after step k
-  logic        over_i, over_q;             // set only if the quotient is 4096 or more
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [35:0] trial_i, trial_q;           // bit 35 is the borrow, bit 34 is dropped
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [33:0] kept_i, kept_q;             // remainder bits k + 34 to k + 1 after step k
   logic [11:0] quo_i, quo_q;               // bit 11 set means the quotient is 2048 or more
   logic        neg_i, neg_q, zero_d;
   logic [10:0] div_addr;
@@ -739,7 +741,8 @@ module mac_calibration (
   logic        div_load_next, div_run_next;
   // The copies' nets are marked keep, because the LUT mapper renames the copies' outputs
   // and the synthesis check would then not find them.
-  (* keep *) logic [3:0] div_load_copy, div_run_copy;  // rem_i, rem_q, divisor, quotients and step
+  (* keep *) logic [3:0] div_load_copy;   // rem_i, rem_q, divisor, quotients and step
+  (* keep *) logic [2:0] div_run_copy;    // rem_i, rem_q, quotients and step
 
   assign div_busy  = div_run || write_now;
   assign div_clear = rst || fault_copy[1] || capture_cut || (!capturing && !div_run && !write_now);
@@ -754,7 +757,7 @@ module mac_calibration (
 
   always_ff @(posedge clk) begin
     div_load_copy <= {4{div_load_next}};
-    div_run_copy  <= {4{div_run_next}};
+    div_run_copy  <= {3{div_run_next}};
   end
 
   always_ff @(posedge clk) begin
@@ -777,8 +780,8 @@ module mac_calibration (
   // the borrow of one subtraction decides each bit, on the carry chain
   assign trial_i = {1'b0, rem_i} - {2'b0, divisor};
   assign trial_q = {1'b0, rem_q} - {2'b0, divisor};
-  assign kept_i  = trial_i[35] ? rem_i : trial_i[34:0];
-  assign kept_q  = trial_q[35] ? rem_q : trial_q[34:0];
+  assign kept_i  = trial_i[35] ? rem_i[33:0] : trial_i[33:0];
+  assign kept_q  = trial_q[35] ? rem_q[33:0] : trial_q[33:0];
 
   // A division runs only without a clear from its start to write_now, so its operands may
   // also move in the cycle of a clear. The borrow selects the remainder's data rather than
@@ -794,7 +797,7 @@ module mac_calibration (
       low_i <= half_i[10:0];
       neg_i <= hand_neg_i;
     end else if (div_run_copy[0]) begin
-      rem_i <= {kept_i[33:0], low_i[10]};
+      rem_i <= {kept_i, low_i[10]};
       low_i <= low_i << 1;
     end
 
@@ -803,18 +806,11 @@ module mac_calibration (
       low_q <= half_q[10:0];
       neg_q <= hand_neg_q;
     end else if (div_run_copy[1]) begin
-      rem_q <= {kept_q[33:0], low_q[10]};
+      rem_q <= {kept_q, low_q[10]};
       low_q <= low_q << 1;
     end
 
-    if (div_load_copy[2]) begin
-      divisor <= hand_d3[33:0];
-      over_i  <= 1'b0;
-      over_q  <= 1'b0;
-    end else if (div_run_copy[2]) begin
-      over_i <= over_i || kept_i[34];
-      over_q <= over_q || kept_q[34];
-    end
+    if (div_load_copy[2]) divisor <= hand_d3[33:0];
 
     if (div_load_copy[3]) begin
       zero_d   <= hand_d3 == '0;
@@ -822,17 +818,18 @@ module mac_calibration (
       quo_i    <= '0;
       quo_q    <= '0;
       div_step <= 4'd11;
-    end else if (div_run_copy[3]) begin
-      quo_i    <= {quo_i[10:0], over_i || !trial_i[35]};
-      quo_q    <= {quo_q[10:0], over_q || !trial_q[35]};
+    end else if (div_run_copy[2]) begin
+      quo_i    <= {quo_i[10:0], !trial_i[35]};
+      quo_q    <= {quo_q[10:0], !trial_q[35]};
       div_step <= div_step - 4'd1;
     end
   end
 
 `ifndef SYNTHESIS
   // The 47-bit division with the divisor shifting right runs beside the narrowed one. The
-  // quotients must agree after every step, and so must the remainder until over_i or
-  // over_q is set.
+  // quotients and the remainder must agree after every step, and the 47-bit remainder must
+  // have no bit above the narrowed one's, so a response that needs bit 34 of the kept
+  // remainder stops the simulation.
   logic [46:0] check_rem_i, check_rem_q, check_part;
   logic [11:0] check_quo_i, check_quo_q;
 
@@ -851,8 +848,10 @@ module mac_calibration (
       check_quo_i <= '0;
       check_quo_q <= '0;
     end else if (div_run_copy[0]) begin
-      if ((!over_i && rem_i != check_rem_i[6'(div_step) + 6'd35 -: 35])
-          || (!over_q && rem_q != check_rem_q[6'(div_step) + 6'd35 -: 35]))
+      if (rem_i != check_rem_i[6'(div_step) + 6'd35 -: 35]
+          || rem_q != check_rem_q[6'(div_step) + 6'd35 -: 35]
+          || (check_rem_i >> (6'(div_step) + 6'd36)) != '0
+          || (check_rem_q >> (6'(div_step) + 6'd36)) != '0)
         $fatal(1, "mac_calibration: the remainder differs from the 47-bit division's");
       if (!diff_i[47]) check_rem_i <= diff_i[46:0];
       if (!diff_q[47]) check_rem_q <= diff_q[46:0];
@@ -901,13 +900,19 @@ module mac_calibration (
 
   // TABLE WRITE AND BOUNDS
   // Antenna 0 gets 1.0 (512 in Q3.9) while symbol 0 drains; the others as they are divided.
+  // In the cycle after a start every write in flight belongs to the capture before it,
+  // which a word of another slot has just cut, so started blocks the write. The cut
+  // itself clears the stages behind it one cycle later.
+  logic table_own;
+  assign table_own = capturing && !started;
+
   always_comb begin
     table_we    = 1'b0;
     table_waddr = {!active_buffer, b_addr};
     table_wdata = {b_i, b_q};
-    if (result_valid && capturing) begin
+    if (result_valid && table_own) begin
       table_we = 1'b1;
-    end else if (drain_run && drain_antenna == 4'd0 && capturing) begin
+    end else if (drain_run && drain_antenna == 4'd0 && table_own) begin
       table_we    = 1'b1;
       table_waddr = {!active_buffer, drain_block, 4'd0};
       table_wdata = {12'd512, 12'd0};

@@ -629,6 +629,15 @@ def spec_factor(h1, h2):
     return parts
 
 
+# Cut cases: first slot, where the cut capture's last result lands against the cutting cycle,
+# the word at which the first slot's stream stops, and the two captures' RX samples.
+CUT_CASES = [
+    (21, -1, 29993, 2, 0),
+    (24, 0, 29992, 3, 1),
+    (27, 1, 29991, 2, 0),
+]
+
+
 def calibration_case(out, seed):
     rng = np.random.default_rng(seed)
     rx = [table_from_rx(rng), table_from_rx(rng, loss_db=9.0)]
@@ -838,6 +847,25 @@ def calibration_case(out, seed):
     for entry, raw_i, raw_q in saturated:
         s.op('O', entry, 0, pack_complex(expected[5][0].ravel()[entry:entry + 1], 12)[0],
              (twos(raw_i, 24) << 24) | twos(raw_q, 24))
+    # A scheduled calibration slot is frozen in the middle of a capture, whose stream then
+    # stops. The new slot's first word cuts that capture and starts its own in the same
+    # cycle, with the cut capture's last result landing a cycle before the cut, in its cycle
+    # or a cycle after it. The new table must hold only its own results, and it is swapped
+    # in with its bounds at the next downlink slot.
+    active = 5
+    for slot, offset, stop, old_id, new_id in CUT_CASES:
+        s.op('F', slot, 3)
+        s.op('C', 1, 1, 0, active)
+        s.op('P', slot, 3)
+        s.op('G', slot + 1, 3, 20000, active)
+        s.op('W', old_id, slot, 0x80000000 | stop, none)
+        s.op('X')
+        s.op('W', new_id, slot + 1, none, none)
+        s.op('Y', twos(offset, 32))
+        s.op('A', 4000)
+        s.op('K', 1)
+        swap(slot + 2, new_id)
+        active = new_id
     write_lines(out / 'script.txt', s.lines + ['E 0 0 0 0'])
 
 

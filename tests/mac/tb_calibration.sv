@@ -96,6 +96,60 @@ module tb_calibration;
     end
   end
 
+  // TABLE WRITES
+  // Every write must carry the model's entry of the capture whose slot the unit holds in
+  // that cycle, so a result of a cut capture that lands after the next capture has started
+  // fails here even when the new capture writes the entry again later.
+  // The planted fault "own_write" lets every write of a running capture through, as the
+  // unit did before the cycle after a start was blocked.
+  int slot_rx [32];
+  initial foreach (slot_rx[s]) slot_rx[s] = -1;
+  bit plant_own_write;
+  initial plant_own_write = fault("own_write");
+  always @(dut.capturing) if (plant_own_write) force dut.table_own = dut.capturing;
+
+  always @(posedge clk) begin
+    int id, entry;
+    id = slot_rx[dut.capture_slot];
+    entry = 16 * int'(dut.table_waddr[10:4]) + int'(dut.table_waddr[3:0]);
+    if (!rst && dut.table_we)
+      check("cal.table_writes", id >= 0 && dut.table_wdata == tables[id * 1600 + entry],
+            $sformatf("cycle %0d: slot %0d block %0d antenna %0d written %h, its capture's entry %h",
+                      cycle, dut.capture_slot, entry / 16, entry % 16, dut.table_wdata,
+                      id >= 0 ? tables[id * 1600 + entry] : 24'hx));
+  end
+
+  // CUT AND START
+  // The cutting cycle is the one in which a word of another slot starts the next capture
+  // while the last one runs. The X operation names where the cut capture's last result
+  // lands against it (-1, 0 or +1 cycles), and Y checks that the stream made that alignment.
+  // The planted fault "cut_shift" stops every truncated stream a word later.
+  int  last_clamp = -100;
+  int  cut_offset = -100;
+  bit  cut_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst && cut_armed && dut.capture_start_pulse && dut.capturing) begin
+      cut_offset = (dut.clamp_valid ? cycle : last_clamp) + 1 - cycle;
+      cut_armed = 1'b0;
+    end
+    if (dut.clamp_valid) last_clamp = cycle;
+  end
+
+  // IDLE ENGINE
+  // From the second cycle without a capture on, the product engine must not run. The
+  // planted fault "idle_window" watches the cycles of captures instead, in which the
+  // engine works.
+  int  idle_work = 0;
+  bit  plant_idle_window;
+  initial plant_idle_window = fault("idle_window");
+
+  always @(posedge clk) begin
+    if (!rst && (plant_idle_window ? cal_capturing : !cal_capturing && !capturing_before)
+        && (dut.pstate != dut.P_IDLE || dut.mul_on || dut.hand_valid || dut.queue_rp != dut.queue_wp))
+      idle_work++;
+  end
+
   // HELPERS
   bit relocked = 1'b0;                          // a relock since the last pre_freeze
 
@@ -137,7 +191,7 @@ module tb_calibration;
   task automatic feed_slot(input int rx_id, input logic [4:0] slot, input int gap, input int relock_at,
                         input bit capture, input int stop = WORDS, input int reset_at = -1);
     for (int w = 0; w < WORDS; w++) begin
-      if (w == stop || (fault("short_stream") && w == 30000)) break;
+      if (w == stop + int'(fault("cut_shift")) || (fault("short_stream") && w == 30000)) break;
       if (w == relock_at) begin
         smp_valid <= 1'b0;
         relock(1'b0);
@@ -155,6 +209,7 @@ module tb_calibration;
               (cal_capturing ^ (fault("capturing_flag") && !capture)) == capture,
               $sformatf("slot %0d: cal_capturing %0b at word 1000", slot, cal_capturing));
       if (armed && w == armed_word && fault("freeze_early")) start_armed_freeze();
+      if (w == 0) slot_rx[slot] = fault("rx_cut") && rx_id == 0 ? 4 : rx_id;
       smp_valid <= w != gap;
       smp_index <= 18'(3 * w);
       smp_slot <= slot + 5'(fault("slot_tag"));
@@ -305,6 +360,8 @@ module tb_calibration;
         "A": begin
           repeat (arg_a) @(posedge clk);
           check("cal.capture_end", !cal_capturing, "cal_capturing still high after the slot");
+          check("cal.idle_engine", idle_work == 0,
+                $sformatf("the product engine worked in %0d cycles without a capture", idle_work));
         end
         "K": begin
           check("cal.failed", (failures - failures_seen) == arg_a,
@@ -361,6 +418,13 @@ module tb_calibration;
                 $sformatf("block %0d antenna %0d: entry %h, expected %h (%0d and %0d before the clamp)",
                           arg_a / 16, arg_a % 16, tab_data, want, raw_i, raw_q));
         end
+        "X": begin
+          cut_armed = 1'b1;
+          cut_offset = -100;
+        end
+        "Y": check("cal.cut_offset", cut_offset == int'(arg_a),
+                   $sformatf("the cut capture's last result landed %0d cycles from the cut, expected %0d",
+                             cut_offset, int'(arg_a)));
         "E": ;
         default: check("script", 1'b0, script_op);
       endcase
