@@ -68,6 +68,7 @@ store-tb-est:
 
 store-tb-handoff:
 	mkdir -p $(STORE_TB_BUILD)/handoff
+	$(PYTHON) tests/store/handoff_outputs.py rtl/store/handoff.sv rtl/top/mimo_core.sv
 	$(PYTHON) tests/store/store_vectors.py expect $(STORE_TB_BUILD)/handoff/vectors
 	$(STORE_TB_SIM) $(STORE_TB_RANDOM) --top-module tb_handoff --Mdir $(STORE_TB_BUILD)/handoff/obj \
 		$(STORE_TB_HANDOFF_RTL) $(STORE_TB_HANDOFF_SRC) -o tb_handoff \

@@ -30,10 +30,6 @@ module handoff (
     output logic [3:0] pre_set_num,
     output logic       frozen_valid,
     output logic       frozen_bank,
-    output logic       frozen_next_valid, // freeze result in this cycle
-    output logic       frozen_next_bank,
-    output logic [3:0] newest_num,
-    output logic       newest_valid,
     output logic [15:0] sets_published,
     output logic [15:0] sets_discarded,
 
@@ -88,7 +84,8 @@ module handoff (
   logic       busy, stale;
   logic       job_c, job_w;
   logic [3:0] job_n;
-  logic       newest_bank;
+  logic       newest_valid, newest_bank;
+  logic [3:0] newest_num;
   logic [3:0] last_num;
   logic       det_valid, det_hold, det_bank;
   logic       pre_valid, pre_hold, pre_bank;
@@ -368,8 +365,6 @@ module handoff (
   assign det_set_num       = det_num;
   assign pre_set_valid     = pre_valid;
   assign pre_set_num       = pre_num;
-  assign frozen_next_valid = n_frozen_valid;
-  assign frozen_next_bank  = n_frozen_bank;
 
   // QR SIDE
   typedef enum logic [2:0] { Q_IDLE, Q_RUN, Q_SEND, Q_ORPHAN, Q_ORPHAN_GO } q_state_t;

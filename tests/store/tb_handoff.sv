@@ -65,11 +65,14 @@ module tb_handoff;
       .est_drop, .wset_invalidate, .det_slot_start(det_boundary_in), .pre_slot_start,
       .pre_freeze, .det_load_busy, .det_load_bank, .pre_load_busy, .pre_load_bank,
       .det_valid_next, .det_bank_next, .pre_valid_next, .pre_bank_next, .det_set_valid,
-      .det_set_num, .pre_set_valid, .pre_set_num, .frozen_valid, .frozen_bank,
-      .frozen_next_valid(), .frozen_next_bank(), .newest_num, .newest_valid, .sets_published,
+      .det_set_num, .pre_set_valid, .pre_set_num, .frozen_valid, .frozen_bank, .sets_published,
       .sets_discarded, .qr_start, .qr_done, .qr_set_ready(handoff_ready), .qr_ch_bank,
       .qr_w_bank, .qr_w_grant, .qr_set_num
   );
+
+  // the newest set is internal to the handoff, and only the bench looks at it
+  assign newest_num   = u_handoff.newest_num;
+  assign newest_valid = u_handoff.newest_valid;
 
   // QR ENGINE STAND-IN
   logic        w_valid;
