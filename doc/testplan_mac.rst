@@ -89,9 +89,15 @@ start                  waits: the freeze keeps the active buffer, its validity a
 calibration out of     a sixth capture whose 30 directed responses put the factor out of range on        pass          mac-tb-calibration
 range                  either part and in either sign (2048, 2047.5, 4053, 4096 and up to 1,048,064
                        before the clamp): each entry is the model's, 2047 of the right sign on that
-                       part, with its bound and no ``cal_failed`` (``cal.saturation``); no response in
-                       the specified ranges sets the divider's ``over_i`` or ``over_q``, which stay
-                       unreached
+                       part, with its bound and no ``cal_failed`` (``cal.saturation``)
+calibration cut and    three captures cut by the first word of a calibration slot frozen during them,    pass          mac-tb-calibration
+start                  whose last result lands one cycle before the cutting cycle, in it and one cycle
+                       after it (``cal.cut_offset``), and the new table and bounds equal the model's
+                       (``cal.table``, ``cal.bound``)
+calibration table      every table write of the run carries the model's entry of the capture whose       pass          mac-tb-calibration
+writes                 slot the unit holds in that cycle (``cal.table_writes``)
+calibration idle       no product engine activity from the second cycle without a capture on             pass          mac-tb-calibration
+engine                 (``cal.idle_engine``, at every end-of-slot check)
 =====================  ================================================================================  ============  =========================
 
 Global scale on streamed bounds
@@ -116,6 +122,30 @@ Capture start in the cycle of a freeze
 A capture that started in the cycle of ``pre_freeze`` while a completed table waited used to withdraw that table too late. The freeze of the same cycle still set the swap, and the slot start then swapped in the buffer that the new capture was writing. We added the case above to the calibration testbench before changing the unit. Its script freezes the next scheduled calibration slot in the middle of a capture, so that a table waits while a calibration is outstanding, and then freezes a downlink slot in the cycle in which that calibration's capture starts. The testbench makes both freezes and slot starts from inside the stream (script operation ``G``).
 
 On the unit before the change the case failed with ``FAIL cal.freeze_start at 10516194000: slot 17: freeze_buffer 1 freeze_valid 1 swap_pending 1 cal_capturing 1, active 0 valid 1``, and the bench ended with 14 passed, 3 failed (``cal.freeze_start``, ``cal.bound``, ``cal.table``). With the change ``mac-tb-calibration`` gives 17 passed, 0 failed, and its 16 planted faults fail as they must. We also ran the bench once on a copy of the unit in which the start does not withdraw the table from the freeze (``shadow_offered`` equal to ``shadow_ready``), and it failed in the same way as the unit before the change. On the changed tree ``make mac-lint mac-tb-calibration mac-tb-downlink top-lint top-smoke`` passed (downlink 23 passed, 0 failed, smoke 12 passed, 0 failed), and a full ``make test`` passed 48 checks in 14 min 24 s, with the listed miss of ``mac-tb-detector-overload`` still failing as listed.
+
+Capture cut with a result in flight, and the idle engine
+--------------------------------------------------------
+
+A word of another slot can cut a capture and start the next one in the same cycle. A result of the cut capture that was one cycle from the table was then written in the cycle after the start, into the buffer that the new capture had just taken, while the new capture's cleared bounds left it out. The unit now blocks table writes in the cycle after a start (``table_own``), because every write in flight then belongs to the capture before it. The cut clears the stages behind it one cycle later. A second fault was that after a normal capture end the queue's write pointer returned to zero and its read pointer did not, so the product engine worked through four stale entries (500 entries a capture) while idle. The engine now clears with the queue when no capture runs.
+
+We added three cut cases to the calibration script before changing the unit. Each freezes the next scheduled calibration slot in the middle of a capture, stops that capture's stream at word 29,993, 29,992 or 29,991, and starts the new slot's stream at once, so that the cut capture's last result lands one cycle before the cutting cycle, in it or one cycle after it. The stop words were found by running the unit, and ``cal.cut_offset`` fails if the alignment drifts. The new table is then swapped in, read whole and its bounds checked. The bench also compares every table write with the model (``cal.table_writes``) and counts engine activity outside captures (``cal.idle_engine``).
+
+On the unit before the change the bench ended with 19 passed, 2 failed. The lines were ``FAIL cal.table_writes at 13881582000: cycle 1279408: slot 28 block 67 antenna 11 written 571f8d, its capture's entry 0eae05`` in the +1 case and ``FAIL cal.idle_engine at 1047302000: the product engine worked in 149 cycles without a capture`` at the first capture's end. ``cal.table`` and ``cal.bound`` passed, because the new capture writes the stale entry again long before its table can be offered. The fault is therefore a window in which the table holds a result that its own bounds leave out. It is not a wrong final table.
+
+The divider's ``over_i`` and ``over_q`` were removed in the same change. They could only be set after a top quotient bit of one, which clamps the part on its own, and no response within the specified ranges sets them. The 47-bit division check in the unit compared the remainder only inside the narrowed window, so it could not see a dropped top bit. It now also requires that the 47-bit remainder has no bit above that window. A copy of the unit that doubles ``|N|`` at the handoff, as a response with ``|h1|`` of about 98,000 would, stopped with ``mac_calibration: the remainder differs from the 47-bit division's`` in the out-of-range capture. The same copy ran to the end of the bench before the check was extended.
+
+============================  =======================  =======================
+Check                         Before (c70c2c5)         After (2f7d77d)
+============================  =======================  =======================
+``cal.table_writes``          1 of 36,284 failed       pass, 36,284 writes
+``cal.idle_engine``           20 of 20 failed          pass
+``cal.cut_offset``            pass                     pass
+``cal.table``, ``cal.bound``  pass                     pass
+bench total                   19 passed, 2 failed      21 passed, 0 failed
+planted faults                17 of 17 failed          20 of 20 failed
+============================  =======================  =======================
+
+On 2f7d77d ``make mac-lint mac-tb-calibration mac-tb-cases mac-tb-scale mac-tb-downlink top-lint top-smoke`` passed, with downlink 23 passed, 0 failed, scale 6 passed, 0 failed, and smoke 12 passed, 0 failed. We did not place the unit out of context after this change.
 
 Load done on entry
 ------------------
@@ -173,12 +203,12 @@ Unclear in the specification
 Planted faults
 --------------
 
-Every check was seen to fail on a bad input. The faults are plusargs (``+fault=NAME``), and each target runs its list after the clean runs (tests/mac/faults_*.txt). A fault passes when the bench exits non-zero and every named check fails. All 48 did in mac-tb-1. The lists now hold 60 (detector 14, downlink 22, scale 7, calibration 17), and all 60 failed as they must in the run on 671ac56. Most downlink fault runs stop 100 us after their first failure, and the downlink target took 57 s in that run.
+Every check was seen to fail on a bad input. The faults are plusargs (``+fault=NAME``), and each target runs its list after the clean runs (tests/mac/faults_*.txt). A fault passes when the bench exits non-zero and every named check fails. All 48 did in mac-tb-1. The lists now hold 63 (detector 14, downlink 22, scale 7, calibration 20). All 60 of the lists at the time failed as they must in the run on 671ac56, and the three calibration faults added since failed in the run on 2f7d77d. Most downlink fault runs stop 100 us after their first failure, and the downlink target took 57 s in that run.
 
 - Detector: a weight bit flipped on the load port (``det.data``, also with an overrun), the 100th and the last vector hidden (``det.missing``, ``det.complete``), a vector given slot 30 (``det.unexpected``), bit 13 of ``soft_vec`` set (``det.vec_width``), a changed soft symbol after the reset (``det.reset_data``), one ``det_slot_start`` not counted, a store that stays busy four cycles after ``ld_done``, one past the detector's first request (``store.requests``), the store's ``ld_done`` delayed by one more register (``done_late``, ``det.no_overrun``, ``det.missing``), a 70-cycle store (``det.no_overrun``), a 63-cycle store where an overrun is required (``det.overrun_seen``), ``det_slot_start`` seen 100 cycles late (``det.slot_start_time``) and the withheld words of the gap case driven as valid (``gap_fill``, ``det.gap``).
 - Downlink: conjugated weights, that is W^H (``pre.sum``, ``tx.data``), an output LSB changed, a bit in a zero sum, a present bit cleared, a sum word sent to group 4,000, a TX word hidden, moved back, given slot 31, type 1 or a repeated index, a pilot bit flipped, ``host_mute`` never driven (``tx.host_mute``, ``tx.muted``), ``freeze_valid`` forced high, ``cal_valid`` held high at the correction, the scale exponent lowered by one (``tx.no_clip``), the foreign vector not sent, 600 extra vectors before a slot start (``pre.no_overflow``), a scale start left out, the bound of another set (``scale.pair``), a store busy four cycles after ``ld_done`` and a changed word after the reset.
 - Scale: an expected mantissa off by one, a start left out (``scale.done``, ``scale.latency``), non-zero bounds where zero was expected, a second start during the hold, the bound of antenna a + 1 streamed with address a (``stream_shift``, ``scale.value``), the coefficient port answering a cycle late (``coef_late``, ``scale.value``) and the reset left out before a start without a set (``no_reset``, ``scale.reset_zero``).
-- Calibration: one RX word changed (``cal.table``), an expected bound changed, relocks not driven (``cal.relock_invalid``, ``cal.wset_invalidate``, ``cal.valid``), the estimator's copy of ``wset_invalidate`` read a cycle late (``cal.wset_invalidate_copy``), ``coef_read`` taken a cycle late (``coef_late``, ``cal.bound``), the slot tag moved by one (``cal.capturing``), ``cal_capturing`` inverted in an uplink slot, ``freeze_done`` seen a cycle late, type 0 in place of 2 (``cal.freeze_cal``), a cut reference path in the first capture (``cal.freeze_valid``, ``cal.failed``), the expected buffer inverted, a second ``pre_freeze`` before the slot start (``cal.freeze_hold``), a stream cut at word 30,000 (``cal.capture_end``), and the freeze of the start case made a cycle early, where it still finds the table waiting and takes it (``freeze_early``, ``cal.freeze_start``, ``cal.start_in_freeze``), or a cycle late (``freeze_late``, ``cal.start_in_freeze``), and the out-of-range entries expected without the clamp (``no_saturation``, ``cal.saturation``).
+- Calibration: one RX word changed (``cal.table``), an expected bound changed, relocks not driven (``cal.relock_invalid``, ``cal.wset_invalidate``, ``cal.valid``), the estimator's copy of ``wset_invalidate`` read a cycle late (``cal.wset_invalidate_copy``), ``coef_read`` taken a cycle late (``coef_late``, ``cal.bound``), the slot tag moved by one (``cal.capturing``), ``cal_capturing`` inverted in an uplink slot, ``freeze_done`` seen a cycle late, type 0 in place of 2 (``cal.freeze_cal``), a cut reference path in the first capture (``cal.freeze_valid``, ``cal.failed``), the expected buffer inverted, a second ``pre_freeze`` before the slot start (``cal.freeze_hold``), a stream cut at word 30,000 (``cal.capture_end``), and the freeze of the start case made a cycle early, where it still finds the table waiting and takes it (``freeze_early``, ``cal.freeze_start``, ``cal.start_in_freeze``), or a cycle late (``freeze_late``, ``cal.start_in_freeze``), and the out-of-range entries expected without the clamp (``no_saturation``, ``cal.saturation``). Since 2f7d77d also: every write of a running capture let through, as before the fix below (``own_write``, ``cal.table_writes``), every truncated stream stopped a word later (``cut_shift``, ``cal.cut_offset``), and the engine watched during captures instead of outside them (``idle_window``, ``cal.idle_engine``).
 
 We also built a copy of ``mac_mult`` that drops bit 17 of both operands, as a pre-add that needs 19 bits would. It passed the detector slots case and failed the extreme case with 8,077 of 8,400 vectors wrong. A changed line of the committed scale runs made ``mac-tb-cases`` fail.
 

@@ -180,6 +180,13 @@ Define                     Fault                                                
 
 Two more port faults failed no check, and we dropped them from the list. With the weight store's write grant tied high, ce7_orphan_done still passed: the orphan's writes and ``done`` reach the store, but the new job rewrites the bank and the published set is whole. With the store's ``qr_done`` pulsed at the first word of block 90, the sets case passed and ``qr_set_ready`` still came after the last block. So the bench does not show that the store needs the grant on ``done`` (the fix of counterexample 7) in these sequences, and the store evidently does not publish on ``done`` alone.
 
+Handoff outputs
+---------------
+
+The handoff had four outputs that the core left open: ``frozen_next_valid``, ``frozen_next_bank``, ``newest_num`` and ``newest_valid``. We removed them. ``newest_num`` and ``newest_valid`` stay as registers inside the handoff, and ``tb_handoff`` now reads them through the hierarchy for ce2_wrap's ``count`` and ``det_newest`` and qr_reset_block40's ``discarded``. The Murphi models keep a newest set of their own and never modelled the ports, so they are unchanged and were not run again.
+
+``store-tb-handoff`` now starts with tests/store/handoff_outputs.py, which fails unless every handoff output is connected in ``mimo_core``. The set numbers ``det_set_num``, ``pre_set_num`` and ``qr_set_num`` are exempt, because only this bench reads them. On the tree before the change the script printed ``handoff_outputs: frozen_next_valid is left open in the core FAIL`` and the same line for each of the three other ports. It also fails when it cannot find the port list or the instance. On 1d9794d it passed with 18 outputs, ``tb_handoff`` ended with 246 passed, 0 failed from zero and from random start values, and all 34 faults failed their check.
+
 Not tested
 ----------
 

@@ -34,6 +34,10 @@ A correlated sample lies in -4096 to 4096 (14 bits). The parts of ``h1`` are at 
 
 that is ``512 N / (3 D)`` rounded half away from zero and clamped to 12 bits. One multiplier forms the six products of N and D in six cycles, and two restoring dividers give twelve quotient bits, the top one marking an overflow that clamps to 2047. The unit needs about 14 cycles an antenna, 42 for the three antennas that complete in each block of symbols 1 to 5, against at least 64 cycles a block at the input. ``D = 0`` marks the capture as failed.
 
+Each divider keeps a 35-bit remainder. Because a correlated sample has a magnitude of at most 4096, ``|h1|`` is at most 49,152, and the kept remainder then stays below 0.76 of 2^34. A larger remainder could only follow a top quotient bit of one, which clamps the part to 2047 whatever the lower bits are, so the dividers carry no overflow flag. The unit's simulation check compares every step with a 47-bit division and stops on a remainder that needs more bits.
+
+The products and the dividers run only while a capture runs. The block queue's read and write pointers both return to zero when a capture ends, so the engine stops with the capture.
+
 Symbol 0's sums are kept in a 2,048 x 34-bit store until the matching ``h2`` arrives. They are collected in 16 sums that rotate by three places a word, so the three antennas of a word are always at the head of the rotation.
 
 Table and bounds
@@ -54,6 +58,7 @@ The coefficients are invalid after reset, after loss of the reference (``ref_los
 - ``freeze_cal`` is set at ``pre_freeze`` for either kind of calibration slot and holds until the next ``pre_freeze``. The correction takes it at ``pre_slot_start`` and sends pilots, and the radio TX link takes it in the last block before the slot and sets ``CAL`` in every header of the slot (transmit-link section). The radio therefore runs its calibration pattern in a converted slot as in a scheduled one, which the start-up calibration and the calibration after a relock need.
 - A capture starts only at the slot's first word (index 0) and needs every later word in order. A gap, a missing first word or ``D = 0`` fails it, and the next downlink slot is converted again.
 - A gap is a word whose index is not the next one, or a word of another slot while the capture still needs words of symbols 0 to 5. The capture is cut at that word and the results in flight are dropped. A result that lands in the cycle of an index gap may still raise the running bound of its antenna, which nothing reads before the next capture clears the bounds at its start. ``cal_failed`` pulses three cycles after the word is on the ``smp`` input. A stream that stops in mid-slot is therefore failed by the next slot's first word at the latest, and that word starts the next capture if its slot is to be captured.
+- When the word of another slot cuts a capture and starts the next one, a result of the cut capture that lands in the cycle of the start is still written, and the new capture writes that entry again. From the next cycle on the table takes only results of the new capture, whose bounds start cleared, so the new table and its bounds always come from the same results.
 - A calibration slot frozen while a capture still runs keeps its own request. The running capture takes the remaining words of its own slot, and the new slot is captured after it.
 - A capture does not start between ``pre_freeze`` and ``pre_slot_start`` of a swap. A capture that starts while a completed table waits for its swap replaces that table, which is then no longer offered at ``pre_freeze``. This includes a start in the cycle of ``pre_freeze`` itself. That freeze keeps the active buffer with its validity and bounds and sets no swap, the capture runs on, and its table waits for a later freeze as after any capture. A completed table is therefore never swapped in while a capture writes its buffer.
 
@@ -123,3 +128,5 @@ Directed cases for the unit bench
 - A host request while the table is valid. A pilot slot frozen next stays a pilot slot, the following downlink slot is a calibration slot with ``freeze_valid`` high, the table of its capture is swapped in at the downlink slot after it, and no further slot is converted.
 - A host request made while a scheduled calibration is outstanding. The next downlink slot is not converted, and the first downlink slot after that capture has ended is.
 - A capture that starts in the cycle of ``pre_freeze`` while a completed table waits. The waiting table comes from a capture during which the next calibration slot was frozen, and the freeze and slot start fall inside the new capture. The new capture must complete without ``cal_failed``, and its table must be swapped in at the next downlink slot.
+- A capture cut by the first word of a calibration slot that was frozen during it, with the cut capture's last result landing one cycle before the start, in its cycle and one cycle after it. Every table write must carry the entry of the capture whose slot the unit holds in that cycle, and the new table and its bounds must equal the model's.
+- The product engine must be idle from the second cycle without a capture on.

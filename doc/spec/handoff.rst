@@ -167,6 +167,8 @@ Signal                   Width  Clock     Meaning
 ``qr_w_grant``           1      qr        weight writes are accepted
 =======================  =====  ========  =================================================
 
+Only the store testbench reads ``det/pre_set_num`` and ``qr_set_num``, and the core leaves them open. The newest set stays inside the controller. Every other output must be connected in the core, which ``store-tb-handoff`` checks.
+
 Channel store
 ~~~~~~~~~~~~~
 
