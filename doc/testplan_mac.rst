@@ -145,7 +145,7 @@ bench total                   19 passed, 2 failed      21 passed, 0 failed
 planted faults                17 of 17 failed          20 of 20 failed
 ============================  =======================  =======================
 
-On 2f7d77d ``make mac-lint mac-tb-calibration mac-tb-cases mac-tb-scale mac-tb-downlink top-lint top-smoke`` passed, with downlink 23 passed, 0 failed, scale 6 passed, 0 failed, and smoke 12 passed, 0 failed. On 56b6f11, which adds only notes to the handoff change 1d9794d, ``make synth-pack`` passed with 43,913 LUT4 from synthesis (64,467 positions), 54,813 flip-flops and 38 copies in 328 flip-flops, one fewer than the 329 of netlist AD in runs/full-13 because the divider's run enable lost the copy of the overflow flags. ``make top-tb`` ended with 111 passed, 0 failed. We did not place the unit out of context after this change.
+On 2f7d77d ``make mac-lint mac-tb-calibration mac-tb-cases mac-tb-scale mac-tb-downlink top-lint top-smoke`` passed, with downlink 23 passed, 0 failed, scale 6 passed, 0 failed, and smoke 12 passed, 0 failed. On the tree of 1d9794d, with only the notes of 56b6f11 changed beside it, ``make synth-pack`` passed with 43,913 LUT4 from synthesis (64,467 positions), 54,813 flip-flops and 38 copies in 328 flip-flops, one fewer than the 329 of netlist AD in runs/full-13 because the divider's run enable lost the copy of the overflow flags. ``make top-tb`` ended with 111 passed, 0 failed. We did not place the unit out of context after this change.
 
 Load done on entry
 ------------------
