@@ -3,7 +3,7 @@ HOST_BUILD := $(BUILD)/host
 HOST_COMMON := rtl/common/sync_bit.sv rtl/common/async_fifo.sv
 HOST_RTL := $(HOST_COMMON) $(sort $(wildcard rtl/host/*.sv)) $(sort $(wildcard rtl/regs/*.sv)) \
 	$(sort $(wildcard rtl/fault/*.sv)) $(sort $(wildcard rtl/capture/*.sv))
-HOST_LINT_TOPS := host_port regs_core regs_qr regs_lane regs_rx regs_dn capture mute_soft \
+HOST_LINT_TOPS := host_port mdio_master regs_core regs_qr regs_lane regs_rx regs_dn capture mute_soft \
 	clock_toggle
 HOST_SIM := timeout 600 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 3
 HOST_RUN := timeout 600
@@ -11,7 +11,7 @@ HOST_RUN := timeout 600
 # Every bench ends with "N passed, M failed"; a missing or other last line fails.
 HOST_PASSED = tail -n 1 $(1) | grep -Eq '^[0-9]+ passed, 0 failed$$'
 
-.PHONY: host-lint host-link-reset host-port-tb host-fault-tb host-faults host-ooc
+.PHONY: host-lint host-link-reset host-port-tb host-mdio-tb host-fault-tb host-faults host-ooc
 
 host-lint:
 	mkdir -p $(HOST_BUILD)
@@ -41,10 +41,18 @@ host-link-reset:
 host-port-tb:
 	mkdir -p $(HOST_BUILD)
 	$(HOST_SIM) --top-module tb_host_port --Mdir $(HOST_BUILD)/port -o tb \
-		tests/host/tb_host_port.sv $(HOST_RTL) > $(HOST_BUILD)/port.build.log 2>&1 \
+		tests/host/tb_host_port.sv tests/host/mdio_phy.sv $(HOST_RTL) > $(HOST_BUILD)/port.build.log 2>&1 \
 		|| { tail -n 30 $(HOST_BUILD)/port.build.log; exit 1; }
 	$(HOST_RUN) $(HOST_BUILD)/port/tb | tee $(HOST_BUILD)/port.log
 	$(call HOST_PASSED,$(HOST_BUILD)/port.log)
+
+host-mdio-tb:
+	mkdir -p $(HOST_BUILD)
+	$(HOST_SIM) --top-module tb_mdio --Mdir $(HOST_BUILD)/mdio -o tb tests/host/tb_mdio.sv \
+		tests/host/mdio_phy.sv rtl/host/mdio_master.sv > $(HOST_BUILD)/mdio.build.log 2>&1 \
+		|| { tail -n 30 $(HOST_BUILD)/mdio.build.log; exit 1; }
+	$(HOST_RUN) $(HOST_BUILD)/mdio/tb | tee $(HOST_BUILD)/mdio.log
+	$(call HOST_PASSED,$(HOST_BUILD)/mdio.log)
 
 host-fault-tb:
 	mkdir -p $(HOST_BUILD)
@@ -66,5 +74,5 @@ host-ooc:
 		rtl/fault/fault_monitor.sv
 	flow/ooc.sh capture 123 $(HOST_BUILD)/ooc/capture 1 $(sort $(wildcard rtl/capture/*.sv))
 
-TEST_TARGETS += host-lint host-link-reset host-port-tb host-fault-tb host-faults
+TEST_TARGETS += host-lint host-link-reset host-port-tb host-mdio-tb host-fault-tb host-faults
 FULL_TARGETS += host-ooc

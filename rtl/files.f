@@ -46,6 +46,7 @@ rtl/host/host_parse.sv
 rtl/host/host_exec.sv
 rtl/host/reg_link_host.sv
 rtl/host/reg_link_target.sv
+rtl/host/mdio_master.sv
 rtl/host/host_port.sv
 rtl/regs/reg_counter.sv
 rtl/regs/regs_sys.sv

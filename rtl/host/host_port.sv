@@ -1,4 +1,4 @@
-// Ethernet host port with the sys_clk registers, the register handshakes and the fault monitor.
+// Ethernet host port with the sys_clk registers, handshakes, fault monitor and MDIO master.
 module host_port #(
     parameter logic [15:0] UDP_PORT   = 16'd50000,
     parameter bit          PAIR_RESET = 1'b1,
@@ -43,7 +43,13 @@ module host_port #(
     output logic                  hard_mute,
     output logic [13:0]           hard_mute_lanes,  // copies of hard_mute, one a TX lane
     output logic                  host_mute,
-    output logic [6:0]            domain_rst_req
+    output logic [6:0]            domain_rst_req,
+
+    // PHY MANAGEMENT
+    output logic                  mdc,
+    output logic                  mdio_out,
+    output logic                  mdio_oe,
+    input  logic                  mdio_in
 );
 
   localparam logic [2:0] ST_OK      = 3'd0;
@@ -64,7 +70,8 @@ module host_port #(
   // The port's blocks take sys_rst from flip-flops of their own, which assert with it and
   // release one cycle after it, all in the same cycle, so that no one register drives the
   // resets of the whole port across the card.
-  (* keep *) logic [11:0] rst_copy;  // FIFO, parser, executor, TX, five links, registers, access, faults
+  (* keep *) logic [12:0] rst_copy;  // FIFO, parser, executor, TX, five links, registers, access,
+                                     // faults, MDIO
 
   always_ff @(posedge sys_clk or posedge sys_rst) begin
     if (sys_rst) rst_copy <= '1;
@@ -161,6 +168,10 @@ module host_port #(
   logic [31:0] sys_rdata;
   logic [CLOCKS+5:0]    fault_live;
   logic [10*CLOCKS-1:0] clock_count;
+  logic [4:0]  mdio_phy_address;
+  logic        mdio_command, mdio_clear_ignored;
+  logic [3:0]  mdio_status;
+  logic [15:0] mdio_read_data;
 
   regs_sys #(.UDP_PORT(UDP_PORT), .CLOCKS(CLOCKS)) u_regs (
       .clk(sys_clk), .rst(rst_copy[9]),
@@ -170,7 +181,19 @@ module host_port #(
       .mac_addr, .ip_addr, .force_mute, .host_mute, .domain_rst_req,
       .fault_live, .clock_count, .hard_mute, .soft_mute, .soft_sources,
       .rx_frame(frame_ok), .rx_crc_error(frame_bad), .request(ev_request),
-      .request_drop(req_drop), .timeout(ev_timeout), .aborted(ev_aborted), .arp_reply(arp_sent)
+      .request_drop(req_drop), .timeout(ev_timeout), .aborted(ev_aborted), .arp_reply(arp_sent),
+      .mdio_phy_address, .mdio_command, .mdio_clear_ignored, .mdio_status, .mdio_read_data
+  );
+
+  // PHY MANAGEMENT
+  mdio_master u_mdio (
+      .clk(sys_clk), .rst(rst_copy[12]),
+      .command(mdio_command), .command_op(acc_wdata[29:28]), .command_register(acc_wdata[20:16]),
+      .command_data(acc_wdata[15:0]), .phy_address(mdio_phy_address),
+      .clear_ignored(mdio_clear_ignored),
+      .busy(mdio_status[0]), .done(mdio_status[1]), .no_phy(mdio_status[2]),
+      .ignored(mdio_status[3]), .read_data(mdio_read_data),
+      .mdc, .mdio_out, .mdio_oe, .mdio_in
   );
 
   // ACCESS RESULT

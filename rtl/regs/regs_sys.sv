@@ -1,4 +1,4 @@
-// Identity, fault, mute, address and host port registers on sys_clk.
+// Identity, fault, mute, address, host port and PHY management registers on sys_clk.
 module regs_sys #(
     parameter logic [31:0] ID          = 32'h4D49_4D4F,    // "MIMO"
     parameter logic [31:0] VERSION     = 32'h0001_0000,
@@ -44,7 +44,14 @@ module regs_sys #(
     input  logic                  request_drop,
     input  logic                  timeout,
     input  logic                  aborted,
-    input  logic                  arp_reply
+    input  logic                  arp_reply,
+
+    // PHY MANAGEMENT
+    output logic [4:0]            mdio_phy_address,
+    output logic                  mdio_command,       // with bus_wdata
+    output logic                  mdio_clear_ignored,
+    input  logic [3:0]            mdio_status,        // {ignored, no_phy, done, busy}
+    input  logic [15:0]           mdio_read_data
 );
 
   // SOFT MUTE STATUS
@@ -86,11 +93,12 @@ module regs_sys #(
   // land and reads return in the same cycles as with a decode on bus_req.
   localparam int W_SCRATCH = 0, W_STICKY = 1, W_MUTE = 2, W_DOMAIN = 3, W_MAC_HIGH = 4;
   localparam int W_MAC_LOW = 5, W_IP = 6;
+  localparam int W_MDIO_CTRL = 7, W_MDIO_CMD = 8, W_MDIO_STATUS = 9;
 
   logic [11:0] next_offset;
   logic [2:0]  next_clock;
   logic        next_local;
-  logic [6:0]  write_hit;                // one strobe per writable register, with bus_req
+  logic [9:0]  write_hit;                // one strobe per writable register, with bus_req
   logic [3:0]  read_word;                // the word within a group of 16
   logic [1:0]  read_group;
   logic        read_bad;
@@ -113,8 +121,8 @@ module regs_sys #(
 
         case (next_offset)
           12'h000, 12'h001, 12'h002, 12'h004, 12'h005, 12'h006, 12'h007, 12'h008, 12'h009,
-          12'h00A, 12'h00B, 12'h010, 12'h011, 12'h012, 12'h013, 12'h014, 12'h015, 12'h016,
-          12'h028:
+          12'h00A, 12'h00B, 12'h00C, 12'h00D, 12'h00E, 12'h00F, 12'h010, 12'h011, 12'h012,
+          12'h013, 12'h014, 12'h015, 12'h016, 12'h028:
             read_bad <= !next_local;
           12'h020, 12'h021, 12'h022, 12'h023, 12'h024, 12'h025, 12'h026, 12'h027:
             read_bad <= !next_local || 32'(next_clock) >= CLOCKS;
@@ -131,6 +139,9 @@ module regs_sys #(
             12'h008: write_hit[W_MAC_HIGH] <= 1'b1;
             12'h009: write_hit[W_MAC_LOW]  <= 1'b1;
             12'h00A: write_hit[W_IP]       <= 1'b1;
+            12'h00C: write_hit[W_MDIO_CTRL]   <= 1'b1;
+            12'h00D: write_hit[W_MDIO_CMD]    <= 1'b1;
+            12'h00E: write_hit[W_MDIO_STATUS] <= 1'b1;
             default: ;
           endcase
         end
@@ -182,6 +193,15 @@ module regs_sys #(
     end
   end
 
+  // PHY MANAGEMENT
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) mdio_phy_address <= '0;
+    else if (write_hit[W_MDIO_CTRL]) mdio_phy_address <= bus_wdata[4:0];
+  end
+
+  assign mdio_command       = write_hit[W_MDIO_CMD];
+  assign mdio_clear_ignored = write_hit[W_MDIO_STATUS] && bus_wdata[3];
+
   // READ DATA
   // Reads take two cycles. The first picks a word in each group of 16 addresses, the
   // second picks the group.
@@ -205,6 +225,9 @@ module regs_sys #(
         4'h9: group_config <= mac_addr[31:0];
         4'hA: group_config <= ip_addr;
         4'hB: group_config[15:0] <= UDP_PORT;
+        4'hC: group_config[4:0] <= mdio_phy_address;
+        4'hE: group_config[3:0] <= mdio_status;
+        4'hF: group_config[15:0] <= mdio_read_data;
         default: ;
       endcase
 

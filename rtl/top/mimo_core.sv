@@ -66,10 +66,7 @@ module mimo_core #(
     output logic         mdc,
     output logic         mdio_out,
     output logic         mdio_oe,
-    // the host port has no MDIO master
-    /* verilator lint_off UNUSEDSIGNAL */
     input  logic         mdio_in,
-    /* verilator lint_on UNUSEDSIGNAL */
     output logic         phy_rst_n,
     output logic [3:0]   led
 );
@@ -854,7 +851,11 @@ module mimo_core #(
       .hard_mute     (hard_mute),
       .hard_mute_lanes(hard_mute_lanes),
       .host_mute     (host_mute),
-      .domain_rst_req(domain_rst_req)
+      .domain_rst_req(domain_rst_req),
+      .mdc           (mdc),
+      .mdio_out      (mdio_out),
+      .mdio_oe       (mdio_oe),
+      .mdio_in       (mdio_in)
   );
 
   // CLOCK ACTIVITY
@@ -1046,11 +1047,7 @@ module mimo_core #(
       .lane_at_end    (dn_lane_at_end)
   );
 
-  // MANAGEMENT AND LEDS
-  // The host port has no MDIO master, so the PHY runs on its strapped settings.
-  assign mdc       = 1'b0;
-  assign mdio_out  = 1'b0;
-  assign mdio_oe   = 1'b0;
+  // PHY RESET AND LEDS
   assign phy_rst_n = !sys_rst;
 
   logic [3:0] led_sync;

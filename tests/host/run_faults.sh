@@ -21,14 +21,16 @@ while IFS='|' read -r file expr bench; do
   for f in "${rtl[@]}"; do
     if [ "$f" = "$file" ]; then files+=("$mutated"); else files+=("$f"); fi
   done
+  models=()
   case $bench in
     link)  top=tb_link_reset ;;
     fault) top=tb_fault ;;
-    port)  top=tb_host_port ;;
+    port)  top=tb_host_port; models=(tests/host/mdio_phy.sv) ;;
+    mdio)  top=tb_mdio; models=(tests/host/mdio_phy.sv) ;;
     *) echo "fault $n: unknown bench $bench"; exit 1 ;;
   esac
 
-  if ! $sim --top-module $top --Mdir "$dir/obj" -o tb "tests/host/$top.sv" "${files[@]}" \
+  if ! $sim --top-module $top --Mdir "$dir/obj" -o tb "tests/host/$top.sv" "${models[@]}" "${files[@]}" \
       > "$dir/build.log" 2>&1; then
     echo "fault $n: build failed"; tail -n 20 "$dir/build.log"; exit 1
   fi

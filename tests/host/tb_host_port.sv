@@ -48,6 +48,7 @@ module tb_host_port;
   logic [159:0] link_wdata, link_rdata;
   logic [9:0]  link_status;
   logic        hard_mute, host_mute;
+  logic        mdc, mdio_out, mdio_oe, mdio;
 
   host_port u_dut (
       .sys_clk, .sys_rst, .eth_rx_clk(eth_clk), .eth_rx_rst(eth_rst),
@@ -58,7 +59,13 @@ module tb_host_port;
       .link_ack, .link_ready, .link_status, .link_rdata,
       .clock_toggle(8'h00), .pll_a_lock(1'b1), .pll_b_lock(1'b1), .trig_missing(1'b0),
       .rx_lock(1'b1), .rx_far_lock(1'b1), .soft_mute(1'b0), .soft_sources(3'b000),
-      .hard_mute, .host_mute, .domain_rst_req
+      .hard_mute, .host_mute, .domain_rst_req,
+      .mdc, .mdio_out, .mdio_oe, .mdio_in(mdio)
+  );
+
+  // PHY MANAGEMENT
+  mdio_phy #(.ADDRESS(5'd5)) u_phy (
+      .reset(sys_rst), .mdc, .master_out(mdio_out), .master_oe(mdio_oe), .mdio
   );
 
   // CORE DOMAIN
@@ -373,6 +380,64 @@ module tb_host_port;
     check(status == ST_OK && words.size() == 2 && words[1] == 32'h0001_0000, "burst read ID and version");
     request(8'd2, 32'h0006, 16'd1, 32'd2, status, words);
     check(status == ST_OK && words.size() == 0 && host_mute, "write host mute");
+
+    // PHY MANAGEMENT
+    // Commands go to MDIO_CMD with OP in bits 29:28, REG_ADDR in 20:16 and DATA in 15:0.
+    begin
+      int polls;
+
+      foreach (u_phy.registers[i]) u_phy.registers[i] = 16'(i * 16'h0101);
+      request(8'd3, 32'h000C, 16'd4, 32'd0, status, words);
+      check(status == ST_OK && words.size() == 4 && words[0] == 0 && words[1] == 0 &&
+            words[2] == 0 && words[3] == 0, "MDIO registers read 0 after reset");
+      request(8'd2, 32'h000C, 16'd1, 32'hFFFF_FFE5, status, words);
+      request(8'd1, 32'h000C, 16'd1, 32'd0, status, words);
+      check(status == ST_OK && words.size() == 1 && words[0] == 32'h05, "PHY_ADDR set to 5");
+
+      request(8'd2, 32'h000D, 16'd1, {2'b00, 2'b01, 7'd0, 5'd4, 16'h01E1}, status, words);
+      check(status == ST_OK, "MDIO write command answered");
+      polls = 0;
+      do begin
+        request(8'd1, 32'h000E, 16'd1, 32'd0, status, words);
+        polls++;
+      end while (status == ST_OK && words.size() == 1 && words[0][1:0] != 2'b10 && polls < 100);
+      check(words.size() == 1 && words[0] == 32'h2 && u_phy.registers[4] == 16'h01E1,
+            $sformatf("MDIO write of register 4 done after %0d polls, PHY holds %04h",
+                      polls, u_phy.registers[4]));
+
+      request(8'd2, 32'h000D, 16'd1, {2'b00, 2'b10, 7'd0, 5'd3, 16'h0}, status, words);
+      request(8'd1, 32'h000E, 16'd1, 32'd0, status, words);
+      check(words.size() == 1 && words[0] == 32'h1, "MDIO read busy, done cleared");
+      request(8'd2, 32'h000D, 16'd1, {2'b00, 2'b01, 7'd0, 5'd3, 16'hDEAD}, status, words);
+      polls = 0;
+      do begin
+        request(8'd1, 32'h000E, 16'd1, 32'd0, status, words);
+        polls++;
+      end while (status == ST_OK && words.size() == 1 && words[0][1:0] != 2'b10 && polls < 100);
+      check(words.size() == 1 && words[0] == 32'hA && u_phy.registers[3] == 16'h0303,
+            $sformatf("a command while busy is ignored and flagged: status %h", words[0]));
+      request(8'd3, 32'h000D, 16'd3, 32'd0, status, words);
+      check(status == ST_OK && words.size() == 3 && words[0] == 0 && words[2] == 32'h0303,
+            "MDIO_CMD reads 0 and MDIO_DATA holds register 3");
+      request(8'd2, 32'h000E, 16'd1, 32'h8, status, words);
+      request(8'd1, 32'h000E, 16'd1, 32'd0, status, words);
+      check(words.size() == 1 && words[0] == 32'h2, "IGNORED cleared by writing 1");
+
+      request(8'd2, 32'h000C, 16'd1, 32'd6, status, words);
+      request(8'd2, 32'h000D, 16'd1, {2'b00, 2'b10, 7'd0, 5'd3, 16'h0}, status, words);
+      polls = 0;
+      do begin
+        request(8'd1, 32'h000E, 16'd1, 32'd0, status, words);
+        polls++;
+      end while (status == ST_OK && words.size() == 1 && words[0][1:0] != 2'b10 && polls < 100);
+      request(8'd1, 32'h000F, 16'd1, 32'd0, status, words);
+      check(words.size() == 1 && words[0] == 32'hFFFF && u_phy.foreign == 1,
+            "a read at an empty PHY address returns 0xFFFF");
+      request(8'd1, 32'h000E, 16'd1, 32'd0, status, words);
+      check(words.size() == 1 && words[0] == 32'h6, "NO_PHY set after the read at an empty address");
+      check(u_phy.errors == 0 && u_phy.frames == 3, $sformatf("PHY model: %0d frames, %0d errors",
+                                                               u_phy.frames, u_phy.errors));
+    end
 
     // QR REGISTERS THROUGH THE HANDSHAKE
     request(8'd1, 32'h2001, 16'd1, 32'd0, status, words);
