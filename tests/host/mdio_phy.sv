@@ -51,7 +51,7 @@ module mdio_phy #(
 
   always @(master_out or master_oe) begin
     if (risen && since(rise_time) < HOLD - SLACK)
-      fail($sformatf("master changes MDIO %0.1f ns after MDC rising, hold %0.1f", since(rise_time), HOLD));
+      fail($sformatf("master changes MDIO %0.1f ns after MDC rising", since(rise_time)));
     change_time = $realtime;
   end
 
@@ -116,7 +116,8 @@ module mdio_phy #(
         1: if (value != 1'b1) fail("ST is not 01");
         3: begin
           reading = header[29:28] == 2'b10;
-          if (!(header[29:28] inside {2'b01, 2'b10})) fail($sformatf("OP %02b", header[29:28]));
+          if (!(header[29:28] inside {2'b01, 2'b10}))
+            fail($sformatf("OP %02b", header[29:28]));
         end
         13: answering = reading && header[27:23] == ADDRESS;
         14: if (answering) drive_after(1'b1, 1'b0);

@@ -29,7 +29,9 @@ module tb_mdio;
       .mdc, .mdio_out, .mdio_oe, .mdio_in(mdio)
   );
 
-  mdio_phy #(.ADDRESS(PHY)) u_phy (.reset(rst), .mdc, .master_out(mdio_out), .master_oe(mdio_oe), .mdio);
+  mdio_phy #(.ADDRESS(PHY)) u_phy (
+      .reset(rst), .mdc, .master_out(mdio_out), .master_oe(mdio_oe), .mdio
+  );
 
   // CHECKS
   int passed = 0, failed = 0;
@@ -137,13 +139,13 @@ module tb_mdio;
     check_model("reads of registers 2 and 3");
 
     // EVERY REGISTER AT BOTH REPLY DELAYS
-    // 309 ns is the latest read data of the timing budget, 300 ns of the PHY and
-    // 9 ns of pins and board.
+    // 312 ns is the latest read data of the MDIO timing budget, 300 ns of the PHY and
+    // 12 ns of pins and board.
     foreach (patterns[i]) write_phy(5'(16 + i), patterns[i] ^ 16'(i << 4));
     check_model("writes of registers 16 to 23");
     for (int delay = 0; delay < 2; delay++) begin
       int mismatches = 0;
-      u_phy.reply_delay = delay == 0 ? 0.0 : 309.0;
+      u_phy.reply_delay = delay == 0 ? 0.0 : 312.0;
       for (int r = 0; r < 32; r++) begin
         read_phy(5'(r), value);
         if (value != u_phy.registers[r] || no_phy) begin

@@ -37,6 +37,10 @@ package register_map;
   localparam logic [31:0] MAC_LO       = 32'h0009;
   localparam logic [31:0] IP_ADDR      = 32'h000A;
   localparam logic [31:0] UDP_PORT     = 32'h000B;
+  localparam logic [31:0] MDIO_CTRL    = 32'h000C;
+  localparam logic [31:0] MDIO_CMD     = 32'h000D;
+  localparam logic [31:0] MDIO_STATUS  = 32'h000E;
+  localparam logic [31:0] MDIO_DATA    = 32'h000F;
   localparam logic [31:0] RX_FRAMES    = 32'h0010;
   localparam logic [31:0] RX_FCS_ERRORS = 32'h0011;
   localparam logic [31:0] REQUESTS     = 32'h0012;
@@ -52,14 +56,15 @@ package register_map;
 
   function automatic bit sys_exists(input logic [31:0] address);
     /*verilator no_inline_task*/
-    return address inside {[32'h00 : 32'h02], [32'h04 : 32'h0B], [32'h10 : 32'h16],
+    return address inside {[32'h00 : 32'h02], [32'h04 : 32'h0F], [32'h10 : 32'h16],
                            [32'h20 : 32'h28]};
   endfunction
 
   // Registers whose value the testbench cannot predict without reading them.
   function automatic bit sys_volatile(input logic [31:0] address);
     /*verilator no_inline_task*/
-    return address inside {FAULT_LIVE, FAULT_STICKY, [32'h10 : 32'h16], [32'h20 : 32'h27]};
+    return address inside {FAULT_LIVE, FAULT_STICKY, MDIO_STATUS, MDIO_DATA, [32'h10 : 32'h16],
+                           [32'h20 : 32'h27]};
   endfunction
 
   // HANDSHAKE DOMAIN REGISTERS

@@ -144,6 +144,7 @@ module tb_host_spec;
   logic [DOMAINS*17-1:0]   link_addr;
   logic [DOMAINS*32-1:0]   link_wdata, link_rdata;
   logic [DOMAINS*2-1:0]    link_status;
+  logic                    mdc, mdio_out, mdio_oe;
 
   host_port u_host (
       .sys_clk       (sys_clk),
@@ -177,8 +178,17 @@ module tb_host_spec;
       .soft_sources  (soft_sources),
       .hard_mute     (hard_mute),
       .host_mute     (host_mute),
-      .domain_rst_req(domain_rst_req)
+      .domain_rst_req(domain_rst_req),
+      .mdc           (mdc),
+      .mdio_out      (mdio_out),
+      .mdio_oe       (mdio_oe),
+      .mdio_in       (1'b1)
   );
+
+  // MDIO has only its pull-up here, so no PHY answers.
+  int mdc_rises = 0;
+
+  always @(posedge mdc) mdc_rises++;
 
   // STAND-IN REGISTER BLOCKS AND THEIR MONITORS
   typedef struct {
@@ -330,6 +340,10 @@ module tb_host_spec;
     sys_model[IP_ADDR]      = 32'hC0A8_0A02;
     sys_model[UDP_PORT]     = 32'd50000;
     sys_model[CLK_WINDOW]   = 32'd2048;
+    sys_model[MDIO_CTRL]    = 32'h0;
+    sys_model[MDIO_CMD]     = 32'h0;
+    sys_model[MDIO_STATUS]  = 32'h0;
+    sys_model[MDIO_DATA]    = 32'h0;
     card_mac = RESET_MAC;
     card_ip  = RESET_IP;
   endtask
@@ -342,6 +356,7 @@ module tb_host_spec;
       MAC_HI:       sys_model[MAC_HI] = data & 32'hFFFF;
       MAC_LO:       sys_model[MAC_LO] = data;
       IP_ADDR:      sys_model[IP_ADDR] = data;
+      MDIO_CTRL:    sys_model[MDIO_CTRL] = data & 32'h1F;
       default: ;
     endcase
     card_mac = {sys_model[MAC_HI][15:0], sys_model[MAC_LO]};
@@ -790,6 +805,40 @@ module tb_host_spec;
     end
   endtask
 
+  // PHY MANAGEMENT
+  // A read at PHY address 7 with no PHY on the wire runs one whole frame and reads all ones.
+  task automatic test_mdio();
+    logic [31:0] value;
+    int          rises_before = mdc_rises, polls = 0;
+
+    write_register(MDIO_CTRL, 32'h0000_0007);
+    write_register(MDIO_CMD, 32'h2002_0000);
+    read_register(MDIO_STATUS, value);
+    check("mdio.ignored", value == 32'h1,
+          $sformatf("MDIO_STATUS %08h right after a read command", value));
+    write_register(MDIO_CMD, 32'h1003_1234);
+    do begin
+      read_register(MDIO_STATUS, value);
+      polls++;
+    end while (value[0] && polls < 200);
+    check("mdio.ignored", value == 32'hE,
+          $sformatf("MDIO_STATUS %08h after a command while busy", value));
+    write_register(MDIO_STATUS, 32'h0000_0008);
+    read_register(MDIO_STATUS, value);
+    check("mdio.ignored", value == 32'h6,
+          $sformatf("MDIO_STATUS %08h after clearing IGNORED", value));
+
+    read_register(MDIO_DATA, value);
+    check("mdio.read_empty",
+          value == 32'hFFFF && mdc_rises - rises_before == 64 && !mdc && !mdio_oe,
+          $sformatf("MDIO_DATA %08h after %0d MDC rising edges", value, mdc_rises - rises_before));
+    write_register(MDIO_CMD, 32'h3000_0000);
+    read_register(MDIO_STATUS, value);
+    check("mdio.read_empty", value == 32'h6 && mdc_rises - rises_before == 64,
+          $sformatf("MDIO_STATUS %08h after OP 3", value));
+    write_register(MDIO_CTRL, 32'h0);
+  endtask
+
   // FAULT REGISTERS
   task automatic test_faults();
     logic [31:0] value;
@@ -1051,7 +1100,7 @@ module tb_host_spec;
   // REQUEST FORMAT
   task automatic test_requests();
     card_reply   c;
-    logic [31:0] bad_addresses [$] = '{32'h3, 32'hC, 32'h17, 32'h1F, 32'h29, 32'hFFF, 32'h1002,
+    logic [31:0] bad_addresses [$] = '{32'h3, 32'h18, 32'h17, 32'h1F, 32'h29, 32'hFFF, 32'h1002,
                                        32'h1FFF, 32'h2003, 32'h3001, 32'h401E, 32'h5012, 32'h6000,
                                        32'hF000, 32'h14B00, 32'h1FFFF, 32'h20000, 32'h21000,
                                        32'h80001000, 32'hFFFF_FFFF, 32'h0001_8000};
@@ -1806,6 +1855,7 @@ module tb_host_spec;
     test_filters();
     test_arp();
     test_requests();
+    test_mdio();
     test_faults();
     test_queue();
     test_timeouts();
