@@ -35,7 +35,7 @@ The eye that the training sees is the bit period less the transmitter, clock and
 RGMII
 -----
 
-RGMII runs at 125 MHz with data on both edges, 4 ns a half period. The PHY is assumed to be strapped with its receive delay on and its transmit delay off (a), because the host port has no MDIO master to set it.
+RGMII runs at 125 MHz with data on both edges, 4 ns a half period. The PHY is assumed to run with its receive delay on and its transmit delay off (a), set by its straps or by the controller through the MDIO registers.
 
 Receive. RXC arrives at the pins about 2 ns after the data changes (RGMII-ID timing). The data enter IDDRX1F cells through DELAYG cells of ``RX_DELAY_TAPS`` taps (0), and RXC reaches the cells through PCLKT1_0 and the primary clock network.
 
@@ -67,7 +67,53 @@ margin                                       0.60   0.20   derived
 
 Hold is the tight side. It closes at a tap of 30 ps, or at a shorter half period of ``sys_clk``.
 
-``mdc`` is held low and ``mdio`` is never driven, so neither has timing. ``phy_rst_n`` follows ``sys_rst``. It is low while ``board_rst_n`` is low and for three ``sys_clk`` cycles after, so the PHY sees the board reset's own width, which must reach the PHY's minimum (10 ms assumed (a)).
+``phy_rst_n`` follows ``sys_rst``. It is low while ``board_rst_n`` is low and for three ``sys_clk`` cycles after, so the PHY sees the board reset's own width, which must reach the PHY's minimum (10 ms assumed (a)).
+
+MDIO
+----
+
+MDC and MDIO run from ``sys_clk`` flip-flops at 2.40 MHz, so the budget is in tens of nanoseconds and the card's own delays are loose bounds. MDC is 52 ``sys_clk`` cycles (416 ns), high and low for 26 cycles each, and the card changes MDIO in the cycle in which MDC falls. The PHY figures are those of IEEE 802.3 clause 22 and are assumed (a) until the board's PHY gives its own. The first row of each table below is what the MDIO testbench (``make host-mdio-tb``) checks at the pins of its PHY model, where no pin or board delay is modelled.
+
+MDC at the PHY pins:
+
+===========================================  ======  ========  ===========================================
+Item (ns)                                    Period  High/low  Source
+===========================================  ======  ========  ===========================================
+card, at its flip-flop                       416     208       52 and 26 ``sys_clk`` cycles
+oscillator at +50 ppm                        0.02    0.01      (a)
+duty distortion of pad and board             0       2.0       (a)
+PHY minimum                                  400     160       clause 22 (a)
+margin                                       16.0    46.0      derived
+===========================================  ======  ========  ===========================================
+
+Write data and the card's part of every frame, MDIO against MDC rising at the PHY pins:
+
+===========================================  =====  =====  ===========================================
+Item (ns)                                    Setup  Hold   Source
+===========================================  =====  =====  ===========================================
+MDIO change to MDC rising and back, card     208    208    26 ``sys_clk`` cycles each side
+output skew between ``mdc`` and ``mdio``     2.0    2.0    fabric routing to two pads of bank 1 (a)
+board skew                                   0.5    0.5    (a)
+PHY setup and hold                           10     10     clause 22 (a)
+margin                                       195.5  195.5  derived
+===========================================  =====  =====  ===========================================
+
+Read data. The PHY drives MDIO 0 to 300 ns after MDC rises at its pin. The card takes the pin into a flip-flop on every ``sys_clk`` edge and uses the value taken one cycle before the edge that raises MDC for the next bit, so the sampling edge comes 408 ns after the MDC edge that launched the data and 8 ns before the MDC edge that may change it. Both flip-flops are on the global ``sys_clk`` network, and its skew is taken as zero.
+
+===========================================  =====  =====  ===========================================
+Item (ns)                                    Setup  Hold   Source
+===========================================  =====  =====  ===========================================
+MDC edge to the sampling edge                408    8      51 cycles after the launch, one cycle before
+                                                           the next edge
+MDC flip-flop to the pin                     6.0    2.0    clock to output, routing and LVCMOS25 output (a)
+board, to the PHY and back                   2.0    1.0    (a)
+PHY, MDC rising to MDIO                      300    0      clause 22 (a)
+pin to the input flip-flop                   4.0    1.0    LVCMOS25 input and routing (a)
+flip-flop setup and hold                     0.00   0.27   Trellis database (a)
+margin                                       96.0   11.7   derived
+===========================================  =====  =====  ===========================================
+
+The testbench's PHY model answers 0 ns and 312 ns after MDC rises, the earliest and the latest arrival of this table with the card's delays moved into the PHY, and every read of its 32 registers is checked at both. nextpnr does not analyse these pad paths, and no figure of the card side has been taken from a run.
 
 Reference and frame trigger
 ---------------------------

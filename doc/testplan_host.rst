@@ -21,11 +21,11 @@ Every access that takes effect at a far end is logged. A reply's words must matc
 Cases
 -----
 
-Results are from ``make host-spec-tb`` (seed 7, 2.02 ms simulated) and ``make host-spec-faults`` on the host-port RTL with the self-clearing ``ETH_RX_RESET`` bit, the revision after commit 3e35967. The same binary passed with seeds 1 to 4. The two ``eth_reset.register_*`` checks were added with that RTL change, and the other checks date from the bench's first version, which was written from the documents alone.
+Results are from ``make host-spec-tb`` (seed 7, 2.10 ms simulated) and ``make host-spec-faults`` on the host-port RTL with the MDIO master. The same binary passed with seeds 1 to 4. The two ``eth_reset.register_*`` checks were added with the self-clearing ``ETH_RX_RESET`` bit (the revision after commit 3e35967) and the two ``mdio.*`` checks with the MDIO registers. The other checks date from the bench's first version, which was written from the documents alone. The MDIO registers took 0x000C out of the list of unmapped addresses, and 0x0018 replaced it.
 
 Every frame from the card is checked for seven preamble bytes and SFD, no TX_ER, at least 64 bytes, its FCS and at least 12 idle bytes before it. Every UDP reply is checked for the requester's MAC, IP and port, the card's current address as source and port 50,000, a good IPv4 header checksum, protocol 17, no fragment bits, a zero UDP checksum, SEQ, OPCODE and ADDR echoed, reserved bytes zero and a length that matches ``COUNT``.
 
-The testbench has 118 checks, and all pass.
+The testbench has 120 checks, and all pass.
 
 ==========================  ===============================================================================
 Checks                      What they check
@@ -66,8 +66,8 @@ far.*                       RW registers of every domain at their reset values, 
 queue.*                     a request that times out, one that waits and a third that is dropped without a
                             reply and counted in ``REQ_DROPPED``
 timeout.*                   for each domain, an access with its clock stopped and one held in reset by
-                            ``DOMAIN_RESET`` end ``TIMEOUT`` 4,096 to 4,696 cycles after the request (4,130
-                            and 4,131 seen), no effect when the clock returns or the reset ends, a capture
+                            ``DOMAIN_RESET`` end ``TIMEOUT`` 4,096 to 4,696 cycles after the request (4,131
+                            and 4,132 seen), no effect when the clock returns or the reset ends, a capture
                             burst whose clock stops after 20 words ends ``TIMEOUT`` with 20 words,
                             ``TIMEOUTS``
 reset.*                     each ``DOMAIN_RESET`` bit reaches ``domain_rst_req``, the access right behind
@@ -97,12 +97,16 @@ eth_reset.*                 an eth_rx_clk reset 30 bytes into a request, held to
 addr.*                      a new ``IP_ADDR`` answers the write from the new address, drops requests to the
                             old one and answers ARP for the new one only, likewise ``MAC_LO`` and
                             ``MAC_HI``
+mdio.*                      with MDIO only pulled up: ``BUSY`` right after a read command, a command while
+                            busy sets ``IGNORED`` and a write of 1 clears it, the read returns 0xFFFF with
+                            ``NO_PHY`` after 64 MDC rising edges, MDC low and MDIO released after it, and
+                            ``OP`` 3 starts nothing
 traffic.*                   40 or more random requests around four resets of one domain alone, for each
                             domain, at least two of them ending ``ABORTED``, with every other domain's
                             accesses exact and nothing repeated after the resets
 ==========================  ===============================================================================
 
-Random traffic covers about 500 requests with up to two outstanding, a random host each, reads, writes and bursts of up to 12 words (96 in the capture memory) at addresses in every domain, the gaps between them and outside the map, and bad opcodes and counts. The run's replies were 520 ``OK``, 12 ``TIMEOUT``, 310 ``BAD_ADDR``, 26 ``BAD_OPCODE``, 23 ``ABORTED``, 15 ``BAD_COUNT`` and 1 ``BUSY``.
+Random traffic covers about 500 requests with up to two outstanding, a random host each, reads, writes and bursts of up to 12 words (96 in the capture memory) at addresses in every domain, the gaps between them and outside the map, and bad opcodes and counts. The run's replies were 581 ``OK``, 12 ``TIMEOUT``, 296 ``BAD_ADDR``, 26 ``BAD_OPCODE``, 23 ``ABORTED``, 15 ``BAD_COUNT`` and 1 ``BUSY``.
 
 Where the specification is silent
 ---------------------------------
@@ -126,18 +130,20 @@ These are still open:
 Planted faults
 --------------
 
-tests/host_spec/run_faults.sh copies the RTL to build/host_spec/faults, plants each fault of tests/host_spec/faults.txt with sed, builds the testbench on the copy and requires a non-zero exit, a failing summary and a failure of the named check. The first six patterns were confirmed by match counts only, so the testbench stays independent of the RTL text. The seventh was written with the RTL change it plants against. All seven were caught.
+tests/host_spec/run_faults.sh copies the RTL to build/host_spec/faults, plants each fault of tests/host_spec/faults.txt with sed, builds the testbench on the copy and requires a non-zero exit, a failing summary and a failure of the named check. The first six patterns were confirmed by match counts only, so the testbench stays independent of the RTL text. The seventh, eighth and ninth were written with the RTL changes they plant against. All nine were caught.
 
 ==================  ===========================================================  ==========================  ======================
 Fault               Planted change                                               Check                       Summary
 ==================  ===========================================================  ==========================  ======================
-toggle_not_cleared  the host never clears its request toggle                     replay.domain_reset         107 passed, 11 failed
-no_hold             ``PAIR_RESET`` 0, so the host sends no hold                  start.links_up              76 passed, 39 failed
-aborted_code        link result code of ``ABORTED`` 5                            abort.after_take            111 passed, 7 failed
-reply_port          reply sent to the request's port xor 4                       reply.destination           117 passed, 1 failed
-short_timeout       ``TIMEOUT`` 2,048                                            timeout.latency             117 passed, 1 failed
-arp_type            ARP reply ethertype 0x0807                                   arp.broadcast               112 passed, 6 failed
-eth_pulse_stuck     ``DOMAIN_RESET`` bit 6 never clears itself                   eth_reset.register_pulse    105 passed, 9 failed
+toggle_not_cleared  the host never clears its request toggle                     replay.domain_reset         109 passed, 11 failed
+no_hold             ``PAIR_RESET`` 0, so the host sends no hold                  start.links_up              78 passed, 39 failed
+aborted_code        link result code of ``ABORTED`` 5                            abort.after_take            112 passed, 8 failed
+reply_port          reply sent to the request's port xor 4                       reply.destination           119 passed, 1 failed
+short_timeout       ``TIMEOUT`` 2,048                                            timeout.latency             119 passed, 1 failed
+arp_type            ARP reply ethertype 0x0807                                   arp.broadcast               114 passed, 6 failed
+eth_pulse_stuck     ``DOMAIN_RESET`` bit 6 never clears itself                   eth_reset.register_pulse    107 passed, 9 failed
+mdio_busy_taken     the MDIO master takes a command while busy                   mdio.ignored                118 passed, 2 failed
+mdio_no_phy_lost    ``NO_PHY`` never set                                         mdio.read_empty             118 passed, 2 failed
 ==================  ===========================================================  ==========================  ======================
 
 Not checked
@@ -149,3 +155,82 @@ Not checked
 - A ref_clk reset, which touches no register of the host port.
 - A sys_clk clock that stops, and frames longer than 1,518 bytes.
 - Four-state behaviour after reset (Icarus) and line coverage.
+
+MDIO master testbench
+=====================
+
+The directed bench ``tb_mdio`` (tests/host) runs ``mdio_master`` alone against ``mdio_phy``, a model of a PHY's management interface. ``make host-mdio-tb`` builds and runs it in CI. Its last line is ``N passed, M failed``, and the target requires no failure.
+
+PHY model
+---------
+
+The model owns the MDIO wire. It resolves the master's driver, its own driver and the board pull-up, and it counts an error whenever both drivers are on. Its timing limits are the card's figures in the MDIO timing budget, because no pin or board delay is simulated:
+
+- MDC period at least 416 ns, high and low at least 208 ns each
+- while the master drives, MDIO set up at least 208 ns before MDC rises
+- no change of the master's MDIO or its enable within 208 ns after MDC rises
+
+On each MDC rising edge the model takes one bit of the frame. It requires exactly 32 preamble ones, ST 01 and OP 01 or 10. The master must drive every bit of a write, and every bit of a read up to REGAD. It must release MDIO in both turnaround bits and the data of a read, and it must drive 1 then 0 as the turnaround of a write. A read of the model's own address makes it drive 0 in the second turnaround bit and then the register's 16 bits, MSB first, each a set delay after MDC rises, and release MDIO after the last bit. A write to its address stores the data. MDC rising with MDIO released outside a read is an error, because the master runs MDC only during frames. The model is reset with the master, as the PHY is by ``phy_rst_n``, and counts a frame cut by that reset.
+
+Cases
+-----
+
+Results are from ``make host-mdio-tb``, 36 checks, all passing. The model saw 86 frames: 71 reads and 13 writes to its address, 2 frames to another address and 1 frame cut by a reset.
+
+=========================================  =================================================================
+Case                                       What is checked
+=========================================  =================================================================
+reset                                      MDC low, MDIO released, status clear, during and after reset
+write and read of register 0, reads of     ``BUSY`` set for 3,380 cycles per frame, the PHY's register and
+registers 2 and 3                          the read data match
+32 registers at reply delays 0 and 312 ns  every read matches the model, the latest reply being the latest
+                                           arrival of the timing budget
+empty PHY address                          a read returns 0xFFFF with ``NO_PHY``, a write leaves the PHY
+                                           alone and clears ``NO_PHY``, so does the next read
+commands while busy                        a read and a write are dropped and set ``IGNORED``, a clear in the
+                                           same cycle as a set leaves it set, a ``PHY_ADDR`` change applies
+                                           to the next frame only
+last busy cycle                            a command then is ignored, and one in the first idle cycle starts
+                                           a frame and clears ``DONE``
+``OP`` 0 and 3                             no frame and no flag
+read data while busy                       ``MDIO_DATA`` holds the previous read until ``DONE`` rises with
+                                           the new data
+reset in mid-frame                         at bit 40 with MDC low, MDC low and MDIO released at once, one cut
+                                           frame, and the next write is whole
+=========================================  =================================================================
+
+We also probed the sampling point once outside CI, on copies of the bench with a longer reply. At 407 ns after MDC rises every read passed, and at 409 ns the 32-register read failed, so the card takes read data 408 ns after MDC rises, as the budget states.
+
+The host port bench ``tb_host_port`` (``make host-port-tb``) puts the same model at PHY address 5 behind ``host_port`` and drives the MDIO registers over UDP. It reads 0x000C to 0x000F in one burst at their reset values, writes ``PHY_ADDR`` with its unused bits set, polls a write to ``DONE``, sends a second command while a read runs and sees ``IGNORED`` with the PHY register unchanged, reads ``MDIO_CMD`` as 0 and ``MDIO_DATA`` as the read's data, clears ``IGNORED`` and reads an empty address as 0xFFFF with ``NO_PHY``. The model must end with three frames and no error. The bench passed with 878 checks.
+
+The specification bench above has two checks of its own, written from the interface note with MDIO only pulled up. ``mdio.ignored`` covers ``BUSY`` right after a read command, a command while busy and the clearing write, and ``mdio.read_empty`` covers the all-ones read, its 64 MDC rising edges, MDC low and MDIO released after the frame and ``OP`` 3.
+
+Planted faults
+--------------
+
+``make host-faults`` (CI) plants each fault of tests/host/faults.txt with sed in a copy of the RTL, builds the named bench on the copy and requires it to fail. The MDIO rows and the failure they gave:
+
+==========================================  ============  ======================================================  ====================
+Planted change                              Bench         First failing line                                      Summary
+==========================================  ============  ======================================================  ====================
+read drive enable kept through the first    tb_mdio       ``master drives MDIO in read bit 14``                   29 passed, 7 failed
+turnaround bit (bit 46 becomes 47)
+write turnaround 11                         tb_mdio       ``write TA 11``                                         30 passed, 6 failed
+first preamble bit sent as 0, which leaves  tb_mdio       ``preamble of 0 ones``                                  21 passed, 15 failed
+31 ones
+read data in reverse bit order              tb_mdio       ``read of register 0 returns 0288``                     29 passed, 7 failed
+``HALF_PERIOD`` 24, MDC 384 ns              tb_mdio       ``master's MDIO set up 192.0 ns before MDC rising``     15 passed, 11 failed
+read data taken as MDC falls                tb_mdio       ``read of register 0 returns 2281``                     29 passed, 7 failed
+a command taken while busy                  tb_mdio       ``MDC high for 184.0 ns``                               33 passed, 3 failed
+``OP`` taken from ``MDIO_CMD`` bits 28:27   tb_host_port  ``MDIO write of register 4 done after 19 polls, PHY``   792 passed, 6 failed
+                                                          ``holds 0404``
+==========================================  ============  ======================================================  ====================
+
+``make host-spec-faults`` (outside CI) has two rows for the MDIO checks of the specification bench: a command taken while busy fails ``mdio.ignored``, and ``NO_PHY`` never set fails ``mdio.read_empty``, each with 118 passed and 2 failed.
+
+Not checked
+-----------
+
+- No bench runs a PHY model behind the card's own pins. ``make top-smoke`` checks MDC low and MDIO at its pull-up after reset, and ``make synth-pack`` shows ``mdio`` packed as a bidirectional ``TRELLIS_IO`` on PIOB of X83/Y0 (C16), with its enable inverted into T by one LUT that nextpnr inserts.
+- Pin, pad and board delays, which are assumed figures of the budget.
+- A sys_clk reset that lands while MDC is high, which cuts that high time short. The interface note allows it because the PHY is reset at the same time.

@@ -182,7 +182,7 @@ The four outputs of a receive cycle change together on the rising edge of ``eth_
 
 TXC is made by an ODDRX1F with the pattern 1, 0 on ``sys_clk`` and then a DELAYG of 80 taps, about 2.0 ns at the assumed 25 ps a tap, so the PHY sees TXC in the middle of the data eye without its own transmit delay. The PHY's receive delay must be enabled (RGMII-ID receive timing), so RXC arrives at the pin about 2 ns after the data changes. RXD and RX_CTL pass a DELAYG whose tap count is the parameter ``RX_DELAY_TAPS`` (0 by default), which trims the data against the insertion delay of the RXC clock tree. Both delays are assumed figures of the RGMII timing budget.
 
-MDC, MDIO and the PHY reset are plain pins on ``sys_clk``. ``mdio`` is a tristate pin with a board pull-up, driven from ``mdio_out`` while ``mdio_oe`` is high and read on ``mdio_in``. The host port has no management master, so ``mimo_core`` holds MDC low and leaves MDIO undriven, and ``phy_rst_n`` follows ``sys_rst``.
+MDC, MDIO and the PHY reset are plain pins on ``sys_clk``. ``mdio`` is a tristate pin with a board pull-up, driven from ``mdio_out`` while ``mdio_oe`` is high and read on ``mdio_in``. Yosys makes a ``$_TBUF_`` of it and nextpnr packs that into a bidirectional ``TRELLIS_IO`` (a BB), with ``mdio_oe`` inverted into its T input by one LUT that nextpnr inserts. ``mdc``, ``mdio_out`` and ``mdio_oe`` come from flip-flops of the MDIO master in the host port, and ``mdio_in`` goes to one flip-flop there. MDC is low and MDIO released between frames. ``phy_rst_n`` follows ``sys_rst``.
 
 Host port ``host_port``
 -----------------------
@@ -219,6 +219,10 @@ Port                   Width     Dir  Clock       Meaning
 ``hard_mute_lanes``    14        out  sys_clk     ``hard_mute`` two cycles later, one flip-flop a TX lane, set by ``sys_rst``
 ``host_mute``          1         out  sys_clk     ``HOST_MUTE`` of ``MUTE_CTRL``
 ``domain_rst_req``     7         out  sys_clk     ``DOMAIN_RESET`` bits 6:0, to the clock module
+``mdc``                1         out  sys_clk     management clock, a flip-flop, low between frames
+``mdio_out``           1         out  sys_clk     management data to the pin, a flip-flop
+``mdio_oe``            1         out  sys_clk     drive enable of ``mdio``, a flip-flop, cleared by ``sys_rst``
+``mdio_in``            1         in   none        ``mdio`` pin, sampled on every ``sys_clk`` edge
 =====================  ========  ===  ==========  =========================================================
 
 The fault and mute inputs pass two flip-flops on ``sys_clk``, and the handshake inputs are synchronized as the register transport gives. The parameters are ``UDP_PORT`` (50,000), ``TIMEOUT`` (4,096 sys_clk cycles), ``CLOCKS`` (8, the width of ``clock_toggle``) and ``PAIR_RESET`` (1). ``PAIR_RESET`` 0 gives the plain toggle handshake of the directed reset test and is never built into the card.

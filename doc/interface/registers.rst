@@ -31,6 +31,19 @@ Address     Name                Bits    Access  Reset         Meaning
 0x0009      ``MAC_LO``          31:0    RW      0x49520001    MAC address bits 31:0
 0x000A      ``IP_ADDR``         31:0    RW      0xC0A80A02    IPv4 address, 192.168.10.2
 0x000B      ``UDP_PORT``        15:0    RO      50000         register port
+0x000C      ``MDIO_CTRL``       4:0     RW      0             ``PHY_ADDR``, PHY address of the
+                                                              next command
+0x000D      ``MDIO_CMD``        15:0    WO      0             ``DATA`` to write to the PHY register
+\           \                   20:16   WO      0             ``REG_ADDR``, PHY register
+\           \                   29:28   WO      0             ``OP``: 1 write, 2 read, 0 and 3 start
+                                                              nothing
+0x000E      ``MDIO_STATUS``     0       RO      0             ``BUSY``, a frame is on the wire
+\           \                   1       RO      0             ``DONE``, the last frame has ended
+\           \                   2       RO      0             ``NO_PHY``, nothing drove the second
+                                                              turnaround bit of the last read
+\           \                   3       W1C     0             ``IGNORED``, a command arrived while
+                                                              ``BUSY`` was set
+0x000F      ``MDIO_DATA``       15:0    RO      0             data of the last read
 0x0010      ``RX_FRAMES``       31:0    RO      0             frames that passed the receive checks
 0x0011      ``RX_FCS_ERRORS``   31:0    RO      0             frames that failed them
 0x0012      ``REQUESTS``        31:0    RO      0             requests executed
@@ -69,6 +82,24 @@ Every source reads active out of reset until its synchronizer has filled and the
 ``FAULT_LIVE`` bit i and ``CLK_COUNT``\ i (i = 0 to 7) both come from input i of ``clock_toggle`` at the host port. The nominal count is the number of toggles in one 2,048-cycle window. An edge clock cannot clock fabric, so bit 6 counts ``lane_clk`` through a toggle at the rate of ``tx_eclk``. ``lane_clk`` is divided from ``tx_eclk`` and stops with it. ``tx_eclk90`` has no fabric copy, and bit 7 repeats bit 6 to keep the register layout. A failure of PLL A, which makes both edge clocks, shows in bit 8. ``eth_rx_clk`` and ``sys_clk`` are not watched.
 
 ``ETH_RX_RESET`` clears itself because the host's own requests arrive on eth_rx_clk, so a reset held by the register could never be released by a later request. The domain leaves reset on the third eth_rx_clk edge after the pulse, which is before the last byte of the reply to the write has been sent, and a request sent after that reply is received normally. A frame being received during the pulse is lost. A write with bit 6 set restarts the pulse, and a write with bit 6 clear leaves a running pulse alone. The bit reads 1 while the pulse lasts. The length is our choice (parameter ``ETH_RESET`` of ``regs_sys``), kept short so that the reset is over before the reply to the write.
+
+PHY management
+^^^^^^^^^^^^^^
+
+A write of ``MDIO_CMD`` with ``OP`` 1 or 2, while ``BUSY`` is clear, sends one management frame of IEEE 802.3 clause 22 (22.2.4.5) to the PHY at ``PHY_ADDR``. ``OP`` uses the frame's own codes. The frame is 32 ones of preamble, ST, OP, PHYAD, REGAD, the turnaround and 16 data bits, MSB first. In a read the card releases MDIO for both turnaround bits and the data, and the PHY drives the second turnaround bit low and then the data. In a write the card drives the turnaround as 1 then 0.
+
+MDC runs only during a frame and is low between frames. Its period is 52 ``sys_clk`` cycles (416 ns, 2.40 MHz), high and low for 26 cycles each. The card changes MDIO in the cycle in which MDC falls and takes read data from the pin one cycle before MDC rises. After the last data bit MDIO stays released for one more bit time with MDC low, so that a PHY still driving the last read bit lets go before the next frame. ``BUSY`` is set from the cycle after the write for 65 bit times (3,380 cycles, 27.04 us). ``DONE`` then rises in the cycle in which ``BUSY`` falls, and a read also loads ``MDIO_DATA`` and ``NO_PHY`` in that cycle.
+
+With no PHY at ``PHY_ADDR`` nothing drives MDIO, so the board pull-up makes a read return 0xFFFF with ``NO_PHY`` set. A write to an absent PHY looks like any other write. ``PHY_ADDR`` resets to 0, and the controller must write the board's PHY address before the first command.
+
+Requests that meet:
+
+- A command that arrives while ``BUSY`` is set is dropped whole and sets ``IGNORED``. The running frame goes on unchanged. This includes the last cycle of a frame, so a host that has read ``BUSY`` as 0 can always start the next command.
+- A write of ``MDIO_CMD`` with ``OP`` 0 or 3 does nothing and sets no flag.
+- A command takes ``PHY_ADDR`` when it starts, so a write of ``MDIO_CTRL`` during a frame applies from the next command.
+- A command that starts clears ``DONE`` and ``NO_PHY``. ``MDIO_DATA`` keeps the previous read's data until ``DONE`` rises, so a read of ``MDIO_DATA`` after ``DONE`` has been seen returns the data of that frame. A write frame leaves ``MDIO_DATA`` alone and ends with ``NO_PHY`` clear.
+- ``IGNORED`` set and cleared in the same cycle stays set.
+- A sys_clk reset ends a frame at once, with MDC low and MDIO released. It can cut one MDC high time short. ``phy_rst_n`` resets the PHY in the same cycles, so the cut frame reaches no PHY register.
 
 core_clk
 ~~~~~~~~

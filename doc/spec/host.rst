@@ -1,7 +1,7 @@
 Host port, registers, faults and capture
 -----------------------------------------
 
-The site controller talks to the card over Gigabit Ethernet. Frames arrive on ``eth_rx_clk`` from the PHY and are checked there, then cross to ``sys_clk``, where requests are parsed and executed and replies are built and sent. Every register lives in the clock domain of the unit it belongs to, and each access crosses into that domain through its own handshake. The fault monitor also runs on ``sys_clk`` and drives the hard mute. The symbol capture runs on ``core_clk`` and is read by burst reads. The datagram format and the register tables are in the interface note.
+The site controller talks to the card over Gigabit Ethernet. Frames arrive on ``eth_rx_clk`` from the PHY and are checked there, then cross to ``sys_clk``, where requests are parsed and executed and replies are built and sent. Every register lives in the clock domain of the unit it belongs to, and each access crosses into that domain through its own handshake. The fault monitor also runs on ``sys_clk`` and drives the hard mute, and an MDIO master on ``sys_clk`` gives the controller the PHY's management registers. The symbol capture runs on ``core_clk`` and is read by burst reads. The datagram format and the register tables are in the interface note.
 
 Ethernet
 ~~~~~~~~
@@ -11,7 +11,7 @@ Ethernet
 - ``host_exec`` runs one request and holds one more. Read data goes into a 256 x 32 reply buffer (one EBR), so the reply length is known before its first byte is sent.
 - ``eth_tx`` sends the ARP reply or the UDP reply: seven preamble bytes, SFD, the frame padded to 60 bytes, the FCS and a 12-byte gap. Its nibbles go to the ``ODDRX1F`` cells, the low nibble on the rising edge. The IPv4 header checksum is summed and folded over eleven cycles before the preamble starts.
 
-A burst read of 256 capture words takes about 8,000 ``sys_clk`` cycles in the host port testbench, including the request and the 1,078-byte reply, so a whole symbol of 75 bursts is read in about 4.8 ms (601,031 cycles measured).
+A burst read of 256 capture words takes about 8,000 ``sys_clk`` cycles in the host port testbench, including the request and the 1,078-byte reply, so a whole symbol of 75 bursts is read in about 4.8 ms (601,033 cycles measured).
 
 Register transport
 ~~~~~~~~~~~~~~~~~~
@@ -69,7 +69,9 @@ Reset alone    Effect on the host port, registers and capture
 sys_clk        The request in progress and the waiting one are lost without a reply. The FIFO
                from eth_rx_clk is emptied, every handshake is held, the sys registers return to
                their reset values (including the MAC and IP address) and the hard mute is set.
-               The other domains' registers keep their values.
+               A management frame on the wire stops with MDC low and MDIO released, and the
+               PHY is reset with it through ``phy_rst_n``. The other domains' registers keep
+               their values.
 eth_rx_clk     The FIFO is emptied on both sides and the parser drops its partial frame. The MAC
                waits for the end of a frame that was already running, and a frame that starts
                in the first cycle after the reset is received. Requests already parsed are
@@ -107,6 +109,20 @@ The soft mute (``mute_soft``, core_clk) is the OR of invalid reciprocity coeffic
 
 A stopped ``sys_clk`` freezes the monitor with ``hard_mute`` at its last value. Nothing watches sys_clk itself.
 
+PHY management
+~~~~~~~~~~~~~~
+
+``mdio_master`` sends the clause 22 management frames of IEEE 802.3 (22.2.4.5) that the controller asks for through ``MDIO_CMD``. The register fields, the frame and what happens when commands meet are given in the interface note. It lets the controller read the PHY's link status and set its RGMII delays, which the RGMII timing budget assumes to be receive delay on and transmit delay off.
+
+- A 6-bit phase counter runs from 0 to 51 while a frame is on the wire. Phase 0 drops MDC and puts the next bit on MDIO, and phase 26 raises MDC. A 7-bit counter numbers the bits, 0 to 63 for the frame and 64 for the released bit time that ends it.
+- The frame is loaded into a 64-bit shift register when the command is taken, with ones in the read's turnaround and data bits, so one register feeds ``mdio_out`` for both operations. The drive enable is low from bit 46 of a read and in bit 64.
+- ``mdio_in`` is taken into one flip-flop on every ``sys_clk`` edge. In the cycle that raises MDC, the value that flip-flop took one cycle earlier is shifted into the read register, and bit 47 (the second turnaround bit) is kept as ``NO_PHY``.
+- ``mdc``, ``mdio_out`` and ``mdio_oe`` are flip-flops, so the pins never see a decode glitch.
+
+We run MDC at 52 cycles rather than the 50 that give exactly 2.5 MHz, because 400 ns is the shortest period that clause 22 allows and the oscillator's tolerance would take 50 cycles below it. The read data come back from the PHY up to 300 ns after MDC rises, and the card takes them 408 ns after that edge, so no synchronizer is used on ``mdio_in``. Its flip-flop can only go metastable if the PHY breaks its own output timing. The budget is in the I/O timing note.
+
+The commands go through the sys_clk register bus like every other sys_clk register, so ``BUSY`` is seen by the next read. The master has its own copy of ``sys_rst`` in the host port's reset copies.
+
 Symbol capture
 ~~~~~~~~~~~~~~
 
@@ -138,4 +154,4 @@ Top                Target          Fmax, seeds 1, 2, 3          LUT4    FF     E
 ``capture``        123 MHz         141.62                       975     1,468  25    0
 =================  ==============  ===========================  ======  =====  ====  ====
 
-The capture meets its target. The host port misses 167 MHz on sys_clk by 1.2% and 0.1% on seeds 1 and 2 and meets it on seed 3. Every seed stops on the reply buffer, whose EBR gives its data 5.05 ns after the clock without its own output register, which Yosys does not infer. The logic in front of and behind it is at most five LUTs deep. sys_clk itself (125 MHz) is met by 32%. The register blocks of the other domains were not run out of context.
+The capture meets its target. The host port misses 167 MHz on sys_clk by 1.2% and 0.1% on seeds 1 and 2 and meets it on seed 3. Every seed stops on the reply buffer, whose EBR gives its data 5.05 ns after the clock without its own output register, which Yosys does not infer. The logic in front of and behind it is at most five LUTs deep. sys_clk itself (125 MHz) is met by 32%. The register blocks of the other domains were not run out of context. These runs were made before the MDIO master was added, and they have not been repeated since.
