@@ -52,13 +52,12 @@ module mdio_master #(
   logic [BITS-1:0]        frame;
   logic [6:0]             bit_index;   // 64 is the released bit time after the frame
   logic [PHASE_WIDTH-1:0] phase;
-  logic                   reading, fall_edge, rise_edge, sample_edge, released;
+  logic                   reading, fall_edge, rise_edge, released;
   logic                   ta_sample;
   logic [15:0]            shift;
 
   assign fall_edge   = busy && phase == '0;
   assign rise_edge   = busy && phase == RISE_PHASE && bit_index < 7'(BITS);
-  assign sample_edge = rise_edge;
   assign released    = bit_index >= 7'(BITS) || (reading && bit_index >= 7'd46);
 
   always_ff @(posedge clk or posedge rst) begin
@@ -105,7 +104,9 @@ module mdio_master #(
 
         // MDC rising
         if (rise_edge) mdc <= 1'b1;
-        if (sample_edge) begin
+
+        // read sample
+        if (rise_edge) begin
           shift <= {shift[14:0], mdio_sample};
           if (bit_index == 7'd47) ta_sample <= mdio_sample;
         end
