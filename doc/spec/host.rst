@@ -121,7 +121,7 @@ PHY management
 
 We run MDC at 52 cycles rather than the 50 that give exactly 2.5 MHz, because 400 ns is the shortest period that clause 22 allows and the oscillator's tolerance would take 50 cycles below it. The read data come back from the PHY up to 300 ns after MDC rises, and the card takes them 408 ns after that edge, so no synchronizer is used on ``mdio_in``. Its flip-flop can only go metastable if the PHY breaks its own output timing. The budget is in the I/O timing note.
 
-The commands go through the sys_clk register bus like every other sys_clk register, so ``BUSY`` is seen by the next read. The master has its own copy of ``sys_rst`` in the host port's reset copies.
+The commands go through the sys_clk register bus like every other sys_clk register, so ``BUSY`` is seen by the next read. The master has its own copy of ``sys_rst`` in the host port's reset copies. Synthesized alone with ``synth_ecp5``, ``mdio_master`` takes 108 LUT4, 10 CCU2C and 119 flip-flops. It was not placed out of context.
 
 Symbol capture
 ~~~~~~~~~~~~~~
