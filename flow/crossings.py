@@ -34,6 +34,22 @@ HELD_STORAGE = [
 ]
 LUT_RAM = re.compile(r"^(.*)\.(\w+)\.\d+\.\d+\$DPRAM_COMB\d$")
 
+# Registers at which a crossing takes the state that the other side's reset clears. Each
+# is cleared by its own domain's reset alone. The first flop of a synchronizer counts as
+# one too. Yosys merges equal reset synchronizers of different crossings, so one cleared
+# flop may reach the capture register of each.
+CAPTURE_REGISTERS = [
+    ("rtl/common/pulse_sync.sv", r"src_busy|dst_pulse", "event crossing outputs"),
+    ("rtl/common/async_fifo.sv", r"wr_full", "FIFO full flag"),
+]
+
+# Storage that a reset of the other side may write into. Both pointers are cleared
+# before the reader runs again, and every entry is written again before it is read.
+RESET_WRITABLE = [
+    ("rtl/common/async_fifo.sv", r"mem", "FIFO storage, read again only behind the cleared pointers"),
+]
+STORAGE = re.compile(r"^(.*)\.(\w+)\.\d+\.\d+(\$DPRAM_COMB\d)?$")
+
 # Asynchronous clears released without a synchronizer, because the data input already
 # equals the reset value for two destination cycles when the clear lets go.
 ASYNC_CLEARS = [
@@ -173,12 +189,14 @@ class Netlist:
         self.ports = {}
         self.params = {}
         self.files = {}
+        self.lines = {}
         for name, cell in self.cells.items():
             self.ports[name] = {port: info.net for port, info in items(cell.ports)}
             self.params[name] = dict(items(cell.params))
             source = str(cell.attrs["src"]).split("|")[0] if "src" in cell.attrs else ""
-            match = re.search(r"(rtl|tests)/[^:]*", source)
-            self.files[name] = match.group(0) if match else ""
+            match = re.search(r"((rtl|tests)/[^:]*):?(\d*)", source)
+            self.files[name] = match.group(1) if match else ""
+            self.lines[name] = int(match.group(3)) if match and match.group(3) else 0
         self.instance_files = {}
         for name, file in self.files.items():
             if file:
@@ -532,6 +550,135 @@ def reset_synchronizer_flop(netlist, cell_name):
     return False
 
 
+# RESET HAZARDS
+# A flip-flop cleared asynchronously by the reset of another domain changes between the
+# edges of its own clock. Flops cleared by the same net are in reset with it, but any
+# other register that its output reaches samples the change on its own. One such
+# register is the crossing's capture point; two or more can disagree on one edge.
+def comb_outputs(netlist):
+    outputs = {}
+    for (cell_name, output), arcs in netlist.arcs.items():
+        net = netlist.ports[cell_name].get(output)
+        if net is None:
+            continue
+        for pin, _ in arcs:
+            outputs.setdefault((cell_name, pin), []).append(net)
+    return outputs
+
+
+def flop_sources(netlist, net, memo):
+    # flip-flops that reach a net through LUTs
+    if net.name in memo:
+        return memo[net.name]
+    found, seen, stack = set(), set(), [net]
+    while stack:
+        current = stack.pop()
+        if current is None or current.name in seen:
+            continue
+        seen.add(current.name)
+        cell = current.driver.cell
+        if cell is None:
+            continue
+        if cell.type == "TRELLIS_FF":
+            found.add(cell.name)
+            continue
+        for pin, _ in netlist.arcs.get((cell.name, current.driver.port), []):
+            stack.append(netlist.ports[cell.name].get(pin))
+    memo[net.name] = found
+    return found
+
+
+def reset_writable(netlist, flop, sink):
+    match = STORAGE.match(sink)
+    if not match or not flop.startswith(match.group(1) + "."):
+        return False
+    files = netlist.instance_files.get(match.group(1), set())
+    return any(file in files and re.fullmatch(pattern, match.group(2)) for file, pattern, _ in RESET_WRITABLE)
+
+
+def capture_lines(file, pattern):
+    # Yosys may drop the register's name, so its always_ff line is taken from the RTL,
+    # which is the line that the flip-flop's source attribute gives.
+    lines, block = set(), 0
+    for number, text in enumerate(open(file), 1):
+        if "always_ff" in text:
+            block = number
+        if block and re.search(rf"\b({pattern})\s*<=", text):
+            lines.add(block)
+    return lines
+
+
+def capture_register(netlist, name, cache={}):
+    if netlist.cells[name].type != "TRELLIS_FF":
+        return False
+    names = netlist.names(netlist.ports[name].get("Q"))
+    for file, pattern, _ in CAPTURE_REGISTERS:
+        if netlist.files[name] != file:
+            continue
+        if (file, pattern) not in cache:
+            cache[(file, pattern)] = capture_lines(file, pattern)
+        if netlist.lines[name] in cache[(file, pattern)] or any(re.fullmatch(pattern, bare(other)) for other in names):
+            return True
+    return False
+
+
+def reset_hazards(netlist, analysis):
+    flops = [name for name, cell in netlist.cells.items() if cell.type == "TRELLIS_FF"]
+    clock_of = {name: analysis.clock(netlist.ports[name]["CLK"]) for name in flops}
+    clears = {name: netlist.ports[name]["LSR"] for name in flops
+              if netlist.ports[name].get("LSR") is not None and netlist.params[name].get("SRMODE") == "ASYNC"}
+    memo, synchronizer = {}, {}
+
+    def reset_flop(name):
+        if name not in synchronizer:
+            synchronizer[name] = name in clears and reset_synchronizer_flop(netlist, name)
+        return synchronizer[name]
+
+    # A flop is cleared from another domain if its clear comes from a reset synchronizer
+    # of another clock, or from a flop that is itself cleared that way.
+    foreign = {}
+    changed = True
+    while changed:
+        changed = False
+        for name, net in clears.items():
+            if name in foreign:
+                continue
+            for source in flop_sources(netlist, net, memo):
+                if source in foreign or (reset_flop(source) and clock_of[source] != clock_of[name]):
+                    foreign[name] = foreign.get(source, source)
+                    changed = True
+                    break
+
+    outputs = comb_outputs(netlist)
+    hazards = []
+    for name, origin in sorted(foreign.items()):
+        clock, clear = clock_of[name], clears[name].name
+        registers, seen, stack = set(), set(), [netlist.ports[name].get("Q")]
+        while stack:
+            net = stack.pop()
+            if net is None or net.name in seen:
+                continue
+            seen.add(net.name)
+            for user, pin in netlist.fanout(net):
+                stack.extend(outputs.get((user, pin), []))
+                if (user, pin) not in netlist.sinks or analysis.clock(netlist.sinks[(user, pin)][0]) != clock:
+                    continue
+                if user in clears and (pin == "LSR" or clears[user].name == clear):
+                    continue
+                if reset_writable(netlist, name, user):
+                    continue
+                registers.add(user)
+        captures = {user for user in registers if capture_register(netlist, user) or (
+            netlist.cells[user].type == "TRELLIS_FF" and any(
+                netlist.ports[user].get(pin) is not None and first_synchronizer_flop(netlist, analysis, user, pin, clock)
+                for pin in DATA_PINS))}
+        if len(registers - captures) + (1 if captures else 0) > 1:
+            hazards.append({"flop": name, "file": netlist.files[name], "clock": clock,
+                            "origin": origin, "origin_clock": clock_of[origin],
+                            "registers": sorted(registers)})
+    return hazards
+
+
 # CHECK
 def check(ctx, out_dir, periods, clock_origin, timing, after_route):
     # A netlist given with --run counts as routed only if every net has wires.
@@ -634,10 +781,11 @@ def check(ctx, out_dir, periods, clock_origin, timing, after_route):
             row["result"] = "listed"
 
     write_table(out_dir, rows)
-    return summary(rows, problems, periods, clocks_seen, unknown, netlist, routed)
+    hazards = reset_hazards(netlist, analysis)
+    return summary(rows, problems, hazards, periods, clocks_seen, unknown, netlist, routed)
 
 
-def summary(rows, problems, periods, clocks_seen, unknown, netlist, routed):
+def summary(rows, problems, hazards, periods, clocks_seen, unknown, netlist, routed):
     lines = [f"FAIL  {problem}" for problem in problems]
     unrecognised = [row for row in rows if row["kind"] == "unrecognised"]
     over = [row for row in rows if row["margin"] is not None and row["margin"] < 0]
@@ -647,6 +795,11 @@ def summary(rows, problems, periods, clocks_seen, unknown, netlist, routed):
     for row in over:
         lines.append(f"FAIL  over bound {row['kind']} {row['source_clock']} -> {row['sink_clock']}  "
                      f"{row['source']} -> {row['sink']}  {row['total']:.2f} ns of {row['bound']:.2f} ns")
+    for hazard in hazards:
+        shown = ", ".join(hazard["registers"][:3]) + (", ..." if len(hazard["registers"]) > 3 else "")
+        lines.append(f"FAIL  reset hazard {hazard['origin_clock']} -> {hazard['clock']}  {hazard['flop']} "
+                     f"({hazard['file']}) cleared from {hazard['origin']} feeds {len(hazard['registers'])} "
+                     f"registers: {shown}")
 
     lines.append("clocks: " + ", ".join(f"{clock} {1000.0 / periods[clock]:.2f} MHz" if clock in periods
                                         else f"{clock} unknown" for clock in sorted(clocks_seen)))
@@ -664,10 +817,11 @@ def summary(rows, problems, periods, clocks_seen, unknown, netlist, routed):
     for row in rows:
         counts[row["kind"]] = counts.get(row["kind"], 0) + 1
     lines.append("kinds: " + ", ".join(f"{count} {kind}" for kind, count in sorted(counts.items())))
-    failed = problems or unrecognised or over or not routed
+    failed = problems or unrecognised or over or hazards or not routed
     state = "routed" if routed else "not routed, so no bound was checked"
     lines.append(f"crossings: {len(rows)} endpoints ({state}), {len(unrecognised)} unrecognised, {len(over)} over bound, "
-                 f"{len(netlist.unparsed)} unparsed cells, {len(unknown)} unknown clocks: {'FAIL' if failed else 'PASS'}")
+                 f"{len(netlist.unparsed)} unparsed cells, {len(unknown)} unknown clocks, {len(hazards)} reset hazards: "
+                 f"{'FAIL' if failed else 'PASS'}")
     return lines
 
 

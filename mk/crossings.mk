@@ -41,7 +41,7 @@ crossings-card:
 	mkdir -p $(CROSS_BUILD)/card
 	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --lpf constraints/mimo.lpf --json $(CROSS_CARD_JSON) \
 		-l $(CROSS_BUILD)/card/pack.log -q --run flow/crossings.py
-	tail -n 1 $(CROSS_BUILD)/card/crossings.txt | grep -q ' 0 unrecognised, 0 over bound, 0 unparsed cells, 0 unknown clocks: '
+	tail -n 1 $(CROSS_BUILD)/card/crossings.txt | grep -q ' 0 unrecognised, 0 over bound, 0 unparsed cells, 0 unknown clocks, 0 reset hazards: '
 
 TEST_TARGETS += crossings-selftest
 FULL_TARGETS += crossings-ooc

@@ -1,6 +1,6 @@
 // Two clock domains joined by a FIFO, an event, a register link and their resets.
 module crossing_pair #(
-    parameter bit FAULT = 1'b0           // adds an a_clk flop read directly by b_clk logic
+    parameter int FAULT = 0    // 1: an a_clk flop read by b_clk logic, 2: an event read from flops a_rst clears
 ) (
     input  logic        a_clk,
     input  logic        b_clk,
@@ -31,7 +31,8 @@ module crossing_pair #(
     input  logic        b_bus_ack,
     input  logic [31:0] b_bus_rdata,
 
-    output logic        b_raw
+    output logic        b_raw,
+    output logic [1:0]  b_taken
 );
 
   // RESETS
@@ -86,7 +87,26 @@ module crossing_pair #(
 
   always_ff @(posedge b_clk or posedge b_rst) begin
     if (b_rst) b_raw <= 1'b0;
-    else b_raw <= FAULT ? a_toggle ^ b_read : b_read;
+    else b_raw <= FAULT == 1 ? a_toggle ^ b_read : b_read;
+  end
+
+  // The event crossing as it was built before: its destination flops are cleared by
+  // a_rst between b_clk edges, and two registers take the pulse from them.
+  logic b_reset, b_toggle, b_seen, b_pulse;
+
+  sync_bit #(.RESET_VALUE(1'b1)) u_b_reset (.clk(b_clk), .rst(a_rst | b_rst), .d(1'b0), .q(b_reset));
+  sync_bit u_b_toggle (.clk(b_clk), .rst(b_reset), .d(a_toggle), .q(b_toggle));
+
+  always_ff @(posedge b_clk or posedge b_reset) begin
+    if (b_reset) b_seen <= 1'b0;
+    else b_seen <= b_toggle;
+  end
+
+  assign b_pulse = FAULT == 2 ? b_toggle ^ b_seen : b_event;
+
+  always_ff @(posedge b_clk or posedge b_rst) begin
+    if (b_rst) b_taken <= '0;
+    else b_taken <= {b_taken[1] ^ b_pulse, b_pulse && b_read};
   end
 
 endmodule

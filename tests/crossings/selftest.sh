@@ -33,7 +33,7 @@ expect() {
 
 # SYNTHESIS AND ROUTING
 # The constraints file carries only the two clocks, so its ports stay unconstrained.
-for fault in 0 1; do
+for fault in 0 1 2; do
   mkdir -p "$out/fault$fault"
   yosys -q -l "$out/fault$fault/synth.log" -p "read_slang -D SYNTHESIS -G FAULT=$fault $rtl;
     synth_ecp5 -nowidelut -top crossing_pair -json $out/fault$fault/pair.json" || exit 1
@@ -48,6 +48,8 @@ expect "every crossing recognised and within its bound" "$out/fault0" \
   "^kinds: .*held.*reset sync.*sync.*sync bus" ": PASS$"
 expect "planted crossing without a synchronizer" "$out/fault1" \
   "^FAIL  unrecognised a_clk -> b_clk .* -> b_raw_" ": FAIL$"
+expect "planted event taken by two registers from flops that a_rst clears" "$out/fault2" \
+  "^FAIL  reset hazard a_clk -> b_clk  .*b_(toggle|seen).* feeds 2 registers: .*b_taken" ": FAIL$"
 
 # The routed netlist is checked again with one bad setting in each case.
 recheck() {
