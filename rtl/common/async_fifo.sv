@@ -37,15 +37,18 @@ module async_fifo #(
   end
 
   // SHARED RESET
-  // Either reset holds both sides, and the assertion is asynchronous so that a side
-  // whose clock has stopped still drops its pointer. Release is synchronous per side.
+  // Either reset holds both sides. The write side takes the read side's reset
+  // asynchronously, so that its pointer drops even while its clock is stopped. The read
+  // side takes the write side's reset through a synchronizer, so the read side changes
+  // only at its own edges. A write pointer cleared by a write reset reaches the read
+  // flags at the fourth read edge at the earliest, and the read side is cleared by the third.
   logic wr_reset, rd_reset;
 
   sync_bit #(.RESET_VALUE(1'b1)) u_wr_reset (
       .clk(wr_clk), .rst(wr_rst | rd_rst), .d(1'b0), .q(wr_reset)
   );
   sync_bit #(.RESET_VALUE(1'b1)) u_rd_reset (
-      .clk(rd_clk), .rst(wr_rst | rd_rst), .d(1'b0), .q(rd_reset)
+      .clk(rd_clk), .rst(rd_rst), .d(wr_rst), .q(rd_reset)
   );
 
   // STORAGE
@@ -86,8 +89,6 @@ module async_fifo #(
       wr_gray_plus1 <= to_gray((ADDR + 1)'(1));
       rd_gray_held  <= '0;
       rd_bin_sync   <= '0;
-      wr_full       <= 1'b1;
-      wr_drop       <= 1'b0;
       wr_level      <= '0;
     end else begin
       if (wr_accept) begin
@@ -98,10 +99,21 @@ module async_fifo #(
       end
       rd_gray_held <= rd_gray_sync;
       rd_bin_sync  <= from_gray(rd_gray_sync);
-      wr_full      <= wr_accept ? wr_gray_plus1 == (rd_gray_held ^ FULL_MASK)
-                                : wr_gray == (rd_gray_held ^ FULL_MASK);
-      wr_drop      <= wr_en && !wr_accept;
       wr_level     <= wr_accept ? wr_bin_plus1 - rd_bin_sync : wr_bin - rd_bin_sync;
+    end
+  end
+
+  // The writer's flags are cleared by the write reset alone and take the read side's
+  // reset at a write edge, so they change only at write edges. A write accepted in the
+  // cycle that the read reset arrives is lost with the rest of the contents.
+  always_ff @(posedge wr_clk or posedge wr_rst) begin
+    if (wr_rst) begin
+      wr_full <= 1'b1;
+      wr_drop <= 1'b0;
+    end else begin
+      wr_full <= wr_reset || (wr_accept ? wr_gray_plus1 == (rd_gray_held ^ FULL_MASK)
+                                        : wr_gray == (rd_gray_held ^ FULL_MASK));
+      wr_drop <= wr_en && !wr_accept;
     end
   end
 

@@ -20,16 +20,25 @@ module pulse_sync (
       .clk(dst_clk), .rst(src_rst | dst_rst), .d(1'b0), .q(dst_reset)
   );
 
+  // The reset of the other end clears the toggles between this end's clock edges. Only
+  // src_busy and dst_pulse see them, and those two are registers on this end's own reset,
+  // so every user takes the same value at an edge.
+
   // SOURCE TOGGLE
-  logic src_toggle, ack_toggle;
+  logic src_toggle, ack_toggle, send;
+
+  // A pulse that arrives while busy is dropped, so the source must check src_busy.
+  assign send = src_pulse && !src_busy;
 
   always_ff @(posedge src_clk or posedge src_reset) begin
     if (src_reset) src_toggle <= 1'b0;
-    else if (src_pulse && !src_busy) src_toggle <= ~src_toggle;
+    else if (send) src_toggle <= ~src_toggle;
   end
 
-  // A pulse that arrives while busy is dropped, so the source must check src_busy.
-  assign src_busy = src_reset || (src_toggle != ack_toggle);
+  always_ff @(posedge src_clk or posedge src_rst) begin
+    if (src_rst) src_busy <= 1'b1;
+    else src_busy <= src_reset || ((src_toggle ^ send) != ack_toggle);
+  end
 
   // DESTINATION EDGE
   logic dst_toggle, dst_seen;
@@ -41,7 +50,10 @@ module pulse_sync (
     else dst_seen <= dst_toggle;
   end
 
-  assign dst_pulse = dst_toggle ^ dst_seen;
+  always_ff @(posedge dst_clk or posedge dst_rst) begin
+    if (dst_rst) dst_pulse <= 1'b0;
+    else dst_pulse <= (dst_toggle ^ dst_seen) && !dst_reset;
+  end
 
   // ACKNOWLEDGE
   sync_bit u_ack_toggle (.clk(src_clk), .rst(src_reset), .d(dst_seen), .q(ack_toggle));

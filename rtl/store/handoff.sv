@@ -74,13 +74,13 @@ module handoff (
   logic [3:0] go_num;
 
   pulse_sync u_go (
-      .src_clk(core_clk), .src_rst(core_rst | qr_rst), .src_pulse(go_send), .src_busy(go_busy),
-      .dst_clk(qr_clk), .dst_rst(core_rst | qr_rst), .dst_pulse(go_pulse)
+      .src_clk(core_clk), .src_rst(core_rst), .src_pulse(go_send), .src_busy(go_busy),
+      .dst_clk(qr_clk), .dst_rst(qr_rst), .dst_pulse(go_pulse)
   );
 
   pulse_sync u_done (
-      .src_clk(qr_clk), .src_rst(core_rst | qr_rst), .src_pulse(done_send), .src_busy(done_busy),
-      .dst_clk(core_clk), .dst_rst(core_rst | qr_rst), .dst_pulse(done_pulse)
+      .src_clk(qr_clk), .src_rst(qr_rst), .src_pulse(done_send), .src_busy(done_busy),
+      .dst_clk(core_clk), .dst_rst(core_rst), .dst_pulse(done_pulse)
   );
 
   // CORE TABLES

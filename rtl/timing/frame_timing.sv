@@ -205,8 +205,8 @@ module frame_timing #(
     else if ((lane_freeze && freeze_busy) || (lane_slot_start && start_busy)) event_overrun <= 1'b1;
   end
 
-  // The down-link release registers the crossing's pulse itself, because pre_slot_start
-  // reaches its control registers from across the die.
+  // The crossings register their pulses, so every copy that the units load from these
+  // is loaded from one flip-flop and sees the same event.
   assign pre_slot_start_early = start_core;
   assign pre_freeze_early     = freeze_core;
 
