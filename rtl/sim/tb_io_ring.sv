@@ -20,6 +20,7 @@ module tb_io_ring;
   logic ref_rst, lane_rst, core_rst, qr_rst, rx_rst, dn_rst, eth_rx_rst, sys_rst;
   logic [13:0] lane_rst_tx, lane_rst_out;
   logic [2:0]  lane_rst_unit;
+  logic [4:0]  core_rst_unit;
   logic [14:0] rx_rst_front;
   logic [2:0]  dn_rst_front;
   logic tx_gear_rst, rx_gear_rst, dn_gear_rst;
@@ -30,7 +31,7 @@ module tb_io_ring;
       .ref_clk_in, .radio_rx_clk(forwarded_clk), .user_dn_clk(forwarded_clk), .rgmii_rxc,
       .osc_clk, .board_rst_n, .ref_clk, .tx_eclk, .tx_eclk90, .lane_clk, .core_clk, .qr_clk,
       .rx_eclk, .rx_sclk, .dn_eclk, .dn_sclk, .eth_rx_clk, .sys_clk, .pll_a_lock, .pll_b_lock,
-      .domain_rst_req, .ref_rst, .lane_rst, .lane_rst_tx, .lane_rst_out, .lane_rst_unit, .core_rst, .qr_rst, .rx_rst, .rx_rst_front, .dn_rst, .dn_rst_front, .eth_rx_rst,
+      .domain_rst_req, .ref_rst, .lane_rst, .lane_rst_tx, .lane_rst_out, .lane_rst_unit, .core_rst, .core_rst_unit, .qr_rst, .rx_rst, .rx_rst_front, .dn_rst, .dn_rst_front, .eth_rx_rst,
       .sys_rst, .tx_gear_rst, .rx_gear_rst, .dn_gear_rst,
       .lane_config_rst(), .core_config_rst(), .qr_config_rst()
   );
@@ -54,6 +55,14 @@ module tb_io_ring;
     #0.1;
     lane_copy_samples++;
     if (dn_rst_front != {3{dn_rst}}) lane_copy_mismatches++;
+  end
+
+  // The core_clk units with synchronous resets must leave reset with the rest of the domain.
+  int core_copy_mismatches = 0, core_copy_samples = 0;
+  always @(posedge core_clk or core_rst or core_rst_unit) begin
+    #0.1;
+    core_copy_samples++;
+    if (core_rst_unit != {5{core_rst}}) core_copy_mismatches++;
   end
 
   // LOOPBACK LANE
@@ -248,6 +257,9 @@ module tb_io_ring;
     check(lane_copy_mismatches == 0 && lane_copy_samples > 0,
           $sformatf("reset copies equal lane_rst, rx_rst and dn_rst (%0d of %0d samples not)",
                     lane_copy_mismatches, lane_copy_samples));
+    check(core_copy_mismatches == 0 && core_copy_samples > 0,
+          $sformatf("core_rst copies equal core_rst (%0d of %0d samples not)",
+                    core_copy_mismatches, core_copy_samples));
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "tb_io_ring failed");

@@ -32,6 +32,7 @@ module clocks (
     output logic [13:0] lane_rst_out,    // copies of lane_rst for the TX link's lane outputs
     output logic [2:0]  lane_rst_unit,   // copies of lane_rst: TX link control, user up link, lane registers
     output logic       core_rst,
+    output logic [4:0] core_rst_unit,   // copies of core_rst: detector, precoder, calibration, scale, correction
     output logic       qr_rst,
     output logic       lane_config_rst,  // host settings of lane, core and qr
     output logic       core_config_rst,
@@ -270,8 +271,11 @@ module clocks (
       .clk(lane_clk), .arst(board_rst || domain_rst_req[1] || !tx_ready),
       .rst({lane_rst_unit, lane_rst_out, lane_rst_tx, lane_rst})
   );
-  reset_sync u_core_rst (
-      .clk(core_clk), .arst(board_rst || domain_rst_req[2] || !pll_a_locked), .rst(core_rst)
+  // The core_clk units with synchronous resets take copies that assert and release with
+  // core_rst, each with a carry stage so that it can be placed beside its unit.
+  reset_sync #(.COPIES(6), .CARRY(1'b1)) u_core_rst (
+      .clk(core_clk), .arst(board_rst || domain_rst_req[2] || !pll_a_locked),
+      .rst({core_rst_unit, core_rst})
   );
   reset_sync u_qr_rst (
       .clk(qr_clk), .arst(board_rst || domain_rst_req[3] || !pll_b_locked), .rst(qr_rst)

@@ -12,6 +12,7 @@ module mimo_core #(
     input  logic [2:0]   lane_rst_unit,     // copies of lane_rst: TX link control, user up link, lane registers
     input  logic         core_clk,
     input  logic         core_rst,
+    input  logic [4:0]   core_rst_unit,     // copies of core_rst: detector, precoder, calibration, scale, correction
     input  logic         qr_clk,
     input  logic         qr_rst,
     input  logic         lane_config_rst,    // host settings only
@@ -455,27 +456,6 @@ module mimo_core #(
       .pre_req_errors    (pre_req_errors)
   );
 
-  // CORE RESET COPIES
-  // Each unit with a synchronous reset takes its own registered copy of core_rst, which is
-  // placed beside the unit, so the reset does not cross the die to reach its registers.
-  // These units enter and leave reset one core_clk cycle after the rest of the domain.
-  // The flow keeps the copies apart (flow/synth_top.sh).
-  /* verilator lint_off PROCASSINIT */
-  logic detector_rst_copy    = 1'b1;
-  logic precoder_rst_copy    = 1'b1;
-  logic calibration_rst_copy = 1'b1;
-  logic scale_rst_copy       = 1'b1;
-  logic correction_rst_copy  = 1'b1;
-  /* verilator lint_on PROCASSINIT */
-
-  always_ff @(posedge core_clk) begin
-    detector_rst_copy    <= core_rst;
-    precoder_rst_copy    <= core_rst;
-    calibration_rst_copy <= core_rst;
-    scale_rst_copy       <= core_rst;
-    correction_rst_copy  <= core_rst;
-  end
-
   // The store counts refused requests and the register block counts events, so a
   // change of either count is passed on as one event. Two refusals in one cycle
   // count once. The counts are registered before the compare, which keeps the
@@ -510,7 +490,7 @@ module mimo_core #(
 
   mac_detector u_detector (
       .clk           (core_clk),
-      .rst           (detector_rst_copy),
+      .rst           (core_rst_unit[0]),
       .smp_valid     (smp_valid),
       .smp_data      (smp_data),
       .smp_index     (smp_index),
@@ -547,7 +527,7 @@ module mimo_core #(
       .SLOTS(SLOTS)
   ) u_precoder (
       .clk           (core_clk),
-      .rst           (precoder_rst_copy),
+      .rst           (core_rst_unit[1]),
       .qam_valid     (qam_valid),
       .qam_data      (qam_data),
       .qam_zero      (qam_zero),
@@ -608,7 +588,7 @@ module mimo_core #(
 
   mac_calibration u_calibration (
       .clk            (core_clk),
-      .rst            (calibration_rst_copy),
+      .rst            (core_rst_unit[2]),
       .smp_valid      (smp_valid),
       .smp_data       (smp_data),
       .smp_index      (smp_index),
@@ -641,7 +621,7 @@ module mimo_core #(
 
   mac_scale u_scale (
       .clk          (core_clk),
-      .rst          (scale_rst_copy),
+      .rst          (core_rst_unit[3]),
       .start        (freeze_done),
       .bound_valid  (pre_next_set_valid),
       .bound_write  (pre_bound_write),
@@ -679,7 +659,7 @@ module mimo_core #(
 
   mac_correction u_correction (
       .clk           (core_clk),
-      .rst           (correction_rst_copy),
+      .rst           (core_rst_unit[4]),
       .sum_valid     (sum_valid),
       .sum_antenna   (sum_antenna),
       .sum_data      (sum_data),

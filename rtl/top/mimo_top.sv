@@ -51,11 +51,12 @@ module mimo_top #(
 
   // The QR engine resets synchronously and the stores asynchronously. qr_rst holds
   // for three qr_clk edges after its sources clear, so both kinds see it. core_rst
-  // clears the core_clk units with asynchronous resets and is registered into the copies
-  // that the units with synchronous resets take.
+  // clears the core_clk units with asynchronous resets, and its copies reset the units
+  // with synchronous resets.
   /* verilator lint_off SYNCASYNCNET */
   logic qr_rst, core_rst;
   /* verilator lint_on SYNCASYNCNET */
+  logic [4:0] core_rst_unit;
   logic lane_config_rst, core_config_rst, qr_config_rst;
   logic tx_gear_rst, rx_gear_rst, dn_gear_rst;
   logic [6:0] domain_rst_req;
@@ -88,6 +89,7 @@ module mimo_top #(
       .lane_rst_out  (lane_rst_out),
       .lane_rst_unit (lane_rst_unit),
       .core_rst      (core_rst),
+      .core_rst_unit (core_rst_unit),
       .qr_rst        (qr_rst),
       .lane_config_rst(lane_config_rst),
       .core_config_rst(core_config_rst),
@@ -219,6 +221,7 @@ module mimo_top #(
       .lane_rst_unit     (lane_rst_unit),
       .core_clk          (core_clk),
       .core_rst          (core_rst),
+      .core_rst_unit     (core_rst_unit),
       .qr_clk            (qr_clk),
       .qr_rst            (qr_rst),
       .lane_config_rst   (lane_config_rst),

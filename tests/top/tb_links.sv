@@ -77,7 +77,7 @@ module tb_links;
       .pll_b_lock(pll_b_lock), .domain_rst_req(7'd0), .ref_rst(ref_rst), .lane_rst(lane_rst), .lane_rst_tx(lane_rst_tx),
       .lane_rst_out(lane_rst_out), .lane_rst_unit(lane_rst_unit),
       .rx_rst_front(rx_rst_front), .dn_rst_front(dn_rst_front),
-      .core_rst(core_rst), .qr_rst(qr_rst), .rx_rst(rx_rst), .dn_rst(dn_rst), .eth_rx_rst(eth_rx_rst),
+      .core_rst(core_rst), .core_rst_unit(), .qr_rst(qr_rst), .rx_rst(rx_rst), .dn_rst(dn_rst), .eth_rx_rst(eth_rx_rst),
       .sys_rst(sys_rst), .tx_gear_rst(tx_gear_rst), .rx_gear_rst(rx_gear_rst), .dn_gear_rst(dn_gear_rst)
   );
 
