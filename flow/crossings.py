@@ -40,7 +40,7 @@ LUT_RAM = re.compile(r"^(.*)\.(\w+)\.\d+\.\d+\$DPRAM_COMB\d$")
 # flop may reach the capture register of each.
 CAPTURE_REGISTERS = [
     ("rtl/common/pulse_sync.sv", r"src_busy|dst_pulse", "event crossing outputs"),
-    ("rtl/common/async_fifo.sv", r"wr_full", "FIFO full flag"),
+    ("rtl/common/async_fifo.sv", r"wr_full|wr_drop", "FIFO full and refused-write flags"),
 ]
 
 # Storage that a reset of the other side may write into. Both pointers are cleared

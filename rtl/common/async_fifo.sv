@@ -42,7 +42,10 @@ module async_fifo #(
   // side takes the write side's reset through a synchronizer, so the read side changes
   // only at its own edges. A write pointer cleared by a write reset reaches the read
   // flags at the fourth read edge at the earliest, and the read side is cleared by the third.
-  logic wr_reset, rd_reset;
+  /* verilator lint_off SYNCASYNCNET */
+  logic wr_reset;            // also loaded into wr_full and wr_drop
+  /* verilator lint_on SYNCASYNCNET */
+  logic rd_reset;
 
   sync_bit #(.RESET_VALUE(1'b1)) u_wr_reset (
       .clk(wr_clk), .rst(wr_rst | rd_rst), .d(1'b0), .q(wr_reset)
@@ -113,7 +116,7 @@ module async_fifo #(
     end else begin
       wr_full <= wr_reset || (wr_accept ? wr_gray_plus1 == (rd_gray_held ^ FULL_MASK)
                                         : wr_gray == (rd_gray_held ^ FULL_MASK));
-      wr_drop <= wr_en && !wr_accept;
+      wr_drop <= wr_en && !wr_accept && !wr_reset;
     end
   end
 

@@ -11,7 +11,9 @@ module pulse_sync (
 );
 
   // SHARED RESET
+  /* verilator lint_off SYNCASYNCNET */
   logic src_reset, dst_reset;
+  /* verilator lint_on SYNCASYNCNET */
 
   sync_bit #(.RESET_VALUE(1'b1)) u_src_reset (
       .clk(src_clk), .rst(src_rst | dst_rst), .d(1'b0), .q(src_reset)
@@ -20,9 +22,9 @@ module pulse_sync (
       .clk(dst_clk), .rst(src_rst | dst_rst), .d(1'b0), .q(dst_reset)
   );
 
-  // The reset of the other end clears the toggles between this end's clock edges. Only
-  // src_busy and dst_pulse see them, and those two are registers on this end's own reset,
-  // so every user takes the same value at an edge.
+  // The other end's reset clears the toggles between this end's clock edges. Only the
+  // registers src_busy and dst_pulse, cleared by this end's reset alone, take them, so
+  // every user sees the same value at an edge.
 
   // SOURCE TOGGLE
   logic src_toggle, ack_toggle, send;

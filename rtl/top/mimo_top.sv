@@ -43,7 +43,11 @@ module mimo_top #(
   logic ref_clk, tx_eclk, tx_eclk90, lane_clk, core_clk, qr_clk;
   logic rx_eclk, rx_sclk, dn_eclk, dn_sclk, eth_rx_clk, sys_clk;
   logic pll_a_lock, pll_b_lock;
-  logic ref_rst, lane_rst, rx_rst, dn_rst, eth_rx_rst, sys_rst;
+  logic ref_rst, lane_rst, eth_rx_rst, sys_rst;
+  // The FIFOs' read sides take rx_rst and dn_rst through a synchronizer.
+  /* verilator lint_off SYNCASYNCNET */
+  logic rx_rst, dn_rst;
+  /* verilator lint_on SYNCASYNCNET */
   logic [13:0] lane_rst_tx, lane_rst_out;
   logic [2:0]  lane_rst_unit;
   logic [14:0] rx_rst_front;
