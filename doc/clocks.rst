@@ -74,7 +74,7 @@ sys_clk       board reset                                       Everything, beca
 
 The host's RW register settings of ``lane_clk``, ``core_clk`` and ``qr_clk`` have a second reset (``lane_config_rst``, ``core_config_rst``, ``qr_config_rst``). It uses the same synchronizer on the same clock, but its sources are only the board reset and the request. The settings therefore keep their values while a lost PLL lock or an unfinished TX start-up sequence holds the domain in reset, and a board reset or a request still clears them. Its sources are a subset of those of the domain reset, so it is never released after it. No setting is written while the domain is in reset, because the register handshake, which makes the write strobe, stays on the domain reset. The faults section of the specification lists the registers kept.
 
-The units of ``core_clk`` with synchronous resets (detector, precoder, calibration, global scale and correction) do not take ``core_rst`` itself. Each takes its own registered copy, which the placer puts beside the unit, so the reset does not cross the die to reach their registers. These five units therefore enter and leave reset one ``core_clk`` cycle after the rest of the domain. The units with asynchronous clears keep ``core_rst``, because they must clear while the clock is stopped. The lock synchronizers of the radio TX link and the user up link have no reset, because the card places them beside the receive links, far from ``lane_rst``. The user up link carries each output across the die through two more flip-flops without reset and masks it for four ``lane_clk`` edges after its reset, so it reads exactly as a cleared chain of four would. The radio TX link masks its outputs for two edges. Yosys would merge the copies, so the synthesis script maps every register named ``*_copy`` to single bits and marks it keep, and ``flow/copy_check.py`` fails a netlist in which two copies share a flip-flop. The hard mute has one such copy for each TX lane, loaded from ``hard_mute`` two ``sys_clk`` cycles after it through one of two relay copies (one for each half of the lanes), which clears that lane's payload registers; the weight store has one copy of its read phase for each group of block RAMs. The lane_clk reset synchronizer builds its last stage 32 times: ``lane_rst`` for the frame timing and the rest of the domain, one copy each for the TX link's control, the user up link and the lane registers (``lane_rst_unit``), and two for each of the TX link's 14 lanes, one clearing that lane's payload registers, which lie beside the link's shadow block, and one its output register, which lies beside its pin (``lane_rst_tx`` and ``lane_rst_out``). Each copy has a carry stage of its own between the chain and its last flip-flop (``CARRY``), because with the last stages driven straight from the chain the placer kept them near it, up to 10 ns of route from the TX lanes' registers in the path estimates. All 32 assert and release in the same cycle, one ``lane_clk`` edge later than without the carry stage. The radio RX and user down synchronizers likewise build one copy for each receive lane and one for each link's training sequencer (``rx_rst_front``, ``dn_rst_front``). ``tb_io_ring`` counts every sample in which a copy differs from its domain reset. The calibration gives the estimator its own copy of ``wset_invalidate``, registered from the same fault event, because the estimator gates every take with it; ``mac-tb-calibration`` checks in every cycle that the copy equals the pulse. The handoff, weight store and calibration take their own copies of ``pre_freeze`` in the same way (``pre_freeze_copy``), registered from the crossing's one-cycle-ahead pulse ``pre_freeze_early``. The handoff, precoder, calibration and correction each take their own copy of ``pre_slot_start``, registered from the frame timing's one-cycle-ahead pulse with ``core_rst``, as the down-link release already did; before, Yosys merged that register with the frame timing's ``pre_slot_start``. The synthesis script maps every ``*_copy`` register to single-bit flip-flops (``simplemap``), so a vector of copies that leaves its module whole is split as well. The TX link's block start and the user down release's slot start are copied in the same way (see the frame timing and link sections of the specification). The host port's blocks (receive FIFO, parser, executor, transmitter, the five register links, the system registers, the access result and the fault monitor) take ``sys_rst`` from twelve flip-flops of the port (``rst_copy``), which assert asynchronously with it and release one ``sys_clk`` cycle after it, so the port leaves reset one cycle after the RGMII cells and the PHY reset pin. The global scale keeps its weight bounds in LUT RAM, which has no reset. Its reset sets a flag instead, under which the bounds read as zero until the next set is taken, as the cleared registers did before. The calibration clears its correlation, divider and result stages from three copies of its registered fault event, loaded with it.
+The units of ``core_clk`` with synchronous resets (detector, precoder, calibration, global scale and correction) do not take ``core_rst`` itself. The core_clk reset synchronizer builds its last stage six times, each with a carry stage (``CARRY``), and gives one copy to each of the five units (``core_rst_unit``), so the placer can put a copy beside its unit and the reset does not cross the die to reach their registers. Every copy asserts and releases in the same cycle as ``core_rst``, so the whole domain leaves reset on one edge, one ``core_clk`` edge later than without the carry stage. Before, each unit took a copy registered from ``core_rst`` and left reset a cycle after the units with asynchronous clears. A copy asserts asynchronously, as ``core_rst`` does, and the five units take it as a synchronous reset. At the first edge after the assertion some of their flip-flops may take it and others not, but every unit they exchange data with is already cleared, and at the next edge all of them are in reset. ``tb_io_ring`` counts every sample in which a copy differs from ``core_rst``. The units with asynchronous clears keep ``core_rst``, because they must clear while the clock is stopped. The lock synchronizers of the radio TX link and the user up link have no reset, because the card places them beside the receive links, far from ``lane_rst``. The user up link carries each output across the die through two more flip-flops without reset and masks it for four ``lane_clk`` edges after its reset, so it reads exactly as a cleared chain of four would. The radio TX link masks its outputs for two edges. Yosys would merge the copies, so the synthesis script maps every register named ``*_copy`` to single bits and marks it keep, and ``flow/copy_check.py`` fails a netlist in which two copies share a flip-flop. The hard mute has one such copy for each TX lane, loaded from ``hard_mute`` two ``sys_clk`` cycles after it through one of two relay copies (one for each half of the lanes), which clears that lane's payload registers; the weight store has one copy of its read phase for each group of block RAMs. The lane_clk reset synchronizer builds its last stage 32 times: ``lane_rst`` for the frame timing and the rest of the domain, one copy each for the TX link's control, the user up link and the lane registers (``lane_rst_unit``), and two for each of the TX link's 14 lanes, one clearing that lane's payload registers, which lie beside the link's shadow block, and one its output register, which lies beside its pin (``lane_rst_tx`` and ``lane_rst_out``). Each copy has a carry stage of its own between the chain and its last flip-flop (``CARRY``), because with the last stages driven straight from the chain the placer kept them near it, up to 10 ns of route from the TX lanes' registers in the path estimates. All 32 assert and release in the same cycle, one ``lane_clk`` edge later than without the carry stage. The radio RX and user down synchronizers likewise build one copy for each receive lane and one for each link's training sequencer (``rx_rst_front``, ``dn_rst_front``). ``tb_io_ring`` counts every sample in which a copy differs from its domain reset. The calibration gives the estimator its own copy of ``wset_invalidate``, registered from the same fault event, because the estimator gates every take with it; ``mac-tb-calibration`` checks in every cycle that the copy equals the pulse. The handoff, weight store and calibration take their own copies of ``pre_freeze`` in the same way (``pre_freeze_copy``), registered from the crossing's one-cycle-ahead pulse ``pre_freeze_early``. The handoff, precoder, calibration and correction each take their own copy of ``pre_slot_start``, registered from the frame timing's one-cycle-ahead pulse with ``core_rst``, as the down-link release already did; before, Yosys merged that register with the frame timing's ``pre_slot_start``. Both early pulses are output registers of their crossings (Crossings below). The synthesis script maps every ``*_copy`` register to single-bit flip-flops (``simplemap``), so a vector of copies that leaves its module whole is split as well. The TX link's block start and the user down release's slot start are copied in the same way (see the frame timing and link sections of the specification). The host port's blocks (receive FIFO, parser, executor, transmitter, the five register links, the system registers, the access result and the fault monitor) take ``sys_rst`` from twelve flip-flops of the port (``rst_copy``), which assert asynchronously with it and release one ``sys_clk`` cycle after it, so the port leaves reset one cycle after the RGMII cells and the PHY reset pin. The global scale keeps its weight bounds in LUT RAM, which has no reset. Its reset sets a flag instead, under which the bounds read as zero until the next set is taken, as the cleared registers did before. The calibration clears its correlation, divider and result stages from three copies of its registered fault event, loaded with it.
 
 No block RAM uses its own output register, although the Trellis timing database gives 0.78 to 0.84 ns from clock to output with it against 4.80 to 5.05 ns without (speed grade 7), because Yosys does not infer it and an instantiated RAM was not committed. The black-box file that the synthesis reads declares PDPW16KD, the 512 x 36 pseudo dual-port form, but not DP16KD. nextpnr turns a PDPW16KD into a DP16KD with data outputs 0 to 17 on DOB0 to DOB17 and 18 to 35 on DOA0 to DOA17 (read from the placed netlist of a one-RAM test design, which was not committed), while Yosys maps every 36-bit memory that it infers with outputs 0 to 17 on DOA0 to DOA17. Both cannot hold for the silicon; the design uses Yosys's mapping throughout, the gate-level smoke test cannot tell them apart (DP16KD is a black box there), and no silicon was read.
 
@@ -117,6 +117,58 @@ sys_clk             lane_clk, rx_sclk,  gearbox resets, edge clock stops        
 
 The channel and weight stores are dual-port EBRs with one port in each domain, so their contents never cross in the fabric and only the handoff does. The exponent and bound tables of the weight store are LUT RAM, written on ``qr_clk`` and read on ``core_clk`` only from a bank that the handoff has published.
 
+Resets of a crossing
+^^^^^^^^^^^^^^^^^^^^
+
+Each side of a crossing is cleared by its own domain's reset like the rest of that domain. It must also be cleared by the other domain's reset, and where its clock can stop while its own reset is released, that clear must be asynchronous, so that a pointer or a toggle still drops. A clear from the other domain is asynchronous to this side's clock, so the flip-flops it clears can change between two edges. If two registers take such a flip-flop's output, directly or through logic, one can see the change at an edge and the other not, and the units disagree on one slot start or freeze. This happened in ``pulse_sync`` before: a ``lane_clk`` reset alone (a host request) cleared the destination toggle and its last value asynchronously to ``core_clk``, and their compare, ``pre_slot_start_early``, went straight to the registers of five units.
+
+The rule is therefore that a flip-flop cleared from the other domain's reset is taken by one register only (the capture register), which is cleared by its own domain's reset alone, and otherwise only by flip-flops cleared by the same net. Every user then takes the crossing's state from the capture register, which changes only at its own clock edges. An event caught in the clear is seen by every user or by none. The capture register can go metastable when the clear falls in its setup window, as the first flop of a synchronizer can, and it has a whole cycle to settle. The crossings meet the rule as follows:
+
+- ``pulse_sync`` keeps the shared asynchronous clear of both toggles and their synchronizers, because the relock event starts on ``rx_sclk``, which stops with the radio's clock. Both outputs are now registers. ``dst_pulse`` is loaded from the compare of the synchronized toggle with its last value, and ``src_busy`` from the compare of the next toggle with the acknowledge. This adds one destination cycle to every event and one source cycle to ``src_busy`` after the acknowledge. The slot events reach ``core_clk`` 4 to 5 cycles after ``lane_clk`` raises them, and the precoder's lead keeps 365 ``lane_clk`` cycles of margin (timing section of the specification).
+- ``async_fifo`` takes the write reset on its read side through a two-flop synchronizer, so the read side is asserted and released only at read edges. Every reader runs on ``core_clk`` or ``lane_clk``, which stop only while their own reset is held, or on ``sys_clk``, whose writer's reset comes from a ``sys_clk`` register or from the board reset, which clears the reader as well. A write reset clears the write pointer, which passes two synchronizer stages and one register before ``rd_empty`` and ``rd_level``, so its change reaches them at the fourth read edge at the earliest, and the synchronized reset has cleared the read side by the third. A write reset lasts at least two periods of its clock (16 ns at 125 MHz), longer than one read period (10.85 ns at most) plus setup, so the synchronizer cannot miss it.
+- The write side of ``async_fifo`` keeps the asynchronous clear from the read reset, because the writers on ``rx_sclk``, ``dn_sclk`` and ``eth_rx_clk`` run on clocks from outside that stop without a reset of their own. Its pointers reach only ``wr_full`` and the storage, and its reset flip-flop only ``wr_full`` and ``wr_drop``. Both flags are now cleared by the write reset alone and take the read reset at a write edge. ``wr_drop`` stays low during a read reset, as before. A write that lands in the storage during the clear can change any entry, but both pointers are cleared before the reader runs again and every entry is written before it is read. ``wr_level`` is cleared with the pointers, so it is not a capture register, and no unit of the card uses it.
+
+The crossing check below fails on any flip-flop cleared from the reset of another clock that reaches more than one register. A register counts as a capture register if the checker lists it (``src_busy`` and ``dst_pulse`` of ``pulse_sync``, ``wr_full`` and ``wr_drop`` of ``async_fifo``) or if it is the first flop of a synchronizer. Yosys merges equal reset synchronizers of different crossings, so one cleared flip-flop may reach the capture registers of several crossings, and those together count once. On the netlist of ``make synth-pack`` before the change the check found 40 such flip-flops (18 in FIFOs, 22 in event crossings, among them the slot start's toggle reaching five units' registers and the freeze's reaching ten), and none after it.
+
+Every crossing of the card, with the pattern as it was and what removes it:
+
+====================================  ========  ===============================================================
+Crossing                              Pattern   Removed by, or why harmless
+====================================  ========  ===============================================================
+radio RX samples (``rx_link`` FIFO)   yes       read side takes the write reset through a synchronizer
+relock event (``rx_link``)            yes       registered ``dst_pulse`` (three calibration fault registers)
+QAM indices (``dn_rx`` FIFO)          yes       as the radio RX FIFO
+window slot table, window being       no        synchronizers cleared by ``core_rst`` alone
+written (``dn_rx``)
+TX samples, soft symbols              yes       read side synchronizer, ``wr_full`` and ``wr_drop`` as captures
+(``tx_link``, ``up_tx`` FIFOs)
+slot schedule (frame timing)          yes       registered ``dst_pulse`` (40 bits of ``sched_lane``) and
+                                                ``src_busy`` (40 bits of ``sched_hold``)
+calibration conversion                no        synchronizer cleared by ``lane_rst`` alone
+(``freeze_cal``)
+precoder freeze and slot start        yes       registered ``dst_pulse``
+QR job go, set publication (handoff)  yes       registered ``dst_pulse`` and ``src_busy``. The handoff's own
+                                                ``link_core`` and ``link_qr`` flags each reach one
+                                                synchronizer (``qr_down``, ``core_down``) and were already safe
+exponent and bound tables             no        LUT RAM without a reset, read only from a published bank
+frame counter load (mark fields)      no        ``lane_clk`` flops cleared by ``lane_rst`` alone. A reference
+                                                reset changes the mark fields with the toggle, at least two
+                                                ``lane_clk`` edges before they are taken
+trigger missing, host mute,           no        synchronizers cleared by the destination's own reset
+clock toggles, lock and mute levels
+receiver and far-end lock             no        synchronizers without a reset
+RGMII bytes (``host_port`` FIFO)      yes       read side synchronizer, ``wr_full`` and ``wr_drop`` as captures
+register accesses (register links)    yes       not removed. ``link_hold`` clears the target end
+                                                asynchronously to its clock (see below)
+hard mute                             no        each cleared payload bit of a lane is taken by one bit of
+                                                its output register, the rest of the shift register is
+                                                cleared with it
+reset requests, PLL lock              no        they reset the whole domain
+gearbox resets, edge clock stops      no        changed while the edge clock is stopped
+====================================  ========  ===============================================================
+
+The register link's target end is cleared by ``link_hold`` from the host, which the check does not follow, because it is a register of the host and not a reset synchronizer. The host raises it after its own reset, after the far end reported not ready, or when an access was not answered within 4,096 ``sys_clk`` cycles (32.8 us). Only in the last case can the target still be working, and then a bus strobe in the cycle of the clear could be taken by some bits of a register and not by others. This needs the target to take the request in the very cycle that the host gives it up after 32.8 us, and it was not removed.
+
 nextpnr 0.11 does not time paths between clocks, and its false-path constraint has no effect. Every full-size run therefore checks the crossings after routing. ``flow/pnr_top.sh`` runs ``flow/crossings.py`` in nextpnr (``--post-route``), which follows every path from a flip-flop, LUT RAM, EBR or gearbox output on one clock, through any LUTs, to a flip-flop, RAM or gearbox input on another clock. Each endpoint is given one of the kinds below. Its delay is the clock-to-out of the source, the routed delay of every net on the longest path, the LUT delays on it and the setup time of the sink, at the worst corner of the speed-grade 7 figures that nextpnr itself uses (the Trellis database). The periods come from the ``FREQUENCY`` statements of the constraints file.
 
 ===============  ==========================================================  ==========================
@@ -138,9 +190,9 @@ unrecognised     anything else                                               fai
 
 The bits of a synchronized bus may be taken in different destination cycles. Each bit must arrive within one period of the faster clock, so that two successive values of a gray code cannot overtake each other on the way. A held register is named in the checker by its RTL file and by its own name or that of its data input. If Yosys renames it beyond recognition, its crossings turn up as unrecognised and fail, never the other way round.
 
-The script writes ``crossings.csv`` next to ``report.json``, one row for each endpoint and source clock, with the kind, the delay split into clock-to-out, routing, logic and setup, the bound, the margin and the source and sink cells with their RTL files. ``crossings.txt`` lists every failure and the worst endpoint of each pair of clocks, and its last line ends in PASS or FAIL. It ends in FAIL on an unrecognised crossing, a crossing over its bound, a cell type that the script does not model, a clock without a frequency, a clock statement it cannot read or an error of its own, and ``flow/pnr_top.sh`` then packs the bitstream and exits with an error.
+The script writes ``crossings.csv`` next to ``report.json``, one row for each endpoint and source clock, with the kind, the delay split into clock-to-out, routing, logic and setup, the bound, the margin and the source and sink cells with their RTL files. ``crossings.txt`` lists every failure and the worst endpoint of each pair of clocks, and its last line ends in PASS or FAIL. It ends in FAIL on an unrecognised crossing, a crossing over its bound, a reset hazard (above), a cell type that the script does not model, a clock without a frequency, a clock statement it cannot read or an error of its own, and ``flow/pnr_top.sh`` then packs the bitstream and exits with an error.
 
-The routed bounds of the card come from the full-size runs (runs/full-4 on, ``flow/pnr_top.sh`` runs the check after routing). On the unrouted netlist of ``make synth-pack`` it recognised all 2,382 crossing endpoints of the card (``make crossings-card``). The routed out-of-context runs of ``tx_link`` and ``host_port`` (``make crossings-ooc``, seed 1) gave worst crossings of 1.30 ns against 8.14 ns and 1.13 ns against 8.00 ns. ``make crossings-selftest`` routes a small design with a FIFO, an event, a register link and their resets between two clocks, and requires the check to fail on a crossing without a synchronizer, a 2 GHz destination clock, a clock left out of the list, a ``PERIOD`` statement and a missing timing database.
+The routed bounds of the card come from the full-size runs (runs/full-4 on, ``flow/pnr_top.sh`` runs the check after routing). On the unrouted netlist of ``make synth-pack`` it recognised all 1,973 crossing endpoints of the card and found no reset hazard (``make crossings-card``, on the tree of the change above). The routed out-of-context runs of ``tx_link`` and ``host_port`` (``make crossings-ooc``, seed 1) gave worst crossings of 1.30 ns against 8.14 ns and 1.13 ns against 8.00 ns. ``make crossings-selftest`` routes a small design with a FIFO, an event, a register link and their resets between two clocks, and requires the check to fail on a crossing without a synchronizer, an event crossing built as ``pulse_sync`` was, whose pulse two registers take from flops that the source reset clears, a 2 GHz destination clock, a clock left out of the list, a ``PERIOD`` statement and a missing timing database.
 
 The check does not cover:
 

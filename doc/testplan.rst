@@ -155,6 +155,28 @@ Planted faults
 
 ``test_check.py`` plants the checker's faults. The lock, register, mute, up-link format and final counter checks of ``tb_top`` were seen to fail only against the stand-in core, before the core was integrated. The relock and reference-loss checks also failed on the design before the fixes listed in runs/top-tb-3. The L2 model's count of windows lost to training was seen only in the long run, where it replaced 2,021 type errors.
 
+Reset and crossing checks
+-------------------------
+
+Two checks cover the resets of the clock and reset plan. Both run in CI.
+
+====================  ===========================================================  ======================
+Check                 Passes when                                                  Target
+====================  ===========================================================  ======================
+reset hazards         no flip-flop cleared from the reset synchronizer of another  ``crossings-card``
+                      clock reaches more than one register besides flops on the    (in ``synth-pack``),
+                      same clear and one capture register per crossing             ``crossings-selftest``
+core_rst copies       each of the five copies (``core_rst_unit``) equals           ``io-ring-sim``
+                      ``core_rst`` in every ``core_clk`` sample and at every
+                      change, through a core reset alone and a loss of the
+                      reference
+====================  ===========================================================  ======================
+
+Each was seen to fail:
+
+- The crossing check, on the netlist of ``make synth-pack`` before the crossings registered their outputs, reported 40 hazards, among them ``FAIL  reset hazard lane_clk -> core_clk  u_core.u_timing.u_start_event.u_dst_toggle.q_TRELLIS_FF_Q (rtl/common/sync_bit.sv) cleared from lane_rst_TRELLIS_FF_Q feeds 5 registers: u_core.u_calibration.pre_slot_start_TRELLIS_FF_Q, ...``. After the change it reports none on 1,973 crossing endpoints. ``crossings-selftest`` keeps the old event crossing in ``crossing_pair`` (``FAULT`` = 2), on which the check must report ``feeds 2 registers``.
+- The copy count, with the old wiring planted in ``clocks.sv`` (each copy registered from ``core_rst``), ended ``FAIL core_rst copies equal core_rst (5 of 828 samples not)`` and 21 passed, 1 failed. With the copies built by the synchronizer it gives 22 passed, 0 failed.
+
 Status
 ------
 

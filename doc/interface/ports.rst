@@ -63,6 +63,8 @@ Port                Dir  Meaning
                          registers
 ``rx_rst_front``    out  15 copies of ``rx_rst``: one a radio RX lane and one for its training
 ``dn_rst_front``    out  3 copies of ``dn_rst``: one a user down lane and one for its training
+``core_rst_unit``   out  5 copies of ``core_rst``, asserted and released with it: detector,
+                         precoder, calibration, global scale and correction
 ``*_config_rst``    out  reset of the host settings of ``lane_clk``, ``core_clk`` and ``qr_clk``
                          (``lane_config_rst``, ``core_config_rst``, ``qr_config_rst``), from the
                          board reset and the domain's ``DOMAIN_RESET`` bit only, active high

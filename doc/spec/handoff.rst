@@ -276,6 +276,7 @@ What the models leave out
 - The weight store's scale pass, its done flag and the bound copy. The register model folds them into the engine's last step and the freeze step, so a stale done flag in the store (counterexample 7) is outside it.
 - Clock stop. A clock that stops is a reset of that domain for this protocol, and the fault monitor handles it.
 - Three or more core inputs in one cycle in the register model, and two blocks with two inputs.
+- The output registers of the two ``pulse_sync`` crossings. ``dst_pulse`` and ``src_busy`` are registered so that a reset of the other side cannot reach the handoff's registers between edges (clock and reset plan), which delays the go and done events and the release of ``src_busy`` by one cycle each. The register model still takes them from the toggles, and it was not run again after the change. ``store-tb-handoff`` passes with it.
 
 Decisions and counterexamples
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

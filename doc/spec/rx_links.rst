@@ -185,7 +185,7 @@ After the last of the two resets is released, ``wr_full`` falls at the third wri
 Clock-crossing modules
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Every clock crossing in the card is built from three modules in ``rtl/common``. Their resets are asserted asynchronously and released synchronously inside the module, so a reset reaches a side whose clock has stopped. A crossing with two sides takes both resets. Either one holds both sides in reset, and each side leaves reset two of its own clock edges after the last of the two resets is released.
+Every clock crossing in the card is built from three modules in ``rtl/common``. Their resets are asserted asynchronously and released synchronously inside the module, so a reset reaches a side whose clock has stopped. A crossing with two sides takes both resets. Either one holds both sides in reset, and each side leaves reset two of its own clock edges after the last of the two resets is released. The read side of ``async_fifo`` is the exception: it takes the write reset through a synchronizer, so it is asserted at a read edge. The outputs that users take from state the other side's reset can clear (``wr_full``, ``wr_drop``, ``src_busy``, ``dst_pulse``) are registers cleared by their own side's reset alone, which take the other reset at their next edge (clock and reset plan).
 
 ``async_fifo`` (parameters ``WIDTH``, default 72, and ``DEPTH``, a power of two of at least 2, default 16; ``A = log2(DEPTH)``):
 
@@ -196,7 +196,7 @@ Signal          Width      Dir  Meaning
 ``wr_rst``      1          in   write-side reset, active high
 ``wr_en``       1          in   write ``wr_data`` unless ``wr_full``
 ``wr_data``     WIDTH      in   word
-``wr_full``     1          out  no write is accepted; set during reset
+``wr_full``     1          out  no write is accepted; set during reset (a read reset sets it at the next write edge)
 ``wr_drop``     1          out  a write was refused in the previous cycle (not during reset)
 ``wr_level``    A+1        out  words held, as seen by the write side (may read high)
 ``rd_clk``      1          in   read clock
@@ -220,13 +220,13 @@ Signal          Width  Dir  Meaning
 ``src_clk``     1      in   source clock
 ``src_rst``     1      in   source reset, active high
 ``src_pulse``   1      in   event; ignored while ``src_busy``
-``src_busy``    1      out  previous event not yet acknowledged, or in reset
+``src_busy``    1      out  previous event not yet acknowledged, or in reset; registered
 ``dst_clk``     1      in   destination clock
 ``dst_rst``     1      in   destination reset, active high
-``dst_pulse``   1      out  one-cycle event
+``dst_pulse``   1      out  one-cycle event, registered
 ==============  =====  ===  ==============================================================
 
-An event toggles a source flip-flop, the destination marks each change with one ``dst_pulse``, and the toggle returns to the source as the acknowledge. ``src_busy`` therefore lasts about three destination and three source cycles. An event in flight when either side is reset is lost.
+An event toggles a source flip-flop, the destination marks each change with one ``dst_pulse``, and the toggle returns to the source as the acknowledge. ``dst_pulse`` rises at the third or fourth destination edge after the source toggle changes, and ``src_busy`` lasts about three destination and four source cycles. An event in flight when either side is reset is lost.
 
 The Gray pointers and the toggles are the only multi-bit or event paths between domains. Their routed delay must stay below one period of the faster of the two clocks so that a Gray code never presents two changed bits at once.
 

@@ -73,7 +73,7 @@ A slot's type is sampled once on each path, so a schedule change never splits a 
 Slot events
 ~~~~~~~~~~~
 
-Two events reach ``core_clk`` through ``pulse_sync``, each 3 to 4 ``core_clk`` cycles after ``lane_clk`` raises it. Slot and type change one ``lane_clk`` cycle before ``pre_freeze`` and then hold for a slot, and ``core_clk`` registers them with ``pre_freeze``.
+Two events reach ``core_clk`` through ``pulse_sync``, each 4 to 5 ``core_clk`` cycles after ``lane_clk`` raises it. Slot and type change one ``lane_clk`` cycle before ``pre_freeze`` and then hold for a slot, and ``core_clk`` registers them with ``pre_freeze``.
 
 ==================  ===============================  ==============================================
 Event (core_clk)    Time on the TX link              Use
@@ -86,9 +86,9 @@ Event (core_clk)    Time on the TX link              Use
 ``pre_type[1:0]``   with ``pre_freeze``              its type
 ==================  ===============================  ==============================================
 
-``pre_slot_start_early`` is the slot start crossing's output ahead of the register that drives ``pre_slot_start``, so it is high exactly one ``core_clk`` cycle before it and is low while ``core_rst`` is high. The user down link's release registers it on entry under ``core_rst``, which gives its control registers a local copy that is high in the same cycle as ``pre_slot_start``. The precoder, the handoff, calibration and the correction take ``pre_slot_start`` itself.
+``pre_slot_start_early`` is the slot start crossing's output register, ahead of the register that drives ``pre_slot_start``, so it is high exactly one ``core_clk`` cycle before it and is low while ``core_rst`` is high. ``pre_freeze_early`` is the freeze crossing's output register in the same way. Because each is one flip-flop on ``core_clk``, every copy taken from it sees the same events, also when a ``lane_clk`` reset clears the crossing (clock and reset plan). The user down link's release registers it on entry under ``core_rst``, which gives its control registers a local copy that is high in the same cycle as ``pre_slot_start``. The precoder, the handoff, calibration and the correction take ``pre_slot_start`` itself.
 
-In the same simulation ``pre_slot_start`` reached ``core_clk`` 5.165 to 5.175 us before the TX slot start and ``pre_freeze`` 7.25 us before it. ``event_overrun`` is a sticky flag for an event that met a busy crossing, which only happens while ``core_clk`` is held in reset.
+In ``tx-tb-frame_timing`` the first ``pre_slot_start`` reached ``core_clk`` 5.165 us before the TX slot start and ``pre_freeze`` 7.248 us before it. Before the crossings registered their outputs the same bench gave 5.176 and 7.259 us, so each event now comes one ``core_clk`` cycle later. ``event_overrun`` is a sticky flag for an event that met a busy crossing, which only happens while ``core_clk`` is held in reset.
 
 Precoder lead
 ~~~~~~~~~~~~~
@@ -98,17 +98,17 @@ The precoder must deliver sample n of a slot before the TX link starts filling b
 ================================================  =========  =====
 Step                                              lane_clk   us
 ================================================  =========  =====
-Event crossing to core_clk, 4 core_clk cycles     5          0.04
+Event crossing to core_clk, 5 core_clk cycles     7          0.05
 Down-link worst vector against the TX blocks      32         0.26
 Down-link receive, deskew and crossing (a)        48         0.39
 Weight cache, first block, 72 core_clk cycles     96         0.78
 Precoder, correction and scale, 48 core_clk (a)   64         0.52
 TX FIFO (five edges), entry stages and queue      11         0.09
 Fill during the block before, plus one cycle      17         0.14
-Total                                             273        2.22
+Total                                             275        2.24
 ================================================  =========  =====
 
-The weight cache row is 96 words at 1.5 a cycle plus 8 cycles of request. The down-link row is the worst case over all 8,400 vectors of a slot of the time at which a vector's last index has arrived (end of its down-link block, with one spare block in eight) minus the start of the TX block that holds its first sample. We set the lead to 640 ``lane_clk`` cycles (40 link blocks, 5.21 us), which leaves 367 cycles (2.99 us) of margin. The L2 must therefore open the window for a downlink slot at least 5.21 us before that slot's TX link start.
+The weight cache row is 96 words at 1.5 a cycle plus 8 cycles of request. The down-link row is the worst case over all 8,400 vectors of a slot of the time at which a vector's last index has arrived (end of its down-link block, with one spare block in eight) minus the start of the TX block that holds its first sample. We set the lead to 640 ``lane_clk`` cycles (40 link blocks, 5.21 us), which leaves 365 cycles (2.97 us) of margin. The L2 must therefore open the window for a downlink slot at least 5.21 us before that slot's TX link start.
 
 The TX FIFO holds 1,024 words (3,072 samples, 11.4 us of the TX rate). A precoder that runs further ahead of the TX link than that loses words at the FIFO (``fifo_drops``), so the window may open up to about 6 us before the lead.
 
