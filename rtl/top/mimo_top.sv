@@ -43,7 +43,11 @@ module mimo_top #(
   logic ref_clk, tx_eclk, tx_eclk90, lane_clk, core_clk, qr_clk;
   logic rx_eclk, rx_sclk, dn_eclk, dn_sclk, eth_rx_clk, sys_clk;
   logic pll_a_lock, pll_b_lock;
-  logic ref_rst, lane_rst, rx_rst, dn_rst, eth_rx_rst, sys_rst;
+  logic ref_rst, lane_rst, eth_rx_rst, sys_rst;
+  // The FIFOs' read sides take rx_rst and dn_rst through a synchronizer.
+  /* verilator lint_off SYNCASYNCNET */
+  logic rx_rst, dn_rst;
+  /* verilator lint_on SYNCASYNCNET */
   logic [13:0] lane_rst_tx, lane_rst_out;
   logic [2:0]  lane_rst_unit;
   logic [14:0] rx_rst_front;
@@ -51,11 +55,12 @@ module mimo_top #(
 
   // The QR engine resets synchronously and the stores asynchronously. qr_rst holds
   // for three qr_clk edges after its sources clear, so both kinds see it. core_rst
-  // clears the core_clk units with asynchronous resets and is registered into the copies
-  // that the units with synchronous resets take.
+  // clears the core_clk units with asynchronous resets, and its copies reset the units
+  // with synchronous resets.
   /* verilator lint_off SYNCASYNCNET */
   logic qr_rst, core_rst;
   /* verilator lint_on SYNCASYNCNET */
+  logic [4:0] core_rst_unit;
   logic lane_config_rst, core_config_rst, qr_config_rst;
   logic tx_gear_rst, rx_gear_rst, dn_gear_rst;
   logic [6:0] domain_rst_req;
@@ -88,6 +93,7 @@ module mimo_top #(
       .lane_rst_out  (lane_rst_out),
       .lane_rst_unit (lane_rst_unit),
       .core_rst      (core_rst),
+      .core_rst_unit (core_rst_unit),
       .qr_rst        (qr_rst),
       .lane_config_rst(lane_config_rst),
       .core_config_rst(core_config_rst),
@@ -219,6 +225,7 @@ module mimo_top #(
       .lane_rst_unit     (lane_rst_unit),
       .core_clk          (core_clk),
       .core_rst          (core_rst),
+      .core_rst_unit     (core_rst_unit),
       .qr_clk            (qr_clk),
       .qr_rst            (qr_rst),
       .lane_config_rst   (lane_config_rst),
