@@ -2,7 +2,7 @@
 #define SET_BLOCKS 2
 #endif
 #ifndef CORE_INPUTS
-#define CORE_INPUTS 1
+#define CORE_INPUTS 5
 #endif
 
 const
@@ -94,6 +94,7 @@ var
   done_gen:    boolean;   -- model only
 
   -- GHOST STATE
+  quiet:   boolean;   -- no further reset, relock or pilot
   wgen:    array [bank_t] of boolean;
   wdata:   array [bank_t] of array [blk_t] of boolean;   -- write generation a block
   wold:    array [bank_t] of boolean;   -- some block computed before the last relock
@@ -223,16 +224,96 @@ begin
   r.gen := s.gen;
 end;
 
+-- IDLE FIELDS
+-- Every rule ends here. A field that no rule or invariant reads before it is written
+-- again is undefined, so that states differing only in such a field are one state.
+-- A wrong entry here shows up as a read of an undefined value, never as a lost error.
+procedure forget_idle();
+begin
+  if done_toggle = done_seen then
+    undefine done_n;
+    undefine done_gen;
+  end;
+
+  if qs = Q_IDLE | qs = Q_ORPHAN then
+    undefine q_c; undefine q_w; undefine q_n; undefine q_gen;
+    q_orphan := false;
+  end;
+  if q_orphan then undefine q_n; end;
+#ifdef BUG_FORGET_LIVE
+  if qs = Q_RUN then undefine q_c; end;
+#endif
+
+  if !det.valid then undefine det.num; undefine det.gen; end;
+  if !pre.valid then undefine pre.num; undefine pre.gen; end;
+
+  for c: bank_t do
+    if ch[c] = CH_FREE
+       & !(((qs = Q_RUN & q_blk < K) | qs = Q_ORPHAN_GO) & q_c = c) then
+      undefine ch_ok[c];
+      undefine ch_old[c];
+    end;
+  end;
+
+  -- Set numbers are only copied, negated and compared, so a state and its image with
+  -- every number inverted behave alike. Keep the image with last_num false.
+  if last_num then
+    last_num := false;
+    if !isundefined(job_n) then job_n := !job_n; end;
+    if !isundefined(q_n) then q_n := !q_n; end;
+    if !isundefined(done_n) then done_n := !done_n; end;
+    if newest.valid then newest.num := !newest.num; end;
+    if frozen.valid then frozen.num := !frozen.num; end;
+    if det.valid then det.num := !det.num; end;
+    if pre.valid then pre.num := !pre.num; end;
+  end;
+
+  -- The same holds for the write generations of each weight bank. Keep the image with
+  -- wgen false. A generation in flight goes with q_w on the QR side and with job_w once
+  -- done is sent. The two guard invariants check that these name the same bank.
+  for b: bank_t do
+    if wgen[b] then
+      wgen[b] := false;
+      for i: blk_t do
+        if !isundefined(wdata[b][i]) then wdata[b][i] := !wdata[b][i]; end;
+      end;
+      if newest.valid & newest.bank = b then newest.gen := !newest.gen; end;
+      if frozen.valid & frozen.bank = b then frozen.gen := !frozen.gen; end;
+      if det.valid & det.bank = b then det.gen := !det.gen; end;
+      if pre.valid & pre.bank = b then pre.gen := !pre.gen; end;
+      if !isundefined(q_gen) then
+        if q_w = b then q_gen := !q_gen; end;
+      end;
+      if !isundefined(done_gen) then
+        if job_w = b then done_gen := !done_gen; end;
+      end;
+    end;
+  end;
+end;
+
+-- INPUTS STOP
+#ifdef PIPE_LIVENESS
+-- Progress is asked of the states after this rule. Without it a reset, a relock or a
+-- new pilot would meet every progress property by clearing the sets and banks.
+rule "inputs stop"
+  !quiet
+==>
+begin
+  quiet := true;
+end;
+#endif
+
 -- RESETS
 
 rule "core_clk reset asserts"
-  !core_rst
+  !core_rst & !quiet
 ==>
 begin
   core_rst := true;
   if qs != Q_IDLE then q_orphan := true; end;
   reset_core_flops();
   reset_crossing();
+  forget_idle();
 end;
 
 rule "core_clk reset releases"
@@ -243,12 +324,13 @@ begin
 end;
 
 rule "qr_clk reset asserts"
-  !qr_rst
+  !qr_rst & !quiet
 ==>
 begin
   qr_rst := true;
   reset_qr_flops();
   reset_crossing();
+  forget_idle();
 end;
 
 rule "qr_clk reset releases"
@@ -267,6 +349,7 @@ ruleset est_in: est_in_t; det_slot: boolean; pre_in: pre_in_t; relock: boolean;
         load_in: load_in_t do
 rule "core_clk edge"
   !core_rst
+  & !(quiet & (est_in != EST_NONE | relock))
   & (est_in != EST_NONE ? 1 : 0) + (det_slot ? 1 : 0) + (pre_in != PRE_NONE ? 1 : 0)
     + (relock ? 1 : 0) + (load_in != LOAD_NONE ? 1 : 0) <= INPUTS
   & !(load_in = LOAD_REQ & (det_load.busy | !det.valid))
@@ -288,7 +371,11 @@ begin
   load_before := det_load;
 
   -- crossing flops
+#ifdef BUG_EARLY_DONE
+  done_pulse := done_meta != done_sync;
+#else
   done_pulse := done_sync != done_seen;
+#endif
   go_busy := link_c | go_toggle != go_ack;
   n_link_c_meta := false;
   n_link_c := link_c_meta;
@@ -318,6 +405,9 @@ begin
                      | (frozen.valid & frozen.bank = b) | (newest.valid & newest.bank = b)
 #ifndef BUG_IGNORE_LOAD
                      | (det_load_seen.busy & det_load_seen.bank = b)
+#endif
+#ifdef BUG_GO_NEEDS_BOTH_FREE
+                     | wbank_held(1 - b)
 #endif
                      ) then
         w := b; wfound := true;
@@ -440,7 +530,11 @@ begin
   case PRE_FREEZE:
     if acceptable(pre, newest) then frozen := newest; else clear_set(frozen); end;
   case PRE_SLOT:
+#ifdef BUG_PRE_IGNORES_FROZEN
+    if false then
+#else
     if frozen.valid then
+#endif
       apply_set(pre, frozen);
       clear_set(frozen);
     elsif !pre.valid then
@@ -476,6 +570,7 @@ begin
   done_meta := n_done_meta;
   done_sync := n_done_sync;
   done_seen := n_done_seen;
+  forget_idle();
 end;
 end;
 
@@ -536,7 +631,11 @@ begin
       error "go that the QR side does not expect";
     endswitch;
     q_c := job_c;
+#ifdef BUG_QR_OTHER_BANK
+    q_w := 1 - job_w;
+#else
     q_w := job_w;
+#endif
     q_n := job_n;
     undefine q_gen;
     q_orphan := false;
@@ -587,6 +686,7 @@ begin
   done_toggle := n_done_toggle;
   done_ack_meta := n_done_ack_meta;
   done_ack := n_done_ack;
+  forget_idle();
 end;
 end;
 
@@ -594,6 +694,7 @@ end;
 
 startstate "both domains in reset"
 begin
+  quiet := false;
   core_rst := true;
   qr_rst := true;
   reset_core_flops();
@@ -606,6 +707,7 @@ begin
     wold[c] := false;
     for i: blk_t do undefine wdata[c][i]; end;
   end;
+  forget_idle();
 end;
 
 -- PROPERTIES
@@ -613,6 +715,13 @@ end;
 invariant "one set in progress, on one channel bank"
   (busy -> ch[job_c] = CH_READING)
   & forall c: bank_t do ch[c] = CH_READING -> (busy & job_c = c) endforall;
+
+-- Guards of the generation symmetry in forget_idle
+invariant "done in flight belongs to the core's job"
+  !isundefined(done_gen) -> busy;
+
+invariant "QR job is the core's job"
+  ((qs = Q_RUN | qs = Q_SEND) & !q_orphan) -> (busy & job_w = q_w);
 
 invariant "detector set intact"
   det.valid -> set_intact(det.bank, det.gen);
@@ -626,13 +735,13 @@ invariant "frozen set intact"
 invariant "newest set intact"
   newest.valid -> set_intact(newest.bank, newest.gen);
 
--- Progress is proved on the message model. Here it only runs with -DPIPE_LIVENESS,
--- because the proof takes longer than the exploration.
+-- Progress holds once the inputs stop. The proof is slower than the exploration, so
+-- only the one-block form runs it (-DPIPE_LIVENESS).
 #ifdef PIPE_LIVENESS
 liveness "readers reach the newest set"
-  core_rst | qr_rst | !newest.valid
-  | (det.valid & det.num = newest.num & pre.valid & pre.num = newest.num);
+  quiet & (!newest.valid
+           | (det.valid & det.num = newest.num & pre.valid & pre.num = newest.num));
 
 liveness "channel sets are consumed"
-  core_rst | qr_rst | (!busy & ch[0] != CH_FULL & ch[1] != CH_FULL);
+  quiet & !busy & ch[0] != CH_FULL & ch[1] != CH_FULL;
 #endif
