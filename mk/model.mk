@@ -27,6 +27,10 @@ model-mutants: model-tools
 		"(reader applies a mixed, partial or pre-relock set|set intact)" -DBUG_RELOCK_KEEPS_JOB
 	$(MURPHI_RUN) $(HANDOFF_MSG) $(MURPHI_BUILD) msg_pilot_over_reading \
 		"(channel bank written while the QR engine reads it|one set in progress)" -DBUG_PILOT_OVER_READING
+	$(MURPHI_RUN) $(HANDOFF_MSG) $(MURPHI_BUILD) msg_pre_ignores_frozen \
+		'liveness property "readers reach the newest set" violated' -DBUG_PRE_IGNORES_FROZEN
+	$(MURPHI_RUN) $(HANDOFF_MSG) $(MURPHI_BUILD) msg_go_needs_both_free \
+		'liveness property "channel sets are consumed" violated' -DBUG_GO_NEEDS_BOTH_FREE
 	$(MURPHI_RUN) $(HANDOFF_PIPE) $(MURPHI_BUILD) pipe_ignore_load \
 		"(weight bank written while a reader holds it|set intact)" -DBUG_IGNORE_LOAD
 	$(MURPHI_RUN) $(HANDOFF_PIPE) $(MURPHI_BUILD) pipe_abort_keeps_stale \

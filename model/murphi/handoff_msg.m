@@ -67,6 +67,7 @@ var
   qblk: cnt_t;
 
   -- GHOST STATE
+  quiet:    boolean;   -- no further reset, relock or pilot
   tok_next: tok_t;
   wdata:    array [bank_t] of array [blk_t] of wblk_t;
   chdata:   array [bank_t] of chdata_t;
@@ -170,10 +171,20 @@ begin
   undefine done_msg.tok;
 end;
 
+-- INPUTS STOP
+-- Progress is asked of the states after this rule. Without it a reset, a relock or a
+-- new pilot would meet every progress property by clearing the sets and banks.
+rule "inputs stop"
+  !quiet
+==>
+begin
+  quiet := true;
+end;
+
 -- ESTIMATOR
 
 rule "estimator starts a pilot"
-  true
+  !quiet
 ==>
 var t: bank_t; found: boolean;
 begin
@@ -227,6 +238,9 @@ end;
 ruleset c: bank_t; w: bank_t do
   rule "core starts a set"
     !core_busy & ch[c] = CH_FULL & wbank_free(w)
+#ifdef BUG_GO_NEEDS_BOTH_FREE
+    & wbank_free(1 - w)
+#endif
     & (w = 0 | !wbank_free(0))
   ==>
   begin
@@ -295,7 +309,11 @@ rule "precoder slot boundary"
   true
 ==>
 begin
+#ifdef BUG_PRE_IGNORES_FROZEN
+  if false then
+#else
   if frozen.valid then
+#endif
     apply_set(pre, frozen);
     clear_set(frozen);
   elsif !pre.valid then
@@ -363,7 +381,7 @@ end;
 -- RELOCK AND RESETS
 
 rule "RF relock"
-  true
+  !quiet
 ==>
 begin
   for c: bank_t do
@@ -381,7 +399,7 @@ begin
 end;
 
 rule "core_clk reset"
-  true
+  !quiet
 ==>
 begin
   for c: bank_t do ch[c] := CH_FREE; end;
@@ -396,7 +414,7 @@ begin
 end;
 
 rule "qr_clk reset"
-  true
+  !quiet
 ==>
 var other: bank_t;
 begin
@@ -430,6 +448,7 @@ end;
 
 startstate "all in reset"
 begin
+  quiet := false;
   for c: bank_t do
     ch[c] := CH_FREE;
     chdata[c].complete := false;
@@ -475,7 +494,8 @@ invariant "readers at most one set apart"
   -> (det.num = pre.num | det.num = (pre.num + 1) % NUM | pre.num = (det.num + 1) % NUM);
 
 liveness "readers reach the newest set"
-  !newest.valid | (det.valid & det.num = newest.num & pre.valid & pre.num = newest.num);
+  quiet & (!newest.valid
+           | (det.valid & det.num = newest.num & pre.valid & pre.num = newest.num));
 
 liveness "channel sets are consumed"
-  !core_busy & ch[0] != CH_FULL & ch[1] != CH_FULL;
+  quiet & !core_busy & ch[0] != CH_FULL & ch[1] != CH_FULL;
