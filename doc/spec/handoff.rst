@@ -252,7 +252,9 @@ Each model checks:
 - ownership: no channel bank is written while the QR engine reads it, and no weight bank is written while it is held as listed above,
 - data: a reader applies only a set whose blocks were all written by one job, from a pilot after the last relock, and the set stays unchanged while it is applied, frozen or newest (this covers a reset of either side in the middle of a job),
 - order: sets are published in sequence, a reader with a set takes only the next number, and the detector takes only the newest set,
-- deadlock: in the message model, from every state the readers can reach the newest set and every FULL pilot can be consumed (Rumur liveness).
+- progress: once resets, relocks and new pilots stop, the readers can reach the newest set and every FULL pilot can be consumed, from every state (Rumur liveness). The message model checks it, and the register model in its one-block form.
+
+Progress is asked only of the states after a model rule that stops those three inputs. A reset or a relock clears the sets and banks, so without that rule it met both properties from any state, and a precoder that never applied a set passed. The rule doubles the states of a model that checks progress, because each state is reached once before and once after the inputs stop.
 
 Results
 ~~~~~~~
@@ -260,12 +262,22 @@ Results
 ================================  ==============  ===========  ======================
 Model                             States          Time         Result
 ================================  ==============  ===========  ======================
-message                           4,178,604       29 s         pass, liveness proved
-register, 2 blocks, 1 input       11,093,462      237 s        pass
-register, 1 block, 2 inputs       6,422,756       286 s        pass
+message                           8,357,208       86 s         pass, progress proved
+register, 2 blocks, any inputs    440,400         64 s         pass
+register, 1 block, any inputs     469,170         107 s        pass, progress proved
 ================================  ==============  ===========  ======================
 
-Times are on three threads of this machine (``make model``, the default ``MODEL_THREADS=3``). The copy of the load flag in the go decision grew the register model by about half, and the one-block form now takes 286 s of the 300 s that ``model/murphi/run.sh`` allows a model. A slower or busier machine can make it time out, which fails ``make model``. The register model did not finish within five minutes with two blocks a set and any pair of core inputs in one cycle, so it runs in two cut-down forms. With two blocks a set, at most one of the core inputs (estimator event, detector boundary, precoder event, relock, load request or end) fires in a cycle, while done, ``qr_down`` and every crossing event still meet them in any cycle. With one block a set, any two core inputs meet in one cycle, but a half-written set cannot occur. The register model does not prove progress, which only the message model does.
+The figures are from ``runs/store-model-2``, on three threads (the default ``MODEL_THREADS=3``) while other builds ran, with a one-minute load average of 23 to 26 on the machine's 15 cores. ``model/murphi/run.sh`` allows 300 s a model, so the slowest run keeps a margin of 193 s. "Any inputs" means every combination of the five core inputs (estimator event, detector boundary, precoder event, relock, load request or end) in one cycle, together with done, ``qr_down`` and every crossing event.
+
+State reduction
+~~~~~~~~~~~~~~~
+
+The register model ends every rule with ``forget_idle``, which makes states that behave alike equal.
+
+- A field that no rule or property reads before it is written again is undefined. These are ``done_n`` and ``done_gen`` once the core has taken done, the QR job fields while the QR side is idle or orphaned (and ``q_n`` of an orphaned job, which never sends done), a reader's number and generation while it holds no set, and the ok and old flags of a FREE channel bank that the engine does not read. Rumur stops at a read of an undefined value, so a wrong entry fails the run.
+- Set numbers and write generations are single bits that are only copied, inverted and compared. Inverting every number, or every generation that belongs to one weight bank, gives a state that behaves the same, and we keep the image with ``last_num`` and the bank's ``wgen`` false. For generations this holds only if a generation in flight belongs to a known bank, ``q_gen`` to ``q_w`` and ``done_gen`` to ``job_w``. Two invariants check this (the QR job is the core's job, and a done in flight belongs to the core's job).
+
+Neither step removes a behaviour or a check. Together they took the one-block form from 6,422,756 to 234,585 states and the two-block form with one input a cycle from 11,093,462 to 439,684. With the time this freed, both forms now take any inputs. Three or more inputs in one cycle reach no state that two do not, in either form. The one-block form also proves progress. The same proof on two blocks passed once, in 165 s under load (``runs/store-model-2``), which is more than half the limit, so ``make model`` does not run it.
 
 What the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -275,7 +287,8 @@ What the models leave out
 - More than two blocks a set, and more than one pilot or set in flight beyond the two banks.
 - The weight store's scale pass, its done flag and the bound copy. The register model folds them into the engine's last step and the freeze step, so a stale done flag in the store (counterexample 7) is outside it.
 - Clock stop. A clock that stops is a reset of that domain for this protocol, and the fault monitor handles it.
-- Three or more core inputs in one cycle in the register model, and two blocks with two inputs.
+- Progress of the register model with two blocks a set, in ``make model``.
+- Progress under fairness. Rumur's liveness asks for some path to the goal from every state, so it finds a state that cannot progress, but not a run that could progress and never does.
 
 Decisions and counterexamples
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -296,7 +309,7 @@ Two further tests come from the planted faults below: a qr_clk reset at block 40
 Planted faults
 ~~~~~~~~~~~~~~
 
-``make model-mutants`` builds each model with one fault planted by a define and fails unless the named check reports it.
+``make model-mutants`` builds each model with one fault planted by a define and fails unless the named check reports it. The register model's faults run on the two-block form, except the progress faults, which run on the one-block form.
 
 ===========================  ========  =========================================================  ==========================
 Define                       Model     Fault                                                      Caught by
@@ -307,7 +320,12 @@ Define                       Model     Fault                                    
 ``BUG_PILOT_OVER_READING``   message   a pilot may take the bank the engine reads                 one set in progress
 ``BUG_IGNORE_LOAD``          register  a job may write a bank with a load in flight               weight bank written while held
 ``BUG_ABORT_KEEPS_STALE``    register  an abandoned stale job's pilot is retried                  pre-relock set applied
+``BUG_EARLY_DONE``           register  the core takes done from the first synchronizer flop       done in flight belongs to the core's job
+``BUG_QR_OTHER_BANK``        register  the QR side writes the other weight bank                   QR job is the core's job
+``BUG_FORGET_LIVE``          register  ``forget_idle`` undefines ``q_c`` while the engine runs    read of an undefined value
+``BUG_PRE_IGNORES_FROZEN``   both      the precoder never applies its frozen set                  progress, readers reach the newest set
+``BUG_GO_NEEDS_BOTH_FREE``   both      a job starts only while both weight banks are free         progress, channel sets are consumed
 ``BUG_SKIP_ORDER``           message   a reader with a set takes any other number                 not caught, equivalent
 ===========================  ========  =========================================================  ==========================
 
-``BUG_SKIP_ORDER`` reaches exactly the same 4,178,604 states as the correct model. With two weight banks the newest set is never more than one ahead of a reader that holds a set, so the number check cannot fire, and we keep it only as a guard.
+``BUG_SKIP_ORDER`` reaches exactly the same 8,357,208 states as the correct model (``runs/store-model-2``). With two weight banks the newest set is never more than one ahead of a reader that holds a set, so the number check cannot fire, and we keep it only as a guard.

@@ -20,7 +20,7 @@ Production image of a 16-antenna, six-user TDD massive MIMO baseband card on one
 | Command | What it runs | Time |
 |---|---|---|
 | `make test` | lint, model tests, unit benches, top-level benches, whole-design synthesis and packing. This is what `.ci/run` calls, followed by the planted-fault run | about 10 minutes on 15 cores (runs/ci-7), 14 minutes beside 13 routings (runs/ci-8) |
-| `make model` | the Murphi models of the bank handoff and their planted faults (rumur from apt, C compiled with `-O2 -mcx16`) | about 10 minutes |
+| `make model` | the Murphi models of the bank handoff and their planted faults (rumur from apt, C compiled with `-O2 -mcx16`) | about 9 minutes beside other builds (runs/store-model-2) |
 | `make full` | full-size place and route on four seeds with ecppack, the long bench variants and the out-of-context runs | hours |
 | `make top-full` | the full-size run alone: synthesis, then placement (the static placer by default, `PLACER=heap` for HeAP with a timing weight of 100, `PLACER_ARGS` for other options) and its path estimate, the transmit FIFOs' block RAMs bound beside their pins before placement (`LOCK=0` to leave them free), timing-driven routing of the written placement with router1 (`ROUTE_TIMING=0` for routing without timing, `PLACED=` to route an earlier placement), clock, hold and crossing checks and ecppack on four seeds side by side (`TOP_SEEDS`, default 5, 7, 2 and 9, of which 5 is the committed seed) | two to five hours a seed: static placements that finished routed in 123 to 277 minutes (123, 214 and 233 minutes in runs/full-13), many seeds do not finish in six hours, and no HeAP placement finished routing (runs/full-7 to runs/full-13) |
 | `nextpnr-ecp5 --85k --package CABGA554 --speed 7 --lpf constraints/mimo.lpf --json PLACED.json --no-pack --no-place --no-route -l DIR/log --run flow/path_estimate.py` | worst paths of each clock, endpoints over the clock by pair of RTL files and the spread of each unit, estimated on a placement before it is routed (doc/clocks.rst) | about a minute |
@@ -40,7 +40,7 @@ Figures below come from the runs named beside them. Each run record names the co
 | Weights in place after the pilot's end on air | 0.25 ms | 225.1 us with L_rx = 80 us | runs/top-tb-2 | met in simulation |
 | Whole-card bench, uplink and downlink bit-exact through the pins | every check, short frames, stalls, late L2 data, link errors, resets | 109 passed, 0 failed in three frames of four slots with an RF relock; 109 passed, 0 failed in the 20-slot run with every domain reset | runs/top-tb-3 | met |
 | Loss of the reference and of the radio's RF lock | downlink zero within one symbol, realigned within one frame of the return | TX zero 0.1 us after the loss and 5.5 us after a relock, unmuted 921 us after the return, bit-exact again after a new calibration and pilot | runs/top-tb-3 | met, with the register limit below |
-| Bank handoff model-checked before the RTL | ownership, data, order, deadlock | three models pass, seven planted faults caught, after the go-first change | doc/spec/handoff.rst, runs/store-model-1 | met |
+| Bank handoff model-checked before the RTL | ownership, data, order, deadlock | three models pass, two of them with progress after the inputs stop, slowest 107 s of 300 s under load; 14 planted-fault builds caught | doc/spec/handoff.rst, runs/store-model-2 | met |
 | Pin and bank plan frozen, I/O ring placed | every port on its pin and standard | routed on seeds 1-4, every clock met | runs/io-ring-1 | met |
 | QR engine out of context | 102 MHz | 99.69 MHz on the committed seed after its reset change (runs/units-ooc-2); 103.39, 95.99 and 98.81 MHz on seeds 1 to 3 before it (runs/qr-ooc-10) | runs/units-ooc-2 | missed by 2.3% on seed 1 |
 | QR engine size | plan 16,000 LUT4, 10 EBR, 40 MULT | 18,120 LUT4 positions, 47 DP16KD, 40 MULT18X18D | runs/units-ooc-2 | over the estimate |
