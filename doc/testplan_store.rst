@@ -180,6 +180,8 @@ Define                     Fault                                                
 
 Two more port faults failed no check, and we dropped them from the list. With the weight store's write grant tied high, ce7_orphan_done still passed: the orphan's writes and ``done`` reach the store, but the new job rewrites the bank and the published set is whole. With the store's ``qr_done`` pulsed at the first word of block 90, the sets case passed and ``qr_set_ready`` still came after the last block. So the bench does not show that the store needs the grant on ``done`` (the fix of counterexample 7) in these sequences, and the store evidently does not publish on ``done`` alone.
 
+The Murphi models of the handoff carry their own planted faults, listed in the specification (Bank handoff, Planted faults). ``make model-mutants`` runs them outside CI, and in ``runs/store-model-2`` each of its 14 builds was reported by its named check, the two progress faults in both models included.
+
 Not tested
 ----------
 
