@@ -289,7 +289,7 @@ What the models leave out
 - More than two blocks a set, and more than one pilot or set in flight beyond the two banks.
 - The weight store's scale pass, its done flag and the bound copy. The register model folds them into the engine's last step and the freeze step, so a stale done flag in the store (counterexample 7) is outside it.
 - Clock stop. A clock that stops is a reset of that domain for this protocol, and the fault monitor handles it.
-- The output registers of the two ``pulse_sync`` crossings. ``dst_pulse`` and ``src_busy`` are registered so that a reset of the other side cannot reach the handoff's registers between edges (clock and reset plan), which delays the go and done events and the release of ``src_busy`` by one cycle each. The register model still takes them from the toggles, and it was not run again after the change. ``store-tb-handoff`` passes with it.
+- The output registers of the two ``pulse_sync`` crossings. ``dst_pulse`` and ``src_busy`` are registered so that a reset of the other side cannot reach the handoff's registers between edges (clock and reset plan), which delays the go and done events and the release of ``src_busy`` by one cycle each. The register model still takes them from the toggles, so the runs of runs/store-model-2 do not include the extra cycle. ``store-tb-handoff`` passes with it.
 - Progress of the register model with two blocks a set, in ``make model``.
 - Progress under fairness. Rumur's liveness asks for some path to the goal from every state, so it finds a state that cannot progress, but not a run that could progress and never does.
 
