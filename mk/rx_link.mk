@@ -59,3 +59,37 @@ rx_link_ooc_down:
 	  --pre-pack $(RX_LINK_BUILD)/ooc_dn/clocks.py --json $(RX_LINK_BUILD)/ooc_dn/dn_rx.json \
 	  --report $(RX_LINK_BUILD)/ooc_dn/report.json --placed-svg $(RX_LINK_BUILD)/ooc_dn/placed.svg \
 	  -l $(RX_LINK_BUILD)/ooc_dn/pnr.log -q
+
+# INDEPENDENT TESTBENCH
+# Built once for each target, because run_checks.sh runs the targets side by side.
+RX_LINK_TB_BUILD := $(BUILD)/rx_link_tb
+RX_LINK_TB_FILES := rtl/sim/ecp5_sim.sv $(RX_LINK_RADIO) rtl/top/reset_sync.sv rtl/top/gear_sync.sv \
+	rtl/host/reg_link_host.sv rtl/host/reg_link_target.sv rtl/regs/reg_counter.sv rtl/regs/regs_rx.sv \
+	tests/rx_link/rx_bench_pkg.sv tests/rx_link/bench_rx_lane.sv tests/rx_link/radio_source.sv \
+	tests/rx_link/tb_radio_rx.sv
+RX_LINK_TB_SIM := timeout 900 verilator --binary --timing -j 3 --build-jobs 2 -Wno-fatal -Wno-lint -Wno-style \
+	-Wno-ZERODLY --timescale 1ps/1fs -Itests/rx_link --top-module tb_radio_rx
+RX_LINK_TB_CASES := skew_spread header_fields wander slip clock_gap
+
+.PHONY: rx-link-tb rx-link-tb-reset
+
+rx-link-tb:
+	rm -rf $(RX_LINK_TB_BUILD)/main && mkdir -p $(RX_LINK_TB_BUILD)/main
+	$(RX_LINK_TB_SIM) --Mdir $(RX_LINK_TB_BUILD)/main/obj $(RX_LINK_TB_FILES) -o tb_radio_rx \
+		> $(RX_LINK_TB_BUILD)/main/build.log 2>&1 || { tail -n 30 $(RX_LINK_TB_BUILD)/main/build.log; exit 1; }
+	status=0; \
+	tests/rx_link/run_benches.sh $(RX_LINK_TB_BUILD)/main/obj/tb_radio_rx $(RX_LINK_TB_BUILD)/main/runs \
+		$(patsubst %,tests/cases/rx_link/%.txt,$(RX_LINK_TB_CASES)) || status=1; \
+	tests/rx_link/run_faults.sh $(RX_LINK_TB_BUILD)/main/obj/tb_radio_rx tests/cases/rx_link \
+		$(RX_LINK_TB_BUILD)/main/runs $(RX_LINK_TB_BUILD)/main/faults tests/rx_link/faults.txt || status=1; \
+	exit $$status
+
+# An rx_sclk reset alone in mid-traffic, with register accesses around it.
+rx-link-tb-reset:
+	rm -rf $(RX_LINK_TB_BUILD)/reset && mkdir -p $(RX_LINK_TB_BUILD)/reset
+	$(RX_LINK_TB_SIM) --Mdir $(RX_LINK_TB_BUILD)/reset/obj $(RX_LINK_TB_FILES) -o tb_radio_rx \
+		> $(RX_LINK_TB_BUILD)/reset/build.log 2>&1 || { tail -n 30 $(RX_LINK_TB_BUILD)/reset/build.log; exit 1; }
+	tests/rx_link/run_benches.sh $(RX_LINK_TB_BUILD)/reset/obj/tb_radio_rx $(RX_LINK_TB_BUILD)/reset/runs \
+		tests/cases/rx_link/domain_reset.txt
+
+TEST_TARGETS += rx-link-tb rx-link-tb-reset

@@ -9,11 +9,13 @@
   bit      any_failure = 1'b0;
   realtime first_failure;
   real     stop_after_fail_us = -1.0;
+  string   stop_check = "";                // stop early only after this check failed
 
   initial begin
     if (!$value$plusargs("fault=%s", fault_name)) fault_name = "";
     if (fault_name != "") $display("planted fault: %s", fault_name);
     if (!$value$plusargs("stop_after_fail_us=%f", stop_after_fail_us)) stop_after_fail_us = -1.0;
+    if (!$value$plusargs("stop_check=%s", stop_check)) stop_check = "";
   end
 
   function automatic bit fault(input string name);
@@ -32,8 +34,10 @@
     if (ok) begin
       check_pass[name]++;
     end else begin
-      if (!any_failure) first_failure = $realtime;
-      any_failure = 1'b1;
+      if (!any_failure && (stop_check == "" || stop_check == name)) begin
+        first_failure = $realtime;
+        any_failure   = 1'b1;
+      end
       if (check_fail[name] < 6) $display("FAIL %s at %0.3f us: %s", name, $realtime / 1.0e6, what);
       check_fail[name]++;
     end

@@ -586,10 +586,14 @@ module tb_radio_rx;
   task automatic wait_fall(input string context_name, input realtime last_good);
     realtime started = $realtime;
     while (seen_lock && $realtime - started < 20.0 * BLOCK_PS) @(posedge sys_clk);
-    check("rx.loss_detect", !seen_lock && lock_fall_time - last_good <= 4.0 * BLOCK_PS + 12.0 * SCLK_PS,
+    if (seen_lock) begin
+      check("rx.loss_detect", 1'b0, $sformatf("%s: lock held 20 blocks after the last good header", context_name));
+      return;
+    end
+    $display("%s: lock fell %0.1f ns after the last good header", context_name, (lock_fall_time - last_good) / 1.0e3);
+    check("rx.loss_detect", lock_fall_time - last_good <= 4.0 * BLOCK_PS + 12.0 * SCLK_PS,
           $sformatf("%s: lock fell %0.1f ns after the last good header, bound %0.1f ns", context_name,
-                    seen_lock ? -1.0 : (lock_fall_time - last_good) / 1.0e3,
-                    (4.0 * BLOCK_PS + 12.0 * SCLK_PS) / 1.0e3));
+                    (lock_fall_time - last_good) / 1.0e3, (4.0 * BLOCK_PS + 12.0 * SCLK_PS) / 1.0e3));
   endtask
 
   task automatic step_slip(input int lane);
@@ -648,6 +652,17 @@ module tb_radio_rx;
     exp_crc_errors += 2;
     if (fault("crc_uncounted")) u_radio.crc_fault[first + 7 * count + 20] = 1'b1;
     wait_blocks(7 * count + 30);
+
+    // A word of the first failed block, as a unit that kept the block would emit it
+    if (fault("keep_bad_block")) begin
+      int          position, slot, index;
+      logic [71:0] data;
+      position = u_radio.start_position + first;
+      slot     = slot_of(position);
+      index    = ((35 * block_of(position) + 2) / 3) * 3;
+      for (int i = 0; i < 3; i++) data[24*i +: 24] = sample_value(frame_of(position), slot, index + i);
+      take_word(5'(slot), 18'(index), data, SCHEDULE[2*slot +: 2]);
+    end
   endtask
 
   task automatic step_epoch(input int value);
@@ -692,6 +707,7 @@ module tb_radio_rx;
     expected_relock_pulses++;
     reg_access(1'b0, 32'h4005, '0, AFTER_RESET, status, data, cycles);
     released = reset_end_time;
+    $display("first access after the reset: status %0d, %0d sys_clk cycles", status, cycles);
     check("rx.access_after_reset", status == ST_OK && data == 0 && cycles <= 160,
           $sformatf("first access after the reset: status %0d, RX_RELOCKS %0d, %0d sys_clk cycles",
                     status, data, cycles));
