@@ -585,8 +585,9 @@ module tb_radio_rx;
 
   task automatic wait_fall(input string context_name, input realtime last_good);
     realtime started = $realtime;
-    while (seen_lock && $realtime - started < 20.0 * BLOCK_PS) @(posedge sys_clk);
-    if (seen_lock) begin
+    int      falls = lock_falls;
+    while (lock_falls == falls && $realtime - started < 20.0 * BLOCK_PS) @(posedge sys_clk);
+    if (lock_falls == falls) begin
       check("rx.loss_detect", 1'b0, $sformatf("%s: lock held 20 blocks after the last good header", context_name));
       return;
     end
