@@ -71,7 +71,7 @@ RX_LINK_TB_SIM := timeout 900 verilator --binary --timing -j 3 --build-jobs 2 -W
 	-Wno-ZERODLY --timescale 1ps/1fs -Itests/rx_link --top-module tb_radio_rx
 RX_LINK_TB_CASES := skew_spread header_fields wander slip clock_gap
 
-.PHONY: rx-link-tb rx-link-tb-reset
+.PHONY: rx-link-tb rx-link-tb-reset rx-link-tb-faults
 
 rx-link-tb:
 	rm -rf $(RX_LINK_TB_BUILD)/main && mkdir -p $(RX_LINK_TB_BUILD)/main
@@ -92,4 +92,13 @@ rx-link-tb-reset:
 	tests/rx_link/run_benches.sh $(RX_LINK_TB_BUILD)/reset/obj/tb_radio_rx $(RX_LINK_TB_BUILD)/reset/runs \
 		tests/cases/rx_link/domain_reset.txt
 
+# Every other check of the bench, each against a planted fault of its own.
+rx-link-tb-faults:
+	rm -rf $(RX_LINK_TB_BUILD)/faults && mkdir -p $(RX_LINK_TB_BUILD)/faults
+	$(RX_LINK_TB_SIM) --Mdir $(RX_LINK_TB_BUILD)/faults/obj $(RX_LINK_TB_FILES) -o tb_radio_rx \
+		> $(RX_LINK_TB_BUILD)/faults/build.log 2>&1 || { tail -n 30 $(RX_LINK_TB_BUILD)/faults/build.log; exit 1; }
+	tests/rx_link/run_faults.sh $(RX_LINK_TB_BUILD)/faults/obj/tb_radio_rx tests/cases/rx_link \
+		$(RX_LINK_TB_BUILD)/faults/no-clean-runs $(RX_LINK_TB_BUILD)/faults/runs tests/rx_link/faults_full.txt
+
 TEST_TARGETS += rx-link-tb rx-link-tb-reset
+FULL_TARGETS += rx-link-tb-faults

@@ -16,7 +16,8 @@ failures() {
 export -f failures
 
 run_fault() {
-  local bench=$1 cases=$2 clean=$3 logs=$4 fault=$5 case=$6 check=$7 log rc before after
+  local bench=$1 cases=$2 clean=$3 logs=$4 fault=$5 case=$6 checks=$7 log rc reference before after
+  local stop=() missed=""
   log=$logs/$fault.log
   reference=$clean/$case.log
   if [ ! -f "$reference" ]; then
@@ -27,22 +28,27 @@ run_fault() {
     }
     while [ ! -f "$logs/lock-$case/done" ]; do sleep 1; done
   fi
-  timeout 600 "$bench" +case="$cases/$case.txt" +fault="$fault" +stop_after_fail_us=20 +stop_check="$check" >"$log" 2>&1 </dev/null
+  # A fault aimed at one check stops 20 us after that check fails.
+  [[ "$checks" == *,* ]] || stop=(+stop_after_fail_us=20 +stop_check="$checks")
+  timeout 600 "$bench" +case="$cases/$case.txt" +fault="$fault" "${stop[@]}" >"$log" 2>&1 </dev/null
   rc=$?
-  before=$(failures "$reference" "$check")
-  after=$(failures "$log" "$check")
-  if [ "$before" -lt 0 ]; then
-    echo "fault $fault: no clean run of $case shows $check"
-    return 1
-  elif [ "$rc" -ne 0 ] && [ "$after" -gt "$before" ]; then
-    echo "fault $fault ($case): $check failed as it must ($after failures, $before clean)"
+  for check in ${checks//,/ }; do
+    before=$(failures "$reference" "$check")
+    after=$(failures "$log" "$check")
+    [ "$before" -ge 0 ] || before=0
+    if [ "$after" -le "$before" ]; then
+      missed="$missed $check ($after failures, $before clean)"
+    fi
+  done
+  if [ "$rc" -ne 0 ] && [ -z "$missed" ]; then
+    echo "fault $fault ($case): ${checks//,/ } failed as it must"
   else
-    echo "fault $fault ($case): $check NOT CAUGHT (exit $rc, $after failures, $before clean)"
+    echo "fault $fault ($case): NOT CAUGHT (exit $rc):$missed"
     return 1
   fi
 }
 export -f run_fault
 
-# fault, case, check
+# fault, case, checks
 [ "$(grep -c '^[a-z]' "$list")" -ge 3 ] || { echo "fewer than three faults in $list"; exit 1; }
 grep '^[a-z]' "$list" | xargs -P 3 -L 1 bash -c 'run_fault "$@"' _ "$bench" "$cases" "$clean" "$logs"

@@ -146,6 +146,18 @@ module tb_radio_rx;
   assign seen_lock   = rx_lock || (fault("lock_stuck") && locked_once);
   assign seen_relock = rf_relock && !fault("relock_missing");
 
+  logic       seen_far_lock, seen_far_mute, seen_core_relock;
+  logic [1:0] seen_cal;
+  logic [3:0] seen_step;
+  logic [11:0] seen_block;
+
+  assign seen_far_lock    = far_lock || (fault("far_lock_stuck") && locked_once);
+  assign seen_far_mute    = far_mute && !fault("mute_clear");
+  assign seen_core_relock = core_rf_relock && !fault("core_relock_missing");
+  assign seen_cal         = cal_echo ^ {1'b0, fault("header_cal")};
+  assign seen_step        = train_step | (fault("step_twohot") ? 4'b0001 : 4'b0000);
+  assign seen_block       = last_block + (fault("position_ahead") ? 12'd2 : 12'd0);
+
   // EXPECTED STATE
   int exp_crc_errors = 0;
   int exp_lock_losses = 0;
@@ -198,6 +210,7 @@ module tb_radio_rx;
   always @(posedge rx_sclk) begin
     sclk_count++;
 
+    if (fault("slow_lock") && sclk_count == restart_count + 1) restart_count = restart_count - 5000;
     if (seen_lock && !lock_last) begin
       lock_rise_time  = $realtime;
       lock_rise_count = sclk_count;
@@ -209,21 +222,22 @@ module tb_radio_rx;
       lock_fall_time = $realtime;
       restart_count  = sclk_count;
       lock_falls++;
+      if (fault("extra_fall")) lock_falls++;
     end
     lock_last = seen_lock;
 
     if (seen_relock) relock_pulses++;
 
     if (!rx_lock && !lock_was_clear) lock_was_clear = 1'b1;
-    else if (!rx_lock) check("rx.far_lock_cleared", !far_lock, "far_lock set a cycle after rx_lock cleared");
+    else if (!rx_lock) check("rx.far_lock_cleared", !seen_far_lock, "far_lock set a cycle after rx_lock cleared");
     if (rx_lock) lock_was_clear = 1'b0;
-    if (rx_rst) check("rx.far_mute_reset", far_mute === 1'b1, "far_mute clear in reset");
+    if (rx_rst) check("rx.far_mute_reset", seen_far_mute === 1'b1, "far_mute clear in reset");
 
-    check("rx.train_step", $onehot(train_step) && (train_step[3] == rx_lock),
-          $sformatf("train_step %b with rx_lock %b", train_step, rx_lock));
+    check("rx.train_step", $onehot(seen_step) && (seen_step[3] == rx_lock),
+          $sformatf("train_step %b with rx_lock %b", seen_step, rx_lock));
     if (!rx_rst && train_step != step_last) begin
       if (step_last != 4'b1000 && $onehot(step_last))
-        check("rx.step_time", sclk_count - step_entry <= step_bound(step_last),
+        check("rx.step_time", sclk_count - step_entry + (fault("long_step") ? 1100 : 0) <= step_bound(step_last),
               $sformatf("step %b lasted %0d cycles, bound %0d", step_last, sclk_count - step_entry,
                         step_bound(step_last)));
       step_entry = sclk_count;
@@ -236,27 +250,27 @@ module tb_radio_rx;
     // Status from the header whose position was just taken, two cycles later
     if (header_check_due == 0 && rx_lock && !rx_rst) check_header_status();
     if (header_check_due >= 0) header_check_due--;
-    if (!rx_rst && rx_lock && {last_slot, last_block} != position_last) header_check_due = 1;
-    position_last = {last_slot, last_block};
+    if (!rx_rst && rx_lock && {last_slot, seen_block} != position_last) header_check_due = 1;
+    position_last = {last_slot, seen_block};
   end
 
   task automatic check_header_status();
     int number;
     logic [27:0] field;
-    if (last_slot >= 5'(SLOTS) || last_block >= 12'(BLOCKS_A_SLOT)) begin
-      check("rx.position", 1'b0, $sformatf("status took slot %0d block %0d", last_slot, last_block));
+    if (last_slot >= 5'(SLOTS) || seen_block >= 12'(BLOCKS_A_SLOT)) begin
+      check("rx.position", 1'b0, $sformatf("status took slot %0d block %0d", last_slot, seen_block));
       return;
     end
-    number = u_radio.last_sent[int'(last_slot) * BLOCKS_A_SLOT + int'(last_block)];
+    number = u_radio.last_sent[int'(last_slot) * BLOCKS_A_SLOT + int'(seen_block)];
     check("rx.position", number >= 0 && !u_radio.sent_bad[number] && u_radio.line_age(number) < 3.0 * BLOCK_PS,
-          $sformatf("status at slot %0d block %0d, sent as block %0d", last_slot, last_block, number));
+          $sformatf("status at slot %0d block %0d, sent as block %0d", last_slot, seen_block, number));
     if (number < 0) return;
     field = u_radio.sent_field[number];
     check("rx.header_status",
           far_lock == field[18] && far_train == field[17] && far_mute == field[19]
-          && rf_epoch == field[21:20] && cal_echo == field[23:22],
+          && rf_epoch == field[21:20] && seen_cal == field[23:22],
           $sformatf("lock %b train %b mute %b epoch %0d cal %0d against header %07h",
-                    far_lock, far_train, far_mute, rf_epoch, cal_echo, field));
+                    far_lock, far_train, far_mute, rf_epoch, seen_cal, field));
   endtask
 
   // SYS_CLK MONITOR
@@ -265,7 +279,7 @@ module tb_radio_rx;
 
   always @(posedge sys_clk) begin
     if (rx_rst && reset_last) begin
-      check("rx.register_port_in_reset", !link_ready && link_ack == ack_last,
+      check("rx.register_port_in_reset", !(link_ready || fault("ready_in_reset")) && link_ack == ack_last,
             $sformatf("link_ready %b, link_ack %b after %b in reset", link_ready, link_ack, ack_last));
     end
     ack_last   = link_ack;
@@ -295,10 +309,11 @@ module tb_radio_rx;
       check("rx.no_samples_in_reset", !seen_valid,
             $sformatf("smp_valid with slot %0d index %0d, %0.1f ns after rx_rst rose", smp_slot, smp_index,
                       ($realtime - reset_start_time) / 1.0e3));
-    if (core_rf_relock) core_relock_pulses++;
+    if (seen_core_relock) core_relock_pulses++;
     if (seen_valid && !(rx_rst || core_rst)) begin
       observed_words++;
       if (!(fault("drop_word") && observed_words == 300)) take_word(smp_slot, smp_index, smp_data, smp_type);
+      if (fault("repeat_word") && observed_words == 120) take_word(smp_slot, smp_index, smp_data, smp_type);
     end
   end
 
@@ -311,6 +326,8 @@ module tb_radio_rx;
     bit     known = 1'b1;
 
     if (fault("data_bit") && observed_words == 200) data[29] = !data[29];
+    if (fault("index_range") && observed_words == 150) index = 18'd134403;
+    if (fault("type_wrong") && observed_words == 100) kind = kind ^ 2'd1;
 
     check("rx.index_range", index % 3 == 0 && index < SAMPLES_A_SLOT && slot < SLOTS,
           $sformatf("word at slot %0d index %0d", slot, index));
@@ -335,6 +352,7 @@ module tb_radio_rx;
     if (!known) return;
     check("rx.bad_blocks_dropped", !bad,
           $sformatf("slot %0d index %0d comes from block %0d, which is not good", slot, index, number[2]));
+    if (fault("join_gap") && observed_words > 250 && number[2] != number[0]) number[0] = number[0] - 1;
     check("rx.word_blocks_consecutive", number[2] - number[0] == (int'(index + 2) / 35 - int'(index) / 35),
           $sformatf("slot %0d index %0d joins sent blocks %0d and %0d", slot, index, number[0], number[2]));
 
@@ -411,9 +429,10 @@ module tb_radio_rx;
       host_wdata    <= access_value;
       access_issued = 1'b1;
       access_cycles = 0;
-      if (access_kind == WITH_RESET) rx_request <= 1'b1;
+      if (access_kind == WITH_RESET && !fault("late_cut")) rx_request <= 1'b1;
     end else if (access_issued) begin
       access_cycles++;
+      if (access_kind == PLAIN && fault("short_hold") && rx_request && access_cycles == 600) rx_request <= 1'b0;
       if (access_kind == AFTER_RESET && fault("access_in_reset") && access_cycles == 20) rx_request <= 1'b1;
       if (access_kind == AFTER_RESET && fault("access_in_reset") && access_cycles == 40) rx_request <= 1'b0;
       if (host_done) begin
@@ -441,6 +460,13 @@ module tb_radio_rx;
 
   function automatic logic [31:0] read_value_fault(input int address, input logic [31:0] data);
     if (fault("tap_offset") && address == 32'h4013) data[6:0] = data[6:0] + 7'd1;
+    if (fault("slip_off") && address == 32'h4012) data[9:8] = data[9:8] + 2'd1;
+    if (fault("word_delay_off") && address == 32'h4015) data[13:12] = data[13:12] ^ 2'd1;
+    if (fault("lane_bit7") && address == 32'h4011) data[7] = 1'b1;
+    if (fault("status_bit") && address == 32'h4000) data[4] = !data[4];
+    if (fault("position_old") && address == 32'h4001) data[11:0] = data[11:0] - 12'd10;
+    if (fault("fifo_drop") && address == 32'h4004) data = data + 1;
+    if (fault("relock_count") && address == 32'h4005) data = data + 1;
     return data;
   endfunction
 
@@ -448,6 +474,7 @@ module tb_radio_rx;
     int cycles;
     reg_access(1'b0, address, '0, PLAIN, status, data, cycles);
     data = read_value_fault(address, data);
+    if (fault("bad_address_ok") && address == 32'h4006) status = ST_OK;
   endtask
 
   // REGISTER CHECKS
@@ -520,7 +547,8 @@ module tb_radio_rx;
         12: begin model_tap = g_lane[12].u_lane.tap; model_slip = g_lane[12].u_lane.u_gearbox.slip; end
         default: begin model_tap = g_lane[13].u_lane.tap; model_slip = g_lane[13].u_lane.u_gearbox.slip; end
       endcase
-      skew   = u_radio.lane_skew(lane, 64 * longint'(u_radio.current_block));
+      skew   = u_radio.lane_skew(lane, 64 * longint'(u_radio.current_block))
+               + (fault("skew_shift") && lane == 4 ? 500.0 : 0.0);
       predicted_centres(skew, u_radio.jitter_ps, centre, other_centre);
       check("rx.lane_tap_register", status == ST_OK && tap == model_tap,
             $sformatf("%s: RX_LANE%0d tap %0d, DELAYF at %0d", context_name, lane, tap, model_tap));
@@ -546,6 +574,7 @@ module tb_radio_rx;
       int cycles;
       reg_access(1'b1, 32'h4002, 32'h0000_1234, PLAIN, status, data, cycles);
       read_register(32'h4002, data, status);
+      if (fault("write_sticks")) data = 32'h0000_1234;
       check("rx.reg_write_ignored", status == ST_OK && data == 32'(exp_crc_errors),
             $sformatf("%s: RX_CRC_ERRORS %0d after a write", context_name, data));
     end
@@ -573,7 +602,7 @@ module tb_radio_rx;
     while (u_radio.train_now) @(u_radio.block_start);
     wait_blocks(4);
     check("rx.far_lock_stable",
-          far_lock_stable == u_radio.radio_lock,
+          (far_lock_stable ^ fault("stable_flip")) == u_radio.radio_lock,
           $sformatf("%s: far_lock_stable %b with LOCK %b from the radio", context_name, far_lock_stable,
                     u_radio.radio_lock));
     if (after_reset) begin
@@ -606,7 +635,7 @@ module tb_radio_rx;
     drop_from     = first;
     disturb_from  = first - 1;
     disturb_until = NEVER;
-    exp_lock_losses++;
+    if (!fault("loss_uncounted")) exp_lock_losses++;
     while (u_radio.current_block <= first) @(u_radio.block_start);
     wait_fall("slip", u_radio.sent_time[first - 1]);
     wait_lock("slip", u_radio.sent_time[first], 1'b0);
@@ -617,7 +646,7 @@ module tb_radio_rx;
     realtime returned;
     first  = u_radio.current_block + 2;
     blocks = int'($ceil(length_us * 1.0e6 / BLOCK_PS));
-    u_radio.gap_first_bit = 64 * longint'(first) + (aligned ? 0 : 30);
+    u_radio.gap_first_bit = 64 * longint'(first) + (aligned ? (fault("gap_unaligned") ? 1 : 0) : 30);
     u_radio.gap_end_bit   = 64 * longint'(first + blocks);
     disturb_from  = first - 1;
     disturb_until = aligned ? first + blocks + 2 : NEVER;
@@ -638,7 +667,7 @@ module tb_radio_rx;
             "lock lost over a block-aligned clock gap");
     end else begin
       wait_fall("clock gap", returned);
-      wait_lock("clock gap", returned, 1'b0);
+      wait_lock("clock gap", returned - (fault("late_return") ? 9.8e9 : 0.0), 1'b0);
     end
   endtask
 
@@ -688,6 +717,8 @@ module tb_radio_rx;
 
     // access in flight when the reset hits
     reg_access(1'b0, 32'h4002, '0, WITH_RESET, status, data, cycles);
+    if (fault("late_cut")) rx_request <= 1'b1;
+    while (!rx_request) @(posedge sys_clk);
     asserted = $realtime;
     check("rx.access_aborted", status == ST_ABORTED, $sformatf("access cut by the reset ended %0d", status));
     disturb_from  = u_radio.current_block - 2;
@@ -713,12 +744,14 @@ module tb_radio_rx;
           $sformatf("first access after the reset: status %0d, RX_RELOCKS %0d, %0d sys_clk cycles",
                     status, data, cycles));
     read_register(32'h4000, data, status);
+    if (fault("status_locked")) data[0] = 1'b1;
     check("rx.status_after_reset", status == ST_OK && data[0] == 1'b0 && data[1] == 1'b0 && data[2] == 1'b0
           && data[4] == 1'b1 && data[15:12] != 4'b1000,
           $sformatf("RX_STATUS %08h after the reset", data));
     read_register(32'h4002, data, status);
     check("rx.counters_after_reset", status == ST_OK && data == 0, $sformatf("RX_CRC_ERRORS %0d", data));
     read_register(32'h4003, data, status);
+    if (fault("counter_kept")) data = data + 1;
     check("rx.counters_after_reset", status == ST_OK && data == 0, $sformatf("RX_LOCK_LOSSES %0d", data));
     wait_lock("domain reset", released, 1'b1);
   endtask
@@ -771,10 +804,11 @@ module tb_radio_rx;
       position = 0;
       while (position < line.len() && line[position] != " " && line[position] != "\n") position++;
       operation = line.substr(0, position - 1);
+      if (fault("bad_step") && operation == "end") operation = "ending";
       $display("%0.3f us: %s", $realtime / 1.0e6, line.substr(0, line.len() - 2));
 
       case (operation)
-        "limit": limit_us = next_real(line, position);
+        "limit": limit_us = fault("short_limit") ? 300.0 : next_real(line, position);
         "seed": begin
           seed = int'(next_real(line, position));
           void'($urandom(seed));
