@@ -1,6 +1,5 @@
   // CHECK BOOKKEEPING
-  // A check passes when it ran at least once and never failed. A check named with
-  // expect_check() that never ran fails at the end.
+  // A check passes when it ran at least once and never failed.
   import "DPI-C" function void exit(input int code);
 
   int      check_pass[string];

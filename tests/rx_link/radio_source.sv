@@ -83,7 +83,7 @@ module radio_source
     logic [11:0] block_field;
     logic [4:0]  slot_field;
     longint      first_bit;
-    bit          whole_gap, cut;
+    bit          skipped, cut;
 
     position = start_position + number;
     slot     = slot_of(position);
@@ -110,18 +110,18 @@ module radio_source
       lane_word[lane] = {2'b10, field[2*lane +: 2], train_now ? TRAIN_LANE : payload[60*lane +: 60]};
     end
 
-    // A block whole_gap a clock gap is not sent, and one cut by it is sent broken.
+    // A block inside a clock gap is not sent, and one cut by it is sent broken.
     first_bit = 64 * longint'(number);
-    whole_gap    = first_bit >= gap_first_bit && first_bit + 64 <= gap_end_bit;
-    cut       = !whole_gap && first_bit + 64 > gap_first_bit && first_bit < gap_end_bit;
+    skipped   = first_bit >= gap_first_bit && first_bit + 64 <= gap_end_bit;
+    cut       = !skipped && first_bit + 64 > gap_first_bit && first_bit < gap_end_bit;
 
-    sent_train[number]  = train_now && !whole_gap;
-    sent_data[number]   = !train_now && !whole_gap;
+    sent_train[number]  = train_now && !skipped;
+    sent_data[number]   = !train_now && !skipped;
     sent_bad[number]    = crc_fault[number] || index_fault[number] != 0 || cut;
     sent_locked[number] = card_lock;
     sent_time[number]   = $realtime;
     sent_field[number]  = field;
-    if (!whole_gap) last_sent[slot * BLOCKS_A_SLOT + block] = number;
+    if (!skipped) last_sent[slot * BLOCKS_A_SLOT + block] = number;
     current_block = number;
   endtask
 

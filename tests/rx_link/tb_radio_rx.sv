@@ -167,7 +167,7 @@ module tb_radio_rx;
   int expected_relock_pulses = 0;
   int resets_seen = 0;
 
-  // Blocks from disturb_from up to disturb_until may be lost; blocks from drop_from on
+  // Blocks from disturb_from up to disturb_until may be lost. Blocks from drop_from on
   // must be dropped until the next lock.
   int disturb_from = NEVER, disturb_until = NEVER;
   int drop_from = NEVER;
