@@ -493,8 +493,11 @@ module tb_radio_rx;
     logic [31:0] data;
     logic [2:0]  status;
     int          first_block, last_block_seen, number;
-    logic [3:0]  expected_step;
     int          deskew [LANES];
+
+    expect_checks({"rx.reg_status rx.reg_position rx.reg_crc_errors rx.reg_lock_losses rx.reg_fifo_drops ",
+                   "rx.reg_relocks rx.reg_bad_address rx.reg_write_ignored rx.lane_tap_register ",
+                   "rx.lane_tap_centre rx.lane_slip_register rx.lane_unused_bits rx.lane_deskew"});
 
     read_register(32'h4000, data, status);
     check("rx.reg_status", status == ST_OK && data[0] == 1'b1 && data[1] == u_radio.radio_lock
@@ -581,6 +584,19 @@ module tb_radio_rx;
   endtask
 
   // SCENARIO STEPS
+  // Each step names its checks first, so that one it never reaches fails.
+  function automatic void expect_checks(input string names);
+    string name = "";
+    for (int i = 0; i <= names.len(); i++) begin
+      if (i == names.len() || names[i] == " ") begin
+        if (name != "") expect_check(name);
+        name = "";
+      end else begin
+        name = {name, names[i]};
+      end
+    end
+  endfunction
+
   task automatic wait_blocks(input int count);
     int target = u_radio.current_block + count;
     while (u_radio.current_block < target) @(u_radio.block_start);
@@ -628,6 +644,8 @@ module tb_radio_rx;
 
   task automatic step_slip(input int lane);
     int first;
+
+    expect_checks("rx.loss_detect");
     first = u_radio.current_block + 2;
     u_radio.slip_lane  = lane;
     u_radio.slip_block = first;
@@ -644,6 +662,8 @@ module tb_radio_rx;
   task automatic step_clock_gap(input real length_us, input int aligned);
     int first, blocks;
     realtime returned;
+
+    expect_checks(aligned ? "rx.lock_kept_gap" : "rx.loss_detect");
     first  = u_radio.current_block + 2;
     blocks = int'($ceil(length_us * 1.0e6 / BLOCK_PS));
     u_radio.gap_first_bit = 64 * longint'(first) + (aligned ? (fault("gap_unaligned") ? 1 : 0) : 30);
@@ -714,6 +734,9 @@ module tb_radio_rx;
     logic [31:0] data;
     int          cycles;
     realtime     released, asserted;
+
+    expect_checks({"rx.access_aborted rx.access_in_reset rx.access_after_reset rx.status_after_reset ",
+                   "rx.counters_after_reset"});
 
     // access in flight when the reset hits
     reg_access(1'b0, 32'h4002, '0, WITH_RESET, status, data, cycles);
@@ -821,6 +844,12 @@ module tb_radio_rx;
         "jitter": u_radio.jitter_ps = next_real(line, position);
         "skews": for (int lane = 0; lane < LANES; lane++) u_radio.skew_ps[lane] = next_real(line, position);
         "power_up": begin
+          expect_checks({"rx.lock_time rx.step_time rx.train_step rx.realign_frame rx.far_lock_stable ",
+                         "rx.relock_first_header rx.relock_event rx.relock_core rx.lock_loss_events ",
+                         "rx.samples_exact rx.samples_complete rx.samples_order rx.bad_blocks_dropped ",
+                         "rx.word_blocks_consecutive rx.index_range rx.sample_type rx.position ",
+                         "rx.header_status rx.no_samples_in_reset rx.register_port_in_reset ",
+                         "rx.far_lock_cleared rx.far_mute_reset rx.run_to_end"});
           repeat (4) @(posedge sys_clk);
           board_rst = 1'b0;
           expected_relock_pulses = 1;
