@@ -72,7 +72,7 @@ Each item is also in the specification or run record that it names.
 - **No PHY management port.** The host port has no MDIO master (MDC is held low, MDIO undriven). The event counters of the units and the host's calibration request now have registers (0x1018 to 0x102C, 0x4005, ``CAL_CMD``), but no committed bench reads the new counters from the real register blocks, and ``VERSION`` still reads 1.0.
 - **Gaps left in the interface note** (doc/testplan_host.rst): a single read of the capture memory during a capture, which address a frame uses while an address change waits, the ready time after a domain reset ("about 150 cycles", 160 checked) and the IPv4 version check. A frame received during the 512 ns ``ETH_RX_RESET`` pulse is lost.
 - **The precoder keeps up with weight loads of 58 cycles but not more.** Its specification takes the detector's 63-cycle load requirement, but the downlink bench with a paced store passes at 58 cycles and fails from 59 (`tx.data` and `tx.host_mute` on the last group of slots 7 and 8, and from 61 cycles also `pre.pace` and `tx.complete`), before and after the load-done was registered on entry (MAC test plan). The weight store's own bound is 58 cycles, so the precoder meets it with no margin.
-- **Listed failing check** (tests/known_misses.txt, still run by CI): the detector's over-bound load cases, whose weight loads of 65 and 66 cycles lie outside the interface's 58-cycle bound.
+- **Listed failing checks** (tests/known_misses.txt, still run by CI): the detector's over-bound load cases, whose weight loads of 65 and 66 cycles lie outside the interface's 58-cycle bound, and `rx-link-tb-reset`, in which `smp_valid` is still high at the first core_clk edge of an rx_sclk reset alone, where the receive-link section says it stays low.
 - **Model checking is close to its time limit.** The one-block register model takes 286 s of the 300 s that a model is allowed (doc/spec/handoff.rst).
 - **Not built yet:** the SINR report of the next release.
 - **Hold is counted, not measured as a slack.** nextpnr 0.11 checks hold with clock skew on the ECP5 (it reports violations on a shift register clocked through the fabric), and `flow/hold_check.py` counts them after every routing of `make top-full` and fails on any (`make hold-selftest` sees it fail). The three routings of runs/full-7 had 0 violations. The check gives a count of violating paths, not a worst hold slack, and covers paths within a clock only.
@@ -82,5 +82,5 @@ Each item is also in the specification or run record that it names.
 - **Units of core_clk leave reset in two groups.** The detector, precoder, calibration, global scale and correction take a registered copy of core_rst and leave reset one cycle after the units with asynchronous clears (clock and reset plan). Every bench passes with it, but no bench checks an exchange between the two groups in the first cycle after a reset.
 - **Simulation models of the ECP5 I/O primitives are our own reading** of their behaviour (IDDRX2F bit order, ALIGNWD slip, DELAYF tap of 25 ps, assumed) and were not checked against silicon. The gate-level smoke test uses a multiplier model of our own, because Yosys has none.
 - **Nothing watches sys_clk itself**, so a stopped sys_clk leaves the hard mute at its last value.
-- **Independent benches** exist for every unit except the radio RX link, which is covered by the top-level receive-link bench.
+- **Independent benches** exist for every unit. The radio RX link's (doc/testplan_rx.rst) builds its lanes on a delay line of its own, because under Verilator the `DELAYF` model of ecp5_sim.sv misses pad changes once a lane's delay passes one bit (81 taps), which any Verilator bench on `lvds_rx_lane` can meet.
 - **Gaps in the checks added with the last timing changes.** The calibration division's overflow flags (`over_i`, `over_q`) cannot be set by any response within the specified sample ranges, because the largest remainder kept is about 0.75 of 2^34, so no bench reaches them and a copy of the unit with both flags held at zero passes its bench. Their logic was compared with the old division only in a model outside the repository. The bench does drive factors out of range on either part and sign and checks the clamp (`cal.saturation`). The weight store's one-hot copies are exact for blocks 0 to 113 only, and its check would stop a simulation on any request for blocks 114 to 127, which neither requester makes (they ask for 0 to 99). The precoder's weight cache address copies take their inputs through 7 levels (7.29 ns in the unit alone), one more than before, which no full-size placement has shown yet (runs/units-ooc-5).
