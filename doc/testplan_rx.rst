@@ -65,63 +65,63 @@ Checks
 
 The CI list (tests/rx_link/faults.txt) runs in ``make rx-link-tb``. The full list (tests/rx_link/faults_full.txt) runs in ``make rx-link-tb-faults``, part of ``make full``. Each planted fault changes what the monitor sees of the unit, the stimulus against what the monitor expects, or the case itself, and must raise the failure count of its check above that of the clean run of the same case. Every fault of both lists was seen to do so on commit 9e944a5, the 35 of the full list in 295 s.
 
-============================  ==============================================================  ===================
-Check                         Passes when                                                      Fault
-============================  ==============================================================  ===================
-rx.lock_time                  lock within 77,520 rx_sclk cycles of its restart                 slow_lock
-rx.step_time                  each training step within its own bound                          long_step
-rx.train_step                 ``train_step`` one-hot, bit 3 equal to ``rx_lock``               step_twohot
-rx.realign_frame              lock within 10 ms of the start or the link's return              late_return
-rx.loss_detect                ``rx_lock`` falls within 618.5 ns of the last good header        lock_stuck (CI)
-rx.lock_kept_gap              no loss of lock over a block-aligned clock gap                   gap_unaligned
-rx.lock_loss_events           falls of ``rx_lock`` outside resets equal the losses caused      extra_fall
-rx.far_lock_cleared           ``far_lock`` clear from the second cycle of ``rx_lock`` clear    far_lock_stuck
-rx.far_lock_stable            ``far_lock_stable`` equals the radio's LOCK once it trains no    stable_flip
-                              more
-rx.far_mute_reset             ``far_mute`` set in reset                                         mute_clear
-rx.position                   a new ``last_slot``/``last_block`` names a good block sent        position_ahead
-                              within three blocks
-rx.header_status              ``far_lock``, ``far_train``, ``far_mute``, ``rf_epoch``,          header_cal
-                              ``cal_echo`` equal that block's header
-rx.relock_first_header        one ``rf_relock`` after the first lock out of reset               relock_missing
-rx.relock_epoch               one ``rf_relock`` within 4 blocks of an EPOCH change              relock_missing (CI)
-rx.relock_core                one ``core_rf_relock`` for each ``rf_relock``                     core_relock_missing
-rx.relock_event               ``rf_relock`` count equals resets plus EPOCH changes              relock_missing
-rx.samples_exact              every word equals the samples sent at its index                   data_bit (CI)
-rx.samples_complete           every word of required blocks comes out                           drop_word (CI)
-rx.samples_order              word keys increase                                                repeat_word
-rx.bad_blocks_dropped         no word from a training, failed or cut block, or from a block     keep_bad_block (CI)
-                              whose next header was bad
-rx.word_blocks_consecutive    a word spanning two blocks took consecutive sent blocks           join_gap
-rx.index_range                index a multiple of 3 below 134,400, slot below 20                index_range
-rx.sample_type                ``smp_type`` equals the schedule's type of the slot               type_wrong
-rx.no_samples_in_reset        ``smp_valid`` low at every core_clk edge in reset                 valid_in_reset (CI)
-rx.register_port_in_reset     ``link_ready`` low and ``link_ack`` still in reset                ready_in_reset
-rx.reg_status                 ``RX_STATUS`` bits against the radio's fields, LOCKED state,      status_bit
-                              unused bits 0
-rx.reg_position               ``RX_POSITION`` names a block sent during the read                position_old
-rx.reg_crc_errors             ``RX_CRC_ERRORS`` equals the failed CRCs and indices sent         crc_uncounted (CI)
-rx.reg_lock_losses            ``RX_LOCK_LOSSES`` equals the losses caused                       loss_uncounted
-rx.reg_fifo_drops             ``RX_FIFO_DROPS`` 0                                               fifo_drop
-rx.reg_relocks                ``RX_RELOCKS`` equals first headers after reset plus EPOCH        relock_count
-                              changes
-rx.reg_bad_address            0x4006 and 0x401E end ``BAD_ADDR``                                bad_address_ok
-rx.reg_write_ignored          a write to ``RX_CRC_ERRORS`` ends OK and changes nothing          write_sticks
-rx.lane_tap_register          ``RX_LANE`` tap equals the lane's delay tap                       tap_offset (CI)
-rx.lane_tap_centre            tap at the predicted eye centre                                   skew_shift
-rx.lane_slip_register         ``RX_LANE`` slip equals the gearbox's slip                        slip_off
-rx.lane_deskew                every lane's header lands in the same cycle (slip, lag from       word_delay_off
-                              skew and tap, and 4 x word delay agree)
-rx.lane_unused_bits           ``RX_LANE`` bits not listed read 0                                lane_bit7
-rx.access_aborted             an access cut by the reset ends ``ABORTED``                       late_cut
-rx.access_in_reset            an access to the held domain ends ``TIMEOUT``                     short_hold
-rx.access_after_reset         access in the first cycle after the reset ends OK, 0, within      access_in_reset (CI)
-                              160 cycles
-rx.status_after_reset         ``RX_STATUS`` after the reset: not locked, MUTE set, not LOCKED   status_locked
-rx.counters_after_reset       ``RX_CRC_ERRORS`` and ``RX_LOCK_LOSSES`` 0 after the reset        counter_kept
-rx.run_to_end                 the case file ran to its end within its time limit                short_limit
-rx.script                     every step of the case file is known                              bad_step
-============================  ==============================================================  ===================
+==========================  ===============================================================  ====================
+Check                       Passes when                                                      Fault
+==========================  ===============================================================  ====================
+rx.lock_time                lock within 77,520 rx_sclk cycles of its restart                 slow_lock
+rx.step_time                each training step within its own bound                          long_step
+rx.train_step               ``train_step`` one-hot, bit 3 equal to ``rx_lock``               step_twohot
+rx.realign_frame            lock within 10 ms of the start or the link's return              late_return
+rx.loss_detect              ``rx_lock`` falls within 618.5 ns of the last good header        lock_stuck (CI)
+rx.lock_kept_gap            no loss of lock over a block-aligned clock gap                   gap_unaligned
+rx.lock_loss_events         falls of ``rx_lock`` outside resets equal the losses caused      extra_fall
+rx.far_lock_cleared         ``far_lock`` clear from the second cycle of ``rx_lock`` clear    far_lock_stuck
+rx.far_lock_stable          ``far_lock_stable`` equals the radio's LOCK once it trains no    stable_flip
+                            more
+rx.far_mute_reset           ``far_mute`` set in reset                                        mute_clear
+rx.position                 a new ``last_slot``/``last_block`` names a good block sent       position_ahead
+                            within three blocks
+rx.header_status            ``far_lock``, ``far_train``, ``far_mute``, ``rf_epoch``,         header_cal
+                            ``cal_echo`` equal that block's header
+rx.relock_first_header      one ``rf_relock`` after the first lock out of reset              relock_missing
+rx.relock_epoch             one ``rf_relock`` within 4 blocks of an EPOCH change             relock_missing (CI)
+rx.relock_core              one ``core_rf_relock`` for each ``rf_relock``                    core_relock_missing
+rx.relock_event             ``rf_relock`` count equals resets plus EPOCH changes             relock_missing
+rx.samples_exact            every word equals the samples sent at its index                  data_bit (CI)
+rx.samples_complete         every word of required blocks comes out                          drop_word (CI)
+rx.samples_order            word keys increase                                               repeat_word
+rx.bad_blocks_dropped       no word from a training, failed or cut block, or from a block    keep_bad_block (CI)
+                            whose next header was bad
+rx.word_blocks_consecutive  a word spanning two blocks took consecutive sent blocks          join_gap
+rx.index_range              index a multiple of 3 below 134,400, slot below 20               index_range
+rx.sample_type              ``smp_type`` equals the schedule's type of the slot              type_wrong
+rx.no_samples_in_reset      ``smp_valid`` low at every core_clk edge in reset                valid_in_reset (CI)
+rx.register_port_in_reset   ``link_ready`` low and ``link_ack`` still in reset               ready_in_reset
+rx.reg_status               ``RX_STATUS`` bits against the radio's fields, LOCKED state,     status_bit
+                            unused bits 0
+rx.reg_position             ``RX_POSITION`` names a block sent during the read               position_old
+rx.reg_crc_errors           ``RX_CRC_ERRORS`` equals the failed CRCs and indices sent        crc_uncounted (CI)
+rx.reg_lock_losses          ``RX_LOCK_LOSSES`` equals the losses caused                      loss_uncounted
+rx.reg_fifo_drops           ``RX_FIFO_DROPS`` 0                                              fifo_drop
+rx.reg_relocks              ``RX_RELOCKS`` equals first headers after reset plus EPOCH       relock_count
+                            changes
+rx.reg_bad_address          0x4006 and 0x401E end ``BAD_ADDR``                               bad_address_ok
+rx.reg_write_ignored        a write to ``RX_CRC_ERRORS`` ends OK and changes nothing         write_sticks
+rx.lane_tap_register        ``RX_LANE`` tap equals the lane's delay tap                      tap_offset (CI)
+rx.lane_tap_centre          tap at the predicted eye centre                                  skew_shift
+rx.lane_slip_register       ``RX_LANE`` slip equals the gearbox's slip                       slip_off
+rx.lane_deskew              every lane's header lands in the same cycle (slip, lag from      word_delay_off
+                            skew and tap, and 4 x word delay agree)
+rx.lane_unused_bits         ``RX_LANE`` bits not listed read 0                               lane_bit7
+rx.access_aborted           an access cut by the reset ends ``ABORTED``                      late_cut
+rx.access_in_reset          an access to the held domain ends ``TIMEOUT``                    short_hold
+rx.access_after_reset       access in the first cycle after the reset ends OK, 0, within     access_in_reset (CI)
+                            160 cycles
+rx.status_after_reset       ``RX_STATUS`` after the reset: not locked, MUTE set, not LOCKED  status_locked
+rx.counters_after_reset     ``RX_CRC_ERRORS`` and ``RX_LOCK_LOSSES`` 0 after the reset       counter_kept
+rx.run_to_end               the case file ran to its end within its time limit               short_limit
+rx.script                   every step of the case file is known                             bad_step
+==========================  ===============================================================  ====================
 
 Two failing lines from the fault runs, as examples::
 
