@@ -9,7 +9,7 @@ TOP_JOBS ?= 4
 TOP_MOVED_PORT := user_up_clk
 TOP_MOVED_SITE := P21
 
-.PHONY: pincheck synth-pack top-lint io-ring-sim top-smoke top-full top-place
+.PHONY: pincheck synth-pack top-lint io-ring-sim top-smoke top-full top-place delay-model
 
 # PIN PLAN
 # The moved copy must fail, or the check is not comparing pins.
@@ -41,6 +41,18 @@ io-ring-sim:
 		$(TOP_SIM_FILES) rtl/sim/tb_io_ring.sv
 	vvp -n $(TOP_BUILD)/io-ring-sim/tb_io_ring.vvp | tee $(TOP_BUILD)/io-ring-sim/icarus.log
 	grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(TOP_BUILD)/io-ring-sim/icarus.log | tail -1 | grep -q ' 0 failed'
+
+# The delay models in both simulators, with delays longer than a bit.
+delay-model:
+	mkdir -p $(TOP_BUILD)/delay-model
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module tb_delay \
+		--Mdir $(TOP_BUILD)/delay-model/obj rtl/sim/ecp5_sim.sv tests/sim_models/tb_delay.sv \
+		-o tb_delay > $(TOP_BUILD)/delay-model/build.log 2>&1
+	$(TOP_BUILD)/delay-model/obj/tb_delay | tee $(TOP_BUILD)/delay-model/verilator.log
+	grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(TOP_BUILD)/delay-model/verilator.log | tail -1 | grep -q ' 0 failed'
+	iverilog -g2012 -s tb_delay -o $(TOP_BUILD)/delay-model/tb_delay.vvp rtl/sim/ecp5_sim.sv tests/sim_models/tb_delay.sv
+	vvp -n $(TOP_BUILD)/delay-model/tb_delay.vvp | tee $(TOP_BUILD)/delay-model/icarus.log
+	grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(TOP_BUILD)/delay-model/icarus.log | tail -1 | grep -q ' 0 failed'
 
 # Four-state run of the whole top level, so it runs in Icarus only.
 top-smoke:
@@ -85,5 +97,5 @@ top-place:
 		grep -E '^clock ' $(TOP_BUILD)/place/seed$$seed/run.out || true; \
 		[ "$$(cat $(TOP_BUILD)/place/seed$$seed/rc)" = 0 ] || status=1; done; exit $$status
 
-TEST_TARGETS += pincheck synth-pack top-lint io-ring-sim top-smoke
+TEST_TARGETS += pincheck synth-pack top-lint io-ring-sim top-smoke delay-model
 FULL_TARGETS += top-full

@@ -253,7 +253,20 @@ module DELAYF #(
   // A pad that is constant from time zero gives no event, so it is copied once.
   initial #1 Z = A;
 
+  // An intra-assignment delay runs as a wait under Verilator, and would miss the edges that
+  // arrive within it, so there each edge is scheduled in a call of its own. Icarus loses
+  // the value of such a call once it returns, so it keeps the plain form.
+`ifdef VERILATOR
+  task automatic launch(input logic level, input real delay);
+    fork
+      #(delay) Z = level;
+    join_none
+  endtask
+
+  always @(A) launch(A, TAP_PS * tap);
+`else
   always @(A) Z <= #(TAP_PS * tap) A;
+`endif
 
   assign CFLAG = (!DIRECTION && tap == 127) || (DIRECTION && tap == 0);
 
@@ -272,7 +285,18 @@ module DELAYG #(
 
   initial #1 Z = A;
 
+  // scheduled as in DELAYF
+`ifdef VERILATOR
+  task automatic launch(input logic level, input real delay);
+    fork
+      #(delay) Z = level;
+    join_none
+  endtask
+
+  always @(A) launch(A, TAP_PS * DEL_VALUE);
+`else
   always @(A) Z <= #(TAP_PS * DEL_VALUE) A;
+`endif
 
 endmodule
 

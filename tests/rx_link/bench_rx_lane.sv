@@ -31,9 +31,10 @@ module bench_rx_lane #(
   assign delay_cflag = (!delay_direction && tap == 127) || (delay_direction && tap == 0);
 
   // TRANSPORT LINE
-  // Under Verilator the DELAYF model of ecp5_sim.sv waits out its delay inside its process and
-  // misses the pad changes meanwhile, so a delay longer than one bit (81 taps) corrupts data.
-  // This lane keeps every change in a queue instead, with the same taps and CFLAG.
+  // The DELAYF model of ecp5_sim.sv lost pad changes under Verilator when its delay was longer
+  // than a bit (81 taps), until it scheduled each edge apart (make delay-model). This lane keeps
+  // every change in a queue of its own, with the same taps and CFLAG, so the bench does not rest
+  // on that model.
   realtime change_time[$];
   logic    change_value[$];
   event    queued;
