@@ -38,7 +38,7 @@ STORE_TB_MUTANTS := HANDOFF_READY_EARLY:sets:sets_one_bank.det_words \
 	EST_BANK_FIXED:ce6:ce6_restart.engine_reads HANDOFF_NO_QR_RESET:qr_reset:qr_reset_block40.published \
 	DET_BOUNDARY_EARLY:sets:switch_before_boundary.det_words
 
-.PHONY: store-tb-est store-tb-handoff store-tb-mutants store-tb-cases
+.PHONY: store-tb-est store-tb-handoff store-tb-mutants store-tb-cases store-tb-relock store-tb-relock-full
 
 # The committed pilot table must come out of the generator unchanged, so a change of the
 # model shows up in review. Each bench runs once from zero and once with every register at
@@ -107,5 +107,46 @@ store-tb-mutants: store-tb-handoff
 store-tb-cases:
 	$(PYTHON) tests/store/store_vectors.py cases
 
-TEST_TARGETS += store-tb-est store-tb-handoff
-FULL_TARGETS += store-tb-mutants
+# RELOCK AND LOSS OF THE REFERENCE AT THE SLOT SWITCH
+# Both weight readers on the store and the handoff, with the event swept across the switch
+# one core_clk cycle (10.85 ns) at a time, from 200 cycles before it to 93 after. A loss of
+# the reference is a reset of both domains. The planted fault keeps the readers from seeing
+# the set dropped, and the load-wait check must fail under it.
+STORE_TB_RELOCK_RTL := rtl/store/handoff.sv rtl/store/weight_store.sv rtl/common/pulse_sync.sv \
+	rtl/common/sync_bit.sv rtl/mac/mac_mult.sv rtl/mac/mac_weight_cache.sv rtl/mac/mac_detector.sv \
+	rtl/mac/mac_precoder.sv rtl/link/qam_map.sv
+STORE_TB_RELOCK_BENCH := $(STORE_TB_BUILD)/relock/obj/tb_relock
+STORE_TB_SWEEP := $(PYTHON) tests/store/relock_sweep.py $(STORE_TB_RELOCK_BENCH)
+
+$(STORE_TB_RELOCK_BENCH): $(STORE_TB_RELOCK_RTL) tests/store/tb_relock.sv tests/store/store_check.svh
+	mkdir -p $(STORE_TB_BUILD)/relock
+	$(STORE_TB_SIM) -Wno-lint -Wno-style --top-module tb_relock --Mdir $(STORE_TB_BUILD)/relock/obj \
+		$(STORE_TB_RELOCK_RTL) tests/store/tb_relock.sv -o tb_relock > $(STORE_TB_BUILD)/relock/build.log 2>&1 \
+		|| { tail -n 40 $(STORE_TB_BUILD)/relock/build.log; exit 1; }
+
+store-tb-relock: $(STORE_TB_RELOCK_BENCH)
+	rm -rf $(STORE_TB_BUILD)/relock/ci
+	status=0; \
+	$(STORE_TB_SWEEP) $(STORE_TB_BUILD)/relock/ci/relock --kind relock --step 1 \
+		> $(STORE_TB_BUILD)/relock/ci-relock.txt || status=1; \
+	$(STORE_TB_SWEEP) $(STORE_TB_BUILD)/relock/ci/reset --kind reset --step 5 \
+		> $(STORE_TB_BUILD)/relock/ci-reset.txt || status=1; \
+	$(STORE_TB_SWEEP) $(STORE_TB_BUILD)/relock/ci/fault --kind relock --step 9 --fault no_give_up \
+		--must-fail relock.load_wait > $(STORE_TB_BUILD)/relock/ci-fault.txt || status=1; \
+	tail -n 2 $(STORE_TB_BUILD)/relock/ci-relock.txt $(STORE_TB_BUILD)/relock/ci-reset.txt; \
+	tail -n 1 $(STORE_TB_BUILD)/relock/ci-fault.txt; exit $$status
+
+store-tb-relock-full: $(STORE_TB_RELOCK_BENCH)
+	rm -rf $(STORE_TB_BUILD)/relock/full
+	status=0; \
+	$(STORE_TB_SWEEP) $(STORE_TB_BUILD)/relock/full/relock --kind relock --step 1 \
+		> $(STORE_TB_BUILD)/relock/full-relock.txt || status=1; \
+	$(STORE_TB_SWEEP) $(STORE_TB_BUILD)/relock/full/reset --kind reset --step 1 \
+		> $(STORE_TB_BUILD)/relock/full-reset.txt || status=1; \
+	$(STORE_TB_SWEEP) $(STORE_TB_BUILD)/relock/full/fault --kind relock --step 1 --fault no_give_up \
+		--must-fail relock.load_wait > $(STORE_TB_BUILD)/relock/full-fault.txt || status=1; \
+	tail -n 2 $(STORE_TB_BUILD)/relock/full-relock.txt $(STORE_TB_BUILD)/relock/full-reset.txt; \
+	tail -n 1 $(STORE_TB_BUILD)/relock/full-fault.txt; exit $$status
+
+TEST_TARGETS += store-tb-est store-tb-handoff store-tb-relock
+FULL_TARGETS += store-tb-mutants store-tb-relock-full
