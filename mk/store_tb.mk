@@ -110,43 +110,61 @@ store-tb-cases:
 # RELOCK AND LOSS OF THE REFERENCE AT THE SLOT SWITCH
 # Both weight readers on the store and the handoff, with the event swept across the switch
 # one core_clk cycle (10.85 ns) at a time, from 200 cycles before it to 93 after. A loss of
-# the reference is a reset of both domains. The planted fault keeps the readers from seeing
-# the set dropped, and the load-wait check must fail under it.
-STORE_TB_RELOCK_RTL := rtl/store/handoff.sv rtl/store/weight_store.sv rtl/common/pulse_sync.sv \
-	rtl/common/sync_bit.sv rtl/mac/mac_mult.sv rtl/mac/mac_weight_cache.sv rtl/mac/mac_detector.sv \
-	rtl/mac/mac_precoder.sv rtl/link/qam_map.sv
-STORE_TB_RELOCK_BENCH := $(STORE_TB_BUILD)/relock/obj/tb_relock
-STORE_TB_SWEEP := $(PYTHON) tests/store/relock_sweep.py $(STORE_TB_RELOCK_BENCH)
+# the reference is a reset of both domains. In the variant "change" the readers also switch
+# to a new set there. Two planted faults must be caught: the readers not seeing the set
+# dropped (a bench fault), and a copy of the handoff whose relock keeps the frozen set.
+STORE_TB_RELOCK_RTL := rtl/store/weight_store.sv rtl/common/pulse_sync.sv rtl/common/sync_bit.sv \
+	rtl/mac/mac_mult.sv rtl/mac/mac_weight_cache.sv rtl/mac/mac_detector.sv rtl/mac/mac_precoder.sv \
+	rtl/link/qam_map.sv
+STORE_TB_RELOCK := $(STORE_TB_BUILD)/relock
+STORE_TB_SWEEP = $(PYTHON) tests/store/relock_sweep.py $(STORE_TB_RELOCK)/$(1)/tb_relock \
+	$(STORE_TB_RELOCK)/$(2)/$(3) $(4) > $(STORE_TB_RELOCK)/$(2)/$(3).txt || status=1; \
+	tail -n 2 $(STORE_TB_RELOCK)/$(2)/$(3).txt
 
-$(STORE_TB_RELOCK_BENCH): $(STORE_TB_RELOCK_RTL) tests/store/tb_relock.sv tests/store/store_check.svh
-	mkdir -p $(STORE_TB_BUILD)/relock
-	$(STORE_TB_SIM) -Wno-lint -Wno-style --top-module tb_relock --Mdir $(STORE_TB_BUILD)/relock/obj \
-		$(STORE_TB_RELOCK_RTL) tests/store/tb_relock.sv -o tb_relock > $(STORE_TB_BUILD)/relock/build.log 2>&1 \
-		|| { tail -n 40 $(STORE_TB_BUILD)/relock/build.log; exit 1; }
+$(STORE_TB_RELOCK)/bench/tb_relock: rtl/store/handoff.sv $(STORE_TB_RELOCK_RTL) tests/store/tb_relock.sv \
+		tests/store/store_check.svh
+	mkdir -p $(STORE_TB_RELOCK)/bench
+	$(STORE_TB_SIM) -Wno-lint -Wno-style --top-module tb_relock --Mdir $(STORE_TB_RELOCK)/bench/obj \
+		rtl/store/handoff.sv $(STORE_TB_RELOCK_RTL) tests/store/tb_relock.sv -o tb_relock \
+		> $(STORE_TB_RELOCK)/bench/build.log 2>&1 || { tail -n 40 $(STORE_TB_RELOCK)/bench/build.log; exit 1; }
+	cp $(STORE_TB_RELOCK)/bench/obj/tb_relock $@
 
-store-tb-relock: $(STORE_TB_RELOCK_BENCH)
-	rm -rf $(STORE_TB_BUILD)/relock/ci
+$(STORE_TB_RELOCK)/frozen_kept/tb_relock: rtl/store/handoff.sv $(STORE_TB_RELOCK_RTL) tests/store/tb_relock.sv \
+		tests/store/store_check.svh tests/store/plant.py
+	mkdir -p $(STORE_TB_RELOCK)/frozen_kept
+	$(PYTHON) tests/store/plant.py rtl/store/handoff.sv $(STORE_TB_RELOCK)/frozen_kept/handoff.sv \
+		--after "if (wset_invalidate) begin" --drop "n_frozen_valid = 1'b0;"
+	$(STORE_TB_SIM) -Wno-lint -Wno-style --top-module tb_relock --Mdir $(STORE_TB_RELOCK)/frozen_kept/obj \
+		$(STORE_TB_RELOCK)/frozen_kept/handoff.sv $(STORE_TB_RELOCK_RTL) tests/store/tb_relock.sv -o tb_relock \
+		> $(STORE_TB_RELOCK)/frozen_kept/build.log 2>&1 \
+		|| { tail -n 40 $(STORE_TB_RELOCK)/frozen_kept/build.log; exit 1; }
+	cp $(STORE_TB_RELOCK)/frozen_kept/obj/tb_relock $@
+
+STORE_TB_RELOCK_BENCHES := $(STORE_TB_RELOCK)/bench/tb_relock $(STORE_TB_RELOCK)/frozen_kept/tb_relock
+
+# In CI the relock runs at every cycle, the reset and the faults at coarser steps.
+store-tb-relock: $(STORE_TB_RELOCK_BENCHES)
+	rm -rf $(STORE_TB_RELOCK)/ci && mkdir -p $(STORE_TB_RELOCK)/ci
 	status=0; \
-	$(STORE_TB_SWEEP) $(STORE_TB_BUILD)/relock/ci/relock --kind relock --step 1 \
-		> $(STORE_TB_BUILD)/relock/ci-relock.txt || status=1; \
-	$(STORE_TB_SWEEP) $(STORE_TB_BUILD)/relock/ci/reset --kind reset --step 5 \
-		> $(STORE_TB_BUILD)/relock/ci-reset.txt || status=1; \
-	$(STORE_TB_SWEEP) $(STORE_TB_BUILD)/relock/ci/fault --kind relock --step 9 --fault no_give_up \
-		--must-fail relock.load_wait > $(STORE_TB_BUILD)/relock/ci-fault.txt || status=1; \
-	tail -n 2 $(STORE_TB_BUILD)/relock/ci-relock.txt $(STORE_TB_BUILD)/relock/ci-reset.txt; \
-	tail -n 1 $(STORE_TB_BUILD)/relock/ci-fault.txt; exit $$status
+	$(call STORE_TB_SWEEP,bench,ci,relock,--kind relock); \
+	$(call STORE_TB_SWEEP,bench,ci,relock-change,--kind relock --variant change); \
+	$(call STORE_TB_SWEEP,bench,ci,reset,--kind reset --step 5); \
+	$(call STORE_TB_SWEEP,bench,ci,reset-change,--kind reset --variant change --step 5); \
+	$(call STORE_TB_SWEEP,bench,ci,no_give_up,--step 9 --fault no_give_up --must-fail relock.load_wait); \
+	$(call STORE_TB_SWEEP,frozen_kept,ci,frozen_kept,--variant change --step 3 --must-fail relock.pre_zero); \
+	exit $$status
 
-store-tb-relock-full: $(STORE_TB_RELOCK_BENCH)
-	rm -rf $(STORE_TB_BUILD)/relock/full
+store-tb-relock-full: $(STORE_TB_RELOCK_BENCHES)
+	rm -rf $(STORE_TB_RELOCK)/full && mkdir -p $(STORE_TB_RELOCK)/full
 	status=0; \
-	$(STORE_TB_SWEEP) $(STORE_TB_BUILD)/relock/full/relock --kind relock --step 1 \
-		> $(STORE_TB_BUILD)/relock/full-relock.txt || status=1; \
-	$(STORE_TB_SWEEP) $(STORE_TB_BUILD)/relock/full/reset --kind reset --step 1 \
-		> $(STORE_TB_BUILD)/relock/full-reset.txt || status=1; \
-	$(STORE_TB_SWEEP) $(STORE_TB_BUILD)/relock/full/fault --kind relock --step 1 --fault no_give_up \
-		--must-fail relock.load_wait > $(STORE_TB_BUILD)/relock/full-fault.txt || status=1; \
-	tail -n 2 $(STORE_TB_BUILD)/relock/full-relock.txt $(STORE_TB_BUILD)/relock/full-reset.txt; \
-	tail -n 1 $(STORE_TB_BUILD)/relock/full-fault.txt; exit $$status
+	$(call STORE_TB_SWEEP,bench,full,relock,--kind relock); \
+	$(call STORE_TB_SWEEP,bench,full,relock-change,--kind relock --variant change); \
+	$(call STORE_TB_SWEEP,bench,full,reset,--kind reset); \
+	$(call STORE_TB_SWEEP,bench,full,reset-change,--kind reset --variant change); \
+	$(call STORE_TB_SWEEP,bench,full,no_give_up,--fault no_give_up --must-fail relock.load_wait); \
+	$(call STORE_TB_SWEEP,bench,full,no_give_up-change,--variant change --fault no_give_up --must-fail relock.load_wait); \
+	$(call STORE_TB_SWEEP,frozen_kept,full,frozen_kept,--variant change --must-fail relock.pre_zero); \
+	exit $$status
 
 TEST_TARGETS += store-tb-est store-tb-handoff store-tb-relock
 FULL_TARGETS += store-tb-mutants store-tb-relock-full

@@ -7,13 +7,11 @@ import re
 import subprocess
 import sys
 
-COMPARED_SLOTS = (6, 7, 8)
 
-
-def run(bench, out, kind, offset, fault):
+def run(bench, out, kind, offset, fault, variant):
     name = 'none' if kind == 'none' else f'{kind}{offset:+d}'
     log = out / f'{name}.log'
-    args = [bench, f'+event={kind}', f'+offset={offset}']
+    args = [bench, f'+event={kind}', f'+offset={offset}', f'+variant={variant}']
     if fault:
         args.append(f'+fault={fault}')
     try:
@@ -33,6 +31,8 @@ def parse(text):
                       r'last_nonzero det (-?\d+) pre (-?\d+)$', text, re.M)
     switch = re.search(r'^SWITCH det (-?\d+)', text, re.M)
     summary = re.search(r'^(\d+) passed, (\d+) failed$', text, re.M)
+    compare = re.search(r'^COMPARE (\d+) (\d+)$', text, re.M)
+    digests['compared'] = range(int(compare[1]), int(compare[2]) + 1) if compare else range(0)
     return digests, waits, switch, summary
 
 
@@ -46,16 +46,17 @@ def main():
     parser.add_argument('--step', type=int, default=1)
     parser.add_argument('--jobs', type=int, default=3)
     parser.add_argument('--fault', default='')
+    parser.add_argument('--variant', default='plain')
     parser.add_argument('--must-fail', default='',
                         help='check that must fail at one position or more under the fault')
     args = parser.parse_args()
 
     out = pathlib.Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
-    name, _, code, text = run(args.bench, out, 'none', 0, '')
+    name, _, code, text = run(args.bench, out, 'none', 0, '', args.variant)
     reference, _, _, summary = parse(text)
     failed = 0
-    if code != 0 or not summary or summary[2] != '0' or any(s not in reference for s in COMPARED_SLOTS):
+    if code != 0 or not summary or summary[2] != '0' or not reference['compared'] or any(s not in reference for s in reference['compared']):
         print(f'FAIL run without an event did not pass, see {out}/none.log')
         failed += 1
 
@@ -64,7 +65,7 @@ def main():
         offsets.append(args.last)
     rows = []
     with concurrent.futures.ThreadPoolExecutor(args.jobs) as pool:
-        jobs = [pool.submit(run, args.bench, out, args.kind, o, args.fault) for o in offsets]
+        jobs = [pool.submit(run, args.bench, out, args.kind, o, args.fault, args.variant) for o in offsets]
         for job in jobs:
             name, offset, code, text = job.result()
             digests, waits, switch, summary = parse(text)
@@ -73,7 +74,7 @@ def main():
                 problems += [line for line in text.splitlines() if line.startswith('FAIL')][:3] or [f'exit {code}']
             if not waits or not switch:
                 problems.append('no WAITS or SWITCH line')
-            for s in COMPARED_SLOTS:
+            for s in reference['compared']:
                 if digests.get(s) != reference.get(s):
                     problems.append(f'slot {s} differs from the run without an event')
             rows.append((offset, waits, switch, problems, text))
@@ -90,12 +91,12 @@ def main():
         else:
             print(f'{offset:6d} ' + 'FAIL ' + '; '.join(problems))
     total = len(rows)
-    print(f'{args.kind}: {total - sum(1 for r in rows if r[3])} of {total} positions passed, '
+    print(f'{args.kind}, {args.variant}: {total - sum(1 for r in rows if r[3])} of {total} positions passed, '
           f'offsets {offsets[0]} to {offsets[-1]} cycles in steps of {args.step}')
     if args.must_fail:
         pattern = re.compile(rf'^FAIL {re.escape(args.must_fail)} +\d+ evaluated', re.M)
         caught = [r[0] for r in rows if pattern.search(r[4])]
-        print(f'fault {args.fault}: {args.must_fail} failed at {len(caught)} of {total} positions'
+        print(f'fault {args.fault or out.name}: {args.must_fail} failed at {len(caught)} of {total} positions'
               + (f', first at offset {caught[0]}' if caught else ''))
         return 0 if caught else 1
     print(f'{total + 1 - failed} passed, {failed} failed')

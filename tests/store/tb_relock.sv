@@ -18,9 +18,7 @@ module tb_relock;
   // BENCH TIMING
   localparam int SLOT_CYCLES = 4032;            // the precoder's pace of 245 groups
   localparam int FREEZE_LEAD = 192;
-  localparam int EVENT_SLOT = 2;
-  localparam int FIRST_NEW_SLOT = 6;            // first slot with the set of the pilot after the event
-  localparam int SLOTS_RUN = 9;
+  localparam int MAX_SLOTS = 12;
   localparam int DET_GROUPS = 244;              // 16 words each, 35 in 36 cycles
   localparam int PRE_VECTORS = 735;             // the last group starts at the next slot start
   localparam int LOAD_LIMIT = 60;               // 58 cycles of the store and the registered done
@@ -161,23 +159,31 @@ module tb_relock;
   );
 
   // RUN SETTINGS
-  string event_kind;
+  // In the plain variant the readers keep set A across the switch. In the variant "change"
+  // they switch from set A to set B there, and set C comes from the pilot after the event.
+  string event_kind, variant;
   int    event_offset, reset_cycles;
-  bit    no_event;
+  bit    no_event, change;
+  int    event_slot, first_new_slot, slots_run;
 
   initial begin
     if (!$value$plusargs("event=%s", event_kind)) event_kind = "none";
     if (!$value$plusargs("offset=%d", event_offset)) event_offset = 0;
     if (!$value$plusargs("reset_cycles=%d", reset_cycles)) reset_cycles = 40;
+    if (!$value$plusargs("variant=%s", variant)) variant = "plain";
     no_event = event_kind == "none";
-    $display("event %s at offset %0d", event_kind, event_offset);
+    change = variant == "change";
+    event_slot = change ? 4 : 2;
+    first_new_slot = change ? 8 : 6;
+    slots_run = change ? 11 : 9;
+    $display("event %s at offset %0d, variant %s", event_kind, event_offset, variant);
   end
 
   // CYCLE COUNT AND SLOT STARTS
   int cycle = 0;
-  int slot_start [SLOTS_RUN + 1];
+  int slot_start [MAX_SLOTS + 1];
   int event_cycle = -1;
-  int det_switch [SLOTS_RUN + 1];
+  int det_switch [MAX_SLOTS + 1];
 
   always @(posedge core_clk) cycle <= cycle + 1;
 
@@ -229,14 +235,14 @@ module tb_relock;
 
   function automatic bit in_dark(input int at);
     return !no_event && event_cycle >= 0 && at > event_cycle + ZERO_LATENCY
-           && at < slot_start[FIRST_NEW_SLOT];
+           && at < slot_start[first_new_slot];
   endfunction
 
   always @(posedge core_clk) begin
     if (!unit_rst && soft_valid) begin
       det_digest[soft_slot - 1] <= fold(det_digest[soft_slot - 1], {50'd0, soft_vec, soft_data});
       det_count[soft_slot - 1] <= det_count[soft_slot - 1] + 1;
-      if (soft_data != '0 && event_cycle >= 0 && cycle < slot_start[FIRST_NEW_SLOT]) last_nonzero_det = cycle;
+      if (soft_data != '0 && event_cycle >= 0 && cycle < slot_start[first_new_slot]) last_nonzero_det = cycle;
       if (in_dark(cycle))
         check("relock.det_zero", soft_data == '0,
               $sformatf("slot %0d vector %0d not zero %0d cycles after the event", soft_slot, soft_vec,
@@ -246,14 +252,14 @@ module tb_relock;
       pre_digest[sum_slot - 1] <= fold(pre_digest[sum_slot - 1],
                                    {sum_zero, sum_exp, sum_present, sum_block, sum_group, sum_antenna, sum_data});
       pre_count[sum_slot - 1] <= pre_count[sum_slot - 1] + 1;
-      if (sum_data != '0 && event_cycle >= 0 && cycle < slot_start[FIRST_NEW_SLOT]) last_nonzero_pre = cycle;
+      if (sum_data != '0 && event_cycle >= 0 && cycle < slot_start[first_new_slot]) last_nonzero_pre = cycle;
       if (in_dark(cycle))
         check("relock.pre_zero", sum_data == '0 && sum_zero,
               $sformatf("slot %0d group %0d antenna %0d not zero %0d cycles after the event", sum_slot,
                         sum_group, sum_antenna, cycle - event_cycle));
     end
     if (det_slot_start) begin
-      for (int s = SLOTS_RUN; s >= 0; s--)
+      for (int s = MAX_SLOTS; s >= 0; s--)
         if (slot_start[s] > 0 && cycle >= slot_start[s]) begin
           if (det_switch[s] == 0) det_switch[s] = cycle;
           break;
@@ -344,7 +350,7 @@ module tb_relock;
   endtask
 
   task automatic fire_event();
-    wait_cycle(slot_start[EVENT_SLOT] + event_offset);
+    wait_cycle(slot_start[event_slot] + event_offset);
     event_cycle = cycle;
     event_seen <= 1'b1;
     if (event_kind == "relock") begin
@@ -373,43 +379,49 @@ module tb_relock;
     pilot(0);
     wait (sets_published == 16'd1);
     first = cycle + 400;
-    for (int s = 0; s <= SLOTS_RUN; s++) begin
+    for (int s = 0; s <= MAX_SLOTS; s++) begin
       slot_start[s] = first + FREEZE_LEAD + s * SLOT_CYCLES;
       det_switch[s] = 0;
     end
 
     fork
-      for (int s = 0; s < SLOTS_RUN; s++) slot_events(s);
-      for (int s = 0; s < SLOTS_RUN; s++) detector_slot(s);
-      for (int s = 0; s < SLOTS_RUN; s++) precoder_slot(s);
+      for (int s = 0; s < slots_run; s++) slot_events(s);
+      for (int s = 0; s < slots_run; s++) detector_slot(s);
+      for (int s = 0; s < slots_run; s++) precoder_slot(s);
       if (!no_event) fire_event();
       begin
-        // the pilot of set B starts after every event position
-        wait_cycle(slot_start[EVENT_SLOT] + 1000);
-        pilot(1);
+        // Set B of the variant is published between the switches into slots 3 and 4, and the
+        // pilot of the last set starts after every event position.
+        if (change) begin
+          wait_cycle(slot_start[0] + 1500);
+          pilot(1);
+        end
+        wait_cycle(slot_start[event_slot] + 1000);
+        pilot(change ? 2 : 1);
       end
     join
-    wait_cycle(slot_start[SLOTS_RUN] + 500);
+    wait_cycle(slot_start[slots_run] + 500);
 
     // END OF RUN
-    check("relock.sets", sets_published == (event_kind == "reset" ? 16'd1 : 16'd2),
+    check("relock.sets", sets_published == (event_kind == "reset" ? 16'd1 : change ? 16'd3 : 16'd2),
           $sformatf("%0d sets published", sets_published));
     check("relock.new_set", det_set_valid_handoff && pre_set_valid_handoff,
           "a reader has no set at the end of the run");
     // A reset loses the words and vectors in flight, and the precoder that missed a slot start
     // in it drops the early vectors of the slot after, so three slots are not complete.
-    for (int s = 0; s < SLOTS_RUN; s++) begin
-      if (event_kind == "reset" && s >= EVENT_SLOT - 1 && s <= EVENT_SLOT + 1) continue;
+    for (int s = 0; s < slots_run; s++) begin
+      if (event_kind == "reset" && s >= event_slot - 1 && s <= event_slot + 1) continue;
       check("relock.det_complete", det_count[s] == 3 * DET_GROUPS,
             $sformatf("slot %0d: %0d soft vectors of %0d", s, det_count[s], 3 * DET_GROUPS));
       check("relock.pre_complete", pre_count[s] == 16 * (PRE_VECTORS / 3),
             $sformatf("slot %0d: %0d sums of %0d", s, pre_count[s], 16 * (PRE_VECTORS / 3)));
     end
-    for (int s = 0; s < SLOTS_RUN; s++)
+    $display("COMPARE %0d %0d", first_new_slot, slots_run - 1);
+    for (int s = 0; s < slots_run; s++)
       $display("DIGEST %0d det %08h %0d pre %08h %0d", s, det_digest[s], det_count[s],
                pre_digest[s], pre_count[s]);
-    $display("SWITCH det %0d pre %0d event %0d", det_switch[EVENT_SLOT] - slot_start[EVENT_SLOT], 0,
-             event_cycle < 0 ? 0 : event_cycle - slot_start[EVENT_SLOT]);
+    $display("SWITCH det %0d event %0d", det_switch[event_slot] - slot_start[event_slot],
+             event_cycle < 0 ? 0 : event_cycle - slot_start[event_slot]);
     $display("WAITS det %0d pre %0d errors det %0d pre %0d last_nonzero det %0d pre %0d", det_wait_max,
              pre_wait_max, det_req_errors, pre_req_errors,
              last_nonzero_det < 0 || event_cycle < 0 ? -1 : last_nonzero_det - event_cycle,
