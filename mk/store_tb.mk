@@ -111,8 +111,9 @@ store-tb-cases:
 # Both weight readers on the store and the handoff, with the event swept across the switch
 # one core_clk cycle (10.85 ns) at a time, from 200 cycles before it to 93 after. A loss of
 # the reference is a reset of both domains. In the variant "change" the readers also switch
-# to a new set there. Two planted faults must be caught: the readers not seeing the set
-# dropped (a bench fault), and a copy of the handoff whose relock keeps the frozen set.
+# to a new set there. Three planted faults must be caught: the readers not seeing the set
+# dropped and the load words expected from the wrong pilot (bench faults), and a copy of the
+# handoff whose relock keeps the frozen set.
 STORE_TB_RELOCK_RTL := rtl/store/weight_store.sv rtl/common/pulse_sync.sv rtl/common/sync_bit.sv \
 	rtl/mac/mac_mult.sv rtl/mac/mac_weight_cache.sv rtl/mac/mac_detector.sv rtl/mac/mac_precoder.sv \
 	rtl/link/qam_map.sv
@@ -152,6 +153,8 @@ store-tb-relock: $(STORE_TB_RELOCK_BENCHES)
 	$(call STORE_TB_SWEEP,bench,ci,reset-change,--kind reset --variant change --step 5); \
 	$(call STORE_TB_SWEEP,bench,ci,no_give_up,--step 9 --fault no_give_up --must-fail relock.load_wait); \
 	$(call STORE_TB_SWEEP,frozen_kept,ci,frozen_kept,--variant change --step 3 --must-fail relock.pre_zero); \
+	$(call STORE_TB_SWEEP,bench,ci,wrong_set-det,--first 0 --last 0 --fault wrong_set --must-fail relock.det_load_words); \
+	$(call STORE_TB_SWEEP,bench,ci,wrong_set-pre,--first 0 --last 0 --fault wrong_set --must-fail relock.pre_load_words); \
 	exit $$status
 
 store-tb-relock-full: $(STORE_TB_RELOCK_BENCHES)
@@ -164,6 +167,8 @@ store-tb-relock-full: $(STORE_TB_RELOCK_BENCHES)
 	$(call STORE_TB_SWEEP,bench,full,no_give_up,--fault no_give_up --must-fail relock.load_wait); \
 	$(call STORE_TB_SWEEP,bench,full,no_give_up-change,--variant change --fault no_give_up --must-fail relock.load_wait); \
 	$(call STORE_TB_SWEEP,frozen_kept,full,frozen_kept,--variant change --must-fail relock.pre_zero); \
+	$(call STORE_TB_SWEEP,bench,full,wrong_set-det,--first 0 --last 0 --fault wrong_set --must-fail relock.det_load_words); \
+	$(call STORE_TB_SWEEP,bench,full,wrong_set-pre,--first 0 --last 0 --fault wrong_set --must-fail relock.pre_load_words); \
 	exit $$status
 
 TEST_TARGETS += store-tb-est store-tb-handoff store-tb-relock

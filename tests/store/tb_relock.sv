@@ -32,6 +32,7 @@ module tb_relock;
   logic       det_set_valid, pre_set_valid, frozen_valid, frozen_bank;
   logic [3:0] det_set_num, pre_set_num;
   logic       qr_start, qr_done = 1'b0, qr_set_ready, qr_ch_bank, qr_w_bank, qr_w_grant;
+  logic [3:0] qr_set_num;
   logic [15:0] sets_published, sets_discarded;
 
   handoff u_handoff (
@@ -42,7 +43,7 @@ module tb_relock;
       .det_set_valid(det_set_valid_handoff), .det_set_num, .pre_set_valid(pre_set_valid_handoff),
       .pre_set_num, .frozen_valid, .frozen_bank, .frozen_next_valid(), .frozen_next_bank(),
       .newest_num(), .newest_valid(), .sets_published, .sets_discarded,
-      .qr_start, .qr_done, .qr_set_ready, .qr_ch_bank, .qr_w_bank, .qr_w_grant, .qr_set_num()
+      .qr_start, .qr_done, .qr_set_ready, .qr_ch_bank, .qr_w_bank, .qr_w_grant, .qr_set_num
   );
 
   // PLANTED READER FAULT
@@ -69,6 +70,7 @@ module tb_relock;
   logic [13:0] w_addr = '0;
   logic [33:0] w_data = '0;
   int          pilot_of_bank [2];
+  int          pilot_of_set [16];
   int          job_pilot = -1, job_count = -1;
 
   function automatic logic [33:0] weight(input int pilot, input int address);
@@ -88,6 +90,7 @@ module tb_relock;
     end else if (qr_start) begin
       job_count <= 0;
       job_pilot <= pilot_of_bank[qr_ch_bank];
+      pilot_of_set[qr_set_num] = pilot_of_bank[qr_ch_bank];
     end else if (job_count >= 0 && job_count < 9600) begin
       w_valid   <= 1'b1;
       w_addr    <= 14'(job_count);
@@ -204,6 +207,43 @@ module tb_relock;
       if (pre_wait == LOAD_LIMIT + 1)
         check("relock.pre_load_wait", 1'b0, $sformatf("precoder load open for more than %0d cycles, from cycle %0d (event at %0d)",
                                                       LOAD_LIMIT, cycle - LOAD_LIMIT, event_cycle));
+    end
+  end
+
+  // LOAD WORDS
+  // Every word a reader receives must be the weight of the set it loads from: for the
+  // detector the set it applies after the cycle of the request, for the precoder the set of
+  // the slot that the load's buffer is tagged with, as applied at that slot's start. The
+  // planted fault wrong_set expects the next pilot's weights.
+  int det_load_pilot = -1, pre_load_pilot = -1, det_load_block, pre_load_block;
+  bit det_req_last = 1'b0, pre_req_last = 1'b0;
+  int slot_pilot [32];
+
+  initial for (int s = 0; s < 32; s++) slot_pilot[s] = -1;
+
+  always @(posedge core_clk) begin
+    if (!core_rst) begin
+      det_req_last <= det_req;
+      pre_req_last <= pre_req;
+      if (det_req) det_load_block = det_block;
+      if (pre_req) pre_load_block = pre_block;
+      if (det_req_last) det_load_pilot = det_set_valid_handoff ? pilot_of_set[det_set_num] + int'(fault("wrong_set")) : -1;
+      if (pre_req_last) pre_load_pilot = slot_pilot[u_pre.tag_slot[u_pre.load_target]];
+      if (pre_req_last && pre_load_pilot >= 0 && fault("wrong_set")) pre_load_pilot++;
+      if (u_pre.settle == 2'd3)
+        slot_pilot[u_pre.active_slot] = pre_set_valid_handoff ? pilot_of_set[pre_set_num] : -1;
+      for (int k = 0; k < 2; k++) begin
+        if (det_ld_valid[k] && det_load_pilot >= 0)
+          check("relock.det_load_words", (k == 0 ? det_ld_data0 : det_ld_data1)
+                == weight(det_load_pilot, 96 * det_load_block + int'(k == 0 ? det_ld_addr0 : det_ld_addr1)),
+                $sformatf("block %0d word %0d is not the weight of pilot %0d", det_load_block,
+                          k == 0 ? det_ld_addr0 : det_ld_addr1, det_load_pilot));
+        if (pre_ld_valid[k] && pre_load_pilot >= 0)
+          check("relock.pre_load_words", (k == 0 ? pre_ld_data0 : pre_ld_data1)
+                == weight(pre_load_pilot, 96 * pre_load_block + int'(k == 0 ? pre_ld_addr0 : pre_ld_addr1)),
+                $sformatf("block %0d word %0d is not the weight of pilot %0d", pre_load_block,
+                          k == 0 ? pre_ld_addr0 : pre_ld_addr1, pre_load_pilot));
+      end
     end
   end
 
