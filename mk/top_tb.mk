@@ -16,7 +16,7 @@ TOP_TB_SHORT_ARGS := +slots=12 +crc_slot=10 +qr_clk_reset_slot=6 +late_slot=5 +r
 TOP_TB_REF_ARGS := +slots=14 +crc_slot=10 +qr_clk_reset_slot=-1 +late_slot=-1 +ref_stop_slot=7
 
 .PHONY: top-tb-models top-tb-rx-link top-tb-links top-tb-host top-tb-check top-tb top-tb-ref top-tb-full \
-	top-tb-faults top-tb-faults-top
+	top-tb-faults top-tb-faults-top top-tb-switch top-tb-switch-faults
 
 # MODELS IN LOOPBACK
 top-tb-models:
@@ -107,6 +107,47 @@ top-tb-full:
 	$(PYTHON) tests/top/check.py tests/cases/top/full.cfg $(TOP_TB_BUILD)/full/run \
 		--log $(TOP_TB_BUILD)/full/run/sim.log
 
+# WHOLE CARD, RELOCK AT A READER'S SLOT SWITCH
+# The two positions of the store's sweep where a relock refuses the first request after the
+# switch, one for each reader, each run on its own from one build.
+TOP_TB_SWITCH_ARGS := +slots=12 +crc_slot=10 +qr_clk_reset_slot=-1 +late_slot=-1
+TOP_TB_SWITCH_RUNS := pre:7:15 det:6:4
+
+top-tb-switch:
+	mkdir -p $(TOP_TB_BUILD)/switch
+	$(PYTHON) tests/top/scenario.py tests/cases/top/frames.cfg $(TOP_TB_BUILD)/switch/scenario
+	verilator $(TOP_TB_VFLAGS) $(TOP_TB_FRAME) --top-module tb_top --Mdir $(TOP_TB_BUILD)/switch/obj \
+		$(TOP_TB_TOP_FILES) -o tb_top > $(TOP_TB_BUILD)/switch/build.log 2>&1 \
+		|| { tail -20 $(TOP_TB_BUILD)/switch/build.log; echo "0 passed, 1 failed"; exit 1; }
+	for run in $(TOP_TB_SWITCH_RUNS); do \
+	  IFS=: read reader slot offset <<< "$$run"; dir=$(TOP_TB_BUILD)/switch/$$reader; \
+	  mkdir -p $$dir/run && rm -f $$dir/run/*; \
+	  ( cd $$dir && ../obj/tb_top +scenario=../scenario +out=run $(TOP_TB_SWITCH_ARGS) +switch_reader=$$reader \
+	      +switch_slot=$$slot +switch_offset=$$offset > run/sim.log 2>&1; \
+	    $(PYTHON) $(CURDIR)/tests/top/check.py $(CURDIR)/tests/cases/top/frames.cfg run --log run/sim.log \
+	      > run/check.log 2>&1 ) & \
+	done; wait
+	status=0; for run in $(TOP_TB_SWITCH_RUNS); do \
+	  IFS=: read reader slot offset <<< "$$run"; dir=$(TOP_TB_BUILD)/switch/$$reader; \
+	  grep -E '^(tb_top: relock|FAIL)' $$dir/run/sim.log; tail -n 3 $$dir/run/check.log; \
+	  $(call TOP_TB_SUMMARY,$$dir/run/check.log) || status=1; \
+	done; exit $$status
+
+# The switch runs' own checks with a wrong distance and a one-cycle load limit must fail.
+top-tb-switch-faults:
+	mkdir -p $(TOP_TB_BUILD)/switch_fault/run && rm -f $(TOP_TB_BUILD)/switch_fault/run/*
+	$(PYTHON) tests/top/scenario.py tests/cases/top/frames.cfg $(TOP_TB_BUILD)/switch_fault/scenario
+	verilator $(TOP_TB_VFLAGS) $(TOP_TB_FRAME) +define+TB_FAULT_SWITCH --top-module tb_top \
+		--Mdir $(TOP_TB_BUILD)/switch_fault/obj $(TOP_TB_TOP_FILES) -o tb_top \
+		> $(TOP_TB_BUILD)/switch_fault/build.log 2>&1 || { tail -20 $(TOP_TB_BUILD)/switch_fault/build.log; exit 1; }
+	cd $(TOP_TB_BUILD)/switch_fault && ./obj/tb_top +scenario=scenario +out=run +slots=8 +crc_slot=10 \
+		+qr_clk_reset_slot=-1 +late_slot=-1 +switch_reader=det +switch_slot=6 +switch_offset=4 > run/sim.log 2>&1 || true
+	status=0; for what in "cycles from it (wanted" "longest load"; do \
+	  if grep -q "^FAIL relock at the det switch.*$$what" $(TOP_TB_BUILD)/switch_fault/run/sim.log; then \
+	    echo "top-tb-switch-faults: '$$what' failed as it must"; \
+	  else echo "top-tb-switch-faults: '$$what' did not fail"; status=1; fi; \
+	done; exit $$status
+
 # PLANTED FAULTS
 # Each copy of a bench carries one fault by a define and must fail.
 top-tb-faults:
@@ -162,5 +203,5 @@ top-tb-faults-top:
 	  else echo "top-tb-faults-top: $$fault '$$what' did not fail"; status=1; fi; \
 	done < tests/top/planted.txt; exit $$status
 
-TEST_TARGETS += top-tb-models top-tb-rx-link top-tb-links top-tb-host top-tb-check top-tb top-tb-ref
-FULL_TARGETS += top-tb-full
+TEST_TARGETS += top-tb-models top-tb-rx-link top-tb-links top-tb-host top-tb-check top-tb top-tb-ref top-tb-switch
+FULL_TARGETS += top-tb-full top-tb-switch-faults

@@ -234,7 +234,8 @@ def check_uplink(tally, config, truth, events, run, weights, played):
             after = times >= relock[0] + RELOCK_EDGE_PS
             wrong = np.count_nonzero((got != expected) & np.repeat(mask, USERS) & known & before)
             late = np.count_nonzero((got != 0) & known & after)
-            tally.check(wrong == 0 and late == 0 and before.any(),
+            # a relock at the start of the slot leaves no vector before it to compare
+            tally.check(wrong == 0 and late == 0 and (before.any() or relock[0] - boundary < RELOCK_EDGE_PS),
                         f'{name}: relock at {relock[0] / 1.0e6:.1f} us in the slot, {wrong} soft symbols '
                         f'before it differ from the model, {late} after it not zero')
             checked += 1
@@ -309,7 +310,8 @@ def check_fault_slot(tally, name, got, known, expected, tx_start, fault):
         # the block on the lanes at the fault is cut by it
         before = (times + TX_BLOCK_PS <= first) & known_vectors
         wrong = np.count_nonzero(before & ~np.all(got == expected, axis=1))
-        tally.check(before.any() and wrong == 0,
+        # a fault after the precoder's slot start but before the TX slot has nothing before it
+        tally.check((before.any() or first < tx_start) and wrong == 0,
                     f'{name}: {np.count_nonzero(before)} vectors before the {kind} bit-exact with the model, '
                     f'{wrong} differ')
 
@@ -355,7 +357,8 @@ def check_downlink(tally, config, truth, events, run, weights, played):
         boundary = tx_start - PRECODER_LEAD_PS
         pilot = active_pilot(events, global_slot, boundary)
         cal_slot = active_table(events, played, boundary)
-        inside = [fault for fault in events['fault'] if tx_start <= fault[1] < tx_start + SLOT_PS]
+        # the precoder works on the slot from its own slot start on
+        inside = [fault for fault in events['fault'] if boundary <= fault[1] < tx_start + SLOT_PS]
         after_fault = cleared_by(events, boundary)[1] is not None
 
         # after a relock or a loss of the reference nothing is sent on older weights or
@@ -394,7 +397,8 @@ def check_downlink(tally, config, truth, events, run, weights, played):
             expected = np.where(parity_vectors[:, None], parity, full)
         if not path.exists():
             if inside:
-                tally.check(expected is None, f'{name}: no TX data before the {inside[0][0]} in the slot')
+                tally.check(expected is None or inside[0][1] < tx_start,
+                            f'{name}: no TX data before the {inside[0][0]} in the slot')
             else:
                 tally.check(False, f'{name}: downlink data expected with weights of pilot slot {pilot}, '
                                    f'but the slot was all zero')

@@ -546,6 +546,93 @@ module tb_top;
     stop_done = 1;
   end
 
+  // RELOCK AT A READER'S SLOT SWITCH
+  // EPOCH reaches the core only with an RX header, one a block of 1.14 us, so a relock at a
+  // chosen core_clk cycle is made by forcing the RX link's relock output high for one cycle
+  // while the radio takes its second set of factors. The switch is predicted one slot of
+  // core_clk cycles after the reader's switch a slot before, and the distance reached is checked.
+  // TB_FAULT_SWITCH expects the relock a cycle later than it is made and loads of one cycle.
+  localparam int SLOT_CORE_CYCLES = 46080;
+`ifdef TB_FAULT_SWITCH
+  localparam int LOAD_LIMIT = 1;
+  localparam int SWITCH_ERROR = 1;
+`else
+  localparam int LOAD_LIMIT = 60;
+  localparam int SWITCH_ERROR = 0;
+`endif
+  string       switch_reader;
+  int          switch_slot, switch_offset;
+  bit          switch_det, switch_armed = 0, switch_forced = 0;
+  int          core_cycle = 0, armed_at = -1, switch_at = -1, invalidate_at = -1, request_at = -1;
+  int          load_open = 0, load_open_max = 0;
+  logic        reader_switch, reader_request, reader_loading;
+  logic [15:0] reader_errors, errors_armed;
+
+  initial begin
+    if (!$value$plusargs("switch_reader=%s", switch_reader)) switch_reader = "";
+    if (!$value$plusargs("switch_slot=%d", switch_slot)) switch_slot = -1;
+    if (!$value$plusargs("switch_offset=%d", switch_offset)) switch_offset = 0;
+    switch_det = switch_reader == "det";
+  end
+
+  assign reader_switch  = switch_det ? u_top.u_core.det_slot_start : u_top.u_core.pre_slot_start_copy[1];
+  assign reader_request = switch_det ? u_top.u_core.det_req : u_top.u_core.pre_req;
+  assign reader_loading = switch_det ? u_top.u_core.u_detector.loading : u_top.u_core.u_precoder.loading;
+  assign reader_errors  = switch_det ? u_top.u_core.det_req_errors : u_top.u_core.pre_req_errors;
+
+  always @(posedge u_top.u_core.core_clk) begin
+    core_cycle <= core_cycle + 1;
+    if (switch_armed) begin
+      if (reader_switch && switch_at < 0 && core_cycle > armed_at + 1000) switch_at = core_cycle;
+      if (u_top.u_core.wset_invalidate && invalidate_at < 0) invalidate_at = core_cycle;
+      if (reader_request && switch_at >= 0 && request_at < 0) request_at = core_cycle;
+      load_open = reader_request ? 1 : reader_loading ? load_open + 1 : 0;
+      if (load_open > load_open_max) load_open_max = load_open;
+    end
+  end
+
+  task automatic relock_at_switch();
+    int  target;
+    real relock_time;
+    wait_until(air_start(switch_slot - 1) + (switch_det ? 20.0e6 : -150.0e6));
+    @(posedge u_top.u_core.core_clk iff reader_switch);
+    armed_at = core_cycle;
+    errors_armed = reader_errors;
+    switch_armed = 1;
+
+    // rf_relock high in the cycle after edge k gives wset_invalidate at edge k + 2
+    target = armed_at + SLOT_CORE_CYCLES + switch_offset - 2;
+    while (core_cycle < target) @(posedge u_top.u_core.core_clk);
+    force u_top.u_core.rf_relock = 1'b1;
+    relock_time = $realtime;
+    u_radio.factors = 1;
+    @(posedge u_top.u_core.core_clk);
+    release u_top.u_core.rf_relock;
+    switch_forced = 1;
+    $fdisplay(events_fd, "fault relock %0.0f %0.0f", relock_time, relock_time);
+    $fflush(events_fd);
+
+    // to the end of the slot
+    wait_until(air_start(switch_slot + 1) + 100.0e6);
+    $display("tb_top: relock at the %s switch into slot %0d: wset_invalidate %0d cycles from the switch, first request after the switch at %0d, %0d refused, longest load %0d cycles",
+             switch_reader, switch_slot, invalidate_at - switch_at, request_at - switch_at,
+             reader_errors - errors_armed, load_open_max);
+    check(switch_at >= 0 && invalidate_at - switch_at == switch_offset + SWITCH_ERROR,
+          $sformatf("relock at the %s switch into slot %0d: wset_invalidate %0d cycles from it (wanted %0d)",
+                    switch_reader, switch_slot, invalidate_at - switch_at, switch_offset));
+    check(reader_errors != errors_armed,
+          $sformatf("relock at the %s switch into slot %0d: a request refused at the switch (%0d)",
+                    switch_reader, switch_slot, reader_errors - errors_armed));
+    check(load_open_max <= LOAD_LIMIT,
+          $sformatf("relock at the %s switch into slot %0d: longest load %0d cycles (limit %0d)",
+                    switch_reader, switch_slot, load_open_max, LOAD_LIMIT));
+  endtask
+
+  initial begin
+    @(traffic);
+    if (switch_reader != "" && switch_slot > 0 && switch_slot < run_slots) relock_at_switch();
+  end
+
   // one domain reset at a time, each in the middle of its slot or of the QR set
   initial begin
     logic [7:0] status;
