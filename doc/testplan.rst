@@ -58,6 +58,13 @@ Slot   Type  Purpose
 
 The loss of the reference resets the ``core_clk``, ``lane_clk`` and ``qr_clk`` domains through the PLLs, but not their host settings. Before the loss the bench writes a capture setting and ``QR_MODE`` = 3 on top of its own schedule, and after the return it reads the schedule, the capture setting and ``QR_MODE`` back without writing anything. The card realigns with no host action.
 
+``make top-tb-switch`` runs the ``top-tb`` scenario twice without its errors, late window and ``qr_clk`` reset, each time with a relock at a reader's slot switch. ``EPOCH`` reaches the core only with an RX header, once a block of 1.14 us, so the bench forces the RX link's relock output in the core high for one core_clk cycle, counted from the reader's switch a slot before, while the radio changes to its second factors. The two positions are those where the store sweep found the relock refusing the first request after the switch:
+
+- precoder, ``wset_invalidate`` 15 cycles after its ``pre_slot_start`` into slot 7, one cycle before its first request of the slot,
+- detector, ``wset_invalidate`` 4 cycles after ``det_slot_start`` into uplink slot 6, one cycle before its first request.
+
+The bench checks that ``wset_invalidate`` came at that distance, that the reader's request was refused and that no load of that reader stayed open over 60 cycles to the end of the slot. The checker's relock, stale data and resume checks apply as in ``top-tb``.
+
 The long run (``make top-tb-full``, 20-slot frames) plays the 20 slots of one frame: corrupted headers in slot 6, a ``qr_clk`` reset during the set of pilot slot 7, a late window in slot 9, ``core_clk`` in slot 11, the radio's link clock stopped for 100 us in slot 12, ``lane_clk`` in 14, ``rx_sclk`` in 16, ``dn_sclk`` in 17 and ``ref_clk`` in 19, and ``eth_rx_clk`` in slot 3.
 
 Checks
@@ -85,7 +92,11 @@ frames              all of the above in the second and third frame, with slot nu
                     slot 3
 relock              in the slot of an ``EPOCH`` change the vectors sent before it are bit-exact and no    check.py
                     vector is nonzero from one symbol (71.4 us) after it; in the uplink slot the soft
-                    symbols 10 us before it are bit-exact and those 10 us after it zero
+                    symbols 10 us before it are bit-exact and those 10 us after it zero. A relock
+                    from the precoder's slot start on belongs to that TX slot, and one before the
+                    slot's first vector leaves nothing to compare before it
+switch relock       the forced relock lands at its distance from the reader's switch, refuses the         tb_top
+                    reader's first request after it, and no load of the reader is open over 60 cycles
 stale data          after a relock or a loss of the reference a downlink slot without a set and a table   check.py
                     both measured after it sends no nonzero sample, and the first slot with both is
                     bit-exact
@@ -153,6 +164,8 @@ Planted faults
 - ``TB_FAULT_RELOCK`` (``top-tb`` scenario): the radio changes its factors without changing ``EPOCH``, so the card keeps its weights and table. The relock checks of TX slot 7 and uplink slot 6 and the resume check fail.
 - ``TB_FAULT_REF`` (``top-tb-ref`` scenario): a 1 us mute limit for the ``FAULT_LIVE`` read, a 10 us realignment limit, and the loss recorded 100 us before it happened, so that data sent before the loss counts as sent after it.
 
+``make top-tb-switch-faults`` (part of ``make full``) builds ``tb_top`` with ``TB_FAULT_SWITCH``, which expects the relock one cycle later than it is made and loads of one cycle, and requires both switch checks of the detector position to fail. The refused-request check failed on the precoder position with the relock 5 cycles after the switch, before the first request of the slot (runs/relock-1). The two changes of the checker for a relock at the switch were made after both positions failed on them (``up window 2 (slot 6): ... 0 after it not zero`` with no vector before the relock, and ``TX slot 7 (D): downlink data expected with weights of pilot slot 4, but the slot was all zero``).
+
 ``test_check.py`` plants the checker's faults. The lock, register, mute, up-link format and final counter checks of ``tb_top`` were seen to fail only against the stand-in core, before the core was integrated. The relock and reference-loss checks also failed on the design before the fixes listed in runs/top-tb-3. The L2 model's count of windows lost to training was seen only in the long run, where it replaced 2,021 type errors.
 
 Status
@@ -176,6 +189,8 @@ top-tb-full        run                  109 passed, 0 failed with ``SLOTS`` in `
                                         simulated in 487 s)
 top-tb-faults      not rerun            every planted fault failed its bench in runs/top-tb-2
 top-tb-faults-top  run                  the ten planted checks failed (8 min 30 s with the builds)
+top-tb-switch      run in runs/relock-1 106 passed, 0 failed (precoder position), 108 passed, 0 failed
+                                        (detector position)
 =================  ===================  =================================================================
 
 What the short runs show:

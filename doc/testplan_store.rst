@@ -145,6 +145,69 @@ core_reset_load           core_clk reset during loads of both readers; a request
 
 ``qr_set_ready`` came 109 qr_clk edges after the edge that takes ``done`` in every set, 11,144 cycles in all against 12,000.
 
+Relock at the slot switch
+-------------------------
+
+``tb_relock`` puts the detector and the precoder themselves on the weight store and the handoff, so their weight loads run as in the core, and sweeps a relock or a loss of the reference across the slot switch one core_clk cycle (10.85 ns) at a time. A QR stand-in writes each set's 9,600 weights one a qr_clk cycle in address order, with words drawn from a hash of the pilot and the address, and the bench pulses ``est_start`` and ``est_done`` itself for each pilot. The bench slot is 4,032 cycles. The detector gets 244 whole groups of uplink words at 35 in 36 cycles from each slot start, so it loads a block about every 66 cycles up to its switch. The precoder gets 735 vectors of a downlink slot from 200 cycles before its ``pre_slot_start``, one in five cycles, which its pace spreads over the whole slot, so its last group starts at the next switch. ``pre_freeze`` comes 192 cycles before ``pre_slot_start``, as in the card.
+
+An event at offset d is ``wset_invalidate`` sampled high d cycles after ``pre_slot_start`` of bench slot 2, the slot start at which the detector's words of that slot begin. The detector's own switch (``det_slot_start``) follows 6 cycles later. A relock is the one-cycle pulse of ``wset_invalidate``. A loss of the reference is a reset of both domains for 40 core_clk cycles, with the detector and precoder on a copy of the reset one cycle late, as in the core. The pilot of the next set starts 1,000 cycles after the switch, later than every event, and its set applies at bench slot 6. The variant ``change`` lets both readers switch from set A to set B at the swept switch (slot 4) and takes set C from the pilot after the event, applied at slot 8. Each position is compared with a run without an event.
+
+``tests/store/relock_sweep.py`` runs the positions three at a time. ``make store-tb-relock`` (CI) sweeps the relock at every cycle from -200 to +93 in both variants, the reset every 5 cycles in both, and the planted faults below. ``make store-tb-relock-full`` takes every cycle for all of them.
+
+==================  ===========================================================================
+Check               Passes when
+==================  ===========================================================================
+load_wait           no load of either reader is open for more than 60 cycles, from its request to
+(det/pre_load_wait) the reader's own flag falling or its next request (58 cycles of the store and
+                    the registered done)
+det/pre_zero        every soft vector and every precoder sum that leaves more than 64 cycles after
+                    the event is zero, and every sum carries ``sum_zero``, until the slot of the
+                    set from the pilot after the event
+det/pre_complete    every slot gives 732 soft vectors and 3,920 sums. After a reset the two slots at
+                    the event and the one after are left out, because the reset drops the words and
+                    vectors in flight and the precoder then misses a slot start
+det/pre_load_words  every word the store delivers is the weight of the set it must come from: for the
+                    detector the set it applies after the cycle of its request, for the precoder the
+                    set applied at the start of the slot that the loaded buffer is tagged with
+sets, new_set       two sets (three in ``change``, one after a reset) published, and both readers
+                    hold a set at the end
+digests             (sweep script) the soft vectors and sums of every slot from the new set's slot on
+                    fold to the same digest as in the run without an event
+==================  ===========================================================================
+
+Results of ``make store-tb-relock`` and ``make store-tb-relock-full`` on commit 9cd9a3f, recorded in runs/relock-1:
+
+=======================  ==========  ================================================================
+Sweep                    Positions   Result
+=======================  ==========  ================================================================
+relock                   294         all pass, longest load 59 cycles for both readers, 22 positions
+                                     with a refused request, last nonzero output 51 cycles after the
+                                     event (detector, offset +4)
+relock, change           294         all pass, same figures
+reset                    294         all pass
+reset, change            294         all pass
+=======================  ==========  ================================================================
+
+No position of the current RTL leaves a load waiting. A request that the relock refuses is given up by its reader well inside the 60-cycle limit. The refusals fall wherever a request meets the event, about every 64 cycles, and at the switch itself where the relock meets the first request of the new slot: 3 to 5 cycles after ``det_slot_start`` for the detector, and 32 to 33 cycles after ``pre_slot_start`` for the precoder, whose load in flight across the switch ended there.
+
+Planted faults, each required to fail:
+
+=======================  =========================================================  ===========================================
+Fault                    What it breaks                                             Seen failing
+=======================  =========================================================  ===========================================
+``no_give_up`` (bench)   the readers keep the ``r_set_valid`` they saw before the   ``load_wait`` at every position (34 of 34 in
+                         event, so a refused load is waited for                     CI), for example a detector load open for
+                                                                                    28,587 cycles
+``wrong_set`` (bench)    the load words are expected from the next pilot            ``det_load_words``, ``pre_load_words``
+``frozen_kept`` (copy    a copy of the handoff, made by ``tests/store/plant.py``,  ``pre_zero`` at 64 of the 99 CI positions of
+of the handoff)          whose relock leaves the frozen set in place                the variant ``change``, all from -191 to 0,
+                                                                                    the window from the freeze to the switch
+=======================  =========================================================  ===========================================
+
+``frozen_kept`` is the mechanism that the switch could have had: a relock after the freeze would let the precoder apply the dropped set at the switch. It fails only in the variant ``change``, where a set is frozen at all.
+
+Not covered by ``tb_relock``: the calibration and its table, which the whole-card runs cover; the real QR engine; a detector stream with gaps or a pilot slot at the switch; other phases of the readers' loads against the switch than the one that the fixed stream gives. Since the readers' loads repeat every 64 to 66 cycles and the sweep moves the event over 294 cycles, the event meets every phase of one load, but the switch meets the loads at one phase only.
+
 Where the specification is silent or ambiguous
 ----------------------------------------------
 

@@ -39,6 +39,8 @@ Downlink data resumes only when the weights and the coefficients were both measu
 
 An ``EPOCH`` change usually comes in the middle of a slot. The weight store then refuses every block load of the dropped set, so the precoder and the detector give up a load they are waiting for and send the rest of the slot as zeros, the precoder as zero sums and the detector as zero soft symbols. The TX link still gets every word of the slot. The correction zeroes the data as well, because the coefficients are invalid from the same cycle. Words that were already queued towards the TX link still go out.
 
+The same holds at a slot switch. A relock between ``pre_freeze`` and ``pre_slot_start`` also clears the frozen set, so no reader can take a set back at that boundary, and a load refused just before or after the switch is given up by its reader. The store testbench sweeps the relock and a loss of the reference from 200 core_clk cycles before the switch to 93 after it, one cycle at a time, with and without a change of set at the switch. In every position no load stayed open past 59 cycles, no output later than 51 cycles after the event used the dropped set, and the slots of the next set were bit-exact with a run without the event (runs/relock-1).
+
 A loss of the reference stops ``ref_clk`` and unlocks both PLLs. ``lane_clk``, ``core_clk`` and ``qr_clk`` stop, and their domains are held in reset until the PLLs lock again, which drops the table, the weights and any pilot, set or calibration in progress with everything else in those domains. Only the host's register settings survive, as given under Recovery. The frame counter on ``ref_clk`` is not reset. It stops with the reference and runs again off its old phase until the first trigger re-phases it.
 
 The top-level benches measured (``make top-tb`` and ``make top-tb-ref``, frames of 4 slots, runs/top-tb-3):
@@ -55,6 +57,12 @@ slot                                          loss, last nonzero TX vector 0.1 u
                                               it, TX unmuted 921 us after the return,
                                               data again bit-exact in the slot whose TX
                                               link starts 2.4 ms after the return
+Relock 15 cycles after the precoder's         its first request of the slot refused and
+``pre_slot_start`` (``make top-tb-switch``,   given up, no nonzero sample in slot 7,
+runs/relock-1)                                data again bit-exact in slot 11
+Relock 4 cycles after ``det_slot_start``      its first request of the slot refused and
+(``make top-tb-switch``, runs/relock-1)       given up, uplink slot 6 zero after it,
+                                              data again bit-exact in slot 9
 ============================================  ==========================================
 
 Recovery

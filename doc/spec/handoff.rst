@@ -67,6 +67,8 @@ RF relock
 
 After the relock no reader can apply a set computed from a pilot received before it. The next set comes from the first pilot that starts after the relock.
 
+A relock just before a reader's boundary needs no case of its own. A relock between ``pre_freeze`` and ``pre_slot_start`` clears the frozen set, so the precoder applies nothing at that boundary, and a detector boundary after the relock finds no newest set. A request in the cycle of the relock or later is refused, and its reader gives it up as soon as its ``r_set_valid`` is low outside its own settle cycles, because neither reader can get a set back before a pilot that started after the relock has given one. The store test plan sweeps the relock across both readers' boundaries one cycle at a time.
+
 Crossing and resets
 ~~~~~~~~~~~~~~~~~~~
 

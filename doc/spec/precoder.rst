@@ -79,7 +79,7 @@ Two group slots take turns. A vector goes through the QAM mapper (``qam_map``) i
 
 Blocks follow one another in each symbol, so the loader fetches block b + 1 into the idle cache buffer while block b runs, and fetches the block of a waiting group first if neither buffer holds it. Cache tags carry the slot, so groups of the previous slot keep their block after the set switches. The loader stops after block 99 of symbol 6 and waits three cycles after ``pre_slot_start`` before it samples ``pre_set_valid``. Without a valid set the groups run with zero mantissas and the correction mutes them. Each group takes the zero decision with its own early cache read, so when the set becomes valid or is dropped between two groups that run back to back, every antenna of the first group follows the first group's decision. The load time requirement is the detector's: at most 63 cycles from ``pre_req`` to ``pre_ld_done``. With the store's 58 cycles and the two cycles of turnaround a block costs 60 cycles, against 65.83 at the pace.
 
-A block cached for a slot number can only be left from an earlier frame, a prefetch after the slot's last block, so it is dropped when that slot starts again and a block of an older set is never used. A relock drops the set in mid-slot, and the store then refuses a load request and never ends it. The precoder gives up the load, drops its cached blocks and runs the rest of the slot with zero mantissas, which the correction mutes.
+A block cached for a slot number can only be left from an earlier frame, a prefetch after the slot's last block, so it is dropped when that slot starts again and a block of an older set is never used. A relock drops the set in mid-slot, and the store then refuses a load request and never ends it. The precoder gives up the load, drops its cached blocks and runs the rest of the slot with zero mantissas, which the correction mutes. The give-up is held off in the cycle of ``pre_slot_start`` and the three settle cycles after it. No request is made in those cycles, and a relock clears the frozen set as well, so a load refused just before the boundary is given up when the settle ends.
 
 Products
 ~~~~~~~~

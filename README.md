@@ -39,6 +39,7 @@ Figures below come from the runs named beside them. Each run record names the co
 | QR set time with interleave rounding | 12,000 qr_clk cycles | 11,035 cycles in every mode | `qr-smoke`, runs/qr-ooc-10 | met |
 | Weights in place after the pilot's end on air | 0.25 ms | 225.1 us with L_rx = 80 us | runs/top-tb-2 | met in simulation |
 | Whole-card bench, uplink and downlink bit-exact through the pins | every check, short frames, stalls, late L2 data, link errors, resets | 109 passed, 0 failed in three frames of four slots with an RF relock; 109 passed, 0 failed in the 20-slot run with every domain reset | runs/top-tb-3 | met |
+| Relock or loss of the reference at a slot switch | no load waits past the slot, downlink zero until a new set and table, bit-exact after | every cycle from 2.2 us before the switch to 1.0 us after, with and without a set change: longest load 59 cycles, outputs on the dropped set up to 51 cycles after the event, later slots equal to a run without the event; through the pins a relock refusing each reader's first request after its switch, data bit-exact again in slots 11 and 9 | runs/relock-1 | met in simulation |
 | Loss of the reference and of the radio's RF lock | downlink zero within one symbol, realigned within one frame of the return | TX zero 0.1 us after the loss and 5.5 us after a relock, unmuted 921 us after the return, bit-exact again after a new calibration and pilot | runs/top-tb-3 | met, with the register limit below |
 | Bank handoff model-checked before the RTL | ownership, data, order, deadlock | three models pass, seven planted faults caught, after the go-first change | doc/spec/handoff.rst, runs/store-model-1 | met |
 | Pin and bank plan frozen, I/O ring placed | every port on its pin and standard | routed on seeds 1-4, every clock met | runs/io-ring-1 | met |
@@ -68,7 +69,7 @@ Each item is also in the specification or run record that it names.
 - **The transmit links miss their out-of-context targets** (a third above their clocks) while clearing their real clock: tx_link 157.33 MHz on seed 1 (runs/units-ooc-2), up_tx 162.73, 151.68 and 158.50 MHz on seeds 1 to 3 against 164 MHz (runs/units-ooc-3). The user up link's FIFO block RAM read now has a register at each end of its route, and its worst path is the entry check's slot compare into the queue read. The host port meets 167 MHz on seeds 2 and 3 (167.95, 167.48) and misses on seed 1 (163.29, a system-register path), where the RTL before its reset copies met all three seeds (runs/units-ooc-3). The TX link's worst paths end at a FIFO block RAM read without the RAM's own output register (5.05 ns clock-to-output), which Yosys does not infer; see the next item.
 - **The block RAM's output register is not used, and the two tools disagree on a 36-bit read.** The Trellis timing database gives 0.78 to 0.84 ns from clock to output with the output register against 4.80 to 5.05 ns without. The black-box file that the flow gives `read_slang` (cells_bb.v of Yosys's ECP5 library) declares PDPW16KD but not DP16KD, and nextpnr turns a PDPW16KD into a DP16KD with its outputs 0 to 17 on DOB and 18 to 35 on DOA (seen in the placed netlist of a one-RAM test design, not committed), while Yosys maps every 36-bit memory it infers (all of this design's) with outputs 0 to 17 on DOA. Both cannot be right for the silicon. The design uses Yosys's mapping throughout and no PDPW16KD was committed; the gate-level smoke test cannot show the difference, because DP16KD is a black box there, and no silicon was read (clock and reset plan).
 - **Host settings across a loss of the reference** are kept (schedule, capture setting, ``L_TX``, QR mode, sigma2 and gain) and read back unchanged in `top-tb-ref`, but a settings write that a lock loss interrupts ends ABORTED and can leave a mix of old and new bits, and the bench's PLL model stops its outputs cleanly, so a glitching PLL output is untested (faults section of the specification).
-- **A relock less than about 1 us before a slot switch** can still leave a weight load of the precoder or detector waiting for good. Both give up a load once the set is dropped, but the case at the switch is not covered (runs/top-tb-3).
+- **A relock at a slot switch is swept at the weight store only.** The store bench moves a relock or a reset of both domains across the readers' switch one core_clk cycle at a time, from 200 cycles before to 93 after, and no load waits in any position (runs/relock-1). The sweep meets each reader's loads at one phase against its switch, and the whole card runs two positions only, each placed by forcing the core's relock input, because `EPOCH` arrives once an RX block.
 - **No PHY management port.** The host port has no MDIO master (MDC is held low, MDIO undriven). The event counters of the units and the host's calibration request now have registers (0x1018 to 0x102C, 0x4005, ``CAL_CMD``), but no committed bench reads the new counters from the real register blocks, and ``VERSION`` still reads 1.0.
 - **Gaps left in the interface note** (doc/testplan_host.rst): a single read of the capture memory during a capture, which address a frame uses while an address change waits, the ready time after a domain reset ("about 150 cycles", 160 checked) and the IPv4 version check. A frame received during the 512 ns ``ETH_RX_RESET`` pulse is lost.
 - **The precoder keeps up with weight loads of 58 cycles but not more.** Its specification takes the detector's 63-cycle load requirement, but the downlink bench with a paced store passes at 58 cycles and fails from 59 (`tx.data` and `tx.host_mute` on the last group of slots 7 and 8, and from 61 cycles also `pre.pace` and `tx.complete`), before and after the load-done was registered on entry (MAC test plan). The weight store's own bound is 58 cycles, so the precoder meets it with no margin.
