@@ -152,7 +152,7 @@ Relock at the slot switch
 
 An event at offset d is ``wset_invalidate`` sampled high d cycles after ``pre_slot_start`` of bench slot 2, the slot start at which the detector's words of that slot begin. The detector's own switch (``det_slot_start``) follows 6 cycles later. A relock is the one-cycle pulse of ``wset_invalidate``. A loss of the reference is a reset of both domains for 40 core_clk cycles, with the detector and precoder on a copy of the reset one cycle late, as in the core. The pilot of the next set starts 1,000 cycles after the switch, later than every event, and its set applies at bench slot 6. The variant ``change`` lets both readers switch from set A to set B at the swept switch (slot 4) and takes set C from the pilot after the event, applied at slot 8. Each position is compared with a run without an event.
 
-``tests/store/relock_sweep.py`` runs the positions three at a time. ``make store-tb-relock`` (CI) sweeps the relock at every cycle from -200 to +93 in both variants, the reset every 5 cycles in both, and the planted faults below. ``make store-tb-relock-full`` takes every cycle for all of them.
+``tests/store/relock_sweep.py`` runs the positions three at a time. ``make store-tb-relock`` (CI) sweeps the relock at every cycle from -200 to +93 in both variants, the reset every 5 cycles in both, and the planted faults below. ``make store-tb-relock-full`` takes every cycle for all of them, and repeats the relock in both variants with the bench slot made 5 to 63 cycles longer (``+slot_extra``, ten lengths). A longer slot ends both readers' work earlier against the switch, so the last loads of the slot meet the switch at other phases.
 
 ==================  ===========================================================================
 Check               Passes when
@@ -186,6 +186,9 @@ relock                   294         all pass, longest load 59 cycles for both r
 relock, change           294         all pass, same figures
 reset                    294         all pass
 reset, change            294         all pass
+relock, slots 5 to 63    5,880       all pass (ten slot lengths, both variants, 16 min beside other
+cycles longer                        runs, by the loop of ``store-tb-relock-full`` before it was
+                                     committed)
 =======================  ==========  ================================================================
 
 No position of the current RTL leaves a load waiting. A request that the relock refuses is given up by its reader well inside the 60-cycle limit. The refusals fall wherever a request meets the event, about every 64 cycles, and at the switch itself where the relock meets the first request of the new slot: 3 to 5 cycles after ``det_slot_start`` for the detector, and 32 to 33 cycles after ``pre_slot_start`` for the precoder, whose load in flight across the switch ended there.
@@ -206,7 +209,7 @@ of the handoff)          whose relock leaves the frozen set in place            
 
 ``frozen_kept`` is the mechanism that the switch could have had: a relock after the freeze would let the precoder apply the dropped set at the switch. It fails only in the variant ``change``, where a set is frozen at all.
 
-Not covered by ``tb_relock``: the calibration and its table, which the whole-card runs cover; the real QR engine; a detector stream with gaps or a pilot slot at the switch; other phases of the readers' loads against the switch than the one that the fixed stream gives. Since the readers' loads repeat every 64 to 66 cycles and the sweep moves the event over 294 cycles, the event meets every phase of one load, but the switch meets the loads at one phase only.
+Not covered by ``tb_relock``: the calibration and its table, which the whole-card runs cover; the real QR engine; a detector stream with gaps or a pilot slot at the switch; a stream whose two readers keep the same distance of 6 cycles between their switches, since both take the bench slot start. The readers' loads repeat every 64 to 66 cycles and the sweep moves the event over 294 cycles, so the event meets every phase of a load. The switch meets the last loads of a slot at eleven phases in the full run and at one in CI. The reset is swept at one slot length only.
 
 Where the specification is silent or ambiguous
 ----------------------------------------------

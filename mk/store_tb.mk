@@ -157,9 +157,19 @@ store-tb-relock: $(STORE_TB_RELOCK_BENCHES)
 	$(call STORE_TB_SWEEP,bench,ci,wrong_set-pre,--first 0 --last 0 --fault wrong_set --must-fail relock.pre_load_words); \
 	exit $$status
 
+# The full run repeats the relock with slots made longer by 5 to 63 cycles, which moves the
+# readers' last loads against the switch by as much.
+STORE_TB_RELOCK_PHASES := 5 11 18 24 31 37 44 50 57 63
+
 store-tb-relock-full: $(STORE_TB_RELOCK_BENCHES)
 	rm -rf $(STORE_TB_RELOCK)/full && mkdir -p $(STORE_TB_RELOCK)/full
 	status=0; \
+	for extra in $(STORE_TB_RELOCK_PHASES); do for variant in plain change; do \
+	  $(PYTHON) tests/store/relock_sweep.py $(STORE_TB_RELOCK)/bench/tb_relock \
+	    $(STORE_TB_RELOCK)/full/$$variant-$$extra --variant $$variant --slot-extra $$extra \
+	    > $(STORE_TB_RELOCK)/full/$$variant-$$extra.txt || status=1; \
+	  tail -n 2 $(STORE_TB_RELOCK)/full/$$variant-$$extra.txt; \
+	done; done; \
 	$(call STORE_TB_SWEEP,bench,full,relock,--kind relock); \
 	$(call STORE_TB_SWEEP,bench,full,relock-change,--kind relock --variant change); \
 	$(call STORE_TB_SWEEP,bench,full,reset,--kind reset); \

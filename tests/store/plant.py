@@ -1,5 +1,3 @@
-#!/usr/bin/env python3
-"""Writes a copy of an RTL file with one line removed, found by its text after an anchor line."""
 import argparse
 import sys
 

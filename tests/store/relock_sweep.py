@@ -1,5 +1,3 @@
-#!/usr/bin/env python3
-"""Runs tb_relock once without an event and once for each event position, and compares."""
 import argparse
 import concurrent.futures
 import pathlib
@@ -8,10 +6,10 @@ import subprocess
 import sys
 
 
-def run(bench, out, kind, offset, fault, variant):
+def run(bench, out, kind, offset, fault, variant, extra):
     name = 'none' if kind == 'none' else f'{kind}{offset:+d}'
     log = out / f'{name}.log'
-    args = [bench, f'+event={kind}', f'+offset={offset}', f'+variant={variant}']
+    args = [bench, f'+event={kind}', f'+offset={offset}', f'+variant={variant}', f'+slot_extra={extra}']
     if fault:
         args.append(f'+fault={fault}')
     try:
@@ -47,13 +45,14 @@ def main():
     parser.add_argument('--jobs', type=int, default=3)
     parser.add_argument('--fault', default='')
     parser.add_argument('--variant', default='plain')
+    parser.add_argument('--slot-extra', type=int, default=0)
     parser.add_argument('--must-fail', default='',
                         help='check that must fail at one position or more under the fault')
     args = parser.parse_args()
 
     out = pathlib.Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
-    name, _, code, text = run(args.bench, out, 'none', 0, '', args.variant)
+    name, _, code, text = run(args.bench, out, 'none', 0, '', args.variant, args.slot_extra)
     reference, _, _, summary = parse(text)
     failed = 0
     if code != 0 or not summary or summary[2] != '0' or not reference['compared'] or any(s not in reference for s in reference['compared']):
@@ -65,7 +64,7 @@ def main():
         offsets.append(args.last)
     rows = []
     with concurrent.futures.ThreadPoolExecutor(args.jobs) as pool:
-        jobs = [pool.submit(run, args.bench, out, args.kind, o, args.fault, args.variant) for o in offsets]
+        jobs = [pool.submit(run, args.bench, out, args.kind, o, args.fault, args.variant, args.slot_extra) for o in offsets]
         for job in jobs:
             name, offset, code, text = job.result()
             digests, waits, switch, summary = parse(text)
@@ -91,7 +90,7 @@ def main():
         else:
             print(f'{offset:6d} ' + 'FAIL ' + '; '.join(problems))
     total = len(rows)
-    print(f'{args.kind}, {args.variant}: {total - sum(1 for r in rows if r[3])} of {total} positions passed, '
+    print(f'{args.kind}, {args.variant}, slots {args.slot_extra} cycles longer: {total - sum(1 for r in rows if r[3])} of {total} positions passed, '
           f'offsets {offsets[0]} to {offsets[-1]} cycles in steps of {args.step}')
     if args.must_fail:
         pattern = re.compile(rf'^FAIL {re.escape(args.must_fail)} +\d+ evaluated', re.M)

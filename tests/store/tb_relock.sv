@@ -30,6 +30,7 @@ module tb_relock;
   logic       det_load_busy, det_load_bank, pre_load_busy, pre_load_bank;
   logic       det_valid_next, det_bank_next, pre_valid_next, pre_bank_next;
   logic       det_set_valid, pre_set_valid, frozen_valid, frozen_bank;
+  logic       det_set_valid_handoff, pre_set_valid_handoff;
   logic [3:0] det_set_num, pre_set_num;
   logic       qr_start, qr_done = 1'b0, qr_set_ready, qr_ch_bank, qr_w_bank, qr_w_grant;
   logic [3:0] qr_set_num;
@@ -49,7 +50,6 @@ module tb_relock;
   // PLANTED READER FAULT
   // With no_give_up the readers keep seeing the set they had before the event, so a load that
   // the store refuses is waited for as by a reader without its give-up.
-  logic det_set_valid_handoff, pre_set_valid_handoff;
   logic event_seen = 1'b0;
   logic det_set_before = 1'b0, pre_set_before = 1'b0;
 
@@ -168,18 +168,21 @@ module tb_relock;
   int    event_offset, reset_cycles;
   bit    no_event, change;
   int    event_slot, first_new_slot, slots_run;
+  int    slot_extra;                          // longer slots end both readers' work earlier
 
   initial begin
     if (!$value$plusargs("event=%s", event_kind)) event_kind = "none";
     if (!$value$plusargs("offset=%d", event_offset)) event_offset = 0;
     if (!$value$plusargs("reset_cycles=%d", reset_cycles)) reset_cycles = 40;
     if (!$value$plusargs("variant=%s", variant)) variant = "plain";
+    if (!$value$plusargs("slot_extra=%d", slot_extra)) slot_extra = 0;
     no_event = event_kind == "none";
     change = variant == "change";
     event_slot = change ? 4 : 2;
     first_new_slot = change ? 8 : 6;
     slots_run = change ? 11 : 9;
-    $display("event %s at offset %0d, variant %s", event_kind, event_offset, variant);
+    $display("event %s at offset %0d, variant %s, slots %0d cycles longer", event_kind, event_offset, variant,
+             slot_extra);
   end
 
   // CYCLE COUNT AND SLOT STARTS
@@ -420,7 +423,7 @@ module tb_relock;
     wait (sets_published == 16'd1);
     first = cycle + 400;
     for (int s = 0; s <= MAX_SLOTS; s++) begin
-      slot_start[s] = first + FREEZE_LEAD + s * SLOT_CYCLES;
+      slot_start[s] = first + FREEZE_LEAD + s * (SLOT_CYCLES + slot_extra);
       det_switch[s] = 0;
     end
 

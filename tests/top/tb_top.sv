@@ -619,7 +619,7 @@ module tb_top;
              reader_errors - errors_armed, load_open_max);
     check(switch_at >= 0 && invalidate_at - switch_at == switch_offset + SWITCH_ERROR,
           $sformatf("relock at the %s switch into slot %0d: wset_invalidate %0d cycles from it (wanted %0d)",
-                    switch_reader, switch_slot, invalidate_at - switch_at, switch_offset));
+                    switch_reader, switch_slot, invalidate_at - switch_at, switch_offset + SWITCH_ERROR));
     check(reader_errors != errors_armed,
           $sformatf("relock at the %s switch into slot %0d: a request refused at the switch (%0d)",
                     switch_reader, switch_slot, reader_errors - errors_armed));

@@ -69,7 +69,7 @@ Each item is also in the specification or run record that it names.
 - **The transmit links miss their out-of-context targets** (a third above their clocks) while clearing their real clock: tx_link 157.33 MHz on seed 1 (runs/units-ooc-2), up_tx 162.73, 151.68 and 158.50 MHz on seeds 1 to 3 against 164 MHz (runs/units-ooc-3). The user up link's FIFO block RAM read now has a register at each end of its route, and its worst path is the entry check's slot compare into the queue read. The host port meets 167 MHz on seeds 2 and 3 (167.95, 167.48) and misses on seed 1 (163.29, a system-register path), where the RTL before its reset copies met all three seeds (runs/units-ooc-3). The TX link's worst paths end at a FIFO block RAM read without the RAM's own output register (5.05 ns clock-to-output), which Yosys does not infer; see the next item.
 - **The block RAM's output register is not used, and the two tools disagree on a 36-bit read.** The Trellis timing database gives 0.78 to 0.84 ns from clock to output with the output register against 4.80 to 5.05 ns without. The black-box file that the flow gives `read_slang` (cells_bb.v of Yosys's ECP5 library) declares PDPW16KD but not DP16KD, and nextpnr turns a PDPW16KD into a DP16KD with its outputs 0 to 17 on DOB and 18 to 35 on DOA (seen in the placed netlist of a one-RAM test design, not committed), while Yosys maps every 36-bit memory it infers (all of this design's) with outputs 0 to 17 on DOA. Both cannot be right for the silicon. The design uses Yosys's mapping throughout and no PDPW16KD was committed; the gate-level smoke test cannot show the difference, because DP16KD is a black box there, and no silicon was read (clock and reset plan).
 - **Host settings across a loss of the reference** are kept (schedule, capture setting, ``L_TX``, QR mode, sigma2 and gain) and read back unchanged in `top-tb-ref`, but a settings write that a lock loss interrupts ends ABORTED and can leave a mix of old and new bits, and the bench's PLL model stops its outputs cleanly, so a glitching PLL output is untested (faults section of the specification).
-- **A relock at a slot switch is swept at the weight store only.** The store bench moves a relock or a reset of both domains across the readers' switch one core_clk cycle at a time, from 200 cycles before to 93 after, and no load waits in any position (runs/relock-1). The sweep meets each reader's loads at one phase against its switch, and the whole card runs two positions only, each placed by forcing the core's relock input, because `EPOCH` arrives once an RX block.
+- **A relock at a slot switch is swept at the weight store only.** The store bench moves a relock or a reset of both domains across the readers' switch one core_clk cycle at a time, from 200 cycles before to 93 after, and no load waits in any position (runs/relock-1). The full run also moves the readers' last loads against the switch by up to 63 cycles, and the whole card runs two positions only, each placed by forcing the core's relock input, because `EPOCH` arrives once an RX block.
 - **No PHY management port.** The host port has no MDIO master (MDC is held low, MDIO undriven). The event counters of the units and the host's calibration request now have registers (0x1018 to 0x102C, 0x4005, ``CAL_CMD``), but no committed bench reads the new counters from the real register blocks, and ``VERSION`` still reads 1.0.
 - **Gaps left in the interface note** (doc/testplan_host.rst): a single read of the capture memory during a capture, which address a frame uses while an address change waits, the ready time after a domain reset ("about 150 cycles", 160 checked) and the IPv4 version check. A frame received during the 512 ns ``ETH_RX_RESET`` pulse is lost.
 - **The precoder keeps up with weight loads of 58 cycles but not more.** Its specification takes the detector's 63-cycle load requirement, but the downlink bench with a paced store passes at 58 cycles and fails from 59 (`tx.data` and `tx.host_mute` on the last group of slots 7 and 8, and from 61 cycles also `pre.pace` and `tx.complete`), before and after the load-done was registered on entry (MAC test plan). The weight store's own bound is 58 cycles, so the precoder meets it with no margin.

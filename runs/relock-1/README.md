@@ -36,6 +36,14 @@ fault wrong_set: relock.pre_load_words failed at 1 of 1 positions, first at offs
 | Last output on the dropped set after the event | 51 cycles (detector, offset +4) | 1 cycle |
 | Slots of the next set equal to the run without an event | all | all |
 
+The loop of `store-tb-relock-full` over ten longer slots (5 to 63 cycles), run by hand with the same commands before it was committed, passed every position in both variants (5,880 positions, 16 min 17 s beside other runs):
+
+```
+relock, plain, slots 5 cycles longer: 294 of 294 positions passed, offsets -200 to 93 cycles in steps of 1
+...
+relock, change, slots 63 cycles longer: 294 of 294 positions passed, offsets -200 to 93 cycles in steps of 1
+```
+
 Refusals fall where a request meets the event, about every 64 cycles, and at the switch where the relock meets the first request of the new slot: offsets +9 to +11 for the detector (3 to 5 after `det_slot_start`) and +32 to +33 for the precoder, whose load in flight across the switch ended at +31. `make store-tb-relock` took 3 min 50 s and `make store-tb-relock-full` 8 min 16 s, both beside other runs.
 
 ## Whole card
@@ -55,10 +63,23 @@ PASS downlink data after the relock at 3380.4 us resumed bit-exact in slot 9
 
 Both runs first failed in the checker, not the card. With the relock at the detector's switch no soft symbol came before it, which the checker required (`FAIL up window 2 (slot 6): relock at 3380.4 us in the slot, 0 soft symbols before it differ from the model, 0 after it not zero`). With the relock after the precoder's slot start but 5 us before the TX slot, the checker did not count it in slot 7 and expected data (`FAIL TX slot 7 (D): downlink data expected with weights of pilot slot 4, but the slot was all zero`). The checker now counts a fault from the precoder's slot start in that TX slot and accepts no vector before a relock at the slot start. The same checker gives 111 passed, 0 failed on the output of `make top-tb`, and `make top-tb-check` passes (12 passed).
 
-The build and both simulations of `make top-tb-switch` took 15 min 15 s beside the store sweeps.
+The build and both simulations of `make top-tb-switch` took 15 min 15 s beside the store sweeps. `make top-tb-switch-faults` took 12 min 37 s:
+
+```
+FAIL relock at the det switch into slot 6: wset_invalidate 4 cycles from it (wanted 4)
+FAIL relock at the det switch into slot 6: longest load 2 cycles (limit 1)
+top-tb-switch-faults: 'cycles from it (wanted' failed as it must
+top-tb-switch-faults: 'longest load' failed as it must
+```
+
+The first line printed the distance without the planted error; the message now adds it, a change made after this run.
+
+## Other targets
+
+On this branch between 88bb14a and 0e01769, with the RTL of c70c2c5: `make top-tb` 111 passed, 0 failed with the changed checker (80 passed in the bench), `make top-tb-ref` 105 passed, 0 failed, `store-tb-handoff` 246 passed and all 34 faults caught, `store-tb-est` 63 passed and all 10 faults caught, `mac-tb-detector` (five runs passed, faults caught), `mac-tb-downlink` (23 passed, faults caught), `mac-tb-cases`, `mac-lint`, `top-lint`, `top-tb-check` (12 passed) and `synth-pack` (10 min 40 s, crossings 1,965 endpoints, 0 unrecognised) all passed.
 
 ## Not run or not covered
 
-- The sweep fixes the phase between each reader's loads and its switch, one phase for each reader; the event itself meets every phase of a load.
+- The switch meets the readers' last loads at eleven phases in the full run and at one in CI; the reset was swept at one phase only.
 - The store bench has no calibration, no real QR engine and no pilot slot or gaps at the switch. The whole-card runs cover two positions only, each placed by a forced relock input, not by `EPOCH` at the pins.
 - The loss of the reference in the store bench is the reset alone. In the card the reference loss is first seen as a missing trigger, which pulses `wset_invalidate` like a relock, and the reset follows when the PLLs unlock; each of the two was swept, not the pair.
