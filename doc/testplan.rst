@@ -189,8 +189,8 @@ top-tb-full        run                  109 passed, 0 failed with ``SLOTS`` in `
                                         simulated in 487 s)
 top-tb-faults      not rerun            every planted fault failed its bench in runs/top-tb-2
 top-tb-faults-top  run                  the ten planted checks failed (8 min 30 s with the builds)
-top-tb-switch      run in runs/relock-1 106 passed, 0 failed (precoder position), 108 passed, 0 failed
-                                        (detector position)
+top-tb-switch      run                  106 passed, 0 failed (precoder position), 108 passed, 0 failed
+                                        (detector position), in runs/relock-1
 =================  ===================  =================================================================
 
 What the short runs show:

@@ -158,8 +158,9 @@ An event at offset d is ``wset_invalidate`` sampled high d cycles after ``pre_sl
 Check               Passes when
 ==================  ===========================================================================
 load_wait           no load of either reader is open for more than 60 cycles, from its request to
-(det/pre_load_wait) the reader's own flag falling or its next request (58 cycles of the store and
-                    the registered done)
+                    the reader's own flag falling or its next request (58 cycles of the store and
+                    the registered done), checked at the end and as ``det_load_wait`` and
+                    ``pre_load_wait`` in every cycle
 det/pre_zero        every soft vector and every precoder sum that leaves more than 64 cycles after
                     the event is zero, and every sum carries ``sum_zero``, until the slot of the
                     set from the pilot after the event
@@ -186,9 +187,9 @@ relock                   294         all pass, longest load 59 cycles for both r
 relock, change           294         all pass, same figures
 reset                    294         all pass
 reset, change            294         all pass
-relock, slots 5 to 63    5,880       all pass (ten slot lengths, both variants, 16 min beside other
-cycles longer                        runs, by the loop of ``store-tb-relock-full`` before it was
-                                     committed)
+relock, longer slots     5,880       all pass (slots 5 to 63 cycles longer, ten lengths, both
+                                     variants, 16 min beside other runs, by the loop of
+                                     ``store-tb-relock-full`` before it was committed)
 =======================  ==========  ================================================================
 
 No position of the current RTL leaves a load waiting. A request that the relock refuses is given up by its reader well inside the 60-cycle limit. The refusals fall wherever a request meets the event, about every 64 cycles, and at the switch itself where the relock meets the first request of the new slot: 3 to 5 cycles after ``det_slot_start`` for the detector, and 32 to 33 cycles after ``pre_slot_start`` for the precoder, whose load in flight across the switch ended there.
@@ -202,14 +203,22 @@ Fault                    What it breaks                                         
                          event, so a refused load is waited for                     CI), for example a detector load open for
                                                                                     28,587 cycles
 ``wrong_set`` (bench)    the load words are expected from the next pilot            ``det_load_words``, ``pre_load_words``
-``frozen_kept`` (copy    a copy of the handoff, made by ``tests/store/plant.py``,  ``pre_zero`` at 64 of the 99 CI positions of
-of the handoff)          whose relock leaves the frozen set in place                the variant ``change``, all from -191 to 0,
+``frozen_kept`` (RTL)    a copy of the handoff whose relock leaves the frozen set   ``pre_zero`` at 64 of the 99 CI positions of
+                         in place, made by ``tests/store/plant.py``                 the variant ``change``, all from -191 to 0,
                                                                                     the window from the freeze to the switch
 =======================  =========================================================  ===========================================
 
 ``frozen_kept`` is the mechanism that the switch could have had: a relock after the freeze would let the precoder apply the dropped set at the switch. It fails only in the variant ``change``, where a set is frozen at all.
 
-Not covered by ``tb_relock``: the calibration and its table, which the whole-card runs cover; the real QR engine; a detector stream with gaps or a pilot slot at the switch; a stream whose two readers keep the same distance of 6 cycles between their switches, since both take the bench slot start. The readers' loads repeat every 64 to 66 cycles and the sweep moves the event over 294 cycles, so the event meets every phase of a load. The switch meets the last loads of a slot at eleven phases in the full run and at one in CI. The reset is swept at one slot length only.
+Not covered by ``tb_relock``:
+
+- the calibration and its table, which the whole-card runs cover,
+- the real QR engine,
+- a detector stream with gaps or a pilot slot at the switch,
+- another distance between the two readers' switches than the 6 cycles of the bench, since both follow the bench slot start,
+- more than one slot length for the reset, and more than one for the relock in CI.
+
+The readers' loads repeat every 64 to 66 cycles and the sweep moves the event over 294 cycles, so the event meets every phase of a load. The switch meets the last loads of a slot at eleven phases in the full run.
 
 Where the specification is silent or ambiguous
 ----------------------------------------------

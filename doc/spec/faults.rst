@@ -57,12 +57,14 @@ slot                                          loss, last nonzero TX vector 0.1 u
                                               it, TX unmuted 921 us after the return,
                                               data again bit-exact in the slot whose TX
                                               link starts 2.4 ms after the return
-Relock 15 cycles after the precoder's         its first request of the slot refused and
-``pre_slot_start`` (``make top-tb-switch``,   given up, no nonzero sample in slot 7,
-runs/relock-1)                                data again bit-exact in slot 11
-Relock 4 cycles after ``det_slot_start``      its first request of the slot refused and
-(``make top-tb-switch``, runs/relock-1)       given up, uplink slot 6 zero after it,
-                                              data again bit-exact in slot 9
+Relock 15 cycles after ``pre_slot_start``     the precoder's first request of the slot
+                                              refused and given up, no nonzero sample
+                                              in slot 7, data again bit-exact in slot
+                                              11 (``make top-tb-switch``, runs/relock-1)
+Relock 4 cycles after ``det_slot_start``      the detector's first request of the slot
+                                              refused and given up, uplink slot 6 zero
+                                              after it, data again bit-exact in slot 9
+                                              (``make top-tb-switch``, runs/relock-1)
 ============================================  ==========================================
 
 Recovery

@@ -17,7 +17,7 @@ No RTL was changed.
 
 ## Store sweep
 
-Offsets are core_clk cycles from `pre_slot_start` of the swept slot to the cycle in which `wset_invalidate` (or the reset) is sampled; the detector's `det_slot_start` follows 6 cycles after it. The loss of the reference is a 40-cycle reset of both domains.
+Offsets are core_clk cycles from `pre_slot_start` of the swept slot to the cycle in which `wset_invalidate` (or the reset) is sampled. The detector's `det_slot_start` follows 6 cycles after `pre_slot_start`. The loss of the reference is a 40-cycle reset of both domains.
 
 ```
 relock, plain: 294 of 294 positions passed, offsets -200 to 93 cycles in steps of 1
@@ -72,7 +72,7 @@ top-tb-switch-faults: 'cycles from it (wanted' failed as it must
 top-tb-switch-faults: 'longest load' failed as it must
 ```
 
-The first line printed the distance without the planted error; the message now adds it, a change made after this run.
+The first line printed the distance without the planted error. The message now adds it, a change made after this run.
 
 ## Other targets
 
@@ -80,6 +80,6 @@ On this branch between 88bb14a and 0e01769, with the RTL of c70c2c5: `make top-t
 
 ## Not run or not covered
 
-- The switch meets the readers' last loads at eleven phases in the full run and at one in CI; the reset was swept at one phase only.
+- The switch meets the readers' last loads at eleven phases in the full run and at one in CI. The reset was swept at one phase only.
 - The store bench has no calibration, no real QR engine and no pilot slot or gaps at the switch. The whole-card runs cover two positions only, each placed by a forced relock input, not by `EPOCH` at the pins.
 - The loss of the reference in the store bench is the reset alone. In the card the reference loss is first seen as a missing trigger, which pulses `wset_invalidate` like a relock, and the reset follows when the PLLs unlock; each of the two was swept, not the pair.
