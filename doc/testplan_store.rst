@@ -150,7 +150,7 @@ Relock at the slot switch
 
 ``tb_relock`` puts the detector and the precoder themselves on the weight store and the handoff, so their weight loads run as in the core, and sweeps a relock or a loss of the reference across the slot switch one core_clk cycle (10.85 ns) at a time. A QR stand-in writes each set's 9,600 weights one a qr_clk cycle in address order, with words drawn from a hash of the pilot and the address, and the bench pulses ``est_start`` and ``est_done`` itself for each pilot. The bench slot is 4,032 cycles. The detector gets 244 whole groups of uplink words at 35 in 36 cycles from each slot start, so it loads a block about every 66 cycles up to its switch. The precoder gets 735 vectors of a downlink slot from 200 cycles before its ``pre_slot_start``, one in five cycles, which its pace spreads over the whole slot, so its last group starts at the next switch. ``pre_freeze`` comes 192 cycles before ``pre_slot_start``, as in the card.
 
-An event at offset d is ``wset_invalidate`` sampled high d cycles after ``pre_slot_start`` of bench slot 2, the slot start at which the detector's words of that slot begin. The detector's own switch (``det_slot_start``) follows 6 cycles later. A relock is the one-cycle pulse of ``wset_invalidate``. A loss of the reference is a reset of both domains for 40 core_clk cycles, with the detector and precoder on a copy of the reset one cycle late, as in the core. The pilot of the next set starts 1,000 cycles after the switch, later than every event, and its set applies at bench slot 6. The variant ``change`` lets both readers switch from set A to set B at the swept switch (slot 4) and takes set C from the pilot after the event, applied at slot 8. Each position is compared with a run without an event.
+An event at offset d is ``wset_invalidate`` sampled high d cycles after ``pre_slot_start`` of the swept slot (bench slot 2), which is also the cycle in which the detector's words of that slot begin. The detector's own switch (``det_slot_start``) follows 6 cycles later. A relock is the one-cycle pulse of ``wset_invalidate``. A loss of the reference is a reset of both domains for 40 core_clk cycles, with the detector and precoder on a copy of the reset one cycle late, as in the core. The pilot of the next set starts 1,000 cycles after the switch, later than every event, and its set applies at bench slot 6. The variant ``change`` sweeps the switch into slot 4, at which both readers go from set A to set B, and takes set C from the pilot after the event, applied at slot 8. Each position is compared with a run without an event.
 
 ``tests/store/relock_sweep.py`` runs the positions three at a time. ``make store-tb-relock`` (CI) sweeps the relock at every cycle from -200 to +93 in both variants, the reset every 5 cycles in both, and the planted faults below. ``make store-tb-relock-full`` takes every cycle for all of them, and repeats the relock in both variants with the bench slot made 5 to 63 cycles longer (``+slot_extra``, ten lengths). A longer slot ends both readers' work earlier against the switch, so the last loads of the slot meet the switch at other phases.
 
