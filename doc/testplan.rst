@@ -164,7 +164,7 @@ Planted faults
 - ``TB_FAULT_RELOCK`` (``top-tb`` scenario): the radio changes its factors without changing ``EPOCH``, so the card keeps its weights and table. The relock checks of TX slot 7 and uplink slot 6 and the resume check fail.
 - ``TB_FAULT_REF`` (``top-tb-ref`` scenario): a 1 us mute limit for the ``FAULT_LIVE`` read, a 10 us realignment limit, and the loss recorded 100 us before it happened, so that data sent before the loss counts as sent after it.
 
-``make top-tb-switch-faults`` (part of ``make full``) builds ``tb_top`` with ``TB_FAULT_SWITCH``, which expects the relock one cycle later than it is made and loads of one cycle, and requires both switch checks of the detector position to fail. The refused-request check failed on the precoder position with the relock 5 cycles after the switch, before the first request of the slot (runs/relock-1). The two changes of the checker for a relock at the switch were made after both positions failed on them (``up window 2 (slot 6): ... 0 after it not zero`` with no vector before the relock, and ``TX slot 7 (D): downlink data expected with weights of pilot slot 4, but the slot was all zero``).
+``make top-tb-switch-faults`` (part of ``make full``) builds ``tb_top`` with ``TB_FAULT_SWITCH``, which expects the relock one cycle later than it is made and loads of one cycle, and requires both switch checks of the detector position to fail. The refused-request check failed on the precoder position with the relock 5 cycles after the switch, before the first request of the slot (runs/relock-1). The two changes of the checker for a relock at the switch were made after both positions failed on them (``up window 2 (slot 6): ... 0 after it not zero`` with no vector before the relock, and ``TX slot 7 (D): downlink data expected with weights of pilot slot 4, but the slot was all zero``). With the changed checker the three named checks of ``TB_FAULT_RELOCK`` still fail (runs/relock-1).
 
 ``test_check.py`` plants the checker's faults. The lock, register, mute, up-link format and final counter checks of ``tb_top`` were seen to fail only against the stand-in core, before the core was integrated. The relock and reference-loss checks also failed on the design before the fixes listed in runs/top-tb-3. The L2 model's count of windows lost to training was seen only in the long run, where it replaced 2,021 type errors.
 

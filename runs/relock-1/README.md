@@ -63,6 +63,14 @@ PASS downlink data after the relock at 3380.4 us resumed bit-exact in slot 9
 
 Both runs first failed in the checker, not the card. With the relock at the detector's switch no soft symbol came before it, which the checker required (`FAIL up window 2 (slot 6): relock at 3380.4 us in the slot, 0 soft symbols before it differ from the model, 0 after it not zero`). With the relock after the precoder's slot start but 5 us before the TX slot, the checker did not count it in slot 7 and expected data (`FAIL TX slot 7 (D): downlink data expected with weights of pilot slot 4, but the slot was all zero`). The checker now counts a fault from the precoder's slot start in that TX slot and accepts no vector before a relock at the slot start. The same checker gives 111 passed, 0 failed on the output of `make top-tb`, and `make top-tb-check` passes (12 passed).
 
+With the changed checker the planted relock without `EPOCH` (`TB_FAULT_RELOCK`, the RELOCK run of `top-tb-faults-top`, built and run alone with the same commands) still fails its three named checks (102 passed, 6 failed):
+
+```
+RELOCK 'TX slot 7 (D): relock at' failed as it must
+RELOCK 'up window 2 (slot 6): relock at' failed as it must
+RELOCK 'downlink data after the relock' failed as it must
+```
+
 The build and both simulations of `make top-tb-switch` took 15 min 15 s beside the store sweeps. `make top-tb-switch-faults` took 12 min 37 s:
 
 ```
