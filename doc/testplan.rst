@@ -58,7 +58,7 @@ Slot   Type  Purpose
 
 The loss of the reference resets the ``core_clk``, ``lane_clk`` and ``qr_clk`` domains through the PLLs, but not their host settings. Before the loss the bench writes a capture setting and ``QR_MODE`` = 3 on top of its own schedule, and after the return it reads the schedule, the capture setting and ``QR_MODE`` back without writing anything. The card realigns with no host action.
 
-``make top-tb-switch`` runs the ``top-tb`` scenario twice without its errors, late window and ``qr_clk`` reset, each time with a relock at a reader's slot switch. ``EPOCH`` reaches the core only with an RX header, once a block of 1.14 us, so the bench forces the RX link's relock output in the core high for one core_clk cycle, counted from the reader's switch a slot before, while the radio changes to its second factors. The two positions are those where the store sweep found the relock refusing the first request after the switch:
+``make top-tb-switch`` runs the ``top-tb`` scenario twice without its late window and ``qr_clk`` reset, each time with a relock at a reader's slot switch. ``EPOCH`` reaches the core only with an RX header, once a block of 1.14 us, so the bench forces the RX link's relock output in the core high for one core_clk cycle, counted from the reader's switch a slot before, while the radio changes to its second factors. The two positions are those where the store sweep found the relock refusing the first request after the switch:
 
 - precoder, ``wset_invalidate`` 15 cycles after its ``pre_slot_start`` into slot 7, one cycle before its first request of the slot,
 - detector, ``wset_invalidate`` 4 cycles after ``det_slot_start`` into uplink slot 6, one cycle before its first request.
