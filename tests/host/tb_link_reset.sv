@@ -358,6 +358,38 @@ module tb_link_reset;
     check(far_strobes == base, "core held in reset: the write never takes effect");
   endtask
 
+  // The core reset ends on the last core_clk edge before a hold ends, which the far end
+  // then misses, so an access that waits through the reset launches only after the next
+  // hold. The phase of the two clocks moves from one try to the next.
+  task automatic ready_after_core_reset();
+    longint      hold_end, reset_end, wait_time, longest;
+    logic [2:0]  result;
+    logic [31:0] value;
+    int          cycles;
+    longest = 0;
+    for (int attempt = 0; attempt < 12; attempt++) begin
+      reset_both();
+      sys_cycles(attempt);
+      @(posedge core_clk) core_rst <= 1'b1;
+      sys_cycles(300);
+      launch(1'b0, 17'd1, 32'h0);
+      @(posedge link_hold);
+      hold_end = $time + 16 * SYS_PERIOD;
+      do @(posedge core_clk); while ($time <= hold_end - CORE_PERIOD);
+      #1 core_rst = 1'b0;
+      reset_end = $time;
+      @(link_req);
+      wait_time = $time - reset_end;
+      if (wait_time > longest) longest = wait_time;
+      finish(result, value, cycles);
+      check(result == ST_OK && wait_time <= 155 * SYS_PERIOD,
+            $sformatf("core reset ending %0d ps before a hold ends: access launched %0.1f sys_clk cycles after it, status %0d",
+                      hold_end - reset_end, real'(wait_time) / SYS_PERIOD, result));
+    end
+    $display("longest launch after a core reset: %0.1f sys_clk cycles", real'(longest) / SYS_PERIOD);
+    check(longest >= 151 * SYS_PERIOD, "a core reset at the worst phase waits at least 151 sys_clk cycles");
+  endtask
+
   // SEQUENCE
   initial begin
     idle_core_reset(3);
@@ -373,6 +405,7 @@ module tb_link_reset;
     mid_access_sys_reset();
     stopped_core_clock();
     long_core_reset();
+    if (PAIR_RESET) ready_after_core_reset();
     check(strobes_in_reset == 0, "no far strobe while core_clk is in reset");
 
     $display("%0d passed, %0d failed", passed, failed);

@@ -63,8 +63,10 @@ module domain_standin #(
 
   // TARGET END
   // A domain reset clears the target end and the registers. A hold clears only the
-  // target end, and the end becomes ready after its first hold out of reset.
+  // target end, and the end becomes ready on the third clock edge after its first hold
+  // out of reset has ended.
   logic        seen_hold, req_meta, req_sync, busy;
+  logic [1:0]  hold_gone;
   int          countdown;
   logic        taken_we;
   logic [16:0] taken_addr;
@@ -73,6 +75,7 @@ module domain_standin #(
   always @(posedge clk or posedge rst or posedge link_hold) begin
     if (rst) begin
       seen_hold  <= 1'b0;
+      hold_gone  <= '0;
       link_ready <= 1'b0;
       req_meta   <= 1'b0;
       req_sync   <= 1'b0;
@@ -83,6 +86,7 @@ module domain_standin #(
       reset_registers();
     end else if (link_hold) begin
       seen_hold  <= 1'b1;
+      hold_gone  <= '0;
       link_ready <= 1'b0;
       req_meta   <= 1'b0;
       req_sync   <= 1'b0;
@@ -91,7 +95,8 @@ module domain_standin #(
       taken      <= 1'b0;
       done       <= 1'b0;
     end else begin
-      link_ready <= seen_hold;
+      hold_gone  <= {hold_gone[0], seen_hold};
+      link_ready <= hold_gone[1];
       req_meta   <= link_req;
       req_sync   <= req_meta;
       taken      <= 1'b0;

@@ -74,12 +74,15 @@ module tb_host_spec;
   // length of each eth_rx_clk reset request in sys_clk cycles
   int eth_request_pulses = 0, eth_request_cycles = 0, eth_request_run = 0;
 
+  realtime eth_request_end = 0;
+
   always @(posedge sys_clk) begin
     if (domain_rst_req[6]) eth_request_run++;
     else if (eth_request_run != 0) begin
       eth_request_pulses++;
       eth_request_cycles = eth_request_run;
       eth_request_run    = 0;
+      eth_request_end    = $realtime;
     end
   end
 
@@ -203,6 +206,7 @@ module tb_host_spec;
   realtime     reset_end [DOMAINS];
   bit          reset_end_valid [DOMAINS];
   realtime     ready_delay_max = 0;
+  localparam int READY_LIMIT = 155;    // sys_clk cycles from a domain's reset end to a launch
   logic [DOMAINS-1:0] taken, done;
 
   initial
@@ -286,7 +290,7 @@ module tb_host_spec;
       end
     end
 
-    // The far end is ready again within about 150 sys_clk cycles of its reset.
+    // The far end is ready again within the launch limit of its reset.
     always @(negedge domain_rst[d]) begin
       reset_end[d]       = $realtime;
       reset_end_valid[d] = 1'b1;
@@ -297,7 +301,7 @@ module tb_host_spec;
         realtime delay;
         delay = $realtime - reset_end[d];
         if (delay > ready_delay_max) ready_delay_max = delay;
-        check("link.ready_after_reset", delay <= 160 * SYS_PERIOD,
+        check("link.ready_after_reset", delay <= READY_LIMIT * SYS_PERIOD,
               $sformatf("%s ready %0.0f sys_clk cycles after its reset", DOMAIN_NAME[d],
                         delay / SYS_PERIOD));
       end
@@ -986,7 +990,41 @@ module tb_host_spec;
     read_register(REQUESTS, value);
     check("rx.request_count", value - requests_before == 4,
           $sformatf("REQUESTS rose by %0d over 4 requests", value - requests_before));
+
+    // IPv4 version 6 with header length 5 and a good checksum
+    q = make_request(8'd1, SCRATCH);
+    expect_dropped("rx.ip_version", with_ip_version(udp_frame(request_header(0), request_payload(q)), 4'd6));
+
+    // RX_ER in a frame is an FCS error, RX_ER without RX_DV (false carrier) is no frame
+    read_register(RX_FCS_ERRORS, errors_before);
+    read_register(RX_FRAMES, frames_before);
+    q = make_request(8'd1, SCRATCH);
+    expect_dropped("rx.rx_error", udp_frame(request_header(0), request_payload(q)), 20);
+    repeat (8) phy.line_queue.push_back({2'b01, 8'h0E});
+    repeat (12) phy.line_queue.push_back(10'h000);
+    q = make_request(8'd1, VERSION, 0, 0, 2);
+    expect_answered("rx.false_carrier", udp_frame(request_header(2), request_payload(q)), q);
+    read_register(RX_FCS_ERRORS, value);
+    check("rx.rx_error_count", value - errors_before == 1,
+          $sformatf("RX_FCS_ERRORS rose by %0d for one frame with RX_ER and one false carrier",
+                    value - errors_before));
+    read_register(RX_FRAMES, value);
+    check("rx.false_carrier_count", value - frames_before == 4,
+          $sformatf("RX_FRAMES rose by %0d for 4 good frames and one false carrier", value - frames_before));
   endtask
+
+  function automatic octets_t with_ip_version(input octets_t frame, input logic [3:0] version);
+    logic [15:0] checksum;
+    repeat (4) void'(frame.pop_back());
+    frame[14] = {version, frame[14][3:0]};
+    frame[24] = 8'h00;
+    frame[25] = 8'h00;
+    checksum  = ~ones_sum(frame, 14, 20);
+    frame[24] = checksum[15:8];
+    frame[25] = checksum[7:0];
+    append_fcs(frame);
+    return frame;
+  endfunction
 
   // ARP
   task automatic check_arp_reply(input string name, input card_reply c, input int host);
@@ -1113,6 +1151,10 @@ module tb_host_spec;
     transact(8'd3, CAPTURE_BASE + 1000, 16, 0, c);
     check("req.capture_busy", c != null && c.r.status == BUSY && c.r.count == 16,
           "burst read during a capture");
+    transact(8'd1, CAPTURE_BASE + 77, 0, 0, c);
+    check("req.capture_single_busy", c != null && c.r.status == BUSY && c.r.count == 1,
+          c == null ? "no reply" : $sformatf("single read during a capture: status %0d, %0d words",
+                                             c.r.status, c.r.count));
     capture_writing = 1'b0;
 
     // far registers at their reset values, then written and read back
@@ -1170,6 +1212,33 @@ module tb_host_spec;
     read_register(REQ_DROPPED, value);
     check("queue.dropped_count", value - dropped_before == 1,
           $sformatf("REQ_DROPPED rose by %0d", value - dropped_before));
+
+    // Two requests arrive while a 1,078-byte reply is sent. The first waits and the second
+    // is dropped, because the request being answered still executes.
+    begin
+      request_t long_burst = make_request(8'd3, CAPTURE_BASE, 256, 0, 0);
+      bit       in_reply;
+      read_register(REQ_DROPPED, dropped_before);
+      first  = make_request(8'd1, ID, 0, 0, 1);
+      second = make_request(8'd1, VERSION, 0, 0, 2);
+      send_request(long_burst);
+      for (int i = 0; i < 20000 && phy.current == null; i++) @(posedge sys_clk);
+      send_request(first);
+      send_frame(udp_frame(request_header(2), request_payload(second)));
+      in_reply = phy.current != null;
+      finish_request(c);
+      check("queue.during_reply", in_reply && c != null && c.r.seq == long_burst.seq,
+            $sformatf("reply still being sent after both requests: %0b", in_reply));
+      finish_request(c);
+      check("queue.during_reply", c != null && c.r.seq == first.seq && c.r.status == OK,
+            c == null ? "no reply to the first request" : $sformatf("reply seq %04h status %0d, first %04h",
+                                                                  c.r.seq, c.r.status, first.seq));
+      get_reply(2000, 1'b0, c);
+      check("queue.during_reply", c == null, "reply to the second request");
+      read_register(REQ_DROPPED, value);
+      check("queue.during_reply_count", value - dropped_before == 1,
+            $sformatf("REQ_DROPPED rose by %0d", value - dropped_before));
+    end
   endtask
 
   // TIMEOUT
@@ -1524,6 +1593,48 @@ module tb_host_spec;
     end
   endtask
 
+  // READY TIME AFTER A DOMAIN RESET
+  // A request waits while its domain is held in reset. The reset is released so that it
+  // ends on the last edge of the domain's clock before a host hold ends, which the far end
+  // then misses, so it waits for the next hold. The phase of the two clocks differs from
+  // one try to the next.
+  realtime ready_launch_max [DOMAINS];
+
+  task automatic test_ready_limit();
+    for (int d = 0; d < DOMAINS; d++) begin
+      ready_launch_max[d] = 0;
+      for (int attempt = 0; attempt < 16; attempt++) begin
+        card_reply c;
+        request_t  q = make_request(8'd1, probe_address(d), 0, 0, attempt % HOSTS);
+        realtime   hold_end, launch;
+        domain_force[d] = 1'b1;
+        wait_sys(300 + attempt);
+        send_request(q);
+        @(posedge link_hold[d]);
+        hold_end = $realtime + 16 * SYS_PERIOD;
+        do @(posedge domain_clk[d]); while ($realtime <= hold_end - 4 * domain_period(d));
+        #1;
+        domain_force[d] = 1'b0;
+        wait (!domain_rst[d]);
+        @(link_req[d]);
+        launch = $realtime - reset_end[d];
+        if (launch > ready_launch_max[d]) ready_launch_max[d] = launch;
+        finish_request(c);
+        check("ready.access", c != null && c.r.status == OK,
+              $sformatf("%s try %0d: %s", DOMAIN_NAME[d], attempt,
+                        c == null ? "no reply" : $sformatf("status %0d", c.r.status)));
+        check("ready.launch_limit", launch <= READY_LIMIT * SYS_PERIOD && reset_end[d] < hold_end,
+              $sformatf("%s try %0d: reset ended %0.1f ns before the hold, access launched %0.1f sys_clk cycles after it",
+                        DOMAIN_NAME[d], attempt, (hold_end - reset_end[d]) / 1000.0, launch / SYS_PERIOD));
+      end
+      $display("%s: longest launch after a reset %0.1f sys_clk cycles", DOMAIN_NAME[d],
+               ready_launch_max[d] / SYS_PERIOD);
+    end
+    check("ready.limit_reached", ready_launch_max[QR] >= (READY_LIMIT - 2) * SYS_PERIOD,
+          $sformatf("longest launch after a qr_clk reset %0.1f sys_clk cycles, limit %0d",
+                    ready_launch_max[QR] / SYS_PERIOD, READY_LIMIT));
+  endtask
+
   // SYS_CLK RESET ALONE
   task automatic sys_reset_pulse();
     sys_force = 1'b1;
@@ -1675,6 +1786,28 @@ module tb_host_spec;
                         $sformatf("status %0d, DOMAIN_RESET reads %08h", c.r.status,
                                   c.words.size() ? c.words[0] : 32'hDEAD_DEAD));
     end
+
+    // A frame sent at the 12-byte gap behind the write of bit 6 meets the pulse and is lost.
+    begin
+      request_t    pulse, lost;
+      logic [31:0] frames_before, value;
+      realtime     lost_start;
+      read_register(RX_FRAMES, frames_before);
+      pulse = make_request(8'd2, DOMAIN_RESET, 0, 32'h40, 1);
+      lost  = make_request(8'd1, ID, 0, 0, 2);
+      send_request(pulse);
+      lost_start = $realtime;
+      send_frame(udp_frame(request_header(2), request_payload(lost)));
+      finish_request(c);
+      check("eth_reset.pulse_frame_lost", c != null && c.r.seq == pulse.seq && eth_request_end > lost_start,
+            $sformatf("reply to the write %s, pulse ended %0.0f ns after the next frame started",
+                      c == null ? "missing" : "seen", (eth_request_end - lost_start) / 1000.0));
+      get_reply(2000, 1'b0, c);
+      check("eth_reset.pulse_frame_lost", c == null, "reply to the frame sent during the pulse");
+      read_register(RX_FRAMES, value);
+      check("eth_reset.pulse_frame_lost", value - frames_before == 2,
+            $sformatf("RX_FRAMES rose by %0d for the write and this read", value - frames_before));
+    end
   endtask
 
   // ADDRESS CHANGE
@@ -1701,6 +1834,39 @@ module tb_host_spec;
     transact(8'd1, ID, 0, 0, c);
     get_reply(200, 1'b1, c);
     check("addr.arp_old_ip", c == null, "ARP reply for the old IP");
+
+    // A write of IP_ADDR waits behind a slow access. A request to the old address that
+    // arrives meanwhile is accepted and dropped by the full queue, and one to the new
+    // address is not accepted, so REQ_DROPPED rises by one.
+    begin
+      request_t    slow, change, to_old, to_new;
+      logic [31:0] dropped_before, value, waiting_ip = 32'hC0A8_0A71;
+      int          slow_done;
+      read_register(REQ_DROPPED, dropped_before);
+      slow_done = access_count[QR] + 1;
+      stall[QR] = 1500;
+      slow   = make_request(8'd1, probe_address(QR), 0, 0, 1);
+      change = make_request(8'd2, IP_ADDR, 0, waiting_ip, 0);
+      to_old = make_request(8'd1, ID, 0, 0, 2);
+      to_new = make_request(8'd1, VERSION, 0, 0, 3);
+      send_request(slow);
+      send_request(change);
+      send_frame(udp_frame(request_header(2), request_payload(to_old)));
+      h = request_header(3);
+      h.dst_ip = waiting_ip;
+      send_frame(udp_frame(h, request_payload(to_new)));
+      check("addr.waiting_change", access_count[QR] < slow_done,
+            "the slow access ended before the frames were sent");
+      finish_request(c);
+      finish_request(c);
+      stall[QR] = 0;
+      get_reply(2000, 1'b0, c);
+      check("addr.waiting_change", c == null, "a reply to a frame sent while the change waited");
+      read_register(REQ_DROPPED, value);
+      check("addr.waiting_change", card_ip == waiting_ip && value - dropped_before == 1,
+            $sformatf("REQ_DROPPED rose by %0d, one expected for the request to the old address",
+                      value - dropped_before));
+    end
 
     write_register(MAC_LO, 32'h4952_00A7);
     h = request_header(0);
@@ -1812,6 +1978,7 @@ module tb_host_spec;
     test_aborts();
     test_replay();
     test_first_cycle();
+    test_ready_limit();
     test_sys_reset();
     test_eth_reset();
     test_address_change();
