@@ -12,7 +12,7 @@ HOST_SPEC_SIM := timeout 900 verilator --binary --timing -Wno-fatal -Wno-lint -W
 
 # The last line of the run must read "N passed, 0 failed" with at least HOST_SPEC_CHECKS checks,
 # so a crash, a time-out or a test that no longer runs fails the target.
-HOST_SPEC_CHECKS ?= 118
+HOST_SPEC_CHECKS ?= 130
 
 host-spec-tb:
 	mkdir -p $(HOST_SPEC_BUILD)
