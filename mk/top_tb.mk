@@ -16,7 +16,7 @@ TOP_TB_SHORT_ARGS := +slots=12 +crc_slot=10 +qr_clk_reset_slot=6 +late_slot=5 +r
 TOP_TB_REF_ARGS := +slots=14 +crc_slot=10 +qr_clk_reset_slot=-1 +late_slot=-1 +ref_stop_slot=7
 
 .PHONY: top-tb-models top-tb-rx-link top-tb-links top-tb-host top-tb-check top-tb top-tb-ref top-tb-full \
-	top-tb-faults top-tb-faults-top
+	top-tb-faults top-tb-faults-top top-tb-faults-counters
 
 # MODELS IN LOOPBACK
 top-tb-models:
@@ -162,5 +162,12 @@ top-tb-faults-top:
 	  else echo "top-tb-faults-top: $$fault '$$what' did not fail"; status=1; fi; \
 	done < tests/top/planted.txt; exit $$status
 
+# Counters wired to the wrong event in a copy of the RTL. The top-tb scenario run on each
+# copy must fail the counter check named in tests/top/counter_faults.txt.
+top-tb-faults-counters:
+	mkdir -p $(TOP_TB_BUILD)/faults_counters
+	PYTHON=$(PYTHON) tests/top/run_counter_faults.sh tests/top/counter_faults.txt $(TOP_TB_BUILD)/faults_counters \
+		tests/cases/top/frames.cfg "$(TOP_TB_VFLAGS) $(TOP_TB_FRAME)" "$(TOP_TB_SHORT_ARGS)" $(TOP_TB_TOP_FILES)
+
 TEST_TARGETS += top-tb-models top-tb-rx-link top-tb-links top-tb-host top-tb-check top-tb top-tb-ref
-FULL_TARGETS += top-tb-full
+FULL_TARGETS += top-tb-full top-tb-faults-counters

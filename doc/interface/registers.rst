@@ -68,7 +68,7 @@ Every source reads active out of reset until its synchronizer has filled and the
 
 ``FAULT_LIVE`` bit i and ``CLK_COUNT``\ i (i = 0 to 7) both come from input i of ``clock_toggle`` at the host port. The nominal count is the number of toggles in one 2,048-cycle window. An edge clock cannot clock fabric, so bit 6 counts ``lane_clk`` through a toggle at the rate of ``tx_eclk``. ``lane_clk`` is divided from ``tx_eclk`` and stops with it. ``tx_eclk90`` has no fabric copy, and bit 7 repeats bit 6 to keep the register layout. A failure of PLL A, which makes both edge clocks, shows in bit 8. ``eth_rx_clk`` and ``sys_clk`` are not watched.
 
-``ETH_RX_RESET`` clears itself because the host's own requests arrive on eth_rx_clk, so a reset held by the register could never be released by a later request. The domain leaves reset on the third eth_rx_clk edge after the pulse, which is before the last byte of the reply to the write has been sent, and a request sent after that reply is received normally. A frame being received during the pulse is lost. A write with bit 6 set restarts the pulse, and a write with bit 6 clear leaves a running pulse alone. The bit reads 1 while the pulse lasts. The length is our choice (parameter ``ETH_RESET`` of ``regs_sys``), kept short so that the reset is over before the reply to the write.
+``ETH_RX_RESET`` clears itself because the host's own requests arrive on eth_rx_clk, so a reset held by the register could never be released by a later request. The domain leaves reset on the third eth_rx_clk edge after the pulse, which is before the last byte of the reply to the write has been sent, and a request sent after that reply is received normally. A frame being received during the pulse is lost and counted nowhere, and that includes a request sent at the 12-byte gap behind the write. A write with bit 6 set restarts the pulse, and a write with bit 6 clear leaves a running pulse alone. The bit reads 1 while the pulse lasts. The length is our choice (parameter ``ETH_RESET`` of ``regs_sys``), kept short so that the reset is over before the reply to the write.
 
 core_clk
 ~~~~~~~~
@@ -135,7 +135,9 @@ The reset schedule is ``sched_type[39:0] = 0xAA_801A_A801``: slots 0 and 10 are 
 
 A 1 written to ``CAL_CMD`` makes the next downlink slot a calibration slot even while the coefficients are valid. The request waits while a calibration is outstanding, a scheduled calibration slot frozen before it takes it, and two requests before that slot give one calibration. The rule is given under Validity and swaps in the Reciprocity calibration section of the specification.
 
-The 32-bit counters count pulses of the units in the register block. The 16-bit counters from 0x1018 are kept by the units themselves and only read here. ``QAM_MISSING``, ``QAM_LATE`` and ``QAM_UNMATCHED`` hold at 0xFFFF, and every other counter of the block wraps.
+The 32-bit counters count pulses of the units in the register block. The 16-bit counters from 0x1018 are kept by the units themselves and only read here. ``QAM_MISSING``, ``QAM_LATE`` and ``QAM_UNMATCHED`` hold at 0xFFFF, and every other counter of the block wraps. Every counter of the block returns to 0 with a core_clk reset, also with the one that a loss of PLL lock causes.
+
+A vector that the down-link release sends as zero counts once in ``QAM_MISSING``. If it arrives later, it counts in ``QAM_LATE`` as well, up to the start of the next slot's release, also after the release has sent its last vector. ``EST_PILOTS`` steps when a pilot's estimate is complete, and ``SETS_PUBLISHED`` only when the weight set made from it is published.
 
 qr_clk
 ~~~~~~

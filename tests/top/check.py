@@ -40,7 +40,8 @@ class Tally:
 # RUN RECORDS
 
 def read_events(run):
-    events = {'set': {}, 'noset': set(), 'reset': [], 'fault': [], 'late': -1, 'crc': -1, 'frame': SLOTS}
+    events = {'set': {}, 'noset': set(), 'reset': [], 'fault': [], 'late': -1, 'crc': -1, 'frame': SLOTS,
+              'counter': {}}
     path = run / 'events.txt'
     if not path.exists():
         return None
@@ -62,6 +63,8 @@ def read_events(run):
             events[part[0]] = float(part[1])
         elif part[0] in ('slots', 'late', 'crc', 'frame'):
             events[part[0]] = int(part[1])
+        elif part[0] == 'counter':
+            events['counter'][(part[1], part[2])] = (part[3] == '1', int(part[4]), float(part[5]))
     return events
 
 
@@ -275,6 +278,21 @@ def late_window_range(window_start, tx_start):
     return first(1.0e6), first(0.0)
 
 
+def late_window_tail(window_start, tx_start, first_lost):
+    """Bounds on the lost vectors of a late window that arrive only after the next slot's
+    release has started, for a down-link latency of 0 and of 1 us. These are dropped with
+    the window and not counted as late. The release counts a late vector until then, also
+    after its own last vector."""
+    vector = np.arange(VECTORS)
+    group = (USERS * vector + USERS - 1) // 15
+    block = 8 * (group // 7) + group % 7
+    arrival = window_start + (block + 1) * DOWN_BLOCK_PS
+    next_start = tx_start + SLOT_PS - PRECODER_LEAD_PS
+    lost = vector >= first_lost
+    return (int(np.count_nonzero(lost & (arrival > next_start))),
+            int(np.count_nonzero(lost & (arrival + 1.0e6 > next_start))))
+
+
 def missing_symbols(dn_errors, global_slot):
     symbols = set()
     for is_open, err_slot, k, training in dn_errors:
@@ -323,6 +341,7 @@ def check_downlink(tally, config, truth, events, run, weights, played):
     tables = {}
     checked_data = 0
     seen_cal = 0
+    summary = {'late_zero': None, 'late_tail': None, 'late_slot': None, 'clipped': 0, 'data_slots': []}
     resumed = {start: None for _, start, _ in events['fault']}
     for tx_frame, slot, blocks, muted, nonzero, cal in slots:
         tx_frame, slot, blocks, muted, nonzero, cal = map(int, (tx_frame, slot, blocks, muted, nonzero, cal))
@@ -392,6 +411,7 @@ def check_downlink(tally, config, truth, events, run, weights, played):
             parity_vectors = np.zeros(VECTORS, dtype=bool)
             parity_vectors[[m // USERS for m in lost]] = True
             expected = np.where(parity_vectors[:, None], parity, full)
+            summary['clipped'] += scenario.tx_clipped(weights[pilot], table, bound, indices)
         if not path.exists():
             if inside:
                 tally.check(expected is None, f'{name}: no TX data before the {inside[0][0]} in the slot')
@@ -446,18 +466,186 @@ def check_downlink(tally, config, truth, events, run, weights, played):
             tally.check(first_lost < VECTORS and low <= first_lost <= high and edge <= LATE_EDGE,
                         f'{name}: late window, vectors from {first_lost} on sent as zero symbols '
                         f'(expected from {low} to {high}), edge of {edge} vectors (limit {LATE_EDGE})')
+            summary['late_zero'] = int(np.count_nonzero(lost_late))
+            summary['late_slot'] = global_slot
+            summary['late_tail'] = late_window_tail(window_start.get(global_slot, 0.0), tx_start, first_lost)
         else:
             tally.check(prefix == 0, f'{name}: no zero vectors at the slot start ({prefix})')
         for start in resumed:
             if resumed[start] is None and start < boundary and wrong == 0:
                 resumed[start] = global_slot
         checked_data += 1
+        summary['data_slots'].append(global_slot)
     tally.check(seen_cal > 0, f'calibration slots seen on the TX link: {seen_cal}')
     tally.check(checked_data > 0, f'downlink slots compared bit-exact: {checked_data}')
     for name, start, _ in events['fault']:
         tally.check(resumed[start] is not None,
                     f'downlink data after the {name} at {start / 1.0e6:.1f} us resumed bit-exact in slot '
                     f'{resumed[start]}')
+    return summary
+
+
+# EVENT COUNTERS
+
+COUNTERS = ['SMP_WORDS', 'TX_WORDS', 'SOFT_VECTORS', 'QAM_VECTORS', 'READER_ERRORS', 'EST_PILOTS',
+            'EST_DROPS', 'SETS_PUBLISHED', 'SETS_DISCARDED', 'DET_OVERRUNS', 'PRE_DROPPED',
+            'PRE_OVERFLOWS', 'TX_CLIPPED', 'CAL_FAILURES', 'TX_FIFO_DROPS', 'UP_FIFO_DROPS',
+            'QAM_MISSING', 'QAM_LATE', 'QAM_UNMATCHED', 'RX_RELOCKS']
+SLOT_WORDS = ANTENNAS * VECTORS // 3           # stream words of one slot, 44,800
+NO_LIMIT = 2**32 - 1
+
+
+def counter_bounds(config, events, run, downlink):
+    """(low, high, reason) of every counter at the end of the run.
+
+    The core_clk counters restart with a core_clk reset and with the PLL reset of a loss of
+    the reference, RX_RELOCKS with an rx_sclk reset. Events between the start and the end of
+    such a reset may or may not have been counted. Counts that need the data path to run
+    without a reset or a link stop are checked exactly only in runs without one.
+    """
+    frame = events['frame']
+    schedule = config['schedule']
+    end_time = events['counter'][('SMP_WORDS', 'end')][2]
+    code = lambda s: schedule[s % frame]
+    losses = [(first, last) for name, first, last in events['fault'] if name == 'ref_loss']
+    clears = [(first, last) for name, first, last in events['reset'] if name == 'core_clk'] + losses
+    after, since = max(clears) if clears else (0.0, events['lock'])
+    since = max(since, events['lock'])
+    quiet = not losses and not [name for name, _, _ in events['reset'] if name not in ('qr_clk', 'eth_rx_clk')]
+    bounds = {}
+
+    # pilots and weight sets
+    possible = [p for p in range(events['slots'] + 1) if code(p) == 'P'
+                and rx_start(events, p) >= max(after, events['lock']) and rx_start(events, p) + SLOT_PS <= end_time]
+    sure = [p for p in possible if rx_start(events, p) >= since and p in events['set']
+            and not disturbed(events, rx_start(events, p) - SLOT_PS, rx_start(events, p) + SLOT_PS)]
+    bounds['EST_PILOTS'] = (len(sure), len(possible), f'pilot slots {sure} estimated, {possible} possible')
+    bounds['EST_DROPS'] = (0, len(possible) - len(sure), 'a drop only for a disturbed pilot')
+    qr_cuts = [first for name, first, last in events['reset'] if name == 'qr_clk' and first >= after
+               and any(events['trigger'] + p * SLOT_PS + 71.875e6 <= first <= done
+                       for p, done in events['set'].items())]
+    faults = [first for _, first, _ in events['fault']]
+    published = [p for p in sure if not any(rx_start(events, p) <= f <= events['set'][p] for f in faults)]
+    seen = [p for p in possible if p in events['set'] or p in events['noset']]
+    bounds['SETS_PUBLISHED'] = (len(published), len(seen), f'weight sets of pilot slots {published} seen')
+    bounds['SETS_DISCARDED'] = (len(qr_cuts), len(qr_cuts) + len(seen) - len(published),
+                                f'{len(qr_cuts)} qr_clk resets during a set')
+
+    # RF relocks, counted from the first header after an rx_sclk reset
+    rx_reset = max([first for name, first, _ in events['reset'] if name == 'rx_sclk'], default=0.0)
+    relocks = [first for name, first, _ in events['fault'] if name == 'relock' and first > rx_reset]
+    bounds['RX_RELOCKS'] = (1 + len(relocks), 1 + len(relocks), f'first header and {len(relocks)} EPOCH changes')
+
+    # streams
+    tx_slots = [int(f) * frame + int(slot) for f, slot, blocks, muted, nonzero, cal in read_table(run / 'tx_slots.txt')
+                if code(int(slot)) in 'DC' or int(cal)]
+    tx_sent = [s for s, (f, slot, blocks, muted, nonzero, cal) in
+               zip(tx_slots, [r for r in read_table(run / 'tx_slots.txt') if code(int(r[1])) in 'DC' or int(r[5])])
+               if int(muted) == 0 and air_start(events, s) - L_TX_PS >= since and s < events['slots']]
+    tx_maybe = [s for s in tx_slots if air_start(events, s) - L_TX_PS >= after and s <= events['slots']]
+    rx_errors = read_table(run / 'rx_errors.txt')
+    up_slots = [s for s in range(events['slots'] + 1) if code(s) in 'UP'
+                and rx_start(events, s) >= since and rx_start(events, s) + SLOT_PS <= end_time]
+    lost = sum(len(lost_vectors(rx_errors, frame, s)) for s in up_slots)
+    rx_full = [s for s in range(events['slots'] + 1) if rx_start(events, s) >= since
+               and rx_start(events, s) + SLOT_PS <= end_time]
+    rx_any = [s for s in range(events['slots'] + 1) if rx_start(events, s) + SLOT_PS > max(after, 0.0)
+              and rx_start(events, s) < end_time]
+    if quiet:
+        bounds['TX_WORDS'] = (SLOT_WORDS * len(tx_sent), SLOT_WORDS * len(tx_sent), f'downlink slots {tx_sent} sent')
+        bounds['QAM_VECTORS'] = (VECTORS * len(tx_sent), VECTORS * len(tx_sent), f'downlink slots {tx_sent} released')
+        bounds['SOFT_VECTORS'] = (VECTORS * len(up_slots) - lost, VECTORS * len(up_slots) - lost,
+                                  f'uplink and pilot slots {up_slots}, {lost} vectors dropped at corrupted headers')
+    else:
+        bounds['TX_WORDS'] = (SLOT_WORDS * len(tx_sent), SLOT_WORDS * len(tx_maybe), 'downlink slots around resets')
+        bounds['QAM_VECTORS'] = (VECTORS * len(tx_sent), VECTORS * len(tx_maybe), 'downlink slots around resets')
+        bounds['SOFT_VECTORS'] = (VECTORS * len(up_slots) - lost - VECTORS * len(disturbed_slots(events, up_slots)),
+                                  VECTORS * (len(up_slots) + 2), 'uplink slots around resets')
+    bounds['SMP_WORDS'] = (SLOT_WORDS * len(rx_full) - 35 * 4 * len(rx_errors)
+                           - SLOT_WORDS * len(disturbed_slots(events, rx_full)),
+                           SLOT_WORDS * len(rx_any), f'RX slots {rx_full} whole, {rx_any} in part')
+
+    # down-link release, from the late window seen on the TX link
+    late_zero = downlink['late_zero'] or 0
+    if downlink['late_slot'] is not None and air_start(events, downlink['late_slot']) - L_TX_PS < after:
+        late_zero = 0
+    cal_slots = [int(f) * frame + int(slot) for f, slot, blocks, muted, nonzero, cal in read_table(run / 'tx_slots.txt')
+                 if int(cal) and air_start(events, int(f) * frame + int(slot)) - L_TX_PS >= since]
+    if quiet:
+        # a calibration slot releases its vectors but sends pilots, so its losses do not show
+        bounds['QAM_MISSING'] = (late_zero, late_zero + VECTORS * len(cal_slots),
+                                 f'{late_zero} vectors of the late window sent as zero, calibration slots {cal_slots}')
+        if downlink['late_tail'] is not None:
+            tail_low, tail_high = downlink['late_tail']
+            bounds['QAM_LATE'] = (late_zero - tail_high, late_zero - tail_low,
+                                  f'the late window\'s zero vectors less {tail_low} to {tail_high} that arrive '
+                                  f'after the next slot\'s release has started')
+        else:
+            bounds['QAM_LATE'] = (0, 0, 'no late window')
+        bounds['QAM_UNMATCHED'] = (0, 0, 'every downlink slot had its window')
+    else:
+        bounds['QAM_MISSING'] = (late_zero, NO_LIMIT, 'the late window, and any slot around a reset')
+        bounds['QAM_LATE'] = (0, NO_LIMIT, 'resets in the run')
+        bounds['QAM_UNMATCHED'] = (0, NO_LIMIT, 'resets in the run')
+
+    # events that a run without resets never has
+    clipped = downlink['clipped']
+    if quiet:
+        for name in ('READER_ERRORS', 'DET_OVERRUNS', 'PRE_DROPPED', 'PRE_OVERFLOWS', 'CAL_FAILURES',
+                     'TX_FIFO_DROPS', 'UP_FIFO_DROPS'):
+            bounds[name] = (0, 0, 'no reset or link stop in the run')
+        bounds['TX_CLIPPED'] = ((1, clipped) if clipped else (0, 0)) + (f'{clipped} components clamped by the model',)
+    else:
+        for name in ('READER_ERRORS', 'DET_OVERRUNS', 'PRE_DROPPED', 'PRE_OVERFLOWS', 'CAL_FAILURES',
+                     'TX_FIFO_DROPS', 'UP_FIFO_DROPS', 'TX_CLIPPED'):
+            bounds[name] = (0, NO_LIMIT, 'resets in the run')
+    return bounds
+
+
+def disturbed_slots(events, slots):
+    return [s for s in slots if disturbed(events, rx_start(events, s) - SLOT_PS, rx_start(events, s) + SLOT_PS)]
+
+
+def check_counters(tally, config, events, run, downlink):
+    counts = events['counter']
+    missing = [f'{name} {when}' for name in COUNTERS for when in ('start', 'end')
+               if not counts.get((name, when), (False,))[0]]
+    tally.check(not missing, f'event counters read once the links were up and at the end, missing {missing}')
+    if missing:
+        return
+
+    # once the links are up only the sample stream and the first RF epoch have been counted
+    for name in COUNTERS:
+        value = counts[(name, 'start')][1]
+        low, high = {'SMP_WORDS': (1, SLOT_WORDS), 'RX_RELOCKS': (1, 1)}.get(name, (0, 0))
+        tally.check(low <= value <= high, f'counter {name} once the links are up: {value}, expected {low} to {high}')
+
+    for name, (low, high, reason) in counter_bounds(config, events, run, downlink).items():
+        value = counts[(name, 'end')][1]
+        expected = f'{low}' if low == high else f'{low} to {high}'
+        tally.check(low <= value <= high, f'counter {name} at the end: {value}, expected {expected} ({reason})')
+
+    # after each pilot's estimate and before its weight set
+    frame = events['frame']
+    for (name, when), (ok, value, time) in sorted(counts.items()):
+        if name != 'EST_PILOTS' or not when.startswith('pilot'):
+            continue
+        pilot = int(when[5:])
+        published = counts.get(('SETS_PUBLISHED', when))
+        if published is None or not ok or not published[0]:
+            tally.check(False, f'counters after the estimate of pilot slot {pilot} read')
+            continue
+        earlier = [p for p in range(pilot + 1) if config['schedule'][p % frame] == 'P'
+                   and rx_start(events, p) >= events['lock']]
+        sets_before = [p for p in events['set'] if p < pilot]
+        if (disturbed(events, rx_start(events, earlier[0]) - SLOT_PS, time) or pilot not in events['set']
+                or events['set'][pilot] <= published[2] or len(sets_before) != len(earlier) - 1):
+            print(f'INFO counters after the estimate of pilot slot {pilot}: {value} pilots, {published[1]} sets, '
+                  f'not compared')
+            continue
+        tally.check(value == len(earlier) and published[1] == len(sets_before),
+                    f'counter EST_PILOTS and SETS_PUBLISHED after the estimate of pilot slot {pilot}: {value} and '
+                    f'{published[1]}, expected {len(earlier)} and {len(sets_before)}')
 
 
 # MAIN
@@ -497,7 +685,8 @@ def main():
                 weights[pilot] = scenario.weights_from_pilot(truth['rx'][pilot_set][pilot % events['frame']],
                                                              config['mode'])
         check_uplink(tally, config, truth, events, run, weights, played)
-        check_downlink(tally, config, truth, events, run, weights, played)
+        downlink = check_downlink(tally, config, truth, events, run, weights, played)
+        check_counters(tally, config, events, run, downlink)
 
     print(f'{tally.passed} passed, {tally.failed} failed')
     sys.exit(0 if tally.failed == 0 else 1)

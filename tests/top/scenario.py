@@ -207,6 +207,15 @@ def tx_samples(weights, table, table_bound, indices):
     return block_to_slot_order(samples).reshape(-1)
 
 
+def tx_clipped(weights, table, table_bound, indices):
+    """Components that the correction clamps in a downlink slot."""
+    mantissas, exponents = precoder.compress(weights)
+    slot_scale = scale.slot_scale(scale.weight_bound(mantissas, exponents), table_bound)
+    levels = levels_to_block_order(index_to_levels(np.asarray(indices).reshape(VECTORS, USERS)))
+    sums = precoder.precode(mantissas, levels)
+    return precoder.correct(sums, exponents, table, slot_scale)[1]
+
+
 def tx_samples_masked(weights, table, table_bound, indices, keep):
     """As tx_samples, with the user symbols where keep is False sent as zero symbols."""
     mantissas, exponents = precoder.compress(weights)

@@ -422,6 +422,39 @@ module tb_top;
     end
   endtask
 
+  // EVENT COUNTERS
+  // Each is read once the links are up and at the end, and the checker compares the
+  // counts with those that the scenario and the model give.
+  localparam int EVENT_COUNTERS = 20;
+  localparam logic [31:0] EVENT_ADDR [EVENT_COUNTERS] = '{
+      32'h1010, 32'h1011, 32'h1012, 32'h1013, 32'h1014,
+      32'h1018, 32'h1019, 32'h101A, 32'h101B,
+      32'h1020, 32'h1021, 32'h1022, 32'h1023, 32'h1024,
+      32'h1028, 32'h1029, 32'h102A, 32'h102B, 32'h102C, 32'h4005};
+  localparam string EVENT_NAME [EVENT_COUNTERS] = '{
+      "SMP_WORDS", "TX_WORDS", "SOFT_VECTORS", "QAM_VECTORS", "READER_ERRORS",
+      "EST_PILOTS", "EST_DROPS", "SETS_PUBLISHED", "SETS_DISCARDED",
+      "DET_OVERRUNS", "PRE_DROPPED", "PRE_OVERFLOWS", "TX_CLIPPED", "CAL_FAILURES",
+      "TX_FIFO_DROPS", "UP_FIFO_DROPS", "QAM_MISSING", "QAM_LATE", "QAM_UNMATCHED", "RX_RELOCKS"};
+
+  task automatic record_counter(input int i, input string when);
+    logic [7:0]  status;
+    logic [31:0] value;
+    u_host.reg_read(EVENT_ADDR[i], status, value);
+    check(status == ST_OK, $sformatf("%s read %s: status %0d", EVENT_NAME[i], when, status));
+    $fdisplay(events_fd, "counter %s %s %0d %0d %0.0f", EVENT_NAME[i], when, status == ST_OK, value,
+              $realtime);
+    $fflush(events_fd);
+  endtask
+
+  task automatic record_counters(input string when);
+    for (int i = 0; i < EVENT_COUNTERS; i++) record_counter(i, when);
+  endtask
+
+  // Between a pilot's estimate and its weight set the two counts differ by one, which
+  // tells EST_PILOTS and SETS_PUBLISHED apart.
+  localparam real ESTIMATE_READ_PS = PILOT_END_PS + L_RX_PS + 70.0e6;
+
   // SCENARIO
   string       scenario_dir, out_dir;
   int          run_slots, crc_slot, late_slot, stop_slot, relock_slot, ref_stop_slot, ref_return_slot;
@@ -492,6 +525,17 @@ module tb_top;
   // and the host port serves them one access at a time.
   event traffic;
   bit   sets_done = 0, switch_done = 0, stop_done = 0, resets_done = 0;
+
+  // pilot and set counts after each pilot's estimate
+  initial begin
+    @(traffic);
+    for (int s = 1; s < run_slots; s++)
+      if (slot_type[s % SLOTS] == 1) begin
+        wait_until(air_start(s) + ESTIMATE_READ_PS);
+        record_counter(5, $sformatf("pilot%0d", s));    // EST_PILOTS
+        record_counter(7, $sformatf("pilot%0d", s));    // SETS_PUBLISHED
+      end
+  end
 
   initial begin
     @(traffic);
@@ -618,6 +662,7 @@ module tb_top;
     wait_until(air_start(1) + 20.0e6);
     radio_losses = u_radio.tx_lock_losses;
     read_check(32'h0004, 32'd0, 32'h7FFF, "no hard-mute source once the links are up");
+    record_counters("start");
 
     // TRAFFIC
     -> traffic;
@@ -661,11 +706,12 @@ module tb_top;
           $sformatf("up-link windows %0d, %0d more lost to training, uplink slots from slot 1 %0d",
                     u_l2.up_windows, u_l2.up_lost_windows, windows_expected));
     check(u_host.fcs_errors == 0 && u_host.bad_replies == 0, "host replies well formed");
-    // These counters have no register yet, so they are read from the design.
+    // the same counts as TX_FIFO_DROPS and UP_FIFO_DROPS, read from the design
     if (reset_slot[1] < 0 && reset_slot[2] < 0 && ref_stop_slot < 0)
       check(u_top.u_core.u_tx_link.fifo_drops == 0 && u_top.u_core.u_up_tx.fifo_drops == 0,
             $sformatf("TX FIFO refused %0d words, up-link FIFO %0d vectors", u_top.u_core.u_tx_link.fifo_drops,
                       u_top.u_core.u_up_tx.fifo_drops));
+    record_counters("end");
     if (reset_slot[6] == AT_END) domain_reset(6, DOMAIN_NAME[6], DOMAIN_ADDR[6], DOMAIN_VALUE[6], 5.0e6);
 
     $display("tb_top: TX offset %0.1f ns, lock at %0.1f us", u_radio.tx_offset_min / 1.0e3, lock_time / 1.0e6);

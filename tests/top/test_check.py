@@ -46,12 +46,37 @@ def model():
                 weights=weights, table=table, bound=bound, truth=truth)
 
 
-def write_run(run, model, soft=None, tx=None, cal=None, log='12 passed, 0 failed', late=4):
+def counter_values(model):
+    """Counts at the end of the model-made run: pilot 1, uplink slots 1 and 3 with 12 vectors
+    lost at corrupted headers, downlink slots 2 (calibration) and 4 with the late window, and
+    two missing vectors in the calibration slot, which its TX samples cannot show."""
+    late_zero = scenario.VECTORS - model['late_from']
+    tail = check.late_window_tail(WINDOW_START, TX_START, model['late_from'])[0]
+    values = dict.fromkeys(check.COUNTERS, 0)
+    values.update(SMP_WORDS=190000, TX_WORDS=2 * 44800, SOFT_VECTORS=2 * scenario.VECTORS - 12,
+                  QAM_VECTORS=2 * scenario.VECTORS, EST_PILOTS=1, SETS_PUBLISHED=1, QAM_MISSING=late_zero + 2,
+                  QAM_LATE=late_zero - tail, RX_RELOCKS=1)
+    return values
+
+
+def counter_text(values, pilot=(1, 0)):
+    start = dict.fromkeys(check.COUNTERS, 0)
+    start.update(SMP_WORDS=20000, RX_RELOCKS=1)
+    lines = [f'counter {name} start 1 {start[name]} 710000000' for name in check.COUNTERS]
+    lines += [f'counter EST_PILOTS pilot1 1 {pilot[0]} 1021875000',
+              f'counter SETS_PUBLISHED pilot1 1 {pilot[1]} 1023875000']
+    lines += [f'counter {name} end 1 {values[name]} 2900000000' for name in values]
+    return ''.join(line + '\n' for line in lines)
+
+
+def write_run(run, model, soft=None, tx=None, cal=None, log='12 passed, 0 failed', late=4, counters=None,
+              pilot=(1, 0)):
     run.mkdir(parents=True, exist_ok=True)
     pilot_end = TRIGGER + SLOT + 71.875e6
     (run / 'events.txt').write_text(
         f'trigger {TRIGGER:.0f}\nslots 5\nlate {late}\ncrc 3\nlock 700000000\n'
-        f'set 1 {pilot_end:.0f} {pilot_end + 180.0e6:.0f}\nreset eth_rx_clk 1300000000 1303000000\n')
+        f'set 1 {pilot_end:.0f} {pilot_end + 180.0e6:.0f}\nreset eth_rx_clk 1300000000 1303000000\n'
+        + counter_text(counter_values(model) if counters is None else counters, pilot))
     (run / 'rx_errors.txt').write_text(''.join(f'0 3 {500 + k} 0\n' for k in range(4)))
     (run / 'rx_slots.txt').write_text(''.join(f'{slot} 0 0 {int(slot == 2)}\n' for slot in range(6)))
     (run / 'dn_errors.txt').write_text(''.join(f'1 4 {1000 + k} 0\n' for k in range(3)))
@@ -163,4 +188,33 @@ def test_bench_failure_fails(tmp_path, model):
 
 def test_missing_summary_fails(tmp_path, model):
     write_run(tmp_path, model, log='%Error: crashed')
+    assert run_check(tmp_path)[0] != 0
+
+
+def test_counters_swapped_fail(tmp_path, model):
+    values = counter_values(model)
+    values['QAM_MISSING'], values['QAM_LATE'] = values['QAM_LATE'], values['QAM_MISSING']
+    write_run(tmp_path, model, counters=values)
+    code, out = run_check(tmp_path)
+    assert code != 0 and 'FAIL counter QAM_LATE at the end' in out
+
+
+def test_pilot_and_set_counts_swapped_fail(tmp_path, model):
+    write_run(tmp_path, model, pilot=(0, 1))
+    code, out = run_check(tmp_path)
+    assert code != 0 and 'FAIL counter EST_PILOTS and SETS_PUBLISHED after the estimate' in out
+
+
+def test_counter_on_a_stream_event_fails(tmp_path, model):
+    values = counter_values(model)
+    values['DET_OVERRUNS'] = values['SOFT_VECTORS']
+    write_run(tmp_path, model, counters=values)
+    code, out = run_check(tmp_path)
+    assert code != 0 and 'FAIL counter DET_OVERRUNS at the end' in out
+
+
+def test_missing_counter_read_fails(tmp_path, model):
+    values = counter_values(model)
+    del values['RX_RELOCKS']
+    write_run(tmp_path, model, counters=values)
     assert run_check(tmp_path)[0] != 0
