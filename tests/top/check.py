@@ -643,6 +643,9 @@ def check_counters(tally, config, events, run, downlink):
             print(f'INFO counters after the estimate of pilot slot {pilot}: {value} pilots, {published[1]} sets, '
                   f'not compared')
             continue
+        missing = counts.get(('QAM_MISSING', when))
+        if missing is not None:
+            print(f'INFO QAM_MISSING after the estimate of pilot slot {pilot}: {missing[1]}')
         tally.check(value == len(earlier) and published[1] == len(sets_before),
                     f'counter EST_PILOTS and SETS_PUBLISHED after the estimate of pilot slot {pilot}: {value} and '
                     f'{published[1]}, expected {len(earlier)} and {len(sets_before)}')

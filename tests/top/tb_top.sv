@@ -526,7 +526,7 @@ module tb_top;
   event traffic;
   bit   sets_done = 0, switch_done = 0, stop_done = 0, resets_done = 0;
 
-  // pilot and set counts after each pilot's estimate
+  // pilot, set and missing-vector counts after each pilot's estimate
   initial begin
     @(traffic);
     for (int s = 1; s < run_slots; s++)
@@ -534,6 +534,7 @@ module tb_top;
         wait_until(air_start(s) + ESTIMATE_READ_PS);
         record_counter(5, $sformatf("pilot%0d", s));    // EST_PILOTS
         record_counter(7, $sformatf("pilot%0d", s));    // SETS_PUBLISHED
+        record_counter(16, $sformatf("pilot%0d", s));   // QAM_MISSING
       end
   end
 
