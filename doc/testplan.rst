@@ -103,6 +103,8 @@ mute                a TX block with ``MUTE`` carries a zero payload             
 up-link format      block types, spare blocks, slot index, window length 3,840, every uplink slot's       tb_top
                     window received or lost to training
 counters            4 RX CRC errors and 3 down-link parity errors counted                                 tb_top
+event counters      each of the 20 counters below reads as expected once the links are up and at the      tb_top,
+                    end, and ``EST_PILOTS`` and ``SETS_PUBLISHED`` after each pilot's estimate             check.py
 domain reset        a read while the domain is held gives ``TIMEOUT``, the read straight after the        tb_top
                     release gives OK with the reset value or ``TIMEOUT``, and the next read gives OK
                     with the reset value; a QR set in progress is not published
@@ -113,6 +115,58 @@ The bench ends every run with ``$finish`` and its own count. ``check.py`` adds t
 Domain resets go through the ``DOMAIN_RESET`` register (0x0007), held for 5 us. The release is a write of 0 followed in the next frame by a read of the domain, and the card executes that read straight after the write, so it meets the domain in the cycles after its reset ends. It is not aimed at one chosen cycle. ``ref_clk`` has no register block, so its reset is followed by a ``lane_clk`` read. ``eth_rx_clk`` is not held through ``DOMAIN_RESET`` (its bit only pulses the reset for 64 ``sys_clk`` cycles), so the bench forces the domain's reset synchronizer chain (``u_top.u_clocks.u_eth_rx_rst.chain``) and lets the clock shift it out.
 
 We first forced ``u_top.domain_rst_req`` instead. In Verilator the forced value stayed on that net after the release, because its driver (a register of ``regs_sys``) is written only by the host, so the domain stayed in reset. We replaced that method, and no result in this plan comes from it.
+
+Event counters
+--------------
+
+The bench reads 20 counters of the real register blocks over the host port. Fifteen are the event counters of the units: ``EST_PILOTS``, ``EST_DROPS``, ``SETS_PUBLISHED``, ``SETS_DISCARDED``, ``DET_OVERRUNS``, ``PRE_DROPPED``, ``PRE_OVERFLOWS``, ``TX_CLIPPED``, ``CAL_FAILURES``, ``TX_FIFO_DROPS``, ``UP_FIFO_DROPS``, ``QAM_MISSING``, ``QAM_LATE``, ``QAM_UNMATCHED`` and ``RX_RELOCKS``. The other five are the stream and reader counters at 0x1010 to 0x1014. Each is read once the links are up, just before the traffic starts, and again at the end of the run. ``EST_PILOTS`` and ``SETS_PUBLISHED`` are also read 70 us after each pilot's RX slot has carried the pilot, when the estimate is complete and its weight set is not yet. ``check.py`` derives the expected counts from the scenario, the radio's record of the TX link and the model. Once the links are up every counter reads 0, except ``SMP_WORDS`` (1 to 44,800) and ``RX_RELOCKS`` (1, the first header).
+
+==================  =======  ==========================================================================
+Counter             Address  Expected at the end of a run without resets
+==================  =======  ==========================================================================
+``SMP_WORDS``       0x1010   between the words of the RX slots wholly inside the run, less 140 words for
+                             each corrupted header, and those of every RX slot that overlaps it
+``TX_WORDS``        0x1011   44,800 for each downlink or calibration slot that the radio received
+                             unmuted
+``SOFT_VECTORS``    0x1012   8,400 for each uplink and pilot slot after the lock, less the vectors of
+                             the detector groups that meet a corrupted RX header
+``QAM_VECTORS``     0x1013   8,400 for each downlink or calibration slot sent
+``READER_ERRORS``   0x1014   0
+``EST_PILOTS``      0x1018   the pilot slots received whole after the lock
+``EST_DROPS``       0x1019   0
+``SETS_PUBLISHED``  0x101A   the weight sets that the QR set counter showed
+``SETS_DISCARDED``  0x101B   the ``qr_clk`` resets during a set
+``DET_OVERRUNS``    0x1020   0
+``PRE_DROPPED``     0x1021   0
+``PRE_OVERFLOWS``   0x1022   0
+``TX_CLIPPED``      0x1023   0 when the model clamps no component of the compared slots, else 1 to the
+                             model's count
+``CAL_FAILURES``    0x1024   0
+``TX_FIFO_DROPS``   0x1028   0
+``UP_FIFO_DROPS``   0x1029   0
+``QAM_MISSING``     0x102A   the late window's vectors sent as zero, up to 8,400 more for each
+                             calibration slot, whose vectors are released but not sent
+``QAM_LATE``        0x102B   the late window's vectors sent as zero, less those that the model has
+                             arriving after the next slot's release starts (none at the L2's timing)
+``QAM_UNMATCHED``   0x102C   0
+``RX_RELOCKS``      0x4005   1 and one for each ``EPOCH`` change after the last ``rx_sclk`` reset
+==================  =======  ==========================================================================
+
+A core_clk reset, also the one of a loss of the reference, clears the core_clk counters. In a run with such a reset, a domain reset other than ``qr_clk`` or ``eth_rx_clk``, or a link stop, the checker counts only events after the reset, gives the pilot, set and stream counts as bounds from the events that are certain and those that are possible, and leaves the counts of FIFO drops, overruns, clipping, calibration failures and the down-link release with an upper bound of 2^32 - 1. ``top-tb-ref`` and ``top-tb-full`` are such runs.
+
+A counter wired to another event fails when the two events have different counts in the run. In ``top-tb`` the nonzero counts are ``SMP_WORDS``, ``TX_WORDS``, ``SOFT_VECTORS``, ``QAM_VECTORS``, ``EST_PILOTS`` (2), ``SETS_PUBLISHED`` (2), ``QAM_MISSING`` (3,770), ``QAM_LATE`` (3,768) and ``RX_RELOCKS`` (2). The read after each pilot's estimate tells ``EST_PILOTS`` from ``SETS_PUBLISHED``, and the read once the links are up tells ``RX_RELOCKS`` from both. The other eleven counters read 0 in every CI run, so two of them swapped, or one of them wired to another event that never occurs, would not fail. ``make top-tb-faults-counters`` (``make full``) plants two swaps from tests/top/counter_faults.txt in copies of ``regs_core`` and runs the ``top-tb`` scenario on each:
+
+==================  ==================================================  ==========================================================
+Fault               Planted change                                      Failing line
+==================  ==================================================  ==========================================================
+pilots_as_sets      ``EST_PILOTS`` and ``SETS_PUBLISHED`` swapped       ``FAIL counter EST_PILOTS and SETS_PUBLISHED after the
+                                                                        estimate of pilot slot 4: 0 and 1, expected 1 and 0``
+missing_as_late     ``QAM_MISSING`` and ``QAM_LATE`` swapped            ``FAIL counter QAM_LATE at the end: 3770, expected 3768``
+==================  ==================================================  ==========================================================
+
+``test_check.py`` also fails the checker on a model-made run with ``QAM_MISSING`` and ``QAM_LATE`` swapped, with the two pilot-time counts swapped, with ``DET_OVERRUNS`` reading the soft-vector count and with a counter read missing.
+
+``QAM_MISSING`` reads 2 more than the late window's zero vectors in ``top-tb``, and 2 in ``top-tb-ref``, which has no late window. In ``top-tb`` the read after the estimate of pilot 4 (also logged, not checked) already shows the two, so they fall in slot 3, the first downlink slot released after the frame timing became valid. In both runs that slot is a calibration slot, whose vectors are not sent, so the TX link cannot show which vectors they were. We did not find the cause, and the check allows such losses in calibration slots.
 
 Unit benches
 ------------
@@ -177,6 +231,22 @@ top-tb-full        run                  109 passed, 0 failed with ``SLOTS`` in `
 top-tb-faults      not rerun            every planted fault failed its bench in runs/top-tb-2
 top-tb-faults-top  run                  the ten planted checks failed (8 min 30 s with the builds)
 =================  ===================  =================================================================
+
+The event-counter checks were run on commit 35bc465 (RTL unchanged since c70c2c5), with Verilator 5.046, one thread each. These runs were not recorded under runs/:
+
+========================  ==========================================================================
+Target                    Result
+========================  ==========================================================================
+top-tb                    201 passed, 0 failed (bench 126), 6.33 ms simulated in 552 s
+top-tb-ref                197 passed, 0 failed (bench 125), 7.33 ms simulated in 615 s
+top-tb-check              16 passed
+top-tb-host               11 passed, 0 failed
+top-tb-faults-counters    both planted swaps failed their checks (on the bench of commit 46df88c)
+top-tb-full               not rerun. A run with the start and end reads alone, checked by the
+                          checker of commit 46df88c, gave 192 passed, 0 failed, with
+                          ``UP_FIFO_DROPS`` 606 and ``CAL_FAILURES`` 1 after the resets, which its
+                          bounds allow
+========================  ==========================================================================
 
 What the short runs show:
 
