@@ -62,6 +62,8 @@ core_clk reset ending just before a hold ends, 12 tries  launch within 155    no
 Totals (``make host-link-reset``)                        95 passed, 0 failed  65 passed, 17 failed
 =======================================================  ===================  =============
 
+The ready case fails when the host's wait between holds is made 136 cycles, one of the planted faults of ``make host-faults`` (83 passed, 12 failed).
+
 Per-domain resets
 ~~~~~~~~~~~~~~~~~
 
@@ -90,7 +92,7 @@ ref_clk        No register lives here. The frame timing raises trigger missing o
 
 The directed handshake test covers the core_clk and sys_clk rows, and the host port testbench covers eth_rx_clk (a reset 30 bytes into a request, the next request in the first cycle after it, and only that one answered). The other rows were not run.
 
-A domain in reset accepts no access, because its target end is held not ready until the reset ends and a hold has been seen. The target end becomes ready on the third edge of its own clock after the first hold that it sees out of reset has ended. The host repeats the hold every 144 cycles (a 16-cycle hold and a 128-cycle wait) while the far end is not ready. A far end that leaves reset just after a hold has ended misses it and waits for the next one, so the wait is 144 sys_clk cycles, less than four cycles of the far clock for the missed part of the hold and the target's synchronizer, and at most four sys_clk cycles for the host's synchronizer and the launch. With qr_clk (76.8 MHz), the slowest far clock, that is below 154.5 cycles:
+A domain in reset accepts no access, because its target end is held not ready until the reset ends and a hold has been seen. The target end becomes ready on the third edge of its own clock after the first hold that it sees out of reset has ended. The host repeats the hold every 144 cycles (a 16-cycle hold and a 128-cycle wait) while the far end is not ready. A far end that leaves reset less than one period of its clock before a hold ends never samples that hold and waits for the next one. From the end of the reset the wait is then at most 144 sys_clk cycles, plus less than four periods of the far clock (the rest of the missed hold, the first edge after the next hold and the target's two synchronizer stages), plus at most four sys_clk cycles (the host's synchronizer, its link state and the launch). For qr_clk (76.8 MHz), the slowest far clock, that is below 154.5 cycles:
 
 - The host launches an access to a domain within 155 sys_clk cycles of the end of the domain's reset.
 - An access that starts earlier waits until then and completes. It ends ``TIMEOUT`` only if the domain is still in reset 4,096 cycles after the access started.
