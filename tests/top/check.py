@@ -506,7 +506,10 @@ def counter_bounds(config, events, run, downlink):
     frame = events['frame']
     schedule = config['schedule']
     end_time = events['counter'][('SMP_WORDS', 'end')][2]
-    code = lambda s: schedule[s % frame]
+
+    def code(slot):
+        return schedule[slot % frame]
+
     losses = [(first, last) for name, first, last in events['fault'] if name == 'ref_loss']
     clears = [(first, last) for name, first, last in events['reset'] if name == 'core_clk'] + losses
     after, since = max(clears) if clears else (0.0, events['lock'])
@@ -537,12 +540,13 @@ def counter_bounds(config, events, run, downlink):
     bounds['RX_RELOCKS'] = (1 + len(relocks), 1 + len(relocks), f'first header and {len(relocks)} EPOCH changes')
 
     # streams
-    tx_slots = [int(f) * frame + int(slot) for f, slot, blocks, muted, nonzero, cal in read_table(run / 'tx_slots.txt')
-                if code(int(slot)) in 'DC' or int(cal)]
-    tx_sent = [s for s, (f, slot, blocks, muted, nonzero, cal) in
-               zip(tx_slots, [r for r in read_table(run / 'tx_slots.txt') if code(int(r[1])) in 'DC' or int(r[5])])
-               if int(muted) == 0 and air_start(events, s) - L_TX_PS >= since and s < events['slots']]
-    tx_maybe = [s for s in tx_slots if air_start(events, s) - L_TX_PS >= after and s <= events['slots']]
+    tx_rows = [(int(f) * frame + int(slot), int(muted), int(cal))
+               for f, slot, blocks, muted, nonzero, cal in read_table(run / 'tx_slots.txt')
+               if code(int(slot)) in 'DC' or int(cal)]
+    tx_sent = [s for s, muted, _ in tx_rows
+               if muted == 0 and air_start(events, s) - L_TX_PS >= since and s < events['slots']]
+    tx_maybe = [s for s, _, _ in tx_rows if air_start(events, s) - L_TX_PS >= after and s <= events['slots']]
+    cal_slots = [s for s, _, cal in tx_rows if cal and air_start(events, s) - L_TX_PS >= since]
     rx_errors = read_table(run / 'rx_errors.txt')
     up_slots = [s for s in range(events['slots'] + 1) if code(s) in 'UP'
                 and rx_start(events, s) >= since and rx_start(events, s) + SLOT_PS <= end_time]
@@ -569,8 +573,6 @@ def counter_bounds(config, events, run, downlink):
     late_zero = downlink['late_zero'] or 0
     if downlink['late_slot'] is not None and air_start(events, downlink['late_slot']) - L_TX_PS < after:
         late_zero = 0
-    cal_slots = [int(f) * frame + int(slot) for f, slot, blocks, muted, nonzero, cal in read_table(run / 'tx_slots.txt')
-                 if int(cal) and air_start(events, int(f) * frame + int(slot)) - L_TX_PS >= since]
     if quiet:
         # a calibration slot releases its vectors but sends pilots, so its losses do not show
         bounds['QAM_MISSING'] = (late_zero, late_zero + VECTORS * len(cal_slots),
