@@ -68,7 +68,7 @@ Every source reads active out of reset until its synchronizer has filled and the
 
 ``FAULT_LIVE`` bit i and ``CLK_COUNT``\ i (i = 0 to 7) both come from input i of ``clock_toggle`` at the host port. The nominal count is the number of toggles in one 2,048-cycle window. An edge clock cannot clock fabric, so bit 6 counts ``lane_clk`` through a toggle at the rate of ``tx_eclk``. ``lane_clk`` is divided from ``tx_eclk`` and stops with it. ``tx_eclk90`` has no fabric copy, and bit 7 repeats bit 6 to keep the register layout. A failure of PLL A, which makes both edge clocks, shows in bit 8. ``eth_rx_clk`` and ``sys_clk`` are not watched.
 
-``ETH_RX_RESET`` clears itself because the host's own requests arrive on eth_rx_clk, so a reset held by the register could never be released by a later request. The domain leaves reset on the third eth_rx_clk edge after the pulse, which is before the last byte of the reply to the write has been sent, and a request sent after that reply is received normally. A frame being received during the pulse is lost and counted nowhere, and that includes a request sent at the 12-byte gap behind the write. A write with bit 6 set restarts the pulse, and a write with bit 6 clear leaves a running pulse alone. The bit reads 1 while the pulse lasts. The length is our choice (parameter ``ETH_RESET`` of ``regs_sys``), kept short so that the reset is over before the reply to the write.
+``ETH_RX_RESET`` clears itself because the host's own requests arrive on eth_rx_clk, so a reset held by the register could never be released by a later request. The domain leaves reset on the third eth_rx_clk edge after the pulse, which is before the last byte of the reply to the write has been sent, and a request sent after that reply is received normally. A frame being received during the pulse is lost without a count, like any frame cut by an eth_rx_clk reset, and that includes a request sent at the 12-byte gap behind the write. A write with bit 6 set restarts the pulse, and a write with bit 6 clear leaves a running pulse alone. The bit reads 1 while the pulse lasts. The length is our choice (parameter ``ETH_RESET`` of ``regs_sys``), kept short so that the reset is over before the reply to the write.
 
 core_clk
 ~~~~~~~~
