@@ -21,11 +21,11 @@ Every access that takes effect at a far end is logged. A reply's words must matc
 Cases
 -----
 
-Results are from ``make host-spec-tb`` (seed 7, 2.02 ms simulated) and ``make host-spec-faults`` on the host-port RTL with the self-clearing ``ETH_RX_RESET`` bit, the revision after commit 3e35967. The same binary passed with seeds 1 to 4. The two ``eth_reset.register_*`` checks were added with that RTL change, and the other checks date from the bench's first version, which was written from the documents alone.
+Results are from ``make host-spec-tb`` (seed 7, 2.63 ms simulated) and ``make host-spec-faults`` on the host-port RTL of commit c70c2c5, which this round did not change. The checks ``req.capture_single_busy``, ``addr.waiting_change``, ``rx.ip_version``, ``rx.rx_error_count``, ``rx.false_carrier*``, ``queue.during_reply*``, ``eth_reset.pulse_frame_lost`` and ``ready.*`` were added when the gaps below were settled in the interface note, each from the note's new text. The two ``eth_reset.register_*`` checks came with the self-clearing ``ETH_RX_RESET`` bit, and the other checks date from the bench's first version, which was written from the documents alone. The same binary passed with seeds 1 to 4 (130 passed, 0 failed each).
 
 Every frame from the card is checked for seven preamble bytes and SFD, no TX_ER, at least 64 bytes, its FCS and at least 12 idle bytes before it. Every UDP reply is checked for the requester's MAC, IP and port, the card's current address as source and port 50,000, a good IPv4 header checksum, protocol 17, no fragment bits, a zero UDP checksum, SEQ, OPCODE and ADDR echoed, reserved bytes zero and a length that matches ``COUNT``.
 
-The testbench has 118 checks, and all pass.
+The testbench has 130 checks, and all pass.
 
 ==========================  ===============================================================================
 Checks                      What they check
@@ -36,8 +36,13 @@ eth.*, link.exactly_once,
 link.no_stray_access
 link.bundled                the fields a far end takes equal those of the last request toggle
 link.hold_length            every hold the host raises outside a sys_clk reset lasts at least 16 cycles
-link.ready_after_reset      ``link_ready`` within 160 sys_clk cycles of the end of a domain reset (at most
-                            145 seen)
+link.ready_after_reset      ``link_ready`` within 155 sys_clk cycles of the end of a domain reset (at most
+                            150 seen)
+ready.*                     for each domain, 16 requests that wait through a reset, which is released so that
+                            it ends on the last edge of the domain's clock before a host hold ends. Each is
+                            launched within 155 sys_clk cycles of the reset's end and ends ``OK``, and the
+                            longest qr_clk wait comes within 2 cycles of the limit (153.5 seen; core_clk
+                            152.3, the 122.88 MHz domains 151.0 to 151.5)
 start.links_up,             every domain answers after start-up, reset values of the sys_clk registers, RW
 sys.reset_values,           registers written with their complement and restored, read-only writes ignored,
 sys.masks                   unused bits of ``MAC_HI`` and ``DOMAIN_RESET``
@@ -48,9 +53,12 @@ fault.*                     ``FAULT_LIVE`` clear with every source good, ``CLK_C
 rx.*                        no reply to a bad FCS, RX_ER, a frame cut short, a 46-byte frame, another MAC,
                             broadcast IPv4, another IP, another UDP port, IP options, MF or a fragment
                             offset, protocol 6, a bad header checksum, another ethertype or a 15-byte
-                            datagram in a padded frame. A reply despite DF, a non-zero UDP checksum,
-                            non-zero reserved bytes, trailing bytes and a 1,462-byte frame. Two requests at
-                            the 12-byte gap. ``RX_FRAMES``, ``RX_FCS_ERRORS`` and ``REQUESTS`` counts
+                            datagram in a padded frame, IPv4 version 6 with a good header checksum. A
+                            reply despite DF, a non-zero UDP checksum, non-zero reserved bytes, trailing
+                            bytes and a 1,462-byte frame. Two requests at the 12-byte gap. ``RX_FRAMES``,
+                            ``RX_FCS_ERRORS`` and ``REQUESTS`` counts. A frame with RX_ER counts once in
+                            ``RX_FCS_ERRORS``, and eight byte times of false carrier (RX_ER with RX_DV low,
+                            0x0E) count nowhere and leave the next request answered
 arp.*                       replies to a broadcast and a unicast request with every field, none for another
                             IP, operation 2 or another MAC, ``ARP_REPLIES``, a reply while a request times
                             out, and one or two of three requests answered during a 1,078-byte reply (one
@@ -61,10 +69,11 @@ req.*                       opcodes 0, 4, 5, 128 and 255 end ``BAD_OPCODE``, ``C
                             bits), a capture write ends ``BAD_ADDR``, a read ignores ``COUNT``, a write
                             replies with ``COUNT`` 0, bursts stop at the first missing register with its
                             words, 256-word bursts at both ends of the capture memory, ``BUSY`` with all
-                            words during a capture
+                            words during a capture, for a burst and for a single read
 far.*                       RW registers of every domain at their reset values, then written and read back
 queue.*                     a request that times out, one that waits and a third that is dropped without a
-                            reply and counted in ``REQ_DROPPED``
+                            reply and counted in ``REQ_DROPPED``. Two requests that arrive while a 1,078-byte
+                            reply is sent: the first waits and is answered, the second is dropped and counted
 timeout.*                   for each domain, an access with its clock stopped and one held in reset by
                             ``DOMAIN_RESET`` end ``TIMEOUT`` 4,096 to 4,696 cycles after the request (4,130
                             and 4,131 seen), no effect when the clock returns or the reset ends, a capture
@@ -93,16 +102,22 @@ eth_reset.*                 an eth_rx_clk reset 30 bytes into a request, held to
                             cycles after a reset at idle answered, and a reset that ends inside a frame
                             drops only that frame. A write of ``DOMAIN_RESET`` bit 6 answered, a request
                             pulse of 64 sys_clk cycles that ends with eth_rx_clk out of reset before the
-                            reply has been sent, and the next request answered with the bit read as 0
+                            reply has been sent, and the next request answered with the bit read as 0. A
+                            request sent at the 12-byte gap behind the write meets the pulse and gets no
+                            reply, and ``RX_FRAMES`` does not count it
 addr.*                      a new ``IP_ADDR`` answers the write from the new address, drops requests to the
                             old one and answers ARP for the new one only, likewise ``MAC_LO`` and
-                            ``MAC_HI``
+                            ``MAC_HI``. While a write of ``IP_ADDR`` waits behind a slow access, a request
+                            to the old address is accepted and dropped by the full queue and one to the new
+                            address is not accepted, so ``REQ_DROPPED`` rises by one
 traffic.*                   40 or more random requests around four resets of one domain alone, for each
                             domain, at least two of them ending ``ABORTED``, with every other domain's
                             accesses exact and nothing repeated after the resets
 ==========================  ===============================================================================
 
-Random traffic covers about 500 requests with up to two outstanding, a random host each, reads, writes and bursts of up to 12 words (96 in the capture memory) at addresses in every domain, the gaps between them and outside the map, and bad opcodes and counts. The run's replies were 520 ``OK``, 12 ``TIMEOUT``, 310 ``BAD_ADDR``, 26 ``BAD_OPCODE``, 23 ``ABORTED``, 15 ``BAD_COUNT`` and 1 ``BUSY``.
+Random traffic covers about 500 requests with up to two outstanding, a random host each, reads, writes and bursts of up to 12 words (96 in the capture memory) at addresses in every domain, the gaps between them and outside the map, and bad opcodes and counts. The run's replies, directed cases included, were 630 ``OK``, 12 ``TIMEOUT``, 295 ``BAD_ADDR``, 23 ``BAD_OPCODE``, 23 ``ABORTED``, 12 ``BAD_COUNT`` and 2 ``BUSY``.
+
+The stand-in's target end follows the register transport of the specification, which now gives the ready time: the end becomes ready on the third edge of its own clock after its first hold out of reset has ended. Before that text the stand-in became ready on the first edge, and its longest wait was 150.5 cycles. ``host-link-reset`` checks the same limit on the real ``reg_link_target`` with core_clk (153.1 cycles seen in 12 tries).
 
 Where the specification is silent
 ---------------------------------
@@ -116,34 +131,61 @@ The bench first found these gaps, which the interface note now closes. The note 
 - RX_ER frames and good frames under 64 bytes count in ``RX_FCS_ERRORS``, and dropped ARP requests count nowhere
 - ``DOMAIN_RESET`` bit 6 held eth_rx_clk in reset with no way for a request to clear it. It is now a 64-cycle pulse that clears itself, and the bench's register model takes bits 5:0 only
 
-These are still open:
+The next gaps were settled in the note from the RTL's behaviour, which we kept in each case, and each has a check:
 
-- ``BUSY`` is defined for burst reads, and a single read of the capture memory during a capture is not.
-- Whether a frame that is received while an address change waits to execute uses the old or the new address is not given. It was not tested.
-- The ready time after a domain reset is "about 150 cycles". We checked 160.
-- The IPv4 version field is not named among the receive checks, and no check sends another version.
+==========================================  ==========================================  ==========================
+Gap                                         Outcome in the note                         Check
+==========================================  ==========================================  ==========================
+single read of the capture memory during    ends ``BUSY`` with its word, like a burst   req.capture_single_busy
+a capture
+frame received while an address change      checked against the old address, because    addr.waiting_change
+waits                                       the parser compares the destination fields
+                                            with the registers as they pass
+ready time after a domain reset             an access is launched within 155 sys_clk    ready.*,
+                                            cycles of the reset's end, derived in the   link.ready_after_reset
+                                            specification; an earlier access waits
+IPv4 version                                version 4 required (first byte 0x45)        rx.ip_version
+request during a reply                      kept only if none is waiting, as the note   queue.during_reply*
+                                            already said
+RX_ER and RX_CTL errors                     RX_ER with RX_DV counts in                  rx.rx_error_count,
+                                            ``RX_FCS_ERRORS``; RX_ER with RX_DV low     rx.false_carrier*
+                                            starts no frame and counts nowhere
+frame during the 512 ns ``ETH_RX_RESET``    lost and counted nowhere                    eth_reset.pulse_frame_lost
+pulse
+==========================================  ==========================================  ==========================
+
+A change of ``MAC_LO`` or ``IP_ADDR`` in the cycles in which a frame's destination bytes pass the parser would check that frame partly against each address. The note asks the host to send to a new address only after the reply to the write, and no check aims a frame at those cycles.
 
 Planted faults
 --------------
 
-tests/host_spec/run_faults.sh copies the RTL to build/host_spec/faults, plants each fault of tests/host_spec/faults.txt with sed, builds the testbench on the copy and requires a non-zero exit, a failing summary and a failure of the named check. The first six patterns were confirmed by match counts only, so the testbench stays independent of the RTL text. The seventh was written with the RTL change it plants against. All seven were caught.
+tests/host_spec/run_faults.sh copies the RTL to build/host_spec/faults, plants each fault of tests/host_spec/faults.txt with sed, builds the testbench on the copy and requires a non-zero exit, a failing summary and a failure of the named check. The first six patterns were confirmed by match counts only, so the testbench stays independent of the RTL text. The seventh was written with the RTL change it plants against, and the last seven with the settled gaps, each against one line that a match count showed.
 
 ==================  ===========================================================  ==========================  ======================
 Fault               Planted change                                               Check                       Summary
 ==================  ===========================================================  ==========================  ======================
-toggle_not_cleared  the host never clears its request toggle                     replay.domain_reset         107 passed, 11 failed
-no_hold             ``PAIR_RESET`` 0, so the host sends no hold                  start.links_up              76 passed, 39 failed
-aborted_code        link result code of ``ABORTED`` 5                            abort.after_take            111 passed, 7 failed
-reply_port          reply sent to the request's port xor 4                       reply.destination           117 passed, 1 failed
-short_timeout       ``TIMEOUT`` 2,048                                            timeout.latency             117 passed, 1 failed
-arp_type            ARP reply ethertype 0x0807                                   arp.broadcast               112 passed, 6 failed
-eth_pulse_stuck     ``DOMAIN_RESET`` bit 6 never clears itself                   eth_reset.register_pulse    105 passed, 9 failed
+toggle_not_cleared  the host never clears its request toggle                     replay.domain_reset         119 passed, 11 failed
+no_hold             ``PAIR_RESET`` 0, so the host sends no hold                  start.links_up              67 passed, 34 failed
+aborted_code        link result code of ``ABORTED`` 5                            abort.after_take            122 passed, 8 failed
+reply_port          reply sent to the request's port xor 4                       reply.destination           129 passed, 1 failed
+short_timeout       ``TIMEOUT`` 2,048                                            timeout.latency             127 passed, 3 failed
+arp_type            ARP reply ethertype 0x0807                                   arp.broadcast               124 passed, 6 failed
+eth_pulse_stuck     ``DOMAIN_RESET`` bit 6 never clears itself                   eth_reset.register_pulse    115 passed, 8 failed
+single_busy_lost    ``BUSY`` only from a word before the last                    req.capture_single_busy     128 passed, 2 failed
+ip_compare_off      the parser's IP address compare never differs                addr.waiting_change         79 passed, 51 failed
+version_ignored     first IPv4 byte checked for header length 5 only             rx.ip_version               100 passed, 30 failed
+wait_overwritten    a request that arrives while one waits overwrites it         queue.during_reply          126 passed, 4 failed
+rx_er_ignored       RX_ER never marks the frame bad                              rx.rx_error_count           81 passed, 49 failed
+eth_pulse_missing   a write of ``DOMAIN_RESET`` bit 6 starts no pulse            eth_reset.pulse_frame_lost  128 passed, 2 failed
+long_wait           the host's wait between holds 136 cycles                     ready.launch_limit          128 passed, 2 failed
 ==================  ===========================================================  ==========================  ======================
+
+All 14 were caught in one run of ``make host-spec-faults`` on the bench of this plan.
 
 Not checked
 -----------
 
-- The domain register blocks (``regs_core`` and the others) and ``reg_link_target`` are replaced by the stand-ins, so their side of the handshake is checked only by the designer's tests.
+- The domain register blocks (``regs_core`` and the others) and ``reg_link_target`` are replaced by the stand-ins, so their side of the handshake is checked only by the designer's tests (``host-link-reset`` checks the 155-cycle limit on the real target with core_clk) and by the top-level bench, which reads registers of every block through them.
 - Counter wrap at 2^32, the fault monitor's timing bounds and a stopped clock in ``FAULT_LIVE``.
 - The capture, schedule and QR register rules, which belong to their units.
 - A ref_clk reset, which touches no register of the host port.
