@@ -178,9 +178,10 @@ wait_overwritten    a request that arrives while one waits overwrites it        
 rx_er_ignored       RX_ER never marks the frame bad                              rx.rx_error_count           81 passed, 49 failed
 eth_pulse_missing   a write of ``DOMAIN_RESET`` bit 6 starts no pulse            eth_reset.pulse_frame_lost  128 passed, 2 failed
 long_wait           the host's wait between holds 136 cycles                     ready.launch_limit          128 passed, 2 failed
+drop_uncounted      a dropped request never counts in ``REQ_DROPPED``            queue.during_reply_count    127 passed, 3 failed
 ==================  ===========================================================  ==========================  ======================
 
-All 14 were caught in one run of ``make host-spec-faults`` on the bench of this plan.
+The first 14 were caught in one run of ``make host-spec-faults`` on the bench of this plan, and ``drop_uncounted``, added afterwards, in a run of its own with the same script. ``rx.false_carrier`` and ``rx.false_carrier_count`` failed only under other faults (``rx_er_ignored``, ``version_ignored``, ``ip_compare_off``), whose replies arrive out of turn, because no simple change of the receive MAC makes it take a false carrier for a frame. ``ready.access`` was not seen to fail: a ``TIMEOUT`` of 256 cycles, which would end the waiting accesses, stops the bench before these cases with too many missing replies.
 
 Not checked
 -----------
