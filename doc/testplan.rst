@@ -164,7 +164,7 @@ pilots_as_sets      ``EST_PILOTS`` and ``SETS_PUBLISHED`` swapped       ``FAIL c
 missing_as_late     ``QAM_MISSING`` and ``QAM_LATE`` swapped            ``FAIL counter QAM_LATE at the end: 3770, expected 3768``
 ==================  ==================================================  ==========================================================
 
-The ``TB_FAULT_RELOCK`` run of ``make top-tb-faults-top``, in which the radio changes its factors without changing ``EPOCH``, also fails ``RX_RELOCKS`` (1 read, 2 expected), and tests/top/planted.txt now names that check. ``test_check.py`` also fails the checker on a model-made run with ``QAM_MISSING`` and ``QAM_LATE`` swapped, with the two pilot-time counts swapped, with ``DET_OVERRUNS`` reading the soft-vector count and with a counter read missing.
+The ``TB_FAULT_RELOCK`` run of ``make top-tb-faults-top``, in which the radio changes its factors without changing ``EPOCH``, also fails ``RX_RELOCKS`` (1 read, 2 expected), and tests/top/planted.txt now names that check. ``test_check.py`` also fails the checker on a model-made run with ``QAM_MISSING`` and ``QAM_LATE`` swapped, with the two pilot-time counts swapped, with ``DET_OVERRUNS`` reading the soft-vector count, with ``TX_CLIPPED`` counting before the traffic and with a counter read missing. On the card, only the checks named above and the end checks of ``SETS_PUBLISHED``, ``TX_WORDS``, ``QAM_VECTORS`` and ``QAM_LATE`` (under ``TB_FAULT_TOP``, whose radio misplaces the TX slots) were seen to fail. The checks once the links are up and the end checks of the other counters were seen to fail only in model-made runs, with ``DET_OVERRUNS`` at the end and ``TX_CLIPPED`` once the links are up reading the sample-word count.
 
 ``QAM_MISSING`` reads 2 more than the late window's zero vectors in ``top-tb``, and 2 in ``top-tb-ref``, which has no late window. In ``top-tb`` the read after the estimate of pilot 4 (also logged, not checked) already shows the two, so they fall in slot 3, the first downlink slot released after the frame timing became valid. In both runs that slot is a calibration slot, whose vectors are not sent, so the TX link cannot show which vectors they were. We did not find the cause, and the check allows such losses in calibration slots.
 
@@ -239,7 +239,7 @@ Target                    Result
 ========================  ==========================================================================
 top-tb                    201 passed, 0 failed (bench 126), 6.33 ms simulated in 552 s
 top-tb-ref                197 passed, 0 failed (bench 125), 7.33 ms simulated in 615 s
-top-tb-check              16 passed
+top-tb-check              17 passed
 top-tb-host               11 passed, 0 failed
 top-tb-faults-counters    both planted swaps failed their checks (199 passed, 2 failed and 200 passed,
                           1 failed, on commit a81fd90)

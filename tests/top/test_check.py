@@ -59,9 +59,10 @@ def counter_values(model):
     return values
 
 
-def counter_text(values, pilot=(1, 0)):
+def counter_text(values, pilot=(1, 0), start_changes=None):
     start = dict.fromkeys(check.COUNTERS, 0)
     start.update(SMP_WORDS=20000, RX_RELOCKS=1)
+    start.update(start_changes or {})
     lines = [f'counter {name} start 1 {start[name]} 710000000' for name in check.COUNTERS]
     lines += [f'counter EST_PILOTS pilot1 1 {pilot[0]} 1021875000',
               f'counter SETS_PUBLISHED pilot1 1 {pilot[1]} 1023875000']
@@ -70,13 +71,13 @@ def counter_text(values, pilot=(1, 0)):
 
 
 def write_run(run, model, soft=None, tx=None, cal=None, log='12 passed, 0 failed', late=4, counters=None,
-              pilot=(1, 0)):
+              pilot=(1, 0), start_changes=None):
     run.mkdir(parents=True, exist_ok=True)
     pilot_end = TRIGGER + SLOT + 71.875e6
     (run / 'events.txt').write_text(
         f'trigger {TRIGGER:.0f}\nslots 5\nlate {late}\ncrc 3\nlock 700000000\n'
         f'set 1 {pilot_end:.0f} {pilot_end + 180.0e6:.0f}\nreset eth_rx_clk 1300000000 1303000000\n'
-        + counter_text(counter_values(model) if counters is None else counters, pilot))
+        + counter_text(counter_values(model) if counters is None else counters, pilot, start_changes))
     (run / 'rx_errors.txt').write_text(''.join(f'0 3 {500 + k} 0\n' for k in range(4)))
     (run / 'rx_slots.txt').write_text(''.join(f'{slot} 0 0 {int(slot == 2)}\n' for slot in range(6)))
     (run / 'dn_errors.txt').write_text(''.join(f'1 4 {1000 + k} 0\n' for k in range(3)))
@@ -218,3 +219,9 @@ def test_missing_counter_read_fails(tmp_path, model):
     del values['RX_RELOCKS']
     write_run(tmp_path, model, counters=values)
     assert run_check(tmp_path)[0] != 0
+
+
+def test_counter_running_before_the_traffic_fails(tmp_path, model):
+    write_run(tmp_path, model, start_changes={'TX_CLIPPED': 20000})
+    code, out = run_check(tmp_path)
+    assert code != 0 and 'FAIL counter TX_CLIPPED once the links are up' in out
