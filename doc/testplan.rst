@@ -166,7 +166,7 @@ missing_as_late     ``QAM_MISSING`` and ``QAM_LATE`` swapped            ``FAIL c
 
 The ``TB_FAULT_RELOCK`` run of ``make top-tb-faults-top``, in which the radio changes its factors without changing ``EPOCH``, also fails ``RX_RELOCKS`` (1 read, 2 expected), and tests/top/planted.txt now names that check. ``test_check.py`` also fails the checker on a model-made run with ``QAM_MISSING`` and ``QAM_LATE`` swapped, with the two pilot-time counts swapped, with ``DET_OVERRUNS`` reading the soft-vector count, with ``TX_CLIPPED`` counting before the traffic and with a counter read missing. On the card, only the checks named above and the end checks of ``SETS_PUBLISHED``, ``TX_WORDS``, ``QAM_VECTORS`` and ``QAM_LATE`` (under ``TB_FAULT_TOP``, whose radio misplaces the TX slots) were seen to fail. The checks once the links are up and the end checks of the other counters were seen to fail only in model-made runs, with ``DET_OVERRUNS`` at the end and ``TX_CLIPPED`` once the links are up reading the sample-word count.
 
-``QAM_MISSING`` reads 2 more than the late window's zero vectors in ``top-tb``, and 2 in ``top-tb-ref``, which has no late window. In ``top-tb`` the read after the estimate of pilot 4 (also logged, not checked) already shows the two, so they fall in slot 3, the first downlink slot released after the frame timing became valid. In both runs that slot is a calibration slot, whose vectors are not sent, so the TX link cannot show which vectors they were. We did not find the cause, and the check allows such losses in calibration slots.
+``QAM_MISSING`` reads 2 more than the late window's zero vectors in ``top-tb``, and 2 in ``top-tb-ref``, which has no late window. In ``top-tb`` the read after the estimate of pilot 4 (also logged, not checked) already shows the two, so they fall in slot 3, the first downlink slot released after the frame timing became valid. In both runs that slot is a calibration slot, whose vectors are not sent, so the TX link cannot show which vectors they were, and in both it follows a downlink slot whose window no release claimed (slot 1, and slot 9 after the return of the reference). In ``top-tb-full``, where no such slot comes first, the read after the estimate of pilot 7 shows 0. We did not find the cause, and the check allows such losses in calibration slots.
 
 Unit benches
 ------------
@@ -245,10 +245,9 @@ top-tb-faults-counters    both planted swaps failed their checks (199 passed, 2 
                           1 failed, on commit a81fd90)
 top-tb-faults-top         the ten planted checks and ``counter RX_RELOCKS at the end`` failed (on
                           commit a81fd90)
-top-tb-full               not rerun. A run with the start and end reads alone, checked by the
-                          checker of commit 46df88c, gave 192 passed, 0 failed, with
-                          ``UP_FIFO_DROPS`` 606 and ``CAL_FAILURES`` 1 after the resets, which its
-                          bounds allow
+top-tb-full               210 passed, 0 failed (bench 126) on commit 8feb4d4, 10.3 ms simulated in
+                          673 s, with ``UP_FIFO_DROPS`` 606 and ``CAL_FAILURES`` 1 after the
+                          resets, which its bounds allow
 ========================  ==========================================================================
 
 What the short runs show:
