@@ -164,28 +164,28 @@ A change of ``MAC_LO`` or ``IP_ADDR`` in the cycles in which a frame's destinati
 Planted faults
 --------------
 
-tests/host_spec/run_faults.sh copies the RTL to build/host_spec/faults, plants each fault of tests/host_spec/faults.txt with sed, builds the testbench on the copy and requires a non-zero exit, a failing summary and a failure of the named check. The first six patterns were confirmed by match counts only, so the testbench stays independent of the RTL text. The seventh and the two MDIO faults were written with the RTL changes they plant against, and the seven of the settled gaps each against one line that a match count showed.
+tests/host_spec/run_faults.sh copies the RTL to build/host_spec/faults, plants each fault of tests/host_spec/faults.txt with sed, builds the testbench on the copy and requires a non-zero exit, a failing summary and a failure of the named check. The first six patterns were confirmed by match counts only, so the testbench stays independent of the RTL text. The seventh and the two MDIO faults were written with the RTL changes they plant against, and the eight of the settled gaps each against one line that a match count showed. All 17 were caught on the merged RTL of the MDIO master and the settled gaps (commit b27b285).
 
 ==================  ===========================================================  ==========================  ======================
 Fault               Planted change                                               Check                       Summary
 ==================  ===========================================================  ==========================  ======================
-toggle_not_cleared  the host never clears its request toggle                     replay.domain_reset         119 passed, 11 failed
-no_hold             ``PAIR_RESET`` 0, so the host sends no hold                  start.links_up              67 passed, 34 failed
-aborted_code        link result code of ``ABORTED`` 5                            abort.after_take            122 passed, 8 failed
-reply_port          reply sent to the request's port xor 4                       reply.destination           129 passed, 1 failed
-short_timeout       ``TIMEOUT`` 2,048                                            timeout.latency             127 passed, 3 failed
-arp_type            ARP reply ethertype 0x0807                                   arp.broadcast               124 passed, 6 failed
-eth_pulse_stuck     ``DOMAIN_RESET`` bit 6 never clears itself                   eth_reset.register_pulse    115 passed, 8 failed
-single_busy_lost    ``BUSY`` only from a word before the last                    req.capture_single_busy     128 passed, 2 failed
-ip_compare_off      the parser's IP address compare never differs                addr.waiting_change         79 passed, 51 failed
-version_ignored     first IPv4 byte checked for header length 5 only             rx.ip_version               100 passed, 30 failed
-wait_overwritten    a request that arrives while one waits overwrites it         queue.during_reply          126 passed, 4 failed
-rx_er_ignored       RX_ER never marks the frame bad                              rx.rx_error_count           81 passed, 49 failed
-eth_pulse_missing   a write of ``DOMAIN_RESET`` bit 6 starts no pulse            eth_reset.pulse_frame_lost  128 passed, 2 failed
-long_wait           the host's wait between holds 136 cycles                     ready.launch_limit          128 passed, 2 failed
-drop_uncounted      a dropped request never counts in ``REQ_DROPPED``            queue.during_reply_count    127 passed, 3 failed
-mdio_busy_taken     the MDIO master takes a command while busy                   mdio.ignored                118 passed, 2 failed
-mdio_no_phy_lost    ``NO_PHY`` never set                                         mdio.read_empty             118 passed, 2 failed
+toggle_not_cleared  the host never clears its request toggle                     replay.domain_reset         121 passed, 11 failed
+no_hold             ``PAIR_RESET`` 0, so the host sends no hold                  start.links_up              69 passed, 34 failed
+aborted_code        link result code of ``ABORTED`` 5                            abort.after_take            124 passed, 8 failed
+reply_port          reply sent to the request's port xor 4                       reply.destination           131 passed, 1 failed
+short_timeout       ``TIMEOUT`` 2,048                                            timeout.latency             129 passed, 3 failed
+arp_type            ARP reply ethertype 0x0807                                   arp.broadcast               126 passed, 6 failed
+eth_pulse_stuck     ``DOMAIN_RESET`` bit 6 never clears itself                   eth_reset.register_pulse    117 passed, 8 failed
+single_busy_lost    ``BUSY`` only from a word before the last                    req.capture_single_busy     130 passed, 2 failed
+ip_compare_off      the parser's IP address compare never differs                addr.waiting_change         79 passed, 53 failed
+version_ignored     first IPv4 byte checked for header length 5 only             rx.ip_version               100 passed, 32 failed
+wait_overwritten    a request that arrives while one waits overwrites it         queue.during_reply          128 passed, 4 failed
+rx_er_ignored       RX_ER never marks the frame bad                              rx.rx_error_count           80 passed, 52 failed
+eth_pulse_missing   a write of ``DOMAIN_RESET`` bit 6 starts no pulse            eth_reset.pulse_frame_lost  130 passed, 2 failed
+long_wait           the host's wait between holds 136 cycles                     ready.launch_limit          130 passed, 2 failed
+drop_uncounted      a dropped request never counts in ``REQ_DROPPED``            queue.during_reply_count    129 passed, 3 failed
+mdio_busy_taken     the MDIO master takes a command while busy                   mdio.ignored                130 passed, 2 failed
+mdio_no_phy_lost    ``NO_PHY`` never set                                         mdio.read_empty             130 passed, 2 failed
 ==================  ===========================================================  ==========================  ======================
 
 The first 14 were caught in one run of ``make host-spec-faults`` on the bench of this plan, and ``drop_uncounted``, added afterwards, in a run of its own with the same script. ``rx.false_carrier`` and ``rx.false_carrier_count`` failed only under other faults (``rx_er_ignored``, ``version_ignored``, ``ip_compare_off``), whose replies arrive out of turn, because no simple change of the receive MAC makes it take a false carrier for a frame. ``ready.access`` was not seen to fail: a ``TIMEOUT`` of 256 cycles, which would end the waiting accesses, stops the bench before these cases with too many missing replies.
