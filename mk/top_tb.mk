@@ -14,9 +14,10 @@ TOP_TB_SUMMARY = grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(1) | tail -1 | grep
 TOP_TB_FRAME := +define+TB_SLOTS=4
 TOP_TB_SHORT_ARGS := +slots=12 +crc_slot=10 +qr_clk_reset_slot=6 +late_slot=5 +relock_slot=7
 TOP_TB_REF_ARGS := +slots=14 +crc_slot=10 +qr_clk_reset_slot=-1 +late_slot=-1 +ref_stop_slot=7
+TOP_TB_OSC_ARGS := +slots=20 +crc_slot=2 +qr_clk_reset_slot=-1 +late_slot=-1 +osc_stop_slot=7
 
 .PHONY: top-tb-models top-tb-rx-link top-tb-links top-tb-host top-tb-check top-tb top-tb-ref top-tb-full \
-	top-tb-faults top-tb-faults-top
+	top-tb-faults top-tb-faults-top top-tb-osc
 
 # MODELS IN LOOPBACK
 top-tb-models:
@@ -39,7 +40,7 @@ top-tb-rx-link:
 # CLOCKS, FRAME TIMING AND THE FOUR LINKS WITH STAND-IN CORE STREAMS
 TOP_TB_LINK_FILES := rtl/sim/ecp5_sim.sv rtl/common/sync_bit.sv rtl/common/async_fifo.sv \
 	rtl/common/pulse_sync.sv rtl/top/reset_sync.sv rtl/top/gear_sync.sv rtl/top/clocks.sv \
-	rtl/top/lvds_rx_lane.sv rtl/top/lvds_tx_lane.sv rtl/top/lvds_tx_clock.sv $(wildcard rtl/link/*.sv) \
+	rtl/top/lvds_rx_lane.sv rtl/top/lvds_tx_lane.sv rtl/top/lvds_tx_clock.sv $(wildcard rtl/link/*.sv) rtl/fault/sys_clk_watch.sv \
 	$(wildcard rtl/timing/*.sv) $(TOP_TB_MODELS) tests/top/ref_source.sv tests/top/tb_links.sv
 
 top-tb-links:
@@ -90,6 +91,10 @@ top-tb:
 # WHOLE CARD, LOSS AND RETURN OF THE REFERENCE
 top-tb-ref:
 	$(call TOP_TB_RUN,ref,ref,$(TOP_TB_REF_ARGS))
+
+# WHOLE CARD, OSC_CLK STOPPED AT THREE PHASES
+top-tb-osc:
+	$(call TOP_TB_RUN,osc,osc,$(TOP_TB_OSC_ARGS))
 
 # WHOLE CARD, LONG RUN WITH EVERY DOMAIN RESET
 top-tb-full:
@@ -162,5 +167,5 @@ top-tb-faults-top:
 	  else echo "top-tb-faults-top: $$fault '$$what' did not fail"; status=1; fi; \
 	done < tests/top/planted.txt; exit $$status
 
-TEST_TARGETS += top-tb-models top-tb-rx-link top-tb-links top-tb-host top-tb-check top-tb top-tb-ref
+TEST_TARGETS += top-tb-models top-tb-rx-link top-tb-links top-tb-host top-tb-check top-tb top-tb-ref top-tb-osc
 FULL_TARGETS += top-tb-full

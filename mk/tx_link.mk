@@ -1,7 +1,7 @@
 # TRANSMIT LINKS, QAM MAPPER AND FRAME TIMING
 
 TX_RTL := rtl/common/sync_bit.sv rtl/common/async_fifo.sv rtl/common/pulse_sync.sv \
-          rtl/link/tx_crc4.sv rtl/link/tx_link.sv rtl/link/up_tx.sv rtl/link/qam_map.sv \
+          rtl/link/tx_crc4.sv rtl/fault/sys_clk_watch.sv rtl/link/tx_link.sv rtl/link/up_tx.sv rtl/link/qam_map.sv \
           rtl/timing/frame_ref.sv rtl/timing/frame_lane.sv rtl/timing/frame_timing.sv
 TX_TOPS := tx_link up_tx frame_timing qam_map
 TX_BUILD := $(BUILD)/tx_link

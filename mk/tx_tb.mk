@@ -5,7 +5,7 @@ TX_TB_SIM := timeout 900 verilator --binary --timing -Wno-fatal --build-jobs 2 -
 TX_TB_RUN := timeout 300
 TX_TB_COMMON := rtl/common/sync_bit.sv rtl/common/async_fifo.sv rtl/common/pulse_sync.sv
 TX_TB_RTL_qam_map := rtl/link/qam_map.sv
-TX_TB_RTL_tx_link := $(TX_TB_COMMON) rtl/link/tx_crc4.sv rtl/link/tx_link.sv
+TX_TB_RTL_tx_link := $(TX_TB_COMMON) rtl/link/tx_crc4.sv rtl/fault/sys_clk_watch.sv rtl/link/tx_link.sv
 TX_TB_RTL_up_tx := $(TX_TB_COMMON) rtl/link/tx_crc4.sv rtl/link/up_tx.sv
 TX_TB_RTL_frame_timing := $(TX_TB_COMMON) rtl/timing/frame_ref.sv rtl/timing/frame_lane.sv rtl/timing/frame_timing.sv
 TX_TB_BENCHES := qam_map tx_link up_tx frame_timing
@@ -14,7 +14,8 @@ TX_TB_BENCHES := qam_map tx_link up_tx frame_timing
 # make full runs the second list and the RTL mutants.
 TX_TB_FAULTS_qam_map := table:qam.levels levels:qam.levels valid:qam.valid reset:qam.reset \
 	cover:qam.all_indices after_reset:qam.after_reset
-TX_TB_FAULTS_tx_link := crc:tx.crc:2 mute_zero:tx.mute_zero:1 late:tx.late_count:1 no_convert:tx.cal
+TX_TB_FAULTS_tx_link := crc:tx.crc:2 mute_zero:tx.mute_zero:1 late:tx.late_count:1 no_convert:tx.cal \
+	no_watchdog:tx.sys_clk_stop
 TX_TB_FAULTS_up_tx := crc:up.crc:6 type:up.type:6 missing_zero:up.missing_zero:1
 TX_TB_FAULTS_frame_timing := pilot_end:ft.pilot_end:25 pre_slot_start:ft.pre_slot_start_time:25 \
 	trig_missing:ft.trig_missing:25 mark_distance:ft.mark_distance_3:25

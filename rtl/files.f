@@ -57,6 +57,7 @@ rtl/regs/regs_dn.sv
 rtl/fault/clock_toggle.sv
 rtl/fault/fault_monitor.sv
 rtl/fault/mute_soft.sv
+rtl/fault/sys_clk_watch.sv
 rtl/top/edge_clock_toggle.sv
 rtl/top/mimo_core.sv
 rtl/top/mimo_top.sv

@@ -18,9 +18,11 @@ module fault_monitor #(
     input  logic                  rx_lock,        // rx_sclk levels
     input  logic                  rx_far_lock,
     input  logic                  force_mute,     // sys_clk
+    input  logic                  tx_watch_lost,  // lane_clk level, the TX side's sys_clk watchdog
 
     output logic [10*CLOCKS-1:0]  clock_count,    // toggles in the last window
     output logic [CLOCKS+5:0]     fault_live,
+    output logic                  sys_clk_lost,   // tx_watch_lost on sys_clk
     output logic                  hard_mute,
     output logic [MUTE_COPIES-1:0] hard_mute_lanes  // hard_mute two cycles later, one a TX lane
 );
@@ -30,11 +32,43 @@ module fault_monitor #(
   // LEVEL SOURCES
   logic [4:0] level_sync;
 
-  sync_bit #(.WIDTH(5)) u_levels (
+  sync_bit #(.WIDTH(3)) u_levels (
       .clk(clk), .rst(rst),
-      .d({rx_far_lock, rx_lock, ~trig_missing, pll_b_lock, pll_a_lock}),
-      .q(level_sync)
+      .d({rx_far_lock, rx_lock, ~trig_missing}),
+      .q(level_sync[4:2])
   );
+
+  // A loss of PLL lock clears these chains asynchronously, so one that comes and goes while
+  // sys_clk is stopped still shows for two cycles when it runs again.
+  logic       unlock_a, unlock_b;
+  logic [1:0] lock_a_chain, lock_b_chain;
+
+  assign unlock_a = rst || !pll_a_lock;
+  assign unlock_b = rst || !pll_b_lock;
+
+  always_ff @(posedge clk or posedge unlock_a) begin
+    if (unlock_a) lock_a_chain <= '0;
+    else lock_a_chain <= {lock_a_chain[0], 1'b1};
+  end
+
+  always_ff @(posedge clk or posedge unlock_b) begin
+    if (unlock_b) lock_b_chain <= '0;
+    else lock_b_chain <= {lock_b_chain[0], 1'b1};
+  end
+
+  assign level_sync[1:0] = {lock_b_chain[1], lock_a_chain[1]};
+
+  // A sys_clk stop is seen on lane_clk, so it can only be reported once sys_clk runs again.
+  // The TX side holds it for 32 heartbeat edges after the return, long enough to set
+  // the sticky bit and raise the hard mute before the watchdog lets go.
+  logic watch_sync;
+
+  sync_bit u_watch (.clk(clk), .rst(rst), .d(tx_watch_lost), .q(watch_sync));
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) sys_clk_lost <= 1'b0;
+    else sys_clk_lost <= watch_sync;
+  end
 
   // EDGE COUNTERS
   logic [CLOCKS-1:0]       toggle_sync, toggle_last, clock_short;
@@ -103,7 +137,7 @@ module fault_monitor #(
   (* keep *) logic [1:0]  mute_relay_copy;
   (* keep *) logic [MUTE_COPIES-1:0] unmute_copy;
 
-  assign mute_next = force_mute || !(&level_mute_copy) || |clock_short;
+  assign mute_next = force_mute || !(&level_mute_copy) || |clock_short || sys_clk_lost;
 
   assign hard_mute_lanes = ~unmute_copy;
 

@@ -38,6 +38,7 @@ module host_port #(
     input  logic                  trig_missing,
     input  logic                  rx_lock,
     input  logic                  rx_far_lock,
+    input  logic                  tx_watch_lost,    // lane_clk level
     input  logic                  soft_mute,
     input  logic [2:0]            soft_sources,
     output logic                  hard_mute,
@@ -161,6 +162,7 @@ module host_port #(
   logic [31:0] sys_rdata;
   logic [CLOCKS+5:0]    fault_live;
   logic [10*CLOCKS-1:0] clock_count;
+  logic                 sys_clk_lost;
 
   regs_sys #(.UDP_PORT(UDP_PORT), .CLOCKS(CLOCKS)) u_regs (
       .clk(sys_clk), .rst(rst_copy[9]),
@@ -168,7 +170,7 @@ module host_port #(
       .bus_req(acc_start[0]), .bus_wdata(acc_wdata),
       .bus_ack(sys_ack), .bus_status(sys_status), .bus_rdata(sys_rdata),
       .mac_addr, .ip_addr, .force_mute, .host_mute, .domain_rst_req,
-      .fault_live, .clock_count, .hard_mute, .soft_mute, .soft_sources,
+      .fault_live, .clock_count, .hard_mute, .sys_clk_lost, .soft_mute, .soft_sources,
       .rx_frame(frame_ok), .rx_crc_error(frame_bad), .request(ev_request),
       .request_drop(req_drop), .timeout(ev_timeout), .aborted(ev_aborted), .arp_reply(arp_sent)
   );
@@ -204,7 +206,8 @@ module host_port #(
   fault_monitor #(.CLOCKS(CLOCKS)) u_faults (
       .clk(sys_clk), .rst(rst_copy[11]),
       .clock_toggle, .pll_a_lock, .pll_b_lock, .trig_missing, .rx_lock, .rx_far_lock,
-      .force_mute, .clock_count, .fault_live, .hard_mute, .hard_mute_lanes
+      .force_mute, .tx_watch_lost, .clock_count, .fault_live, .sys_clk_lost, .hard_mute,
+      .hard_mute_lanes
   );
 
 endmodule

@@ -28,6 +28,7 @@ module tx_link #(
 
     // LINK STATE
     input  logic [13:0]  hard_mute_lanes,   // asynchronous, copies of the hard mute from sys_clk, one a lane
+    input  logic         sys_beat,          // asynchronous, sys_clk heartbeat toggle
     input  logic         rx_lock,           // rx_sclk levels
     input  logic         far_lock_stable,
 
@@ -37,6 +38,7 @@ module tx_link #(
     // STATUS ON LANE_CLK
     output logic         training,
     output logic         muted,
+    output logic         sys_clk_lost,      // the heartbeat stopped, a level
     output logic [15:0]  late_words,
     output logic [15:0]  missing_words,
     output logic [15:0]  stray_words
@@ -630,6 +632,16 @@ module tx_link #(
   sync_bit #(.RESET_VALUE(1'b1)) u_mute (
       .clk(lane_clk), .rst(lane_rst), .d(hard_mute_lanes[0]), .q(mute_sync)
   );
+
+  // SYS_CLK WATCHDOG
+  // The hard mute stops with sys_clk, so the link mutes itself when the heartbeat stops.
+  logic watch_mute, mute_level;
+
+  sys_clk_watch u_watch (
+      .clk(lane_clk), .rst(lane_rst), .beat(sys_beat), .lost(sys_clk_lost), .mute(watch_mute)
+  );
+
+  assign mute_level = mute_sync || watch_mute;
   // The card places the lock synchronizers beside the receive link, far from lane_rst, so
   // they have no reset. Their outputs read low until the second edge after lane_rst, as a
   // cleared synchronizer would.
@@ -682,8 +694,8 @@ module tx_link #(
     next_lock       <= rx_lock_sync;
 
     // stage 2
-    next_hold      <= next_slot_start ? mute_sync : mute_hold || mute_sync;
-    next_muted     <= (next_slot_start ? mute_sync : mute_hold || mute_sync) || !next_valid;
+    next_hold      <= next_slot_start ? mute_level : mute_hold || mute_level;
+    next_muted     <= (next_slot_start ? mute_level : mute_hold || mute_level) || !next_valid;
     next_cal_epoch <= {next_block_type == 2'd3 || next_cal ? 2'b01 : 2'b00, 2'b00};   // CAL, EPOCH
     next_rest      <= {next_lock, next_train, next_slot, next_block};
   end
@@ -724,8 +736,14 @@ module tx_link #(
   logic [LANES-1:0] payload_clear;
   logic [59:0]      lane_payload [LANES];
   logic [LANES-1:0] load_lane;
+  (* keep *) logic [LANES-1:0] watch_clear_copy;   // watchdog mute, one a lane
 
-  assign payload_clear = hard_mute_lanes | lane_rst_lanes;
+  always_ff @(posedge lane_clk or posedge lane_rst) begin
+    if (lane_rst) watch_clear_copy <= '1;
+    else watch_clear_copy <= {LANES{watch_mute}};
+  end
+
+  assign payload_clear = hard_mute_lanes | lane_rst_lanes | watch_clear_copy;
   assign load_lane     = {{3{load_lanes3_copy}}, {3{load_lanes2_copy}},
                           {4{load_lanes1_copy}}, {4{load_lanes0_copy}}};
 

@@ -34,6 +34,7 @@ module regs_sys #(
     input  logic [CLOCKS+5:0]     fault_live,
     input  logic [10*CLOCKS-1:0]  clock_count,
     input  logic                  hard_mute,
+    input  logic                  sys_clk_lost,
     input  logic                  soft_mute,      // core_clk, asynchronous here
     input  logic [2:0]            soft_sources,   // core_clk, asynchronous here
 
@@ -71,8 +72,8 @@ module regs_sys #(
   logic [31:0] live_word, sticky_word, sticky_events;
   logic [31:0] sticky, scratch;
 
-  assign sticky_events = {12'd0, soft_sync[3:1], 1'b0, 16'(fault_live)};
-  assign live_word     = {12'd0, soft_sync[3:1], soft_sync[0], 1'b0, hard_mute, 14'(fault_live)};
+  assign sticky_events = {12'd0, soft_sync[3:1], 1'b0, sys_clk_lost, 1'b0, 14'(fault_live)};
+  assign live_word     = {12'd0, soft_sync[3:1], soft_sync[0], sys_clk_lost, hard_mute, 14'(fault_live)};
   assign sticky_word   = sticky;
 
   // ETH_RX_CLK RESET PULSE
@@ -157,7 +158,7 @@ module regs_sys #(
     end else begin
       read_step <= bus_req;
       bus_ack   <= read_step;
-      sticky    <= sticky | (sticky_events & 32'h000E_3FFF);
+      sticky    <= sticky | (sticky_events & 32'h000E_BFFF);
 
       if (domain_rst_req[6]) begin
         eth_reset_count <= eth_reset_count + 1'b1;
@@ -165,7 +166,7 @@ module regs_sys #(
       end
 
       if (write_hit[W_SCRATCH]) scratch <= bus_wdata;
-      if (write_hit[W_STICKY]) sticky <= (sticky & ~bus_wdata) | (sticky_events & 32'h000E_3FFF);
+      if (write_hit[W_STICKY]) sticky <= (sticky & ~bus_wdata) | (sticky_events & 32'h000E_BFFF);
       if (write_hit[W_MUTE]) {host_mute, force_mute} <= bus_wdata[1:0];
       if (write_hit[W_DOMAIN]) begin
         domain_rst_req[5:0] <= bus_wdata[5:0];

@@ -177,10 +177,17 @@ module clocks (
   assign qr_clk = pll_b_op;
 
   // LOCK ON SYS_CLK
-  logic pll_a_locked, pll_b_locked;
+  // A loss of lock sets these synchronizers asynchronously and holds them until sys_clk
+  // runs again, so the domain resets and the TX start-up sequence act on it even while
+  // sys_clk is stopped. PLL A's also resets the TX sequence, which stops tx_eclk and
+  // lane_clk and clears the gearboxes without a sys_clk edge.
+  logic pll_a_unlocked, pll_b_unlocked, pll_a_locked, pll_b_locked;
 
-  sync_bit u_lock_a (.clk(sys_clk), .rst(sys_rst), .d(pll_a_lock), .q(pll_a_locked));
-  sync_bit u_lock_b (.clk(sys_clk), .rst(sys_rst), .d(pll_b_lock), .q(pll_b_locked));
+  reset_sync u_lock_a (.clk(sys_clk), .arst(!pll_a_lock), .rst(pll_a_unlocked));
+  reset_sync u_lock_b (.clk(sys_clk), .arst(!pll_b_lock), .rst(pll_b_unlocked));
+
+  assign pll_a_locked = !pll_a_unlocked;
+  assign pll_b_locked = !pll_b_unlocked;
 
   // TX EDGE CLOCKS
   // The TX lanes span banks 2 and 3, so tx_eclk goes through the bridge. CLK1
@@ -207,7 +214,7 @@ module clocks (
 
   gear_sync u_tx_gear (
       .clk      (sys_clk),
-      .rst      (sys_rst),
+      .rst      (sys_rst || pll_a_unlocked),
       .hold     (!pll_a_locked || domain_rst_req[1]),
       .eclk_stop(tx_stop),
       .gear_rst (tx_gear_rst),

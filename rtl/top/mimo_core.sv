@@ -713,7 +713,7 @@ module mimo_core #(
   // RADIO TX LINK
   logic        hard_mute;
   logic [13:0] hard_mute_lanes;
-  logic        tx_training, tx_muted;
+  logic        tx_training, tx_muted, tx_watch_lost, sys_beat;
   logic [15:0] tx_late_words, tx_missing_words, tx_stray_words, tx_fifo_drops;
 
   tx_link #(
@@ -739,11 +739,13 @@ module mimo_core #(
       .timing_first_early(timing_first_early),
       .next_type      (next_type),
       .hard_mute_lanes(hard_mute_lanes),
+      .sys_beat       (sys_beat),
       .rx_lock        (rx_lock),
       .far_lock_stable(rx_far_lock_stable),
       .lane_d         (tx_d),
       .training       (tx_training),
       .muted          (tx_muted),
+      .sys_clk_lost   (tx_watch_lost),
       .late_words     (tx_late_words),
       .missing_words  (tx_missing_words),
       .stray_words    (tx_stray_words)
@@ -849,6 +851,7 @@ module mimo_core #(
       .trig_missing  (trig_missing),
       .rx_lock       (rx_lock),
       .rx_far_lock   (rx_far_lock),
+      .tx_watch_lost (tx_watch_lost),
       .soft_mute     (soft_mute),
       .soft_sources  (soft_sources),
       .hard_mute     (hard_mute),
@@ -871,6 +874,9 @@ module mimo_core #(
   edge_clock_toggle u_toggle_eclk (.clk(lane_clk), .toggle(clock_toggle[6]));
 
   assign clock_toggle[7] = clock_toggle[6];
+
+  // The TX link watches sys_clk through this heartbeat.
+  clock_toggle u_toggle_sys (.clk(sys_clk), .toggle(sys_beat));
 
   // REGISTER BLOCKS
   regs_core u_regs_core (

@@ -15,8 +15,9 @@ module tb_fault;
   logic       sys_clk = 0;
   logic [7:0] clocks = '0;
   bit   [7:0] running = '1;
+  bit         sys_run = 1;
 
-  always #4000 sys_clk = ~sys_clk;
+  always #4000 if (sys_run) sys_clk = ~sys_clk;
 
   for (genvar i = 0; i < 8; i++) begin : g_clock
     always begin
@@ -32,7 +33,7 @@ module tb_fault;
   logic [7:0] toggles;
   logic       sys_rst = 1, lane_rst = 1;
   logic       pll_a_lock = 1, pll_b_lock = 1, trig_missing = 0, rx_lock = 1, rx_far_lock = 1;
-  logic       force_mute = 0;
+  logic       force_mute = 0, tx_watch_lost = 0, sys_clk_lost;
   logic       hard_mute, tx_mute, slot_start;
   logic [13:0] hard_mute_lanes;
   logic [79:0] clock_count;
@@ -44,8 +45,8 @@ module tb_fault;
 
   fault_monitor u_monitor (
       .clk(sys_clk), .rst(sys_rst), .clock_toggle(toggles), .pll_a_lock, .pll_b_lock,
-      .trig_missing, .rx_lock, .rx_far_lock, .force_mute, .clock_count, .fault_live, .hard_mute,
-      .hard_mute_lanes
+      .trig_missing, .rx_lock, .rx_far_lock, .force_mute, .tx_watch_lost, .clock_count, .fault_live,
+      .sys_clk_lost, .hard_mute, .hard_mute_lanes
   );
 
   // Every lane copy of the hard mute must equal it two sys_clk cycles later, and be set
@@ -164,6 +165,24 @@ module tb_fault;
     measure_mute("forced mute", latency);
     #1us force_mute = 0;
     wait_unmuted("force cleared");
+
+    // the TX side's sys_clk watchdog, as it reports after sys_clk returns
+    #2us tx_watch_lost = 1;
+    measure_mute("TX sys_clk watchdog", latency);
+    check(latency < 100ns && sys_clk_lost, $sformatf("SYS_CLK_LOST set and muted within 100 ns (%0.3f us)", latency / 1us));
+    #2us tx_watch_lost = 0;
+    wait_unmuted("TX sys_clk watchdog released");
+    check(!sys_clk_lost, "SYS_CLK_LOST clear after the watchdog lets go");
+
+    // a loss of PLL A lock that comes and goes while sys_clk is stopped
+    #2us sys_run = 0;
+    #100ns pll_a_lock = 0;
+    #1us pll_a_lock = 1;
+    #1us sys_run = 1;
+    measure_mute("PLL A unlock while sys_clk stopped", latency);
+    check(latency < 100ns, $sformatf("PLL A unlock while sys_clk stopped mutes within 100 ns of the return (%0.3f us)",
+                                     latency / 1us));
+    wait_unmuted("PLL A relocked while sys_clk stopped");
 
     check(bad_releases == 0, $sformatf("every release on a slot start (%0d not)", bad_releases));
     check(lane_copy_mismatches == 0,

@@ -57,7 +57,7 @@ module tb_host_port;
       .link_req, .link_we, .link_addr, .link_wdata, .link_hold,
       .link_ack, .link_ready, .link_status, .link_rdata,
       .clock_toggle(8'h00), .pll_a_lock(1'b1), .pll_b_lock(1'b1), .trig_missing(1'b0),
-      .rx_lock(1'b1), .rx_far_lock(1'b1), .soft_mute(1'b0), .soft_sources(3'b000),
+      .rx_lock(1'b1), .rx_far_lock(1'b1), .tx_watch_lost(1'b0), .soft_mute(1'b0), .soft_sources(3'b000),
       .hard_mute, .host_mute, .domain_rst_req
   );
 

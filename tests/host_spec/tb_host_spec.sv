@@ -173,6 +173,7 @@ module tb_host_spec;
       .trig_missing  (trig_missing),
       .rx_lock       (rx_lock),
       .rx_far_lock   (rx_far_lock),
+      .tx_watch_lost (1'b0),
       .soft_mute     (soft_mute),
       .soft_sources  (soft_sources),
       .hard_mute     (hard_mute),

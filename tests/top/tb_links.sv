@@ -160,14 +160,22 @@ module tb_links;
   logic [4:0]  tx_slot = '0;
   logic [15:0] tx_fifo_drops, tx_late, tx_missing, tx_stray;
 
+  // sys_clk heartbeat, as the card's toggle makes it
+  logic [3:0] sys_count = '0;
+  logic       sys_beat;
+
+  always @(posedge sys_clk) sys_count <= sys_count + 4'd1;
+
+  assign sys_beat = sys_count[3];
+
   tx_link u_tx_link (
       .core_clk(core_clk), .core_rst(core_rst), .tx_valid(tx_valid), .tx_data(tx_data), .tx_index(tx_index),
       .tx_slot(tx_slot), .tx_type(2'd2), .freeze_cal(1'b0), .fifo_drops(tx_fifo_drops),
       .lane_clk(lane_clk), .lane_rst(lane_rst), .timing_valid(tx_valid_t), .timing_slot(tx_slot_t),
       .timing_cycle(tx_cycle), .timing_type(tx_type_t), .timing_first_early(tx_first_early),
       .next_type(SCHEDULE[2 * (tx_slot_t == 5'd19 ? 0 : int'(tx_slot_t) + 1) +: 2]),
-      .lane_rst_lanes(lane_rst_tx), .lane_rst_out(lane_rst_out), .hard_mute_lanes(14'd0), .rx_lock(rx_lock), .far_lock_stable(far_lock_stable),
-      .lane_d(tx_d), .training(tx_training), .muted(tx_muted),
+      .lane_rst_lanes(lane_rst_tx), .lane_rst_out(lane_rst_out), .hard_mute_lanes(14'd0), .sys_beat(sys_beat), .rx_lock(rx_lock), .far_lock_stable(far_lock_stable),
+      .lane_d(tx_d), .training(tx_training), .muted(tx_muted), .sys_clk_lost(),
       .late_words(tx_late), .missing_words(tx_missing), .stray_words(tx_stray)
   );
 

@@ -48,8 +48,9 @@ module tb_top;
   // BOARD
   logic osc_clk = 1'b0, board_rst_n = 1'b0;
   logic ref_clk_in, frame_trig;
+  bit   osc_run = 1;                                    // cleared to stop the oscillator
 
-  always #(4000.0) osc_clk = !osc_clk;
+  always #(4000.0) if (osc_run) osc_clk = !osc_clk;
 
   ref_source #(.TRIG_PS(TRIG_PS)) u_ref (.ref_clk_in(ref_clk_in), .frame_trig(frame_trig));
 
@@ -164,6 +165,7 @@ module tb_top;
     if (stop_slot >= 0 && (stop_slot == slot || stop_slot == slot - 1)) return SET_EITHER;
     if (relock_slot >= 0 && (relock_slot == slot || relock_slot == slot - 1)) return SET_EITHER;
     if (ref_stop_slot >= 0 && slot >= ref_stop_slot && slot <= ref_return_slot + 1) return SET_EITHER;
+    if (osc_stop_slot >= 0 && slot >= osc_stop_slot) return SET_EITHER;
     return SET_DUE;
   endfunction
 
@@ -404,6 +406,118 @@ module tb_top;
     $fflush(events_fd);
   endtask
 
+  // OSCILLATOR STOP
+  // osc_clk stops at three phases. A: high, alone, 100 us into an unmuted downlink slot.
+  // B: low, in the same instant as a loss of the reference, which returns 1 us before a
+  // trigger while osc_clk is still stopped, so that PLL A locks again without sys_clk.
+  // C: alone, 1 us before a TX slot start. The TX payload must be zero one symbol after each stop, both at the radio
+  // and in the TX link's payload registers, until the card unmutes itself after the return.
+  int   osc_stop_slot;
+  real  osc_stop_time = -1.0, osc_last_payload;
+  int   osc_late_blocks = 0, osc_late_samples = 0;
+  logic [13:0] osc_payload_set;
+
+  for (genvar l = 0; l < 14; l++) begin : g_osc_probe
+    assign osc_payload_set[l] = |u_top.u_core.u_tx_link.g_payload[l].payload;
+  end
+
+  always @(u_radio.tx_blocks) begin
+    if (osc_stop_time >= 0.0 && u_radio.tx_check_ok && !u_radio.tx_field[17] && u_radio.tx_payload != '0) begin
+      osc_last_payload = $realtime;
+      if ($realtime > osc_stop_time + MUTE_LIMIT_PS) osc_late_blocks++;
+    end
+  end
+
+  always #(20.0e3) begin
+    if (osc_stop_time >= 0.0 && $realtime > osc_stop_time + MUTE_LIMIT_PS && osc_payload_set != '0)
+      osc_late_samples++;
+  end
+
+  task automatic osc_stop(input string phase, input bit level);
+    while (osc_clk != level) #(1.0e3);
+    osc_run = 0;
+    osc_stop_time    = $realtime;
+    osc_last_payload = $realtime;
+    osc_late_blocks  = 0;
+    osc_late_samples = 0;
+    $display("tb_top: osc_clk stopped %s at %0.3f us (phase %s)", level ? "high" : "low", $realtime / 1.0e6, phase);
+  endtask
+
+  task automatic osc_return(input string phase);
+    check(osc_late_blocks == 0 && osc_late_samples == 0,
+          $sformatf("osc_clk stopped (phase %s): last nonzero TX payload %0.1f us after the stop (limit %0.1f us), %0d blocks and %0d register samples later",
+                    phase, (osc_last_payload - osc_stop_time) / 1.0e6, MUTE_LIMIT_PS / 1.0e6, osc_late_blocks,
+                    osc_late_samples));
+    $fdisplay(events_fd, "reset osc_clk %0.0f %0.0f", osc_stop_time, $realtime);
+    $fflush(events_fd);
+    osc_stop_time = -1.0;
+    osc_run = 1;
+  endtask
+
+  // The host is held off while osc_clk is stopped, because no reply can come.
+  task automatic osc_recovered(input string phase, input real back, input logic [31:0] sticky_bits);
+    logic [7:0]  status;
+    logic [31:0] value;
+    int          data_before;
+    data_before = u_radio.tx_data_blocks - u_radio.tx_muted_blocks;
+    while (u_radio.tx_data_blocks - u_radio.tx_muted_blocks <= data_before && $realtime < back + 10.0e9)
+      #(100.0e3);
+    check($realtime - back < REALIGN_LIMIT_PS,
+          $sformatf("osc_clk back (phase %s): unmuted TX blocks %0.1f us after the return (limit %0.0f us)", phase,
+                    ($realtime - back) / 1.0e6, REALIGN_LIMIT_PS / 1.0e6));
+    u_host.reg_read(32'h0005, status, value);
+    check(status == ST_OK && (value & sticky_bits) == sticky_bits,
+          $sformatf("osc_clk back (phase %s): FAULT_STICKY %h, bits %h set", phase, value, sticky_bits));
+  endtask
+
+  task automatic osc_stops(input int slot);
+    logic [7:0]  status;
+    logic [31:0] value;
+    real         stop_time;
+
+    // A
+    wait_until(air_start(slot) + 100.0e6);
+    u_host.reg_write(32'h0005, '1, status);
+    u_host.line.get(1);
+    osc_stop("A", 1'b1);
+    #(150.0e6);
+    osc_return("A");
+    u_host.line.put(1);
+    osc_recovered("A", $realtime, 32'h0000_8000);
+
+    // B
+    wait_until(air_start(slot + 2) + 100.0e6);
+    u_host.reg_write(32'h0005, '1, status);
+    u_host.line.get(1);
+    osc_stop("B", 1'b0);
+    stop_time = $realtime;
+    u_ref.ref_enable    = 0;
+    u_ref.trig_enable   = 0;
+    u_radio.send_enable = 0;
+    wait_until(air_start(slot + 5) - 1.0e6);
+    u_ref.ref_enable  = 1;
+    u_ref.trig_enable = 1;
+    u_radio.factors   = 1;
+    #(10.0e6);
+    u_radio.send_enable = 1;
+    wait_until(air_start(slot + 5) + 100.0e6);
+    osc_return("B");
+    u_host.line.put(1);
+    osc_recovered("B", $realtime, 32'h0000_0100);
+    $fdisplay(events_fd, "fault osc_ref_loss %0.0f %0.0f", stop_time, $realtime);
+    $fflush(events_fd);
+
+    // C
+    wait_until(air_start(slot + 8) - L_TX_PS - 1.0e6);
+    u_host.reg_write(32'h0005, '1, status);
+    u_host.line.get(1);
+    osc_stop("C", osc_clk);
+    #(150.0e6);
+    osc_return("C");
+    u_host.line.put(1);
+    osc_recovered("C", $realtime, 32'h0000_8000);
+  endtask
+
   // COUNTERS
   localparam int COUNTERS = 8;
   localparam logic [31:0] COUNTER_ADDR [COUNTERS] = '{
@@ -449,6 +563,7 @@ module tb_top;
     if (!$value$plusargs("radio_stop_slot=%d", stop_slot)) stop_slot = -1;
     if (!$value$plusargs("relock_slot=%d", relock_slot)) relock_slot = -1;
     if (!$value$plusargs("ref_stop_slot=%d", ref_stop_slot)) ref_stop_slot = -1;
+    if (!$value$plusargs("osc_stop_slot=%d", osc_stop_slot)) osc_stop_slot = -1;
     ref_return_slot = ref_stop_slot < 0 ? -1 : ref_stop_slot + SLOTS - ref_stop_slot % SLOTS - 1;
     if (!$value$plusargs("ref_clk_reset_slot=%d", reset_slot[0])) reset_slot[0] = -1;
     if (!$value$plusargs("lane_clk_reset_slot=%d", reset_slot[1])) reset_slot[1] = -1;
@@ -460,7 +575,7 @@ module tb_top;
     for (int d = 0; d < 7; d++) $fdisplay(events_fd, "plan %s %0d", DOMAIN_NAME[d], reset_slot[d]);
     link_reset = 0;
     foreach (reset_slot[d]) if (reset_slot[d] >= 0 && d != 3 && d != 6) link_reset = 1;
-    if (stop_slot >= 0 || ref_stop_slot >= 0) link_reset = 1;
+    if (stop_slot >= 0 || ref_stop_slot >= 0 || osc_stop_slot >= 0) link_reset = 1;
 
     fd = $fopen({scenario_dir, "/schedule.txt"}, "r");
     if (fd == 0 || $fscanf(fd, "%h", schedule) != 1) begin
@@ -507,6 +622,7 @@ module tb_top;
       foreach (reset_slot[d]) if (d != 3 && d != 6 && reset_slot[d] == s) return 0;
       if (stop_slot == s) return 0;
       if (ref_stop_slot >= 0 && s >= ref_stop_slot && s <= ref_return_slot + 2) return 0;
+      if (osc_stop_slot >= 0 && s >= osc_stop_slot) return 0;
     end
     return 1;
   endfunction
@@ -543,6 +659,7 @@ module tb_top;
     if (stop_slot >= 0 && stop_slot < run_slots) radio_stop(stop_slot);
     if (relock_slot >= 0 && relock_slot < run_slots) relock(relock_slot);
     if (ref_stop_slot >= 0 && ref_stop_slot < run_slots) reference_loss(ref_stop_slot);
+    if (osc_stop_slot >= 0 && osc_stop_slot < run_slots) osc_stops(osc_stop_slot);
     stop_done = 1;
   end
 
@@ -655,14 +772,15 @@ module tb_top;
     // the L2 counts it from its remaining blocks. Windows while the reference is lost are not sent.
     windows_expected = 0;
     for (int s = 1; s < run_slots - 1; s++)
-      if (slot_type[s % SLOTS] < 2 && !(ref_stop_slot >= 0 && s >= ref_stop_slot && s <= ref_return_slot + 1))
+      if (slot_type[s % SLOTS] < 2 && !(ref_stop_slot >= 0 && s >= ref_stop_slot && s <= ref_return_slot + 1)
+          && !(osc_stop_slot >= 0 && s >= osc_stop_slot))
         windows_expected++;
     check(u_l2.up_windows + u_l2.up_lost_windows >= windows_expected,
           $sformatf("up-link windows %0d, %0d more lost to training, uplink slots from slot 1 %0d",
                     u_l2.up_windows, u_l2.up_lost_windows, windows_expected));
     check(u_host.fcs_errors == 0 && u_host.bad_replies == 0, "host replies well formed");
     // These counters have no register yet, so they are read from the design.
-    if (reset_slot[1] < 0 && reset_slot[2] < 0 && ref_stop_slot < 0)
+    if (reset_slot[1] < 0 && reset_slot[2] < 0 && ref_stop_slot < 0 && osc_stop_slot < 0)
       check(u_top.u_core.u_tx_link.fifo_drops == 0 && u_top.u_core.u_up_tx.fifo_drops == 0,
             $sformatf("TX FIFO refused %0d words, up-link FIFO %0d vectors", u_top.u_core.u_tx_link.fifo_drops,
                       u_top.u_core.u_up_tx.fifo_drops));

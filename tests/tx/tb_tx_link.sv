@@ -7,7 +7,7 @@ module tb_tx_link;
   localparam int SLOT_CYCLES = 61440;
   localparam int BLOCKS      = 3840;
   localparam int WORDS       = 44800;           // three samples a word
-  localparam int SEQS        = 8;
+  localparam int SEQS        = 9;
   localparam int START_CYCLE = SLOT_CYCLES - 3000;
   localparam int START_SLOT  = 19;
   localparam int LEAD_BLOCKS = 6;               // producer lead over the block being sent
@@ -20,6 +20,17 @@ module tb_tx_link;
 
   always #(LANE_PERIOD / 2) lane_clk = ~lane_clk;
   always #(CORE_PERIOD / 2) core_clk = ~core_clk;
+
+  // SYS_CLK HEARTBEAT
+  // A toggle every 8 cycles of a 125 MHz sys_clk, as the card's heartbeat. sys_run stops it.
+  logic       sys_clk = 1'b0, sys_run = 1'b1;
+  logic [3:0] sys_count = '0;
+  logic       sys_beat, sys_clk_lost;
+
+  always #4000 if (sys_run) sys_clk = ~sys_clk;
+  always @(posedge sys_clk) sys_count <= sys_count + 4'd1;
+
+  assign sys_beat = sys_count[3];
 
   // DUT
   logic        tx_valid = 1'b0;
@@ -47,8 +58,8 @@ module tb_tx_link;
       .lane_clk(lane_clk), .lane_rst(lane_rst),
       .timing_valid(timing_valid), .timing_slot(timing_slot), .timing_cycle(timing_cycle),
       .timing_type(timing_type), .timing_first_early(timing_first_early), .next_type(next_type),
-      .lane_rst_lanes({14{lane_rst}}), .lane_rst_out({14{lane_rst}}), .hard_mute_lanes({14{hard_mute}}), .rx_lock(rx_lock), .far_lock_stable(far_lock_stable),
-      .lane_d(lane_d), .training(training), .muted(muted),
+      .lane_rst_lanes({14{lane_rst}}), .lane_rst_out({14{lane_rst}}), .hard_mute_lanes({14{hard_mute}}), .sys_beat(sys_beat), .rx_lock(rx_lock), .far_lock_stable(far_lock_stable),
+      .lane_d(lane_d), .training(training), .muted(muted), .sys_clk_lost(sys_clk_lost),
       .late_words(late_words), .missing_words(missing_words), .stray_words(stray_words)
   );
 
@@ -198,11 +209,18 @@ module tb_tx_link;
   bit     mute_either = 1'b0;
   bit     prev_rx_lock = 1'b0, prev_train = 1'b1, prev_mute_src = 1'b1;
 
+  // The watchdog mutes within WATCH_BOUND lane_clk cycles of the heartbeat's last edge. The
+  // bench raises its own source at the stop and lets either MUTE value pass until then.
+  localparam int WATCH_BOUND = 80;
+  bit     watch_src = 1'b0;
+  longint mute_either_until = -1;
+  longint sys_stop_now = -1, sys_stop_edge = -1, sys_back_now = -1;
+
   always @(posedge lane_clk) begin
     bit train_src, mute_src;
     #50;
     train_src = !(rx_lock && far_lock_stable);
-    mute_src  = hard_mute || !valid_wanted || lane_rst;
+    mute_src  = hard_mute || !valid_wanted || lane_rst || watch_src;
     if (rx_lock != prev_rx_lock) change_rx_lock = now;
     if (train_src != prev_train) change_train = now;
     if (mute_src != prev_mute_src) change_mute = now;
@@ -341,8 +359,8 @@ module tb_tx_link;
 
     // MUTE
     // Hold set by any source, lifted only at block 0 after the sources have settled low.
-    if (prev_mute_src || prepared - change_mute <= SETTLE) begin
-      mute_either = prepared - change_mute <= SETTLE;
+    if (prev_mute_src || prepared - change_mute <= SETTLE || prepared <= mute_either_until) begin
+      mute_either = prepared - change_mute <= SETTLE || prepared <= mute_either_until;
       mute_hold   = 1'b1;
     end else if (block_index == 0) begin
       mute_either = 1'b0;
@@ -353,6 +371,15 @@ module tb_tx_link;
     else
       mute_hold = field[19];
     check("tx.muted_pin", pin_muted == field[19] || mute_either, $sformatf("%s: muted output %b", where, pin_muted));
+
+    // SYS_CLK STOPPED
+    // A block that starts WATCH_BOUND cycles after the heartbeat stopped is muted and empty,
+    // until the mute lifts at the first slot start after the heartbeat's return.
+    if (sys_stop_now >= 0 && block_seq == 7 && block_start >= sys_stop_now + WATCH_BOUND && !field[17]) begin
+      check("tx.sys_clk_stop", payload == '0 && (field[19] || block_start < sys_stop_now + WATCH_BOUND + SETTLE),
+            $sformatf("%s: MUTE %b, payload %s, %0d cycles after the heartbeat stopped", where, field[19],
+                      payload == '0 ? "zero" : "not zero", block_start - sys_stop_now));
+    end
 
     // PAYLOAD
     if (field[17]) begin
@@ -376,6 +403,18 @@ module tb_tx_link;
     expect_e      kind;
     int           n, word;
     logic [23:0]  got_sample;
+
+    // the block on the lanes when the watchdog fires is cut by its clear
+    if (sys_stop_now >= 0 && block_start >= sys_stop_now && block_start < sys_stop_now + WATCH_BOUND + SETTLE
+        && sys_back_now < 0) begin
+      for (int i = 1; i < 16; i++)
+        if (nibble_edge[i] >= sys_stop_edge + WATCH_BOUND)
+          for (int l = 0; l < 14; l++)
+            check("tx.sys_clk_stop", payload[60 * l + 63 - 4 * i -: 4] == 4'h0,
+                  $sformatf("%s: nibble %0d lane %0d not zero %0d edges after the heartbeat stopped", where, i, l,
+                            nibble_edge[i] - sys_stop_edge));
+      return;
+    end
 
     for (int i = 1; i < 16; i++) begin
       mute_cut[i] = hard_mute && mute_edge >= 0 && nibble_edge[i] >= mute_edge + 1;
@@ -617,6 +656,47 @@ module tb_tx_link;
     segment_end("after_lane_reset", 1'b1, 0);
     wait_block(7, 8);
 
+    // sys_clk stops between edges in unmuted traffic, with hard_mute left low as the
+    // stopped fault monitor leaves it. A lane_clk reset in the stop must not open the payload.
+    wait_block(7, 200);
+    #1700;
+    sys_run = 1'b0;
+    watch_src = 1'b1;
+    sys_stop_now  = now;
+    sys_stop_edge = edge_count;
+    mute_either_until = now + WATCH_BOUND + SETTLE;
+    wait_block(7, 600);
+    check("tx.sys_clk_lost", sys_clk_lost == 1'b1, "sys_clk_lost set while the heartbeat is stopped");
+    @(posedge lane_clk);
+    #2900;
+    lane_rst = 1'b1;
+    for (int w = 0; w < WORDS; w++) maybe_lost[7][w] = 1'b1;
+    #1000000;
+    wait (now_cycle % 16 == 14);
+    @(posedge lane_clk);
+    #50;
+    lane_rst = 1'b0;
+    lane_rst_release = now + 1;
+    // the lock synchronizers read low for two edges after the reset
+    change_train   = now;
+    change_rx_lock = now;
+    wait_block(7, 700);
+    check("tx.sys_clk_lost", sys_clk_lost == 1'b1, "sys_clk_lost kept through the lane_clk reset");
+    wait_block(7, 1000);
+    #2300;
+    sys_run = 1'b1;
+    sys_back_now = now;
+    repeat (400) @(posedge lane_clk);
+    watch_src = 1'b0;
+    wait_block(7, 1100);
+    check("tx.sys_clk_lost", sys_clk_lost == 1'b0, "sys_clk_lost clear after the heartbeat returned");
+
+    // the mute lifts at the next slot start and data flows again
+    writes_before = blocks_checked;
+    wait_block(8, 3000);
+    check("tx.sys_clk_back", blocks_checked - writes_before > 2900,
+          $sformatf("%0d unmuted blocks checked in the slot after the heartbeat returned", blocks_checked - writes_before));
+
     check("tx.blocks_seen", blocks_checked > (fault("blocks_seen") ? 100 * BLOCKS : 15000), $sformatf("%0d unmuted blocks checked", blocks_checked));
     finish_checks();
   end
@@ -656,6 +736,8 @@ module tb_tx_link;
   end
 
   // Guard against a hung scenario.
+  initial if (fault("no_watchdog")) force dut.watch_mute = 1'b0;
+
   initial begin
     if (fault("timeout")) #1000000000;
     else #5000000000;
