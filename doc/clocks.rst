@@ -72,6 +72,8 @@ sys_clk       board reset                                       Everything, beca
                                                                 start-up sequences are held with it.
 ============  ================================================  ==================================================
 
+The PLL lock sources do not wait for ``sys_clk``. Each PLL's lock feeds the asynchronous reset of a reset synchronizer on ``sys_clk`` (``u_lock_a``, ``u_lock_b``), so a loss of lock asserts its output at once and the output releases on the third ``sys_clk`` edge after the lock returns. PLL A's output resets the TX start-up sequence, whose registered outputs then stop ``tx_eclk``, reset the divider and the gearboxes and drop ``tx_ready``, which asserts ``lane_rst``. The same outputs are the PLL sources of the ``core_clk`` and ``qr_clk`` resets. A loss of lock while ``sys_clk`` is stopped therefore resets all three domains and holds them, with ``lane_clk`` stopped, until ``sys_clk`` runs again, and the TX start-up sequence then runs as after any loss of lock. A glitch on a lock output can only assert these resets, because every release goes through the synchronizer.
+
 The host's RW register settings of ``lane_clk``, ``core_clk`` and ``qr_clk`` have a second reset (``lane_config_rst``, ``core_config_rst``, ``qr_config_rst``). It uses the same synchronizer on the same clock, but its sources are only the board reset and the request. The settings therefore keep their values while a lost PLL lock or an unfinished TX start-up sequence holds the domain in reset, and a board reset or a request still clears them. Its sources are a subset of those of the domain reset, so it is never released after it. No setting is written while the domain is in reset, because the register handshake, which makes the write strobe, stays on the domain reset. The faults section of the specification lists the registers kept.
 
 The units of ``core_clk`` with synchronous resets (detector, precoder, calibration, global scale and correction) do not take ``core_rst`` itself. Each takes its own registered copy, which the placer puts beside the unit, so the reset does not cross the die to reach their registers. These five units therefore enter and leave reset one ``core_clk`` cycle after the rest of the domain. The units with asynchronous clears keep ``core_rst``, because they must clear while the clock is stopped. The lock synchronizers of the radio TX link and the user up link have no reset, because the card places them beside the receive links, far from ``lane_rst``. The user up link carries each output across the die through two more flip-flops without reset and masks it for four ``lane_clk`` edges after its reset, so it reads exactly as a cleared chain of four would. The radio TX link masks its outputs for two edges. Yosys would merge the copies, so the synthesis script maps every register named ``*_copy`` to single bits and marks it keep, and ``flow/copy_check.py`` fails a netlist in which two copies share a flip-flop. The hard mute has one such copy for each TX lane, loaded from ``hard_mute`` two ``sys_clk`` cycles after it through one of two relay copies (one for each half of the lanes), which clears that lane's payload registers; the weight store has one copy of its read phase for each group of block RAMs. The lane_clk reset synchronizer builds its last stage 32 times: ``lane_rst`` for the frame timing and the rest of the domain, one copy each for the TX link's control, the user up link and the lane registers (``lane_rst_unit``), and two for each of the TX link's 14 lanes, one clearing that lane's payload registers, which lie beside the link's shadow block, and one its output register, which lies beside its pin (``lane_rst_tx`` and ``lane_rst_out``). Each copy has a carry stage of its own between the chain and its last flip-flop (``CARRY``), because with the last stages driven straight from the chain the placer kept them near it, up to 10 ns of route from the TX lanes' registers in the path estimates. All 32 assert and release in the same cycle, one ``lane_clk`` edge later than without the carry stage. The radio RX and user down synchronizers likewise build one copy for each receive lane and one for each link's training sequencer (``rx_rst_front``, ``dn_rst_front``). ``tb_io_ring`` counts every sample in which a copy differs from its domain reset. The calibration gives the estimator its own copy of ``wset_invalidate``, registered from the same fault event, because the estimator gates every take with it; ``mac-tb-calibration`` checks in every cycle that the copy equals the pulse. The handoff, weight store and calibration take their own copies of ``pre_freeze`` in the same way (``pre_freeze_copy``), registered from the crossing's one-cycle-ahead pulse ``pre_freeze_early``. The handoff, precoder, calibration and correction each take their own copy of ``pre_slot_start``, registered from the frame timing's one-cycle-ahead pulse with ``core_rst``, as the down-link release already did; before, Yosys merged that register with the frame timing's ``pre_slot_start``. The synthesis script maps every ``*_copy`` register to single-bit flip-flops (``simplemap``), so a vector of copies that leaves its module whole is split as well. The TX link's block start and the user down release's slot start are copied in the same way (see the frame timing and link sections of the specification). The host port's blocks (receive FIFO, parser, executor, transmitter, the five register links, the system registers, the access result and the fault monitor) take ``sys_rst`` from twelve flip-flops of the port (``rst_copy``), which assert asynchronously with it and release one ``sys_clk`` cycle after it, so the port leaves reset one cycle after the RGMII cells and the PHY reset pin. The global scale keeps its weight bounds in LUT RAM, which has no reset. Its reset sets a flag instead, under which the bounds read as zero until the next set is taken, as the cleared registers did before. The calibration clears its correlation, divider and result stages from three copies of its registered fault event, loaded with it.
@@ -108,6 +110,8 @@ eth_rx_clk          sys_clk             received RGMII bytes                    
 sys_clk             every domain        register accesses                       four-phase handshake with time-out
 sys_clk             core_clk            host mute                               synchronizer
 sys_clk             every domain        reset requests, PLL lock                reset synchronizer
+sys_clk             lane_clk            heartbeat for the TX watchdog           synchronizer
+lane_clk            sys_clk             ``SYS_CLK_LOST``                        synchronizer
 either side         the other side      reset of a crossing                     reset synchronizer
 every domain        sys_clk             clock toggles, lock and mute levels     synchronizer
 sys_clk             lane_clk            hard mute                               asynchronous clear and synchronizer
@@ -140,7 +144,7 @@ The bits of a synchronized bus may be taken in different destination cycles. Eac
 
 The script writes ``crossings.csv`` next to ``report.json``, one row for each endpoint and source clock, with the kind, the delay split into clock-to-out, routing, logic and setup, the bound, the margin and the source and sink cells with their RTL files. ``crossings.txt`` lists every failure and the worst endpoint of each pair of clocks, and its last line ends in PASS or FAIL. It ends in FAIL on an unrecognised crossing, a crossing over its bound, a cell type that the script does not model, a clock without a frequency, a clock statement it cannot read or an error of its own, and ``flow/pnr_top.sh`` then packs the bitstream and exits with an error.
 
-The routed bounds of the card come from the full-size runs (runs/full-4 on, ``flow/pnr_top.sh`` runs the check after routing). On the unrouted netlist of ``make synth-pack`` it recognised all 2,382 crossing endpoints of the card (``make crossings-card``). The routed out-of-context runs of ``tx_link`` and ``host_port`` (``make crossings-ooc``, seed 1) gave worst crossings of 1.30 ns against 8.14 ns and 1.13 ns against 8.00 ns. ``make crossings-selftest`` routes a small design with a FIFO, an event, a register link and their resets between two clocks, and requires the check to fail on a crossing without a synchronizer, a 2 GHz destination clock, a clock left out of the list, a ``PERIOD`` statement and a missing timing database.
+The routed bounds of the card come from the full-size runs (runs/full-4 on, ``flow/pnr_top.sh`` runs the check after routing). On the unrouted netlist of ``make synth-pack`` it recognised all 1,967 crossing endpoints of the card (``make crossings-card``), two more than on the RTL before the ``sys_clk`` watchdog (1,965, the heartbeat and ``SYS_CLK_LOST``, both of kind sync). The routed out-of-context runs of ``tx_link`` and ``host_port`` (``make crossings-ooc``, seed 1) gave worst crossings of 1.30 ns against 8.14 ns and 1.13 ns against 8.00 ns. ``make crossings-selftest`` routes a small design with a FIFO, an event, a register link and their resets between two clocks, and requires the check to fail on a crossing without a synchronizer, a 2 GHz destination clock, a clock left out of the list, a ``PERIOD`` statement and a missing timing database.
 
 The check does not cover:
 
@@ -154,6 +158,14 @@ Fault monitor
 ~~~~~~~~~~~~~
 
 A clock that stops cannot report its own loss, because the logic it clocks stops with it. The fault monitor therefore runs on ``sys_clk`` and counts the edges of every clock of the radio path that can clock fabric (``ref_clk``, ``rx_sclk``, ``dn_sclk``, ``lane_clk``, ``core_clk`` and ``qr_clk``). The edge clocks ``tx_eclk`` and ``tx_eclk90`` cannot clock fabric, so a counter on ``lane_clk`` (divided from ``tx_eclk``) that runs at the edge clock's rate and PLL A's lock stand for them. ``FAULT_LIVE`` gives them bits 6 and 7, and bit 7 is a copy of bit 6. ``eth_rx_clk`` is not watched, because its loss does not call for a mute. Each watched clock drives a counter that is not reset with its domain, so a domain reset alone never looks like a stopped clock. The window, the threshold and the detection bound are given in the host-port section of the specification (a stopped clock mutes within 32.8 us, well inside one symbol).
+
+The monitor cannot watch its own clock, so the TX link watches ``sys_clk`` on ``lane_clk``. A ``clock_toggle`` on ``sys_clk`` is the heartbeat, and the link's watchdog mutes its payload after 64 ``lane_clk`` cycles without a heartbeat edge. The faults section of the specification gives the rule and the bounds. Each way to zero reaches the payload as follows:
+
+- ``sys_clk`` stopped alone. ``lane_clk`` runs, and the watchdog's 14 lane registers (``watch_clear_copy``) clear the payload registers within 0.57 us. These are ``lane_clk`` registers on ``lane_clk`` flip-flops, so no crossing is added.
+- ``sys_clk`` stopped with the reference lost. PLL A's lock sets ``u_lock_a`` asynchronously, which resets the TX start-up sequence, whose ``ready`` flop asserts ``lane_rst`` and its 32 copies. The payload and lane output registers clear through their reset copies. No ``sys_clk`` or ``lane_clk`` edge lies on the path.
+- ``lane_clk`` stopped or running free. The path above needs no ``lane_clk`` edge, and ``lane_rst`` holds until ``sys_clk`` runs again. If PLL A locks again first, the TX start-up sequence is still held in reset, so ``tx_eclk`` stays stopped and the gearboxes stay cleared.
+
+The heartbeat (``sys_clk`` to ``lane_clk``) and ``SYS_CLK_LOST`` (``lane_clk`` to ``sys_clk``) are plain synchronizers, of kind sync in the crossing check. The lock synchronizers and the fault monitor's lock chains take the PLL's lock pin, which is not a clocked source, so the check sees no crossing there, and the paths from ``u_lock_a`` to the TX start-up sequence and the ``core_clk`` and ``qr_clk`` reset synchronizers keep their kinds (``sys_clk`` itself, and reset sync). No new kind was needed.
 
 Timing of the whole card
 ~~~~~~~~~~~~~~~~~~~~~~~~

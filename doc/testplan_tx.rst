@@ -41,7 +41,7 @@ qam.reset              ``out_valid`` low during a reset in mid-traffic          
 qam.after_reset        an index in the first cycle after the reset is mapped            pass    tx-tb-qam_map
 =====================  ===============================================================  ======  ===========
 
-Radio TX link (``tb_tx_link``, 28 checks, all pass). The testbench plays frame timing with a free-running TX counter, starts in slot 19 and runs seven slots: slot 0 downlink with missing and stray words and a hard mute, slot 1 calibration with a 1 us stall and a 1 us core_clk reset, slot 2 uplink, slot 3 downlink with a 1 us lane_clk reset, then two slots after it. Header fields are checked on every block, payload samples on every unmuted block.
+Radio TX link (``tb_tx_link``, 31 checks, all pass). The testbench plays frame timing with a free-running TX counter, starts in slot 19 and runs eight slots: slot 0 downlink with missing and stray words and a hard mute, slot 1 calibration with a 1 us stall and a 1 us core_clk reset, slot 2 uplink, slot 3 downlink with a 1 us lane_clk reset, two slots after it, slot 6 downlink with the ``sys_clk`` heartbeat stopped for 103 us and a 1 us lane_clk reset inside the stop, and slot 7, in which the mute lifts. Header fields are checked on every block, payload samples on every unmuted block. ``hard_mute`` stays low through the stop, as a stopped fault monitor would leave it.
 
 =====================  ===============================================================  ======  ===========
 Check                  What it checks                                                   Result  Run
@@ -58,6 +58,13 @@ tx.mute, tx.mute_zero  MUTE held from any source until block 0 after it clears, 
                        payload zero under MUTE
 tx.hard_mute_async     hard mute raised between edges, payload nibbles zero from the    pass    tx-tb-tx_link
                        first edge after it while the headers run on
+tx.sys_clk_stop        from 80 ``lane_clk`` cycles after the heartbeat stops to the     pass    tx-tb-tx_link
+                       end of the slot every payload nibble is zero, and every block
+                       from 48 cycles later carries MUTE, across the lane_clk reset
+tx.sys_clk_lost        ``sys_clk_lost`` set 51 us into the stop, still set after the    pass    tx-tb-tx_link
+                       lane_clk reset, clear 13 us after the heartbeat returns
+tx.sys_clk_back        more than 2,900 unmuted blocks checked in the slot after the     pass    tx-tb-tx_link
+                       heartbeat returned
 tx.payload             sample 35k + j in P[24j+23:24j], lane l in P[60l+59:60l]         pass    tx-tb-tx_link
 tx.missing_zero        a word never written is sent as zero                             pass    tx-tb-tx_link
 tx.either              words written inside the spec's either-way window                pass    tx-tb-tx_link
@@ -207,7 +214,7 @@ Where the specification is silent
 Planted faults
 --------------
 
-Every check that a fault or mutant aims at was seen to fail on a bad input. The testbenches take ``+fault=NAME``, which corrupts what the monitor sees of one block or cycle (a header bit, a payload bit, a swapped sample or lane, an output pin), changes the stimulus against what the monitor expects (a skipped trigger or word, a missing PLL lock, a stray request dropped), or shortens the scenario's time-out. tests/tx/run_faults.sh runs each fault and requires its check to fail more often than in a clean run of the same length. CI runs 17 faults in ``make tx-tb``, and ``make tx-tb-faults`` runs the other 82 (``far_early`` counts twice, as it aims at two checks). All 99 raised their check's failures in this run.
+Every check that a fault or mutant aims at was seen to fail on a bad input. The testbenches take ``+fault=NAME``, which corrupts what the monitor sees of one block or cycle (a header bit, a payload bit, a swapped sample or lane, an output pin), changes the stimulus against what the monitor expects (a skipped trigger or word, a missing PLL lock, a stray request dropped), or shortens the scenario's time-out. tests/tx/run_faults.sh runs each fault and requires its check to fail more often than in a clean run of the same length. CI runs 18 faults in ``make tx-tb``, and ``make tx-tb-faults`` runs the other 82 (``far_early`` counts twice, as it aims at two checks). All 99 raised their check's failures in this run. The eighteenth, ``no_watchdog``, was added later and forces the link's watchdog output low, as a link without the watchdog would behave. In ``make tx-tb-tx_link`` it failed tx.sys_clk_stop 1,057 times, none in the clean run (first line ``FAIL tx.sys_clk_stop at 3051253582 ps: seq 7 slot 6 block 205: nibble 3 lane 0 not zero 80 edges after the heartbeat stopped``).
 
 Eight RTL mutants in copies (mapper level offset, CRC polynomial, window delay 200, late vectors queued as if in time, late count without the carried vectors, precoder lead 600, pilot end 8,833, mark tolerance 3) are built by tests/tx/run_mutants.sh, and each failed its check. In ``make tx-tb-faults`` the mapper mutant ran and failed ``qam.levels``, and the other seven did not build because the disk was full. Those seven were then run with tests/tx/run_mutants.sh one at a time, with each build removed after its run.
 

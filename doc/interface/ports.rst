@@ -213,6 +213,7 @@ Port                   Width     Dir  Clock       Meaning
 ``trig_missing``       1         in   ref_clk     frame trigger missing, a level
 ``rx_lock``            1         in   rx_sclk     radio RX link locked, a level
 ``rx_far_lock``        1         in   rx_sclk     far end reports ``LOCK``, a level
+``tx_watch_lost``      1         in   lane_clk    the TX link's ``sys_clk`` watchdog, a level, see ``SYS_CLK_LOST``
 ``soft_mute``          1         in   core_clk    soft mute of ``mute_soft``
 ``soft_sources``       3         in   core_clk    0 coefficients invalid, 1 no weight set, 2 host mute
 ``hard_mute``          1         out  sys_clk     hard mute, a flip-flop, set by ``sys_rst``
@@ -221,7 +222,7 @@ Port                   Width     Dir  Clock       Meaning
 ``domain_rst_req``     7         out  sys_clk     ``DOMAIN_RESET`` bits 6:0, to the clock module
 =====================  ========  ===  ==========  =========================================================
 
-The fault and mute inputs pass two flip-flops on ``sys_clk``, and the handshake inputs are synchronized as the register transport gives. The parameters are ``UDP_PORT`` (50,000), ``TIMEOUT`` (4,096 sys_clk cycles), ``CLOCKS`` (8, the width of ``clock_toggle``) and ``PAIR_RESET`` (1). ``PAIR_RESET`` 0 gives the plain toggle handshake of the directed reset test and is never built into the card.
+The fault and mute inputs pass two flip-flops on ``sys_clk``, which a loss of lock clears at once for the two lock inputs, and the handshake inputs are synchronized as the register transport gives. The parameters are ``UDP_PORT`` (50,000), ``TIMEOUT`` (4,096 sys_clk cycles), ``CLOCKS`` (8, the width of ``clock_toggle``) and ``PAIR_RESET`` (1). ``PAIR_RESET`` 0 gives the plain toggle handshake of the directed reset test and is never built into the card.
 
 Handshake d uses bit d of the one-bit ports and bits w(d+1)-1:wd of a port of width w. ``link_hold``, ``link_req`` and the bundled fields go to the register block of the domain, and its answer comes back on the same index:
 

@@ -14,10 +14,13 @@ Address     Name                Bits    Access  Reset         Meaning
 0x0002      ``SCRATCH``         31:0    RW      0             no function
 0x0004      ``FAULT_LIVE``      13:0    RO      0x1FFF        hard-mute sources now active, see below
 \           \                   14      RO      1             ``HARD_MUTE``, the fault monitor's output
+\           \                   15      RO      0             ``SYS_CLK_LOST``, the TX link's sys_clk
+                                                              watchdog reports a stop, see below
 \           \                   16      RO      0             ``SOFT_MUTE`` from core_clk
 \           \                   19:17   RO      0             soft-mute sources: 17 coefficients
                                                               invalid, 18 no weight set, 19 host mute
 0x0005      ``FAULT_STICKY``    13:0    W1C     0             sources seen active since the last clear
+\           \                   15      W1C     0             ``SYS_CLK_LOST`` seen
 \           \                   19:17   W1C     0             soft-mute sources seen active
 0x0006      ``MUTE_CTRL``       0       RW      0             ``FORCE_HARD``, a hard-mute source
 \           \                   1       RW      0             ``HOST_MUTE``, a soft-mute source
@@ -66,7 +69,9 @@ Bit     Source                                            Nominal      Limit
 
 Every source reads active out of reset until its synchronizer has filled and the first window has ended, about 16.4 us. The sticky flags therefore need one clear after start-up.
 
-``FAULT_LIVE`` bit i and ``CLK_COUNT``\ i (i = 0 to 7) both come from input i of ``clock_toggle`` at the host port. The nominal count is the number of toggles in one 2,048-cycle window. An edge clock cannot clock fabric, so bit 6 counts ``lane_clk`` through a toggle at the rate of ``tx_eclk``. ``lane_clk`` is divided from ``tx_eclk`` and stops with it. ``tx_eclk90`` has no fabric copy, and bit 7 repeats bit 6 to keep the register layout. A failure of PLL A, which makes both edge clocks, shows in bit 8. ``eth_rx_clk`` and ``sys_clk`` are not watched.
+``FAULT_LIVE`` bit i and ``CLK_COUNT``\ i (i = 0 to 7) both come from input i of ``clock_toggle`` at the host port. The nominal count is the number of toggles in one 2,048-cycle window. An edge clock cannot clock fabric, so bit 6 counts ``lane_clk`` through a toggle at the rate of ``tx_eclk``. ``lane_clk`` is divided from ``tx_eclk`` and stops with it. ``tx_eclk90`` has no fabric copy, and bit 7 repeats bit 6 to keep the register layout. A failure of PLL A, which makes both edge clocks, shows in bit 8. ``eth_rx_clk`` is not watched.
+
+A loss of PLL lock sets bits 8 and 9 asynchronously, so a loss that comes and goes while ``sys_clk`` is stopped still reads active for two ``sys_clk`` cycles after it runs again and sets its sticky flag. ``sys_clk`` is watched from the TX link on ``lane_clk``. ``SYS_CLK_LOST`` reads 1 from three ``sys_clk`` cycles after ``sys_clk`` returns from a stop that the TX link saw, until 32 heartbeat edges (2 us) later, and it is a hard-mute source for that time. A stop that the TX link did not see, because PLL A had lost lock and ``lane_clk`` was stopped within 0.5 us of it, does not set it.
 
 ``ETH_RX_RESET`` clears itself because the host's own requests arrive on eth_rx_clk, so a reset held by the register could never be released by a later request. The domain leaves reset on the third eth_rx_clk edge after the pulse, which is before the last byte of the reply to the write has been sent, and a request sent after that reply is received normally. A frame being received during the pulse is lost. A write with bit 6 set restarts the pulse, and a write with bit 6 clear leaves a running pulse alone. The bit reads 1 while the pulse lasts. The length is our choice (parameter ``ETH_RESET`` of ``regs_sys``), kept short so that the reset is over before the reply to the write.
 

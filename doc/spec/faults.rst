@@ -15,11 +15,43 @@ Missing frame trigger            ref_clk frame counter      2.08 us after its ti
 RX link lock lost                rx_sclk, 4 bad syncs       0.52 us
 Far-end lock lost                RX header ``LOCK``         one block and 3 sys_clk
 Host force                       sys register               3 sys_clk cycles
+sys_clk stopped                  ``SYS_CLK_LOST`` from the  3 sys_clk cycles after
+                                 TX link's watchdog         sys_clk returns
 ===============================  =========================  ===========================
 
 The hard mute asserts asynchronously at the TX link's payload registers, so it acts even when lane_clk has stopped or drifts. Every source stays within the one-symbol limit of 71.4 us. The worst measured latency in the fault testbench was 20.5 us, for a clock stopped at the worst phase of the counting window. Loss of the reference stops ref_clk and unlocks PLL A, and a stopped radio clock is seen by the edge counters, so each of the three losses that the requirements name (reference, trigger, radio link) has at least one source.
 
-The hard mute lifts at the first TX slot start after every source reads clear. A clock reads clear at the end of its first full counting window at or above its limit, so the release takes at most 16.4 us plus one slot after the last source clears. Nothing watches sys_clk itself, so a stopped sys_clk leaves the hard mute at its last value.
+The hard mute lifts at the first TX slot start after every source reads clear. A clock reads clear at the end of its first full counting window at or above its limit, so the release takes at most 16.4 us plus one slot after the last source clears.
+
+Stopped sys_clk
+~~~~~~~~~~~~~~~
+
+The fault monitor and the lane copies of the hard mute run on ``sys_clk``, so a stopped oscillator (``osc_clk``) freezes the hard mute at its last value, which may be unmuted. The TX link therefore mutes itself. A 4-bit counter on ``sys_clk`` toggles its top bit every 8 cycles (the heartbeat), and the link's watchdog (``sys_clk_watch``) counts ``lane_clk`` cycles since the last heartbeat edge. After 64 cycles without one it mutes: one register for each lane clears that lane's payload registers through their asynchronous reset, and the next headers carry ``MUTE``. The watchdog lets go after 32 heartbeat edges in a row, and ``MUTE`` then lifts at the next TX slot start, as for the hard mute. The watchdog starts muted after every ``lane_rst``, so a lane reset during the stop never opens the payload.
+
+A loss of PLL lock must also act without ``sys_clk``. The clock module takes each PLL's lock into a reset synchronizer on ``sys_clk`` (``u_lock_a``, ``u_lock_b``), which the loss sets at once and which releases three ``sys_clk`` edges after the lock returns. Its output resets the TX start-up sequence and feeds the ``core_clk`` and ``qr_clk`` resets, so all of them assert with no ``sys_clk`` edge and stay asserted until ``sys_clk`` runs again. The fault monitor latches the two locks the same way.
+
+====================================  ============================================================  ================
+Case                                  What zeroes the payload                                       Bound
+====================================  ============================================================  ================
+sys_clk stops, lane_clk runs          the watchdog                                                  70 lane_clk
+                                                                                                    cycles, 0.57 us
+sys_clk stops with the reference      PLL A unlocks, the lock synchronizer resets the TX start-up   gate and route
+lost                                  sequence, whose ready flop asserts ``lane_rst`` and its       delays only
+                                      copies, which clear the payload and output registers; the
+                                      sequence also stops ``tx_eclk`` and resets the gearboxes
+                                      and the divider
+lane_clk stopped or running free      as the case above: ``lane_rst`` does not need ``lane_clk``    gate and route
+after PLL A unlocks                   to assert, and it holds while PLL A is unlocked               delays only
+PLL A locks again while sys_clk is    the lock synchronizer holds the TX sequence in reset, so      no payload sent
+stopped                               ``tx_eclk`` and ``lane_clk`` stay stopped until sys_clk
+                                      runs
+====================================  ============================================================  ================
+
+The watchdog's bound is 64 cycles, two synchronizer stages, the edge register and the lane copy, from the last heartbeat edge before the stop. Its limit allows an 8-fold slower heartbeat before it fires, and its 32-edge release is long enough for the fault monitor to see ``SYS_CLK_LOST``, set its sticky flag and raise the hard mute before the watchdog lets go, so the mute hands over without a gap.
+
+When ``sys_clk`` returns, ``SYS_CLK_LOST`` reports a stop that the TX link saw, and a loss of lock during the stop reads as PLL A or B unlocked for two cycles. Both set their sticky flags and the hard mute. After a loss of lock the TX start-up sequence runs again and the three PLL domains leave reset, and recovery then follows the steps below. A stop that ended before the watchdog fired (0.5 us) leaves no trace, and neither does a stop in which PLL A unlocked within 0.5 us of it, apart from the unlock itself.
+
+The user up link (``up_tx``) carries soft symbols to the L2, not to the air, so it has neither the watchdog nor the hard mute.
 
 Soft mute
 ~~~~~~~~~

@@ -105,7 +105,7 @@ The hard mute is the OR of the clock shortfalls, PLL A and PLL B lock, trigger m
 
 The soft mute (``mute_soft``, core_clk) is the OR of invalid reciprocity coefficients, no active precoder weight set and ``HOST_MUTE``, which is synchronized from sys_clk. It is set by the core_clk reset. The correction unit has its own inputs for coefficient validity and the weight set and takes ``host_mute_core``, the synchronized host source, for the third. The combined ``soft_mute`` and its three sources are reported in ``FAULT_LIVE`` and ``CAL_STATUS``.
 
-A stopped ``sys_clk`` freezes the monitor with ``hard_mute`` at its last value. Nothing watches sys_clk itself.
+A stopped ``sys_clk`` freezes the monitor with ``hard_mute`` at its last value. The TX link then mutes itself from its own watchdog on a ``sys_clk`` heartbeat and reports the stop through ``tx_watch_lost``, which the monitor synchronizes into ``SYS_CLK_LOST`` (``FAULT_LIVE`` bit 15) and adds to the hard mute. PLL A and PLL B lock pass through two flip-flops that the loss of lock clears asynchronously, so a loss that comes and goes while ``sys_clk`` is stopped still reads for two cycles when it runs again. The faults section gives the whole rule.
 
 Symbol capture
 ~~~~~~~~~~~~~~

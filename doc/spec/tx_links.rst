@@ -82,6 +82,7 @@ Hard mute zeroes the payload registers directly. The path is:
 - The header and the training pattern do not pass through these flip-flops, so the headers keep running. The lane output register takes the zero payload on the next edge, and the gearbox holds at most one further cycle, so the pins carry a zero payload within three ``lane_clk`` cycles (24 ns) while the clock runs. If ``lane_clk`` stops, the pins stop too.
 - A synchronized copy of lane 0's mute (``sync_bit``, reset value 1) loads every block as zero and sets MUTE. The link lifts mute only at a TX slot start (block 0) once the copy is low, and never while TX timing is invalid.
 - The release of the asynchronous reset is not synchronized. It is safe because the synchronized copy keeps the load data at zero for two more edges, so every payload flip-flop sees D equal to its reset value when the reset lets go.
+- The link's own ``sys_clk`` watchdog (``sys_clk_watch``) is a third input of each lane's OR, through a ``lane_clk`` register for each lane (``watch_clear_copy``), and it is ORed with the synchronized hard mute for ``MUTE``. It mutes after 64 ``lane_clk`` cycles without an edge of ``sys_beat`` and lets go after 32 edges in a row. It starts muted after ``lane_rst``. Its ``lost`` level has no reset, so a stop seen before a lane reset is still reported after it. The faults section gives the rule.
 
 The fault monitor owns the sources and the one-symbol limit. On this path the delay is a few nanoseconds, which we have not measured in a routed design.
 
@@ -169,6 +170,8 @@ Signal                  Width  Dir  Clock       Meaning
                                                 cycle ahead, registered on entry
 ``next_type``           2      in   lane_clk    ``tx_next_type`` of frame timing
 ``hard_mute_lanes``     14     in   async       the fault monitor's copies of the hard mute, one a lane
+``sys_beat``            1      in   async       ``sys_clk`` heartbeat, a toggle every 8 ``sys_clk`` cycles
+``sys_clk_lost``        1      out  lane_clk    the watchdog saw the heartbeat stop, until 32 edges return
 ``rx_lock``             1      in   rx_sclk     RX link locked
 ``far_lock_stable``     1      in   rx_sclk     radio's LOCK seen in 64 consecutive headers
 ``lane_rst_lanes``      14     in   lane_clk    copies of ``lane_rst``, one a lane, for its payload registers

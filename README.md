@@ -81,6 +81,6 @@ Each item is also in the specification or run record that it names.
 - **A capture start in the cycle of a freeze is checked at the unit only.** Such a start withdraws a waiting table from that freeze, which keeps the active table (calibration section of the specification). The case "calibration freeze start" of `mac-tb-calibration` checks it (`cal.freeze_start`), and it failed on the unit before the change. No top-level bench starts a capture in that cycle, and the changed unit was placed alone on one seed only.
 - **Units of core_clk leave reset in two groups.** The detector, precoder, calibration, global scale and correction take a registered copy of core_rst and leave reset one cycle after the units with asynchronous clears (clock and reset plan). Every bench passes with it, but no bench checks an exchange between the two groups in the first cycle after a reset.
 - **Simulation models of the ECP5 I/O primitives are our own reading** of their behaviour (IDDRX2F bit order, ALIGNWD slip, DELAYF tap of 25 ps, assumed) and were not checked against silicon. The gate-level smoke test uses a multiplier model of our own, because Yosys has none.
-- **Nothing watches sys_clk itself**, so a stopped sys_clk leaves the hard mute at its last value.
+- **A stopped sys_clk is caught on the TX side.** The TX link's watchdog on a sys_clk heartbeat zeroes the payload within 0.57 us, and a loss of PLL lock resets the TX start-up sequence and the PLL domains without a sys_clk edge (faults section of the specification, `top-tb-osc`). These paths were simulated and synthesized, but no full-size run has routed them yet, and the lane_clk domain had 4.8% of slack on the last one.
 - **Independent benches** exist for every unit except the radio RX link, which is covered by the top-level receive-link bench.
 - **Gaps in the checks added with the last timing changes.** The calibration division's overflow flags (`over_i`, `over_q`) cannot be set by any response within the specified sample ranges, because the largest remainder kept is about 0.75 of 2^34, so no bench reaches them and a copy of the unit with both flags held at zero passes its bench. Their logic was compared with the old division only in a model outside the repository. The bench does drive factors out of range on either part and sign and checks the clamp (`cal.saturation`). The weight store's one-hot copies are exact for blocks 0 to 113 only, and its check would stop a simulation on any request for blocks 114 to 127, which neither requester makes (they ask for 0 to 99). The precoder's weight cache address copies take their inputs through 7 levels (7.29 ns in the unit alone), one more than before, which no full-size placement has shown yet (runs/units-ooc-5).
