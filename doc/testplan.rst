@@ -56,6 +56,24 @@ Slot   Type  Purpose
 13     D     data again, bit-exact with the set of slot 12 and the table of slot 11
 =====  ====  ===================================================================================
 
+``make top-tb-osc`` plays 20 slots (10.33 ms) and stops ``osc_clk``, the ``sys_clk`` pin, three times. The bench holds the host port off during each stop, because no reply can come.
+
+=====  ====  ===================================================================================
+Slot   Type  Purpose
+=====  ====  ===================================================================================
+0-6          as in ``top-tb-ref``, slot 5 and up window 6 bit-exact
+7      D     A: ``osc_clk`` stopped high 100 us into the slot, with TX unmuted, for 150 us
+9      D     B: ``osc_clk`` stopped low 100 us into the slot in the same instant as the reference,
+             the trigger and the radio's link. The reference returns 1 us before the trigger of
+             slot 12 with new radio factors, so PLL A locks again while ``osc_clk`` is stopped,
+             and ``osc_clk`` returns 100 us into slot 12
+13     D     muted, no weights or table measured after the loss
+15     D     C: ``osc_clk`` stopped 1 us before the slot's TX link start for 150 us, in the slot
+             that calibrates with the new factors
+16     P     weight set with the new factors
+17, 19 D     data again, bit-exact with the set of slot 16 and the table of slot 15
+=====  ====  ===================================================================================
+
 The loss of the reference resets the ``core_clk``, ``lane_clk`` and ``qr_clk`` domains through the PLLs, but not their host settings. Before the loss the bench writes a capture setting and ``QR_MODE`` = 3 on top of its own schedule, and after the return it reads the schedule, the capture setting and ``QR_MODE`` back without writing anything. The card realigns with no host action.
 
 The long run (``make top-tb-full``, 20-slot frames) plays the 20 slots of one frame: corrupted headers in slot 6, a ``qr_clk`` reset during the set of pilot slot 7, a late window in slot 9, ``core_clk`` in slot 11, the radio's link clock stopped for 100 us in slot 12, ``lane_clk`` in 14, ``rx_sclk`` in 16, ``dn_sclk`` in 17 and ``ref_clk`` in 19, and ``eth_rx_clk`` in slot 3.
@@ -92,6 +110,11 @@ stale data          after a relock or a loss of the reference a downlink slot wi
 reference loss      ``FAULT_LIVE`` shows ``HARD_MUTE`` and PLL A unlocked within one symbol of the        tb_top,
                     loss, no nonzero TX vector one symbol after it, unmuted TX blocks at their            check.py
                     positions within one frame (10 ms) of the return
+osc_clk stop        after each stop no TX block with a nonzero payload reaches the radio and no payload    tb_top,
+                    register of the TX link reads nonzero (sampled every 20 ns), from one symbol          check.py
+                    (71.4 us) after the stop to the return; an unmuted TX block within one frame
+                    (10 ms) of the return; ``FAULT_STICKY`` shows ``SYS_CLK_LOST`` after A and C and
+                    PLL A unlocked after B; the slot of B is checked as for a loss of the reference
 set time            the QR set counter steps within 250 us of the pilot's end on air (slot start plus     tb_top
                     71.875 us), polled over the host port, so the time is late by up to one poll
 switch              TX late and missing words, up late and missing vectors, RX and down FIFO drops        tb_top
@@ -153,6 +176,8 @@ Planted faults
 - ``TB_FAULT_RELOCK`` (``top-tb`` scenario): the radio changes its factors without changing ``EPOCH``, so the card keeps its weights and table. The relock checks of TX slot 7 and uplink slot 6 and the resume check fail.
 - ``TB_FAULT_REF`` (``top-tb-ref`` scenario): a 1 us mute limit for the ``FAULT_LIVE`` read, a 10 us realignment limit, and the loss recorded 100 us before it happened, so that data sent before the loss counts as sent after it.
 
+The ``osc_clk`` checks of ``top-tb-osc`` have no planted copy. They were run on the RTL before the TX link's watchdog (commit c70c2c5, runs/osc-stop-1), where all six stop and sticky checks failed, for example ``FAIL osc_clk stopped (phase A): last nonzero TX payload 150.0 us after the stop (limit 71.4 us), 604 blocks and 3930 register samples later``, and the card sent data on stale weights after B.
+
 ``test_check.py`` plants the checker's faults. The lock, register, mute, up-link format and final counter checks of ``tb_top`` were seen to fail only against the stand-in core, before the core was integrated. The relock and reference-loss checks also failed on the design before the fixes listed in runs/top-tb-3. The L2 model's count of windows lost to training was seen only in the long run, where it replaced 2,021 type errors.
 
 Status
@@ -172,6 +197,8 @@ top-tb             run, listed miss     109 passed, 0 failed with ``SLOTS`` in `
                                         6 failed without it (6.33 ms simulated in 298 s)
 top-tb-ref         run, listed miss     92 passed, 0 failed with ``SLOTS`` in ``up_tx``, 81 passed,
                                         4 failed without it (7.33 ms simulated in 334 s)
+top-tb-osc         run                  83 passed, 0 failed (10.33 ms simulated in 1,101 s), in
+                                        runs/osc-stop-1
 top-tb-full        run                  109 passed, 0 failed with ``SLOTS`` in ``up_tx`` (10.3 ms
                                         simulated in 487 s)
 top-tb-faults      not rerun            every planted fault failed its bench in runs/top-tb-2

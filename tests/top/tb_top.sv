@@ -413,7 +413,7 @@ module tb_top;
   // C: alone, 1 us before a TX slot start. The TX payload must be zero one symbol after each stop, both at the radio
   // and in the TX link's payload registers, until the card unmutes itself after the return.
   int   osc_stop_slot;
-  real  osc_stop_time = -1.0, osc_last_payload;
+  real  osc_stop_time = -1.0, osc_last_payload, osc_unmuted = -1.0;
   int   osc_late_blocks = 0, osc_late_samples = 0;
   logic [13:0] osc_payload_set;
 
@@ -422,6 +422,7 @@ module tb_top;
   end
 
   always @(u_radio.tx_blocks) begin
+    if (u_radio.tx_check_ok && !u_radio.tx_field[17] && !u_radio.tx_field[19]) osc_unmuted = $realtime;
     if (osc_stop_time >= 0.0 && u_radio.tx_check_ok && !u_radio.tx_field[17] && u_radio.tx_payload != '0) begin
       osc_last_payload = $realtime;
       if ($realtime > osc_stop_time + MUTE_LIMIT_PS) osc_late_blocks++;
@@ -444,6 +445,8 @@ module tb_top;
   endtask
 
   task automatic osc_return(input string phase);
+    $display("tb_top: osc_clk back at %0.3f us (phase %s), last nonzero TX payload %0.3f us after the stop",
+             $realtime / 1.0e6, phase, (osc_last_payload - osc_stop_time) / 1.0e6);
     check(osc_late_blocks == 0 && osc_late_samples == 0,
           $sformatf("osc_clk stopped (phase %s): last nonzero TX payload %0.1f us after the stop (limit %0.1f us), %0d blocks and %0d register samples later",
                     phase, (osc_last_payload - osc_stop_time) / 1.0e6, MUTE_LIMIT_PS / 1.0e6, osc_late_blocks,
@@ -454,18 +457,20 @@ module tb_top;
     osc_run = 1;
   endtask
 
-  // The host is held off while osc_clk is stopped, because no reply can come.
+  // The host is held off while osc_clk is stopped, because no reply can come. The radio's
+  // receiver may complete the block that the stop cut with the first bits after the return,
+  // under the old header, so an unmuted block counts from 10 us after the return.
   task automatic osc_recovered(input string phase, input real back, input logic [31:0] sticky_bits);
     logic [7:0]  status;
     logic [31:0] value;
-    int          data_before;
-    data_before = u_radio.tx_data_blocks - u_radio.tx_muted_blocks;
-    while (u_radio.tx_data_blocks - u_radio.tx_muted_blocks <= data_before && $realtime < back + 10.0e9)
-      #(100.0e3);
-    check($realtime - back < REALIGN_LIMIT_PS,
+    while (osc_unmuted < back + 10.0e6 && $realtime < back + 10.0e9) #(100.0e3);
+    $display("tb_top: phase %s, first unmuted TX block %0.1f us after the return, header %h", phase,
+             (osc_unmuted - back) / 1.0e6, u_radio.tx_field);
+    check(osc_unmuted >= back + 10.0e6 && osc_unmuted - back < REALIGN_LIMIT_PS,
           $sformatf("osc_clk back (phase %s): unmuted TX blocks %0.1f us after the return (limit %0.0f us)", phase,
-                    ($realtime - back) / 1.0e6, REALIGN_LIMIT_PS / 1.0e6));
+                    (osc_unmuted - back) / 1.0e6, REALIGN_LIMIT_PS / 1.0e6));
     u_host.reg_read(32'h0005, status, value);
+    $display("tb_top: phase %s, FAULT_STICKY %h after the return", phase, value);
     check(status == ST_OK && (value & sticky_bits) == sticky_bits,
           $sformatf("osc_clk back (phase %s): FAULT_STICKY %h, bits %h set", phase, value, sticky_bits));
   endtask
