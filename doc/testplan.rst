@@ -197,7 +197,7 @@ top-tb             run, listed miss     109 passed, 0 failed with ``SLOTS`` in `
                                         6 failed without it (6.33 ms simulated in 298 s)
 top-tb-ref         run, listed miss     92 passed, 0 failed with ``SLOTS`` in ``up_tx``, 81 passed,
                                         4 failed without it (7.33 ms simulated in 334 s)
-top-tb-osc         run                  83 passed, 0 failed (10.33 ms simulated in 1,101 s), in
+top-tb-osc         run                  83 passed, 0 failed (10.33 ms simulated in 646 s), in
                                         runs/osc-stop-1
 top-tb-full        run                  109 passed, 0 failed with ``SLOTS`` in ``up_tx`` (10.3 ms
                                         simulated in 487 s)

@@ -53,6 +53,22 @@ When ``sys_clk`` returns, ``SYS_CLK_LOST`` reports a stop that the TX link saw, 
 
 The user up link (``up_tx``) carries soft symbols to the L2, not to the air, so it has neither the watchdog nor the hard mute.
 
+``make top-tb-osc`` stops ``osc_clk`` for 150 us or more at three phases (runs/osc-stop-1):
+
+====================================  ======================  ====================  ==========================
+Stop                                  Last nonzero TX         Sticky flags after    First unmuted TX block
+                                      payload after it        the return            after the return
+====================================  ======================  ====================  ==========================
+A, alone, 100 us into an unmuted      0.642 us                ``SYS_CLK_LOST``      168.7 us
+downlink slot
+B, with the reference, which returns  none                    PLL A and B, RX link  820.2 us, data bit-exact
+1.4 ms later while osc_clk is still                           and far-end lock      again in slot 17
+stopped
+C, alone, 1 us before a TX slot start 0.646 us                ``SYS_CLK_LOST``      349.7 us
+====================================  ======================  ====================  ==========================
+
+On the RTL before the watchdog the same bench saw the payload run through the whole of each stop, no sticky flag for A and C, and data on stale weights after B.
+
 Soft mute
 ~~~~~~~~~
 

@@ -29,22 +29,25 @@ FAIL downlink data after the osc_ref_loss at 4901.5 us resumed bit-exact in slot
 
 ```
 tb_top: osc_clk back at 4051.452 us (phase A), last nonzero TX payload 0.642 us after the stop
+tb_top: phase A, first unmuted TX block 168.7 us after the return, header b040000
 tb_top: phase A, FAULT_STICKY 00008000 after the return
 tb_top: osc_clk back at 6400.000 us (phase B), last nonzero TX payload 0.000 us after the stop
+tb_top: phase B, first unmuted TX block 820.2 us after the return, header f042000
 tb_top: phase B, FAULT_STICKY 000e1b00 after the return
 tb_top: osc_clk back at 7870.459 us (phase C), last nonzero TX payload 0.646 us after the stop
+tb_top: phase C, first unmuted TX block 349.7 us after the return, header b040000
 tb_top: phase C, FAULT_STICKY 00068000 after the return
 PASS downlink data after the osc_ref_loss at 4901.5 us resumed bit-exact in slot 17
 83 passed, 0 failed
 ```
 
-| Phase | Last nonzero payload after the stop, before | after | ``FAULT_STICKY`` after the return, before | after |
-|---|---|---|---|---|
-| A, alone, unmuted | 150.0 us (the whole stop) | 0.642 us | 0x00000000 | 0x00008000 |
-| B, with the reference | 1,408 us, stale registers and data after the return | 0.0 us | 0x00001800 | 0x000E1B00 |
-| C, alone, 1 us before a TX slot | 150.0 us | 0.646 us | 0x00000000 | 0x00068000 |
+| Phase | Last nonzero payload after the stop, before | after | `FAULT_STICKY` after the return, before | after | First unmuted block after the return, after |
+|---|---|---|---|---|---|
+| A, alone, unmuted | 150.0 us (the whole stop) | 0.642 us | 0x00000000 | 0x00008000 | 168.7 us |
+| B, with the reference | 1,408 us, stale registers and data after the return | 0.0 us | 0x00001800 | 0x000E1B00 | 820.2 us |
+| C, alone, 1 us before a TX slot | 150.0 us | 0.646 us | 0x00000000 | 0x00068000 | 349.7 us |
 
-The run took 1,101 s of wall time for 10.33 ms on a shared machine.
+The last run took 646 s of wall time for 10.33 ms on a shared machine (1,101 s for the one before it, under more load). The three returns were followed by unmuted TX blocks at the next TX slot starts, well inside the frame (10 ms) that the requirements allow.
 
 In the first run of the fixed RTL, the first unmuted block after B arrived 0.3 us after the return, with the header of block 1,393 of slot 9, the block on the lanes when `osc_clk` stopped. The radio model's receiver had kept the cut block and completed it with the first bits after the restart, and its payload was zero. The bench now counts unmuted blocks from 10 us after a return.
 
