@@ -642,6 +642,7 @@ module tx_link #(
   );
 
   assign mute_level = mute_sync || watch_mute;
+
   // The card places the lock synchronizers beside the receive link, far from lane_rst, so
   // they have no reset. Their outputs read low until the second edge after lane_rst, as a
   // cleared synchronizer would.
