@@ -77,7 +77,7 @@ Each item is also in the specification or run record that it names.
 - **Not built yet:** the SINR report of the next release.
 - **Hold is counted, not measured as a slack.** nextpnr 0.11 checks hold with clock skew on the ECP5 (it reports violations on a shift register clocked through the fabric), and `flow/hold_check.py` counts them after every routing of `make top-full` and fails on any (`make hold-selftest` sees it fail). The three routings of runs/full-7 had 0 violations. The check gives a count of violating paths, not a worst hold slack, and covers paths within a clock only.
 - **The slot start reaches five units from registers of their own.** The user down release, the handoff, the precoder, the calibration and the correction each register ``pre_slot_start_early``, the combinational output of the slot start crossing, beside themselves (clock and reset plan); before commit 2657356 Yosys merged the release's register with the frame timing's ``pre_slot_start``, which the other four units took. All sample one signal on one clock, but a reset of the crossing alone (a host request for a ``lane_clk`` reset) clears its two flip-flops asynchronously, and a glitch near a ``core_clk`` edge could then be seen by some of these registers and not by others, so the units could disagree on one slot start. Registering the crossing's pulse inside the synchronizer would remove it at the cost of a cycle for every user. No simulation can show it. Since commit 65d5c4c the handoff, weight store and calibration take ``pre_freeze`` the same way, from three registers loaded from the freeze crossing's combinational output (``pre_freeze_early``), so the same holds for the freeze event.
-- **Behaviour seen while the resets were reworked and kept as it was.** A word of another slot that cuts a calibration capture and starts the next one in the same cycle lets a result still in flight land in the new table (its bounds leave it out, as before the rework). After a normal capture end the calibration's queue read pointer is not reset, so its product engine works through up to seven stale entries while idle (nothing is written, because the divider is blocked). The handoff's outputs ``frozen_next_valid``, ``frozen_next_bank``, ``newest_num`` and ``newest_valid`` are not connected in the core. Yosys merges the PLL lock synchronizers of the clock module with the fault monitor's level synchronizer. None of these is covered by a bench that fails on it.
+- **Behaviour seen while the resets were reworked and kept as it was.** A word of another slot that cuts a calibration capture and starts the next one in the same cycle lets a result still in flight land in the new table (its bounds leave it out, as before the rework). After a normal capture end the calibration's queue read pointer is not reset, so its product engine works through up to seven stale entries while idle (nothing is written, because the divider is blocked). The handoff's outputs ``frozen_next_valid``, ``frozen_next_bank``, ``newest_num`` and ``newest_valid`` are not connected in the core. Yosys used to merge the PLL lock synchronizers of the clock module with the fault monitor's level synchronizer. Both now take the lock as an asynchronous clear, and the netlist of `make synth-pack` keeps them apart (`u_clocks.u_lock_a`, `u_faults.lock_a_chain`). None of these is covered by a bench that fails on it.
 - **A capture start in the cycle of a freeze is checked at the unit only.** Such a start withdraws a waiting table from that freeze, which keeps the active table (calibration section of the specification). The case "calibration freeze start" of `mac-tb-calibration` checks it (`cal.freeze_start`), and it failed on the unit before the change. No top-level bench starts a capture in that cycle, and the changed unit was placed alone on one seed only.
 - **Units of core_clk leave reset in two groups.** The detector, precoder, calibration, global scale and correction take a registered copy of core_rst and leave reset one cycle after the units with asynchronous clears (clock and reset plan). Every bench passes with it, but no bench checks an exchange between the two groups in the first cycle after a reset.
 - **Simulation models of the ECP5 I/O primitives are our own reading** of their behaviour (IDDRX2F bit order, ALIGNWD slip, DELAYF tap of 25 ps, assumed) and were not checked against silicon. The gate-level smoke test uses a multiplier model of our own, because Yosys has none.
