@@ -71,7 +71,8 @@ Slot   Type  Purpose
 15     D     C: ``osc_clk`` stopped 1 us before the slot's TX link start for 150 us, in the slot
              that calibrates with the new factors
 16     P     weight set with the new factors
-17, 19 D     data again, bit-exact with the set of slot 16 and the table of slot 15
+17     D     data again, bit-exact with the set of slot 16 and the table of slot 15
+19     D     as slot 17
 =====  ====  ===================================================================================
 
 The loss of the reference resets the ``core_clk``, ``lane_clk`` and ``qr_clk`` domains through the PLLs, but not their host settings. Before the loss the bench writes a capture setting and ``QR_MODE`` = 3 on top of its own schedule, and after the return it reads the schedule, the capture setting and ``QR_MODE`` back without writing anything. The card realigns with no host action.
@@ -110,7 +111,7 @@ stale data          after a relock or a loss of the reference a downlink slot wi
 reference loss      ``FAULT_LIVE`` shows ``HARD_MUTE`` and PLL A unlocked within one symbol of the        tb_top,
                     loss, no nonzero TX vector one symbol after it, unmuted TX blocks at their            check.py
                     positions within one frame (10 ms) of the return
-osc_clk stop        after each stop no TX block with a nonzero payload reaches the radio and no payload    tb_top,
+osc_clk stop        after each stop no TX block with a nonzero payload reaches the radio and no payload   tb_top,
                     register of the TX link reads nonzero (sampled every 20 ns), from one symbol          check.py
                     (71.4 us) after the stop to the return; an unmuted TX block within one frame
                     (10 ms) of the return; ``FAULT_STICKY`` shows ``SYS_CLK_LOST`` after A and C and

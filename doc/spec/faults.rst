@@ -61,10 +61,11 @@ Stop                                  Last nonzero TX         Sticky flags after
 ====================================  ======================  ====================  ==========================
 A, alone, 100 us into an unmuted      0.642 us                ``SYS_CLK_LOST``      168.7 us
 downlink slot
-B, with the reference, which returns  none                    PLL A and B, RX link  820.2 us, data bit-exact
-1.4 ms later while osc_clk is still                           and far-end lock      again in slot 17
-stopped
-C, alone, 1 us before a TX slot start 0.646 us                ``SYS_CLK_LOST``      349.7 us
+B, with the reference, which          none                    PLL A and B, RX link  820.2 us, data
+returns 1.4 ms later while                                    and far-end lock      bit-exact again in
+osc_clk is still stopped                                                            slot 17
+C, alone, 1 us before a TX slot       0.646 us                ``SYS_CLK_LOST``      349.7 us
+start
 ====================================  ======================  ====================  ==========================
 
 On the RTL before the watchdog the same bench saw the payload run through the whole of each stop, no sticky flag for A and C, and data on stale weights after B.
