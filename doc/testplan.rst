@@ -171,13 +171,14 @@ Planted faults
 
 ``make top-tb-faults`` builds each bench again with one fault and requires it to fail: a wrong expected sample in the radio loopback, a wrong CRC on one radio header, a wrong spare flag and a swapped pair of QAM indices in the L2 streams, a late window that is not late, the RX link's samples compared one position early, and a flipped read value in the host driver.
 
-``make top-tb-faults-top`` builds ``tb_top`` three more times, runs the three copies side by side and requires every check named in tests/top/planted.txt to fail:
+``make top-tb-faults-top`` builds ``tb_top`` four more times, runs the four copies side by side and requires every check named in tests/top/planted.txt to fail:
 
 - ``TB_FAULT_TOP`` (``top-tb`` scenario): a 1 us weight bar, the radio's L_tx one block off, a counter step expected across the switch and a wrong sigma^2 reset value.
 - ``TB_FAULT_RELOCK`` (``top-tb`` scenario): the radio changes its factors without changing ``EPOCH``, so the card keeps its weights and table. The relock checks of TX slot 7 and uplink slot 6 and the resume check fail.
 - ``TB_FAULT_REF`` (``top-tb-ref`` scenario): a 1 us mute limit for the ``FAULT_LIVE`` read, a 10 us realignment limit, and the loss recorded 100 us before it happened, so that data sent before the loss counts as sent after it.
+- ``TB_FAULT_OSC`` (``top-tb-osc`` scenario): a 0.3 us limit for the payload after an ``osc_clk`` stop, shorter than the watchdog's 0.57 us, so the stop check of phase A must fail. Run alone with the same commands as the target, it failed ``FAIL osc_clk stopped (phase A): last nonzero TX payload 0.6 us after the stop (limit 0.3 us), 3 blocks and 12 register samples later``, and phase C likewise. The whole target was not run again with the fourth copy.
 
-The ``osc_clk`` checks of ``top-tb-osc`` have no planted copy. They were run on the RTL before the TX link's watchdog (commit c70c2c5, runs/osc-stop-1), where all six stop and sticky checks failed, for example ``FAIL osc_clk stopped (phase A): last nonzero TX payload 150.0 us after the stop (limit 71.4 us), 604 blocks and 3930 register samples later``, and the card sent data on stale weights after B.
+The ``osc_clk`` checks were also run on the RTL before the TX link's watchdog (commit c70c2c5, runs/osc-stop-1), where all six stop and sticky checks failed, for example ``FAIL osc_clk stopped (phase A): last nonzero TX payload 150.0 us after the stop (limit 71.4 us), 604 blocks and 3930 register samples later``, and the card sent data on stale weights after B.
 
 ``test_check.py`` plants the checker's faults. The lock, register, mute, up-link format and final counter checks of ``tb_top`` were seen to fail only against the stand-in core, before the core was integrated. The relock and reference-loss checks also failed on the design before the fixes listed in runs/top-tb-3. The L2 model's count of windows lost to training was seen only in the long run, where it replaced 2,021 type errors.
 

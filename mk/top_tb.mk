@@ -141,8 +141,9 @@ top-tb-faults:
 # The whole-card bench with a wrong weight bar, a radio L_tx one block off, a counter
 # step expected at the switch and a wrong sigma^2 reset value; a relock that the radio does
 # not report in EPOCH; and, for the loss of the reference, a one-microsecond mute limit, a
-# 10 us realignment limit and the loss recorded 100 us early. Each named check must fail.
-TOP_TB_FAULT_RUNS := TOP:frames:short RELOCK:frames:short REF:ref:ref
+# 10 us realignment limit and the loss recorded 100 us early; for the osc_clk stops, a 0.3 us
+# payload limit. Each named check must fail.
+TOP_TB_FAULT_RUNS := TOP:frames:short RELOCK:frames:short REF:ref:ref OSC:osc:osc
 
 top-tb-faults-top:
 	mkdir -p $(TOP_TB_BUILD)/faults_top
@@ -155,7 +156,7 @@ top-tb-faults-top:
 	done
 	for run in $(TOP_TB_FAULT_RUNS); do \
 	  IFS=: read fault cfg args <<< "$$run"; dir=$(TOP_TB_BUILD)/faults_top/$$fault; \
-	  if [ $$args = short ]; then plus="$(TOP_TB_SHORT_ARGS)"; else plus="$(TOP_TB_REF_ARGS)"; fi; \
+	  case $$args in short) plus="$(TOP_TB_SHORT_ARGS)" ;; osc) plus="$(TOP_TB_OSC_ARGS)" ;; *) plus="$(TOP_TB_REF_ARGS)" ;; esac; \
 	  ( cd $$dir && ./obj/tb_top +scenario=scenario +out=run $$plus > run/sim.log 2>&1; \
 	    $(PYTHON) $(CURDIR)/tests/top/check.py $(CURDIR)/tests/cases/top/$$cfg.cfg run --log run/sim.log \
 	      > run/check.log 2>&1 ) & \

@@ -413,6 +413,11 @@ module tb_top;
   // C: alone, 1 us before a TX slot start. The TX payload must be zero one symbol after each stop, both at the radio
   // and in the TX link's payload registers, until the card unmutes itself after the return.
   int   osc_stop_slot;
+  `ifdef TB_FAULT_OSC
+  localparam real OSC_LIMIT_PS = 0.3e6;                 // shorter than the watchdog's bound
+  `else
+  localparam real OSC_LIMIT_PS = MUTE_LIMIT_PS;
+  `endif
   real  osc_stop_time = -1.0, osc_last_payload, osc_unmuted = -1.0;
   int   osc_late_blocks = 0, osc_late_samples = 0;
   logic [13:0] osc_payload_set;
@@ -425,12 +430,12 @@ module tb_top;
     if (u_radio.tx_check_ok && !u_radio.tx_field[17] && !u_radio.tx_field[19]) osc_unmuted = $realtime;
     if (osc_stop_time >= 0.0 && u_radio.tx_check_ok && !u_radio.tx_field[17] && u_radio.tx_payload != '0) begin
       osc_last_payload = $realtime;
-      if ($realtime > osc_stop_time + MUTE_LIMIT_PS) osc_late_blocks++;
+      if ($realtime > osc_stop_time + OSC_LIMIT_PS) osc_late_blocks++;
     end
   end
 
   always #(20.0e3) begin
-    if (osc_stop_time >= 0.0 && $realtime > osc_stop_time + MUTE_LIMIT_PS && osc_payload_set != '0)
+    if (osc_stop_time >= 0.0 && $realtime > osc_stop_time + OSC_LIMIT_PS && osc_payload_set != '0)
       osc_late_samples++;
   end
 
@@ -449,7 +454,7 @@ module tb_top;
              $realtime / 1.0e6, phase, (osc_last_payload - osc_stop_time) / 1.0e6);
     check(osc_late_blocks == 0 && osc_late_samples == 0,
           $sformatf("osc_clk stopped (phase %s): last nonzero TX payload %0.1f us after the stop (limit %0.1f us), %0d blocks and %0d register samples later",
-                    phase, (osc_last_payload - osc_stop_time) / 1.0e6, MUTE_LIMIT_PS / 1.0e6, osc_late_blocks,
+                    phase, (osc_last_payload - osc_stop_time) / 1.0e6, OSC_LIMIT_PS / 1.0e6, osc_late_blocks,
                     osc_late_samples));
     $fdisplay(events_fd, "reset osc_clk %0.0f %0.0f", osc_stop_time, $realtime);
     $fflush(events_fd);
