@@ -56,6 +56,25 @@ Slot   Type  Purpose
 13     D     data again, bit-exact with the set of slot 12 and the table of slot 11
 =====  ====  ===================================================================================
 
+``make top-tb-osc`` plays 20 slots (10.33 ms) and stops ``osc_clk``, the ``sys_clk`` pin, three times. The bench holds the host port off during each stop, because no reply can come.
+
+=====  ====  ===================================================================================
+Slot   Type  Purpose
+=====  ====  ===================================================================================
+0-6          as in ``top-tb-ref``, slot 5 and up window 6 bit-exact
+7      D     A: ``osc_clk`` stopped high 100 us into the slot, with TX unmuted, for 150 us
+9      D     B: ``osc_clk`` stopped low 100 us into the slot in the same instant as the reference,
+             the trigger and the radio's link. The reference returns 1 us before the trigger of
+             slot 12 with new radio factors, so PLL A locks again while ``osc_clk`` is stopped,
+             and ``osc_clk`` returns 100 us into slot 12
+13     D     muted, no weights or table measured after the loss
+15     D     C: ``osc_clk`` stopped 1 us before the slot's TX link start for 150 us, in the slot
+             that calibrates with the new factors
+16     P     weight set with the new factors
+17     D     data again, bit-exact with the set of slot 16 and the table of slot 15
+19     D     as slot 17
+=====  ====  ===================================================================================
+
 The loss of the reference resets the ``core_clk``, ``lane_clk`` and ``qr_clk`` domains through the PLLs, but not their host settings. Before the loss the bench writes a capture setting and ``QR_MODE`` = 3 on top of its own schedule, and after the return it reads the schedule, the capture setting and ``QR_MODE`` back without writing anything. The card realigns with no host action.
 
 ``make top-tb-switch`` runs the ``top-tb`` scenario twice without its late window and ``qr_clk`` reset, each time with a relock at a reader's slot switch. ``EPOCH`` reaches the core only with an RX header, once a block of 1.14 us, so the bench forces the RX link's relock output in the core high for one core_clk cycle, counted from the reader's switch a slot before, while the radio changes to its second factors. The two positions are those where the store sweep found the relock refusing the first request after the switch:
@@ -103,6 +122,11 @@ stale data          after a relock or a loss of the reference a downlink slot wi
 reference loss      ``FAULT_LIVE`` shows ``HARD_MUTE`` and PLL A unlocked within one symbol of the        tb_top,
                     loss, no nonzero TX vector one symbol after it, unmuted TX blocks at their            check.py
                     positions within one frame (10 ms) of the return
+osc_clk stop        after each stop no TX block with a nonzero payload reaches the radio and no payload   tb_top,
+                    register of the TX link reads nonzero (sampled every 20 ns), from one symbol          check.py
+                    (71.4 us) after the stop to the return; an unmuted TX block within one frame
+                    (10 ms) of the return; ``FAULT_STICKY`` shows ``SYS_CLK_LOST`` after A and C and
+                    PLL A unlocked after B; the slot of B is checked as for a loss of the reference
 set time            the QR set counter steps within 250 us of the pilot's end on air (slot start plus     tb_top
                     71.875 us), polled over the host port, so the time is late by up to one poll
 switch              TX late and missing words, up late and missing vectors, RX and down FIFO drops        tb_top
@@ -212,11 +236,14 @@ Planted faults
 
 ``make top-tb-faults`` builds each bench again with one fault and requires it to fail: a wrong expected sample in the radio loopback, a wrong CRC on one radio header, a wrong spare flag and a swapped pair of QAM indices in the L2 streams, a late window that is not late, the RX link's samples compared one position early, and a flipped read value in the host driver.
 
-``make top-tb-faults-top`` builds ``tb_top`` three more times, runs the three copies side by side and requires every check named in tests/top/planted.txt to fail:
+``make top-tb-faults-top`` builds ``tb_top`` four more times, runs the four copies side by side and requires every check named in tests/top/planted.txt to fail:
 
 - ``TB_FAULT_TOP`` (``top-tb`` scenario): a 1 us weight bar, the radio's L_tx one block off, a counter step expected across the switch and a wrong sigma^2 reset value.
 - ``TB_FAULT_RELOCK`` (``top-tb`` scenario): the radio changes its factors without changing ``EPOCH``, so the card keeps its weights and table. The relock checks of TX slot 7 and uplink slot 6 and the resume check fail.
 - ``TB_FAULT_REF`` (``top-tb-ref`` scenario): a 1 us mute limit for the ``FAULT_LIVE`` read, a 10 us realignment limit, and the loss recorded 100 us before it happened, so that data sent before the loss counts as sent after it.
+- ``TB_FAULT_OSC`` (``top-tb-osc`` scenario): a 0.3 us limit for the payload after an ``osc_clk`` stop, shorter than the watchdog's 0.57 us, so the stop check of phase A must fail. Run alone with the same commands as the target, it failed ``FAIL osc_clk stopped (phase A): last nonzero TX payload 0.6 us after the stop (limit 0.3 us), 3 blocks and 12 register samples later``, and phase C likewise. The whole target was not run again with the fourth copy.
+
+The ``osc_clk`` checks were also run on the RTL before the TX link's watchdog (commit c70c2c5, runs/osc-stop-1), where all six stop and sticky checks failed, for example ``FAIL osc_clk stopped (phase A): last nonzero TX payload 150.0 us after the stop (limit 71.4 us), 604 blocks and 3930 register samples later``, and the card sent data on stale weights after B.
 
 ``make top-tb-switch-faults`` (part of ``make full``) builds ``tb_top`` with ``TB_FAULT_SWITCH``, which expects the relock one cycle later than it is made and loads of one cycle, and requires both switch checks of the detector position to fail. The refused-request check failed on the precoder position with the relock 5 cycles after the switch, before the first request of the slot (runs/relock-1). The two changes of the checker for a relock at the switch were made after both positions failed on them (``up window 2 (slot 6): ... 0 after it not zero`` with no vector before the relock, and ``TX slot 7 (D): downlink data expected with weights of pilot slot 4, but the slot was all zero``). With the changed checker the three named checks of ``TB_FAULT_RELOCK`` still fail (runs/relock-1).
 
@@ -261,6 +288,8 @@ top-tb             run, listed miss     109 passed, 0 failed with ``SLOTS`` in `
                                         6 failed without it (6.33 ms simulated in 298 s)
 top-tb-ref         run, listed miss     92 passed, 0 failed with ``SLOTS`` in ``up_tx``, 81 passed,
                                         4 failed without it (7.33 ms simulated in 334 s)
+top-tb-osc         run                  83 passed, 0 failed (10.33 ms simulated in 646 s), in
+                                        runs/osc-stop-1
 top-tb-full        run                  109 passed, 0 failed with ``SLOTS`` in ``up_tx`` (10.3 ms
                                         simulated in 487 s)
 top-tb-faults      not rerun            every planted fault failed its bench in runs/top-tb-2

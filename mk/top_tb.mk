@@ -14,9 +14,10 @@ TOP_TB_SUMMARY = grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(1) | tail -1 | grep
 TOP_TB_FRAME := +define+TB_SLOTS=4
 TOP_TB_SHORT_ARGS := +slots=12 +crc_slot=10 +qr_clk_reset_slot=6 +late_slot=5 +relock_slot=7
 TOP_TB_REF_ARGS := +slots=14 +crc_slot=10 +qr_clk_reset_slot=-1 +late_slot=-1 +ref_stop_slot=7
+TOP_TB_OSC_ARGS := +slots=20 +crc_slot=2 +qr_clk_reset_slot=-1 +late_slot=-1 +osc_stop_slot=7
 
 .PHONY: top-tb-models top-tb-rx-link top-tb-links top-tb-host top-tb-check top-tb top-tb-ref top-tb-full \
-	top-tb-faults top-tb-faults-top top-tb-switch top-tb-switch-faults top-tb-faults-counters
+	top-tb-faults top-tb-faults-top top-tb-switch top-tb-switch-faults top-tb-faults-counters top-tb-osc
 
 # MODELS IN LOOPBACK
 top-tb-models:
@@ -39,7 +40,7 @@ top-tb-rx-link:
 # CLOCKS, FRAME TIMING AND THE FOUR LINKS WITH STAND-IN CORE STREAMS
 TOP_TB_LINK_FILES := rtl/sim/ecp5_sim.sv rtl/common/sync_bit.sv rtl/common/async_fifo.sv \
 	rtl/common/pulse_sync.sv rtl/top/reset_sync.sv rtl/top/gear_sync.sv rtl/top/clocks.sv \
-	rtl/top/lvds_rx_lane.sv rtl/top/lvds_tx_lane.sv rtl/top/lvds_tx_clock.sv $(wildcard rtl/link/*.sv) \
+	rtl/top/lvds_rx_lane.sv rtl/top/lvds_tx_lane.sv rtl/top/lvds_tx_clock.sv $(wildcard rtl/link/*.sv) rtl/fault/sys_clk_watch.sv \
 	$(wildcard rtl/timing/*.sv) $(TOP_TB_MODELS) tests/top/ref_source.sv tests/top/tb_links.sv
 
 top-tb-links:
@@ -90,6 +91,10 @@ top-tb:
 # WHOLE CARD, LOSS AND RETURN OF THE REFERENCE
 top-tb-ref:
 	$(call TOP_TB_RUN,ref,ref,$(TOP_TB_REF_ARGS))
+
+# WHOLE CARD, OSC_CLK STOPPED AT THREE PHASES
+top-tb-osc:
+	$(call TOP_TB_RUN,osc,osc,$(TOP_TB_OSC_ARGS))
 
 # WHOLE CARD, LONG RUN WITH EVERY DOMAIN RESET
 top-tb-full:
@@ -177,8 +182,9 @@ top-tb-faults:
 # The whole-card bench with a wrong weight bar, a radio L_tx one block off, a counter
 # step expected at the switch and a wrong sigma^2 reset value; a relock that the radio does
 # not report in EPOCH; and, for the loss of the reference, a one-microsecond mute limit, a
-# 10 us realignment limit and the loss recorded 100 us early. Each named check must fail.
-TOP_TB_FAULT_RUNS := TOP:frames:short RELOCK:frames:short REF:ref:ref
+# 10 us realignment limit and the loss recorded 100 us early; for the osc_clk stops, a 0.3 us
+# payload limit. Each named check must fail.
+TOP_TB_FAULT_RUNS := TOP:frames:short RELOCK:frames:short REF:ref:ref OSC:osc:osc
 
 top-tb-faults-top:
 	mkdir -p $(TOP_TB_BUILD)/faults_top
@@ -191,7 +197,7 @@ top-tb-faults-top:
 	done
 	for run in $(TOP_TB_FAULT_RUNS); do \
 	  IFS=: read fault cfg args <<< "$$run"; dir=$(TOP_TB_BUILD)/faults_top/$$fault; \
-	  if [ $$args = short ]; then plus="$(TOP_TB_SHORT_ARGS)"; else plus="$(TOP_TB_REF_ARGS)"; fi; \
+	  case $$args in short) plus="$(TOP_TB_SHORT_ARGS)" ;; osc) plus="$(TOP_TB_OSC_ARGS)" ;; *) plus="$(TOP_TB_REF_ARGS)" ;; esac; \
 	  ( cd $$dir && ./obj/tb_top +scenario=scenario +out=run $$plus > run/sim.log 2>&1; \
 	    $(PYTHON) $(CURDIR)/tests/top/check.py $(CURDIR)/tests/cases/top/$$cfg.cfg run --log run/sim.log \
 	      > run/check.log 2>&1 ) & \
@@ -210,5 +216,5 @@ top-tb-faults-counters:
 	PYTHON=$(PYTHON) tests/top/run_counter_faults.sh tests/top/counter_faults.txt $(TOP_TB_BUILD)/faults_counters \
 		tests/cases/top/frames.cfg "$(TOP_TB_VFLAGS) $(TOP_TB_FRAME)" "$(TOP_TB_SHORT_ARGS)" $(TOP_TB_TOP_FILES)
 
-TEST_TARGETS += top-tb-models top-tb-rx-link top-tb-links top-tb-host top-tb-check top-tb top-tb-ref top-tb-switch
+TEST_TARGETS += top-tb-models top-tb-rx-link top-tb-links top-tb-host top-tb-check top-tb top-tb-ref top-tb-switch top-tb-osc
 FULL_TARGETS += top-tb-full top-tb-switch-faults top-tb-faults-counters

@@ -2,6 +2,10 @@
 `ifndef SYNTHESIS
 `timescale 1ps / 1fs
 
+// The delays below come from parameters and real-valued periods, which the linter
+// cannot evaluate once a model forks a process.
+/* verilator lint_off ZERODLY */
+
 // The models keep every pin and parameter of the primitives, used or not, and
 // are written as event-driven processes rather than synthesizable logic.
 /* verilator lint_off DECLFILENAME */
