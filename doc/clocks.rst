@@ -132,7 +132,7 @@ The rule is therefore that a flip-flop cleared from the other domain's reset is 
 - ``async_fifo`` takes the write reset on its read side through a two-flop synchronizer, so the read side is asserted and released only at read edges. Every reader runs on ``core_clk`` or ``lane_clk``, which stop only while their own reset is held, or on ``sys_clk``, whose writer's reset comes from a ``sys_clk`` register or from the board reset, which clears the reader as well. A write reset clears the write pointer, which passes two synchronizer stages and one register before ``rd_empty`` and ``rd_level``, so its change reaches them at the fourth read edge at the earliest, and the synchronized reset has cleared the read side by the third. A write reset lasts at least two periods of its clock (16 ns at 125 MHz), longer than one read period (10.85 ns at most) plus setup, so the synchronizer cannot miss it.
 - The write side of ``async_fifo`` keeps the asynchronous clear from the read reset, because the writers on ``rx_sclk``, ``dn_sclk`` and ``eth_rx_clk`` run on clocks from outside that stop without a reset of their own. Its pointers reach only ``wr_full`` and the storage, and its reset flip-flop only ``wr_full`` and ``wr_drop``. Both flags are now cleared by the write reset alone and take the read reset at a write edge. ``wr_drop`` stays low during a read reset, as before. A write that lands in the storage during the clear can change any entry, but both pointers are cleared before the reader runs again and every entry is written before it is read. ``wr_level`` is cleared with the pointers, so it is not a capture register, and no unit of the card uses it.
 
-The crossing check below fails on any flip-flop cleared from the reset of another clock that reaches more than one register. A register counts as a capture register if the checker lists it (``src_busy`` and ``dst_pulse`` of ``pulse_sync``, ``wr_full`` and ``wr_drop`` of ``async_fifo``) or if it is the first flop of a synchronizer. Yosys merges equal reset synchronizers of different crossings, so one cleared flip-flop may reach the capture registers of several crossings, and those together count once. On the netlist of ``make synth-pack`` before the change the check found 40 such flip-flops (18 in FIFOs, 22 in event crossings, among them the slot start's toggle reaching five units' registers and the freeze's reaching ten), and none after it.
+The crossing check below fails on any flip-flop cleared from the reset of another clock that reaches more than one register. A register counts as a capture register if the checker lists it (``src_busy`` and ``dst_pulse`` of ``pulse_sync``, ``wr_full`` and ``wr_drop`` of ``async_fifo``) or if it is the first flop of a synchronizer. The domain reset synchronizers (``reset_sync``) are left out. Their sources assert them at any time by design, and since the PLL locks are latched on ``sys_clk`` by ``reset_sync`` as well (faults section of the specification) the ``core_clk`` and ``qr_clk`` resets are cleared from a ``sys_clk`` reset synchronizer. Without the exception the check counted every register of those two domains (669 flip-flops on the merged netlist of commit dea278a). Yosys merges equal reset synchronizers of different crossings, so one cleared flip-flop may reach the capture registers of several crossings, and those together count once. On the netlist of ``make synth-pack`` before the change the check found 40 such flip-flops (18 in FIFOs, 22 in event crossings, among them the slot start's toggle reaching five units' registers and the freeze's reaching ten), and none after it.
 
 Every crossing of the card, with the pattern as it was and what removes it:
 

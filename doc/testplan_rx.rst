@@ -135,7 +135,7 @@ In the domain reset case, ``smp_valid`` is high at the first core_clk edge after
 
     FAIL rx.no_samples_in_reset at 644.808 us: smp_valid with slot 1 index 45819, 3.9 ns after rx_rst rose
 
-The receive-link section says that a reset of rx_sclk alone holds the read side of the sample FIFO in reset as well, so that the words in flight are lost and ``smp_valid`` stays low. One word still leaves in the first core_clk cycle of the reset. ``rx-link-tb-reset`` runs that case alone and is listed in tests/known_misses.txt. Every other check of the case passes.
+The receive-link section says that a reset of rx_sclk alone holds the read side of the sample FIFO in reset as well, so that the words in flight are lost and ``smp_valid`` stays low. On the RTL of commit c70c2c5 one word still left in the first core_clk cycle of the reset. Since the FIFO's read side takes the write reset through a synchronizer (clock and reset plan), three words leave, 3.9, 14.8 and 25.6 ns after rx_rst rises, all of them words written before the reset. ``rx-link-tb-reset`` runs that case alone and is listed in tests/known_misses.txt. Every other check of the case passes.
 
 Readings of the specification
 -----------------------------

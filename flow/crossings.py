@@ -622,6 +622,9 @@ def capture_register(netlist, name, cache={}):
     return False
 
 
+DOMAIN_RESET_FILE = "rtl/top/reset_sync.sv"
+
+
 def reset_hazards(netlist, analysis):
     flops = [name for name, cell in netlist.cells.items() if cell.type == "TRELLIS_FF"]
     clock_of = {name: analysis.clock(netlist.ports[name]["CLK"]) for name in flops}
@@ -635,13 +638,16 @@ def reset_hazards(netlist, analysis):
         return synchronizer[name]
 
     # A flop is cleared from another domain if its clear comes from a reset synchronizer
-    # of another clock, or from a flop that is itself cleared that way.
+    # of another clock, or from a flop that is itself cleared that way. A domain's own
+    # reset synchronizer is the exception: its sources (board reset, requests, PLL locks
+    # latched on sys_clk) assert it at any time by design, and every register of the
+    # domain takes it.
     foreign = {}
     changed = True
     while changed:
         changed = False
         for name, net in clears.items():
-            if name in foreign:
+            if name in foreign or netlist.files[name] == DOMAIN_RESET_FILE:
                 continue
             for source in flop_sources(netlist, net, memo):
                 if source in foreign or (reset_flop(source) and clock_of[source] != clock_of[name]):

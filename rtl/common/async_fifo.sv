@@ -5,7 +5,9 @@ module async_fifo #(
     localparam int ADDR = $clog2(DEPTH)
 ) (
     input  logic             wr_clk,
-    input  logic             wr_rst,      // asynchronous assert
+    /* verilator lint_off SYNCASYNCNET */
+    input  logic             wr_rst,      // asynchronous assert, also synchronized to the read side
+    /* verilator lint_on SYNCASYNCNET */
     input  logic             wr_en,
     input  logic [WIDTH-1:0] wr_data,
     output logic             wr_full,

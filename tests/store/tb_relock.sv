@@ -42,8 +42,7 @@ module tb_relock;
       .det_load_busy, .det_load_bank, .pre_load_busy, .pre_load_bank,
       .det_valid_next, .det_bank_next, .pre_valid_next, .pre_bank_next,
       .det_set_valid(det_set_valid_handoff), .det_set_num, .pre_set_valid(pre_set_valid_handoff),
-      .pre_set_num, .frozen_valid, .frozen_bank, .frozen_next_valid(), .frozen_next_bank(),
-      .newest_num(), .newest_valid(), .sets_published, .sets_discarded,
+      .pre_set_num, .frozen_valid, .frozen_bank, .sets_published, .sets_discarded,
       .qr_start, .qr_done, .qr_set_ready, .qr_ch_bank, .qr_w_bank, .qr_w_grant, .qr_set_num
   );
 

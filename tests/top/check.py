@@ -514,7 +514,7 @@ def counter_bounds(config, events, run, downlink):
     def code(slot):
         return schedule[slot % frame]
 
-    losses = [(first, last) for name, first, last in events['fault'] if name == 'ref_loss']
+    losses = [(first, last) for name, first, last in events['fault'] if name in ('ref_loss', 'osc_ref_loss')]
     clears = [(first, last) for name, first, last in events['reset'] if name == 'core_clk'] + losses
     after, since = max(clears) if clears else (0.0, events['lock'])
     since = max(since, events['lock'])
