@@ -79,7 +79,7 @@ The loss of the reference resets the ``core_clk``, ``lane_clk`` and ``qr_clk`` d
 
 ``make top-tb-switch`` runs the ``top-tb`` scenario twice without its late window and ``qr_clk`` reset, each time with a relock at a reader's slot switch. ``EPOCH`` reaches the core only with an RX header, once a block of 1.14 us, so the bench forces the RX link's relock output in the core high for one core_clk cycle, counted from the reader's switch a slot before, while the radio changes to its second factors. The two positions are those where the store sweep found the relock refusing the first request after the switch:
 
-- precoder, ``wset_invalidate`` 15 cycles after its ``pre_slot_start`` into slot 7, one cycle before its first request of the slot,
+- precoder, ``wset_invalidate`` 16 cycles after its ``pre_slot_start`` into slot 7, one cycle before its first request of the slot (15 before the crossings registered their pulses, which moved the first request from 16 to 17 cycles after the copy of ``pre_slot_start`` that the bench watches; at 15 the set was dropped before the request and nothing was refused),
 - detector, ``wset_invalidate`` 4 cycles after ``det_slot_start`` into uplink slot 6, one cycle before its first request.
 
 The bench checks that ``wset_invalidate`` came at that distance, that the reader's request was refused and that no load of that reader stayed open over 60 cycles to the end of the slot. The checker's relock, stale data and resume checks apply as in ``top-tb``.

@@ -116,7 +116,7 @@ top-tb-full:
 # The two positions of the store's sweep where a relock refuses the first request after the
 # switch, one for each reader, each run on its own from one build.
 TOP_TB_SWITCH_ARGS := +slots=12 +crc_slot=10 +qr_clk_reset_slot=-1 +late_slot=-1
-TOP_TB_SWITCH_RUNS := pre:7:15 det:6:4
+TOP_TB_SWITCH_RUNS := pre:7:16 det:6:4
 
 top-tb-switch:
 	mkdir -p $(TOP_TB_BUILD)/switch

@@ -106,7 +106,7 @@ slot                                          loss, last nonzero TX vector 0.1 u
                                               it, TX unmuted 921 us after the return,
                                               data again bit-exact in the slot whose TX
                                               link starts 2.4 ms after the return
-Relock 15 cycles after ``pre_slot_start``     the precoder's first request of the slot
+Relock 16 cycles after ``pre_slot_start``     the precoder's first request of the slot
                                               refused and given up, no nonzero sample
                                               in slot 7, data again bit-exact in slot
                                               11 (``make top-tb-switch``, runs/relock-1)
