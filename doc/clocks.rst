@@ -42,7 +42,7 @@ The x2 gearboxes need their divider and every gearbox of an interface to leave r
 Resets
 ~~~~~~
 
-Each domain has one reset, asserted asynchronously and released on the third rising edge of its own clock, and three of them have a second one for their register settings. The reset synchronizers power up asserted, so a domain whose clock is not running yet still starts in reset. A reset request bit on ``sys_clk`` (``domain_rst_req``) resets one domain alone. The host writes it in the ``sys_clk`` registers.
+Each domain has one reset, asserted asynchronously and released on the third rising edge of its own clock, and three of them have a second one for their register settings. The ``lane_clk`` and ``core_clk`` resets are released on the fourth edge, because their copies have a carry stage (below); their settings resets keep the third. The reset synchronizers power up asserted, so a domain whose clock is not running yet still starts in reset. A reset request bit on ``sys_clk`` (``domain_rst_req``) resets one domain alone. The host writes it in the ``sys_clk`` registers.
 
 ============  ================================================  ==================================================
 Domain        Reset sources                                     Reset of this domain alone
