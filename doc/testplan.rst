@@ -82,7 +82,7 @@ The loss of the reference resets the ``core_clk``, ``lane_clk`` and ``qr_clk`` d
 - precoder, ``wset_invalidate`` 16 cycles after its ``pre_slot_start`` into slot 7, one cycle before its first request of the slot (15 before the crossings registered their pulses, which moved the first request from 16 to 17 cycles after the copy of ``pre_slot_start`` that the bench watches; at 15 the set was dropped before the request and nothing was refused),
 - detector, ``wset_invalidate`` 4 cycles after ``det_slot_start`` into uplink slot 6, one cycle before its first request.
 
-The bench checks that ``wset_invalidate`` came at that distance, that the reader's request was refused and that no load of that reader stayed open over 60 cycles to the end of the slot. The checker's relock, stale data and resume checks apply as in ``top-tb``.
+The bench checks that ``wset_invalidate`` came at that distance, that the reader's request was refused and that no load of that reader stayed open over 60 cycles to the end of the slot. The counter checks take the forced relock as no ``EPOCH`` change (``RX_RELOCKS``) and its refused request as the one ``READER_ERRORS`` count of the run; before they did, both runs failed on those two counters. The checker's relock, stale data and resume checks apply as in ``top-tb``.
 
 The long run (``make top-tb-full``, 20-slot frames) plays the 20 slots of one frame: corrupted headers in slot 6, a ``qr_clk`` reset during the set of pilot slot 7, a late window in slot 9, ``core_clk`` in slot 11, the radio's link clock stopped for 100 us in slot 12, ``lane_clk`` in 14, ``rx_sclk`` in 16, ``dn_sclk`` in 17 and ``ref_clk`` in 19, and ``eth_rx_clk`` in slot 3.
 

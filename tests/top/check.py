@@ -41,7 +41,7 @@ class Tally:
 
 def read_events(run):
     events = {'set': {}, 'noset': set(), 'reset': [], 'fault': [], 'late': -1, 'crc': -1, 'frame': SLOTS,
-              'counter': {}}
+              'counter': {}, 'forced': []}
     path = run / 'events.txt'
     if not path.exists():
         return None
@@ -65,6 +65,8 @@ def read_events(run):
             events[part[0]] = int(part[1])
         elif part[0] == 'counter':
             events['counter'][(part[1], part[2])] = (part[3] == '1', int(part[4]), float(part[5]))
+        elif part[0] == 'forced':
+            events['forced'].append(float(part[1]))
     return events
 
 
@@ -540,7 +542,9 @@ def counter_bounds(config, events, run, downlink):
 
     # RF relocks, counted from the first header after an rx_sclk reset
     rx_reset = max([first for name, first, _ in events['reset'] if name == 'rx_sclk'], default=0.0)
-    relocks = [first for name, first, _ in events['fault'] if name == 'relock' and first > rx_reset]
+    # a relock forced inside the core at a reader's switch has no EPOCH change
+    relocks = [first for name, first, _ in events['fault'] if name == 'relock' and first > rx_reset
+               and first not in events['forced']]
     bounds['RX_RELOCKS'] = (1 + len(relocks), 1 + len(relocks), f'first header and {len(relocks)} EPOCH changes')
 
     # streams
@@ -597,9 +601,11 @@ def counter_bounds(config, events, run, downlink):
     # events that a run without resets never has
     clipped = downlink['clipped']
     if quiet:
-        for name in ('READER_ERRORS', 'DET_OVERRUNS', 'PRE_DROPPED', 'PRE_OVERFLOWS', 'CAL_FAILURES',
+        for name in ('DET_OVERRUNS', 'PRE_DROPPED', 'PRE_OVERFLOWS', 'CAL_FAILURES',
                      'TX_FIFO_DROPS', 'UP_FIFO_DROPS'):
             bounds[name] = (0, 0, 'no reset or link stop in the run')
+        forced = len(events['forced'])
+        bounds['READER_ERRORS'] = (forced, forced, f'{forced} requests refused by a relock forced at the switch')
         bounds['TX_CLIPPED'] = ((1, clipped) if clipped else (0, 0)) + (f'{clipped} components clamped by the model',)
     else:
         for name in ('READER_ERRORS', 'DET_OVERRUNS', 'PRE_DROPPED', 'PRE_OVERFLOWS', 'CAL_FAILURES',

@@ -782,6 +782,7 @@ module tb_top;
     release u_top.u_core.rf_relock;
     switch_forced = 1;
     $fdisplay(events_fd, "fault relock %0.0f %0.0f", relock_time, relock_time);
+    $fdisplay(events_fd, "forced %0.0f", relock_time);
     $fflush(events_fd);
 
     // to the end of the slot
