@@ -19,35 +19,37 @@ Line coverage
 
 The script fails, rather than report a figure, on an empty file, a file that ends inside a record, a line it cannot parse, or a file of rtl/files.f that has processes but no coverage points. Files with neither processes nor points hold only instances and I/O cells, and they are listed as having no line points. The target feeds the script an empty file and a file cut in half on every run, and both must fail. A run of the bench that does not reach its summary line also fails the target, because its counts would be partial. The pass count of the bench itself is left to ``top-tb``.
 
-We ran ``make coverage`` in Verilator 5.046 on the working tree based on commit ce91614, with RTL changes not yet committed. The build took 59 s and the run 137 s. The bench passed (51 passed, 0 failed) and the RTL reached the bar:
+We ran ``make coverage`` in Verilator 5.046 on the tree of commit eae302e, whose RTL is that of commit dea278a with a lint waiver. The run took 206 s. The bench passed (96 passed, 0 failed) and the RTL reached the bar:
 
 .. code-block:: text
 
-   total                            5636   5968   94.4
-   coverage: 94.4% of 5968 lines, bar 90%: met
+   total                            6331   6695   94.6
+   coverage: 94.6% of 6695 lines, bar 90%: met
 
 The ten files below the total, from the same run:
 
-=========================  =======  =====  =====  ==============================================================
-File                       Covered  Lines  %      Lines not reached
-=========================  =======  =====  =====  ==============================================================
-rtl/regs/regs_core.sv      38       68     55.9   capture window and settings, calibration request, stream counters
-rtl/regs/regs_sys.sv       47       76     61.8   identity, scratch, sticky, MAC and IP address, counter groups
-rtl/regs/regs_qr.sv        26       35     74.3   mode, gain, last cycle count, busy
-rtl/regs/regs_dn.sv        22       29     75.9   status, lane words, lost blocks, window counts
-rtl/regs/regs_lane.sv      22       29     75.9   trigger status and counters, TX and up status, up windows
-rtl/capture/capture.sv     130      169    76.9   the armed and writing states and their read-back
-rtl/regs/regs_rx.sv        19       24     79.2   status, lane words, last slot and block
-rtl/host/reg_link_host.sv  69       81     85.2   abort, busy, bad address and time-out answers
-rtl/mac/mac_correction.sv  249      282    88.3   return lines of functions (see below)
-rtl/link/lane_train.sv     225      254    88.6   further coarse passes, align retries, lock loss
-=========================  =======  =====  =====  ==============================================================
+=============================  =======  =====  =====  ==========================================================
+File                           Covered  Lines  %      Lines not reached
+=============================  =======  =====  =====  ==========================================================
+rtl/host/mdio_master.sv        21       49     42.9   every frame, because the bench has no PHY on the pins and
+                                                      issues no MDIO command (host-mdio-tb covers it)
+rtl/regs/regs_sys.sv           66       105    62.9   writes and reads of the settings, MDIO and counter groups,
+                                                      the ``ETH_RX_RESET`` pulse
+rtl/capture/capture.sv         128      167    76.6   the armed and writing states and their read-back
+rtl/regs/regs_core.sv          74       92     80.4   capture window and settings, calibration request
+rtl/regs/regs_qr.sv            30       37     81.1   mode, gain, last cycle count, busy
+rtl/host/reg_link_host.sv      73       85     85.9   abort, busy, bad address and time-out answers
+rtl/fault/sys_clk_watch.sv     15       17     88.2   the lost flag, because sys_clk never stops in this run
+rtl/link/lane_train.sv         266      296    89.9   further coarse passes, align retries, lock loss
+rtl/mac/mac_correction.sv      296      326    90.8   return lines of functions (see below)
+rtl/host/eth_rx.sv             50       55     90.9   frames cut short, a full FIFO, RX_ER
+=============================  =======  =====  =====  ==========================================================
 
 The register blocks and the capture unit are low because the short run reads only the registers it checks, never an unused address, and never arms a capture. The answers of the register handshake other than a normal acknowledge need a bad address, a busy target or a domain reset during a host access, and the short run makes none of them. Its lanes never need a further coarse pass of the eye search, an align retry or a relock.
 
-Note that Verilator 5.046 reports no hits on a ``return`` inside an ``if`` or ``case`` of a function, even when the function runs. ``sat18`` in mac_correction is entered 619,564 times in the run and its three return lines show zero. A ten-line module with one such function shows the same. All 33 missed lines of mac_correction are of this kind, as are 23 of mac_detector, 16 of qr_engine, 10 of capture, 6 of mac_precoder, 4 of frame_lane and 1 of tx_link (93 in all). We count them as missed.
+Note that Verilator 5.046 reports no hits on a ``return`` inside an ``if`` or ``case`` of a function, even when the function runs. ``sat18`` in mac_correction is entered 619,564 times in the run and its three return lines show zero. A ten-line module with one such function shows the same. In the run on ce91614, all 33 missed lines of mac_correction were of this kind, as were 23 of mac_detector, 16 of qr_engine, 10 of capture, 6 of mac_precoder, 4 of frame_lane and 1 of tx_link (93 in all); they were not counted again on eae302e. We count them as missed.
 
-verilator_coverage flags a line in its annotation when it has fewer than 10 hits. By that rule the total would be 71.5%. The bar is read as at least one hit.
+verilator_coverage flags a line in its annotation when it has fewer than 10 hits. By that rule the total was 71.5% in the run on ce91614. The bar is read as at least one hit.
 
 Gate-level smoke test
 ---------------------
