@@ -7,7 +7,7 @@ module tb_tx_link;
   localparam int SLOT_CYCLES = 61440;
   localparam int BLOCKS      = 3840;
   localparam int WORDS       = 44800;           // three samples a word
-  localparam int SEQS        = 9;
+  localparam int SEQS        = 28;
   localparam int START_CYCLE = SLOT_CYCLES - 3000;
   localparam int START_SLOT  = 19;
   localparam int LEAD_BLOCKS = 6;               // producer lead over the block being sent
@@ -247,6 +247,11 @@ module tb_tx_link;
   always @(posedge hard_mute) mute_edge = edge_count;
 
 
+  // short hard mute sweep
+  localparam int SHORT_MUTE_LATENCY = 5;
+  longint short_mute_edge = -1;
+  int     short_mute_seq = -1, short_mute_phase = -1, short_mute_blocks = 0;
+
   // expected counter increments, gathered block by block
   longint expect_missing = 0, expect_late = 0;
   bit     counts_exact = 1'b1;
@@ -379,6 +384,24 @@ module tb_tx_link;
       check("tx.sys_clk_stop", payload == '0 && (field[19] || block_start < sys_stop_now + WATCH_BOUND + SETTLE),
             $sformatf("%s: MUTE %b, payload %s, %0d cycles after the heartbeat stopped", where, field[19],
                       payload == '0 ? "zero" : "not zero", block_start - sys_stop_now));
+    end
+
+    // SHORT HARD MUTE
+    // A header loaded five or more edges after the pulse carries MUTE, two for the
+    // synchronizer and two for the header stages, and every nibble after the pulse is zero.
+    if (short_mute_edge >= 0 && block_seq == short_mute_seq && nibble_edge[15] > short_mute_edge) begin
+      if (nibble_edge[0] - 1 >= short_mute_edge + SHORT_MUTE_LATENCY)
+        check("tx.short_mute_held", field[19] == 1'b1,
+              $sformatf("%s: MUTE 0, %0d edges after a 2-cycle hard mute at phase %0d", where,
+                        nibble_edge[0] - short_mute_edge, short_mute_phase));
+      for (int i = 1; i < 16; i++)
+        if (nibble_edge[i] > short_mute_edge)
+          for (int l = 0; l < 14; l++)
+            check("tx.short_mute_held", payload[60 * l + 63 - 4 * i -: 4] == 4'h0,
+                  $sformatf("%s: nibble %0d lane %0d not zero %0d edges after a 2-cycle hard mute at phase %0d",
+                            where, i, l, nibble_edge[i] - short_mute_edge, short_mute_phase));
+      short_mute_blocks++;
+      if (!field[19]) return;
     end
 
     // PAYLOAD
@@ -697,6 +720,24 @@ module tb_tx_link;
     check("tx.sys_clk_back", blocks_checked - writes_before > 2900,
           $sformatf("%0d unmuted blocks checked in the slot after the heartbeat returned", blocks_checked - writes_before));
 
+    // A hard mute of two lane_clk cycles at each phase of a block, one downlink slot each.
+    // It must hold MUTE and a zero payload until the next slot start.
+    for (int seq = 9, phase = 0; phase < 16; seq++) begin
+      if (slot_type(seq_slot(seq)) != 2'd2) continue;
+      wait (now_seq == seq && now_cycle == 16 * 1000 + phase);
+      #3300;
+      short_mute_blocks = 0;
+      short_mute_seq    = seq;
+      short_mute_phase  = phase;
+      short_mute_edge   = edge_count;
+      hard_mute = 1'b1;
+      #(2 * LANE_PERIOD) hard_mute = 1'b0;
+      wait_block(seq + 1, 2);
+      check("tx.short_mute_held", short_mute_blocks >= BLOCKS - 1000,
+            $sformatf("%0d blocks checked after the hard mute at phase %0d", short_mute_blocks, phase));
+      phase++;
+    end
+
     check("tx.blocks_seen", blocks_checked > (fault("blocks_seen") ? 100 * BLOCKS : 15000), $sformatf("%0d unmuted blocks checked", blocks_checked));
     finish_checks();
   end
@@ -740,7 +781,7 @@ module tb_tx_link;
 
   initial begin
     if (fault("timeout")) #1000000000;
-    else #5000000000;
+    else #15000000000;
     check("tx.timeout", 1'b0, "scenario did not finish");
     finish_checks();
   end
