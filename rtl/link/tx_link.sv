@@ -643,6 +643,18 @@ module tx_link #(
 
   assign mute_level = mute_sync || watch_mute;
 
+  // MUTE SINCE THE LAST LOAD
+  // A mute shorter than a block can miss the one cycle the header samples, so every cycle
+  // of it is kept here until a load has taken it.
+  logic mute_seen, mute_any;
+
+  always_ff @(posedge lane_clk or posedge lane_rst) begin
+    if (lane_rst) mute_seen <= 1'b1;
+    else mute_seen <= mute_level || (mute_seen && !load);
+  end
+
+  assign mute_any = mute_seen || mute_level;
+
   // The card places the lock synchronizers beside the receive link, far from lane_rst, so
   // they have no reset. Their outputs read low until the second edge after lane_rst, as a
   // cleared synchronizer would.
@@ -695,8 +707,8 @@ module tx_link #(
     next_lock       <= rx_lock_sync;
 
     // stage 2
-    next_hold      <= next_slot_start ? mute_level : mute_hold || mute_level;
-    next_muted     <= (next_slot_start ? mute_level : mute_hold || mute_level) || !next_valid;
+    next_hold      <= next_slot_start ? mute_any : mute_hold || mute_any;
+    next_muted     <= (next_slot_start ? mute_any : mute_hold || mute_any) || !next_valid;
     next_cal_epoch <= {next_block_type == 2'd3 || next_cal ? 2'b01 : 2'b00, 2'b00};   // CAL, EPOCH
     next_rest      <= {next_lock, next_train, next_slot, next_block};
   end
@@ -755,7 +767,7 @@ module tx_link #(
       if (payload_clear[l]) begin
         payload <= '0;
       end else begin
-        if (load_lane[l]) payload <= next_header[19] ? '0 : shadow_flat[60*l +: 60];
+        if (load_lane[l]) payload <= next_header[19] || mute_sync ? '0 : shadow_flat[60*l +: 60];
         else if (cycle != 4'd1) payload <= {payload[55:0], 4'd0};
       end
     end

@@ -778,6 +778,7 @@ module tb_tx_link;
 
   // Guard against a hung scenario.
   initial if (fault("no_watchdog")) force dut.watch_mute = 1'b0;
+  initial if (fault("no_mute_latch")) force dut.mute_seen = 1'b0;
 
   initial begin
     if (fault("timeout")) #1000000000;
