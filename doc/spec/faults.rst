@@ -21,7 +21,7 @@ sys_clk stopped                  ``SYS_CLK_LOST`` from the  3 sys_clk cycles aft
 
 The hard mute asserts asynchronously at the TX link's payload registers, so it acts even when lane_clk has stopped or drifts. Every source stays within the one-symbol limit of 71.4 us. The worst measured latency in the fault testbench was 20.5 us, for a clock stopped at the worst phase of the counting window. Loss of the reference stops ref_clk and unlocks PLL A, and a stopped radio clock is seen by the edge counters, so each of the three losses that the requirements name (reference, trigger, radio link) has at least one source.
 
-The hard mute lifts at the first TX slot start after every source reads clear. A clock reads clear at the end of its first full counting window at or above its limit, so the release takes at most 16.4 us plus one slot after the last source clears.
+The hard mute lifts at the first TX slot start after every source reads clear. A clock reads clear at the end of its first full counting window at or above its limit. The fault monitor then holds the hard mute for 34 more ``sys_clk`` cycles (272 ns, two TX blocks), and the TX link keeps any mute it saw since its last block load, so a fault shorter than a block still mutes every header up to the slot start. The release therefore takes at most 16.8 us plus one slot after the last source clears.
 
 Stopped sys_clk
 ~~~~~~~~~~~~~~~

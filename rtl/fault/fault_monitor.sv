@@ -141,9 +141,21 @@ module fault_monitor #(
 
   assign hard_mute_lanes = ~unmute_copy;
 
+  // hard_mute stays set for 34 cycles (272 ns) after the sources clear, longer than two TX
+  // blocks (260 ns), so the TX link has muted its header and loads before the payload clear
+  // lets go, however short the fault was.
+  localparam logic [5:0] MUTE_STRETCH = 6'd34;
+
+  logic [5:0] stretch_left;
+
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) hard_mute <= 1'b1;
-    else hard_mute <= mute_next;
+    if (rst) begin
+      hard_mute    <= 1'b1;
+      stretch_left <= MUTE_STRETCH;
+    end else begin
+      hard_mute    <= mute_next || stretch_left != '0;
+      stretch_left <= mute_next ? MUTE_STRETCH : stretch_left - 6'(stretch_left != '0);
+    end
   end
 
   always_ff @(posedge clk or posedge rst) begin

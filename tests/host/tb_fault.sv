@@ -118,6 +118,7 @@ module tb_fault;
   // SEQUENCE
   initial begin
     realtime latency, worst = 0;
+    int      glitch_cycles;
 
     #100ns sys_rst = 0;
     lane_rst = 0;
@@ -173,6 +174,22 @@ module tb_fault;
     #2us tx_watch_lost = 0;
     wait_unmuted("TX sys_clk watchdog released");
     check(!sys_clk_lost, "SYS_CLK_LOST clear after the watchdog lets go");
+
+    // A 5 ns loss of PLL B lock must hold hard_mute for two TX blocks after the source clears,
+    // so 34 sys_clk cycles beyond its own.
+    #2us;
+    @(negedge sys_clk);
+    #1000 pll_b_lock = 0;
+    #5000 pll_b_lock = 1;
+    glitch_cycles = 0;
+    for (int c = 0; c < 100 && (glitch_cycles == 0 || hard_mute); c++) begin
+      @(posedge sys_clk);
+      #1;
+      if (hard_mute) glitch_cycles++;
+    end
+    check(glitch_cycles >= 35, $sformatf("PLL B lock glitch of 5 ns: hard_mute held %0d sys_clk cycles, at least 35",
+                                         glitch_cycles));
+    wait_unmuted("PLL B glitch over");
 
     // a loss of PLL A lock that comes and goes while sys_clk is stopped
     #2us sys_run = 0;
