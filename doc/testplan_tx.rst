@@ -41,7 +41,9 @@ qam.reset              ``out_valid`` low during a reset in mid-traffic          
 qam.after_reset        an index in the first cycle after the reset is mapped            pass    tx-tb-qam_map
 =====================  ===============================================================  ======  ===========
 
-Radio TX link (``tb_tx_link``, 31 checks, all pass). The testbench plays frame timing with a free-running TX counter, starts in slot 19 and runs eight slots: slot 0 downlink with missing and stray words and a hard mute, slot 1 calibration with a 1 us stall and a 1 us core_clk reset, slot 2 uplink, slot 3 downlink with a 1 us lane_clk reset, two slots after it, slot 6 downlink with the ``sys_clk`` heartbeat stopped for 103 us and a 1 us lane_clk reset inside the stop, and slot 7, in which the mute lifts. Header fields are checked on every block, payload samples on every unmuted block. ``hard_mute`` stays low through the stop, as a stopped fault monitor would leave it.
+Radio TX link (``tb_tx_link``, 32 checks, all pass). The testbench plays frame timing with a free-running TX counter, starts in slot 19 and runs eight slots: slot 0 downlink with missing and stray words and a hard mute, slot 1 calibration with a 1 us stall and a 1 us core_clk reset, slot 2 uplink, slot 3 downlink with a 1 us lane_clk reset, two slots after it, slot 6 downlink with the ``sys_clk`` heartbeat stopped for 103 us and a 1 us lane_clk reset inside the stop, and slot 7, in which the mute lifts. Header fields are checked on every block, payload samples on every unmuted block. ``hard_mute`` stays low through the stop, as a stopped fault monitor would leave it.
+
+It then runs 19 more slots for the short hard mute. Each of the 16 downlink slots among them (slots 8 to 19, 0 and 3 to 5) takes a ``hard_mute`` pulse of two ``lane_clk`` cycles, raised between edges in cycle 16,000 + p of the slot, where p counts 0 to 15 from slot to slot, so the pulse meets every phase of a block.
 
 =====================  ===============================================================  ======  ===========
 Check                  What it checks                                                   Result  Run
@@ -61,6 +63,10 @@ tx.hard_mute_async     hard mute raised between edges, payload nibbles zero from
 tx.sys_clk_stop        from 80 ``lane_clk`` cycles after the heartbeat stops to the     pass    tx-tb-tx_link
                        end of the slot every payload nibble is zero, and every block
                        from 48 cycles later carries MUTE, across the lane_clk reset
+tx.short_mute_held     after a 2-cycle hard mute at each of the 16 phases of a block,   pass    tx-tb-tx_link
+                       every header loaded five or more edges after it carries MUTE
+                       and every payload nibble after it is zero, to the next slot
+                       start, and each pulse's slot has at least 2,840 blocks checked
 tx.sys_clk_lost        ``sys_clk_lost`` set 51 us into the stop, still set after the    pass    tx-tb-tx_link
                        lane_clk reset, clear 13 us after the heartbeat returns
 tx.sys_clk_back        more than 2,900 unmuted blocks checked in the slot after the     pass    tx-tb-tx_link
@@ -214,7 +220,9 @@ Where the specification is silent
 Planted faults
 --------------
 
-Every check that a fault or mutant aims at was seen to fail on a bad input. The testbenches take ``+fault=NAME``, which corrupts what the monitor sees of one block or cycle (a header bit, a payload bit, a swapped sample or lane, an output pin), changes the stimulus against what the monitor expects (a skipped trigger or word, a missing PLL lock, a stray request dropped), or shortens the scenario's time-out. tests/tx/run_faults.sh runs each fault and requires its check to fail more often than in a clean run of the same length. CI runs 18 faults in ``make tx-tb``, and ``make tx-tb-faults`` runs the other 82 (``far_early`` counts twice, as it aims at two checks). All 99 raised their check's failures in this run. The eighteenth, ``no_watchdog``, was added later and forces the link's watchdog output low, as a link without the watchdog would behave. In ``make tx-tb-tx_link`` it failed tx.sys_clk_stop 1,057 times, none in the clean run (first line ``FAIL tx.sys_clk_stop at 3051253582 ps: seq 7 slot 6 block 205: nibble 3 lane 0 not zero 80 edges after the heartbeat stopped``).
+Every check that a fault or mutant aims at was seen to fail on a bad input. The testbenches take ``+fault=NAME``, which corrupts what the monitor sees of one block or cycle (a header bit, a payload bit, a swapped sample or lane, an output pin), changes the stimulus against what the monitor expects (a skipped trigger or word, a missing PLL lock, a stray request dropped), or shortens the scenario's time-out. tests/tx/run_faults.sh runs each fault and requires its check to fail more often than in a clean run of the same length. CI runs 19 faults in ``make tx-tb``, and ``make tx-tb-faults`` runs the other 82 (``far_early`` counts twice, as it aims at two checks). All 99 raised their check's failures in this run. The eighteenth, ``no_watchdog``, was added later and forces the link's watchdog output low, as a link without the watchdog would behave. In ``make tx-tb-tx_link`` it failed tx.sys_clk_stop 1,057 times, none in the clean run (first line ``FAIL tx.sys_clk_stop at 3051253582 ps: seq 7 slot 6 block 205: nibble 3 lane 0 not zero 80 edges after the heartbeat stopped``).
+
+The nineteenth, ``no_mute_latch``, forces the link's ``mute_seen`` low, so the header samples the mute in one cycle of 16 as before the fix. Run to slot sequence 10, it failed tx.short_mute_held 1,145,912 times, none in the clean run (first line ``FAIL tx.short_mute_held at 4154896590 ps: seq 9 slot 8 block 1001: MUTE 0, 18 edges after a 2-cycle hard mute at phase 0``). The check was also run on the link before the fix, where it failed 7,831,523 of its 9,586,577 evaluations with the same first line. A copy of the fixed link whose loads ignore the synchronized mute, built by hand and not kept as a fault, failed it 416 times, all in the slot of phase 13 (first line ``seq 24 slot 3 block 1001: nibble 1 lane 0 not zero 6 edges after a 2-cycle hard mute at phase 13``). That is the block loaded in the gap between the payload clear letting go and MUTE reaching the header.
 
 Eight RTL mutants in copies (mapper level offset, CRC polynomial, window delay 200, late vectors queued as if in time, late count without the carried vectors, precoder lead 600, pilot end 8,833, mark tolerance 3) are built by tests/tx/run_mutants.sh, and each failed its check. In ``make tx-tb-faults`` the mapper mutant ran and failed ``qam.levels``, and the other seven did not build because the disk was full. Those seven were then run with tests/tx/run_mutants.sh one at a time, with each build removed after its run.
 

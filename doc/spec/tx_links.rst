@@ -80,8 +80,9 @@ Hard mute zeroes the payload registers directly. The path is:
 
 - ``hard_mute_lanes`` are 14 ``sys_clk`` flip-flops of the fault monitor, active high, each loaded from ``hard_mute`` two ``sys_clk`` cycles after it, through one of two relay registers (``mute_relay_copy``, one for lanes 0 to 6 and one for lanes 7 to 13), so that the route across the card has a register halfway. In the link lane l's copy is ORed with lane l's copy of ``lane_rst`` and drives the asynchronous reset of that lane's 60 payload flip-flops; the lane's copy of ``lane_rst`` also clears its four output flip-flops. Nothing else lies on the path, so the payload goes to zero within the routing delay, with or without ``lane_clk``.
 - The header and the training pattern do not pass through these flip-flops, so the headers keep running. The lane output register takes the zero payload on the next edge, and the gearbox holds at most one further cycle, so the pins carry a zero payload within three ``lane_clk`` cycles (24 ns) while the clock runs. If ``lane_clk`` stops, the pins stop too.
-- A synchronized copy of lane 0's mute (``sync_bit``, reset value 1) loads every block as zero and sets MUTE. The link lifts mute only at a TX slot start (block 0) once the copy is low, and never while TX timing is invalid.
-- The release of the asynchronous reset is not synchronized. It is safe because the synchronized copy keeps the load data at zero for two more edges, so every payload flip-flop sees D equal to its reset value when the reset lets go.
+- A synchronized copy of lane 0's mute (``sync_bit``, reset value 1) loads every block as zero and sets MUTE. Every cycle in which the copy or the watchdog is high sets ``mute_seen``, which is cleared only by the next load, so the header sees a mute of any length and not only the one cycle of 16 that feeds the load. A header loaded five or more edges after the mute rises carries MUTE (two edges for the synchronizer and two for the header stages). The link lifts mute only at a TX slot start (block 0) once the copy has been low since the load before it, and never while TX timing is invalid.
+- The release of the asynchronous reset is not synchronized. It is safe because a load in any cycle in which the synchronized copy is high takes zero, and the copy stays high for two edges after the reset lets go, so every payload flip-flop sees D equal to its reset value at the release.
+- The fault monitor holds ``hard_mute`` for 34 ``sys_clk`` cycles (272 ns) after its sources clear. That is longer than two blocks (260 ns), so by the time the payload clear lets go the header pipeline already carries MUTE and the clear never opens a block with an unmuted header.
 - The link's own ``sys_clk`` watchdog (``sys_clk_watch``) is a third input of each lane's OR, through a ``lane_clk`` register for each lane (``watch_clear_copy``), and it is ORed with the synchronized hard mute for ``MUTE``. It mutes after 64 ``lane_clk`` cycles without an edge of ``sys_beat`` and lets go after 32 edges in a row. It starts muted after ``lane_rst``. Its ``lost`` level has no reset, so a stop seen before a lane reset is still reported after it. The faults section gives the rule.
 
 The fault monitor owns the sources and the one-symbol limit. On this path the delay is a few nanoseconds, which we have not measured in a routed design.
