@@ -224,6 +224,8 @@ Every check that a fault or mutant aims at was seen to fail on a bad input. The 
 
 The nineteenth, ``no_mute_latch``, forces the link's ``mute_seen`` low, so the header samples the mute in one cycle of 16 as before the fix. Run to slot sequence 10, it failed tx.short_mute_held 1,145,912 times, none in the clean run (first line ``FAIL tx.short_mute_held at 4154896590 ps: seq 9 slot 8 block 1001: MUTE 0, 18 edges after a 2-cycle hard mute at phase 0``). The check was also run on the link before the fix, where it failed 7,831,523 of its 9,586,577 evaluations with the same first line. A copy of the fixed link whose loads ignore the synchronized mute, built by hand and not kept as a fault, failed it 416 times, all in the slot of phase 13 (first line ``seq 24 slot 3 block 1001: nibble 1 lane 0 not zero 6 edges after a 2-cycle hard mute at phase 13``). That is the block loaded in the gap between the payload clear letting go and MUTE reaching the header.
 
+The 99 above were counted before the short mute case made the bench longer. After it, the 28 tx_link faults of the full list were run again with tests/tx/run_faults.sh on the new bench, and each raised its check's failures. The up_tx and frame_timing lists and the mutants were not run again, because their benches and RTL did not change.
+
 Eight RTL mutants in copies (mapper level offset, CRC polynomial, window delay 200, late vectors queued as if in time, late count without the carried vectors, precoder lead 600, pilot end 8,833, mark tolerance 3) are built by tests/tx/run_mutants.sh, and each failed its check. In ``make tx-tb-faults`` the mapper mutant ran and failed ``qam.levels``, and the other seven did not build because the disk was full. Those seven were then run with tests/tx/run_mutants.sh one at a time, with each build removed after its run.
 
 ==================================  ========================  ===========================
