@@ -113,3 +113,33 @@ Four later changes alter the design that was reviewed. None of them has had a re
 - The handoff takes its go decision first in its cycle, from flip-flops and a registered copy of the store's load flags, so a job starts one cycle after the event that allows it. The register model follows the new order and all three models pass with their planted faults (handoff section).
 - The precoder paces its groups to the TX link's rate instead of the release's, and the detector drops a group with a missing word (``pre.pace``, ``det_gap``, runs/top-tb-2).
 - Frames can have fewer than 20 slots in simulation (``SLOTS``), and the TX link and up link compare slots modulo the frame length (``top-tb``, runs/top-tb-3).
+
+Review of the fault, crossing and PHY management changes
+--------------------------------------------------------
+
+Three later changes were reviewed by reading and with small simulations of copies of the RTL, by a reviewer who had no part in them and was given the requirements, the plan and the changed documents and RTL: the TX side's own mute when ``sys_clk`` stops (with the PLL locks latched on ``sys_clk``), the rule for resets of a crossing (registered ``pulse_sync`` outputs, the FIFO's read side on a synchronized write reset, the ``core_clk`` reset copies) and the MDIO master. The review found the three faults below. It recomputed and found sound the watchdog bound (70 ``lane_clk`` cycles, 0.57 us), the path that zeroes the payload with no clock edge when ``sys_clk`` stops and the reference is lost, the fault monitor's least toggle counts, the crossing rule for ``pulse_sync`` and the FIFO read side, the ``core_clk`` reset copies (no sample different from ``core_rst`` over 2,000 random reset pulses), the MDIO frame, MDC period and I/O margins, and the decode of 0x000C to 0x000F. It did not check how long the PLL's lock output takes to fall after a loss of the reference, runt pulses on ``osc_clk``, the handoff protocol or the frame timing margins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A hard mute shorter than one block is not held to the slot start. The TX link's header takes the mute level only in the one ``lane_clk`` cycle of 16 that feeds a block load. A 5 ns glitch of PLL B's lock (two ``sys_clk`` cycles of ``hard_mute``) or a trigger one ``ref_clk`` cycle past its window clears part of the block in flight through the asynchronous clear, and every later header of the slot reads ``MUTE`` = 0. The specification lifts the hard mute only at the next TX slot start.
+     - major
+     - The TX link keeps every cycle of the mute level in a register until a block load has taken it, so the header holds ``MUTE`` to the next slot start, and a load while the mute synchronizer is set loads zero. The fault monitor holds ``hard_mute`` for 34 ``sys_clk`` cycles (272 ns) after its sources clear, longer than two TX blocks (260 ns), so the payload clear lets go only after the header and the loads are muted.
+     - ``tx-tb-tx_link`` (``tx.short_mute_held``: a two-cycle hard mute at each of the 16 phases of a block; it failed on the link before the change, first at ``seq 9 slot 8 block 1001: MUTE 0, 18 edges after a 2-cycle hard mute at phase 0``, and fails on the planted fault ``no_mute_latch``) and ``host-fault-tb`` (a 5 ns glitch of PLL B's lock must hold ``hard_mute`` 35 cycles; it held 3 before). The review's system-level sweep through the real fault monitor into the link was not written.
+   * - R2
+     - A FIFO writer whose clock is stopped through a read reset loses writes without a count. ``wr_full`` keeps its old value while the write clock is stopped, the first write after the clock returns is accepted into a pointer still held in reset, and the next refused write is not counted because ``wr_drop`` is held low during the write side's reset (9 words offered, 6 received, 1 drop counted in the review's simulation at 122.88 and 92.16 MHz). This applies to the radio RX link and the user down link, whose writers run on the far end's clocks. ``pulse_sync``'s ``src_busy`` has the same pattern by reading.
+     - minor
+     - Not fixed. It needs the far end's clock to stop, a ``core_clk`` reset during the stop and a write within two edges of the clock's return (the radio RX link's own bench saw the link stay locked over a 20 us stop, so the last is possible). The suggested fix, counting every write offered while the write side is in reset, would change the drop counters during every reset of the other side. It is listed in the README's known issues.
+     - No bench yet. The review's case (stop the write clock with ``wr_en`` high, reset the read side, restart) is the test to write.
+   * - R3
+     - The clock and reset plan gave the third edge as the release of every domain reset, while ``lane_clk`` and ``core_clk``, whose copies have a carry stage, release on the fourth.
+     - minor
+     - The plan now gives the fourth edge for those two domains.
+     - ``io-ring-sim`` counts every sample in which a copy differs from its domain reset. No bench checks the release edge itself.
