@@ -37,7 +37,9 @@ for fault in 0 1 2; do
   mkdir -p "$out/fault$fault"
   yosys -q -l "$out/fault$fault/synth.log" -p "read_slang -D SYNTHESIS -G FAULT=$fault $rtl;
     synth_ecp5 -nowidelut -top crossing_pair -json $out/fault$fault/pair.json" || exit 1
-  nextpnr-ecp5 $device --placer static --seed 1 --lpf tests/crossings/crossing_pair.lpf --lpf-allow-unconstrained \
+  # One thread, because the static placer once aborted on this design in a loaded run of make test
+  # (std::isfinite(init_dens_penalty)) and passed on every rerun of the same netlist.
+  nextpnr-ecp5 $device --threads 1 --placer static --seed 1 --lpf tests/crossings/crossing_pair.lpf --lpf-allow-unconstrained \
     --json "$out/fault$fault/pair.json" --write "$out/fault$fault/routed.json" \
     --report "$out/fault$fault/report.json" -l "$out/fault$fault/pnr.log" -q \
     --post-route flow/crossings.py > "$out/fault$fault/run.out" 2>&1 || exit 1

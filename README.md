@@ -61,26 +61,29 @@ Figures below come from the runs named beside them. Each run record names the co
 
 Each item is also in the specification or run record that it names.
 
-- **The release rule for full-size timing is not met.** runs/full-13 AD seed 5 meets every clock on the current RTL (commit bb772bc), with 0 hold violations and all crossings within bound (core_clk 99.17 against 92.16, lane_clk 128.82 against 122.88 MHz), and AC seed 6 did the same on the RTL one change before. But the release needs every clock on the committed seed and one of three others. `make top-full` now commits seed 5, on which the current RTL met every clock, with seeds 7, 2 and 9, the next best of the ten placement estimates, as the other three; none of those three has been routed, so the rule is not met yet. AC seed 4 missed lane_clk by 0.7% (121.97 MHz, inside the user up link's header CRC logic, 6.49 ns of route). The link clocks that runs/full-12 Z seed 2 missed were mended by registering the next slot in the frame timing, the training sequencer's restart terms and the user down link's field flags a cycle ahead, and by spreading the lock synchronizers and `lane_rst` copies over more flip-flops (commits 65d5c4c and bb772bc). The placer's estimates still move 20 to 40% between seeds of one netlist (AC core_clk 62.33 to 78.60 MHz over six seeds), so most seeds are not worth routing, and a routing takes two to four hours (123 minutes for AC seed 6, 233 for Z seed 2). The estimate's worst paths on the current netlists are a FIFO block RAM read into the TX link's queue head, the remaining `lane_rst` copies into the TX lanes, the weight store's block RAM outputs into its OR tree, and on some seeds the fault monitor's reset into its level synchronizers across the die (sys_clk estimate 85.62 MHz on AD seed 5).
+- **The release rule for full-size timing is not met, and the current RTL has not been routed.** runs/full-13 AD seed 5 met every clock on the RTL of commit bb772bc, with 0 hold violations and all crossings within bound (core_clk 99.17 against 92.16, lane_clk 128.82 against 122.88 MHz), and AC seed 6 did the same on the RTL one change before. The fault, crossing and host-port changes since then (commits up to dea278a) were placed once on the four seeds of `make top-full` and not routed (runs/place-3): their estimates are below AD's on lane_clk on every seed (73.58 to 91.80 against 90.93 to 108.06 MHz) and on core_clk on three of four (66.10 to 73.30 MHz). Most lane_clk endpoints over the period are the `lane_rst` copies into the TX lanes' payload and output registers (291 to 609 endpoints, 9 to 10 ns of route through the payload clear's OR), then the TX link's queue head; the core_clk worst paths are long routes in the calibration, capture, precoder, scale and correction. The cause of the drop was not isolated. AC seed 4 missed lane_clk by 0.7% (121.97 MHz, in the user up link's header CRC logic). The placer's estimates move 20 to 40% between seeds of one netlist, and a routing takes two to four hours.
 - **The hard mute's crossing bound has been met on every routing since commit 432f253.** With one `sys_clk` copy of the mute a TX lane (commit 432f253), all 840 payload clears were within the 8.14 ns bound on runs/full-9 K seed 4 and M seed 1 and on runs/full-10 P seed 1, where the single mute register of runs/full-8 had 89 over. With the lane copies loaded through two relay copies (commit 714df83), all 840 were within it on runs/full-12 Z seed 2 and on the three routings of runs/full-13 (worst 6.15 ns on AD seed 5).
 - **Changes are judged on a few seeds and in batches.** The placer's estimates move 20 to 50% between seeds of one netlist (runs/place-1) and by up to 13% on core_clk and a factor of ten in endpoints over between the HeAP seeds of one netlist (runs/place-2). The netlists of runs/place-2 each carry many changes at once, so no single change's effect on the card is measured. After the last changes, single long routes of 0 to 1 logic level decide the worst paths of each seed (a domain reset or a FIFO block RAM placed far from its unit), and which ones differs from seed to seed.
 - **Synthesis relaxes every path to the card's deepest one.** The LUT mapper recovers area on all paths that are shorter than the card's critical path (11.5 levels in the QR engine), so units that are 5 to 8 levels deep alone reach 8 to 9 levels in the card. The deepest paths must come down together, or the mapper be given a delay target.
 - **The QR engine is over its estimates and misses its out-of-context target**: 18,120 LUT4 positions against 16,000 and 47 DP16KD against 10, which brings the card to 178 of 208 block RAMs. Alone it reaches 99.69 MHz on seed 1 against 102 MHz since its reset was taken off most data registers (103.39 MHz before; the change gave 92.62 and 97.93 MHz on seeds 2 and 3, against 95.99 and 98.81), with the worst path unchanged in the broadcast-scalar saturate and normalize logic (runs/units-ooc-2). It clears the card's 76.8 MHz by 30%.
-- **The transmit links miss their out-of-context targets** (a third above their clocks) while clearing their real clock: tx_link 157.33 MHz on seed 1 (runs/units-ooc-2), up_tx 162.73, 151.68 and 158.50 MHz on seeds 1 to 3 against 164 MHz (runs/units-ooc-3). The user up link's FIFO block RAM read now has a register at each end of its route, and its worst path is the entry check's slot compare into the queue read. The host port meets 167 MHz on seeds 2 and 3 (167.95, 167.48) and misses on seed 1 (163.29, a system-register path), where the RTL before its reset copies met all three seeds (runs/units-ooc-3). The TX link's worst paths end at a FIFO block RAM read without the RAM's own output register (5.05 ns clock-to-output), which Yosys does not infer; see the next item.
+- **The transmit links and the host port miss their out-of-context targets** (a third above their clocks) while clearing their real clocks. After the fault and crossing changes the TX link reaches 148.88, 154.04 and 147.49 MHz on seeds 1 to 3 against 162.52, 162.36 and 157.73 MHz on commit c70c2c5 (runs/units-ooc-7). Its worst path now runs from the queue head through the entry stage's straddle decision, 8 LUT levels, which the changes did not touch, so the mapper is taken to have built that cone deeper; this was not traced. The user up link reaches 159.06 to 161.94 MHz on seeds 1 to 3 against 164 MHz, and the host port 166.09 MHz on seed 1 against 167 MHz. The two links' FIFO block RAM reads have no output register (next item).
 - **The block RAM's output register is not used, and the two tools disagree on a 36-bit read.** The Trellis timing database gives 0.78 to 0.84 ns from clock to output with the output register against 4.80 to 5.05 ns without. The black-box file that the flow gives `read_slang` (cells_bb.v of Yosys's ECP5 library) declares PDPW16KD but not DP16KD, and nextpnr turns a PDPW16KD into a DP16KD with its outputs 0 to 17 on DOB and 18 to 35 on DOA (seen in the placed netlist of a one-RAM test design, not committed), while Yosys maps every 36-bit memory it infers (all of this design's) with outputs 0 to 17 on DOA. Both cannot be right for the silicon. The design uses Yosys's mapping throughout and no PDPW16KD was committed; the gate-level smoke test cannot show the difference, because DP16KD is a black box there, and no silicon was read (clock and reset plan).
 - **Host settings across a loss of the reference** are kept (schedule, capture setting, ``L_TX``, QR mode, sigma2 and gain) and read back unchanged in `top-tb-ref`, but a settings write that a lock loss interrupts ends ABORTED and can leave a mix of old and new bits, and the bench's PLL model stops its outputs cleanly, so a glitching PLL output is untested (faults section of the specification).
-- **A relock at a slot switch is swept at the weight store only.** The store bench moves a relock or a reset of both domains across the readers' switch one core_clk cycle at a time, from 200 cycles before to 93 after, and no load waits in any position (runs/relock-1). The full run also moves the readers' last loads against the switch by up to 63 cycles, and the whole card runs two positions only, each placed by forcing the core's relock input, because `EPOCH` arrives once an RX block.
-- **No PHY management port.** The host port has no MDIO master (MDC is held low, MDIO undriven). The event counters of the units and the host's calibration request now have registers (0x1018 to 0x102C, 0x4005, ``CAL_CMD``), but no committed bench reads the new counters from the real register blocks, and ``VERSION`` still reads 1.0.
-- **Gaps left in the interface note** (doc/testplan_host.rst): a single read of the capture memory during a capture, which address a frame uses while an address change waits, the ready time after a domain reset ("about 150 cycles", 160 checked) and the IPv4 version check. A frame received during the 512 ns ``ETH_RX_RESET`` pulse is lost.
+- **A relock at a slot switch is swept at the weight store only.** The store bench moves a relock or a reset of both domains across the readers' switch one core_clk cycle at a time (10.85 ns), from 200 cycles before to 93 after, and no load waits in any position, so the earlier concern of a load waiting for good did not reproduce and no RTL changed (runs/relock-1). The whole card runs two positions only, each the cycle before a reader's first request after its switch, placed by forcing the core's relock input, because `EPOCH` arrives once an RX block (`top-tb-switch`). The precoder's position moved from 15 to 16 cycles when the crossings registered their outputs. The store bench has no calibration, no real QR engine and a fixed distance between the readers' switches, and CI sweeps the reset every fifth cycle only.
+- **PHY management is tested against a PHY model at the host port only.** The MDIO master (registers 0x000C to 0x000F, MDC at 2.40 MHz) is checked bit by bit against a PHY model in `host-mdio-tb` and through the Ethernet path in `host-port-tb`, but the top-level bench has no PHY on the card's pins and checks only that MDC is low and MDIO at its pull-up after reset, so the top-level line coverage does not reach the master. ``VERSION`` still reads 1.0.
+- **Event counters that read zero in every run cannot show a swap.** The top-level bench reads all 15 event counters and the five stream counters through the register blocks and compares them with counts from the scenario, exactly in runs without resets and within bounds otherwise. Eleven of them (``READER_ERRORS``, ``EST_DROPS``, ``SETS_DISCARDED``, ``DET_OVERRUNS``, ``PRE_DROPPED``, ``PRE_OVERFLOWS``, ``TX_CLIPPED``, ``CAL_FAILURES``, ``TX_FIFO_DROPS``, ``UP_FIFO_DROPS``, ``QAM_UNMATCHED``) read 0 in every CI run, so a swap among them, or one wired to an event that never happens, would pass. In runs with resets several counters are only bounded above by 2^32 - 1. In the 4-slot frames of `top-tb` and `top-tb-ref`, ``QAM_MISSING`` counts two vectors beyond the late window in the first downlink slot released, a calibration slot that follows a window nothing claimed; the cause was not confirmed, and a data slot in that place would lose them (top-level test plan).
+- **Interface note checks that never failed on their own.** The gaps of the note are settled, each with a check (host test plan). Three of the new checks were not seen to fail on a fault of their own: ``rx.false_carrier*`` failed only beside other planted faults, and ``ready.access`` was never reached by a fault, because the time-out stops the bench first. No check aims a frame at the few cycles in which an address write lands while that frame's destination passes the parser; the note tells the host to wait for the write's reply.
 - **The precoder keeps up with weight loads of 58 cycles but not more.** Its specification takes the detector's 63-cycle load requirement, but the downlink bench with a paced store passes at 58 cycles and fails from 59 (`tx.data` and `tx.host_mute` on the last group of slots 7 and 8, and from 61 cycles also `pre.pace` and `tx.complete`), before and after the load-done was registered on entry (MAC test plan). The weight store's own bound is 58 cycles, so the precoder meets it with no margin.
-- **Listed failing checks** (tests/known_misses.txt, still run by CI): the detector's over-bound load cases, whose weight loads of 65 and 66 cycles lie outside the interface's 58-cycle bound, and `rx-link-tb-reset`, in which `smp_valid` is still high at the first core_clk edge of an rx_sclk reset alone, where the receive-link section says it stays low.
-- **Model checking is close to its time limit.** The one-block register model takes 286 s of the 300 s that a model is allowed (doc/spec/handoff.rst).
+- **Listed failing checks** (tests/known_misses.txt, still run by CI): the detector's over-bound load cases, whose weight loads of 65 and 66 cycles lie outside the interface's 58-cycle bound, and `rx-link-tb-reset`, in which ``smp_valid`` carries words already in the sample FIFO for up to three core_clk cycles (25.6 ns) after an rx_sclk reset alone asserts, where the receive-link section says it stays low. That was one cycle before the FIFO's read side took the write reset through a synchronizer.
+- **Model checking leaves two things out.** The register model of the handoff now runs in 107 s of its 300 s with any core inputs in one cycle (runs/store-model-2), but its progress check with two blocks a set (165 s once under load) is not in `make model`, Rumur's progress check finds a state that cannot progress but not a run that never does, and the model still takes the crossing events from the toggles, without the cycle that the registered ``pulse_sync`` outputs add (bank handoff section of the specification).
 - **Not built yet:** the SINR report of the next release.
 - **Hold is counted, not measured as a slack.** nextpnr 0.11 checks hold with clock skew on the ECP5 (it reports violations on a shift register clocked through the fabric), and `flow/hold_check.py` counts them after every routing of `make top-full` and fails on any (`make hold-selftest` sees it fail). The three routings of runs/full-7 had 0 violations. The check gives a count of violating paths, not a worst hold slack, and covers paths within a clock only.
-- **A reset of the other side reaches a crossing between clock edges, but only one register takes it.** Every crossing's outputs that such a clear can change (``dst_pulse`` and ``src_busy`` of ``pulse_sync``, ``wr_full`` and ``wr_drop`` of ``async_fifo``) are registers on their own side's reset, and the FIFO's read side takes the write reset through a synchronizer, so the units that copy ``pre_slot_start_early`` or ``pre_freeze_early`` can no longer disagree on one event after a ``lane_clk`` reset alone (clock and reset plan). Every event arrives one cycle later than before. `make crossings-card` fails on the pattern and found 40 such flip-flops on the netlist before the change and none after it. The register link's ``link_hold`` still clears the target end between its clock edges and is not followed by the check, and the handoff's register model was not run again with the registered crossing outputs.
-- **Behaviour seen while the resets were reworked and kept as it was.** A word of another slot that cuts a calibration capture and starts the next one in the same cycle lets a result still in flight land in the new table (its bounds leave it out, as before the rework). After a normal capture end the calibration's queue read pointer is not reset, so its product engine works through up to seven stale entries while idle (nothing is written, because the divider is blocked). The handoff's outputs ``frozen_next_valid``, ``frozen_next_bank``, ``newest_num`` and ``newest_valid`` are not connected in the core. Yosys merges the PLL lock synchronizers of the clock module with the fault monitor's level synchronizer. None of these is covered by a bench that fails on it.
+- **A reset of the other side reaches a crossing between clock edges, but only one register takes it.** Every crossing's outputs that such a clear can change (``dst_pulse`` and ``src_busy`` of ``pulse_sync``, ``wr_full`` and ``wr_drop`` of ``async_fifo``) are registers on their own side's reset, and the FIFO's read side takes the write reset through a synchronizer, so the units that copy ``pre_slot_start_early`` or ``pre_freeze_early`` can no longer disagree on one event after a ``lane_clk`` reset alone (clock and reset plan). Every event arrives one cycle later than before. `make crossings-card` fails on the pattern and found 40 such flip-flops on the netlist of c70c2c5 and none on the current one. The check leaves the domain reset synchronizers out, because the PLL locks latched on ``sys_clk`` clear the ``core_clk`` and ``qr_clk`` resets by design. The register link's ``link_hold`` still clears the target end between its clock edges and is not followed by the check.
+- **A FIFO writer whose clock stops through a reset of the read side can lose a write without a count** (design review R2). ``wr_full`` keeps its old value while the write clock is stopped, so the first write after the clock returns goes into a pointer still held in reset, and the next refused write is not counted. This concerns the radio RX link and the user down link, whose writers run on the far end's clocks, and by reading the relock event of ``pulse_sync``. It needs the far end's clock to stop, a ``core_clk`` reset during the stop and a write within two edges of the clock's return. It was shown in a simulation of a copy of the FIFO outside the repository and is not fixed or covered by a bench.
+- **The handoff's set numbers are still unconnected.** ``det_set_num``, ``pre_set_num`` and ``qr_set_num`` are read only by the store bench, and the structural check of the handoff's outputs exempts them by name. The calibration and handoff changes (capture cut, idle engine, removed outputs) were placed alone on one seed.
 - **A capture start in the cycle of a freeze is checked at the unit only.** Such a start withdraws a waiting table from that freeze, which keeps the active table (calibration section of the specification). The case "calibration freeze start" of `mac-tb-calibration` checks it (`cal.freeze_start`), and it failed on the unit before the change. No top-level bench starts a capture in that cycle, and the changed unit was placed alone on one seed only.
-- **Simulation models of the ECP5 I/O primitives are our own reading** of their behaviour (IDDRX2F bit order, ALIGNWD slip, DELAYF tap of 25 ps, assumed) and were not checked against silicon. The gate-level smoke test uses a multiplier model of our own, because Yosys has none.
-- **A stopped sys_clk is caught on the TX side.** The TX link's watchdog on a sys_clk heartbeat zeroes the payload within 0.57 us, and a loss of PLL lock resets the TX start-up sequence and the PLL domains without a sys_clk edge (faults section of the specification, `top-tb-osc`). These paths were simulated and synthesized, but no full-size run has routed them yet, and the lane_clk domain had 4.8% of slack on the last one.
-- **Independent benches** exist for every unit. The radio RX link's (doc/testplan_rx.rst) builds its lanes on a delay line of its own, because under Verilator the `DELAYF` model of ecp5_sim.sv misses pad changes once a lane's delay passes one bit (81 taps), which any Verilator bench on `lvds_rx_lane` can meet.
-- **Gaps in the checks added with the last timing changes.** The calibration division's overflow flags (`over_i`, `over_q`) cannot be set by any response within the specified sample ranges, because the largest remainder kept is about 0.75 of 2^34, so no bench reaches them and a copy of the unit with both flags held at zero passes its bench. Their logic was compared with the old division only in a model outside the repository. The bench does drive factors out of range on either part and sign and checks the clamp (`cal.saturation`). The weight store's one-hot copies are exact for blocks 0 to 113 only, and its check would stop a simulation on any request for blocks 114 to 127, which neither requester makes (they ask for 0 to 99). The precoder's weight cache address copies take their inputs through 7 levels (7.29 ns in the unit alone), one more than before, which no full-size placement has shown yet (runs/units-ooc-5).
+- **Simulation models of the ECP5 I/O primitives are our own reading** of their behaviour (IDDRX2F bit order, ALIGNWD slip, DELAYF tap of 25 ps, assumed) and were not checked against silicon. Until this change the DELAYF and DELAYG models lost pad edges under Verilator whenever their delay was longer than a bit (81 taps), because an intra-assignment delay ran as a wait; each edge is now scheduled on its own (`delay-model` fails on the old form). The top-level benches that passed before with the old model pass with the new one. The radio RX link's independent bench builds its lanes on a delay line of its own and does not exercise `lvds_rx_lane`. The gate-level smoke test uses a multiplier model of our own, because Yosys has none.
+- **A stopped sys_clk is caught on the TX side, with limits.** The TX link's watchdog on a sys_clk heartbeat zeroes the payload within 0.57 us, and a loss of PLL lock resets the TX start-up sequence and the PLL domains without a sys_clk edge (faults section of the specification, `top-tb-osc`, runs/osc-stop-1: last nonzero payload 0.642 us after the stop, none with the reference lost at the same time). A stop shorter than the watchdog's 0.5 us leaves no trace, a PLL A unlock within 0.5 us of the stop leaves ``SYS_CLK_LOST`` clear (the unlock bits show it), the bench's PLL model stops its outputs cleanly on unlock, and the watchdog's lost flag relies on the flip-flop's power-up value. None of these paths has been routed.
+- **A hard mute is now held to the next slot start however short its fault** (design review R1). The TX link keeps every cycle of the mute until a block load has taken it and loads zero while the mute synchronizer is set, and the fault monitor holds ``hard_mute`` 272 ns after its sources clear (`tx.short_mute_held`, `host-fault-tb`). A mute seen in the last block before a slot start now holds through the whole next slot. The review's sweep of a lock glitch and a late trigger through the real fault monitor into the link over the 16 phases of a block is not written, and the unit bench checks each phase with the link alone. The added load gating shares the payload registers' load multiplexer with the header's mute bit and was placed on the card once (runs/place-3).
+- **A reference that returns in the middle of a frame leaves the frame counter off by the outage until the next trigger**, and the TX link then sends blocks at the wrong positions (3,879 blocks off their slot position in a version of the stopped-oscillator scenario, faults section of the specification). The committed scenarios return the reference 1 us before a trigger, as `top-tb-ref` does, so no bench fails on it.
+- **Gaps in the checks added with the earlier timing changes.** The weight store's one-hot copies are exact for blocks 0 to 113 only, and its check would stop a simulation on any request for blocks 114 to 127, which neither requester makes (they ask for 0 to 99). The precoder's weight cache address copies take their inputs through 7 levels (7.29 ns in the unit alone), one more than before (runs/units-ooc-5).
