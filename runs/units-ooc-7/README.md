@@ -35,4 +35,6 @@ mac_calibration:           Info: Max frequency for clock 'clk': 148.02 MHz (PASS
 - **Host port.** With the MDIO master and the watchdog's lost flag it reaches 166.09 MHz on seed 1 against 163.29 before; seeds 2 and 3 were not run.
 - Units whose RTL did not change give the same figures as their last run, so the runs are repeatable on this machine.
 
+After the short hard mute was held to the slot start (commit fe182d9, a mute latch and a zero load under the synchronized mute), the TX link reached 158.00 MHz on seed 1, against 148.88 MHz on dea278a, so its seed-1 figure moves by 9 MHz with a change of one LUT input. Seeds 2 and 3 were not run on fe182d9.
+
 One seed for all units but the two transmit links. The `lane_rst` and `core_rst` copies, the PLL lock latches and the watchdog's lane copies act across the card and cannot be timed alone (runs/place-3).
