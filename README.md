@@ -19,10 +19,11 @@ Production image of a 16-antenna, six-user TDD massive MIMO baseband card on one
 
 | Command | What it runs | Time |
 |---|---|---|
-| `make test` | lint, model tests, unit benches, top-level benches, whole-design synthesis and packing. This is what `.ci/run` calls, followed by the planted-fault run | about 10 minutes on 15 cores (runs/ci-7), 14 minutes beside 13 routings (runs/ci-8) |
+| `make test` | lint, model tests, unit benches, top-level benches, whole-design synthesis and packing. This is what `.ci/run` calls, followed by the planted-fault run | about 15 minutes on 15 cores with six checks side by side (runs/top-tb-4, the longest check `top-tb-osc` at 641 s) |
 | `make model` | the Murphi models of the bank handoff and their planted faults (rumur from apt, C compiled with `-O2 -mcx16`) | about 9 minutes beside other builds (runs/store-model-2) |
 | `make full` | full-size place and route on four seeds with ecppack, the long bench variants and the out-of-context runs | hours |
 | `make top-full` | the full-size run alone: synthesis, then placement (the static placer by default, `PLACER=heap` for HeAP with a timing weight of 100, `PLACER_ARGS` for other options) and its path estimate, the transmit FIFOs' block RAMs bound beside their pins before placement (`LOCK=0` to leave them free), timing-driven routing of the written placement with router1 (`ROUTE_TIMING=0` for routing without timing, `PLACED=` to route an earlier placement), clock, hold and crossing checks and ecppack on four seeds side by side (`TOP_SEEDS`, default 5, 7, 2 and 9, of which 5 is the committed seed) | two to five hours a seed: static placements that finished routed in 123 to 277 minutes (123, 214 and 233 minutes in runs/full-13), many seeds do not finish in six hours, and no HeAP placement finished routing (runs/full-7 to runs/full-13) |
+| `make top-place` | synthesis, placement and path estimate on the seeds of `make top-full`, without routing (`PLACE_ONLY=1` in `flow/pnr_top.sh`) | about 20 minutes |
 | `nextpnr-ecp5 --85k --package CABGA554 --speed 7 --lpf constraints/mimo.lpf --json PLACED.json --no-pack --no-place --no-route -l DIR/log --run flow/path_estimate.py` | worst paths of each clock, endpoints over the clock by pair of RTL files and the spread of each unit, estimated on a placement before it is routed (doc/clocks.rst) | about a minute |
 | `make coverage`, `make gate-smoke` | line coverage of the whole-card bench, and the smoke bench on the synthesized netlist (both part of `make full`) | 4 and 14 minutes |
 
@@ -30,7 +31,7 @@ Production image of a 16-antenna, six-user TDD massive MIMO baseband card on one
 
 ## Status
 
-Figures below come from the runs named beside them. Each run record names the commit or RTL it ran on. The README was last brought up to date after runs/full-13 and runs/ci-17. CI ran clean on a fresh clone of commit 671ac56 (runs/ci-15), whose RTL is the current RTL, again on a78e4be (runs/ci-16) and on c6d0f64 (runs/ci-17). The full-size figures are those of runs/full-13 AD seed 5, the current RTL (commit bb772bc), which meets every clock with 0 hold violations and every crossing within bound. AC seed 6 of the same run (RTL of 65d5c4c, one change before) was the first routing to meet every clock. The release rule is not met, because no second seed of the current RTL was routed (seed 5 is now the committed seed of `make top-full`).
+Figures below come from the runs named beside them. Each run record names the commit or RTL it ran on. The README was last brought up to date after runs/top-tb-4, runs/units-ooc-7 and runs/place-3. The current RTL (commit fe182d9) holds the fault, crossing and host-port changes: the TX side mutes without sys_clk, a short hard mute is held to the slot start, crossings register their outputs, the core_clk units leave reset together, the calibration and handoff lost their dead and idle logic, and the host port has an MDIO master. All of its benches pass (runs/top-tb-4), but it has only been placed, not routed (runs/place-3, on dea278a), and its placement estimates are below those of the RTL that met every clock (runs/full-13 AD seed 5, commit bb772bc). The release rule is not met.
 
 | Target | Bar | Best figure | Run | State |
 |---|---|---|---|---|
@@ -38,22 +39,24 @@ Figures below come from the runs named beside them. Each run record names the co
 | Downlink EVM after precoding, correction and scale | within 0.1 dB (the specification's bar) | 0.02 to 0.03 dB; the W^H run fails by 41 to 48 dB (runs/evm-1) | runs/evm-2 | met |
 | QR set time with interleave rounding | 12,000 qr_clk cycles | 11,035 cycles in every mode | `qr-smoke`, runs/qr-ooc-10 | met |
 | Weights in place after the pilot's end on air | 0.25 ms | 225.1 us with L_rx = 80 us | runs/top-tb-2 | met in simulation |
-| Whole-card bench, uplink and downlink bit-exact through the pins | every check, short frames, stalls, late L2 data, link errors, resets | 109 passed, 0 failed in three frames of four slots with an RF relock; 109 passed, 0 failed in the 20-slot run with every domain reset | runs/top-tb-3 | met |
-| Relock or loss of the reference at a slot switch | no load waits past the slot, downlink zero until a new set and table, bit-exact after | every cycle from 2.2 us before the switch to 1.0 us after, with and without a set change: longest load 59 cycles, outputs on the dropped set up to 51 cycles after the event, later slots equal to a run without the event; through the pins a relock refusing each reader's first request after its switch, data bit-exact again in slots 11 and 9 | runs/relock-1 | met in simulation |
-| Loss of the reference and of the radio's RF lock | downlink zero within one symbol, realigned within one frame of the return | TX zero 0.1 us after the loss and 5.5 us after a relock, unmuted 921 us after the return, bit-exact again after a new calibration and pilot | runs/top-tb-3 | met, with the register limit below |
+| Whole-card bench, uplink and downlink bit-exact through the pins | every check, short frames, stalls, late L2 data, link errors, resets | checker 201 passed in three frames of four slots with an RF relock (top-tb), 197 with the reference stopped (top-tb-ref), 178 with osc_clk stopped three times (top-tb-osc), 198 and 196 with a relock at a reader's switch (top-tb-switch), 210 in the 20-slot run with every domain reset (top-tb-full), 0 failed in each, event counters read through the register blocks | runs/top-tb-4 | met |
+| Relock or loss of the reference at a slot switch | no load waits past the slot, downlink zero until a new set and table, bit-exact after | every cycle from 2.2 us before the switch to 1.0 us after, with and without a set change: longest load 59 cycles, outputs on the dropped set up to 51 cycles after the event, later slots equal to a run without the event; through the pins a relock refusing each reader's first request after its switch, data bit-exact again in slots 11 and 9 | runs/relock-1, runs/top-tb-4 | met in simulation |
+| Loss of the reference and of the radio's RF lock | downlink zero within one symbol, realigned within one frame of the return | TX zero 0.1 us after the loss and 5.5 us after a relock, unmuted 921 us after the return, bit-exact again after a new calibration and pilot (runs/top-tb-3); a hard mute of any length held to the next slot start (`tx.short_mute_held`) | runs/top-tb-3, runs/top-tb-4 | met, with the limits below |
+| Local oscillator (sys_clk) stopped | TX payload zero within one symbol at any phase, also with the reference lost, recovery within one frame without the host, a sticky bit | last nonzero payload 0.642 and 0.646 us after the stop alone, none with the reference lost; unmuted 168.7 to 820.2 us after the return; ``SYS_CLK_LOST`` and the unlock bits sticky | runs/osc-stop-1, runs/top-tb-4 | met in simulation |
+| PHY management (MDIO) | clause 22 read and write from registers, MDC at 2.5 MHz or less | 2.40 MHz, every frame bit, turnaround and timing checked against a PHY model (`host-mdio-tb`, 36 passed) and a round trip over UDP (`host-port-tb`) | doc/testplan_host.rst | met at the host port |
 | Bank handoff model-checked before the RTL | ownership, data, order, deadlock | three models pass, two of them with progress after the inputs stop, slowest 107 s of 300 s under load; 14 planted-fault builds caught | doc/spec/handoff.rst, runs/store-model-2 | met |
 | Pin and bank plan frozen, I/O ring placed | every port on its pin and standard | routed on seeds 1-4, every clock met | runs/io-ring-1 | met |
 | QR engine out of context | 102 MHz | 99.69 MHz on the committed seed after its reset change (runs/units-ooc-2); 103.39, 95.99 and 98.81 MHz on seeds 1 to 3 before it (runs/qr-ooc-10) | runs/units-ooc-2 | missed by 2.3% on seed 1 |
 | QR engine size | plan 16,000 LUT4, 10 EBR, 40 MULT | 18,120 LUT4 positions, 47 DP16KD, 40 MULT18X18D | runs/units-ooc-2 | over the estimate |
-| core_clk units and QR engine out of context | 123 MHz (core_clk), 102 MHz (qr_clk) | seed 1: weight store 142.23 (read plan from the one-hot fields, 127.29 before), precoder 135.74 (weight cache address copies), calibration 156.54 (narrow division) on the current RTL (runs/units-ooc-5); global scale 186.05 (streamed bounds), calibration 156.45 (freeze-cycle fix), precoder 133.89 and detector 141.04 MHz (registered load-done), all on the RTL as merged (runs/units-ooc-4); correction 134.35 and weight store 125.03/123.24 MHz (runs/units-ooc-3); estimator 158.25, channel store 131.80, handoff 179.50/261.99, capture 145.24 MHz on the RTL before commit 432f253 (runs/units-ooc-2); QR engine 99.69 MHz | runs/units-ooc-5, runs/units-ooc-4, runs/units-ooc-3, runs/units-ooc-2 | met on seed 1 except the QR engine; the estimator, channel store, handoff and capture were not run again alone |
+| core_clk units and QR engine out of context | 123 MHz (core_clk), 102 MHz (qr_clk) | seed 1 on dea278a: calibration 148.02, handoff 203.00/324.04, scale 176.18, correction 156.54, estimator 159.03, detector 133.80, precoder 135.74, weight store 142.23/130.72, channel store 131.80, capture 145.24, QR engine 99.69 MHz | runs/units-ooc-7 | met on seed 1 except the QR engine |
 | Precoder LUT cost | about 9,000 LUT4, part onto multipliers above 10,000 | 9,998 LUT4 with 24 MULT18X18D | runs/units-ooc-2 | over |
-| Link units out of context (lane_clk, rx_sclk, dn_sclk) | 164 MHz | seed 1 on the RTL of 9531767: frame timing 183.86, rx_link 164.91, dn_rx 190.37, up_tx 162.58, tx_link 162.52 MHz (runs/units-ooc-6); up_tx 151.68 and 158.50 MHz on seeds 2 and 3 of an earlier RTL (runs/units-ooc-3) | runs/units-ooc-6, runs/units-ooc-3 | frame timing, rx_link and dn_rx met; tx_link and up_tx missed by 0.9%, both at a FIFO block RAM read |
-| Host port out of context (sys_clk) | 167 MHz | on the current RTL 163.29, 167.95 and 167.48 MHz on seeds 1 to 3; the RTL before its reset copies (d38c8bd) 167.67, 167.06 and 167.11 MHz | runs/units-ooc-3 | met on seeds 2 and 3, missed on seed 1 |
-| Whole card at full size | every clock, hold, four seeds | runs/full-13 AD seed 5 on the current RTL (bb772bc), routed in 214 minutes: core_clk 99.17 against 92.16, qr_clk 92.95 against 76.80, lane_clk 128.82, rx_sclk 137.99 and dn_sclk 154.13 against 122.88, sys_clk 132.91 against 125, rgmii_rxc 189.14, ref_clk 203.33 MHz, all met; 0 hold violations; all 1,965 crossings within bound; the bitstream packs. On the RTL of 65d5c4c (one change before): AC seed 6 met every clock (core_clk 99.19, lane_clk 126.57 MHz), AC seed 4 missed lane_clk at 121.97 MHz. Earlier: runs/full-12 Z seed 2 (92ec8f1) missed lane_clk, rx_sclk and dn_sclk by 0.6 to 1.9% | runs/full-13, runs/full-12 | met on one seed of the current RTL, seed 5; the release rule (the committed seed and one of three others) not met |
-| Line coverage of the top-level bench | 90% | 94.4% of 5,968 lines | doc/coverage.rst | met |
-| Smoke test on the synthesized netlist | passes | port trace identical to the RTL over 1 ms | doc/coverage.rst | met |
+| Link units out of context (lane_clk, rx_sclk, dn_sclk) | 164 MHz | on dea278a: frame timing 189.25, rx_link 170.71, dn_rx 177.02 MHz on seed 1; up_tx 159.06, 161.94, 160.64 and tx_link 148.88, 154.04, 147.49 MHz on seeds 1 to 3 (162.52, 162.36, 157.73 on c70c2c5); tx_link 158.00 MHz on seed 1 of fe182d9 | runs/units-ooc-7 | frame timing and the receive links met; tx_link and up_tx missed |
+| Host port out of context (sys_clk) | 167 MHz | 166.09 MHz on seed 1 of dea278a with the MDIO master (163.29 before, runs/units-ooc-3) | runs/units-ooc-7 | missed by 0.5% on seed 1 |
+| Whole card at full size | every clock, hold, four seeds | runs/full-13 AD seed 5 on the RTL of bb772bc, routed in 214 minutes: core_clk 99.17 against 92.16, qr_clk 92.95 against 76.80, lane_clk 128.82, rx_sclk 137.99 and dn_sclk 154.13 against 122.88, sys_clk 132.91 against 125 MHz, all met, 0 hold violations, all 1,965 crossings within bound, bitstream packed. The current RTL is placed only: estimates on dea278a of core_clk 66.10 to 73.30 and lane_clk 73.58 to 91.80 MHz on seeds 5, 7, 2 and 9, below AD's on lane_clk on every seed (runs/place-3) | runs/full-13, runs/place-3 | met on one seed of an earlier RTL; not routed on the current RTL; release rule not met |
+| Line coverage of the top-level bench | 90% | 94.6% of 6,695 lines on eae302e (RTL of dea278a) | doc/coverage.rst | met |
+| Smoke test on the synthesized netlist | passes | RTL 12 passed, netlist 15 passed with the port trace compared, on 69e8815 (RTL of dea278a) | runs/top-tb-4, doc/coverage.rst | met on dea278a |
 | Four-state run after reset | no unknown control output | 12 passed, 0 failed; fails on a register without reset | `top-smoke`, `top-smoke-x` | met |
-| Clock crossings listed and bounded after routing | every crossing | runs/full-13 AD seed 5 (current RTL) and AC seeds 6 and 4 (65d5c4c): all 1,965 within bound on each; runs/full-12 Z seed 2 (RTL of 92ec8f1): all 1,933 within bound; runs/full-10 P seed 1 (RTL of c2d1fe9): all 1,889 within bound; runs/full-9 K seed 4 (432f253, one hard-mute copy a TX lane) and M seed 1 (2657356): all 2,355 and 1,879 within bound; runs/full-8 seed 7 (d5a4411): 89 over, the single hard mute into lane_clk clears, 8.32 to 8.60 ns against 8.14 ns | runs/full-13, runs/full-12, runs/full-10, runs/full-9, runs/full-8 | met on every routing since 432f253, the current RTL included |
+| Clock crossings listed and bounded after routing | every crossing | unrouted netlist of dea278a: all 1,975 endpoints recognised, no reset hazard (`crossings-card`, which failed with 40 hazards on c70c2c5); routed: runs/full-13 AD seed 5 (bb772bc) and AC seeds 6 and 4 (65d5c4c): all 1,965 within bound on each; runs/full-12 Z seed 2 (RTL of 92ec8f1): all 1,933 within bound; runs/full-10 P seed 1 (RTL of c2d1fe9): all 1,889 within bound; runs/full-9 K seed 4 (432f253, one hard-mute copy a TX lane) and M seed 1 (2657356): all 2,355 and 1,879 within bound; runs/full-8 seed 7 (d5a4411): 89 over, the single hard mute into lane_clk clears, 8.32 to 8.60 ns against 8.14 ns | runs/full-13, runs/full-12, runs/full-10, runs/full-9, runs/full-8 | met on every routing since 432f253; the current RTL is not routed |
 | External interface timing budgets | every interface | written, every figure assumed | doc/io_timing.rst | written |
 
 
