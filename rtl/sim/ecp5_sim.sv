@@ -285,22 +285,14 @@ module DELAYG #(
     output logic Z
 );
 
-  localparam real TAP_PS = 25.0;   // assumed, as for DELAYF
+  // a DELAYF that is never moved
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic limit;
+  /* verilator lint_on UNUSEDSIGNAL */
 
-  initial #1 Z = A;
-
-  // scheduled as in DELAYF
-`ifdef VERILATOR
-  task automatic launch(input logic level, input real delay);
-    fork
-      #(delay) Z = level;
-    join_none
-  endtask
-
-  always @(A) launch(A, TAP_PS * DEL_VALUE);
-`else
-  always @(A) Z <= #(TAP_PS * DEL_VALUE) A;
-`endif
+  DELAYF #(.DEL_MODE(DEL_MODE), .DEL_VALUE(DEL_VALUE)) u_line (
+      .A(A), .LOADN(1'b1), .MOVE(1'b0), .DIRECTION(1'b0), .Z(Z), .CFLAG(limit)
+  );
 
 endmodule
 
