@@ -30,6 +30,21 @@ AE7    10.89 ns   1 levels  route  9.87  logic  0.21  u_clocks.u_lane_rst.last_c
 
 The estimates of AE are below AD's on every seed for lane_clk (73.58 to 91.80 against 90.93 to 108.06 MHz) and on three of four for core_clk. The lane_clk endpoints over the period are mostly the `lane_rst` copies into the TX lanes' payload and output registers (291 to 609 endpoints, 9 to 10 ns of route with one LUT, the payload clear's OR, which now also takes the watchdog's copy), then the TX link's own queue head. The core_clk worst paths are spread over the calibration's correlation, the capture's block RAM reads, the precoder, the scale and the correction, each a long route of 0 to 16 levels. The cause of the drop was not isolated: the change set is large and the estimate moves 20 to 40% between seeds of one netlist. The TX link alone also fell (runs/units-ooc-7), with its worst path in the entry stage's straddle logic from the queue head.
 
+After the short hard mute was held to the slot start (netlist AF, commit fe182d9: 44,144 LUT4, 55,013 flip-flops, 64,734 LUT4 positions), seed 5 alone was placed with `make top-place TOP_SEEDS=5`:
+
+| Seed | core_clk | over | lane_clk | over | rx_sclk | dn_sclk | osc_clk | qr_clk |
+|---|---|---|---|---|---|---|---|---|
+| AF 5 | 73.76 | 146 | 86.76 | 247 | 136.57 | 144.80 | 85.66 | 61.47 |
+
+```
+AF5 clock lane_clk: 13047 endpoints, worst 11.53 ns = 86.76 MHz, 122.88 MHz required
+AF5    over 122.88 MHz:    117 endpoints  rtl/link/tx_link.sv -> rtl/link/tx_link.sv
+AF5    over 122.88 MHz:     57 endpoints  rtl/timing/frame_lane.sv -> rtl/link/tx_link.sv
+AF5    over 122.88 MHz:     47 endpoints  rtl/top/reset_sync.sv -> rtl/link/tx_link.sv
+```
+
+The same seed now puts most lane_clk endpoints over the period inside the TX link and from the frame timing into it, and only 47 from the `lane_rst` copies, against 471 on AE 5, so which paths lead changes from netlist to netlist with the placement. qr_clk fell to 61.47 MHz on this seed.
+
 `placed-AE7.png` is the placement of seed 7 (`flow/placement_png.py`).
 
 Not run: routing, the clock, hold and crossing checks after routing, and ecppack, which need a routed card.
