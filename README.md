@@ -52,7 +52,7 @@ Figures below come from the runs named beside them. Each run record names the co
 | Precoder LUT cost | about 9,000 LUT4, part onto multipliers above 10,000 | 9,998 LUT4 with 24 MULT18X18D | runs/units-ooc-2 | over |
 | Link units out of context (lane_clk, rx_sclk, dn_sclk) | 164 MHz | on dea278a: frame timing 189.25, rx_link 170.71, dn_rx 177.02 MHz on seed 1; up_tx 159.06, 161.94, 160.64 and tx_link 148.88, 154.04, 147.49 MHz on seeds 1 to 3 (162.52, 162.36, 157.73 on c70c2c5); tx_link 158.00 MHz on seed 1 of fe182d9 | runs/units-ooc-7 | frame timing and the receive links met; tx_link and up_tx missed |
 | Host port out of context (sys_clk) | 167 MHz | 166.09 MHz on seed 1 of dea278a with the MDIO master (163.29 before, runs/units-ooc-3) | runs/units-ooc-7 | missed by 0.5% on seed 1 |
-| Whole card at full size | every clock, hold, four seeds | runs/full-13 AD seed 5 on the RTL of bb772bc, routed in 214 minutes: core_clk 99.17 against 92.16, qr_clk 92.95 against 76.80, lane_clk 128.82, rx_sclk 137.99 and dn_sclk 154.13 against 122.88, sys_clk 132.91 against 125 MHz, all met, 0 hold violations, all 1,965 crossings within bound, bitstream packed. The current RTL is placed only: estimates on dea278a of core_clk 66.10 to 73.30 and lane_clk 73.58 to 91.80 MHz on seeds 5, 7, 2 and 9, below AD's on lane_clk on every seed (runs/place-3) | runs/full-13, runs/place-3 | met on one seed of an earlier RTL; not routed on the current RTL; release rule not met |
+| Whole card at full size | every clock, hold, four seeds | runs/full-13 AD seed 5 on the RTL of bb772bc, routed in 214 minutes: core_clk 99.17 against 92.16, qr_clk 92.95 against 76.80, lane_clk 128.82, rx_sclk 137.99 and dn_sclk 154.13 against 122.88, sys_clk 132.91 against 125 MHz, all met, 0 hold violations, all 1,965 crossings within bound, bitstream packed. The current RTL is placed only: estimates on dea278a of core_clk 66.10 to 73.30 and lane_clk 73.58 to 91.80 MHz on seeds 5, 7, 2 and 9, below AD's on lane_clk on every seed; fe182d9 on seed 5: core_clk 73.76, lane_clk 86.76, qr_clk 61.47 MHz (runs/place-3) | runs/full-13, runs/place-3 | met on one seed of an earlier RTL; not routed on the current RTL; release rule not met |
 | Line coverage of the top-level bench | 90% | 94.6% of 6,695 lines on eae302e (RTL of dea278a) | doc/coverage.rst | met |
 | Smoke test on the synthesized netlist | passes | RTL 12 passed, netlist 15 passed with the port trace compared, on 69e8815 (RTL of dea278a) | runs/top-tb-4, doc/coverage.rst | met on dea278a |
 | Four-state run after reset | no unknown control output | 12 passed, 0 failed; fails on a register without reset | `top-smoke`, `top-smoke-x` | met |
@@ -64,7 +64,7 @@ Figures below come from the runs named beside them. Each run record names the co
 
 Each item is also in the specification or run record that it names.
 
-- **The release rule for full-size timing is not met, and the current RTL has not been routed.** runs/full-13 AD seed 5 met every clock on the RTL of commit bb772bc, with 0 hold violations and all crossings within bound (core_clk 99.17 against 92.16, lane_clk 128.82 against 122.88 MHz), and AC seed 6 did the same on the RTL one change before. The fault, crossing and host-port changes since then (commits up to dea278a) were placed once on the four seeds of `make top-full` and not routed (runs/place-3): their estimates are below AD's on lane_clk on every seed (73.58 to 91.80 against 90.93 to 108.06 MHz) and on core_clk on three of four (66.10 to 73.30 MHz). Most lane_clk endpoints over the period are the `lane_rst` copies into the TX lanes' payload and output registers (291 to 609 endpoints, 9 to 10 ns of route through the payload clear's OR), then the TX link's queue head; the core_clk worst paths are long routes in the calibration, capture, precoder, scale and correction. The cause of the drop was not isolated. AC seed 4 missed lane_clk by 0.7% (121.97 MHz, in the user up link's header CRC logic). The placer's estimates move 20 to 40% between seeds of one netlist, and a routing takes two to four hours.
+- **The release rule for full-size timing is not met, and the current RTL has not been routed.** runs/full-13 AD seed 5 met every clock on the RTL of commit bb772bc, with 0 hold violations and all crossings within bound (core_clk 99.17 against 92.16, lane_clk 128.82 against 122.88 MHz), and AC seed 6 did the same on the RTL one change before. The fault, crossing and host-port changes since then (commits up to dea278a) were placed once on the four seeds of `make top-full` and not routed (runs/place-3): their estimates are below AD's on lane_clk on every seed (73.58 to 91.80 against 90.93 to 108.06 MHz) and on core_clk on three of four (66.10 to 73.30 MHz). Most lane_clk endpoints over the period are the `lane_rst` copies into the TX lanes' payload and output registers (291 to 609 endpoints, 9 to 10 ns of route through the payload clear's OR), then the TX link's queue head; the core_clk worst paths are long routes in the calibration, capture, precoder, scale and correction. The current RTL (fe182d9, with the short hard mute held) was placed on seed 5 only: core_clk 73.76, lane_clk 86.76 and qr_clk 61.47 MHz estimated, with the TX link's own paths leading on lane_clk. The cause of the drop was not isolated. AC seed 4 missed lane_clk by 0.7% (121.97 MHz, in the user up link's header CRC logic). The placer's estimates move 20 to 40% between seeds of one netlist, and a routing takes two to four hours.
 - **The hard mute's crossing bound has been met on every routing since commit 432f253.** With one `sys_clk` copy of the mute a TX lane (commit 432f253), all 840 payload clears were within the 8.14 ns bound on runs/full-9 K seed 4 and M seed 1 and on runs/full-10 P seed 1, where the single mute register of runs/full-8 had 89 over. With the lane copies loaded through two relay copies (commit 714df83), all 840 were within it on runs/full-12 Z seed 2 and on the three routings of runs/full-13 (worst 6.15 ns on AD seed 5).
 - **Changes are judged on a few seeds and in batches.** The placer's estimates move 20 to 50% between seeds of one netlist (runs/place-1) and by up to 13% on core_clk and a factor of ten in endpoints over between the HeAP seeds of one netlist (runs/place-2). The netlists of runs/place-2 each carry many changes at once, so no single change's effect on the card is measured. After the last changes, single long routes of 0 to 1 logic level decide the worst paths of each seed (a domain reset or a FIFO block RAM placed far from its unit), and which ones differs from seed to seed.
 - **Synthesis relaxes every path to the card's deepest one.** The LUT mapper recovers area on all paths that are shorter than the card's critical path (11.5 levels in the QR engine), so units that are 5 to 8 levels deep alone reach 8 to 9 levels in the card. The deepest paths must come down together, or the mapper be given a delay target.
