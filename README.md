@@ -19,7 +19,7 @@ Production image of a 16-antenna, six-user TDD massive MIMO baseband card on one
 
 | Command | What it runs | Time |
 |---|---|---|
-| `make test` | lint, model tests, unit benches, top-level benches, whole-design synthesis and packing. This is what `.ci/run` calls, followed by the planted-fault run | about 15 minutes on 15 cores with six checks side by side (runs/top-tb-4, the longest check `top-tb-osc` at 641 s) |
+| `make test` | lint, model tests, unit benches, top-level benches, whole-design synthesis and packing. This is what `.ci/run` calls, followed by the planted-fault run | about 17 minutes on 15 cores, and 19 minutes for the whole of `.ci/run` (runs/ci-18, the longest check `top-tb-osc` at 704 s) |
 | `make model` | the Murphi models of the bank handoff and their planted faults (rumur from apt, C compiled with `-O2 -mcx16`) | about 9 minutes beside other builds (runs/store-model-2) |
 | `make full` | full-size place and route on four seeds with ecppack, the long bench variants and the out-of-context runs | hours |
 | `make top-full` | the full-size run alone: synthesis, then placement (the static placer by default, `PLACER=heap` for HeAP with a timing weight of 100, `PLACER_ARGS` for other options) and its path estimate, the transmit FIFOs' block RAMs bound beside their pins before placement (`LOCK=0` to leave them free), timing-driven routing of the written placement with router1 (`ROUTE_TIMING=0` for routing without timing, `PLACED=` to route an earlier placement), clock, hold and crossing checks and ecppack on four seeds side by side (`TOP_SEEDS`, default 5, 7, 2 and 9, of which 5 is the committed seed) | two to five hours a seed: static placements that finished routed in 123 to 277 minutes (123, 214 and 233 minutes in runs/full-13), many seeds do not finish in six hours, and no HeAP placement finished routing (runs/full-7 to runs/full-13) |
@@ -31,7 +31,7 @@ Production image of a 16-antenna, six-user TDD massive MIMO baseband card on one
 
 ## Status
 
-Figures below come from the runs named beside them. Each run record names the commit or RTL it ran on. The README was last brought up to date after runs/top-tb-4, runs/units-ooc-7 and runs/place-3. The current RTL (commit fe182d9) holds the fault, crossing and host-port changes: the TX side mutes without sys_clk, a short hard mute is held to the slot start, crossings register their outputs, the core_clk units leave reset together, the calibration and handoff lost their dead and idle logic, and the host port has an MDIO master. All of its benches pass (runs/top-tb-4), but it has only been placed, not routed (runs/place-3, on dea278a), and its placement estimates are below those of the RTL that met every clock (runs/full-13 AD seed 5, commit bb772bc). The release rule is not met.
+Figures below come from the runs named beside them. Each run record names the commit or RTL it ran on. The README was last brought up to date after runs/top-tb-4, runs/units-ooc-7, runs/place-3 and runs/ci-18, in which CI ran clean on a fresh clone of commit 5fb3dd5 in 18 min 48 s. The current RTL (commit fe182d9) holds the fault, crossing and host-port changes: the TX side mutes without sys_clk, a short hard mute is held to the slot start, crossings register their outputs, the core_clk units leave reset together, the calibration and handoff lost their dead and idle logic, and the host port has an MDIO master. All of its benches pass (runs/top-tb-4), but it has only been placed, not routed (runs/place-3, on dea278a), and its placement estimates are below those of the RTL that met every clock (runs/full-13 AD seed 5, commit bb772bc). The release rule is not met.
 
 | Target | Bar | Best figure | Run | State |
 |---|---|---|---|---|
