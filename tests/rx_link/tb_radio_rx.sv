@@ -47,6 +47,8 @@ module tb_radio_rx;
   // LANES
   logic [4*LANES-1:0] lane_q;
   logic [LANES-1:0]   lane_alignwd, lane_loadn, lane_move, lane_direction, lane_cflag;
+  int                 model_taps [LANES];    // the delay line and gearbox as the bench set them
+  logic [1:0]         model_slips [LANES];
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     bench_rx_lane u_lane (
@@ -61,6 +63,9 @@ module tb_radio_rx;
         .delay_cflag    (lane_cflag[lane]),
         .q              (lane_q[4*lane +: 4])
     );
+
+    assign model_taps[lane]  = u_lane.tap;
+    assign model_slips[lane] = u_lane.u_gearbox.slip;
   end
 
   // UNIT
@@ -534,22 +539,8 @@ module tb_radio_rx;
       real skew;
       read_register(32'h4010 + lane, data, status);
       tap = int'(data[6:0]);
-      case (lane)
-        0:  begin model_tap = g_lane[0].u_lane.tap;  model_slip = g_lane[0].u_lane.u_gearbox.slip;  end
-        1:  begin model_tap = g_lane[1].u_lane.tap;  model_slip = g_lane[1].u_lane.u_gearbox.slip;  end
-        2:  begin model_tap = g_lane[2].u_lane.tap;  model_slip = g_lane[2].u_lane.u_gearbox.slip;  end
-        3:  begin model_tap = g_lane[3].u_lane.tap;  model_slip = g_lane[3].u_lane.u_gearbox.slip;  end
-        4:  begin model_tap = g_lane[4].u_lane.tap;  model_slip = g_lane[4].u_lane.u_gearbox.slip;  end
-        5:  begin model_tap = g_lane[5].u_lane.tap;  model_slip = g_lane[5].u_lane.u_gearbox.slip;  end
-        6:  begin model_tap = g_lane[6].u_lane.tap;  model_slip = g_lane[6].u_lane.u_gearbox.slip;  end
-        7:  begin model_tap = g_lane[7].u_lane.tap;  model_slip = g_lane[7].u_lane.u_gearbox.slip;  end
-        8:  begin model_tap = g_lane[8].u_lane.tap;  model_slip = g_lane[8].u_lane.u_gearbox.slip;  end
-        9:  begin model_tap = g_lane[9].u_lane.tap;  model_slip = g_lane[9].u_lane.u_gearbox.slip;  end
-        10: begin model_tap = g_lane[10].u_lane.tap; model_slip = g_lane[10].u_lane.u_gearbox.slip; end
-        11: begin model_tap = g_lane[11].u_lane.tap; model_slip = g_lane[11].u_lane.u_gearbox.slip; end
-        12: begin model_tap = g_lane[12].u_lane.tap; model_slip = g_lane[12].u_lane.u_gearbox.slip; end
-        default: begin model_tap = g_lane[13].u_lane.tap; model_slip = g_lane[13].u_lane.u_gearbox.slip; end
-      endcase
+      model_tap  = model_taps[lane];
+      model_slip = int'(model_slips[lane]);
       skew   = u_radio.lane_skew(lane, 64 * longint'(u_radio.current_block))
                + (fault("skew_shift") && lane == 4 ? 500.0 : 0.0);
       predicted_centres(skew, u_radio.jitter_ps, centre, other_centre);
