@@ -3,7 +3,8 @@ TOP_BUILD := $(BUILD)/top
 TOP_FILES := $(shell cat rtl/files.f)
 TOP_SIM_FILES := rtl/sim/ecp5_sim.sv $(TOP_FILES)
 # The first seed is the committed one: the RTL of commit bb772bc met every clock on it
-# (runs/full-13). The other three are the next best of its placement estimates.
+# (runs/full-13). The other three are the next best of its placement estimates. These four
+# are the seeds of the release rule for release 1.0 and do not change after its run.
 TOP_SEEDS ?= 5 7 2 9
 TOP_JOBS ?= 4
 TOP_MOVED_PORT := user_up_clk
@@ -74,6 +75,7 @@ synth-pack:
 # Seeds run side by side, and every seed is reported even if one fails.
 top-full:
 	flow/synth_top.sh $(TOP_BUILD)/full
+	$(PYTHON) tools/unit_sizes.py $(TOP_BUILD)/full/mimo_top.json --markdown > $(TOP_BUILD)/full/units.md
 	for seed in $(TOP_SEEDS); do mkdir -p $(TOP_BUILD)/full/seed$$seed; \
 		ln -sf ../mimo_top.json $(TOP_BUILD)/full/seed$$seed/mimo_top.json; done
 	printf '%s\n' $(TOP_SEEDS) | xargs -P $(TOP_JOBS) -I{} sh -c \
