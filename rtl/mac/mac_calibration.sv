@@ -479,7 +479,8 @@ module mac_calibration (
 
   // the reference's sample, its subcarrier within the block and its comb, registered
   logic               rf_valid;
-  logic [1:0]         rf_comb;
+  logic [2:0]         rf_comb;            // one-hot
+  logic               rf_restart;
   logic [3:0]         rf_sub12;
   logic [6:0]         rf_block;
   logic [2:0]         rf_symbol;
@@ -498,9 +499,10 @@ module mac_calibration (
     rf_block   <= (next_sub && cw_sub12 == 4'd11) ? ((cw_block == 7'd99) ? 7'd0 : cw_block + 7'd1)
                 : cw_block;
     rf_symbol  <= cw_symbol;
-    rf_comb    <= (lane_sub12 == 4'd0 || lane_sub12 == 4'd3 || lane_sub12 == 4'd6 || lane_sub12 == 4'd9) ? 2'd0
-                : (lane_sub12 == 4'd1 || lane_sub12 == 4'd4 || lane_sub12 == 4'd7 || lane_sub12 == 4'd10) ? 2'd1
-                : 2'd2;
+    rf_comb[0] <= lane_sub12 == 4'd0 || lane_sub12 == 4'd3 || lane_sub12 == 4'd6 || lane_sub12 == 4'd9;
+    rf_comb[1] <= lane_sub12 == 4'd1 || lane_sub12 == 4'd4 || lane_sub12 == 4'd7 || lane_sub12 == 4'd10;
+    rf_comb[2] <= lane_sub12 == 4'd2 || lane_sub12 == 4'd5 || lane_sub12 == 4'd8 || lane_sub12 == 4'd11;
+    rf_restart <= lane_sub12 < 4'd3;
     rf_i       <= cw_i[lane];
     rf_q       <= cw_q[lane];
   end
@@ -510,11 +512,16 @@ module mac_calibration (
     else queue_push <= rf_valid && rf_sub12 == 4'd11;
   end
 
-  // each comb restarts its sums at the block's first three subcarriers
+  // Each comb restarts its sums at the block's first three subcarriers. Every comb has
+  // its own adder, so that no sum reaches another comb's register through the comb select.
   always_ff @(posedge clk) begin
+    for (int k = 0; k < 3; k++) begin
+      if (rf_valid && rf_comb[k]) begin
+        h2_i[k] <= (rf_restart ? 17'sd0 : h2_i[k]) + 17'(rf_i);
+        h2_q[k] <= (rf_restart ? 17'sd0 : h2_q[k]) + 17'(rf_q);
+      end
+    end
     if (rf_valid) begin
-      h2_i[rf_comb] <= ((rf_sub12 < 4'd3) ? 17'sd0 : h2_i[rf_comb]) + 17'(rf_i);
-      h2_q[rf_comb] <= ((rf_sub12 < 4'd3) ? 17'sd0 : h2_q[rf_comb]) + 17'(rf_q);
       if (rf_sub12 == 4'd11) begin
         push_block  <= rf_block;
         push_symbol <= rf_symbol;
