@@ -129,8 +129,9 @@ module mac_scale (
   // so the reset and the state decode reach no enable or clear of the 300 data bits.
   // Every data register is loaded before it is read in each run: the step counters and
   // first_product at the start, the product path from the multiplier, peak from the first
-  // product on (no clear), part and divisor at steps 38 and 39, and the divider's registers
-  // when the normalization ends.
+  // product on (no clear), part and peak_zero at step 38, and divisor and the divider's
+  // registers at step 39. A zero divisor is read from peak_zero, because 22 P is zero
+  // exactly when P is and the normalization never shifts a set bit out.
   logic [49:0] part;                        // 16 P + 4 P, the first half of 22 P
   logic        peak_zero, first_product;
 
@@ -169,7 +170,7 @@ module mac_scale (
         DIVIDE: if (div_phase && bit_count == 5'd17) state <= FINISH;
 
         FINISH: begin
-          if (divisor == '0) begin
+          if (peak_zero) begin
             mantissa <= '0;
             exponent <= '0;
           end else if (quotient[17]) begin
@@ -219,19 +220,20 @@ module mac_scale (
           part      <= (50'(peak) << 4) + (50'(peak) << 2);
           peak_zero <= peak == '0;
         end
+        // The divider starts here rather than at the end of the normalization, which
+        // leaves divisor[49] on the shift and the state alone.
         if (step == 6'd39) begin
-          divisor <= part + (50'(peak) << 1);
-          leading <= '0;
-        end
-      end
-
-      NORMALIZE: begin
-        if (divisor[49]) begin
+          divisor   <= part + (50'(peak) << 1);
+          leading   <= '0;
           remainder <= 51'(2047) << 38;
           quotient  <= '0;
           bit_count <= '0;
           div_phase <= 1'b0;
-        end else begin
+        end
+      end
+
+      NORMALIZE: begin
+        if (!divisor[49]) begin
           divisor <= divisor << 1;
           leading <= leading + 6'd1;
         end
