@@ -245,7 +245,7 @@ reset in mid-frame                         at bit 40 with MDC low, MDC low and M
 
 We also probed the sampling point once outside CI, on copies of the bench with a longer reply. At 407 ns after MDC rises every read passed, and at 409 ns the 32-register read failed, so the card takes read data 408 ns after MDC rises, as the budget states.
 
-The host port bench ``tb_host_port`` (``make host-port-tb``) puts the same model at PHY address 5 behind ``host_port`` and drives the MDIO registers over UDP. It reads 0x000C to 0x000F in one burst at their reset values, writes ``PHY_ADDR`` with its unused bits set, polls a write to ``DONE``, sends a second command while a read runs and sees ``IGNORED`` with the PHY register unchanged, reads ``MDIO_CMD`` as 0 and ``MDIO_DATA`` as the read's data, clears ``IGNORED`` and reads an empty address as 0xFFFF with ``NO_PHY``. The model must end with three frames and no error. The bench passed with 878 checks.
+The host port bench ``tb_host_port`` (``make host-port-tb``) puts the same model at PHY address 5 behind ``host_port`` and drives the MDIO registers over UDP. It reads 0x000C to 0x000F in one burst at their reset values, writes ``PHY_ADDR`` with its unused bits set, polls a write to ``DONE``, sends a second command while a read runs and sees ``IGNORED`` with the PHY register unchanged, reads ``MDIO_CMD`` as 0 and ``MDIO_DATA`` as the read's data, clears ``IGNORED`` and reads an empty address as 0xFFFF with ``NO_PHY``. The model must end with three frames and no error. The bench also counts the core_clk cycles from every capture read request to its acknowledge and requires exactly six for each of the 19,200 and more reads (``capture reads acknowledged in 6 core_clk cycles``). The bench passed with 879 checks, and the capture read-back took 601,033 sys_clk cycles, as before the capture's second bank register.
 
 The specification bench above has two checks of its own, written from the interface note with MDIO only pulled up. ``mdio.ignored`` covers ``BUSY`` right after a read command, a command while busy and the clearing write, and ``mdio.read_empty`` covers the all-ones read, its 64 MDC rising edges, MDC low and MDIO released after the frame and ``OP`` 3.
 
@@ -271,6 +271,8 @@ a command taken while busy                  tb_mdio       ``MDC high for 184.0 n
 ==========================================  ============  ======================================================  ====================
 
 The row that sets the fault monitor's mute hold (``MUTE_STRETCH``) to 0 makes tb_fault fail its 5 ns PLL B glitch check with ``PLL B lock glitch of 5 ns: hard_mute held 3 sys_clk cycles, at least 35`` (95 passed, 1 failed). All 17 rows were caught in this run, and the clean tb_fault run gave 96 passed, 0 failed.
+
+A later row delays the capture's read pipeline by one register in front of ``rd_step1``, which keeps every word right and makes each read a cycle longer. tb_host_port fails it with ``capture reads acknowledged in 6 core_clk cycles (19216 reads, 7 to 7 cycles)`` (878 passed, 1 failed), and it is the only failing check.
 
 ``make host-spec-faults`` (outside CI) has two rows for the MDIO checks of the specification bench: a command taken while busy fails ``mdio.ignored``, and ``NO_PHY`` never set fails ``mdio.read_empty``, each with 118 passed and 2 failed.
 

@@ -321,8 +321,7 @@ module capture (
     for (int b = SPLIT + 1; b < BANKS; b++) high_word = high_word | bank_data[b];
   end
 
-  logic [35:0] low_held, high_held;
-  logic        rd_step3b, rd_busy3b, split_low3;
+  logic        rd_step3b, rd_busy3b, split_low3, split_low3b;
   logic [1:0]  rd_lane3b;
 
   always_ff @(posedge clk or posedge rst) begin
@@ -333,13 +332,12 @@ module capture (
       rd_lane3b    <= '0;
       rd_busy3b    <= 1'b0;
       split_low3   <= 1'b0;
+      split_low3b  <= 1'b0;
       rd_lane3     <= '0;
       rd_lane4     <= '0;
       rd_busy3     <= 1'b0;
       rd_busy4     <= 1'b0;
       low_in_split <= 1'b0;
-      low_held     <= '0;
-      high_held    <= '0;
       rd_ack       <= 1'b0;
       rd_data      <= '0;
       rd_busy      <= 1'b0;
@@ -349,24 +347,24 @@ module capture (
       rd_busy3   <= rd_busy2 || state == C_WRITING;
       split_low3 <= rd_bank_low == 5'(SPLIT);
 
-      // bank outputs are registered in the banks, so this stage only waits
-      rd_step3b    <= rd_step3;
-      rd_lane3b    <= rd_lane3;
-      rd_busy3b    <= rd_busy3 || state == C_WRITING;
-      low_in_split <= split_low3;
+      // The bank outputs pass two registers in the banks, so these stages only wait. The
+      // OR of the banks and the sample select then share the last stage.
+      rd_step3b   <= rd_step3;
+      rd_lane3b   <= rd_lane3;
+      rd_busy3b   <= rd_busy3 || state == C_WRITING;
+      split_low3b <= split_low3;
 
-      rd_step4  <= rd_step3b;
-      rd_lane4  <= rd_lane3b;
-      rd_busy4  <= rd_busy3b || state == C_WRITING;
-      low_held  <= low_word;
-      high_held <= high_word;
+      rd_step4     <= rd_step3b;
+      rd_lane4     <= rd_lane3b;
+      rd_busy4     <= rd_busy3b || state == C_WRITING;
+      low_in_split <= split_low3b;
 
       rd_ack  <= rd_step4;
       rd_busy <= rd_busy4 || state == C_WRITING;
       case (rd_lane4)
-        2'd0:    rd_data <= low_held[23:0];
-        2'd1:    rd_data <= {high_held[11:0], low_held[35:24]};
-        default: rd_data <= high_held[35:12];
+        2'd0:    rd_data <= low_word[23:0];
+        2'd1:    rd_data <= {high_word[11:0], low_word[35:24]};
+        default: rd_data <= high_word[35:12];
       endcase
     end
   end

@@ -10,19 +10,22 @@ module capture_bank (
 );
 
   (* no_rw_check *) logic [35:0] mem [512];    // a read that meets a write is flagged BUSY
-  logic [35:0] raw;
+  logic [35:0] raw, beside;
   logic        selected;
 
   always_ff @(posedge clk) begin
     if (write) mem[write_addr] <= write_data;
   end
 
-  // The block RAM output takes 5 ns, so it goes straight into a register. Clearing that
-  // register when the bank is not selected lets the banks be ORed.
+  // The block RAM output takes 5 ns, so it goes straight into a register that has no
+  // other load and can sit beside the RAM. A second register carries the word to the OR of
+  // the banks, which may be placed far off. Clearing the first register when the bank is
+  // not selected lets the banks be ORed.
   always_ff @(posedge clk) begin
     raw       <= mem[read_addr];
     selected  <= read_select;
-    read_data <= selected ? raw : '0;
+    beside    <= selected ? raw : '0;
+    read_data <= beside;
   end
 
 endmodule

@@ -136,6 +136,19 @@ module tb_host_port;
     end
   end
 
+  // core_clk cycles from each capture read request to its acknowledge
+  int cap_reads = 0, cap_latency_min = 1000, cap_latency_max = 0, cap_cycles = 0;
+
+  always @(posedge core_clk) begin
+    cap_cycles++;
+    if (cap_rd_req) cap_cycles = 0;
+    if (cap_rd_ack) begin
+      cap_reads++;
+      if (cap_cycles < cap_latency_min) cap_latency_min = cap_cycles;
+      if (cap_cycles > cap_latency_max) cap_latency_max = cap_cycles;
+    end
+  end
+
   task automatic check(input bit ok, input string what);
     if (ok) passed++;
     else begin
@@ -540,6 +553,9 @@ module tb_host_port;
       end
     end
     check(mismatches == 0, $sformatf("capture read back, %0d mismatches in 19,200 samples", mismatches));
+    check(cap_reads >= 19200 && cap_latency_min == 6 && cap_latency_max == 6,
+          $sformatf("capture reads acknowledged in 6 core_clk cycles (%0d reads, %0d to %0d cycles)",
+                    cap_reads, cap_latency_min, cap_latency_max));
     $display("capture read-back: 75 bursts of 256 words in %0d sys_clk cycles", $time / SYS_PERIOD - t0);
     request(8'd1, 32'h14B00, 16'd1, 32'd0, status, words);
     check(status == ST_BADADDR, "capture read past the last sample");
