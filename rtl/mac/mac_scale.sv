@@ -129,11 +129,12 @@ module mac_scale (
   // so the reset and the state decode reach no enable or clear of the 300 data bits.
   // Every data register is loaded before it is read in each run: the step counters and
   // first_product at the start, the product path from the multiplier, peak from the first
-  // product on (no clear), part and peak_zero at step 38, and divisor and the divider's
-  // registers at step 39. A zero divisor is read from peak_zero, because 22 P is zero
+  // product on (no clear), part, peak_zero and the divider's registers at step 38, and
+  // divisor at step 39. A zero divisor is read from peak_zero, because 22 P is zero
   // exactly when P is and the normalization never shifts a set bit out.
   logic [49:0] part;                        // 16 P + 4 P, the first half of 22 P
   logic        peak_zero, first_product;
+  logic        at_step38, at_step39;        // decoded a cycle ahead, so step drives no wide enable
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -159,7 +160,7 @@ module mac_scale (
           // products before it. The first product is taken as it is, so the peak needs
           // no clear. The last update ends at step 37.
           above_peak <= product_valid && (first_product || product > peak);
-          if (step == 6'd39) begin
+          if (at_step39) begin
             if (peak_zero) state <= FINISH;
             else state <= NORMALIZE;
           end
@@ -196,6 +197,8 @@ module mac_scale (
         step          <= '0;
         read_step     <= '0;
         first_product <= 1'b1;
+        at_step38     <= 1'b0;
+        at_step39     <= 1'b0;
       end
 
       MULTIPLY: begin
@@ -216,19 +219,21 @@ module mac_scale (
         if (product_valid) first_product <= 1'b0;
         if (above_peak) peak <= candidate;
         // divisor 22 P in two additions, normalized below
-        if (step == 6'd38) begin
-          part      <= (50'(peak) << 4) + (50'(peak) << 2);
-          peak_zero <= peak == '0;
-        end
+        at_step38 <= step == 6'd37;
+        at_step39 <= at_step38;
         // The divider starts here rather than at the end of the normalization, which
         // leaves divisor[49] on the shift and the state alone.
-        if (step == 6'd39) begin
-          divisor   <= part + (50'(peak) << 1);
-          leading   <= '0;
+        if (at_step38) begin
+          part      <= (50'(peak) << 4) + (50'(peak) << 2);
+          peak_zero <= peak == '0;
           remainder <= 51'(2047) << 38;
           quotient  <= '0;
           bit_count <= '0;
           div_phase <= 1'b0;
+        end
+        if (at_step39) begin
+          divisor <= part + (50'(peak) << 1);
+          leading <= '0;
         end
       end
 
