@@ -115,6 +115,8 @@ The host request was placed with the same command (``flow/ooc.sh mac_calibration
 
 When a capture start in the cycle of ``pre_freeze`` began to withdraw the waiting table from that freeze, we placed the unit again with the same command on seed 1. It reached 156.45 MHz after routing with 3,575 LUT4, 3,513 flip-flops, 10 DP16KD and one MULT18X18D. The tree before the change gave 153.37 MHz and 3,580 LUT4 in the same session. The worst path of both lies in the correlation (``word_data`` into ``cw_i`` before the change, ``cw_sub12`` into ``rf_valid`` after it). These runs are not recorded under ``runs/`` either.
 
+Every comb now has its own adder for ``h2_i`` and ``h2_q``, enabled by a one-hot comb flag, and the restart of the sums at the block's first three subcarriers is registered with the comb. Before, one adder per part took its sum through the 3:1 select by ``rf_comb`` and wrote the result back by the same index. In the path estimates of runs/place-3 the paths through that select were over the core_clk period on four of the five placements, with 71, 44, 83 and 0 endpoints on AE seeds 5, 7, 2 and 9 and 8 on AF seed 5 (runs/paths-1), 3 to 19 LUT levels and 9 to 12 ns of route. The sums take the same values in the same cycles. ``mac-tb-calibration`` passes with its 20 faults caught, and a copy of the RTL whose third comb misses subcarrier 11 fails ``cal.table`` on all 17 entries. The unit alone reached 150.90 MHz on seed 1 against 148.02 MHz before (runs/units-ooc-8). The calibration's restoring dividers (``rem``, ``n``, ``hand_mag``) were the other large group on AE 2 and AF 5 (104 and 92 endpoints, up to 38 LUT levels) and were not changed.
+
 Directed cases for the unit bench
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

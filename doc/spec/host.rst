@@ -142,7 +142,7 @@ The capture stores one symbol of one stream, 19,200 samples of 24 bits, which is
 
 6,400 is 12.5 banks, so the two halves of a word always fall in different banks, and bank 12 holds the last 256 low halves and the first 256 high halves. Only bank 12 needs a multiplexer on its ports. The word of a stream position is ``w = (index - 1200 x 16 x symbol) / 3``, computed exactly as a product with 0xAAB modulo 2^13, the inverse of 3. A read of sample ``n`` takes ``n mod 3`` from the base-4 digit sum of ``n``, then the word from the same product. The EBR output takes 5 ns after the clock, because the synthesis does not use the EBR's own output register, so each bank's output goes straight into a fabric register that has no other load and can sit beside its EBR. That register is cleared when the bank is not selected. A second register per bank carries the word towards the OR of the banks, and the low and high halves (ORs of 13 banks each) and the choice of the sample share the last stage. A read takes six core_clk cycles from ``rd_req`` to ``rd_ack``.
 
-The second bank register came from the path estimates of runs/place-3, where the EBR output into its fabric register was the worst core_clk path of AE seeds 5, 2 and 9 (15.13 ns on seed 9, 10.08 ns of it route). Endpoints over the 10.85 ns period on these reads (runs/paths-1) numbered 13, 9, 2 and 153 on AE seeds 5, 7, 2 and 9 and 1 on AF seed 5. The stage it adds was taken out after the OR, where the two halves were held for a cycle, so the read still takes six cycles.
+The second bank register came from the path estimates of runs/place-3, where the EBR output into its fabric register was the worst core_clk path of AE seeds 5, 2 and 9 (15.13 ns on seed 9, 10.08 ns of it route). Endpoints over the 10.85 ns period on these reads (runs/paths-1) numbered 11, 9, 2 and 153 on AE seeds 5, 7, 2 and 9 and 1 on AF seed 5. The stage it adds was taken out after the OR, where the two halves were held for a cycle, so the read still takes six cycles.
 
 Control:
 

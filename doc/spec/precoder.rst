@@ -274,6 +274,8 @@ two LUT RAM banks        186.1       281   129    507         16
 
 The critical path of the second run is the peak compare into ``above_peak``. A unit placed alone has no neighbours, so neither run shows the routes across the die that the card's placements gave the bound registers. Neither run is recorded under ``runs/``.
 
+The divider's registers are now loaded at step 38 of the multiply phase instead of at the end of the normalization, steps 38 and 39 are decoded a cycle ahead into single flip-flops, and a zero divisor is read from ``peak_zero`` rather than from a 50-bit compare, because ``22 P`` is zero exactly when P is and the normalization shifts no set bit out. ``divisor[49]`` then drives only the shift, ``leading`` and the state. In the path estimates of runs/place-3, ``divisor`` into the divider's registers and into ``exponent`` and ``step`` into ``read_step`` and ``leading`` gave 18, 16 and 29 endpoints over the core_clk period on AE seeds 5, 2 and 9 (runs/paths-1). c and its latency are unchanged, and ``mac-tb-scale`` and ``mac-tb-downlink`` pass with their faults caught. Alone on seed 1 the unit reached 175.13 MHz against 176.18 MHz before (runs/units-ooc-8). A first version that loaded the divider at step 39 from the step compare reached 155.42 MHz, its worst path being ``step`` into the step-39 enables. Note that ``mac-tb-scale`` does not check the exponent when c is 0, so a FINISH that ignored a zero divisor would still pass it.
+
 The card's synthesis (``make synth-pack``) changed as follows when the bounds moved.
 
 =================  ===============  =============
