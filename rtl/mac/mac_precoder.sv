@@ -829,29 +829,31 @@ module mac_precoder #(
   logic [2:0]  out_present;
   logic        out_zero;
 
+  // Only sum_valid takes the reset, so the reset reaches no enable of the sums and
+  // their fields. Nothing reads them while sum_valid is low.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      sum_valid <= 1'b0;
-    end else begin
-      sum_valid <= ss_valid;
-      if (ss_valid) begin
-        sum_antenna <= ss_antenna;
-        sum_data[39:0] <= {20'(22'(mid_re[0][0]) + 22'(mid_re[0][1]) + 22'(mid_re[0][2])),
-                           20'(22'(mid_im[0][0]) + 22'(mid_im[0][1]) + 22'(mid_im[0][2]))};
-        for (int sc = 1; sc < 3; sc++) begin
-          sum_data[40*sc +: 40] <= {
-            20'(((22'(mid_re[sc][0]) + 22'(mid_re[sc][1]) + 22'(mid_re[sc][2])) <<< 1) - k_re[sc-1]),
-            20'(((22'(mid_im[sc][0]) + 22'(mid_im[sc][1]) + 22'(mid_im[sc][2])) <<< 1) - k_im[sc-1])};
-        end
-        if (ss_first) begin
-          sum_group   <= (12'(out_place[11:9]) << 8) + (12'(out_place[11:9]) << 7)
-                       + (12'(out_place[11:9]) << 4) + 12'(out_place[8:0]);
-          sum_slot    <= out_slot;
-          sum_present <= out_present;
-          sum_zero    <= out_zero;
-          sum_block   <= out_place[8:2];
-          sum_exp     <= out_zero ? 3'd0 : tag_exp[run_buffer];
-        end
+    if (rst) sum_valid <= 1'b0;
+    else sum_valid <= ss_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (ss_valid) begin
+      sum_antenna <= ss_antenna;
+      sum_data[39:0] <= {20'(22'(mid_re[0][0]) + 22'(mid_re[0][1]) + 22'(mid_re[0][2])),
+                         20'(22'(mid_im[0][0]) + 22'(mid_im[0][1]) + 22'(mid_im[0][2]))};
+      for (int sc = 1; sc < 3; sc++) begin
+        sum_data[40*sc +: 40] <= {
+          20'(((22'(mid_re[sc][0]) + 22'(mid_re[sc][1]) + 22'(mid_re[sc][2])) <<< 1) - k_re[sc-1]),
+          20'(((22'(mid_im[sc][0]) + 22'(mid_im[sc][1]) + 22'(mid_im[sc][2])) <<< 1) - k_im[sc-1])};
+      end
+      if (ss_first) begin
+        sum_group   <= (12'(out_place[11:9]) << 8) + (12'(out_place[11:9]) << 7)
+                     + (12'(out_place[11:9]) << 4) + 12'(out_place[8:0]);
+        sum_slot    <= out_slot;
+        sum_present <= out_present;
+        sum_zero    <= out_zero;
+        sum_block   <= out_place[8:2];
+        sum_exp     <= out_zero ? 3'd0 : tag_exp[run_buffer];
       end
     end
   end
