@@ -276,6 +276,8 @@ The critical path of the second run is the peak compare into ``above_peak``. A u
 
 The divider's registers are now loaded at step 38 of the multiply phase instead of at the end of the normalization, steps 38 and 39 are decoded a cycle ahead into single flip-flops, and a zero divisor is read from ``peak_zero`` rather than from a 50-bit compare, because ``22 P`` is zero exactly when P is and the normalization shifts no set bit out. ``divisor[49]`` then drives only the shift, ``leading`` and the state. In the path estimates of runs/place-3, ``divisor`` into the divider's registers and into ``exponent`` and ``step`` into ``read_step`` and ``leading`` gave 18, 16 and 29 endpoints over the core_clk period on AE seeds 5, 2 and 9 (runs/paths-1). c and its latency are unchanged, and ``mac-tb-scale`` and ``mac-tb-downlink`` pass with their faults caught. Alone on seed 1 the unit reached 175.13 MHz against 176.18 MHz before (runs/units-ooc-8). A first version that loaded the divider at step 39 from the step compare reached 155.42 MHz, its worst path being ``step`` into the step-39 enables. Note that ``mac-tb-scale`` does not check the exponent when c is 0, so a FINISH that ignored a zero divisor would still pass it.
 
+The precoder's final sums and their group fields (``sum_data``, ``sum_block``, ``sum_exp`` and the others) no longer take the reset, which now clears ``sum_valid`` alone. The correction reads them only behind ``sum_valid``. In the path estimates of runs/place-3 the precoder's reset copy reached the enables of these registers on three placements, with 3 and 8 endpoints over the core_clk period on AE seeds 5 and 2 and 39 on AF seed 5 (runs/paths-1), 2 or 3 LUT levels after 10 to 12 ns of route. ``mac-tb-downlink`` passes with its 22 faults caught, among them the reset case ``tx.reset_data``. Alone on seed 1 the precoder reached 137.04 MHz against 135.74 MHz before (runs/units-ooc-8), with ``m_i`` into ``part_re`` as its worst path.
+
 The card's synthesis (``make synth-pack``) changed as follows when the bounds moved.
 
 =================  ===============  =============

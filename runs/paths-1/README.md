@@ -30,11 +30,11 @@ python3 runs/paths-1/classify.py "AE 5=DIR5/over_core_clk.tsv" "AE 7=..." "AE 2=
 - **Other selects.** The precoder's weight cache write enables from `mant_addr` (188 on AE 7), `load_round` (36) and `level0` into the multipliers (65 over three seeds), the detector's queue enables from `slot_zero` and `pw_slot` and its cache write enables (42 over two seeds), and the correction's `t_shift`, `s3_shift` and `pilot_comb`.
 - **Deep arithmetic.** The calibration's restoring dividers (`rem`, `n`, `hand_mag`, up to 38 levels, 104 and 92 endpoints on AE 2 and AF 5) and the precoder's and detector's sums behind their multipliers.
 
-The causes that recur on three or more placements and that a register or a local change of structure can remove, without changing the unit's interface timing, were changed in the RTL: the capture's bank reads (every placement), the calibration's comb select (four) and the scale's divider control (three). The out-of-context figures and the whole-card synthesis after the changes are in runs/units-ooc-8.
+The causes that recur on three or more placements and that a register or a local change of structure can remove, without changing the unit's interface timing, were changed in the RTL: the capture's bank reads (every placement), the calibration's comb select (four), the scale's divider control (three) and the precoder's reset into the enables of its final sums (three, 50 of the reset-copy endpoints). The out-of-context figures and the whole-card synthesis after the changes are in runs/units-ooc-8.
 
 ## Not done
 
-- The reset copies come from the clock and reset plan's copies and the units' own reset inputs. They were not changed.
+- The other reset copies (`core_rst` into the weight store and the user down link's release, the detector's and the calibration's unit copies) were not changed. The copies themselves belong to the clock and reset plan.
 - The far-unit paths into the weight store recur on three placements (AE 7, 2 and 9) but need a change of the store's reader interface or of the units that drive it, which was not made.
 - The precoder's cache write enables lead only on AE 7, and the deep arithmetic of the calibration's dividers needs a new division schedule. Neither was changed.
 - No placement of the changed RTL was made. Whether the counts fall is therefore not shown, and the estimate moves 20 to 40% between seeds of one netlist (runs/full-13).
