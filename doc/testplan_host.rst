@@ -272,7 +272,7 @@ a command taken while busy                  tb_mdio       ``MDC high for 184.0 n
 
 The row that sets the fault monitor's mute hold (``MUTE_STRETCH``) to 0 makes tb_fault fail its 5 ns PLL B glitch check with ``PLL B lock glitch of 5 ns: hard_mute held 3 sys_clk cycles, at least 35`` (95 passed, 1 failed). All 17 rows were caught in this run, and the clean tb_fault run gave 96 passed, 0 failed.
 
-A later row delays the capture's read pipeline by one register in front of ``rd_step1``, which keeps every word right and makes each read a cycle longer. tb_host_port fails it with ``capture reads acknowledged in 6 core_clk cycles (19216 reads, 7 to 7 cycles)`` (878 passed, 1 failed), and it is the only failing check.
+A later row delays the capture's read pipeline by one register in front of ``rd_step1``, which keeps every word right and makes each read a cycle longer. tb_host_port fails it with ``capture reads acknowledged in 6 core_clk cycles (19216 reads, 7 to 7 cycles)`` (878 passed, 1 failed), and it is the only failing check. ``make host-faults`` caught all 18 rows on the tree of that change.
 
 ``make host-spec-faults`` (outside CI) has two rows for the MDIO checks of the specification bench: a command taken while busy fails ``mdio.ignored``, and ``NO_PHY`` never set fails ``mdio.read_empty``, each with 118 passed and 2 failed.
 
