@@ -2,6 +2,7 @@
 module async_fifo #(
     parameter int WIDTH = 72,
     parameter int DEPTH = 16,
+    parameter bit OUTPUT_REG = 1'b0,   // block RAM with its output register, data a read cycle after rd_valid
     localparam int ADDR = $clog2(DEPTH)
 ) (
     input  logic             wr_clk,
@@ -57,16 +58,30 @@ module async_fifo #(
   );
 
   // STORAGE
-  logic [WIDTH-1:0] mem [DEPTH];
   logic [ADDR:0]    wr_bin, wr_gray, rd_bin, rd_gray;
   logic             wr_accept, rd_fire;
 
-  always_ff @(posedge wr_clk) begin
-    if (wr_accept) mem[wr_bin[ADDR-1:0]] <= wr_data;
-  end
+  if (OUTPUT_REG) begin : g_ebr
+    ebr_ram #(.WIDTH(WIDTH), .DEPTH(DEPTH)) u_ram (
+        .wr_clk (wr_clk),
+        .wr_en  (wr_accept),
+        .wr_addr(wr_bin[ADDR-1:0]),
+        .wr_data(wr_data),
+        .rd_clk (rd_clk),
+        .rd_en  (rd_fire),
+        .rd_addr(rd_bin[ADDR-1:0]),
+        .rd_data(rd_data)
+    );
+  end else begin : g_inferred
+    logic [WIDTH-1:0] mem [DEPTH];
 
-  always_ff @(posedge rd_clk) begin
-    if (rd_fire) rd_data <= mem[rd_bin[ADDR-1:0]];
+    always_ff @(posedge wr_clk) begin
+      if (wr_accept) mem[wr_bin[ADDR-1:0]] <= wr_data;
+    end
+
+    always_ff @(posedge rd_clk) begin
+      if (rd_fire) rd_data <= mem[rd_bin[ADDR-1:0]];
+    end
   end
 
   // Each side keeps its pointer and the pointer's successor in binary and Gray
