@@ -58,6 +58,13 @@ module async_fifo #(
   );
 
   // STORAGE
+  // The inferred memory is declared outside the generate branch, so that its cells
+  // keep the name u_fifo.mem that the crossing check's storage rules match.
+  /* verilator lint_off UNUSEDSIGNAL */
+  /* verilator lint_off UNDRIVEN */
+  logic [WIDTH-1:0] mem [DEPTH];
+  /* verilator lint_on UNDRIVEN */
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [ADDR:0]    wr_bin, wr_gray, rd_bin, rd_gray;
   logic             wr_accept, rd_fire;
 
@@ -73,8 +80,6 @@ module async_fifo #(
         .rd_data(rd_data)
     );
   end else begin : g_inferred
-    logic [WIDTH-1:0] mem [DEPTH];
-
     always_ff @(posedge wr_clk) begin
       if (wr_accept) mem[wr_bin[ADDR-1:0]] <= wr_data;
     end
