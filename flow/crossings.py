@@ -45,10 +45,11 @@ CAPTURE_REGISTERS = [
 
 # Storage that a reset of the other side may write into. Both pointers are cleared
 # before the reader runs again, and every entry is written again before it is read.
+# A FIFO with its output register keeps its blocks in g_ebr, inferred ones in mem.
 RESET_WRITABLE = [
-    ("rtl/common/async_fifo.sv", r"mem", "FIFO storage, read again only behind the cleared pointers"),
+    ("rtl/common/async_fifo.sv", r"mem|g_ebr", "FIFO storage, read again only behind the cleared pointers"),
 ]
-STORAGE = re.compile(r"^(.*)\.(\w+)\.\d+\.\d+(\$DPRAM_COMB\d)?$")
+STORAGE = re.compile(r"^(.*)\.(\w+)(\.\d+\.\d+(\$DPRAM_COMB\d)?|\.u_ram\.g_block\[\d+\]\.u_ram)$")
 
 # Asynchronous clears released without a synchronizer, because the data input already
 # equals the reset value for two destination cycles when the clear lets go.

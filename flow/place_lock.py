@@ -16,8 +16,8 @@ import crossings as cx  # noqa: E402
 # The user up link's lanes leave at x = 126, y = 11 to 35, the radio TX link's at y = 38
 # to 92 (pin and bank plan).
 GROUPS = [
-    ("u_core.u_up_tx.u_fifo.mem.", (126, 22)),
-    ("u_core.u_tx_link.u_fifo.mem.", (126, 70)),
+    ("u_core.u_up_tx.u_fifo.g_ebr.u_ram.", (126, 22)),
+    ("u_core.u_tx_link.u_fifo.g_ebr.u_ram.", (126, 70)),
 ]
 
 

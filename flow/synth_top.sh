@@ -9,13 +9,14 @@ mkdir -p "$out"
 
 # SYNTHESIS
 # The vendor cells are read as black boxes so that read_slang knows their parameters.
+# Yosys's own file leaves out DP16KD, which flow/dp16kd_bb.v declares.
 if [ $# -lt 2 ]; then
   cells=$(yosys-config --datdir)/ecp5/cells_bb.v
   test -f "$cells"
 
   # Register copies are kept apart by flow/copy_keep.ys.
   yosys -q -l "$out/synth.log" -p "
-    read_slang -D SYNTHESIS --empty-blackboxes -v $cells -f rtl/files.f --top mimo_top
+    read_slang -D SYNTHESIS --empty-blackboxes -v $cells -v flow/dp16kd_bb.v -f rtl/files.f --top mimo_top
     script flow/copy_keep.ys
     synth_ecp5 -nowidelut -top mimo_top -json $json
     tee -q -o $out/stat.txt stat
@@ -58,7 +59,8 @@ for kind, (used, limit) in device.items():
 combinational = {"rtl/link/tx_crc4.sv", "rtl/host/eth_crc32.sv", "rtl/qr/qr_schedule.sv",
                  "rtl/qr/qr_rsqrt_table.sv", "rtl/mac/mac_mult.sv", "rtl/top/clocks.sv",
                  "rtl/top/lvds_rx_lane.sv", "rtl/top/lvds_tx_lane.sv", "rtl/top/lvds_tx_clock.sv",
-                 "rtl/top/rgmii_io.sv", "rtl/top/mimo_top.sv", "rtl/link/lane_front.sv"}
+                 "rtl/top/rgmii_io.sv", "rtl/top/mimo_top.sv", "rtl/link/lane_front.sv",
+                 "rtl/common/ebr_ram.sv"}
 for line in open(sys.argv[2]):
     source = line.strip()
     if not source or source in combinational:

@@ -11,7 +11,8 @@ crossings-selftest:
 # Ports of the unit are unclocked here, so only crossings inside it are seen.
 CROSS_CLOCKS_tx_link := lane_clk:122.88 core_clk:92.16
 CROSS_CLOCKS_host_port := sys_clk:125 eth_rx_clk:125
-CROSS_RTL_tx_link := rtl/common/sync_bit.sv rtl/common/async_fifo.sv rtl/common/pulse_sync.sv \
+CROSS_RTL_tx_link := --empty-blackboxes -v flow/dp16kd_bb.v rtl/common/sync_bit.sv rtl/common/ebr_ram.sv \
+	rtl/common/async_fifo.sv rtl/common/pulse_sync.sv \
 	rtl/link/tx_crc4.sv rtl/fault/sys_clk_watch.sv rtl/link/tx_link.sv
 CROSS_RTL_host_port := rtl/common/sync_bit.sv rtl/common/async_fifo.sv $(sort $(wildcard rtl/host/*.sv)) \
 	rtl/regs/reg_counter.sv rtl/regs/regs_sys.sv rtl/fault/fault_monitor.sv

@@ -29,7 +29,7 @@ gate-smoke:
 		write_verilog -noattr $(GATE_BUILD)/mimo_top.v"
 
 # RTL REFERENCE
-	verilator $(GATE_VFLAGS) --Mdir $(GATE_BUILD)/rtl_obj rtl/sim/ecp5_sim.sv $$(cat rtl/files.f) \
+	verilator $(GATE_VFLAGS) --Mdir $(GATE_BUILD)/rtl_obj rtl/sim/ecp5_sim.sv rtl/sim/dp16kd_sim.sv $$(cat rtl/files.f) \
 		rtl/sim/tb_mimo_top.sv -o tb > $(GATE_BUILD)/rtl_build.log 2>&1 \
 		|| { tail -20 $(GATE_BUILD)/rtl_build.log; exit 1; }
 	$(GATE_BUILD)/rtl_obj/tb +sys_cycles=$(GATE_CYCLES) +trace=$(GATE_BUILD)/rtl_trace.txt | tee $(GATE_BUILD)/rtl.log
@@ -54,7 +54,7 @@ top-smoke-x:
 	mkdir -p $(GATE_BUILD)/smoke_x
 	sed "/^ *host_mute *<= 1'b0;/d" rtl/regs/regs_sys.sv > $(GATE_BUILD)/smoke_x/regs_sys.sv
 	! cmp -s rtl/regs/regs_sys.sv $(GATE_BUILD)/smoke_x/regs_sys.sv
-	iverilog -g2012 -s tb_mimo_top -o $(GATE_BUILD)/smoke_x/tb_mimo_top.vvp rtl/sim/ecp5_sim.sv \
+	iverilog -g2012 -s tb_mimo_top -o $(GATE_BUILD)/smoke_x/tb_mimo_top.vvp rtl/sim/ecp5_sim.sv rtl/sim/dp16kd_sim.sv \
 		$$(sed 's#^rtl/regs/regs_sys.sv$$#$(GATE_BUILD)/smoke_x/regs_sys.sv#' rtl/files.f) rtl/sim/tb_mimo_top.sv
 	vvp -n $(GATE_BUILD)/smoke_x/tb_mimo_top.vvp > $(GATE_BUILD)/smoke_x/icarus.log 2>&1 || true
 	grep '^FAIL' $(GATE_BUILD)/smoke_x/icarus.log || true

@@ -1,7 +1,7 @@
 # TOP LEVEL, PINS AND FULL-SIZE FLOW
 TOP_BUILD := $(BUILD)/top
 TOP_FILES := $(shell cat rtl/files.f)
-TOP_SIM_FILES := rtl/sim/ecp5_sim.sv $(TOP_FILES)
+TOP_SIM_FILES := rtl/sim/ecp5_sim.sv rtl/sim/dp16kd_sim.sv $(TOP_FILES)
 # The first seed is the committed one: the RTL of commit bb772bc met every clock on it
 # (runs/full-13). The other three are the next best of its placement estimates.
 TOP_SEEDS ?= 5 7 2 9

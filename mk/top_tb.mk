@@ -3,7 +3,7 @@ TOP_TB_BUILD := $(BUILD)/top_tb
 TOP_TB_VFLAGS := --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY
 TOP_TB_MODELS := tests/top/tb_link_pkg.sv tests/top/lane_source.sv tests/top/lane_monitor.sv \
 	tests/top/radio_model.sv tests/top/l2_model.sv
-TOP_TB_TOP_FILES := rtl/sim/ecp5_sim.sv $(shell cat rtl/files.f) $(TOP_TB_MODELS) \
+TOP_TB_TOP_FILES := rtl/sim/ecp5_sim.sv rtl/sim/dp16kd_sim.sv $(shell cat rtl/files.f) $(TOP_TB_MODELS) \
 	tests/top/ref_source.sv tests/top/rgmii_host.sv tests/top/tb_top.sv
 TOP_TB_RX_FILES := rtl/sim/ecp5_sim.sv rtl/common/sync_bit.sv rtl/common/async_fifo.sv \
 	rtl/common/pulse_sync.sv rtl/top/reset_sync.sv rtl/top/gear_sync.sv rtl/top/lvds_rx_lane.sv \
@@ -38,7 +38,8 @@ top-tb-rx-link:
 	$(call TOP_TB_SUMMARY,$(TOP_TB_BUILD)/rx_link/sim.log)
 
 # CLOCKS, FRAME TIMING AND THE FOUR LINKS WITH STAND-IN CORE STREAMS
-TOP_TB_LINK_FILES := rtl/sim/ecp5_sim.sv rtl/common/sync_bit.sv rtl/common/async_fifo.sv \
+TOP_TB_LINK_FILES := rtl/sim/ecp5_sim.sv rtl/sim/dp16kd_sim.sv rtl/common/sync_bit.sv rtl/common/ebr_ram.sv \
+	rtl/common/async_fifo.sv \
 	rtl/common/pulse_sync.sv rtl/top/reset_sync.sv rtl/top/gear_sync.sv rtl/top/clocks.sv \
 	rtl/top/lvds_rx_lane.sv rtl/top/lvds_tx_lane.sv rtl/top/lvds_tx_clock.sv $(wildcard rtl/link/*.sv) rtl/fault/sys_clk_watch.sv \
 	$(wildcard rtl/timing/*.sv) $(TOP_TB_MODELS) tests/top/ref_source.sv tests/top/tb_links.sv

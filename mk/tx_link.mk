@@ -1,9 +1,11 @@
 # TRANSMIT LINKS, QAM MAPPER AND FRAME TIMING
 
-TX_RTL := rtl/common/sync_bit.sv rtl/common/async_fifo.sv rtl/common/pulse_sync.sv \
+TX_RTL := rtl/common/sync_bit.sv rtl/common/ebr_ram.sv rtl/common/async_fifo.sv rtl/common/pulse_sync.sv \
           rtl/link/tx_crc4.sv rtl/fault/sys_clk_watch.sv rtl/link/tx_link.sv rtl/link/up_tx.sv rtl/link/qam_map.sv \
           rtl/timing/frame_ref.sv rtl/timing/frame_lane.sv rtl/timing/frame_timing.sv
 TX_TOPS := tx_link up_tx frame_timing qam_map
+TX_SIM_MODELS := rtl/sim/dp16kd_sim.sv
+TX_BLACK_BOXES := --empty-blackboxes -v flow/dp16kd_bb.v
 TX_BUILD := $(BUILD)/tx_link
 
 # out-of-context clock targets in MHz, a third above each clock
@@ -20,8 +22,8 @@ tx-lint:
 	@mkdir -p $(TX_BUILD)/lint
 	@for top in $(TX_TOPS); do \
 	  echo "tx-lint: $$top"; \
-	  verilator --lint-only -Wall --top-module $$top $(TX_RTL) || exit 1; \
-	  iverilog -g2012 -o $(TX_BUILD)/lint/$$top.vvp -s $$top $(TX_RTL) || exit 1; \
+	  verilator --lint-only -Wall --top-module $$top $(TX_SIM_MODELS) $(TX_RTL) || exit 1; \
+	  iverilog -g2012 -o $(TX_BUILD)/lint/$$top.vvp -s $$top $(TX_SIM_MODELS) $(TX_RTL) || exit 1; \
 	done
 
 # SYNTHESIS
@@ -30,7 +32,7 @@ tx-synth:
 	@for top in $(TX_TOPS); do \
 	  echo "tx-synth: $$top"; \
 	  yosys -q -l $(TX_BUILD)/synth/$$top.log \
-	    -p "read_slang -D SYNTHESIS $(TX_RTL); synth_ecp5 -nowidelut -top $$top; tee -q -o $(TX_BUILD)/synth/$$top.stat stat" \
+	    -p "read_slang -D SYNTHESIS $(TX_BLACK_BOXES) $(TX_RTL); synth_ecp5 -nowidelut -top $$top; tee -q -o $(TX_BUILD)/synth/$$top.stat stat" \
 	    || exit 1; \
 	  grep -q "TRELLIS_FF" $(TX_BUILD)/synth/$$top.stat || { echo "tx-synth: no cells in $$top"; exit 1; }; \
 	  ! grep -q "MULT18X18D" $(TX_BUILD)/synth/$$top.stat || { echo "tx-synth: $$top uses a multiplier"; exit 1; }; \
@@ -49,7 +51,7 @@ tx-ooc-%:
 	  echo "ctx.addClock(\"$${clock%%:*}\", $${clock##*:})" >> $(TX_BUILD)/ooc/$*/clocks.py; \
 	done
 	yosys -q -l $(TX_BUILD)/ooc/$*/synth.log \
-	  -p "read_slang -D SYNTHESIS $(TX_RTL); script flow/copy_keep.ys; synth_ecp5 -nowidelut -top $* -json $(TX_BUILD)/ooc/$*/$*.json; tee -q -o $(TX_BUILD)/ooc/$*/stat.txt stat"
+	  -p "read_slang -D SYNTHESIS $(TX_BLACK_BOXES) $(TX_RTL); script flow/copy_keep.ys; synth_ecp5 -nowidelut -top $* -json $(TX_BUILD)/ooc/$*/$*.json; tee -q -o $(TX_BUILD)/ooc/$*/stat.txt stat"
 	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static \
 	  --seed $(TX_OOC_SEED) --pre-pack $(TX_BUILD)/ooc/$*/clocks.py \
 	  --json $(TX_BUILD)/ooc/$*/$*.json --report $(TX_BUILD)/ooc/$*/report.json \

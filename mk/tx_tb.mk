@@ -3,7 +3,8 @@
 TX_TB_BUILD := $(BUILD)/tx-tb
 TX_TB_SIM := timeout 900 verilator --binary --timing -Wno-fatal --build-jobs 2 -Itests/tx
 TX_TB_RUN := timeout 300
-TX_TB_COMMON := rtl/common/sync_bit.sv rtl/common/async_fifo.sv rtl/common/pulse_sync.sv
+TX_TB_COMMON := rtl/sim/dp16kd_sim.sv rtl/common/sync_bit.sv rtl/common/ebr_ram.sv rtl/common/async_fifo.sv \
+	rtl/common/pulse_sync.sv
 TX_TB_RTL_qam_map := rtl/link/qam_map.sv
 TX_TB_RTL_tx_link := $(TX_TB_COMMON) rtl/link/tx_crc4.sv rtl/fault/sys_clk_watch.sv rtl/link/tx_link.sv
 TX_TB_RTL_up_tx := $(TX_TB_COMMON) rtl/link/tx_crc4.sv rtl/link/up_tx.sv

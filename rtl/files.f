@@ -1,5 +1,6 @@
 rtl/common/sync_bit.sv
 rtl/common/pulse_sync.sv
+rtl/common/ebr_ram.sv
 rtl/common/async_fifo.sv
 rtl/top/reset_sync.sv
 rtl/top/gear_sync.sv

@@ -113,7 +113,8 @@ module tx_link #(
 
   async_fifo #(
       .WIDTH(WORD),
-      .DEPTH(FIFO_DEPTH)
+      .DEPTH(FIFO_DEPTH),
+      .OUTPUT_REG(1'b1)
   ) u_fifo (
       .wr_clk  (core_clk),
       .wr_rst  (core_rst),
@@ -251,9 +252,9 @@ module tx_link #(
   logic [3:0]  words_left;
 
   // FIFO OUTPUT PIPELINE
-  // The EBR output goes straight into a register. The two stages after it
-  // drop words behind the block being filled or too far ahead of it, so a run
-  // of late words costs no fill cycles.
+  // p1 is the block RAM's own output register, a read cycle after fifo_valid.
+  // The two stages after it drop words behind the block being filled or too
+  // far ahead of it, so a run of late words costs no fill cycles.
   logic              p1_valid, p2_valid, p3_valid, p3_late, p3_stray, p3_straddle, queue_write;
   logic [WORD-1:0]   p1_word;
   logic [84:0]       p2_word;              // index low bits and samples
@@ -265,6 +266,7 @@ module tx_link #(
   logic [17:0]       p1_index;
   logic              p2_same, p2_next, p2_behind, p2_below, p2_beyond, p2_out_of_reach;
 
+  assign p1_word     = fifo_data;
   assign p1_slot     = p1_word[94:90];
   assign p1_index    = p1_word[89:72];
 
@@ -286,7 +288,6 @@ module tx_link #(
   end
 
   always_ff @(posedge lane_clk) begin
-    p1_word         <= fifo_data;
     p2_word         <= p1_word[84:0];
     p3_word         <= {p2_same ? p2_tag : p2_tag + 2'd1, p2_word};
     p2_hex_sum      <= 6'(p1_index[3:0]) + 6'(p1_index[7:4]) + 6'(p1_index[11:8])

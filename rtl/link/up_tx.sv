@@ -65,7 +65,8 @@ module up_tx #(
 
   async_fifo #(
       .WIDTH(WORD),
-      .DEPTH(FIFO_DEPTH)
+      .DEPTH(FIFO_DEPTH),
+      .OUTPUT_REG(1'b1)
   ) u_fifo (
       .wr_clk  (core_clk),
       .wr_rst  (core_rst),
@@ -97,9 +98,9 @@ module up_tx #(
   end
 
   // ENTRY CHECK
-  // The EBR output goes straight into a register, p0, and from there into a
-  // second one, p1, so that the route from a block RAM that the card places
-  // far from this logic has a register of its own at each end. The stage
+  // p0 is the block RAM's own output register, a read cycle after fifo_valid,
+  // and p1 a fabric register, so that the route from a block RAM that the card
+  // places far from this logic has a register of its own at each end. The stage
   // after p1 drops vectors of the open window that the fill has already
   // passed, and vectors of the slot before it, so a run of late vectors costs
   // no fill cycles.
@@ -114,6 +115,7 @@ module up_tx #(
   logic            fill_open;
   logic [4:0]      fill_slot;
 
+  assign p0_word = fifo_data;
   assign p1_slot = p1_word[WORD-1 -: 5];
   assign p1_vec  = p1_word[WORD-6 -: 14];
 
@@ -130,7 +132,6 @@ module up_tx #(
   end
 
   always_ff @(posedge lane_clk) begin
-    p0_word   <= fifo_data;
     p1_word   <= p0_word;
     p2_word   <= p1_word;
     p2_same   <= fill_open && p1_slot == fill_slot;
