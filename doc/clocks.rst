@@ -78,7 +78,9 @@ The host's RW register settings of ``lane_clk``, ``core_clk`` and ``qr_clk`` hav
 
 The units of ``core_clk`` with synchronous resets (detector, precoder, calibration, global scale and correction) do not take ``core_rst`` itself. The core_clk reset synchronizer builds its last stage six times, each with a carry stage (``CARRY``), and gives one copy to each of the five units (``core_rst_unit``), so the placer can put a copy beside its unit and the reset does not cross the die to reach their registers. Every copy asserts and releases in the same cycle as ``core_rst``, so the whole domain leaves reset on one edge, one ``core_clk`` edge later than without the carry stage. Before, each unit took a copy registered from ``core_rst`` and left reset a cycle after the units with asynchronous clears. A copy asserts asynchronously, as ``core_rst`` does, and the five units take it as a synchronous reset. At the first edge after the assertion some of their flip-flops may take it and others not, but every unit they exchange data with is already cleared, and at the next edge all of them are in reset. ``tb_io_ring`` counts every sample in which a copy differs from ``core_rst``. The units with asynchronous clears keep ``core_rst``, because they must clear while the clock is stopped. The lock synchronizers of the radio TX link and the user up link have no reset, because the card places them beside the receive links, far from ``lane_rst``. The user up link carries each output across the die through two more flip-flops without reset and masks it for four ``lane_clk`` edges after its reset, so it reads exactly as a cleared chain of four would. The radio TX link masks its outputs for two edges. Yosys would merge the copies, so the synthesis script maps every register named ``*_copy`` to single bits and marks it keep, and ``flow/copy_check.py`` fails a netlist in which two copies share a flip-flop. The hard mute has one such copy for each TX lane, loaded from ``hard_mute`` two ``sys_clk`` cycles after it through one of two relay copies (one for each half of the lanes), which clears that lane's payload registers; the weight store has one copy of its read phase for each group of block RAMs. The lane_clk reset synchronizer builds its last stage 32 times: ``lane_rst`` for the frame timing and the rest of the domain, one copy each for the TX link's control, the user up link and the lane registers (``lane_rst_unit``), and two for each of the TX link's 14 lanes, one clearing that lane's payload registers, which lie beside the link's shadow block, and one its output register, which lies beside its pin (``lane_rst_tx`` and ``lane_rst_out``). Each copy has a carry stage of its own between the chain and its last flip-flop (``CARRY``), because with the last stages driven straight from the chain the placer kept them near it, up to 10 ns of route from the TX lanes' registers in the path estimates. All 32 assert and release in the same cycle, one ``lane_clk`` edge later than without the carry stage. The radio RX and user down synchronizers likewise build one copy for each receive lane and one for each link's training sequencer (``rx_rst_front``, ``dn_rst_front``). ``tb_io_ring`` counts every sample in which a copy differs from its domain reset. The calibration gives the estimator its own copy of ``wset_invalidate``, registered from the same fault event, because the estimator gates every take with it; ``mac-tb-calibration`` checks in every cycle that the copy equals the pulse. The handoff, weight store and calibration take their own copies of ``pre_freeze`` in the same way (``pre_freeze_copy``), registered from the crossing's one-cycle-ahead pulse ``pre_freeze_early``. The handoff, precoder, calibration and correction each take their own copy of ``pre_slot_start``, registered from the frame timing's one-cycle-ahead pulse with ``core_rst``, as the down-link release already did; before, Yosys merged that register with the frame timing's ``pre_slot_start``. Both early pulses are output registers of their crossings (Crossings below). The synthesis script maps every ``*_copy`` register to single-bit flip-flops (``simplemap``), so a vector of copies that leaves its module whole is split as well. The TX link's block start and the user down release's slot start are copied in the same way (see the frame timing and link sections of the specification). The host port's blocks (receive FIFO, parser, executor, transmitter, the five register links, the system registers, the access result, the fault monitor and the MDIO master) take ``sys_rst`` from thirteen flip-flops of the port (``rst_copy``), which assert asynchronously with it and release one ``sys_clk`` cycle after it, so the port leaves reset one cycle after the RGMII cells and the PHY reset pin. The global scale keeps its weight bounds in LUT RAM, which has no reset. Its reset sets a flag instead, under which the bounds read as zero until the next set is taken, as the cleared registers did before. The calibration clears its correlation, divider and result stages from three copies of its registered fault event, loaded with it.
 
-No block RAM uses its own output register, although the Trellis timing database gives 0.78 to 0.84 ns from clock to output with it against 4.80 to 5.05 ns without (speed grade 7), because Yosys does not infer it and an instantiated RAM was not committed. The black-box file that the synthesis reads declares PDPW16KD, the 512 x 36 pseudo dual-port form, but not DP16KD. nextpnr turns a PDPW16KD into a DP16KD with data outputs 0 to 17 on DOB0 to DOB17 and 18 to 35 on DOA0 to DOA17 (read from the placed netlist of a one-RAM test design, which was not committed), while Yosys maps every 36-bit memory that it infers with outputs 0 to 17 on DOA0 to DOA17. Both cannot hold for the silicon; the design uses Yosys's mapping throughout, the gate-level smoke test cannot tell them apart (DP16KD is a black box there), and no silicon was read.
+The FIFOs of the radio TX link and the user up link read their block RAMs through the RAM's own output register. The Trellis timing database gives 0.78 to 0.84 ns from clock to output with it against 4.80 to 5.05 ns without (speed grade 7), and these RAMs are locked beside the links' pins, far from the links' logic. Yosys does not infer the register, so ``async_fifo`` with ``OUTPUT_REG`` set keeps its words in ``ebr_ram``, which instantiates DP16KD blocks with 18-bit ports and 1,024 words. Port A writes on the write clock and port B reads on the read clock with ``REGMODE_B = OUTREG``. CEB is the read enable and OCEB is tied high, so a word read at one edge is at the output after the next edge, one read cycle after ``rd_valid``. Every other RAM of the card is inferred and read without the register.
+
+The black-box file of Yosys's ECP5 library that the synthesis gives read_slang declares PDPW16KD, the 512 x 36 pseudo dual-port form, but not DP16KD, so the flow adds its own declaration of DP16KD (flow/dp16kd_bb.v) with the pins and the parameters that ``ebr_ram`` sets. The simulations take a model of DP16KD (rtl/sim/dp16kd_sim.sv) that covers those settings only and stops the run on any other. nextpnr turns a PDPW16KD into a DP16KD with data outputs 0 to 17 on DOB0 to DOB17 and 18 to 35 on DOA0 to DOA17 (read from the placed netlist of a one-RAM test design, which was not committed), while Yosys maps every 36-bit memory that it infers with outputs 0 to 17 on DOA0 to DOA17. Both cannot hold for the silicon. The inferred RAMs use Yosys's mapping throughout, the gate-level smoke test cannot tell them apart (DP16KD is a black box there), and no silicon was read. The two link FIFOs use 18-bit ports, where each port has its own data pins, so that order does not apply to them.
 
 A port never accepts a transfer while the logic behind it is in reset. Every crossing resets both of its sides when either domain is reset, so a FIFO whose other side is in reset shows full to its writer and empty to its reader.
 

@@ -183,6 +183,25 @@ ft.realign_after_loss        reference lost for 2 ms, PLL A unlocked, trigger at
 ft.events_seen               at least 40 TX slot starts with both events checked        pass    tx-tb-frame_timing
 ===========================  =========================================================  ======  ================
 
+FIFO read through the block RAM's output register
+-------------------------------------------------
+
+``make fifo-tb`` (CI) runs tests/sim_models/tb_fifo_output_reg.sv in Verilator and in Icarus with the DP16KD model. It builds ``async_fifo`` with ``OUTPUT_REG`` set in the two links' shapes (95 bits by 1,024 words and 115 bits by 512 words), each once with ``core_clk`` writing and ``lane_clk`` reading, as on the card, and once the other way round, which fills the FIFO and holds it full. Writes come about two cycles in three and reads in random bursts. In the cycle after every ``rd_valid`` the bench compares ``rd_data`` with the next word in write order. A case passes when all 3,000 words arrived, in order, each exactly one read cycle after its ``rd_valid``. Both simulators gave ``4 passed, 0 failed``.
+
+The target then builds two planted faults from copies of ``ebr_ram``, and both must fail:
+
+==============================  ===================================================================
+Planted fault                   Seen in this run
+==============================  ===================================================================
+``REGMODE_B`` = ``NOREG``       every word a cycle early, 1,414 to 2,283 of 3,000 words wrong in
+                                each case (first line ``FAIL  case 0 word 9: ...``), ``0 passed,
+                                4 failed``
+``DATA_WIDTH_B`` = 36           the build stops at the model's check (``DP16KD model: only 18-bit
+                                ports, NOREG or OUTREG, ...``)
+==============================  ===================================================================
+
+The model's other checks (write mode, reset mode, chip-select decode) were not planted. The model covers the settings the wrapper uses: 18-bit ports, byte enables on AD[1:0], a synchronous RST that clears the output latch and register, NORMAL writes that leave the output unchanged, and the chip-select decode. A read and a write of one address at the same time on the two clocks is not modelled, because the FIFO never reads a word before the write pointer that covers it has crossed.
+
 Misses
 ------
 

@@ -48,8 +48,8 @@ Synthesis marks every register named ``*_copy`` keep, so the copies are not merg
 Fill path
 ^^^^^^^^^
 
-- The ``tx`` stream enters an ``async_fifo`` of 1,024 words of 95 bits (slot, index, three samples), 6 EBRs. A write refused because the FIFO is full or in reset is counted in ``fifo_drops`` on ``core_clk``. The count is taken from the FIFO's full flag, which is high from the start of either reset until the FIFO's own synchronizer releases its write side, so every write after ``core_rst`` falls is either accepted or counted. Writes while ``core_rst`` is high are not counted, because the counter is held in reset with it.
-- The EBR output is registered before any logic. The next stage checks each word against the block being filled and drops it as late when it lies behind that block or in the slot before, and as stray when it is 4,096 or more samples ahead of the block (across the slot boundary too) or two or more slots ahead. A run of late words therefore costs no fill cycles.
+- The ``tx`` stream enters an ``async_fifo`` of 1,024 words of 95 bits (slot, index, three samples), 6 EBRs with 18-bit ports. A write refused because the FIFO is full or in reset is counted in ``fifo_drops`` on ``core_clk``. The count is taken from the FIFO's full flag, which is high from the start of either reset until the FIFO's own synchronizer releases its write side, so every write after ``core_rst`` falls is either accepted or counted. Writes while ``core_rst`` is high are not counted, because the counter is held in reset with it.
+- The FIFO is read through the EBRs' own output register, which holds a word from one read cycle after ``rd_valid`` and stands in for a fabric register, so the link's latency is that of a register behind an EBR without one. The next stage checks each word against the block being filled and drops it as late when it lies behind that block or in the slot before, and as stray when it is 4,096 or more samples ahead of the block (across the slot boundary too) or two or more slots ahead. A run of late words therefore costs no fill cycles.
 - The words that pass wait in a 16-word queue in distributed RAM and two head registers. The FIFO is read only while the queue has room for every word in flight, so its read enable depends on registers alone. The queue is four RAMs of 22 bits side by side, each read through its own copy of the read pointer, so that no single pointer register drives all 22 RAM slices.
 - The fill of block k starts at the boundary of block k - 1. It walks the words from index 35k - (35k mod 3), 12 words, or 13 when 35k mod 3 is 2. The result of comparing the head with the expected index is registered. The four possible results for the next cycle, and at a boundary the result for the new block's first word, are prepared in parallel, so a word is taken every cycle. A head that arrives into an empty head register costs one cycle to compare.
 - For each expected word, a head at that index is taken, and a head further on (or in the next slot) leaves zeros in the word's place. A head behind it is dropped as late and the same index is checked again. The last word of a block stays in the queue when it also holds samples of the next block.
@@ -119,7 +119,7 @@ The first row is the largest difference over the 8,400 vectors of a slot between
 Fill
 ^^^^
 
-- The ``soft`` stream enters an ``async_fifo`` of 512 words of 115 bits (4 EBRs). The EBR output passes two registers before any logic, so that a block RAM placed far from the link has a register at each end of its route.
+- The ``soft`` stream enters an ``async_fifo`` of 512 words of 115 bits, 7 EBRs with 18-bit ports, each half used. The depth stays at 512, because the FIFO needs to hold only the 35 vectors of the delay above, and a 1,024-word FIFO would take the same 7 EBRs but change the point at which writes are refused. The EBRs' own output register holds a word from one read cycle after ``rd_valid``, and one fabric register follows before any logic, so that a block RAM placed far from the link has a register at each end of its route.
 - The next stage checks each vector against the open window and drops it as late when it lies below the floor, the lowest vector a fill can still take, or belongs to the slot before the window's. The floor is the first vector of the block being filled and then follows the fill, but stays on the third vector of an even group until the next group has taken it. The check drops one vector a cycle, so a run of late vectors costs no fill cycles and never holds back the vectors behind it.
 - The vectors that pass wait in a 16-word queue in distributed RAM and two head registers. The FIFO is read only while the queue has room for every word in flight, so its read enable depends on registers alone.
 - A data block takes its three vectors at most one every other cycle, from the third cycle after the boundary. The position check of the head takes two register stages and is used only if neither the head nor the expected vector changed while it was made. While the head is empty the link waits until cycle 9 of the block and then sends the vectors still due as zeros. A vector is taken in cycle 13 at the latest, so that its second half reaches the shadow registers before the boundary. Late vectors are still dropped in cycles 14 and 15.

@@ -68,9 +68,9 @@ Each item is also in the specification or run record that it names.
 - **The hard mute's crossing bound has been met on every routing since commit 432f253.** With one `sys_clk` copy of the mute a TX lane (commit 432f253), all 840 payload clears were within the 8.14 ns bound on runs/full-9 K seed 4 and M seed 1 and on runs/full-10 P seed 1, where the single mute register of runs/full-8 had 89 over. With the lane copies loaded through two relay copies (commit 714df83), all 840 were within it on runs/full-12 Z seed 2 and on the three routings of runs/full-13 (worst 6.15 ns on AD seed 5).
 - **Changes are judged on a few seeds and in batches.** The placer's estimates move 20 to 50% between seeds of one netlist (runs/place-1) and by up to 13% on core_clk and a factor of ten in endpoints over between the HeAP seeds of one netlist (runs/place-2). The netlists of runs/place-2 each carry many changes at once, so no single change's effect on the card is measured. After the last changes, single long routes of 0 to 1 logic level decide the worst paths of each seed (a domain reset or a FIFO block RAM placed far from its unit), and which ones differs from seed to seed.
 - **Synthesis relaxes every path to the card's deepest one.** The LUT mapper recovers area on all paths that are shorter than the card's critical path (11.5 levels in the QR engine), so units that are 5 to 8 levels deep alone reach 8 to 9 levels in the card. The deepest paths must come down together, or the mapper be given a delay target.
-- **The QR engine is over its estimates and misses its out-of-context target**: 18,120 LUT4 positions against 16,000 and 47 DP16KD against 10, which brings the card to 178 of 208 block RAMs. Alone it reaches 99.69 MHz on seed 1 against 102 MHz since its reset was taken off most data registers (103.39 MHz before; the change gave 92.62 and 97.93 MHz on seeds 2 and 3, against 95.99 and 98.81), with the worst path unchanged in the broadcast-scalar saturate and normalize logic (runs/units-ooc-2). It clears the card's 76.8 MHz by 30%.
-- **The transmit links and the host port miss their out-of-context targets** (a third above their clocks) while clearing their real clocks. After the fault and crossing changes the TX link reaches 148.88, 154.04 and 147.49 MHz on seeds 1 to 3 against 162.52, 162.36 and 157.73 MHz on commit c70c2c5 (runs/units-ooc-7). Its worst path now runs from the queue head through the entry stage's straddle decision, 8 LUT levels, which the changes did not touch, so the mapper is taken to have built that cone deeper; this was not traced. The user up link reaches 159.06 to 161.94 MHz on seeds 1 to 3 against 164 MHz, and the host port 166.09 MHz on seed 1 against 167 MHz. The two links' FIFO block RAM reads have no output register (next item).
-- **The block RAM's output register is not used, and the two tools disagree on a 36-bit read.** The Trellis timing database gives 0.78 to 0.84 ns from clock to output with the output register against 4.80 to 5.05 ns without. The black-box file that the flow gives `read_slang` (cells_bb.v of Yosys's ECP5 library) declares PDPW16KD but not DP16KD, and nextpnr turns a PDPW16KD into a DP16KD with its outputs 0 to 17 on DOB and 18 to 35 on DOA (seen in the placed netlist of a one-RAM test design, not committed), while Yosys maps every 36-bit memory it infers (all of this design's) with outputs 0 to 17 on DOA. Both cannot be right for the silicon. The design uses Yosys's mapping throughout and no PDPW16KD was committed; the gate-level smoke test cannot show the difference, because DP16KD is a black box there, and no silicon was read (clock and reset plan).
+- **The QR engine is over its estimates and misses its out-of-context target**: 18,120 LUT4 positions against 16,000 and 47 DP16KD against 10, which brings the card to 181 of 208 block RAMs with the link FIFOs (runs/tx-ooc-3). Alone it reaches 99.69 MHz on seed 1 against 102 MHz since its reset was taken off most data registers (103.39 MHz before; the change gave 92.62 and 97.93 MHz on seeds 2 and 3, against 95.99 and 98.81), with the worst path unchanged in the broadcast-scalar saturate and normalize logic (runs/units-ooc-2). It clears the card's 76.8 MHz by 30%.
+- **The transmit links and the host port miss their out-of-context targets** (a third above their clocks) while clearing their real clocks. After the fault and crossing changes the TX link reaches 148.88, 154.04 and 147.49 MHz on seeds 1 to 3 against 162.52, 162.36 and 157.73 MHz on commit c70c2c5 (runs/units-ooc-7). Its worst path now runs from the queue head through the entry stage's straddle decision, 8 LUT levels, which the changes did not touch, so the mapper is taken to have built that cone deeper; this was not traced. The user up link reaches 159.06 to 161.94 MHz on seeds 1 to 3 against 164 MHz, and the host port 166.09 MHz on seed 1 against 167 MHz. Both links now read their FIFO block RAMs through the RAM's output register (next item). Alone on seed 1 the TX link then reached 156.32 MHz and the up link 165.56 MHz, and an earlier pass on the same logic gave 160.72 and 158.10 MHz (runs/tx-ooc-3).
+- **Only the two transmit links' FIFOs use the block RAM's output register, and the two tools disagree on a 36-bit read.** The Trellis timing database gives 0.78 to 0.84 ns from clock to output with the output register against 4.80 to 5.05 ns without. The two links' FIFOs instantiate DP16KD with 18-bit ports and the register, and every other RAM is inferred without it. The black-box file that the flow gives `read_slang` (cells_bb.v of Yosys's ECP5 library) declares PDPW16KD but not DP16KD, and nextpnr turns a PDPW16KD into a DP16KD with its outputs 0 to 17 on DOB and 18 to 35 on DOA (seen in the placed netlist of a one-RAM test design, not committed), while Yosys maps every 36-bit memory it infers (all of this design's) with outputs 0 to 17 on DOA. Both cannot be right for the silicon. The inferred RAMs use Yosys's mapping throughout and no PDPW16KD was committed, and the 18-bit ports of the two link FIFOs do not depend on it; the gate-level smoke test cannot show the difference, because DP16KD is a black box there, and no silicon was read (clock and reset plan).
 - **Host settings across a loss of the reference** are kept (schedule, capture setting, ``L_TX``, QR mode, sigma2 and gain) and read back unchanged in `top-tb-ref`, but a settings write that a lock loss interrupts ends ABORTED and can leave a mix of old and new bits, and the bench's PLL model stops its outputs cleanly, so a glitching PLL output is untested (faults section of the specification).
 - **A relock at a slot switch is swept at the weight store only.** The store bench moves a relock or a reset of both domains across the readers' switch one core_clk cycle at a time (10.85 ns), from 200 cycles before to 93 after, and no load waits in any position, so the earlier concern of a load waiting for good did not reproduce and no RTL changed (runs/relock-1). The whole card runs two positions only, each the cycle before a reader's first request after its switch, placed by forcing the core's relock input, because `EPOCH` arrives once an RX block (`top-tb-switch`). The precoder's position moved from 15 to 16 cycles when the crossings registered their outputs. The store bench has no calibration, no real QR engine and a fixed distance between the readers' switches, and CI sweeps the reset every fifth cycle only.
 - **PHY management is tested against a PHY model at the host port only.** The MDIO master (registers 0x000C to 0x000F, MDC at 2.40 MHz) is checked bit by bit against a PHY model in `host-mdio-tb` and through the Ethernet path in `host-port-tb`, but the top-level bench has no PHY on the card's pins and checks only that MDC is low and MDIO at its pull-up after reset, so the top-level line coverage does not reach the master. ``VERSION`` still reads 1.0.
