@@ -32,6 +32,21 @@ The two passes on equivalent logic differ by 4.4 MHz on the TX link and 7.5 MHz 
 
 flow/place_lock.py bound the 13 blocks on the card netlist (`u_core.u_up_tx.u_fifo.g_ebr.u_ram.g_block[0].u_ram -> X120/Y22/3` up to `X107/Y22/1`, and the TX link's from X120/Y70/3 to X109/Y70/2). That placement was stopped after the lock. On the TX link's own netlist, which has no `u_core` hierarchy, the script stopped with `place_lock: no block RAM named u_core.u_up_tx.u_fifo.g_ebr.u_ram.*`.
 
+## Benches on fa99361
+
+| Target | Result |
+|---|---|
+| `fifo-tb` | 4 passed, 0 failed in Verilator and in Icarus, both planted faults failed |
+| `tx-tb-tx_link` | 32 passed, 0 failed, its six CI faults raised their checks |
+| `tx-tb-up_tx` | 29 passed, 0 failed, its three CI faults raised their checks |
+| `top-tb` | checker 201 passed, 0 failed |
+| `top-tb-links` | 14 passed, 0 failed |
+| `top-smoke` | 12 passed, 0 failed |
+| `top-smoke-x` | the host_mute copy without reset failed as it must |
+| `tx-lint`, `tx-synth`, `top-lint`, `crossings-selftest` (7 passed) | pass |
+
+`tx-tb-faults`, the gate-level run, `coverage` and `crossings-ooc-tx_link` were not run.
+
 ## Not checked
 
 - Seeds 2 and 3, and the full-size placement and routing.
