@@ -45,7 +45,7 @@ flow/place_lock.py bound the 13 blocks on the card netlist (`u_core.u_up_tx.u_fi
 | `top-smoke-x` | the host_mute copy without reset failed as it must |
 | `tx-lint`, `tx-synth`, `top-lint`, `crossings-selftest` (7 passed) | pass |
 
-`tx-tb-faults`, the gate-level run, `coverage` and `crossings-ooc-tx_link` were not run.
+`crossings-ooc-tx_link` passed (22 endpoints routed, 0 unrecognised, 0 reset hazards). `tx-tb-faults`, the gate-level run and `coverage` were not run.
 
 ## Not checked
 
