@@ -47,3 +47,30 @@ radio TX link          6         126, 38 to 92    126, 70 (row 70, x 109 to 120)
 =====================  ========  ===============  ==============================
 
 With the same netlist and seed the user up link then had 5 endpoints over the period. The other units keep their RAMs free, for the reasons above. The RX links have no block RAM FIFO of their own, and the user down link's two RAMs were left free, because its read side feeds the precoder in the middle of the die.
+
+Locks that were tried
+---------------------
+
+On the placements of netlist AE (the RTL of commit dea278a, runs/place-3) three core_clk and qr_clk paths that lead on several seeds end at a unit's block RAMs or multipliers:
+
+- the precoder's inputs into its multipliers, with up to 12 of its 24 multipliers in rows 10 and 34 above the unit,
+- a capture bank's RAM output into the bank's read register, the worst core_clk path on seeds 2, 5 and 9, with the capture's RAMs spread over x 46 to 114 on seed 5,
+- the QR engine's read address into the channel store's RAM enables, the worst qr_clk path on seeds 2, 7 and 9, with the channel store's RAMs in the bottom rows or on the right.
+
+We tried one lock for each (mult, cap and chan in the table) on netlist AF (the RTL of commit fe182d9), seeds 5 and 7, in addition to the transmit FIFO locks. Each lock bound the unit's cells of one type to the free sites nearest a target, row first and column second. The targets come from the five placements of AE seeds 2, 5, 7 and 9 and AF seed 5. The precoder's multipliers went to (53, 58), the mean x of its centroids on the nearest multiplier row, which gave row 58 from x 26 to 79. The capture's RAMs went to (85, 76), its mean centroid moved to midway between rows 70 and 82, which gave those rows from x 71 to 98. The channel store moves from seed to seed, so its RAMs went to (40, 58), between the QR engine's lower edge and the estimator, which gave rows 46 and 70 from x 19 to 60. The path estimates after placement (runs/place-lock-1) were:
+
+=========  ==============  ==============  ==============
+Run        core_clk        lane_clk        qr_clk
+           MHz (over)      MHz (over)      MHz (over)
+=========  ==============  ==============  ==============
+AF 5       73.76 (146)     86.76 (247)     61.47 (156)
+AF 5 mult  79.64 (104)     85.19 (183)     62.99 (54)
+AF 5 cap   69.36 (204)     91.26 (271)     63.59 (93)
+AF 5 chan  69.33 (78)      87.30 (167)     54.40 (190)
+AF 7       70.01 (173)     75.15 (683)     72.92 (10)
+AF 7 mult  78.56 (204)     72.85 (414)     58.39 (113)
+AF 7 cap   74.10 (349)     79.87 (689)     70.77 (56)
+AF 7 chan  70.44 (230)     93.01 (614)     71.08 (25)
+=========  ==============  ==============  ==============
+
+No lock improves the estimate on both seeds, so none is used. On AF the placer already puts 22 and 23 of the precoder's multipliers in row 58, and neither baseline has a precoder multiplier path over the period, so that lock's core_clk gain comes from other paths while qr_clk falls to 58.39 MHz on seed 7. With the capture's RAMs packed, a bank's RAM output into its read register is again the worst core_clk path on seed 5 (14.42 ns), because the 36 read registers of each bank follow the OR of the banks rather than their RAM. The channel store lock leaves the QR engine's read of the store at 12.61 ns on seed 7, against 12.77 ns without it, and costs qr_clk 7 MHz on seed 5. Note that the lane_clk endpoints over the period, nearly all in the TX link, which no lock touches, range from 414 to 689 on seed 7, so pinning a few dozen cells moves the estimate by hundreds of endpoints far from the locked unit. None of these placements was routed.
