@@ -55,6 +55,9 @@ STORAGE = re.compile(r"^(.*)\.(\w+)\.\d+\.\d+(\$DPRAM_COMB\d)?$")
 ASYNC_CLEARS = [
     ("rtl/fault/fault_monitor.sv", r"hard_mute(_lanes)?|unmute_copy",
      "hard mute and its lane copies, payload loads held at zero by the synchronized mute"),
+    ("rtl/top/clocks.sv", r"lane_clear_(copy|tx)|lane_request",
+     "TX lane clears, released before lane_rst while the payload loads are held at zero "
+     "and the lane output stages still hold their reset"),
 ]
 
 DATA_PINS = ("M", "DI")

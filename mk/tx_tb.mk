@@ -15,7 +15,7 @@ TX_TB_BENCHES := qam_map tx_link up_tx frame_timing
 TX_TB_FAULTS_qam_map := table:qam.levels levels:qam.levels valid:qam.valid reset:qam.reset \
 	cover:qam.all_indices after_reset:qam.after_reset
 TX_TB_FAULTS_tx_link := crc:tx.crc:2 mute_zero:tx.mute_zero:1 late:tx.late_count:1 no_convert:tx.cal \
-	no_watchdog:tx.sys_clk_stop no_mute_latch:tx.short_mute_held:10
+	no_watchdog:tx.sys_clk_stop no_mute_latch:tx.short_mute_held:10 clear_alone:tx.clear_zero:1
 TX_TB_FAULTS_up_tx := crc:up.crc:6 type:up.type:6 missing_zero:up.missing_zero:1
 TX_TB_FAULTS_frame_timing := pilot_end:ft.pilot_end:25 pre_slot_start:ft.pre_slot_start_time:25 \
 	trig_missing:ft.trig_missing:25 mark_distance:ft.mark_distance_3:25

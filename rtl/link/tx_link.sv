@@ -17,8 +17,8 @@ module tx_link #(
     // FRAME TIMING ON LANE_CLK
     input  logic         lane_clk,
     input  logic         lane_rst,
-    input  logic [13:0]  lane_rst_lanes,    // copies of lane_rst, one a lane, for the payload
-    input  logic [13:0]  lane_rst_out,      // copies of lane_rst, one a lane, for the lane output
+    input  logic [13:0]  lane_clear_lanes,  // asynchronous, sys_clk copies of the lane reset request, one a lane
+    input  logic         lane_rst_ahead,    // lane_rst released two edges early
     input  logic         timing_valid,
     input  logic [4:0]   timing_slot,
     input  logic [15:0]  timing_cycle,
@@ -741,11 +741,12 @@ module tx_link #(
   end
 
   // PAYLOAD REGISTERS
-  // Hard mute clears these flip-flops through their asynchronous reset, so the
-  // payload goes to zero even when lane_clk has stopped. Each lane is cleared by
-  // its own copy of the hard mute register. The release is not synchronized:
-  // mute_sync keeps every load at zero for two more edges, so D equals the reset
-  // value when the reset lets go.
+  // Hard mute and lane reset clear these flip-flops through their asynchronous reset, so
+  // the payload goes to zero even when lane_clk has stopped. Each lane is cleared by its
+  // own copies of the hard mute and of the lane reset request, both from sys_clk. Neither
+  // release is synchronized. The lane clear lets go while lane_rst still holds the load
+  // copies low, and mute_sync keeps every load at zero for two edges after lane_rst and
+  // after the hard mute, so D equals the reset value when the clear lets go.
   logic [LANES-1:0] payload_clear;
   logic [59:0]      lane_payload [LANES];
   logic [LANES-1:0] load_lane;
@@ -756,33 +757,50 @@ module tx_link #(
     else watch_clear_copy <= {LANES{watch_mute}};
   end
 
-  assign payload_clear = hard_mute_lanes | lane_rst_lanes | watch_clear_copy;
+  assign payload_clear = hard_mute_lanes | lane_clear_lanes | watch_clear_copy;
   assign load_lane     = {{3{load_lanes3_copy}}, {3{load_lanes2_copy}},
                           {4{load_lanes1_copy}}, {4{load_lanes0_copy}}};
 
   for (genvar l = 0; l < LANES; l++) begin : g_payload
-    logic [59:0] payload;
+    logic [59:0] payload, payload_next;
+
+    always_comb begin
+      payload_next = payload;
+      if (load_lane[l]) payload_next = next_header[19] || mute_sync ? '0 : shadow_flat[60*l +: 60];
+      else if (cycle != 4'd1) payload_next = {payload[55:0], 4'd0};
+    end
 
     always_ff @(posedge lane_clk or posedge payload_clear[l]) begin
-      if (payload_clear[l]) begin
-        payload <= '0;
-      end else begin
-        if (load_lane[l]) payload <= next_header[19] || mute_sync ? '0 : shadow_flat[60*l +: 60];
-        else if (cycle != 4'd1) payload <= {payload[55:0], 4'd0};
-      end
+      if (payload_clear[l]) payload <= '0;
+      else payload <= payload_next;
     end
 
     assign lane_payload[l] = payload;
   end
 
+  // LANE OUTPUT RESETS
+  // lane_rst_ahead reaches each lane's output through a stage for its load group and one
+  // for the lane, so the output registers leave reset in the same edge as lane_rst and the
+  // last stage sits beside them. The lane clear sets the reset at once, before the stages
+  // have taken it, and lets go while they still hold it.
+  (* keep *) logic [3:0] out_rst_group;   // lanes 0-3, 4-7, 8-10, 11-13, as the load copies
+
+  always_ff @(posedge lane_clk) out_rst_group <= {4{lane_rst_ahead}};
+
   // LANE OUTPUT
   // The header leaves in the cycle after the load and payload nibble j in the
   // cycle after that plus j, so a block reaches lane_d two cycles after timing.
   for (genvar l = 0; l < LANES; l++) begin : g_lane_out
+    (* keep *) logic out_rst;
+    logic out_clear;
     logic [3:0] nibble;
 
-    always_ff @(posedge lane_clk or posedge lane_rst_out[l]) begin
-      if (lane_rst_out[l]) nibble <= '0;
+    always_ff @(posedge lane_clk) out_rst <= out_rst_group[l < 4 ? 0 : l < 8 ? 1 : l < 11 ? 2 : 3];
+
+    assign out_clear = out_rst || lane_clear_lanes[l];
+
+    always_ff @(posedge lane_clk or posedge out_clear) begin
+      if (out_clear) nibble <= '0;
       else if (cycle == 4'd1) nibble <= {2'b10, header[2*l +: 2]};
       else if (training) nibble <= 4'hC;
       else nibble <= lane_payload[l][59:56];

@@ -18,7 +18,8 @@ module tb_io_ring;
   logic rx_eclk, rx_sclk, dn_eclk, dn_sclk, eth_rx_clk, sys_clk;
   logic pll_a_lock, pll_b_lock;
   logic ref_rst, lane_rst, core_rst, qr_rst, rx_rst, dn_rst, eth_rx_rst, sys_rst;
-  logic [13:0] lane_rst_tx, lane_rst_out;
+  logic [13:0] lane_clear_tx;
+  logic        lane_rst_ahead;
   logic [2:0]  lane_rst_unit;
   logic [4:0]  core_rst_unit;
   logic [14:0] rx_rst_front;
@@ -31,17 +32,24 @@ module tb_io_ring;
       .ref_clk_in, .radio_rx_clk(forwarded_clk), .user_dn_clk(forwarded_clk), .rgmii_rxc,
       .osc_clk, .board_rst_n, .ref_clk, .tx_eclk, .tx_eclk90, .lane_clk, .core_clk, .qr_clk,
       .rx_eclk, .rx_sclk, .dn_eclk, .dn_sclk, .eth_rx_clk, .sys_clk, .pll_a_lock, .pll_b_lock,
-      .domain_rst_req, .ref_rst, .lane_rst, .lane_rst_tx, .lane_rst_out, .lane_rst_unit, .core_rst, .core_rst_unit, .qr_rst, .rx_rst, .rx_rst_front, .dn_rst, .dn_rst_front, .eth_rx_rst,
+      .domain_rst_req, .ref_rst, .lane_rst, .lane_clear_tx, .lane_rst_ahead, .lane_rst_unit, .core_rst, .core_rst_unit, .qr_rst, .rx_rst, .rx_rst_front, .dn_rst, .dn_rst_front, .eth_rx_rst,
       .sys_rst, .tx_gear_rst, .rx_gear_rst, .dn_gear_rst,
       .lane_config_rst(), .core_config_rst(), .qr_config_rst()
   );
 
-  // Every copy of lane_rst must assert and release with it.
+  // Every copy of lane_rst must assert and release with it, and lane_rst_ahead release two
+  // edges earlier. The lane clears must agree with each other.
   int lane_copy_mismatches = 0, lane_copy_samples = 0;
-  always @(posedge lane_clk or lane_rst or lane_rst_tx or lane_rst_out or lane_rst_unit) begin
+  logic [1:0] ahead_delay = '1;
+
+  always @(posedge lane_clk) ahead_delay <= {ahead_delay[0], lane_rst_ahead};
+
+  always @(posedge lane_clk or lane_rst or lane_rst_ahead or lane_clear_tx or lane_rst_unit) begin
     #0.1;
     lane_copy_samples++;
-    if (lane_rst_tx != {14{lane_rst}} || lane_rst_out != {14{lane_rst}} || lane_rst_unit != {3{lane_rst}})
+    if (lane_rst_unit != {3{lane_rst}} || (lane_clear_tx != '0 && lane_clear_tx != '1))
+      lane_copy_mismatches++;
+    if (!lane_rst_ahead && ahead_delay[1] != lane_rst)
       lane_copy_mismatches++;
   end
 

@@ -28,8 +28,8 @@ module clocks (
     input  logic [6:0] domain_rst_req,   // sys_clk; ref, lane, core, qr, rx, dn, eth_rx
     output logic       ref_rst,
     output logic       lane_rst,
-    output logic [13:0] lane_rst_tx,     // copies of lane_rst for the TX link's payload, one a lane
-    output logic [13:0] lane_rst_out,    // copies of lane_rst for the TX link's lane outputs
+    output logic [13:0] lane_clear_tx,   // sys_clk, the lane reset request for the TX payload clears, one a lane
+    output logic       lane_rst_ahead,   // lane_rst released two lane_clk edges early, for the TX lane outputs
     output logic [2:0]  lane_rst_unit,   // copies of lane_rst: TX link control, user up link, lane registers
     output logic       core_rst,
     output logic [4:0] core_rst_unit,   // copies of core_rst: detector, precoder, calibration, scale, correction
@@ -60,7 +60,7 @@ module clocks (
 
   assign board_rst = !board_rst_n;
 
-  reset_sync u_sys_rst (.clk(sys_clk), .arst(board_rst), .rst(sys_rst));
+  reset_sync u_sys_rst (.clk(sys_clk), .arst(board_rst), .rst(sys_rst), .ahead());
 
   // PLL A
   // LRC PLL on its dedicated input. VCO 737.28 MHz. CLKOS is CLKOP delayed
@@ -184,8 +184,8 @@ module clocks (
   // lane_clk and clears the gearboxes without a sys_clk edge.
   logic pll_a_unlocked, pll_b_unlocked, pll_a_locked, pll_b_locked;
 
-  reset_sync u_lock_a (.clk(sys_clk), .arst(!pll_a_lock), .rst(pll_a_unlocked));
-  reset_sync u_lock_b (.clk(sys_clk), .arst(!pll_b_lock), .rst(pll_b_unlocked));
+  reset_sync u_lock_a (.clk(sys_clk), .arst(!pll_a_lock), .rst(pll_a_unlocked), .ahead());
+  reset_sync u_lock_b (.clk(sys_clk), .arst(!pll_b_lock), .rst(pll_b_unlocked), .ahead());
 
   assign pll_a_locked = !pll_a_unlocked;
   assign pll_b_locked = !pll_b_unlocked;
@@ -268,35 +268,52 @@ module clocks (
 
   // DOMAIN RESETS
   reset_sync u_ref_rst (
-      .clk(ref_clk), .arst(board_rst || domain_rst_req[0]), .rst(ref_rst)
+      .clk(ref_clk), .arst(board_rst || domain_rst_req[0]), .rst(ref_rst), .ahead()
   );
-  // lane_rst has copies for the larger units and for each TX lane's payload and output
-  // registers, which lie apart: the payload beside the link's shadow block, the output
-  // beside its pin. All 32 assert and release in the same cycle, each through a carry
-  // stage of its own, because the placer kept the copies near the chain.
-  reset_sync #(.COPIES(32), .CARRY(1'b1)) u_lane_rst (
-      .clk(lane_clk), .arst(board_rst || domain_rst_req[1] || !tx_ready),
-      .rst({lane_rst_unit, lane_rst_out, lane_rst_tx, lane_rst})
+  // lane_rst has copies for the larger units, each with a carry stage of its own. The TX
+  // lanes take their clears from the request and their output resets from the chain's
+  // end, so no copy has to reach across the die to the pins.
+  logic lane_request;
+
+  assign lane_request = board_rst || domain_rst_req[1] || !tx_ready;
+
+  reset_sync #(.COPIES(4), .CARRY(1'b1)) u_lane_rst (
+      .clk(lane_clk), .arst(lane_request), .rst({lane_rst_unit, lane_rst}), .ahead(lane_rst_ahead)
   );
+
+  // TX LANE CLEARS
+  // The request is registered on sys_clk once for each lane and sets the copies at once,
+  // so the payload clears also act with lane_clk and sys_clk stopped. A copy lets go on
+  // the sys_clk edge after the request, a lane_clk period or more before lane_rst, while
+  // the TX link still holds every payload load at zero.
+  (* keep *) logic [13:0] lane_clear_copy;
+
+  always_ff @(posedge sys_clk or posedge lane_request) begin
+    if (lane_request) lane_clear_copy <= '1;
+    else lane_clear_copy <= {14{lane_request}};
+  end
+
+  assign lane_clear_tx = lane_clear_copy;
+
   // The core_clk units with synchronous resets take copies that assert and release with
   // core_rst, each with a carry stage so that it can be placed beside its unit.
   reset_sync #(.COPIES(6), .CARRY(1'b1)) u_core_rst (
       .clk(core_clk), .arst(board_rst || domain_rst_req[2] || !pll_a_locked),
-      .rst({core_rst_unit, core_rst})
+      .rst({core_rst_unit, core_rst}), .ahead()
   );
   reset_sync u_qr_rst (
-      .clk(qr_clk), .arst(board_rst || domain_rst_req[3] || !pll_b_locked), .rst(qr_rst)
+      .clk(qr_clk), .arst(board_rst || domain_rst_req[3] || !pll_b_locked), .rst(qr_rst), .ahead()
   );
   // The receive links' lanes and training sequencers take copies, all released with
   // rx_rst and dn_rst, because the lanes span the left side of the die.
   reset_sync #(.COPIES(16)) u_rx_rst (
-      .clk(rx_sclk), .arst(board_rst || domain_rst_req[4] || !rx_ready), .rst({rx_rst_front, rx_rst})
+      .clk(rx_sclk), .arst(board_rst || domain_rst_req[4] || !rx_ready), .rst({rx_rst_front, rx_rst}), .ahead()
   );
   reset_sync #(.COPIES(4)) u_dn_rst (
-      .clk(dn_sclk), .arst(board_rst || domain_rst_req[5] || !dn_ready), .rst({dn_rst_front, dn_rst})
+      .clk(dn_sclk), .arst(board_rst || domain_rst_req[5] || !dn_ready), .rst({dn_rst_front, dn_rst}), .ahead()
   );
   reset_sync u_eth_rx_rst (
-      .clk(eth_rx_clk), .arst(board_rst || domain_rst_req[6]), .rst(eth_rx_rst)
+      .clk(eth_rx_clk), .arst(board_rst || domain_rst_req[6]), .rst(eth_rx_rst), .ahead()
   );
 
   // HOST SETTING RESETS
@@ -304,13 +321,13 @@ module clocks (
   // they keep what the host wrote through a loss of the reference. Their release never
   // comes after that of the domain reset on the same clock.
   reset_sync u_lane_config_rst (
-      .clk(lane_clk), .arst(board_rst || domain_rst_req[1]), .rst(lane_config_rst)
+      .clk(lane_clk), .arst(board_rst || domain_rst_req[1]), .rst(lane_config_rst), .ahead()
   );
   reset_sync u_core_config_rst (
-      .clk(core_clk), .arst(board_rst || domain_rst_req[2]), .rst(core_config_rst)
+      .clk(core_clk), .arst(board_rst || domain_rst_req[2]), .rst(core_config_rst), .ahead()
   );
   reset_sync u_qr_config_rst (
-      .clk(qr_clk), .arst(board_rst || domain_rst_req[3]), .rst(qr_config_rst)
+      .clk(qr_clk), .arst(board_rst || domain_rst_req[3]), .rst(qr_config_rst), .ahead()
   );
 
 endmodule

@@ -7,8 +7,8 @@ module mimo_core #(
     input  logic         ref_rst,
     input  logic         lane_clk,
     input  logic         lane_rst,
-    input  logic [13:0]  lane_rst_tx,       // copies of lane_rst for the TX link's payload, one a lane
-    input  logic [13:0]  lane_rst_out,      // copies of lane_rst for the TX link's lane outputs
+    input  logic [13:0]  lane_clear_tx,     // sys_clk, the lane reset request for the TX payload clears, one a lane
+    input  logic         lane_rst_ahead,    // lane_rst released two edges early, for the TX lane outputs
     input  logic [2:0]   lane_rst_unit,     // copies of lane_rst: TX link control, user up link, lane registers
     input  logic         core_clk,
     input  logic         core_rst,
@@ -703,8 +703,8 @@ module mimo_core #(
       .fifo_drops     (tx_fifo_drops),
       .lane_clk       (lane_clk),
       .lane_rst       (lane_rst_unit[0]),
-      .lane_rst_lanes (lane_rst_tx),
-      .lane_rst_out   (lane_rst_out),
+      .lane_clear_lanes(lane_clear_tx),
+      .lane_rst_ahead (lane_rst_ahead),
       .timing_valid   (timing_valid),
       .timing_slot    (timing_slot),
       .timing_cycle   (timing_cycle),

@@ -48,7 +48,8 @@ module mimo_top #(
   /* verilator lint_off SYNCASYNCNET */
   logic rx_rst, dn_rst;
   /* verilator lint_on SYNCASYNCNET */
-  logic [13:0] lane_rst_tx, lane_rst_out;
+  logic [13:0] lane_clear_tx;
+  logic        lane_rst_ahead;
   logic [2:0]  lane_rst_unit;
   logic [14:0] rx_rst_front;
   logic [2:0]  dn_rst_front;
@@ -89,8 +90,8 @@ module mimo_top #(
       .domain_rst_req(domain_rst_req),
       .ref_rst       (ref_rst),
       .lane_rst      (lane_rst),
-      .lane_rst_tx   (lane_rst_tx),
-      .lane_rst_out  (lane_rst_out),
+      .lane_clear_tx (lane_clear_tx),
+      .lane_rst_ahead(lane_rst_ahead),
       .lane_rst_unit (lane_rst_unit),
       .core_rst      (core_rst),
       .core_rst_unit (core_rst_unit),
@@ -220,8 +221,8 @@ module mimo_top #(
       .ref_rst           (ref_rst),
       .lane_clk          (lane_clk),
       .lane_rst          (lane_rst),
-      .lane_rst_tx       (lane_rst_tx),
-      .lane_rst_out      (lane_rst_out),
+      .lane_clear_tx     (lane_clear_tx),
+      .lane_rst_ahead    (lane_rst_ahead),
       .lane_rst_unit     (lane_rst_unit),
       .core_clk          (core_clk),
       .core_rst          (core_rst),

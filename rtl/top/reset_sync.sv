@@ -8,7 +8,8 @@ module reset_sync #(
 ) (
     input  logic              clk,
     input  logic              arst,   // active high, any clock
-    output logic [COPIES-1:0] rst
+    output logic [COPIES-1:0] rst,
+    output logic              ahead   // the chain's end, released one edge before rst, two with CARRY
 );
 
   // The chain powers up asserted, so a domain whose clock is not running yet
@@ -51,6 +52,7 @@ module reset_sync #(
     assign copy_source = {COPIES{chain[STAGES-2]}};
   end
 
-  assign rst = last_copy;
+  assign rst   = last_copy;
+  assign ahead = chain[STAGES-2];
 
 endmodule

@@ -62,7 +62,8 @@ module tb_links;
   logic ref_clk, tx_eclk, tx_eclk90, lane_clk, core_clk, qr_clk, rx_eclk, rx_sclk, dn_eclk, dn_sclk;
   logic eth_rx_clk, sys_clk, pll_a_lock, pll_b_lock;
   logic ref_rst, lane_rst, core_rst, qr_rst, rx_rst, dn_rst, eth_rx_rst, sys_rst;
-  logic [13:0] lane_rst_tx, lane_rst_out;
+  logic [13:0] lane_clear_tx;
+  logic        lane_rst_ahead;
   logic [2:0]  lane_rst_unit;
   logic [14:0] rx_rst_front;
   logic [2:0]  dn_rst_front;
@@ -74,8 +75,8 @@ module tb_links;
       .ref_clk(ref_clk), .tx_eclk(tx_eclk), .tx_eclk90(tx_eclk90), .lane_clk(lane_clk),
       .core_clk(core_clk), .qr_clk(qr_clk), .rx_eclk(rx_eclk), .rx_sclk(rx_sclk), .dn_eclk(dn_eclk),
       .dn_sclk(dn_sclk), .eth_rx_clk(eth_rx_clk), .sys_clk(sys_clk), .pll_a_lock(pll_a_lock),
-      .pll_b_lock(pll_b_lock), .domain_rst_req(7'd0), .ref_rst(ref_rst), .lane_rst(lane_rst), .lane_rst_tx(lane_rst_tx),
-      .lane_rst_out(lane_rst_out), .lane_rst_unit(lane_rst_unit),
+      .pll_b_lock(pll_b_lock), .domain_rst_req(7'd0), .ref_rst(ref_rst), .lane_rst(lane_rst), .lane_clear_tx(lane_clear_tx),
+      .lane_rst_ahead(lane_rst_ahead), .lane_rst_unit(lane_rst_unit),
       .rx_rst_front(rx_rst_front), .dn_rst_front(dn_rst_front),
       .core_rst(core_rst), .core_rst_unit(), .qr_rst(qr_rst), .rx_rst(rx_rst), .dn_rst(dn_rst), .eth_rx_rst(eth_rx_rst),
       .sys_rst(sys_rst), .tx_gear_rst(tx_gear_rst), .rx_gear_rst(rx_gear_rst), .dn_gear_rst(dn_gear_rst)
@@ -174,7 +175,7 @@ module tb_links;
       .lane_clk(lane_clk), .lane_rst(lane_rst), .timing_valid(tx_valid_t), .timing_slot(tx_slot_t),
       .timing_cycle(tx_cycle), .timing_type(tx_type_t), .timing_first_early(tx_first_early),
       .next_type(SCHEDULE[2 * (tx_slot_t == 5'd19 ? 0 : int'(tx_slot_t) + 1) +: 2]),
-      .lane_rst_lanes(lane_rst_tx), .lane_rst_out(lane_rst_out), .hard_mute_lanes(14'd0), .sys_beat(sys_beat), .rx_lock(rx_lock), .far_lock_stable(far_lock_stable),
+      .lane_clear_lanes(lane_clear_tx), .lane_rst_ahead(lane_rst_ahead), .hard_mute_lanes(14'd0), .sys_beat(sys_beat), .rx_lock(rx_lock), .far_lock_stable(far_lock_stable),
       .lane_d(tx_d), .training(tx_training), .muted(tx_muted), .sys_clk_lost(),
       .late_words(tx_late), .missing_words(tx_missing), .stray_words(tx_stray)
   );

@@ -17,6 +17,7 @@ module tb_tx_link;
   // CLOCKS AND RESETS
   logic lane_clk = 1'b0, core_clk = 1'b0;
   logic lane_rst = 1'b1, core_rst = 1'b1;
+  logic lane_rst_ahead = 1'b1, lane_clear = 1'b1;   // the chain's end and the sys_clk lane clears
 
   always #(LANE_PERIOD / 2) lane_clk = ~lane_clk;
   always #(CORE_PERIOD / 2) core_clk = ~core_clk;
@@ -58,7 +59,7 @@ module tb_tx_link;
       .lane_clk(lane_clk), .lane_rst(lane_rst),
       .timing_valid(timing_valid), .timing_slot(timing_slot), .timing_cycle(timing_cycle),
       .timing_type(timing_type), .timing_first_early(timing_first_early), .next_type(next_type),
-      .lane_rst_lanes({14{lane_rst}}), .lane_rst_out({14{lane_rst}}), .hard_mute_lanes({14{hard_mute}}), .sys_beat(sys_beat), .rx_lock(rx_lock), .far_lock_stable(far_lock_stable),
+      .lane_clear_lanes({14{lane_clear}}), .lane_rst_ahead(lane_rst_ahead), .hard_mute_lanes({14{hard_mute}}), .sys_beat(sys_beat), .rx_lock(rx_lock), .far_lock_stable(far_lock_stable),
       .lane_d(lane_d), .training(training), .muted(muted), .sys_clk_lost(sys_clk_lost),
       .late_words(late_words), .missing_words(missing_words), .stray_words(stray_words)
   );
@@ -574,6 +575,16 @@ module tb_tx_link;
     @(negedge lane_clk);
   endtask
 
+  // The card lets the lane clears go first, from sys_clk between lane_clk edges, then
+  // lane_rst_ahead on an edge, and lane_rst two edges after it.
+  task automatic release_lane_reset();
+    lane_clear = 1'b0;
+    @(posedge lane_clk);
+    #50 lane_rst_ahead = 1'b0;
+    repeat (2) @(posedge lane_clk);
+    #50 lane_rst = 1'b0;
+  endtask
+
   logic [15:0] drops_before;
 
   initial begin
@@ -582,12 +593,19 @@ module tb_tx_link;
     // start in training, neither lock
     repeat (6) @(posedge lane_clk);
     #1300 core_rst = 1'b0;
-    #2100 lane_rst = 1'b0;
+    #2100 release_lane_reset();
 
     wait_block(0, 3680);
     rx_lock = 1'b1;
     wait_block(0, 3720);
     far_lock_stable = 1'b1;
+
+    // a lane clear without lane_rst, which opens no load gate
+    if (fault("clear_alone")) begin
+      wait_block(1, 100);
+      #2300 lane_clear = 1'b1;
+      #(40 * LANE_PERIOD) lane_clear = 1'b0;
+    end
 
     // slot 0: missing words, two stray words, hard mute in mid-slot
     skip_modulo = 997;
@@ -647,6 +665,8 @@ module tb_tx_link;
     @(posedge lane_clk);
     #2900;
     lane_rst = 1'b1;
+    lane_rst_ahead = 1'b1;
+    lane_clear = 1'b1;
     far_lock_stable = 1'b0;
     rx_lock = 1'b0;
     valid_wanted = 1'b0;
@@ -657,10 +677,8 @@ module tb_tx_link;
     #1000000;
     // Release so that the second cycle after the reset starts a block. That is the first
     // block start the link can take, because it registers the early pulse under lane_rst.
-    wait (now_cycle % 16 == 14);
-    @(posedge lane_clk);
-    #50;
-    lane_rst = 1'b0;
+    wait (now_cycle % 16 == 12);
+    #2300 release_lane_reset();
     lane_rst_release = now + 1;
     wait_block(4, 1700);
     check("tx.lane_reset_drops", !fault("lane_reset_drops") && 16'(fifo_drops - drops_before) > 0 &&
@@ -693,12 +711,12 @@ module tb_tx_link;
     @(posedge lane_clk);
     #2900;
     lane_rst = 1'b1;
+    lane_rst_ahead = 1'b1;
+    lane_clear = 1'b1;
     for (int w = 0; w < WORDS; w++) maybe_lost[7][w] = 1'b1;
     #1000000;
-    wait (now_cycle % 16 == 14);
-    @(posedge lane_clk);
-    #50;
-    lane_rst = 1'b0;
+    wait (now_cycle % 16 == 12);
+    #2300 release_lane_reset();
     lane_rst_release = now + 1;
     // the lock synchronizers read low for two edges after the reset
     change_train   = now;
@@ -740,6 +758,25 @@ module tb_tx_link;
 
     check("tx.blocks_seen", blocks_checked > (fault("blocks_seen") ? 100 * BLOCKS : 15000), $sformatf("%0d unmuted blocks checked", blocks_checked));
     finish_checks();
+  end
+
+  // PAYLOAD AT THE LANE CLEAR
+  // The lane clear lets go between lane_clk edges without a synchronizer, so each lane's
+  // next payload value must be zero on every edge while it is set, when it lets go and on
+  // the first edge after.
+  for (genvar l = 0; l < 14; l++) begin : g_clear_check
+    logic cleared = 1'b1;
+
+    always @(posedge lane_clk) begin
+      if (lane_clear || cleared)
+        check("tx.clear_zero", dut.g_payload[l].payload_next == '0,
+              $sformatf("lane %0d: next payload %h with the lane clear set", l, dut.g_payload[l].payload_next));
+      cleared = lane_clear;
+    end
+
+    always @(negedge lane_clear)
+      check("tx.clear_zero", dut.g_payload[l].payload_next == '0,
+            $sformatf("lane %0d: next payload %h as the lane clear lets go", l, dut.g_payload[l].payload_next));
   end
 
   // FIRST WRITES AFTER THE CORE_CLK RESET
