@@ -598,9 +598,25 @@ module up_tx #(
     if (spare) payload = {235'd0, fill_slot};
   end
 
-  assign field = {spare && !training, dn_lock_sync, training ? 2'd3 : block_type};
+  // HEADER FIELD AHEAD
+  // The field and its CRC are registered in the cycle before each load, so the CRC is off
+  // the header's path. Between loads only the lock bit changes, and it is taken from the
+  // synchronizer stage before dn_lock_sync, which holds the value dn_lock_sync will have at
+  // the load. The reset value is the field of the first load after lane_rst (TRAIN, no lock).
+  localparam logic [7:0] TRAIN_HEADER = 8'h53;
+
+  logic       dn_lock_ahead;
+  logic [7:0] header_ahead;
+
+  assign dn_lock_ahead = dn_lock_carry[0] && lock_settle[2];
+  assign field         = {spare && !training, dn_lock_ahead, training ? 2'd3 : block_type};
 
   tx_crc4 #(.WIDTH(4)) u_crc (.data(field), .crc(field_crc));
+
+  always_ff @(posedge lane_clk or posedge lane_rst) begin
+    if (lane_rst) header_ahead <= TRAIN_HEADER;
+    else header_ahead <= {field_crc, field};
+  end
 
   always_ff @(posedge lane_clk or posedge lane_rst) begin
     if (lane_rst) begin
@@ -609,7 +625,7 @@ module up_tx #(
       window_slot <= '0;
       for (int l = 0; l < 4; l++) lane_payload[l] <= '0;
     end else if (load) begin
-      header      <= {field_crc, field};
+      header      <= header_ahead;
       window_open <= fill_open;
       window_slot <= fill_slot;
       for (int l = 0; l < 4; l++) lane_payload[l] <= payload[60*l +: 60];
