@@ -29,22 +29,36 @@ module fault_monitor #(
 
   localparam int WINDOW_BITS = $clog2(WINDOW);
 
+  // SETTLING AFTER RESET
+  // The level synchronizers and lock chains sit by their sources across the die, so they
+  // take no reset. Their outputs read low until the second edge after rst, as cleared
+  // ones would.
+  logic [1:0] settle;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) settle <= '0;
+    else settle <= {settle[0], 1'b1};
+  end
+
   // LEVEL SOURCES
   logic [4:0] level_sync;
+  logic [2:0] level_free;
 
-  sync_bit #(.WIDTH(3)) u_levels (
+  sync_bit #(.WIDTH(3), .CLEAR(1'b0)) u_levels (
       .clk(clk), .rst(rst),
       .d({rx_far_lock, rx_lock, ~trig_missing}),
-      .q(level_sync[4:2])
+      .q(level_free)
   );
+
+  assign level_sync[4:2] = level_free & {3{settle[1]}};
 
   // A loss of PLL lock clears these chains asynchronously, so one that comes and goes while
   // sys_clk is stopped still shows for two cycles when it runs again.
   logic       unlock_a, unlock_b;
   logic [1:0] lock_a_chain, lock_b_chain;
 
-  assign unlock_a = rst || !pll_a_lock;
-  assign unlock_b = rst || !pll_b_lock;
+  assign unlock_a = !pll_a_lock;
+  assign unlock_b = !pll_b_lock;
 
   always_ff @(posedge clk or posedge unlock_a) begin
     if (unlock_a) lock_a_chain <= '0;
@@ -56,14 +70,16 @@ module fault_monitor #(
     else lock_b_chain <= {lock_b_chain[0], 1'b1};
   end
 
-  assign level_sync[1:0] = {lock_b_chain[1], lock_a_chain[1]};
+  assign level_sync[1:0] = {lock_b_chain[1], lock_a_chain[1]} & {2{settle[1]}};
 
   // A sys_clk stop is seen on lane_clk, so it can only be reported once sys_clk runs again.
   // The TX side holds it for 32 heartbeat edges after the return, long enough to set
   // the sticky bit and raise the hard mute before the watchdog lets go.
-  logic watch_sync;
+  logic watch_free, watch_sync;
 
-  sync_bit u_watch (.clk(clk), .rst(rst), .d(tx_watch_lost), .q(watch_sync));
+  sync_bit #(.CLEAR(1'b0)) u_watch (.clk(clk), .rst(rst), .d(tx_watch_lost), .q(watch_free));
+
+  assign watch_sync = watch_free && settle[1];
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) sys_clk_lost <= 1'b0;
