@@ -76,9 +76,36 @@ The PLL lock sources do not wait for ``sys_clk``. Each PLL's lock feeds the asyn
 
 The host's RW register settings of ``lane_clk``, ``core_clk`` and ``qr_clk`` have a second reset (``lane_config_rst``, ``core_config_rst``, ``qr_config_rst``). It uses the same synchronizer on the same clock, but its sources are only the board reset and the request. The settings therefore keep their values while a lost PLL lock or an unfinished TX start-up sequence holds the domain in reset, and a board reset or a request still clears them. Its sources are a subset of those of the domain reset, so it is never released after it. No setting is written while the domain is in reset, because the register handshake, which makes the write strobe, stays on the domain reset. The faults section of the specification lists the registers kept.
 
-The units of ``core_clk`` with synchronous resets (detector, precoder, calibration, global scale and correction) do not take ``core_rst`` itself. The core_clk reset synchronizer builds its last stage six times, each with a carry stage (``CARRY``), and gives one copy to each of the five units (``core_rst_unit``), so the placer can put a copy beside its unit and the reset does not cross the die to reach their registers. Every copy asserts and releases in the same cycle as ``core_rst``, so the whole domain leaves reset on one edge, one ``core_clk`` edge later than without the carry stage. Before, each unit took a copy registered from ``core_rst`` and left reset a cycle after the units with asynchronous clears. A copy asserts asynchronously, as ``core_rst`` does, and the five units take it as a synchronous reset. At the first edge after the assertion some of their flip-flops may take it and others not, but every unit they exchange data with is already cleared, and at the next edge all of them are in reset. ``tb_io_ring`` counts every sample in which a copy differs from ``core_rst``. The units with asynchronous clears keep ``core_rst``, because they must clear while the clock is stopped. The lock synchronizers of the radio TX link and the user up link have no reset, because the card places them beside the receive links, far from ``lane_rst``. The user up link carries each output across the die through two more flip-flops without reset and masks it for four ``lane_clk`` edges after its reset, so it reads exactly as a cleared chain of four would. The radio TX link masks its outputs for two edges. Yosys would merge the copies, so the synthesis script maps every register named ``*_copy`` to single bits and marks it keep, and ``flow/copy_check.py`` fails a netlist in which two copies share a flip-flop. The hard mute has one such copy for each TX lane, loaded from ``hard_mute`` two ``sys_clk`` cycles after it through one of two relay copies (one for each half of the lanes), which clears that lane's payload registers; the weight store has one copy of its read phase for each group of block RAMs. The lane_clk reset synchronizer builds its last stage 32 times: ``lane_rst`` for the frame timing and the rest of the domain, one copy each for the TX link's control, the user up link and the lane registers (``lane_rst_unit``), and two for each of the TX link's 14 lanes, one clearing that lane's payload registers, which lie beside the link's shadow block, and one its output register, which lies beside its pin (``lane_rst_tx`` and ``lane_rst_out``). Each copy has a carry stage of its own between the chain and its last flip-flop (``CARRY``), because with the last stages driven straight from the chain the placer kept them near it, up to 10 ns of route from the TX lanes' registers in the path estimates. All 32 assert and release in the same cycle, one ``lane_clk`` edge later than without the carry stage. The radio RX and user down synchronizers likewise build one copy for each receive lane and one for each link's training sequencer (``rx_rst_front``, ``dn_rst_front``). ``tb_io_ring`` counts every sample in which a copy differs from its domain reset. The calibration gives the estimator its own copy of ``wset_invalidate``, registered from the same fault event, because the estimator gates every take with it; ``mac-tb-calibration`` checks in every cycle that the copy equals the pulse. The handoff, weight store and calibration take their own copies of ``pre_freeze`` in the same way (``pre_freeze_copy``), registered from the crossing's one-cycle-ahead pulse ``pre_freeze_early``. The handoff, precoder, calibration and correction each take their own copy of ``pre_slot_start``, registered from the frame timing's one-cycle-ahead pulse with ``core_rst``, as the down-link release already did; before, Yosys merged that register with the frame timing's ``pre_slot_start``. Both early pulses are output registers of their crossings (Crossings below). The synthesis script maps every ``*_copy`` register to single-bit flip-flops (``simplemap``), so a vector of copies that leaves its module whole is split as well. The TX link's block start and the user down release's slot start are copied in the same way (see the frame timing and link sections of the specification). The host port's blocks (receive FIFO, parser, executor, transmitter, the five register links, the system registers, the access result, the fault monitor and the MDIO master) take ``sys_rst`` from thirteen flip-flops of the port (``rst_copy``), which assert asynchronously with it and release one ``sys_clk`` cycle after it, so the port leaves reset one cycle after the RGMII cells and the PHY reset pin. The global scale keeps its weight bounds in LUT RAM, which has no reset. Its reset sets a flag instead, under which the bounds read as zero until the next set is taken, as the cleared registers did before. The calibration clears its correlation, divider and result stages from three copies of its registered fault event, loaded with it.
+The units of ``core_clk`` with synchronous resets (detector, precoder, calibration, global scale and correction) do not take ``core_rst`` itself. The core_clk reset synchronizer builds its last stage six times, each with a carry stage (``CARRY``), and gives one copy to each of the five units (``core_rst_unit``), so the placer can put a copy beside its unit and the reset does not cross the die to reach their registers. Every copy asserts and releases in the same cycle as ``core_rst``, so the whole domain leaves reset on one edge, one ``core_clk`` edge later than without the carry stage. Before, each unit took a copy registered from ``core_rst`` and left reset a cycle after the units with asynchronous clears. A copy asserts asynchronously, as ``core_rst`` does, and the five units take it as a synchronous reset. At the first edge after the assertion some of their flip-flops may take it and others not, but every unit they exchange data with is already cleared, and at the next edge all of them are in reset. ``tb_io_ring`` counts every sample in which a copy differs from ``core_rst``. The units with asynchronous clears keep ``core_rst``, because they must clear while the clock is stopped. The lock synchronizers of the radio TX link and the user up link have no reset, because the card places them beside the receive links, far from ``lane_rst``. The user up link carries each output across the die through two more flip-flops without reset and masks it for four ``lane_clk`` edges after its reset, so it reads exactly as a cleared chain of four would. The radio TX link masks its outputs for two edges. Yosys would merge the copies, so the synthesis script maps every register named ``*_copy`` to single bits and marks it keep, and ``flow/copy_check.py`` fails a netlist in which two copies share a flip-flop. The hard mute has one such copy for each TX lane, loaded from ``hard_mute`` two ``sys_clk`` cycles after it through one of two relay copies (one for each half of the lanes), which clears that lane's payload registers; the weight store has one copy of its read phase for each group of block RAMs. The lane_clk reset synchronizer builds its last stage four times: ``lane_rst`` for the frame timing and the rest of the domain, and one copy each for the TX link's control, the user up link and the lane registers (``lane_rst_unit``). Each copy has a carry stage of its own between the chain and its last flip-flop (``CARRY``), and all four assert and release in the same cycle, one ``lane_clk`` edge later than without the carry stage. The TX link's 14 lanes take no copy of ``lane_rst`` (TX lane resets, below). The radio RX and user down synchronizers likewise build one copy for each receive lane and one for each link's training sequencer (``rx_rst_front``, ``dn_rst_front``). ``tb_io_ring`` counts every sample in which a copy differs from its domain reset. The calibration gives the estimator its own copy of ``wset_invalidate``, registered from the same fault event, because the estimator gates every take with it; ``mac-tb-calibration`` checks in every cycle that the copy equals the pulse. The handoff, weight store and calibration take their own copies of ``pre_freeze`` in the same way (``pre_freeze_copy``), registered from the crossing's one-cycle-ahead pulse ``pre_freeze_early``. The handoff, precoder, calibration and correction each take their own copy of ``pre_slot_start``, registered from the frame timing's one-cycle-ahead pulse with ``core_rst``, as the down-link release already did; before, Yosys merged that register with the frame timing's ``pre_slot_start``. Both early pulses are output registers of their crossings (Crossings below). The synthesis script maps every ``*_copy`` register to single-bit flip-flops (``simplemap``), so a vector of copies that leaves its module whole is split as well. The TX link's block start and the user down release's slot start are copied in the same way (see the frame timing and link sections of the specification). The host port's blocks (receive FIFO, parser, executor, transmitter, the five register links, the system registers, the access result, the fault monitor and the MDIO master) take ``sys_rst`` from thirteen flip-flops of the port (``rst_copy``), which assert asynchronously with it and release one ``sys_clk`` cycle after it, so the port leaves reset one cycle after the RGMII cells and the PHY reset pin. The global scale keeps its weight bounds in LUT RAM, which has no reset. Its reset sets a flag instead, under which the bounds read as zero until the next set is taken, as the cleared registers did before. The calibration clears its correlation, divider and result stages from three copies of its registered fault event, loaded with it.
 
 No block RAM uses its own output register, although the Trellis timing database gives 0.78 to 0.84 ns from clock to output with it against 4.80 to 5.05 ns without (speed grade 7), because Yosys does not infer it and an instantiated RAM was not committed. The black-box file that the synthesis reads declares PDPW16KD, the 512 x 36 pseudo dual-port form, but not DP16KD. nextpnr turns a PDPW16KD into a DP16KD with data outputs 0 to 17 on DOB0 to DOB17 and 18 to 35 on DOA0 to DOA17 (read from the placed netlist of a one-RAM test design, which was not committed), while Yosys maps every 36-bit memory that it infers with outputs 0 to 17 on DOA0 to DOA17. Both cannot hold for the silicon; the design uses Yosys's mapping throughout, the gate-level smoke test cannot tell them apart (DP16KD is a black box there), and no silicon was read.
+
+TX lane resets
+^^^^^^^^^^^^^^
+
+The payload and output registers of the 14 TX lanes lie beside their pins, across the die from the lane_clk reset synchronizer. They used to take 28 copies of ``lane_rst``, and the placer kept those copies by the chain even with a carry stage each. On netlist AE 291 to 609 ``lane_clk`` endpoints were over the period on them, with 9 to 10 ns of route and one LUT (runs/place-3). The lanes now take their resets from two other sources, and neither is a copy that must reach them within one ``lane_clk`` period.
+
+=====================  =========  ==============================================================
+Signal                 Clock      Use
+=====================  =========  ==============================================================
+``lane_clear_tx``      sys_clk    14 flip-flops (``lane_clear_copy``), set at once by the lane
+                                  reset request and loaded from it, one for each lane's payload
+                                  clear and output clear
+``lane_rst_ahead``     lane_clk   the end of the lane_clk chain, released two edges before
+                                  ``lane_rst``, for the lane output stages
+=====================  =========  ==============================================================
+
+The lane reset request is the source of ``lane_rst`` (board reset, ``domain_rst_req[1]`` or ``tx_ready`` low). Each copy is set by it asynchronously, so the payload clears still act with ``lane_clk`` and ``sys_clk`` stopped, as the hard mute copies do. In the TX link, lane l's copy is ORed with its hard mute copy and its watchdog copy into the asynchronous reset of its 60 payload flip-flops.
+
+The copy lets go without a synchronizer on ``lane_clk``, which is safe because the payload's next value (D) is zero from before the request lets go until well after the copy does. We take t0 as the release of the request. It always comes from a ``sys_clk`` register, because a board reset also resets the TX start-up sequence and ``tx_ready`` stays low past it. The copy releases on the next ``sys_clk`` edge, at most 8 ns after t0, and reaches the lane within the crossing bound of 8.14 ns, so by t0 + 16.14 ns. The chain releases on the second ``lane_clk`` edge after t0 and ``lane_rst`` on the fourth, at least three periods (24.4 ns) after t0. D is held at zero as follows:
+
+- While ``lane_rst`` is set, the lane load copies (``load_lanes0_copy`` to ``load_lanes3_copy``) are cleared, so a cleared payload only shifts in zeros.
+- For two edges after ``lane_rst`` lets go, the synchronized mute (``mute_sync``) still holds its reset value 1, and a load takes zero.
+- After that the header carries MUTE (``mute_hold`` is set by ``lane_rst`` and lifts only at a slot start), and a load still takes zero.
+
+The copy therefore lets go at least 8.3 ns before ``lane_rst`` and 24.7 ns before the last edge of the second case. A copy later than its bound would still find D at zero up to a slot start, so the 8.14 ns bound is kept for the output clear below and not for the payload. The bench assertion tx.clear_zero checks D in every lane at each edge while the clear is set, at its release and at the first edge after.
+
+The output registers load the header and the training pattern, so their D is not zero when the reset lets go and their release must be synchronous. The TX link registers ``lane_rst_ahead`` into four group flip-flops (``out_group_copy``, the lane groups of the load copies) and each group into one flip-flop for each of its lanes (``out_rst_copy``), whose only loads are that lane's four output flip-flops. Neither stage has a reset or logic in front of it, so each hop has a whole period of route. The output registers leave reset on the edge on which ``lane_rst`` releases, all 14 together, as before. Their clear is ``out_rst_copy`` ORed with the lane's copy of the request, which sets it at once while the stages have not yet taken the request. The copy lets go by t0 + 16.14 ns, and ``out_rst_copy`` holds the clear from the second ``lane_clk`` edge after the request was set until the fourth after t0, so the OR does not drop as long as the request lasts two ``lane_clk`` periods. Every source of the request does: ``domain_rst_req[1]`` is a register the host writes, ``tx_ready`` stays low for the start-up sequence, and the board reset is a pin driven by the board's supervisor, whose pulse length we have not measured. ``tb_io_ring`` checks that ``lane_rst_ahead`` releases exactly two edges before ``lane_rst`` and that the 14 copies agree.
 
 A port never accepts a transfer while the logic behind it is in reset. Every crossing resets both of its sides when either domain is reset, so a FIFO whose other side is in reset shows full to its writer and empty to its reader.
 
@@ -115,6 +142,7 @@ lane_clk            sys_clk             ``SYS_CLK_LOST``                        
 either side         the other side      reset of a crossing                     reset synchronizer
 every domain        sys_clk             clock toggles, lock and mute levels     synchronizer
 sys_clk             lane_clk            hard mute                               asynchronous clear and synchronizer
+sys_clk             lane_clk            TX lane clears (lane reset request)     asynchronous clear
 sys_clk             lane_clk, rx_sclk,  gearbox resets, edge clock stops        changed while the edge clock is
                     dn_sclk                                                     stopped
 ==================  ==================  ======================================  ====================================
@@ -167,6 +195,8 @@ register accesses (register links)    yes       not removed. ``link_hold`` clear
 hard mute                             no        each cleared payload bit of a lane is taken by one bit of
                                                 its output register, the rest of the shift register is
                                                 cleared with it
+TX lane clears                        no        as the hard mute, and the output register is cleared by
+                                                the same copy
 reset requests, PLL lock              no        they reset the whole domain
 gearbox resets, edge clock stops      no        changed while the edge clock is stopped
 ====================================  ========  ===============================================================
@@ -184,7 +214,8 @@ sync             first flop of a synchronizer, fed straight from the source  des
 sync bus         two or more such flops under one register name, from one    period of the faster clock
                  source clock
 reset sync       asynchronous reset of a chain of flops fed by a constant    destination period
-async clear      asynchronous reset from ``hard_mute`` or its lane copies    destination period
+async clear      asynchronous reset from ``hard_mute``, its lane copies or   destination period
+                 the TX lane clears
 held             every source is a register or LUT RAM that the checker      destination period
                  lists as held by its handshake
 gearbox reset    reset of an IDDRX2F or ODDRX2F                              source period
@@ -211,10 +242,12 @@ Fault monitor
 
 A clock that stops cannot report its own loss, because the logic it clocks stops with it. The fault monitor therefore runs on ``sys_clk`` and counts the edges of every clock of the radio path that can clock fabric (``ref_clk``, ``rx_sclk``, ``dn_sclk``, ``lane_clk``, ``core_clk`` and ``qr_clk``). The edge clocks ``tx_eclk`` and ``tx_eclk90`` cannot clock fabric, so a counter on ``lane_clk`` (divided from ``tx_eclk``) that runs at the edge clock's rate and PLL A's lock stand for them. ``FAULT_LIVE`` gives them bits 6 and 7, and bit 7 is a copy of bit 6. ``eth_rx_clk`` is not watched, because its loss does not call for a mute. Each watched clock drives a counter that is not reset with its domain, so a domain reset alone never looks like a stopped clock. The window, the threshold and the detection bound are given in the host-port section of the specification (a stopped clock mutes within 32.8 us, well inside one symbol).
 
+The monitor's level synchronizers (``u_levels`` and ``u_watch``) and its PLL lock chains lie beside their sources, and on the AD seed 5 placement its reset reached them over 10.86 ns of route with no logic (runs/full-13). They take no reset now (``sync_bit`` with ``CLEAR`` 0, and the lock chains only their lock clear). A two-flop register (``settle``), cleared by the monitor's reset, masks their outputs until the second ``sys_clk`` edge after the reset, which is the first edge at which a cleared synchronizer would show its input. Every output therefore reads as before from the reset on. The hard mute's relay and lane copies keep the reset, because they must mute at once when it asserts.
+
 The monitor cannot watch its own clock, so the TX link watches ``sys_clk`` on ``lane_clk``. A ``clock_toggle`` on ``sys_clk`` is the heartbeat, and the link's watchdog mutes its payload after 64 ``lane_clk`` cycles without a heartbeat edge. The faults section of the specification gives the rule and the bounds. Each way to zero reaches the payload as follows:
 
 - ``sys_clk`` stopped alone. ``lane_clk`` runs, and the watchdog's 14 lane registers (``watch_clear_copy``) clear the payload registers within 0.57 us. These are ``lane_clk`` registers on ``lane_clk`` flip-flops, so no crossing is added.
-- ``sys_clk`` stopped with the reference lost. PLL A's lock sets ``u_lock_a`` asynchronously, which resets the TX start-up sequence, whose ``ready`` flop asserts ``lane_rst`` and its 32 copies. The payload and lane output registers clear through their reset copies. No ``sys_clk`` or ``lane_clk`` edge lies on the path.
+- ``sys_clk`` stopped with the reference lost. PLL A's lock sets ``u_lock_a`` asynchronously, which resets the TX start-up sequence, whose ``ready`` flop raises the lane reset request. The request asserts ``lane_rst`` and sets the 14 lane clears, which clear the payload and lane output registers. No ``sys_clk`` or ``lane_clk`` edge lies on the path.
 - ``lane_clk`` stopped or running free. The path above needs no ``lane_clk`` edge, and ``lane_rst`` holds until ``sys_clk`` runs again. If PLL A locks again first, the TX start-up sequence is still held in reset, so ``tx_eclk`` stays stopped and the gearboxes stay cleared.
 
 The heartbeat (``sys_clk`` to ``lane_clk``) and ``SYS_CLK_LOST`` (``lane_clk`` to ``sys_clk``) are plain synchronizers, of kind sync in the crossing check. The lock synchronizers and the fault monitor's lock chains take the PLL's lock pin, which is not a clocked source, so the check sees no crossing there, and the paths from ``u_lock_a`` to the TX start-up sequence and the ``core_clk`` and ``qr_clk`` reset synchronizers keep their kinds (``sys_clk`` itself, and reset sync). No new kind was needed.

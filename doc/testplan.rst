@@ -264,12 +264,17 @@ core_rst copies       each of the five copies (``core_rst_unit``) equals        
                       ``core_rst`` in every ``core_clk`` sample and at every
                       change, through a core reset alone and a loss of the
                       reference
+lane_rst copies       each of the three copies (``lane_rst_unit``) equals          ``io-ring-sim``
+                      ``lane_rst``, the 14 TX lane clears equal each other, and
+                      ``lane_rst_ahead`` released two ``lane_clk`` edges before
+                      ``lane_rst``, in every sample and at every change
 ====================  ===========================================================  ======================
 
 Each was seen to fail:
 
 - The crossing check, on the netlist of ``make synth-pack`` before the crossings registered their outputs, reported 40 hazards, among them ``FAIL  reset hazard lane_clk -> core_clk  u_core.u_timing.u_start_event.u_dst_toggle.q_TRELLIS_FF_Q (rtl/common/sync_bit.sv) cleared from lane_rst_TRELLIS_FF_Q feeds 5 registers: u_core.u_calibration.pre_slot_start_TRELLIS_FF_Q, ...``. After the change it reports none on 1,973 crossing endpoints. ``crossings-selftest`` keeps the old event crossing in ``crossing_pair`` (``FAULT`` = 2), on which the check must report ``feeds 2 registers``.
 - The copy count, with the old wiring planted in ``clocks.sv`` (each copy registered from ``core_rst``), ended ``FAIL core_rst copies equal core_rst (5 of 828 samples not)`` and 21 passed, 1 failed. With the copies built by the synchronizer it gives 22 passed, 0 failed.
+- The lane copy count, with the carry stage of the lane_clk synchronizer removed in a copy of ``clocks.sv`` (so ``lane_rst_ahead`` leads ``lane_rst`` by one edge), ended ``FAIL reset copies equal lane_rst, rx_rst and dn_rst (2 of 3080 samples not)`` and 21 passed, 1 failed in Icarus. The committed clock module gives 22 passed, 0 failed in both simulators.
 
 Status
 ------

@@ -67,6 +67,9 @@ tx.short_mute_held     after a 2-cycle hard mute at each of the 16 phases of a b
                        every header loaded five or more edges after it carries MUTE
                        and every payload nibble after it is zero, to the next slot
                        start, and each pulse's slot has at least 2,840 blocks checked
+tx.clear_zero          each lane's next payload value is zero at every edge while the   pass    tx-tb-tx_link
+                       lane clear is set, when it lets go between edges and at the
+                       first edge after
 tx.sys_clk_lost        ``sys_clk_lost`` set 51 us into the stop, still set after the    pass    tx-tb-tx_link
                        lane_clk reset, clear 13 us after the heartbeat returns
 tx.sys_clk_back        more than 2,900 unmuted blocks checked in the slot after the     pass    tx-tb-tx_link
@@ -223,6 +226,8 @@ Planted faults
 Every check that a fault or mutant aims at was seen to fail on a bad input. The testbenches take ``+fault=NAME``, which corrupts what the monitor sees of one block or cycle (a header bit, a payload bit, a swapped sample or lane, an output pin), changes the stimulus against what the monitor expects (a skipped trigger or word, a missing PLL lock, a stray request dropped), or shortens the scenario's time-out. tests/tx/run_faults.sh runs each fault and requires its check to fail more often than in a clean run of the same length. CI runs 19 faults in ``make tx-tb``, and ``make tx-tb-faults`` runs the other 82 (``far_early`` counts twice, as it aims at two checks). All 99 raised their check's failures in this run. The eighteenth, ``no_watchdog``, was added later and forces the link's watchdog output low, as a link without the watchdog would behave. In ``make tx-tb-tx_link`` it failed tx.sys_clk_stop 1,057 times, none in the clean run (first line ``FAIL tx.sys_clk_stop at 3051253582 ps: seq 7 slot 6 block 205: nibble 3 lane 0 not zero 80 edges after the heartbeat stopped``).
 
 The nineteenth, ``no_mute_latch``, forces the link's ``mute_seen`` low, so the header samples the mute in one cycle of 16 as before the fix. Run to slot sequence 10, it failed tx.short_mute_held 1,145,912 times, none in the clean run (first line ``FAIL tx.short_mute_held at 4154896590 ps: seq 9 slot 8 block 1001: MUTE 0, 18 edges after a 2-cycle hard mute at phase 0``). The check was also run on the link before the fix, where it failed 7,831,523 of its 9,586,577 evaluations with the same first line. A copy of the fixed link whose loads ignore the synchronized mute, built by hand and not kept as a fault, failed it 416 times, all in the slot of phase 13 (first line ``seq 24 slot 3 block 1001: nibble 1 lane 0 not zero 6 edges after a 2-cycle hard mute at phase 13``). That is the block loaded in the gap between the payload clear letting go and MUTE reaching the header.
+
+The twentieth, ``clear_alone``, raises the lane clear for 40 ``lane_clk`` cycles in unmuted traffic without ``lane_rst``, as a clear taken from a source that does not also reset the link would. Run to slot sequence 1, it failed tx.clear_zero 28 times, none in the clean run (first line ``FAIL tx.clear_zero at 37577215 ps: lane 0: next payload dd1180dd0180dcf with the lane clear set``). In the clean run the check was evaluated 3,920 times over the three lane resets of the scenario, whose lane clears the bench lets go between edges one edge before ``lane_rst_ahead`` and three before ``lane_rst``, as the clock module orders them.
 
 The 99 above were counted before the short mute case made the bench longer. After it, the 28 tx_link faults of the full list were run again with tests/tx/run_faults.sh on the new bench, and each raised its check's failures. The up_tx and frame_timing lists and the mutants were not run again, because their benches and RTL did not change.
 

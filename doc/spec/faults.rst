@@ -36,8 +36,8 @@ Case                                  What zeroes the payload                   
 sys_clk stops, lane_clk runs          the watchdog                                                  70 lane_clk
                                                                                                     cycles, 0.57 us
 sys_clk stops with the reference      PLL A unlocks, the lock synchronizer resets the TX start-up   gate and route
-lost                                  sequence, whose ready flop asserts ``lane_rst`` and its       delays only
-                                      copies, which clear the payload and output registers; the
+lost                                  sequence, whose ready flop raises the lane reset request,     delays only
+                                      whose lane copies clear the payload and output registers; the
                                       sequence also stops ``tx_eclk`` and resets the gearboxes
                                       and the divider
 lane_clk stopped or running free      as the case above: ``lane_rst`` does not need ``lane_clk``    gate and route

@@ -78,7 +78,7 @@ Mute
 
 Hard mute zeroes the payload registers directly. The path is:
 
-- ``hard_mute_lanes`` are 14 ``sys_clk`` flip-flops of the fault monitor, active high, each loaded from ``hard_mute`` two ``sys_clk`` cycles after it, through one of two relay registers (``mute_relay_copy``, one for lanes 0 to 6 and one for lanes 7 to 13), so that the route across the card has a register halfway. In the link lane l's copy is ORed with lane l's copy of ``lane_rst`` and drives the asynchronous reset of that lane's 60 payload flip-flops; the lane's copy of ``lane_rst`` also clears its four output flip-flops. Nothing else lies on the path, so the payload goes to zero within the routing delay, with or without ``lane_clk``.
+- ``hard_mute_lanes`` are 14 ``sys_clk`` flip-flops of the fault monitor, active high, each loaded from ``hard_mute`` two ``sys_clk`` cycles after it, through one of two relay registers (``mute_relay_copy``, one for lanes 0 to 6 and one for lanes 7 to 13), so that the route across the card has a register halfway. In the link lane l's copy is ORed with lane l's copy of the lane reset request (``lane_clear_lanes``) and drives the asynchronous reset of that lane's 60 payload flip-flops. The output flip-flops of a lane are cleared by its copy of the request and, until ``lane_rst`` releases, by a stage of their own registered from ``lane_rst_ahead`` through a stage for the lane group. The clock and reset plan derives both releases (TX lane resets). Nothing else lies on the path, so the payload goes to zero within the routing delay, with or without ``lane_clk``.
 - The header and the training pattern do not pass through these flip-flops, so the headers keep running. The lane output register takes the zero payload on the next edge, and the gearbox holds at most one further cycle, so the pins carry a zero payload within three ``lane_clk`` cycles (24 ns) while the clock runs. If ``lane_clk`` stops, the pins stop too.
 - A synchronized copy of lane 0's mute (``sync_bit``, reset value 1) loads every block as zero and sets MUTE. Every cycle in which the copy or the watchdog is high sets ``mute_seen``, which is cleared only by the next load, so the header sees a mute of any length and not only the one cycle of 16 that feeds the load. A header loaded five or more edges after the mute rises carries MUTE (two edges for the synchronizer and two for the header stages). The link lifts mute only at a TX slot start (block 0) once the copy has been low since the load before it, and never while TX timing is invalid.
 - The release of the asynchronous reset is not synchronized. It is safe because a load in any cycle in which the synchronized copy is high takes zero, and the copy stays high for two edges after the reset lets go, so every payload flip-flop sees D equal to its reset value at the release.
@@ -128,6 +128,7 @@ Fill
 - ``late_vectors`` counts once every vector that was written but missed at least one of its positions. That is a vector dropped as late, at the entry check or at the head, and a split vector whose lower half was sent as zero and whose upper half is sent by the next data block. The split case counts as late because the vector reached the link after the fill had passed its first position. This is the radio TX link's rule for straddling words, and it lets a testbench take the count from the payload alone, as the written vectors that show a zero part.
 - A vector is sent if it is written to the FIFO at least 16 ``lane_clk`` cycles before the fill of its first block starts, whatever was late ahead of it. A vector that the fill passes while it is already in the queue is dropped at the head, at most one every other cycle and only while a fill runs. In the unit testbench (``make tx-tb-up_tx``) a 3 us stall with a producer that then writes one vector a ``core_clk`` cycle left 30 vectors late, 29 dropped at the entry check and one split vector, and every vector written in time after the stall was sent.
 - While TRAIN is wanted (our down receiver unlocked, or LOCK from the L2 not yet seen in 64 consecutive down headers, counted here per up block) every block goes out as TYPE 3 with the training pattern. Windows keep their timing, and their blocks are lost. LOCK from the L2 passes a two-flop synchronizer and one more flip-flop before the count, which is taken at each block boundary.
+- The header (SPARE, LOCK, TYPE and their CRC-4) is registered in every cycle from the values it will have at the next boundary and taken at the boundary, so its CRC is not on the path into the header register. Between boundaries only LOCK can change, and it is taken from the synchronizer stage before the one the link uses, which holds the value that stage will have one edge later. The first header after ``lane_rst`` is TYPE 3 without LOCK, as before.
 
 The interface note gives ``soft_vec`` 13 bits, which cannot hold vectors 8,192 to 8,399. ``up_tx`` takes a ``VEC_WIDTH`` parameter, 14 by default, and stores 14 bits in its FIFO.
 
@@ -175,8 +176,10 @@ Signal                  Width  Dir  Clock       Meaning
 ``sys_clk_lost``        1      out  lane_clk    the watchdog saw the heartbeat stop, until 32 edges return
 ``rx_lock``             1      in   rx_sclk     RX link locked
 ``far_lock_stable``     1      in   rx_sclk     radio's LOCK seen in 64 consecutive headers
-``lane_rst_lanes``      14     in   lane_clk    copies of ``lane_rst``, one a lane, for its payload registers
-``lane_rst_out``        14     in   lane_clk    copies of ``lane_rst``, one a lane, for its output register
+``lane_clear_lanes``    14     in   async       ``sys_clk`` copies of the lane reset request, one a lane,
+                                                for its payload and output clears
+``lane_rst_ahead``      1      in   lane_clk    ``lane_rst`` released two edges early, for the lane
+                                                output stages
 ``lane_d``              56     out  lane_clk    lane l in bits 4l+3:4l
 ``training``            1      out  lane_clk    TRAIN of the current block
 ``muted``               1      out  lane_clk    MUTE of the current block
