@@ -783,21 +783,21 @@ module tx_link #(
   // for the lane, so the output registers leave reset in the same edge as lane_rst and the
   // last stage sits beside them. The lane clear sets the reset at once, before the stages
   // have taken it, and lets go while they still hold it.
-  (* keep *) logic [3:0] out_rst_group;   // lanes 0-3, 4-7, 8-10, 11-13, as the load copies
+  (* keep *) logic [3:0] out_group_copy;   // lanes 0-3, 4-7, 8-10, 11-13, as the load copies
 
-  always_ff @(posedge lane_clk) out_rst_group <= {4{lane_rst_ahead}};
+  always_ff @(posedge lane_clk) out_group_copy <= {4{lane_rst_ahead}};
 
   // LANE OUTPUT
   // The header leaves in the cycle after the load and payload nibble j in the
   // cycle after that plus j, so a block reaches lane_d two cycles after timing.
   for (genvar l = 0; l < LANES; l++) begin : g_lane_out
-    (* keep *) logic out_rst;
+    (* keep *) logic out_rst_copy;
     logic out_clear;
     logic [3:0] nibble;
 
-    always_ff @(posedge lane_clk) out_rst <= out_rst_group[l < 4 ? 0 : l < 8 ? 1 : l < 11 ? 2 : 3];
+    always_ff @(posedge lane_clk) out_rst_copy <= out_group_copy[l < 4 ? 0 : l < 8 ? 1 : l < 11 ? 2 : 3];
 
-    assign out_clear = out_rst || lane_clear_lanes[l];
+    assign out_clear = out_rst_copy || lane_clear_lanes[l];
 
     always_ff @(posedge lane_clk or posedge out_clear) begin
       if (out_clear) nibble <= '0;
