@@ -227,7 +227,7 @@ The bits of a synchronized bus may be taken in different destination cycles. Eac
 
 The script writes ``crossings.csv`` next to ``report.json``, one row for each endpoint and source clock, with the kind, the delay split into clock-to-out, routing, logic and setup, the bound, the margin and the source and sink cells with their RTL files. ``crossings.txt`` lists every failure and the worst endpoint of each pair of clocks, and its last line ends in PASS or FAIL. It ends in FAIL on an unrecognised crossing, a crossing over its bound, a reset hazard (above), a cell type that the script does not model, a clock without a frequency, a clock statement it cannot read or an error of its own, and ``flow/pnr_top.sh`` then packs the bitstream and exits with an error.
 
-The routed bounds of the card come from the full-size runs (runs/full-4 on, ``flow/pnr_top.sh`` runs the check after routing). On the unrouted netlist of ``make synth-pack`` it recognised all 1,975 crossing endpoints of the card and found no reset hazard (``make crossings-card``, on the merged tree of the reset change and the ``sys_clk`` watchdog, whose heartbeat and ``SYS_CLK_LOST`` add two endpoints of kind sync). The routed out-of-context runs of ``tx_link`` and ``host_port`` (``make crossings-ooc``, seed 1) gave worst crossings of 1.30 ns against 8.14 ns and 1.13 ns against 8.00 ns. ``make crossings-selftest`` routes a small design with a FIFO, an event, a register link and their resets between two clocks, and requires the check to fail on a crossing without a synchronizer, an event crossing built as ``pulse_sync`` was, whose pulse two registers take from flops that the source reset clears, a 2 GHz destination clock, a clock left out of the list, a ``PERIOD`` statement and a missing timing database.
+The routed bounds of the card come from the full-size runs (runs/full-4 on, ``flow/pnr_top.sh`` runs the check after routing). On the unrouted netlist of ``make synth-pack`` it recognised all 1,975 crossing endpoints of the card and found no reset hazard (``make crossings-card``, on the merged tree of the reset change and the ``sys_clk`` watchdog, whose heartbeat and ``SYS_CLK_LOST`` add two endpoints of kind sync). After the TX lane clears were added it recognised all 1,975 endpoints again, 896 of them of kind async clear (840 payload and 56 lane output clears), and with the lane clear entry taken out of a copy of the checker the same netlist gave ``896 unrecognised`` and FAIL (runs/resets-1). The routed out-of-context runs of ``tx_link`` and ``host_port`` (``make crossings-ooc``, seed 1) gave worst crossings of 1.30 ns against 8.14 ns and 1.13 ns against 8.00 ns. ``make crossings-selftest`` routes a small design with a FIFO, an event, a register link and their resets between two clocks, and requires the check to fail on a crossing without a synchronizer, an event crossing built as ``pulse_sync`` was, whose pulse two registers take from flops that the source reset clears, a 2 GHz destination clock, a clock left out of the list, a ``PERIOD`` statement and a missing timing database.
 
 The check does not cover:
 
