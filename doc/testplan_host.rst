@@ -272,6 +272,8 @@ a command taken while busy                  tb_mdio       ``MDC high for 184.0 n
 
 The row that sets the fault monitor's mute hold (``MUTE_STRETCH``) to 0 makes tb_fault fail its 5 ns PLL B glitch check with ``PLL B lock glitch of 5 ns: hard_mute held 3 sys_clk cycles, at least 35`` (95 passed, 1 failed). All 17 rows were caught in this run, and the clean tb_fault run gave 96 passed, 0 failed.
 
+The eighteenth row takes the settling mask off the fault monitor's level synchronizers, as if they had lost their reset without it. tb_fault then fails its reset check with ``levels 11100 and watchdog 0 low at the first edge after a monitor reset`` (97 passed, 1 failed). All 18 rows were caught and the clean tb_fault run gave 98 passed, 0 failed (runs/resets-1).
+
 ``make host-spec-faults`` (outside CI) has two rows for the MDIO checks of the specification bench: a command taken while busy fails ``mdio.ignored``, and ``NO_PHY`` never set fails ``mdio.read_empty``, each with 118 passed and 2 failed.
 
 Not checked

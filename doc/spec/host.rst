@@ -111,6 +111,7 @@ The hard mute is the OR of the clock shortfalls, PLL A and PLL B lock, trigger m
 - Bound for a level source. Four sys_clk cycles (32 ns) after the level changes. Trigger missing rises 2.1 us after the trigger's expected time, so the mute follows within 2.2 us. The testbench measured below 100 ns for a PLL unlock.
 - Both bounds are inside one symbol (71.4 us).
 - The fault testbench raises the TX link's watchdog level and requires the mute and ``SYS_CLK_LOST`` within 100 ns, then drops PLL A lock for 1 us while ``sys_clk`` is stopped and requires the mute within 100 ns of its return. Two planted faults of tests/host/faults.txt, the watchdog input tied low and the PLL A chain without its asynchronous clear, each failed two of these checks (92 passed, 2 failed, before the glitch case below was added).
+- The monitor's level synchronizers, watchdog synchronizer and lock chains have no reset. The fault testbench resets the monitor with every source good and requires the levels and the watchdog low at the first ``sys_clk`` edge after the reset and the levels high at the second, as cleared synchronizers would read.
 - The fault testbench also drops PLL B lock for 5 ns and requires ``hard_mute`` to read set for at least 35 cycles, the one of the source and the 34 of the hold. Without the hold it read 3 (``PLL B lock glitch of 5 ns: hard_mute held 3 sys_clk cycles, at least 35``). The planted fault of tests/host/faults.txt that sets the hold to 0 fails this one check (95 passed, 1 failed).
 - Release. ``hard_mute`` falls 35 cycles after the last source reads clear, because it is held 34 cycles (two TX blocks) so that a fault shorter than a block still reaches the TX link's headers. A clock clears at the end of its first full window at or above the limit. The TX link lifts its payload mute at the next TX slot start after its synchronized copy falls, so the mute always lifts at a slot boundary. From the moment the last source clears, that takes at most 16.8 us plus one slot.
 

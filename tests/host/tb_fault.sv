@@ -201,6 +201,22 @@ module tb_fault;
                                      latency / 1us));
     wait_unmuted("PLL A relocked while sys_clk stopped");
 
+    // A monitor reset with every source good. The levels must read low at the first edge
+    // after it, as cleared synchronizers would, and show the sources from the second.
+    @(negedge sys_clk) sys_rst = 1;
+    #20ns;
+    @(negedge sys_clk) sys_rst = 0;
+    @(posedge sys_clk);
+    #1;
+    check(u_monitor.level_sync == '0 && !u_monitor.watch_sync,
+          $sformatf("levels %b and watchdog %b low at the first edge after a monitor reset",
+                    u_monitor.level_sync, u_monitor.watch_sync));
+    @(posedge sys_clk);
+    #1;
+    check(u_monitor.level_sync == '1 && !u_monitor.watch_sync,
+          $sformatf("levels %b and watchdog %b from the sources at the second edge after a monitor reset",
+                    u_monitor.level_sync, u_monitor.watch_sync));
+
     check(bad_releases == 0, $sformatf("every release on a slot start (%0d not)", bad_releases));
     check(lane_copy_mismatches == 0,
           $sformatf("lane copies of the hard mute follow it a cycle later (%0d edges not)", lane_copy_mismatches));

@@ -17,7 +17,8 @@ The changes answer three path groups of the earlier placements. On netlist AE th
 | `tx-lint`, `top-lint` | pass |
 | `io-ring-sim` | 22 passed, 0 failed in Verilator and Icarus |
 | `top-smoke`, `top-smoke-x` | 12 passed, 0 failed; the planted `host_mute` without reset failed as it must |
-| `host-fault-tb` | 96 passed, 0 failed |
+| `host-fault-tb` | 98 passed, 0 failed, with the new reset check |
+| `host-faults` | 18 of 18 rows caught, the new one (settling mask removed) with `levels 11100 and watchdog 0 low at the first edge after a monitor reset` |
 | `crossings-selftest` | 7 passed, 0 failed |
 | `synth-pack`, `crossings-card` | see below |
 | `tx-ooc-tx_link`, seed 1 | 159.52 MHz on lane_clk against the 164.02 MHz target |
