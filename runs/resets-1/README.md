@@ -47,7 +47,7 @@ The card check ends in FAIL because the netlist is not routed, and `make crossin
 | dea278a (runs/units-ooc-7) | 159.06 |
 | this tree | 155.40 |
 
-The up link lost 3.7 MHz on seed 1 with the header register ahead of the load. Its worst path is not in the header but runs from the block load into the queue's slot compare (`p2_same`), 1.05 ns of logic and 6.19 ns of route, so the loss is taken to come from the placement. Seeds 2 and 3 were not run. The worst lane_clk path of the TX link alone is still in its position check (`slot_stage` into `next_behind`, through a carry chain), which this change did not touch. The lane copies act across the card and cannot be timed alone.
+The up link lost 3.7 MHz on seed 1 with the header register ahead of the load. Its worst path is not in the header but runs from the block load through the queue's slot compare (`p2_same`, `same_slot`) into the queue read enable, 5 LUTs, 1.50 ns of logic and 4.93 ns of route, the path of runs/units-ooc-7, so the loss is taken to come from the placement. Seeds 2 and 3 were not run. The worst lane_clk path of the TX link alone is still in its position check (`slot_stage` into `next_behind`, through a carry chain), which this change did not touch. The lane copies act across the card and cannot be timed alone.
 
 `io-ring-sim` was also run in Icarus with the carry stage removed from the lane_clk synchronizer in a copy of the clock module, so that `lane_rst_ahead` leads `lane_rst` by one edge. It ended `FAIL reset copies equal lane_rst, rx_rst and dn_rst (2 of 3080 samples not)`.
 
