@@ -54,6 +54,29 @@ delay-model:
 	vvp -n $(TOP_BUILD)/delay-model/tb_delay.vvp | tee $(TOP_BUILD)/delay-model/icarus.log
 	grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(TOP_BUILD)/delay-model/icarus.log | tail -1 | grep -q ' 0 failed'
 
+# The DP16KD model in both simulators, a run cut short that must fail on its time-out, and
+# every fault of tests/sim_models/dp16kd_faults.txt planted in a copy of the model.
+DP16KD_MODEL ?= rtl/sim/ecp5_sim.sv
+DP16KD_FAULTS ?= tests/sim_models/dp16kd_faults.txt
+DP16KD_BUILD := $(TOP_BUILD)/dp16kd-model
+
+.PHONY: dp16kd-model
+dp16kd-model:
+	mkdir -p $(DP16KD_BUILD)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 3 --top-module tb_dp16kd \
+		--Mdir $(DP16KD_BUILD)/obj $(DP16KD_MODEL) tests/sim_models/tb_dp16kd.sv \
+		-o tb_dp16kd > $(DP16KD_BUILD)/build.log 2>&1 || { tail -n 30 $(DP16KD_BUILD)/build.log; exit 1; }
+	set -o pipefail; timeout 120 $(DP16KD_BUILD)/obj/tb_dp16kd | tee $(DP16KD_BUILD)/verilator.log
+	grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(DP16KD_BUILD)/verilator.log | tail -1 | grep -q ' 0 failed'
+	iverilog -g2012 -s tb_dp16kd -o $(DP16KD_BUILD)/tb_dp16kd.vvp $(DP16KD_MODEL) tests/sim_models/tb_dp16kd.sv
+	set -o pipefail; timeout 120 vvp -n $(DP16KD_BUILD)/tb_dp16kd.vvp | tee $(DP16KD_BUILD)/icarus.log
+	grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(DP16KD_BUILD)/icarus.log | tail -1 | grep -q ' 0 failed'
+	! timeout 60 vvp -n $(DP16KD_BUILD)/tb_dp16kd.vvp +limit_ns=20000 > $(DP16KD_BUILD)/time_out.log 2>&1
+	grep '^FAIL  dp16kd.time_out' $(DP16KD_BUILD)/time_out.log
+	tests/sim_models/run_dp16kd_faults.sh $(DP16KD_FAULTS) $(DP16KD_MODEL) $(DP16KD_BUILD)/faults
+
+TEST_TARGETS += dp16kd-model
+
 # Four-state run of the whole top level, so it runs in Icarus only.
 top-smoke:
 	mkdir -p $(TOP_BUILD)/smoke
