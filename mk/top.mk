@@ -56,7 +56,7 @@ delay-model:
 
 # The DP16KD model in both simulators, a run cut short that must fail on its time-out, and
 # every fault of tests/sim_models/dp16kd_faults.txt planted in a copy of the model.
-DP16KD_MODEL ?= rtl/sim/ecp5_sim.sv
+DP16KD_MODEL ?= rtl/sim/dp16kd_sim.sv
 DP16KD_FAULTS ?= tests/sim_models/dp16kd_faults.txt
 DP16KD_BUILD := $(TOP_BUILD)/dp16kd-model
 

@@ -9,6 +9,7 @@ out=$3
 bench=tests/sim_models/tb_dp16kd.sv
 status=0
 count=0
+rm -rf "$out"
 
 while IFS='|' read -r name check edit; do
   case $name in '' | '#'*) continue ;; esac
