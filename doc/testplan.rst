@@ -271,6 +271,70 @@ Each was seen to fail:
 - The crossing check, on the netlist of ``make synth-pack`` before the crossings registered their outputs, reported 40 hazards, among them ``FAIL  reset hazard lane_clk -> core_clk  u_core.u_timing.u_start_event.u_dst_toggle.q_TRELLIS_FF_Q (rtl/common/sync_bit.sv) cleared from lane_rst_TRELLIS_FF_Q feeds 5 registers: u_core.u_calibration.pre_slot_start_TRELLIS_FF_Q, ...``. After the change it reports none on 1,973 crossing endpoints. ``crossings-selftest`` keeps the old event crossing in ``crossing_pair`` (``FAULT`` = 2), on which the check must report ``feeds 2 registers``.
 - The copy count, with the old wiring planted in ``clocks.sv`` (each copy registered from ``core_rst``), ended ``FAIL core_rst copies equal core_rst (5 of 828 samples not)`` and 21 passed, 1 failed. With the copies built by the synchronizer it gives 22 passed, 0 failed.
 
+Block RAM model
+---------------
+
+``tb_dp16kd`` (tests/sim_models) checks the simulation model of the DP16KD block RAM in its 18-bit mode against our own reading of the primitive, taken from the true dual-port RAM section of Lattice's ECP5 and ECP5-5G Memory Usage Guide, as we recall it (the guide was not at hand), and from the DP16KD mapping in Yosys's Lattice block RAM library, which was read. The bench was written and committed before the model's code was read. ``make dp16kd-model`` runs it in Verilator and Icarus against the file named by ``DP16KD_MODEL`` (``rtl/sim/dp16kd_sim.sv``), and it runs in CI.
+
+Three RAMs share every port input. Port A writes and port B reads, as in the FIFO RAM:
+
+==========  =========  ============================  ==================
+Instance    REGMODE_B  CSDECODE_A, CSDECODE_B        Chip select pins
+==========  =========  ============================  ==================
+u_noreg     NOREG      ``0b000``, ``0b000``          tied low
+u_outreg    OUTREG     ``0b000``, ``0b000``          tied low
+u_select    NOREG      ``0b011``, ``0b110``          driven
+==========  =========  ============================  ==================
+
+Inputs change at a falling edge of the port's clock. The outputs are taken at the next falling edge, and also 100 ps after the inputs change, to show that nothing arrives before the rising edge. The sequence runs twice: first with both ports on one 100 MHz clock, then with port B on a 7.37 ns clock whose edges never coincide with port A's. Writes carry random bits on AD[3:2] and reads random bits on AD[3:0]. Every check must compare at least one word in each run, so a check that ran nothing fails.
+
+=========================  ========================================================================  ==========================
+Check                      Passes when                                                               Planted fault
+=========================  ========================================================================  ==========================
+power_up                   every output reads zero before the first clock edge (Icarus only can      ``no_power_up``
+                           see an unset output)
+address                    all 1,024 words read back through NOREG, OUTREG and the selected RAM      ``address_shifted``
+noreg_latency              NOREG DOB holds its word until the rising edge and shows the new word     ``comb_read`` (stand-in)
+                           after it
+outreg_latency             OUTREG DOB shows a word two edges after its read and not after one        ``outreg_as_noreg``
+outreg_oce                 with OCEB low the output register holds over two reads, and the first     ``oceb_ignored``
+                           edge with OCEB loads the word of the latest read
+noreg_ce_hold              NOREG DOB holds over edges with CEB low                                   ``ceb_ignored``
+outreg_ce_hold             OUTREG DOB holds over edges with CEB low and OCEB high                    ``ceb_ignored`` (stand-in)
+byte_enable                AD[0] writes DI[8:0], AD[1] writes DI[17:9], neither writes nothing       ``byte_enable_ignored``
+write_enable               no write with CEA high and WEA low, or CEA low and WEA high               ``cea_ignored`` (stand-in)
+csdecode_write             a write with any of the seven other CSA codes leaves the selected RAM     ``cs_ignored`` (stand-in)
+                           unchanged while the others take it
+csdecode_read              a read with any of the seven other CSB codes leaves the selected DOB      ``csdecode_ignored``
+                           as it was
+noreg_reset                RSTB clears NOREG DOB at the edge and not before it, the clear holds      ``reset_async``
+                           over an idle edge, and the next read returns the word
+noreg_reset_without_ce     RSTB clears NOREG DOB with CEB low                                        ``reset_gated_by_ce``
+outreg_reset               as noreg_reset for the output register, and the word returns two reads    ``reset_ignored`` (stand-in)
+                           after the reset
+read_after_write           48 words in a row, each read at the first CLKB edge after its write       ``write_late`` (stand-in)
+normal_write               DOA keeps the word of the last port A read through writes to that word    ``write_reads_port_a``
+                           and to another
+=========================  ========================================================================  ==========================
+
+Four of these readings are not spelled out for every case in the sources, and we took them as follows. A chip select mismatch acts as a low clock enable, so the output holds. RSTB clears the output whatever CEB is, as the Yosys library takes the synchronous reset as not gated by the clock enable. The output register loads with OCEB, which was checked only with CEB high. A NORMAL write leaves its own port's output unchanged. None of them was compared with silicon.
+
+Not checked: other data widths, ``INITVAL``, the asynchronous reset, ``WRITETHROUGH`` and ``READBEFOREWRITE``, writes through port B, reads and resets of port A beyond ``normal_write``, a reset and a write at the same edge, and a read of a word at the edge that writes it (a collision the primitive does not define).
+
+Each check was seen to fail. Before the model was read, the bench ran against a stand-in model of our own in the build folder (not committed), which passed with 31 passed, 0 failed, and in Icarus against 17 copies of it with one fault each. Every copy failed, each check failed on at least one copy, and the stand-in faults in the table failed the check of their row, for example ``FAIL  dp16kd.one_clock.read_after_write`` on a write that lands 12 ns late. The target then plants the ten faults of tests/sim_models/dp16kd_faults.txt (``NAME|CHECK|SED``) in copies of the model, runs each in Icarus and fails unless every copy fails its named check. It also runs the bench with a 20 us limit (``+limit_ns=20000``), which must end with ``FAIL  dp16kd.time_out``.
+
+``make dp16kd-model`` on commit c998d77, with ``DP16KD_MODEL`` set to a copy of the model of commit 9fde70f, Verilator 5.046 and Icarus 13.0 (not recorded under runs/):
+
+==========================  ===========================================================================
+Run                         Result
+==========================  ===========================================================================
+Verilator                   31 passed, 0 failed, 43 us simulated
+Icarus                      31 passed, 0 failed
+time-out                    ``FAIL  dp16kd.time_out: the sequence did not end in 20000 ns``
+planted faults              10 of 10 failed their checks, for example ``fault outreg_as_noreg: FAIL
+                            dp16kd.one_clock.outreg_latency: 10 of 12 words wrong``
+==========================  ===========================================================================
+
 Status
 ------
 

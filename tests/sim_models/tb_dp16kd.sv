@@ -408,6 +408,8 @@ module tb_dp16kd;
     for (int index = 0; index < 2; index++)
       for (int id = 0; id < CHECKS; id++) begin
         if (id == POWER_UP && index == 1) continue;
+        // Icarus 13.0 crashes on a conditional operator between two function results
+        // of type string, so the name is chosen by an if.
         if (id == POWER_UP) name = check_name(id);
         else name = {phase_name(index), ".", check_name(id)};
         if (compared[index][id] == 0) begin
