@@ -335,6 +335,8 @@ planted faults              10 of 10 failed their checks, for example ``fault ou
                             dp16kd.one_clock.outreg_latency: 10 of 12 words wrong``
 ==========================  ===========================================================================
 
+The same target on a tree that merges commit c2100b1 with commit fa99361, which carries the model at its default path, gave the same four results.
+
 Status
 ------
 
