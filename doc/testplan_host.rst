@@ -274,7 +274,7 @@ The row that sets the fault monitor's mute hold (``MUTE_STRETCH``) to 0 makes tb
 
 A later row delays the capture's read pipeline by one register in front of ``rd_step1``, which keeps every word right and makes each read a cycle longer. tb_host_port fails it with ``capture reads acknowledged in 6 core_clk cycles (19216 reads, 7 to 7 cycles)`` (878 passed, 1 failed), and it is the only failing check.
 
-Another row takes the settling mask off the fault monitor's level synchronizers, as if they had lost their reset without it. tb_fault then fails its reset check with ``levels 11100 and watchdog 0 low at the first edge after a monitor reset`` (97 passed, 1 failed), and the clean tb_fault run gave 98 passed, 0 failed (runs/resets-1). ``make host-faults`` is run on the merged tree with 19 rows below.
+Another row takes the settling mask off the fault monitor's level synchronizers, as if they had lost their reset without it. tb_fault then fails its reset check with ``levels 11100 and watchdog 0 low at the first edge after a monitor reset`` (97 passed, 1 failed), and the clean tb_fault run gave 98 passed, 0 failed (runs/resets-1). ``make host-faults`` caught all 19 rows on commit 7ef3fc8, the capture row with 878 passed and 1 failed and the settling-mask row with 97 passed and 1 failed.
 
 ``make host-spec-faults`` (outside CI) has two rows for the MDIO checks of the specification bench: a command taken while busy fails ``mdio.ignored``, and ``NO_PHY`` never set fails ``mdio.read_empty``, each with 118 passed and 2 failed.
 
