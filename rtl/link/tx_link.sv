@@ -207,6 +207,8 @@ module tx_link #(
   logic [4:0]  ahead_wrapped;
   logic        ahead_wraps;
   logic [4:0]  slot_stage [4];
+  logic [4:0]  slot_after_stage;        // slot_inc(slot_stage[3])
+  logic [19:0] behind_stage;            // behind_of(slot_stage[3])
 
   assign ahead_wraps = block >= 12'(BLOCKS - 2);
 
@@ -229,16 +231,18 @@ module tx_link #(
 
     // stage 4
     next_first    <= ahead_base - 18'(ahead_offset);
-    next_offset   <= ahead_offset;
-    slot_stage[3] <= slot_stage[2];
+    next_offset      <= ahead_offset;
+    slot_stage[3]    <= slot_stage[2];
+    slot_after_stage <= slot_inc(slot_stage[2]);
+    behind_stage     <= behind_of(slot_stage[2]);
 
     // stage 5
     next_first_plus3 <= next_first[12:0] + 13'd3;
     next_window      <= next_first + 18'(WINDOW);
     next_reach       <= $signed({1'b0, next_first}) + REACH_OFFSET;
     next_fill_slot   <= slot_stage[3];
-    next_slot_after  <= slot_inc(slot_stage[3]);
-    next_behind      <= behind_of(slot_stage[3]);
+    next_slot_after  <= slot_after_stage;
+    next_behind      <= behind_stage;
     next_tag         <= slot_stage[3] == fill_slot ? fill_tag : fill_tag + 2'd1;
   end
 
@@ -312,16 +316,17 @@ module tx_link #(
   // Sixteen words in distributed RAM, read into two head registers. The FIFO
   // is read only while the queue has room for every word in flight, and the
   // read enable comes from flip-flops because the FIFO's own empty logic
-  // follows it in the same cycle. The queue is four RAMs of 22 bits side by side, each
-  // read through its own copy of the read pointer: with one pointer for all 22 RAM slices
-  // the placer left up to 12 ns of route between the pointer and the slices beside the
-  // head registers (path estimates of the card).
+  // follows it in the same cycle. The queue is four RAMs of 22 bits side by side.
+  // The placer puts the RAM slices well away from the head registers, so each part
+  // reads the entry after the read pointer into a register of its own beside the RAM.
+  // That register always holds the entry at the read pointer, so the head sees the same
+  // word in the same cycle as with a direct read.
   localparam int QUEUE_PARTS = 4;
   localparam int PART_BITS   = QUEUED / QUEUE_PARTS;
   logic [QUEUED-1:0] queue_in, queue_word;          // the word written, the word at the read pointer
-  logic [3:0]      queue_write_at;
-  (* keep *) logic [4*QUEUE_PARTS-1:0] queue_read_at_copy;
-  logic            queue_read, queue_empty;
+  logic [3:0]      queue_write_at, queue_read_at, queue_read_after;
+  (* keep *) logic [4*QUEUE_PARTS-1:0] queue_after_copy;   // queue_read_after, one a part
+  logic            queue_read, queue_empty, queue_bypass;
 
   logic [QUEUED-1:0] head, second;
   logic            head_valid, second_valid, pop;
@@ -356,29 +361,49 @@ module tx_link #(
 
   assign queue_in = {p3_straddle, p3_word};
 
+  // A word written to the entry that the read pointer reaches in this edge goes
+  // straight into the output registers.
+  assign queue_bypass = queue_write && queue_write_at == (queue_read ? queue_read_after : queue_read_at);
+
   for (genvar q = 0; q < QUEUE_PARTS; q++) begin : g_queue
     logic [PART_BITS-1:0] part [16];
+    logic [PART_BITS-1:0] part_out;
 
     always_ff @(posedge lane_clk) begin
       if (queue_write) part[queue_write_at] <= queue_in[PART_BITS*q +: PART_BITS];
+      if (queue_bypass) part_out <= queue_in[PART_BITS*q +: PART_BITS];
+      else if (queue_read) part_out <= part[queue_after_copy[4*q +: 4]];
     end
 
-    assign queue_word[PART_BITS*q +: PART_BITS] = part[queue_read_at_copy[4*q +: 4]];
+    assign queue_word[PART_BITS*q +: PART_BITS] = part_out;
+
+`ifndef SYNTHESIS
+    /* verilator lint_off SYNCASYNCNET */
+    always @(posedge lane_clk)
+      if (!lane_rst && queue_read && part_out != part[queue_read_at])
+        $fatal(1, "tx_link: queue output register %0d differs from the entry at the read pointer", q);
+    /* verilator lint_on SYNCASYNCNET */
+`endif
   end
 
   assign queue_read  = !queue_empty && (pop || !head_valid || !second_valid);
 
   always_ff @(posedge lane_clk or posedge lane_rst) begin
     if (lane_rst) begin
-      queue_write_at <= '0;
-      queue_read_at_copy <= '0;
-      head_valid     <= 1'b0;
-      second_valid   <= 1'b0;
+      queue_write_at   <= '0;
+      queue_read_at    <= '0;
+      queue_read_after <= 4'd1;
+      queue_after_copy <= {QUEUE_PARTS{4'd1}};
+      head_valid       <= 1'b0;
+      second_valid     <= 1'b0;
     end else begin
       if (queue_write) queue_write_at <= queue_write_at + 4'd1;
-      if (queue_read)
+      if (queue_read) begin
+        queue_read_at    <= queue_read_after;
+        queue_read_after <= queue_read_after + 4'd1;
         for (int q = 0; q < QUEUE_PARTS; q++)
-          queue_read_at_copy[4*q +: 4] <= queue_read_at_copy[4*q +: 4] + 4'd1;
+          queue_after_copy[4*q +: 4] <= queue_after_copy[4*q +: 4] + 4'd1;
+      end
 
       if (pop) begin
         head_valid   <= second_valid || !queue_empty;
