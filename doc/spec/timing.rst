@@ -55,7 +55,7 @@ Air and TX link timing
 
 The air counter gives ``air_slot``, ``air_cycle`` (0 to 61,439), ``air_symbol`` and ``air_type``, the slot's type from the schedule. The TX link for air slot s starts ``l_tx`` ``lane_clk`` cycles before the air slot starts, so the TX counter (``tx_slot``, ``tx_cycle``) runs ``l_tx`` ahead of the air counter. Block k of the TX slot is ``tx_cycle[15:4]``.
 
-- ``l_tx`` is a ``lane_clk`` register in ``lane_clk`` cycles, 9,830 for the specification's largest radio lead of 80 us. Values above 61,439 are taken as 61,439. The frame timing clamps it in one register stage and registers the clamped value and the expected TX position derived from it (the position and that position minus one) together in the next, so a new ``l_tx`` is in force two ``lane_clk`` cycles after it is written and every compare of the TX counter starts at registers.
+- ``l_tx`` is a ``lane_clk`` register in ``lane_clk`` cycles, 9,830 for the specification's largest radio lead of 80 us. Values above 61,439 are taken as 61,439. The frame timing registers it on entry, because the register map is placed away from the counters, clamps it in the next register stage and registers the clamped value and the expected TX position derived from it (the position and that position minus one) together in the one after, so a new ``l_tx`` is in force three ``lane_clk`` cycles after it is written and every compare of the TX counter starts at registers.
 - At every air slot start the TX counter is checked against ``tx_slot = air slot``, ``tx_cycle = l_tx``, and set to it if different. A new ``l_tx`` or a realignment therefore moves the TX link's block boundary only at an air slot start, and ``tx_jumps`` counts each move. The radio sees a broken block there and relocks, which is acceptable because the card is muted when it realigns. ``l_tx`` should only be changed while muted.
 - ``tx_first_early`` is the value that ``tx_first`` takes at the next edge, so it is high one cycle before every block start. It is low while ``lane_rst`` is high. The radio TX link registers it on entry under ``lane_rst``, and its copies then equal ``tx_first`` in every cycle. This keeps the block start, which loads about 4,000 of the link's flip-flops, off a single net from frame timing.
 - ``tx_valid`` rises at the first air slot start after a load, so the TX link and the slot events follow at most 0.5 ms after the air counter.

@@ -100,6 +100,8 @@ module frame_lane #(
   logic [2:0]  toggle_ready;
   logic [6:0]  captured_index, check_index;
   logic        check_near;
+  logic [3:0]  near_quarter;     // air_cycle near the compare cycle of each quarter's mark
+  logic [4:0]  slot_seen;        // air_slot in the cycle before
   logic        in_tolerance, do_load;
   logic [6:0]  load_index;
 
@@ -111,8 +113,8 @@ module frame_lane #(
       captured_index <= '0;
       check_valid    <= 1'b0;
       check_index    <= '0;
-      check_near     <= 1'b0;
-      check_slot_ok  <= 1'b0;
+      near_quarter   <= '0;
+      slot_seen      <= '0;
       check_synced   <= 1'b0;
     end else begin
       toggle_prev  <= mark_toggle;
@@ -125,12 +127,18 @@ module frame_lane #(
 
       check_valid   <= mark_seen;
       check_index   <= captured_index;
-      check_near    <= near_mark(air_cycle, captured_index[1:0]);
-      check_slot_ok <= air_slot == 5'(captured_index >> 2);
+      slot_seen     <= air_slot;
+      for (int quarter = 0; quarter < 4; quarter++)
+        near_quarter[quarter] <= near_mark(air_cycle, 2'(quarter));
     end
   end
 
-  assign in_tolerance = check_near;
+  // The compares are registered for all four quarters and chosen by check_index, which
+  // leaves captured_index out of the compare chains. captured_index lies near the mark
+  // source, far from the counters, on the card.
+  assign check_near    = near_quarter[check_index[1:0]];
+  assign check_slot_ok = slot_seen == 5'(check_index >> 2);
+  assign in_tolerance  = check_near;
 
 `ifndef SYNTHESIS
   // The two compares stand for the modulo-65,536 distance air_cycle - mark - CHECK_OFFSET
@@ -232,22 +240,25 @@ module frame_lane #(
   // TX LINK COUNTERS
   // The TX link runs l_tx ahead of air time and is re-phased at every air slot
   // start, so a new l_tx or a realignment takes effect there.
-  logic [15:0] l_tx_clamped, l_tx_limited, expect_cycle_next, expect_cycle_before;
+  logic [15:0] l_tx_taken, l_tx_clamped, l_tx_limited, expect_cycle_next, expect_cycle_before;
   logic [4:0]  expect_slot_next;
   logic        tx_wrap, tx_load, tx_jump;
   logic        l_tx_zero;                   // l_tx_limited == 0
   logic        expect_cycle_zero;           // expect_cycle_next == 0
   logic        l_tx_block_start;            // l_tx_limited[3:0] == 0
+  logic        l_tx_block_last;             // l_tx_limited[3:0] == 15
 
-  // l_tx is clamped in one register stage and its derived values are registered from the
-  // clamped value in the next, beside l_tx_limited, so that they agree with it in every
-  // cycle and no subtraction sits in front of the counters' compares. expect_cycle_before
+  // l_tx is registered on entry, because its register sits far away with the other
+  // settings, then clamped in one register stage, and its derived values are registered
+  // from the clamped value in the next, beside l_tx_limited, so that they agree with it
+  // in every cycle and no subtraction sits in front of the counters' compares. expect_cycle_before
   // is expect_cycle_next - 1 modulo 65,536, which on_step compares with tx_cycle in place
   // of tx_cycle + 1 with expect_cycle_next (two carry chains and a compare in one cycle).
   assign expect_slot_next = l_tx_zero ? air_slot : air_slot_after;
 
   always_ff @(posedge lane_clk or posedge lane_rst) begin
     if (lane_rst) begin
+      l_tx_taken          <= '0;
       l_tx_clamped        <= '0;
       l_tx_limited        <= '0;
       l_tx_zero           <= 1'b1;
@@ -255,14 +266,17 @@ module frame_lane #(
       expect_cycle_before <= SLOT_LAST - 16'd1;
       expect_cycle_zero   <= 1'b0;
       l_tx_block_start    <= 1'b1;
+      l_tx_block_last     <= 1'b0;
     end else begin
-      l_tx_clamped        <= l_tx > SLOT_LAST ? SLOT_LAST : l_tx;
+      l_tx_taken          <= l_tx;
+      l_tx_clamped        <= l_tx_taken > SLOT_LAST ? SLOT_LAST : l_tx_taken;
       l_tx_limited        <= l_tx_clamped;
       l_tx_zero           <= l_tx_clamped == '0;
       expect_cycle_next   <= l_tx_clamped == '0 ? SLOT_LAST : l_tx_clamped - 16'd1;
       expect_cycle_before <= l_tx_clamped == '0 ? SLOT_LAST - 16'd1 : l_tx_clamped - 16'd2;
       expect_cycle_zero   <= l_tx_clamped == 16'd1;
       l_tx_block_start    <= l_tx_clamped[3:0] == 4'd0;
+      l_tx_block_last     <= l_tx_clamped[3:0] == 4'd15;
     end
   end
 
@@ -292,7 +306,8 @@ module frame_lane #(
     if (!lane_rst && on_step != (tx_cycle_step == expect_cycle_next && tx_slot == expect_slot_next))
       $fatal(1, "frame_lane: on_step disagrees with tx_cycle + 1 == expect_cycle_next");
     else if (!lane_rst && (air_slot_after != slot_inc(air_slot) || tx_slot_after != slot_inc(tx_slot)
-                           || expect_cycle_zero != (expect_cycle_next == '0)))
+                           || expect_cycle_zero != (expect_cycle_next == '0)
+                           || tx_block_end != (tx_cycle[3:0] == 4'd15)))
       $fatal(1, "frame_lane: a registered slot or cycle flag disagrees with its counter");
   /* verilator lint_on SYNCASYNCNET */
 `endif
@@ -340,7 +355,8 @@ module frame_lane #(
       tx_slot       <= tx_slot_next;
       tx_slot_after <= tx_slot_after_next;
       tx_on_expect <= tx_load && tx_jump ? on_jump : tx_wrap ? on_wrap : on_step;
-      tx_block_end <= tx_cycle_next[3:0] == 4'd15;
+      // tx_cycle_next[3:0] == 15, without the increment's carry chain in front of it
+      tx_block_end <= tx_load && tx_jump ? l_tx_block_last : !tx_wrap && tx_cycle[3:0] == 4'd14;
 
       if (tx_load && tx_jump) begin
         tx_type  <= type_of(sched_type, air_slot_after);
