@@ -354,6 +354,7 @@ module up_tx #(
   logic [1:0]  taken;
   logic        phase, fill_started, fill_start, fill_closed;
   logic        same_slot, slot_behind;
+  logic        third_shared;     // taken == 2 && !odd_group, a cycle old
   logic        check_valid, check_match, check_late, stale;
   logic        raw_valid, raw_same, raw_behind, raw_equal, raw_less;
   logic        emit, emit_data;
@@ -364,6 +365,10 @@ module up_tx #(
   assign same_slot     = head_slot[1:0] == fill_slot[1:0];
   assign slot_behind   = head_slot[1:0] == fill_slot[1:0] - 2'd1;
   assign stale         = class_valid && !class_keep && !class_new;
+
+  // taken and group never change in the edge before a cycle with phase high, and pop
+  // needs phase, so the share test is taken from a register.
+  always_ff @(posedge lane_clk) third_shared <= taken == 2'd2 && !odd_group;
 
   // A vector taken after cycle 13 would reach the shadow block after the
   // boundary, so nothing is taken from cycle 14. Late vectors are still
@@ -376,7 +381,7 @@ module up_tx #(
     if (fill_active) begin
       // the third vector of an even group is shared with the next group
       pop = phase && head_valid && check_valid
-            && (check_late || (check_match && !fill_closed && !(taken == 2'd2 && !odd_group)));
+            && (check_late || (check_match && !fill_closed && !third_shared));
     end else begin
       pop = !load && stale;
     end
@@ -522,9 +527,24 @@ module up_tx #(
     end
   end
 
+  // vec_data is loaded in every cycle with phase high, not only on emit, so that its
+  // enable comes straight from a flip-flop. Every emit has phase high, and the cycle
+  // after it has phase low, so the vector holds for both of its half writes.
   always_ff @(posedge lane_clk) begin
-    if (emit) vec_data <= emit_data ? head_data : '0;
+    if (phase) vec_data <= emit_data ? head_data : '0;
   end
+
+`ifndef SYNTHESIS
+  logic [95:0] vec_emitted;
+
+  always @(posedge lane_clk) begin
+    if (emit) vec_emitted <= emit_data ? head_data : '0;
+    if (vec_valid && vec_data != vec_emitted)
+      $fatal(1, "up_tx: vec_data differs from the vector of the last emit");
+    if (phase && third_shared != (taken == 2'd2 && !odd_group))
+      $fatal(1, "up_tx: the registered share test differs from taken and group");
+  end
+`endif
 
   always_ff @(posedge lane_clk) begin
     for (int p = 0; p < 5; p++) begin
