@@ -324,9 +324,11 @@ module tx_link #(
   localparam int QUEUE_PARTS = 4;
   localparam int PART_BITS   = QUEUED / QUEUE_PARTS;
   logic [QUEUED-1:0] queue_in, queue_word;          // the word written, the word at the read pointer
-  logic [3:0]      queue_write_at, queue_read_at, queue_read_after;
+  logic [3:0]      queue_write_at, queue_write_next;
+  logic [3:0]      queue_read_at, queue_read_after, queue_read_second;   // pointer, plus one, plus two
   (* keep *) logic [4*QUEUE_PARTS-1:0] queue_after_copy;   // queue_read_after, one a part
-  logic            queue_read, queue_empty, queue_bypass;
+  logic            queue_read, queue_empty;
+  logic            write_at_read, write_at_after;           // queue_write_at equals the pointer, plus one
 
   logic [QUEUED-1:0] head, second;
   logic            head_valid, second_valid, pop;
@@ -362,17 +364,33 @@ module tx_link #(
   assign queue_in = {p3_straddle, p3_word};
 
   // A word written to the entry that the read pointer reaches in this edge goes
-  // straight into the output registers.
-  assign queue_bypass = queue_write && queue_write_at == (queue_read ? queue_read_after : queue_read_at);
+  // straight into the output registers. The pointer compares are registered for both
+  // outcomes of queue_read, which comes late, so it only picks between them.
+  assign queue_write_next = queue_write ? queue_write_at + 4'd1 : queue_write_at;
+
+  always_ff @(posedge lane_clk or posedge lane_rst) begin
+    if (lane_rst) begin
+      write_at_read  <= 1'b1;
+      write_at_after <= 1'b0;
+    end else begin
+      write_at_read  <= queue_read ? queue_write_next == queue_read_after
+                                   : queue_write_next == queue_read_at;
+      write_at_after <= queue_read ? queue_write_next == queue_read_second
+                                   : queue_write_next == queue_read_after;
+    end
+  end
 
   for (genvar q = 0; q < QUEUE_PARTS; q++) begin : g_queue
     logic [PART_BITS-1:0] part [16];
-    logic [PART_BITS-1:0] part_out;
+    logic [PART_BITS-1:0] part_out, part_next, part_kept;
+
+    assign part_next = queue_write && write_at_after ? queue_in[PART_BITS*q +: PART_BITS]
+                                                     : part[queue_after_copy[4*q +: 4]];
+    assign part_kept = queue_write && write_at_read ? queue_in[PART_BITS*q +: PART_BITS] : part_out;
 
     always_ff @(posedge lane_clk) begin
       if (queue_write) part[queue_write_at] <= queue_in[PART_BITS*q +: PART_BITS];
-      if (queue_bypass) part_out <= queue_in[PART_BITS*q +: PART_BITS];
-      else if (queue_read) part_out <= part[queue_after_copy[4*q +: 4]];
+      part_out <= queue_read ? part_next : part_kept;
     end
 
     assign queue_word[PART_BITS*q +: PART_BITS] = part_out;
@@ -382,6 +400,9 @@ module tx_link #(
     always @(posedge lane_clk)
       if (!lane_rst && queue_read && part_out != part[queue_read_at])
         $fatal(1, "tx_link: queue output register %0d differs from the entry at the read pointer", q);
+      else if (!lane_rst && (write_at_read != (queue_write_at == queue_read_at)
+                             || write_at_after != (queue_write_at == queue_read_after)))
+        $fatal(1, "tx_link: a registered queue pointer compare differs from the pointers");
     /* verilator lint_on SYNCASYNCNET */
 `endif
   end
@@ -390,17 +411,19 @@ module tx_link #(
 
   always_ff @(posedge lane_clk or posedge lane_rst) begin
     if (lane_rst) begin
-      queue_write_at   <= '0;
-      queue_read_at    <= '0;
-      queue_read_after <= 4'd1;
-      queue_after_copy <= {QUEUE_PARTS{4'd1}};
-      head_valid       <= 1'b0;
-      second_valid     <= 1'b0;
+      queue_write_at    <= '0;
+      queue_read_at     <= '0;
+      queue_read_after  <= 4'd1;
+      queue_read_second <= 4'd2;
+      queue_after_copy  <= {QUEUE_PARTS{4'd1}};
+      head_valid        <= 1'b0;
+      second_valid      <= 1'b0;
     end else begin
       if (queue_write) queue_write_at <= queue_write_at + 4'd1;
       if (queue_read) begin
-        queue_read_at    <= queue_read_after;
-        queue_read_after <= queue_read_after + 4'd1;
+        queue_read_at     <= queue_read_after;
+        queue_read_after  <= queue_read_second;
+        queue_read_second <= queue_read_second + 4'd1;
         for (int q = 0; q < QUEUE_PARTS; q++)
           queue_after_copy[4*q +: 4] <= queue_after_copy[4*q +: 4] + 4'd1;
       end
