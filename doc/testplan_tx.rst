@@ -205,6 +205,37 @@ Planted fault                   Seen in this run
 
 The model's other checks (write mode, reset mode, chip-select decode) were not planted. The model covers the settings the wrapper uses: 18-bit ports, byte enables on AD[1:0], a synchronous RST that clears the output latch and register, NORMAL writes that leave the output unchanged, and the chip-select decode. A read and a write of one address at the same time on the two clocks is not modelled, because the FIFO never reads a word before the write pointer that covers it has crossed.
 
+Equivalence assertions in the RTL
+---------------------------------
+
+Some timing changes keep a unit's ports exact by holding a value in a register that a direct expression used to give. Each such register has a simulation assertion in the RTL (outside ``SYNTHESIS``) that stops the bench with ``$fatal`` when the register and the expression it stands for differ. The benches run them on every cycle.
+
+=================================================  ============================================================
+Assertion                                          Stands for
+=================================================  ============================================================
+tx_link queue output register                      each queue part's output register equals the RAM entry at the
+                                                   read pointer whenever ``queue_read`` is high
+tx_link queue pointer compares                     ``write_at_read`` and ``write_at_after`` equal the write
+                                                   pointer's compares with the read pointer and the one after it
+up_tx ``vec_data``                                 while ``vec_valid``, ``vec_data`` holds the vector of the last
+                                                   emit
+up_tx ``third_shared``                             while ``phase`` is high it equals ``taken == 2 && !odd_group``
+frame_lane mark tolerance                          ``check_near`` agrees with the distance of ``air_cycle`` to the
+                                                   mark (it now reads the per-quarter compares)
+frame_lane counter flags                           also ``tx_block_end`` equals ``tx_cycle[3:0] == 15``
+=================================================  ============================================================
+
+Each was seen to fail once on a changed copy of its file, built and run as tests/tx/run_mutants.sh builds the RTL mutants. The bench run stops at the assertion, so these copies are not in the mutant list, which needs a failing check line. The first line of each run:
+
+- tx_link with ``part_kept`` always ``part_out``, so no word is written through into a held output register: ``tx_link: queue output register 0 differs from the entry at the read pointer``.
+- tx_link with ``write_at_after`` compared with the read pointer when no word is read: ``tx_link: a registered queue pointer compare differs from the pointers``.
+- up_tx with ``vec_data`` loaded in every cycle: ``up_tx: vec_data differs from the vector of the last emit``.
+- up_tx with the share test on ``taken == 1``: ``up_tx: the registered share test differs from taken and group``.
+- frame_lane with ``check_near`` read from quarter 0: ``frame_lane: the mark tolerance compares disagree with the distance``.
+- frame_lane with ``tx_block_end`` taken from ``tx_cycle[3:0] == 13``: ``frame_lane: a registered slot or cycle flag disagrees with its counter``.
+
+With the assertions in place, ``make tx-tb-tx_link``, ``make tx-tb-up_tx`` and ``make tx-tb-frame_timing`` gave the same log, line for line, as the same benches built on the unit files of commit 173ebbb, which came before these changes (every check's evaluation count and the missing, late and stray figures of each segment). The logs hold counts, not the lanes cycle by cycle.
+
 Misses
 ------
 
