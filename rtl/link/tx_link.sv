@@ -75,6 +75,15 @@ module tx_link #(
     return behind;
   endfunction
 
+  // behind_of for every base, so the lookup has no subtraction or compare chain
+  function automatic logic [639:0] behind_table();
+    logic [639:0] table_bits;
+    for (int base = 0; base < 32; base++) table_bits[20*base +: 20] = behind_of(5'(base));
+    return table_bits;
+  endfunction
+
+  localparam logic [639:0] BEHIND = behind_table();
+
   // 35 b mod 3, looked up from the sum of the base-4 digits of b
   function automatic logic [63:0] offset_table();
     logic [63:0] table_bits;
@@ -234,7 +243,7 @@ module tx_link #(
     next_offset      <= ahead_offset;
     slot_stage[3]    <= slot_stage[2];
     slot_after_stage <= slot_inc(slot_stage[2]);
-    behind_stage     <= behind_of(slot_stage[2]);
+    behind_stage     <= BEHIND[20*slot_stage[2] +: 20];
 
     // stage 5
     next_first_plus3 <= next_first[12:0] + 13'd3;
