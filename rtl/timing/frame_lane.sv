@@ -73,14 +73,16 @@ module frame_lane #(
     endcase
   endfunction
 
-  // air_cycle lies within TOLERANCE of the compare cycle of a mark of this quarter: two
-  // compares against constants of the register's value, each one carry chain.
+  // air_cycle lies within TOLERANCE of the compare cycle of a mark of this quarter. The
+  // window is a few cycles wide, so it is tested as one equality for each cycle of it,
+  // which maps to LUTs. Two range compares would need two carry chains, and the placer
+  // put those in a corner of the die, far from air_cycle and the flags.
   function automatic logic near_mark(input logic [15:0] cycle, input logic [1:0] quarter);
-    logic signed [18:0] at, low, high;
-    at   = 19'(cycle);
-    low  = 19'(mark_base(quarter)) + 19'(CHECK_OFFSET) - 19'(TOLERANCE);
-    high = 19'(mark_base(quarter)) + 19'(CHECK_OFFSET) + 19'(TOLERANCE);
-    return at >= low && at <= high;
+    logic near;
+    near = 1'b0;
+    for (int distance = -int'(TOLERANCE); distance <= int'(TOLERANCE); distance++)
+      near |= 19'(cycle) == 19'(mark_base(quarter)) + 19'(CHECK_OFFSET) + 19'(distance);
+    return near;
   endfunction
 
   function automatic logic [1:0] type_of(input logic [39:0] sched, input logic [4:0] slot);
