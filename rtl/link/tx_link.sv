@@ -655,7 +655,9 @@ module tx_link #(
   end
 
   // SHADOW BLOCK
-  logic [71:0]  shadow [STEPS];
+  // Each step is a register of its own, not an array element, so that its clear and its
+  // write enable reach the flip-flops straight from their registers. As an array it was
+  // mapped as a memory, whose word enable ORs the two in a LUT in front of 72 flip-flops.
   /* verilator lint_off UNUSEDSIGNAL */
   logic [863:0] shadow_flat;              // the last sample of step 11 is not sent
   /* verilator lint_on UNUSEDSIGNAL */
@@ -671,16 +673,17 @@ module tx_link #(
     else for (int g = 0; g < STEPS; g++) write_group[g] <= !load && step_write && step == 4'(g);
   end
 
-  always_ff @(posedge lane_clk) begin
-    write_data <= step_data;
-    for (int g = 0; g < STEPS; g++) begin
-      if (load_step[g]) shadow[g] <= '0;
-      else if (write_group[g]) shadow[g] <= write_data;
-    end
-  end
+  always_ff @(posedge lane_clk) write_data <= step_data;
 
-  always_comb begin
-    for (int g = 0; g < STEPS; g++) shadow_flat[72*g +: 72] = shadow[g];
+  for (genvar g = 0; g < STEPS; g++) begin : g_shadow
+    logic [71:0] step_bits;
+
+    always_ff @(posedge lane_clk) begin
+      if (load_step[g]) step_bits <= '0;
+      else if (write_group[g]) step_bits <= write_data;
+    end
+
+    assign shadow_flat[72*g +: 72] = step_bits;
   end
 
   // LINK STATE
