@@ -236,6 +236,8 @@ Each was seen to fail once on a changed copy of its file, built and run as tests
 
 With the assertions in place, ``make tx-tb-tx_link``, ``make tx-tb-up_tx`` and ``make tx-tb-frame_timing`` gave the same log, line for line, as the same benches built on the unit files of commit 173ebbb, which came before these changes (every check's evaluation count and the missing, late and stray figures of each segment). The logs hold counts, not the lanes cycle by cycle.
 
+The window compare of frame_lane is now one equality for each cycle of the window. The RTL mutant ``TOLERANCE`` = 3 was run again on it with tests/tx/run_mutants.sh's build and failed ft.mark_distance_3 on both marks (``36 passed, 1 failed``).
+
 Misses
 ------
 
