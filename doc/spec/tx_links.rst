@@ -50,7 +50,7 @@ Fill path
 
 - The ``tx`` stream enters an ``async_fifo`` of 1,024 words of 95 bits (slot, index, three samples), 6 EBRs with 18-bit ports. A write refused because the FIFO is full or in reset is counted in ``fifo_drops`` on ``core_clk``. The count is taken from the FIFO's full flag, which is high from the start of either reset until the FIFO's own synchronizer releases its write side, so every write after ``core_rst`` falls is either accepted or counted. Writes while ``core_rst`` is high are not counted, because the counter is held in reset with it.
 - The FIFO is read through the EBRs' own output register, which holds a word from one read cycle after ``rd_valid`` and stands in for a fabric register, so the link's latency is that of a register behind an EBR without one. The next stage checks each word against the block being filled and drops it as late when it lies behind that block or in the slot before, and as stray when it is 4,096 or more samples ahead of the block (across the slot boundary too) or two or more slots ahead. A run of late words therefore costs no fill cycles.
-- The words that pass wait in a 16-word queue in distributed RAM and two head registers. The FIFO is read only while the queue has room for every word in flight, so its read enable depends on registers alone. The queue is four RAMs of 22 bits side by side. Each RAM reads the entry after the read pointer, through its own copy of that pointer, into an output register beside it, and a word written to the entry the pointer reaches goes straight into that register. The output register therefore always holds the entry at the read pointer, and the head registers take words in the same cycles as from a direct read, while no route runs from the pointer through the RAM to the head registers in one cycle.
+- The words that pass wait in a 16-word queue in distributed RAM and two head registers. The FIFO is read only while the queue has room for every word in flight, so its read enable depends on registers alone. The queue is four RAMs of 22 bits side by side. Each RAM reads the entry after the read pointer, through its own copy of that pointer, into an output register, and a word written to the entry the pointer reaches goes straight into that register. The output register therefore always holds the entry at the read pointer, and the head registers take words in the same cycles as from a direct read, while the RAM is no longer in the path into the head registers.
 - The fill of block k starts at the boundary of block k - 1. It walks the words from index 35k - (35k mod 3), 12 words, or 13 when 35k mod 3 is 2. The result of comparing the head with the expected index is registered. The four possible results for the next cycle, and at a boundary the result for the new block's first word, are prepared in parallel, so a word is taken every cycle. A head that arrives into an empty head register costs one cycle to compare.
 - For each expected word, a head at that index is taken, and a head further on (or in the next slot) leaves zeros in the word's place. A head behind it is dropped as late and the same index is checked again. The last word of a block stays in the queue when it also holds samples of the next block.
 - A gearbox aligns the words to the block, because words start on multiples of three samples and blocks on multiples of 35. Its shift (0, 2 or 1 samples carried to the next step) is fixed for the block by 35k mod 3. It writes twelve three-sample steps, through one register stage, into the shadow registers, which are cleared at every boundary and then loaded into the payload registers.

@@ -327,9 +327,11 @@ module tx_link #(
   // read enable comes from flip-flops because the FIFO's own empty logic
   // follows it in the same cycle. The queue is four RAMs of 22 bits side by side.
   // The placer puts the RAM slices well away from the head registers, so each part
-  // reads the entry after the read pointer into a register of its own beside the RAM.
-  // That register always holds the entry at the read pointer, so the head sees the same
-  // word in the same cycle as with a direct read.
+  // reads the entry after the read pointer into an output register of its own, which
+  // takes the RAM out of the path into the head. The output register always holds the
+  // entry at the read pointer, so the head sees the same word in the same cycle as with
+  // a direct read. The pointer still reaches the RAM and the RAM the output register in
+  // one cycle, and both hops stay long on the card.
   localparam int QUEUE_PARTS = 4;
   localparam int PART_BITS   = QUEUED / QUEUE_PARTS;
   logic [QUEUED-1:0] queue_in, queue_word;          // the word written, the word at the read pointer

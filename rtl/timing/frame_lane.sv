@@ -135,18 +135,18 @@ module frame_lane #(
     end
   end
 
-  // The compares are registered for all four quarters and chosen by check_index, which
-  // leaves captured_index out of the compare chains. captured_index lies near the mark
-  // source, far from the counters, on the card.
+  // The window is registered for all four quarters and chosen by check_index, so that
+  // captured_index, which the card places far from the counters, drives no compare.
   assign check_near    = near_quarter[check_index[1:0]];
   assign check_slot_ok = slot_seen == 5'(check_index >> 2);
   assign in_tolerance  = check_near;
 
 `ifndef SYNTHESIS
-  // The two compares stand for the modulo-65,536 distance air_cycle - mark - CHECK_OFFSET
-  // within +-TOLERANCE, which a subtraction and a signed compare after it formed until the
-  // compare's carry chains followed the subtraction's in one lane_clk cycle (10 levels).
-  // They agree while no distance wraps; this check compares them in every cycle.
+  // The window equalities stand for the modulo-65,536 distance air_cycle - mark -
+  // CHECK_OFFSET within +-TOLERANCE, which a subtraction and a signed compare after it
+  // formed until the compare's carry chains followed the subtraction's in one lane_clk
+  // cycle (10 levels). They agree while no distance wraps; this check compares them in
+  // every cycle.
   logic [15:0] check_diff;
 
   /* verilator lint_off SYNCASYNCNET */
@@ -253,9 +253,10 @@ module frame_lane #(
   // l_tx is registered on entry, because its register sits far away with the other
   // settings, then clamped in one register stage, and its derived values are registered
   // from the clamped value in the next, beside l_tx_limited, so that they agree with it
-  // in every cycle and no subtraction sits in front of the counters' compares. expect_cycle_before
-  // is expect_cycle_next - 1 modulo 65,536, which on_step compares with tx_cycle in place
-  // of tx_cycle + 1 with expect_cycle_next (two carry chains and a compare in one cycle).
+  // in every cycle and no subtraction sits in front of the counters' compares.
+  // expect_cycle_before is expect_cycle_next - 1 modulo 65,536, which on_step compares
+  // with tx_cycle in place of tx_cycle + 1 with expect_cycle_next (two carry chains and a
+  // compare in one cycle).
   assign expect_slot_next = l_tx_zero ? air_slot : air_slot_after;
 
   always_ff @(posedge lane_clk or posedge lane_rst) begin
