@@ -46,8 +46,10 @@ Every change except the `l_tx` entry register keeps the unit's ports exact. Simu
 | `tx-tb-up_tx` | 29 passed, 0 failed, 3 of 3 CI faults caught, log identical to 173ebbb |
 | `tx-tb-frame_timing` | 37 passed, 0 failed, 4 of 4 CI faults caught, log identical to 173ebbb |
 | `tx-lint`, `top-lint` | pass |
-| `synth-pack` | pass, `copy_check: 37 copies, 327 separate flip-flops PASS`, LUT4 64,933, TRELLIS_FF 55,740 |
+| `synth-pack` | pass, `copy_check: 37 copies, 327 separate flip-flops PASS`, LUT4 64,787 and TRELLIS_FF 55,740 (64,762 and 55,588 on 7ef3fc8), crossings 0 unrecognised, 0 reset hazards |
 | `top-tb` | 201 passed, 0 failed (12 slots) |
+
+Every target above ran on the RTL of commit 5217e41. The commits after it change comments and documents only, and `tx-lint` was run again on them.
 
 | Out of context, seed 1, lane_clk (MHz) | 173ebbb | this branch |
 |---|---|---|
