@@ -103,6 +103,8 @@ Reset
 
 A core_clk reset clears the queue, the loader and the output. The detector then ignores the sample stream until the first word of a slot (sample index 0). A reset in mid-slot therefore ends that slot's output, and the vectors of the slot that had not left before the reset are never sent. This is an exception to the interface's rule that the detector emits every vector of an uplink slot. The up link fills the gap with zero soft symbols and counts them. Resuming inside the slot would need a second ``det_slot_start`` in mid-slot, and after a core_clk reset the weight readers restart without a set in any case (handoff section, crossing and resets). A reset that ends before the next slot's first word loses nothing of that slot. If a slot's first word is missing after a reset, the detector waits for the slot after it.
 
+The soft output words (the three held vectors, ``soft_data``, ``soft_vec`` and ``soft_slot``) and the queue's zero and buffer flags have no reset, so the unit's reset copy does not reach their enables across the array. The output words can still load in the first cycle of a reset while ``soft_valid`` is low. A flag is read only for an entry that the loader has passed since the reset, and the loader writes both flags of every group it passes.
+
 A relock drops the weight set in mid-slot, and the store then refuses a load request and never ends it. The detector gives up the load in that cycle, and every group still queued for the slot is sent as zero soft symbols. Only the group already running keeps its buffer. The give-up is held off while the detector settles after ``det_slot_start``, but it makes no request then, and no load spans the switch, because the switch waits for the end of the last load.
 
 Measured figures

@@ -942,8 +942,10 @@ module mac_calibration (
       // may still update a bound: nothing reads the bounds of a cut capture (it never sets
       // shadow_ready, so neither coef_bound nor a swap takes them), and the next capture
       // clears them at its start, which comes no earlier than the cycle of that update.
-      // The deep next-state logic of the capture therefore stays off this register.
-      bound_hit[a] <= clamp_valid && capturing && !capture_end && !rst && !fault_copy[2] && !capture_cut
+      // The deep next-state logic of the capture therefore stays off this register. The
+      // unit reset is left out as well: a hit in the first cycle of a reset updates a bound
+      // of the capture that the reset ends, which is read no more than that of a cut one.
+      bound_hit[a] <= clamp_valid && capturing && !capture_end && !fault_copy[2] && !capture_cut
                    && clamp_addr[3:0] == 4'(a);
     end
   end

@@ -405,7 +405,6 @@ module mac_detector (
         cache_open <= 1'b0;
         slot_zero  <= 1'b1;
         have_block <= 1'b0;
-        for (int e = 0; e < DEPTH; e++) q_zero[e] <= 1'b1;
       end else if (settling) begin
         settle <= settle - 3'd1;
         if (settle == 3'd1) begin
@@ -429,11 +428,6 @@ module mac_detector (
         start_taken <= 1'b0;
       end
 
-      if (zero_group || reuse || fetch) begin
-        q_zero[lentry]   <= zero_group;
-        q_buffer[lentry] <= fetch ? !last_buffer : last_buffer;
-      end
-
       if (reuse) add[last_buffer] = 1'b1;
 
       if (fetch) begin
@@ -453,6 +447,19 @@ module mac_detector (
         else
           users_of[b] <= users_of[b] + 6'(add[b]) - 6'(release_pulse && release_buffer == 1'(b));
       end
+    end
+  end
+
+  // QUEUE BUFFER FLAGS
+  // The flags take no reset, so the unit reset stays out of their enables. A flag is read
+  // only for an entry that the loader has passed since the reset, and the loader writes it
+  // as it passes a group. set_dropped and a decision never come in one cycle.
+  always_ff @(posedge clk) begin
+    if (set_dropped)
+      for (int e = 0; e < DEPTH; e++) q_zero[e] <= 1'b1;
+    if (zero_group || reuse || fetch) begin
+      q_zero[lentry]   <= zero_group;
+      q_buffer[lentry] <= fetch ? !last_buffer : last_buffer;
     end
   end
 
@@ -854,23 +861,29 @@ module mac_detector (
       soft_valid <= 1'b0;
       out_count  <= '0;
     end else begin
-      soft_valid <= 1'b0;
-      if (sum_done) begin
-        for (int sc = 0; sc < 3; sc++) begin
-          for (int u = 0; u < 6; u++) begin
-            hold[sc][16*u +: 16] <= {soft_round(sum_i[6*sc + u][33:16]), soft_round(sum_q[6*sc + u][33:16])};
-          end
-        end
-        out_base  <= (14'(sum_group) << 1) + 14'(sum_group);
-        out_slot  <= sum_slot;
+      soft_valid <= !sum_done && out_count != 2'd0;
+      if (sum_done)
         out_count <= sum_broken ? 2'd0 : 2'd3;
-      end else if (out_count != 2'd0) begin
-        soft_valid <= 1'b1;
-        soft_data  <= hold[3 - int'(out_count)];
-        soft_vec   <= out_base + 14'(3 - int'(out_count));
-        soft_slot  <= out_slot;
-        out_count  <= out_count - 2'd1;
+      else if (out_count != 2'd0)
+        out_count <= out_count - 2'd1;
+    end
+  end
+
+  // Words without reset, so the unit reset reaches none of their enables. In a reset
+  // they can still load while soft_valid is low.
+  always_ff @(posedge clk) begin
+    if (sum_done) begin
+      for (int sc = 0; sc < 3; sc++) begin
+        for (int u = 0; u < 6; u++) begin
+          hold[sc][16*u +: 16] <= {soft_round(sum_i[6*sc + u][33:16]), soft_round(sum_q[6*sc + u][33:16])};
+        end
       end
+      out_base <= (14'(sum_group) << 1) + 14'(sum_group);
+      out_slot <= sum_slot;
+    end else if (out_count != 2'd0) begin
+      soft_data <= hold[3 - int'(out_count)];
+      soft_vec  <= out_base + 14'(3 - int'(out_count));
+      soft_slot <= out_slot;
     end
   end
 

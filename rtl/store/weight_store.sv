@@ -259,8 +259,8 @@ module weight_store (
   endfunction
 
   // pass pipeline: staging read, register, rounding, mantissa, absolute values,
-  // magnitude, sum over users, shift
-  localparam int STAGES = 8;
+  // magnitude, sum over users, shift, merge
+  localparam int STAGES = 9;
 
   logic [STAGES-1:0] t_valid;
   logic        t_last [STAGES], t_first [STAGES], t_bank [STAGES];
@@ -316,22 +316,39 @@ module weight_store (
   end
 
   // BOUNDS
+  // The running bound is read a cycle ahead and the merged bound written a cycle late,
+  // so the LUT RAMs' read address, the compare and their write data are each one register
+  // stage. The early read cannot miss a write, because the six users of an antenna put at
+  // least six cycles between two writes of one antenna; a simulation check compares it.
   logic [31:0] bound_work [16];
   logic [31:0] bound_table [32];   // {bank, antenna}
-  logic [31:0] merged;
+  logic [31:0] bound_old, merged;
   logic        bound_write;
   logic [3:0]  bound_antenna;
 
-  assign bound_write   = t_valid[7] && t_last[7];
-  assign bound_antenna = t_antenna[7];
-  assign merged = (t_first[7] || scaled > bound_work[bound_antenna]) ? scaled : bound_work[bound_antenna];
+  always_ff @(posedge qr_clk) begin
+    bound_old <= bound_work[t_antenna[6]];
+    merged    <= (t_first[7] || scaled > bound_old) ? scaled : bound_old;
+  end
+
+  assign bound_write   = t_valid[8] && t_last[8];
+  assign bound_antenna = t_antenna[8];
 
   always_ff @(posedge qr_clk) begin
     if (bound_write) begin
       bound_work[bound_antenna] <= merged;
-      bound_table[{t_bank[7], bound_antenna}] <= merged;
+      bound_table[{t_bank[8], bound_antenna}] <= merged;
     end
   end
+
+`ifndef SYNTHESIS
+  always @(posedge qr_clk) begin
+    if (!qr_rst && t_valid[7] && t_last[7] && !t_first[7]
+        && bound_old != ((bound_write && bound_antenna == t_antenna[7]) ? merged : bound_work[t_antenna[7]]))
+      $fatal(1, "weight_store: bound of antenna %0d read a cycle ahead as %0d, written as %0d",
+             t_antenna[7], bound_old, bound_work[t_antenna[7]]);
+  end
+`endif
 
   // SET READY
   logic done_seen;
