@@ -53,6 +53,33 @@ module chan_store (
 
   assign rd_loc = ch_rd_addr[0] ? map_odd(ch_rd_addr[13:1]) : map_even(ch_rd_addr[13:1]);
 
+  // The odd word's EBR is decoded from compares of the pair with constants, so that the read
+  // enables do not wait for the subtraction that gives its row. The packed index grows with
+  // the pair, so it reaches 512 k from the pair 16 q + r with 15 q + r = 512 k (r < 15) on.
+  function automatic logic [12:0] odd_start(input int k);
+    return 13'(16 * (512 * k / 15) + 512 * k % 15);
+  endfunction
+
+  logic [9:0] odd_reach;                // bit k: packed index at least 512 k
+  logic       odd_spill;
+  logic [EBRS-1:0] rd_hit;
+
+  always_comb begin
+    odd_reach[0] = 1'b1;
+    for (int k = 1; k < 10; k++) odd_reach[k] = ch_rd_addr[13:1] >= odd_start(k);
+    odd_spill = ch_rd_addr[4:1] == 4'hF;
+    for (int e = 0; e < EBRS; e++) begin
+      if (!ch_rd_addr[0])
+        rd_hit[e] = {1'b0, ch_rd_addr[13:10]} == 5'(e);
+      else if (odd_spill)
+        rd_hit[e] = e == 9;
+      else if (e >= 10)
+        rd_hit[e] = odd_reach[e - 10] && !odd_reach[e - 9];
+      else
+        rd_hit[e] = 1'b0;
+    end
+  end
+
   // BANKS
   logic [2*EBRS*36-1:0] rd_words;
 
@@ -81,7 +108,14 @@ module chan_store (
         end
       end
 
-      assign re = ch_rd_en && rd_bank == b[0] && rd_loc[13:9] == e[4:0];
+      assign re = ch_rd_en && rd_bank == b[0] && rd_hit[e];
+
+`ifndef SYNTHESIS
+      always @(posedge qr_clk)
+        if (rd_hit[e] != (rd_loc[13:9] == e[4:0]))
+          $fatal(1, "chan_store: address %0d decoded to EBR %0d by compares and %0d by the map",
+                 ch_rd_addr, e, rd_loc[13:9]);
+`endif
 
       always_ff @(posedge core_clk) begin
         if (we) mem[wrow] <= {2'b00, wdata};
