@@ -832,10 +832,12 @@ module qr_engine (
   logic signed [17:0] mul_r_im;
   logic signed [11:0] mul_e, mul_e_q;
 
+  logic row_fresh;                         // see the fresh flags below
+
   always_ff @(posedge clk) begin
     logic [33:0] row_word;
     row_word = lo_rd2_q[row_src_beat[16:15]];
-    if (fresh[`B_WSLOT(row_src_beat)][`B_WK(row_src_beat)]) begin
+    if (row_fresh) begin
       row_word = (`B_WU(row_src_beat) == `B_WK(row_src_beat)) ? {gain_m, 17'd0} : '0;
     end
     row_go <= row_take;
@@ -1228,6 +1230,26 @@ module qr_engine (
     if (col_end_q) fresh[load_slot_q][col_end_col_q] <= 1'b1;
     if (exp_upd) fresh[`B_SLOT(exp_beat)][`B_J(exp_beat)] <= 1'b0;
   end
+
+  // The row source's fresh flag is read a cycle ahead, from the beat before it in the pipe,
+  // so the 36-way select is not in front of the source registers' set and reset. A write of
+  // the flag in that cycle is taken over, the clear last as in the flags themselves.
+  always_ff @(posedge clk) begin
+    logic fresh_next;
+    fresh_next = fresh[`B_WSLOT(pipe[4])][`B_WK(pipe[4])];
+    if (col_end_q && load_slot_q == `B_WSLOT(pipe[4]) && col_end_col_q == `B_WK(pipe[4]))
+      fresh_next = 1'b1;
+    if (exp_upd && `B_SLOT(exp_beat) == `B_WSLOT(pipe[4]) && `B_J(exp_beat) == `B_WK(pipe[4]))
+      fresh_next = 1'b0;
+    row_fresh <= fresh_next;
+  end
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (!rst && row_take && row_fresh !== fresh[`B_WSLOT(row_src_beat)][`B_WK(row_src_beat)])
+      $fatal(1, "qr_engine: fresh flag of slot %0d column %0d read a cycle ahead as %0d",
+             `B_WSLOT(row_src_beat), `B_WK(row_src_beat), row_fresh);
+`endif
 
   // SET CONSTANTS
   // gain to a 17-bit mantissa, 1/gain through the reciprocal unit, then
