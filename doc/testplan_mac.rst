@@ -147,6 +147,11 @@ planted faults                17 of 17 failed          20 of 20 failed
 
 On 2f7d77d ``make mac-lint mac-tb-calibration mac-tb-cases mac-tb-scale mac-tb-downlink top-lint top-smoke`` passed, with downlink 23 passed, 0 failed, scale 6 passed, 0 failed, and smoke 12 passed, 0 failed. On the tree of 1d9794d, with only the notes of 56b6f11 changed beside it, ``make synth-pack`` passed with 43,913 LUT4 from synthesis (64,467 positions), 54,813 flip-flops and 38 copies in 328 flip-flops, one fewer than the 329 of netlist AD in runs/full-13 because the divider's run enable lost the copy of the overflow flags. ``make top-tb`` ended with 111 passed, 0 failed. We did not place the unit out of context after this change.
 
+Unit reset left out of the detector's output and the calibration's bound hits
+------------------------------------------------------------------------------
+
+The detector's soft output words and its queue's zero and buffer flags lost their reset, and the calibration's ``bound_hit`` no longer takes the unit reset (runs/core-paths-2). No check was added, because the ports keep their behaviour outside a reset. On the changed tree ``make mac-tb-detector`` passed its five runs (slots, extreme and load63 7 passed, reset and gap 8 passed, 0 failed each) and its 14 planted faults failed as they must, and ``make mac-tb-calibration`` gave 21 passed, 0 failed, with its 20 planted faults failing. ``make mac-lint`` passed.
+
 Load done on entry
 ------------------
 

@@ -138,6 +138,8 @@ The engine itself failed the reset cases in an earlier version, which kept its l
 
 A copy of the same engine that takes ``start`` whatever ``busy`` is failed busy_start (``words``, ``cover``, ``blocks`` and ``cycles``, the set restarting at each pulse and taking 22,072 cycles), 253 passed and 4 failed.
 
+The engine reads the row source's fresh flag a cycle ahead and stops the simulation if that register differs from the flag of the row source's beat. A copy with the register inverted stopped ``tb_qr`` with ``qr_engine: fresh flag of slot 0 column 0 read a cycle ahead as 0``. The register also takes over a write of the flag in the cycle of the early read. No run of the bench needs that, because copies without it, and with the flag read from the beat two stages ahead, passed all 257 checks.
+
 When a set differs from the model, the testbench writes the words it saw into build/qr-tb/differ, and ``qr_vectors.py compare`` prints the first differing word, every block that differs with its case name, and the error of both sides against the float64 weights.
 
 Not covered

@@ -227,7 +227,7 @@ Where the specification is silent or ambiguous
 - Counterexample 3 asks for a qr_clk reset of 1,000 core_clk cycles while two pilots complete. A pilot takes at least 6,400 cycles, so we hold the reset from before the first pilot to 1,000 cycles after the second (about 14,000 cycles).
 - Counterexample 2 asks for no detector boundary after the relock. The detector keeps its old bank held until its next boundary, so the engine stalls after one set. A copy of the case without any boundary after the relock published one set and then nothing (``sets_published`` stayed at 2 for the rest of the case). We give each reader one boundary right after the relock, before any new set exists, and then none while 17 sets are published.
 - Counterexample 4 says that no write may be accepted "after ``core_down``", which is internal. We require the grant low from the fourth qr_clk edge after the core_clk reset asserts (the reset chain asserts at once, then two flops). The specification gives no number.
-- ``qr_set_ready`` is given as 108 qr_clk cycles after ``done``. We count 109 edges between the edges that take the two, so the figure is likely counted from the cycle after ``done``. The bench checks the 12,000-cycle budget rather than the figure.
+- ``qr_set_ready`` comes 110 qr_clk edges after the edge that takes ``done``, one more than before the bound merge took its register. The bench checks the 12,000-cycle budget rather than the figure.
 - The interface note gives ``r_ld_exp`` as valid with the last word. The handoff section gives it from the cycle after the request to the end of the load. The bench checks the longer interval.
 - Whether ``est_pilots``, ``est_drops`` and ``r_req_errors`` clear on a core_clk reset is not stated. The RTL clears them, and the ``core_reset`` and ``core_reset_load`` cases expect that.
 - A freeze long before the boundary (counterexample 1 needs a set to complete between them, about 15,000 cycles) is not excluded by the specification and works.
@@ -238,6 +238,8 @@ Planted faults
 Every check was seen to fail on a bad input. The faults are plusargs (``+fault=NAME``) that corrupt what a check expects or observes, for example bit 0 of one expected word, one expected exponent or bound, the expected set number or count, or a load time limit. Make runs each after the clean run, on the one case named, and the fault counts only if its check passed in the clean run and fails under it. All 10 faults of ``tb_est`` and all 34 of ``tb_handoff`` failed their check in this run. The lists are in mk/store_tb.mk.
 
 Two faults were added when the bounds became a stream to the scale. ``stream_late`` writes each word into the scale stand-in a cycle later, as if the store raised ``pre_next_set_valid`` a cycle early, and fails ``sets.stream_complete``. ``stream_shift`` writes the bound of antenna a + 1 at address a and fails ``sets.bounds``. The clean run of that tree gave ``tb_handoff`` 246 passed, 0 failed from zero and from random start values, and all 34 faults of ``tb_handoff`` failed their check. A copy of the weight store that raised ``pre_next_set_valid`` a cycle early failed ``sets.stream_complete`` in the sets case.
+
+Two simulation checks sit in the RTL and stop the bench on any mismatch. The weight store compares the running bound that it reads a cycle ahead with the bound as written, and the channel store compares each block RAM's read enable, decoded by compares of the pair number, with the EBR that the address map gives. Each was seen to fail on a copy of its unit. A weight store that reads the bound from stage 5 of the pass stopped ``tb_handoff`` with ``weight_store: bound of antenna 0 read a cycle ahead as 18320, written as 11340``, and a channel store whose thresholds start one pair late stopped ``tb_est`` with ``chan_store: address 1093 decoded to EBR 10 by compares and 11 by the map``.
 
 ``make store-tb-mutants`` (outside CI, four builds of about a minute) breaks one connection at a unit's port by a define, so the RTL stays as it is. The disk of this machine was too full for the target to keep its four builds, so its loop was run with the same commands one define at a time, against the vectors of ``store-tb-handoff``, and each build was removed after its run. Every mutant failed its named check.
 

@@ -319,7 +319,7 @@ module weight_store (
   // The running bound is read a cycle ahead and the merged bound written a cycle late,
   // so the LUT RAMs' read address, the compare and their write data are each one register
   // stage. The early read cannot miss a write, because the six users of an antenna put at
-  // least six cycles between two writes of one antenna; a simulation check compares it.
+  // least six cycles between two writes of one antenna. A simulation check compares it.
   logic [31:0] bound_work [16];
   logic [31:0] bound_table [32];   // {bank, antenna}
   logic [31:0] bound_old, merged;
