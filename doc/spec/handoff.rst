@@ -216,7 +216,7 @@ The weight store computes the precoder's block exponents and the antenna bounds 
 - mag(m) = max(``|mI|``, ``|mQ|``) + ceil(min(``|mI|``, ``|mQ|``) / 2), which is never below ``|m|``.
 - S_a = max over b of (sum over u of mag(m[u, a, b])) x 2^(e_b), 16 unsigned 32-bit values a set.
 
-e_b needs the whole block before any word can be rounded, so every block is kept in one of four staging buffers in one extra EBR and read again once its exponent is known, six users of one antenna at a time. This requires the engine to write the 96 words of a block, in any order, before the first word of the next block. At one word a cycle the pass keeps pace with the writes. The running bound of an antenna is read from its LUT RAM a cycle before the compare, and the merged bound is written a cycle after it, so neither the read address nor the compare is in series with the write. The six users of an antenna pass one a cycle, so two writes of one antenna are at least six cycles apart and the early read never misses a write, and a simulation check in the unit compares it with the bound as written. ``qr_set_ready`` follows the engine's ``done`` by 110 qr_clk edges in the store bench (``store-tb-handoff``, blocks in address order). Before the merge took its register the bench measured 109 edges, and a simulation with one set written at full rate in random block order measured 108 cycles. The exponents, checked on every load, and the 16 bounds matched a Python implementation of these rules exactly in that simulation.
+e_b needs the whole block before any word can be rounded, so every block is kept in one of four staging buffers in one extra EBR and read again once its exponent is known, six users of one antenna at a time. This requires the engine to write the 96 words of a block, in any order, before the first word of the next block. At one word a cycle the pass keeps pace with the writes. The running bound of an antenna is read from its LUT RAM a cycle before the compare, and the merged bound is written a cycle after it, so neither the read address nor the compare is in series with the write. The six users of an antenna pass one a cycle, so two writes of one antenna are at least six cycles apart and the early read never misses a write. A simulation check in the unit compares the early read with the bound as written. ``qr_set_ready`` follows the engine's ``done`` by 110 qr_clk edges in the store bench (``store-tb-handoff``, blocks in address order). Before the merge took its register the bench measured 109 edges, and a simulation with one set written at full rate in random block order measured 108 cycles. The exponents, checked on every load, and the 16 bounds matched a Python implementation of these rules exactly in that simulation.
 
 After ``pre_freeze`` the store sends S_a of the frozen set to the scale, one antenna a cycle from antenna 0, on ``pre_bound_write``, ``pre_bound_antenna`` and ``pre_bound_data``. The words leave from registers in the 2nd to the 17th cycle after the cycle of ``pre_freeze``. It sends them whether or not a set was frozen, and the scale writes them into its bank that is not held. The scale registers each word on entry and writes it into its RAM one cycle later, so ``pre_next_set_valid`` rises two cycles after the last word, in the 19th cycle after ``pre_freeze``, and never before the last word is written. A freeze during a stream restarts it at antenna 0. ``pre_next_set_valid`` falls when the precoder applies the frozen set at ``pre_slot_start``, or at a relock. The freeze must therefore come at least 19 cycles before ``pre_slot_start``.
 
