@@ -91,4 +91,4 @@ Each item is also in the specification or run record that it names.
 - **A reference that returns in the middle of a frame leaves the frame counter off by the outage until the next trigger**, and the TX link then sends blocks at the wrong positions (3,879 blocks off their slot position in a version of the stopped-oscillator scenario, faults section of the specification). The committed scenarios return the reference 1 us before a trigger, as `top-tb-ref` does, so no bench fails on it.
 - **The TX lanes take no copy of `lane_rst`.** Their payload clears come from `sys_clk` copies of the lane reset request, released while the link holds every load at zero (`tx.clear_zero`), and their output resets from the end of the lane_clk chain through a group and a lane stage (clock and reset plan, TX lane resets). The up link's header CRC is registered ahead of the load, and the fault monitor's level synchronizers take no reset. The card was not placed with these changes, so their effect on the paths of runs/place-3 and runs/full-13 is not known (runs/resets-1).
 - **Gaps in the checks added with the earlier timing changes.** The weight store's one-hot copies are exact for blocks 0 to 113 only, and its check would stop a simulation on any request for blocks 114 to 127, which neither requester makes (they ask for 0 to 99). The precoder's weight cache address copies take their inputs through 7 levels (7.29 ns in the unit alone), one more than before (runs/units-ooc-5). The QR engine reads the row source's fresh flag a cycle ahead and takes over a flag write of that cycle, but no bench run reaches such a write, so that part is not exercised (runs/core-paths-2).
-- **The detector's queue decides the card's core_clk figure.** After the reset and store changes of runs/core-paths-2 the worst estimated core_clk path on seeds 5 and 7 runs from the loader decision or the queue's write side into the enables of the queue's flags, 6 and 7 LUT levels with 12 ns of route (72.96 and 71.50 MHz estimated). The changed card was placed on those two seeds only and was not routed.
+- **The detector's queue and the weight store's readers decide the card's core_clk figure.** After the reset and store changes of runs/core-paths-2 the worst estimated core_clk path on seeds 5 and 7 runs from the loader decision or the queue's write side into the enables of the queue's flags, 6 and 7 LUT levels with 12 ns of route (72.96 and 71.50 MHz estimated). On seed 2 it runs from the handoff's ``n_pre_valid`` into the weight store's read plan (70.71 MHz). The changed card was placed on those three seeds only and was not routed.

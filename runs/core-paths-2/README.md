@@ -57,7 +57,7 @@ No port changes its timing. The detector's output words can load in the first cy
 
 ## Placements of the changed card
 
-The RTL was synthesized twice with `flow/synth_top.sh`, once with the detector, calibration and weight store changes (commit 430497e) and once with all five (0826b9c), and each netlist was placed on seeds 5 and 7 with `PLACE_ONLY=1 flow/pnr_top.sh OUTDIR SEED`, two at a time beside other runs. The release figures are those of its paths.txt.
+The RTL was synthesized twice with `flow/synth_top.sh`, once with the detector, calibration and weight store changes (commit 430497e) and once with all five (0826b9c), and each netlist was placed on seeds 5 and 7 with `PLACE_ONLY=1 flow/pnr_top.sh OUTDIR SEED`, two at a time beside other runs. The final netlist was also placed on seed 2. The release figures are those of its paths.txt.
 
 | Placement | core_clk (MHz) | core_clk over | qr_clk (MHz) | qr_clk over |
 |---|---|---|---|---|
@@ -67,6 +67,8 @@ The RTL was synthesized twice with `flow/synth_top.sh`, once with the detector, 
 | release, seed 7 | 76.98 | 382 | 59.76 | 111 |
 | 430497e, seed 7 | 74.55 | 86 | 74.50 | 38 |
 | 0826b9c, seed 7 | 71.50 | 154 | 75.41 | 2 |
+| release, seed 2 | 78.97 | 226 | 69.02 | 35 |
+| 0826b9c, seed 2 | 70.71 | 135 | 82.30 | 0 |
 
 ```
 release 5  clock core_clk: 54819 endpoints, worst 13.85 ns = 72.20 MHz, 92.16 MHz required
@@ -80,36 +82,40 @@ release 7  clock qr_clk: 34149 endpoints, worst 16.73 ns = 59.76 MHz, 76.80 MHz 
    13.26 ns  16 levels  route 10.15  logic  2.13  u_core.u_qr.ch_rd_addr_TRELLIS_FF_Q_2.Q -> u_core.u_chan_store.g_bank[0].g_ebr[13].mem.0.0.RSTB
 0826b9c 5  clock qr_clk: 34233 endpoints, worst 14.18 ns = 70.53 MHz, 76.80 MHz required
    14.18 ns  15 levels  route 11.71  logic  2.00  u_core.u_qr.up_norm_TRELLIS_FF_Q_1.Q -> u_core.u_qr.col_exp.0.5$DPRAM_COMB2.WD
+release 2  clock core_clk: 54819 endpoints, worst 12.66 ns = 78.97 MHz, 92.16 MHz required
+0826b9c 2  clock core_clk: 54819 endpoints, worst 14.14 ns = 70.71 MHz, 92.16 MHz required
+   14.14 ns   4 levels  route 12.85  logic  0.83  u_core.u_handoff.n_pre_valid_LUT4_C_D_TRELLIS_FF_DI.Q -> u_core.u_weight_store.g_bank[0].g_ebr[8].mem.0.0_RSTB_LUT4_Z_C_TRELLIS_FF_Q_DI_LUT4_Z_D_LUT4_D_Z_TRELLIS_FF_DI.DI
+0826b9c 2  clock qr_clk: 34233 endpoints, worst 12.15 ns = 82.30 MHz, 76.80 MHz required
 ```
 
 The same listing on the new placements, with the release's placements of the same seeds:
 
-| Cause | release 5 | 430497e 5 | 0826b9c 5 | release 7 | 430497e 7 | 0826b9c 7 |
-|---|---|---|---|---|---|---|
-| detector unit reset into output words and queue flags | 0 | 0 | 0 | 228 | 0 | 0 |
-| detector loader decision into the queue flags | 35 | 0 | 27 | 1 | 22 | 2 |
-| detector queue write enables | 0 | 0 | 0 | 44 | 0 | 81 |
-| calibration divider | 0 | 0 | 22 | 74 | 0 | 31 |
-| calibration unit reset into bound_hit | 16 | 0 | 0 | 4 | 0 | 0 |
-| requests and set state into the weight store's readers | 68 | 0 | 0 | 6 | 34 | 28 |
-| core_rst | 78 | 0 | 0 | 0 | 0 | 0 |
-| weight store's block RAM reads, row and error count | 13 | 0 | 0 | 22 | 0 | 0 |
-| channel store write address | 9 | 0 | 4 | 0 | 8 | 4 |
-| down link release | 22 | 2 | 0 | 0 | 0 | 0 |
-| other (precoder, scale, capture, correction, calibration, RX link) | 31 | 18 | 27 | 3 | 22 | 8 |
-| all core_clk endpoints over the period | 272 | 20 | 80 | 382 | 86 | 154 |
+| Cause | release 5 | 430497e 5 | 0826b9c 5 | release 7 | 430497e 7 | 0826b9c 7 | release 2 | 0826b9c 2 |
+|---|---|---|---|---|---|---|---|---|
+| detector unit reset into output words and queue flags | 0 | 0 | 0 | 228 | 0 | 0 | 218 | 4 |
+| detector loader decision into the queue flags | 35 | 0 | 27 | 1 | 22 | 2 | 0 | 0 |
+| detector queue write enables | 0 | 0 | 0 | 44 | 0 | 81 | 0 | 0 |
+| calibration divider | 0 | 0 | 22 | 74 | 0 | 31 | 0 | 0 |
+| calibration unit reset into bound_hit | 16 | 0 | 0 | 4 | 0 | 0 | 0 | 0 |
+| requests and set state into the weight store's readers | 68 | 0 | 0 | 6 | 34 | 28 | 0 | 98 |
+| core_rst | 78 | 0 | 0 | 0 | 0 | 0 | 0 | 5 |
+| weight store's block RAM reads, row and error count | 13 | 0 | 0 | 22 | 0 | 0 | 0 | 4 |
+| channel store write address | 9 | 0 | 4 | 0 | 8 | 4 | 0 | 10 |
+| down link release | 22 | 2 | 0 | 0 | 0 | 0 | 1 | 0 |
+| other (precoder, scale, capture, correction, calibration, RX link) | 31 | 18 | 27 | 3 | 22 | 8 | 7 | 14 |
+| all core_clk endpoints over the period | 272 | 20 | 80 | 382 | 86 | 154 | 226 | 135 |
 
-| Cause | release 5 | 430497e 5 | 0826b9c 5 | release 7 | 430497e 7 | 0826b9c 7 |
-|---|---|---|---|---|---|---|
-| weight store bound merge | 0 | 0 | 0 | 96 | 0 | 0 |
-| QR read address into the channel store's enables | 12 | 0 | 0 | 0 | 1 | 2 |
-| QR fresh flag into the row source | 0 | 0 | 0 | 2 | 0 | 0 |
-| QR engine, other | 1 | 65 | 95 | 13 | 37 | 0 |
-| all qr_clk endpoints over the period | 13 | 65 | 95 | 111 | 38 | 2 |
+| Cause | release 5 | 430497e 5 | 0826b9c 5 | release 7 | 430497e 7 | 0826b9c 7 | release 2 | 0826b9c 2 |
+|---|---|---|---|---|---|---|---|---|
+| weight store bound merge | 0 | 0 | 0 | 96 | 0 | 0 | 0 | 0 |
+| QR read address into the channel store's enables | 12 | 0 | 0 | 0 | 1 | 2 | 6 | 0 |
+| QR fresh flag into the row source | 0 | 0 | 0 | 2 | 0 | 0 | 17 | 0 |
+| QR engine, other | 1 | 65 | 95 | 13 | 37 | 0 | 12 | 0 |
+| all qr_clk endpoints over the period | 13 | 65 | 95 | 111 | 38 | 2 | 35 | 0 |
 
-Every cause that was changed is gone from the placements of the netlists that carry the change, except the channel store's read enables. They still have 2 endpoints on 0826b9c seed 7, at 16 levels against 19 to 20 before, because Yosys builds each constant compare as a carry chain (the endpoint on 430497e seed 7 is of the old map). The core_clk endpoints over the period fell on every new placement (272 to 20 and 80, 382 to 86 and 154), but the worst core_clk path did not improve on the final netlist. It is now in the detector's queue, 6 and 7 LUT levels with 12 ns of route: the load decision from `ld_done_seen` (X69/Y13) into the enables of `q_zero` and `q_buffer` (X93/Y26 to X112/Y38) on seed 5, and `slot_seen` (X84/Y36) into the queue's write enables (X55/Y47 and X90/Y31) on seed 7. The queue's flags lie 25 to 45 tiles from the logic that enables them. The detector is the same in both netlists, and none of these paths was over the period on 430497e seed 5 (87.31 MHz), so their route, and not their depth, decides the figure. On qr_clk the weight store's bound merge and the QR fresh flag are gone, and seed 7 is within 2% of 76.8 MHz. Seed 5 instead shows 65 and 95 QR engine endpoints on paths that no change touched (`up_norm` into `col_exp`, `col_src_re` into the multipliers), so the qr_clk figure follows the QR engine's placement, which moves by 15 MHz between these netlists.
+Every cause that was changed is gone from the placements of the netlists that carry the change, except the channel store's read enables. They still have 2 endpoints on 0826b9c seed 7, at 16 levels against 19 to 20 before, because Yosys builds each constant compare as a carry chain (the endpoint on 430497e seed 7 is of the old map). The core_clk endpoints over the period fell on every new placement (272 to 20 and 80, 382 to 86 and 154, 226 to 135), but the worst core_clk path did not improve on the final netlist. Its estimate is about the release's on seed 5 (72.96 against 72.20 MHz) and lower on seeds 7 and 2 (71.50 against 76.98, 70.71 against 78.97 MHz). The 4 endpoints of the detector's reset left on seed 2 end in its weight cache (`from_lane1`), which the change did not touch. It is now in the detector's queue, 6 and 7 LUT levels with 12 ns of route: the load decision from `ld_done_seen` (X69/Y13) into the enables of `q_zero` and `q_buffer` (X93/Y26 to X112/Y38) on seed 5, and `slot_seen` (X84/Y36) into the queue's write enables (X55/Y47 and X90/Y31) on seed 7. The queue's flags lie 25 to 45 tiles from the logic that enables them. On seed 2 the worst path is the handoff's `n_pre_valid` into the weight store's read enable plan, 4 levels with 12.85 ns of route, among 98 endpoints of requests and set state into the store's readers. The detector is the same in both netlists, and none of these paths was over the period on 430497e seed 5 (87.31 MHz), so their route, and not their depth, decides the figure. On qr_clk the weight store's bound merge and the QR fresh flag are gone, seed 2 meets 76.8 MHz in the estimate (82.30 MHz, no endpoint over) and seed 7 is within 2% of it. Seed 5 instead shows 65 and 95 QR engine endpoints on paths that no change touched (`up_norm` into `col_exp`, `col_src_re` into the multipliers), so the qr_clk figure follows the QR engine's placement, which moves by 15 MHz between these netlists.
 
-The estimate moves 20 to 40% between seeds of one netlist (runs/full-13), and each netlist here was placed on two seeds only, so the table shows which causes left, not a gain in frequency. `core_rst` into the weight store (78 on release seed 5) and the requests into its readers (68) vanished on seed 5 without a change of their RTL.
+The estimate moves 20 to 40% between seeds of one netlist (runs/full-13), and each netlist here was placed on two or three seeds only, so the tables show which causes left, not a gain in frequency. `core_rst` into the weight store (78 on release seed 5) and the requests into its readers (68) vanished on seed 5 without a change of their RTL.
 
 ## Unit benches and out-of-context runs
 
@@ -129,8 +135,8 @@ On the final tree the unit benches and their fault lists passed: `mac-tb-detecto
 ## Not done
 
 - **Detector queue.** The loader decision into the `q_zero` and `q_buffer` enables recurs on release seed 5, 430497e seed 7 and 0826b9c seed 5, and the queue's write enables on release and 0826b9c seed 7. Both are in the loop that keeps the detector's loads within the store's 58-cycle bound. Writing the flags a cycle late would need a bypass into every reader of the flags, and was not tried.
-- **Requests into the weight store's readers.** The requesters' block registers and `det_req` reach the block start lookup and the error counts on five of the eight placements listed here (release seeds 5, 7 and 9, and both new netlists on seed 7). The lookup must finish in the cycle of the request to keep the load within 58 cycles, so a fix needs the block a cycle before `det_req` and `pre_req`, which changes the readers' interface. It was not made.
+- **Requests into the weight store's readers.** The requesters' block registers and `det_req` reach the block start lookup, the read enable plan and the error counts on six of the nine placements listed here (release seeds 5, 7 and 9, both new netlists on seed 7, and 0826b9c seed 2, where they lead with 98 endpoints). The lookup must finish in the cycle of the request to keep the load within 58 cycles, so a fix needs the block a cycle before `det_req` and `pre_req`, which changes the readers' interface. It was not made.
 - **Calibration divider.** The restoring dividers (`rem_i`, `rem_q`, `divisor`, `n_q`) recur on release seeds 7 and 9 and on 0826b9c seeds 5 and 7. They need a new division schedule.
 - **Channel store.** The read enables still have 16 levels on 0826b9c seed 7. A compare built from LUTs instead of a carry chain was not tried.
 - `core_rst` into the weight store's readers and the down link release appeared on release seed 5 only and were not changed.
-- Seeds 2 and 9 of the new netlists were not placed, and nothing was routed. The lane_clk figures of the new placements are in their paths.txt and were not studied here.
+- Seed 9 of the new netlists and seed 2 of 430497e were not placed, and nothing was routed. The lane_clk figures of the new placements are in their paths.txt and were not studied here.
