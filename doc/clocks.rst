@@ -231,6 +231,40 @@ The script writes ``crossings.csv`` next to ``report.json``, one row for each en
 
 The routed bounds of the card come from the full-size runs (runs/full-4 on, ``flow/pnr_top.sh`` runs the check after routing). On the unrouted netlist of ``make synth-pack`` it recognised all 1,975 crossing endpoints of the card and found no reset hazard (``make crossings-card``, on the merged tree of the reset change and the ``sys_clk`` watchdog, whose heartbeat and ``SYS_CLK_LOST`` add two endpoints of kind sync). After the TX lane clears were added it recognised all 1,975 endpoints again, 896 of them of kind async clear (840 payload and 56 lane output clears), and with the lane clear entry taken out of a copy of the checker the same netlist gave ``896 unrecognised`` and FAIL (runs/resets-1). The routed out-of-context runs of ``tx_link`` and ``host_port`` (``make crossings-ooc``, seed 1) gave worst crossings of 1.30 ns against 8.14 ns and 1.13 ns against 8.00 ns. ``make crossings-selftest`` routes a small design with a FIFO, an event, a register link and their resets between two clocks, and requires the check to fail on a crossing without a synchronizer, an event crossing built as ``pulse_sync`` was, whose pulse two registers take from flops that the source reset clears, a 2 GHz destination clock, a clock left out of the list, a ``PERIOD`` statement and a missing timing database.
 
+On the release RTL every crossing was within its bound after routing on seed 9 of runs/release-1 (commit 7ef3fc8), the one seed of the release run that finished routing while this note was written. The table gives each pair of clocks, the number of endpoints, their kinds and the worst routed delay against the bound. The closest is a TX lane clear (6.71 ns), whose bound the TX lane resets above keep for the output clear only.
+
+============  =============  =========  ====================================================  ==================
+From          To             Ends       Kinds                                                 Worst / bound (ns)
+============  =============  =========  ====================================================  ==================
+core_clk      dn_sclk        12         reset sync, sync bus                                  5.44 / 8.14
+core_clk      lane_clk       69         held, reset sync, sync, sync bus                      3.04 / 8.14
+core_clk      sys_clk        42         held, sync, sync bus                                  2.68 / 8.00
+core_clk      qr_clk         6          reset sync, sync                                      4.29 / 13.02
+core_clk      rx_sclk        9          reset sync, sync, sync bus                            5.60 / 8.14
+dn_sclk       core_clk       24         sync, sync bus                                        1.69 / 8.14
+dn_sclk       lane_clk       2          sync                                                  1.84 / 8.14
+dn_sclk       sys_clk        21         held, sync                                            2.21 / 8.00
+lane_clk      core_clk       37         held, reset sync, sync, sync bus                      1.99 / 8.14
+lane_clk      sys_clk        38         held, sync, sync bus                                  2.93 / 8.00
+sys_clk       clock control  7          clock control                                         not bounded
+sys_clk       core_clk       265        held, reset sync, sync, sync bus                      6.36 / 10.85
+sys_clk       dn_sclk        21         gearbox reset, held, reset sync, sync                 5.69 / 8.14
+sys_clk       lane_clk       978        async clear, gearbox reset, held, reset sync, sync    6.71 / 8.14
+sys_clk       qr_clk         119        held, reset sync, sync                                5.83 / 13.02
+sys_clk       ref_clk        3          reset sync                                            3.24 / 32.55
+sys_clk       eth_rx_clk     10         reset sync, sync bus                                  2.74 / 8.00
+sys_clk       rx_sclk        56         gearbox reset, held, reset sync, sync                 6.23 / 8.14
+qr_clk        core_clk       39         held, reset sync, sync                                6.16 / 10.85
+qr_clk        sys_clk        36         held, sync                                            2.05 / 8.00
+ref_clk       core_clk       1          sync                                                  1.87 / 10.85
+ref_clk       lane_clk       26         held, sync                                            1.60 / 8.14
+ref_clk       sys_clk        2          sync                                                  2.18 / 8.00
+eth_rx_clk    sys_clk        18         held, reset sync, sync, sync bus                      4.14 / 8.00
+rx_sclk       core_clk       105        held, reset sync, sync, sync bus                      4.87 / 10.85
+rx_sclk       lane_clk       2          sync                                                  1.64 / 8.14
+rx_sclk       sys_clk        27         held, sync, sync bus                                  2.46 / 8.00
+============  =============  =========  ====================================================  ==================
+
 The check does not cover:
 
 - hold and minimum delays across clocks; within one clock nextpnr's own minimum-delay analysis covers them after routing (below)

@@ -1,7 +1,7 @@
 Floorplan
 =========
 
-The card fills 77% of the LUT4 sites, 65% of the flip-flops, 86% of the block RAMs and 87% of the multipliers of the LFE5U-85F (synthesis of commit 1876806). The pins and the block RAMs of the two transmit FIFOs are fixed, and nextpnr's static placer places everything else. This note records where the units land, why no unit is held to a region, and which RAMs are locked.
+The card fills 77% of the LUT4 sites, 66% of the flip-flops, 87% of the block RAMs and 87% of the multipliers of the LFE5U-85F (synthesis of release commit 7ef3fc8, runs/release-1). The pins and the block RAMs of the two transmit FIFOs are fixed, and nextpnr's static placer places everything else. This note records where the units land, why no unit is held to a region, and which RAMs are locked.
 
 Die
 ---
@@ -14,7 +14,8 @@ Resource          Rows (y)                    Sites  Main users
 MULT18X18D        10, 34, 58                  156    detector 54, QR engine 40, precoder 24,
                                                      correction 14, calibration, scale, store
 DP16KD            22, 46, 70, 82              208    QR engine 47, weight store 39, channel
-                                                     store 38, capture 25, calibration 10
+                                                     store 38, capture 25, calibration 10,
+                                                     up link 7, TX link 6
 ================  ==========================  =====  ==========================================
 
 The pins fix the ends of both paths. Radio RX and user down enter in bank 6 on the lower left, radio TX leaves in bank 3 on the lower right and bank 2 on the upper right with user up, and the Ethernet PHY sits in bank 1 at the top (pin and bank plan).
@@ -22,12 +23,12 @@ The pins fix the ends of both paths. Radio RX and user down enter in bank 6 on t
 Placement of the units
 ----------------------
 
-The table gives, for the placement of the current RTL that met every clock after routing (seed 5 of the AD netlist in runs/full-13, the RTL of commit bb772bc), the cells of each unit, their centroid, the box that holds the middle 80% of them in x and in y, and the unit's block RAMs and multipliers (``flow/path_estimate.py``, which ``flow/pnr_top.sh`` runs after every placement). x grows to the right and y downwards. A cell counts to the unit of its RTL file where only one unit uses the file and to the unit in its name otherwise, so shared files such as the multiplier wrapper and the synchronizers fall to whichever unit Yosys named them after.
+The table gives, for the placement of the release RTL that met every clock after routing (seed 9 of runs/release-1, commit 7ef3fc8), the cells of each unit, their centroid, the box that holds the middle 80% of them in x and in y, and the unit's block RAMs and multipliers (``flow/path_estimate.py``, which ``flow/pnr_top.sh`` runs after every placement). x grows to the right and y downwards. A cell counts to the unit of its RTL file where only one unit uses the file and to the unit in its name otherwise, so shared files such as the multiplier wrapper and the synchronizers fall to whichever unit Yosys named them after.
 
-.. include:: ../runs/full-13/floorplan.txt
+.. include:: ../runs/release-1/floorplan.txt
    :literal:
 
-The uplink enters with the receive link along the bottom left (x 5 to 44) and reaches the channel store beside it and the estimator, which spreads along the lower rows towards the capture (x 19 to 91). The QR engine fills the left half from y 11 to 60, and the weight store along the top rows (x 14 to 96) hands its sets to the detector above the middle and to the user up link in the top right corner. The downlink runs from the user down link on the left through the precoder in the lower middle and the correction on the lower right to the TX link on the right edge, with the frame timing beside it. The calibration and the scale sit on the right between the detector and the TX link. The weight store's 39 block RAMs take most of the top rows, so its readers span most of the width. Seed 6 of the AC netlist in the same run, the first routing of the card to meet every clock, has the same arrangement. The placement of runs/place-2 F seed 4, which this table replaces, had the precoder in the middle and the detector on the upper right, so the arrangement of the large units still changes from seed to seed.
+The arrangement below was read on the placement of AD seed 5 (runs/full-13, commit bb772bc), the first routing of the previous RTL to meet every clock, and seed 9 of the release keeps its outline: the QR engine in the upper left, the detector in the upper right and the TX link on the right edge. The uplink enters with the receive link along the bottom left (x 5 to 44) and reaches the channel store beside it and the estimator, which spreads along the lower rows towards the capture (x 19 to 91). The QR engine fills the left half from y 11 to 60, and the weight store along the top rows (x 14 to 96) hands its sets to the detector above the middle and to the user up link in the top right corner. The downlink runs from the user down link on the left through the precoder in the lower middle and the correction on the lower right to the TX link on the right edge, with the frame timing beside it. The calibration and the scale sit on the right between the detector and the TX link. The weight store's 39 block RAMs take most of the top rows, so its readers span most of the width. Seed 6 of the AC netlist in the same run, the first routing of the card to meet every clock, has the same arrangement. The placement of runs/place-2 F seed 4, which this table replaces, had the precoder in the middle and the detector on the upper right, so the arrangement of the large units still changes from seed to seed.
 
 Why no regions
 --------------
@@ -42,11 +43,11 @@ Only the FIFOs of the two transmit links are held in place. Their lane_clk logic
 =====================  ========  ===============  ==============================
 FIFO                   RAMs      Pins (x, y)      Target (x, y)
 =====================  ========  ===============  ==============================
-user up link           4         126, 11 to 35    126, 22 (row 22, x 114 to 120)
+user up link           7         126, 11 to 35    126, 22 (row 22, x 107 to 120)
 radio TX link          6         126, 38 to 92    126, 70 (row 70, x 109 to 120)
 =====================  ========  ===============  ==============================
 
-With the same netlist and seed the user up link then had 5 endpoints over the period. The other units keep their RAMs free, for the reasons above. The RX links have no block RAM FIFO of their own, and the user down link's two RAMs were left free, because its read side feeds the precoder in the middle of the die.
+With the same netlist and seed the user up link then had 5 endpoints over the period. Since the release both FIFOs are DP16KD blocks with 18-bit ports instantiated in ``ebr_ram``, 7 for the up link and 6 for the TX link, and the script finds them by the prefix of their FIFO instance (``u_fifo.g_ebr.u_ram``). The other units keep their RAMs free, for the reasons above. The RX links have no block RAM FIFO of their own, and the user down link's two RAMs were left free, because its read side feeds the precoder in the middle of the die.
 
 Locks that were tried
 ---------------------
