@@ -723,22 +723,26 @@ module mac_calibration (
   // b = sign(N) min(2047, floor((1024 |N| + 3 D) / (6 D))) for I and Q, twelve quotient
   // bits; the top one marks an overflow
   //
-  // The remainder shifts left past a fixed divisor of 6 D / 2. Step k (div_step) subtracts
-  // 6 D << k, whose k + 1 low bits are zero, and leaves the remainder below 6 D << k, so
-  // the remainder's bits k + 1 and up stay below twice the divisor and 35 bits hold them.
-  // Only the dividend of step 11 can break that bound, and then the quotient is 4096 or
-  // more. The shift drops bit 34 of the kept remainder. That bit can only be set after a
-  // top quotient bit of one, which clamps the part to 2047 whatever the lower bits are,
-  // and with |h1| up to 49,152 the kept remainder stays below 0.76 of 2^34 anyway.
+  // Non-restoring division. The remainder shifts left past a fixed divisor of 6 D / 2, and
+  // step k (div_step) subtracts 6 D << k while the remainder is zero or positive and adds
+  // it while the remainder is negative. The remainder register's sign makes that choice, so
+  // nothing is selected behind the carry chain. Every step leaves the trial remainder of
+  // the restoring division, whose sign is the quotient bit, so the quotients are the same.
+  // The step's result lies within 6 D << k of zero, the remainder's bits k + 1 and up
+  // within twice the divisor, and 36 bits with the sign hold them. Only the dividend of
+  // step 11 can break that bound, and then the quotient is 4096 or more. The shift drops
+  // bit 35 of the result, which can differ from bit 34 only after a top quotient bit of
+  // one. That clamps the part to 2047 whatever the lower bits are, and with |h1| up to
+  // 49,152 the result stays below 0.76 of 2^34 anyway.
   logic        div_run;
   logic [3:0]  div_step;
-  logic [34:0] rem_i, rem_q;               // remainder bits k + 35 to k + 1 in step k
+  logic [35:0] rem_i, rem_q;               // remainder bits k + 35 to k + 1 in step k, signed
   logic [10:0] low_i, low_q;               // dividend bits below the remainder, bit k on top
-  logic [33:0] divisor;                    // 6 D / 2 (3 D is below 2^31)
+  logic [35:0] addend_i, addend_q;         // the divisor, inverted to subtract
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [35:0] trial_i, trial_q;           // bit 35 is the borrow, bit 34 is dropped
+  logic [36:0] step_i, step_q;             // bit 0 only passes the subtraction's carry in
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [33:0] kept_i, kept_q;             // remainder bits k + 34 to k + 1 after step k
+  logic [35:0] partial_i, partial_q;       // remainder bits k + 35 to k + 1 after step k
   logic [11:0] quo_i, quo_q;               // bit 11 set means the quotient is 2048 or more
   logic        neg_i, neg_q, zero_d;
   logic [10:0] div_addr;
@@ -750,6 +754,8 @@ module mac_calibration (
   // and the synthesis check would then not find them.
   (* keep *) logic [3:0] div_load_copy;   // rem_i, rem_q, divisor, quotients and step
   (* keep *) logic [2:0] div_run_copy;    // rem_i, rem_q, quotients and step
+  // 6 D / 2 (3 D is below 2^31), one copy beside each part's adder
+  (* keep *) logic [1:0][33:0] divisor_copy;
 
   assign div_busy  = div_run || write_now;
   assign div_clear = rst || fault_copy[1] || capture_cut || (!capturing && !div_run && !write_now);
@@ -784,15 +790,18 @@ module mac_calibration (
     end
   end
 
-  // the borrow of one subtraction decides each bit, on the carry chain
-  assign trial_i = {1'b0, rem_i} - {2'b0, divisor};
-  assign trial_q = {1'b0, rem_q} - {2'b0, divisor};
-  assign kept_i  = trial_i[35] ? rem_i[33:0] : trial_i[33:0];
-  assign kept_q  = trial_q[35] ? rem_q[33:0] : trial_q[33:0];
+  // one add or subtract a step
+  // The subtraction's carry in enters below bit 0, so that each step maps to one carry
+  // chain rather than two adders and a select.
+  assign addend_i  = 36'(divisor_copy[0]) ^ {36{!rem_i[35]}};
+  assign addend_q  = 36'(divisor_copy[1]) ^ {36{!rem_q[35]}};
+  assign step_i    = {rem_i, 1'b1} + {addend_i, !rem_i[35]};
+  assign step_q    = {rem_q, 1'b1} + {addend_q, !rem_q[35]};
+  assign partial_i = step_i[36:1];
+  assign partial_q = step_q[36:1];
 
   // A division runs only without a clear from its start to write_now, so its operands may
-  // also move in the cycle of a clear. The borrow selects the remainder's data rather than
-  // its enable, which the registered copies drive.
+  // also move in the cycle of a clear.
   always_ff @(posedge clk) begin
     // the dividend's bit 0 meets only the zero low bit of 6 D, so half of it is loaded
     logic [45:0] half_i, half_q;
@@ -800,24 +809,24 @@ module mac_calibration (
     half_q = (46'(hand_mag_q) << 9) + 46'(hand_d3 >> 1);
 
     if (div_load_copy[0]) begin
-      rem_i <= half_i[45:11];
+      rem_i <= 36'(half_i[45:11]);
       low_i <= half_i[10:0];
       neg_i <= hand_neg_i;
     end else if (div_run_copy[0]) begin
-      rem_i <= {kept_i, low_i[10]};
+      rem_i <= {partial_i[34:0], low_i[10]};
       low_i <= low_i << 1;
     end
 
     if (div_load_copy[1]) begin
-      rem_q <= half_q[45:11];
+      rem_q <= 36'(half_q[45:11]);
       low_q <= half_q[10:0];
       neg_q <= hand_neg_q;
     end else if (div_run_copy[1]) begin
-      rem_q <= {kept_q, low_q[10]};
+      rem_q <= {partial_q[34:0], low_q[10]};
       low_q <= low_q << 1;
     end
 
-    if (div_load_copy[2]) divisor <= hand_d3[33:0];
+    if (div_load_copy[2]) divisor_copy <= {2{hand_d3[33:0]}};
 
     if (div_load_copy[3]) begin
       zero_d   <= hand_d3 == '0;
@@ -826,37 +835,43 @@ module mac_calibration (
       quo_q    <= '0;
       div_step <= 4'd11;
     end else if (div_run_copy[2]) begin
-      quo_i    <= {quo_i[10:0], !trial_i[35]};
-      quo_q    <= {quo_q[10:0], !trial_q[35]};
+      quo_i    <= {quo_i[10:0], !partial_i[35]};
+      quo_q    <= {quo_q[10:0], !partial_q[35]};
       div_step <= div_step - 4'd1;
     end
   end
 
 `ifndef SYNTHESIS
-  // The 47-bit division with the divisor shifting right runs beside the narrowed one. The
-  // quotients and the remainder must agree after every step, and the 47-bit remainder must
-  // have no bit above the narrowed one's, so a response that needs bit 34 of the kept
+  // The restoring division of the 47-bit dividend, with the divisor shifting right, runs
+  // beside the divider. The quotients must agree after every step. The remainder must equal
+  // the restoring one, or that less 6 D after a quotient bit of zero, and the 47-bit
+  // remainder must have no bit above the window, so a response that needs a wider
   // remainder stops the simulation.
   logic [46:0] check_rem_i, check_rem_q, check_part;
+  logic [35:0] check_den;
   logic [11:0] check_quo_i, check_quo_q;
 
   always @(posedge clk) begin
     logic [34:0] den;
     logic [47:0] diff_i, diff_q;
+    logic [35:0] owed_i, owed_q;
     den    = hand_d3 << 1;
     diff_i = {1'b0, check_rem_i} - {1'b0, check_part};
     diff_q = {1'b0, check_rem_q} - {1'b0, check_part};
+    owed_i = (div_step != 4'd11 && !check_quo_i[0]) ? check_den : '0;
+    owed_q = (div_step != 4'd11 && !check_quo_q[0]) ? check_den : '0;
     if ((div_run_copy[0] || write_now) && (quo_i != check_quo_i || quo_q != check_quo_q))
       $fatal(1, "mac_calibration: a quotient differs from the 47-bit division's");
     if (div_load_copy[0]) begin
       check_rem_i <= (47'(hand_mag_i) << 10) + 47'(hand_d3);
       check_rem_q <= (47'(hand_mag_q) << 10) + 47'(hand_d3);
       check_part  <= 47'(den) << 11;
+      check_den   <= 36'(den);
       check_quo_i <= '0;
       check_quo_q <= '0;
     end else if (div_run_copy[0]) begin
-      if (rem_i != check_rem_i[6'(div_step) + 6'd35 -: 35]
-          || rem_q != check_rem_q[6'(div_step) + 6'd35 -: 35]
+      if (rem_i != 36'(check_rem_i[6'(div_step) + 6'd35 -: 35]) - owed_i
+          || rem_q != 36'(check_rem_q[6'(div_step) + 6'd35 -: 35]) - owed_q
           || (check_rem_i >> (6'(div_step) + 6'd36)) != '0
           || (check_rem_q >> (6'(div_step) + 6'd36)) != '0)
         $fatal(1, "mac_calibration: the remainder differs from the 47-bit division's");
