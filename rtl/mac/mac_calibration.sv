@@ -725,15 +725,15 @@ module mac_calibration (
   //
   // Non-restoring division. The remainder shifts left past a fixed divisor of 6 D / 2, and
   // step k (div_step) subtracts 6 D << k while the remainder is zero or positive and adds
-  // it while the remainder is negative. The remainder register's sign makes that choice, so
-  // nothing is selected behind the carry chain. Every step leaves the trial remainder of
-  // the restoring division, whose sign is the quotient bit, so the quotients are the same.
-  // The step's result lies within 6 D << k of zero, the remainder's bits k + 1 and up
-  // within twice the divisor, and 36 bits with the sign hold them. Only the dividend of
-  // step 11 can break that bound, and then the quotient is 4096 or more. The shift drops
-  // bit 35 of the result, which can differ from bit 34 only after a top quotient bit of
-  // one. That clamps the part to 2047 whatever the lower bits are, and with |h1| up to
-  // 49,152 the result stays below 0.76 of 2^34 anyway.
+  // it while the remainder is negative. Registered copies of the remainder's sign make that
+  // choice, so nothing is selected behind the carry chain. Every step leaves the trial
+  // remainder of the restoring division, whose sign is the inverted quotient bit, so the
+  // quotients are the same. The step's result lies within 6 D << k of zero, the
+  // remainder's bits k + 1 and up within twice the divisor, and 36 bits with the sign hold
+  // them. Only the dividend of step 11 can break that bound, and then the quotient is 4096
+  // or more. The shift drops bit 35 of the result, which can differ from bit 34 only after
+  // a top quotient bit of one. That clamps the part to 2047 whatever the lower bits are,
+  // and with |h1| up to 49,152 the result stays below 0.76 of 2^34 anyway.
   logic        div_run;
   logic [3:0]  div_step;
   logic [35:0] rem_i, rem_q;               // remainder bits k + 35 to k + 1 in step k, signed
@@ -743,6 +743,7 @@ module mac_calibration (
   logic [36:0] step_i, step_q;             // bit 0 only passes the subtraction's carry in
   /* verilator lint_on UNUSEDSIGNAL */
   logic [35:0] partial_i, partial_q;       // remainder bits k + 35 to k + 1 after step k
+  logic [11:0] below_i, below_q;           // the steps' result signs, inverted quotient bits
   logic [11:0] quo_i, quo_q;               // bit 11 set means the quotient is 2048 or more
   logic        neg_i, neg_q, zero_d;
   logic [10:0] div_addr;
@@ -756,6 +757,8 @@ module mac_calibration (
   (* keep *) logic [2:0] div_run_copy;    // rem_i, rem_q, quotients and step
   // 6 D / 2 (3 D is below 2^31), one copy beside each part's adder
   (* keep *) logic [1:0][33:0] divisor_copy;
+  // the remainder is zero or positive, one copy for bits 12c to 12c + 11 of the adder
+  (* keep *) logic [2:0] subtract_i_copy, subtract_q_copy;
 
   assign div_busy  = div_run || write_now;
   assign div_clear = rst || fault_copy[1] || capture_cut || (!capturing && !div_run && !write_now);
@@ -793,12 +796,22 @@ module mac_calibration (
   // one add or subtract a step
   // The subtraction's carry in enters below bit 0, so that each step maps to one carry
   // chain rather than two adders and a select.
-  assign addend_i  = 36'(divisor_copy[0]) ^ {36{!rem_i[35]}};
-  assign addend_q  = 36'(divisor_copy[1]) ^ {36{!rem_q[35]}};
-  assign step_i    = {rem_i, 1'b1} + {addend_i, !rem_i[35]};
-  assign step_q    = {rem_q, 1'b1} + {addend_q, !rem_q[35]};
+  always_comb begin
+    logic [35:0] wide_i, wide_q;
+    wide_i = 36'(divisor_copy[0]);
+    wide_q = 36'(divisor_copy[1]);
+    for (int j = 0; j < 36; j++) begin
+      addend_i[j] = wide_i[j] ^ subtract_i_copy[j / 12];
+      addend_q[j] = wide_q[j] ^ subtract_q_copy[j / 12];
+    end
+  end
+
+  assign step_i    = {rem_i, 1'b1} + {addend_i, subtract_i_copy[0]};
+  assign step_q    = {rem_q, 1'b1} + {addend_q, subtract_q_copy[0]};
   assign partial_i = step_i[36:1];
   assign partial_q = step_q[36:1];
+  assign quo_i     = ~below_i;
+  assign quo_q     = ~below_q;
 
   // A division runs only without a clear from its start to write_now, so its operands may
   // also move in the cycle of a clear.
@@ -809,41 +822,45 @@ module mac_calibration (
     half_q = (46'(hand_mag_q) << 9) + 46'(hand_d3 >> 1);
 
     if (div_load_copy[0]) begin
-      rem_i <= 36'(half_i[45:11]);
-      low_i <= half_i[10:0];
-      neg_i <= hand_neg_i;
+      rem_i           <= 36'(half_i[45:11]);
+      low_i           <= half_i[10:0];
+      neg_i           <= hand_neg_i;
+      subtract_i_copy <= '1;
     end else if (div_run_copy[0]) begin
-      rem_i <= {partial_i[34:0], low_i[10]};
-      low_i <= low_i << 1;
+      rem_i           <= {partial_i[34:0], low_i[10]};
+      low_i           <= low_i << 1;
+      subtract_i_copy <= {3{!partial_i[34]}};
     end
 
     if (div_load_copy[1]) begin
-      rem_q <= 36'(half_q[45:11]);
-      low_q <= half_q[10:0];
-      neg_q <= hand_neg_q;
+      rem_q           <= 36'(half_q[45:11]);
+      low_q           <= half_q[10:0];
+      neg_q           <= hand_neg_q;
+      subtract_q_copy <= '1;
     end else if (div_run_copy[1]) begin
-      rem_q <= {partial_q[34:0], low_q[10]};
-      low_q <= low_q << 1;
+      rem_q           <= {partial_q[34:0], low_q[10]};
+      low_q           <= low_q << 1;
+      subtract_q_copy <= {3{!partial_q[34]}};
     end
 
     if (div_load_copy[2]) divisor_copy <= {2{hand_d3[33:0]}};
 
+    // Twelve steps shift out every sign of the division before, so the signs need no clear.
     if (div_load_copy[3]) begin
       zero_d   <= hand_d3 == '0;
       div_addr <= hand_addr;
-      quo_i    <= '0;
-      quo_q    <= '0;
       div_step <= 4'd11;
     end else if (div_run_copy[2]) begin
-      quo_i    <= {quo_i[10:0], !partial_i[35]};
-      quo_q    <= {quo_q[10:0], !partial_q[35]};
+      below_i  <= {below_i[10:0], partial_i[35]};
+      below_q  <= {below_q[10:0], partial_q[35]};
       div_step <= div_step - 4'd1;
     end
   end
 
 `ifndef SYNTHESIS
   // The restoring division of the 47-bit dividend, with the divisor shifting right, runs
-  // beside the divider. The quotients must agree after every step. The remainder must equal
+  // beside the divider. The quotient bits made so far must agree after every step, and all
+  // twelve when the division ends. The remainder must equal
   // the restoring one, or that less 6 D after a quotient bit of zero, and the 47-bit
   // remainder must have no bit above the window, so a response that needs a wider
   // remainder stops the simulation.
@@ -855,12 +872,15 @@ module mac_calibration (
     logic [34:0] den;
     logic [47:0] diff_i, diff_q;
     logic [35:0] owed_i, owed_q;
+    logic [11:0] made;
     den    = hand_d3 << 1;
     diff_i = {1'b0, check_rem_i} - {1'b0, check_part};
     diff_q = {1'b0, check_rem_q} - {1'b0, check_part};
     owed_i = (div_step != 4'd11 && !check_quo_i[0]) ? check_den : '0;
     owed_q = (div_step != 4'd11 && !check_quo_q[0]) ? check_den : '0;
-    if ((div_run_copy[0] || write_now) && (quo_i != check_quo_i || quo_q != check_quo_q))
+    made   = write_now ? 12'hFFF : ~(12'hFFF << (4'd11 - div_step));
+    if ((div_run_copy[0] || write_now)
+        && (((quo_i ^ check_quo_i) | (quo_q ^ check_quo_q)) & made) != '0)
       $fatal(1, "mac_calibration: a quotient differs from the 47-bit division's");
     if (div_load_copy[0]) begin
       check_rem_i <= (47'(hand_mag_i) << 10) + 47'(hand_d3);
