@@ -5,7 +5,7 @@ MAC_RTL := rtl/mac/mac_mult.sv rtl/mac/mac_weight_cache.sv rtl/mac/mac_detector.
 	rtl/mac/mac_calibration.sv rtl/link/qam_map.sv
 MAC_TOPS := mac_detector mac_precoder mac_correction mac_scale mac_calibration
 
-.PHONY: mac-model mac-lint mac-ooc mac-sat-proof
+.PHONY: mac-model mac-lint mac-ooc mac-sat-proof mac-div-proof
 
 mac-model:
 	mkdir -p $(MAC_BUILD)
@@ -50,5 +50,18 @@ mac-sat-proof:
 		echo "mac-sat-proof: the wrong bound was proven"; exit 1; \
 	else echo "mac-sat-proof: the wrong bound failed as it must"; fi
 
-TEST_TARGETS += mac-model mac-lint mac-sat-proof
+# One step of the calibration's non-restoring divider against the restoring step, proven for
+# all operands; a step without the subtraction's carry in must fail.
+mac-div-proof:
+	mkdir -p $(MAC_BUILD)/div-proof
+	yosys -q -l $(MAC_BUILD)/div-proof/good.log -p "read_slang tests/mac/div_step_equivalence.sv \
+		--top div_step_equivalence; proc; flatten; opt; sat -prove ok 1 -verify"
+	grep -q 'SAT proof finished - no model found: SUCCESS!' $(MAC_BUILD)/div-proof/good.log
+	if yosys -q -l $(MAC_BUILD)/div-proof/bad.log -p "read_slang -D BAD_CARRY \
+		tests/mac/div_step_equivalence.sv --top div_step_equivalence; proc; flatten; opt; \
+		sat -prove ok 1 -verify"; then \
+		echo "mac-div-proof: the step without its carry in was proven"; exit 1; \
+	else echo "mac-div-proof: the step without its carry in failed as it must"; fi
+
+TEST_TARGETS += mac-model mac-lint mac-sat-proof mac-div-proof
 FULL_TARGETS += mac-ooc
