@@ -32,9 +32,26 @@ A correlated sample lies in -4096 to 4096 (14 bits). The parts of ``h1`` are at 
 
     b = sign(N) min(2047, floor((1024 |N| + 3 D) / (6 D)))
 
-that is ``512 N / (3 D)`` rounded half away from zero and clamped to 12 bits. One multiplier forms the six products of N and D in six cycles, and two restoring dividers give twelve quotient bits, the top one marking an overflow that clamps to 2047. The unit needs about 14 cycles an antenna, 42 for the three antennas that complete in each block of symbols 1 to 5, against at least 64 cycles a block at the input. ``D = 0`` marks the capture as failed.
+that is ``512 N / (3 D)`` rounded half away from zero and clamped to 12 bits. One multiplier forms the six products of N and D in six cycles, and two non-restoring dividers, one for each part, give twelve quotient bits, the top one marking an overflow that clamps to 2047. ``D = 0`` marks the capture as failed.
 
-Each divider keeps a 35-bit remainder. Because a correlated sample has a magnitude of at most 4096, ``|h1|`` is at most 49,152, and the kept remainder then stays below 0.76 of 2^34. A larger remainder could only follow a top quotient bit of one, which clamps the part to 2047 whatever the lower bits are, so the dividers carry no overflow flag. The unit's simulation check compares every step with a 47-bit division and stops on a remainder that needs more bits.
+Each divider makes one quotient bit a cycle. Its remainder shifts left past the fixed divisor ``3 D``, and a step subtracts the divisor while the remainder is zero or positive and adds it while the remainder is negative. The choice is taken from registered copies of the remainder's sign, so a cycle holds one add or subtract of 37 bits (the 36-bit remainder and a carry in below it) and nothing behind its carry chain. Every step leaves the trial remainder of the restoring division, so the quotient bit is the inverted sign of the step's result and the quotients are those of a restoring division.
+
+The remainder is held in 36 bits with its sign. Because a correlated sample has a magnitude of at most 4096, ``|h1|`` is at most 49,152, and the step's result then stays below 0.76 of 2^34 in magnitude. A larger result could only follow a top quotient bit of one, which clamps the part to 2047 whatever the lower bits are, so the dividers carry no overflow flag. The unit's simulation check runs a 47-bit restoring division beside both dividers and stops when a quotient bit differs, when the remainder differs from the restoring one (less ``6 D`` after a quotient bit of zero), or when the restoring remainder needs more bits.
+
+The division schedule sets the unit's rate. A handoff is taken by the dividers in its own cycle, they run 12 steps and mark the result in one more cycle, so a divider takes a new antenna every 14 cycles. The products of the next antenna take 12 cycles and overlap the division. The result reaches the table 16 cycles after the handoff, through the clamp and sign stages.
+
+============================================  ==============  ================================
+Quantity                                      Cycles          Source
+============================================  ==============  ================================
+division, handoff to the next handoff         14              1 load, 12 steps, 1 result
+three antennas of one block                   42              3 x 14
+input block of symbols 1 to 5 (64 words)      64 at least     one word a cycle at most
+input block at the link's rate                65.83           89.6 M words/s at 92.16 MHz
+margin a block                                22 (34%)        64 - 42
+handoff to table write                        16              14 + clamp + sign
+============================================  ==============  ================================
+
+The block queue holds four entries of three antennas. It absorbs jitter but not a steady shortfall, so the division must stay within 21 cycles an antenna. Symbol 6 carries no measurement, so the last results of symbol 5 reach the table while its 6,400 words arrive.
 
 The products and the dividers run only while a capture runs. The block queue's read and write pointers both return to zero when a capture ends, so the engine stops with the capture.
 
@@ -116,6 +133,8 @@ The host request was placed with the same command (``flow/ooc.sh mac_calibration
 When a capture start in the cycle of ``pre_freeze`` began to withdraw the waiting table from that freeze, we placed the unit again with the same command on seed 1. It reached 156.45 MHz after routing with 3,575 LUT4, 3,513 flip-flops, 10 DP16KD and one MULT18X18D. The tree before the change gave 153.37 MHz and 3,580 LUT4 in the same session. The worst path of both lies in the correlation (``word_data`` into ``cw_i`` before the change, ``cw_sub12`` into ``rf_valid`` after it). These runs are not recorded under ``runs/`` either.
 
 Every comb now has its own adder for ``h2_i`` and ``h2_q``, enabled by a one-hot comb flag, and the restart of the sums at the block's first three subcarriers is registered with the comb. Before, one adder per part took its sum through the 3:1 select by ``rf_comb`` and wrote the result back by the same index. In the path estimates of runs/place-3 the paths through that select were over the core_clk period on four of the five placements, with 71, 44, 83 and 0 endpoints on AE seeds 5, 7, 2 and 9 and 8 on AF seed 5 (runs/paths-1), 3 to 19 LUT levels and 9 to 12 ns of route. The sums take the same values in the same cycles. ``mac-tb-calibration`` passes with its 20 faults caught, and a copy of the RTL whose third comb misses subcarrier 11 fails ``cal.table`` on all 17 entries. The unit alone reached 150.90 MHz on seed 1 against 148.02 MHz before (runs/units-ooc-8). The calibration's restoring dividers (``rem``, ``n``, ``hand_mag``) were the other large group on AE 2 and AF 5 (104 and 92 endpoints, up to 38 LUT levels) and were not changed.
+
+The dividers were then made non-restoring (runs/cal-div-1). On the release placements the worst core_clk path of seeds 5, 7 and 9 ran from ``divisor`` through the subtraction's borrow and its select of every remainder bit into ``rem_i`` and ``rem_q``, 10 to 37 LUT levels and 12.8 to 16.6 ns in the estimate, most of it route. A step now ends in flip-flops only. The carry chain's sum bits go to their own remainder bits, and its sign goes to the quotient's shift register and to three sign copies a part, which choose the next step's add or subtract. Each part also has its own copy of the divisor. The quotient bits and the schedule are the same in every cycle. ``mac-tb-calibration`` passes with its 20 faults caught and the cut alignment unchanged, and ``mac-div-proof`` proves the step for every operand. On seed 1 the unit alone reached 149.84 MHz, against 155.40 MHz for the tree before it in the same session. Both figures are limited by the correlation (``word_data`` into ``cw_i``). The path estimate of the routed unit puts the worst divider endpoint at 6.65 ns against 6.77 ns, with 14 divider endpoints above 6 ns against 49. The card was not placed with the change.
 
 Directed cases for the unit bench
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
