@@ -10,15 +10,17 @@ seed 9:   16.34 ns  37 levels  route 12.57  logic  3.31  u_core.u_calibration.di
 
 The dividers are now non-restoring. A step subtracts the divisor while the remainder is zero or positive and adds it while it is negative. The choice comes from three registered copies of the remainder's sign a part, and the subtraction's carry in enters below bit 0, so a step is one 37-bit carry chain whose sum bits go straight to their own remainder flip-flops. The chain's sign goes to the quotient's shift register, which now holds the steps' signs and needs no clear, and to the sign copies. Each part has its own copy of the divisor. Every step leaves the restoring division's trial remainder, so the quotient bits are the same, and the schedule is the same cycle for cycle: load, 12 steps, result, 14 cycles an antenna and 42 a block, against at least 64 cycles a block at the input (margin 22 cycles, 34%). The table write still comes 16 cycles after the handoff. The specification's calibration section derives these figures.
 
-## Unit alone, seed 1
+## Unit alone, seeds 1 and 2
 
-The unit was placed and routed alone with `flow/ooc.sh mac_calibration 123 OUTDIR 1 ...` (the command of `make mac-ooc`), once for the tree before the change and once for each of the two RTL commits, one after the other. Each design was routed again with `--write` and the same seed, which gave the same Fmax, and its endpoints above 4 ns were listed with `flow/path_over.py` (`CROSSINGS_CLOCKS=clk:250 PATHS_CLOCK=clk`). Divider endpoints are those ending in `rem`, `quo`, `below` or the sign copies.
+The unit was placed and routed alone with `flow/ooc.sh mac_calibration 123 OUTDIR 1 ...` (the command of `make mac-ooc`), once for the tree before the change and once for each of the two RTL commits, one after the other. The netlists of the tree before and of 68eccf9 were also placed and routed on seed 2 with the same nextpnr options. Each seed 1 design was routed again with `--write` and the same seed, which gave the same Fmax, the seed 2 ones were written in their only run, and the endpoints of each above 4 ns were listed with `flow/path_over.py` (`CROSSINGS_CLOCKS=clk:250 PATHS_CLOCK=clk`). Divider endpoints are those ending in `rem`, `quo`, `below` or the sign copies.
 
 | Tree | Fmax (MHz) | LUT4 | Flip-flops | Worst divider endpoint (ns) | Divider endpoints over 6 ns | over 5 ns |
 |---|---|---|---|---|---|---|
 | de66121, before | 155.40 | 3,652 | 3,466 | 6.77 (`divisor` into `quo_i`) | 49 | 70 |
 | fc08772, non-restoring step | 154.25 | | | 6.86 (`rem_q` into `quo_q`) | 5 | 41 |
 | 68eccf9, sign copies, signs kept | 149.84 | 3,683 | 3,508 | 6.65 (`subtract_q_copy` into itself) | 14 | 55 |
+| de66121, before, seed 2 | 156.03 | | | 7.10 (`divisor` into `quo_i`) | 40 | 70 |
+| 68eccf9, seed 2 | 153.14 | | | 7.06 (`divisor_copy` into `subtract_i_copy`) | 9 | 47 |
 
 ```
 before:  Info: Max frequency for clock 'clk': 155.40 MHz (PASS at 123.00 MHz)
@@ -26,7 +28,7 @@ after:   Info: Max frequency for clock 'clk': 149.84 MHz (PASS at 123.00 MHz)
 after:   Info: 2.75 ns logic, 3.92 ns routing   (word_data into cw_i[2], the correlation)
 ```
 
-The unit's Fmax is set by the correlation in all three, so its fall from 155.40 to 149.84 MHz is placement of paths that the change did not touch (runs/core-paths-2 reads moves of this size the same way). Placed alone, the divider is compact, and the 37-bit carry chain, about 3.2 ns of logic, dominates its paths before and after. The change removes the select behind the chain and its 36-load borrow net, which the card's long routes went through, but a unit placed alone cannot show that.
+Nextpnr's worst path lies outside the divider in all five runs, in the correlation (`word_data` into `cw_i`) or in the `h1` store's read into `a_i` and `a_q`, so the fall from 155.40 to 149.84 MHz on seed 1 and from 156.03 to 153.14 MHz on seed 2 is placement of paths that the change did not touch (runs/core-paths-2 reads moves of this size the same way). Placed alone, the divider is compact, and the 37-bit carry chain, about 3.2 ns of logic, dominates its paths before and after. The change takes the select behind the chain and the borrow's net to 36 loads out of every step, but a unit placed alone cannot show what that does to the card's long routes.
 
 ## Checks
 
