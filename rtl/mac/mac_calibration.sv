@@ -860,10 +860,9 @@ module mac_calibration (
 `ifndef SYNTHESIS
   // The restoring division of the 47-bit dividend, with the divisor shifting right, runs
   // beside the divider. The quotient bits made so far must agree after every step, and all
-  // twelve when the division ends. The remainder must equal
-  // the restoring one, or that less 6 D after a quotient bit of zero, and the 47-bit
-  // remainder must have no bit above the window, so a response that needs a wider
-  // remainder stops the simulation.
+  // twelve when the division ends. The remainder must equal the restoring one, or that
+  // less 6 D after a quotient bit of zero, and the 47-bit remainder must have no bit above
+  // the window, so a response that needs a wider remainder stops the simulation.
   logic [46:0] check_rem_i, check_rem_q, check_part;
   logic [35:0] check_den;
   logic [11:0] check_quo_i, check_quo_q;
