@@ -177,7 +177,7 @@ quotient bit 3 of the I part inverted       ``mac_calibration: a quotient differ
 
 With the simulation check taken out, the first and third copies still failed ``cal.table_writes``, ``cal.table``, ``cal.bound`` and ``cal.saturation`` (16 passed, 5 failed). The second failed the bench only once, at a single entry of the fifth capture (``FAIL cal.table_writes at 11471450000: cycle 1057276: slot 19 block 75 antenna 11 written 1aa801, its capture's entry 1ab801``), because a dropped dividend bit changes a quotient only near a rounding boundary. The remainder comparison finds it at the first division.
 
-On the changed tree ``make mac-lint mac-model mac-div-proof mac-tb-calibration top-lint`` passed, with the calibration bench at 21 passed, 0 failed and its 20 planted faults failing as they must, and ``mac-model`` at 23 passed. The results of ``make synth-pack`` and ``make top-tb`` are in runs/cal-div-1.
+On the changed tree ``make mac-lint mac-model mac-div-proof mac-tb-calibration top-lint top-smoke`` passed (smoke 12 passed, 0 failed), with the calibration bench at 21 passed, 0 failed and its 20 planted faults failing as they must, and ``mac-model`` at 23 passed. The results of ``make synth-pack`` and ``make top-tb`` are in runs/cal-div-1.
 
 Load done on entry
 ------------------

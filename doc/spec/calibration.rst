@@ -38,7 +38,7 @@ Each divider makes one quotient bit a cycle. Its remainder shifts left past the 
 
 The remainder is held in 36 bits with its sign. Because a correlated sample has a magnitude of at most 4096, ``|h1|`` is at most 49,152, and the step's result then stays below 0.76 of 2^34 in magnitude. A larger result could only follow a top quotient bit of one, which clamps the part to 2047 whatever the lower bits are, so the dividers carry no overflow flag. The unit's simulation check runs a 47-bit restoring division beside both dividers and stops when a quotient bit differs, when the remainder differs from the restoring one (less ``6 D`` after a quotient bit of zero), or when the restoring remainder needs more bits.
 
-The division schedule sets the unit's rate. A handoff is taken by the dividers in its own cycle, they run 12 steps and mark the result in one more cycle, so a divider takes a new antenna every 14 cycles. The products of the next antenna take 12 cycles and overlap the division. The result reaches the table 16 cycles after the handoff, through the clamp and sign stages.
+The division schedule sets the unit's rate. A handoff is taken by the dividers in its own cycle, they run 12 steps and mark the result in one more cycle, so a divider takes a new antenna every 14 cycles. The products of the next antenna take 12 cycles and overlap the division. The table is written 15 cycles after the dividers take the handoff, behind the clamp and sign stages. In the calibration testbench (runs/cal-div-1) the dividers took three antennas of a block at cycles 53,106, 53,120 and 53,134, wrote them at 53,121, 53,135 and 53,149, and took the next block's first antenna 66 cycles after the first.
 
 ============================================  ==============  ================================
 Quantity                                      Cycles          Source
@@ -48,7 +48,7 @@ three antennas of one block                   42              3 x 14
 input block of symbols 1 to 5 (64 words)      64 at least     one word a cycle at most
 input block at the link's rate                65.83           89.6 M words/s at 92.16 MHz
 margin a block                                22 (34%)        64 - 42
-handoff to table write                        16              14 + clamp + sign
+dividers' load to table write                 15              13 + clamp + sign
 ============================================  ==============  ================================
 
 The block queue holds four entries of three antennas. It absorbs jitter but not a steady shortfall, so the division must stay within 21 cycles an antenna. Symbol 6 carries no measurement, so the last results of symbol 5 reach the table while its 6,400 words arrive.

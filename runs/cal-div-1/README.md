@@ -8,7 +8,7 @@ seed 7:   16.62 ns  10 levels  route 14.56  logic  1.61  u_core.u_calibration.di
 seed 9:   16.34 ns  37 levels  route 12.57  logic  3.31  u_core.u_calibration.divisor_TRELLIS_FF_Q_1.Q -> u_core.u_calibration.rem_i_TRELLIS_FF_Q_7.DI
 ```
 
-The dividers are now non-restoring. A step subtracts the divisor while the remainder is zero or positive and adds it while it is negative. The choice comes from three registered copies of the remainder's sign a part, and the subtraction's carry in enters below bit 0, so a step is one 37-bit carry chain whose sum bits go straight to their own remainder flip-flops. The chain's sign goes to the quotient's shift register, which now holds the steps' signs and needs no clear, and to the sign copies. Each part has its own copy of the divisor. Every step leaves the restoring division's trial remainder, so the quotient bits are the same, and the schedule is the same cycle for cycle: load, 12 steps, result, 14 cycles an antenna and 42 a block, against at least 64 cycles a block at the input (margin 22 cycles, 34%). The table write still comes 16 cycles after the handoff. The specification's calibration section derives these figures.
+The dividers are now non-restoring. A step subtracts the divisor while the remainder is zero or positive and adds it while it is negative. The choice comes from three registered copies of the remainder's sign a part, and the subtraction's carry in enters below bit 0, so a step is one 37-bit carry chain whose sum bits go straight to their own remainder flip-flops. The chain's sign goes to the quotient's shift register, which now holds the steps' signs and needs no clear, and to the sign copies. Each part has its own copy of the divisor. Every step leaves the restoring division's trial remainder, so the quotient bits are the same, and the schedule is the same cycle for cycle: load, 12 steps, result, 14 cycles an antenna and 42 a block, against at least 64 cycles a block at the input (margin 22 cycles, 34%). The table is still written 15 cycles after the dividers take the handoff. The specification's calibration section derives these figures. A copy of the unit with a monitor that prints the dividers' loads and the table writes, run once against the calibration testbench, showed them: loads at cycles 53,106, 53,120 and 53,134 and writes at 53,121, 53,135 and 53,149 for the first block, and the next block's first load at 53,172.
 
 ## Unit alone, seeds 1 and 2
 
@@ -37,6 +37,7 @@ Nextpnr's worst path lies outside the divider in all five runs, in the correlati
 | `mac-tb-calibration` | 21 passed, 0 failed, its 20 planted faults failing as they must |
 | `mac-div-proof` (new, CI) | `SAT proof finished - no model found: SUCCESS!`, and the step without its carry in fails with `model found: FAIL!` |
 | `mac-lint`, `top-lint` | pass |
+| `top-smoke` | 12 passed, 0 failed (Icarus, four-state) |
 | `mac-model` | 23 passed (the model divides with integers and does not see the schedule) |
 | `synth-pack` | pass in 6 min 46 s: 44,230 LUT4, 7,808 CCU2C, 845 TRELLIS_DPR16X4 (64,916 LUT4 positions, 78%), 55,854 flip-flops, 181 DP16KD, 135 MULT18X18D; `copy_check: 40 copies, 401 separate flip-flops PASS`; crossings 1,975 endpoints, 0 unrecognised, 0 reset hazards. The tree before, synthesized with `flow/synth_top.sh` in the same session, gave 44,215 LUT4, 7,806 CCU2C (64,897 positions), 55,812 flip-flops and 37 copies in 327 flip-flops. The 42 new flip-flops are the second divisor copy, the six sign copies and one more remainder bit in each part |
 | `top-tb` | bench 126 passed, 0 failed, and its checks 201 passed, 0 failed, as on the tree before (runs/core-paths-2), in 9 min 27 s |
