@@ -579,9 +579,10 @@ module mac_calibration (
   logic        hand_valid;               // handoff to the divider
   logic [33:0] hand_mag_i, hand_mag_q;
   logic        hand_neg_i, hand_neg_q;
-  logic [34:0] hand_d3;
+  logic [34:0] hand_d3;                  // also the dividers' divisor
   logic [10:0] hand_addr;
   logic        div_busy;
+  logic        hand_free;                // no handoff waits and the dividers need no divisor
 
   function automatic logic [33:0] magnitude34(input logic signed [33:0] value);
     return value[33] ? 34'(-value) : 34'(value);
@@ -639,7 +640,7 @@ module mac_calibration (
           if (pcount < 4'd6) mul_on <= 1'b1;
           if (pcount == 4'd8) pstate <= P_HAND;
         end
-        P_HAND: if (!hand_valid) begin
+        P_HAND: if (hand_free) begin
           hand_valid <= 1'b1;
           if (comb_now == 2'd2) pstate <= P_IDLE;
           else pstate <= P_READ;
@@ -689,7 +690,7 @@ module mac_calibration (
           endcase
         end
       end
-      P_HAND: if (!hand_valid) begin
+      P_HAND: if (hand_free) begin
         hand_mag_i <= magnitude34(n_i);
         hand_mag_q <= magnitude34(n_q);
         hand_neg_i <= n_i[33];
@@ -753,14 +754,18 @@ module mac_calibration (
   logic        div_load_next, div_run_next;
   // The copies' nets are marked keep, because the LUT mapper renames the copies' outputs
   // and the synthesis check would then not find them.
-  (* keep *) logic [3:0] div_load_copy;   // rem_i, rem_q, divisor, quotients and step
+  (* keep *) logic [2:0] div_load_copy;   // rem_i, rem_q, quotients and step
   (* keep *) logic [2:0] div_run_copy;    // rem_i, rem_q, quotients and step
-  // 6 D / 2 (3 D is below 2^31), one copy beside each part's adder
-  (* keep *) logic [1:0][33:0] divisor_copy;
   // the remainder is zero or positive, one copy for bits 12c to 12c + 11 of the adder
   (* keep *) logic [2:0] subtract_i_copy, subtract_q_copy;
 
   assign div_busy  = div_run || write_now;
+
+  // The divisor is read from hand_d3 (6 D / 2, 3 D is below 2^31) in every step, so the next
+  // handoff waits for the last step. A separate divisor register was placed far from its
+  // adders on the card, because nothing packs a plain copy beside its logic. The next load
+  // comes no earlier than before, 14 cycles after the last.
+  assign hand_free = !hand_valid && (!div_run || div_step == 4'd0);
   assign div_clear = rst || fault_copy[1] || capture_cut || (!capturing && !div_run && !write_now);
   assign div_load  = hand_valid && !div_busy;
 
@@ -772,7 +777,7 @@ module mac_calibration (
   assign div_run_next  = !div_clear && (div_load || (div_run && div_step != 4'd0));
 
   always_ff @(posedge clk) begin
-    div_load_copy <= {4{div_load_next}};
+    div_load_copy <= {3{div_load_next}};
     div_run_copy  <= {3{div_run_next}};
   end
 
@@ -797,12 +802,11 @@ module mac_calibration (
   // The subtraction's carry in enters below bit 0, so that each step maps to one carry
   // chain rather than two adders and a select.
   always_comb begin
-    logic [35:0] wide_i, wide_q;
-    wide_i = 36'(divisor_copy[0]);
-    wide_q = 36'(divisor_copy[1]);
+    logic [35:0] wide;
+    wide = 36'(hand_d3[33:0]);
     for (int j = 0; j < 36; j++) begin
-      addend_i[j] = wide_i[j] ^ subtract_i_copy[j / 12];
-      addend_q[j] = wide_q[j] ^ subtract_q_copy[j / 12];
+      addend_i[j] = wide[j] ^ subtract_i_copy[j / 12];
+      addend_q[j] = wide[j] ^ subtract_q_copy[j / 12];
     end
   end
 
@@ -843,10 +847,8 @@ module mac_calibration (
       subtract_q_copy <= {3{!partial_q[34]}};
     end
 
-    if (div_load_copy[2]) divisor_copy <= {2{hand_d3[33:0]}};
-
     // Twelve steps shift out every sign of the division before, so the signs need no clear.
-    if (div_load_copy[3]) begin
+    if (div_load_copy[2]) begin
       zero_d   <= hand_d3 == '0;
       div_addr <= hand_addr;
       div_step <= 4'd11;
@@ -881,6 +883,8 @@ module mac_calibration (
     if ((div_run_copy[0] || write_now)
         && (((quo_i ^ check_quo_i) | (quo_q ^ check_quo_q)) & made) != '0)
       $fatal(1, "mac_calibration: a quotient differs from the 47-bit division's");
+    if (div_run_copy[0] && 36'(hand_d3 << 1) != check_den)
+      $fatal(1, "mac_calibration: the divisor moved during a division");
     if (div_load_copy[0]) begin
       check_rem_i <= (47'(hand_mag_i) << 10) + 47'(hand_d3);
       check_rem_q <= (47'(hand_mag_q) << 10) + 47'(hand_d3);
