@@ -158,14 +158,14 @@ The detector's soft output words and its queue's zero and buffer flags lost thei
 Non-restoring dividers in the calibration
 -----------------------------------------
 
-The calibration's two dividers moved from a restoring step, in which the borrow of the subtraction selected every remainder bit, to a non-restoring step whose add or subtract is chosen by registered copies of the remainder's sign (runs/cal-div-1). The quotient is kept as the steps' signs and needs no clear at the load. The schedule is the same in every cycle, so the bench's cut cases, whose stop words depend on the cycle in which the last result lands, pass unchanged.
+The calibration's two dividers moved from a restoring step, in which the borrow of the subtraction selected every remainder bit, to a non-restoring step whose add or subtract is chosen by registered copies of the remainder's sign (runs/cal-div-1). The quotient is kept as the steps' signs and needs no clear at the load. The divisor is read from the handoff register ``hand_d3``, whose next load waits for the dividers' last step. The schedule is the same in every cycle, so the bench's cut cases, whose stop words depend on the cycle in which the last result lands, pass unchanged.
 
 Two checks cover the new step:
 
-- The unit's simulation check runs a 47-bit restoring division beside the dividers. It now also requires the remainder to equal the restoring one, or that less 6 D after a quotient bit of zero, and compares the quotient bits made so far after every step. It runs in every division of ``mac-tb-calibration`` and of the top-level benches.
+- The unit's simulation check runs a 47-bit restoring division beside the dividers. It now also requires the remainder to equal the restoring one, or that less 6 D after a quotient bit of zero, compares the quotient bits made so far after every step, and requires ``hand_d3`` to hold from the load to the last step. It runs in every division of ``mac-tb-calibration`` and of the top-level benches.
 - ``mac-div-proof`` (CI) proves with Yosys's SAT solver that one non-restoring step, copied from the RTL, gives the restoring step's quotient bit and keeps the remainder relation for every operand. By induction the twelve bits agree. The same step without the subtraction's carry in must fail, and does (``SAT proof finished - model found: FAIL!``).
 
-We saw the simulation check fail on three copies of the unit, each run once against the calibration testbench:
+We saw the simulation check fail on four copies of the final unit, each run once against the calibration testbench:
 
 ==========================================  ===================================================================================
 Planted fault                               First failure
@@ -173,9 +173,10 @@ Planted fault                               First failure
 middle sign copy of the I part inverted     ``mac_calibration: the remainder differs from the 47-bit division's`` at 576,238 ns
 dividend bit not shifted into ``rem_i``     ``mac_calibration: the remainder differs from the 47-bit division's`` at 576,249 ns
 quotient bit 3 of the I part inverted       ``mac_calibration: a quotient differs from the 47-bit division's`` at 576,314 ns
+next handoff taken before the last step     ``mac_calibration: the divisor moved during a division`` at 576,336 ns
 ==========================================  ===================================================================================
 
-With the simulation check taken out, the first and third copies still failed ``cal.table_writes``, ``cal.table``, ``cal.bound`` and ``cal.saturation`` (16 passed, 5 failed). The second failed the bench only once, at a single entry of the fifth capture (``FAIL cal.table_writes at 11471450000: cycle 1057276: slot 19 block 75 antenna 11 written 1aa801, its capture's entry 1ab801``), because a dropped dividend bit changes a quotient only near a rounding boundary. The remainder comparison finds it at the first division.
+With the simulation check taken out, the first, third and fourth copies still failed ``cal.table_writes``, ``cal.table``, ``cal.bound``, ``cal.saturation`` and ``cal.freeze_start`` (16 passed, 5 failed). The second also ended with 16 passed, 5 failed, but every failure came from a single entry of the fifth capture (``FAIL cal.table_writes at 11471450000: cycle 1057276: slot 19 block 75 antenna 11 written 1aa801, its capture's entry 1ab801``), because a dropped dividend bit changes a quotient only near a rounding boundary. The remainder comparison finds it at the first division.
 
 On the changed tree ``make mac-lint mac-model mac-div-proof mac-tb-calibration top-lint top-smoke`` passed (smoke 12 passed, 0 failed), with the calibration bench at 21 passed, 0 failed and its 20 planted faults failing as they must, and ``mac-model`` at 23 passed. The results of ``make synth-pack`` and ``make top-tb`` are in runs/cal-div-1.
 

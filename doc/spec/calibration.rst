@@ -38,7 +38,7 @@ Each divider makes one quotient bit a cycle. Its remainder shifts left past the 
 
 The remainder is held in 36 bits with its sign. Because a correlated sample has a magnitude of at most 4096, ``|h1|`` is at most 49,152, and the step's result then stays below 0.76 of 2^34 in magnitude. A larger result could only follow a top quotient bit of one, which clamps the part to 2047 whatever the lower bits are, so the dividers carry no overflow flag. The unit's simulation check runs a 47-bit restoring division beside both dividers and stops when a quotient bit differs, when the remainder differs from the restoring one (less ``6 D`` after a quotient bit of zero), or when the restoring remainder needs more bits.
 
-The division schedule sets the unit's rate. A handoff is taken by the dividers in its own cycle, they run 12 steps and mark the result in one more cycle, so a divider takes a new antenna every 14 cycles. The products of the next antenna take 12 cycles and overlap the division. The table is written 15 cycles after the dividers take the handoff, behind the clamp and sign stages. In the calibration testbench (runs/cal-div-1) the dividers took three antennas of a block at cycles 53,106, 53,120 and 53,134, wrote them at 53,121, 53,135 and 53,149, and took the next block's first antenna 66 cycles after the first.
+The division schedule sets the unit's rate. A handoff is taken by the dividers in its own cycle, they run 12 steps and mark the result in one more cycle, so a divider takes a new antenna every 14 cycles. The products of the next antenna take 12 cycles and overlap the division. The dividers read ``3 D`` from the handoff register in every step, so the next handoff waits for the last step. It then lands in the cycle in which the dividers mark their result, and the load that follows comes at the same cycle as with a separate divisor register. The table is written 15 cycles after the dividers take the handoff, behind the clamp and sign stages. In the calibration testbench (runs/cal-div-1) the dividers took three antennas of a block at cycles 53,106, 53,120 and 53,134, wrote them at 53,121, 53,135 and 53,149, and took the next block's first antenna 66 cycles after the first.
 
 ============================================  ==============  ================================
 Quantity                                      Cycles          Source
@@ -134,7 +134,7 @@ When a capture start in the cycle of ``pre_freeze`` began to withdraw the waitin
 
 Every comb now has its own adder for ``h2_i`` and ``h2_q``, enabled by a one-hot comb flag, and the restart of the sums at the block's first three subcarriers is registered with the comb. Before, one adder per part took its sum through the 3:1 select by ``rf_comb`` and wrote the result back by the same index. In the path estimates of runs/place-3 the paths through that select were over the core_clk period on four of the five placements, with 71, 44, 83 and 0 endpoints on AE seeds 5, 7, 2 and 9 and 8 on AF seed 5 (runs/paths-1), 3 to 19 LUT levels and 9 to 12 ns of route. The sums take the same values in the same cycles. ``mac-tb-calibration`` passes with its 20 faults caught, and a copy of the RTL whose third comb misses subcarrier 11 fails ``cal.table`` on all 17 entries. The unit alone reached 150.90 MHz on seed 1 against 148.02 MHz before (runs/units-ooc-8). The calibration's restoring dividers (``rem``, ``n``, ``hand_mag``) were the other large group on AE 2 and AF 5 (104 and 92 endpoints, up to 38 LUT levels) and were not changed.
 
-The dividers were then made non-restoring (runs/cal-div-1). On the release placements the worst core_clk path of seeds 5, 7 and 9 ran from ``divisor`` through the subtraction's borrow and its select of every remainder bit into ``rem_i`` and ``rem_q``, 10 to 37 LUT levels and 12.8 to 16.6 ns in the estimate, most of it route. A step now ends in flip-flops only. The carry chain's sum bits go to their own remainder bits, and its sign goes to the quotient's shift register and to three sign copies a part, which choose the next step's add or subtract. Each part also has its own copy of the divisor. The quotient bits and the schedule are the same in every cycle. ``mac-tb-calibration`` passes with its 20 faults caught and the cut alignment unchanged, and ``mac-div-proof`` proves the step for every operand. On seed 1 the unit alone reached 149.84 MHz, against 155.40 MHz for the tree before it in the same session. Both figures are limited by the correlation (``word_data`` into ``cw_i``). The path estimate of the routed unit puts the worst divider endpoint at 6.65 ns against 6.77 ns, with 14 divider endpoints above 6 ns against 49. The card was not placed with the change.
+The dividers were then made non-restoring (runs/cal-div-1). On the release placements the worst core_clk path of seeds 5, 7 and 9 ran from ``divisor`` through the subtraction's borrow and its select of every remainder bit into ``rem_i`` and ``rem_q``, 10 to 37 LUT levels and 12.8 to 16.6 ns in the estimate, most of it route. On all three placements the adders sat in a band of four rows, but the ``divisor`` flip-flops that fed them lay a median of 45 to 67 tiles away and the remainder flip-flops 18 to 49 tiles, while ``hand_d3``, which is packed with the carry chain that forms it, lay a median of 4 to 7 tiles from them. A step now ends in flip-flops only. The carry chain's sum bits go to their own remainder bits, and its sign goes to the quotient's shift register and to three sign copies a part, which choose the next step's add or subtract. The divisor register is gone, and the adders read ``hand_d3``. The quotient bits and the schedule are the same in every cycle. ``mac-tb-calibration`` passes with its 20 faults caught and the cut alignment unchanged, and ``mac-div-proof`` proves the step for every operand. The out-of-context figures are in runs/cal-div-1. The card was not placed with the change.
 
 Directed cases for the unit bench
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
