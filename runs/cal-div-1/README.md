@@ -56,8 +56,8 @@ Nextpnr's worst path lies outside the divider in every run, in the correlation (
 | `mac-lint`, `top-lint` | pass |
 | `top-smoke` | 12 passed, 0 failed (Icarus, four-state; run on 68eccf9) |
 | `mac-model` | 23 passed (the model divides with integers and does not see the schedule) |
-| `synth-pack` | SYNTH_PACK_RESULT |
-| `top-tb` | TOP_TB_RESULT |
+| `synth-pack` | pass in 6 min 45 s: 44,222 LUT4, 7,809 CCU2C, 845 TRELLIS_DPR16X4 (64,910 LUT4 positions, 78%), 55,785 flip-flops, 181 DP16KD, 135 MULT18X18D; `copy_check: 39 copies, 332 separate flip-flops PASS`; crossings 1,975 endpoints, 0 unrecognised, 0 reset hazards (the netlist is not routed, so no bound was checked and the line ends in FAIL, and the target checks recognition only). The tree before, synthesized with `flow/synth_top.sh` in the same session, gave 44,215 LUT4, 7,806 CCU2C (64,897 positions), 55,812 flip-flops and 37 copies in 327 flip-flops. The 34 divisor flip-flops are gone, and the six sign copies and one more remainder bit in each part are new |
+| `top-tb` | bench 126 passed, 0 failed, and its checks 201 passed, 0 failed, as on the tree before (runs/core-paths-2); run on 68eccf9 and again on 14a17c0 with the same result |
 
 The unit's simulation check, which runs a 47-bit restoring division beside the dividers, now also compares the remainder with the restoring one and stops when `hand_d3` moves during a division. It stopped the calibration testbench on four planted copies of the unit, listed in the MAC test plan.
 
