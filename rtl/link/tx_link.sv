@@ -322,22 +322,22 @@ module tx_link #(
   assign p3_straddle = (p3_mod5 == 3'd3 && p3_mod7 == 3'd5) || (p3_mod5 == 3'd4 && p3_mod7 == 3'd6);
 
   // WORD QUEUE
-  // Sixteen words in distributed RAM, read into two head registers. The FIFO
-  // is read only while the queue has room for every word in flight, and the
-  // read enable comes from flip-flops because the FIFO's own empty logic
-  // follows it in the same cycle. The queue is four RAMs of 22 bits side by side.
-  // The placer puts the RAM slices well away from the head registers, so each part
-  // reads the entry after the read pointer into an output register of its own, which
-  // takes the RAM out of the path into the head. The output register always holds the
-  // entry at the read pointer, so the head sees the same word in the same cycle as with
-  // a direct read. The pointer still reaches the RAM and the RAM the output register in
-  // one cycle, and both hops stay long on the card.
+  // Sixteen words in flip-flops, read into two head registers. The FIFO is read only
+  // while the queue has room for every word in flight, and the read enable comes from
+  // flip-flops because the FIFO's own empty logic follows it in the same cycle.
+  // The entries are flip-flops and not distributed RAM, because the placer put the RAM
+  // slices 20 to 35 tiles away from the pointers and the output registers on every card
+  // placement.
+  localparam int QUEUE_WORDS = 16;
   localparam int QUEUE_PARTS = 4;
   localparam int PART_BITS   = QUEUED / QUEUE_PARTS;
+  localparam int QUEUE_LIMIT = 13;                  // most words the room test lets in
+  logic [QUEUE_WORDS-1:0][QUEUED-1:0] queue_entry;
   logic [QUEUED-1:0] queue_in, queue_word;          // the word written, the word at the read pointer
   logic [3:0]      queue_write_at, queue_write_next;
   logic [3:0]      queue_read_at, queue_read_after, queue_read_second;   // pointer, plus one, plus two
-  (* keep *) logic [4*QUEUE_PARTS-1:0] queue_after_copy;   // queue_read_after, one a part
+  (* keep *) logic [QUEUE_WORDS*QUEUE_PARTS-1:0] queue_after_copy;   // queue_read_after a cycle ago, one-hot, one a part
+  (* keep *) logic [QUEUE_PARTS-1:0] queue_taken_copy;               // queue_read a cycle ago, one a part
   logic            queue_read, queue_empty;
   logic            write_at_read, write_at_after;           // queue_write_at equals the pointer, plus one
 
@@ -374,9 +374,12 @@ module tx_link #(
 
   assign queue_in = {p3_straddle, p3_word};
 
-  // A word written to the entry that the read pointer reaches in this edge goes
-  // straight into the output registers. The pointer compares are registered for both
-  // outcomes of queue_read, which comes late, so it only picks between them.
+  always_ff @(posedge lane_clk)
+    for (int entry = 0; entry < QUEUE_WORDS; entry++)
+      if (queue_write && queue_write_at == 4'(entry)) queue_entry[entry] <= queue_in;
+
+  // The pointer compares of the write-through below are registered for both outcomes of
+  // queue_read, which comes late, so it only picks between them.
   assign queue_write_next = queue_write ? queue_write_at + 4'd1 : queue_write_at;
 
   always_ff @(posedge lane_clk or posedge lane_rst) begin
@@ -391,32 +394,70 @@ module tx_link #(
     end
   end
 
+  // READ REGISTERS
+  // Each part registers the two words the read pointer can reach at the next edge, the
+  // entry after the pointer through a 16:1 AND-OR and the word at the pointer. A word
+  // written to either entry at the same edge goes straight into its register. The read
+  // decision is registered and picks one of the two after the registers, and the one-hot
+  // pointer copies step from that register too, so queue_read, which arrives late from the
+  // position check, reaches only the D inputs of a few flip-flops here. queue_taken_copy
+  // has no reset, so a lane_clk reset leaves the word at the read pointer as it was.
+  always_ff @(posedge lane_clk)
+    queue_taken_copy <= {QUEUE_PARTS{queue_read}};
+
+  always_ff @(posedge lane_clk or posedge lane_rst)
+    if (lane_rst) queue_after_copy <= {QUEUE_PARTS{QUEUE_WORDS'(2)}};
+    else
+      for (int q = 0; q < QUEUE_PARTS; q++)
+        if (queue_taken_copy[q])
+          queue_after_copy[QUEUE_WORDS*q +: QUEUE_WORDS] <= {queue_after_copy[QUEUE_WORDS*q +: QUEUE_WORDS-1],
+                                                            queue_after_copy[QUEUE_WORDS*(q+1) - 1]};
+
   for (genvar q = 0; q < QUEUE_PARTS; q++) begin : g_queue
-    logic [PART_BITS-1:0] part [16];
-    logic [PART_BITS-1:0] part_out, part_next, part_kept;
+    logic [QUEUE_WORDS-1:0] part_pointer;
+    (* keep *) logic [QUEUE_WORDS-1:0] part_select;
+    (* keep *) logic [PART_BITS-1:0] part_selected;
+    logic [PART_BITS-1:0] part_after, part_at, part_word;
 
-    assign part_next = queue_write && write_at_after ? queue_in[PART_BITS*q +: PART_BITS]
-                                                     : part[queue_after_copy[4*q +: 4]];
-    assign part_kept = queue_write && write_at_read ? queue_in[PART_BITS*q +: PART_BITS] : part_out;
+    assign part_pointer = queue_after_copy[QUEUE_WORDS*q +: QUEUE_WORDS];
+    assign part_select  = queue_taken_copy[q] ? {part_pointer[QUEUE_WORDS-2:0], part_pointer[QUEUE_WORDS-1]}
+                                              : part_pointer;
 
-    always_ff @(posedge lane_clk) begin
-      if (queue_write) part[queue_write_at] <= queue_in[PART_BITS*q +: PART_BITS];
-      part_out <= queue_read ? part_next : part_kept;
+    always_comb begin
+      part_selected = '0;
+      for (int entry = 0; entry < QUEUE_WORDS; entry++)
+        if (part_select[entry]) part_selected |= queue_entry[entry][PART_BITS*q +: PART_BITS];
     end
 
-    assign queue_word[PART_BITS*q +: PART_BITS] = part_out;
+    always_ff @(posedge lane_clk) begin
+      part_after <= queue_write && write_at_after ? queue_in[PART_BITS*q +: PART_BITS] : part_selected;
+      part_at    <= queue_write && write_at_read ? queue_in[PART_BITS*q +: PART_BITS] : part_word;
+    end
+
+    assign part_word = queue_taken_copy[q] ? part_after : part_at;
+    assign queue_word[PART_BITS*q +: PART_BITS] = part_word;
 
 `ifndef SYNTHESIS
     /* verilator lint_off SYNCASYNCNET */
     always @(posedge lane_clk)
-      if (!lane_rst && queue_read && part_out != part[queue_read_at])
-        $fatal(1, "tx_link: queue output register %0d differs from the entry at the read pointer", q);
-      else if (!lane_rst && (write_at_read != (queue_write_at == queue_read_at)
-                             || write_at_after != (queue_write_at == queue_read_after)))
-        $fatal(1, "tx_link: a registered queue pointer compare differs from the pointers");
+      if (!lane_rst && !queue_empty && part_word != queue_entry[queue_read_at][PART_BITS*q +: PART_BITS])
+        $fatal(1, "tx_link: queue read part %0d differs from the entry at the read pointer", q);
+      else if (!lane_rst && part_select != QUEUE_WORDS'(1) << queue_read_after)
+        $fatal(1, "tx_link: queue read part %0d selects another entry than the one after the read pointer", q);
     /* verilator lint_on SYNCASYNCNET */
 `endif
   end
+
+`ifndef SYNTHESIS
+  /* verilator lint_off SYNCASYNCNET */
+  always @(posedge lane_clk)
+    if (!lane_rst && (write_at_read != (queue_write_at == queue_read_at)
+                      || write_at_after != (queue_write_at == queue_read_after)))
+      $fatal(1, "tx_link: a registered queue pointer compare differs from the pointers");
+    else if (!lane_rst && !queue_at_most[QUEUE_LIMIT])
+      $fatal(1, "tx_link: the queue holds more than %0d words", QUEUE_LIMIT);
+  /* verilator lint_on SYNCASYNCNET */
+`endif
 
   assign queue_read  = !queue_empty && (pop || !head_valid || !second_valid);
 
@@ -426,7 +467,6 @@ module tx_link #(
       queue_read_at     <= '0;
       queue_read_after  <= 4'd1;
       queue_read_second <= 4'd2;
-      queue_after_copy  <= {QUEUE_PARTS{4'd1}};
       head_valid        <= 1'b0;
       second_valid      <= 1'b0;
     end else begin
@@ -435,8 +475,6 @@ module tx_link #(
         queue_read_at     <= queue_read_after;
         queue_read_after  <= queue_read_second;
         queue_read_second <= queue_read_second + 4'd1;
-        for (int q = 0; q < QUEUE_PARTS; q++)
-          queue_after_copy[4*q +: 4] <= queue_after_copy[4*q +: 4] + 4'd1;
       end
 
       if (pop) begin

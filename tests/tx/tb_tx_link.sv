@@ -813,6 +813,19 @@ module tb_tx_link;
     end
   end
 
+  // OUTPUT TRACE
+  // +trace=FILE writes every output of the link once a lane_clk cycle, so two builds of the
+  // RTL can be compared cycle by cycle.
+  string trace_name;
+  int    trace_file = 0;
+
+  initial if ($value$plusargs("trace=%s", trace_name)) trace_file = $fopen(trace_name, "w");
+
+  always @(posedge lane_clk)
+    if (trace_file != 0)
+      $fwrite(trace_file, "%h %b%b%b %h %h %h %h\n", lane_d, training, muted, sys_clk_lost,
+              late_words, missing_words, stray_words, fifo_drops);
+
   // Guard against a hung scenario.
   initial if (fault("no_watchdog")) force dut.watch_mute = 1'b0;
   initial if (fault("no_mute_latch")) force dut.mute_seen = 1'b0;
