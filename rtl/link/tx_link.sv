@@ -332,7 +332,7 @@ module tx_link #(
   localparam int QUEUE_PARTS = 4;
   localparam int PART_BITS   = QUEUED / QUEUE_PARTS;
   localparam int QUEUE_LIMIT = 13;                  // most words the room test lets in
-  logic [QUEUE_WORDS-1:0][QUEUED-1:0] queue_entry;
+  logic [QUEUE_WORDS*QUEUED-1:0] queue_entry;      // entry e in bits QUEUED*e up
   logic [QUEUED-1:0] queue_in, queue_word;          // the word written, the word at the read pointer
   logic [3:0]      queue_write_at, queue_write_next;
   logic [3:0]      queue_read_at, queue_read_after, queue_read_second;   // pointer, plus one, plus two
@@ -376,7 +376,7 @@ module tx_link #(
 
   always_ff @(posedge lane_clk)
     for (int entry = 0; entry < QUEUE_WORDS; entry++)
-      if (queue_write && queue_write_at == 4'(entry)) queue_entry[entry] <= queue_in;
+      if (queue_write && queue_write_at == 4'(entry)) queue_entry[QUEUED*entry +: QUEUED] <= queue_in;
 
   // The pointer compares of the write-through below are registered for both outcomes of
   // queue_read, which comes late, so it only picks between them.
@@ -426,7 +426,7 @@ module tx_link #(
     always_comb begin
       part_selected = '0;
       for (int entry = 0; entry < QUEUE_WORDS; entry++)
-        if (part_select[entry]) part_selected |= queue_entry[entry][PART_BITS*q +: PART_BITS];
+        if (part_select[entry]) part_selected |= queue_entry[QUEUED*entry + PART_BITS*q +: PART_BITS];
     end
 
     always_ff @(posedge lane_clk) begin
@@ -440,7 +440,7 @@ module tx_link #(
 `ifndef SYNTHESIS
     /* verilator lint_off SYNCASYNCNET */
     always @(posedge lane_clk)
-      if (!lane_rst && !queue_empty && part_word != queue_entry[queue_read_at][PART_BITS*q +: PART_BITS])
+      if (!lane_rst && !queue_empty && part_word != queue_entry[QUEUED*queue_read_at + PART_BITS*q +: PART_BITS])
         $fatal(1, "tx_link: queue read part %0d differs from the entry at the read pointer", q);
       else if (!lane_rst && part_select != QUEUE_WORDS'(1) << queue_read_after)
         $fatal(1, "tx_link: queue read part %0d selects another entry than the one after the read pointer", q);
