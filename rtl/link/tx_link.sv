@@ -400,8 +400,9 @@ module tx_link #(
   // written to either entry at the same edge goes straight into its register. The read
   // decision is registered and picks one of the two after the registers, and the one-hot
   // pointer copies step from that register too, so queue_read, which arrives late from the
-  // position check, reaches only the D inputs of a few flip-flops here. queue_taken_copy
-  // has no reset, so a lane_clk reset leaves the word at the read pointer as it was.
+  // position check, reaches only the D inputs of a few flip-flops here. The write-through
+  // is the last LUT in front of part_after. queue_taken_copy has no reset, so a lane_clk
+  // reset leaves the word at the read pointer as it was.
   always_ff @(posedge lane_clk)
     queue_taken_copy <= {QUEUE_PARTS{queue_read}};
 
@@ -416,17 +417,23 @@ module tx_link #(
   for (genvar q = 0; q < QUEUE_PARTS; q++) begin : g_queue
     logic [QUEUE_WORDS-1:0] part_pointer;
     (* keep *) logic [QUEUE_WORDS-1:0] part_select;
-    (* keep *) logic [PART_BITS-1:0] part_selected;
-    logic [PART_BITS-1:0] part_after, part_at, part_word;
+    (* keep *) logic [7:0][PART_BITS-1:0] part_pair;    // entries 2p and 2p + 1
+    (* keep *) logic [1:0][PART_BITS-1:0] part_half;    // pairs 4h to 4h + 3
+    logic [PART_BITS-1:0] part_selected, part_after, part_at, part_word;
 
     assign part_pointer = queue_after_copy[QUEUE_WORDS*q +: QUEUE_WORDS];
     assign part_select  = queue_taken_copy[q] ? {part_pointer[QUEUE_WORDS-2:0], part_pointer[QUEUE_WORDS-1]}
                                               : part_pointer;
 
+    // The pairs and halves are kept nets, because the LUT mapper otherwise chains the OR
+    // four LUTs deep.
     always_comb begin
-      part_selected = '0;
+      part_pair = '0;
       for (int entry = 0; entry < QUEUE_WORDS; entry++)
-        if (part_select[entry]) part_selected |= queue_entry[QUEUED*entry + PART_BITS*q +: PART_BITS];
+        if (part_select[entry]) part_pair[entry / 2] |= queue_entry[QUEUED*entry + PART_BITS*q +: PART_BITS];
+      part_half[0] = part_pair[0] | part_pair[1] | part_pair[2] | part_pair[3];
+      part_half[1] = part_pair[4] | part_pair[5] | part_pair[6] | part_pair[7];
+      part_selected = part_half[0] | part_half[1];
     end
 
     always_ff @(posedge lane_clk) begin
