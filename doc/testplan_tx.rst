@@ -213,8 +213,11 @@ Some timing changes keep a unit's ports exact by holding a value in a register t
 =================================================  ============================================================
 Assertion                                          Stands for
 =================================================  ============================================================
-tx_link queue output register                      each queue part's output register equals the RAM entry at the
-                                                   read pointer whenever ``queue_read`` is high
+tx_link queue read                                 whenever the queue is not empty, each part's word at the read
+                                                   pointer (``part_word``, one of its two read registers picked by
+                                                   the registered read) equals the queue entry at the read pointer
+tx_link queue read select                          each part's select, its one-hot pointer copy stepped by the
+                                                   registered read, equals the pointer after the read pointer
 tx_link queue pointer compares                     ``write_at_read`` and ``write_at_after`` equal the write
                                                    pointer's compares with the read pointer and the one after it
 up_tx ``vec_data``                                 while ``vec_valid``, ``vec_data`` holds the vector of the last
@@ -227,7 +230,8 @@ frame_lane counter flags                           also ``tx_block_end`` equals 
 
 Each was seen to fail once on a changed copy of its file, built and run as tests/tx/run_mutants.sh builds the RTL mutants. The bench run stops at the assertion, so these copies are not in the mutant list, which needs a failing check line. The first line of each run:
 
-- tx_link with ``part_kept`` always ``part_out``, so no word is written through into a held output register: ``tx_link: queue output register 0 differs from the entry at the read pointer``.
+- tx_link with no word written through into ``part_at`` (``write_at_read`` replaced by 0): ``tx_link: queue read part 0 differs from the entry at the read pointer``.
+- tx_link with the one-hot pointer copies reset to entry 2 instead of 1: ``tx_link: queue read part 0 selects another entry than the one after the read pointer``.
 - tx_link with ``write_at_after`` compared with the read pointer when no word is read: ``tx_link: a registered queue pointer compare differs from the pointers``.
 - up_tx with ``vec_data`` loaded in every cycle: ``up_tx: vec_data differs from the vector of the last emit``.
 - up_tx with the share test on ``taken == 1``: ``up_tx: the registered share test differs from taken and group``.
@@ -235,6 +239,17 @@ Each was seen to fail once on a changed copy of its file, built and run as tests
 - frame_lane with ``tx_block_end`` taken from ``tx_cycle[3:0] == 13``: ``frame_lane: a registered slot or cycle flag disagrees with its counter``.
 
 With the assertions in place, ``make tx-tb-tx_link``, ``make tx-tb-up_tx`` and ``make tx-tb-frame_timing`` gave the same log, line for line, as the same benches built on the unit files of commit 173ebbb, which came before these changes (every check's evaluation count and the missing, late and stray figures of each segment). The logs hold counts, not the lanes cycle by cycle.
+
+TX link queue in flip-flops
+---------------------------
+
+The TX link's word queue moved from distributed RAM to flip-flops, and its read registers moved with it (the specification's fill path). The link's outputs stay the same cycle for cycle. We checked this as follows on commit 985bff0.
+
+- ``make tx-tb-tx_link`` passed (33 checks, and each of the 7 CI faults failed its check). Its log was identical, line for line, to the log of the same target on commit de66121, whose queue was distributed RAM.
+- The bench option ``+trace=FILE`` writes ``lane_d``, ``training``, ``muted``, ``sys_clk_lost`` and the four counters on every ``lane_clk`` edge. The bench built on this RTL and on the tx_link.sv of de66121 wrote identical traces of 1,600,478 cycles. A copy without the write-through into ``part_after``, with the queue read assertion turned into a message, wrote a trace that differed from the 143rd cycle on (``late_words`` 1 against 0), and the bench failed tx.payload, tx.late_count and tx.core_reset_first (``30 passed, 3 failed``).
+- A simulation assertion stops the run when the queue holds more than 13 words, the bound of the room test. It fired on a copy with the room test's limit raised by two (``tx_link: the queue holds more than 13 words``). With the bound set to 12 in a copy it fired as well, so the unit bench fills the queue to exactly 13 words.
+
+The planted copies were built and run as tests/tx/run_mutants.sh builds the RTL mutants. They are not in the mutant list, because a run that stops at an assertion prints no failing check line. The top-level bench (``make top-tb``) was run once on this commit and gave ``201 passed, 0 failed``. ``make tx-tb-faults`` and the top-level fault lists were not run.
 
 The window compare of frame_lane is now one equality for each cycle of the window. The RTL mutant ``TOLERANCE`` = 3 was run again on it with tests/tx/run_mutants.sh's build and failed ft.mark_distance_3 on both marks (``36 passed, 1 failed``).
 

@@ -50,10 +50,14 @@ Fill path
 
 - The ``tx`` stream enters an ``async_fifo`` of 1,024 words of 95 bits (slot, index, three samples), 6 EBRs with 18-bit ports. A write refused because the FIFO is full or in reset is counted in ``fifo_drops`` on ``core_clk``. The count is taken from the FIFO's full flag, which is high from the start of either reset until the FIFO's own synchronizer releases its write side, so every write after ``core_rst`` falls is either accepted or counted. Writes while ``core_rst`` is high are not counted, because the counter is held in reset with it.
 - The FIFO is read through the EBRs' own output register, which holds a word from one read cycle after ``rd_valid`` and stands in for a fabric register, so the link's latency is that of a register behind an EBR without one. The next stage checks each word against the block being filled and drops it as late when it lies behind that block or in the slot before, and as stray when it is 4,096 or more samples ahead of the block (across the slot boundary too) or two or more slots ahead. A run of late words therefore costs no fill cycles.
-- The words that pass wait in a 16-word queue in distributed RAM and two head registers. The FIFO is read only while the queue has room for every word in flight, so its read enable depends on registers alone. The queue is four RAMs of 22 bits side by side. Each RAM reads the entry after the read pointer, through its own copy of that pointer, into an output register, and a word written to the entry the pointer reaches goes straight into that register. The output register therefore always holds the entry at the read pointer, and the head registers take words in the same cycles as from a direct read, while the RAM is no longer in the path into the head registers.
+- The words that pass wait in a 16-word queue of flip-flops and two head registers. The FIFO is read only while the queue has room for every word in flight, so its read enable depends on registers alone. The read side is four parts of 22 bits. Each part registers the two words that can be at the read pointer after the next edge, the entry after the pointer (through a 16:1 AND-OR) and the word at the pointer, and a word written to either entry at that edge goes straight into its register. The read decision is registered and selects one of the two after the registers, so the head registers take the same words in the same cycles as from a direct read. Each part's one-hot copy of the pointer also steps from the registered decision, and the late read decision itself drives only the pointers and a few flip-flops.
 - The fill of block k starts at the boundary of block k - 1. It walks the words from index 35k - (35k mod 3), 12 words, or 13 when 35k mod 3 is 2. The result of comparing the head with the expected index is registered. The four possible results for the next cycle, and at a boundary the result for the new block's first word, are prepared in parallel, so a word is taken every cycle. A head that arrives into an empty head register costs one cycle to compare.
 - For each expected word, a head at that index is taken, and a head further on (or in the next slot) leaves zeros in the word's place. A head behind it is dropped as late and the same index is checked again. The last word of a block stays in the queue when it also holds samples of the next block.
 - A gearbox aligns the words to the block, because words start on multiples of three samples and blocks on multiples of 35. Its shift (0, 2 or 1 samples carried to the next step) is fixed for the block by 35k mod 3. It writes twelve three-sample steps, through one register stage, into the shadow registers, which are cleared at every boundary and then loaded into the payload registers.
+
+The queue's depth follows from the room test. The FIFO is read when the queue count of the previous cycle, the words in the four stages between the FIFO read and the queue (``rd_valid`` and the three pipeline registers) and the read of this cycle add up to at most 11. The count the test uses lacks the write of the previous cycle, so it can be one short, and the queue and the stages in front of it never hold more than 13 words together. The queue holds 13 when the head stops taking words. The unit testbench reaches 13, and a simulation assertion stops a run in which the queue holds more. The three spare entries keep the pointers at four bits without a wrap compare. Thirteen entries would save 264 flip-flops and a few read LUTs a bit, with no margin left for a change in the FIFO's read latency.
+
+The queue used to be distributed RAM. On every card placement the placer put its RAM cells 15 to 35 tiles away from the pointers, the write side and the head registers (runs/lane-paths-1), and the path from the pointer through the RAM into its output register kept 9.7 to 10.9 ns of route on the last placement of that form (runs/tx-queue-1). In flip-flops the queue takes 1,408 flip-flops for the entries, 176 for the two read registers of each part and 64 for the one-hot pointer copies. Its read multiplexers, write-through and entry enables take about 1,100 LUT4 more than the RAM, 13 a bit, because the card's synthesis does not use the wide multiplexers (``-nowidelut``). The link alone grew from 1,962 to 3,079 LUT4 and from 3,113 to 4,661 flip-flops in Yosys (runs/tx-queue-1).
 
 The fill takes words in the 14 cycles after the boundary, for at most 13 words, so one late word at the head in a block costs nothing. The last three-sample step must reach the shadow registers in cycle 15, so a word is taken in cycle 14 at the latest, or in cycle 13 when it is the last word of a block with 35k mod 3 = 1, whose flush step follows it. Word positions the fill has not reached by then are sent as zero. A longer run of late words at the head, which the entry check does not catch when the boundary passes them in the queue, leaves the rest of that block zero. The cases a testbench can check are:
 
@@ -221,9 +225,11 @@ up_tx       1,308   1,476  4    156.9 to 162.8 MHz  240.1 MHz
 qam_map     48      49     0    no internal path    no internal path
 ==========  ======  =====  ===  ==================  =================
 
+With the word queue in flip-flops (runs/tx-queue-1) ``tx_link`` takes 3,467 LUT4 and 4,661 DFF, and ``lane_clk`` reached 155.33, 151.86 and 148.43 MHz on seeds 1 to 3, against 153.82, 152.60 and 151.84 MHz with the queue in distributed RAM.
+
 Both links miss the 164 MHz target on every seed and run at least 24% above 122.88 MHz. The FIFO's block RAM is read without its output register, and its 5.05 ns clock-to-output leaves about 1 ns of routing to the first register in a 6.10 ns period. That path alone limits ``up_tx`` on seed 1 and was the worst path of ``tx_link`` in intermediate placements of the same change (6.2 to 6.3 ns), so logic changes alone cannot bring either link reliably to 164 MHz. The other worst paths are the head comparison of ``tx_link`` and the pop decision of ``up_tx``. The run record gives the details.
 
-The requirements' estimate for the two radio links with deskew and alignment is 3,600 LUTs and 16 EBRs, and the transmit side alone takes 2,355 LUT4s (nextpnr's count, carry and distributed-RAM cells included) and 6 EBRs. The payload shift registers alone need a load-or-shift multiplexer on each of their 840 bits, one LUT each. The user up link and the mapper take 1,356 LUT4s and 4 EBRs of the 2,600 LUTs and 6 EBRs estimated for both user links.
+The requirements' estimate for the two radio links with deskew and alignment is 3,600 LUTs and 16 EBRs, and the transmit side alone takes 3,467 LUT4s (nextpnr's count, carry cells included, runs/tx-queue-1) and 6 EBRs, against 2,355 with the queue in distributed RAM. The payload shift registers alone need a load-or-shift multiplexer on each of their 840 bits, one LUT each. The user up link and the mapper take 1,356 LUT4s and 4 EBRs of the 2,600 LUTs and 6 EBRs estimated for both user links.
 
 QAM mapper
 ~~~~~~~~~~
