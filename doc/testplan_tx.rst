@@ -246,7 +246,7 @@ TX link queue in flip-flops
 The TX link's word queue moved from distributed RAM to flip-flops, and its read registers moved with it (the specification's fill path). The link's outputs stay the same cycle for cycle. We checked this as follows on commit 985bff0.
 
 - ``make tx-tb-tx_link`` passed (33 checks, and each of the 7 CI faults failed its check). Its log was identical, line for line, to the log of the same target on commit de66121, whose queue was distributed RAM.
-- The bench option ``+trace=FILE`` writes ``lane_d``, ``training``, ``muted``, ``sys_clk_lost`` and the four counters on every ``lane_clk`` edge. The bench built on this RTL and on the tx_link.sv of de66121 wrote identical traces of 1,600,478 cycles. A copy without the write-through into ``part_after``, with the queue read assertion turned into a message, wrote a trace that differed from the 143rd cycle on (``late_words`` 1 against 0), and the bench failed tx.payload, tx.late_count and tx.core_reset_first (``30 passed, 3 failed``).
+- The bench option ``+trace=FILE`` writes ``lane_d``, ``training``, ``muted``, ``sys_clk_lost`` and the four counters on every ``lane_clk`` edge. The bench built on this RTL and on the tx_link.sv of de66121 wrote identical traces of 1,600,478 cycles. A copy without the write-through into ``part_after``, with the queue read assertion turned into a message, wrote a trace that first differed in the 143rd cycle (``late_words`` 1 against 0), and the bench failed tx.payload, tx.late_count and tx.core_reset_first (``30 passed, 3 failed``).
 - A simulation assertion stops the run when the queue holds more than 13 words, the bound of the room test. It fired on a copy with the room test's limit raised by two (``tx_link: the queue holds more than 13 words``). With the bound set to 12 in a copy it fired as well, so the unit bench fills the queue to exactly 13 words.
 
 The planted copies were built and run as tests/tx/run_mutants.sh builds the RTL mutants. They are not in the mutant list, because a run that stops at an assertion prints no failing check line. The top-level bench (``make top-tb``) was run once on this commit and gave ``201 passed, 0 failed``. ``make tx-tb-faults`` and the top-level fault lists were not run.
