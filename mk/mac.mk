@@ -60,8 +60,9 @@ mac-div-proof:
 	if yosys -q -l $(MAC_BUILD)/div-proof/bad.log -p "read_slang -D BAD_CARRY \
 		tests/mac/div_step_equivalence.sv --top div_step_equivalence; proc; flatten; opt; \
 		sat -prove ok 1 -verify"; then \
-		echo "mac-div-proof: the step without its carry in was proven"; exit 1; \
-	else echo "mac-div-proof: the step without its carry in failed as it must"; fi
+		echo "mac-div-proof: the step without its carry in was proven"; exit 1; fi
+	grep -q 'SAT proof finished - model found: FAIL!' $(MAC_BUILD)/div-proof/bad.log
+	echo "mac-div-proof: the step without its carry in failed as it must"
 
 TEST_TARGETS += mac-model mac-lint mac-sat-proof mac-div-proof
 FULL_TARGETS += mac-ooc
