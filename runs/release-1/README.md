@@ -37,7 +37,7 @@ The `lane_rst` copies into the TX lanes, which led lane_clk on the placements of
 
 ## Routing
 
-Seed 9 finished first. At 05:41 UTC, after 7,900 s of routing, seeds 5, 7 and 2 had 99,303, 94,122 and 133,362 arcs left to route and were still running. This record is completed when they end.
+Seed 9 finished first. Seeds 5, 7 and 2 did not finish: after 3.2 hours of routing they had 76,114, 73,281 and 118,829 arcs left to route when the run was stopped at 06:42 UTC. Their progress was slow from the start (99,303, 94,122 and 133,362 arcs left at 05:41 UTC), and no clock, hold or crossing check ran on them, so each counts as not met.
 
 Seed 9 routed in 6,934 s with router1 and met every clock, with 0 hold violations, every crossing within its bound and the bitstream packed:
 
@@ -85,6 +85,6 @@ The crossing closest to its bound is a TX lane clear (6.71 of 8.14 ns), a bound 
 
 ## Not run or not met
 
-The release rule is not decided at this point: seed 9 met every clock, and the committed seed 5 is still routing.
+The release rule is not met: seed 9 met every clock, but the committed seed 5 did not finish routing. The next RTL was placed and routed in runs/full-14.
 
 The out-of-context runs of `make full` were not repeated on this commit except the two links (seed 1: TX link 152.14 MHz against 164, up link 171.53 MHz). The others are in runs/units-ooc-7 and runs/units-ooc-8.
