@@ -6,9 +6,9 @@ Production image of a 16-antenna, six-user TDD massive MIMO baseband card on one
 
 The candidate for release 1.0 is commit 7ef3fc8, and its ``VERSION`` register reads 0x00010000 (1.0). The release list of the requirements was run on it from a fresh clone (runs/release-1) and CI on a fresh clone of a commit with the same RTL (runs/ci-19). Every simulation, coverage, netlist, four-state, pin and CI check of the list passed, but the full-size timing rule is not met yet, so the release is not made.
 
-The release rule is not met on this commit. Of the four seeds of `make top-full`, seed 9 routed and met every clock, with 0 hold violations, every crossing within its bound and the bitstream packed (core_clk 98.55 against 92.16, qr_clk 92.28 against 76.80, lane_clk 127.05 against 122.88, sys_clk 133.19 against 125 MHz). The committed seed 5 and seeds 7 and 2 did not finish routing before the run was stopped (after 3.2 hours of routing they had 76,114, 73,281 and 118,829 arcs left to route when the run was stopped at 06:42 UTC), and their placement estimates put lane_clk at 75.18 to 91.85 MHz, so they are counted as not met (runs/release-1).
+The release rule is not met on this commit. Of the four seeds of `make top-full`, seed 9 routed and met every clock, with 0 hold violations, every crossing within its bound and the bitstream packed (core_clk 98.55 against 92.16, qr_clk 92.28 against 76.80, lane_clk 127.05 against 122.88, sys_clk 133.19 against 125 MHz). The committed seed 5 and seeds 7 and 2 did not finish routing before the run was stopped (after 3.6 hours of routing they had 68,321, 68,731 and 113,882 arcs left to route when the run was stopped at 07:04 UTC), and their placement estimates put lane_clk at 75.18 to 91.85 MHz, so they are counted as not met (runs/release-1).
 
-The RTL after the candidate holds the path changes that answer its placements. Commit de66121 changes the TX link queue's read, the frame timing's mark window and the up link's fill control on lane_clk, and the detector, weight store, channel store, QR engine and calibration on core_clk and qr_clk (runs/lane-paths-1, runs/core-paths-2). Its routing on the four seeds (runs/full-14) did not finish either: after 1.5 hours seeds 5, 7, 2 and 9 had 142,893, 159,219, 148,710 and 152,368 arcs left when the run was stopped. Commit ce8fff3 then moves the TX link's word queue into flip-flops and makes the calibration's dividers non-restoring (runs/tx-queue-1, runs/cal-div-1), the two paths that led the placements of de66121. It passes CI (runs/ci-20) and has not been placed. Figures below are from the candidate unless a run says otherwise.
+The RTL after the candidate holds the path changes that answer its placements. Commit de66121 changes the TX link queue's read, the frame timing's mark window and the up link's fill control on lane_clk, and the detector, weight store, channel store, QR engine and calibration on core_clk and qr_clk (runs/lane-paths-1, runs/core-paths-2). Its routing on the four seeds (runs/full-14) did not finish either: after 1.9 hours seeds 5, 7, 2 and 9 had 132,688, 151,192, 138,477 and 145,297 arcs left when the run was stopped. Commit ce8fff3 then moves the TX link's word queue into flip-flops and makes the calibration's dividers non-restoring (runs/tx-queue-1, runs/cal-div-1), the two paths that led the placements of de66121. It passes CI (runs/ci-20). Its placements on the four seeds raise lane_clk on two of them but lower core_clk on all four, now led by the detector's queue flag enables, and it was not routed (runs/full-14). Figures below are from the candidate unless a run says otherwise.
 
 ## Targets
 
@@ -72,7 +72,7 @@ The detail of each is in doc/known_issues.rst or in the document named.
 - **The TX link and the host port miss their out-of-context targets** (152.14 and 166.09 MHz against 164 and 167) while clearing their real clocks.
 - **Only the two transmit FIFOs use the block RAM's output register**, and Yosys and nextpnr disagree on the half order of a 36-bit read, which the inferred RAMs depend on (clock and reset plan).
 - **Hold is counted, not measured as a slack** (`flow/hold_check.py`).
-- **The TX lane clears assume a board reset pulse of two lane_clk periods or more**, and the fault monitor's hard-mute copies still take its reset (clock and reset plan, TX lane resets).
+- **The TX lane clears assume a board reset pulse of two lane_clk periods or more**, the lane reset request reaches the set of their 14 `sys_clk` copies over a timed `sys_clk` path (up to 10.6 ns estimated, runs/full-14), and the fault monitor's hard-mute copies still take its reset (clock and reset plan, TX lane resets).
 - **A FIFO write can be lost without a count** after the writer's clock stops through a read reset (design review R2). Not fixed.
 - **The crossing check does not follow the register link's `link_hold`** and leaves the domain reset synchronizers out by design.
 - **A settings write that a lock loss interrupts can leave a mix of old and new bits**, and a glitching PLL output is untested (faults section of the specification).
