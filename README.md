@@ -6,9 +6,9 @@ Production image of a 16-antenna, six-user TDD massive MIMO baseband card on one
 
 The candidate for release 1.0 is commit 7ef3fc8, and its ``VERSION`` register reads 0x00010000 (1.0). The release list of the requirements was run on it from a fresh clone (runs/release-1) and CI on a fresh clone of a commit with the same RTL (runs/ci-19). Every simulation, coverage, netlist, four-state, pin and CI check of the list passed, but the full-size timing rule is not met yet, so the release is not made.
 
-The release rule is not met on this commit. Of the four seeds of `make top-full`, seed 9 routed and met every clock, with 0 hold violations, every crossing within its bound and the bitstream packed (core_clk 98.55 against 92.16, qr_clk 92.28 against 76.80, lane_clk 127.05 against 122.88, sys_clk 133.19 against 125 MHz). The committed seed 5 and seeds 7 and 2 did not finish routing before the run was stopped (after 3.6 hours of routing they had 68,321, 68,731 and 113,882 arcs left to route when the run was stopped at 07:04 UTC), and their placement estimates put lane_clk at 75.18 to 91.85 MHz, so they are counted as not met (runs/release-1).
+The release rule is not met on the candidate. Of the four seeds of `make top-full`, seed 9 routed and met every clock, with 0 hold violations, every crossing within its bound and the bitstream packed (core_clk 98.55 against 92.16, qr_clk 92.28 against 76.80, lane_clk 127.05 against 122.88, sys_clk 133.19 against 125 MHz). The committed seed 5 and seeds 7 and 2 did not finish routing (after 3.9 hours they had 61,638, 64,012 and 111,350 arcs left to route when the run was stopped at 07:25 UTC), and their placement estimates put lane_clk at 75.18 to 91.85 MHz, so they are counted as not met (runs/release-1).
 
-The RTL after the candidate holds the path changes that answer its placements. Commit de66121 changes the TX link queue's read, the frame timing's mark window and the up link's fill control on lane_clk, and the detector, weight store, channel store, QR engine and calibration on core_clk and qr_clk (runs/lane-paths-1, runs/core-paths-2). Its routing on the four seeds (runs/full-14) did not finish either: after 1.9 hours seeds 5, 7, 2 and 9 had 132,688, 151,192, 138,477 and 145,297 arcs left when the run was stopped. Commit ce8fff3 then moves the TX link's word queue into flip-flops and makes the calibration's dividers non-restoring (runs/tx-queue-1, runs/cal-div-1), the two paths that led the placements of de66121. It passes CI (runs/ci-20). Its placements on the four seeds raise lane_clk on two of them but lower core_clk on all four, now led by the detector's queue flag enables, and it was not routed (runs/full-14). Figures below are from the candidate unless a run says otherwise.
+The RTL after the candidate holds the path changes that answer its placements. Commit de66121 changes the TX link queue's read, the frame timing's mark window and the up link's fill control on lane_clk, and the detector, weight store, channel store, QR engine and calibration on core_clk and qr_clk (runs/lane-paths-1, runs/core-paths-2). Its routing on the four seeds (runs/full-14) did not finish either: after 2.3 hours seeds 5, 7, 2 and 9 had 124,681, 143,946, 130,577 and 144,176 arcs left when the run was stopped. Commit ce8fff3 then moves the TX link's word queue into flip-flops and makes the calibration's dividers non-restoring (runs/tx-queue-1, runs/cal-div-1), the two paths that led the placements of de66121. It passes CI (runs/ci-20). Its placements on the four seeds raise lane_clk on two of them but lower core_clk on all four, now led by the detector's queue flag enables, and it was not routed (runs/full-14). Figures below are from the candidate unless a run says otherwise.
 
 ## Targets
 

@@ -25,7 +25,7 @@ The lane_clk endpoints over the period fell on every seed (TX link 46 to 97 agai
 
 ## Routing
 
-The four routings ran beside those of runs/release-1 and were stopped at 07:04 UTC, after 1.9 hours, with 132,688, 151,192, 138,477 and 145,297 arcs left to route on seeds 5, 7, 2 and 9. None finished, so no clock, hold or crossing check ran on them and the release rule is not met on this commit either. The worst paths of the estimates led to commit ce8fff3 (runs/tx-queue-1, runs/cal-div-1).
+The four routings ran beside those of runs/release-1 and were stopped at 07:25 UTC, after 2.3 hours, with 124,681, 143,946, 130,577 and 144,176 arcs left to route on seeds 5, 7, 2 and 9. None finished, so no clock, hold or crossing check ran on them and the release rule is not met on this commit either. The worst paths of the estimates led to commit ce8fff3 (runs/tx-queue-1, runs/cal-div-1).
 
 ## Placement of the next commit
 
@@ -39,3 +39,5 @@ Commit ce8fff3 moves the TX link's word queue into flip-flops and makes the cali
 | 9 | 57.51 | 109.08 | 79.07 | 98.89 |
 
 The queue and the dividers no longer appear among the worst paths. Against de66121, lane_clk rises on seeds 2 and 9 and falls on seeds 5 and 7, and core_clk falls on every seed. Its worst paths are now the detector's queue flag enables (`ld_done_seen` and `users_of` into `q_zero`, 15 ns of route on seeds 7 and 9), the precoder's `running` into its read antenna copies (seed 5) and the calibration's `wset_invalidate` into the weight store's readers (seed 2), and the endpoints over the period move between the scale, the user down link, the precoder, the weight store and the detector from seed to seed. On lane_clk the user up link's fill control has 318 and 461 endpoints over the period on seeds 5 and 7. On sys_clk the worst path of seeds 5, 2 and 9 is the lane reset request into the asynchronous set of the 14 TX lane clear copies (9 to 10.6 ns of route), a release that the clock and reset plan shows to be harmless but that nextpnr times within `sys_clk`, so the copies should take the request without a `sys_clk` path into their set. These are the causes for the next attempt.
+
+`placed-seed5.png` is the placement of de66121 on seed 5 (`flow/placement_png.py`).

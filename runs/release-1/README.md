@@ -37,7 +37,7 @@ The `lane_rst` copies into the TX lanes, which led lane_clk on the placements of
 
 ## Routing
 
-Seed 9 finished first. Seeds 5, 7 and 2 did not finish: after 3.6 hours of routing they had 68,321, 68,731 and 113,882 arcs left to route when the run was stopped at 07:04 UTC. Their progress was slow from the start (99,303, 94,122 and 133,362 arcs left at 05:41 UTC), and no clock, hold or crossing check ran on them, so each counts as not met.
+Seed 9 finished first. Seeds 5, 7 and 2 did not finish: after 3.9 hours they had 61,638, 64,012 and 111,350 arcs left to route when the run was stopped at 07:25 UTC. Their progress was slow from the start (99,303, 94,122 and 133,362 arcs left at 05:41 UTC), and no clock, hold or crossing check ran on them, so each counts as not met.
 
 Seed 9 routed in 6,934 s with router1 and met every clock, with 0 hold violations, every crossing within its bound and the bitstream packed:
 
