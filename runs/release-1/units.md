@@ -1,3 +1,5 @@
+Written by `tools/unit_sizes.py` from the synthesized netlist of commit 7ef3fc8 (`make top-full`).
+
 | Unit | LUT4 | estimate | DP16KD | estimate | MULT18X18D | estimate | flip-flops |
 |---|---|---|---|---|---|---|---|
 | Radio link, lane deskew, antenna alignment (2) | 5,798 | 3,600 | 6 | 16 | 0 | 0 | 6,226 |
