@@ -145,6 +145,6 @@ When a set differs from the model, the testbench writes the words it saw into bu
 Not covered
 -----------
 
-- The testbench checks the measured time against 12,000 cycles, not against the specification's formula for the schedule. That formula gives 11,035 cycles, one fewer than the count above, which includes the edge that takes ``done``.
+- The testbench checks the measured time against 12,000 cycles, not against the specification's formula for the schedule. That formula gives the same 11,036 cycles.
 - The weight store, the channel store and the bank handoff. The testbench stands in for the stores and has no handoff, and its channel store does not return zero during a reset.
 - That the engine registers ``ch_rd_data`` before any other logic, which the channel store section asks for. This is structure, not behaviour at the ports.

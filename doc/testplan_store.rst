@@ -4,7 +4,7 @@ Store and estimator testbenches
 Two unit testbenches in tests/store drive the pilot estimator, the channel store, the weight store and the bank handoff at their real ports and compare what comes out with the reference model, word for word. Python (``store_vectors.py``) makes every input and expected value from the model at each run: the pilot symbol of a slot from the model's channel, radio factors, noise and 12-bit quantizer, the store words from ``estimator.py``, the weights from ``qr_weights_blocks``, and the exponents, mantissas and antenna bounds S_a from ``compress`` and ``weight_bound``. The pilot table with a digest of each pilot's estimates and weights is committed in tests/cases/store, and ``make store-tb-est`` fails if the generator no longer reproduces it.
 
 - ``tb_est`` puts the estimator in front of the channel store. Pilots enter on the ``smp`` stream at core_clk (92.16 MHz), a monitor logs every store write by bank and address, and the bench reads all 9,600 words of the bank back through ``ch_rd_*`` at qr_clk (76.8 MHz).
-- ``tb_handoff`` connects the estimator, both stores and the handoff as the core does, with a behavioural engine (``qr_standin.sv``) in place of the QR engine. The stand-in follows the engine's ports and control: it takes ``start`` only while idle, reads block b in period b (104 cycles) with the antennas in the order 0, 2, ..., 14, 1, ..., 15, and writes the block's 96 weights user-major in period b + 6, one a cycle, with ``done`` on the last word 11,035 edges after ``start``. It recognises the pilot from the first word it reads, checks every later word against that pilot's estimates, and writes that pilot's model weights. The bench plays both weight readers as the detector and the precoder do, with ``r_slot_start``, ``pre_freeze`` 192 cycles before ``pre_slot_start``, and each request in the cycle of the previous ``r_ld_done``. A scale stand-in takes the store's bound stream as the global scale does. It registers each word on entry and writes it into a 512-bit bank a cycle later.
+- ``tb_handoff`` connects the estimator, both stores and the handoff as the core does, with a behavioural engine (``qr_standin.sv``) in place of the QR engine. The stand-in follows the engine's ports and control: it takes ``start`` only while idle, reads block b in period b (104 cycles) with the antennas in the order 0, 2, ..., 14, 1, ..., 15, and writes the block's 96 weights user-major in period b + 6, one a cycle, with ``done`` on the last word, so that a set takes 11,036 cycles counted as ``SET_CYCLES`` counts them. It recognises the pilot from the first word it reads, checks every later word against that pilot's estimates, and writes that pilot's model weights. The bench plays both weight readers as the detector and the precoder do, with ``r_slot_start``, ``pre_freeze`` 192 cycles before ``pre_slot_start``, and each request in the cycle of the previous ``r_ld_done``. A scale stand-in takes the store's bound stream as the global scale does. It registers each word on entry and writes it into a 512-bit bank a cycle later.
 
 Stimulus changes 1 ns after a clock edge. A reset is asserted between edges and released just after an edge of its own clock, as the reset synchronizers do.
 
@@ -42,7 +42,7 @@ stream_complete   ``pre_next_set_valid`` is never high before the bounds of all 
 published         ``sets_published`` reaches the expected count
 job_pilot         the stand-in computed its set from the expected pilot
 engine_reads      every channel word the engine read equals the pilot it started on
-ready_latency     ``qr_set_ready`` follows ``done`` closely enough for 11,035 plus the latency to fit
+ready_latency     ``qr_set_ready`` follows ``done`` closely enough for 11,036 plus the latency to fit
                   12,000 cycles
 ready_order       no ``qr_set_ready`` before the ``done`` of the job that the last ``qr_start`` began
 start_idle        no ``qr_start`` while the engine is busy

@@ -14,7 +14,7 @@ IP address        192.168.10.2            register ``IP_ADDR``
 UDP port          50,000                  fixed, readable in ``UDP_PORT``
 ================  ======================  ===================================================
 
-The card answers ARP requests (Ethernet type 0x0806, operation 1) for its own IP address, sent to its MAC address or to the broadcast address. It takes IPv4 frames addressed to its own MAC and IP address, with version 4 and no options (first header byte 0x45), not fragmented, with protocol 17 and a header checksum that sums to 0xFFFF. The UDP checksum of a request is not checked, and replies carry a UDP checksum of zero. Frames that fail any of these checks, or the FCS, get no reply.
+The card answers ARP requests (Ethernet type 0x0806, operation 1) for its own IP address, sent to its MAC address or to the broadcast address. It takes IPv4 frames addressed to its own MAC and IP address, with version 4 and no options (first header byte 0x45), not fragmented, with protocol 17, a header checksum that sums to 0xFFFF and UDP destination port 50,000. The UDP checksum of a request is not checked, and replies carry a UDP checksum of zero. Frames that fail any of these checks, or the FCS, get no reply.
 
 A change of ``MAC_LO``, ``MAC_HI`` or ``IP_ADDR`` takes effect when the write executes, and the reply to that write already uses the new address. A frame is compared with the address registers as its destination fields pass the receive parser. A frame that arrives while the write still waits behind another request is therefore checked against the old address, and a request to the old address is then accepted (and dropped if one is already waiting). The host should send to the new address only once it has the reply to the write.
 

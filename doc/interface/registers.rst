@@ -49,7 +49,8 @@ Address     Name                Bits    Access  Reset         Meaning
 0x000F      ``MDIO_DATA``       15:0    RO      0             data of the last read
 0x0010      ``RX_FRAMES``       31:0    RO      0             frames that passed the receive checks
 0x0011      ``RX_FCS_ERRORS``   31:0    RO      0             frames that failed them
-0x0012      ``REQUESTS``        31:0    RO      0             requests executed
+0x0012      ``REQUESTS``        31:0    RO      0             requests executed, counted when a
+                                                              request starts to execute
 0x0013      ``REQ_DROPPED``     31:0    RO      0             requests dropped because one was waiting
 0x0014      ``TIMEOUTS``        31:0    RO      0             replies with status ``TIMEOUT``
 0x0015      ``ABORTS``          31:0    RO      0             replies with status ``ABORTED``
@@ -113,7 +114,9 @@ core_clk
 Address     Name                Bits    Access  Reset         Meaning
 ==========  ==================  ======  ======  ============  =========================================
 0x1000      ``SCHED0``          31:0    RW      0x801AA801    slot types of slots 0 to 15, slot s in
-                                                              bits 2s+1:2s; staged until ``SCHED1``
+                                                              bits 2s+1:2s; staged until ``SCHED1``;
+                                                              a read returns the word in force, not
+                                                              a staged one
 0x1001      ``SCHED1``          7:0     RW      0xAA          slot types of slots 16 to 19; a write
                                                               applies both words
 0x1004      ``CAP_CTRL``        0       RW      0             ``SOURCE``: 0 sample stream ``smp``,
@@ -186,8 +189,9 @@ Address     Name              Bits    Access  Reset         Meaning
                                                             nominal receive gain)
 0x2002      ``GAIN``          17:0    RW      75527         weight gain
 0x2004      ``SET_COUNT``     31:0    RO      0             weight sets completed
-0x2005      ``SET_CYCLES``    31:0    RO      0             qr_clk cycles from start to done of the
-                                                            last set
+0x2005      ``SET_CYCLES``    31:0    RO      0             qr_clk cycles of the last set, from the
+                                                            cycle of start to that of done, both
+                                                            included (11,036 for a full set)
 0x2006      ``QR_STATUS``     0       RO      0             set in progress
 ==========  ================  ======  ======  ============  ==========================================
 

@@ -115,7 +115,7 @@ The TX FIFO holds 1,024 words (3,072 samples, 11.4 us of the TX rate). A precode
 Weight timing reference
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The 0.25 ms bar runs from the end of the pilot symbol on air, at air cycle 8,832 of a pilot slot (71.875 us). The set must be complete by air cycle 8,832 + 30,720 = 39,552 (321.875 us). ``frame_lane`` raises ``pilot_end`` and ``weight_deadline`` for one ``lane_clk`` cycle at exactly these air cycles in every slot of type 1, and ``air_slot`` with ``air_cycle`` serve as the time stamp. The top-level testbench compares the QR engine's set-complete time with ``weight_deadline``. In the same simulation the event came at air cycle 39,552.
+The 0.25 ms bar runs from the end of the pilot symbol on air, at air cycle 8,832 of a pilot slot (71.875 us). The set must be complete by air cycle 8,832 + 30,720 = 39,552 (321.875 us). The bar holds for a radio receive latency (air to the RX pins) of up to 80 us. ``frame_lane`` raises ``pilot_end`` and ``weight_deadline`` for one ``lane_clk`` cycle at exactly these air cycles in every slot of type 1, and ``air_slot`` with ``air_cycle`` serve as the time stamp. The top-level testbench compares the QR engine's set-complete time with ``weight_deadline``. In the same simulation the event came at air cycle 39,552.
 
 The set is next needed when it is frozen for a downlink slot that follows the pilot slot, at ``pre_freeze``, which is at air cycle 61,440 - ``l_tx`` - 896 of the pilot slot. With ``l_tx`` at its 80 us limit that is air cycle 50,714, so the bar leaves 11,162 cycles (90.8 us) before the freeze and 11,418 cycles (92.9 us) before ``pre_slot_start``.
 
