@@ -103,7 +103,7 @@ The copy lets go without a synchronizer on ``lane_clk``, which is safe because t
 
 - While ``lane_rst`` is set, the lane load copies (``load_lanes0_copy`` to ``load_lanes3_copy``) are cleared, so a cleared payload only shifts in zeros.
 - For two edges after ``lane_rst`` lets go, the synchronized mute (``mute_sync``) still holds its reset value 1, and a load takes zero.
-- After that the header carries MUTE (``mute_hold`` is set by ``lane_rst`` and lifts only at a slot start), and a load still takes zero.
+- After that the header carries MUTE (``muted`` is set by ``lane_rst`` and lifts only at a slot start of valid timing), and a load still takes zero.
 
 The copy therefore lets go at least 8.3 ns before ``lane_rst`` and 24.7 ns before the last edge of the second case. A copy later than its bound would still find D at zero up to a slot start, so the 8.14 ns bound is kept for the output clear below and not for the payload. The bench assertion tx.clear_zero checks D in every lane at each edge while the clear is set, at its release and at the first edge after.
 

@@ -17,8 +17,8 @@ TRAIN       set unless our RX link is locked and the radio has reported LOCK in
             64 consecutive headers (``rx_lock`` and ``far_lock_stable`` of the
             RX link, synchronized)
 LOCK        ``rx_lock``
-MUTE        the payload of this block is zeroed: hard mute, its hold until a slot
-            start, or TX timing not valid
+MUTE        the payload of this block is zeroed: hard mute or TX timing not
+            valid, either held until a slot start
 EPOCH       0
 CAL         ``2'b01`` in a slot of type 3, and in a downlink slot that calibration
             converts (``freeze_cal``, synchronized and taken in the last block
@@ -84,7 +84,7 @@ Hard mute zeroes the payload registers directly. The path is:
 
 - ``hard_mute_lanes`` are 14 ``sys_clk`` flip-flops of the fault monitor, active high, each loaded from ``hard_mute`` two ``sys_clk`` cycles after it, through one of two relay registers (``mute_relay_copy``, one for lanes 0 to 6 and one for lanes 7 to 13), so that the route across the card has a register halfway. In the link lane l's copy is ORed with lane l's copy of the lane reset request (``lane_clear_lanes``) and drives the asynchronous reset of that lane's 60 payload flip-flops. The output flip-flops of a lane are cleared by its copy of the request and, until ``lane_rst`` releases, by a stage of their own registered from ``lane_rst_ahead`` through a stage for the lane group. The clock and reset plan derives both releases (TX lane resets). Nothing else lies on the path, so the payload goes to zero within the routing delay, with or without ``lane_clk``.
 - The header and the training pattern do not pass through these flip-flops, so the headers keep running. The lane output register takes the zero payload on the next edge, and the gearbox holds at most one further cycle, so the pins carry a zero payload within three ``lane_clk`` cycles (24 ns) while the clock runs. If ``lane_clk`` stops, the pins stop too.
-- A synchronized copy of lane 0's mute (``sync_bit``, reset value 1) loads every block as zero and sets MUTE. Every cycle in which the copy or the watchdog is high sets ``mute_seen``, which is cleared only by the next load, so the header sees a mute of any length and not only the one cycle of 16 that feeds the load. A header loaded five or more edges after the mute rises carries MUTE (two edges for the synchronizer and two for the header stages). The link lifts mute only at a TX slot start (block 0) once the copy has been low since the load before it, and never while TX timing is invalid.
+- A synchronized copy of lane 0's mute (``sync_bit``, reset value 1) loads every block as zero and sets MUTE. Every cycle in which the copy or the watchdog is high sets ``mute_seen``, which is cleared only by the next load, so the header sees a mute of any length and not only the one cycle of 16 that feeds the load. A header loaded five or more edges after the mute rises carries MUTE (two edges for the synchronizer and two for the header stages). The link lifts mute only at a TX slot start (block 0) once the copy has been low since the load before it, and never while TX timing is invalid. Invalid timing is held in the same way, so the blocks after the TX counter jumps at a realignment stay muted up to the next slot start.
 - The release of the asynchronous reset is not synchronized. It is safe because a load in any cycle in which the synchronized copy is high takes zero, and the copy stays high for two edges after the reset lets go, so every payload flip-flop sees D equal to its reset value at the release.
 - The fault monitor holds ``hard_mute`` for 34 ``sys_clk`` cycles (272 ns) after its sources clear. That is longer than two blocks (260 ns), so by the time the payload clear lets go the header pipeline already carries MUTE and the clear never opens a block with an unmuted header.
 - The link's own ``sys_clk`` watchdog (``sys_clk_watch``) is a third input of each lane's OR, through a ``lane_clk`` register for each lane (``watch_clear_copy``), and it is ORed with the synchronized hard mute for ``MUTE``. It mutes after 64 ``lane_clk`` cycles without an edge of ``sys_beat`` and lets go after 32 edges in a row. It starts muted after ``lane_rst``. Its ``lost`` level has no reset, so a stop seen before a lane reset is still reported after it. The faults section gives the rule.

@@ -734,7 +734,7 @@ module tx_link #(
   end
 
   // LINK STATE
-  logic mute_sync, rx_lock_sync, far_lock_sync, mute_hold, cal_sync;
+  logic mute_sync, rx_lock_sync, far_lock_sync, cal_sync;
 
   // The mute is taken from lane 0's copy, so it changes with the payload clears.
   sync_bit #(.RESET_VALUE(1'b1)) u_mute (
@@ -796,7 +796,7 @@ module tx_link #(
   logic [11:0] next_block;
   logic [4:0]  next_slot;
   logic [1:0]  next_block_type;
-  logic        next_slot_start, next_valid, next_hold, next_muted, next_train, next_lock;
+  logic        next_slot_start, next_valid, next_muted, next_train, next_lock;
   logic        next_cal, slot_cal;
   logic [3:0]  next_cal_epoch;
   logic [18:0] next_rest;
@@ -815,8 +815,9 @@ module tx_link #(
     next_lock       <= rx_lock_sync;
 
     // stage 2
-    next_hold      <= next_slot_start ? mute_any : mute_hold || mute_any;
-    next_muted     <= (next_slot_start ? mute_any : mute_hold || mute_any) || !next_valid;
+    // Invalid timing is held like a mute source, so the first block after the TX counter
+    // jumps at a realignment stays muted to the next slot start.
+    next_muted     <= (next_slot_start ? mute_any : muted || mute_any) || !next_valid;
     next_cal_epoch <= {next_block_type == 2'd3 || next_cal ? 2'b01 : 2'b00, 2'b00};   // CAL, EPOCH
     next_rest      <= {next_lock, next_train, next_slot, next_block};
   end
@@ -835,13 +836,11 @@ module tx_link #(
   always_ff @(posedge lane_clk or posedge lane_rst) begin
     if (lane_rst) begin
       header      <= RESET_HEADER;
-      mute_hold   <= 1'b1;
       muted       <= 1'b1;
       training    <= 1'b1;
       slot_cal    <= 1'b0;
     end else if (load) begin
       header      <= next_header;
-      mute_hold   <= next_hold;
       muted       <= next_header[19];
       training    <= next_header[17];
       slot_cal    <= next_cal;
