@@ -2,7 +2,8 @@
 module dn_rx_release #(
     parameter int VECTORS = 8400,
     parameter int RATE    = 3,    // vectors every PERIOD cycles
-    parameter int PERIOD  = 16
+    parameter int PERIOD  = 16,
+    parameter int WAIT_BITS = 14  // an unclaimed head is dropped after 2**WAIT_BITS cycles
 ) (
     input  logic        clk,
     input  logic        rst,
@@ -150,9 +151,7 @@ module dn_rx_release #(
   assign head_now  = head_ours && !flushing && head_vector == next_vector;
 
   // An entry of the window before the one being filled is no longer wanted unless its
-  // release runs. A window that no release claimed, one that came before frame timing
-  // was valid, is dropped this way as soon as the next window opens, so that it does not
-  // fill the buffer ahead of that window's vectors. writer_window crosses in two stages,
+  // release runs. writer_window crosses in two stages,
   // and the first entry of a new window is written at least two dn_sclk cycles after it
   // changes and then needs four register stages to reach the head, so the head never
   // holds a window newer than writer_window.
@@ -160,11 +159,40 @@ module dn_rx_release #(
 
   assign head_stale = head_valid && head_window != writer_window && !(active && window_ours);
 
+  // UNCLAIMED WINDOW
+  // A window in range is claimed within 30 us of its first vector. Once a head entry has
+  // waited 2**WAIT_BITS cycles unclaimed, its window is dropped with its later vectors, so
+  // that it has left the buffer long before the next window opens. A claim or a new window
+  // ends the drop.
+  logic [WAIT_BITS:0] wait_count;
+  logic               dead, dead_window, head_dead;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      wait_count  <= '0;
+      dead        <= 1'b0;
+      dead_window <= 1'b0;
+    end else begin
+      if (!head_valid || window_ours || fifo_valid) wait_count <= '0;
+      else if (!wait_count[WAIT_BITS]) wait_count <= wait_count + 1'b1;
+
+      if (pre_slot_start_copy && (match0 || match1)) dead <= 1'b0;
+      else if (dead && writer_window != dead_window) dead <= 1'b0;
+      else if (wait_count[WAIT_BITS] && !dead) begin
+        dead        <= 1'b1;
+        dead_window <= head_window;
+      end
+    end
+  end
+
+  assign head_dead = head_valid && dead && head_window == dead_window && !window_ours;
+
   always_comb begin
     head_pop = 1'b0;
     if (head_valid) begin
       if (flushing && claimed && !head_ours) head_pop = 1'b1;
       else if (head_stale) head_pop = 1'b1;
+      else if (head_dead) head_pop = 1'b1;
       else if (head_late) head_pop = 1'b1;
       else if (!active && head_ours) head_pop = 1'b1;
       else if (advance && head_now) head_pop = 1'b1;
