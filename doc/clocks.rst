@@ -134,6 +134,8 @@ qr_clk              core_clk            weight set publication                  
 qr_clk              core_clk            exponent and bound tables               LUT RAM read from a published bank
 ref_clk             lane_clk            frame counter load                      toggle and held bus (mark fields)
 ref_clk             core_clk, sys_clk   trigger missing                         synchronizer
+PLL A lock          ref_clk, lane_clk   loss of the reference, PLL A unlocked   synchronizer, set by the unlock on
+                                                                                ref_clk
 rx_sclk, dn_sclk    lane_clk            receiver and far-end lock               synchronizer
 eth_rx_clk          sys_clk             received RGMII bytes                    gray FIFO
 sys_clk             every domain        register accesses                       four-phase handshake with time-out
@@ -205,7 +207,7 @@ gearbox resets, edge clock stops      no        changed while the edge clock is 
 
 The register link's target end is cleared by ``link_hold`` from the host, which the check does not follow, because it is a register of the host and not a reset synchronizer. The host raises it after its own reset, after the far end reported not ready, or when an access was not answered within 4,096 ``sys_clk`` cycles (32.8 us). Only in the last case can the target still be working, and then a bus strobe in the cycle of the clear could be taken by some bits of a register and not by others. This needs the target to take the request in the very cycle that the host gives it up after 32.8 us, and it was not removed.
 
-nextpnr 0.11 does not time paths between clocks, and its false-path constraint has no effect. Every full-size run therefore checks the crossings after routing. ``flow/pnr_top.sh`` runs ``flow/crossings.py`` in nextpnr (``--post-route``), which follows every path from a flip-flop, LUT RAM, EBR or gearbox output on one clock, through any LUTs, to a flip-flop, RAM or gearbox input on another clock. Each endpoint is given one of the kinds below. Its delay is the clock-to-out of the source, the routed delay of every net on the longest path, the LUT delays on it and the setup time of the sink, at the worst corner of the speed-grade 7 figures that nextpnr itself uses (the Trellis database). The periods come from the ``FREQUENCY`` statements of the constraints file.
+nextpnr 0.11 does not time paths between clocks, and its false-path constraint has no effect. Every full-size run therefore checks the crossings after routing. ``flow/pnr_top.sh`` runs ``flow/crossings.py`` in nextpnr (``--post-route``), which follows every path from a flip-flop, LUT RAM, EBR or gearbox output on one clock, through any LUTs, to a flip-flop, RAM or gearbox input on another clock. A PLL's lock pin counts as the source of a clock of its own (``async`` and the PLL's name), so every register that takes it must be a synchronizer. Each endpoint is given one of the kinds below. Its delay is the clock-to-out of the source, the routed delay of every net on the longest path, the LUT delays on it and the setup time of the sink, at the worst corner of the speed-grade 7 figures that nextpnr itself uses (the Trellis database). The periods come from the ``FREQUENCY`` statements of the constraints file.
 
 ===============  ==========================================================  ==========================
 Kind             Recognised by                                               Bound
@@ -229,7 +231,7 @@ The bits of a synchronized bus may be taken in different destination cycles. Eac
 
 The script writes ``crossings.csv`` next to ``report.json``, one row for each endpoint and source clock, with the kind, the delay split into clock-to-out, routing, logic and setup, the bound, the margin and the source and sink cells with their RTL files. ``crossings.txt`` lists every failure and the worst endpoint of each pair of clocks, and its last line ends in PASS or FAIL. It ends in FAIL on an unrecognised crossing, a crossing over its bound, a reset hazard (above), a cell type that the script does not model, a clock without a frequency, a clock statement it cannot read or an error of its own, and ``flow/pnr_top.sh`` then packs the bitstream and exits with an error.
 
-The routed bounds of the card come from the full-size runs (runs/full-4 on, ``flow/pnr_top.sh`` runs the check after routing). On the unrouted netlist of ``make synth-pack`` it recognised all 1,975 crossing endpoints of the card and found no reset hazard (``make crossings-card``, on the merged tree of the reset change and the ``sys_clk`` watchdog, whose heartbeat and ``SYS_CLK_LOST`` add two endpoints of kind sync). After the TX lane clears were added it recognised all 1,975 endpoints again, 896 of them of kind async clear (840 payload and 56 lane output clears), and with the lane clear entry taken out of a copy of the checker the same netlist gave ``896 unrecognised`` and FAIL (runs/resets-1). The routed out-of-context runs of ``tx_link`` and ``host_port`` (``make crossings-ooc``, seed 1) gave worst crossings of 1.30 ns against 8.14 ns and 1.13 ns against 8.00 ns. ``make crossings-selftest`` routes a small design with a FIFO, an event, a register link and their resets between two clocks, and requires the check to fail on a crossing without a synchronizer, an event crossing built as ``pulse_sync`` was, whose pulse two registers take from flops that the source reset clears, a 2 GHz destination clock, a clock left out of the list, a ``PERIOD`` statement and a missing timing database.
+The routed bounds of the card come from the full-size runs (runs/full-4 on, ``flow/pnr_top.sh`` runs the check after routing). On the unrouted netlist of ``make synth-pack`` it recognised all 1,975 crossing endpoints of the card and found no reset hazard (``make crossings-card``, on the merged tree of the reset change and the ``sys_clk`` watchdog, whose heartbeat and ``SYS_CLK_LOST`` add two endpoints of kind sync). After the TX lane clears were added it recognised all 1,975 endpoints again, 896 of them of kind async clear (840 payload and 56 lane output clears), and with the lane clear entry taken out of a copy of the checker the same netlist gave ``896 unrecognised`` and FAIL (runs/resets-1). The routed out-of-context runs of ``tx_link`` and ``host_port`` (``make crossings-ooc``, seed 1) gave worst crossings of 1.30 ns against 8.14 ns and 1.13 ns against 8.00 ns. ``make crossings-selftest`` routes a small design with a FIFO, an event, a register link, a PLL lock and their resets between two clocks, and requires the check to fail on a crossing without a synchronizer, a PLL lock taken by a register without a synchronizer, an event crossing built as ``pulse_sync`` was, whose pulse two registers take from flops that the source reset clears, a 2 GHz destination clock, a clock left out of the list, a ``PERIOD`` statement and a missing timing database.
 
 On the release RTL every crossing was within its bound after routing on seed 9 of runs/release-1 (commit 7ef3fc8), the one seed of the release run that finished routing while this note was written. The table gives each pair of clocks, the number of endpoints, their kinds and the worst routed delay against the bound. The closest is a TX lane clear (6.71 ns), whose bound the TX lane resets above keep for the output clear only.
 
@@ -286,7 +288,7 @@ The monitor cannot watch its own clock, so the TX link watches ``sys_clk`` on ``
 - ``sys_clk`` stopped with the reference lost. PLL A's lock sets ``u_lock_a`` asynchronously, which resets the TX start-up sequence, whose ``ready`` flop raises the lane reset request. The request asserts ``lane_rst`` and sets the 14 lane clears, which clear the payload and lane output registers. No ``sys_clk`` or ``lane_clk`` edge lies on the path.
 - ``lane_clk`` stopped or running free. The path above needs no ``lane_clk`` edge, and ``lane_rst`` holds until ``sys_clk`` runs again. If PLL A locks again first, the TX start-up sequence is still held in reset, so ``tx_eclk`` stays stopped and the gearboxes stay cleared.
 
-The heartbeat (``sys_clk`` to ``lane_clk``) and ``SYS_CLK_LOST`` (``lane_clk`` to ``sys_clk``) are plain synchronizers, of kind sync in the crossing check. The lock synchronizers and the fault monitor's lock chains take the PLL's lock pin, which is not a clocked source, so the check sees no crossing there, and the paths from ``u_lock_a`` to the TX start-up sequence and the ``core_clk`` and ``qr_clk`` reset synchronizers keep their kinds (``sys_clk`` itself, and reset sync). No new kind was needed.
+The heartbeat (``sys_clk`` to ``lane_clk``) and ``SYS_CLK_LOST`` (``lane_clk`` to ``sys_clk``) are plain synchronizers, of kind sync in the crossing check. The lock synchronizers on ``sys_clk`` and ``ref_clk`` and the fault monitor's lock chains take the PLL's lock pin as an asynchronous reset and are of kind reset sync. The frame timing's synchronizer on ``lane_clk`` and the LED synchronizer take it as data and are of kind sync. The paths from ``u_lock_a`` to the TX start-up sequence and the ``core_clk`` and ``qr_clk`` reset synchronizers keep their kinds (``sys_clk`` itself, and reset sync). No new kind was needed.
 
 Timing of the whole card
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -56,8 +56,8 @@ Stopped sys_clk
 Short hard mute
   A hard mute of any length is held to the next slot start (design review R1, ``tx.short_mute_held``). The review's sweep of a lock glitch and a late trigger through the real fault monitor into the link over the 16 phases of a block is not written. The unit bench checks each phase with the link alone.
 
-Reference returning in mid-frame
-  A reference that returns in the middle of a frame leaves the frame counter off by the outage until the next trigger, and the TX link then sends blocks at the wrong positions (faults section of the specification). The committed scenarios return the reference 1 us before a trigger, so no bench fails on it.
+Realignment after a late first trigger
+  The card cannot take the frame's phase before the first trigger after the reference returns, and that trigger can come up to one frame later. The first unmuted TX block then follows up to 0.92 ms after the trigger, 10.92 ms after the return, against the requirement of one frame (faults section of the specification, Recovery). The data sheet's PLL lock time of 15 ms is longer than a frame as well. The frame counter takes the loss from PLL A's lock, so a PLL A unlock with the reference running also waits for the next trigger, and a gap in the reference too short to unlock PLL A leaves the counter off by the gap until a trigger re-syncs it. No bench has either case.
 
 Checks and models
 -----------------

@@ -371,6 +371,10 @@ class Netlist:
             for pin in used:
                 if pin in CLOCK_CONTROLS and not self.constant(ports[pin]):
                     self.controls.append((name, pin))
+            # A PLL's lock changes at any time, so it is a source of a clock of its own,
+            # and every register that takes it must be a synchronizer.
+            if kind == "EHXPLLL" and ports.get("LOCK") is not None:
+                self.sources[(name, "LOCK")] = (None, 0.0)
 
         elif kind != "TRELLIS_IO":
             raise RuntimeError("cell type not handled")
@@ -443,6 +447,10 @@ class Analysis:
         if cell is None or (cell.name, port) not in netlist.sources:
             return {}
         clock_net, clock_to_out = netlist.sources[(cell.name, port)]
+        if clock_net is None:
+            source = f"{cell.name}.{port}"
+            return {f"async {cell.name}": Arrival(0.0, clock_to_out, 0.0, 0.0, source, 0,
+                                                  {tag: source for tag in TAGS})}
         tags = set()
         if cell.type == "TRELLIS_FF":
             tags |= {"held"} if self.claimed(HELD_SOURCES, cell.name, net) else set()

@@ -90,7 +90,7 @@ An ``EPOCH`` change usually comes in the middle of a slot. The weight store then
 
 The same holds at a slot switch. A relock between ``pre_freeze`` and ``pre_slot_start`` also clears the frozen set, so no reader can take a set back at that boundary, and a load refused just before or after the switch is given up by its reader. The store testbench sweeps the relock and a loss of the reference from 200 core_clk cycles before the switch to 93 after it, one cycle at a time, with and without a change of set at the switch. In every position no load stayed open past 59 cycles, no output later than 51 cycles after the event used the dropped set, and the slots of the next set were bit-exact with a run without the event (runs/relock-1).
 
-A loss of the reference stops ``ref_clk`` and unlocks both PLLs. ``lane_clk``, ``core_clk`` and ``qr_clk`` stop, and their domains are held in reset until the PLLs lock again, which drops the table, the weights and any pilot, set or calibration in progress with everything else in those domains. Only the host's register settings survive, as given under Recovery. The frame counter on ``ref_clk`` is not reset. It stops with the reference and runs again off its old phase until the first trigger re-phases it.
+A loss of the reference stops ``ref_clk`` and unlocks both PLLs. ``lane_clk``, ``core_clk`` and ``qr_clk`` stop, and their domains are held in reset until the PLLs lock again, which drops the table, the weights and any pilot, set or calibration in progress with everything else in those domains. Only the host's register settings survive, as given under Recovery. The frame counter on ``ref_clk`` is not reset. It stops with the reference, and when the reference returns it sees PLL A's unlock and clears ``synced``, so its marks keep lane timing invalid until the first trigger re-phases it (timing section, Reference counter).
 
 The top-level benches measured (``make top-tb`` and ``make top-tb-ref``, frames of 4 slots, runs/top-tb-3):
 
@@ -121,12 +121,25 @@ Recovery
 
 Recovery needs no host action. After the reference returns:
 
-#. The ref_clk frame counter re-syncs at the first trigger, whether PLL A is locked or not.
-#. Lane_clk timing loads from the counter at the first mark after PLL A locks, at most 125 us later.
+#. The ref_clk frame counter clears ``synced`` two ``ref_clk`` edges after the return and takes the first trigger as its new phase, whether PLL A is locked or not.
+#. Lane_clk timing loads from the first mark after both that trigger and PLL A lock, at most 125 us after the later of the two, and ``tx_valid`` rises at the next air slot start.
 #. Each link retrains. The radio RX link locked in 0.60 ms in the link's debug simulation.
-#. The hard mute lifts at the next TX slot boundary, at most 0.5 ms after the last source clears.
+#. The hard mute lifts at the next TX slot boundary, at most 0.5 ms after the last source clears, and never while ``tx_valid`` is low.
 
-The requirement is that the card realigns within one frame (10 ms) of the link's return. The steps after the link's return take under 1.3 ms by the figures above, so the bar holds with margin. The figures for training are from simulation with the radio model, not from a radio.
+The requirement is that the card realigns within one frame (10 ms) of the link's return. The first trigger after the return (T) is the earliest moment at which the card can know the frame's phase, and it comes up to one frame after the return. The worst case, with PLL A locked and the links trained before T and ``L_TX`` at 9,830:
+
+=====================================  ================================  ====================
+Step                                   Rule                              Latest
+=====================================  ================================  ====================
+first trigger                          one a frame                       return + 10 ms
+reference counter re-phased            two ``ref_clk`` edges             T + 65 ns
+air counter loaded                     first mark after T                T + 125 us
+``tx_valid`` rises                     first air slot start after load   T + 0.5 ms
+first unmuted TX block                 next TX slot start                T + 1 ms - ``l_tx``
+                                                                         = T + 0.92 ms
+=====================================  ================================  ====================
+
+The frame timing is back on the trigger's phase 10.125 ms after the return at the latest, and the first unmuted block goes out up to 10.92 ms after it. The one-frame bar therefore holds for the TX output only when the first trigger comes within 9.08 ms of the return. A faster load would not move the unmute, because ``tx_valid`` waits for the air slot start at T + 0.5 ms whether the load comes just after T or 125 us after it. No design can send on the trigger's timing before TX slot 1 of that frame (T + 0.5 ms - ``l_tx``), because TX slot 0 starts before the trigger. The PLL lock time of the data sheet (15 ms) exceeds a frame on its own. In simulation PLL A locks 2.1 us after the return. The figures for training are from simulation with the radio model, not from a radio.
 
 The card comes back with the settings the host wrote. The RW registers of ``core_clk``, ``lane_clk`` and ``qr_clk`` have a reset of their own, whose sources are the board reset and the domain's ``DOMAIN_RESET`` bit only, so the loss of PLL lock does not reach them. What a loss of the reference keeps and clears:
 

@@ -31,11 +31,12 @@ Reference counter
 
 The trigger is sampled on ``ref_clk`` through two flip-flops, and its rising edge defines the frame. We call T the first ``ref_clk`` edge that samples the trigger high. The count is held as a mark index (0 to 79) and a cycle within the mark (0 to 3,839), so that a mark needs no comparison against a multiple of 3,840. At T + 2 edges the counter holds 2, so the count at any edge E equals E - T.
 
-- Every trigger reloads the counter. A trigger that finds the counter anywhere other than its expected position is a re-sync and is counted (``trig_resyncs``). The first trigger after a ``ref_clk`` reset sets ``synced``.
+- Every trigger reloads the counter. A trigger that finds the counter anywhere other than its expected position is a re-sync and is counted (``trig_resyncs``). The first trigger after a ``ref_clk`` reset or a loss of the reference sets ``synced`` and is not counted as a re-sync.
+- A loss of the reference clears ``synced``, ``trig_missing`` and the record of the frame's trigger, as a ``ref_clk`` reset does, and keeps the two counters. ``ref_clk`` simply stops during the loss, so the counter takes it from PLL A's lock. ``pll_a_lock`` sets a two-flop chain on ``ref_clk`` asynchronously, one more flip-flop samples the chain's end, and the counter acts on the first cycle in which that flip-flop is high. The unlock is therefore seen two ``ref_clk`` edges after the reference returns, before a trigger can be (three edges), and a trigger that comes while PLL A still relocks is taken. A mark on the same edge as the loss already carries ``synced`` low. A PLL A unlock with the reference running is handled the same way.
 - The trigger is missing if none has come by cycle 63 of mark 0. ``trig_missing`` is then high from cycle 64 (64 ``ref_clk`` cycles or 2.08 us after the expected trigger), ``trig_misses`` counts, and the next trigger clears it. The decision is registered, so it is made one cycle before the flag must be high. ``trig_missing`` is a level on ``ref_clk`` and one of the hard-mute sources of the fault monitor. It is raised within 2.1 us, well inside the one-symbol limit.
 - At the end of every mark the counter toggles ``mark_toggle`` and, on the same edge, updates the mark fields: the new mark index, ``synced``, ``trig_missing`` and the two 8-bit counters. The fields then hold for 3,840 cycles. A trigger that re-phases the counter leaves them alone, so they never change while lane_clk may be sampling them.
 
-Because the counter runs on the reference, it re-syncs at the first trigger after the reference returns, whether PLL A is locked or not.
+Because the counter runs on the reference, it takes the first trigger after the reference returns, whether PLL A is locked or not. Until then its marks carry ``synced`` low.
 
 Loading lane_clk timing
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -48,7 +49,7 @@ After a ``lane_clk`` reset the synchronized toggle restarts low, while the sourc
 - ``frame_valid`` rises with a load. It falls while PLL A is unlocked (``pll_a_lock`` through a synchronizer) and on a mark that carries ``synced`` low.
 - The air counter starts the slot on the first ``lane_clk`` edge after T, within one ``lane_clk`` cycle. In a debug simulation (not kept in the repository), whose ``lane_clk`` edges fall half a cycle after the ``ref_clk`` edges, air cycle 0 of a slot began 36.6 ns after the trigger changed, that is 4.1 ns after T.
 
-After the reference returns, the first trigger re-phases the reference counter and the next mark, at most 125 us later, loads the air counter once PLL A is locked. A ``lane_clk`` reset or a PLL A relock likewise ends within one mark (125 us plus six cycles) of PLL A lock. A mark taken from the old phase between the reference's return and its first trigger can cause one extra load. The card is muted during that time, so the extra load is harmless. Realignment therefore takes at most 125 us after both the first trigger and PLL A lock, against the 10.55 ms of a trigger-only load.
+After the reference returns, the marks carry ``synced`` low and keep ``frame_valid`` low until the first trigger. That trigger re-phases the reference counter, and the first mark after it, 125 us later, loads the air counter once PLL A is locked. No load is ever taken from the phase that the counter held before the loss. A ``lane_clk`` reset ends within one mark (125 us plus six cycles) of its release, because the counter keeps its phase through it. A PLL A relock with the reference running waits for the next trigger like a loss of the reference. Realignment therefore takes at most 125 us after both the first trigger and PLL A lock, against the 10.55 ms of a trigger-only load. The worst case after a loss of the reference is derived in the faults section.
 
 Air and TX link timing
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -189,6 +190,8 @@ core_clk    lane_clk    ``freeze_cal`` for the TX header's CAL          ``sync_b
 rx_sclk     lane_clk    ``rx_lock``, ``far_lock_stable``                ``sync_bit``
 dn_sclk     lane_clk    down receiver lock, LOCK from the L2            ``sync_bit``
 async       lane_clk    ``pll_a_lock``                                  ``sync_bit``
+async       ref_clk     ``pll_a_lock``                                  two-flop chain set by the
+                                                                        unlock, one flip-flop after it
 sys_clk     lane_clk    ``hard_mute`` (its 14 lane copies)              asynchronous reset of the
                                                                         payload registers and ``sync_bit``
 ==========  ==========  ==============================================  ===============================

@@ -7,6 +7,7 @@ module frame_ref #(
     input  logic        ref_clk,
     input  logic        ref_rst,
     input  logic        frame_trig,
+    input  logic        pll_a_lock,      // asynchronous
 
     // MARKS TO LANE_CLK
     output logic        mark_toggle,
@@ -40,6 +41,27 @@ module frame_ref #(
 
   assign trig_rise = trig_q && !trig_prev;
 
+  // REFERENCE LOSS
+  // ref_clk simply stops while the reference is lost, so the loss is taken from PLL A's
+  // lock. The unlock sets the synchronizer asynchronously, so it is seen at the first
+  // ref_clk edges after the return. Only lock_lost samples it, and the counter acts on
+  // its rising edge alone, so a trigger that comes while PLL A still relocks is taken.
+  logic unlock_sync, lock_lost, lock_lost_prev, loss;
+
+  sync_bit #(.RESET_VALUE(1'b1)) u_unlock (.clk(ref_clk), .rst(!pll_a_lock), .d(1'b0), .q(unlock_sync));
+
+  always_ff @(posedge ref_clk or posedge ref_rst) begin
+    if (ref_rst) begin
+      lock_lost      <= 1'b0;
+      lock_lost_prev <= 1'b0;
+    end else begin
+      lock_lost      <= unlock_sync;
+      lock_lost_prev <= lock_lost;
+    end
+  end
+
+  assign loss = lock_lost && !lock_lost_prev;
+
   // FRAME COUNTER
   // The count is kept as mark index and cycle within the mark so that a mark
   // needs no comparison against a multiple of 3,840.
@@ -66,10 +88,6 @@ module frame_ref #(
       if (trig_rise) begin
         mark_cycle <= 12'(TRIG_LOAD);
         index      <= '0;
-        synced     <= 1'b1;
-        seen       <= 1'b1;
-        trig_missing <= 1'b0;
-        if (synced && !in_phase) resyncs <= resyncs + 8'd1;
       end else if (mark_wrap) begin
         mark_cycle  <= '0;
         index       <= index_next;
@@ -78,15 +96,26 @@ module frame_ref #(
         mark_cycle <= mark_cycle + 12'd1;
       end
 
-      // missing trigger
-      // Decided one cycle early, so the flag is high from cycle MISS_WINDOW itself.
-      if (!trig_rise && synced && index == '0 && mark_cycle == 12'(MISS_WINDOW - 1)) begin
-        if (!seen) begin
+      // trigger status
+      // A loss of the reference leaves the counter as after a ref_clk reset, so the first
+      // trigger after it sets synced and is no re-sync. The missing check is decided one
+      // cycle early, so the flag is high from cycle MISS_WINDOW itself.
+      if (trig_rise) begin
+        synced       <= 1'b1;
+        seen         <= 1'b1;
+        trig_missing <= 1'b0;
+        if (synced && !in_phase) resyncs <= resyncs + 8'd1;
+      end else if (loss) begin
+        synced       <= 1'b0;
+        seen         <= 1'b0;
+        trig_missing <= 1'b0;
+      end else begin
+        if (synced && index == '0 && mark_cycle == 12'(MISS_WINDOW - 1) && !seen) begin
           trig_missing <= 1'b1;
           misses       <= misses + 8'd1;
         end
+        if (index == 7'(MARKS / 2)) seen <= 1'b0;
       end
-      if (!trig_rise && index == 7'(MARKS / 2)) seen <= 1'b0;
     end
   end
 
@@ -103,8 +132,8 @@ module frame_ref #(
       mark_misses  <= '0;
     end else if (mark_wrap && !trig_rise) begin
       mark_index   <= index_next;
-      mark_synced  <= synced;
-      mark_missing <= trig_missing;
+      mark_synced  <= synced && !loss;
+      mark_missing <= trig_missing && !loss;
       mark_resyncs <= resyncs;
       mark_misses  <= misses;
     end

@@ -67,6 +67,7 @@ module frame_timing #(
       .ref_clk     (ref_clk),
       .ref_rst     (ref_rst),
       .frame_trig  (frame_trig),
+      .pll_a_lock  (pll_a_lock),
       .mark_toggle (mark_toggle),
       .mark_index  (mark_index),
       .mark_synced (mark_synced),

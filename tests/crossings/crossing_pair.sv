@@ -1,6 +1,7 @@
 // Two clock domains joined by a FIFO, an event, a register link and their resets.
 module crossing_pair #(
-    parameter int FAULT = 0    // 1: an a_clk flop read by b_clk logic, 2: an event read from flops a_rst clears
+    parameter int FAULT = 0    // 1: an a_clk flop read by b_clk logic, 2: an event read from flops a_rst clears,
+                               // 3: a PLL lock read by a b_clk register without a synchronizer
 ) (
     input  logic        a_clk,
     input  logic        b_clk,
@@ -32,7 +33,8 @@ module crossing_pair #(
     input  logic [31:0] b_bus_rdata,
 
     output logic        b_raw,
-    output logic [1:0]  b_taken
+    output logic [1:0]  b_taken,
+    output logic        b_lock_lost
 );
 
   // RESETS
@@ -107,6 +109,30 @@ module crossing_pair #(
   always_ff @(posedge b_clk or posedge b_rst) begin
     if (b_rst) b_taken <= '0;
     else b_taken <= {b_taken[1] ^ b_pulse, b_pulse && b_read};
+  end
+
+  // PLL LOCK
+  // The lock sets a synchronizer asynchronously, as the frame counter takes PLL A's.
+  logic pll_feedback, pll_lock, b_unlock;
+
+  EHXPLLL #(
+      .CLKI_DIV    (1),
+      .CLKFB_DIV   (4),
+      .FEEDBK_PATH ("CLKOP"),
+      .CLKOP_ENABLE("ENABLED"),
+      .CLKOP_DIV   (8)
+  ) u_pll (
+      .CLKI(a_clk), .CLKFB(pll_feedback), .RST(arst), .STDBY(1'b0), .PHASESEL0(1'b0), .PHASESEL1(1'b0),
+      .PHASEDIR(1'b0), .PHASESTEP(1'b0), .PHASELOADREG(1'b0), .PLLWAKESYNC(1'b0), .ENCLKOP(1'b0),
+      .ENCLKOS(1'b0), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0), .CLKOP(pll_feedback), .CLKOS(), .CLKOS2(),
+      .CLKOS3(), .LOCK(pll_lock), .INTLOCK(), .REFCLK(), .CLKINTFB()
+  );
+
+  sync_bit #(.RESET_VALUE(1'b1)) u_b_unlock (.clk(b_clk), .rst(!pll_lock), .d(1'b0), .q(b_unlock));
+
+  always_ff @(posedge b_clk or posedge b_rst) begin
+    if (b_rst) b_lock_lost <= 1'b0;
+    else b_lock_lost <= FAULT == 3 ? !pll_lock : b_unlock;
   end
 
 endmodule

@@ -33,9 +33,10 @@ expect() {
 
 # SYNTHESIS AND ROUTING
 # The constraints file carries only the two clocks, so its ports stay unconstrained.
-for fault in 0 1 2; do
+cells=$(yosys-config --datdir)/ecp5/cells_bb.v
+for fault in 0 1 2 3; do
   mkdir -p "$out/fault$fault"
-  yosys -q -l "$out/fault$fault/synth.log" -p "read_slang -D SYNTHESIS -G FAULT=$fault $rtl;
+  yosys -q -l "$out/fault$fault/synth.log" -p "read_slang -D SYNTHESIS -G FAULT=$fault --empty-blackboxes -v $cells $rtl --top crossing_pair;
     synth_ecp5 -nowidelut -top crossing_pair -json $out/fault$fault/pair.json" || exit 1
   # One thread, because the static placer once aborted on this design in a loaded run of make test
   # (std::isfinite(init_dens_penalty)) and passed on every rerun of the same netlist.
@@ -52,6 +53,10 @@ expect "planted crossing without a synchronizer" "$out/fault1" \
   "^FAIL  unrecognised a_clk -> b_clk .* -> b_raw_" ": FAIL$"
 expect "planted event taken by two registers from flops that a_rst clears" "$out/fault2" \
   "^FAIL  reset hazard a_clk -> b_clk  .*b_(toggle|seen).* feeds 2 registers: .*b_taken" ": FAIL$"
+expect "PLL lock through its synchronizer" "$out/fault0" \
+  "^pair async u_pll -> b_clk: 2 endpoints \(reset sync\)" ": PASS$"
+expect "planted PLL lock taken without a synchronizer" "$out/fault3" \
+  "^FAIL  unrecognised async u_pll -> b_clk  u_pll.LOCK -> .*b_lock_lost" ": FAIL$"
 
 # The routed netlist is checked again with one bad setting in each case.
 recheck() {

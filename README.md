@@ -23,7 +23,7 @@ The RTL after the candidate holds the path changes that answer its placements. C
 | Weights in place after the pilot's end on air | 0.25 ms | 225.1 us (`top-tb`); 225.1 to 243.4 us in the 20-slot run with resets | runs/release-1 | met in simulation |
 | Full-length run at the stated rates | a 20-slot frame with every clock at its rate | 210 checks passed, 0 failed, every domain reset in traffic (`top-tb-full`) | runs/release-1 | met |
 | Whole-card bench, uplink and downlink bit-exact through the pins | every check, short frames, stalls, late L2 data, link errors, resets | 201 checks with an RF relock (`top-tb`), 197 with the reference stopped (`top-tb-ref`), 178 with sys_clk stopped three times (`top-tb-osc`), 198 with a relock at a reader's switch (`top-tb-switch`), 0 failed | runs/ci-19 | met |
-| Loss of the reference and of the radio's RF lock | downlink zero within one symbol, realigned within one frame of the return | TX zero 0.1 us after the loss, unmuted 921 us after the return, a hard mute of any length held to the next slot start | runs/top-tb-3, runs/top-tb-4 | met in simulation |
+| Loss of the reference and of the radio's RF lock | downlink zero within one symbol, realigned within one frame of the return | TX zero 0.1 us after the loss, unmuted 921 us after the return, a hard mute of any length held to the next slot start; up to 10.92 ms when the first trigger comes a frame after the return (faults section of the specification) | runs/top-tb-3, runs/top-tb-4 | met in simulation, not in the worst case |
 | Local oscillator (sys_clk) stopped | TX payload zero within one symbol, recovery within one frame, a sticky bit | last nonzero payload 0.642 us after the stop, none with the reference lost, unmuted 168.7 to 820.2 us after the return | runs/osc-stop-1 | met in simulation |
 | Relock or loss of the reference at a slot switch | no load waits past the slot, bit-exact after | every cycle from 2.2 us before the switch to 1.0 us after at the weight store, longest load 59 cycles | runs/relock-1 | met in simulation |
 | PHY management (MDIO) | clause 22 from registers, MDC at 2.5 MHz or less | 2.40 MHz, checked against a PHY model | doc/testplan_host.rst | met at the host port |
@@ -79,7 +79,7 @@ The detail of each is in doc/known_issues.rst or in the document named.
 - **A relock at a slot switch is swept at the weight store only**; the whole card runs two positions (`top-tb-switch`).
 - **A sys_clk stop shorter than 0.5 us leaves no trace**, and a PLL A unlock within 0.5 us of a stop leaves `SYS_CLK_LOST` clear (faults section of the specification).
 - **The short-mute sweep through the real fault monitor is not written**; the link's unit bench checks each phase alone (design review R1).
-- **A reference returning in mid-frame leaves the frame counter off** until the next trigger (faults section of the specification).
+- **Realignment can take up to 10.92 ms after the reference returns** when the first trigger comes a whole frame later, against one frame (faults section of the specification).
 - **Two listed failing checks** (tests/known_misses.txt): the detector's over-bound load cases and `rx-link-tb-reset`.
 - **The precoder keeps up with weight loads of 58 cycles and no more**, the store's own bound (MAC test plan).
 - **Eleven event counters read zero in every CI run**, so a swap among them would pass, and `QAM_MISSING` counts two vectors in one slot for a cause not confirmed (top-level test plan).
