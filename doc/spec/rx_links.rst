@@ -124,7 +124,7 @@ Data blocks (k mod 8 not 7) give group g = 7 (k div 8) + (k mod 8) and indices m
 Buffer and release
 ^^^^^^^^^^^^^^^^^^
 
-The precoder consumes a slot's 8,400 vectors in order, starting at its own slot start (``pre_slot_start`` with ``pre_slot``, on ``core_clk``). We take its rate to be three vectors every 16 ``core_clk`` cycles (17.28 M vectors/s), the same as the detector. ``dn_rx_release`` emits exactly that cadence in every downlink slot (type 2 in ``sched_type``), so the precoder sees every vector once, at fixed times. Frame timing sends the slot start one ``core_clk`` cycle early (``pre_slot_start_early``), and the release registers it on entry under ``core_rst``. The copy is high in exactly the cycle of frame timing's ``pre_slot_start``, and it enables the release's counters and state (about 45 flip-flops) from a local register in place of a net across the die. In this section ``pre_slot_start`` means that cycle. The release takes the slot's type, its window match and its slot index from registers loaded in the cycle before ``pre_slot_start``, because ``pre_slot`` comes from the frame timing across the die. ``pre_slot`` itself is registered on entry, and the type and the match are decoded from that copy, so ``pre_slot`` must hold for the two cycles before the slot start. It is set at the freeze event, 256 ``lane_clk`` cycles (about 192 ``core_clk`` cycles) before the slot start, so both registers equal it, and simulation checks in ``dn_rx_release`` stop any run in which they do not (``release-hold-selftest`` shows the check of the last cycle firing). A window table or schedule that changes in that last cycle is seen one cycle later, as if its crossing had taken a cycle longer. At each release tick the vector of the claimed window with the expected number is emitted. If it has not arrived, it is emitted with all six ``qam_zero`` bits set and zero indices, and ``missing_vectors`` counts. A vector that arrives after its tick is dropped and ``late_vectors`` counts. Whether the head of the buffer belongs to the claimed window is registered a cycle ahead, from the window bit that the head and the claim take at the end of that cycle. The compare of its vector number with the expected one is made on the head register, because a compare of the FIFO output would follow the 5 ns clock-to-output of its EBR. ``qam_data``, ``qam_zero`` and ``qam_vec`` are valid only with ``qam_valid``. They have no reset and also load at a tick that falls in the cycle of ``pre_slot_start``, which sends nothing. The window is claimed at ``pre_slot_start`` by its slot index; if neither buffered window carries that slot, the slot is released as zero symbols and ``unmatched_slots`` counts. Entries of the previous window still ahead of the claimed one are dropped. Entries of a window are dropped as soon as the link starts to write the next window, unless a release is running on them. The window number that the link is writing crosses into ``core_clk`` through ``sync_bit``. A window that no release claims (a wrong slot index, a window for a slot that is not a downlink slot, or one whose slot start came while frame timing was invalid) is dropped earlier, once an entry of it has waited 16,384 ``core_clk`` cycles (178 us) at the head of the buffer, and its later vectors are dropped as they arrive. A window in range waits at most 30 us for its claim, so only one opened more than about 180 us early is dropped this way. The unclaimed window has left the buffer within about 195 us of its opening (the 513 entries drain at one every three cycles in 16.7 us), while the next window opens 484.5 us after it at the earliest, so it never costs the next window a vector.
+The precoder consumes a slot's 8,400 vectors in order, starting at its own slot start (``pre_slot_start`` with ``pre_slot``, on ``core_clk``). We take its rate to be three vectors every 16 ``core_clk`` cycles (17.28 M vectors/s), the same as the detector. ``dn_rx_release`` emits exactly that cadence in every downlink slot (type 2 in ``sched_type``), so the precoder sees every vector once, at fixed times. Frame timing sends the slot start one ``core_clk`` cycle early (``pre_slot_start_early``), and the release registers it on entry under ``core_rst``. The copy is high in exactly the cycle of frame timing's ``pre_slot_start``, and it enables the release's counters and state (about 45 flip-flops) from a local register in place of a net across the die. In this section ``pre_slot_start`` means that cycle. The release takes the slot's type, its window match and its slot index from registers loaded in the cycle before ``pre_slot_start``, because ``pre_slot`` comes from the frame timing across the die. ``pre_slot`` itself is registered on entry, and the type and the match are decoded from that copy, so ``pre_slot`` must hold for the two cycles before the slot start. It is set at the freeze event, 256 ``lane_clk`` cycles (about 192 ``core_clk`` cycles) before the slot start, so both registers equal it, and simulation checks in ``dn_rx_release`` stop any run in which they do not (``release-hold-selftest`` shows the check of the last cycle firing). A window table or schedule that changes in that last cycle is seen one cycle later, as if its crossing had taken a cycle longer. At each release tick the vector of the claimed window with the expected number is emitted. If it has not arrived, it is emitted with all six ``qam_zero`` bits set and zero indices, and ``missing_vectors`` counts. A vector that arrives after its tick is dropped and ``late_vectors`` counts. Whether the head of the buffer belongs to the claimed window is registered a cycle ahead, from the window bit that the head and the claim take at the end of that cycle. The compare of its vector number with the expected one is made on the head register, because a compare of the FIFO output would follow the 5 ns clock-to-output of its EBR. ``qam_data``, ``qam_zero`` and ``qam_vec`` are valid only with ``qam_valid``. They have no reset and also load at a tick that falls in the cycle of ``pre_slot_start``, which sends nothing. The window is claimed at ``pre_slot_start`` by its slot index; if neither buffered window carries that slot, the slot is released as zero symbols and ``unmatched_slots`` counts. Entries of the previous window still ahead of the claimed one are dropped. A claim lapses once its release has ended and the link writes another window, so that a later window with the same window bit is never taken for it when frame timing has given no slot start in between. Entries of a window are dropped as soon as the link starts to write the next window, unless a release is running on them. The window number that the link is writing crosses into ``core_clk`` through ``sync_bit``. A window that no release claims (a wrong slot index, a window for a slot that is not a downlink slot, or one whose slot start came while frame timing was invalid) is dropped earlier, once an entry of it has waited 16,384 ``core_clk`` cycles (178 us) at the head of the buffer, and its later vectors are dropped as they arrive. A window in range waits at most 30 us for its claim, so only one opened more than about 180 us early is dropped this way. The unclaimed window has left the buffer within about 195 us of its opening (the 513 entries drain at one every three cycles in 16.7 us), while the next window opens 484.5 us after it at the earliest, so it never costs the next window a vector.
 
 The link delivers 8,400 vectors in 3,840 blocks (500 us, 16.8 M vectors/s on average), and the release takes 486.1 us, so the release gains on the link. The window must open early enough that vector v has arrived by its tick, and late enough that the buffer holds everything that arrives before it is taken.
 

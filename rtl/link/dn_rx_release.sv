@@ -132,9 +132,15 @@ module dn_rx_release #(
   // head_valid, which a FIFO read sets together with it. The vector compares stay on the
   // head register, because a compare of fifo_data would follow the EBR's 5 ns output.
   logic head_window_next, claimed_next, claimed_window_next, advance, window_ours;
+  logic claim_lapse;
+
+  // A claim lapses once its release has ended and the link writes another window, so
+  // that a later window with the same window bit is not taken for it when no slot start
+  // has come in between.
+  assign claim_lapse = claimed && !active && writer_window != claimed_window;
 
   assign head_window_next    = fifo_valid ? fifo_data[64] : head_window;
-  assign claimed_next        = pre_slot_start_copy ? match0 || match1 : claimed;
+  assign claimed_next        = pre_slot_start_copy ? match0 || match1 : claimed && !claim_lapse;
   assign claimed_window_next = pre_slot_start_copy ? match1 && !match0 : claimed_window;
   assign advance             = active && tick;
 
@@ -217,6 +223,7 @@ module dn_rx_release #(
       credit    <= tick ? credit + 5'(RATE) - 5'(PERIOD) : credit + 5'(RATE);
 
       if (head_ours) flushing <= 1'b0;
+      if (claim_lapse) claimed <= 1'b0;
       if (late_event && late_vectors != 16'hFFFF) late_vectors <= late_vectors + 16'd1;
       if (missing_event && missing_vectors != 16'hFFFF) missing_vectors <= missing_vectors + 16'd1;
       if (unmatched_event && unmatched_slots != 16'hFFFF) unmatched_slots <= unmatched_slots + 16'd1;
