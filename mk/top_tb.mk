@@ -15,9 +15,17 @@ TOP_TB_FRAME := +define+TB_SLOTS=4
 TOP_TB_SHORT_ARGS := +slots=12 +crc_slot=10 +qr_clk_reset_slot=6 +late_slot=5 +relock_slot=7
 TOP_TB_REF_ARGS := +slots=14 +crc_slot=10 +qr_clk_reset_slot=-1 +late_slot=-1 +ref_stop_slot=7
 TOP_TB_OSC_ARGS := +slots=20 +crc_slot=2 +qr_clk_reset_slot=-1 +late_slot=-1 +osc_stop_slot=7
+# Schedule P U D D with every window's lead drawn from 22 to 32 us. The unclaimed-window runs
+# reset lane_clk in downlink TX slot 6 and ref_clk in slot 14, so that the windows of slots 10
+# and 18 follow windows that no release claimed. The mid-frame run stops the reference 135 us
+# into air slot 1 for 60 us, then leaves out the trigger of slot 12 and sends the next one late.
+TOP_TB_UNCLAIMED_ARGS := +slots=20 +crc_slot=30 +qr_clk_reset_slot=-1 +late_slot=-1 +seed=22 +window_leads=1 \
+	+lane_unclaimed_slot=6 +ref_unclaimed_slot=14
+TOP_TB_REF_MID_ARGS := +slots=20 +crc_slot=30 +qr_clk_reset_slot=-1 +late_slot=-1 +seed=23 +window_leads=1 \
+	+ref_gap_slot=1 +ref_gap_offset_us=135 +trigger_miss_slot=12
 
 .PHONY: top-tb-models top-tb-rx-link top-tb-links top-tb-host top-tb-check top-tb top-tb-ref top-tb-full \
-	top-tb-faults top-tb-faults-top top-tb-switch top-tb-switch-faults top-tb-faults-counters top-tb-osc
+	top-tb-unclaimed top-tb-ref-mid top-tb-faults top-tb-faults-top top-tb-switch top-tb-switch-faults top-tb-faults-counters top-tb-osc
 
 # MODELS IN LOOPBACK
 top-tb-models:
@@ -92,6 +100,14 @@ top-tb:
 # WHOLE CARD, LOSS AND RETURN OF THE REFERENCE
 top-tb-ref:
 	$(call TOP_TB_RUN,ref,ref,$(TOP_TB_REF_ARGS))
+
+# WHOLE CARD, TIMING RESETS BEFORE A DOWNLINK SLOT
+top-tb-unclaimed:
+	$(call TOP_TB_RUN,unclaimed,recover,$(TOP_TB_UNCLAIMED_ARGS))
+
+# WHOLE CARD, REFERENCE BACK IN MID-FRAME AND A LATE TRIGGER
+top-tb-ref-mid:
+	$(call TOP_TB_RUN,ref_mid,recover,$(TOP_TB_REF_MID_ARGS))
 
 # WHOLE CARD, OSC_CLK STOPPED AT THREE PHASES
 top-tb-osc:
@@ -217,5 +233,6 @@ top-tb-faults-counters:
 	PYTHON=$(PYTHON) tests/top/run_counter_faults.sh tests/top/counter_faults.txt $(TOP_TB_BUILD)/faults_counters \
 		tests/cases/top/frames.cfg "$(TOP_TB_VFLAGS) $(TOP_TB_FRAME)" "$(TOP_TB_SHORT_ARGS)" $(TOP_TB_TOP_FILES)
 
-TEST_TARGETS += top-tb-models top-tb-rx-link top-tb-links top-tb-host top-tb-check top-tb top-tb-ref top-tb-switch top-tb-osc
+TEST_TARGETS += top-tb-models top-tb-rx-link top-tb-links top-tb-host top-tb-check top-tb top-tb-ref top-tb-switch top-tb-osc \
+	top-tb-unclaimed top-tb-ref-mid
 FULL_TARGETS += top-tb-full top-tb-switch-faults top-tb-faults-counters

@@ -41,7 +41,7 @@ class Tally:
 
 def read_events(run):
     events = {'set': {}, 'noset': set(), 'reset': [], 'fault': [], 'late': -1, 'crc': -1, 'frame': SLOTS,
-              'counter': {}, 'forced': []}
+              'counter': {}, 'forced': [], 'unclaimed': []}
     path = run / 'events.txt'
     if not path.exists():
         return None
@@ -67,6 +67,8 @@ def read_events(run):
             events['counter'][(part[1], part[2])] = (part[3] == '1', int(part[4]), float(part[5]))
         elif part[0] == 'forced':
             events['forced'].append(float(part[1]))
+        elif part[0] == 'unclaimed':
+            events['unclaimed'].append((int(part[1]), int(part[2]), part[3]))
     return events
 
 
@@ -491,6 +493,43 @@ def check_downlink(tally, config, truth, events, run, weights, played):
     return summary
 
 
+def check_unclaimed(tally, config, truth, events, run, weights, played):
+    """The first downlink window after a window that no release claimed is sent whole.
+
+    The window is compared in full whatever the event before it disturbed, so each vector
+    of the slot must equal the model's on the set and the table in force at its start.
+    """
+    frame = events['frame']
+    for global_slot, unclaimed, name in events['unclaimed']:
+        label = f'TX slot {global_slot} after the unclaimed window of slot {unclaimed} ({name} reset)'
+        slot = global_slot % frame
+        tx_start = air_start(events, global_slot) - L_TX_PS
+        boundary = tx_start - PRECODER_LEAD_PS
+        pilot = active_pilot(events, global_slot, boundary)
+        cal_slot = active_table(events, played, boundary)
+        if pilot is None or cal_slot is None or pilot not in weights or slot not in truth['dn']:
+            tally.check(False, f'{label}: weights of pilot slot {pilot} and the table of slot {cal_slot} '
+                               f'in force, so that the slot can be compared')
+            continue
+        table, bound, _ = scenario.coefficient_table(truth['cal'][played[cal_slot][0]])
+        expected = scenario.tx_samples(weights[pilot], table, bound, truth['dn'][slot].copy())
+        expected = expected.reshape(VECTORS, ANTENNAS)
+        path = run / f'tx_f{global_slot // frame}_s{slot:02d}.hex'
+        if not path.exists():
+            tally.check(False, f'{label}: every vector precoded and sent, but the slot was all zero')
+            continue
+        words, known = read_hex(path, 6)
+        got = scenario.unpack_samples(words).reshape(VECTORS, ANTENNAS)
+        sent = known.reshape(VECTORS, ANTENNAS).all(axis=1)
+        wrong = ~(np.all(got == expected, axis=1) & sent)
+        zero = np.all(got == 0, axis=1) & sent
+        first = int(np.argmax(wrong)) if wrong.any() else -1
+        tally.check(not wrong.any(),
+                    f'{label}: every vector precoded and sent, {np.count_nonzero(wrong)} of {VECTORS} differ '
+                    f'({np.count_nonzero(wrong & zero)} of them zero, the first vector {first}), on weights of '
+                    f'pilot slot {pilot} and the table of slot {cal_slot}')
+
+
 # EVENT COUNTERS
 
 COUNTERS = ['SMP_WORDS', 'TX_WORDS', 'SOFT_VECTORS', 'QAM_VECTORS', 'READER_ERRORS', 'EST_PILOTS',
@@ -521,6 +560,9 @@ def counter_bounds(config, events, run, downlink):
     after, since = max(clears) if clears else (0.0, events['lock'])
     since = max(since, events['lock'])
     quiet = not losses and not [name for name, _, _ in events['reset'] if name not in ('qr_clk', 'eth_rx_clk')]
+    # nothing but a qr_clk or eth_rx_clk reset or a relock after the last clear
+    settled = not [name for name, first, _ in events['reset'] + events['fault']
+                   if name not in ('qr_clk', 'eth_rx_clk', 'relock') and first > after]
     bounds = {}
 
     # pilots and weight sets
@@ -581,10 +623,14 @@ def counter_bounds(config, events, run, downlink):
     late_zero = downlink['late_zero'] or 0
     if downlink['late_slot'] is not None and air_start(events, downlink['late_slot']) - L_TX_PS < after:
         late_zero = 0
+    if quiet or settled:
+        # a calibration slot releases its vectors but sends pilots, and none may be missing there either
+        bounds['QAM_MISSING'] = (late_zero, late_zero,
+                                 f'{late_zero} vectors of the late window sent as zero, none in calibration '
+                                 f'slots {cal_slots}')
+    else:
+        bounds['QAM_MISSING'] = (late_zero, NO_LIMIT, 'the late window, and any slot around a reset')
     if quiet:
-        # a calibration slot releases its vectors but sends pilots, so its losses do not show
-        bounds['QAM_MISSING'] = (late_zero, late_zero + VECTORS * len(cal_slots),
-                                 f'{late_zero} vectors of the late window sent as zero, calibration slots {cal_slots}')
         if downlink['late_tail'] is not None:
             tail_low, tail_high = downlink['late_tail']
             bounds['QAM_LATE'] = (late_zero - tail_high, late_zero - tail_low,
@@ -594,7 +640,6 @@ def counter_bounds(config, events, run, downlink):
             bounds['QAM_LATE'] = (0, 0, 'no late window')
         bounds['QAM_UNMATCHED'] = (0, 0, 'every downlink slot had its window')
     else:
-        bounds['QAM_MISSING'] = (late_zero, NO_LIMIT, 'the late window, and any slot around a reset')
         bounds['QAM_LATE'] = (0, NO_LIMIT, 'resets in the run')
         bounds['QAM_UNMATCHED'] = (0, NO_LIMIT, 'resets in the run')
 
@@ -701,6 +746,7 @@ def main():
                                                              config['mode'])
         check_uplink(tally, config, truth, events, run, weights, played)
         downlink = check_downlink(tally, config, truth, events, run, weights, played)
+        check_unclaimed(tally, config, truth, events, run, weights, played)
         check_counters(tally, config, events, run, downlink)
 
     print(f'{tally.passed} passed, {tally.failed} failed')

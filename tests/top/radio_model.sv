@@ -193,6 +193,18 @@ module radio_model #(
   int      tx_data_blocks = 0, tx_training_blocks = 0, tx_muted_blocks = 0;
   bit      tx_timing_seen = 0;                  // an unmuted TX block has come
   real     tx_offset_min = 1.0e12, tx_offset_max = -1.0e12;
+  real     air_shift_ps = 0.0;                  // the air timing moved with a late trigger
+
+  // MUTE LIFT
+  // MUTE may clear only at block 0 of a TX slot, after a muted block or a jump of the count.
+  // Blocks the receiver missed are counted on from the last one it took, and a gap that
+  // holds a block 0 leaves the lift unknown.
+  int      tx_lift_errors = 0;
+  bit      lift_known = 0, lift_open = 0;
+  int      lift_slot, lift_block;
+  realtime lift_time;
+  int      first_open_slot = -1, first_open_block = -1;   // first unmuted block after first_open_from
+  realtime first_open_from = 1.0e18, first_open_time = -1.0;
   logic [23:0] capture [SAMPLES];
   bit      captured [BLOCKS];
   longint  capture_slot = -1;
@@ -220,6 +232,31 @@ module radio_model #(
     capture_slot = -1;
   endtask
 
+  task automatic check_lift(input int slot, input int block, input bit closed);
+    int  elapsed, next_block, next_slot;
+    bit  steady;
+    elapsed    = int'($floor((tx_time - lift_time) / BLOCK_PS + 0.5));
+    next_block = (lift_block + elapsed) % BLOCKS;
+    next_slot  = (lift_slot + (lift_block + elapsed) / BLOCKS) % SLOTS;
+    steady     = lift_known && elapsed >= 1 && next_block == block && next_slot == slot;
+    if (!closed && block != 0 && !(steady && lift_open) && !(steady && lift_block + elapsed >= BLOCKS)) begin
+      if (tx_lift_errors < 5)
+        $display("radio_model: MUTE clear at block %0d of TX slot %0d at %0t, %s", block, slot, tx_time,
+                 !steady ? "after a jump of the count" : "after a muted block");
+      tx_lift_errors++;
+    end
+    if (!closed && first_open_time < 0.0 && tx_time >= first_open_from) begin
+      first_open_time  = tx_time;
+      first_open_slot  = slot;
+      first_open_block = block;
+    end
+    lift_known = 1;
+    lift_open  = !closed;
+    lift_slot  = slot;
+    lift_block = block;
+    lift_time  = tx_time;
+  endtask
+
   always @(tx_blocks) if (tx_blocks > 0) begin
     longint expected, global_slot;
     real    offset;
@@ -235,8 +272,9 @@ module radio_model #(
       if (tx_field[21:20] != 2'd0) tx_epoch_errors++;
 
       // position against the radio's own air timing
-      expected = longint'($floor((tx_time - BIT_PS / 2.0 - (TRIG_PS - L_TX_PS)) / BLOCK_PS + 0.5));
-      offset   = tx_time - BIT_PS / 2.0 - (TRIG_PS - L_TX_PS + real'(expected) * BLOCK_PS);
+      expected = longint'($floor((tx_time - BIT_PS / 2.0 - (TRIG_PS + air_shift_ps - L_TX_PS)) / BLOCK_PS + 0.5));
+      offset   = tx_time - BIT_PS / 2.0 - (TRIG_PS + air_shift_ps - L_TX_PS + real'(expected) * BLOCK_PS);
+      check_lift(slot, block, tx_field[17] || tx_field[19]);
       global_slot = (expected + 64'(BLOCKS * SLOTS) * 1000) / BLOCKS - 64'(SLOTS) * 1000;
 
       if (tx_field[17]) begin

@@ -9,9 +9,10 @@ module ref_source #(
 
   import tb_link_pkg::*;
 
-  bit ref_enable  = 1;       // cleared to stop the reference
-  bit trig_enable = 1;       // cleared to leave out triggers
-  int triggers    = 0;
+  bit  ref_enable    = 1;       // cleared to stop the reference
+  bit  trig_enable   = 1;       // cleared to leave out triggers
+  real trig_shift_ps = 0.0;     // delay of the trigger grid, taken at each trigger's due time
+  int  triggers      = 0;
 
   initial begin
     ref_clk_in = 1'b0;
@@ -24,9 +25,14 @@ module ref_source #(
 
   // One reference cycle high, centred on a rising edge.
   initial begin
+    real shifted = 0.0;
     frame_trig = 1'b0;
     #(TRIG_PS);
     forever begin
+      if (trig_shift_ps != shifted) begin
+        #(trig_shift_ps - shifted);
+        shifted = trig_shift_ps;
+      end
       if (trig_enable) begin
         frame_trig = 1'b1;
         triggers++;

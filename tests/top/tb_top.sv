@@ -166,6 +166,7 @@ module tb_top;
     if (relock_slot >= 0 && (relock_slot == slot || relock_slot == slot - 1)) return SET_EITHER;
     if (ref_stop_slot >= 0 && slot >= ref_stop_slot && slot <= ref_return_slot + 1) return SET_EITHER;
     if (osc_stop_slot >= 0 && slot >= osc_stop_slot) return SET_EITHER;
+    if (recovering(slot) || recovering(slot - 1)) return SET_EITHER;
     return SET_DUE;
   endfunction
 
@@ -373,6 +374,7 @@ module tb_top;
     u_ref.ref_enable  = 1;
     u_ref.trig_enable = 1;
     u_radio.factors   = 1;
+    arm_lift(return_time);
     #(10.0e6);
     u_radio.send_enable = 1;
 
@@ -387,7 +389,7 @@ module tb_top;
                                      ($realtime - return_time) / 1.0e6));
     settings_check("kept through the loss of the reference");
 
-    // realigned when the radio takes an unmuted TX block at its position again
+    // realigned when the radio takes an unmuted TX block, which must be a block 0 at its position
     data_before = u_radio.tx_data_blocks - u_radio.tx_muted_blocks;
     while (u_radio.tx_data_blocks - u_radio.tx_muted_blocks <= data_before && $realtime < return_time + 10.0e9)
       #(100.0e3);
@@ -395,6 +397,7 @@ module tb_top;
     check(unmuted_time - return_time < REALIGN_LIMIT_PS,
           $sformatf("reference back: unmuted TX blocks %0.1f us after its return (limit %0.0f us)",
                     (unmuted_time - return_time) / 1.0e6, REALIGN_LIMIT_PS / 1.0e6));
+    lift_check("reference back, MUTE and position", return_time);
     while (!(u_radio.training == 0 && u_l2.training == 0) && $realtime < return_time + 10.0e9) #(100.0e3);
     up_time = $realtime;
     $display("tb_top: reference lost at %0.1f us, back at %0.1f us, TX unmuted at %0.1f us, links up at %0.1f us",
@@ -404,6 +407,172 @@ module tb_top;
     `endif
     $fdisplay(events_fd, "fault ref_loss %0.0f %0.0f", stop_time, up_time);
     $fflush(events_fd);
+  endtask
+
+  // RECOVERY FROM TIMING EVENTS
+  // The times inside the range of each case are drawn from +seed and printed.
+  int          ref_gap_slot, ref_gap_offset_us, lane_unclaimed_slot, ref_unclaimed_slot, trigger_miss_slot;
+  int          window_leads;
+  bit          recovery_events;
+  int unsigned draw_state;
+  int          lift_errors_at, position_errors_at;
+
+  function automatic real draw(input real low, input real high);
+    draw_state = draw_state * 32'd1664525 + 32'd1013904223;
+    return low + (high - low) * real'(draw_state >> 8) / 16777216.0;
+  endfunction
+
+  function automatic int next_trigger_slot(input int slot);
+    return slot - slot % SLOTS + SLOTS;
+  endfunction
+
+  // slots whose pilot, switch and up window the events may disturb
+  function automatic bit recovering(input int slot);
+    if (ref_gap_slot >= 0 && slot >= ref_gap_slot && slot <= next_trigger_slot(ref_gap_slot) + 1) return 1;
+    if (lane_unclaimed_slot >= 0 && slot >= lane_unclaimed_slot && slot <= lane_unclaimed_slot + 2) return 1;
+    if (ref_unclaimed_slot >= 0 && slot >= ref_unclaimed_slot && slot <= next_trigger_slot(ref_unclaimed_slot) + 1)
+      return 1;
+    if (trigger_miss_slot >= 0 && slot >= trigger_miss_slot) return 1;
+    return 0;
+  endfunction
+
+  // The first unmuted TX block from `from` on must be a block 0 at its position, and no
+  // block may clear MUTE anywhere else or leave unmuted off its position.
+  task automatic arm_lift(input real from);
+    lift_errors_at     = u_radio.tx_lift_errors;
+    position_errors_at = u_radio.tx_position_errors;
+    u_radio.first_open_time = -1.0;
+    u_radio.first_open_from = from;
+  endtask
+
+  task automatic lift_check(input string what, input real from);
+    check(u_radio.first_open_time >= 0.0 && u_radio.first_open_block == 0
+          && u_radio.tx_lift_errors == lift_errors_at && u_radio.tx_position_errors == position_errors_at,
+          $sformatf("%s: first unmuted TX block %0d of TX slot %0d, %0.1f us after the event, then %0d more blocks clearing MUTE off block 0 and %0d more unmuted off their position (expected block 0, none and none)",
+                    what, u_radio.first_open_block, u_radio.first_open_slot,
+                    u_radio.first_open_time < 0.0 ? -1.0 : (u_radio.first_open_time - from) / 1.0e6,
+                    u_radio.tx_lift_errors - lift_errors_at, u_radio.tx_position_errors - position_errors_at));
+  endtask
+
+  // REFERENCE BACK IN MID-FRAME
+  // The reference and the radio's link stop for 60 us while the trigger keeps its own time,
+  // so the first trigger after the return comes most of a frame later. Every TX block must
+  // carry MUTE until that trigger has re-phased the frame counter, and every unmuted block
+  // after it must sit at the trigger's timing. The radio relocks with new factors.
+  task automatic reference_gap(input int slot);
+    real stop_time, return_time, trigger_time, up_time;
+    stop_time    = air_start(slot) + real'(ref_gap_offset_us) * 1.0e6;
+    return_time  = stop_time + 60.0e6;
+    trigger_time = air_start(next_trigger_slot(slot));
+    wait_until(stop_time);
+    u_ref.ref_enable    = 0;
+    u_radio.send_enable = 0;
+    wait_until(return_time);
+    u_ref.ref_enable = 1;
+    u_radio.factors  = 1;
+    arm_lift(return_time);
+    #(10.0e6);
+    u_radio.send_enable = 1;
+    $display("tb_top: reference stopped at %0.1f us, %0.1f us into air slot %0d, back at %0.1f us, next trigger %0.1f us later",
+             stop_time / 1.0e6, (stop_time - air_start(slot)) / 1.0e6, slot, return_time / 1.0e6,
+             (trigger_time - return_time) / 1.0e6);
+
+    while (u_radio.first_open_time < 0.0 && $realtime < return_time + REALIGN_LIMIT_PS) #(100.0e3);
+    wait_until(air_start(next_trigger_slot(slot) + 3));
+    while (!(u_radio.training == 0 && u_l2.training == 0) && $realtime < return_time + 10.0e9) #(100.0e3);
+    up_time = $realtime;
+    $fdisplay(events_fd, "fault ref_loss %0.0f %0.0f", stop_time, up_time);
+    $fflush(events_fd);
+    $display("tb_top: reference back in mid-frame, first unmuted TX block %0.1f us after the return, links up at %0.1f us",
+             (u_radio.first_open_time - return_time) / 1.0e6, up_time / 1.0e6);
+    check(u_radio.first_open_time > trigger_time,
+          $sformatf("reference back in mid-frame: first unmuted TX block %0.1f us after the return, the first trigger after it at %0.1f us (expected MUTE until that trigger)",
+                    u_radio.first_open_time < 0.0 ? -1.0 : (u_radio.first_open_time - return_time) / 1.0e6,
+                    (trigger_time - return_time) / 1.0e6));
+    check(u_radio.first_open_time > 0.0 && u_radio.first_open_time - return_time < REALIGN_LIMIT_PS,
+          $sformatf("reference back in mid-frame: realigned %0.1f us after the return (limit %0.0f us)",
+                    (u_radio.first_open_time - return_time) / 1.0e6, REALIGN_LIMIT_PS / 1.0e6));
+    lift_check("reference back in mid-frame, MUTE and position", return_time);
+  endtask
+
+  // TIMING RESET BEFORE A DOWNLINK SLOT
+  // A reset of lane_clk or ref_clk 117 to 222 us into downlink TX slot s leaves frame timing
+  // invalid at the start of TX slot s + 1, so no release claims that window. The next
+  // downlink window after slots without one must be sent whole, and the first unmuted TX
+  // block after the reset must be a block 0, also where the TX counter jumps in mid-slot.
+  task automatic timing_reset(input int bit_index, input int slot);
+    logic [7:0]  status;
+    logic [31:0] missing_before, missing_after, drops_before, drops_after;
+    bit          ok, one;
+    real         offset, hold, start, released, timing_back;
+    int          checked;
+    string       name, what;
+    name    = DOMAIN_NAME[bit_index];
+    offset  = draw(117.0e6, 222.0e6);
+    hold    = bit_index == 1 ? draw(2.0e6, 10.0e6) : draw(1.0e6, 6.0e6);
+    checked = slot + 2;
+    while (!(slot_type[checked % SLOTS] == 2 && slot_type[(checked - 1) % SLOTS] != 2)) checked++;
+
+    wait_until(air_start(slot) - L_TX_PS + offset);
+    u_host.reg_write(32'h0007, 32'(1 << bit_index), status);
+    start = $realtime;
+    arm_lift(start);
+    check(status == ST_OK, $sformatf("%s reset requested: status %0d", name, status));
+    wait_until(start + hold);
+    u_host.reg_write(32'h0007, 32'd0, status);
+    released = $realtime;
+    check(status == ST_OK, $sformatf("%s reset released: status %0d", name, status));
+    what = $sformatf("%s reset in TX slot %0d", name, slot);
+    $display("tb_top: %s at %0.1f us, %0.1f us into the slot, released %0.1f us later", what, start / 1.0e6,
+             (start - air_start(slot) + L_TX_PS) / 1.0e6, (released - start) / 1.0e6);
+
+    // a ref_clk reset leaves frame timing invalid up to the air slot after the next trigger
+    timing_back = bit_index == 0 ? air_start(next_trigger_slot(slot) + 1) : released + 10.0e6;
+    $fdisplay(events_fd, "reset %s %0.0f %0.0f", name, start, timing_back);
+    $fdisplay(events_fd, "unclaimed %0d %0d %s", checked, slot + 1, name);
+    $fflush(events_fd);
+
+    // no vector of the checked window refused or missing
+    wait_until(air_start(checked - 1) + 100.0e6);
+    read_value(32'h102A, missing_before, ok);
+    read_value(32'h5006, drops_before, one);
+    ok &= one;
+    wait_until(air_start(checked + 1) - L_TX_PS - 17.0e6);
+    read_value(32'h102A, missing_after, one);
+    ok &= one;
+    read_value(32'h5006, drops_after, one);
+    ok &= one && $realtime < air_start(checked + 1) - L_TX_PS - 5.3e6;
+    check(ok && missing_after == missing_before && drops_after[15:0] == drops_before[15:0],
+          $sformatf("window of slot %0d after the unclaimed window of slot %0d (%s): QAM_MISSING +%0d, DN_FIFO_DROPS +%0d (expected 0, read in time %0d)",
+                    checked, slot + 1, what, missing_after - missing_before,
+                    16'(drops_after[15:0] - drops_before[15:0]), ok));
+    lift_check($sformatf("MUTE after the %s", what), start);
+  endtask
+
+  // MISSING TRIGGER, THEN A LATE ONE
+  // The trigger of slot m is left out and the next one comes 1 to 5 us late, a whole number
+  // of reference cycles, and the grid stays there. The radio's air timing moves with it once
+  // the card has reloaded its air counter, while the card is muted. The first unmuted TX
+  // block after the missing trigger must be a block 0 at the new timing.
+  task automatic trigger_miss(input int slot);
+    real late, late_trigger;
+    late = real'(int'(draw(1.0e6, 5.0e6) / REF_PS)) * REF_PS;
+    late_trigger = air_start(next_trigger_slot(slot)) + late;
+    wait_until(air_start(slot) - 50.0e6);
+    u_ref.trig_enable = 0;
+    arm_lift(air_start(slot));
+    $fdisplay(events_fd, "reset trigger %0.0f %0.0f", air_start(slot), air_start(run_slots) + 30.0e6);
+    $fflush(events_fd);
+    wait_until(air_start(slot) + 50.0e6);
+    u_ref.trig_enable   = 1;
+    u_ref.trig_shift_ps = late;
+    $display("tb_top: trigger of slot %0d left out, the next one %0.3f us late at %0.1f us", slot, late / 1.0e6,
+             late_trigger / 1.0e6);
+    wait_until(late_trigger + 250.0e6);
+    u_radio.air_shift_ps = late;
+    wait_until(air_start(next_trigger_slot(slot) + 2) + late + 20.0e6);
+    lift_check($sformatf("MUTE after the missing trigger of slot %0d and one %0.2f us late", slot, late / 1.0e6),
+               air_start(slot));
   endtask
 
   // OSCILLATOR STOP
@@ -619,6 +788,15 @@ module tb_top;
     link_reset = 0;
     foreach (reset_slot[d]) if (reset_slot[d] >= 0 && d != 3 && d != 6) link_reset = 1;
     if (stop_slot >= 0 || ref_stop_slot >= 0 || osc_stop_slot >= 0) link_reset = 1;
+    if (!$value$plusargs("seed=%d", draw_state)) draw_state = 1;
+    if (!$value$plusargs("window_leads=%d", window_leads)) window_leads = 0;
+    if (!$value$plusargs("ref_gap_slot=%d", ref_gap_slot)) ref_gap_slot = -1;
+    if (!$value$plusargs("ref_gap_offset_us=%d", ref_gap_offset_us)) ref_gap_offset_us = 135;
+    if (!$value$plusargs("lane_unclaimed_slot=%d", lane_unclaimed_slot)) lane_unclaimed_slot = -1;
+    if (!$value$plusargs("ref_unclaimed_slot=%d", ref_unclaimed_slot)) ref_unclaimed_slot = -1;
+    if (!$value$plusargs("trigger_miss_slot=%d", trigger_miss_slot)) trigger_miss_slot = -1;
+    recovery_events = ref_gap_slot >= 0 || lane_unclaimed_slot >= 0 || ref_unclaimed_slot >= 0 || trigger_miss_slot >= 0;
+    if (recovery_events) link_reset = 1;
 
     fd = $fopen({scenario_dir, "/schedule.txt"}, "r");
     if (fd == 0 || $fscanf(fd, "%h", schedule) != 1) begin
@@ -632,6 +810,10 @@ module tb_top;
     $fdisplay(events_fd, "slots %0d", run_slots);
     $fdisplay(events_fd, "late %0d", late_slot);
     $fdisplay(events_fd, "crc %0d", crc_slot);
+
+    // every window's lead drawn from the range that the interface allows, less its margins
+    if (window_leads)
+      for (int g = 0; g < SLOTS * (40 / SLOTS); g++) u_l2.late_ps[g] = 25.0e6 - draw(22.0e6, 32.0e6);
 
     // faults that the checker reads back from the models' own logs
     u_radio.error_first = longint'(crc_slot * BLOCKS + 500);
@@ -678,6 +860,7 @@ module tb_top;
       if (stop_slot == s) return 0;
       if (ref_stop_slot >= 0 && s >= ref_stop_slot && s <= ref_return_slot + 2) return 0;
       if (osc_stop_slot >= 0 && s >= osc_stop_slot) return 0;
+      if (recovering(s) || recovering(s - 1)) return 0;
     end
     return 1;
   endfunction
@@ -714,6 +897,10 @@ module tb_top;
     if (stop_slot >= 0 && stop_slot < run_slots) radio_stop(stop_slot);
     if (relock_slot >= 0 && relock_slot < run_slots) relock(relock_slot);
     if (ref_stop_slot >= 0 && ref_stop_slot < run_slots) reference_loss(ref_stop_slot);
+    if (ref_gap_slot >= 0 && ref_gap_slot < run_slots) reference_gap(ref_gap_slot);
+    if (lane_unclaimed_slot >= 0 && lane_unclaimed_slot < run_slots) timing_reset(1, lane_unclaimed_slot);
+    if (ref_unclaimed_slot >= 0 && ref_unclaimed_slot < run_slots) timing_reset(0, ref_unclaimed_slot);
+    if (trigger_miss_slot >= 0 && trigger_miss_slot < run_slots) trigger_miss(trigger_miss_slot);
     if (osc_stop_slot >= 0 && osc_stop_slot < run_slots) osc_stops(osc_stop_slot);
     stop_done = 1;
   end
@@ -909,6 +1096,8 @@ module tb_top;
           $sformatf("TX block timing against air minus L_tx: %0.1f to %0.1f ns", u_radio.tx_offset_min / 1.0e3,
                     u_radio.tx_offset_max / 1.0e3));
     check(u_radio.tx_mute_errors == 0, $sformatf("muted TX blocks with payload %0d", u_radio.tx_mute_errors));
+    check(u_radio.tx_lift_errors == 0,
+          $sformatf("MUTE cleared only at block 0 of a TX slot: %0d blocks cleared it elsewhere", u_radio.tx_lift_errors));
     check(u_radio.tx_epoch_errors == 0, "EPOCH zero in every TX header");
     check(u_l2.up_type_errors == 0 && u_l2.up_spare_errors == 0,
           $sformatf("up-link blocks: %0d type, %0d spare errors", u_l2.up_type_errors, u_l2.up_spare_errors));
@@ -917,14 +1106,14 @@ module tb_top;
     windows_expected = 0;
     for (int s = 1; s < run_slots - 1; s++)
       if (slot_type[s % SLOTS] < 2 && !(ref_stop_slot >= 0 && s >= ref_stop_slot && s <= ref_return_slot + 1)
-          && !(osc_stop_slot >= 0 && s >= osc_stop_slot))
+          && !(osc_stop_slot >= 0 && s >= osc_stop_slot) && !recovering(s))
         windows_expected++;
     check(u_l2.up_windows + u_l2.up_lost_windows >= windows_expected,
           $sformatf("up-link windows %0d, %0d more lost to training, uplink slots from slot 1 %0d",
                     u_l2.up_windows, u_l2.up_lost_windows, windows_expected));
     check(u_host.fcs_errors == 0 && u_host.bad_replies == 0, "host replies well formed");
     // the same counts as TX_FIFO_DROPS and UP_FIFO_DROPS, read from the design
-    if (reset_slot[1] < 0 && reset_slot[2] < 0 && ref_stop_slot < 0 && osc_stop_slot < 0)
+    if (reset_slot[1] < 0 && reset_slot[2] < 0 && ref_stop_slot < 0 && osc_stop_slot < 0 && !recovery_events)
       check(u_top.u_core.u_tx_link.fifo_drops == 0 && u_top.u_core.u_up_tx.fifo_drops == 0,
             $sformatf("TX FIFO refused %0d words, up-link FIFO %0d vectors", u_top.u_core.u_tx_link.fifo_drops,
                       u_top.u_core.u_up_tx.fifo_drops));

@@ -48,13 +48,12 @@ def model():
 
 def counter_values(model):
     """Counts at the end of the model-made run: pilot 1, uplink slots 1 and 3 with 12 vectors
-    lost at corrupted headers, downlink slots 2 (calibration) and 4 with the late window, and
-    two missing vectors in the calibration slot, which its TX samples cannot show."""
+    lost at corrupted headers, downlink slots 2 (calibration) and 4 with the late window."""
     late_zero = scenario.VECTORS - model['late_from']
     tail = check.late_window_tail(WINDOW_START, TX_START, model['late_from'])[0]
     values = dict.fromkeys(check.COUNTERS, 0)
     values.update(SMP_WORDS=190000, TX_WORDS=2 * 44800, SOFT_VECTORS=2 * scenario.VECTORS - 12,
-                  QAM_VECTORS=2 * scenario.VECTORS, EST_PILOTS=1, SETS_PUBLISHED=1, QAM_MISSING=late_zero + 2,
+                  QAM_VECTORS=2 * scenario.VECTORS, EST_PILOTS=1, SETS_PUBLISHED=1, QAM_MISSING=late_zero,
                   QAM_LATE=late_zero - tail, RX_RELOCKS=1)
     return values
 
@@ -194,7 +193,7 @@ def test_missing_summary_fails(tmp_path, model):
 
 def test_counters_swapped_fail(tmp_path, model):
     values = counter_values(model)
-    values['QAM_MISSING'], values['QAM_LATE'] = values['QAM_LATE'], values['QAM_MISSING']
+    values['QAM_UNMATCHED'], values['QAM_LATE'] = values['QAM_LATE'], values['QAM_UNMATCHED']
     write_run(tmp_path, model, counters=values)
     code, out = run_check(tmp_path)
     assert code != 0 and 'FAIL counter QAM_LATE at the end' in out
@@ -225,3 +224,39 @@ def test_counter_running_before_the_traffic_fails(tmp_path, model):
     write_run(tmp_path, model, start_changes={'TX_CLIPPED': 20000})
     code, out = run_check(tmp_path)
     assert code != 0 and 'FAIL counter TX_CLIPPED once the links are up' in out
+
+
+def test_missing_vectors_in_a_calibration_slot_fail(tmp_path, model):
+    values = counter_values(model)
+    values['QAM_MISSING'] += 2
+    write_run(tmp_path, model, counters=values)
+    code, out = run_check(tmp_path)
+    assert code != 0 and 'FAIL counter QAM_MISSING at the end' in out
+
+
+def write_unclaimed_run(run, model, lost_vectors):
+    """Slot 4 without the late window and the parity errors, after an unclaimed window of slot 3."""
+    values = counter_values(model)
+    values.update(QAM_MISSING=lost_vectors, QAM_LATE=0)
+    tx = scenario.tx_samples(model['weights'], model['table'], model['bound'], model['truth']['dn'][4])
+    tx = tx.reshape(scenario.VECTORS, scenario.ANTENNAS)
+    tx[:lost_vectors] = 0
+    write_run(run, model, tx=scenario.pack_samples(tx.reshape(-1)), late=-1, counters=values)
+    (run / 'dn_errors.txt').write_text('')
+    with open(run / 'events.txt', 'a') as events:
+        events.write('unclaimed 4 3 lane_clk\n')
+
+
+def test_window_after_an_unclaimed_window_passes(tmp_path, model):
+    write_unclaimed_run(tmp_path, model, 0)
+    code, out = run_check(tmp_path)
+    assert code == 0, out
+    assert 'PASS TX slot 4 after the unclaimed window of slot 3 (lane_clk reset): every vector' in out
+
+
+def test_window_after_an_unclaimed_window_losing_two_vectors_fails(tmp_path, model):
+    write_unclaimed_run(tmp_path, model, 2)
+    code, out = run_check(tmp_path)
+    assert code != 0
+    assert ('FAIL TX slot 4 after the unclaimed window of slot 3 (lane_clk reset): every vector precoded and '
+            'sent, 2 of 8400 differ (2 of them zero, the first vector 0)') in out
