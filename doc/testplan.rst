@@ -15,7 +15,7 @@ Models
 Short frames
 ------------
 
-The CI benches build the card with ``SLOTS`` = 4 (``+define+TB_SLOTS=4``, which the models and the bench take as the frame length) and run three frames or more of four full-length slots, a trigger every 2 ms. The specification's timing section defines the short frame. Both runs use the schedule P D U D after a first trigger at 300 us.
+The CI benches build the card with ``SLOTS`` = 4 (``+define+TB_SLOTS=4``, which the models and the bench take as the frame length) and run three frames or more of four full-length slots, a trigger every 2 ms. The specification's timing section defines the short frame. ``top-tb``, ``top-tb-ref``, ``top-tb-osc`` and ``top-tb-switch`` use the schedule P D U D after a first trigger at 300 us, and the two recovery runs below use P U D D.
 
 ``make top-tb`` plays 12 slots (6.33 ms of simulated time):
 
@@ -84,6 +84,51 @@ The loss of the reference resets the ``core_clk``, ``lane_clk`` and ``qr_clk`` d
 
 The bench checks that ``wset_invalidate`` came at that distance, that the reader's request was refused and that no load of that reader stayed open over 60 cycles to the end of the slot. The counter checks take the forced relock as no ``EPOCH`` change (``RX_RELOCKS``) and its refused request as the one ``READER_ERRORS`` count of the run; before they did, both runs failed on those two counters. The checker's relock, stale data and resume checks apply as in ``top-tb``.
 
+Recovery runs
+~~~~~~~~~~~~~
+
+Two runs of 20 slots (10.33 ms) on the schedule P U D D check how the card comes back from timing events. The L2 opens every window 22 to 32 us before its TX slot, drawn from the bench's seed (``+seed``), and the bench prints every time it draws. The first table below is ``make top-tb-unclaimed`` (seed 22):
+
+=====  ====  ===================================================================================
+Slot   Type  Purpose
+=====  ====  ===================================================================================
+2      D     converted to calibration
+4      P     weight set
+6      D     data; ``DOMAIN_RESET`` = 0x2 (``lane_clk``) written 117 to 222 us into the TX slot
+             and 0 written 2 to 10 us later
+7      D     frame timing invalid at the TX slot start, the window is not claimed
+8-9    P, U  no window
+10     D     its window must be sent whole, with no ``QAM_MISSING`` or ``DN_FIFO_DROPS`` count
+             between slot 9 and the end of its release
+14     D     ``DOMAIN_RESET`` = 0x1 (``ref_clk``) 117 to 222 us into the TX slot, 0 written 1 to 6 us
+             later
+15     D     window not claimed
+16     P     the trigger re-phases the frame counter, the pilot may be lost
+17     U     the TX counter jumps at the air slot start, in the middle of the TX slot
+18     D     as slot 10, and its block 0 is the first unmuted TX block after the reset
+=====  ====  ===================================================================================
+
+``make top-tb-ref-mid`` (seed 23):
+
+=====  ====  ===================================================================================
+Slot   Type  Purpose
+=====  ====  ===================================================================================
+1      U     the reference and the radio's link stop 135 us into the air slot for 60 us, while
+             the trigger keeps its own time, so the first trigger after the return comes
+             1,305 us later. The radio returns with new factors.
+4      P     the first trigger after the return
+6-7    D     calibration with the new factors, then no weights
+8      P     weight set with the new factors
+10-11  D     data again, bit-exact
+12     P     trigger left out (hard mute)
+16     P     the next trigger 1 to 5 us late, a whole number of reference cycles, and the grid
+             stays there. The radio moves its air timing with it while the card is muted
+17     U     the TX counter jumps at the air slot start
+18     D     its block 0 must be the first unmuted TX block since the missing trigger
+=====  ====  ===================================================================================
+
+The slots from each event to the realignment are left out of the data, counter and switch comparisons, as around a domain reset.
+
 The long run (``make top-tb-full``, 20-slot frames) plays the 20 slots of one frame: corrupted headers in slot 6, a ``qr_clk`` reset during the set of pilot slot 7, a late window in slot 9, ``core_clk`` in slot 11, the radio's link clock stopped for 100 us in slot 12, ``lane_clk`` in 14, ``rx_sclk`` in 16, ``dn_sclk`` in 17 and ``ref_clk`` in 19, and ``eth_rx_clk`` in slot 3.
 
 Checks
@@ -121,7 +166,7 @@ stale data          after a relock or a loss of the reference a downlink slot wi
                     bit-exact
 reference loss      ``FAULT_LIVE`` shows ``HARD_MUTE`` and PLL A unlocked within one symbol of the        tb_top,
                     loss, no nonzero TX vector one symbol after it, unmuted TX blocks at their            check.py
-                    positions within one frame (10 ms) of the return
+                    positions within one frame (10 ms) of the return, the first of them a block 0
 osc_clk stop        after each stop no TX block with a nonzero payload reaches the radio and no payload   tb_top,
                     register of the TX link reads nonzero (sampled every 20 ns), from one symbol          check.py
                     (71.4 us) after the stop to the return; an unmuted TX block within one frame
@@ -135,6 +180,20 @@ switch              TX late and missing words, up late and missing vectors, RX a
 TX position         every TX header's slot and block match the radio's air timing minus L_tx, and the      tb_top
                     offset varies by less than 1 ns (4.5 ns with a link reset)
 mute                a TX block with ``MUTE`` carries a zero payload                                       tb_top
+mute lift           ``MUTE`` clears only at block 0 of a TX slot: an unmuted block other than block 0     tb_top
+                    must follow an unmuted block with the next count. A block after a jump of the
+                    count or after a muted one must be a block 0. Blocks the radio missed are counted
+                    on from the last one it took, and a gap that holds a block 0 is not judged
+unclaimed window    after a ``lane_clk`` or ``ref_clk`` reset that leaves a downlink window unclaimed,    tb_top,
+                    the next downlink window is sent bit-exact in full, ``QAM_MISSING`` and               check.py
+                    ``DN_FIFO_DROPS`` do not step over it, and the first unmuted TX block after the
+                    reset is a block 0 at its position
+reference gap       after a 60 us stop of the reference in mid-frame no TX block is unmuted before the    tb_top
+                    first trigger after the return, the first unmuted block is a block 0 at the
+                    trigger's timing within one frame (10 ms) of the return, and no unmuted block
+                    is off its position
+late trigger        after a missing trigger and one 1 to 5 us late, the first unmuted TX block is a       tb_top
+                    block 0 at the new timing
 up-link format      block types, spare blocks, slot index, window length 3,840, every uplink slot's       tb_top
                     window received or lost to training
 counters            4 RX CRC errors and 3 down-link parity errors counted                                 tb_top
@@ -179,15 +238,14 @@ Counter             Address  Expected at the end of a run without resets
 ``CAL_FAILURES``    0x1024   0
 ``TX_FIFO_DROPS``   0x1028   0
 ``UP_FIFO_DROPS``   0x1029   0
-``QAM_MISSING``     0x102A   the late window's vectors sent as zero, up to 8,400 more for each
-                             calibration slot, whose vectors are released but not sent
+``QAM_MISSING``     0x102A   the late window's vectors sent as zero, none in calibration slots
 ``QAM_LATE``        0x102B   the late window's vectors sent as zero, less those that the model has
                              arriving after the next slot's release starts (none at the L2's timing)
 ``QAM_UNMATCHED``   0x102C   0
 ``RX_RELOCKS``      0x4005   1 and one for each ``EPOCH`` change after the last ``rx_sclk`` reset
 ==================  =======  ==========================================================================
 
-A core_clk reset, also the one of a loss of the reference, clears the core_clk counters. In a run with such a reset, a domain reset other than ``qr_clk`` or ``eth_rx_clk``, or a link stop, the checker counts only events after the reset, gives the pilot, set and stream counts as bounds from the events that are certain and those that are possible, and leaves the counts of FIFO drops, overruns, clipping, calibration failures and the down-link release with an upper bound of 2^32 - 1. ``top-tb-ref`` and ``top-tb-full`` are such runs.
+A core_clk reset, also the one of a loss of the reference, clears the core_clk counters. In a run with such a reset, a domain reset other than ``qr_clk`` or ``eth_rx_clk``, or a link stop, the checker counts only events after the reset, gives the pilot, set and stream counts as bounds from the events that are certain and those that are possible, and leaves the counts of FIFO drops, overruns, clipping, calibration failures and the down-link release with an upper bound of 2^32 - 1. ``top-tb-ref`` and ``top-tb-full`` are such runs. ``QAM_MISSING`` keeps its exact count when nothing but a ``qr_clk`` or ``eth_rx_clk`` reset or a relock follows the last such reset or loss, as in ``top-tb-ref``, because a release after the return must find every vector of its window.
 
 A counter wired to another event fails when the two events have different counts in the run. In ``top-tb`` the nonzero counts are ``SMP_WORDS``, ``TX_WORDS``, ``SOFT_VECTORS``, ``QAM_VECTORS``, ``EST_PILOTS`` (2), ``SETS_PUBLISHED`` (2), ``QAM_MISSING`` (3,770), ``QAM_LATE`` (3,768) and ``RX_RELOCKS`` (2). The read after each pilot's estimate tells ``EST_PILOTS`` from ``SETS_PUBLISHED``, and the read once the links are up tells ``RX_RELOCKS`` from both. The other eleven counters read 0 in every CI run, so two of them swapped, or one of them wired to another event that never occurs, would not fail. ``make top-tb-faults-counters`` (``make full``) plants two swaps from tests/top/counter_faults.txt in copies of ``regs_core`` and runs the ``top-tb`` scenario on each:
 
@@ -199,9 +257,11 @@ pilots_as_sets      ``EST_PILOTS`` and ``SETS_PUBLISHED`` swapped       ``FAIL c
 missing_as_late     ``QAM_MISSING`` and ``QAM_LATE`` swapped            ``FAIL counter QAM_LATE at the end: 3770, expected 3768``
 ==================  ==================================================  ==========================================================
 
-The ``TB_FAULT_RELOCK`` run of ``make top-tb-faults-top``, in which the radio changes its factors without changing ``EPOCH``, also fails ``RX_RELOCKS`` (1 read, 2 expected), and tests/top/planted.txt now names that check. ``test_check.py`` also fails the checker on a model-made run with ``QAM_MISSING`` and ``QAM_LATE`` swapped, with the two pilot-time counts swapped, with ``DET_OVERRUNS`` reading the soft-vector count, with ``TX_CLIPPED`` counting before the traffic and with a counter read missing. On the card, only the checks named above and the end checks of ``SETS_PUBLISHED``, ``TX_WORDS``, ``QAM_VECTORS`` and ``QAM_LATE`` (under ``TB_FAULT_TOP``, whose radio misplaces the TX slots) were seen to fail. The checks once the links are up and the end checks of the other counters were seen to fail only in model-made runs, with ``DET_OVERRUNS`` at the end and ``TX_CLIPPED`` once the links are up reading the sample-word count.
+The ``missing_as_late`` swap is caught only while ``QAM_MISSING`` and ``QAM_LATE`` differ in ``top-tb``. With no vector missing outside the late window, and no late vector arriving after the next slot's release has started, the two read the same.
 
-``QAM_MISSING`` reads 2 more than the late window's zero vectors in ``top-tb``, and 2 in ``top-tb-ref``, which has no late window. In ``top-tb`` the read after the estimate of pilot 4 (also logged, not checked) already shows the two, so they fall in slot 3, the first downlink slot released after the frame timing became valid. In both runs that slot is a calibration slot, whose vectors are not sent, so the TX link cannot show which vectors they were, and in both it follows a downlink slot whose window no release claimed (slot 1, and slot 9 after the return of the reference). In ``top-tb-full``, where no such slot comes first, the read after the estimate of pilot 7 shows 0. We did not find the cause, and the check allows such losses in calibration slots.
+The ``TB_FAULT_RELOCK`` run of ``make top-tb-faults-top``, in which the radio changes its factors without changing ``EPOCH``, also fails ``RX_RELOCKS`` (1 read, 2 expected), and tests/top/planted.txt now names that check. ``test_check.py`` also fails the checker on a model-made run with ``QAM_LATE`` and ``QAM_UNMATCHED`` swapped, with two vectors missing in a calibration slot, with the two pilot-time counts swapped, with ``DET_OVERRUNS`` reading the soft-vector count, with ``TX_CLIPPED`` counting before the traffic and with a counter read missing. On the card, only the checks named above and the end checks of ``SETS_PUBLISHED``, ``TX_WORDS``, ``QAM_VECTORS`` and ``QAM_LATE`` (under ``TB_FAULT_TOP``, whose radio misplaces the TX slots) were seen to fail. The checks once the links are up and the end checks of the other counters were seen to fail only in model-made runs, with ``DET_OVERRUNS`` at the end and ``TX_CLIPPED`` once the links are up reading the sample-word count.
+
+A calibration slot releases its vectors but sends pilots, so a vector missing there shows only in ``QAM_MISSING``. The first downlink slot released after a window that no release claimed is such a slot in ``top-tb`` (slot 3, after slot 1) and in ``top-tb-ref`` (slot 11, after slot 9), and the exact count covers it there. ``top-tb-unclaimed`` puts data slots in that place and compares them in full.
 
 Unit benches
 ------------
@@ -227,8 +287,9 @@ tb_host_driver  ``rgmii_host`` against ``rgmii_io`` and ``host_port``: identity,
                 time-out, the request count.
 test_check.py   ``check.py`` on runs made by the model itself: passes the clean run and fails a flipped soft
                 symbol, a flipped TX sample, TX samples one position late, a wrong calibration pilot, lost
-                indices sent as index 8'h00, a zero prefix without a late window, a failed bench and a
-                missing summary line.
+                indices sent as index 8'h00, a zero prefix without a late window, a failed bench, a
+                missing summary line, and a window after an unclaimed window that lost its first two
+                vectors.
 ==============  ================================================================================================
 
 Planted faults
