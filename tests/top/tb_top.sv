@@ -560,10 +560,12 @@ module tb_top;
     late_trigger = air_start(next_trigger_slot(slot)) + late;
     wait_until(air_start(slot) - 50.0e6);
     u_ref.trig_enable = 0;
-    arm_lift(air_start(slot));
     $fdisplay(events_fd, "reset trigger %0.0f %0.0f", air_start(slot), air_start(run_slots) + 30.0e6);
     $fflush(events_fd);
+
+    // the card sees the trigger missing 2.1 us after it was due and mutes
     wait_until(air_start(slot) + 50.0e6);
+    arm_lift(air_start(slot) + 50.0e6);
     u_ref.trig_enable   = 1;
     u_ref.trig_shift_ps = late;
     $display("tb_top: trigger of slot %0d left out, the next one %0.3f us late at %0.1f us", slot, late / 1.0e6,
@@ -572,7 +574,7 @@ module tb_top;
     u_radio.air_shift_ps = late;
     wait_until(air_start(next_trigger_slot(slot) + 2) + late + 20.0e6);
     lift_check($sformatf("MUTE after the missing trigger of slot %0d and one %0.2f us late", slot, late / 1.0e6),
-               air_start(slot));
+               air_start(slot) + 50.0e6);
   endtask
 
   // OSCILLATOR STOP
