@@ -307,7 +307,11 @@ module radio_model #(
         if (tx_field[19]) begin
           capture_muted++;
           tx_muted_blocks++;
-          if (tx_payload != '0) tx_mute_errors++;
+          if (tx_payload != '0) begin
+            if (tx_mute_errors < 5)
+              $display("radio_model: MUTE with a payload at block %0d of TX slot %0d at %0t", block, slot, tx_time);
+            tx_mute_errors++;
+          end
         end
         if (tx_field[23:22] == 2'b01) capture_cal = 1;
         captured[block] = 1;
