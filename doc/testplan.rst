@@ -462,7 +462,7 @@ Open failures
 
 The recovery checks fail on the RTL of this tree (Verilator 5.046, one thread each, not recorded under runs/). None of these failures is listed in tests/known_misses.txt.
 
-- ``top-tb`` ends 201 passed, 1 failed (bench 127 passed), ``top-tb-ref`` 198 passed, 1 failed (bench 127 passed) and both runs of ``top-tb-switch`` 196 and 198 passed, 1 failed, each on ``QAM_MISSING`` alone, for example ``FAIL counter QAM_MISSING at the end: 3766, expected 3764`` and ``FAIL counter QAM_MISSING at the end: 2, expected 0``. The two vectors fall in the calibration slot after the unclaimed window. ``top-tb-osc`` passes with the mute-lift check (179 passed, 0 failed).
+- ``top-tb`` ends 201 passed, 1 failed (bench 127 passed), ``top-tb-ref`` 198 passed, 1 failed (bench 127 passed) and both runs of ``top-tb-switch`` 196 and 198 passed, 1 failed, each on ``QAM_MISSING`` alone, for example ``FAIL counter QAM_MISSING at the end: 3766, expected 3764`` and ``FAIL counter QAM_MISSING at the end: 2, expected 0``. The two vectors fall in the calibration slot after the unclaimed window. ``top-tb-osc`` (179 passed, 0 failed) and ``top-tb-full`` (211 passed, 0 failed) pass with the mute-lift check.
 - ``top-tb-unclaimed`` ends 163 passed, 9 failed. After the ``lane_clk`` reset the window of slot 10 lost its first two vectors (``FAIL window of slot 10 after the unclaimed window of slot 7 (lane_clk reset in TX slot 6): QAM_MISSING +2, DN_FIFO_DROPS +2``, and the check of slot 10 in ``check.py`` with 2 of 8,400 vectors zero from vector 0). After the ``ref_clk`` reset the window of slot 18 lost its first 292 vectors, and ``MUTE`` cleared at the jump (``FAIL MUTE after the ref_clk reset in TX slot 14: first unmuted TX block 615 of TX slot 1, 1366.5 us after the event``), also failing the mute-lift check and, for one block, the mute check.
 - ``top-tb-ref-mid`` ends 149 passed, 8 failed. After the reference returned, ``MUTE`` cleared at block 0 of TX slot 3 785.0 us after the return, before the trigger 1,305.0 us after it, and 4,955 unmuted blocks went out 60 us late, off their position. After the late trigger ``MUTE`` cleared at block 615 of TX slot 1 (slot 17), at the jump. Up window 3 (slot 8) differs in 43,200 of 50,400 soft symbols from the model on the set of pilot slot 4, the slot at whose start the first trigger after the return came.
 - In both recovery runs one TX block carries ``MUTE`` with a nonzero payload (``FAIL muted TX blocks with payload 1``). In ``top-tb-unclaimed`` it is the block at the TX counter's jump after the ``lane_clk`` reset, which carries the header of the old count (``radio_model: MUTE with a payload at block 3207 of TX slot 0 at 3800025042579``, the start of air slot 7).
