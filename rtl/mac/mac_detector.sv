@@ -452,14 +452,22 @@ module mac_detector (
 
   // QUEUE BUFFER FLAGS
   // The flags take no reset, so the unit reset stays out of their enables. A flag is read
-  // only for an entry that the loader has passed since the reset, and the loader writes it
-  // as it passes a group. set_dropped and a decision never come in one cycle.
+  // only for an entry that the loader has passed since the reset. The loader's entry is
+  // written in every cycle in which it holds a group that the loader may decide on, with
+  // the value that a step would leave, so the load and user counts stay out of the enables.
+  // The value in the cycle of the step is that of the decision. set_dropped and a decision
+  // never come in one cycle.
+  logic group_due, flag_zero, flag_reuse;
+  assign group_due  = scan && !at_start && head_group;
+  assign flag_zero  = slot_zero || head_pilot;
+  assign flag_reuse = flag_zero || (have_block && head_match);
+
   always_ff @(posedge clk) begin
     if (set_dropped)
       for (int e = 0; e < DEPTH; e++) q_zero[e] <= 1'b1;
-    if (zero_group || reuse || fetch) begin
-      q_zero[lentry]   <= zero_group;
-      q_buffer[lentry] <= fetch ? !last_buffer : last_buffer;
+    if (group_due) begin
+      q_zero[lentry]   <= flag_zero;
+      q_buffer[lentry] <= flag_reuse ? last_buffer : !last_buffer;
     end
   end
 
