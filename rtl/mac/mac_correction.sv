@@ -603,21 +603,64 @@ module mac_correction (
     endcase
   endfunction
 
-  always_comb begin
+  // The word is registered from the values that the pilot registers take, so tx_data is
+  // loaded from flip-flops. It changes only where those registers do.
+  function automatic logic [71:0] pilot_word(input logic [3:0] antenna, input logic [1:0] comb,
+                                             input logic [2:0] symbol, input logic [1:0] now,
+                                             input logic [1:0] next);
+    logic [71:0] data;
     for (int j = 0; j < 3; j++) begin
       logic [4:0]  antenna_j;
       logic        next_sub;
       logic [1:0]  comb_j, sign_j;
       logic [3:0]  who;
-      antenna_j = 5'(pilot_antenna) + 5'(j);
+      antenna_j = 5'(antenna) + 5'(j);
       next_sub  = antenna_j[4];
-      comb_j    = next_sub ? ((pilot_comb == 2'd2) ? 2'd0 : pilot_comb + 2'd1) : pilot_comb;
-      sign_j    = next_sub ? sign_next : sign_now;
-      who       = sender(pilot_symbol, comb_j);
-      if (pilot_symbol != 3'd6 && who == antenna_j[3:0])
-        pilot_data[24*j +: 24] = {sign_j[1] ? 12'hC00 : 12'h400, sign_j[0] ? 12'hC00 : 12'h400};
+      comb_j    = next_sub ? ((comb == 2'd2) ? 2'd0 : comb + 2'd1) : comb;
+      sign_j    = next_sub ? next : now;
+      who       = sender(symbol, comb_j);
+      if (symbol != 3'd6 && who == antenna_j[3:0])
+        data[24*j +: 24] = {sign_j[1] ? 12'hC00 : 12'h400, sign_j[0] ? 12'hC00 : 12'h400};
       else
-        pilot_data[24*j +: 24] = '0;
+        data[24*j +: 24] = '0;
+    end
+    return data;
+  endfunction
+
+  // next values of the pilot registers after a take
+  logic [4:0]  antenna_after;
+  logic [2:0]  symbol_after;
+  logic [1:0]  comb_after, now_after, next_after;
+  logic [14:0] lfsr_after;
+  logic [10:0] subcarrier_after;
+  logic        slot_end;
+
+  always_comb begin
+    logic [16:0] first, second, step;
+    first            = lfsr_two(15'h7FFF);
+    second           = lfsr_two(first[14:0]);
+    step             = lfsr_two(lfsr);
+    antenna_after    = 5'(pilot_antenna) + 5'd3;
+    slot_end         = antenna_after[4] && pilot_subcarrier == 11'd1199;
+    symbol_after     = pilot_symbol;
+    comb_after       = pilot_comb;
+    subcarrier_after = pilot_subcarrier;
+    now_after        = sign_now;
+    next_after       = sign_next;
+    lfsr_after       = lfsr;
+    if (slot_end) begin
+      subcarrier_after = '0;
+      comb_after       = '0;
+      now_after        = first[16:15];
+      next_after       = second[16:15];
+      lfsr_after       = second[14:0];
+      symbol_after     = pilot_symbol + 3'd1;
+    end else if (antenna_after[4]) begin
+      subcarrier_after = pilot_subcarrier + 11'd1;
+      comb_after       = (pilot_comb == 2'd2) ? 2'd0 : pilot_comb + 2'd1;
+      now_after        = sign_next;
+      next_after       = step[16:15];
+      lfsr_after       = step[14:0];
     end
   end
 
@@ -641,35 +684,21 @@ module mac_correction (
         sign_now         <= first[16:15];
         sign_next        <= second[16:15];
         lfsr             <= second[14:0];
+        pilot_data       <= pilot_word(4'd0, 2'd0, 3'd0, first[16:15], second[16:15]);
       end else if (pilot_run) begin
         pace <= (pace == 6'd35) ? 6'd0 : pace + 6'd1;
         if (pilot_take) begin
-          logic [4:0] antenna_after;
-          antenna_after = 5'(pilot_antenna) + 5'd3;
-          pilot_index   <= pilot_index + 18'd3;
-          pilot_antenna <= antenna_after[3:0];
-          if (antenna_after[4]) begin
-            if (pilot_subcarrier == 11'd1199) begin
-              logic [16:0] first, second;
-              first            = lfsr_two(15'h7FFF);
-              second           = lfsr_two(first[14:0]);
-              pilot_subcarrier <= '0;
-              pilot_comb       <= '0;
-              sign_now         <= first[16:15];
-              sign_next        <= second[16:15];
-              lfsr             <= second[14:0];
-              if (pilot_symbol == 3'd6) pilot_run <= 1'b0;
-              pilot_symbol <= pilot_symbol + 3'd1;
-            end else begin
-              logic [16:0] step;
-              step             = lfsr_two(lfsr);
-              pilot_subcarrier <= pilot_subcarrier + 11'd1;
-              pilot_comb       <= (pilot_comb == 2'd2) ? 2'd0 : pilot_comb + 2'd1;
-              sign_now         <= sign_next;
-              sign_next        <= step[16:15];
-              lfsr             <= step[14:0];
-            end
-          end
+          pilot_index      <= pilot_index + 18'd3;
+          pilot_antenna    <= antenna_after[3:0];
+          pilot_subcarrier <= subcarrier_after;
+          pilot_comb       <= comb_after;
+          pilot_symbol     <= symbol_after;
+          sign_now         <= now_after;
+          sign_next        <= next_after;
+          lfsr             <= lfsr_after;
+          pilot_data       <= pilot_word(antenna_after[3:0], comb_after, symbol_after, now_after,
+                                         next_after);
+          if (slot_end && pilot_symbol == 3'd6) pilot_run <= 1'b0;
         end
       end
     end
