@@ -577,7 +577,7 @@ module mac_precoder #(
   // The cache is read a cycle ahead of the antenna count, from fetch_antenna, so its words are
   // registered once more before the multipliers. In a cycle where a group may start, the read
   // takes antenna 0 of the head group's buffer, and it is used only if the group starts.
-  logic       fetch_first_next, group_buffer_next, read_buffer_next;
+  logic       fetch_first_next, group_buffer_next;
   logic [3:0] fetch_antenna_next;
 
   always_comb begin
@@ -594,14 +594,31 @@ module mac_precoder #(
     end
   end
 
-  assign read_buffer_next = fetch_first_next ? need_hit1_next : group_buffer_next;
-
   always_ff @(posedge clk) begin
-    fetch_antenna     <= fetch_antenna_next;
-    fetch_first       <= fetch_first_next;
-    group_buffer      <= group_buffer_next;
-    read_buffer_copy  <= {6{read_buffer_next}};
-    read_antenna_copy <= {6{fetch_antenna_next}};
+    fetch_antenna <= fetch_antenna_next;
+    fetch_first   <= fetch_first_next;
+    group_buffer  <= group_buffer_next;
+  end
+
+  // READ ADDRESS COPIES
+  // Each user's copy of fetch_antenna counts on its own. The count is zero in exactly the
+  // cycles in which a group may start, so the copies wait for can_start alone and neither
+  // running nor the antenna count reaches them.
+  always_ff @(posedge clk) begin
+    for (int u = 0; u < 6; u++) begin
+      logic [3:0] count;
+      count = read_antenna_copy[4*u +: 4];
+      if (rst) begin
+        read_antenna_copy[4*u +: 4] <= '0;
+        read_buffer_copy[u]         <= need_hit1_next;
+      end else if (count == 4'd0) begin
+        read_antenna_copy[4*u +: 4] <= {3'd0, can_start};
+        read_buffer_copy[u]         <= can_start ? hit_buffer : need_hit1_next;
+      end else begin
+        read_antenna_copy[4*u +: 4] <= count + 4'd1;
+        read_buffer_copy[u]         <= count == 4'd15 ? need_hit1_next : group_buffer;
+      end
+    end
   end
 
 `ifndef SYNTHESIS
