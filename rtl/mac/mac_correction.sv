@@ -577,8 +577,8 @@ module mac_correction (
   logic [1:0]  sign_now, sign_next;       // subcarrier of the word's first sample and the next
   logic [2:0]  pilot_symbol;
   logic [10:0] pilot_subcarrier;
+  logic        last_subcarrier;           // pilot_subcarrier is 1199
   logic [1:0]  pilot_comb;                // subcarrier mod 3
-  logic [3:0]  pilot_antenna;             // antenna of the word's first sample
 
   function automatic logic [16:0] lfsr_two(input logic [14:0] state);
     logic [14:0] s;
@@ -603,6 +603,18 @@ module mac_correction (
     endcase
   endfunction
 
+  // The sender less the lane offset j, mod 16, as a table of symbol and comb, so the lane
+  // compare needs no adder.
+  function automatic logic [3:0] sender_less(input logic [2:0] symbol, input logic [1:0] comb,
+                                             input int j);
+    logic [3:0] result;
+    result = 4'(15 - j);
+    for (int s = 0; s < 6; s++)
+      for (int c = 0; c < 3; c++)
+        if (symbol == 3'(s) && comb == 2'(c)) result = 4'(sender(3'(s), 2'(c)) - 4'(j));
+    return result;
+  endfunction
+
   // The word is registered from the values that the pilot registers take, so tx_data is
   // loaded from flip-flops. It changes only where those registers do.
   function automatic logic [71:0] pilot_word(input logic [3:0] antenna, input logic [1:0] comb,
@@ -610,16 +622,12 @@ module mac_correction (
                                              input logic [1:0] next);
     logic [71:0] data;
     for (int j = 0; j < 3; j++) begin
-      logic [4:0]  antenna_j;
       logic        next_sub;
       logic [1:0]  comb_j, sign_j;
-      logic [3:0]  who;
-      antenna_j = 5'(antenna) + 5'(j);
-      next_sub  = antenna_j[4];
-      comb_j    = next_sub ? ((comb == 2'd2) ? 2'd0 : comb + 2'd1) : comb;
-      sign_j    = next_sub ? next : now;
-      who       = sender(symbol, comb_j);
-      if (symbol != 3'd6 && who == antenna_j[3:0])
+      next_sub = j > 0 && antenna >= 4'(16 - j);
+      comb_j   = next_sub ? ((comb == 2'd2) ? 2'd0 : comb + 2'd1) : comb;
+      sign_j   = next_sub ? next : now;
+      if (symbol != 3'd6 && sender_less(symbol, comb_j, j) == antenna)
         data[24*j +: 24] = {sign_j[1] ? 12'hC00 : 12'h400, sign_j[0] ? 12'hC00 : 12'h400};
       else
         data[24*j +: 24] = '0;
@@ -629,6 +637,7 @@ module mac_correction (
 
   // next values of the pilot registers after a take
   logic [4:0]  antenna_after;
+  logic [4:0]  antenna_third;              // antenna of the word's first sample, plus 3
   logic [2:0]  symbol_after;
   logic [1:0]  comb_after, now_after, next_after;
   logic [14:0] lfsr_after;
@@ -640,8 +649,8 @@ module mac_correction (
     first            = lfsr_two(15'h7FFF);
     second           = lfsr_two(first[14:0]);
     step             = lfsr_two(lfsr);
-    antenna_after    = 5'(pilot_antenna) + 5'd3;
-    slot_end         = antenna_after[4] && pilot_subcarrier == 11'd1199;
+    antenna_after    = antenna_third;
+    slot_end         = antenna_after[4] && last_subcarrier;
     symbol_after     = pilot_symbol;
     comb_after       = pilot_comb;
     subcarrier_after = pilot_subcarrier;
@@ -679,8 +688,9 @@ module mac_correction (
         pilot_index      <= '0;
         pilot_symbol     <= '0;
         pilot_subcarrier <= '0;
+        last_subcarrier  <= 1'b0;
         pilot_comb       <= '0;
-        pilot_antenna    <= '0;
+        antenna_third    <= 5'd3;
         sign_now         <= first[16:15];
         sign_next        <= second[16:15];
         lfsr             <= second[14:0];
@@ -689,8 +699,9 @@ module mac_correction (
         pace <= (pace == 6'd35) ? 6'd0 : pace + 6'd1;
         if (pilot_take) begin
           pilot_index      <= pilot_index + 18'd3;
-          pilot_antenna    <= antenna_after[3:0];
+          antenna_third    <= 5'(antenna_after[3:0]) + 5'd3;
           pilot_subcarrier <= subcarrier_after;
+          last_subcarrier  <= subcarrier_after == 11'd1199;
           pilot_comb       <= comb_after;
           pilot_symbol     <= symbol_after;
           sign_now         <= now_after;
