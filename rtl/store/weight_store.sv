@@ -695,9 +695,12 @@ module weight_store (
 
         // The exponent is taken at the request itself, because r_ld_exp must hold it
         // from the next cycle on and a select behind its register would lengthen the
-        // precoder's rounding path.
-        if (req && !busy && !tail_busy && valid_next)
-          exponent <= (r == 1) ? exp_table[{bank_next, block}] : 4'd0;
+        // precoder's rounding path. Both banks are read and bank_next only picks one, and
+        // a refused request loads it as well, so the handoff's relock and boundary logic
+        // stays out of the table's address and the register's enable. Nothing reads the
+        // exponent outside an accepted load, and the next accepted request loads it again.
+        if (req && !busy && !tail_busy)
+          exponent <= (r == 1) ? (bank_next ? exp_table[{1'b1, block}] : exp_table[{1'b0, block}]) : 4'd0;
 
         if (my_slot) begin
           logic [6:0] remain_after;
