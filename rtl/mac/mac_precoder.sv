@@ -570,9 +570,12 @@ module mac_precoder #(
   logic        issue_valid, issue_first;
   logic [3:0]  issue_antenna;
 
-  // the next group starts in the cycle of the last antenna, so groups follow without a gap
+  // The next group starts in the cycle of the last antenna, so groups follow without a gap.
+  // The window (!running || antenna == 15) is a register of its own, loaded with fetch_first,
+  // so that running, with its many loads, stays out of the start's enables.
   logic        group_start;
-  assign group_start = (!running || antenna == 4'd15) && can_start;
+  (* keep *) logic start_open_copy;
+  assign group_start = start_open_copy && can_start;
 
   // The cache is read a cycle ahead of the antenna count, from fetch_antenna, so its words are
   // registered once more before the multipliers. In a cycle where a group may start, the read
@@ -595,9 +598,10 @@ module mac_precoder #(
   end
 
   always_ff @(posedge clk) begin
-    fetch_antenna <= fetch_antenna_next;
-    fetch_first   <= fetch_first_next;
-    group_buffer  <= group_buffer_next;
+    fetch_antenna   <= fetch_antenna_next;
+    fetch_first     <= fetch_first_next;
+    start_open_copy <= fetch_first_next;
+    group_buffer    <= group_buffer_next;
   end
 
   // READ ADDRESS COPIES
@@ -630,6 +634,8 @@ module mac_precoder #(
       if (!rst && read_antenna_copy[4*u +: 4] != fetch_antenna)
         $fatal(1, "mac_precoder: read_antenna_copy[%0d] differs from fetch_antenna", u);
     end
+    if (!rst && start_open_copy != (!running || antenna == 4'd15))
+      $fatal(1, "mac_precoder: start_open_copy differs from the start window");
   end
 `endif
 
