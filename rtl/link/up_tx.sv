@@ -641,21 +641,14 @@ module up_tx #(
 
   always_ff @(posedge lane_clk or posedge lane_rst) begin
     if (lane_rst) begin
+      header      <= '0;
       window_open <= 1'b0;
       window_slot <= '0;
+      for (int l = 0; l < 4; l++) lane_payload[l] <= '0;
     end else if (load) begin
+      header      <= header_ahead;
       window_open <= fill_open;
       window_slot <= fill_slot;
-    end
-  end
-
-  // The header and payload registers take no reset, so lane_rst does not have to reach
-  // their 248 flip-flops across the link. Neither is seen before it is loaded: load is set
-  // in the first cycle after the reset, the header goes out from the second, and the
-  // payload only after training, for which train_block holds the lanes at the pattern.
-  always_ff @(posedge lane_clk) begin
-    if (load) begin
-      header <= header_ahead;
       for (int l = 0; l < 4; l++) lane_payload[l] <= payload[60*l +: 60];
     end else if (cycle != 4'd1) begin
       for (int l = 0; l < 4; l++) lane_payload[l] <= {lane_payload[l][55:0], 4'd0};
