@@ -233,7 +233,8 @@ Signal                      Width  Clock   Meaning
 ``qr_done``                 1      qr      engine done
 ``qr_set_ready``            1      qr      to the handoff, the last block is scaled
 ``det/pre_valid_next``      1      core    reader state after this cycle, from the handoff
-``det/pre_bank_next``       1      core    bank latched by ``r_req``, from the handoff
+``det/pre_bank_next``       1      core    bank latched by ``r_req``, from the handoff, defined
+                                           while the valid after this cycle is high
 ``det/pre_load_busy``       1      core    a load is in flight, to the handoff
 ``det/pre_load_bank``       1      core    bank of that load, to the handoff
 ``pre_next_set_valid``      1      core    bounds of the frozen set are valid

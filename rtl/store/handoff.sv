@@ -360,7 +360,10 @@ module handoff (
                              && !wset_invalidate;
   assign det_bank_next     = n_det_bank;
   assign pre_valid_next    = n_pre_valid;
-  assign pre_bank_next     = n_pre_bank;
+  // Equal to n_pre_bank whenever pre_valid_next is high. The relock leaves the bank alone and
+  // only clears the valid, so it is left out here and wset_invalidate does not reach the
+  // store's exponent through the bank. The store uses the bank only with the valid.
+  assign pre_bank_next     = (pre_slot_start && !pre_freeze && frozen_valid) ? frozen_bank : pre_bank;
   assign det_set_valid     = det_valid;
   assign det_set_num       = det_num;
   assign pre_set_valid     = pre_valid;
