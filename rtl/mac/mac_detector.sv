@@ -453,12 +453,12 @@ module mac_detector (
   // QUEUE BUFFER FLAGS
   // The flags take no reset, so the unit reset stays out of their enables. A flag is read
   // only for an entry that the loader has passed since the reset. The loader's entry is
-  // written in every cycle in which it holds a group that the loader may decide on, with
-  // the value that a step would leave, so the load and user counts stay out of the enables.
-  // The value in the cycle of the step is that of the decision. set_dropped and a decision
-  // never come in one cycle.
+  // written in every cycle in which the loader scans a group, also before its slot start is
+  // taken, with the value that a step would leave, so the load and user counts and
+  // start_taken stay out of the enables. The value in the cycle of the step is that of the
+  // decision. set_dropped and a scan never come in one cycle.
   logic group_due, flag_zero, flag_reuse;
-  assign group_due  = scan && !at_start && head_group;
+  assign group_due  = scan && head_group;
   assign flag_zero  = slot_zero || head_pilot;
   assign flag_reuse = flag_zero || (have_block && head_match);
 
