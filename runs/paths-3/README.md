@@ -79,6 +79,8 @@ On seed 7 `wset_invalidate` still reached the exponent through `pre_bank_next`, 
 | `tx-tb-up_tx` on the reverted form | 29 passed, 3 faults caught, log identical to e7c5156 |
 | `mac-lint`, `top-lint`, `tx-lint` | pass |
 | `io-ring-sim` | 22 passed, 0 failed in Verilator and Icarus |
+| `top-tb` (12 slots) | 201 passed, 0 failed on commit 8a57309 and again on c4d17c3 |
+| `top-smoke` (Icarus, four-state) | 12 passed, 0 failed on c4d17c3 |
 | `make top-place` synthesis | `copy_check: 41 copies, 386 separate flip-flops PASS`, LUT4 65,976 of 83,640 (65,907 before), TRELLIS_FF 57,345 (57,333) |
 | `make crossings-card` on that netlist | 1,975 endpoints, 896 async clear, 0 unrecognised, 0 unparsed cells, 0 unknown clocks, 0 reset hazards (not routed, so no bound checked) |
 
@@ -90,4 +92,4 @@ On seed 7 `wset_invalidate` still reached the exponent through `pre_bank_next`, 
 - The up link's fill control and its reset fanout are not fixed (see Up link above). A queue in flip-flops, as the TX link has, is the next step we see.
 - The detector's `start_taken` still reaches its own reset through the loader's step (12.57 ns on seed 5 of the new placement).
 - The out-of-context runs used seed 1 only, except the up link (seeds 1 to 3); their spread between seeds is several MHz (runs/tx-queue-1).
-- `top-tb` (12 slots, 201 passed, 0 failed) and `top-smoke` (Icarus, 12 passed, 0 failed) ran on commit 8a57309, before the detector's second step. PENDING
+- The long top-level runs (`top-tb-full`, `top-tb-ref`, `top-tb-osc`, `top-tb-switch`), `mac-tb-calibration`, `mac-tb-scale` and the CI list as a whole were not run. The calibration and the scale were not changed.
