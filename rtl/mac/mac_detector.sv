@@ -226,12 +226,6 @@ module mac_detector (
       end
 
       if (push) begin
-        q_start[write_ptr[3:0]]    <= new_slot;
-        q_group[write_ptr[3:0]]    <= new_group;
-        q_index[write_ptr[3:0]]    <= pw_group;
-        q_block[write_ptr[3:0]]    <= pw_block;
-        q_slot[write_ptr[3:0]]     <= pw_slot;
-        q_pilot[write_ptr[3:0]]    <= pw_pilot;
         q_complete[write_ptr[3:0]] <= 1'b0;
         write_ptr <= write_ptr + 5'd1;
         if (new_group) begin
@@ -248,6 +242,21 @@ module mac_detector (
         q_complete[proc_done_entry] <= 1'b0;
         q_broken[proc_done_entry]   <= 1'b0;
       end
+    end
+  end
+
+  // The fields are written at the write pointer by every word while the queue has room, so
+  // the slot compare of new_slot stays out of their enables. The entry at the write pointer
+  // is not queued yet, and the loader takes the word itself for it. A push moves the pointer
+  // on, so the pushed fields are not written again.
+  always_ff @(posedge clk) begin
+    if (pw_valid && !queue_full) begin
+      q_start[write_ptr[3:0]] <= new_slot;
+      q_group[write_ptr[3:0]] <= new_group;
+      q_index[write_ptr[3:0]] <= pw_group;
+      q_block[write_ptr[3:0]] <= pw_block;
+      q_slot[write_ptr[3:0]]  <= pw_slot;
+      q_pilot[write_ptr[3:0]] <= pw_pilot;
     end
   end
 
