@@ -33,7 +33,7 @@ Seed 1 unless given, 123 MHz for the core_clk units and 164 MHz for the up link'
 
 | Unit | Before | After | Worst path after |
 |---|---|---|---|
-| `mac_detector` | 129.02 / 135.46 | 123.37 / 145.54, final form 119.19 / 141.62 | `pw_word` into the queue's push enables, unchanged logic |
+| `mac_detector` | 129.02 / 135.46 | 123.37 / 145.54, then 119.19 / 141.62, final 126.69 / 145.54 | `pw_word` into the queue's push enables on the first form |
 | `mac_precoder` | 127.62 / 137.04 | 135.26 / 133.83 | mantissa rounding (`load_round`), unchanged logic |
 | `mac_correction` | 158.15 / 156.54 | 135.35 / 137.72 | `antenna_third` into the pilot word, 6 LUTs |
 | `weight_store` core_clk | 131.63 / 137.36 | 125.75 / 132.73 | block RAM output into `group_or`, unchanged logic |
@@ -45,7 +45,7 @@ Every unit stays above its target after routing. The correction loses 19 MHz out
 
 ## Placement estimates
 
-`make top-place TOP_BUILD=build/top` ran on the RTL of commit 84d7f32 (detector, both correction steps, the precoder's read copies, the lane clear relays and the weight store's exponent), beside the placement of e7c5156. The precoder's start window, the handoff's bank and the detector's second step came after its synthesis and were not placed. Estimated Fmax in MHz from `flow/path_estimate.py`, endpoints over the period in brackets, e7c5156 first.
+`make top-place TOP_BUILD=build/top` ran on the RTL of commit 84d7f32 (detector, both correction steps, the precoder's read copies, the lane clear relays and the weight store's exponent), beside the placement of e7c5156. The precoder's start window, the handoff's bank and the detector's second step came after its synthesis and are in the second placement below. Estimated Fmax in MHz from `flow/path_estimate.py`, endpoints over the period in brackets, e7c5156 first.
 
 | Seed | core_clk | lane_clk | qr_clk | osc_clk | rx_sclk | dn_sclk |
 |---|---|---|---|---|---|---|
@@ -67,29 +67,42 @@ seed 5  11.51 ns  7 levels  route  9.09  u_up_tx.head -> slot_behind (lane_clk)
 
 On seed 7 `wset_invalidate` still reached the exponent through `pre_bank_next`, which is why the handoff now leaves the relock out of that bank (commit 8a57309, not placed). `start_taken` reached the flag enables through `at_start`, which the detector's second commit (c4d17c3, not placed) takes out. Seed 2's `core_clk` and `rx_sclk` losses are in the user down release and the RX link's lane alignment, which this work did not change, so we read them as placement spread. `core_clk` rose on three seeds and fell on one, and `osc_clk` rose on every seed. No `lane_clk` change was placed, and `lane_clk` moved by a few MHz either way, with fewer endpoints over the period on seeds 5 and 7 and more on seeds 2 and 9, led by the TX link's queue and lock paths and on seed 5 by the up link's head compare.
 
+### Second placement
+
+A second `make top-place` (`TOP_BUILD=build/top2`) ran on the RTL of commit c4d17c3, which adds the precoder's start window, the handoff's bank and the detector's second step to 84d7f32.
+
+| Seed | core_clk | lane_clk | qr_clk | osc_clk | rx_sclk | dn_sclk |
+|---|---|---|---|---|---|---|
+| 5 | 58.17 (311) | 72.55 (72) | 74.55 (1) | 83.63 (188) | 133.62 (0) | 149.16 (0) |
+| 7 | 58.71 (368) | 104.18 (133) | 68.09 (18) | 111.35 (10) | 73.20 (43) | 115.26 (30) |
+| 2 | 52.19 (259) | 109.02 (106) | 71.62 (10) | 108.84 (19) | 145.96 (0) | 140.67 (0) |
+| 9 | 71.92 (413) | 102.71 (206) | 82.49 (0) | 98.36 (156) | 130.45 (0) | 101.97 (9) |
+
+`core_clk` is worse than on the first placement on every seed, by 8 to 16 MHz, although the RTL between them only took logic out of enables. On seeds 7, 2 and 9 the worst paths were the detector's queue push, from `last_slot` and `pw_slot` through `new_slot` into the enables of the entry fields (13.9 to 19.2 ns, 8 and 9 levels), and on seed 5 `start_taken` into its own reset (17.19 ns). The fields are now written by every word while the queue has room, so the slot compare is out of their enables (commit 4cf70d8, not placed). `start_taken` is still open. The other leading paths of this placement (the scale's divider, the frame timing's `tx_cycle_next`, a synchronizer in the TX link, the weight cache's reset on seed 9) are in units this work did not change. The spread between the two placements is as large as any change here, so the estimates show that the named paths are gone and not that the card is nearer its clocks.
+
 ## Checks
 
 | Target | Result |
 |---|---|
-| `mac-tb-detector` | 37 passed in 5 runs, 14 planted faults failed as they must |
+| `mac-tb-detector` | 37 passed in 5 runs, 14 planted faults failed as they must, on each of the three detector commits |
 | `mac-tb-detector-overload` | fails as listed, the same lines as on e7c5156 |
 | `mac-tb-downlink` | 23 passed, 22 planted faults failed as they must, on the final precoder and correction |
 | `store-tb-handoff` | 246 passed, 34 planted faults failed as they must, on the final weight store and handoff |
-| `store-tb-relock` | every relock and reset position passed (294, 294, 60, 60), every planted fault failed; the bench also holds the final detector and precoder |
+| `store-tb-relock` | every relock and reset position passed (294, 294, 60, 60), every planted fault failed; the bench also holds the detector and precoder, and ran again on 4cf70d8 |
 | `tx-tb-up_tx` on the reverted form | 29 passed, 3 faults caught, log identical to e7c5156 |
 | `mac-lint`, `top-lint`, `tx-lint` | pass |
 | `io-ring-sim` | 22 passed, 0 failed in Verilator and Icarus |
 | `top-tb` (12 slots) | 201 passed, 0 failed on commit 8a57309 and again on c4d17c3 |
 | `top-smoke` (Icarus, four-state) | 12 passed, 0 failed on c4d17c3 |
-| `make top-place` synthesis | `copy_check: 41 copies, 386 separate flip-flops PASS`, LUT4 65,976 of 83,640 (65,907 before), TRELLIS_FF 57,345 (57,333) |
+| `make top-place` synthesis | 84d7f32: `copy_check: 41 copies, 386 separate flip-flops PASS`, LUT4 65,976 of 83,640 (65,907 on e7c5156), TRELLIS_FF 57,345 (57,333); c4d17c3: 42 copies, 387 flip-flops PASS, LUT4 65,981, TRELLIS_FF 57,345 |
 | `make crossings-card` on that netlist | 1,975 endpoints, 896 async clear, 0 unrecognised, 0 unparsed cells, 0 unknown clocks, 0 reset hazards (not routed, so no bound checked) |
 
 ## Not run
 
 - No routing, so no clock, hold or crossing bound was checked after routing. The lane clears' derivation rests on the crossing bound, which only a routed run checks.
-- The precoder's start window (commit 23f013c), the handoff's bank (commit 8a57309) and the detector's second step (commit c4d17c3) were not in the placed netlist. Their benches and out-of-context runs are above.
-- `make crossings-card` ran on the netlist of 84d7f32, before the three later commits, none of which touches a crossing.
+- The detector's third step (commit 4cf70d8) was in neither placement. Its benches and out-of-context run are above.
+- `make crossings-card` ran on the netlist of 84d7f32 only. The later RTL commits touch no crossing.
 - The up link's fill control and its reset fanout are not fixed (see Up link above). A queue in flip-flops, as the TX link has, is the next step we see.
-- The detector's `start_taken` still reaches its own reset through the loader's step (12.57 ns on seed 5 of the new placement).
+- The detector's `start_taken` still reaches its own reset through the loader's step (12.57 and 17.19 ns on seed 5 of the two placements).
 - The out-of-context runs used seed 1 only, except the up link (seeds 1 to 3); their spread between seeds is several MHz (runs/tx-queue-1).
 - The long top-level runs (`top-tb-full`, `top-tb-ref`, `top-tb-osc`, `top-tb-switch`), `mac-tb-calibration`, `mac-tb-scale` and the CI list as a whole were not run. The calibration and the scale were not changed.
