@@ -93,7 +93,7 @@ A second `make top-place` (`TOP_BUILD=build/top2`) ran on the RTL of commit c4d1
 | `mac-lint`, `top-lint`, `tx-lint` | pass |
 | `io-ring-sim` | 22 passed, 0 failed in Verilator and Icarus |
 | `top-tb` (12 slots) | 201 passed, 0 failed on commit 8a57309, c4d17c3 and 4cf70d8 |
-| `top-smoke` (Icarus, four-state) | 12 passed, 0 failed on c4d17c3, not repeated on 4cf70d8 |
+| `top-smoke` (Icarus, four-state) | 12 passed, 0 failed on c4d17c3 and 4cf70d8 |
 | `make top-place` synthesis | 84d7f32: `copy_check: 41 copies, 386 separate flip-flops PASS`, LUT4 65,976 of 83,640 (65,907 on e7c5156), TRELLIS_FF 57,345 (57,333); c4d17c3: 42 copies, 387 flip-flops PASS, LUT4 65,981, TRELLIS_FF 57,345 |
 | `make crossings-card` on that netlist | 1,975 endpoints, 896 async clear, 0 unrecognised, 0 unparsed cells, 0 unknown clocks, 0 reset hazards (not routed, so no bound checked) |
 
