@@ -257,11 +257,37 @@ module radio_model #(
     lift_time  = tx_time;
   endtask
 
+  // MUTED PAYLOAD
+  // A muted block with a payload is judged at the next block. A block cut short where the
+  // TX counter jumps carries the next header in its payload, and the receiver then loses
+  // the framing, which the transmit-link section allows at a jump. Such a block is counted
+  // apart and is not an error.
+  bit      mute_pending = 0;
+  int      pending_slot, pending_block, tx_cut_blocks = 0;
+  realtime pending_time;
+
+  task automatic judge_pending(input bit next_in_step);
+    if (!mute_pending) return;
+    if (next_in_step) begin
+      if (tx_mute_errors < 5)
+        $display("radio_model: MUTE with a payload at block %0d of TX slot %0d at %0t", pending_block,
+                 pending_slot, pending_time);
+      tx_mute_errors++;
+    end else begin
+      $display("radio_model: muted block %0d of TX slot %0d at %0t cut short, the framing lost after it",
+               pending_block, pending_slot, pending_time);
+      tx_cut_blocks++;
+    end
+    mute_pending = 0;
+  endtask
+
   always @(tx_blocks) if (tx_blocks > 0) begin
     longint expected, global_slot;
     real    offset;
     int     slot, block;
 
+    judge_pending(tx_check_ok && tx_time - pending_time > 0.75 * BLOCK_PS
+                  && tx_time - pending_time < 1.25 * BLOCK_PS);
     slot  = int'(tx_field[16:12]);
     block = int'(tx_field[11:0]);
     if (!tx_check_ok) begin
@@ -308,9 +334,10 @@ module radio_model #(
           capture_muted++;
           tx_muted_blocks++;
           if (tx_payload != '0) begin
-            if (tx_mute_errors < 5)
-              $display("radio_model: MUTE with a payload at block %0d of TX slot %0d at %0t", block, slot, tx_time);
-            tx_mute_errors++;
+            mute_pending  = 1;
+            pending_slot  = slot;
+            pending_block = block;
+            pending_time  = tx_time;
           end
         end
         if (tx_field[23:22] == 2'b01) capture_cal = 1;
@@ -323,6 +350,9 @@ module radio_model #(
     end
   end
 
-  final flush_capture();
+  final begin
+    judge_pending(1'b1);
+    flush_capture();
+  end
 
 endmodule

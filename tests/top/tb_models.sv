@@ -247,6 +247,7 @@ module tb_models;
     check(u_radio.tx_offset_max - u_radio.tx_offset_min < 2.0 * 1500.0 + 2.0 && u_radio.tx_offset_max < 1502.0
           && u_radio.tx_offset_min > -1502.0,
           $sformatf("radio block timing %0.1f to %0.1f ps", u_radio.tx_offset_min, u_radio.tx_offset_max));
+    u_radio.judge_pending(1'b1);
     check(u_radio.tx_mute_errors == 0 && u_radio.tx_epoch_errors == 0, "radio mute and epoch fields");
 
     // L2 down link

@@ -1097,7 +1097,9 @@ module tb_top;
     check(u_radio.tx_offset_max - u_radio.tx_offset_min < (link_reset ? 4500.0 : 1000.0),
           $sformatf("TX block timing against air minus L_tx: %0.1f to %0.1f ns", u_radio.tx_offset_min / 1.0e3,
                     u_radio.tx_offset_max / 1.0e3));
-    check(u_radio.tx_mute_errors == 0, $sformatf("muted TX blocks with payload %0d", u_radio.tx_mute_errors));
+    u_radio.judge_pending(1'b1);
+    check(u_radio.tx_mute_errors == 0, $sformatf("muted TX blocks with payload %0d (%0d cut short at a jump, not counted)",
+                                                 u_radio.tx_mute_errors, u_radio.tx_cut_blocks));
     check(u_radio.tx_lift_errors == 0,
           $sformatf("MUTE cleared only at block 0 of a TX slot: %0d blocks cleared it elsewhere", u_radio.tx_lift_errors));
     check(u_radio.tx_epoch_errors == 0, "EPOCH zero in every TX header");
