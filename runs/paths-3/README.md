@@ -13,6 +13,8 @@ seed 7  460 lane_clk endpoints over the period from the up link's lane_rst copy 
 seed 5  239 lane_clk endpoints over the period inside up_tx, from its queue pointer block into head and second
 ```
 
+The changes were made as a series of commits on a work branch and then cherry-picked, each with a note of its original commit, which is the commit that this record names. Every change below went into the RTL of the full-size run runs/release-2 except the lane clear relays (Clocks), which were left out because they leave the output clear a release margin of 0.28 ns, so the clock and reset plan keeps the single stage of copies.
+
 ## Causes and changes
 
 Detector. The queue flags `q_zero` and `q_buffer` were written only when the loader decided on a group, so their 32 enables waited for `fetch`, which needs `ld_done_seen` and the count of `users_of` the other buffer. The loader's entry is now written in every cycle in which it holds a group that the loader may decide on, with the value that a step would leave, so the enable is `scan && head_group` and the value comes from `slot_zero`, `head_pilot` and the block match. The write also comes while the entry's slot start waits, because later writes come before the step, so `start_taken` is out of the enable as well. The entry is ahead of the processor, which reads only entries that the loader has passed, so the extra writes are never seen.
