@@ -69,7 +69,7 @@ Precoder load margin
   The precoder keeps up with weight loads of 58 cycles and fails from 59, and the weight store's own bound is 58 cycles, so there is no margin (MAC test plan).
 
 Event counters that read zero
-  Eleven of the 15 event counters read 0 in every CI run, so a swap among them would pass. In runs with resets several counters are only bounded above. ``QAM_MISSING`` counts two vectors beyond the late window in the first downlink slot released in the 4-slot frames of ``top-tb`` and ``top-tb-ref``; the cause was not confirmed (top-level test plan).
+  Eleven of the 15 event counters read 0 in every CI run, so a swap among them would pass. In runs with resets several counters are only bounded above. ``QAM_MISSING`` and ``QAM_LATE`` read the same in ``top-tb``, so the planted swap of the two in ``top-tb-faults-counters`` (outside CI) is no longer caught and that target fails.
 
 Interface note checks that never failed alone
   ``rx.false_carrier*`` failed only beside other planted faults, and ``ready.access`` was never reached by a fault, because the time-out stops the bench first. No check aims a frame at the cycles in which an address write lands while that frame's destination passes the parser (host test plan).

@@ -82,7 +82,7 @@ The detail of each is in doc/known_issues.rst or in the document named.
 - **Realignment can take up to 10.92 ms after the reference returns** when the first trigger comes a whole frame later, against one frame (faults section of the specification).
 - **Two listed failing checks** (tests/known_misses.txt): the detector's over-bound load cases and `rx-link-tb-reset`.
 - **The precoder keeps up with weight loads of 58 cycles and no more**, the store's own bound (MAC test plan).
-- **Eleven event counters read zero in every CI run**, so a swap among them would pass, and `QAM_MISSING` counts two vectors in one slot for a cause not confirmed (top-level test plan).
+- **Eleven event counters read zero in every CI run**, so a swap among them would pass, and with `QAM_MISSING` equal to `QAM_LATE` in `top-tb` the planted swap of the two is no longer caught (top-level test plan).
 - **Two interface-note checks never failed on a fault of their own** (`rx.false_carrier*`, `ready.access`, host test plan).
 - **The top-level bench has no PHY**, so the MDIO master is covered at the host port only.
 - **Model checking leaves out** the two-block progress check and the registered `pulse_sync` cycle (bank handoff section of the specification).
