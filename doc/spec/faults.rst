@@ -156,7 +156,7 @@ The register handshake, the commands ``CAP_CMD`` and ``CAL_CMD`` and every datap
 
 The whole-card bench for this case (``make top-tb-ref``) writes the scenario's schedule at start-up and ``CAP_CTRL`` and ``QR_MODE`` before the loss. ``QR_MODE`` is set to 3, which runs as MMSE, so the model's weights still apply. The bench writes nothing after the return. It reads the four registers back once both domains answer again and then checks the data bit-exact as in the table above. With the lock sources put back into the settings' reset, in a copy of the clock module, the four read-backs fail and so does the data after the return. ``make top-tb`` writes ``QR_MODE`` before its ``qr_clk`` request and reads it back as 0 after it, and ``make top-tb-full`` reads the reset schedule after its ``core_clk`` request.
 
-A downlink window that the L2 sends while frame timing is not yet valid is never released. The down-link release drops its vectors as soon as the next window opens, so that they do not fill the buffer ahead of that window. The first TX block after a ``lane_clk`` reset carries ``MUTE`` and ``TRAIN``, because it goes out before any header is loaded.
+A downlink window whose slot start comes while frame timing is not valid is never released. The down-link release drops it 178 us after its first vector reached the head of the buffer, long before the next window opens, so the next window is sent whole (receive-link section, Buffer and release). The first TX block after a ``lane_clk`` reset carries ``MUTE`` and ``TRAIN``, because it goes out before any header is loaded.
 
 Downlink data then waits for a calibration and a new set. The first downlink slot after the event becomes a calibration slot, and the new table is valid from the next precoder slot start. The next pilot slot gives a set within 0.25 ms of the pilot's end on air, and it applies from the next slot. Data therefore resumes at the first downlink slot that starts after both. With the reset schedule (pilots in slots 0 and 10, downlink in slots 5 to 9 and 15 to 19) the worst case is a hard mute that lifts at the start of slot 1 or 11. Slot 5 or 15 calibrates, slot 10 or 0 brings the set, and data resumes at slot 15 or 5, 7.0 ms after the hard mute lifts. For any schedule the wait is at most the longest gap between pilot slots plus the gap from a pilot slot to its second downlink slot after it, because the first downlink slot after a pilot may be the one that calibrates.
 
