@@ -233,7 +233,7 @@ The script writes ``crossings.csv`` next to ``report.json``, one row for each en
 
 The routed bounds of the card come from the full-size runs (runs/full-4 on, ``flow/pnr_top.sh`` runs the check after routing). On the unrouted netlist of ``make synth-pack`` it recognised all 1,975 crossing endpoints of the card and found no reset hazard (``make crossings-card``, on the merged tree of the reset change and the ``sys_clk`` watchdog, whose heartbeat and ``SYS_CLK_LOST`` add two endpoints of kind sync). After the TX lane clears were added it recognised all 1,975 endpoints again, 896 of them of kind async clear (840 payload and 56 lane output clears), and with the lane clear entry taken out of a copy of the checker the same netlist gave ``896 unrecognised`` and FAIL (runs/resets-1). The routed out-of-context runs of ``tx_link`` and ``host_port`` (``make crossings-ooc``, seed 1) gave worst crossings of 1.30 ns against 8.14 ns and 1.13 ns against 8.00 ns. ``make crossings-selftest`` routes a small design with a FIFO, an event, a register link, a PLL lock and their resets between two clocks, and requires the check to fail on a crossing without a synchronizer, a PLL lock taken by a register without a synchronizer, an event crossing built as ``pulse_sync`` was, whose pulse two registers take from flops that the source reset clears, a 2 GHz destination clock, a clock left out of the list, a ``PERIOD`` statement and a missing timing database.
 
-On the release RTL every crossing was within its bound after routing on seed 9 of runs/release-1 (commit 7ef3fc8), the one seed of the release run that finished routing while this note was written. The table gives each pair of clocks, the number of endpoints, their kinds and the worst routed delay against the bound. The closest is a TX lane clear (6.71 ns), whose bound the TX lane resets above keep for the output clear only.
+On the first release candidate every crossing was within its bound after routing on seed 9 of runs/release-1 (commit 7ef3fc8), the one seed of that run that finished routing. On the candidate eb24f0b, seed 9 of runs/release-2 gave 1,990 endpoints, all recognised, with one over its bound: the ``rx_sclk`` reset synchronizer's release into lane 6 of the radio RX link, 8.15 ns of 8.14 ns. The table gives each pair of clocks, the number of endpoints, their kinds and the worst routed delay against the bound. The closest is a TX lane clear (6.71 ns), whose bound the TX lane resets above keep for the output clear only.
 
 ============  =============  =========  ====================================================  ==================
 From          To             Ends       Kinds                                                 Worst / bound (ns)

@@ -28,7 +28,7 @@ The table gives, for the placement of the release RTL that met every clock after
 .. include:: ../runs/release-1/floorplan.txt
    :literal:
 
-The arrangement below was read on the placement of AD seed 5 (runs/full-13, commit bb772bc), the first routing of the previous RTL to meet every clock, and seed 9 of the release keeps its outline: the QR engine in the upper left, the detector in the upper right and the TX link on the right edge. The uplink enters with the receive link along the bottom left (x 5 to 44) and reaches the channel store beside it and the estimator, which spreads along the lower rows towards the capture (x 19 to 91). The QR engine fills the left half from y 11 to 60, and the weight store along the top rows (x 14 to 96) hands its sets to the detector above the middle and to the user up link in the top right corner. The downlink runs from the user down link on the left through the precoder in the lower middle and the correction on the lower right to the TX link on the right edge, with the frame timing beside it. The calibration and the scale sit on the right between the detector and the TX link. The weight store's 39 block RAMs take most of the top rows, so its readers span most of the width. Seed 6 of the AC netlist in the same run, the first routing of the card to meet every clock, has the same arrangement. The placement of runs/place-2 F seed 4, which this table replaces, had the precoder in the middle and the detector on the upper right, so the arrangement of the large units still changes from seed to seed.
+Seed 9 of the candidate eb24f0b (runs/release-2, its floorplan.txt) keeps this outline, with the QR engine in the upper left, the detector in the upper right and the TX link on the right edge. The arrangement below was read on the placement of AD seed 5 (runs/full-13, commit bb772bc), the first routing of the previous RTL to meet every clock, and seed 9 of the release keeps its outline: the QR engine in the upper left, the detector in the upper right and the TX link on the right edge. The uplink enters with the receive link along the bottom left (x 5 to 44) and reaches the channel store beside it and the estimator, which spreads along the lower rows towards the capture (x 19 to 91). The QR engine fills the left half from y 11 to 60, and the weight store along the top rows (x 14 to 96) hands its sets to the detector above the middle and to the user up link in the top right corner. The downlink runs from the user down link on the left through the precoder in the lower middle and the correction on the lower right to the TX link on the right edge, with the frame timing beside it. The calibration and the scale sit on the right between the detector and the TX link. The weight store's 39 block RAMs take most of the top rows, so its readers span most of the width. Seed 6 of the AC netlist in the same run, the first routing of the card to meet every clock, has the same arrangement. The placement of runs/place-2 F seed 4, which this table replaces, had the precoder in the middle and the detector on the upper right, so the arrangement of the large units still changes from seed to seed.
 
 Why no regions
 --------------

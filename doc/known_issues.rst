@@ -7,9 +7,13 @@ Timing closure
 --------------
 
 Release rule
-  The requirements' release rule asks for every clock and hold met on the committed seed (5) and on at least one of seeds 7, 2 and 9 of ``make top-full``. On release commit 7ef3fc8 seed 9 met every clock after 6,934 s of routing (runs/release-1), with core_clk at 98.55, qr_clk at 92.28, lane_clk at 127.05 and sys_clk at 133.19 MHz, 0 hold violations and every crossing within its bound. Seeds 5, 7 and 2 did not finish routing (after 3.9 hours they had 61,638, 64,012 and 111,350 arcs left to route when the run was stopped at 07:25 UTC), so the rule is not met. Their placement estimates (lane_clk 75.18 to 91.85 MHz against 94.86 for seed 9) point to the TX link's queue RAM, the frame timing's mark window and the up link's fill control on lane_clk, and to reset fanouts in the detector and the weight store's bound merge on core_clk and qr_clk.
+  The requirements' release rule asks for every clock and hold met on the committed seed (5) and on at least one of seeds 7, 2 and 9 of ``make top-full``. Three attempts have missed it, each on RTL changed to answer the leading paths of the one before. The best figure is seed 9 of the first candidate, commit 7ef3fc8, which met every clock after 6,934 s of routing, with core_clk at 98.55, qr_clk at 92.28, lane_clk at 127.05 and sys_clk at 133.19 MHz, 0 hold violations and every crossing within its bound (runs/release-1).
 
-  The next RTL (commit de66121) cuts those paths, and its placements have far fewer endpoints over the period on lane_clk, but the worst path of each seed is then the TX link's queue RAM read into its new output registers (9.7 to 10.9 ns of route) and, on core_clk, the calibration's restoring divider (runs/full-14). Its routings did not finish either (after 2.3 hours seeds 5, 7, 2 and 9 had 124,681, 143,946, 130,577 and 144,176 arcs left when the run was stopped). Commit ce8fff3 then moves the queue into flip-flops and makes the dividers non-restoring. Its placements are led on core_clk by the detector's queue flag enables, with core_clk estimates below those of de66121 on every seed, and it was not routed (runs/full-14). Routing takes two to four hours a seed and many seeds do not finish, so an attempt takes most of a working day. On seed 9 the worst core_clk path is again the correction's ``pilot_antenna`` into ``tx_data`` (2.91 ns of logic, 7.24 ns of route), as on AC seed 6 of runs/full-13, and the detector's queue enables, the other path named before the release, were not changed.
+  - Commit 7ef3fc8 (runs/release-1): seed 9 met every clock. Seeds 5, 7 and 2 had 61,638, 64,012 and 111,350 arcs left after 3.9 hours of routing.
+  - Commit de66121 (runs/full-14): no seed finished, with 124,681 to 144,176 arcs left after 2.3 hours.
+  - Commit eb24f0b, the candidate (runs/release-2): seed 9 met every clock but rx_sclk (122.49 against 122.88 MHz) and had one crossing 0.01 ns over its bound, both in the radio RX link, which reached 152.07 MHz on release-1 seed 9. SEEDS_KNOWN
+
+  The cause is the routing of a full die. The card uses 79% of the LUT4 sites, the placement estimates move 20 to 50% between seeds, and the seeds whose estimates lie far under the clocks leave tens of thousands of arcs after four hours of router1, while the one seed with the best estimates routes in two to three hours. Each attempt removed the paths that led its predecessor's placements, and other single long routes then led. Routing takes most of a working day for an attempt.
 
 Placement estimates move between seeds
   The placer's estimates move 20 to 50% between seeds of one netlist (runs/place-1) and by up to 13% on core_clk and a factor of ten in endpoints over the period between the HeAP seeds of one netlist (runs/place-2). Single long routes of 0 to 2 logic levels inside a unit decide the worst paths of each seed, and which ones differs from seed to seed. The netlists since runs/place-2 each carry several changes, so no single change's effect on the card is measured. Locks of the precoder's multipliers, the capture's block RAMs or the channel store's block RAMs beside their logic did not improve the estimate on both seeds they were tried on and were not adopted (runs/place-lock-1, floorplan).

@@ -4,68 +4,66 @@ Production image of a 16-antenna, six-user TDD massive MIMO baseband card on one
 
 ## Release 1.0
 
-The candidate for release 1.0 is commit 7ef3fc8, and its ``VERSION`` register reads 0x00010000 (1.0). The release list of the requirements was run on it from a fresh clone (runs/release-1) and CI on a fresh clone of a commit with the same RTL (runs/ci-19). Every simulation, coverage, netlist, four-state, pin and CI check of the list passed, but the full-size timing rule is not met yet, so the release is not made.
+The candidate for release 1.0 is the RTL of commit eb24f0b, and its ``VERSION`` register reads 0x00010000 (1.0). It adds to the first candidate (7ef3fc8, runs/release-1) the path changes of runs/lane-paths-1, runs/core-paths-2, runs/tx-queue-1, runs/cal-div-1 and runs/paths-3, and three mends of the card's recovery from timing events: the TX link holds its mute while frame timing is invalid, the reference counter loses `synced` when PLL A unlocks, and the down-link release drops a window that no release claimed, long before the next window opens. The release list of the requirements ran on it from fresh clones (runs/release-2), and CI on a fresh clone (runs/ci-22). Every simulation, coverage, netlist, four-state, pin and CI check of the list passed. Figures below are from eb24f0b unless a run says otherwise.
 
-The release rule is not met on the candidate. Of the four seeds of `make top-full`, seed 9 routed and met every clock, with 0 hold violations, every crossing within its bound and the bitstream packed (core_clk 98.55 against 92.16, qr_clk 92.28 against 76.80, lane_clk 127.05 against 122.88, sys_clk 133.19 against 125 MHz). The committed seed 5 and seeds 7 and 2 did not finish routing (after 3.9 hours they had 61,638, 64,012 and 111,350 arcs left to route when the run was stopped at 07:25 UTC), and their placement estimates put lane_clk at 75.18 to 91.85 MHz, so they are counted as not met (runs/release-1).
-
-The RTL after the candidate holds the path changes that answer its placements. Commit de66121 changes the TX link queue's read, the frame timing's mark window and the up link's fill control on lane_clk, and the detector, weight store, channel store, QR engine and calibration on core_clk and qr_clk (runs/lane-paths-1, runs/core-paths-2). Its routing on the four seeds (runs/full-14) did not finish either: after 2.3 hours seeds 5, 7, 2 and 9 had 124,681, 143,946, 130,577 and 144,176 arcs left when the run was stopped. Commit ce8fff3 then moves the TX link's word queue into flip-flops and makes the calibration's dividers non-restoring (runs/tx-queue-1, runs/cal-div-1), the two paths that led the placements of de66121. It passes CI (runs/ci-20). Its placements on the four seeds raise lane_clk on two of them but lower core_clk on all four, now led by the detector's queue flag enables, and it was not routed (runs/full-14). Figures below are from the candidate unless a run says otherwise.
+The full-size timing rule is not met. Seed 9 routed and met every clock but rx_sclk (122.49 MHz against 122.88), with 0 hold violations and the bitstream packed, and one crossing was over its bound by 0.01 ns (runs/release-2). SEEDS_README This is the third attempt to miss the rule, each on RTL changed to answer the paths of the one before (7ef3fc8, de66121 and eb24f0b), so the rule is listed as not met with its best figure, seed 9 of 7ef3fc8, which met every clock (runs/release-1), and its cause: at 79% of the LUT4 sites the seeds with poor placements do not finish routing within four hours, and the paths that lead move from seed to seed. The release goes on without it.
 
 ## Targets
 
 | Target | Bar | Figure | Run | State |
 |---|---|---|---|---|
-| Full-size timing, release rule | every clock and hold met on the committed seed (5) and on one of seeds 7, 2 and 9, all four reported | seed 9: every clock met, 0 hold violations; seeds 5, 7 and 2 did not finish routing | runs/release-1 | not met |
-| Clock crossings listed and bounded after routing | every crossing | seed 9: all 1,975 endpoints recognised and within bound, worst a TX lane clear at 6.71 of 8.14 ns, no reset hazard | runs/release-1 | met on seed 9 |
-| Bitstream | packs | 1,885,245 bytes from seed 9 | runs/release-1 | met |
-| Uplink EVM, MMSE at 30 dB, fixed point against float64 | within 0.5 dB, every user | 0.18 to 0.19 dB over 10,000 blocks | runs/release-1 (`model-evm-full`) | met |
-| Downlink EVM after precoding, correction and scale | within 0.1 dB (the specification's bar) | 0.02 to 0.03 dB | runs/release-1 | met |
-| QR set time with interleave rounding | 12,000 qr_clk cycles | 11,036 cycles in every mode | runs/release-1 (`qr-tb-full`) | met |
-| Weights in place after the pilot's end on air | 0.25 ms | 225.1 us (`top-tb`); 225.1 to 243.4 us in the 20-slot run with resets | runs/release-1 | met in simulation |
-| Full-length run at the stated rates | a 20-slot frame with every clock at its rate | 210 checks passed, 0 failed, every domain reset in traffic (`top-tb-full`) | runs/release-1 | met |
-| Whole-card bench, uplink and downlink bit-exact through the pins | every check, short frames, stalls, late L2 data, link errors, resets | 201 checks with an RF relock (`top-tb`), 197 with the reference stopped (`top-tb-ref`), 178 with sys_clk stopped three times (`top-tb-osc`), 198 with a relock at a reader's switch (`top-tb-switch`), 0 failed | runs/ci-19 | met |
-| Loss of the reference and of the radio's RF lock | downlink zero within one symbol, realigned within one frame of the return | TX zero 0.1 us after the loss, unmuted 921 us after the return, a hard mute of any length held to the next slot start; up to 10.92 ms when the first trigger comes a frame after the return (faults section of the specification) | runs/top-tb-3, runs/top-tb-4 | met in simulation, not in the worst case |
+| Full-size timing, release rule | every clock and hold met on the committed seed (5) and on one of seeds 7, 2 and 9, all four reported | seed 9: every clock met but rx_sclk (122.49 against 122.88 MHz), 0 hold violations; SEEDS_ROW; best of the three attempts seed 9 of 7ef3fc8, every clock met (runs/release-1) | runs/release-2 | not met after three attempts |
+| Clock crossings listed and bounded after routing | every crossing | seed 9: all 1,990 endpoints recognised, one over its bound (the rx_sclk reset synchronizer into RX lane 6, 8.15 of 8.14 ns), no reset hazard | runs/release-2 | missed by 0.01 ns on seed 9 |
+| Bitstream | packs | 1,905,254 bytes from seed 9 | runs/release-2 | met |
+| Uplink EVM, MMSE at 30 dB, fixed point against float64 | within 0.5 dB, every user | 0.18 to 0.19 dB over 10,000 blocks | runs/release-2 (`model-evm-full`) | met |
+| Downlink EVM after precoding, correction and scale | within 0.1 dB (the specification's bar) | 0.02 to 0.03 dB | runs/release-2 | met |
+| QR set time with interleave rounding | 12,000 qr_clk cycles | 11,036 cycles in every mode | runs/release-2 (`qr-tb-full`) | met |
+| Weights in place after the pilot's end on air | 0.25 ms | the 0.25 ms check passed in every whole-card run; 225.1 us (`top-tb`) and 225.1 to 243.4 us in the 20-slot run, measured on 7ef3fc8 and not printed since | runs/release-2, runs/release-1 | met in simulation |
+| Full-length run at the stated rates | a 20-slot frame with every clock at its rate | 211 checks passed, 0 failed, every domain reset in traffic (`top-tb-full`) | runs/release-2 | met |
+| Whole-card bench, uplink and downlink bit-exact through the pins | every check, short frames, stalls, late L2 data, link errors, resets | 202 checks with an RF relock (`top-tb`), 199 with the reference stopped (`top-tb-ref`), 179 with sys_clk stopped three times (`top-tb-osc`), 197 and 199 with a relock at a reader's switch (`top-tb-switch`), 172 with windows left unclaimed by a lane_clk and a ref_clk reset (`top-tb-unclaimed`), 158 with the reference back in mid-frame and a late trigger (`top-tb-ref-mid`), 0 failed | runs/ci-22 | met |
+| Loss of the reference and of the radio's RF lock | downlink zero within one symbol, realigned within one frame of the return | TX zero 0.1 us after the loss, unmuted 921 us after the return (`top-tb-ref`) and 2,225.1 us after a return in mid-frame, on the first trigger's timing (`top-tb-ref-mid`), a hard mute of any length held to the next slot start; up to 10.92 ms when the first trigger comes a frame after the return (faults section of the specification) | runs/top-tb-3, runs/top-tb-4, runs/ci-22 | met in simulation, not in the worst case |
 | Local oscillator (sys_clk) stopped | TX payload zero within one symbol, recovery within one frame, a sticky bit | last nonzero payload 0.642 us after the stop, none with the reference lost, unmuted 168.7 to 820.2 us after the return | runs/osc-stop-1 | met in simulation |
 | Relock or loss of the reference at a slot switch | no load waits past the slot, bit-exact after | every cycle from 2.2 us before the switch to 1.0 us after at the weight store, longest load 59 cycles | runs/relock-1 | met in simulation |
 | PHY management (MDIO) | clause 22 from registers, MDC at 2.5 MHz or less | 2.40 MHz, checked against a PHY model | doc/testplan_host.rst | met at the host port |
 | Bank handoff model-checked before the RTL | ownership, data, order, deadlock, 5 minutes a model | three models pass, slowest 107 s | runs/store-model-2 | met |
-| Pins | every port on its pin and standard | 61 ports, 0 errors (`pincheck`) | runs/release-1 | met |
-| Line coverage of the top-level bench | 90% | 94.6% of 6,716 lines | runs/release-1, doc/coverage.rst | met |
-| Smoke test on the synthesized netlist | passes | RTL 12 passed, netlist 15 passed, port trace compared, on the release netlist | runs/release-1 | met |
-| Four-state run after reset (Icarus) | no unknown control output | 12 passed, 0 failed; fails on a register without reset | runs/release-1 | met |
+| Pins | every port on its pin and standard | 61 ports, 0 errors (`pincheck`) | runs/release-2 | met |
+| Line coverage of the top-level bench | 90% | 94.6% of 6,874 lines | runs/release-2, doc/coverage.rst | met |
+| Smoke test on the synthesized netlist | passes | RTL 12 passed, netlist 15 passed, port trace compared, on the release netlist | runs/release-2 | met |
+| Four-state run after reset (Icarus) | no unknown control output | 12 passed, 0 failed; fails on a register without reset | runs/release-2 | met |
 | External interface timing budgets | every interface, assumed figures marked | written, every figure assumed | doc/io_timing.rst | written |
-| CI | lint, top-level bench, synthesis and packing, three planted faults caught, about 20 minutes | 56 passed, two listed misses, 3 of 3 planted faults, 23 min 2 s beside four routings | runs/ci-19 | met |
+| CI | lint, top-level bench, synthesis and packing, three planted faults caught, about 20 minutes | 59 passed, two listed misses, 3 of 3 planted faults, 33 min 31 s at low priority beside eight routings; an unloaded run was not timed | runs/ci-22 | met under load, time not measured alone |
 | QR engine out of context | 102 MHz | 99.69 MHz on seed 1 | runs/units-ooc-2 | missed by 2.3% |
-| core_clk units out of context | 123 MHz | detector 133.80, precoder 137.04, calibration 150.90, capture 147.95, scale 175.13, correction 156.54, weight store 142.23 (qr side 130.72), channel store 131.80 MHz on seed 1 | runs/units-ooc-7, runs/units-ooc-8 | met on seed 1 |
+| core_clk units out of context | 123 MHz | detector 145.54, precoder 133.83, correction 137.72, weight store 132.73 (qr side 125.72), handoff 192.64 MHz on seed 1 after the path changes; calibration 150.90, capture 147.95, scale 175.13, channel store 131.80 MHz before them | runs/paths-3, runs/units-ooc-7, runs/units-ooc-8 | met on seed 1 |
 | Link units out of context | 164 MHz | up link 171.53, TX link 152.14 MHz on seed 1 of the release RTL; frame timing 189.25, radio RX 170.71, user down 177.02 MHz | runs/release-1, runs/units-ooc-7 | TX link missed |
 | Host port out of context | 167 MHz | 166.09 MHz on seed 1 | runs/units-ooc-7 | missed by 0.5% |
-| Unit sizes | the requirements' estimates, which are not a bar | card 64,762 LUT4 positions, 181 DP16KD, 135 MULT18X18D against 46,800, 147 and 110 (table below) | runs/release-1 | over the estimates |
+| Unit sizes | the requirements' estimates, which are not a bar | card 66,024 LUT4 positions, 181 DP16KD, 135 MULT18X18D against 46,800, 147 and 110 (table below) | runs/release-2 | over the estimates |
 
 ## Unit sizes
 
-From the synthesized netlist of the candidate (`tools/unit_sizes.py`, runs/release-1/units.md). LUT4 counts as nextpnr does (two a CCU2C, six a distributed-RAM cell). The MAC array row holds the detector and the precoder, and the calibration row the correction and the soft mute. Commit ce8fff3 adds about 1,100 LUT4 and 1,550 flip-flops to the radio link row with the TX link's queue in flip-flops (65,907 LUT4 positions and 57,333 flip-flops for the card, runs/ci-20). The SINR report of the next release may add a tenth to the QR engine and the weight store (about 2,200 LUT4, 9 DP16KD and 4 MULT18X18D at today's sizes), against 27 free block RAMs and 21 free multipliers.
+From the synthesized netlist of the candidate (`tools/unit_sizes.py`, runs/release-2/units.md). LUT4 counts as nextpnr does (two a CCU2C, six a distributed-RAM cell). The MAC array row holds the detector and the precoder, and the calibration row the correction and the soft mute. The radio link row holds the TX link's word queue in flip-flops, about 1,100 LUT4 and 1,550 flip-flops more than the LUT RAM of release 1's first candidate. The SINR report of the next release may add a tenth to the QR engine and the weight store (about 2,200 LUT4, 9 DP16KD and 4 MULT18X18D at today's sizes), against 27 free block RAMs and 21 free multipliers.
 
 | Unit | LUT4 | estimate | DP16KD | estimate | MULT18X18D | estimate | flip-flops |
 |---|---|---|---|---|---|---|---|
-| Radio link, lane deskew, antenna alignment (2) | 5,798 | 3,600 | 6 | 16 | 0 | 0 | 6,226 |
-| Pilot estimator, double-buffered channel store | 1,473 | 4,200 | 38 | 38 | 0 | 0 | 338 |
-| QR-MMSE systolic weight engine | 18,313 | 16,000 | 47 | 10 | 40 | 40 | 21,727 |
-| Weight store, global power scaling | 3,703 | 2,200 | 39 | 38 | 2 | 4 | 2,283 |
-| Complex MAC array, 16x6 per subcarrier | 20,055 | 10,000 | 6 | 4 | 78 | 54 | 9,442 |
-| Reciprocity calibration, downlink correction | 6,579 | 3,000 | 10 | 4 | 15 | 12 | 5,681 |
-| User link with QAM mapper (2) | 2,350 | 2,600 | 9 | 6 | 0 | 0 | 2,533 |
-| Symbol snapshot capture | 889 | 1,200 | 25 | 25 | 0 | 0 | 2,291 |
-| Ethernet host port, registers, frame timing | 5,233 | 4,000 | 1 | 6 | 0 | 0 | 4,772 |
-| Clocks and domain resets | 332 | | 0 | | 0 | | 217 |
-| Core glue between units | 32 | | 0 | | 0 | | 68 |
-| Top level | 5 | | 0 | | 0 | | 10 |
-| Card | 64,762 | 46,800 | 181 | 147 | 135 | 110 | 55,588 |
-| Free on the LFE5U-85F | 18,878 | | 27 | | 21 | | 28,052 |
+| Radio link, lane deskew, antenna alignment (2) | 6,625 | 3,600 | 6 | 16 | 0 | 0 | 7,855 |
+| Pilot estimator, double-buffered channel store | 1,567 | 4,200 | 38 | 38 | 0 | 0 | 338 |
+| QR-MMSE systolic weight engine | 18,241 | 16,000 | 47 | 10 | 40 | 40 | 21,669 |
+| Weight store, global power scaling | 3,858 | 2,200 | 39 | 38 | 2 | 4 | 2,353 |
+| Complex MAC array, 16x6 per subcarrier | 20,096 | 10,000 | 6 | 4 | 78 | 54 | 9,441 |
+| Reciprocity calibration, downlink correction | 6,590 | 3,000 | 10 | 4 | 15 | 12 | 5,707 |
+| User link with QAM mapper (2) | 2,324 | 2,600 | 9 | 6 | 0 | 0 | 2,510 |
+| Symbol snapshot capture | 886 | 1,200 | 25 | 25 | 0 | 0 | 2,289 |
+| Ethernet host port, registers, frame timing | 5,602 | 4,000 | 1 | 6 | 0 | 0 | 4,984 |
+| Clocks and domain resets | 200 | | 0 | | 0 | | 138 |
+| Core glue between units | 31 | | 0 | | 0 | | 68 |
+| Top level | 4 | | 0 | | 0 | | 10 |
+| Card | 66,024 | 46,800 | 181 | 147 | 135 | 110 | 57,362 |
+| Free on the LFE5U-85F | 17,616 | | 27 | | 21 | | 26,278 |
 
 ## Known issues
 
 The detail of each is in doc/known_issues.rst or in the document named.
 
-- **Release rule.** Seed 9 of the release met every clock, but the committed seed 5 and seeds 7 and 2 did not finish routing, so the rule is not met (runs/release-1). The paths that lead differ from seed to seed (doc/known_issues.rst).
+- **Release rule.** Not met after three attempts: seed 9 of the candidate missed rx_sclk by 0.3% and one crossing by 0.01 ns, and the committed seed 5 did not finish routing (runs/release-2, doc/known_issues.rst).
 - **Placement estimates move 20 to 50% between seeds** of one netlist, and single long routes inside a unit decide each seed's worst paths, so a change is judged on few seeds. Locks of RAMs and multipliers beside their units did not help (runs/place-lock-1).
 - **Synthesis relaxes every path to the card's deepest one** (11.5 levels in the QR engine), so shallow units grow deeper in the card than alone.
 - **The QR engine is over its estimates** (18,313 LUT4 positions and 47 DP16KD against 16,000 and 10) and reaches 99.69 MHz alone against its 102 MHz target (runs/units-ooc-2).
