@@ -19,14 +19,14 @@ Line coverage
 
 The script fails, rather than report a figure, on an empty file, a file that ends inside a record, a line it cannot parse, or a file of rtl/files.f that has processes but no coverage points. Files with neither processes nor points hold only instances and I/O cells, and they are listed as having no line points. The target feeds the script an empty file and a file cut in half on every run, and both must fail. A run of the bench that does not reach its summary line also fails the target, because its counts would be partial. The pass count of the bench itself is left to ``top-tb``.
 
-We ran ``make coverage`` in Verilator 5.046 on release candidate 7ef3fc8 from a fresh clone (runs/release-1). The bench passed (96 passed, 0 failed) and the RTL reached the bar:
+We ran ``make coverage`` in Verilator 5.046 on release candidate eb24f0b from a fresh clone (runs/release-2). The bench passed (97 passed, 0 failed) and the RTL reached the bar:
 
 .. code-block:: text
 
-   total                            6352   6716   94.6
-   coverage: 94.6% of 6716 lines, bar 90%: met
+   total                            6502   6874   94.6
+   coverage: 94.6% of 6874 lines, bar 90%: met
 
-The run before it, on commit eae302e (RTL of dea278a), gave 94.6% of 6,695 lines. The ten files below the total, from that earlier run (the candidate's run has the same five lowest files, with the capture at 126 of 165 lines):
+The first candidate (7ef3fc8, runs/release-1) gave 94.6% of 6,716 lines, and commit eae302e (RTL of dea278a) 94.6% of 6,695 lines. The ten files below the total, from that earlier run (the candidate's run has the same five lowest files, with the capture at 126 of 165 lines):
 
 =============================  =======  =====  =====  ==========================================================
 File                           Covered  Lines  %      Lines not reached
