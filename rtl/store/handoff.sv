@@ -364,6 +364,14 @@ module handoff (
   // only clears the valid, so it is left out here and wset_invalidate does not reach the
   // store's exponent through the bank. The store uses the bank only with the valid.
   assign pre_bank_next     = (pre_slot_start && !pre_freeze && frozen_valid) ? frozen_bank : pre_bank;
+
+`ifndef SYNTHESIS
+  /* verilator lint_off SYNCASYNCNET */
+  always @(posedge core_clk)
+    if (!core_rst && pre_valid_next && pre_bank_next != n_pre_bank)
+      $fatal(1, "handoff: pre_bank_next differs from the next bank while the next valid is high");
+  /* verilator lint_on SYNCASYNCNET */
+`endif
   assign det_set_valid     = det_valid;
   assign det_set_num       = det_num;
   assign pre_set_valid     = pre_valid;
