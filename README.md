@@ -4,7 +4,7 @@ Production image of a 16-antenna, six-user TDD massive MIMO baseband card on one
 
 ## Release 1.0
 
-The candidate for release 1.0 is the RTL of commit eb24f0b, and its ``VERSION`` register reads 0x00010000 (1.0). It adds to the first candidate (7ef3fc8, runs/release-1) the path changes of runs/lane-paths-1, runs/core-paths-2, runs/tx-queue-1, runs/cal-div-1 and runs/paths-3, and three mends of the card's recovery from timing events: the TX link holds its mute while frame timing is invalid, the reference counter loses `synced` when PLL A unlocks, and the down-link release drops a window that no release claimed, long before the next window opens. The release list of the requirements ran on it from fresh clones (runs/release-2), and CI on a fresh clone (runs/ci-22). Every simulation, coverage, netlist, four-state, pin and CI check of the list passed. Figures below are from eb24f0b unless a run says otherwise.
+The candidate for release 1.0 is the RTL of commit eb24f0b, and its ``VERSION`` register reads 0x00010000 (1.0). It adds to the first candidate (7ef3fc8, runs/release-1) the path changes of runs/lane-paths-1, runs/core-paths-2, runs/tx-queue-1, runs/cal-div-1 and runs/paths-3, and three mends of the card's recovery from timing events: the TX link holds its mute while frame timing is invalid, the reference counter loses `synced` when PLL A unlocks, and the down-link release drops a window that no release claimed, long before the next window opens. The release list of the requirements ran on it from fresh clones (runs/release-2), and CI on a fresh clone (runs/ci-22). The commits after it add documents, run records and a simulation check in the handoff, and CI passed on the last of them (runs/ci-23). Every simulation, coverage, netlist, four-state, pin and CI check of the list passed. Figures below are from eb24f0b unless a run says otherwise.
 
 The full-size timing rule is not met. Seed 9 routed and met every clock but rx_sclk (122.49 MHz against 122.88), with 0 hold violations and the bitstream packed, and one crossing was over its bound by 0.01 ns (runs/release-2). SEEDS_README This is the third attempt to miss the rule, each on RTL changed to answer the paths of the one before (7ef3fc8, de66121 and eb24f0b), so the rule is listed as not met with its best figure, seed 9 of 7ef3fc8, which met every clock (runs/release-1), and its cause: at 79% of the LUT4 sites the seeds with poor placements do not finish routing within four hours, and the paths that lead move from seed to seed. The release goes on without it.
 
@@ -31,7 +31,7 @@ The full-size timing rule is not met. Seed 9 routed and met every clock but rx_s
 | Smoke test on the synthesized netlist | passes | RTL 12 passed, netlist 15 passed, port trace compared, on the release netlist | runs/release-2 | met |
 | Four-state run after reset (Icarus) | no unknown control output | 12 passed, 0 failed; fails on a register without reset | runs/release-2 | met |
 | External interface timing budgets | every interface, assumed figures marked | written, every figure assumed | doc/io_timing.rst | written |
-| CI | lint, top-level bench, synthesis and packing, three planted faults caught, about 20 minutes | 59 passed, two listed misses, 3 of 3 planted faults, 33 min 31 s at low priority beside eight routings; an unloaded run was not timed | runs/ci-22 | met under load, time not measured alone |
+| CI | lint, top-level bench, synthesis and packing, three planted faults caught, about 20 minutes | 59 passed, two listed misses, 3 of 3 planted faults, 25 min 5 s beside seven routings; an unloaded run was not timed | runs/ci-23 | met, over 20 minutes under load |
 | QR engine out of context | 102 MHz | 99.69 MHz on seed 1 | runs/units-ooc-2 | missed by 2.3% |
 | core_clk units out of context | 123 MHz | detector 145.54, precoder 133.83, correction 137.72, weight store 132.73 (qr side 125.72), handoff 192.64 MHz on seed 1 after the path changes; calibration 150.90, capture 147.95, scale 175.13, channel store 131.80 MHz before them | runs/paths-3, runs/units-ooc-7, runs/units-ooc-8 | met on seed 1 |
 | Link units out of context | 164 MHz | up link 171.53, TX link 152.14 MHz on seed 1 of the release RTL; frame timing 189.25, radio RX 170.71, user down 177.02 MHz | runs/release-1, runs/units-ooc-7 | TX link missed |
