@@ -31,7 +31,7 @@ The full-size timing rule is not met. Seed 9 routed and met every clock but rx_s
 | Smoke test on the synthesized netlist | passes | RTL 12 passed, netlist 15 passed, port trace compared, on the release netlist | runs/release-2 | met |
 | Four-state run after reset (Icarus) | no unknown control output | 12 passed, 0 failed; fails on a register without reset | runs/release-2 | met |
 | External interface timing budgets | every interface, assumed figures marked | written, every figure assumed | doc/io_timing.rst | written |
-| CI | lint, top-level bench, synthesis and packing, three planted faults caught, about 20 minutes | 59 passed, two listed misses, 3 of 3 planted faults, 25 min 5 s beside seven routings; an unloaded run was not timed | runs/ci-23 | met, over 20 minutes under load |
+| CI | lint, top-level bench, synthesis and packing, three planted faults caught, about 20 minutes | 59 passed, two listed misses, 3 of 3 planted faults, 25 min 5 s beside seven routings; an unloaded run was not timed | runs/ci-23 | checks met; time over 20 minutes under load, not measured unloaded |
 | QR engine out of context | 102 MHz | 99.69 MHz on seed 1 | runs/units-ooc-2 | missed by 2.3% |
 | core_clk units out of context | 123 MHz | detector 145.54, precoder 133.83, correction 137.72, weight store 132.73 (qr side 125.72), handoff 192.64 MHz on seed 1 after the path changes; calibration 150.90, capture 147.95, scale 175.13, channel store 131.80 MHz before them | runs/paths-3, runs/units-ooc-7, runs/units-ooc-8 | met on seed 1 |
 | Link units out of context | 164 MHz | up link 171.53, TX link 152.14 MHz on seed 1 of the release RTL; frame timing 189.25, radio RX 170.71, user down 177.02 MHz | runs/release-1, runs/units-ooc-7 | TX link missed |
