@@ -67,7 +67,7 @@ Info:         TRELLIS_COMB:   69759/  83640    83%
 
 Both misses are in the radio RX link, which no change of this release touched: a path inside one lane's word alignment whose route took 6.66 ns, and the `rx_sclk` reset synchronizer's release into lane 6, one of the crossings the clock and reset plan bounds at one `lane_clk` period (8.14 ns). On release-1 seed 9 the same clock reached 152.07 MHz, so we read both as the routing's spread on a full die and not as a path the RTL makes long.
 
-SEEDS_UNFINISHED
+Seeds 5, 7 and 2 did not finish. After 3.6 hours they had 32,888, 21,640 and 137,556 arcs left to route when the run was stopped at 05:02 UTC, so no clock, hold or crossing check ran on them and each counts as not met. On 2e4e45d, without the path changes, seed 7 routed and missed core_clk (69.21 MHz against 92.16) with every other clock met, and seeds 5, 2 and 9 had 159,631, 19,827 and 56,624 arcs left at the same stop.
 
 `placed-seed9.png` is the placement of seed 9 (`flow/placement_png.py`) and `floorplan.txt` the floorplan section of its path estimate.
 
