@@ -13,7 +13,7 @@ Release rule
   - Commit de66121 (runs/full-14): no seed finished, with 124,681 to 144,176 arcs left after 2.3 hours.
   - Commit eb24f0b, the candidate (runs/release-2): seed 9 met every clock but rx_sclk (122.49 against 122.88 MHz) and had one crossing 0.01 ns over its bound, both in the radio RX link, which reached 152.07 MHz on release-1 seed 9. Seeds 5, 7 and 2 had 32,888, 21,640 and 137,556 arcs left after 3.6 hours of routing.
 
-  The cause is the routing of a full die. The card uses 79% of the LUT4 sites, the placement estimates move 20 to 50% between seeds, and the seeds whose estimates lie far under the clocks leave tens of thousands of arcs after four hours of router1, while the one seed with the best estimates routes in two to three hours. Each attempt removed the paths that led its predecessor's placements, and other single long routes then led. Routing takes most of a working day for an attempt.
+  The cause is the routing of a full die. The card uses 79% of the LUT4 sites, the placement estimates move 20 to 50% between seeds, and the seeds whose estimates lie far under the clocks leave tens of thousands of arcs after 2.3 to 3.9 hours of router1, while the one seed with the best estimates routes in two to three hours. Each attempt removed the paths that led its predecessor's placements, and other single long routes then led. Routing takes most of a working day for an attempt.
 
 Placement estimates move between seeds
   The placer's estimates move 20 to 50% between seeds of one netlist (runs/place-1) and by up to 13% on core_clk and a factor of ten in endpoints over the period between the HeAP seeds of one netlist (runs/place-2). Single long routes of 0 to 2 logic levels inside a unit decide the worst paths of each seed, and which ones differs from seed to seed. The netlists since runs/place-2 each carry several changes, so no single change's effect on the card is measured. Locks of the precoder's multipliers, the capture's block RAMs or the channel store's block RAMs beside their logic did not improve the estimate on both seeds they were tried on and were not adopted (runs/place-lock-1, floorplan).

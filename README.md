@@ -6,7 +6,7 @@ Production image of a 16-antenna, six-user TDD massive MIMO baseband card on one
 
 The candidate for release 1.0 is the RTL of commit eb24f0b, and its ``VERSION`` register reads 0x00010000 (1.0). It adds to the first candidate (7ef3fc8, runs/release-1) the path changes of runs/lane-paths-1, runs/core-paths-2, runs/tx-queue-1, runs/cal-div-1 and runs/paths-3, and three mends of the card's recovery from timing events: the TX link holds its mute while frame timing is invalid, the reference counter loses `synced` when PLL A unlocks, and the down-link release drops a window that no release claimed, long before the next window opens. The release list of the requirements ran on it from fresh clones (runs/release-2), and CI on a fresh clone (runs/ci-22). The commits after it add documents, run records and a simulation check in the handoff, and CI passed on the last of them (runs/ci-23). Every simulation, coverage, netlist, four-state, pin and CI check of the list passed. Figures below are from eb24f0b unless a run says otherwise.
 
-The full-size timing rule is not met. Seed 9 routed and met every clock but rx_sclk (122.49 MHz against 122.88), with 0 hold violations and the bitstream packed, and one crossing was over its bound by 0.01 ns (runs/release-2). Seeds 5, 7 and 2 did not finish routing: after 3.6 hours they had 32,888, 21,640 and 137,556 arcs left when the run was stopped at 05:02 UTC, so they count as not met. This is the third attempt to miss the rule, each on RTL changed to answer the paths of the one before (7ef3fc8, de66121 and eb24f0b), so the rule is listed as not met with its best figure, seed 9 of 7ef3fc8, which met every clock (runs/release-1), and its cause: at 79% of the LUT4 sites the seeds with poor placements do not finish routing within four hours, and the paths that lead move from seed to seed. The release goes on without it.
+The full-size timing rule is not met. Seed 9 routed and met every clock but rx_sclk (122.49 MHz against 122.88), with 0 hold violations and the bitstream packed, and one crossing was over its bound by 0.01 ns (runs/release-2). Seeds 5, 7 and 2 did not finish routing: after 3.6 hours they had 32,888, 21,640 and 137,556 arcs left when the run was stopped at 05:02 UTC, so they count as not met. This is the third attempt to miss the rule, each on RTL changed to answer the paths of the one before (7ef3fc8, de66121 and eb24f0b), so the rule is listed as not met with its best figure, seed 9 of 7ef3fc8, which met every clock (runs/release-1), and its cause: at 79% of the LUT4 sites the seeds with poor placements did not finish routing in the 2.3 to 3.9 hours each attempt allowed, and the paths that lead move from seed to seed. The release goes on without it.
 
 ## Targets
 
