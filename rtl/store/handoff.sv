@@ -364,6 +364,10 @@ module handoff (
   // only clears the valid, so it is left out here and wset_invalidate does not reach the
   // store's exponent through the bank. The store uses the bank only with the valid.
   assign pre_bank_next     = (pre_slot_start && !pre_freeze && frozen_valid) ? frozen_bank : pre_bank;
+  assign det_set_valid     = det_valid;
+  assign det_set_num       = det_num;
+  assign pre_set_valid     = pre_valid;
+  assign pre_set_num       = pre_num;
 
 `ifndef SYNTHESIS
   /* verilator lint_off SYNCASYNCNET */
@@ -372,10 +376,6 @@ module handoff (
       $fatal(1, "handoff: pre_bank_next differs from the next bank while the next valid is high");
   /* verilator lint_on SYNCASYNCNET */
 `endif
-  assign det_set_valid     = det_valid;
-  assign det_set_num       = det_num;
-  assign pre_set_valid     = pre_valid;
-  assign pre_set_num       = pre_num;
 
   // QR SIDE
   typedef enum logic [2:0] { Q_IDLE, Q_RUN, Q_SEND, Q_ORPHAN, Q_ORPHAN_GO } q_state_t;
